@@ -1,0 +1,44 @@
+# perugia-olt build and test targets
+
+SHELL := /bin/bash
+TOP   := olt_top
+SEED  ?= 1
+SEEDS ?= 1 2 3 4
+
+.PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
+
+ci: lint unit tb synth pack
+
+lint:
+	flow/lint.sh
+
+unit:
+	flow/unit.sh
+
+tb:
+	tb/top/run.sh
+
+synth:
+	flow/run_stage.py --name synth --inputs $$(flow/rtl_files.sh) flow/synth.sh \
+	  --outputs build/synth/$(TOP).json -- flow/synth.sh $(TOP) build/synth
+
+pack: synth
+	flow/pack.sh
+
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+pnr-seeds: synth
+	flow/pnr_seeds.sh $(SEEDS)
+
+bitstream: pnr
+	ecppack --compress build/pnr/seed$(SEED)/$(TOP).config build/pnr/seed$(SEED)/$(TOP).bit
+
+model:
+	model/run.sh
+
+ooc:
+	flow/ooc/run_all.sh
+
+clean:
+	rm -rf build/*

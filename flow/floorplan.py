@@ -1,0 +1,32 @@
+# Quadrant regions for the four port slices (nextpnr pre-place hook)
+import os
+import re
+
+width = ctx.getGridDimX()
+height = ctx.getGridDimY()
+middle_x = width // 2
+middle_y = height // 2
+
+# Port 0 upper left, 1 lower left, 2 upper right, 3 lower right
+quadrants = {
+    0: (0, 0, middle_x - 1, middle_y - 1),
+    1: (0, middle_y, middle_x - 1, height - 1),
+    2: (middle_x, 0, width - 1, middle_y - 1),
+    3: (middle_x, middle_y, width - 1, height - 1),
+}
+movable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "CCU2C"}
+pattern = re.compile(r"^g_port\[(\d)\]\.")
+
+if os.environ.get("OLT_FLOORPLAN", "1") != "0":
+    for port, (x0, y0, x1, y1) in quadrants.items():
+        ctx.createRectangularRegion(f"port{port}", x0, y0, x1, y1)
+    counts = {port: 0 for port in quadrants}
+    for name, cell in ctx.cells:
+        match = pattern.match(name)
+        if match and cell.type in movable and not cell.bel:
+            port = int(match.group(1))
+            ctx.constrainCellToRegion(name, f"port{port}")
+            counts[port] += 1
+    print(f"floorplan: grid {width} x {height}, cells per quadrant {counts}")
+else:
+    print("floorplan: disabled by OLT_FLOORPLAN=0")

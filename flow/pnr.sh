@@ -1,0 +1,20 @@
+#!/bin/bash
+# Place and route the whole design on one seed
+set -euo pipefail
+cd "$(dirname "$0")/.."
+seed=${1:-1}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+start=$(date +%s)
+echo "pnr: seed $seed, log in $out/nextpnr.log"
+status=0
+export OLT_PNR_OUT="$out"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json build/synth/olt_top.json --lpf flow/olt_top.lpf \
+  --placer static --seed "$seed" \
+  --pre-place flow/floorplan.py --post-route flow/post_route.py \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/olt_top.config" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
+echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"
+flow/timing_summary.py "$out" | tee "$out/summary.txt"
+exit $status

@@ -1,0 +1,16 @@
+#!/bin/bash
+# Synthesize the design for the LFE5U-85F
+set -euo pipefail
+cd "$(dirname "$0")/.."
+top=${1:-olt_top}
+out=${2:-build/synth}
+mkdir -p "$out"
+mapfile -t files < <(flow/rtl_files.sh)
+
+# Read, elaborate and map
+yosys -q -l "$out/yosys.log" -p "
+  read_slang -D SYNTHESIS --top $top ${files[*]}
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  tee -o $out/utilization.txt stat
+"
+grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|IDDRX2F|ODDRX2F|CCU2C" "$out/utilization.txt" | head -20

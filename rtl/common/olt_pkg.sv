@@ -1,0 +1,189 @@
+// Shared types and sizes
+package olt_pkg;
+
+  // Sizes
+  localparam int NUM_PORTS  = 4;
+  localparam int LLID_W     = 10;
+  localparam int NUM_LLID   = 1 << LLID_W;
+  localparam int NODE_W     = 12;
+  localparam int NUM_NODES  = 1 << NODE_W;
+  localparam int LEN_W      = 11;
+  localparam int FLAG_W     = 2;
+  localparam int SEQ_W      = 9;
+  localparam int QNT_W      = 10;
+  localparam int CNT_W      = 13;
+  localparam int POS_W      = 24;
+  localparam int START_W    = 14;
+  localparam int ENV_LEN_W  = 9;
+  localparam int ENV_CNT_W  = 4;
+  localparam int DEFICIT_W  = 16;
+  localparam int WEIGHT_W   = 16;
+  localparam int STAT_W     = 32;
+
+  // Envelope limits
+  localparam int ENV_MAX_QUANTA = (1 << ENV_LEN_W) - 1;
+  localparam int ENV_MAX_FRAMES = (1 << ENV_CNT_W) - 1;
+
+  // SECDED parity width for a data width
+  function automatic int secded_parity(input int data_w);
+    int r;
+    r = 1;
+    while ((1 << r) < data_w + r + 1) r++;
+    return r + 1;
+  endfunction
+
+  // Descriptor as carried on the link and in the descriptor FIFO
+  typedef struct packed {
+    logic [LLID_W-1:0] llid;
+    logic [LEN_W-1:0]  length;
+    logic [FLAG_W-1:0] flags;
+    logic [SEQ_W-1:0]  seq;
+  } desc_t;
+
+  // Descriptor FIFO entry kinds
+  typedef enum logic [1:0] {
+    RXE_DESC   = 2'd0,
+    RXE_LOSS   = 2'd1,
+    RXE_RESYNC = 2'd2
+  } rx_kind_e;
+
+  typedef struct packed {
+    rx_kind_e    kind;
+    logic [1:0]  spare;
+    logic [31:0] data;
+  } rx_entry_t;
+
+  // Link block headers
+  localparam logic [1:0] HDR_DATA    = 2'b01;
+  localparam logic [1:0] HDR_CONTROL = 2'b10;
+
+  // Record link control subtypes
+  localparam logic [1:0] CTL_IDLE  = 2'd0;
+  localparam logic [1:0] CTL_DROP  = 2'd1;
+  localparam logic [1:0] CTL_FLUSH = 2'd2;
+
+  typedef struct packed {
+    logic [LLID_W-1:0]    llid;
+    logic                 channel;
+    logic [START_W-1:0]   start;
+    logic [ENV_LEN_W-1:0] length;
+    logic [ENV_CNT_W-1:0] count;
+  } envelope_t;
+
+  typedef struct packed {
+    logic [1:0]       sub;
+    logic [SEQ_W-1:0] seq;
+    logic [SEQ_W-1:0] count;
+    logic [17:0]      zero;
+  } control_t;
+
+  // Record FIFO entry: header and 38-bit payload
+  typedef struct packed {
+    logic [1:0]  hdr;
+    logic [37:0] payload;
+  } record_t;
+
+  // Notice from enqueue to the record merge
+  typedef struct packed {
+    logic [1:0]       sub;
+    logic [SEQ_W-1:0] seq;
+    logic [SEQ_W-1:0] count;
+  } notice_t;
+
+  // Stored descriptor (store node data)
+  typedef struct packed {
+    logic [LLID_W-1:0] llid;
+    logic [LEN_W-1:0]  length;
+    logic [FLAG_W-1:0] flags;
+    logic [SEQ_W-1:0]  seq;
+    logic [QNT_W-1:0]  quanta;
+  } node_t;
+
+  // Scheduler offer
+  typedef enum logic [1:0] {
+    JOIN_NONE   = 2'd0,
+    JOIN_FIRST  = 2'd1,
+    JOIN_REJOIN = 2'd2
+  } join_kind_e;
+
+  typedef struct packed {
+    logic [LLID_W-1:0] llid;
+    join_kind_e        join_kind;
+    logic [QNT_W-1:0]  quanta;
+    logic [NODE_W-1:0] node;
+  } ring_entry_t;
+
+  typedef enum logic [1:0] {
+    OUT_NONE    = 2'd0,
+    OUT_STAY    = 2'd1,
+    OUT_SPENT   = 2'd2,
+    OUT_DRAINED = 2'd3
+  } outcome_e;
+
+  // Grant stream to the packers, one per channel
+  typedef struct packed {
+    logic              valid;
+    logic [LLID_W-1:0] llid;
+    logic [QNT_W-1:0]  quanta;
+    logic [POS_W-1:0]  start;
+  } grant_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic [QNT_W-1:0]  quanta;
+    logic [POS_W-1:0]  start;
+  } fill_t;
+
+  // Port configuration, held in the slice's own domain
+  typedef struct packed {
+    logic [6:0]           quantum_bytes;
+    logic [7:0]           frame_overhead;
+    logic [9:0]           payload_quanta;
+    logic [POS_W-1:0]     commit_lead;
+    logic [POS_W-1:0]     window;
+    logic                 enable;
+  } port_cfg_t;
+
+  localparam port_cfg_t PORT_CFG_RESET = '{
+    quantum_bytes:  7'd8,
+    frame_overhead: 8'd20,
+    payload_quanta: 10'd228,
+    commit_lead:    24'd512,
+    window:         24'd1024,
+    enable:         1'b1
+  };
+
+  localparam int RT_STEP_W = 18;
+  localparam logic [RT_STEP_W-1:0] RT_STEP_RESET = 18'd170667;
+  localparam logic [WEIGHT_W-1:0]  WEIGHT_RESET  = 16'd64;
+
+  // CRC-16/CCITT, MSB first, over any width
+  function automatic logic [15:0] crc16_ccitt(input logic [15:0] init,
+                                              input logic [63:0] bits,
+                                              input int width);
+    logic [15:0] crc;
+    logic feedback;
+    crc = init;
+    for (int i = width - 1; i >= 0; i--) begin
+      feedback = crc[15] ^ bits[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  // CRC-8 (polynomial 0x07), MSB first
+  function automatic logic [7:0] crc8_07(input logic [63:0] bits,
+                                         input int width);
+    logic [7:0] crc;
+    logic feedback;
+    crc = 8'h00;
+    for (int i = width - 1; i >= 0; i--) begin
+      feedback = crc[7] ^ bits[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+endpackage

@@ -1,0 +1,481 @@
+// Port slice
+module port_slice
+  import olt_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        alloc_clk,
+  input  logic        alloc_rst,
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+  input  logic [3:0]  rx_lane_bits [4],
+  output logic [3:0]  tx_lane_bits [4],
+  input  logic [POS_W-1:0] rt_pos,
+  input  logic        side_alive,
+  output logic [RT_STEP_W-1:0] rt_step,
+  input  logic        slice_req_tgl,
+  input  logic        slice_we,
+  input  logic [11:0] slice_addr,
+  input  logic [31:0] slice_wdata,
+  output logic        slice_ack_tgl,
+  output logic [31:0] slice_rdata,
+  output logic        link_down,
+  output logic        ecc_error
+);
+
+  // Link receive
+  rx_entry_t  rx_wr_data;
+  logic       rx_wr_en;
+  logic       rx_wr_full;
+  logic       rx_locked_raw;
+  logic [15:0] crc_errors;
+  logic [15:0] lock_losses;
+
+  link_rx u_link_rx (
+    .rx_clk       (rx_clk),
+    .rx_rst       (rx_rst),
+    .lane_bits    (rx_lane_bits),
+    .fifo_wr_data (rx_wr_data),
+    .fifo_wr_en   (rx_wr_en),
+    .fifo_wr_full (rx_wr_full),
+    .locked       (rx_locked_raw),
+    .crc_errors   (crc_errors),
+    .lock_losses  (lock_losses)
+  );
+
+  // Descriptor FIFO into the allocator clock
+  rx_entry_t  desc_rd_data;
+  logic       desc_rd_en;
+  logic       desc_rd_empty;
+  logic [9:0] desc_wr_level;
+  logic [9:0] desc_rd_level;
+
+  async_fifo #(
+    .WIDTH  ($bits(rx_entry_t)),
+    .ADDR_W (9)
+  ) u_desc_fifo (
+    .wr_clk   (rx_clk),
+    .wr_rst   (rx_rst),
+    .wr_en    (rx_wr_en),
+    .wr_data  (rx_wr_data),
+    .wr_full  (rx_wr_full),
+    .wr_level (desc_wr_level),
+    .rd_clk   (alloc_clk),
+    .rd_rst   (alloc_rst),
+    .rd_en    (desc_rd_en),
+    .rd_data  (desc_rd_data),
+    .rd_empty (desc_rd_empty),
+    .rd_level (desc_rd_level)
+  );
+
+  // Lock state into the allocator clock
+  logic rx_locked;
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) u_sync_locked (
+    .clk (alloc_clk),
+    .rst (alloc_rst),
+    .d   (rx_locked_raw),
+    .q   (rx_locked)
+  );
+
+  // Configuration and host access
+  port_cfg_t         cfg;
+  logic              weight_wr_en;
+  logic [LLID_W-1:0] weight_wr_llid;
+  logic [WEIGHT_W-1:0] weight_wr_data;
+  logic              stat_rd_req;
+  logic [1:0]        stat_rd_counter;
+  logic [LLID_W-1:0] stat_rd_llid;
+  logic              stat_rd_ack;
+  logic [STAT_W-1:0] stat_rd_data;
+  logic [CNT_W-1:0]  free_count;
+  logic [CNT_W-1:0]  queued_total;
+  logic              flushing;
+
+  slice_regs #(.PORT(PORT)) u_regs (
+    .clk             (alloc_clk),
+    .rst             (alloc_rst),
+    .slice_req_tgl   (slice_req_tgl),
+    .slice_we        (slice_we),
+    .slice_addr      (slice_addr),
+    .slice_wdata     (slice_wdata),
+    .slice_ack_tgl   (slice_ack_tgl),
+    .slice_rdata     (slice_rdata),
+    .cfg             (cfg),
+    .rt_step         (rt_step),
+    .weight_wr_en    (weight_wr_en),
+    .weight_wr_llid  (weight_wr_llid),
+    .weight_wr_data  (weight_wr_data),
+    .stat_rd_req     (stat_rd_req),
+    .stat_rd_counter (stat_rd_counter),
+    .stat_rd_llid    (stat_rd_llid),
+    .stat_rd_ack     (stat_rd_ack),
+    .stat_rd_data    (stat_rd_data),
+    .rx_locked       (rx_locked),
+    .crc_errors      (crc_errors),
+    .lock_losses     (lock_losses),
+    .free_count      (free_count),
+    .queued_total    (queued_total),
+    .flushing        (flushing)
+  );
+
+  // Enqueue
+  logic              st_wr_node_en;
+  logic [NODE_W-1:0] st_wr_node;
+  node_t             st_wr_desc;
+  logic              st_wr_link_en;
+  logic [NODE_W-1:0] st_wr_link_addr;
+  logic [NODE_W-1:0] st_wr_link_next;
+  logic              alloc_valid;
+  logic [NODE_W-1:0] alloc_node;
+  logic              alloc_take;
+  logic              enq_free_en;
+  logic [NODE_W-1:0] enq_free_node;
+  logic              shadow_wr_en;
+  logic [LLID_W-1:0] shadow_wr_llid;
+  logic [CNT_W-1:0]  shadow_wr_cnt;
+  logic [NODE_W-1:0] shadow_wr_tail;
+  logic              join_valid;
+  ring_entry_t       join_entry;
+  logic              drain_valid;
+  logic [LLID_W-1:0] drain_llid;
+  logic [CNT_W-1:0]  drain_cnt;
+  logic              notice_valid;
+  notice_t           notice;
+  logic              notice_ready;
+  logic              stat_enq_valid;
+  logic [LLID_W-1:0] stat_enq_llid;
+  logic              enq_drop_valid;
+  logic [LLID_W-1:0] enq_drop_llid;
+  logic              grant_scan_done;
+  logic              pool_reset;
+
+  enqueue u_enqueue (
+    .clk             (alloc_clk),
+    .rst             (alloc_rst),
+    .cfg             (cfg),
+    .fifo_data       (desc_rd_data),
+    .fifo_empty      (desc_rd_empty),
+    .fifo_rd         (desc_rd_en),
+    .rx_locked       (rx_locked),
+    .side_alive      (side_alive),
+    .st_wr_node_en   (st_wr_node_en),
+    .st_wr_node      (st_wr_node),
+    .st_wr_desc      (st_wr_desc),
+    .st_wr_link_en   (st_wr_link_en),
+    .st_wr_link_addr (st_wr_link_addr),
+    .st_wr_link_next (st_wr_link_next),
+    .alloc_valid     (alloc_valid),
+    .alloc_node      (alloc_node),
+    .alloc_take      (alloc_take),
+    .free_en         (enq_free_en),
+    .free_node       (enq_free_node),
+    .shadow_wr_en    (shadow_wr_en),
+    .shadow_wr_llid  (shadow_wr_llid),
+    .shadow_wr_cnt   (shadow_wr_cnt),
+    .shadow_wr_tail  (shadow_wr_tail),
+    .join_valid      (join_valid),
+    .join_entry      (join_entry),
+    .drain_valid     (drain_valid),
+    .drain_llid      (drain_llid),
+    .drain_cnt       (drain_cnt),
+    .notice_valid    (notice_valid),
+    .notice          (notice),
+    .notice_ready    (notice_ready),
+    .stat_enq_valid  (stat_enq_valid),
+    .stat_enq_llid   (stat_enq_llid),
+    .stat_drop_valid (enq_drop_valid),
+    .stat_drop_llid  (enq_drop_llid),
+    .flushing        (flushing),
+    .grant_scan_done (grant_scan_done),
+    .pool_reset      (pool_reset)
+  );
+
+  // Descriptor store and free list
+  logic              rd_req;
+  logic [NODE_W-1:0] rd_node;
+  logic              rd_gnt;
+  logic              rd_valid;
+  logic [NODE_W-1:0] rd_ret_node;
+  node_t             rd_desc;
+  logic [NODE_W-1:0] rd_link;
+  logic              chase_free_en;
+  logic [NODE_W-1:0] chase_free_node;
+  logic              store_corrected;
+  logic              store_uncorrectable;
+
+  desc_store u_store (
+    .clk               (alloc_clk),
+    .rst               (alloc_rst),
+    .pool_reset        (pool_reset),
+    .st_wr_node_en     (st_wr_node_en),
+    .st_wr_node        (st_wr_node),
+    .st_wr_desc        (st_wr_desc),
+    .st_wr_link_en     (st_wr_link_en),
+    .st_wr_link_addr   (st_wr_link_addr),
+    .st_wr_link_next   (st_wr_link_next),
+    .alloc_valid       (alloc_valid),
+    .alloc_node        (alloc_node),
+    .alloc_take        (alloc_take),
+    .free_a_en         (enq_free_en),
+    .free_a_node       (enq_free_node),
+    .free_b_en         (chase_free_en),
+    .free_b_node       (chase_free_node),
+    .rd_req            (rd_req),
+    .rd_node           (rd_node),
+    .rd_gnt            (rd_gnt),
+    .rd_valid          (rd_valid),
+    .rd_ret_node       (rd_ret_node),
+    .rd_desc           (rd_desc),
+    .rd_link           (rd_link),
+    .free_count        (free_count),
+    .ecc_corrected     (store_corrected),
+    .ecc_uncorrectable (store_uncorrectable)
+  );
+
+  // Scheduler
+  logic              offer_valid;
+  ring_entry_t       offer;
+  logic              outcome_valid;
+  logic [LLID_W-1:0] outcome_llid;
+  outcome_e          outcome;
+  logic [WEIGHT_W-1:0] weight;
+  logic [LLID_W:0]   ring_count;
+
+  scheduler u_scheduler (
+    .clk            (alloc_clk),
+    .rst            (alloc_rst),
+    .flushing       (flushing),
+    .join_valid     (join_valid),
+    .join_entry     (join_entry),
+    .offer_valid    (offer_valid),
+    .offer          (offer),
+    .outcome_valid  (outcome_valid),
+    .outcome_llid   (outcome_llid),
+    .outcome        (outcome),
+    .weight         (weight),
+    .weight_wr_en   (weight_wr_en),
+    .weight_wr_llid (weight_wr_llid),
+    .weight_wr_data (weight_wr_data),
+    .ring_count     (ring_count)
+  );
+
+  // Grant pipeline
+  grant_t            grant [2];
+  fill_t             fill [2];
+  logic [POS_W-1:0]  horizon;
+  logic              rec_stall;
+  logic              stat_grant_valid;
+  logic [LLID_W-1:0] stat_grant_llid;
+  logic [1:0]        stat_grant_n;
+  logic              scan_drop_valid;
+  logic [LLID_W-1:0] scan_drop_llid;
+  logic [CNT_W-1:0]  scan_drop_n;
+
+  grant_pipe u_grant (
+    .clk              (alloc_clk),
+    .rst              (alloc_rst),
+    .cfg              (cfg),
+    .rt_pos           (rt_pos),
+    .side_alive       (side_alive),
+    .flushing         (flushing),
+    .grant_scan_done  (grant_scan_done),
+    .offer_valid      (offer_valid),
+    .offer            (offer),
+    .outcome_valid    (outcome_valid),
+    .outcome_llid     (outcome_llid),
+    .outcome          (outcome),
+    .shadow_wr_en     (shadow_wr_en),
+    .shadow_wr_llid   (shadow_wr_llid),
+    .shadow_wr_cnt    (shadow_wr_cnt),
+    .shadow_wr_tail   (shadow_wr_tail),
+    .drain_valid      (drain_valid),
+    .drain_llid       (drain_llid),
+    .drain_cnt        (drain_cnt),
+    .rd_req           (rd_req),
+    .rd_node          (rd_node),
+    .rd_gnt           (rd_gnt),
+    .rd_valid         (rd_valid),
+    .rd_ret_node      (rd_ret_node),
+    .rd_desc          (rd_desc),
+    .rd_link          (rd_link),
+    .free_en          (chase_free_en),
+    .free_node        (chase_free_node),
+    .weight           (weight),
+    .rec_stall        (rec_stall),
+    .grant            (grant),
+    .fill             (fill),
+    .horizon          (horizon),
+    .stat_grant_valid (stat_grant_valid),
+    .stat_grant_llid  (stat_grant_llid),
+    .stat_grant_n     (stat_grant_n),
+    .stat_drop_valid  (scan_drop_valid),
+    .stat_drop_llid   (scan_drop_llid),
+    .stat_drop_n      (scan_drop_n)
+  );
+
+  // Packers, one per channel
+  logic      close_old_valid [2];
+  envelope_t close_old [2];
+  logic      close_new_valid [2];
+  envelope_t close_new [2];
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_packer
+    packer #(.CHANNEL(channel)) u_packer (
+      .clk             (alloc_clk),
+      .rst             (alloc_rst),
+      .own_grant       (grant[channel]),
+      .other_grant     (grant[1 - channel]),
+      .own_fill        (fill[channel]),
+      .horizon         (horizon),
+      .payload_quanta  (cfg.payload_quanta),
+      .flushing        (flushing),
+      .close_old_valid (close_old_valid[channel]),
+      .close_old       (close_old[channel]),
+      .close_new_valid (close_new_valid[channel]),
+      .close_new       (close_new[channel])
+    );
+  end
+
+  // Record merge
+  logic      rec_wr_en;
+  record_t   rec_wr_data;
+  logic [8:0] rec_wr_level;
+  logic      rec_wr_full;
+
+  record_merge u_merge (
+    .clk             (alloc_clk),
+    .rst             (alloc_rst),
+    .close_old_valid (close_old_valid),
+    .close_old       (close_old),
+    .close_new_valid (close_new_valid),
+    .close_new       (close_new),
+    .notice_valid    (notice_valid),
+    .notice          (notice),
+    .notice_ready    (notice_ready),
+    .rec_wr_en       (rec_wr_en),
+    .rec_wr_data     (rec_wr_data),
+    .rec_fifo_level  (rec_wr_level),
+    .rec_fifo_full   (rec_wr_full),
+    .rec_stall       (rec_stall)
+  );
+
+  // Record FIFO into the transmit clock
+  record_t   rec_rd_data;
+  logic      rec_rd_en;
+  logic      rec_rd_empty;
+  logic [8:0] rec_rd_level;
+
+  async_fifo #(
+    .WIDTH  ($bits(record_t)),
+    .ADDR_W (8)
+  ) u_record_fifo (
+    .wr_clk   (alloc_clk),
+    .wr_rst   (alloc_rst),
+    .wr_en    (rec_wr_en),
+    .wr_data  (rec_wr_data),
+    .wr_full  (rec_wr_full),
+    .wr_level (rec_wr_level),
+    .rd_clk   (tx_clk),
+    .rd_rst   (tx_rst),
+    .rd_en    (rec_rd_en),
+    .rd_data  (rec_rd_data),
+    .rd_empty (rec_rd_empty),
+    .rd_level (rec_rd_level)
+  );
+
+  // Link transmit
+  link_tx u_link_tx (
+    .tx_clk        (tx_clk),
+    .tx_rst        (tx_rst),
+    .fifo_rd_data  (rec_rd_data),
+    .fifo_rd_empty (rec_rd_empty),
+    .fifo_rd_en    (rec_rd_en),
+    .lane_bits     (tx_lane_bits)
+  );
+
+  // Statistics
+  llid_stats u_stats (
+    .clk              (alloc_clk),
+    .rst              (alloc_rst),
+    .enq_valid        (stat_enq_valid),
+    .enq_llid         (stat_enq_llid),
+    .grant_valid      (stat_grant_valid),
+    .grant_llid       (stat_grant_llid),
+    .grant_n          (stat_grant_n),
+    .drop_a_valid     (enq_drop_valid),
+    .drop_a_llid      (enq_drop_llid),
+    .drop_b_valid     (scan_drop_valid),
+    .drop_b_llid      (scan_drop_llid),
+    .drop_b_n         (scan_drop_n),
+    .rd_req           (stat_rd_req),
+    .rd_counter       (stat_rd_counter),
+    .rd_llid          (stat_rd_llid),
+    .rd_ack           (stat_rd_ack),
+    .rd_data          (stat_rd_data)
+  );
+
+  // Node accounting
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst || pool_reset) begin
+      queued_total <= '0;
+    end else begin
+      queued_total <= queued_total + CNT_W'(alloc_take)
+                      - CNT_W'(enq_free_en) - CNT_W'(chase_free_en);
+    end
+  end
+
+  // Alarms
+  assign link_down = !rx_locked || !side_alive;
+  assign ecc_error = store_uncorrectable;
+
+  // Testbench probes
+  logic [CNT_W-1:0] dbg_free_count;
+  logic [CNT_W-1:0] dbg_queued_total;
+  logic             dbg_dual_same_llid;
+  logic             dbg_dual_enq_inflight;
+
+  assign dbg_free_count     = free_count;
+  assign dbg_queued_total   = queued_total;
+  assign dbg_dual_same_llid = grant[0].valid && grant[1].valid
+                              && grant[0].llid == grant[1].llid;
+
+  // Flag a dual grant whose LLID was enqueued in the last three cycles
+  logic [LLID_W-1:0] recent_enq_llid [3];
+  logic [2:0]        recent_enq_valid;
+
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst) begin
+      recent_enq_valid <= '0;
+    end else begin
+      recent_enq_valid <= {recent_enq_valid[1:0], stat_enq_valid};
+    end
+    recent_enq_llid[0] <= stat_enq_llid;
+    recent_enq_llid[1] <= recent_enq_llid[0];
+    recent_enq_llid[2] <= recent_enq_llid[1];
+  end
+
+  always_comb begin
+    dbg_dual_enq_inflight = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      if (dbg_dual_same_llid && recent_enq_valid[index]
+          && recent_enq_llid[index] == grant[0].llid) begin
+        dbg_dual_enq_inflight = 1'b1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check node conservation every cycle
+  always_ff @(posedge alloc_clk) begin
+    if (!alloc_rst && !pool_reset) begin
+      assert (32'(free_count) + 32'(queued_total) == NUM_NODES)
+        else $error("port %0d: free %0d + queued %0d != %0d",
+                    PORT, free_count, queued_total, NUM_NODES);
+    end
+  end
+`endif
+
+endmodule
