@@ -1,0 +1,203 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and worked from the requirements and the plan alone. Each row below
+is a fault they showed with a concrete case, the fix taken, and the test or run
+that shows the fix. A second reading of the plan added the cases S1 to S6, and
+the protocol models added the M rows. The "Covered by" column names a test that
+exists in this repository; where none exists yet, it says so.
+
+Severity is high when the fault loses, duplicates or misorders traffic or misses
+a rate of the requirements, and medium when it needs an unusual sequence of host
+or clock events.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scheduler offered the ring head again and again until its outcome
+       returned three cycles later, so one-frame visits used two or three offer
+       slots. With 1,000 LLIDs each sending one descriptor every 25 us the port
+       reached only 25 to 37.5 M/s.
+     - high
+     - The scheduler offers the first three ring entries in turn and never
+       offers an LLID again before its outcome is back, except an LLID alone
+       on the ring.
+     - Grant unit test ``rate1000`` and ``rate16``; top-level scenarios
+       ``rate16`` and ``rate1000``.
+   * - R2
+     - Back-to-back grants of one LLID put the store's clock-to-out (4.26 ns),
+       a 64-bit SECDED correction, the multiplier and the remainder arithmetic
+       in one 13.33 ns cycle, about 14.4 ns in total.
+     - high
+     - Quanta are computed at enqueue. The dequeue table caches the head and
+       second descriptors already corrected and converted. Store reads land in
+       registers before they join the loop.
+     - Out-of-context timing run of the grant pipeline at 100 MHz with its
+       critical path in the run record.
+   * - R3
+     - Channel 1 could not take the second descriptor in the cycle channel 0
+       took the head, so an LLID shared by both channels differed from
+       "channel 0 followed by channel 1" from its second frame on.
+     - high
+     - The second descriptor is cached, and channel 1 grants it in the same
+       cycle on channel 0's result.
+     - Grant unit test with forced dual grants and an enqueue in flight;
+       top-level scenario ``collide``; grant pipeline model.
+   * - R4
+     - One LLID at 40 M/s needs a store read every 1.875 cycles, and each
+       address comes from the previous read's link.
+     - high
+     - The link column has its own short SECDED code, and a corrected link is
+       the next read address one cycle later. Reads run ahead of the grants
+       into a return buffer (see S4).
+     - Grant unit test ``backlog1``; top-level scenario ``backlog1``.
+   * - R5
+     - The store budget left out the tail-link write. Draining a backlog at
+       more than 55 M/s needed 166 to 188 M accesses/s of the 150 M that two
+       ports give, and the descriptor FIFO overflowed without a count.
+     - high
+     - The link sits in its own EBR column with its own write enable. Each
+       descriptor column carries A + G and the link column A + G + abs(A - G).
+       Enqueue has first claim on port A, and a chase read without a port slot
+       is retried.
+     - Enqueue and store unit tests; top-level scenario ``drain``.
+   * - R6
+     - The packers filled codewords on their own idle timer. A later grant
+       could land inside a fill, the packer's position drifted from the
+       allocator's, and a 55 ns timer filled on ordinary gaps.
+     - high
+     - The execute stage owns each channel's position and codeword remainder
+       and issues fills only when real time plus the commit lead reaches the
+       allocation position.
+     - Grant unit test fill checks; reference model payload check in every
+       top-level scenario; scenario ``fill25``.
+   * - R7
+     - Two packers merged around each other's grants of one LLID and wrote
+       records out of frame order, so a 1,500-byte frame landed in a 384-byte
+       envelope.
+     - high
+     - At most one envelope per LLID is open across both packers, and records
+       leave in grant order.
+     - Packer unit test with windows alternating between channels; reference
+       model order check.
+   * - R8
+     - Channel real time counted from the board reference drifts from the
+       MAC's channel time, 1 us after 10 ms at 100 ppm.
+     - high
+     - Each side's real time is counted from its forwarded clock and crosses
+       into the allocator clock Gray-coded.
+     - Time base unit test at plus and minus 100 ppm; top-level scenario
+       ``drift``.
+   * - R9
+     - The scrub wrote corrected words back over newer updates from the grant
+       pipeline or enqueue, granting a descriptor again.
+     - high
+     - The scrub only reads. Each table's own writer rewrites a corrected
+       word, and a store write-back is cancelled if another write to that node
+       is in flight.
+     - Handoff model (scrub rewrite through the owner). No RTL test: the scrub
+       sequencer is not built yet.
+   * - R10
+     - A reset of one domain reset only its half of each asynchronous FIFO,
+       so stale entries were read again (324 replayed descriptors in the
+       worked case).
+     - high
+     - Both halves of every asynchronous FIFO are coupled: each side's reset
+       reaches the other as a synchronized, stretched copy, and a reader sees a
+       partner in reset as empty.
+     - Asynchronous FIFO unit test with each side reset alone; top-level
+       scenario ``resets``.
+   * - R11
+     - A stopped forwarded clock froze the lock state at "locked", so nothing
+       was flushed, and nothing restarted the X2 gearing when it returned.
+     - high
+     - A clock-activity monitor per side in the allocator clock, and an
+       ECLKSYNCB and CLKDIVF restart sequencer on the control clock.
+     - Time base unit test with clock stop; top-level scenario ``errors``
+       (clock stop case).
+   * - R12
+     - The QSPI domain's synchronized reset release needed two ``qspi_sck``
+       edges, which are the first edges of the next command.
+     - medium
+     - The QSPI target is held in reset by ``cs_n`` high and released
+       asynchronously while the clock is stopped.
+     - Control unit test: register access as the first transfer after
+       power-on and after a control reset.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On an idle port an LLID's frames end exactly at a payload end, so no
+       fill is issued and the envelope waits for unrelated traffic. An LLID
+       sending slightly faster than one channel keeps channel 0's envelope
+       open for hundreds of microseconds.
+     - high
+     - A packer closes an envelope whose start has come within one payload of
+       the horizon (real time plus commit lead), whether or not a codeword is
+       open.
+     - Packer unit test (time close); top-level idle latency scenario.
+   * - S2
+     - Channel 1 holds {F1} of LLID 5, then both channels grant LLID 5 in one
+       cycle (F2, F3). Writing channel 0's record first sends {F2} ahead of
+       {F1}.
+     - high
+     - Envelopes open before the cycle are written first, then envelopes
+       opened in the cycle in channel order. The merge takes three records in
+       one cycle.
+     - Packer and record merge unit test of this exact case.
+   * - S3
+     - After one descriptor is dropped (CRC error or full pool) the MAC
+       matches every later record of that LLID to the wrong frame.
+     - high
+     - Descriptors carry a 9-bit link sequence number. Lost blocks (sequence
+       gaps), drops and flushes are returned as drop and flush notices on the
+       record link, ahead of any later record.
+     - Link receive unit test (loss entries); reference model notice checks
+       in the top-level ``errors`` scenario.
+   * - S4
+     - One backlogged LLID served by both channels reached only 37.5 M/s,
+       because the next offer waited for the second store read after a
+       double grant.
+     - high
+     - The chase engine follows links one read per cycle and runs ahead of the
+       grants into a return buffer, up to four descriptors per LLID.
+     - Grant unit test ``backlog1``; top-level scenario ``backlog1``.
+   * - S5
+     - A Gray-coded time count skewed by one destination period (13.33 ns)
+       can read a count that goes backwards.
+     - high
+     - The skew of each Gray-coded bus is bounded by the shorter of its source
+       and destination periods (6.67 ns here), and the time base ignores
+       negative and implausible deltas.
+     - Routed-delay crossing check on the full place and route; time base
+       unit test.
+   * - S6
+     - Raising ``cs_n`` 20 ns after the last ``qspi_sck`` edge reset the
+       request and held data before the control domain took them.
+     - high
+     - ``cs_n`` resets only the shift register and bit counter. The request
+       toggle and the held command sit in registers that ``cs_n`` does not
+       reset.
+     - Control unit test: ``cs_n`` rising 20 ns after the last edge at every
+       phase against the control clock.
