@@ -144,13 +144,14 @@ package olt_pkg;
     logic                 enable;
   } port_cfg_t;
 
-  localparam port_cfg_t PORT_CFG_RESET = '{
-    quantum_bytes:  7'd8,
-    frame_overhead: 8'd20,
-    payload_quanta: 10'd228,
-    commit_lead:    24'd512,
-    window:         24'd1024,
-    enable:         1'b1
+  // Reset values in field order
+  localparam port_cfg_t PORT_CFG_RESET = {
+    7'd8,     // quantum_bytes
+    8'd20,    // frame_overhead
+    10'd228,  // payload_quanta
+    24'd512,  // commit_lead
+    24'd1024, // window
+    1'b1      // enable
   };
 
   localparam int RT_STEP_W = 18;

@@ -1,0 +1,841 @@
+Envelope allocation FPGA specification
+======================================
+
+The device sits between the two MAC ASICs of a four-port 50G-EPON OLT line card
+and decides, for every upstream frame the MACs announce, which of the port's two
+25G channels carries it and where in that channel's time line it goes. Each MAC
+ASIC serves two ports. For every frame it sends a descriptor (LLID, length,
+flags) over a four-lane LVDS link, and it receives envelope records back over a
+second four-lane link. A record gives an LLID, a channel, a start and a length in
+envelope quanta, and the number of frames in the envelope. The MAC matches
+records to the frames it holds by order and count within each LLID.
+
+The design is four identical port slices and one control block on an
+LFE5U-85F-8BG756. A slice receives and checks descriptor blocks, queues the
+descriptors per LLID in a 4,096-node descriptor store, offers active LLIDs in a
+weighted round robin, grants frames to both channels in one pipeline, packs
+consecutive grants into envelopes, and sends the records. The host CPU reaches
+the registers and counters through a QSPI target. The register map is in
+*Register map*, the pins in *Pin and bank plan*, and the ports and the order of
+colliding requests in *Interface*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - ``ref_clk``
+     - 25 MHz
+     - board clock buffer
+     - both PLLs
+   * - ``alloc_clk``
+     - 75 MHz
+     - upper-left PLL
+     - enqueue, store, grant pipeline, scheduler, packers, record merge,
+       statistics, time base
+   * - ``ctrl_clk``
+     - 50 MHz
+     - upper-left PLL
+     - register bus, error log, clock restart sequencer
+   * - ``rx_clk_l``, ``rx_clk_r``
+     - 150 MHz
+     - forwarded clock of the side through ECLKSYNCB and CLKDIVF
+     - lane capture, alignment, CRC check, descriptor FIFO write
+   * - ``tx_clk_l``, ``tx_clk_r``
+     - 150 MHz
+     - PLL 300 MHz output through ECLKSYNCB and CLKDIVF
+     - record FIFO read, framing, lane serialization
+   * - ``qspi_sck``
+     - up to 25 MHz
+     - host
+     - QSPI target shift logic
+
+Every crossing between these clocks is treated as asynchronous, including the
+related PLL outputs. Each domain has its own reset, asserted asynchronously and
+released synchronously. What a reset of one domain alone does is described in
+`Resets`_.
+
+Descriptor link
+---------------
+
+Each port's descriptor link has four data lanes at 600 Mb/s. The MAC forwards
+one 300 MHz clock pair per side for its two ports and centres it in the data
+eye. Each lane is captured by an IDDRX2F, which delivers four bits a lane per
+150 MHz ``rx_clk`` cycle, so the link carries 16 bits a cycle.
+
+Block format
+~~~~~~~~~~~~
+
+A descriptor block is 56 bits, 14 on each lane, sent most significant bit first.
+Lane *l* carries the word ``{header, payload[12l+11:12l]}``, header first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Field
+     - Bits
+     - Meaning
+   * - header (each lane)
+     - 2
+     - ``01`` data block, ``10`` idle block. ``00`` and ``11`` are invalid. The
+       four lanes of a good block carry the same header.
+   * - LLID
+     - payload[47:38]
+     - 0 to 1,023
+   * - length
+     - payload[37:27]
+     - frame length in bytes, 1 to 2,047. A data block with length 0 is
+       dropped and reported.
+   * - flags
+     - payload[26:25]
+     - kept with the descriptor, not interpreted in this release
+   * - sequence
+     - payload[24:16]
+     - link sequence number, counts data blocks modulo 512
+   * - CRC
+     - payload[15:0]
+     - CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no reflection,
+       no final XOR) over the 40 bits ``{header3, header2, header1, header0,
+       payload[47:16]}``, most significant bit first
+
+An idle block has all descriptor fields zero except the sequence, which holds
+the number that the next data block will carry. Idle blocks therefore let the
+receiver notice a lost data block even when no data block follows it.
+
+A block takes 14 bits / 4 bits a cycle = 3.5 ``rx_clk`` cycles, so a link
+carries at most 150 MHz / 3.5 = 42.86 M blocks/s. The contracted 40 M
+descriptors/s fill 93.3 % of it.
+
+Alignment and lock
+~~~~~~~~~~~~~~~~~~
+
+Each lane has its own bit gearbox that cuts the bit stream into 14-bit words at
+one of 14 bit offsets. A lane hunts by checking the header of each word: 16
+valid headers in a row align the lane, and an invalid header slips the gearbox
+by one bit and restarts the count. The lanes are length-matched to within a bit,
+so once all four are aligned they deliver their words in the same cycle, and a
+lane out of step with the others is slipped again.
+
+Four consecutive blocks with equal headers and a good CRC confirm the alignment
+and the link is locked. Because the check uses headers and the CRC only, a link
+locks at full load without any idle blocks. A locked link counts a block with an
+invalid or unequal header or a bad CRC as a CRC error and drops it. Eight bad
+blocks in a row are a loss of lock, and the lanes hunt again.
+
+A wrong offset fails its header check on average within two words, and the
+right one needs 16, so a lane aligns within 14 x 2 + 16 = 44 blocks on average
+and within about 16 + 14 x 16 = 240 blocks in the worst case, 5.6 us at
+42.86 M blocks/s. Confirmation adds four blocks.
+
+Sequence check and loss entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A locked receiver keeps the sequence number it expects next. Every good block,
+data or idle, whose sequence differs from it produces a loss entry carrying the
+first missing number and the count of missing numbers (the difference modulo
+512). The expected number then follows the block, plus one after a data block.
+When lock is gained the receiver writes a resync entry with the current block's
+sequence.
+
+Descriptor FIFO
+~~~~~~~~~~~~~~~
+
+Entries cross from ``rx_clk`` to ``alloc_clk`` in an asynchronous FIFO of 512
+entries of 36 bits, one EBR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Kind
+     - Code
+     - Data (bits 31:0)
+   * - descriptor
+     - 0
+     - ``{LLID[9:0], length[10:0], flags[1:0], sequence[8:0]}``
+   * - loss
+     - 1
+     - ``{14'd0, first sequence[8:0], count[8:0]}``
+   * - resync
+     - 2
+     - ``{23'd0, sequence[8:0]}``
+
+The allocator reads one entry per cycle, up to 75 M/s, against at most
+42.86 M/s written, so the FIFO stays nearly empty in operation. Its depth serves
+the link-loss flush, during which the allocator still reads and drops. If the
+FIFO is full when an entry must be written, the entry is lost and counted, and
+the receiver writes a loss entry for it when space returns.
+
+Quanta
+------
+
+Each frame is converted once, at enqueue, into envelope quanta:
+
+``quanta = ceil((length + frame_overhead) / quantum_bytes)``
+
+The division is a multiplication by a reciprocal that the slice computes in
+hardware whenever ``quantum_bytes`` is written:
+``recip = ceil(2^19 / quantum_bytes)`` and
+``quanta = ((length + frame_overhead + quantum_bytes - 1) * recip) >> 19``.
+With ``m`` the dividend and ``d = recip * quantum_bytes - 2^19 < quantum_bytes``,
+the result is exact while ``m * d < 2^19``. The register ranges give
+``m < 4,160`` and ``d < 64``, so ``m * d < 266,240 < 524,288``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Register
+     - Reset
+     - Range tested
+     - Meaning
+   * - ``quantum_bytes``
+     - 8
+     - 8 to 64
+     - bytes per envelope quantum
+   * - ``frame_overhead``
+     - 20
+     - 0 to 255
+     - bytes added to each frame before conversion
+   * - ``payload_quanta``
+     - 228
+     - 128 to 1,023
+     - quanta in one LDPC codeword payload
+   * - ``commit_lead``
+     - 512
+     - 256 to 1,024
+     - quanta between real time and the horizon
+   * - ``window``
+     - 1,024
+     - 256 to 4,096
+     - quanta a channel may allocate past the horizon
+   * - ``rt_step``
+     - 170,667
+     - +-100 ppm of reset
+     - quanta per forwarded-clock cycle, times 65,536
+
+The reset values fit 8-byte quanta at 25 Gb/s (2.56 ns a quantum) and a 14,592-bit
+LDPC payload (228 quanta). The values in service are those of the MAC interface
+specification. A frame is at most (2,047 + 255 + 7) / 8 = 288 quanta, less than
+three payloads at the smallest payload of 128 quanta.
+
+Descriptor store and free list
+------------------------------
+
+The store holds 4,096 nodes of 72 bits in 16 EBR, arranged as four columns of
+four 1K x 18 blocks. Three columns hold the descriptor, and the fourth holds the
+link to the next node of the same LLID, with its own write enable, so linking a
+tail never rewrites its descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Column
+     - Bits
+     - Contents
+   * - descriptor
+     - 54
+     - ``{LLID, length, flags, sequence, quanta}`` (42 bits), SECDED (7 bits),
+       5 spare bits
+   * - link
+     - 18
+     - next node (12 bits), SECDED (6 bits)
+
+The SECDED codes are Hamming codes over the data with an overall parity bit.
+Both are corrected on every read, and an uncorrectable word is reported.
+
+Free nodes come first from a small recycle FIFO of freed node numbers, then from
+a free list threaded through the link column, and, after reset or a flush, from
+an initialization counter. A flush therefore returns the whole pool in one cycle.
+
+Port budget
+~~~~~~~~~~~
+
+A descriptor costs three store accesses: its node write, the link write into the
+old tail, and the read when the grant side fetches it. Port A belongs to enqueue
+and port B to the grant side's reads and the free list. With arrivals at *A* and
+fetches at *G*, each descriptor column carries *A* + *G* and the link column
+carries *A* + *G* + \|*A* - *G*\|, because the free list threads or pops one node
+for every node that the recycle FIFO cannot pass straight from a free to an
+allocation. At the steady 40 M/s each column carries 80 M of its 150 M
+accesses/s, and with *G* up to 75 M/s no column passes 150 M/s. Enqueue has
+first claim on port A. A fetch that finds port B taken by free-list maintenance
+is retried the next cycle.
+
+LLID tables
+-----------
+
+The per-LLID state is split by writer, so that no table has two writers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 18 52
+
+   * - Table
+     - Size
+     - Written by
+     - Fields
+   * - enqueue table
+     - 1024 x 32
+     - enqueue
+     - busy, enqueue count (13 bits), tail node, SECDED
+   * - shadow table
+     - 1024 x 31
+     - enqueue
+     - enqueue count, tail node, SECDED; read by the grant pipeline
+   * - dequeue table
+     - 1024 x 90
+     - grant pipeline
+     - active, head and second quanta with valid bits, last node, next node
+       with valid bit, dequeue count, deficit, SECDED
+
+The number of queued descriptors of an LLID is its enqueue count minus its
+dequeue count, modulo 8,192. The grant pipeline reads the enqueue count from the
+shadow table, which enqueue writes in the same cycle as its own table, so no
+message is needed for a descriptor that joins a busy queue.
+
+Hand-off between enqueue and the grant side
+-------------------------------------------
+
+Enqueue and the grant pipeline exchange three messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Message
+     - Direction
+     - Meaning
+   * - JOIN
+     - enqueue to scheduler
+     - A descriptor arrived for an LLID that is not busy. The message carries
+       the LLID, the descriptor's quanta and its node, so the first offer can
+       grant it without a store read. Enqueue marks the LLID busy.
+   * - DRAIN
+     - grant pipeline to enqueue
+     - The pipeline granted the last descriptor it counts for the LLID. The
+       message carries the dequeue count.
+   * - REJOIN
+     - enqueue to scheduler
+     - Enqueue refused a DRAIN because its enqueue count had moved on: a
+       descriptor arrived while the DRAIN was under way.
+
+On arrival for a busy LLID, enqueue writes the new node, writes the link of the
+old tail, and updates the tail and count in both its tables. On a DRAIN whose
+count equals the enqueue count, enqueue clears busy and frees the tail node.
+On any other DRAIN it keeps the LLID busy and sends REJOIN.
+
+The grant side keeps, for each LLID, the last node it has obtained. That node's
+link leads to the first descriptor not yet cached. A node is freed by the grant
+side once its link has been read and trusted, and by enqueue when it accepts a
+DRAIN. The last node of an LLID therefore stays allocated after its descriptor
+has been granted, until a link is read from it or the LLID drains, because a
+descriptor arriving at that moment is linked into it. At most one such node is
+held per LLID.
+
+The free list counts a node as queued from the cycle it is taken until the
+cycle it is returned. With that count, free plus queued equals 4,096 at every
+cycle boundary, and the descriptors still waiting are never more than the
+queued nodes nor fewer than the queued nodes less the number of busy LLIDs.
+
+Walk-through for short queues:
+
+* Zero to one. A descriptor arrives for an idle LLID: JOIN with its quanta and
+  node. The first offer caches it and may grant it at once. When it is granted
+  and nothing else is counted, the pipeline sends DRAIN, the LLID leaves the
+  ring, and enqueue frees the node.
+* One to two. A second descriptor arrives before the first offer. Its node is
+  linked into the first node and the shadow count shows two. The first offer
+  grants the head and starts a chase from the first node's link.
+* Drain race. The pipeline grants the last counted descriptor and sends DRAIN
+  while a new descriptor is being linked into the same tail. Enqueue sees a
+  newer count and answers with REJOIN. The LLID returns to the ring, and its
+  first offer fetches the new descriptor through the link of the retained node.
+* Three queued. The head and second are cached, and the third waits in the
+  store. Every grant that empties a cache slot lets the chase fetch the next.
+
+Scheduler
+---------
+
+Active LLIDs sit on a ring of up to 1,024 entries in one EBR, and their weights
+in a second EBR. Weights are in quanta, 64 after reset. An LLID joins at the
+tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
+spent, and leaves when it drains, so it is on the ring at most once.
+
+The outcome of an offer (stay, spent, drained) reaches the scheduler three cycles
+after the offer. The scheduler therefore offers the first three ring entries in
+turn and never offers an LLID again before its outcome is back, except an LLID
+alone on the ring, which is offered every cycle and relies on the pipeline's
+forwarding. Re-offers of such an LLID that are already in flight when it drains
+find it inactive and report no outcome.
+
+The deficit starts at the weight on a join, is reduced by the quanta of each
+frame granted, and gains the weight again on rotation. A grant needs a deficit
+above zero, and the deficit may go negative by the last frame's quanta, so a
+visit always grants at least one frame when a channel is open. This keeps the
+rate at 40 M/s even with every LLID at the minimum weight.
+
+Grant pipeline
+--------------
+
+The pipeline takes one LLID a cycle from the scheduler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - S0
+     - The scheduler's offer addresses the dequeue, shadow and weight tables.
+   * - S1
+     - The table outputs are registered.
+   * - S2
+     - The execute stage corrects the dequeue entry and forwards into it the
+       write-back still in flight, shadow writes from the last cycles, and
+       descriptors the chase has returned for this LLID. Channel 0 decides,
+       then channel 1 on channel 0's result. The deficit, each channel's
+       position and codeword remainder, and the outcome are computed, and a
+       chase is requested if the cache has room.
+   * - S3
+     - The dequeue entry is written back, the outcome goes to the scheduler,
+       grants and fills go to the packers, and DRAIN goes to enqueue.
+
+Channel 0 grants the head if it is valid, the deficit is above zero and
+channel 0 is open. Channel 1 grants the next descriptor after channel 0's
+result (the second if channel 0 granted, otherwise the head) if its remaining
+deficit is above zero and channel 1 is open. When both channels take one LLID in
+one cycle the result is therefore channel 0 followed by channel 1.
+
+Chase
+~~~~~
+
+Descriptors beyond the two cached ones are fetched by the chase engine. A
+request names the LLID, the first node (the known next node, or the link of the
+last node, or the shadow table's tail when exactly one descriptor is uncached)
+and up to four nodes. The engine reads one node a cycle on port B, corrects its
+link and uses it as the next read address in the following cycle, and puts each
+corrected descriptor into a return buffer of eight entries. The execute stage
+takes an LLID's returned descriptors at that LLID's next offer. Because the
+reads run ahead of the grants, a single backlogged LLID is granted on
+consecutive cycles at up to two frames a cycle until the buffer runs dry, and
+the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
+40 M/s needs at 75 MHz.
+
+A request that reaches the tail does not trust the last node's link, because a
+descriptor may be linked into it after the read. That node stays the last node
+and is not freed.
+
+Channel time and positions
+--------------------------
+
+Each side counts real time from its forwarded clock, because the MAC's channels
+run on the clock that it forwards. A 16-bit count of ``rx_clk`` cycles crosses
+into ``alloc_clk`` Gray-coded. The allocator adds ``delta x rt_step`` to a
+40-bit accumulator each cycle, where delta is the count difference modulo 2^16,
+and the position in quanta is the accumulator's bits 39:16. A delta above eight
+is treated as a fault and ignored, so time never moves backwards.
+
+A side whose ``rx_clk`` activity toggle has not changed for 64 ``alloc_clk``
+cycles is dead. Its time stops, both its ports flush, and it grants nothing until
+the toggle has been seen again for 256 cycles.
+
+The horizon is real time plus ``commit_lead``. Each channel keeps a 24-bit
+position (the next quantum to allocate) and the quanta left to the next codeword
+payload boundary. Positions are compared by their signed 24-bit difference.
+
+* A channel is open while 0 <= position - horizon < window, its side is alive,
+  the slice is not flushing and the record path is not stalled. Only an open
+  channel grants. A grant starts at the position and advances it by the frame's
+  quanta.
+* In a cycle without a grant on that channel, if position - horizon <= 0 and a
+  codeword is open, the execute stage issues a fill to the end of the payload
+  as a pseudo-grant and the position moves to the boundary.
+* Otherwise, if position - horizon < 0 on a boundary, the position skips one
+  whole payload. Positions therefore stay on the codeword grid, and after an
+  idle period they catch up with the horizon at 128 or more quanta a cycle
+  against about 5.2 quanta of real time a cycle.
+
+At idle load a grant is placed within one payload of the horizon and its
+codeword is filled as soon as real time reaches its end. Under load the
+allocation runs ahead of real time by up to the window, and short gaps never
+fill.
+
+Packers and records
+-------------------
+
+Each channel has a packer with at most one open envelope (LLID, start, length,
+frame count). At most one envelope per LLID is open across the two packers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event on channel *c*
+     - Effect
+   * - own grant of the open envelope's LLID
+     - merges, unless the envelope would exceed 511 quanta or 15 frames
+   * - own grant of another LLID, or a grant that cannot merge
+     - closes the open envelope and opens a new one at the grant's start
+   * - other channel's grant of the open envelope's LLID
+     - closes the open envelope
+   * - fill
+     - closes the open envelope
+   * - start - horizon < ``payload_quanta``, for an envelope open before this
+       cycle
+     - closes the open envelope
+
+The last rule closes an envelope whose start is about to be committed, whether
+or not a codeword is open. At idle load it closes each envelope the cycle after
+it opens, and under load it lets consecutive grants of one LLID merge until the
+allocation's start comes within one payload of real time.
+
+Records leave in grant order, which the MAC needs because it matches them by
+order and count within each LLID. In one cycle, envelopes that were open before
+the cycle are written first (channel 0's, then channel 1's), then envelopes
+opened in the cycle, channel 0 first. Only channel 0's new envelope can close in
+its opening cycle, when channel 1 grants the same LLID in that cycle. A cycle
+therefore closes at most three envelopes. Example: channel 1 holds {F1} of
+LLID 5, and both channels grant LLID 5 in one cycle, F2 on channel 0 and F3 on
+channel 1. The records leave as {F1} then {F2}, and {F3} stays open.
+
+The record merge takes up to three records and one notice a cycle into an
+ordered queue and writes one entry a cycle into the record FIFO. Notices go
+ahead of queued records, so a drop notice always leaves before the record of any
+later frame of its LLID. When the record FIFO and the queue together come within
+24 entries of the FIFO's 256, the merge stalls the record path, and both
+channels stop granting.
+
+Record link
+-----------
+
+Each port's record link has four lanes at 600 Mb/s driven by ODDRX2F, with one
+forwarded clock pair per side, sent as the bit pattern 1, 0, 1, 0 through an
+ODDRX2F and therefore edge-aligned with the data. A block is 48 bits, 12 on each
+lane, most significant bit first. Lane *l* carries block bits 12l+11 to 12l.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Field
+     - Bits
+     - Meaning
+   * - header
+     - 47:46
+     - ``01`` envelope record, ``10`` control block
+   * - payload
+     - 45:8
+     - envelope or control payload
+   * - CRC
+     - 7:0
+     - CRC-8 (polynomial 0x07, initial value 0, no reflection, no final XOR)
+       over bits 47:8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Envelope field
+     - Bits
+     - Meaning
+   * - LLID
+     - 45:36
+     -
+   * - channel
+     - 35
+     - 0 or 1
+   * - start
+     - 34:21
+     - channel position of the first quantum, modulo 16,384
+   * - length
+     - 20:12
+     - quanta, 1 to 511
+   * - frames
+     - 11:8
+     - 1 to 15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Control field
+     - Bits
+     - Meaning
+   * - subtype
+     - 45:44
+     - 0 idle, 1 drop notice, 2 flush notice
+   * - sequence
+     - 43:35
+     - drop notice: first dropped descriptor; flush notice: first descriptor
+       kept after relock
+   * - count
+     - 34:26
+     - drop notice: number of consecutive sequence numbers dropped
+   * - zero
+     - 25:8
+     -
+
+A block takes 12 bits / 4 bits a cycle = 3 ``tx_clk`` cycles, so the link
+carries at most 50 M blocks/s, and 40 M single-frame envelopes fill 80 % of it.
+Idle control blocks fill the gaps. The MAC unwraps the 14-bit start against its
+own real time, which is unambiguous within plus or minus 8,192 quanta (21 us at
+2.56 ns a quantum).
+
+Drop and flush notices
+~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor that cannot be queued (the pool is full, its length is 0, or its
+block was lost on the link) is reported by a drop notice with its sequence
+number. The MAC resolves the number against the most recent descriptor that it
+sent with that number and removes the frame from its matching queue. The
+resolution is unambiguous while a notice leaves within 512 block times
+(11.9 us at 42.86 M blocks/s) of its descriptor. A notice waits at most for the
+descriptor FIFO (512 entries read at 75 M/s, 6.8 us, only during a flush) and
+for the record FIFO (256 entries at 50 M/s, 5.1 us), and the two never add up
+to more than 11.9 us because the FIFO drains first during a flush.
+
+A flush notice follows every link-loss flush and carries the sequence of the
+first descriptor kept after relock. Every descriptor the MAC sent before that
+one and that has neither a record nor a drop notice was dropped.
+
+Link loss, flush and relock
+---------------------------
+
+A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
+
+1. Enqueue stops queuing. It reads and drops every FIFO entry until a resync
+   entry, with drop notices and drop counts.
+2. Both channels stop granting, and the packers close their open envelopes,
+   whose records are sent.
+3. The grant side scans the 1,024 LLIDs, counts each LLID's queued descriptors
+   as drops, and clears the dequeue and shadow tables. Enqueue clears its own
+   table in parallel. The scheduler clears its ring, and the chase and its
+   return buffer are cleared.
+4. The pool is reset in one cycle.
+5. When the scan is done, a resync entry has been read and the link is locked,
+   enqueue writes the flush notice and traffic resumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Step
+     - Cycles
+     - Time
+   * - Loss detection: 8 bad blocks, or 64 ``alloc_clk`` cycles of a stopped
+       clock
+     - 8 x 3.5 ``rx_clk`` or 64 ``alloc_clk``
+     - 0.2 or 0.85 us
+   * - Table scan, both tables in parallel
+     - 1,024 ``alloc_clk``
+     - 13.7 us
+   * - Pool reset
+     - 1
+     -
+   * - Relock, in parallel with the scan
+     - up to 240 + 4 blocks
+     - 5.7 us
+   * - Total
+     -
+     - under 15 us of the 50 us limit
+
+The other slices never wait on a flushing slice. A side whose forwarded clock
+returns is restarted by the clock restart sequencer on ``ctrl_clk`` (ECLKSYNCB
+stopped, CLKDIVF reset, ECLKSYNCB started, then the side's receive reset
+released). The loss of lock of one port never starts this sequence, because it
+would disturb the other port of the side.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Domain
+     - Effect of its reset alone
+   * - ``rx_clk`` of a side
+     - Both links of the side lose lock. The descriptor FIFOs' partners see the
+       reset as a synchronized, stretched copy and hold both pointers, the
+       allocator reads the FIFO as empty, and both slices flush as for a link
+       loss.
+   * - ``alloc_clk``
+     - All four slices lose their queues, tables, positions and counters. The
+       receive side sees its FIFO as full while the partner is in reset and
+       counts the lost descriptors. Records in the record FIFOs are discarded
+       and the transmit side sends idle blocks.
+   * - ``tx_clk`` of a side
+     - The record FIFOs of both ports hold their pointers and present full to
+       the record merge, so the record path stalls and both channels stop
+       granting. Records that were in the FIFO are lost.
+   * - ``ctrl_clk``
+     - The register bus, error log and restart sequencer restart. Port
+       configuration lives in the slices, so traffic is not disturbed. A
+       command in flight is answered with ERROR.
+   * - ``qspi_sck``
+     - The target is held in reset while ``cs_n`` is high. This reset clears
+       the shift register, bit counter and output enable only.
+
+No port accepts a transfer while the logic behind it is in reset, and every port
+accepts a transfer in the first cycle after its reset ends.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Derivation
+   * - Descriptor link fill
+     - 40 M/s / 42.86 M blocks/s = 93.3 %
+   * - Record link fill, single-frame envelopes
+     - 40 M/s / 50 M blocks/s = 80 %
+   * - Allocator slots per descriptor at 40 M/s
+     - 75 MHz / 40 M/s = 1.875 cycles
+   * - Store column load at 40 M/s
+     - 80 M of 150 M accesses/s per column
+   * - Dequeue table load
+     - one read and one write a cycle, one port each
+   * - Descriptor FIFO
+     - 512 x 36, drained at up to 75 M/s against 42.86 M/s written
+   * - Record FIFO
+     - 256 x 40, stall at 232 with the merge queue
+   * - EBR per slice
+     - store 16, enqueue and shadow tables 4, dequeue table 5, scheduler 2,
+       statistics 6, descriptor FIFO 1, record FIFO 2: 36
+   * - Idle latency
+     - about 470 ns of the 1 us limit (see below)
+   * - Relock
+     - under 15 us of the 50 us limit
+
+Idle latency, from the last bit of a descriptor block at the pins to the last
+bit of its record at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Estimate
+   * - Block alignment and CRC
+     - 50 ns
+   * - Descriptor FIFO crossing
+     - 55 ns
+   * - Enqueue and JOIN
+     - 70 ns
+   * - Scheduler join and offer
+     - 55 ns
+   * - Grant pipeline
+     - 55 ns
+   * - Packer close
+     - 55 ns
+   * - Record FIFO crossing
+     - 55 ns
+   * - Framing, one record ahead, serialization
+     - 75 ns
+   * - Total
+     - about 470 ns
+
+Timing targets
+~~~~~~~~~~~~~~
+
+Each unit is timed out of context about a third faster than its clock, because
+the full device takes that margin back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Domain
+     - Clock
+     - Out-of-context target
+   * - ``alloc_clk``
+     - 75 MHz
+     - 100 MHz
+   * - ``rx_clk``, ``tx_clk``
+     - 150 MHz
+     - 200 MHz
+   * - ``ctrl_clk``
+     - 50 MHz
+     - 67 MHz
+   * - ``qspi_sck``
+     - 25 MHz
+     - 33 MHz
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - Crossing
+     - Count
+     - Method
+     - Routed bound
+   * - ``rx_clk`` to ``alloc_clk``, descriptors
+     - 4
+     - asynchronous FIFO, Gray pointers
+     - pointer skew under 6.67 ns
+   * - ``alloc_clk`` to ``tx_clk``, records
+     - 4
+     - asynchronous FIFO, Gray pointers
+     - pointer skew under 6.67 ns
+   * - ``rx_clk`` to ``alloc_clk``, lock state
+     - 4
+     - level synchronizer
+     - under 13.3 ns
+   * - ``rx_clk`` to ``alloc_clk``, time count
+     - 2
+     - Gray-coded 16-bit count
+     - skew under 6.67 ns
+   * - ``rx_clk`` activity in ``alloc_clk``
+     - 2
+     - toggle synchronizer and timeout
+     - under 13.3 ns
+   * - ``qspi_sck`` to ``ctrl_clk`` and back
+     - 1
+     - request toggle with held data
+     - data under 40 ns
+   * - ``ctrl_clk`` to each slice and back
+     - 4
+     - request toggle with held data
+     - data under 26.7 ns
+   * - resets
+     - one per domain and FIFO partner
+     - asynchronous assert, synchronous release, stretched copy
+     - under one destination period
+
+A Gray-coded bus may be skewed by no more than the shorter of its source and
+destination periods. With one destination period (13.3 ns) of skew, a count
+that changes every 6.67 ns can read a value that goes backwards. Held data must
+be stable for two destination cycles before its request is seen. nextpnr does
+not constrain these paths, so ``flow/cdc_check.py`` reads the routed delays and
+fails when a bound is exceeded or a crossing is not in its table.
+
+Invariants
+----------
+
+The testbench checks these against the serial reference model throughout every
+run:
+
+* Every descriptor leaves exactly once, in order within its LLID, or is reported
+  as a drop by a drop or flush notice.
+* No frame is split across envelopes. A record's length equals the sum of its
+  frames' quanta.
+* Each channel's envelopes never overlap, and each starts at the end of the
+  previous one or on a codeword payload boundary, so whole payloads are filled.
+* The two channels never grant the same frame or the same quanta. When both
+  take one LLID in one cycle, the records equal channel 0 followed by channel 1.
+* Free plus queued nodes equal 4,096 at every cycle boundary.

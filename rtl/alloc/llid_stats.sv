@@ -1,0 +1,148 @@
+// Per-LLID statistics
+module llid_stats
+  import olt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              enq_valid,
+  input  logic [LLID_W-1:0] enq_llid,
+  input  logic              grant_valid,
+  input  logic [LLID_W-1:0] grant_llid,
+  input  logic [1:0]        grant_n,
+  input  logic              drop_a_valid,
+  input  logic [LLID_W-1:0] drop_a_llid,
+  input  logic              drop_b_valid,
+  input  logic [LLID_W-1:0] drop_b_llid,
+  input  logic [CNT_W-1:0]  drop_b_n,
+  input  logic              rd_req,
+  input  logic [1:0]        rd_counter,
+  input  logic [LLID_W-1:0] rd_llid,
+  output logic              rd_ack,
+  output logic [STAT_W-1:0] rd_data
+);
+
+  // Counter selects
+  localparam logic [1:0] COUNT_ENQUEUED = 2'd0;
+  localparam logic [1:0] COUNT_GRANTED  = 2'd1;
+  localparam logic [1:0] COUNT_DROPPED  = 2'd2;
+
+  // Arrays: enqueued, granted, and the two drop sources kept apart.
+  // The two drop sources can hit different LLIDs in one cycle, which one
+  // read-modify-write port pair cannot serve, so the dropped count is the sum
+  // of two arrays and the unit takes 8 EBR.
+  localparam int ARRAYS = 4;
+
+  logic              event_valid [ARRAYS];
+  logic [LLID_W-1:0] event_llid [ARRAYS];
+  logic [CNT_W-1:0]  event_amount [ARRAYS];
+
+  always_comb begin
+    event_valid  = '{enq_valid, grant_valid, drop_a_valid, drop_b_valid};
+    event_llid   = '{enq_llid, grant_llid, drop_a_llid, drop_b_llid};
+    event_amount = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(1), drop_b_n};
+  end
+
+  // Host read
+  //
+  // A read takes one slot in the arrays it needs and returns the count after
+  // every event that reached them before that slot. An event arriving in the
+  // slot's own cycle waits one cycle and is counted after the read, so a read
+  // racing an update returns exactly the value before it, never a mix. Both
+  // drop arrays are read in the same slot.
+  logic              pending;
+  logic [1:0]        pending_counter;
+  logic [LLID_W-1:0] pending_llid;
+  logic [ARRAYS-1:0] needed;
+  logic [ARRAYS-1:0] ready;
+  logic              launch;
+
+  // Reads in flight, three cycles to the counter value
+  localparam int READ_LATENCY = 3;
+
+  logic [READ_LATENCY-1:0] launched;
+  logic [1:0]              launched_counter [READ_LATENCY];
+
+  always_comb begin
+    case (pending_counter)
+      COUNT_ENQUEUED: needed = 4'b0001;
+      COUNT_GRANTED:  needed = 4'b0010;
+      COUNT_DROPPED:  needed = 4'b1100;
+      default:        needed = 4'b0000;
+    endcase
+    launch = pending && (needed & ~ready) == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending  <= 1'b0;
+      launched <= '0;
+    end else begin
+      if (rd_req) pending <= 1'b1;
+      else if (launch) pending <= 1'b0;
+      launched <= {launched[READ_LATENCY-2:0], launch};
+    end
+    if (rd_req) begin
+      pending_counter <= rd_counter;
+      pending_llid    <= rd_llid;
+    end
+    launched_counter[0] <= pending_counter;
+    for (int i = 1; i < READ_LATENCY; i++) launched_counter[i] <= launched_counter[i-1];
+  end
+
+  // Counter arrays
+  logic [STAT_W-1:0] value [ARRAYS];
+  logic [ARRAYS-1:0] done;
+
+  for (genvar a = 0; a < ARRAYS; a++) begin : g_array
+    llid_stats_counter u_counter (
+      .clk          (clk),
+      .rst          (rst),
+      .event_valid  (event_valid[a]),
+      .event_llid   (event_llid[a]),
+      .event_amount (event_amount[a]),
+      .read_valid   (launch && needed[a]),
+      .read_llid    (pending_llid),
+      .read_ready   (ready[a]),
+      .read_done    (done[a]),
+      .read_value   (value[a])
+    );
+  end
+
+  // Return the count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_ack  <= 1'b0;
+      rd_data <= '0;
+    end else begin
+      rd_ack <= launched[READ_LATENCY-1];
+      if (launched[READ_LATENCY-1]) begin
+        case (launched_counter[READ_LATENCY-1])
+          COUNT_ENQUEUED: rd_data <= value[0];
+          COUNT_GRANTED:  rd_data <= value[1];
+          COUNT_DROPPED:  rd_data <= value[2] + value[3];
+          default:        rd_data <= '0;
+        endcase
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the request handshake
+  logic [ARRAYS-1:0] needed_late [READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    needed_late[0] <= launch ? needed : '0;
+    for (int i = 1; i < READ_LATENCY; i++) needed_late[i] <= needed_late[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rd_req && (pending || launched != '0)))
+        else $error("llid_stats: read request while one is in progress");
+      assert ((done & needed_late[READ_LATENCY-1]) == needed_late[READ_LATENCY-1])
+        else $error("llid_stats: read slot lost");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,168 @@
+// Record merge
+module record_merge
+  import olt_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       close_old_valid [2],
+  input  envelope_t  close_old [2],
+  input  logic       close_new_valid [2],
+  input  envelope_t  close_new [2],
+  input  logic       notice_valid,
+  input  notice_t    notice,
+  output logic       notice_ready,
+  output logic       rec_wr_en,
+  output record_t    rec_wr_data,
+  input  logic [8:0] rec_fifo_level,
+  input  logic       rec_fifo_full,
+  output logic       rec_stall
+);
+
+  // Queue of four interleaved banks, so each bank takes at most one write a cycle
+  localparam int BANKS       = 4;
+  localparam int ROWS        = 16;
+  localparam int DEPTH       = BANKS * ROWS;
+  localparam int PTR_W       = $clog2(DEPTH);
+  localparam int INPUTS      = 4;
+  localparam int FIFO_DEPTH  = 256;
+  localparam int STALL_LEVEL = FIFO_DEPTH - 24;
+
+  // Stall also on the queue alone, because it drains one entry a cycle while
+  // the packers can close two a cycle for as long as the record FIFO has room.
+  // Records still arriving after a stall are at most 3 a cycle for 8 cycles
+  // plus the two open envelopes, so the queue never holds more than 57.
+  localparam int QUEUE_STALL = 32;
+
+  // Inputs in record order
+  logic      in_valid [INPUTS];
+  envelope_t in_env [INPUTS];
+  logic [PTR_W-1:0] in_slot [INPUTS];
+  logic [2:0]       in_count;
+
+  logic [PTR_W-1:0] wr_ptr;
+  logic [PTR_W-1:0] rd_ptr;
+  logic [PTR_W:0]   queue_count;
+
+  always_comb begin
+    in_valid = '{close_old_valid[0], close_old_valid[1], close_new_valid[0], close_new_valid[1]};
+    in_env   = '{close_old[0], close_old[1], close_new[0], close_new[1]};
+
+    // Number the valid inputs from the write pointer
+    in_count = '0;
+    for (int k = 0; k < INPUTS; k++) begin
+      in_slot[k] = wr_ptr + PTR_W'(in_count);
+      if (in_valid[k]) in_count = in_count + 1'b1;
+    end
+  end
+
+  // Queue banks
+  logic      bank_we [BANKS];
+  logic [$clog2(ROWS)-1:0] bank_row [BANKS];
+  envelope_t bank_data [BANKS];
+  envelope_t bank_head [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_we[b]   = 1'b0;
+      bank_row[b]  = '0;
+      bank_data[b] = '0;
+      for (int k = 0; k < INPUTS; k++) begin
+        if (in_valid[k] && in_slot[k][1:0] == 2'(b)) begin
+          bank_we[b]   = 1'b1;
+          bank_row[b]  = in_slot[k][PTR_W-1:2];
+          bank_data[b] = in_env[k];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    envelope_t memory [ROWS];
+
+    always_ff @(posedge clk) begin
+      if (bank_we[b]) memory[bank_row[b]] <= bank_data[b];
+    end
+
+    assign bank_head[b] = memory[rd_ptr[PTR_W-1:2]];
+  end
+
+  // Notice held ahead of the queue
+  logic    notice_held;
+  notice_t notice_data;
+  logic    send_notice;
+  logic    send_record;
+  logic    flush_clear;
+  envelope_t head;
+
+  always_comb begin
+    head        = bank_head[rd_ptr[1:0]];
+    send_notice = notice_held;
+    send_record = !notice_held && queue_count != '0;
+    rec_wr_en   = (send_notice || send_record) && !rec_fifo_full;
+
+    if (send_notice) begin
+      rec_wr_data = '{hdr: HDR_CONTROL,
+                      payload: control_t'{sub: notice_data.sub, seq: notice_data.seq,
+                                          count: notice_data.count, zero: '0}};
+    end else begin
+      rec_wr_data = '{hdr: HDR_DATA, payload: head};
+    end
+
+    // Hold a flush notice until every record closed before it has left the
+    // queue, since the MAC reads it as covering all descriptors without one.
+    flush_clear  = queue_count == '0 && in_count == '0;
+    notice_ready = (!notice_held || (rec_wr_en && send_notice))
+                   && (!notice_valid || notice.sub != CTL_FLUSH || flush_clear);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      notice_held <= 1'b0;
+    end else if (notice_valid && notice_ready) begin
+      notice_held <= 1'b1;
+    end else if (rec_wr_en && send_notice) begin
+      notice_held <= 1'b0;
+    end
+    if (notice_valid && notice_ready) notice_data <= notice;
+  end
+
+  // Advance the queue pointers
+  logic [PTR_W:0] count_next;
+  logic [9:0]     fifo_used;
+  logic [10:0]    occupancy;
+
+  always_comb begin
+    count_next = queue_count + (PTR_W + 1)'(in_count)
+                 - (PTR_W + 1)'(rec_wr_en && send_record);
+    fifo_used  = rec_fifo_full ? 10'(FIFO_DEPTH) : 10'(rec_fifo_level);
+    occupancy  = 11'(fifo_used) + 11'(count_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr      <= '0;
+      rd_ptr      <= '0;
+      queue_count <= '0;
+      rec_stall   <= 1'b0;
+    end else begin
+      wr_ptr      <= wr_ptr + PTR_W'(in_count);
+      rd_ptr      <= rd_ptr + PTR_W'(rec_wr_en && send_record);
+      queue_count <= count_next;
+      rec_stall   <= occupancy >= 11'(STALL_LEVEL) || count_next >= (PTR_W + 1)'(QUEUE_STALL);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check queue bounds
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (32'(queue_count) + 32'(in_count) <= DEPTH)
+        else $error("record_merge: queue overflow, %0d queued and %0d arriving",
+                    queue_count, in_count);
+      assert (in_count <= 3'd3)
+        else $error("record_merge: %0d records in one cycle", in_count);
+    end
+  end
+`endif
+
+endmodule
