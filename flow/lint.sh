@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mapfile -t files < <(flow/rtl_files.sh)
 echo "lint: verilator on ${#files[@]} files"
 verilator --lint-only -Wall -Wno-MULTITOP --top-module olt_top \
-  flow/lint_waivers.vlt "${files[@]}"
+  rtl/common/olt_lint.vlt "${files[@]}"
 echo "lint: verilator clean"
 
 # Parse and elaborate with slang as synthesis sees it
