@@ -12,7 +12,7 @@ export OLT_PNR_OUT="$out"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/olt_top.json --lpf flow/olt_top.lpf \
   --placer static --seed "$seed" \
-  --pre-place flow/floorplan.py --post-route flow/post_route.py \
+  --pre-place flow/floorplan.py --post-route flow/post_route.py --post-route flow/pins/check_clocks.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/olt_top.config" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"

@@ -6,10 +6,11 @@ top=${1:-olt_top}
 out=${2:-build/synth}
 mkdir -p "$out"
 mapfile -t files < <(flow/rtl_files.sh)
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # Read, elaborate and map
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -D SYNTHESIS --top $top ${files[*]}
+  read_slang -D SYNTHESIS --top $top $cells ${files[*]}
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/utilization.txt stat
 "

@@ -22,7 +22,9 @@ module port_slice
   output logic        slice_ack_tgl,
   output logic [31:0] slice_rdata,
   output logic        link_down,
-  output logic        ecc_error
+  output logic        event_tgl,
+  output logic [3:0]  event_kinds,
+  input  logic        event_ack_tgl
 );
 
   // Link receive
@@ -93,10 +95,14 @@ module port_slice
   logic [CNT_W-1:0]  free_count;
   logic [CNT_W-1:0]  queued_total;
   logic              flushing;
+  logic              ecc_corrected;
+  logic              ecc_uncorrectable;
 
   slice_regs #(.PORT(PORT)) u_regs (
     .clk             (alloc_clk),
     .rst             (alloc_rst),
+    .rx_clk          (rx_clk),
+    .rx_rst          (rx_rst),
     .slice_req_tgl   (slice_req_tgl),
     .slice_we        (slice_we),
     .slice_addr      (slice_addr),
@@ -114,11 +120,17 @@ module port_slice
     .stat_rd_ack     (stat_rd_ack),
     .stat_rd_data    (stat_rd_data),
     .rx_locked       (rx_locked),
-    .crc_errors      (crc_errors),
-    .lock_losses     (lock_losses),
+    .side_alive      (side_alive),
+    .flushing        (flushing),
     .free_count      (free_count),
     .queued_total    (queued_total),
-    .flushing        (flushing)
+    .ecc_corrected   (ecc_corrected),
+    .ecc_uncorrectable (ecc_uncorrectable),
+    .crc_errors      (crc_errors),
+    .lock_losses     (lock_losses),
+    .event_tgl       (event_tgl),
+    .event_kinds     (event_kinds),
+    .event_ack_tgl   (event_ack_tgl)
   );
 
   // Enqueue
@@ -234,6 +246,10 @@ module port_slice
     .ecc_corrected     (store_corrected),
     .ecc_uncorrectable (store_uncorrectable)
   );
+
+  // ECC events of the store and tables
+  assign ecc_corrected     = store_corrected;
+  assign ecc_uncorrectable = store_uncorrectable;
 
   // Scheduler
   logic              offer_valid;
@@ -429,7 +445,6 @@ module port_slice
 
   // Alarms
   assign link_down = !rx_locked || !side_alive;
-  assign ecc_error = store_uncorrectable;
 
   // Testbench probes
   logic [CNT_W-1:0] dbg_free_count;

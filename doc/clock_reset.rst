@@ -1,0 +1,245 @@
+Clock and reset plan
+====================
+
+Two PLLs make every clock of the device from the 25 MHz board reference. The
+upper-left PLL gives ``alloc_clk``, ``ctrl_clk`` and the 300 MHz transmit edge
+clock of the left side, and the upper-right PLL gives the transmit edge clock of
+the right side. Each side receives on the 300 MHz clock that its MAC ASIC
+forwards. Every edge clock passes an ECLKSYNCB, feeds the X2 gearing of its
+lanes, and is halved by a CLKDIVF into the 150 MHz clock of the logic behind the
+gearing. A sequencer on ``ctrl_clk`` stops and restarts each edge clock so that
+the divider and the gearing start in step, and only then lets the side's link
+logic out of reset. The clock tree is ``clock_tree`` and the gearing
+``link_io``, both inside ``olt_io``, which ``olt_top`` instantiates with the
+slices and the control block.
+
+PLLs
+----
+
+Both PLLs run their VCO at 25 MHz x 12 x 2 = 600 MHz with CLKOP as feedback.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - PLL
+     - Site
+     - Input
+     - Outputs
+   * - ``u_pll_left``
+     - EHXPLL_UL
+     - ``ref_clk`` on B3, the PLL's dedicated input in bank 0
+     - CLKOP /2 = 300 MHz (``tx_pll_l``), CLKOS /8 = 75 MHz
+       (``alloc_clk``), CLKOS2 /12 = 50 MHz (``ctrl_clk``)
+   * - ``u_pll_right``
+     - EHXPLL_UR
+     - ``ref_clk`` through a DCCA and the primary clock network
+     - CLKOP /2 = 300 MHz (``tx_pll_r``)
+
+The sites are fixed with BEL attributes. Note that the branch of ``ref_clk``
+that reaches the DCCA runs over about a dozen fabric wires from B3, because B3
+is not a PCLK pin.
+
+Edge clocks and dividers
+------------------------
+
+A side has two CLKDIVF. CLKDIV0 takes ECLK0 and CLKDIV1 takes ECLK1 of either
+bank of the side, so the transmit and receive edge clocks of a side must use
+different ECLK numbers. nextpnr-ecp5 0.11.1 gives each bank's first edge clock
+ECLK0 and places a CLKDIVF by that number, so with the transmit lanes alone in
+bank 7 (or 2) and the receive lanes alone in bank 6 (or 3), both dividers of a
+side ask for CLKDIV0 and packing stops with ``failed to route bank 2 ECLK0 to
+X126/Y46/CLKDIV0.CLKI``. The forwarded transmit clock of each side is therefore
+placed in the receive bank. Its ODDRX2F gives the transmit edge clock users in
+both banks, so it holds ECLK0 of both, and the receive edge clock takes ECLK1
+and CLKDIV1. nextpnr hands out the numbers in cell name order, so the ODDRX2F
+instances ``u_fclk_l`` and ``u_fclk_r`` must keep names that sort before
+``u_link_l`` and ``u_link_r``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 22 18
+
+   * - Edge clock
+     - Source
+     - ECLKSYNCB
+     - ECLK used
+     - Divider
+   * - ``tx_eclk_l``
+     - upper-left CLKOP
+     - ECLKSYNC0_BK6
+     - banks 6 and 7, ECLK0
+     - CLKDIV0 left
+   * - ``rx_eclk_l``
+     - ``rx_fclk_l`` (PCLKT6_1)
+     - ECLKSYNC1_BK6
+     - bank 6, ECLK1
+     - CLKDIV1 left
+   * - ``tx_eclk_r``
+     - upper-right CLKOP
+     - ECLKSYNC0_BK3
+     - banks 2 and 3, ECLK0
+     - CLKDIV0 right
+   * - ``rx_eclk_r``
+     - ``rx_fclk_r`` (PCLKT3_1)
+     - ECLKSYNC1_BK3
+     - bank 3, ECLK1
+     - CLKDIV1 right
+
+Every IDDRX2F, ODDRX2F and its reset take the edge clock, the matching CLKDIVF
+output and the divider's reset. The forwarded transmit clocks are sent as the
+pattern 1, 0, 1, 0, so they are edge aligned with the data.
+
+Resets
+------
+
+Each domain has a ``reset_sync``, asserted asynchronously and released on the
+domain's clock. Lock also passes through a two-stage synchronizer in
+``alloc_clk`` and ``ctrl_clk``, so reset stays asserted for the first edges of
+those clocks after lock. This way a reset synchronizer whose input was low from
+time zero, and so saw no falling edge in simulation, still enters reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Asserted while
+     - Notes
+   * - ``alloc_rst``
+     - ``rst_n`` low, upper-left PLL unlocked
+     -
+   * - ``ctrl_rst``
+     - ``rst_n`` low, upper-left PLL unlocked
+     - control block only
+   * - sequencer reset
+     - ``rst_n`` low, upper-left PLL unlocked
+     - own synchronizer, so a control reset alone leaves the link clocks running
+   * - ``tx_rst`` of a side
+     - ``rst_n`` low, the side's PLL unlocked, or its sequence not finished
+     -
+   * - ``rx_rst`` of a side
+     - ``rst_n`` low, or the side's forwarded clock not seen, or its sequence
+       not finished
+     - a receive reset is a loss of lock on both ports of the side
+   * - time base reset of a side
+     - ``rst_n`` low
+     - ``chan_time`` counts the forwarded clock and reports ``side_alive``, so
+       it must stay out of the receive reset that ``side_alive`` ends
+   * - ``qspi_rst``
+     - ``rst_n`` low
+     - not synchronized, because ``qspi_sck`` runs only during a transfer
+
+Restart sequence
+----------------
+
+``clock_restart`` has one instance for each of the four edge clocks. Each runs
+the steps below after its reset ends and again whenever its clock comes back:
+``side_alive`` for a receive clock, the PLL lock for a transmit clock, both
+synchronized into ``ctrl_clk``. When the clock goes away, the link reset is
+asserted at once and nothing else happens until it returns. A loss of block lock
+on one port never starts a sequence, because the sequencer has no input from
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Step
+     - ``ctrl_clk`` cycles
+     - Outputs
+   * - Stop
+     - 4
+     - ECLKSYNCB STOP high
+   * - Divider reset
+     - 4
+     - STOP high, CLKDIVF and gearing reset high
+   * - Release
+     - 4
+     - STOP high, reset low
+   * - Start
+     - 4
+     - STOP low
+   * - Run
+     -
+     - link reset released if the clock is still present
+
+The edge clock is stopped for 12 cycles (240 ns), well under the 64
+``alloc_clk`` cycles (853 ns) after which ``chan_time`` declares a side dead. If
+the clock drops out during a sequence, the sequence is run again. From the
+return of a forwarded clock to the end of the receive reset you can expect
+about 3.9 us: 256 ``alloc_clk`` cycles for ``side_alive``, then the sequence and
+the synchronizers.
+
+Simulation models
+-----------------
+
+The models in ``sim/ecp5/`` stand in for the ECP5 primitives in simulation
+only. Synthesis reads the Yosys black boxes instead. They run in Icarus
+(``-g2012 -y sim/ecp5 -Y .v``) and in Verilator (``--timing --timescale
+1ns/1ps -y sim/ecp5 +libext+.v``); the timescale option is needed because the
+PLL model sets its own time unit. Their latencies are their own and not those
+of the silicon, which does not matter because the receive logic hunts for word
+alignment. Settings that a model does not cover stop the simulation with an
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Model
+     - Behaviour checked by the unit tests
+   * - EHXPLLL
+     - An output runs at the reference frequency x CLKFB_DIV x feedback divider /
+       (CLKI_DIV x output divider). Its phase is (CPHASE + FPHASE / 8) VCO periods
+       after the feedback output's, and the feedback output rises with CLKI.
+       LOCK is unknown until the first reference edge, rises on the 17th rising
+       reference edge once 16 periods agree within 1 %, and falls with all
+       outputs within three periods when the reference stops. Dynamic phase
+       shift and FEEDBK_PATH "USERCLOCK" are not modelled.
+   * - ECLKSYNCB
+     - STOP is taken on falling edges of ECLKI and acts from the second falling
+       edge after it changes, so ECLKO never has a short pulse.
+   * - CLKDIVF
+     - DIV "2.0" only. CDIVX is low while RST is high and rises on the first CLKI
+       rising edge after RST falls. ALIGNWD is not modelled.
+   * - IDDRX2F
+     - D is sampled on both ECLK edges. The four bits sampled from one SCLK
+       rising edge up to the next are presented on Q3 to Q0 at that next SCLK
+       rise, Q0 earliest. RST clears the outputs. ALIGNWD is not modelled.
+   * - ODDRX2F
+     - The word on D3 to D0 at one SCLK rising edge leaves from the next SCLK
+       rise, D0 first, one bit per half ECLK period. RST clears the output.
+   * - DCCA
+     - CE is taken while CLKI is low, so gating never cuts a pulse.
+
+Tests
+-----
+
+``tb/unit/top/run.sh`` lints each unit of this plan and each model, checks that
+the pin plan and LPF regenerate unchanged, feeds the pin generator five bad
+inputs, and runs three testbenches in Icarus and in Verilator. It prints
+``N passed, N failed`` and exits non-zero on any failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Testbench
+     - What it shows
+   * - ``ecp5_models_tb``
+     - Each model against the table above: PLL frequencies within 0.1 %, phase
+       to 1 ps, lock and loss of lock, STOP timing, divider phase after reset,
+       gearing bit order and latency, clock gating.
+   * - ``clock_restart_tb``
+     - Step order, stop window, no run without a clock, a restart for a
+       returning clock and a second one for a clock that drops out during the
+       first, reset in mid-run.
+   * - ``olt_io_tb``
+     - Power-on with ``rst_n`` held low from time zero, all clock frequencies,
+       every lane of both sides in both directions with the forwarded clocks
+       100 ppm apart, and a 5 us stop of the left forwarded clock during which
+       the right side keeps receiving without a gap.
+
+The script also checks itself: a copy of the IDDRX2F model with its bit order
+reversed must make ``ecp5_models_tb`` fail.
