@@ -201,3 +201,27 @@ Second reading
        reset.
      - Control unit test: ``cs_n`` rising 20 ns after the last edge at every
        phase against the control clock.
+
+Changes found by implementation
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the transmit lanes and their forwarded clock alone in banks 7
+       and 2 and the receive lanes in banks 6 and 3, each bank's first edge
+       clock is ECLK0, so both clock dividers of a side ask for CLKDIV0 and
+       the packer cannot route the second one.
+     - high
+     - The forwarded transmit clock of each side moves into the receive bank
+       (R4/T5 in bank 6, R29/T28 in bank 3), so transmit takes ECLK0 and
+       receive ECLK1 on each side. The transmit lanes stay in banks 7 and 2.
+     - ``flow/pins/check_clocks.py`` after every place and route; top-level
+       place and route record.

@@ -678,9 +678,10 @@ Resets
        the record merge, so the record path stalls and both channels stop
        granting. Records that were in the FIFO are lost.
    * - ``ctrl_clk``
-     - The register bus, error log and restart sequencer restart. Port
-       configuration lives in the slices, so traffic is not disturbed. A
-       command in flight is answered with ERROR.
+     - The register bus and error log restart. Port configuration lives in
+       the slices and the clock restart sequencer has its own reset, so
+       traffic and the link clocks are not disturbed. A command in flight is
+       answered with ERROR.
    * - ``qspi_sck``
      - The target is held in reset while ``cs_n`` is high. This reset clears
        the shift register, bit counter and output enable only.

@@ -1,0 +1,183 @@
+// Asynchronous FIFO
+module async_fifo #(
+  parameter int WIDTH  = 36,
+  parameter int ADDR_W = 9
+) (
+  input  logic              wr_clk,
+  input  logic              wr_rst,
+  input  logic              wr_en,
+  input  logic [WIDTH-1:0]  wr_data,
+  output logic              wr_full,
+  output logic [ADDR_W:0]   wr_level,
+
+  input  logic              rd_clk,
+  input  logic              rd_rst,
+  input  logic              rd_en,
+  output logic [WIDTH-1:0]  rd_data,
+  output logic              rd_empty,
+  output logic [ADDR_W:0]   rd_level
+);
+
+  localparam logic [ADDR_W:0] DEPTH = {1'b1, {ADDR_W{1'b0}}};
+
+  function automatic logic [ADDR_W:0] to_gray(input logic [ADDR_W:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] value);
+    for (int i = 0; i <= ADDR_W; i++)
+      from_gray[i] = ^(value >> i);
+  endfunction
+
+  logic            wr_reset_req, wr_partner_reset, wr_ack, wr_ack_seen, wr_hold, wr_clear;
+  logic            rd_reset_req, rd_partner_reset, rd_ack, rd_ack_seen, rd_hold, rd_clear;
+  logic [ADDR_W:0] wr_bin, wr_bin_next, wr_gray, wr_level_reg, wr_level_next, wr_rd_bin;
+  logic [ADDR_W:0] rd_bin, rd_bin_next, rd_gray, rd_level_reg, rd_level_next, rd_wr_bin;
+  logic [ADDR_W:0] sync_rd_gray_meta, sync_rd_gray, sync_wr_gray_meta, sync_wr_gray;
+  logic            wr_full_reg, wr_push, rd_empty_reg, rd_pop;
+
+  // Reset handshake
+  //
+  // A side's reset raises its request, which stays up until the partner has
+  // acknowledged it. A side clears its pointer only once the partner is also
+  // held, so both pointers restart together and neither side sees the other's
+  // pointer jump while it runs.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)           wr_reset_req <= 1'b1;
+    else if (wr_ack_seen) wr_reset_req <= 1'b0;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst)           rd_reset_req <= 1'b1;
+    else if (rd_ack_seen) rd_reset_req <= 1'b0;
+  end
+
+  sync_bit #(.RESET_VALUE(1'b1)) sync_rd_reset_req (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_reset_req), .q(wr_partner_reset));
+
+  sync_bit #(.RESET_VALUE(1'b1)) sync_wr_reset_req (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_reset_req), .q(rd_partner_reset));
+
+  // Acknowledge in the cycle the pointer is cleared
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_ack <= 1'b1;
+    else        wr_ack <= wr_partner_reset;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_ack <= 1'b1;
+    else        rd_ack <= rd_partner_reset;
+  end
+
+  sync_bit #(.RESET_VALUE(1'b1)) sync_rd_ack (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_ack), .q(wr_ack_seen));
+
+  sync_bit #(.RESET_VALUE(1'b1)) sync_wr_ack (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_ack), .q(rd_ack_seen));
+
+  assign wr_clear = wr_partner_reset | wr_ack_seen;
+  assign rd_clear = rd_partner_reset | rd_ack_seen;
+  assign wr_hold  = wr_reset_req | wr_clear;
+  assign rd_hold  = rd_reset_req | rd_clear;
+
+  // Write pointer
+  assign wr_push     = wr_en && !wr_full;
+  assign wr_bin_next = wr_bin + {{ADDR_W{1'b0}}, wr_push};
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= to_gray(wr_bin_next);
+    end
+  end
+
+  // Bring the read pointer across
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      sync_rd_gray_meta <= '0;
+      sync_rd_gray      <= '0;
+      wr_rd_bin         <= '0;
+    end else begin
+      sync_rd_gray_meta <= rd_gray;
+      sync_rd_gray      <= sync_rd_gray_meta;
+      wr_rd_bin         <= from_gray(sync_rd_gray);
+    end
+  end
+
+  // Write level and full
+  assign wr_level_next = wr_bin_next - wr_rd_bin;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      wr_level_reg <= DEPTH;
+      wr_full_reg  <= 1'b1;
+    end else begin
+      wr_level_reg <= wr_level_next;
+      wr_full_reg  <= wr_level_next[ADDR_W];
+    end
+  end
+
+  assign wr_full  = wr_full_reg | wr_hold;
+  assign wr_level = wr_hold ? DEPTH : wr_level_reg;
+
+  // Read pointer
+  assign rd_pop      = rd_en && !rd_empty;
+  assign rd_bin_next = rd_bin + {{ADDR_W{1'b0}}, rd_pop};
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= to_gray(rd_bin_next);
+    end
+  end
+
+  // Bring the write pointer across
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      sync_wr_gray_meta <= '0;
+      sync_wr_gray      <= '0;
+      rd_wr_bin         <= '0;
+    end else begin
+      sync_wr_gray_meta <= wr_gray;
+      sync_wr_gray      <= sync_wr_gray_meta;
+      rd_wr_bin         <= from_gray(sync_wr_gray);
+    end
+  end
+
+  // Read level and empty
+  assign rd_level_next = rd_wr_bin - rd_bin_next;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_level_reg <= '0;
+      rd_empty_reg <= 1'b1;
+    end else begin
+      rd_level_reg <= rd_level_next;
+      rd_empty_reg <= rd_level_next == '0;
+    end
+  end
+
+  assign rd_empty = rd_empty_reg | rd_hold;
+  assign rd_level = rd_hold ? '0 : rd_level_reg;
+
+  // Storage
+  //
+  // Read at the pointer after this cycle's pop, so the head entry is on
+  // rd_data whenever rd_empty is low.
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) memory[wr_bin[ADDR_W-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= memory[rd_bin_next[ADDR_W-1:0]];
+  end
+
+endmodule

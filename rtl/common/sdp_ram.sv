@@ -1,0 +1,28 @@
+// Simple dual-port RAM
+module sdp_ram #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512
+) (
+  input  logic                     clk,
+  input  logic                     wr_en,
+  input  logic [$clog2(DEPTH)-1:0] wr_addr,
+  input  logic [WIDTH-1:0]         wr_data,
+  input  logic                     rd_en,
+  input  logic [$clog2(DEPTH)-1:0] rd_addr,
+  output logic [WIDTH-1:0]         rd_data
+);
+
+  (* no_rw_check *)
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // Write port
+  always_ff @(posedge clk) begin
+    if (wr_en) memory[wr_addr] <= wr_data;
+  end
+
+  // Registered read port
+  always_ff @(posedge clk) begin
+    if (rd_en) rd_data <= memory[rd_addr];
+  end
+
+endmodule

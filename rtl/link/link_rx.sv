@@ -1,0 +1,412 @@
+// Descriptor link receive
+module link_rx
+  import olt_pkg::*;
+(
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [3:0]  lane_bits [4],
+  output rx_entry_t   fifo_wr_data,
+  output logic        fifo_wr_en,
+  input  logic        fifo_wr_full,
+  output logic        locked,
+  output logic [15:0] crc_errors,
+  output logic [15:0] lock_losses
+);
+
+  localparam int LANES          = 4;
+  localparam int WORD_W         = 14;
+  localparam int HUNT_BLOCKS    = 16;
+  localparam int CONFIRM_BLOCKS = 4;
+  localparam int LOSS_BLOCKS    = 8;
+  localparam int JOINT_SLIPS    = 2 * WORD_W;
+  localparam int MAX_LOSS       = (1 << SEQ_W) - 1;
+
+  typedef enum logic [1:0] {
+    HUNT,
+    CONFIRM,
+    LOCKED
+  } state_e;
+
+  state_e state;
+
+  // Lanes slip together until a joint search has gone round twice, then each
+  // lane hunts alone. Joint slips find the block in idle traffic, where a
+  // single lane can show valid headers at several offsets, and lone lanes find
+  // lanes that arrive a bit apart. Going back to a joint search clears every
+  // lane's bit count, which puts all lanes at one offset.
+  logic joint;
+
+  // Register the IDDRX2F outputs
+  logic [3:0] lane_in [LANES];
+
+  always_ff @(posedge rx_clk) begin
+    for (int l = 0; l < LANES; l++) lane_in[l] <= lane_bits[l];
+  end
+
+  // Lane gearboxes
+  //
+  // Each lane collects 4 bits a cycle and cuts a 14-bit word whenever 14 bits
+  // have arrived since the last cut. A slip counts one bit fewer in its cycle,
+  // which moves that lane's word boundary one bit later.
+  logic [LANES-1:0]  slip;
+  logic              equalize;
+  logic [LANES-1:0]  word_valid;
+  logic [WORD_W-1:0] word [LANES];
+  logic [3:0]        fill [LANES];
+
+  // Step the bit count without a carry chain
+  function automatic logic [6:0] gear_step(input logic [4:0] index);
+    int total;
+    total = int'(index[3:0]) + (index[4] ? 3 : 4);
+    if (total >= WORD_W) return {1'b1, 4'(total - WORD_W), 2'(total - WORD_W)};
+    return {1'b0, 4'(total), 2'b00};
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : g_gearbox
+    logic [12:0] history;
+    logic [16:0] shifted;
+    logic [6:0]  step;
+
+    assign shifted = {history, lane_in[l][0], lane_in[l][1], lane_in[l][2], lane_in[l][3]};
+
+    always_comb begin
+      step = '0;
+      for (int i = 0; i < 32; i++)
+        if ({slip[l], fill[l]} == 5'(i)) step = gear_step(5'(i));
+    end
+
+    always_ff @(posedge rx_clk) begin
+      history <= shifted[12:0];
+      word[l] <= shifted[{3'b000, step[1:0]} +: WORD_W];
+      if (rx_rst || equalize) begin
+        fill[l]       <= '0;
+        word_valid[l] <= 1'b0;
+      end else begin
+        fill[l]       <= step[5:2];
+        word_valid[l] <= step[6];
+      end
+    end
+  end
+
+  // Check each lane's header
+  logic [LANES-1:0] header_ok, header_data, arrived;
+  logic             joint_ok;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      header_ok[l]   = word[l][WORD_W-1] ^ word[l][WORD_W-2];
+      header_data[l] = word[l][WORD_W-2];
+      arrived[l]     = word_valid[l] && !slip[l];
+    end
+  end
+
+  assign joint_ok = (&arrived) && (&header_ok) && ((&header_data) || !(|header_data));
+
+  // Register the header checks for the hunt
+  logic [LANES-1:0] hunt_arrived, hunt_header_ok;
+  logic             hunt_pass, hunt_fail;
+
+  always_ff @(posedge rx_clk) begin
+    hunt_arrived   <= rx_rst ? '0 : arrived;
+    hunt_header_ok <= header_ok;
+    hunt_pass      <= !rx_rst && joint_ok;
+    hunt_fail      <= !rx_rst && (|arrived) && !joint_ok;
+  end
+
+  // Deskew lanes into blocks
+  //
+  // Lanes one bit apart can finish their words one cycle apart, so a word
+  // waits one cycle for the others. A lane still missing after that is out
+  // of step.
+  logic [LANES-1:0]  waiting, gathered;
+  logic [WORD_W-1:0] held [LANES];
+  logic              block_ready, out_of_step;
+
+  assign gathered    = waiting | arrived;
+  assign block_ready = (state != HUNT) && (&gathered) && !(|(waiting & arrived));
+  assign out_of_step = (state != HUNT) && !block_ready && (|waiting);
+
+  always_ff @(posedge rx_clk) begin
+    for (int l = 0; l < LANES; l++)
+      if (arrived[l]) held[l] <= word[l];
+
+    if (rx_rst || state == HUNT || block_ready || out_of_step) waiting <= '0;
+    else                                                        waiting <= gathered;
+  end
+
+  // Assemble the block
+  logic              block_valid, block_broken;
+  logic [47:0]       block_payload;
+  logic [7:0]        block_headers;
+
+  always_ff @(posedge rx_clk) begin
+    block_valid  <= !rx_rst && block_ready;
+    block_broken <= !rx_rst && out_of_step;
+    for (int l = 0; l < LANES; l++) begin
+      block_payload[12*l +: 12] <= arrived[l] ? word[l][11:0] : held[l][11:0];
+      block_headers[2*l +: 2]   <= arrived[l] ? word[l][13:12] : held[l][13:12];
+    end
+  end
+
+  // Fold the CRC into a syndrome
+  //
+  // The CRC is affine in the block, so each check bit is an XOR over a fixed
+  // set of block bits. Writing it that way keeps the tree to three LUT levels.
+  function automatic logic [39:0] crc_mask(input logic [3:0] check);
+    logic [15:0] column;
+    for (int i = 0; i < 40; i++) begin
+      column        = crc16_ccitt(16'h0000, 64'(1) << i, 40);
+      crc_mask[i]   = column[check];
+    end
+  endfunction
+
+  localparam logic [15:0] CRC_CONSTANT = crc16_ccitt(16'hFFFF, 64'd0, 40);
+
+  logic        sum_valid, sum_broken, sum_equal, sum_data;
+  logic [15:0] syndrome;
+  logic [31:0] sum_desc;
+  logic [39:0] covered;
+
+  assign covered = {block_headers, block_payload[47:16]};
+
+  always_ff @(posedge rx_clk) begin
+    sum_valid  <= !rx_rst && (block_valid || block_broken);
+    sum_broken <= block_broken;
+    sum_equal  <= (block_headers == {4{HDR_DATA}}) || (block_headers == {4{HDR_CONTROL}});
+    sum_data   <= block_headers[1:0] == HDR_DATA;
+    sum_desc   <= block_payload[47:16];
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_syndrome
+    localparam logic [39:0] MASK = crc_mask(4'(j));
+
+    always_ff @(posedge rx_clk) syndrome[j] <= ^(covered & MASK) ^ CRC_CONSTANT[j] ^ block_payload[j];
+  end
+
+  // Judge the block
+  logic        check_valid, check_good, check_bad, check_data;
+  logic [31:0] check_desc;
+
+  always_ff @(posedge rx_clk) begin
+    check_valid <= !rx_rst && sum_valid;
+    check_good  <= !sum_broken && sum_equal && syndrome == '0;
+    check_bad   <= !rx_rst && sum_valid && !(!sum_broken && sum_equal && syndrome == '0);
+    check_data  <= sum_data;
+    check_desc  <= sum_desc;
+  end
+
+  logic [SEQ_W-1:0] check_seq;
+
+  assign check_seq = check_desc[SEQ_W-1:0];
+
+  // Lock state
+  logic [4:0]       hunt_count [LANES];
+  logic [LANES-1:0] aligned;
+  logic [1:0]       confirm_count;
+  logic [2:0]       bad_count;
+  logic [4:0]       joint_slips;
+  logic             joint_last;
+  logic [SEQ_W-1:0] expected;
+  logic             drop_lock;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      aligned[l] = hunt_count[l] == 5'(HUNT_BLOCKS);
+  end
+
+  // Locked blocks one stage after the check
+  logic             deliver_valid, deliver_good, deliver_data, deliver_lossy;
+  logic [31:0]      deliver_desc;
+  logic [SEQ_W:0]   deliver_loss;
+  logic [SEQ_W-1:0] deliver_start;
+
+  // Entries waiting for the FIFO
+  logic             resync_pending, desc_pending;
+  logic [SEQ_W-1:0] resync_seq;
+  logic [31:0]      desc_held;
+  logic [SEQ_W-1:0] loss_first;
+  logic [SEQ_W:0]   loss_count;
+
+  // Choose the entry written this cycle
+  logic can_write, write_resync, write_loss, write_desc;
+
+  assign can_write    = !rx_rst && !fifo_wr_full && state == LOCKED && !deliver_valid;
+  assign write_resync = can_write && resync_pending;
+  assign write_loss   = can_write && !resync_pending && loss_count != '0 && !loss_count[SEQ_W];
+  assign write_desc   = can_write && !resync_pending && loss_count == '0 && desc_pending;
+
+  // A descriptor not written by the time the next block is checked is lost
+  logic stale;
+
+  assign stale = desc_pending && !write_desc;
+
+  always_ff @(posedge rx_clk) begin
+    logic [LANES-1:0] slip_next;
+    logic             restart;
+
+    slip_next = '0;
+    restart   = 1'b0;
+    equalize      <= 1'b0;
+    deliver_valid <= 1'b0;
+
+    if (rx_rst) begin
+      state          <= HUNT;
+      drop_lock      <= 1'b0;
+      joint          <= 1'b1;
+      joint_slips    <= '0;
+      joint_last     <= 1'b0;
+      slip           <= '0;
+      confirm_count  <= '0;
+      bad_count      <= '0;
+      expected       <= '0;
+      crc_errors     <= '0;
+      lock_losses    <= '0;
+      resync_pending <= 1'b0;
+      desc_pending   <= 1'b0;
+      loss_count     <= '0;
+      for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
+    end else begin
+
+      // Retire the entry written this cycle
+      if (write_resync) resync_pending <= 1'b0;
+      if (write_loss)   loss_count     <= '0;
+      if (write_desc)   desc_pending   <= 1'b0;
+
+      case (state)
+
+        // Hunt all lanes together for equal headers
+        HUNT: begin
+          if (joint) begin
+            if (hunt_pass) begin
+              for (int l = 0; l < LANES; l++) hunt_count[l] <= hunt_count[l] + 5'd1;
+              if (hunt_count[0] == 5'(HUNT_BLOCKS - 1)) begin
+                state         <= CONFIRM;
+                confirm_count <= '0;
+              end
+            end
+            restart = hunt_fail;
+
+          // Hunt each lane alone
+          end else begin
+            for (int l = 0; l < LANES; l++) begin
+              if (hunt_arrived[l]) begin
+                if (!hunt_header_ok[l]) begin
+                  slip_next[l]  = 1'b1;
+                  hunt_count[l] <= '0;
+                end else if (!aligned[l]) begin
+                  hunt_count[l] <= hunt_count[l] + 5'd1;
+                end
+              end
+            end
+            if (&aligned && !(|slip_next)) begin
+              state         <= CONFIRM;
+              confirm_count <= '0;
+            end
+          end
+        end
+
+        // Confirm the alignment by CRC
+        CONFIRM: begin
+          if (check_bad) begin
+            restart = 1'b1;
+          end else if (check_valid) begin
+            confirm_count <= confirm_count + 2'd1;
+            if (confirm_count == 2'(CONFIRM_BLOCKS - 1)) begin
+              state          <= LOCKED;
+              bad_count      <= '0;
+              joint_slips    <= '0;
+              joint_last     <= 1'b0;
+              resync_pending <= 1'b1;
+              resync_seq     <= check_seq;
+              loss_count     <= '0;
+
+              // Deliver the confirming block itself after the RESYNC entry
+              deliver_valid  <= 1'b1;
+              deliver_good   <= 1'b1;
+              deliver_data   <= check_data;
+              deliver_desc   <= check_desc;
+              deliver_loss   <= '0;
+              deliver_lossy  <= 1'b0;
+            end
+          end
+        end
+
+        // Hand locked blocks to the delivery stage
+        default: begin
+          deliver_valid <= check_valid;
+          deliver_good  <= check_good;
+          deliver_data  <= check_data;
+          deliver_desc  <= check_desc;
+
+          // Count a sequence gap, and a descriptor still waiting for space, as lost
+          deliver_loss  <= {1'b0, check_seq - expected} + (SEQ_W + 1)'(stale);
+          deliver_lossy <= check_seq != expected || stale;
+          deliver_start <= stale ? desc_held[SEQ_W-1:0] : expected;
+        end
+      endcase
+
+      // Deliver descriptors and count bad blocks
+      if (state == LOCKED && deliver_valid) begin
+        if (!deliver_good) begin
+          crc_errors <= crc_errors + 16'(crc_errors != '1);
+          bad_count  <= bad_count + 3'd1;
+          drop_lock  <= bad_count == 3'(LOSS_BLOCKS - 1);
+        end else begin
+          bad_count <= '0;
+          if (deliver_lossy) begin
+            if (loss_count == '0) loss_first <= deliver_start;
+            loss_count <= loss_count + deliver_loss;
+          end
+
+          desc_pending <= deliver_data;
+          desc_held    <= deliver_desc;
+          expected     <= deliver_desc[SEQ_W-1:0] + SEQ_W'(deliver_data);
+        end
+      end
+
+      // A loss range too long for one entry drops the lock too
+      if (state == LOCKED && loss_count > (SEQ_W + 1)'(MAX_LOSS)) drop_lock <= 1'b1;
+
+      // Drop the lock a cycle after the decision
+      if (drop_lock) begin
+        drop_lock      <= 1'b0;
+        state          <= HUNT;
+        lock_losses    <= lock_losses + 16'(lock_losses != '1);
+        resync_pending <= 1'b0;
+        desc_pending   <= 1'b0;
+        loss_count     <= '0;
+        for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
+      end
+
+      // Slip all lanes together, or leave the joint search after two turns
+      if (restart) begin
+        state <= HUNT;
+        for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
+        if (joint && joint_last) begin
+          joint       <= 1'b0;
+          joint_slips <= '0;
+          joint_last  <= 1'b0;
+        end else begin
+          joint       <= 1'b1;
+          equalize    <= !joint;
+          joint_slips <= joint ? joint_slips + 5'd1 : '0;
+          joint_last  <= joint && joint_slips == 5'(JOINT_SLIPS - 2);
+          slip_next   = '1;
+        end
+      end
+
+      slip <= slip_next;
+    end
+  end
+
+  // FIFO write, decided in the cycle the FIFO samples it
+  always_comb begin
+    fifo_wr_en = write_resync || write_loss || write_desc;
+    if (write_resync)    fifo_wr_data = {RXE_RESYNC, 2'b00, 23'd0, resync_seq};
+    else if (write_loss) fifo_wr_data = {RXE_LOSS, 2'b00, 14'd0, loss_first, loss_count[SEQ_W-1:0]};
+    else                 fifo_wr_data = {RXE_DESC, 2'b00, desc_held};
+  end
+
+  assign locked = state == LOCKED;
+
+endmodule

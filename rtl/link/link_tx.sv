@@ -1,0 +1,79 @@
+// Record link transmit
+module link_tx
+  import olt_pkg::*;
+(
+  input  logic       tx_clk,
+  input  logic       tx_rst,
+  input  record_t    fifo_rd_data,
+  input  logic       fifo_rd_empty,
+  output logic       fifo_rd_en,
+  output logic [3:0] lane_bits [4]
+);
+
+  localparam int LANES  = 4;
+  localparam int WORD_W = 12;
+
+  localparam record_t IDLE_RECORD = {HDR_CONTROL, 38'd0};
+
+  // Select the record bits covered by one CRC-8 bit
+  function automatic logic [39:0] crc_mask(input logic [2:0] check);
+    logic [7:0] column;
+    for (int i = 0; i < 40; i++) begin
+      column      = crc8_07(64'(1) << i, 40);
+      crc_mask[i] = column[check];
+    end
+  endfunction
+
+  localparam logic [47:0] IDLE_BLOCK = {IDLE_RECORD, crc8_07({24'd0, IDLE_RECORD}, 40)};
+
+  // Three cycles per block
+  logic [1:0] phase;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst || phase == 2'd2) phase <= 2'd0;
+    else                         phase <= phase + 2'd1;
+  end
+
+  // Take the next record at the start of each block
+  record_t staged;
+  logic    staged_valid;
+
+  assign fifo_rd_en = !tx_rst && phase == 2'd0 && !fifo_rd_empty;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      staged_valid <= 1'b0;
+    end else if (phase == 2'd0) begin
+      staged_valid <= !fifo_rd_empty;
+      staged       <= fifo_rd_data;
+    end
+  end
+
+  // Compute the CRC-8 as fixed XOR trees
+  logic [7:0] crc;
+
+  for (genvar j = 0; j < 8; j++) begin : g_crc
+    localparam logic [39:0] MASK = crc_mask(3'(j));
+
+    always_ff @(posedge tx_clk) begin
+      if (phase == 2'd1) crc[j] <= ^(staged & MASK);
+    end
+  end
+
+  // Load the next block, or an idle block
+  logic [47:0] block;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst)              block <= IDLE_BLOCK;
+    else if (phase == 2'd2)  block <= staged_valid ? {staged, crc} : IDLE_BLOCK;
+  end
+
+  // Send four bits a lane each cycle, most significant first in D0
+  always_ff @(posedge tx_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 4; i++)
+        lane_bits[l][i] <= !tx_rst && block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
+    end
+  end
+
+endmodule
