@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 mapfile -t files < <(flow/rtl_files.sh)
 echo "lint: verilator on ${#files[@]} files"
-verilator --lint-only -Wall --timing --top-module olt_top -y sim/ecp5 +libext+.v \
+verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module olt_top -y sim/ecp5 +libext+.v \
   rtl/common/olt_lint.vlt "${files[@]}"
 echo "lint: verilator clean"
 

@@ -143,6 +143,7 @@ module port_slice
   logic              alloc_valid;
   logic [NODE_W-1:0] alloc_node;
   logic              alloc_take;
+  logic              pool_empty;
   logic              enq_free_en;
   logic [NODE_W-1:0] enq_free_node;
   logic              shadow_wr_en;
@@ -182,6 +183,7 @@ module port_slice
     .alloc_valid     (alloc_valid),
     .alloc_node      (alloc_node),
     .alloc_take      (alloc_take),
+    .pool_empty      (pool_empty),
     .free_en         (enq_free_en),
     .free_node       (enq_free_node),
     .shadow_wr_en    (shadow_wr_en),
@@ -231,6 +233,7 @@ module port_slice
     .alloc_valid       (alloc_valid),
     .alloc_node        (alloc_node),
     .alloc_take        (alloc_take),
+    .pool_empty        (pool_empty),
     .free_a_en         (enq_free_en),
     .free_a_node       (enq_free_node),
     .free_b_en         (chase_free_en),

@@ -1,0 +1,99 @@
+// Reference model DPI wrapper
+#include <cstdio>
+
+#include "ref_model.h"
+
+namespace {
+
+int bad_calls = 0;
+
+ref::PortModel *port_or_complain(int port, const char *function) {
+  ref::PortModel *model = ref::model().port(port);
+  if (model == nullptr) {
+    bad_calls++;
+    std::printf("REF ERROR %s called for port %d, which the model does not have\n",
+                function, port);
+    std::fflush(stdout);
+  }
+  return model;
+}
+
+}  // namespace
+
+extern "C" {
+
+void ref_init(int ports, int payload_quanta, int quantum_bytes,
+              int frame_overhead, int window, int commit_lead) {
+  ref::Config config;
+  config.payload_quanta = payload_quanta;
+  config.quantum_bytes = quantum_bytes;
+  config.frame_overhead = frame_overhead;
+  config.window = window;
+  config.commit_lead = commit_lead;
+  ref::model().init(ports, config);
+  bad_calls = 0;
+}
+
+void ref_desc_sent(int port, int seq, int llid, int length, int flags,
+                   int is_idle, long long t_ps) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_desc_sent"))
+    model->descriptor_sent(seq, llid, length, flags, is_idle != 0, t_ps);
+}
+
+void ref_desc_corrupted(int port, int seq) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_desc_corrupted"))
+    model->descriptor_corrupted(seq);
+}
+
+void ref_realtime(int port, long long rt_quanta_x65536) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_realtime"))
+    model->realtime(rt_quanta_x65536);
+}
+
+void ref_rebase(int port) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_rebase"))
+    model->rebase();
+}
+
+void ref_link_event(int port, int down, long long t_ps) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_link_event"))
+    model->link_event(down != 0, t_ps);
+}
+
+void ref_loss_window(int port, int open, long long t_ps) {
+  (void)t_ps;
+  if (ref::PortModel *model = port_or_complain(port, "ref_loss_window"))
+    model->loss_window(open != 0);
+}
+
+void ref_record(int port, int llid, int channel, int start, int length,
+                int count, long long t_ps) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_record"))
+    model->record(llid, channel, start, length, count, t_ps);
+}
+
+void ref_notice(int port, int sub, int seq, int count, long long t_ps) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_notice"))
+    model->notice(sub, seq, count, t_ps);
+}
+
+void ref_set_tolerance(int quanta) { ref::model().set_tolerance(quanta); }
+
+int ref_check_final(int port) {
+  ref::PortModel *model = port_or_complain(port, "ref_check_final");
+  return model == nullptr ? 1 : model->check_final();
+}
+
+int ref_errors() { return ref::model().errors() + bad_calls; }
+
+int ref_pending(int port) {
+  ref::PortModel *model = port_or_complain(port, "ref_pending");
+  return model == nullptr ? -1 : model->pending();
+}
+
+long long ref_stat(int port, int which) {
+  ref::PortModel *model = port_or_complain(port, "ref_stat");
+  return model == nullptr ? -1 : model->stat(which);
+}
+
+}  // extern "C"

@@ -1,0 +1,443 @@
+// Serial reference model
+#include "ref_model.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <sstream>
+
+namespace ref {
+
+namespace {
+
+constexpr int kSeqModulo = 512;
+constexpr int kStartModulo = 16384;
+constexpr int kMaxEnvelopeQuanta = 511;
+constexpr int kMaxEnvelopeFrames = 15;
+constexpr int kNumLlids = 1024;
+constexpr int kPrintLimit = 20;
+constexpr int64_t kKeepHistory = 4096;
+
+// The alarm pin follows the FPGA's lock by a few synchronizer and register
+// stages, and the first kept descriptor is sent one block before the lock.
+// Candidates for a flush seq are at least 11.9 us apart, so 3 us is safe.
+constexpr int64_t kLockSlackPs = 3000000;
+
+int64_t floor_mod(int64_t value, int64_t modulo) {
+  int64_t result = value % modulo;
+  return result < 0 ? result + modulo : result;
+}
+
+}  // namespace
+
+int frame_quanta(const Config &config, int length) {
+  int bytes = length + config.frame_overhead;
+  return (bytes + config.quantum_bytes - 1) / config.quantum_bytes;
+}
+
+void PortModel::violation(int64_t t_ps, const std::string &text) {
+  violations_++;
+  std::ostringstream line;
+  line << "port " << port_ << " at " << t_ps / 1000 << " ns: " << text;
+  messages_.push_back(line.str());
+  if (!quiet_ && violations_ <= kPrintLimit) {
+    std::printf("REF ERROR %s\n", line.str().c_str());
+    std::fflush(stdout);
+  }
+}
+
+void PortModel::descriptor_sent(int seq, int llid, int length, int flags,
+                                bool is_idle, int64_t t_ps) {
+  if (is_idle) return;
+
+  Descriptor descriptor;
+  descriptor.seq = seq & (kSeqModulo - 1);
+  descriptor.llid = llid;
+  descriptor.length = length;
+  descriptor.flags = flags;
+  descriptor.quanta = frame_quanta(config_, length);
+  descriptor.sent_ps = t_ps;
+
+  descriptor.at_risk = loss_open_;
+
+  // A zero length is a format error that the FPGA must report as a drop
+  if (length == 0) {
+    descriptor.corrupted = true;
+    stats_[kCorrupted]++;
+  }
+
+  int64_t index = base_ + static_cast<int64_t>(sent_.size());
+  sent_.push_back(descriptor);
+  by_llid_[llid].push_back(index);
+  outstanding_++;
+  stats_[kSent]++;
+
+  // Trim resolved history
+  while (static_cast<int64_t>(sent_.size()) > kKeepHistory &&
+         sent_.front().state != State::Outstanding) {
+    sent_.pop_front();
+    base_++;
+  }
+}
+
+void PortModel::descriptor_corrupted(int seq) {
+  int64_t next = base_ + static_cast<int64_t>(sent_.size());
+  int64_t index = find_seq(seq, std::max(base_, next - kSeqModulo), next - 1);
+  if (index < 0) {
+    violation(0, "damaged block reported for seq " + std::to_string(seq) +
+                     " that was never sent");
+    return;
+  }
+  Descriptor &descriptor = sent_[index - base_];
+  if (!descriptor.corrupted) {
+    descriptor.corrupted = true;
+    stats_[kCorrupted]++;
+  }
+}
+
+void PortModel::realtime(int64_t rt_x65536) {
+  rt_ = static_cast<double>(rt_x65536) / 65536.0;
+  have_rt_ = true;
+}
+
+void PortModel::rebase() {
+  channels_[0].valid = false;
+  channels_[1].valid = false;
+}
+
+void PortModel::link_event(bool down, int64_t t_ps) {
+  if (!down && link_down_) link_up_ps_ = t_ps;
+  link_down_ = down;
+}
+
+void PortModel::loss_window(bool open) {
+  loss_open_ = open;
+  if (!open) return;
+  for (Descriptor &descriptor : sent_) {
+    if (descriptor.state == State::Outstanding) descriptor.at_risk = true;
+  }
+}
+
+void PortModel::drop(int64_t index) {
+  Descriptor &descriptor = sent_[index - base_];
+  descriptor.state = State::Dropped;
+  outstanding_--;
+  stats_[kDropped]++;
+  highest_resolved_ = std::max(highest_resolved_, index);
+}
+
+// Latest index in [lowest, highest] whose descriptor carries this seq
+int64_t PortModel::find_seq(int seq, int64_t lowest, int64_t highest) const {
+  for (int64_t index = highest; index >= lowest && index >= base_; index--) {
+    if (sent_[index - base_].seq == seq) return index;
+  }
+  return -1;
+}
+
+void PortModel::record(int llid, int channel, int start, int length, int count,
+                       int64_t t_ps) {
+  stats_[kRecords]++;
+  stats_[kLastRecordPs] = t_ps;
+  std::ostringstream what;
+  what << "record llid " << llid << " ch " << channel << " start " << start
+       << " length " << length << " count " << count;
+
+  // Check field ranges
+  if (llid < 0 || llid >= kNumLlids || channel < 0 || channel > 1 ||
+      length < 1 || length > kMaxEnvelopeQuanta || count < 1 ||
+      count > kMaxEnvelopeFrames) {
+    violation(t_ps, what.str() + ": field out of range");
+    if (channel < 0 || channel > 1) return;
+  }
+
+  // Take the next frames of this LLID
+  int sum = 0;
+  int taken = take_frames(llid, count, length, t_ps, sum);
+  if (taken < count) {
+    violation(t_ps, what.str() + ": only " + std::to_string(taken) +
+                        " frames of this LLID were waiting");
+  } else if (sum != length) {
+    violation(t_ps, what.str() + ": its frames need " + std::to_string(sum) +
+                        " quanta");
+  }
+
+  // Check against real time
+  if (!have_rt_) {
+    violation(t_ps, what.str() + ": no real time reported before it");
+    return;
+  }
+  int64_t horizon = std::llround(rt_) + config_.commit_lead;
+  int64_t offset = floor_mod(start - horizon, kStartModulo);
+  if (offset >= kStartModulo / 2) offset -= kStartModulo;
+  int64_t start_full = horizon + offset;
+
+  double ahead = static_cast<double>(start_full) - rt_;
+  int64_t ahead_floor = static_cast<int64_t>(std::floor(ahead));
+  stats_[kMinMarginQuanta] = std::min(stats_[kMinMarginQuanta], ahead_floor);
+  stats_[kMaxStartAheadQuanta] =
+      std::max(stats_[kMaxStartAheadQuanta], ahead_floor);
+  if (ahead < 0.0) {
+    violation(t_ps, what.str() + ": arrived " + std::to_string(-ahead_floor) +
+                        " quanta after its start was committed");
+  }
+  if (ahead > config_.commit_lead + config_.window + config_.tolerance) {
+    violation(t_ps, what.str() + ": starts " + std::to_string(ahead_floor) +
+                        " quanta ahead of real time, beyond the window");
+  }
+
+  // Check the channel's previous envelope, unless records may have been lost since
+  Channel &lane = channels_[channel];
+  if (lane.valid && !loss_open_) {
+    if (start_full < lane.end) {
+      violation(t_ps, what.str() + ": overlaps the previous envelope by " +
+                          std::to_string(lane.end - start_full) + " quanta");
+    } else if (start_full != lane.end &&
+               floor_mod(start_full, config_.payload_quanta) != 0) {
+      violation(t_ps, what.str() +
+                          ": gap after the previous envelope does not end on a "
+                          "codeword payload boundary");
+    }
+  }
+  lane.valid = true;
+  lane.end = start_full + length;
+}
+
+// Deliver the next frames of an LLID and return how many were waiting
+int PortModel::take_frames(int llid, int count, int length, int64_t t_ps,
+                           int &sum) {
+  std::vector<int64_t> waiting;
+  int since_risk = 0;
+  auto found = by_llid_.find(llid);
+  if (found != by_llid_.end()) {
+    std::deque<int64_t> &queue = found->second;
+    while (!queue.empty() && (queue.front() < base_ ||
+                              sent_[queue.front() - base_].state != State::Outstanding)) {
+      queue.pop_front();
+    }
+    for (int64_t index : queue) {
+      if (index < base_) continue;
+      const Descriptor &descriptor = sent_[index - base_];
+      if (descriptor.state != State::Outstanding || descriptor.corrupted) continue;
+      waiting.push_back(index);
+      since_risk = descriptor.at_risk ? 0 : since_risk + 1;
+      if (since_risk >= count) break;
+    }
+  }
+
+  // Skip frames at risk only when the record fits no other way
+  size_t skip = 0;
+  auto sum_from = [&](size_t first) {
+    int sum = 0;
+    for (size_t k = first; k < first + count && k < waiting.size(); k++)
+      sum += sent_[waiting[k] - base_].quanta;
+    return sum;
+  };
+  if (sum_from(0) != length) {
+    for (size_t first = 1; first < waiting.size() &&
+                           sent_[waiting[first - 1] - base_].at_risk;
+         first++) {
+      if (first + count <= waiting.size() && sum_from(first) == length) {
+        skip = first;
+        break;
+      }
+    }
+  }
+  for (size_t k = 0; k < skip; k++) {
+    drop(waiting[k]);
+    stats_[kDropped]--;
+    stats_[kLost]++;
+  }
+
+  int taken = 0;
+  sum = 0;
+  for (size_t k = skip; k < waiting.size() && taken < count; k++) {
+    Descriptor &descriptor = sent_[waiting[k] - base_];
+    descriptor.state = State::Delivered;
+    outstanding_--;
+    stats_[kDelivered]++;
+    stats_[kFrames]++;
+    highest_resolved_ = std::max(highest_resolved_, waiting[k]);
+    sum += descriptor.quanta;
+    taken++;
+    stats_[kMaxLatencyPs] = std::max(stats_[kMaxLatencyPs], t_ps - descriptor.sent_ps);
+  }
+  return taken;
+}
+
+void PortModel::drop_notice(int seq, int count, int64_t t_ps) {
+  stats_[kDropNotices]++;
+  std::string what = "drop notice seq " + std::to_string(seq) + " count " +
+                     std::to_string(count);
+  if (count < 1) {
+    violation(t_ps, what + ": empty");
+    return;
+  }
+
+  // Prefer the latest run of wholly outstanding descriptors
+  int64_t next = base_ + static_cast<int64_t>(sent_.size());
+  int64_t lowest = std::max(base_, next - 2 * kSeqModulo);
+  int64_t chosen = -1;
+  int64_t latest = -1;
+  for (int64_t first = find_seq(seq, lowest, next - count); first >= 0;
+       first = find_seq(seq, lowest, first - 1)) {
+    if (latest < 0) latest = first;
+    bool all_outstanding = true;
+    for (int64_t index = first; index < first + count; index++) {
+      if (sent_[index - base_].state != State::Outstanding)
+        all_outstanding = false;
+    }
+    if (all_outstanding && chosen < 0) {
+      chosen = first;
+    } else if (all_outstanding) {
+      stats_[kAmbiguousNotices]++;
+      if (!quiet_ && stats_[kAmbiguousNotices] <= 5) {
+        std::printf("REF NOTE port %d at %lld ns: drop notice seq %d also matches waiting "
+                    "descriptors %lld sends back\n", port_, static_cast<long long>(t_ps / 1000),
+                    seq, static_cast<long long>(next - first));
+      }
+      break;
+    }
+  }
+  if (chosen < 0 && latest < 0) {
+    violation(t_ps, what + ": covers descriptors that were never sent");
+    return;
+  }
+  if (chosen < 0) {
+    int delivered = 0;
+    int dropped = 0;
+    for (int64_t index = latest; index < latest + count; index++) {
+      if (sent_[index - base_].state == State::Delivered) delivered++;
+      if (sent_[index - base_].state == State::Dropped) dropped++;
+    }
+    violation(t_ps, what + ": covers descriptors that already left or were dropped (latest match " +
+                        std::to_string(next - latest) + " sends back, sent " +
+                        std::to_string((t_ps - sent_[latest - base_].sent_ps) / 1000) +
+                        " ns ago, " + std::to_string(delivered) + " delivered, " +
+                        std::to_string(dropped) + " dropped)");
+    chosen = latest;
+  }
+
+  stats_[kMaxNoticeAgePs] =
+      std::max(stats_[kMaxNoticeAgePs], t_ps - sent_[chosen - base_].sent_ps);
+  for (int64_t index = chosen; index < chosen + count; index++) {
+    if (sent_[index - base_].state == State::Outstanding) drop(index);
+  }
+}
+
+void PortModel::flush_notice(int seq, int64_t t_ps) {
+  stats_[kFlushNotices]++;
+  std::string what = "flush notice seq " + std::to_string(seq);
+
+  // Collect candidates after the last resolved descriptor
+  int64_t next = base_ + static_cast<int64_t>(sent_.size());
+  int64_t lowest = std::max(base_, highest_resolved_ + 1);
+  std::vector<int64_t> candidates;
+  for (int64_t index = lowest; index < next; index++) {
+    if (sent_[index - base_].seq == seq) candidates.push_back(index);
+  }
+  int next_seq = sent_.empty() ? -1 : (sent_.back().seq + 1) % kSeqModulo;
+  if (next_seq < 0 || next_seq == seq) candidates.push_back(next);
+  if (candidates.empty()) {
+    violation(t_ps, what + ": matches no descriptor after the last one resolved");
+    return;
+  }
+
+  // Pick the first descriptor sent after the relock, or the latest candidate
+  int64_t cut = candidates.back();
+  if (link_up_ps_ >= 0 && !link_down_) {
+    for (int64_t index : candidates) {
+      if (index == next || sent_[index - base_].sent_ps >= link_up_ps_ - kLockSlackPs) {
+        cut = index;
+        break;
+      }
+    }
+  }
+
+  for (int64_t index = base_; index < cut; index++) {
+    if (sent_[index - base_].state == State::Outstanding) drop(index);
+  }
+}
+
+void PortModel::notice(int sub, int seq, int count, int64_t t_ps) {
+  stats_[kNotices]++;
+  switch (sub) {
+    case 0:
+      if (seq != 0 || count != 0)
+        violation(t_ps, "idle control block with nonzero seq or count");
+      break;
+    case 1:
+      drop_notice(seq, count, t_ps);
+      break;
+    case 2:
+      flush_notice(seq, t_ps);
+      break;
+    default:
+      violation(t_ps, "control block with unknown subtype " + std::to_string(sub));
+      break;
+  }
+}
+
+int PortModel::check_final() {
+  if (finalized_) return violations_;
+  finalized_ = true;
+
+  for (const Descriptor &descriptor : sent_) {
+    if (descriptor.state != State::Outstanding) continue;
+    std::string what = "descriptor seq " + std::to_string(descriptor.seq) +
+                       " llid " + std::to_string(descriptor.llid);
+    if (descriptor.corrupted) {
+      violation(stats_[kLastRecordPs],
+                "damaged " + what + " was never reported as dropped");
+    } else if (descriptor.at_risk) {
+      stats_[kLost]++;
+    } else {
+      violation(stats_[kLastRecordPs], what + " never left and was not dropped");
+    }
+  }
+  return violations_;
+}
+
+int64_t PortModel::stat(int which) const {
+  if (which == kOutstanding) return outstanding_;
+  if (which == kViolations) return violations_;
+  if ((which == kMinMarginQuanta || which == kMaxStartAheadQuanta) &&
+      stats_[kRecords] == 0)
+    return 0;
+  if (which < 0 || which >= kStatCount) return -1;
+  return stats_[which];
+}
+
+void Model::init(int ports, const Config &config) {
+  config_ = config;
+  ports_.clear();
+  for (int index = 0; index < ports; index++) {
+    ports_.emplace_back(index, config_);
+  }
+}
+
+PortModel *Model::port(int index) {
+  if (index < 0 || index >= static_cast<int>(ports_.size())) return nullptr;
+  return &ports_[index];
+}
+
+int Model::errors() const {
+  int total = 0;
+  for (const PortModel &port : ports_) total += port.violations();
+  return total;
+}
+
+void Model::set_tolerance(int quanta) {
+  config_.tolerance = quanta;
+  for (PortModel &port : ports_) port.set_tolerance(quanta);
+}
+
+void Model::set_quiet(bool quiet) {
+  for (PortModel &port : ports_) port.set_quiet(quiet);
+}
+
+Model &model() {
+  static Model instance;
+  return instance;
+}
+
+}  // namespace ref

@@ -1,0 +1,126 @@
+#!/bin/bash
+# Build the top-level testbench once and run scenarios
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+ci_set=(smoke stalls errors resets drift collide rate16 rate1000 backlog1 drain fill25 idle)
+long=0
+scenarios=()
+for arg in "$@"; do
+  case "$arg" in
+    --long) long=1 ;;
+    *) scenarios+=("$arg") ;;
+  esac
+done
+[ ${#scenarios[@]} -eq 0 ] && scenarios=("${ci_set[@]}")
+
+out=build/tb
+jobs=${TB_JOBS:-12}
+timeout_s=${TB_TIMEOUT:-900}
+mkdir -p "$out/logs"
+: > "$out/summary.txt"
+
+# Collect sources, the package first
+if [ -n "${TB_DUT_FILES:-}" ]; then
+  read -r -a dut_files <<< "$TB_DUT_FILES"
+else
+  mapfile -t dut_files < <(flow/rtl_files.sh)
+  shopt -s nullglob
+  dut_files+=(sim/ecp5/*.v sim/ecp5/*.sv)
+  shopt -u nullglob
+fi
+for file in "${dut_files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "tb: missing source $file"
+    echo "0 passed, ${#scenarios[@]} failed"
+    exit 1
+  fi
+done
+tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_rx.sv
+          tb/top/qspi_host.sv tb/top/tb_top.sv)
+
+echo "tb: building with ${#dut_files[@]} design files into $out/obj"
+start=$SECONDS
+if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
+      -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
+      --Mdir "$out/obj" -o tb_top \
+      "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
+      > "$out/build.log" 2>&1; then
+  tail -40 "$out/build.log"
+  echo "tb: build failed, see $out/build.log"
+  for scenario in "${scenarios[@]}"; do echo "$scenario FAIL build failed" >> "$out/summary.txt"; done
+  echo "0 passed, ${#scenarios[@]} failed"
+  exit 1
+fi
+echo "tb: built in $((SECONDS - start)) s ($(grep -c '%Warning' "$out/build.log") warnings in $out/build.log)"
+
+# Run the scenarios in parallel, reporting progress
+declare -A pids
+declare -A began
+queue=("${scenarios[@]}")
+running=0
+plusargs=(+seed="${TB_SEED:-1}")
+[ $long -eq 1 ] && plusargs+=(+long)
+
+launch() {
+  local scenario=$1
+  echo "tb: starting $scenario"
+  timeout "$timeout_s" "$out/obj/tb_top" +scenario="$scenario" "${plusargs[@]}" \
+    > "$out/logs/$scenario.log" 2>&1 &
+  pids[$scenario]=$!
+  began[$scenario]=$SECONDS
+  running=$((running + 1))
+}
+
+passed=0
+failed=0
+last_report=$SECONDS
+while [ ${#queue[@]} -gt 0 ] || [ $running -gt 0 ]; do
+  while [ ${#queue[@]} -gt 0 ] && [ $running -lt "$jobs" ]; do
+    launch "${queue[0]}"
+    queue=("${queue[@]:1}")
+  done
+  sleep 2
+
+  for scenario in "${!pids[@]}"; do
+    pid=${pids[$scenario]}
+    if ! kill -0 "$pid" 2>/dev/null; then
+      wait "$pid"
+      status=$?
+      unset "pids[$scenario]"
+      running=$((running - 1))
+      seconds=$((SECONDS - began[$scenario]))
+      line=$(grep -m1 '^SUMMARY ' "$out/logs/$scenario.log" | sed 's/^SUMMARY //')
+      if [ $status -eq 124 ]; then
+        line="$scenario FAIL timed out after $timeout_s s"
+      elif [ -z "$line" ]; then
+        line="$scenario FAIL no summary, exit status $status"
+      elif [ $status -ne 0 ]; then
+        line="$line, exit status $status"
+        line=${line/ PASS / FAIL }
+      fi
+      echo "$line, wall ${seconds} s" >> "$out/summary.txt"
+      if [[ "$line" == "$scenario PASS"* ]]; then
+        passed=$((passed + 1))
+        echo "tb: $scenario passed in ${seconds} s"
+      else
+        failed=$((failed + 1))
+        echo "tb: $scenario FAILED in ${seconds} s: $line"
+        grep -E 'ERROR|note:' "$out/logs/$scenario.log" | head -12 | sed 's/^/    /'
+      fi
+    fi
+  done
+
+  if [ $((SECONDS - last_report)) -ge 30 ] && [ $running -gt 0 ]; then
+    last_report=$SECONDS
+    for scenario in "${!pids[@]}"; do
+      echo "tb: $scenario running $((SECONDS - began[$scenario])) s: $(grep '^\[' "$out/logs/$scenario.log" | tail -1 | cut -c1-150)"
+    done
+  fi
+done
+
+echo "tb: summary in $out/summary.txt"
+cat "$out/summary.txt"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
