@@ -2,8 +2,13 @@
 import os
 import re
 
-width = ctx.getGridDimX()
-height = ctx.getGridDimY()
+# Find the grid size from the bel locations
+width = 0
+height = 0
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    width = max(width, loc.x + 1)
+    height = max(height, loc.y + 1)
 middle_x = width // 2
 middle_y = height // 2
 

@@ -3,14 +3,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 seed=${1:-1}
-out=build/pnr/seed$seed
+out=${PNR_OUT:-build/pnr/seed$seed}
+netlist=${PNR_NETLIST:-build/synth/olt_top.json}
 mkdir -p "$out"
 start=$(date +%s)
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 status=0
 export OLT_PNR_OUT="$out"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-  --json build/synth/olt_top.json --lpf flow/olt_top.lpf \
+  --json "$netlist" --lpf flow/olt_top.lpf \
   --placer static --seed "$seed" \
   --pre-place flow/floorplan.py --post-route flow/post_route.py --post-route flow/pins/check_clocks.py \
   --report "$out/report.json" --detailed-timing-report \

@@ -42,7 +42,9 @@ for name, net in ctx.nets:
                      "to_clock": target_clock, "route_ns": round(delay, 3)})
 
 with open(os.path.join(out, "placement.json"), "w") as handle:
-    json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": placement}, handle)
+    width = 1 + max(entry[2] for entry in placement)
+    height = 1 + max(entry[3] for entry in placement)
+    json.dump({"width": width, "height": height, "cells": placement}, handle)
 with open(os.path.join(out, "crossings.json"), "w") as handle:
     json.dump(arcs, handle, indent=0)
 print(f"post_route: {len(placement)} placed cells, {len(arcs)} clock-crossing arcs written to {out}")

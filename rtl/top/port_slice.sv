@@ -250,10 +250,6 @@ module port_slice
     .ecc_uncorrectable (store_uncorrectable)
   );
 
-  // ECC events of the store and tables
-  assign ecc_corrected     = store_corrected;
-  assign ecc_uncorrectable = store_uncorrectable;
-
   // Scheduler
   logic              offer_valid;
   ring_entry_t       offer;
@@ -292,6 +288,8 @@ module port_slice
   logic              scan_drop_valid;
   logic [LLID_W-1:0] scan_drop_llid;
   logic [CNT_W-1:0]  scan_drop_n;
+  logic              grant_corrected;
+  logic              grant_uncorrectable;
 
   grant_pipe u_grant (
     .clk              (alloc_clk),
@@ -332,8 +330,14 @@ module port_slice
     .stat_grant_n     (stat_grant_n),
     .stat_drop_valid  (scan_drop_valid),
     .stat_drop_llid   (scan_drop_llid),
-    .stat_drop_n      (scan_drop_n)
+    .stat_drop_n      (scan_drop_n),
+    .ecc_corrected    (grant_corrected),
+    .ecc_uncorrectable (grant_uncorrectable)
   );
+
+  // ECC events of the store and tables
+  assign ecc_corrected     = store_corrected || grant_corrected;
+  assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable;
 
   // Packers, one per channel
   logic      close_old_valid [2];

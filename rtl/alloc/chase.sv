@@ -1,0 +1,383 @@
+// Successor chase and return buffer
+module chase
+  import olt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              clear,
+
+  // Read credit from the write-back stage
+  input  logic              req_valid,
+  input  logic [LLID_W-1:0] req_llid,
+  input  logic [CNT_W-1:0]  req_queued,
+  input  logic [1:0]        req_cached,
+  input  logic              req_next_valid,
+  input  logic [NODE_W-1:0] req_next,
+  input  logic [NODE_W-1:0] req_last,
+  input  logic [NODE_W-1:0] req_tail,
+
+  // Returned descriptors for the execute stage
+  input  logic [LLID_W-1:0] look_llid,
+  input  logic              look_ahead,
+  output logic [2:0]        look_count,
+  output logic [QNT_W-1:0]  look_quanta [2],
+  output logic [NODE_W-1:0] look_node [2],
+  output logic [NODE_W-1:0] look_link [2],
+  output logic              look_trusted [2],
+  output logic              look_context,
+  output logic              look_held,
+  output logic              context_free,
+  input  logic [1:0]        take,
+  input  logic              take_context,
+
+  // Store read port
+  output logic              rd_req,
+  output logic [NODE_W-1:0] rd_node,
+  input  logic              rd_gnt,
+  input  logic              rd_valid,
+  input  logic [NODE_W-1:0] rd_ret_node,
+  // Only the quanta are cached, the LLID is checked in simulation
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  node_t             rd_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [NODE_W-1:0] rd_link,
+
+  output logic              free_en,
+  output logic [NODE_W-1:0] free_node
+);
+
+  localparam int CONTEXTS = 2;
+  localparam int DEPTH    = 4;
+
+  typedef struct packed {
+    logic [QNT_W-1:0]  quanta;
+    logic [NODE_W-1:0] node;
+    logic [NODE_W-1:0] link;
+    logic              trusted;
+  } returned_t;
+
+  // Context state
+  logic              bound          [CONTEXTS];
+  logic [LLID_W-1:0] owner          [CONTEXTS];
+  logic [2:0]        count          [CONTEXTS];
+  returned_t         entry          [CONTEXTS*DEPTH];
+  logic [2:0]        credit         [CONTEXTS];
+  logic              tail_bound     [CONTEXTS];
+  logic              reading        [CONTEXTS];
+  logic [NODE_W-1:0] read_node      [CONTEXTS];
+  logic              read_link_only [CONTEXTS];
+  logic              read_final     [CONTEXTS];
+  logic              addr_valid     [CONTEXTS];
+  logic [NODE_W-1:0] addr           [CONTEXTS];
+  logic              link_only_next [CONTEXTS];
+  logic              free_last      [CONTEXTS];
+  logic [NODE_W-1:0] last_node      [CONTEXTS];
+  logic              prefer_second;
+
+  logic       busy     [CONTEXTS];
+  logic [2:0] pending  [CONTEXTS];
+  logic       returned [CONTEXTS];
+  logic       chained  [CONTEXTS];
+  logic       ready    [CONTEXTS];
+  logic       want     [CONTEXTS];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      busy[k]     = count[k] != '0 || credit[k] != '0 || reading[k] || link_only_next[k];
+      pending[k]  = credit[k] + 3'(reading[k] && !read_link_only[k]);
+      returned[k] = rd_valid && reading[k] && rd_ret_node == read_node[k];
+      chained[k]  = returned[k] && credit[k] != '0;
+      ready[k]    = !reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k]);
+      want[k]     = chained[k] || ready[k];
+    end
+  end
+
+  // Pick one read a cycle
+  // A returned link goes straight to the read address, so a chain reads one node a cycle.
+  logic pick;
+  logic issue;
+  logic issue_link_only;
+
+  always_comb begin
+    pick            = want[1] && (prefer_second || !want[0]);
+    rd_req          = want[0] || want[1];
+    rd_node         = chained[pick] ? rd_link : addr[pick];
+    issue_link_only = !chained[pick] && link_only_next[pick];
+  end
+
+  assign issue = rd_req && rd_gnt;
+
+  // Look up the execute stage's LLID a cycle early
+  // A context bound in between has nothing returned yet, and one taken over
+  // in between has nothing to merge, so the early answer is safe.
+  logic       look_hit;
+  logic       look_index;
+  logic [1:0] taken_ahead;
+
+  always_ff @(posedge clk) begin
+    logic hit;
+    logic index;
+
+    hit   = 1'b0;
+    index = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (bound[k] && owner[k] == look_llid) begin
+        hit   = 1'b1;
+        index = 1'(k);
+      end
+    end
+    look_hit   <= hit;
+    look_index <= index;
+  end
+
+  // Look past what the write-back stage takes a cycle late
+  always_comb begin
+    taken_ahead  = look_ahead ? take : 2'd0;
+    look_context = look_index;
+    look_held    = look_hit && busy[look_index];
+    context_free = !busy[0] || !busy[1];
+    look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
+    for (int j = 0; j < 2; j++) begin
+      returned_t seen;
+      seen            = entry[int'(look_index) * DEPTH + j + int'(taken_ahead)];
+      look_quanta[j]  = seen.quanta;
+      look_node[j]    = seen.node;
+      look_link[j]    = seen.link;
+      look_trusted[j] = seen.trusted;
+    end
+  end
+
+  // Register the credit request
+  // The request is sized a cycle after the write-back stage. By then that
+  // stage's merged descriptors have left the context and sit in the cached
+  // count, so nothing is counted twice.
+  logic              credit_valid;
+  logic [LLID_W-1:0] credit_llid;
+  logic [CNT_W-1:0]  credit_queued;
+  logic [1:0]        credit_cached;
+  logic              credit_next_valid;
+  logic [NODE_W-1:0] credit_next;
+  logic [NODE_W-1:0] credit_last;
+  logic [NODE_W-1:0] credit_tail;
+  logic              credit_seen;
+  logic              credit_seen_index;
+  logic              credit_repeat;
+  logic              allocated_last;
+  logic              allocated_index;
+
+  // Look up the request's context as it is registered
+  logic request_found;
+  logic request_index;
+
+  always_comb begin
+    request_found = 1'b0;
+    request_index = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (bound[k] && owner[k] == req_llid) begin
+        request_found = 1'b1;
+        request_index = 1'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) credit_valid <= 1'b0;
+    else              credit_valid <= req_valid;
+    credit_seen       <= request_found;
+    credit_seen_index <= request_index;
+    credit_repeat     <= req_llid == credit_llid;
+    credit_llid       <= req_llid;
+    credit_queued     <= req_queued;
+    credit_cached     <= req_cached;
+    credit_next_valid <= req_next_valid;
+    credit_next       <= req_next;
+    credit_last       <= req_last;
+    credit_tail       <= req_tail;
+  end
+
+  // Size the read credit
+  // With h descriptors held or pending and q queued, the credit is
+  // min(q, 4) - h, and it reaches the tail exactly when q <= 4.
+  logic       credit_found;
+  logic       credit_index;
+  logic       credit_active;
+  logic       few_queued;
+  logic [2:0] queued_small;
+  logic [2:0] held;
+  logic [2:0] grant_count;
+  logic       reaches_tail;
+  logic       tail_only;
+  logic       free_found;
+  logic       free_index;
+  logic       extend;
+  logic       allocate;
+
+  always_comb begin
+    // Correct the early lookup for the allocation made since
+    if (credit_repeat && allocated_last) begin
+      credit_found = 1'b1;
+      credit_index = allocated_index;
+    end else begin
+      credit_found = credit_seen && !(allocated_last && allocated_index == credit_seen_index);
+      credit_index = credit_seen_index;
+    end
+    credit_active = credit_found && busy[credit_index];
+
+    few_queued   = credit_queued <= CNT_W'(DEPTH);
+    queued_small = few_queued ? credit_queued[2:0] : 3'(DEPTH);
+    held         = 3'(credit_cached)
+                   + (credit_active ? count[credit_index] + pending[credit_index] : 3'd0);
+    grant_count  = queued_small > held ? queued_small - held : 3'd0;
+    reaches_tail = few_queued;
+    tail_only    = queued_small == held + 3'd1;
+
+    // Prefer the context this LLID held last
+    free_found = 1'b0;
+    free_index = 1'b0;
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      if (!busy[k]) begin
+        free_found = 1'b1;
+        free_index = 1'(k);
+      end
+    end
+    if (credit_found && !busy[credit_index]) free_index = credit_index;
+
+    extend   = credit_valid && grant_count != '0 && credit_active && !tail_bound[credit_index];
+    allocate = credit_valid && grant_count != '0 && !credit_active && free_found;
+  end
+
+  // Update the contexts
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        bound[k]          <= 1'b0;
+        count[k]          <= '0;
+        credit[k]         <= '0;
+        tail_bound[k]     <= 1'b0;
+        reading[k]        <= 1'b0;
+        addr_valid[k]     <= 1'b0;
+        link_only_next[k] <= 1'b0;
+        free_last[k]      <= 1'b0;
+      end
+      prefer_second  <= 1'b0;
+      allocated_last <= 1'b0;
+    end else begin
+      allocated_last  <= allocate;
+      allocated_index <= free_index;
+      if (issue) prefer_second <= !pick;
+
+      for (int k = 0; k < CONTEXTS; k++) begin
+        logic       issued;
+        logic [2:0] kept;
+        returned_t  arrival;
+
+        issued = issue && pick == 1'(k);
+
+        // Follow the chain
+        if (issued) begin
+          reading[k]        <= 1'b1;
+          read_node[k]      <= rd_node;
+          read_link_only[k] <= issue_link_only;
+          read_final[k]     <= !issue_link_only && credit[k] == 3'd1 && tail_bound[k];
+          link_only_next[k] <= 1'b0;
+          addr_valid[k]     <= 1'b0;
+        end else if (returned[k]) begin
+          reading[k]    <= 1'b0;
+          addr[k]       <= rd_link;
+          addr_valid[k] <= !read_final[k];
+        end
+
+        // Consume and append returned descriptors
+        arrival.quanta  = rd_desc.quanta;
+        arrival.node    = rd_ret_node;
+        arrival.link    = rd_link;
+        arrival.trusted = !read_final[k];
+        kept = count[k] - (take_context == 1'(k) ? 3'(take) : 3'd0);
+        for (int j = 0; j < DEPTH; j++) begin
+          int source;
+          source = j + (take_context == 1'(k) ? int'(take) : 0);
+          if (source < DEPTH) entry[k*DEPTH + j] <= entry[k*DEPTH + source];
+          if (returned[k] && !read_link_only[k] && 3'(j) == kept) entry[k*DEPTH + j] <= arrival;
+        end
+
+        // Grant or extend credit
+        if (allocate && free_index == 1'(k)) begin
+          bound[k]          <= 1'b1;
+          owner[k]          <= credit_llid;
+          count[k]          <= '0;
+          credit[k]         <= grant_count;
+          tail_bound[k]     <= reaches_tail;
+          addr_valid[k]     <= 1'b1;
+          link_only_next[k] <= 1'b0;
+          free_last[k]      <= 1'b0;
+          if (credit_next_valid) begin
+            addr[k] <= credit_next;
+          end else if (tail_only) begin
+            // Read the tail directly when it is the only uncached descriptor, since
+            // the last node's link must point to it
+            addr[k]      <= credit_tail;
+            free_last[k] <= 1'b1;
+            last_node[k] <= credit_last;
+          end else begin
+            addr[k]           <= credit_last;
+            link_only_next[k] <= 1'b1;
+          end
+        end else begin
+          count[k]  <= kept + 3'(returned[k] && !read_link_only[k]);
+          credit[k] <= credit[k] + ((extend && credit_index == 1'(k)) ? grant_count : 3'd0)
+                       - 3'(issued && !issue_link_only);
+          if (extend && credit_index == 1'(k)) tail_bound[k] <= reaches_tail;
+          if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Free nodes whose links have been read
+  logic              free_valid_next;
+  logic [NODE_W-1:0] free_node_next;
+
+  always_comb begin
+    free_valid_next = 1'b0;
+    free_node_next  = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (returned[k]) begin
+        if (!read_final[k]) begin
+          free_valid_next = 1'b1;
+          free_node_next  = read_node[k];
+        end else if (free_last[k]) begin
+          free_valid_next = 1'b1;
+          free_node_next  = last_node[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) free_en <= 1'b0;
+    else              free_en <= free_valid_next;
+    free_node <= free_node_next;
+  end
+
+`ifndef SYNTHESIS
+  // Check credit and returns
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      assert (!credit_valid || credit_found == (bound[credit_index] && owner[credit_index] == credit_llid))
+        else $error("chase: early context lookup of llid %0d out of step", credit_llid);
+      assert (!(credit_valid && credit_active) || !few_queued || queued_small >= held)
+        else $error("chase: llid %0d holds %0d of %0d queued", credit_llid, held, queued_small);
+      for (int k = 0; k < CONTEXTS; k++) begin
+        assert (!(returned[k] && !read_link_only[k]) || rd_desc.llid == owner[k])
+          else $error("chase: node %0d of llid %0d returned to llid %0d",
+                      rd_ret_node, rd_desc.llid, owner[k]);
+        assert (32'(count[k]) + 32'(pending[k]) <= DEPTH)
+          else $error("chase: context %0d over its depth", k);
+      end
+      assert (!(bound[0] && bound[1] && owner[0] == owner[1] && busy[0] && busy[1]))
+        else $error("chase: two contexts for llid %0d", owner[0]);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,47 @@
+// Table entry validity map
+module grant_fresh
+  import olt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              clear,
+  input  logic              set_en,
+  input  logic [LLID_W-1:0] set_llid,
+  input  logic [LLID_W-1:0] read_llid,
+  output logic              fresh
+);
+
+  localparam int GROUP_W = LLID_W / 2;
+  localparam int GROUPS  = 1 << GROUP_W;
+
+  // Clear every entry at once by dropping the group bits. The first write to a
+  // group after that rewrites its whole word, so old bits never come back.
+  logic [GROUPS-1:0] group_valid;
+  logic [GROUPS-1:0] word_at_set  [GROUPS];
+  logic [GROUPS-1:0] word_at_read [GROUPS];
+
+  logic [GROUP_W-1:0] set_group;
+  logic [GROUP_W-1:0] read_group;
+  logic [GROUPS-1:0]  merged;
+
+  assign set_group  = set_llid[LLID_W-1:GROUP_W];
+  assign read_group = read_llid[LLID_W-1:GROUP_W];
+  assign merged     = (group_valid[set_group] ? word_at_set[set_group] : '0)
+                      | (GROUPS'(1) << set_llid[GROUP_W-1:0]);
+
+  // Keep two copies, one read at each address
+  always_ff @(posedge clk) begin
+    if (set_en) begin
+      word_at_set[set_group]  <= merged;
+      word_at_read[set_group] <= merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)  group_valid <= '0;
+    else if (set_en)   group_valid[set_group] <= 1'b1;
+  end
+
+  assign fresh = group_valid[read_group] && word_at_read[read_group][read_llid[GROUP_W-1:0]];
+
+endmodule

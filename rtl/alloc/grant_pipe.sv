@@ -1,0 +1,1059 @@
+// Dual-channel grant pipeline
+module grant_pipe
+  import olt_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  // The quantum size and overhead are used at enqueue only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  port_cfg_t           cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [POS_W-1:0]    rt_pos,
+  input  logic                side_alive,
+  input  logic                flushing,
+  output logic                grant_scan_done,
+
+  input  logic                offer_valid,
+  input  ring_entry_t         offer,
+  output logic                outcome_valid,
+  output logic [LLID_W-1:0]   outcome_llid,
+  output outcome_e            outcome,
+
+  input  logic                shadow_wr_en,
+  input  logic [LLID_W-1:0]   shadow_wr_llid,
+  input  logic [CNT_W-1:0]    shadow_wr_cnt,
+  input  logic [NODE_W-1:0]   shadow_wr_tail,
+
+  output logic                drain_valid,
+  output logic [LLID_W-1:0]   drain_llid,
+  output logic [CNT_W-1:0]    drain_cnt,
+
+  output logic                rd_req,
+  output logic [NODE_W-1:0]   rd_node,
+  input  logic                rd_gnt,
+  input  logic                rd_valid,
+  input  logic [NODE_W-1:0]   rd_ret_node,
+  input  node_t               rd_desc,
+  input  logic [NODE_W-1:0]   rd_link,
+  output logic                free_en,
+  output logic [NODE_W-1:0]   free_node,
+
+  input  logic [WEIGHT_W-1:0] weight,
+  input  logic                rec_stall,
+
+  output grant_t              grant [2],
+  output fill_t               fill [2],
+  output logic [POS_W-1:0]    horizon,
+
+  output logic                stat_grant_valid,
+  output logic [LLID_W-1:0]   stat_grant_llid,
+  output logic [1:0]          stat_grant_n,
+  output logic                stat_drop_valid,
+  output logic [LLID_W-1:0]   stat_drop_llid,
+  output logic [CNT_W-1:0]    stat_drop_n,
+
+  output logic                ecc_corrected,
+  output logic                ecc_uncorrectable
+);
+
+  // Dequeue table entry
+  typedef struct packed {
+    logic                 active;
+    logic                 head_valid;
+    logic [QNT_W-1:0]     head_quanta;
+    logic                 second_valid;
+    logic [QNT_W-1:0]     second_quanta;
+    logic [NODE_W-1:0]    last_node;
+    logic                 next_valid;
+    logic [NODE_W-1:0]    next_node;
+    logic [CNT_W-1:0]     deq_cnt;
+    logic [DEFICIT_W-1:0] deficit;
+  } entry_t;
+
+  typedef struct packed {
+    logic [CNT_W-1:0]  enq_cnt;
+    logic [NODE_W-1:0] tail;
+  } shadow_t;
+
+  localparam int ENTRY_W  = $bits(entry_t);
+  localparam int ENTRY_P  = secded_parity(ENTRY_W);
+  localparam int SHADOW_W = $bits(shadow_t);
+  localparam int SHADOW_P = secded_parity(SHADOW_W);
+  localparam int SCAN_W   = LLID_W + 1;
+
+  // Signed comparisons on the deficit
+  function automatic logic positive(input logic [DEFICIT_W-1:0] value);
+    return !value[DEFICIT_W-1] && value != '0;
+  endfunction
+
+  function automatic logic covers(input logic [DEFICIT_W-1:0] deficit,
+                                  input logic [QNT_W-1:0] quanta);
+    return $signed(deficit) > $signed(DEFICIT_W'(quanta));
+  endfunction
+
+  // Horizon a cycle ahead
+  // Carry the horizon one cycle ahead of its use, because the channels move
+  // their running differences by its step.
+  logic [POS_W-1:0] lead_and_window;
+  logic [POS_W-1:0] horizon_in;
+  logic [POS_W-1:0] far_in;
+  logic [POS_W-1:0] horizon_next;
+  logic [POS_W-1:0] far_next;
+  logic [POS_W-1:0] horizon_now;
+  logic [POS_W-1:0] horizon_step;
+  logic [POS_W-1:0] far_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_and_window <= '0;
+      horizon_in      <= '0;
+      far_in          <= '0;
+      horizon_next    <= '0;
+      far_next        <= '0;
+      horizon_now     <= '0;
+      horizon_step    <= '0;
+      far_step        <= '0;
+    end else begin
+      lead_and_window <= cfg.commit_lead + cfg.window;
+      horizon_in      <= rt_pos + cfg.commit_lead;
+      far_in          <= rt_pos + lead_and_window;
+      horizon_next    <= horizon_in;
+      far_next        <= far_in;
+      horizon_now     <= horizon_next;
+      horizon_step    <= horizon_in - horizon_next;
+      far_step        <= far_in - far_next;
+    end
+  end
+
+  // Channel enables
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    if (rst) enabled <= 1'b0;
+    else     enabled <= side_alive && !flushing && !rec_stall;
+  end
+
+  // Flush scan
+  typedef enum logic [2:0] {
+    RUN,
+    DRAIN_PIPE,
+    SCAN,
+    SCAN_TAIL,
+    SCAN_DONE
+  } state_e;
+
+  state_e            state;
+  logic [SCAN_W-1:0] scan_addr;
+  logic [2:0]        state_count;
+  logic              tables_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state       <= RUN;
+      scan_addr   <= '0;
+      state_count <= '0;
+    end else begin
+      case (state)
+        RUN: begin
+          if (flushing) begin
+            state       <= DRAIN_PIPE;
+            state_count <= '0;
+          end
+        end
+        DRAIN_PIPE: begin
+          state_count <= state_count + 1'b1;
+          if (state_count == 3'd3) begin
+            state     <= SCAN;
+            scan_addr <= '0;
+          end
+        end
+        SCAN: begin
+          scan_addr <= scan_addr + 1'b1;
+          if (scan_addr == SCAN_W'(NUM_LLID - 1)) begin
+            state       <= SCAN_TAIL;
+            state_count <= '0;
+          end
+        end
+        SCAN_TAIL: begin
+          state_count <= state_count + 1'b1;
+          if (state_count == 3'd3) state <= flushing ? SCAN_DONE : RUN;
+        end
+        SCAN_DONE: begin
+          if (!flushing) state <= RUN;
+        end
+        default: state <= RUN;
+      endcase
+    end
+  end
+
+  assign tables_clear = state == SCAN_TAIL && state_count == 3'd3;
+
+  assign grant_scan_done = state == SCAN_DONE;
+
+  // S0: offer and table reads
+  logic              s0_take;
+  logic              s0_scan;
+  logic [LLID_W-1:0] read_llid;
+
+  assign s0_take   = state == RUN && offer_valid;
+  assign s0_scan   = state == SCAN;
+  assign read_llid = s0_scan ? scan_addr[LLID_W-1:0] : offer.llid;
+
+  logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
+  logic [SHADOW_P+SHADOW_W-1:0] shadow_rd;
+  logic                         entry_fresh;
+  logic                         shadow_fresh;
+
+  logic                         entry_wr_en;
+  logic [LLID_W-1:0]            entry_wr_addr;
+  logic [ENTRY_P+ENTRY_W-1:0]   entry_wr_data;
+  logic                         shadow_port_en;
+  logic [LLID_W-1:0]            shadow_port_addr;
+  shadow_t                      shadow_port_data;
+  logic [SHADOW_P+SHADOW_W-1:0] shadow_port_code;
+
+  sdp_ram #(
+    .WIDTH (ENTRY_P + ENTRY_W),
+    .DEPTH (NUM_LLID)
+  ) u_dequeue_table (
+    .clk     (clk),
+    .wr_en   (entry_wr_en),
+    .wr_addr (entry_wr_addr),
+    .wr_data (entry_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (read_llid),
+    .rd_data (entry_rd)
+  );
+
+  sdp_ram #(
+    .WIDTH (SHADOW_P + SHADOW_W),
+    .DEPTH (NUM_LLID)
+  ) u_shadow_table (
+    .clk     (clk),
+    .wr_en   (shadow_port_en),
+    .wr_addr (shadow_port_addr),
+    .wr_data (shadow_port_code),
+    .rd_en   (1'b1),
+    .rd_addr (read_llid),
+    .rd_data (shadow_rd)
+  );
+
+  // S0: look up which entries were written since the last clear
+  // Clear both tables in one cycle at reset and after the flush scan, so that
+  // enqueue may write the shadow from the first cycle after reset.
+  grant_fresh u_entry_fresh (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (tables_clear),
+    .set_en    (entry_wr_en),
+    .set_llid  (entry_wr_addr),
+    .read_llid (read_llid),
+    .fresh     (entry_fresh)
+  );
+
+  grant_fresh u_shadow_fresh (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (tables_clear),
+    .set_en    (shadow_port_en),
+    .set_llid  (shadow_port_addr),
+    .read_llid (read_llid),
+    .fresh     (shadow_fresh)
+  );
+
+  // S1 registers
+  logic              s1_valid;
+  logic              s1_scan;
+  logic [LLID_W-1:0] s1_llid;
+  join_kind_e        s1_kind;
+  logic [QNT_W-1:0]  s1_quanta;
+  logic [NODE_W-1:0] s1_node;
+  logic              s1_entry_fresh;
+  logic              s1_shadow_fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_scan  <= 1'b0;
+    end else begin
+      s1_valid <= s0_take || s0_scan;
+      s1_scan  <= s0_scan;
+    end
+    s1_llid         <= read_llid;
+    s1_kind         <= s0_scan ? JOIN_NONE : offer.join_kind;
+    s1_quanta       <= offer.quanta;
+    s1_node         <= offer.node;
+    s1_entry_fresh  <= entry_fresh;
+    s1_shadow_fresh <= shadow_fresh;
+  end
+
+  // Later stages, declared here for forwarding
+  logic               s2_valid;
+  logic               s2_scan;
+  logic [LLID_W-1:0]  s2_llid;
+  logic               s3_valid;
+  logic               s3_scan;
+  logic [LLID_W-1:0]  s3_llid;
+  entry_t             s3_entry;
+  logic [ENTRY_P-1:0] s3_parity;
+  logic               s3_bad;
+  logic               s3_positive;
+  logic               s4_valid;
+  logic [LLID_W-1:0]  s4_llid;
+  entry_t             s4_entry;
+  logic [ENTRY_P-1:0] s4_parity;
+  logic               s4_bad;
+  logic               s4_positive;
+
+  // S1: check the raw words
+  // Only the recomputed check bits are compared
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENTRY_P+ENTRY_W-1:0]   entry_recode;
+  logic [SHADOW_P+SHADOW_W-1:0] shadow_recode;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  secded_enc #(.DATA_W(ENTRY_W)) u_entry_check (
+    .data (entry_rd[ENTRY_W-1:0]),
+    .code (entry_recode)
+  );
+
+  secded_enc #(.DATA_W(SHADOW_W)) u_shadow_check (
+    .data (shadow_rd[SHADOW_W-1:0]),
+    .code (shadow_recode)
+  );
+
+  // S1: forward writes the read missed
+  // A read misses the write-backs of the three offers ahead of it. The one
+  // just ahead is forwarded in S2, the two before it here.
+  entry_t             s1_entry;
+  logic [ENTRY_P-1:0] s1_parity;
+  logic [ENTRY_P-2:0] s1_syndrome;
+  logic               s1_check;
+  logic               s1_forwarded_bad;
+  logic               s1_positive;
+  logic               s1_covers;
+  shadow_t            s1_shadow;
+  logic [SHADOW_P-2:0] s1_shadow_syndrome;
+  logic               s1_shadow_check;
+  logic               s1_ahead;
+
+  logic              shadow_prev_en;
+  logic [LLID_W-1:0] shadow_prev_addr;
+  shadow_t           shadow_prev_data;
+
+  always_comb begin
+    logic hit3;
+    logic hit4;
+    logic live;
+    logic prev;
+
+    entry_t raw;
+
+    // Take the deficit tests on each source, ahead of the mux
+    raw  = entry_t'(entry_rd[ENTRY_W-1:0]);
+    hit3 = entry_wr_en && s3_llid == s1_llid;
+    hit4 = s4_valid && s4_llid == s1_llid;
+    if (hit3) begin
+      s1_entry    = s3_entry;
+      s1_parity   = s3_parity;
+      s1_positive = s3_positive;
+      s1_covers   = covers(s3_entry.deficit, s3_entry.head_quanta);
+    end else if (hit4) begin
+      s1_entry    = s4_entry;
+      s1_parity   = s4_parity;
+      s1_positive = s4_positive;
+      s1_covers   = covers(s4_entry.deficit, s4_entry.head_quanta);
+    end else if (s1_entry_fresh) begin
+      s1_entry    = raw;
+      s1_parity   = entry_rd[ENTRY_P+ENTRY_W-1:ENTRY_W];
+      s1_positive = positive(raw.deficit);
+      s1_covers   = covers(raw.deficit, raw.head_quanta);
+    end else begin
+      s1_entry    = '0;
+      s1_parity   = '0;
+      s1_positive = 1'b0;
+      s1_covers   = 1'b0;
+    end
+
+    // Form the Hamming syndrome, tested in S2
+    // A flip of the overall parity bit alone leaves the data intact, so that
+    // bit is left to the decoder, and the test of the syndrome waits for S2 to
+    // keep this stage short after the RAM.
+    s1_syndrome      = entry_recode[ENTRY_P+ENTRY_W-2:ENTRY_W]
+                       ^ entry_rd[ENTRY_P+ENTRY_W-2:ENTRY_W];
+    s1_check         = !hit3 && !hit4 && s1_entry_fresh;
+    s1_forwarded_bad = hit3 ? s3_bad : hit4 && s4_bad;
+
+    live = shadow_port_en && shadow_port_addr == s1_llid;
+    prev = shadow_prev_en && shadow_prev_addr == s1_llid;
+    if (live)                 s1_shadow = shadow_port_data;
+    else if (prev)            s1_shadow = shadow_prev_data;
+    else if (s1_shadow_fresh) s1_shadow = shadow_t'(shadow_rd[SHADOW_W-1:0]);
+    else                      s1_shadow = '0;
+    s1_shadow_syndrome = shadow_recode[SHADOW_P+SHADOW_W-2:SHADOW_W]
+                         ^ shadow_rd[SHADOW_P+SHADOW_W-2:SHADOW_W];
+    s1_shadow_check    = !live && !prev && s1_shadow_fresh;
+
+    s1_ahead = s1_valid && s2_valid && !s2_scan && s1_llid == s2_llid;
+  end
+
+  // S1: clamp the weight to 1..32767 so that the signed deficit cannot wrap
+  logic [DEFICIT_W-1:0] weight_clamped;
+
+  always_comb begin
+    if (weight == '0)            weight_clamped = DEFICIT_W'(1);
+    else if (weight[WEIGHT_W-1]) weight_clamped = {1'b0, {(DEFICIT_W - 1){1'b1}}};
+    else                         weight_clamped = DEFICIT_W'(weight);
+  end
+
+  // S2 registers
+  join_kind_e          s2_kind;
+  logic [QNT_W-1:0]    s2_join_quanta;
+  logic [NODE_W-1:0]   s2_join_node;
+  entry_t              s2_entry;
+  logic [ENTRY_P-1:0]  s2_parity;
+  logic                s2_bad;
+  logic [ENTRY_P-2:0]  s2_syndrome;
+  logic                s2_check;
+  logic                s2_forwarded_bad;
+  logic                s2_ahead;
+  shadow_t             s2_shadow;
+  logic [SHADOW_P-1:0] s2_shadow_parity;
+  logic                s2_shadow_bad;
+  logic [SHADOW_P-2:0] s2_shadow_syndrome;
+  logic                s2_shadow_check;
+  logic [DEFICIT_W-1:0] s2_weight;
+  logic                s2_positive;
+  logic                s2_covers;
+
+  // Fields with the join already applied, and where each comes from
+  logic                 s2_joined;
+  logic                 s2_head_valid;
+  logic [QNT_W-1:0]     s2_head_quanta;
+  logic                 s2_second_valid;
+  logic [DEFICIT_W-1:0] s2_deficit;
+  logic                 s2_cache_ahead;
+  logic                 s2_deficit_ahead;
+
+  always_ff @(posedge clk) begin
+    logic first_join;
+    logic joining;
+
+    first_join = s1_kind == JOIN_FIRST;
+    joining   = s1_kind != JOIN_NONE;
+
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s2_scan  <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_scan  <= s1_scan;
+    end
+    s2_joined        <= joining;
+    s2_head_valid    <= first_join || s1_entry.head_valid;
+    s2_head_quanta   <= first_join ? s1_quanta : s1_entry.head_quanta;
+    s2_second_valid  <= !first_join && s1_entry.second_valid;
+    s2_deficit       <= joining ? weight_clamped : s1_entry.deficit;
+    s2_cache_ahead   <= s1_ahead && !first_join;
+    s2_deficit_ahead <= s1_ahead && !joining;
+    s2_llid          <= s1_llid;
+    s2_kind          <= s1_kind;
+    s2_join_quanta   <= s1_quanta;
+    s2_join_node     <= s1_node;
+    s2_entry         <= s1_entry;
+    s2_parity        <= s1_parity;
+    s2_syndrome      <= s1_syndrome;
+    s2_check         <= s1_check;
+    s2_forwarded_bad <= s1_forwarded_bad;
+    s2_ahead         <= s1_ahead;
+    s2_shadow        <= s1_shadow;
+    s2_shadow_parity <= shadow_rd[SHADOW_P+SHADOW_W-1:SHADOW_W];
+    s2_shadow_syndrome <= s1_shadow_syndrome;
+    s2_shadow_check    <= s1_shadow_check;
+    s2_positive      <= joining || s1_positive;
+    s2_covers        <= s1_covers;
+    s2_weight        <= weight_clamped;
+  end
+
+  // S2: test the syndromes
+  assign s2_bad        = s2_forwarded_bad || (s2_check && s2_syndrome != '0);
+  assign s2_shadow_bad = s2_shadow_check && s2_shadow_syndrome != '0;
+
+  // S2: pick the entry
+  entry_t             base;
+  logic               base_bad;
+  logic [ENTRY_P-1:0] base_parity;
+  logic               event_seen;
+
+  assign base        = s2_ahead ? s3_entry : s2_entry;
+  assign base_bad    = s2_ahead ? s3_bad : s2_bad;
+  assign base_parity = s2_ahead ? s3_parity : s2_parity;
+  assign event_seen  = base_bad || s2_shadow_bad;
+
+  // S2: correct, off the loop
+  entry_t  entry_fixed;
+  logic    entry_fix_seen;
+  logic    entry_fix_fail;
+  shadow_t shadow_fixed;
+  logic    shadow_fix_seen;
+  logic    shadow_fix_fail;
+  logic    entry_lost;
+  logic    shadow_lost;
+
+  secded_dec #(.DATA_W(ENTRY_W)) u_entry_fix (
+    .code          ({s2_parity, s2_entry}),
+    .data          (entry_fixed),
+    .corrected     (entry_fix_seen),
+    .uncorrectable (entry_fix_fail)
+  );
+
+  secded_dec #(.DATA_W(SHADOW_W)) u_shadow_fix (
+    .code          ({s2_shadow_parity, s2_shadow}),
+    .data          (shadow_fixed),
+    .corrected     (shadow_fix_seen),
+    .uncorrectable (shadow_fix_fail)
+  );
+
+  assign entry_lost  = s2_ahead ? s3_bad : s2_bad && entry_fix_fail;
+  assign shadow_lost = s2_shadow_bad && shadow_fix_fail;
+
+  // S2: predicates, taken on each source before the forwarding mux
+  logic raw_queued_0;
+  logic raw_queued_1;
+  logic raw_queued_2;
+  logic ahead_covers;
+  logic ahead_queued_0;
+  logic ahead_queued_1;
+  logic ahead_queued_2;
+  logic join_covers;
+
+  always_comb begin
+    logic [CNT_W-1:0] raw_queued;
+    logic [CNT_W-1:0] ahead_queued;
+
+    raw_queued     = s2_shadow.enq_cnt - s2_entry.deq_cnt;
+    ahead_queued   = s2_shadow.enq_cnt - s3_entry.deq_cnt;
+    raw_queued_0   = raw_queued == CNT_W'(0);
+    raw_queued_1   = raw_queued == CNT_W'(1);
+    raw_queued_2   = raw_queued == CNT_W'(2);
+    ahead_covers   = covers(s3_entry.deficit, s3_entry.head_quanta);
+    join_covers    = covers(s2_weight, s2_join_quanta);
+    ahead_queued_0 = ahead_queued == CNT_W'(0);
+    ahead_queued_1 = ahead_queued == CNT_W'(1);
+    ahead_queued_2 = ahead_queued == CNT_W'(2);
+  end
+
+  // S2: apply the join
+  logic                 is_join;
+  logic                 is_rejoin;
+  logic                 active;
+  logic                 head_valid;
+  logic [QNT_W-1:0]     head_quanta;
+  logic                 second_valid;
+  logic [QNT_W-1:0]     second_quanta;
+  logic [DEFICIT_W-1:0] deficit;
+  logic                 deficit_positive;
+  logic                 deficit_covers;
+  logic                 queued_0;
+  logic                 queued_1;
+  logic                 queued_2;
+
+  always_comb begin
+    is_join          = s2_kind == JOIN_FIRST;
+    is_rejoin        = s2_kind == JOIN_REJOIN;
+    active           = s2_joined || base.active;
+    head_valid       = s2_cache_ahead ? s3_entry.head_valid : s2_head_valid;
+    head_quanta      = s2_cache_ahead ? s3_entry.head_quanta : s2_head_quanta;
+    second_valid     = s2_cache_ahead ? s3_entry.second_valid : s2_second_valid;
+    second_quanta    = s2_cache_ahead ? s3_entry.second_quanta : s2_entry.second_quanta;
+    deficit          = s2_deficit_ahead ? s3_entry.deficit : s2_deficit;
+    deficit_positive = s2_deficit_ahead ? s3_positive : s2_positive;
+    deficit_covers   = is_join ? join_covers : (s2_deficit_ahead ? ahead_covers : s2_covers);
+    queued_0         = s2_ahead ? ahead_queued_0 : raw_queued_0;
+    queued_1         = s2_ahead ? ahead_queued_1 : raw_queued_1;
+    queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
+  end
+
+  // S2: channel decisions
+  wire  [1:0]            open;
+  wire  [1:0][POS_W-1:0] position;
+  wire  [1:0]            fill_now;
+  wire  [1:0][QNT_W-1:0] fill_size;
+  logic             eligible;
+  logic             grant_0;
+  logic             grant_1;
+  logic [QNT_W-1:0] quanta_1;
+  logic [1:0]       granted;
+
+  always_comb begin
+    eligible = s2_valid && !s2_scan && enabled && !event_seen && active;
+    grant_0  = eligible && open[0] && head_valid && deficit_positive;
+    grant_1  = eligible && open[1]
+               && (grant_0 ? second_valid && deficit_covers : head_valid && deficit_positive);
+    quanta_1 = grant_0 ? second_quanta : head_quanta;
+    granted  = 2'(grant_0) + 2'(grant_1);
+  end
+
+  grant_channel u_channel_0 (
+    .clk            (clk),
+    .rst            (rst),
+    .payload_quanta (cfg.payload_quanta),
+    .horizon_step   (horizon_step),
+    .far_step       (far_step),
+    .grant          (grant_0),
+    .head_quanta    (head_quanta),
+    .second_quanta  (second_quanta),
+    .take_second    (1'b0),
+    .open           (open[0]),
+    .position       (position[0]),
+    .fill_valid     (fill_now[0]),
+    .fill_quanta    (fill_size[0])
+  );
+
+  grant_channel u_channel_1 (
+    .clk            (clk),
+    .rst            (rst),
+    .payload_quanta (cfg.payload_quanta),
+    .horizon_step   (horizon_step),
+    .far_step       (far_step),
+    .grant          (grant_1),
+    .head_quanta    (head_quanta),
+    .second_quanta  (second_quanta),
+    .take_second    (grant_0),
+    .open           (open[1]),
+    .position       (position[1]),
+    .fill_valid     (fill_now[1]),
+    .fill_quanta    (fill_size[1])
+  );
+
+  // S2: deficit after the grants, with and without the next round's weight
+  logic [DEFICIT_W-1:0] deficit_after;
+  logic [DEFICIT_W-1:0] deficit_renewed;
+  logic                 after_positive;
+  logic                 renewed_positive;
+  logic                 drained;
+
+  always_comb begin
+    logic [QNT_W:0]       pair;
+    logic [DEFICIT_W-1:0] less_head;
+    logic [DEFICIT_W-1:0] less_pair;
+    logic [DEFICIT_W-1:0] topped;
+
+    pair      = (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta);
+    less_head = deficit - DEFICIT_W'(head_quanta);
+    less_pair = deficit - DEFICIT_W'(pair);
+    topped    = deficit + s2_weight;
+
+    // Take each sign from a compare rather than from the difference
+    case (granted)
+      2'd0: begin
+        deficit_after    = deficit;
+        deficit_renewed  = topped;
+        after_positive   = deficit_positive;
+        renewed_positive = positive(topped);
+      end
+      2'd1: begin
+        deficit_after    = less_head;
+        deficit_renewed  = topped - DEFICIT_W'(head_quanta);
+        after_positive   = deficit_covers;
+        renewed_positive = covers(topped, head_quanta);
+      end
+      default: begin
+        deficit_after    = less_pair;
+        deficit_renewed  = topped - DEFICIT_W'(pair);
+        after_positive   = covers(less_head, second_quanta);
+        renewed_positive = $signed(topped) > $signed(DEFICIT_W'(pair));
+      end
+    endcase
+
+    drained = active && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
+                         || (granted == 2'd2 && queued_2));
+  end
+
+  // S2: dequeue counts after one or two grants
+  logic [CNT_W-1:0] deq_plus_one;
+  logic [CNT_W-1:0] deq_plus_two;
+
+  assign deq_plus_one = base.deq_cnt + CNT_W'(1);
+  assign deq_plus_two = base.deq_cnt + CNT_W'(2);
+
+  // S2: merge returned descriptors into the cache
+  logic [2:0]        look_count;
+  logic [QNT_W-1:0]  look_quanta [2];
+  logic [NODE_W-1:0] look_node [2];
+  logic [NODE_W-1:0] look_link [2];
+  logic              look_trusted [2];
+  logic              look_context;
+  logic              look_held;
+  logic              context_free;
+  logic [1:0]        take;
+  entry_t            entry_next;
+
+  typedef struct packed {
+    logic [1:0]        take;
+    logic              head_valid;
+    logic [QNT_W-1:0]  head_quanta;
+    logic              second_valid;
+    logic [QNT_W-1:0]  second_quanta;
+    logic [NODE_W-1:0] last_node;
+    logic              next_valid;
+    logic [NODE_W-1:0] next_node;
+  } cache_t;
+
+  // Fill the cache behind the descriptors that remain
+  function automatic cache_t refill(input logic             keep_0_valid,
+                                    input logic [QNT_W-1:0] keep_0_quanta,
+                                    input logic             keep_1_valid,
+                                    input logic [QNT_W-1:0] keep_1_quanta,
+                                    input logic             may_take,
+                                    input cache_t           start);
+    cache_t     result;
+    logic [1:0] room;
+    logic       last;
+
+    result = start;
+    room   = 2'd2 - 2'(keep_0_valid) - 2'(keep_1_valid);
+    result.take = '0;
+    if (may_take) result.take = look_count < 3'(room) ? look_count[1:0] : room;
+
+    result.head_valid    = keep_0_valid || result.take != '0;
+    result.head_quanta   = keep_0_valid ? keep_0_quanta : look_quanta[0];
+    result.second_valid  = keep_1_valid
+                           || (keep_0_valid ? result.take != '0 : result.take == 2'd2);
+    result.second_quanta = keep_1_valid ? keep_1_quanta
+                           : keep_0_valid ? look_quanta[0] : look_quanta[1];
+
+    // Move the chain position past the last merged descriptor
+    last = result.take == 2'd2;
+    if (result.take != '0) begin
+      if (look_trusted[last]) begin
+        result.next_valid = 1'b1;
+        result.next_node  = look_link[last];
+      end else begin
+        result.next_valid = 1'b0;
+        result.last_node  = look_node[last];
+      end
+    end
+    return result;
+  endfunction
+
+  // Prepare the cache for each grant count, then pick by the count
+  cache_t cache_start;
+  cache_t cache_after [3];
+  logic   may_take;
+
+  always_comb begin
+    may_take                  = s2_valid && !s2_scan && !event_seen && active;
+    cache_start               = '0;
+    cache_start.last_node     = is_join ? s2_join_node : base.last_node;
+    cache_start.next_valid    = !is_join && base.next_valid;
+    cache_start.next_node     = base.next_node;
+    cache_after[0] = refill(head_valid, head_quanta, second_valid, second_quanta, may_take,
+                            cache_start);
+    cache_after[1] = refill(second_valid, second_quanta, 1'b0, second_quanta, may_take,
+                            cache_start);
+    cache_after[2] = refill(1'b0, second_quanta, 1'b0, second_quanta, may_take, cache_start);
+  end
+
+  always_comb begin
+    cache_t chosen;
+
+    chosen = cache_after[granted];
+    take   = chosen.take;
+
+    entry_next.active        = active && !drained;
+    entry_next.head_valid    = chosen.head_valid;
+    entry_next.head_quanta   = chosen.head_quanta;
+    entry_next.second_valid  = chosen.second_valid;
+    entry_next.second_quanta = chosen.second_quanta;
+    entry_next.last_node     = chosen.last_node;
+    entry_next.next_valid    = chosen.next_valid;
+    entry_next.next_node     = chosen.next_node;
+    entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
+                               : granted == 2'd1 ? deq_plus_one : deq_plus_two;
+    entry_next.deficit       = (active && !after_positive) ? deficit_renewed : deficit_after;
+  end
+
+  // S2: outcome
+  // Keep an LLID with nothing cached at the head while a read context can
+  // serve it. Sent to the back, it would hold its context for a whole turn of
+  // the ring and starve the LLIDs behind it.
+  outcome_e outcome_next;
+
+  always_comb begin
+    if (event_seen)
+      outcome_next = (entry_lost || shadow_lost) ? OUT_SPENT : (active ? OUT_STAY : OUT_NONE);
+    else if (!active)
+      outcome_next = OUT_NONE;
+    else if (drained)
+      outcome_next = OUT_DRAINED;
+    else if (!after_positive || (!entry_next.head_valid && !look_held && !context_free))
+      outcome_next = OUT_SPENT;
+    else
+      outcome_next = OUT_STAY;
+  end
+
+  // S2: entry written on an ECC event
+  entry_t event_entry;
+
+  always_comb begin
+    event_entry = (!s2_ahead && s2_bad) ? entry_fixed : base;
+    if (is_join) begin
+      event_entry.active       = 1'b1;
+      event_entry.head_valid   = 1'b1;
+      event_entry.head_quanta  = s2_join_quanta;
+      event_entry.second_valid = 1'b0;
+      event_entry.last_node    = s2_join_node;
+      event_entry.next_valid   = 1'b0;
+      event_entry.deficit      = s2_weight;
+    end else if (is_rejoin) begin
+      event_entry.active  = 1'b1;
+      event_entry.deficit = s2_weight;
+    end
+    if (entry_lost) event_entry = base;
+  end
+
+  // S2: scan counts, subtracted in S3
+  logic [CNT_W-1:0] scan_enq_cnt;
+  logic [CNT_W-1:0] scan_deq_cnt;
+
+  assign scan_enq_cnt = s2_shadow_bad ? shadow_fixed.enq_cnt : s2_shadow.enq_cnt;
+  assign scan_deq_cnt = s2_bad ? entry_fixed.deq_cnt : s2_entry.deq_cnt;
+
+  // S3 registers
+  logic              s3_chase;
+  logic [CNT_W-1:0]  s3_enq_cnt;
+  logic [NODE_W-1:0] s3_tail;
+  logic              s3_shadow_fix;
+  shadow_t           s3_shadow_fixed;
+  logic [1:0]        s3_take;
+  logic              s3_take_context;
+  logic              s3_scan_keep;
+  logic [CNT_W-1:0]  s3_scan_enq;
+  logic [CNT_W-1:0]  s3_scan_deq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid          <= 1'b0;
+      s3_scan           <= 1'b0;
+      outcome_valid     <= 1'b0;
+      drain_valid       <= 1'b0;
+      stat_grant_valid  <= 1'b0;
+      s3_scan_keep      <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+      s3_chase          <= 1'b0;
+      s3_shadow_fix     <= 1'b0;
+      s3_take           <= '0;
+      s3_take_context   <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        grant[c].valid <= 1'b0;
+        fill[c].valid  <= 1'b0;
+      end
+    end else begin
+      s3_valid          <= s2_valid;
+      s3_scan           <= s2_scan;
+      outcome_valid     <= s2_valid && !s2_scan;
+      drain_valid       <= s2_valid && !s2_scan && !event_seen && drained;
+      stat_grant_valid  <= granted != '0;
+      s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
+      ecc_corrected     <= s2_valid && ((!s2_ahead && s2_bad && entry_fix_seen)
+                                        || (s2_shadow_bad && shadow_fix_seen));
+      ecc_uncorrectable <= s2_valid && (entry_lost || shadow_lost);
+      s3_chase          <= s2_valid && !s2_scan && !event_seen && entry_next.active
+                           && !flushing;
+      s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
+                           && !(shadow_port_en && shadow_port_addr == s2_llid);
+      s3_take           <= take;
+      s3_take_context   <= look_context;
+      grant[0].valid    <= grant_0;
+      grant[1].valid    <= grant_1;
+      for (int c = 0; c < 2; c++) fill[c].valid <= fill_now[c];
+    end
+
+    s3_llid   <= s2_llid;
+    s3_parity <= base_parity;
+    if (s2_scan) begin
+      s3_entry    <= '0;
+      s3_bad      <= 1'b0;
+      s3_positive <= 1'b0;
+    end else if (event_seen) begin
+      s3_entry    <= event_entry;
+      s3_bad      <= entry_lost;
+      s3_positive <= positive(event_entry.deficit);
+    end else begin
+      s3_entry    <= entry_next;
+      s3_bad      <= 1'b0;
+      s3_positive <= (active && !after_positive) ? renewed_positive : after_positive;
+    end
+
+    outcome_llid    <= s2_llid;
+    outcome         <= outcome_next;
+    drain_llid      <= s2_llid;
+    drain_cnt       <= entry_next.deq_cnt;
+    stat_grant_llid <= s2_llid;
+    stat_grant_n    <= granted;
+    s3_scan_enq     <= scan_enq_cnt;
+    s3_scan_deq     <= scan_deq_cnt;
+    s3_enq_cnt      <= s2_shadow.enq_cnt;
+    s3_tail         <= s2_shadow.tail;
+    s3_shadow_fixed <= shadow_fixed;
+
+    grant[0].llid   <= s2_llid;
+    grant[0].quanta <= head_quanta;
+    grant[0].start  <= position[0];
+    grant[1].llid   <= s2_llid;
+    grant[1].quanta <= quanta_1;
+    grant[1].start  <= position[1];
+    for (int c = 0; c < 2; c++) begin
+      fill[c].quanta <= fill_size[c];
+      fill[c].start  <= position[c];
+    end
+    horizon <= horizon_now;
+  end
+
+  // S3: write back
+  logic [ENTRY_P+ENTRY_W-1:0] entry_code;
+
+  secded_enc #(.DATA_W(ENTRY_W)) u_entry_code (
+    .data (s3_entry),
+    .code (entry_code)
+  );
+
+  assign entry_wr_en   = s3_valid && !s3_scan;
+  assign entry_wr_addr = s3_llid;
+  assign entry_wr_data = s3_bad ? {s3_parity, s3_entry} : entry_code;
+
+  // S3: shadow port
+  // Enqueue owns the port. A corrected word goes back only when enqueue has
+  // not written that LLID since the read.
+  always_comb begin
+    shadow_port_en   = shadow_wr_en || s3_shadow_fix;
+    shadow_port_addr = shadow_wr_en ? shadow_wr_llid : s3_llid;
+    shadow_port_data = s3_shadow_fixed;
+    if (shadow_wr_en) begin
+      shadow_port_data.enq_cnt = shadow_wr_cnt;
+      shadow_port_data.tail    = shadow_wr_tail;
+    end
+  end
+
+  secded_enc #(.DATA_W(SHADOW_W)) u_shadow_code (
+    .data (shadow_port_data),
+    .code (shadow_port_code)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) shadow_prev_en <= 1'b0;
+    else     shadow_prev_en <= shadow_port_en;
+    shadow_prev_addr <= shadow_port_addr;
+    shadow_prev_data <= shadow_port_data;
+  end
+
+  // S4: drops found by the scan
+  always_ff @(posedge clk) begin
+    if (rst) stat_drop_valid <= 1'b0;
+    else     stat_drop_valid <= s3_scan_keep && s3_scan_enq != s3_scan_deq;
+    stat_drop_llid <= s3_llid;
+    stat_drop_n    <= s3_scan_enq - s3_scan_deq;
+  end
+
+  // S4: last write-back, for the next read
+  always_ff @(posedge clk) begin
+    if (rst) s4_valid <= 1'b0;
+    else     s4_valid <= entry_wr_en;
+    s4_llid     <= s3_llid;
+    s4_entry    <= s3_entry;
+    s4_parity   <= s3_parity;
+    s4_bad      <= s3_bad;
+    s4_positive <= s3_positive;
+  end
+
+  // S3: read credit for the chase
+  chase u_chase (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (flushing || state != RUN),
+    .req_valid      (s3_chase),
+    .req_llid       (s3_llid),
+    .req_queued     (s3_enq_cnt - s3_entry.deq_cnt),
+    .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
+    .req_next_valid (s3_entry.next_valid),
+    .req_next       (s3_entry.next_node),
+    .req_last       (s3_entry.last_node),
+    .req_tail       (s3_tail),
+    .look_llid      (s1_llid),
+    .look_ahead     (s2_ahead),
+    .look_count     (look_count),
+    .look_quanta    (look_quanta),
+    .look_node      (look_node),
+    .look_link      (look_link),
+    .look_trusted   (look_trusted),
+    .look_context   (look_context),
+    .look_held      (look_held),
+    .context_free   (context_free),
+    .take           (s3_take),
+    .take_context   (s3_take_context),
+    .rd_req         (rd_req),
+    .rd_node        (rd_node),
+    .rd_gnt         (rd_gnt),
+    .rd_valid       (rd_valid),
+    .rd_ret_node    (rd_ret_node),
+    .rd_desc        (rd_desc),
+    .rd_link        (rd_link),
+    .free_en        (free_en),
+    .free_node      (free_node)
+  );
+
+`ifndef SYNTHESIS
+  // Check that a node is freed once for each time the grant side obtained it
+  logic freed [NUM_NODES];
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      for (int n = 0; n < NUM_NODES; n++) freed[n] <= 1'b0;
+    end else begin
+      if (rd_req && rd_gnt) freed[rd_node] <= 1'b0;
+      if (s2_valid && !s2_scan && is_join) freed[s2_join_node] <= 1'b0;
+      if (free_en) begin
+        assert (!freed[free_node])
+          else $error("grant_pipe: node %0d freed twice", free_node);
+        freed[free_node] <= 1'b1;
+      end
+    end
+  end
+
+  // Check the grant rules
+  logic [POS_W-1:0] window_used [5];
+
+  always_ff @(posedge clk) begin
+    window_used[0] <= cfg.window;
+    for (int d = 1; d < 5; d++) window_used[d] <= window_used[d-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(grant_0 && grant_1) || second_valid)
+        else $error("grant_pipe: both channels granted one descriptor of llid %0d", s2_llid);
+      assert (!(s2_valid && !s2_scan && is_join && !event_seen && base.active))
+        else $error("grant_pipe: join of llid %0d already active", s2_llid);
+      assert (!(s2_valid && !s2_scan && is_rejoin && !event_seen && base.head_valid))
+        else $error("grant_pipe: rejoin of llid %0d with a cached descriptor", s2_llid);
+      assert (!(s2_valid && !s2_scan && !event_seen && active
+                && !s2_shadow_bad && (s2_shadow.enq_cnt - base.deq_cnt) > CNT_W'(NUM_NODES)))
+        else $error("grant_pipe: llid %0d dequeued past its enqueue count", s2_llid);
+      assert (!(s3_valid && !s3_scan) || s3_positive == positive(s3_entry.deficit))
+        else $error("grant_pipe: deficit sign flag of llid %0d out of step", s3_llid);
+      assert (!(shadow_wr_en && (state == SCAN || state == SCAN_TAIL)))
+        else $error("grant_pipe: shadow written during the flush scan");
+      for (int c = 0; c < 2; c++) begin
+        assert (!grant[c].valid
+                || ($signed(grant[c].start - horizon) >= 0
+                    && $signed(grant[c].start - horizon) < $signed(window_used[4])))
+          else $error("grant_pipe: channel %0d granted at %0d outside the window of %0d",
+                      c, grant[c].start, horizon);
+      end
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,147 @@
+// Ring queue behind the offer slots
+module scheduler_queue
+  import olt_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          clear,
+  input  logic          push_first,
+  input  ring_entry_t   first_entry,
+  input  logic          push_second,
+  input  ring_entry_t   second_entry,
+  output logic          room_for_first,
+  input  logic          pop,
+  output logic          head_valid,
+  output ring_entry_t   head,
+  output logic [LLID_W:0] count
+);
+
+  localparam int STAGE_DEPTH = 4;
+  localparam int ADDR_W      = LLID_W;
+
+  // Stage pushes in registers so that a rotation and a join can both enter in
+  // one cycle. A rotation waits in its slot while the stage could not also
+  // take a join.
+  ring_entry_t       stage [STAGE_DEPTH];
+  logic [2:0]        stage_count;
+  logic [ADDR_W-1:0] write_ptr;
+  logic [ADDR_W-1:0] read_ptr;
+  logic [LLID_W:0]   stored;
+  logic              reading;
+  ring_entry_t       front [2];
+  logic [1:0]        front_count;
+
+  ring_entry_t       ram_out;
+  logic              move;
+  logic              move_direct;
+  logic              issue_read;
+  logic [2:0]        stage_left;
+  logic [1:0]        front_left;
+
+  always_comb begin
+    move        = stage_count != '0;
+    front_left  = front_count - 2'(pop && head_valid) + 2'(reading);
+    move_direct = move && stored == '0 && front_left < 2'd2;
+    issue_read  = stored != '0 && front_left < 2'd2;
+    stage_left  = stage_count - 3'(move);
+    room_for_first = stage_left + 3'd1 < 3'(STAGE_DEPTH);
+  end
+
+  assign head_valid = front_count != '0;
+  assign head       = front[0];
+
+  // Count the whole queue
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      count <= '0;
+    end else begin
+      count <= count + (LLID_W + 1)'(push_first && room_for_first) + (LLID_W + 1)'(push_second)
+               - (LLID_W + 1)'(pop && head_valid);
+    end
+  end
+
+  sdp_ram #(
+    .WIDTH ($bits(ring_entry_t)),
+    .DEPTH (NUM_LLID)
+  ) u_ring (
+    .clk     (clk),
+    .wr_en   (move && !move_direct),
+    .wr_addr (write_ptr),
+    .wr_data (stage[0]),
+    .rd_en   (issue_read),
+    .rd_addr (read_ptr),
+    .rd_data (ram_out)
+  );
+
+  // Advance the staging registers
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      stage_count <= '0;
+    end else begin
+      stage_count <= stage_left + 3'(push_first && room_for_first) + 3'(push_second);
+    end
+
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      if (move && i + 1 < STAGE_DEPTH) stage[i] <= stage[i + 1];
+    end
+    if (push_first && room_for_first) begin
+      stage[2'(stage_left)] <= first_entry;
+      if (push_second) stage[2'(stage_left + 3'd1)] <= second_entry;
+    end else if (push_second) begin
+      stage[2'(stage_left)] <= second_entry;
+    end
+  end
+
+  // Move entries through the block RAM
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      stored    <= '0;
+      reading   <= 1'b0;
+    end else begin
+      if (move && !move_direct) write_ptr <= write_ptr + 1'b1;
+      if (issue_read) read_ptr <= read_ptr + 1'b1;
+      stored  <= stored + (LLID_W + 1)'(move && !move_direct) - (LLID_W + 1)'(issue_read);
+      reading <= issue_read;
+    end
+  end
+
+  // Keep two entries ready at the front
+  ring_entry_t front_next [2];
+
+  always_comb begin
+    logic [1:0] fill;
+
+    front_next[0] = (pop && head_valid) ? front[1] : front[0];
+    front_next[1] = front[1];
+    fill          = front_count - 2'(pop && head_valid);
+    if (reading) begin
+      front_next[fill[0]] = ram_out;
+      fill = fill + 1'b1;
+    end
+    if (move_direct) front_next[fill[0]] = stage[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) front_count <= '0;
+    else              front_count <= front_left + 2'(move_direct);
+    front <= front_next;
+  end
+
+`ifndef SYNTHESIS
+  // Check the queue limits
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      assert (!(push_second && stage_left + 3'(push_first && room_for_first) >= 3'(STAGE_DEPTH)))
+        else $error("scheduler_queue: join lost on a full stage");
+      assert (32'(count) <= NUM_LLID)
+        else $error("scheduler_queue: %0d entries", count);
+      assert (count == (LLID_W + 1)'(stage_count) + stored + (LLID_W + 1)'(reading)
+                       + (LLID_W + 1)'(front_count))
+        else $error("scheduler_queue: count %0d out of step", count);
+    end
+  end
+`endif
+
+endmodule

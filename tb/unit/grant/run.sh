@@ -1,0 +1,77 @@
+#!/bin/bash
+# Grant pipeline and scheduler unit tests
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=build/grant/unit
+mkdir -p "$out"
+
+sources=(
+  rtl/common/olt_pkg.sv
+  rtl/common/secded_enc.sv
+  rtl/common/secded_dec.sv
+  rtl/common/sdp_ram.sv
+  rtl/alloc/chase.sv
+  rtl/alloc/grant_channel.sv
+  rtl/alloc/grant_fresh.sv
+  rtl/alloc/grant_pipe.sv
+  rtl/alloc/scheduler_queue.sv
+  rtl/alloc/scheduler.sv
+  tb/unit/grant/tb_grant.sv
+)
+
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || { echo "grant: missing $file"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# Build once
+echo "grant: building the testbench"
+if ! verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
+     -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+     -Irtl/common --top-module tb_grant -Mdir "$out/obj" -o tb_grant -j 8 \
+     "${sources[@]}" > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "grant: build FAILED"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+seed=${GRANT_SEED:-1}
+
+# Run one scenario and expect its verdict
+run_scenario() {
+  local name=$1 expect=$2
+  shift 2
+  local log="$out/$name.log"
+  echo "grant: running $name"
+  timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
+  local status=$?
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog1|rate|fill|flush|reset|%Error|\[)" "$log" \
+    | head -30 | sed 's/^/  /'
+  local verdict=FAIL
+  if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
+  if [ "$verdict" = "$expect" ]; then
+    echo "grant: $name ok"
+    passed=$((passed + 1))
+  else
+    echo "grant: $name FAILED (exit $status, verdict $verdict, expected $expect)"
+    failed=$((failed + 1))
+  fi
+}
+
+run_scenario backlog1 PASS
+run_scenario rate16 PASS
+run_scenario rate1000 PASS
+run_scenario collide PASS
+run_scenario fill PASS
+run_scenario flush PASS
+run_scenario ecc PASS
+run_scenario reset PASS
+
+# A corrupted store read must be caught by the serial reference
+run_scenario checker-corrupt FAIL
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,884 @@
+// Grant unit testbench
+
+module tb_grant;
+  import olt_pkg::*;
+
+  // Run settings
+  string scenario      = "backlog1";
+  int    run_cycles    = 20000;
+  int    settle_cycles = 30000;
+  int    seed          = 1;
+  int    deny_percent  = 10;
+  int    race_percent  = 0;
+  int    stall_percent = 0;
+  int    corrupt_read  = 0;
+
+  // Clock and reset
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  int   period = 0;
+
+  always #6.667 clk = ~clk;
+
+  // Configuration and time
+  port_cfg_t        cfg = PORT_CFG_RESET;
+  logic [39:0]      rt_acc = '0;
+  logic [POS_W-1:0] rt_pos = '0;
+  logic             side_alive = 1'b1;
+  logic             flushing = 1'b0;
+  logic             rec_stall = 1'b0;
+
+  // Grant pipeline and scheduler
+  logic              grant_scan_done;
+  logic              offer_valid;
+  ring_entry_t       offer;
+  logic              outcome_valid;
+  logic [LLID_W-1:0] outcome_llid;
+  outcome_e          outcome;
+  logic              shadow_wr_en = 1'b0;
+  logic [LLID_W-1:0] shadow_wr_llid = '0;
+  logic [CNT_W-1:0]  shadow_wr_cnt = '0;
+  logic [NODE_W-1:0] shadow_wr_tail = '0;
+  logic              drain_valid;
+  logic [LLID_W-1:0] drain_llid;
+  logic [CNT_W-1:0]  drain_cnt;
+  logic              rd_req;
+  logic [NODE_W-1:0] rd_node;
+  logic              rd_gnt;
+  logic              rd_allow = 1'b1;
+  logic              rd_valid = 1'b0;
+  logic [NODE_W-1:0] rd_ret_node = '0;
+  node_t             rd_desc = '0;
+  logic [NODE_W-1:0] rd_link = '0;
+  logic              free_en;
+  logic [NODE_W-1:0] free_node;
+  logic [WEIGHT_W-1:0] weight;
+  grant_t            grant [2];
+  fill_t             fill [2];
+  logic [POS_W-1:0]  horizon;
+  logic              stat_grant_valid;
+  logic [LLID_W-1:0] stat_grant_llid;
+  logic [1:0]        stat_grant_n;
+  logic              stat_drop_valid;
+  logic [LLID_W-1:0] stat_drop_llid;
+  logic [CNT_W-1:0]  stat_drop_n;
+  logic              ecc_corrected;
+  logic              ecc_uncorrectable;
+  logic              join_valid = 1'b0;
+  ring_entry_t       join_entry = '0;
+  logic              weight_wr_en = 1'b0;
+  logic [LLID_W-1:0] weight_wr_llid = '0;
+  logic [WEIGHT_W-1:0] weight_wr_data = '0;
+  logic [LLID_W:0]   ring_count;
+
+  assign rd_gnt = rd_req && rd_allow;
+
+  grant_pipe u_grant (
+    .clk               (clk),
+    .rst               (rst),
+    .cfg               (cfg),
+    .rt_pos            (rt_pos),
+    .side_alive        (side_alive),
+    .flushing          (flushing),
+    .grant_scan_done   (grant_scan_done),
+    .offer_valid       (offer_valid),
+    .offer             (offer),
+    .outcome_valid     (outcome_valid),
+    .outcome_llid      (outcome_llid),
+    .outcome           (outcome),
+    .shadow_wr_en      (shadow_wr_en),
+    .shadow_wr_llid    (shadow_wr_llid),
+    .shadow_wr_cnt     (shadow_wr_cnt),
+    .shadow_wr_tail    (shadow_wr_tail),
+    .drain_valid       (drain_valid),
+    .drain_llid        (drain_llid),
+    .drain_cnt         (drain_cnt),
+    .rd_req            (rd_req),
+    .rd_node           (rd_node),
+    .rd_gnt            (rd_gnt),
+    .rd_valid          (rd_valid),
+    .rd_ret_node       (rd_ret_node),
+    .rd_desc           (rd_desc),
+    .rd_link           (rd_link),
+    .free_en           (free_en),
+    .free_node         (free_node),
+    .weight            (weight),
+    .rec_stall         (rec_stall),
+    .grant             (grant),
+    .fill              (fill),
+    .horizon           (horizon),
+    .stat_grant_valid  (stat_grant_valid),
+    .stat_grant_llid   (stat_grant_llid),
+    .stat_grant_n      (stat_grant_n),
+    .stat_drop_valid   (stat_drop_valid),
+    .stat_drop_llid    (stat_drop_llid),
+    .stat_drop_n       (stat_drop_n),
+    .ecc_corrected     (ecc_corrected),
+    .ecc_uncorrectable (ecc_uncorrectable)
+  );
+
+  scheduler u_scheduler (
+    .clk            (clk),
+    .rst            (rst),
+    .flushing       (flushing),
+    .join_valid     (join_valid),
+    .join_entry     (join_entry),
+    .offer_valid    (offer_valid),
+    .offer          (offer),
+    .outcome_valid  (outcome_valid),
+    .outcome_llid   (outcome_llid),
+    .outcome        (outcome),
+    .weight         (weight),
+    .weight_wr_en   (weight_wr_en),
+    .weight_wr_llid (weight_wr_llid),
+    .weight_wr_data (weight_wr_data),
+    .ring_count     (ring_count)
+  );
+
+  // Store model
+  node_t       store_desc   [NUM_NODES];
+  logic [11:0] store_link   [NUM_NODES];
+  bit          link_written [NUM_NODES];
+  bit          allocated    [NUM_NODES];
+  int          free_list    [$];
+
+  // Enqueue model
+  typedef struct {
+    int llid;
+    int length;
+  } arrival_t;
+
+  bit          busy    [NUM_LLID];
+  logic [12:0] enq_cnt [NUM_LLID];
+  logic [11:0] tail    [NUM_LLID];
+  arrival_t    arrivals [$];
+  int          rejoins  [$];
+  int          seq = 0;
+
+  // Serial reference
+  typedef struct {
+    int quanta;
+    int born;
+  } frame_t;
+
+  frame_t      expected  [NUM_LLID][$];
+  int          granted   [NUM_LLID];
+  int          enqueued  [NUM_LLID];
+  int          dropped   [NUM_LLID];
+  int          last_chan [NUM_LLID];
+  int unsigned chan_pos  [2];
+  int          chan_rem  [2];
+  int          window_history [5];
+  int          shadow_history [int];
+
+  // Counters
+  int errors = 0;
+  int grants_total = 0;
+  int fills_total = 0;
+  int dual_total = 0;
+  int dual_same = 0;
+  int dual_before = 0;
+  int dual_after = 0;
+  int retries = 0;
+  int reads = 0;
+  int refused = 0;
+  int alternations = 0;
+  int corrected_total = 0;
+  int uncorrectable_total = 0;
+  int latency_max = 0;
+  int source_waits = 0;
+  int source_lag = 0;
+  int flushes = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("ERROR period %0d: %s", period, message);
+  endtask
+
+  function automatic int quanta_of(input int length);
+    return (length + int'(cfg.frame_overhead) + int'(cfg.quantum_bytes) - 1)
+           / int'(cfg.quantum_bytes);
+  endfunction
+
+  function automatic int signed24(input int unsigned value);
+    int unsigned wrapped;
+    wrapped = value & 32'hFFFFFF;
+    return wrapped >= 32'h800000 ? int'(wrapped) - 32'h1000000 : int'(wrapped);
+  endfunction
+
+  function automatic int remainder_after(input int remainder, input int quanta);
+    int payload;
+    int distance;
+    payload  = int'(cfg.payload_quanta);
+    distance = remainder == 0 ? payload : remainder;
+    if (quanta < distance) return distance - quanta;
+    return (payload - ((quanta - distance) % payload)) % payload;
+  endfunction
+
+  // Reset every model
+  task automatic reset_models();
+    free_list.delete();
+    for (int n = 0; n < NUM_NODES; n++) begin
+      allocated[n]    = 1'b0;
+      link_written[n] = 1'b0;
+      free_list.push_back(n);
+    end
+    for (int l = 0; l < NUM_LLID; l++) begin
+      busy[l]      = 1'b0;
+      enq_cnt[l]   = '0;
+      tail[l]      = '0;
+      granted[l]   = 0;
+      last_chan[l] = -1;
+      expected[l].delete();
+    end
+    arrivals.delete();
+    rejoins.delete();
+    for (int c = 0; c < 2; c++) begin
+      chan_pos[c] = 0;
+      chan_rem[c] = 0;
+    end
+  endtask
+
+  // Check one position step of a channel
+  task automatic check_position(input int c, input int unsigned start, input bit is_fill);
+    int gap;
+    gap = signed24(start - chan_pos[c]);
+    if (gap < 0) begin
+      fail($sformatf("channel %0d overlaps at %0d, expected %0d", c, start, chan_pos[c]));
+    end else if (gap > 0 && (chan_rem[c] != 0 || gap % int'(cfg.payload_quanta) != 0)) begin
+      fail($sformatf("channel %0d skipped %0d quanta off the codeword grid", c, gap));
+    end
+    if (is_fill && signed24(start - horizon) > 0)
+      fail($sformatf("channel %0d filled ahead of the horizon", c));
+  endtask
+
+  // Check grants and fills against the serial reference
+  task automatic check_outputs();
+    for (int c = 0; c < 2; c++) begin
+      if (grant[c].valid && fill[c].valid) fail($sformatf("channel %0d grant and fill", c));
+
+      if (grant[c].valid) begin
+        int llid;
+        int lead;
+        frame_t frame;
+
+        llid = int'(grant[c].llid);
+        check_position(c, grant[c].start, 1'b0);
+        lead = signed24(grant[c].start - horizon);
+        if (lead < 0 || lead >= window_history[4])
+          fail($sformatf("channel %0d granted %0d quanta ahead of the horizon", c, lead));
+        if (expected[llid].size() == 0) begin
+          fail($sformatf("channel %0d granted llid %0d with nothing queued", c, llid));
+        end else begin
+          frame = expected[llid].pop_front();
+          if (frame.quanta != int'(grant[c].quanta))
+            fail($sformatf("channel %0d granted llid %0d %0d quanta, expected %0d", c, llid,
+                           grant[c].quanta, frame.quanta));
+          if (period - frame.born > latency_max) latency_max = period - frame.born;
+        end
+        chan_pos[c] = (grant[c].start + grant[c].quanta) & 32'hFFFFFF;
+        chan_rem[c] = remainder_after(chan_rem[c], int'(grant[c].quanta));
+        if (last_chan[llid] >= 0 && last_chan[llid] != c) alternations++;
+        last_chan[llid] = c;
+        granted[llid]++;
+        grants_total++;
+      end
+
+      if (fill[c].valid) begin
+        check_position(c, fill[c].start, 1'b1);
+        if (chan_rem[c] == 0 || int'(fill[c].quanta) != chan_rem[c])
+          fail($sformatf("channel %0d filled %0d quanta with %0d left in the codeword", c,
+                         fill[c].quanta, chan_rem[c]));
+        chan_pos[c] = (fill[c].start + fill[c].quanta) & 32'hFFFFFF;
+        chan_rem[c] = 0;
+        fills_total++;
+      end
+    end
+
+    // Count dual grants of one LLID with an enqueue near the offer
+    if (grant[0].valid && grant[1].valid && grant[0].llid == grant[1].llid) begin
+      int llid;
+      llid = int'(grant[0].llid);
+      dual_total++;
+      if (shadow_history.exists(period - 3) && shadow_history[period - 3] == llid) dual_same++;
+      if (shadow_history.exists(period - 4) && shadow_history[period - 4] == llid) dual_before++;
+      if (shadow_history.exists(period - 2) && shadow_history[period - 2] == llid) dual_after++;
+    end
+    if (shadow_history.exists(period - 8)) shadow_history.delete(period - 8);
+
+    if (stat_grant_valid) begin
+      int count;
+      count = int'(grant[0].valid) + int'(grant[1].valid);
+      if (int'(stat_grant_n) != count || (count != 0 && stat_grant_llid != grant[0].llid
+                                          && stat_grant_llid != grant[1].llid))
+        fail("grant statistics disagree with the grants");
+    end
+
+    if (drain_valid && 13'(granted[drain_llid]) != drain_cnt)
+      fail($sformatf("drain of llid %0d at count %0d, %0d granted", drain_llid, drain_cnt,
+                     granted[drain_llid]));
+
+    if (stat_drop_valid) dropped[stat_drop_llid] += int'(stat_drop_n);
+    if (ecc_corrected) corrected_total++;
+    if (ecc_uncorrectable) uncorrectable_total++;
+  endtask
+
+  // Serve the store read port and frees
+  task automatic serve_store();
+    rd_valid <= 1'b0;
+    if (rd_req && !rd_gnt) retries++;
+    if (rd_req && rd_gnt) begin
+      node_t desc;
+      reads++;
+      if (!allocated[rd_node]) fail($sformatf("read of free node %0d", rd_node));
+      desc = store_desc[rd_node];
+      if (corrupt_read != 0 && reads == corrupt_read) desc.quanta = desc.quanta + 1'b1;
+      rd_valid    <= 1'b1;
+      rd_ret_node <= rd_node;
+      rd_desc     <= desc;
+      rd_link     <= link_written[rd_node] ? store_link[rd_node] : 12'($urandom);
+    end
+    if (free_en) begin
+      if (!allocated[free_node]) fail($sformatf("node %0d freed while free", free_node));
+      else if (!link_written[free_node])
+        fail($sformatf("node %0d freed before its link was written", free_node));
+      allocated[free_node] = 1'b0;
+      free_list.push_back(int'(free_node));
+    end
+    rd_allow <= $urandom_range(99) >= deny_percent;
+  endtask
+
+  // Accept one descriptor
+  task automatic accept(input arrival_t arrival, inout bit join_used);
+    int node;
+    int quanta;
+    int llid;
+
+    llid = arrival.llid;
+    if (free_list.size() == 0) begin
+      fail("store pool empty");
+      return;
+    end
+    node   = free_list.pop_front();
+    quanta = quanta_of(arrival.length);
+    allocated[node]    = 1'b1;
+    link_written[node] = 1'b0;
+    store_desc[node]   = '{llid: 10'(llid), length: 11'(arrival.length), flags: '0,
+                           seq: 9'(seq), quanta: 10'(quanta)};
+    seq++;
+
+    if (busy[llid]) begin
+      store_link[tail[llid]]   = 12'(node);
+      link_written[tail[llid]] = 1'b1;
+    end else begin
+      busy[llid] = 1'b1;
+      join_valid <= 1'b1;
+      join_entry <= '{llid: 10'(llid), join_kind: JOIN_FIRST, quanta: 10'(quanta),
+                      node: 12'(node)};
+      join_used = 1'b1;
+    end
+    tail[llid]    = 12'(node);
+    enq_cnt[llid] = enq_cnt[llid] + 1'b1;
+    shadow_wr_en   <= 1'b1;
+    shadow_wr_llid <= 10'(llid);
+    shadow_wr_cnt  <= enq_cnt[llid];
+    shadow_wr_tail <= 12'(node);
+    shadow_history[period + 1] = llid;
+    expected[llid].push_back('{quanta: quanta, born: period});
+    enqueued[llid]++;
+  endtask
+
+  // Run the enqueue side for one cycle
+  task automatic run_enqueue();
+    bit join_used;
+    bit drain_first;
+    bit drain_seen;
+    int drain_l;
+    int drain_c;
+
+    join_valid   <= 1'b0;
+    shadow_wr_en <= 1'b0;
+    join_used    = 1'b0;
+    drain_seen   = drain_valid;
+    drain_l      = int'(drain_llid);
+    drain_c      = int'(drain_cnt);
+    drain_first  = $urandom_range(1) == 0;
+
+    if (flushing) return;
+
+    if (drain_seen && race_percent > 0 && $urandom_range(99) < race_percent) begin
+      arrivals.push_front('{llid: drain_l, length: 64 + $urandom_range(200)});
+      drain_first = 1'b0;
+    end
+
+    if (drain_seen && drain_first) finish_drain(drain_l, drain_c);
+
+    if (rejoins.size() != 0) begin
+      join_valid <= 1'b1;
+      join_entry <= '{llid: 10'(rejoins.pop_front()), join_kind: JOIN_REJOIN,
+                      quanta: '0, node: '0};
+      join_used = 1'b1;
+    end
+
+    if (arrivals.size() != 0 && (busy[arrivals[0].llid] || !join_used)) begin
+      accept(arrivals.pop_front(), join_used);
+    end
+
+    if (drain_seen && !drain_first) finish_drain(drain_l, drain_c);
+  endtask
+
+  task automatic finish_drain(input int llid, input int count);
+    if (enq_cnt[llid] == 13'(count)) begin
+      busy[llid] = 1'b0;
+      if (!allocated[tail[llid]]) fail($sformatf("tail node %0d of llid %0d free", tail[llid], llid));
+      allocated[tail[llid]] = 1'b0;
+      free_list.push_back(int'(tail[llid]));
+    end else begin
+      rejoins.push_back(llid);
+      refused++;
+    end
+  endtask
+
+  // Traffic sources
+  int rate_credit = 0;
+  int load_percent = 85;
+  int source_owed = 0;
+  int active_llids = 16;
+  bit source_on = 1'b1;
+  int measure_start = 0;
+  int measure_end = 0;
+  int measure_grants = 0;
+  bit measure_backlog = 1'b1;
+  int steady_start = 0;
+  int capacity_grants = 0;
+  int steady_end = 0;
+
+  function automatic bit queued_or_waiting(input int llid);
+    if (expected[llid].size() != 0) return 1'b1;
+    foreach (arrivals[i]) if (arrivals[i].llid == llid) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic make_traffic();
+    if (!source_on) return;
+    case (scenario)
+      "backlog1", "checker": begin
+        // Keep the LLID backlogged, then offer exactly 40 M/s
+        if (period < measure_end) begin
+          if (expected[5].size() + arrivals.size() < 600) arrivals.push_back('{llid: 5, length: 64});
+        end else begin
+          rate_credit += 8;
+          if (rate_credit >= 15) begin
+            rate_credit -= 15;
+            arrivals.push_back('{llid: 5, length: 64});
+          end
+        end
+      end
+      "rate16", "rate1000": begin
+        // Offer exactly 40 M/s, then as much as the LLIDs allow
+        rate_credit += 8;
+        if (period >= measure_end) begin
+          source_owed = 1;
+        end else if (rate_credit >= 15) begin
+          rate_credit -= 15;
+          source_owed++;
+        end
+        while (source_owed > 0) begin
+          int llid;
+          int tries;
+          tries = 0;
+          do begin
+            llid = $urandom_range(active_llids - 1);
+            tries++;
+          end while (queued_or_waiting(llid) && tries < 64);
+          if (queued_or_waiting(llid)) begin
+            if (period < measure_end) begin
+              source_waits++;
+              if (source_owed > source_lag) source_lag = source_owed;
+            end else begin
+              source_owed = 0;
+            end
+            break;
+          end
+          arrivals.push_back('{llid: llid, length: 64});
+          source_owed--;
+        end
+      end
+      "collide": begin
+        offer_load(1, 3, 1518);
+      end
+      "fill": begin
+        if ($urandom_range(399) == 0) begin
+          arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
+        end
+      end
+      default: begin
+        offer_load(0, active_llids, 1518);
+      end
+    endcase
+  endtask
+
+  // Offer random frames at a fraction of the two channels' rate
+  real load_credit = 0.0;
+
+  task automatic offer_load(input int first_llid, input int llids, input int longest);
+    int length;
+    load_credit += 2.0 * 2.0 * real'(RT_STEP_RESET) / 65536.0 * real'(load_percent) / 100.0;
+    if (load_credit > 0.0 && $urandom_range(99) < 40) begin
+      length = $urandom_range(3) == 0 ? 40 + $urandom_range(longest - 40)
+                                       : 40 + $urandom_range(200);
+      arrivals.push_back('{llid: first_llid + $urandom_range(llids - 1), length: length});
+      load_credit -= real'(quanta_of(length));
+    end
+  endtask
+
+  // Flush as enqueue would
+  int flush_at [$];
+  int flush_started = -1;
+
+  task automatic run_flush();
+    if (flushing) begin
+      if (period > flush_started + 3) begin
+        if (grant[0].valid || grant[1].valid) fail("grant during the flush");
+        if (rd_req) fail("store read during the flush");
+        if (free_en) fail("node freed during the flush");
+        if (drain_valid) fail("drain during the flush");
+      end
+      if (grant_scan_done) begin
+        for (int l = 0; l < NUM_LLID; l++) begin
+          if (dropped[l] != expected[l].size())
+            fail($sformatf("flush dropped %0d of llid %0d, %0d were queued", dropped[l], l,
+                           expected[l].size()));
+          dropped[l] = 0;
+        end
+        $display("flush %0d: scan done after %0d cycles", flushes, period - flush_started);
+        reset_models();
+        flushing <= 1'b0;
+        flushes++;
+      end
+    end else if (flush_at.size() != 0 && period == flush_at[0]) begin
+      void'(flush_at.pop_front());
+      flushing      <= 1'b1;
+      flush_started = period;
+      arrivals.delete();
+      $display("flush %0d: started at period %0d", flushes, period);
+    end
+  endtask
+
+  // Flip one table bit from the testbench
+  task automatic upset(input int llid, input bit in_shadow);
+    int position;
+    if (in_shadow) begin
+      position = $urandom_range(30);
+      u_grant.u_shadow_table.memory[llid][position] = !u_grant.u_shadow_table.memory[llid][position];
+    end else begin
+      position = $urandom_range(84);
+      u_grant.u_dequeue_table.memory[llid][position] = !u_grant.u_dequeue_table.memory[llid][position];
+    end
+  endtask
+
+  // Flip two different bits of one word
+  task automatic upset_pair(input int llid, input bit in_shadow);
+    int first;
+    int second;
+    first  = $urandom_range(in_shadow ? 30 : 84);
+    second = (first + 1 + $urandom_range(in_shadow ? 29 : 83)) % (in_shadow ? 31 : 85);
+    if (in_shadow) begin
+      u_grant.u_shadow_table.memory[llid][first]  = !u_grant.u_shadow_table.memory[llid][first];
+      u_grant.u_shadow_table.memory[llid][second] = !u_grant.u_shadow_table.memory[llid][second];
+    end else begin
+      u_grant.u_dequeue_table.memory[llid][first]  = !u_grant.u_dequeue_table.memory[llid][first];
+      u_grant.u_dequeue_table.memory[llid][second] = !u_grant.u_dequeue_table.memory[llid][second];
+    end
+  endtask
+
+  // Upset only words rewritten since their last upset, as a scrub would keep them
+  bit entry_upset  [NUM_LLID];
+  bit shadow_upset [NUM_LLID];
+
+  always @(posedge clk) begin
+    if (u_grant.entry_wr_en) entry_upset[u_grant.entry_wr_addr] = 1'b0;
+    if (u_grant.shadow_port_en) shadow_upset[u_grant.shadow_port_addr] = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (!rst && scenario == "ecc" && !flushing && period < run_cycles && period % 97 == 0) begin
+      int llid;
+      bit in_shadow;
+      llid      = $urandom_range(active_llids - 1);
+      in_shadow = $urandom_range(1) == 1;
+      if (in_shadow && !shadow_upset[llid]) begin
+        upset(llid, 1'b1);
+        shadow_upset[llid] = 1'b1;
+      end else if (!in_shadow && !entry_upset[llid]) begin
+        upset(llid, 1'b0);
+        entry_upset[llid] = 1'b1;
+      end
+    end
+    // Put a double upset in one clean word of each table
+    if (!rst && scenario == "ecc" && period == run_cycles + 5000) begin
+      int entry_llid;
+      int shadow_llid;
+      entry_llid  = -1;
+      shadow_llid = -1;
+      for (int l = active_llids - 1; l >= 0; l--) begin
+        if (!entry_upset[l] && enqueued[l] != 0) entry_llid = l;
+      end
+      for (int l = active_llids - 1; l >= 0; l--) begin
+        if (!shadow_upset[l] && enqueued[l] != 0 && l != entry_llid) shadow_llid = l;
+      end
+      if (entry_llid >= 0) upset_pair(entry_llid, 1'b0);
+      if (shadow_llid >= 0) upset_pair(shadow_llid, 1'b1);
+      $display("ecc: double upsets in the entry of llid %0d and the shadow of llid %0d",
+               entry_llid, shadow_llid);
+    end
+  end
+
+  // Reset in mid-traffic
+  int reset_at = -1;
+  int reset_hold = 0;
+  int reset_join_period = -1;
+  bit started = 1'b0;
+
+  // Advance one cycle
+  always @(posedge clk) begin
+    if (rst) begin
+      join_valid   <= 1'b0;
+      shadow_wr_en <= 1'b0;
+      rd_valid     <= 1'b0;
+      if (reset_hold > 0) begin
+        reset_hold--;
+        if (reset_hold == 0) begin
+          bit join_used;
+          reset_models();
+          rst <= 1'b0;
+          join_used = 1'b0;
+          accept('{llid: 700, length: 100}, join_used);
+          reset_join_period = period;
+          $display("reset: released at period %0d with a join of llid 700 in the first cycle",
+                   period);
+        end
+      end
+    end else if (started) begin
+      check_outputs();
+      serve_store();
+      run_flush();
+      make_traffic();
+      run_enqueue();
+
+      if (scenario == "reset" && period == reset_at) begin
+        rst        <= 1'b1;
+        reset_hold = 20;
+        $display("reset: asserted at period %0d", period);
+      end
+
+      if (stall_percent > 0) rec_stall <= $urandom_range(99) < stall_percent;
+
+      if (period >= measure_start && period < measure_end) begin
+        measure_grants += int'(grant[0].valid) + int'(grant[1].valid);
+        if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
+      end
+      if (period >= measure_end + 1000 && period < run_cycles)
+        capacity_grants += int'(grant[0].valid) + int'(grant[1].valid);
+      if (period == measure_end) steady_start = expected[5].size() + arrivals.size();
+      if (period == run_cycles - 1) steady_end = expected[5].size() + arrivals.size();
+
+      if (scenario == "collide" && period % 4000 == 0) begin
+        cfg.window <= (period / 4000) % 2 == 1 ? 24'd40 : 24'd2048;
+      end
+
+      if (period % 10000 == 0) begin
+        int queued;
+        queued = 0;
+        for (int l = 0; l < NUM_LLID; l++) queued += expected[l].size();
+        $display("period %0d: %0d grants, %0d fills, %0d queued, %0d reads, %0d retries",
+                 period, grants_total, fills_total, queued, reads, retries);
+      end
+    end
+
+    // Track the channel window the pipeline used
+    for (int d = 4; d > 0; d--) window_history[d] <= window_history[d-1];
+    window_history[0] <= int'(cfg.window);
+
+    rt_acc <= rt_acc + 40'(2 * int'(RT_STEP_RESET));
+    rt_pos <= rt_acc[39:16];
+    period <= period + 1;
+  end
+
+  // Scenario setup
+  task automatic setup();
+    case (scenario)
+      "backlog1", "checker": begin
+        measure_start = 2000;
+        measure_end   = 12000;
+        run_cycles    = 30000;
+      end
+      "rate16": begin
+        active_llids  = 16;
+        measure_start = 3000;
+        measure_end   = 23000;
+        run_cycles    = 34000;
+      end
+      "rate1000": begin
+        active_llids  = 1000;
+        measure_start = 3000;
+        measure_end   = 23000;
+        run_cycles    = 34000;
+      end
+      "collide": begin
+        race_percent  = 30;
+        stall_percent = 3;
+        deny_percent  = 30;
+        run_cycles    = 80000;
+      end
+      "fill": begin
+        run_cycles    = 60000;
+      end
+      "flush": begin
+        active_llids = 40;
+        run_cycles   = 60000;
+        flush_at.push_back(20000);
+        flush_at.push_back(45000);
+      end
+      "ecc": begin
+        active_llids = 20;
+        run_cycles   = 40000;
+        flush_at.push_back(run_cycles + 5100);
+      end
+      "reset": begin
+        active_llids = 12;
+        run_cycles   = 40000;
+        reset_at     = 15000;
+      end
+      default: begin
+        $display("FAIL %s: unknown scenario", scenario);
+        $finish;
+      end
+    endcase
+    void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("deny=%d", deny_percent));
+    void'($value$plusargs("corrupt=%d", corrupt_read));
+  endtask
+
+  // Write the weights while reset is held
+  task automatic write_weights();
+    for (int l = 0; l < NUM_LLID; l++) begin
+      int value;
+      case (scenario)
+        "rate16", "rate1000": value = 1;
+        "collide":            value = 50 + $urandom_range(350);
+        default:              value = 64 + $urandom_range(600);
+      endcase
+      @(posedge clk);
+      weight_wr_en   <= 1'b1;
+      weight_wr_llid <= 10'(l);
+      weight_wr_data <= 16'(value);
+    end
+    @(posedge clk);
+    weight_wr_en <= 1'b0;
+  endtask
+
+  // Main sequence
+  initial begin
+    int queued;
+    int quiet;
+    bit passed;
+
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    setup();
+    reset_models();
+    for (int l = 0; l < NUM_LLID; l++) begin
+      enqueued[l] = 0;
+      dropped[l]  = 0;
+    end
+    for (int i = 0; i < 5; i++) window_history[i] = int'(cfg.window);
+    if (scenario == "checker") corrupt_read = corrupt_read == 0 ? 700 : corrupt_read;
+    $display("scenario %s: seed %0d, %0d cycles, store denies %0d%%", scenario, seed,
+             run_cycles, deny_percent);
+
+    rst = 1'b1;
+    write_weights();
+    @(posedge clk);
+    rst     <= 1'b0;
+    started = 1'b1;
+
+    // Run traffic, then let every queue drain
+    while (period < run_cycles) @(posedge clk);
+    source_on = 1'b0;
+    quiet = 0;
+    for (int wait_cycle = 0; wait_cycle < settle_cycles; wait_cycle++) begin
+      @(posedge clk);
+      queued = arrivals.size() + rejoins.size();
+      for (int l = 0; l < NUM_LLID; l++) queued += expected[l].size();
+      quiet = (queued == 0 && flush_at.size() == 0 && !flushing) ? quiet + 1 : 0;
+      if (quiet > 50 && wait_cycle > 200) break;
+    end
+
+    // Final checks
+    queued = 0;
+    for (int l = 0; l < NUM_LLID; l++) begin
+      queued += expected[l].size();
+      if (busy[l]) fail($sformatf("llid %0d still busy at the end", l));
+    end
+    if (queued != 0) fail($sformatf("%0d descriptors never granted", queued));
+    if (free_list.size() != NUM_NODES)
+      fail($sformatf("%0d nodes free at the end, expected %0d", free_list.size(), NUM_NODES));
+    if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
+
+    passed = errors == 0;
+    case (scenario)
+      "backlog1", "checker": begin
+        real rate;
+        rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
+        $display("backlog1: %0.2f M/s granted while backlogged, backlog kept: %0d", rate,
+                 measure_backlog);
+        $display("backlog1: at 40 M/s offered the backlog went from %0d to %0d", steady_start,
+                 steady_end);
+        if (rate < 40.0 || !measure_backlog || steady_end > steady_start + 8) passed = 1'b0;
+      end
+      "rate16", "rate1000": begin
+        real rate;
+        real capacity;
+        rate     = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
+        capacity = 75.0 * real'(capacity_grants) / real'(run_cycles - measure_end - 1000);
+        $display("%s: %0.2f M/s granted at 40 M/s offered, worst latency %0d cycles", scenario,
+                 rate, latency_max);
+        $display("%s: %0.2f M/s granted with every idle llid sending at once (not a target)",
+                 scenario, capacity);
+        $display("%s: source found every llid busy %0d times, at most %0d descriptors behind",
+                 scenario, source_waits, source_lag);
+        if (rate < 39.9 || source_lag > 4) passed = 1'b0;
+      end
+      "collide": begin
+        if (dual_same == 0 || dual_before == 0 || dual_after == 0 || refused == 0
+            || retries == 0 || alternations == 0) passed = 1'b0;
+      end
+      "fill": begin
+        $display("fill: worst latency %0d cycles", latency_max);
+        if (fills_total == 0 || latency_max > 40) passed = 1'b0;
+      end
+      "flush": begin
+        if (flushes != 2) passed = 1'b0;
+      end
+      "ecc": begin
+        if (corrected_total == 0 || uncorrectable_total == 0) passed = 1'b0;
+      end
+      "reset": begin
+        if (reset_join_period < 0) passed = 1'b0;
+      end
+      default: ;
+    endcase
+
+    $display("collisions: %0d dual grants of one llid, %0d with an enqueue at the offer, %0d one cycle before, %0d one cycle after",
+             dual_total, dual_same, dual_before, dual_after);
+    $display("collisions: %0d store reads retried of %0d, %0d drains refused, %0d channel alternations",
+             retries, reads + retries, refused, alternations);
+    $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
+             grants_total, fills_total, corrected_total, uncorrectable_total, errors);
+    $display("%s %s", passed ? "PASS" : "FAIL", scenario);
+    $finish;
+  end
+
+endmodule
