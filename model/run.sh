@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# Murphi model checks
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${MODEL_BUILD:-$root/build/model}
+limit=${MODEL_TIME_LIMIT:-300}
+
+# Check the tools
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "model: $tool not found (install the Debian package rumur and a C compiler)"
+    exit 1
+  fi
+done
+
+# Collect the options and models
+liveness=0
+models=()
+for arg in "$@"; do
+  case $arg in
+    --liveness) liveness=1 ;;
+    -*) echo "model: unknown option $arg"; exit 1 ;;
+    *) models+=("$arg") ;;
+  esac
+done
+if [ ${#models[@]} -eq 0 ]; then
+  models=("$root/model/handoff.m" "$root/model/grant_pipe.m")
+fi
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+# Check the model traces against their line format
+cases=${MODEL_CASES:-$root/tests/cases}
+traces=("$cases"/model_*.txt)
+if [ ! -f "${traces[0]}" ]; then
+  echo "model: no model traces in $cases"
+  failed=$((failed + 1))
+else
+  echo "model: checking ${#traces[@]} traces in $cases"
+  if awk '
+    function bad(why) { printf "model: %s:%d: %s: %s\n", FILENAME, FNR, why, $0; errors++ }
+    function done() { if (file != "" && !expect) { printf "model: %s: no expect line\n", file; errors++ } }
+    FNR == 1 { done(); file = FILENAME; kind = ""; expect = 0 }
+    { sub(/#.*/, ""); sub(/[ \t]+$/, "") }
+    /^$/ { next }
+    kind == "" && !/^model / { bad("model line must come first"); kind = "?"; next }
+    /^model (handoff|grant_pipe)$/ { if (kind != "") bad("second model line"); kind = $2; next }
+    /^size( [a-z]+=[0-9]+)+$/ { next }
+    /^found ./ { next }
+    /^expect( (free_count|order|data|ownership|drain|fresh_entry|return_space))+$/ { expect = 1; next }
+    /^stop_traffic$/ { next }
+    kind == "handoff" && /^(arrive llid=[0-9]+ node=[0-9]+|shadow llid=[0-9]+ cnt=[0-9]+|join llid=[0-9]+|rejoin llid=[0-9]+|offer llid=[0-9]+ grants=[0-2]|chase llid=[0-9]+ node=[0-9]+|drain llid=[0-9]+ cnt=[0-9]+|scrub_read node=[0-9]+ column=(desc|link)|scrub_write node=[0-9]+|link_loss|pool_reset)$/ { next }
+    kind == "grant_pipe" && /^cycle arrive=([0-9]+|none) scrub=([0-9]+|none) open0=[01] open1=[01] port_b=[01] spent=[01]$/ { next }
+    { bad("unknown line") }
+    END { done(); exit errors > 0 }
+  ' "${traces[@]}"; then
+    echo "model: traces pass"
+    passed=$((passed + 1))
+  else
+    echo "model: traces FAIL"
+    failed=$((failed + 1))
+  fi
+fi
+
+for model in "${models[@]}"; do
+  name=$(basename "$model" .m)
+  if [ ! -f "$model" ]; then
+    echo "model: $name: $model not found"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # Add the drain property for a liveness run
+  source=$model
+  if [ $liveness -eq 1 ]; then
+    source=$out/$name.liveness.m
+    cp "$model" "$source"
+    printf '\nliveness "stopped traffic drains"\n  !quiet | quiescent();\n' >> "$source"
+  fi
+
+  echo "model: $name: generating the verifier"
+  if ! rumur --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1; then
+    cat "$out/$name.rumur.log"
+    echo "model: $name: FAIL (rumur rejected the model)"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  echo "model: $name: compiling"
+  if ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
+    cat "$out/$name.cc.log"
+    echo "model: $name: FAIL (verifier did not compile)"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  echo "model: $name: checking, limit ${limit} s, log $out/$name.log"
+  start=$(date +%s)
+  timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+  status=$?
+  elapsed=$(( $(date +%s) - start ))
+
+  # Read the verdict from the summary
+  states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$out/$name.log" | tail -n 1)
+  grep -E '^[[:space:]]+cover ' "$out/$name.log" | sed "s/^[[:space:]]*/model: $name: /"
+  if [ $status -eq 124 ]; then
+    echo "model: $name: FAIL (still running after ${limit} s)"
+    failed=$((failed + 1))
+  elif [ $status -ne 0 ] || ! grep -q 'No error found' "$out/$name.log" || [ -z "$states" ]; then
+    grep -E -A3 'error trace for the error|error\(s\) found|not hit' "$out/$name.log" | head -n 20
+    echo "model: $name: FAIL (exit $status after ${elapsed} s, trace in $out/$name.log)"
+    failed=$((failed + 1))
+  else
+    echo "model: $name: pass, $states states in ${elapsed} s"
+    passed=$((passed + 1))
+  fi
+done
+
+echo "model: $passed passed, $failed failed"
+[ $failed -eq 0 ]

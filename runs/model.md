@@ -1,0 +1,121 @@
+# Model checks of the hand-off and the grant pipeline
+
+Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. Both run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
+
+You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`. It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. You can name single model files as arguments. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default).
+
+## Models
+
+| Model | Contents | Size |
+|---|---|---|
+| handoff | Enqueue table, shadow writes, in-order JOIN/REJOIN channel (enqueue to scheduler) and DRAIN channel (grant to enqueue), dequeue table with cache and return buffer, chase reads with trusted and untrusted links, frees by both sides, link-loss flush and pool reset, scrub read and write-back of one store word | 2 LLIDs, 5 nodes, queues of 0 to 4, look-ahead 3, 4 and 2 channel slots |
+| grant_pipe | Scheduler ring with the three-entry offer rule, S0 to S3 with outcomes three cycles after the offer, both channel decisions, dequeue and shadow tables, chase engine reading one node a cycle along the links, read pipeline, return buffer, enqueue arrivals and drains, scrub no-grant offers | 2 LLIDs, 4 nodes, queues of 0 to 4, look-ahead 3, 3 return entries |
+
+The models check these properties:
+
+| Property | Check |
+|---|---|
+| Ownership | A node is free, parked or holds exactly one queued descriptor. No node is freed twice, and a granted or chased node must hold the descriptor the queue expects. |
+| Data | Every descriptor read back equals the one written to its node. The cycle model also checks that a trusted link is never read in the cycle it is written. |
+| Order | Every LLID is granted in arrival order, once per descriptor, channel 0 ahead of channel 1 within a cycle |
+| Count | Free nodes plus parked nodes plus queued descriptors equal the pool size after every step |
+| Progress | Each busy LLID has exactly one thing that moves it on (its ring entry, or a JOIN, REJOIN or DRAIN in flight). In the cycle model a drained outcome waiting in S3 stands in for the DRAIN. Once traffic stops, the state drains without a deadlock. |
+
+A `stop_traffic` rule turns off arrivals, scrubs and link loss. The protocol must then reach an empty pool, and only there does `resume_traffic` restart the traffic. Without it, the always-enabled outside events would hide a stuck protocol from Rumur's deadlock check. Covers in both models show that every path named in the results was taken at least once, and an unhit cover fails the run.
+
+## Results
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| handoff | 3,177,794 | 20,843,108 | 36 to 68 s | no error, 14 covers hit |
+| grant_pipe | 1,168,954 | 16,066,914 | 36 to 85 s | no error, 14 covers hit |
+| handoff with `--liveness` | 3,177,794 | 20,843,108 | 225 s | no error |
+| grant_pipe with `--liveness` | 1,168,954 | 16,066,914 | 242 s | no error |
+
+Times were taken on 15 threads while other jobs shared the machine. The final `make model` run reported these lines:
+
+```
+model: traces pass
+model: handoff: pass, 3177794 states in 36 s
+model: grant_pipe: pass, 1168954 states in 37 s
+model: 3 passed, 0 failed
+```
+
+The first versions were far too large. The handoff model passed 51 million states without finishing, and the grant pipeline passed 8.9 million. Three steps brought them inside the limit. Nodes became scalarsets, and a cancelled scrub write-back is dropped at once. Every sequence number of an LLID is shifted after each step so that its dequeue count is zero, which is sound because the protocol only compares counts and takes their differences. Inputs that cannot change the next state (channel flags without an offer in S2, port B without a burst) are fixed to one value. The freed time then went into larger sizes.
+
+| Step | handoff | grant_pipe |
+|---|---|---|
+| First complete model | over 51.3 M states at 300 s | over 5.3 M states at 289 s |
+| Scalarsets, input pruning | 5.58 M states in 54 s, without the drain check | over 8.9 M states at 296 s |
+| Drain check through `stop_traffic` | 11.15 M states in 152 s | |
+| Sequence numbers rebased | 0.45 M states in 9 s | 0.95 M states in 70 s |
+| Final sizes | 3.18 M states in 36 s | 1.17 M states in 37 s |
+
+## What the models leave out
+
+The handoff model has no timing. Any ring entry can be offered next, and an offer grants 0, 1 or 2 cached descriptors, so deficits, weights, windows and packers are outside it. The recycle FIFO, threaded free list and initialization counter are one set of free nodes, so the scrub hazard on free-list links is covered only by the rule that a free disarms the watch. ECC is not modelled, and a scrub write-back restores exactly the word it read. The flush scan is one step, and at most one scrub write-back is pending. The look-ahead of four descriptors is cut to three, because with queues this short a burst would otherwise always reach the tail and the `nxt` path would never run.
+
+The grant pipeline model leaves out link loss, flush and the store scrub, which the handoff model covers. Window, deficit, record stall and side-alive are folded into one open flag per channel, and a spent flag decides the rotation. Channel positions, codeword fills and packers are absent. The dequeue table in the model holds the value that S2 sees after the forwarding in decision 5, so the read path is checked as a rule, not bit by bit. Frees take effect in the S2 cycle rather than in S3, which only lets a node be reused one cycle sooner. Enqueue does one operation a cycle. The return buffer has 3 entries (8 in the design) so that its stall is reached, and a fifth node was tried and dropped because that run passed five minutes.
+
+Neither model checks livelock in `make model`. Only the `--liveness` run does that.
+
+## Counterexamples
+
+Each counterexample hit while the models were built is kept as a trace in `tests/cases/`.
+
+| Trace | Model | Found | Fix |
+|---|---|---|---|
+| `model_free_count_tail.txt` | handoff | A drained tail stays allocated until enqueue accepts the DRAIN, so free plus queued fell to 3 of 4 after one grant | Decision 1 |
+| `model_early_free_reuse.txt` | handoff | The chase freed a node when it read its link while the descriptor was still cached, and enqueue reused it for the other LLID | Decision 1 |
+| `model_scrub_link_clobber.txt` | handoff | A scrub read a link word, the node was allocated and linked, and the write-back restored the old word, so the chase followed a stale link | Decision 2 |
+| `model_flush_drain.txt` | handoff | A DRAIN sent just before link loss was never taken, so the pool reset waited forever | Decision 3 |
+| `model_scrub_offer_collision.txt` | grant_pipe | A scrub offer for LLID 0 was written back in the cycle the next offer of LLID 0 read the table, and the offer between them was for LLID 1, so forwarding from S3 alone missed it | Decision 5 |
+| `model_reoffer_collision.txt` | grant_pipe | With two LLIDs the scheduler offered LLID 0 again in the cycle its outcome left S3, and that read missed the write-back | Decision 5 |
+| `model_return_overflow.txt` | grant_pipe | With 5 nodes and 4 return entries, returns piled up while scrub offers held S0 | Decision 10 |
+
+The first four came from the handoff model run on the protocol as written. The first report was:
+
+```
+	invariant "free plus queued equals pool" failed
+Rule "arrive", l: 0, n: 3 fired.
+Rule "deliver" fired.
+Rule "deliver" fired.
+Rule "offer", i: 0, g: 1 fired.
+```
+
+The grant pipeline model first tracked, for each read, whether a write-back to the same LLID landed in the read cycle or the cycle after, and flagged any such read that S2 used without the S3 bypass. Both collisions were found this way within 500 states (`S2 uses a stale dequeue-table entry`). The flag was removed after decision 5, because the forwarding it describes makes every such read current.
+
+`model_early_free_reuse.txt` began as a fault of the model, which tried to park a node at its grant while still freeing nodes at the link read. It is kept because the same sequence is the test for decision 1.
+
+Each check was seen to fail on a planted fault in a copy of the models:
+
+| Planted fault | Reported |
+|---|---|
+| Link writes do not cancel a scrub write-back | read of undefined value in `store_link` in rule "chase" |
+| DRAIN ignored while flushing | deadlock |
+| DRAIN accepted without comparing the counts | drained tail is not parked |
+| REJOIN lost after a refused DRAIN | deadlock |
+| Burst never starts at the shadow tail | cover not hit (the burst from the holder's link takes over, so the protocol stays correct) |
+| Model file missing, run limit 5 s, rumur off the path | run.sh fails with each reason |
+| Trace with `grants=3`, a short `cycle` line and no `expect` line | the trace check names each line |
+
+## Decisions
+
+Where the specification (sections Store, tables and the hand-off protocol, and Link loss and flush) was silent or could not meet the requirements, the models use the following rules.
+
+1. **Freeing and the free count.** A node returns to the free list when its descriptor has been granted and its link is no longer needed, whichever comes last. A granted node whose link is still awaited is parked. A parked node counts as free, because it holds no queued descriptor, but it is never allocated. It is released when the chase reads its link, when a burst starts at the shadow tail, or when enqueue accepts the DRAIN. The rule in the specification frees a node as soon as its link is read, so free plus queued drifts both ways (the two free-count traces). The rule costs three things. The dequeue table must keep the node numbers of its cached descriptors (24 more bits, 114 data bits and 8 SECDED bits, 7 EBR instead of 6). The grant pipeline returns up to three nodes a cycle (two grants and one released holder) while the chase engine frees none. The slice must add the parked count to `dbg_free_count`.
+2. **Scrub write-back of a store word.** The scrub read arms a watch on its node. Any write to that node disarms it, whether a descriptor write, a link write, an allocation or a free-list push, and the write-back is issued only while the watch is armed. Checking only the writes in flight at the moment of write-back is not enough.
+3. **DRAIN during a flush.** Enqueue keeps taking DRAIN while flushing, because the strobe has no ready. The pool reset waits until no JOIN, REJOIN or DRAIN is in flight. The 1,024-cycle scan covers that wait by a wide margin.
+4. **Shadow writes.** Every arrival writes the shadow table, the one that sends a JOIN included. A shadow write reaches the grant pipeline no later than any JOIN or REJOIN sent after it.
+5. **Dequeue-table read path.** S1 patches the registered RAM output with the write-backs of the read cycle and of the next cycle, and S2 bypasses S3. This is needed because an LLID is offered again in the cycle its outcome returns, and because a scrub offer or an empty slot can separate two offers of one LLID. Forwarding from S3 alone fails in both cases.
+6. **Shadow view in S2.** S2 sees the shadow table as it stood at the start of its cycle. An arrival in the S2 cycle is seen at the next offer. A stale count can only delay a drain, which is then refused and rejoins, or delay a burst.
+7. **Outcome timing.** The scheduler applies an outcome in the cycle it leaves S3, before it chooses that cycle's offer.
+8. **Enqueue operations.** Enqueue does one operation a cycle. A DRAIN takes its cycle and the descriptor FIFO waits.
+9. **Link of the holder.** A burst that starts at the holder (`lnk`) returns a link-consumed entry through the return buffer. S2 alone frees or parks nodes, so the chase engine never races S2 for the holder.
+10. **Return buffer space.** The chase engine starts a read only while the return buffer has room for it and for every read still in its pipeline, and otherwise waits as it does for port B.
+11. **Scrub no-grant offer.** The offer rewrites the entry as S2 sees it, grants nothing, merges no returns, starts no burst and reports no outcome. The scheduler does not count it as pending.
+12. **Drained re-offer.** An offer that finds `act` clear and is neither a join nor a rejoin writes nothing back.
+
+## Not checked
+
+The traces have not yet been replayed against the RTL, which needs the unit testbenches of enqueue and the grant pipeline. The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked.
