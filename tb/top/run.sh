@@ -14,7 +14,7 @@ for arg in "$@"; do
 done
 [ ${#scenarios[@]} -eq 0 ] && scenarios=("${ci_set[@]}")
 
-out=build/tb
+out=${TB_BUILD:-build/tb}
 jobs=${TB_JOBS:-12}
 timeout_s=${TB_TIMEOUT:-900}
 mkdir -p "$out/logs"
