@@ -295,9 +295,10 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
    * - 0x014
      - COMMIT_LEAD
      - RW
-     - 512
+     - 1024
      - 24
-     - Quanta between real time and the horizon.
+     - Quanta between real time and the horizon. It must cover the MAC's
+       commit lead plus the record path delay (see the specification).
    * - 0x018
      - WINDOW
      - RW

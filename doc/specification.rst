@@ -209,8 +209,8 @@ the result is exact while ``m * d < 2^19``. The register ranges give
      - 128 to 1,023
      - quanta in one LDPC codeword payload
    * - ``commit_lead``
-     - 512
-     - 256 to 1,024
+     - 1,024
+     - 896 to 2,048
      - quanta between real time and the horizon
    * - ``window``
      - 1,024
@@ -510,9 +510,19 @@ channel 1. The records leave as {F1} then {F2}, and {F3} stays open.
 The record merge takes up to three records and one notice a cycle into an
 ordered queue and writes one entry a cycle into the record FIFO. Notices go
 ahead of queued records, so a drop notice always leaves before the record of any
-later frame of its LLID. When the record FIFO and the queue together come within
-24 entries of the FIFO's 256, the merge stalls the record path, and both
+later frame of its LLID. When the record FIFO and the queue together hold 48
+entries, or the queue alone 32, the merge stalls the record path and both
 channels stop granting.
+
+The stall level bounds how long a closed envelope's record waits, and the
+commit lead must cover that wait plus the MAC's own commit lead. A record waits
+at most 48 entries x 20 ns behind others on the link, plus about 300 ns of
+crossing, framing and serialization, 1.26 us or 492 quanta. An envelope is
+closed no later than 5 quanta after its start reaches the horizon, so a record
+reaches the MAC at least ``commit_lead`` - 497 quanta before its start. The
+MAC commits envelopes 1 us (390 quanta) ahead, so ``commit_lead`` must be at
+least 887 quanta, and its reset value is 1,024. The testbench checks every
+record against the MAC's 390 quanta.
 
 Record link
 -----------
@@ -711,7 +721,7 @@ Sizes and margins
    * - Descriptor FIFO
      - 512 x 36, drained at up to 75 M/s against 42.86 M/s written
    * - Record FIFO
-     - 256 x 40, stall at 232 with the merge queue
+     - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 16, enqueue and shadow tables 4, dequeue table 5, scheduler 2,
        statistics 6, descriptor FIFO 1, record FIFO 2: 36

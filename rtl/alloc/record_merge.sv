@@ -25,7 +25,9 @@ module record_merge
   localparam int PTR_W       = $clog2(DEPTH);
   localparam int INPUTS      = 4;
   localparam int FIFO_DEPTH  = 256;
-  localparam int STALL_LEVEL = FIFO_DEPTH - 24;
+  // Stall at 48 entries so a record waits at most about 1 us behind others,
+  // which the default commit lead of 1,024 quanta covers with the MAC's 1 us
+  localparam int STALL_LEVEL = 48;
 
   // Stall also on the queue alone, because it drains one entry a cycle while
   // the packers can close two a cycle for as long as the record FIFO has room.

@@ -149,7 +149,7 @@ package olt_pkg;
     7'd8,     // quantum_bytes
     8'd20,    // frame_overhead
     10'd228,  // payload_quanta
-    24'd512,  // commit_lead
+    24'd1024, // commit_lead
     24'd1024, // window
     1'b1      // enable
   };

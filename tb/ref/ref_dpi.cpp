@@ -78,6 +78,7 @@ void ref_notice(int port, int sub, int seq, int count, long long t_ps) {
 }
 
 void ref_set_tolerance(int quanta) { ref::model().set_tolerance(quanta); }
+void ref_set_mac_lead(int quanta) { ref::model().set_mac_lead(quanta); }
 
 int ref_check_final(int port) {
   ref::PortModel *model = port_or_complain(port, "ref_check_final");

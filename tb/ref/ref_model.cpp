@@ -179,6 +179,10 @@ void PortModel::record(int llid, int channel, int start, int length, int count,
   if (ahead < 0.0) {
     violation(t_ps, what.str() + ": arrived " + std::to_string(-ahead_floor) +
                         " quanta after its start was committed");
+  } else if (ahead < config_.mac_lead) {
+    violation(t_ps, what.str() + ": arrived " + std::to_string(ahead_floor) +
+                        " quanta before its start, inside the MAC's commit lead of " +
+                        std::to_string(config_.mac_lead));
   }
   if (ahead > config_.commit_lead + config_.window + config_.tolerance) {
     violation(t_ps, what.str() + ": starts " + std::to_string(ahead_floor) +
@@ -429,6 +433,11 @@ int Model::errors() const {
 void Model::set_tolerance(int quanta) {
   config_.tolerance = quanta;
   for (PortModel &port : ports_) port.set_tolerance(quanta);
+}
+
+void Model::set_mac_lead(int quanta) {
+  config_.mac_lead = quanta;
+  for (PortModel &port : ports_) port.set_mac_lead(quanta);
 }
 
 void Model::set_quiet(bool quiet) {

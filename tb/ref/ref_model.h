@@ -35,6 +35,9 @@ void ref_record(int port, int llid, int channel, int start, int length,
 void ref_notice(int port, int sub, int seq, int count, long long t_ps);
 // Allowed error of the calibrated time base, applied to the window check only
 void ref_set_tolerance(int quanta);
+// The MAC's own commit lead: a record must arrive at least this many quanta
+// before its start
+void ref_set_mac_lead(int quanta);
 // Counts every descriptor still waiting as a violation, once
 int ref_check_final(int port);
 int ref_errors();
@@ -75,6 +78,7 @@ struct Config {
   int window = 1024;
   int commit_lead = 512;
   int tolerance = 0;
+  int mac_lead = 0;
 };
 
 // Quanta of one frame, by ceiling division
@@ -124,6 +128,7 @@ class PortModel {
   const std::vector<std::string> &messages() const { return messages_; }
   void set_quiet(bool quiet) { quiet_ = quiet; }
   void set_tolerance(int quanta) { config_.tolerance = quanta; }
+  void set_mac_lead(int quanta) { config_.mac_lead = quanta; }
 
  private:
   void violation(int64_t t_ps, const std::string &text);
@@ -163,6 +168,7 @@ class Model {
   PortModel *port(int index);
   int errors() const;
   void set_tolerance(int quanta);
+  void set_mac_lead(int quanta);
   void set_quiet(bool quiet);
 
  private:

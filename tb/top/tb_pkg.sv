@@ -12,7 +12,9 @@ package tb_pkg;
   localparam int QUANTUM_BYTES  = 8;
   localparam int FRAME_OVERHEAD = 20;
   localparam int WINDOW_QUANTA  = 1024;
-  localparam int COMMIT_LEAD    = 512;
+  localparam int COMMIT_LEAD    = 1024;
+  // The MAC commits envelopes 1 us ahead, 390 quanta of 2.56 ns
+  localparam int MAC_LEAD       = 390;
   localparam int POOL_NODES     = 4096;
 
   // Reference model
@@ -33,6 +35,7 @@ package tb_pkg;
   import "DPI-C" function void ref_notice(input int port, input int sub, input int seq,
                                           input int count, input longint t_ps);
   import "DPI-C" function void ref_set_tolerance(input int quanta);
+  import "DPI-C" function void ref_set_mac_lead(input int quanta);
   import "DPI-C" function int ref_check_final(input int port);
   import "DPI-C" function int ref_errors();
   import "DPI-C" function int ref_pending(input int port);

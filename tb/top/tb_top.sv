@@ -373,6 +373,7 @@ module tb_top;
     end
     ref_init(4, PAYLOAD_QUANTA, QUANTUM_BYTES, FRAME_OVERHEAD, WINDOW_QUANTA, COMMIT_LEAD);
     ref_set_tolerance(16);
+    ref_set_mac_lead(MAC_LEAD);
 
     setup_clocks();
     bring_up();
