@@ -7,7 +7,8 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
 
-ci: lint unit tb synth pack
+ci:
+	flow/ci.sh
 
 lint:
 	flow/lint.sh

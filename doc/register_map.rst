@@ -323,8 +323,10 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - WO
      - 0
      - 16
-     - Writing stores this weight (quanta) for the LLID in WEIGHT_LLID, with one
-       write pulse to the scheduler. Reads 0.
+     - Writing stores this weight for the LLID in WEIGHT_LLID, with one write
+       pulse to the scheduler. A weight counts 32 quanta, 1 to 1023 (0 acts as
+       1, larger values as 1023). Every LLID's weight is 2 after power-on.
+       Reads 0.
    * - 0x028
      - STAT_SELECT
      - RW

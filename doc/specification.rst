@@ -366,7 +366,8 @@ Scheduler
 ---------
 
 Active LLIDs sit on a ring of up to 1,024 entries in one EBR, and their weights
-in a second EBR. Weights are in quanta, 64 after reset. An LLID joins at the
+in a second EBR. A weight counts 32 quanta, from 1 to 1,023, and is 2 (64
+quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
 spent, and leaves when it drains, so it is on the ring at most once.
 
@@ -380,8 +381,12 @@ find it inactive and report no outcome.
 The deficit starts at the weight on a join, is reduced by the quanta of each
 frame granted, and gains the weight again on rotation. A grant needs a deficit
 above zero, and the deficit may go negative by the last frame's quanta, so a
-visit always grants at least one frame when a channel is open. This keeps the
-rate at 40 M/s even with every LLID at the minimum weight.
+visit always grants at least one frame when a channel is open. A backlogged
+LLID needs one visit for every weight's worth of quanta it is granted. With
+every LLID at the minimum weight of 32 quanta, the two channels together carry
+at most 50 Gb/s / 64 bits = 781 M quanta/s of 8 bytes, which needs at most
+24.4 M visits/s, below the 56 M offers/s that the scheduler makes, so the
+weight never limits the port's rate.
 
 Grant pipeline
 --------------
@@ -421,14 +426,57 @@ Chase
 Descriptors beyond the two cached ones are fetched by the chase engine. A
 request names the LLID, the first node (the known next node, or the link of the
 last node, or the shadow table's tail when exactly one descriptor is uncached)
-and up to four nodes. The engine reads one node a cycle on port B, corrects its
-link and uses it as the next read address in the following cycle, and puts each
-corrected descriptor into a return buffer of eight entries. The execute stage
-takes an LLID's returned descriptors at that LLID's next offer. Because the
-reads run ahead of the grants, a single backlogged LLID is granted on
+and up to four nodes. The engine has four read contexts. Each serves one LLID at
+a time and holds up to four returned descriptors, so the return buffer has
+sixteen entries. The engine reads one node a cycle on port B, corrects its link
+and uses it as the next read address in the following cycle. A context whose
+read has just returned keeps the port for its next read, and the other contexts
+take turns.
+
+The execute stage takes an LLID's returned descriptors at that LLID's next
+offer, or earlier in a merge slot. When every read of a context has returned,
+the engine asks for a merge slot, and the pipeline injects it in the next cycle
+that carries no offer. The scheduler offers in at most three cycles of four, so
+such cycles are frequent under load. A merge slot is a no-grant offer of the
+LLID. It moves the returned descriptors into the dequeue table's cache and
+frees the context, but it grants nothing, reports no outcome to the scheduler,
+leaves the deficit unchanged and starts no chase. It takes the same forwarding
+paths as an offer, so it can follow or precede an offer of the same LLID in any
+cycle. A merge slot that finds nothing to take, because the cache is full or an
+offer took the descriptors first, is harmless, and the engine asks again for
+that context only after another read has returned into it.
+
+A context must not keep descriptors for an LLID that has left the offer slots,
+because the LLID will not be offered again for a whole turn of the ring. Each
+request is therefore limited, counting the cache, the context and the reads in
+flight, to what the LLID will surely take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - LLID at write-back
+     - Descriptors held at most
+   * - offered again in the next cycle, so alone on the ring
+     - 4
+   * - spent and rotating to the tail
+     - 2
+   * - deficit above the quanta of its cached head
+     - 4
+   * - any other
+     - 3
+
+A spent LLID keeps only what fits in its cache, so its context is empty after
+one merge slot. An LLID whose deficit is positive grants at least once more
+before it leaves, and at least twice when the deficit covers its head, so once
+it is spent, everything it holds fits in its cache. A limit only stops new
+reads and never cancels one already granted.
+
+Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and
 the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
-40 M/s needs at 75 MHz.
+40 M/s needs at 75 MHz. With many backlogged LLIDs, the contexts turn over every
+few cycles, so each LLID entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a
 descriptor may be linked into it after the read. That node stays the last node

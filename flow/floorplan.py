@@ -12,12 +12,16 @@ for bel in ctx.getBels():
 middle_x = width // 2
 middle_y = height // 2
 
-# Port 0 upper left, 1 lower left, 2 upper right, 3 lower right
+# Port 0 upper left, 1 lower left, 2 upper right, 3 lower right. The regions
+# overlap by a tenth of the device each way, because exact quadrants left the
+# legaliser no room around the EBR rows.
+overlap_x = width // 10
+overlap_y = height // 10
 quadrants = {
-    0: (0, 0, middle_x - 1, middle_y - 1),
-    1: (0, middle_y, middle_x - 1, height - 1),
-    2: (middle_x, 0, width - 1, middle_y - 1),
-    3: (middle_x, middle_y, width - 1, height - 1),
+    0: (0, 0, middle_x + overlap_x, middle_y + overlap_y),
+    1: (0, middle_y - overlap_y, middle_x + overlap_x, height - 1),
+    2: (middle_x - overlap_x, 0, width - 1, middle_y + overlap_y),
+    3: (middle_x - overlap_x, middle_y - overlap_y, width - 1, height - 1),
 }
 movable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "CCU2C"}
 pattern = re.compile(r"^g_port\[(\d)\]\.")

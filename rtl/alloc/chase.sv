@@ -1,53 +1,64 @@
 // Successor chase and return buffer
 module chase
   import olt_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              clear,
+#(
+  parameter int CONTEXTS  = 4,
+  parameter int CONTEXT_W = $clog2(CONTEXTS)
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 clear,
 
   // Read credit from the write-back stage
-  input  logic              req_valid,
-  input  logic [LLID_W-1:0] req_llid,
-  input  logic [CNT_W-1:0]  req_queued,
-  input  logic [1:0]        req_cached,
-  input  logic              req_next_valid,
-  input  logic [NODE_W-1:0] req_next,
-  input  logic [NODE_W-1:0] req_last,
-  input  logic [NODE_W-1:0] req_tail,
+  input  logic                 req_valid,
+  input  logic [LLID_W-1:0]    req_llid,
+  input  logic [CNT_W-1:0]     req_queued,
+  input  logic [1:0]           req_cached,
+  input  logic [2:0]           req_limit,
+  input  logic                 req_next_valid,
+  input  logic [NODE_W-1:0]    req_next,
+  input  logic [NODE_W-1:0]    req_last,
+  input  logic [NODE_W-1:0]    req_tail,
 
   // Returned descriptors for the execute stage
-  input  logic [LLID_W-1:0] look_llid,
-  input  logic              look_ahead,
-  output logic [2:0]        look_count,
-  output logic [QNT_W-1:0]  look_quanta [2],
-  output logic [NODE_W-1:0] look_node [2],
-  output logic [NODE_W-1:0] look_link [2],
-  output logic              look_trusted [2],
-  output logic              look_context,
-  output logic              look_held,
-  output logic              context_free,
-  input  logic [1:0]        take,
-  input  logic              take_context,
+  input  logic [LLID_W-1:0]    look_llid,
+  input  logic                 look_ahead,
+  output logic [2:0]           look_count,
+  output logic [QNT_W-1:0]     look_quanta [2],
+  output logic [NODE_W-1:0]    look_node [2],
+  output logic [NODE_W-1:0]    look_link [2],
+  output logic                 look_trusted [2],
+  output logic [CONTEXT_W-1:0] look_context,
+  output logic                 look_held,
+  output logic                 context_free,
+  input  logic [1:0]           take,
+  input  logic [CONTEXT_W-1:0] take_context,
+
+  // Merge slot requests
+  output logic                 merge_valid,
+  output logic [LLID_W-1:0]    merge_llid,
+  input  logic                 merge_taken,
 
   // Store read port
-  output logic              rd_req,
-  output logic [NODE_W-1:0] rd_node,
-  input  logic              rd_gnt,
-  input  logic              rd_valid,
-  input  logic [NODE_W-1:0] rd_ret_node,
+  output logic                 rd_req,
+  output logic [NODE_W-1:0]    rd_node,
+  input  logic                 rd_gnt,
+  input  logic                 rd_valid,
+  input  logic [NODE_W-1:0]    rd_ret_node,
   // Only the quanta are cached, the LLID is checked in simulation
   /* verilator lint_off UNUSEDSIGNAL */
-  input  node_t             rd_desc,
+  input  node_t                rd_desc,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [NODE_W-1:0] rd_link,
+  input  logic [NODE_W-1:0]    rd_link,
 
-  output logic              free_en,
-  output logic [NODE_W-1:0] free_node
+  output logic                 free_en,
+  output logic [NODE_W-1:0]    free_node
 );
 
-  localparam int CONTEXTS = 2;
-  localparam int DEPTH    = 4;
+  localparam int DEPTH        = 4;
+  localparam int MERGE_STAGES = 3;
+
+  typedef logic [CONTEXT_W-1:0] index_t;
 
   typedef struct packed {
     logic [QNT_W-1:0]  quanta;
@@ -72,14 +83,15 @@ module chase
   logic              link_only_next [CONTEXTS];
   logic              free_last      [CONTEXTS];
   logic [NODE_W-1:0] last_node      [CONTEXTS];
-  logic              prefer_second;
+  logic              merge_tried    [CONTEXTS];
+  index_t            read_turn;
+  index_t            merge_turn;
 
   logic       busy     [CONTEXTS];
   logic [2:0] pending  [CONTEXTS];
   logic       returned [CONTEXTS];
   logic       chained  [CONTEXTS];
   logic       ready    [CONTEXTS];
-  logic       want     [CONTEXTS];
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -88,21 +100,46 @@ module chase
       returned[k] = rd_valid && reading[k] && rd_ret_node == read_node[k];
       chained[k]  = returned[k] && credit[k] != '0;
       ready[k]    = !reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k]);
-      want[k]     = chained[k] || ready[k];
     end
   end
 
   // Pick one read a cycle
-  // A returned link goes straight to the read address, so a chain reads one node a cycle.
-  logic pick;
-  logic issue;
-  logic issue_link_only;
+  // A returned link goes straight to the read address, so a chain reads one
+  // node a cycle. Only one read returns a cycle, so at most one context chains,
+  // and the others take turns.
+  logic   chain;
+  index_t chain_index;
+  logic   start;
+  index_t start_index;
+  index_t pick;
+  logic   issue;
+  logic   issue_link_only;
 
   always_comb begin
-    pick            = want[1] && (prefer_second || !want[0]);
-    rd_req          = want[0] || want[1];
-    rd_node         = chained[pick] ? rd_link : addr[pick];
-    issue_link_only = !chained[pick] && link_only_next[pick];
+    chain       = 1'b0;
+    chain_index = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (chained[k]) begin
+        chain       = 1'b1;
+        chain_index = index_t'(k);
+      end
+    end
+
+    start       = 1'b0;
+    start_index = '0;
+    for (int step = CONTEXTS - 1; step >= 0; step--) begin
+      index_t k;
+      k = read_turn + index_t'(step);
+      if (ready[k]) begin
+        start       = 1'b1;
+        start_index = k;
+      end
+    end
+
+    pick            = chain ? chain_index : start_index;
+    rd_req          = chain || start;
+    rd_node         = chain ? rd_link : addr[start_index];
+    issue_link_only = !chain && link_only_next[start_index];
   end
 
   assign issue = rd_req && rd_gnt;
@@ -111,19 +148,19 @@ module chase
   // A context bound in between has nothing returned yet, and one taken over
   // in between has nothing to merge, so the early answer is safe.
   logic       look_hit;
-  logic       look_index;
+  index_t     look_index;
   logic [1:0] taken_ahead;
 
   always_ff @(posedge clk) begin
-    logic hit;
-    logic index;
+    logic   hit;
+    index_t index;
 
     hit   = 1'b0;
-    index = 1'b0;
+    index = '0;
     for (int k = 0; k < CONTEXTS; k++) begin
       if (bound[k] && owner[k] == look_llid) begin
         hit   = 1'b1;
-        index = 1'(k);
+        index = index_t'(k);
       end
     end
     look_hit   <= hit;
@@ -135,7 +172,8 @@ module chase
     taken_ahead  = look_ahead ? take : 2'd0;
     look_context = look_index;
     look_held    = look_hit && busy[look_index];
-    context_free = !busy[0] || !busy[1];
+    context_free = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) if (!busy[k]) context_free = 1'b1;
     look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
     for (int j = 0; j < 2; j++) begin
       returned_t seen;
@@ -155,27 +193,28 @@ module chase
   logic [LLID_W-1:0] credit_llid;
   logic [CNT_W-1:0]  credit_queued;
   logic [1:0]        credit_cached;
+  logic [2:0]        credit_limit;
   logic              credit_next_valid;
   logic [NODE_W-1:0] credit_next;
   logic [NODE_W-1:0] credit_last;
   logic [NODE_W-1:0] credit_tail;
   logic              credit_seen;
-  logic              credit_seen_index;
+  index_t            credit_seen_index;
   logic              credit_repeat;
   logic              allocated_last;
-  logic              allocated_index;
+  index_t            allocated_index;
 
   // Look up the request's context as it is registered
-  logic request_found;
-  logic request_index;
+  logic   request_found;
+  index_t request_index;
 
   always_comb begin
     request_found = 1'b0;
-    request_index = 1'b0;
+    request_index = '0;
     for (int k = 0; k < CONTEXTS; k++) begin
       if (bound[k] && owner[k] == req_llid) begin
         request_found = 1'b1;
-        request_index = 1'(k);
+        request_index = index_t'(k);
       end
     end
   end
@@ -189,6 +228,7 @@ module chase
     credit_llid       <= req_llid;
     credit_queued     <= req_queued;
     credit_cached     <= req_cached;
+    credit_limit      <= req_limit;
     credit_next_valid <= req_next_valid;
     credit_next       <= req_next;
     credit_last       <= req_last;
@@ -196,10 +236,10 @@ module chase
   end
 
   // Size the read credit
-  // With h descriptors held or pending and q queued, the credit is
-  // min(q, 4) - h, and it reaches the tail exactly when q <= 4.
+  // With h descriptors held or pending, q queued and a limit l, the credit is
+  // min(q, l) - h, and it reaches the tail exactly when q <= l.
   logic       credit_found;
-  logic       credit_index;
+  index_t     credit_index;
   logic       credit_active;
   logic       few_queued;
   logic [2:0] queued_small;
@@ -208,7 +248,7 @@ module chase
   logic       reaches_tail;
   logic       tail_only;
   logic       free_found;
-  logic       free_index;
+  index_t     free_index;
   logic       extend;
   logic       allocate;
 
@@ -223,27 +263,77 @@ module chase
     end
     credit_active = credit_found && busy[credit_index];
 
-    few_queued   = credit_queued <= CNT_W'(DEPTH);
-    queued_small = few_queued ? credit_queued[2:0] : 3'(DEPTH);
+    few_queued   = credit_queued <= CNT_W'(credit_limit);
+    queued_small = few_queued ? credit_queued[2:0] : credit_limit;
     held         = 3'(credit_cached)
                    + (credit_active ? count[credit_index] + pending[credit_index] : 3'd0);
     grant_count  = queued_small > held ? queued_small - held : 3'd0;
     reaches_tail = few_queued;
-    tail_only    = queued_small == held + 3'd1;
+    tail_only    = few_queued && queued_small == held + 3'd1;
 
     // Prefer the context this LLID held last
     free_found = 1'b0;
-    free_index = 1'b0;
+    free_index = '0;
     for (int k = CONTEXTS - 1; k >= 0; k--) begin
       if (!busy[k]) begin
         free_found = 1'b1;
-        free_index = 1'(k);
+        free_index = index_t'(k);
       end
     end
     if (credit_found && !busy[credit_index]) free_index = credit_index;
 
     extend   = credit_valid && grant_count != '0 && credit_active && !tail_bound[credit_index];
     allocate = credit_valid && grant_count != '0 && !credit_active && free_found;
+  end
+
+  // Offer a merge slot for a context whose reads have all returned
+  // The request is registered, so it can be a cycle stale. A stale merge finds
+  // nothing to take, or takes what the LLID would have taken at its next offer.
+  logic              merge_flight_valid [MERGE_STAGES];
+  index_t            merge_flight       [MERGE_STAGES];
+  index_t            merge_index;
+  logic              merge_found;
+  index_t            merge_pick;
+
+  always_comb begin
+    logic eligible [CONTEXTS];
+
+    for (int k = 0; k < CONTEXTS; k++) begin
+      eligible[k] = bound[k] && count[k] != '0 && credit[k] == '0 && !reading[k]
+                    && !link_only_next[k] && !merge_tried[k]
+                    && !(merge_valid && merge_taken && merge_index == index_t'(k));
+      for (int s = 0; s < MERGE_STAGES; s++) begin
+        if (merge_flight_valid[s] && merge_flight[s] == index_t'(k)) eligible[k] = 1'b0;
+      end
+    end
+
+    merge_found = 1'b0;
+    merge_pick  = '0;
+    for (int step = CONTEXTS - 1; step >= 0; step--) begin
+      index_t k;
+      k = merge_turn + index_t'(step);
+      if (eligible[k]) begin
+        merge_found = 1'b1;
+        merge_pick  = k;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      merge_valid <= 1'b0;
+      merge_turn  <= '0;
+      for (int s = 0; s < MERGE_STAGES; s++) merge_flight_valid[s] <= 1'b0;
+    end else begin
+      merge_valid <= merge_found;
+      if (merge_found) merge_turn <= merge_pick + 1'b1;
+      merge_flight_valid[0] <= merge_valid && merge_taken;
+      for (int s = 1; s < MERGE_STAGES; s++) merge_flight_valid[s] <= merge_flight_valid[s-1];
+    end
+    merge_index     <= merge_pick;
+    merge_llid      <= owner[merge_pick];
+    merge_flight[0] <= merge_index;
+    for (int s = 1; s < MERGE_STAGES; s++) merge_flight[s] <= merge_flight[s-1];
   end
 
   // Update the contexts
@@ -258,20 +348,23 @@ module chase
         addr_valid[k]     <= 1'b0;
         link_only_next[k] <= 1'b0;
         free_last[k]      <= 1'b0;
+        merge_tried[k]    <= 1'b0;
       end
-      prefer_second  <= 1'b0;
+      read_turn      <= '0;
       allocated_last <= 1'b0;
     end else begin
       allocated_last  <= allocate;
       allocated_index <= free_index;
-      if (issue) prefer_second <= !pick;
+      if (issue && !chain) read_turn <= start_index + 1'b1;
 
       for (int k = 0; k < CONTEXTS; k++) begin
         logic       issued;
+        logic       taken;
         logic [2:0] kept;
         returned_t  arrival;
 
-        issued = issue && pick == 1'(k);
+        issued = issue && pick == index_t'(k);
+        taken  = take_context == index_t'(k) && take != '0;
 
         // Follow the chain
         if (issued) begin
@@ -292,16 +385,24 @@ module chase
         arrival.node    = rd_ret_node;
         arrival.link    = rd_link;
         arrival.trusted = !read_final[k];
-        kept = count[k] - (take_context == 1'(k) ? 3'(take) : 3'd0);
+        kept = count[k] - (taken ? 3'(take) : 3'd0);
         for (int j = 0; j < DEPTH; j++) begin
           int source;
-          source = j + (take_context == 1'(k) ? int'(take) : 0);
+          source = j + (taken ? int'(take) : 0);
           if (source < DEPTH) entry[k*DEPTH + j] <= entry[k*DEPTH + source];
           if (returned[k] && !read_link_only[k] && 3'(j) == kept) entry[k*DEPTH + j] <= arrival;
         end
 
+        // Try a merge once until something changes
+        if (returned[k] || (allocate && free_index == index_t'(k)))
+          merge_tried[k] <= 1'b0;
+        else if (merge_flight_valid[MERGE_STAGES-1] && merge_flight[MERGE_STAGES-1] == index_t'(k))
+          merge_tried[k] <= 1'b1;
+        else if (taken)
+          merge_tried[k] <= 1'b0;
+
         // Grant or extend credit
-        if (allocate && free_index == 1'(k)) begin
+        if (allocate && free_index == index_t'(k)) begin
           bound[k]          <= 1'b1;
           owner[k]          <= credit_llid;
           count[k]          <= '0;
@@ -324,9 +425,9 @@ module chase
           end
         end else begin
           count[k]  <= kept + 3'(returned[k] && !read_link_only[k]);
-          credit[k] <= credit[k] + ((extend && credit_index == 1'(k)) ? grant_count : 3'd0)
+          credit[k] <= credit[k] + ((extend && credit_index == index_t'(k)) ? grant_count : 3'd0)
                        - 3'(issued && !issue_link_only);
-          if (extend && credit_index == 1'(k)) tail_bound[k] <= reaches_tail;
+          if (extend && credit_index == index_t'(k)) tail_bound[k] <= reaches_tail;
           if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
         end
       end
@@ -373,9 +474,11 @@ module chase
                       rd_ret_node, rd_desc.llid, owner[k]);
         assert (32'(count[k]) + 32'(pending[k]) <= DEPTH)
           else $error("chase: context %0d over its depth", k);
+        for (int m = k + 1; m < CONTEXTS; m++) begin
+          assert (!(bound[k] && bound[m] && owner[k] == owner[m] && busy[k] && busy[m]))
+            else $error("chase: two contexts for llid %0d", owner[k]);
+        end
       end
-      assert (!(bound[0] && bound[1] && owner[0] == owner[1] && busy[0] && busy[1]))
-        else $error("chase: two contexts for llid %0d", owner[0]);
     end
   end
 `endif

@@ -191,13 +191,25 @@ module grant_pipe
   assign grant_scan_done = state == SCAN_DONE;
 
   // S0: offer and table reads
+  // A cycle without an offer carries a merge slot when the chase asks for
+  // one. It grants nothing and reports no outcome, so the scheduler never
+  // sees it.
+  localparam int CONTEXTS  = 4;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
+
   logic              s0_take;
   logic              s0_scan;
+  logic              s0_merge;
+  logic              merge_valid;
+  logic [LLID_W-1:0] merge_llid;
+  logic [LLID_W-1:0] side_llid;
   logic [LLID_W-1:0] read_llid;
 
   assign s0_take   = state == RUN && offer_valid;
   assign s0_scan   = state == SCAN;
-  assign read_llid = s0_scan ? scan_addr[LLID_W-1:0] : offer.llid;
+  assign s0_merge  = state == RUN && !offer_valid && merge_valid;
+  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : merge_llid;
+  assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
   logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
   logic [SHADOW_P+SHADOW_W-1:0] shadow_rd;
@@ -264,6 +276,7 @@ module grant_pipe
   // S1 registers
   logic              s1_valid;
   logic              s1_scan;
+  logic              s1_merge;
   logic [LLID_W-1:0] s1_llid;
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
@@ -275,12 +288,14 @@ module grant_pipe
     if (rst) begin
       s1_valid <= 1'b0;
       s1_scan  <= 1'b0;
+      s1_merge <= 1'b0;
     end else begin
-      s1_valid <= s0_take || s0_scan;
+      s1_valid <= s0_take || s0_scan || s0_merge;
       s1_scan  <= s0_scan;
+      s1_merge <= s0_merge;
     end
     s1_llid         <= read_llid;
-    s1_kind         <= s0_scan ? JOIN_NONE : offer.join_kind;
+    s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
     s1_entry_fresh  <= entry_fresh;
@@ -290,6 +305,8 @@ module grant_pipe
   // Later stages, declared here for forwarding
   logic               s2_valid;
   logic               s2_scan;
+  logic               s2_merge;
+  logic               s2_offer;
   logic [LLID_W-1:0]  s2_llid;
   logic               s3_valid;
   logic               s3_scan;
@@ -397,13 +414,16 @@ module grant_pipe
     s1_ahead = s1_valid && s2_valid && !s2_scan && s1_llid == s2_llid;
   end
 
-  // S1: clamp the weight to 1..32767 so that the signed deficit cannot wrap
+  // S1: scale the weight to quanta
+  // A weight counts 32 quanta and is clamped to 1..1023, so the signed deficit
+  // cannot wrap and even the smallest weight costs at most one visit per 32
+  // quanta of frame, which keeps the offer rate above what the channels carry.
   logic [DEFICIT_W-1:0] weight_clamped;
 
   always_comb begin
-    if (weight == '0)            weight_clamped = DEFICIT_W'(1);
-    else if (weight[WEIGHT_W-1]) weight_clamped = {1'b0, {(DEFICIT_W - 1){1'b1}}};
-    else                         weight_clamped = DEFICIT_W'(weight);
+    if (weight == '0)             weight_clamped = DEFICIT_W'(32);
+    else if (weight > 16'd1023)   weight_clamped = DEFICIT_W'(1023 * 32);
+    else                          weight_clamped = DEFICIT_W'({weight[9:0], 5'd0});
   end
 
   // S2 registers
@@ -445,9 +465,13 @@ module grant_pipe
     if (rst) begin
       s2_valid <= 1'b0;
       s2_scan  <= 1'b0;
+      s2_merge <= 1'b0;
+      s2_offer <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_scan  <= s1_scan;
+      s2_merge <= s1_merge;
+      s2_offer <= s1_valid && !s1_scan && !s1_merge;
     end
     s2_joined        <= joining;
     s2_head_valid    <= first_join || s1_entry.head_valid;
@@ -472,7 +496,7 @@ module grant_pipe
     s2_shadow_check    <= s1_shadow_check;
     s2_positive      <= joining || s1_positive;
     s2_covers        <= s1_covers;
-    s2_weight        <= weight_clamped;
+    s2_weight        <= s1_merge ? '0 : weight_clamped;
   end
 
   // S2: test the syndromes
@@ -586,7 +610,7 @@ module grant_pipe
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_valid && !s2_scan && enabled && !event_seen && active;
+    eligible = s2_offer && enabled && !event_seen && active;
     grant_0  = eligible && open[0] && head_valid && deficit_positive;
     grant_1  = eligible && open[1]
                && (grant_0 ? second_valid && deficit_covers : head_valid && deficit_positive);
@@ -666,8 +690,9 @@ module grant_pipe
       end
     endcase
 
-    drained = active && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
-                         || (granted == 2'd2 && queued_2));
+    drained = active && !s2_merge
+              && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
+                  || (granted == 2'd2 && queued_2));
   end
 
   // S2: dequeue counts after one or two grants
@@ -678,16 +703,16 @@ module grant_pipe
   assign deq_plus_two = base.deq_cnt + CNT_W'(2);
 
   // S2: merge returned descriptors into the cache
-  logic [2:0]        look_count;
-  logic [QNT_W-1:0]  look_quanta [2];
-  logic [NODE_W-1:0] look_node [2];
-  logic [NODE_W-1:0] look_link [2];
-  logic              look_trusted [2];
-  logic              look_context;
-  logic              look_held;
-  logic              context_free;
-  logic [1:0]        take;
-  entry_t            entry_next;
+  logic [2:0]           look_count;
+  logic [QNT_W-1:0]     look_quanta [2];
+  logic [NODE_W-1:0]    look_node [2];
+  logic [NODE_W-1:0]    look_link [2];
+  logic                 look_trusted [2];
+  logic [CONTEXT_W-1:0] look_context;
+  logic                 look_held;
+  logic                 context_free;
+  logic [1:0]           take;
+  entry_t               entry_next;
 
   typedef struct packed {
     logic [1:0]        take;
@@ -742,8 +767,10 @@ module grant_pipe
   cache_t cache_after [3];
   logic   may_take;
 
+  // Leave the ECC event out of the merge, since an event writes its own entry.
+  // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take                  = s2_valid && !s2_scan && !event_seen && active;
+    may_take                  = s2_valid && !s2_scan && active;
     cache_start               = '0;
     cache_start.last_node     = is_join ? s2_join_node : base.last_node;
     cache_start.next_valid    = !is_join && base.next_valid;
@@ -754,6 +781,11 @@ module grant_pipe
                             cache_start);
     cache_after[2] = refill(1'b0, second_quanta, 1'b0, second_quanta, may_take, cache_start);
   end
+
+  // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
+  logic renew;
+
+  assign renew = active && !after_positive;
 
   always_comb begin
     cache_t chosen;
@@ -771,7 +803,7 @@ module grant_pipe
     entry_next.next_node     = chosen.next_node;
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
-    entry_next.deficit       = (active && !after_positive) ? deficit_renewed : deficit_after;
+    entry_next.deficit       = renew ? deficit_renewed : deficit_after;
   end
 
   // S2: outcome
@@ -827,7 +859,7 @@ module grant_pipe
   logic              s3_shadow_fix;
   shadow_t           s3_shadow_fixed;
   logic [1:0]        s3_take;
-  logic              s3_take_context;
+  logic [CONTEXT_W-1:0] s3_take_context;
   logic              s3_scan_keep;
   logic [CNT_W-1:0]  s3_scan_enq;
   logic [CNT_W-1:0]  s3_scan_deq;
@@ -845,7 +877,7 @@ module grant_pipe
       s3_chase          <= 1'b0;
       s3_shadow_fix     <= 1'b0;
       s3_take           <= '0;
-      s3_take_context   <= 1'b0;
+      s3_take_context   <= '0;
       for (int c = 0; c < 2; c++) begin
         grant[c].valid <= 1'b0;
         fill[c].valid  <= 1'b0;
@@ -853,18 +885,17 @@ module grant_pipe
     end else begin
       s3_valid          <= s2_valid;
       s3_scan           <= s2_scan;
-      outcome_valid     <= s2_valid && !s2_scan;
-      drain_valid       <= s2_valid && !s2_scan && !event_seen && drained;
+      outcome_valid     <= s2_offer;
+      drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
       ecc_corrected     <= s2_valid && ((!s2_ahead && s2_bad && entry_fix_seen)
                                         || (s2_shadow_bad && shadow_fix_seen));
       ecc_uncorrectable <= s2_valid && (entry_lost || shadow_lost);
-      s3_chase          <= s2_valid && !s2_scan && !event_seen && entry_next.active
-                           && !flushing;
+      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
-      s3_take           <= take;
+      s3_take           <= event_seen ? 2'd0 : take;
       s3_take_context   <= look_context;
       grant[0].valid    <= grant_0;
       grant[1].valid    <= grant_1;
@@ -884,7 +915,7 @@ module grant_pipe
     end else begin
       s3_entry    <= entry_next;
       s3_bad      <= 1'b0;
-      s3_positive <= (active && !after_positive) ? renewed_positive : after_positive;
+      s3_positive <= renew ? renewed_positive : after_positive;
     end
 
     outcome_llid    <= s2_llid;
@@ -968,8 +999,28 @@ module grant_pipe
     s4_positive <= s3_positive;
   end
 
+  // S3: limit the reads to what the LLID surely takes
+  // Hold no more than the two cache entries plus the grants still due before
+  // the deficit is spent, so that one merge slot empties the context of an LLID
+  // that has left the offer slots. An LLID offered again in the next cycle is
+  // alone on the ring and never leaves.
+  logic [2:0] read_limit;
+
+  always_comb begin
+    if (s2_ahead && !s2_merge)
+      read_limit = 3'd4;
+    else if (outcome == OUT_SPENT)
+      read_limit = 3'd2;
+    else if (s3_entry.head_valid && covers(s3_entry.deficit, s3_entry.head_quanta))
+      read_limit = 3'd4;
+    else
+      read_limit = 3'd3;
+  end
+
   // S3: read credit for the chase
-  chase u_chase (
+  chase #(
+    .CONTEXTS       (CONTEXTS)
+  ) u_chase (
     .clk            (clk),
     .rst            (rst),
     .clear          (flushing || state != RUN),
@@ -977,6 +1028,7 @@ module grant_pipe
     .req_llid       (s3_llid),
     .req_queued     (s3_enq_cnt - s3_entry.deq_cnt),
     .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
+    .req_limit      (read_limit),
     .req_next_valid (s3_entry.next_valid),
     .req_next       (s3_entry.next_node),
     .req_last       (s3_entry.last_node),
@@ -993,6 +1045,9 @@ module grant_pipe
     .context_free   (context_free),
     .take           (s3_take),
     .take_context   (s3_take_context),
+    .merge_valid    (merge_valid),
+    .merge_llid     (merge_llid),
+    .merge_taken    (s0_merge),
     .rd_req         (rd_req),
     .rd_node        (rd_node),
     .rd_gnt         (rd_gnt),

@@ -156,7 +156,7 @@ package olt_pkg;
 
   localparam int RT_STEP_W = 18;
   localparam logic [RT_STEP_W-1:0] RT_STEP_RESET = 18'd170667;
-  localparam logic [WEIGHT_W-1:0]  WEIGHT_RESET  = 16'd64;
+  localparam logic [WEIGHT_W-1:0]  WEIGHT_RESET  = 16'd2;
 
   // CRC-16/CCITT, MSB first, over any width
   function automatic logic [15:0] crc16_ccitt(input logic [15:0] init,

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/grant/unit
+out=${GRANT_BUILD:-build/grant/unit}
 mkdir -p "$out"
 
 sources=(
@@ -48,7 +48,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog1|rate|fill|flush|reset|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -69,6 +69,8 @@ run_scenario fill PASS
 run_scenario flush PASS
 run_scenario ecc PASS
 run_scenario reset PASS
+run_scenario backlog16 PASS
+run_scenario backlog64 PASS
 
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL

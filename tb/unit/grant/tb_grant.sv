@@ -452,6 +452,12 @@ module tb_grant;
   int steady_start = 0;
   int capacity_grants = 0;
   int steady_end = 0;
+  int fill_target = 0;
+  int fill_end = 0;
+  int filled = 0;
+  int backlog_start = 0;
+  int backlog_end = 0;
+  int backlog_cleared = -1;
 
   function automatic bit queued_or_waiting(input int llid);
     if (expected[llid].size() != 0) return 1'b1;
@@ -502,6 +508,21 @@ module tb_grant;
           end
           arrivals.push_back('{llid: llid, length: 64});
           source_owed--;
+        end
+      end
+      "backlog16", "backlog64": begin
+        // Fill every LLID behind a record stall, then offer exactly 40 M/s
+        if (period < fill_end) begin
+          if (filled < fill_target) begin
+            arrivals.push_back('{llid: filled % active_llids, length: 64});
+            filled++;
+          end
+        end else begin
+          rate_credit += 8;
+          if (rate_credit >= 15) begin
+            rate_credit -= 15;
+            arrivals.push_back('{llid: $urandom_range(active_llids - 1), length: 64});
+          end
         end
       end
       "collide": begin
@@ -673,10 +694,29 @@ module tb_grant;
       end
 
       if (stall_percent > 0) rec_stall <= $urandom_range(99) < stall_percent;
+      if (fill_end > 0) rec_stall <= period < fill_end;
 
       if (period >= measure_start && period < measure_end) begin
         measure_grants += int'(grant[0].valid) + int'(grant[1].valid);
         if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
+        if (fill_end > 0) begin
+          for (int l = 0; l < active_llids; l++)
+            if (expected[l].size() == 0) measure_backlog = 1'b0;
+        end
+      end
+      if (fill_end > 0 && (period == measure_start || period == measure_end)) begin
+        int queued;
+        queued = 0;
+        for (int l = 0; l < active_llids; l++) queued += expected[l].size();
+        if (period == measure_start) backlog_start = queued;
+        else                         backlog_end = queued;
+        $display("%s: %0d descriptors queued at period %0d", scenario, queued, period);
+      end
+      if (fill_end > 0 && period > measure_start && backlog_cleared < 0) begin
+        int queued;
+        queued = 0;
+        for (int l = 0; l < active_llids; l++) queued += expected[l].size();
+        if (queued < 256) backlog_cleared = period;
       end
       if (period >= measure_end + 1000 && period < run_cycles)
         capacity_grants += int'(grant[0].valid) + int'(grant[1].valid);
@@ -725,6 +765,14 @@ module tb_grant;
         measure_end   = 23000;
         run_cycles    = 34000;
       end
+      "backlog16", "backlog64": begin
+        active_llids  = scenario == "backlog16" ? 16 : 64;
+        fill_target   = 3008;
+        fill_end      = 4500;
+        measure_start = 4700;
+        measure_end   = 10700;
+        run_cycles    = 40000;
+      end
       "collide": begin
         race_percent  = 30;
         stall_percent = 3;
@@ -766,6 +814,7 @@ module tb_grant;
       int value;
       case (scenario)
         "rate16", "rate1000": value = 1;
+        "backlog16", "backlog64": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
@@ -850,6 +899,16 @@ module tb_grant;
         $display("%s: source found every llid busy %0d times, at most %0d descriptors behind",
                  scenario, source_waits, source_lag);
         if (rate < 39.9 || source_lag > 4) passed = 1'b0;
+      end
+      "backlog16", "backlog64": begin
+        real rate;
+        rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
+        $display("%s: %0.2f M/s granted with %0d llids backlogged and 40 M/s arriving, backlog kept: %0d",
+                 scenario, rate, active_llids, measure_backlog);
+        $display("%s: backlog went from %0d to %0d over the window, below 256 at period %0d",
+                 scenario, backlog_start, backlog_end, backlog_cleared);
+        if (rate < 40.0 || !measure_backlog || backlog_end >= backlog_start
+            || backlog_cleared < 0) passed = 1'b0;
       end
       "collide": begin
         if (dual_same == 0 || dual_before == 0 || dual_after == 0 || refused == 0
