@@ -27,13 +27,19 @@ arcs = json.load(open(arcs_path))
 if not arcs:
     sys.exit("cdc: FAIL, the routed design reports no clock-crossing arcs")
 
+# Match rows on the target cell and pin
+for arc in arcs:
+    arc.setdefault("path_ns", arc["route_ns"] + 0.4)
+    arc.setdefault("through_logic", False)
+    arc["target"] = f"{arc['to']}.{arc.get('to_port', '')}"
+
 # Assign each arc to the first matching row
 groups = defaultdict(list)
 unlisted = []
 for arc in arcs:
     for row in rows:
         if (row["source"].search(arc["from_clock"]) and row["target"].search(arc["to_clock"])
-                and row["cell"].search(arc["to"])):
+                and row["cell"].search(arc["target"])):
             groups[row["name"]].append(arc)
             break
     else:
@@ -52,9 +58,20 @@ for row in rows:
         failures += 1
         print(f"cdc: FAIL {row['name']}: listed but not found in the routed design")
         continue
-    delays = [arc["route_ns"] for arc in members]
+    delays = [arc["path_ns"] for arc in members]
+    if row["kind"] != "held":
+        for arc in members:
+            if arc["through_logic"]:
+                failures += 1
+                print(f"cdc: FAIL {row['name']}: logic between {arc['from']} and synchronizer {arc['to']}")
     if row["kind"] == "gray":
-        figure = max(delays) - min(delays) + CLOCK_TO_Q_SPREAD_NS
+        # Skew counts within one bus: one instance, all its bits
+        buses = defaultdict(list)
+        for arc in members:
+            key = re.sub(r"_\d+$", "", arc["to"])
+            key = re.sub(r"\[\d+\]\.sync_gray", ".sync_gray", key)
+            buses[key].append(arc["path_ns"])
+        figure = max(max(bus) - min(bus) for bus in buses.values()) + CLOCK_TO_Q_SPREAD_NS
         label = "skew"
     else:
         figure = max(delays)

@@ -17,5 +17,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/olt_top.config" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"
-flow/timing_summary.py "$out" | tee "$out/summary.txt"
+flow/timing_summary.py "$out" | tee "$out/summary.txt" || status=1
+
+# Check the routed clock crossings and draw the placement
+flow/cdc_check.py flow/crossings.tsv "$out/crossings.json" > "$out/cdc.txt" || status=1
+tail -25 "$out/cdc.txt"
+flow/placement_png.py "$out/placement.json" "$out/placement.png" || status=1
 exit $status
