@@ -43,8 +43,8 @@ Plan review
      - Quanta are computed at enqueue. The dequeue table caches the head and
        second descriptors already corrected and converted. Store reads land in
        registers before they join the loop.
-     - Out-of-context timing run of the grant pipeline at 100 MHz with its
-       critical path in the run record.
+     - ``flow/ooc/run_ooc.sh`` on the grant pipeline at 100 MHz. Not run
+       yet, and no run record holds its critical path.
    * - R3
      - Channel 1 could not take the second descriptor in the cycle channel 0
        took the head, so an LLID shared by both channels differed from
@@ -89,8 +89,8 @@ Plan review
      - high
      - At most one envelope per LLID is open across both packers, and records
        leave in grant order.
-     - Packer unit test with windows alternating between channels; reference
-       model order check.
+     - Packer unit test ``pack_directed`` (windows alternating between
+       channels); reference model order check.
    * - R8
      - Channel real time counted from the board reference drifts from the
        MAC's channel time, 1 us after 10 ms at 100 ppm.
@@ -124,16 +124,16 @@ Plan review
      - high
      - A clock-activity monitor per side in the allocator clock, and an
        ECLKSYNCB and CLKDIVF restart sequencer on the control clock.
-     - Time base unit test with clock stop; top-level scenario ``errors``
-       (clock stop case).
+     - Time base unit test ``chan_time_events`` (clock stop); top-level
+       scenario ``errors`` (clock stop case).
    * - R12
      - The QSPI domain's synchronized reset release needed two ``qspi_sck``
        edges, which are the first edges of the next command.
      - medium
      - The QSPI target is held in reset by ``cs_n`` high and released
        asynchronously while the clock is stopped.
-     - Control unit test: register access as the first transfer after
-       power-on and after a control reset.
+     - Control unit tests ``power_on_read``, ``power_on_write``,
+       ``power_on_slice_write`` and ``ctrl_reset_command``.
 
 Second reading
 --------------
@@ -156,7 +156,8 @@ Second reading
      - A packer closes an envelope whose start has come within one payload of
        the horizon (real time plus commit lead), whether or not a codeword is
        open.
-     - Packer unit test (time close); top-level idle latency scenario.
+     - Packer unit test ``pack_directed`` (time close); top-level scenario
+       ``idle``.
    * - S2
      - Channel 1 holds {F1} of LLID 5, then both channels grant LLID 5 in one
        cycle (F2, F3). Writing channel 0's record first sends {F2} ahead of
@@ -165,7 +166,8 @@ Second reading
      - Envelopes open before the cycle are written first, then envelopes
        opened in the cycle in channel order. The merge takes three records in
        one cycle.
-     - Packer and record merge unit test of this exact case.
+     - Packer and record merge unit test ``pack_directed``, which runs this
+       exact case.
    * - S3
      - After one descriptor is dropped (CRC error or full pool) the MAC
        matches every later record of that LLID to the wrong frame.
@@ -199,8 +201,8 @@ Second reading
      - ``cs_n`` resets only the shift register and bit counter. The request
        toggle and the held command sit in registers that ``cs_n`` does not
        reset.
-     - Control unit test: ``cs_n`` rising 20 ns after the last edge at every
-       phase against the control clock.
+     - Control unit test ``write_phase_sweep`` (``cs_n`` rising 20 ns after
+       the last edge at 80 phases against the control clock).
 
 Changes found by implementation
 -------------------------------
@@ -223,5 +225,5 @@ Changes found by implementation
      - The forwarded transmit clock of each side moves into the receive bank
        (R4/T5 in bank 6, R29/T28 in bank 3), so transmit takes ECLK0 and
        receive ECLK1 on each side. The transmit lanes stay in banks 7 and 2.
-     - ``flow/pins/check_clocks.py`` after every place and route; top-level
-       place and route record.
+     - ``flow/pins/check_clocks.py`` after every place and route. No
+       place-and-route record exists yet.

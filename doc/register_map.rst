@@ -273,7 +273,8 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RW
      - 1
      - 1
-     - Port enable (``cfg.enable``).
+     - Port enable. While it is 0 both channels grant nothing. Descriptors
+       are still queued, and dropped with notices once the pool is full.
    * - 0x008
      - QUANTUM_BYTES
      - RW

@@ -252,9 +252,11 @@ tail never rewrites its descriptor.
 The SECDED codes are Hamming codes over the data with an overall parity bit.
 Both are corrected on every read, and an uncorrectable word is reported.
 
-Free nodes come first from a small recycle FIFO of freed node numbers, then from
-a free list threaded through the link column, and, after reset or a flush, from
-an initialization counter. A flush therefore returns the whole pool in one cycle.
+Free nodes come first from a small recycle buffer of freed node numbers, which
+hands out the most recently freed node first and spills its oldest entries into
+two free lists threaded through the link column. Next come those lists and,
+after reset or a flush, an initialization counter. A flush therefore returns the
+whole pool in one cycle.
 
 Port budget
 ~~~~~~~~~~~
@@ -264,7 +266,7 @@ old tail, and the read when the grant side fetches it. Port A belongs to enqueue
 and port B to the grant side's reads and the free list. With arrivals at *A* and
 fetches at *G*, each descriptor column carries *A* + *G* and the link column
 carries *A* + *G* + \|*A* - *G*\|, because the free list threads or pops one node
-for every node that the recycle FIFO cannot pass straight from a free to an
+for every node that the recycle buffer cannot pass straight from a free to an
 allocation. At the steady 40 M/s each column carries 80 M of its 150 M
 accesses/s, and with *G* up to 75 M/s no column passes 150 M/s. Enqueue has
 first claim on port A. A fetch that finds port B taken by free-list maintenance
@@ -273,7 +275,9 @@ is retried the next cycle.
 LLID tables
 -----------
 
-The per-LLID state is split by writer, so that no table has two writers.
+The per-LLID state is split by writer. The one exception is a corrected
+shadow word, which the grant pipeline writes back only when enqueue has not
+written that LLID since the read and leaves the port free in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +290,8 @@ The per-LLID state is split by writer, so that no table has two writers.
    * - enqueue table
      - 1024 x 32
      - enqueue
-     - busy, enqueue count (13 bits), tail node, SECDED
+     - busy, enqueue count (13 bits), tail node, SECDED; kept twice, one copy
+       read for arrivals and one for DRAINs
    * - shadow table
      - 1024 x 31
      - enqueue
@@ -343,8 +348,11 @@ held per LLID.
 
 The free list counts a node as queued from the cycle it is taken until the
 cycle it is returned. With that count, free plus queued equals 4,096 at every
-cycle boundary, and the descriptors still waiting are never more than the
-queued nodes nor fewer than the queued nodes less the number of busy LLIDs.
+cycle boundary. The chase frees a node as soon as its link has been read, while
+the node's descriptor may still wait in the dequeue table's cache or in a chase
+context. The descriptors still waiting can therefore exceed the queued nodes by
+up to two for each active LLID plus the sixteen held by the chase, and they are
+never fewer than the queued nodes less the number of busy LLIDs.
 
 Walk-through for short queues:
 
@@ -365,9 +373,9 @@ Walk-through for short queues:
 Scheduler
 ---------
 
-Active LLIDs sit on a ring of up to 1,024 entries in one EBR, and their weights
-in a second EBR. A weight counts 32 quanta, from 1 to 1,023, and is 2 (64
-quanta) after reset. An LLID joins at the
+Active LLIDs sit on a ring of up to 1,024 entries of 34 bits in two EBR, and
+their weights in a third EBR. A weight counts 32 quanta, from 1 to 1,023, and is
+2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
 spent, and leaves when it drains, so it is on the ring at most once.
 
@@ -730,7 +738,9 @@ Resets
      - All four slices lose their queues, tables, positions and counters. The
        receive side sees its FIFO as full while the partner is in reset and
        counts the lost descriptors. Records in the record FIFOs are discarded
-       and the transmit side sends idle blocks.
+       and the transmit side sends idle blocks. The first descriptor FIFO
+       entry read after the reset is announced by a flush notice carrying its
+       sequence number.
    * - ``tx_clk`` of a side
      - The record FIFOs of both ports hold their pointers and present full to
        the record merge, so the record path stalls and both channels stop
@@ -771,8 +781,9 @@ Sizes and margins
    * - Record FIFO
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
-     - store 16, enqueue and shadow tables 4, dequeue table 5, scheduler 2,
-       statistics 6, descriptor FIFO 1, record FIFO 2: 36
+     - store 16, enqueue table 4 (two copies), shadow table 2, dequeue
+       table 5, scheduler 3, statistics 8 (two drop arrays), descriptor
+       FIFO 1, record FIFO 2: 41
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
    * - Relock

@@ -278,6 +278,11 @@ module port_slice
   );
 
   // Grant pipeline
+  // A disabled port keeps queuing but both channels stop granting
+  logic grant_enable;
+
+  assign grant_enable = side_alive && cfg.enable;
+
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -296,7 +301,7 @@ module port_slice
     .rst              (alloc_rst),
     .cfg              (cfg),
     .rt_pos           (rt_pos),
-    .side_alive       (side_alive),
+    .side_alive       (grant_enable),
     .flushing         (flushing),
     .grant_scan_done  (grant_scan_done),
     .offer_valid      (offer_valid),

@@ -1,0 +1,590 @@
+Interface
+=========
+
+The device is seen from its pins as four port slices and a control block. Each
+port receives frame descriptors from its MAC ASIC on four LVDS lanes and returns
+envelope records on four more. Each side of the card (ports 0 and 1 on the left,
+ports 2 and 3 on the right) has one forwarded receive clock from its MAC ASIC
+and one forwarded transmit clock to it. The host CPU reaches the registers over
+QSPI, and a 25 MHz reference clock, an active-low reset and six alarm outputs
+complete the pin list. This page gives what you need to verify the device at its
+ports and registers. The internal design is in *Envelope allocation FPGA
+specification*, the pins in *Pin and bank plan* and the clocks in *Clock and
+reset plan*.
+
+Ports
+-----
+
+Each LVDS port is a true differential pair with the positive ball first. The I/O
+type LVDS is the ECP5 name for 2.5 V LVDS, and receive pairs have the 100 ohm
+on-die termination switched on. The lanes of a vector are listed from bit 0 to
+bit 3, and bit *l* of ``rx_lane_p`` or ``tx_lane_p`` carries lane *l* of port
+*p*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 5 22 5 11 10 27
+
+   * - Port
+     - Dir
+     - Width
+     - Balls
+     - Bank
+     - I/O standard
+     - Clock
+     - Meaning
+   * - ``ref_clk``
+     - in
+     - 1
+     - B3
+     - 0
+     - LVCMOS33
+     - itself
+     - 25 MHz board reference, on the dedicated input of the upper-left PLL
+   * - ``rst_n``
+     - in
+     - 1
+     - A2
+     - 0
+     - LVCMOS33, pull-up
+     - none
+     - Board reset, active low
+   * - ``qspi_sck``
+     - in
+     - 1
+     - C17
+     - 0
+     - LVCMOS33
+     - itself
+     - Host serial clock, up to 25 MHz, on a PCLK input
+   * - ``qspi_cs_n``
+     - in
+     - 1
+     - D16
+     - 0
+     - LVCMOS33, pull-up
+     - ``qspi_sck``
+     - Host chip select, active low
+   * - ``qspi_io``
+     - inout
+     - 4
+     - C16, F16, E16, C15
+     - 0
+     - LVCMOS33, pull-up
+     - ``qspi_sck``
+     - Command, address and data nibbles, driven by the device only in the
+       reply of a read or status command
+   * - ``alarm_link_down``
+     - out
+     - 4
+     - A19, B19, C19, D19
+     - 1
+     - LVCMOS33
+     - ``ctrl_clk``
+     - Bit *p* high while port *p* is not locked or its side's forwarded clock
+       has stopped, unless masked in ALARM_MASK
+   * - ``alarm_ecc``
+     - out
+     - 1
+     - E19
+     - 1
+     - LVCMOS33
+     - ``ctrl_clk``
+     - High after an uncorrectable ECC event until the host clears it, unless
+       masked in ALARM_MASK
+   * - ``alarm_pll_unlock``
+     - out
+     - 1
+     - F19
+     - 1
+     - LVCMOS33
+     - none
+     - High while either PLL is unlocked
+   * - ``rx_fclk_l``
+     - in
+     - 1
+     - P5/P4
+     - 6
+     - LVDS, 100 ohm
+     - itself
+     - 300 MHz forwarded receive clock of the left side
+   * - ``rx_lane_0``
+     - in
+     - 4
+     - P2/P3, N1/P1, R1/T2, T1/U1
+     - 6
+     - LVDS, 100 ohm
+     - ``rx_fclk_l``
+     - Descriptor link of port 0
+   * - ``rx_lane_1``
+     - in
+     - 4
+     - Y7/Y6, Y4/W4, AB5/AB6, AD6/AE6
+     - 6
+     - LVDS, 100 ohm
+     - ``rx_fclk_l``
+     - Descriptor link of port 1
+   * - ``tx_fclk_l``
+     - out
+     - 1
+     - R4/T5
+     - 6
+     - LVDS
+     - ``tx_eclk_l``
+     - 300 MHz forwarded transmit clock of the left side
+   * - ``tx_lane_0``
+     - out
+     - 4
+     - K6/K7, H6/H5, L2/L3, K2/J1
+     - 7
+     - LVDS
+     - ``tx_eclk_l``
+     - Record link of port 0
+   * - ``tx_lane_1``
+     - out
+     - 4
+     - H2/H3, F2/E1, F3/E3, B1/C2
+     - 7
+     - LVDS
+     - ``tx_eclk_l``
+     - Record link of port 1
+   * - ``rx_fclk_r``
+     - in
+     - 1
+     - P28/P29
+     - 3
+     - LVDS, 100 ohm
+     - itself
+     - 300 MHz forwarded receive clock of the right side
+   * - ``rx_lane_2``
+     - in
+     - 4
+     - P31/P30, N32/P32, R32/T31, T32/U32
+     - 3
+     - LVDS, 100 ohm
+     - ``rx_fclk_r``
+     - Descriptor link of port 2
+   * - ``rx_lane_3``
+     - in
+     - 4
+     - Y26/Y27, Y29/W29, AB28/AB27, AD27/AE27
+     - 3
+     - LVDS, 100 ohm
+     - ``rx_fclk_r``
+     - Descriptor link of port 3
+   * - ``tx_fclk_r``
+     - out
+     - 1
+     - R29/T28
+     - 3
+     - LVDS
+     - ``tx_eclk_r``
+     - 300 MHz forwarded transmit clock of the right side
+   * - ``tx_lane_2``
+     - out
+     - 4
+     - K27/K26, H27/H28, L31/L30, K31/J32
+     - 2
+     - LVDS
+     - ``tx_eclk_r``
+     - Record link of port 2
+   * - ``tx_lane_3``
+     - out
+     - 4
+     - H31/H30, F31/E32, F30/E30, B32/C31
+     - 2
+     - LVDS
+     - ``tx_eclk_r``
+     - Record link of port 3
+
+Link formats
+------------
+
+The descriptor link is specified in the sections *Descriptor link*, *Block
+format*, *Alignment and lock* and *Sequence check and loss entries* of the
+specification. The record link, with its envelope records and its drop and flush
+notices, is specified in *Record link* and *Drop and flush notices*. What a link
+loss does to the traffic is in *Link loss, flush and relock*, and the idle
+latency from descriptor block to record is in *Sizes and margins*.
+
+Electrical and timing budgets
+-----------------------------
+
+Figures marked *assumed* come from neither the RTL nor a tool report. They stand
+for the MAC ASIC, the board and the device data sheet, and each must be replaced
+by the real value before the budget is signed off. The device figures are those
+published for the ECP5 X2 gearing at 800 Mb/s in the vendor's *ECP5 and ECP5-5G
+High-Speed I/O Interface* technical note, and they are assumed to hold at 600
+Mb/s. A unit interval (UI) is 1.667 ns on both LVDS links.
+
+Descriptor links
+~~~~~~~~~~~~~~~~
+
+The MAC ASIC sends each lane at 600 Mb/s, double data rate on its 300 MHz
+forwarded clock, with the clock edge centred in the data eye at the device pins.
+Each IDDRX2F samples on both edges of the side's receive edge clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Item
+     - Setup side
+     - Hold side
+   * - Half of one UI, clock centred in the eye
+     - 0.833 ns
+     - 0.833 ns
+   * - MAC data-to-clock skew, jitter and duty-cycle error (assumed)
+     - 0.200 ns
+     - 0.200 ns
+   * - Board mismatch between a lane and its clock pair (assumed)
+     - 0.050 ns
+     - 0.050 ns
+   * - Device input window, centred X2 receive (assumed)
+     - 0.320 ns
+     - 0.320 ns
+   * - Margin
+     - 0.263 ns
+     - 0.263 ns
+
+Note that the published centred figures presume that the data path to the first
+flip-flop is delayed to match the edge-clock insertion delay. The receive
+gearing in this release places the IDDRX2F without a delay cell in the data
+path. The sampling point therefore lies late in the eye by the difference
+between the two paths. Because neither the data sheet nor nextpnr gives that
+difference, the receive budget stays open until a delay cell is added or the
+difference is measured. The block alignment tolerates lanes up to one bit apart,
+so lane-to-lane skew at the pins, MAC included, must stay below one UI.
+
+The forwarded clock may drift from the reference by up to 100 ppm (assumed, and
+exercised by the testbench). A forwarded clock that stops is handled as
+described under *Channel time and positions* in the specification.
+
+Record links
+~~~~~~~~~~~~
+
+Each side sends its forwarded clock as the bit pattern 1, 0, 1, 0 through an
+ODDRX2F on the same transmit edge clock as the lanes. The clock is therefore
+edge aligned with the data, and the MAC ASIC must move its sampling point by a
+quarter of the clock period (0.833 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Item
+     - Setup side
+     - Hold side
+   * - Half of one UI around the MAC sampling point
+     - 0.833 ns
+     - 0.833 ns
+   * - Device output skew of data against the forwarded clock, aligned X2
+       transmit (assumed)
+     - 0.160 ns
+     - 0.160 ns
+   * - Edge-clock skew between the clock bank (6 or 3) and the lane bank
+       (7 or 2) (assumed)
+     - 0.100 ns
+     - 0.100 ns
+   * - Board mismatch between a lane and its clock pair (assumed)
+     - 0.050 ns
+     - 0.050 ns
+   * - MAC input setup and hold, after its quarter-period shift (assumed)
+     - 0.300 ns
+     - 0.300 ns
+   * - Margin
+     - 0.223 ns
+     - 0.223 ns
+
+The forwarded transmit clock sits in the receive bank of its side for the reason
+given in the clock and reset plan, which is why the edge-clock skew between
+banks enters this budget.
+
+QSPI host
+~~~~~~~~~
+
+The command rules (SPI mode 0, nibble order, ``cs_n`` setup and gap, dummy
+clocks) are in *Register map*, section *Host timing*. At 25 MHz each direction
+has half a period, 20 ns, from the launching falling edge of ``sck`` to the
+capturing rising edge. The device input and output figures below are pin to
+flip-flop through the PCLK input of ``qspi_sck``, which place and route must
+confirm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Item
+     - Host to device
+     - Device to host
+   * - Half period of ``sck``
+     - 20.0 ns
+     - 20.0 ns
+   * - Launch, clock to output at the pins (host assumed, device assumed)
+     - 8.0 ns
+     - 12.0 ns
+   * - Board skew between ``sck`` and ``io`` (assumed)
+     - 1.0 ns
+     - 1.0 ns
+   * - Capture setup at the pins (device assumed, host assumed)
+     - 4.0 ns
+     - 5.0 ns
+   * - Setup margin
+     - 7.0 ns
+     - 2.0 ns
+
+Hold has half a period in hand on both paths, because the data changes on the
+falling edge after the capturing rising edge. If your host needs more than 5 ns
+of setup, lower the ``sck`` rate.
+
+Reference clock, reset and alarms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ref_clk`` must be 25 MHz within 100 ppm (assumed board figure). It feeds the
+upper-left PLL directly and the upper-right PLL through the primary clock
+network.
+
+``rst_n`` is asynchronous and has no filter. A low level of any length asserts
+the reset of all domains at once. The board must therefore keep the pin free of
+glitches. The releases are synchronized per domain and follow the PLL lock and
+the edge-clock restart sequence, as the clock and reset plan describes.
+
+The alarm outputs are levels, high when asserted, and the host should read them
+as such. ``alarm_link_down`` and ``alarm_ecc`` come from ``ctrl_clk`` registers
+and follow a change in the slice within about 100 ns (two ``alloc_clk`` and
+three ``ctrl_clk`` cycles). ``alarm_pll_unlock`` is taken straight from the lock
+outputs of both PLLs and can therefore pulse while a PLL acquires lock.
+
+Registers
+---------
+
+The registers, their reset values and the QSPI commands are given in *Register
+map*. Address bits 15:12 select the target and bits 11:0 the byte offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Target
+     - Registers
+     - Clock and reset
+   * - 0
+     - global registers, error log
+     - ``ctrl_clk``, control reset
+   * - 1 to 4
+     - slice registers of ports 0 to 3
+     - ``alloc_clk``, allocator reset, except the two link counters, which
+       follow the receive reset of their side
+
+Note that PORT_ENABLE is stored and reads back, but no unit acts on it in this
+release. Writing 0 does not stop the port.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the outcome depends on the order of arrival, the rule that
+decides it follows the table. *Free* means that the device may take the requests
+in either order and you must accept both, and *not defined* marks the one case
+whose result is not defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 64 10
+
+   * - Requests
+     - Outcome
+     - Order
+   * - Both channels grant one LLID in one cycle
+     - Channel 0 takes the head and channel 1 the next descriptor, and the
+       result equals channel 0 followed by channel 1. Channel 1 takes the
+       second descriptor only if the deficit is above the head's quanta, and
+       takes the head if channel 0 is closed. Envelopes of that LLID open
+       before the cycle close first, channel 0's envelope opened in the cycle
+       closes in that cycle, and channel 1's stays open. The grant counter
+       gains 2 in one event.
+     - fixed
+   * - A grant and a fill on one channel in one cycle
+     - The grant wins and the fill waits. No fill is issued in the cycle
+       right after a grant on that channel.
+     - fixed
+   * - Offers of one LLID in consecutive cycles, or an offer and a merge slot
+     - Each offer sees the write-backs of the offers and merge slots ahead of
+       it. The grants equal those of the same offers taken one at a time.
+     - fixed
+   * - An enqueue and a grant on one LLID
+     - The grant side counts the arrival at this offer or at the next one, as
+       given below. Either way the descriptor is granted once and in order.
+     - fixed
+   * - A DRAIN and an arrival on one LLID
+     - An arrival that reaches the enqueue table no later than the DRAIN makes
+       enqueue refuse the DRAIN and send REJOIN. The LLID goes to the tail of
+       the ring with a fresh deficit. A later arrival finds the LLID idle and
+       sends JOIN. No descriptor is lost or reordered in either case.
+     - fixed
+   * - Enqueue link write and a free-list spill on link-column port A
+     - Enqueue wins and the spill waits for a free cycle.
+     - fixed
+   * - Chase read and free-list work on store port B
+     - In priority order: a spill when the recycle buffer holds 8 nodes, the
+       fetch of a list's second node when no node can be handed out, the chase
+       read, any other fetch, then a spill while port A is busy. A refused
+       chase read is retried in the next cycle.
+     - fixed
+   * - A link write into a tail and a chase read of the same node
+     - The read returns a link that the chase does not use, because a read
+       that reaches the tail is not trusted. The read is not graded for ECC.
+     - fixed
+   * - Frees from enqueue and the chase in one cycle
+     - Both are taken, enqueue's first. A freed node can be handed out from the
+       next cycle on, and the most recently freed node is handed out first.
+     - fixed
+   * - Two or three envelopes close in one cycle
+     - They enter the record FIFO one a cycle in the order channel 0's old
+       envelope, channel 1's old envelope, channel 0's new envelope.
+     - fixed
+   * - A notice and records in one cycle
+     - A drop notice goes ahead of all records still queued, including those
+       closed in the same cycle. A flush notice is taken only when no record is
+       queued or closing. It therefore follows all records closed before it.
+     - fixed
+   * - A host read and traffic on one statistics counter
+     - The read returns the count after all events before its read slot. An
+       event in the cycle of the slot is counted one cycle later and is not in
+       the value read.
+     - fixed
+   * - A slice register write during traffic
+     - The write takes effect on one ``alloc_clk`` edge with all its fields
+       together. Its effect on traffic is given below.
+     - fixed
+   * - A weight write and an offer of that LLID
+     - The new weight is used from the LLID's next join, rejoin or renewal. The
+       weight table has no forwarding. An offer whose weight is read in the
+       write cycle gets the old weight in simulation, and the device result is
+       not guaranteed (it is clamped to 1 to 1,023 and lasts one visit). Write
+       weights only for LLIDs that are idle.
+     - not defined
+   * - A flush and an arriving descriptor
+     - All descriptors in the FIFO ahead of the resync entry are dropped, each
+       with a drop notice and a count. Descriptors after it wait and are queued
+       after the flush notice.
+     - fixed
+   * - A host access and a reset
+     - See *A host access during a reset* below.
+     - free at the edges
+   * - A scrub write-back and a writer on one word
+     - The scrub is not built in this release. See *Scrub* below.
+     -
+
+Enqueue and grant on one LLID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An arrival becomes visible to the grant side in the cycle that enqueue writes
+its store node and the shadow table. An offer counts all arrivals written up to
+and including the cycle after the offer. An arrival written later is counted at
+the LLID's next offer. If the offer then grants everything it counted, the grant
+pipeline sends DRAIN with its dequeue count three cycles after the offer.
+
+Enqueue decides a DRAIN two cycles after it arrives, against the enqueue count
+as it stands then. If an arrival that the offer did not count has reached that
+point, or reaches it in the same cycle, the counts differ. Enqueue then refuses
+the DRAIN and sends REJOIN. An accepted DRAIN clears the LLID's busy state and
+frees its tail node, and the next arrival for the LLID is linked into a new
+queue and sent as JOIN. In all three cases the records match the serial
+reference model, because the MAC sees only the order of records within the
+LLID.
+
+Register write during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors already queued keep the quanta they were given at enqueue. A write
+of FRAME_OVERHEAD applies to descriptors accepted from the next cycle. A write
+of QUANTUM_BYTES holds new descriptors in the descriptor FIFO for about 20
+``alloc_clk`` cycles while the reciprocal is recomputed. Each descriptor is
+therefore converted with one consistent pair of quantum and overhead. The FIFO
+absorbs the pause.
+
+COMMIT_LEAD and WINDOW reach the channels within three cycles. A larger commit
+lead moves the horizon forward at once, and a channel whose position falls
+behind it fills and skips up to it. A smaller one leaves the positions ahead of
+the new horizon, and a channel whose position is a window or more past it stops
+granting until real time catches up. RT_STEP changes the rate of real time from
+the next cycle.
+
+The allocation grid is defined only while PAYLOAD_QUANTA stays fixed. A codeword
+that is open when it changes may end on either the old or the new grid, so
+change it only while the port carries no traffic.
+
+Flush and arriving descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush starts in the cycle enqueue sees the lock fall (or the side die). The
+FIFO entry at the head in that cycle is not queued. Descriptors already accepted
+into the enqueue pipeline are written to the store first, and the scan counts
+them as drops. While the flush runs, no grants are made, open envelopes are
+closed and their records are sent, and a DRAIN that reaches enqueue is ignored
+because the pool reset frees its tail.
+
+Link receive writes nothing while it is unlocked, and after relock it writes a
+resync entry ahead of the first new descriptor. Entries behind the resync entry
+stay in the FIFO until the flush notice has been written. If the FIFO fills
+while they wait, link receive turns the overflow into a loss entry, which leaves
+as a drop notice after the flush notice. A second loss of lock during the flush
+restarts the search for a resync entry, and the flush notice then carries the
+sequence of the later one.
+
+A host access during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no reset of one slice alone. The allocator reset covers all four
+slices, a receive or transmit reset covers both ports of its side, and the
+effect of each on the registers is given in *Register map*, section *Resets*.
+
+A slice access that the control block sends while it sees the allocator reset is
+answered with ERROR and not carried out. A slice in reset still acknowledges an
+access, without carrying it out, and the control block answers ERROR when it has
+seen the reset at any time during the access. The control block sees the reset
+through a two-flop synchronizer, and its view starts and ends up to three
+``ctrl_clk`` cycles late. An access near either edge of the reset can therefore
+be carried out and still be answered with ERROR, which is why a write answered
+with ERROR must be read back. A slice carries out an access whose request
+reaches it in the first ``alloc_clk`` cycle after its reset ends.
+
+A receive or transmit reset does not block register access. After an allocator
+reset, the first descriptor FIFO entry read is announced by a flush notice
+carrying that entry's sequence number, before the entry itself is used.
+
+Scrub
+~~~~~
+
+The scrub sequencer is not built in this release, and no scrub write can meet
+another write. An ECC error is corrected where the word is used. The grant
+pipeline writes a corrected dequeue-table entry back with its normal write-back.
+It writes a corrected shadow word back only when enqueue has not written that
+LLID since the read and does not use the port in that cycle. A corrected
+enqueue-table entry is rewritten by the next arrival for its LLID, and a
+corrected store word is used and not rewritten.
+
+When the scrub is built it will follow the rules below. The two protocol models
+(``model/handoff.m`` and ``model/grant_pipe.m``) already check the store and
+dequeue-table rules. The scrub only reads, through port slots that enqueue and
+the grant side leave free. A correctable dequeue-table entry is rewritten by a
+no-grant offer through the grant pipeline, which writes the entry back as the
+execute stage sees it, grants nothing, merges no returned descriptors, starts no
+chase and reports no outcome. A correctable enqueue-table entry is rewritten by
+enqueue through the read-modify-write path that an arrival takes. For a store
+word, the scrub read arms a watch on its node, and any write to that node
+(descriptor write, link write, allocation or free-list push) disarms it. The
+write-back is issued only while the watch is still armed, and a disarmed word is
+left for the next pass.
+
+Uncorrectable words
+~~~~~~~~~~~~~~~~~~~
+
+An uncorrectable dequeue-table entry is written back unchanged. Each later offer
+of that LLID grants nothing and reports the LLID as spent, until a flush or an
+allocator reset clears the table, and the flush scan counts none of its queued
+descriptors as drops. The MAC still learns of them from the flush notice. An
+uncorrectable shadow word has the same effect until the next arrival for that
+LLID rewrites it. Both events raise ``alarm_ecc`` and count in
+ECC_UNCORRECTABLE.
