@@ -17,7 +17,18 @@ def clock_of(cell, port_name):
     if cell.type == "TRELLIS_FF":
         clock_port = "CLK"
     elif cell.type == "DP16KD":
-        side = "A" if port_name.startswith(("DOA", "DIA", "ADA", "CEA", "OCEA", "WEA", "CSA", "RSTA")) else "B"
+        # In the 36-bit mode port A writes all data pins and port B reads all
+        wide = False
+        for entry in cell.params:
+            if entry.first == "DATA_WIDTH_A":
+                text = str(entry.second)
+                wide = (int(text, 2) if set(text) <= {"0", "1"} else int(text)) == 36
+        if wide and port_name.startswith("DI"):
+            side = "A"
+        elif wide and port_name.startswith("DO"):
+            side = "B"
+        else:
+            side = "A" if port_name.startswith(("DOA", "DIA", "ADA", "CEA", "OCEA", "WEA", "CSA", "RSTA")) else "B"
         clock_port = "CLK" + side
     else:
         return None

@@ -51,8 +51,11 @@ module port_slice
   rx_entry_t  desc_rd_data;
   logic       desc_rd_en;
   logic       desc_rd_empty;
+  // FIFO levels are probed by the testbench only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] desc_wr_level;
   logic [9:0] desc_rd_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   async_fifo #(
     .WIDTH  ($bits(rx_entry_t)),
@@ -164,6 +167,8 @@ module port_slice
   logic [LLID_W-1:0] enq_drop_llid;
   logic              grant_scan_done;
   logic              pool_reset;
+  logic              enq_corrected;
+  logic              enq_uncorrectable;
 
   enqueue u_enqueue (
     .clk             (alloc_clk),
@@ -204,7 +209,9 @@ module port_slice
     .stat_drop_llid  (enq_drop_llid),
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
-    .pool_reset      (pool_reset)
+    .pool_reset      (pool_reset),
+    .ecc_corrected   (enq_corrected),
+    .ecc_uncorrectable (enq_uncorrectable)
   );
 
   // Descriptor store and free list
@@ -257,7 +264,9 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LLID_W:0]   ring_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   scheduler u_scheduler (
     .clk            (alloc_clk),
@@ -341,8 +350,8 @@ module port_slice
   );
 
   // ECC events of the store and tables
-  assign ecc_corrected     = store_corrected || grant_corrected;
-  assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable;
+  assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;
+  assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable || enq_uncorrectable;
 
   // Packers, one per channel
   logic      close_old_valid [2];
@@ -394,7 +403,9 @@ module port_slice
   record_t   rec_rd_data;
   logic      rec_rd_en;
   logic      rec_rd_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0] rec_rd_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   async_fifo #(
     .WIDTH  ($bits(record_t)),
@@ -455,14 +466,22 @@ module port_slice
     end
   end
 
-  // Alarms
-  assign link_down = !rx_locked || !side_alive;
+  // Register the alarm for its synchronizer in the control clock
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst) begin
+      link_down <= 1'b1;
+    end else begin
+      link_down <= !rx_locked || !side_alive;
+    end
+  end
 
   // Testbench probes
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CNT_W-1:0] dbg_free_count;
   logic [CNT_W-1:0] dbg_queued_total;
   logic             dbg_dual_same_llid;
   logic             dbg_dual_enq_inflight;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign dbg_free_count     = free_count;
   assign dbg_queued_total   = queued_total;
