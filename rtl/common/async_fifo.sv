@@ -19,6 +19,8 @@ module async_fifo #(
 );
 
   localparam logic [ADDR_W:0] DEPTH = {1'b1, {ADDR_W{1'b0}}};
+  localparam logic [ADDR_W:0] ONE   = (ADDR_W + 1)'(1);
+  localparam logic [ADDR_W:0] TWO   = (ADDR_W + 1)'(2);
 
   function automatic logic [ADDR_W:0] to_gray(input logic [ADDR_W:0] value);
     return value ^ (value >> 1);
@@ -31,10 +33,13 @@ module async_fifo #(
 
   logic            wr_reset_req, wr_partner_reset, wr_ack, wr_ack_seen, wr_hold, wr_clear;
   logic            rd_reset_req, rd_partner_reset, rd_ack, rd_ack_seen, rd_hold, rd_clear;
-  logic [ADDR_W:0] wr_bin, wr_bin_next, wr_gray, wr_level_reg, wr_level_next, wr_rd_bin;
-  logic [ADDR_W:0] rd_bin, rd_bin_next, rd_gray, rd_level_reg, rd_level_next, rd_wr_bin;
   logic [ADDR_W:0] sync_rd_gray_meta, sync_rd_gray, sync_wr_gray_meta, sync_wr_gray;
-  logic            wr_full_reg, wr_push, rd_empty_reg, rd_pop;
+  logic [ADDR_W:0] wr_bin, wr_bin_plus, wr_bin_plus2, wr_gray, wr_rd_bin;
+  logic [ADDR_W:0] wr_level_reg, wr_used, wr_used_plus, wr_used_plus2;
+  logic            wr_full_reg, wr_stop, wr_push;
+  logic [ADDR_W:0] rd_bin, rd_bin_plus, rd_bin_plus2, rd_gray, rd_wr_bin;
+  logic [ADDR_W:0] rd_level_reg, rd_left, rd_left_plus, rd_left_plus2;
+  logic            rd_empty_reg, rd_pop;
 
   // Reset handshake
   //
@@ -80,17 +85,25 @@ module async_fifo #(
   assign wr_hold  = wr_reset_req | wr_clear;
   assign rd_hold  = rd_reset_req | rd_clear;
 
-  // Write pointer
-  assign wr_push     = wr_en && !wr_full;
-  assign wr_bin_next = wr_bin + {{ADDR_W{1'b0}}, wr_push};
+  // Write side
+  //
+  // The pointer is kept as itself, plus one and plus two, so a push only
+  // selects between values already in registers. The hold clears the pointer
+  // in every cycle it is up, so the push need not look at the hold.
+  assign wr_push = wr_en && !wr_stop;
 
+  // Step the write pointer
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
+      wr_bin       <= '0;
+      wr_bin_plus  <= ONE;
+      wr_bin_plus2 <= TWO;
+      wr_gray      <= '0;
+    end else if (wr_push) begin
+      wr_bin       <= wr_bin_plus;
+      wr_bin_plus  <= wr_bin_plus2;
+      wr_bin_plus2 <= wr_bin_plus2 + ONE;
+      wr_gray      <= to_gray(wr_bin_plus);
     end
   end
 
@@ -107,33 +120,54 @@ module async_fifo #(
     end
   end
 
-  // Write level and full
-  assign wr_level_next = wr_bin_next - wr_rd_bin;
+  // Register the level, the full flag and the stop
+  //
+  // The level never passes DEPTH, so the top bit of each difference tells
+  // whether it has reached DEPTH. wr_full rises at DEPTH - 1 entries, which
+  // lets a writer whose enable is registered from wr_full push once more.
+  // Pushes stop only at DEPTH.
+  assign wr_used       = wr_bin - wr_rd_bin;
+  assign wr_used_plus  = wr_bin_plus - wr_rd_bin;
+  assign wr_used_plus2 = wr_bin_plus2 - wr_rd_bin;
 
   always_ff @(posedge wr_clk) begin
     if (wr_hold) begin
       wr_level_reg <= DEPTH;
       wr_full_reg  <= 1'b1;
+      wr_stop      <= 1'b1;
+    end else if (wr_push) begin
+      wr_level_reg <= wr_used_plus;
+      wr_full_reg  <= wr_used_plus2[ADDR_W];
+      wr_stop      <= wr_used_plus[ADDR_W];
     end else begin
-      wr_level_reg <= wr_level_next;
-      wr_full_reg  <= wr_level_next[ADDR_W];
+      wr_level_reg <= wr_used;
+      wr_full_reg  <= wr_used_plus[ADDR_W];
+      wr_stop      <= wr_used[ADDR_W];
     end
   end
 
   assign wr_full  = wr_full_reg | wr_hold;
   assign wr_level = wr_hold ? DEPTH : wr_level_reg;
 
-  // Read pointer
-  assign rd_pop      = rd_en && !rd_empty;
-  assign rd_bin_next = rd_bin + {{ADDR_W{1'b0}}, rd_pop};
+  // Read side
+  //
+  // The same scheme as the write side. A pop is taken against the registered
+  // empty flag alone, because the hold clears the pointer in every cycle it
+  // is up.
+  assign rd_pop = rd_en && !rd_empty_reg;
 
+  // Step the read pointer
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= to_gray(rd_bin_next);
+      rd_bin       <= '0;
+      rd_bin_plus  <= ONE;
+      rd_bin_plus2 <= TWO;
+      rd_gray      <= '0;
+    end else if (rd_pop) begin
+      rd_bin       <= rd_bin_plus;
+      rd_bin_plus  <= rd_bin_plus2;
+      rd_bin_plus2 <= rd_bin_plus2 + ONE;
+      rd_gray      <= to_gray(rd_bin_plus);
     end
   end
 
@@ -150,16 +184,24 @@ module async_fifo #(
     end
   end
 
-  // Read level and empty
-  assign rd_level_next = rd_wr_bin - rd_bin_next;
+  // Register the level and the empty flag
+  //
+  // One less than the level has its top bit set exactly when the FIFO is
+  // empty.
+  assign rd_left       = rd_wr_bin - rd_bin;
+  assign rd_left_plus  = rd_wr_bin - rd_bin_plus;
+  assign rd_left_plus2 = rd_wr_bin - rd_bin_plus2;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       rd_level_reg <= '0;
       rd_empty_reg <= 1'b1;
+    end else if (rd_pop) begin
+      rd_level_reg <= rd_left_plus;
+      rd_empty_reg <= rd_left_plus2[ADDR_W];
     end else begin
-      rd_level_reg <= rd_level_next;
-      rd_empty_reg <= rd_level_next == '0;
+      rd_level_reg <= rd_left;
+      rd_empty_reg <= rd_left_plus[ADDR_W];
     end
   end
 
@@ -170,14 +212,17 @@ module async_fifo #(
   //
   // Read at the pointer after this cycle's pop, so the head entry is on
   // rd_data whenever rd_empty is low.
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0]  memory [DEPTH];
+  logic [ADDR_W-1:0] rd_addr;
+
+  assign rd_addr = rd_pop ? rd_bin_plus[ADDR_W-1:0] : rd_bin[ADDR_W-1:0];
 
   always_ff @(posedge wr_clk) begin
     if (wr_push) memory[wr_bin[ADDR_W-1:0]] <= wr_data;
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_data <= memory[rd_bin_next[ADDR_W-1:0]];
+    rd_data <= memory[rd_addr];
   end
 
 endmodule

@@ -215,7 +215,7 @@ module link_rx
   end
 
   // Locked blocks one stage after the check
-  logic             deliver_valid, deliver_good, deliver_data, deliver_lossy;
+  logic             deliver_valid, deliver_good, deliver_data, deliver_lossy, deliver_stale;
   logic [31:0]      deliver_desc;
   logic [SEQ_W:0]   deliver_loss;
   logic [SEQ_W-1:0] deliver_start;
@@ -230,7 +230,7 @@ module link_rx
   // Choose the entry written this cycle
   logic can_write, write_resync, write_loss, write_desc;
 
-  assign can_write    = !rx_rst && !fifo_wr_full && state == LOCKED && !deliver_valid;
+  assign can_write    = !fifo_wr_full && state == LOCKED && !deliver_valid;
   assign write_resync = can_write && resync_pending;
   assign write_loss   = can_write && !resync_pending && loss_count != '0 && !loss_count[SEQ_W];
   assign write_desc   = can_write && !resync_pending && loss_count == '0 && desc_pending;
@@ -327,6 +327,7 @@ module link_rx
               deliver_desc   <= check_desc;
               deliver_loss   <= '0;
               deliver_lossy  <= 1'b0;
+              deliver_stale  <= 1'b0;
             end
           end
         end
@@ -339,7 +340,8 @@ module link_rx
           deliver_desc  <= check_desc;
 
           // Count a sequence gap, and a descriptor still waiting for space, as lost
-          deliver_loss  <= {1'b0, check_seq - expected} + (SEQ_W + 1)'(stale);
+          deliver_loss  <= {1'b0, check_seq - expected};
+          deliver_stale <= stale;
           deliver_lossy <= check_seq != expected || stale;
           deliver_start <= stale ? desc_held[SEQ_W-1:0] : expected;
         end
@@ -355,7 +357,7 @@ module link_rx
           bad_count <= '0;
           if (deliver_lossy) begin
             if (loss_count == '0) loss_first <= deliver_start;
-            loss_count <= loss_count + deliver_loss;
+            loss_count <= loss_count + deliver_loss + (SEQ_W + 1)'(deliver_stale);
           end
 
           desc_pending <= deliver_data;
@@ -399,14 +401,17 @@ module link_rx
     end
   end
 
-  // FIFO write, decided in the cycle the FIFO samples it
-  always_comb begin
-    fifo_wr_en = write_resync || write_loss || write_desc;
-    if (write_resync)    fifo_wr_data = {RXE_RESYNC, 2'b00, 23'd0, resync_seq};
-    else if (write_loss) fifo_wr_data = {RXE_LOSS, 2'b00, 14'd0, loss_first, loss_count[SEQ_W-1:0]};
-    else                 fifo_wr_data = {RXE_DESC, 2'b00, desc_held};
+  // Register the FIFO write
+  //
+  // The entry reaches the FIFO one cycle after it was chosen against
+  // fifo_wr_full, which the FIFO allows for by raising full one entry early.
+  // The lock output is delayed with it, so the two stay in step.
+  always_ff @(posedge rx_clk) begin
+    fifo_wr_en <= !rx_rst && (write_resync || write_loss || write_desc);
+    if (resync_pending)        fifo_wr_data <= {RXE_RESYNC, 2'b00, 23'd0, resync_seq};
+    else if (loss_count != '0) fifo_wr_data <= {RXE_LOSS, 2'b00, 14'd0, loss_first, loss_count[SEQ_W-1:0]};
+    else                       fifo_wr_data <= {RXE_DESC, 2'b00, desc_held};
+    locked <= !rx_rst && state == LOCKED;
   end
-
-  assign locked = state == LOCKED;
 
 endmodule

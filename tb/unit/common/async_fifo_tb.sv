@@ -72,8 +72,19 @@ module async_fifo_tb #(
   end
 
   // Write side: drive and accept
+  //
+  // A write is taken while wr_level is below DEPTH. wr_full rises one entry
+  // early, so a write in the cycle after wr_full was low must be taken.
+  logic wr_full_before = 1'b1;
+  int   late_writes = 0;
+
   always @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
+    if (wr_en && wr_level == (ADDR_W + 1)'(DEPTH) && !wr_full_before && !dut.wr_hold)
+      fail("write refused in the cycle after wr_full was low");
+    if (wr_en && wr_full && wr_level != (ADDR_W + 1)'(DEPTH)) late_writes++;
+    wr_full_before = wr_full;
+
+    if (wr_en && wr_level != (ADDR_W + 1)'(DEPTH)) begin
       sent_data[next_seq] = wr_data;
       sent_time[next_seq] = $time;
       next_seq++;
@@ -107,6 +118,11 @@ module async_fifo_tb #(
           fail($sformatf("seq %0d data %h, expected %h", seq, rd_data, sent_data[seq]));
         if (seq <= last_popped)
           fail($sformatf("seq %0d popped after seq %0d, replayed or out of order", seq, last_popped));
+
+        // Skip only entries that a later reset discarded
+        for (int skipped = last_popped + 1; skipped < seq; skipped++)
+          if (sent_time[skipped] > wr_hold_rise && sent_time[skipped] > rd_hold_rise)
+            fail($sformatf("seq %0d skipped without a reset", skipped));
         if (wr_hold_rise >= sent_time[seq] && rd_hold_rise > sent_time[seq])
           fail($sformatf("seq %0d written before a reset was read after it", seq));
         else if (wr_hold_rise >= sent_time[seq])
@@ -125,7 +141,7 @@ module async_fifo_tb #(
 
   // Flags must agree with levels, and levels stay in range
   always @(posedge wr_clk) begin
-    if (wr_full !== (wr_level == (ADDR_W + 1)'(DEPTH)))
+    if (wr_full !== (wr_level >= (ADDR_W + 1)'(DEPTH - 1)))
       fail($sformatf("wr_full %b with wr_level %0d", wr_full, wr_level));
     if (wr_level > (ADDR_W + 1)'(DEPTH)) fail($sformatf("wr_level %0d", wr_level));
     if (wr_rst && !wr_full) fail("writer in reset sees space");
@@ -220,7 +236,9 @@ module async_fifo_tb #(
       $display("async_fifo_tb: %0d read between a writer reset and the reader's hold", stale_pops_before_hold);
       $display("async_fifo_tb: %0d writes and %0d reads in the first cycle after a reset or flag release",
                first_writes, first_reads);
-      if (wr_resets == 0 || rd_resets == 0 || both_resets == 0 || first_writes == 0 || first_reads == 0)
+      $display("async_fifo_tb: %0d writes taken into the spare entry while wr_full was high", late_writes);
+      if (wr_resets == 0 || rd_resets == 0 || both_resets == 0 || first_writes == 0 || first_reads == 0
+          || late_writes == 0)
         fail("a reset case or a first access was never exercised");
     end
 

@@ -2,7 +2,7 @@
 # Check that the memories map to EBR
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/common/ram_map
+out=${UNIT_OUT:-build/common}/ram_map
 mkdir -p "$out"
 passed=0
 failed=0

@@ -2,7 +2,7 @@
 # Common library unit tests
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/common
+out=${UNIT_OUT:-build/common}
 mkdir -p "$out"
 passed=0
 failed=0

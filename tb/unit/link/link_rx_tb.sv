@@ -137,9 +137,15 @@ module link_rx_tb;
   endfunction
 
   // Check every FIFO entry
+  //
+  // fifo_wr_full stands for the FIFO's early full flag, so a write is taken
+  // when fifo_wr_full was low in the cycle before.
+  logic full_before = 1'b0;
+
   always @(posedge rx_clk) begin
-    if (fifo_wr_en && fifo_wr_full) fail("write while the FIFO is full");
-    if (fifo_wr_en && !fifo_wr_full && !rx_rst) begin
+    if (fifo_wr_en && full_before) fail("write in the cycle after the FIFO was full");
+    full_before = fifo_wr_full;
+    if (fifo_wr_en && !rx_rst) begin
       case (fifo_wr_data.kind)
         RXE_RESYNC: begin
           int seq;

@@ -2,7 +2,7 @@
 # Link unit tests
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/link
+out=${UNIT_OUT:-build/link}
 mkdir -p "$out"
 passed=0
 failed=0
