@@ -41,6 +41,7 @@ module chase
 
   // Store read port
   output logic                 rd_req,
+  output logic                 rd_follow,
   output logic [NODE_W-1:0]    rd_node,
   input  logic                 rd_gnt,
   input  logic                 rd_valid,
@@ -75,7 +76,6 @@ module chase
   logic [2:0]        credit         [CONTEXTS];
   logic              tail_bound     [CONTEXTS];
   logic              reading        [CONTEXTS];
-  logic [NODE_W-1:0] read_node      [CONTEXTS];
   logic              read_link_only [CONTEXTS];
   logic              read_final     [CONTEXTS];
   logic              addr_valid     [CONTEXTS];
@@ -87,26 +87,29 @@ module chase
   index_t            read_turn;
   index_t            merge_turn;
 
+  // At most one read is in flight, because a read returns in the cycle after
+  // its grant, or two cycles after it with port B held in between.
   logic       busy     [CONTEXTS];
   logic [2:0] pending  [CONTEXTS];
   logic       returned [CONTEXTS];
-  logic       chained  [CONTEXTS];
   logic       ready    [CONTEXTS];
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
       busy[k]     = count[k] != '0 || credit[k] != '0 || reading[k] || link_only_next[k];
       pending[k]  = credit[k] + 3'(reading[k] && !read_link_only[k]);
-      returned[k] = rd_valid && reading[k] && rd_ret_node == read_node[k];
-      chained[k]  = returned[k] && credit[k] != '0;
+      returned[k] = rd_valid && reading[k];
       ready[k]    = !reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k]);
     end
   end
 
   // Pick one read a cycle
-  // A returned link goes straight to the read address, so a chain reads one
-  // node a cycle. Only one read returns a cycle, so at most one context chains,
-  // and the others take turns.
+  // A returned link goes to the store as the next read address, so a chain
+  // reads one node a cycle. Whether the read in flight will chain is known a
+  // cycle ahead, which keeps the decision off the path from the link to the
+  // address. The other contexts take turns.
+  logic   follow_ready;
+  index_t follow_index;
   logic   chain;
   index_t chain_index;
   logic   start;
@@ -116,14 +119,8 @@ module chase
   logic   issue_link_only;
 
   always_comb begin
-    chain       = 1'b0;
-    chain_index = '0;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      if (chained[k]) begin
-        chain       = 1'b1;
-        chain_index = index_t'(k);
-      end
-    end
+    chain       = rd_valid && follow_ready;
+    chain_index = follow_index;
 
     start       = 1'b0;
     start_index = '0;
@@ -138,7 +135,8 @@ module chase
 
     pick            = chain ? chain_index : start_index;
     rd_req          = chain || start;
-    rd_node         = chain ? rd_link : addr[start_index];
+    rd_follow       = chain;
+    rd_node         = addr[start_index];
     issue_link_only = !chain && link_only_next[start_index];
   end
 
@@ -336,6 +334,39 @@ module chase
     for (int s = 1; s < MERGE_STAGES; s++) merge_flight[s] <= merge_flight[s-1];
   end
 
+  // Find the next read state and credit of each context
+  logic       next_reading [CONTEXTS];
+  logic [2:0] next_credit  [CONTEXTS];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      logic issued;
+
+      issued          = issue && pick == index_t'(k);
+      next_reading[k] = issued || (reading[k] && !returned[k]);
+      if (allocate && free_index == index_t'(k))
+        next_credit[k] = grant_count;
+      else
+        next_credit[k] = credit[k] + ((extend && credit_index == index_t'(k)) ? grant_count : 3'd0)
+                         - 3'(issued && !issue_link_only);
+    end
+  end
+
+  // Mark the read in flight that will chain when it returns
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      follow_ready <= 1'b0;
+    end else begin
+      follow_ready <= 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (next_reading[k] && next_credit[k] != '0) follow_ready <= 1'b1;
+      end
+    end
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (next_reading[k]) follow_index <= index_t'(k);
+    end
+  end
+
   // Update the contexts
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -367,18 +398,18 @@ module chase
         taken  = take_context == index_t'(k) && take != '0;
 
         // Follow the chain
+        reading[k] <= next_reading[k];
         if (issued) begin
-          reading[k]        <= 1'b1;
-          read_node[k]      <= rd_node;
           read_link_only[k] <= issue_link_only;
           read_final[k]     <= !issue_link_only && credit[k] == 3'd1 && tail_bound[k];
           link_only_next[k] <= 1'b0;
           addr_valid[k]     <= 1'b0;
         end else if (returned[k]) begin
-          reading[k]    <= 1'b0;
           addr[k]       <= rd_link;
           addr_valid[k] <= !read_final[k];
         end
+
+        credit[k] <= next_credit[k];
 
         // Consume and append returned descriptors
         arrival.quanta  = rd_desc.quanta;
@@ -406,7 +437,6 @@ module chase
           bound[k]          <= 1'b1;
           owner[k]          <= credit_llid;
           count[k]          <= '0;
-          credit[k]         <= grant_count;
           tail_bound[k]     <= reaches_tail;
           addr_valid[k]     <= 1'b1;
           link_only_next[k] <= 1'b0;
@@ -425,8 +455,6 @@ module chase
           end
         end else begin
           count[k]  <= kept + 3'(returned[k] && !read_link_only[k]);
-          credit[k] <= credit[k] + ((extend && credit_index == index_t'(k)) ? grant_count : 3'd0)
-                       - 3'(issued && !issue_link_only);
           if (extend && credit_index == index_t'(k)) tail_bound[k] <= reaches_tail;
           if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
         end
@@ -445,7 +473,7 @@ module chase
       if (returned[k]) begin
         if (!read_final[k]) begin
           free_valid_next = 1'b1;
-          free_node_next  = read_node[k];
+          free_node_next  = rd_ret_node;
         end else if (free_last[k]) begin
           free_valid_next = 1'b1;
           free_node_next  = last_node[k];

@@ -29,6 +29,7 @@ module grant_pipe
   output logic [CNT_W-1:0]    drain_cnt,
 
   output logic                rd_req,
+  output logic                rd_follow,
   output logic [NODE_W-1:0]   rd_node,
   input  logic                rd_gnt,
   input  logic                rd_valid,
@@ -599,6 +600,9 @@ module grant_pipe
   end
 
   // S2: channel decisions
+  // The decisions ignore an ECC event, whose syndrome test settles last. The
+  // event only blocks the grants where they leave the stage, and the entry it
+  // writes replaces the one computed here.
   wire  [1:0]            open;
   wire  [1:0][POS_W-1:0] position;
   wire  [1:0]            fill_now;
@@ -610,7 +614,7 @@ module grant_pipe
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_offer && enabled && !event_seen && active;
+    eligible = s2_offer && enabled && active;
     grant_0  = eligible && open[0] && head_valid && deficit_positive;
     grant_1  = eligible && open[1]
                && (grant_0 ? second_valid && deficit_covers : head_valid && deficit_positive);
@@ -624,7 +628,7 @@ module grant_pipe
     .payload_quanta (cfg.payload_quanta),
     .horizon_step   (horizon_step),
     .far_step       (far_step),
-    .grant          (grant_0),
+    .grant          (grant_0 && !event_seen),
     .head_quanta    (head_quanta),
     .second_quanta  (second_quanta),
     .take_second    (1'b0),
@@ -640,7 +644,7 @@ module grant_pipe
     .payload_quanta (cfg.payload_quanta),
     .horizon_step   (horizon_step),
     .far_step       (far_step),
-    .grant          (grant_1),
+    .grant          (grant_1 && !event_seen),
     .head_quanta    (head_quanta),
     .second_quanta  (second_quanta),
     .take_second    (grant_0),
@@ -887,7 +891,7 @@ module grant_pipe
       s3_scan           <= s2_scan;
       outcome_valid     <= s2_offer;
       drain_valid       <= s2_offer && !event_seen && drained;
-      stat_grant_valid  <= granted != '0;
+      stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
       ecc_corrected     <= s2_valid && ((!s2_ahead && s2_bad && entry_fix_seen)
                                         || (s2_shadow_bad && shadow_fix_seen));
@@ -897,8 +901,8 @@ module grant_pipe
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
       s3_take           <= event_seen ? 2'd0 : take;
       s3_take_context   <= look_context;
-      grant[0].valid    <= grant_0;
-      grant[1].valid    <= grant_1;
+      grant[0].valid    <= grant_0 && !event_seen;
+      grant[1].valid    <= grant_1 && !event_seen;
       for (int c = 0; c < 2; c++) fill[c].valid <= fill_now[c];
     end
 
@@ -1049,6 +1053,7 @@ module grant_pipe
     .merge_llid     (merge_llid),
     .merge_taken    (s0_merge),
     .rd_req         (rd_req),
+    .rd_follow      (rd_follow),
     .rd_node        (rd_node),
     .rd_gnt         (rd_gnt),
     .rd_valid       (rd_valid),
@@ -1067,7 +1072,7 @@ module grant_pipe
     if (rst || flushing) begin
       for (int n = 0; n < NUM_NODES; n++) freed[n] <= 1'b0;
     end else begin
-      if (rd_req && rd_gnt) freed[rd_node] <= 1'b0;
+      if (rd_req && rd_gnt) freed[rd_follow ? rd_link : rd_node] <= 1'b0;
       if (s2_valid && !s2_scan && is_join) freed[s2_join_node] <= 1'b0;
       if (free_en) begin
         assert (!freed[free_node])

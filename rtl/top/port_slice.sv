@@ -216,6 +216,7 @@ module port_slice
 
   // Descriptor store and free list
   logic              rd_req;
+  logic              rd_follow;
   logic [NODE_W-1:0] rd_node;
   logic              rd_gnt;
   logic              rd_valid;
@@ -246,6 +247,7 @@ module port_slice
     .free_b_en         (chase_free_en),
     .free_b_node       (chase_free_node),
     .rd_req            (rd_req),
+    .rd_follow         (rd_follow),
     .rd_node           (rd_node),
     .rd_gnt            (rd_gnt),
     .rd_valid          (rd_valid),
@@ -326,6 +328,7 @@ module port_slice
     .drain_llid       (drain_llid),
     .drain_cnt        (drain_cnt),
     .rd_req           (rd_req),
+    .rd_follow        (rd_follow),
     .rd_node          (rd_node),
     .rd_gnt           (rd_gnt),
     .rd_valid         (rd_valid),

@@ -75,5 +75,50 @@ run_scenario backlog64 PASS
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL
 
+# Follow links through the real store, with single link errors re-read and
+# double errors caught
+store_sources=(
+  rtl/common/olt_pkg.sv
+  rtl/common/secded_enc.sv
+  rtl/common/secded_dec.sv
+  rtl/common/sdp_ram.sv
+  rtl/common/tdp_ram.sv
+  rtl/alloc/desc_store_fix.sv
+  rtl/alloc/free_list.sv
+  rtl/alloc/desc_store.sv
+  tb/unit/grant/tb_follow.sv
+)
+
+run_follow() {
+  local name=$1 expect=$2
+  shift 2
+  local log="$out/$name.log"
+  echo "grant: running $name"
+  timeout 600 "$out/follow/tb_follow" +seed="$seed" "$@" > "$log" 2>&1
+  local status=$?
+  grep -E "^(ERROR|PASS|FAIL|follow|%Error)" "$log" | head -12 | sed 's/^/  /'
+  local verdict=FAIL
+  if [ "$status" -eq 0 ] && grep -q "^PASS follow$" "$log"; then verdict=PASS; fi
+  if [ "$verdict" = "$expect" ]; then
+    echo "grant: $name ok"
+    passed=$((passed + 1))
+  else
+    echo "grant: $name FAILED (exit $status, verdict $verdict, expected $expect)"
+    failed=$((failed + 1))
+  fi
+}
+
+echo "grant: building the store follow testbench"
+if verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
+     -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_follow \
+     -Mdir "$out/follow" -o tb_follow -j 8 "${store_sources[@]}" > "$out/follow_build.log" 2>&1; then
+  run_follow follow PASS
+  run_follow follow-double FAIL +double
+else
+  tail -20 "$out/follow_build.log"
+  echo "grant: follow build FAILED"
+  failed=$((failed + 2))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

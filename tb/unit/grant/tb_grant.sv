@@ -12,6 +12,7 @@ module tb_grant;
   int    race_percent  = 0;
   int    stall_percent = 0;
   int    corrupt_read  = 0;
+  int    redo_percent  = 0;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -43,6 +44,7 @@ module tb_grant;
   logic [LLID_W-1:0] drain_llid;
   logic [CNT_W-1:0]  drain_cnt;
   logic              rd_req;
+  logic              rd_follow;
   logic [NODE_W-1:0] rd_node;
   logic              rd_gnt;
   logic              rd_allow = 1'b1;
@@ -94,6 +96,7 @@ module tb_grant;
     .drain_llid        (drain_llid),
     .drain_cnt         (drain_cnt),
     .rd_req            (rd_req),
+    .rd_follow         (rd_follow),
     .rd_node           (rd_node),
     .rd_gnt            (rd_gnt),
     .rd_valid          (rd_valid),
@@ -181,6 +184,8 @@ module tb_grant;
   int dual_after = 0;
   int retries = 0;
   int reads = 0;
+  int follows = 0;
+  int redos = 0;
   int refused = 0;
   int alternations = 0;
   int corrected_total = 0;
@@ -323,20 +328,46 @@ module tb_grant;
     if (ecc_uncorrectable) uncorrectable_total++;
   endtask
 
+  // Return one store read
+  task automatic return_read(int node);
+    node_t desc;
+    if (!allocated[node]) fail($sformatf("read of free node %0d", node));
+    desc = store_desc[node];
+    if (corrupt_read != 0 && reads == corrupt_read) desc.quanta = desc.quanta + 1'b1;
+    rd_valid    <= 1'b1;
+    rd_ret_node <= NODE_W'(node);
+    rd_desc     <= desc;
+    rd_link     <= link_written[node] ? store_link[node] : 12'($urandom);
+  endtask
+
   // Serve the store read port and frees
+  // A followed read may be redone a cycle late with port B held, as the store
+  // does when the link it followed needed correction.
+  bit redo_stage = 1'b0;
+  int redo_node  = 0;
+
   task automatic serve_store();
+    bit held;
     rd_valid <= 1'b0;
+    held = 1'b0;
+    if (redo_stage) begin
+      redo_stage = 1'b0;
+      return_read(redo_node);
+    end
     if (rd_req && !rd_gnt) retries++;
     if (rd_req && rd_gnt) begin
-      node_t desc;
+      int node;
       reads++;
-      if (!allocated[rd_node]) fail($sformatf("read of free node %0d", rd_node));
-      desc = store_desc[rd_node];
-      if (corrupt_read != 0 && reads == corrupt_read) desc.quanta = desc.quanta + 1'b1;
-      rd_valid    <= 1'b1;
-      rd_ret_node <= rd_node;
-      rd_desc     <= desc;
-      rd_link     <= link_written[rd_node] ? store_link[rd_node] : 12'($urandom);
+      node = rd_follow ? int'(rd_link) : int'(rd_node);
+      if (rd_follow) follows++;
+      if (rd_follow && redo_percent != 0 && $urandom_range(99) < redo_percent) begin
+        redo_stage = 1'b1;
+        redo_node  = node;
+        held       = 1'b1;
+        redos++;
+      end else begin
+        return_read(node);
+      end
     end
     if (free_en) begin
       if (!allocated[free_node]) fail($sformatf("node %0d freed while free", free_node));
@@ -345,7 +376,7 @@ module tb_grant;
       allocated[free_node] = 1'b0;
       free_list.push_back(int'(free_node));
     end
-    rd_allow <= $urandom_range(99) >= deny_percent;
+    rd_allow <= !held && $urandom_range(99) >= deny_percent;
   endtask
 
   // Accept one descriptor
@@ -791,6 +822,7 @@ module tb_grant;
       "ecc": begin
         active_llids = 20;
         run_cycles   = 40000;
+        redo_percent = 20;
         flush_at.push_back(run_cycles + 5100);
       end
       "reset": begin
@@ -806,6 +838,7 @@ module tb_grant;
     void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
+    void'($value$plusargs("redo=%d", redo_percent));
   endtask
 
   // Write the weights while reset is held
@@ -922,7 +955,7 @@ module tb_grant;
         if (flushes != 2) passed = 1'b0;
       end
       "ecc": begin
-        if (corrected_total == 0 || uncorrectable_total == 0) passed = 1'b0;
+        if (corrected_total == 0 || uncorrectable_total == 0 || redos == 0) passed = 1'b0;
       end
       "reset": begin
         if (reset_join_period < 0) passed = 1'b0;
@@ -934,6 +967,8 @@ module tb_grant;
              dual_total, dual_same, dual_before, dual_after);
     $display("collisions: %0d store reads retried of %0d, %0d drains refused, %0d channel alternations",
              retries, reads + retries, refused, alternations);
+    $display("collisions: %0d reads followed a link, %0d of them redone a cycle late",
+             follows, redos);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);
