@@ -169,9 +169,11 @@ entries of 36 bits, one EBR.
 
 The allocator reads one entry per cycle, up to 75 M/s, against at most
 42.86 M/s written, so the FIFO stays nearly empty in operation. Its depth serves
-the link-loss flush, during which the allocator still reads and drops. If the
-FIFO is full when an entry must be written, the entry is lost and counted, and
-the receiver writes a loss entry for it when space returns.
+the link-loss flush, during which the allocator still reads and drops. The
+receiver registers its write, so the FIFO reports full one entry early and holds
+at most 511 entries. If the FIFO is full when an entry must be written, the
+entry is lost and counted, and the receiver writes a loss entry for it when
+space returns.
 
 Quanta
 ------
@@ -244,13 +246,20 @@ tail never rewrites its descriptor.
    * - descriptor
      - 54
      - ``{LLID, length, flags, sequence, quanta}`` (42 bits), SECDED (7 bits),
-       5 spare bits
+       and a second, short code over the quanta alone (5 bits)
    * - link
      - 18
      - next node (12 bits), SECDED (6 bits)
 
 The SECDED codes are Hamming codes over the data with an overall parity bit.
-Both are corrected on every read, and an uncorrectable word is reported.
+Both are corrected on every read, and an uncorrectable word is reported. The
+short quanta code lets the chase use corrected quanta a few logic levels after
+the RAM, while the long code grades every error.
+
+The chase sends a node's raw link bits straight back to the read address
+through one multiplexer, so one LLID's list is followed at one node a cycle.
+The link's syndrome is checked in parallel, and when it is not zero the store
+drops that read and reads the corrected address in the next cycle.
 
 Free nodes come first from a small recycle buffer of freed node numbers, which
 hands out the most recently freed node first and spills its oldest entries into

@@ -1,0 +1,48 @@
+// Store word correction
+module desc_store_fix #(
+  parameter int DATA_W = 12
+) (
+  // The overall parity only grades an error, which secded_dec reports
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DATA_W+olt_pkg::secded_parity(DATA_W)-1:0] code,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [DATA_W-1:0]                                data
+);
+
+  localparam int HAMMING_W = olt_pkg::secded_parity(DATA_W) - 1;
+
+  // Number the data bits as secded_enc does, skipping the powers of two
+  function automatic int position_of(input int index);
+    int position;
+    position = 2;
+    for (int j = 0; j <= index; j++) begin
+      position++;
+      while ((position & (position - 1)) == 0) position++;
+    end
+    return position;
+  endfunction
+
+  // Select the data bits covered by one Hamming check
+  function automatic logic [DATA_W-1:0] coverage(input int check);
+    logic [DATA_W-1:0] mask;
+    mask = '0;
+    for (int j = 0; j < DATA_W; j++) mask[j] = ((position_of(j) >> check) & 1) == 1;
+    return mask;
+  endfunction
+
+  // Recompute the Hamming checks
+  logic [HAMMING_W-1:0] syndrome;
+
+  for (genvar i = 0; i < HAMMING_W; i++) begin : g_syndrome
+    localparam logic [DATA_W-1:0] COVERAGE = coverage(i);
+    assign syndrome[i] = code[DATA_W+i] ^ (^(code[DATA_W-1:0] & COVERAGE));
+  end
+
+  // Flip the bit the syndrome names without waiting for the overall parity.
+  // A double error leaves the data wrong either way and is flagged by the decoder.
+  for (genvar j = 0; j < DATA_W; j++) begin : g_fix
+    localparam logic [HAMMING_W-1:0] POSITION = HAMMING_W'(position_of(j));
+    assign data[j] = code[j] ^ (syndrome == POSITION);
+  end
+
+endmodule

@@ -1,0 +1,487 @@
+// Enqueue and link-loss flush
+module enqueue
+  import olt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  // Only the quantum and overhead fields are used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  port_cfg_t         cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  rx_entry_t         fifo_data,
+  input  logic              fifo_empty,
+  output logic              fifo_rd,
+
+  input  logic              rx_locked,
+  input  logic              side_alive,
+
+  output logic              st_wr_node_en,
+  output logic [NODE_W-1:0] st_wr_node,
+  output node_t             st_wr_desc,
+  output logic              st_wr_link_en,
+  output logic [NODE_W-1:0] st_wr_link_addr,
+  output logic [NODE_W-1:0] st_wr_link_next,
+
+  input  logic              alloc_valid,
+  input  logic [NODE_W-1:0] alloc_node,
+  output logic              alloc_take,
+  input  logic              pool_empty,
+
+  output logic              free_en,
+  output logic [NODE_W-1:0] free_node,
+
+  output logic              shadow_wr_en,
+  output logic [LLID_W-1:0] shadow_wr_llid,
+  output logic [CNT_W-1:0]  shadow_wr_cnt,
+  output logic [NODE_W-1:0] shadow_wr_tail,
+
+  output logic              join_valid,
+  output ring_entry_t       join_entry,
+
+  input  logic              drain_valid,
+  input  logic [LLID_W-1:0] drain_llid,
+  input  logic [CNT_W-1:0]  drain_cnt,
+
+  output logic              notice_valid,
+  output notice_t           notice,
+  input  logic              notice_ready,
+
+  output logic              stat_enq_valid,
+  output logic [LLID_W-1:0] stat_enq_llid,
+  output logic              stat_drop_valid,
+  output logic [LLID_W-1:0] stat_drop_llid,
+
+  output logic              flushing,
+  input  logic              grant_scan_done,
+  output logic              pool_reset,
+
+  output logic              ecc_corrected,
+  output logic              ecc_uncorrectable
+);
+
+  localparam int SHIFT      = 19;
+  localparam int RECIP_W    = 17;
+  localparam int SUM_W      = 12;
+  localparam int JOIN_DEPTH = 8;
+  localparam int JOIN_PTR_W = $clog2(JOIN_DEPTH);
+  localparam int JOIN_LIMIT = 2;
+
+  typedef enum logic [1:0] {
+    MODE_RUN,
+    MODE_STOP,
+    MODE_FLUSH
+  } mode_e;
+
+  mode_e            mode;
+  logic             reset_notice_pending;
+  logic             resync_seen;
+  logic [SEQ_W-1:0] resync_seq;
+  logic             scan_seen;
+  logic             pool_done;
+
+  // Watch the link
+  logic link_up;
+  logic link_up_q;
+  logic link_fall;
+
+  assign link_up   = rx_locked && side_alive;
+  assign link_fall = link_up_q && !link_up;
+
+  // Clamp the quantum to its register range
+  logic [6:0] quantum;
+
+  always_comb begin
+    if (cfg.quantum_bytes < 7'd8)       quantum = 7'd8;
+    else if (cfg.quantum_bytes > 7'd64) quantum = 7'd64;
+    else                                quantum = cfg.quantum_bytes;
+  end
+
+  // Reciprocal of the quantum
+  logic [RECIP_W-1:0] recip;
+  logic               recip_ready;
+
+  enqueue_recip #(.SHIFT(SHIFT), .RECIP_W(RECIP_W)) u_recip (
+    .clk           (clk),
+    .rst           (rst),
+    .quantum_bytes (quantum),
+    .recip         (recip),
+    .ready         (recip_ready)
+  );
+
+  // Hold up to two FIFO entries. The FIFO read data comes straight from its
+  // RAM and its next read address depends on fifo_rd, so fifo_rd is taken
+  // from registers only and the decisions below work on a registered head.
+  rx_entry_t held [2];
+  logic [1:0] held_count;
+  logic       head_take;
+
+  assign fifo_rd = !rst && !fifo_empty && held_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_count <= '0;
+    end else begin
+      held_count <= held_count + 2'(fifo_rd) - 2'(head_take);
+    end
+    if (head_take) held[0] <= (held_count == 2'd2) ? held[1] : fifo_data;
+    else if (fifo_rd && held_count == 2'd0) held[0] <= fifo_data;
+    if (fifo_rd && (held_count - 2'(head_take)) == 2'd1) held[1] <= fifo_data;
+  end
+
+  // Classify the head, whose spare bits are always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_entry_t        head;
+  /* verilator lint_on UNUSEDSIGNAL */
+  desc_t            head_desc;
+  logic             head_valid;
+  logic [SEQ_W-1:0] head_seq;
+  logic [SEQ_W-1:0] loss_first;
+  logic [SEQ_W-1:0] loss_count;
+
+  assign head       = held[0];
+  assign head_desc  = desc_t'(head.data);
+  assign head_valid = held_count != 2'd0;
+  assign loss_first = head.data[2*SEQ_W-1:SEQ_W];
+  assign loss_count = head.data[SEQ_W-1:0];
+  assign head_seq   = head.kind == RXE_LOSS ? loss_first : head.data[SEQ_W-1:0];
+
+  // Decide what to do with the head
+  logic                  notice_free;
+  logic [JOIN_PTR_W:0]   join_level;
+  logic                  accept;
+  logic                  drop_desc;
+  logic                  loss_note;
+  logic                  consume;
+  logic                  resync_take;
+  logic                  reset_note;
+  logic                  finish;
+
+  assign notice_free = !notice_valid || notice_ready;
+
+  always_comb begin
+    accept      = 1'b0;
+    drop_desc   = 1'b0;
+    loss_note   = 1'b0;
+    consume     = 1'b0;
+    resync_take = 1'b0;
+    reset_note  = 1'b0;
+
+    if (!rst && head_valid && !link_fall && mode == MODE_RUN) begin
+      // Announce a reset with the first entry's seq before that entry is used
+      reset_note = reset_notice_pending && notice_free;
+      if (!reset_notice_pending || reset_note) begin
+        unique case (head.kind)
+          RXE_DESC: begin
+            if (head_desc.length == '0) begin
+              drop_desc = notice_free && !reset_note;
+            end else if (alloc_valid) begin
+              accept = recip_ready && join_level <= (JOIN_PTR_W + 1)'(JOIN_LIMIT);
+            end else if (pool_empty) begin
+              drop_desc = notice_free && !reset_note;
+            end
+          end
+          RXE_LOSS: begin
+            if (loss_count == '0) consume = 1'b1;
+            else                  loss_note = notice_free && !reset_note;
+          end
+          default: consume = 1'b1;
+        endcase
+      end
+    end
+
+    if (!rst && head_valid && !link_fall && mode == MODE_FLUSH && !resync_seen) begin
+      unique case (head.kind)
+        RXE_DESC: drop_desc = notice_free;
+        RXE_LOSS: begin
+          if (loss_count == '0) consume = 1'b1;
+          else                  loss_note = notice_free;
+        end
+        RXE_RESYNC: resync_take = 1'b1;
+        default:    consume = 1'b1;
+      endcase
+    end
+  end
+
+  assign finish     = !rst && mode == MODE_FLUSH && pool_done && resync_seen && link_up
+                      && notice_free;
+  assign head_take  = accept || drop_desc || loss_note || consume || resync_take;
+  assign alloc_take = accept;
+
+  // Load the notice slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      notice_valid <= 1'b0;
+    end else if (finish) begin
+      notice_valid <= 1'b1;
+      notice       <= {CTL_FLUSH, resync_seq, SEQ_W'(0)};
+    end else if (reset_note) begin
+      notice_valid <= 1'b1;
+      notice       <= {CTL_FLUSH, head_seq, SEQ_W'(0)};
+    end else if (drop_desc) begin
+      notice_valid <= 1'b1;
+      notice       <= {CTL_DROP, head_desc.seq, SEQ_W'(1)};
+    end else if (loss_note) begin
+      notice_valid <= 1'b1;
+      notice       <= {CTL_DROP, loss_first, loss_count};
+    end else if (notice_ready) begin
+      notice_valid <= 1'b0;
+    end
+  end
+
+  // Count dropped descriptors
+  always_ff @(posedge clk) begin
+    if (rst) stat_drop_valid <= 1'b0;
+    else     stat_drop_valid <= drop_desc;
+    stat_drop_llid <= head_desc.llid;
+  end
+
+  // Stage B
+  logic              arrival_b;
+  logic [LLID_W-1:0] b_llid;
+  logic [LEN_W-1:0]  b_length;
+  logic [FLAG_W-1:0] b_flags;
+  logic [SEQ_W-1:0]  b_seq;
+  logic [SUM_W-1:0]  b_sum;
+  logic [NODE_W-1:0] b_node;
+
+  always_ff @(posedge clk) begin
+    if (rst) arrival_b <= 1'b0;
+    else     arrival_b <= accept;
+    b_llid   <= head_desc.llid;
+    b_length <= head_desc.length;
+    b_flags  <= head_desc.flags;
+    b_seq    <= head_desc.seq;
+    b_sum    <= SUM_W'(head_desc.length) + SUM_W'(cfg.frame_overhead) + SUM_W'(quantum)
+                - SUM_W'(1);
+    b_node   <= alloc_node;
+  end
+
+  // Convert bytes to quanta with one multiply
+  // The fraction below the shift is dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM_W+RECIP_W-1:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign product = (SUM_W + RECIP_W)'(b_sum) * (SUM_W + RECIP_W)'(recip);
+
+  // Stage X
+  logic              arrival_x;
+  logic [LLID_W-1:0] x_llid;
+  logic [LEN_W-1:0]  x_length;
+  logic [FLAG_W-1:0] x_flags;
+  logic [SEQ_W-1:0]  x_seq;
+  logic [QNT_W-1:0]  x_quanta;
+  logic [NODE_W-1:0] x_node;
+  logic [LLID_W-1:0] drain_b_llid;
+  logic [LLID_W-1:0] drain_x_llid;
+
+  always_ff @(posedge clk) begin
+    if (rst) arrival_x <= 1'b0;
+    else     arrival_x <= arrival_b;
+    x_llid       <= b_llid;
+    x_length     <= b_length;
+    x_flags      <= b_flags;
+    x_seq        <= b_seq;
+    x_quanta     <= product[SHIFT +: QNT_W];
+    x_node       <= b_node;
+    drain_b_llid <= drain_llid;
+    drain_x_llid <= drain_b_llid;
+  end
+
+  // LLID table
+  logic              table_busy;
+  logic [NODE_W-1:0] table_tail;
+  logic [CNT_W-1:0]  table_cnt;
+  logic              drain_accept;
+  logic              drain_refuse;
+  logic [NODE_W-1:0] drain_tail;
+
+  enqueue_table u_table (
+    .clk               (clk),
+    .rst               (rst),
+    .clear             (pool_reset),
+    .arrival_req       (accept),
+    .arrival_llid      (head_desc.llid),
+    .arrival_node      (alloc_node),
+    .arrival_busy      (table_busy),
+    .arrival_tail      (table_tail),
+    .arrival_cnt       (table_cnt),
+    .drain_req         (!rst && drain_valid && mode != MODE_FLUSH),
+    .drain_llid        (drain_llid),
+    .drain_cnt         (drain_cnt),
+    .drain_accept      (drain_accept),
+    .drain_refuse      (drain_refuse),
+    .drain_tail        (drain_tail),
+    .ecc_corrected     (ecc_corrected),
+    .ecc_uncorrectable (ecc_uncorrectable)
+  );
+
+  // Stage C
+  logic              arrival_c;
+  logic [LLID_W-1:0] c_llid;
+  logic [LEN_W-1:0]  c_length;
+  logic [FLAG_W-1:0] c_flags;
+  logic [SEQ_W-1:0]  c_seq;
+  logic [QNT_W-1:0]  c_quanta;
+  logic [NODE_W-1:0] c_node;
+  logic              c_busy;
+  logic [NODE_W-1:0] c_tail;
+  logic [CNT_W-1:0]  c_cnt;
+  logic              accept_c;
+  logic              refuse_c;
+  logic [LLID_W-1:0] drain_c_llid;
+  logic [NODE_W-1:0] drain_c_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_c <= 1'b0;
+      accept_c  <= 1'b0;
+      refuse_c  <= 1'b0;
+    end else begin
+      arrival_c <= arrival_x;
+      accept_c  <= drain_accept;
+      refuse_c  <= drain_refuse;
+    end
+    c_llid       <= x_llid;
+    c_length     <= x_length;
+    c_flags      <= x_flags;
+    c_seq        <= x_seq;
+    c_quanta     <= x_quanta;
+    c_node       <= x_node;
+    c_busy       <= table_busy;
+    c_tail       <= table_tail;
+    c_cnt        <= table_cnt;
+    drain_c_llid <= drain_x_llid;
+    drain_c_tail <= drain_tail;
+  end
+
+  // Write the node, link the old tail and update the shadow together
+  assign st_wr_node_en   = arrival_c;
+  assign st_wr_node      = c_node;
+  assign st_wr_desc      = {c_llid, c_length, c_flags, c_seq, c_quanta};
+  assign st_wr_link_en   = arrival_c && c_busy;
+  assign st_wr_link_addr = c_tail;
+  assign st_wr_link_next = c_node;
+
+  assign shadow_wr_en   = arrival_c;
+  assign shadow_wr_llid = c_llid;
+  assign shadow_wr_cnt  = c_cnt;
+  assign shadow_wr_tail = c_node;
+
+  assign stat_enq_valid = arrival_c;
+  assign stat_enq_llid  = c_llid;
+
+  assign free_en   = accept_c;
+  assign free_node = drain_c_tail;
+
+  // Queue joins and rejoins for the scheduler
+  ring_entry_t           join_fifo [JOIN_DEPTH];
+  logic [JOIN_PTR_W-1:0] join_rd;
+  logic [JOIN_PTR_W-1:0] join_wr;
+  logic                  push_join;
+  logic                  push_rejoin;
+  logic                  pop_join;
+
+  assign push_join   = arrival_c && !c_busy;
+  assign push_rejoin = refuse_c;
+  assign join_valid  = join_level != '0 && !flushing;
+  assign join_entry  = join_fifo[join_rd];
+  assign pop_join    = join_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      join_rd    <= '0;
+      join_wr    <= '0;
+      join_level <= '0;
+    end else begin
+      join_rd    <= join_rd + JOIN_PTR_W'(pop_join);
+      join_wr    <= join_wr + JOIN_PTR_W'(push_join) + JOIN_PTR_W'(push_rejoin);
+      join_level <= join_level + (JOIN_PTR_W + 1)'(push_join) + (JOIN_PTR_W + 1)'(push_rejoin)
+                    - (JOIN_PTR_W + 1)'(pop_join);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_join) begin
+      join_fifo[join_wr] <= {c_llid, JOIN_FIRST, c_quanta, c_node};
+    end
+    if (push_rejoin) begin
+      join_fifo[join_wr + JOIN_PTR_W'(push_join)] <= {drain_c_llid, JOIN_REJOIN, QNT_W'(0),
+                                                      NODE_W'(0)};
+    end
+  end
+
+  // Run the flush sequence
+  logic scan_done_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode                 <= MODE_RUN;
+      flushing             <= 1'b0;
+      pool_reset           <= 1'b0;
+      link_up_q            <= 1'b0;
+      scan_done_q          <= 1'b0;
+      reset_notice_pending <= 1'b1;
+      resync_seen          <= 1'b0;
+      scan_seen            <= 1'b0;
+      pool_done            <= 1'b0;
+    end else begin
+      link_up_q   <= link_up;
+      scan_done_q <= grant_scan_done;
+      pool_reset  <= 1'b0;
+      if (reset_note) reset_notice_pending <= 1'b0;
+
+      unique case (mode)
+        MODE_RUN: begin
+          if (link_fall) begin
+            mode                 <= MODE_STOP;
+            reset_notice_pending <= 1'b0;
+          end
+        end
+
+        // Let accepted arrivals reach the shadow before the grant side scans it
+        MODE_STOP: begin
+          if (!arrival_b && !arrival_x && !arrival_c) begin
+            mode        <= MODE_FLUSH;
+            flushing    <= 1'b1;
+            resync_seen <= 1'b0;
+            scan_seen   <= 1'b0;
+            pool_done   <= 1'b0;
+          end
+        end
+
+        MODE_FLUSH: begin
+          if (link_fall) begin
+            resync_seen <= 1'b0;
+          end else if (resync_take) begin
+            resync_seen <= 1'b1;
+            resync_seq  <= head.data[SEQ_W-1:0];
+          end
+          if (grant_scan_done && !scan_done_q) scan_seen <= 1'b1;
+          if (scan_seen && !pool_done) begin
+            pool_reset <= 1'b1;
+            pool_done  <= 1'b1;
+          end
+          if (finish) begin
+            mode     <= MODE_RUN;
+            flushing <= 1'b0;
+          end
+        end
+
+        default: mode <= MODE_RUN;
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the join queue bound
+  always_ff @(posedge clk) begin
+    if (!rst && !flushing) begin
+      assert (32'(join_level) + 32'(push_join) + 32'(push_rejoin) <= JOIN_DEPTH + 32'(pop_join))
+        else $error("enqueue: join queue overflow");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,76 @@
+#!/bin/bash
+# Build and run the enqueue and store unit testbenches
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/enq/unit
+mkdir -p "$out"
+
+common="rtl/common/olt_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv
+        rtl/common/sdp_ram.sv rtl/common/tdp_ram.sv"
+store="rtl/alloc/free_list.sv rtl/alloc/desc_store_fix.sv rtl/alloc/desc_store.sv"
+enqueue="rtl/alloc/enqueue_recip.sv rtl/alloc/enqueue_table.sv rtl/alloc/enqueue.sv"
+
+passed=0
+failed=0
+
+# Build one testbench into its own folder
+build() {
+  local top=$1
+  shift
+  echo "enq: building $top"
+  rm -rf "${out:?}/$top"
+  if ! command -v verilator > /dev/null; then
+    echo "enq: verilator is not on PATH"
+    return 1
+  fi
+  if ! timeout 900 verilator --binary --timing --assert --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Irtl/common -Mdir "$out/$top" \
+      --top-module "$top" "$@" -o "$top" > "$out/$top.build.log" 2>&1; then
+    echo "enq: $top did not build, see $out/$top.build.log"
+    return 1
+  fi
+}
+
+# Run one test, print its progress, and pass it only on its own PASS line
+run() {
+  local name=$1
+  shift
+  echo "enq: running $name"
+  timeout 600 "$@" 2>&1 | tee "$out/$name.log" \
+    | grep --line-buffered -E '^(enq|store|recip|xcheck):|^ERROR|^PASS|^FAIL|%Error'
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ] && grep -q '^PASS' "$out/$name.log" \
+      && ! grep -q -E '^ERROR|^FAIL|%Error' "$out/$name.log"; then
+    passed=$((passed + 1))
+  else
+    echo "enq: $name FAILED (exit $status), log in $out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# shellcheck disable=SC2086
+build tb_recip $common $enqueue tb/unit/enq/tb_recip.sv
+run recip "$out/tb_recip/tb_recip"
+
+# shellcheck disable=SC2086
+build tb_store $common $store tb/unit/enq/tb_store.sv
+run store "$out/tb_store/tb_store"
+
+# shellcheck disable=SC2086
+build tb_enq $common $store $enqueue tb/unit/enq/tb_enq.sv
+for test in traffic many_llids pool_full flush flush_level reset ecc; do
+  run "$test" "$out/tb_enq/tb_enq" "+test=$test"
+done
+
+# Check for unknown outputs in four-state simulation
+echo "enq: building tb_xcheck with Icarus"
+rm -f "$out/tb_xcheck.vvp"
+# shellcheck disable=SC2086
+if ! timeout 600 iverilog -g2012 -s tb_xcheck -o "$out/tb_xcheck.vvp" \
+    $common $store $enqueue tb/unit/enq/tb_xcheck.sv > "$out/tb_xcheck.build.log" 2>&1; then
+  echo "enq: tb_xcheck did not build, see $out/tb_xcheck.build.log"
+fi
+run xcheck vvp -n "$out/tb_xcheck.vvp"
+
+echo "enq: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
