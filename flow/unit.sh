@@ -27,7 +27,7 @@ for script in "${suites[@]}"; do
   name=$(basename "$(dirname "$script")")
   [ -n "${pids[$name]:-}" ] && wait "${pids[$name]}"
   status=$(tail -1 "$logs/$name.log")
-  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" | tail -1)
+  summary=$(grep -E "(^|: )[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" | tail -1)
   if [ "$status" = "exit 0" ]; then
     passed=$((passed + 1))
     echo "unit: $name ok (${summary:-no summary line})"

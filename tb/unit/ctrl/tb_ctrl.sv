@@ -514,7 +514,7 @@ module tb_ctrl;
       SLICE_QUANTUM:     return 32'd8;
       SLICE_OVERHEAD:    return 32'd20;
       SLICE_PAYLOAD:     return 32'd228;
-      SLICE_COMMIT_LEAD: return 32'd512;
+      SLICE_COMMIT_LEAD: return 32'd1024;
       SLICE_WINDOW:      return 32'd1024;
       SLICE_RT_STEP:     return 32'd170667;
       default:       return 32'd0;
