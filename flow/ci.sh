@@ -30,8 +30,11 @@ done
 python3 flow/faults/run.py || failures+=(faults)
 
 echo "ci: $(( $(date +%s) - start )) s"
+stages=7
 if [ "${#failures[@]}" -ne 0 ]; then
   echo "ci: FAILED stages: ${failures[*]}"
+  echo "ci: $((stages - ${#failures[@]})) passed, ${#failures[@]} failed"
   exit 1
 fi
 echo "ci: all stages passed"
+echo "ci: $stages passed, 0 failed"
