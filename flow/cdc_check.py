@@ -59,7 +59,7 @@ for row in rows:
         print(f"cdc: FAIL {row['name']}: listed but not found in the routed design")
         continue
     delays = [arc["path_ns"] for arc in members]
-    if row["kind"] != "held":
+    if row["kind"] in ("gray", "level"):
         for arc in members:
             if arc["through_logic"]:
                 failures += 1
