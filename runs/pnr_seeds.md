@@ -1,0 +1,75 @@
+# Full-size place and route, seeds 1 and 2
+
+The whole design was placed and routed at full size on the LFE5U-85F-8BG756,
+four ports on the real top level with every pin, from the RTL of commit
+a8d6e50 (unchanged through b964c74), with `make pnr SEED=1` and `SEED=2` run
+side by side (`flow/pnr.sh`: `--placer static`, the overlapping quadrant
+floorplan, no allow-fail option). Seed 1 is the committed seed. Synthesis took
+463 s and each route 28 to 31 minutes.
+
+| Clock | Target MHz | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|
+| `alloc_clk` | 75 | 76.91 | 72.66 |
+| `rx_clk_l` | 150 | 180.21 | 160.10 |
+| `rx_clk_r` | 150 | 166.92 | 174.70 |
+| `tx_clk_l` | 150 | 176.71 | 187.27 |
+| `tx_clk_r` | 150 | 151.98 | 138.05 |
+| `ctrl_clk` | 50 | 154.54 | 152.98 |
+| `qspi_sck` | 25 | 162.42 | 144.74 |
+| nextpnr exit | | 0 | 1 (timing) |
+| run time | | 1,653 s | 1,888 s |
+
+Seed 1 meets every clock. Seed 2 misses `alloc_clk` by 0.43 ns and `tx_clk_r`
+by 0.58 ns. nextpnr-ecp5 0.11 prints no hold analysis, so hold is not checked
+by these runs.
+
+Utilization, seed 1: 66,785 TRELLIS_COMB of 83,640 (79.8 %), 26,239
+flip-flops (31.4 %), 745 LUT-RAM, 164 of 208 DP16KD (78.8 %), 4 MULT18X18D, 2
+EHXPLLL, 4 ECLKSYNCB, 4 CLKDIVF, 50 I/O. The placement is in
+`pnr_seed1_placement.png` (port 0 red, 1 green, 2 blue, 3 yellow, control
+purple, EBR and multipliers darker).
+
+## Worst paths
+
+`alloc_clk`, seed 1, 13.00 ns of 13.33: the chase's registered link state
+through six LUTs of read-address selection and five in the store's port B
+arbitration, then 3.05 ns of routing to the descriptor RAM's address.
+
+```
+clk-to-q   0.40   0.40 g_port[0].u_slice.u_grant.u_chase.link_only_next[0]_TRELLIS_FF_Q
+logic      0.18   9.78 g_port[0].u_slice.u_store.u_desc.rd_addr_LUT4_Z_4
+routing    3.05  12.83 g_port[0].u_slice.u_store.u_desc.memory.0.4
+setup      0.17  13.00 g_port[0].u_slice.u_store.u_desc.memory.0.4
+```
+
+`alloc_clk`, seed 2, 13.76 ns: the link-column RAM's 4.26 ns clock-to-out,
+four LUTs of link recoding in the store and four in the chase, into the chase's
+address register.
+
+`tx_clk_r`, seed 2, 7.24 ns: link transmit's phase counter through the record
+FIFO's empty, pop and address logic to the FIFO RAM's address, with three
+routes of 1.0 to 1.5 ns.
+
+Both are being shortened by taking the select terms one cycle earlier; a
+later run records the result.
+
+## Clock crossings
+
+`flow/cdc_check.py` against `flow/crossings.tsv`, both seeds: 1,961 arcs, 22
+crossings, 0 failures. Seed 1 figures:
+
+| Crossing | Kind | Figure | Bound |
+|---|---|---|---|
+| descriptor FIFO pointers | Gray skew | 0.54 and 0.74 ns | 6.67 ns |
+| record FIFO pointers | Gray skew | 0.60 and 0.63 ns | 6.67 ns |
+| time count | Gray skew | 0.45 ns | 6.67 ns |
+| link error counters | Gray skew | 0.65 ns | 6.67 ns |
+| lock state | level | 1.21 ns | 13.33 ns |
+| slice register data | held | 8.92 ns | 26.67 ns |
+| link reset assertion | reset | 1.57 ns | 6.67 ns |
+
+The first version of the table, run on these routes, reported two further
+crossings that were not listed: the restart sequencer's asynchronous reset
+assertion into the link reset synchronizers, and the QSPI answer data captured
+in the `qspi_sck` domain under cells named after the control block. Both are
+listed now.
