@@ -51,30 +51,49 @@ cache folder.
 
 ## Status
 
-Figures below come from commit `HEAD_AT_RECORD` unless a row names another run.
+Simulation figures come from the CI set of the top-level testbench run on
+commit b964c74 (`tb/top/run.sh`, summary in `build/tb/summary.txt`); the same
+run passes in the clean-clone CI run of that commit (703 s, all seven stages).
+Place-and-route figures come from `runs/pnr_seeds.md` (RTL of a8d6e50, seeds 1
+and 2), out-of-context figures from `runs/ooc.md`.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | All four ports pass descriptors end to end through the real top level against the serial reference model | `tb/top/run.sh`: 12 passed, 0 failed (smoke, stalls, errors, resets, drift, collide, rate16, rate1000, backlog1, drain, fill25, idle) |
-| 40 M/s per port with 16 and with 1,000 active LLIDs, one backlogged LLID, backlog drain without loss | scenarios rate16, rate1000, backlog1, drain (0 dropped of 32,048) |
+| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | scenarios rate16, rate1000, backlog1, drain (32,048 sent, 0 dropped); grant unit suites backlog1 48.1 M/s, backlog16 53.3 M/s, backlog64 48.3 M/s |
 | Idle latency under 1 us | scenario idle: worst 391 ns |
-| Relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.7 us after a bad-block burst |
-| Dual grants of one LLID with an enqueue in flight, forced and counted | scenario collide: 3/6/8/6 dual grants with an enqueue in flight on ports 0 to 3 |
-| Forwarded clocks at plus and minus 100 ppm | scenario drift; time base unit test over 10 ms |
+| Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.7 us, drops reported by notices, port 1 untouched |
+| Both channels forced onto one LLID with an enqueue in flight, counted | scenario collide: dual grants with an enqueue in flight 3/6/8/6 on ports 0 to 3, all checked against the model |
+| Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
+| Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
-| Protocol models | `make model`: both models pass in 1 min 43 s (`runs/model.md`) |
-| Pins, banks, I/O standards, both PLLs to their edge clocks | `flow/check_constraints.py`, `flow/pins/check_clocks.py`, `doc/pin_plan.rst` |
-
-### Open
-
-See the known-issues list. The main open targets are timing closure at full
-size and the release checks (coverage, netlist smoke test, four-state run,
-four seeds).
+| Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
+| Full-size place and route, every clock met on the committed seed | `runs/pnr_seeds.md`, seed 1: alloc_clk 76.9 MHz, link clocks 152 to 180 MHz |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py`, seeds 1 and 2: 22 crossings, 0 failures |
+| Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
+| Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
+| Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone `.ci/run`: 703 s |
 
 ## Known issues
 
-| Issue | Reason |
+| Issue | Reason or state |
 |---|---|
-| See the place and route record | Filled in from the latest run |
+| Seed 2 misses `alloc_clk` (72.7 MHz) and `tx_clk_r` (138.1 MHz); seeds 3 and 4 not yet recorded | The release rule needs the committed seed and one of three others. The two worst paths are named in `runs/pnr_seeds.md` and are being shortened. |
+| Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device still meets 75 and 150 MHz on seed 1, with 0.33 ns of slack on `alloc_clk`. |
+| Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
+| ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
+| Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
+| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
+| Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
+| DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
+| An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
+| A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
+| Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
+| Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
+| Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
+| Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
+| Resources above the estimates | 164 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4); about 67,000 LUT-equivalents against 49,000. The estimates are not targets, but the field upgrade needs 3 EBR per slice, leaving 32 of 44 spare. |
+| Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
