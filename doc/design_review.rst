@@ -43,8 +43,12 @@ Plan review
      - Quanta are computed at enqueue. The dequeue table caches the head and
        second descriptors already corrected and converted. Store reads land in
        registers before they join the loop.
-     - ``flow/ooc/run_ooc.sh`` on the grant pipeline at 100 MHz. Not run
-       yet, and no run record holds its critical path.
+     - Out-of-context run of one port slice at 100 MHz and of each unit
+       (``make ooc``), record in ``runs/ooc.md`` with the slice's critical
+       path. The slice reaches 73.9 MHz out of context, short of the
+       one-third margin, and its worst path is now the chase's
+       link-to-address step, not the grant loop. The full device meets
+       75 MHz on seed 1.
    * - R3
      - Channel 1 could not take the second descriptor in the cycle channel 0
        took the head, so an LLID shared by both channels differed from
@@ -225,5 +229,7 @@ Changes found by implementation
      - The forwarded transmit clock of each side moves into the receive bank
        (R4/T5 in bank 6, R29/T28 in bank 3), so transmit takes ECLK0 and
        receive ECLK1 on each side. The transmit lanes stay in banks 7 and 2.
-     - ``flow/pins/check_clocks.py`` after every place and route. No
-       place-and-route record exists yet.
+     - ``flow/pins/check_clocks.py`` after every place and route; full-size
+       runs in ``runs/pnr_first.md`` and ``runs/pnr_seeds.md``, where both
+       PLLs reach their side's ECLKSYNCB and the dividers of each side take
+       different edge clocks.

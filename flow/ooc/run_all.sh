@@ -44,7 +44,7 @@ for top in "${tops[@]}"; do
     misses=$((misses + 1))
   else
     cat "$figure"
-    awk '{ exit !($6 < $4) }' "$figure" && misses=$((misses + 1))
+    awk '{ exit !($7 < $4) }' "$figure" && misses=$((misses + 1))
   fi
 done
 echo "ooc: $misses unit(s) below target or without a figure"
