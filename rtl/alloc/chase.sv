@@ -99,7 +99,6 @@ module chase
       busy[k]     = count[k] != '0 || credit[k] != '0 || reading[k] || link_only_next[k];
       pending[k]  = credit[k] + 3'(reading[k] && !read_link_only[k]);
       returned[k] = rd_valid && reading[k];
-      ready[k]    = !reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k]);
     end
   end
 
@@ -335,20 +334,47 @@ module chase
   end
 
   // Find the next read state and credit of each context
-  logic       next_reading [CONTEXTS];
-  logic [2:0] next_credit  [CONTEXTS];
+  logic       next_reading    [CONTEXTS];
+  logic [2:0] next_credit     [CONTEXTS];
+  logic       next_addr_valid [CONTEXTS];
+  logic       next_link_only  [CONTEXTS];
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
       logic issued;
+      logic allocated;
 
       issued          = issue && pick == index_t'(k);
+      allocated       = allocate && free_index == index_t'(k);
       next_reading[k] = issued || (reading[k] && !returned[k]);
-      if (allocate && free_index == index_t'(k))
+      if (allocated)
         next_credit[k] = grant_count;
       else
         next_credit[k] = credit[k] + ((extend && credit_index == index_t'(k)) ? grant_count : 3'd0)
                          - 3'(issued && !issue_link_only);
+
+      next_addr_valid[k] = addr_valid[k];
+      next_link_only[k]  = link_only_next[k];
+      if (allocated) begin
+        next_addr_valid[k] = 1'b1;
+        next_link_only[k]  = !credit_next_valid && !tail_only;
+      end else if (issued) begin
+        next_addr_valid[k] = 1'b0;
+        next_link_only[k]  = 1'b0;
+      end else if (returned[k]) begin
+        next_addr_valid[k] = !read_final[k];
+      end
+    end
+  end
+
+  // Register which contexts can start a read
+  // The flag is found from the next state, so the read pick and its address
+  // start from flops and the store's port B address settles earlier.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (rst || clear) ready[k] <= 1'b0;
+      else ready[k] <= !next_reading[k] && next_addr_valid[k]
+                       && (next_credit[k] != '0 || next_link_only[k]);
     end
   end
 
@@ -364,6 +390,45 @@ module chase
     end
     for (int k = 0; k < CONTEXTS; k++) begin
       if (next_reading[k]) follow_index <= index_t'(k);
+    end
+  end
+
+  // Consume and append returned descriptors
+  // The returned quanta and link meet only the last mux in front of an
+  // entry, and the shifted choice is kept as a net of its own, for the same
+  // reason as addr_other below.
+  logic [2:0]                kept [CONTEXTS];
+  logic [CONTEXTS*DEPTH-1:0] append;
+  (* keep *) returned_t [CONTEXTS*DEPTH-1:0] entry_other;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      logic taken;
+
+      taken   = take_context == index_t'(k) && take != '0;
+      kept[k] = count[k] - (taken ? 3'(take) : 3'd0);
+      for (int j = 0; j < DEPTH; j++) begin
+        int source;
+
+        source                 = j + (taken ? int'(take) : 0);
+        entry_other[k*DEPTH+j] = entry[k*DEPTH + j];
+        if (!rst && !clear && source < DEPTH) entry_other[k*DEPTH+j] = entry[k*DEPTH + source];
+        append[k*DEPTH+j] = !rst && !clear && returned[k] && !read_link_only[k] && 3'(j) == kept[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        returned_t arrival;
+
+        arrival.quanta  = rd_desc.quanta;
+        arrival.node    = rd_ret_node;
+        arrival.link    = rd_link;
+        arrival.trusted = !read_final[k];
+        entry[k*DEPTH + j] <= append[k*DEPTH+j] ? arrival : entry_other[k*DEPTH+j];
+      end
     end
   end
 
@@ -391,38 +456,20 @@ module chase
       for (int k = 0; k < CONTEXTS; k++) begin
         logic       issued;
         logic       taken;
-        logic [2:0] kept;
-        returned_t  arrival;
 
         issued = issue && pick == index_t'(k);
         taken  = take_context == index_t'(k) && take != '0;
 
         // Follow the chain
-        reading[k] <= next_reading[k];
+        reading[k]        <= next_reading[k];
+        addr_valid[k]     <= next_addr_valid[k];
+        link_only_next[k] <= next_link_only[k];
         if (issued) begin
           read_link_only[k] <= issue_link_only;
           read_final[k]     <= !issue_link_only && credit[k] == 3'd1 && tail_bound[k];
-          link_only_next[k] <= 1'b0;
-          addr_valid[k]     <= 1'b0;
-        end else if (returned[k]) begin
-          addr[k]       <= rd_link;
-          addr_valid[k] <= !read_final[k];
         end
 
         credit[k] <= next_credit[k];
-
-        // Consume and append returned descriptors
-        arrival.quanta  = rd_desc.quanta;
-        arrival.node    = rd_ret_node;
-        arrival.link    = rd_link;
-        arrival.trusted = !read_final[k];
-        kept = count[k] - (taken ? 3'(take) : 3'd0);
-        for (int j = 0; j < DEPTH; j++) begin
-          int source;
-          source = j + (taken ? int'(take) : 0);
-          if (source < DEPTH) entry[k*DEPTH + j] <= entry[k*DEPTH + source];
-          if (returned[k] && !read_link_only[k] && 3'(j) == kept) entry[k*DEPTH + j] <= arrival;
-        end
 
         // Try a merge once until something changes
         if (returned[k] || (allocate && free_index == index_t'(k)))
@@ -434,32 +481,46 @@ module chase
 
         // Grant or extend credit
         if (allocate && free_index == index_t'(k)) begin
-          bound[k]          <= 1'b1;
-          owner[k]          <= credit_llid;
-          count[k]          <= '0;
-          tail_bound[k]     <= reaches_tail;
-          addr_valid[k]     <= 1'b1;
-          link_only_next[k] <= 1'b0;
-          free_last[k]      <= 1'b0;
-          if (credit_next_valid) begin
-            addr[k] <= credit_next;
-          end else if (tail_only) begin
-            // Read the tail directly when it is the only uncached descriptor, since
-            // the last node's link must point to it
-            addr[k]      <= credit_tail;
-            free_last[k] <= 1'b1;
-            last_node[k] <= credit_last;
-          end else begin
-            addr[k]           <= credit_last;
-            link_only_next[k] <= 1'b1;
-          end
+          bound[k]      <= 1'b1;
+          owner[k]      <= credit_llid;
+          count[k]      <= '0;
+          tail_bound[k] <= reaches_tail;
+          free_last[k]  <= !credit_next_valid && tail_only;
+          last_node[k]  <= credit_last;
         end else begin
-          count[k]  <= kept + 3'(returned[k] && !read_link_only[k]);
+          count[k]  <= kept[k] + 3'(returned[k] && !read_link_only[k]);
           if (extend && credit_index == index_t'(k)) tail_bound[k] <= reaches_tail;
           if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
         end
       end
     end
+  end
+
+  // Capture the next read address
+  // A returned link meets only the last 2:1 mux in front of addr, because it
+  // arrives late, after the store's correction. The other choice is kept as a
+  // net of its own so that synthesis cannot fold the allocation mux in behind
+  // the link. A context is never allocated while its read is in flight, and a
+  // link caught in the cycle its chained read issues is never used, because
+  // that read clears addr_valid.
+  (* keep *) logic [CONTEXTS-1:0][NODE_W-1:0] addr_other;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      addr_other[k] = addr[k];
+
+      // Read the tail directly when it is the only uncached descriptor,
+      // since the last node's link must point to it
+      if (allocate && free_index == index_t'(k)) begin
+        if (credit_next_valid) addr_other[k] = credit_next;
+        else if (tail_only)    addr_other[k] = credit_tail;
+        else                   addr_other[k] = credit_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) addr[k] <= returned[k] ? rd_link : addr_other[k];
   end
 
   // Free nodes whose links have been read
@@ -502,6 +563,8 @@ module chase
                       rd_ret_node, rd_desc.llid, owner[k]);
         assert (32'(count[k]) + 32'(pending[k]) <= DEPTH)
           else $error("chase: context %0d over its depth", k);
+        assert (ready[k] == (!reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k])))
+          else $error("chase: context %0d ready flag out of step", k);
         for (int m = k + 1; m < CONTEXTS; m++) begin
           assert (!(bound[k] && bound[m] && owner[k] == owner[m] && busy[k] && busy[m]))
             else $error("chase: two contexts for llid %0d", owner[k]);

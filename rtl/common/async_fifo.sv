@@ -210,19 +210,24 @@ module async_fifo #(
 
   // Storage
   //
-  // Read at the pointer after this cycle's pop, so the head entry is on
-  // rd_data whenever rd_empty is low.
+  // While the FIFO is empty the head is re-read every cycle. Once it is not,
+  // the entry after the head is addressed and read only on a pop, and the
+  // head stays on rd_data in between. The address then hangs off the empty
+  // flop alone and rd_en only reaches the read enable, to keep the reader's
+  // request off the RAM address.
   logic [WIDTH-1:0]  memory [DEPTH];
   logic [ADDR_W-1:0] rd_addr;
+  logic              rd_read;
 
-  assign rd_addr = rd_pop ? rd_bin_plus[ADDR_W-1:0] : rd_bin[ADDR_W-1:0];
+  assign rd_addr = rd_empty_reg ? rd_bin[ADDR_W-1:0] : rd_bin_plus[ADDR_W-1:0];
+  assign rd_read = rd_empty_reg || rd_en;
 
   always_ff @(posedge wr_clk) begin
     if (wr_push) memory[wr_bin[ADDR_W-1:0]] <= wr_data;
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_data <= memory[rd_addr];
+    if (rd_read) rd_data <= memory[rd_addr];
   end
 
 endmodule

@@ -27,23 +27,28 @@ module link_tx
   localparam logic [47:0] IDLE_BLOCK = {IDLE_RECORD, crc8_07({24'd0, IDLE_RECORD}, 40)};
 
   // Three cycles per block
+  // The read request is a flop set for the first cycle of every block, and
+  // the FIFO ignores it while empty. This keeps the request off the LUTs in
+  // front of the record FIFO's RAM.
   logic [1:0] phase;
+  logic       take_slot;
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst || phase == 2'd2) phase <= 2'd0;
     else                         phase <= phase + 2'd1;
+    take_slot <= tx_rst || phase == 2'd2;
   end
 
   // Take the next record at the start of each block
   record_t staged;
   logic    staged_valid;
 
-  assign fifo_rd_en = !tx_rst && phase == 2'd0 && !fifo_rd_empty;
+  assign fifo_rd_en = take_slot && !tx_rst;
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
       staged_valid <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else if (take_slot) begin
       staged_valid <= !fifo_rd_empty;
       staged       <= fifo_rd_data;
     end

@@ -2,7 +2,7 @@
 # Build and run the enqueue and store unit testbenches
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/enq/unit
+out=${UNIT_OUT:-build/enq/unit}
 mkdir -p "$out"
 
 common="rtl/common/olt_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv

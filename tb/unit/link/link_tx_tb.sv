@@ -52,7 +52,8 @@ module link_tx_tb;
   // Fill and drain the FIFO model
   always @(posedge tx_clk) begin
     cycle++;
-    if (fifo_rd_en) begin
+    // Pop only while not empty, as async_fifo does
+    if (fifo_rd_en && !fifo_rd_empty) begin
       if (fifo.size() == 0) fail("read from an empty FIFO");
       else begin
         sent.push_back(fifo.pop_front());
