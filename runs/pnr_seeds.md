@@ -1,26 +1,29 @@
-# Full-size place and route, seeds 1 and 2
+# Full-size place and route, seeds 1 to 4
 
 The whole design was placed and routed at full size on the LFE5U-85F-8BG756,
 four ports on the real top level with every pin, from the RTL of commit
-a8d6e50 (unchanged through b964c74), with `make pnr SEED=1` and `SEED=2` run
+a8d6e50 (unchanged through b964c74), with `make pnr SEED=n` for seeds 1 to 4 run
 side by side (`flow/pnr.sh`: `--placer static`, the overlapping quadrant
 floorplan, no allow-fail option). Seed 1 is the committed seed. Synthesis took
 463 s and each route 28 to 31 minutes.
 
-| Clock | Target MHz | Seed 1 MHz | Seed 2 MHz |
-|---|---|---|---|
-| `alloc_clk` | 75 | 76.91 | 72.66 |
-| `rx_clk_l` | 150 | 180.21 | 160.10 |
-| `rx_clk_r` | 150 | 166.92 | 174.70 |
-| `tx_clk_l` | 150 | 176.71 | 187.27 |
-| `tx_clk_r` | 150 | 151.98 | 138.05 |
-| `ctrl_clk` | 50 | 154.54 | 152.98 |
-| `qspi_sck` | 25 | 162.42 | 144.74 |
-| nextpnr exit | | 0 | 1 (timing) |
-| run time | | 1,653 s | 1,888 s |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `alloc_clk` | 75 | 76.91 | 72.66 | 70.69 | 71.72 |
+| `rx_clk_l` | 150 | 180.21 | 160.10 | 168.63 | 165.13 |
+| `rx_clk_r` | 150 | 166.92 | 174.70 | 170.79 | 161.42 |
+| `tx_clk_l` | 150 | 176.71 | 187.27 | 186.43 | 175.25 |
+| `tx_clk_r` | 150 | 151.98 | 138.05 | 156.69 | 134.52 |
+| `ctrl_clk` | 50 | 154.54 | 152.98 | 146.63 | 145.60 |
+| `qspi_sck` | 25 | 162.42 | 144.74 | 158.03 | 155.98 |
+| nextpnr exit | | 0 | 1 (timing) | 1 (timing) | 1 (timing) |
+| run time | | 1,653 s | 1,888 s | 1,956 s | 1,951 s |
 
-Seed 1 meets every clock. Seed 2 misses `alloc_clk` by 0.43 ns and `tx_clk_r`
-by 0.58 ns. nextpnr-ecp5 0.11 prints no hold analysis, so hold is not checked
+Seed 1 meets every clock. The other three miss `alloc_clk` by 0.4 to 0.9 ns,
+and seeds 2 and 4 miss `tx_clk_r` by 0.6 and 0.8 ns, so the release rule (the
+committed seed and one of three others) is not met on this RTL. On seeds 3
+and 4 the `alloc_clk` worst path is the one of seed 2 below, from the link
+column RAM to the chase's address register (14.15 and 13.94 ns). nextpnr-ecp5 0.11 prints no hold analysis, so hold is not checked
 by these runs.
 
 Utilization, seed 1: 66,785 TRELLIS_COMB of 83,640 (79.8 %), 26,239
@@ -55,8 +58,8 @@ later run records the result.
 
 ## Clock crossings
 
-`flow/cdc_check.py` against `flow/crossings.tsv`, both seeds: 1,961 arcs, 22
-crossings, 0 failures. Seed 1 figures:
+`flow/cdc_check.py` against `flow/crossings.tsv`, all four seeds: 1,961 arcs,
+22 crossings, 0 failures. Seed 1 figures:
 
 | Crossing | Kind | Figure | Bound |
 |---|---|---|---|
