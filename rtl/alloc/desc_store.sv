@@ -171,21 +171,63 @@ module desc_store
   assign desc_read_code = desc_read_word[DESC_CODE_W-1:0];
 
   // Link column, whose port A only writes
-  /* verilator lint_off PINCONNECTEMPTY */
-  tdp_ram #(.WIDTH(LINK_CODE_W), .DEPTH(NUM_NODES)) u_link (
-    .clk     (clk),
-    .a_en    (link_a_en),
-    .a_we    (1'b1),
-    .a_addr  (link_a_addr),
-    .a_wdata (link_a_code),
-    .a_rdata (),
-    .b_en    (1'b1),
-    .b_we    (push_b_en),
-    .b_addr  (port_b_addr),
-    .b_wdata (link_b_code),
-    .b_rdata (link_code)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // The column is built from 4K x 4 blocks, so a read needs no multiplexer
+  // between the RAM and the chase's next address.
+  localparam int LINK_SLICES = (LINK_CODE_W + 3) / 4;
+  localparam int LINK_WIDE_W = 4 * LINK_SLICES;
+
+  logic [LINK_WIDE_W-1:0] link_a_wide;
+  logic [LINK_WIDE_W-1:0] link_b_wide;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LINK_WIDE_W-1:0] link_read_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign link_a_wide = LINK_WIDE_W'(link_a_code);
+  assign link_b_wide = LINK_WIDE_W'(link_b_code);
+
+  for (genvar slice = 0; slice < LINK_SLICES; slice++) begin : g_link
+    /* verilator lint_off PINCONNECTEMPTY */
+    tdp_ram #(.WIDTH(4), .DEPTH(NUM_NODES)) u_link (
+      .clk     (clk),
+      .a_en    (link_a_en),
+      .a_we    (1'b1),
+      .a_addr  (link_a_addr),
+      .a_wdata (link_a_wide[4*slice +: 4]),
+      .a_rdata (),
+      .b_en    (1'b1),
+      .b_we    (push_b_en),
+      .b_addr  (port_b_addr),
+      .b_wdata (link_b_wide[4*slice +: 4]),
+      .b_rdata (link_read_wide[4*slice +: 4])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  assign link_code = link_read_wide[LINK_CODE_W-1:0];
+
+`ifndef SYNTHESIS
+  // Flip one stored link bit, for error injection by testbenches
+  function automatic void flip_link_bit(input logic [NODE_W-1:0] node, input int bit_index);
+    case (bit_index / 4)
+      0: g_link[0].u_link.memory[node][bit_index % 4] ^= 1'b1;
+      1: g_link[1].u_link.memory[node][bit_index % 4] ^= 1'b1;
+      2: g_link[2].u_link.memory[node][bit_index % 4] ^= 1'b1;
+      3: g_link[3].u_link.memory[node][bit_index % 4] ^= 1'b1;
+      default: g_link[4].u_link.memory[node][bit_index % 4] ^= 1'b1;
+    endcase
+  endfunction
+
+  // Clear the link column, for four-state testbenches
+  function automatic void clear_links();
+    for (int node = 0; node < NUM_NODES; node++) begin
+      g_link[0].u_link.memory[node] = '0;
+      g_link[1].u_link.memory[node] = '0;
+      g_link[2].u_link.memory[node] = '0;
+      g_link[3].u_link.memory[node] = '0;
+      g_link[4].u_link.memory[node] = '0;
+    end
+  endfunction
+`endif
 
   // Re-read a followed link that needed correction
   // The read at the raw address is dropped and the corrected address is read

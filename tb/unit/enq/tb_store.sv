@@ -122,7 +122,7 @@ module tb_store;
 
   // Flip one bit of a link word
   task automatic flip_link(int node, int bit_index);
-    u_store.u_link.memory[node][bit_index] ^= 1'b1;
+    u_store.flip_link_bit(node, bit_index);
   endtask
 
   // Read one node alone and report how its errors were graded

@@ -133,7 +133,7 @@ module tb_xcheck;
 
   initial begin
     // The link column powers up as zeros in the device, which is a valid codeword
-    for (int node = 0; node < NUM_NODES; node++) u_store.u_link.memory[node] = '0;
+    u_store.clear_links();
 
     rst             = 1'b1;
     cfg             = PORT_CFG_RESET;

@@ -117,8 +117,8 @@ module tb_follow;
     for (int i = 0; i < count; i++) begin
       int first;
       first = $urandom_range(17);
-      u_store.u_link.memory[picks[i]][first] ^= 1'b1;
-      if (double_error) u_store.u_link.memory[picks[i]][(first + 5) % 18] ^= 1'b1;
+      u_store.flip_link_bit(picks[i], first);
+      if (double_error) u_store.flip_link_bit(picks[i], (first + 5) % 18);
     end
   endtask
 
