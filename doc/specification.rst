@@ -231,10 +231,13 @@ three payloads at the smallest payload of 128 quanta.
 Descriptor store and free list
 ------------------------------
 
-The store holds 4,096 nodes of 72 bits in 16 EBR, arranged as four columns of
-four 1K x 18 blocks. Three columns hold the descriptor, and the fourth holds the
-link to the next node of the same LLID, with its own write enable, so linking a
-tail never rewrites its descriptor.
+The store holds 4,096 nodes of 72 bits in 17 EBR. Three columns of four
+1K x 18 blocks hold the descriptor. The link to the next node of the same LLID
+sits in a column of its own, with its own write enable, so linking a tail never
+rewrites its descriptor. The link column is built from five 4K x 4 blocks
+rather than four 1K x 18 blocks, because a read from blocks stacked by address
+needs an output multiplexer, and the link read is on the path that follows a
+list at one node a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -790,9 +793,10 @@ Sizes and margins
    * - Record FIFO
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
-     - store 16, enqueue table 4 (two copies), shadow table 2, dequeue
+     - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
        table 5, scheduler 3, statistics 8 (two drop arrays), descriptor
-       FIFO 1, record FIFO 2: 41
+       FIFO 1, record FIFO 2: 42, so 168 of 208 for the device and 180 with
+       the field upgrade's 3 per slice
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
    * - Relock
