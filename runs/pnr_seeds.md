@@ -76,3 +76,29 @@ crossings that were not listed: the restart sequencer's asynchronous reset
 assertion into the link reset synchronizers, and the QSPI answer data captured
 in the `qspi_sck` domain under cells named after the control block. Both are
 listed now.
+
+## Commit 3ad27bd, seeds 1 and 2
+
+The read of the record FIFO and the chase's address register were then fed
+from flops (commit 3ad27bd), and seeds 1 and 2 were routed again the same way.
+Both meet every clock, so the committed seed and one other seed meet timing on
+this RTL.
+
+| Clock | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `alloc_clk` | 75 | 77.77 | 77.36 |
+| `rx_clk_l` | 150 | 184.40 | 172.89 |
+| `rx_clk_r` | 150 | 161.50 | 161.89 |
+| `tx_clk_l` | 150 | 165.26 | 190.37 |
+| `tx_clk_r` | 150 | 150.94 | 191.79 |
+| `ctrl_clk` | 50 | 159.52 | 151.29 |
+| `qspi_sck` | 25 | 158.63 | 170.01 |
+| nextpnr exit | | 0 | 0 |
+| run time | | 1,797 s | 1,793 s |
+| crossings | | 22, 0 failures | 22, 0 failures |
+
+Utilization: 67,419 TRELLIS_COMB (80.6 %), 164 DP16KD. The `alloc_clk` worst
+paths are now 12.86 ns on seed 1 (the record merge's queue count into
+enqueue's notice hold register) and 12.93 ns on seed 2 (the link-column RAM to
+the chase's address register). Placements:
+`pnr_3ad27bd_seed1_placement.png`, `pnr_3ad27bd_seed2_placement.png`.
