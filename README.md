@@ -51,11 +51,12 @@ cache folder.
 
 ## Status
 
-Simulation figures come from the CI set of the top-level testbench run on
-commit b964c74 (`tb/top/run.sh`, summary in `build/tb/summary.txt`); the same
-run passes in the clean-clone CI run of that commit (703 s, all seven stages).
-Place-and-route figures come from `runs/pnr_seeds.md` (RTL of a8d6e50, seeds 1
-and 2), out-of-context figures from `runs/ooc.md`.
+Simulation figures come from the CI set of the top-level testbench
+(`tb/top/run.sh`), which passes on every commit from b964c74 on and in the
+clean-clone CI runs of b964c74 (703 s) and 3ad27bd (655 s, all seven stages).
+Place-and-route figures come from `runs/pnr_seeds.md`: seeds 1 to 4 on the RTL
+of a8d6e50 and seeds 1 and 2 on commit 3ad27bd. Out-of-context figures come from
+`runs/ooc.md` (RTL of a8d6e50).
 
 ### Met
 
@@ -70,8 +71,8 @@ and 2), out-of-context figures from `runs/ooc.md`.
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
 | Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
-| Full-size place and route, every clock met on the committed seed | `runs/pnr_seeds.md`, seed 1: alloc_clk 76.9 MHz, link clocks 152 to 180 MHz |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py`, seeds 1 and 2: 22 crossings, 0 failures |
+| Full-size place and route, every clock met on the committed seed and on one other | `runs/pnr_seeds.md`, commit 3ad27bd: seed 1 alloc_clk 77.8 MHz, seed 2 77.4 MHz, link clocks 151 to 192 MHz, nextpnr exit 0 on both |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
@@ -81,7 +82,7 @@ and 2), out-of-context figures from `runs/ooc.md`.
 
 | Issue | Reason or state |
 |---|---|
-| Seed 2 misses `alloc_clk` (72.7 MHz) and `tx_clk_r` (138.1 MHz); seeds 3 and 4 not yet recorded | The release rule needs the committed seed and one of three others. The two worst paths are named in `runs/pnr_seeds.md` and are being shortened. |
+| Seeds 3 and 4 not routed on the latest RTL | On a8d6e50 they missed `alloc_clk` by 0.4 to 0.9 ns and seed 4 missed `tx_clk_r`; both paths were shortened in 3ad27bd, after which seeds 1 and 2 meet every clock. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device still meets 75 and 150 MHz on seed 1, with 0.33 ns of slack on `alloc_clk`. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
@@ -95,5 +96,5 @@ and 2), out-of-context figures from `runs/ooc.md`.
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
 | Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
-| Resources above the estimates | 164 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4); about 67,000 LUT-equivalents against 49,000. The estimates are not targets, but the field upgrade needs 3 EBR per slice, leaving 32 of 44 spare. |
+| Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
 | Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
