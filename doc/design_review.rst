@@ -233,3 +233,62 @@ Changes found by implementation
        runs in ``runs/pnr_first.md`` and ``runs/pnr_seeds.md``, where both
        PLLs reach their side's ECLKSYNCB and the dividers of each side take
        different edge clocks.
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A drained tail stays allocated until enqueue accepts the DRAIN, and the
+       chase frees a node when it reads its link while the descriptor may
+       still be cached, so free plus queued drifts both ways when queued counts
+       descriptors.
+     - medium
+     - The models park a granted node whose link is still awaited and count
+       it free. The RTL instead counts queued in nodes, which keeps free plus
+       queued at 4,096 every cycle, and the reference model checks the
+       descriptors. Parking is not built.
+     - Handoff model traces ``model_free_count_tail.txt`` and
+       ``model_early_free_reuse.txt``; the ``port_slice`` assertion in every
+       top-level scenario.
+   * - M2
+     - A scrub read a link word, the node was allocated and linked, and the
+       write-back restored the old word, so the chase followed a stale link.
+     - high
+     - A scrub read arms a watch on its node, any write to the node disarms
+       it, and the write-back happens only while armed.
+     - Handoff model, ``model_scrub_link_clobber.txt``. The scrub is not
+       built in RTL.
+   * - M3
+     - A DRAIN sent just before link loss was never taken, so the pool reset
+       waited forever.
+     - high
+     - The pool reset waits until no message is in flight. The RTL ignores
+       DRAIN during a flush and resets the pool after the scan, with the
+       same outcome.
+     - Handoff model, ``model_flush_drain.txt``; top-level scenario
+       ``errors``.
+   * - M4
+     - An LLID offered again in the cycle its outcome leaves S3, or two offers
+       of one LLID separated by another, read a dequeue entry that missed the
+       write-back.
+     - high
+     - S1 patches the RAM output with the write-backs of the read cycle and
+       the next, and S2 bypasses S3.
+     - Grant pipeline model, ``model_scrub_offer_collision.txt`` and
+       ``model_reoffer_collision.txt``; grant unit tests.
+   * - M5
+     - Returns piled up beyond the return buffer while offers held S0.
+     - high
+     - The chase starts a read only while the buffer has room for it and for
+       every read still in flight.
+     - Grant pipeline model, ``model_return_overflow.txt``; assertion in the
+       chase.
