@@ -33,11 +33,18 @@ for arc in arcs:
     arc.setdefault("through_logic", False)
     arc["target"] = f"{arc['to']}.{arc.get('to_port', '')}"
 
+# Tell synchronizer flops from flops that yosys named after a nearby net
+def plain_flop(cell):
+    stem = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell)
+    return not re.search(r"TRELLIS|LUT4|CCU2", stem)
+
 # Assign each arc to the first matching row
 groups = defaultdict(list)
 unlisted = []
 for arc in arcs:
     for row in rows:
+        if row["kind"] in ("gray", "level") and not plain_flop(arc["to"]):
+            continue
         if (row["source"].search(arc["from_clock"]) and row["target"].search(arc["to_clock"])
                 and row["cell"].search(arc["target"])):
             groups[row["name"]].append(arc)

@@ -102,3 +102,38 @@ paths are now 12.86 ns on seed 1 (the record merge's queue count into
 enqueue's notice hold register) and 12.93 ns on seed 2 (the link-column RAM to
 the chase's address register). Placements:
 `pnr_3ad27bd_seed1_placement.png`, `pnr_3ad27bd_seed2_placement.png`.
+
+## Commit f37dd67, seeds 1 to 3
+
+The store's link column was then rebuilt from 4K x 4 blocks (commit f37dd67),
+which removes the output multiplexer between the link RAM and the chase's
+address register, at one more EBR per slice. Seeds 1 to 3 were routed the same
+way, and all three meet every clock.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `alloc_clk` | 75 | 77.38 | 78.54 | 80.42 |
+| `rx_clk_l` | 150 | 172.95 | 161.76 | 157.28 |
+| `rx_clk_r` | 150 | 155.01 | 159.97 | 163.43 |
+| `tx_clk_l` | 150 | 188.57 | 188.96 | 190.80 |
+| `tx_clk_r` | 150 | 170.59 | 181.23 | 189.90 |
+| `ctrl_clk` | 50 | 143.10 | 138.27 | 142.33 |
+| `qspi_sck` | 25 | 160.64 | 162.05 | 155.16 |
+| nextpnr exit | | 0 | 0 | 0 |
+| run time | | 1,816 s | 1,790 s | 1,649 s |
+
+Utilization: 67,162 TRELLIS_COMB (80.3 %), 168 DP16KD (80.8 %). The
+`alloc_clk` worst paths are 12.92 ns (seed 1, the chase's read turn into its
+ready flags), 12.73 ns (seed 2, the execute stage's entry into the positive
+deficit flag) and 12.43 ns (seed 3, a link-column block into the chase's
+address register), so no single path dominates any more.
+
+The crossing check at first reported two failures on each of these routes: a
+`qspi_sck` flop that yosys had named after a net beginning with
+`sync_resp_ack` matched the synchronizer row and carried logic in front of it.
+It is a held-data flop of the QSPI answer. `flow/cdc_check.py` now matches
+synchronizer rows only on flops whose own names carry no derived net name, and
+every route above, these three included, passes with 22 crossings and 0
+failures. The check still fails on the first trial route
+(`pnr_first.md`), which had logic in front of the lock-state synchronizer.
+Placements: `pnr_f37dd67_seed1_placement.png` to `..._seed3_placement.png`.
