@@ -52,11 +52,12 @@ cache folder.
 ## Status
 
 Simulation figures come from the CI set of the top-level testbench
-(`tb/top/run.sh`), which passes on every commit from b964c74 on and in the
-clean-clone CI runs of b964c74 (703 s) and 3ad27bd (655 s, all seven stages).
-Place-and-route figures come from `runs/pnr_seeds.md`: seeds 1 to 4 on the RTL
-of a8d6e50 and seeds 1 and 2 on commit 3ad27bd. Out-of-context figures come from
-`runs/ooc.md` (RTL of a8d6e50).
+(`tb/top/run.sh`), which passes on every commit from b964c74 on, and from the
+clean-clone CI runs of b964c74 (703 s), 3ad27bd (655 s) and 88188e0 (707 s,
+all seven stages; 88188e0 carries the RTL of f37dd67). Place-and-route figures
+come from `runs/pnr_seeds.md`: seeds 1 to 3 on commit f37dd67, which is the
+RTL of this checkout, and earlier runs on a8d6e50 and 3ad27bd. Out-of-context
+figures come from `runs/ooc.md` (RTL of a8d6e50).
 
 ### Met
 
@@ -71,7 +72,7 @@ of a8d6e50 and seeds 1 and 2 on commit 3ad27bd. Out-of-context figures come from
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
 | Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
-| Full-size place and route, every clock met on the committed seed and on one other | `runs/pnr_seeds.md`, commit 3ad27bd: seed 1 alloc_clk 77.8 MHz, seed 2 77.4 MHz, link clocks 151 to 192 MHz, nextpnr exit 0 on both |
+| Full-size place and route, every clock met on the committed seed and on others | `runs/pnr_seeds.md`, commit f37dd67: seeds 1, 2 and 3 meet every clock (alloc_clk 77.4, 78.5 and 80.4 MHz, link clocks 155 to 191 MHz), nextpnr exit 0 on all three, no allow-fail option |
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
@@ -82,8 +83,8 @@ of a8d6e50 and seeds 1 and 2 on commit 3ad27bd. Out-of-context figures come from
 
 | Issue | Reason or state |
 |---|---|
-| Seeds 3 and 4 not routed on the latest RTL | On a8d6e50 they missed `alloc_clk` by 0.4 to 0.9 ns and seed 4 missed `tx_clk_r`; both paths were shortened in 3ad27bd, after which seeds 1 and 2 meet every clock. |
-| Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device still meets 75 and 150 MHz on seed 1, with 0.33 ns of slack on `alloc_clk`. |
+| Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
+| Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
