@@ -53,8 +53,8 @@ cache folder.
 
 Simulation figures come from the CI set of the top-level testbench
 (`tb/top/run.sh`), which passes on every commit from b964c74 on, and from the
-clean-clone CI runs of b964c74 (703 s), 3ad27bd (655 s) and 88188e0 (707 s,
-all seven stages; 88188e0 carries the RTL of f37dd67). Place-and-route figures
+clean-clone CI runs of b964c74 (703 s), 3ad27bd (655 s), 88188e0 (707 s)
+and eb744d6 (717 s, all seven stages; both carry the RTL of f37dd67). Place-and-route figures
 come from `runs/pnr_seeds.md`: seeds 1 to 3 on commit f37dd67, which is the
 RTL of this checkout, and earlier runs on a8d6e50 and 3ad27bd. Out-of-context
 figures come from `runs/ooc.md` (RTL of a8d6e50).
@@ -77,7 +77,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
-| CI within twenty minutes | clean-clone `.ci/run`: 703 s |
+| CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
 
 ## Known issues
 
