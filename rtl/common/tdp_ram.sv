@@ -37,4 +37,16 @@ module tdp_ram #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Flip one stored bit, for error injection by testbenches
+  function automatic void backdoor_flip(input logic [$clog2(DEPTH)-1:0] address,
+                                        input logic [$clog2(WIDTH)-1:0] bit_index);
+    memory[address][bit_index] ^= 1'b1;
+  endfunction
+
+  function automatic int backdoor_width();
+    return WIDTH;
+  endfunction
+`endif
+
 endmodule
