@@ -60,10 +60,10 @@ void ref_link_event(int port, int down, long long t_ps) {
     model->link_event(down != 0, t_ps);
 }
 
-void ref_loss_window(int port, int open, long long t_ps) {
+void ref_counters_reset(int port, int open, long long t_ps) {
   (void)t_ps;
-  if (ref::PortModel *model = port_or_complain(port, "ref_loss_window"))
-    model->loss_window(open != 0);
+  if (ref::PortModel *model = port_or_complain(port, "ref_counters_reset"))
+    model->counters_reset(open != 0);
 }
 
 void ref_record(int port, int llid, int channel, int start, int length,
@@ -95,6 +95,25 @@ int ref_pending(int port) {
 long long ref_stat(int port, int which) {
   ref::PortModel *model = port_or_complain(port, "ref_stat");
   return model == nullptr ? -1 : model->stat(which);
+}
+
+int ref_llid_sent(int port, int llid) {
+  ref::PortModel *model = port_or_complain(port, "ref_llid_sent");
+  return model == nullptr ? -1 : static_cast<int>(model->llid_sent(llid));
+}
+
+void ref_llid_range(int port, int llid, int counter, long long *low,
+                    long long *high) {
+  int64_t from = 0;
+  int64_t to = -1;
+  ref::PortModel *model = port_or_complain(port, "ref_llid_range");
+  if (model != nullptr && !model->llid_range(llid, counter, from, to)) {
+    bad_calls++;
+    std::printf("REF ERROR ref_llid_range called for llid %d counter %d\n", llid, counter);
+    std::fflush(stdout);
+  }
+  *low = from;
+  *high = to;
 }
 
 }  // extern "C"

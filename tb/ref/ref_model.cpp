@@ -57,8 +57,7 @@ void PortModel::descriptor_sent(int seq, int llid, int length, int flags,
   descriptor.flags = flags;
   descriptor.quanta = frame_quanta(config_, length);
   descriptor.sent_ps = t_ps;
-
-  descriptor.at_risk = loss_open_;
+  descriptor.unsure = counters_frozen_;
 
   // A zero length is a format error that the FPGA must report as a drop
   if (length == 0) {
@@ -71,6 +70,7 @@ void PortModel::descriptor_sent(int seq, int llid, int length, int flags,
   by_llid_[llid].push_back(index);
   outstanding_++;
   stats_[kSent]++;
+  if (llid >= 0 && llid < kNumLlids) tallies_[llid].sent++;
 
   // Trim resolved history
   while (static_cast<int64_t>(sent_.size()) > kKeepHistory &&
@@ -89,6 +89,7 @@ void PortModel::descriptor_corrupted(int seq) {
     return;
   }
   Descriptor &descriptor = sent_[index - base_];
+  descriptor.damaged = true;
   if (!descriptor.corrupted) {
     descriptor.corrupted = true;
     stats_[kCorrupted]++;
@@ -107,23 +108,57 @@ void PortModel::rebase() {
 
 void PortModel::link_event(bool down, int64_t t_ps) {
   if (!down && link_down_) link_up_ps_ = t_ps;
+  if (down) relock_pending_ = true;
   link_down_ = down;
 }
 
-void PortModel::loss_window(bool open) {
-  loss_open_ = open;
+// Clear the counters at the assertion, and doubt whatever is still waiting
+void PortModel::counters_reset(bool open) {
+  counters_frozen_ = open;
   if (!open) return;
+  for (LlidTally &tally : tallies_) {
+    int64_t sent = tally.sent;
+    tally = LlidTally();
+    tally.sent = sent;
+  }
   for (Descriptor &descriptor : sent_) {
-    if (descriptor.state == State::Outstanding) descriptor.at_risk = true;
+    if (descriptor.state == State::Outstanding) descriptor.unsure = true;
   }
 }
 
-void PortModel::drop(int64_t index) {
+void PortModel::tally_delivered(const Descriptor &descriptor) {
+  if (counters_frozen_ || descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
+  LlidTally &tally = tallies_[descriptor.llid];
+  if (descriptor.unsure) {
+    tally.unsure++;
+    tally.unsure_quanta += descriptor.quanta;
+  } else {
+    tally.delivered++;
+    tally.quanta += descriptor.quanta;
+  }
+}
+
+void PortModel::drop(int64_t index, DropKind kind) {
   Descriptor &descriptor = sent_[index - base_];
   descriptor.state = State::Dropped;
   outstanding_--;
   stats_[kDropped]++;
   highest_resolved_ = std::max(highest_resolved_, index);
+
+  // Tally the drop as the device may have counted it
+  if (counters_frozen_ || descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
+  LlidTally &tally = tallies_[descriptor.llid];
+  if (descriptor.unsure) {
+    tally.unsure++;
+    tally.unsure_quanta += descriptor.quanta;
+  } else if (kind == DropKind::Format) {
+    tally.format++;
+  } else if (kind == DropKind::Refused) {
+    tally.refused++;
+  } else if (kind == DropKind::Flushed) {
+    tally.flushed++;
+    tally.flushed_quanta += descriptor.quanta;
+  }
 }
 
 // Latest index in [lowest, highest] whose descriptor carries this seq
@@ -152,7 +187,7 @@ void PortModel::record(int llid, int channel, int start, int length, int count,
 
   // Take the next frames of this LLID
   int sum = 0;
-  int taken = take_frames(llid, count, length, t_ps, sum);
+  int taken = take_frames(llid, count, t_ps, sum);
   if (taken < count) {
     violation(t_ps, what.str() + ": only " + std::to_string(taken) +
                         " frames of this LLID were waiting");
@@ -189,9 +224,9 @@ void PortModel::record(int llid, int channel, int start, int length, int count,
                         " quanta ahead of real time, beyond the window");
   }
 
-  // Check the channel's previous envelope, unless records may have been lost since
+  // Check the channel's previous envelope
   Channel &lane = channels_[channel];
-  if (lane.valid && !loss_open_) {
+  if (lane.valid) {
     if (start_full < lane.end) {
       violation(t_ps, what.str() + ": overlaps the previous envelope by " +
                           std::to_string(lane.end - start_full) + " quanta");
@@ -207,63 +242,31 @@ void PortModel::record(int llid, int channel, int start, int length, int count,
 }
 
 // Deliver the next frames of an LLID and return how many were waiting
-int PortModel::take_frames(int llid, int count, int length, int64_t t_ps,
+int PortModel::take_frames(int llid, int count, int64_t t_ps,
                            int &sum) {
-  std::vector<int64_t> waiting;
-  int since_risk = 0;
-  auto found = by_llid_.find(llid);
-  if (found != by_llid_.end()) {
-    std::deque<int64_t> &queue = found->second;
-    while (!queue.empty() && (queue.front() < base_ ||
-                              sent_[queue.front() - base_].state != State::Outstanding)) {
-      queue.pop_front();
-    }
-    for (int64_t index : queue) {
-      if (index < base_) continue;
-      const Descriptor &descriptor = sent_[index - base_];
-      if (descriptor.state != State::Outstanding || descriptor.corrupted) continue;
-      waiting.push_back(index);
-      since_risk = descriptor.at_risk ? 0 : since_risk + 1;
-      if (since_risk >= count) break;
-    }
-  }
-
-  // Skip frames at risk only when the record fits no other way
-  size_t skip = 0;
-  auto sum_from = [&](size_t first) {
-    int sum = 0;
-    for (size_t k = first; k < first + count && k < waiting.size(); k++)
-      sum += sent_[waiting[k] - base_].quanta;
-    return sum;
-  };
-  if (sum_from(0) != length) {
-    for (size_t first = 1; first < waiting.size() &&
-                           sent_[waiting[first - 1] - base_].at_risk;
-         first++) {
-      if (first + count <= waiting.size() && sum_from(first) == length) {
-        skip = first;
-        break;
-      }
-    }
-  }
-  for (size_t k = 0; k < skip; k++) {
-    drop(waiting[k]);
-    stats_[kDropped]--;
-    stats_[kLost]++;
-  }
-
   int taken = 0;
   sum = 0;
-  for (size_t k = skip; k < waiting.size() && taken < count; k++) {
-    Descriptor &descriptor = sent_[waiting[k] - base_];
+  auto found = by_llid_.find(llid);
+  if (found == by_llid_.end()) return 0;
+  std::deque<int64_t> &queue = found->second;
+  while (!queue.empty() && (queue.front() < base_ ||
+                            sent_[queue.front() - base_].state != State::Outstanding)) {
+    queue.pop_front();
+  }
+  for (int64_t index : queue) {
+    if (taken >= count) break;
+    if (index < base_) continue;
+    Descriptor &descriptor = sent_[index - base_];
+    if (descriptor.state != State::Outstanding || descriptor.corrupted) continue;
     descriptor.state = State::Delivered;
     outstanding_--;
     stats_[kDelivered]++;
     stats_[kFrames]++;
-    highest_resolved_ = std::max(highest_resolved_, waiting[k]);
+    highest_resolved_ = std::max(highest_resolved_, index);
     sum += descriptor.quanta;
     taken++;
     stats_[kMaxLatencyPs] = std::max(stats_[kMaxLatencyPs], t_ps - descriptor.sent_ps);
+    tally_delivered(descriptor);
   }
   return taken;
 }
@@ -323,8 +326,15 @@ void PortModel::drop_notice(int seq, int count, int64_t t_ps) {
 
   stats_[kMaxNoticeAgePs] =
       std::max(stats_[kMaxNoticeAgePs], t_ps - sent_[chosen - base_].sent_ps);
+
+  // A run of several is a loss entry, which no LLID counts
   for (int64_t index = chosen; index < chosen + count; index++) {
-    if (sent_[index - base_].state == State::Outstanding) drop(index);
+    const Descriptor &descriptor = sent_[index - base_];
+    if (descriptor.state != State::Outstanding) continue;
+    DropKind kind = DropKind::Refused;
+    if (count > 1 || descriptor.damaged) kind = DropKind::Lost;
+    else if (descriptor.length == 0) kind = DropKind::Format;
+    drop(index, kind);
   }
 }
 
@@ -346,9 +356,10 @@ void PortModel::flush_notice(int seq, int64_t t_ps) {
     return;
   }
 
-  // Pick the first descriptor sent after the relock, or the latest candidate
+  // Pick the first descriptor sent after the relock that the flush follows,
+  // or, after a flush without a loss of lock, the latest candidate
   int64_t cut = candidates.back();
-  if (link_up_ps_ >= 0 && !link_down_) {
+  if (relock_pending_ && link_up_ps_ >= 0 && !link_down_) {
     for (int64_t index : candidates) {
       if (index == next || sent_[index - base_].sent_ps >= link_up_ps_ - kLockSlackPs) {
         cut = index;
@@ -357,8 +368,12 @@ void PortModel::flush_notice(int seq, int64_t t_ps) {
     }
   }
 
+  if (!link_down_) relock_pending_ = false;
+
   for (int64_t index = base_; index < cut; index++) {
-    if (sent_[index - base_].state == State::Outstanding) drop(index);
+    const Descriptor &descriptor = sent_[index - base_];
+    if (descriptor.state != State::Outstanding) continue;
+    drop(index, descriptor.damaged ? DropKind::Lost : DropKind::Flushed);
   }
 }
 
@@ -392,8 +407,6 @@ int PortModel::check_final() {
     if (descriptor.corrupted) {
       violation(stats_[kLastRecordPs],
                 "damaged " + what + " was never reported as dropped");
-    } else if (descriptor.at_risk) {
-      stats_[kLost]++;
     } else {
       violation(stats_[kLastRecordPs], what + " never left and was not dropped");
     }
@@ -409,6 +422,42 @@ int64_t PortModel::stat(int which) const {
     return 0;
   if (which < 0 || which >= kStatCount) return -1;
   return stats_[which];
+}
+
+int64_t PortModel::llid_sent(int llid) const {
+  if (llid < 0 || llid >= kNumLlids) return -1;
+  return tallies_[llid].sent;
+}
+
+bool PortModel::llid_range(int llid, int counter, int64_t &low, int64_t &high) const {
+  if (llid < 0 || llid >= kNumLlids) return false;
+  const LlidTally &tally = tallies_[llid];
+  int64_t maybe = tally.flushed + tally.unsure;
+  switch (counter) {
+    case kLlidEnqueued:
+    case kLlidGranted:
+      low = tally.delivered;
+      high = tally.delivered + maybe;
+      return true;
+    case kLlidQuanta:
+      low = tally.quanta;
+      high = tally.quanta + tally.flushed_quanta + tally.unsure_quanta;
+      return true;
+    case kLlidDropped:
+      low = tally.format;
+      high = tally.format + tally.refused + maybe;
+      return true;
+    case kLlidDropNotice:
+      low = tally.format;
+      high = tally.format + tally.refused + tally.unsure;
+      return true;
+    case kLlidDropFlush:
+      low = 0;
+      high = maybe;
+      return true;
+    default:
+      return false;
+  }
 }
 
 void Model::init(int ports, const Config &config) {

@@ -24,12 +24,10 @@ void ref_realtime(int port, long long rt_quanta_x65536);
 void ref_rebase(int port);
 // Reports the time the FPGA raised (down = 1) or cleared its link-down alarm
 void ref_link_event(int port, int down, long long t_ps);
-// Opens (1) or closes (0) a window in which records may be lost without a
-// notice, as during a transmit or allocator reset. Descriptors waiting while
-// it is open may be skipped by a later record of their LLID whose length only
-// fits without them, and are then counted as lost instead of as violations.
-// Gaps between envelopes of a channel are not checked while it is open.
-void ref_loss_window(int port, int open, long long t_ps);
+// Marks the assertion (1) and release (0) of a reset that clears the
+// per-LLID counters. Descriptors waiting at the assertion or sent before the
+// release may or may not be counted afterwards.
+void ref_counters_reset(int port, int open, long long t_ps);
 void ref_record(int port, int llid, int channel, int start, int length,
                 int count, long long t_ps);
 void ref_notice(int port, int sub, int seq, int count, long long t_ps);
@@ -44,6 +42,12 @@ int ref_errors();
 int ref_pending(int port);
 // Returns the statistic selected by ref::Stat
 long long ref_stat(int port, int which);
+// Descriptors sent for one LLID since ref_init
+int ref_llid_sent(int port, int llid);
+// Range that the device's counter selected by ref::LlidCounter may hold for
+// one LLID once every descriptor has left or been dropped
+void ref_llid_range(int port, int llid, int counter, long long *low,
+                    long long *high);
 }
 
 namespace ref {
@@ -65,10 +69,20 @@ enum Stat {
   kFrames = 12,
   kMaxStartAheadQuanta = 13,
   kLastRecordPs = 14,
-  kLost = 15,
-  kAmbiguousNotices = 16,
-  kMaxNoticeAgePs = 17,
-  kStatCount = 18
+  kAmbiguousNotices = 15,
+  kMaxNoticeAgePs = 16,
+  kStatCount = 17
+};
+
+// ref_llid_range selectors. The two drop kinds add up to kLlidDropped.
+enum LlidCounter {
+  kLlidEnqueued = 0,
+  kLlidGranted = 1,
+  kLlidDropped = 2,
+  kLlidQuanta = 3,
+  kLlidDropNotice = 4,
+  kLlidDropFlush = 5,
+  kLlidCounterCount = 6
 };
 
 struct Config {
@@ -94,8 +108,27 @@ struct Descriptor {
   int quanta = 0;
   int64_t sent_ps = 0;
   bool corrupted = false;
-  bool at_risk = false;
+  bool damaged = false;
+  bool unsure = false;
   State state = State::Outstanding;
+};
+
+// How a dropped descriptor shows in the device's counters
+enum class DropKind : uint8_t { Lost, Refused, Format, Flushed };
+
+// Resolved descriptors of one LLID since the last counter reset. Refused and
+// flushed descriptors may or may not have been counted by the device, and
+// unsure ones were waiting across a counter reset.
+struct LlidTally {
+  int64_t sent = 0;
+  int64_t delivered = 0;
+  int64_t quanta = 0;
+  int64_t format = 0;
+  int64_t refused = 0;
+  int64_t flushed = 0;
+  int64_t flushed_quanta = 0;
+  int64_t unsure = 0;
+  int64_t unsure_quanta = 0;
 };
 
 struct Channel {
@@ -105,7 +138,8 @@ struct Channel {
 
 class PortModel {
  public:
-  PortModel(int port, const Config &config) : port_(port), config_(config) {
+  PortModel(int port, const Config &config)
+      : port_(port), config_(config), tallies_(1024) {
     stats_[kMinMarginQuanta] = INT64_MAX;
     stats_[kMaxStartAheadQuanta] = INT64_MIN;
   }
@@ -116,13 +150,15 @@ class PortModel {
   void realtime(int64_t rt_x65536);
   void rebase();
   void link_event(bool down, int64_t t_ps);
-  void loss_window(bool open);
+  void counters_reset(bool open);
   void record(int llid, int channel, int start, int length, int count,
               int64_t t_ps);
   void notice(int sub, int seq, int count, int64_t t_ps);
   int check_final();
 
   int64_t stat(int which) const;
+  int64_t llid_sent(int llid) const;
+  bool llid_range(int llid, int counter, int64_t &low, int64_t &high) const;
   int violations() const { return violations_; }
   int pending() const { return outstanding_; }
   const std::vector<std::string> &messages() const { return messages_; }
@@ -132,8 +168,9 @@ class PortModel {
 
  private:
   void violation(int64_t t_ps, const std::string &text);
-  void drop(int64_t index);
-  int take_frames(int llid, int count, int length, int64_t t_ps, int &sum);
+  void drop(int64_t index, DropKind kind);
+  void tally_delivered(const Descriptor &descriptor);
+  int take_frames(int llid, int count, int64_t t_ps, int &sum);
   int64_t find_seq(int seq, int64_t lowest, int64_t highest) const;
   void drop_notice(int seq, int count, int64_t t_ps);
   void flush_notice(int seq, int64_t t_ps);
@@ -153,9 +190,12 @@ class PortModel {
   double rt_ = 0.0;
   Channel channels_[2];
 
-  bool loss_open_ = false;
   int64_t link_up_ps_ = -1;
   bool link_down_ = false;
+  bool relock_pending_ = false;
+
+  bool counters_frozen_ = false;
+  std::vector<LlidTally> tallies_;
 
   int violations_ = 0;
   std::vector<std::string> messages_;

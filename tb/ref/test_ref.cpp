@@ -353,21 +353,21 @@ void test_flush_seq_reuse(Result &result) {
          std::to_string(bench.port.stat(ref::kDropped)));
 }
 
-void test_loss_window(Result &result) {
+// Records lost to a reset are forgiven only by a flush notice ahead of the
+// next record
+void test_lost_records(Result &result) {
   Bench good;
   good.realtime(0);
   good.send(5, 64);
   good.send(5, 100);
   good.send(5, 200);
-  good.port.loss_window(true);
   good.now += 2 * kUs;
-  good.record(5, 0, 710, 28, 1);
-  good.port.loss_window(false);
+  good.port.notice(2, 3, 0, good.now);
   good.send(5, 300);
-  good.record(5, 0, 738, 40, 1);
-  expect_errors(result, "records lost in a reset window", good, false);
-  expect(result, "lost count", good.port.stat(ref::kLost) == 2,
-         std::to_string(good.port.stat(ref::kLost)));
+  good.record(5, 0, 684, 40, 1);
+  expect_errors(result, "flush notice ahead of the record after a reset", good, false);
+  expect(result, "reset flush drop count", good.port.stat(ref::kDropped) == 3,
+         std::to_string(good.port.stat(ref::kDropped)));
 
   Bench bad;
   bad.realtime(0);
@@ -375,8 +375,103 @@ void test_loss_window(Result &result) {
   bad.send(5, 100);
   bad.send(5, 200);
   bad.record(5, 0, 684, 28, 1);
-  expect_errors(result, "bad: records lost outside a reset window", bad, true,
+  expect_errors(result, "bad: record after lost records without a notice", bad, true,
                 "its frames need");
+
+  Bench late;
+  late.realtime(0);
+  late.send(5, 64);
+  late.send(5, 100);
+  late.send(5, 300);
+  late.record(5, 0, 684, 40, 1);
+  late.port.notice(2, 2, 0, late.now);
+  expect_errors(result, "bad: flush notice after the record it should precede", late, true,
+                "its frames need");
+
+  // After an earlier relock, a reset flush takes the latest candidate
+  Bench again;
+  again.realtime(0);
+  again.port.link_event(true, again.now);
+  again.now += 10 * kUs;
+  again.port.link_event(false, again.now);
+  again.port.notice(2, 0, 0, again.now);
+  for (int index = 0; index < 514; index++) again.send(6, 64);
+  again.port.notice(2, 0, 0, again.now);
+  again.record(6, 0, 684, 22, 2);
+  expect_errors(result, "reset flush after a relock takes the latest candidate", again, false);
+  expect(result, "reset flush after a relock drop count",
+         again.port.stat(ref::kDropped) == 512,
+         std::to_string(again.port.stat(ref::kDropped)));
+}
+
+void expect_range(Result &result, const std::string &name, const ref::PortModel &port,
+                  int llid, int counter, int64_t low, int64_t high) {
+  int64_t from = -1;
+  int64_t to = -1;
+  bool known = port.llid_range(llid, counter, from, to);
+  expect(result, name, known && from == low && to == high,
+         "[" + std::to_string(from) + ", " + std::to_string(to) + "], expected [" +
+             std::to_string(low) + ", " + std::to_string(high) + "]");
+}
+
+void test_llid_counts(Result &result) {
+  Bench bench;
+  bench.realtime(0);
+  bench.send(3, 64);
+  bench.send(3, 100);
+  bench.send(4, 0);
+  bench.send(4, 64);
+  bench.send(3, 64);
+  bench.corrupt_last();
+  bench.send(3, 64);
+  bench.record(3, 0, 684, 26, 2);
+  bench.port.notice(1, 2, 1, bench.now);
+  bench.port.notice(1, 4, 1, bench.now);
+  bench.record(4, 1, 684, 11, 1);
+  bench.record(3, 0, 710, 11, 1);
+  expect_errors(result, "per-LLID stream is clean", bench, false);
+  expect(result, "sent per LLID", bench.port.llid_sent(3) == 4 && bench.port.llid_sent(4) == 2);
+  expect_range(result, "enqueued exact", bench.port, 3, ref::kLlidEnqueued, 3, 3);
+  expect_range(result, "granted exact", bench.port, 4, ref::kLlidGranted, 1, 1);
+  expect_range(result, "quanta exact", bench.port, 3, ref::kLlidQuanta, 37, 37);
+  expect_range(result, "zero length counts as a drop", bench.port, 4, ref::kLlidDropped, 1, 1);
+  expect_range(result, "damaged block counts for no LLID", bench.port, 3, ref::kLlidDropped,
+               0, 0);
+
+  // A flush leaves each flushed descriptor possibly counted
+  Bench flushed;
+  flushed.realtime(0);
+  flushed.send(7, 64);
+  flushed.send(7, 64);
+  flushed.send(7, 100);
+  flushed.record(7, 0, 684, 11, 1);
+  flushed.port.link_event(true, flushed.now);
+  flushed.now += 20 * kUs;
+  flushed.port.link_event(false, flushed.now);
+  flushed.port.notice(2, 3, 0, flushed.now);
+  expect_errors(result, "flush of two queued descriptors", flushed, false);
+  expect_range(result, "enqueued after a flush", flushed.port, 7, ref::kLlidEnqueued, 1, 3);
+  expect_range(result, "quanta after a flush", flushed.port, 7, ref::kLlidQuanta, 11, 37);
+  expect_range(result, "dropped after a flush", flushed.port, 7, ref::kLlidDropped, 0, 2);
+  expect_range(result, "scan drops after a flush", flushed.port, 7, ref::kLlidDropFlush, 0, 2);
+
+  // A counter reset starts from zero and doubts what was waiting
+  Bench reset;
+  reset.realtime(0);
+  reset.send(9, 64);
+  reset.record(9, 0, 684, 11, 1);
+  reset.send(9, 64);
+  reset.port.counters_reset(true);
+  reset.send(9, 64);
+  reset.port.counters_reset(false);
+  reset.port.notice(2, 3, 0, reset.now);
+  reset.send(9, 64);
+  reset.record(9, 1, 684, 11, 1);
+  expect_errors(result, "counter reset stream is clean", reset, false);
+  expect_range(result, "enqueued since a counter reset", reset.port, 9, ref::kLlidEnqueued,
+               1, 3);
+  expect_range(result, "notice drops since a counter reset", reset.port, 9,
+               ref::kLlidDropNotice, 0, 2);
 }
 
 void test_fields(Result &result) {
@@ -440,7 +535,8 @@ int main() {
       test_frame_twice, test_missing, test_order,    test_dual_order,
       test_overlap, test_gap,         test_late,     test_window,
       test_wrap,    test_corrupted,   test_drop_notice, test_flush,
-      test_flush_seq_reuse, test_loss_window, test_fields, test_rebase,
+      test_flush_seq_reuse, test_lost_records, test_llid_counts, test_fields,
+      test_rebase,
       test_latency,
       test_dpi};
   for (auto &test : tests) test(result);

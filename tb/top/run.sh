@@ -41,7 +41,7 @@ tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_r
 
 echo "tb: building with ${#dut_files[@]} design files into $out/obj"
 start=$SECONDS
-if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${TB_BUILD_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
       -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
       --Mdir "$out/obj" -o tb_top \

@@ -28,7 +28,8 @@ package tb_pkg;
   import "DPI-C" function void ref_realtime(input int port, input longint rt_quanta_x65536);
   import "DPI-C" function void ref_rebase(input int port);
   import "DPI-C" function void ref_link_event(input int port, input int down, input longint t_ps);
-  import "DPI-C" function void ref_loss_window(input int port, input int open, input longint t_ps);
+  import "DPI-C" function void ref_counters_reset(input int port, input int open,
+                                                  input longint t_ps);
   import "DPI-C" function void ref_record(input int port, input int llid, input int channel,
                                           input int start, input int length, input int count,
                                           input longint t_ps);
@@ -40,6 +41,9 @@ package tb_pkg;
   import "DPI-C" function int ref_errors();
   import "DPI-C" function int ref_pending(input int port);
   import "DPI-C" function longint ref_stat(input int port, input int which);
+  import "DPI-C" function int ref_llid_sent(input int port, input int llid);
+  import "DPI-C" function void ref_llid_range(input int port, input int llid, input int counter,
+                                              output longint low, output longint high);
 
   // Statistic selectors of ref_stat
   localparam int STAT_SENT          = 0;
@@ -53,9 +57,16 @@ package tb_pkg;
   localparam int STAT_DROP_NOTICES  = 10;
   localparam int STAT_FLUSH_NOTICES = 11;
   localparam int STAT_MAX_AHEAD     = 13;
-  localparam int STAT_LOST          = 15;
-  localparam int STAT_AMBIGUOUS     = 16;
-  localparam int STAT_NOTICE_AGE    = 17;
+  localparam int STAT_AMBIGUOUS     = 15;
+  localparam int STAT_NOTICE_AGE    = 16;
+
+  // Per-LLID counter selectors of ref_llid_range
+  localparam int LLID_ENQUEUED    = 0;
+  localparam int LLID_GRANTED     = 1;
+  localparam int LLID_DROPPED     = 2;
+  localparam int LLID_QUANTA      = 3;
+  localparam int LLID_DROP_NOTICE = 4;
+  localparam int LLID_DROP_FLUSH  = 5;
 
   // CRC-16/CCITT over the block header and descriptor
   function automatic logic [15:0] crc16(input logic [39:0] bits);

@@ -288,6 +288,48 @@ task automatic domain_edge(input string domain);
   endcase
 endtask
 
+// After a reset that can lose records, the first block on each given port's
+// record link that is not idle must be a flush notice
+int notice_watchers = 0;
+
+task automatic expect_notice_first(input bit [3:0] ports, input string why);
+  for (int p = 0; p < 4; p++) begin
+    if (ports[p]) begin
+      notice_watchers++;
+      fork
+        automatic int port = p;
+        begin
+          longint records;
+          longint flushes;
+          longint notices;
+          real    waited;
+          records = rx_count[port].records;
+          flushes = rx_count[port].flushes;
+          notices = rx_count[port].notices;
+          waited = 0.0;
+          while (rx_count[port].records == records && rx_count[port].notices == notices
+                 && waited < 60000.0) begin
+            #1ns;
+            waited += 1.0;
+          end
+          if (rx_count[port].records != records && rx_count[port].flushes == flushes)
+            fail($sformatf("port %0d: record after %s without a flush notice ahead of it", port,
+                           why));
+          else if (rx_count[port].records == records && rx_count[port].notices == notices)
+            fail($sformatf("port %0d: no record or notice within 60 us of %s", port, why));
+          else if (rx_count[port].flushes == flushes)
+            fail($sformatf("port %0d: the first block after %s is a drop notice, not a flush notice",
+                           port, why));
+          else
+            $display("[%t] port %0d: flush notice is the first block after %s", $realtime, port,
+                     why);
+          notice_watchers--;
+        end
+      join_none
+    end
+  end
+endtask
+
 // Reset each domain alone in mid-traffic, with an access right after each
 task automatic scenario_resets();
   string    domains [$];
@@ -311,7 +353,7 @@ task automatic scenario_resets();
     time_check = 1'b0;
     for (int p = 0; p < 4; p++) begin
       flushes_before[p] = rx_count[p].flushes;
-      if (lossy[p]) ref_loss_window(p, 1, longint'($realtime));
+      if (domain == "alloc") ref_counters_reset(p, 1, longint'($realtime));
       if (lossy[p] && domain != "alloc") expect_link_errors[p] = 1'b1;
     end
     hold_reset(domain, 1'b1);
@@ -337,8 +379,12 @@ task automatic scenario_resets();
       hold_reset(domain, 1'b0);
       released_ps = longint'($realtime);
       $display("[%t] released the %s reset", $realtime, domain);
+      expect_notice_first(lossy, $sformatf("the %s reset", domain));
       if (domain == "alloc") begin
-        for (int p = 0; p < 4; p++) ref_rebase(p);
+        for (int p = 0; p < 4; p++) begin
+          ref_rebase(p);
+          ref_counters_reset(p, 0, longint'($realtime));
+        end
         quick_offset(0);
         quick_offset(1);
       end
@@ -365,10 +411,8 @@ task automatic scenario_resets();
       end
     end
     #2us;
-    for (int p = 0; p < 4; p++) begin
-      if (lossy[p]) ref_loss_window(p, 0, longint'($realtime));
-      expect_link_errors[p] = 1'b0;
-    end
+    wait (notice_watchers == 0);
+    for (int p = 0; p < 4; p++) expect_link_errors[p] = 1'b0;
     calibrate_time(domain == "alloc");
     time_check = 1'b1;
     $display("[%t] %s reset recovered %0.2f us after release", $realtime, domain,
@@ -377,9 +421,6 @@ task automatic scenario_resets();
   end
 
   drain(200.0);
-  for (int p = 0; p < 4; p++)
-    $display("[%t] port %0d lost %0d descriptors in reset windows", $realtime, p,
-             ref_stat(p, STAT_LOST));
 endtask
 
 task automatic run_scenario();

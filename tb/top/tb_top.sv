@@ -315,9 +315,9 @@ module tb_top;
     time_check = 1'b0;
     for (int p = 0; p < 4; p++) begin
       void'(ref_check_final(p));
-      $display("port %0d: sent %0d, delivered %0d, dropped %0d, lost in resets %0d, records %0d, notices %0d (%0d drop, %0d flush, %0d ambiguous, oldest drop %0d ns), damaged blocks %0d, max latency %0d ns, start ahead of real time %0d..%0d quanta, dual %0d, dual with enqueue %0d, invariant misses %0d, record link errors %0d",
+      $display("port %0d: sent %0d, delivered %0d, dropped %0d, records %0d, notices %0d (%0d drop, %0d flush, %0d ambiguous, oldest drop %0d ns), damaged blocks %0d, max latency %0d ns, start ahead of real time %0d..%0d quanta, dual %0d, dual with enqueue %0d, invariant misses %0d, record link errors %0d",
                p, ref_stat(p, STAT_SENT), ref_stat(p, STAT_DELIVERED), ref_stat(p, STAT_DROPPED),
-               ref_stat(p, STAT_LOST), ref_stat(p, STAT_RECORDS), ref_stat(p, STAT_NOTICES),
+               ref_stat(p, STAT_RECORDS), ref_stat(p, STAT_NOTICES),
                ref_stat(p, STAT_DROP_NOTICES), ref_stat(p, STAT_FLUSH_NOTICES),
                ref_stat(p, STAT_AMBIGUOUS), ref_stat(p, STAT_NOTICE_AGE) / 1000,
                tx_count[p].damaged,
