@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-ci_set=(smoke stalls errors resets drift collide rate16 rate1000 backlog1 drain fill25 idle)
+ci_set=(smoke stalls errors resets drift collide rate16 rate1000 backlog1 drain fill25 idle stats clockstop)
 long=0
 scenarios=()
 for arg in "$@"; do

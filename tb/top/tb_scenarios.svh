@@ -437,6 +437,8 @@ task automatic run_scenario();
     "drain":    scenario_drain();
     "fill25":   scenario_fill25();
     "idle":     scenario_idle();
+    "stats":    scenario_stats();
+    "clockstop": scenario_clockstop();
     default:    fail($sformatf("unknown scenario %s", scenario));
   endcase
 endtask

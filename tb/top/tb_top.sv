@@ -88,6 +88,7 @@ module tb_top;
   endtask
 
   `include "tb_regs.svh"
+  `include "tb_stats.svh"
 
   // Invariants every allocator cycle
   for (genvar p = 0; p < 4; p++) begin : g_probe
@@ -299,6 +300,7 @@ module tb_top;
   endtask
 
   `include "tb_scenarios.svh"
+  `include "tb_clockstop.svh"
 
   // Report
 
@@ -379,6 +381,8 @@ module tb_top;
     bring_up();
     run_scenario();
     check_pool_idle();
+    check_llid_stats();
+    report_pool_checks();
     finish_run();
   end
 

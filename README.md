@@ -17,7 +17,7 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on twelve short scenarios,
+model's own tests, runs the top-level testbench on fourteen short scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught.
 
@@ -88,14 +88,14 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
+| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The testbench compares QUEUED_TOTAL with the queued descriptors wherever a slice has been still for 8 cycles, and the stats scenario holds 1,500 descriptors and then fills the pool: the RTL shows 1,494 queued for 1,500 held and accepts 4,102 descriptors into a pool of 4,096 (398 drops instead of 404). smoke, errors, resets, drain, stats and clockstop fail on this check. |
 | Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
 | A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
-| Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
+| Records lost to a transmit reset carry no notice | The testbench no longer forgives lost records. After each transmit reset the first record on both ports of the side arrives without a flush notice ahead of it, and the model then finds every later record of the affected LLIDs a frame out (resets: 4 bench errors, 65 model errors). The allocator reset sends its flush notice first and passes. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
 | Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
-| Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
+| Per-LLID quanta and drops by cause not read at the top level | The RTL counts enqueued, granted and dropped descriptors, and those are compared with the model at the end of every scenario. Rows for the other counters are added to the table in `tb/top/tb_stats.svh` when the register map gives their codes; the model already gives their ranges. |

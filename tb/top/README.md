@@ -30,7 +30,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | smoke | 5 M/s per port, 8 LLIDs, 64 to 1,518 bytes, 20 us | model and probes clean |
 | stalls | 12 M/s on average, sending 2 to 3.5 us and stalling 3 us, bursts of up to 200 at line rate | clean, no drop |
 | errors | isolated CRC, header and zero-length errors and a 3-block slip, a 4-block bad burst, then a 24-block burst on port 0 and a 30-block slip on port 2, then the right-side clock stopped for 200 us | every damaged descriptor is dropped by a notice, every relock (line good again to flush notice) within 50 us, LOCK_LOSSES and CRC_ERRORS match, port 1 never disturbed |
-| resets | each domain reset alone for about 1 us at 8 M/s | a register write whose last edge meets the release lands, links and records resume, model clean |
+| resets | each domain reset alone for about 1 us at 8 M/s | a register write whose last edge meets the release lands, links and records resume, the first block after each transmit and allocator reset is a flush notice, model clean |
 | drift | 12 M/s with the sides at +97 and -97 ppm plus 3 ppm of drift, 400 us | clean, FPGA time within 16 quanta of the MAC clock |
 | collide | one LLID per port, 48 frames of distinct sizes, then 40 M/s of 64 to 100 bytes | clean, at least one dual grant with an enqueue in flight on every port |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
@@ -39,6 +39,8 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
+| stats | ports 0 and 2 held with WINDOW at 0 while 4,500 descriptors arrive over 8 LLIDs, ports 1 and 3 at 30 M/s on one LLID each | FREE_COUNT and QUEUED_TOTAL equal the model with 1,500 held and with the pool full, exactly 404 drops, 26 racing counter reads per hot LLID inside their bounds, ports 1 and 3 undisturbed |
+| clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50 and 200 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush |
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
@@ -52,6 +54,12 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | per channel, no overlap, and any gap ends on a codeword payload boundary | reference model |
 | a record arrives before its start is committed and starts within the window | reference model |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
+| queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event | `dbg_queued_total` |
+| every flush ends with free 4,096, queued 0 and no descriptor counted | `flushing`, `dbg_free_count`, `dbg_queued_total` |
+| FREE_COUNT and QUEUED_TOTAL equal 4,096 less the model's waiting descriptors and that number, at every hold and after each flush of clockstop | registers, reference model |
+| every per-LLID counter read at the end lies in the model's range | STAT_SELECT, STAT_VALUE, reference model |
+| a counter read during traffic returns a count between those at its request and its answer, and never goes back | STAT_SELECT, STAT_VALUE, statistics unit ports |
+| after a transmit or allocator reset, the first block other than idle on each affected record link is a flush notice | record receiver |
 | dual grants of one LLID, and those with an enqueue in flight, are counted | `dbg_dual_same_llid`, `dbg_dual_enq_inflight` |
 | no bad record block while none is expected, and no ECC alarm | record receiver, `alarm_ecc` |
 
@@ -63,4 +71,22 @@ The MAC real time of a side is its forwarded clock counted in `rx_clk` cycles ti
 
 ## Notices
 
-A drop notice is resolved against the latest run of waiting descriptors with its seq, as the *Specification* prescribes. A flush notice is resolved against the first descriptor with its seq sent after the link-down alarm cleared, because more than 512 descriptors can be sent between a relock and its flush notice. Records lost to a transmit or allocator reset carry no notice, so the bench opens a loss window around those resets. Inside it the model skips waiting descriptors that a later record of their LLID shows to be lost, counts them as lost instead of failing, and does not check gaps between envelopes.
+A drop notice is resolved against the latest run of waiting descriptors with its seq, as the *Specification* prescribes. A flush notice that follows a loss of lock is resolved against the first descriptor with its seq sent after the link-down alarm cleared, because more than 512 descriptors can be sent between a relock and its flush notice. A flush notice with no loss of lock before it (a transmit reset, an uncorrectable ECC word, an allocator reset) is resolved against the latest such descriptor that is still waiting.
+
+Nothing forgives a lost record. Records lost to a transmit reset, an allocator reset or any other flush must be covered by the flush notice that goes ahead of the next record on the link, so a record whose LLID still has lost descriptors waiting ahead of it fails the length check, and a descriptor left waiting at the end fails the final check. The resets scenario also checks that the first block after each transmit and allocator reset is that flush notice.
+
+## Statistics
+
+At the end of every scenario the bench reads, on every port, the counters of the LLIDs the scenario touched and of two untouched LLIDs, which must read 0. A read writes STAT_SELECT and then reads STAT_VALUE, 2.1 us in all, and the first read of each port also reads STAT_SELECT back to see bit 31 clear and the selection echoed. Up to 16 touched LLIDs a port are read in the CI set and up to 128 with `--long`. Where a port touched more, an evenly spread sample is read, first and last LLID included, so drain, fill25, idle and rate1000 read a sample and the other scenarios read every touched LLID.
+
+The counters read are listed by STAT_SELECT code in `tb_stats.svh`, each with the model range it must fall in. When the register map gains a counter, you add a row there. The model gives these ranges per LLID:
+
+| Range | Low | High |
+|---|---|---|
+| enqueued, granted | frames delivered in records | plus descriptors covered by a flush notice |
+| quanta granted | quanta of the frames delivered | plus the quanta of descriptors covered by a flush notice |
+| dropped | zero-length descriptors dropped by a notice | plus other single drop notices and descriptors covered by a flush notice |
+| dropped by a single notice (zero length, pool full, flush of the FIFO) | as dropped | plus other single drop notices |
+| dropped by the flush scan | 0 | descriptors covered by a flush notice |
+
+A descriptor damaged on the wire or covered by a drop notice for several counts for no LLID. Descriptors waiting across an allocator reset, which clears the counters, widen every range by one. Without a flush or reset every range is a single value.
