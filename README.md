@@ -67,6 +67,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | scenarios rate16, rate1000, backlog1, drain (32,048 sent, 0 dropped); grant unit suites backlog1 48.1 M/s, backlog16 53.3 M/s, backlog64 48.3 M/s |
 | Idle latency under 1 us | scenario idle: worst 391 ns |
 | Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.7 us, drops reported by notices, port 1 untouched |
+| A side's forwarded clock stopped for 1, 50 and 200 us: both ports flush with counted drops and relock with no host action, the other side undisturbed | scenario clockstop: flush notice 13.8 us after the restart for a 1 us stop and 4.6 to 4.8 us for 50 and 200 us stops, link alarms clear 4.4 to 4.7 us after the restart, FREE_COUNT 4,096 and QUEUED_TOTAL 0 after every flush, smallest commit margin 675 quanta (the scenario still fails on the descriptor-level queued check, see below) |
 | Both channels forced onto one LLID with an enqueue in flight, counted | scenario collide: dual grants with an enqueue in flight 3/6/8/6 on ports 0 to 3, all checked against the model |
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
@@ -96,6 +97,6 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
 | Records lost to a transmit reset carry no notice | The testbench no longer forgives lost records. After each transmit reset the first record on both ports of the side arrives without a flush notice ahead of it, and the model then finds every later record of the affected LLIDs a frame out (resets: 4 bench errors, 65 model errors). The allocator reset sends its flush notice first and passes. |
-| Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
+| Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 675 quanta. |
 | Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
 | Per-LLID quanta and drops by cause not read at the top level | The RTL counts enqueued, granted and dropped descriptors, and those are compared with the model at the end of every scenario. Rows for the other counters are added to the table in `tb/top/tb_stats.svh` when the register map gives their codes; the model already gives their ranges. |
