@@ -112,7 +112,8 @@ void PortModel::link_event(bool down, int64_t t_ps) {
   link_down_ = down;
 }
 
-// Clear the counters at the assertion, and doubt whatever is still waiting
+// Clear the counters at the assertion, and doubt whatever is still waiting or
+// resolved before the release
 void PortModel::counters_reset(bool open) {
   counters_frozen_ = open;
   if (!open) return;
@@ -127,9 +128,9 @@ void PortModel::counters_reset(bool open) {
 }
 
 void PortModel::tally_delivered(const Descriptor &descriptor) {
-  if (counters_frozen_ || descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
+  if (descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
   LlidTally &tally = tallies_[descriptor.llid];
-  if (descriptor.unsure) {
+  if (descriptor.unsure || counters_frozen_) {
     tally.unsure++;
     tally.unsure_quanta += descriptor.quanta;
   } else {
@@ -146,15 +147,17 @@ void PortModel::drop(int64_t index, DropKind kind) {
   highest_resolved_ = std::max(highest_resolved_, index);
 
   // Tally the drop as the device may have counted it
-  if (counters_frozen_ || descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
+  if (descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
   LlidTally &tally = tallies_[descriptor.llid];
-  if (descriptor.unsure) {
+  if (descriptor.unsure || counters_frozen_) {
     tally.unsure++;
     tally.unsure_quanta += descriptor.quanta;
   } else if (kind == DropKind::Format) {
     tally.format++;
+    if (!relock_pending_) tally.format_quiet++;
   } else if (kind == DropKind::Refused) {
     tally.refused++;
+    if (!relock_pending_) tally.refused_quiet++;
   } else if (kind == DropKind::Flushed) {
     tally.flushed++;
     tally.flushed_quanta += descriptor.quanta;
@@ -433,6 +436,7 @@ bool PortModel::llid_range(int llid, int counter, int64_t &low, int64_t &high) c
   if (llid < 0 || llid >= kNumLlids) return false;
   const LlidTally &tally = tallies_[llid];
   int64_t maybe = tally.flushed + tally.unsure;
+  int64_t in_flush = tally.format - tally.format_quiet + tally.refused - tally.refused_quiet;
   switch (counter) {
     case kLlidEnqueued:
     case kLlidGranted:
@@ -444,14 +448,26 @@ bool PortModel::llid_range(int llid, int counter, int64_t &low, int64_t &high) c
       high = tally.quanta + tally.flushed_quanta + tally.unsure_quanta;
       return true;
     case kLlidDropped:
-      low = tally.format;
+      low = tally.format_quiet + tally.refused_quiet;
       high = tally.format + tally.refused + maybe;
       return true;
-    case kLlidDropNotice:
-      low = tally.format;
-      high = tally.format + tally.refused + tally.unsure;
+    case kLlidDropPool:
+      low = tally.refused_quiet;
+      high = tally.refused + tally.unsure;
       return true;
-    case kLlidDropFlush:
+    case kLlidDropZero:
+      low = tally.format_quiet;
+      high = tally.format + tally.unsure;
+      return true;
+    case kLlidDropFlushed:
+      low = 0;
+      high = in_flush + maybe;
+      return true;
+    case kLlidDropFifo:
+      low = 0;
+      high = in_flush + tally.unsure;
+      return true;
+    case kLlidDropScan:
       low = 0;
       high = maybe;
       return true;

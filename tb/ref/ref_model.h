@@ -25,8 +25,8 @@ void ref_rebase(int port);
 // Reports the time the FPGA raised (down = 1) or cleared its link-down alarm
 void ref_link_event(int port, int down, long long t_ps);
 // Marks the assertion (1) and release (0) of a reset that clears the
-// per-LLID counters. Descriptors waiting at the assertion or sent before the
-// release may or may not be counted afterwards.
+// per-LLID counters. Descriptors waiting at the assertion, or sent or
+// resolved before the release, may or may not be counted afterwards.
 void ref_counters_reset(int port, int open, long long t_ps);
 void ref_record(int port, int llid, int channel, int start, int length,
                 int count, long long t_ps);
@@ -74,15 +74,19 @@ enum Stat {
   kStatCount = 17
 };
 
-// ref_llid_range selectors. The two drop kinds add up to kLlidDropped.
+// ref_llid_range selectors. Dropped is pool full plus zero length plus
+// flushed, and flushed is the FIFO part plus the scan part.
 enum LlidCounter {
   kLlidEnqueued = 0,
   kLlidGranted = 1,
   kLlidDropped = 2,
   kLlidQuanta = 3,
-  kLlidDropNotice = 4,
-  kLlidDropFlush = 5,
-  kLlidCounterCount = 6
+  kLlidDropPool = 4,
+  kLlidDropZero = 5,
+  kLlidDropFlushed = 6,
+  kLlidDropFifo = 7,
+  kLlidDropScan = 8,
+  kLlidCounterCount = 9
 };
 
 struct Config {
@@ -118,13 +122,16 @@ enum class DropKind : uint8_t { Lost, Refused, Format, Flushed };
 
 // Resolved descriptors of one LLID since the last counter reset. Refused and
 // flushed descriptors may or may not have been counted by the device, and
-// unsure ones were waiting across a counter reset.
+// unsure ones were waiting across a counter reset. The quiet counts are
+// those dropped by a notice with no loss of lock pending, so not by a flush.
 struct LlidTally {
   int64_t sent = 0;
   int64_t delivered = 0;
   int64_t quanta = 0;
   int64_t format = 0;
+  int64_t format_quiet = 0;
   int64_t refused = 0;
+  int64_t refused_quiet = 0;
   int64_t flushed = 0;
   int64_t flushed_quanta = 0;
   int64_t unsure = 0;

@@ -429,6 +429,8 @@ void test_llid_counts(Result &result) {
   bench.port.notice(1, 4, 1, bench.now);
   bench.record(4, 1, 684, 11, 1);
   bench.record(3, 0, 710, 11, 1);
+  bench.send(5, 64);
+  bench.port.notice(1, 6, 1, bench.now);
   expect_errors(result, "per-LLID stream is clean", bench, false);
   expect(result, "sent per LLID", bench.port.llid_sent(3) == 4 && bench.port.llid_sent(4) == 2);
   expect_range(result, "enqueued exact", bench.port, 3, ref::kLlidEnqueued, 3, 3);
@@ -437,6 +439,10 @@ void test_llid_counts(Result &result) {
   expect_range(result, "zero length counts as a drop", bench.port, 4, ref::kLlidDropped, 1, 1);
   expect_range(result, "damaged block counts for no LLID", bench.port, 3, ref::kLlidDropped,
                0, 0);
+  expect_range(result, "zero length by cause", bench.port, 4, ref::kLlidDropZero, 1, 1);
+  expect_range(result, "refused without a link loss is a pool-full drop", bench.port, 5,
+               ref::kLlidDropPool, 1, 1);
+  expect_range(result, "pool-full drop counts as a drop", bench.port, 5, ref::kLlidDropped, 1, 1);
 
   // A flush leaves each flushed descriptor possibly counted
   Bench flushed;
@@ -453,7 +459,23 @@ void test_llid_counts(Result &result) {
   expect_range(result, "enqueued after a flush", flushed.port, 7, ref::kLlidEnqueued, 1, 3);
   expect_range(result, "quanta after a flush", flushed.port, 7, ref::kLlidQuanta, 11, 37);
   expect_range(result, "dropped after a flush", flushed.port, 7, ref::kLlidDropped, 0, 2);
-  expect_range(result, "scan drops after a flush", flushed.port, 7, ref::kLlidDropFlush, 0, 2);
+  expect_range(result, "scan drops after a flush", flushed.port, 7, ref::kLlidDropScan, 0, 2);
+  expect_range(result, "no pool-full drop after a flush", flushed.port, 7, ref::kLlidDropPool,
+               0, 0);
+
+  // A single drop while a loss of lock is pending may be a flush of the FIFO
+  Bench fifo;
+  fifo.realtime(0);
+  fifo.send(2, 0);
+  fifo.port.link_event(true, fifo.now);
+  fifo.port.notice(1, 0, 1, fifo.now);
+  fifo.now += 20 * kUs;
+  fifo.port.link_event(false, fifo.now);
+  fifo.port.notice(2, 1, 0, fifo.now);
+  expect_errors(result, "zero length dropped during a flush", fifo, false);
+  expect_range(result, "zero length during a flush", fifo.port, 2, ref::kLlidDropZero, 0, 1);
+  expect_range(result, "FIFO flush during a flush", fifo.port, 2, ref::kLlidDropFifo, 0, 1);
+  expect_range(result, "dropped during a flush", fifo.port, 2, ref::kLlidDropped, 0, 1);
 
   // A counter reset starts from zero and doubts what was waiting
   Bench reset;
@@ -471,7 +493,7 @@ void test_llid_counts(Result &result) {
   expect_range(result, "enqueued since a counter reset", reset.port, 9, ref::kLlidEnqueued,
                1, 3);
   expect_range(result, "notice drops since a counter reset", reset.port, 9,
-               ref::kLlidDropNotice, 0, 2);
+               ref::kLlidDropPool, 0, 2);
 }
 
 void test_fields(Result &result) {

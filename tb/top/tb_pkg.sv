@@ -65,8 +65,11 @@ package tb_pkg;
   localparam int LLID_GRANTED     = 1;
   localparam int LLID_DROPPED     = 2;
   localparam int LLID_QUANTA      = 3;
-  localparam int LLID_DROP_NOTICE = 4;
-  localparam int LLID_DROP_FLUSH  = 5;
+  localparam int LLID_DROP_POOL   = 4;
+  localparam int LLID_DROP_ZERO   = 5;
+  localparam int LLID_DROP_FLUSH  = 6;
+  localparam int LLID_DROP_FIFO   = 7;
+  localparam int LLID_DROP_SCAN   = 8;
 
   // CRC-16/CCITT over the block header and descriptor
   function automatic logic [15:0] crc16(input logic [39:0] bits);

@@ -381,10 +381,7 @@ task automatic scenario_resets();
       $display("[%t] released the %s reset", $realtime, domain);
       expect_notice_first(lossy, $sformatf("the %s reset", domain));
       if (domain == "alloc") begin
-        for (int p = 0; p < 4; p++) begin
-          ref_rebase(p);
-          ref_counters_reset(p, 0, longint'($realtime));
-        end
+        for (int p = 0; p < 4; p++) ref_rebase(p);
         quick_offset(0);
         quick_offset(1);
       end
@@ -412,7 +409,12 @@ task automatic scenario_resets();
     end
     #2us;
     wait (notice_watchers == 0);
-    for (int p = 0; p < 4; p++) expect_link_errors[p] = 1'b0;
+
+    // Count descriptors sent while the FIFOs' partners were held as unsure
+    for (int p = 0; p < 4; p++) begin
+      expect_link_errors[p] = 1'b0;
+      if (domain == "alloc") ref_counters_reset(p, 0, longint'($realtime));
+    end
     calibrate_time(domain == "alloc");
     time_check = 1'b1;
     $display("[%t] %s reset recovered %0.2f us after release", $realtime, domain,

@@ -85,8 +85,11 @@ The counters read are listed by STAT_SELECT code in `tb_stats.svh`, each with th
 |---|---|---|
 | enqueued, granted | frames delivered in records | plus descriptors covered by a flush notice |
 | quanta granted | quanta of the frames delivered | plus the quanta of descriptors covered by a flush notice |
-| dropped | zero-length descriptors dropped by a notice | plus other single drop notices and descriptors covered by a flush notice |
-| dropped by a single notice (zero length, pool full, flush of the FIFO) | as dropped | plus other single drop notices |
-| dropped by the flush scan | 0 | descriptors covered by a flush notice |
+| dropped | single drop notices with no loss of lock pending | plus every other single drop notice and the descriptors covered by a flush notice |
+| pool full | single drop notices for a nonzero length with no loss of lock pending | plus those while one is pending |
+| zero length | zero-length drop notices with no loss of lock pending | plus those while one is pending |
+| flushed | 0 | single drop notices while a loss of lock is pending, plus descriptors covered by a flush notice |
+| flushed from the FIFO | 0 | single drop notices while a loss of lock is pending |
+| flushed by the scan | 0 | descriptors covered by a flush notice |
 
-A descriptor damaged on the wire or covered by a drop notice for several counts for no LLID. Descriptors waiting across an allocator reset, which clears the counters, widen every range by one. Without a flush or reset every range is a single value.
+A descriptor damaged on the wire or covered by a drop notice for several counts for no LLID. Each descriptor waiting at an allocator reset, which clears the counters, or sent until the links are up again after it, widens every range by one. Without a flush or reset every range is a single value.
