@@ -110,7 +110,9 @@ longint race_at_request [4][2];
 longint race_at_answer [4][2];
 
 // Count descriptors queued per port from the same events, to compare with
-// QUEUED_TOTAL wherever the slice has been still for a while
+// QUEUED_TOTAL wherever the slice has been still for a while. A node taken at
+// enqueue counts as still moving, because the arrival reaches the statistics
+// unit three cycles later.
 localparam int SETTLE_CYCLES = 8;
 
 longint desc_queued [4];
@@ -127,6 +129,7 @@ for (genvar p = 0; p < 4; p++) begin : g_stat_probe
     int  arrived;
     int  granted;
     int  scanned;
+    bit  taken;
     bit  ended;
 
     arrived = dut.g_port[p].u_slice.u_stats.enq_valid ? 1 : 0;
@@ -134,6 +137,7 @@ for (genvar p = 0; p < 4; p++) begin : g_stat_probe
               ? int'(dut.g_port[p].u_slice.u_stats.grant_n) : 0;
     scanned = dut.g_port[p].u_slice.u_stats.drop_b_valid
               ? int'(dut.g_port[p].u_slice.u_stats.drop_b_n) : 0;
+    taken = dut.g_port[p].u_slice.alloc_take;
 
     // Race snapshots around the watched LLID's events
     if (dut.g_port[p].u_slice.u_stats.rd_req) race_at_request[p] = race_events[p];
@@ -154,7 +158,8 @@ for (genvar p = 0; p < 4; p++) begin : g_stat_probe
     end else begin
       if (dut.g_port[p].u_slice.ecc_uncorrectable) counts_doubtful[p] = 1'b1;
       desc_queued[p] += arrived - granted - scanned;
-      still_cycles[p] = (arrived != 0 || granted != 0 || scanned != 0) ? 0 : still_cycles[p] + 1;
+      still_cycles[p] = (taken || arrived != 0 || granted != 0 || scanned != 0)
+                        ? 0 : still_cycles[p] + 1;
       if (still_cycles[p] == SETTLE_CYCLES && !dut.g_port[p].u_slice.flushing
           && !counts_doubtful[p]) begin
         settled_checks[p]++;

@@ -89,7 +89,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The testbench compares QUEUED_TOTAL with the queued descriptors wherever a slice has been still for 8 cycles, and the stats scenario holds 1,500 descriptors and then fills the pool: the RTL shows 1,494 queued for 1,500 held and accepts 4,102 descriptors into a pool of 4,096 (398 drops instead of 404). smoke, errors, resets, drain, stats and clockstop fail on this check. |
+| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The testbench compares QUEUED_TOTAL with the queued descriptors wherever a slice has been still for 8 cycles, and the stats scenario holds 1,500 descriptors and then fills the pool: the RTL shows 1,494 queued for 1,500 held and accepts 4,102 descriptors into a pool of 4,096 (398 drops instead of 404). drain, stats and clockstop fail on this check (queued 24 for 28 descriptors in drain, 30 for 36 in clockstop). |
 | Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |

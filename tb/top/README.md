@@ -54,7 +54,7 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | per channel, no overlap, and any gap ends on a codeword payload boundary | reference model |
 | a record arrives before its start is committed and starts within the window | reference model |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
-| queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event | `dbg_queued_total` |
+| queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event or a node taken at enqueue | `dbg_queued_total`, `alloc_take` |
 | every flush ends with free 4,096, queued 0 and no descriptor counted | `flushing`, `dbg_free_count`, `dbg_queued_total` |
 | FREE_COUNT and QUEUED_TOTAL equal 4,096 less the model's waiting descriptors and that number, at every hold and after each flush of clockstop | registers, reference model |
 | every per-LLID counter read at the end lies in the model's range | STAT_SELECT, STAT_VALUE, reference model |
