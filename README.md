@@ -99,4 +99,4 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Records lost to a transmit reset carry no notice | The testbench no longer forgives lost records. After each transmit reset the first record on both ports of the side arrives without a flush notice ahead of it, and the model then finds every later record of the affected LLIDs a frame out (resets: 4 bench errors, 65 model errors). The allocator reset sends its flush notice first and passes. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 675 quanta. |
 | Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
-| Per-LLID quanta and drops by cause not read at the top level | The RTL counts enqueued, granted and dropped descriptors, and those are compared with the model at the end of every scenario. Rows for the other counters are added to the table in `tb/top/tb_stats.svh` when the register map gives their codes; the model already gives their ranges. |
+| Per-LLID quanta and drops by cause not in this RTL | The testbench reads all nine STAT_SELECT codes (enqueued, granted, dropped, quanta granted, pool full, zero length, flushed, flushed from the FIFO, flushed by the scan) at the end of every scenario. The RTL here has only the first three, so codes 3 to 8 read wrong values and every scenario fails the statistics check until per-LLID quanta and drop causes are built. |
