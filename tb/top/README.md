@@ -93,3 +93,17 @@ The counters read are listed by STAT_SELECT code in `tb_stats.svh`, each with th
 | flushed by the scan | 0 | descriptors covered by a flush notice |
 
 A descriptor damaged on the wire or covered by a drop notice for several counts for no LLID. Each descriptor waiting at an allocator reset, which clears the counters, or sent until the links are up again after it, widens every range by one. Without a flush or reset every range is a single value.
+
+## Checks seen to fail
+
+Each check added with the statistics, pool and clockstop work was run once against an input that must fail it. The planted copies lived in the build folder only and were passed in with `TB_DUT_FILES`.
+
+| Check | Bad input | Result |
+|---|---|---|
+| counter read at the end against the model | `llid_stats` adds 1 to the enqueued count of LLIDs 3 and 200 | smoke: port 0 llid 3 enqueued reads 13, model allows 12 |
+| counter read during traffic | `llid_stats` takes 4 from the granted count of LLID 200 | stats: port 1 llid 200 granted read 105 where the events allow 108 to 110, on every racing read |
+| first block after a transmit reset is a flush notice | RTL that loses records to a transmit reset without a notice | resets: a record first on ports 0 to 3, and 65 model errors for the records after it |
+| queued equals the queued descriptors at still points, and the pool holds | RTL that counts nodes instead of descriptors | stats: 1,494 queued for 1,500 descriptors and 398 drops instead of 404; drain and clockstop also fail |
+| every flush ends with free 4,096 and queued 0, and the registers agree after it | `port_slice` no longer clears its queued count at the pool reset (run with `+verilator+error+limit+100000`, because the slice's own assertion stops the run first) | clockstop: queued 30 and 24 at the end of the first flush on ports 0 and 1 |
+| the other side is undisturbed by a clock stop | `olt_top` gives ports 2 and 3 the left side's clock activity as well | clockstop: 341 drops on ports 2 and 3 after the first left-side stop |
+| drops are counted after a clock stop | ports idle enough that nothing is queued when the clock stops, as before the window is closed | clockstop: no drop counted on ports 0 to 3 |
