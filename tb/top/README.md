@@ -106,4 +106,4 @@ Each check added with the statistics, pool and clockstop work was run once again
 | queued equals the queued descriptors at still points, and the pool holds | RTL that counts nodes instead of descriptors | stats: 1,494 queued for 1,500 descriptors and 398 drops instead of 404; drain and clockstop also fail |
 | every flush ends with free 4,096 and queued 0, and the registers agree after it | `port_slice` no longer clears its queued count at the pool reset (run with `+verilator+error+limit+100000`, because the slice's own assertion stops the run first) | clockstop: queued 30 and 24 at the end of the first flush on ports 0 and 1 |
 | the other side is undisturbed by a clock stop | `olt_top` gives ports 2 and 3 the left side's clock activity as well | clockstop: 341 drops on ports 2 and 3 after the first left-side stop |
-| drops are counted after a clock stop | ports idle enough that nothing is queued when the clock stops, as before the window is closed | clockstop: no drop counted on ports 0 to 3 |
+| drops are counted after a clock stop | the scenario stopping the clock without closing the window first, so that nothing is queued at 10 M/s | clockstop: no drop counted on ports 0 to 3 |
