@@ -17,6 +17,7 @@ The script builds once into `build/tb/obj`, runs the scenarios in parallel, prin
 | Variable | Default | Use |
 |---|---|---|
 | `TB_JOBS` | 12 | scenarios run at once |
+| `TB_BUILD_JOBS` | 0, every core | parallel jobs of the Verilator build |
 | `TB_TIMEOUT` | 900 | wall-clock limit of one scenario in seconds |
 | `TB_SEED` | 1 | seed of the traffic generators |
 | `TB_DUT_FILES` | the RTL and `sim/ecp5` | other design sources, for example a copy with a planted fault |
