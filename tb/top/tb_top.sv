@@ -389,7 +389,7 @@ module tb_top;
   // Stop a scenario that runs past its simulated-time limit
   initial begin
     real limit_us;
-    limit_us = $test$plusargs("long") ? 20000.0 : 2000.0;
+    limit_us = $test$plusargs("long") ? 20000.0 : 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1.0e6);
     fail($sformatf("scenario did not finish within %0.0f us of simulated time", limit_us));

@@ -12,7 +12,7 @@ tb/top/run.sh smoke errors       # chosen scenarios
 tb/top/run.sh --long rate1000    # full-length run for a release
 ```
 
-The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The whole CI set takes about 3 minutes on 15 cores, most of it the build.
+The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The whole CI set takes about 3 minutes on 15 cores, most of it the build.
 
 | Variable | Default | Use |
 |---|---|---|
