@@ -233,6 +233,20 @@ Changes found by implementation
        runs in ``runs/pnr_first.md`` and ``runs/pnr_seeds.md``, where both
        PLLs reach their side's ECLKSYNCB and the dividers of each side take
        different edge clocks.
+   * - P2
+     - With any lane one bit behind the others on idle-only traffic, each
+       lane's header hunt settled on the first offset with a valid header.
+       An idle block repeats, and lane 3 (``10`` and twelve zeros) also reads
+       ``01`` one bit early, so the CRC check failed on every attempt and the
+       link never locked. A link comes up on idle blocks after every power-on
+       and loss of lock.
+     - high
+     - The hunt judges whole blocks by their headers and CRC over the 210
+       alignments that a skew below one UI allows (*Specification*,
+       Alignment and lock).
+     - Link unit tests: every bit phase with every combination of lanes at
+       0 and +1 bit, each with a loss and relock, in idle, full and mixed
+       traffic, and ``idle_alias`` for every idle block.
 
 Protocol models
 ---------------

@@ -116,23 +116,40 @@ descriptors/s fill 93.3 % of it.
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has its own bit gearbox that cuts the bit stream into 14-bit words at
-one of 14 bit offsets. A lane hunts by checking the header of each word: 16
-valid headers in a row align the lane, and an invalid header slips the gearbox
-by one bit and restarts the count. The lanes are length-matched to within a bit,
-so once all four are aligned they deliver their words in the same cycle, and a
-lane out of step with the others is slipped again.
+Each lane has its own bit gearbox that cuts the bit stream into 14-bit words
+and can slip its word boundary one bit later. Because the lane-to-lane skew at
+the pins stays below one UI (*Interface*, Descriptor links), every lane of a
+correctly aligned link cuts its words at one common bit offset or one bit after
+it. The receiver hunts over exactly these alignments: a base offset of 0 to 13
+bits, with any set of lanes but not all of them one bit late, which gives
+14 x 15 = 210 alignments. A lane one bit late can finish its word one cycle
+after the others, so the first words of a block wait one cycle for the rest.
 
-Four consecutive blocks with equal headers and a good CRC confirm the alignment
-and the link is locked. Because the check uses headers and the CRC only, a link
-locks at full load without any idle blocks. A locked link counts a block with an
-invalid or unequal header or a bad CRC as a CRC error and drops it. Eight bad
-blocks in a row are a loss of lock, and the lanes hunt again.
+Each alignment is judged on the first block assembled after its slip. A block
+with an invalid or unequal header, a bad CRC or a lane out of step rejects the
+alignment. The hunt then slips all four lanes one bit to the next base offset,
+and after the fourteenth it puts every lane back at one offset and slips the
+next set of late lanes once. A good block starts confirmation, and four good
+blocks in a row, the judged one included, lock the link.
 
-A wrong offset fails its header check on average within two words, and the
-right one needs 16, so a lane aligns within 14 x 2 + 16 = 44 blocks on average
-and within about 16 + 14 x 16 = 240 blocks in the worst case, 5.6 us at
-42.86 M blocks/s. Confirmation adds four blocks.
+The hunt looks at whole blocks, never at one lane alone, because idle-only
+traffic repeats one block and a single lane then shows a valid header at two
+offsets or more. Lane 3 of an idle block (``10`` and twelve zeros) also reads
+``01`` one bit early, for example. For each of the 512 idle blocks, none of the
+909 readings within two bits of the true alignment has four equal valid headers
+and a good CRC, so idle-only traffic never locks at a wrong alignment. The link
+unit tests check this for every idle block.
+
+An alignment takes at most 8 ``rx_clk`` cycles: up to four for the first word
+after the slip, one of deskew, one to assemble the block and two for the CRC.
+The hunt therefore passes every alignment within 210 x 8 = 1,680 cycles, and a
+link locks within 1,750 ``rx_clk`` cycles (500 blocks, 11.7 us) of its first
+clean block, in any traffic and at any skew below one UI.
+
+A locked link counts a block with an invalid or unequal header, a bad CRC or a
+lane out of step as a CRC error and drops it. Eight bad blocks in a row are a
+loss of lock. The hunt then judges the alignment it had before, and only if
+that fails does it go on through the others.
 
 Sequence check and loss entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -720,8 +737,8 @@ A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
      - 1
      -
    * - Relock, in parallel with the scan
-     - up to 240 + 4 blocks
-     - 5.7 us
+     - up to 500 blocks
+     - 11.7 us
    * - Total
      -
      - under 15 us of the 50 us limit

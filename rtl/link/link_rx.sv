@@ -15,10 +15,10 @@ module link_rx
 
   localparam int LANES          = 4;
   localparam int WORD_W         = 14;
-  localparam int HUNT_BLOCKS    = 16;
   localparam int CONFIRM_BLOCKS = 4;
   localparam int LOSS_BLOCKS    = 8;
-  localparam int JOINT_SLIPS    = 2 * WORD_W;
+  localparam int SETTLE         = 2;
+  localparam int PATTERNS       = 15;
   localparam int MAX_LOSS       = (1 << SEQ_W) - 1;
 
   typedef enum logic [1:0] {
@@ -28,13 +28,6 @@ module link_rx
   } state_e;
 
   state_e state;
-
-  // Lanes slip together until a joint search has gone round twice, then each
-  // lane hunts alone. Joint slips find the block in idle traffic, where a
-  // single lane can show valid headers at several offsets, and lone lanes find
-  // lanes that arrive a bit apart. Going back to a joint search clears every
-  // lane's bit count, which puts all lanes at one offset.
-  logic joint;
 
   // Register the IDDRX2F outputs
   logic [3:0] lane_in [LANES];
@@ -88,29 +81,11 @@ module link_rx
     end
   end
 
-  // Check each lane's header
-  logic [LANES-1:0] header_ok, header_data, arrived;
-  logic             joint_ok;
+  // Mark the words that arrived
+  logic [LANES-1:0] arrived;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      header_ok[l]   = word[l][WORD_W-1] ^ word[l][WORD_W-2];
-      header_data[l] = word[l][WORD_W-2];
-      arrived[l]     = word_valid[l] && !slip[l];
-    end
-  end
-
-  assign joint_ok = (&arrived) && (&header_ok) && ((&header_data) || !(|header_data));
-
-  // Register the header checks for the hunt
-  logic [LANES-1:0] hunt_arrived, hunt_header_ok;
-  logic             hunt_pass, hunt_fail;
-
-  always_ff @(posedge rx_clk) begin
-    hunt_arrived   <= rx_rst ? '0 : arrived;
-    hunt_header_ok <= header_ok;
-    hunt_pass      <= !rx_rst && joint_ok;
-    hunt_fail      <= !rx_rst && (|arrived) && !joint_ok;
+    for (int l = 0; l < LANES; l++) arrived[l] = word_valid[l] && !slip[l];
   end
 
   // Deskew lanes into blocks
@@ -123,15 +98,16 @@ module link_rx
   logic              block_ready, out_of_step;
 
   assign gathered    = waiting | arrived;
-  assign block_ready = (state != HUNT) && (&gathered) && !(|(waiting & arrived));
-  assign out_of_step = (state != HUNT) && !block_ready && (|waiting);
+  assign block_ready = (&gathered) && !(|(waiting & arrived));
+  assign out_of_step = !block_ready && (|waiting);
 
+  // Words from before a slip are never paired with words after it
   always_ff @(posedge rx_clk) begin
     for (int l = 0; l < LANES; l++)
       if (arrived[l]) held[l] <= word[l];
 
-    if (rx_rst || state == HUNT || block_ready || out_of_step) waiting <= '0;
-    else                                                        waiting <= gathered;
+    if (rx_rst || equalize || (|slip) || block_ready || out_of_step) waiting <= '0;
+    else                                                              waiting <= gathered;
   end
 
   // Assemble the block
@@ -200,19 +176,28 @@ module link_rx
   assign check_seq = check_desc[SEQ_W-1:0];
 
   // Lock state
-  logic [4:0]       hunt_count [LANES];
-  logic [LANES-1:0] aligned;
+  //
+  // The hunt tries each alignment that the lane skew allows, one block at a
+  // time: a base offset for all lanes, with any lanes but not all one bit
+  // later than the others. A block decides only by its four headers and its
+  // CRC, because idle traffic repeats one block and a single lane then shows
+  // a valid header at two offsets or more.
   logic [1:0]       confirm_count;
   logic [2:0]       bad_count;
-  logic [4:0]       joint_slips;
-  logic             joint_last;
   logic [SEQ_W-1:0] expected;
   logic             drop_lock;
+  logic [3:0]       late_lanes;
+  logic [3:0]       base_slips;
+  logic             spread;
+  logic [1:0]       settle;
+  logic             judge_sum, judge_check;
+  logic             block_fresh, block_headers_ok;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      aligned[l] = hunt_count[l] == 5'(HUNT_BLOCKS);
-  end
+  // Judge a block by its headers as soon as it is assembled
+  assign block_fresh      = state == HUNT && settle == '0 && !judge_sum && !judge_check
+                            && (block_valid || block_broken);
+  assign block_headers_ok = !block_broken && ((block_headers == {4{HDR_DATA}})
+                                              || (block_headers == {4{HDR_CONTROL}}));
 
   // Locked blocks one stage after the check
   logic             deliver_valid, deliver_good, deliver_data, deliver_lossy, deliver_stale;
@@ -252,9 +237,12 @@ module link_rx
     if (rx_rst) begin
       state          <= HUNT;
       drop_lock      <= 1'b0;
-      joint          <= 1'b1;
-      joint_slips    <= '0;
-      joint_last     <= 1'b0;
+      late_lanes     <= '0;
+      base_slips     <= '0;
+      spread         <= 1'b0;
+      settle         <= '0;
+      judge_sum      <= 1'b0;
+      judge_check    <= 1'b0;
       slip           <= '0;
       confirm_count  <= '0;
       bad_count      <= '0;
@@ -264,7 +252,6 @@ module link_rx
       resync_pending <= 1'b0;
       desc_pending   <= 1'b0;
       loss_count     <= '0;
-      for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
     end else begin
 
       // Retire the entry written this cycle
@@ -274,33 +261,15 @@ module link_rx
 
       case (state)
 
-        // Hunt all lanes together for equal headers
+        // Judge the first block after the last slip, then its CRC
         HUNT: begin
-          if (joint) begin
-            if (hunt_pass) begin
-              for (int l = 0; l < LANES; l++) hunt_count[l] <= hunt_count[l] + 5'd1;
-              if (hunt_count[0] == 5'(HUNT_BLOCKS - 1)) begin
-                state         <= CONFIRM;
-                confirm_count <= '0;
-              end
-            end
-            restart = hunt_fail;
-
-          // Hunt each lane alone
-          end else begin
-            for (int l = 0; l < LANES; l++) begin
-              if (hunt_arrived[l]) begin
-                if (!hunt_header_ok[l]) begin
-                  slip_next[l]  = 1'b1;
-                  hunt_count[l] <= '0;
-                end else if (!aligned[l]) begin
-                  hunt_count[l] <= hunt_count[l] + 5'd1;
-                end
-              end
-            end
-            if (&aligned && !(|slip_next)) begin
+          if (block_fresh && !block_headers_ok) restart = 1'b1;
+          if (judge_check) begin
+            if (check_bad) begin
+              restart = 1'b1;
+            end else begin
               state         <= CONFIRM;
-              confirm_count <= '0;
+              confirm_count <= 2'd1;
             end
           end
         end
@@ -314,8 +283,6 @@ module link_rx
             if (confirm_count == 2'(CONFIRM_BLOCKS - 1)) begin
               state          <= LOCKED;
               bad_count      <= '0;
-              joint_slips    <= '0;
-              joint_last     <= 1'b0;
               resync_pending <= 1'b1;
               resync_seq     <= check_seq;
               loss_count     <= '0;
@@ -369,7 +336,7 @@ module link_rx
       // A loss range too long for one entry drops the lock too
       if (state == LOCKED && loss_count > (SEQ_W + 1)'(MAX_LOSS)) drop_lock <= 1'b1;
 
-      // Drop the lock a cycle after the decision
+      // Drop the lock a cycle after the decision, and try the same alignment first
       if (drop_lock) begin
         drop_lock      <= 1'b0;
         state          <= HUNT;
@@ -377,24 +344,33 @@ module link_rx
         resync_pending <= 1'b0;
         desc_pending   <= 1'b0;
         loss_count     <= '0;
-        for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
       end
 
-      // Slip all lanes together, or leave the joint search after two turns
+      // Step to the next alignment
+      //
+      // All lanes slip together through the 14 base offsets. After the last,
+      // equalize puts every lane at one offset and the next cycle slips the
+      // late lanes of the next pattern.
+      if (settle != '0) settle <= settle - 2'd1;
+      judge_sum   <= block_fresh && block_headers_ok;
+      judge_check <= judge_sum && state == HUNT;
+      spread      <= 1'b0;
       if (restart) begin
-        state <= HUNT;
-        for (int l = 0; l < LANES; l++) hunt_count[l] <= '0;
-        if (joint && joint_last) begin
-          joint       <= 1'b0;
-          joint_slips <= '0;
-          joint_last  <= 1'b0;
+        state  <= HUNT;
+        settle <= 2'(SETTLE);
+        if (base_slips == 4'(WORD_W - 1)) begin
+          base_slips <= '0;
+          late_lanes <= late_lanes == 4'(PATTERNS - 1) ? '0 : late_lanes + 4'd1;
+          equalize   <= 1'b1;
+          spread     <= 1'b1;
         end else begin
-          joint       <= 1'b1;
-          equalize    <= !joint;
-          joint_slips <= joint ? joint_slips + 5'd1 : '0;
-          joint_last  <= joint && joint_slips == 5'(JOINT_SLIPS - 2);
-          slip_next   = '1;
+          base_slips <= base_slips + 4'd1;
+          slip_next  = '1;
         end
+      end
+      if (spread) begin
+        settle    <= 2'(SETTLE);
+        slip_next = late_lanes;
       end
 
       slip <= slip_next;

@@ -4,8 +4,8 @@ module link_rx_tb;
   import olt_pkg::*;
 
   localparam int  PERIOD_PS      = 6666;
-  localparam int  LOCK_LIMIT     = 1500;
-  localparam int  LOCK_MINIMUM   = 16 + 4;
+  localparam int  LOCK_LIMIT     = 1750;
+  localparam int  LOCK_MINIMUM   = 4;
   localparam int  BLOCK_BITS     = 14;
 
   int          offset   = 0;
@@ -203,7 +203,7 @@ module link_rx_tb;
       lock_count++;
       lock_sum += blocks;
 
-      // From reset the lanes need 16 good headers and 4 good CRCs at least
+      // From reset a lock needs four good blocks at least
       if (from_reset && blocks < LOCK_MINIMUM - 1)
         fail($sformatf("%s: locked after %0d blocks, fewer than %0d", what, blocks, LOCK_MINIMUM));
       if (blocks > lock_worst) lock_worst = blocks;
@@ -238,12 +238,12 @@ module link_rx_tb;
     rx_rst <= 1'b0;
     wait_lock("initial lock", 1'b1);
 
-    // Inject errors, gaps, stalls and resets while locked
+    // Inject errors, gaps, stalls and resets while locked, starting with a loss of lock
     for (int e = 0; e < events && errors == 0; e++) begin
       int kind, length;
       wait_blocks($urandom_range(20, 120));
       if (!locked) wait_lock("lock before event");
-      kind = $urandom_range(0, traffic == 0 ? 8 : 7);
+      kind = e == 0 ? 3 : $urandom_range(0, traffic == 0 ? 8 : 7);
       event_count[kind]++;
       if (e % 20 == 19)
         $display("  cycle %0d: %0d events, %0d descriptors, %0d errors", cycle, e + 1, desc_seen, errors);
@@ -269,6 +269,10 @@ module link_rx_tb;
           crc_expected += 8;
           losses_expected++;
           wait (bad_run == 0);
+
+          // Wait for the loss before the relock, since the last bad blocks are still on the lanes
+          for (int c = 0; c < 100 && locked; c++) @(posedge rx_clk);
+          if (locked) fail($sformatf("still locked after %0d bad blocks", length));
           wait_lock($sformatf("relock after %0d bad blocks", length));
         end
         4: skip_seqs($urandom_range(1, 60));

@@ -18,7 +18,7 @@ record() {
   fi
 }
 
-for tool in verilator yosys; do
+for tool in verilator yosys python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "run.sh: $tool is not on PATH"
     record 1 "tool $tool"
@@ -43,33 +43,63 @@ for top in link_rx link_tx; do
   record $? "build ${top}_tb"
 done
 
+# Check that no idle block passes at a wrong alignment
+echo "idle_alias"
+python3 tb/unit/link/idle_alias.py > "$out/idle_alias.log" 2>&1
+status=$?
+tail -1 "$out/idle_alias.log" | sed 's/^/  /'
+record $status "idle_alias"
+
 # Run one case and look for its verdict
-simulate() {
-  local label=$1 binary=$2
-  shift 2
-  timeout 600 "$binary" "$@" > "$out/$label.log" 2>&1
+run_case() {
+  local label=$1
+  shift
+  timeout 600 "$out/link_rx_tb/link_rx_tb" "$@" > "$out/$label.log" 2>&1
   grep -q '^PASS' "$out/$label.log" && ! grep -q '^FAIL' "$out/$label.log"
-  local status=$?
-  echo "  $label: $(grep -oE 'worst [0-9]+ blocks' "$out/$label.log" || echo 'no lock')"
-  record $status "$label"
 }
 
-# Every bit offset with all lanes at one offset, in each kind of traffic
-traffic_names=(full idle mixed)
-for traffic in 0 1 2; do
-  echo "link_rx, ${traffic_names[$traffic]} traffic, offsets 0 to 13"
-  for offset in $(seq 0 13); do
-    simulate "rx_${traffic_names[$traffic]}_offset_$offset" "$out/link_rx_tb/link_rx_tb" \
-      +traffic=$traffic +offset=$offset +seed=$((offset * 3 + traffic + 1))
+# Run every lane skew at one bit phase and report the group
+#
+# Bit k of the skew delays lane k by one bit, so the 16 skews cover every
+# combination of lanes at 0 and +1 bit.
+skew_group() {
+  local traffic=$1 offset=$2 bad=() worst=0 blocks
+  for apart in $(seq 0 15); do
+    label="rx_${traffic_names[$traffic]}_offset_${offset}_skew_$apart"
+    if ! run_case "$label" +traffic="$traffic" +offset="$offset" +apart="$apart" \
+        +events=20 +seed=$((offset * 16 + apart + 1)); then
+      bad+=("$apart")
+      record 1 "$label"
+    fi
+    blocks=$(grep -oE 'worst [0-9]+ blocks' "$out/$label.log" | grep -oE '[0-9]+')
+    [ -n "$blocks" ] && [ "$blocks" -gt "$worst" ] && worst=$blocks
   done
+  echo "  ${traffic_names[$traffic]} offset $offset: 16 skews, ${#bad[@]} failed, worst lock $worst blocks"
+  [ "$worst" -gt "$group_worst" ] && group_worst=$worst
+  [ ${#bad[@]} -eq 0 ] && record 0 "rx_${traffic_names[$traffic]}_offset_${offset}_all_skews"
+}
+
+# Every bit phase and lane skew, in idle, full and mixed traffic
+traffic_names=(full idle mixed)
+for traffic in 1 0 2; do
+  echo "link_rx, ${traffic_names[$traffic]} traffic, every bit phase and lane skew"
+  group_worst=0
+  for offset in $(seq 0 13); do
+    skew_group "$traffic" "$offset"
+  done
+  echo "  ${traffic_names[$traffic]} traffic: worst lock $group_worst blocks, limit 500"
 done
 
-# Lanes one bit apart, in traffic that carries descriptors
-echo "link_rx, lanes one bit apart"
-for case in "0 0 1" "0 5 6" "0 9 10" "0 13 14" "2 2 3" "2 7 9" "2 11 12" "2 4 15"; do
-  set -- $case
-  simulate "rx_${traffic_names[$1]}_offset_$2_apart_$3" "$out/link_rx_tb/link_rx_tb" \
-    +traffic=$1 +offset=$2 +apart=$3 +seed=$((100 + $2))
+# Long runs with all lanes at one phase
+echo "link_rx, long runs"
+for traffic in 0 1 2; do
+  for offset in 0 6 13; do
+    label="rx_${traffic_names[$traffic]}_offset_${offset}_long"
+    run_case "$label" +traffic=$traffic +offset=$offset +events=200 +seed=$((offset * 3 + traffic + 1))
+    status=$?
+    echo "  $label: $(grep -oE 'worst [0-9]+ blocks' "$out/$label.log" || echo 'no lock')"
+    record $status "$label"
+  done
 done
 
 # Transmit framing, CRC, rate and idle fill
