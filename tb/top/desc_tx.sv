@@ -164,7 +164,10 @@ module desc_tx #(
     block_disturbed = 1'b0;
 
     // Start or end a lane slip
-    if (traffic[PORT].slip_blocks > 0 && slip_left == 0) begin
+    //
+    // A slip starts on a data block, so that even a short one costs a
+    // descriptor whatever the phase of the traffic.
+    if (traffic[PORT].slip_blocks > 0 && slip_left == 0 && block_is_data) begin
       slip_left = traffic[PORT].slip_blocks;
       traffic[PORT].slip_blocks = 0;
       delay[traffic[PORT].slip_lane] = 1;
