@@ -333,9 +333,9 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RW
      - 0
      - 32
-     - Bits 9:0 select the LLID and bits 17:16 the counter (0 enqueued,
-       1 granted, 2 dropped). A write starts a statistics read. Bit 31 reads 1
-       until STAT_VALUE holds the result.
+     - Bits 9:0 select the LLID and bits 19:16 the counter (see the table
+       below). A write starts a statistics read. Bit 31 reads 1 until
+       STAT_VALUE holds the result.
    * - 0x02C
      - STAT_VALUE
      - RO
@@ -393,6 +393,49 @@ counter is fetched within a few ``alloc_clk`` cycles, far sooner than the next
 command can arrive, and bit 31 of STAT_SELECT tells you if it has not. A new
 selection written while a read is out replaces it, and only the newest result
 reaches STAT_VALUE.
+
+Each LLID has seven 32-bit counters in the slice, which wrap at 2^32 and are
+cleared by the allocator reset. Some selections return the sum of several, so
+that a total and its parts are read from one instant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Select
+     - Counter
+     - Counts
+   * - 0
+     - Enqueued
+     - Descriptors queued in the store
+   * - 1
+     - Frames granted
+     - Descriptors granted on either channel
+   * - 2
+     - Dropped
+     - The sum of selections 4, 5 and 6
+   * - 3
+     - Quanta granted
+     - Envelope quanta of the frames granted, codeword fills not included
+   * - 4
+     - Pool full
+     - Descriptors refused at enqueue because the store had no free node
+   * - 5
+     - Zero length
+     - Descriptors refused at enqueue because their length was 0
+   * - 6
+     - Flushed
+     - The sum of selections 7 and 8
+   * - 7
+     - Flushed from the FIFO
+     - Descriptors read and dropped from the descriptor FIFO during a
+       link-loss flush
+   * - 8
+     - Flushed by the scan
+     - Queued descriptors counted as drops by the flush scan
+   * - 9 to 15
+     - none
+     - Read as 0
 
 Error log and alarms
 --------------------

@@ -749,6 +749,60 @@ stopped, CLKDIVF reset, ECLKSYNCB started, then the side's receive reset
 released). The loss of lock of one port never starts this sequence, because it
 would disturb the other port of the side.
 
+Per-LLID statistics
+-------------------
+
+Each slice counts, for every LLID, the descriptors it enqueued, the frames and
+quanta it granted and the descriptors it dropped, by cause. The counts are kept
+in seven arrays of 1,024 words, each a 4-bit epoch and a 32-bit count in 2 EBR,
+and each array adds at most one event a cycle in a read-modify-write pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Array
+     - Event
+     - Amount
+   * - Enqueued
+     - a descriptor written to the store
+     - 1
+   * - Frames granted
+     - a grant of the LLID on one or both channels
+     - 1 or 2
+   * - Quanta granted
+     - the same grant
+     - the head's quanta, plus the second descriptor's on a double grant
+   * - Pool full
+     - enqueue refuses a descriptor because no node is free
+     - 1
+   * - Zero length
+     - enqueue refuses a descriptor of length 0
+     - 1
+   * - FIFO flush
+     - enqueue drops a descriptor entry while flushing after a link loss
+     - 1
+   * - Scan flush
+     - the flush scan counts the LLID's queued descriptors
+     - enqueue count minus dequeue count
+
+Codeword fills belong to no LLID and are not counted as quanta. Enqueue and the
+scan can drop for two LLIDs in one cycle, so flush drops are kept in two
+arrays, and a read of their sum takes both in the same slot. The read
+selections are listed in *Register map*, and a read that meets an update is
+described in *Interface*, Requests that meet.
+
+An allocator reset starts a new epoch, and a word written in an older epoch
+reads as zero, so every counter is clear from the first cycle after the reset.
+A background sweep restamps idle words so that an old epoch never comes round
+again.
+
+For every LLID, the enqueued count equals the frames granted plus the scan
+flush count plus the descriptors still queued. Every descriptor that reaches
+enqueue is either enqueued or counted once as pool full, zero length or FIFO
+flush. An LLID whose dequeue-table entry is uncorrectable at the flush gets no
+scan count, and its descriptors are covered only by the flush notice.
+
 Resets
 ------
 
@@ -811,8 +865,8 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 8 (two drop arrays), descriptor
-       FIFO 1, record FIFO 2: 42, so 168 of 208 for the device and 180 with
+       table 5, scheduler 3, statistics 14 (seven arrays), descriptor
+       FIFO 1, record FIFO 2: 48, so 192 of 208 for the device and 204 with
        the field upgrade's 3 per slice
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)

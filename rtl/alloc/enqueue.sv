@@ -51,6 +51,7 @@ module enqueue
   output logic [LLID_W-1:0] stat_enq_llid,
   output logic              stat_drop_valid,
   output logic [LLID_W-1:0] stat_drop_llid,
+  output drop_cause_e       stat_drop_cause,
 
   output logic              flushing,
   input  logic              grant_scan_done,
@@ -234,6 +235,9 @@ module enqueue
     if (rst) stat_drop_valid <= 1'b0;
     else     stat_drop_valid <= drop_desc;
     stat_drop_llid <= head_desc.llid;
+    if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
+    else if (mode == MODE_FLUSH) stat_drop_cause <= DROP_FLUSH;
+    else                        stat_drop_cause <= DROP_POOL;
   end
 
   // Stage B

@@ -49,6 +49,7 @@ module grant_pipe
   output logic                stat_grant_valid,
   output logic [LLID_W-1:0]   stat_grant_llid,
   output logic [1:0]          stat_grant_n,
+  output logic [QNT_W:0]      stat_grant_quanta,
   output logic                stat_drop_valid,
   output logic [LLID_W-1:0]   stat_drop_llid,
   output logic [CNT_W-1:0]    stat_drop_n,
@@ -928,6 +929,8 @@ module grant_pipe
     drain_cnt       <= entry_next.deq_cnt;
     stat_grant_llid <= s2_llid;
     stat_grant_n    <= granted;
+    stat_grant_quanta <= granted[1] ? (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta)
+                                    : (QNT_W + 1)'(granted[0] ? head_quanta : '0);
     s3_scan_enq     <= scan_enq_cnt;
     s3_scan_deq     <= scan_deq_cnt;
     s3_enq_cnt      <= s2_shadow.enq_cnt;

@@ -9,37 +9,58 @@ module llid_stats
   input  logic              grant_valid,
   input  logic [LLID_W-1:0] grant_llid,
   input  logic [1:0]        grant_n,
+  input  logic [QNT_W:0]    grant_quanta,
   input  logic              drop_a_valid,
   input  logic [LLID_W-1:0] drop_a_llid,
+  input  drop_cause_e       drop_a_cause,
   input  logic              drop_b_valid,
   input  logic [LLID_W-1:0] drop_b_llid,
   input  logic [CNT_W-1:0]  drop_b_n,
   input  logic              rd_req,
-  input  logic [1:0]        rd_counter,
+  input  logic [3:0]        rd_counter,
   input  logic [LLID_W-1:0] rd_llid,
   output logic              rd_ack,
   output logic [STAT_W-1:0] rd_data
 );
 
   // Counter selects
-  localparam logic [1:0] COUNT_ENQUEUED = 2'd0;
-  localparam logic [1:0] COUNT_GRANTED  = 2'd1;
-  localparam logic [1:0] COUNT_DROPPED  = 2'd2;
+  localparam logic [3:0] COUNT_ENQUEUED    = 4'd0;
+  localparam logic [3:0] COUNT_GRANTED     = 4'd1;
+  localparam logic [3:0] COUNT_DROPPED     = 4'd2;
+  localparam logic [3:0] COUNT_QUANTA      = 4'd3;
+  localparam logic [3:0] COUNT_POOL_FULL   = 4'd4;
+  localparam logic [3:0] COUNT_ZERO_LENGTH = 4'd5;
+  localparam logic [3:0] COUNT_FLUSHED     = 4'd6;
+  localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd7;
+  localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd8;
 
-  // Arrays: enqueued, granted, and the two drop sources kept apart.
-  // The two drop sources can hit different LLIDs in one cycle, which one
-  // read-modify-write port pair cannot serve, so the dropped count is the sum
-  // of two arrays and the unit takes 8 EBR.
-  localparam int ARRAYS = 4;
+  // Arrays: enqueued, granted frames, granted quanta, the three enqueue drop
+  // causes and the scan drops. Enqueue and the scan can drop for different
+  // LLIDs in one cycle, which one read-modify-write port pair cannot serve,
+  // so a flush count is the sum of two arrays. Each array takes 2 EBR.
+  localparam int ARRAYS = 7;
+
+  localparam int ARRAY_ENQUEUED = 0;
+  localparam int ARRAY_GRANTED  = 1;
+  localparam int ARRAY_QUANTA   = 2;
+  localparam int ARRAY_POOL     = 3;
+  localparam int ARRAY_ZERO     = 4;
+  localparam int ARRAY_FIFO     = 5;
+  localparam int ARRAY_SCAN     = 6;
 
   logic              event_valid [ARRAYS];
   logic [LLID_W-1:0] event_llid [ARRAYS];
   logic [CNT_W-1:0]  event_amount [ARRAYS];
 
   always_comb begin
-    event_valid  = '{enq_valid, grant_valid, drop_a_valid, drop_b_valid};
-    event_llid   = '{enq_llid, grant_llid, drop_a_llid, drop_b_llid};
-    event_amount = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(1), drop_b_n};
+    event_valid  = '{enq_valid, grant_valid, grant_valid,
+                     drop_a_valid && drop_a_cause == DROP_POOL,
+                     drop_a_valid && drop_a_cause == DROP_ZERO,
+                     drop_a_valid && drop_a_cause == DROP_FLUSH, drop_b_valid};
+    event_llid   = '{enq_llid, grant_llid, grant_llid, drop_a_llid, drop_a_llid, drop_a_llid,
+                     drop_b_llid};
+    event_amount = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), CNT_W'(1),
+                     CNT_W'(1), drop_b_n};
   end
 
   // Host read
@@ -47,10 +68,10 @@ module llid_stats
   // A read takes one slot in the arrays it needs and returns the count after
   // every event that reached them before that slot. An event arriving in the
   // slot's own cycle waits one cycle and is counted after the read, so a read
-  // racing an update returns exactly the value before it, never a mix. Both
-  // drop arrays are read in the same slot.
+  // racing an update returns exactly the value before it, never a mix. A sum
+  // of arrays is read from all of them in the same slot.
   logic              pending;
-  logic [1:0]        pending_counter;
+  logic [3:0]        pending_counter;
   logic [LLID_W-1:0] pending_llid;
   logic [ARRAYS-1:0] needed;
   logic [ARRAYS-1:0] ready;
@@ -60,14 +81,29 @@ module llid_stats
   localparam int READ_LATENCY = 3;
 
   logic [READ_LATENCY-1:0] launched;
-  logic [1:0]              launched_counter [READ_LATENCY];
+  logic [3:0]              launched_counter [READ_LATENCY];
 
   always_comb begin
+    needed = '0;
     case (pending_counter)
-      COUNT_ENQUEUED: needed = 4'b0001;
-      COUNT_GRANTED:  needed = 4'b0010;
-      COUNT_DROPPED:  needed = 4'b1100;
-      default:        needed = 4'b0000;
+      COUNT_ENQUEUED:    needed[ARRAY_ENQUEUED] = 1'b1;
+      COUNT_GRANTED:     needed[ARRAY_GRANTED]  = 1'b1;
+      COUNT_QUANTA:      needed[ARRAY_QUANTA]   = 1'b1;
+      COUNT_POOL_FULL:   needed[ARRAY_POOL]     = 1'b1;
+      COUNT_ZERO_LENGTH: needed[ARRAY_ZERO]     = 1'b1;
+      COUNT_FIFO_FLUSH:  needed[ARRAY_FIFO]     = 1'b1;
+      COUNT_SCAN_FLUSH:  needed[ARRAY_SCAN]     = 1'b1;
+      COUNT_FLUSHED: begin
+        needed[ARRAY_FIFO] = 1'b1;
+        needed[ARRAY_SCAN] = 1'b1;
+      end
+      COUNT_DROPPED: begin
+        needed[ARRAY_POOL] = 1'b1;
+        needed[ARRAY_ZERO] = 1'b1;
+        needed[ARRAY_FIFO] = 1'b1;
+        needed[ARRAY_SCAN] = 1'b1;
+      end
+      default: ;
     endcase
     launch = pending && (needed & ~ready) == '0;
   end
@@ -117,10 +153,17 @@ module llid_stats
       rd_ack <= launched[READ_LATENCY-1];
       if (launched[READ_LATENCY-1]) begin
         case (launched_counter[READ_LATENCY-1])
-          COUNT_ENQUEUED: rd_data <= value[0];
-          COUNT_GRANTED:  rd_data <= value[1];
-          COUNT_DROPPED:  rd_data <= value[2] + value[3];
-          default:        rd_data <= '0;
+          COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED];
+          COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED];
+          COUNT_QUANTA:      rd_data <= value[ARRAY_QUANTA];
+          COUNT_POOL_FULL:   rd_data <= value[ARRAY_POOL];
+          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_ZERO];
+          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO];
+          COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN];
+          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO] + value[ARRAY_SCAN];
+          COUNT_DROPPED:     rd_data <= value[ARRAY_POOL] + value[ARRAY_ZERO]
+                                        + value[ARRAY_FIFO] + value[ARRAY_SCAN];
+          default:           rd_data <= '0;
         endcase
       end
     end

@@ -53,6 +53,13 @@ package olt_pkg;
     logic [31:0] data;
   } rx_entry_t;
 
+  // Causes of a descriptor dropped at enqueue
+  typedef enum logic [1:0] {
+    DROP_POOL  = 2'd0,
+    DROP_ZERO  = 2'd1,
+    DROP_FLUSH = 2'd2
+  } drop_cause_e;
+
   // Link block headers
   localparam logic [1:0] HDR_DATA    = 2'b01;
   localparam logic [1:0] HDR_CONTROL = 2'b10;

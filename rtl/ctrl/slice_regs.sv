@@ -31,7 +31,7 @@ module slice_regs
 
   // Statistics read port
   output logic                 stat_rd_req,
-  output logic [1:0]           stat_rd_counter,
+  output logic [3:0]           stat_rd_counter,
   output logic [LLID_W-1:0]    stat_rd_llid,
   input  logic                 stat_rd_ack,
   input  logic [STAT_W-1:0]    stat_rd_data,
@@ -171,7 +171,7 @@ module slice_regs
 
       if (stat_select_write) begin
         stat_rd_llid    <= slice_wdata[LLID_W-1:0];
-        stat_rd_counter <= slice_wdata[17:16];
+        stat_rd_counter <= slice_wdata[19:16];
         stat_busy       <= 1'b1;
         if (stat_outstanding) begin
           stat_again <= 1'b1;
@@ -267,7 +267,7 @@ module slice_regs
       REG_COMMIT_LEAD:       read_value = {8'd0, cfg.commit_lead};
       REG_WINDOW:            read_value = {8'd0, cfg.window};
       REG_RT_STEP:           read_value = {14'd0, rt_step};
-      REG_STAT_SELECT:       read_value = {stat_busy, 13'd0, stat_rd_counter, 6'd0, stat_rd_llid};
+      REG_STAT_SELECT:       read_value = {stat_busy, 11'd0, stat_rd_counter, 6'd0, stat_rd_llid};
       REG_STAT_VALUE:        read_value = stat_value;
       REG_LINK_STATUS:       read_value = {29'd0, flushing, side_alive, rx_locked};
       REG_CRC_ERRORS:        read_value = {16'd0, gray_to_binary(sync_crc_gray[1])};

@@ -91,7 +91,7 @@ module port_slice
   logic [LLID_W-1:0] weight_wr_llid;
   logic [WEIGHT_W-1:0] weight_wr_data;
   logic              stat_rd_req;
-  logic [1:0]        stat_rd_counter;
+  logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
   logic              stat_rd_ack;
   logic [STAT_W-1:0] stat_rd_data;
@@ -165,6 +165,7 @@ module port_slice
   logic [LLID_W-1:0] stat_enq_llid;
   logic              enq_drop_valid;
   logic [LLID_W-1:0] enq_drop_llid;
+  drop_cause_e       enq_drop_cause;
   logic              grant_scan_done;
   logic              pool_reset;
   logic              enq_corrected;
@@ -207,6 +208,7 @@ module port_slice
     .stat_enq_llid   (stat_enq_llid),
     .stat_drop_valid (enq_drop_valid),
     .stat_drop_llid  (enq_drop_llid),
+    .stat_drop_cause (enq_drop_cause),
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
     .pool_reset      (pool_reset),
@@ -301,6 +303,7 @@ module port_slice
   logic              stat_grant_valid;
   logic [LLID_W-1:0] stat_grant_llid;
   logic [1:0]        stat_grant_n;
+  logic [QNT_W:0]    stat_grant_quanta;
   logic              scan_drop_valid;
   logic [LLID_W-1:0] scan_drop_llid;
   logic [CNT_W-1:0]  scan_drop_n;
@@ -345,6 +348,7 @@ module port_slice
     .stat_grant_valid (stat_grant_valid),
     .stat_grant_llid  (stat_grant_llid),
     .stat_grant_n     (stat_grant_n),
+    .stat_grant_quanta (stat_grant_quanta),
     .stat_drop_valid  (scan_drop_valid),
     .stat_drop_llid   (scan_drop_llid),
     .stat_drop_n      (scan_drop_n),
@@ -447,8 +451,10 @@ module port_slice
     .grant_valid      (stat_grant_valid),
     .grant_llid       (stat_grant_llid),
     .grant_n          (stat_grant_n),
+    .grant_quanta     (stat_grant_quanta),
     .drop_a_valid     (enq_drop_valid),
     .drop_a_llid      (enq_drop_llid),
+    .drop_a_cause     (enq_drop_cause),
     .drop_b_valid     (scan_drop_valid),
     .drop_b_llid      (scan_drop_llid),
     .drop_b_n         (scan_drop_n),

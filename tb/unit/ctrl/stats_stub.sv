@@ -6,7 +6,7 @@ module stats_stub #(
   input  logic        clk,
   input  logic        rst,
   input  logic        rd_req,
-  input  logic [1:0]  rd_counter,
+  input  logic [3:0]  rd_counter,
   input  logic [9:0]  rd_llid,
   output logic        rd_ack,
   output logic [31:0] rd_data,
@@ -16,7 +16,7 @@ module stats_stub #(
 
   logic       busy;
   int         remaining;
-  logic [1:0] counter;
+  logic [3:0] counter;
   logic [9:0] llid;
 
   // Take a one-cycle request, latch the selection and answer once after a delay
@@ -48,8 +48,8 @@ module stats_stub #(
     end
   end
 
-  function automatic logic [31:0] expected(input logic [1:0] which, input logic [9:0] index);
-    return {4'h5, 2'(PORT), which, 14'h0, index};
+  function automatic logic [31:0] expected(input logic [3:0] which, input logic [9:0] index);
+    return {4'h5, 2'(PORT), which[1:0], 14'h0, index};
   endfunction
 
 endmodule

@@ -149,7 +149,7 @@ module tb_ctrl;
   logic [9:0]        weight_wr_llid [4];
   logic [15:0]       weight_wr_data [4];
   logic [3:0]        stat_rd_req;
-  logic [1:0]        stat_rd_counter [4];
+  logic [3:0]        stat_rd_counter [4];
   logic [9:0]        stat_rd_llid [4];
   logic [3:0]        stat_rd_ack;
   logic [31:0]       stat_rd_data [4];
@@ -256,7 +256,7 @@ module tb_ctrl;
   logic [9:0]  probe_weight_llid;
   logic [15:0] probe_weight_data;
   logic        probe_stat_req;
-  logic [1:0]  probe_stat_counter;
+  logic [3:0]  probe_stat_counter;
   logic [9:0]  probe_stat_llid;
   logic        probe_stat_ack;
   logic [31:0] probe_stat_data;
@@ -1103,9 +1103,9 @@ module tb_ctrl;
 
     note("statistics read through the select and value registers");
     for (int s = 0; s < 4; s++) begin
-      reg_write(slice_reg(s, SLICE_STAT_SELECT), {14'd0, 2'(s), 6'd0, 10'h123 + 10'(s)});
-      expect_reg(slice_reg(s, SLICE_STAT_SELECT), {14'd0, 2'(s), 6'd0, 10'h123 + 10'(s)});
-      expect_reg(slice_reg(s, SLICE_STAT_VALUE), {4'h5, 2'(s), 2'(s), 14'h0, 10'h123 + 10'(s)});
+      reg_write(slice_reg(s, SLICE_STAT_SELECT), {12'd0, 4'(s * 2 + 1), 6'd0, 10'h123 + 10'(s)});
+      expect_reg(slice_reg(s, SLICE_STAT_SELECT), {12'd0, 4'(s * 2 + 1), 6'd0, 10'h123 + 10'(s)});
+      expect_reg(slice_reg(s, SLICE_STAT_VALUE), {4'h5, 2'(s), 2'(s * 2 + 1), 14'h0, 10'h123 + 10'(s)});
     end
 
     note("status and counters");

@@ -48,6 +48,7 @@ module tb_enq;
   logic [LLID_W-1:0] stat_enq_llid;
   logic              stat_drop_valid;
   logic [LLID_W-1:0] stat_drop_llid;
+  drop_cause_e       stat_drop_cause;
   logic              flushing;
   logic              grant_scan_done;
   logic              pool_reset;
@@ -102,6 +103,7 @@ module tb_enq;
     .stat_enq_llid     (stat_enq_llid),
     .stat_drop_valid   (stat_drop_valid),
     .stat_drop_llid    (stat_drop_llid),
+    .stat_drop_cause   (stat_drop_cause),
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
     .pool_reset        (pool_reset),
@@ -232,6 +234,7 @@ module tb_enq;
   notice_t expected_notices [$];
   notice_t seen_notices [$];
   int      expected_drops [$];
+  drop_cause_e expected_causes [$];
   int      expected_enqs [$];
 
   // Link model, and the entries enqueue has taken from the FIFO but not used
@@ -628,6 +631,7 @@ module tb_enq;
       expected_notices.delete();
       seen_notices.delete();
       expected_drops.delete();
+      expected_causes.delete();
       expected_enqs.delete();
       store_writes.delete();
       taken.delete();
@@ -758,6 +762,7 @@ module tb_enq;
                                 NUM_NODES - held_count));
             expected_notices.push_back('{sub: CTL_DROP, seq: value.seq, count: SEQ_W'(1)});
             expected_drops.push_back(int'(value.llid));
+            expected_causes.push_back(value.length == '0 ? DROP_ZERO : flushing ? DROP_FLUSH : DROP_POOL);
           end
         end
         RXE_LOSS: begin
@@ -918,8 +923,9 @@ module tb_enq;
       end
     end
     if (stat_drop_valid) begin
-      if (expected_drops.size() == 0 || int'(stat_drop_llid) != expected_drops.pop_front()) begin
-        fail("drop statistic out of order");
+      if (expected_drops.size() == 0 || int'(stat_drop_llid) != expected_drops.pop_front()
+          || stat_drop_cause != expected_causes.pop_front()) begin
+        fail("drop statistic out of order or of the wrong cause");
       end
     end
     if (stat_enq_valid) begin

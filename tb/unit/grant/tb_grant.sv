@@ -61,6 +61,7 @@ module tb_grant;
   logic              stat_grant_valid;
   logic [LLID_W-1:0] stat_grant_llid;
   logic [1:0]        stat_grant_n;
+  logic [QNT_W:0]    stat_grant_quanta;
   logic              stat_drop_valid;
   logic [LLID_W-1:0] stat_drop_llid;
   logic [CNT_W-1:0]  stat_drop_n;
@@ -113,6 +114,7 @@ module tb_grant;
     .stat_grant_valid  (stat_grant_valid),
     .stat_grant_llid   (stat_grant_llid),
     .stat_grant_n      (stat_grant_n),
+    .stat_grant_quanta (stat_grant_quanta),
     .stat_drop_valid   (stat_drop_valid),
     .stat_drop_llid    (stat_drop_llid),
     .stat_drop_n       (stat_drop_n),
@@ -312,10 +314,11 @@ module tb_grant;
     if (shadow_history.exists(period - 8)) shadow_history.delete(period - 8);
 
     if (stat_grant_valid) begin
-      int count;
-      count = int'(grant[0].valid) + int'(grant[1].valid);
-      if (int'(stat_grant_n) != count || (count != 0 && stat_grant_llid != grant[0].llid
-                                          && stat_grant_llid != grant[1].llid))
+      int count, quanta;
+      count  = int'(grant[0].valid) + int'(grant[1].valid);
+      quanta = (grant[0].valid ? int'(grant[0].quanta) : 0) + (grant[1].valid ? int'(grant[1].quanta) : 0);
+      if (int'(stat_grant_n) != count || int'(stat_grant_quanta) != quanta
+          || (count != 0 && stat_grant_llid != grant[0].llid && stat_grant_llid != grant[1].llid))
         fail("grant statistics disagree with the grants");
     end
 

@@ -119,6 +119,7 @@ run_test stats_wrap tb_llid_stats 300 +test=wrap
 run_negative pack_bad_record tb_pack 120 +test=directed +inject_bad_record
 run_negative chan_time_bad_step tb_chan_time 120 +test=drift +run_ms=1 +step_offset=50
 run_negative stats_bad_model tb_llid_stats 120 +test=random +bad_model
+run_negative stats_bad_cause tb_llid_stats 120 +test=random +bad_cause
 
 echo
 for name in "${failures[@]}"; do echo "failed: $name"; done

@@ -12,27 +12,34 @@ module tb_llid_stats;
   logic              grant_valid;
   logic [LLID_W-1:0] grant_llid;
   logic [1:0]        grant_n;
+  logic [QNT_W:0]    grant_quanta;
   logic              drop_a_valid;
   logic [LLID_W-1:0] drop_a_llid;
+  drop_cause_e       drop_a_cause;
   logic              drop_b_valid;
   logic [LLID_W-1:0] drop_b_llid;
   logic [CNT_W-1:0]  drop_b_n;
   logic              rd_req;
-  logic [1:0]        rd_counter;
+  logic [3:0]        rd_counter;
   logic [LLID_W-1:0] rd_llid;
   logic              rd_ack;
   logic [STAT_W-1:0] rd_data;
 
   llid_stats dut (.*);
 
-  // Reference counts
-  logic [31:0] model [3][NUM_LLID];
+  // Reference counts, one array a source and cause
+  localparam int SOURCES = 7;
+  localparam int ENQUEUED = 0, GRANTED = 1, QUANTA = 2, POOL = 3, ZERO = 4, FIFO = 5, SCAN = 6;
+  localparam int COUNTERS = 9;
+
+  logic [31:0] model [SOURCES][NUM_LLID];
   int          errors;
   int          cycle;
   int          reads_checked;
   int          events_applied;
   int          racing_reads;
   bit          bad_model;
+  bit          bad_cause;
 
   task automatic fail(input string message);
     errors++;
@@ -40,13 +47,24 @@ module tb_llid_stats;
     if (errors > 20) $fatal(1, "FAIL tb_llid_stats: too many errors");
   endtask
 
+  // Combine the sources as each counter select does
   function automatic logic [31:0] model_value(input int counter, input int llid);
-    if (counter > 2) return '0;
-    return model[counter][llid];
+    case (counter)
+      0: return model[ENQUEUED][llid];
+      1: return model[GRANTED][llid];
+      2: return model[POOL][llid] + model[ZERO][llid] + model[FIFO][llid] + model[SCAN][llid];
+      3: return model[QUANTA][llid];
+      4: return model[POOL][llid];
+      5: return model[ZERO][llid];
+      6: return model[FIFO][llid] + model[SCAN][llid];
+      7: return model[FIFO][llid];
+      8: return model[SCAN][llid];
+      default: return '0;
+    endcase
   endfunction
 
   task automatic clear_model();
-    for (int c = 0; c < 3; c++)
+    for (int c = 0; c < SOURCES; c++)
       for (int i = 0; i < NUM_LLID; i++) model[c][i] = '0;
   endtask
 
@@ -73,8 +91,10 @@ module tb_llid_stats;
     grant_valid  = allow_events && $urandom_range(99) < event_percent;
     grant_llid   = 10'(pick_llid());
     grant_n      = 2'(1 + $urandom_range(1));
+    grant_quanta = (QNT_W + 1)'($urandom_range(grant_n == 2'd1 ? 288 : 576));
     drop_a_valid = allow_events && $urandom_range(99) < event_percent / 2;
     drop_a_llid  = 10'(pick_llid());
+    drop_a_cause = drop_cause_e'($urandom_range(2));
     drop_b_valid = allow_events && $urandom_range(99) < event_percent / 2;
     drop_b_llid  = $urandom_range(3) == 0 ? drop_a_llid : 10'(pick_llid());
     drop_b_n     = $urandom_range(3) == 0 ? 13'(8191) : 13'($urandom_range(40));
@@ -83,20 +103,29 @@ module tb_llid_stats;
     rd_req = 1'b0;
     if (allow_reads && !reading && $urandom_range(99) < read_percent) begin
       rd_req       = 1'b1;
-      read_counter = $urandom_range(3);
+      read_counter = $urandom_range(15);
       read_llid    = pick_llid();
-      rd_counter   = 2'(read_counter);
+      rd_counter   = 4'(read_counter);
       rd_llid      = 10'(read_llid);
       reading      = 1;
       acceptable.delete();
     end
 
     // Apply this cycle's events to the model
-    if (enq_valid) model[0][enq_llid] += 1;
-    if (grant_valid) model[1][grant_llid] += 32'(grant_n);
-    if (drop_a_valid) model[2][drop_a_llid] += 1;
-    if (drop_b_valid) model[2][drop_b_llid] += 32'(drop_b_n);
-    if (bad_model && drop_b_valid && drop_b_n == 13'(8191)) model[2][drop_b_llid] += 1;
+    if (enq_valid) model[ENQUEUED][enq_llid] += 1;
+    if (grant_valid) begin
+      model[GRANTED][grant_llid] += 32'(grant_n);
+      model[QUANTA][grant_llid]  += 32'(grant_quanta);
+    end
+    if (drop_a_valid) begin
+      case (drop_a_cause)
+        DROP_POOL: model[POOL][drop_a_llid] += 1;
+        DROP_ZERO: model[bad_cause ? POOL : ZERO][drop_a_llid] += 1;
+        default:   model[FIFO][drop_a_llid] += 1;
+      endcase
+    end
+    if (drop_b_valid) model[SCAN][drop_b_llid] += 32'(drop_b_n);
+    if (bad_model && drop_b_valid && drop_b_n == 13'(8191)) model[SCAN][drop_b_llid] += 1;
     events_applied += int'(enq_valid) + int'(grant_valid) + int'(drop_a_valid)
                       + int'(drop_b_valid);
 
@@ -132,11 +161,11 @@ module tb_llid_stats;
   // Read every counter of a range and compare at once
   task automatic read_all(input int first, input int last);
     for (int llid = first; llid <= last; llid++) begin
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         int waited;
         quiet();
         rd_req     = 1'b1;
-        rd_counter = 2'(counter);
+        rd_counter = 4'(counter);
         rd_llid    = 10'(llid);
         @(negedge clk);
         cycle++;
@@ -148,9 +177,9 @@ module tb_llid_stats;
           waited++;
         end
         if (!rd_ack) fail("read never acknowledged");
-        else if (rd_data != model[counter][llid])
+        else if (rd_data != model_value(counter, llid))
           fail($sformatf("counter %0d llid %0d reads %0d, model %0d", counter, llid, rd_data,
-                         model[counter][llid]));
+                         model_value(counter, llid)));
         reads_checked++;
       end
     end
@@ -229,7 +258,7 @@ module tb_llid_stats;
       drop_b_valid = 1'b1;
       drop_b_llid  = 10'd77;
       drop_b_n     = 13'd8191;
-      model[2][77] += 32'd8191;
+      model[SCAN][77] += 32'd8191;
       @(negedge clk);
       cycle++;
       if (n % 200000 == 199999)
@@ -238,7 +267,7 @@ module tb_llid_stats;
     quiet();
     @(negedge clk);
     read_all(77, 77);
-    $display("[%0d]   counter wrapped to %0d", cycle, model[2][77]);
+    $display("[%0d]   counter wrapped to %0d", cycle, model[SCAN][77]);
   endtask
 
   initial begin
@@ -246,6 +275,7 @@ module tb_llid_stats;
     errors = 0;
     cycle = 0;
     bad_model = $test$plusargs("bad_model");
+    bad_cause = $test$plusargs("bad_cause");
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     clear_model();
     quiet();

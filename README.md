@@ -96,5 +96,5 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
 | Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
-| Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
+| Resources above the estimates | 192 EBR against 146 (statistics 14 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (204 of 208). |
 | Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
