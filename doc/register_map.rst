@@ -395,8 +395,8 @@ selection written while a read is out replaces it, and only the newest result
 reaches STAT_VALUE.
 
 Each LLID has seven 32-bit counters in the slice, which wrap at 2^32 and are
-cleared by the allocator reset. Some selections return the sum of several, so
-that a total and its parts are read from one instant.
+cleared by the allocator reset. Selection 5 returns the sum of selections 6
+and 7, read at one instant.
 
 .. list-table::
    :header-rows: 1
@@ -412,28 +412,25 @@ that a total and its parts are read from one instant.
      - Frames granted
      - Descriptors granted on either channel
    * - 2
-     - Dropped
-     - The sum of selections 4, 5 and 6
-   * - 3
      - Quanta granted
      - Envelope quanta of the frames granted, codeword fills not included
-   * - 4
+   * - 3
      - Pool full
      - Descriptors refused at enqueue because the store had no free node
-   * - 5
+   * - 4
      - Zero length
      - Descriptors refused at enqueue because their length was 0
-   * - 6
+   * - 5
      - Flushed
-     - The sum of selections 7 and 8
-   * - 7
+     - Descriptors dropped by a flush, the sum of selections 6 and 7
+   * - 6
      - Flushed from the FIFO
      - Descriptors read and dropped from the descriptor FIFO during a
        link-loss flush
-   * - 8
+   * - 7
      - Flushed by the scan
      - Queued descriptors counted as drops by the flush scan
-   * - 9 to 15
+   * - 8 to 15
      - none
      - Read as 0
 

@@ -753,44 +753,47 @@ Per-LLID statistics
 -------------------
 
 Each slice counts, for every LLID, the descriptors it enqueued, the frames and
-quanta it granted and the descriptors it dropped, by cause. The counts are kept
-in seven arrays of 1,024 words, each a 4-bit epoch and a 32-bit count in 2 EBR,
-and each array adds at most one event a cycle in a read-modify-write pipeline.
+quanta it granted and the descriptors it dropped, by cause. Each count is a
+32-bit word with a 4-bit epoch, kept in one of five arrays, and each array adds
+at most one event a cycle in a read-modify-write pipeline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 18 34 30 18
 
    * - Array
      - Event
      - Amount
+     - Size
    * - Enqueued
      - a descriptor written to the store
      - 1
+     - 1,024 words, 2 EBR
    * - Frames granted
      - a grant of the LLID on one or both channels
      - 1 or 2
+     - 1,024 words, 2 EBR
    * - Quanta granted
      - the same grant
      - the head's quanta, plus the second descriptor's on a double grant
-   * - Pool full
-     - enqueue refuses a descriptor because no node is free
-     - 1
-   * - Zero length
-     - enqueue refuses a descriptor of length 0
-     - 1
-   * - FIFO flush
-     - enqueue drops a descriptor entry while flushing after a link loss
-     - 1
-   * - Scan flush
+     - 1,024 words, 2 EBR
+   * - Enqueue drops
+     - enqueue refuses a descriptor of length 0, or one with no free node,
+       or drops a descriptor entry while flushing after a link loss
+     - 1, in the word of its cause and LLID
+     - 3,072 words, 6 EBR
+   * - Scan drops
      - the flush scan counts the LLID's queued descriptors
      - enqueue count minus dequeue count
+     - 1,024 words, 2 EBR
 
-Codeword fills belong to no LLID and are not counted as quanta. Enqueue and the
-scan can drop for two LLIDs in one cycle, so flush drops are kept in two
-arrays, and a read of their sum takes both in the same slot. The read
-selections are listed in *Register map*, and a read that meets an update is
-described in *Interface*, Requests that meet.
+A zero-length descriptor is counted as zero length even during a flush, so its
+count does not depend on when the flush began. Codeword fills belong to no
+LLID and are not counted as quanta. Enqueue and the scan can drop for two
+LLIDs in one cycle, so flush drops are kept in two arrays, and a read of their
+sum takes both in the same slot. The read selections are listed in *Register
+map*, and a read that meets an update is described in *Interface*, Requests
+that meet.
 
 An allocator reset starts a new epoch, and a word written in an older epoch
 reads as zero, so every counter is clear from the first cycle after the reset.
@@ -865,7 +868,7 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 14 (seven arrays), descriptor
+       table 5, scheduler 3, statistics 14 (five arrays), descriptor
        FIFO 1, record FIFO 2: 48, so 192 of 208 for the device and 204 with
        the field upgrade's 3 per slice
    * - Idle latency

@@ -26,41 +26,36 @@ module llid_stats
   // Counter selects
   localparam logic [3:0] COUNT_ENQUEUED    = 4'd0;
   localparam logic [3:0] COUNT_GRANTED     = 4'd1;
-  localparam logic [3:0] COUNT_DROPPED     = 4'd2;
-  localparam logic [3:0] COUNT_QUANTA      = 4'd3;
-  localparam logic [3:0] COUNT_POOL_FULL   = 4'd4;
-  localparam logic [3:0] COUNT_ZERO_LENGTH = 4'd5;
-  localparam logic [3:0] COUNT_FLUSHED     = 4'd6;
-  localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd7;
-  localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd8;
+  localparam logic [3:0] COUNT_QUANTA      = 4'd2;
+  localparam logic [3:0] COUNT_POOL_FULL   = 4'd3;
+  localparam logic [3:0] COUNT_ZERO_LENGTH = 4'd4;
+  localparam logic [3:0] COUNT_FLUSHED     = 4'd5;
+  localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd6;
+  localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd7;
 
-  // Arrays: enqueued, granted frames, granted quanta, the three enqueue drop
-  // causes and the scan drops. Enqueue and the scan can drop for different
-  // LLIDs in one cycle, which one read-modify-write port pair cannot serve,
-  // so a flush count is the sum of two arrays. Each array takes 2 EBR.
-  localparam int ARRAYS = 7;
+  // Arrays: enqueued, granted frames, granted quanta, enqueue drops and scan
+  // drops. Enqueue drops for one cause at most a cycle, so its three causes
+  // share one array addressed by cause and LLID. Enqueue and the scan can
+  // drop for different LLIDs in one cycle, which one read-modify-write port
+  // pair cannot serve, so a flush count is the sum of two arrays.
+  localparam int ARRAYS = 5;
+  localparam int ADDR_W = LLID_W + 2;
 
   localparam int ARRAY_ENQUEUED = 0;
   localparam int ARRAY_GRANTED  = 1;
   localparam int ARRAY_QUANTA   = 2;
-  localparam int ARRAY_POOL     = 3;
-  localparam int ARRAY_ZERO     = 4;
-  localparam int ARRAY_FIFO     = 5;
-  localparam int ARRAY_SCAN     = 6;
+  localparam int ARRAY_REFUSED  = 3;
+  localparam int ARRAY_SCAN     = 4;
 
   logic              event_valid [ARRAYS];
-  logic [LLID_W-1:0] event_llid [ARRAYS];
+  logic [ADDR_W-1:0] event_address [ARRAYS];
   logic [CNT_W-1:0]  event_amount [ARRAYS];
 
   always_comb begin
-    event_valid  = '{enq_valid, grant_valid, grant_valid,
-                     drop_a_valid && drop_a_cause == DROP_POOL,
-                     drop_a_valid && drop_a_cause == DROP_ZERO,
-                     drop_a_valid && drop_a_cause == DROP_FLUSH, drop_b_valid};
-    event_llid   = '{enq_llid, grant_llid, grant_llid, drop_a_llid, drop_a_llid, drop_a_llid,
-                     drop_b_llid};
-    event_amount = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), CNT_W'(1),
-                     CNT_W'(1), drop_b_n};
+    event_valid   = '{enq_valid, grant_valid, grant_valid, drop_a_valid, drop_b_valid};
+    event_address = '{ADDR_W'(enq_llid), ADDR_W'(grant_llid), ADDR_W'(grant_llid),
+                      {drop_a_cause, drop_a_llid}, ADDR_W'(drop_b_llid)};
+    event_amount  = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), drop_b_n};
   end
 
   // Host read
@@ -83,25 +78,29 @@ module llid_stats
   logic [READ_LATENCY-1:0] launched;
   logic [3:0]              launched_counter [READ_LATENCY];
 
+  // Pick the arrays a selection needs, and the cause of an enqueue drop
+  drop_cause_e pending_cause;
+
   always_comb begin
-    needed = '0;
+    needed        = '0;
+    pending_cause = DROP_FLUSH;
     case (pending_counter)
-      COUNT_ENQUEUED:    needed[ARRAY_ENQUEUED] = 1'b1;
-      COUNT_GRANTED:     needed[ARRAY_GRANTED]  = 1'b1;
-      COUNT_QUANTA:      needed[ARRAY_QUANTA]   = 1'b1;
-      COUNT_POOL_FULL:   needed[ARRAY_POOL]     = 1'b1;
-      COUNT_ZERO_LENGTH: needed[ARRAY_ZERO]     = 1'b1;
-      COUNT_FIFO_FLUSH:  needed[ARRAY_FIFO]     = 1'b1;
-      COUNT_SCAN_FLUSH:  needed[ARRAY_SCAN]     = 1'b1;
-      COUNT_FLUSHED: begin
-        needed[ARRAY_FIFO] = 1'b1;
-        needed[ARRAY_SCAN] = 1'b1;
+      COUNT_ENQUEUED:   needed[ARRAY_ENQUEUED] = 1'b1;
+      COUNT_GRANTED:    needed[ARRAY_GRANTED]  = 1'b1;
+      COUNT_QUANTA:     needed[ARRAY_QUANTA]   = 1'b1;
+      COUNT_FIFO_FLUSH: needed[ARRAY_REFUSED]  = 1'b1;
+      COUNT_SCAN_FLUSH: needed[ARRAY_SCAN]     = 1'b1;
+      COUNT_POOL_FULL: begin
+        needed[ARRAY_REFUSED] = 1'b1;
+        pending_cause         = DROP_POOL;
       end
-      COUNT_DROPPED: begin
-        needed[ARRAY_POOL] = 1'b1;
-        needed[ARRAY_ZERO] = 1'b1;
-        needed[ARRAY_FIFO] = 1'b1;
-        needed[ARRAY_SCAN] = 1'b1;
+      COUNT_ZERO_LENGTH: begin
+        needed[ARRAY_REFUSED] = 1'b1;
+        pending_cause         = DROP_ZERO;
+      end
+      COUNT_FLUSHED: begin
+        needed[ARRAY_REFUSED] = 1'b1;
+        needed[ARRAY_SCAN]    = 1'b1;
       end
       default: ;
     endcase
@@ -130,14 +129,21 @@ module llid_stats
   logic [ARRAYS-1:0] done;
 
   for (genvar a = 0; a < ARRAYS; a++) begin : g_array
-    llid_stats_counter u_counter (
+    localparam int WORDS = a == ARRAY_REFUSED ? 3 * NUM_LLID : NUM_LLID;
+    localparam int WIDTH = a == ARRAY_REFUSED ? ADDR_W : LLID_W;
+
+    logic [WIDTH-1:0] read_address;
+
+    assign read_address = WIDTH'({pending_cause, pending_llid});
+
+    llid_stats_counter #(.WORDS(WORDS), .ADDR_W(WIDTH)) u_counter (
       .clk          (clk),
       .rst          (rst),
       .event_valid  (event_valid[a]),
-      .event_llid   (event_llid[a]),
+      .event_llid   (event_address[a][WIDTH-1:0]),
       .event_amount (event_amount[a]),
       .read_valid   (launch && needed[a]),
-      .read_llid    (pending_llid),
+      .read_llid    (read_address),
       .read_ready   (ready[a]),
       .read_done    (done[a]),
       .read_value   (value[a])
@@ -156,13 +162,11 @@ module llid_stats
           COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED];
           COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED];
           COUNT_QUANTA:      rd_data <= value[ARRAY_QUANTA];
-          COUNT_POOL_FULL:   rd_data <= value[ARRAY_POOL];
-          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_ZERO];
-          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO];
+          COUNT_POOL_FULL,
+          COUNT_ZERO_LENGTH,
+          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_REFUSED];
           COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN];
-          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO] + value[ARRAY_SCAN];
-          COUNT_DROPPED:     rd_data <= value[ARRAY_POOL] + value[ARRAY_ZERO]
-                                        + value[ARRAY_FIFO] + value[ARRAY_SCAN];
+          COUNT_FLUSHED:     rd_data <= value[ARRAY_REFUSED] + value[ARRAY_SCAN];
           default:           rd_data <= '0;
         endcase
       end

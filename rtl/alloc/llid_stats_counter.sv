@@ -1,14 +1,17 @@
 // Per-LLID counter array
 module llid_stats_counter
   import olt_pkg::*;
-(
+#(
+  parameter int WORDS  = NUM_LLID,
+  parameter int ADDR_W = $clog2(WORDS)
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              event_valid,
-  input  logic [LLID_W-1:0] event_llid,
+  input  logic [ADDR_W-1:0] event_llid,
   input  logic [CNT_W-1:0]  event_amount,
   input  logic              read_valid,
-  input  logic [LLID_W-1:0] read_llid,
+  input  logic [ADDR_W-1:0] read_llid,
   output logic              read_ready,
   output logic              read_done,
   output logic [STAT_W-1:0] read_value
@@ -28,7 +31,7 @@ module llid_stats_counter
 
   // Skid register for an event displaced by a host read
   logic              skid_valid;
-  logic [LLID_W-1:0] skid_llid;
+  logic [ADDR_W-1:0] skid_llid;
   logic [CNT_W-1:0]  skid_amount;
 
   assign read_ready = !skid_valid;
@@ -46,15 +49,15 @@ module llid_stats_counter
   end
 
   // Sweep pointer, starting after word 0, which reset stamps
-  logic [LLID_W:0] sweep_llid;
+  logic [ADDR_W:0] sweep_llid;
   logic            sweep_busy;
 
-  assign sweep_busy = !sweep_llid[LLID_W];
+  assign sweep_busy = sweep_llid < (ADDR_W + 1)'(WORDS);
 
   // Pick this cycle's operation: read, displaced event, new event, sweep
   logic              op_valid;
   logic              op_writes;
-  logic [LLID_W-1:0] op_llid;
+  logic [ADDR_W-1:0] op_llid;
   logic [CNT_W-1:0]  op_amount;
   logic              op_sweep;
 
@@ -71,20 +74,20 @@ module llid_stats_counter
       op_llid   = skid_llid;
       op_amount = skid_amount;
     end else if (op_sweep) begin
-      op_llid   = sweep_llid[LLID_W-1:0];
+      op_llid   = sweep_llid[ADDR_W-1:0];
       op_amount = '0;
     end
   end
 
   // Counter RAM, cleared at configuration like the EBR it maps to
-  word_t memory [NUM_LLID];
+  word_t memory [WORDS];
   word_t ram_word;
   logic              wr_en;
-  logic [LLID_W-1:0] wr_llid;
+  logic [ADDR_W-1:0] wr_llid;
   word_t             wr_word;
 
   initial begin
-    for (int i = 0; i < NUM_LLID; i++) memory[i] = '0;
+    for (int i = 0; i < WORDS; i++) memory[i] = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -100,14 +103,14 @@ module llid_stats_counter
   logic              mid_valid;
   logic              mid_writes;
   logic              mid_first;
-  logic [LLID_W-1:0] mid_llid;
+  logic [ADDR_W-1:0] mid_llid;
   logic [CNT_W-1:0]  mid_amount;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mid_valid  <= 1'b0;
       mid_first  <= 1'b1;
-      sweep_llid <= (LLID_W + 1)'(1);
+      sweep_llid <= (ADDR_W + 1)'(1);
     end else begin
       mid_valid  <= op_valid;
       mid_first  <= 1'b0;
@@ -131,14 +134,14 @@ module llid_stats_counter
   // Late stage registers, which after reset hold a write of zero to word 0
   logic              late_valid;
   logic              late_writes;
-  logic [LLID_W-1:0] late_llid;
+  logic [ADDR_W-1:0] late_llid;
   logic [CNT_W-1:0]  late_amount;
   logic              late_newer;
   logic [STAT_W-1:0] late_count;
 
   // Last word written, for reads that raced it
   logic              written_valid;
-  logic [LLID_W-1:0] written_llid;
+  logic [ADDR_W-1:0] written_llid;
   logic [STAT_W-1:0] written_count;
 
   // Pick the base count a cycle early: the word written last cycle if the RAM

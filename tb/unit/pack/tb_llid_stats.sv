@@ -30,7 +30,7 @@ module tb_llid_stats;
   // Reference counts, one array a source and cause
   localparam int SOURCES = 7;
   localparam int ENQUEUED = 0, GRANTED = 1, QUANTA = 2, POOL = 3, ZERO = 4, FIFO = 5, SCAN = 6;
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 8;
 
   logic [31:0] model [SOURCES][NUM_LLID];
   int          errors;
@@ -52,13 +52,12 @@ module tb_llid_stats;
     case (counter)
       0: return model[ENQUEUED][llid];
       1: return model[GRANTED][llid];
-      2: return model[POOL][llid] + model[ZERO][llid] + model[FIFO][llid] + model[SCAN][llid];
-      3: return model[QUANTA][llid];
-      4: return model[POOL][llid];
-      5: return model[ZERO][llid];
-      6: return model[FIFO][llid] + model[SCAN][llid];
-      7: return model[FIFO][llid];
-      8: return model[SCAN][llid];
+      2: return model[QUANTA][llid];
+      3: return model[POOL][llid];
+      4: return model[ZERO][llid];
+      5: return model[FIFO][llid] + model[SCAN][llid];
+      6: return model[FIFO][llid];
+      7: return model[SCAN][llid];
       default: return '0;
     endcase
   endfunction
