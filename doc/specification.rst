@@ -754,7 +754,7 @@ Per-LLID statistics
 
 Each slice counts, for every LLID, the descriptors it enqueued, the frames and
 quanta it granted and the descriptors it dropped, by cause. Each count is a
-32-bit word with a 4-bit epoch, kept in one of five arrays, and each array adds
+32-bit word with a 4-bit epoch, kept in one of six arrays, and each array adds
 at most one event a cycle in a read-modify-write pipeline.
 
 .. list-table::
@@ -777,11 +777,14 @@ at most one event a cycle in a read-modify-write pipeline.
      - the same grant
      - the head's quanta, plus the second descriptor's on a double grant
      - 1,024 words, 2 EBR
-   * - Enqueue drops
-     - enqueue refuses a descriptor of length 0, or one with no free node,
-       or drops a descriptor entry while flushing after a link loss
+   * - Refusals
+     - enqueue refuses a descriptor of length 0, or one with no free node
      - 1, in the word of its cause and LLID
-     - 3,072 words, 6 EBR
+     - 2,048 words, 4 EBR
+   * - FIFO flush drops
+     - enqueue drops a descriptor entry while flushing after a link loss
+     - 1
+     - 1,024 words, 2 EBR
    * - Scan drops
      - the flush scan counts the LLID's queued descriptors
      - enqueue count minus dequeue count
@@ -868,7 +871,7 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 14 (five arrays), descriptor
+       table 5, scheduler 3, statistics 14 (six arrays), descriptor
        FIFO 1, record FIFO 2: 48, so 192 of 208 for the device and 204 with
        the field upgrade's 3 per slice
    * - Idle latency

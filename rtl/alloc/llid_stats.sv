@@ -33,29 +33,35 @@ module llid_stats
   localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd6;
   localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd7;
 
-  // Arrays: enqueued, granted frames, granted quanta, enqueue drops and scan
-  // drops. Enqueue drops for one cause at most a cycle, so its three causes
-  // share one array addressed by cause and LLID. Enqueue and the scan can
-  // drop for different LLIDs in one cycle, which one read-modify-write port
-  // pair cannot serve, so a flush count is the sum of two arrays.
-  localparam int ARRAYS = 5;
-  localparam int ADDR_W = LLID_W + 2;
+  // Arrays: enqueued, granted frames, granted quanta, enqueue refusals, FIFO
+  // flush drops and scan drops. Enqueue refuses for one cause at most a
+  // cycle, so its two causes share one array addressed by cause and LLID.
+  // Enqueue and the scan can drop for different LLIDs in one cycle, which one
+  // read-modify-write port pair cannot serve, so a flush count is the sum of
+  // two arrays.
+  localparam int ARRAYS = 6;
+  localparam int ADDR_W = LLID_W + 1;
 
   localparam int ARRAY_ENQUEUED = 0;
   localparam int ARRAY_GRANTED  = 1;
   localparam int ARRAY_QUANTA   = 2;
   localparam int ARRAY_REFUSED  = 3;
-  localparam int ARRAY_SCAN     = 4;
+  localparam int ARRAY_FIFO     = 4;
+  localparam int ARRAY_SCAN     = 5;
 
   logic              event_valid [ARRAYS];
   logic [ADDR_W-1:0] event_address [ARRAYS];
   logic [CNT_W-1:0]  event_amount [ARRAYS];
 
   always_comb begin
-    event_valid   = '{enq_valid, grant_valid, grant_valid, drop_a_valid, drop_b_valid};
+    event_valid   = '{enq_valid, grant_valid, grant_valid,
+                      drop_a_valid && drop_a_cause != DROP_FLUSH,
+                      drop_a_valid && drop_a_cause == DROP_FLUSH, drop_b_valid};
     event_address = '{ADDR_W'(enq_llid), ADDR_W'(grant_llid), ADDR_W'(grant_llid),
-                      {drop_a_cause, drop_a_llid}, ADDR_W'(drop_b_llid)};
-    event_amount  = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), drop_b_n};
+                      {drop_a_cause == DROP_ZERO, drop_a_llid}, ADDR_W'(drop_a_llid),
+                      ADDR_W'(drop_b_llid)};
+    event_amount  = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), CNT_W'(1),
+                      drop_b_n};
   end
 
   // Host read
@@ -78,29 +84,26 @@ module llid_stats
   logic [READ_LATENCY-1:0] launched;
   logic [3:0]              launched_counter [READ_LATENCY];
 
-  // Pick the arrays a selection needs, and the cause of an enqueue drop
-  drop_cause_e pending_cause;
+  // Pick the arrays a selection needs, and the cause of a refusal
+  logic pending_zero;
 
   always_comb begin
-    needed        = '0;
-    pending_cause = DROP_FLUSH;
+    needed       = '0;
+    pending_zero = 1'b0;
     case (pending_counter)
       COUNT_ENQUEUED:   needed[ARRAY_ENQUEUED] = 1'b1;
       COUNT_GRANTED:    needed[ARRAY_GRANTED]  = 1'b1;
       COUNT_QUANTA:     needed[ARRAY_QUANTA]   = 1'b1;
-      COUNT_FIFO_FLUSH: needed[ARRAY_REFUSED]  = 1'b1;
+      COUNT_POOL_FULL:  needed[ARRAY_REFUSED]  = 1'b1;
+      COUNT_FIFO_FLUSH: needed[ARRAY_FIFO]     = 1'b1;
       COUNT_SCAN_FLUSH: needed[ARRAY_SCAN]     = 1'b1;
-      COUNT_POOL_FULL: begin
-        needed[ARRAY_REFUSED] = 1'b1;
-        pending_cause         = DROP_POOL;
-      end
       COUNT_ZERO_LENGTH: begin
         needed[ARRAY_REFUSED] = 1'b1;
-        pending_cause         = DROP_ZERO;
+        pending_zero          = 1'b1;
       end
       COUNT_FLUSHED: begin
-        needed[ARRAY_REFUSED] = 1'b1;
-        needed[ARRAY_SCAN]    = 1'b1;
+        needed[ARRAY_FIFO] = 1'b1;
+        needed[ARRAY_SCAN] = 1'b1;
       end
       default: ;
     endcase
@@ -129,12 +132,12 @@ module llid_stats
   logic [ARRAYS-1:0] done;
 
   for (genvar a = 0; a < ARRAYS; a++) begin : g_array
-    localparam int WORDS = a == ARRAY_REFUSED ? 3 * NUM_LLID : NUM_LLID;
+    localparam int WORDS = a == ARRAY_REFUSED ? 2 * NUM_LLID : NUM_LLID;
     localparam int WIDTH = a == ARRAY_REFUSED ? ADDR_W : LLID_W;
 
     logic [WIDTH-1:0] read_address;
 
-    assign read_address = WIDTH'({pending_cause, pending_llid});
+    assign read_address = WIDTH'({pending_zero, pending_llid});
 
     llid_stats_counter #(.WORDS(WORDS), .ADDR_W(WIDTH)) u_counter (
       .clk          (clk),
@@ -163,10 +166,10 @@ module llid_stats
           COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED];
           COUNT_QUANTA:      rd_data <= value[ARRAY_QUANTA];
           COUNT_POOL_FULL,
-          COUNT_ZERO_LENGTH,
-          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_REFUSED];
+          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_REFUSED];
+          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO];
           COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN];
-          COUNT_FLUSHED:     rd_data <= value[ARRAY_REFUSED] + value[ARRAY_SCAN];
+          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO] + value[ARRAY_SCAN];
           default:           rd_data <= '0;
         endcase
       end
