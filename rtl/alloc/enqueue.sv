@@ -1,4 +1,4 @@
-// Enqueue and link-loss flush
+// Enqueue and slice flush
 module enqueue
   import olt_pkg::*;
 (
@@ -15,6 +15,8 @@ module enqueue
 
   input  logic              rx_locked,
   input  logic              side_alive,
+  input  logic              tx_reset,
+  input  logic              ecc_flush,
 
   output logic              st_wr_node_en,
   output logic [NODE_W-1:0] st_wr_node,
@@ -75,6 +77,7 @@ module enqueue
 
   mode_e            mode;
   logic             reset_notice_pending;
+  logic             link_lost;
   logic             resync_seen;
   logic [SEQ_W-1:0] resync_seq;
   logic             scan_seen;
@@ -87,6 +90,17 @@ module enqueue
 
   assign link_up   = rx_locked && side_alive;
   assign link_fall = link_up_q && !link_up;
+
+  // Stop at once on an uncorrectable word
+  // Accepted arrivals are dropped from every stage, because an enqueue-table
+  // word may be the one that failed, and its tail and count would then link
+  // the arrival into another queue. The flush notice covers them.
+  logic killed;
+  logic kill;
+  logic halt;
+
+  assign kill = ecc_flush || killed;
+  assign halt = link_fall || ecc_flush || tx_reset;
 
   // Clamp the quantum to its register range
   logic [6:0] quantum;
@@ -155,6 +169,7 @@ module enqueue
   logic                  consume;
   logic                  resync_take;
   logic                  reset_note;
+  logic                  early_note;
   logic                  finish;
 
   assign notice_free = !notice_valid || notice_ready;
@@ -167,7 +182,7 @@ module enqueue
     resync_take = 1'b0;
     reset_note  = 1'b0;
 
-    if (!rst && head_valid && !link_fall && mode == MODE_RUN) begin
+    if (!rst && head_valid && !halt && mode == MODE_RUN) begin
       // Announce a reset with the first entry's seq before that entry is used
       reset_note = reset_notice_pending && notice_free;
       if (!reset_notice_pending || reset_note) begin
@@ -190,7 +205,13 @@ module enqueue
       end
     end
 
-    if (!rst && head_valid && !link_fall && mode == MODE_FLUSH && !resync_seen) begin
+    // Announce the waiting head as soon as a flush without link loss allows.
+    // The entry may then wait out the scan, but the notice leaves while its
+    // sequence number is still recent.
+    early_note = !rst && head_valid && !halt && mode == MODE_FLUSH && !link_lost
+                 && reset_notice_pending && notice_free;
+
+    if (!rst && head_valid && !link_fall && mode == MODE_FLUSH && link_lost && !resync_seen) begin
       unique case (head.kind)
         RXE_DESC: drop_desc = notice_free;
         RXE_LOSS: begin
@@ -203,8 +224,8 @@ module enqueue
     end
   end
 
-  assign finish     = !rst && mode == MODE_FLUSH && pool_done && resync_seen && link_up
-                      && notice_free;
+  assign finish     = !rst && mode == MODE_FLUSH && pool_done && !halt
+                      && (!link_lost || (resync_seen && link_up && notice_free));
   assign head_take  = accept || drop_desc || loss_note || consume || resync_take;
   assign alloc_take = accept;
 
@@ -212,10 +233,10 @@ module enqueue
   always_ff @(posedge clk) begin
     if (rst) begin
       notice_valid <= 1'b0;
-    end else if (finish) begin
+    end else if (finish && link_lost) begin
       notice_valid <= 1'b1;
       notice       <= {CTL_FLUSH, resync_seq, SEQ_W'(0)};
-    end else if (reset_note) begin
+    end else if (reset_note || early_note) begin
       notice_valid <= 1'b1;
       notice       <= {CTL_FLUSH, head_seq, SEQ_W'(0)};
     end else if (drop_desc) begin
@@ -246,8 +267,8 @@ module enqueue
   logic [NODE_W-1:0] b_node;
 
   always_ff @(posedge clk) begin
-    if (rst) arrival_b <= 1'b0;
-    else     arrival_b <= accept;
+    if (rst || kill) arrival_b <= 1'b0;
+    else             arrival_b <= accept;
     b_llid   <= head_desc.llid;
     b_length <= head_desc.length;
     b_flags  <= head_desc.flags;
@@ -277,8 +298,8 @@ module enqueue
   logic [LLID_W-1:0] drain_x_llid;
 
   always_ff @(posedge clk) begin
-    if (rst) arrival_x <= 1'b0;
-    else     arrival_x <= arrival_b;
+    if (rst || kill) arrival_x <= 1'b0;
+    else             arrival_x <= arrival_b;
     x_llid       <= b_llid;
     x_length     <= b_length;
     x_flags      <= b_flags;
@@ -307,7 +328,7 @@ module enqueue
     .arrival_busy      (table_busy),
     .arrival_tail      (table_tail),
     .arrival_cnt       (table_cnt),
-    .drain_req         (!rst && drain_valid && mode != MODE_FLUSH),
+    .drain_req         (!rst && drain_valid && mode != MODE_FLUSH && !kill),
     .drain_llid        (drain_llid),
     .drain_cnt         (drain_cnt),
     .drain_accept      (drain_accept),
@@ -334,7 +355,7 @@ module enqueue
   logic [NODE_W-1:0] drain_c_tail;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || kill) begin
       arrival_c <= 1'b0;
       accept_c  <= 1'b0;
       refuse_c  <= 1'b0;
@@ -357,22 +378,28 @@ module enqueue
   end
 
   // Write the node, link the old tail and update the shadow together
-  assign st_wr_node_en   = arrival_c;
+  logic write_c;
+  logic accept_live;
+
+  assign write_c     = arrival_c && !kill;
+  assign accept_live = accept_c && !kill;
+
+  assign st_wr_node_en   = write_c;
   assign st_wr_node      = c_node;
   assign st_wr_desc      = {c_llid, c_length, c_flags, c_seq, c_quanta};
-  assign st_wr_link_en   = arrival_c && c_busy;
+  assign st_wr_link_en   = write_c && c_busy;
   assign st_wr_link_addr = c_tail;
   assign st_wr_link_next = c_node;
 
-  assign shadow_wr_en   = arrival_c;
+  assign shadow_wr_en   = write_c;
   assign shadow_wr_llid = c_llid;
   assign shadow_wr_cnt  = c_cnt;
   assign shadow_wr_tail = c_node;
 
-  assign stat_enq_valid = arrival_c;
+  assign stat_enq_valid = write_c;
   assign stat_enq_llid  = c_llid;
 
-  assign free_en   = accept_c;
+  assign free_en   = accept_live;
   assign free_node = drain_c_tail;
 
   // Queue joins and rejoins for the scheduler
@@ -383,8 +410,8 @@ module enqueue
   logic                  push_rejoin;
   logic                  pop_join;
 
-  assign push_join   = arrival_c && !c_busy;
-  assign push_rejoin = refuse_c;
+  assign push_join   = write_c && !c_busy;
+  assign push_rejoin = refuse_c && !kill;
   assign join_valid  = join_level != '0 && !flushing;
   assign join_entry  = join_fifo[join_rd];
   assign pop_join    = join_valid;
@@ -413,6 +440,9 @@ module enqueue
   end
 
   // Run the flush sequence
+  // A cause that arrives during a flush joins it. A link loss adds the search
+  // for a resync entry, and a transmit reset or an uncorrectable word holds
+  // the end of the flush until it has cleared.
   logic scan_done_q;
 
   always_ff @(posedge clk) begin
@@ -423,6 +453,8 @@ module enqueue
       link_up_q            <= 1'b0;
       scan_done_q          <= 1'b0;
       reset_notice_pending <= 1'b1;
+      link_lost            <= 1'b0;
+      killed               <= 1'b0;
       resync_seen          <= 1'b0;
       scan_seen            <= 1'b0;
       pool_done            <= 1'b0;
@@ -430,31 +462,49 @@ module enqueue
       link_up_q   <= link_up;
       scan_done_q <= grant_scan_done;
       pool_reset  <= 1'b0;
-      if (reset_note) reset_notice_pending <= 1'b0;
+      if (reset_note || early_note) reset_notice_pending <= 1'b0;
+
+      // Announce again a notice that a transmit reset may have lost
+      if (tx_reset && !link_lost && !(notice_valid && notice.sub == CTL_FLUSH)) begin
+        reset_notice_pending <= 1'b1;
+      end
+
+      // Note the causes
+      if (link_fall) begin
+        link_lost            <= 1'b1;
+        resync_seen          <= 1'b0;
+        reset_notice_pending <= 1'b0;
+      end
+      if (pool_reset || finish) killed <= 1'b0;
+      else if (ecc_flush)       killed <= 1'b1;
 
       unique case (mode)
         MODE_RUN: begin
-          if (link_fall) begin
-            mode                 <= MODE_STOP;
-            reset_notice_pending <= 1'b0;
+          if (ecc_flush) begin
+            mode                 <= MODE_FLUSH;
+            flushing             <= 1'b1;
+            scan_seen            <= 1'b0;
+            pool_done            <= 1'b0;
+            reset_notice_pending <= !link_fall;
+          end else if (link_fall || tx_reset) begin
+            mode <= MODE_STOP;
           end
         end
 
         // Let accepted arrivals reach the shadow before the grant side scans it
         MODE_STOP: begin
-          if (!arrival_b && !arrival_x && !arrival_c) begin
-            mode        <= MODE_FLUSH;
-            flushing    <= 1'b1;
-            resync_seen <= 1'b0;
-            scan_seen   <= 1'b0;
-            pool_done   <= 1'b0;
+          if (ecc_flush || (!arrival_b && !arrival_x && !arrival_c)) begin
+            mode                 <= MODE_FLUSH;
+            flushing             <= 1'b1;
+            resync_seen          <= 1'b0;
+            scan_seen            <= 1'b0;
+            pool_done            <= 1'b0;
+            reset_notice_pending <= !link_lost && !link_fall;
           end
         end
 
         MODE_FLUSH: begin
-          if (link_fall) begin
-            resync_seen <= 1'b0;
-          end else if (resync_take) begin
+          if (resync_take) begin
             resync_seen <= 1'b1;
             resync_seq  <= head.data[SEQ_W-1:0];
           end
@@ -463,9 +513,11 @@ module enqueue
             pool_reset <= 1'b1;
             pool_done  <= 1'b1;
           end
+
           if (finish) begin
-            mode     <= MODE_RUN;
-            flushing <= 1'b0;
+            mode      <= MODE_RUN;
+            flushing  <= 1'b0;
+            link_lost <= 1'b0;
           end
         end
 

@@ -513,7 +513,7 @@ module grant_pipe
   assign base        = s2_ahead ? s3_entry : s2_entry;
   assign base_bad    = s2_ahead ? s3_bad : s2_bad;
   assign base_parity = s2_ahead ? s3_parity : s2_parity;
-  assign event_seen  = base_bad || s2_shadow_bad;
+  assign event_seen  = base_bad || s2_shadow_bad || flushing;
 
   // S2: correct, off the loop
   entry_t  entry_fixed;
@@ -602,7 +602,7 @@ module grant_pipe
   // S2: channel decisions
   // The decisions ignore an ECC event, whose syndrome test settles last. The
   // event only blocks the grants where they leave the stage, and the entry it
-  // writes replaces the one computed here.
+  // writes replaces the one computed here. A flush blocks them the same way.
   wire  [1:0]            open;
   wire  [1:0][POS_W-1:0] position;
   wire  [1:0]            fill_now;

@@ -4,6 +4,8 @@ module record_merge
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       flushing,
+  input  logic       tx_reset,
   input  logic       close_old_valid [2],
   input  envelope_t  close_old [2],
   input  logic       close_new_valid [2],
@@ -45,8 +47,44 @@ module record_merge
   logic [PTR_W-1:0] rd_ptr;
   logic [PTR_W:0]   queue_count;
 
+  // Count the first cycles of a flush
+  // A grant still in flight when the flush starts opens an envelope that
+  // closes a cycle later, and its record reaches the merge in the third cycle.
+  logic [1:0] flush_age;
+  logic       closed;
+
+  always_ff @(posedge clk) begin
+    if (rst || !flushing)       flush_age <= '0;
+    else if (flush_age != 2'd3) flush_age <= flush_age + 2'd1;
+  end
+
+  assign closed = !flushing || flush_age == 2'd3;
+
+  // Discard records from a transmit reset until the packers have closed
+  // The records already in the record FIFO are lost with the reset, so the
+  // ones behind them must not reach the MAC ahead of the flush notice.
+  logic discard_armed;
+  logic discard_closed;
+  logic discard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_armed  <= 1'b0;
+      discard_closed <= 1'b0;
+    end else if (tx_reset) begin
+      discard_armed  <= 1'b1;
+      discard_closed <= discard_closed || (flushing && flush_age == 2'd3);
+    end else if (discard_closed || (flushing && flush_age == 2'd3)) begin
+      discard_armed  <= 1'b0;
+      discard_closed <= 1'b0;
+    end
+  end
+
+  assign discard = tx_reset || discard_armed;
+
   always_comb begin
-    in_valid = '{close_old_valid[0], close_old_valid[1], close_new_valid[0], close_new_valid[1]};
+    in_valid = '{close_old_valid[0] && !discard, close_old_valid[1] && !discard,
+                 close_new_valid[0] && !discard, close_new_valid[1] && !discard};
     in_env   = '{close_old[0], close_old[1], close_new[0], close_new[1]};
 
     // Number the valid inputs from the write pointer
@@ -100,7 +138,7 @@ module record_merge
     head        = bank_head[rd_ptr[1:0]];
     send_notice = notice_held;
     send_record = !notice_held && queue_count != '0;
-    rec_wr_en   = (send_notice || send_record) && !rec_fifo_full;
+    rec_wr_en   = (send_notice || send_record) && !rec_fifo_full && !discard;
 
     if (send_notice) begin
       rec_wr_data = '{hdr: HDR_CONTROL,
@@ -112,13 +150,17 @@ module record_merge
 
     // Hold a flush notice until every record closed before it has left the
     // queue, since the MAC reads it as covering all descriptors without one.
-    flush_clear  = queue_count == '0 && in_count == '0;
+    // Hold it through a discard too, so that it is the first block the MAC
+    // sees after a transmit reset.
+    flush_clear  = queue_count == '0 && in_count == '0 && closed && !discard;
     notice_ready = (!notice_held || (rec_wr_en && send_notice))
                    && (!notice_valid || notice.sub != CTL_FLUSH || flush_clear);
   end
 
+  // Take drop notices while discarding too, and drop them, so that enqueue's
+  // notice slot keeps moving
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       notice_held <= 1'b0;
     end else if (notice_valid && notice_ready) begin
       notice_held <= 1'b1;
@@ -146,6 +188,10 @@ module record_merge
       rd_ptr      <= '0;
       queue_count <= '0;
       rec_stall   <= 1'b0;
+    end else if (discard) begin
+      rd_ptr      <= wr_ptr;
+      queue_count <= '0;
+      rec_stall   <= rec_fifo_full;
     end else begin
       wr_ptr      <= wr_ptr + PTR_W'(in_count);
       rd_ptr      <= rd_ptr + PTR_W'(rec_wr_en && send_record);

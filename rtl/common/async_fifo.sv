@@ -9,6 +9,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0]  wr_data,
   output logic              wr_full,
   output logic [ADDR_W:0]   wr_level,
+  output logic              wr_partner_reset,
 
   input  logic              rd_clk,
   input  logic              rd_rst,
@@ -31,7 +32,7 @@ module async_fifo #(
       from_gray[i] = ^(value >> i);
   endfunction
 
-  logic            wr_reset_req, wr_partner_reset, wr_ack, wr_ack_seen, wr_hold, wr_clear;
+  logic            wr_reset_req, wr_ack, wr_ack_seen, wr_hold, wr_clear;
   logic            rd_reset_req, rd_partner_reset, rd_ack, rd_ack_seen, rd_hold, rd_clear;
   logic [ADDR_W:0] sync_rd_gray_meta, sync_rd_gray, sync_wr_gray_meta, sync_wr_gray;
   logic [ADDR_W:0] wr_bin, wr_bin_plus, wr_bin_plus2, wr_gray, wr_rd_bin;

@@ -67,6 +67,9 @@ module port_slice
     .wr_data  (rx_wr_data),
     .wr_full  (rx_wr_full),
     .wr_level (desc_wr_level),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_partner_reset (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rd_clk   (alloc_clk),
     .rd_rst   (alloc_rst),
     .rd_en    (desc_rd_en),
@@ -169,6 +172,7 @@ module port_slice
   logic              pool_reset;
   logic              enq_corrected;
   logic              enq_uncorrectable;
+  logic              rec_partner_reset;
 
   enqueue u_enqueue (
     .clk             (alloc_clk),
@@ -179,6 +183,8 @@ module port_slice
     .fifo_rd         (desc_rd_en),
     .rx_locked       (rx_locked),
     .side_alive      (side_alive),
+    .tx_reset        (rec_partner_reset),
+    .ecc_flush       (ecc_uncorrectable),
     .st_wr_node_en   (st_wr_node_en),
     .st_wr_node      (st_wr_node),
     .st_wr_desc      (st_wr_desc),
@@ -291,8 +297,15 @@ module port_slice
   // Grant pipeline
   // A disabled port keeps queuing but both channels stop granting
   logic grant_enable;
+  logic grant_flushing;
 
   assign grant_enable = side_alive && cfg.enable;
+
+  // Stop granting in the cycle an uncorrectable word is reported, one cycle
+  // before enqueue raises flushing. A descriptor read from the store is
+  // graded two cycles after it returns, and its first grant can leave the
+  // execute stage in that same cycle.
+  assign grant_flushing = flushing || ecc_uncorrectable;
 
   grant_t            grant [2];
   fill_t             fill [2];
@@ -313,7 +326,7 @@ module port_slice
     .cfg              (cfg),
     .rt_pos           (rt_pos),
     .side_alive       (grant_enable),
-    .flushing         (flushing),
+    .flushing         (grant_flushing),
     .grant_scan_done  (grant_scan_done),
     .offer_valid      (offer_valid),
     .offer            (offer),
@@ -388,6 +401,8 @@ module port_slice
   record_merge u_merge (
     .clk             (alloc_clk),
     .rst             (alloc_rst),
+    .flushing        (flushing),
+    .tx_reset        (rec_partner_reset),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
@@ -420,6 +435,7 @@ module port_slice
     .wr_data  (rec_wr_data),
     .wr_full  (rec_wr_full),
     .wr_level (rec_wr_level),
+    .wr_partner_reset (rec_partner_reset),
     .rd_clk   (tx_clk),
     .rd_rst   (tx_rst),
     .rd_en    (rec_rd_en),

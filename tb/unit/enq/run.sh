@@ -48,6 +48,23 @@ run() {
   fi
 }
 
+# Run a test on bad input that must be caught
+run_negative() {
+  local name=$1
+  shift
+  echo "enq: running $name (must fail)"
+  timeout 600 "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 124 ] && grep -q '^FAIL' "$out/$name.log" \
+      && grep -q '^ERROR' "$out/$name.log"; then
+    echo "enq: $name caught: $(grep -m1 '^ERROR' "$out/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "enq: $name FAILED, the bad input was not caught (exit $status)"
+    failed=$((failed + 1))
+  fi
+}
+
 # shellcheck disable=SC2086
 build tb_recip $common $enqueue tb/unit/enq/tb_recip.sv
 run recip "$out/tb_recip/tb_recip"
@@ -58,9 +75,10 @@ run store "$out/tb_store/tb_store"
 
 # shellcheck disable=SC2086
 build tb_enq $common $store $enqueue tb/unit/enq/tb_enq.sv
-for test in traffic many_llids pool_full flush flush_level reset ecc; do
+for test in traffic many_llids pool_full flush flush_level reset ecc ecc_flush tx_flush; do
   run "$test" "$out/tb_enq/tb_enq" "+test=$test"
 done
+run_negative ecc_flush_withheld "$out/tb_enq/tb_enq" +test=ecc_flush +no_ecc_flush
 
 # Check for unknown outputs in four-state simulation
 echo "enq: building tb_xcheck with Icarus"

@@ -18,6 +18,8 @@ module tb_enq;
   logic              fifo_rd;
   logic              rx_locked;
   logic              side_alive;
+  logic              tx_reset;
+  logic              ecc_flush;
   logic              st_wr_node_en;
   logic [NODE_W-1:0] st_wr_node;
   node_t             st_wr_desc;
@@ -74,6 +76,8 @@ module tb_enq;
     .fifo_rd           (fifo_rd),
     .rx_locked         (rx_locked),
     .side_alive        (side_alive),
+    .tx_reset          (tx_reset),
+    .ecc_flush         (ecc_flush),
     .st_wr_node_en     (st_wr_node_en),
     .st_wr_node        (st_wr_node),
     .st_wr_desc        (st_wr_desc),
@@ -140,6 +144,12 @@ module tb_enq;
     .ecc_uncorrectable (store_uncorrectable)
   );
 
+  // Flush on any uncorrectable word, as the slice does, unless the check of
+  // that flush is being shown to fail
+  bit no_ecc_flush;
+
+  assign ecc_flush = !no_ecc_flush && (table_uncorrectable || store_uncorrectable);
+
   // Test knobs
   string test_name;
   int    run_length;
@@ -153,6 +163,8 @@ module tb_enq;
   int    quantum_pct;
   int    flush_pct;
   int    inject_pct;
+  int    double_pct;
+  int    tx_pct;
   bit    scan_level;
   bit    second_loss;
   bit    few_groups;
@@ -206,6 +218,8 @@ module tb_enq;
   bit    link_written [NUM_NODES];
   bit    main_flipped [NUM_LLID];
   bit    copy_flipped [NUM_LLID];
+  bit    desc_broken  [NUM_NODES];
+  bit    link_broken  [NUM_NODES];
 
   // Grant-side model per LLID
   expect_t accepted   [NUM_LLID][$];
@@ -255,6 +269,13 @@ module tb_enq;
   bit        first_after_reset;
   bit        second_after_reset;
   int        reset_left;
+  int        tx_left;
+  int        tx_start_cycle;
+  bit        link_cause;
+  bit        link_fall_now;
+  bit        killed_model;
+  bit        poisoned;
+  int        ecc_flag_cycle;
 
   // Coverage
   int accepted_total;
@@ -283,6 +304,12 @@ module tb_enq;
   int injected;
   int quantum_changes;
   int wait_cycles;
+  int doubles_planted;
+  int ecc_flushes;
+  int tx_flushes;
+  int late_causes;
+  int arrivals_killed;
+  int early_notes;
 
   // Clamp the quantum as the hardware does
   function automatic int quantum_of(port_cfg_t value);
@@ -308,6 +335,7 @@ module tb_enq;
     end
     read_flight.delete();
     chase_frees.delete();
+    poisoned = 1'b0;
   endfunction
 
   function automatic void free_all_nodes();
@@ -410,6 +438,47 @@ module tb_enq;
     endcase
   endtask
 
+  // Break one queued store word or a table word of an LLID with two bit flips
+  task automatic break_word();
+    int llid;
+    int node;
+    int first;
+    int second;
+    if (flushing || killed_model) return;
+    llid = llids[$urandom_range(llids.size() - 1)];
+    if (accepted[llid].size() == 0) return;
+    node   = accepted[llid][$urandom_range(accepted[llid].size() - 1)].node;
+    first  = $urandom_range(17);
+    second = (first + 1 + $urandom_range(16)) % 18;
+    case ($urandom_range(3))
+      0: begin
+        if (!held[node] || desc_flipped[node] || desc_broken[node]) return;
+        flip_desc(node, first);
+        flip_desc(node, second);
+        desc_broken[node] = 1'b1;
+      end
+      1: begin
+        if (!link_written[node] || link_flipped[node] || link_broken[node]) return;
+        flip_link(node, first);
+        flip_link(node, second);
+        link_broken[node] = 1'b1;
+      end
+      2: begin
+        if (main_flipped[llid]) return;
+        u_enq.u_table.u_main.memory[llid][first] ^= 1'b1;
+        u_enq.u_table.u_main.memory[llid][second] ^= 1'b1;
+        main_flipped[llid] = 1'b1;
+      end
+      default: begin
+        if (copy_flipped[llid]) return;
+        u_enq.u_table.u_copy.memory[llid][first] ^= 1'b1;
+        u_enq.u_table.u_copy.memory[llid][second] ^= 1'b1;
+        copy_flipped[llid] = 1'b1;
+      end
+    endcase
+    doubles_planted++;
+  endtask
+
   // Drive the link side, the grant model and the scan for one cycle
   task automatic drive_inputs(bit generate_traffic);
     drain_valid     = 1'b0;
@@ -432,6 +501,17 @@ module tb_enq;
       resets++;
       link_fifo.delete();
       push_first_desc();
+    end
+
+    // Hold the transmit side in reset now and then
+    if (tx_left > 0) begin
+      tx_left--;
+      if (tx_left == 0) tx_reset = 1'b0;
+    end else if (generate_traffic && !rst && $urandom_range(99999) < tx_pct * 10) begin
+      tx_reset       = 1'b1;
+      tx_left        = $urandom_range(3) == 0 ? $urandom_range(1100, 3000) : $urandom_range(4, 300);
+      tx_start_cycle = cycle;
+      if (flushing) late_causes++;
     end
 
     // Lose the link now and then, and relock with a RESYNC entry. The lock
@@ -468,6 +548,9 @@ module tb_enq;
     end else if (generate_traffic && !rst && $urandom_range(99999) < flush_pct * 10) begin
       if ($urandom_range(1) == 0) rx_locked = 1'b0;
       else                        side_alive = 1'b0;
+      if (flushing) late_causes++;
+      link_cause     = 1'b1;
+      link_fall_now  = 1'b1;
       resync_owed    = 1'b1;
       link_down_left = $urandom_range(3) == 0 ? $urandom_range(1100, 3000) : $urandom_range(5, 400);
     end else if (second_loss && flushing && resync_in_flush && $urandom_range(99) < 2) begin
@@ -475,6 +558,8 @@ module tb_enq;
       link_down_left  = $urandom_range(5, 60);
       resync_in_flush = 1'b0;
       resync_owed     = 1'b1;
+      link_cause      = 1'b1;
+      link_fall_now   = 1'b1;
       second_losses++;
     end
 
@@ -505,7 +590,7 @@ module tb_enq;
     if (scan_level) grant_scan_done = !flushing_q || scan_done_seen;
     else            grant_scan_done = scan_pulse;
 
-    if (rst || flushing) return;
+    if (rst || flushing || poisoned) return;
 
     // Free one node whose link was consumed
     if (chase_frees.size() != 0) begin
@@ -526,7 +611,7 @@ module tb_enq;
 
     // Follow a link that returns this cycle straight to the next read
     if (!grant_paused && rd_valid && read_flight.size() != 0 && read_flight[0].trusted
-        && $urandom_range(99) < read_pct) begin
+        && !link_broken[read_flight[0].node] && $urandom_range(99) < read_pct) begin
       int llid;
       llid = read_flight[0].llid;
       if (active[llid] && !drain_wait[llid] && drain_due[llid] < 0) begin
@@ -564,7 +649,7 @@ module tb_enq;
   task automatic align_drain();
     desc_t head;
     int    llid;
-    if (rst || flushing || drain_valid) return;
+    if (rst || flushing || poisoned || drain_valid) return;
     if (!alloc_take) return;
     head = desc_t'(u_enq.head.data);
     llid = int'(head.llid);
@@ -579,7 +664,7 @@ module tb_enq;
   task automatic grant_step();
     int grants;
     grants = 0;
-    if (grant_paused || flushing) return;
+    if (grant_paused || flushing || poisoned) return;
     foreach (llids[i]) begin
       int llid;
       llid = llids[i];
@@ -617,7 +702,33 @@ module tb_enq;
     if (!rst && free_count != (NODE_W + 1)'(NUM_NODES - held_count)) begin
       fail($sformatf("free_count %0d with %0d nodes queued", free_count, held_count));
     end
-    if (table_uncorrectable || store_uncorrectable) fail("uncorrectable error reported");
+    if ((table_uncorrectable || store_uncorrectable) && doubles_planted == 0) begin
+      fail("uncorrectable error reported");
+    end
+
+    // An uncorrectable word stops every write at once, and the flush follows
+    if (ecc_flag_cycle == cycle - 1 && !rst && !flushing) fail("no flush after an uncorrectable word");
+    if ((table_uncorrectable || store_uncorrectable) && !rst) begin
+      if (!flushing && !killed_model) ecc_flushes++;
+      ecc_flag_cycle = cycle;
+      if (flushing && !killed_model) late_causes++;
+      if (st_wr_node_en || st_wr_link_en || shadow_wr_en || free_en || alloc_take) begin
+        fail("enqueue wrote or allocated in the cycle of an uncorrectable word");
+      end
+      arrivals_killed += store_writes.size();
+      store_writes.delete();
+      expected_enqs.delete();
+      killed_model = 1'b1;
+      poisoned     = 1'b1;
+    end
+    if (killed_model && (free_en || st_wr_node_en || shadow_wr_en)) begin
+      fail("enqueue wrote after an uncorrectable word");
+    end
+
+    // A transmit reset starts a flush within the enqueue pipeline's depth
+    if (tx_reset && !rst && !flushing && cycle - tx_start_cycle > 8) begin
+      fail("no flush during a transmit reset");
+    end
     if (table_corrected) corrected_table++;
     if (store_corrected) corrected_store++;
 
@@ -633,6 +744,9 @@ module tb_enq;
       taken.delete();
       reset_note_pending = 1'b1;
       flushing_q         = 1'b0;
+      link_cause         = 1'b0;
+      link_fall_now      = 1'b0;
+      killed_model       = 1'b0;
       scan_left          = 0;
       scan_done_seen     = 1'b0;
       return;
@@ -643,7 +757,7 @@ module tb_enq;
     if (second_after_reset) begin
       second_after_reset = 1'b0;
       if (taken.size() != 0 && taken[0].kind == RXE_DESC && taken[0].data[21:11] != '0
-          && rx_locked && side_alive) begin
+          && rx_locked && side_alive && !tx_reset) begin
         if (alloc_take) first_cycle_accepts++;
         else fail("descriptor not queued right after the first cycle after reset");
       end
@@ -670,16 +784,18 @@ module tb_enq;
       llid = done.llid;
       reading[llid] = 1'b0;
       if (rd_ret_node != NODE_W'(done.node)) fail("read returned the wrong node");
-      if (rd_desc !== stored_desc[done.node]) begin
+      if (desc_broken[done.node] || (done.trusted && link_broken[done.node])) begin
+        poisoned = 1'b1;
+      end else if (rd_desc !== stored_desc[done.node]) begin
         fail($sformatf("node %0d read %h, written %h", done.node, rd_desc,
                        stored_desc[done.node]));
       end
       reads_checked++;
-      if (cache[llid].size() != 0 && cache[llid][$].node == done.node) begin
+      if (!poisoned && cache[llid].size() != 0 && cache[llid][$].node == done.node) begin
         cache[llid][$].desc_ok = 1'b1;
         cache[llid][$].desc    = rd_desc;
       end
-      if (done.trusted) begin
+      if (done.trusted && !poisoned) begin
         if (rd_link !== stored_link[done.node]) begin
           fail($sformatf("node %0d link %0d, written %0d", done.node, rd_link,
                          stored_link[done.node]));
@@ -699,7 +815,8 @@ module tb_enq;
       scan_done_seen  = 1'b0;
       scan_left       = SCAN_CYCLES;
       resync_in_flush = 1'b0;
-      reset_note_pending = 1'b0;
+      reset_note_pending = !link_cause;
+      if (tx_reset) tx_flushes++;
       foreach (llids[i]) dropped_flush += accepted[llids[i]].size();
       clear_queues();
       store_writes.delete();
@@ -707,11 +824,36 @@ module tb_enq;
       flushing_q = 1'b0;
       flushes++;
       if (!pool_reset_seen) fail("flush ended without a pool reset");
-      if (resync_owed) fail("flush ended before its RESYNC was read");
-      if (last_resync_seq != relock_seq) fail("flush ended on an older RESYNC");
+      if (tx_reset) fail("flush ended during a transmit reset");
       if (held_count != 0) fail($sformatf("%0d nodes held after a flush", held_count));
-      expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(relock_seq), count: '0});
+
+      // After a link loss the notice names the resync, otherwise the next entry
+      if (link_cause) begin
+        if (resync_owed) fail("flush ended before its RESYNC was read");
+        if (last_resync_seq != relock_seq) fail("flush ended on an older RESYNC");
+        expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(relock_seq), count: '0});
+      end
+      link_cause   = 1'b0;
+      killed_model = 1'b0;
+      poisoned     = 1'b0;
     end
+
+    // A flush without link loss announces the waiting head while it runs
+    if (u_enq.early_note) begin
+      early_notes++;
+      if (!flushing || link_cause || !reset_note_pending) fail("flush notice out of turn");
+      if (taken.size() == 0) begin
+        fail("flush notice without a waiting entry");
+      end else begin
+        expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(entry_seq(taken[0])), count: '0});
+      end
+      reset_note_pending = 1'b0;
+    end
+    if (tx_reset && !link_cause && !(notice_valid && notice.sub == CTL_FLUSH)) begin
+      reset_note_pending = 1'b1;
+    end
+    if (link_fall_now) reset_note_pending = 1'b0;
+    link_fall_now = 1'b0;
 
     // Follow the entries enqueue takes from the FIFO and then uses
     if (alloc_take && !u_enq.head_take) fail("allocation without a used entry");
@@ -725,6 +867,7 @@ module tb_enq;
         entry = taken.pop_front();
       end
       if (entry != u_enq.head) fail("enqueue used an entry out of order");
+      if (flushing && !link_cause) fail("entry used during a flush without a link loss");
       value = desc_t'(entry.data);
       if (reset_note_pending) begin
         expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(entry_seq(entry)), count: '0});
@@ -803,6 +946,7 @@ module tb_enq;
       end
       stored_desc[st_wr_node]  = st_wr_desc;
       desc_flipped[st_wr_node] = 1'b0;
+      desc_broken[st_wr_node]  = 1'b0;
     end
 
     if (st_wr_link_en) begin
@@ -816,14 +960,17 @@ module tb_enq;
       stored_link[st_wr_link_addr]  = st_wr_link_next;
       link_written[st_wr_link_addr] = 1'b1;
       link_flipped[st_wr_link_addr] = 1'b0;
+      link_broken[st_wr_link_addr]  = 1'b0;
     end
     if (u_store.push_a_en) begin
       link_written[u_store.push_a_node] = 1'b1;
       link_flipped[u_store.push_a_node] = 1'b0;
+      link_broken[u_store.push_a_node]  = 1'b0;
     end
     if (u_store.push_b_en) begin
       link_written[u_store.push_b_node] = 1'b1;
       link_flipped[u_store.push_b_node] = 1'b0;
+      link_broken[u_store.push_b_node]  = 1'b0;
     end
     if (u_enq.u_table.write_c) begin
       main_flipped[u_enq.u_table.write_c_llid] = 1'b0;
@@ -934,6 +1081,7 @@ module tb_enq;
       if (!scan_done_seen) fail("pool reset before the scan finished");
       if (pool_reset_seen) fail("second pool reset in one flush");
       pool_reset_seen = 1'b1;
+      killed_model    = 1'b0;
       free_all_nodes();
     end
 
@@ -969,6 +1117,7 @@ module tb_enq;
       observe();
       if (!rst) grant_step();
       if (inject_pct != 0 && $urandom_range(999) < inject_pct) inject_error();
+      if (double_pct != 0 && $urandom_range(9999) < double_pct) break_word();
     end
   endtask
 
@@ -987,6 +1136,8 @@ module tb_enq;
     flush_pct   = 0;
     reset_pct   = 0;
     inject_pct  = 0;
+    double_pct  = 0;
+    tx_pct      = 0;
     scan_level  = 1'b0;
     second_loss = 1'b0;
     few_groups  = 1'b0;
@@ -1024,6 +1175,20 @@ module tb_enq;
         inject_pct = 40;
         llid_count = 8;
       end
+      "ecc_flush": begin
+        inject_pct = 10;
+        double_pct = 4;
+        llid_count = 8;
+        run_length = 80000;
+      end
+      "tx_flush": begin
+        tx_pct      = 2;
+        flush_pct   = 1;
+        double_pct  = 1;
+        scan_level  = 1'b1;
+        second_loss = 1'b1;
+        run_length  = 100000;
+      end
       default: begin
         $display("FAIL unknown test %s", test_name);
         $finish;
@@ -1060,6 +1225,8 @@ module tb_enq;
       desc_flipped[node] = 1'b0;
       link_flipped[node] = 1'b0;
       link_written[node] = 1'b0;
+      desc_broken[node]  = 1'b0;
+      link_broken[node]  = 1'b0;
     end
     clear_queues();
     free_all_nodes();
@@ -1097,6 +1264,15 @@ module tb_enq;
     pool_reset_seen = 1'b0;
     first_after_reset = 1'b0;
     second_after_reset = 1'b0;
+    tx_reset        = 1'b0;
+    tx_left         = 0;
+    tx_start_cycle  = 0;
+    link_cause      = 1'b0;
+    link_fall_now   = 1'b0;
+    killed_model    = 1'b0;
+    poisoned        = 1'b0;
+    ecc_flag_cycle  = -10;
+    no_ecc_flush    = $test$plusargs("no_ecc_flush");
 
     push_first_desc();
     reset_left = 3;
@@ -1146,7 +1322,7 @@ module tb_enq;
         run_cycles(1, 1'b0);
         waited++;
         busy = link_fifo.size() != 0 || taken.size() != 0 || flushing || rst
-               || link_down_left != 0
+               || link_down_left != 0 || tx_reset
                || resync_wait != 0 || relock_wait != 0;
         foreach (llids[i]) begin
           int llid;
@@ -1188,6 +1364,12 @@ module tb_enq;
     if (test_name == "ecc" && (corrected_store == 0 || corrected_table == 0 || redos == 0)) begin
       fail("no error was corrected");
     end
+    if (test_name == "ecc_flush" && (ecc_flushes < 3 || arrivals_killed == 0 || early_notes == 0)) begin
+      fail("too few flushes on uncorrectable words, none met an arrival, or none sent its notice early");
+    end
+    if (test_name == "tx_flush" && (tx_flushes < 3 || late_causes == 0)) begin
+      fail("too few transmit-reset flushes, or no cause met a flush in progress");
+    end
 
     $display("enq: %0d accepted, %0d granted, %0d joins, %0d rejoins, %0d drains sent",
              accepted_total, granted_total, joins, rejoins, drains_sent);
@@ -1204,6 +1386,10 @@ module tb_enq;
              follows, redos);
     $display("enq: %0d errors injected, %0d corrected in the store, %0d in the table",
              injected, corrected_store, corrected_table);
+    $display("enq: %0d words broken, %0d flushes on them, %0d arrivals stopped in flight",
+             doubles_planted, ecc_flushes, arrivals_killed);
+    $display("enq: %0d transmit-reset flushes, %0d causes during a flush, %0d notices in a flush",
+             tx_flushes, late_causes, early_notes);
     if (errors == 0) $display("PASS tb_enq %s", test_name);
     else             $display("FAIL tb_enq %s with %0d errors", test_name, errors);
     $finish;

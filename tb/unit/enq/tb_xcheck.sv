@@ -14,6 +14,7 @@ module tb_xcheck;
   logic              fifo_rd;
   logic              rx_locked;
   logic              side_alive;
+  logic              tx_reset;
   logic              st_wr_node_en;
   logic [NODE_W-1:0] st_wr_node;
   node_t             st_wr_desc;
@@ -58,6 +59,7 @@ module tb_xcheck;
     .clk (clk), .rst (rst), .cfg (cfg),
     .fifo_data (fifo_data), .fifo_empty (fifo_empty), .fifo_rd (fifo_rd),
     .rx_locked (rx_locked), .side_alive (side_alive),
+    .tx_reset (tx_reset), .ecc_flush (table_uncorrectable || store_uncorrectable),
     .st_wr_node_en (st_wr_node_en), .st_wr_node (st_wr_node), .st_wr_desc (st_wr_desc),
     .st_wr_link_en (st_wr_link_en), .st_wr_link_addr (st_wr_link_addr),
     .st_wr_link_next (st_wr_link_next),
@@ -141,6 +143,7 @@ module tb_xcheck;
     fifo_data       = '0;
     rx_locked       = 1'b1;
     side_alive      = 1'b1;
+    tx_reset        = 1'b0;
     grant_scan_done = 1'b0;
     rd_req          = 1'b0;
     rd_node         = '0;
@@ -187,6 +190,25 @@ module tb_xcheck;
     if (flushing) begin
       errors++;
       $display("ERROR: flush did not finish");
+    end
+
+    $display("xcheck: transmit reset and flush");
+    tx_reset = 1'b1;
+    repeat (1200) begin
+      @(negedge clk);
+      cycle++;
+      if (cycle == 2000) tx_reset = 1'b0;
+      grant_scan_done = flushing && cycle > 1900;
+      if (consumed) offer(RXE_DESC, {10'(cycle % 5), 11'(64 + cycle), 2'd1, 9'(seq)});
+      if (fifo_rd) seq++;
+      #1;
+      check_outputs();
+      consumed = fifo_rd;
+    end
+
+    if (flushing) begin
+      errors++;
+      $display("ERROR: flush after the transmit reset did not finish");
     end
     if (errors == 0) $display("PASS tb_xcheck");
     else             $display("FAIL tb_xcheck with %0d errors", errors);

@@ -56,6 +56,8 @@ module tb_pack;
   record_merge u_merge (
     .clk             (clk),
     .rst             (rst),
+    .flushing        (flushing),
+    .tx_reset        (1'b0),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
