@@ -32,7 +32,7 @@ module async_fifo #(
       from_gray[i] = ^(value >> i);
   endfunction
 
-  logic            wr_reset_req, wr_ack, wr_ack_seen, wr_hold, wr_clear;
+  logic            wr_reset_req, wr_partner_seen, wr_ack, wr_ack_seen, wr_hold, wr_clear;
   logic            rd_reset_req, rd_partner_reset, rd_ack, rd_ack_seen, rd_hold, rd_clear;
   logic [ADDR_W:0] sync_rd_gray_meta, sync_rd_gray, sync_wr_gray_meta, sync_wr_gray;
   logic [ADDR_W:0] wr_bin, wr_bin_plus, wr_bin_plus2, wr_gray, wr_rd_bin;
@@ -59,7 +59,7 @@ module async_fifo #(
   end
 
   sync_bit #(.RESET_VALUE(1'b1)) sync_rd_reset_req (
-    .clk(wr_clk), .rst(wr_rst), .d(rd_reset_req), .q(wr_partner_reset));
+    .clk(wr_clk), .rst(wr_rst), .d(rd_reset_req), .q(wr_partner_seen));
 
   sync_bit #(.RESET_VALUE(1'b1)) sync_wr_reset_req (
     .clk(rd_clk), .rst(rd_rst), .d(wr_reset_req), .q(rd_partner_reset));
@@ -67,7 +67,7 @@ module async_fifo #(
   // Acknowledge in the cycle the pointer is cleared
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) wr_ack <= 1'b1;
-    else        wr_ack <= wr_partner_reset;
+    else        wr_ack <= wr_partner_seen;
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -81,10 +81,23 @@ module async_fifo #(
   sync_bit #(.RESET_VALUE(1'b1)) sync_wr_ack (
     .clk(rd_clk), .rst(rd_rst), .d(wr_ack), .q(rd_ack_seen));
 
-  assign wr_clear = wr_partner_reset | wr_ack_seen;
+  assign wr_clear = wr_partner_seen | wr_ack_seen;
   assign rd_clear = rd_partner_reset | rd_ack_seen;
   assign wr_hold  = wr_reset_req | wr_clear;
   assign rd_hold  = rd_reset_req | rd_clear;
+
+  // Tell the writer that the reader is in reset
+  // The synchronizer holds its reset value for two cycles after the writer's
+  // own reset, which is masked so that a writer reset alone does not look
+  // like a reader reset.
+  logic [1:0] wr_settle;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_settle <= '0;
+    else        wr_settle <= {wr_settle[0], 1'b1};
+  end
+
+  assign wr_partner_reset = wr_partner_seen && wr_settle[1];
 
   // Write side
   //
