@@ -62,6 +62,8 @@ build_tb() {
 }
 
 build_tb tb_pack 1ns/1ps rtl/alloc/packer.sv rtl/alloc/record_merge.sv
+build_tb tb_flush 1ns/1ps rtl/alloc/packer.sv rtl/alloc/record_merge.sv rtl/common/sync_bit.sv \
+  rtl/common/async_fifo.sv rtl/link/link_tx.sv
 build_tb tb_chan_time 1fs/1fs rtl/common/sync_bit.sv rtl/alloc/chan_time.sv
 build_tb tb_llid_stats 1ns/1ps rtl/alloc/llid_stats_counter.sv rtl/alloc/llid_stats.sv
 
@@ -110,6 +112,8 @@ run_test pack_directed tb_pack 120 +test=directed
 run_test pack_random tb_pack 300 +test=random +seed=1
 run_test pack_random_seed7 tb_pack 300 +test=random +seed=7
 run_test pack_stall tb_pack 300 +test=stall
+run_test flush_mixed tb_flush 300 +test=mixed +seed=1
+run_test flush_mixed_seed5 tb_flush 300 +test=mixed +seed=5
 run_test chan_time_drift tb_chan_time 600 +test=drift +run_ms=10
 run_test chan_time_events tb_chan_time 300 +test=events
 run_test stats_random tb_llid_stats 300 +test=random
@@ -117,6 +121,7 @@ run_test stats_reset tb_llid_stats 300 +test=reset
 run_test stats_wrap tb_llid_stats 300 +test=wrap
 
 run_negative pack_bad_record tb_pack 120 +test=directed +inject_bad_record
+run_negative flush_no_discard tb_flush 300 +test=mixed +seed=1 +no_discard
 run_negative chan_time_bad_step tb_chan_time 120 +test=drift +run_ms=1 +step_offset=50
 run_negative stats_bad_model tb_llid_stats 120 +test=random +bad_model
 
