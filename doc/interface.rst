@@ -204,7 +204,8 @@ The descriptor link is specified in the sections *Descriptor link*, *Block
 format*, *Alignment and lock* and *Sequence check and loss entries* of the
 specification. The record link, with its envelope records and its drop and flush
 notices, is specified in *Record link* and *Drop and flush notices*. What a link
-loss does to the traffic is in *Link loss, flush and relock*, and the idle
+loss, a transmit reset or an uncorrectable word does to the traffic is in *Link
+loss, flush and relock*, and the idle
 latency from descriptor block to record is in *Sizes and margins*.
 
 Electrical and timing budgets
@@ -447,6 +448,8 @@ whose result is not defined.
      - A drop notice goes ahead of all records still queued, including those
        closed in the same cycle. A flush notice is taken only when no record is
        queued or closing. It therefore follows all records closed before it.
+       From a transmit reset until the packers have closed, records and drop
+       notices are discarded and a flush notice waits.
      - fixed
    * - A host read and traffic on one statistics counter
      - The read returns the count after all events before its read slot. An
@@ -465,9 +468,20 @@ whose result is not defined.
        weights only for LLIDs that are idle.
      - not defined
    * - A flush and an arriving descriptor
-     - All descriptors in the FIFO ahead of the resync entry are dropped, each
-       with a drop notice and a count. Descriptors after it wait and are queued
-       after the flush notice.
+     - After a link loss, all descriptors in the FIFO ahead of the resync entry
+       are dropped, each with a drop notice and a count. Descriptors after it
+       wait and are queued after the flush notice. For the other causes every
+       descriptor in the FIFO waits.
+     - fixed
+   * - Two flush causes
+     - A cause that arrives during a flush joins it and the scan is not
+       repeated. See *Flush and arriving descriptors* below.
+     - fixed
+   * - An uncorrectable word and a grant
+     - The grant pipeline decides no grant from the cycle the word is
+       reported, whichever LLID it belongs to, so the last grants reach the
+       packers in that cycle. Arrivals still in the enqueue pipeline are
+       dropped without a count.
      - fixed
    * - A host access and a reset
      - See *A host access during a reset* below.
@@ -518,12 +532,16 @@ change it only while the port carries no traffic.
 Flush and arriving descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flush starts in the cycle enqueue sees the lock fall (or the side die). The
-FIFO entry at the head in that cycle is not queued. Descriptors already accepted
-into the enqueue pipeline are written to the store first, and the scan counts
-them as drops. While the flush runs, no grants are made, open envelopes are
-closed and their records are sent, and a DRAIN that reaches enqueue is ignored
-because the pool reset frees its tail.
+A flush starts in the cycle enqueue sees its cause: the lock falling (or the
+side dying), the record FIFO's write side seeing its partner in reset, or an
+uncorrectable word. The FIFO entry at the head in that cycle is not queued.
+After a link loss or a transmit reset, descriptors already accepted into the
+enqueue pipeline are written to the store first, and the scan counts them as
+drops. After an uncorrectable word they are dropped without a count, and the
+flush notice covers them. While the flush runs, no grants are made, open
+envelopes are closed, and a DRAIN that reaches enqueue is ignored because the
+pool reset frees its tail. The closed envelopes' records are sent, except after
+a transmit reset, which discards them.
 
 Link receive writes nothing while it is unlocked, and after relock it writes a
 resync entry ahead of the first new descriptor. Entries behind the resync entry
@@ -532,6 +550,17 @@ while they wait, link receive turns the overflow into a loss entry, which leaves
 as a drop notice after the flush notice. A second loss of lock during the flush
 restarts the search for a resync entry, and the flush notice then carries the
 sequence of the later one.
+
+Without a link loss the entries wait in the FIFO while the flush runs, and the
+flush notice carries the sequence of the entry at the head. It is sent during
+the scan, once an entry waits and the packers have closed, or otherwise just
+before the next entry is used. A second cause joins a flush that is already
+running. A link loss makes enqueue drop entries up to the next resync entry,
+whose sequence the flush notice then carries. A transmit reset holds the end of
+the flush until the reset is over, and a flush notice that the reset may have
+lost is sent again with the same sequence. You can therefore see one flush
+notice twice, which means nothing more than seeing it once. An uncorrectable
+word during a flush changes nothing but the counters.
 
 A host access during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,9 +579,11 @@ be carried out and still be answered with ERROR, which is why a write answered
 with ERROR must be read back. A slice carries out an access whose request
 reaches it in the first ``alloc_clk`` cycle after its reset ends.
 
-A receive or transmit reset does not block register access. After an allocator
-reset, the first descriptor FIFO entry read is announced by a flush notice
-carrying that entry's sequence number, before the entry itself is used.
+A receive or transmit reset does not block register access. A transmit reset
+flushes both slices of its side, as *Link loss, flush and relock* describes, and
+LINK_STATUS shows the flush while it runs. After an allocator reset, the first
+descriptor FIFO entry read is announced by a flush notice carrying that entry's
+sequence number, before the entry itself is used.
 
 Scrub
 ~~~~~
@@ -581,10 +612,18 @@ left for the next pass.
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable dequeue-table entry is written back unchanged. Each later offer
-of that LLID grants nothing and reports the LLID as spent, until a flush or an
-allocator reset clears the table, and the flush scan counts none of its queued
-descriptors as drops. The MAC still learns of them from the flush notice. An
-uncorrectable shadow word has the same effect until the next arrival for that
-LLID rewrites it. Both events raise ``alarm_ecc`` and count in
-ECC_UNCORRECTABLE.
+An uncorrectable word in any SECDED table of a slice (the store's descriptor
+and link columns, both enqueue table copies, the shadow table and the dequeue
+table) flushes that slice at once. The word may be found by the reader that
+uses it or by the scrub. The slice decides no grant from the cycle the word is
+reported, and the arrivals still in the enqueue pipeline are dropped without a
+count. The flush then runs as for a link loss, except that the descriptor FIFO
+entries wait, and the flush notice carries the sequence of the first entry used
+afterwards. The other three slices are not disturbed.
+
+No LLID stays blocked. The flush scan counts the queued descriptors of every
+LLID as drops, except those of an LLID whose dequeue-table or shadow word was
+the uncorrectable one, whose counts are lost. The MAC learns of all of them from
+the flush notice. Each event raises ``alarm_ecc`` and counts in
+ECC_UNCORRECTABLE. Further uncorrectable words found during the flush are
+counted but start no second flush.

@@ -681,26 +681,96 @@ descriptor FIFO (512 entries read at 75 M/s, 6.8 us, only during a flush) and
 for the record FIFO (256 entries at 50 M/s, 5.1 us), and the two never add up
 to more than 11.9 us because the FIFO drains first during a flush.
 
-A flush notice follows every link-loss flush and carries the sequence of the
-first descriptor kept after relock. Every descriptor the MAC sent before that
-one and that has neither a record nor a drop notice was dropped.
+A flush notice follows every flush and every allocator reset. Every descriptor
+that the MAC sent before the one it names, and that has neither a record nor a
+drop notice, was dropped. After a link-loss flush the notice names the first
+descriptor kept after relock, which is the sequence of the resync entry. After
+any other flush, and after an allocator reset, it names the first descriptor
+FIFO entry that enqueue uses afterwards.
+
+A flush without link loss sends its notice while the scan still runs, as soon as
+an entry waits at the head of the FIFO and the packers have closed. The number
+is then a few microseconds old and resolves like a drop notice. If the FIFO is
+empty, the notice is sent just before the next entry is used. After a transmit
+reset the notice must wait for the reset to end, so it resolves unambiguously
+only while the reset lasts less than about 11 us at full load.
 
 Link loss, flush and relock
 ---------------------------
 
-A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
+A slice flushes for any of three causes: its link loses lock or its side's
+forwarded clock stops, its side's transmit clock domain is reset, or one of its
+SECDED tables returns an uncorrectable word. Every cause runs the same steps.
 
-1. Enqueue stops queuing. It reads and drops every FIFO entry until a resync
-   entry, with drop notices and drop counts.
-2. Both channels stop granting, and the packers close their open envelopes,
-   whose records are sent.
+1. Enqueue stops queuing. After a link loss it reads and drops every FIFO entry
+   until a resync entry, with drop notices and drop counts. For the other
+   causes the link is still locked, and the entries wait in the FIFO.
+2. Both channels stop granting, and the packers close their open envelopes.
+   Their records are sent, except after a transmit reset.
 3. The grant side scans the 1,024 LLIDs, counts each LLID's queued descriptors
    as drops, and clears the dequeue and shadow tables. Enqueue clears its own
    table in parallel. The scheduler clears its ring, and the chase and its
    return buffer are cleared.
 4. The pool is reset in one cycle.
-5. When the scan is done, a resync entry has been read and the link is locked,
-   enqueue writes the flush notice and traffic resumes.
+5. The flush ends when the scan is done and every cause has cleared. After a
+   link loss a resync entry must have been read and the link must be locked,
+   and a transmit reset must have ended. Traffic resumes behind the flush
+   notice described in `Drop and flush notices`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 22 17 19 23
+
+   * - Cause
+     - Seen by enqueue as
+     - Flush starts
+     - Waiting FIFO entries
+     - Records not yet sent
+   * - Link loss or stopped clock
+     - lock or side-alive falling
+     - once accepted arrivals are written, up to 3 cycles
+     - dropped with notices up to the resync entry
+     - sent
+   * - Transmit reset of the side
+     - the record FIFO's write side seeing its partner in reset
+     - once accepted arrivals are written, up to 3 cycles
+     - kept
+     - discarded
+   * - Uncorrectable word
+     - ``ecc_uncorrectable`` of the slice
+     - in the cycle it is reported
+     - kept
+     - sent
+
+An uncorrectable word can come from any reader of the store, the enqueue table
+copies, the shadow table or the dequeue table, and from the scrub. The grant
+pipeline decides no grant from the cycle the word is reported, one cycle before
+flushing is raised, because a descriptor read from the store is graded two
+cycles after it returns and its first grant could be decided in that cycle.
+Enqueue drops the arrivals still in its own pipeline instead of writing them,
+because their enqueue-table word may be the one that failed and a wrong tail
+would link them into another queue. These arrivals are counted neither as
+enqueued nor as dropped, and the flush notice covers them. The scan counts no
+drops for an LLID whose dequeue-table or shadow word is uncorrectable, because
+its counts are lost.
+
+A transmit reset loses the records in the record FIFO. The record merge
+discards every record that is queued or closes from the start of the reset
+until the packers have closed, three cycles into the flush, and it drops the
+drop notices it receives in that time. It holds a flush notice until the
+discard ends. The flush notice is therefore the first block other than an idle
+block that the MAC receives after the reset, ahead of every later record. A
+block cut short by the reset fails its CRC at the MAC.
+
+A cause that arrives while the slice is flushing joins that flush, and the scan
+is not repeated, because the scan and the pool reset already cover every queued
+descriptor. A link loss during the flush makes enqueue drop entries up to the
+next resync entry, and the notice then names that entry. A transmit reset
+during the flush holds its end until the reset is over, and enqueue sends the
+flush notice again if the reset may have lost it. An uncorrectable word found
+during the flush is counted and logged and changes nothing else.
+
+A link-loss flush and the relock take the times below.
 
 .. list-table::
    :header-rows: 1
@@ -726,11 +796,12 @@ A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
      -
      - under 15 us of the 50 us limit
 
-The other slices never wait on a flushing slice. A side whose forwarded clock
-returns is restarted by the clock restart sequencer on ``ctrl_clk`` (ECLKSYNCB
-stopped, CLKDIVF reset, ECLKSYNCB started, then the side's receive reset
-released). The loss of lock of one port never starts this sequence, because it
-would disturb the other port of the side.
+A flush without link loss takes the scan alone, about 14 us, plus the length of
+a transmit reset. The other slices never wait on a flushing slice. A side whose
+forwarded clock returns is restarted by the clock restart sequencer on
+``ctrl_clk`` (ECLKSYNCB stopped, CLKDIVF reset, ECLKSYNCB started, then the
+side's receive reset released). The loss of lock of one port never starts this
+sequence, because it would disturb the other port of the side.
 
 Resets
 ------
@@ -750,13 +821,17 @@ Resets
      - All four slices lose their queues, tables, positions and counters. The
        receive side sees its FIFO as full while the partner is in reset and
        counts the lost descriptors. Records in the record FIFOs are discarded
-       and the transmit side sends idle blocks. The first descriptor FIFO
-       entry read after the reset is announced by a flush notice carrying its
-       sequence number.
+       and the transmit side sends idle blocks. A record that link transmit
+       had already taken from the FIFO is sent in full. The first descriptor
+       FIFO entry read after the reset is announced by a flush notice carrying
+       its sequence number.
    * - ``tx_clk`` of a side
-     - The record FIFOs of both ports hold their pointers and present full to
-       the record merge, so the record path stalls and both channels stop
-       granting. Records that were in the FIFO are lost.
+     - Both slices of the side flush. The record FIFOs of both ports hold
+       their pointers and present full to the record merge, so the record
+       path stalls. Records in the FIFO are lost, records queued in the merge
+       or closing in the packers are discarded, and the flush notice is the
+       first block other than an idle block after the reset ends (see `Link
+       loss, flush and relock`_).
    * - ``ctrl_clk``
      - The register bus and error log restart. Port configuration lives in
        the slices and the clock restart sequencer has its own reset, so

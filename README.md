@@ -91,11 +91,11 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
 | Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
+| A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
-| Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
+| The top-level testbench does not check the notices after transmit and allocator resets | The design announces lost records with a flush notice, which the unit suites `tb/unit/enq` and `tb/unit/pack` check. The top-level bench still opens a loss window around those resets. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
 | Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
 | Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
