@@ -581,7 +581,8 @@ reaches it in the first ``alloc_clk`` cycle after its reset ends.
 
 A receive or transmit reset does not block register access. A transmit reset
 flushes both slices of its side, as *Link loss, flush and relock* describes, and
-LINK_STATUS shows the flush while it runs. After an allocator reset, the first
+LINK_STATUS shows the flush while it runs. A slice that has queued nothing since
+its last flush or allocator reset, as at power-on, does not flush. After an allocator reset, the first
 descriptor FIFO entry read is announced by a flush notice carrying that entry's
 sequence number, before the entry itself is used.
 

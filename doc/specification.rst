@@ -760,7 +760,10 @@ until the packers have closed, three cycles into the flush, and it drops the
 drop notices it receives in that time. It holds a flush notice until the
 discard ends. The flush notice is therefore the first block other than an idle
 block that the MAC receives after the reset, ahead of every later record. A
-block cut short by the reset fails its CRC at the MAC.
+block cut short by the reset fails its CRC at the MAC. A slice that has queued
+nothing since its last pool reset or allocator reset, as at power-on, has no
+record to lose and does not flush. Only its waiting flush notice is held back
+until the reset ends, so the 14 us scan does not delay the first descriptors.
 
 A cause that arrives while the slice is flushing joins that flush, and the scan
 is not repeated, because the scan and the pool reset already cover every queued
@@ -826,9 +829,10 @@ Resets
        FIFO entry read after the reset is announced by a flush notice carrying
        its sequence number.
    * - ``tx_clk`` of a side
-     - Both slices of the side flush. The record FIFOs of both ports hold
-       their pointers and present full to the record merge, so the record
-       path stalls. Records in the FIFO are lost, records queued in the merge
+     - Both slices of the side flush, unless a slice has queued nothing since
+       its last pool reset. The record FIFOs of both ports hold their
+       pointers and present full to the record merge, so the record path
+       stalls. Records in the FIFO are lost, records queued in the merge
        or closing in the packers are discarded, and the flush notice is the
        first block other than an idle block after the reset ends (see `Link
        loss, flush and relock`_).

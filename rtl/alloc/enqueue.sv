@@ -57,6 +57,7 @@ module enqueue
   output logic              flushing,
   input  logic              grant_scan_done,
   output logic              pool_reset,
+  output logic              pool_fresh,
 
   output logic              ecc_corrected,
   output logic              ecc_uncorrectable
@@ -442,7 +443,10 @@ module enqueue
   // Run the flush sequence
   // A cause that arrives during a flush joins it. A link loss adds the search
   // for a resync entry, and a transmit reset or an uncorrectable word holds
-  // the end of the flush until it has cleared.
+  // the end of the flush until it has cleared. A transmit reset while nothing
+  // was queued since the last pool reset, as at power-on, has no record to
+  // lose and starts no flush, so the 14 us scan does not delay the first
+  // descriptors.
   logic scan_done_q;
 
   always_ff @(posedge clk) begin
@@ -455,6 +459,7 @@ module enqueue
       reset_notice_pending <= 1'b1;
       link_lost            <= 1'b0;
       killed               <= 1'b0;
+      pool_fresh           <= 1'b1;
       resync_seen          <= 1'b0;
       scan_seen            <= 1'b0;
       pool_done            <= 1'b0;
@@ -478,6 +483,10 @@ module enqueue
       if (pool_reset || finish) killed <= 1'b0;
       else if (ecc_flush)       killed <= 1'b1;
 
+      // Note whether anything was queued since the pool was last reset
+      if (pool_reset)  pool_fresh <= 1'b1;
+      else if (accept) pool_fresh <= 1'b0;
+
       unique case (mode)
         MODE_RUN: begin
           if (ecc_flush) begin
@@ -486,7 +495,7 @@ module enqueue
             scan_seen            <= 1'b0;
             pool_done            <= 1'b0;
             reset_notice_pending <= !link_fall;
-          end else if (link_fall || tx_reset) begin
+          end else if (link_fall || (tx_reset && !pool_fresh)) begin
             mode <= MODE_STOP;
           end
         end

@@ -6,6 +6,7 @@ module record_merge
   input  logic       rst,
   input  logic       flushing,
   input  logic       tx_reset,
+  input  logic       pool_fresh,
   input  logic       close_old_valid [2],
   input  envelope_t  close_old [2],
   input  logic       close_new_valid [2],
@@ -62,7 +63,9 @@ module record_merge
 
   // Discard records from a transmit reset until the packers have closed
   // The records already in the record FIFO are lost with the reset, so the
-  // ones behind them must not reach the MAC ahead of the flush notice.
+  // ones behind them must not reach the MAC ahead of the flush notice. A
+  // slice with nothing queued since its pool reset does not flush, and has
+  // no envelope left to close.
   logic discard_armed;
   logic discard_closed;
   logic discard;
@@ -74,7 +77,7 @@ module record_merge
     end else if (tx_reset) begin
       discard_armed  <= 1'b1;
       discard_closed <= discard_closed || (flushing && flush_age == 2'd3);
-    end else if (discard_closed || (flushing && flush_age == 2'd3)) begin
+    end else if (discard_closed || (flushing && flush_age == 2'd3) || pool_fresh) begin
       discard_armed  <= 1'b0;
       discard_closed <= 1'b0;
     end

@@ -173,6 +173,7 @@ module port_slice
   logic              enq_corrected;
   logic              enq_uncorrectable;
   logic              rec_partner_reset;
+  logic              pool_fresh;
 
   enqueue u_enqueue (
     .clk             (alloc_clk),
@@ -216,6 +217,7 @@ module port_slice
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
     .pool_reset      (pool_reset),
+    .pool_fresh      (pool_fresh),
     .ecc_corrected   (enq_corrected),
     .ecc_uncorrectable (enq_uncorrectable)
   );
@@ -369,6 +371,20 @@ module port_slice
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;
   assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable || enq_uncorrectable;
 
+`ifndef SYNTHESIS
+  // Check that no grant is decided once a flush or an uncorrectable word is seen
+  logic grant_stop_q;
+
+  always_ff @(posedge alloc_clk) begin
+    grant_stop_q <= !alloc_rst && grant_flushing;
+    if (!alloc_rst && grant_stop_q) begin
+      assert (!grant[0].valid && !grant[1].valid)
+        else $error("port %0d: grant of llid %0d after a flush or an uncorrectable word",
+                    PORT, grant[0].valid ? grant[0].llid : grant[1].llid);
+    end
+  end
+`endif
+
   // Packers, one per channel
   logic      close_old_valid [2];
   envelope_t close_old [2];
@@ -403,6 +419,7 @@ module port_slice
     .rst             (alloc_rst),
     .flushing        (flushing),
     .tx_reset        (rec_partner_reset),
+    .pool_fresh      (pool_fresh),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),

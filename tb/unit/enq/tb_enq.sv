@@ -53,6 +53,7 @@ module tb_enq;
   logic              flushing;
   logic              grant_scan_done;
   logic              pool_reset;
+  logic              pool_fresh;
   logic              table_corrected;
   logic              table_uncorrectable;
   logic              rd_req;
@@ -109,6 +110,7 @@ module tb_enq;
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
     .pool_reset        (pool_reset),
+    .pool_fresh        (pool_fresh),
     .ecc_corrected     (table_corrected),
     .ecc_uncorrectable (table_uncorrectable)
   );
@@ -271,6 +273,9 @@ module tb_enq;
   int        reset_left;
   int        tx_left;
   int        tx_start_cycle;
+  bit        tx_fresh;
+  bit        fresh;
+  bit        power_on_tx;
   bit        link_cause;
   bit        link_fall_now;
   bit        killed_model;
@@ -310,6 +315,7 @@ module tb_enq;
   int late_causes;
   int arrivals_killed;
   int early_notes;
+  int fresh_tx_resets;
 
   // Clamp the quantum as the hardware does
   function automatic int quantum_of(port_cfg_t value);
@@ -511,6 +517,7 @@ module tb_enq;
       tx_reset       = 1'b1;
       tx_left        = $urandom_range(3) == 0 ? $urandom_range(1100, 3000) : $urandom_range(4, 300);
       tx_start_cycle = cycle;
+      tx_fresh       = fresh;
       if (flushing) late_causes++;
     end
 
@@ -706,7 +713,7 @@ module tb_enq;
       fail("uncorrectable error reported");
     end
 
-    // An uncorrectable word stops every write at once, and the flush follows
+    // Stop every write at once on an uncorrectable word, and flush next
     if (ecc_flag_cycle == cycle - 1 && !rst && !flushing) fail("no flush after an uncorrectable word");
     if ((table_uncorrectable || store_uncorrectable) && !rst) begin
       if (!flushing && !killed_model) ecc_flushes++;
@@ -725,10 +732,19 @@ module tb_enq;
       fail("enqueue wrote after an uncorrectable word");
     end
 
-    // A transmit reset starts a flush within the enqueue pipeline's depth
-    if (tx_reset && !rst && !flushing && cycle - tx_start_cycle > 8) begin
+    // Start a flush within the enqueue pipeline's depth of a transmit reset,
+    // unless nothing was queued since the last pool reset
+    if (tx_reset && !rst && !flushing && !tx_fresh && cycle - tx_start_cycle > 8) begin
       fail("no flush during a transmit reset");
     end
+    if (power_on_tx) begin
+      if (flushing) fail("flush on a transmit reset with nothing queued");
+      if (!tx_reset) begin
+        power_on_tx = 1'b0;
+        fresh_tx_resets++;
+      end
+    end
+    if (pool_fresh !== fresh && !rst) fail($sformatf("pool_fresh %b, expected %b", pool_fresh, fresh));
     if (table_corrected) corrected_table++;
     if (store_corrected) corrected_store++;
 
@@ -747,6 +763,7 @@ module tb_enq;
       link_cause         = 1'b0;
       link_fall_now      = 1'b0;
       killed_model       = 1'b0;
+      fresh              = 1'b1;
       scan_left          = 0;
       scan_done_seen     = 1'b0;
       return;
@@ -827,7 +844,7 @@ module tb_enq;
       if (tx_reset) fail("flush ended during a transmit reset");
       if (held_count != 0) fail($sformatf("%0d nodes held after a flush", held_count));
 
-      // After a link loss the notice names the resync, otherwise the next entry
+      // Expect the resync in the notice after a link loss, else the next entry
       if (link_cause) begin
         if (resync_owed) fail("flush ended before its RESYNC was read");
         if (last_resync_seq != relock_seq) fail("flush ended on an older RESYNC");
@@ -838,7 +855,7 @@ module tb_enq;
       poisoned     = 1'b0;
     end
 
-    // A flush without link loss announces the waiting head while it runs
+    // Check a notice sent during a flush without link loss
     if (u_enq.early_note) begin
       early_notes++;
       if (!flushing || link_cause || !reset_note_pending) fail("flush notice out of turn");
@@ -885,6 +902,7 @@ module tb_enq;
             quanta  = (int'(value.length) + int'(cfg.frame_overhead) + quantum - 1) / quantum;
             held[alloc_node] = 1'b1;
             held_count++;
+            fresh = 1'b0;
             accepted[value.llid].push_back('{llid: int'(value.llid), length: int'(value.length),
                                              flags: int'(value.flags), seq: int'(value.seq),
                                              quanta: quanta, node: int'(alloc_node)});
@@ -1082,6 +1100,7 @@ module tb_enq;
       if (pool_reset_seen) fail("second pool reset in one flush");
       pool_reset_seen = 1'b1;
       killed_model    = 1'b0;
+      fresh           = 1'b1;
       free_all_nodes();
     end
 
@@ -1270,6 +1289,9 @@ module tb_enq;
     link_cause      = 1'b0;
     link_fall_now   = 1'b0;
     killed_model    = 1'b0;
+    fresh           = 1'b1;
+    tx_fresh        = 1'b0;
+    power_on_tx     = 1'b0;
     poisoned        = 1'b0;
     ecc_flag_cycle  = -10;
     no_ecc_flush    = $test$plusargs("no_ecc_flush");
@@ -1277,6 +1299,15 @@ module tb_enq;
     push_first_desc();
     reset_left = 3;
     $display("enq: test %s on %0d LLIDs", test_name, llid_count);
+
+    // Hold the transmit side in reset past the allocator reset, as at power-on
+    if (tx_pct != 0) begin
+      $display("enq: transmit reset held past the allocator reset");
+      tx_reset    = 1'b1;
+      tx_left     = 60;
+      tx_fresh    = 1'b1;
+      power_on_tx = 1'b1;
+    end
 
     if (test_name == "pool_full") begin
       $display("enq: grants paused until the pool runs dry");
@@ -1367,8 +1398,8 @@ module tb_enq;
     if (test_name == "ecc_flush" && (ecc_flushes < 3 || arrivals_killed == 0 || early_notes == 0)) begin
       fail("too few flushes on uncorrectable words, none met an arrival, or none sent its notice early");
     end
-    if (test_name == "tx_flush" && (tx_flushes < 3 || late_causes == 0)) begin
-      fail("too few transmit-reset flushes, or no cause met a flush in progress");
+    if (test_name == "tx_flush" && (tx_flushes < 3 || late_causes == 0 || fresh_tx_resets == 0)) begin
+      fail("too few transmit-reset flushes, no cause met a flush, or no reset met an empty slice");
     end
 
     $display("enq: %0d accepted, %0d granted, %0d joins, %0d rejoins, %0d drains sent",
@@ -1390,6 +1421,7 @@ module tb_enq;
              doubles_planted, ecc_flushes, arrivals_killed);
     $display("enq: %0d transmit-reset flushes, %0d causes during a flush, %0d notices in a flush",
              tx_flushes, late_causes, early_notes);
+    $display("enq: %0d transmit resets with nothing queued", fresh_tx_resets);
     if (errors == 0) $display("PASS tb_enq %s", test_name);
     else             $display("FAIL tb_enq %s with %0d errors", test_name, errors);
     $finish;

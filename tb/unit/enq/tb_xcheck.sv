@@ -42,6 +42,7 @@ module tb_xcheck;
   logic              flushing;
   logic              grant_scan_done;
   logic              pool_reset;
+  logic              pool_fresh;
   logic              table_corrected;
   logic              table_uncorrectable;
   logic              rd_req;
@@ -73,6 +74,7 @@ module tb_xcheck;
     .stat_enq_valid (stat_enq_valid), .stat_enq_llid (stat_enq_llid),
     .stat_drop_valid (stat_drop_valid), .stat_drop_llid (stat_drop_llid),
     .flushing (flushing), .grant_scan_done (grant_scan_done), .pool_reset (pool_reset),
+    .pool_fresh (pool_fresh),
     .ecc_corrected (table_corrected), .ecc_uncorrectable (table_uncorrectable)
   );
 
@@ -106,7 +108,7 @@ module tb_xcheck;
     controls = {fifo_rd, alloc_take, alloc_valid, pool_empty, st_wr_node_en, st_wr_link_en,
                 free_en, shadow_wr_en, join_valid, notice_valid, stat_enq_valid, stat_drop_valid,
                 flushing, pool_reset, table_corrected, table_uncorrectable, rd_gnt, rd_valid,
-                store_corrected, store_uncorrectable, 12'd0};
+                store_corrected, store_uncorrectable, pool_fresh, 11'd0};
     if ($isunknown(controls) || $isunknown(free_count)) begin
       errors++;
       if (errors < 10) $display("ERROR cycle %0d: unknown control output %b", cycle, controls);

@@ -11,7 +11,7 @@ module tb_flush;
   logic alloc_rst = 1'b1;
   logic tx_rst    = 1'b1;
 
-  // The two clocks drift against each other
+  // Let the two clocks drift against each other
   always #6.667 alloc_clk = !alloc_clk;
   always #3.331 tx_clk    = !tx_clk;
 
@@ -64,6 +64,7 @@ module tb_flush;
     .rst             (alloc_rst),
     .flushing        (flushing),
     .tx_reset        (partner_reset && !no_discard),
+    .pool_fresh      (fresh),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
@@ -142,6 +143,7 @@ module tb_flush;
   int serializing_at_alloc_reset;
   int late_tx_resets;
   int repeated_notices;
+  int fresh_tx_resets;
 
   // Flush sequence standing in for enqueue
   typedef enum {
@@ -154,6 +156,7 @@ module tb_flush;
   stage_e stage;
   int     stage_left;
   bit     note_pending;
+  bit     fresh;
   int     note_seq;
   int     head_wait;
   bit     loss_cause;
@@ -218,7 +221,7 @@ module tb_flush;
     end
     if (int'(control.seq) == mac_epoch) repeated_notices++;
 
-    // Every frame granted before the notice and still without a record was lost
+    // Drop every frame granted before the notice and still without a record
     dropped = 0;
     for (int llid = 0; llid < LLIDS; llid++) begin
       while (frames[llid].size() != 0 && frames[llid][0].epoch < int'(control.seq)) begin
@@ -245,7 +248,7 @@ module tb_flush;
     end
     if (block[47:8] == {HDR_CONTROL, 38'd0}) return;
 
-    // The first block after a transmit reset must be the flush notice
+    // Require the flush notice first after a transmit reset
     if (after_tx_reset && block[47:46] == HDR_DATA) begin
       fail("record on the link after a transmit reset, ahead of the flush notice");
     end
@@ -276,7 +279,9 @@ module tb_flush;
     // Follow the flush causes as enqueue does
     case (stage)
       STAGE_RUN, STAGE_NOTE: begin
-        if (partner_reset) begin
+        if (partner_reset && fresh) begin
+          stage = STAGE_NOTE;
+        end else if (partner_reset) begin
           stage      = STAGE_STOP;
           stage_left = $urandom_range(1, 3);
           loss_cause = 1'b1;
@@ -303,6 +308,7 @@ module tb_flush;
         end else if (!partner_reset) begin
           stage    = note_pending || notice_valid ? STAGE_NOTE : STAGE_RUN;
           flushing = 1'b0;
+          fresh    = 1'b1;
         end
       end
     endcase
@@ -338,6 +344,7 @@ module tb_flush;
       end
     end
     for (int c = 0; c < 2; c++) begin
+      if (next_grant[c].valid) fresh = 1'b0;
       if (next_grant[c].valid) begin
         frames[int'(next_grant[c].llid)].push_back('{channel: 1'(c), start: next_grant[c].start,
                                                      quanta: int'(next_grant[c].quanta),
@@ -385,6 +392,7 @@ module tb_flush;
     int length;
     length = $urandom_range(20, 300);
     $display("[%0d] transmit reset for %0d cycles", cycle, length);
+    if (fresh && (stage == STAGE_RUN || stage == STAGE_NOTE)) fresh_tx_resets++;
     @(negedge tx_clk);
     tx_rst = 1'b1;
     repeat (length) @(negedge tx_clk);
@@ -408,6 +416,7 @@ module tb_flush;
       cycle++;
     end
     alloc_rst    = 1'b0;
+    fresh        = 1'b1;
     stage        = STAGE_NOTE;
     note_pending = 1'b1;
     note_seq     = epoch + 1;
@@ -462,6 +471,7 @@ module tb_flush;
     ecc_request    = 1'b0;
     note_pending   = 1'b1;
     note_seq       = 1;
+    fresh          = 1'b1;
     head_wait      = 0;
     granting       = 1'b0;
     stall_seen     = 1'b0;
@@ -478,7 +488,8 @@ module tb_flush;
     alloc_rst = 1'b0;
     tx_rst    = 1'b0;
     notice_lossy[1] = 1'b0;
-    repeat (40) step(1'b0);
+    fork transmit_reset(); join_none
+    repeat (400) step(1'b0);
 
     run_traffic(test_name == "long" ? 120000 : 40000);
 
@@ -505,7 +516,11 @@ module tb_flush;
              cycle, tx_flushes, discarded, late_tx_resets, repeated_notices);
     $display("[%0d] %0d flushes without loss, %0d allocator resets, %0d with a record in link_tx",
              cycle, ecc_flushes, alloc_resets, serializing_at_alloc_reset);
-    if (tx_flushes < 3 || ecc_flushes < 3 || alloc_resets < 2) fail("too few flushes and resets");
+    $display("[%0d] %0d transmit resets with nothing granted since the last flush",
+             cycle, fresh_tx_resets);
+    if (tx_flushes < 3 || ecc_flushes < 3 || alloc_resets < 2 || fresh_tx_resets == 0) begin
+      fail("too few flushes and resets");
+    end
     if (discarded == 0 || frames_lost == 0) fail("no record was discarded or lost at a reset");
     if (serializing_at_alloc_reset == 0) fail("no allocator reset met a record in link_tx");
     if (records_seen < 1000) fail("too few records");

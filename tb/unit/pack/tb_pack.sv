@@ -58,6 +58,7 @@ module tb_pack;
     .rst             (rst),
     .flushing        (flushing),
     .tx_reset        (1'b0),
+    .pool_fresh      (1'b0),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
