@@ -67,6 +67,9 @@ module port_slice
     .wr_data  (rx_wr_data),
     .wr_full  (rx_wr_full),
     .wr_level (desc_wr_level),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_partner_reset (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rd_clk   (alloc_clk),
     .rd_rst   (alloc_rst),
     .rd_en    (desc_rd_en),
@@ -170,6 +173,8 @@ module port_slice
   logic              pool_reset;
   logic              enq_corrected;
   logic              enq_uncorrectable;
+  logic              rec_partner_reset;
+  logic              pool_fresh;
 
   enqueue u_enqueue (
     .clk             (alloc_clk),
@@ -180,6 +185,8 @@ module port_slice
     .fifo_rd         (desc_rd_en),
     .rx_locked       (rx_locked),
     .side_alive      (side_alive),
+    .tx_reset        (rec_partner_reset),
+    .ecc_flush       (ecc_uncorrectable),
     .st_wr_node_en   (st_wr_node_en),
     .st_wr_node      (st_wr_node),
     .st_wr_desc      (st_wr_desc),
@@ -212,6 +219,7 @@ module port_slice
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
     .pool_reset      (pool_reset),
+    .pool_fresh      (pool_fresh),
     .ecc_corrected   (enq_corrected),
     .ecc_uncorrectable (enq_uncorrectable)
   );
@@ -293,8 +301,15 @@ module port_slice
   // Grant pipeline
   // A disabled port keeps queuing but both channels stop granting
   logic grant_enable;
+  logic grant_flushing;
 
   assign grant_enable = side_alive && cfg.enable;
+
+  // Stop granting in the cycle an uncorrectable word is reported, one cycle
+  // before enqueue raises flushing. A descriptor read from the store is
+  // graded two cycles after it returns, and its first grant can leave the
+  // execute stage in that same cycle.
+  assign grant_flushing = flushing || ecc_uncorrectable;
 
   grant_t            grant [2];
   fill_t             fill [2];
@@ -316,7 +331,7 @@ module port_slice
     .cfg              (cfg),
     .rt_pos           (rt_pos),
     .side_alive       (grant_enable),
-    .flushing         (flushing),
+    .flushing         (grant_flushing),
     .grant_scan_done  (grant_scan_done),
     .offer_valid      (offer_valid),
     .offer            (offer),
@@ -360,6 +375,20 @@ module port_slice
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;
   assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable || enq_uncorrectable;
 
+`ifndef SYNTHESIS
+  // Check that no grant is decided once a flush or an uncorrectable word is seen
+  logic grant_stop_q;
+
+  always_ff @(posedge alloc_clk) begin
+    grant_stop_q <= !alloc_rst && grant_flushing;
+    if (!alloc_rst && grant_stop_q) begin
+      assert (!grant[0].valid && !grant[1].valid)
+        else $error("port %0d: grant of llid %0d after a flush or an uncorrectable word",
+                    PORT, grant[0].valid ? grant[0].llid : grant[1].llid);
+    end
+  end
+`endif
+
   // Packers, one per channel
   logic      close_old_valid [2];
   envelope_t close_old [2];
@@ -392,6 +421,9 @@ module port_slice
   record_merge u_merge (
     .clk             (alloc_clk),
     .rst             (alloc_rst),
+    .flushing        (flushing),
+    .tx_reset        (rec_partner_reset),
+    .pool_fresh      (pool_fresh),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
@@ -424,6 +456,7 @@ module port_slice
     .wr_data  (rec_wr_data),
     .wr_full  (rec_wr_full),
     .wr_level (rec_wr_level),
+    .wr_partner_reset (rec_partner_reset),
     .rd_clk   (tx_clk),
     .rd_rst   (tx_rst),
     .rd_en    (rec_rd_en),
