@@ -252,12 +252,16 @@ Protocol models
        still be cached, so free plus queued drifts both ways when queued counts
        descriptors.
      - medium
-     - The models park a granted node whose link is still awaited and count
-       it free. The RTL instead counts queued in nodes, which keeps free plus
-       queued at 4,096 every cycle, and the reference model checks the
-       descriptors. Parking is not built.
+     - A granted node whose link is still awaited is parked and counts as
+       free. The dequeue table keeps the nodes of its cached descriptors, the
+       grant pipeline frees or parks every granted node and releases a parked
+       holder when it next merges descriptors for that LLID, and the chase
+       frees none. The queued count is kept in descriptors.
      - Handoff model traces ``model_free_count_tail.txt`` and
-       ``model_early_free_reuse.txt``; the ``port_slice`` assertion in every
+       ``model_early_free_reuse.txt``, replayed by the grant unit scenario
+       ``handoff``; the pool check (free plus parked plus queued, and every
+       freed node granted) in every grant unit scenario; the descriptor
+       assertion and the node ownership check in ``port_slice`` in every
        top-level scenario.
    * - M2
      - A scrub read a link word, the node was allocated and linked, and the

@@ -435,9 +435,11 @@ whose result is not defined.
      - The read returns a link that the chase does not use, because a read
        that reaches the tail is not trusted. The read is not graded for ECC.
      - fixed
-   * - Frees from enqueue and the chase in one cycle
-     - Both are taken, enqueue's first. A freed node can be handed out from the
-       next cycle on, and the most recently freed node is handed out first.
+   * - Frees from enqueue and the grant pipeline in one cycle
+     - All are taken, enqueue's first, then the grant pipeline's head and
+       second. A freed node can be handed out from the next cycle on, and the
+       most recently freed node is handed out first. A parked node is never
+       handed out.
      - fixed
    * - Two or three envelopes close in one cycle
      - They enter the record FIFO one a cycle in the order channel 0's old

@@ -380,13 +380,17 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RO
      - none
      - 13
-     - Free descriptor store nodes.
+     - Free descriptor store nodes, including parked nodes (granted
+       descriptors whose node still holds a link to be read). FREE_COUNT plus
+       QUEUED_TOTAL is 4,096 in every ``alloc_clk`` cycle, but two reads are
+       taken in different cycles, so during traffic their sum can differ.
    * - 0x048
      - QUEUED_TOTAL
      - RO
      - none
      - 13
-     - Descriptors queued in the slice.
+     - Descriptors queued in the slice, summed over the LLIDs. A descriptor
+       counts from its enqueue until its grant, and a flush clears the count.
 
 To read a statistics counter, write STAT_SELECT and then read STAT_VALUE. The
 counter is fetched within a few ``alloc_clk`` cycles, far sooner than the next

@@ -270,6 +270,18 @@ two free lists threaded through the link column. Next come those lists and,
 after reset or a flush, an initialization counter. A flush therefore returns the
 whole pool in one cycle.
 
+The recycle buffer holds 16 nodes and takes up to three frees a cycle: the tail
+of a DRAIN that enqueue accepts, and two nodes from the grant pipeline. Every
+granted node comes back exactly once, so the frees average at most two a cycle.
+From 8 nodes on, the buffer spills on port B in every cycle and on port A
+whenever enqueue does not write a link there, and a cycle in which enqueue
+writes a link also takes a node, so at least two nodes leave every cycle. A
+simulation assertion checks the buffer for overflow in every cycle.
+
+The free count that the host reads is the free list plus the parked nodes
+(see `Hand-off between enqueue and the grant side`_). A parked node is never
+handed out.
+
 Port budget
 ~~~~~~~~~~~
 
@@ -309,10 +321,10 @@ written that LLID since the read and leaves the port free in that cycle.
      - enqueue
      - enqueue count, tail node, SECDED; read by the grant pipeline
    * - dequeue table
-     - 1024 x 90
+     - 1024 x 97
      - grant pipeline
-     - active, head and second quanta with valid bits, last node, next node
-       with valid bit, dequeue count, deficit, SECDED
+     - active, head and second quanta and nodes with valid bits, chain node
+       with a next-valid bit, dequeue count, deficit, SECDED
 
 The number of queued descriptors of an LLID is its enqueue count minus its
 dequeue count, modulo 8,192. The grant pipeline reads the enqueue count from the
@@ -350,21 +362,36 @@ old tail, and updates the tail and count in both its tables. On a DRAIN whose
 count equals the enqueue count, enqueue clears busy and frees the tail node.
 On any other DRAIN it keeps the LLID busy and sends REJOIN.
 
-The grant side keeps, for each LLID, the last node it has obtained. That node's
-link leads to the first descriptor not yet cached. A node is freed by the grant
-side once its link has been read and trusted, and by enqueue when it accepts a
-DRAIN. The last node of an LLID therefore stays allocated after its descriptor
-has been granted, until a link is read from it or the LLID drains, because a
-descriptor arriving at that moment is linked into it. At most one such node is
-held per LLID.
+The dequeue table keeps the node of each cached descriptor and one chain node
+per LLID. With the next-valid bit set, the chain node is the first node not yet
+read. Otherwise it is the holder, the last node obtained, whose link leads to
+the first descriptor not yet cached and is still awaited. A holder is either
+the last cached descriptor's node or, with the cache empty, a node whose
+descriptor has been granted.
 
-The free list counts a node as queued from the cycle it is taken until the
-cycle it is returned. With that count, free plus queued equals 4,096 at every
-cycle boundary. The chase frees a node as soon as its link has been read, while
-the node's descriptor may still wait in the dequeue table's cache or in a chase
-context. The descriptors still waiting can therefore exceed the queued nodes by
-up to two for each active LLID plus the sixteen held by the chase, and they are
-never fewer than the queued nodes less the number of busy LLIDs.
+A node returns to the free list when its descriptor has been granted and its
+link is no longer needed, whichever comes last. The grant pipeline frees every
+granted node except the holder. A granted holder is parked instead, because a
+descriptor arriving at that moment is linked into it. It counts as free but is
+never handed out, and at most one node is parked per LLID. A parked node is
+released in one of two ways:
+
+* The grant pipeline merges returned descriptors into the LLID's cache. The
+  chase reached them through the holder's link, or by reading the shadow
+  table's tail, to which that link points, so the link is no longer needed and
+  the pipeline frees the holder.
+* Enqueue accepts the DRAIN and frees the tail, which is the parked holder.
+
+The chase frees no node. The grant pipeline returns up to two nodes a cycle,
+the two granted descriptors or a released holder. A holder is parked only
+while the cache is empty, and no grant can happen then, so a release never
+shares a cycle with a grant.
+
+The queued count is the sum over the LLIDs of the enqueue count minus the
+dequeue count. A descriptor counts as queued from the cycle its node is taken
+until the cycle its node is freed or parked, a cycle after the grant leaves the
+pipeline. Free plus queued therefore equals 4,096 at every cycle boundary, and
+no node is handed out while its descriptor is queued.
 
 Walk-through for short queues:
 
@@ -432,7 +459,8 @@ The pipeline takes one LLID a cycle from the scheduler.
        chase is requested if the cache has room.
    * - S3
      - The dequeue entry is written back, the outcome goes to the scheduler,
-       grants and fills go to the packers, and DRAIN goes to enqueue.
+       grants and fills go to the packers, and DRAIN goes to enqueue. The
+       granted nodes are freed or parked in the next cycle.
 
 Channel 0 grants the head if it is valid, the deficit is above zero and
 channel 0 is open. Channel 1 grants the next descriptor after channel 0's
@@ -499,8 +527,7 @@ the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
 few cycles, so each LLID entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a
-descriptor may be linked into it after the read. That node stays the last node
-and is not freed.
+descriptor may be linked into it after the read. That node becomes the holder.
 
 Channel time and positions
 --------------------------
@@ -794,8 +821,8 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 8 (two drop arrays), descriptor
-       FIFO 1, record FIFO 2: 42, so 168 of 208 for the device and 180 with
+       table 6, scheduler 3, statistics 8 (two drop arrays), descriptor
+       FIFO 1, record FIFO 2: 43, so 172 of 208 for the device and 184 with
        the field upgrade's 3 per slice
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
@@ -921,4 +948,5 @@ run:
   previous one or on a codeword payload boundary, so whole payloads are filled.
 * The two channels never grant the same frame or the same quanta. When both
   take one LLID in one cycle, the records equal channel 0 followed by channel 1.
-* Free plus queued nodes equal 4,096 at every cycle boundary.
+* The free count (free list plus parked nodes) plus the queued descriptors
+  equals 4,096 at every cycle boundary.

@@ -16,8 +16,7 @@ module chase
   input  logic [1:0]           req_cached,
   input  logic [2:0]           req_limit,
   input  logic                 req_next_valid,
-  input  logic [NODE_W-1:0]    req_next,
-  input  logic [NODE_W-1:0]    req_last,
+  input  logic [NODE_W-1:0]    req_chain,
   input  logic [NODE_W-1:0]    req_tail,
 
   // Returned descriptors for the execute stage
@@ -50,10 +49,7 @@ module chase
   /* verilator lint_off UNUSEDSIGNAL */
   input  node_t                rd_desc,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [NODE_W-1:0]    rd_link,
-
-  output logic                 free_en,
-  output logic [NODE_W-1:0]    free_node
+  input  logic [NODE_W-1:0]    rd_link
 );
 
   localparam int DEPTH        = 4;
@@ -81,8 +77,6 @@ module chase
   logic              addr_valid     [CONTEXTS];
   logic [NODE_W-1:0] addr           [CONTEXTS];
   logic              link_only_next [CONTEXTS];
-  logic              free_last      [CONTEXTS];
-  logic [NODE_W-1:0] last_node      [CONTEXTS];
   logic              merge_tried    [CONTEXTS];
   index_t            read_turn;
   index_t            merge_turn;
@@ -192,8 +186,7 @@ module chase
   logic [1:0]        credit_cached;
   logic [2:0]        credit_limit;
   logic              credit_next_valid;
-  logic [NODE_W-1:0] credit_next;
-  logic [NODE_W-1:0] credit_last;
+  logic [NODE_W-1:0] credit_chain;
   logic [NODE_W-1:0] credit_tail;
   logic              credit_seen;
   index_t            credit_seen_index;
@@ -227,8 +220,7 @@ module chase
     credit_cached     <= req_cached;
     credit_limit      <= req_limit;
     credit_next_valid <= req_next_valid;
-    credit_next       <= req_next;
-    credit_last       <= req_last;
+    credit_chain      <= req_chain;
     credit_tail       <= req_tail;
   end
 
@@ -443,7 +435,6 @@ module chase
         reading[k]        <= 1'b0;
         addr_valid[k]     <= 1'b0;
         link_only_next[k] <= 1'b0;
-        free_last[k]      <= 1'b0;
         merge_tried[k]    <= 1'b0;
       end
       read_turn      <= '0;
@@ -485,12 +476,9 @@ module chase
           owner[k]      <= credit_llid;
           count[k]      <= '0;
           tail_bound[k] <= reaches_tail;
-          free_last[k]  <= !credit_next_valid && tail_only;
-          last_node[k]  <= credit_last;
         end else begin
           count[k]  <= kept[k] + 3'(returned[k] && !read_link_only[k]);
           if (extend && credit_index == index_t'(k)) tail_bound[k] <= reaches_tail;
-          if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
         end
       end
     end
@@ -512,41 +500,13 @@ module chase
       // Read the tail directly when it is the only uncached descriptor,
       // since the last node's link must point to it
       if (allocate && free_index == index_t'(k)) begin
-        if (credit_next_valid) addr_other[k] = credit_next;
-        else if (tail_only)    addr_other[k] = credit_tail;
-        else                   addr_other[k] = credit_last;
+        addr_other[k] = (!credit_next_valid && tail_only) ? credit_tail : credit_chain;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) addr[k] <= returned[k] ? rd_link : addr_other[k];
-  end
-
-  // Free nodes whose links have been read
-  logic              free_valid_next;
-  logic [NODE_W-1:0] free_node_next;
-
-  always_comb begin
-    free_valid_next = 1'b0;
-    free_node_next  = '0;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      if (returned[k]) begin
-        if (!read_final[k]) begin
-          free_valid_next = 1'b1;
-          free_node_next  = rd_ret_node;
-        end else if (free_last[k]) begin
-          free_valid_next = 1'b1;
-          free_node_next  = last_node[k];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear) free_en <= 1'b0;
-    else              free_en <= free_valid_next;
-    free_node <= free_node_next;
   end
 
 `ifndef SYNTHESIS

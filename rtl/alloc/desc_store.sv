@@ -22,6 +22,8 @@ module desc_store
   input  logic [NODE_W-1:0] free_a_node,
   input  logic              free_b_en,
   input  logic [NODE_W-1:0] free_b_node,
+  input  logic              free_c_en = 1'b0,
+  input  logic [NODE_W-1:0] free_c_node = '0,
 
   input  logic              rd_req,
   input  logic              rd_follow,
@@ -70,6 +72,8 @@ module desc_store
     .free_a_node (free_a_node),
     .free_b_en   (free_b_en),
     .free_b_node (free_b_node),
+    .free_c_en   (free_c_en),
+    .free_c_node (free_c_node),
     .link_a_busy (link_a_busy),
     .port_b_hold (redo),
     .chase_req   (rd_req),
@@ -378,8 +382,13 @@ module desc_store
       end
       if (free_b_en) begin
         assert (!node_free[free_b_node])
-          else $error("desc_store: node %0d freed twice (chase)", free_b_node);
+          else $error("desc_store: node %0d freed twice (grant)", free_b_node);
         node_free[free_b_node] <= 1'b1;
+      end
+      if (free_c_en) begin
+        assert (!node_free[free_c_node] && !(free_b_en && free_b_node == free_c_node))
+          else $error("desc_store: node %0d freed twice (grant)", free_c_node);
+        node_free[free_c_node] <= 1'b1;
       end
       if ((rd_gnt && !(follow_sel && link_differs)) || redo) begin
         assert (!node_free[read_target])

@@ -19,6 +19,8 @@ module free_list
   input  logic [NODE_W-1:0] free_a_node,
   input  logic              free_b_en,
   input  logic [NODE_W-1:0] free_b_node,
+  input  logic              free_c_en,
+  input  logic [NODE_W-1:0] free_c_node,
 
   input  logic              link_a_busy,
   input  logic              port_b_hold,
@@ -125,8 +127,8 @@ module free_list
   assign force_spill = level >= (PTR_W + 1)'(FORCE_LEVEL);
   assign want_spill  = level >= (PTR_W + 1)'(SPILL_LEVEL);
 
-  // A full recycle buffer takes port B from the chase, because chase frees
-  // stop only when its reads stop. Port A spills whenever enqueue leaves it.
+  // A full recycle buffer takes port B from the chase, because grant frees
+  // stop only when the chase reads stop. Port A spills whenever enqueue leaves it.
   // A held port B is re-reading a link that was followed before its correction.
   assign spill_on_a = want_spill && !link_a_busy;
 
@@ -178,14 +180,18 @@ module free_list
   logic [PTR_W-1:0] base_pop;
   logic [PTR_W-1:0] next_stay;
   logic [PTR_W-1:0] next_pop;
+  logic [PTR_W-1:0] last_stay;
+  logic [PTR_W-1:0] last_pop;
 
   assign recycle_pop = take && from_recycle;
-  assign push_count  = 2'(free_a_en) + 2'(free_b_en);
+  assign push_count  = 2'(free_a_en) + 2'(free_b_en) + 2'(free_c_en);
   assign level_kept  = level - (PTR_W + 1)'(spill_count) + (PTR_W + 1)'(push_count);
   assign base_stay   = newest;
   assign base_pop    = newest - PTR_W'(1);
   assign next_stay   = base_stay + PTR_W'(free_a_en);
   assign next_pop    = base_pop + PTR_W'(free_a_en);
+  assign last_stay   = next_stay + PTR_W'(free_b_en);
+  assign last_pop    = next_pop + PTR_W'(free_b_en);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -204,17 +210,23 @@ module free_list
   for (genvar k = 0; k < RECYCLE_DEPTH; k++) begin : g_recycle
     logic a_stay;
     logic b_stay;
+    logic c_stay;
     logic a_pop;
     logic b_pop;
+    logic c_pop;
 
     assign a_stay = free_a_en && base_stay == PTR_W'(k);
     assign b_stay = free_b_en && next_stay == PTR_W'(k);
+    assign c_stay = free_c_en && last_stay == PTR_W'(k);
     assign a_pop  = free_a_en && base_pop == PTR_W'(k);
     assign b_pop  = free_b_en && next_pop == PTR_W'(k);
+    assign c_pop  = free_c_en && last_pop == PTR_W'(k);
 
     always_ff @(posedge clk) begin
-      if (recycle_pop ? (a_pop || b_pop) : (a_stay || b_stay)) begin
-        recycle[k] <= (recycle_pop ? a_pop : a_stay) ? free_a_node : free_b_node;
+      if (recycle_pop ? (a_pop || b_pop || c_pop) : (a_stay || b_stay || c_stay)) begin
+        if (recycle_pop ? a_pop : a_stay)      recycle[k] <= free_a_node;
+        else if (recycle_pop ? b_pop : b_stay) recycle[k] <= free_b_node;
+        else                                   recycle[k] <= free_c_node;
       end
     end
   end

@@ -36,8 +36,12 @@ module grant_pipe
   input  logic [NODE_W-1:0]   rd_ret_node,
   input  node_t               rd_desc,
   input  logic [NODE_W-1:0]   rd_link,
-  output logic                free_en,
-  output logic [NODE_W-1:0]   free_node,
+  output logic                free_en [2],
+  output logic [NODE_W-1:0]   free_node [2],
+  output logic                park_en,
+  output logic [NODE_W-1:0]   park_node,
+  output logic                unpark_en,
+  output logic [1:0]          deq_count,
 
   input  logic [WEIGHT_W-1:0] weight,
   input  logic                rec_stall,
@@ -58,15 +62,19 @@ module grant_pipe
 );
 
   // Dequeue table entry
+  // With next_valid clear, chain_node is the holder, the last node obtained,
+  // whose link is still awaited. It is either the last cached descriptor's
+  // node or, with the cache empty, a parked node already granted.
   typedef struct packed {
     logic                 active;
     logic                 head_valid;
     logic [QNT_W-1:0]     head_quanta;
+    logic [NODE_W-1:0]    head_node;
     logic                 second_valid;
     logic [QNT_W-1:0]     second_quanta;
-    logic [NODE_W-1:0]    last_node;
+    logic [NODE_W-1:0]    second_node;
     logic                 next_valid;
-    logic [NODE_W-1:0]    next_node;
+    logic [NODE_W-1:0]    chain_node;
     logic [CNT_W-1:0]     deq_cnt;
     logic [DEFICIT_W-1:0] deficit;
   } entry_t;
@@ -451,6 +459,7 @@ module grant_pipe
   logic                 s2_joined;
   logic                 s2_head_valid;
   logic [QNT_W-1:0]     s2_head_quanta;
+  logic [NODE_W-1:0]    s2_head_node;
   logic                 s2_second_valid;
   logic [DEFICIT_W-1:0] s2_deficit;
   logic                 s2_cache_ahead;
@@ -477,6 +486,7 @@ module grant_pipe
     s2_joined        <= joining;
     s2_head_valid    <= first_join || s1_entry.head_valid;
     s2_head_quanta   <= first_join ? s1_quanta : s1_entry.head_quanta;
+    s2_head_node     <= first_join ? s1_node : s1_entry.head_node;
     s2_second_valid  <= !first_join && s1_entry.second_valid;
     s2_deficit       <= joining ? weight_clamped : s1_entry.deficit;
     s2_cache_ahead   <= s1_ahead && !first_join;
@@ -574,8 +584,10 @@ module grant_pipe
   logic                 active;
   logic                 head_valid;
   logic [QNT_W-1:0]     head_quanta;
+  logic [NODE_W-1:0]    head_node;
   logic                 second_valid;
   logic [QNT_W-1:0]     second_quanta;
+  logic [NODE_W-1:0]    second_node;
   logic [DEFICIT_W-1:0] deficit;
   logic                 deficit_positive;
   logic                 deficit_covers;
@@ -589,8 +601,10 @@ module grant_pipe
     active           = s2_joined || base.active;
     head_valid       = s2_cache_ahead ? s3_entry.head_valid : s2_head_valid;
     head_quanta      = s2_cache_ahead ? s3_entry.head_quanta : s2_head_quanta;
+    head_node        = s2_cache_ahead ? s3_entry.head_node : s2_head_node;
     second_valid     = s2_cache_ahead ? s3_entry.second_valid : s2_second_valid;
     second_quanta    = s2_cache_ahead ? s3_entry.second_quanta : s2_entry.second_quanta;
+    second_node      = s2_cache_ahead ? s3_entry.second_node : s2_entry.second_node;
     deficit          = s2_deficit_ahead ? s3_entry.deficit : s2_deficit;
     deficit_positive = s2_deficit_ahead ? s3_positive : s2_positive;
     deficit_covers   = is_join ? join_covers : (s2_deficit_ahead ? ahead_covers : s2_covers);
@@ -719,71 +733,72 @@ module grant_pipe
   entry_t               entry_next;
 
   typedef struct packed {
+    logic              valid;
+    logic [QNT_W-1:0]  quanta;
+    logic [NODE_W-1:0] node;
+  } slot_t;
+
+  typedef struct packed {
     logic [1:0]        take;
-    logic              head_valid;
-    logic [QNT_W-1:0]  head_quanta;
-    logic              second_valid;
-    logic [QNT_W-1:0]  second_quanta;
-    logic [NODE_W-1:0] last_node;
+    slot_t             head;
+    slot_t             second;
     logic              next_valid;
-    logic [NODE_W-1:0] next_node;
+    logic [NODE_W-1:0] chain_node;
   } cache_t;
 
   // Fill the cache behind the descriptors that remain
-  function automatic cache_t refill(input logic             keep_0_valid,
-                                    input logic [QNT_W-1:0] keep_0_quanta,
-                                    input logic             keep_1_valid,
-                                    input logic [QNT_W-1:0] keep_1_quanta,
-                                    input logic             may_take,
-                                    input cache_t           start);
+  function automatic cache_t refill(input slot_t  keep_0,
+                                    input slot_t  keep_1,
+                                    input logic   may_take,
+                                    input cache_t start);
     cache_t     result;
     logic [1:0] room;
     logic       last;
 
     result = start;
-    room   = 2'd2 - 2'(keep_0_valid) - 2'(keep_1_valid);
+    room   = 2'd2 - 2'(keep_0.valid) - 2'(keep_1.valid);
     result.take = '0;
     if (may_take) result.take = look_count < 3'(room) ? look_count[1:0] : room;
 
-    result.head_valid    = keep_0_valid || result.take != '0;
-    result.head_quanta   = keep_0_valid ? keep_0_quanta : look_quanta[0];
-    result.second_valid  = keep_1_valid
-                           || (keep_0_valid ? result.take != '0 : result.take == 2'd2);
-    result.second_quanta = keep_1_valid ? keep_1_quanta
-                           : keep_0_valid ? look_quanta[0] : look_quanta[1];
+    result.head.valid    = keep_0.valid || result.take != '0;
+    result.head.quanta   = keep_0.valid ? keep_0.quanta : look_quanta[0];
+    result.head.node     = keep_0.valid ? keep_0.node : look_node[0];
+    result.second.valid  = keep_1.valid
+                           || (keep_0.valid ? result.take != '0 : result.take == 2'd2);
+    result.second.quanta = keep_1.valid ? keep_1.quanta
+                           : keep_0.valid ? look_quanta[0] : look_quanta[1];
+    result.second.node   = keep_1.valid ? keep_1.node
+                           : keep_0.valid ? look_node[0] : look_node[1];
 
     // Move the chain position past the last merged descriptor
     last = result.take == 2'd2;
     if (result.take != '0) begin
-      if (look_trusted[last]) begin
-        result.next_valid = 1'b1;
-        result.next_node  = look_link[last];
-      end else begin
-        result.next_valid = 1'b0;
-        result.last_node  = look_node[last];
-      end
+      result.next_valid = look_trusted[last];
+      result.chain_node = look_trusted[last] ? look_link[last] : look_node[last];
     end
     return result;
   endfunction
 
   // Prepare the cache for each grant count, then pick by the count
+  slot_t  head_slot;
+  slot_t  second_slot;
   cache_t cache_start;
   cache_t cache_after [3];
   logic   may_take;
 
+  assign head_slot   = '{valid: head_valid, quanta: head_quanta, node: head_node};
+  assign second_slot = '{valid: second_valid, quanta: second_quanta, node: second_node};
+
   // Leave the ECC event out of the merge, since an event writes its own entry.
   // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take                  = s2_valid && !s2_scan && active;
-    cache_start               = '0;
-    cache_start.last_node     = is_join ? s2_join_node : base.last_node;
-    cache_start.next_valid    = !is_join && base.next_valid;
-    cache_start.next_node     = base.next_node;
-    cache_after[0] = refill(head_valid, head_quanta, second_valid, second_quanta, may_take,
-                            cache_start);
-    cache_after[1] = refill(second_valid, second_quanta, 1'b0, second_quanta, may_take,
-                            cache_start);
-    cache_after[2] = refill(1'b0, second_quanta, 1'b0, second_quanta, may_take, cache_start);
+    may_take               = s2_valid && !s2_scan && active;
+    cache_start            = '0;
+    cache_start.next_valid = !is_join && base.next_valid;
+    cache_start.chain_node = is_join ? s2_join_node : base.chain_node;
+    cache_after[0] = refill(head_slot, second_slot, may_take, cache_start);
+    cache_after[1] = refill(second_slot, '0, may_take, cache_start);
+    cache_after[2] = refill('0, '0, may_take, cache_start);
   end
 
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
@@ -798,13 +813,14 @@ module grant_pipe
     take   = chosen.take;
 
     entry_next.active        = active && !drained;
-    entry_next.head_valid    = chosen.head_valid;
-    entry_next.head_quanta   = chosen.head_quanta;
-    entry_next.second_valid  = chosen.second_valid;
-    entry_next.second_quanta = chosen.second_quanta;
-    entry_next.last_node     = chosen.last_node;
+    entry_next.head_valid    = chosen.head.valid;
+    entry_next.head_quanta   = chosen.head.quanta;
+    entry_next.head_node     = chosen.head.node;
+    entry_next.second_valid  = chosen.second.valid;
+    entry_next.second_quanta = chosen.second.quanta;
+    entry_next.second_node   = chosen.second.node;
     entry_next.next_valid    = chosen.next_valid;
-    entry_next.next_node     = chosen.next_node;
+    entry_next.chain_node    = chosen.chain_node;
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
@@ -838,9 +854,10 @@ module grant_pipe
       event_entry.active       = 1'b1;
       event_entry.head_valid   = 1'b1;
       event_entry.head_quanta  = s2_join_quanta;
+      event_entry.head_node    = s2_join_node;
       event_entry.second_valid = 1'b0;
-      event_entry.last_node    = s2_join_node;
       event_entry.next_valid   = 1'b0;
+      event_entry.chain_node   = s2_join_node;
       event_entry.deficit      = s2_weight;
     end else if (is_rejoin) begin
       event_entry.active  = 1'b1;
@@ -867,6 +884,12 @@ module grant_pipe
   logic              s3_scan_keep;
   logic [CNT_W-1:0]  s3_scan_enq;
   logic [CNT_W-1:0]  s3_scan_deq;
+  logic              s3_holder_mode;
+  logic [NODE_W-1:0] s3_holder;
+  logic              s3_head_cached;
+  logic              s3_second_cached;
+  logic [NODE_W-1:0] s3_head_node;
+  logic [NODE_W-1:0] s3_second_node;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -933,6 +956,13 @@ module grant_pipe
     s3_enq_cnt      <= s2_shadow.enq_cnt;
     s3_tail         <= s2_shadow.tail;
     s3_shadow_fixed <= shadow_fixed;
+
+    s3_holder_mode   <= !cache_start.next_valid;
+    s3_holder        <= cache_start.chain_node;
+    s3_head_cached   <= head_valid;
+    s3_second_cached <= second_valid;
+    s3_head_node     <= head_node;
+    s3_second_node   <= second_node;
 
     grant[0].llid   <= s2_llid;
     grant[0].quanta <= head_quanta;
@@ -1003,6 +1033,50 @@ module grant_pipe
     s4_positive <= s3_positive;
   end
 
+  // S3: return the granted nodes
+  // A granted node whose link is still awaited is parked. A merge in holder
+  // mode shows that the chase has passed the holder, so the holder goes to the
+  // free list if it is granted by then. With the cache empty the holder is the
+  // parked node, and no grant can share that cycle.
+  logic [1:0] s3_granted;
+  logic       s3_passed;
+  logic       s3_unpark;
+  logic       s3_park [2];
+  logic       s3_free [2];
+
+  always_comb begin
+    s3_granted = stat_grant_valid ? stat_grant_n : 2'd0;
+    s3_passed  = s3_holder_mode && s3_take != '0;
+    s3_unpark  = s3_passed && !s3_head_cached;
+    for (int i = 0; i < 2; i++) begin
+      logic holder;
+
+      holder     = s3_holder_mode && (i == 0 ? s3_head_cached && !s3_second_cached
+                                             : s3_second_cached);
+      s3_park[i] = 2'(i) < s3_granted && holder && !s3_passed;
+      s3_free[i] = 2'(i) < s3_granted && !s3_park[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_en[0] <= 1'b0;
+      free_en[1] <= 1'b0;
+      park_en    <= 1'b0;
+      unpark_en  <= 1'b0;
+      deq_count  <= '0;
+    end else begin
+      free_en[0] <= s3_free[0] || s3_unpark;
+      free_en[1] <= s3_free[1];
+      park_en    <= s3_park[0] || s3_park[1];
+      unpark_en  <= s3_unpark;
+      deq_count  <= s3_granted;
+    end
+    free_node[0] <= s3_unpark ? s3_holder : s3_head_node;
+    free_node[1] <= s3_second_node;
+    park_node    <= s3_holder;
+  end
+
   // S3: limit the reads to what the LLID surely takes
   // Hold no more than the two cache entries plus the grants still due before
   // the deficit is spent, so that one merge slot empties the context of an LLID
@@ -1034,8 +1108,7 @@ module grant_pipe
     .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
     .req_limit      (read_limit),
     .req_next_valid (s3_entry.next_valid),
-    .req_next       (s3_entry.next_node),
-    .req_last       (s3_entry.last_node),
+    .req_chain      (s3_entry.chain_node),
     .req_tail       (s3_tail),
     .look_llid      (s1_llid),
     .look_ahead     (s2_ahead),
@@ -1059,26 +1132,67 @@ module grant_pipe
     .rd_valid       (rd_valid),
     .rd_ret_node    (rd_ret_node),
     .rd_desc        (rd_desc),
-    .rd_link        (rd_link),
-    .free_en        (free_en),
-    .free_node      (free_node)
+    .rd_link        (rd_link)
   );
 
 `ifndef SYNTHESIS
-  // Check that a node is freed once for each time the grant side obtained it
-  logic freed [NUM_NODES];
+  // Check that a node leaves only after its grant, and leaves once
+  logic node_granted [NUM_NODES];
+  logic node_parked  [NUM_NODES];
 
   always_ff @(posedge clk) begin
     if (rst || flushing) begin
-      for (int n = 0; n < NUM_NODES; n++) freed[n] <= 1'b0;
-    end else begin
-      if (rd_req && rd_gnt) freed[rd_follow ? rd_link : rd_node] <= 1'b0;
-      if (s2_valid && !s2_scan && is_join) freed[s2_join_node] <= 1'b0;
-      if (free_en) begin
-        assert (!freed[free_node])
-          else $error("grant_pipe: node %0d freed twice", free_node);
-        freed[free_node] <= 1'b1;
+      for (int n = 0; n < NUM_NODES; n++) begin
+        node_granted[n] <= 1'b0;
+        node_parked[n]  <= 1'b0;
       end
+    end else begin
+      if (s2_valid && !s2_scan && is_join) begin
+        node_granted[s2_join_node] <= 1'b0;
+        node_parked[s2_join_node]  <= 1'b0;
+      end
+      if (s2_valid && !s2_scan && !event_seen) begin
+        for (int j = 0; j < 2; j++) begin
+          if (2'(j) < take) begin
+            node_granted[look_node[j]] <= 1'b0;
+            node_parked[look_node[j]]  <= 1'b0;
+          end
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (2'(i) < s3_granted) begin
+          logic [NODE_W-1:0] node;
+
+          node = i == 0 ? s3_head_node : s3_second_node;
+          assert (!node_granted[node])
+            else $error("grant_pipe: node %0d of llid %0d granted twice", node, s3_llid);
+          node_granted[node] <= 1'b1;
+        end
+      end
+      if (park_en) begin
+        assert (node_granted[park_node] && !node_parked[park_node])
+          else $error("grant_pipe: node %0d parked before its grant", park_node);
+        node_parked[park_node] <= 1'b1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (free_en[i]) begin
+          assert (node_granted[free_node[i]])
+            else $error("grant_pipe: node %0d freed before its grant", free_node[i]);
+          assert ((i == 0 && unpark_en) == node_parked[free_node[i]])
+            else $error("grant_pipe: node %0d freed out of its parked state", free_node[i]);
+          node_granted[free_node[i]] <= 1'b0;
+          node_parked[free_node[i]]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check that a cached holder is the last cached descriptor
+  always_ff @(posedge clk) begin
+    if (!rst && (s3_granted != '0 || s3_take != '0) && s3_holder_mode && s3_head_cached) begin
+      assert (s3_holder == (s3_second_cached ? s3_second_node : s3_head_node))
+        else $error("grant_pipe: holder %0d of llid %0d is not its last cached node",
+                    s3_holder, s3_llid);
     end
   end
 

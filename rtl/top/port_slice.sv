@@ -223,8 +223,9 @@ module port_slice
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
   logic [NODE_W-1:0] rd_link;
-  logic              chase_free_en;
-  logic [NODE_W-1:0] chase_free_node;
+  logic              grant_free_en [2];
+  logic [NODE_W-1:0] grant_free_node [2];
+  logic [CNT_W-1:0]  list_free;
   logic              store_corrected;
   logic              store_uncorrectable;
 
@@ -244,8 +245,10 @@ module port_slice
     .pool_empty        (pool_empty),
     .free_a_en         (enq_free_en),
     .free_a_node       (enq_free_node),
-    .free_b_en         (chase_free_en),
-    .free_b_node       (chase_free_node),
+    .free_b_en         (grant_free_en[0]),
+    .free_b_node       (grant_free_node[0]),
+    .free_c_en         (grant_free_en[1]),
+    .free_c_node       (grant_free_node[1]),
     .rd_req            (rd_req),
     .rd_follow         (rd_follow),
     .rd_node           (rd_node),
@@ -254,7 +257,7 @@ module port_slice
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
     .rd_link           (rd_link),
-    .free_count        (free_count),
+    .free_count        (list_free),
     .ecc_corrected     (store_corrected),
     .ecc_uncorrectable (store_uncorrectable)
   );
@@ -306,6 +309,10 @@ module port_slice
   logic [CNT_W-1:0]  scan_drop_n;
   logic              grant_corrected;
   logic              grant_uncorrectable;
+  logic              park_en;
+  logic [NODE_W-1:0] park_node;
+  logic              unpark_en;
+  logic [1:0]        deq_count;
 
   grant_pipe u_grant (
     .clk              (alloc_clk),
@@ -335,8 +342,12 @@ module port_slice
     .rd_ret_node      (rd_ret_node),
     .rd_desc          (rd_desc),
     .rd_link          (rd_link),
-    .free_en          (chase_free_en),
-    .free_node        (chase_free_node),
+    .free_en          (grant_free_en),
+    .free_node        (grant_free_node),
+    .park_en          (park_en),
+    .park_node        (park_node),
+    .unpark_en        (unpark_en),
+    .deq_count        (deq_count),
     .weight           (weight),
     .rec_stall        (rec_stall),
     .grant            (grant),
@@ -459,15 +470,24 @@ module port_slice
     .rd_data          (stat_rd_data)
   );
 
-  // Node accounting
+  // Count queued descriptors and parked nodes
+  // A parked node is granted but still holds the link that its LLID's next
+  // descriptor will be read through. It counts as free, and an accepted DRAIN
+  // always frees the parked tail of its LLID.
+  logic [LLID_W:0] parked;
+
   always_ff @(posedge alloc_clk) begin
     if (alloc_rst || pool_reset) begin
       queued_total <= '0;
+      parked       <= '0;
     end else begin
-      queued_total <= queued_total + CNT_W'(alloc_take)
-                      - CNT_W'(enq_free_en) - CNT_W'(chase_free_en);
+      queued_total <= queued_total + CNT_W'(alloc_take) - CNT_W'(deq_count);
+      parked       <= parked + (LLID_W + 1)'(park_en) - (LLID_W + 1)'(unpark_en)
+                      - (LLID_W + 1)'(enq_free_en);
     end
   end
+
+  assign free_count = list_free + CNT_W'(parked);
 
   // Register the alarm for its synchronizer in the control clock
   always_ff @(posedge alloc_clk) begin
@@ -517,12 +537,75 @@ module port_slice
   end
 
 `ifndef SYNTHESIS
-  // Check node conservation every cycle
+  // Check free plus queued descriptors every cycle
   always_ff @(posedge alloc_clk) begin
     if (!alloc_rst && !pool_reset) begin
       assert (32'(free_count) + 32'(queued_total) == NUM_NODES)
         else $error("port %0d: free %0d + queued %0d != %0d",
                     PORT, free_count, queued_total, NUM_NODES);
+    end
+  end
+
+  // Track each node through free, queued and parked
+  typedef enum logic [1:0] {
+    NODE_FREE,
+    NODE_QUEUED,
+    NODE_PARKED
+  } node_state_e;
+
+  node_state_e node_state [NUM_NODES];
+  int          parked_nodes;
+
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst || pool_reset) begin
+      for (int n = 0; n < NUM_NODES; n++) node_state[n] <= NODE_FREE;
+      parked_nodes <= 0;
+    end else begin
+      int granted_nodes;
+      int parked_next;
+
+      granted_nodes = 0;
+      parked_next   = parked_nodes;
+      if (alloc_take && alloc_valid) begin
+        assert (node_state[alloc_node] == NODE_FREE)
+          else $error("port %0d: node %0d handed out while in use", PORT, alloc_node);
+        node_state[alloc_node] <= NODE_QUEUED;
+      end
+      if (park_en) begin
+        assert (node_state[park_node] == NODE_QUEUED)
+          else $error("port %0d: node %0d parked while not queued", PORT, park_node);
+        node_state[park_node] <= NODE_PARKED;
+        granted_nodes++;
+        parked_next++;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (grant_free_en[i]) begin
+          if (i == 0 && unpark_en) begin
+            assert (node_state[grant_free_node[i]] == NODE_PARKED)
+              else $error("port %0d: node %0d released while not parked", PORT,
+                          grant_free_node[i]);
+            parked_next--;
+          end else begin
+            assert (node_state[grant_free_node[i]] == NODE_QUEUED)
+              else $error("port %0d: node %0d freed at its grant while not queued", PORT,
+                          grant_free_node[i]);
+            granted_nodes++;
+          end
+          node_state[grant_free_node[i]] <= NODE_FREE;
+        end
+      end
+      if (enq_free_en) begin
+        assert (node_state[enq_free_node] == NODE_PARKED)
+          else $error("port %0d: drained tail %0d freed while not parked", PORT, enq_free_node);
+        node_state[enq_free_node] <= NODE_FREE;
+        parked_next--;
+      end
+      assert (granted_nodes == int'(deq_count))
+        else $error("port %0d: %0d descriptors granted but %0d nodes left the queue", PORT,
+                    deq_count, granted_nodes);
+      assert (parked_nodes == int'(parked))
+        else $error("port %0d: %0d nodes parked, count says %0d", PORT, parked_nodes, parked);
+      parked_nodes <= parked_next;
     end
   end
 `endif

@@ -28,7 +28,7 @@ done
 echo "grant: building the testbench"
 if ! verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
      -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
-     -Irtl/common --top-module tb_grant -Mdir "$out/obj" -o tb_grant -j 8 \
+     -Irtl/common --top-module tb_grant -Mdir "$out/obj" -o tb_grant -j "${TB_JOBS:-2}" \
      "${sources[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "grant: build FAILED"
@@ -48,7 +48,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|parking|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -71,6 +71,7 @@ run_scenario ecc PASS
 run_scenario reset PASS
 run_scenario backlog16 PASS
 run_scenario backlog64 PASS
+run_scenario handoff PASS
 
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL
@@ -111,7 +112,7 @@ run_follow() {
 echo "grant: building the store follow testbench"
 if verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
      -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_follow \
-     -Mdir "$out/follow" -o tb_follow -j 8 "${store_sources[@]}" > "$out/follow_build.log" 2>&1; then
+     -Mdir "$out/follow" -o tb_follow -j "${TB_JOBS:-2}" "${store_sources[@]}" > "$out/follow_build.log" 2>&1; then
   run_follow follow PASS
   run_follow follow-double FAIL +double
 else

@@ -52,8 +52,12 @@ module tb_grant;
   logic [NODE_W-1:0] rd_ret_node = '0;
   node_t             rd_desc = '0;
   logic [NODE_W-1:0] rd_link = '0;
-  logic              free_en;
-  logic [NODE_W-1:0] free_node;
+  logic              free_en [2];
+  logic [NODE_W-1:0] free_node [2];
+  logic              park_en;
+  logic [NODE_W-1:0] park_node;
+  logic              unpark_en;
+  logic [1:0]        deq_count;
   logic [WEIGHT_W-1:0] weight;
   grant_t            grant [2];
   fill_t             fill [2];
@@ -105,6 +109,10 @@ module tb_grant;
     .rd_link           (rd_link),
     .free_en           (free_en),
     .free_node         (free_node),
+    .park_en           (park_en),
+    .park_node         (park_node),
+    .unpark_en         (unpark_en),
+    .deq_count         (deq_count),
     .weight            (weight),
     .rec_stall         (rec_stall),
     .grant             (grant),
@@ -143,7 +151,12 @@ module tb_grant;
   logic [11:0] store_link   [NUM_NODES];
   bit          link_written [NUM_NODES];
   bit          allocated    [NUM_NODES];
+  bit          node_granted [NUM_NODES];
+  bit          node_parked  [NUM_NODES];
   int          free_list    [$];
+  int          parked_count = 0;
+  int          queued_count = 0;
+  int          grants_seen  = 0;
 
   // Enqueue model
   typedef struct {
@@ -156,6 +169,10 @@ module tb_grant;
   logic [11:0] tail    [NUM_LLID];
   arrival_t    arrivals [$];
   int          rejoins  [$];
+  int          llid_nodes [NUM_LLID][$];
+  bit          lifo = 1'b0;
+  int          tail_frees [$];
+  int          tail_free_due [$];
   int          seq = 0;
 
   // Serial reference
@@ -194,6 +211,9 @@ module tb_grant;
   int source_waits = 0;
   int source_lag = 0;
   int flushes = 0;
+  int parks = 0;
+  int unparks = 0;
+  int parked_most = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -226,8 +246,15 @@ module tb_grant;
     for (int n = 0; n < NUM_NODES; n++) begin
       allocated[n]    = 1'b0;
       link_written[n] = 1'b0;
+      node_granted[n] = 1'b0;
+      node_parked[n]  = 1'b0;
       free_list.push_back(n);
     end
+    parked_count = 0;
+    queued_count = 0;
+    grants_seen  = 0;
+    tail_frees.delete();
+    tail_free_due.delete();
     for (int l = 0; l < NUM_LLID; l++) begin
       busy[l]      = 1'b0;
       enq_cnt[l]   = '0;
@@ -235,6 +262,7 @@ module tb_grant;
       granted[l]   = 0;
       last_chan[l] = -1;
       expected[l].delete();
+      llid_nodes[l].delete();
     end
     arrivals.delete();
     rejoins.delete();
@@ -275,7 +303,11 @@ module tb_grant;
         if (expected[llid].size() == 0) begin
           fail($sformatf("channel %0d granted llid %0d with nothing queued", c, llid));
         end else begin
+          int node;
           frame = expected[llid].pop_front();
+          node  = llid_nodes[llid].pop_front();
+          if (node_granted[node]) fail($sformatf("node %0d granted twice", node));
+          node_granted[node] = 1'b1;
           if (frame.quanta != int'(grant[c].quanta))
             fail($sformatf("channel %0d granted llid %0d %0d quanta, expected %0d", c, llid,
                            grant[c].quanta, frame.quanta));
@@ -369,14 +401,66 @@ module tb_grant;
         return_read(node);
       end
     end
-    if (free_en) begin
-      if (!allocated[free_node]) fail($sformatf("node %0d freed while free", free_node));
-      else if (!link_written[free_node])
-        fail($sformatf("node %0d freed before its link was written", free_node));
-      allocated[free_node] = 1'b0;
-      free_list.push_back(int'(free_node));
-    end
+    return_nodes();
     rd_allow <= !held && $urandom_range(99) >= deny_percent;
+  endtask
+
+  // Take the nodes the pipeline returns and parks
+  // Every node returned must hold a granted descriptor, and free plus parked
+  // plus queued descriptors must stay at the pool size.
+  task automatic release_node(input int node, input string source);
+    if (!allocated[node]) fail($sformatf("node %0d freed while free (%s)", node, source));
+    else if (source == "grant" && !link_written[node])
+      fail($sformatf("node %0d freed before its link was written", node));
+    else if (!node_granted[node])
+      fail($sformatf("node %0d freed while its descriptor is queued (%s)", node, source));
+    allocated[node]    = 1'b0;
+    node_granted[node] = 1'b0;
+    node_parked[node]  = 1'b0;
+    free_list.push_back(node);
+  endtask
+
+  task automatic return_nodes();
+    if (int'(deq_count) != grants_seen)
+      fail($sformatf("%0d descriptors dequeued after %0d grants", deq_count, grants_seen));
+    queued_count -= int'(deq_count);
+    grants_seen = int'(grant[0].valid) + int'(grant[1].valid);
+
+    if (park_en) begin
+      if (!node_granted[park_node] || node_parked[park_node])
+        fail($sformatf("node %0d parked before its grant", park_node));
+      node_parked[park_node] = 1'b1;
+      parked_count++;
+      parks++;
+      if (parked_count > parked_most) parked_most = parked_count;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (free_en[i]) begin
+        if (i == 0 && unpark_en) begin
+          if (!node_parked[free_node[i]])
+            fail($sformatf("node %0d released while not parked", free_node[i]));
+          parked_count--;
+          unparks++;
+        end else if (node_parked[free_node[i]]) begin
+          fail($sformatf("parked node %0d freed as a grant", free_node[i]));
+        end
+        release_node(int'(free_node[i]), "grant");
+      end
+    end
+
+    // Free the tails of accepted drains two cycles late, as enqueue does
+    while (tail_free_due.size() != 0 && tail_free_due[0] <= period) begin
+      int node;
+      void'(tail_free_due.pop_front());
+      node = tail_frees.pop_front();
+      if (!node_parked[node]) fail($sformatf("drained tail %0d is not parked", node));
+      else parked_count--;
+      release_node(node, "drain");
+    end
+
+    if (free_list.size() + parked_count + queued_count != NUM_NODES)
+      fail($sformatf("free %0d + parked %0d + queued %0d != %0d", free_list.size(),
+                     parked_count, queued_count, NUM_NODES));
   endtask
 
   // Accept one descriptor
@@ -390,9 +474,13 @@ module tb_grant;
       fail("store pool empty");
       return;
     end
-    node   = free_list.pop_front();
+    node   = lifo ? free_list.pop_back() : free_list.pop_front();
     quanta = quanta_of(arrival.length);
+    queued_count++;
+    llid_nodes[llid].push_back(node);
     allocated[node]    = 1'b1;
+    node_granted[node] = 1'b0;
+    node_parked[node]  = 1'b0;
     link_written[node] = 1'b0;
     store_desc[node]   = '{llid: 10'(llid), length: 11'(arrival.length), flags: '0,
                            seq: 9'(seq), quanta: 10'(quanta)};
@@ -461,9 +549,8 @@ module tb_grant;
   task automatic finish_drain(input int llid, input int count);
     if (enq_cnt[llid] == 13'(count)) begin
       busy[llid] = 1'b0;
-      if (!allocated[tail[llid]]) fail($sformatf("tail node %0d of llid %0d free", tail[llid], llid));
-      allocated[tail[llid]] = 1'b0;
-      free_list.push_back(int'(tail[llid]));
+      tail_frees.push_back(int'(tail[llid]));
+      tail_free_due.push_back(period + 2);
     end else begin
       rejoins.push_back(llid);
       refused++;
@@ -559,6 +646,9 @@ module tb_grant;
       "collide": begin
         offer_load(1, 3, 1518);
       end
+      "handoff": begin
+        replay_step();
+      end
       "fill": begin
         if ($urandom_range(399) == 0) begin
           arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
@@ -584,6 +674,110 @@ module tb_grant;
     end
   endtask
 
+  // Replay the hand-off model traces
+  // Arrivals follow the trace in order. An offer step opens the channels until
+  // it has granted as many descriptors as the trace says, and a step with no
+  // grant holds them shut for a few cycles so that the chase runs ahead. Nodes
+  // are handed out most recently freed first, as the recycle buffer does.
+  typedef enum {STEP_ARRIVE, STEP_OFFER, STEP_WAIT, STEP_STOP} step_e;
+
+  typedef struct {
+    step_e kind;
+    int    llid;
+    int    grants;
+    string trace;
+  } step_t;
+
+  step_t replay [$];
+  int    step_began = -1;
+  int    step_base = 0;
+  int    traces_done = 0;
+
+  task automatic load_trace(input string path);
+    int    file;
+    int    llid;
+    int    value;
+    int    steps;
+    string line;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open trace %s", path));
+      return;
+    end
+    steps = 0;
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "arrive llid=%d node=%d", llid, value) == 2) begin
+        replay.push_back('{kind: STEP_ARRIVE, llid: llid, grants: 0, trace: path});
+      end else if ($sscanf(line, "offer llid=%d grants=%d", llid, value) == 2) begin
+        replay.push_back('{kind: STEP_OFFER, llid: llid, grants: value, trace: path});
+      end else if ($sscanf(line, "chase llid=%d node=%d", llid, value) == 2) begin
+        replay.push_back('{kind: STEP_WAIT, llid: llid, grants: 0, trace: path});
+      end else if (line.substr(0, 11) == "stop_traffic") begin
+        replay.push_back('{kind: STEP_STOP, llid: 0, grants: 0, trace: path});
+      end else begin
+        continue;
+      end
+      steps++;
+    end
+    $fclose(file);
+    $display("handoff: loaded %0d steps from %s", steps, path);
+  endtask
+
+  task automatic replay_step();
+    step_t step;
+    int    age;
+
+    if (replay.size() == 0) begin
+      rec_stall <= 1'b0;
+      return;
+    end
+    step = replay[0];
+    if (step_began < 0) begin
+      step_began = period;
+      step_base  = granted[step.llid];
+      if (step.kind == STEP_ARRIVE) arrivals.push_back('{llid: step.llid, length: 64});
+    end
+    age = period - step_began;
+
+    case (step.kind)
+      STEP_ARRIVE: begin
+        rec_stall <= 1'b1;
+        if (arrivals.size() == 0) step_began = -1;
+      end
+      STEP_OFFER: begin
+        rec_stall <= step.grants == 0;
+        if (step.grants == 0 ? age >= 8 : granted[step.llid] - step_base >= step.grants)
+          step_began = -1;
+      end
+      STEP_WAIT: begin
+        rec_stall <= 1'b1;
+        if (age >= 8) step_began = -1;
+      end
+      default: begin
+        rec_stall <= 1'b0;
+        if (!queued_or_waiting(step.llid) && queue_empty() && parked_count == 0
+            && free_list.size() == NUM_NODES) begin
+          $display("handoff: %s replayed and drained by period %0d", step.trace, period);
+          traces_done++;
+          step_began = -1;
+        end
+      end
+    endcase
+    if (step_began >= 0 && age > 2000) begin
+      fail($sformatf("handoff: step %s of llid %0d in %s never completed", step.kind.name(),
+                     step.llid, step.trace));
+      step_began = -1;
+    end
+    if (step_began < 0) void'(replay.pop_front());
+  endtask
+
+  function automatic bit queue_empty();
+    if (arrivals.size() != 0 || rejoins.size() != 0) return 1'b0;
+    for (int l = 0; l < NUM_LLID; l++) if (busy[l] || expected[l].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Flush as enqueue would
   int flush_at [$];
   int flush_started = -1;
@@ -593,7 +787,7 @@ module tb_grant;
       if (period > flush_started + 3) begin
         if (grant[0].valid || grant[1].valid) fail("grant during the flush");
         if (rd_req) fail("store read during the flush");
-        if (free_en) fail("node freed during the flush");
+        if (free_en[0] || free_en[1]) fail("node freed during the flush");
         if (drain_valid) fail("drain during the flush");
       end
       if (grant_scan_done) begin
@@ -618,30 +812,28 @@ module tb_grant;
   endtask
 
   // Flip one table bit from the testbench
+  function automatic int table_width(input bit in_shadow);
+    return in_shadow ? u_grant.u_shadow_table.backdoor_width()
+                     : u_grant.u_dequeue_table.backdoor_width();
+  endfunction
+
+  task automatic flip(input int llid, input bit in_shadow, input int position);
+    if (in_shadow) u_grant.u_shadow_table.backdoor_flip(10'(llid), 5'(position));
+    else           u_grant.u_dequeue_table.backdoor_flip(10'(llid), 7'(position));
+  endtask
+
   task automatic upset(input int llid, input bit in_shadow);
-    int position;
-    if (in_shadow) begin
-      position = $urandom_range(30);
-      u_grant.u_shadow_table.memory[llid][position] = !u_grant.u_shadow_table.memory[llid][position];
-    end else begin
-      position = $urandom_range(84);
-      u_grant.u_dequeue_table.memory[llid][position] = !u_grant.u_dequeue_table.memory[llid][position];
-    end
+    flip(llid, in_shadow, $urandom_range(table_width(in_shadow) - 1));
   endtask
 
   // Flip two different bits of one word
   task automatic upset_pair(input int llid, input bit in_shadow);
+    int width;
     int first;
-    int second;
-    first  = $urandom_range(in_shadow ? 30 : 84);
-    second = (first + 1 + $urandom_range(in_shadow ? 29 : 83)) % (in_shadow ? 31 : 85);
-    if (in_shadow) begin
-      u_grant.u_shadow_table.memory[llid][first]  = !u_grant.u_shadow_table.memory[llid][first];
-      u_grant.u_shadow_table.memory[llid][second] = !u_grant.u_shadow_table.memory[llid][second];
-    end else begin
-      u_grant.u_dequeue_table.memory[llid][first]  = !u_grant.u_dequeue_table.memory[llid][first];
-      u_grant.u_dequeue_table.memory[llid][second] = !u_grant.u_dequeue_table.memory[llid][second];
-    end
+    width = table_width(in_shadow);
+    first = $urandom_range(width - 1);
+    flip(llid, in_shadow, first);
+    flip(llid, in_shadow, (first + 1 + $urandom_range(width - 2)) % width);
   endtask
 
   // Upset only words rewritten since their last upset, as a scrub would keep them
@@ -813,6 +1005,12 @@ module tb_grant;
       "fill": begin
         run_cycles    = 60000;
       end
+      "handoff": begin
+        lifo       = 1'b1;
+        run_cycles = 10000;
+        load_trace("tests/cases/model_free_count_tail.txt");
+        load_trace("tests/cases/model_early_free_reuse.txt");
+      end
       "flush": begin
         active_llids = 40;
         run_cycles   = 60000;
@@ -852,9 +1050,9 @@ module tb_grant;
         default:              value = 64 + $urandom_range(600);
       endcase
       @(posedge clk);
-      weight_wr_en   <= 1'b1;
-      weight_wr_llid <= 10'(l);
-      weight_wr_data <= 16'(value);
+      weight_wr_en    <= 1'b1;
+      weight_wr_llid  <= 10'(l);
+      weight_wr_data  <= 16'(value);
     end
     @(posedge clk);
     weight_wr_en <= 1'b0;
@@ -905,8 +1103,9 @@ module tb_grant;
       if (busy[l]) fail($sformatf("llid %0d still busy at the end", l));
     end
     if (queued != 0) fail($sformatf("%0d descriptors never granted", queued));
-    if (free_list.size() != NUM_NODES)
-      fail($sformatf("%0d nodes free at the end, expected %0d", free_list.size(), NUM_NODES));
+    if (free_list.size() != NUM_NODES || parked_count != 0)
+      fail($sformatf("%0d nodes free and %0d parked at the end, expected %0d free",
+                     free_list.size(), parked_count, NUM_NODES));
     if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
 
     passed = errors == 0;
@@ -947,6 +1146,9 @@ module tb_grant;
         if (dual_same == 0 || dual_before == 0 || dual_after == 0 || refused == 0
             || retries == 0 || alternations == 0) passed = 1'b0;
       end
+      "handoff": begin
+        if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);
         if (fills_total == 0 || latency_max > 40) passed = 1'b0;
@@ -969,6 +1171,8 @@ module tb_grant;
              retries, reads + retries, refused, alternations);
     $display("collisions: %0d reads followed a link, %0d of them redone a cycle late",
              follows, redos);
+    $display("parking: %0d nodes parked, %0d released by the grant side, at most %0d parked at once",
+             parks, unparks, parked_most);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);

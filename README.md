@@ -71,7 +71,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
-| Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
+| Free count (free list plus parked nodes) plus queued descriptors equal 4,096 every cycle | descriptor assertion and node ownership check in `port_slice` in every scenario; pool check in every grant unit scenario |
 | Full-size place and route, every clock met on the committed seed and on others | `runs/pnr_seeds.md`, commit f37dd67: seeds 1, 2 and 3 meet every clock (alloc_clk 77.4, 78.5 and 80.4 MHz, link clocks 155 to 191 MHz), nextpnr exit 0 on all three, no allow-fail option |
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
@@ -88,8 +88,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
-| Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
+| Model traces not replayed against the RTL | Five of the seven counterexample traces in `tests/cases/` have no replay testbench yet. The two free-count traces are replayed by the grant unit scenario handoff. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
 | A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
@@ -97,5 +96,5 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
 | Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
-| Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
+| Resources above the estimates | 172 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5, dequeue table 6 with the cached nodes); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (184 of 208). |
 | Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
