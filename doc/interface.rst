@@ -385,8 +385,7 @@ Requests that meet
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the outcome depends on the order of arrival, the rule that
 decides it follows the table. *Free* means that the device may take the requests
-in either order and you must accept both, and *not defined* marks the one case
-whose result is not defined.
+in either order and you must accept both.
 
 .. list-table::
    :header-rows: 1
@@ -460,12 +459,10 @@ whose result is not defined.
        together. Its effect on traffic is given below.
      - fixed
    * - A weight write and an offer of that LLID
-     - The new weight is used from the LLID's next join, rejoin or renewal. The
-       weight table has no forwarding. An offer whose weight is read in the
-       write cycle gets the old weight in simulation, and the device result is
-       not guaranteed (it is clamped to 1 to 1,023 and lasts one visit). Write
-       weights only for LLIDs that are idle.
-     - not defined
+     - The weight table forwards the write to an offer that reads it in the
+       same cycle, so that offer and every later one use the new weight. The
+       weight takes effect at the LLID's next join, rejoin or renewal.
+     - fixed
    * - A flush and an arriving descriptor
      - All descriptors in the FIFO ahead of the resync entry are dropped, each
        with a drop notice and a count. Descriptors after it wait and are queued

@@ -418,6 +418,10 @@ their weights in a third EBR. A weight counts 32 quanta, from 1 to 1,023, and is
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
 spent, and leaves when it drains, so it is on the ring at most once.
 
+The weight table is read in the cycle of the offer. A weight write to the
+offered LLID in that same cycle is forwarded to the offer, so the offer uses
+the new weight, and a write in any later cycle reaches the next offer.
+
 The outcome of an offer (stay, spent, drained) reaches the scheduler three cycles
 after the offer. The scheduler therefore offers the first three ring entries in
 turn and never offers an LLID again before its outcome is back, except an LLID

@@ -220,6 +220,8 @@ module scheduler
   // Weights are stored XOR 64, so the zeroed block RAM reads 64 at power-on.
   logic [WEIGHT_W-1:0] weight_table [NUM_LLID];
   logic [WEIGHT_W-1:0] weight_stored;
+  logic                weight_hit;
+  logic [WEIGHT_W-1:0] weight_written;
 
   initial begin
     for (int i = 0; i < NUM_LLID; i++) weight_table[i] = '0;
@@ -230,7 +232,13 @@ module scheduler
     weight_stored <= weight_table[offer.llid];
   end
 
-  assign weight = weight_stored ^ WEIGHT_RESET;
+  // Forward a write to the read of the same LLID in its cycle
+  always_ff @(posedge clk) begin
+    weight_hit     <= weight_wr_en && weight_wr_llid == offer.llid;
+    weight_written <= weight_wr_data;
+  end
+
+  assign weight = weight_hit ? weight_written : weight_stored ^ WEIGHT_RESET;
 
 `ifndef SYNTHESIS
   // Check the ring

@@ -71,6 +71,7 @@ run_scenario ecc PASS
 run_scenario reset PASS
 run_scenario backlog16 PASS
 run_scenario backlog64 PASS
+run_scenario weight PASS
 run_scenario handoff PASS
 
 # A corrupted store read must be caught by the serial reference

@@ -646,6 +646,9 @@ module tb_grant;
       "collide": begin
         offer_load(1, 3, 1518);
       end
+      "weight": begin
+        offer_load(0, active_llids, 600);
+      end
       "handoff": begin
         replay_step();
       end
@@ -778,6 +781,38 @@ module tb_grant;
     return 1'b1;
   endfunction
 
+  // Write weights during traffic and check what each offer reads
+  // A write in the cycle of an offer of the same LLID must reach that offer.
+  logic [WEIGHT_W-1:0] weight_model [NUM_LLID];
+  logic                weight_due = 1'b0;
+  logic [WEIGHT_W-1:0] weight_expected = '0;
+  int                  weight_hits = 0;
+  int                  weight_checks = 0;
+
+  task automatic check_weight();
+    if (weight_due) begin
+      weight_checks++;
+      if (weight != weight_expected)
+        fail($sformatf("offer read weight %0d, expected %0d", weight, weight_expected));
+    end
+    weight_due = offer_valid;
+    if (weight_wr_en && weight_wr_llid == offer.llid) begin
+      weight_expected = weight_wr_data;
+      if (offer_valid) weight_hits++;
+    end else begin
+      weight_expected = weight_model[offer.llid];
+    end
+    if (weight_wr_en) weight_model[weight_wr_llid] = weight_wr_data;
+
+    if (scenario == "weight" && period < run_cycles && $urandom_range(3) == 0) begin
+      weight_wr_en   <= 1'b1;
+      weight_wr_llid <= $urandom_range(1) == 0 ? offer.llid : 10'($urandom_range(active_llids - 1));
+      weight_wr_data <= $urandom_range(9) == 0 ? 16'($urandom_range(2000)) : 16'(1 + $urandom_range(600));
+    end else begin
+      weight_wr_en <= 1'b0;
+    end
+  endtask
+
   // Flush as enqueue would
   int flush_at [$];
   int flush_started = -1;
@@ -890,6 +925,7 @@ module tb_grant;
       join_valid   <= 1'b0;
       shadow_wr_en <= 1'b0;
       rd_valid     <= 1'b0;
+      weight_due   = 1'b0;
       if (reset_hold > 0) begin
         reset_hold--;
         if (reset_hold == 0) begin
@@ -909,6 +945,7 @@ module tb_grant;
       run_flush();
       make_traffic();
       run_enqueue();
+      check_weight();
 
       if (scenario == "reset" && period == reset_at) begin
         rst        <= 1'b1;
@@ -1005,6 +1042,10 @@ module tb_grant;
       "fill": begin
         run_cycles    = 60000;
       end
+      "weight": begin
+        active_llids  = 3;
+        run_cycles    = 20000;
+      end
       "handoff": begin
         lifo       = 1'b1;
         run_cycles = 10000;
@@ -1053,6 +1094,7 @@ module tb_grant;
       weight_wr_en    <= 1'b1;
       weight_wr_llid  <= 10'(l);
       weight_wr_data  <= 16'(value);
+      weight_model[l] = 16'(value);
     end
     @(posedge clk);
     weight_wr_en <= 1'b0;
@@ -1145,6 +1187,11 @@ module tb_grant;
       "collide": begin
         if (dual_same == 0 || dual_before == 0 || dual_after == 0 || refused == 0
             || retries == 0 || alternations == 0) passed = 1'b0;
+      end
+      "weight": begin
+        $display("weight: %0d offers checked, %0d met a write of their llid in the read cycle",
+                 weight_checks, weight_hits);
+        if (weight_hits < 100) passed = 1'b0;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;

@@ -91,7 +91,6 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Model traces not replayed against the RTL | Five of the seven counterexample traces in `tests/cases/` have no replay testbench yet. The two free-count traces are replayed by the grant unit scenario handoff. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
-| A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
 | Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
 | Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
