@@ -746,6 +746,13 @@ module grant_pipe
     logic [NODE_W-1:0] chain_node;
   } cache_t;
 
+  // Find the chain node that each returned descriptor would leave behind
+  logic [NODE_W-1:0] look_chain [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) look_chain[j] = look_trusted[j] ? look_link[j] : look_node[j];
+  end
+
   // Fill the cache behind the descriptors that remain
   function automatic cache_t refill(input slot_t  keep_0,
                                     input slot_t  keep_1,
@@ -774,7 +781,7 @@ module grant_pipe
     last = result.take == 2'd2;
     if (result.take != '0) begin
       result.next_valid = look_trusted[last];
-      result.chain_node = look_trusted[last] ? look_link[last] : look_node[last];
+      result.chain_node = look_chain[last];
     end
     return result;
   endfunction

@@ -25,6 +25,8 @@ module tb_store;
   logic [NODE_W-1:0] free_a_node;
   logic              free_b_en;
   logic [NODE_W-1:0] free_b_node;
+  logic              free_c_en = 1'b0;
+  logic [NODE_W-1:0] free_c_node = '0;
   logic              rd_req;
   logic              rd_follow;
   logic [NODE_W-1:0] rd_node;
