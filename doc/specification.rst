@@ -397,15 +397,17 @@ Walk-through for short queues:
 
 * Zero to one. A descriptor arrives for an idle LLID: JOIN with its quanta and
   node. The first offer caches it and may grant it at once. When it is granted
-  and nothing else is counted, the pipeline sends DRAIN, the LLID leaves the
-  ring, and enqueue frees the node.
+  and nothing else is counted, the node is parked, the pipeline sends DRAIN,
+  the LLID leaves the ring, and enqueue frees the node.
 * One to two. A second descriptor arrives before the first offer. Its node is
   linked into the first node and the shadow count shows two. The first offer
-  grants the head and starts a chase from the first node's link.
+  grants the head and starts a chase from the first node's link. The head's
+  node is parked until the second descriptor is merged into the cache.
 * Drain race. The pipeline grants the last counted descriptor and sends DRAIN
   while a new descriptor is being linked into the same tail. Enqueue sees a
   newer count and answers with REJOIN. The LLID returns to the ring, and its
-  first offer fetches the new descriptor through the link of the retained node.
+  first offer fetches the new descriptor through the link of the parked node,
+  which is freed when that descriptor is merged.
 * Three queued. The head and second are cached, and the third waits in the
   store. Every grant that empties a cache slot lets the chase fetch the next.
 

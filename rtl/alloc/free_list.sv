@@ -222,11 +222,16 @@ module free_list
     assign b_pop  = free_b_en && next_pop == PTR_W'(k);
     assign c_pop  = free_c_en && last_pop == PTR_W'(k);
 
+    // Pick the node for each placement first, so the late pop only selects
+    logic [NODE_W-1:0] stay_node;
+    logic [NODE_W-1:0] pop_node;
+
+    assign stay_node = a_stay ? free_a_node : b_stay ? free_b_node : free_c_node;
+    assign pop_node  = a_pop ? free_a_node : b_pop ? free_b_node : free_c_node;
+
     always_ff @(posedge clk) begin
       if (recycle_pop ? (a_pop || b_pop || c_pop) : (a_stay || b_stay || c_stay)) begin
-        if (recycle_pop ? a_pop : a_stay)      recycle[k] <= free_a_node;
-        else if (recycle_pop ? b_pop : b_stay) recycle[k] <= free_b_node;
-        else                                   recycle[k] <= free_c_node;
+        recycle[k] <= recycle_pop ? pop_node : stay_node;
       end
     end
   end

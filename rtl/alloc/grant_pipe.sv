@@ -446,6 +446,7 @@ module grant_pipe
   logic                s2_check;
   logic                s2_forwarded_bad;
   logic                s2_ahead;
+  logic                s2_look_ahead;
   shadow_t             s2_shadow;
   logic [SHADOW_P-1:0] s2_shadow_parity;
   logic                s2_shadow_bad;
@@ -508,6 +509,14 @@ module grant_pipe
     s2_positive      <= joining || s1_positive;
     s2_covers        <= s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
+  end
+
+  // S2: copy the forwarding flag for the chase lookup
+  // The original drives every forwarding mux and is placed away from the
+  // chase. The reset keeps synthesis from merging the two flops.
+  always_ff @(posedge clk) begin
+    if (rst) s2_look_ahead <= 1'b0;
+    else     s2_look_ahead <= s1_ahead;
   end
 
   // S2: test the syndromes
@@ -1118,7 +1127,7 @@ module grant_pipe
     .req_chain      (s3_entry.chain_node),
     .req_tail       (s3_tail),
     .look_llid      (s1_llid),
-    .look_ahead     (s2_ahead),
+    .look_ahead     (s2_look_ahead),
     .look_count     (look_count),
     .look_quanta    (look_quanta),
     .look_node      (look_node),
