@@ -831,10 +831,10 @@ module grant_pipe
     entry_next.active        = active && !drained;
     entry_next.head_valid    = chosen.head.valid;
     entry_next.head_quanta   = chosen.head.quanta;
-    entry_next.head_node     = chosen.head.node;
+    entry_next.head_node     = '0;
     entry_next.second_valid  = chosen.second.valid;
     entry_next.second_quanta = chosen.second.quanta;
-    entry_next.second_node   = chosen.second.node;
+    entry_next.second_node   = '0;
     entry_next.next_valid    = chosen.next_valid;
     entry_next.chain_node    = chosen.chain_node;
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
@@ -900,6 +900,10 @@ module grant_pipe
   logic              s3_scan_keep;
   logic [CNT_W-1:0]  s3_scan_enq;
   logic [CNT_W-1:0]  s3_scan_deq;
+  entry_t            s3_stored;
+  logic              s3_nodes_keep;
+  logic [1:0]        s3_nodes_pick;
+  logic [NODE_W-1:0] s3_nodes_after [3][2];
   logic              s3_holder_mode;
   logic [NODE_W-1:0] s3_holder;
   logic              s3_head_cached;
@@ -948,15 +952,15 @@ module grant_pipe
     s3_llid   <= s2_llid;
     s3_parity <= base_parity;
     if (s2_scan) begin
-      s3_entry    <= '0;
+      s3_stored   <= '0;
       s3_bad      <= 1'b0;
       s3_positive <= 1'b0;
     end else if (event_seen) begin
-      s3_entry    <= event_entry;
+      s3_stored   <= event_entry;
       s3_bad      <= entry_lost;
       s3_positive <= positive(event_entry.deficit);
     end else begin
-      s3_entry    <= entry_next;
+      s3_stored   <= entry_next;
       s3_bad      <= 1'b0;
       s3_positive <= renew ? renewed_positive : after_positive;
     end
@@ -972,6 +976,13 @@ module grant_pipe
     s3_enq_cnt      <= s2_shadow.enq_cnt;
     s3_tail         <= s2_shadow.tail;
     s3_shadow_fixed <= shadow_fixed;
+
+    s3_nodes_keep    <= s2_scan || event_seen;
+    s3_nodes_pick    <= granted;
+    for (int g = 0; g < 3; g++) begin
+      s3_nodes_after[g][0] <= cache_after[g].head.node;
+      s3_nodes_after[g][1] <= cache_after[g].second.node;
+    end
 
     s3_holder_mode   <= !cache_start.next_valid;
     s3_holder        <= cache_start.chain_node;
@@ -991,6 +1002,17 @@ module grant_pipe
       fill[c].start  <= position[c];
     end
     horizon <= horizon_now;
+  end
+
+  // S3: put in the cached nodes for the grant count
+  // The nodes are chosen here rather than in S2, so the late grant count
+  // selects fewer bits in the execute stage.
+  always_comb begin
+    s3_entry = s3_stored;
+    if (!s3_nodes_keep) begin
+      s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
+      s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
+    end
   end
 
   // S3: write back
