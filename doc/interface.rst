@@ -386,8 +386,7 @@ Requests that meet
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the outcome depends on the order of arrival, the rule that
 decides it follows the table. *Free* means that the device may take the requests
-in either order and you must accept both, and *not defined* marks the one case
-whose result is not defined.
+in either order and you must accept both.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +435,11 @@ whose result is not defined.
      - The read returns a link that the chase does not use, because a read
        that reaches the tail is not trusted. The read is not graded for ECC.
      - fixed
-   * - Frees from enqueue and the chase in one cycle
-     - Both are taken, enqueue's first. A freed node can be handed out from the
-       next cycle on, and the most recently freed node is handed out first.
+   * - Frees from enqueue and the grant pipeline in one cycle
+     - All are taken, enqueue's first, then the grant pipeline's head and
+       second. A freed node can be handed out from the next cycle on, and the
+       most recently freed node is handed out first. A parked node is never
+       handed out.
      - fixed
    * - Two or three envelopes close in one cycle
      - They enter the record FIFO one a cycle in the order channel 0's old
@@ -461,12 +462,10 @@ whose result is not defined.
        together. Its effect on traffic is given below.
      - fixed
    * - A weight write and an offer of that LLID
-     - The new weight is used from the LLID's next join, rejoin or renewal. The
-       weight table has no forwarding. An offer whose weight is read in the
-       write cycle gets the old weight in simulation, and the device result is
-       not guaranteed (it is clamped to 1 to 1,023 and lasts one visit). Write
-       weights only for LLIDs that are idle.
-     - not defined
+     - The weight table forwards the write to an offer that reads it in the
+       same cycle, so that offer and every later one use the new weight. The
+       weight takes effect at the LLID's next join, rejoin or renewal.
+     - fixed
    * - A flush and an arriving descriptor
      - After a link loss, all descriptors in the FIFO ahead of the resync entry
        are dropped, each with a drop notice and a count. Descriptors after it

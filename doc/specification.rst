@@ -287,6 +287,18 @@ two free lists threaded through the link column. Next come those lists and,
 after reset or a flush, an initialization counter. A flush therefore returns the
 whole pool in one cycle.
 
+The recycle buffer holds 16 nodes and takes up to three frees a cycle: the tail
+of a DRAIN that enqueue accepts, and two nodes from the grant pipeline. Every
+granted node comes back exactly once, so the frees average at most two a cycle.
+From 8 nodes on, the buffer spills on port B in every cycle and on port A
+whenever enqueue does not write a link there, and a cycle in which enqueue
+writes a link also takes a node, so at least two nodes leave every cycle. A
+simulation assertion checks the buffer for overflow in every cycle.
+
+The free count that the host reads is the free list plus the parked nodes
+(see `Hand-off between enqueue and the grant side`_). A parked node is never
+handed out.
+
 Port budget
 ~~~~~~~~~~~
 
@@ -326,10 +338,10 @@ written that LLID since the read and leaves the port free in that cycle.
      - enqueue
      - enqueue count, tail node, SECDED; read by the grant pipeline
    * - dequeue table
-     - 1024 x 90
+     - 1024 x 97
      - grant pipeline
-     - active, head and second quanta with valid bits, last node, next node
-       with valid bit, dequeue count, deficit, SECDED
+     - active, head and second quanta and nodes with valid bits, chain node
+       with a next-valid bit, dequeue count, deficit, SECDED
 
 The number of queued descriptors of an LLID is its enqueue count minus its
 dequeue count, modulo 8,192. The grant pipeline reads the enqueue count from the
@@ -367,35 +379,52 @@ old tail, and updates the tail and count in both its tables. On a DRAIN whose
 count equals the enqueue count, enqueue clears busy and frees the tail node.
 On any other DRAIN it keeps the LLID busy and sends REJOIN.
 
-The grant side keeps, for each LLID, the last node it has obtained. That node's
-link leads to the first descriptor not yet cached. A node is freed by the grant
-side once its link has been read and trusted, and by enqueue when it accepts a
-DRAIN. The last node of an LLID therefore stays allocated after its descriptor
-has been granted, until a link is read from it or the LLID drains, because a
-descriptor arriving at that moment is linked into it. At most one such node is
-held per LLID.
+The dequeue table keeps the node of each cached descriptor and one chain node
+per LLID. With the next-valid bit set, the chain node is the first node not yet
+read. Otherwise it is the holder, the last node obtained, whose link leads to
+the first descriptor not yet cached and is still awaited. A holder is either
+the last cached descriptor's node or, with the cache empty, a node whose
+descriptor has been granted.
 
-The free list counts a node as queued from the cycle it is taken until the
-cycle it is returned. With that count, free plus queued equals 4,096 at every
-cycle boundary. The chase frees a node as soon as its link has been read, while
-the node's descriptor may still wait in the dequeue table's cache or in a chase
-context. The descriptors still waiting can therefore exceed the queued nodes by
-up to two for each active LLID plus the sixteen held by the chase, and they are
-never fewer than the queued nodes less the number of busy LLIDs.
+A node returns to the free list when its descriptor has been granted and its
+link is no longer needed, whichever comes last. The grant pipeline frees every
+granted node except the holder. A granted holder is parked instead, because a
+descriptor arriving at that moment is linked into it. It counts as free but is
+never handed out, and at most one node is parked per LLID. A parked node is
+released in one of two ways:
+
+* The grant pipeline merges returned descriptors into the LLID's cache. The
+  chase reached them through the holder's link, or by reading the shadow
+  table's tail, to which that link points, so the link is no longer needed and
+  the pipeline frees the holder.
+* Enqueue accepts the DRAIN and frees the tail, which is the parked holder.
+
+The chase frees no node. The grant pipeline returns up to two nodes a cycle,
+the two granted descriptors or a released holder. A holder is parked only
+while the cache is empty, and no grant can happen then, so a release never
+shares a cycle with a grant.
+
+The queued count is the sum over the LLIDs of the enqueue count minus the
+dequeue count. A descriptor counts as queued from the cycle its node is taken
+until the cycle its node is freed or parked, a cycle after the grant leaves the
+pipeline. Free plus queued therefore equals 4,096 at every cycle boundary, and
+no node is handed out while its descriptor is queued.
 
 Walk-through for short queues:
 
 * Zero to one. A descriptor arrives for an idle LLID: JOIN with its quanta and
   node. The first offer caches it and may grant it at once. When it is granted
-  and nothing else is counted, the pipeline sends DRAIN, the LLID leaves the
-  ring, and enqueue frees the node.
+  and nothing else is counted, the node is parked, the pipeline sends DRAIN,
+  the LLID leaves the ring, and enqueue frees the node.
 * One to two. A second descriptor arrives before the first offer. Its node is
   linked into the first node and the shadow count shows two. The first offer
-  grants the head and starts a chase from the first node's link.
+  grants the head and starts a chase from the first node's link. The head's
+  node is parked until the second descriptor is merged into the cache.
 * Drain race. The pipeline grants the last counted descriptor and sends DRAIN
   while a new descriptor is being linked into the same tail. Enqueue sees a
   newer count and answers with REJOIN. The LLID returns to the ring, and its
-  first offer fetches the new descriptor through the link of the retained node.
+  first offer fetches the new descriptor through the link of the parked node,
+  which is freed when that descriptor is merged.
 * Three queued. The head and second are cached, and the third waits in the
   store. Every grant that empties a cache slot lets the chase fetch the next.
 
@@ -407,6 +436,10 @@ their weights in a third EBR. A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
 spent, and leaves when it drains, so it is on the ring at most once.
+
+The weight table is read in the cycle of the offer. A weight write to the
+offered LLID in that same cycle is forwarded to the offer, so the offer uses
+the new weight, and a write in any later cycle reaches the next offer.
 
 The outcome of an offer (stay, spent, drained) reaches the scheduler three cycles
 after the offer. The scheduler therefore offers the first three ring entries in
@@ -449,7 +482,8 @@ The pipeline takes one LLID a cycle from the scheduler.
        chase is requested if the cache has room.
    * - S3
      - The dequeue entry is written back, the outcome goes to the scheduler,
-       grants and fills go to the packers, and DRAIN goes to enqueue.
+       grants and fills go to the packers, and DRAIN goes to enqueue. The
+       granted nodes are freed or parked in the next cycle.
 
 Channel 0 grants the head if it is valid, the deficit is above zero and
 channel 0 is open. Channel 1 grants the next descriptor after channel 0's
@@ -516,8 +550,7 @@ the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
 few cycles, so each LLID entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a
-descriptor may be linked into it after the read. That node stays the last node
-and is not freed.
+descriptor may be linked into it after the read. That node becomes the holder.
 
 Channel time and positions
 --------------------------
@@ -950,8 +983,8 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 14 (six arrays), descriptor
-       FIFO 1, record FIFO 2: 48, so 192 of 208 for the device and 204 with
+       table 6, scheduler 3, statistics 14 (six arrays), descriptor
+       FIFO 1, record FIFO 2: 49, so 196 of 208 for the device and 208 with
        the field upgrade's 3 per slice
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
@@ -1077,4 +1110,5 @@ run:
   previous one or on a codeword payload boundary, so whole payloads are filled.
 * The two channels never grant the same frame or the same quanta. When both
   take one LLID in one cycle, the records equal channel 0 followed by channel 1.
-* Free plus queued nodes equal 4,096 at every cycle boundary.
+* The free count (free list plus parked nodes) plus the queued descriptors
+  equals 4,096 at every cycle boundary.
