@@ -32,7 +32,15 @@ module desc_store
   output node_t             rd_desc,
   output logic [NODE_W-1:0] rd_link,
 
+  input  logic              scrub_req,
+  input  logic              scrub_force,
+  input  logic [NODE_W-1:0] scrub_node,
+  output logic              scrub_take,
+  output logic              scrub_busy,
+
   output logic [NODE_W:0]   free_count,
+  output ecc_report_t       ecc_desc,
+  output ecc_report_t       ecc_link,
   output logic              ecc_corrected,
   output logic              ecc_uncorrectable
 );
@@ -58,6 +66,11 @@ module desc_store
 
   assign link_a_busy = st_wr_link_en;
 
+  // A forced scrub read holds port B from the free list and the chase
+  logic scrub_hold;
+
+  assign scrub_hold = scrub_req && scrub_force && !redo;
+
   free_list u_free_list (
     .clk         (clk),
     .rst         (rst),
@@ -71,7 +84,7 @@ module desc_store
     .free_b_en   (free_b_en),
     .free_b_node (free_b_node),
     .link_a_busy (link_a_busy),
-    .port_b_hold (redo),
+    .port_b_hold (redo || scrub_hold),
     .chase_req   (rd_req),
     .chase_gnt   (rd_gnt),
     .push_a_en   (push_a_en),
@@ -86,15 +99,26 @@ module desc_store
     .free_count  (free_count)
   );
 
-  // Encode the port A writes
+  // Encode the port A writes, scrub write-backs in cycles enqueue leaves free
+  logic                   desc_write_back;
+  logic                   link_write_back;
+  node_t                  scrub_desc_fixed;
+  logic [NODE_W-1:0]      scrub_link_fixed;
+  logic                   desc_a_en;
+  logic [NODE_W-1:0]      desc_a_addr;
+  node_t                  desc_a_data;
   logic [DESC_CODE_W-1:0] desc_code;
   logic                   link_a_en;
   logic [NODE_W-1:0]      link_a_addr;
   logic [NODE_W-1:0]      link_a_next;
   logic [LINK_CODE_W-1:0] link_a_code;
 
+  assign desc_a_en   = st_wr_node_en || desc_write_back;
+  assign desc_a_addr = st_wr_node_en ? st_wr_node : scrub_node;
+  assign desc_a_data = st_wr_node_en ? st_wr_desc : scrub_desc_fixed;
+
   secded_enc #(.DATA_W(DESC_W)) u_desc_enc (
-    .data (st_wr_desc),
+    .data (desc_a_data),
     .code (desc_code)
   );
 
@@ -106,13 +130,23 @@ module desc_store
   /* verilator lint_on UNUSEDSIGNAL */
 
   secded_enc #(.DATA_W(QNT_W)) u_quanta_enc (
-    .data (st_wr_desc.quanta),
+    .data (desc_a_data.quanta),
     .code (quanta_code)
   );
 
-  assign link_a_en   = st_wr_link_en || push_a_en;
-  assign link_a_addr = st_wr_link_en ? st_wr_link_addr : push_a_node;
-  assign link_a_next = st_wr_link_en ? st_wr_link_next : push_a_next;
+  always_comb begin
+    link_a_en = st_wr_link_en || push_a_en || link_write_back;
+    if (st_wr_link_en) begin
+      link_a_addr = st_wr_link_addr;
+      link_a_next = st_wr_link_next;
+    end else if (push_a_en) begin
+      link_a_addr = push_a_node;
+      link_a_next = push_a_next;
+    end else begin
+      link_a_addr = scrub_node;
+      link_a_next = scrub_link_fixed;
+    end
+  end
 
   secded_enc #(.DATA_W(NODE_W)) u_link_a_enc (
     .data (link_a_next),
@@ -138,11 +172,17 @@ module desc_store
   assign follow_sel  = rd_follow && rd_gnt;
   assign read_target = redo ? redo_addr : follow_sel ? link_code[NODE_W-1:0] : rd_node;
 
+  // A scrub read takes port B only when no other user wants it, or when forced
+  assign scrub_take = scrub_req && !redo
+                      && (scrub_force || (!push_b_en && !fetch_en && !rd_req));
+
   always_comb begin
     if (redo)            port_b_other = redo_addr;
+    else if (scrub_hold) port_b_other = scrub_node;
     else if (push_b_en)  port_b_other = push_b_node;
     else if (port_b_own) port_b_other = fetch_node;
-    else                 port_b_other = rd_node;
+    else if (rd_req)     port_b_other = rd_node;
+    else                 port_b_other = scrub_node;
   end
 
   assign port_b_addr = follow_sel ? link_code[NODE_W-1:0] : port_b_other;
@@ -160,8 +200,8 @@ module desc_store
 
   sdp_ram #(.WIDTH(DESC_WORD_W), .DEPTH(NUM_NODES)) u_desc (
     .clk     (clk),
-    .wr_en   (st_wr_node_en),
-    .wr_addr (st_wr_node),
+    .wr_en   (desc_a_en),
+    .wr_addr (desc_a_addr),
     .wr_data ({quanta_code[QNT_W +: QUANTA_P], desc_code}),
     .rd_en   (1'b1),
     .rd_addr (port_b_addr),
@@ -305,24 +345,36 @@ module desc_store
   // the enqueue write of the same node is not graded, because the chase reads
   // a tail node at most once before its link is written and never uses it.
   logic [DESC_CODE_W-1:0] desc_code_q;
+  logic [QUANTA_P-1:0]    quanta_parity_q;
   logic [LINK_CODE_W-1:0] link_code_q;
+  logic [NODE_W-1:0]      read_addr_q;
+  logic [NODE_W-1:0]      graded_addr;
   logic                   desc_check_q;
   logic                   link_check_q;
-  logic                   desc_corrected;
-  logic                   desc_uncorrectable;
-  logic                   link_corrected;
-  logic                   link_uncorrectable;
+  logic                   scrub_taken_q;
+  logic                   scrub_read_q;
+  logic                   scrub_check_q;
+  logic                   node_written;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_check_q <= 1'b0;
-      link_check_q <= 1'b0;
+      desc_check_q  <= 1'b0;
+      link_check_q  <= 1'b0;
+      scrub_taken_q <= 1'b0;
+      scrub_read_q  <= 1'b0;
+      scrub_check_q <= 1'b0;
     end else begin
-      desc_check_q <= rd_valid;
-      link_check_q <= fetch_return || (rd_valid && !link_clash);
+      desc_check_q  <= rd_valid;
+      link_check_q  <= fetch_return || (rd_valid && !link_clash);
+      scrub_taken_q <= scrub_take;
+      scrub_read_q  <= scrub_take && !node_written;
+      scrub_check_q <= scrub_read_q;
     end
-    desc_code_q <= desc_read_code;
-    link_code_q <= link_code;
+    desc_code_q     <= desc_read_code;
+    quanta_parity_q <= desc_read_word[DESC_WORD_W-1:DESC_CODE_W];
+    link_code_q     <= link_code;
+    read_addr_q     <= port_b_addr;
+    graded_addr     <= read_addr_q;
   end
 
   // Correct a fetched free-list link from the registered word
@@ -331,32 +383,126 @@ module desc_store
     .data (fetched_link)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
+  node_t             desc_data;
+  logic [NODE_W-1:0] link_data;
+  logic              desc_corrected;
+  logic              desc_uncorrectable;
+  logic              link_corrected;
+  logic              link_uncorrectable;
+
   secded_dec #(.DATA_W(DESC_W)) u_desc_dec (
     .code          (desc_code_q),
-    .data          (),
+    .data          (desc_data),
     .corrected     (desc_corrected),
     .uncorrectable (desc_uncorrectable)
   );
 
   secded_dec #(.DATA_W(NODE_W)) u_link_dec (
     .code          (link_code_q),
-    .data          (),
+    .data          (link_data),
     .corrected     (link_corrected),
     .uncorrectable (link_uncorrectable)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Check the short quanta code against the corrected quanta, since an error
+  // in its own check bits is invisible to the long code
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [QNT_W+QUANTA_P-1:0] quanta_recode;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                      desc_fixable;
+
+  secded_enc #(.DATA_W(QNT_W)) u_quanta_check (
+    .data (desc_data.quanta),
+    .code (quanta_recode)
+  );
+
+  assign desc_fixable = !desc_uncorrectable
+                        && (desc_corrected || quanta_recode[QNT_W +: QUANTA_P] != quanta_parity_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ecc_corrected     <= 1'b0;
-      ecc_uncorrectable <= 1'b0;
+      ecc_desc.corrected     <= 1'b0;
+      ecc_desc.uncorrectable <= 1'b0;
+      ecc_link.corrected     <= 1'b0;
+      ecc_link.uncorrectable <= 1'b0;
     end else begin
-      ecc_corrected     <= (desc_check_q && desc_corrected) || (link_check_q && link_corrected);
-      ecc_uncorrectable <= (desc_check_q && desc_uncorrectable)
-                           || (link_check_q && link_uncorrectable);
+      ecc_desc.corrected     <= (desc_check_q || scrub_check_q) && desc_fixable;
+      ecc_desc.uncorrectable <= (desc_check_q || scrub_check_q) && desc_uncorrectable;
+      ecc_link.corrected     <= (link_check_q || scrub_check_q) && link_corrected;
+      ecc_link.uncorrectable <= (link_check_q || scrub_check_q) && link_uncorrectable;
+    end
+    ecc_desc.scrub   <= scrub_check_q;
+    ecc_desc.address <= graded_addr;
+    ecc_link.scrub   <= scrub_check_q;
+    ecc_link.address <= graded_addr;
+  end
+
+  assign ecc_corrected     = ecc_desc.corrected || ecc_link.corrected;
+  assign ecc_uncorrectable = ecc_desc.uncorrectable || ecc_link.uncorrectable;
+
+  // Watch the scrubbed node from its read to its write-back
+  // Any write, allocation or free of the node disarms the watch. The watch is
+  // a register, so a write-back goes only in a cycle without any other store
+  // write or free. An allocation in that cycle is harmless, because the node's
+  // descriptor is written two cycles later and its link is not followed before
+  // it is written.
+  localparam int WRITE_BACK_WAIT = 64;
+
+  logic       armed;
+  logic       desc_pending;
+  logic       link_pending;
+  logic       store_quiet;
+  logic [6:0] write_back_age;
+
+  assign store_quiet = !st_wr_node_en && !st_wr_link_en && !push_a_en && !push_b_en
+                       && !free_a_en && !free_b_en;
+
+  assign node_written = pool_reset
+                        || (st_wr_node_en && st_wr_node == scrub_node)
+                        || (st_wr_link_en && st_wr_link_addr == scrub_node)
+                        || (push_a_en && push_a_node == scrub_node)
+                        || (push_b_en && push_b_node == scrub_node)
+                        || (alloc_take && alloc_valid && alloc_node == scrub_node)
+                        || (free_a_en && free_a_node == scrub_node)
+                        || (free_b_en && free_b_node == scrub_node);
+
+  assign desc_write_back = desc_pending && armed && store_quiet;
+  assign link_write_back = link_pending && armed && store_quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed          <= 1'b0;
+      desc_pending   <= 1'b0;
+      link_pending   <= 1'b0;
+      write_back_age <= '0;
+    end else begin
+      if (scrub_take) armed <= !node_written;
+      else            armed <= armed && !node_written;
+
+      // Hold a correctable word until its column's port A is free, and give
+      // it up after a long wait, leaving the word to the next pass
+      if (scrub_check_q) begin
+        desc_pending   <= desc_fixable;
+        link_pending   <= link_corrected && !link_uncorrectable;
+        write_back_age <= '0;
+      end else begin
+        if (desc_write_back || !armed) desc_pending <= 1'b0;
+        if (link_write_back || !armed) link_pending <= 1'b0;
+        if (desc_pending || link_pending) write_back_age <= write_back_age + 7'd1;
+        if (write_back_age == 7'(WRITE_BACK_WAIT - 1)) begin
+          desc_pending <= 1'b0;
+          link_pending <= 1'b0;
+        end
+      end
+    end
+    if (scrub_check_q) begin
+      scrub_desc_fixed <= desc_data;
+      scrub_link_fixed <= link_data;
     end
   end
+
+  assign scrub_busy = scrub_taken_q || scrub_read_q || scrub_check_q || desc_pending
+                      || link_pending;
 
 `ifndef SYNTHESIS
   // Track which nodes are free

@@ -56,6 +56,13 @@ module enqueue
   input  logic              grant_scan_done,
   output logic              pool_reset,
 
+  input  logic              scrub_req,
+  input  logic              scrub_hold,
+  input  logic [LLID_W-1:0] scrub_llid,
+  output logic              scrub_take,
+
+  output ecc_report_t       ecc_main,
+  output ecc_report_t       ecc_copy,
   output logic              ecc_corrected,
   output logic              ecc_uncorrectable
 );
@@ -201,6 +208,9 @@ module enqueue
         default:    consume = 1'b1;
       endcase
     end
+
+    // Leave the enqueue table to a forced scrub read for this cycle
+    if (scrub_hold) accept = 1'b0;
   end
 
   assign finish     = !rst && mode == MODE_FLUSH && pool_done && resync_seen && link_up
@@ -313,6 +323,12 @@ module enqueue
     .drain_accept      (drain_accept),
     .drain_refuse      (drain_refuse),
     .drain_tail        (drain_tail),
+    .scrub_req         (scrub_req),
+    .scrub_slot        (held_count == 2'd0 || scrub_hold),
+    .scrub_llid        (scrub_llid),
+    .scrub_take        (scrub_take),
+    .ecc_main          (ecc_main),
+    .ecc_copy          (ecc_copy),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );

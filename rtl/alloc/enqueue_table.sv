@@ -20,6 +20,13 @@ module enqueue_table
   output logic              drain_refuse,
   output logic [NODE_W-1:0] drain_tail,
 
+  input  logic              scrub_req,
+  input  logic              scrub_slot,
+  input  logic [LLID_W-1:0] scrub_llid,
+  output logic              scrub_take,
+
+  output ecc_report_t       ecc_main,
+  output ecc_report_t       ecc_copy,
   output logic              ecc_corrected,
   output logic              ecc_uncorrectable
 );
@@ -41,6 +48,15 @@ module enqueue_table
   localparam int TOGGLE_BIT_W = 2;
   localparam int TOGGLE_WORDS = NUM_LLID >> TOGGLE_BIT_W;
 
+  // Give a scrub read both copies in a cycle without arrival or drain.
+  // The slot comes from registers only, to keep the read addresses short.
+  logic [LLID_W-1:0] main_read_llid;
+  logic [LLID_W-1:0] copy_read_llid;
+
+  assign scrub_take     = scrub_req && scrub_slot && !drain_req;
+  assign main_read_llid = scrub_take ? scrub_llid : arrival_llid;
+  assign copy_read_llid = scrub_take ? scrub_llid : drain_llid;
+
   // Stage B, while the RAMs read
   logic              arrival_b;
   logic [LLID_W-1:0] arrival_b_llid;
@@ -48,18 +64,21 @@ module enqueue_table
   logic              drain_b;
   logic [LLID_W-1:0] drain_b_llid;
   logic [CNT_W-1:0]  drain_b_cnt;
+  logic              scrub_b;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       arrival_b <= 1'b0;
       drain_b   <= 1'b0;
+      scrub_b   <= 1'b0;
     end else begin
       arrival_b <= arrival_req;
       drain_b   <= drain_req;
+      scrub_b   <= scrub_take;
     end
-    arrival_b_llid <= arrival_llid;
+    arrival_b_llid <= main_read_llid;
     arrival_b_node <= arrival_node;
-    drain_b_llid   <= drain_llid;
+    drain_b_llid   <= copy_read_llid;
     drain_b_cnt    <= drain_cnt;
   end
 
@@ -82,7 +101,7 @@ module enqueue_table
     .wr_addr (write_c_llid),
     .wr_data (write_code),
     .rd_en   (1'b1),
-    .rd_addr (arrival_llid),
+    .rd_addr (main_read_llid),
     .rd_data (arrival_code)
   );
 
@@ -92,7 +111,7 @@ module enqueue_table
     .wr_addr (write_c_llid),
     .wr_data (write_code),
     .rd_en   (1'b1),
-    .rd_addr (drain_llid),
+    .rd_addr (copy_read_llid),
     .rd_data (drain_code)
   );
 
@@ -134,6 +153,7 @@ module enqueue_table
   logic [CODE_W-1:0] drain_x_code;
   logic              drain_x_valid;
   logic              drain_x_toggle;
+  logic              scrub_x;
 
   // Read the valid words and toggles in stage B
   logic [GROUPS-1:0] arrival_b_word;
@@ -152,9 +172,11 @@ module enqueue_table
     if (rst || clear) begin
       arrival_x <= 1'b0;
       drain_x   <= 1'b0;
+      scrub_x   <= 1'b0;
     end else begin
       arrival_x <= arrival_b;
       drain_x   <= drain_b;
+      scrub_x   <= scrub_b;
     end
     arrival_x_llid    <= arrival_b_llid;
     arrival_x_node    <= arrival_b_node;
@@ -178,9 +200,13 @@ module enqueue_table
     logic older;
   } hits_t;
 
+  // A scrub of a valid entry passes its entry on like an arrival, whether or
+  // not it writes, so a read behind it never sees an older word
+  logic scrub_forward;
+
   function automatic hits_t hits_for(input logic [LLID_W-1:0] llid);
     hits_t found;
-    found.c      = arrival_x && arrival_x_llid == llid;
+    found.c      = (arrival_x || scrub_forward) && arrival_x_llid == llid;
     found.w      = write_c && write_c_llid == llid;
     found.v      = write_w && write_w_llid == llid;
     found.toggle = drain_x_llid == llid;
@@ -265,6 +291,18 @@ module enqueue_table
   assign arrival_tail = arrival_entry.tail;
   assign arrival_cnt  = arrival_next.enq_cnt;
 
+  // Check a scrubbed entry in both copies and rewrite both when either was
+  // corrected. Nothing is written when a newer write was forwarded, because
+  // that write has already replaced both copies, or when a copy is beyond
+  // correction.
+  logic scrub_checked;
+  logic scrub_write;
+
+  assign scrub_forward = scrub_x && arrival_valid;
+  assign scrub_checked = scrub_forward && !(arrival_hits.c || arrival_hits.w || arrival_hits.v);
+  assign scrub_write   = scrub_checked && (arrival_corrected || drain_corrected)
+                         && !arrival_uncorrectable && !drain_uncorrectable;
+
   // Resolve the drain entry. An arrival of the same cycle goes first, and a
   // linked arrival always leaves more queued than the drain has seen.
   logic               drain_valid;
@@ -295,11 +333,11 @@ module enqueue_table
       write_c <= 1'b0;
       write_w <= 1'b0;
     end else begin
-      write_c <= arrival_x;
+      write_c <= arrival_x || scrub_write;
       write_w <= write_c;
     end
     write_c_llid  <= arrival_x_llid;
-    write_c_entry <= arrival_next;
+    write_c_entry <= scrub_x ? arrival_entry : arrival_next;
     write_w_llid  <= write_c_llid;
     write_w_entry <= write_c_entry;
     write_v_entry <= write_w_entry;
@@ -356,22 +394,35 @@ module enqueue_table
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ecc_corrected     <= 1'b0;
-      ecc_uncorrectable <= 1'b0;
+      ecc_main.corrected     <= 1'b0;
+      ecc_main.uncorrectable <= 1'b0;
+      ecc_copy.corrected     <= 1'b0;
+      ecc_copy.uncorrectable <= 1'b0;
     end else begin
-      ecc_corrected     <= (arrival_checked && arrival_corrected)
-                           || (drain_checked && drain_corrected);
-      ecc_uncorrectable <= (arrival_checked && arrival_uncorrectable)
-                           || (drain_checked && drain_uncorrectable);
+      ecc_main.corrected     <= (arrival_checked || scrub_checked) && arrival_corrected;
+      ecc_main.uncorrectable <= (arrival_checked || scrub_checked) && arrival_uncorrectable;
+      ecc_copy.corrected     <= (drain_checked || scrub_checked) && drain_corrected;
+      ecc_copy.uncorrectable <= (drain_checked || scrub_checked) && drain_uncorrectable;
     end
+    ecc_main.scrub   <= scrub_x;
+    ecc_main.address <= NODE_W'(arrival_x_llid);
+    ecc_copy.scrub   <= scrub_x;
+    ecc_copy.address <= NODE_W'(drain_x_llid);
   end
 
+  assign ecc_corrected     = ecc_main.corrected || ecc_copy.corrected;
+  assign ecc_uncorrectable = ecc_main.uncorrectable || ecc_copy.uncorrectable;
+
 `ifndef SYNTHESIS
-  // Flag a drain for a queue that is not busy
+  // Flag a drain for a queue that is not busy, and a scrub beside an arrival
   always_ff @(posedge clk) begin
     if (!rst && !clear && drain_x) begin
       assert (drain_busy)
         else $error("enqueue_table: drain for idle LLID %0d", drain_x_llid);
+    end
+    if (!rst && scrub_take) begin
+      assert (!arrival_req)
+        else $error("enqueue_table: scrub slot given while an arrival reads");
     end
   end
 `endif

@@ -53,6 +53,13 @@ module grant_pipe
   output logic [LLID_W-1:0]   stat_drop_llid,
   output logic [CNT_W-1:0]    stat_drop_n,
 
+  input  logic                scrub_req,
+  input  logic                scrub_force,
+  input  logic [LLID_W-1:0]   scrub_llid,
+  output logic                scrub_take,
+
+  output ecc_report_t         ecc_dequeue,
+  output ecc_report_t         ecc_shadow,
   output logic                ecc_corrected,
   output logic                ecc_uncorrectable
 );
@@ -201,15 +208,23 @@ module grant_pipe
   logic              s0_take;
   logic              s0_scan;
   logic              s0_merge;
+  logic              s0_scrub;
+  logic              scrub_first;
   logic              merge_valid;
   logic [LLID_W-1:0] merge_llid;
   logic [LLID_W-1:0] side_llid;
   logic [LLID_W-1:0] read_llid;
 
-  assign s0_take   = state == RUN && offer_valid;
-  assign s0_scan   = state == SCAN;
-  assign s0_merge  = state == RUN && !offer_valid && merge_valid;
-  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : merge_llid;
+  // A scrub no-grant offer takes a cycle that neither an offer nor a merge
+  // slot wants. Once forced, the scheduler has left this cycle empty, and the
+  // merge slot waits a cycle instead.
+  assign scrub_first = scrub_req && (scrub_force || !merge_valid);
+  assign s0_take     = state == RUN && offer_valid;
+  assign s0_scan     = state == SCAN;
+  assign s0_scrub    = state == RUN && !offer_valid && scrub_first;
+  assign s0_merge    = state == RUN && !offer_valid && merge_valid && !scrub_first;
+  assign scrub_take  = s0_scrub;
+  assign side_llid   = s0_scan ? scan_addr[LLID_W-1:0] : scrub_first ? scrub_llid : merge_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
   logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
@@ -278,6 +293,7 @@ module grant_pipe
   logic              s1_valid;
   logic              s1_scan;
   logic              s1_merge;
+  logic              s1_scrub;
   logic [LLID_W-1:0] s1_llid;
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
@@ -290,10 +306,12 @@ module grant_pipe
       s1_valid <= 1'b0;
       s1_scan  <= 1'b0;
       s1_merge <= 1'b0;
+      s1_scrub <= 1'b0;
     end else begin
-      s1_valid <= s0_take || s0_scan || s0_merge;
+      s1_valid <= s0_take || s0_scan || s0_merge || s0_scrub;
       s1_scan  <= s0_scan;
-      s1_merge <= s0_merge;
+      s1_merge <= s0_merge || s0_scrub;
+      s1_scrub <= s0_scrub;
     end
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
@@ -307,6 +325,7 @@ module grant_pipe
   logic               s2_valid;
   logic               s2_scan;
   logic               s2_merge;
+  logic               s2_scrub;
   logic               s2_offer;
   logic [LLID_W-1:0]  s2_llid;
   logic               s3_valid;
@@ -467,11 +486,13 @@ module grant_pipe
       s2_valid <= 1'b0;
       s2_scan  <= 1'b0;
       s2_merge <= 1'b0;
+      s2_scrub <= 1'b0;
       s2_offer <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_scan  <= s1_scan;
       s2_merge <= s1_merge;
+      s2_scrub <= s1_scrub;
       s2_offer <= s1_valid && !s1_scan && !s1_merge;
     end
     s2_joined        <= joining;
@@ -774,7 +795,7 @@ module grant_pipe
   // Leave the ECC event out of the merge, since an event writes its own entry.
   // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take                  = s2_valid && !s2_scan && active;
+    may_take                  = s2_valid && !s2_scan && !s2_scrub && active;
     cache_start               = '0;
     cache_start.last_node     = is_join ? s2_join_node : base.last_node;
     cache_start.next_valid    = !is_join && base.next_valid;
@@ -876,8 +897,10 @@ module grant_pipe
       drain_valid       <= 1'b0;
       stat_grant_valid  <= 1'b0;
       s3_scan_keep      <= 1'b0;
-      ecc_corrected     <= 1'b0;
-      ecc_uncorrectable <= 1'b0;
+      ecc_dequeue.corrected     <= 1'b0;
+      ecc_dequeue.uncorrectable <= 1'b0;
+      ecc_shadow.corrected      <= 1'b0;
+      ecc_shadow.uncorrectable  <= 1'b0;
       s3_chase          <= 1'b0;
       s3_shadow_fix     <= 1'b0;
       s3_take           <= '0;
@@ -893,9 +916,10 @@ module grant_pipe
       drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
-      ecc_corrected     <= s2_valid && ((!s2_ahead && s2_bad && entry_fix_seen)
-                                        || (s2_shadow_bad && shadow_fix_seen));
-      ecc_uncorrectable <= s2_valid && (entry_lost || shadow_lost);
+      ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
+      ecc_dequeue.uncorrectable <= s2_valid && entry_lost;
+      ecc_shadow.corrected      <= s2_valid && s2_shadow_bad && shadow_fix_seen;
+      ecc_shadow.uncorrectable  <= s2_valid && shadow_lost;
       s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
@@ -908,6 +932,10 @@ module grant_pipe
 
     s3_llid   <= s2_llid;
     s3_parity <= base_parity;
+    ecc_dequeue.scrub   <= s2_scrub;
+    ecc_dequeue.address <= NODE_W'(s2_llid);
+    ecc_shadow.scrub    <= s2_scrub;
+    ecc_shadow.address  <= NODE_W'(s2_llid);
     if (s2_scan) begin
       s3_entry    <= '0;
       s3_bad      <= 1'b0;
@@ -946,6 +974,9 @@ module grant_pipe
     end
     horizon <= horizon_now;
   end
+
+  assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected;
+  assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable;
 
   // S3: write back
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;

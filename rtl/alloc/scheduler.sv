@@ -7,6 +7,7 @@ module scheduler
   input  logic                clk,
   input  logic                rst,
   input  logic                flushing,
+  input  logic                hold,
 
   input  logic                join_valid,
   input  ring_entry_t         join_entry,
@@ -165,7 +166,8 @@ module scheduler
         offer_pick = index[SLOT_W-1:0];
       end
     end
-    offer_take = offer_take && !flushing;
+    // Leave the next cycle without an offer when the scrub asks for one
+    offer_take = offer_take && !flushing && !hold;
   end
 
   // Update slots, offers and the flight record

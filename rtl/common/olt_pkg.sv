@@ -134,6 +134,25 @@ package olt_pkg;
     logic [POS_W-1:0]  start;
   } fill_t;
 
+  // ECC event of one protected table, with the word's address
+  typedef enum logic [2:0] {
+    ECC_STORE_DESC = 3'd0,
+    ECC_STORE_LINK = 3'd1,
+    ECC_ENQ_MAIN   = 3'd2,
+    ECC_ENQ_COPY   = 3'd3,
+    ECC_SHADOW     = 3'd4,
+    ECC_DEQUEUE    = 3'd5
+  } ecc_table_e;
+
+  localparam int ECC_TABLES = 6;
+
+  typedef struct packed {
+    logic              corrected;
+    logic              uncorrectable;
+    logic              scrub;
+    logic [NODE_W-1:0] address;
+  } ecc_report_t;
+
   // Port configuration, held in the slice's own domain
   typedef struct packed {
     logic [6:0]           quantum_bytes;

@@ -25,6 +25,7 @@ module ctrl_block
   // Error events from the slices
   input  logic [NUM_PORTS-1:0] event_tgl,
   input  logic [3:0]           event_kinds [NUM_PORTS],
+  input  logic [15:0]          event_ecc [NUM_PORTS],
   output logic [NUM_PORTS-1:0] event_ack_tgl,
 
   // Status and alarms
@@ -149,6 +150,7 @@ module ctrl_block
   logic        log_head_valid;
   logic [1:0]  log_head_slice;
   logic [1:0]  log_head_kind;
+  logic [15:0] log_head_ecc;
   logic [31:0] log_head_time;
   logic [4:0]  log_level;
   logic [15:0] log_overflow;
@@ -162,7 +164,9 @@ module ctrl_block
       REG_ALARM_MASK:    global_rdata = {27'd0, alarm_mask};
       REG_TIME:          global_rdata = time_count;
       REG_ERRLOG_STATUS: global_rdata = {log_overflow, 11'd0, log_level};
-      REG_ERRLOG_HEAD:   global_rdata = {log_head_valid, 25'd0, log_head_slice, 2'd0, log_head_kind};
+      REG_ERRLOG_HEAD:   global_rdata = {log_head_valid, 3'd0, log_head_ecc[11:0], 3'd0,
+                                         log_head_ecc[15], 1'b0, log_head_ecc[14:12], 2'd0,
+                                         log_head_slice, 2'd0, log_head_kind};
       REG_ERRLOG_TIME:   global_rdata = log_head_time;
       REG_PLL_STATUS:    global_rdata = {31'd0, pll_lock_sync};
       default:           global_rdata = '0;
@@ -332,17 +336,22 @@ module ctrl_block
   logic [NUM_PORTS-1:0] event_seen;
   logic [NUM_PORTS-1:0] event_new;
   logic [3:0]           event_pending [NUM_PORTS];
+  logic [15:0]          event_detail [NUM_PORTS];
 
-  // Acknowledge every set, also in a control reset, which drops it
+  // Acknowledge a set once the slice's last set is logged, so that its ECC
+  // detail is never overwritten. A control reset drops every set.
   always_ff @(posedge ctrl_clk) begin
-    event_seen    <= event_sync;
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      if (ctrl_rst || event_pending[s] == '0) event_seen[s] <= event_sync[s];
+      if (event_new[s]) event_detail[s] <= event_ecc[s];
+    end
     event_ack_tgl <= event_seen;
   end
 
   always_comb begin
     ecc_event = 1'b0;
     for (int s = 0; s < NUM_PORTS; s++) begin
-      event_new[s] = !ctrl_rst && event_sync[s] != event_seen[s];
+      event_new[s] = !ctrl_rst && event_sync[s] != event_seen[s] && event_pending[s] == '0;
       if (event_new[s] && event_kinds[s][KIND_ECC_UNCORRECTABLE]) ecc_event = 1'b1;
     end
   end
@@ -385,12 +394,14 @@ module ctrl_block
     .wr_en          (pick_valid),
     .wr_slice       (pick_slice),
     .wr_kind        (pick_kind),
+    .wr_ecc         (pick_kind[1] ? 16'd0 : event_detail[pick_slice]),
     .wr_time        (time_count),
     .pop            (log_pop),
     .clear_overflow (log_clear_overflow),
     .head_valid     (log_head_valid),
     .head_slice     (log_head_slice),
     .head_kind      (log_head_kind),
+    .head_ecc       (log_head_ecc),
     .head_time      (log_head_time),
     .level          (log_level),
     .overflow       (log_overflow)

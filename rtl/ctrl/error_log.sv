@@ -8,6 +8,7 @@ module error_log #(
   input  logic                    wr_en,
   input  logic [1:0]              wr_slice,
   input  logic [1:0]              wr_kind,
+  input  logic [15:0]             wr_ecc,
   input  logic [31:0]             wr_time,
 
   input  logic                    pop,
@@ -15,6 +16,7 @@ module error_log #(
   output logic                    head_valid,
   output logic [1:0]              head_slice,
   output logic [1:0]              head_kind,
+  output logic [15:0]             head_ecc,
   output logic [31:0]             head_time,
   output logic [$clog2(DEPTH):0]  level,
   output logic [15:0]             overflow
@@ -25,6 +27,7 @@ module error_log #(
   typedef struct packed {
     logic [1:0]  slice;
     logic [1:0]  kind;
+    logic [15:0] ecc;
     logic [31:0] stamp;
   } entry_t;
 
@@ -44,7 +47,7 @@ module error_log #(
 
   // Store entries
   always_ff @(posedge clk) begin
-    if (take_write) entries[wr_ptr[ADDR_W-1:0]] <= '{wr_slice, wr_kind, wr_time};
+    if (take_write) entries[wr_ptr[ADDR_W-1:0]] <= '{wr_slice, wr_kind, wr_ecc, wr_time};
   end
 
   // Move the pointers and count losses
@@ -69,6 +72,7 @@ module error_log #(
   assign head_valid = !empty;
   assign head_slice = empty ? 2'd0  : head.slice;
   assign head_kind  = empty ? 2'd0  : head.kind;
+  assign head_ecc   = empty ? 16'd0 : head.ecc;
   assign head_time  = empty ? 32'd0 : head.stamp;
 
 endmodule

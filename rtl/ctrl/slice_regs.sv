@@ -42,8 +42,12 @@ module slice_regs
   input  logic                 flushing,
   input  logic [CNT_W-1:0]     free_count,
   input  logic [CNT_W-1:0]     queued_total,
-  input  logic                 ecc_corrected,
-  input  logic                 ecc_uncorrectable,
+  input  ecc_report_t          ecc_reports [ECC_TABLES],
+
+  // Scrub
+  output logic                 scrub_enable,
+  output logic [15:0]          scrub_interval,
+  input  logic [31:0]          scrub_passes,
 
   // Link counters, rx_clk domain
   input  logic [15:0]          crc_errors,
@@ -52,6 +56,7 @@ module slice_regs
   // Error events to ctrl_block
   output logic                 event_tgl,
   output logic [3:0]           event_kinds,
+  output logic [15:0]          event_ecc,
   input  logic                 event_ack_tgl
 );
 
@@ -75,6 +80,13 @@ module slice_regs
   localparam logic [9:0] REG_ECC_UNCORRECTABLE = 10'h010;
   localparam logic [9:0] REG_FREE_COUNT        = 10'h011;
   localparam logic [9:0] REG_QUEUED_TOTAL      = 10'h012;
+  localparam logic [9:0] REG_SCRUB_CONTROL     = 10'h013;
+  localparam logic [9:0] REG_SCRUB_INTERVAL    = 10'h014;
+  localparam logic [9:0] REG_SCRUB_CORRECTED   = 10'h015;
+  localparam logic [9:0] REG_SCRUB_UNCORRECTABLE = 10'h016;
+  localparam logic [9:0] REG_SCRUB_PASSES      = 10'h017;
+
+  localparam logic [15:0] SCRUB_INTERVAL_RESET = 16'd128;
 
   // Event kinds, one bit each
   localparam int KIND_ECC_CORRECTED     = 0;
@@ -117,8 +129,10 @@ module slice_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg     <= PORT_CFG_RESET;
-      rt_step <= RT_STEP_RESET;
+      cfg            <= PORT_CFG_RESET;
+      rt_step        <= RT_STEP_RESET;
+      scrub_enable   <= 1'b1;
+      scrub_interval <= SCRUB_INTERVAL_RESET;
     end else if (write) begin
       case (reg_index)
         REG_PORT_ENABLE:    cfg.enable         <= slice_wdata[0];
@@ -128,6 +142,8 @@ module slice_regs
         REG_COMMIT_LEAD:    cfg.commit_lead    <= slice_wdata[POS_W-1:0];
         REG_WINDOW:         cfg.window         <= slice_wdata[POS_W-1:0];
         REG_RT_STEP:        rt_step            <= slice_wdata[RT_STEP_W-1:0];
+        REG_SCRUB_CONTROL:  scrub_enable       <= slice_wdata[0];
+        REG_SCRUB_INTERVAL: scrub_interval     <= slice_wdata[15:0];
         default: ;
       endcase
     end
@@ -236,21 +252,63 @@ module slice_regs
   assign crc_event  = !rst && sync_crc_gray[1] != crc_gray_seen;
   assign lock_event = !rst && sync_lock_gray[1] != lock_gray_seen;
 
-  // ECC counters
+  // Split the ECC reports into plain vectors
+  logic [ECC_TABLES-1:0] report_corrected;
+  logic [ECC_TABLES-1:0] report_uncorrectable;
+  logic [ECC_TABLES-1:0] report_scrub;
+  logic [NODE_W-1:0]     report_address [ECC_TABLES];
+
+  for (genvar t = 0; t < ECC_TABLES; t++) begin : g_report
+    ecc_report_t report;
+
+    assign report                  = ecc_reports[t];
+    assign report_corrected[t]     = report.corrected;
+    assign report_uncorrectable[t] = report.uncorrectable;
+    assign report_scrub[t]         = report.scrub;
+    assign report_address[t]       = report.address;
+  end
+
+  // ECC counters, one count per word and table
   logic [15:0] ecc_corrected_count;
   logic [15:0] ecc_uncorrectable_count;
+  logic [15:0] scrub_corrected_count;
+  logic [15:0] scrub_uncorrectable_count;
+  logic [2:0]  corrected_now;
+  logic [2:0]  uncorrectable_now;
+  logic [2:0]  scrub_corrected_now;
+  logic [2:0]  scrub_uncorrectable_now;
+
+  always_comb begin
+    corrected_now           = '0;
+    uncorrectable_now       = '0;
+    scrub_corrected_now     = '0;
+    scrub_uncorrectable_now = '0;
+    for (int t = 0; t < ECC_TABLES; t++) begin
+      corrected_now           = corrected_now + 3'(report_corrected[t]);
+      uncorrectable_now       = uncorrectable_now + 3'(report_uncorrectable[t]);
+      scrub_corrected_now     = scrub_corrected_now + 3'(report_corrected[t] && report_scrub[t]);
+      scrub_uncorrectable_now = scrub_uncorrectable_now
+                                + 3'(report_uncorrectable[t] && report_scrub[t]);
+    end
+  end
+
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [2:0] more);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(more);
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ecc_corrected_count     <= '0;
-      ecc_uncorrectable_count <= '0;
+      ecc_corrected_count       <= '0;
+      ecc_uncorrectable_count   <= '0;
+      scrub_corrected_count     <= '0;
+      scrub_uncorrectable_count <= '0;
     end else begin
-      if (ecc_corrected && ecc_corrected_count != 16'hffff) begin
-        ecc_corrected_count <= ecc_corrected_count + 16'd1;
-      end
-      if (ecc_uncorrectable && ecc_uncorrectable_count != 16'hffff) begin
-        ecc_uncorrectable_count <= ecc_uncorrectable_count + 16'd1;
-      end
+      ecc_corrected_count       <= count_up(ecc_corrected_count, corrected_now);
+      ecc_uncorrectable_count   <= count_up(ecc_uncorrectable_count, uncorrectable_now);
+      scrub_corrected_count     <= count_up(scrub_corrected_count, scrub_corrected_now);
+      scrub_uncorrectable_count <= count_up(scrub_uncorrectable_count, scrub_uncorrectable_now);
     end
   end
 
@@ -276,6 +334,11 @@ module slice_regs
       REG_ECC_UNCORRECTABLE: read_value = {16'd0, ecc_uncorrectable_count};
       REG_FREE_COUNT:        read_value = {19'd0, free_count};
       REG_QUEUED_TOTAL:      read_value = {19'd0, queued_total};
+      REG_SCRUB_CONTROL:     read_value = {31'd0, scrub_enable};
+      REG_SCRUB_INTERVAL:    read_value = {16'd0, scrub_interval};
+      REG_SCRUB_CORRECTED:   read_value = {16'd0, scrub_corrected_count};
+      REG_SCRUB_UNCORRECTABLE: read_value = {16'd0, scrub_uncorrectable_count};
+      REG_SCRUB_PASSES:      read_value = scrub_passes;
       default:               read_value = '0;
     endcase
   end
@@ -285,10 +348,69 @@ module slice_regs
     else if (access && !slice_we) slice_rdata <= read_value;
   end
 
-  // Collect events and send them as one set per handshake
+  // Queue ECC events with their table and address, one a cycle, preferring
+  // an uncorrectable word. Events beyond a full queue, or beside the chosen
+  // one, are only counted.
+  localparam int ECC_QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic              uncorrectable;
+    logic              scrub;
+    logic [2:0]        table_id;
+    logic [NODE_W-1:0] address;
+  } ecc_detail_t;
+
+  ecc_detail_t ecc_queue [ECC_QUEUE_DEPTH];
+  logic [2:0]  ecc_level;
+  logic        ecc_push;
+  logic        ecc_pop;
+  ecc_detail_t ecc_chosen;
+  ecc_detail_t ecc_head;
+
+  assign ecc_head = ecc_queue[0];
+
+  always_comb begin
+    ecc_push   = 1'b0;
+    ecc_chosen = '0;
+    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
+      if (report_corrected[t]) begin
+        ecc_push   = 1'b1;
+        ecc_chosen = {1'b0, report_scrub[t], 3'(t), report_address[t]};
+      end
+    end
+    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
+      if (report_uncorrectable[t]) begin
+        ecc_push   = 1'b1;
+        ecc_chosen = {1'b1, report_scrub[t], 3'(t), report_address[t]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] kept;
+
+    if (rst) begin
+      ecc_level <= '0;
+    end else begin
+      kept = ecc_level - 3'(ecc_pop);
+      if (ecc_pop) begin
+        for (int i = 0; i < ECC_QUEUE_DEPTH - 1; i++) ecc_queue[i] <= ecc_queue[i + 1];
+      end
+      if (ecc_push && kept != 3'(ECC_QUEUE_DEPTH)) begin
+        ecc_queue[kept[1:0]] <= ecc_chosen;
+        ecc_level <= kept + 3'd1;
+      end else begin
+        ecc_level <= kept;
+      end
+    end
+  end
+
+  // Collect events and send them as one set per handshake. A set carries at
+  // most one ECC event, whose table and address travel in event_ecc.
   logic [3:0] event_new;
   logic [3:0] event_pending;
   logic       event_ack_sync;
+  logic       event_load;
 
   typedef enum logic [1:0] {
     EVENT_IDLE,
@@ -305,11 +427,13 @@ module slice_regs
 
   always_comb begin
     event_new = '0;
-    event_new[KIND_ECC_CORRECTED]     = ecc_corrected;
-    event_new[KIND_ECC_UNCORRECTABLE] = ecc_uncorrectable;
-    event_new[KIND_CRC_ERROR]         = crc_event;
-    event_new[KIND_LOCK_LOSS]         = lock_event;
+    event_new[KIND_CRC_ERROR] = crc_event;
+    event_new[KIND_LOCK_LOSS] = lock_event;
   end
+
+  assign event_load = event_state == EVENT_IDLE && (event_pending != '0 || ecc_level != '0)
+                      && event_settle == '0 && event_ack_sync == event_tgl;
+  assign ecc_pop    = event_load && ecc_level != '0;
 
   // Wait after a reset, because ctrl_block may still acknowledge a set sent
   // before it, and that late toggle would pass for the answer to the next set
@@ -317,6 +441,7 @@ module slice_regs
     if (rst) begin
       event_tgl     <= 1'b0;
       event_kinds   <= '0;
+      event_ecc     <= '0;
       event_pending <= '0;
       event_state   <= EVENT_IDLE;
       event_settle  <= '1;
@@ -326,8 +451,14 @@ module slice_regs
 
       case (event_state)
         EVENT_IDLE: begin
-          if (event_pending != '0 && event_settle == '0 && event_ack_sync == event_tgl) begin
+          if (event_load) begin
             event_kinds   <= event_pending;
+            event_ecc     <= '0;
+            if (ecc_level != '0) begin
+              event_kinds[KIND_ECC_CORRECTED]     <= !ecc_head.uncorrectable;
+              event_kinds[KIND_ECC_UNCORRECTABLE] <= ecc_head.uncorrectable;
+              event_ecc <= {ecc_head.scrub, ecc_head.table_id, ecc_head.address};
+            end
             event_pending <= event_new;
             event_state   <= EVENT_LOADED;
           end

@@ -107,6 +107,7 @@ module olt_top
   logic [31:0]          slice_rdata [NUM_PORTS];
   logic [NUM_PORTS-1:0] event_tgl;
   logic [3:0]           event_kinds [NUM_PORTS];
+  logic [15:0]          event_ecc [NUM_PORTS];
   logic [NUM_PORTS-1:0] event_ack_tgl;
   logic [NUM_PORTS-1:0] link_down;
 
@@ -148,6 +149,7 @@ module olt_top
       .link_down     (link_down[p]),
       .event_tgl     (event_tgl[p]),
       .event_kinds   (event_kinds[p]),
+      .event_ecc     (event_ecc[p]),
       .event_ack_tgl (event_ack_tgl[p])
     );
   end
@@ -174,6 +176,7 @@ module olt_top
     .slice_rdata      (slice_rdata),
     .event_tgl        (event_tgl),
     .event_kinds      (event_kinds),
+    .event_ecc        (event_ecc),
     .event_ack_tgl    (event_ack_tgl),
     .link_down        (link_down),
     .pll_lock         (pll_lock),

@@ -24,6 +24,7 @@ module port_slice
   output logic        link_down,
   output logic        event_tgl,
   output logic [3:0]  event_kinds,
+  output logic [15:0] event_ecc,
   input  logic        event_ack_tgl
 );
 
@@ -98,8 +99,15 @@ module port_slice
   logic [CNT_W-1:0]  free_count;
   logic [CNT_W-1:0]  queued_total;
   logic              flushing;
+  // Summary ECC flags of the slice, kept for the flush request
+  /* verilator lint_off UNUSEDSIGNAL */
   logic              ecc_corrected;
   logic              ecc_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
+  ecc_report_t       ecc_reports [ECC_TABLES];
+  logic              scrub_enable;
+  logic [15:0]       scrub_interval;
+  logic [31:0]       scrub_passes;
 
   slice_regs #(.PORT(PORT)) u_regs (
     .clk             (alloc_clk),
@@ -127,13 +135,53 @@ module port_slice
     .flushing        (flushing),
     .free_count      (free_count),
     .queued_total    (queued_total),
-    .ecc_corrected   (ecc_corrected),
-    .ecc_uncorrectable (ecc_uncorrectable),
+    .ecc_reports     (ecc_reports),
+    .scrub_enable    (scrub_enable),
+    .scrub_interval  (scrub_interval),
+    .scrub_passes    (scrub_passes),
     .crc_errors      (crc_errors),
     .lock_losses     (lock_losses),
     .event_tgl       (event_tgl),
     .event_kinds     (event_kinds),
+    .event_ecc       (event_ecc),
     .event_ack_tgl   (event_ack_tgl)
+  );
+
+  // ECC scrub
+  logic [LLID_W-1:0] scrub_llid;
+  logic              scrub_deq_req;
+  logic              scrub_deq_force;
+  logic              scrub_sched_hold;
+  logic              scrub_deq_take;
+  logic              scrub_enq_req;
+  logic              scrub_enq_hold;
+  logic              scrub_enq_take;
+  logic [NODE_W-1:0] scrub_node;
+  logic              scrub_node_req;
+  logic              scrub_node_force;
+  logic              scrub_node_take;
+  logic              scrub_node_busy;
+
+  scrub u_scrub (
+    .clk        (alloc_clk),
+    .rst        (alloc_rst),
+    .enable     (scrub_enable),
+    .interval   (scrub_interval),
+    .llid       (scrub_llid),
+    .deq_req    (scrub_deq_req),
+    .deq_force  (scrub_deq_force),
+    .sched_hold (scrub_sched_hold),
+    .deq_take   (scrub_deq_take),
+    .ecc_shadow (ecc_reports[ECC_SHADOW]),
+    .enq_req    (scrub_enq_req),
+    .enq_hold   (scrub_enq_hold),
+    .enq_take   (scrub_enq_take),
+    .node       (scrub_node),
+    .node_req   (scrub_node_req),
+    .node_force (scrub_node_force),
+    .node_take  (scrub_node_take),
+    .node_busy  (scrub_node_busy),
+    .passes     (scrub_passes)
   );
 
   // Enqueue
@@ -210,6 +258,12 @@ module port_slice
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
     .pool_reset      (pool_reset),
+    .scrub_req       (scrub_enq_req),
+    .scrub_hold      (scrub_enq_hold),
+    .scrub_llid      (scrub_llid),
+    .scrub_take      (scrub_enq_take),
+    .ecc_main        (ecc_reports[ECC_ENQ_MAIN]),
+    .ecc_copy        (ecc_reports[ECC_ENQ_COPY]),
     .ecc_corrected   (enq_corrected),
     .ecc_uncorrectable (enq_uncorrectable)
   );
@@ -254,7 +308,14 @@ module port_slice
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
     .rd_link           (rd_link),
+    .scrub_req         (scrub_node_req),
+    .scrub_force       (scrub_node_force),
+    .scrub_node        (scrub_node),
+    .scrub_take        (scrub_node_take),
+    .scrub_busy        (scrub_node_busy),
     .free_count        (free_count),
+    .ecc_desc          (ecc_reports[ECC_STORE_DESC]),
+    .ecc_link          (ecc_reports[ECC_STORE_LINK]),
     .ecc_corrected     (store_corrected),
     .ecc_uncorrectable (store_uncorrectable)
   );
@@ -274,6 +335,7 @@ module port_slice
     .clk            (alloc_clk),
     .rst            (alloc_rst),
     .flushing       (flushing),
+    .hold           (scrub_sched_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .offer_valid    (offer_valid),
@@ -348,6 +410,12 @@ module port_slice
     .stat_drop_valid  (scan_drop_valid),
     .stat_drop_llid   (scan_drop_llid),
     .stat_drop_n      (scan_drop_n),
+    .scrub_req        (scrub_deq_req),
+    .scrub_force      (scrub_deq_force),
+    .scrub_llid       (scrub_llid),
+    .scrub_take       (scrub_deq_take),
+    .ecc_dequeue      (ecc_reports[ECC_DEQUEUE]),
+    .ecc_shadow       (ecc_reports[ECC_SHADOW]),
     .ecc_corrected    (grant_corrected),
     .ecc_uncorrectable (grant_uncorrectable)
   );

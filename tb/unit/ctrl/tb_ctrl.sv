@@ -109,6 +109,7 @@ module tb_ctrl;
   logic [31:0] slice_rdata [4];
   logic [3:0]  event_tgl;
   logic [3:0]  event_kinds [4];
+  logic [15:0] event_ecc [4];
   logic [3:0]  event_ack_tgl;
   logic [3:0]  link_down = 4'h0;
   logic        pll_lock = 1'b1;
@@ -134,6 +135,7 @@ module tb_ctrl;
     .slice_rdata      (slice_rdata),
     .event_tgl        (event_tgl),
     .event_kinds      (event_kinds),
+    .event_ecc        (event_ecc),
     .event_ack_tgl    (event_ack_tgl),
     .link_down        (link_down),
     .pll_lock         (pll_lock),
@@ -174,6 +176,16 @@ module tb_ctrl;
   always_ff @(posedge rx_clk) rx_divider <= rx_divider + 2'd1;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
+    // Report the slice's events from the dequeue table at LLID 0x100 + slice,
+    // found by the scrub on odd slices
+    ecc_report_t ecc_reports [ECC_TABLES];
+
+    always_comb begin
+      for (int t = 0; t < ECC_TABLES; t++) ecc_reports[t] = '0;
+      ecc_reports[ECC_DEQUEUE] = {ecc_corrected[s], ecc_uncorrectable[s], 1'(s % 2),
+                                  NODE_W'(12'h100 + s)};
+    end
+
     slice_regs #(.PORT(s)) u_regs (
       .clk               (alloc_clk),
       .rst               (alloc_rst),
@@ -200,12 +212,15 @@ module tb_ctrl;
       .flushing          (flushing[s]),
       .free_count        (free_count[s]),
       .queued_total      (queued_total[s]),
-      .ecc_corrected     (ecc_corrected[s]),
-      .ecc_uncorrectable (ecc_uncorrectable[s]),
+      .ecc_reports       (ecc_reports),
+      .scrub_enable      (),
+      .scrub_interval    (),
+      .scrub_passes      (32'(s)),
       .crc_errors        (crc_errors[s]),
       .lock_losses       (lock_losses[s]),
       .event_tgl         (event_tgl[s]),
       .event_kinds       (event_kinds[s]),
+      .event_ecc         (event_ecc[s]),
       .event_ack_tgl     (event_ack_tgl[s])
     );
 
@@ -266,6 +281,12 @@ module tb_ctrl;
   logic [3:0]  probe_event_kinds;
   logic        probe_event_ack = 1'b0;
   logic        probe_ecc = 1'b0;
+  ecc_report_t probe_reports [ECC_TABLES];
+
+  always_comb begin
+    for (int t = 0; t < ECC_TABLES; t++) probe_reports[t] = '0;
+    probe_reports[ECC_STORE_DESC] = {probe_ecc, 1'b0, 1'b0, NODE_W'(0)};
+  end
 
   slice_regs #(.PORT(2)) u_probe (
     .clk               (alloc_clk),
@@ -293,12 +314,15 @@ module tb_ctrl;
     .flushing          (1'b0),
     .free_count        (13'd4096),
     .queued_total      (13'd0),
-    .ecc_corrected     (probe_ecc),
-    .ecc_uncorrectable (1'b0),
+    .ecc_reports       (probe_reports),
+    .scrub_enable      (),
+    .scrub_interval    (),
+    .scrub_passes      (32'd0),
     .crc_errors        (16'd0),
     .lock_losses       (16'd0),
     .event_tgl         (probe_event_tgl),
     .event_kinds       (probe_event_kinds),
+    .event_ecc         (),
     .event_ack_tgl     (probe_event_ack)
   );
 
@@ -969,6 +993,15 @@ module tb_ctrl;
         4'b11_10: seen[3] = 1'b1;
         default:  fail($sformatf("unexpected entry %08h", head));
       endcase
+
+      // ECC entries name the table and address, link entries carry none
+      if (head[1:0] <= 2'd1) begin
+        check_eq("ECC entry address", 32'(head[27:16]), 32'h100 + 32'(head[5:4]));
+        check_eq("ECC entry table", 32'(head[10:8]), 32'(ECC_DEQUEUE));
+        check_eq("ECC entry scrub flag", 32'(head[12]), 32'(head[4]));
+      end else begin
+        check_eq("link entry detail", 32'(head[27:8]), 32'd0);
+      end
     end
     check_eq("entries seen", 32'(seen), 32'hf);
     reg_read(GLOBAL_TIME, value);

@@ -105,6 +105,12 @@ module tb_enq;
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
     .pool_reset        (pool_reset),
+    .scrub_req         (1'b0),
+    .scrub_hold        (1'b0),
+    .scrub_llid        ('0),
+    .scrub_take        (),
+    .ecc_main          (),
+    .ecc_copy          (),
     .ecc_corrected     (table_corrected),
     .ecc_uncorrectable (table_uncorrectable)
   );
@@ -135,7 +141,14 @@ module tb_enq;
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
     .rd_link           (rd_link),
+    .scrub_req         (1'b0),
+    .scrub_force       (1'b0),
+    .scrub_node        ('0),
+    .scrub_take        (),
+    .scrub_busy        (),
     .free_count        (free_count),
+    .ecc_desc          (),
+    .ecc_link          (),
     .ecc_corrected     (store_corrected),
     .ecc_uncorrectable (store_uncorrectable)
   );

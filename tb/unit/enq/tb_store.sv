@@ -36,6 +36,13 @@ module tb_store;
   logic [NODE_W:0]   free_count;
   logic              ecc_corrected;
   logic              ecc_uncorrectable;
+  logic              scrub_req = 1'b0;
+  logic              scrub_force = 1'b0;
+  logic [NODE_W-1:0] scrub_node = '0;
+  logic              scrub_take;
+  logic              scrub_busy;
+  ecc_report_t       ecc_desc;
+  ecc_report_t       ecc_link;
 
   desc_store u_store (.*);
 

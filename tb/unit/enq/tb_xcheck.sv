@@ -71,6 +71,8 @@ module tb_xcheck;
     .stat_enq_valid (stat_enq_valid), .stat_enq_llid (stat_enq_llid),
     .stat_drop_valid (stat_drop_valid), .stat_drop_llid (stat_drop_llid),
     .flushing (flushing), .grant_scan_done (grant_scan_done), .pool_reset (pool_reset),
+    .scrub_req (1'b0), .scrub_hold (1'b0), .scrub_llid ('0), .scrub_take (),
+    .ecc_main (), .ecc_copy (),
     .ecc_corrected (table_corrected), .ecc_uncorrectable (table_uncorrectable)
   );
 
@@ -84,7 +86,8 @@ module tb_xcheck;
     .free_a_en (free_en), .free_a_node (free_node), .free_b_en (1'b0), .free_b_node ('0),
     .rd_req (rd_req), .rd_follow (1'b0), .rd_node (rd_node), .rd_gnt (rd_gnt), .rd_valid (rd_valid),
     .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
-    .free_count (free_count),
+    .scrub_req (1'b0), .scrub_force (1'b0), .scrub_node ('0), .scrub_take (), .scrub_busy (),
+    .free_count (free_count), .ecc_desc (), .ecc_link (),
     .ecc_corrected (store_corrected), .ecc_uncorrectable (store_uncorrectable)
   );
 

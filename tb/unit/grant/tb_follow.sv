@@ -62,7 +62,14 @@ module tb_follow;
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
     .rd_link           (rd_link),
+    .scrub_req         (1'b0),
+    .scrub_force       (1'b0),
+    .scrub_node        ('0),
+    .scrub_take        (),
+    .scrub_busy        (),
     .free_count        (free_count),
+    .ecc_desc          (),
+    .ecc_link          (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );

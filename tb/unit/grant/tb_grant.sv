@@ -116,6 +116,12 @@ module tb_grant;
     .stat_drop_valid   (stat_drop_valid),
     .stat_drop_llid    (stat_drop_llid),
     .stat_drop_n       (stat_drop_n),
+    .scrub_req         (1'b0),
+    .scrub_force       (1'b0),
+    .scrub_llid        ('0),
+    .scrub_take        (),
+    .ecc_dequeue       (),
+    .ecc_shadow        (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );
@@ -124,6 +130,7 @@ module tb_grant;
     .clk            (clk),
     .rst            (rst),
     .flushing       (flushing),
+    .hold           (1'b0),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .offer_valid    (offer_valid),
