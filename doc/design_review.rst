@@ -110,8 +110,9 @@ Plan review
      - The scrub only reads. Each table's own writer rewrites a corrected
        word, and a store write-back is cancelled if another write to that node
        is in flight.
-     - Handoff model (scrub rewrite through the owner). No RTL test: the scrub
-       sequencer is not built yet.
+     - Handoff model (scrub rewrite through the owner); scrub unit tests
+       ``pass`` (one error in every table under traffic), ``double``,
+       ``alone``, ``busy`` and ``same``.
    * - R10
      - A reset of one domain reset only its half of each asynchronous FIFO,
        so stale entries were read again (324 replayed descriptors in the
@@ -265,8 +266,10 @@ Protocol models
      - high
      - A scrub read arms a watch on its node, any write to the node disarms
        it, and the write-back happens only while armed.
-     - Handoff model, ``model_scrub_link_clobber.txt``. The scrub is not
-       built in RTL.
+     - Handoff model, ``model_scrub_link_clobber.txt``; scrub unit tests
+       ``store_watch_*`` (descriptor write, link write, allocation, free and
+       free-list push between read and write-back), with
+       ``store_watch_left_out`` failing as it must.
    * - M3
      - A DRAIN sent just before link loss was never taken, so the pool reset
        waited forever.

@@ -473,8 +473,14 @@ whose result is not defined.
      - See *A host access during a reset* below.
      - free at the edges
    * - A scrub write-back and a writer on one word
-     - The scrub is not built in this release. See *Scrub* below.
-     -
+     - The writer's value stands and the scrub's corrected copy is dropped.
+       The word is read again at the next pass. See *Scrub* below.
+     - fixed
+   * - A scrub read and an offer, arrival or store read on one slot
+     - The offer, arrival or read goes first and the scrub waits, for at most
+       16 cycles for an offer, 64 for an arrival and 32 for a store read. It
+       then takes one slot by force. See *Scrub* below.
+     - fixed
 
 Enqueue and grant on one LLID
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,33 +563,71 @@ carrying that entry's sequence number, before the entry itself is used.
 Scrub
 ~~~~~
 
-The scrub sequencer is not built in this release, and no scrub write can meet
-another write. An ECC error is corrected where the word is used. The grant
-pipeline writes a corrected dequeue-table entry back with its normal write-back.
-It writes a corrected shadow word back only when enqueue has not written that
-LLID since the read and does not use the port in that cycle. A corrected
-enqueue-table entry is rewritten by the next arrival for its LLID, and a
-corrected store word is used and not rewritten.
+The scrub only reads, and each table's own writer rewrites a corrected word.
+The rules are in the specification, section *Scrub*. Here is what you see where
+a scrub request meets traffic on one word or slot. Cycles are ``alloc_clk``
+cycles, counted from the cycle in which the scrub read is taken.
 
-When the scrub is built it will follow the rules below. The two protocol models
-(``model/handoff.m`` and ``model/grant_pipe.m``) already check the store and
-dequeue-table rules. The scrub only reads, through port slots that enqueue and
-the grant side leave free. A correctable dequeue-table entry is rewritten by a
-no-grant offer through the grant pipeline, which writes the entry back as the
-execute stage sees it, grants nothing, merges no returned descriptors, starts no
-chase and reports no outcome. A correctable enqueue-table entry is rewritten by
-enqueue through the read-modify-write path that an arrival takes. For a store
-word, the scrub read arms a watch on its node, and any write to that node
-(descriptor write, link write, allocation or free-list push) disarms it. The
-write-back is issued only while the watch is still armed, and a disarmed word is
-left for the next pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - Store node written, linked, allocated or freed between the scrub read
+       and its write-back
+     - The watch is disarmed and nothing is written back. The node holds the
+       writer's value. A link written into a tail that the scrub has just read
+       is never replaced by the old link.
+   * - Store write-back and any other store write or free in one cycle
+     - The write-back waits, because it goes only in a cycle without other
+       store writes or frees. It is dropped after 64 cycles.
+   * - Store node allocated in the write-back cycle
+     - The write-back lands. The node's descriptor is written two cycles later
+       and replaces it, and its link is not followed before enqueue writes it.
+   * - Scrub read of a node in the cycle it is written
+     - The read is not graded and nothing is written back.
+   * - Enqueue-table scrub and an arrival or DRAIN of the same LLID
+     - The scrub takes no cycle with an arrival or DRAIN. An arrival within
+       three cycles before it is forwarded into it, and the copies are then
+       neither graded nor written. An arrival or DRAIN after it sees its
+       write, if any, through the same forwarding as after an arrival. The
+       enqueue count, tail and busy state are never changed by the scrub.
+   * - Scrub no-grant offer and an offer or merge slot of the same LLID
+     - The scrub takes no S0 cycle with an offer or merge slot. Offers and
+       merge slots before and after it see its write-back, which holds the
+       entry unchanged apart from its correction. The grants equal those
+       without the scrub.
+   * - Corrected shadow word and an arrival for that LLID
+     - The arrival's shadow write stands. The scrub offers the LLID again, up
+       to three offers in one step, and otherwise corrects the word at the
+       next pass.
+   * - Forced slot and traffic
+     - A forced store read refuses one chase read, which is retried in the next
+       cycle. A forced enqueue read holds the next descriptor in the FIFO for
+       one to four cycles, until a cycle without DRAIN. A forced offer leaves
+       one scheduler cycle without an offer, and a merge slot due in that
+       cycle waits one cycle.
+
+The earliest write-backs come three cycles after the read in every table: at S3
+of the scrub offer, at the arrival write slot of the enqueue table, and on the
+store's port A once the word has been graded. For the tests that force these
+meetings, the scrub in each slice has two simulation-only functions,
+``backdoor_aim_llid(llid)`` and ``backdoor_aim_node(node)``, reached as
+``dut.g_port[p].u_slice.u_scrub``. Each makes the next LLID or node visit go to
+that address, and the walk continues from there. The RAMs keep their instance
+names (``u_grant.u_dequeue_table``, ``u_grant.u_shadow_table``,
+``u_enqueue.u_table.u_main``, ``u_enqueue.u_table.u_copy``, ``u_store.u_desc``
+and ``u_store.g_link[*].u_link``), so errors can be planted with
+``backdoor_flip`` and ``flip_link_bit``.
 
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable dequeue-table entry is written back unchanged. Each later offer
-of that LLID grants nothing and reports the LLID as spent, until a flush or an
-allocator reset clears the table, and the flush scan counts none of its queued
+An uncorrectable word is never written back by the scrub. An uncorrectable
+dequeue-table entry is written back unchanged. Each later offer of that LLID
+grants nothing and reports the LLID as spent, until a flush or an allocator
+reset clears the table, and the flush scan counts none of its queued
 descriptors as drops. The MAC still learns of them from the flush notice. An
 uncorrectable shadow word has the same effect until the next arrival for that
 LLID rewrites it. Both events raise ``alarm_ecc`` and count in

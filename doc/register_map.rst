@@ -218,7 +218,9 @@ The global registers live in ``ctrl_clk`` and are reset by the control reset.
      - 0
      - 32
      - Oldest entry. Bit 31 is set when it is valid, bits 5:4 give the slice and
-       bits 1:0 the kind. Reads 0 when the log is empty.
+       bits 1:0 the kind. For an ECC entry, bits 27:16 give the address, bits
+       10:8 the table and bit 12 is set when the scrub found the word. Reads 0
+       when the log is empty.
    * - 0x01C
      - ERRLOG_TIME
      - RO
@@ -368,13 +370,15 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RO
      - 0
      - 16
-     - Corrected ECC events, stopping at 65535.
+     - Words found correctable, one count per table and read, by traffic or
+       by the scrub, stopping at 65535.
    * - 0x040
      - ECC_UNCORRECTABLE
      - RO
      - 0
      - 16
-     - Uncorrectable ECC events, stopping at 65535.
+     - Words found uncorrectable, counted as ECC_CORRECTED, stopping at
+       65535.
    * - 0x044
      - FREE_COUNT
      - RO
@@ -387,6 +391,41 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - none
      - 13
      - Descriptors queued in the slice.
+   * - 0x04C
+     - SCRUB_CONTROL
+     - RW
+     - 1
+     - 1
+     - Bit 0 enables the ECC scrub. When you clear it, the step under way
+       finishes and the scrub stops where it is. Setting it again continues
+       from there.
+   * - 0x050
+     - SCRUB_INTERVAL
+     - RW
+     - 128
+     - 16
+     - ``alloc_clk`` cycles from the start of one scrub step to the next. A
+       pass takes 4,096 steps, 6.99 ms at the reset value. Values below 101
+       shorten the pass only as far as the steps allow, and 0 acts as 1.
+   * - 0x054
+     - SCRUB_CORRECTED
+     - RO
+     - 0
+     - 16
+     - Words the scrub found correctable, stopping at 65535. A shadow word
+       read again after its write-back lost the port counts again.
+   * - 0x058
+     - SCRUB_UNCORRECTABLE
+     - RO
+     - 0
+     - 16
+     - Words the scrub found uncorrectable, stopping at 65535.
+   * - 0x05C
+     - SCRUB_PASSES
+     - RO
+     - 0
+     - 32
+     - Completed scrub passes, wrapping.
 
 To read a statistics counter, write STAT_SELECT and then read STAT_VALUE. The
 counter is fetched within a few ``alloc_clk`` cycles, far sooner than the next
@@ -399,9 +438,14 @@ Error log and alarms
 
 Each slice collects its events as a set of kinds and hands one set at a time to
 the control block, which logs one entry per kind with TIME. A handover takes
-about 0.2 us, and events of one kind that arrive during it become a single
-entry, so take totals from the slice counters. The log holds 16 entries. When
-several slices have events pending, the lowest slice and kind is logged first.
+about 0.2 us, and link events of one kind that arrive during it become a single
+entry. A set carries at most one ECC event, with its table and address. The
+slice queues up to four ECC events and takes one a cycle, an uncorrectable one
+first and then the lowest table. ECC events beside it in the same cycle or
+beyond a full queue are only counted, so take totals from the slice counters.
+The control block takes a slice's next set only after it has logged the last
+one. The log holds 16 entries. When several slices have events pending, the
+lowest slice and kind is logged first.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +456,42 @@ several slices have events pending, the lowest slice and kind is logged first.
      - Source
    * - 0
      - ECC corrected
-     - ``ecc_corrected`` of the slice
+     - a correctable word in one of the slice's tables (see below)
    * - 1
      - ECC uncorrectable
-     - ``ecc_uncorrectable`` of the slice, which also sets ALARM_STATUS bit 4
+     - an uncorrectable word, which also sets ALARM_STATUS bit 4
    * - 2
      - CRC error
      - CRC_ERRORS changed
    * - 3
      - Lock loss
      - LOCK_LOSSES changed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Table
+     - Words
+     - Address
+   * - 0
+     - store, descriptor column
+     - node
+   * - 1
+     - store, link column
+     - node
+   * - 2
+     - enqueue table, copy read by arrivals
+     - LLID
+   * - 3
+     - enqueue table, copy read by DRAINs
+     - LLID
+   * - 4
+     - shadow table
+     - LLID
+   * - 5
+     - dequeue table
+     - LLID
 
 The alarm pins are driven from ``ctrl_clk`` registers, except
 ``alarm_pll_unlock``.
@@ -503,7 +573,8 @@ count within one ``rx_clk`` period of each other.
      - toggle and held data
    * - ``alloc_clk``
      - ``ctrl_clk``
-     - ``event_tgl`` with ``event_kinds``, and ``event_ack_tgl`` back
+     - ``event_tgl`` with ``event_kinds`` and ``event_ecc``, and
+       ``event_ack_tgl`` back
      - toggle and held data
    * - ``alloc_clk``
      - ``ctrl_clk``

@@ -282,7 +282,9 @@ for every node that the recycle buffer cannot pass straight from a free to an
 allocation. At the steady 40 M/s each column carries 80 M of its 150 M
 accesses/s, and with *G* up to 75 M/s no column passes 150 M/s. Enqueue has
 first claim on port A. A fetch that finds port B taken by free-list maintenance
-is retried the next cycle.
+is retried the next cycle. The scrub adds one port B read every 128 cycles
+(0.59 M/s) and writes a corrected word back on port A only in a cycle that no
+other store write uses (see *Scrub*).
 
 LLID tables
 -----------
@@ -731,6 +733,184 @@ returns is restarted by the clock restart sequencer on ``ctrl_clk`` (ECLKSYNCB
 stopped, CLKDIVF reset, ECLKSYNCB started, then the side's receive reset
 released). The loss of lock of one port never starts this sequence, because it
 would disturb the other port of the side.
+
+Scrub
+-----
+
+Every SECDED-protected word of a slice is read again by the slice's own scrub
+sequencer, which runs on ``alloc_clk``, so a single upset is corrected before a
+second one can land in the same word. The scrub only reads. A word it finds
+correctable is rewritten by the table's own writer, and a word beyond correction
+is reported and left as it is.
+
+The sequencer works in steps. Each step reads one store node (descriptor and
+link column in one port B read), and every fourth step also reads one LLID in
+the enqueue table (both copies) and in the dequeue and shadow tables. Nodes and
+LLIDs are visited in address order, so 4,096 steps make one pass, which visits
+every protected word of the slice exactly once. A step starts when SCRUB_INTERVAL
+cycles have passed since the last one started and the last one has finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 52
+
+   * - Table
+     - Words
+     - Read in
+     - Rewritten by
+   * - store, descriptor column
+     - 4,096
+     - port B slot
+     - the scrub's own write on port A, while its watch is armed
+   * - store, link column
+     - 4,096
+     - same read
+     - the scrub's own write on port A, while its watch is armed
+   * - enqueue table, both copies
+     - 2 x 1,024
+     - enqueue read slot
+     - enqueue's arrival write, as an arrival that changes nothing
+   * - dequeue table
+     - 1,024
+     - S0 slot
+     - the grant pipeline's write-back of a scrub no-grant offer
+   * - shadow table
+     - 1,024
+     - same offer
+     - the grant pipeline's shadow write-back, when enqueue leaves the port free
+
+The scheduler ring and weight table, the statistics counters and the descriptor
+and record FIFOs carry no code, so the scrub has nothing to check in them. The
+requirements give SECDED to the descriptor store only, and the LLID tables have
+it because they hold the store's links and counts. A ring entry is rewritten at
+every rotation and a FIFO entry lives for microseconds, so an upset there is not
+kept for long. An upset weight or counter changes a share or a count that you
+read, not the descriptors.
+
+Scrub period
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Quantity
+     - Value at the reset interval of 128 cycles
+   * - Step period
+     - 128 x 13.33 ns = 1.71 us
+   * - Pass
+     - 4,096 steps = 524,288 cycles = 6.99 ms
+   * - Longest step under any traffic
+     - 101 cycles (below)
+   * - Every word visited within
+     - 6.99 ms, plus the length of any flush during the pass
+   * - Store port B reads taken
+     - 0.59 M/s of 75 M/s
+   * - Enqueue read slots and S0 slots taken
+     - 0.15 M/s each, plus up to two repeated shadow reads per corrected word
+
+A step lasts at most 101 cycles whatever the traffic. A node read waits up to
+32 cycles for a free slot and is then forced, it is graded two cycles later, and
+its write-back waits for a quiet cycle for up to 64 cycles, after which it is
+dropped and left to the next pass. The LLID reads run alongside and end sooner.
+The enqueue-table read waits at most 64 cycles and then up to four more, and the
+dequeue and shadow read takes at most three offers of 21 cycles each. As long as
+SCRUB_INTERVAL is at least 101, the pass therefore takes exactly
+4,096 x SCRUB_INTERVAL cycles. A smaller
+interval shortens the pass only as far as the steps allow. The grant side takes
+no scrub offer while it flushes, so a flush lengthens the step that meets it.
+
+Slots
+~~~~~
+
+The scrub takes only slots that enqueue and the grant side leave free. A read
+waits for such a slot for a while (32 cycles for a node, 64 for the enqueue
+table and 16 for an offer) and is then given one by force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Read
+     - Free slot
+     - Forced slot
+   * - store node
+     - port B has no chase read, free-list fetch, free-list push or re-read
+     - port B is held from the free list and the chase for one cycle, and a
+       chase read in that cycle is refused and retried
+   * - enqueue table
+     - enqueue holds no descriptor from its FIFO and no DRAIN reads the table
+     - enqueue accepts no descriptor in the cycles the read waits for a cycle
+       without DRAIN, at most four
+   * - dequeue and shadow
+     - S0 has no offer and no merge slot
+     - the scheduler makes no offer in one cycle, and that cycle's merge slot
+       waits one cycle
+
+A forced slot is needed only where traffic leaves no free slot for that long,
+for example one LLID alone on the ring, which is offered every cycle. It then
+costs at most one offer cycle in 512, one port B cycle in 128 and up to four
+enqueue cycles in 512, and a backlogged LLID alone on the ring keeps its rate
+within 1 % (scrub unit test ``alone``). Port B at its busiest, while a backlog
+drains at the chase's full rate, is still free often enough (scrub unit test
+``busy``). Without a
+forced slot the grant stream is the same, cycle for cycle, as with the scrub
+off (scrub unit test ``same``).
+
+Write-back rules
+~~~~~~~~~~~~~~~~
+
+Store node. The scrub read arms a watch on its node. Any descriptor write, link
+write (enqueue's or a free-list push on either port), allocation or free of the
+node in a later cycle disarms it, and so does a pool reset. A write in the read
+cycle itself leaves the read ungraded and the watch disarmed. A corrected column
+is written back on port A only while the watch is armed and only in a cycle in
+which the store sees no other write and no free, which keeps every write to the
+node inside the watch. An allocation in the write-back cycle is allowed, because
+the node's descriptor is written two cycles later and its link is not followed
+before it is written. The earliest write-back is three cycles after the read.
+Each column is written back only when its own word was correctable. The
+descriptor word is correctable when its long code has one error, or when only
+the short quanta code disagrees with the corrected quanta.
+
+Enqueue table. The scrub read enters enqueue's arrival pipeline in a cycle
+without arrival or DRAIN and reads the main copy on the arrival port and the
+second copy on the DRAIN port. It takes the forwarding of an arrival, so it sees
+the newest entry. When either copy was corrected and neither is beyond
+correction, the entry is written to both copies in the cycle an arrival would
+write, three cycles after the read. A later arrival or DRAIN of the LLID
+forwards from that write as from an arrival. When an arrival to the LLID was
+forwarded into the scrub read, the copies are not graded or written, because
+that arrival rewrites both. An entry never written since the last reset or pool
+reset is not graded.
+
+Dequeue and shadow tables. The scrub no-grant offer reuses the merge slot's path.
+It reads the entry at S0, sees it in S2 with all the forwarding an offer gets,
+grants nothing, merges no returned descriptors, starts no chase, reports no
+outcome and writes the entry back at S3 as S2 sees it, corrected where needed.
+The scheduler does not count it. A corrected shadow word is written back at S3
+only when enqueue neither writes the shadow table in that cycle nor wrote that
+LLID since the read. The scrub therefore offers the LLID again, up to three
+offers in one step, while the shadow word still reads as corrected.
+
+Uncorrectable words
+~~~~~~~~~~~~~~~~~~~
+
+A word with two errors in one code is reported as uncorrectable and never
+written back by the scrub. The dequeue table's write-back then keeps its raw
+bits, and the store and enqueue table are left alone. The report raises the
+slice's ``ecc_uncorrectable``, which flushes the slice.
+
+Reports
+~~~~~~~
+
+Every read that finds a correctable or uncorrectable word reports it with its
+table, its address (node or LLID) and whether the scrub made the read. Reads by
+traffic keep reporting as before. The slice counts every report in
+ECC_CORRECTED or ECC_UNCORRECTABLE, and the scrub's own in SCRUB_CORRECTED or
+SCRUB_UNCORRECTABLE, so two tables in one cycle count two. SCRUB_PASSES counts
+completed passes. The reports reach the error log one at a time with their
+table and address (*Register map*, section *Error log and alarms*).
 
 Resets
 ------

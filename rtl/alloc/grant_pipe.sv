@@ -219,12 +219,13 @@ module grant_pipe
   // slot wants. Once forced, the scheduler has left this cycle empty, and the
   // merge slot waits a cycle instead.
   assign scrub_first = scrub_req && (scrub_force || !merge_valid);
-  assign s0_take     = state == RUN && offer_valid;
-  assign s0_scan     = state == SCAN;
   assign s0_scrub    = state == RUN && !offer_valid && scrub_first;
-  assign s0_merge    = state == RUN && !offer_valid && merge_valid && !scrub_first;
   assign scrub_take  = s0_scrub;
-  assign side_llid   = s0_scan ? scan_addr[LLID_W-1:0] : scrub_first ? scrub_llid : merge_llid;
+
+  assign s0_take   = state == RUN && offer_valid;
+  assign s0_scan   = state == SCAN;
+  assign s0_merge  = state == RUN && !offer_valid && merge_valid && !scrub_first;
+  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : scrub_first ? scrub_llid : merge_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
   logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
@@ -897,10 +898,6 @@ module grant_pipe
       drain_valid       <= 1'b0;
       stat_grant_valid  <= 1'b0;
       s3_scan_keep      <= 1'b0;
-      ecc_dequeue.corrected     <= 1'b0;
-      ecc_dequeue.uncorrectable <= 1'b0;
-      ecc_shadow.corrected      <= 1'b0;
-      ecc_shadow.uncorrectable  <= 1'b0;
       s3_chase          <= 1'b0;
       s3_shadow_fix     <= 1'b0;
       s3_take           <= '0;
@@ -916,10 +913,6 @@ module grant_pipe
       drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
-      ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
-      ecc_dequeue.uncorrectable <= s2_valid && entry_lost;
-      ecc_shadow.corrected      <= s2_valid && s2_shadow_bad && shadow_fix_seen;
-      ecc_shadow.uncorrectable  <= s2_valid && shadow_lost;
       s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
@@ -932,10 +925,6 @@ module grant_pipe
 
     s3_llid   <= s2_llid;
     s3_parity <= base_parity;
-    ecc_dequeue.scrub   <= s2_scrub;
-    ecc_dequeue.address <= NODE_W'(s2_llid);
-    ecc_shadow.scrub    <= s2_scrub;
-    ecc_shadow.address  <= NODE_W'(s2_llid);
     if (s2_scan) begin
       s3_entry    <= '0;
       s3_bad      <= 1'b0;
@@ -973,6 +962,25 @@ module grant_pipe
       fill[c].start  <= position[c];
     end
     horizon <= horizon_now;
+  end
+
+  // S3: ECC reports with the LLID and the scrub flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_dequeue.corrected     <= 1'b0;
+      ecc_dequeue.uncorrectable <= 1'b0;
+      ecc_shadow.corrected      <= 1'b0;
+      ecc_shadow.uncorrectable  <= 1'b0;
+    end else begin
+      ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
+      ecc_dequeue.uncorrectable <= s2_valid && entry_lost;
+      ecc_shadow.corrected      <= s2_valid && s2_shadow_bad && shadow_fix_seen;
+      ecc_shadow.uncorrectable  <= s2_valid && shadow_lost;
+    end
+    ecc_dequeue.scrub   <= s2_scrub;
+    ecc_dequeue.address <= NODE_W'(s2_llid);
+    ecc_shadow.scrub    <= s2_scrub;
+    ecc_shadow.address  <= NODE_W'(s2_llid);
   end
 
   assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected;

@@ -2,7 +2,9 @@
 module scrub
   import olt_pkg::*;
 #(
-  parameter int FORCE_WAIT = 16,
+  parameter int OFFER_WAIT = 16,
+  parameter int ENQ_WAIT   = 64,
+  parameter int NODE_WAIT  = 32,
   parameter int RETRIES    = 2
 ) (
   input  logic              clk,
@@ -33,7 +35,7 @@ module scrub
   output logic [31:0]       passes
 );
 
-  localparam int WAIT_W = $clog2(FORCE_WAIT + 2);
+  localparam int WAIT_W = $clog2(ENQ_WAIT + 2);
   localparam int TRY_W  = $clog2(RETRIES + 1);
 
   // Walk positions and step timer
@@ -147,11 +149,11 @@ module scrub
       node_wait <= '0;
     end else if (node_req) begin
       if (node_take) node_req <= 1'b0;
-      if (node_wait != WAIT_W'(FORCE_WAIT)) node_wait <= node_wait + 1'b1;
+      if (node_wait != WAIT_W'(NODE_WAIT)) node_wait <= node_wait + 1'b1;
     end
   end
 
-  assign node_force = node_req && node_wait == WAIT_W'(FORCE_WAIT);
+  assign node_force = node_req && node_wait == WAIT_W'(NODE_WAIT);
 
   // Enqueue table read
   logic [WAIT_W-1:0] enq_wait;
@@ -165,11 +167,11 @@ module scrub
       enq_wait <= '0;
     end else if (enq_req) begin
       if (enq_take) enq_req <= 1'b0;
-      if (enq_wait != WAIT_W'(FORCE_WAIT)) enq_wait <= enq_wait + 1'b1;
+      if (enq_wait != WAIT_W'(ENQ_WAIT)) enq_wait <= enq_wait + 1'b1;
     end
   end
 
-  assign enq_hold = enq_req && enq_wait == WAIT_W'(FORCE_WAIT);
+  assign enq_hold = enq_req && enq_wait == WAIT_W'(ENQ_WAIT);
 
   // Dequeue and shadow read through a no-grant offer
   // After the wait the scheduler is held for one cycle, and the forced offer
@@ -201,7 +203,7 @@ module scrub
           deq_req    <= 1'b0;
           deq_settle <= 2'd3;
         end
-        deq_wait <= deq_wait == WAIT_W'(FORCE_WAIT + 1) ? '0 : deq_wait + 1'b1;
+        deq_wait <= deq_wait == WAIT_W'(OFFER_WAIT + 1) ? '0 : deq_wait + 1'b1;
       end
       if (retry) begin
         deq_req  <= 1'b1;
@@ -211,7 +213,7 @@ module scrub
     end
   end
 
-  assign sched_hold = deq_req && deq_wait == WAIT_W'(FORCE_WAIT);
-  assign deq_force  = deq_req && deq_wait == WAIT_W'(FORCE_WAIT + 1);
+  assign sched_hold = deq_req && deq_wait == WAIT_W'(OFFER_WAIT);
+  assign deq_force  = deq_req && deq_wait == WAIT_W'(OFFER_WAIT + 1);
 
 endmodule

@@ -79,10 +79,11 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
   run pass PASS "$binary" +scenario=pass
   run double PASS "$binary" +scenario=double
   run alone PASS "$binary" +scenario=alone +interval=128
+  run busy PASS "$binary" +scenario=busy +interval=128
 
   # The grant stream must not change when the scrub takes only free slots
-  run same_on PASS "$binary" +scenario=same "+dump=$out/same_on.txt"
-  run same_off PASS "$binary" +scenario=same +scrub_off "+dump=$out/same_off.txt"
+  run same_on PASS "$binary" +scenario=same +interval=128 "+dump=$out/same_on.txt"
+  run same_off PASS "$binary" +scenario=same +interval=128 +scrub_off "+dump=$out/same_off.txt"
   echo "scrub: comparing the grant streams with the scrub on and off"
   if [ -s "$out/same_on.txt" ] && cmp -s "$out/same_on.txt" "$out/same_off.txt"; then
     echo "scrub: same grant stream, $(wc -l < "$out/same_on.txt") grants"
@@ -92,7 +93,7 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
     failed=$((failed + 1))
   fi
 else
-  failed=$((failed + 6))
+  failed=$((failed + 7))
 fi
 
 echo "scrub: $passed passed, $failed failed"

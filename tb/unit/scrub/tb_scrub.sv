@@ -189,7 +189,7 @@ module tb_scrub;
   );
 
   grant_pipe u_grant (
-    .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (1'b1),
+    .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
@@ -210,6 +210,8 @@ module tb_scrub;
   );
 
   // Traffic
+  bit          grant_alive = 1'b1;
+  bit          short_frames = 1'b0;
   bit          generate_traffic = 1'b0;
   int          llid_base = 0;
   int          backlog_llid = -1;
@@ -223,7 +225,7 @@ module tb_scrub;
   task automatic push_desc(input int llid);
     desc_t desc;
     desc.llid   = LLID_W'(llid);
-    desc.length = LEN_W'(backlog_llid >= 0 ? 64 : $urandom_range(64, 300));
+    desc.length = LEN_W'(short_frames ? 64 : $urandom_range(64, 300));
     desc.flags  = '0;
     desc.seq    = SEQ_W'(sequence_number);
     sequence_number++;
@@ -487,6 +489,7 @@ module tb_scrub;
 
     window = 4096 * interval;
     backlog_llid = 7;
+    short_frames = 1'b1;
     time_scale = 3;
     generate_traffic = 1'b1;
     run_cycles(5000);
@@ -504,7 +507,50 @@ module tb_scrub;
     if (real'(grants_on) / real'(waited) < 0.99 * real'(grants_off) / real'(window))
       fail("the scrub slowed the LLID down");
     if (real'(grants_on) / real'(waited) < 40.0 / 75.0) fail("the LLID fell below 40 M/s");
-    if (holds == 0 || node_forces == 0) fail("no forced slot was needed, so nothing was shown");
+    if (holds == 0) fail("no forced offer was needed, so nothing was shown");
+    drain();
+  endtask
+
+  // A backlog of many LLIDs drained at the chase's full rate keeps port B
+  // busy, and the steps still end within the interval
+  int unsigned longest_step = 0;
+  longint      last_step = 0;
+  int unsigned port_b_used = 0;
+
+  always @(posedge clk) begin
+    if (rd_gnt || u_store.push_b_en || u_store.fetch_en || u_store.redo) port_b_used++;
+    if (u_scrub.step_start) begin
+      if (last_step != 0 && cycle - last_step > longest_step) longest_step = cycle - last_step;
+      last_step = cycle;
+    end
+  end
+
+  task automatic scenario_busy();
+    int unsigned forced_before;
+    longint      began;
+
+    short_frames = 1'b1;
+    time_scale   = 3;
+    grant_alive  = 1'b0;
+    for (int i = 0; i < 3500; i++) push_desc(i % 16);
+    while (enqueued_total < 3500) @(posedge clk);
+    run_cycles(100);
+    grant_alive   = 1'b1;
+    scrub_enable  = 1'b1;
+    forced_before = node_forces;
+    longest_step  = 0;
+    last_step     = 0;
+    port_b_used   = 0;
+    began         = cycle;
+    while (grants_total != enqueued_total && cycle - began < 100000) @(posedge clk);
+    $display("scrub: backlog of %0d drained in %0d cycles, %.3f grants a cycle", enqueued_total,
+             cycle - began, real'(grants_total) / real'(cycle - began));
+    $display("scrub: port B used by traffic in %.1f %% of cycles", 100.0 * real'(port_b_used)
+             / real'(cycle - began));
+    $display("scrub: %0d forced store reads, %0d forced offers, longest step %0d cycles",
+             node_forces - forced_before, holds, longest_step);
+    if (real'(port_b_used) < 0.6 * real'(cycle - began)) fail("port B was not kept busy");
+    if (longest_step > interval) fail("a step outlasted the interval");
     drain();
   endtask
 
@@ -514,8 +560,8 @@ module tb_scrub;
     generate_traffic = 1'b1;
     scrub_enable = scrub_on;
     run_cycles(4096 * interval);
-    $display("scrub: %0d grants, %0d passes, %0d forced slots", grants_total, scrub_passes,
-             holds + node_forces + enq_holds);
+    $display("scrub: %0d grants, %0d passes, forced slots: %0d offers, %0d store reads, %0d enqueue reads",
+             grants_total, scrub_passes, holds, node_forces, enq_holds);
     drain();
   endtask
 
@@ -542,6 +588,7 @@ module tb_scrub;
       "double": scenario_double();
       "alone":  scenario_alone();
       "same":   scenario_same();
+      "busy":   scenario_busy();
       default:  fail($sformatf("unknown scenario %s", scenario));
     endcase
 
