@@ -77,6 +77,8 @@ fi
 if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_scrub.sv; then
   binary="$out/tb_scrub/tb_scrub"
   run pass PASS "$binary" +scenario=pass
+  # With the scrub off the planted errors must be found still in place
+  run pass_off FAIL "$binary" +scenario=pass +scrub_off
   run double PASS "$binary" +scenario=double
   run alone PASS "$binary" +scenario=alone +interval=128
   run busy PASS "$binary" +scenario=busy +interval=128
@@ -93,7 +95,7 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
     failed=$((failed + 1))
   fi
 else
-  failed=$((failed + 7))
+  failed=$((failed + 8))
 fi
 
 echo "scrub: $passed passed, $failed failed"

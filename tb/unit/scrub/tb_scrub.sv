@@ -438,7 +438,7 @@ module tb_scrub;
       end
     end
     $display("scrub: planted %0d single errors in six tables", plant_table.size());
-    scrub_enable = 1'b1;
+    scrub_enable = scrub_on;
     wait_passes(1, 4096 * (interval + 40) * 2);
     $display("scrub: highest node handed out %0d", int'(u_store.u_free_list.init_next));
     for (int i = 0; i < plant_table.size(); i++) begin
