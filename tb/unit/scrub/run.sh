@@ -82,6 +82,7 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
   run double PASS "$binary" +scenario=double
   run alone PASS "$binary" +scenario=alone +interval=128
   run busy PASS "$binary" +scenario=busy +interval=128
+  run aim PASS "$binary" +scenario=aim
 
   # The grant stream must not change when the scrub takes only free slots
   run same_on PASS "$binary" +scenario=same +interval=128 "+dump=$out/same_on.txt"
@@ -95,7 +96,7 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
     failed=$((failed + 1))
   fi
 else
-  failed=$((failed + 8))
+  failed=$((failed + 9))
 fi
 
 echo "scrub: $passed passed, $failed failed"

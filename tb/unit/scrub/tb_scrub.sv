@@ -565,6 +565,28 @@ module tb_scrub;
     drain();
   endtask
 
+  // Aimed visits reach a chosen LLID and node within a few steps
+  task automatic scenario_aim();
+    longint began;
+
+    settle_llids(700, 1);
+    plant(ECC_DEQUEUE, 700, 1);
+    plant(ECC_STORE_DESC, 3500, 1);
+    scrub_enable = 1'b1;
+    run_cycles(200);
+    u_scrub.backdoor_aim_llid(LLID_W'(700));
+    u_scrub.backdoor_aim_node(NODE_W'(3500));
+    began = cycle;
+    while (!(scrub_corrected.exists(word_name(ECC_DEQUEUE, 700))
+             && scrub_corrected.exists(word_name(ECC_STORE_DESC, 3500)))
+           && cycle - began < 20 * interval + 200) @(posedge clk);
+    $display("scrub: aimed at LLID 700 and node 3500, both corrected after %0d cycles",
+             cycle - began);
+    if (!scrub_corrected.exists(word_name(ECC_DEQUEUE, 700))) fail("LLID 700 not visited");
+    if (!scrub_corrected.exists(word_name(ECC_STORE_DESC, 3500))) fail("node 3500 not visited");
+    if (u_scrub.llid_cursor != LLID_W'(701)) fail("the LLID walk did not continue after 700");
+  endtask
+
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("seed=%d", seed));
@@ -589,6 +611,7 @@ module tb_scrub;
       "alone":  scenario_alone();
       "same":   scenario_same();
       "busy":   scenario_busy();
+      "aim":    scenario_aim();
       default:  fail($sformatf("unknown scenario %s", scenario));
     endcase
 
