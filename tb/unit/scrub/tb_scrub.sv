@@ -85,8 +85,8 @@ module tb_scrub;
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
   logic [NODE_W-1:0] rd_link;
-  logic              chase_free_en;
-  logic [NODE_W-1:0] chase_free_node;
+  logic              chase_free_en [2];
+  logic [NODE_W-1:0] chase_free_node [2];
   logic [NODE_W:0]   free_count;
   logic              offer_valid;
   ring_entry_t       offer;
@@ -169,7 +169,8 @@ module tb_scrub;
     .alloc_valid (alloc_valid), .alloc_node (alloc_node), .alloc_take (alloc_take),
     .pool_empty (pool_empty),
     .free_a_en (enq_free_en), .free_a_node (enq_free_node),
-    .free_b_en (chase_free_en), .free_b_node (chase_free_node),
+    .free_b_en (chase_free_en[0]), .free_b_node (chase_free_node[0]),
+    .free_c_en (chase_free_en[1]), .free_c_node (chase_free_node[1]),
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
     .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
     .scrub_req (scrub_node_req), .scrub_force (scrub_node_force), .scrub_node (scrub_node),

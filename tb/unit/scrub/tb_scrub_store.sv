@@ -28,6 +28,8 @@ module tb_scrub_store;
   logic [NODE_W-1:0] free_a_node = '0;
   logic              free_b_en = 1'b0;
   logic [NODE_W-1:0] free_b_node = '0;
+  logic              free_c_en = 1'b0;
+  logic [NODE_W-1:0] free_c_node = '0;
   logic              rd_req = 1'b0;
   logic              rd_follow = 1'b0;
   logic [NODE_W-1:0] rd_node = '0;
