@@ -53,6 +53,13 @@ package olt_pkg;
     logic [31:0] data;
   } rx_entry_t;
 
+  // Causes of a descriptor dropped at enqueue
+  typedef enum logic [1:0] {
+    DROP_POOL  = 2'd0,
+    DROP_ZERO  = 2'd1,
+    DROP_FLUSH = 2'd2
+  } drop_cause_e;
+
   // Link block headers
   localparam logic [1:0] HDR_DATA    = 2'b01;
   localparam logic [1:0] HDR_CONTROL = 2'b10;
@@ -133,6 +140,25 @@ package olt_pkg;
     logic [QNT_W-1:0]  quanta;
     logic [POS_W-1:0]  start;
   } fill_t;
+
+  // ECC event of one protected table, with the word's address
+  typedef enum logic [2:0] {
+    ECC_STORE_DESC = 3'd0,
+    ECC_STORE_LINK = 3'd1,
+    ECC_ENQ_MAIN   = 3'd2,
+    ECC_ENQ_COPY   = 3'd3,
+    ECC_SHADOW     = 3'd4,
+    ECC_DEQUEUE    = 3'd5
+  } ecc_table_e;
+
+  localparam int ECC_TABLES = 6;
+
+  typedef struct packed {
+    logic              corrected;
+    logic              uncorrectable;
+    logic              scrub;
+    logic [NODE_W-1:0] address;
+  } ecc_report_t;
 
   // Port configuration, held in the slice's own domain
   typedef struct packed {

@@ -38,7 +38,7 @@ cache folder.
 |---|---|
 | `rtl/common` | package, SECDED, synchronizers, asynchronous FIFO, RAMs |
 | `rtl/link` | descriptor link receive, record link transmit |
-| `rtl/alloc` | enqueue, descriptor store and free list, grant pipeline and chase, scheduler, packers, record merge, time base, statistics |
+| `rtl/alloc` | enqueue, descriptor store and free list, grant pipeline and chase, scheduler, packers, record merge, time base, statistics, ECC scrub |
 | `rtl/ctrl` | QSPI target, register bus, slice registers, error log |
 | `rtl/top` | top level, clock tree and restart sequencer, lane gearing, port slice |
 | `sim/ecp5` | the project's simulation models of the ECP5 clock and gearing primitives |
@@ -72,12 +72,13 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
-| Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
+| Free count (free list plus parked nodes) plus queued descriptors equal 4,096 every cycle | descriptor assertion and node ownership check in `port_slice` in every scenario; pool check in every grant unit scenario |
 | Full-size place and route, every clock met on the committed seed and on others | `runs/pnr_seeds.md`, commit f37dd67: seeds 1, 2 and 3 meet every clock (alloc_clk 77.4, 78.5 and 80.4 MHz, link clocks 155 to 191 MHz), nextpnr exit 0 on all three, no allow-fail option |
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
+| ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.8 % of its rate, the same grant stream with the scrub on and off, aimed visits) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
 
 ## Known issues
@@ -87,16 +88,12 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
-| ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
+| ECC scrub takes a forced slot after waiting for a free one (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) | One offer, one chase read or up to four enqueue cycles are then delayed, at most once in 128 cycles at the reset interval. A backlogged LLID alone on the ring keeps 99.8 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
+| ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The testbench compares QUEUED_TOTAL with the queued descriptors wherever a slice has been still for 8 cycles, and the stats scenario holds 1,500 descriptors and then fills the pool: the RTL shows 1,494 queued for 1,500 held and accepts 4,102 descriptors into a pool of 4,096 (398 drops instead of 404). drain, stats and clockstop fail on this check (queued 24 for 28 descriptors in drain, 30 for 36 in clockstop). |
-| Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
+| Model traces not replayed against the RTL | Five of the seven counterexample traces in `tests/cases/` have no replay testbench yet. The two free-count traces are replayed by the grant unit scenario handoff. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
-| A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
+| A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
-| Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
-| Records lost to a transmit reset carry no notice | The testbench no longer forgives lost records. After each transmit reset the first record on both ports of the side arrives without a flush notice ahead of it, and the model then finds every later record of the affected LLIDs a frame out (resets: 4 bench errors, 65 model errors). The allocator reset sends its flush notice first and passes. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 675 quanta. |
-| Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
-| Per-LLID quanta and drops by cause not in this RTL | The testbench reads all nine STAT_SELECT codes (enqueued, granted, dropped, quanta granted, pool full, zero length, flushed, flushed from the FIFO, flushed by the scan) at the end of every scenario. The RTL here has only the first three, so codes 3 to 8 read wrong values and every scenario fails the statistics check until per-LLID quanta and drop causes are built. |
+| Resources above the estimates | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice take the last 12 (208 of 208). |
