@@ -6,14 +6,14 @@ localparam logic [31:0] STAT_BUSY         = 32'h8000_0000;
 
 // Counters compared with the model, by STAT_SELECT code. A counter that the
 // register map adds gets a row here with the model range it must fall in.
-localparam int STAT_COUNTERS = 9;
-localparam int STAT_CODE  [STAT_COUNTERS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+localparam int STAT_COUNTERS = 8;
+localparam int STAT_CODE  [STAT_COUNTERS] = '{0, 1, 2, 3, 4, 5, 6, 7};
 localparam int STAT_MODEL [STAT_COUNTERS] = '{
-  LLID_ENQUEUED, LLID_GRANTED, LLID_DROPPED, LLID_QUANTA, LLID_DROP_POOL, LLID_DROP_ZERO,
-  LLID_DROP_FLUSH, LLID_DROP_FIFO, LLID_DROP_SCAN
+  LLID_ENQUEUED, LLID_GRANTED, LLID_QUANTA, LLID_DROP_POOL, LLID_DROP_ZERO, LLID_DROP_FLUSH,
+  LLID_DROP_FIFO, LLID_DROP_SCAN
 };
 string         stat_name  [STAT_COUNTERS] = '{
-  "enqueued", "granted", "dropped", "quanta granted", "pool full", "zero length", "flushed",
+  "enqueued", "granted", "quanta granted", "pool full", "zero length", "flushed",
   "flushed from the FIFO", "flushed by the scan"
 };
 
