@@ -6,9 +6,15 @@ seed=${1:-1}
 out=${PNR_OUT:-build/pnr/seed$seed}
 netlist=${PNR_NETLIST:-build/synth/olt_top.json}
 mkdir -p "$out"
+status=0
+
+# Prove that this nextpnr reports hold violations before trusting a silent log
+export HOLD_DEMO_OUT="$out/hold_demo"
+flow/hold_demo/run.sh > "$out/hold_demo.txt" 2>&1 || status=1
+tail -4 "$out/hold_demo.txt"
+
 start=$(date +%s)
 echo "pnr: seed $seed, log in $out/nextpnr.log"
-status=0
 export OLT_PNR_OUT="$out"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf flow/olt_top.lpf \
