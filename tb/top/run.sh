@@ -41,11 +41,12 @@ tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_r
 
 echo "tb: building with ${#dut_files[@]} design files into $out/obj"
 start=$SECONDS
-if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+read -r -a extra_flags <<< "${TB_VFLAGS:-}"
+if ! verilator --binary --timing -j "${TB_BUILD_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
       -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
       --Mdir "$out/obj" -o tb_top \
-      "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
+      "${extra_flags[@]}" "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
       > "$out/build.log" 2>&1; then
   tail -40 "$out/build.log"
   echo "tb: build failed, see $out/build.log"
@@ -67,6 +68,7 @@ launch() {
   local scenario=$1
   echo "tb: starting $scenario"
   timeout "$timeout_s" "$out/obj/tb_top" +scenario="$scenario" "${plusargs[@]}" \
+    +verilator+coverage+file+"$out/logs/$scenario.dat" \
     > "$out/logs/$scenario.log" 2>&1 &
   pids[$scenario]=$!
   began[$scenario]=$SECONDS
