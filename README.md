@@ -28,6 +28,11 @@ drawn in `flow/faults/faults.tsv`, each of which must be caught.
 | `make model` | the two Murphi protocol models (Debian package `rumur`) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock |
 | `tb/top/run.sh --long <scenario>` | full-length top-level runs |
+| `make rates` | full-length runs of the five 40 M/s scenarios with a per-port rate check (`runs/rates.md`) |
+| `make coverage` | the CI scenarios with Verilator line coverage, table in `runs/coverage.md` |
+| `make netlist-smoke` | the smoke scenario on the synthesized netlist (`runs/netlist.md`) |
+| `make fourstate` | the netlist in Icarus from power-on, every control output known after reset |
+| `make hold-demo` | shows that nextpnr reports a hold violation, which `make pnr` needs before it trusts a silent log (`runs/hold.md`) |
 
 The committed seed is 1. `build/` is scratch space and may be a link to a
 cache folder.

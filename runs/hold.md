@@ -1,0 +1,70 @@
+# Hold timing
+
+nextpnr-ecp5 0.11.1 checks hold in the timing analysis that follows routing, with the routed clock delays of every flip-flop and RAM port, on every path between two registers of one clock and between two clocks it takes as related (one common driver). It prints nothing about hold while every path passes. A violation gives a count line and one error per path, and nextpnr then exits with an error unless an allow-fail option is given, which the flow never does:
+
+```
+Info: 1 Hold/min time violations (showing 10 worst paths):
+ERROR: Hold/min time violation for path 'posedge delayed_clk[7]' -> 'posedge clk$TRELLIS_IO_IN':
+Info:       hold -0.23 -2.85 Source late_launch_out_TRELLIS_FF_Q.M
+```
+
+A silent log only means something once the check is seen to work, so `make pnr` first runs `make hold-demo` (`flow/hold_demo/run.sh`). It places and routes a small top of its own with two register pairs, each with one flop on the input clock and one on the same clock delayed through seven LUT buffers. The script passes when nextpnr reports at least one hold violation, exits with an error, and its log parser finds the violation and rejects the same log with the hold lines removed. `flow/timing_summary.py` then accepts a full-size log without hold lines only if that demonstration passed on the same nextpnr version.
+
+## What the demonstration showed
+
+| Pair | Physical hold | nextpnr 0.11.1 |
+|---|---|---|
+| launch on the delayed clock, capture on the input clock | met with margin, because the data leaves late | violation reported, slack -2.85 ns |
+| launch on the input clock, capture on the delayed clock | violated, because the capture edge comes about 1.3 ns of LUT delay and its routing after the data | not reported |
+
+nextpnr applies the delay between two related clocks with its sign reversed, for setup and for hold (upstream pull request "timing: Fix sign of related clock-to-clock delay" in the nextpnr repository describes the same case). Its hold check is only trusted on paths within one clock, where it uses the routed clock delays directly. `flow/timing_summary.py` therefore fails a route on which nextpnr relates any two clocks ("Clock to clock delay" lines). The full-size design has none, because each fabric clock is its own global net driven by a pin, a PLL output or a CLKDIVF, and no clock is derived through logic.
+
+The log checks were seen to fail on three bad inputs: the demonstration log with its hold lines removed, the seed 1 log of the full design with the demonstration's violation spliced in (`timing: FAILED, 1 hold violations`), and a full-size log checked without a demonstration result (`hold check not demonstrated`).
+
+## Gearing transfers
+
+nextpnr has no timing arcs on the IOLOGIC cells that hold the IDDRX2F and ODDRX2F gearing, so no path into or out of them appears in its report, for setup or for hold. The post-route hook (`flow/post_route.py`) writes `gearing.json`, and the summary checks two things on every route.
+
+1. Each gearing cell's SCLK comes from a CLKDIVF whose input is the same ECLKSYNCB output as its own ECLK, so the ECLK-to-SCLK transfer inside the cell is the one the silicon is built for.
+2. Each fabric transfer (a flip-flop to an ODDRX2F data input, an IDDRX2F output to a flip-flop) has more routed delay than the clock skew between the two ends. nextpnr gives both global clock branches 0 ns, so this compares the data route with 0 ns.
+
+The IOLOGIC's own setup, hold and clock-to-output times are not in nextpnr's model, so these transfers are bounded by their routed delay only and their hold margin is not known.
+
+## Full-size route
+
+`make pnr SEED=1` was run on commit 6bf5cb8 with the flow of d8df9ba (synthesis 10 min, nextpnr 2,251 s). Every clock met its target, nextpnr printed no hold line, and the timing summary passed with no failure.
+
+| Clock | Target MHz | Achieved MHz |
+|---|---:|---:|
+| `alloc_clk` | 75 | 77.47 |
+| `rx_clk_l` | 150 | 168.01 |
+| `rx_clk_r` | 150 | 150.31 |
+| `tx_clk_l` | 150 | 186.46 |
+| `tx_clk_r` | 150 | 189.61 |
+| `ctrl_clk` | 50 | 149.95 |
+| `qspi_sck` | 25 | 156.42 |
+
+```
+hold: 0 violation(s) after routing
+gearing: 34 cells, 136 fabric transfers, each SCLK divided from its own ECLK
+gearing: shortest transfer 0.48 ns of route beyond clock skew, rx_lane_1[1]$tr_io$IOL.RXDATA0 and g_port[1].u_slice.u_link_rx.lane_in[1]_TRELLIS_FF_Q_3
+timing: 0 failure(s)
+```
+
+The 34 gearing cells are the 16 receive lanes, the 16 transmit lanes and the two forwarded transmit clocks. Of the 136 transfers, 128 run between a gearing cell and a flip-flop on the same SCLK global, with routed data delays of 0.48 to 6.08 ns, and 8 feed the forwarded clocks' ODDRX2F inputs from constant LUTs. The 22 routed clock crossings passed `flow/cdc_check.py` as before.
+
+Only seed 1 was routed with the hold check. Seeds 2 to 4 are left for the release run of `make pnr-seeds`.
+
+## Per-slice allocator paths
+
+The JSON report keeps one critical path per clock, so the worst `alloc_clk` path of each slice is rebuilt from the detailed net timing (`--detailed-timing-report`), which gives the arrival time at every register input. Each endpoint is grouped by its `g_port[n]` prefix and its setup time is the largest that the report's critical paths show for the same port name, or the largest of the report for a port name they do not show (marked "setup bound"). The summary fails when the rebuilt worst path differs from nextpnr's own worst `alloc_clk` path by more than 0.02 ns. On a route of the same RTL made before this check existed, the rebuilt worst path was 12.86 ns in `g_port[2]`, equal to nextpnr's.
+
+| Slice | Worst `alloc_clk` path ns | MHz | Slack ns | Endpoint |
+|---|---:|---:|---:|---|
+| `g_port[0]` | 12.89 | 77.57 | 0.44 | grant pipeline, `s3_positive` |
+| `g_port[1]` | 12.37 | 80.85 | 0.96 | chase, `ready[1]` |
+| `g_port[2]` | 12.91 | 77.47 | 0.42 | scheduler, `offer` |
+| `g_port[3]` | 12.53 | 79.79 | 0.80 | chase, `ready[1]` |
+| outside the slices | 10.77 | 92.84 | 2.56 | channel time base in `u_io` |
+
+These are seed 1 of commit 6bf5cb8. All four slices meet 75 MHz, and the spread between them (0.54 ns) comes from placement alone, because the four slices are the same RTL.
