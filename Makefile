@@ -6,6 +6,7 @@ SEED  ?= 1
 SEEDS ?= 1 2 3 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
+.PHONY: hold-demo coverage netlist-smoke fourstate rates
 
 ci:
 	flow/ci.sh
@@ -21,7 +22,7 @@ tb:
 
 synth:
 	flow/run_stage.py --name synth --inputs $$(flow/rtl_files.sh) flow/synth.sh \
-	  --outputs build/synth/$(TOP).json -- flow/synth.sh $(TOP) build/synth
+	  --outputs build/synth/$(TOP).json build/synth/$(TOP).v -- flow/synth.sh $(TOP) build/synth
 
 pack: synth
 	flow/pack.sh
@@ -37,6 +38,21 @@ bitstream: pnr
 
 model:
 	model/run.sh
+
+hold-demo:
+	flow/hold_demo/run.sh
+
+coverage:
+	flow/coverage.sh
+
+netlist-smoke: synth
+	tb/netlist/smoke.sh
+
+fourstate: synth
+	tb/netlist/fourstate.sh
+
+rates:
+	flow/rates.sh
 
 ooc:
 	flow/ooc/run_all.sh

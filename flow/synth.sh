@@ -13,5 +13,6 @@ yosys -q -l "$out/yosys.log" -p "
   read_slang -D SYNTHESIS --top $top $cells ${files[*]}
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/utilization.txt stat
+  write_verilog -noattr $out/$top.v
 "
 grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|IDDRX2F|ODDRX2F|CCU2C" "$out/utilization.txt" | head -20

@@ -94,6 +94,8 @@ module tb_top;
     always @(posedge dut.g_port[p].u_slice.alloc_clk) begin
       if (!dut.g_port[p].u_slice.alloc_rst) begin
         alloc_cycles[p]++;
+`ifndef TB_NETLIST
+        // Synthesis removes the debug probes, so a netlist run skips these checks
         if (32'(dut.g_port[p].u_slice.dbg_free_count)
             + 32'(dut.g_port[p].u_slice.dbg_queued_total) != POOL_NODES) begin
           invariant_misses[p]++;
@@ -104,6 +106,7 @@ module tb_top;
         end
         if (dut.g_port[p].u_slice.dbg_dual_same_llid) dual_same[p]++;
         if (dut.g_port[p].u_slice.dbg_dual_enq_inflight) dual_inflight[p]++;
+`endif
       end
     end
 

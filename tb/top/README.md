@@ -20,6 +20,10 @@ The script builds once into `build/tb/obj`, runs the scenarios in parallel, prin
 | `TB_TIMEOUT` | 900 | wall-clock limit of one scenario in seconds |
 | `TB_SEED` | 1 | seed of the traffic generators |
 | `TB_DUT_FILES` | the RTL and `sim/ecp5` | other design sources, for example a copy with a planted fault |
+| `TB_VFLAGS` | empty | extra Verilator options, for example `--coverage-line` or `+define+TB_NETLIST` |
+| `TB_BUILD_JOBS` | 0 (every core) | parallel jobs of the Verilator build |
+
+With `+define+TB_NETLIST` the bench runs on the synthesized netlist through `tb/netlist/olt_top_shell.sv` and leaves out the free-plus-queued and dual-grant probes, which synthesis removes.
 
 ## Scenarios
 
