@@ -477,9 +477,11 @@ whose result is not defined.
        The word is read again at the next pass. See *Scrub* below.
      - fixed
    * - A scrub read and an offer, arrival or store read on one slot
-     - The offer, arrival or read goes first and the scrub waits, for at most
-       16 cycles for an offer, 64 for an arrival and 32 for a store read. It
-       then takes one slot by force. See *Scrub* below.
+     - The offer or arrival goes first and the scrub waits, for at most 16
+       cycles for an offer and 64 for an arrival, and then takes one slot by
+       force. A scrub store read takes port B after an idle cycle, or by force
+       after 32 cycles, and a chase read in that cycle is retried in the next.
+       See *Scrub* below.
      - fixed
 
 Enqueue and grant on one LLID
@@ -602,6 +604,9 @@ cycles, counted from the cycle in which the scrub read is taken.
      - The arrival's shadow write stands. The scrub offers the LLID again, up
        to three offers in one step, and otherwise corrects the word at the
        next pass.
+   * - Scrub store read and a chase read in one cycle
+     - The scrub read takes port B, and the chase read is retried in the next
+       cycle.
    * - Forced slot and traffic
      - A forced store read refuses one chase read, which is retried in the next
        cycle. A forced enqueue read holds the next descriptor in the FIFO for

@@ -823,9 +823,11 @@ no scrub offer while it flushes, so a flush lengthens the step that meets it.
 Slots
 ~~~~~
 
-The scrub takes only slots that enqueue and the grant side leave free. A read
-waits for such a slot for a while (32 cycles for a node, 64 for the enqueue
-table and 16 for an offer) and is then given one by force.
+The scrub takes slots that enqueue and the grant side leave free. A read waits
+for such a slot for a while (32 cycles for a node, 64 for the enqueue table and
+16 for an offer) and is then given one by force. Each choice is made from
+registers, so no slot decision lies on the store's port B address path, which is
+the slice's critical path.
 
 .. list-table::
    :header-rows: 1
@@ -835,9 +837,11 @@ table and 16 for an offer) and is then given one by force.
      - Free slot
      - Forced slot
    * - store node
-     - port B has no chase read, free-list fetch, free-list push or re-read
-     - port B is held from the free list and the chase for one cycle, and a
-       chase read in that cycle is refused and retried
+     - port B had no chase read, free-list fetch, free-list push or re-read in
+       the cycle before, and has no re-read now. The port is held from the
+       free list and the chase for that cycle, and a chase read that arrives
+       in it is retried in the next cycle.
+     - the same hold, without the condition on the cycle before
    * - enqueue table
      - enqueue holds no descriptor from its FIFO and no DRAIN reads the table
      - enqueue accepts no descriptor in the cycles the read waits for a cycle
@@ -853,9 +857,11 @@ costs at most one offer cycle in 512, one port B cycle in 128 and up to four
 enqueue cycles in 512, and a backlogged LLID alone on the ring keeps its rate
 within 1 % (scrub unit test ``alone``). Port B at its busiest, while a backlog
 drains at the chase's full rate, is still free often enough (scrub unit test
-``busy``). Without a
-forced slot the grant stream is the same, cycle for cycle, as with the scrub
-off (scrub unit test ``same``).
+``busy``). A chase read that meets a scrub read is delayed by one cycle, and the
+read-ahead of the chase absorbs most of these. With 64 LLIDs sending 22.5 M/s and
+the scrub at its reset interval, 75 of 157,819 grants moved, the latest by 5
+cycles, and every LLID got the same grants in the same order (scrub unit test
+``same``). Enqueue and the scheduler are never delayed outside a forced slot.
 
 Write-back rules
 ~~~~~~~~~~~~~~~~

@@ -66,10 +66,16 @@ module desc_store
 
   assign link_a_busy = st_wr_link_en;
 
-  // A forced scrub read holds port B from the free list and the chase
+  // Take port B for a scrub read after a cycle in which nobody else used it,
+  // or when forced, and hold it from the free list and the chase. The choice
+  // comes from registers only, because the port B address is the slice's
+  // critical path. A chase read that arrives in that cycle is retried in the
+  // next, as after a re-read.
+  logic port_b_idle;
   logic scrub_hold;
 
-  assign scrub_hold = scrub_req && scrub_force && !redo;
+  assign scrub_hold = scrub_req && (scrub_force || port_b_idle) && !redo;
+  assign scrub_take = scrub_hold;
 
   free_list u_free_list (
     .clk         (clk),
@@ -172,17 +178,17 @@ module desc_store
   assign follow_sel  = rd_follow && rd_gnt;
   assign read_target = redo ? redo_addr : follow_sel ? link_code[NODE_W-1:0] : rd_node;
 
-  // A scrub read takes port B only when no other user wants it, or when forced
-  assign scrub_take = scrub_req && !redo
-                      && (scrub_force || (!push_b_en && !fetch_en && !rd_req));
-
   always_comb begin
     if (redo)            port_b_other = redo_addr;
     else if (scrub_hold) port_b_other = scrub_node;
     else if (push_b_en)  port_b_other = push_b_node;
     else if (port_b_own) port_b_other = fetch_node;
-    else if (rd_req)     port_b_other = rd_node;
-    else                 port_b_other = scrub_node;
+    else                 port_b_other = rd_node;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) port_b_idle <= 1'b0;
+    else     port_b_idle <= !rd_req && !push_b_en && !fetch_en && !redo;
   end
 
   assign port_b_addr = follow_sel ? link_code[NODE_W-1:0] : port_b_other;

@@ -215,10 +215,18 @@ module grant_pipe
   logic [LLID_W-1:0] side_llid;
   logic [LLID_W-1:0] read_llid;
 
-  // A scrub no-grant offer takes a cycle that neither an offer nor a merge
-  // slot wants. Once forced, the scheduler has left this cycle empty, and the
-  // merge slot waits a cycle instead.
-  assign scrub_first = scrub_req && (scrub_force || !merge_valid);
+  // A scrub no-grant offer takes a cycle without an offer after one without a
+  // merge request, or a forced one, which the scheduler has left empty. The
+  // choice comes from registers to keep it off the read address, and a merge
+  // slot asked for in that cycle waits a cycle.
+  logic merge_asked;
+
+  always_ff @(posedge clk) begin
+    if (rst) merge_asked <= 1'b0;
+    else     merge_asked <= merge_valid;
+  end
+
+  assign scrub_first = scrub_req && (scrub_force || !merge_asked);
   assign s0_scrub    = state == RUN && !offer_valid && scrub_first;
   assign scrub_take  = s0_scrub;
 

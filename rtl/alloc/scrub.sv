@@ -174,9 +174,10 @@ module scrub
   assign enq_hold = enq_req && enq_wait == WAIT_W'(ENQ_WAIT);
 
   // Dequeue and shadow read through a no-grant offer
-  // After the wait the scheduler is held for one cycle, and the forced offer
-  // takes the empty cycle that follows. It can still miss it during a flush
-  // scan, and the wait then starts again.
+  // After the wait the scheduler is held for one cycle, and the forced offer,
+  // a register for the grant pipeline's read address, takes the empty cycle
+  // that follows. It can still miss it during a flush scan, and the wait then
+  // starts again.
   logic [WAIT_W-1:0] deq_wait;
   logic [TRY_W-1:0]  tries;
   logic              retry;
@@ -188,15 +189,18 @@ module scrub
   always_ff @(posedge clk) begin
     if (rst) begin
       deq_req    <= 1'b0;
+      deq_force  <= 1'b0;
       deq_wait   <= '0;
       deq_settle <= '0;
       tries      <= '0;
     end else if (step_start) begin
       deq_req    <= next_phase_is_llid;
+      deq_force  <= 1'b0;
       deq_wait   <= '0;
       deq_settle <= '0;
       tries      <= '0;
     end else begin
+      deq_force <= sched_hold && !deq_take;
       if (deq_settle != '0) deq_settle <= deq_settle - 2'd1;
       if (deq_req) begin
         if (deq_take) begin
@@ -214,6 +218,5 @@ module scrub
   end
 
   assign sched_hold = deq_req && deq_wait == WAIT_W'(OFFER_WAIT);
-  assign deq_force  = deq_req && deq_wait == WAIT_W'(OFFER_WAIT + 1);
 
 endmodule

@@ -262,6 +262,7 @@ module tb_scrub;
   int unsigned holds = 0;
   int unsigned node_forces = 0;
   int unsigned enq_holds = 0;
+  int unsigned chase_refused = 0;
 
   function automatic string word_name(input int table_id, input int address);
     return $sformatf("%0d:%0d", table_id, address);
@@ -279,6 +280,7 @@ module tb_scrub;
       if (scrub_sched_hold) holds++;
       if (scrub_node_force && scrub_node_take) node_forces++;
       if (scrub_enq_hold && scrub_enq_take) enq_holds++;
+      if (scrub_node_take && rd_req) chase_refused++;
     end
   end
 
@@ -504,6 +506,7 @@ module tb_scrub;
              real'(grants_off) / real'(window), real'(grants_on) / real'(waited));
     $display("scrub: %0d scheduler holds, %0d forced store reads, %0d forced enqueue reads",
              holds, node_forces, enq_holds);
+    $display("scrub: %0d chase reads met a scrub read and were retried", chase_refused);
     if (real'(grants_on) / real'(waited) < 0.99 * real'(grants_off) / real'(window))
       fail("the scrub slowed the LLID down");
     if (real'(grants_on) / real'(waited) < 40.0 / 75.0) fail("the LLID fell below 40 M/s");
@@ -549,6 +552,7 @@ module tb_scrub;
              / real'(cycle - began));
     $display("scrub: %0d forced store reads, %0d forced offers, longest step %0d cycles",
              node_forces - forced_before, holds, longest_step);
+    $display("scrub: %0d chase reads met a scrub read and were retried", chase_refused);
     if (real'(port_b_used) < 0.6 * real'(cycle - began)) fail("port B was not kept busy");
     if (longest_step > interval) fail("a step outlasted the interval");
     drain();
@@ -562,6 +566,7 @@ module tb_scrub;
     run_cycles(4096 * interval);
     $display("scrub: %0d grants, %0d passes, forced slots: %0d offers, %0d store reads, %0d enqueue reads",
              grants_total, scrub_passes, holds, node_forces, enq_holds);
+    $display("scrub: %0d chase reads met a scrub read and were retried", chase_refused);
     drain();
   endtask
 

@@ -354,6 +354,8 @@ module tb_scrub_store;
     prepare(node);
     rd_node = NODE_W'(node);
     rd_req  = 1'b1;
+    @(posedge clk);
+    #1;
     scrub_node = NODE_W'(node);
     scrub_req  = 1'b1;
     waited = 0;

@@ -77,7 +77,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
-| ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.8 % of its rate, the same grant stream with the scrub on and off, aimed visits) |
+| ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.6 % of its rate, the same grants per LLID with the scrub on and off, aimed visits) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
 
 ## Known issues
@@ -87,7 +87,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
-| ECC scrub takes a forced slot after waiting for a free one (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) | One offer, one chase read or up to four enqueue cycles are then delayed, at most once in 128 cycles at the reset interval. A backlogged LLID alone on the ring keeps 99.8 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
+| ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
 | Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
