@@ -596,10 +596,10 @@ cycles, counted from the cycle in which the scrub read is taken.
        write, if any, through the same forwarding as after an arrival. The
        enqueue count, tail and busy state are never changed by the scrub.
    * - Scrub no-grant offer and an offer or merge slot of the same LLID
-     - The scrub takes no S0 cycle with an offer or merge slot. Offers and
-       merge slots before and after it see its write-back, which holds the
-       entry unchanged apart from its correction. The grants equal those
-       without the scrub.
+     - The scrub takes no S0 cycle with an offer. A merge slot asked for in
+       the cycle the scrub takes waits one cycle. Offers and merge slots before
+       and after it see its write-back, which holds the entry unchanged apart
+       from its correction, so they grant what they would without the scrub.
    * - Corrected shadow word and an arrival for that LLID
      - The arrival's shadow write stands. The scrub offers the LLID again, up
        to three offers in one step, and otherwise corrects the word at the

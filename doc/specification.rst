@@ -847,7 +847,8 @@ the slice's critical path.
      - enqueue accepts no descriptor in the cycles the read waits for a cycle
        without DRAIN, at most four
    * - dequeue and shadow
-     - S0 has no offer and no merge slot
+     - S0 has no offer, and the chase asked for no merge slot in the cycle
+       before. A merge slot asked for in this cycle waits one cycle.
      - the scheduler makes no offer in one cycle, and that cycle's merge slot
        waits one cycle
 
@@ -861,7 +862,8 @@ drains at the chase's full rate, is still free often enough (scrub unit test
 read-ahead of the chase absorbs most of these. With 64 LLIDs sending 22.5 M/s and
 the scrub at its reset interval, 75 of 157,819 grants moved, the latest by 5
 cycles, and every LLID got the same grants in the same order (scrub unit test
-``same``). Enqueue and the scheduler are never delayed outside a forced slot.
+``same``). Enqueue and the scheduler are never delayed outside a forced slot,
+and a merge slot at most by one cycle.
 
 Write-back rules
 ~~~~~~~~~~~~~~~~
