@@ -88,6 +88,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
+| Full device not placed and routed with the ECC scrub | One slice out of context reaches 82.1 MHz with the scrub against 85.4 MHz without it on seed 1 (`runs/ooc.md`), with its worst path outside the scrub. The scrub adds 717 LUT4 and no EBR per slice. Seeds 1 to 3 of f37dd67 predate it. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
 | Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |

@@ -52,3 +52,45 @@ cycle earlier.
 `make ooc` at first counted no unit as below its target: its check read the
 wrong field of each figure line. It now reads the achieved frequency and fails
 on these three.
+
+## The ECC scrub in one slice
+
+The scrub was added to the slice in three steps, and the slice was synthesized
+and routed out of context after each, seed 1, at 100 MHz on `alloc_clk`, with
+`flow/ooc/run_ooc.sh port_slice alloc_clk 100` and every slice source. The
+baseline is commit 6bf5cb8, the last one without the scrub.
+
+| RTL | LUT4 | FF | DP16KD | `alloc_clk` MHz |
+|---|---|---|---|---|
+| 6bf5cb8, no scrub | 12,967 | 6,338 | 42 | 85.38 |
+| scrub, port B and S0 chosen on the chase's requests | 13,681 | 6,802 | 42 | 81.15 |
+| port B chosen from registers, S0 still on the merge request | 13,675 | 6,803 | 42 | 80.61 |
+| every slot chosen from registers (6098840) | 13,684 | 6,805 | 42 | 82.09 |
+
+The first version put the chase's read request into the store's port B address
+multiplexer and the chase's merge request into the dequeue table's read address.
+Both became the slice's worst path:
+
+```
+logic      0.18   4.55 u_store.fetch_en_LUT4_Z.F
+logic      0.18   9.55 u_store.port_b_other_LUT4_Z_5.F
+setup      0.17  12.32 u_store.u_desc.memory.0.4.ADB4
+```
+
+```
+clk-to-q   0.40   0.40 u_scrub.deq_wait_TRELLIS_FF_Q_2.Q
+logic      0.18   3.69 u_grant.read_llid_LUT4_Z_7_D_LUT4_Z_1.F
+setup      0.00  12.40 u_grant.s1_entry_fresh_TRELLIS_FF_Q.DI
+```
+
+Both choices now come from registers: a store read takes port B after a cycle
+in which nobody else used it, and a scrub offer takes S0 after a cycle without
+a merge request, or by a registered force. The worst path of the last run is
+the grant pipeline's own ECC event logic (`s2_entry` to `s3_positive`, 12.18 ns),
+which the scrub does not touch. The scrub costs 717 LUT4 and 467 flip-flops
+per slice and no EBR, mostly the write-back registers, the watch comparators
+and the slice's ECC counters and event queue.
+
+One seed only was routed for each step, so the 3 MHz between the baseline and
+the last run is within what seeds move. The full device was not placed and
+routed with the scrub, and its 75 MHz closure must be checked again.
