@@ -870,8 +870,8 @@ Write-back rules
 
 Store node. The scrub read arms a watch on its node. Any descriptor write, link
 write (enqueue's or a free-list push on either port), allocation or free of the
-node in a later cycle disarms it, and so does a pool reset. A write in the read
-cycle itself leaves the read ungraded and the watch disarmed. A corrected column
+node in a later cycle disarms it, and so does a pool reset. Any of these in the
+read cycle itself leaves the read ungraded and the watch disarmed. A corrected column
 is written back on port A only while the watch is armed and only in a cycle in
 which the store sees no other write and no free, which keeps every write to the
 node inside the watch. An allocation in the write-back cycle is allowed, because
