@@ -587,7 +587,7 @@ cycles, counted from the cycle in which the scrub read is taken.
    * - Store node allocated in the write-back cycle
      - The write-back lands. The node's descriptor is written two cycles later
        and replaces it, and its link is not followed before enqueue writes it.
-   * - Scrub read of a node in the cycle it is written
+   * - Scrub read of a node in the cycle it is written, allocated or freed
      - The read is not graded and nothing is written back.
    * - Enqueue-table scrub and an arrival or DRAIN of the same LLID
      - The scrub takes no cycle with an arrival or DRAIN. An arrival within
