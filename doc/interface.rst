@@ -490,9 +490,11 @@ in either order and you must accept both.
        The word is read again at the next pass. See *Scrub* below.
      - fixed
    * - A scrub read and an offer, arrival or store read on one slot
-     - The offer, arrival or read goes first and the scrub waits, for at most
-       16 cycles for an offer, 64 for an arrival and 32 for a store read. It
-       then takes one slot by force. See *Scrub* below.
+     - The offer or arrival goes first and the scrub waits, for at most 16
+       cycles for an offer and 64 for an arrival, and then takes one slot by
+       force. A scrub store read takes port B after an idle cycle, or by force
+       after 32 cycles, and a chase read in that cycle is retried in the next.
+       See *Scrub* below.
      - fixed
 
 Enqueue and grant on one LLID
@@ -616,7 +618,7 @@ cycles, counted from the cycle in which the scrub read is taken.
    * - Store node allocated in the write-back cycle
      - The write-back lands. The node's descriptor is written two cycles later
        and replaces it, and its link is not followed before enqueue writes it.
-   * - Scrub read of a node in the cycle it is written
+   * - Scrub read of a node in the cycle it is written, allocated or freed
      - The read is not graded and nothing is written back.
    * - Enqueue-table scrub and an arrival or DRAIN of the same LLID
      - The scrub takes no cycle with an arrival or DRAIN. An arrival within
@@ -625,14 +627,17 @@ cycles, counted from the cycle in which the scrub read is taken.
        write, if any, through the same forwarding as after an arrival. The
        enqueue count, tail and busy state are never changed by the scrub.
    * - Scrub no-grant offer and an offer or merge slot of the same LLID
-     - The scrub takes no S0 cycle with an offer or merge slot. Offers and
-       merge slots before and after it see its write-back, which holds the
-       entry unchanged apart from its correction. The grants equal those
-       without the scrub.
+     - The scrub takes no S0 cycle with an offer. A merge slot asked for in
+       the cycle the scrub takes waits one cycle. Offers and merge slots before
+       and after it see its write-back, which holds the entry unchanged apart
+       from its correction, so they grant what they would without the scrub.
    * - Corrected shadow word and an arrival for that LLID
      - The arrival's shadow write stands. The scrub offers the LLID again, up
        to three offers in one step, and otherwise corrects the word at the
        next pass.
+   * - Scrub store read and a chase read in one cycle
+     - The scrub read takes port B, and the chase read is retried in the next
+       cycle.
    * - Forced slot and traffic
      - A forced store read refuses one chase read, which is retried in the next
        cycle. A forced enqueue read holds the next descriptor in the FIFO for
