@@ -60,7 +60,6 @@ module chase
   typedef struct packed {
     logic [QNT_W-1:0]  quanta;
     logic [NODE_W-1:0] node;
-    logic [NODE_W-1:0] link;
     logic              trusted;
   } returned_t;
 
@@ -167,12 +166,22 @@ module chase
     for (int k = 0; k < CONTEXTS; k++) if (!busy[k]) context_free = 1'b1;
     look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
     for (int j = 0; j < 2; j++) begin
-      returned_t seen;
-      seen            = entry[int'(look_index) * DEPTH + j + int'(taken_ahead)];
+      returned_t         seen;
+      logic [NODE_W-1:0] next_node;
+      int                at;
+
+      at              = int'(look_index) * DEPTH + j + int'(taken_ahead);
+      seen            = entry[at];
+      next_node       = entry[j + int'(taken_ahead) + 1 < DEPTH ? at + 1 : at].node;
       look_quanta[j]  = seen.quanta;
       look_node[j]    = seen.node;
-      look_link[j]    = seen.link;
       look_trusted[j] = seen.trusted;
+
+      // Take a trusted link from the node read after it, or from the next
+      // address while that read is still out. The entries keep no link, so
+      // the returned link drives only the address registers.
+      look_link[j] = 3'(j) + 3'(taken_ahead) + 3'd1 < count[look_index] ? next_node
+                                                                         : addr[look_index];
     end
   end
 
@@ -386,7 +395,7 @@ module chase
   end
 
   // Consume and append returned descriptors
-  // The returned quanta and link meet only the last mux in front of an
+  // The returned quanta and node meet only the last mux in front of an
   // entry, and the shifted choice is kept as a net of its own, for the same
   // reason as addr_other below.
   logic [2:0]                kept [CONTEXTS];
@@ -417,7 +426,6 @@ module chase
 
         arrival.quanta  = rd_desc.quanta;
         arrival.node    = rd_ret_node;
-        arrival.link    = rd_link;
         arrival.trusted = !read_final[k];
         entry[k*DEPTH + j] <= append[k*DEPTH+j] ? arrival : entry_other[k*DEPTH+j];
       end
@@ -510,6 +518,21 @@ module chase
   end
 
 `ifndef SYNTHESIS
+  // Check that each read along a chain lands on the address its entries expect
+  logic chain_open [CONTEXTS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (rst || clear || (allocate && free_index == index_t'(k))) begin
+        chain_open[k] <= 1'b0;
+      end else if (returned[k]) begin
+        assert (!chain_open[k] || read_link_only[k] || addr[k] == rd_ret_node)
+          else $error("chase: context %0d read node %0d after link %0d", k, rd_ret_node, addr[k]);
+        chain_open[k] <= read_link_only[k] || !read_final[k];
+      end
+    end
+  end
+
   // Check credit and returns
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
