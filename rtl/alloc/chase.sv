@@ -157,6 +157,15 @@ module chase
     look_index <= index;
   end
 
+  // Mark the entries that have a successor in their context
+  logic [DEPTH-1:0] followed [CONTEXTS];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int p = 0; p < DEPTH; p++) followed[k][p] = 3'(p + 1) < count[k];
+    end
+  end
+
   // Look past what the write-back stage takes a cycle late
   always_comb begin
     taken_ahead  = look_ahead ? take : 2'd0;
@@ -180,8 +189,7 @@ module chase
       // Take a trusted link from the node read after it, or from the next
       // address while that read is still out. The entries keep no link, so
       // the returned link drives only the address registers.
-      look_link[j] = 3'(j) + 3'(taken_ahead) + 3'd1 < count[look_index] ? next_node
-                                                                         : addr[look_index];
+      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? next_node : addr[look_index];
     end
   end
 
