@@ -128,6 +128,8 @@ longint settled_misses [4];
 longint flush_checks [4];
 bit     counts_doubtful [4];
 
+// Synthesis removes these signals, so a netlist run leaves the probes out
+`ifndef TB_NETLIST
 for (genvar p = 0; p < 4; p++) begin : g_stat_probe
   bit was_flushing = 1'b0;
 
@@ -196,6 +198,7 @@ for (genvar p = 0; p < 4; p++) begin : g_stat_probe
     end
   end
 end
+`endif
 
 // Read a counter of an LLID that is taking traffic, and check that the value
 // lies between the counts at the request and at the answer
@@ -203,6 +206,9 @@ task automatic stat_race(input int port, input int code);
   logic [31:0] value;
   longint      low;
   longint      high;
+`ifdef TB_NETLIST
+  fail("a racing counter read needs the statistics unit's ports, which a netlist lacks");
+`endif
   stat_read(port, race_llid[port], code, value);
   low = race_at_request[port][code];
   high = race_at_answer[port][code];
@@ -236,6 +242,10 @@ endtask
 
 // Report the descriptor-level checks
 task automatic report_pool_checks();
+`ifdef TB_NETLIST
+  $display("queued descriptors not compared: the netlist has no statistics probes");
+  return;
+`endif
   for (int p = 0; p < 4; p++) begin
     $display("port %0d: queued compared at %0d still points (%0d misses) and at %0d flush ends",
              p, settled_checks[p], settled_misses[p], flush_checks[p]);

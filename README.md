@@ -75,7 +75,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | A side's forwarded clock stopped for 1, 50 and 200 us: both ports flush with counted drops and relock with no host action, the other side undisturbed | scenario clockstop: flush notice 13.8 us after the restart for a 1 us stop and 4.3 to 4.5 us for 50 and 200 us stops, link alarms clear 4.2 to 4.4 us after the restart, FREE_COUNT 4,096 and QUEUED_TOTAL 0 after every flush, smallest commit margin 673 quanta |
 | Records lost to a transmit or allocator reset are announced before the next record | scenario resets: the first block after the tx_l, tx_r and alloc resets is a flush notice on every affected port, and the model, which forgives no lost record, is clean |
 | Per-LLID counters agree with the model, and a read during traffic returns a count its rule allows | every scenario: 5,712 counter reads of eight kinds, 5,176 of them with an exact expected value, none outside the model's range; scenario stats: 26 of 26 reads of a hot LLID met its traffic and lay between the counts at request and answer |
-| QUEUED_TOTAL counts descriptors | every scenario: 1,063 still points and 22 flush ends with no miss; scenario stats: 1,500 held read as 1,500, and a full pool holds 4,096 descriptors with exactly 404 drops |
+| QUEUED_TOTAL counts descriptors | every scenario: 1,051 still points and 22 flush ends with no miss; scenario stats: 1,500 held read as 1,500, and a full pool holds 4,096 descriptors with exactly 404 drops |
 | Both channels forced onto one LLID with an enqueue in flight, counted | scenario collide: dual grants with an enqueue in flight 3/6/8/6 on ports 0 to 3, all checked against the model |
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |

@@ -17,14 +17,13 @@ The script builds once into `build/tb/obj`, runs the scenarios in parallel, prin
 | Variable | Default | Use |
 |---|---|---|
 | `TB_JOBS` | 12 | scenarios run at once |
-| `TB_BUILD_JOBS` | 0, every core | parallel jobs of the Verilator build |
 | `TB_TIMEOUT` | 900 | wall-clock limit of one scenario in seconds |
 | `TB_SEED` | 1 | seed of the traffic generators |
 | `TB_DUT_FILES` | the RTL and `sim/ecp5` | other design sources, for example a copy with a planted fault |
 | `TB_VFLAGS` | empty | extra Verilator options, for example `--coverage-line` or `+define+TB_NETLIST` |
 | `TB_BUILD_JOBS` | 0 (every core) | parallel jobs of the Verilator build |
 
-With `+define+TB_NETLIST` the bench runs on the synthesized netlist through `tb/netlist/olt_top_shell.sv` and leaves out the free-plus-queued and dual-grant probes, which synthesis removes.
+With `+define+TB_NETLIST` the bench runs on the synthesized netlist through `tb/netlist/olt_top_shell.sv` and leaves out the free-plus-queued, dual-grant and statistics probes, which synthesis removes. The counters are still read over QSPI at the end, but the queued-descriptor comparisons are not made, and the racing reads of the stats scenario fail because they cannot be bounded.
 
 ## Scenarios
 
