@@ -27,6 +27,7 @@ SUITES = [
     ("rtl/alloc/desc_store*.sv", "enq"),
     ("rtl/alloc/free_list*.sv", "enq"),
     ("rtl/alloc/flush*.sv", "enq"),
+    ("rtl/alloc/scrub*.sv", "scrub"),
     ("rtl/alloc/grant*.sv", "grant"),
     ("rtl/alloc/scheduler*.sv", "grant"),
     ("rtl/alloc/chase*.sv", "grant"),
@@ -104,6 +105,9 @@ def main():
     parser.add_argument("--table", type=Path, default=table.TABLE)
     parser.add_argument("--units", help="comma-separated unit suites to draw RTL lines from "
                                         "(default: every unit with tb/unit/<unit>/run.sh)")
+    parser.add_argument("--top", metavar="COMMAND",
+                        help="draw only from RTL files that no unit suite covers, checked by this "
+                             "top-level testbench command")
     args = parser.parse_args()
 
     rows = table.read_rows(args.table)
@@ -115,7 +119,12 @@ def main():
     candidates = []
     for path in files:
         kind = None
-        if path.startswith("rtl/") and path.endswith(".sv") and args.kind != "constraint":
+        if args.top:
+            if path.startswith("rtl/") and path.endswith(".sv") and suite_of(path) is None \
+                    and path != "rtl/common/olt_pkg.sv":
+                kind, check = "rtl", args.top
+                lines, eligible = rtl_lines((ROOT / path).read_text())
+        elif path.startswith("rtl/") and path.endswith(".sv") and args.kind != "constraint":
             unit = suite_of(path)
             suite = f"tb/unit/{unit}/run.sh"
             if unit is None or not (ROOT / suite).is_file() or (units and unit not in units):
