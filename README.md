@@ -95,7 +95,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 |---|---|
 | Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
-| Out-of-context timing after parking not settled | The execute stage and the chase's link-to-address path keep their LUT levels, but the mean routed figures fell from 84.5 to 82.0 MHz for the grant unit (5 seeds) and from 81.9 to 77.8 MHz for the slice (3 seeds), with the link path at 13.53 ns on slice seed 1 (`runs/ooc_parking.md`). Full-device place and route has not been rerun since parking. |
+| Out-of-context timing after parking not settled | The execute stage and the chase's link-to-address path keep their LUT levels. Over three seeds the slice's mean is 82.2 MHz against 81.9 before, but the grant unit alone, last timed on five seeds before the final two steps, fell from 84.5 to 82.0 MHz (`runs/ooc_parking.md`). Full-device place and route has not been rerun since parking. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | Full device not placed and routed with the ECC scrub | One slice out of context reaches 82.1 MHz with the scrub against 85.4 MHz without it on seed 1 (`runs/ooc.md`), with its worst path outside the scrub. The scrub adds 717 LUT4 and no EBR per slice. Seeds 1 to 3 of f37dd67 predate it. |
