@@ -1,0 +1,122 @@
+#!/bin/bash
+# Replay the model traces against the slice
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=${REPLAY_BUILD:-build/replay}
+mkdir -p "$out"
+passed=0
+failed=0
+missed=0
+
+# Traces that wait for a feature, with the reason, run but count as known misses
+declare -A known=(
+  [model_free_count_tail]="parking of granted nodes (free count) is not built"
+  [model_early_free_reuse]="parking of granted nodes is not built, the chase frees a cached head"
+  [model_flush_drain]="parking of granted nodes (free count) is not built"
+  [model_scrub_link_clobber]="the store scrub is not built"
+  [model_scrub_offer_collision]="scrub no-grant offers are not built"
+  [model_return_overflow]="scrub no-grant offers are not built"
+)
+
+# Settle one result against its expected verdict
+verdict() {
+  local name=$1 result=$2 expect=$3
+  if [ "$result" = "$expect" ]; then
+    echo "replay: $name ok ($result as expected)"
+    passed=$((passed + 1))
+  elif [ "$result" = FAIL ] && [ -n "${known[${name%%@*}]:-}" ]; then
+    echo "replay: $name MISS (known: ${known[${name%%@*}]})"
+    missed=$((missed + 1))
+  else
+    echo "replay: $name FAILED ($result, expected $expect)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Check every trace, then a copy of one with each kind of bad line
+echo "replay: checking the trace format"
+if python3 tb/unit/replay/trace.py tests/cases/model_*.txt > "$out/format.log" 2>&1; then
+  verdict format PASS PASS
+else
+  cat "$out/format.log"
+  verdict format FAIL PASS
+fi
+good=tests/cases/model_early_free_reuse.txt
+declare -A broken=(
+  [grants]='s/grants=1/grants=3/'
+  [field]='s/^join llid=1$/join lid=1/'
+  [order]='2{h;d};3{G}'
+  [unknown]='s/^stop_traffic$/stop_trafic/'
+  [range]='s/arrive llid=0 node=3/arrive llid=2 node=3/'
+  [expect]='/^expect/d'
+)
+for kind in "${!broken[@]}"; do
+  sed "${broken[$kind]}" "$good" > "$out/bad_$kind.txt"
+  if python3 tb/unit/replay/trace.py "$out/bad_$kind.txt" > "$out/bad_$kind.log" 2>&1; then
+    verdict "format-$kind" PASS FAIL
+  else
+    sed 's/^/  /' "$out/bad_$kind.log"
+    verdict "format-$kind" FAIL FAIL
+  fi
+done
+
+# Build the testbench around the whole slice
+sources=(rtl/common/olt_pkg.sv)
+for file in rtl/common/*.sv rtl/alloc/*.sv rtl/link/*.sv rtl/ctrl/slice_regs.sv rtl/top/port_slice.sv; do
+  [ "$file" = rtl/common/olt_pkg.sv ] || sources+=("$file")
+done
+sources+=(tb/unit/replay/tb_replay.sv)
+echo "replay: building the testbench from ${#sources[@]} files"
+if ! command -v verilator > /dev/null; then
+  echo "replay: verilator is not on PATH"
+  echo "replay: $passed passed, $((failed + 1)) failed, $missed known misses"
+  exit 1
+fi
+if ! timeout 900 verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
+     -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_replay \
+     -Mdir "$out/obj" -o tb_replay -j 2 "${sources[@]}" > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "replay: build FAILED, see $out/build.log"
+  echo "replay: $passed passed, $((failed + 1)) failed, $missed known misses"
+  exit 1
+fi
+
+# Replay one trace at one control delay
+replay() {
+  local trace=$1 name=$2 expect=$3
+  shift 3
+  local base
+  base=$(basename "$trace" .txt)
+  local log="$out/$name.log"
+  echo "replay: running $name"
+  if ! python3 tb/unit/replay/trace.py "$trace" --out "$out/$base.cmd" > "$log" 2>&1; then
+    cat "$log"
+    verdict "$name" FAIL "$expect"
+    return
+  fi
+  timeout 600 "$out/obj/tb_replay" +trace="$base" +commands="$out/$base.cmd" "$@" >> "$log" 2>&1
+  local status=$?
+  grep -E "^(ERROR|check|covers|PASS|FAIL|%Error)" "$log" | head -24 | sed 's/^/  /'
+  local result=FAIL
+  if [ $status -eq 0 ] && grep -q "^PASS $base$" "$log" && ! grep -q "^%Error" "$log"; then
+    result=PASS
+  fi
+  verdict "$name" "$result" "$expect"
+}
+
+# Hand-off traces once, pipeline traces at several control delays around the
+# one that lines the hardware's join latency up with the model's
+for trace in tests/cases/model_*.txt; do
+  base=$(basename "$trace" .txt)
+  if grep -q "^model handoff" "$trace"; then
+    replay "$trace" "$base" PASS
+  else
+    for delay in 3 4 5 6 7; do
+      replay "$trace" "$base@$delay" PASS +delay="$delay"
+    done
+  fi
+done
+
+echo "replay: $passed passed, $failed failed, $missed known misses"
+[ $failed -eq 0 ]

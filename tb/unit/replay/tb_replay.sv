@@ -1,0 +1,934 @@
+// Model trace replay
+
+module tb_replay;
+  import olt_pkg::*;
+
+  // Checks, in the parser's bit order
+  localparam int CHECK_FREE   = 0;
+  localparam int CHECK_ORDER  = 1;
+  localparam int CHECK_DATA   = 2;
+  localparam int CHECK_OWNER  = 3;
+  localparam int CHECK_DRAIN  = 4;
+  localparam int CHECK_FRESH  = 5;
+  localparam int CHECK_RETURN = 6;
+  localparam int CHECK_REPLAY = 7;
+  localparam int CHECKS       = 8;
+
+  localparam int STEP_LIMIT  = 2000;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam int DESC_W      = $bits(node_t);
+  localparam int CHASE_DEPTH = 4;
+
+  string check_name [CHECKS] = '{"free_count", "order", "data", "ownership", "drain",
+                                 "fresh_entry", "return_space", "replay"};
+
+  // Clocks and reset
+  logic alloc_clk = 1'b0;
+  logic rx_clk    = 1'b0;
+  logic tx_clk    = 1'b0;
+  logic rst       = 1'b1;
+
+  always #6.667 alloc_clk = ~alloc_clk;
+  always #3.333 rx_clk    = ~rx_clk;
+  always #3.401 tx_clk    = ~tx_clk;
+
+  // Slice under test
+  logic [3:0]           rx_lanes [4];
+  logic [3:0]           tx_lanes [4];
+  logic [RT_STEP_W-1:0] rt_step;
+  logic                 slice_ack_tgl;
+  logic [31:0]          slice_rdata;
+  logic                 link_down;
+  logic                 event_tgl;
+  logic [3:0]           event_kinds;
+
+  initial for (int lane = 0; lane < 4; lane++) rx_lanes[lane] = '0;
+
+  port_slice #(.PORT(0)) dut (
+    .alloc_clk     (alloc_clk),
+    .alloc_rst     (rst),
+    .rx_clk        (rx_clk),
+    .rx_rst        (rst),
+    .tx_clk        (tx_clk),
+    .tx_rst        (rst),
+    .rx_lane_bits  (rx_lanes),
+    .tx_lane_bits  (tx_lanes),
+    .rt_pos        (POS_W'(0)),
+    .side_alive    (1'b1),
+    .rt_step       (rt_step),
+    .slice_req_tgl (1'b0),
+    .slice_we      (1'b0),
+    .slice_addr    (12'd0),
+    .slice_wdata   (32'd0),
+    .slice_ack_tgl (slice_ack_tgl),
+    .slice_rdata   (slice_rdata),
+    .link_down     (link_down),
+    .event_tgl     (event_tgl),
+    .event_kinds   (event_kinds),
+    .event_ack_tgl (1'b0)
+  );
+
+  // Run settings and trace
+  string trace_name;
+  string command_file;
+  int    delay = 5;
+  bit    verbose = 1'b0;
+  int    mode;
+  int    expect_mask;
+  int    size_nodes;
+  int    size_llids;
+  int    size_depth;
+  int    size_returns;
+
+  typedef struct {
+    string kind;
+    int    value [6];
+  } command_t;
+
+  command_t commands [$];
+
+  // Counters
+  int cycle = 0;
+  int errors [CHECKS];
+  int compares [CHECKS];
+
+  // Report a fault against one check
+  function automatic void fail(input int check, input string message);
+    errors[check]++;
+    if (errors[check] <= 8) begin
+      if (check == CHECK_REPLAY || expect_mask[check])
+        $display("ERROR %s cycle %0d: %s", check_name[check], cycle, message);
+      else
+        $display("note %s cycle %0d (not on the expect line): %s", check_name[check], cycle,
+                 message);
+    end
+  endfunction
+
+  // Steering, applied at every falling edge
+  rx_entry_t feed [$];
+  rx_entry_t feed_head;
+  bit        locked      = 1'b1;
+  bit        traffic_off = 1'b0;
+  int        port_b_mode = 0;
+  int        port_b_node = -1;
+  bit        open_allow [2] = '{1'b0, 1'b0};
+  int        offer_llid  = -1;
+  bit        offer_made;
+  int        join_llid   = -1;
+  join_kind_e join_kind;
+  int        offer_grants;
+  bit        offer_seen;
+  int        offer_granted;
+
+  localparam int PORT_B_BLOCKED = 0;
+  localparam int PORT_B_FREE    = 1;
+  localparam int PORT_B_TARGET  = 2;
+
+  // Node and queue bookkeeping
+  typedef enum int {
+    NODE_FREE,
+    NODE_TAKEN,
+    NODE_QUEUED,
+    NODE_GRANTED
+  } node_state_e;
+
+  typedef struct {
+    int node;
+    int quanta;
+    int seq;
+  } queued_t;
+
+  node_state_e node_state   [NUM_NODES];
+  node_t       desc_record  [NUM_NODES];
+  int          node_llid    [NUM_NODES];
+  bit          link_written [NUM_NODES];
+  int          link_record  [NUM_NODES];
+  int          link_cycle   [NUM_NODES];
+  queued_t     queue        [NUM_LLID][$];
+  int          tail         [NUM_LLID];
+  int          granted      [NUM_LLID];
+  int          scan_drops   [NUM_LLID];
+  int          arrivals     = 0;
+  int          presented    = 0;
+  int          last_node    = -1;
+  int          last_read    = -1;
+  int          last_read_llid;
+
+  // Counts behind the free-count check
+  int enq_count [NUM_LLID];
+  int deq_count [NUM_LLID];
+  int queued_sum = 0;
+
+  // Dequeue table as the latest write-backs left it
+  logic [127:0] deq_latest [NUM_LLID];
+
+  // Hand-off events seen, for the steps that only wait for them
+  int shadow_seen [int];
+  int joins_seen   [NUM_LLID];
+  int joins_used   [NUM_LLID];
+  int rejoins_seen [NUM_LLID];
+  int rejoins_used [NUM_LLID];
+  int drains_seen  [int];
+  int pool_resets  = 0;
+
+  // Model node to hardware node
+  int node_map       [int];
+  int node_predicted [int];
+
+  // Coverage of the paths the traces aim at
+  int cover_forward_s3 = 0;
+  int cover_forward_s4 = 0;
+  int cover_bypass     = 0;
+  int cover_merges     = 0;
+  int cover_reads      = 0;
+  int cover_drains     = 0;
+  int cover_rejoins    = 0;
+  int cover_dual       = 0;
+  int return_peak      = 0;
+
+  function automatic void clear_books();
+    for (int node = 0; node < NUM_NODES; node++) begin
+      node_state[node]   = NODE_FREE;
+      link_written[node] = 1'b0;
+    end
+    for (int llid = 0; llid < NUM_LLID; llid++) begin
+      queue[llid].delete();
+      tail[llid]      = -1;
+      granted[llid]   = 0;
+      enq_count[llid] = 0;
+      deq_count[llid] = 0;
+      scan_drops[llid] = 0;
+    end
+    queued_sum = 0;
+  endfunction
+
+  function automatic int queued_of(input int llid);
+    return (enq_count[llid] - deq_count[llid]) & (NUM_NODES * 2 - 1);
+  endfunction
+
+  // Free one node on a free port
+  function automatic void free_seen(input int node, input string port);
+    compares[CHECK_OWNER]++;
+    if (node_state[node] == NODE_FREE) begin
+      fail(CHECK_OWNER, $sformatf("node %0d freed twice (%s)", node, port));
+    end else if (node_state[node] != NODE_GRANTED && !dut.flushing) begin
+      fail(CHECK_OWNER, $sformatf("node %0d of llid %0d freed by %s while its descriptor is queued",
+                                  node, node_llid[node], port));
+    end else if (port != "enqueue" && node_state[node] == NODE_GRANTED
+                 && tail[node_llid[node]] == node) begin
+      fail(CHECK_OWNER, $sformatf("tail node %0d of llid %0d freed by %s while enqueue may link to it",
+                                  node, node_llid[node], port));
+    end
+    if (tail[node_llid[node]] == node) tail[node_llid[node]] = -1;
+    node_state[node]   = NODE_FREE;
+    link_written[node] = 1'b0;
+  endfunction
+
+  // Check the store against what was written
+  function automatic void audit_store();
+    for (int node = 0; node < NUM_NODES; node++) begin
+      if (node_state[node] == NODE_QUEUED || node_state[node] == NODE_GRANTED) begin
+        node_t stored;
+        int    link;
+
+        stored = node_t'(dut.u_store.u_desc.memory[node][DESC_W-1:0]);
+        if (stored != desc_record[node])
+          fail(CHECK_DATA, $sformatf("store node %0d holds %h, written %h", node, stored,
+                                     desc_record[node]));
+        if (link_written[node] && link_cycle[node] < cycle) begin
+          link = int'({dut.u_store.g_link[2].u_link.memory[node],
+                       dut.u_store.g_link[1].u_link.memory[node],
+                       dut.u_store.g_link[0].u_link.memory[node]});
+          if (link != link_record[node])
+            fail(CHECK_DATA, $sformatf("store link of node %0d holds %0d, written %0d", node, link,
+                                       link_record[node]));
+        end
+        compares[CHECK_DATA]++;
+      end
+    end
+  endfunction
+
+  // Watch the slice for one cycle
+  // Values seen at the falling edge are what the next rising edge will act on,
+  // so each check runs on the books as the last edge left them and only then
+  // takes this cycle's writes.
+  task automatic monitor();
+    logic [127:0] expected;
+    int           llid;
+    int           node;
+
+    // Free plus queued
+    if (!rst && !dut.flushing && !dut.pool_reset) begin
+      if (32'(dut.dbg_free_count) + 32'(dut.dbg_queued_total) != NUM_NODES)
+        fail(CHECK_FREE, $sformatf("free %0d + queued %0d != %0d", dut.dbg_free_count,
+                                   dut.dbg_queued_total, NUM_NODES));
+      if (!dut.alloc_take && !dut.u_enqueue.arrival_b && !dut.u_enqueue.arrival_x
+          && !dut.u_enqueue.arrival_c) begin
+        if (32'(dut.dbg_queued_total) != queued_sum)
+          fail(CHECK_FREE, $sformatf("queued probe %0d, enqueue less dequeue counts %0d",
+                                     dut.dbg_queued_total, queued_sum));
+        if (32'(dut.dbg_free_count) + queued_sum != NUM_NODES)
+          fail(CHECK_FREE, $sformatf("free %0d + queued descriptors %0d != %0d",
+                                     dut.dbg_free_count, queued_sum, NUM_NODES));
+      end
+      compares[CHECK_FREE]++;
+    end
+
+    // Store contents
+    if (!rst) audit_store();
+
+    // Return buffer space
+    if (!rst) begin
+      int total;
+      total = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        int used;
+        used  = int'(dut.u_grant.u_chase.count[slot]) + int'(dut.u_grant.u_chase.pending[slot]);
+        total += int'(dut.u_grant.u_chase.count[slot]);
+        if (used > CHASE_DEPTH)
+          fail(CHECK_RETURN, $sformatf("read context %0d holds %0d of %0d", slot, used,
+                                       CHASE_DEPTH));
+      end
+      if (total > return_peak) return_peak = total;
+      compares[CHECK_RETURN]++;
+    end
+
+    // Entry that S2 decides on
+    if (!rst && dut.u_grant.s2_valid && !dut.u_grant.s2_scan) begin
+      llid = int'(dut.u_grant.s2_llid);
+      expected = deq_latest[llid];
+      if (dut.u_grant.entry_wr_en && int'(dut.u_grant.entry_wr_addr) == llid)
+        expected = 128'(dut.u_grant.s3_entry);
+      if (128'(dut.u_grant.base) != expected)
+        fail(CHECK_FRESH, $sformatf("S2 of llid %0d used %h, latest write-back %h", llid,
+                                    dut.u_grant.base, expected));
+      compares[CHECK_FRESH]++;
+      if (dut.u_grant.s2_ahead) cover_bypass++;
+      if (dut.u_grant.s2_merge) cover_merges++;
+    end
+    if (dut.u_grant.s1_valid && dut.u_grant.entry_wr_en
+        && dut.u_grant.entry_wr_addr == dut.u_grant.s1_llid) cover_forward_s3++;
+    if (dut.u_grant.s1_valid && dut.u_grant.s4_valid
+        && dut.u_grant.s4_llid == dut.u_grant.s1_llid) cover_forward_s4++;
+
+    // Grants, channel 0 first
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!rst && dut.grant[channel].valid) begin
+        llid = int'(dut.grant[channel].llid);
+        if (queue[llid].size() == 0) begin
+          fail(CHECK_ORDER, $sformatf("channel %0d granted llid %0d with nothing queued", channel,
+                                      llid));
+        end else begin
+          queued_t head;
+          head = queue[llid].pop_front();
+          compares[CHECK_ORDER]++;
+          if (int'(dut.grant[channel].quanta) != head.quanta)
+            fail(CHECK_ORDER, $sformatf("channel %0d granted llid %0d with %0d quanta, next is seq %0d with %0d",
+                                        channel, llid, dut.grant[channel].quanta, head.seq,
+                                        head.quanta));
+          if (node_state[head.node] != NODE_QUEUED)
+            fail(CHECK_OWNER, $sformatf("granted descriptor seq %0d of llid %0d sits in node %0d, which is no longer queued",
+                                        head.seq, llid, head.node));
+          else
+            node_state[head.node] = NODE_GRANTED;
+          granted[llid]++;
+        end
+        if (llid == offer_llid && offer_seen) offer_granted++;
+      end
+    end
+    if (dut.grant[0].valid && dut.grant[1].valid && dut.grant[0].llid == dut.grant[1].llid)
+      cover_dual++;
+
+    // Store reads for the chase
+    if (!rst && dut.rd_valid) begin
+      node = int'(dut.rd_ret_node);
+      cover_reads++;
+      last_read      = node;
+      last_read_llid = int'(dut.rd_desc.llid);
+      if (node_state[node] == NODE_FREE || node_state[node] == NODE_TAKEN) begin
+        fail(CHECK_OWNER, $sformatf("chase read node %0d, which holds no descriptor", node));
+      end else begin
+        compares[CHECK_DATA]++;
+        if (dut.rd_desc != desc_record[node])
+          fail(CHECK_DATA, $sformatf("read of node %0d returned %h, written %h", node, dut.rd_desc,
+                                     desc_record[node]));
+        if (link_written[node] && link_cycle[node] + 1 < cycle
+            && int'(dut.rd_link) != link_record[node])
+          fail(CHECK_DATA, $sformatf("read of node %0d returned link %0d, written %0d", node,
+                                     dut.rd_link, link_record[node]));
+      end
+    end
+
+    // Frees
+    if (!rst && dut.enq_free_en)   free_seen(int'(dut.enq_free_node), "enqueue");
+    if (!rst && dut.chase_free_en) free_seen(int'(dut.chase_free_node), "the chase");
+
+    // Allocation
+    if (!rst && dut.alloc_take) begin
+      node = int'(dut.alloc_node);
+      compares[CHECK_OWNER]++;
+      if (node_state[node] != NODE_FREE)
+        fail(CHECK_OWNER, $sformatf("node %0d handed out while it is held for llid %0d", node,
+                                    node_llid[node]));
+      node_state[node]   = NODE_TAKEN;
+      link_written[node] = 1'b0;
+    end
+
+    // Enqueue writes
+    if (!rst && dut.st_wr_node_en) begin
+      node = int'(dut.st_wr_node);
+      llid = int'(dut.st_wr_desc.llid);
+      if (node_state[node] != NODE_TAKEN)
+        fail(CHECK_OWNER, $sformatf("descriptor written into node %0d, which enqueue did not take",
+                                    node));
+      if (dut.st_wr_link_en) begin
+        int holder;
+        holder = int'(dut.st_wr_link_addr);
+        if (holder != tail[llid])
+          fail(CHECK_OWNER, $sformatf("llid %0d linked into node %0d, its tail is %0d", llid, holder,
+                                      tail[llid]));
+        else if (node_state[holder] != NODE_QUEUED && node_state[holder] != NODE_GRANTED)
+          fail(CHECK_OWNER, $sformatf("llid %0d linked into node %0d after it was freed", llid,
+                                      holder));
+        link_written[holder] = 1'b1;
+        link_record[holder]  = node;
+        link_cycle[holder]   = cycle;
+      end else if (tail[llid] != -1 && node_state[tail[llid]] != NODE_FREE) begin
+        fail(CHECK_OWNER, $sformatf("llid %0d joined again while its tail node %0d is held", llid,
+                                    tail[llid]));
+      end
+      node_state[node]  = NODE_QUEUED;
+      node_llid[node]   = llid;
+      desc_record[node] = dut.st_wr_desc;
+      tail[llid]        = node;
+      queue[llid].push_back('{node: node, quanta: int'(dut.st_wr_desc.quanta),
+                              seq: int'(dut.st_wr_desc.seq)});
+      arrivals++;
+      last_node = node;
+    end
+
+    // Table counts
+    if (!rst && dut.shadow_wr_en) begin
+      llid = int'(dut.shadow_wr_llid);
+      queued_sum -= queued_of(llid);
+      enq_count[llid] = int'(dut.shadow_wr_cnt);
+      queued_sum += queued_of(llid);
+      shadow_seen[llid * NUM_NODES * 2 + ((enq_count[llid] - granted[llid]) & (NUM_NODES * 2 - 1))] = 1;
+    end
+    if (!rst && dut.u_grant.entry_wr_en) begin
+      llid = int'(dut.u_grant.entry_wr_addr);
+      queued_sum -= queued_of(llid);
+      deq_count[llid] = int'(dut.u_grant.s3_entry.deq_cnt);
+      queued_sum += queued_of(llid);
+      deq_latest[llid] = 128'(dut.u_grant.s3_entry);
+    end
+    if (!rst && dut.u_grant.tables_clear) begin
+      for (int index = 0; index < NUM_LLID; index++) deq_latest[index] = '0;
+    end
+
+    // Messages, counted by the steering while it holds the joins
+    if (!rst && dut.join_valid && (mode != 0 || traffic_off)) begin
+      llid = int'(dut.join_entry.llid);
+      if (dut.join_entry.join_kind == JOIN_FIRST) joins_seen[llid]++;
+      if (dut.join_entry.join_kind == JOIN_REJOIN) begin
+        rejoins_seen[llid]++;
+        cover_rejoins++;
+      end
+    end
+    if (!rst && dut.drain_valid && !dut.flushing) begin
+      llid = int'(dut.drain_llid);
+      drains_seen[llid * NUM_NODES * 2 + ((int'(dut.drain_cnt) - granted[llid]) & (NUM_NODES * 2 - 1))] = 1;
+      cover_drains++;
+    end
+
+    // Flush scan drops and the pool reset
+    if (!rst && dut.scan_drop_valid) scan_drops[int'(dut.scan_drop_llid)] += int'(dut.scan_drop_n);
+    if (!rst && dut.pool_reset) begin
+      for (int index = 0; index < NUM_LLID; index++) begin
+        if (scan_drops[index] != queue[index].size())
+          fail(CHECK_ORDER, $sformatf("flush counted %0d drops for llid %0d with %0d queued",
+                                      scan_drops[index], index, queue[index].size()));
+      end
+      clear_books();
+      pool_resets++;
+    end
+  endtask
+
+  // Channel state without the forced value
+  function automatic bit window_open(input int channel);
+    if (channel == 0)
+      return !dut.u_grant.u_channel_0.ahead[POS_W-1] && dut.u_grant.u_channel_0.beyond[POS_W-1];
+    return !dut.u_grant.u_channel_1.ahead[POS_W-1] && dut.u_grant.u_channel_1.beyond[POS_W-1];
+  endfunction
+
+  // Drive the slice's inputs for the next rising edge
+  task automatic steer();
+    bit request;
+    int target;
+    int offer_pick;
+
+    // Descriptor FIFO, popped when enqueue has room
+    if (feed.size() != 0) begin
+      feed_head = feed[0];
+      force dut.desc_rd_empty = 1'b0;
+      force dut.desc_rd_data  = feed_head;
+      if (dut.u_enqueue.held_count != 2'd2) void'(feed.pop_front());
+    end else begin
+      force dut.desc_rd_empty = 1'b1;
+    end
+    if (locked) force dut.rx_locked = 1'b1;
+    else        force dut.rx_locked = 1'b0;
+
+    // Port B for the chase
+    request = dut.u_grant.u_chase.chain || dut.u_grant.u_chase.start;
+    target  = dut.u_grant.u_chase.chain ? int'(dut.rd_link) : int'(dut.rd_node);
+    if (port_b_mode == PORT_B_FREE || (port_b_mode == PORT_B_TARGET && request
+                                        && target == port_b_node))
+      release dut.rd_req;
+    else
+      force dut.rd_req = 1'b0;
+
+    // Joins and offers wait for their steps until traffic stops
+    if (mode == 0 && !traffic_off) begin
+      if (join_llid != -1 && dut.u_enqueue.join_level != '0
+          && int'(dut.join_entry.llid) == join_llid && dut.join_entry.join_kind == join_kind) begin
+        release dut.join_valid;
+        if (join_kind == JOIN_FIRST) joins_seen[join_llid]++;
+        else rejoins_seen[join_llid]++;
+        join_llid = -1;
+      end else begin
+        force dut.join_valid = 1'b0;
+      end
+
+      offer_pick = -1;
+      if (offer_llid != -1 && !offer_made) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (dut.u_scheduler.slot_valid_next[slot]
+              && int'(dut.u_scheduler.slot_next[slot].llid) == offer_llid)
+            offer_pick = slot;
+        end
+      end
+      if (offer_pick != -1) begin
+        force dut.u_scheduler.offer_take = 1'b1;
+        force dut.u_scheduler.offer_pick = 2'(offer_pick);
+        offer_made = 1'b1;
+      end else begin
+        force dut.u_scheduler.offer_take = 1'b0;
+        release dut.u_scheduler.offer_pick;
+      end
+    end else begin
+      release dut.join_valid;
+      release dut.u_scheduler.offer_take;
+      release dut.u_scheduler.offer_pick;
+    end
+
+    // Channels, opened for the chosen offer in S2
+    if (offer_llid != -1 && !offer_seen && dut.u_grant.s2_offer
+        && int'(dut.u_grant.s2_llid) == offer_llid) begin
+      offer_seen    = 1'b1;
+      offer_granted = 0;
+      open_allow[0] = offer_grants >= 1;
+      open_allow[1] = offer_grants >= 2;
+      for (int channel = 0; channel < 2; channel++) begin
+        if (open_allow[channel] && !(channel == 0 ? window_open(0) : window_open(1)))
+          fail(CHECK_REPLAY, $sformatf("channel %0d is shut by its window for the offer of llid %0d",
+                                       channel, offer_llid));
+      end
+    end else if (mode == 0 && !traffic_off) begin
+      open_allow[0] = 1'b0;
+      open_allow[1] = 1'b0;
+    end
+    if (open_allow[0]) release dut.u_grant.u_channel_0.open;
+    else               force dut.u_grant.u_channel_0.open = 1'b0;
+    if (open_allow[1]) release dut.u_grant.u_channel_1.open;
+    else               force dut.u_grant.u_channel_1.open = 1'b0;
+  endtask
+
+  task automatic next_cycle();
+    @(negedge alloc_clk);
+    cycle++;
+    monitor();
+    steer();
+  endtask
+
+  // Read the command file that trace.py wrote
+  task automatic load_commands();
+    int    file;
+    int    status;
+    string word;
+
+    file = $fopen(command_file, "r");
+    if (file == 0) begin
+      fail(CHECK_REPLAY, $sformatf("cannot open %s", command_file));
+      return;
+    end
+    while (!$feof(file)) begin
+      command_t item;
+      status = $fscanf(file, "%s", word);
+      if (status != 1) break;
+      item.kind = word;
+      for (int index = 0; index < 6; index++) item.value[index] = 0;
+      case (word)
+        "mode":   status = $fscanf(file, "%d", mode);
+        "expect": status = $fscanf(file, "%d", expect_mask);
+        "size":   status = $fscanf(file, "%d %d %d %d", size_nodes, size_llids, size_depth,
+                                   size_returns) == 4;
+        "event":  status = $fscanf(file, "%d %d %d %d", item.value[0], item.value[1],
+                                   item.value[2], item.value[3]) == 4;
+        "cycle":  status = $fscanf(file, "%d %d %d %d %d %d", item.value[0], item.value[1],
+                                   item.value[2], item.value[3], item.value[4],
+                                   item.value[5]) == 6;
+        "stop", "end": status = 1;
+        default:  status = 0;
+      endcase
+      if (status != 1) begin
+        fail(CHECK_REPLAY, $sformatf("%s: unreadable command '%s'", command_file, word));
+        break;
+      end
+      if (word == "event" || word == "cycle" || word == "stop") commands.push_back(item);
+      if (word == "end") break;
+    end
+    $fclose(file);
+  endtask
+
+  // Present one descriptor with its own quanta, so that grants show order and data
+  function automatic rx_entry_t descriptor(input int llid);
+    rx_entry_t entry;
+    desc_t     desc;
+    desc.llid   = LLID_W'(llid);
+    desc.length = LEN_W'(8 * presented + 44);
+    desc.flags  = '0;
+    desc.seq    = SEQ_W'(presented);
+    presented++;
+    entry.kind  = RXE_DESC;
+    entry.spare = '0;
+    entry.data  = 32'(desc);
+    return entry;
+  endfunction
+
+  function automatic int hardware_node(input int model_node, input int predicted);
+    if (node_map.exists(model_node)) return node_map[model_node];
+    node_predicted[model_node] = predicted;
+    return predicted;
+  endfunction
+
+  // Hand-off steps
+  task automatic run_step(input command_t item);
+    string name;
+    int  code;
+    int  first;
+    int  second;
+    int  key;
+    bit  done;
+    int  earlier;
+
+    code   = item.value[0];
+    first  = item.value[1];
+    second = item.value[2];
+    case (code)
+      1: begin
+        earlier = arrivals;
+        feed.push_back(descriptor(first));
+        done = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          next_cycle();
+          done = arrivals > earlier;
+        end
+        if (!done) begin
+          fail(CHECK_REPLAY, $sformatf("enqueue never took the descriptor of llid %0d", first));
+        end else begin
+          if (node_predicted.exists(second) && node_predicted[second] != last_node)
+            fail(CHECK_REPLAY, $sformatf("model node %0d was predicted as node %0d but got %0d",
+                                         second, node_predicted[second], last_node));
+          node_map[second] = last_node;
+          $display("replay: arrive llid=%0d node=%0d took node %0d at cycle %0d", first, second,
+                   last_node, cycle);
+        end
+      end
+      2, 7: begin
+        key  = first * NUM_NODES * 2 + second;
+        name = code == 2 ? "shadow write" : "DRAIN";
+        done = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          done = code == 2 ? shadow_seen.exists(key) : drains_seen.exists(key);
+          if (!done) next_cycle();
+        end
+        if (!done)
+          fail(CHECK_REPLAY, $sformatf("no %s of llid %0d with count %0d", name, first, second));
+        else begin
+          name = code == 2 ? "shadow" : "drain";
+          $display("replay: %s llid=%0d cnt=%0d seen by cycle %0d", name, first, second, cycle);
+        end
+      end
+      3, 4: begin
+        join_llid = first;
+        join_kind = code == 3 ? JOIN_FIRST : JOIN_REJOIN;
+        name      = code == 3 ? "join" : "rejoin";
+        done      = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          next_cycle();
+          done = code == 3 ? joins_seen[first] > joins_used[first]
+                           : rejoins_seen[first] > rejoins_used[first];
+        end
+        join_llid = -1;
+        if (!done) begin
+          fail(CHECK_REPLAY, $sformatf("no %s of llid %0d", name, first));
+        end else begin
+          if (code == 3) joins_used[first]++;
+          else rejoins_used[first]++;
+          $display("replay: %s llid=%0d seen by cycle %0d", name, first, cycle);
+        end
+      end
+      5: begin
+        offer_llid   = first;
+        offer_grants = second;
+        offer_seen   = 1'b0;
+        offer_made   = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !offer_seen; waited++) next_cycle();
+        if (!offer_seen) begin
+          fail(CHECK_REPLAY, $sformatf("llid %0d was never offered", first));
+        end else begin
+          next_cycle();
+          if (offer_granted != second)
+            fail(CHECK_REPLAY, $sformatf("offer of llid %0d granted %0d, the trace %0d", first,
+                                         offer_granted, second));
+          $display("replay: offer llid=%0d grants=%0d at cycle %0d", first, offer_granted, cycle);
+        end
+        offer_llid = -1;
+      end
+      6: begin
+        port_b_node = hardware_node(second, item.value[3]);
+        port_b_mode = PORT_B_TARGET;
+        last_read   = -1;
+        done        = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          next_cycle();
+          done = last_read == port_b_node;
+          if (verbose && waited < 12)
+            $display("replay: chase wait, chain %b start %b node %0d link %0d gnt %b",
+                     dut.u_grant.u_chase.chain, dut.u_grant.u_chase.start, dut.rd_node,
+                     dut.rd_link, dut.rd_gnt);
+        end
+        port_b_mode = PORT_B_BLOCKED;
+        if (!done) begin
+          fail(CHECK_REPLAY, $sformatf("the chase never read node %0d for llid %0d", port_b_node,
+                                       first));
+        end else begin
+          if (last_read_llid != first)
+            fail(CHECK_REPLAY, $sformatf("node %0d read for llid %0d holds llid %0d", port_b_node,
+                                         first, last_read_llid));
+          $display("replay: chase llid=%0d node=%0d read node %0d at cycle %0d", first, second,
+                   port_b_node, cycle);
+        end
+      end
+      8, 9: begin
+        scrub_step(code, hardware_node(first, item.value[3]), second);
+      end
+      10: begin
+        locked = 1'b0;
+        done   = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          next_cycle();
+          done = dut.flushing;
+        end
+        if (!done) fail(CHECK_REPLAY, "link loss did not start a flush");
+        $display("replay: link_loss, flushing from cycle %0d", cycle);
+      end
+      11: begin
+        earlier = pool_resets;
+        done   = 1'b0;
+        for (int waited = 0; waited <= STEP_LIMIT && !done; waited++) begin
+          next_cycle();
+          done = pool_resets > earlier;
+        end
+        if (!done) fail(CHECK_REPLAY, "no pool reset");
+        $display("replay: pool_reset at cycle %0d", cycle);
+      end
+      default: fail(CHECK_REPLAY, $sformatf("unknown event code %0d", code));
+    endcase
+  endtask
+
+  // Scrub steps need the store scrub, which this slice does not have yet
+  task automatic scrub_step(input int code, input int node, input int column);
+    string name;
+    name = code == 9 ? "scrub_write" : column == 1 ? "scrub_read of the link" : "scrub_read of the descriptor";
+    fail(CHECK_REPLAY, $sformatf("%s of node %0d: the slice has no store scrub", name, node));
+  endtask
+
+  // Stop traffic, end any flush, and wait for the slice to empty
+  task automatic drain_all();
+    bit        drained;
+    int        waited;
+    rx_entry_t resync;
+
+    traffic_off   = 1'b1;
+    port_b_mode   = PORT_B_FREE;
+    open_allow[0] = 1'b1;
+    open_allow[1] = 1'b1;
+    $display("replay: stop_traffic at cycle %0d", cycle);
+
+    // Finish a flush with a resync entry and the link locked again
+    if (dut.flushing || !locked) begin
+      waited = 0;
+      while (dut.flushing && !dut.u_enqueue.pool_done && waited < STEP_LIMIT) begin
+        next_cycle();
+        waited++;
+      end
+      resync.kind  = RXE_RESYNC;
+      resync.spare = '0;
+      resync.data  = 32'(presented % 512);
+      feed.push_back(resync);
+      locked = 1'b1;
+      waited = 0;
+      while (dut.flushing && waited < STEP_LIMIT) begin
+        next_cycle();
+        waited++;
+      end
+      if (dut.flushing) fail(CHECK_REPLAY, "the flush did not end after relock");
+      $display("replay: flush ended at cycle %0d", cycle);
+    end
+
+    drained = 1'b0;
+    for (waited = 0; waited < DRAIN_LIMIT && !drained; waited++) begin
+      next_cycle();
+      drained = feed.size() == 0 && dut.dbg_free_count == NUM_NODES
+                && dut.u_scheduler.ring_count == '0 && !dut.u_grant.s1_valid
+                && !dut.u_grant.s2_valid && !dut.u_grant.s3_valid
+                && dut.u_enqueue.join_level == '0 && !dut.flushing;
+      for (int llid = 0; llid < NUM_LLID; llid++) drained &= queue[llid].size() == 0;
+      for (int node = 0; node < NUM_NODES; node++) drained &= node_state[node] == NODE_FREE;
+      for (int slot = 0; slot < 4; slot++) drained &= !dut.u_grant.u_chase.busy[slot];
+    end
+    compares[CHECK_DRAIN]++;
+    if (!drained) begin
+      int left;
+      left = 0;
+      for (int llid = 0; llid < NUM_LLID; llid++) left += queue[llid].size();
+      fail(CHECK_DRAIN, $sformatf("not drained after %0d cycles: free %0d, %0d descriptors queued, ring %0d",
+                                  DRAIN_LIMIT, dut.dbg_free_count, left, dut.u_scheduler.ring_count));
+    end else begin
+      $display("replay: drained at cycle %0d", cycle);
+    end
+  endtask
+
+  // Grant pipeline cycles
+  task automatic run_cycles();
+    int lines;
+    int last;
+    int arrive_at [$];
+    int stop_index;
+
+    lines      = 0;
+    stop_index = -1;
+    foreach (commands[index]) begin
+      if (commands[index].kind == "cycle") lines++;
+      else if (commands[index].kind == "stop") stop_index = lines;
+    end
+    $display("replay: %0d cycles, controls %0d cycles behind the arrivals", lines, delay);
+
+    last = lines + delay;
+    for (int step = 0; step < last; step++) begin
+      int line;
+      int control;
+
+      // Arrivals and scrub offers of this line, controls of an earlier one
+      line    = -1;
+      control = -1;
+      for (int index = 0, seen = 0; index < commands.size(); index++) begin
+        if (commands[index].kind != "cycle") continue;
+        if (seen == step) line = index;
+        if (seen == step - delay) control = index;
+        seen++;
+      end
+      if (line != -1 && commands[line].value[0] != -1)
+        feed.push_back(descriptor(commands[line].value[0]));
+      if (line != -1 && commands[line].value[1] != -1)
+        scrub_offer(commands[line].value[1]);
+      if (control != -1) begin
+        open_allow[0] = commands[control].value[2] != 0;
+        open_allow[1] = commands[control].value[3] != 0;
+        port_b_mode   = commands[control].value[4] != 0 ? PORT_B_FREE : PORT_B_BLOCKED;
+      end else begin
+        open_allow[0] = 1'b0;
+        open_allow[1] = 1'b0;
+        port_b_mode   = PORT_B_BLOCKED;
+      end
+      next_cycle();
+    end
+  endtask
+
+  // A scrub no-grant offer needs the scrub path into the grant pipeline
+  task automatic scrub_offer(input int llid);
+    fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d: the slice has no scrub offers", llid));
+  endtask
+
+  initial begin
+    int    failed_checks;
+    string model_name;
+
+    if (!$value$plusargs("trace=%s", trace_name)) trace_name = "trace";
+    if (!$value$plusargs("commands=%s", command_file)) command_file = "replay.cmd";
+    void'($value$plusargs("delay=%d", delay));
+    verbose = $test$plusargs("verbose");
+    for (int check = 0; check < CHECKS; check++) begin
+      errors[check]   = 0;
+      compares[check] = 0;
+    end
+    for (int llid = 0; llid < NUM_LLID; llid++) begin
+      joins_seen[llid]   = 0;
+      joins_used[llid]   = 0;
+      rejoins_seen[llid] = 0;
+      rejoins_used[llid] = 0;
+      deq_latest[llid]   = '0;
+    end
+    clear_books();
+    load_commands();
+    model_name = mode == 0 ? "handoff" : "grant_pipe";
+    $display("replay: %s, %s model, %0d commands", trace_name, model_name, commands.size());
+
+    // Reset, then let the channel positions reach the horizon
+    force dut.desc_rd_empty = 1'b1;
+    force dut.rx_locked = 1'b1;
+    force dut.rd_req = 1'b0;
+    repeat (8) @(negedge alloc_clk);
+    rst = 1'b0;
+    repeat (24) next_cycle();
+
+    if (errors[CHECK_REPLAY] == 0) begin
+      if (mode == 0) begin
+        foreach (commands[index]) begin
+          if (commands[index].kind == "stop") break;
+          run_step(commands[index]);
+          if (errors[CHECK_REPLAY] != 0) break;
+        end
+      end else begin
+        run_cycles();
+      end
+    end
+    drain_all();
+
+    // Report each check
+    failed_checks = 0;
+    for (int check = 0; check < CHECKS; check++) begin
+      string verdict;
+      string note;
+      bit    counts;
+      counts  = check == CHECK_REPLAY || expect_mask[check];
+      verdict = errors[check] != 0 ? (counts ? "FAIL" : "fail, not expected")
+                                   : (compares[check] == 0 && counts && check != CHECK_REPLAY
+                                      ? "FAIL, never checked" : "pass");
+      if (counts && (errors[check] != 0 || (compares[check] == 0 && check != CHECK_REPLAY)))
+        failed_checks++;
+      note = counts ? "" : " [not on the expect line]";
+      $display("check %s: %s (%0d errors, %0d compares)%s", check_name[check], verdict,
+               errors[check], compares[check], note);
+    end
+    $display("covers: %0d arrivals, %0d chase reads, %0d merge slots, %0d S3 forwards in S1, %0d S4 forwards in S1, %0d S2 bypasses, %0d drains, %0d rejoins, %0d dual grants, return peak %0d",
+             arrivals, cover_reads, cover_merges, cover_forward_s3, cover_forward_s4, cover_bypass,
+             cover_drains, cover_rejoins, cover_dual, return_peak);
+    if (failed_checks == 0) $display("PASS %s", trace_name);
+    else                    $display("FAIL %s: %0d checks failed", trace_name, failed_checks);
+    $finish;
+  end
+
+endmodule
