@@ -67,14 +67,19 @@ for file in rtl/common/*.sv rtl/alloc/*.sv rtl/link/*.sv rtl/ctrl/slice_regs.sv 
   [ "$file" = rtl/common/olt_pkg.sv ] || sources+=("$file")
 done
 sources+=(tb/unit/replay/tb_replay.sv)
-echo "replay: building the testbench from ${#sources[@]} files"
+# Drive the scrub ports where the slice has them
+defines=()
+if [ -f rtl/alloc/scrub.sv ]; then
+  defines+=(+define+REPLAY_SCRUB)
+fi
+echo "replay: building the testbench from ${#sources[@]} files ${defines[*]}"
 if ! command -v verilator > /dev/null; then
   echo "replay: verilator is not on PATH"
   echo "replay: $passed passed, $((failed + 1)) failed, $missed known misses"
   exit 1
 fi
 if ! timeout 900 verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
-     -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_replay \
+     -Wno-fatal -Wno-lint -Wno-style -Irtl/common "${defines[@]}" --top-module tb_replay \
      -Mdir "$out/obj" -o tb_replay -j 2 "${sources[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "replay: build FAILED, see $out/build.log"
@@ -117,6 +122,32 @@ for trace in tests/cases/model_*.txt; do
     done
   fi
 done
+
+# Each check must catch a planted fault
+catch() {
+  local trace=$1 plant=$2 check=$3
+  local base
+  base=$(basename "$trace" .txt)
+  local log="$out/plant_$plant.log"
+  echo "replay: running $base with $plant planted"
+  python3 tb/unit/replay/trace.py "$trace" --out "$out/plant_$plant.cmd" > "$log" 2>&1
+  timeout 600 "$out/obj/tb_replay" +trace="$base" +commands="$out/plant_$plant.cmd" \
+    +plant="$plant" >> "$log" 2>&1
+  grep -E "^ERROR $check " "$log" | head -2 | sed 's/^/  /'
+  if grep -q "^ERROR $check " "$log"; then
+    verdict "plant-$plant" FAIL FAIL
+  else
+    verdict "plant-$plant" PASS FAIL
+  fi
+}
+
+catch tests/cases/model_early_free_reuse.txt bypass fresh_entry
+catch tests/cases/model_free_count_tail.txt join_quanta order
+catch tests/cases/model_free_count_tail.txt store_bit data
+catch tests/cases/model_free_count_tail.txt early_free ownership
+catch tests/cases/model_free_count_tail.txt leak free_count
+catch tests/cases/model_early_free_reuse.txt port_b_stuck drain
+catch tests/cases/model_free_count_tail.txt return_space return_space
 
 echo "replay: $passed passed, $failed failed, $missed known misses"
 [ $failed -eq 0 ]

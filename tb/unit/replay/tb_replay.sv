@@ -41,6 +41,9 @@ module tb_replay;
   logic                 link_down;
   logic                 event_tgl;
   logic [3:0]           event_kinds;
+`ifdef REPLAY_SCRUB
+  logic [15:0]          event_ecc;
+`endif
 
   initial for (int lane = 0; lane < 4; lane++) rx_lanes[lane] = '0;
 
@@ -65,6 +68,9 @@ module tb_replay;
     .link_down     (link_down),
     .event_tgl     (event_tgl),
     .event_kinds   (event_kinds),
+`ifdef REPLAY_SCRUB
+    .event_ecc     (event_ecc),
+`endif
     .event_ack_tgl (1'b0)
   );
 
@@ -73,6 +79,7 @@ module tb_replay;
   string command_file;
   int    delay = 5;
   bit    verbose = 1'b0;
+  string plant = "";
   int    mode;
   int    expect_mask;
   int    size_nodes;
@@ -115,6 +122,16 @@ module tb_replay;
   int        offer_llid  = -1;
   bit        offer_made;
   int        join_llid   = -1;
+  int        scrub_node_target = -1;
+  int        scrub_node_held   = -1;
+  bit        scrub_write_held  = 1'b0;
+  int        scrub_offer_llid  = -1;
+  bit        scrub_offer_hold  = 1'b0;
+  int        scrub_offer_sent  = -1;
+  logic [NODE_W-1:0] scrub_node_applied;
+  logic [LLID_W-1:0] scrub_llid_applied;
+  int        scrub_offers      = 0;
+  bit        scrub_written_back;
   join_kind_e join_kind;
   int        offer_grants;
   bit        offer_seen;
@@ -462,42 +479,53 @@ module tb_replay;
   endfunction
 
   // Drive the slice's inputs for the next rising edge
+  // Keep every force below on the applied flags, which change only here at
+  // the falling edge. The simulator re-evaluates a force whenever a variable
+  // in its condition changes, even long after the force statement ran.
+  bit                applied_feed;
+  bit                applied_locked;
+  bit                applied_port_b;
+  bit                applied_held;
+  bit                applied_join;
+  bit                applied_offer;
+  logic [1:0]        applied_pick;
+  bit                applied_open [2];
+  bit                applied_bad_join;
+  ring_entry_t       bad_join;
+  bit                applied_bad_free;
+  int                plant_free_node = -1;
+  logic [NODE_W-1:0] bad_free_node;
+
   task automatic steer();
     bit request;
     int target;
     int offer_pick;
 
     // Descriptor FIFO, popped when enqueue has room
-    if (feed.size() != 0) begin
+    applied_feed = feed.size() != 0;
+    if (applied_feed) begin
       feed_head = feed[0];
-      force dut.desc_rd_empty = 1'b0;
-      force dut.desc_rd_data  = feed_head;
       if (dut.u_enqueue.held_count != 2'd2) void'(feed.pop_front());
-    end else begin
-      force dut.desc_rd_empty = 1'b1;
     end
-    if (locked) force dut.rx_locked = 1'b1;
-    else        force dut.rx_locked = 1'b0;
+    applied_locked = locked;
 
     // Port B for the chase
-    request = dut.u_grant.u_chase.chain || dut.u_grant.u_chase.start;
-    target  = dut.u_grant.u_chase.chain ? int'(dut.rd_link) : int'(dut.rd_node);
-    if (port_b_mode == PORT_B_FREE || (port_b_mode == PORT_B_TARGET && request
-                                        && target == port_b_node))
-      release dut.rd_req;
-    else
-      force dut.rd_req = 1'b0;
+    request        = dut.u_grant.u_chase.chain || dut.u_grant.u_chase.start;
+    target         = dut.u_grant.u_chase.chain ? int'(dut.rd_link) : int'(dut.rd_node);
+    applied_port_b = port_b_mode == PORT_B_FREE
+                     || (port_b_mode == PORT_B_TARGET && request && target == port_b_node);
 
     // Joins and offers wait for their steps until traffic stops
-    if (mode == 0 && !traffic_off) begin
+    applied_held  = mode == 0 && !traffic_off;
+    applied_join  = 1'b0;
+    applied_offer = 1'b0;
+    if (applied_held) begin
       if (join_llid != -1 && dut.u_enqueue.join_level != '0
           && int'(dut.join_entry.llid) == join_llid && dut.join_entry.join_kind == join_kind) begin
-        release dut.join_valid;
+        applied_join = 1'b1;
         if (join_kind == JOIN_FIRST) joins_seen[join_llid]++;
         else rejoins_seen[join_llid]++;
         join_llid = -1;
-      end else begin
-        force dut.join_valid = 1'b0;
       end
 
       offer_pick = -1;
@@ -509,17 +537,10 @@ module tb_replay;
         end
       end
       if (offer_pick != -1) begin
-        force dut.u_scheduler.offer_take = 1'b1;
-        force dut.u_scheduler.offer_pick = 2'(offer_pick);
-        offer_made = 1'b1;
-      end else begin
-        force dut.u_scheduler.offer_take = 1'b0;
-        release dut.u_scheduler.offer_pick;
+        applied_offer = 1'b1;
+        applied_pick  = 2'(offer_pick);
+        offer_made    = 1'b1;
       end
-    end else begin
-      release dut.join_valid;
-      release dut.u_scheduler.offer_take;
-      release dut.u_scheduler.offer_pick;
     end
 
     // Channels, opened for the chosen offer in S2
@@ -534,20 +555,73 @@ module tb_replay;
           fail(CHECK_REPLAY, $sformatf("channel %0d is shut by its window for the offer of llid %0d",
                                        channel, offer_llid));
       end
-    end else if (mode == 0 && !traffic_off) begin
+    end else if (applied_held) begin
       open_allow[0] = 1'b0;
       open_allow[1] = 1'b0;
     end
-    if (open_allow[0]) release dut.u_grant.u_channel_0.open;
-    else               force dut.u_grant.u_channel_0.open = 1'b0;
-    if (open_allow[1]) release dut.u_grant.u_channel_1.open;
-    else               force dut.u_grant.u_channel_1.open = 1'b0;
+    applied_open[0] = open_allow[0];
+    applied_open[1] = open_allow[1];
+
+    // Planted faults for the checks' own test
+    applied_bad_join = plant == "join_quanta" && applied_join;
+    if (applied_bad_join) begin
+      bad_join        = dut.join_entry;
+      bad_join.quanta = bad_join.quanta + 1'b1;
+    end
+    applied_bad_free = plant_free_node != -1;
+    if (applied_bad_free) begin
+      bad_free_node   = NODE_W'(plant_free_node);
+      plant_free_node = -1;
+    end
+
+    // Apply
+    if (applied_feed) begin
+      force dut.desc_rd_empty = 1'b0;
+      force dut.desc_rd_data  = feed_head;
+    end else begin
+      force dut.desc_rd_empty = 1'b1;
+    end
+    if (applied_locked) force dut.rx_locked = 1'b1;
+    else                force dut.rx_locked = 1'b0;
+    if (applied_port_b) release dut.rd_req;
+    else                force dut.rd_req = 1'b0;
+    if (!applied_held)     release dut.join_valid;
+    else if (applied_join) release dut.join_valid;
+    else                   force dut.join_valid = 1'b0;
+    if (!applied_held) begin
+      release dut.u_scheduler.offer_take;
+      release dut.u_scheduler.offer_pick;
+    end else if (applied_offer) begin
+      force dut.u_scheduler.offer_take = 1'b1;
+      force dut.u_scheduler.offer_pick = applied_pick;
+    end else begin
+      force dut.u_scheduler.offer_take = 1'b0;
+      release dut.u_scheduler.offer_pick;
+    end
+    if (applied_bad_join) force dut.join_entry = bad_join;
+    else                  release dut.join_entry;
+    if (applied_bad_free) begin
+      force dut.enq_free_en   = 1'b1;
+      force dut.enq_free_node = bad_free_node;
+    end else if (plant == "leak") begin
+      force dut.enq_free_en = 1'b0;
+    end else begin
+      release dut.enq_free_en;
+      release dut.enq_free_node;
+    end
+    if (applied_open[0]) release dut.u_grant.u_channel_0.open;
+    else                 force dut.u_grant.u_channel_0.open = 1'b0;
+    if (applied_open[1]) release dut.u_grant.u_channel_1.open;
+    else                 force dut.u_grant.u_channel_1.open = 1'b0;
+
+    steer_scrub();
   endtask
 
   task automatic next_cycle();
     @(negedge alloc_clk);
     cycle++;
     monitor();
+    monitor_scrub();
     steer();
   endtask
 
@@ -641,6 +715,11 @@ module tb_replay;
             fail(CHECK_REPLAY, $sformatf("model node %0d was predicted as node %0d but got %0d",
                                          second, node_predicted[second], last_node));
           node_map[second] = last_node;
+          if (plant == "store_bit") begin
+            next_cycle();
+            dut.u_store.u_desc.backdoor_flip(NODE_W'(last_node), 7'd3);
+          end
+          if (plant == "early_free") plant_free_node = last_node;
           $display("replay: arrive llid=%0d node=%0d took node %0d at cycle %0d", first, second,
                    last_node, cycle);
         end
@@ -748,12 +827,130 @@ module tb_replay;
     endcase
   endtask
 
-  // Scrub steps need the store scrub, which this slice does not have yet
+`ifdef REPLAY_SCRUB
+  // Drive the scrub ports of the store and the grant pipeline
+  // The slice's own sequencer is switched off, so that scrub reads and offers
+  // come only from the trace.
+  bit applied_node_hold;
+  bit applied_node_read;
+  bit applied_write_held;
+  bit applied_sched_hold;
+  bit applied_scrub_offer;
+
+  task automatic steer_scrub();
+    applied_node_hold   = scrub_node_held != -1;
+    applied_node_read   = scrub_node_target != -1;
+    applied_write_held  = scrub_write_held;
+    applied_sched_hold  = scrub_offer_hold;
+    applied_scrub_offer = scrub_offer_llid != -1;
+    if (applied_node_hold) scrub_node_applied = NODE_W'(scrub_node_held);
+    if (applied_scrub_offer) begin
+      scrub_offer_sent   = scrub_offer_llid;
+      scrub_llid_applied = LLID_W'(scrub_offer_llid);
+    end
+
+    force dut.scrub_enable   = 1'b0;
+    force dut.scrub_enq_req  = 1'b0;
+    force dut.scrub_enq_hold = 1'b0;
+    if (applied_node_hold) force dut.scrub_node = scrub_node_applied;
+    else                   release dut.scrub_node;
+    if (applied_node_read) begin
+      force dut.scrub_node_req   = 1'b1;
+      force dut.scrub_node_force = 1'b1;
+    end else begin
+      force dut.scrub_node_req   = 1'b0;
+      force dut.scrub_node_force = 1'b0;
+    end
+    if (applied_write_held) force dut.u_store.store_quiet = 1'b0;
+    else                    release dut.u_store.store_quiet;
+    if (applied_sched_hold) force dut.scrub_sched_hold = 1'b1;
+    else                    force dut.scrub_sched_hold = 1'b0;
+    if (applied_scrub_offer) begin
+      force dut.scrub_llid      = scrub_llid_applied;
+      force dut.scrub_deq_req   = 1'b1;
+      force dut.scrub_deq_force = 1'b1;
+    end else begin
+      force dut.scrub_deq_req   = 1'b0;
+      force dut.scrub_deq_force = 1'b0;
+    end
+  endtask
+
+  // Watch the scrub paths
+  task automatic monitor_scrub();
+    if (scrub_node_target != -1 && dut.u_store.scrub_taken_q) begin
+      $display("replay: scrub read of node %0d took port B at cycle %0d", scrub_node_target, cycle);
+      scrub_node_target = -1;
+    end
+    if (dut.u_store.desc_write_back || dut.u_store.link_write_back) scrub_written_back = 1'b1;
+    if (scrub_offer_sent != -1) begin
+      if (!dut.u_grant.s1_scrub || int'(dut.u_grant.s1_llid) != scrub_offer_sent)
+        fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d found S0 taken", scrub_offer_sent));
+      else
+        scrub_offers++;
+    end
+    scrub_offer_sent = -1;
+  endtask
+
+  // Scrub steps
+  // A read plants a correctable error in a check bit first, so that the store
+  // has a word to write back, and the write-back is held until the trace's
+  // scrub_write step. The data bits stay as written, so the store audit only
+  // sees a write-back that carries an older word.
+  task automatic scrub_step(input int code, input int node, input int column);
+    int waited;
+
+    if (code == 8) begin
+      if (column == 1) dut.u_store.flip_link_bit(NODE_W'(node), NODE_W);
+      else             dut.u_store.u_desc.backdoor_flip(NODE_W'(node), 7'(DESC_W));
+      scrub_write_held  = 1'b1;
+      scrub_node_target = node;
+      scrub_node_held   = node;
+      for (waited = 0; waited < STEP_LIMIT && scrub_node_target != -1; waited++) next_cycle();
+      if (scrub_node_target != -1) begin
+        fail(CHECK_REPLAY, $sformatf("scrub read of node %0d never took port B", node));
+        scrub_node_target = -1;
+      end
+      repeat (4) next_cycle();
+      if (!dut.u_store.desc_pending && !dut.u_store.link_pending)
+        fail(CHECK_REPLAY, $sformatf("scrub read of node %0d left nothing to write back", node));
+      $display("replay: scrub_read node=%0d column=%s read node %0d, write-back held", node,
+               column == 1 ? "link" : "desc", node);
+    end else begin
+      scrub_written_back = 1'b0;
+      scrub_write_held   = 1'b0;
+      for (waited = 0; waited < STEP_LIMIT
+                       && (dut.u_store.desc_pending || dut.u_store.link_pending); waited++)
+        next_cycle();
+      next_cycle();
+      scrub_node_held = -1;
+      if (scrub_written_back)
+        $display("replay: scrub_write node=%0d was written back at cycle %0d", node, cycle);
+      else
+        $display("replay: scrub_write node=%0d was cancelled by a newer write", node);
+    end
+  endtask
+
+  task automatic scrub_offer(input int llid);
+    scrub_offer_llid = llid;
+  endtask
+`else
+  task automatic steer_scrub();
+  endtask
+
+  task automatic monitor_scrub();
+  endtask
+
+  // Scrub steps need the store scrub, which this slice does not have
   task automatic scrub_step(input int code, input int node, input int column);
     string name;
     name = code == 9 ? "scrub_write" : column == 1 ? "scrub_read of the link" : "scrub_read of the descriptor";
     fail(CHECK_REPLAY, $sformatf("%s of node %0d: the slice has no store scrub", name, node));
   endtask
+
+  task automatic scrub_offer(input int llid);
+    fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d: the slice has no scrub offers", llid));
+  endtask
+`endif
 
   // Stop traffic, end any flush, and wait for the slice to empty
   task automatic drain_all();
@@ -762,7 +959,7 @@ module tb_replay;
     rx_entry_t resync;
 
     traffic_off   = 1'b1;
-    port_b_mode   = PORT_B_FREE;
+    port_b_mode   = plant == "port_b_stuck" ? PORT_B_BLOCKED : PORT_B_FREE;
     open_allow[0] = 1'b1;
     open_allow[1] = 1'b1;
     $display("replay: stop_traffic at cycle %0d", cycle);
@@ -830,20 +1027,27 @@ module tb_replay;
     for (int step = 0; step < last; step++) begin
       int line;
       int control;
+      int held;
 
-      // Arrivals and scrub offers of this line, controls of an earlier one
+      // Arrivals of this line, controls and scrub offers of the line that
+      // lines up with this cycle's S0 and S2, and the scheduler hold a cycle
+      // ahead of a scrub offer
       line    = -1;
       control = -1;
+      held    = -1;
       for (int index = 0, seen = 0; index < commands.size(); index++) begin
         if (commands[index].kind != "cycle") continue;
         if (seen == step) line = index;
         if (seen == step - delay) control = index;
+        if (seen == step - delay + 1) held = index;
         seen++;
       end
       if (line != -1 && commands[line].value[0] != -1)
         feed.push_back(descriptor(commands[line].value[0]));
-      if (line != -1 && commands[line].value[1] != -1)
-        scrub_offer(commands[line].value[1]);
+      scrub_offer_llid = -1;
+      if (control != -1 && commands[control].value[1] != -1)
+        scrub_offer(commands[control].value[1]);
+      scrub_offer_hold = held != -1 && commands[held].value[1] != -1;
       if (control != -1) begin
         open_allow[0] = commands[control].value[2] != 0;
         open_allow[1] = commands[control].value[3] != 0;
@@ -855,11 +1059,8 @@ module tb_replay;
       end
       next_cycle();
     end
-  endtask
-
-  // A scrub no-grant offer needs the scrub path into the grant pipeline
-  task automatic scrub_offer(input int llid);
-    fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d: the slice has no scrub offers", llid));
+    scrub_offer_llid = -1;
+    scrub_offer_hold = 1'b0;
   endtask
 
   initial begin
@@ -870,6 +1071,7 @@ module tb_replay;
     if (!$value$plusargs("commands=%s", command_file)) command_file = "replay.cmd";
     void'($value$plusargs("delay=%d", delay));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("plant=%s", plant));
     for (int check = 0; check < CHECKS; check++) begin
       errors[check]   = 0;
       compares[check] = 0;
@@ -883,6 +1085,10 @@ module tb_replay;
     end
     clear_books();
     load_commands();
+    if (plant != "") begin
+      expect_mask = (1 << CHECKS) - 1;
+      $display("replay: planted fault %s, every check enforced", plant);
+    end
     model_name = mode == 0 ? "handoff" : "grant_pipe";
     $display("replay: %s, %s model, %0d commands", trace_name, model_name, commands.size());
 
@@ -890,9 +1096,19 @@ module tb_replay;
     force dut.desc_rd_empty = 1'b1;
     force dut.rx_locked = 1'b1;
     force dut.rd_req = 1'b0;
+    steer_scrub();
     repeat (8) @(negedge alloc_clk);
     rst = 1'b0;
     repeat (24) next_cycle();
+    if (plant == "bypass") force dut.u_grant.s2_ahead = 1'b0;
+    // Hold the planted count for half a cycle only, so that the chase's own
+    // assertion at the rising edge never sees it and the check here must
+    if (plant == "return_space") begin
+      @(posedge alloc_clk);
+      #1 force dut.u_grant.u_chase.pending[0] = 3'd5;
+      next_cycle();
+      release dut.u_grant.u_chase.pending[0];
+    end
 
     if (errors[CHECK_REPLAY] == 0) begin
       if (mode == 0) begin
@@ -926,6 +1142,7 @@ module tb_replay;
     $display("covers: %0d arrivals, %0d chase reads, %0d merge slots, %0d S3 forwards in S1, %0d S4 forwards in S1, %0d S2 bypasses, %0d drains, %0d rejoins, %0d dual grants, return peak %0d",
              arrivals, cover_reads, cover_merges, cover_forward_s3, cover_forward_s4, cover_bypass,
              cover_drains, cover_rejoins, cover_dual, return_peak);
+    $display("covers: %0d scrub offers", scrub_offers);
     if (failed_checks == 0) $display("PASS %s", trace_name);
     else                    $display("FAIL %s: %0d checks failed", trace_name, failed_checks);
     $finish;
