@@ -11,12 +11,11 @@ missed=0
 
 # Traces that wait for a feature, with the reason, run but count as known misses
 declare -A known=(
-  [model_free_count_tail]="parking of granted nodes (free count) is not built"
-  [model_early_free_reuse]="parking of granted nodes is not built, the chase frees a cached head"
-  [model_flush_drain]="parking of granted nodes (free count) is not built"
-  [model_scrub_link_clobber]="the store scrub is not built"
-  [model_scrub_offer_collision]="scrub no-grant offers are not built"
-  [model_return_overflow]="scrub no-grant offers are not built"
+  [model_free_count_tail]="granted nodes are not parked, so a drained tail stays outside the free count until its DRAIN is taken"
+  [model_early_free_reuse]="granted nodes are not parked, so the chase frees a cached head and enqueue reuses it"
+  [model_scrub_link_clobber]="the store scrub is not built, and the chase frees cached heads until parking lands"
+  [model_scrub_offer_collision]="scrub no-grant offers are not built, and the chase frees cached heads until parking lands"
+  [model_return_overflow]="scrub no-grant offers are not built, and the chase frees cached heads until parking lands"
 )
 
 # Settle one result against its expected verdict
@@ -67,10 +66,14 @@ for file in rtl/common/*.sv rtl/alloc/*.sv rtl/link/*.sv rtl/ctrl/slice_regs.sv 
   [ "$file" = rtl/common/olt_pkg.sv ] || sources+=("$file")
 done
 sources+=(tb/unit/replay/tb_replay.sv)
-# Drive the scrub ports where the slice has them
+# Follow the slice's features: the scrub ports, and the grant pipeline's own
+# free ports once granted nodes are parked
 defines=()
 if [ -f rtl/alloc/scrub.sv ]; then
   defines+=(+define+REPLAY_SCRUB)
+fi
+if grep -q grant_free_en rtl/top/port_slice.sv; then
+  defines+=(+define+REPLAY_PARK)
 fi
 echo "replay: building the testbench from ${#sources[@]} files ${defines[*]}"
 if ! command -v verilator > /dev/null; then
@@ -145,7 +148,7 @@ catch tests/cases/model_early_free_reuse.txt bypass fresh_entry
 catch tests/cases/model_free_count_tail.txt join_quanta order
 catch tests/cases/model_free_count_tail.txt store_bit data
 catch tests/cases/model_free_count_tail.txt early_free ownership
-catch tests/cases/model_free_count_tail.txt leak free_count
+catch tests/cases/model_free_count_tail.txt count_drift free_count
 catch tests/cases/model_early_free_reuse.txt port_b_stuck drain
 catch tests/cases/model_free_count_tail.txt return_space return_space
 

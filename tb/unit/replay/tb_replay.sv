@@ -175,6 +175,7 @@ module tb_replay;
   int enq_count [NUM_LLID];
   int deq_count [NUM_LLID];
   int queued_sum = 0;
+  int write_back_age = 0;
 
   // Dequeue table as the latest write-backs left it
   logic [127:0] deq_latest [NUM_LLID];
@@ -279,8 +280,13 @@ module tb_replay;
       if (32'(dut.dbg_free_count) + 32'(dut.dbg_queued_total) != NUM_NODES)
         fail(CHECK_FREE, $sformatf("free %0d + queued %0d != %0d", dut.dbg_free_count,
                                    dut.dbg_queued_total, NUM_NODES));
+      // Compare with the table counts once no arrival is inside enqueue and
+      // the last dequeue write-back is two cycles old. The pipeline frees or
+      // parks a granted node in the cycle after its write-back, so the free
+      // count shows it one cycle later. A DRAIN takes longer, and a tail that
+      // waits for it outside the free count is caught.
       if (!dut.alloc_take && !dut.u_enqueue.arrival_b && !dut.u_enqueue.arrival_x
-          && !dut.u_enqueue.arrival_c) begin
+          && !dut.u_enqueue.arrival_c && write_back_age > 1) begin
         if (32'(dut.dbg_queued_total) != queued_sum)
           fail(CHECK_FREE, $sformatf("queued probe %0d, enqueue less dequeue counts %0d",
                                      dut.dbg_queued_total, queued_sum));
@@ -378,7 +384,14 @@ module tb_replay;
 
     // Frees
     if (!rst && dut.enq_free_en)   free_seen(int'(dut.enq_free_node), "enqueue");
+`ifdef REPLAY_PARK
+    for (int port = 0; port < 2; port++) begin
+      if (!rst && dut.grant_free_en[port])
+        free_seen(int'(dut.grant_free_node[port]), "the grant pipeline");
+    end
+`else
     if (!rst && dut.chase_free_en) free_seen(int'(dut.chase_free_node), "the chase");
+`endif
 
     // Allocation
     if (!rst && dut.alloc_take) begin
@@ -432,7 +445,9 @@ module tb_replay;
       queued_sum += queued_of(llid);
       shadow_seen[llid * NUM_NODES * 2 + ((enq_count[llid] - granted[llid]) & (NUM_NODES * 2 - 1))] = 1;
     end
+    write_back_age++;
     if (!rst && dut.u_grant.entry_wr_en) begin
+      write_back_age = 0;
       llid = int'(dut.u_grant.entry_wr_addr);
       queued_sum -= queued_of(llid);
       deq_count[llid] = int'(dut.u_grant.s3_entry.deq_cnt);
@@ -492,9 +507,8 @@ module tb_replay;
   bit                applied_open [2];
   bit                applied_bad_join;
   ring_entry_t       bad_join;
-  bit                applied_bad_free;
-  int                plant_free_node = -1;
   logic [NODE_W-1:0] bad_free_node;
+  logic [CNT_W-1:0]  bad_free_count;
 
   task automatic steer();
     bit request;
@@ -568,11 +582,6 @@ module tb_replay;
       bad_join        = dut.join_entry;
       bad_join.quanta = bad_join.quanta + 1'b1;
     end
-    applied_bad_free = plant_free_node != -1;
-    if (applied_bad_free) begin
-      bad_free_node   = NODE_W'(plant_free_node);
-      plant_free_node = -1;
-    end
 
     // Apply
     if (applied_feed) begin
@@ -600,15 +609,9 @@ module tb_replay;
     end
     if (applied_bad_join) force dut.join_entry = bad_join;
     else                  release dut.join_entry;
-    if (applied_bad_free) begin
-      force dut.enq_free_en   = 1'b1;
-      force dut.enq_free_node = bad_free_node;
-    end else if (plant == "leak") begin
-      force dut.enq_free_en = 1'b0;
-    end else begin
-      release dut.enq_free_en;
-      release dut.enq_free_node;
-    end
+    release dut.enq_free_en;
+    release dut.enq_free_node;
+    release dut.dbg_free_count;
     if (applied_open[0]) release dut.u_grant.u_channel_0.open;
     else                 force dut.u_grant.u_channel_0.open = 1'b0;
     if (applied_open[1]) release dut.u_grant.u_channel_1.open;
@@ -719,7 +722,23 @@ module tb_replay;
             next_cycle();
             dut.u_store.u_desc.backdoor_flip(NODE_W'(last_node), 7'd3);
           end
-          if (plant == "early_free") plant_free_node = last_node;
+          // Show a free of a queued node between two edges only, so that the
+          // slice's own node tracker never sees it and this check must
+          if (plant == "early_free") begin
+            bad_free_node = NODE_W'(last_node);
+            @(posedge alloc_clk);
+            #1;
+            force dut.enq_free_en   = 1'b1;
+            force dut.enq_free_node = bad_free_node;
+            next_cycle();
+          end
+          if (plant == "count_drift") begin
+            bad_free_count = dut.dbg_free_count - 1'b1;
+            @(posedge alloc_clk);
+            #1;
+            force dut.dbg_free_count = bad_free_count;
+            next_cycle();
+          end
           $display("replay: arrive llid=%0d node=%0d took node %0d at cycle %0d", first, second,
                    last_node, cycle);
         end
