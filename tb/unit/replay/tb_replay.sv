@@ -80,6 +80,8 @@ module tb_replay;
   int    delay = 5;
   bit    verbose = 1'b0;
   string plant = "";
+  string race = "";
+  int    race_offset = 0;
   int    mode;
   int    expect_mask;
   int    size_nodes;
@@ -173,6 +175,7 @@ module tb_replay;
 
   // Counts behind the free-count check
   int enq_count [NUM_LLID];
+  int shadow_tail [NUM_LLID];
   int deq_count [NUM_LLID];
   int queued_sum = 0;
   int write_back_age = 0;
@@ -393,9 +396,10 @@ module tb_replay;
     if (!rst && dut.chase_free_en) free_seen(int'(dut.chase_free_node), "the chase");
 `endif
 
-    // Allocation
-    if (!rst && dut.alloc_take) begin
-      node = int'(dut.alloc_node);
+    // Allocation, seen a cycle late from enqueue's registers, because a forced
+    // scrub slot can still cancel the comb accept after this sample
+    if (!rst && dut.u_enqueue.arrival_b) begin
+      node = int'(dut.u_enqueue.b_node);
       compares[CHECK_OWNER]++;
       if (node_state[node] != NODE_FREE)
         fail(CHECK_OWNER, $sformatf("node %0d handed out while it is held for llid %0d", node,
@@ -442,6 +446,7 @@ module tb_replay;
       llid = int'(dut.shadow_wr_llid);
       queued_sum -= queued_of(llid);
       enq_count[llid] = int'(dut.shadow_wr_cnt);
+      shadow_tail[llid] = int'(dut.shadow_wr_tail);
       queued_sum += queued_of(llid);
       shadow_seen[llid * NUM_NODES * 2 + ((enq_count[llid] - granted[llid]) & (NUM_NODES * 2 - 1))] = 1;
     end
@@ -850,7 +855,11 @@ module tb_replay;
   // Drive the scrub ports of the store and the grant pipeline
   // The slice's own sequencer is switched off, so that scrub reads and offers
   // come only from the trace.
+  bit s2_scrub_seen = 1'b0;
+  bit s3_from_scrub = 1'b0;
   bit applied_node_hold;
+  bit applied_enq_scrub;
+  bit race_enq_scrub = 1'b0;
   bit applied_node_read;
   bit applied_write_held;
   bit applied_sched_hold;
@@ -868,9 +877,18 @@ module tb_replay;
       scrub_llid_applied = LLID_W'(scrub_offer_llid);
     end
 
-    force dut.scrub_enable   = 1'b0;
-    force dut.scrub_enq_req  = 1'b0;
-    force dut.scrub_enq_hold = 1'b0;
+    applied_enq_scrub = race_enq_scrub;
+    if (applied_enq_scrub) scrub_llid_applied = LLID_W'(3);
+
+    force dut.scrub_enable = 1'b0;
+    if (applied_enq_scrub) begin
+      force dut.scrub_llid     = scrub_llid_applied;
+      force dut.scrub_enq_req  = 1'b1;
+      force dut.scrub_enq_hold = 1'b1;
+    end else begin
+      force dut.scrub_enq_req  = 1'b0;
+      force dut.scrub_enq_hold = 1'b0;
+    end
     if (applied_node_hold) force dut.scrub_node = scrub_node_applied;
     else                   release dut.scrub_node;
     if (applied_node_read) begin
@@ -882,6 +900,8 @@ module tb_replay;
     end
     if (applied_write_held) force dut.u_store.store_quiet = 1'b0;
     else                    release dut.u_store.store_quiet;
+    if (plant == "scrub_armed" && applied_node_hold) force dut.u_store.armed = 1'b1;
+    else                                              release dut.u_store.armed;
     if (applied_sched_hold) force dut.scrub_sched_hold = 1'b1;
     else                    force dut.scrub_sched_hold = 1'b0;
     if (applied_scrub_offer) begin
@@ -896,6 +916,8 @@ module tb_replay;
 
   // Watch the scrub paths
   task automatic monitor_scrub();
+    s3_from_scrub = s2_scrub_seen;
+    s2_scrub_seen = dut.u_grant.s2_scrub;
     if (scrub_node_target != -1 && dut.u_store.scrub_taken_q) begin
       $display("replay: scrub read of node %0d took port B at cycle %0d", scrub_node_target, cycle);
       scrub_node_target = -1;
@@ -1082,6 +1104,167 @@ module tb_replay;
     scrub_offer_hold = 1'b0;
   endtask
 
+
+`ifdef REPLAY_SCRUB
+  // Scrub rewrite against each table's own writer
+  // The scrub reads a word that carries a correctable error, so its rewrite
+  // is due, while the word's own writer updates it at an offset from the
+  // scrub. A sweep of the offset puts the writer before the read, on it,
+  // between read and rewrite, on the rewrite and after it. The newer update
+  // must survive in every case.
+  int race_read_at;
+  int race_rewrite_at;
+  int race_writer_at;
+
+  function automatic int data_width(input int word_width);
+    for (int width = 1; width < word_width; width++)
+      if (width + secded_parity(width) == word_width) return width;
+    return 0;
+  endfunction
+
+  task automatic race_watch(input string kind, input int llid, input int node);
+    if (race_read_at < 0) begin
+      if ((kind == "store_link" || kind == "store_desc") && dut.u_store.scrub_taken_q)
+        race_read_at = cycle;
+      if ((kind == "dequeue" || kind == "shadow") && dut.u_grant.s1_scrub) race_read_at = cycle;
+      if (kind == "enqueue" && dut.u_enqueue.u_table.scrub_b) race_read_at = cycle;
+    end
+    if (dut.u_store.desc_write_back || dut.u_store.link_write_back
+        || (dut.u_grant.entry_wr_en && s3_from_scrub && int'(dut.u_grant.entry_wr_addr) == llid)
+        || dut.u_enqueue.u_table.scrub_write)
+      race_rewrite_at = cycle;
+    case (kind)
+      "store_link": if (dut.st_wr_link_en && int'(dut.st_wr_link_addr) == node) race_writer_at = cycle;
+      "store_desc": if (dut.st_wr_node_en && int'(dut.st_wr_node) == node) race_writer_at = cycle;
+      "shadow": if (dut.shadow_wr_en && int'(dut.shadow_wr_llid) == llid) race_writer_at = cycle;
+      "enqueue":
+        if (dut.u_enqueue.u_table.arrival_x && int'(dut.u_enqueue.u_table.arrival_x_llid) == llid)
+          race_writer_at = cycle;
+      default: if (dut.u_grant.entry_wr_en && !s3_from_scrub && dut.grant[0].valid
+                   && int'(dut.u_grant.entry_wr_addr) == llid && race_writer_at < 0)
+                 race_writer_at = cycle;
+    endcase
+  endtask
+
+  task automatic run_race(input string kind, input int offset);
+    int llid;
+    int node;
+    int feed_at;
+    int scrub_at;
+    int width;
+    int words;
+
+    llid            = 3;
+    node            = -1;
+    race_read_at    = -1;
+    race_rewrite_at = -1;
+    race_writer_at  = -1;
+    traffic_off     = 1'b1;
+    port_b_mode     = PORT_B_FREE;
+    open_allow[0]   = 1'b0;
+    open_allow[1]   = 1'b0;
+    words           = kind == "dequeue" ? 6 : 1;
+
+    // Queue the LLID's first descriptors
+    for (int index = 0; index < words; index++) feed.push_back(descriptor(llid));
+    for (int waited = 0; waited < STEP_LIMIT && arrivals < words; waited++) next_cycle();
+    if (arrivals < words) fail(CHECK_REPLAY, "race: enqueue never took the first descriptors");
+    repeat (12) next_cycle();
+
+    // Plant a correctable error in a check bit of the word
+    case (kind)
+      "store_link": begin
+        node = tail[llid];
+        dut.u_store.flip_link_bit(NODE_W'(node), NODE_W);
+      end
+      "store_desc": begin
+        node = int'(dut.alloc_node);
+        dut.u_store.u_desc.backdoor_flip(NODE_W'(node), 7'(DESC_W));
+      end
+      "dequeue": begin
+        width = dut.u_grant.u_dequeue_table.backdoor_width();
+        dut.u_grant.u_dequeue_table.backdoor_flip(LLID_W'(llid), 7'(data_width(width)));
+      end
+      "shadow": begin
+        width = dut.u_grant.u_shadow_table.backdoor_width();
+        dut.u_grant.u_shadow_table.backdoor_flip(LLID_W'(llid), 6'(data_width(width)));
+      end
+      default: begin
+        width = dut.u_enqueue.u_table.u_main.backdoor_width();
+        dut.u_enqueue.u_table.u_main.backdoor_flip(LLID_W'(llid), 6'(data_width(width)));
+        dut.u_enqueue.u_table.u_copy.backdoor_flip(LLID_W'(llid), 6'(data_width(width)));
+      end
+    endcase
+
+    // Run the scrub and the writer at their offset
+    scrub_at = 10;
+    feed_at  = scrub_at + offset;
+    for (int step = 0; step < 40; step++) begin
+      scrub_offer_llid = -1;
+      scrub_offer_hold = 1'b0;
+      race_enq_scrub   = 1'b0;
+      if (step == feed_at && kind != "dequeue") feed.push_back(descriptor(llid));
+      if (step == scrub_at) begin
+        case (kind)
+          "store_link", "store_desc": begin
+            scrub_node_target = node;
+            scrub_node_held   = node;
+          end
+          "enqueue": race_enq_scrub = 1'b1;
+          default:   scrub_offer_llid = llid;
+        endcase
+      end
+      if (step == scrub_at - 1 && (kind == "dequeue" || kind == "shadow")) scrub_offer_hold = 1'b1;
+      open_allow[0] = kind == "dequeue" && step >= feed_at && step < feed_at + 2;
+      next_cycle();
+      race_watch(kind, llid, node);
+      if (scrub_node_held != -1 && step > scrub_at + 2 && !dut.u_store.desc_pending
+          && !dut.u_store.link_pending && scrub_node_target == -1)
+        scrub_node_held = -1;
+    end
+    scrub_node_held = -1;
+    $display("race: %s offset %0d, scrub read at %0d, rewrite at %0d, writer at %0d", kind, offset,
+             race_read_at, race_rewrite_at, race_writer_at);
+    if (race_read_at < 0) fail(CHECK_REPLAY, $sformatf("race: the scrub never read the %s word", kind));
+    if (race_writer_at < 0) fail(CHECK_REPLAY, $sformatf("race: the %s word was never written", kind));
+
+    // Compare each table word with its newest update
+    compares[CHECK_DATA]++;
+    case (kind)
+      "dequeue": begin
+        width = data_width(dut.u_grant.u_dequeue_table.backdoor_width());
+        if ((128'(dut.u_grant.u_dequeue_table.memory[llid]) & ((128'(1) << width) - 1)) != deq_latest[llid])
+          fail(CHECK_DATA, $sformatf("dequeue word of llid %0d holds %h, latest write-back %h", llid,
+                                     dut.u_grant.u_dequeue_table.memory[llid], deq_latest[llid]));
+      end
+      "shadow": begin
+        if (int'(dut.u_grant.u_shadow_table.memory[llid][CNT_W+NODE_W-1:0])
+            != ((enq_count[llid] << NODE_W) | shadow_tail[llid]))
+          fail(CHECK_DATA, $sformatf("shadow word of llid %0d holds %h, enqueue wrote count %0d tail %0d",
+                                     llid, dut.u_grant.u_shadow_table.memory[llid], enq_count[llid],
+                                     shadow_tail[llid]));
+      end
+      "enqueue": begin
+        if (int'(dut.u_enqueue.u_table.u_main.memory[llid][CNT_W+NODE_W-1:0])
+            != ((enq_count[llid] << NODE_W) | shadow_tail[llid])
+            || int'(dut.u_enqueue.u_table.u_copy.memory[llid][CNT_W+NODE_W-1:0])
+            != ((enq_count[llid] << NODE_W) | shadow_tail[llid]))
+          fail(CHECK_DATA, $sformatf("enqueue words of llid %0d hold %h and %h, count %0d tail %0d",
+                                     llid, dut.u_enqueue.u_table.u_main.memory[llid],
+                                     dut.u_enqueue.u_table.u_copy.memory[llid], enq_count[llid],
+                                     shadow_tail[llid]));
+      end
+      default: ;
+    endcase
+    open_allow[0] = 1'b1;
+    open_allow[1] = 1'b1;
+  endtask
+`else
+  task automatic run_race(input string kind, input int offset);
+    fail(CHECK_REPLAY, $sformatf("race %s: the slice has no scrub", kind));
+  endtask
+`endif
+
   initial begin
     int    failed_checks;
     string model_name;
@@ -1103,7 +1286,13 @@ module tb_replay;
       deq_latest[llid]   = '0;
     end
     clear_books();
-    load_commands();
+    if ($value$plusargs("race=%s", race)) begin
+      void'($value$plusargs("offset=%d", race_offset));
+      mode        = 1;
+      expect_mask = (1 << CHECKS) - 1;
+    end else begin
+      load_commands();
+    end
     if (plant != "") begin
       expect_mask = (1 << CHECKS) - 1;
       $display("replay: planted fault %s, every check enforced", plant);
@@ -1129,7 +1318,9 @@ module tb_replay;
       release dut.u_grant.u_chase.pending[0];
     end
 
-    if (errors[CHECK_REPLAY] == 0) begin
+    if (race != "") begin
+      run_race(race, race_offset);
+    end else if (errors[CHECK_REPLAY] == 0) begin
       if (mode == 0) begin
         foreach (commands[index]) begin
           if (commands[index].kind == "stop") break;

@@ -69,3 +69,38 @@ After `stop_traffic`, the replay keeps both channels open and port B granted unt
 | `drain` | After `stop_traffic` every queue empties and every node returns to the free list, with no message left in flight |
 | `fresh_entry` | S2 never decides on a dequeue-table entry that misses a write-back to that LLID |
 | `return_space` | The return buffer never overflows |
+
+## Replay against the RTL
+
+The unit suite in `tb/unit/replay` replays every model trace against a whole port slice, so the fix for each counterexample is shown on the hardware. You run it with `tb/unit/replay/run.sh`, and `make unit` runs it with the other suites. `tb/unit/replay/trace.py` reads a trace, rejects any line that does not match the tables above, and writes the numeric command list that the testbench reads. Build output goes to `build/replay` (`REPLAY_BUILD` overrides it).
+
+The testbench drives the slice at the descriptor FIFO's read side and holds the receive lock itself. Every other part of the allocator runs as built: enqueue and its tables, the store and free list, the scheduler, the grant pipeline with its chase, the packers and the record path. The harness steers only what a trace names.
+
+| Input | Hand-off trace | Pipeline trace |
+|---|---|---|
+| Descriptors | One per `arrive` step, taken when enqueue writes its node | One per `arrive` cycle |
+| JOIN and REJOIN | Held in enqueue's join queue until their step | Left to the RTL |
+| Offers | Only at an `offer` step, for the named LLID | Left to the scheduler |
+| Channels | Open only for the stepped offer, as many as its `grants` | `open0` and `open1` of the line |
+| Store port B for the chase | Closed, and opened at a `chase` step for the named node only | `port_b` of the line |
+| Scrub | `scrub_read` plants a correctable error in a check bit and reads the node, and the write-back waits for `scrub_write` | `scrub` offers take S0, with the scheduler held the cycle before |
+| Link loss | `link_loss` drops the lock, and the lock returns with a resync entry after `stop_traffic` | Not used |
+| Deficit and rotation | Left to the RTL, so `spent` is not steered | Left to the RTL |
+
+Each descriptor gets its own quanta, so a grant shows which descriptor it carries. Counts in `shadow` and `drain` steps are taken relative to the descriptors of that LLID granted so far, as the models rebase them. A node named before its first allocation (a scrub read of a free node) is predicted from the order of allocation after reset, and the replay fails if the slice then hands out another node.
+
+A pipeline trace cannot line up cycle for cycle with the slice, because a JOIN reaches the offer four cycles later than in the model. The controls of a line are therefore applied a fixed delay after its arrivals, and the suite replays each pipeline trace at delays of 3 to 7 cycles. A delay of 5 puts the S2 of each join offer on the line that the model gives it.
+
+The checks of the `expect` line decide the verdict, and the others are reported as notes. A step that cannot be followed (an offer that grants a different count, a chase that never reads the named node) fails the replay.
+
+| Check | How the testbench checks it |
+|---|---|
+| `free_count` | The slice's free count plus queued count equals 4,096 in every cycle. Where no arrival is inside enqueue and the last dequeue write-back is two cycles old, the free count plus the enqueue counts less the dequeue counts of the tables also equals 4,096. |
+| `order` | Every grant carries the quanta of the next descriptor of its LLID, channel 0 first. A flush must count every descriptor still queued as a drop. |
+| `data` | Every chase read returns the descriptor and link last written to its node, and in every cycle the store holds them for every node in use |
+| `ownership` | A node is handed out only when free, freed only once and only after its descriptor is granted, and the tail of a busy LLID is freed only by enqueue |
+| `drain` | After `stop_traffic` the slice empties within 20,000 cycles, with every node free and nothing left on the ring or in the chase |
+| `fresh_entry` | The entry that S2 decides on equals the latest write-back to its LLID |
+| `return_space` | No read context holds more than its four entries |
+
+Each check is also run once against a fault that the testbench plants, and the suite fails unless the check catches it. Traces whose feature is not yet in the RTL still run, and the suite lists them as known misses with the reason.
