@@ -38,6 +38,16 @@ verdict() {
   fi
 }
 
+# Pass a run only on its own PASS line, a zero exit and no simulator error
+judge() {
+  local name=$1 title=$2 status=$3 log=$4 expect=$5
+  local result=FAIL
+  if [ "$status" -eq 0 ] && grep -q "^PASS $title$" "$log" && ! grep -q "^%Error" "$log"; then
+    result=PASS
+  fi
+  verdict "$name" "$result" "$expect"
+}
+
 # Check every trace, then a copy of one with each kind of bad line
 echo "replay: checking the trace format"
 if python3 tb/unit/replay/trace.py tests/cases/model_*.txt > "$out/format.log" 2>&1; then
@@ -111,11 +121,7 @@ replay() {
   timeout 600 "$out/obj/tb_replay" +trace="$base" +commands="$out/$base.cmd" "$@" >> "$log" 2>&1
   local status=$?
   grep -E "^(ERROR|check|covers|PASS|FAIL|%Error)" "$log" | head -24 | sed 's/^/  /'
-  local result=FAIL
-  if [ $status -eq 0 ] && grep -q "^PASS $base$" "$log" && ! grep -q "^%Error" "$log"; then
-    result=PASS
-  fi
-  verdict "$name" "$result" "$expect"
+  judge "$name" "$base" "$status" "$log" "$expect"
 }
 
 # Hand-off traces once, pipeline traces at several control delays around the
@@ -168,11 +174,7 @@ race() {
   timeout 600 "$out/obj/tb_replay" +race="$kind" +offset="$offset" +trace="$name" "$@" > "$log" 2>&1
   local status=$?
   grep -E "^(race|ERROR)" "$log" | head -4 | sed 's/^/  /'
-  local result=FAIL
-  if [ $status -eq 0 ] && grep -q "^PASS $name$" "$log" && ! grep -q "^%Error" "$log"; then
-    result=PASS
-  fi
-  verdict "$name" "$result" "$expect"
+  judge "$name" "$name" "$status" "$log" "$expect"
 }
 
 for kind in store_link store_desc shadow enqueue dequeue; do
