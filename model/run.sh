@@ -7,7 +7,7 @@ out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 
 # Check the tools
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "model: $tool not found (install the Debian package rumur and a C compiler)"
     exit 1
@@ -40,23 +40,8 @@ if [ ! -f "${traces[0]}" ]; then
   failed=$((failed + 1))
 else
   echo "model: checking ${#traces[@]} traces in $cases"
-  if awk '
-    function bad(why) { printf "model: %s:%d: %s: %s\n", FILENAME, FNR, why, $0; errors++ }
-    function done() { if (file != "" && !expect) { printf "model: %s: no expect line\n", file; errors++ } }
-    FNR == 1 { done(); file = FILENAME; kind = ""; expect = 0 }
-    { sub(/#.*/, ""); sub(/[ \t]+$/, "") }
-    /^$/ { next }
-    kind == "" && !/^model / { bad("model line must come first"); kind = "?"; next }
-    /^model (handoff|grant_pipe)$/ { if (kind != "") bad("second model line"); kind = $2; next }
-    /^size( [a-z]+=[0-9]+)+$/ { next }
-    /^found ./ { next }
-    /^expect( (free_count|order|data|ownership|drain|fresh_entry|return_space))+$/ { expect = 1; next }
-    /^stop_traffic$/ { next }
-    kind == "handoff" && /^(arrive llid=[0-9]+ node=[0-9]+|shadow llid=[0-9]+ cnt=[0-9]+|join llid=[0-9]+|rejoin llid=[0-9]+|offer llid=[0-9]+ grants=[0-2]|chase llid=[0-9]+ node=[0-9]+|drain llid=[0-9]+ cnt=[0-9]+|scrub_read node=[0-9]+ column=(desc|link)|scrub_write node=[0-9]+|link_loss|pool_reset)$/ { next }
-    kind == "grant_pipe" && /^cycle arrive=([0-9]+|none) scrub=([0-9]+|none) open0=[01] open1=[01] port_b=[01] spent=[01]$/ { next }
-    { bad("unknown line") }
-    END { done(); exit errors > 0 }
-  ' "${traces[@]}"; then
+  # The replay's own reader checks the format, so both read a trace alike
+  if python3 "$root/tb/unit/replay/trace.py" --check "${traces[@]}" | sed 's/^trace: /model: /'; then
     echo "model: traces pass"
     passed=$((passed + 1))
   else

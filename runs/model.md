@@ -2,7 +2,7 @@
 
 Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. Both run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
 
-You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`. It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. You can name single model files as arguments. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default).
+You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. You can name single model files as arguments. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default).
 
 ## Models
 
@@ -56,6 +56,13 @@ The first versions were far too large. The handoff model passed 51 million state
 The handoff model has no timing. Any ring entry can be offered next, and an offer grants 0, 1 or 2 cached descriptors, so deficits, weights, windows and packers are outside it. The recycle FIFO, threaded free list and initialization counter are one set of free nodes, so the scrub hazard on free-list links is covered only by the rule that a free disarms the watch. ECC is not modelled, and a scrub write-back restores exactly the word it read. The flush scan is one step, and at most one scrub write-back is pending. The look-ahead of four descriptors is cut to three, because with queues this short a burst would otherwise always reach the tail and the `nxt` path would never run.
 
 The grant pipeline model leaves out link loss, flush and the store scrub, which the handoff model covers. Window, deficit, record stall and side-alive are folded into one open flag per channel, and a spent flag decides the rotation. Channel positions, codeword fills and packers are absent. The dequeue table in the model holds the value that S2 sees after the forwarding in decision 5, so the read path is checked as a rule, not bit by bit. Frees take effect in the S2 cycle rather than in S3, which only lets a node be reused one cycle sooner. Enqueue does one operation a cycle. The return buffer has 3 entries (8 in the design) so that its stall is reached, and a fifth node was tried and dropped because that run passed five minutes.
+
+The grant pipeline model also leaves out two parts of the chase that the RTL has.
+
+- Merge slots. In the RTL a context whose reads have all returned asks for a merge slot, a no-grant offer that the pipeline injects in a cycle without an offer. The model merges returned descriptors only at the LLID's next offer, so a merge slot next to an offer of the same LLID is not checked by the model.
+- Read limits. The RTL limits each chase request by the LLID's state at write-back (the chase request limits table in the specification, section Chase): 4 descriptors for an LLID alone on the ring or with a deficit above its head's quanta, 2 for a spent LLID and 3 otherwise. The model uses one limit of 3 (its look-ahead), so the limits of 4 and 2 and the rule that a spent LLID keeps only what fits in its cache are not checked.
+
+Both were left out because the model is already at the time limit. On the two threads that a build may use, the unchanged grant pipeline model took 304 s (1,168,954 states, no error, every cover hit), past the 300 s of `make model`, which stays inside the limit only on the machine's 15 threads. A merge slot adds an S0 choice in every cycle without an offer. The RTL replay covers part of the gap, because its traces run merge slots (counted in each replay's covers) under the `fresh_entry` and `order` checks.
 
 Neither model checks livelock in `make model`. Only the `--liveness` run does that.
 
@@ -116,6 +123,34 @@ Where the specification (sections Store, tables and the hand-off protocol, and L
 11. **Scrub no-grant offer.** The offer rewrites the entry as S2 sees it, grants nothing, merges no returns, starts no burst and reports no outcome. The scheduler does not count it as pending.
 12. **Drained re-offer.** An offer that finds `act` clear and is neither a join nor a rejoin writes nothing back.
 
+## Replay against the RTL
+
+Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. The RTL at commit 6bf5cb8 was replayed, and so was the RTL of two later commits, each before it was merged: granted nodes parked (6ca9000) and the ECC scrub (62a2510).
+
+| Trace or run | 6bf5cb8 | With parked nodes | With the scrub |
+|---|---|---|---|
+| `model_free_count_tail` | fail, `free_count` | pass | fail, `free_count` |
+| `model_early_free_reuse` | fail, `ownership` | pass | fail, `ownership` |
+| `model_flush_drain` | pass | pass | pass |
+| `model_reoffer_collision`, 5 delays | pass | pass | pass |
+| `model_scrub_offer_collision`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only |
+| `model_return_overflow`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only |
+| `model_scrub_link_clobber` | fail, no store scrub | fail, no store scrub | fail, `ownership` only |
+| Scrub against each writer, 50 runs | not run, no scrub | not run, no scrub | `data`, `order` and `fresh_entry` pass in all 50, `ownership` fails |
+| Planted faults | 7 of 7 caught | 7 of 7 caught | 9 of 9 caught |
+
+At 6bf5cb8 the replay shows both faults of decision 1. In `model_early_free_reuse` the chase reads the link of LLID 1's cached head (node 0), frees it, and enqueue hands node 0 to LLID 0:
+
+```
+replay: chase llid=1 node=2 read node 0 at cycle 54
+ERROR ownership cycle 55: node 0 of llid 1 freed by the chase while its descriptor is queued
+replay: arrive llid=0 node=2 took node 0 at cycle 59
+```
+
+With parked nodes the same arrival takes node 4, and the trace passes. In `model_free_count_tail` the drained tail stays outside the free count until enqueue takes the DRAIN (`queued probe 1, enqueue less dequeue counts 0` for two cycles). `model_flush_drain` passes at 6bf5cb8, because the pool reset never waits for a DRAIN. With the scrub, `model_scrub_link_clobber` reads the link of node 0 while it is free, and the write-back is cancelled by the allocation and the link write that follow, so the chase reads the new link (`scrub_write node=0 was cancelled by a newer write`). Every failure that remains with the scrub alone is the chase freeing a cached head, which parking removes.
+
+With parked nodes the pipeline frees a granted node one cycle after its dequeue-table write-back, so the free count lags the table counts by one cycle. The replay compares the two once the last write-back is two cycles old, and checks the slice's own free and queued probes in every cycle.
+
 ## Not checked
 
-The traces have not yet been replayed against the RTL, which needs the unit testbenches of enqueue and the grant pipeline. The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked.
+The replay has not yet run on an RTL with both parked nodes and the scrub, because neither was merged when it was written, so the scrub traces and the 50 scrub races have only shown their `data`, `order` and `fresh_entry` checks passing. The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked.
