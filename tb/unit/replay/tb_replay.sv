@@ -18,6 +18,7 @@ module tb_replay;
   localparam int DRAIN_LIMIT = 20000;
   localparam int DESC_W      = $bits(node_t);
   localparam int CHASE_DEPTH = 4;
+  localparam int RACE_LLID   = 3;
 
   string check_name [CHECKS] = '{"free_count", "order", "data", "ownership", "drain",
                                  "fresh_entry", "return_space", "replay"};
@@ -878,7 +879,7 @@ module tb_replay;
     end
 
     applied_enq_scrub = race_enq_scrub;
-    if (applied_enq_scrub) scrub_llid_applied = LLID_W'(3);
+    if (applied_enq_scrub) scrub_llid_applied = LLID_W'(RACE_LLID);
 
     force dut.scrub_enable = 1'b0;
     if (applied_enq_scrub) begin
@@ -1154,7 +1155,7 @@ module tb_replay;
     int width;
     int words;
 
-    llid            = 3;
+    llid            = RACE_LLID;
     node            = -1;
     race_read_at    = -1;
     race_rewrite_at = -1;

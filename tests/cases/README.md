@@ -103,4 +103,27 @@ The checks of the `expect` line decide the verdict, and the others are reported 
 | `fresh_entry` | The entry that S2 decides on equals the latest write-back to its LLID |
 | `return_space` | No read context holds more than its four entries |
 
-Each check is also run once against a fault that the testbench plants, and the suite fails unless the check catches it. Traces whose feature is not yet in the RTL still run, and the suite lists them as known misses with the reason.
+Each check is also run once against a fault that the testbench plants, and the suite fails unless the check catches it.
+
+| Planted fault | Trace | Caught by |
+|---|---|---|
+| S2 bypass of the S3 write-back removed | `model_early_free_reuse` | `fresh_entry` |
+| JOIN carries the wrong quanta | `model_free_count_tail` | `order` |
+| A stored descriptor bit flipped | `model_free_count_tail` | `data` |
+| A queued node freed between two edges | `model_free_count_tail` | `ownership` |
+| The free count probe one low between two edges | `model_free_count_tail` | `free_count` |
+| Port B never granted after `stop_traffic` | `model_early_free_reuse` | `drain` |
+| A read context one entry over its depth between two edges | `model_free_count_tail` | `return_space` |
+| The store's scrub watch held armed | `model_scrub_link_clobber` and a link race | `data` |
+
+With the scrub built, the suite also races a scrub rewrite of each table against that table's own writer. The scrub reads a word that carries a correctable error in a check bit, and the writer updates the same word at one of ten offsets, from six cycles before the scrub read to three cycles after it. The sweep puts the writer before the read, on it, between the read and the rewrite, on the rewrite and after it. Every check runs, and at the end the table word must hold the writer's update.
+
+| Race | Scrub path | Writer |
+|---|---|---|
+| `store_link` | store read on port B, write-back on port A | enqueue linking the next descriptor into the node |
+| `store_desc` | store read on port B, write-back on port A | enqueue allocating and writing the node |
+| `shadow` | no-grant offer, corrected word written back in S3 | enqueue's shadow write |
+| `enqueue` | enqueue's own read-modify-write | an arrival for the LLID |
+| `dequeue` | no-grant offer | offers that grant |
+
+You can run one race with `+race=<name> +offset=<cycles>` on the built testbench. Traces and races whose feature is not yet in the RTL still run, and the suite lists them as known misses with the reason.
