@@ -89,7 +89,7 @@ The testbench drives the slice at the descriptor FIFO's read side and holds the 
 
 Each descriptor gets its own quanta, so a grant shows which descriptor it carries. Counts in `shadow` and `drain` steps are taken relative to the descriptors of that LLID granted so far, as the models rebase them. A node named before its first allocation (a scrub read of a free node) is predicted from the order of allocation after reset, and the replay fails if the slice then hands out another node.
 
-A pipeline trace cannot line up cycle for cycle with the slice, because a JOIN reaches the offer four cycles later than in the model. The controls of a line are therefore applied a fixed delay after its arrivals, and the suite replays each pipeline trace at delays of 3 to 7 cycles. A delay of 5 puts the S2 of each join offer on the line that the model gives it.
+A pipeline trace cannot line up cycle for cycle with the slice, because a descriptor reaches the S2 of its join offer five cycles later than in the model. The controls of a line are therefore applied a fixed delay after its arrivals, and the suite replays each pipeline trace at delays of 3 to 7 cycles. A delay of 5 puts the S2 of each join offer on the line that the model gives it.
 
 The checks of the `expect` line decide the verdict, and the others are reported as notes. A step that cannot be followed (an offer that grants a different count, a chase that never reads the named node) fails the replay.
 
