@@ -110,8 +110,9 @@ Plan review
      - The scrub only reads. Each table's own writer rewrites a corrected
        word, and a store write-back is cancelled if another write to that node
        is in flight.
-     - Handoff model (scrub rewrite through the owner). No RTL test: the scrub
-       sequencer is not built yet.
+     - Handoff model (scrub rewrite through the owner); scrub unit tests
+       ``pass`` (one error in every table under traffic), ``double``,
+       ``alone``, ``busy`` and ``same``.
    * - R10
      - A reset of one domain reset only its half of each asynchronous FIFO,
        so stale entries were read again (324 replayed descriptors in the
@@ -233,6 +234,20 @@ Changes found by implementation
        runs in ``runs/pnr_first.md`` and ``runs/pnr_seeds.md``, where both
        PLLs reach their side's ECLKSYNCB and the dividers of each side take
        different edge clocks.
+   * - P2
+     - With any lane one bit behind the others on idle-only traffic, each
+       lane's header hunt settled on the first offset with a valid header.
+       An idle block repeats, and lane 3 (``10`` and twelve zeros) also reads
+       ``01`` one bit early, so the CRC check failed on every attempt and the
+       link never locked. A link comes up on idle blocks after every power-on
+       and loss of lock.
+     - high
+     - The hunt judges whole blocks by their headers and CRC over the 210
+       alignments that a skew below one UI allows (*Specification*,
+       Alignment and lock).
+     - Link unit tests: every bit phase with every combination of lanes at
+       0 and +1 bit, each with a loss and relock, in idle, full and mixed
+       traffic, and ``idle_alias`` for every idle block.
 
 Protocol models
 ---------------
@@ -252,12 +267,16 @@ Protocol models
        still be cached, so free plus queued drifts both ways when queued counts
        descriptors.
      - medium
-     - The models park a granted node whose link is still awaited and count
-       it free. The RTL instead counts queued in nodes, which keeps free plus
-       queued at 4,096 every cycle, and the reference model checks the
-       descriptors. Parking is not built.
+     - A granted node whose link is still awaited is parked and counts as
+       free. The dequeue table keeps the nodes of its cached descriptors, the
+       grant pipeline frees or parks every granted node and releases a parked
+       holder when it next merges descriptors for that LLID, and the chase
+       frees none. The queued count is kept in descriptors.
      - Handoff model traces ``model_free_count_tail.txt`` and
-       ``model_early_free_reuse.txt``; the ``port_slice`` assertion in every
+       ``model_early_free_reuse.txt``, replayed by the grant unit scenario
+       ``handoff``; the pool check (free plus parked plus queued, and every
+       freed node granted) in every grant unit scenario; the descriptor
+       assertion and the node ownership check in ``port_slice`` in every
        top-level scenario.
    * - M2
      - A scrub read a link word, the node was allocated and linked, and the
@@ -265,8 +284,10 @@ Protocol models
      - high
      - A scrub read arms a watch on its node, any write to the node disarms
        it, and the write-back happens only while armed.
-     - Handoff model, ``model_scrub_link_clobber.txt``. The scrub is not
-       built in RTL.
+     - Handoff model, ``model_scrub_link_clobber.txt``; scrub unit tests
+       ``store_watch_*`` (descriptor write, link write, allocation, free and
+       free-list push between read and write-back), with
+       ``store_watch_left_out`` failing as it must.
    * - M3
      - A DRAIN sent just before link loss was never taken, so the pool reset
        waited forever.

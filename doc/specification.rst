@@ -116,23 +116,40 @@ descriptors/s fill 93.3 % of it.
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has its own bit gearbox that cuts the bit stream into 14-bit words at
-one of 14 bit offsets. A lane hunts by checking the header of each word: 16
-valid headers in a row align the lane, and an invalid header slips the gearbox
-by one bit and restarts the count. The lanes are length-matched to within a bit,
-so once all four are aligned they deliver their words in the same cycle, and a
-lane out of step with the others is slipped again.
+Each lane has its own bit gearbox that cuts the bit stream into 14-bit words
+and can slip its word boundary one bit later. Because the lane-to-lane skew at
+the pins stays below one UI (*Interface*, Descriptor links), every lane of a
+correctly aligned link cuts its words at one common bit offset or one bit after
+it. The receiver hunts over exactly these alignments: a base offset of 0 to 13
+bits, with any set of lanes but not all of them one bit late, which gives
+14 x 15 = 210 alignments. A lane one bit late can finish its word one cycle
+after the others, so the first words of a block wait one cycle for the rest.
 
-Four consecutive blocks with equal headers and a good CRC confirm the alignment
-and the link is locked. Because the check uses headers and the CRC only, a link
-locks at full load without any idle blocks. A locked link counts a block with an
-invalid or unequal header or a bad CRC as a CRC error and drops it. Eight bad
-blocks in a row are a loss of lock, and the lanes hunt again.
+Each alignment is judged on the first block assembled after its slip. A block
+with an invalid or unequal header, a bad CRC or a lane out of step rejects the
+alignment. The hunt then slips all four lanes one bit to the next base offset,
+and after the fourteenth it puts every lane back at one offset and slips the
+next set of late lanes once. A good block starts confirmation, and four good
+blocks in a row, the judged one included, lock the link.
 
-A wrong offset fails its header check on average within two words, and the
-right one needs 16, so a lane aligns within 14 x 2 + 16 = 44 blocks on average
-and within about 16 + 14 x 16 = 240 blocks in the worst case, 5.6 us at
-42.86 M blocks/s. Confirmation adds four blocks.
+The hunt looks at whole blocks, never at one lane alone, because idle-only
+traffic repeats one block and a single lane then shows a valid header at two
+offsets or more. Lane 3 of an idle block (``10`` and twelve zeros) also reads
+``01`` one bit early, for example. For each of the 512 idle blocks, none of the
+909 readings within two bits of the true alignment has four equal valid headers
+and a good CRC, so idle-only traffic never locks at a wrong alignment. The link
+unit tests check this for every idle block.
+
+An alignment takes at most 8 ``rx_clk`` cycles: up to four for the first word
+after the slip, one of deskew, one to assemble the block and two for the CRC.
+The hunt therefore passes every alignment within 210 x 8 = 1,680 cycles, and a
+link locks within 1,750 ``rx_clk`` cycles (500 blocks, 11.7 us) of its first
+clean block, in any traffic and at any skew below one UI.
+
+A locked link counts a block with an invalid or unequal header, a bad CRC or a
+lane out of step as a CRC error and drops it. Eight bad blocks in a row are a
+loss of lock. The hunt then judges the alignment it had before, and only if
+that fails does it go on through the others.
 
 Sequence check and loss entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +287,18 @@ two free lists threaded through the link column. Next come those lists and,
 after reset or a flush, an initialization counter. A flush therefore returns the
 whole pool in one cycle.
 
+The recycle buffer holds 16 nodes and takes up to three frees a cycle: the tail
+of a DRAIN that enqueue accepts, and two nodes from the grant pipeline. Every
+granted node comes back exactly once, so the frees average at most two a cycle.
+From 8 nodes on, the buffer spills on port B in every cycle and on port A
+whenever enqueue does not write a link there, and a cycle in which enqueue
+writes a link also takes a node, so at least two nodes leave every cycle. A
+simulation assertion checks the buffer for overflow in every cycle.
+
+The free count that the host reads is the free list plus the parked nodes
+(see `Hand-off between enqueue and the grant side`_). A parked node is never
+handed out.
+
 Port budget
 ~~~~~~~~~~~
 
@@ -282,7 +311,9 @@ for every node that the recycle buffer cannot pass straight from a free to an
 allocation. At the steady 40 M/s each column carries 80 M of its 150 M
 accesses/s, and with *G* up to 75 M/s no column passes 150 M/s. Enqueue has
 first claim on port A. A fetch that finds port B taken by free-list maintenance
-is retried the next cycle.
+is retried the next cycle. The scrub adds one port B read every 128 cycles
+(0.59 M/s) and writes a corrected word back on port A only in a cycle that no
+other store write uses (see *Scrub*).
 
 LLID tables
 -----------
@@ -309,10 +340,10 @@ written that LLID since the read and leaves the port free in that cycle.
      - enqueue
      - enqueue count, tail node, SECDED; read by the grant pipeline
    * - dequeue table
-     - 1024 x 90
+     - 1024 x 97
      - grant pipeline
-     - active, head and second quanta with valid bits, last node, next node
-       with valid bit, dequeue count, deficit, SECDED
+     - active, head and second quanta and nodes with valid bits, chain node
+       with a next-valid bit, dequeue count, deficit, SECDED
 
 The number of queued descriptors of an LLID is its enqueue count minus its
 dequeue count, modulo 8,192. The grant pipeline reads the enqueue count from the
@@ -350,35 +381,52 @@ old tail, and updates the tail and count in both its tables. On a DRAIN whose
 count equals the enqueue count, enqueue clears busy and frees the tail node.
 On any other DRAIN it keeps the LLID busy and sends REJOIN.
 
-The grant side keeps, for each LLID, the last node it has obtained. That node's
-link leads to the first descriptor not yet cached. A node is freed by the grant
-side once its link has been read and trusted, and by enqueue when it accepts a
-DRAIN. The last node of an LLID therefore stays allocated after its descriptor
-has been granted, until a link is read from it or the LLID drains, because a
-descriptor arriving at that moment is linked into it. At most one such node is
-held per LLID.
+The dequeue table keeps the node of each cached descriptor and one chain node
+per LLID. With the next-valid bit set, the chain node is the first node not yet
+read. Otherwise it is the holder, the last node obtained, whose link leads to
+the first descriptor not yet cached and is still awaited. A holder is either
+the last cached descriptor's node or, with the cache empty, a node whose
+descriptor has been granted.
 
-The free list counts a node as queued from the cycle it is taken until the
-cycle it is returned. With that count, free plus queued equals 4,096 at every
-cycle boundary. The chase frees a node as soon as its link has been read, while
-the node's descriptor may still wait in the dequeue table's cache or in a chase
-context. The descriptors still waiting can therefore exceed the queued nodes by
-up to two for each active LLID plus the sixteen held by the chase, and they are
-never fewer than the queued nodes less the number of busy LLIDs.
+A node returns to the free list when its descriptor has been granted and its
+link is no longer needed, whichever comes last. The grant pipeline frees every
+granted node except the holder. A granted holder is parked instead, because a
+descriptor arriving at that moment is linked into it. It counts as free but is
+never handed out, and at most one node is parked per LLID. A parked node is
+released in one of two ways:
+
+* The grant pipeline merges returned descriptors into the LLID's cache. The
+  chase reached them through the holder's link, or by reading the shadow
+  table's tail, to which that link points, so the link is no longer needed and
+  the pipeline frees the holder.
+* Enqueue accepts the DRAIN and frees the tail, which is the parked holder.
+
+The chase frees no node. The grant pipeline returns up to two nodes a cycle,
+the two granted descriptors or a released holder. A holder is parked only
+while the cache is empty, and no grant can happen then, so a release never
+shares a cycle with a grant.
+
+The queued count is the sum over the LLIDs of the enqueue count minus the
+dequeue count. A descriptor counts as queued from the cycle its node is taken
+until the cycle its node is freed or parked, a cycle after the grant leaves the
+pipeline. Free plus queued therefore equals 4,096 at every cycle boundary, and
+no node is handed out while its descriptor is queued.
 
 Walk-through for short queues:
 
 * Zero to one. A descriptor arrives for an idle LLID: JOIN with its quanta and
   node. The first offer caches it and may grant it at once. When it is granted
-  and nothing else is counted, the pipeline sends DRAIN, the LLID leaves the
-  ring, and enqueue frees the node.
+  and nothing else is counted, the node is parked, the pipeline sends DRAIN,
+  the LLID leaves the ring, and enqueue frees the node.
 * One to two. A second descriptor arrives before the first offer. Its node is
   linked into the first node and the shadow count shows two. The first offer
-  grants the head and starts a chase from the first node's link.
+  grants the head and starts a chase from the first node's link. The head's
+  node is parked until the second descriptor is merged into the cache.
 * Drain race. The pipeline grants the last counted descriptor and sends DRAIN
   while a new descriptor is being linked into the same tail. Enqueue sees a
   newer count and answers with REJOIN. The LLID returns to the ring, and its
-  first offer fetches the new descriptor through the link of the retained node.
+  first offer fetches the new descriptor through the link of the parked node,
+  which is freed when that descriptor is merged.
 * Three queued. The head and second are cached, and the third waits in the
   store. Every grant that empties a cache slot lets the chase fetch the next.
 
@@ -390,6 +438,10 @@ their weights in a third EBR. A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
 spent, and leaves when it drains, so it is on the ring at most once.
+
+The weight table is read in the cycle of the offer. A weight write to the
+offered LLID in that same cycle is forwarded to the offer, so the offer uses
+the new weight, and a write in any later cycle reaches the next offer.
 
 The outcome of an offer (stay, spent, drained) reaches the scheduler three cycles
 after the offer. The scheduler therefore offers the first three ring entries in
@@ -432,7 +484,8 @@ The pipeline takes one LLID a cycle from the scheduler.
        chase is requested if the cache has room.
    * - S3
      - The dequeue entry is written back, the outcome goes to the scheduler,
-       grants and fills go to the packers, and DRAIN goes to enqueue.
+       grants and fills go to the packers, and DRAIN goes to enqueue. The
+       granted nodes are freed or parked in the next cycle.
 
 Channel 0 grants the head if it is valid, the deficit is above zero and
 channel 0 is open. Channel 1 grants the next descriptor after channel 0's
@@ -499,8 +552,7 @@ the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
 few cycles, so each LLID entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a
-descriptor may be linked into it after the read. That node stays the last node
-and is not freed.
+descriptor may be linked into it after the read. That node becomes the holder.
 
 Channel time and positions
 --------------------------
@@ -681,26 +733,99 @@ descriptor FIFO (512 entries read at 75 M/s, 6.8 us, only during a flush) and
 for the record FIFO (256 entries at 50 M/s, 5.1 us), and the two never add up
 to more than 11.9 us because the FIFO drains first during a flush.
 
-A flush notice follows every link-loss flush and carries the sequence of the
-first descriptor kept after relock. Every descriptor the MAC sent before that
-one and that has neither a record nor a drop notice was dropped.
+A flush notice follows every flush and every allocator reset. Every descriptor
+that the MAC sent before the one it names, and that has neither a record nor a
+drop notice, was dropped. After a link-loss flush the notice names the first
+descriptor kept after relock, which is the sequence of the resync entry. After
+any other flush, and after an allocator reset, it names the first descriptor
+FIFO entry that enqueue uses afterwards.
+
+A flush without link loss sends its notice while the scan still runs, as soon as
+an entry waits at the head of the FIFO and the packers have closed. The number
+is then a few microseconds old and resolves like a drop notice. If the FIFO is
+empty, the notice is sent just before the next entry is used. After a transmit
+reset the notice must wait for the reset to end, so it resolves unambiguously
+only while the reset lasts less than about 11 us at full load.
 
 Link loss, flush and relock
 ---------------------------
 
-A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
+A slice flushes for any of three causes: its link loses lock or its side's
+forwarded clock stops, its side's transmit clock domain is reset, or one of its
+SECDED tables returns an uncorrectable word. Every cause runs the same steps.
 
-1. Enqueue stops queuing. It reads and drops every FIFO entry until a resync
-   entry, with drop notices and drop counts.
-2. Both channels stop granting, and the packers close their open envelopes,
-   whose records are sent.
+1. Enqueue stops queuing. After a link loss it reads and drops every FIFO entry
+   until a resync entry, with drop notices and drop counts. For the other
+   causes the link is still locked, and the entries wait in the FIFO.
+2. Both channels stop granting, and the packers close their open envelopes.
+   Their records are sent, except after a transmit reset.
 3. The grant side scans the 1,024 LLIDs, counts each LLID's queued descriptors
    as drops, and clears the dequeue and shadow tables. Enqueue clears its own
    table in parallel. The scheduler clears its ring, and the chase and its
    return buffer are cleared.
 4. The pool is reset in one cycle.
-5. When the scan is done, a resync entry has been read and the link is locked,
-   enqueue writes the flush notice and traffic resumes.
+5. The flush ends when the scan is done and every cause has cleared. After a
+   link loss a resync entry must have been read and the link must be locked,
+   and a transmit reset must have ended. Traffic resumes behind the flush
+   notice described in `Drop and flush notices`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 22 17 19 23
+
+   * - Cause
+     - Seen by enqueue as
+     - Flush starts
+     - Waiting FIFO entries
+     - Records not yet sent
+   * - Link loss or stopped clock
+     - lock or side-alive falling
+     - once accepted arrivals are written, up to 3 cycles
+     - dropped with notices up to the resync entry
+     - sent
+   * - Transmit reset of the side
+     - the record FIFO's write side seeing its partner in reset
+     - once accepted arrivals are written, up to 3 cycles
+     - kept
+     - discarded
+   * - Uncorrectable word
+     - ``ecc_uncorrectable`` of the slice
+     - in the cycle it is reported
+     - kept
+     - sent
+
+An uncorrectable word can come from any reader of the store, the enqueue table
+copies, the shadow table or the dequeue table, and from the scrub. The grant
+pipeline decides no grant from the cycle the word is reported, one cycle before
+flushing is raised, because a descriptor read from the store is graded two
+cycles after it returns and its first grant could be decided in that cycle.
+Enqueue drops the arrivals still in its own pipeline instead of writing them,
+because their enqueue-table word may be the one that failed and a wrong tail
+would link them into another queue. These arrivals are counted neither as
+enqueued nor as dropped, and the flush notice covers them. The scan counts no
+drops for an LLID whose dequeue-table or shadow word is uncorrectable, because
+its counts are lost.
+
+A transmit reset loses the records in the record FIFO. The record merge
+discards every record that is queued or closes from the start of the reset
+until the packers have closed, three cycles into the flush, and it drops the
+drop notices it receives in that time. It holds a flush notice until the
+discard ends. The flush notice is therefore the first block other than an idle
+block that the MAC receives after the reset, ahead of every later record. A
+block cut short by the reset fails its CRC at the MAC. A slice that has queued
+nothing since its last pool reset or allocator reset, as at power-on, has no
+record to lose and does not flush. Only its waiting flush notice is held back
+until the reset ends, so the 14 us scan does not delay the first descriptors.
+
+A cause that arrives while the slice is flushing joins that flush, and the scan
+is not repeated, because the scan and the pool reset already cover every queued
+descriptor. A link loss during the flush makes enqueue drop entries up to the
+next resync entry, and the notice then names that entry. A transmit reset
+during the flush holds its end until the reset is over, and enqueue sends the
+flush notice again if the reset may have lost it. An uncorrectable word found
+during the flush is counted and logged and changes nothing else.
+
+A link-loss flush and the relock take the times below.
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +845,256 @@ A slice whose link loses lock, or whose side's forwarded clock stops, flushes.
      - 1
      -
    * - Relock, in parallel with the scan
-     - up to 240 + 4 blocks
-     - 5.7 us
+     - up to 500 blocks
+     - 11.7 us
    * - Total
      -
      - under 15 us of the 50 us limit
 
-The other slices never wait on a flushing slice. A side whose forwarded clock
-returns is restarted by the clock restart sequencer on ``ctrl_clk`` (ECLKSYNCB
-stopped, CLKDIVF reset, ECLKSYNCB started, then the side's receive reset
-released). The loss of lock of one port never starts this sequence, because it
-would disturb the other port of the side.
+A flush without link loss takes the scan alone, about 14 us, plus the length of
+a transmit reset. The other slices never wait on a flushing slice. A side whose
+forwarded clock returns is restarted by the clock restart sequencer on
+``ctrl_clk`` (ECLKSYNCB stopped, CLKDIVF reset, ECLKSYNCB started, then the
+side's receive reset released). The loss of lock of one port never starts this
+sequence, because it would disturb the other port of the side.
+
+Per-LLID statistics
+-------------------
+
+Each slice counts, for every LLID, the descriptors it enqueued, the frames and
+quanta it granted and the descriptors it dropped, by cause. Each count is a
+32-bit word with a 4-bit epoch, kept in one of six arrays, and each array adds
+at most one event a cycle in a read-modify-write pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - Array
+     - Event
+     - Amount
+     - Size
+   * - Enqueued
+     - a descriptor written to the store
+     - 1
+     - 1,024 words, 2 EBR
+   * - Frames granted
+     - a grant of the LLID on one or both channels
+     - 1 or 2
+     - 1,024 words, 2 EBR
+   * - Quanta granted
+     - the same grant
+     - the head's quanta, plus the second descriptor's on a double grant
+     - 1,024 words, 2 EBR
+   * - Refusals
+     - enqueue refuses a descriptor of length 0, or one with no free node
+     - 1, in the word of its cause and LLID
+     - 2,048 words, 4 EBR
+   * - FIFO flush drops
+     - enqueue drops a descriptor entry while flushing after a link loss
+     - 1
+     - 1,024 words, 2 EBR
+   * - Scan drops
+     - the flush scan counts the LLID's queued descriptors
+     - enqueue count minus dequeue count
+     - 1,024 words, 2 EBR
+
+A zero-length descriptor is counted as zero length even during a flush, so its
+count does not depend on when the flush began. Codeword fills belong to no
+LLID and are not counted as quanta. Enqueue and the scan can drop for two
+LLIDs in one cycle, so flush drops are kept in two arrays, and a read of their
+sum takes both in the same slot. The read selections are listed in *Register
+map*, and a read that meets an update is described in *Interface*, Requests
+that meet.
+
+An allocator reset starts a new epoch, and a word written in an older epoch
+reads as zero, so every counter is clear from the first cycle after the reset.
+A background sweep restamps idle words so that an old epoch never comes round
+again.
+
+For every LLID, the enqueued count equals the frames granted plus the scan
+flush count plus the descriptors still queued. Every descriptor that reaches
+enqueue is either enqueued or counted once as pool full, zero length or FIFO
+flush. An LLID whose dequeue-table entry is uncorrectable at the flush gets no
+scan count, and its descriptors are covered only by the flush notice.
+
+Scrub
+-----
+
+Every SECDED-protected word of a slice is read again by the slice's own scrub
+sequencer, which runs on ``alloc_clk``, so a single upset is corrected before a
+second one can land in the same word. The scrub only reads. A word it finds
+correctable is rewritten by the table's own writer, and a word beyond correction
+is reported and left as it is.
+
+The sequencer works in steps. Each step reads one store node (descriptor and
+link column in one port B read), and every fourth step also reads one LLID in
+the enqueue table (both copies) and in the dequeue and shadow tables. Nodes and
+LLIDs are visited in address order, so 4,096 steps make one pass, which visits
+every protected word of the slice exactly once. A step starts when SCRUB_INTERVAL
+cycles have passed since the last one started and the last one has finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 52
+
+   * - Table
+     - Words
+     - Read in
+     - Rewritten by
+   * - store, descriptor column
+     - 4,096
+     - port B slot
+     - the scrub's own write on port A, while its watch is armed
+   * - store, link column
+     - 4,096
+     - same read
+     - the scrub's own write on port A, while its watch is armed
+   * - enqueue table, both copies
+     - 2 x 1,024
+     - enqueue read slot
+     - enqueue's arrival write, as an arrival that changes nothing
+   * - dequeue table
+     - 1,024
+     - S0 slot
+     - the grant pipeline's write-back of a scrub no-grant offer
+   * - shadow table
+     - 1,024
+     - same offer
+     - the grant pipeline's shadow write-back, when enqueue leaves the port free
+
+The scheduler ring and weight table, the statistics counters and the descriptor
+and record FIFOs carry no code, so the scrub has nothing to check in them. The
+requirements give SECDED to the descriptor store only, and the LLID tables have
+it because they hold the store's links and counts. A ring entry is rewritten at
+every rotation and a FIFO entry lives for microseconds, so an upset there is not
+kept for long. An upset weight or counter changes a share or a count that you
+read, not the descriptors.
+
+Scrub period
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Quantity
+     - Value at the reset interval of 128 cycles
+   * - Step period
+     - 128 x 13.33 ns = 1.71 us
+   * - Pass
+     - 4,096 steps = 524,288 cycles = 6.99 ms
+   * - Longest step under any traffic
+     - 101 cycles (below)
+   * - Every word visited within
+     - 6.99 ms, plus the length of any flush during the pass
+   * - Store port B reads taken
+     - 0.59 M/s of 75 M/s
+   * - Enqueue read slots and S0 slots taken
+     - 0.15 M/s each, plus up to two repeated shadow reads per corrected word
+
+A step lasts at most 101 cycles whatever the traffic. A node read waits up to
+32 cycles for a free slot and is then forced, it is graded two cycles later, and
+its write-back waits for a quiet cycle for up to 64 cycles, after which it is
+dropped and left to the next pass. The LLID reads run alongside and end sooner.
+The enqueue-table read waits at most 64 cycles and then up to four more, and the
+dequeue and shadow read takes at most three offers of 21 cycles each. As long as
+SCRUB_INTERVAL is at least 101, the pass therefore takes exactly
+4,096 x SCRUB_INTERVAL cycles. A smaller
+interval shortens the pass only as far as the steps allow. The grant side takes
+no scrub offer while it flushes, so a flush lengthens the step that meets it.
+
+Slots
+~~~~~
+
+The scrub takes only slots that enqueue and the grant side leave free. A read
+waits for such a slot for a while (32 cycles for a node, 64 for the enqueue
+table and 16 for an offer) and is then given one by force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Read
+     - Free slot
+     - Forced slot
+   * - store node
+     - port B has no chase read, free-list fetch, free-list push or re-read
+     - port B is held from the free list and the chase for one cycle, and a
+       chase read in that cycle is refused and retried
+   * - enqueue table
+     - enqueue holds no descriptor from its FIFO and no DRAIN reads the table
+     - enqueue accepts no descriptor in the cycles the read waits for a cycle
+       without DRAIN, at most four
+   * - dequeue and shadow
+     - S0 has no offer and no merge slot
+     - the scheduler makes no offer in one cycle, and that cycle's merge slot
+       waits one cycle
+
+A forced slot is needed only where traffic leaves no free slot for that long,
+for example one LLID alone on the ring, which is offered every cycle. It then
+costs at most one offer cycle in 512, one port B cycle in 128 and up to four
+enqueue cycles in 512, and a backlogged LLID alone on the ring keeps its rate
+within 1 % (scrub unit test ``alone``). Port B at its busiest, while a backlog
+drains at the chase's full rate, is still free often enough (scrub unit test
+``busy``). Without a
+forced slot the grant stream is the same, cycle for cycle, as with the scrub
+off (scrub unit test ``same``).
+
+Write-back rules
+~~~~~~~~~~~~~~~~
+
+Store node. The scrub read arms a watch on its node. Any descriptor write, link
+write (enqueue's or a free-list push on either port), allocation or free of the
+node in a later cycle disarms it, and so does a pool reset. A write in the read
+cycle itself leaves the read ungraded and the watch disarmed. A corrected column
+is written back on port A only while the watch is armed and only in a cycle in
+which the store sees no other write and no free, which keeps every write to the
+node inside the watch. An allocation in the write-back cycle is allowed, because
+the node's descriptor is written two cycles later and its link is not followed
+before it is written. The earliest write-back is three cycles after the read.
+Each column is written back only when its own word was correctable. The
+descriptor word is correctable when its long code has one error, or when only
+the short quanta code disagrees with the corrected quanta.
+
+Enqueue table. The scrub read enters enqueue's arrival pipeline in a cycle
+without arrival or DRAIN and reads the main copy on the arrival port and the
+second copy on the DRAIN port. It takes the forwarding of an arrival, so it sees
+the newest entry. When either copy was corrected and neither is beyond
+correction, the entry is written to both copies in the cycle an arrival would
+write, three cycles after the read. A later arrival or DRAIN of the LLID
+forwards from that write as from an arrival. When an arrival to the LLID was
+forwarded into the scrub read, the copies are not graded or written, because
+that arrival rewrites both. An entry never written since the last reset or pool
+reset is not graded.
+
+Dequeue and shadow tables. The scrub no-grant offer reuses the merge slot's path.
+It reads the entry at S0, sees it in S2 with all the forwarding an offer gets,
+grants nothing, merges no returned descriptors, starts no chase, reports no
+outcome and writes the entry back at S3 as S2 sees it, corrected where needed.
+The scheduler does not count it. A corrected shadow word is written back at S3
+only when enqueue neither writes the shadow table in that cycle nor wrote that
+LLID since the read. The scrub therefore offers the LLID again, up to three
+offers in one step, while the shadow word still reads as corrected.
+
+Uncorrectable words
+~~~~~~~~~~~~~~~~~~~
+
+A word with two errors in one code is reported as uncorrectable and never
+written back by the scrub. The dequeue table's write-back then keeps its raw
+bits, and the store and enqueue table are left alone. The report raises the
+slice's ``ecc_uncorrectable``, which flushes the slice.
+
+Reports
+~~~~~~~
+
+Every read that finds a correctable or uncorrectable word reports it with its
+table, its address (node or LLID) and whether the scrub made the read. Reads by
+traffic keep reporting as before. The slice counts every report in
+ECC_CORRECTED or ECC_UNCORRECTABLE, and the scrub's own in SCRUB_CORRECTED or
+SCRUB_UNCORRECTABLE, so two tables in one cycle count two. SCRUB_PASSES counts
+completed passes. The reports reach the error log one at a time with their
+table and address (*Register map*, section *Error log and alarms*).
 
 Resets
 ------
@@ -750,13 +1114,18 @@ Resets
      - All four slices lose their queues, tables, positions and counters. The
        receive side sees its FIFO as full while the partner is in reset and
        counts the lost descriptors. Records in the record FIFOs are discarded
-       and the transmit side sends idle blocks. The first descriptor FIFO
-       entry read after the reset is announced by a flush notice carrying its
-       sequence number.
+       and the transmit side sends idle blocks. A record that link transmit
+       had already taken from the FIFO is sent in full. The first descriptor
+       FIFO entry read after the reset is announced by a flush notice carrying
+       its sequence number.
    * - ``tx_clk`` of a side
-     - The record FIFOs of both ports hold their pointers and present full to
-       the record merge, so the record path stalls and both channels stop
-       granting. Records that were in the FIFO are lost.
+     - Both slices of the side flush, unless a slice has queued nothing since
+       its last pool reset. The record FIFOs of both ports hold their
+       pointers and present full to the record merge, so the record path
+       stalls. Records in the FIFO are lost, records queued in the merge
+       or closing in the packers are discarded, and the flush notice is the
+       first block other than an idle block after the reset ends (see `Link
+       loss, flush and relock`_).
    * - ``ctrl_clk``
      - The register bus and error log restart. Port configuration lives in
        the slices and the clock restart sequencer has its own reset, so
@@ -794,8 +1163,8 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 5, scheduler 3, statistics 8 (two drop arrays), descriptor
-       FIFO 1, record FIFO 2: 42, so 168 of 208 for the device and 180 with
+       table 6, scheduler 3, statistics 14 (six arrays), descriptor
+       FIFO 1, record FIFO 2: 49, so 196 of 208 for the device and 208 with
        the field upgrade's 3 per slice
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
@@ -921,4 +1290,5 @@ run:
   previous one or on a codeword payload boundary, so whole payloads are filled.
 * The two channels never grant the same frame or the same quanta. When both
   take one LLID in one cycle, the records equal channel 0 followed by channel 1.
-* Free plus queued nodes equal 4,096 at every cycle boundary.
+* The free count (free list plus parked nodes) plus the queued descriptors
+  equals 4,096 at every cycle boundary.

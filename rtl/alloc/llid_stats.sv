@@ -9,37 +9,59 @@ module llid_stats
   input  logic              grant_valid,
   input  logic [LLID_W-1:0] grant_llid,
   input  logic [1:0]        grant_n,
+  input  logic [QNT_W:0]    grant_quanta,
   input  logic              drop_a_valid,
   input  logic [LLID_W-1:0] drop_a_llid,
+  input  drop_cause_e       drop_a_cause,
   input  logic              drop_b_valid,
   input  logic [LLID_W-1:0] drop_b_llid,
   input  logic [CNT_W-1:0]  drop_b_n,
   input  logic              rd_req,
-  input  logic [1:0]        rd_counter,
+  input  logic [3:0]        rd_counter,
   input  logic [LLID_W-1:0] rd_llid,
   output logic              rd_ack,
   output logic [STAT_W-1:0] rd_data
 );
 
   // Counter selects
-  localparam logic [1:0] COUNT_ENQUEUED = 2'd0;
-  localparam logic [1:0] COUNT_GRANTED  = 2'd1;
-  localparam logic [1:0] COUNT_DROPPED  = 2'd2;
+  localparam logic [3:0] COUNT_ENQUEUED    = 4'd0;
+  localparam logic [3:0] COUNT_GRANTED     = 4'd1;
+  localparam logic [3:0] COUNT_QUANTA      = 4'd2;
+  localparam logic [3:0] COUNT_POOL_FULL   = 4'd3;
+  localparam logic [3:0] COUNT_ZERO_LENGTH = 4'd4;
+  localparam logic [3:0] COUNT_FLUSHED     = 4'd5;
+  localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd6;
+  localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd7;
 
-  // Arrays: enqueued, granted, and the two drop sources kept apart.
-  // The two drop sources can hit different LLIDs in one cycle, which one
-  // read-modify-write port pair cannot serve, so the dropped count is the sum
-  // of two arrays and the unit takes 8 EBR.
-  localparam int ARRAYS = 4;
+  // Arrays: enqueued, granted frames, granted quanta, enqueue refusals, FIFO
+  // flush drops and scan drops. Enqueue refuses for one cause at most a
+  // cycle, so its two causes share one array addressed by cause and LLID.
+  // Enqueue and the scan can drop for different LLIDs in one cycle, which one
+  // read-modify-write port pair cannot serve, so a flush count is the sum of
+  // two arrays.
+  localparam int ARRAYS = 6;
+  localparam int ADDR_W = LLID_W + 1;
+
+  localparam int ARRAY_ENQUEUED = 0;
+  localparam int ARRAY_GRANTED  = 1;
+  localparam int ARRAY_QUANTA   = 2;
+  localparam int ARRAY_REFUSED  = 3;
+  localparam int ARRAY_FIFO     = 4;
+  localparam int ARRAY_SCAN     = 5;
 
   logic              event_valid [ARRAYS];
-  logic [LLID_W-1:0] event_llid [ARRAYS];
+  logic [ADDR_W-1:0] event_address [ARRAYS];
   logic [CNT_W-1:0]  event_amount [ARRAYS];
 
   always_comb begin
-    event_valid  = '{enq_valid, grant_valid, drop_a_valid, drop_b_valid};
-    event_llid   = '{enq_llid, grant_llid, drop_a_llid, drop_b_llid};
-    event_amount = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(1), drop_b_n};
+    event_valid   = '{enq_valid, grant_valid, grant_valid,
+                      drop_a_valid && drop_a_cause != DROP_FLUSH,
+                      drop_a_valid && drop_a_cause == DROP_FLUSH, drop_b_valid};
+    event_address = '{ADDR_W'(enq_llid), ADDR_W'(grant_llid), ADDR_W'(grant_llid),
+                      {drop_a_cause == DROP_ZERO, drop_a_llid}, ADDR_W'(drop_a_llid),
+                      ADDR_W'(drop_b_llid)};
+    event_amount  = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), CNT_W'(1),
+                      drop_b_n};
   end
 
   // Host read
@@ -47,10 +69,10 @@ module llid_stats
   // A read takes one slot in the arrays it needs and returns the count after
   // every event that reached them before that slot. An event arriving in the
   // slot's own cycle waits one cycle and is counted after the read, so a read
-  // racing an update returns exactly the value before it, never a mix. Both
-  // drop arrays are read in the same slot.
+  // racing an update returns exactly the value before it, never a mix. A sum
+  // of arrays is read from all of them in the same slot.
   logic              pending;
-  logic [1:0]        pending_counter;
+  logic [3:0]        pending_counter;
   logic [LLID_W-1:0] pending_llid;
   logic [ARRAYS-1:0] needed;
   logic [ARRAYS-1:0] ready;
@@ -60,14 +82,30 @@ module llid_stats
   localparam int READ_LATENCY = 3;
 
   logic [READ_LATENCY-1:0] launched;
-  logic [1:0]              launched_counter [READ_LATENCY];
+  logic [3:0]              launched_counter [READ_LATENCY];
+
+  // Pick the arrays a selection needs, and the cause of a refusal
+  logic pending_zero;
 
   always_comb begin
+    needed       = '0;
+    pending_zero = 1'b0;
     case (pending_counter)
-      COUNT_ENQUEUED: needed = 4'b0001;
-      COUNT_GRANTED:  needed = 4'b0010;
-      COUNT_DROPPED:  needed = 4'b1100;
-      default:        needed = 4'b0000;
+      COUNT_ENQUEUED:   needed[ARRAY_ENQUEUED] = 1'b1;
+      COUNT_GRANTED:    needed[ARRAY_GRANTED]  = 1'b1;
+      COUNT_QUANTA:     needed[ARRAY_QUANTA]   = 1'b1;
+      COUNT_POOL_FULL:  needed[ARRAY_REFUSED]  = 1'b1;
+      COUNT_FIFO_FLUSH: needed[ARRAY_FIFO]     = 1'b1;
+      COUNT_SCAN_FLUSH: needed[ARRAY_SCAN]     = 1'b1;
+      COUNT_ZERO_LENGTH: begin
+        needed[ARRAY_REFUSED] = 1'b1;
+        pending_zero          = 1'b1;
+      end
+      COUNT_FLUSHED: begin
+        needed[ARRAY_FIFO] = 1'b1;
+        needed[ARRAY_SCAN] = 1'b1;
+      end
+      default: ;
     endcase
     launch = pending && (needed & ~ready) == '0;
   end
@@ -94,14 +132,21 @@ module llid_stats
   logic [ARRAYS-1:0] done;
 
   for (genvar a = 0; a < ARRAYS; a++) begin : g_array
-    llid_stats_counter u_counter (
+    localparam int WORDS = a == ARRAY_REFUSED ? 2 * NUM_LLID : NUM_LLID;
+    localparam int WIDTH = a == ARRAY_REFUSED ? ADDR_W : LLID_W;
+
+    logic [WIDTH-1:0] read_address;
+
+    assign read_address = WIDTH'({pending_zero, pending_llid});
+
+    llid_stats_counter #(.WORDS(WORDS), .ADDR_W(WIDTH)) u_counter (
       .clk          (clk),
       .rst          (rst),
       .event_valid  (event_valid[a]),
-      .event_llid   (event_llid[a]),
+      .event_llid   (event_address[a][WIDTH-1:0]),
       .event_amount (event_amount[a]),
       .read_valid   (launch && needed[a]),
-      .read_llid    (pending_llid),
+      .read_llid    (read_address),
       .read_ready   (ready[a]),
       .read_done    (done[a]),
       .read_value   (value[a])
@@ -117,10 +162,15 @@ module llid_stats
       rd_ack <= launched[READ_LATENCY-1];
       if (launched[READ_LATENCY-1]) begin
         case (launched_counter[READ_LATENCY-1])
-          COUNT_ENQUEUED: rd_data <= value[0];
-          COUNT_GRANTED:  rd_data <= value[1];
-          COUNT_DROPPED:  rd_data <= value[2] + value[3];
-          default:        rd_data <= '0;
+          COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED];
+          COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED];
+          COUNT_QUANTA:      rd_data <= value[ARRAY_QUANTA];
+          COUNT_POOL_FULL,
+          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_REFUSED];
+          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO];
+          COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN];
+          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO] + value[ARRAY_SCAN];
+          default:           rd_data <= '0;
         endcase
       end
     end
