@@ -7,21 +7,6 @@ out=${REPLAY_BUILD:-build/replay}
 mkdir -p "$out"
 passed=0
 failed=0
-missed=0
-
-# Traces that wait for a feature, with the reason, run but count as known misses
-declare -A known=(
-  [model_free_count_tail]="granted nodes are not parked, so a drained tail stays outside the free count until its DRAIN is taken"
-  [model_early_free_reuse]="granted nodes are not parked, so the chase frees a cached head and enqueue reuses it"
-  [model_scrub_link_clobber]="the store scrub is not built, and the chase frees cached heads until parking lands"
-  [model_scrub_offer_collision]="scrub no-grant offers are not built, and the chase frees cached heads until parking lands"
-  [model_return_overflow]="scrub no-grant offers are not built, and the chase frees cached heads until parking lands"
-  [plant-scrub_armed]="the store scrub is not built"
-  [plant-race_armed]="the store scrub is not built"
-)
-for kind in store_link store_desc shadow enqueue dequeue; do
-  known[race-$kind]="the scrub is not built, and the chase frees cached heads until parking lands"
-done
 
 # Settle one result against its expected verdict
 verdict() {
@@ -29,9 +14,6 @@ verdict() {
   if [ "$result" = "$expect" ]; then
     echo "replay: $name ok ($result as expected)"
     passed=$((passed + 1))
-  elif [ -n "${known[${name%%@*}]:-}" ]; then
-    echo "replay: $name MISS (known: ${known[${name%%@*}]})"
-    missed=$((missed + 1))
   else
     echo "replay: $name FAILED ($result, expected $expect)"
     failed=$((failed + 1))
@@ -81,27 +63,18 @@ for file in rtl/common/*.sv rtl/alloc/*.sv rtl/link/*.sv rtl/ctrl/slice_regs.sv 
   [ "$file" = rtl/common/olt_pkg.sv ] || sources+=("$file")
 done
 sources+=(tb/unit/replay/tb_replay.sv)
-# Follow the slice's features: the scrub ports, and the grant pipeline's own
-# free ports once granted nodes are parked
-defines=()
-if [ -f rtl/alloc/scrub.sv ]; then
-  defines+=(+define+REPLAY_SCRUB)
-fi
-if grep -q grant_free_en rtl/top/port_slice.sv; then
-  defines+=(+define+REPLAY_PARK)
-fi
-echo "replay: building the testbench from ${#sources[@]} files ${defines[*]}"
+echo "replay: building the testbench from ${#sources[@]} files"
 if ! command -v verilator > /dev/null; then
   echo "replay: verilator is not on PATH"
-  echo "replay: $passed passed, $((failed + 1)) failed, $missed known misses"
+  echo "replay: $passed passed, $((failed + 1)) failed"
   exit 1
 fi
 if ! timeout 900 verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
-     -Wno-fatal -Wno-lint -Wno-style -Irtl/common "${defines[@]}" --top-module tb_replay \
+     -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_replay \
      -Mdir "$out/obj" -o tb_replay -j 2 "${sources[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "replay: build FAILED, see $out/build.log"
-  echo "replay: $passed passed, $((failed + 1)) failed, $missed known misses"
+  echo "replay: $passed passed, $((failed + 1)) failed"
   exit 1
 fi
 
@@ -195,5 +168,5 @@ else
   verdict plant-race_armed PASS FAIL
 fi
 
-echo "replay: $passed passed, $failed failed, $missed known misses"
+echo "replay: $passed passed, $failed failed"
 [ $failed -eq 0 ]

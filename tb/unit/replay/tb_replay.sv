@@ -42,9 +42,7 @@ module tb_replay;
   logic                 link_down;
   logic                 event_tgl;
   logic [3:0]           event_kinds;
-`ifdef REPLAY_SCRUB
   logic [15:0]          event_ecc;
-`endif
 
   initial for (int lane = 0; lane < 4; lane++) rx_lanes[lane] = '0;
 
@@ -69,9 +67,7 @@ module tb_replay;
     .link_down     (link_down),
     .event_tgl     (event_tgl),
     .event_kinds   (event_kinds),
-`ifdef REPLAY_SCRUB
     .event_ecc     (event_ecc),
-`endif
     .event_ack_tgl (1'b0)
   );
 
@@ -388,14 +384,10 @@ module tb_replay;
 
     // Frees
     if (!rst && dut.enq_free_en)   free_seen(int'(dut.enq_free_node), "enqueue");
-`ifdef REPLAY_PARK
     for (int port = 0; port < 2; port++) begin
       if (!rst && dut.grant_free_en[port])
         free_seen(int'(dut.grant_free_node[port]), "the grant pipeline");
     end
-`else
-    if (!rst && dut.chase_free_en) free_seen(int'(dut.chase_free_node), "the chase");
-`endif
 
     // Allocation, seen a cycle late from enqueue's registers, because a forced
     // scrub slot can still cancel the comb accept after this sample
@@ -852,7 +844,6 @@ module tb_replay;
     endcase
   endtask
 
-`ifdef REPLAY_SCRUB
   // Drive the scrub ports of the store and the grant pipeline
   // The slice's own sequencer is switched off, so that scrub reads and offers
   // come only from the trace.
@@ -975,24 +966,6 @@ module tb_replay;
   task automatic scrub_offer(input int llid);
     scrub_offer_llid = llid;
   endtask
-`else
-  task automatic steer_scrub();
-  endtask
-
-  task automatic monitor_scrub();
-  endtask
-
-  // Scrub steps need the store scrub, which this slice does not have
-  task automatic scrub_step(input int code, input int node, input int column);
-    string name;
-    name = code == 9 ? "scrub_write" : column == 1 ? "scrub_read of the link" : "scrub_read of the descriptor";
-    fail(CHECK_REPLAY, $sformatf("%s of node %0d: the slice has no store scrub", name, node));
-  endtask
-
-  task automatic scrub_offer(input int llid);
-    fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d: the slice has no scrub offers", llid));
-  endtask
-`endif
 
   // Stop traffic, end any flush, and wait for the slice to empty
   task automatic drain_all();
@@ -1106,7 +1079,6 @@ module tb_replay;
   endtask
 
 
-`ifdef REPLAY_SCRUB
   // Scrub rewrite against each table's own writer
   // The scrub reads a word that carries a correctable error, so its rewrite
   // is due, while the word's own writer updates it at an offset from the
@@ -1260,11 +1232,6 @@ module tb_replay;
     open_allow[0] = 1'b1;
     open_allow[1] = 1'b1;
   endtask
-`else
-  task automatic run_race(input string kind, input int offset);
-    fail(CHECK_REPLAY, $sformatf("race %s: the slice has no scrub", kind));
-  endtask
-`endif
 
   initial begin
     int    failed_checks;
