@@ -125,19 +125,19 @@ Where the specification (sections Store, tables and the hand-off protocol, and L
 
 ## Replay against the RTL
 
-Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. The RTL at commit 6bf5cb8 was replayed, and so was the RTL of two later commits, each before it was merged: granted nodes parked (6ca9000) and the ECC scrub (62a2510).
+Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. It was run on the RTL at commit 6bf5cb8, on two later commits before they were merged (granted nodes parked, 6ca9000, and the ECC scrub, 62a2510), and on e600ae5, which holds both.
 
-| Trace or run | 6bf5cb8 | With parked nodes | With the scrub |
-|---|---|---|---|
-| `model_free_count_tail` | fail, `free_count` | pass | fail, `free_count` |
-| `model_early_free_reuse` | fail, `ownership` | pass | fail, `ownership` |
-| `model_flush_drain` | pass | pass | pass |
-| `model_reoffer_collision`, 5 delays | pass | pass | pass |
-| `model_scrub_offer_collision`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only |
-| `model_return_overflow`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only |
-| `model_scrub_link_clobber` | fail, no store scrub | fail, no store scrub | fail, `ownership` only |
-| Scrub against each writer, 50 runs | not run, no scrub | not run, no scrub | `data`, `order` and `fresh_entry` pass in all 50, `ownership` fails |
-| Planted faults | 7 of 7 caught | 7 of 7 caught | 9 of 9 caught |
+| Trace or run | 6bf5cb8 | Parked nodes | Scrub | Both (e600ae5) |
+|---|---|---|---|---|
+| `model_free_count_tail` | fail, `free_count` | pass | fail, `free_count` | pass |
+| `model_early_free_reuse` | fail, `ownership` | pass | fail, `ownership` | pass |
+| `model_flush_drain` | pass | pass | pass | pass |
+| `model_reoffer_collision`, 5 delays | pass | pass | pass | pass |
+| `model_scrub_offer_collision`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only | pass |
+| `model_return_overflow`, 5 delays | fail, no scrub offers | fail, no scrub offers | fail, `ownership` only | pass |
+| `model_scrub_link_clobber` | fail, no store scrub | fail, no store scrub | fail, `ownership` only | pass |
+| Scrub against each writer, 50 runs | not run | not run | `ownership` fails, the rest pass | pass |
+| Planted faults | 7 of 7 caught | 7 of 7 caught | 9 of 9 caught | 9 of 9 caught |
 
 At 6bf5cb8 the replay shows both faults of decision 1. In `model_early_free_reuse` the chase reads the link of LLID 1's cached head (node 0), frees it, and enqueue hands node 0 to LLID 0:
 
@@ -147,10 +147,28 @@ ERROR ownership cycle 55: node 0 of llid 1 freed by the chase while its descript
 replay: arrive llid=0 node=2 took node 0 at cycle 59
 ```
 
-With parked nodes the same arrival takes node 4, and the trace passes. In `model_free_count_tail` the drained tail stays outside the free count until enqueue takes the DRAIN (`queued probe 1, enqueue less dequeue counts 0` for two cycles). `model_flush_drain` passes at 6bf5cb8, because the pool reset never waits for a DRAIN. With the scrub, `model_scrub_link_clobber` reads the link of node 0 while it is free, and the write-back is cancelled by the allocation and the link write that follow, so the chase reads the new link (`scrub_write node=0 was cancelled by a newer write`). Every failure that remains with the scrub alone is the chase freeing a cached head, which parking removes.
+With parked nodes the same arrival takes node 4, and the trace passes. In `model_free_count_tail` the drained tail stays outside the free count until enqueue takes the DRAIN (`queued probe 1, enqueue less dequeue counts 0` for two cycles). `model_flush_drain` passes at 6bf5cb8, because the pool reset never waits for a DRAIN. Every failure with the scrub alone was the chase freeing a cached head, which parking removes.
+
+With both, `model_scrub_link_clobber` reads the link of node 0 while it is free, and the allocation and link write that follow cancel the write-back (`scrub_write node=0 was cancelled by a newer write`), so the chase reads the new link. The pipeline traces exercise the paths they were written for, as the covers of the replay at delay 5 show.
+
+| Trace at delay 5 | Scrub offers | S1 forwards from S3 and S4 | S2 bypasses | Merge slots | Return peak |
+|---|---|---|---|---|---|
+| `model_reoffer_collision` | 0 | 1 and 0 | 0 | 0 | 0 |
+| `model_scrub_offer_collision` | 3 | 7 and 3 | 4 | 3 | 2 |
+| `model_return_overflow` | 11 | 12 and 14 | 16 | 13 | 3 |
+
+In the races the writer lands from several cycles before the scrub read to several cycles after the rewrite. A store or enqueue-table rewrite that meets a newer write is cancelled, and a shadow or dequeue rewrite goes through the pipeline's forwarding, so it always carries the newest word.
+
+| Race | Writer, cycles after the scrub read | Rewritten | Cancelled |
+|---|---|---|---|
+| `store_link` | -3 to 6 | 4 | 6 |
+| `store_desc` | -3 to 6 | 2 | 8 |
+| `shadow` | -3 to 6 | 10 | 0 |
+| `enqueue` | -4 to 5 | 5 | 5 |
+| `dequeue` | -6 to 3 | 10 | 0 |
 
 With parked nodes the pipeline frees a granted node one cycle after its dequeue-table write-back, so the free count lags the table counts by one cycle. The replay compares the two once the last write-back is two cycles old, and checks the slice's own free and queued probes in every cycle.
 
 ## Not checked
 
-The replay has not yet run on an RTL with both parked nodes and the scrub, because neither was merged when it was written, so the scrub traces and the 50 scrub races have only shown their `data`, `order` and `fresh_entry` checks passing. The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked.
+The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked. The replay steers only what a trace names, so a trace replays one path of the RTL, and the control delays of a pipeline trace are a sweep rather than an exact match with the model's cycles. The `spent` flag of a pipeline trace is not steered, because the RTL's deficit decides the rotation.

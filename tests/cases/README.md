@@ -116,7 +116,7 @@ Each check is also run once against a fault that the testbench plants, and the s
 | A read context one entry over its depth between two edges | `model_free_count_tail` | `return_space` |
 | The store's scrub watch held armed | `model_scrub_link_clobber` and a link race | `data` |
 
-With the scrub built, the suite also races a scrub rewrite of each table against that table's own writer. The scrub reads a word that carries a correctable error in a check bit, and the writer updates the same word at one of ten offsets, from six cycles before the scrub read to three cycles after it. The sweep puts the writer before the read, on it, between the read and the rewrite, on the rewrite and after it. Every check runs, and at the end the table word must hold the writer's update.
+The suite also races a scrub rewrite of each table against that table's own writer. The scrub reads a word that carries a correctable error in a check bit, and the writer updates the same word at one of ten offsets, from six cycles before the scrub read to three cycles after it. The sweep puts the writer before the read, on it, between the read and the rewrite, on the rewrite and after it. Every check runs, and at the end the table word must hold the writer's update.
 
 | Race | Scrub path | Writer |
 |---|---|---|
@@ -126,4 +126,4 @@ With the scrub built, the suite also races a scrub rewrite of each table against
 | `enqueue` | enqueue's own read-modify-write | an arrival for the LLID |
 | `dequeue` | no-grant offer | offers that grant |
 
-You can run one race with `+race=<name> +offset=<cycles>` on the built testbench. Traces and races whose feature is not yet in the RTL still run, and the suite lists them as known misses with the reason.
+You can run one race with `+race=<name> +offset=<cycles>` on the built testbench.
