@@ -112,7 +112,10 @@ Plan review
        is in flight.
      - Handoff model (scrub rewrite through the owner); scrub unit tests
        ``pass`` (one error in every table under traffic), ``double``,
-       ``alone``, ``busy`` and ``same``.
+       ``alone``, ``busy`` and ``same``; replay unit races of a scrub rewrite
+       against the writer of each table (store link, store descriptor,
+       shadow, enqueue and dequeue tables) at ten offsets from before the
+       read to after the rewrite, with ``race_armed`` failing as it must.
    * - R10
      - A reset of one domain reset only its half of each asynchronous FIFO,
        so stale entries were read again (324 replayed descriptors in the
@@ -284,10 +287,12 @@ Protocol models
      - high
      - A scrub read arms a watch on its node, any write to the node disarms
        it, and the write-back happens only while armed.
-     - Handoff model, ``model_scrub_link_clobber.txt``; scrub unit tests
+     - Handoff model, ``model_scrub_link_clobber.txt``, replayed against
+       the slice by the replay unit suite; scrub unit tests
        ``store_watch_*`` (descriptor write, link write, allocation, free and
        free-list push between read and write-back), with
-       ``store_watch_left_out`` failing as it must.
+       ``store_watch_left_out`` and the replay's ``scrub_armed`` failing as
+       they must.
    * - M3
      - A DRAIN sent just before link loss was never taken, so the pool reset
        waited forever.
