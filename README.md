@@ -76,6 +76,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
+| Every model counterexample replayed against the RTL, and a scrub rewrite of each table raced against its own writer | `tb/unit/replay/run.sh`: 85 passed, 0 failed (7 traces in 19 runs, 50 scrub races, 9 planted faults, 7 trace format checks) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
 | ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.8 % of its rate, the same grant stream with the scrub on and off, aimed visits) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
@@ -90,7 +91,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | ECC scrub takes a forced slot after waiting for a free one (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) | One offer, one chase read or up to four enqueue cycles are then delayed, at most once in 128 cycles at the reset interval. A backlogged LLID alone on the ring keeps 99.8 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Model traces not replayed against the RTL | Five of the seven counterexample traces in `tests/cases/` have no replay testbench yet. The two free-count traces are replayed by the grant unit scenario handoff. The grant-pipeline model has no merge slots or read limits. |
+| The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
