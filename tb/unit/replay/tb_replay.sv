@@ -1027,15 +1027,9 @@ module tb_replay;
   task automatic run_cycles();
     int lines;
     int last;
-    int arrive_at [$];
-    int stop_index;
 
-    lines      = 0;
-    stop_index = -1;
-    foreach (commands[index]) begin
-      if (commands[index].kind == "cycle") lines++;
-      else if (commands[index].kind == "stop") stop_index = lines;
-    end
+    lines = 0;
+    foreach (commands[index]) if (commands[index].kind == "cycle") lines++;
     $display("replay: %0d cycles, controls %0d cycles behind the arrivals", lines, delay);
 
     last = lines + delay;
@@ -1266,7 +1260,9 @@ module tb_replay;
       $display("replay: planted fault %s, every check enforced", plant);
     end
     model_name = mode == 0 ? "handoff" : "grant_pipe";
-    $display("replay: %s, %s model, %0d commands", trace_name, model_name, commands.size());
+    $display("replay: %s, %s model of %0d nodes, %0d llids, depth %0d, %0d returns, %0d commands",
+             trace_name, model_name, size_nodes, size_llids, size_depth, size_returns,
+             commands.size());
 
     // Reset, then let the channel positions reach the horizon
     force dut.desc_rd_empty = 1'b1;
