@@ -125,7 +125,7 @@ Where the specification (sections Store, tables and the hand-off protocol, and L
 
 ## Replay against the RTL
 
-Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. It was run on the RTL at commit 6bf5cb8, on two later commits before they were merged (granted nodes parked, 6ca9000, and the ECC scrub, 62a2510), and on e600ae5, which holds both.
+Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. It was run on the RTL at commit 6bf5cb8, on two later commits before they were merged (granted nodes parked, 6ca9000, and the ECC scrub, 62a2510), and on e600ae5, which holds both. The last column was repeated on 60741d4 with the same result.
 
 | Trace or run | 6bf5cb8 | Parked nodes | Scrub | Both (e600ae5) |
 |---|---|---|---|---|
