@@ -69,3 +69,61 @@ After `stop_traffic`, the replay keeps both channels open and port B granted unt
 | `drain` | After `stop_traffic` every queue empties and every node returns to the free list, with no message left in flight |
 | `fresh_entry` | S2 never decides on a dequeue-table entry that misses a write-back to that LLID |
 | `return_space` | The return buffer never overflows |
+
+## Replay against the RTL
+
+The unit suite in `tb/unit/replay` replays every model trace against a whole port slice, so the fix for each counterexample is shown on the hardware. You run it with `tb/unit/replay/run.sh`, and `make unit` runs it with the other suites. `tb/unit/replay/trace.py` reads a trace, rejects any line that does not match the tables above, and writes the numeric command list that the testbench reads. Build output goes to `build/replay` (`REPLAY_BUILD` overrides it).
+
+The testbench drives the slice at the descriptor FIFO's read side and holds the receive lock itself. Every other part of the allocator runs as built: enqueue and its tables, the store and free list, the scheduler, the grant pipeline with its chase, the packers and the record path. The harness steers only what a trace names.
+
+| Input | Hand-off trace | Pipeline trace |
+|---|---|---|
+| Descriptors | One per `arrive` step, taken when enqueue writes its node | One per `arrive` cycle |
+| JOIN and REJOIN | Held in enqueue's join queue until their step | Left to the RTL |
+| Offers | Only at an `offer` step, for the named LLID | Left to the scheduler |
+| Channels | Open only for the stepped offer, as many as its `grants` | `open0` and `open1` of the line |
+| Store port B for the chase | Closed, and opened at a `chase` step for the named node only | `port_b` of the line |
+| Scrub | `scrub_read` plants a correctable error in a check bit and reads the node, and the write-back waits for `scrub_write` | `scrub` offers take S0, with the scheduler held the cycle before |
+| Link loss | `link_loss` drops the lock, and the lock returns with a resync entry after `stop_traffic` | Not used |
+| Deficit and rotation | Left to the RTL, so `spent` is not steered | Left to the RTL |
+
+Each descriptor gets its own quanta, so a grant shows which descriptor it carries. Counts in `shadow` and `drain` steps are taken relative to the descriptors of that LLID granted so far, as the models rebase them. A node named before its first allocation (a scrub read of a free node) is predicted from the order of allocation after reset, and the replay fails if the slice then hands out another node.
+
+A pipeline trace cannot line up cycle for cycle with the slice, because a descriptor reaches the S2 of its join offer five cycles later than in the model. The controls of a line are therefore applied a fixed delay after its arrivals, and the suite replays each pipeline trace at delays of 3 to 7 cycles. A delay of 5 puts the S2 of each join offer on the line that the model gives it.
+
+The checks of the `expect` line decide the verdict, and the others are reported as notes. A step that cannot be followed (an offer that grants a different count, a chase that never reads the named node) fails the replay.
+
+| Check | How the testbench checks it |
+|---|---|
+| `free_count` | The slice's free count plus queued count equals 4,096 in every cycle. Where no arrival is inside enqueue and the last dequeue write-back is two cycles old, the free count plus the enqueue counts less the dequeue counts of the tables also equals 4,096. |
+| `order` | Every grant carries the quanta of the next descriptor of its LLID, channel 0 first. A flush must count every descriptor still queued as a drop. |
+| `data` | Every chase read returns the descriptor and link last written to its node, and in every cycle the store holds them for every node in use |
+| `ownership` | A node is handed out only when free, freed only once and only after its descriptor is granted, and the tail of a busy LLID is freed only by enqueue |
+| `drain` | After `stop_traffic` the slice empties within 20,000 cycles, with every node free and nothing left on the ring or in the chase |
+| `fresh_entry` | The entry that S2 decides on equals the latest write-back to its LLID |
+| `return_space` | No read context holds more than its four entries |
+
+Each check is also run once against a fault that the testbench plants, and the suite fails unless the check catches it.
+
+| Planted fault | Trace | Caught by |
+|---|---|---|
+| S2 bypass of the S3 write-back removed | `model_early_free_reuse` | `fresh_entry` |
+| JOIN carries the wrong quanta | `model_free_count_tail` | `order` |
+| A stored descriptor bit flipped | `model_free_count_tail` | `data` |
+| A queued node freed between two edges | `model_free_count_tail` | `ownership` |
+| The free count probe one low between two edges | `model_free_count_tail` | `free_count` |
+| Port B never granted after `stop_traffic` | `model_early_free_reuse` | `drain` |
+| A read context one entry over its depth between two edges | `model_free_count_tail` | `return_space` |
+| The store's scrub watch held armed | `model_scrub_link_clobber` and a link race | `data` |
+
+The suite also races a scrub rewrite of each table against that table's own writer. The scrub reads a word that carries a correctable error in a check bit, and the writer updates the same word at one of ten offsets, from six cycles before the scrub read to three cycles after it. The sweep puts the writer before the read, on it, between the read and the rewrite, on the rewrite and after it. Every check runs, and at the end the table word must hold the writer's update.
+
+| Race | Scrub path | Writer |
+|---|---|---|
+| `store_link` | store read on port B, write-back on port A | enqueue linking the next descriptor into the node |
+| `store_desc` | store read on port B, write-back on port A | enqueue allocating and writing the node |
+| `shadow` | no-grant offer, corrected word written back in S3 | enqueue's shadow write |
+| `enqueue` | enqueue's own read-modify-write | an arrival for the LLID |
+| `dequeue` | no-grant offer | offers that grant |
+
+You can run one race with `+race=<name> +offset=<cycles>` on the built testbench.
