@@ -60,6 +60,11 @@ void ref_link_event(int port, int down, long long t_ps) {
     model->link_event(down != 0, t_ps);
 }
 
+void ref_resume_point(int port, long long t_ps) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_resume_point"))
+    model->resume_point(t_ps);
+}
+
 void ref_loss_window(int port, int open, long long t_ps) {
   (void)t_ps;
   if (ref::PortModel *model = port_or_complain(port, "ref_loss_window"))

@@ -24,6 +24,9 @@ void ref_realtime(int port, long long rt_quanta_x65536);
 void ref_rebase(int port);
 // Reports the time the FPGA raised (down = 1) or cleared its link-down alarm
 void ref_link_event(int port, int down, long long t_ps);
+// Reports a flush that starts while the link stays locked. The next flush
+// notice then names the first descriptor sent after this time.
+void ref_resume_point(int port, long long t_ps);
 // Opens (1) or closes (0) a window in which records may be lost without a
 // notice, as during a transmit or allocator reset. Descriptors waiting while
 // it is open may be skipped by a later record of their LLID whose length only
@@ -116,6 +119,7 @@ class PortModel {
   void realtime(int64_t rt_x65536);
   void rebase();
   void link_event(bool down, int64_t t_ps);
+  void resume_point(int64_t t_ps) { link_up_ps_ = t_ps; }
   void loss_window(bool open);
   void record(int llid, int channel, int start, int length, int count,
               int64_t t_ps);

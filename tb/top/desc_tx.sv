@@ -14,6 +14,7 @@ module desc_tx #(
   int          bit_index = 0;
   int          seq = 0;
   int          llid_next = 0;
+  int          pattern_step = 0;
   int          spacing_left = 0;
   int          slip_left = 0;
   real         credit = 0.0;
@@ -65,6 +66,13 @@ module desc_tx #(
       llid_next = (llid_next + 1) % traffic[PORT].llid_count;
     end
     frame.length = draw(traffic[PORT].size_min, traffic[PORT].size_max);
+
+    // Alternate the two sizes as min, max, max, min
+    if (traffic[PORT].size_pattern) begin
+      frame.length = (pattern_step == 0 || pattern_step == 3) ? traffic[PORT].size_min
+                                                              : traffic[PORT].size_max;
+      pattern_step = (pattern_step + 1) % 4;
+    end
     return frame;
   endfunction
 

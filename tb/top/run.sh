@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-ci_set=(smoke stalls errors resets drift collide rate16 rate1000 backlog1 drain fill25 idle)
+ci_set=(smoke stalls errors resets drift collide01 collide23 collide_flush01 collide_flush23
+        collide_scrub weight_max relapse ecc rate16 rate1000 backlog1 drain fill25 idle)
 long=0
 scenarios=()
 for arg in "$@"; do
@@ -36,6 +37,11 @@ for file in "${dut_files[@]}"; do
     exit 1
   fi
 done
+# Compile the scrub checks only where the design has a scrub
+defines=()
+for file in "${dut_files[@]}"; do
+  [ "$(basename "$file")" = scrub.sv ] && defines+=(+define+OLT_SCRUB)
+done
 tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_rx.sv
           tb/top/qspi_host.sv tb/top/tb_top.sv)
 
@@ -44,7 +50,7 @@ start=$SECONDS
 if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
       -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
-      --Mdir "$out/obj" -o tb_top \
+      --Mdir "$out/obj" -o tb_top "${defines[@]}" \
       "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
       > "$out/build.log" 2>&1; then
   tail -40 "$out/build.log"

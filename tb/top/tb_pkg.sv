@@ -28,6 +28,7 @@ package tb_pkg;
   import "DPI-C" function void ref_realtime(input int port, input longint rt_quanta_x65536);
   import "DPI-C" function void ref_rebase(input int port);
   import "DPI-C" function void ref_link_event(input int port, input int down, input longint t_ps);
+  import "DPI-C" function void ref_resume_point(input int port, input longint t_ps);
   import "DPI-C" function void ref_loss_window(input int port, input int open, input longint t_ps);
   import "DPI-C" function void ref_record(input int port, input int llid, input int channel,
                                           input int start, input int length, input int count,
@@ -94,6 +95,7 @@ package tb_pkg;
     bit     llid_random;
     int     size_min;
     int     size_max;
+    bit     size_pattern;
     longint limit;
     real    send_ns;
     real    stall_ns;
@@ -165,6 +167,7 @@ package tb_pkg;
     profile.llid_random = 1'b0;
     profile.size_min = 64;
     profile.size_max = 64;
+    profile.size_pattern = 1'b0;
     profile.limit = -1;
     profile.send_ns = 0.0;
     profile.stall_ns = 0.0;

@@ -177,24 +177,6 @@ task automatic scenario_drift();
   $display("[%t] time base stayed within %0d quanta of the MAC clocks", $realtime, time_drift_max);
 endtask
 
-task automatic scenario_collide();
-  frame_t frame;
-  for (int p = 0; p < 4; p++) begin
-    frame.llid = 100 + p;
-    for (int k = 0; k < 48; k++) begin
-      frame.length = 64 + 8 * (k % 16);
-      directed[p].push_back(frame);
-    end
-    set_traffic(p, 40.0, 100 + p, 1, 64, 100);
-  end
-  run_for(long_run ? 2000.0 : 100.0, "collide");
-  drain(200.0);
-  for (int p = 0; p < 4; p++) begin
-    if (dual_inflight[p] == 0)
-      fail($sformatf("port %0d: no dual grant of one LLID with an enqueue in flight", p));
-  end
-endtask
-
 task automatic scenario_rate(input int llids, input string label);
   for (int p = 0; p < 4; p++) begin
     if (llids <= 16)
@@ -389,7 +371,14 @@ task automatic run_scenario();
     "errors":   scenario_errors();
     "resets":   scenario_resets();
     "drift":    scenario_drift();
-    "collide":  scenario_collide();
+    "collide01": scenario_collide(4'b0011, "collide01");
+    "collide23": scenario_collide(4'b1100, "collide23");
+    "collide_flush01": scenario_collide_flush(4'b0011, "collide_flush01");
+    "collide_flush23": scenario_collide_flush(4'b1100, "collide_flush23");
+    "weight_max": scenario_weight_max();
+    "collide_scrub": scenario_collide_scrub();
+    "relapse":  scenario_relapse();
+    "ecc":      scenario_ecc();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();

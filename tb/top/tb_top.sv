@@ -115,9 +115,11 @@ module tb_top;
     end
   end
 
-  // No test injects a memory error, so the ECC alarm must stay low
+  // The ECC alarm must stay low unless a test plants an uncorrectable word
+  bit ecc_alarm_expected = 1'b0;
+
   always @(posedge alarm_ecc) begin
-    if (ready) begin
+    if (ready && !ecc_alarm_expected) begin
       ecc_alarms++;
       fail("uncorrectable ECC alarm");
     end
@@ -298,6 +300,8 @@ module tb_top;
     time_check = 1'b1;
   endtask
 
+  `include "tb_collide.svh"
+  `include "tb_ecc.svh"
   `include "tb_scenarios.svh"
 
   // Report
@@ -386,6 +390,8 @@ module tb_top;
   initial begin
     real limit_us;
     limit_us = $test$plusargs("long") ? 20000.0 : 2000.0;
+    if ($test$plusargs("scenario=collide_flush") || $test$plusargs("scenario=ecc"))
+      limit_us = 3.0 * limit_us;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1.0e6);
     fail($sformatf("scenario did not finish within %0.0f us of simulated time", limit_us));

@@ -32,7 +32,12 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | errors | isolated CRC, header and zero-length errors and a 3-block slip, a 4-block bad burst, then a 24-block burst on port 0 and a 30-block slip on port 2, then the right-side clock stopped for 200 us | every damaged descriptor is dropped by a notice, every relock (line good again to flush notice) within 50 us, LOCK_LOSSES and CRC_ERRORS match, port 1 never disturbed |
 | resets | each domain reset alone for about 1 us at 8 M/s | a register write whose last edge meets the release lands, links and records resume, model clean |
 | drift | 12 M/s with the sides at +97 and -97 ppm plus 3 ppm of drift, 400 us | clean, FPGA time within 16 quanta of the MAC clock |
-| collide | one LLID per port, 48 frames of distinct sizes, then 40 M/s of 64 to 100 bytes | clean, at least one dual grant with an enqueue in flight on every port |
+| collide01, collide23 | one LLID on each of ports 0 and 1 (2 and 3), 40 M/s of 136 and 144 bytes, window 16, weight rewritten over QSPI | clean, every weight read in its write cycle uses the new weight, enqueue and weight bins reached |
+| collide_flush01, collide_flush23 | as collide01 (collide23), the link broken 0.5 to 2 us after each flush notice | clean, enqueue and flush bins reached |
+| collide_scrub | as collide01 on all ports, every scrub step aimed at the port's LLID | clean, enqueue and scrub bins reached |
+| weight_max | as collide01 on all ports with the weight at 1,023 | clean |
+| relapse | 40 M/s over 8 LLIDs per port, port 0 losing lock three times, each 1 us after the last flush notice | clean, other ports undisturbed |
+| ecc | 40 M/s over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
 | backlog1 | 40 M/s of 64-byte frames on one LLID | as rate16 |
@@ -53,6 +58,9 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | a record arrives before its start is committed and starts within the window | reference model |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
 | dual grants of one LLID, and those with an enqueue in flight, are counted | `dbg_dual_same_llid`, `dbg_dual_enq_inflight` |
+| every grant takes the oldest queued frame of its LLID, channel 0 before channel 1 | queue of quanta per LLID, filled as enqueue writes the store |
+| an offer that reads the weight table in the cycle of a weight write uses the new weight | `s2_weight` of the grant pipeline |
+| bins of dual grants by the third update in flight, at least 100 on each port | see *Forced collisions* |
 | no bad record block while none is expected, and no ECC alarm | record receiver, `alarm_ecc` |
 
 Latency runs from the last bit of a descriptor block to the last bit of its record at the pins.
@@ -64,3 +72,42 @@ The MAC real time of a side is its forwarded clock counted in `rx_clk` cycles ti
 ## Notices
 
 A drop notice is resolved against the latest run of waiting descriptors with its seq, as the *Specification* prescribes. A flush notice is resolved against the first descriptor with its seq sent after the link-down alarm cleared, because more than 512 descriptors can be sent between a relock and its flush notice. Records lost to a transmit or allocator reset carry no notice, so the bench opens a loss window around those resets. Inside it the model skips waiting descriptors that a later record of their LLID shows to be lost, counts them as lost instead of failing, and does not check gaps between envelopes.
+
+## Forced collisions
+
+Random traffic seldom lands both channels on one LLID, so the collide scenarios set up a port where it happens at most channel openings. Each port carries one LLID whose frames alternate between 20 and 21 quanta (A, B, B, A), at 40 M/s, with WINDOW at 16 quanta. A window below one frame lets a channel grant only once per opening, and the two channels open together, so both take the LLID in about one cycle in four. A single grant leaves the other channel one frame behind, and its next grant brings the two level again. The LLID is alone on its ring and is offered every cycle, so every arrival, weight write and scrub offer of the port meets an offer of it.
+
+A dual grant is seen at the packers three cycles after its offer left the scheduler. The bench keeps the last eight cycles of shadow writes, offers, weight writes, scrub offers and lock falls of each port and bins every dual grant by what met its offer:
+
+| Bin | Counted when |
+|---|---|
+| enqueue +1 | enqueue wrote the LLID's shadow word in the cycle before the offer read it, so the read finds it in the RAM |
+| enqueue 0 | the write is in the cycle of the read and is forwarded from the last write |
+| enqueue -1 | the write is in the cycle after the read and is forwarded as it happens |
+| weight | a WEIGHT_DATA write for the LLID lands in the cycle the offer reads the weight table |
+| flush | enqueue sees the lock fall between the offer and the grant, both included |
+| scrub | a scrub no-grant offer of the LLID is in the cycle before or after the offer |
+
+The offset is the cycle of the offer's read minus the cycle of the shadow write. Each scenario prints the bins of its ports and fails any bin it is meant to fill that holds fewer than 100 dual grants on a port. The enqueue bins fill in every collide scenario, the weight bin in collide01 and collide23, the flush bin in collide_flush01 and collide_flush23, and the scrub bin in collide_scrub. A dual grant whose offer left the scheduler other than three cycles earlier is reported as a bench error.
+
+Every outcome is checked twice. The reference model checks the records, and the bench checks each grant on the cycle it is made against its own queue of the LLID's frames, channel 0 first, so a swap of the two frames of a dual grant fails at once because they differ by one quantum. The bench also checks that an offer reading the weight table in the cycle of a weight write carries the new weight into S2.
+
+The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
+
+The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once.
+
+## Planted memory errors
+
+The ecc scenario flips stored bits by backdoor through `backdoor_flip` of the table RAMs and `flip_link_bit` of the store, one word at a time on each port, at a falling edge of the allocator clock. It plants four single-bit errors in each of the six tables of every port: the dequeue and shadow words of an LLID offered in that cycle, of one granted in that cycle, and of two random LLIDs, the enqueue words of an arrival and a DRAIN in that cycle, and store words written in that cycle, written in the cycle before and queued deep behind a port held by PORT_ENABLE. One store plant hits the short check bits over the quanta.
+
+The bench then watches the word. The first read that the owner checks, or the first write, decides its fate:
+
+| Fate | Then |
+|---|---|
+| corrected on read | the correcting unit must report an event within five cycles, and the log must name the table and word |
+| overwritten first | the word is clean without a report |
+| left to the scrub | after two scrub passes at one step a cycle, the word must be clean |
+
+At the end every single-bit word must hold a codeword, ECC_CORRECTED of each port must equal the events the bench counted, and the error log must hold a corrected entry for each port. The model and the grant check must see no frame lost, repeated or reordered.
+
+Then one double-bit error goes into each table, on ports 0, 1, 2, 3, 0 and 1 in turn, again until one is read. The slice must flush and send a flush notice within 40 us, `alarm_ecc` and ALARM_STATUS bit 4 must be set, and no other port may drop or flush. The dequeue case uses an LLID with two or more queued frames and requires it to be granted again within 10 us. A flush with the link locked tells the model to resolve the next flush notice against the descriptors sent after the flush began.
