@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 ci_set=(smoke stalls errors resets drift collide01 collide23 collide_flush01 collide_flush23
-        collide_scrub weight_max relapse ecc rate16 rate1000 backlog1 drain fill25 idle)
+        collide_scrub weight_max relapse pool_full ecc rate16 rate1000 backlog1 drain fill25
+        idle)
 long=0
 scenarios=()
 for arg in "$@"; do

@@ -4,8 +4,8 @@
 // the cycle the offer reads the shadow table minus the cycle enqueue writes
 // it, so +1 finds the arrival in the RAM, 0 takes it from the write of the
 // read cycle and -1 from the write of the cycle after. A flush counts from
-// the cycle enqueue sees the lock fall, and a weight write from the cycle
-// the offer reads the weight table.
+// the cycle enqueue sees the lock fall to the cycle it raises flushing, and
+// a weight write in the cycle the offer reads the weight table.
 localparam int BIN_ENQ_AFTER  = 0;
 localparam int BIN_ENQ_SAME   = 1;
 localparam int BIN_ENQ_BEFORE = 2;
@@ -41,6 +41,7 @@ endfunction
 for (genvar p = 0; p < 4; p++) begin : g_collide
   longint cycle = 0;
   longint flush_cycle = -1000;
+  longint raise_cycle = -1000;
   bit     flush_seen = 1'b0;
   bit     shadow_en [HISTORY];
   int     shadow_llid [HISTORY];
@@ -119,9 +120,11 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
       scrub_en[now] = 1'b0;
       if (dut.g_port[p].u_slice.u_enqueue.link_fall) begin
         flush_cycle = cycle;
+        raise_cycle = longint'(1) << 62;
         flush_starts[p]++;
       end
       if (dut.g_port[p].u_slice.flushing && !flush_seen) begin
+        raise_cycle = cycle;
 
         // A flush with the link still locked keeps every descriptor sent from now on
         if (dut.g_port[p].u_slice.rx_locked && dut.g_port[p].u_slice.side_alive)
@@ -130,13 +133,11 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
       flush_seen = dut.g_port[p].u_slice.flushing;
 
 `ifdef OLT_SCRUB
-      // Mark a scrub no-grant offer at its S0, and keep the scrub aimed
+      // Mark a scrub no-grant offer at its S0
       if (dut.g_port[p].u_slice.u_grant.s2_valid && dut.g_port[p].u_slice.u_grant.s2_scrub) begin
         scrub_en[slot(cycle - 2)] = 1'b1;
         scrub_llid[slot(cycle - 2)] = int'(dut.g_port[p].u_slice.u_grant.s2_llid);
       end
-      if (scrub_aim[p] >= 0)
-        dut.g_port[p].u_slice.u_scrub.backdoor_aim_llid(10'(scrub_aim[p]));
 `endif
 
       // Expect a weight written in the read cycle of an offer to reach S2
@@ -178,7 +179,7 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
           collide_bins[p][BIN_ENQ_BEFORE]++;
         if (weight_en[read] && weight_llid[read] == llid)
           collide_bins[p][BIN_WEIGHT]++;
-        if (flush_cycle >= cycle - 3)
+        if (flush_cycle >= cycle - 16 && raise_cycle >= cycle - 3)
           collide_bins[p][BIN_FLUSH]++;
         if ((scrub_en[slot(cycle - 4)] && scrub_llid[slot(cycle - 4)] == llid)
             || (scrub_en[slot(cycle - 2)] && scrub_llid[slot(cycle - 2)] == llid))
@@ -197,6 +198,15 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
     end
   end
 end
+
+`ifdef OLT_SCRUB
+// Aim the scrub between clock edges, so that the request is seen at the next edge
+for (genvar p = 0; p < 4; p++) begin : g_aim
+  always @(negedge dut.g_port[p].u_slice.alloc_clk) begin
+    if (scrub_aim[p] >= 0) dut.g_port[p].u_slice.u_scrub.backdoor_aim_llid(10'(scrub_aim[p]));
+  end
+end
+`endif
 
 // Print the bins of the chosen ports and fail any that a scenario needs and missed
 task automatic report_bins(input bit [3:0] ports, input bit [BIN_COUNT-1:0] needed);
@@ -224,10 +234,6 @@ localparam logic [11:0] SLICE_SCRUB_INTERVAL = 12'h050;
 localparam logic [11:0] SLICE_SCRUB_CORRECTED = 12'h054;
 localparam logic [11:0] SLICE_SCRUB_PASSES   = 12'h05C;
 
-// Frame sizes of 20 and 21 quanta, and a window below one frame
-localparam int COLLIDE_SIZE_A = 136;
-localparam int COLLIDE_SIZE_B = 144;
-localparam int COLLIDE_WINDOW = 16;
 
 // Take an integer tuning value from the command line
 function automatic int tuning(input string name, input int fallback);
@@ -256,16 +262,18 @@ task automatic align_channels(input int port);
 endtask
 
 // Send one LLID on each chosen port, whose two frame sizes alternate as A, B,
-// B, A. A window below one frame lets each channel grant once per opening, so
-// the channels open together and both take the LLID. A single grant leaves
-// the other channel one frame behind, and its next grant brings them level.
+// B, A and differ by one quantum. A window below one frame lets each channel
+// grant once per opening, so the channels open together and both take the
+// LLID. A single grant leaves the other channel one frame behind, and its
+// next grant brings them level.
 task automatic start_collide_traffic(input bit [3:0] ports, input int llid_base,
-                                     input int weight);
+                                     input int weight, input int size_a, input int size_b,
+                                     input int window);
   for (int p = 0; p < 4; p++) begin
     if (!ports[p]) continue;
-    reg_write(slice_target(p), SLICE_WINDOW, 32'(COLLIDE_WINDOW));
+    reg_write(slice_target(p), SLICE_WINDOW, 32'(window));
     set_weight(p, llid_base + p, weight);
-    set_traffic(p, 40.0, llid_base + p, 1, COLLIDE_SIZE_A, COLLIDE_SIZE_B);
+    set_traffic(p, 40.0, llid_base + p, 1, size_a, size_b);
     traffic[p].size_pattern = 1'b1;
   end
 endtask
@@ -279,7 +287,7 @@ task automatic scenario_collide(input bit [3:0] ports, input string label);
 
   target = tuning("collide_target", BIN_TARGET + 20);
   limit = tuning("collide_writes", long_run ? 8000 : 2000);
-  start_collide_traffic(ports, 100, 1022);
+  start_collide_traffic(ports, 100, 1022, 136, 144, 16);
   run_for(10.0, label);
 
   for (int p = 0; p < 4; p++) writes[p] = 0;
@@ -309,37 +317,30 @@ endtask
 
 // Keep the largest weight, whose deficit after a renewal is the largest the pipeline holds
 task automatic scenario_weight_max();
-  start_collide_traffic(4'b1111, 100, 1023);
+  start_collide_traffic(4'b1111, 100, 1023, 136, 144, 16);
   run_for(long_run ? 1000.0 : 150.0, "weight_max");
   drain(200.0);
 endtask
 
 // Break one port's link at random moments while both channels grant its
 // LLID. The MAC model sends nothing from the bad burst to the flush notice,
-// so that the descriptor FIFO is empty when the next loss comes. The port is
-// held through the flush and released with frames queued.
+// so that the descriptor FIFO is empty when the next loss comes.
 task automatic break_link_repeatedly(input int port, input int target, input int limit);
   longint flushes_then;
-  longint starts_then;
   int     delay_ns;
   for (int round = 0; round < limit && collide_bins[port][BIN_FLUSH] < target; round++) begin
     flushes_then = rx_count[port].flushes;
-    starts_then = flush_starts[port];
-    delay_ns = int'($urandom_range(tuning("collide_delay_max_ns", 1500),
-                                   tuning("collide_delay_min_ns", 300)));
+    delay_ns = int'($urandom_range(tuning("collide_delay_max_ns", 2500),
+                                   tuning("collide_delay_min_ns", 500)));
     #(delay_ns * 1ns);
     traffic[port].bad_burst = 10;
     traffic[port].stalled = 1'b1;
-    for (int waited = 0; waited < 100 && flush_starts[port] == starts_then; waited++) #100ns;
-    bus_write(slice_target(port), SLICE_PORT_ENABLE, 32'd0);
     for (int waited = 0; waited < 400 && rx_count[port].flushes == flushes_then; waited++) #200ns;
     traffic[port].stalled = 1'b0;
     if (rx_count[port].flushes == flushes_then) begin
       fail($sformatf("port %0d: no flush notice within 80 us of a bad burst", port));
       break;
     end
-    #1us;
-    bus_write(slice_target(port), SLICE_PORT_ENABLE, 32'd1);
     if (round % 20 == 19)
       $display("[%t] port %0d flushed %0d times, flush bin %0d", $realtime, port, round + 1,
                collide_bins[port][BIN_FLUSH]);
@@ -352,7 +353,7 @@ task automatic scenario_collide_flush(input bit [3:0] ports, input string label)
 
   target = tuning("collide_target", BIN_TARGET + 20);
   limit = tuning("collide_flushes", long_run ? 1000 : 300);
-  start_collide_traffic(ports, 200, 511);
+  start_collide_traffic(ports, 200, 511, 136, 144, 16);
   run_for(10.0, label);
 
   fork
@@ -371,7 +372,7 @@ endtask
 task automatic scenario_collide_scrub();
   int target;
   target = tuning("collide_target", BIN_TARGET + 20);
-  start_collide_traffic(4'b1111, 300, 511);
+  start_collide_traffic(4'b1111, 300, 511, 136, 144, 16);
 `ifdef OLT_SCRUB
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
   run_for(5.0, "collide_scrub");
@@ -407,4 +408,19 @@ task automatic scenario_relapse();
   run_for(20.0, "relapse");
   drain(200.0);
   check_undisturbed(4'b0001, "by the losses of port 0");
+endtask
+
+// Hold port 0 until its pool is full, so that arrivals are dropped with
+// notices. Port 0 queues all of them on one LLID.
+task automatic scenario_pool_full();
+  for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 16 * p, p == 0 ? 1 : 8, 64, 128);
+  run_for(10.0, "pool_full");
+  reg_write(slice_target(0), SLICE_PORT_ENABLE, 32'd0);
+  run_for(130.0, "pool_full");
+  if (ref_stat(0, STAT_DROP_NOTICES) == 0)
+    fail("port 0: no drop notice while its pool was full");
+  reg_write(slice_target(0), SLICE_PORT_ENABLE, 32'd1);
+  run_for(20.0, "pool_full");
+  drain(300.0);
+  check_undisturbed(4'b0001, "by the full pool of port 0");
 endtask

@@ -32,11 +32,13 @@ typedef struct {
   int     bits;
   string  what;
   int     fate;
+  longint planted;
   longint cycle;
 } plant_t;
 
 plant_t plants [$];
 int     watched [4];
+longint ecc_cycle [4];
 longint corrected_pulses [4];
 longint uncorrectable_pulses [4];
 longint unit_pulses [4][3];
@@ -157,62 +159,53 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
     return code_clean(word, data_width(width(table_index)));
   endfunction
 
-  // Find whether the word of the watched plant was read and checked, or written
-  function automatic int first_access(input int table_index, input int address);
+  // A checked read of the word, seen one cycle after the RAM read (two in enqueue)
+  function automatic bit checked_read(input int table_index, input int address);
     case (table_index)
-      TABLE_DEQUEUE: begin
-        if (dut.g_port[p].u_slice.u_grant.s1_valid && dut.g_port[p].u_slice.u_grant.s1_check
-            && !dut.g_port[p].u_slice.u_grant.s1_ahead
-            && int'(dut.g_port[p].u_slice.u_grant.s1_llid) == address)
-          return FATE_CORRECTED;
-        if (dut.g_port[p].u_slice.u_grant.entry_wr_en
-            && int'(dut.g_port[p].u_slice.u_grant.entry_wr_addr) == address)
-          return FATE_OVERWRITTEN;
-      end
-      TABLE_SHADOW: begin
-        if (dut.g_port[p].u_slice.u_grant.s1_valid
-            && dut.g_port[p].u_slice.u_grant.s1_shadow_check
-            && int'(dut.g_port[p].u_slice.u_grant.s1_llid) == address)
-          return FATE_CORRECTED;
-        if (dut.g_port[p].u_slice.u_grant.shadow_port_en
-            && int'(dut.g_port[p].u_slice.u_grant.shadow_port_addr) == address)
-          return FATE_OVERWRITTEN;
-      end
-      TABLE_ENQ_MAIN: begin
-        if (dut.g_port[p].u_slice.u_enqueue.u_table.arrival_checked
-            && int'(dut.g_port[p].u_slice.u_enqueue.u_table.arrival_x_llid) == address)
-          return FATE_CORRECTED;
-        if (dut.g_port[p].u_slice.u_enqueue.u_table.write_c
-            && int'(dut.g_port[p].u_slice.u_enqueue.u_table.write_c_llid) == address)
-          return FATE_OVERWRITTEN;
-      end
-      TABLE_ENQ_COPY: begin
-        if (dut.g_port[p].u_slice.u_enqueue.u_table.drain_checked
-            && int'(dut.g_port[p].u_slice.u_enqueue.u_table.drain_x_llid) == address)
-          return FATE_CORRECTED;
-        if (dut.g_port[p].u_slice.u_enqueue.u_table.write_c
-            && int'(dut.g_port[p].u_slice.u_enqueue.u_table.write_c_llid) == address)
-          return FATE_OVERWRITTEN;
-      end
-      TABLE_DESC: begin
-        if (dut.g_port[p].u_slice.u_store.rd_valid
-            && int'(dut.g_port[p].u_slice.u_store.rd_ret_node) == address)
-          return FATE_CORRECTED;
-        if (dut.g_port[p].u_slice.st_wr_node_en && int'(dut.g_port[p].u_slice.st_wr_node) == address)
-          return FATE_OVERWRITTEN;
-      end
-      default: begin
-        if (dut.g_port[p].u_slice.u_store.rd_valid && !dut.g_port[p].u_slice.u_store.link_clash
-            && int'(dut.g_port[p].u_slice.u_store.rd_ret_node) == address)
-          return FATE_CORRECTED;
-        if ((dut.g_port[p].u_slice.u_store.link_a_en
-             && int'(dut.g_port[p].u_slice.u_store.link_a_addr) == address)
-            || (dut.g_port[p].u_slice.u_store.push_b_en
-                && int'(dut.g_port[p].u_slice.u_store.port_b_addr) == address))
-          return FATE_OVERWRITTEN;
-      end
+      TABLE_DEQUEUE:
+        return dut.g_port[p].u_slice.u_grant.s1_valid && dut.g_port[p].u_slice.u_grant.s1_check
+               && !dut.g_port[p].u_slice.u_grant.s1_ahead
+               && int'(dut.g_port[p].u_slice.u_grant.s1_llid) == address;
+      TABLE_SHADOW:
+        return dut.g_port[p].u_slice.u_grant.s1_valid
+               && dut.g_port[p].u_slice.u_grant.s1_shadow_check
+               && int'(dut.g_port[p].u_slice.u_grant.s1_llid) == address;
+      TABLE_ENQ_MAIN:
+        return dut.g_port[p].u_slice.u_enqueue.u_table.arrival_checked
+               && int'(dut.g_port[p].u_slice.u_enqueue.u_table.arrival_x_llid) == address;
+      TABLE_ENQ_COPY:
+        return dut.g_port[p].u_slice.u_enqueue.u_table.drain_checked
+               && int'(dut.g_port[p].u_slice.u_enqueue.u_table.drain_x_llid) == address;
+      TABLE_DESC:
+        return dut.g_port[p].u_slice.u_store.rd_valid
+               && int'(dut.g_port[p].u_slice.u_store.rd_ret_node) == address;
+      default:
+        return dut.g_port[p].u_slice.u_store.rd_valid && !dut.g_port[p].u_slice.u_store.link_clash
+               && int'(dut.g_port[p].u_slice.u_store.rd_ret_node) == address;
     endcase
-    return FATE_OPEN;
+  endfunction
+
+  // A write of the word at the coming edge
+  function automatic bit written(input int table_index, input int address);
+    case (table_index)
+      TABLE_DEQUEUE:
+        return dut.g_port[p].u_slice.u_grant.entry_wr_en
+               && int'(dut.g_port[p].u_slice.u_grant.entry_wr_addr) == address;
+      TABLE_SHADOW:
+        return dut.g_port[p].u_slice.u_grant.shadow_port_en
+               && int'(dut.g_port[p].u_slice.u_grant.shadow_port_addr) == address;
+      TABLE_ENQ_MAIN, TABLE_ENQ_COPY:
+        return dut.g_port[p].u_slice.u_enqueue.u_table.write_c
+               && int'(dut.g_port[p].u_slice.u_enqueue.u_table.write_c_llid) == address;
+      TABLE_DESC:
+        return dut.g_port[p].u_slice.st_wr_node_en
+               && int'(dut.g_port[p].u_slice.st_wr_node) == address;
+      default:
+        return (dut.g_port[p].u_slice.u_store.link_a_en
+                && int'(dut.g_port[p].u_slice.u_store.link_a_addr) == address)
+               || (dut.g_port[p].u_slice.u_store.push_b_en
+                   && int'(dut.g_port[p].u_slice.u_store.port_b_addr) == address);
+    endcase
   endfunction
 
   // Pulse of the unit that corrects each table
@@ -224,9 +217,11 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
 
   always @(posedge dut.g_port[p].u_slice.alloc_clk) begin
     int fate;
+    int lag;
 
     if (!dut.g_port[p].u_slice.alloc_rst) begin
       cycle++;
+      ecc_cycle[p] = cycle;
 `ifdef OLT_SCRUB
       // Count one event per table, as the counters do
       for (int t = 0; t < olt_pkg::ECC_TABLES; t++) begin
@@ -256,7 +251,14 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
           pulse_wait--;
         end
       end else if (watched[p] >= 0 && plants[watched[p]].fate == FATE_OPEN) begin
-        fate = first_access(plants[watched[p]].table_index, plants[watched[p]].address);
+        lag = plants[watched[p]].table_index == TABLE_ENQ_MAIN
+              || plants[watched[p]].table_index == TABLE_ENQ_COPY ? 2 : 1;
+        fate = FATE_OPEN;
+        if (cycle > plants[watched[p]].planted + lag
+            && checked_read(plants[watched[p]].table_index, plants[watched[p]].address))
+          fate = FATE_CORRECTED;
+        else if (written(plants[watched[p]].table_index, plants[watched[p]].address))
+          fate = FATE_OVERWRITTEN;
         if (fate != FATE_OPEN) begin
           plants[watched[p]].fate = fate;
           plants[watched[p]].cycle = cycle;
@@ -439,14 +441,18 @@ task automatic plant(input int port, input int table_index, input int variant, i
   entry.table_index = table_index;
   entry.bits = bits;
   entry.fate = FATE_OPEN;
+  entry.planted = ecc_cycle[port];
   entry.cycle = 0;
   plant_flip(port, table_index, entry.address, bit_a);
   if (bits == 2) plant_flip(port, table_index, entry.address, bit_b);
   plants.push_back(entry);
   watched[port] = plants.size() - 1;
-  $display("[%t] port %0d: flipped %0d bit%s of the %s word at %0d (%s), bit %0d%s", $realtime,
-           port, bits, bits == 2 ? "s" : "", TABLE_NAMES[table_index], entry.address, entry.what,
-           bit_a, bits == 2 ? $sformatf(" and %0d", bit_b) : "");
+  if (bits == 2)
+    $display("[%t] port %0d: flipped bits %0d and %0d of the %s word at %0d (%s)", $realtime,
+             port, bit_a, bit_b, TABLE_NAMES[table_index], entry.address, entry.what);
+  else
+    $display("[%t] port %0d: flipped bit %0d of the %s word at %0d (%s)", $realtime, port,
+             bit_a, TABLE_NAMES[table_index], entry.address, entry.what);
 endtask
 
 // Wait until the watched plant of a port is decided, or give it up as latent
@@ -483,7 +489,7 @@ endtask
 // Hold a port's queues for a while so that nodes wait deep in them
 task automatic hold_port(input int port, input bit hold);
   reg_write(slice_target(port), SLICE_PORT_ENABLE, hold ? 32'd0 : 32'd1);
-  if (hold) #8us;
+  if (hold) #6us;
 endtask
 
 // Plant single-bit errors in every table of every port under full load, then
@@ -511,7 +517,7 @@ task automatic scenario_ecc();
         if (t >= TABLE_DESC && v >= 2) hold_port(p, 1'b1);
         plant(p, t, v, 1);
         if (t >= TABLE_DESC && v >= 2) hold_port(p, 1'b0);
-        await_fate(p, t >= TABLE_DESC && v >= 2 ? 30.0 : 6.0);
+        await_fate(p, t >= TABLE_DESC && v >= 2 ? 15.0 : 6.0);
         #200ns;
       end
       read_error_log();
@@ -519,8 +525,10 @@ task automatic scenario_ecc();
     progress("ecc");
   end
 
-  // Let the scrub finish two passes, so that it has visited every word since the last plant
+  // Let the scrub finish two passes with the traffic stopped, so that it has
+  // visited every word since the last plant
 `ifdef OLT_SCRUB
+  drain(200.0);
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
   for (int p = 0; p < 4; p++) begin
     logic [31:0] passes_then;
@@ -536,6 +544,7 @@ task automatic scenario_ecc();
                      value - passes_then, waited));
     read_error_log();
   end
+  for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd128);
 `endif
   report_plants(1);
   check_logged();
@@ -551,6 +560,8 @@ task automatic scenario_ecc();
   end
 
   // Double-bit errors, each meant to flush its own slice
+  for (int p = 0; p < 4; p++) set_traffic(p, 40.0, ecc_llid_base(p), ECC_LLIDS, 64, 128);
+  run_for(10.0, "ecc");
   ecc_alarm_expected = 1'b1;
   for (int k = 0; k < TABLE_COUNT; k++) begin
     flushed_port = k % 4;

@@ -378,6 +378,7 @@ task automatic run_scenario();
     "weight_max": scenario_weight_max();
     "collide_scrub": scenario_collide_scrub();
     "relapse":  scenario_relapse();
+    "pool_full": scenario_pool_full();
     "ecc":      scenario_ecc();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");

@@ -33,10 +33,11 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | resets | each domain reset alone for about 1 us at 8 M/s | a register write whose last edge meets the release lands, links and records resume, model clean |
 | drift | 12 M/s with the sides at +97 and -97 ppm plus 3 ppm of drift, 400 us | clean, FPGA time within 16 quanta of the MAC clock |
 | collide01, collide23 | one LLID on each of ports 0 and 1 (2 and 3), 40 M/s of 136 and 144 bytes, window 16, weight rewritten over QSPI | clean, every weight read in its write cycle uses the new weight, enqueue and weight bins reached |
-| collide_flush01, collide_flush23 | as collide01 (collide23), the link broken 0.5 to 2 us after each flush notice | clean, enqueue and flush bins reached |
+| collide_flush01, collide_flush23 | one LLID on each of ports 0 and 1 (2 and 3), 40 M/s of 56 and 64 bytes, window 8, the link broken again after each flush | clean, enqueue and flush bins reached |
 | collide_scrub | as collide01 on all ports, every scrub step aimed at the port's LLID | clean, enqueue and scrub bins reached |
 | weight_max | as collide01 on all ports with the weight at 1,023 | clean |
 | relapse | 40 M/s over 8 LLIDs per port, port 0 losing lock three times, each 1 us after the last flush notice | clean, other ports undisturbed |
+| pool_full | 40 M/s over 8 LLIDs per port and one LLID on port 0, port 0 disabled for 130 us and then enabled | clean, drop notices while the pool is full, other ports undisturbed |
 | ecc | 40 M/s over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
@@ -75,7 +76,9 @@ A drop notice is resolved against the latest run of waiting descriptors with its
 
 ## Forced collisions
 
-Random traffic seldom lands both channels on one LLID, so the collide scenarios set up a port where it happens at most channel openings. Each port carries one LLID whose frames alternate between 20 and 21 quanta (A, B, B, A), at 40 M/s, with WINDOW at 16 quanta. A window below one frame lets a channel grant only once per opening, and the two channels open together, so both take the LLID in about one cycle in four. A single grant leaves the other channel one frame behind, and its next grant brings the two level again. The LLID is alone on its ring and is offered every cycle, so every arrival, weight write and scrub offer of the port meets an offer of it.
+Random traffic seldom lands both channels on one LLID, so the collide scenarios set up a port where it happens at most channel openings. Each port carries one LLID whose frames alternate between two sizes a quantum apart (A, B, B, A) at 40 M/s, with WINDOW below one frame. Such a window lets a channel grant only once per opening, and the two channels open together, so both take the LLID at most openings. A single grant leaves the other channel one frame behind, and its next grant brings the two level again. The LLID is alone on its ring and is offered every cycle, so every arrival, weight write and scrub offer of the port meets an offer of it.
+
+Frames of 20 and 21 quanta with a window of 16 make the channels open about one cycle in four, which 40 M/s keeps supplied. collide01 and collide23 also hold each port for 1.5 us with PORT_ENABLE every 64 weight writes. Both channels fall behind real time during the hold and restart on the same codeword boundary with frames queued, which brings them level after any gap. In the flush scenarios the MAC model sends nothing from each bad burst to the flush notice, so that the descriptor FIFO is empty at the next loss, and the next bad burst follows 0.5 to 2.5 us after the notice.
 
 A dual grant is seen at the packers three cycles after its offer left the scheduler. The bench keeps the last eight cycles of shadow writes, offers, weight writes, scrub offers and lock falls of each port and bins every dual grant by what met its offer:
 
@@ -85,7 +88,7 @@ A dual grant is seen at the packers three cycles after its offer left the schedu
 | enqueue 0 | the write is in the cycle of the read and is forwarded from the last write |
 | enqueue -1 | the write is in the cycle after the read and is forwarded as it happens |
 | weight | a WEIGHT_DATA write for the LLID lands in the cycle the offer reads the weight table |
-| flush | enqueue sees the lock fall between the offer and the grant, both included |
+| flush | the offer or the grant falls between the cycle enqueue sees the lock fall and the cycle it raises flushing, both included |
 | scrub | a scrub no-grant offer of the LLID is in the cycle before or after the offer |
 
 The offset is the cycle of the offer's read minus the cycle of the shadow write. Each scenario prints the bins of its ports and fails any bin it is meant to fill that holds fewer than 100 dual grants on a port. The enqueue bins fill in every collide scenario, the weight bin in collide01 and collide23, the flush bin in collide_flush01 and collide_flush23, and the scrub bin in collide_scrub. A dual grant whose offer left the scheduler other than three cycles earlier is reported as a bench error.
@@ -100,13 +103,13 @@ The scrub checks need the scrub sequencer. run.sh compiles them only when the de
 
 The ecc scenario flips stored bits by backdoor through `backdoor_flip` of the table RAMs and `flip_link_bit` of the store, one word at a time on each port, at a falling edge of the allocator clock. It plants four single-bit errors in each of the six tables of every port: the dequeue and shadow words of an LLID offered in that cycle, of one granted in that cycle, and of two random LLIDs, the enqueue words of an arrival and a DRAIN in that cycle, and store words written in that cycle, written in the cycle before and queued deep behind a port held by PORT_ENABLE. One store plant hits the short check bits over the quanta.
 
-The bench then watches the word. The first read that the owner checks, or the first write, decides its fate:
+The bench then watches the word. The first read after the plant that the owner checks, or the first write, decides its fate. A read counts only if it reached the RAM after the flip, which the bench takes as one cycle before the check (two in enqueue):
 
 | Fate | Then |
 |---|---|
 | corrected on read | the correcting unit must report an event within five cycles, and the log must name the table and word |
 | overwritten first | the word is clean without a report |
-| left to the scrub | after two scrub passes at one step a cycle, the word must be clean |
+| left to the scrub | with traffic stopped and SCRUB_INTERVAL at 1, after two scrub passes, the word must be clean |
 
 At the end every single-bit word must hold a codeword, ECC_CORRECTED of each port must equal the events the bench counted, and the error log must hold a corrected entry for each port. The model and the grant check must see no frame lost, repeated or reordered.
 
