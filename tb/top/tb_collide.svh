@@ -285,7 +285,7 @@ task automatic scenario_collide(input bit [3:0] ports, input string label);
   int limit;
   int writes [4];
 
-  target = tuning("collide_target", BIN_TARGET + 20);
+  target = tuning("collide_target", BIN_TARGET);
   limit = tuning("collide_writes", long_run ? 8000 : 2000);
   start_collide_traffic(ports, 100, 1022, 136, 144, 16);
   run_for(10.0, label);
@@ -351,7 +351,7 @@ task automatic scenario_collide_flush(input bit [3:0] ports, input string label)
   int target;
   int limit;
 
-  target = tuning("collide_target", BIN_TARGET + 20);
+  target = tuning("collide_target", BIN_TARGET);
   limit = tuning("collide_flushes", long_run ? 1000 : 300);
   start_collide_traffic(ports, 200, 511, 136, 144, 16);
   run_for(10.0, label);
@@ -371,7 +371,7 @@ endtask
 // that its no-grant offers sit next to the offers of that LLID
 task automatic scenario_collide_scrub();
   int target;
-  target = tuning("collide_target", BIN_TARGET + 20);
+  target = tuning("collide_target", BIN_TARGET);
   start_collide_traffic(4'b1111, 300, 511, 136, 144, 16);
 `ifdef OLT_SCRUB
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);

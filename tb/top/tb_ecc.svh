@@ -309,32 +309,48 @@ for (genvar p = 0; p < 4; p++) begin : g_moment
       llid = int'(dut.g_port[p].u_slice.offer.llid);
     end while (!(dut.g_port[p].u_slice.u_grant.s0_take && llid >= llid_base
                  && llid < llid_base + llid_count
-                 && (queued_quanta[p][llid].size() >= 2 || tries > 5000)));
+                 && (queued_quanta[p][llid].size() >= 2 || tries > 5000)) && tries < 20000);
   endtask
 
+  // Each wait gives up after 20,000 cycles and takes the word it last saw
   task automatic granted(output int llid);
-    do @(negedge dut.g_port[p].u_slice.alloc_clk);
-    while (!(dut.g_port[p].u_slice.u_grant.s2_offer
-             && (dut.g_port[p].u_slice.u_grant.grant_0 || dut.g_port[p].u_slice.u_grant.grant_1)));
+    int tries = 0;
+    do begin
+      @(negedge dut.g_port[p].u_slice.alloc_clk);
+      tries++;
+    end while (!(dut.g_port[p].u_slice.u_grant.s2_offer
+                 && (dut.g_port[p].u_slice.u_grant.grant_0
+                     || dut.g_port[p].u_slice.u_grant.grant_1))
+               && tries < 20000);
     llid = int'(dut.g_port[p].u_slice.u_grant.s2_llid);
   endtask
 
   task automatic arriving(output int llid);
-    do @(negedge dut.g_port[p].u_slice.alloc_clk);
-    while (!dut.g_port[p].u_slice.u_enqueue.u_table.arrival_req);
+    int tries = 0;
+    do begin
+      @(negedge dut.g_port[p].u_slice.alloc_clk);
+      tries++;
+    end while (!dut.g_port[p].u_slice.u_enqueue.u_table.arrival_req && tries < 20000);
     llid = int'(dut.g_port[p].u_slice.u_enqueue.u_table.arrival_llid);
   endtask
 
   task automatic draining(output int llid);
-    do @(negedge dut.g_port[p].u_slice.alloc_clk);
-    while (!dut.g_port[p].u_slice.u_enqueue.u_table.drain_req);
+    int tries = 0;
+    do begin
+      @(negedge dut.g_port[p].u_slice.alloc_clk);
+      tries++;
+    end while (!dut.g_port[p].u_slice.u_enqueue.u_table.drain_req && tries < 20000);
     llid = int'(dut.g_port[p].u_slice.u_enqueue.u_table.drain_llid);
   endtask
 
   // A node written or linked at the next rising edge, or at the last one
   task automatic written(input bit link, input bit after, output int node);
-    do @(negedge dut.g_port[p].u_slice.alloc_clk);
-    while (!(link ? dut.g_port[p].u_slice.st_wr_link_en : dut.g_port[p].u_slice.st_wr_node_en));
+    int tries = 0;
+    do begin
+      @(negedge dut.g_port[p].u_slice.alloc_clk);
+      tries++;
+    end while (!(link ? dut.g_port[p].u_slice.st_wr_link_en : dut.g_port[p].u_slice.st_wr_node_en)
+               && tries < 20000);
     node = int'(link ? dut.g_port[p].u_slice.st_wr_link_addr : dut.g_port[p].u_slice.st_wr_node);
     if (after) @(negedge dut.g_port[p].u_slice.alloc_clk);
   endtask

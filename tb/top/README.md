@@ -33,12 +33,12 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | resets | each domain reset alone for about 1 us at 8 M/s | a register write whose last edge meets the release lands, links and records resume, model clean |
 | drift | 12 M/s with the sides at +97 and -97 ppm plus 3 ppm of drift, 400 us | clean, FPGA time within 16 quanta of the MAC clock |
 | collide01, collide23 | one LLID on each of ports 0 and 1 (2 and 3), 40 M/s of 136 and 144 bytes, window 16, weight rewritten over QSPI | clean, every weight read in its write cycle uses the new weight, enqueue and weight bins reached |
-| collide_flush01, collide_flush23 | one LLID on each of ports 0 and 1 (2 and 3), 40 M/s of 56 and 64 bytes, window 8, the link broken again after each flush | clean, enqueue and flush bins reached |
+| collide_flush01, collide_flush23 | as collide01 (collide23) without weight writes, the link broken again soon after each flush notice | clean, enqueue and flush bins reached |
 | collide_scrub | as collide01 on all ports, every scrub step aimed at the port's LLID | clean, enqueue and scrub bins reached |
 | weight_max | as collide01 on all ports with the weight at 1,023 | clean |
 | relapse | 40 M/s over 8 LLIDs per port, port 0 losing lock three times, each 1 us after the last flush notice | clean, other ports undisturbed |
 | pool_full | 40 M/s over 8 LLIDs per port and one LLID on port 0, port 0 disabled for 130 us and then enabled | clean, drop notices while the pool is full, other ports undisturbed |
-| ecc | 40 M/s over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
+| ecc | 40 M/s of 64 to 128 bytes over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
 | backlog1 | 40 M/s of 64-byte frames on one LLID | as rate16 |
@@ -78,7 +78,7 @@ A drop notice is resolved against the latest run of waiting descriptors with its
 
 Random traffic seldom lands both channels on one LLID, so the collide scenarios set up a port where it happens at most channel openings. Each port carries one LLID whose frames alternate between two sizes a quantum apart (A, B, B, A) at 40 M/s, with WINDOW below one frame. Such a window lets a channel grant only once per opening, and the two channels open together, so both take the LLID at most openings. A single grant leaves the other channel one frame behind, and its next grant brings the two level again. The LLID is alone on its ring and is offered every cycle, so every arrival, weight write and scrub offer of the port meets an offer of it.
 
-Frames of 20 and 21 quanta with a window of 16 make the channels open about one cycle in four, which 40 M/s keeps supplied. collide01 and collide23 also hold each port for 1.5 us with PORT_ENABLE every 64 weight writes. Both channels fall behind real time during the hold and restart on the same codeword boundary with frames queued, which brings them level after any gap. In the flush scenarios the MAC model sends nothing from each bad burst to the flush notice, so that the descriptor FIFO is empty at the next loss, and the next bad burst follows 0.5 to 2.5 us after the notice.
+Frames of 20 and 21 quanta with a window of 16 make the channels open about one cycle in four, which 40 M/s keeps supplied. collide01 and collide23 also hold each port for 1.5 us with PORT_ENABLE every 64 weight writes. Both channels fall behind real time during the hold and restart on the same codeword boundary with frames queued, which brings them level after any gap. In the flush scenarios the MAC model sends nothing from each bad burst to the flush notice, so that the descriptor FIFO is empty at the next loss. The next bad burst follows 0.5 to 2.5 us after the notice.
 
 A dual grant is seen at the packers three cycles after its offer left the scheduler. The bench keeps the last eight cycles of shadow writes, offers, weight writes, scrub offers and lock falls of each port and bins every dual grant by what met its offer:
 
