@@ -353,6 +353,32 @@ void test_flush_seq_reuse(Result &result) {
          std::to_string(bench.port.stat(ref::kDropped)));
 }
 
+// A flush with the link locked keeps the descriptors sent after it began,
+// and more than 512 of them arrive before its notice
+void test_resume_point(Result &result) {
+  for (int with_point = 1; with_point >= 0; with_point--) {
+    Bench bench;
+    bench.realtime(0);
+    for (int index = 0; index < 100; index++) bench.send(20, 64);
+    if (with_point) bench.port.resume_point(bench.now);
+    for (int index = 0; index < 600; index++) bench.send(21, 64);
+    bench.port.notice(2, 100, 0, bench.now);
+    int64_t start = 228 * 10;
+    for (int index = 0; index < 600; index++) {
+      int64_t position = start + (index / 2) * 11;
+      bench.realtime(static_cast<double>(position - 600));
+      bench.record(21, index % 2, position, 11, 1);
+    }
+    if (with_point) {
+      expect_errors(result, "local flush resolved from its resume point", bench, false);
+      expect(result, "local flush drop count", bench.port.stat(ref::kDropped) == 100,
+             std::to_string(bench.port.stat(ref::kDropped)));
+    } else {
+      expect_errors(result, "bad: local flush without a resume point", bench, true);
+    }
+  }
+}
+
 void test_loss_window(Result &result) {
   Bench good;
   good.realtime(0);
@@ -440,7 +466,7 @@ int main() {
       test_frame_twice, test_missing, test_order,    test_dual_order,
       test_overlap, test_gap,         test_late,     test_window,
       test_wrap,    test_corrupted,   test_drop_notice, test_flush,
-      test_flush_seq_reuse, test_loss_window, test_fields, test_rebase,
+      test_flush_seq_reuse, test_resume_point, test_loss_window, test_fields, test_rebase,
       test_latency,
       test_dpi};
   for (auto &test : tests) test(result);

@@ -363,7 +363,6 @@ end
 // Pick the moment and word for one plant of a table
 task automatic plant_moment(input int port, input int table_index, input int variant,
                             output int address, output string what);
-  int llid;
   what = "";
   case (port)
     0: g_moment[0].settle();

@@ -12,7 +12,7 @@ tb/top/run.sh smoke errors       # chosen scenarios
 tb/top/run.sh --long rate1000    # full-length run for a release
 ```
 
-The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The whole CI set takes about 3 minutes on 15 cores, most of it the build.
+The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The longest scenarios are collide_flush01 and collide_flush23, about 2.6 ms of simulated time and 110 s each, so the whole CI set takes about 4 minutes on 15 cores. On three cores the build alone took 405 s.
 
 | Variable | Default | Use |
 |---|---|---|
@@ -114,3 +114,18 @@ The bench then watches the word. The first read after the plant that the owner c
 At the end every single-bit word must hold a codeword, ECC_CORRECTED of each port must equal the events the bench counted, and the error log must hold a corrected entry for each port. The model and the grant check must see no frame lost, repeated or reordered.
 
 Then one double-bit error goes into each table, on ports 0, 1, 2, 3, 0 and 1 in turn, again until one is read. The slice must flush and send a flush notice within 40 us, `alarm_ecc` and ALARM_STATUS bit 4 must be set, and no other port may drop or flush. The dequeue case uses an LLID with two or more queued frames and requires it to be granted again within 10 us. A flush with the link locked tells the model to resolve the next flush notice against the descriptors sent after the flush began.
+
+## Checks seen to fail
+
+Each new check was run once against a design that breaks it. The planted faults were made in copies of the RTL outside the repository and passed with `TB_DUT_FILES`.
+
+| Check | Bad input | Seen |
+|---|---|---|
+| grant order, channel 0 first | copy of grant_pipe giving channel 1 the head's quanta in a dual grant | `channel 1 granted 21 quanta of llid 300, its next frame has 20` at 14.5 us in collide_scrub, a cycle before the model's first record error |
+| weight read in its write cycle | the weight table without forwarding, as the design stands | `offer of llid 100 read the weight in its write cycle and used 32704 quanta, not the new 5856` |
+| bin under 100 | the design without a scrub sequencer | `bin scrub has 0 dual grants, needs 100` |
+| ECC_CORRECTED against the events | copy of slice_regs whose counter never counts | `ECC_CORRECTED reads 0 after 13 corrected events` |
+| checked read reported | the store without a check of the short quanta code, as the design stands | `store descriptor error at 508 was read and checked but never reported` |
+| word clean at the end | the design without a scrub sequencer | `store link word at 756 (queued deep) still holds its error` |
+| flush after an uncorrectable word | the design without the ECC flush | `no flush notice within 40 us of an uncorrectable dequeue word` |
+| model resume point | a local flush notice resolved without the resume point | the model reports a violation (unit test `bad: local flush without a resume point`) |
