@@ -330,6 +330,16 @@ void test_flush(Result &result) {
                 false);
 }
 
+// Deliver frames of 11 quanta two at a time, one on each channel
+void record_pairs(Bench &bench, int llid, int count) {
+  int64_t start = 228 * 10;
+  for (int index = 0; index < count; index++) {
+    int64_t position = start + (index / 2) * 11;
+    bench.realtime(static_cast<double>(position - 600));
+    bench.record(llid, index % 2, position, 11, 1);
+  }
+}
+
 // The relock happens while the first descriptors of a backlog are still
 // queued, and more than 512 descriptors follow before the flush notice.
 void test_flush_seq_reuse(Result &result) {
@@ -341,12 +351,7 @@ void test_flush_seq_reuse(Result &result) {
   bench.port.link_event(false, bench.now);
   for (int index = 0; index < 600; index++) bench.send(21, 64);
   bench.port.notice(2, 100, 0, bench.now);
-  int64_t start = 228 * 10;
-  for (int index = 0; index < 600; index++) {
-    int64_t position = start + (index / 2) * 11;
-    bench.realtime(static_cast<double>(position - 600));
-    bench.record(21, index % 2, position, 11, 1);
-  }
+  record_pairs(bench, 21, 600);
   expect_errors(result, "flush seq reused within the backlog", bench, false);
   expect(result, "flush seq reuse drop count",
          bench.port.stat(ref::kDropped) == 100,
@@ -363,12 +368,7 @@ void test_resume_point(Result &result) {
     if (with_point) bench.port.resume_point(bench.now);
     for (int index = 0; index < 600; index++) bench.send(21, 64);
     bench.port.notice(2, 100, 0, bench.now);
-    int64_t start = 228 * 10;
-    for (int index = 0; index < 600; index++) {
-      int64_t position = start + (index / 2) * 11;
-      bench.realtime(static_cast<double>(position - 600));
-      bench.record(21, index % 2, position, 11, 1);
-    }
+    record_pairs(bench, 21, 600);
     if (with_point) {
       expect_errors(result, "local flush resolved from its resume point", bench, false);
       expect(result, "local flush drop count", bench.port.stat(ref::kDropped) == 100,
