@@ -204,7 +204,8 @@ The descriptor link is specified in the sections *Descriptor link*, *Block
 format*, *Alignment and lock* and *Sequence check and loss entries* of the
 specification. The record link, with its envelope records and its drop and flush
 notices, is specified in *Record link* and *Drop and flush notices*. What a link
-loss does to the traffic is in *Link loss, flush and relock*, and the idle
+loss, a transmit reset or an uncorrectable word does to the traffic is in *Link
+loss, flush and relock*, and the idle
 latency from descriptor block to record is in *Sizes and margins*.
 
 Electrical and timing budgets
@@ -385,8 +386,7 @@ Requests that meet
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the outcome depends on the order of arrival, the rule that
 decides it follows the table. *Free* means that the device may take the requests
-in either order and you must accept both, and *not defined* marks the one case
-whose result is not defined.
+in either order and you must accept both.
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +435,11 @@ whose result is not defined.
      - The read returns a link that the chase does not use, because a read
        that reaches the tail is not trusted. The read is not graded for ECC.
      - fixed
-   * - Frees from enqueue and the chase in one cycle
-     - Both are taken, enqueue's first. A freed node can be handed out from the
-       next cycle on, and the most recently freed node is handed out first.
+   * - Frees from enqueue and the grant pipeline in one cycle
+     - All are taken, enqueue's first, then the grant pipeline's head and
+       second. A freed node can be handed out from the next cycle on, and the
+       most recently freed node is handed out first. A parked node is never
+       handed out.
      - fixed
    * - Two or three envelopes close in one cycle
      - They enter the record FIFO one a cycle in the order channel 0's old
@@ -447,6 +449,8 @@ whose result is not defined.
      - A drop notice goes ahead of all records still queued, including those
        closed in the same cycle. A flush notice is taken only when no record is
        queued or closing. It therefore follows all records closed before it.
+       From a transmit reset until the packers have closed, records and drop
+       notices are discarded and a flush notice waits.
      - fixed
    * - A host read and traffic on one statistics counter
      - The read returns the count after all events before its read slot. An
@@ -458,23 +462,40 @@ whose result is not defined.
        together. Its effect on traffic is given below.
      - fixed
    * - A weight write and an offer of that LLID
-     - The new weight is used from the LLID's next join, rejoin or renewal. The
-       weight table has no forwarding. An offer whose weight is read in the
-       write cycle gets the old weight in simulation, and the device result is
-       not guaranteed (it is clamped to 1 to 1,023 and lasts one visit). Write
-       weights only for LLIDs that are idle.
-     - not defined
+     - The weight table forwards the write to an offer that reads it in the
+       same cycle, so that offer and every later one use the new weight. The
+       weight takes effect at the LLID's next join, rejoin or renewal.
+     - fixed
    * - A flush and an arriving descriptor
-     - All descriptors in the FIFO ahead of the resync entry are dropped, each
-       with a drop notice and a count. Descriptors after it wait and are queued
-       after the flush notice.
+     - After a link loss, all descriptors in the FIFO ahead of the resync entry
+       are dropped, each with a drop notice and a count. Descriptors after it
+       wait and are queued after the flush notice. For the other causes every
+       descriptor in the FIFO waits.
+     - fixed
+   * - Two flush causes
+     - A cause that arrives during a flush joins it and the scan is not
+       repeated. See *Flush and arriving descriptors* below.
+     - fixed
+   * - An uncorrectable word and a grant
+     - The grant pipeline decides no grant from the cycle the word is
+       reported, whichever LLID it belongs to, so the last grants reach the
+       packers in that cycle. Arrivals still in the enqueue pipeline are
+       dropped without a count.
      - fixed
    * - A host access and a reset
      - See *A host access during a reset* below.
      - free at the edges
    * - A scrub write-back and a writer on one word
-     - The scrub is not built in this release. See *Scrub* below.
-     -
+     - The writer's value stands and the scrub's corrected copy is dropped.
+       The word is read again at the next pass. See *Scrub* below.
+     - fixed
+   * - A scrub read and an offer, arrival or store read on one slot
+     - The offer or arrival goes first and the scrub waits, for at most 16
+       cycles for an offer and 64 for an arrival, and then takes one slot by
+       force. A scrub store read takes port B after an idle cycle, or by force
+       after 32 cycles, and a chase read in that cycle is retried in the next.
+       See *Scrub* below.
+     - fixed
 
 Enqueue and grant on one LLID
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,12 +539,16 @@ change it only while the port carries no traffic.
 Flush and arriving descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flush starts in the cycle enqueue sees the lock fall (or the side die). The
-FIFO entry at the head in that cycle is not queued. Descriptors already accepted
-into the enqueue pipeline are written to the store first, and the scan counts
-them as drops. While the flush runs, no grants are made, open envelopes are
-closed and their records are sent, and a DRAIN that reaches enqueue is ignored
-because the pool reset frees its tail.
+A flush starts in the cycle enqueue sees its cause: the lock falling (or the
+side dying), the record FIFO's write side seeing its partner in reset, or an
+uncorrectable word. The FIFO entry at the head in that cycle is not queued.
+After a link loss or a transmit reset, descriptors already accepted into the
+enqueue pipeline are written to the store first, and the scan counts them as
+drops. After an uncorrectable word they are dropped without a count, and the
+flush notice covers them. While the flush runs, no grants are made, open
+envelopes are closed, and a DRAIN that reaches enqueue is ignored because the
+pool reset frees its tail. The closed envelopes' records are sent, except after
+a transmit reset, which discards them.
 
 Link receive writes nothing while it is unlocked, and after relock it writes a
 resync entry ahead of the first new descriptor. Entries behind the resync entry
@@ -532,6 +557,17 @@ while they wait, link receive turns the overflow into a loss entry, which leaves
 as a drop notice after the flush notice. A second loss of lock during the flush
 restarts the search for a resync entry, and the flush notice then carries the
 sequence of the later one.
+
+Without a link loss the entries wait in the FIFO while the flush runs, and the
+flush notice carries the sequence of the entry at the head. It is sent during
+the scan, once an entry waits and the packers have closed, or otherwise just
+before the next entry is used. A second cause joins a flush that is already
+running. A link loss makes enqueue drop entries up to the next resync entry,
+whose sequence the flush notice then carries. A transmit reset holds the end of
+the flush until the reset is over, and a flush notice that the reset may have
+lost is sent again with the same sequence. You can therefore see one flush
+notice twice, which means nothing more than seeing it once. An uncorrectable
+word during a flush changes nothing but the counters.
 
 A host access during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,41 +586,92 @@ be carried out and still be answered with ERROR, which is why a write answered
 with ERROR must be read back. A slice carries out an access whose request
 reaches it in the first ``alloc_clk`` cycle after its reset ends.
 
-A receive or transmit reset does not block register access. After an allocator
-reset, the first descriptor FIFO entry read is announced by a flush notice
-carrying that entry's sequence number, before the entry itself is used.
+A receive or transmit reset does not block register access. A transmit reset
+flushes both slices of its side, as *Link loss, flush and relock* describes, and
+LINK_STATUS shows the flush while it runs. A slice that has queued nothing since
+its last flush or allocator reset, as at power-on, does not flush. After an allocator reset, the first
+descriptor FIFO entry read is announced by a flush notice carrying that entry's
+sequence number, before the entry itself is used.
 
 Scrub
 ~~~~~
 
-The scrub sequencer is not built in this release, and no scrub write can meet
-another write. An ECC error is corrected where the word is used. The grant
-pipeline writes a corrected dequeue-table entry back with its normal write-back.
-It writes a corrected shadow word back only when enqueue has not written that
-LLID since the read and does not use the port in that cycle. A corrected
-enqueue-table entry is rewritten by the next arrival for its LLID, and a
-corrected store word is used and not rewritten.
+The scrub only reads, and each table's own writer rewrites a corrected word.
+The rules are in the specification, section *Scrub*. Here is what you see where
+a scrub request meets traffic on one word or slot. Cycles are ``alloc_clk``
+cycles, counted from the cycle in which the scrub read is taken.
 
-When the scrub is built it will follow the rules below. The two protocol models
-(``model/handoff.m`` and ``model/grant_pipe.m``) already check the store and
-dequeue-table rules. The scrub only reads, through port slots that enqueue and
-the grant side leave free. A correctable dequeue-table entry is rewritten by a
-no-grant offer through the grant pipeline, which writes the entry back as the
-execute stage sees it, grants nothing, merges no returned descriptors, starts no
-chase and reports no outcome. A correctable enqueue-table entry is rewritten by
-enqueue through the read-modify-write path that an arrival takes. For a store
-word, the scrub read arms a watch on its node, and any write to that node
-(descriptor write, link write, allocation or free-list push) disarms it. The
-write-back is issued only while the watch is still armed, and a disarmed word is
-left for the next pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - Store node written, linked, allocated or freed between the scrub read
+       and its write-back
+     - The watch is disarmed and nothing is written back. The node holds the
+       writer's value. A link written into a tail that the scrub has just read
+       is never replaced by the old link.
+   * - Store write-back and any other store write or free in one cycle
+     - The write-back waits, because it goes only in a cycle without other
+       store writes or frees. It is dropped after 64 cycles.
+   * - Store node allocated in the write-back cycle
+     - The write-back lands. The node's descriptor is written two cycles later
+       and replaces it, and its link is not followed before enqueue writes it.
+   * - Scrub read of a node in the cycle it is written, allocated or freed
+     - The read is not graded and nothing is written back.
+   * - Enqueue-table scrub and an arrival or DRAIN of the same LLID
+     - The scrub takes no cycle with an arrival or DRAIN. An arrival within
+       three cycles before it is forwarded into it, and the copies are then
+       neither graded nor written. An arrival or DRAIN after it sees its
+       write, if any, through the same forwarding as after an arrival. The
+       enqueue count, tail and busy state are never changed by the scrub.
+   * - Scrub no-grant offer and an offer or merge slot of the same LLID
+     - The scrub takes no S0 cycle with an offer. A merge slot asked for in
+       the cycle the scrub takes waits one cycle. Offers and merge slots before
+       and after it see its write-back, which holds the entry unchanged apart
+       from its correction, so they grant what they would without the scrub.
+   * - Corrected shadow word and an arrival for that LLID
+     - The arrival's shadow write stands. The scrub offers the LLID again, up
+       to three offers in one step, and otherwise corrects the word at the
+       next pass.
+   * - Scrub store read and a chase read in one cycle
+     - The scrub read takes port B, and the chase read is retried in the next
+       cycle.
+   * - Forced slot and traffic
+     - A forced store read refuses one chase read, which is retried in the next
+       cycle. A forced enqueue read holds the next descriptor in the FIFO for
+       one to four cycles, until a cycle without DRAIN. A forced offer leaves
+       one scheduler cycle without an offer, and a merge slot due in that
+       cycle waits one cycle.
+
+The earliest write-backs come three cycles after the read in every table: at S3
+of the scrub offer, at the arrival write slot of the enqueue table, and on the
+store's port A once the word has been graded. For the tests that force these
+meetings, the scrub in each slice has two simulation-only functions,
+``backdoor_aim_llid(llid)`` and ``backdoor_aim_node(node)``, reached as
+``dut.g_port[p].u_slice.u_scrub``. Each makes the next LLID or node visit go to
+that address, and the walk continues from there. The RAMs keep their instance
+names (``u_grant.u_dequeue_table``, ``u_grant.u_shadow_table``,
+``u_enqueue.u_table.u_main``, ``u_enqueue.u_table.u_copy``, ``u_store.u_desc``
+and ``u_store.g_link[*].u_link``), so errors can be planted with
+``backdoor_flip`` and ``flip_link_bit``.
 
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable dequeue-table entry is written back unchanged. Each later offer
-of that LLID grants nothing and reports the LLID as spent, until a flush or an
-allocator reset clears the table, and the flush scan counts none of its queued
-descriptors as drops. The MAC still learns of them from the flush notice. An
-uncorrectable shadow word has the same effect until the next arrival for that
-LLID rewrites it. Both events raise ``alarm_ecc`` and count in
-ECC_UNCORRECTABLE.
+An uncorrectable word is never written back by the scrub. An uncorrectable word in any SECDED table of a slice (the store's descriptor
+and link columns, both enqueue table copies, the shadow table and the dequeue
+table) flushes that slice at once. The word may be found by the reader that
+uses it or by the scrub. The slice decides no grant from the cycle the word is
+reported, and the arrivals still in the enqueue pipeline are dropped without a
+count. The flush then runs as for a link loss, except that the descriptor FIFO
+entries wait, and the flush notice carries the sequence of the first entry used
+afterwards. The other three slices are not disturbed.
+
+No LLID stays blocked. The flush scan counts the queued descriptors of every
+LLID as drops, except those of an LLID whose dequeue-table or shadow word was
+the uncorrectable one, whose counts are lost. The MAC learns of all of them from
+the flush notice. Each event raises ``alarm_ecc`` and counts in
+ECC_UNCORRECTABLE. Further uncorrectable words found during the flush are
+counted but start no second flush.

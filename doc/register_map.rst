@@ -218,7 +218,9 @@ The global registers live in ``ctrl_clk`` and are reset by the control reset.
      - 0
      - 32
      - Oldest entry. Bit 31 is set when it is valid, bits 5:4 give the slice and
-       bits 1:0 the kind. Reads 0 when the log is empty.
+       bits 1:0 the kind. For an ECC entry, bits 27:16 give the address, bits
+       10:8 the table and bit 12 is set when the scrub found the word. Reads 0
+       when the log is empty.
    * - 0x01C
      - ERRLOG_TIME
      - RO
@@ -333,9 +335,9 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RW
      - 0
      - 32
-     - Bits 9:0 select the LLID and bits 17:16 the counter (0 enqueued,
-       1 granted, 2 dropped). A write starts a statistics read. Bit 31 reads 1
-       until STAT_VALUE holds the result.
+     - Bits 9:0 select the LLID and bits 19:16 the counter (see the table
+       below). A write starts a statistics read. Bit 31 reads 1 until
+       STAT_VALUE holds the result.
    * - 0x02C
      - STAT_VALUE
      - RO
@@ -368,25 +370,66 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RO
      - 0
      - 16
-     - Corrected ECC events, stopping at 65535.
+     - Words found correctable, one count per table and read, by traffic or
+       by the scrub, stopping at 65535.
    * - 0x040
      - ECC_UNCORRECTABLE
      - RO
      - 0
      - 16
-     - Uncorrectable ECC events, stopping at 65535.
+     - Words found uncorrectable, counted as ECC_CORRECTED, stopping at
+       65535.
    * - 0x044
      - FREE_COUNT
      - RO
      - none
      - 13
-     - Free descriptor store nodes.
+     - Free descriptor store nodes, including parked nodes (granted
+       descriptors whose node still holds a link to be read). FREE_COUNT plus
+       QUEUED_TOTAL is 4,096 in every ``alloc_clk`` cycle, but two reads are
+       taken in different cycles, so during traffic their sum can differ.
    * - 0x048
      - QUEUED_TOTAL
      - RO
      - none
      - 13
-     - Descriptors queued in the slice.
+     - Descriptors queued in the slice, summed over the LLIDs. A descriptor
+       counts from its enqueue until its grant, and a flush clears the count.
+   * - 0x04C
+     - SCRUB_CONTROL
+     - RW
+     - 1
+     - 1
+     - Bit 0 enables the ECC scrub. When you clear it, the step under way
+       finishes and the scrub stops where it is. Setting it again continues
+       from there.
+   * - 0x050
+     - SCRUB_INTERVAL
+     - RW
+     - 128
+     - 16
+     - ``alloc_clk`` cycles from the start of one scrub step to the next. A
+       pass takes 4,096 steps, 6.99 ms at the reset value. Values below 101
+       shorten the pass only as far as the steps allow, and 0 acts as 1.
+   * - 0x054
+     - SCRUB_CORRECTED
+     - RO
+     - 0
+     - 16
+     - Words the scrub found correctable, stopping at 65535. A shadow word
+       read again after its write-back lost the port counts again.
+   * - 0x058
+     - SCRUB_UNCORRECTABLE
+     - RO
+     - 0
+     - 16
+     - Words the scrub found uncorrectable, stopping at 65535.
+   * - 0x05C
+     - SCRUB_PASSES
+     - RO
+     - 0
+     - 32
+     - Completed scrub passes, wrapping.
 
 To read a statistics counter, write STAT_SELECT and then read STAT_VALUE. The
 counter is fetched within a few ``alloc_clk`` cycles, far sooner than the next
@@ -394,14 +437,59 @@ command can arrive, and bit 31 of STAT_SELECT tells you if it has not. A new
 selection written while a read is out replaces it, and only the newest result
 reaches STAT_VALUE.
 
+Each LLID has seven 32-bit counters in the slice, which wrap at 2^32 and are
+cleared by the allocator reset. Selection 5 returns the sum of selections 6
+and 7, read at one instant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Select
+     - Counter
+     - Counts
+   * - 0
+     - Enqueued
+     - Descriptors queued in the store
+   * - 1
+     - Frames granted
+     - Descriptors granted on either channel
+   * - 2
+     - Quanta granted
+     - Envelope quanta of the frames granted, codeword fills not included
+   * - 3
+     - Pool full
+     - Descriptors refused at enqueue because the store had no free node
+   * - 4
+     - Zero length
+     - Descriptors refused at enqueue because their length was 0
+   * - 5
+     - Flushed
+     - Descriptors dropped by a flush, the sum of selections 6 and 7
+   * - 6
+     - Flushed from the FIFO
+     - Descriptors read and dropped from the descriptor FIFO during a
+       link-loss flush
+   * - 7
+     - Flushed by the scan
+     - Queued descriptors counted as drops by the flush scan
+   * - 8 to 15
+     - none
+     - Read as 0
+
 Error log and alarms
 --------------------
 
 Each slice collects its events as a set of kinds and hands one set at a time to
 the control block, which logs one entry per kind with TIME. A handover takes
-about 0.2 us, and events of one kind that arrive during it become a single
-entry, so take totals from the slice counters. The log holds 16 entries. When
-several slices have events pending, the lowest slice and kind is logged first.
+about 0.2 us, and link events of one kind that arrive during it become a single
+entry. A set carries at most one ECC event, with its table and address. The
+slice queues up to four ECC events and takes one a cycle, an uncorrectable one
+first and then the lowest table. ECC events beside it in the same cycle or
+beyond a full queue are only counted, so take totals from the slice counters.
+The control block takes a slice's next set only after it has logged the last
+one. The log holds 16 entries. When several slices have events pending, the
+lowest slice and kind is logged first.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +500,42 @@ several slices have events pending, the lowest slice and kind is logged first.
      - Source
    * - 0
      - ECC corrected
-     - ``ecc_corrected`` of the slice
+     - a correctable word in one of the slice's tables (see below)
    * - 1
      - ECC uncorrectable
-     - ``ecc_uncorrectable`` of the slice, which also sets ALARM_STATUS bit 4
+     - an uncorrectable word, which also sets ALARM_STATUS bit 4
    * - 2
      - CRC error
      - CRC_ERRORS changed
    * - 3
      - Lock loss
      - LOCK_LOSSES changed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Table
+     - Words
+     - Address
+   * - 0
+     - store, descriptor column
+     - node
+   * - 1
+     - store, link column
+     - node
+   * - 2
+     - enqueue table, copy read by arrivals
+     - LLID
+   * - 3
+     - enqueue table, copy read by DRAINs
+     - LLID
+   * - 4
+     - shadow table
+     - LLID
+   * - 5
+     - dequeue table
+     - LLID
 
 The alarm pins are driven from ``ctrl_clk`` registers, except
 ``alarm_pll_unlock``.
@@ -503,7 +617,8 @@ count within one ``rx_clk`` period of each other.
      - toggle and held data
    * - ``alloc_clk``
      - ``ctrl_clk``
-     - ``event_tgl`` with ``event_kinds``, and ``event_ack_tgl`` back
+     - ``event_tgl`` with ``event_kinds`` and ``event_ecc``, and
+       ``event_ack_tgl`` back
      - toggle and held data
    * - ``alloc_clk``
      - ``ctrl_clk``

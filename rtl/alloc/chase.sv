@@ -16,8 +16,7 @@ module chase
   input  logic [1:0]           req_cached,
   input  logic [2:0]           req_limit,
   input  logic                 req_next_valid,
-  input  logic [NODE_W-1:0]    req_next,
-  input  logic [NODE_W-1:0]    req_last,
+  input  logic [NODE_W-1:0]    req_chain,
   input  logic [NODE_W-1:0]    req_tail,
 
   // Returned descriptors for the execute stage
@@ -50,10 +49,7 @@ module chase
   /* verilator lint_off UNUSEDSIGNAL */
   input  node_t                rd_desc,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [NODE_W-1:0]    rd_link,
-
-  output logic                 free_en,
-  output logic [NODE_W-1:0]    free_node
+  input  logic [NODE_W-1:0]    rd_link
 );
 
   localparam int DEPTH        = 4;
@@ -64,7 +60,6 @@ module chase
   typedef struct packed {
     logic [QNT_W-1:0]  quanta;
     logic [NODE_W-1:0] node;
-    logic [NODE_W-1:0] link;
     logic              trusted;
   } returned_t;
 
@@ -81,8 +76,6 @@ module chase
   logic              addr_valid     [CONTEXTS];
   logic [NODE_W-1:0] addr           [CONTEXTS];
   logic              link_only_next [CONTEXTS];
-  logic              free_last      [CONTEXTS];
-  logic [NODE_W-1:0] last_node      [CONTEXTS];
   logic              merge_tried    [CONTEXTS];
   index_t            read_turn;
   index_t            merge_turn;
@@ -164,6 +157,15 @@ module chase
     look_index <= index;
   end
 
+  // Mark the entries that have a successor in their context
+  logic [DEPTH-1:0] followed [CONTEXTS];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int p = 0; p < DEPTH; p++) followed[k][p] = 3'(p + 1) < count[k];
+    end
+  end
+
   // Look past what the write-back stage takes a cycle late
   always_comb begin
     taken_ahead  = look_ahead ? take : 2'd0;
@@ -173,12 +175,21 @@ module chase
     for (int k = 0; k < CONTEXTS; k++) if (!busy[k]) context_free = 1'b1;
     look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
     for (int j = 0; j < 2; j++) begin
-      returned_t seen;
-      seen            = entry[int'(look_index) * DEPTH + j + int'(taken_ahead)];
+      returned_t         seen;
+      logic [NODE_W-1:0] next_node;
+      int                at;
+
+      at              = int'(look_index) * DEPTH + j + int'(taken_ahead);
+      seen            = entry[at];
+      next_node       = entry[j + int'(taken_ahead) + 1 < DEPTH ? at + 1 : at].node;
       look_quanta[j]  = seen.quanta;
       look_node[j]    = seen.node;
-      look_link[j]    = seen.link;
       look_trusted[j] = seen.trusted;
+
+      // Take a trusted link from the node read after it, or from the next
+      // address while that read is still out. The entries keep no link, so
+      // the returned link drives only the address registers.
+      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? next_node : addr[look_index];
     end
   end
 
@@ -192,8 +203,7 @@ module chase
   logic [1:0]        credit_cached;
   logic [2:0]        credit_limit;
   logic              credit_next_valid;
-  logic [NODE_W-1:0] credit_next;
-  logic [NODE_W-1:0] credit_last;
+  logic [NODE_W-1:0] credit_chain;
   logic [NODE_W-1:0] credit_tail;
   logic              credit_seen;
   index_t            credit_seen_index;
@@ -227,8 +237,7 @@ module chase
     credit_cached     <= req_cached;
     credit_limit      <= req_limit;
     credit_next_valid <= req_next_valid;
-    credit_next       <= req_next;
-    credit_last       <= req_last;
+    credit_chain      <= req_chain;
     credit_tail       <= req_tail;
   end
 
@@ -394,7 +403,7 @@ module chase
   end
 
   // Consume and append returned descriptors
-  // The returned quanta and link meet only the last mux in front of an
+  // The returned quanta and node meet only the last mux in front of an
   // entry, and the shifted choice is kept as a net of its own, for the same
   // reason as addr_other below.
   logic [2:0]                kept [CONTEXTS];
@@ -425,7 +434,6 @@ module chase
 
         arrival.quanta  = rd_desc.quanta;
         arrival.node    = rd_ret_node;
-        arrival.link    = rd_link;
         arrival.trusted = !read_final[k];
         entry[k*DEPTH + j] <= append[k*DEPTH+j] ? arrival : entry_other[k*DEPTH+j];
       end
@@ -443,7 +451,6 @@ module chase
         reading[k]        <= 1'b0;
         addr_valid[k]     <= 1'b0;
         link_only_next[k] <= 1'b0;
-        free_last[k]      <= 1'b0;
         merge_tried[k]    <= 1'b0;
       end
       read_turn      <= '0;
@@ -485,12 +492,9 @@ module chase
           owner[k]      <= credit_llid;
           count[k]      <= '0;
           tail_bound[k] <= reaches_tail;
-          free_last[k]  <= !credit_next_valid && tail_only;
-          last_node[k]  <= credit_last;
         end else begin
           count[k]  <= kept[k] + 3'(returned[k] && !read_link_only[k]);
           if (extend && credit_index == index_t'(k)) tail_bound[k] <= reaches_tail;
-          if (returned[k] && read_final[k]) free_last[k] <= 1'b0;
         end
       end
     end
@@ -512,9 +516,7 @@ module chase
       // Read the tail directly when it is the only uncached descriptor,
       // since the last node's link must point to it
       if (allocate && free_index == index_t'(k)) begin
-        if (credit_next_valid) addr_other[k] = credit_next;
-        else if (tail_only)    addr_other[k] = credit_tail;
-        else                   addr_other[k] = credit_last;
+        addr_other[k] = (!credit_next_valid && tail_only) ? credit_tail : credit_chain;
       end
     end
   end
@@ -523,33 +525,22 @@ module chase
     for (int k = 0; k < CONTEXTS; k++) addr[k] <= returned[k] ? rd_link : addr_other[k];
   end
 
-  // Free nodes whose links have been read
-  logic              free_valid_next;
-  logic [NODE_W-1:0] free_node_next;
+`ifndef SYNTHESIS
+  // Check that each read along a chain lands on the address its entries expect
+  logic chain_open [CONTEXTS];
 
-  always_comb begin
-    free_valid_next = 1'b0;
-    free_node_next  = '0;
+  always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (returned[k]) begin
-        if (!read_final[k]) begin
-          free_valid_next = 1'b1;
-          free_node_next  = rd_ret_node;
-        end else if (free_last[k]) begin
-          free_valid_next = 1'b1;
-          free_node_next  = last_node[k];
-        end
+      if (rst || clear || (allocate && free_index == index_t'(k))) begin
+        chain_open[k] <= 1'b0;
+      end else if (returned[k]) begin
+        assert (!chain_open[k] || read_link_only[k] || addr[k] == rd_ret_node)
+          else $error("chase: context %0d read node %0d after link %0d", k, rd_ret_node, addr[k]);
+        chain_open[k] <= read_link_only[k] || !read_final[k];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) free_en <= 1'b0;
-    else              free_en <= free_valid_next;
-    free_node <= free_node_next;
-  end
-
-`ifndef SYNTHESIS
   // Check credit and returns
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin

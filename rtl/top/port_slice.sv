@@ -24,6 +24,7 @@ module port_slice
   output logic        link_down,
   output logic        event_tgl,
   output logic [3:0]  event_kinds,
+  output logic [15:0] event_ecc,
   input  logic        event_ack_tgl
 );
 
@@ -67,6 +68,9 @@ module port_slice
     .wr_data  (rx_wr_data),
     .wr_full  (rx_wr_full),
     .wr_level (desc_wr_level),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_partner_reset (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rd_clk   (alloc_clk),
     .rd_rst   (alloc_rst),
     .rd_en    (desc_rd_en),
@@ -91,15 +95,22 @@ module port_slice
   logic [LLID_W-1:0] weight_wr_llid;
   logic [WEIGHT_W-1:0] weight_wr_data;
   logic              stat_rd_req;
-  logic [1:0]        stat_rd_counter;
+  logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
   logic              stat_rd_ack;
   logic [STAT_W-1:0] stat_rd_data;
   logic [CNT_W-1:0]  free_count;
   logic [CNT_W-1:0]  queued_total;
   logic              flushing;
+  // Summary ECC flags of the slice, kept for the flush request
+  /* verilator lint_off UNUSEDSIGNAL */
   logic              ecc_corrected;
   logic              ecc_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
+  ecc_report_t       ecc_reports [ECC_TABLES];
+  logic              scrub_enable;
+  logic [15:0]       scrub_interval;
+  logic [31:0]       scrub_passes;
 
   slice_regs #(.PORT(PORT)) u_regs (
     .clk             (alloc_clk),
@@ -127,13 +138,53 @@ module port_slice
     .flushing        (flushing),
     .free_count      (free_count),
     .queued_total    (queued_total),
-    .ecc_corrected   (ecc_corrected),
-    .ecc_uncorrectable (ecc_uncorrectable),
+    .ecc_reports     (ecc_reports),
+    .scrub_enable    (scrub_enable),
+    .scrub_interval  (scrub_interval),
+    .scrub_passes    (scrub_passes),
     .crc_errors      (crc_errors),
     .lock_losses     (lock_losses),
     .event_tgl       (event_tgl),
     .event_kinds     (event_kinds),
+    .event_ecc       (event_ecc),
     .event_ack_tgl   (event_ack_tgl)
+  );
+
+  // ECC scrub
+  logic [LLID_W-1:0] scrub_llid;
+  logic              scrub_deq_req;
+  logic              scrub_deq_force;
+  logic              scrub_sched_hold;
+  logic              scrub_deq_take;
+  logic              scrub_enq_req;
+  logic              scrub_enq_hold;
+  logic              scrub_enq_take;
+  logic [NODE_W-1:0] scrub_node;
+  logic              scrub_node_req;
+  logic              scrub_node_force;
+  logic              scrub_node_take;
+  logic              scrub_node_busy;
+
+  scrub u_scrub (
+    .clk        (alloc_clk),
+    .rst        (alloc_rst),
+    .enable     (scrub_enable),
+    .interval   (scrub_interval),
+    .llid       (scrub_llid),
+    .deq_req    (scrub_deq_req),
+    .deq_force  (scrub_deq_force),
+    .sched_hold (scrub_sched_hold),
+    .deq_take   (scrub_deq_take),
+    .ecc_shadow (ecc_reports[ECC_SHADOW]),
+    .enq_req    (scrub_enq_req),
+    .enq_hold   (scrub_enq_hold),
+    .enq_take   (scrub_enq_take),
+    .node       (scrub_node),
+    .node_req   (scrub_node_req),
+    .node_force (scrub_node_force),
+    .node_take  (scrub_node_take),
+    .node_busy  (scrub_node_busy),
+    .passes     (scrub_passes)
   );
 
   // Enqueue
@@ -165,10 +216,13 @@ module port_slice
   logic [LLID_W-1:0] stat_enq_llid;
   logic              enq_drop_valid;
   logic [LLID_W-1:0] enq_drop_llid;
+  drop_cause_e       enq_drop_cause;
   logic              grant_scan_done;
   logic              pool_reset;
   logic              enq_corrected;
   logic              enq_uncorrectable;
+  logic              rec_partner_reset;
+  logic              pool_fresh;
 
   enqueue u_enqueue (
     .clk             (alloc_clk),
@@ -179,6 +233,8 @@ module port_slice
     .fifo_rd         (desc_rd_en),
     .rx_locked       (rx_locked),
     .side_alive      (side_alive),
+    .tx_reset        (rec_partner_reset),
+    .ecc_flush       (ecc_uncorrectable),
     .st_wr_node_en   (st_wr_node_en),
     .st_wr_node      (st_wr_node),
     .st_wr_desc      (st_wr_desc),
@@ -207,9 +263,17 @@ module port_slice
     .stat_enq_llid   (stat_enq_llid),
     .stat_drop_valid (enq_drop_valid),
     .stat_drop_llid  (enq_drop_llid),
+    .stat_drop_cause (enq_drop_cause),
     .flushing        (flushing),
     .grant_scan_done (grant_scan_done),
     .pool_reset      (pool_reset),
+    .pool_fresh      (pool_fresh),
+    .scrub_req       (scrub_enq_req),
+    .scrub_hold      (scrub_enq_hold),
+    .scrub_llid      (scrub_llid),
+    .scrub_take      (scrub_enq_take),
+    .ecc_main        (ecc_reports[ECC_ENQ_MAIN]),
+    .ecc_copy        (ecc_reports[ECC_ENQ_COPY]),
     .ecc_corrected   (enq_corrected),
     .ecc_uncorrectable (enq_uncorrectable)
   );
@@ -223,8 +287,9 @@ module port_slice
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
   logic [NODE_W-1:0] rd_link;
-  logic              chase_free_en;
-  logic [NODE_W-1:0] chase_free_node;
+  logic              grant_free_en [2];
+  logic [NODE_W-1:0] grant_free_node [2];
+  logic [CNT_W-1:0]  list_free;
   logic              store_corrected;
   logic              store_uncorrectable;
 
@@ -244,8 +309,10 @@ module port_slice
     .pool_empty        (pool_empty),
     .free_a_en         (enq_free_en),
     .free_a_node       (enq_free_node),
-    .free_b_en         (chase_free_en),
-    .free_b_node       (chase_free_node),
+    .free_b_en         (grant_free_en[0]),
+    .free_b_node       (grant_free_node[0]),
+    .free_c_en         (grant_free_en[1]),
+    .free_c_node       (grant_free_node[1]),
     .rd_req            (rd_req),
     .rd_follow         (rd_follow),
     .rd_node           (rd_node),
@@ -254,7 +321,14 @@ module port_slice
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
     .rd_link           (rd_link),
-    .free_count        (free_count),
+    .free_count        (list_free),
+    .scrub_req         (scrub_node_req),
+    .scrub_force       (scrub_node_force),
+    .scrub_node        (scrub_node),
+    .scrub_take        (scrub_node_take),
+    .scrub_busy        (scrub_node_busy),
+    .ecc_desc          (ecc_reports[ECC_STORE_DESC]),
+    .ecc_link          (ecc_reports[ECC_STORE_LINK]),
     .ecc_corrected     (store_corrected),
     .ecc_uncorrectable (store_uncorrectable)
   );
@@ -274,6 +348,7 @@ module port_slice
     .clk            (alloc_clk),
     .rst            (alloc_rst),
     .flushing       (flushing),
+    .hold           (scrub_sched_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .offer_valid    (offer_valid),
@@ -291,8 +366,15 @@ module port_slice
   // Grant pipeline
   // A disabled port keeps queuing but both channels stop granting
   logic grant_enable;
+  logic grant_flushing;
 
   assign grant_enable = side_alive && cfg.enable;
+
+  // Stop granting in the cycle an uncorrectable word is reported, one cycle
+  // before enqueue raises flushing. A descriptor read from the store is
+  // graded two cycles after it returns, and its first grant can leave the
+  // execute stage in that same cycle.
+  assign grant_flushing = flushing || ecc_uncorrectable;
 
   grant_t            grant [2];
   fill_t             fill [2];
@@ -301,11 +383,16 @@ module port_slice
   logic              stat_grant_valid;
   logic [LLID_W-1:0] stat_grant_llid;
   logic [1:0]        stat_grant_n;
+  logic [QNT_W:0]    stat_grant_quanta;
   logic              scan_drop_valid;
   logic [LLID_W-1:0] scan_drop_llid;
   logic [CNT_W-1:0]  scan_drop_n;
   logic              grant_corrected;
   logic              grant_uncorrectable;
+  logic              park_en;
+  logic [NODE_W-1:0] park_node;
+  logic              unpark_en;
+  logic [1:0]        deq_count;
 
   grant_pipe u_grant (
     .clk              (alloc_clk),
@@ -313,7 +400,7 @@ module port_slice
     .cfg              (cfg),
     .rt_pos           (rt_pos),
     .side_alive       (grant_enable),
-    .flushing         (flushing),
+    .flushing         (grant_flushing),
     .grant_scan_done  (grant_scan_done),
     .offer_valid      (offer_valid),
     .offer            (offer),
@@ -335,8 +422,12 @@ module port_slice
     .rd_ret_node      (rd_ret_node),
     .rd_desc          (rd_desc),
     .rd_link          (rd_link),
-    .free_en          (chase_free_en),
-    .free_node        (chase_free_node),
+    .free_en          (grant_free_en),
+    .free_node        (grant_free_node),
+    .park_en          (park_en),
+    .park_node        (park_node),
+    .unpark_en        (unpark_en),
+    .deq_count        (deq_count),
     .weight           (weight),
     .rec_stall        (rec_stall),
     .grant            (grant),
@@ -345,9 +436,16 @@ module port_slice
     .stat_grant_valid (stat_grant_valid),
     .stat_grant_llid  (stat_grant_llid),
     .stat_grant_n     (stat_grant_n),
+    .stat_grant_quanta (stat_grant_quanta),
     .stat_drop_valid  (scan_drop_valid),
     .stat_drop_llid   (scan_drop_llid),
     .stat_drop_n      (scan_drop_n),
+    .scrub_req        (scrub_deq_req),
+    .scrub_force      (scrub_deq_force),
+    .scrub_llid       (scrub_llid),
+    .scrub_take       (scrub_deq_take),
+    .ecc_dequeue      (ecc_reports[ECC_DEQUEUE]),
+    .ecc_shadow       (ecc_reports[ECC_SHADOW]),
     .ecc_corrected    (grant_corrected),
     .ecc_uncorrectable (grant_uncorrectable)
   );
@@ -355,6 +453,20 @@ module port_slice
   // ECC events of the store and tables
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;
   assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable || enq_uncorrectable;
+
+`ifndef SYNTHESIS
+  // Check that no grant is decided once a flush or an uncorrectable word is seen
+  logic grant_stop_q;
+
+  always_ff @(posedge alloc_clk) begin
+    grant_stop_q <= !alloc_rst && grant_flushing;
+    if (!alloc_rst && grant_stop_q) begin
+      assert (!grant[0].valid && !grant[1].valid)
+        else $error("port %0d: grant of llid %0d after a flush or an uncorrectable word",
+                    PORT, grant[0].valid ? grant[0].llid : grant[1].llid);
+    end
+  end
+`endif
 
   // Packers, one per channel
   logic      close_old_valid [2];
@@ -388,6 +500,9 @@ module port_slice
   record_merge u_merge (
     .clk             (alloc_clk),
     .rst             (alloc_rst),
+    .flushing        (flushing),
+    .tx_reset        (rec_partner_reset),
+    .pool_fresh      (pool_fresh),
     .close_old_valid (close_old_valid),
     .close_old       (close_old),
     .close_new_valid (close_new_valid),
@@ -420,6 +535,7 @@ module port_slice
     .wr_data  (rec_wr_data),
     .wr_full  (rec_wr_full),
     .wr_level (rec_wr_level),
+    .wr_partner_reset (rec_partner_reset),
     .rd_clk   (tx_clk),
     .rd_rst   (tx_rst),
     .rd_en    (rec_rd_en),
@@ -447,8 +563,10 @@ module port_slice
     .grant_valid      (stat_grant_valid),
     .grant_llid       (stat_grant_llid),
     .grant_n          (stat_grant_n),
+    .grant_quanta     (stat_grant_quanta),
     .drop_a_valid     (enq_drop_valid),
     .drop_a_llid      (enq_drop_llid),
+    .drop_a_cause     (enq_drop_cause),
     .drop_b_valid     (scan_drop_valid),
     .drop_b_llid      (scan_drop_llid),
     .drop_b_n         (scan_drop_n),
@@ -459,15 +577,24 @@ module port_slice
     .rd_data          (stat_rd_data)
   );
 
-  // Node accounting
+  // Count queued descriptors and parked nodes
+  // A parked node is granted but still holds the link that its LLID's next
+  // descriptor will be read through. It counts as free, and an accepted DRAIN
+  // always frees the parked tail of its LLID.
+  logic [LLID_W:0] parked;
+
   always_ff @(posedge alloc_clk) begin
     if (alloc_rst || pool_reset) begin
       queued_total <= '0;
+      parked       <= '0;
     end else begin
-      queued_total <= queued_total + CNT_W'(alloc_take)
-                      - CNT_W'(enq_free_en) - CNT_W'(chase_free_en);
+      queued_total <= queued_total + CNT_W'(alloc_take) - CNT_W'(deq_count);
+      parked       <= parked + (LLID_W + 1)'(park_en) - (LLID_W + 1)'(unpark_en)
+                      - (LLID_W + 1)'(enq_free_en);
     end
   end
+
+  assign free_count = list_free + CNT_W'(parked);
 
   // Register the alarm for its synchronizer in the control clock
   always_ff @(posedge alloc_clk) begin
@@ -517,12 +644,75 @@ module port_slice
   end
 
 `ifndef SYNTHESIS
-  // Check node conservation every cycle
+  // Check free plus queued descriptors every cycle
   always_ff @(posedge alloc_clk) begin
     if (!alloc_rst && !pool_reset) begin
       assert (32'(free_count) + 32'(queued_total) == NUM_NODES)
         else $error("port %0d: free %0d + queued %0d != %0d",
                     PORT, free_count, queued_total, NUM_NODES);
+    end
+  end
+
+  // Track each node through free, queued and parked
+  typedef enum logic [1:0] {
+    NODE_FREE,
+    NODE_QUEUED,
+    NODE_PARKED
+  } node_state_e;
+
+  node_state_e node_state [NUM_NODES];
+  int          parked_nodes;
+
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst || pool_reset) begin
+      for (int n = 0; n < NUM_NODES; n++) node_state[n] <= NODE_FREE;
+      parked_nodes <= 0;
+    end else begin
+      int granted_nodes;
+      int parked_next;
+
+      granted_nodes = 0;
+      parked_next   = parked_nodes;
+      if (alloc_take && alloc_valid) begin
+        assert (node_state[alloc_node] == NODE_FREE)
+          else $error("port %0d: node %0d handed out while in use", PORT, alloc_node);
+        node_state[alloc_node] <= NODE_QUEUED;
+      end
+      if (park_en) begin
+        assert (node_state[park_node] == NODE_QUEUED)
+          else $error("port %0d: node %0d parked while not queued", PORT, park_node);
+        node_state[park_node] <= NODE_PARKED;
+        granted_nodes++;
+        parked_next++;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (grant_free_en[i]) begin
+          if (i == 0 && unpark_en) begin
+            assert (node_state[grant_free_node[i]] == NODE_PARKED)
+              else $error("port %0d: node %0d released while not parked", PORT,
+                          grant_free_node[i]);
+            parked_next--;
+          end else begin
+            assert (node_state[grant_free_node[i]] == NODE_QUEUED)
+              else $error("port %0d: node %0d freed at its grant while not queued", PORT,
+                          grant_free_node[i]);
+            granted_nodes++;
+          end
+          node_state[grant_free_node[i]] <= NODE_FREE;
+        end
+      end
+      if (enq_free_en) begin
+        assert (node_state[enq_free_node] == NODE_PARKED)
+          else $error("port %0d: drained tail %0d freed while not parked", PORT, enq_free_node);
+        node_state[enq_free_node] <= NODE_FREE;
+        parked_next--;
+      end
+      assert (granted_nodes == int'(deq_count))
+        else $error("port %0d: %0d descriptors granted but %0d nodes left the queue", PORT,
+                    deq_count, granted_nodes);
+      assert (parked_nodes == int'(parked))
+        else $error("port %0d: %0d nodes parked, count says %0d", PORT, parked_nodes, parked);
+      parked_nodes <= parked_next;
     end
   end
 `endif

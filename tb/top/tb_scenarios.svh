@@ -371,6 +371,7 @@ task automatic run_scenario();
     "errors":   scenario_errors();
     "resets":   scenario_resets();
     "drift":    scenario_drift();
+`ifndef TB_NETLIST
     "collide01": scenario_collide(4'b0011, "collide01");
     "collide23": scenario_collide(4'b1100, "collide23");
     "collide_flush01": scenario_collide_flush(4'b0011, "collide_flush01");
@@ -380,6 +381,7 @@ task automatic run_scenario();
     "relapse":  scenario_relapse();
     "pool_full": scenario_pool_full();
     "ecc":      scenario_ecc();
+`endif
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();

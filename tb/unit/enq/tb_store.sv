@@ -25,6 +25,8 @@ module tb_store;
   logic [NODE_W-1:0] free_a_node;
   logic              free_b_en;
   logic [NODE_W-1:0] free_b_node;
+  logic              free_c_en = 1'b0;
+  logic [NODE_W-1:0] free_c_node = '0;
   logic              rd_req;
   logic              rd_follow;
   logic [NODE_W-1:0] rd_node;
@@ -36,6 +38,13 @@ module tb_store;
   logic [NODE_W:0]   free_count;
   logic              ecc_corrected;
   logic              ecc_uncorrectable;
+  logic              scrub_req = 1'b0;
+  logic              scrub_force = 1'b0;
+  logic [NODE_W-1:0] scrub_node = '0;
+  logic              scrub_take;
+  logic              scrub_busy;
+  ecc_report_t       ecc_desc;
+  ecc_report_t       ecc_link;
 
   desc_store u_store (.*);
 

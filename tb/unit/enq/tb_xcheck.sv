@@ -14,6 +14,7 @@ module tb_xcheck;
   logic              fifo_rd;
   logic              rx_locked;
   logic              side_alive;
+  logic              tx_reset;
   logic              st_wr_node_en;
   logic [NODE_W-1:0] st_wr_node;
   node_t             st_wr_desc;
@@ -41,6 +42,7 @@ module tb_xcheck;
   logic              flushing;
   logic              grant_scan_done;
   logic              pool_reset;
+  logic              pool_fresh;
   logic              table_corrected;
   logic              table_uncorrectable;
   logic              rd_req;
@@ -58,6 +60,7 @@ module tb_xcheck;
     .clk (clk), .rst (rst), .cfg (cfg),
     .fifo_data (fifo_data), .fifo_empty (fifo_empty), .fifo_rd (fifo_rd),
     .rx_locked (rx_locked), .side_alive (side_alive),
+    .tx_reset (tx_reset), .ecc_flush (table_uncorrectable || store_uncorrectable),
     .st_wr_node_en (st_wr_node_en), .st_wr_node (st_wr_node), .st_wr_desc (st_wr_desc),
     .st_wr_link_en (st_wr_link_en), .st_wr_link_addr (st_wr_link_addr),
     .st_wr_link_next (st_wr_link_next),
@@ -71,6 +74,9 @@ module tb_xcheck;
     .stat_enq_valid (stat_enq_valid), .stat_enq_llid (stat_enq_llid),
     .stat_drop_valid (stat_drop_valid), .stat_drop_llid (stat_drop_llid),
     .flushing (flushing), .grant_scan_done (grant_scan_done), .pool_reset (pool_reset),
+    .pool_fresh (pool_fresh),
+    .scrub_req (1'b0), .scrub_hold (1'b0), .scrub_llid ('0), .scrub_take (),
+    .ecc_main (), .ecc_copy (),
     .ecc_corrected (table_corrected), .ecc_uncorrectable (table_uncorrectable)
   );
 
@@ -84,7 +90,8 @@ module tb_xcheck;
     .free_a_en (free_en), .free_a_node (free_node), .free_b_en (1'b0), .free_b_node ('0),
     .rd_req (rd_req), .rd_follow (1'b0), .rd_node (rd_node), .rd_gnt (rd_gnt), .rd_valid (rd_valid),
     .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
-    .free_count (free_count),
+    .scrub_req (1'b0), .scrub_force (1'b0), .scrub_node ('0), .scrub_take (), .scrub_busy (),
+    .free_count (free_count), .ecc_desc (), .ecc_link (),
     .ecc_corrected (store_corrected), .ecc_uncorrectable (store_uncorrectable)
   );
 
@@ -104,7 +111,7 @@ module tb_xcheck;
     controls = {fifo_rd, alloc_take, alloc_valid, pool_empty, st_wr_node_en, st_wr_link_en,
                 free_en, shadow_wr_en, join_valid, notice_valid, stat_enq_valid, stat_drop_valid,
                 flushing, pool_reset, table_corrected, table_uncorrectable, rd_gnt, rd_valid,
-                store_corrected, store_uncorrectable, 12'd0};
+                store_corrected, store_uncorrectable, pool_fresh, 11'd0};
     if ($isunknown(controls) || $isunknown(free_count)) begin
       errors++;
       if (errors < 10) $display("ERROR cycle %0d: unknown control output %b", cycle, controls);
@@ -141,6 +148,7 @@ module tb_xcheck;
     fifo_data       = '0;
     rx_locked       = 1'b1;
     side_alive      = 1'b1;
+    tx_reset        = 1'b0;
     grant_scan_done = 1'b0;
     rd_req          = 1'b0;
     rd_node         = '0;
@@ -187,6 +195,25 @@ module tb_xcheck;
     if (flushing) begin
       errors++;
       $display("ERROR: flush did not finish");
+    end
+
+    $display("xcheck: transmit reset and flush");
+    tx_reset = 1'b1;
+    repeat (1200) begin
+      @(negedge clk);
+      cycle++;
+      if (cycle == 2000) tx_reset = 1'b0;
+      grant_scan_done = flushing && cycle > 1900;
+      if (consumed) offer(RXE_DESC, {10'(cycle % 5), 11'(64 + cycle), 2'd1, 9'(seq)});
+      if (fifo_rd) seq++;
+      #1;
+      check_outputs();
+      consumed = fifo_rd;
+    end
+
+    if (flushing) begin
+      errors++;
+      $display("ERROR: flush after the transmit reset did not finish");
     end
     if (errors == 0) $display("PASS tb_xcheck");
     else             $display("FAIL tb_xcheck with %0d errors", errors);

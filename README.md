@@ -28,6 +28,11 @@ drawn in `flow/faults/faults.tsv`, each of which must be caught.
 | `make model` | the two Murphi protocol models (Debian package `rumur`) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock |
 | `tb/top/run.sh --long <scenario>` | full-length top-level runs |
+| `make rates` | full-length runs of the five 40 M/s scenarios with a per-port rate check (`runs/rates.md`) |
+| `make coverage` | the CI scenarios with Verilator line coverage, table in `runs/coverage.md` |
+| `make netlist-smoke` | the smoke scenario on the synthesized netlist (`runs/netlist.md`) |
+| `make fourstate` | the netlist in Icarus from power-on, every control output known after reset |
+| `make hold-demo` | shows that nextpnr reports a hold violation, which `make pnr` needs before it trusts a silent log (`runs/hold.md`) |
 
 The committed seed is 1. `build/` is scratch space and may be a link to a
 cache folder.
@@ -38,7 +43,7 @@ cache folder.
 |---|---|
 | `rtl/common` | package, SECDED, synchronizers, asynchronous FIFO, RAMs |
 | `rtl/link` | descriptor link receive, record link transmit |
-| `rtl/alloc` | enqueue, descriptor store and free list, grant pipeline and chase, scheduler, packers, record merge, time base, statistics |
+| `rtl/alloc` | enqueue, descriptor store and free list, grant pipeline and chase, scheduler, packers, record merge, time base, statistics, ECC scrub |
 | `rtl/ctrl` | QSPI target, register bus, slice registers, error log |
 | `rtl/top` | top level, clock tree and restart sequencer, lane gearing, port slice |
 | `sim/ecp5` | the project's simulation models of the ECP5 clock and gearing primitives |
@@ -71,12 +76,13 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 565 quanta (resets) |
-| Free plus queued nodes equal 4,096 every cycle | assertion in `port_slice` in every scenario |
+| Free count (free list plus parked nodes) plus queued descriptors equal 4,096 every cycle | descriptor assertion and node ownership check in `port_slice` in every scenario; pool check in every grant unit scenario |
 | Full-size place and route, every clock met on the committed seed and on others | `runs/pnr_seeds.md`, commit f37dd67: seeds 1, 2 and 3 meet every clock (alloc_clk 77.4, 78.5 and 80.4 MHz, link clocks 155 to 191 MHz), nextpnr exit 0 on all three, no allow-fail option |
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on every routed seed: 22 crossings, 0 failures |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Protocol models of the hand-off and the grant pipeline | `make model`: both pass in 1 min 43 s (`runs/model.md`) |
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
+| ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.6 % of its rate, the same grants per LLID with the scrub on and off, aimed visits) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
 
 ## Known issues
@@ -85,17 +91,17 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 |---|---|
 | Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
+| Out-of-context timing after parking not settled | The execute stage and the chase's link-to-address path keep their LUT levels, but the mean routed figures fell from 84.5 to 82.0 MHz for the grant unit (5 seeds) and from 81.9 to 77.8 MHz for the slice (3 seeds), with the link path at 13.53 ns on slice seed 1 (`runs/ooc_parking.md`). Full-device place and route has not been rerun since parking. |
 | Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
-| ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
+| ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
+| Full device not placed and routed with the ECC scrub | One slice out of context reaches 82.1 MHz with the scrub against 85.4 MHz without it on seed 1 (`runs/ooc.md`), with its worst path outside the scrub. The scrub adds 717 LUT4 and no EBR per slice. Seeds 1 to 3 of f37dd67 predate it. |
+| ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
-| Free plus queued counts nodes, not descriptors | The last node of a granted LLID is held until a link is read from it or the LLID drains, and the chase frees a node when its link is read, possibly before its descriptor is granted. The models found this (decision 1 in `runs/model.md`) and propose parking nodes; the RTL does not park. The descriptor-level invariant is checked by the reference model instead. |
-| Model traces not replayed against the RTL | The seven counterexample traces in `tests/cases/` have no replay testbench yet. The grant-pipeline model has no merge slots or read limits. |
+| Model traces not replayed against the RTL | Five of the seven counterexample traces in `tests/cases/` have no replay testbench yet. The two free-count traces are replayed by the grant unit scenario handoff. The grant-pipeline model has no merge slots or read limits. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| An uncorrectable dequeue-table word blocks its LLID until the next flush or allocator reset | Its queued descriptors are then covered only by the flush notice. |
-| A weight write racing an offer of the same LLID | No forwarding in the weight table; the order is free. |
+| A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
-| Lanes one bit apart lock only on traffic that carries descriptors | Idle-only traffic never locks in that case; relock worst case 9.4 us in the unit test, inside the 10 us budget. |
-| Records lost to a transmit or allocator reset carry no notice | The testbench opens a loss window around those resets. |
+| The top-level testbench does not check the notices after transmit and allocator resets | The design announces lost records with a flush notice, which the unit suites `tb/unit/enq` and `tb/unit/pack` check. The top-level bench still opens a loss window around those resets. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after a 200 us stop. |
-| Resources above the estimates | 168 EBR against 146 (statistics 8 per slice, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice still fit (180 of 208). |
+| Resources above the estimates | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5); about 67,000 LUT-equivalents against 49,000. The estimates are not targets; the field upgrade's 3 EBR per slice take the last 12 (208 of 208). |
 | Per-LLID statistics not cross-checked at the top level | Only the unit suite checks them. |
