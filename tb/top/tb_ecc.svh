@@ -22,6 +22,7 @@ localparam logic [11:0] GLOBAL_ALARM_STATUS  = 12'h008;
 localparam logic [11:0] GLOBAL_ERRLOG_STATUS = 12'h014;
 localparam logic [11:0] GLOBAL_ERRLOG_HEAD   = 12'h018;
 localparam logic [11:0] GLOBAL_ERRLOG_POP    = 12'h020;
+localparam logic [11:0] SLICE_LINK_STATUS    = 12'h030;
 localparam logic [11:0] SLICE_ECC_CORRECTED  = 12'h03C;
 localparam logic [11:0] SLICE_ECC_UNCORRECTABLE = 12'h040;
 
@@ -615,6 +616,19 @@ task automatic scenario_ecc();
     else
       $display("[%t] port %0d flushed after an uncorrectable %s word", $realtime, flushed_port,
                TABLE_NAMES[table_index]);
+    // Wait for the scan, which runs on after a notice sent with the link locked
+    waited = 0.0;
+    do begin
+      #1us;
+      waited += 1.0;
+      reg_read(slice_target(flushed_port), SLICE_LINK_STATUS, value, "link status");
+    end while (value[2] && waited < 40.0);
+    if (value[2])
+      fail($sformatf("port %0d: still flushing 40 us after its flush notice", flushed_port));
+    if (rx_count[flushed_port].flushes != flushes_then[flushed_port] + 1)
+      fail($sformatf("port %0d: %0d flush notices for one uncorrectable %s word", flushed_port,
+                     rx_count[flushed_port].flushes - flushes_then[flushed_port],
+                     TABLE_NAMES[table_index]));
     if (alarm_ecc !== 1'b1) fail("alarm_ecc is not raised after an uncorrectable word");
     reg_read(TARGET_GLOBAL, GLOBAL_ALARM_STATUS, value, "alarm status");
     if (!value[4]) fail("ALARM_STATUS bit 4 is clear after an uncorrectable word");

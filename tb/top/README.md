@@ -101,7 +101,7 @@ Every outcome is checked twice. The reference model checks the records, and the 
 
 The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
 
-The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once.
+The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once. The collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out.
 
 ## Planted memory errors
 
@@ -117,7 +117,7 @@ The bench then watches the word. The first read after the plant that the owner c
 
 At the end every single-bit word must hold a codeword, ECC_CORRECTED of each port must equal the events the bench counted, and the error log must hold a corrected entry for each port. The model and the grant check must see no frame lost, repeated or reordered.
 
-Then one double-bit error goes into each table, on ports 0, 1, 2, 3, 0 and 1 in turn, again until one is read. The slice must flush and send a flush notice within 40 us, `alarm_ecc` and ALARM_STATUS bit 4 must be set, and no other port may drop or flush. The dequeue case uses an LLID with two or more queued frames and requires it to be granted again within 10 us. A flush with the link locked tells the model to resolve the next flush notice against the descriptors sent after the flush began.
+Then one double-bit error goes into each table, on ports 0, 1, 2, 3, 0 and 1 in turn, again until one is read. The slice must send a flush notice within 40 us and end the flush (LINK_STATUS bit 2) within 40 us of the notice, with exactly one notice. `alarm_ecc` and ALARM_STATUS bit 4 must be set, and no other port may drop or flush. The dequeue case uses an LLID with two or more queued frames and requires it to be granted again within 10 us of the end of the flush. A flush with the link locked tells the model to resolve the next flush notice against the descriptors sent after the flush began.
 
 ## Checks seen to fail
 
