@@ -12,7 +12,7 @@ tb/top/run.sh smoke errors       # chosen scenarios
 tb/top/run.sh --long rate1000    # full-length run for a release
 ```
 
-The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The longest scenarios are collide_flush01 and collide_flush23, about 2.6 ms of simulated time and 110 s each, so the whole CI set takes about 4 minutes on 15 cores. On three cores the build alone took 405 s.
+The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, so the whole CI set takes about 4 minutes on 15 cores. On three cores the build alone took 413 s.
 
 | Variable | Default | Use |
 |---|---|---|
