@@ -126,10 +126,10 @@ Each new check was run once against a design that breaks it. The planted faults 
 | Check | Bad input | Seen |
 |---|---|---|
 | grant order, channel 0 first | copy of grant_pipe giving channel 1 the head's quanta in a dual grant | `channel 1 granted 21 quanta of llid 300, its next frame has 20` at 14.5 us in collide_scrub, a cycle before the model's first record error |
-| weight read in its write cycle | the weight table without forwarding, as the design stands | `offer of llid 100 read the weight in its write cycle and used 32704 quanta, not the new 5856` |
-| bin under 100 | the design without a scrub sequencer | `bin scrub has 0 dual grants, needs 100` |
+| weight read in its write cycle | the weight table before it forwarded a write to a read of the same cycle | `offer of llid 100 read the weight in its write cycle and used 32704 quanta, not the new 5856` |
+| bin under 100 | the design before the scrub sequencer | `bin scrub has 0 dual grants, needs 100` |
 | ECC_CORRECTED against the events | copy of slice_regs whose counter never counts | `ECC_CORRECTED reads 0 after 13 corrected events` |
-| checked read reported | the store without a check of the short quanta code, as the design stands | `store descriptor error at 508 was read and checked but never reported` |
-| word clean at the end | the design without a scrub sequencer | `store link word at 756 (queued deep) still holds its error` |
-| flush after an uncorrectable word | the design without the ECC flush | `no flush notice within 40 us of an uncorrectable dequeue word` |
+| checked read reported | the store before it graded the short quanta code | `store descriptor error at 508 was read and checked but never reported` |
+| word clean at the end | the design before the scrub sequencer | `store link word at 756 (queued deep) still holds its error` |
+| flush after an uncorrectable word | the design before an uncorrectable word flushed the slice | `no flush notice within 40 us of an uncorrectable dequeue word` |
 | model resume point | a local flush notice resolved without the resume point | the model reports a violation (unit test `bad: local flush without a resume point`) |
