@@ -125,7 +125,7 @@ Each new check was run once against a design that breaks it. The planted faults 
 
 | Check | Bad input | Seen |
 |---|---|---|
-| grant order, channel 0 first | copy of grant_pipe giving channel 1 the head's quanta in a dual grant | `channel 1 granted 21 quanta of llid 300, its next frame has 20` at 14.5 us in collide_scrub, a cycle before the model's first record error |
+| grant order, channel 0 first | copy of grant_pipe giving channel 1 the head's quanta in a dual grant | `channel 1 granted 21 quanta of llid 300, its next frame has 20` at 14.5 us in collide_scrub, 0.1 us before the model's first record error |
 | weight read in its write cycle | the weight table before it forwarded a write to a read of the same cycle | `offer of llid 100 read the weight in its write cycle and used 32704 quanta, not the new 5856` |
 | bin under 100 | the design before the scrub sequencer | `bin scrub has 0 dual grants, needs 100` |
 | ECC_CORRECTED against the events | copy of slice_regs whose counter never counts | `ECC_CORRECTED reads 0 after 13 corrected events` |
