@@ -28,6 +28,9 @@ void ref_link_event(int port, int down, long long t_ps);
 // per-LLID counters. Descriptors waiting at the assertion, or sent or
 // resolved before the release, may or may not be counted afterwards.
 void ref_counters_reset(int port, int open, long long t_ps);
+// Reports a flush that starts while the link stays locked. The next flush
+// notice then names the first descriptor sent after this time.
+void ref_resume_point(int port, long long t_ps);
 void ref_record(int port, int llid, int channel, int start, int length,
                 int count, long long t_ps);
 void ref_notice(int port, int sub, int seq, int count, long long t_ps);
@@ -158,6 +161,10 @@ class PortModel {
   void rebase();
   void link_event(bool down, int64_t t_ps);
   void counters_reset(bool open);
+  void resume_point(int64_t t_ps) {
+    link_up_ps_ = t_ps;
+    relock_pending_ = true;
+  }
   void record(int llid, int channel, int start, int length, int count,
               int64_t t_ps);
   void notice(int sub, int seq, int count, int64_t t_ps);

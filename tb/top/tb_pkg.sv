@@ -30,6 +30,7 @@ package tb_pkg;
   import "DPI-C" function void ref_link_event(input int port, input int down, input longint t_ps);
   import "DPI-C" function void ref_counters_reset(input int port, input int open,
                                                   input longint t_ps);
+  import "DPI-C" function void ref_resume_point(input int port, input longint t_ps);
   import "DPI-C" function void ref_record(input int port, input int llid, input int channel,
                                           input int start, input int length, input int count,
                                           input longint t_ps);
@@ -108,6 +109,7 @@ package tb_pkg;
     bit     llid_random;
     int     size_min;
     int     size_max;
+    bit     size_pattern;
     longint limit;
     real    send_ns;
     real    stall_ns;
@@ -179,6 +181,7 @@ package tb_pkg;
     profile.llid_random = 1'b0;
     profile.size_min = 64;
     profile.size_max = 64;
+    profile.size_pattern = 1'b0;
     profile.limit = -1;
     profile.send_ns = 0.0;
     profile.stall_ns = 0.0;
