@@ -660,10 +660,13 @@ and ``u_store.g_link[*].u_link``), so errors can be planted with
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable word is never written back by the scrub. An uncorrectable word in any SECDED table of a slice (the store's descriptor
+An uncorrectable word in any SECDED table of a slice (the store's descriptor
 and link columns, both enqueue table copies, the shadow table and the dequeue
-table) flushes that slice at once. The word may be found by the reader that
-uses it or by the scrub. The slice decides no grant from the cycle the word is
+table) flushes that slice at once when the reader that uses it finds it. The
+scrub's finding flushes the slice too, except in the store, where the scrub
+poisons the node instead (a zero descriptor word, which a stored descriptor
+never holds) and a later chase read of the poisoned node flushes the slice, as
+the specification describes under *Uncorrectable words*. The slice decides no grant from the cycle the word is
 reported, and the arrivals still in the enqueue pipeline are dropped without a
 count. The flush then runs as for a link loss, except that the descriptor FIFO
 entries wait, and the flush notice carries the sequence of the first entry used

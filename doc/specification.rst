@@ -1088,10 +1088,23 @@ offers in one step, while the shadow word still reads as corrected.
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-A word with two errors in one code is reported as uncorrectable and never
-written back by the scrub. The dequeue table's write-back then keeps its raw
-bits, and the store and enqueue table are left alone. The report raises the
-slice's ``ecc_uncorrectable``, which flushes the slice.
+A word with two errors in one code is reported as uncorrectable. In the
+enqueue, shadow and dequeue tables the scrub never writes it back, the dequeue
+table's write-back keeps its raw bits, and the report raises the slice's
+``ecc_uncorrectable``, which flushes the slice and clears those tables.
+
+A store node is handled differently, because the scrub cannot tell a free node
+from a queued one, and a flush leaves stale words in the free nodes. When the
+scrub finds either word of a node uncorrectable, it poisons the node: the
+write-back, under the same watch as a correction, writes a descriptor word of
+all zeros (a valid codeword with length zero) and, if the link word was the bad
+one, a link word of all zeros. The scrub's report is counted and logged but
+does not flush the slice. A stored descriptor never has length zero, so a chase
+read of a poisoned node is reported as uncorrectable and flushes the slice
+then, while a poisoned free node is simply written again when it is next
+allocated. A word lost in a node that a chase read found first flushes the
+slice at once and stays in the RAM until the scrub poisons it, which reports it
+once more without a flush.
 
 Reports
 ~~~~~~~

@@ -426,6 +426,12 @@ module desc_store
     .code (quanta_recode)
   );
 
+  // A stored descriptor never has length zero, so a zero word marks a node
+  // that the scrub found uncorrectable
+  logic desc_poisoned;
+
+  assign desc_poisoned = !desc_uncorrectable && desc_data.length == '0;
+
   assign desc_fixable = !desc_uncorrectable
                         && (desc_corrected || quanta_recode[QNT_W +: QUANTA_P] != quanta_parity_q);
 
@@ -437,7 +443,8 @@ module desc_store
       ecc_link.uncorrectable <= 1'b0;
     end else begin
       ecc_desc.corrected     <= (desc_check_q || scrub_check_q) && desc_fixable;
-      ecc_desc.uncorrectable <= (desc_check_q || scrub_check_q) && desc_uncorrectable;
+      ecc_desc.uncorrectable <= (desc_check_q || scrub_check_q) && desc_uncorrectable
+                                || desc_check_q && desc_poisoned;
       ecc_link.corrected     <= (link_check_q || scrub_check_q) && link_corrected;
       ecc_link.uncorrectable <= (link_check_q || scrub_check_q) && link_uncorrectable;
     end
@@ -447,8 +454,10 @@ module desc_store
     ecc_link.address <= graded_addr;
   end
 
+  // Flush only for a word that a reader uses. The scrub poisons a lost word
+  // instead, and a chase read of a poisoned node flushes the slice then.
   assign ecc_corrected     = ecc_desc.corrected || ecc_link.corrected;
-  assign ecc_uncorrectable = ecc_desc.uncorrectable || ecc_link.uncorrectable;
+  assign ecc_uncorrectable = !ecc_desc.scrub && (ecc_desc.uncorrectable || ecc_link.uncorrectable);
 
   // Watch the scrubbed node from its read to its write-back
   // Any write, allocation or free of the node disarms the watch. The watch is
@@ -465,7 +474,7 @@ module desc_store
   logic [6:0] write_back_age;
 
   assign store_quiet = !st_wr_node_en && !st_wr_link_en && !push_a_en && !push_b_en
-                       && !free_a_en && !free_b_en;
+                       && !free_a_en && !free_b_en && !free_c_en;
 
   assign node_written = pool_reset
                         || (st_wr_node_en && st_wr_node == scrub_node)
@@ -474,7 +483,8 @@ module desc_store
                         || (push_b_en && push_b_node == scrub_node)
                         || (alloc_take && alloc_valid && alloc_node == scrub_node)
                         || (free_a_en && free_a_node == scrub_node)
-                        || (free_b_en && free_b_node == scrub_node);
+                        || (free_b_en && free_b_node == scrub_node)
+                        || (free_c_en && free_c_node == scrub_node);
 
   assign desc_write_back = desc_pending && armed && store_quiet;
   assign link_write_back = link_pending && armed && store_quiet;
@@ -492,8 +502,8 @@ module desc_store
       // Hold a correctable word until its column's port A is free, and give
       // it up after a long wait, leaving the word to the next pass
       if (scrub_check_q) begin
-        desc_pending   <= desc_fixable;
-        link_pending   <= link_corrected && !link_uncorrectable;
+        desc_pending   <= desc_fixable || desc_uncorrectable || link_uncorrectable;
+        link_pending   <= link_corrected || link_uncorrectable;
         write_back_age <= '0;
       end else begin
         if (desc_write_back || !armed) desc_pending <= 1'b0;
@@ -505,9 +515,10 @@ module desc_store
         end
       end
     end
+    // Poison a lost word with zeros, a valid codeword of length zero
     if (scrub_check_q) begin
-      scrub_desc_fixed <= desc_data;
-      scrub_link_fixed <= link_data;
+      scrub_desc_fixed <= desc_uncorrectable || link_uncorrectable ? '0 : desc_data;
+      scrub_link_fixed <= link_uncorrectable ? '0 : link_data;
     end
   end
 

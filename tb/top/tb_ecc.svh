@@ -543,25 +543,7 @@ task automatic scenario_ecc();
 
   // Let the scrub finish two passes with the traffic stopped, so that it has
   // visited every word since the last plant
-`ifdef OLT_SCRUB
-  drain(200.0);
-  for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
-  for (int p = 0; p < 4; p++) begin
-    logic [31:0] passes_then;
-    read_counter(p, SLICE_SCRUB_PASSES, passes_then);
-    waited = 0.0;
-    do begin
-      run_for(20.0, "ecc");
-      waited += 20.0;
-      read_counter(p, SLICE_SCRUB_PASSES, value);
-    end while (value < passes_then + 2 && waited < 2000.0);
-    if (value < passes_then + 2)
-      fail($sformatf("port %0d: the scrub finished %0d passes in %0.0f us", p,
-                     value - passes_then, waited));
-    read_error_log();
-  end
-  for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd128);
-`endif
+  scrub_two_passes();
   report_plants(1);
   check_logged();
 
@@ -652,12 +634,48 @@ task automatic scenario_ecc();
     end
     run_for(5.0, "ecc");
   end
+
+  // Let the scrub poison the lost store words that no read met, which reports
+  // each once more, then expect every planted word to hold a codeword
+  scrub_two_passes();
+  for (int i = 0; i < plants.size(); i++) begin
+    if (plants[i].bits == 2 && !plant_clean(plants[i].port, plants[i].table_index, plants[i].address))
+      fail($sformatf("port %0d: %s word at %0d still holds its double error after two passes",
+                     plants[i].port, TABLE_NAMES[plants[i].table_index], plants[i].address));
+  end
+  reg_write(TARGET_GLOBAL, GLOBAL_ALARM_STATUS, 32'h10);
+  #2us;
   ecc_alarm_expected = 1'b0;
   if (alarm_ecc !== 1'b0) fail("alarm_ecc still raised after ALARM_STATUS bit 4 was cleared");
 
   drain(200.0);
   read_error_log();
   report_plants(2);
+endtask
+
+// Run two scrub passes at the fastest rate with the traffic stopped
+task automatic scrub_two_passes();
+  real waited;
+  logic [31:0] value;
+`ifdef OLT_SCRUB
+  drain(200.0);
+  for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
+  for (int p = 0; p < 4; p++) begin
+    logic [31:0] passes_then;
+    read_counter(p, SLICE_SCRUB_PASSES, passes_then);
+    waited = 0.0;
+    do begin
+      run_for(20.0, "ecc");
+      waited += 20.0;
+      read_counter(p, SLICE_SCRUB_PASSES, value);
+    end while (value < passes_then + 2 && waited < 2000.0);
+    if (value < passes_then + 2)
+      fail($sformatf("port %0d: the scrub finished %0d passes in %0.0f us", p,
+                     value - passes_then, waited));
+    read_error_log();
+  end
+  for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd128);
+`endif
 endtask
 
 // Print the fate of the plants of one size, and fail any single-bit plant

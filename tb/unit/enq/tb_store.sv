@@ -117,7 +117,7 @@ module tb_store;
   function automatic node_t random_desc(int node);
     node_t value;
     value.llid   = LLID_W'($urandom);
-    value.length = LEN_W'($urandom);
+    value.length = LEN_W'($urandom_range(1, (1 << LEN_W) - 1));
     value.flags  = FLAG_W'($urandom);
     value.seq    = SEQ_W'($urandom);
     value.quanta = QNT_W'(node);

@@ -457,7 +457,7 @@ module tb_scrub;
     drain();
   endtask
 
-  // Double errors are reported and left unchanged
+  // Double errors are reported, store words poisoned and table words left unchanged
   task automatic scenario_double();
     logic [127:0] saved_words [$];
 
@@ -474,7 +474,14 @@ module tb_scrub;
       string name;
       name = word_name(plant_table[i], plant_address[i]);
       if (!uncorrectable.exists(name)) fail($sformatf("word %s not reported uncorrectable", name));
-      if (stored_word(plant_table[i], plant_address[i]) != saved_words[i])
+      if (plant_table[i] == ECC_STORE_DESC || plant_table[i] == ECC_STORE_LINK) begin
+        if (stored_word(plant_table[i], plant_address[i]) != '0)
+          fail($sformatf("store word %s was not poisoned", name));
+        else if (uncorrectable[name] != 1)
+          fail($sformatf("poisoned store word %s reported %0d times", name, uncorrectable[name]));
+        else
+          $display("scrub: store word %s reported once and poisoned", name);
+      end else if (stored_word(plant_table[i], plant_address[i]) != saved_words[i])
         fail($sformatf("word %s was written back", name));
       else
         $display("scrub: word %s reported %0d times and left unchanged", name,

@@ -204,7 +204,7 @@ module tb_scrub_store;
     if (link_word(node) != link_before) fail("link word not written back");
   endtask
 
-  // A double error is reported and left alone
+  // A double error is reported and the node poisoned with zero words
   task automatic test_double();
     int node;
     logic [DESC_WORD_W-1:0] desc_flipped;
@@ -225,9 +225,9 @@ module tb_scrub_store;
              node, desc_uncorrectable_seen, link_uncorrectable_seen, desc_writes + link_writes);
     if (desc_uncorrectable_seen != 1 || link_uncorrectable_seen != 1)
       fail("double errors not reported as uncorrectable");
-    if (desc_writes + link_writes != 0) fail("an uncorrectable word was written back");
-    if (desc_word(node) != desc_flipped || link_word(node) != link_flipped)
-      fail("an uncorrectable word changed");
+    if (desc_writes != 1 || link_writes != 1) fail("the lost words were not both poisoned");
+    if (desc_word(node) != '0 || link_word(node) != '0)
+      fail("a lost word does not hold the zero poison word");
   endtask
 
   // Keep port A of both columns busy with writes to another node, so a
