@@ -10,7 +10,8 @@ out=${RATES_OUT:-build/rates}
 commit=$(git rev-parse --short HEAD)
 [ -z "$(git status --porcelain -- rtl tb)" ] || commit="$commit with local changes"
 
-# Run every scenario at full length
+# Run every scenario at full length, with no log left from an earlier run
+rm -rf "$out/logs"
 echo "rates: ${scenarios[*]} at full length on $commit"
 TB_BUILD="$out" TB_JOBS=${TB_JOBS:-4} TB_TIMEOUT=${TB_TIMEOUT:-5400} tb/top/run.sh --long "${scenarios[@]}"
 status=$?

@@ -1,0 +1,69 @@
+# Netlist smoke test and four-state run
+
+Both runs use the Verilog netlist that `make synth` writes next to `build/synth/olt_top.json` from the same yosys run (`write_verilog -noattr`), here from commit 6bf5cb8. The installed yosys cell models are used where they lie (`ecp5/common_sim.vh`, `ecp5/ccu2c_sim.vh` and, for the one tristate buffer of the QSPI pins, `simcells.v`). yosys ships DP16KD and MULT18X18D only as black boxes, so `sim/ecp5` now holds the project's own models of both, next to the clock and gearing models.
+
+## Smoke test on the netlist
+
+`make netlist-smoke` (`tb/netlist/smoke.sh`) renames the netlist's top to `olt_top_gates` and builds the top-level testbench against `tb/netlist/olt_top_shell.sv`, a module `olt_top` that instantiates the netlist and gives the bench its clocks, resets and the per-slice `alloc_clk`, `alloc_rst` and `rt_pos` under their RTL names. The bench is built with `+define+TB_NETLIST`, which leaves out the checks on the debug probes that synthesis removes.
+
+| Check skipped on the netlist | Why |
+|---|---|
+| free plus queued equals 4,096 on every allocator cycle (`dbg_free_count`, `dbg_queued_total`) | probes removed by synthesis, and the end-of-run FREE_COUNT and QUEUED register reads still run |
+| dual grants of one LLID, and those with an enqueue in flight (`dbg_dual_same_llid`, `dbg_dual_enq_inflight`) | probes removed by synthesis, so collide fails its own dual-grant check |
+| the resets scenario | its forces land on the shell's copies of the reset nets, not inside the netlist |
+
+The first build took over an hour in the C++ compiler on one translation unit and was stopped. With `--output-split 5000 --output-split-cfuncs 500` and `-O1` the build takes 862 s.
+
+The first complete run failed, which showed that the check works:
+
+```
+smoke FAIL sim 246.3 us, sent 396, delivered 0, dropped 0, ..., model errors 396, bench errors 4
+TB ERROR port 0 at 6785.8 ns: bad record block 000000000000
+```
+
+Every record block was zero because the installed DP16KD is a black box, so the record FIFOs and every other block RAM read nothing. With the project's DP16KD model the smoke scenario passed:
+
+```
+smoke PASS sim 49.3 us, sent 396, delivered 396, dropped 0, max latency 2326 ns, min margin 956 quanta, ..., model errors 0, bench errors 0
+```
+
+The latency and margin equal those of the RTL run of the same seed. The binary built by `make netlist-smoke` was then run by hand on ten more scenarios of the CI set.
+
+| Scenario | Netlist result | Sent | Delivered | Dropped |
+|---|---|---:|---:|---:|
+| smoke | pass | 396 | 396 | 0 |
+| stalls | pass | 7,138 | 7,138 | 0 |
+| errors | pass (relock 13.68 us) | 6,658 | 6,530 | 128 |
+| drift | pass | 19,198 | 19,198 | 0 |
+| collide | fail, only the skipped dual-grant check (4 bench errors, 0 model errors) | 16,010 | 16,010 | 0 |
+| rate16 | pass | 30,513 | 30,513 | 0 |
+| rate1000 | pass | 28,796 | 28,796 | 0 |
+| backlog1 | pass | 25,596 | 25,596 | 0 |
+| drain | pass | 32,048 | 32,048 | 0 |
+| fill25 | pass | 15,996 | 15,996 | 0 |
+| idle | pass (worst latency 391 ns) | 160 | 160 | 0 |
+
+## Four-state run
+
+`make fourstate` (`tb/netlist/fourstate.sh`) runs the same netlist in Icarus 13, which takes it where it rejects the RTL's struct-array ports. The bench `tb/netlist/fourstate_tb.sv` holds `rst_n` low for 2 us, then runs 40 us with both forwarded clocks at 300 MHz, the receive lanes at zero and the QSPI idle (`qspi_cs_n` high, the data lines pulled up as on the board). From the release of reset it checks every change of the 28 control outputs and samples them on every reference clock edge.
+
+| Outputs checked | Bits |
+|---|---:|
+| `alarm_link_down[3:0]`, `alarm_ecc`, `alarm_pll_unlock` | 6 |
+| `tx_fclk_l`, `tx_fclk_r` | 2 |
+| `tx_lane_0` to `tx_lane_3` | 16 |
+| `qspi_io[3:0]`, where an unknown output enable shows as x against the pull-ups | 4 |
+
+The script first checks the MULT18X18D model against 64-bit products of 4,000 operand pairs (signed and unsigned). That check was seen to fail with a copy of the model that ignores `SIGNEDB` (1,038 products wrong).
+
+```
+fourstate: checked 28 control bits: alarm_link_down[3:0], alarm_ecc, alarm_pll_unlock, tx_fclk_l, tx_fclk_r, tx_lane_0..3[3:0], qspi_io[3:0]
+fourstate: 37747 changes and 1000 reference-clock samples after reset
+FOURSTATE PASS no unknown control output after reset
+```
+
+Icarus took 1,168 s to compile the netlist and 465 s to simulate 42 us. The alarms settled at link down on all four ports, as expected with idle lanes, and at no ECC or PLL alarm. The check was seen to fail on a stand-in `olt_top` with one transmit lane bit left unassigned (`fourstate: unknown on tx_lane_0[0]`, `FOURSTATE FAIL 150 unknown samples`).
+
+## Not covered
+
+The four-state run does not send descriptors or QSPI commands, so unknowns that only traffic would expose are not looked for. The DP16KD model covers the configurations synthesis uses here (equal port widths of 2 to 36 bits, no output register, no chip-select decoding, an all-zero image) and stops with an error on any other. It has no check of its own beyond the netlist runs above.
