@@ -13,7 +13,8 @@ commit=$(git rev-parse --short HEAD)
 # Run every scenario at full length, with no log left from an earlier run
 rm -rf "$out/logs"
 echo "rates: ${scenarios[*]} at full length on $commit"
-TB_BUILD="$out" TB_JOBS=${TB_JOBS:-4} TB_TIMEOUT=${TB_TIMEOUT:-5400} tb/top/run.sh --long "${scenarios[@]}"
+TB_BUILD="$out" TB_JOBS=${TB_JOBS:-4} TB_BUILD_JOBS=${TB_BUILD_JOBS:-4} TB_TIMEOUT=${TB_TIMEOUT:-5400} \
+  tb/top/run.sh --long "${scenarios[@]}"
 status=$?
 
 # Check each port's delivered rate
