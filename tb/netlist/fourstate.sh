@@ -39,9 +39,10 @@ if ! iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb -I"$cells" \
 fi
 echo "fourstate: compiled in $((SECONDS - start)) s"
 
-# Run from power-on and demand the verdict line
+# Run from power-on and demand the verdict line. Line buffering keeps the
+# progress lines coming through the pipe.
 start=$SECONDS
-vvp -n "$out/fourstate.vvp" +run_us="$run_us" 2>&1 | tee "$out/run.log"
+stdbuf -oL vvp -n "$out/fourstate.vvp" +run_us="$run_us" 2>&1 | tee "$out/run.log"
 echo "fourstate: ran in $((SECONDS - start)) s"
 if grep -q "^FOURSTATE PASS" "$out/run.log"; then
   exit 0

@@ -62,7 +62,7 @@ fourstate: 37747 changes and 1000 reference-clock samples after reset
 FOURSTATE PASS no unknown control output after reset
 ```
 
-Icarus took 1,168 s to compile the netlist and 465 s to simulate 42 us. The alarms settled at link down on all four ports, as expected with idle lanes, and at no ECC or PLL alarm. The check was seen to fail on a stand-in `olt_top` with one transmit lane bit left unassigned (`fourstate: unknown on tx_lane_0[0]`, `FOURSTATE FAIL 150 unknown samples`).
+Icarus took 1,218 s to compile the netlist and 591 s to simulate 42 us. The alarms settled at link down on all four ports, as expected with idle lanes, and at no ECC or PLL alarm. The check was seen to fail on a stand-in `olt_top` with one transmit lane bit left unassigned (`fourstate: unknown on tx_lane_0[0]`, `FOURSTATE FAIL 150 unknown samples`).
 
 ## Not covered
 
