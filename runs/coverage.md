@@ -56,7 +56,7 @@ These sources hold only continuous assignments, instances, types and constant fu
 | `rtl/alloc/desc_store.sv` | 142 | `if (redo)            port_b_other = redo_addr;` | Port B re-reads a link after a corrected link-column word, and no top-level scenario plants a memory error. |
 | `rtl/alloc/desc_store.sv` | 210 to 227 | `function automatic void flip_link_bit(input logic [NODE_W...` | Simulation-only error injection, called only by testbenches that plant memory errors. |
 | `rtl/alloc/desc_store_fix.sv` | 15 to 30 | `function automatic int position_of(input int index);` | Constant function, evaluated during elaboration to build the correction masks. |
-| `rtl/alloc/enqueue.sv` | 180 to 181 | `end else if (pool_empty) begin` | Drop on an empty pool. No scenario fills the 4,096 nodes (the drain backlog peaks at 947). |
+| `rtl/alloc/enqueue.sv` | 180 to 181 | `end else if (pool_empty) begin` | Drop on an empty pool. No scenario of the CI set comes near the 4,096 nodes. |
 | `rtl/alloc/enqueue.sv` | 195 to 198 | `RXE_DESC: drop_desc = notice_free;` | No descriptor or loss entry reaches the head of the receive FIFO between a flush's start and its resync marker in any scenario. |
 | `rtl/alloc/enqueue.sv` | 201 | `default:    consume = 1'b1;` | Unreachable. Receive never writes the fourth code of the two-bit entry kind. |
 | `rtl/alloc/enqueue.sv` | 455 to 456 | `if (link_fall) begin` | A second link fall while a flush is still running, which no scenario makes. |

@@ -8,7 +8,7 @@ ERROR: Hold/min time violation for path 'posedge delayed_clk[7]' -> 'posedge clk
 Info:       hold -0.23 -2.85 Source late_launch_out_TRELLIS_FF_Q.M
 ```
 
-A silent log only means something once the check is seen to work, so `make pnr` first runs `make hold-demo` (`flow/hold_demo/run.sh`). It places and routes a small top of its own with two register pairs, each with one flop on the input clock and one on the same clock delayed through seven LUT buffers. The script passes when nextpnr reports at least one hold violation, exits with an error, and its log parser finds the violation and rejects the same log with the hold lines removed. `flow/timing_summary.py` then accepts a full-size log without hold lines only if that demonstration passed on the same nextpnr version.
+A silent log only means something once the check is seen to work, so when you run `make pnr` it first runs the demonstration of `make hold-demo` (`flow/hold_demo/run.sh`). It places and routes a small top of its own with two register pairs, each with one flop on the input clock and one on the same clock delayed through seven LUT buffers. The script passes when nextpnr reports at least one hold violation, exits with an error, and its log parser finds the violation and rejects the same log with the hold lines removed. `flow/timing_summary.py` then accepts a full-size log without hold lines only if that demonstration passed on the same nextpnr version.
 
 ## What the demonstration showed
 

@@ -27,7 +27,7 @@ Every record block was zero because the installed DP16KD is a black box, so the 
 smoke PASS sim 49.3 us, sent 396, delivered 396, dropped 0, max latency 2326 ns, min margin 956 quanta, ..., model errors 0, bench errors 0
 ```
 
-The latency and margin equal those of the RTL run of the same seed. The binary built by `make netlist-smoke` was then run by hand on ten more scenarios of the CI set.
+The latency and margin equal those of the RTL run of the same seed. The binary that `make netlist-smoke` builds (`build/netlist/tb/obj/tb_top`) takes the same plusargs as the RTL bench, so you can run it on other scenarios without a new build. It was run this way on ten more scenarios of the CI set.
 
 | Scenario | Netlist result | Sent | Delivered | Dropped |
 |---|---|---:|---:|---:|
