@@ -84,7 +84,7 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
 | 40 M/s per port in full-length runs | `make rates` on 6bf5cb8: rate16, rate1000, backlog1 and collide deliver 40.00 M/s on every port, drain 40.37 M/s (`runs/rates.md`) |
-| Hold met, with the check shown to work | `make hold-demo` makes nextpnr report a violation, and seed 1 of 6bf5cb8 routes with none (`runs/hold.md`) |
+| Hold met, with the check shown to work | `make hold-demo` makes nextpnr report a violation, and seeds 1 to 4 of 6bf5cb8 meet every clock with no hold violation, each slice's `alloc_clk` path reported (`runs/hold.md`) |
 | Testbench covers 90 % of the RTL lines | `make coverage` on 6bf5cb8: 92.8 % of 2,374 lines, a reason for each missed block (`runs/coverage.md`) |
 | Smoke test passes on the synthesized netlist | `make netlist-smoke` on 6bf5cb8, and nine more scenarios on the same build (`runs/netlist.md`) |
 | No unknown control output after reset in Icarus | `make fourstate` on 6bf5cb8: 28 control outputs over 40 us of the netlist (`runs/netlist.md`) |
@@ -97,7 +97,6 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew (0.48 ns or more on seed 1), but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Hold and per-slice timing recorded on seed 1 only | Seeds 2 to 4 have not been routed with the new summary. |
 | ECC scrub sequencer not built | The rule it must follow (read only, rewrite through each table's writer, store write-back cancelled by any other write) is in the specification and the handoff model; no RTL or test exists. The dequeue and shadow tables are corrected on read only. |
 | Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, so collide fails its dual-grant count on the netlist, and the resets scenario cannot force resets inside it. The four-state run covers reset with idle links only (`runs/netlist.md`). |
 | Full-length runs of seven scenarios not made | Only the five 40 M/s scenarios were run at full length. |

@@ -53,7 +53,16 @@ timing: 0 failure(s)
 
 The 34 gearing cells are the 16 receive lanes, the 16 transmit lanes and the two forwarded transmit clocks. Of the 136 transfers, 128 run between a gearing cell and a flip-flop on the same SCLK global, with routed data delays of 0.48 to 6.08 ns, and 8 feed the forwarded clocks' ODDRX2F inputs from constant LUTs. The 22 routed clock crossings passed `flow/cdc_check.py` as before.
 
-Only seed 1 was routed with the hold check. Seeds 2 to 4 are left for the release run of `make pnr-seeds`.
+Seeds 2, 3 and 4 were then routed side by side with `make pnr-seeds SEEDS="2 3 4"` on the same commit and flow (2,096 to 2,213 s each). All four seeds meet every clock with no hold violation, nextpnr exits 0 on each, and the 22 crossings pass on each.
+
+| Seed | `alloc_clk` MHz | `rx_clk_l` | `rx_clk_r` | `tx_clk_l` | `tx_clk_r` | `ctrl_clk` | `qspi_sck` | Hold violations | Shortest gearing transfer ns |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1 | 77.47 | 168.01 | 150.31 | 186.46 | 189.61 | 149.95 | 156.42 | 0 | 0.48 |
+| 2 | 78.54 | 161.76 | 159.97 | 188.96 | 181.23 | 138.27 | 162.05 | 0 | 0.48 |
+| 3 | 80.42 | 157.28 | 163.43 | 190.80 | 189.90 | 142.33 | 155.16 | 0 | 0.50 |
+| 4 | 79.23 | 155.04 | 164.66 | 188.75 | 180.02 | 141.58 | 149.23 | 0 | 0.50 |
+
+`rx_clk_r` on seed 1 has the least margin of any clock, 0.3 MHz above its 150 MHz target.
 
 ## Per-slice allocator paths
 
@@ -67,4 +76,13 @@ The JSON report keeps one critical path per clock, so the worst `alloc_clk` path
 | `g_port[3]` | 12.53 | 79.79 | 0.80 | chase, `ready[1]` |
 | outside the slices | 10.77 | 92.84 | 2.56 | channel time base in `u_io` |
 
-These are seed 1 of commit 6bf5cb8. All four slices meet 75 MHz, and the spread between them (0.54 ns) comes from placement alone, because the four slices are the same RTL.
+These are seed 1 of commit 6bf5cb8. The other seeds give the worst path of each slice below, in ns.
+
+| Seed | `g_port[0]` | `g_port[1]` | `g_port[2]` | `g_port[3]` |
+|---|---:|---:|---:|---:|
+| 1 | 12.89 | 12.37 | 12.91 | 12.53 |
+| 2 | 12.73 | 12.14 | 12.39 | 12.42 |
+| 3 | 12.35 | 12.39 | 12.43 | 12.39 |
+| 4 | 12.62 | 12.11 | 12.17 | 12.36 |
+
+Every slice meets 75 MHz (13.33 ns) on every seed. The four slices are the same RTL, so their spread (up to 0.54 ns on one seed) comes from placement alone. The worst paths end in the grant pipeline's `s3_positive`, the chase and the scheduler's `offer`.
