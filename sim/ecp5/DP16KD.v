@@ -54,11 +54,19 @@ module DP16KD #(
 );
 
   // Word width and address shift of the shared width
-  localparam integer WIDTH = DATA_WIDTH_A;
-  localparam integer SHIFT = WIDTH == 1 ? 0 : WIDTH == 2 ? 1 : WIDTH == 4 ? 2 :
-                             WIDTH == 9 ? 3 : WIDTH == 18 ? 4 : 5;
-  localparam integer DEPTH = 16384 >> SHIFT;
-  localparam WIDE = WIDTH == 36;
+  localparam integer WIDTH  = DATA_WIDTH_A;
+  localparam integer SHIFT  = WIDTH == 1 ? 0 : WIDTH == 2 ? 1 : WIDTH == 4 ? 2 :
+                              WIDTH == 9 ? 3 : WIDTH == 18 ? 4 : 5;
+  localparam integer ADDR_W = 14 - SHIFT;
+  localparam integer DEPTH  = 1 << ADDR_W;
+  localparam         WIDE   = WIDTH == 36;
+
+  // Option strings as numbers: 1 reads before the write, 2 writes through
+  /* verilator lint_off WIDTHEXPAND */
+  localparam integer MODE_A = WRITEMODE_A == "READBEFOREWRITE" ? 1 : WRITEMODE_A == "WRITETHROUGH" ? 2 : 0;
+  localparam integer MODE_B = WRITEMODE_B == "READBEFOREWRITE" ? 1 : WRITEMODE_B == "WRITETHROUGH" ? 2 : 0;
+  localparam         ASYNC  = RESETMODE == "ASYNC";
+  /* verilator lint_on WIDTHEXPAND */
 
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B) $fatal(1, "DP16KD %m: ports of different widths are not modelled");
@@ -82,13 +90,20 @@ module DP16KD #(
                      DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
                      DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+
+  // Some address pins are byte enables or unused, depending on the width
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+  /* verilator lint_on UNUSEDSIGNAL */
   wire        select_a = !(CSA2 || CSA1 || CSA0);
   wire        select_b = !(CSB2 || CSB1 || CSB0);
 
-  // The configuration image clears the array and the output latches
+  // The configuration image clears the array and the output latches. Both
+  // ports write the array, each on its own clock.
+  /* verilator lint_off MULTIDRIVEN */
   reg [35:0] memory [0:DEPTH-1];
+  /* verilator lint_on MULTIDRIVEN */
   reg [17:0] out_a;
   reg [35:0] out_b;
   integer    index;
@@ -109,49 +124,50 @@ module DP16KD #(
   wire [35:0] mask_b  = WIDTH == 18 ? byte_mask({2'b00, adb[1:0]}) : {36{1'b1}};
   wire [35:0] data_a  = WIDE ? {dib, dia} : {18'd0, dia};
   wire [35:0] data_b  = {18'd0, dib};
-  wire [13:0] word_a  = ada >> SHIFT;
-  wire [13:0] word_b  = adb >> SHIFT;
+  wire [ADDR_W-1:0] word_a = ada[13:SHIFT];
+  wire [ADDR_W-1:0] word_b = adb[13:SHIFT];
   wire        write_a = CEA && select_a && WEA;
   wire        write_b = CEB && select_b && WEB && !WIDE;
   wire [35:0] merged_a = (data_a & mask_a) | (memory[word_a] & ~mask_a);
   wire [35:0] merged_b = (data_b & mask_b) | (memory[word_b] & ~mask_b);
 
   // Write the array. Port B never writes in the 36-bit mode.
-  always @(posedge CLKA) if (write_a && !(RESETMODE == "SYNC" && RSTA)) memory[word_a] <= merged_a;
-  always @(posedge CLKB) if (write_b && !(RESETMODE == "SYNC" && RSTB)) memory[word_b] <= merged_b;
+  always @(posedge CLKA) if (write_a && !(!ASYNC && RSTA)) memory[word_a] <= merged_a;
+  always @(posedge CLKB) if (write_b && !(!ASYNC && RSTB)) memory[word_b] <= merged_b;
 
   // Next value of each output latch on its clock
-  function [35:0] read_next(input write, input [35:0] stored, input [35:0] merged, input [35:0] held,
-                            input [8*15-1:0] mode);
-    if (!write)                         read_next = stored;
-    else if (mode == "READBEFOREWRITE") read_next = stored;
-    else if (mode == "WRITETHROUGH")    read_next = merged;
-    else                                read_next = held;
+  function [17:0] read_next(input write, input [17:0] stored, input [17:0] merged, input [17:0] held,
+                            input integer mode);
+    if (!write || mode == 1) read_next = stored;
+    else if (mode == 2)      read_next = merged;
+    else                     read_next = held;
   endfunction
 
-  wire [35:0] next_a = read_next(write_a, memory[word_a], merged_a, {18'd0, out_a}, WRITEMODE_A);
-  wire [35:0] next_b = read_next(write_b, memory[word_b], merged_b, out_b, WRITEMODE_B);
+  wire [17:0] stored_a = memory[word_a][17:0];
+  wire [35:0] stored_b = memory[word_b];
+  wire [17:0] next_a   = read_next(write_a, stored_a, merged_a[17:0], out_a, MODE_A);
+  wire [17:0] next_b   = read_next(write_b, stored_b[17:0], merged_b[17:0], out_b[17:0], MODE_B);
   wire        take_a = CEA && select_a && !WIDE;
   wire        take_b = CEB && select_b;
 
   generate
-    if (RESETMODE == "ASYNC") begin : g_async
+    if (ASYNC) begin : g_async
       always @(posedge CLKA or posedge RSTA) begin
         if (RSTA)        out_a <= 18'd0;
-        else if (take_a) out_a <= next_a[17:0];
+        else if (take_a) out_a <= next_a;
       end
       always @(posedge CLKB or posedge RSTB) begin
         if (RSTB)        out_b <= 36'd0;
-        else if (take_b) out_b <= WIDE ? memory[word_b] : {18'd0, next_b[17:0]};
+        else if (take_b) out_b <= WIDE ? stored_b : {18'd0, next_b};
       end
     end else begin : g_sync
       always @(posedge CLKA) begin
         if (RSTA)        out_a <= 18'd0;
-        else if (take_a) out_a <= next_a[17:0];
+        else if (take_a) out_a <= next_a;
       end
       always @(posedge CLKB) begin
         if (RSTB)        out_b <= 36'd0;
-        else if (take_b) out_b <= WIDE ? memory[word_b] : {18'd0, next_b[17:0]};
+        else if (take_b) out_b <= WIDE ? stored_b : {18'd0, next_b};
       end
     end
   endgenerate

@@ -15,15 +15,20 @@ for file in "$netlist" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$generic"; 
 done
 mkdir -p "$out"
 
-# Check the multiplier model on its own
-iverilog -g2012 -o "$out/mult_model.vvp" -s mult_model_tb tb/netlist/mult_model_tb.sv sim/ecp5/MULT18X18D.v \
-  && vvp -n "$out/mult_model.vvp" > "$out/mult_model.log" 2>&1
-if ! grep -q "^MULT_MODEL PASS" "$out/mult_model.log"; then
-  cat "$out/mult_model.log"
-  echo "fourstate: FAIL, the MULT18X18D model check did not pass"
-  exit 1
-fi
-grep "^MULT_MODEL" "$out/mult_model.log"
+# Check the multiplier and block RAM models on their own
+for check in mult_model:MULT18X18D ram_model:DP16KD; do
+  bench=${check%%:*}
+  model=${check#*:}
+  rm -f "$out/$bench.log"
+  iverilog -g2012 -o "$out/$bench.vvp" -s "${bench}_tb" "tb/netlist/${bench}_tb.sv" "sim/ecp5/$model.v" \
+    && vvp -n "$out/$bench.vvp" > "$out/$bench.log" 2>&1
+  if ! grep -q "^[A-Z_]*MODEL PASS" "$out/$bench.log" 2> /dev/null; then
+    cat "$out/$bench.log" 2> /dev/null
+    echo "fourstate: FAIL, the $model model check did not pass"
+    exit 1
+  fi
+  grep "_MODEL" "$out/$bench.log"
+done
 
 # Compile the bench first, so that its time scale holds for the netlist and
 # models. The installed cell models are taken where they lie, and the

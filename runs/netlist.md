@@ -12,7 +12,7 @@ Both runs use the Verilog netlist that `make synth` writes next to `build/synth/
 | dual grants of one LLID, and those with an enqueue in flight (`dbg_dual_same_llid`, `dbg_dual_enq_inflight`) | probes removed by synthesis, so collide fails its own dual-grant check |
 | the resets scenario | its forces land on the shell's copies of the reset nets, not inside the netlist |
 
-The first build took over an hour in the C++ compiler on one translation unit and was stopped. With `--output-split 5000 --output-split-cfuncs 500` and `-O1` the build takes 862 s.
+The first build took over an hour in the C++ compiler on one translation unit and was stopped. With `--output-split 5000 --output-split-cfuncs 500` and `-O1` the build took 862 s, and 734 s on the final run.
 
 The first complete run failed, which showed that the check works:
 
@@ -27,7 +27,7 @@ Every record block was zero because the installed DP16KD is a black box, so the 
 smoke PASS sim 49.3 us, sent 396, delivered 396, dropped 0, max latency 2326 ns, min margin 956 quanta, ..., model errors 0, bench errors 0
 ```
 
-The latency and margin equal those of the RTL run of the same seed. The binary that `make netlist-smoke` builds (`build/netlist/tb/obj/tb_top`) takes the same plusargs as the RTL bench, so you can run it on other scenarios without a new build. It was run this way on ten more scenarios of the CI set.
+The latency and margin equal those of the RTL run of the same seed. The binary that `make netlist-smoke` builds (`build/netlist/tb/obj/tb_top`) takes the same plusargs as the RTL bench, so you can run it on other scenarios without a new build. It was run this way on ten more scenarios of the CI set, before and after a lint clean-up of the DP16KD model, with the same results both times.
 
 | Scenario | Netlist result | Sent | Delivered | Dropped |
 |---|---|---:|---:|---:|
@@ -54,7 +54,7 @@ The latency and margin equal those of the RTL run of the same seed. The binary t
 | `tx_lane_0` to `tx_lane_3` | 16 |
 | `qspi_io[3:0]`, where an unknown output enable shows as x against the pull-ups | 4 |
 
-The script first checks the MULT18X18D model against 64-bit products of 4,000 operand pairs (signed and unsigned). That check was seen to fail with a copy of the model that ignores `SIGNEDB` (1,038 products wrong).
+The script first checks the two primitive models on their own. The MULT18X18D model is compared with 64-bit products of 4,000 operand pairs (signed and unsigned), and that check was seen to fail with a copy of the model that ignores `SIGNEDB` (1,038 products wrong). The DP16KD model is run for 3,000 cycles at widths 9, 18 and 36 against a reference array (read-before-write on both ports, the 18-bit byte enables on ADA1 and ADA0, the 36-bit word split over the A and B pins), and that check was seen to fail with copies whose 36-bit halves were swapped (2,479 wrong reads) or whose 18-bit byte enables were swapped (2,311).
 
 ```
 fourstate: checked 28 control bits: alarm_link_down[3:0], alarm_ecc, alarm_pll_unlock, tx_fclk_l, tx_fclk_r, tx_lane_0..3[3:0], qspi_io[3:0]
@@ -62,8 +62,8 @@ fourstate: 37747 changes and 1000 reference-clock samples after reset
 FOURSTATE PASS no unknown control output after reset
 ```
 
-Icarus took 1,218 s to compile the netlist and 591 s to simulate 42 us. The alarms settled at link down on all four ports, as expected with idle lanes, and at no ECC or PLL alarm. The check was seen to fail on a stand-in `olt_top` with one transmit lane bit left unassigned (`fourstate: unknown on tx_lane_0[0]`, `FOURSTATE FAIL 150 unknown samples`).
+Icarus took 1,218 s to compile the netlist and 591 s to simulate 42 us. The final run, with the cleaned-up DP16KD model, gave the same result in 1,026 s and 430 s. The alarms settled at link down on all four ports, as expected with idle lanes, and at no ECC or PLL alarm. The check was seen to fail on a stand-in `olt_top` with one transmit lane bit left unassigned (`fourstate: unknown on tx_lane_0[0]`, `FOURSTATE FAIL 150 unknown samples`).
 
 ## Not covered
 
-The four-state run does not send descriptors or QSPI commands, so unknowns that only traffic would expose are not looked for. The DP16KD model covers the configurations synthesis uses here (equal port widths of 2 to 36 bits, no output register, no chip-select decoding, an all-zero image) and stops with an error on any other. It has no check of its own beyond the netlist runs above.
+The four-state run does not send descriptors or QSPI commands, so unknowns that only traffic would expose are not looked for. The DP16KD model covers the configurations synthesis uses here (equal port widths, no output register, no chip-select decoding, an all-zero image) and stops with an error on any other. Its own check follows the pin usage of the yosys mapping, so the netlist runs above are what tie it to the design. Neither model has been compared with the silicon.
