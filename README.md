@@ -89,6 +89,11 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Planted faults caught | CI: 6 caught, 0 missed (`flow/faults/faults.tsv`) |
 | ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | `tb/unit/scrub/run.sh`: 18 passed, 0 failed (single errors in all six tables corrected under traffic, double errors reported and left, no store write-back after a descriptor write, link write, allocation, free or free-list push of the node, a lone backlogged LLID at 99.6 % of its rate, the same grants per LLID with the scrub on and off, aimed visits) |
 | CI within twenty minutes | clean-clone `.ci/run` of eb744d6: 717 s |
+| 40 M/s per port in full-length runs | `make rates` on 6bf5cb8: rate16, rate1000, backlog1 and collide deliver 40.00 M/s on every port, drain 40.37 M/s (`runs/rates.md`) |
+| Hold met, with the check shown to work | `make hold-demo` makes nextpnr report a violation, and seeds 1 to 4 of 6bf5cb8 meet every clock with no hold violation, each slice's `alloc_clk` path reported (`runs/hold.md`) |
+| Testbench covers 90 % of the RTL lines | `make coverage` on 6bf5cb8: 92.8 % of 2,374 lines, a reason for each missed block (`runs/coverage.md`) |
+| Smoke test passes on the synthesized netlist | `make netlist-smoke` on 6bf5cb8, and nine more scenarios on the same build (`runs/netlist.md`) |
+| No unknown control output after reset in Icarus | `make fourstate` on 6bf5cb8: 28 control outputs over 40 us of the netlist (`runs/netlist.md`) |
 
 ## Known issues
 
@@ -97,12 +102,14 @@ figures come from `runs/ooc.md` (RTL of a8d6e50).
 | Seed 4 not routed on the latest RTL | Seeds 1 to 3 meet every clock on f37dd67; seed 4 was last routed on a8d6e50, where it missed `alloc_clk` and `tx_clk_r` on paths shortened since. Margins on `alloc_clk` are 0.4 to 0.9 ns. |
 | Out-of-context targets a third above the clock are not all met | The grant pipeline with the store reaches about 82 MHz of 100, link receive 185 to 212 MHz and the record FIFO with link transmit about 195 MHz of 200 (`runs/ooc.md`). The full device meets 75 and 150 MHz on seeds 1 to 3 of f37dd67. |
 | Out-of-context timing after parking not settled | The execute stage and the chase's link-to-address path keep their LUT levels. Over three seeds the slice's mean is 82.2 MHz against 81.9 before, but the grant unit alone, last timed on five seeds before the final two steps, fell from 84.5 to 82.0 MHz (`runs/ooc_parking.md`). Full-device place and route has not been rerun since parking. |
-| Hold timing not checked | nextpnr-ecp5 0.11 prints no hold analysis. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | Full device not placed and routed with the ECC scrub | One slice out of context reaches 82.1 MHz with the scrub against 85.4 MHz without it on seed 1 (`runs/ooc.md`), with its worst path outside the scrub. The scrub adds 717 LUT4 and no EBR per slice. Seeds 1 to 3 of f37dd67 predate it. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
-| Release checks not run | Line coverage (target 90 %), the smoke test on the synthesized netlist, the four-state Icarus run of the top level (Icarus 13 rejects the struct-array ports used between units) and full-length rate runs of every scenario. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
+| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew (0.48 ns or more on seed 1), but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). |
+| nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, so collide fails its dual-grant count on the netlist, and the resets scenario cannot force resets inside it. The four-state run covers reset with idle links only (`runs/netlist.md`). |
+| Full-length runs of seven scenarios not made | Only the five 40 M/s scenarios were run at full length. |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
 | A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Receive timing budget not closed | No input delay cell is used, so the sampling point within the eye is not characterized (`doc/interface.rst`). The transmit clock's bank-to-bank skew is an assumed figure. |
