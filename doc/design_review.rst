@@ -251,6 +251,30 @@ Changes found by implementation
      - Link unit tests: every bit phase with every combination of lanes at
        0 and +1 bit, each with a loss and relock, in idle, full and mixed
        traffic, and ``idle_alias`` for every idle block.
+   * - P3
+     - A double error planted in a store node that no read reached stayed in
+       the RAM after the flush it caused, and each scrub pass found it in the
+       free node and flushed the slice again.
+     - medium
+     - The scrub poisons a node it finds uncorrectable (zero descriptor word,
+       length zero) under the usual write-back watch and does not flush. A
+       chase read of a poisoned node flushes the slice.
+     - Scrub unit tests ``store_double`` and ``double``; top-level scenario
+       ``ecc``, which lets the scrub poison every lost word and then requires
+       a clear alarm.
+   * - P4
+     - A second loss of lock while the descriptor FIFO holds several hundred
+       entries gives each dropped entry a drop notice of its own, and the
+       notices, which go ahead of queued records, delay records of other
+       LLIDs past the MAC's commit lead (922 quanta late).
+     - high
+     - Not fixed. A trial that merged consecutive flush drops into one
+       notice with a count let enqueue drop faster and reach a resync entry
+       written before the second loss, ending the flush on it, which the
+       enqueue unit test ``flush_level`` caught, so the trial was not kept
+       and its effect on ``relapse`` was not run. A fix needs both the merged
+       notice and a rule that skips resync entries older than the last loss.
+     - Top-level scenario ``relapse``, failing and listed as a known issue.
 
 Protocol models
 ---------------

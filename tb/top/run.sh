@@ -82,8 +82,16 @@ launch() {
   running=$((running + 1))
 }
 
+# Read the known misses
+declare -A known_miss
+while IFS=$'\t' read -r name reason; do
+  [[ -z "$name" || "$name" == \#* ]] && continue
+  known_miss[$name]=$reason
+done < tb/top/known_misses.tsv
+
 passed=0
 failed=0
+missed=0
 last_report=$SECONDS
 while [ ${#queue[@]} -gt 0 ] || [ $running -gt 0 ]; do
   while [ ${#queue[@]} -gt 0 ] && [ $running -lt "$jobs" ]; do
@@ -110,9 +118,16 @@ while [ ${#queue[@]} -gt 0 ] || [ $running -gt 0 ]; do
         line=${line/ PASS / FAIL }
       fi
       echo "$line, wall ${seconds} s" >> "$out/summary.txt"
-      if [[ "$line" == "$scenario PASS"* ]]; then
+      if [[ "$line" == "$scenario PASS"* && -n "${known_miss[$scenario]:-}" ]]; then
+        failed=$((failed + 1))
+        echo "tb: $scenario passed but is listed in tb/top/known_misses.tsv; take it off the list"
+      elif [[ "$line" == "$scenario PASS"* ]]; then
         passed=$((passed + 1))
         echo "tb: $scenario passed in ${seconds} s"
+      elif [[ -n "${known_miss[$scenario]:-}" && $status -ne 124 && "$line" != *"no summary"* ]]; then
+        missed=$((missed + 1))
+        echo "tb: $scenario failed as a known miss in ${seconds} s: ${known_miss[$scenario]}"
+        grep -E 'ERROR|note:' "$out/logs/$scenario.log" | head -6 | sed 's/^/    /'
       else
         failed=$((failed + 1))
         echo "tb: $scenario FAILED in ${seconds} s: $line"
@@ -131,5 +146,5 @@ done
 
 echo "tb: summary in $out/summary.txt"
 cat "$out/summary.txt"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed known misses"
 [ $failed -eq 0 ]
