@@ -27,7 +27,7 @@ for stage in unit tb synth; do
 done
 
 # Plant the drawn faults and expect each to be caught
-python3 flow/faults/run.py || failures+=(faults)
+python3 flow/faults/run.py --timeout 1500 || failures+=(faults)
 
 echo "ci: $(( $(date +%s) - start )) s"
 stages=7
