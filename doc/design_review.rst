@@ -115,7 +115,10 @@ Plan review
        ``alone``, ``busy`` and ``same``; replay unit races of a scrub rewrite
        against the writer of each table (store link, store descriptor,
        shadow, enqueue and dequeue tables) at ten offsets from before the
-       read to after the rewrite, with ``race_armed`` failing as it must.
+       read to after the rewrite, with ``race_armed`` failing as it must;
+       top-level scenario ``ecc`` (single-bit errors in every table of every
+       port at 40 M/s, each corrected, with no descriptor lost, repeated or
+       reordered).
    * - R10
      - A reset of one domain reset only its half of each asynchronous FIFO,
        so stale entries were read again (324 replayed descriptors in the

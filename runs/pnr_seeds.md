@@ -23,8 +23,8 @@ Seed 1 meets every clock. The other three miss `alloc_clk` by 0.4 to 0.9 ns,
 and seeds 2 and 4 miss `tx_clk_r` by 0.6 and 0.8 ns, so the release rule (the
 committed seed and one of three others) is not met on this RTL. On seeds 3
 and 4 the `alloc_clk` worst path is the one of seed 2 below, from the link
-column RAM to the chase's address register (14.15 and 13.94 ns). nextpnr-ecp5 0.11 prints no hold analysis, so hold is not checked
-by these runs.
+column RAM to the chase's address register (14.15 and 13.94 ns). These runs predate the hold check of `runs/hold.md`. nextpnr-ecp5
+0.11 prints hold violations only, and their logs were not checked for them.
 
 Utilization, seed 1: 66,785 TRELLIS_COMB of 83,640 (79.8 %), 26,239
 flip-flops (31.4 %), 745 LUT-RAM, 164 of 208 DP16KD (78.8 %), 4 MULT18X18D, 2
