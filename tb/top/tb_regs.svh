@@ -5,6 +5,7 @@ localparam int         TARGET_GLOBAL      = 0;
 localparam logic [11:0] GLOBAL_ID         = 12'h000;
 localparam logic [11:0] GLOBAL_SCRATCH    = 12'h004;
 localparam logic [11:0] SLICE_WINDOW      = 12'h018;
+localparam logic [11:0] SLICE_RT_STEP     = 12'h01C;
 localparam logic [11:0] SLICE_WEIGHT_LLID = 12'h020;
 localparam logic [11:0] SLICE_WEIGHT_DATA = 12'h024;
 localparam logic [11:0] SLICE_CRC_ERRORS  = 12'h034;

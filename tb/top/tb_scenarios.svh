@@ -77,6 +77,10 @@ task automatic time_relock(input int port, input longint flushes_before, input l
 endtask
 
 task automatic scenario_smoke();
+  // Only ports 0 and 2 set their side's time base, so a different RT_STEP in
+  // ports 1 and 3 must leave the time check clean
+  reg_write(slice_target(1), SLICE_RT_STEP, 32'd150000);
+  reg_write(slice_target(3), SLICE_RT_STEP, 32'd150000);
   for (int p = 0; p < 4; p++) set_traffic(p, 5.0, 16 * p, 8, 64, 1518);
   run_for(long_run ? 200.0 : 20.0, "smoke");
   drain(200.0);
