@@ -61,7 +61,8 @@ cache folder.
 
 Figures below name the run they come from. Simulation figures come from the
 top-level CI set (`tb/top/run.sh`, 22 scenarios) and the unit suites on commit
-94b670e and from the clean-clone CI run of 94b670e. Place-and-route figures come
+94b670e, and from the clean-clone CI runs of 97bdf61 and bc6f860, which carry
+the same RTL. Place-and-route figures come
 from `runs/pnr_units.md`, seeds 1 to 3 of 94b670e, the first route with every
 unit built. The sign-off runs of coverage, full-length rates, the netlist smoke
 test, the four-state run and the hold demonstration ran on 6bf5cb8, which
@@ -94,7 +95,7 @@ lane aligner, and have not been repeated since. Out-of-context figures come from
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 3 of 94b670e: 22 crossings, 0 failures |
 | No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 3 of 94b670e report none (`runs/pnr_units.md`, `runs/hold.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| Planted faults caught | clean-clone CI of 94b670e: CI_FAULTS (`flow/faults/faults.tsv`, F010 and F011 in top-level RTL checked by the top-level testbench only) |
+| Planted faults caught | clean-clone CI of bc6f860: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks |
 | 40 M/s per port in full-length runs | `make rates` on 6bf5cb8: rate16, rate1000, backlog1 and collide deliver 40.00 M/s on every port, drain 40.37 M/s (`runs/rates.md`) |
 | Testbench covers 90 % of the RTL lines | `make coverage` on 6bf5cb8: 92.8 % of 2,374 lines, a reason for each missed block (`runs/coverage.md`) |
 | Smoke test passes on the synthesized netlist | `make netlist-smoke` on 6bf5cb8, and nine more scenarios on the same build (`runs/netlist.md`) |
@@ -122,4 +123,4 @@ lane aligner, and have not been repeated since. Out-of-context figures come from
 | A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 673 quanta. |
 | Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 72,565 LUT-equivalents (86.8 %) against 49,000 on seed 1 of 94b670e. The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
-| CI time | CI_ROW |
+| CI takes longer than twenty minutes | The clean-clone CI of 97bdf61 took 2,217 s on a machine shared with other runs. The top-level set took 745 s (its build, then collide_flush01, collide_flush23 and ecc at 2.5 to 3.5 minutes each), and the planted faults about 24 minutes, because the two top-level rows each rebuild the whole testbench. |
