@@ -123,4 +123,4 @@ lane aligner, and have not been repeated since. Out-of-context figures come from
 | A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
 | Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 673 quanta. |
 | Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 72,565 LUT-equivalents (86.8 %) against 49,000 on seed 1 of 94b670e. The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
-| CI takes longer than twenty minutes | The clean-clone CI of 97bdf61 took 2,217 s on a machine shared with other runs. The top-level set took 745 s (its build, then collide_flush01, collide_flush23 and ecc at 2.5 to 3.5 minutes each), and the planted faults about 24 minutes, because the two top-level rows each rebuild the whole testbench. |
+| CI takes longer than twenty minutes | The clean-clone CI of bc6f860 passed all seven stages in 1,477 s, and that of 97bdf61 took 2,217 s on a machine shared with other runs. In the latter the top-level set took 745 s (its build, then collide_flush01, collide_flush23 and ecc at 2.5 to 3.5 minutes each), and the planted faults about 24 minutes, because the two top-level rows each rebuild the whole testbench. |
