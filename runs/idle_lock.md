@@ -45,4 +45,7 @@ level passes all twelve CI scenarios. Its errors scenario had relied on a
 three-block lane slip that happened to hit a data block, and with the new lock
 time it fell between two. The bench now starts every slip on a data block.
 
-Not run: the full device place and route with the new receiver.
+On the full device, seed 1 with the new receiver and the new statistics
+together, `rx_clk_l` reaches 169.23 MHz and `rx_clk_r` 169.09 MHz, and every
+other clock is met too (figures in `stats_arrays.md`). Seeds 2 to 4 were not
+run.

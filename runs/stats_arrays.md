@@ -23,11 +23,26 @@ routing   1.55  6.75 Net g_array[3].u_counter.memory.0.5_DOB14[2] (37,21) -> (42
 ERROR: Max frequency for clock 'clk': 98.28 MHz (FAIL at 100.00 MHz)
 ```
 
-Zero-length and pool-full refusals now share a 2,048-word array, whose 2:1
-multiplexer fits in the LUT that follows the EBR, and the FIFO flush drops
-keep an array of their own. The worst path then starts at a 1,024-word array.
+Zero-length and pool-full refusals now share a 2,048-word array, which needs
+only a 2:1 multiplexer after its banks, and the FIFO flush drops keep an array
+of their own. The worst path then starts at a 1,024-word array.
 Every layout of 14 EBR keeps the device at 192 of 208, and 204 with the field
 upgrade.
 
-Not run: the full device with the new arrays, so the placement of the extra
-24 EBR in the slice quadrants is unchecked.
+The full device was synthesized with `flow/synth.sh` and placed and routed
+on seed 1 with `flow/pnr.sh 1` at commit
+a376469 (RTL of 4fd773c, both changes together). nextpnr exited 0 after 2,471 s
+and every clock met:
+
+```
+$glbnet$alloc_clk      75.00   77.23  met
+$glbnet$rx_clk_l      150.01  169.23  met
+$glbnet$rx_clk_r      150.01  169.09  met
+$glbnet$tx_clk_l      150.01  195.69  met
+$glbnet$tx_clk_r      150.01  177.09  met
+DP16KD             192 /     208  ( 92.3 %)
+TRELLIS_COMB     69380 /   83640  ( 83.0 %)
+cdc: 1977 arcs, 22 crossings, 0 failure(s)
+```
+
+Seeds 2 to 4 were not run.
