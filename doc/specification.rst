@@ -342,10 +342,19 @@ written that LLID since the read and leaves the port free in that cycle.
      - enqueue
      - enqueue count, tail node, SECDED; read by the grant pipeline
    * - dequeue table
-     - 1024 x 97
+     - 1024 x 108
      - grant pipeline
-     - active, head and second quanta and nodes with valid bits, chain node
-       with a next-valid bit, dequeue count, deficit, SECDED
+     - active, parked, head and second quanta and nodes with valid bits, chain
+       node with a next-valid bit, dequeue count, deficit, bucket level bits
+       9:0, SECDED
+   * - bucket table
+     - 1024 x 36
+     - grant pipeline
+     - stamp, bucket level bits 28:10, SECDED (`Peak-rate shaping`_)
+   * - calendar link table
+     - 1024 x 18
+     - calendar
+     - valid, next LLID, SECDED (`Peak-rate shaping`_)
 
 The number of queued descriptors of an LLID is its enqueue count minus its
 dequeue count, modulo 8,192. The grant pipeline reads the enqueue count from the
@@ -436,21 +445,25 @@ Scheduler
 ---------
 
 Active LLIDs sit on a ring of up to 1,024 entries of 34 bits in two EBR, and
-their weights in a third EBR. A weight counts 32 quanta, from 1 to 1,023, and is
+their weights in a third EBR, whose words also hold each LLID's profile index
+(`Peak-rate shaping`_). A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
-spent, and leaves when it drains, so it is on the ring at most once.
+spent, leaves when it drains or parks, and joins the tail again when the
+calendar releases it, so it is on the ring at most once.
 
-The weight table is read in the cycle of the offer. A weight write to the
-offered LLID in that same cycle is forwarded to the offer, so the offer uses
-the new weight, and a write in any later cycle reaches the next offer.
+The weight table is read in the cycle in which the offer is chosen, one cycle
+before S0. A weight write to the offered LLID in that same cycle is forwarded
+to the offer, so the offer uses the new weight, and a write in any later cycle
+reaches the next offer.
 
-The outcome of an offer (stay, spent, drained) reaches the scheduler three cycles
-after the offer. The scheduler therefore offers the first three ring entries in
-turn and never offers an LLID again before its outcome is back, except an LLID
-alone on the ring, which is offered every cycle and relies on the pipeline's
-forwarding. Re-offers of such an LLID that are already in flight when it drains
-find it inactive and report no outcome.
+The outcome of an offer (stay, spent, drained, parked) reaches the scheduler
+three cycles after the offer. The scheduler therefore offers the first three
+ring entries in turn and never offers an LLID again before its outcome is back,
+except an LLID alone on the ring, which is offered every cycle and relies on
+the pipeline's forwarding. Re-offers of such an LLID that are already in flight
+when it drains find it inactive and report no outcome. Those in flight when it
+parks find its parked bit set and report no outcome either.
 
 The deficit starts at the weight on a join, is reduced by the quanta of each
 frame granted, and gains the weight again on rotation. A grant needs a deficit
@@ -473,27 +486,35 @@ The pipeline takes one LLID a cycle from the scheduler.
 
    * - Stage
      - Work
+   * - P
+     - The scheduler chooses the offer, which addresses the weight and bucket
+       tables.
    * - S0
-     - The scheduler's offer addresses the dequeue, shadow and weight tables.
+     - The scheduler's offer addresses the dequeue and shadow tables. The
+       profile is read and the refill's operands are registered.
    * - S1
-     - The table outputs are registered.
+     - The table outputs are registered, and the refill product is formed.
    * - S2
      - The execute stage corrects the dequeue entry and forwards into it the
        write-back still in flight, shadow writes from the last cycles, and
        descriptors the chase has returned for this LLID. Channel 0 decides,
-       then channel 1 on channel 0's result. The deficit, each channel's
+       then channel 1 on channel 0's result, each on its deficit and bucket
+       flags. The deficit, the bucket, each channel's
        position and codeword remainder, and the outcome are computed, and a
        chase is requested if the cache has room.
    * - S3
-     - The dequeue entry is written back, the outcome goes to the scheduler,
+     - The dequeue entry and bucket word are written back, a parked LLID goes
+       to the calendar, the outcome goes to the scheduler,
        grants and fills go to the packers, and DRAIN goes to enqueue. The
        granted nodes are freed or parked in the next cycle.
 
-Channel 0 grants the head if it is valid, the deficit is above zero and
-channel 0 is open. Channel 1 grants the next descriptor after channel 0's
-result (the second if channel 0 granted, otherwise the head) if its remaining
-deficit is above zero and channel 1 is open. When both channels take one LLID in
-one cycle the result is therefore channel 0 followed by channel 1.
+Channel 0 grants the head if it is valid, the deficit is above zero, the
+bucket is above zero and channel 0 is open. Channel 1 grants the next
+descriptor after channel 0's result (the second if channel 0 granted, otherwise
+the head) if its remaining deficit and bucket are above zero and channel 1 is
+open. When both channels take one LLID in one cycle the result is therefore
+channel 0 followed by channel 1. The shaping work in each stage is listed under
+`Peak-rate shaping`_.
 
 Chase
 ~~~~~
@@ -546,6 +567,27 @@ one merge slot. An LLID whose deficit is positive grants at least once more
 before it leaves, and at least twice when the deficit covers its head, so once
 it is spent, everything it holds fits in its cache. A limit only stops new
 reads and never cancels one already granted.
+
+A shaped LLID is limited by its bucket after the offer as well, and the lower
+of the two limits applies. An unshaped LLID has no bucket limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Bucket of a shaped LLID at write-back
+     - Descriptors held at most
+   * - not above zero, so the LLID parks
+     - 2
+   * - above zero
+     - 3
+   * - above the quanta of its cached head, taken as for the deficit
+     - 4
+
+A parked LLID therefore keeps only what fits in its cache, and its context is
+empty after one merge slot, as for a spent LLID. An LLID whose bucket is above
+zero grants at least once more before it can park, and at least twice when the
+bucket covers its head.
 
 Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and
@@ -787,9 +829,10 @@ SECDED tables returns an uncorrectable word. Every cause runs the same steps.
 2. Both channels stop granting, and the packers close their open envelopes.
    Their records are sent, except after a transmit reset.
 3. The grant side scans the 1,024 LLIDs, counts each LLID's queued descriptors
-   as drops, and clears the dequeue and shadow tables. Enqueue clears its own
-   table in parallel. The scheduler clears its ring, and the chase and its
-   return buffer are cleared.
+   as drops, and clears the dequeue and shadow tables, which clears every
+   parked bit and leaves every bucket full. Enqueue clears its own
+   table in parallel. The scheduler clears its ring, the calendar empties, and
+   the chase and its return buffer are cleared.
 4. The pool is reset in one cycle.
 5. The flush ends when the scan is done and every cause has cleared. After a
    link loss a resync entry must have been read and the link must be locked,
@@ -960,6 +1003,479 @@ enqueue is either enqueued or counted once as pool full, zero length or FIFO
 flush. An LLID whose dequeue-table entry is uncorrectable at the flush gets no
 scan count, and its descriptors are covered only by the flush notice.
 
+Peak-rate shaping
+-----------------
+
+Each slice can limit the quanta granted to an LLID to a peak rate that you set.
+The limit is a token bucket per LLID, kept in quanta and refilled from the
+side's real time whenever the grant pipeline passes the LLID. A channel grants
+only while the bucket is above zero, in the same way as the deficit. An LLID
+whose bucket is not above zero after an offer, while it still has descriptors,
+leaves the ring and waits in a per-slice calendar until its bucket will be
+above zero again. The ring therefore holds only LLIDs that can be granted, and
+a port whose LLIDs are mostly shaped out still grants at full rate to the rest.
+
+Every LLID names one of 64 profiles of its slice. Profile 0 is unshaped and is
+every LLID's setting after power-on. An unshaped LLID never waits on its
+bucket, so with every LLID at profile 0 the slice grants as it does without
+shaping.
+
+Profiles
+~~~~~~~~
+
+The profile table of a slice holds 64 entries in distributed RAM. Entry 0 is
+fixed and reads as zero. Entries 1 to 63 hold the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Field
+     - Bits
+     - Format
+   * - rate *R*
+     - 21
+     - Granted quanta per real-time quantum in units of 2^-19, 1 to
+       1,048,576. The peak rate *r* is *R* / 2^19, so *R* = 1,048,576 is
+       *r* = 2, the port's 50 Gb/s over both channels. One step is
+       25 Gb/s / 2^19 = 47.7 kb/s at every quantum size, so a rate from
+       64 kb/s to 50 Gb/s is set to within 47.7 kb/s.
+   * - burst *B*
+     - 16
+     - Bucket size in quanta of QUANTUM_BYTES, 1 to 32,768. A burst from 2 KB
+       to 256 KB is 256 to 32,768 quanta of 8 bytes, or 32 to 4,096 quanta of
+       64 bytes.
+   * - reciprocal
+     - 17
+     - Exponent *L* (5 bits), the bit length of *R*, so that
+       2^(L-1) <= *R* < 2^L, and mantissa *m* = ceil(2^(L+10) / *R*)
+       (12 bits, 1,025 to 2,048). Then *m* / 2^(L+10) is 1/*R* rounded up by
+       less than 2^-10 of itself.
+
+The slice forms the reciprocal itself. A write of PROFILE_RATE or
+PROFILE_BURST goes to a restoring divider in the slice's register block, which
+takes one quotient bit a cycle, and the new rate, burst and reciprocal enter
+the table together, on one edge, 16 ``alloc_clk`` cycles (213 ns) after the
+write reaches the slice. Until that edge every offer uses the old entry as a
+whole. Two host writes are at least 560 ns apart (a write command is 14
+``qspi_sck`` clocks), so the divider is always free when a write arrives.
+
+At power-on every entry from 1 to 63 holds *R* = 1,048,576, *B* = 32,768,
+*L* = 21 and *m* = 2,048, which shapes nothing. The table is kept through an
+allocator reset, as the weights are.
+
+Profile index
+~~~~~~~~~~~~~
+
+An LLID's profile index sits in the spare bits of its word in the weight
+table, which the offer already reads. The word is 18 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Contents
+   * - 9:0
+     - weight XOR 2, clamped to 1 to 1,023 when it is written
+   * - 15:10
+     - profile index
+   * - 16
+     - even parity of index bits 0, 2 and 4
+   * - 17
+     - even parity of index bits 1, 3 and 5
+
+A zeroed word is weight 2, profile 0 and a good check, which is the power-on
+state. The two interleaved parity bits catch every single upset of the index
+or check and every upset of two neighbouring index bits. The weight bits have
+no check, as before.
+
+The weight table's second port serves host writes and the index repair. A write
+of WEIGHT_DATA or LLID_PROFILE reads the word, replaces its own field and
+writes the word back two cycles later, so neither field disturbs the other. A
+write in the cycle that an offer reads the word is forwarded to that offer.
+
+An offer whose index fails its check is served as unshaped, takes no refill and
+writes its bucket back as full. The scheduler then writes the word back with
+index 0 and a good check, keeping the weight bits, and the slice counts the
+event in INDEX_ERRORS and logs it. If a host write holds the second port in
+that cycle, the repair is dropped and the LLID's next offer finds the error
+again. The LLID stays at profile 0 until you write its index again.
+
+Bucket
+~~~~~~
+
+The bucket level of an LLID is a signed 29-bit number in units of 2^-12 quanta
+(17 integer and 12 fraction bits), and its stamp is the real-time tick of its
+last refill. Real time is the side's 24-bit position in quanta that places the
+channel positions (`Channel time and positions`_). A tick is 128 real-time
+quanta (327.68 ns at 2.56 ns a quantum), and the tick count is real-time bits
+23:7. The stamp keeps tick bits 9:0.
+
+The level and stamp are written only by the grant pipeline, at S3, in two
+words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Word
+     - Bits
+     - Contents
+   * - bucket word
+     - 36
+     - data bits 28:19 stamp, bits 18:0 level bits 28:10, SECDED in bits
+       35:29, in its own table of 1,024 x 36 (2 EBR)
+   * - dequeue word
+     - 108
+     - the release 1.0 fields, with ``parked`` after ``active`` and level
+       bits 9:0 after ``deficit``: 100 data bits and the 8-bit SECDED code
+       fill the six EBR
+
+The refill is
+
+``level = min(B x 2^12, level + p)``, with ``p = R x delta``,
+
+where delta is the tick count bits 9:0 at the offer's S0 minus the stamp,
+modulo 1,024. Because one tick is 2^7 quanta of real time and *r* is
+*R* x 2^-19, the product is exact in units of 2^-12 quanta, so the refill
+never rounds. A delta of 768 or more is taken as 768 and counted in
+LATE_RESTAMPS. A refill sets the stamp to the tick of its S0.
+
+Every pass through S0 refills, whether it is an offer, a merge slot, a scrub or
+restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). Each
+pass reads the weight word and the bucket word one cycle before S0, in the
+cycle in which the scheduler or the pipeline chooses it, so that the product is
+in a register when S2 starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Shaping work
+   * - P
+     - The next pass's LLID addresses the weight table and the bucket table.
+   * - S0
+     - The words leave the RAMs. The index is checked and selects the profile,
+       delta is formed from the raw stamp, and *R*, *B*, the reciprocal and
+       delta are registered, *R* and delta in the input registers of two
+       MULT18X18D.
+   * - S1
+     - The multipliers form *R*\ [20:10] x delta and *R*\ [9:0] x delta, and
+       their sum *p* (30 bits) is registered. The bucket word's syndrome is
+       formed and the word corrected, and write-backs still in flight are
+       forwarded into it.
+   * - S2
+     - The conformance flags are formed beside the deficit flags, with the
+       level's low bits from the corrected dequeue entry.
+   * - S3
+     - The bucket word and dequeue entry are written back, and a parked LLID is
+       handed to the calendar.
+
+An offer whose refill cannot be trusted takes none. It adds nothing and keeps
+its stamp, so the credit is taken at a later pass and is never lost or
+invented. The refill is trusted unless one of these holds:
+
+* The bucket is forwarded from a write-back still in flight, and its stamp
+  differs from the raw stamp that delta was formed from. A forwarded bucket
+  with the same stamp had no refill in between, so its product holds.
+* The bucket word has a non-zero syndrome, because the raw stamp may be wrong.
+* The index failed its check.
+
+An index or profile write is never forwarded into a pass that has already read
+its weight word, so a pass takes its product, burst and reciprocal from one
+profile, and a profile change cannot reach a product formed for another.
+
+A bucket word not written since the last allocator reset or flush reads as a
+full bucket and takes no refill. The dequeue table's record of written entries
+covers it, because every pass through S3 writes both words. A pass of an
+unshaped LLID writes its level as 32,768 quanta and its stamp as now, so an
+LLID moved to a shaped profile starts with a full bucket.
+
+Conformance
+~~~~~~~~~~~
+
+With *T* = level + *p* and the quanta *q* of the descriptors taken, the
+bucket after an offer is ``min(B, T) - q``. Because
+``min(B, T) - q > 0`` holds exactly when both ``T - q > 0`` and ``B - q > 0``
+hold, the cap adds no serial step. S2 forms three flags from sums of three or
+four words through one row of full adders and one carry chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Flag
+     - Condition
+     - Used for
+   * - above
+     - *T* > 0
+     - channel 0 granting the head, and channel 1 granting the head when
+       channel 0 is closed
+   * - above after head
+     - *T* - *q*\ :sub:`head` > 0 and *B* - *q*\ :sub:`head` > 0
+     - channel 1 granting the second after channel 0 granted the head
+   * - above after both
+     - *T* - *q*\ :sub:`head` - *q*\ :sub:`second` > 0 and
+       *B* - *q*\ :sub:`head` - *q*\ :sub:`second` > 0
+     - the state after a double grant
+
+A channel grants only when its deficit flag and its bucket flag both allow it.
+Channel 1 is judged on channel 0's result, so a double grant of one LLID is
+still channel 0 followed by channel 1, and the frame granted last may take the
+bucket below zero by its quanta. An unshaped LLID has every flag set. The
+level written back is ``B - q`` when *T* > *B*, and ``T - q`` otherwise.
+
+Parking
+~~~~~~~
+
+An offer of a shaped LLID that leaves its bucket not above zero while the LLID
+still has descriptors parks it. The outcome is PARKED, a fifth outcome beside
+STAY, SPENT and DRAINED. The scheduler takes the LLID off the ring as for
+DRAINED, the write-back sets the dequeue entry's ``parked`` bit, and S3 hands
+the LLID, its level and stamp as written and its profile's reciprocal to the
+calendar. The LLID stays busy at enqueue, so arrivals keep linking into its
+queue and no JOIN is sent. A parked LLID has nothing to do with the parked
+nodes of the hand-off.
+
+The parked bit is forwarded like the active bit. An offer already in flight
+that finds it set (an LLID alone on the ring is offered every cycle) grants
+nothing, starts no chase, reports no outcome and writes its entry and bucket
+back unchanged. Merge slots, scrub and restamp offers and read-backs pass a
+parked LLID as usual.
+
+The calendar releases an LLID by putting it at the ring tail as a ring entry of
+kind RELEASE, the fourth kind beside none, JOIN and REJOIN. The offer of that
+entry clears the parked bit, starts the deficit at the weight as a JOIN does
+and then grants as any offer. It can park the LLID again. Each parked LLID has
+exactly one release, so the LLID is on the ring at most once.
+
+The chase limits its reads by the bucket as well as by the deficit and takes
+the lower limit (`Chase`_). A parked LLID's bucket is not above zero, so its
+limit is 2 and it holds no chase context through its wait.
+
+Calendar
+~~~~~~~~
+
+A parked LLID's bucket is above zero again after *k* ticks from its stamp,
+where
+
+``S = floor(-level / 2^6) + 1`` and ``k = ceil(S x m / 2^(L+4))``.
+
+*S* is the shortfall in units of 2^-6 quanta, rounded up, and *k* never comes
+before the tick at which the credit ``R x k x 2^-12`` quanta covers it. The
+calendar multiplies and never divides, in one MULT18X18D (*S* of 15 bits by
+*m* of 12 bits) over the cycles after S3, outside the grant loop. The LLID is
+due at tick *D* = stamp + *k*, and its distance is *d* = *D* - now in ticks.
+
+The calendar is a wheel of three levels. The slot heads sit in distributed
+RAM with a valid bit each in a flip-flop, and each slot's list is threaded
+through the LLIDs' calendar links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 20 20 22
+
+   * - Level
+     - Slots
+     - Slot width
+     - Span
+     - Slot index
+     - Released
+   * - 0
+     - 64
+     - 2 ticks, 655 ns
+     - 128 ticks, 41.9 us
+     - tick bits 6:1
+     - at the slot's second tick
+   * - 1
+     - 64
+     - 128 ticks, 41.9 us
+     - 8,192 ticks, 2.68 ms
+     - tick bits 12:7
+     - at the slot's first tick
+   * - 2
+     - 16
+     - 8,192 ticks, 2.68 ms
+     - 131,072 ticks, 42.9 ms
+     - tick bits 16:13
+     - at the slot's first tick
+
+An LLID with *d* <= 0 is released at once. Otherwise it goes into the finest
+level whose slot holding *D* is less than one turn ahead and has not been
+released in this turn. An LLID due beyond level 2's span waits in the level 2
+slot 15 ahead of now. Levels 1 and 2 release early, so the first offer after
+such a release usually finds the bucket still not above zero, parks the LLID
+again and places it in a finer level. Level 0 releases at the due tick or one
+tick after it, which is the only lateness the wheel adds. A release offer whose
+refill is not trusted finds the bucket still not above zero and parks the LLID
+again. An LLID parked by an offer that took no refill can be due already,
+because its stamp is old, and it is then released at once.
+
+Insertion pushes the LLID at the head of its slot's list. The calendar writes
+the LLID's link word (the old head and its valid bit) and then makes the LLID
+the head, at most one insertion a cycle. The link word is written only by the
+calendar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Word
+     - Bits
+     - Contents
+   * - calendar link
+     - 18
+     - data bit 10 valid, bits 9:0 next LLID, SECDED (5 bits) in bits 15:11,
+       bits 17:16 written as zero. One table of 1,024 x 18 (1 EBR).
+
+The release engine takes level 0's slot at every odd tick, level 1's at every
+tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
+zero. Taking a slot clears its valid bit, and the engine walks the taken lists
+in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
+as the next read address, and checks the syndrome in parallel. On a non-zero
+syndrome it drops that read and reads the corrected address in the next cycle.
+The engine never skips a slot. If it falls behind real time it walks the slots
+it owes in order, and because no more than 1,024 LLIDs are parked, it is never
+more than 1,024 LLIDs behind.
+
+Released LLIDs go to the ring tail, a third source beside rotations and JOIN
+or REJOIN. The tail takes up to two entries a cycle, in the order rotation,
+then JOIN or REJOIN, then release. A release that finds both taken waits for
+the next cycle and holds the walk. An LLID released at once by its insertion
+goes ahead of the walk's next release. JOIN and REJOIN come at most once per
+descriptor, 42.86 M/s of the 75 M cycles/s, so releases get at least three
+cycles in seven.
+
+Profile and index writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to the profile table or to an LLID's profile index empties the
+calendar. In the cycle the write lands, the release engine starts a drain: it
+takes every slot of every level, due or not, and releases every LLID on them,
+and any LLID inserted while the drain runs is released at once instead of being
+placed. Each released LLID is offered under its current profile, refills and
+parks again if it must, with a new due tick. A write during a drain extends it
+to one more pass over all 144 slots.
+
+A drain takes the 144 slots and at most 1,024 LLIDs. Releases get at least
+three cycles in seven at the ring tail, so every LLID that was parked when the
+write landed is back on the ring within 144 + 1,024 x 7 / 3 = 2,534 cycles,
+which the interface rounds to 2,600 cycles (34.7 us). A write of PROFILE_RATE
+or PROFILE_BURST lands 16 cycles after it reaches the slice, and a write of
+LLID_PROFILE two cycles after.
+
+Restamp sweep
+~~~~~~~~~~~~~
+
+A stamp of 10 bits spans 1,024 ticks (335.5 us), and an LLID that no pass
+visits for longer would be credited the wrong time. A restamp sweep therefore
+passes every LLID, whether or not the scrub is enabled. Every 8 cycles it makes
+a restamp offer of the next LLID in address order, a no-grant pass like the
+scrub's, which refills the bucket, grants nothing, merges nothing, starts no
+chase, reports no outcome and writes both words back. The sweep visits every
+LLID every 8,192 cycles (109.2 us, 333 ticks).
+
+A restamp offer takes an S0 cycle without an offer, or by force after waiting 4
+cycles, as the scrub's offer does after 16. When both are forced in one cycle
+the scrub goes first and the restamp takes the next cycle, so each restamp is
+made within 5 cycles of its turn and the sweep keeps its period. The sweep does
+not run while the slice flushes, because the flush clears every bucket.
+
+A refill that is not trusted keeps its stamp, but the next restamp comes one
+period later. The longest time between trusted refills of one LLID is therefore
+two periods and two waits, 16,394 cycles (218.6 us, 667 ticks). A delta is
+taken as 768 from 768 ticks (251.7 us), below the stamp's 1,024, so a delta
+that reaches the clamp means the sweep was late, and it is counted in
+LATE_RESTAMPS.
+
+Errors and flushes
+~~~~~~~~~~~~~~~~~~
+
+The bucket word and the calendar link carry SECDED codes and are scrubbed. The
+scrub grades the bucket word in its dequeue no-grant offer, which writes it
+back corrected at S3. It reads the link word on the release engine's port in
+a cycle the walk leaves free, or by force after 16 cycles, which holds the walk
+for one cycle. A correctable link word is written back by the calendar only if
+no insertion has written that LLID's link since the scrub read it.
+
+An uncorrectable bucket word flushes the slice, as an uncorrectable dequeue
+entry does. An uncorrectable link word, found by the walk or the scrub, is
+written by the calendar as a zero word and flushes the slice, so it is reported
+once. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
+logs them as tables 6 and 7 (*Register map*, Error log and alarms).
+
+A flush for any cause, and so an allocator reset and a stopped forwarded
+clock, empties the calendar with the ring. The slot valid bits are cleared in
+one cycle, a drain or insertion in progress is dropped, and the parked bits go
+with the dequeue table's clear. Every bucket reads as full after the flush.
+While a side's clock is stopped its real time stops, so no bucket refills, and
+the flush that the stopped clock causes leaves every bucket full when it ends.
+
+Bounds
+~~~~~~
+
+Credit arrives at tick boundaries, and a bucket holds at most *B* after any
+refill. Over any interval without a flush, an LLID is therefore granted at most
+``r x (interval + 128) + B + one frame`` quanta, with the interval in
+real-time quanta. The 128 quanta is the one tick by which an interval can
+begin just before a boundary.
+
+A backlogged LLID whose bucket limits it is granted frames from one decision to
+the next that differ from ``r`` times the time between the decisions by less
+than ``D = r x (3 x 128 + W) + 0.3`` quanta. *W* is the time from a release
+to its offer in real-time quanta, about 36 for the walk, the ring tail and the
+pipeline and 7 more for every LLID ahead of it on the ring (an offer every
+1.33 cycles). The three ticks are the credit's tick, the tick in which the
+bucket rises above zero and the lateness of level 0, and the 0.3 quanta is the
+reciprocal's rounding (2^-10 of a shortfall of at most 288 quanta). Over a
+window of *N* frames of mean size *q* between two decisions the rate is within
+a fraction ``D / (N x q)`` of *r*, so 100 frames are within 1 % when
+*D* <= *q*. With *W* below 64 quanta (a few LLIDs on the ring) this holds for
+an LLID whose frames take at least 448 quanta of its rate each, below about
+0.87 M frames/s. The bound also needs the bucket to hold what accrues during
+the wait, ``r x (3 x 128 + W) <= B``, or credit is lost at the cap.
+
+An LLID with a full bucket is granted at its first offer, so its idle latency
+is that of an unshaped LLID (`Sizes and margins`_).
+
+Budgets
+~~~~~~~
+
+Shaping keeps the release 1.0 pins, clocks, PLL settings and floorplan
+regions, and it adds no clock crossing, because all of it runs on
+``alloc_clk``. Its three EBR per slice are placed in the slice's own quadrant,
+next to the dequeue table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Resource
+     - Limit
+     - Shaping uses, per slice
+   * - EBR
+     - 208 of 208 for the device
+     - bucket table 2, calendar link table 1
+   * - MULT18X18D
+     - counted and reported
+     - refill 2, calendar 1
+   * - LUT4
+     - the allocator (enqueue, enqueue table, grant pipeline, chase, dequeue
+       and shadow tables) and the scheduler grow by at most a tenth, in LUT4
+       cells and separately in LUT sites with carry and distributed RAM
+       cells, measured as the run record *Allocator and scheduler baseline
+       of release 1.0* describes
+     - profile table 64 x 54 bits and slot heads 144 x 10 bits in
+       distributed RAM (56 and 27 TRELLIS_DPR16X4), the index check, the
+       refill and flag arithmetic, the forwarding of the bucket, the
+       calendar, the divider, the registers and counters
+
+The profile table, the bucket logic and the calendar sit below the grant
+pipeline's instance and the index check below the scheduler's, so the baseline
+record's method counts them.
+
 Scrub
 -----
 
@@ -971,7 +1487,8 @@ is reported and left as it is.
 
 The sequencer works in steps. Each step reads one store node (descriptor and
 link column in one port B read), and every fourth step also reads one LLID in
-the enqueue table (both copies) and in the dequeue and shadow tables. Nodes and
+the enqueue table (both copies), in the dequeue, shadow and bucket tables and in
+the calendar link table. Nodes and
 LLIDs are visited in address order, so 4,096 steps make one pass, which visits
 every protected word of the slice exactly once. A step starts when SCRUB_INTERVAL
 cycles have passed since the last one started and the last one has finished.
@@ -1004,14 +1521,25 @@ cycles have passed since the last one started and the last one has finished.
      - 1,024
      - same offer
      - the grant pipeline's shadow write-back, when enqueue leaves the port free
+   * - bucket table
+     - 1,024
+     - same offer
+     - the grant pipeline's write-back of the same offer
+   * - calendar link table
+     - 1,024
+     - release engine's read port, a free cycle or forced after 16
+     - the calendar, if no insertion wrote that link since the read
 
-The scheduler ring and weight table, the statistics counters and the descriptor
-and record FIFOs carry no code, so the scrub has nothing to check in them. The
-requirements give SECDED to the descriptor store only, and the LLID tables have
-it because they hold the store's links and counts. A ring entry is rewritten at
-every rotation and a FIFO entry lives for microseconds, so an upset there is not
-kept for long. An upset weight or counter changes a share or a count that you
-read, not the descriptors.
+The weight word's profile index has its own check, which every offer and
+restamp offer tests (`Peak-rate shaping`_), so the sweep finds an upset index
+within 109.2 us without the scrub. The scheduler ring and the rest of the
+weight table, the statistics counters and the descriptor and record FIFOs carry
+no code, so the scrub has nothing to check in them. The requirements give
+SECDED to the descriptor store only, and the LLID tables have it because they
+hold the store's links and counts. A ring entry is rewritten at every rotation
+and a FIFO entry lives for microseconds, so an upset there is not kept for
+long. An upset weight or counter changes a share or a count that you read, not
+the descriptors.
 
 Scrub period
 ~~~~~~~~~~~~
@@ -1091,6 +1619,11 @@ cycles, and every LLID got the same grants in the same order (scrub unit test
 ``same``). Enqueue and the scheduler are never delayed outside a forced slot,
 and a merge slot at most by one cycle.
 
+The restamp sweep's offers take S0 cycles by the same rule, with a wait of 4
+cycles before a forced slot, and the scrub's offer goes first when both are
+forced in one cycle (`Restamp sweep`_). A host read-back of an LLID's bucket
+takes its S0 cycle by the scrub's rule.
+
 Write-back rules
 ~~~~~~~~~~~~~~~~
 
@@ -1157,7 +1690,8 @@ traffic keep reporting as before. The slice counts every report in
 ECC_CORRECTED or ECC_UNCORRECTABLE, and the scrub's own in SCRUB_CORRECTED or
 SCRUB_UNCORRECTABLE, so two tables in one cycle count two. SCRUB_PASSES counts
 completed passes. The reports reach the error log one at a time with their
-table and address (*Register map*, section *Error log and alarms*).
+table and address (*Register map*, section *Error log and alarms*). The bucket
+word reports as table 6 and the calendar link as table 7.
 
 Resets
 ------
@@ -1180,7 +1714,9 @@ Resets
        and the transmit side sends idle blocks. A record that link transmit
        had already taken from the FIFO is sent in full. The first descriptor
        FIFO entry read after the reset is announced by a flush notice carrying
-       its sequence number.
+       its sequence number. The calendars are empty, no LLID is parked and
+       every bucket is full. The profile tables and profile indexes are kept,
+       as the weights are.
    * - ``tx_clk`` of a side
      - Both slices of the side flush, unless a slice has queued nothing since
        its last pool reset. The record FIFOs of both ports hold their
@@ -1220,6 +1756,8 @@ Sizes and margins
      - 80 M of 150 M accesses/s per column
    * - Dequeue table load
      - one read and one write a cycle, one port each
+   * - Bucket and calendar link tables
+     - one read and one write a cycle each, one port each
    * - Descriptor FIFO
      - 512 x 36, drained at up to 75 M/s against 42.86 M/s written
    * - Record FIFO
@@ -1227,8 +1765,24 @@ Sizes and margins
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
        table 6, scheduler 3, statistics 14 (six arrays), descriptor
-       FIFO 1, record FIFO 2: 49, so 196 of 208 for the device and 208 with
-       the field upgrade's 3 per slice
+       FIFO 1, record FIFO 2, bucket table 2, calendar link table 1: 52, so
+       208 of 208 for the device
+   * - MULT18X18D
+     - one a slice for the quanta at enqueue, two for the refill and one for
+       the calendar: 16 of 156
+   * - Offer cycles with shaping
+     - restamp offers 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
+       offer (at least 18.75 M/s), forced only beside an LLID alone on the
+       ring, where they take one offer in eight
+   * - Stamp range
+     - 1,024 ticks x 128 quanta x 2.56 ns = 335.5 us, against at most
+       218.6 us between trusted refills and the 251.7 us clamp
+   * - Calendar
+     - 64 + 64 + 16 = 144 slots spanning 42.9 ms. The longest wait, a
+       shortfall of 288 quanta at *R* = 1, is 288 x 2^19 / 128 =
+       1,179,648 ticks (386.5 ms), about ten releases from level 2.
+   * - Shaped LLID, granted at most
+     - *r* x (interval + 128) + *B* + one frame, between flushes
    * - Idle latency
      - about 470 ns of the 1 us limit (see below)
    * - Relock
@@ -1355,3 +1909,5 @@ run:
   take one LLID in one cycle, the records equal channel 0 followed by channel 1.
 * The free count (free list plus parked nodes) plus the queued descriptors
   equals 4,096 at every cycle boundary.
+* Every grant of a shaped LLID is allowed by its bucket, which the reference
+  model keeps with the same arithmetic, and no LLID is on the ring twice.
