@@ -708,6 +708,91 @@ scrub read is taken.
        the bit again continues from there.
      - fixed
      - *Register map*, Slice registers
+   * - Both channels grant one shaped LLID in one cycle
+     - Channel 1 is judged on the bucket as channel 0's grant leaves it, so the
+       result equals channel 0 followed by channel 1, and the frame granted
+       last may take the bucket below zero by its quanta.
+     - fixed
+     - *Conformance*
+   * - A profile or index write and a pass of an LLID it covers
+     - The write reaches its table on one edge, 16 cycles after it reaches the
+       slice for a profile and two cycles after for an index. A pass that
+       reads the LLID's weight word before that edge uses the old profile
+       throughout, its refill included, and a pass that reads it in that cycle
+       or later uses the new one. No pass mixes the two.
+     - fixed
+     - *Profiles*, *Profile index*, *Bucket*
+   * - A WEIGHT_DATA write and an LLID_PROFILE write of one LLID
+     - Both land. Each rewrites only its own field of the weight word, and
+       host writes reach the slice one at a time.
+     - fixed
+     - *Profile index*
+   * - A profile or index write and a parked LLID
+     - The write starts a drain. Every LLID parked when the write lands is
+       back on the ring within 2,600 cycles, is offered under the profile it
+       names then, and parks again with a new due tick if its bucket is still
+       not above zero. An LLID made unshaped is granted at that offer.
+     - fixed
+     - *Profile and index writes*
+   * - A profile or index write during a drain
+     - The drain runs one more pass over all 144 slots after the write lands.
+     - fixed
+     - *Profile and index writes*
+   * - Offers in flight when their LLID parks
+     - They find the parked bit, grant nothing, start no chase and report no
+       outcome. The LLID is placed in the calendar once and released once.
+     - fixed
+     - *Parking*
+   * - A release and a rotation, JOIN or REJOIN at the ring tail in one cycle
+     - The tail takes the rotation first, then the JOIN or REJOIN, then the
+       release. A release that finds two entries before it waits for the next
+       cycle.
+     - fixed
+     - *Calendar*
+   * - Arrivals for a parked LLID
+     - Enqueue keeps the LLID busy, links the arrivals into its queue and sends
+       no JOIN. They are granted after its release, in order.
+     - fixed
+     - *Parking*
+   * - A pass within four cycles of an earlier pass's write-back of one LLID
+     - The pass takes the forwarded bucket. It refills only if the forwarded
+       stamp equals the stamp it read from the RAM, and otherwise the credit
+       is taken at a later pass.
+     - fixed
+     - *Bucket*
+   * - A bucket word with a correctable error and a pass
+     - The pass uses the corrected level, takes no refill and writes the
+       corrected word back. The credit is taken at a later pass.
+     - fixed
+     - *Bucket*, *Errors and flushes*
+   * - Scrub or restamp offer, or a read-back, and an offer or merge slot of
+       the same LLID
+     - None takes an S0 cycle with an offer, and a merge slot asked for in
+       that cycle waits one cycle. Each sees the forwarding of an offer,
+       refills like an offer and writes both words back, so later offers grant
+       what they would without it.
+     - fixed
+     - *Restamp sweep*, *Slots*
+   * - Scrub rewrite of a calendar link and an insertion of that LLID
+     - The insertion's link stands and the rewrite is dropped. The word is
+       read again at the next pass.
+     - fixed
+     - *Errors and flushes*
+   * - An index that fails its check and a host write to that LLID's weight
+       word
+     - If the host write holds the weight table's second port in the repair's
+       cycle, the repair is dropped and the host's word stands. Otherwise the
+       repair lands first and the host write replaces its field after it.
+     - fixed
+     - *Profile index*
+   * - A flush, an allocator reset or a stopped forwarded clock with LLIDs
+       parked
+     - The calendar empties in one cycle and releases nobody, a drain or
+       insertion in progress is dropped, every parked bit clears and every
+       bucket reads as full afterwards. The parked LLIDs' queued descriptors
+       are counted and announced as for any other LLID.
+     - fixed
+     - *Errors and flushes*, *Link loss, flush and relock*
 
 Enqueue and grant on one LLID
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,3 +931,27 @@ the uncorrectable one, whose counts are lost. The MAC learns of all of them from
 the flush notice. Each event raises ``alarm_ecc`` and counts in
 ECC_UNCORRECTABLE. Further uncorrectable words found during the flush are
 counted but start no second flush.
+
+Peak-rate shaping
+~~~~~~~~~~~~~~~~~
+
+With every LLID at profile 0 the ports behave as they do without shaping. A
+shaped LLID is granted at most its peak rate times the interval, plus one tick
+of credit, its burst and one frame, and over windows long enough for the bound
+in the specification (*Peak-rate shaping*, Bounds) its rate is within 1 % of
+the rate you set. The reference model keeps every LLID's bucket with the same
+arithmetic, so the testbench checks each grant against it, and the figures it
+needs (the rate and burst formats, the tick, the stamp's width and clamp, the
+calendar's levels) are given once in the specification.
+
+An LLID with a full bucket reaches the pins within the idle latency of an
+unshaped LLID. An LLID whose bucket is empty waits in the calendar without an
+offer, so it takes no offer slots from the others while it waits. Parking is
+seen at the registers only (PARKS, RELEASES and SHAPE_STATUS), never on the
+record link, where the LLID's frames leave in order as before.
+
+A flush of any cause leaves every bucket full, so an LLID may burst once more
+after the flush ends, and the bound above holds between flushes. While a side's
+forwarded clock is stopped its real time stops, so no bucket refills on that
+side, and the flush that follows the stop leaves every bucket full.
+

@@ -329,7 +329,7 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - Writing stores this weight for the LLID in WEIGHT_LLID, with one write
        pulse to the scheduler. A weight counts 32 quanta, 1 to 1023 (0 acts as
        1, larger values as 1023). Every LLID's weight is 2 after power-on.
-       Reads 0.
+       The write keeps the LLID's profile index. Reads 0.
    * - 0x028
      - STAT_SELECT
      - RW
@@ -430,6 +430,102 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - 0
      - 32
      - Completed scrub passes, wrapping.
+   * - 0x060
+     - PROFILE_SELECT
+     - RW
+     - 0
+     - 6
+     - Profile, 0 to 63, that PROFILE_RATE, PROFILE_BURST and PROFILE_RECIP
+       reach.
+   * - 0x064
+     - PROFILE_RATE
+     - RW
+     - none
+     - 21
+     - Peak rate of the selected profile in units of 2^-19 granted quanta per
+       real-time quantum, 47.7 kb/s a step, 1 to 1048576 (50 Gb/s). Writes
+       outside that range and writes to profile 0 are ignored. Profile 0
+       reads 0.
+   * - 0x068
+     - PROFILE_BURST
+     - RW
+     - none
+     - 16
+     - Burst of the selected profile in quanta of QUANTUM_BYTES, 1 to 32768.
+       Writes outside that range and writes to profile 0 are ignored.
+       Profile 0 reads 0.
+   * - 0x06C
+     - PROFILE_RECIP
+     - RO
+     - none
+     - 21
+     - Reciprocal of the selected profile's rate as the slice formed it:
+       bits 11:0 the mantissa *m* and bits 20:16 the exponent *L*.
+   * - 0x070
+     - LLID_SELECT
+     - RW
+     - 0
+     - 32
+     - Bits 9:0 select the LLID for LLID_PROFILE and the read-back. A write
+       starts a read-back of that LLID. Bit 31 reads 1 until LLID_PROFILE,
+       LLID_BUCKET and LLID_STATE hold its result.
+   * - 0x074
+     - LLID_PROFILE
+     - RW
+     - 0
+     - 9
+     - Writing bits 5:0 sets the profile index of the LLID in LLID_SELECT.
+       Reads give the read-back's result: bits 5:0 the index and bit 8 set
+       when the index failed its check.
+   * - 0x078
+     - LLID_BUCKET
+     - RO
+     - 0
+     - 32
+     - Bucket level from the read-back in units of 2^-12 quanta, signed,
+       29 bits extended to 32.
+   * - 0x07C
+     - LLID_STATE
+     - RO
+     - 0
+     - 18
+     - From the read-back: bits 9:0 the stamp, bit 16 set while the LLID is
+       parked, bit 17 set when the bucket had not been written since the last
+       flush or allocator reset and was read as full.
+   * - 0x080
+     - PARKS
+     - RO
+     - 0
+     - 32
+     - Parked outcomes, including the parks that follow an early release,
+       wrapping.
+   * - 0x084
+     - RELEASES
+     - RO
+     - 0
+     - 32
+     - LLIDs the calendar put back on the ring, wrapping.
+   * - 0x088
+     - LATE_RESTAMPS
+     - RO
+     - 0
+     - 16
+     - Refills whose elapsed time was taken as 768 ticks, stopping at 65535.
+   * - 0x08C
+     - INDEX_ERRORS
+     - RO
+     - 0
+     - 16
+     - Profile indexes that failed their check at an offer, stopping at
+       65535.
+   * - 0x090
+     - SHAPE_STATUS
+     - RO
+     - 0
+     - 18
+     - Bits 10:0 the LLIDs on the calendar's lists (0 to 1024), bit 16 set
+       while a drain runs, bit 17 set while a profile write waits for its
+       reciprocal.
 
 To read a statistics counter, write STAT_SELECT and then read STAT_VALUE. The
 counter is fetched within a few ``alloc_clk`` cycles, far sooner than the next
@@ -476,6 +572,39 @@ and 7, read at one instant.
    * - 8 to 15
      - none
      - Read as 0
+
+Peak-rate shaping
+~~~~~~~~~~~~~~~~~
+
+The registers from 0x060 on set and watch the peak-rate shaping that the
+specification describes under *Peak-rate shaping*. Host software that does
+not write them sees the slice as before, because every LLID starts at
+profile 0, which is unshaped.
+
+To set a profile, write PROFILE_SELECT and then PROFILE_RATE and
+PROFILE_BURST. Each write reaches the profile table 16 ``alloc_clk`` cycles
+after it reaches the slice, together with the reciprocal that the slice forms
+from the rate, and until then the registers read the old entry. A rate and a
+burst written one after the other therefore change on two edges, so set both
+before you give the profile to an LLID. At power-on every profile from 1 to 63
+holds rate 1048576 and burst 32768, which shapes nothing, and an allocator
+reset keeps the table. A rate of *R* is a peak rate of *R* x 25 Gb/s / 2^19 at
+any quantum size. For a rate of 1 Gb/s write 20972, which gives 1.00002 Gb/s.
+
+To give an LLID a profile, write its number to LLID_SELECT and the profile to
+LLID_PROFILE. The index reaches the weight table two cycles after it reaches
+the slice and, like the weights, is kept through an allocator reset. Every
+profile write and every index write releases each parked LLID of the slice
+within 2,600 ``alloc_clk`` cycles (34.7 us) of reaching its table, so no
+parked LLID waits on a rate that no longer applies.
+
+A read-back is a pass of the LLID through the grant pipeline that grants
+nothing, taken in a free cycle or by force after 16 cycles, like the scrub's.
+It refills the bucket to the time of the pass, which changes no later grant,
+because refills in steps give the same bucket as one refill. Poll bit 31 of
+LLID_SELECT, then read LLID_PROFILE, LLID_BUCKET and LLID_STATE. A new
+selection written while a read-back is out replaces it, and only the newest
+result reaches the registers.
 
 Error log and alarms
 --------------------
@@ -536,6 +665,18 @@ lowest slice and kind is logged first.
    * - 5
      - dequeue table
      - LLID
+   * - 6
+     - bucket table
+     - LLID
+   * - 7
+     - calendar link table, or the profile index in the weight table
+     - LLID in bits 9:0, and bit 10 set for the profile index
+
+A profile index that fails its check is logged as an uncorrectable ECC event
+of table 7 with address bit 10 set, and it sets ALARM_STATUS bit 4 like any
+uncorrectable event. It does not flush the slice, and it counts in
+INDEX_ERRORS rather than in ECC_UNCORRECTABLE, because the slice repairs the
+word by setting the LLID to profile 0. Write the LLID's index again.
 
 The alarm pins are driven from ``ctrl_clk`` registers, except
 ``alarm_pll_unlock``.
@@ -577,7 +718,8 @@ Resets
        traffic are not disturbed. ``alarm_link_down`` keeps following the
        ports, unmasked.
    * - Allocator reset alone
-     - Slice registers and counters return to their reset values. An access
+     - Slice registers and counters return to their reset values. The weights,
+       the profile tables and the profile indexes keep theirs. An access
        that meets the reset is answered with ERROR. Events the slices had not
        yet handed over are lost.
    * - Receive reset alone
