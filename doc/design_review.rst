@@ -349,3 +349,97 @@ Protocol models
        every read still in flight.
      - Grant pipeline model, ``model_return_overflow.txt``; assertion in the
        chase.
+
+Field upgrade
+-------------
+
+The peak-rate shaping of the field upgrade was reviewed in the same way, by a
+reviewer who had no part in it and worked from the requirements, the release
+1.0 specification and the shaping plan. The five faults below were accepted
+and the plan was changed, and none eased a requirement. The tests in the last
+column are planned and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Rate, reciprocal, burst, tokens, stamp and calendar link per LLID need
+       about 72 data bits (91 with SECDED), 7 EBR a slice, against the 3 a
+       slice that release 1.0 leaves spare, 224 of 208 for the device.
+     - high
+     - 64 profiles a slice hold rate, burst and reciprocal in distributed RAM,
+       and each LLID names one in its weight word's spare bits. The bucket
+       level and stamp take a bucket word of 36 bits (2 EBR) and ten spare
+       bits of the dequeue word, and the calendar link a word of 18 bits
+       (1 EBR), each with its own SECDED code and writer, 208 of 208
+       (*Specification*, Peak-rate shaping).
+     - Planned: synthesis of the upgraded image with the EBR count and the
+       per-slice list; the baseline comparison of the allocator and
+       scheduler; top-level scenarios ``shape_slow`` and ``shape_fast``
+       (accuracy at the slowest and fastest rates).
+   * - U2
+     - An LLID that parks with a positive deficit keeps up to two descriptors
+       in a chase context for its whole wait (440 us at 6.4 Mb/s). Four such
+       LLIDs take every context, and a backlogged unshaped LLID starves.
+     - high
+     - The chase limits its reads by the bucket as well as by the deficit and
+       takes the lower limit: 2 when the bucket is not above zero after the
+       offer, 3 when it is above zero and 4 when it is above the cached
+       head's quanta.
+     - Planned: top-level scenario ``shape_parked`` (four slow shaped LLIDs
+       parked beside a backlogged unshaped LLID, 40 M/s on the port, and 990
+       shaped-out LLIDs beside ten backlogged ones), with an assertion that
+       no context holds a parked LLID.
+   * - U3
+     - An LLID alone on the ring is offered every cycle. The offers in flight
+       behind the one that parks it each report parked, so it is placed in
+       the calendar two or three times, its single link is overwritten, and
+       it returns to the ring more than once.
+     - high
+     - A parked bit in the dequeue word, forwarded like the active bit. An
+       offer that finds it set grants nothing and reports no outcome, and
+       the offer of the release's ring entry clears it.
+     - Planned: the grant-pipeline model with the parked outcome; top-level
+       scenario ``shape_alone`` (one shaped LLID alone on the ring parking
+       and released, with the ring's at-most-once check and its rate).
+   * - U4
+     - The 24-bit real-time position wraps every 42.95 ms, so an LLID at
+       64 kb/s parked for about 287 ms is credited 29 quanta instead of 287
+       and starves. An idle LLID does not always find a full bucket, and 1 %
+       over 1 ms is out of reach at low rates.
+     - high
+     - A restamp sweep passes every LLID every 109.2 us whether or not the
+       scrub runs, within the stamp's 335.5 us, and an elapsed time of 768
+       ticks or more is clamped and counted. The calendar takes any wait in
+       three levels and parks again after an early release. The accuracy is
+       stated as a bound in quanta and as 1 % over 100 frames where that
+       bound is below one frame.
+     - Planned: top-level scenario ``shape_slow`` (the slowest rate with
+       full-size frames over several wraps of real time, and an LLID idle
+       for longer than the stamp's range finding a full bucket);
+       ``shape_fast``; ``shape_mix`` (1,000 shaped LLIDs at 40 M/s, every
+       grant checked against the model's bucket).
+   * - U5
+     - The refill product is formed from raw words, so a correctable error in
+       the stamp refills a bucket to its burst (355 quanta over the bound in
+       the worked case). A profile write in flight cannot reach the product,
+       and a parked LLID made unshaped still waits for its release, up to
+       287 ms.
+     - medium
+     - A pass whose refill cannot be trusted (a forwarded bucket with another
+       stamp, a non-zero syndrome, a failed index check) takes none and keeps
+       its stamp. A profile or index write is never forwarded into a pass
+       that has read its weight word, and it drains the calendar, so every
+       parked LLID is back on the ring within 2,600 cycles.
+     - Planned: top-level scenario ``shape_ecc`` (single-bit errors planted
+       in bucket and link words at 40 M/s with the bound checked at every
+       grant, and double errors that flush their slice once);
+       ``collide_shape`` (profile, index and weight writes meeting offers,
+       parked LLIDs and drains, releases meeting rotations and JOINs at the
+       ring tail, with the outcomes that *Interface* gives).
