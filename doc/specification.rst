@@ -1146,7 +1146,9 @@ Every pass through S0 refills, whether it is an offer, a merge slot, a scrub or
 restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). Each
 pass reads the weight word and the bucket word one cycle before S0, in the
 cycle in which the scheduler or the pipeline chooses it, so that the product is
-in a register when S2 starts.
+in a register when S2 starts. The pipeline therefore chooses a merge slot, a
+scrub or restamp offer and a read-back in P, from the scheduler's choice of
+whether the next cycle carries an offer.
 
 .. list-table::
    :header-rows: 1
