@@ -38,11 +38,6 @@ for file in "${dut_files[@]}"; do
     exit 1
   fi
 done
-# Compile the scrub checks only where the design has a scrub
-defines=()
-for file in "${dut_files[@]}"; do
-  [ "$(basename "$file")" = scrub.sv ] && defines+=(+define+OLT_SCRUB)
-done
 tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_rx.sv
           tb/top/qspi_host.sv tb/top/tb_top.sv)
 
@@ -52,7 +47,7 @@ read -r -a extra_flags <<< "${TB_VFLAGS:-}"
 if ! verilator --binary --timing -j "${TB_BUILD_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
       -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
-      --Mdir "$out/obj" -o tb_top "${defines[@]}" \
+      --Mdir "$out/obj" -o tb_top \
       "${extra_flags[@]}" "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
       > "$out/build.log" 2>&1; then
   tail -40 "$out/build.log"

@@ -132,13 +132,11 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
       end
       flush_seen = dut.g_port[p].u_slice.flushing;
 
-`ifdef OLT_SCRUB
       // Mark a scrub no-grant offer at its S0
       if (dut.g_port[p].u_slice.u_grant.s2_valid && dut.g_port[p].u_slice.u_grant.s2_scrub) begin
         scrub_en[slot(cycle - 2)] = 1'b1;
         scrub_llid[slot(cycle - 2)] = int'(dut.g_port[p].u_slice.u_grant.s2_llid);
       end
-`endif
 
       // Expect a weight written in the read cycle of an offer to reach S2
       weight_due[now] = offer_en[now] && weight_en[now] && weight_llid[now] == offer_llid[now];
@@ -199,14 +197,12 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
   end
 end
 
-`ifdef OLT_SCRUB
 // Aim the scrub between clock edges, so that the request is seen at the next edge
 for (genvar p = 0; p < 4; p++) begin : g_aim
   always @(negedge dut.g_port[p].u_slice.alloc_clk) begin
     if (scrub_aim[p] >= 0) dut.g_port[p].u_slice.u_scrub.backdoor_aim_llid(10'(scrub_aim[p]));
   end
 end
-`endif
 
 // Print the bins of the chosen ports and fail any that a scenario needs and missed
 task automatic report_bins(input bit [3:0] ports, input bit [BIN_COUNT-1:0] needed);
@@ -373,7 +369,6 @@ task automatic scenario_collide_scrub();
   int target;
   target = tuning("collide_target", BIN_TARGET);
   start_collide_traffic(4'b1111, 300, 511, 136, 144, 16);
-`ifdef OLT_SCRUB
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
   run_for(5.0, "collide_scrub");
   for (int p = 0; p < 4; p++) scrub_aim[p] = 300 + p;
@@ -384,10 +379,6 @@ task automatic scenario_collide_scrub();
     run_for(10.0, "collide_scrub");
   end
   for (int p = 0; p < 4; p++) scrub_aim[p] = -1;
-`else
-  fail("the scrub is not built, so no scrub offer can meet a dual grant");
-  run_for(20.0, "collide_scrub");
-`endif
   drain(200.0);
   report_bins(4'b1111, 6'b10_0111);
 endtask

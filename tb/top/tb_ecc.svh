@@ -223,16 +223,11 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
     if (!dut.g_port[p].u_slice.alloc_rst) begin
       cycle++;
       ecc_cycle[p] = cycle;
-`ifdef OLT_SCRUB
       // Count one event per table, as the counters do
       for (int t = 0; t < olt_pkg::ECC_TABLES; t++) begin
         if (dut.g_port[p].u_slice.ecc_reports[t].corrected) corrected_pulses[p]++;
         if (dut.g_port[p].u_slice.ecc_reports[t].uncorrectable) uncorrectable_pulses[p]++;
       end
-`else
-      if (dut.g_port[p].u_slice.ecc_corrected) corrected_pulses[p]++;
-      if (dut.g_port[p].u_slice.ecc_uncorrectable) uncorrectable_pulses[p]++;
-`endif
       if (dut.g_port[p].u_slice.u_grant.ecc_corrected) unit_pulses[p][0]++;
       if (dut.g_port[p].u_slice.u_enqueue.ecc_corrected) unit_pulses[p][1]++;
       if (dut.g_port[p].u_slice.u_store.ecc_corrected) unit_pulses[p][2]++;
@@ -657,7 +652,6 @@ endtask
 task automatic scrub_two_passes();
   real waited;
   logic [31:0] value;
-`ifdef OLT_SCRUB
   drain(200.0);
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd1);
   for (int p = 0; p < 4; p++) begin
@@ -675,7 +669,6 @@ task automatic scrub_two_passes();
     read_error_log();
   end
   for (int p = 0; p < 4; p++) reg_write(slice_target(p), SLICE_SCRUB_INTERVAL, 32'd128);
-`endif
 endtask
 
 // Print the fate of the plants of one size, and fail any single-bit plant
@@ -704,7 +697,6 @@ endtask
 
 // Every word corrected on a read must be logged with its table and address
 task automatic check_logged();
-`ifdef OLT_SCRUB
   bit found;
   for (int i = 0; i < plants.size(); i++) begin
     if (plants[i].bits != 1 || plants[i].fate == FATE_OVERWRITTEN) continue;
@@ -718,7 +710,4 @@ task automatic check_logged();
       fail($sformatf("port %0d: no error log entry for the %s word at %0d (%s)", plants[i].port,
                      TABLE_NAMES[plants[i].table_index], plants[i].address, plants[i].what));
   end
-`else
-  fail("the error log names no table or address before the scrub is built");
-`endif
 endtask

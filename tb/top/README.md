@@ -111,7 +111,7 @@ Every outcome is checked twice. The reference model checks the records, and the 
 
 The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
 
-The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once. The collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out.
+The collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out.
 
 ## Planted memory errors
 
