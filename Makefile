@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke fourstate rates release release-plan
+.PHONY: hold-demo coverage netlist-smoke fourstate rates release release-plan unit-budget
 
 ci:
 	flow/ci.sh
@@ -57,6 +57,9 @@ rates:
 
 ooc:
 	flow/ooc/run_all.sh
+
+unit-budget:
+	flow/unit_budget.sh $(or $(COMMIT),HEAD) build/unit_budget
 
 release:
 	JOBS=$(JOBS) flow/release.sh $(RELEASE_FLAGS)
