@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke fourstate rates release release-plan unit-budget
+.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates release release-plan unit-budget
 
 ci:
 	flow/ci.sh
@@ -48,6 +48,9 @@ coverage:
 
 netlist-smoke: synth
 	tb/netlist/smoke.sh
+
+netlist-runs: synth
+	TB_JOBS=$${TB_JOBS:-$(JOBS)} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-$(JOBS)} tb/netlist/runs.py
 
 fourstate: synth
 	tb/netlist/fourstate.sh

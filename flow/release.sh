@@ -9,7 +9,7 @@ usage() {
   echo "JOBS=n sets the cores to use (default 4); from 12 on, independent stages run side by side"
 }
 
-order=(lint unit tb synth pnr-seeds bitstream coverage netlist-smoke fourstate rates hold-demo)
+order=(lint unit tb synth pnr-seeds bitstream coverage netlist-runs fourstate rates hold-demo)
 dry_run=0
 keep_going=0
 from=""
@@ -61,7 +61,7 @@ synth|make -s synth|build/synth/utilization.txt
 pnr-seeds|make -s pnr-seeds SEEDS='1 2 3 4'|build/pnr/seed{1,2,3,4}/summary.txt and cdc.txt
 bitstream|ecppack --compress build/pnr/seed1/olt_top.config build/pnr/seed1/olt_top.bit|build/pnr/seed1/olt_top.bit
 coverage|TB_JOBS=$coverage_jobs TB_BUILD_JOBS=$coverage_jobs make -s coverage|runs/coverage.md
-netlist-smoke|TB_BUILD_JOBS=$netlist_jobs make -s netlist-smoke|build/netlist/tb/summary.txt
+netlist-runs|TB_JOBS=$netlist_jobs TB_BUILD_JOBS=$netlist_jobs make -s netlist-runs|build/netlist/runs.md
 fourstate|make -s fourstate|build/fourstate/run.log
 rates|TB_JOBS=$rates_jobs TB_BUILD_JOBS=$rates_jobs make -s rates|build/rates/rates.md
 hold-demo|make -s hold-demo|build/hold_demo/result.txt
@@ -69,7 +69,7 @@ EOF
 
 # Stages that run together when the cores allow; bitstream follows pnr-seeds
 if [ $side_by_side -eq 1 ]; then
-  groups=("lint" "unit tb synth" "pnr-seeds+bitstream coverage netlist-smoke fourstate rates hold-demo")
+  groups=("lint" "unit tb synth" "pnr-seeds+bitstream coverage netlist-runs fourstate rates hold-demo")
 else
   groups=("${order[@]}")
 fi

@@ -11,6 +11,7 @@ scenarios=()
 for arg in "$@"; do
   case "$arg" in
     --long) long=1 ;;
+    --list) printf '%s\n' "${ci_set[@]}"; exit 0 ;;
     *) scenarios+=("$arg") ;;
   esac
 done
