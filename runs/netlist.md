@@ -1,6 +1,6 @@
-# Netlist smoke test and four-state run
+# Netlist runs and four-state run
 
-Both runs use the Verilog netlist that `make synth` writes next to `build/synth/olt_top.json` from the same yosys run (`write_verilog -noattr`), first from commit 6bf5cb8 and last from ee6f5cd. The installed yosys cell models are used where they lie (`ecp5/common_sim.vh`, `ecp5/ccu2c_sim.vh` and, for the one tristate buffer of the QSPI pins, `simcells.v`). yosys ships DP16KD and MULT18X18D only as black boxes, so `sim/ecp5` now holds the project's own models of both, next to the clock and gearing models.
+Both runs use the Verilog netlist that `make synth` writes next to `build/synth/olt_top.json` from the same yosys run (`write_verilog -noattr`), first from commit 6bf5cb8 and last from the RTL of the release commit affe207. The installed yosys cell models are used where they lie (`ecp5/common_sim.vh`, `ecp5/ccu2c_sim.vh` and, for the one tristate buffer of the QSPI pins, `simcells.v`). yosys ships DP16KD and MULT18X18D only as black boxes, so `sim/ecp5` now holds the project's own models of both, next to the clock and gearing models.
 
 ## Smoke test on the netlist
 
@@ -101,4 +101,44 @@ Both runs were repeated on the release commit affe207 as stages of `make release
 | Icarus compile of the netlist | 1,104 s |
 | four-state run of 42 us | pass, 28 control bits, 37,747 changes, 0 unknown samples |
 
-The other scenarios of the table above were not rerun on this netlist.
+The other scenarios of the table above were not rerun in the release run. They ran later on the same RTL, as the next section shows.
+
+## Every CI scenario on the release RTL
+
+`make netlist-runs` (`tb/netlist/runs.py`) builds the netlist bench once, as `make netlist-smoke` does, and runs every scenario of the top-level CI set on it. The CI set comes from `tb/top/run.sh --list`, so a scenario added to the CI set also runs on the netlist. A scenario that the netlist cannot check stays in `tb/netlist/exceptions.tsv` with its reason, and is either left out (not built on the netlist) or run as an expected failure. An expected failure must end with no model error and with bench errors that all match the pattern listed for it. The target fails on any other failure, on a scenario with no summary line or a summary it cannot read, on an expected failure that passes, and on an exception that names no CI scenario. It writes the table below to `build/netlist/runs.md`, and `tb/netlist/runs.py --judge` judges the last run again without a new build.
+
+The run used the netlist that `make synth` made from the RTL of f28cbc9, which is the RTL of the release commit affe207 (58,176 LUT4, 30,157 flip-flops, 196 DP16KD, 4 MULT18X18D). The command was `make netlist-runs TB_JOBS=3 TB_BUILD_JOBS=3` with the scripts of 8fa4915. The bench was built in 818 s and the whole target took 1,654 s.
+
+| Scenario | Netlist result | Sent | Delivered | Dropped | Max latency | Min margin | Relock | Wall |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| smoke | pass | 396 | 396 | 0 | 2,376 ns | 957 | | 117 s |
+| stalls | pass | 7,148 | 7,148 | 0 | 2,405 ns | 954 | | 215 s |
+| errors | pass | 6,660 | 6,440 | 220 | 8,443 ns | 861 | 13.67 us | 151 s |
+| drift | pass | 19,198 | 19,198 | 0 | 2,374 ns | 951 | | 218 s |
+| rate16 | pass | 30,512 | 30,512 | 0 | 2,403 ns | 945 | | 202 s |
+| rate1000 | pass | 28,798 | 28,798 | 0 | 2,386 ns | 948 | | 182 s |
+| backlog1 | pass | 25,596 | 25,596 | 0 | 2,446 ns | 948 | | 52 s |
+| drain | pass | 32,050 | 32,050 | 0 | 122,846 ns | 932 | | 189 s |
+| fill25 | pass | 15,996 | 15,996 | 0 | 2,390 ns | 945 | | 201 s |
+| idle | pass | 160 | 160 | 0 | 400 ns | 955 | | 203 s |
+| clockstop | pass | 16,220 | 15,810 | 410 | 2,356 ns | 673 | 13.83 us | 247 s |
+| stats | expected failure, 106 bench errors, 0 model errors | 26,486 | 25,678 | 808 | 297,502 ns | 949 | | 179 s |
+
+Margins are in quanta. Every figure of the table, and the simulated time and time drift of each scenario, equals that of the RTL run of the same seed (`tb/top/run.sh` on the same commit, 22 of 22 passed). The only difference is the stats scenario's bench errors, which are 0 on the RTL.
+
+The 106 stats errors are 52 racing counter reads that report the missing statistics ports, 52 values found outside a range that the bench could not sample (26 enqueued, 26 granted), and ports 1 and 3 reporting that no read met an update. These are the same 106 errors as on ee6f5cd.
+
+| Scenario | Handling on the netlist | Reason |
+|---|---|---|
+| resets | left out | forces the domain reset nets of the top level, which on the netlist are the shell's copies, so no reset reaches the gates |
+| collide01, collide23, collide_flush01, collide_flush23, weight_max | left out | built on the collide bench, which samples the dual-grant probes and the grant pipeline inside the slices |
+| collide_scrub | left out | built on the collide bench, and aims the scrub through a task of the scrub sequencer |
+| relapse, pool_full | left out | kept with the collide bench, whose grant check samples the grant ports inside the slices on every cycle |
+| ecc | left out | flips stored bits through backdoor tasks of the table RAMs and counts the ECC reports inside the slices |
+| stats | expected failure | its racing counter reads compare against event probes of the statistics unit, which synthesis removes |
+
+relapse and pool_full reach no signal inside the slices themselves. They could run on the netlist if they were moved out of the collide bench, which was not done.
+
+The judge was seen to fail on altered copies of this run's summary and logs: with drift's summary line removed (`drift FAILED, no summary line`), with two model errors in idle (`idle FAIL: model errors 2, bench errors 0`), with a stats error that its pattern does not allow (`stats FAIL: model errors 0, bench errors outside its exception 1`), with stats passing (`stats FAIL: passed, so take it off tb/netlist/exceptions.tsv`), with no summary at all, and with an exception for a scenario that the CI set does not have.
+
+The four-state run was not repeated.
