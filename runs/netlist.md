@@ -107,7 +107,7 @@ The other scenarios of the table above were not rerun in the release run. They r
 
 `make netlist-runs` (`tb/netlist/runs.py`) builds the netlist bench once, as `make netlist-smoke` does, and runs every scenario of the top-level CI set on it. The CI set comes from `tb/top/run.sh --list`, so a scenario added to the CI set also runs on the netlist. A scenario that the netlist cannot check stays in `tb/netlist/exceptions.tsv` with its reason, and is either left out (not built on the netlist) or run as an expected failure. An expected failure must end with no model error and with bench errors that all match the pattern listed for it. The target fails on any other failure, on a scenario with no summary line or a summary it cannot read, on an expected failure that passes, and on an exception that names no CI scenario. It writes the table below to `build/netlist/runs.md`, and `tb/netlist/runs.py --judge` judges the last run again without a new build.
 
-The run used the netlist that `make synth` made from the RTL of f28cbc9, which is the RTL of the release commit affe207 (58,176 LUT4, 30,157 flip-flops, 196 DP16KD, 4 MULT18X18D). The command was `make netlist-runs TB_JOBS=3 TB_BUILD_JOBS=3` with the scripts of 8fa4915. The bench was built in 818 s and the whole target took 1,654 s.
+The run used the netlist that `make synth` made from the RTL of f28cbc9, which is the RTL of the release commit affe207 (58,176 LUT4, 30,157 flip-flops, 196 DP16KD, 4 MULT18X18D). The command was `make netlist-runs TB_JOBS=3 TB_BUILD_JOBS=3` with the scripts of 8fa4915, except that the wording of the judge's notes changed while the run was under way, so the table was judged again with `tb/netlist/runs.py --judge` of that commit, with the same verdicts. The bench was built in 818 s and the whole target took 1,654 s.
 
 | Scenario | Netlist result | Sent | Delivered | Dropped | Max latency | Min margin | Relock | Wall |
 |---|---|---:|---:|---:|---:|---:|---:|---:|

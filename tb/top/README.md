@@ -10,6 +10,7 @@ It runs in Verilator with `--binary --timing`. The MAC clocks need delays finer 
 tb/top/run.sh                    # the CI set
 tb/top/run.sh smoke errors       # chosen scenarios
 tb/top/run.sh --long rate1000    # full-length run for a release
+tb/top/run.sh --list             # print the CI set
 ```
 
 The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, so the whole CI set takes about 4 minutes on 15 cores. The simulated-time limit of collide_flush and ecc is three times the default.
@@ -111,7 +112,7 @@ Every outcome is checked twice. The reference model checks the records, and the 
 
 The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
 
-The collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out.
+A netlist run (define `TB_NETLIST`) leaves out the scenarios listed in `tb/netlist/exceptions.tsv`, each with its reason.
 
 ## Planted memory errors
 
