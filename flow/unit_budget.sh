@@ -38,7 +38,7 @@ echo "unit-budget: hierarchical synthesis of ${#files[@]} files, log in $out/hie
   read_slang --keep-hierarchy -D SYNTHESIS --top olt_top $cells ${files[*]}
   synth_ecp5 ${options[0]}-noflatten -top olt_top
   tee -o $out/hier_stat.txt stat
-") || { echo "unit-budget: FAIL, hierarchical synthesis stopped"; kill "$flat_pid"; exit 1; }
+") || { echo "unit-budget: FAIL, hierarchical synthesis stopped"; wait "$flat_pid"; exit 1; }
 echo "unit-budget: hierarchical synthesis took $((SECONDS - start)) s"
 wait "$flat_pid" || { echo "unit-budget: FAIL, flat synthesis stopped, see $out/flat.txt"; exit 1; }
 echo "unit-budget: flat synthesis took $((SECONDS - start)) s"
