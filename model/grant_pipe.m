@@ -8,6 +8,10 @@ const
   HOLD: 3;
   CHASE_LIMIT: 3;
   RETURNS: 3;
+  -- The shaped run sets SHAPING to 1 and SCRUB to 0
+  SCRUB: 1;
+  SHAPING: 0;
+  PARK_LIMIT: 2;
 
 type
   node_t: scalarset(NODES);
@@ -30,6 +34,7 @@ type
 
   entry_t: record
     act: boolean;
+    parked: boolean;
     held: array [0..HOLD-1] of held_t;
     held_n: hold_n_t;
     lnk: node_t;
@@ -43,7 +48,7 @@ type
     tail: node_t;
   end;
 
-  kind_t: enum {OFFER_PLAIN, OFFER_JOIN, OFFER_REJOIN, OFFER_SCRUB};
+  kind_t: enum {OFFER_PLAIN, OFFER_JOIN, OFFER_REJOIN, OFFER_RELEASE, OFFER_SCRUB};
 
   stage_t: record
     llid: llid_t;
@@ -52,7 +57,7 @@ type
     node: node_t;
   end;
 
-  outcome_t: enum {NO_OUTCOME, STAY, SPENT, DRAINED};
+  outcome_t: enum {NO_OUTCOME, STAY, SPENT, DRAINED, PARK};
 
   writeback_t: record
     llid: llid_t;
@@ -129,10 +134,14 @@ var
   ring_n: 0..LLIDS;
   turn: 0..2;
 
+  -- eligibility calendar, as the set of parked llids
+  calendar: array [llid_t] of boolean;
+
   -- grants seen by the packers
   granted: array [llid_t] of seq_t;
 
   quiet: boolean;
+  flushing: boolean;
 
 -- Counting helpers
 
@@ -202,6 +211,47 @@ begin
   return false;
 end;
 
+-- Count the descriptors of an llid that are cached or on their way
+function descriptors_held(l: llid_t): 0..HOLD + CHASE_LIMIT;
+var c: 0..HOLD + CHASE_LIMIT;
+begin
+  c := table[l].held_n;
+  for i: 0..LLIDS-1 do
+    if i < bursts_n then
+      if bursts[i].llid = l then c := c + bursts[i].left; end;
+    end;
+  end;
+  if pipe1_valid then
+    if pipe1.llid = l & pipe1.kind = DESC_READ then c := c + 1; end;
+  end;
+  if pipe2_valid then
+    if pipe2.llid = l & pipe2.kind = DESC_READ then c := c + 1; end;
+  end;
+  for i: 0..RETURNS-1 do
+    if i < returns_n then
+      if returns[i].llid = l & returns[i].kind = DESC_READ then c := c + 1; end;
+    end;
+  end;
+  return c;
+end;
+
+-- Find a release still on its way to the first offer after it
+function release_pending(l: llid_t): boolean;
+begin
+  for i: 0..LLIDS-1 do
+    if i < ring_n then
+      if ring[i].llid = l & ring[i].kind = OFFER_RELEASE then return true; end;
+    end;
+  end;
+  if s1_valid then
+    if s1.llid = l & s1.kind = OFFER_RELEASE then return true; end;
+  end;
+  if s2_valid then
+    if s2.llid = l & s2.kind = OFFER_RELEASE then return true; end;
+  end;
+  return false;
+end;
+
 function has_free(): boolean;
 begin
   for n: node_t do
@@ -225,7 +275,15 @@ function s2_grants(): boolean;
 begin
   if !s2_valid then return false; end;
   if s2.kind = OFFER_SCRUB then return false; end;
-  return s2.kind != OFFER_PLAIN | table[s2.llid].act;
+  return s2.kind != OFFER_PLAIN | (table[s2.llid].act & !table[s2.llid].parked);
+end;
+
+-- The bucket falls only at a grant, so a plain offer parks only if it grants.
+-- A join, rejoin or release can find the bucket already spent.
+function s2_may_park(open0: boolean; open1: boolean): boolean;
+begin
+  if SHAPING = 0 | !s2_grants() then return false; end;
+  return open0 | open1 | s2.kind != OFFER_PLAIN;
 end;
 
 -- Enqueue takes no descriptor in a cycle that brings it a drain
@@ -317,6 +375,9 @@ procedure grant_head(l: llid_t; var entry: entry_t);
 var n: node_t;
 begin
   n := entry.held[0].node;
+  if entry.parked then
+    error "parked llid granted";
+  end;
   if entry.held[0].seq != granted[l] then
     error "descriptor granted out of order";
   end;
@@ -372,14 +433,14 @@ end;
 
 -- Choose where a new burst starts
 
-procedure plan_burst(l: llid_t; in_flight: boolean; var entry: entry_t; var burst: burst_t; var burst_valid: boolean);
+procedure plan_burst(l: llid_t; in_flight: boolean; limit: 0..CHASE_LIMIT; var entry: entry_t; var burst: burst_t; var burst_valid: boolean);
 var uncached: seq_t;
     n: 0..CHASE_LIMIT;
 begin
   burst_valid := false;
   uncached := diff(diff(shadow[l].cnt, entry.deq_cnt), entry.held_n);
-  if uncached > 0 & !in_flight & !chase_busy(l) & entry.held_n < CHASE_LIMIT then
-    n := CHASE_LIMIT - entry.held_n;
+  if uncached > 0 & !in_flight & !chase_busy(l) & entry.held_n < limit & !flushing then
+    n := limit - entry.held_n;
     if n > uncached then n := uncached; end;
     burst_valid := true;
     burst.llid := l;
@@ -474,7 +535,9 @@ begin
   end;
 end;
 
-startstate
+-- Reset the tables and the pool
+
+procedure clear_tables();
 begin
   for n: node_t do
     node_state[n] := FREE;
@@ -489,6 +552,7 @@ begin
     shadow[l].cnt := 0;
     undefine shadow[l].tail;
     table[l].act := false;
+    table[l].parked := false;
     undefine table[l].held;
     table[l].held_n := 0;
     undefine table[l].lnk;
@@ -497,12 +561,10 @@ begin
     table[l].deq_cnt := 0;
     granted[l] := 0;
   end;
-  s1_valid := false;
-  undefine s1;
-  s2_valid := false;
-  undefine s2;
-  s3_valid := false;
-  undefine s3;
+end;
+
+procedure clear_chase();
+begin
   undefine bursts;
   bursts_n := 0;
   pipe1_valid := false;
@@ -511,18 +573,43 @@ begin
   undefine pipe2;
   undefine returns;
   returns_n := 0;
+end;
+
+procedure clear_scheduler();
+begin
   undefine ring;
   ring_n := 0;
   turn := 0;
+  for l: llid_t do
+    calendar[l] := false;
+  end;
+end;
+
+startstate
+begin
+  clear_tables();
+  clear_chase();
+  clear_scheduler();
+  s1_valid := false;
+  undefine s1;
+  s2_valid := false;
+  undefine s2;
+  s3_valid := false;
+  undefine s3;
+  flushing := false;
   quiet := false;
 end;
 
 -- One alloc_clk cycle
 
-ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_b: boolean; spent: boolean do
+ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_b: boolean; spent: boolean;
+        conform: boolean; release: choice_t do
   rule "cycle"
-    (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | !quiet) & (port_b | bursts_n > 0)
+    (release = LLIDS | calendar[release]) & (conform | (!spent & s2_may_park(open0, open1)))
+    & (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | (SCRUB = 1 & !quiet)) & (port_b | bursts_n > 0)
     & ((!open0 & !open1 & !spent) | s2_grants()) & (!spent | open0 | open1)
+    & (!flushing | (arrive = LLIDS & scrub = LLIDS & release = LLIDS & !open0 & !open1
+                    & (s1_valid | s2_valid | s3_valid)))
   ==>
   var
     s3_next_valid: boolean;
@@ -548,7 +635,18 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     i: 0..LLIDS;
     n: node_t;
     found: boolean;
+    -- cover flags
+    scrub_active, found_parked, parked_behind, parked_alone: boolean;
+    parked_again, joined_parked, parked_chase, released_granted: boolean;
   begin
+    scrub_active := false;
+    found_parked := false;
+    parked_behind := false;
+    parked_alone := false;
+    parked_again := false;
+    joined_parked := false;
+    parked_chase := false;
+    released_granted := false;
     s3_next_valid := false;
     undefine s3_next;
     s0_valid := false;
@@ -628,14 +726,17 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       s3_next.outcome := NO_OUTCOME;
 
       if s2.kind = OFFER_SCRUB then
-        cover "scrub offer rewrites an active entry" entry.act;
+        scrub_active := entry.act;
       elsif s2.kind = OFFER_PLAIN & !entry.act then
         cover "re-offer finds the llid drained" true;
         s3_next.writes := false;
+      elsif s2.kind = OFFER_PLAIN & entry.parked then
+        found_parked := true;
+        s3_next.writes := false;
       else
-        -- Take the join or rejoin
+        -- Take the join, rejoin or release
         if s2.kind = OFFER_JOIN then
-          if entry.act | entry.held_n != 0 then
+          if entry.act | entry.parked | entry.held_n != 0 then
             error "join offer finds the llid active";
           end;
           entry.act := true;
@@ -643,11 +744,16 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
           set_lnk(entry, s2.node, true);
           undefine entry.nxt;
         elsif s2.kind = OFFER_REJOIN then
-          if entry.act | entry.held_n != 0 then
+          if entry.act | entry.parked | entry.held_n != 0 then
             error "rejoin offer finds the llid active";
           end;
           cover "rejoin offered" true;
           entry.act := true;
+        elsif s2.kind = OFFER_RELEASE then
+          if !entry.act | !entry.parked then
+            error "release offer finds the llid not parked";
+          end;
+          entry.parked := false;
         end;
 
         merge_returns(l, entry);
@@ -669,13 +775,24 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
           entry.act := false;
           s3_next.outcome := DRAINED;
           s3_next.cnt := entry.deq_cnt;
+        elsif !conform & (grant0 | grant1 | s2.kind != OFFER_PLAIN) then
+          -- Park, and chase only what the cache holds
+          parked_behind := s1_valid & s1.llid = l & s1.kind = OFFER_PLAIN;
+          parked_alone := ring_n = 1;
+          parked_again := s2.kind = OFFER_RELEASE;
+          joined_parked := s2.kind = OFFER_JOIN & !grant0 & !grant1;
+          entry.parked := true;
+          s3_next.outcome := PARK;
+          plan_burst(l, new_read_valid & new_read.llid = l, PARK_LIMIT, entry, new_burst, new_burst_valid);
+          parked_chase := new_burst_valid;
         else
+          released_granted := s2.kind = OFFER_RELEASE & (grant0 | grant1);
           if spent & (grant0 | grant1) then
             s3_next.outcome := SPENT;
           else
             s3_next.outcome := STAY;
           end;
-          plan_burst(l, new_read_valid & new_read.llid = l, entry, new_burst, new_burst_valid);
+          plan_burst(l, new_read_valid & new_read.llid = l, CHASE_LIMIT, entry, new_burst, new_burst_valid);
         end;
       end;
       table[l] := entry;
@@ -734,17 +851,21 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       shadow[l].tail := n;
     end;
 
-    -- Apply the outcome that left S3
-    if s3_valid then
+    -- Apply the outcome that left S3, unless the scheduler is cleared
+    if s3_valid & !flushing then
+      if s3.outcome = PARK & calendar[s3.llid] then
+        error "llid on the ring or in the calendar twice";
+      end;
       if s3.outcome != NO_OUTCOME then
         i := ring_index(s3.llid);
         if i = LLIDS then
           error "outcome for an llid not on the ring";
         end;
-        if s3.outcome = DRAINED then
+        if s3.outcome = DRAINED | s3.outcome = PARK then
           if i = 0 then ring[0] := ring[1]; end;
           undefine ring[1];
           ring_n := ring_n - 1;
+          calendar[s3.llid] := s3.outcome = PARK;
         elsif s3.outcome = SPENT & ring_n = 2 & i = 0 then
           ring[0] := ring[1];
           ring[1].llid := s3.llid;
@@ -796,11 +917,42 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     end;
 
     -- Append a join or rejoin behind the ring
-    if join_valid then
-      if ring_index(join.llid) != LLIDS | table[join.llid].act then
+    if join_valid & !flushing then
+      if ring_index(join.llid) != LLIDS | calendar[join.llid] | table[join.llid].act then
         error "join for an llid already on the ring";
       end;
       ring[ring_n] := join;
+      ring_n := ring_n + 1;
+    end;
+
+    -- Cover the scrub and the shaped outcome, trivially where a run leaves them out
+    cover "scrub offer rewrites an active entry" SCRUB = 0 | scrub_active;
+    cover "offer in flight finds the llid parked" SHAPING = 0 | found_parked;
+    cover "llid parks with an offer in flight behind it" SHAPING = 0 | parked_behind;
+    cover "llid alone on the ring parks" SHAPING = 0 | parked_alone;
+    cover "released llid parks again" SHAPING = 0 | parked_again;
+    cover "joining llid parks without a grant" SHAPING = 0 | joined_parked;
+    cover "parking llid starts a chase" SHAPING = 0 | parked_chase;
+    cover "released llid granted" SHAPING = 0 | released_granted;
+    cover "release meets a join at the ring tail"
+      SHAPING = 0 | (release != LLIDS & join_valid & join.kind = OFFER_JOIN);
+    cover "release meets a rejoin at the ring tail"
+      SHAPING = 0 | (release != LLIDS & join_valid & join.kind = OFFER_REJOIN);
+    cover "release meets a spent outcome"
+      SHAPING = 0 | (release != LLIDS & s3_valid & s3.outcome = SPENT);
+    cover "release meets a drained outcome"
+      SHAPING = 0 | (release != LLIDS & s3_valid & s3.outcome = DRAINED);
+
+    -- Append a released llid after any join
+    if release != LLIDS then
+      if ring_index(release) != LLIDS then
+        error "llid on the ring or in the calendar twice";
+      end;
+      calendar[release] := false;
+      ring[ring_n].llid := release;
+      ring[ring_n].kind := OFFER_RELEASE;
+      undefine ring[ring_n].seq;
+      undefine ring[ring_n].node;
       ring_n := ring_n + 1;
     end;
 
@@ -839,7 +991,8 @@ function quiescent(): boolean;
 begin
   return !s1_valid & !s2_valid & !s3_valid & ring_n = 0 & bursts_n = 0
          & !pipe1_valid & !pipe2_valid & returns_n = 0
-         & count_state(FREE) = NODES;
+         & count_state(FREE) = NODES
+         & forall l: llid_t do !calendar[l] & !table[l].parked end;
 end;
 
 -- Stop every outside event so that a stuck pipeline shows as a deadlock.
@@ -856,6 +1009,41 @@ rule "resume_traffic"
 begin
   quiet := false;
 end;
+
+-- Flush with llids parked
+
+-- The ring, the calendar and the chase are emptied at once, and the scheduler,
+-- the calendar and the chase take nothing while the offers in flight run out
+-- with the channels closed. The scan follows at once.
+rule "flush"
+  SHAPING = 1 & !quiet & !flushing & exists l: llid_t do table[l].parked end
+==>
+begin
+  flushing := true;
+  clear_scheduler();
+  clear_chase();
+end;
+
+-- Clear the tables and the pool only after the last write-back
+rule "scan"
+  flushing & !s1_valid & !s2_valid & !s3_valid
+==>
+begin
+  clear_tables();
+  flushing := false;
+end;
+
+cover "flush meets a park outcome"
+  SHAPING = 0 | (flushing & s3_valid & s3.outcome = PARK);
+
+cover "flush meets a release offer"
+  SHAPING = 0 | (flushing & ((s1_valid & s1.kind = OFFER_RELEASE) | (s2_valid & s2.kind = OFFER_RELEASE)));
+
+cover "flush meets a waiting parked llid"
+  SHAPING = 0 | (flushing & exists l: llid_t do
+    table[l].parked & !(s3_valid & s3.llid = l & s3.outcome = PARK)
+    & !((s1_valid & s1.llid = l & s1.kind = OFFER_RELEASE) | (s2_valid & s2.llid = l & s2.kind = OFFER_RELEASE))
+  end);
 
 -- Checks
 
@@ -876,7 +1064,27 @@ invariant "queued nodes hold distinct positions"
       -> (written[a].llid != written[b].llid | written[a].seq != written[b].seq)
   end end;
 
-invariant "busy llid is on the ring or draining"
+invariant "idle llid is not parked"
   forall l: llid_t do
-    busy[l] = (ring_index(l) != LLIDS | (s3_valid & s3.llid = l & s3.outcome = DRAINED))
+    !busy[l] -> (!table[l].parked & !calendar[l])
+  end;
+
+invariant "busy llid is on the ring, in the calendar or draining"
+  flushing | forall l: llid_t do
+    busy[l] = (ring_index(l) != LLIDS | calendar[l] | (s3_valid & s3.llid = l & s3.outcome = DRAINED))
+  end;
+
+invariant "llid on the ring or in the calendar at most once"
+  (ring_n = 2 -> ring[0].llid != ring[1].llid)
+  & forall l: llid_t do !(calendar[l] & ring_index(l) != LLIDS) end;
+
+invariant "parked llid is in the calendar or on its way back"
+  forall l: llid_t do
+    (table[l].parked & !flushing -> (calendar[l] | release_pending(l) | (s3_valid & s3.llid = l & s3.outcome = PARK)))
+    & (calendar[l] -> (table[l].parked & table[l].act & queued(l) > 0))
+  end;
+
+invariant "parked llid holds no chase context"
+  forall l: llid_t do
+    table[l].parked -> descriptors_held(l) <= PARK_LIMIT
   end;

@@ -5,6 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-0}
 
 # Check the tools
 for tool in rumur cc timeout python3; do
@@ -25,9 +26,28 @@ for arg in "$@"; do
   esac
 done
 if [ ${#models[@]} -eq 0 ]; then
-  models=("$root/model/handoff.m" "$root/model/grant_pipe.m")
+  models=("$root/model/handoff.m" "$root/model/grant_pipe.m" grant_park)
 fi
 mkdir -p "$out"
+
+# Derive the shaped pipeline model from grant_pipe.m
+# Every constant must be found, so that a renamed one cannot leave the run unshaped.
+derive_park() {
+  local source=$root/model/grant_pipe.m
+  local target=$out/grant_park.m
+  local edits=(SHAPING:1 SCRUB:0)
+  local script=() name value
+  for edit in "${edits[@]}"; do
+    name=${edit%%:*}
+    value=${edit#*:}
+    if [ "$(grep -c "^  $name: [0-9]*;" "$source")" -ne 1 ]; then
+      echo "model: grant_park: constant $name not found once in $source"
+      return 1
+    fi
+    script+=(-e "s/^  $name: [0-9]*;/  $name: $value;/")
+  done
+  sed "${script[@]}" "$source" > "$target"
+}
 
 passed=0
 failed=0
@@ -51,6 +71,13 @@ else
 fi
 
 for model in "${models[@]}"; do
+  if [ "$model" = grant_park ]; then
+    if ! derive_park; then
+      failed=$((failed + 1))
+      continue
+    fi
+    model=$out/grant_park.m
+  fi
   name=$(basename "$model" .m)
   if [ ! -f "$model" ]; then
     echo "model: $name: $model not found"
@@ -67,7 +94,7 @@ for model in "${models[@]}"; do
   fi
 
   echo "model: $name: generating the verifier"
-  if ! rumur --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1; then
+  if ! rumur --threads "$threads" --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1; then
     cat "$out/$name.rumur.log"
     echo "model: $name: FAIL (rumur rejected the model)"
     failed=$((failed + 1))
