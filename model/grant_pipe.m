@@ -20,6 +20,12 @@ type
   seq_t: 0..SEQS-1;
   hold_n_t: 0..HOLD;
 
+  -- Shaping inputs of a cycle, a single value in the unshaped run: the bucket
+  -- not above zero after the offer (1), and the llid that the calendar
+  -- releases, plus one (0 for none)
+  bucket_t: 0..SHAPING;
+  pick_t: 0..SHAPING * LLIDS;
+
   node_state_t: enum {FREE, QUEUED, PARKED};
 
   desc_t: record
@@ -603,12 +609,12 @@ end;
 -- One alloc_clk cycle
 
 ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_b: boolean; spent: boolean;
-        conform: boolean; release: choice_t do
+        bucket: bucket_t; pick: pick_t do
   rule "cycle"
-    (release = LLIDS | calendar[release]) & (conform | (!spent & s2_may_park(open0, open1)))
+    (pick = 0 | calendar[pick - 1]) & (bucket = 0 | (!spent & s2_may_park(open0, open1)))
     & (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | (SCRUB = 1 & !quiet)) & (port_b | bursts_n > 0)
     & ((!open0 & !open1 & !spent) | s2_grants()) & (!spent | open0 | open1)
-    & (!flushing | (arrive = LLIDS & scrub = LLIDS & release = LLIDS & !open0 & !open1
+    & (!flushing | (arrive = LLIDS & scrub = LLIDS & pick = 0 & !open0 & !open1
                     & (s1_valid | s2_valid | s3_valid)))
   ==>
   var
@@ -635,10 +641,14 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     i: 0..LLIDS;
     n: node_t;
     found: boolean;
+    conform: boolean;
+    release: choice_t;
     -- cover flags
     scrub_active, found_parked, parked_behind, parked_alone: boolean;
     parked_again, joined_parked, parked_chase, released_granted: boolean;
   begin
+    conform := bucket = 0;
+    release := (pick = 0) ? LLIDS : pick - 1;
     scrub_active := false;
     found_parked := false;
     parked_behind := false;
