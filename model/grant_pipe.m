@@ -591,8 +591,40 @@ begin
   end;
 end;
 
+-- Covers of the scrub and of the shaped outcome. A run that leaves either
+-- out hits its covers once at reset, because a cover evaluated in every cycle
+-- slows the unshaped run by a fifth.
+
+procedure cover_scrub(active: boolean);
+begin
+  cover "scrub offer rewrites an active entry" active;
+end;
+
+procedure cover_shaping(found_parked, parked_behind, parked_alone, parked_again, joined_parked,
+                        parked_chase, released_granted, release_join, release_rejoin,
+                        release_spent, release_drained: boolean);
+begin
+  cover "offer in flight finds the llid parked" found_parked;
+  cover "llid parks with an offer in flight behind it" parked_behind;
+  cover "llid alone on the ring parks" parked_alone;
+  cover "released llid parks again" parked_again;
+  cover "joining llid parks without a grant" joined_parked;
+  cover "parking llid starts a chase" parked_chase;
+  cover "released llid granted" released_granted;
+  cover "release meets a join at the ring tail" release_join;
+  cover "release meets a rejoin at the ring tail" release_rejoin;
+  cover "release meets a spent outcome" release_spent;
+  cover "release meets a drained outcome" release_drained;
+end;
+
 startstate
 begin
+  if SCRUB = 0 then
+    cover_scrub(true);
+  end;
+  if SHAPING = 0 then
+    cover_shaping(true, true, true, true, true, true, true, true, true, true, true);
+  end;
   clear_tables();
   clear_chase();
   clear_scheduler();
@@ -644,12 +676,11 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     conform: boolean;
     release: choice_t;
     -- cover flags
-    scrub_active, found_parked, parked_behind, parked_alone: boolean;
+    found_parked, parked_behind, parked_alone: boolean;
     parked_again, joined_parked, parked_chase, released_granted: boolean;
   begin
     conform := bucket = 0;
     release := (pick = 0) ? LLIDS : pick - 1;
-    scrub_active := false;
     found_parked := false;
     parked_behind := false;
     parked_alone := false;
@@ -736,7 +767,7 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       s3_next.outcome := NO_OUTCOME;
 
       if s2.kind = OFFER_SCRUB then
-        scrub_active := entry.act;
+        cover_scrub(entry.act);
       elsif s2.kind = OFFER_PLAIN & !entry.act then
         cover "re-offer finds the llid drained" true;
         s3_next.writes := false;
@@ -935,23 +966,15 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       ring_n := ring_n + 1;
     end;
 
-    -- Cover the scrub and the shaped outcome, trivially where a run leaves them out
-    cover "scrub offer rewrites an active entry" SCRUB = 0 | scrub_active;
-    cover "offer in flight finds the llid parked" SHAPING = 0 | found_parked;
-    cover "llid parks with an offer in flight behind it" SHAPING = 0 | parked_behind;
-    cover "llid alone on the ring parks" SHAPING = 0 | parked_alone;
-    cover "released llid parks again" SHAPING = 0 | parked_again;
-    cover "joining llid parks without a grant" SHAPING = 0 | joined_parked;
-    cover "parking llid starts a chase" SHAPING = 0 | parked_chase;
-    cover "released llid granted" SHAPING = 0 | released_granted;
-    cover "release meets a join at the ring tail"
-      SHAPING = 0 | (release != LLIDS & join_valid & join.kind = OFFER_JOIN);
-    cover "release meets a rejoin at the ring tail"
-      SHAPING = 0 | (release != LLIDS & join_valid & join.kind = OFFER_REJOIN);
-    cover "release meets a spent outcome"
-      SHAPING = 0 | (release != LLIDS & s3_valid & s3.outcome = SPENT);
-    cover "release meets a drained outcome"
-      SHAPING = 0 | (release != LLIDS & s3_valid & s3.outcome = DRAINED);
+    -- Cover the shaped outcome
+    if SHAPING = 1 then
+      cover_shaping(found_parked, parked_behind, parked_alone, parked_again, joined_parked,
+                    parked_chase, released_granted,
+                    release != LLIDS & join_valid & join.kind = OFFER_JOIN,
+                    release != LLIDS & join_valid & join.kind = OFFER_REJOIN,
+                    release != LLIDS & s3_valid & s3.outcome = SPENT,
+                    release != LLIDS & s3_valid & s3.outcome = DRAINED);
+    end;
 
     -- Append a released llid after any join
     if release != LLIDS then
