@@ -592,8 +592,7 @@ begin
 end;
 
 -- Covers of the scrub and of the shaped outcome. A run that leaves either
--- out hits its covers once at reset, because a cover evaluated in every cycle
--- slows the unshaped run by a fifth.
+-- out hits its covers once at reset rather than trivially in every cycle.
 
 procedure cover_scrub(active: boolean);
 begin
