@@ -37,6 +37,19 @@ derive_park() {
   local target=$out/grant_park.m
   local edits=(SHAPING:1 SCRUB:0)
   local script=() name value
+  local stall='cover "chase read waits for return buffer space"'
+
+  # Take 3 nodes for the liveness proof, which does not end within 30 min at 4.
+  # The return buffer stall needs 4 nodes, so its cover goes too.
+  if [ $liveness -eq 1 ]; then
+    edits+=(NODES:3)
+    if [ "$(grep -c "^ *$stall" "$source")" -ne 1 ]; then
+      echo "model: grant_park: return buffer cover not found once in $source"
+      return 1
+    fi
+    script+=(-e "/^ *$stall/d")
+  fi
+
   for edit in "${edits[@]}"; do
     name=${edit%%:*}
     value=${edit#*:}

@@ -1,8 +1,8 @@
 # Model checks of the hand-off and the grant pipeline
 
-Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. Both run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
+Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. The same file, with its constant `SHAPING` set, also models the parked outcome of the field upgrade's per-LLID shaping. That run is called grant_park and is described in its own section below. All run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
 
-You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. You can name single model files as arguments. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default).
+You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. For grant_park it takes 3 nodes and drops the cover of the return buffer stall, which needs 4. At 4 nodes the run explored its 890,910 states and then proved 901 of 445,451 liveness constraints in 80 s, a pace that would take hours. You can name single model files as arguments, and `grant_park` for the shaped run, which the script writes to `build/model/grant_park.m` from `model/grant_pipe.m` by setting `SHAPING` to 1 and `SCRUB` to 0. The script fails if either constant is missing. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default), and `MODEL_THREADS` sets the verifier's thread count (all of the machine's threads by default).
 
 ## Models
 
@@ -10,6 +10,7 @@ You run them with `make model`, which calls `model/run.sh`. The script first che
 |---|---|---|
 | handoff | Enqueue table, shadow writes, in-order JOIN/REJOIN channel (enqueue to scheduler) and DRAIN channel (grant to enqueue), dequeue table with cache and return buffer, chase reads with trusted and untrusted links, frees by both sides, link-loss flush and pool reset, scrub read and write-back of one store word | 2 LLIDs, 5 nodes, queues of 0 to 4, look-ahead 3, 4 and 2 channel slots |
 | grant_pipe | Scheduler ring with the three-entry offer rule, S0 to S3 with outcomes three cycles after the offer, both channel decisions, dequeue and shadow tables, chase engine reading one node a cycle along the links, read pipeline, return buffer, enqueue arrivals and drains, scrub no-grant offers | 2 LLIDs, 4 nodes, queues of 0 to 4, look-ahead 3, 3 return entries |
+| grant_park | grant_pipe without the scrub offers, with the parked bit, the parked outcome, a calendar of parked LLIDs, releases at the ring tail and a flush with LLIDs parked | as grant_pipe, with a chase limit of 2 for a parking offer |
 
 The models check these properties:
 
@@ -51,11 +52,38 @@ The first versions were far too large. The handoff model passed 51 million state
 | Sequence numbers rebased | 0.45 M states in 9 s | 0.95 M states in 70 s |
 | Final sizes | 3.18 M states in 36 s | 1.17 M states in 37 s |
 
+With the shaped run added, at commit d7c9c15, `MODEL_THREADS=4 make model` and `MODEL_THREADS=4 model/run.sh --liveness grant_park` give the figures below. The machine's load was between 11 and 28 on its 15 cores during these runs, so the times are long and vary by a third from run to run. grant_pipe keeps exactly its states and rules fired with `SHAPING` at 0. Both pipeline runs list 28 covers. A run that leaves out the scrub or the shaped outcome hits those covers once at reset, so grant_pipe has 14 real covers and grant_park 27.
+
+| Run | States | Rules fired | Time on 4 threads | Result |
+|---|---|---|---|---|
+| handoff | 3,177,794 | 20,843,108 | 104 s | no error, 14 covers hit |
+| grant_pipe | 1,168,954 | 16,066,914 | 139 s | no error, 14 covers hit |
+| grant_park | 890,910 | 12,099,264 | 150 s | no error, 27 covers hit |
+| grant_park with `--liveness`, 3 nodes | 115,336 | 1,246,998 | 90 s | no error |
+| grant_park with `--liveness`, 4 nodes (d5941ce) | 890,910 | | stopped at 436 s | 901 of 445,451 liveness constraints proved |
+
+```
+model: traces pass
+model: handoff: pass, 3177794 states in 104 s
+model: grant_pipe: pass, 1168954 states in 139 s
+model: grant_park: pass, 890910 states in 150 s
+model: 4 passed, 0 failed
+```
+
+The shaped inputs cost the unshaped run about a fifth more processor time for the same states. The first version (d5941ce) gave the bucket and the release a boolean and an LLID choice in every run, so the unshaped run evaluated six times as many rule instances. It took 280 s on 4 threads where 8eda391, with ranges that hold one value without shaping, took 218 s, both in `make model` runs at a load of about 20. Hitting the covers of the left-out parts once at reset (d7c9c15) changed nothing measurable. The times below are user time on 4 threads, each pair run back to back.
+
+| Commit | grant_pipe user time | Run with it |
+|---|---|---|
+| f28cbc9, before the shaped outcome | 7 min 48 s | 8eda391, 9 min 17 s |
+| f28cbc9, before the shaped outcome | 7 min 55 s | d7c9c15, 9 min 14 s |
+
+Two threads were not tried. At a fifth more than the 304 s recorded below, grant_pipe would miss the limit there by more than before.
+
 ## What the models leave out
 
 The handoff model has no timing. Any ring entry can be offered next, and an offer grants 0, 1 or 2 cached descriptors, so deficits, weights, windows and packers are outside it. The recycle FIFO, threaded free list and initialization counter are one set of free nodes, so the scrub hazard on free-list links is covered only by the rule that a free disarms the watch. ECC is not modelled, and a scrub write-back restores exactly the word it read. The flush scan is one step, and at most one scrub write-back is pending. The look-ahead of four descriptors is cut to three, because with queues this short a burst would otherwise always reach the tail and the `nxt` path would never run.
 
-The grant pipeline model leaves out link loss, flush and the store scrub, which the handoff model covers. Window, deficit, record stall and side-alive are folded into one open flag per channel, and a spent flag decides the rotation. Channel positions, codeword fills and packers are absent. The dequeue table in the model holds the value that S2 sees after the forwarding in decision 5, so the read path is checked as a rule, not bit by bit. Frees take effect in the S2 cycle rather than in S3, which only lets a node be reused one cycle sooner. Enqueue does one operation a cycle. The return buffer has 3 entries (8 in the design) so that its stall is reached, and a fifth node was tried and dropped because that run passed five minutes.
+The grant pipeline model leaves out link loss and the store scrub, which the handoff model covers, and it has a flush only in the shaped run. Window, deficit, record stall and side-alive are folded into one open flag per channel, and a spent flag decides the rotation. Channel positions, codeword fills and packers are absent. The dequeue table in the model holds the value that S2 sees after the forwarding in decision 5, so the read path is checked as a rule, not bit by bit. Frees take effect in the S2 cycle rather than in S3, which only lets a node be reused one cycle sooner. Enqueue does one operation a cycle. The return buffer has 3 entries (8 in the design) so that its stall is reached, and a fifth node was tried and dropped because that run passed five minutes.
 
 The grant pipeline model also leaves out two parts of the chase that the RTL has.
 
@@ -65,6 +93,67 @@ The grant pipeline model also leaves out two parts of the chase that the RTL has
 Both were left out because the model is already at the time limit. On the two threads that a build may use, the unchanged grant pipeline model took 304 s (1,168,954 states, no error, every cover hit), past the 300 s of `make model`, which stays inside the limit only on the machine's 15 threads. A merge slot adds an S0 choice in every cycle without an offer. The RTL replay covers part of the gap, because its traces run merge slots (counted in each replay's covers) under the `fresh_entry` and `order` checks.
 
 Neither model checks livelock in `make model`. Only the `--liveness` run does that.
+
+## Parked outcome
+
+The grant_park run checks the parked outcome of per-LLID shaping on the grant pipeline model before its RTL is written. It adds the parked bit to the dequeue entry, the parked outcome, an eligibility calendar and a release engine. The bucket is not modelled. At every offer that could park, the model picks whether the bucket is above zero after the offer, and the release engine may release any LLID in the calendar in any cycle after its park. The calendar is a set of parked LLIDs, because with two LLIDs its slots and links add nothing that a set does not.
+
+An offer parks its LLID when descriptors remain and the bucket is not above zero after the offer. The write-back sets the parked bit and leaves the active bit set. The scheduler takes the LLID off the ring when the outcome leaves S3, and the calendar takes it in the same cycle. Offers already in flight for it (an LLID alone on the ring is offered every cycle) find the bit, grant nothing and report no outcome. Enqueue keeps the LLID busy, so arrivals link into its queue and no JOIN is sent. A release puts the LLID at the ring tail with a release entry, whose offer clears the bit and then acts as a plain offer that can park the LLID again. Decisions 13 to 18 give the rules that the model needed.
+
+The ring tail takes, in one cycle and in this order, a rotation, then a JOIN or REJOIN, then a release. Because the model may release in any cycle, a release that waits for a free cycle at the tail is covered too. With two LLIDs a rotation that meets a release is always that of an LLID alone on the ring, which does not move, so the order of a rotation and a release behind a third LLID is not checked.
+
+A flush may start in any cycle in which an LLID has its parked bit set. It empties the ring, the calendar and the chase at once. The offers in flight then run out with both channels closed, while the scheduler and the calendar take no outcome and the release engine releases nothing. The scan follows, clears the tables and resets the pool. The model checks after the scan that no LLID is parked or in the calendar, and that traffic restarts from there.
+
+The run adds these properties to those of grant_pipe:
+
+| Property | Check |
+|---|---|
+| Ring and calendar | An LLID is on the ring at most once, in the calendar at most once, and never in both. A parked outcome for an LLID already in the calendar, and a release of an LLID on the ring, are errors. |
+| No grant while parked | A grant of an LLID whose parked bit S2 sees set is an error. |
+| Parked bit | A parked LLID is in the calendar, or its parked outcome is in S3, or its release entry is on the ring or in S1 or S2. An LLID in the calendar is active, parked and has queued descriptors. An idle LLID is never parked. |
+| No chase context | A parked LLID has at most 2 descriptors cached, read or in the return buffer, which is what the dequeue entry's cache holds |
+| Progress | A busy LLID is on the ring, in the calendar or draining. Once traffic stops, every parked LLID is released and granted and the pool empties without a deadlock. |
+
+The look-ahead of the model is 3 (`HOLD` and `CHASE_LIMIT`), where the RTL has 4. The limit of 3 for a bucket above zero is therefore the model's own limit and never stops a read, and the limit of 4 for a bucket above the head's quanta cannot be expressed. Only the limit of 2 of a parking offer (`PARK_LIMIT`) is below the look-ahead, and that is the one the model checks. Decision 17 gives the argument for the limit of 4. A parked LLID's returned descriptors stay in the model's return buffer until its release offer merges them, because the model has no merge slots. In the RTL a merge slot moves them into the cache, which has room for them because of the limit of 2.
+
+### Size and time
+
+Added to the grant pipeline model as it stands, the parked outcome passed 1.22 M states at 203 s on 4 threads with its queue still growing, so the shaped run leaves out the scrub no-grant offers (`SCRUB` 0), which the grant_pipe run keeps. A flush that could start from any state with a parked LLID, with the chase still reading and the pipeline free to run on after its last offer, more than doubled the run. Stopping the chase reads, scanning as soon as the last offer has left and starting a flush only while a park or a release was on its way saved little. Emptying the ring, the calendar and the chase when the flush starts, as the scheduler's RTL does with its ring, let the flush start from every state with a parked LLID again for 32 k more states.
+
+The steps were runs of working versions of the model, generated with `rumur --threads 4`.
+
+| Step | States | Time on 4 threads |
+|---|---|---|
+| grant_pipe with the parked outcome | over 1.22 M | over 203 s |
+| Scrub offers left out | 859,202 | 162 s |
+| Flush added, chase and pipeline running | 2,011,886 | 291 s |
+| Chase stopped, scan at once, flush only with a park or release on its way | 1,805,436 | 280 s |
+| Ring, calendar and chase emptied at the flush | 890,910 | 164 s |
+
+### What the shaped run leaves out
+
+The shaped run has no scrub no-grant offers, so a scrub or restamp offer of a parked LLID is not checked. The grant_pipe run keeps them. It has no bucket arithmetic, profiles, restamp sweep or calendar slots, and no profile change, which the plan lets release an LLID at once (the model's release of a parked LLID with its bucket still spent stands for that case). It keeps everything else that the grant pipeline model leaves out, merge slots and the limit of 4 among them.
+
+### Planted faults
+
+Each new check was seen to fail on a fault planted in a copy of `build/model/grant_park.m`:
+
+| Planted fault | Reported |
+|---|---|
+| An offer in flight that finds the parked bit grants nothing but reports parked again, as in the plan before the parked bit | `llid on the ring or in the calendar twice` |
+| An offer in flight ignores the parked bit | `outcome for an llid not on the ring` |
+| An offer in flight grants its head but reports nothing | `parked llid granted` |
+| The parking offer chases up to 3 descriptors | `parked llid holds no chase context` |
+| The parked outcome leaves the ring without entering the calendar | `busy llid is on the ring, in the calendar or draining` |
+| A release leaves the calendar but never reaches the ring | `busy llid is on the ring, in the calendar or draining` |
+| The release offer keeps the parked bit | `parked llid is in the calendar or on its way back` |
+| The release engine stops with the traffic | deadlock |
+| The same, in the `--liveness` run with Rumur's deadlock check off | `liveness property "stopped traffic drains" violated` |
+| The scan starts before the last write-back | `outcome for an llid not on the ring` |
+| The flush leaves the calendar as it is | `idle llid is not parked` |
+| The calendar takes a parked outcome during the flush | `idle llid is not parked` |
+
+Each failed within 2 s and 3 k states at commit eb452b0, and the liveness fault after 138 s. `model/run.sh` also stops with a message, before any verifier is built, when `SHAPING` or `SCRUB` is missing from `model/grant_pipe.m` or, for `--liveness`, the return buffer cover is. The shaped run found no counterexample on the rules of decisions 13 to 18, so it adds no trace to `tests/cases`. The first fault is the case that the design review found before the parked bit was added (*Design review of the architecture plan*, Field upgrade review, U3), and the model reports it in six cycles. Descriptors arrive for one LLID, its JOIN offer parks it, and the offer behind it, made because the LLID was alone on the ring, reports parked a second time.
 
 ## Counterexamples
 
@@ -123,6 +212,15 @@ Where the specification (sections Store, tables and the hand-off protocol, and L
 11. **Scrub no-grant offer.** The offer rewrites the entry as S2 sees it, grants nothing, merges no returns, starts no burst and reports no outcome. The scheduler does not count it as pending.
 12. **Drained re-offer.** An offer that finds `act` clear and is neither a join nor a rejoin writes nothing back.
 
+The shaped run adds these rules for the parked outcome of per-LLID shaping.
+
+13. **Parked outcome.** An offer parks its LLID when descriptors remain after it and the bucket is not above zero after it. An offer that leaves no descriptor reports drained whatever the bucket. Only a grant lowers the bucket, so a plain offer parks only if it granted. A JOIN, REJOIN or release offer can find the bucket already spent and park without a grant.
+14. **Parked bit.** The parking write-back sets the parked bit and leaves the active bit set. A plain offer that finds the bit set, as forwarded into S2, grants nothing, merges no returns, starts no chase, writes nothing back and reports no outcome, like the drained re-offer of decision 12. A JOIN or REJOIN offer that finds the bit set is an error, because the bit is clear on every idle LLID.
+15. **Parked outcome at the scheduler.** The scheduler takes the LLID off the ring when its parked outcome arrives, as for drained, without waiting for offers of it still in flight, because those report nothing. The calendar takes the LLID in the same cycle, so a parked LLID is on the ring or in the calendar, never in both and never in neither.
+16. **Release.** A release puts a release entry at the ring tail, behind a rotation and a JOIN or REJOIN of the same cycle. The offer of that entry clears the parked bit in S2 before the channels decide, and then acts as a plain offer, so it can grant and can park the LLID again. A release may wait any number of cycles for room at the tail.
+17. **Chase limit of a parking offer.** The chase request of a parking offer is limited to 2 descriptors, counting the cache, the reads in flight and the returned ones, which is what the dequeue entry's cache holds. A burst that an earlier offer started is not cancelled. It cannot take a parked LLID above 2, because that offer's limit was 3 and a plain offer parks only after a grant. A JOIN or REJOIN offer finds no burst, and a release offer finds at most the 2 of the earlier park. With the RTL's limit of 4 for a bucket above the head's quanta, a park needs grants on both channels, which leaves 2 as well. A merge slot must move a parked LLID's returned descriptors into its cache although its parked bit is set.
+18. **Flush with LLIDs parked.** A flush empties the ring, the calendar and the chase when it starts. Until the scan ends, the scheduler and the calendar take no outcome, the chase takes no request and the release engine releases nothing. The scan clears every parked bit with the dequeue table, and it must not clear an LLID's entry before the write-back of the last offer in flight, three cycles after the offers stop.
+
 ## Replay against the RTL
 
 Each trace is replayed against a whole port slice by the unit suite `tb/unit/replay`, which the README of `tests/cases` describes. The hand-off traces run once, and the pipeline traces at control delays of 3 to 7 cycles. The suite also races a scrub rewrite of each table against that table's own writer, with the writer moved over ten offsets from before the scrub read to after the rewrite, and plants one fault for each check. It was run on the RTL at commit 6bf5cb8, on two later commits before they were merged (granted nodes parked, 6ca9000, and the ECC scrub, 62a2510), and on e600ae5, which holds both. The last column was repeated on 60741d4 with the same result.
@@ -171,4 +269,4 @@ With parked nodes the pipeline frees a granted node one cycle after its dequeue-
 
 ## Not checked
 
-The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe) were not checked. The replay steers only what a trace names, so a trace replays one path of the RTL, and the control delays of a pipeline trace are a sweep rather than an exact match with the model's cycles. The `spent` flag of a pipeline trace is not steered, because the RTL's deficit decides the rotation.
+The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe and grant_park) were not checked. The shaped run has no scrub offers, no merge slots, no chase limit of 4 and no third LLID, so a rotation behind a release and a scrub or restamp offer of a parked LLID are not checked. The replay steers only what a trace names, so a trace replays one path of the RTL, and the control delays of a pipeline trace are a sweep rather than an exact match with the model's cycles. The `spent` flag of a pipeline trace is not steered, because the RTL's deficit decides the rotation.
