@@ -1257,6 +1257,26 @@ The chase limits its reads by the bucket as well as by the deficit and takes
 the lower limit (`Chase`_). A parked LLID's bucket is not above zero, so its
 limit is 2 and it holds no chase context through its wait.
 
+The grant-pipeline model's shaped run (*Model checks of the hand-off and the
+grant pipeline*, grant_park) settles these rules, and the RTL must keep them:
+
+* An offer parks its LLID only when descriptors remain after it. An offer that
+  leaves none reports DRAINED, whatever the bucket. A plain offer parks only
+  after a grant, while a JOIN, REJOIN or RELEASE offer can park without one.
+* The write-back sets ``parked`` and leaves ``active`` set. An in-flight offer
+  that finds ``parked`` set merges nothing, and an in-flight JOIN or REJOIN
+  offer that finds it set is an error, which an assertion checks.
+* The scheduler removes the LLID when the PARKED outcome arrives, without
+  waiting for the offers still in flight, and the calendar takes it in the
+  same cycle. An LLID with descriptors is therefore always on the ring, in the
+  calendar or draining, and never in two of them.
+* The RELEASE offer clears ``parked`` in S2 before the channels decide.
+* A merge slot merges a parked LLID's returned descriptors although its
+  ``parked`` bit is set, so its chase context empties.
+* A flush takes no outcome, request or release from its start until the scan
+  ends, and the scan clears no entry before the last write-back in flight,
+  three cycles after the offers stop.
+
 Calendar
 ~~~~~~~~
 
