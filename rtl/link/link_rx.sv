@@ -93,9 +93,8 @@ module link_rx
   // Lanes one bit apart can finish their words one cycle apart, so a word
   // waits one cycle for the others. A lane still missing after that is out
   // of step.
-  logic [LANES-1:0]  waiting, gathered;
-  logic [WORD_W-1:0] held [LANES];
-  logic              block_ready, out_of_step;
+  logic [LANES-1:0] waiting, gathered;
+  logic             block_ready, out_of_step;
 
   assign gathered    = waiting | arrived;
   assign block_ready = (&gathered) && !(|(waiting & arrived));
@@ -103,25 +102,33 @@ module link_rx
 
   // Words from before a slip are never paired with words after it
   always_ff @(posedge rx_clk) begin
-    for (int l = 0; l < LANES; l++)
-      if (arrived[l]) held[l] <= word[l];
-
     if (rx_rst || equalize || (|slip) || block_ready || out_of_step) waiting <= '0;
     else                                                              waiting <= gathered;
   end
 
   // Assemble the block
-  logic              block_valid, block_broken;
-  logic [47:0]       block_payload;
-  logic [7:0]        block_headers;
+  //
+  // Each lane's part of the block holds its last word, which is also the word
+  // a late lane waits with. The headers are judged before they are registered,
+  // so the hunt's slip decision starts from flags instead of header bits.
+  logic        block_valid, block_broken, block_uniform;
+  logic [47:0] block_payload;
+  logic [7:0]  block_headers, headers_next;
+  logic        uniform_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      headers_next[2*l +: 2] = arrived[l] ? word[l][13:12] : block_headers[2*l +: 2];
+    uniform_next = (headers_next == {4{HDR_DATA}}) || (headers_next == {4{HDR_CONTROL}});
+  end
 
   always_ff @(posedge rx_clk) begin
-    block_valid  <= !rx_rst && block_ready;
-    block_broken <= !rx_rst && out_of_step;
-    for (int l = 0; l < LANES; l++) begin
-      block_payload[12*l +: 12] <= arrived[l] ? word[l][11:0] : held[l][11:0];
-      block_headers[2*l +: 2]   <= arrived[l] ? word[l][13:12] : held[l][13:12];
-    end
+    block_valid   <= !rx_rst && block_ready;
+    block_broken  <= !rx_rst && out_of_step;
+    block_uniform <= uniform_next;
+    block_headers <= headers_next;
+    for (int l = 0; l < LANES; l++)
+      if (arrived[l]) block_payload[12*l +: 12] <= word[l][11:0];
   end
 
   // Fold the CRC into a syndrome
@@ -148,7 +155,7 @@ module link_rx
   always_ff @(posedge rx_clk) begin
     sum_valid  <= !rx_rst && (block_valid || block_broken);
     sum_broken <= block_broken;
-    sum_equal  <= (block_headers == {4{HDR_DATA}}) || (block_headers == {4{HDR_CONTROL}});
+    sum_equal  <= block_uniform;
     sum_data   <= block_headers[1:0] == HDR_DATA;
     sum_desc   <= block_payload[47:16];
   end
@@ -190,14 +197,15 @@ module link_rx
   logic [3:0]       base_slips;
   logic             spread;
   logic [1:0]       settle;
-  logic             judge_sum, judge_check;
-  logic             block_fresh, block_headers_ok;
+  logic             judge_sum, judge_check, hunt_quiet;
+  logic             hunt_open, block_accept, block_reject, restart;
 
-  // Judge a block by its headers as soon as it is assembled
-  assign block_fresh      = state == HUNT && settle == '0 && !judge_sum && !judge_check
-                            && (block_valid || block_broken);
-  assign block_headers_ok = !block_broken && ((block_headers == {4{HDR_DATA}})
-                                              || (block_headers == {4{HDR_CONTROL}}));
+  // Judge a block by its headers as soon as it is assembled, then by its CRC
+  assign hunt_open    = state == HUNT && hunt_quiet;
+  assign block_accept = block_valid && block_uniform;
+  assign block_reject = block_broken || (block_valid && !block_uniform);
+  assign restart      = (hunt_open && block_reject)
+                        || (check_bad && (state == CONFIRM || (state == HUNT && judge_check)));
 
   // Locked blocks one stage after the check
   logic             deliver_valid, deliver_good, deliver_data, deliver_lossy, deliver_stale;
@@ -226,24 +234,11 @@ module link_rx
   assign stale = desc_pending && !write_desc;
 
   always_ff @(posedge rx_clk) begin
-    logic [LANES-1:0] slip_next;
-    logic             restart;
-
-    slip_next = '0;
-    restart   = 1'b0;
-    equalize      <= 1'b0;
     deliver_valid <= 1'b0;
 
     if (rx_rst) begin
       state          <= HUNT;
       drop_lock      <= 1'b0;
-      late_lanes     <= '0;
-      base_slips     <= '0;
-      spread         <= 1'b0;
-      settle         <= '0;
-      judge_sum      <= 1'b0;
-      judge_check    <= 1'b0;
-      slip           <= '0;
       confirm_count  <= '0;
       bad_count      <= '0;
       expected       <= '0;
@@ -261,24 +256,17 @@ module link_rx
 
       case (state)
 
-        // Judge the first block after the last slip, then its CRC
+        // Start confirmation on the judged block's CRC
         HUNT: begin
-          if (block_fresh && !block_headers_ok) restart = 1'b1;
-          if (judge_check) begin
-            if (check_bad) begin
-              restart = 1'b1;
-            end else begin
-              state         <= CONFIRM;
-              confirm_count <= 2'd1;
-            end
+          if (judge_check && !check_bad) begin
+            state         <= CONFIRM;
+            confirm_count <= 2'd1;
           end
         end
 
         // Confirm the alignment by CRC
         CONFIRM: begin
-          if (check_bad) begin
-            restart = 1'b1;
-          end else if (check_valid) begin
+          if (!check_bad && check_valid) begin
             confirm_count <= confirm_count + 2'd1;
             if (confirm_count == 2'(CONFIRM_BLOCKS - 1)) begin
               state          <= LOCKED;
@@ -346,36 +334,68 @@ module link_rx
         loss_count     <= '0;
       end
 
-      // Step to the next alignment
-      //
-      // All lanes slip together through the 14 base offsets. After the last,
-      // equalize puts every lane at one offset and the next cycle slips the
-      // late lanes of the next pattern.
-      if (settle != '0) settle <= settle - 2'd1;
-      judge_sum   <= block_fresh && block_headers_ok;
-      judge_check <= judge_sum && state == HUNT;
-      spread      <= 1'b0;
-      if (restart) begin
-        state  <= HUNT;
-        settle <= 2'(SETTLE);
-        if (base_slips == 4'(WORD_W - 1)) begin
-          base_slips <= '0;
-          late_lanes <= late_lanes == 4'(PATTERNS - 1) ? '0 : late_lanes + 4'd1;
-          equalize   <= 1'b1;
-          spread     <= 1'b1;
-        end else begin
-          base_slips <= base_slips + 4'd1;
-          slip_next  = '1;
-        end
-      end
-      if (spread) begin
-        settle    <= 2'(SETTLE);
-        slip_next = late_lanes;
-      end
-
-      slip <= slip_next;
+      // Go back to the hunt on a rejected alignment
+      if (restart) state <= HUNT;
     end
   end
+
+  // Step to the next alignment
+  //
+  // All lanes slip together through the 14 base offsets. After the last,
+  // equalize puts every lane at one offset and the next cycle slips the late
+  // lanes of the next pattern.
+  logic base_last;
+
+  assign base_last = base_slips == 4'(WORD_W - 1);
+
+  always_ff @(posedge rx_clk) begin
+    equalize <= 1'b0;
+
+    if (rx_rst) begin
+      late_lanes  <= '0;
+      base_slips  <= '0;
+      spread      <= 1'b0;
+      settle      <= '0;
+      judge_sum   <= 1'b0;
+      judge_check <= 1'b0;
+      hunt_quiet  <= 1'b1;
+      slip        <= '0;
+    end else begin
+      judge_sum   <= hunt_open && block_accept;
+      judge_check <= judge_sum && state == HUNT;
+
+      // Decode the next cycle's quiet hunt here, so that the reject decision
+      // starts from one flag instead of the settle count and both judge stages
+      hunt_quiet <= !restart && settle <= 2'd1 && !(hunt_open && block_accept)
+                    && !(judge_sum && state == HUNT);
+
+      // Slip every lane, or only the late lanes after a base sweep
+      spread   <= restart && base_last;
+      equalize <= restart && base_last;
+      if (spread) slip <= late_lanes;
+      else        slip <= {LANES{restart && !base_last}};
+
+      // Wait for the gearboxes to settle after each slip
+      if (restart || spread) settle <= 2'(SETTLE);
+      else if (settle != '0) settle <= settle - 2'd1;
+
+      if (restart && base_last) begin
+        base_slips <= '0;
+        late_lanes <= late_lanes == 4'(PATTERNS - 1) ? '0 : late_lanes + 4'd1;
+      end else if (restart) begin
+        base_slips <= base_slips + 4'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered quiet decode
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst)
+      assert (hunt_quiet == (settle == '0 && !judge_sum && !judge_check))
+        else $error("link_rx: hunt_quiet out of step with settle %0d", settle);
+  end
+`endif
 
   // Register the FIFO write
   //

@@ -37,7 +37,7 @@ done
 # Build the testbenches
 for top in link_rx link_tx; do
   echo "build ${top}_tb"
-  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -Irtl/common --top-module "${top}_tb" \
+  verilator --binary --timing --assert -Wno-fatal --timescale 1ps/1ps -Irtl/common --top-module "${top}_tb" \
     -Mdir "$out/${top}_tb" -o "${top}_tb" rtl/common/olt_lint.vlt rtl/common/olt_pkg.sv \
     "rtl/link/$top.sv" "tb/unit/link/${top}_tb.sv" > "$out/${top}_tb.build.log" 2>&1
   record $? "build ${top}_tb"
