@@ -144,6 +144,69 @@ for bench in "${benches[@]}"; do
   fi
 done
 
+# Build and run the DELAYG bench with one setting, in one simulator and with
+# the models of one folder. An accepted setting must pass every check, and a
+# refused one must stop with its message before the summary.
+delayg_case() {
+  local simulator=$1 models=$2 label=$3 parameter=$4 value=$5 message=$6
+  local folder="$out/delayg_${simulator}_$label" status options=()
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  if [ "$simulator" = icarus ]; then
+    [ -n "$parameter" ] && options=("-Pdelayg_tb.$parameter=$value")
+    iverilog -g2012 -s delayg_tb "${options[@]}" -y "$models" -Y .v -o "$folder/delayg.vvp" \
+      tb/unit/top/delayg_tb.sv > "$folder/build.log" 2>&1 || return 2
+    timeout 60 vvp -n "$folder/delayg.vvp" > "$folder/run.log" 2>&1
+    status=$?
+  else
+    [ -n "$parameter" ] && options=("-G$parameter=$value")
+    timeout 600 verilator --binary --timing --timescale 1ns/1ps -j 4 -y "$models" +libext+.v \
+      --top-module delayg_tb "${options[@]}" -Mdir "$folder/obj" -o delayg_tb \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      tb/unit/top/delayg_tb.sv > "$folder/build.log" 2>&1 || return 2
+    timeout 60 "$folder/obj/delayg_tb" > "$folder/run.log" 2>&1
+    status=$?
+  fi
+  if [ -z "$message" ]; then
+    [ "$status" -eq 0 ] && grep -q "^delayg_tb: [1-9][0-9]* passed, 0 failed" "$folder/run.log"
+  else
+    [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -qF "$message" "$folder/run.log" \
+      && ! grep -q "^delayg_tb:" "$folder/run.log"
+  fi
+}
+
+# Settings of the DELAYG model: the one the RTL uses, and two it must refuse
+value_message='DEL_VALUE must be "DELAY0"'
+mode_message='only DEL_MODE "ECLK_CENTERED" is modelled'
+for simulator in icarus verilator; do
+  echo "top: $simulator DELAYG settings"
+  delayg_case "$simulator" sim/ecp5 accepted "" "" ""
+  record $? "$simulator DELAYG passes ECLK_CENTERED with DEL_VALUE \"DELAY0\""
+  delayg_case "$simulator" sim/ecp5 numeric_value DEL_VALUE 0 "$value_message"
+  record $? "$simulator DELAYG stops on a numeric DEL_VALUE of 0"
+  delayg_case "$simulator" sim/ecp5 other_mode DEL_MODE '"ECLK_ALIGNED"' "$mode_message"
+  record $? "$simulator DELAYG stops on DEL_MODE ECLK_ALIGNED"
+done
+
+# The refusal checks must notice a DELAYG model that accepts every setting
+mutant="$out/mutant_delayg"
+rm -rf "$mutant"
+mkdir -p "$mutant"
+sed '/Refuse settings/,/^  end$/d' sim/ecp5/DELAYG.v > "$mutant/DELAYG.v"
+if grep -q '\$fatal' "$mutant/DELAYG.v"; then
+  record 1 "DELAYG without its refusals could not be made"
+else
+  delayg_case icarus "$mutant" mutant_value DEL_VALUE 0 "$value_message"
+  value_status=$?
+  delayg_case icarus "$mutant" mutant_mode DEL_MODE '"ECLK_ALIGNED"' "$mode_message"
+  mode_status=$?
+  if [ "$value_status" -eq 1 ] && [ "$mode_status" -eq 1 ]; then
+    record 0 "refusal checks catch a DELAYG that accepts every setting"
+  else
+    record 1 "refusal checks missed a DELAYG that accepts every setting (value $value_status, mode $mode_status)"
+  fi
+fi
+
 # The model checks must notice a gearing model with its bit order reversed
 mutant="$out/mutant"
 rm -rf "$mutant"
