@@ -454,8 +454,8 @@ error.
    * - DELAYG
      - DEL_MODE "ECLK_CENTERED" with DEL_VALUE "DELAY0" only. Z follows A with no
        delay, because the clock models add no insertion delay either.
-       ``olt_io_tb`` checks the pass-through on every receive lane. The
-       refusal of other settings has no unit test.
+       ``olt_io_tb`` checks the pass-through on every receive lane, and
+       ``delayg_tb`` checks that other settings stop the simulation.
    * - IDDRX2F
      - D is sampled on both ECLK edges. The four bits sampled from one SCLK
        rising edge up to the next are presented on Q3 to Q0 at that next SCLK
@@ -471,7 +471,7 @@ Tests
 
 ``tb/unit/top/run.sh`` lints each unit of this plan and each model, checks that
 the pin plan and LPF regenerate unchanged, feeds the pin generator five bad
-inputs, and runs three testbenches in Icarus and in Verilator. It prints
+inputs, and runs four testbenches in Icarus and in Verilator. It prints
 ``N passed, N failed`` and exits non-zero on any failure.
 
 .. list-table::
@@ -493,6 +493,11 @@ inputs, and runs three testbenches in Icarus and in Verilator. It prints
        every lane of both sides in both directions with the forwarded clocks
        100 ppm apart, and a 5 us stop of the left forwarded clock during which
        the right side keeps receiving without a gap.
+   * - ``delayg_tb``
+     - The DELAYG model passes its one accepted setting, and stops with its
+       message on a numeric ``DEL_VALUE`` of 0 and on ``DEL_MODE``
+       ``"ECLK_ALIGNED"``. Each setting is a build of its own.
 
 The script also checks itself: a copy of the IDDRX2F model with its bit order
-reversed must make ``ecp5_models_tb`` fail.
+reversed must make ``ecp5_models_tb`` fail, and a copy of the DELAYG model
+without its refusals must fail both refusal checks.
