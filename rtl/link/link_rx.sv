@@ -389,11 +389,16 @@ module link_rx
   end
 
 `ifndef SYNTHESIS
-  // Check the registered quiet decode
+  // Check the registered quiet decode from the first reset on
+  logic reset_seen;
+
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst)
+    if (rx_rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (hunt_quiet == (settle == '0 && !judge_sum && !judge_check))
         else $error("link_rx: hunt_quiet out of step with settle %0d", settle);
+    end
   end
 `endif
 
