@@ -553,14 +553,19 @@ scrub read is taken.
      - fixed
      - *Descriptor store and free list*, *Register map*, Slice registers
    * - A flush and an arriving descriptor
-     - After a link loss, all descriptors in the FIFO ahead of the resync entry
-       are dropped and counted, with drop notices that merge consecutive
-       sequence numbers into runs of up to 64. Descriptors after it
-       wait and are queued after the flush notice. For the other causes every
-       descriptor in the FIFO waits. A FIFO that fills while entries wait
-       turns the overflow into a loss entry.
+     - Every descriptor read from the FIFO until the flush ends is dropped and
+       counted, whatever the cause, and has no drop notice of its own. The
+       flush notice names the first descriptor kept, and the descriptors after
+       it are queued.
      - fixed
      - *Link loss, flush and relock*, *Drop and flush notices*
+   * - A notice and descriptors of the same sequence number
+     - The number resolves to the one descriptor that carries it among the 511
+       the MAC sent last and the next one it sends. Fewer than 511
+       descriptors ever follow the named one when its notice arrives, however
+       the losses and resets are spaced and however long they last.
+     - fixed
+     - *Drop and flush notices*
    * - A DRAIN and a flush
      - Enqueue ignores the DRAIN, because the pool reset frees its tail.
      - fixed
@@ -575,14 +580,14 @@ scrub read is taken.
      - The reset joins the flush and the scan is not repeated. Records still
        queued or closing from the start of the reset are discarded. The flush
        ends only when the scan is done, a resync entry has been read, the link
-       is locked and the reset is over. The flush notice carries the resync
-       entry's sequence and is sent again with the same sequence if the reset
-       may have lost it.
+       is locked and the reset is over. One flush notice follows, naming the
+       first descriptor kept.
      - fixed
      - *Link loss, flush and relock*
    * - A link loss during a flush for another cause
-     - The loss joins the flush. Enqueue drops FIFO entries up to the next
-       resync entry, and the flush notice carries that entry's sequence.
+     - The loss joins the flush, which then ends only after a resync entry
+       written after the loss has been read. The flush notice names the first
+       descriptor kept.
      - fixed
      - *Link loss, flush and relock*
    * - An uncorrectable word during a flush
@@ -762,25 +767,22 @@ envelopes are closed, and a DRAIN that reaches enqueue is ignored because the
 pool reset frees its tail. The closed envelopes' records are sent, except after
 a transmit reset, which discards them.
 
-Link receive writes nothing while it is unlocked, and after relock it writes a
-resync entry ahead of the first new descriptor. Entries behind the resync entry
-stay in the FIFO until the flush notice has been written. If the FIFO fills
-while they wait, link receive turns the overflow into a loss entry, which leaves
-as a drop notice after the flush notice. A second loss of lock during the flush
-restarts the search for a resync entry, and the flush notice then carries the
-sequence of the later one. A resync entry already waiting when the second loss
-is seen is dropped and never ends the search.
+Every FIFO entry that enqueue reads during the flush is dropped, descriptors
+with a count against their LLID and without a drop notice. Link receive writes
+nothing while it is unlocked, and after relock it writes a resync entry ahead of
+the first new descriptor. After a link loss the flush ends only once a resync
+entry written after the last loss has been read, so a second loss during the
+flush makes enqueue wait for the next one. A resync entry already waiting when
+the second loss is seen is dropped and never ends the flush.
 
-Without a link loss the entries wait in the FIFO while the flush runs, and the
-flush notice carries the sequence of the entry at the head. It is sent during
-the scan, once an entry waits and the packers have closed, or otherwise just
-before the next entry is used. A second cause joins a flush that is already
-running. A link loss makes enqueue drop entries up to the next resync entry,
-whose sequence the flush notice then carries. A transmit reset holds the end of
-the flush until the reset is over, and a flush notice that the reset may have
-lost is sent again with the same sequence. You can therefore see one flush
-notice twice, which means nothing more than seeing it once. An uncorrectable
-word during a flush changes nothing but the counters.
+When the flush ends, enqueue sends the flush notice with the number that
+follows the last entry it dropped and keeps the entries still in the FIFO. The
+notice names the next descriptor when none is waiting, as when the MAC is idle,
+so it never waits for traffic. A transmit reset holds the end of the flush until
+the reset is over. A transmit reset that comes after a flush notice has left is
+followed by another flush notice, because the reset may have lost the first.
+An uncorrectable word during a flush changes nothing
+but the counters.
 
 A host access during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,9 +804,11 @@ reaches it in the first ``alloc_clk`` cycle after its reset ends.
 A receive or transmit reset does not block register access. A transmit reset
 flushes both slices of its side, as *Link loss, flush and relock* describes, and
 LINK_STATUS shows the flush while it runs. A slice that has queued nothing since
-its last flush or allocator reset, as at power-on, does not flush. After an allocator reset, the first
-descriptor FIFO entry read is announced by a flush notice carrying that entry's
-sequence number, before the entry itself is used.
+its last flush or allocator reset, as at power-on, does not flush. It drops the
+descriptors that arrive during the reset and sends a flush notice after it.
+After an allocator reset, enqueue drops the loss and resync entries that come
+first and sends a flush notice that names the first descriptor kept, before
+that descriptor is used.
 
 Scrub
 ~~~~~
@@ -836,9 +840,8 @@ poisons the node instead (a zero descriptor word, which a stored descriptor
 never holds) and a later chase read of the poisoned node flushes the slice, as
 the specification describes under *Uncorrectable words*. The slice decides no grant from the cycle the word is
 reported, and the arrivals still in the enqueue pipeline are dropped without a
-count. The flush then runs as for a link loss, except that the descriptor FIFO
-entries wait, and the flush notice carries the sequence of the first entry used
-afterwards. The other three slices are not disturbed.
+count. The flush then runs as for a link loss, and the flush notice names the
+first descriptor kept afterwards. The other three slices are not disturbed.
 
 No LLID stays blocked. The flush scan counts the queued descriptors of every
 LLID as drops, except those of an LLID whose dequeue-table or shadow word was

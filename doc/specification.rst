@@ -708,7 +708,7 @@ lane, most significant bit first. Lane *l* carries block bits 12l+11 to 12l.
    * - sequence
      - 43:35
      - drop notice: first dropped descriptor; flush notice: first descriptor
-       kept after relock
+       kept after the flush
    * - count
      - 34:26
      - drop notice: number of consecutive sequence numbers dropped, 1 to 511
@@ -725,53 +725,89 @@ own real time, which is unambiguous within plus or minus 8,192 quanta (21 us at
 Drop and flush notices
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor that cannot be queued (the pool is full, its length is 0, or its
-block was lost on the link) is reported by a drop notice with its sequence
-number. The MAC resolves the number against the most recent descriptor that it
-sent with that number and removes the frame from its matching queue. A notice
-with a count greater than one covers that many consecutive sequence numbers,
-starting with the one it carries. The resolution is unambiguous while a notice
-leaves within 512 block times (11.9 us at 42.86 M blocks/s) of its first
+A descriptor that cannot be queued (the pool is full or its length is 0) is
+reported by a drop notice with its sequence number and a count of one. A loss
+entry is reported by a drop notice with the loss entry's first number and count,
+which covers that many consecutive numbers. The MAC removes each covered frame
+from its matching queue.
+
+A flush notice follows every flush and every allocator reset. It names the first
+descriptor kept after the flush. Every descriptor that the MAC sent before that
+one, and that has neither a record nor a drop notice, was dropped.
+
+The MAC resolves the number that a notice carries against the 511 descriptors it
+sent last and the next one it will send. These 512 descriptors carry every
+sequence number once, so each notice resolves to exactly one of them. The
+device guarantees that fewer than 511 descriptors follow the named one when its
+notice reaches the MAC, which is the right descriptor. A drop notice always
+names a descriptor already sent, and a flush notice can name the next one.
+
+The bound holds because no notice names an entry that waited out a flush or a
+reset, whatever their length and spacing.
+
+During a flush, whatever its cause, enqueue reads and drops every descriptor
+FIFO entry, one a cycle, and sends no drop notice, since the flush notice
+covers them. It keeps the number that follows the last entry read: a
+descriptor's number plus one, a loss entry's first number plus its count, or a
+resync entry's number. When the flush ends it sends the flush notice with that
+number, and keeps the entries that wait, the first of which carries it. Enqueue
+reads at 75 M/s while the link writes at most 42.86 M/s, so only the entries of
+the last few cycles wait at that point. No grant is made during a flush, so the
+record path is empty too, and the notice leaves within about 1 us of its
 descriptor.
 
-In normal operation each dropped descriptor and each loss entry gets a notice
-of its own. During a link-loss flush enqueue reads up to one entry a cycle and
-merges the entries it drops into runs of consecutive sequence numbers, both
-descriptor and loss entries, and sends one notice for each run. A run is sent
-when the next entry does not continue it, when it would pass 64 sequence
-numbers, when the resync entry that ends the search is reached, and when no
-entry waits. A loss entry longer than 64 forms a run of its own. The per-LLID
-drop counters still count every dropped descriptor. Merging keeps the notices
-that go ahead of the records closed at the loss few. With one notice an entry,
-the 511 entries of a full FIFO would put 10.2 us of record link time ahead of
-those records, far more than the commit lead allows.
+After an allocator reset, and after a transmit reset that met a slice with
+nothing queued, enqueue has a flush notice to send and no flush to end. It drops
+loss and resync entries until it sends the notice. The notice carries the number
+of the first descriptor that waits, or, when none waits, the number that
+follows the last entry dropped. If enqueue has read no entry since the
+allocator reset, the notice waits for the first descriptor. A descriptor that
+arrives during the transmit reset is dropped and counted, because the flush
+notice covers it.
 
-A notice waits for the descriptor FIFO, for the rest of its run (at most 64
-more reads, 0.85 us) and for the record FIFO. During a flush no grants are
-made, so the record FIFO then holds at most the 48 entries of the stall level,
-a few records closed at the loss and a few notices, about 1.1 us. Outside a
-flush a notice waits for the record FIFO alone (256 entries at 50 M/s, 5.1 us).
-The descriptor FIFO wait is at most 6.8 us (512 entries read at 75 M/s), except
-for entries written behind the resync entry of an earlier flush. Those wait
-until that flush ends, up to the 13.7 us of the scan less the relock time, and
-a loss soon after the flush can drop them with notices older than 11.9 us. The
-MAC may then resolve such a notice against a later descriptor of the same
-number. In the top-level scenario ``relapse`` the oldest drop notice leaves
-7.8 us after its descriptor.
+Outside a flush, enqueue takes a FIFO entry in every cycle except for short
+waits (about 20 cycles after a QUANTUM_BYTES write, up to four cycles for a
+forced scrub slot, and a cycle or two for a node), so the FIFO holds a few
+entries. A drop notice then goes into one of the record merge's two notice
+slots and the record FIFO. Records stop at the stall level of 48 entries, and
+notices are formed at most once a block (42.86 M/s), below the 50 M/s that the
+record link takes, so a notice waits behind at most about 50 blocks (1.0 us)
+plus 0.3 us of crossing and framing. A loss entry outside a flush or reset
+covers at most 7 numbers, because eight bad blocks in a row are a loss of lock,
+so its first number is only a few blocks older than the entry.
 
-A flush notice follows every flush and every allocator reset. Every descriptor
-that the MAC sent before the one it names, and that has neither a record nor a
-drop notice, was dropped. After a link-loss flush the notice names the first
-descriptor kept after relock, which is the sequence of the resync entry. After
-any other flush, and after an allocator reset, it names the first descriptor
-FIFO entry that enqueue uses afterwards.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
 
-A flush without link loss sends its notice while the scan still runs, as soon as
-an entry waits at the head of the FIFO and the packers have closed. The number
-is then a few microseconds old and resolves like a drop notice. If the FIFO is
-empty, the notice is sent just before the next entry is used. After a transmit
-reset the notice must wait for the reset to end, so it resolves unambiguously
-only while the reset lasts less than about 11 us at full load.
+   * - Notice
+     - Waits for
+     - Age at the MAC
+   * - drop notice
+     - a few FIFO entries, two notice slots, up to 50 blocks on the record link
+     - under 1.5 us, 64 descriptors
+   * - flush notice at the end of a flush
+     - the entries of the last few cycles, an empty record path
+     - under 1 us, 43 descriptors
+   * - flush notice after an allocator reset or a transmit reset of an empty
+       slice
+     - an empty record path once the reset is over
+     - under 1 us, 43 descriptors
+   * - bound
+     -
+     - 511 descriptors, 11.9 us at 42.86 M blocks/s
+
+The testbench's MAC model resolves every notice by this rule and compares the
+result with the FIFO entry that the notice came from, so a notice older than
+the bound fails wherever it occurs. It reports the oldest notice of each port in
+descriptors.
+
+Dropping every entry during a flush costs the descriptors that arrive between
+relock and the end of the scan after a link loss (about 13 us of traffic), and
+those of the whole scan or reset for the other causes. They are counted against
+their LLIDs as flush drops and covered by the flush notice. Kept instead, they
+would be up to 13.7 us old, or as old as the reset, when a second loss, a zero
+length or the next flush dropped one of them.
 
 Link loss, flush and relock
 ---------------------------
@@ -780,10 +816,9 @@ A slice flushes for any of three causes: its link loses lock or its side's
 forwarded clock stops, its side's transmit clock domain is reset, or one of its
 SECDED tables returns an uncorrectable word. Every cause runs the same steps.
 
-1. Enqueue stops queuing. After a link loss it reads and drops every FIFO entry
-   until the resync entry of the next lock, with merged drop notices and drop
-   counts. For the other causes the link is still locked, and the entries wait
-   in the FIFO.
+1. Enqueue stops queuing. It reads and drops every FIFO entry until the flush
+   ends and counts the dropped descriptors against their LLIDs, with no drop
+   notice.
 2. Both channels stop granting, and the packers close their open envelopes.
    Their records are sent, except after a transmit reset.
 3. The grant side scans the 1,024 LLIDs, counts each LLID's queued descriptors
@@ -808,17 +843,17 @@ SECDED tables returns an uncorrectable word. Every cause runs the same steps.
    * - Link loss or stopped clock
      - lock or side-alive falling
      - once accepted arrivals are written, up to 3 cycles
-     - dropped with notices up to the resync entry
+     - dropped until the end of the flush
      - sent
    * - Transmit reset of the side
      - the record FIFO's write side seeing its partner in reset
      - once accepted arrivals are written, up to 3 cycles
-     - kept
+     - dropped until the end of the flush
      - discarded
    * - Uncorrectable word
      - ``ecc_uncorrectable`` of the slice
      - in the cycle it is reported
-     - kept
+     - dropped until the end of the flush
      - sent
 
 An uncorrectable word can come from any reader of the store, the enqueue table
@@ -838,16 +873,18 @@ its counts are lost.
 A transmit reset loses the records in the record FIFO. The record merge
 discards every record that is queued or closes from the start of the reset
 until the packers have closed, three cycles into the flush, and it drops the
-drop notices it receives in that time. It holds a flush notice until the
-discard ends. The flush notice is therefore the first block other than an idle
+notices it holds or receives in that time. Enqueue drops the notice in its own
+slot when the reset starts, because the flush notice that follows the reset
+covers it. The flush notice is therefore the first block other than an idle
 block that the MAC receives after the reset, ahead of every later record. A
 block cut short by the reset fails its CRC at the MAC. A slice that has queued
 nothing since its last pool reset or allocator reset, as at power-on, has no
-record to lose and does not flush. Only its waiting flush notice is held back
-until the reset ends, so the 14 us scan does not delay the first descriptors.
+record to lose and does not flush. It drops the entries that arrive during the
+reset and sends a flush notice after it, as `Drop and flush notices`_
+describes, so the 14 us scan does not delay the first descriptors.
 
-A resync entry ends the search only if it was written after the last loss of
-lock. Link receive writes nothing between losing and regaining lock, and it
+A flush after a link loss ends only once enqueue has read a resync entry
+written after the last loss of lock. Link receive writes nothing between losing and regaining lock, and it
 takes at least four blocks to relock, so every entry that waits when enqueue
 sees the loss was written before it. Enqueue counts these entries at the loss
 (the FIFO's read level plus the entries it holds) and drops a resync entry among
@@ -856,16 +893,17 @@ waiting, so a receive reset that empties the FIFO clears it too. Without this
 rule a resync entry left from the lock before a second loss could end the flush
 and let enqueue queue descriptors sent before that loss. The enqueue unit test
 ``stale_resync`` plants this case, and it fails on a rule that lets any resync
-entry end the search.
+entry count.
 
 A cause that arrives while the slice is flushing joins that flush, and the scan
 is not repeated, because the scan and the pool reset already cover every queued
-descriptor. A link loss during the flush makes enqueue drop entries up to the
-resync entry written after that loss, and the notice then names that entry. A
-transmit reset during the flush holds its end until the reset is over, and
-enqueue sends the flush notice again if the reset may have lost it. An
-uncorrectable word found during the flush is counted and logged and changes
-nothing else.
+descriptor. A link loss during the flush holds its end until a resync entry
+written after that loss has been read, and a transmit reset holds it until the
+reset is over. Enqueue drops entries all the while, and the one flush notice
+names the first descriptor kept. A transmit reset after the flush notice has
+left is followed by a new flush notice, because the reset may have lost the
+last one. An uncorrectable word found during the flush is counted and logged and
+changes nothing else.
 
 A link-loss flush and the relock take the times below.
 
@@ -1178,9 +1216,9 @@ Resets
        receive side sees its FIFO as full while the partner is in reset and
        counts the lost descriptors. Records in the record FIFOs are discarded
        and the transmit side sends idle blocks. A record that link transmit
-       had already taken from the FIFO is sent in full. The first descriptor
-       FIFO entry read after the reset is announced by a flush notice carrying
-       its sequence number.
+       had already taken from the FIFO is sent in full. A flush notice names
+       the first descriptor kept after the reset, as `Drop and flush notices`_
+       describes.
    * - ``tx_clk`` of a side
      - Both slices of the side flush, unless a slice has queued nothing since
        its last pool reset. The record FIFOs of both ports hold their
