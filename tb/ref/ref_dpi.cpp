@@ -60,9 +60,14 @@ void ref_link_event(int port, int down, long long t_ps) {
     model->link_event(down != 0, t_ps);
 }
 
-void ref_resume_point(int port, long long t_ps) {
-  if (ref::PortModel *model = port_or_complain(port, "ref_resume_point"))
-    model->resume_point(t_ps);
+void ref_fifo_write(int port, int address, int kind, int data) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_fifo_write"))
+    model->fifo_write(address, kind, data);
+}
+
+void ref_fifo_read(int port, int address) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_fifo_read"))
+    model->fifo_read(address);
 }
 
 void ref_counters_reset(int port, int open, long long t_ps) {

@@ -18,10 +18,10 @@ constexpr int kNumLlids = 1024;
 constexpr int kPrintLimit = 20;
 constexpr int64_t kKeepHistory = 4096;
 
-// The alarm pin follows the FPGA's lock by a few synchronizer and register
-// stages, and the first kept descriptor is sent one block before the lock.
-// Candidates for a flush seq are at least 11.9 us apart, so 3 us is safe.
-constexpr int64_t kLockSlackPs = 3000000;
+// A FIFO entry is written within a few blocks of the block that carries its
+// last number, so that block is among the last sent or is the next one
+constexpr int64_t kWriteWindow = 32;
+constexpr size_t kKeepReads = 2048;
 
 int64_t floor_mod(int64_t value, int64_t modulo) {
   int64_t result = value % modulo;
@@ -107,7 +107,7 @@ void PortModel::rebase() {
 }
 
 void PortModel::link_event(bool down, int64_t t_ps) {
-  if (!down && link_down_) link_up_ps_ = t_ps;
+  (void)t_ps;
   if (down) relock_pending_ = true;
   link_down_ = down;
 }
@@ -144,7 +144,6 @@ void PortModel::drop(int64_t index, DropKind kind) {
   descriptor.state = State::Dropped;
   outstanding_--;
   stats_[kDropped]++;
-  highest_resolved_ = std::max(highest_resolved_, index);
 
   // Tally the drop as the device may have counted it
   if (descriptor.llid < 0 || descriptor.llid >= kNumLlids) return;
@@ -265,13 +264,89 @@ int PortModel::take_frames(int llid, int count, int64_t t_ps,
     outstanding_--;
     stats_[kDelivered]++;
     stats_[kFrames]++;
-    highest_resolved_ = std::max(highest_resolved_, index);
     sum += descriptor.quanta;
     taken++;
     stats_[kMaxLatencyPs] = std::max(stats_[kMaxLatencyPs], t_ps - descriptor.sent_ps);
     tally_delivered(descriptor);
   }
   return taken;
+}
+
+// The MAC's rule: the one descriptor with this number among the 511 sent last
+// and the next one to be sent. Descriptor n carries number n modulo 512.
+int64_t PortModel::resolve(int seq) const {
+  int64_t next = next_index();
+  return next - floor_mod(next - seq, kSeqModulo);
+}
+
+// The descriptor that a block just received stands for, or -1 if it is too old
+int64_t PortModel::recent_or_next(int seq) const {
+  int64_t next = next_index();
+  int64_t back = floor_mod(next - seq, kSeqModulo);
+  return back <= kWriteWindow ? next - back : -1;
+}
+
+void PortModel::fifo_write(int address, int kind, int data) {
+  mirrored_ = true;
+  FifoEntry entry;
+  entry.kind = kind;
+  if (kind == 1) {
+    int first = (data >> 9) & (kSeqModulo - 1);
+    int count = data & (kSeqModulo - 1);
+    entry.first = first;
+    entry.next = (first + count) % kSeqModulo;
+    entry.next_index = recent_or_next(entry.next);
+    if (entry.next_index >= 0) entry.first_index = entry.next_index - count;
+  } else {
+    entry.first = data & (kSeqModulo - 1);
+    entry.first_index = recent_or_next(entry.first);
+    entry.next = kind == 0 ? (entry.first + 1) % kSeqModulo : entry.first;
+    entry.next_index = entry.first_index < 0 ? -1
+                       : entry.first_index + (kind == 0 ? 1 : 0);
+  }
+  fifo_[floor_mod(address, kSeqModulo)] = entry;
+}
+
+void PortModel::fifo_read(int address) {
+  fifo_read_.push_back(fifo_[floor_mod(address, kSeqModulo)]);
+  if (fifo_read_.size() > kKeepReads) fifo_read_.pop_front();
+}
+
+// The descriptor a notice came from, as enqueue saw it: the last entry read
+// that starts at this number, or for a flush notice also the last entry that
+// this number follows. Returns -1 if no entry read matches, -2 if the match
+// came from an entry the testbench could not place.
+int64_t PortModel::fifo_origin(int seq, bool flush) const {
+  for (auto entry = fifo_read_.rbegin(); entry != fifo_read_.rend(); ++entry) {
+    if (entry->first == seq && (flush || entry->kind != 2))
+      return entry->first_index < 0 ? -2 : entry->first_index;
+    if (flush && entry->next == seq) return entry->next_index < 0 ? -2 : entry->next_index;
+  }
+  return -1;
+}
+
+// Compare the MAC's resolution with the descriptor the notice came from
+bool PortModel::check_origin(int seq, bool flush, int64_t resolved, int64_t t_ps,
+                             const std::string &what) {
+  if (!mirrored_) return true;
+  int64_t origin = fifo_origin(seq, flush);
+  int64_t next = next_index();
+  if (origin == -1) {
+    violation(t_ps, what + ": no descriptor FIFO entry read carries this number");
+    return false;
+  }
+  if (origin == -2) {
+    violation(t_ps, what + ": comes from a FIFO entry whose descriptor the testbench cannot place");
+    return false;
+  }
+  stats_[kMaxNoticeAgeSends] = std::max(stats_[kMaxNoticeAgeSends], next - origin);
+  if (origin == resolved) return true;
+  stats_[kAmbiguousNotices]++;
+  violation(t_ps, what + ": ambiguous, it came from the descriptor sent " +
+                      std::to_string(next - origin) + " descriptors back, but the MAC resolves it to the one " +
+                      (resolved == next ? std::string("it sends next")
+                                        : "sent " + std::to_string(next - resolved) + " back"));
+  return false;
 }
 
 void PortModel::drop_notice(int seq, int count, int64_t t_ps) {
@@ -283,61 +358,39 @@ void PortModel::drop_notice(int seq, int count, int64_t t_ps) {
     return;
   }
 
-  // Prefer the latest run of wholly outstanding descriptors
-  int64_t next = base_ + static_cast<int64_t>(sent_.size());
-  int64_t lowest = std::max(base_, next - 2 * kSeqModulo);
-  int64_t chosen = -1;
-  int64_t latest = -1;
-  for (int64_t first = find_seq(seq, lowest, next - count); first >= 0;
-       first = find_seq(seq, lowest, first - 1)) {
-    if (latest < 0) latest = first;
-    bool all_outstanding = true;
-    for (int64_t index = first; index < first + count; index++) {
-      if (sent_[index - base_].state != State::Outstanding)
-        all_outstanding = false;
-    }
-    if (all_outstanding && chosen < 0) {
-      chosen = first;
-    } else if (all_outstanding) {
-      stats_[kAmbiguousNotices]++;
-      if (!quiet_ && stats_[kAmbiguousNotices] <= 5) {
-        std::printf("REF NOTE port %d at %lld ns: drop notice seq %d also matches waiting "
-                    "descriptors %lld sends back\n", port_, static_cast<long long>(t_ps / 1000),
-                    seq, static_cast<long long>(next - first));
-      }
-      break;
-    }
-  }
-  if (chosen < 0 && latest < 0) {
+  // Resolve the first number, which must be of a descriptor already sent
+  int64_t next = next_index();
+  int64_t chosen = resolve(seq);
+  check_origin(seq, false, chosen, t_ps, what);
+  if (chosen + count > next || chosen < base_) {
     violation(t_ps, what + ": covers descriptors that were never sent");
     return;
   }
-  if (chosen < 0) {
-    int delivered = 0;
-    int dropped = 0;
-    for (int64_t index = latest; index < latest + count; index++) {
-      if (sent_[index - base_].state == State::Delivered) delivered++;
-      if (sent_[index - base_].state == State::Dropped) dropped++;
-    }
-    violation(t_ps, what + ": covers descriptors that already left or were dropped (latest match " +
-                        std::to_string(next - latest) + " sends back, sent " +
-                        std::to_string((t_ps - sent_[latest - base_].sent_ps) / 1000) +
-                        " ns ago, " + std::to_string(delivered) + " delivered, " +
-                        std::to_string(dropped) + " dropped)");
-    chosen = latest;
-  }
-
   stats_[kMaxNoticeAgePs] =
       std::max(stats_[kMaxNoticeAgePs], t_ps - sent_[chosen - base_].sent_ps);
 
-  // A run of several is a loss entry, which no LLID counts, except while a
-  // loss of lock is pending. Enqueue then merges its FIFO drops into runs, so
-  // each descriptor of the run may have been counted by its LLID.
+  // Drop the run, every descriptor of which must still be waiting
+  int delivered = 0;
+  int dropped = 0;
+  for (int64_t index = chosen; index < chosen + count; index++) {
+    const Descriptor &descriptor = sent_[index - base_];
+    if (descriptor.state == State::Delivered) delivered++;
+    if (descriptor.state == State::Dropped) dropped++;
+  }
+  if (delivered + dropped > 0) {
+    violation(t_ps, what + ": covers descriptors that already left or were dropped (" +
+                        std::to_string(next - chosen) + " sends back, sent " +
+                        std::to_string((t_ps - sent_[chosen - base_].sent_ps) / 1000) +
+                        " ns ago, " + std::to_string(delivered) + " delivered, " +
+                        std::to_string(dropped) + " dropped)");
+  }
+
+  // A run of several is a loss entry, which no LLID counts
   for (int64_t index = chosen; index < chosen + count; index++) {
     const Descriptor &descriptor = sent_[index - base_];
     if (descriptor.state != State::Outstanding) continue;
     DropKind kind = DropKind::Refused;
-    if (descriptor.damaged || (count > 1 && !relock_pending_)) kind = DropKind::Lost;
+    if (descriptor.damaged || count > 1) kind = DropKind::Lost;
     else if (descriptor.length == 0) kind = DropKind::Format;
     drop(index, kind);
   }
@@ -347,29 +400,20 @@ void PortModel::flush_notice(int seq, int64_t t_ps) {
   stats_[kFlushNotices]++;
   std::string what = "flush notice seq " + std::to_string(seq);
 
-  // Collect candidates after the last resolved descriptor
-  int64_t next = base_ + static_cast<int64_t>(sent_.size());
-  int64_t lowest = std::max(base_, highest_resolved_ + 1);
-  std::vector<int64_t> candidates;
-  for (int64_t index = lowest; index < next; index++) {
-    if (sent_[index - base_].seq == seq) candidates.push_back(index);
-  }
-  int next_seq = sent_.empty() ? -1 : (sent_.back().seq + 1) % kSeqModulo;
-  if (next_seq < 0 || next_seq == seq) candidates.push_back(next);
-  if (candidates.empty()) {
-    violation(t_ps, what + ": matches no descriptor after the last one resolved");
+  // Resolve the first descriptor kept, which may be the next one sent
+  int64_t next = next_index();
+  int64_t cut = resolve(seq);
+  check_origin(seq, true, cut, t_ps, what);
+  if (cut < base_) {
+    violation(t_ps, what + ": names a descriptor that was never sent");
     return;
   }
-
-  // Pick the first descriptor sent after the relock that the flush follows,
-  // or, after a flush without a loss of lock, the latest candidate
-  int64_t cut = candidates.back();
-  if (relock_pending_ && link_up_ps_ >= 0 && !link_down_) {
-    for (int64_t index : candidates) {
-      if (index == next || sent_[index - base_].sent_ps >= link_up_ps_ - kLockSlackPs) {
-        cut = index;
-        break;
-      }
+  if (cut < next) {
+    const Descriptor &named = sent_[cut - base_];
+    stats_[kMaxNoticeAgePs] = std::max(stats_[kMaxNoticeAgePs], t_ps - named.sent_ps);
+    if (named.state != State::Outstanding) {
+      violation(t_ps, what + ": names a descriptor that already left or was dropped, sent " +
+                          std::to_string(next - cut) + " descriptors back");
     }
   }
 
@@ -467,7 +511,7 @@ bool PortModel::llid_range(int llid, int counter, int64_t &low, int64_t &high) c
       return true;
     case kLlidDropFifo:
       low = 0;
-      high = in_flush + tally.unsure;
+      high = in_flush + maybe;
       return true;
     case kLlidDropScan:
       low = 0;

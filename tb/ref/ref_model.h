@@ -28,9 +28,11 @@ void ref_link_event(int port, int down, long long t_ps);
 // per-LLID counters. Descriptors waiting at the assertion, or sent or
 // resolved before the release, may or may not be counted afterwards.
 void ref_counters_reset(int port, int open, long long t_ps);
-// Reports a flush that starts while the link stays locked. The next flush
-// notice then names the first descriptor sent after this time.
-void ref_resume_point(int port, long long t_ps);
+// Mirror the descriptor FIFO: an entry written at an address (kind and data as
+// link receive writes them), and the entry read from an address. With these
+// the model knows which descriptor every notice came from.
+void ref_fifo_write(int port, int address, int kind, int data);
+void ref_fifo_read(int port, int address);
 void ref_record(int port, int llid, int channel, int start, int length,
                 int count, long long t_ps);
 void ref_notice(int port, int sub, int seq, int count, long long t_ps);
@@ -74,7 +76,8 @@ enum Stat {
   kLastRecordPs = 14,
   kAmbiguousNotices = 15,
   kMaxNoticeAgePs = 16,
-  kStatCount = 17
+  kMaxNoticeAgeSends = 17,
+  kStatCount = 18
 };
 
 // ref_llid_range selectors. Dropped is pool full plus zero length plus
@@ -146,6 +149,16 @@ struct Channel {
   int64_t end = 0;
 };
 
+// Descriptor FIFO entry with the indices of the descriptors its numbers stand
+// for, -1 where the testbench cannot tell
+struct FifoEntry {
+  int kind = -1;
+  int first = 0;
+  int64_t first_index = -1;
+  int next = 0;
+  int64_t next_index = -1;
+};
+
 class PortModel {
  public:
   PortModel(int port, const Config &config)
@@ -161,10 +174,8 @@ class PortModel {
   void rebase();
   void link_event(bool down, int64_t t_ps);
   void counters_reset(bool open);
-  void resume_point(int64_t t_ps) {
-    link_up_ps_ = t_ps;
-    relock_pending_ = true;
-  }
+  void fifo_write(int address, int kind, int data);
+  void fifo_read(int address);
   void record(int llid, int channel, int start, int length, int count,
               int64_t t_ps);
   void notice(int sub, int seq, int count, int64_t t_ps);
@@ -186,6 +197,12 @@ class PortModel {
   void tally_delivered(const Descriptor &descriptor);
   int take_frames(int llid, int count, int64_t t_ps, int &sum);
   int64_t find_seq(int seq, int64_t lowest, int64_t highest) const;
+  int64_t next_index() const { return base_ + static_cast<int64_t>(sent_.size()); }
+  int64_t resolve(int seq) const;
+  int64_t recent_or_next(int seq) const;
+  int64_t fifo_origin(int seq, bool flush) const;
+  bool check_origin(int seq, bool flush, int64_t resolved, int64_t t_ps,
+                    const std::string &what);
   void drop_notice(int seq, int count, int64_t t_ps);
   void flush_notice(int seq, int64_t t_ps);
 
@@ -197,14 +214,16 @@ class PortModel {
   std::deque<Descriptor> sent_;
   int64_t base_ = 0;
   std::map<int, std::deque<int64_t>> by_llid_;
-  int64_t highest_resolved_ = -1;
   int outstanding_ = 0;
+
+  bool mirrored_ = false;
+  std::vector<FifoEntry> fifo_ = std::vector<FifoEntry>(512);
+  std::deque<FifoEntry> fifo_read_;
 
   bool have_rt_ = false;
   double rt_ = 0.0;
   Channel channels_[2];
 
-  int64_t link_up_ps_ = -1;
   bool link_down_ = false;
   bool relock_pending_ = false;
 

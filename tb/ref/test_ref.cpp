@@ -340,43 +340,69 @@ void record_pairs(Bench &bench, int llid, int count) {
   }
 }
 
-// The relock happens while the first descriptors of a backlog are still
-// queued, and more than 512 descriptors follow before the flush notice.
-void test_flush_seq_reuse(Result &result) {
-  Bench bench;
-  bench.realtime(0);
-  for (int index = 0; index < 100; index++) bench.send(20, 64);
-  bench.port.link_event(true, bench.now);
-  bench.now += 15 * kUs;
-  bench.port.link_event(false, bench.now);
-  for (int index = 0; index < 600; index++) bench.send(21, 64);
-  bench.port.notice(2, 100, 0, bench.now);
-  record_pairs(bench, 21, 600);
-  expect_errors(result, "flush seq reused within the backlog", bench, false);
-  expect(result, "flush seq reuse drop count",
-         bench.port.stat(ref::kDropped) == 100,
-         std::to_string(bench.port.stat(ref::kDropped)));
-}
-
-// A flush with the link locked keeps the descriptors sent after it began,
-// and more than 512 of them arrive before its notice
-void test_resume_point(Result &result) {
-  for (int with_point = 1; with_point >= 0; with_point--) {
+// A notice is checked against the FIFO entry it came from. It must resolve to
+// that entry's descriptor among the 511 sent last and the next one.
+void test_notice_origin(Result &result) {
+  for (int late = 0; late <= 1; late++) {
     Bench bench;
     bench.realtime(0);
     for (int index = 0; index < 100; index++) bench.send(20, 64);
-    if (with_point) bench.port.resume_point(bench.now);
-    for (int index = 0; index < 600; index++) bench.send(21, 64);
+    bench.port.fifo_write(0, 2, 100);
+    bench.port.fifo_read(0);
+    int count = late ? 600 : 400;
+    for (int index = 0; index < count; index++) bench.send(21, 64);
     bench.port.notice(2, 100, 0, bench.now);
-    record_pairs(bench, 21, 600);
-    if (with_point) {
-      expect_errors(result, "local flush resolved from its resume point", bench, false);
-      expect(result, "local flush drop count", bench.port.stat(ref::kDropped) == 100,
-             std::to_string(bench.port.stat(ref::kDropped)));
+    record_pairs(bench, 21, count);
+    if (late) {
+      expect_errors(result, "bad: flush notice 600 descriptors after the one it names", bench,
+                    true, "ambiguous");
     } else {
-      expect_errors(result, "bad: local flush without a resume point", bench, true);
+      expect_errors(result, "flush notice 400 descriptors after the next one it names", bench,
+                    false);
+      expect(result, "flush notice drop count", bench.port.stat(ref::kDropped) == 100,
+             std::to_string(bench.port.stat(ref::kDropped)));
+      expect(result, "flush notice age in descriptors",
+             bench.port.stat(ref::kMaxNoticeAgeSends) == 400,
+             std::to_string(bench.port.stat(ref::kMaxNoticeAgeSends)));
     }
   }
+
+  Bench old;
+  old.realtime(0);
+  for (int index = 0; index < 10; index++) old.send(22, 64);
+  old.port.fifo_write(7, 0, 5);
+  old.port.fifo_read(7);
+  for (int index = 0; index < 520; index++) old.send(23, 64);
+  old.port.notice(1, 5, 1, old.now);
+  expect_errors(result, "bad: drop notice 525 descriptors after its own", old, true, "ambiguous");
+
+  Bench fresh;
+  fresh.realtime(0);
+  for (int index = 0; index < 10; index++) fresh.send(22, 64);
+  fresh.port.fifo_write(7, 1, (6 << 9) | 3);
+  fresh.port.fifo_read(7);
+  fresh.port.fifo_write(8, 0, 9);
+  fresh.port.fifo_read(8);
+  fresh.port.notice(1, 6, 3, fresh.now);
+  fresh.port.notice(2, 10, 0, fresh.now);
+  expect_errors(result, "loss entry resolved from the block after the gap", fresh, false);
+
+  Bench unplaced;
+  unplaced.realtime(0);
+  for (int index = 0; index < 100; index++) unplaced.send(22, 64);
+  unplaced.port.fifo_write(3, 0, 5);
+  unplaced.port.fifo_read(3);
+  unplaced.port.notice(1, 5, 1, unplaced.now);
+  expect_errors(result, "bad: notice from an entry written long after its block", unplaced,
+                true, "cannot place");
+
+  Bench unread;
+  unread.realtime(0);
+  for (int index = 0; index < 10; index++) unread.send(22, 64);
+  unread.port.fifo_write(3, 0, 9);
+  unread.port.notice(1, 9, 1, unread.now);
+  expect_errors(result, "bad: notice for an entry enqueue never read", unread, true,
+                "no descriptor FIFO entry");
 }
 
 // Records lost to a reset are forgiven only by a flush notice ahead of the
@@ -503,7 +529,8 @@ void test_llid_counts(Result &result) {
   expect_range(result, "FIFO flush during a flush", fifo.port, 2, ref::kLlidDropFifo, 0, 1);
   expect_range(result, "dropped during a flush", fifo.port, 2, ref::kLlidDropped, 0, 1);
 
-  // A run merged during a flush may have been counted, descriptor by descriptor
+  // Entries dropped from the FIFO during a flush have no notice of their own,
+  // and each may have been counted as a flush drop from the FIFO or the scan
   Bench run;
   run.realtime(0);
   run.send(6, 64);
@@ -512,16 +539,15 @@ void test_llid_counts(Result &result) {
   run.corrupt_last();
   run.send(6, 64);
   run.port.link_event(true, run.now);
-  run.port.notice(1, 0, 4, run.now);
   run.now += 20 * kUs;
   run.port.link_event(false, run.now);
   run.port.notice(2, 4, 0, run.now);
-  expect_errors(result, "drop run during a flush", run, false);
-  expect_range(result, "drop run counts its descriptors as FIFO drops", run.port, 6,
+  expect_errors(result, "FIFO drops covered by the flush notice", run, false);
+  expect_range(result, "FIFO drops may count as flush drops", run.port, 6,
                ref::kLlidDropFifo, 0, 3);
-  expect_range(result, "drop run counts zero length by cause", run.port, 6, ref::kLlidDropZero,
-               0, 1);
-  expect_range(result, "damaged block in a drop run counts for no LLID", run.port, 8,
+  expect_range(result, "zero length in a flush counts as a flush drop", run.port, 6,
+               ref::kLlidDropZero, 0, 0);
+  expect_range(result, "damaged block before a flush counts for no LLID", run.port, 8,
                ref::kLlidDropped, 0, 0);
 
   // A counter reset starts from zero and doubts what was waiting
@@ -604,7 +630,7 @@ int main() {
       test_frame_twice, test_missing, test_order,    test_dual_order,
       test_overlap, test_gap,         test_late,     test_window,
       test_wrap,    test_corrupted,   test_drop_notice, test_flush,
-      test_flush_seq_reuse, test_resume_point, test_lost_records, test_llid_counts, test_fields,
+      test_notice_origin, test_lost_records, test_llid_counts, test_fields,
       test_rebase,
       test_latency,
       test_dpi};

@@ -3,8 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-ci_set=(smoke stalls errors resets drift collide01 collide23 collide_flush01 collide_flush23
-        collide_scrub weight_max relapse pool_full ecc rate16 rate1000 backlog1 drain fill25
+ci_set=(smoke stalls errors resets long_resets drift collide01 collide23 collide_flush01 collide_flush23
+        collide_scrub weight_max relapse relapse_worst pool_full ecc rate16 rate1000 backlog1 drain fill25
         idle stats clockstop)
 long=0
 scenarios=()

@@ -123,13 +123,7 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
         raise_cycle = longint'(1) << 62;
         flush_starts[p]++;
       end
-      if (dut.g_port[p].u_slice.flushing && !flush_seen) begin
-        raise_cycle = cycle;
-
-        // A flush with the link still locked keeps every descriptor sent from now on
-        if (dut.g_port[p].u_slice.rx_locked && dut.g_port[p].u_slice.side_alive)
-          ref_resume_point(p, longint'($realtime));
-      end
+      if (dut.g_port[p].u_slice.flushing && !flush_seen) raise_cycle = cycle;
       flush_seen = dut.g_port[p].u_slice.flushing;
 
 `ifdef OLT_SCRUB

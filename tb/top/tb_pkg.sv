@@ -30,7 +30,9 @@ package tb_pkg;
   import "DPI-C" function void ref_link_event(input int port, input int down, input longint t_ps);
   import "DPI-C" function void ref_counters_reset(input int port, input int open,
                                                   input longint t_ps);
-  import "DPI-C" function void ref_resume_point(input int port, input longint t_ps);
+  import "DPI-C" function void ref_fifo_write(input int port, input int address, input int kind,
+                                              input int data);
+  import "DPI-C" function void ref_fifo_read(input int port, input int address);
   import "DPI-C" function void ref_record(input int port, input int llid, input int channel,
                                           input int start, input int length, input int count,
                                           input longint t_ps);
@@ -60,6 +62,7 @@ package tb_pkg;
   localparam int STAT_MAX_AHEAD     = 13;
   localparam int STAT_AMBIGUOUS     = 15;
   localparam int STAT_NOTICE_AGE    = 16;
+  localparam int STAT_NOTICE_SENDS  = 17;
 
   // Per-LLID counter selectors of ref_llid_range
   localparam int LLID_ENQUEUED    = 0;

@@ -411,6 +411,107 @@ task automatic scenario_resets();
   drain(200.0);
 endtask
 
+`ifndef TB_NETLIST
+// Lose port 0's lock with the shortest burst that loses it, so that the link
+// relocks at once and the entries behind its resync entry wait out most of
+// the scan. Lose it again as soon as the flush notice arrives, a little later
+// in each round, and require every notice to resolve to its own descriptor.
+task automatic scenario_relapse_worst();
+  longint flushes_then;
+  int     rounds;
+  real    waited;
+
+  rounds = tuning("relapse_rounds", long_run ? 24 : 6);
+  for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 16 * p, 8, 64, 128);
+  run_for(10.0, "relapse_worst");
+  for (int round = 0; round < rounds; round++) begin
+    for (int loss = 0; loss < 2; loss++) begin
+      flushes_then = rx_count[0].flushes;
+      traffic[0].bad_burst = 8;
+      waited = 0.0;
+      while (rx_count[0].flushes == flushes_then && waited < 80.0) begin
+        #100ns;
+        waited += 0.1;
+      end
+      if (rx_count[0].flushes == flushes_then) fail("port 0: no flush notice after a bad burst");
+      if (loss == 0) #(tuning("relapse_step_ns", 100) * round * 1ns);
+    end
+    $display("[%t] relapse_worst round %0d: second loss %0d ns after the flush notice, oldest notice %0d descriptors",
+             $realtime, round, tuning("relapse_step_ns", 100) * round,
+             ref_stat(0, STAT_NOTICE_SENDS));
+    #3us;
+  end
+  run_for(20.0, "relapse_worst");
+  drain(200.0);
+  check_undisturbed(4'b0001, "by the losses of port 0");
+endtask
+
+// Hold one reset for a given time at 40 M/s, then require a flush notice as
+// the first block of every port that could lose records
+task automatic hold_long_reset(input string domain, input real hold_us);
+  bit [3:0] lossy;
+  longint   released_ps;
+
+  lossy = domain == "tx_l" ? 4'b0011 : domain == "tx_r" ? 4'b1100 : 4'b1111;
+  $display("[%t] holding the %s reset for %0.1f us", $realtime, domain, hold_us);
+  time_check = 1'b0;
+  for (int p = 0; p < 4; p++) begin
+    if (domain == "alloc") ref_counters_reset(p, 1, longint'($realtime));
+    else if (lossy[p]) expect_link_errors[p] = 1'b1;
+  end
+  hold_reset(domain, 1'b1);
+  #(hold_us * 1.0e6);
+
+  // Release the allocator when port 0's receiver has counted nearly 512
+  // descriptors lost to the full FIFO, so that its loss entry starts as far
+  // back as a loss entry can
+  if (domain == "alloc") begin
+    real waited = 0.0;
+    while (dut.g_port[0].u_slice.u_link_rx.loss_count < 10'd490 && waited < 40.0) begin
+      #10ns;
+      waited += 0.01;
+    end
+    if (waited >= 40.0) fail("port 0: the receiver never counted 490 lost descriptors");
+    $display("[%t] port 0 receiver has %0d descriptors lost to the full FIFO", $realtime,
+             dut.g_port[0].u_slice.u_link_rx.loss_count);
+  end
+  domain_edge(domain);
+  hold_reset(domain, 1'b0);
+  released_ps = longint'($realtime);
+  $display("[%t] released the %s reset", $realtime, domain);
+  expect_notice_first(lossy, $sformatf("a %0.0f us %s reset", hold_us, domain));
+  if (domain == "alloc") begin
+    for (int p = 0; p < 4; p++) ref_rebase(p);
+    quick_offset(0);
+    quick_offset(1);
+  end
+  wait_links(60.0, $sformatf("after the %s reset", domain));
+  wait_record_links(20.0);
+  #2us;
+  wait (notice_watchers == 0);
+  for (int p = 0; p < 4; p++) begin
+    expect_link_errors[p] = 1'b0;
+    if (domain == "alloc") ref_counters_reset(p, 0, longint'($realtime));
+  end
+  calibrate_time(domain == "alloc");
+  time_check = 1'b1;
+  $display("[%t] %s reset recovered %0.2f us after release, oldest notice %0d descriptors",
+           $realtime, domain, real'(longint'($realtime) - released_ps) / 1.0e6,
+           ref_stat(0, STAT_NOTICE_SENDS));
+endtask
+
+// Transmit and allocator resets far longer than 512 block times at full load
+task automatic scenario_long_resets(input real hold_us);
+  for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 8 * p, 8, 64, 128);
+  run_for(10.0, "long_resets");
+  hold_long_reset("tx_l", hold_us);
+  run_for(10.0, "long_resets");
+  hold_long_reset("alloc", hold_us);
+  run_for(10.0, "long_resets");
+  drain(200.0);
+endtask
+`endif
+
 task automatic run_scenario();
   case (scenario)
     "smoke":    scenario_smoke();
@@ -419,6 +520,9 @@ task automatic run_scenario();
     "resets":   scenario_resets();
     "drift":    scenario_drift();
 `ifndef TB_NETLIST
+    "relapse_worst": scenario_relapse_worst();
+    "long_resets": scenario_long_resets(100.0);
+    "long_resets_1ms": scenario_long_resets(1000.0);
     "collide01": scenario_collide(4'b0011, "collide01");
     "collide23": scenario_collide(4'b1100, "collide23");
     "collide_flush01": scenario_collide_flush(4'b0011, "collide_flush01");

@@ -111,6 +111,21 @@ module tb_top;
       end
     end
 
+`ifndef TB_NETLIST
+    // Mirror the descriptor FIFO, so that the model knows where each notice came from
+    always @(posedge dut.g_port[p].u_slice.rx_clk) begin
+      if (dut.g_port[p].u_slice.u_desc_fifo.wr_push)
+        ref_fifo_write(p, int'(dut.g_port[p].u_slice.u_desc_fifo.wr_bin[8:0]),
+                       int'(dut.g_port[p].u_slice.u_desc_fifo.wr_data[35:34]),
+                       int'(dut.g_port[p].u_slice.u_desc_fifo.wr_data[31:0]));
+    end
+
+    always @(posedge dut.g_port[p].u_slice.alloc_clk) begin
+      if (dut.g_port[p].u_slice.u_desc_fifo.rd_pop)
+        ref_fifo_read(p, int'(dut.g_port[p].u_slice.u_desc_fifo.rd_bin[8:0]));
+    end
+`endif
+
     always @(alarm_link_down[p]) begin
       ref_link_event(p, int'(alarm_link_down[p]), longint'($realtime));
       if (!alarm_link_down[p]) link_up_ps[p] = longint'($realtime);
@@ -326,11 +341,12 @@ module tb_top;
     time_check = 1'b0;
     for (int p = 0; p < 4; p++) begin
       void'(ref_check_final(p));
-      $display("port %0d: sent %0d, delivered %0d, dropped %0d, records %0d, notices %0d (%0d drop, %0d flush, %0d ambiguous, oldest drop %0d ns), damaged blocks %0d, max latency %0d ns, start ahead of real time %0d..%0d quanta, dual %0d, dual with enqueue %0d, invariant misses %0d, record link errors %0d",
+      $display("port %0d: sent %0d, delivered %0d, dropped %0d, records %0d, notices %0d (%0d drop, %0d flush, %0d ambiguous, oldest %0d ns, %0d descriptors), damaged blocks %0d, max latency %0d ns, start ahead of real time %0d..%0d quanta, dual %0d, dual with enqueue %0d, invariant misses %0d, record link errors %0d",
                p, ref_stat(p, STAT_SENT), ref_stat(p, STAT_DELIVERED), ref_stat(p, STAT_DROPPED),
                ref_stat(p, STAT_RECORDS), ref_stat(p, STAT_NOTICES),
                ref_stat(p, STAT_DROP_NOTICES), ref_stat(p, STAT_FLUSH_NOTICES),
                ref_stat(p, STAT_AMBIGUOUS), ref_stat(p, STAT_NOTICE_AGE) / 1000,
+               ref_stat(p, STAT_NOTICE_SENDS),
                tx_count[p].damaged,
                ref_stat(p, STAT_MAX_LATENCY) / 1000, ref_stat(p, STAT_MIN_MARGIN),
                ref_stat(p, STAT_MAX_AHEAD),
