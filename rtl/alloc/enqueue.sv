@@ -79,7 +79,6 @@ module enqueue
   localparam int JOIN_DEPTH = 8;
   localparam int JOIN_PTR_W = $clog2(JOIN_DEPTH);
   localparam int JOIN_LIMIT = 2;
-  localparam int RUN_LIMIT  = 64;
 
   typedef enum logic [1:0] {
     MODE_RUN,
@@ -91,7 +90,6 @@ module enqueue
   logic             reset_notice_pending;
   logic             link_lost;
   logic             resync_seen;
-  logic [SEQ_W-1:0] resync_seq;
   logic             scan_seen;
   logic             pool_done;
 
@@ -177,6 +175,22 @@ module enqueue
   assign loss_count = head.data[SEQ_W-1:0];
   assign head_seq   = head.kind == RXE_LOSS ? loss_first : head.data[SEQ_W-1:0];
 
+  // Keep the number that follows the last entry used
+  // A flush notice names it when no descriptor waits, so that the notice
+  // never waits for traffic and never names an entry that waited out a
+  // flush or a reset.
+  logic [SEQ_W-1:0] head_next;
+  logic [SEQ_W-1:0] next_seq;
+  logic             next_known;
+
+  always_comb begin
+    unique case (head.kind)
+      RXE_DESC: head_next = head_seq + SEQ_W'(1);
+      RXE_LOSS: head_next = loss_first + loss_count;
+      default:  head_next = head_seq;
+    endcase
+  end
+
   // Decide what to do with the head
   logic                  notice_free;
   logic [JOIN_PTR_W:0]   join_level;
@@ -187,31 +201,11 @@ module enqueue
   logic                  consume;
   logic                  resync_take;
   logic                  reset_note;
-  logic                  early_note;
+  logic [SEQ_W-1:0]      reset_seq;
   logic                  finish;
-  logic                  dropping;
-  logic                  run_add;
-  logic                  run_close;
+  logic                  quiet;
 
   assign notice_free = !notice_valid || notice_ready;
-
-  // Merge the drops of a link-loss flush into runs
-  // Consecutive sequence numbers go into one drop notice of up to RUN_LIMIT,
-  // so that hundreds of waiting entries do not put as many notices ahead of
-  // the records closed at the loss. The limit keeps a run's first number
-  // recent when its notice leaves.
-  logic             run_valid;
-  logic [SEQ_W-1:0] run_first;
-  logic [SEQ_W-1:0] run_count;
-  logic [SEQ_W-1:0] run_next;
-  logic [SEQ_W-1:0] run_room;
-  logic [SEQ_W-1:0] run_span;
-  logic             run_fits;
-
-  // Keep the room left in the run as a register, so that no adder sits
-  // between the head and its decision
-  assign run_span = head.kind == RXE_LOSS ? loss_count : SEQ_W'(1);
-  assign run_fits = !run_valid || (head_seq == run_next && run_span <= run_room);
 
   // Skip resync entries written before the last loss of lock
   // Every entry waiting when the loss is seen was written before it, because
@@ -225,6 +219,12 @@ module enqueue
 
   assign waiting    = fifo_level + 10'(held_count);
   assign stale_kept = stale_left < waiting ? stale_left : waiting;
+
+  // Drop every entry without a notice during a flush, and during a transmit
+  // reset that met a slice with nothing queued. The flush notice that follows
+  // covers them, so no notice names an entry that waited out the flush.
+  assign quiet = !rst && !link_fall
+                 && (mode == MODE_FLUSH || (mode == MODE_RUN && tx_reset && pool_fresh));
 
   // Decide an arrival from registers alone. It goes with a reset notice only
   // into an empty notice slot, which keeps the record path's ready off the
@@ -241,15 +241,20 @@ module enqueue
     consume     = 1'b0;
     resync_take = 1'b0;
     reset_note  = 1'b0;
-    run_add     = 1'b0;
-    run_close   = 1'b0;
+    reset_seq   = head_valid ? head_seq : next_seq;
     accept      = !rst && head_valid && !halt && mode == MODE_RUN && head.kind == RXE_DESC
                   && head_desc.length != '0 && alloc_valid && accept_ready;
 
-    if (!rst && head_valid && !halt && mode == MODE_RUN) begin
-      // Announce a reset with the first entry's seq before that entry is used
-      reset_note = reset_notice_pending && notice_free;
-      if (!reset_notice_pending || reset_note) begin
+    if (!rst && !halt && mode == MODE_RUN) begin
+      // Announce a flush or reset with the first descriptor kept, before it
+      // is used, or with the next number when none waits
+      if (reset_notice_pending && head_valid && head.kind != RXE_DESC) begin
+        consume = 1'b1;
+      end else if (reset_notice_pending) begin
+        reset_note = notice_free && (head_valid || next_known);
+      end
+
+      if (head_valid && (!reset_notice_pending || reset_note)) begin
         unique case (head.kind)
           RXE_DESC: begin
             if (head_desc.length == '0 || (!alloc_valid && pool_empty)) begin
@@ -266,63 +271,30 @@ module enqueue
     end
     drop_desc = drop_note;
 
-    // Announce the waiting head as soon as a flush without link loss allows.
-    // The entry may then wait out the scan, but the notice leaves while its
-    // sequence number is still recent.
-    early_note = !rst && head_valid && !halt && mode == MODE_FLUSH && !link_lost
-                 && reset_notice_pending && notice_free;
-
-    // Drop entries up to the resync entry of the last lock
-    dropping = !rst && !link_fall && mode == MODE_FLUSH && link_lost && !resync_seen;
-
-    if (dropping && head_valid) begin
-      unique case (head.kind)
-        RXE_DESC, RXE_LOSS: begin
-          if (head.kind == RXE_LOSS && loss_count == '0) begin
-            consume = 1'b1;
-          end else begin
-            run_add   = run_fits || notice_free;
-            run_close = !run_fits && notice_free;
-            drop_desc = head.kind == RXE_DESC && run_add;
-          end
-        end
-        RXE_RESYNC: begin
-          if (stale_left != '0) begin
-            consume = 1'b1;
-          end else begin
-            resync_take = !run_valid || notice_free;
-            run_close   = run_valid && notice_free;
-          end
-        end
-        default: consume = 1'b1;
-      endcase
+    if (quiet && head_valid) begin
+      consume     = 1'b1;
+      drop_desc   = head.kind == RXE_DESC;
+      resync_take = head.kind == RXE_RESYNC && stale_left == '0;
     end
-
-    // Send a run once the FIFO has nothing more to add to it
-    if (dropping && !head_valid) run_close = run_valid && notice_free;
 
     // Leave the enqueue table to a forced scrub read for this cycle
     if (scrub_hold) accept = 1'b0;
   end
 
   assign finish     = !rst && mode == MODE_FLUSH && pool_done && !halt && !ecc_flush
-                      && (!link_lost || (resync_seen && link_up && notice_free));
-  assign head_take  = accept || drop_desc || loss_note || consume || resync_take || run_add;
+                      && (!link_lost || (resync_seen && link_up));
+  assign head_take  = accept || drop_desc || loss_note || consume || resync_take;
   assign alloc_take = accept;
 
   // Load the notice slot
+  // A transmit reset empties it, because the flush notice after the reset
+  // covers whatever it held.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || tx_reset) begin
       notice_valid <= 1'b0;
-    end else if (finish && link_lost) begin
+    end else if (reset_note) begin
       notice_valid <= 1'b1;
-      notice       <= {CTL_FLUSH, resync_seq, SEQ_W'(0)};
-    end else if (reset_note || early_note) begin
-      notice_valid <= 1'b1;
-      notice       <= {CTL_FLUSH, head_seq, SEQ_W'(0)};
-    end else if (run_close) begin
-      notice_valid <= 1'b1;
-      notice       <= {CTL_DROP, run_first, run_count};
+      notice       <= {CTL_FLUSH, reset_seq, SEQ_W'(0)};
     end else if (drop_note) begin
       notice_valid <= 1'b1;
       notice       <= {CTL_DROP, head_desc.seq, SEQ_W'(1)};
@@ -334,23 +306,13 @@ module enqueue
     end
   end
 
-  // Collect the run
+  // Follow the numbers of the entries used
   always_ff @(posedge clk) begin
     if (rst) begin
-      run_valid <= 1'b0;
-    end else if (run_add) begin
-      run_valid <= 1'b1;
-      run_next  <= head_seq + run_span;
-      if (run_close || !run_valid) begin
-        run_first <= head_seq;
-        run_count <= run_span;
-        run_room  <= run_span < SEQ_W'(RUN_LIMIT) ? SEQ_W'(RUN_LIMIT) - run_span : '0;
-      end else begin
-        run_count <= run_count + run_span;
-        run_room  <= run_room - run_span;
-      end
-    end else if (run_close) begin
-      run_valid <= 1'b0;
+      next_known <= 1'b0;
+    end else if (head_take) begin
+      next_known <= 1'b1;
+      next_seq   <= head_next;
     end
   end
 
@@ -372,9 +334,9 @@ module enqueue
     if (rst) stat_drop_valid <= 1'b0;
     else     stat_drop_valid <= drop_desc;
     stat_drop_llid <= head_desc.llid;
-    if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
-    else if (mode == MODE_FLUSH) stat_drop_cause <= DROP_FLUSH;
-    else                        stat_drop_cause <= DROP_POOL;
+    if (quiet)                       stat_drop_cause <= DROP_FLUSH;
+    else if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
+    else                             stat_drop_cause <= DROP_POOL;
   end
 
   // Stage B
@@ -569,7 +531,7 @@ module enqueue
   end
 
   // Run the flush sequence
-  // A cause that arrives during a flush joins it. A link loss adds the search
+  // A cause that arrives during a flush joins it. A link loss adds the wait
   // for a resync entry, and a transmit reset or an uncorrectable word holds
   // the end of the flush until it has cleared. A transmit reset while nothing
   // was queued since the last pool reset, as at power-on, has no record to
@@ -597,18 +559,15 @@ module enqueue
       ecc_flush_q <= ecc_flush;
       scan_done_q <= grant_scan_done;
       pool_reset  <= 1'b0;
-      if (reset_note || early_note) reset_notice_pending <= 1'b0;
+      if (reset_note) reset_notice_pending <= 1'b0;
 
       // Announce again a notice that a transmit reset may have lost
-      if (tx_reset && !link_lost && !(notice_valid && notice.sub == CTL_FLUSH)) begin
-        reset_notice_pending <= 1'b1;
-      end
+      if (tx_reset) reset_notice_pending <= 1'b1;
 
       // Note the causes
       if (link_fall) begin
-        link_lost            <= 1'b1;
-        resync_seen          <= 1'b0;
-        reset_notice_pending <= 1'b0;
+        link_lost   <= 1'b1;
+        resync_seen <= 1'b0;
       end
       if (pool_reset || finish) killed <= 1'b0;
       else if (ecc_flush)       killed <= 1'b1;
@@ -620,11 +579,10 @@ module enqueue
       unique case (mode)
         MODE_RUN: begin
           if (ecc_flush) begin
-            mode                 <= MODE_FLUSH;
-            flushing             <= 1'b1;
-            scan_seen            <= 1'b0;
-            pool_done            <= 1'b0;
-            reset_notice_pending <= !link_fall;
+            mode      <= MODE_FLUSH;
+            flushing  <= 1'b1;
+            scan_seen <= 1'b0;
+            pool_done <= 1'b0;
           end else if (link_fall || (tx_reset && !pool_fresh)) begin
             mode <= MODE_STOP;
           end
@@ -633,20 +591,16 @@ module enqueue
         // Let accepted arrivals reach the shadow before the grant side scans it
         MODE_STOP: begin
           if (ecc_flush || (!arrival_b && !arrival_x && !arrival_c)) begin
-            mode                 <= MODE_FLUSH;
-            flushing             <= 1'b1;
-            resync_seen          <= 1'b0;
-            scan_seen            <= 1'b0;
-            pool_done            <= 1'b0;
-            reset_notice_pending <= !link_lost && !link_fall;
+            mode        <= MODE_FLUSH;
+            flushing    <= 1'b1;
+            resync_seen <= 1'b0;
+            scan_seen   <= 1'b0;
+            pool_done   <= 1'b0;
           end
         end
 
         MODE_FLUSH: begin
-          if (resync_take) begin
-            resync_seen <= 1'b1;
-            resync_seq  <= head.data[SEQ_W-1:0];
-          end
+          if (resync_take) resync_seen <= 1'b1;
           if (grant_scan_done && !scan_done_q) scan_seen <= 1'b1;
           if (scan_seen && !pool_done) begin
             pool_reset <= 1'b1;
@@ -654,9 +608,10 @@ module enqueue
           end
 
           if (finish) begin
-            mode      <= MODE_RUN;
-            flushing  <= 1'b0;
-            link_lost <= 1'b0;
+            mode                 <= MODE_RUN;
+            flushing             <= 1'b0;
+            link_lost            <= 1'b0;
+            reset_notice_pending <= 1'b1;
           end
         end
 

@@ -461,20 +461,6 @@ task automatic hold_long_reset(input string domain, input real hold_us);
   end
   hold_reset(domain, 1'b1);
   #(hold_us * 1.0e6);
-
-  // Release the allocator when port 0's receiver has counted nearly 512
-  // descriptors lost to the full FIFO, so that its loss entry starts as far
-  // back as a loss entry can
-  if (domain == "alloc") begin
-    real waited = 0.0;
-    while (dut.g_port[0].u_slice.u_link_rx.loss_count < 10'd490 && waited < 40.0) begin
-      #10ns;
-      waited += 0.01;
-    end
-    if (waited >= 40.0) fail("port 0: the receiver never counted 490 lost descriptors");
-    $display("[%t] port 0 receiver has %0d descriptors lost to the full FIFO", $realtime,
-             dut.g_port[0].u_slice.u_link_rx.loss_count);
-  end
   domain_edge(domain);
   hold_reset(domain, 1'b0);
   released_ps = longint'($realtime);

@@ -84,7 +84,7 @@ run_negative ecc_flush_withheld "$out/tb_enq/tb_enq" +test=ecc_flush +no_ecc_flu
 # Plant a rule that lets a RESYNC entry written before the last loss end the
 # flush, and require stale_resync to catch it
 planted="$out/enqueue_stale.sv"
-sed "s/if (stale_left != '0) begin/if (1'b0) begin/" rtl/alloc/enqueue.sv > "$planted"
+sed "s/head.kind == RXE_RESYNC \&\& stale_left == '0;/head.kind == RXE_RESYNC;/" rtl/alloc/enqueue.sv > "$planted"
 if cmp -s "$planted" rtl/alloc/enqueue.sv; then
   echo "enq: the stale RESYNC rule was not found in enqueue.sv, so it cannot be planted"
   failed=$((failed + 1))

@@ -5,7 +5,6 @@ module tb_enq;
   localparam int SCAN_CYCLES = 1024;
   localparam int CNT_MASK    = (1 << CNT_W) - 1;
   localparam int SEQ_MASK    = (1 << SEQ_W) - 1;
-  localparam int RUN_LIMIT   = 64;
   localparam int LEVEL_MAX   = 1023;
 
   logic clk = 1'b0;
@@ -307,10 +306,9 @@ module tb_enq;
   bit        poisoned;
   int        ecc_flag_cycle;
 
-  // Drop run of a link-loss flush, and the entries written before the last loss
-  bit        run_open;
-  int        run_first;
-  int        run_count;
+  // Number after the last entry used, and the entries written before the last loss
+  int        last_next;
+  bit        last_known;
   int        stale_entries;
   bit        stale_second;
   int        stale_gap;
@@ -347,12 +345,10 @@ module tb_enq;
   int tx_flushes;
   int late_causes;
   int arrivals_killed;
-  int early_notes;
+  int head_notes;
+  int next_notes;
   int fresh_tx_resets;
-  int runs_sent;
-  int runs_merged;
-  int runs_full;
-  int runs_over;
+  int quiet_drops;
   int stale_skipped;
 
   // Clamp the quantum as the hardware does
@@ -439,23 +435,11 @@ module tb_enq;
     return 1;
   endfunction
 
-  // Tell whether an entry would extend the open drop run
-  function automatic bit run_extends(rx_entry_t entry);
-    return run_open && entry_seq(entry) == ((run_first + run_count) & SEQ_MASK)
-           && run_count + entry_span(entry) <= RUN_LIMIT;
-  endfunction
-
-  // Add a dropped entry to the run, which enqueue must have sent if it could not grow
-  function automatic void add_to_run(rx_entry_t entry);
-    if (run_extends(entry)) begin
-      run_count += entry_span(entry);
-    end else begin
-      if (run_open) fail($sformatf("run seq %0d count %0d not sent before seq %0d", run_first,
-                                   run_count, entry_seq(entry)));
-      run_open  = 1'b1;
-      run_first = entry_seq(entry);
-      run_count = entry_span(entry);
-    end
+  // Number that follows an entry once it is used
+  function automatic int entry_next(rx_entry_t entry);
+    if (entry.kind == RXE_DESC) return (entry_seq(entry) + 1) & SEQ_MASK;
+    if (entry.kind == RXE_LOSS) return (entry_seq(entry) + entry_span(entry)) & SEQ_MASK;
+    return entry_seq(entry);
   endfunction
 
   // Flip one bit of a descriptor word
@@ -645,7 +629,9 @@ module tb_enq;
       if (stale_gap > 0) begin
         stale_gap--;
       end else begin
-        lose_lock($urandom_range(5, 60));
+        // Keep the link down past the scan half the time, so that only the
+        // RESYNC of the new lock can end the flush
+        lose_lock($urandom_range(1) == 0 ? $urandom_range(1100, 1500) : $urandom_range(5, 60));
         stale_second = 1'b0;
         second_losses++;
       end
@@ -854,7 +840,7 @@ module tb_enq;
       fresh              = 1'b1;
       scan_left          = 0;
       scan_done_seen     = 1'b0;
-      run_open           = 1'b0;
+      last_known         = 1'b0;
       stale_entries      = 0;
       return;
     end
@@ -922,7 +908,6 @@ module tb_enq;
       scan_done_seen  = 1'b0;
       scan_left       = SCAN_CYCLES;
       resync_in_flush = 1'b0;
-      reset_note_pending = !link_cause;
       if (tx_reset) tx_flushes++;
       foreach (llids[i]) dropped_flush += accepted[llids[i]].size();
       clear_queues();
@@ -933,64 +918,43 @@ module tb_enq;
       if (!pool_reset_seen) fail("flush ended without a pool reset");
       if (tx_reset) fail("flush ended during a transmit reset");
       if (held_count != 0) fail($sformatf("%0d nodes held after a flush", held_count));
-      if (run_open) fail("flush ended with a drop run not sent");
 
-      // Expect the resync in the notice after a link loss, else the next entry
+      // Require the RESYNC of the last lock after a link loss, then a notice
       if (link_cause) begin
         if (resync_owed) fail("flush ended before its RESYNC was read");
         if (last_resync_seq != relock_seq) fail("flush ended on an older RESYNC");
-        expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(relock_seq), count: '0});
       end
+      reset_note_pending = 1'b1;
       link_cause   = 1'b0;
       killed_model = 1'b0;
       poisoned     = 1'b0;
     end
 
-    // Check a notice sent during a flush without link loss
-    if (u_enq.early_note) begin
-      early_notes++;
-      if (!flushing || link_cause || !reset_note_pending) fail("flush notice out of turn");
-      if (taken.size() == 0) begin
-        fail("flush notice without a waiting entry");
-      end else begin
+    // Expect a flush notice before the first descriptor used, naming it, or
+    // naming the number after the last entry used when none waits
+    if (u_enq.reset_note) begin
+      if (flushing || tx_reset || !reset_note_pending) fail("flush notice out of turn");
+      if (taken.size() != 0) begin
+        if (taken[0].kind != RXE_DESC) fail("flush notice named a loss or RESYNC entry");
         expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(entry_seq(taken[0])), count: '0});
+        head_notes++;
+      end else begin
+        if (!last_known) fail("flush notice before any entry was used");
+        expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(last_next), count: '0});
+        next_notes++;
       end
       reset_note_pending = 1'b0;
     end
-    if (tx_reset && !link_cause && !(notice_valid && notice.sub == CTL_FLUSH)) begin
+
+    // Let a transmit reset drop the notice in enqueue's slot and owe a new one
+    if (tx_reset) begin
+      if (notice_valid && !notice_ready) void'(expected_notices.pop_back());
       reset_note_pending = 1'b1;
     end
     if (link_fall_now) begin
-      reset_note_pending = 1'b0;
       stale_entries = taken.size() + (link_fifo.size() > LEVEL_MAX ? LEVEL_MAX : link_fifo.size());
     end
     link_fall_now = 1'b0;
-
-    // Check a run sent by enqueue: only with no entry waiting, before an
-    // entry that cannot extend it, or before the RESYNC of the last lock
-    if (u_enq.run_close) begin
-      if (!run_open) begin
-        fail("drop run sent without dropped entries");
-      end else begin
-        if (taken.size() != 0 && u_enq.head_take) begin
-          if (taken[0].kind == RXE_RESYNC && stale_entries != 0) begin
-            fail("drop run sent at a stale RESYNC");
-          end else if (taken[0].kind != RXE_RESYNC && run_extends(taken[0])) begin
-            fail($sformatf("drop run seq %0d count %0d sent while seq %0d extends it", run_first,
-                           run_count, entry_seq(taken[0])));
-          end
-        end else if (taken.size() != 0) begin
-          fail("drop run sent while an entry waits unused");
-        end
-        expected_notices.push_back('{sub: CTL_DROP, seq: SEQ_W'(run_first),
-                                     count: SEQ_W'(run_count)});
-        runs_sent++;
-        if (run_count > 1) runs_merged++;
-        if (run_count >= RUN_LIMIT) runs_full++;
-        if (run_count > RUN_LIMIT) runs_over++;
-        run_open = 1'b0;
-      end
-    end
 
     // Follow the entries enqueue takes from the FIFO and then uses
     if (alloc_take && !u_enq.head_take) fail("allocation without a used entry");
@@ -998,6 +962,7 @@ module tb_enq;
       rx_entry_t entry;
       desc_t     value;
       bit        stale;
+      bit        quiet;
       if (taken.size() == 0) begin
         fail("entry used before it was read");
         entry = '0;
@@ -1005,14 +970,15 @@ module tb_enq;
         entry = taken.pop_front();
       end
       if (entry != u_enq.head) fail("enqueue used an entry out of order");
-      if (flushing && !link_cause) fail("entry used during a flush without a link loss");
       stale = stale_entries != 0;
       if (stale) stale_entries--;
       value = desc_t'(entry.data);
-      if (reset_note_pending) begin
-        expected_notices.push_back('{sub: CTL_FLUSH, seq: SEQ_W'(entry_seq(entry)), count: '0});
-        reset_note_pending = 1'b0;
+      quiet = flushing || (tx_reset && pool_fresh);
+      if (reset_note_pending && !quiet && entry.kind == RXE_DESC) begin
+        fail($sformatf("descriptor seq %0d used before its flush notice", entry_seq(entry)));
       end
+      last_next  = entry_next(entry);
+      last_known = 1'b1;
       case (entry.kind)
         RXE_DESC: begin
           if (alloc_take) begin
@@ -1039,29 +1005,32 @@ module tb_enq;
             accepted_total++;
             if (last_drain_cycle[value.llid] == cycle - 1) drains_before_arrival++;
             last_accept_cycle[value.llid] = cycle;
+          end else if (quiet) begin
+            dropped_flush++;
+            quiet_drops++;
+            expected_drops.push_back(int'(value.llid));
+            expected_causes.push_back(DROP_FLUSH);
           end else begin
             if (value.length == '0)  dropped_zero++;
-            else if (flushing)      dropped_flush++;
             else if (held_count == NUM_NODES) dropped_full++;
             else fail($sformatf("descriptor seq %0d dropped with %0d free nodes", value.seq,
                                 NUM_NODES - held_count));
-            if (flushing) add_to_run(entry);
-            else expected_notices.push_back('{sub: CTL_DROP, seq: value.seq, count: SEQ_W'(1)});
+            expected_notices.push_back('{sub: CTL_DROP, seq: value.seq, count: SEQ_W'(1)});
             expected_drops.push_back(int'(value.llid));
-            expected_causes.push_back(value.length == '0 ? DROP_ZERO : flushing ? DROP_FLUSH : DROP_POOL);
+            expected_causes.push_back(value.length == '0 ? DROP_ZERO : DROP_POOL);
           end
         end
         RXE_LOSS: begin
           loss_entries++;
-          if (flushing) add_to_run(entry);
-          else expected_notices.push_back('{sub: CTL_DROP, seq: entry.data[17:9],
-                                            count: entry.data[8:0]});
+          if (!quiet && !reset_note_pending) begin
+            expected_notices.push_back('{sub: CTL_DROP, seq: entry.data[17:9],
+                                         count: entry.data[8:0]});
+          end
         end
         RXE_RESYNC: begin
           if (flushing && stale) begin
             stale_skipped++;
           end else if (flushing) begin
-            if (run_open) fail("RESYNC used with a drop run not sent");
             last_resync_seq = entry_seq(entry);
             resync_in_flush = 1'b1;
             if (last_resync_seq == relock_seq && link_down_left == 0 && resync_wait == 0) begin
@@ -1436,7 +1405,8 @@ module tb_enq;
     poisoned        = 1'b0;
     ecc_flag_cycle  = -10;
     no_ecc_flush    = $test$plusargs("no_ecc_flush");
-    run_open        = 1'b0;
+    last_known      = 1'b0;
+    last_next       = 0;
     stale_entries   = 0;
     stale_due       = 1'b0;
     stale_second    = 1'b0;
@@ -1547,21 +1517,20 @@ module tb_enq;
     end
     if ((test_name == "flush" || test_name == "flush_level") && flushes < 3) fail("too few flushes");
     if (test_name == "flush_level" && second_losses == 0) fail("no second loss during a flush");
-    if (test_name == "stale_resync" && (stale_skipped < 5 || flushes < 5 || runs_full == 0
-                                        || runs_over == 0)) begin
-      fail("too few flushes or stale RESYNC entries skipped, or no drop run reached its limit");
+    if (test_name == "stale_resync" && (stale_skipped < 5 || flushes < 5)) begin
+      fail("too few flushes or stale RESYNC entries skipped");
     end
     if ((test_name == "flush" || test_name == "flush_level" || test_name == "stale_resync")
-        && runs_merged == 0) begin
-      fail("no drops merged into one notice");
+        && (quiet_drops == 0 || head_notes == 0 || next_notes == 0)) begin
+      fail("no descriptor dropped in a flush, or no flush notice of each kind");
     end
     if (test_name == "reset" && first_cycle_accepts < 3) fail("too few resets");
     if (follows == 0) fail("no link was followed straight to a read");
     if (test_name == "ecc" && (corrected_store == 0 || corrected_table == 0 || redos == 0)) begin
       fail("no error was corrected");
     end
-    if (test_name == "ecc_flush" && (ecc_flushes < 3 || arrivals_killed == 0 || early_notes == 0)) begin
-      fail("too few flushes on uncorrectable words, none met an arrival, or none sent its notice early");
+    if (test_name == "ecc_flush" && (ecc_flushes < 3 || arrivals_killed == 0 || quiet_drops == 0)) begin
+      fail("too few flushes on uncorrectable words, none met an arrival, or none dropped a waiting entry");
     end
     if (test_name == "tx_flush" && (tx_flushes < 3 || late_causes == 0 || fresh_tx_resets == 0)) begin
       fail("too few transmit-reset flushes, no cause met a flush, or no reset met an empty slice");
@@ -1584,11 +1553,11 @@ module tb_enq;
              injected, corrected_store, corrected_table);
     $display("enq: %0d words broken, %0d flushes on them, %0d arrivals stopped in flight",
              doubles_planted, ecc_flushes, arrivals_killed);
-    $display("enq: %0d transmit-reset flushes, %0d causes during a flush, %0d notices in a flush",
-             tx_flushes, late_causes, early_notes);
+    $display("enq: %0d transmit-reset flushes, %0d causes during a flush", tx_flushes,
+             late_causes);
     $display("enq: %0d transmit resets with nothing queued", fresh_tx_resets);
-    $display("enq: %0d drop runs sent, %0d of several entries, %0d at the limit, %0d loss entries over it",
-             runs_sent, runs_merged, runs_full, runs_over);
+    $display("enq: %0d descriptors dropped without a notice, flush notices %0d naming a waiting descriptor and %0d the next number",
+             quiet_drops, head_notes, next_notes);
     $display("enq: %0d stale RESYNC entries skipped", stale_skipped);
     if (errors == 0) $display("PASS tb_enq %s", test_name);
     else             $display("FAIL tb_enq %s with %0d errors", test_name, errors);
