@@ -280,8 +280,31 @@ Changes found by implementation
        smallest commit-lead margin is 851 quanta instead of 922 quanta late.
      - Top-level scenario ``relapse``. Enqueue unit test ``stale_resync``,
        which also runs against a planted rule that lets any resync entry end
-       the search and must fail, and ``flush``, ``flush_level`` and
-       ``tx_flush``, which check every merged notice.
+       the search and must fail. Row P5 later replaced the merged notices.
+   * - P5
+     - A notice could name a FIFO entry that had waited out a flush or a
+       reset, after more than 511 later descriptors, and the MAC resolved it
+       against a later descriptor of the same number. With a link that
+       relocks at once, the flush notice named the resync entry 558
+       descriptors after it at the end of the scan, and a second loss then
+       dropped the entries behind it with notices up to 578 descriptors old.
+       After a 100 us transmit reset at 40 M/s the flush notice named an
+       entry 922 descriptors back. An allocator reset also resets the
+       receive side through ``side_alive``, so its first entry was fresh.
+     - high
+     - Every flush drops each FIFO entry it reads, without a notice, and the
+       flush notice names the number after the last entry dropped or the
+       first descriptor kept. Loss and resync entries ahead of a flush
+       notice that no flush precedes, as after an allocator reset, are
+       dropped the same way. The
+       MAC resolves each number among the 511 descriptors it sent last and
+       the next one (*Specification*, Drop and flush notices). A flush now
+       costs the descriptors that arrive during its scan.
+     - Top-level scenarios ``relapse_worst`` and ``long_resets`` (100 us) in
+       the CI set and ``long_resets_1ms`` under ``make notices``, where the
+       MAC model compares every notice with the FIFO entry it came from;
+       enqueue unit tests ``flush``, ``flush_level``, ``stale_resync``,
+       ``tx_flush`` and ``reset``.
 
 Protocol models
 ---------------

@@ -386,8 +386,7 @@ task automatic scenario_collide_scrub();
   report_bins(4'b1111, 6'b10_0111);
 endtask
 
-// Lose the link again while the descriptor FIFO still holds the arrivals of
-// the last flush, which are dropped in merged runs
+// Lose the link again soon after each flush notice, at full load
 task automatic scenario_relapse();
   longint flushes_then;
   for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 16 * p, 8, 64, 128);

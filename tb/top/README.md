@@ -41,6 +41,9 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | collide_scrub | as collide01 on all ports, every scrub step aimed at the port's LLID | clean, enqueue and scrub bins reached |
 | weight_max | as collide01 on all ports with the weight at 1,023 | clean |
 | relapse | 40 M/s over 8 LLIDs per port, port 0 losing lock three times, each 1 us after the last flush notice | clean, other ports undisturbed |
+| relapse_worst | as relapse, port 0 losing lock to an 8-block burst, which relocks at once, and again 0 to 500 ns after that flush notice, six rounds (24 rounds to 2.3 us with `--long`) | clean, every notice resolved to the descriptor its FIFO entry came from, other ports undisturbed |
+| long_resets | 40 M/s over 8 LLIDs per port, the left transmit reset and then the allocator reset each held for 100 us | clean, the first block after each reset a flush notice on every affected port |
+| long_resets_1ms | as long_resets with 1 ms resets, run by `make notices` and not in the CI set | as long_resets |
 | pool_full | 40 M/s over 8 LLIDs per port and one LLID on port 0, port 0 disabled for 130 us and then enabled | clean, drop notices while the pool is full, other ports undisturbed |
 | ecc | 40 M/s of 64 to 128 bytes over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
@@ -59,6 +62,7 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | Check | Made by |
 |---|---|
 | every descriptor leaves once, in order within its LLID, or is dropped by a notice | reference model |
+| every notice resolves, among the last 511 descriptors sent and the next one, to the descriptor of the FIFO entry it came from (the bench mirrors the descriptor FIFO's writes and reads), and the oldest is reported in descriptors | reference model, `u_desc_fifo` of every slice |
 | a damaged or zero-length descriptor is never delivered and is covered by a notice | reference model |
 | record length equals the quanta of its frames | reference model |
 | per channel, no overlap, and any gap ends on a codeword payload boundary | reference model |
@@ -109,9 +113,9 @@ The offset is the cycle of the offer's read minus the cycle of the shadow write.
 
 Every outcome is checked twice. The reference model checks the records, and the bench checks each grant on the cycle it is made against its own queue of the LLID's frames, channel 0 first, so a swap of the two frames of a dual grant fails at once because they differ by one quantum. The bench also checks that an offer reading the weight table in the cycle of a weight write carries the new weight into S2.
 
-The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
+The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse and relapse_worst cover the other case, a loss soon after a flush at full load.
 
-The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once. The collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out.
+The scrub checks need the scrub sequencer. run.sh compiles them only when the design files include `scrub.sv` (define `OLT_SCRUB`), and without it collide_scrub fails at once. The collide, relapse, relapse_worst, long_resets, pool_full and ecc scenarios reach into the slices, so a netlist run (define `TB_NETLIST`) leaves them out, and there the notices are resolved without the FIFO mirror.
 
 ## Planted memory errors
 
