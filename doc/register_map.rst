@@ -468,8 +468,8 @@ and 7, read at one instant.
      - Descriptors dropped by a flush, the sum of selections 6 and 7
    * - 6
      - Flushed from the FIFO
-     - Descriptors read and dropped from the descriptor FIFO during a
-       link-loss flush
+     - Descriptors read and dropped from the descriptor FIFO during a flush,
+       or during a transmit reset of a slice with nothing queued
    * - 7
      - Flushed by the scan
      - Queued descriptors counted as drops by the flush scan

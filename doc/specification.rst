@@ -805,7 +805,8 @@ descriptors.
 Dropping every entry during a flush costs the descriptors that arrive between
 relock and the end of the scan after a link loss (about 13 us of traffic), and
 those of the whole scan or reset for the other causes. They are counted against
-their LLIDs as flush drops and covered by the flush notice. Kept instead, they
+their LLIDs as flush drops, a zero length as such, and covered by the flush
+notice. Kept instead, they
 would be up to 13.7 us old, or as old as the reset, when a second loss, a zero
 length or the next flush dropped one of them.
 
@@ -971,7 +972,8 @@ at most one event a cycle in a read-modify-write pipeline.
      - 1, in the word of its cause and LLID
      - 2,048 words, 4 EBR
    * - FIFO flush drops
-     - enqueue drops a descriptor entry while flushing after a link loss
+     - enqueue drops a descriptor entry while flushing, or during a transmit
+       reset of a slice with nothing queued
      - 1
      - 1,024 words, 2 EBR
    * - Scan drops

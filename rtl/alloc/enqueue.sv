@@ -334,9 +334,9 @@ module enqueue
     if (rst) stat_drop_valid <= 1'b0;
     else     stat_drop_valid <= drop_desc;
     stat_drop_llid <= head_desc.llid;
-    if (quiet)                       stat_drop_cause <= DROP_FLUSH;
-    else if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
-    else                             stat_drop_cause <= DROP_POOL;
+    if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
+    else if (quiet)             stat_drop_cause <= DROP_FLUSH;
+    else                        stat_drop_cause <= DROP_POOL;
   end
 
   // Stage B

@@ -157,6 +157,9 @@ void PortModel::drop(int64_t index, DropKind kind) {
   } else if (kind == DropKind::Refused) {
     tally.refused++;
     if (!relock_pending_) tally.refused_quiet++;
+  } else if (kind == DropKind::Flushed && descriptor.length == 0) {
+    // A zero length counts as such even when a flush drops it from the FIFO
+    tally.format++;
   } else if (kind == DropKind::Flushed) {
     tally.flushed++;
     tally.flushed_quanta += descriptor.quanta;

@@ -545,8 +545,8 @@ void test_llid_counts(Result &result) {
   expect_errors(result, "FIFO drops covered by the flush notice", run, false);
   expect_range(result, "FIFO drops may count as flush drops", run.port, 6,
                ref::kLlidDropFifo, 0, 3);
-  expect_range(result, "zero length in a flush counts as a flush drop", run.port, 6,
-               ref::kLlidDropZero, 0, 0);
+  expect_range(result, "zero length in a flush may count as zero length", run.port, 6,
+               ref::kLlidDropZero, 0, 1);
   expect_range(result, "damaged block before a flush counts for no LLID", run.port, 8,
                ref::kLlidDropped, 0, 0);
 

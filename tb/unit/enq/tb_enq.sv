@@ -1009,7 +1009,7 @@ module tb_enq;
             dropped_flush++;
             quiet_drops++;
             expected_drops.push_back(int'(value.llid));
-            expected_causes.push_back(DROP_FLUSH);
+            expected_causes.push_back(value.length == '0 ? DROP_ZERO : DROP_FLUSH);
           end else begin
             if (value.length == '0)  dropped_zero++;
             else if (held_count == NUM_NODES) dropped_full++;
