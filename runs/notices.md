@@ -31,8 +31,10 @@ The allocator reset did not show the fault. It resets the time base that gives `
 | long_resets_1ms (`make notices`) | FAIL, 1,156 model errors, ports 0 and 1 ambiguous after the transmit reset (884 descriptors, 9.3 us) | PASS, oldest 12 descriptors (267 ns), 2,741 us simulated in 153 s |
 | relapse | PASS, 10 drop notices, oldest 333 descriptors (8.3 us), margin 851 quanta | PASS, no drop notice, oldest 11 descriptors, margin 940 quanta |
 
-The whole CI set of 24 scenarios passed on 9d33528. `pool_full` and `stats`, the only ones with many drop notices outside a flush, have their oldest notice 12 and 6 descriptors back. The enqueue unit suite passed 15 of 15, with `stale_resync_planted` caught once the second loss keeps the link down past the scan, and the replay and scrub suites passed 85 and 18.
+The whole CI set of 24 scenarios passed on 9d33528, and again on c607195, which only counts a zero-length descriptor dropped in a flush as zero length. `pool_full` and `stats`, the only ones with many drop notices outside a flush, have their oldest notice 12 and 6 descriptors back. The enqueue unit suite passed 15 of 15 on both, with `stale_resync_planted` caught once the second loss keeps the link down past the scan, and the replay and scrub suites passed 85 and 18.
+
+Synthesis and packing of 9d33528 passed (74,114 TRELLIS_COMB, 196 DP16KD), and the planted fault F003 in enqueue was still caught by the enqueue unit suite.
 
 ## Not checked
 
-The enqueue and slice were not timed out of context after the change, and the full device was not placed and routed. The netlist runs have no FIFO mirror, so there the model resolves notices by the rule alone.
+The enqueue and slice were not timed out of context after the change, and the full device was not placed and routed. `make ci` was not run as one command, because it starts every stage at once on more cores than this run could take; its stages were run one by one instead, except the planted faults other than F003 and the unit suites that do not read enqueue (common, ctrl, grant, link, pack, top). The netlist runs have no FIFO mirror, so there the model resolves notices by the rule alone.
