@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates release release-plan unit-budget
+.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates notices release release-plan unit-budget
 
 ci:
 	flow/ci.sh
@@ -57,6 +57,9 @@ fourstate: synth
 
 rates:
 	flow/rates.sh
+
+notices:
+	TB_BUILD=build/notices tb/top/run.sh --long relapse_worst long_resets_1ms
 
 ooc:
 	flow/ooc/run_all.sh
