@@ -251,7 +251,12 @@ the ports.
      - link reset released if the clock is still present
 
 The edge clock is stopped for 12 cycles (240 ns), well under the 64
-``alloc_clk`` cycles (853 ns) after which ``chan_time`` declares a side dead. If
+``alloc_clk`` cycles (853 ns) after which ``chan_time`` declares a side dead.
+The forwarded clock runs on meanwhile, and ``chan_time`` adds the 72 cycles
+that the stop hides back into the side's time base (*Specification*, Channel
+time and positions). It reads the divider's level between 40 and 67 ns after
+STOP rises, so the Stop step must last at least four cycles (80 ns), and a
+change of the stop's length must be matched in ``chan_time``. If
 the clock drops out during a sequence, the sequence is run again. From the
 return of a forwarded clock to the end of the receive reset you can expect
 about 3.9 us: 256 ``alloc_clk`` cycles for ``side_alive``, then the sequence and
@@ -341,6 +346,19 @@ routed delay exceeds the row's bound, fails the check. The rows are these.
      - toggle
      - 13.333 ns
      - forwarded clock activity
+   * - ``time_divider_phase``
+     - ``rx_clk``
+     - ``alloc_clk``
+     - level
+     - 13.333 ns
+     - count parity taken on the falling edge, read only while the edge clock
+       is stopped
+   * - ``time_restart_gate``
+     - ``ctrl_clk``
+     - ``alloc_clk``
+     - level
+     - 13.333 ns
+     - receive sequencer's STOP into the time base
    * - ``link_counters``
      - ``rx_clk``
      - ``alloc_clk``

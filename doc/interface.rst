@@ -275,6 +275,14 @@ one UI. The forwarded clock may drift from the reference by up to 100 ppm
 (assumed, and exercised by the testbench). A forwarded clock that stops is
 handled as described under *Channel time and positions* in the specification.
 
+The device's channel time counts the cycles of this clock, as your channel time
+must. While the clock is stopped the device's time stands still. After the
+clock returns and the side restarts, the device's time keeps the offset to
+your count of forwarded-clock cycles that it had before the stop, within one
+``rx_clk`` cycle (2.6 quanta), however many stops there have been. You
+therefore need not realign your channel time after a clock stop, and the
+records after it meet your commit lead as before.
+
 If your MAC ASIC sends the clock edge aligned with the data instead, this
 budget does not apply. The delay mode must then change to ``"ECLK_ALIGNED"``
 and the budget be redone with the aligned figures, which ask for the data to

@@ -561,14 +561,73 @@ Channel time and positions
 
 Each side counts real time from its forwarded clock, because the MAC's channels
 run on the clock that it forwards. A 16-bit count of ``rx_clk`` cycles crosses
-into ``alloc_clk`` Gray-coded. The allocator adds ``delta x rt_step`` to a
-40-bit accumulator each cycle, where delta is the count difference modulo 2^16,
-and the position in quanta is the accumulator's bits 39:16. A delta above eight
-is treated as a fault and ignored, so time never moves backwards.
+into ``alloc_clk`` Gray-coded. The allocator adds ``2 x delta x rt_step`` to a
+41-bit accumulator each cycle, where delta is the count difference modulo 2^16,
+and the position in quanta is the accumulator's bits 40:17. The accumulator
+counts half ``rx_clk`` cycles, which are forwarded-clock cycles, so that a
+restart can be restored exactly. A delta above eight is treated as a fault and
+ignored, so time never moves backwards.
 
 A side whose ``rx_clk`` activity toggle has not changed for 64 ``alloc_clk``
 cycles is dead. Its time stops, both its ports flush, and it grants nothing until
 the toggle has been seen again for 256 cycles.
+
+Time across a clock stop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time base counts forwarded-clock cycles and nothing else, as the MAC does.
+While a side's clock is stopped its time stands still, however long the stop,
+and it goes on from the same value when the clock returns.
+
+The clock restart sequencer then stops the side's edge clock for 12
+``ctrl_clk`` cycles (240 ns) while the MAC's clock runs on. This hides 72
+forwarded-clock cycles from ``rx_clk``, 93.75 quanta at the reset RT_STEP. The
+time base restores them in three steps:
+
+1. The sequencer's STOP reaches ``alloc_clk`` through a level synchronizer. A
+   stop counts only if the count moved in the four cycles before the stop was
+   seen. The power-on sequence and a stop of a clock that had already died
+   therefore restore nothing.
+2. Three cycles after the stop is seen, while the edge clock stands still and
+   before the divider reset, the time base reads whether ``rx_clk`` stopped
+   high. It compares the parity of the count with a copy taken on the falling
+   edge of ``rx_clk``, and the two differ exactly when the clock stopped high.
+3. When the stop ends, the time base adds 72 forwarded-clock cycles
+   (``72 x rt_step`` in the accumulator), or 71 if ``rx_clk`` stopped high.
+   That ``rx_clk`` cycle was counted whole at its rising edge, and the divider
+   reset ends it after one forwarded-clock cycle.
+
+The side is flushing and grants nothing while this happens, so the step of
+the horizon is harmless. Between restarts the count follows the forwarded clock
+to within one ``rx_clk`` cycle, because it counts whole cycles. A restart
+changes the difference between the time base and the MAC's cycle count by the
+cycles it restores and no more. After any number of stops of any length, each
+side's time base therefore stays within one ``rx_clk`` cycle (2.6 quanta) of
+the offset to the MAC's time that it had before the first stop. The testbench
+checks this after every restart, counting two forwarded-clock cycles for every
+``rx_clk`` rise and the cycles of every restore against the MAC's
+forwarded-clock edges, so the check is exact to the cycle.
+
+The bound keeps the commit lead's margin. A record reaches the MAC at least
+``commit_lead`` - 497 quanta of device time before its start (see `Packers and
+records`_), and so at least 1,024 - 497 - 2.6 = 524 quanta of the MAC's time,
+against the MAC's 390.
+
+The bound rests on two conditions, and the time base cannot detect a breach of
+either:
+
+* Each stop hides exactly 72 forwarded-clock cycles. The ECLKSYNCB takes STOP
+  on falling clock edges, and the two edges of STOP are 12 ``ctrl_clk`` periods
+  apart, which is 72 forwarded-clock periods to within 72 x 100 ppm = 0.007
+  periods. When both edges of STOP land within 24 ps of a clock edge, a
+  synchronizer can resolve them differently and the stop hides 71 or 73
+  cycles. Each such restart moves the time base by 1.3 quanta.
+* The clock runs through the whole stop. A clock that dies inside the 240 ns
+  of a stop, about 4 us after it returned, has hidden an unknown part of the
+  72 cycles, and the time base can then be off by up to 94 quanta.
+* The clock stops and returns with whole pulses. A runt pulse at either end
+  can be counted by the MAC and missed by the device, or the reverse, which
+  moves the time base by one forwarded-clock cycle.
 
 The horizon is real time plus ``commit_lead``. Each channel keeps a 24-bit
 position (the next quantum to allocate) and the quanta left to the next codeword
@@ -1318,6 +1377,14 @@ Clock crossings
    * - ``rx_clk`` activity in ``alloc_clk``
      - 2
      - toggle synchronizer and timeout
+     - under 13.3 ns
+   * - ``rx_clk`` to ``alloc_clk``, divider phase
+     - 2
+     - level synchronizer, read only while the edge clock is stopped
+     - under 13.3 ns
+   * - ``ctrl_clk`` to ``alloc_clk``, edge clock stop
+     - 2
+     - level synchronizer
      - under 13.3 ns
    * - ``qspi_sck`` to ``ctrl_clk`` and back
      - 1
