@@ -9,13 +9,14 @@ module chan_time
   /* verilator lint_on SYNCASYNCNET */
   input  logic                 rx_clk,
   input  logic                 rx_rst,
+  input  logic                 eclk_stop,
   input  logic [RT_STEP_W-1:0] rt_step,
   output logic [POS_W-1:0]     rt_pos,
   output logic                 side_alive
 );
 
   localparam int COUNT_W      = 16;
-  localparam int ACC_W        = 40;
+  localparam int ACC_W        = 41;
   localparam int MAX_DELTA    = 8;
   localparam int DEAD_CYCLES  = 64;
   localparam int ALIVE_CYCLES = 256;
@@ -46,6 +47,15 @@ module chan_time
     end
   end
 
+  // Copy the count parity on the falling edge. While the edge clock is
+  // stopped the two differ exactly when rx_clk stopped high.
+  logic rx_fall_parity;
+
+  always_ff @(negedge rx_clk) begin
+    if (rx_rst) rx_fall_parity <= 1'b0;
+    else        rx_fall_parity <= rx_count[0];
+  end
+
   // Synchronize into the allocator clock
   logic [COUNT_W-1:0] gray_seen;
   logic               toggle_seen;
@@ -64,6 +74,25 @@ module chan_time
     .rst (rst),
     .d   (rx_toggle),
     .q   (toggle_seen)
+  );
+
+  // Bring in the falling-edge parity and the sequencer's stop. The parity is
+  // read only while the edge clock is stopped and it stands still.
+  logic fall_seen;
+  logic gate_seen;
+
+  sync_bit sync_fall (
+    .clk (clk),
+    .rst (rst),
+    .d   (rx_fall_parity),
+    .q   (fall_seen)
+  );
+
+  sync_bit sync_gate (
+    .clk (clk),
+    .rst (rst),
+    .d   (eclk_stop),
+    .q   (gate_seen)
   );
 
   // Convert to binary
@@ -99,15 +128,63 @@ module chan_time
     end
   end
 
-  // Build delta times rt_step from shifts to leave the multipliers to the allocator
-  logic [RT_STEP_W+3:0] advance_next;
-  logic [RT_STEP_W+3:0] advance;
+  // Follow each edge clock stop of the restart sequencer. A stop counts only
+  // if the clock ran into it. The phase is read three cycles after the stop
+  // is seen, after the gate has closed and before the divider reset, which
+  // comes 80 ns after the stop and pulls a high rx_clk low.
+  logic       gate_before;
+  logic [3:0] moved;
+  logic [1:0] gate_age;
+  logic       gate_live;
+  logic       stopped_high;
+  logic       restore;
+  logic [RT_STEP_W+6:0] restore_amount;
+
+  assign restore = gate_before && !gate_seen && gate_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_before  <= 1'b0;
+      moved        <= '0;
+      gate_age     <= '0;
+      gate_live    <= 1'b0;
+      stopped_high <= 1'b0;
+    end else begin
+      gate_before <= gate_seen;
+      moved       <= {moved[2:0], warmup == 3'd7 && count_seen != count_prev};
+
+      if (gate_seen && !gate_before) begin
+        gate_live <= |moved;
+        gate_age  <= 2'd1;
+      end else if (gate_seen && gate_age != 2'd0) begin
+        gate_age <= gate_age + 1'b1;
+        if (gate_age == 2'd3) stopped_high <= count_seen[0] ^ fall_seen;
+      end else if (!gate_seen) begin
+        gate_age <= '0;
+        if (gate_before) gate_live <= 1'b0;
+      end
+    end
+  end
+
+  // Restore the 72 forwarded-clock cycles (240 ns) that a stop hides, or 71
+  // if rx_clk stopped high, because that cycle was counted whole at its
+  // rising edge and the divider reset ends it after one forwarded cycle
+  always_ff @(posedge clk) begin
+    restore_amount <= ((RT_STEP_W + 7)'(rt_step) << 6) + ((RT_STEP_W + 7)'(rt_step) << 3)
+                      - (stopped_high ? (RT_STEP_W + 7)'(rt_step) : '0);
+  end
+
+  // Build the advance in half steps from shifts, to leave the multipliers to
+  // the allocator
+  logic [RT_STEP_W+6:0] advance_next;
+  logic [RT_STEP_W+6:0] advance;
 
   always_comb begin
     advance_next = '0;
     for (int i = 0; i < 4; i++) begin
-      if (delta_taken[i]) advance_next = advance_next + ((RT_STEP_W + 4)'(rt_step) << i);
+      if (delta_taken[i]) advance_next = advance_next + ((RT_STEP_W + 7)'(rt_step) << (i + 1));
     end
+    if (restore) advance_next = advance_next + restore_amount;
   end
 
   always_ff @(posedge clk) begin

@@ -41,8 +41,11 @@ module clock_restart #(
   // Step through stop, divider reset, release and start. The edge clock
   // stays stopped for three steps (12 ctrl_clk cycles at the default), well
   // under the 64 alloc_clk cycles after which the activity monitor would
-  // call the side dead and start the sequence again. Reset acts at once,
-  // because ctrl_clk comes from the PLL whose loss of lock asserts it.
+  // call the side dead and start the sequence again. The receive time base
+  // reads the divider level inside the stop step and restores the 72
+  // forwarded-clock cycles of the stop, so STEP_CYCLES changes only with
+  // chan_time. Reset acts at once, because ctrl_clk comes from the PLL whose
+  // loss of lock asserts it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       step       <= STEP_RESET;

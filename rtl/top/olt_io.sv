@@ -167,6 +167,7 @@ module olt_io
       .rst        (alloc_rst),
       .rx_clk     (rx_clk_side[side]),
       .rx_rst     (rx_time_rst[side]),
+      .eclk_stop  (rx_stop[side]),
       .rt_step    (rt_step[side]),
       .rt_pos     (rt_pos[side]),
       .side_alive (side_alive[side])

@@ -13,10 +13,14 @@ module tb_chan_time;
   // Allowed wander of rt_pos around the forwarded-clock count, in quanta
   localparam int LAG_LIMIT = 8;
 
+  // Allowed error after any number of restart gates: one rx_clk cycle
+  localparam int RESTART_LIMIT = 3;
+
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
   logic                 rx_clk = 1'b0;
   logic                 rx_rst = 1'b1;
+  logic                 eclk_stop = 1'b0;
   logic [RT_STEP_W-1:0] rt_step = RT_STEP_RESET;
   logic [POS_W-1:0]     rt_pos;
   logic                 side_alive;
@@ -26,28 +30,34 @@ module tb_chan_time;
     .rst        (rst),
     .rx_clk     (rx_clk),
     .rx_rst     (rx_rst),
+    .eclk_stop  (eclk_stop),
     .rt_step    (rt_step),
     .rt_pos     (rt_pos),
     .side_alive (side_alive)
   );
 
   // Clocks
+  // A stopped rx_clk keeps its level, as behind a stopped edge clock, until
+  // the divider reset pulls it low
   longint rx_half;
   bit     rx_running = 1;
+  bit     rx_pull_low = 0;
 
   always #(ALLOC_HALF) clk = ~clk;
 
   always begin
     if (rx_running) begin
-      #(rx_half) rx_clk = ~rx_clk;
+      #(rx_half) if (rx_running) rx_clk = ~rx_clk;
     end else begin
-      rx_clk = 1'b0;
-      @(rx_running);
+      @(rx_running or rx_pull_low);
+      if (rx_pull_low) rx_clk = 1'b0;
     end
   end
 
-  // Forwarded-clock cycles the MAC has counted, our resets or not
+  // Forwarded-clock cycles the MAC has counted, our resets or not. A restart
+  // gate hides forwarded cycles from rx_clk, which extra_halves adds back.
   longint rx_cycles;
+  longint extra_halves;
 
   always @(posedge rx_clk) rx_cycles++;
 
@@ -56,6 +66,7 @@ module tb_chan_time;
   int     alloc_cycles;
   int     step_offset;
   bit     tracking;
+  bit     leap_allowed;
   longint base_ideal;
   longint base_total;
   longint rt_total;
@@ -71,7 +82,7 @@ module tb_chan_time;
   endtask
 
   function automatic longint ideal_quanta();
-    return (rx_cycles * longint'(int'(rt_step) + step_offset)) >>> 16;
+    return ((2 * rx_cycles + extra_halves) * longint'(int'(rt_step) + step_offset)) >>> 17;
   endfunction
 
   always @(negedge clk) begin
@@ -83,7 +94,8 @@ module tb_chan_time;
         logic [POS_W-1:0] step;
         step = rt_pos - last_pos;
         if ($signed(step) < 0) fail($sformatf("rt_pos went back from %0d to %0d", last_pos, rt_pos));
-        else if (step > POS_W'(MAX_STEP)) fail($sformatf("rt_pos leapt by %0d", step));
+        else if (step > POS_W'(MAX_STEP) && !leap_allowed)
+          fail($sformatf("rt_pos leapt by %0d", step));
         rt_total += longint'(step);
       end
       last_pos  = rt_pos;
@@ -161,7 +173,12 @@ module tb_chan_time;
     $display("[%0.3f us]   side_alive fell after %0d allocator cycles", $realtime / 1e9, cycles);
     if (cycles < 63 || cycles > 72) fail($sformatf("side_alive fell after %0d cycles", cycles));
     held = rt_pos;
-    #(64'd20_000_000_000);
+    #(64'd10_000_000_000);
+    $display("[%0.3f us]   restart gate while the clock is stopped", $realtime / 1e9);
+    eclk_stop = 1'b1;
+    #(64'd240_000_000);
+    eclk_stop = 1'b0;
+    #(64'd10_000_000_000);
     if (rt_pos != held) fail("rt_pos moved while the clock was stopped");
     if (side_alive) fail("side came back without a clock");
 
@@ -175,6 +192,44 @@ module tb_chan_time;
     baseline();
     run_for(MS / 2, "after restart");
     tracking = 0;
+  endtask
+
+  // Run the restart sequencer's gate on a running clock: stop rx_clk high or
+  // low, pull it low with the divider reset 80 ns in, and start it again on
+  // the 73rd forwarded-clock edge, 72 edges being hidden. Tracking keeps the
+  // baseline from before the gate.
+  task automatic test_restart(input bit stop_high);
+    longint start_fs;
+    $display("[%0.3f us] restart gate with rx_clk stopped %s", $realtime / 1e9,
+             stop_high ? "high" : "low");
+    if (!tracking) begin
+      lag_min = 0;
+      lag_max = 0;
+      baseline();
+    end
+    if (stop_high) @(posedge rx_clk);
+    else           @(negedge rx_clk);
+    start_fs = longint'($realtime);
+    rx_running = 0;
+    #(64'd1_000_000);
+    eclk_stop = 1'b1;
+    tracking = 0;
+    leap_allowed = 1;
+    #(64'd79_000_000);
+    rx_pull_low = 1;
+    #(64'd160_000_000);
+    eclk_stop = 1'b0;
+    #(start_fs + 72 * rx_half - longint'($realtime));
+    rx_pull_low = 0;
+    rx_running = 1;
+    extra_halves += stop_high ? 71 : 72;
+    repeat (40) @(negedge clk);
+    leap_allowed = 0;
+    tracking = 1;
+    run_for(MS / 4, $sformatf("after a gate stopped %s", stop_high ? "high" : "low"));
+    if (lag_min < -RESTART_LIMIT || lag_max > RESTART_LIMIT)
+      fail($sformatf("rt_pos %0d..%0d quanta off the forwarded clock after restart gates",
+                     lag_min, lag_max));
   endtask
 
   // A receive reset restarts the cycle count, so one step must be refused
@@ -247,6 +302,8 @@ module tb_chan_time;
     if (test_name == "all" || test_name == "events") begin
       test_drift(0, MS);
       test_clock_stop();
+      for (int k = 0; k < 8; k++) test_restart(k[0]);
+      tracking = 0;
       test_rx_reset();
       test_alloc_reset();
     end
