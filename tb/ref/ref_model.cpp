@@ -212,6 +212,7 @@ void PortModel::record(int llid, int channel, int start, int length, int count,
   double ahead = static_cast<double>(start_full) - rt_;
   int64_t ahead_floor = static_cast<int64_t>(std::floor(ahead));
   stats_[kMinMarginQuanta] = std::min(stats_[kMinMarginQuanta], ahead_floor);
+  stats_[kLastMarginQuanta] = ahead_floor;
   stats_[kMaxStartAheadQuanta] =
       std::max(stats_[kMaxStartAheadQuanta], ahead_floor);
   if (ahead < 0.0) {

@@ -74,7 +74,8 @@ enum Stat {
   kLastRecordPs = 14,
   kAmbiguousNotices = 15,
   kMaxNoticeAgePs = 16,
-  kStatCount = 17
+  kLastMarginQuanta = 17,
+  kStatCount = 18
 };
 
 // ref_llid_range selectors. Dropped is pool full plus zero length plus

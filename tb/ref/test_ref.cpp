@@ -578,6 +578,12 @@ void test_latency(Result &result) {
          std::to_string(bench.port.stat(ref::kMaxLatencyPs)));
   expect(result, "commit margin measured",
          bench.port.stat(ref::kMinMarginQuanta) == 684);
+  bench.send(1, 64);
+  bench.record(1, 0, 700, 11, 1);
+  expect(result, "last margin is the latest record's",
+         bench.port.stat(ref::kLastMarginQuanta) == 700 &&
+             bench.port.stat(ref::kMinMarginQuanta) == 684,
+         std::to_string(bench.port.stat(ref::kLastMarginQuanta)));
 }
 
 void test_dpi(Result &result) {

@@ -25,8 +25,10 @@ module mac_clock #(
     side_edges[SIDE] = 0;
     next_ps = 1000.0;
     forever begin
-      if (side_clock[SIDE].stopped) begin
-        fclk = 1'b0;
+      // Stop only with the clock low, after a whole pulse. Pulling it low at
+      // once would leave a pulse of no width that this model counts and the
+      // device cannot see.
+      if (side_clock[SIDE].stopped && !fclk) begin
         wait (!side_clock[SIDE].stopped);
         next_ps = $realtime;
       end

@@ -60,6 +60,7 @@ package tb_pkg;
   localparam int STAT_MAX_AHEAD     = 13;
   localparam int STAT_AMBIGUOUS     = 15;
   localparam int STAT_NOTICE_AGE    = 16;
+  localparam int STAT_LAST_MARGIN   = 17;
 
   // Per-LLID counter selectors of ref_llid_range
   localparam int LLID_ENQUEUED    = 0;

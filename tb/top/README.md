@@ -50,7 +50,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
 | stats | ports 0 and 2 held with WINDOW at 0 while 4,500 descriptors arrive over 8 LLIDs, ports 1 and 3 at 30 M/s on one LLID each | FREE_COUNT and QUEUED_TOTAL equal the model with 1,500 held and with the pool full, exactly 404 drops, 26 racing counter reads per hot LLID inside their bounds, ports 1 and 3 undisturbed |
-| clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50 and 200 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush |
+| clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50, 200, 5, 20 and 2 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle. After the last stops one record each on ports 0 and 2 is held in the record FIFO until it can reach the MAC no earlier than the worst record wait allows | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush, both time bases within one rx_clk cycle (two forwarded-clock cycles) of their offset to the MAC clock before the first stop after every restart, and each held record still at least the MAC's 390 quanta ahead of its start |
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
@@ -63,6 +63,8 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | record length equals the quanta of its frames | reference model |
 | per channel, no overlap, and any gap ends on a codeword payload boundary | reference model |
 | a record arrives before its start is committed and starts within the window | reference model |
+| after every restart in clockstop, each side's time base is within two forwarded-clock cycles of its offset to the MAC clock before the first stop | `rx_clk` rises and `restore` of each `chan_time` against the MAC's edge count |
+| a record held to the worst record wait after the last clock stops still meets the MAC's lead | forced record FIFO read of ports 0 and 2, reference model |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
 | queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event or a node taken at enqueue | `dbg_queued_total`, `alloc_take` |
 | every flush ends with free 4,096, queued 0 and no descriptor counted | `flushing`, `dbg_free_count`, `dbg_queued_total` |
