@@ -38,6 +38,8 @@ The first run of the fixed RTL showed one cycle lost at 3 of the 12 restarts. Th
 
 On 4c25892 the full top-level CI set passed, 22 of 22 with no known miss (`TB_JOBS=4 tb/top/run.sh`, 1,244 s of scenario wall time on four jobs). The smallest margins are clockstop's held records (498 quanta), then ecc (786), resets (906) and relapse (911). The scenario `errors` stops the right-side clock for 200 us and passes as before. `tb/unit/top/run.sh` passed 152 of 152 (clock restart, olt_io and the primitive models), `tb/ref/run.sh` 76 of 76, `flow/lint.sh` and `flow/check_constraints.py` are clean.
 
+`make synth pack` on 259ecf6 took 580 s and packs: 58,306 LUT4 (58,176 in the release), 30,243 flip-flops (30,157), 196 DP16KD and 4 MULT18X18D as before, so the restore is built from shifts and adds.
+
 ## Not checked
 
 The rounding of a stop whose STOP edges land within 24 ps of a clock edge, and a clock that stops inside the 240 ns of a stop, are not exercised. The MAC clock model's edges never come that close to the `ctrl_clk` edges. Place and route was not run, so the two new crossings (`time_divider_phase`, `time_restart_gate`) and the new falling-edge flip-flop have not been through `flow/cdc_check.py` or the timing summary.
