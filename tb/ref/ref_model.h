@@ -77,7 +77,8 @@ enum Stat {
   kAmbiguousNotices = 15,
   kMaxNoticeAgePs = 16,
   kMaxNoticeAgeSends = 17,
-  kStatCount = 18
+  kLastMarginQuanta = 18,
+  kStatCount = 19
 };
 
 // ref_llid_range selectors. Dropped is pool full plus zero length plus

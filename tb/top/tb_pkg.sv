@@ -63,6 +63,7 @@ package tb_pkg;
   localparam int STAT_AMBIGUOUS     = 15;
   localparam int STAT_NOTICE_AGE    = 16;
   localparam int STAT_NOTICE_SENDS  = 17;
+  localparam int STAT_LAST_MARGIN   = 18;
 
   // Per-LLID counter selectors of ref_llid_range
   localparam int LLID_ENQUEUED    = 0;
