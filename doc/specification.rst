@@ -275,8 +275,8 @@ list at one node a cycle.
 
 The SECDED codes are Hamming codes over the data with an overall parity bit.
 Both are corrected on every read, and an uncorrectable word is reported. The
-short quanta code lets the chase use corrected quanta a few logic levels after
-the RAM, while the long code grades every error.
+chase registers the quanta raw with their short code and corrects them alone
+in the next cycle, while the long code grades every error.
 
 The chase sends a node's raw link bits straight back to the read address
 through one multiplexer, so one LLID's list is followed at one node a cycle.
@@ -508,6 +508,13 @@ and uses it as the next read address in the following cycle. A context whose
 read has just returned keeps the port for its next read, and the other contexts
 take turns.
 
+A returned descriptor is held raw for one cycle while its quanta are
+corrected, and enters its context's entries at the end of that cycle. An offer
+or a merge slot can therefore take it from the second cycle after its read
+returns. While it is held it counts against the request's limit and keeps its
+context busy, and the context asks for no merge slot. Its link is used at
+once.
+
 The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
 the engine asks for a merge slot, and the pipeline injects it in the next cycle
@@ -549,8 +556,11 @@ reads and never cancels one already granted.
 
 Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and
-the chase refills it at one descriptor a cycle, above the 0.53 a cycle that
-40 M/s needs at 75 MHz. With many backlogged LLIDs, the contexts turn over every
+the chase refills it at one descriptor a cycle. It holds at most four
+descriptors, and about seven cycles pass from a grant until the descriptor read
+in its place can be taken, so the LLID is granted about 0.55 descriptors a
+cycle, above the 0.53 a cycle that 40 M/s needs at 75 MHz. With many
+backlogged LLIDs, the contexts turn over every
 few cycles, so each LLID entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a

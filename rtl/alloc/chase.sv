@@ -45,9 +45,10 @@ module chase
   input  logic                 rd_gnt,
   input  logic                 rd_valid,
   input  logic [NODE_W-1:0]    rd_ret_node,
-  // Only the quanta are cached, the LLID is checked in simulation
+  // The corrected descriptor only serves the LLID check in simulation
   /* verilator lint_off UNUSEDSIGNAL */
   input  node_t                rd_desc,
+  input  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NODE_W-1:0]    rd_link
 );
@@ -81,19 +82,50 @@ module chase
   index_t            merge_turn;
 
   // At most one read is in flight, because a read returns in the cycle after
-  // its grant, or two cycles after it with port B held in between.
+  // its grant, or two cycles after it with port B held in between. A returned
+  // descriptor lands in its context's entries one cycle after the return.
   logic       busy     [CONTEXTS];
   logic [2:0] pending  [CONTEXTS];
   logic       returned [CONTEXTS];
+  logic       landing  [CONTEXTS];
   logic       ready    [CONTEXTS];
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      busy[k]     = count[k] != '0 || credit[k] != '0 || reading[k] || link_only_next[k];
+      busy[k]     = count[k] != '0 || credit[k] != '0 || reading[k] || link_only_next[k]
+                    || landing[k];
       pending[k]  = credit[k] + 3'(reading[k] && !read_link_only[k]);
       returned[k] = rd_valid && reading[k];
     end
   end
+
+  // Register a returned descriptor raw
+  // Its quanta are corrected in the landing cycle, before the entries take
+  // them, because the RAM's clock-to-out, the correction and the route to the
+  // entries left too little of one cycle. The link is not delayed, so a chain
+  // still reads one node a cycle. Until it lands, the descriptor is counted in
+  // its context's load and keeps the context busy.
+  logic [QNT_W+secded_parity(QNT_W)-1:0] arrival_code;
+  logic [NODE_W-1:0] arrival_node;
+  logic              arrival_trusted;
+  logic [LLID_W-1:0] arrival_llid;
+  logic [QNT_W-1:0]  arrival_quanta;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (rst || clear) landing[k] <= 1'b0;
+      else              landing[k] <= returned[k] && !read_link_only[k];
+      if (reading[k]) arrival_trusted <= !read_final[k];
+    end
+    arrival_code <= rd_quanta_code;
+    arrival_node <= rd_ret_node;
+    arrival_llid <= rd_desc.llid;
+  end
+
+  desc_store_fix #(.DATA_W(QNT_W)) u_quanta_fix (
+    .code (arrival_code),
+    .data (arrival_quanta)
+  );
 
   // Pick one read a cycle
   // A returned link goes to the store as the next read address, so a chain
@@ -200,10 +232,12 @@ module chase
       look_node[j]    = seen.node;
       look_trusted[j] = seen.trusted;
 
-      // Take a trusted link from the node read after it, or from the next
-      // address while that read is still out. The entries keep no link, so
-      // the returned link drives only the address registers.
-      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? next_node : addr[look_index];
+      // Take a trusted link from the node read after it, from the landing
+      // node, or from the next address while that read is still out. The
+      // entries keep no link, so the returned link drives only the address
+      // registers.
+      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? next_node
+                     : landing[look_index] ? arrival_node : addr[look_index];
     end
   end
 
@@ -348,7 +382,7 @@ module chase
 
     for (int k = 0; k < CONTEXTS; k++) begin
       eligible[k] = bound[k] && count[k] != '0 && credit[k] == '0 && !reading[k]
-                    && !link_only_next[k] && !merge_tried[k]
+                    && !landing[k] && !link_only_next[k] && !merge_tried[k]
                     && !(merge_valid && merge_taken && merge_index == index_t'(k));
       for (int s = 0; s < MERGE_STAGES; s++) begin
         if (merge_flight_valid[s] && merge_flight[s] == index_t'(k)) eligible[k] = 1'b0;
@@ -476,16 +510,10 @@ module chase
     end
   end
 
-  // Consume and append returned descriptors
-  // The returned quanta and node meet only the last mux in front of an
-  // entry, and the shifted choice is kept as a net of its own, for the same
-  // reason as addr_other below.
+  // Consume and append landed descriptors
   logic [2:0]                kept [CONTEXTS];
   logic [CONTEXTS*DEPTH-1:0] append;
-  (* keep *) logic [QNT_W-1:0] quanta_back;
-
-  assign quanta_back = rd_desc.quanta;
-  (* keep *) returned_t [CONTEXTS*DEPTH-1:0] entry_other;
+  returned_t                 entry_other [CONTEXTS*DEPTH];
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -499,7 +527,7 @@ module chase
         source                 = j + (taken ? int'(take) : 0);
         entry_other[k*DEPTH+j] = entry[k*DEPTH + j];
         if (!rst && !clear && source < DEPTH) entry_other[k*DEPTH+j] = entry[k*DEPTH + source];
-        append[k*DEPTH+j] = !rst && !clear && returned[k] && !read_link_only[k] && 3'(j) == kept[k];
+        append[k*DEPTH+j] = !rst && !clear && landing[k] && 3'(j) == kept[k];
       end
     end
   end
@@ -509,9 +537,9 @@ module chase
       for (int j = 0; j < DEPTH; j++) begin
         returned_t arrival;
 
-        arrival.quanta  = quanta_back;
-        arrival.node    = rd_ret_node;
-        arrival.trusted = !read_final[k];
+        arrival.quanta  = arrival_quanta;
+        arrival.node    = arrival_node;
+        arrival.trusted = arrival_trusted;
         entry[k*DEPTH + j] <= append[k*DEPTH+j] ? arrival : entry_other[k*DEPTH+j];
       end
     end
@@ -554,7 +582,7 @@ module chase
         credit[k] <= next_credit[k];
 
         // Try a merge once until something changes
-        if (returned[k] || allocated[k])
+        if (returned[k] || landing[k] || allocated[k])
           merge_tried[k] <= 1'b0;
         else if (merge_flight_valid[MERGE_STAGES-1] && merge_flight[MERGE_STAGES-1] == index_t'(k))
           merge_tried[k] <= 1'b1;
@@ -569,7 +597,7 @@ module chase
           load[k]       <= credit_room;
           tail_bound[k] <= credit_reaches_tail;
         end else begin
-          count[k] <= kept[k] + 3'(returned[k] && !read_link_only[k]);
+          count[k] <= kept[k] + 3'(landing[k]);
           load[k]  <= load[k] - (taken ? 3'(take) : 3'd0) + (extended[k] ? room_left[k] : 3'd0);
           if (extended[k]) tail_bound[k] <= credit_reaches_tail;
         end
@@ -645,13 +673,18 @@ module chase
               || check_small >= 3'(check_cached) + load[credit_index])
         else $error("chase: llid %0d holds %0d of %0d queued", credit_llid,
                     3'(check_cached) + load[credit_index], check_small);
+      // A descriptor held raw in its landing cycle is not yet counted, so a
+      // take beyond the count would have used raw quanta
+      assert (take == '0 || 3'(take) <= count[take_context])
+        else $error("chase: context %0d gave %0d descriptors with %0d landed", take_context,
+                    take, count[take_context]);
       for (int k = 0; k < CONTEXTS; k++) begin
-        assert (!(returned[k] && !read_link_only[k]) || rd_desc.llid == owner[k])
+        assert (!landing[k] || arrival_llid == owner[k])
           else $error("chase: node %0d of llid %0d returned to llid %0d",
-                      rd_ret_node, rd_desc.llid, owner[k]);
-        assert (32'(count[k]) + 32'(pending[k]) <= DEPTH)
+                      arrival_node, arrival_llid, owner[k]);
+        assert (32'(count[k]) + 32'(pending[k]) + 32'(landing[k]) <= DEPTH)
           else $error("chase: context %0d over its depth", k);
-        assert (load[k] == count[k] + pending[k])
+        assert (load[k] == count[k] + pending[k] + 3'(landing[k]))
           else $error("chase: context %0d load %0d out of step", k, load[k]);
         assert (ready[k] == (!reading[k] && addr_valid[k] && (credit[k] != '0 || link_only_next[k])))
           else $error("chase: context %0d ready flag out of step", k);

@@ -33,6 +33,7 @@ module desc_store
   output logic              rd_valid,
   output logic [NODE_W-1:0] rd_ret_node,
   output node_t             rd_desc,
+  output logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code,
   output logic [NODE_W-1:0] rd_link,
 
   input  logic              scrub_req,
@@ -135,8 +136,7 @@ module desc_store
   );
 
   // Give the quanta a short code of their own in the spare bits, so that the
-  // chase gets them corrected in a few LUT levels after the RAM. The long code
-  // still grades every error.
+  // chase can correct them alone. The long code still grades every error.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [QNT_W+QUANTA_P-1:0] quanta_code;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -328,23 +328,16 @@ module desc_store
   assign link_clash = link_write_en && link_write_addr == rd_ret_node;
 
   // Correct the read words
-  node_t            desc_fixed;
-  logic [QNT_W-1:0] quanta_fixed;
-
+  // Send the quanta raw with their short code. The chase corrects them after
+  // a register of its own, because the RAM's clock-to-out, the correction and
+  // the route to the chase left too little of the cycle. The whole corrected
+  // descriptor only serves checks in simulation.
   desc_store_fix #(.DATA_W(DESC_W)) u_desc_fix (
     .code (desc_read_code),
-    .data (desc_fixed)
+    .data (rd_desc)
   );
 
-  desc_store_fix #(.DATA_W(QNT_W)) u_quanta_fix (
-    .code ({desc_read_word[DESC_WORD_W-1:DESC_CODE_W], desc_read_word[QNT_W-1:0]}),
-    .data (quanta_fixed)
-  );
-
-  always_comb begin
-    rd_desc        = desc_fixed;
-    rd_desc.quanta = quanta_fixed;
-  end
+  assign rd_quanta_code = {desc_read_word[DESC_WORD_W-1:DESC_CODE_W], desc_read_word[QNT_W-1:0]};
 
   desc_store_fix #(.DATA_W(NODE_W)) u_link_fix (
     .code (link_code),

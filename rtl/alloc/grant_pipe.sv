@@ -35,6 +35,7 @@ module grant_pipe
   input  logic                rd_valid,
   input  logic [NODE_W-1:0]   rd_ret_node,
   input  node_t               rd_desc,
+  input  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code,
   input  logic [NODE_W-1:0]   rd_link,
   output logic                free_en [2],
   output logic [NODE_W-1:0]   free_node [2],
@@ -1343,6 +1344,7 @@ module grant_pipe
     .rd_valid       (rd_valid),
     .rd_ret_node    (rd_ret_node),
     .rd_desc        (rd_desc),
+    .rd_quanta_code (rd_quanta_code),
     .rd_link        (rd_link)
   );
 

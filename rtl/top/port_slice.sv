@@ -300,6 +300,7 @@ module port_slice
   logic              rd_valid;
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
+  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code;
   logic [NODE_W-1:0] rd_link;
   logic              grant_free_en [2];
   logic [NODE_W-1:0] grant_free_node [2];
@@ -335,6 +336,7 @@ module port_slice
     .rd_valid          (rd_valid),
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
+    .rd_quanta_code    (rd_quanta_code),
     .rd_link           (rd_link),
     .free_count        (list_free),
     .scrub_req         (scrub_node_req),
@@ -436,6 +438,7 @@ module port_slice
     .rd_valid         (rd_valid),
     .rd_ret_node      (rd_ret_node),
     .rd_desc          (rd_desc),
+    .rd_quanta_code   (rd_quanta_code),
     .rd_link          (rd_link),
     .free_en          (grant_free_en),
     .free_node        (grant_free_node),

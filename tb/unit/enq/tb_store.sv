@@ -35,6 +35,7 @@ module tb_store;
   logic              rd_valid;
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
+  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code;
   logic [NODE_W-1:0] rd_link;
   logic [NODE_W:0]   free_count;
   logic              ecc_corrected;

@@ -11,6 +11,7 @@ sources=(
   rtl/common/secded_enc.sv
   rtl/common/secded_dec.sv
   rtl/common/sdp_ram.sv
+  rtl/alloc/desc_store_fix.sv
   rtl/alloc/chase.sv
   rtl/alloc/grant_channel.sv
   rtl/alloc/grant_fresh.sv

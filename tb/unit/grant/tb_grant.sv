@@ -51,6 +51,7 @@ module tb_grant;
   logic              rd_valid = 1'b0;
   logic [NODE_W-1:0] rd_ret_node = '0;
   node_t             rd_desc = '0;
+  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code;
   logic [NODE_W-1:0] rd_link = '0;
   logic              free_en [2];
   logic [NODE_W-1:0] free_node [2];
@@ -80,6 +81,12 @@ module tb_grant;
 
   assign rd_gnt = rd_req && rd_allow;
 
+  // Code the returned quanta as the store does
+  secded_enc #(.DATA_W(QNT_W)) u_quanta_code (
+    .data (rd_desc.quanta),
+    .code (rd_quanta_code)
+  );
+
   grant_pipe u_grant (
     .clk               (clk),
     .rst               (rst),
@@ -107,6 +114,7 @@ module tb_grant;
     .rd_valid          (rd_valid),
     .rd_ret_node       (rd_ret_node),
     .rd_desc           (rd_desc),
+    .rd_quanta_code    (rd_quanta_code),
     .rd_link           (rd_link),
     .free_en           (free_en),
     .free_node         (free_node),

@@ -85,6 +85,7 @@ module tb_scrub;
   logic              rd_valid;
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
+  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code;
   logic [NODE_W-1:0] rd_link;
   logic              chase_free_en [2];
   logic [NODE_W-1:0] chase_free_node [2];
@@ -175,7 +176,8 @@ module tb_scrub;
     .free_b_en (chase_free_en[0]), .free_b_node (chase_free_node[0]),
     .free_c_en (chase_free_en[1]), .free_c_node (chase_free_node[1]),
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
-    .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
+    .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc),
+    .rd_quanta_code (rd_quanta_code), .rd_link (rd_link),
     .scrub_req (scrub_node_req), .scrub_force (scrub_node_force), .scrub_node (scrub_node),
     .scrub_take (scrub_node_take), .scrub_busy (scrub_node_busy),
     .free_count (free_count),
@@ -201,7 +203,8 @@ module tb_scrub;
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
-    .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
+    .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc),
+    .rd_quanta_code (rd_quanta_code), .rd_link (rd_link),
     .free_en (chase_free_en), .free_node (chase_free_node),
     .weight (weight), .rec_stall (1'b0),
     .grant (grant), .fill (fill), .horizon (horizon),

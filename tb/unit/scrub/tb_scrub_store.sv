@@ -38,6 +38,7 @@ module tb_scrub_store;
   logic              rd_valid;
   logic [NODE_W-1:0] rd_ret_node;
   node_t             rd_desc;
+  logic [QNT_W+secded_parity(QNT_W)-1:0] rd_quanta_code;
   logic [NODE_W-1:0] rd_link;
   logic              scrub_req = 1'b0;
   logic              scrub_force = 1'b0;
