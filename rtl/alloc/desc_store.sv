@@ -65,8 +65,9 @@ module desc_store
   logic [NODE_W-1:0] push_b_node;
   logic [NODE_W-1:0] push_b_next;
   logic              fetch_en;
-  logic [NODE_W-1:0] fetch_node;
   logic [NODE_W-1:0] fetched_link;
+  logic              free_claim;
+  logic [NODE_W-1:0] free_port_node;
 
   assign link_a_busy = st_wr_link_en;
 
@@ -82,33 +83,34 @@ module desc_store
   assign scrub_take = scrub_hold;
 
   free_list u_free_list (
-    .clk         (clk),
-    .rst         (rst),
-    .pool_reset  (pool_reset),
-    .alloc_valid (alloc_valid),
-    .alloc_node  (alloc_node),
-    .alloc_take  (alloc_take),
-    .pool_empty  (pool_empty),
-    .free_a_en   (free_a_en),
-    .free_a_node (free_a_node),
-    .free_b_en   (free_b_en),
-    .free_b_node (free_b_node),
-    .free_c_en   (free_c_en),
-    .free_c_node (free_c_node),
-    .link_a_busy (link_a_busy),
-    .port_b_hold (redo || scrub_hold),
-    .chase_req   (rd_req),
-    .chase_gnt   (rd_gnt),
-    .push_a_en   (push_a_en),
-    .push_a_node (push_a_node),
-    .push_a_next (push_a_next),
-    .push_b_en   (push_b_en),
-    .push_b_node (push_b_node),
-    .push_b_next (push_b_next),
-    .fetch_en    (fetch_en),
-    .fetch_node  (fetch_node),
-    .fetch_link  (fetched_link),
-    .free_count  (free_count)
+    .clk          (clk),
+    .rst          (rst),
+    .pool_reset   (pool_reset),
+    .alloc_valid  (alloc_valid),
+    .alloc_node   (alloc_node),
+    .alloc_take   (alloc_take),
+    .pool_empty   (pool_empty),
+    .free_a_en    (free_a_en),
+    .free_a_node  (free_a_node),
+    .free_b_en    (free_b_en),
+    .free_b_node  (free_b_node),
+    .free_c_en    (free_c_en),
+    .free_c_node  (free_c_node),
+    .link_a_busy  (link_a_busy),
+    .port_b_hold  (redo || scrub_hold),
+    .chase_req    (rd_req),
+    .chase_gnt    (rd_gnt),
+    .port_b_claim (free_claim),
+    .port_b_node  (free_port_node),
+    .push_a_en    (push_a_en),
+    .push_a_node  (push_a_node),
+    .push_a_next  (push_a_next),
+    .push_b_en    (push_b_en),
+    .push_b_node  (push_b_node),
+    .push_b_next  (push_b_next),
+    .fetch_en     (fetch_en),
+    .fetch_link   (fetched_link),
+    .free_count   (free_count)
   );
 
   // Encode the port A writes, scrub write-backs in cycles enqueue leaves free
@@ -169,27 +171,26 @@ module desc_store
   // A followed link goes to the address raw, through one 2:1 mux, because the
   // link read, its correction and the mux would not fit one cycle. The select
   // and the other choice are kept as their own nets so that synthesis puts
-  // nothing else between the RAM output and its address.
+  // nothing else between the RAM output and its address. The free list's
+  // address and claim come from its registers, so only the chase's request
+  // and node are formed in this cycle.
   logic [LINK_CODE_W-1:0] link_code;
   logic [NODE_W-1:0]      link_fixed;
   logic [NODE_W-1:0]      redo_addr;
   logic [NODE_W-1:0]      read_target;
   (* keep *) logic              follow_sel;
   (* keep *) logic [NODE_W-1:0] port_b_other;
-  logic                   port_b_own;
   logic [NODE_W-1:0]      port_b_addr;
   logic [LINK_CODE_W-1:0] link_b_code;
 
-  assign port_b_own  = push_b_en || fetch_en;
   assign follow_sel  = rd_follow && rd_gnt;
   assign read_target = redo ? redo_addr : follow_sel ? link_code[NODE_W-1:0] : rd_node;
 
   always_comb begin
-    if (redo)            port_b_other = redo_addr;
-    else if (scrub_hold) port_b_other = scrub_node;
-    else if (push_b_en)  port_b_other = push_b_node;
-    else if (port_b_own) port_b_other = fetch_node;
-    else                 port_b_other = rd_node;
+    if (redo)                       port_b_other = redo_addr;
+    else if (scrub_hold)            port_b_other = scrub_node;
+    else if (rd_req && !free_claim) port_b_other = rd_node;
+    else                            port_b_other = free_port_node;
   end
 
   always_ff @(posedge clk) begin

@@ -26,6 +26,8 @@ module free_list
   input  logic              port_b_hold,
   input  logic              chase_req,
   output logic              chase_gnt,
+  output logic              port_b_claim,
+  output logic [NODE_W-1:0] port_b_node,
 
   output logic              push_a_en,
   output logic [NODE_W-1:0] push_a_node,
@@ -35,7 +37,6 @@ module free_list
   output logic [NODE_W-1:0] push_b_next,
 
   output logic              fetch_en,
-  output logic [NODE_W-1:0] fetch_node,
   input  logic [NODE_W-1:0] fetch_link,
 
   output logic [NODE_W:0]   free_count
@@ -104,28 +105,23 @@ module free_list
     else                   alloc_node = init_next[NODE_W-1:0];
   end
 
-  // Find lists whose second node must be fetched
-  logic [LISTS-1:0] fetch_need;
-  logic             fetch_list;
-  logic             starving;
-
-  for (genvar i = 0; i < LISTS; i++) begin : g_fetch_need
-    assign fetch_need[i] = nonempty[i] && !single[i] && !second_known[i]
-                           && !(fetch_pending && fetch_pending_list == i)
-                           && !(fetch_landed && fetch_landed_list == i);
-  end
-
-  assign fetch_list = !fetch_need[0];
-  assign starving   = !alloc_valid && !pool_empty;
+  // Port B choices, registered from the next state below
+  // Their addresses are formed a cycle ahead, so that the store's port B
+  // address sees registers and the chase's request only.
+  logic [LISTS-1:0]  fetch_need;
+  logic              force_spill;
+  logic              starving_fetch;
+  logic [NODE_W-1:0] spill_first;
+  logic [NODE_W-1:0] spill_second;
 
   // Share port B between spills, fetches and chase reads
-  logic force_spill;
+  logic fetch_list;
   logic want_spill;
   logic spill_on_a;
   logic spill_on_b;
 
-  assign force_spill = level >= (PTR_W + 1)'(FORCE_LEVEL);
-  assign want_spill  = level >= (PTR_W + 1)'(SPILL_LEVEL);
+  assign fetch_list = !fetch_need[0];
+  assign want_spill = level >= (PTR_W + 1)'(SPILL_LEVEL);
 
   // A full recycle buffer takes port B from the chase, because grant frees
   // stop only when the chase reads stop. Port A spills whenever enqueue leaves it.
@@ -140,7 +136,7 @@ module free_list
       spill_on_b = 1'b0;
     end else if (force_spill) begin
       spill_on_b = 1'b1;
-    end else if (starving && fetch_need != '0) begin
+    end else if (starving_fetch) begin
       fetch_en = 1'b1;
     end else if (chase_req) begin
       chase_gnt = 1'b1;
@@ -151,9 +147,13 @@ module free_list
     end
   end
 
-  assign fetch_node = head[fetch_list];
+  logic [NODE_W-1:0] fetch_node;
 
-  // Spill the oldest entries, one into each list when both ports write
+  assign fetch_node   = head[fetch_list];
+  assign port_b_claim = force_spill || starving_fetch;
+
+  // Spill the oldest entry on port B and the next one on port A when both
+  // ports write
   logic       shorter_list;
   logic       target_a;
   logic       target_b;
@@ -165,10 +165,10 @@ module free_list
   assign spill_count  = 2'(spill_on_a) + 2'(spill_on_b);
 
   assign push_a_en   = spill_on_a;
-  assign push_a_node = recycle[oldest];
+  assign push_a_node = spill_on_b ? spill_second : spill_first;
   assign push_a_next = head[target_a];
   assign push_b_en   = spill_on_b;
-  assign push_b_node = spill_on_a ? recycle[oldest + PTR_W'(1)] : recycle[oldest];
+  assign push_b_node = spill_first;
   assign push_b_next = head[target_b];
 
   // Update the recycle buffer. Both placements of the frees are decoded from
@@ -203,6 +203,14 @@ module free_list
   assign newest_pop  = base_pop + PTR_W'(push_count);
   assign level_pop   = level_kept - (PTR_W + 1)'(1);
 
+  logic [PTR_W-1:0] oldest_next;
+  logic [PTR_W:0]   level_next;
+  logic             recycle_any_next;
+
+  assign oldest_next      = oldest + PTR_W'(spill_count);
+  assign level_next       = recycle_pop ? level_pop : level_kept;
+  assign recycle_any_next = recycle_pop ? level_kept > 1 : level_kept != '0;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       oldest      <= '0;
@@ -210,10 +218,10 @@ module free_list
       level       <= '0;
       recycle_any <= 1'b0;
     end else begin
-      oldest      <= oldest + PTR_W'(spill_count);
+      oldest      <= oldest_next;
       newest      <= recycle_pop ? newest_pop : newest_stay;
-      level       <= recycle_pop ? level_pop : level_kept;
-      recycle_any <= recycle_pop ? level_kept > 1 : level_kept != '0;
+      level       <= level_next;
+      recycle_any <= recycle_any_next;
     end
   end
 
@@ -247,6 +255,11 @@ module free_list
   end
 
   // Update each list
+  logic [NODE_W-1:0] head_next         [LISTS];
+  logic [LISTS-1:0]  second_known_next;
+  logic [LISTS-1:0]  nonempty_next;
+  logic [LISTS-1:0]  single_next;
+
   for (genvar i = 0; i < LISTS; i++) begin : g_list
     logic              push_here;
     logic [NODE_W-1:0] push_node;
@@ -261,33 +274,50 @@ module free_list
                        && fetch_landed_node == head[i] && !second_known[i];
     assign two_left  = length[i] == 2;
 
+    always_comb begin
+      head_next[i]         = head[i];
+      second_known_next[i] = second_known[i];
+      nonempty_next[i]     = nonempty[i];
+      single_next[i]       = single[i];
+      if (push_here) begin
+        head_next[i]         = push_node;
+        second_known_next[i] = 1'b1;
+        nonempty_next[i]     = 1'b1;
+        single_next[i]       = !nonempty[i];
+      end else if (pop_here) begin
+        head_next[i]         = second[i];
+        second_known_next[i] = 1'b0;
+        nonempty_next[i]     = !single[i];
+        single_next[i]       = two_left;
+      end else if (fetch_hit) begin
+        second_known_next[i] = 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (clear) begin
         length[i]       <= '0;
         nonempty[i]     <= 1'b0;
         single[i]       <= 1'b0;
         second_known[i] <= 1'b0;
-      end else if (push_here) begin
-        head[i]         <= push_node;
-        second[i]       <= head[i];
-        second_known[i] <= 1'b1;
-        length[i]       <= length[i] + 1'b1;
-        nonempty[i]     <= 1'b1;
-        single[i]       <= !nonempty[i];
-      end else if (pop_here) begin
-        head[i]         <= second[i];
-        second_known[i] <= 1'b0;
-        length[i]       <= length[i] - 1'b1;
-        nonempty[i]     <= !single[i];
-        single[i]       <= two_left;
-      end else if (fetch_hit) begin
-        second[i]       <= fetch_link;
-        second_known[i] <= 1'b1;
+      end else begin
+        head[i]         <= head_next[i];
+        second_known[i] <= second_known_next[i];
+        nonempty[i]     <= nonempty_next[i];
+        single[i]       <= single_next[i];
+        if (push_here)      length[i] <= length[i] + 1'b1;
+        else if (pop_here)  length[i] <= length[i] - 1'b1;
       end
+      if (push_here)      second[i] <= head[i];
+      else if (fetch_hit) second[i] <= fetch_link;
     end
   end
 
   // Track the fetch and the initialization counter
+  logic [NODE_W:0] init_next_next;
+
+  assign init_next_next = init_next + (NODE_W + 1)'(take && from_init);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       fetch_pending <= 1'b0;
@@ -296,7 +326,7 @@ module free_list
     end else begin
       fetch_pending <= fetch_en;
       fetch_landed  <= fetch_pending;
-      if (take && from_init) init_next <= init_next + 1'b1;
+      init_next     <= init_next_next;
     end
     fetch_pending_list <= fetch_list;
     fetch_pending_node <= fetch_node;
@@ -304,14 +334,76 @@ module free_list
     fetch_landed_node  <= fetch_pending_node;
   end
 
+  // Form the port B choices of the next cycle
+  // The spill candidates are read before this cycle's frees are written. They
+  // are still right when used, because port B spills only from four entries
+  // on and both ports only from eight, and the three frees of one cycle land
+  // above the oldest entry of four and the two oldest of five.
+  if (SPILL_LEVEL < 4 || FORCE_LEVEL < 5) begin : g_level_check
+    $error("free_list: spill candidates need SPILL_LEVEL of 4 and FORCE_LEVEL of 5 or more");
+  end
+
+  logic [LISTS-1:0] fetch_need_next;
+  logic [LISTS-1:0] pop_ready_next;
+  logic             force_next;
+  logic             starving_next;
+  logic             fetch_list_next;
+
+  always_comb begin
+    for (int i = 0; i < LISTS; i++) begin
+      fetch_need_next[i] = nonempty_next[i] && !single_next[i] && !second_known_next[i]
+                           && !(fetch_en && fetch_list == 1'(i))
+                           && !(fetch_pending && fetch_pending_list == 1'(i));
+      pop_ready_next[i]  = nonempty_next[i] && (single_next[i] || second_known_next[i]);
+    end
+    force_next      = level_next >= (PTR_W + 1)'(FORCE_LEVEL);
+    starving_next   = !recycle_any_next && pop_ready_next == '0 && init_next_next[NODE_W]
+                      && nonempty_next != '0;
+    fetch_list_next = !fetch_need_next[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fetch_need     <= '0;
+      force_spill    <= 1'b0;
+      starving_fetch <= 1'b0;
+    end else begin
+      fetch_need     <= fetch_need_next;
+      force_spill    <= force_next;
+      starving_fetch <= starving_next && fetch_need_next != '0;
+    end
+    spill_first  <= recycle[oldest_next];
+    spill_second <= recycle[oldest_next + PTR_W'(1)];
+    port_b_node  <= (force_next || fetch_need_next == '0) ? recycle[oldest_next]
+                                                          : head_next[fetch_list_next];
+  end
+
   // Count free nodes
   assign free_count = (NODE_W + 1)'(level) + length[0] + length[1]
                       + ((NODE_W + 1)'(NUM_NODES) - init_next);
 
 `ifndef SYNTHESIS
-  // Check the recycle buffer bound and the length flags
+  // Check the recycle buffer bound, the length flags and the port B choices
+  // formed a cycle ahead
+  logic [LISTS-1:0] fetch_need_now;
+
+  for (genvar i = 0; i < LISTS; i++) begin : g_fetch_check
+    assign fetch_need_now[i] = nonempty[i] && !single[i] && !second_known[i]
+                               && !(fetch_pending && fetch_pending_list == i)
+                               && !(fetch_landed && fetch_landed_list == i);
+  end
+
   always_ff @(posedge clk) begin
     if (!clear) begin
+      assert (fetch_need == fetch_need_now && force_spill == (level >= (PTR_W + 1)'(FORCE_LEVEL))
+              && starving_fetch == (!alloc_valid && !pool_empty && fetch_need_now != '0))
+        else $error("free_list: registered port B flags out of step");
+      assert (!push_b_en || push_b_node == recycle[oldest])
+        else $error("free_list: port B spills node %0d, oldest is %0d", push_b_node, recycle[oldest]);
+      assert (!push_a_en || push_a_node == recycle[oldest + PTR_W'(spill_on_b)])
+        else $error("free_list: port A spills node %0d out of order", push_a_node);
+      assert (!(push_b_en || fetch_en) || port_b_node == (push_b_en ? push_b_node : fetch_node))
+        else $error("free_list: port B address %0d formed ahead is stale", port_b_node);
       assert (32'(level) + 32'(push_count) <= 32'(RECYCLE_DEPTH) + 32'(recycle_pop)
                                               + 32'(spill_count))
         else $error("free_list: recycle buffer overflow at level %0d", level);
