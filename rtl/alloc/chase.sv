@@ -652,6 +652,32 @@ module chase
     end
   end
 
+  // Mark the entries that hold a landed descriptor, apart from the counts
+  logic [DEPTH-1:0] entry_landed [CONTEXTS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      logic [DEPTH-1:0] landed;
+
+      landed = entry_landed[k];
+      if (take_context == index_t'(k) && take != '0) landed = landed >> take;
+      for (int j = 0; j < DEPTH; j++) if (append[k*DEPTH+j]) landed[j] = 1'b1;
+      entry_landed[k] <= (rst || clear || allocated[k]) ? '0 : landed;
+    end
+  end
+
+  // Check that the lookup offers only landed descriptors, never one whose
+  // quanta are still held raw
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      for (int j = 0; j < 2; j++) begin
+        assert (3'(j) >= look_count || entry_landed[look_index][j + int'(taken_ahead)])
+          else $error("chase: lookup offers descriptor %0d of context %0d before it lands", j,
+                      look_index);
+      end
+    end
+  end
+
   // Check credit and returns
   logic       check_valid;
   logic       check_few;
@@ -673,11 +699,6 @@ module chase
               || check_small >= 3'(check_cached) + load[credit_index])
         else $error("chase: llid %0d holds %0d of %0d queued", credit_llid,
                     3'(check_cached) + load[credit_index], check_small);
-      // A descriptor held raw in its landing cycle is not yet counted, so a
-      // take beyond the count would have used raw quanta
-      assert (take == '0 || 3'(take) <= count[take_context])
-        else $error("chase: context %0d gave %0d descriptors with %0d landed", take_context,
-                    take, count[take_context]);
       for (int k = 0; k < CONTEXTS; k++) begin
         assert (!landing[k] || arrival_llid == owner[k])
           else $error("chase: node %0d of llid %0d returned to llid %0d",
