@@ -113,6 +113,7 @@ module free_list
   logic              starving_fetch;
   logic [NODE_W-1:0] spill_first;
   logic [NODE_W-1:0] spill_second;
+  logic [NODE_W-1:0] fetch_target;
 
   // Share port B between spills, fetches and chase reads
   logic fetch_list;
@@ -205,11 +206,10 @@ module free_list
 
   logic [PTR_W-1:0] oldest_next;
   logic [PTR_W:0]   level_next;
-  logic             recycle_any_next;
+  logic             filled_next;
 
-  assign oldest_next      = oldest + PTR_W'(spill_count);
-  assign level_next       = recycle_pop ? level_pop : level_kept;
-  assign recycle_any_next = recycle_pop ? level_kept > 1 : level_kept != '0;
+  assign oldest_next = oldest + PTR_W'(spill_count);
+  assign level_next  = recycle_pop ? level_pop : level_kept;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -221,7 +221,7 @@ module free_list
       oldest      <= oldest_next;
       newest      <= recycle_pop ? newest_pop : newest_stay;
       level       <= level_next;
-      recycle_any <= recycle_any_next;
+      recycle_any <= filled_next;
     end
   end
 
@@ -343,9 +343,36 @@ module free_list
     $error("free_list: spill candidates need SPILL_LEVEL of 4 and FORCE_LEVEL of 5 or more");
   end
 
+  // Compare the level of the next cycle with the forced-spill and empty
+  // marks from the registered level and a count of this cycle's moves,
+  // instead of through the level's adders behind the late frees. The count
+  // is the frees plus the spills and the pop not made, which is the change
+  // in level plus 3.
+  logic [5:0] moves;
+  logic [6:0] force_at;
+  logic [6:0] filled_at;
+  logic       force_next;
+
+  assign moves = {free_a_en, free_b_en, free_c_en, !spill_on_a, !spill_on_b, !recycle_pop};
+
+  for (genvar count = 0; count < 7; count++) begin : g_level_marks
+    assign force_at[count]  = 32'(level) + 32'(count) >= 32'(FORCE_LEVEL + 3);
+    assign filled_at[count] = 32'(level) + 32'(count) >= 32'(1 + 3);
+  end
+
+  always_comb begin
+    force_next  = 1'b0;
+    filled_next = 1'b0;
+    for (int pattern = 0; pattern < 64; pattern++) begin
+      if (moves == 6'(pattern)) begin
+        force_next  = force_at[$countones(pattern)];
+        filled_next = filled_at[$countones(pattern)];
+      end
+    end
+  end
+
   logic [LISTS-1:0] fetch_need_next;
   logic [LISTS-1:0] pop_ready_next;
-  logic             force_next;
   logic             starving_next;
   logic             fetch_list_next;
 
@@ -356,8 +383,7 @@ module free_list
                            && !(fetch_pending && fetch_pending_list == 1'(i));
       pop_ready_next[i]  = nonempty_next[i] && (single_next[i] || second_known_next[i]);
     end
-    force_next      = level_next >= (PTR_W + 1)'(FORCE_LEVEL);
-    starving_next   = !recycle_any_next && pop_ready_next == '0 && init_next_next[NODE_W]
+    starving_next   = !filled_next && pop_ready_next == '0 && init_next_next[NODE_W]
                       && nonempty_next != '0;
     fetch_list_next = !fetch_need_next[0];
   end
@@ -374,9 +400,12 @@ module free_list
     end
     spill_first  <= recycle[oldest_next];
     spill_second <= recycle[oldest_next + PTR_W'(1)];
-    port_b_node  <= (force_next || fetch_need_next == '0) ? recycle[oldest_next]
-                                                          : head_next[fetch_list_next];
+    fetch_target <= fetch_need_next == '0 ? recycle[oldest_next] : head_next[fetch_list_next];
   end
+
+  // Let a forced spill override the fetch from registers, so that the level
+  // compare stays out of the address formed ahead
+  assign port_b_node = force_spill ? spill_first : fetch_target;
 
   // Count free nodes
   assign free_count = (NODE_W + 1)'(level) + length[0] + length[1]
@@ -395,6 +424,9 @@ module free_list
 
   always_ff @(posedge clk) begin
     if (!clear) begin
+      assert (force_next == (level_next >= (PTR_W + 1)'(FORCE_LEVEL))
+              && filled_next == (level_next != '0))
+        else $error("free_list: level marks of the next cycle out of step at level %0d", level);
       assert (fetch_need == fetch_need_now && force_spill == (level >= (PTR_W + 1)'(FORCE_LEVEL))
               && starving_fetch == (!alloc_valid && !pool_empty && fetch_need_now != '0))
         else $error("free_list: registered port B flags out of step");
