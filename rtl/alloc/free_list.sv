@@ -154,13 +154,14 @@ module free_list
   assign port_b_claim = force_spill || starving_fetch;
 
   // Spill the oldest entry on port B and the next one on port A when both
-  // ports write
+  // ports write. The shorter list is compared a cycle late, which only
+  // balances the lists and keeps the length compare off the link column's
+  // write data.
   logic       shorter_list;
   logic       target_a;
   logic       target_b;
   logic [1:0] spill_count;
 
-  assign shorter_list = length[1] < length[0];
   assign target_a     = force_spill ? 1'b0 : shorter_list;
   assign target_b     = force_spill ? 1'b1 : shorter_list;
   assign spill_count  = 2'(spill_on_a) + 2'(spill_on_b);
@@ -311,6 +312,12 @@ module free_list
       if (push_here)      second[i] <= head[i];
       else if (fetch_hit) second[i] <= fetch_link;
     end
+  end
+
+  // Compare the list lengths for the next cycle's spills
+  always_ff @(posedge clk) begin
+    if (clear) shorter_list <= 1'b0;
+    else       shorter_list <= length[1] < length[0];
   end
 
   // Track the fetch and the initialization counter
