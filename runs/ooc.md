@@ -237,3 +237,81 @@ failing as its listed known miss. The other unit suites pass on 643e7da. The rat
 and latency figures are those of ee6f5cd: one backlogged LLID is delivered at
 40.0 M descriptors/s per port, the grant unit grants 48.13 M/s while
 backlogged, and the idle scenario's worst latency is 400 ns.
+
+## The store side of the grant loop
+
+On the release routes the store's side of each slice's grant loop kept little
+margin: the quanta correction after the descriptor RAM into a chase return
+entry, and the free list's `oldest` pointer through the read target into the
+store's port B address (`pnr_release.md`). The chase now registers the raw
+quanta with their short code and corrects them as the descriptor lands in its
+context, a cycle after the read returns, and the free list forms its port B
+address and claim a cycle ahead (`pnr_store_margin.md`). The slice, the grant
+unit with its chase and the store were placed and routed out of context at
+100 MHz on `alloc_clk`, seed 1, with `flow/ooc/run_ooc.sh` and the file lists of
+"Out-of-context timing with parked nodes". The baseline is f28cbc9, whose RTL
+is that of the release.
+
+| Unit | RTL | LUT4 | FF | DP16KD | `alloc_clk` MHz | Worst path |
+|---|---|---|---|---|---|---|
+| `port_slice` | f28cbc9 | 14,311 | 7,296 | 49 | 78.52 | ECC report through enqueue's kill into the shadow fresh map, 12.74 ns |
+| `port_slice` | 0e95003 | 14,268 | 7,353 | 49 | 85.76 | free list's next-cycle level into `port_b_node`, 11.66 ns |
+| `port_slice` | 2136462 | 14,365 | 7,353 | 49 | 81.06 | ECC report through enqueue's kill into the shadow fresh map, 12.34 ns |
+| `port_slice` | 09e9e1b | 14,292 | 7,354 | 49 | 81.42 | packer's open start through its carry chains into `open_count`, 12.28 ns |
+| `grant_pipe` with the chase | f28cbc9 | 6,100 | 2,056 | 8 | 106.42 | S1 LLID into `s2_head_node`, 9.40 ns |
+| `grant_pipe` with the chase | 0e95003 | 6,011 | 2,087 | 8 | 105.71 | `s3_nodes_pick` into the dequeue table's write data, 9.46 ns |
+| `desc_store` | f28cbc9 | 2,344 | 550 | 17 | 94.89 | list-length compare into the link column's port A data, 10.54 ns |
+| `desc_store` | 0e95003 | 2,319 | 590 | 17 | 100.43 | list-length compare into the link column's port A data, 9.96 ns |
+| `desc_store` | 09e9e1b | 2,417 | 591 | 17 | 103.38 | spill count through the recycle read into the fetch address formed ahead, 9.67 ns |
+
+The quanta path is gone from the grant unit and the slice: the descriptor
+RAM's output now reaches only the chase's landing register, and the grant
+unit's figure moved by less than one seed moves it. The store's worst path at
+0e95003 is the free-list compare of the baseline, so its 5.8 % there is
+placement, and 09e9e1b takes that compare off the path.
+
+### Attempts
+
+| Commit | Step | Slice MHz | Worst path afterwards |
+|---|---|---|---|
+| 0e95003 | quanta corrected in the chase's landing cycle, free list's port B address and claim formed a cycle ahead | 85.76 | the chase's request through the spill count and the level's two carry chains into `port_b_node`, 11.66 ns |
+| 2136462 | `port_b_node` holds the fetch-or-spill address only, the registered forced-spill flag picks the spill in the port B cycle, and the next cycle's level marks come from compares of the registered level | 81.06 | ECC report through the slice's uncorrectable flag, enqueue's kill and `shadow_wr_en` into the grant unit's shadow fresh map, 12.34 ns |
+| 09e9e1b | shorter free list compared a cycle ahead of the spill target, from the store's own worst path | 81.42 | packer's open start through its carry chains into `open_count`, 12.28 ns |
+
+The worst path of 0e95003 was the one the full-device routes also showed
+(`pnr_store_margin.md`):
+
+```
+clk-to-q   0.40   0.40 u_store.ecc_link_TRELLIS_FF_Q_14.Q
+logic      0.18   2.22 ecc_uncorrectable_LUT4_Z.F
+routing    2.20   4.42 ecc_uncorrectable (53,19) -> (27,4)
+logic      0.18   5.76 u_store.free_c_en_LUT4_C.F
+logic      0.29   9.14 u_store.u_free_list.level_pop_CCU2C_S1$CCU2_COMB1.F
+logic      0.18  10.41 u_store.u_free_list.force_next_LUT4_Z.F
+setup      0.00  11.66 u_store.u_free_list.port_b_node_TRELLIS_FF_Q_5.DI
+```
+
+After 2136462 the slice's worst path is the one of the baseline, outside the
+store and the chase:
+
+```
+clk-to-q   0.40   0.40 u_enqueue.u_table.ecc_copy_TRELLIS_FF_Q_3.Q
+logic      0.18   2.44 ecc_uncorrectable_LUT4_Z.F
+logic      0.18   4.18 u_enqueue.write_c_LUT4_Z.F
+routing    1.84   6.01 shadow_wr_en (51,28) -> (80,29)
+logic      0.18  11.41 u_grant.u_shadow_fresh.merged_LUT4_Z_1.F
+setup      0.00  12.34 u_grant.u_shadow_fresh.word_at_set.0.2$DPRAM_COMB1.WD
+```
+
+It is the same path on the baseline (12.74 ns), and on 0e95003 it was shorter
+than the free list's, so the 85.76 and 81.06 MHz differ by placement of logic
+that these steps did not touch. The third step took the store's own worst
+path, the list-length compare into the link column's write data, and the
+slice then ended in a packer (12.28 ns). The best slice figure is 85.76 MHz,
+limited there by the free list's register stage, which 2136462 removed. After
+it, no store or chase path is the slice's worst, and the slice misses 100 MHz
+on enqueue, grant unit and packer logic, which these steps did not change.
+
+The grant unit figures of 0e95003 hold for 09e9e1b, whose chase differs only
+in a simulation check. The tests run on each step are listed in
+`pnr_store_margin.md` (Tests).
