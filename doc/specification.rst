@@ -563,8 +563,8 @@ the chase refills it at one descriptor a cycle. It holds at most four
 descriptors, and about seven cycles pass from a grant until the descriptor read
 in its place can be taken, so the LLID is granted about 0.55 descriptors a
 cycle, above the 0.53 a cycle that 40 M/s needs at 75 MHz. With many
-backlogged LLIDs, the contexts turn over every
-few cycles, so each LLID entering the offer slots finds its cache filled.
+backlogged LLIDs, the contexts turn over every few cycles, so each LLID
+entering the offer slots finds its cache filled.
 
 A request that reaches the tail does not trust the last node's link, because a
 descriptor may be linked into it after the read. That node becomes the holder.

@@ -122,11 +122,14 @@ specification (Chase) derives the single-LLID figure.
 | 09e9e1b | clean | 15 of 15 | 15 of 15 | 18 of 18 | 85 of 85 | 21 passed, `ecc` a listed miss |
 
 `ecc` fails on one statistics read only, port 3 LLID 524's pool-full counter
-(0 read, the reference model wants 1), with no model error. The port never
-queues near its 4,096 nodes, and the reference model takes any one-descriptor
-drop notice outside a relock for a pool-full drop, which a loss entry of count
-one after an ECC flush also is. It is listed in `tb/top/known_misses.tsv`,
-because the model's notice rules are not part of this change.
+(0 read, the reference model wants 1), with no model error. A probe of the
+receiver's loss entries and enqueue's drop counts, in a copy of the testbench,
+showed the cause. After port 3's ECC flush the receiver lost 44 descriptors to
+the full descriptor FIFO and wrote two loss entries, of 43 and of 1 (sequence
+412), and enqueue dropped nothing. The reference model takes any
+one-descriptor drop notice outside a relock for a pool-full drop. The
+scenario is listed in `tb/top/known_misses.tsv`, because the model's notice
+rules are not part of this change.
 
 Each new simulation check was seen to fail once on a planted fault in a copy
 of the RTL. With the spill candidate read at the current `oldest` pointer,
