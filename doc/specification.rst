@@ -1064,6 +1064,18 @@ At power-on every entry from 1 to 63 holds *R* = 1,048,576, *B* = 32,768,
 *L* = 21 and *m* = 2,048, which shapes nothing. The table is kept through an
 allocator reset, as the weights are.
 
+The divider starts from the top bit of *R*, 2^(L-1), as its first partial
+remainder and takes 12 quotient bits, so it needs no normalizing shift. A rate
+or burst write that reaches the slice while the divider is busy replaces the
+write under way. The host's spacing of writes never lets this happen.
+
+The table has one read port. PROFILE_RATE, PROFILE_BURST and PROFILE_RECIP
+read a copy of the selected entry, which the slice refreshes after a write of
+PROFILE_SELECT and after every table write. The refresh takes the read port in
+a cycle whose S0 carries no pass that reads a profile. After waiting 16 cycles
+it holds the scheduler for one cycle, as the scrub does, so the copy is
+current within 18 cycles, well before the next host command.
+
 Profile index
 ~~~~~~~~~~~~~
 
@@ -1094,6 +1106,12 @@ The weight table's second port serves host writes and the index repair. A write
 of WEIGHT_DATA or LLID_PROFILE reads the word, replaces its own field and
 writes the word back two cycles later, so neither field disturbs the other. A
 write in the cycle that an offer reads the word is forwarded to that offer.
+The port reads or writes once a cycle, so a host write that reaches it in the
+cycle a repair lands waits one cycle and lands three cycles after it arrived.
+A repair is a read-modify-write of its own and starts only when no host write
+is reading or merging in that cycle. It changes the word only if the index it
+reads still fails its check, so a host write that lands between the offer's
+read and the repair's read is kept.
 
 An offer whose index fails its check is served as unshaped, takes no refill and
 writes its bucket back as full. The scheduler then writes the word back with

@@ -44,7 +44,18 @@ module grant_pipe
   output logic [1:0]          deq_count,
 
   input  logic [WEIGHT_W-1:0] weight,
+  input  logic [PROFILE_W-1:0] offer_profile,
   input  logic                rec_stall,
+
+  input  logic                profile_rate_wr,
+  input  logic                profile_burst_wr,
+  input  logic [PROFILE_W-1:0] profile_wr_index,
+  input  profile_t            profile_wr_data,
+  input  logic                view_req,
+  input  logic [PROFILE_W-1:0] view_index,
+  output logic                view_taken,
+  output profile_t            view,
+  output logic                view_hold,
 
   output grant_t              grant [2],
   output fill_t               fill [2],
@@ -287,6 +298,40 @@ module grant_pipe
     .rd_addr (read_llid),
     .rd_data (shadow_rd)
   );
+
+  // S0: profile of the offer
+  // The host view of a profile takes the read port in a cycle without an
+  // offer, and asks the scheduler for one after waiting 16 cycles.
+  logic [PROFILE_W-1:0] profile_index;
+  profile_t             profile_rd;
+  logic [4:0]           view_wait;
+
+  assign profile_index = s0_take ? offer_profile : view_index;
+
+  profile_table u_profiles (
+    .clk         (clk),
+    .rate_wr_en  (profile_rate_wr),
+    .burst_wr_en (profile_burst_wr),
+    .wr_index    (profile_wr_index),
+    .wr_data     (profile_wr_data),
+    .rd_index    (profile_index),
+    .rd_data     (profile_rd)
+  );
+
+  assign view_hold = view_req && view_wait[4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_taken <= 1'b0;
+      view_wait  <= '0;
+      view       <= '0;
+    end else begin
+      view_taken <= view_req && !s0_take;
+      if (!view_req || !s0_take) view_wait <= '0;
+      else if (!view_wait[4])    view_wait <= view_wait + 1'b1;
+      if (view_req && !s0_take) view <= profile_rd;
+    end
+  end
 
   // S0: look up which entries were written since the last clear
   // The answers come a cycle after the read address, in S1.

@@ -191,6 +191,43 @@ package olt_pkg;
     1'b1      // enable
   };
 
+  // Peak-rate profiles
+  localparam int PROFILE_W    = 6;
+  localparam int NUM_PROFILES = 1 << PROFILE_W;
+  localparam int RATE_W       = 21;
+  localparam int BURST_W      = 16;
+  localparam int EXPONENT_W   = 5;
+  localparam int MANTISSA_W   = 12;
+
+  typedef struct packed {
+    logic [RATE_W-1:0]     rate;
+    logic [EXPONENT_W-1:0] exponent;
+    logic [MANTISSA_W-1:0] mantissa;
+    logic [BURST_W-1:0]    burst;
+  } profile_t;
+
+  // Every profile but 0 shapes nothing after power-on
+  localparam profile_t PROFILE_RESET = '{
+    rate:     21'd1048576,
+    exponent: 5'd21,
+    mantissa: 12'd2048,
+    burst:    16'd32768
+  };
+
+  // Weight table word: weight XOR 2, profile index, two interleaved parity bits
+  localparam int WEIGHT_VALUE_W = 10;
+
+  typedef struct packed {
+    logic                      parity_odd;
+    logic                      parity_even;
+    logic [PROFILE_W-1:0]      index;
+    logic [WEIGHT_VALUE_W-1:0] weight;
+  } weight_word_t;
+
+  function automatic logic [1:0] index_parity(input logic [PROFILE_W-1:0] index);
+    return {index[1] ^ index[3] ^ index[5], index[0] ^ index[2] ^ index[4]};
+  endfunction
+
   localparam int RT_STEP_W = 18;
   localparam logic [RT_STEP_W-1:0] RT_STEP_RESET = 18'd170667;
   localparam logic [WEIGHT_W-1:0]  WEIGHT_RESET  = 16'd2;

@@ -94,6 +94,20 @@ module port_slice
   logic              weight_wr_en;
   logic [LLID_W-1:0] weight_wr_llid;
   logic [WEIGHT_W-1:0] weight_wr_data;
+  logic              profile_rate_wr;
+  logic              profile_burst_wr;
+  logic [PROFILE_W-1:0] profile_wr_index;
+  profile_t          profile_wr_data;
+  logic              view_req;
+  logic [PROFILE_W-1:0] view_index;
+  logic              view_taken;
+  profile_t          view;
+  logic              view_hold;
+  logic              index_wr_en;
+  logic [LLID_W-1:0] index_wr_llid;
+  logic [PROFILE_W-1:0] index_wr_data;
+  logic              index_error;
+  logic [LLID_W-1:0] index_error_llid;
   logic              stat_rd_req;
   logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
@@ -128,6 +142,19 @@ module port_slice
     .weight_wr_en    (weight_wr_en),
     .weight_wr_llid  (weight_wr_llid),
     .weight_wr_data  (weight_wr_data),
+    .profile_rate_wr  (profile_rate_wr),
+    .profile_burst_wr (profile_burst_wr),
+    .profile_wr_index (profile_wr_index),
+    .profile_wr_data  (profile_wr_data),
+    .view_req         (view_req),
+    .view_index       (view_index),
+    .view_taken       (view_taken),
+    .view             (view),
+    .index_wr_en      (index_wr_en),
+    .index_wr_llid    (index_wr_llid),
+    .index_wr_data    (index_wr_data),
+    .index_error      (index_error),
+    .index_error_llid (index_error_llid),
     .stat_rd_req     (stat_rd_req),
     .stat_rd_counter (stat_rd_counter),
     .stat_rd_llid    (stat_rd_llid),
@@ -355,6 +382,7 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] offer_profile;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LLID_W:0]   ring_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -363,7 +391,7 @@ module port_slice
     .clk            (alloc_clk),
     .rst            (alloc_rst),
     .flushing       (flushing),
-    .hold           (scrub_sched_hold),
+    .hold           (scrub_sched_hold || view_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .offer_valid    (offer_valid),
@@ -375,6 +403,12 @@ module port_slice
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
+    .offer_profile  (offer_profile),
+    .index_wr_en    (index_wr_en),
+    .index_wr_llid  (index_wr_llid),
+    .index_wr_data  (index_wr_data),
+    .index_error    (index_error),
+    .index_error_llid (index_error_llid),
     .ring_count     (ring_count)
   );
 
@@ -444,7 +478,17 @@ module port_slice
     .unpark_en        (unpark_en),
     .deq_count        (deq_count),
     .weight           (weight),
+    .offer_profile    (offer_profile),
     .rec_stall        (rec_stall),
+    .profile_rate_wr  (profile_rate_wr),
+    .profile_burst_wr (profile_burst_wr),
+    .profile_wr_index (profile_wr_index),
+    .profile_wr_data  (profile_wr_data),
+    .view_req         (view_req),
+    .view_index       (view_index),
+    .view_taken       (view_taken),
+    .view             (view),
+    .view_hold        (view_hold),
     .grant            (grant),
     .fill             (fill),
     .horizon          (horizon),

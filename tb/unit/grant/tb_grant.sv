@@ -59,6 +59,7 @@ module tb_grant;
   logic              unpark_en;
   logic [1:0]        deq_count;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] offer_profile;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -76,6 +77,11 @@ module tb_grant;
   logic              weight_wr_en = 1'b0;
   logic [LLID_W-1:0] weight_wr_llid = '0;
   logic [WEIGHT_W-1:0] weight_wr_data = '0;
+  logic              index_wr_en = 1'b0;
+  logic [LLID_W-1:0] index_wr_llid = '0;
+  logic [PROFILE_W-1:0] index_wr_data = '0;
+  logic              index_error;
+  logic [LLID_W-1:0] index_error_llid;
   logic [LLID_W:0]   ring_count;
 
   assign rd_gnt = rd_req && rd_allow;
@@ -115,7 +121,17 @@ module tb_grant;
     .unpark_en         (unpark_en),
     .deq_count         (deq_count),
     .weight            (weight),
+    .offer_profile     (offer_profile),
     .rec_stall         (rec_stall),
+    .profile_rate_wr   (1'b0),
+    .profile_burst_wr  (1'b0),
+    .profile_wr_index  ('0),
+    .profile_wr_data   ('0),
+    .view_req          (1'b0),
+    .view_index        ('0),
+    .view_taken        (),
+    .view              (),
+    .view_hold         (),
     .grant             (grant),
     .fill              (fill),
     .horizon           (horizon),
@@ -149,9 +165,15 @@ module tb_grant;
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .weight         (weight),
+    .offer_profile  (offer_profile),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
+    .index_wr_en    (index_wr_en),
+    .index_wr_llid  (index_wr_llid),
+    .index_wr_data  (index_wr_data),
+    .index_error    (index_error),
+    .index_error_llid (index_error_llid),
     .ring_count     (ring_count)
   );
 
@@ -792,12 +814,60 @@ module tb_grant;
   endfunction
 
   // Write weights during traffic and check what each offer reads
-  // A write in the cycle of an offer of the same LLID must reach that offer.
+  // A write landing in the cycle an offer reads its word, one cycle before
+  // S0, must reach that offer. Writes land two cycles after they start.
   logic [WEIGHT_W-1:0] weight_model [NUM_LLID];
   logic                weight_due = 1'b0;
   logic [WEIGHT_W-1:0] weight_expected = '0;
+  logic [WEIGHT_W-1:0] weight_read = '0;
   int                  weight_hits = 0;
   int                  weight_checks = 0;
+  int                  weight_gap = 0;
+
+  // Profile indexes, their upsets and the repairs, in the same scenario
+  weight_word_t index_model [NUM_LLID];
+  weight_word_t index_read = '0;
+  weight_word_t index_offer = '0;
+  logic         index_due = 1'b0;
+  int           index_upsets = 0;
+  int           index_errors_seen = 0;
+  int           index_errors_expected = 0;
+  int           index_repairs = 0;
+
+  typedef struct {
+    bit                        index_write;
+    logic [LLID_W-1:0]         llid;
+    logic [PROFILE_W-1:0]      index;
+    logic [WEIGHT_VALUE_W-1:0] weight;
+  } host_op_t;
+
+  host_op_t     host_ops [$];
+  weight_word_t port_reads [$];
+
+  function automatic logic word_good(input weight_word_t word);
+    return {word.parity_odd, word.parity_even} == index_parity(word.index);
+  endfunction
+
+  task automatic check_index();
+    logic [PROFILE_W-1:0] expected_profile;
+
+    // Check the error report of the offer at S1
+    if (index_due != index_error || (index_error && index_error_llid != offer_prev_llid))
+      fail($sformatf("index error %0d for llid %0d, expected %0d", index_error,
+                     index_error_llid, index_due));
+    if (index_error) index_errors_seen++;
+
+    // Check the profile of the offer at S0, read a cycle earlier
+    index_offer = index_read;
+    index_due   = offer_valid && !word_good(index_offer);
+    if (index_due) index_errors_expected++;
+    expected_profile = word_good(index_offer) ? index_offer.index : '0;
+    if (offer_valid && offer_profile != expected_profile)
+      fail($sformatf("offer of llid %0d read profile %0d, expected %0d", offer.llid,
+                     offer_profile, expected_profile));
+  endtask
+
+  logic [LLID_W-1:0] offer_prev_llid = '0;
 
   task automatic check_weight();
     if (weight_due) begin
@@ -805,19 +875,90 @@ module tb_grant;
       if (weight != weight_expected)
         fail($sformatf("offer read weight %0d, expected %0d", weight, weight_expected));
     end
-    weight_due = offer_valid;
-    if (weight_wr_en && weight_wr_llid == offer.llid) begin
-      weight_expected = weight_wr_data;
-      if (offer_valid) weight_hits++;
-    end else begin
-      weight_expected = weight_model[offer.llid];
-    end
-    if (weight_wr_en) weight_model[weight_wr_llid] = weight_wr_data;
+    check_index();
+    offer_prev_llid = offer.llid;
+    weight_due      = offer_valid;
+    weight_expected = weight_read;
+    if (u_scheduler.landing_en) begin
+      int           llid;
+      weight_word_t word;
 
-    if (scenario == "weight" && period < run_cycles && $urandom_range(3) == 0) begin
+      // Apply the write in the order issued, or the repair, to the word as
+      // the port read it
+      llid = int'(u_scheduler.landing_llid);
+      word = port_reads.size() != 0 ? port_reads.pop_front() : index_model[llid];
+      if (int'(u_scheduler.landing_kind) == 2) begin
+        if (!word_good(word)) begin
+          word.index = '0;
+          index_repairs++;
+        end
+      end else if (host_ops.size() == 0 || host_ops[0].llid != llid) begin
+        fail($sformatf("weight table write of llid %0d not issued", llid));
+      end else begin
+        if (host_ops[0].index_write) word.index = host_ops[0].index;
+        else                         word.weight = host_ops[0].weight ^ 10'(WEIGHT_RESET);
+        void'(host_ops.pop_front());
+      end
+      {word.parity_odd, word.parity_even} = index_parity(word.index);
+      if (u_scheduler.word_landing != word)
+        fail($sformatf("weight word of llid %0d written as %h, expected %h", llid,
+                       u_scheduler.word_landing, word));
+      index_model[llid]  = word;
+      weight_model[llid] = WEIGHT_W'(word.weight ^ 10'(WEIGHT_RESET));
+      if (u_scheduler.offer_take && u_scheduler.landing_llid == u_scheduler.next_llid)
+        weight_hits++;
+    end
+    weight_read = weight_model[u_scheduler.next_llid];
+    index_read  = index_model[u_scheduler.next_llid];
+    if (u_scheduler.port_read) port_reads.push_back(index_model[u_scheduler.port_llid]);
+
+    // Upset one index or check bit now and then, away from the port
+    if (scenario == "weight" && period < run_cycles && $urandom_range(49) == 0
+        && !u_scheduler.port_read && !u_scheduler.merge_en && !u_scheduler.landing_en
+        && !u_scheduler.pending_en && !u_scheduler.repair_en && !weight_wr_en && !index_wr_en) begin
+      int llid;
+      int position;
+
+      llid     = $urandom_range(active_llids - 1);
+      position = 10 + $urandom_range(7);
+      u_scheduler.weight_table[llid][position] ^= 1'b1;
+      index_model[llid][position] ^= 1'b1;
+      index_upsets++;
+    end
+
+    // Write an index now and then
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !weight_wr_en
+        && $urandom_range(29) == 0) begin
+      host_op_t op;
+
+      weight_gap = 0;
+      op = '{index_write: 1'b1, llid: 10'($urandom_range(active_llids - 1)),
+             index: 6'($urandom_range(63)), weight: '0};
+      host_ops.push_back(op);
+      index_wr_en   <= 1'b1;
+      index_wr_llid <= op.llid;
+      index_wr_data <= op.index;
+    end else begin
+      index_wr_en <= 1'b0;
+    end
+
+    // Start a write at most every other cycle
+    weight_gap++;
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !index_wr_en
+        && $urandom_range(1) == 0) begin
+      host_op_t op;
+      int       value;
+
+      weight_gap = 0;
+      value = $urandom_range(9) == 0 ? $urandom_range(2000) : 1 + $urandom_range(600);
+      op = '{index_write: 1'b0, index: '0,
+             llid: $urandom_range(1) == 0 ? u_scheduler.next_llid
+                                          : 10'($urandom_range(active_llids - 1)),
+             weight: value == 0 ? 10'd1 : value > 1023 ? 10'd1023 : 10'(value)};
+      host_ops.push_back(op);
       weight_wr_en   <= 1'b1;
-      weight_wr_llid <= $urandom_range(1) == 0 ? offer.llid : 10'($urandom_range(active_llids - 1));
-      weight_wr_data <= $urandom_range(9) == 0 ? 16'($urandom_range(2000)) : 16'(1 + $urandom_range(600));
+      weight_wr_llid <= op.llid;
+      weight_wr_data <= 16'(value);
     end else begin
       weight_wr_en <= 1'b0;
     end
@@ -936,6 +1077,7 @@ module tb_grant;
       shadow_wr_en <= 1'b0;
       rd_valid     <= 1'b0;
       weight_due   = 1'b0;
+      index_due    = 1'b0;
       if (reset_hold > 0) begin
         reset_hold--;
         if (reset_hold == 0) begin
@@ -1090,7 +1232,7 @@ module tb_grant;
     void'($value$plusargs("redo=%d", redo_percent));
   endtask
 
-  // Write the weights while reset is held
+  // Set the weights while reset is held
   task automatic write_weights();
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
@@ -1100,14 +1242,11 @@ module tb_grant;
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
-      @(posedge clk);
-      weight_wr_en    <= 1'b1;
-      weight_wr_llid  <= 10'(l);
-      weight_wr_data  <= 16'(value);
+      u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
       weight_model[l] = 16'(value);
+      index_model[l]  = u_scheduler.weight_table[l];
     end
     @(posedge clk);
-    weight_wr_en <= 1'b0;
   endtask
 
   // Main sequence
@@ -1201,7 +1340,9 @@ module tb_grant;
       "weight": begin
         $display("weight: %0d offers checked, %0d met a write of their llid in the read cycle",
                  weight_checks, weight_hits);
-        if (weight_hits < 100) passed = 1'b0;
+        $display("weight: %0d index upsets, %0d failed index checks of %0d expected, %0d repairs",
+                 index_upsets, index_errors_seen, index_errors_expected, index_repairs);
+        if (weight_hits < 100 || index_errors_seen < 50 || index_repairs == 0) passed = 1'b0;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;

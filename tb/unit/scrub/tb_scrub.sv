@@ -95,6 +95,7 @@ module tb_scrub;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] offer_profile;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
   fill_t             fill [2];
@@ -188,7 +189,10 @@ module tb_scrub;
     .join_valid (join_valid), .join_entry (join_entry),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
-    .weight (weight), .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
+    .weight (weight), .offer_profile (offer_profile),
+    .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
+    .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
+    .index_error (), .index_error_llid (),
     .ring_count (ring_count)
   );
 
@@ -203,7 +207,10 @@ module tb_scrub;
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
     .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
     .free_en (chase_free_en), .free_node (chase_free_node),
-    .weight (weight), .rec_stall (1'b0),
+    .weight (weight), .offer_profile (offer_profile), .rec_stall (1'b0),
+    .profile_rate_wr (1'b0), .profile_burst_wr (1'b0), .profile_wr_index ('0),
+    .profile_wr_data ('0), .view_req (1'b0), .view_index ('0), .view_taken (), .view (),
+    .view_hold (),
     .grant (grant), .fill (fill), .horizon (horizon),
     .stat_grant_valid (), .stat_grant_llid (), .stat_grant_n (),
     .stat_drop_valid (), .stat_drop_llid (), .stat_drop_n (),
