@@ -1207,6 +1207,21 @@ An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
 
+Both words hold the level less one unit (2^-12 quanta). One sum then gives
+the level after the grants, and its sign tells whether that level is above
+zero, so S2 needs no separate compare. LLID_BUCKET adds the unit back.
+
+The bucket word is read one cycle before the dequeue entry, so it misses one
+write-back more than the entry does. S1 forwards the write-backs of the
+three passes ahead of the one in S2 from S3, S4 and S5, and S2 takes the
+pass just ahead from S3, as for the entry. A correctable bucket word is
+corrected in S1 and used, but its refill is not trusted. An uncorrectable
+bucket word blocks the grants of that pass and flushes the slice.
+
+A pass whose index fails its check is served as unshaped. Only an offer
+counts the failure and starts the repair, because a no-grant pass of the
+same LLID is followed by its next offer, which finds the error again.
+
 A bucket word not written since the last allocator reset or flush reads as a
 full bucket and takes no refill. The dequeue table's record of written entries
 covers it, because every pass through S3 writes both words. A pass of an

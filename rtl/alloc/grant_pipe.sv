@@ -13,6 +13,9 @@ module grant_pipe
   input  logic                flushing,
   output logic                grant_scan_done,
 
+  input  logic                offer_next,
+  input  logic [LLID_W-1:0]   offer_next_llid,
+  output logic [LLID_W-1:0]   pass_llid,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   output logic                outcome_valid,
@@ -44,7 +47,7 @@ module grant_pipe
   output logic [1:0]          deq_count,
 
   input  logic [WEIGHT_W-1:0] weight,
-  input  logic [PROFILE_W-1:0] offer_profile,
+  input  logic [PROFILE_W-1:0] pass_profile,
   input  logic                rec_stall,
 
   input  logic                profile_rate_wr,
@@ -76,9 +79,32 @@ module grant_pipe
 
   output ecc_report_t         ecc_dequeue,
   output ecc_report_t         ecc_shadow,
+  output ecc_report_t         ecc_bucket,
+  output logic                late_restamp,
   output logic                ecc_corrected,
   output logic                ecc_uncorrectable
 );
+
+  // Bucket sizes
+  // The level is kept one unit (2^-12 quanta) low, so that a single sum gives
+  // both the level after the grants and whether it is still above zero.
+  localparam int LEVEL_W      = 29;
+  localparam int LEVEL_LOW_W  = 10;
+  localparam int LEVEL_HIGH_W = LEVEL_W - LEVEL_LOW_W;
+  localparam int STAMP_W      = 10;
+  localparam int DELTA_W      = 10;
+  localparam int PRODUCT_W    = 30;
+  localparam int FRACTION_W   = 12;
+  localparam int SUM_W        = 32;
+  localparam logic [LEVEL_W-1:0] LEVEL_UNSHAPED = LEVEL_W'((32768 << FRACTION_W) - 1);
+
+  typedef struct packed {
+    logic [STAMP_W-1:0]      stamp;
+    logic [LEVEL_HIGH_W-1:0] level_high;
+  } bucket_t;
+
+  localparam int BUCKET_W = $bits(bucket_t);
+  localparam int BUCKET_P = secded_parity(BUCKET_W);
 
   // Dequeue table entry
   // With next_valid clear, chain_node is the holder, the last node obtained,
@@ -96,6 +122,7 @@ module grant_pipe
     logic [NODE_W-1:0]    chain_node;
     logic [CNT_W-1:0]     deq_cnt;
     logic [DEFICIT_W-1:0] deficit;
+    logic [LEVEL_LOW_W-1:0] level_low;
   } entry_t;
 
   typedef struct packed {
@@ -241,11 +268,19 @@ module grant_pipe
   logic [LLID_W-1:0] side_llid;
   logic [LLID_W-1:0] read_llid;
 
+  // P: choose the next pass
   // A scrub no-grant offer takes a cycle without an offer after one without a
   // merge request, or a forced one, which the scheduler has left empty. The
-  // choice comes from registers to keep it off the read address, and a merge
-  // slot asked for in that cycle waits a cycle.
-  logic merge_asked;
+  // choice is made one cycle before S0, so the pass reads its weight and
+  // bucket words in time for the refill, and a merge slot asked for in that
+  // cycle waits a cycle.
+  logic              merge_asked;
+  logic              p_scrub;
+  logic              p_merge;
+  logic [LLID_W-1:0] p_llid;
+  logic              s0_scrub_chosen;
+  logic              s0_merge_chosen;
+  logic [LLID_W-1:0] s0_side_llid;
 
   always_ff @(posedge clk) begin
     if (rst) merge_asked <= 1'b0;
@@ -253,13 +288,28 @@ module grant_pipe
   end
 
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
-  assign s0_scrub    = state == RUN && !offer_valid && scrub_first;
-  assign scrub_take  = s0_scrub;
+  assign p_scrub     = state == RUN && !offer_next && !view_hold && scrub_first;
+  assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first;
+  assign scrub_take  = p_scrub;
+  assign pass_llid   = scrub_first ? scrub_llid : merge_llid;
+  assign p_llid      = offer_next ? offer_next_llid : pass_llid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_scrub_chosen <= 1'b0;
+      s0_merge_chosen <= 1'b0;
+    end else begin
+      s0_scrub_chosen <= p_scrub;
+      s0_merge_chosen <= p_merge;
+    end
+    s0_side_llid <= pass_llid;
+  end
 
   assign s0_take   = state == RUN && offer_valid;
   assign s0_scan   = state == SCAN;
-  assign s0_merge  = state == RUN && !offer_valid && merge_valid && !scrub_first;
-  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : scrub_first ? scrub_llid : merge_llid;
+  assign s0_scrub  = state == RUN && s0_scrub_chosen;
+  assign s0_merge  = state == RUN && s0_merge_chosen;
+  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : s0_side_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
   logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
@@ -299,14 +349,16 @@ module grant_pipe
     .rd_data (shadow_rd)
   );
 
-  // S0: profile of the offer
-  // The host view of a profile takes the read port in a cycle without an
-  // offer, and asks the scheduler for one after waiting 16 cycles.
+  // S0: profile of the pass
+  // The host view of a profile takes the read port in a cycle without a
+  // pass, and asks the scheduler for one after waiting 16 cycles.
+  logic                 s0_pass;
   logic [PROFILE_W-1:0] profile_index;
   profile_t             profile_rd;
   logic [4:0]           view_wait;
 
-  assign profile_index = s0_take ? offer_profile : view_index;
+  assign s0_pass       = s0_take || s0_merge || s0_scrub;
+  assign profile_index = s0_pass ? pass_profile : view_index;
 
   profile_table u_profiles (
     .clk         (clk),
@@ -326,11 +378,60 @@ module grant_pipe
       view_wait  <= '0;
       view       <= '0;
     end else begin
-      view_taken <= view_req && !s0_take;
-      if (!view_req || !s0_take) view_wait <= '0;
+      view_taken <= view_req && !s0_pass;
+      if (!view_req || !s0_pass) view_wait <= '0;
       else if (!view_wait[4])    view_wait <= view_wait + 1'b1;
-      if (view_req && !s0_take) view <= profile_rd;
+      if (view_req && !s0_pass) view <= profile_rd;
     end
+  end
+
+  // P: bucket table, read one cycle ahead of the dequeue table
+  logic [BUCKET_P+BUCKET_W-1:0] bucket_rd;
+  logic                         bucket_wr_en;
+  logic [LLID_W-1:0]            bucket_wr_addr;
+  logic [BUCKET_P+BUCKET_W-1:0] bucket_wr_data;
+
+  sdp_ram #(
+    .WIDTH (BUCKET_P + BUCKET_W),
+    .DEPTH (NUM_LLID)
+  ) u_bucket_table (
+    .clk     (clk),
+    .wr_en   (bucket_wr_en),
+    .wr_addr (bucket_wr_addr),
+    .wr_data (bucket_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (p_llid),
+    .rd_data (bucket_rd)
+  );
+
+  // S0: elapsed ticks from the raw stamp
+  // A tick is 128 real-time quanta, and the elapsed time saturates at 768
+  // ticks, which only a late restamp sweep reaches.
+  logic [STAMP_W-1:0] stamp_now;
+  logic [DELTA_W-1:0] delta_raw;
+  logic               delta_late;
+
+  assign stamp_now  = rt_pos[7 +: STAMP_W];
+  assign delta_raw  = stamp_now - bucket_rd[BUCKET_W-1 -: STAMP_W];
+  assign delta_late = delta_raw[DELTA_W-1:DELTA_W-2] == 2'b11;
+
+  // S1 registers of the refill, R and delta in the multipliers' input registers
+  logic [RATE_W-1:0]            s1_rate;
+  logic [DELTA_W-1:0]           s1_delta;
+  logic [BURST_W-1:0]           s1_burst;
+  logic                         s1_shaped;
+  logic                         s1_late;
+  logic [STAMP_W-1:0]           s1_stamp_now;
+  logic [BUCKET_P+BUCKET_W-1:0] s1_bucket_code;
+
+  always_ff @(posedge clk) begin
+    s1_rate        <= profile_rd.rate;
+    s1_delta       <= delta_late ? DELTA_W'(768) : delta_raw;
+    s1_burst       <= profile_rd.burst;
+    s1_shaped      <= pass_profile != '0;
+    s1_late        <= delta_late;
+    s1_stamp_now   <= stamp_now;
+    s1_bucket_code <= bucket_rd;
   end
 
   // S0: look up which entries were written since the last clear
@@ -408,6 +509,15 @@ module grant_pipe
   logic [ENTRY_P-1:0] s4_parity;
   logic               s4_bad;
   logic               s4_positive;
+  logic [LEVEL_W-1:0] s3_level;
+  logic [STAMP_W-1:0] s3_stamp;
+  logic               s3_shaped;
+  logic               s3_bucket_above;
+  bucket_t            s3_bucket;
+  bucket_t            s4_bucket;
+  logic               s5_valid;
+  logic [LLID_W-1:0]  s5_llid;
+  bucket_t            s5_bucket;
 
   // S1: check the raw words
   // Only the recomputed check bits are compared
@@ -524,6 +634,48 @@ module grant_pipe
     s1_ahead = s1_valid && s2_valid && !s2_scan && s1_llid == s2_llid;
   end
 
+  // S1: refill product
+  // R is split at bit 10, so each product fits one MULT18X18D.
+  logic [PRODUCT_W-1:0] s1_product;
+
+  assign s1_product = (PRODUCT_W'(s1_rate[RATE_W-1:10] * s1_delta) << 10)
+                      + PRODUCT_W'(s1_rate[9:0] * s1_delta);
+
+  // S1: correct the bucket word and forward the write-backs it missed
+  // The bucket is read a cycle ahead of the dequeue entry, so it misses one
+  // write-back more, which S5 keeps. An entry not written since the last
+  // clear has a full bucket.
+  bucket_t            bucket_fixed;
+  logic               bucket_corrected;
+  logic               bucket_uncorrectable;
+  bucket_t            s1_bucket;
+  logic               s1_bucket_forwarded;
+  logic [STAMP_W-1:0] s1_stamp_raw;
+
+  secded_dec #(.DATA_W(BUCKET_W)) u_bucket_check (
+    .code          (s1_bucket_code),
+    .data          (bucket_fixed),
+    .corrected     (bucket_corrected),
+    .uncorrectable (bucket_uncorrectable)
+  );
+
+  assign s1_stamp_raw = s1_bucket_code[BUCKET_W-1 -: STAMP_W];
+
+  always_comb begin
+    logic hit3;
+    logic hit4;
+    logic hit5;
+
+    hit3 = entry_wr_en && s3_llid == s1_llid;
+    hit4 = s4_valid && s4_llid == s1_llid;
+    hit5 = s5_valid && s5_llid == s1_llid;
+    if (hit3)      s1_bucket = s3_bucket;
+    else if (hit4) s1_bucket = s4_bucket;
+    else if (hit5) s1_bucket = s5_bucket;
+    else           s1_bucket = bucket_fixed;
+    s1_bucket_forwarded = hit3 || hit4 || hit5;
+  end
+
   // S1: scale the weight to quanta
   // A weight counts 32 quanta and is clamped to 1..1023, so the signed deficit
   // cannot wrap and even the smallest weight costs at most one visit per 32
@@ -625,6 +777,39 @@ module grant_pipe
     else     s2_look_ahead <= s1_ahead;
   end
 
+  // S2 registers of the bucket
+  logic [PRODUCT_W-1:0] s2_product;
+  logic [LEVEL_W-1:0]   s2_level;
+  logic [STAMP_W-1:0]   s2_stamp;
+  logic [STAMP_W-1:0]   s2_stamp_raw;
+  logic [STAMP_W-1:0]   s2_stamp_now;
+  logic [BURST_W-1:0]   s2_burst;
+  logic                 s2_shaped;
+  logic                 s2_bucket_moved;
+  logic                 s2_bucket_full;
+  logic                 s2_bucket_fix;
+  logic                 s2_bucket_lost;
+  logic                 s2_late;
+
+  always_ff @(posedge clk) begin
+    logic full;
+
+    full = !s1_entry_fresh && !s1_bucket_forwarded;
+    s2_product      <= s1_product;
+    s2_level        <= full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
+                            : {s1_bucket.level_high, s1_entry.level_low};
+    s2_stamp        <= s1_bucket.stamp;
+    s2_stamp_raw    <= s1_stamp_raw;
+    s2_stamp_now    <= s1_stamp_now;
+    s2_burst        <= s1_burst;
+    s2_shaped       <= s1_shaped;
+    s2_bucket_moved <= s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw;
+    s2_bucket_full  <= full;
+    s2_bucket_fix   <= !full && !s1_bucket_forwarded && bucket_corrected;
+    s2_bucket_lost  <= !full && !s1_bucket_forwarded && bucket_uncorrectable;
+    s2_late         <= s1_late;
+  end
+
   // S2: test the syndromes
   assign s2_bad        = s2_forwarded_bad || (s2_check && s2_syndrome != '0);
   assign s2_shadow_bad = s2_shadow_check && s2_shadow_syndrome != '0;
@@ -638,7 +823,7 @@ module grant_pipe
   assign base        = s2_ahead ? s3_entry : s2_entry;
   assign base_bad    = s2_ahead ? s3_bad : s2_bad;
   assign base_parity = s2_ahead ? s3_parity : s2_parity;
-  assign event_seen  = base_bad || s2_shadow_bad || flushing;
+  assign event_seen  = base_bad || s2_shadow_bad || flushing || s2_bucket_lost;
 
   // S2: correct, off the loop
   // The syndromes and overall parities are formed from the raw words in S1,
@@ -742,6 +927,116 @@ module grant_pipe
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
   end
 
+  // S2: bucket flags beside the deficit flags
+  // With T the level plus the refill and q the quanta taken, the bucket
+  // after the grants is min(B, T) - q, and it is above zero exactly when
+  // both T - q and B - q are. Each sum of three or four words goes through
+  // one row of full adders and one carry chain. A refill that cannot be
+  // trusted adds nothing and keeps the stamp.
+  typedef logic [SUM_W-1:0] sum_t;
+
+  function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Reduce three words, the carry word's free low bit taking a carry in
+  function automatic sum_t sum3(input sum_t a, input sum_t b, input sum_t c,
+                                input logic carry_in);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in};
+    return (a ^ b ^ c) + carry;
+  endfunction
+
+  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
+                                input logic carry_in_first, input logic carry_in_second);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
+    return sum3(a ^ b ^ c, carry, d, carry_in_second);
+  endfunction
+
+  logic                 refill_trusted;
+  logic [LEVEL_W-1:0]   level;
+  logic [STAMP_W-1:0]   stamp_kept;
+  sum_t                 level_after [3];
+  sum_t                 over_burst;
+  logic [BURST_W+1:0]   burst_after [3];
+  logic                 capped;
+  logic                 bucket_above [3];
+  logic [LEVEL_W-1:0]   level_next [3];
+
+  always_comb begin
+    sum_t wide_level;
+    sum_t wide_refill;
+    sum_t not_head;
+    sum_t not_second;
+    sum_t not_burst;
+
+    level          = s2_ahead ? s3_level : s2_level;
+    stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
+    refill_trusted = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
+                     && (s2_ahead ? s3_bucket.stamp == s2_stamp_raw : !s2_bucket_moved);
+
+    wide_level  = SUM_W'($signed(level));
+    wide_refill = refill_trusted ? SUM_W'(s2_product) : '0;
+    not_head    = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
+    not_second  = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
+    not_burst   = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
+
+    // The stored level is one unit low, so each sum is the level after the
+    // grants and its sign tells whether the level is above zero
+    level_after[0] = wide_level + wide_refill;
+    level_after[1] = sum3(wide_level, wide_refill, not_head, 1'b1);
+    level_after[2] = sum4(wide_level, wide_refill, not_head, not_second, 1'b1, 1'b1);
+    over_burst     = sum3(wide_level, wide_refill, not_burst, 1'b1);
+    capped         = !over_burst[SUM_W-1];
+
+    // Burst less the quanta, less one
+    burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
+    burst_after[1] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta);
+    burst_after[2] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta)
+                     + ~(BURST_W + 2)'(second_quanta) + 1'b1;
+
+    for (int k = 0; k < 3; k++) begin
+      bucket_above[k] = !s2_shaped
+                        || (!level_after[k][SUM_W-1] && !burst_after[k][BURST_W+1]);
+      if (!s2_shaped)
+        level_next[k] = LEVEL_UNSHAPED;
+      else if (capped)
+        level_next[k] = {(LEVEL_W - FRACTION_W)'(burst_after[k]), {FRACTION_W{1'b1}}};
+      else
+        level_next[k] = level_after[k][LEVEL_W-1:0];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the bucket sums against integer arithmetic, and that no level
+  // written exceeds the burst
+  always_ff @(posedge clk) begin
+    if (!rst && s2_valid && !s2_scan && s2_shaped) begin
+      longint total;
+      longint head;
+      longint second;
+      longint burst;
+
+      total  = longint'($signed(level)) + 1 + (refill_trusted ? longint'(s2_product) : 0);
+      head   = longint'(head_quanta) << FRACTION_W;
+      second = longint'(second_quanta) << FRACTION_W;
+      burst  = longint'(s2_burst) << FRACTION_W;
+      assert (bucket_above[0] == (total > 0)
+              && bucket_above[1] == (total - head > 0 && burst - head > 0)
+              && bucket_above[2] == (total - head - second > 0 && burst - head - second > 0))
+        else $error("grant_pipe: bucket flags of llid %0d wrong", s2_llid);
+      assert (longint'($signed(level_next[0])) + 1 == (total > burst ? burst : total)
+              && longint'($signed(level_next[1])) + 1 == (total > burst ? burst : total) - head
+              && longint'($signed(level_next[2])) + 1
+                 == (total > burst ? burst : total) - head - second)
+        else $error("grant_pipe: bucket levels of llid %0d wrong", s2_llid);
+    end
+  end
+`endif
+
   // S2: channel decisions
   // The decisions ignore an ECC event, whose syndrome test settles last. The
   // event only blocks the grants where they leave the stage, and the entry it
@@ -758,9 +1053,10 @@ module grant_pipe
 
   always_comb begin
     eligible = s2_offer && enabled && active;
-    grant_0  = eligible && open[0] && head_valid && deficit_positive;
+    grant_0  = eligible && open[0] && head_valid && deficit_positive && bucket_above[0];
     grant_1  = eligible && open[1]
-               && (grant_0 ? second_valid && deficit_covers : head_valid && deficit_positive);
+               && (grant_0 ? second_valid && deficit_covers && bucket_above[1]
+                           : head_valid && deficit_positive && bucket_above[0]);
     quanta_1 = grant_0 ? second_quanta : head_quanta;
     granted  = 2'(grant_0) + 2'(grant_1);
   end
@@ -1038,6 +1334,7 @@ module grant_pipe
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
+    entry_next.level_low     = level_next[granted][LEVEL_LOW_W-1:0];
   end
 
   // S2: outcome
@@ -1053,7 +1350,8 @@ module grant_pipe
       outcome_next = OUT_NONE;
     else if (drained)
       outcome_next = OUT_DRAINED;
-    else if (!after_positive || (!entry_next.head_valid && !look_held && !context_free))
+    else if (!after_positive || !bucket_above[granted]
+             || (!entry_next.head_valid && !look_held && !context_free))
       outcome_next = OUT_SPENT;
     else
       outcome_next = OUT_STAY;
@@ -1078,6 +1376,7 @@ module grant_pipe
       event_entry.deficit = s2_weight;
     end
     if (entry_lost) event_entry = base;
+    event_entry.level_low = level_next[0][LEVEL_LOW_W-1:0];
   end
 
   // S2: scan counts, subtracted in S3
@@ -1143,6 +1442,10 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
+    s3_level  <= event_seen ? level_next[0] : level_next[granted];
+    s3_shaped <= s2_shaped;
+    s3_bucket_above <= event_seen ? bucket_above[0] : bucket_above[granted];
+    s3_stamp  <= (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
     s3_parity <= base_parity;
     if (s2_scan) begin
       s3_stored   <= '0;
@@ -1217,7 +1520,13 @@ module grant_pipe
       ecc_dequeue.uncorrectable <= 1'b0;
       ecc_shadow.corrected      <= 1'b0;
       ecc_shadow.uncorrectable  <= 1'b0;
+      ecc_bucket.corrected      <= 1'b0;
+      ecc_bucket.uncorrectable  <= 1'b0;
+      late_restamp              <= 1'b0;
     end else begin
+      late_restamp              <= s2_valid && !s2_scan && refill_trusted && s2_late;
+      ecc_bucket.corrected      <= s2_valid && !s2_scan && s2_bucket_fix;
+      ecc_bucket.uncorrectable  <= s2_valid && !s2_scan && s2_bucket_lost;
       ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
       ecc_dequeue.uncorrectable <= s2_valid && entry_lost;
       ecc_shadow.corrected      <= s2_valid && s2_shadow_bad && shadow_fix_seen;
@@ -1225,12 +1534,16 @@ module grant_pipe
     end
     ecc_dequeue.scrub   <= s2_scrub;
     ecc_dequeue.address <= NODE_W'(s2_llid);
+    ecc_bucket.scrub    <= s2_scrub;
+    ecc_bucket.address  <= NODE_W'(s2_llid);
     ecc_shadow.scrub    <= s2_scrub;
     ecc_shadow.address  <= NODE_W'(s2_llid);
   end
 
-  assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected;
-  assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable;
+  assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected
+                             || ecc_bucket.corrected;
+  assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable
+                             || ecc_bucket.uncorrectable;
 
   // S3: write back
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;
@@ -1243,6 +1556,17 @@ module grant_pipe
   assign entry_wr_en   = s3_valid && !s3_scan;
   assign entry_wr_addr = s3_llid;
   assign entry_wr_data = s3_bad ? {s3_parity, s3_entry} : entry_code;
+
+  // S3: bucket write-back, with every entry write
+  assign s3_bucket = '{stamp: s3_stamp, level_high: s3_level[LEVEL_W-1:LEVEL_LOW_W]};
+
+  secded_enc #(.DATA_W(BUCKET_W)) u_bucket_code (
+    .data (s3_bucket),
+    .code (bucket_wr_data)
+  );
+
+  assign bucket_wr_en   = entry_wr_en;
+  assign bucket_wr_addr = s3_llid;
 
   // S3: shadow port
   // Enqueue owns the port. A corrected word goes back only when enqueue has
@@ -1277,16 +1601,25 @@ module grant_pipe
     stat_drop_n    <= s3_scan_enq - s3_scan_deq;
   end
 
-  // S4: last write-back, for the next read
+  // S4 and S5: last write-backs, for the next reads
+  // The bucket, read a cycle early, also needs the one before.
   always_ff @(posedge clk) begin
-    if (rst) s4_valid <= 1'b0;
-    else     s4_valid <= entry_wr_en;
+    if (rst) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s4_valid <= entry_wr_en;
+      s5_valid <= s4_valid;
+    end
     s4_llid     <= s3_llid;
     s4_entry    <= s3_entry;
     s4_parity   <= s3_parity;
     s4_bad      <= s3_bad;
     s4_positive <= s3_positive;
     s4_covers   <= s3_covers;
+    s4_bucket   <= s3_bucket;
+    s5_llid     <= s4_llid;
+    s5_bucket   <= s4_bucket;
   end
 
   // S3: return the granted nodes
@@ -1337,18 +1670,38 @@ module grant_pipe
   // Hold no more than the two cache entries plus the grants still due before
   // the deficit is spent, so that one merge slot empties the context of an LLID
   // that has left the offer slots. An LLID offered again in the next cycle is
-  // alone on the ring and never leaves.
+  // alone on the ring and never leaves. A shaped LLID is limited by its
+  // bucket in the same way, and the lower limit applies.
+  logic [2:0] deficit_limit;
+  logic [2:0] bucket_limit;
   logic [2:0] read_limit;
 
   always_comb begin
+    logic [LEVEL_W-FRACTION_W-1:0] whole;
+
     if (s2_ahead && !s2_merge)
-      read_limit = 3'd4;
+      deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
-      read_limit = 3'd2;
+      deficit_limit = 3'd2;
     else if (s3_entry.head_valid && covers(s3_entry.deficit, s3_entry.head_quanta))
-      read_limit = 3'd4;
+      deficit_limit = 3'd4;
     else
-      read_limit = 3'd3;
+      deficit_limit = 3'd3;
+
+    // The stored level is one unit low, so it covers the head when its whole
+    // quanta reach the head's
+    whole = s3_level[LEVEL_W-1:FRACTION_W];
+    if (!s3_shaped)
+      bucket_limit = 3'd4;
+    else if (!s3_bucket_above)
+      bucket_limit = 3'd2;
+    else if (s3_entry.head_valid && !whole[LEVEL_W-FRACTION_W-1]
+             && whole >= (LEVEL_W - FRACTION_W)'(s3_entry.head_quanta))
+      bucket_limit = 3'd4;
+    else
+      bucket_limit = 3'd3;
+
+    read_limit = bucket_limit < deficit_limit ? bucket_limit : deficit_limit;
   end
 
   // S3: read credit for the chase
@@ -1380,7 +1733,7 @@ module grant_pipe
     .take_context   (s3_take_context),
     .merge_valid    (merge_valid),
     .merge_llid     (merge_llid),
-    .merge_taken    (s0_merge),
+    .merge_taken    (p_merge),
     .rd_req         (rd_req),
     .rd_follow      (rd_follow),
     .rd_node        (rd_node),

@@ -19,8 +19,12 @@ module scheduler
   input  logic [LLID_W-1:0]   outcome_llid,
   input  outcome_e            outcome,
 
+  output logic                offer_next,
+  output logic [LLID_W-1:0]   offer_next_llid,
+  input  logic [LLID_W-1:0]   pass_llid,
+
   output logic [WEIGHT_W-1:0] weight,
-  output logic [PROFILE_W-1:0] offer_profile,
+  output logic [PROFILE_W-1:0] pass_profile,
   input  logic                weight_wr_en,
   input  logic [LLID_W-1:0]   weight_wr_llid,
   input  logic [WEIGHT_W-1:0] weight_wr_data,
@@ -365,17 +369,22 @@ module scheduler
     word_landing <= word_merged;
   end
 
-  // Read for the next offer, and forward a write landing in that cycle
+  // Read for the next pass, and forward a write landing in that cycle
+  // A cycle without an offer reads the word of the pipeline's no-grant pass.
   logic [LLID_W-1:0] next_llid;
+  logic [LLID_W-1:0] read_llid;
   logic              word_hit;
   weight_word_t      word_written;
   weight_word_t      word;
 
-  assign next_llid = slot_next[offer_pick].llid;
+  assign next_llid       = slot_next[offer_pick].llid;
+  assign offer_next      = offer_take;
+  assign offer_next_llid = next_llid;
+  assign read_llid       = offer_take ? next_llid : pass_llid;
 
   always_ff @(posedge clk) begin
-    word_read    <= weight_table[next_llid];
-    word_hit     <= landing_en && landing_llid == next_llid;
+    word_read    <= weight_table[read_llid];
+    word_hit     <= landing_en && landing_llid == read_llid;
     word_written <= word_landing;
   end
 
@@ -386,8 +395,8 @@ module scheduler
   // in the next cycle, unless a host write holds the port.
   logic index_good;
 
-  assign index_good    = {word.parity_odd, word.parity_even} == index_parity(word.index);
-  assign offer_profile = index_good ? word.index : '0;
+  assign index_good   = {word.parity_odd, word.parity_even} == index_parity(word.index);
+  assign pass_profile = index_good ? word.index : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -159,10 +159,12 @@ package olt_pkg;
     ECC_ENQ_MAIN   = 3'd2,
     ECC_ENQ_COPY   = 3'd3,
     ECC_SHADOW     = 3'd4,
-    ECC_DEQUEUE    = 3'd5
+    ECC_DEQUEUE    = 3'd5,
+    ECC_BUCKET     = 3'd6,
+    ECC_CALENDAR   = 3'd7
   } ecc_table_e;
 
-  localparam int ECC_TABLES = 6;
+  localparam int ECC_TABLES = 8;
 
   typedef struct packed {
     logic              corrected;
@@ -198,6 +200,7 @@ package olt_pkg;
   localparam int BURST_W      = 16;
   localparam int EXPONENT_W   = 5;
   localparam int MANTISSA_W   = 12;
+  localparam int TICK_W       = 17;
 
   typedef struct packed {
     logic [RATE_W-1:0]     rate;

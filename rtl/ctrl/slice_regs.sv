@@ -45,6 +45,7 @@ module slice_regs
   output logic [PROFILE_W-1:0] index_wr_data,
   input  logic                 index_error,
   input  logic [LLID_W-1:0]    index_error_llid,
+  input  logic                 late_restamp,
 
   // Statistics read port
   output logic                 stat_rd_req,
@@ -108,6 +109,7 @@ module slice_regs
   localparam logic [9:0] REG_PROFILE_RECIP     = 10'h01b;
   localparam logic [9:0] REG_LLID_SELECT       = 10'h01c;
   localparam logic [9:0] REG_LLID_PROFILE      = 10'h01d;
+  localparam logic [9:0] REG_LATE_RESTAMPS     = 10'h022;
   localparam logic [9:0] REG_INDEX_ERRORS      = 10'h023;
   localparam logic [9:0] REG_SHAPE_STATUS      = 10'h024;
 
@@ -314,12 +316,18 @@ module slice_regs
     end
   end
 
-  // Failed index checks, stopping at 65535
+  // Failed index checks and late restamps, stopping at 65535
   logic [15:0] index_error_count;
+  logic [15:0] late_restamp_count;
 
   always_ff @(posedge clk) begin
-    if (rst)                                    index_error_count <= '0;
-    else if (index_error && index_error_count != '1) index_error_count <= index_error_count + 1'b1;
+    if (rst) begin
+      index_error_count  <= '0;
+      late_restamp_count <= '0;
+    end else begin
+      if (index_error && index_error_count != '1) index_error_count <= index_error_count + 1'b1;
+      if (late_restamp && late_restamp_count != '1) late_restamp_count <= late_restamp_count + 1'b1;
+    end
   end
 
   // Statistics read
@@ -433,10 +441,10 @@ module slice_regs
   logic [15:0] ecc_uncorrectable_count;
   logic [15:0] scrub_corrected_count;
   logic [15:0] scrub_uncorrectable_count;
-  logic [2:0]  corrected_now;
-  logic [2:0]  uncorrectable_now;
-  logic [2:0]  scrub_corrected_now;
-  logic [2:0]  scrub_uncorrectable_now;
+  logic [3:0]  corrected_now;
+  logic [3:0]  uncorrectable_now;
+  logic [3:0]  scrub_corrected_now;
+  logic [3:0]  scrub_uncorrectable_now;
 
   always_comb begin
     corrected_now           = '0;
@@ -444,15 +452,15 @@ module slice_regs
     scrub_corrected_now     = '0;
     scrub_uncorrectable_now = '0;
     for (int t = 0; t < ECC_TABLES; t++) begin
-      corrected_now           = corrected_now + 3'(report_corrected[t]);
-      uncorrectable_now       = uncorrectable_now + 3'(report_uncorrectable[t]);
-      scrub_corrected_now     = scrub_corrected_now + 3'(report_corrected[t] && report_scrub[t]);
+      corrected_now           = corrected_now + 4'(report_corrected[t]);
+      uncorrectable_now       = uncorrectable_now + 4'(report_uncorrectable[t]);
+      scrub_corrected_now     = scrub_corrected_now + 4'(report_corrected[t] && report_scrub[t]);
       scrub_uncorrectable_now = scrub_uncorrectable_now
-                                + 3'(report_uncorrectable[t] && report_scrub[t]);
+                                + 4'(report_uncorrectable[t] && report_scrub[t]);
     end
   end
 
-  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [2:0] more);
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [3:0] more);
     logic [16:0] sum;
     sum = 17'(count) + 17'(more);
     return sum[16] ? 16'hffff : sum[15:0];
@@ -504,6 +512,7 @@ module slice_regs
       REG_PROFILE_BURST:     read_value = {16'd0, view.burst};
       REG_PROFILE_RECIP:     read_value = {11'd0, view.exponent, 4'd0, view.mantissa};
       REG_LLID_SELECT:       read_value = {22'd0, llid_select};
+      REG_LATE_RESTAMPS:     read_value = {16'd0, late_restamp_count};
       REG_INDEX_ERRORS:      read_value = {16'd0, index_error_count};
       REG_SHAPE_STATUS:      read_value = {14'd0, divide_busy, 17'd0};
       default:               read_value = '0;

@@ -108,6 +108,7 @@ module port_slice
   logic [PROFILE_W-1:0] index_wr_data;
   logic              index_error;
   logic [LLID_W-1:0] index_error_llid;
+  logic              late_restamp;
   logic              stat_rd_req;
   logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
@@ -155,6 +156,7 @@ module port_slice
     .index_wr_data    (index_wr_data),
     .index_error      (index_error),
     .index_error_llid (index_error_llid),
+    .late_restamp     (late_restamp),
     .stat_rd_req     (stat_rd_req),
     .stat_rd_counter (stat_rd_counter),
     .stat_rd_llid    (stat_rd_llid),
@@ -382,7 +384,10 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
-  logic [PROFILE_W-1:0] offer_profile;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LLID_W:0]   ring_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -403,7 +408,10 @@ module port_slice
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
-    .offer_profile  (offer_profile),
+    .offer_next     (offer_next),
+    .offer_next_llid (offer_next_llid),
+    .pass_llid      (pass_llid),
+    .pass_profile   (pass_profile),
     .index_wr_en    (index_wr_en),
     .index_wr_llid  (index_wr_llid),
     .index_wr_data  (index_wr_data),
@@ -451,6 +459,9 @@ module port_slice
     .side_alive       (grant_enable),
     .flushing         (grant_flushing),
     .grant_scan_done  (grant_scan_done),
+    .offer_next       (offer_next),
+    .offer_next_llid  (offer_next_llid),
+    .pass_llid        (pass_llid),
     .offer_valid      (offer_valid),
     .offer            (offer),
     .outcome_valid    (outcome_valid),
@@ -478,7 +489,7 @@ module port_slice
     .unpark_en        (unpark_en),
     .deq_count        (deq_count),
     .weight           (weight),
-    .offer_profile    (offer_profile),
+    .pass_profile     (pass_profile),
     .rec_stall        (rec_stall),
     .profile_rate_wr  (profile_rate_wr),
     .profile_burst_wr (profile_burst_wr),
@@ -505,9 +516,14 @@ module port_slice
     .scrub_take       (scrub_deq_take),
     .ecc_dequeue      (ecc_reports[ECC_DEQUEUE]),
     .ecc_shadow       (ecc_reports[ECC_SHADOW]),
+    .ecc_bucket       (ecc_reports[ECC_BUCKET]),
+    .late_restamp     (late_restamp),
     .ecc_corrected    (grant_corrected),
     .ecc_uncorrectable (grant_uncorrectable)
   );
+
+  // The calendar link table is not built yet
+  assign ecc_reports[ECC_CALENDAR] = '0;
 
   // ECC events of the store and tables
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;

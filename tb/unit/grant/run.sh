@@ -49,7 +49,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|parking|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|parking|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -74,6 +74,10 @@ run_scenario backlog16 PASS
 run_scenario backlog64 PASS
 run_scenario weight PASS
 run_scenario handoff PASS
+run_scenario shape PASS
+
+# A bound that leaves out half the burst must catch the first burst
+run_scenario shape-tight FAIL +burst_checked=300
 
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL

@@ -59,7 +59,10 @@ module tb_grant;
   logic              unpark_en;
   logic [1:0]        deq_count;
   logic [WEIGHT_W-1:0] weight;
-  logic [PROFILE_W-1:0] offer_profile;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -94,6 +97,9 @@ module tb_grant;
     .side_alive        (side_alive),
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
+    .offer_next        (offer_next),
+    .offer_next_llid   (offer_next_llid),
+    .pass_llid         (pass_llid),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .outcome_valid     (outcome_valid),
@@ -121,7 +127,7 @@ module tb_grant;
     .unpark_en         (unpark_en),
     .deq_count         (deq_count),
     .weight            (weight),
-    .offer_profile     (offer_profile),
+    .pass_profile      (pass_profile),
     .rec_stall         (rec_stall),
     .profile_rate_wr   (1'b0),
     .profile_burst_wr  (1'b0),
@@ -148,6 +154,8 @@ module tb_grant;
     .scrub_take        (),
     .ecc_dequeue       (),
     .ecc_shadow        (),
+    .ecc_bucket        (),
+    .late_restamp      (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );
@@ -165,7 +173,10 @@ module tb_grant;
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .weight         (weight),
-    .offer_profile  (offer_profile),
+    .offer_next     (offer_next),
+    .offer_next_llid (offer_next_llid),
+    .pass_llid      (pass_llid),
+    .pass_profile   (pass_profile),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
@@ -684,6 +695,15 @@ module tb_grant;
       "handoff": begin
         replay_step();
       end
+      "shape": begin
+        // Keep every LLID backlogged with 256-byte frames
+        for (int l = 0; l < active_llids; l++) begin
+          int waiting;
+          waiting = expected[l].size();
+          foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+          if (waiting < 4 && $urandom_range(3) == 0) arrivals.push_back('{llid: l, length: 256});
+        end
+      end
       "fill": begin
         if ($urandom_range(399) == 0) begin
           arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
@@ -862,9 +882,9 @@ module tb_grant;
     index_due   = offer_valid && !word_good(index_offer);
     if (index_due) index_errors_expected++;
     expected_profile = word_good(index_offer) ? index_offer.index : '0;
-    if (offer_valid && offer_profile != expected_profile)
+    if (offer_valid && pass_profile != expected_profile)
       fail($sformatf("offer of llid %0d read profile %0d, expected %0d", offer.llid,
-                     offer_profile, expected_profile));
+                     pass_profile, expected_profile));
   endtask
 
   logic [LLID_W-1:0] offer_prev_llid = '0;
@@ -908,8 +928,8 @@ module tb_grant;
       if (u_scheduler.offer_take && u_scheduler.landing_llid == u_scheduler.next_llid)
         weight_hits++;
     end
-    weight_read = weight_model[u_scheduler.next_llid];
-    index_read  = index_model[u_scheduler.next_llid];
+    weight_read = weight_model[u_scheduler.read_llid];
+    index_read  = index_model[u_scheduler.read_llid];
     if (u_scheduler.port_read) port_reads.push_back(index_model[u_scheduler.port_llid]);
 
     // Upset one index or check bit now and then, away from the port
@@ -1093,6 +1113,7 @@ module tb_grant;
       end
     end else if (started) begin
       check_outputs();
+      check_shape();
       serve_store();
       run_flush();
       make_traffic();
@@ -1194,6 +1215,10 @@ module tb_grant;
       "fill": begin
         run_cycles    = 60000;
       end
+      "shape": begin
+        active_llids  = 8;
+        run_cycles    = 60000;
+      end
       "weight": begin
         active_llids  = 3;
         run_cycles    = 20000;
@@ -1230,6 +1255,7 @@ module tb_grant;
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
+    void'($value$plusargs("burst_checked=%d", shape_burst_checked));
   endtask
 
   // Set the weights while reset is held
@@ -1237,16 +1263,73 @@ module tb_grant;
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
       case (scenario)
-        "rate16", "rate1000": value = 1;
+        "rate16", "rate1000", "shape": value = 1;
         "backlog16", "backlog64": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
       u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
+      if (scenario == "shape" && l < SHAPED) begin
+        u_scheduler.weight_table[l].index = PROFILE_W'(l + 1);
+        {u_scheduler.weight_table[l].parity_odd, u_scheduler.weight_table[l].parity_even} =
+          index_parity(PROFILE_W'(l + 1));
+      end
       weight_model[l] = 16'(value);
       index_model[l]  = u_scheduler.weight_table[l];
     end
+    if (scenario == "shape") write_profiles();
     @(posedge clk);
+  endtask
+
+  // Shape the first LLIDs, each with a profile of its own
+  localparam int SHAPED = 4;
+  localparam int SHAPE_BURST = 600;
+  localparam int SHAPE_FRAME = 1023;
+  const real shape_rate [SHAPED] = '{0.03, 0.07, 0.15, 0.3};
+  longint shape_granted [SHAPED];
+  longint shape_window [SHAPED];
+  int     shape_start = -1;
+  int     shape_worst [SHAPED];
+  int     shape_burst_checked = SHAPE_BURST;
+
+  task automatic write_profiles();
+    for (int l = 0; l < SHAPED; l++) begin
+      longint rate;
+      int     length;
+      longint mantissa;
+
+      rate   = longint'(shape_rate[l] * real'(1 << 19));
+      length = $clog2(rate + 1);
+      mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
+      u_grant.u_profiles.rate_part[l + 1]  = {21'(rate), 5'(length), 12'(mantissa)};
+      u_grant.u_profiles.burst_part[l + 1] = 16'(SHAPE_BURST);
+      shape_granted[l] = 0;
+      shape_window[l]  = 0;
+      shape_worst[l]   = -1000000;
+    end
+  endtask
+
+  // Check every grant of a shaped LLID against its rate and burst
+  task automatic check_shape();
+    if (scenario != "shape") return;
+    if (shape_start < 0) shape_start = int'(rt_pos);
+    for (int c = 0; c < 2; c++) begin
+      if (grant[c].valid && int'(grant[c].llid) < SHAPED) begin
+        int  l;
+        real allowed;
+
+        l = int'(grant[c].llid);
+        shape_granted[l] += longint'(grant[c].quanta);
+        if (period >= 20000 && period < run_cycles) shape_window[l] += longint'(grant[c].quanta);
+        allowed = shape_rate[l] * real'(int'(rt_pos) - shape_start + 128) + real'(shape_burst_checked)
+                  + real'(SHAPE_FRAME);
+        if (real'(shape_granted[l]) > allowed)
+          fail($sformatf("llid %0d granted %0d quanta, more than its bound of %0.1f", l,
+                         shape_granted[l], allowed));
+        if (int'(real'(shape_granted[l]) - allowed) > shape_worst[l])
+          shape_worst[l] = int'(real'(shape_granted[l]) - allowed);
+      end
+    end
   endtask
 
   // Main sequence
@@ -1346,6 +1429,15 @@ module tb_grant;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
+      "shape": begin
+        for (int l = 0; l < SHAPED; l++) begin
+          real rate;
+          rate = real'(shape_window[l]) / (5.2083 * real'(run_cycles - 20000));
+          $display("shape: llid %0d at %0.3f of %0.3f quanta per quantum, closest %0d quanta under the bound",
+                   l, rate, shape_rate[l], -shape_worst[l]);
+          if (rate < 0.97 * shape_rate[l] || rate > 1.01 * shape_rate[l]) passed = 1'b0;
+        end
       end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);

@@ -95,12 +95,17 @@ module tb_scrub;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
-  logic [PROFILE_W-1:0] offer_profile;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
   ecc_report_t       ecc_reports [ECC_TABLES];
+
+  assign ecc_reports[ECC_CALENDAR] = '0;
 
   logic [LLID_W-1:0] scrub_llid;
   logic              scrub_deq_req;
@@ -189,7 +194,8 @@ module tb_scrub;
     .join_valid (join_valid), .join_entry (join_entry),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
-    .weight (weight), .offer_profile (offer_profile),
+    .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
+    .weight (weight), .pass_profile (pass_profile),
     .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
     .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
     .index_error (), .index_error_llid (),
@@ -199,6 +205,7 @@ module tb_scrub;
   grant_pipe u_grant (
     .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
+    .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
@@ -207,7 +214,7 @@ module tb_scrub;
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
     .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc), .rd_link (rd_link),
     .free_en (chase_free_en), .free_node (chase_free_node),
-    .weight (weight), .offer_profile (offer_profile), .rec_stall (1'b0),
+    .weight (weight), .pass_profile (pass_profile), .rec_stall (1'b0),
     .profile_rate_wr (1'b0), .profile_burst_wr (1'b0), .profile_wr_index ('0),
     .profile_wr_data ('0), .view_req (1'b0), .view_index ('0), .view_taken (), .view (),
     .view_hold (),
@@ -217,6 +224,7 @@ module tb_scrub;
     .scrub_req (scrub_deq_req), .scrub_force (scrub_deq_force), .scrub_llid (scrub_llid),
     .scrub_take (scrub_deq_take),
     .ecc_dequeue (ecc_reports[ECC_DEQUEUE]), .ecc_shadow (ecc_reports[ECC_SHADOW]),
+    .ecc_bucket (ecc_reports[ECC_BUCKET]), .late_restamp (),
     .ecc_corrected (), .ecc_uncorrectable ()
   );
 
