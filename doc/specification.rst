@@ -1277,7 +1277,7 @@ nodes of the hand-off.
 The parked bit is forwarded like the active bit. An offer already in flight
 that finds it set (an LLID alone on the ring is offered every cycle) grants
 nothing, starts no chase, reports no outcome and writes its entry and bucket
-back unchanged. Merge slots, scrub and restamp offers and read-backs pass a
+back unchanged. It takes no refill and keeps the stamp. Merge slots, scrub and restamp offers and read-backs pass a
 parked LLID as usual.
 
 The calendar releases an LLID by putting it at the ring tail as a ring entry of
@@ -1353,6 +1353,13 @@ the LLID's link word (the old head and its valid bit) and then makes the LLID
 the head, at most one insertion a cycle. The link word is written only by the
 calendar.
 
+The due tick is formed in four registered steps after S3: the shortfall, which
+is the complement of the stored level (one unit low) shifted down by 6 bits
+plus one, then its product with *m*, then *k* with its rounding, then the
+distance and the slot. Insertions then wait in a queue of 16, and an insertion
+waits a cycle when the release engine takes a slot in that cycle, so the slot
+heads see one change a cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 16 62
@@ -1365,7 +1372,9 @@ calendar.
      - data bit 10 valid, bits 9:0 next LLID, SECDED (5 bits) in bits 15:11,
        bits 17:16 written as zero. One table of 1,024 x 18 (1 EBR).
 
-The release engine takes level 0's slot at every odd tick, level 1's at every
+The engine takes one slot a cycle and reads the link word of its head in the
+same cycle, so a drain spends one cycle on each empty slot and one on each
+list before its walk. The release engine takes level 0's slot at every odd tick, level 1's at every
 tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
 zero. Taking a slot clears its valid bit, and the engine walks the taken lists
 in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
@@ -1377,8 +1386,10 @@ more than 1,024 LLIDs behind.
 
 Released LLIDs go to the ring tail, a third source beside rotations and JOIN
 or REJOIN. The tail takes up to two entries a cycle, in the order rotation,
-then JOIN or REJOIN, then release. A release that finds both taken waits for
-the next cycle and holds the walk. An LLID released at once by its insertion
+then JOIN or REJOIN, then release. A release enters in the tail's second
+place, which a JOIN or REJOIN bound for the queue takes first, so a release
+waits for the next cycle and holds the walk whenever a JOIN or REJOIN enters
+the queue. An LLID released at once by its insertion
 goes ahead of the walk's next release. JOIN and REJOIN come at most once per
 descriptor, 42.86 M/s of the 75 M cycles/s, so releases get at least three
 cycles in seven.
@@ -1438,7 +1449,9 @@ no insertion has written that LLID's link since the scrub read it.
 An uncorrectable bucket word flushes the slice, as an uncorrectable dequeue
 entry does. An uncorrectable link word, found by the walk or the scrub, is
 written by the calendar as a zero word and flushes the slice, so it is reported
-once. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
+once. The walk does not release the LLID whose word was lost, and the flush
+clears its parked bit. A correctable link word found by the walk releases its
+LLID and is read again at the corrected address in the next cycle. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
 logs them as tables 6 and 7 (*Register map*, Error log and alarms).
 
 A flush for any cause, and so an allocator reset and a stopped forwarded

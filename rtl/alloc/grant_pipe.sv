@@ -80,7 +80,16 @@ module grant_pipe
   output ecc_report_t         ecc_dequeue,
   output ecc_report_t         ecc_shadow,
   output ecc_report_t         ecc_bucket,
+  output ecc_report_t         ecc_calendar,
   output logic                late_restamp,
+
+  input  logic                index_landed,
+  output logic                release_valid,
+  output logic [LLID_W-1:0]   release_llid,
+  input  logic                release_taken,
+  output logic                park_event,
+  output logic [LLID_W:0]     calendar_count,
+  output logic                calendar_draining,
   output logic                ecc_corrected,
   output logic                ecc_uncorrectable
 );
@@ -112,6 +121,7 @@ module grant_pipe
   // node or, with the cache empty, a parked node already granted.
   typedef struct packed {
     logic                 active;
+    logic                 parked;
     logic                 head_valid;
     logic [QNT_W-1:0]     head_quanta;
     logic [NODE_W-1:0]    head_node;
@@ -419,6 +429,8 @@ module grant_pipe
   logic [RATE_W-1:0]            s1_rate;
   logic [DELTA_W-1:0]           s1_delta;
   logic [BURST_W-1:0]           s1_burst;
+  logic [EXPONENT_W-1:0]        s1_exponent;
+  logic [MANTISSA_W-1:0]        s1_mantissa;
   logic                         s1_shaped;
   logic                         s1_late;
   logic [STAMP_W-1:0]           s1_stamp_now;
@@ -428,6 +440,8 @@ module grant_pipe
     s1_rate        <= profile_rd.rate;
     s1_delta       <= delta_late ? DELTA_W'(768) : delta_raw;
     s1_burst       <= profile_rd.burst;
+    s1_exponent    <= profile_rd.exponent;
+    s1_mantissa    <= profile_rd.mantissa;
     s1_shaped      <= pass_profile != '0;
     s1_late        <= delta_late;
     s1_stamp_now   <= stamp_now;
@@ -512,6 +526,8 @@ module grant_pipe
   logic [LEVEL_W-1:0] s3_level;
   logic [STAMP_W-1:0] s3_stamp;
   logic               s3_shaped;
+  logic [EXPONENT_W-1:0] s3_exponent;
+  logic [MANTISSA_W-1:0] s3_mantissa;
   logic               s3_bucket_above;
   bucket_t            s3_bucket;
   bucket_t            s4_bucket;
@@ -765,7 +781,9 @@ module grant_pipe
     s2_shadow_check    <= s1_shadow_check;
     s2_shadow_parity_error <= s1_shadow_parity_error;
     s2_positive      <= joining || s1_positive;
-    s2_covers        <= s1_covers;
+    // A released LLID starts its deficit at the weight with its cache kept
+    s2_covers        <= s1_kind == JOIN_RELEASE ? covers(weight_clamped, s1_entry.head_quanta)
+                                                : s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
   end
 
@@ -784,12 +802,15 @@ module grant_pipe
   logic [STAMP_W-1:0]   s2_stamp_raw;
   logic [STAMP_W-1:0]   s2_stamp_now;
   logic [BURST_W-1:0]   s2_burst;
+  logic [EXPONENT_W-1:0] s2_exponent;
+  logic [MANTISSA_W-1:0] s2_mantissa;
   logic                 s2_shaped;
   logic                 s2_bucket_moved;
   logic                 s2_bucket_full;
   logic                 s2_bucket_fix;
   logic                 s2_bucket_lost;
   logic                 s2_late;
+  logic                 link_lost;
 
   always_ff @(posedge clk) begin
     logic full;
@@ -802,6 +823,8 @@ module grant_pipe
     s2_stamp_raw    <= s1_stamp_raw;
     s2_stamp_now    <= s1_stamp_now;
     s2_burst        <= s1_burst;
+    s2_exponent     <= s1_exponent;
+    s2_mantissa     <= s1_mantissa;
     s2_shaped       <= s1_shaped;
     s2_bucket_moved <= s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw;
     s2_bucket_full  <= full;
@@ -875,6 +898,7 @@ module grant_pipe
   logic ahead_queued_1;
   logic ahead_queued_2;
   logic join_covers;
+  logic release_covers;
 
   always_comb begin
     logic [CNT_W-1:0] raw_queued;
@@ -887,6 +911,7 @@ module grant_pipe
     raw_queued_2   = raw_queued == CNT_W'(2);
     ahead_covers   = s3_covers;
     join_covers    = covers(s2_weight, s2_join_quanta);
+    release_covers = covers(s2_weight, s3_entry.head_quanta);
     ahead_queued_0 = ahead_queued == CNT_W'(0);
     ahead_queued_1 = ahead_queued == CNT_W'(1);
     ahead_queued_2 = ahead_queued == CNT_W'(2);
@@ -895,6 +920,9 @@ module grant_pipe
   // S2: apply the join
   logic                 is_join;
   logic                 is_rejoin;
+  logic                 is_release;
+  logic                 parked_skip;
+  logic                 park_now;
   logic                 active;
   logic                 head_valid;
   logic [QNT_W-1:0]     head_quanta;
@@ -912,7 +940,9 @@ module grant_pipe
   always_comb begin
     is_join          = s2_kind == JOIN_FIRST;
     is_rejoin        = s2_kind == JOIN_REJOIN;
+    is_release       = s2_kind == JOIN_RELEASE;
     active           = s2_joined || base.active;
+    parked_skip      = s2_offer && base.parked && !is_release;
     head_valid       = s2_cache_ahead ? s3_entry.head_valid : s2_head_valid;
     head_quanta      = s2_cache_ahead ? s3_entry.head_quanta : s2_head_quanta;
     head_node        = s2_cache_ahead ? s3_entry.head_node : s2_head_node;
@@ -921,7 +951,9 @@ module grant_pipe
     second_node      = s2_cache_ahead ? s3_entry.second_node : s2_entry.second_node;
     deficit          = s2_deficit_ahead ? s3_entry.deficit : s2_deficit;
     deficit_positive = s2_deficit_ahead ? s3_positive : s2_positive;
-    deficit_covers   = is_join ? join_covers : (s2_deficit_ahead ? ahead_covers : s2_covers);
+    deficit_covers   = is_join ? join_covers
+                       : is_release && s2_cache_ahead ? release_covers
+                       : s2_deficit_ahead ? ahead_covers : s2_covers;
     queued_0         = s2_ahead ? ahead_queued_0 : raw_queued_0;
     queued_1         = s2_ahead ? ahead_queued_1 : raw_queued_1;
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
@@ -976,6 +1008,7 @@ module grant_pipe
     level          = s2_ahead ? s3_level : s2_level;
     stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
     refill_trusted = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
+                     && !parked_skip
                      && (s2_ahead ? s3_bucket.stamp == s2_stamp_raw : !s2_bucket_moved);
 
     wide_level  = SUM_W'($signed(level));
@@ -1052,7 +1085,7 @@ module grant_pipe
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_offer && enabled && active;
+    eligible = s2_offer && enabled && active && !parked_skip;
     grant_0  = eligible && open[0] && head_valid && deficit_positive && bucket_above[0];
     grant_1  = eligible && open[1]
                && (grant_0 ? second_valid && deficit_covers && bucket_above[1]
@@ -1187,7 +1220,7 @@ module grant_pipe
       end
     endcase
 
-    drained = active && !s2_merge
+    drained = active && !s2_merge && !parked_skip
               && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
                   || (granted == 2'd2 && queued_2));
   end
@@ -1302,7 +1335,7 @@ module grant_pipe
   // Leave the ECC event out of the merge, since an event writes its own entry.
   // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take               = s2_valid && !s2_scan && !s2_scrub && active;
+    may_take               = s2_valid && !s2_scan && !s2_scrub && active && !parked_skip;
     cache_start            = '0;
     cache_start.next_valid = !is_join && base.next_valid;
     cache_start.chain_node = is_join ? s2_join_node : base.chain_node;
@@ -1314,7 +1347,7 @@ module grant_pipe
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
   logic renew;
 
-  assign renew = active && !after_positive;
+  assign renew = active && !after_positive && !parked_skip;
 
   always_comb begin
     cache_t chosen;
@@ -1323,6 +1356,7 @@ module grant_pipe
     take   = chosen.take;
 
     entry_next.active        = active && !drained;
+    entry_next.parked        = park_now || (base.parked && !(s2_offer && is_release));
     entry_next.head_valid    = chosen.head.valid;
     entry_next.head_quanta   = chosen.head.quanta;
     entry_next.head_node     = '0;
@@ -1340,18 +1374,24 @@ module grant_pipe
   // S2: outcome
   // Keep an LLID with nothing cached at the head while a read context can
   // serve it. Sent to the back, it would hold its context for a whole turn of
-  // the ring and starve the LLIDs behind it.
+  // the ring and starve the LLIDs behind it. A shaped LLID whose bucket is not
+  // above zero after the offer parks, and an offer that finds it parked
+  // reports nothing.
   outcome_e outcome_next;
+
+  assign park_now = s2_offer && active && !parked_skip && !event_seen && !drained
+                    && !bucket_above[granted];
 
   always_comb begin
     if (event_seen)
       outcome_next = (entry_lost || shadow_lost) ? OUT_SPENT : (active ? OUT_STAY : OUT_NONE);
-    else if (!active)
+    else if (!active || parked_skip)
       outcome_next = OUT_NONE;
     else if (drained)
       outcome_next = OUT_DRAINED;
-    else if (!after_positive || !bucket_above[granted]
-             || (!entry_next.head_valid && !look_held && !context_free))
+    else if (park_now)
+      outcome_next = OUT_PARKED;
+    else if (!after_positive || (!entry_next.head_valid && !look_held && !context_free))
       outcome_next = OUT_SPENT;
     else
       outcome_next = OUT_STAY;
@@ -1371,8 +1411,9 @@ module grant_pipe
       event_entry.next_valid   = 1'b0;
       event_entry.chain_node   = s2_join_node;
       event_entry.deficit      = s2_weight;
-    end else if (is_rejoin) begin
+    end else if (is_rejoin || is_release) begin
       event_entry.active  = 1'b1;
+      event_entry.parked  = 1'b0;
       event_entry.deficit = s2_weight;
     end
     if (entry_lost) event_entry = base;
@@ -1413,6 +1454,7 @@ module grant_pipe
       s3_valid          <= 1'b0;
       s3_scan           <= 1'b0;
       outcome_valid     <= 1'b0;
+      park_event        <= 1'b0;
       drain_valid       <= 1'b0;
       stat_grant_valid  <= 1'b0;
       s3_scan_keep      <= 1'b0;
@@ -1428,10 +1470,12 @@ module grant_pipe
       s3_valid          <= s2_valid;
       s3_scan           <= s2_scan;
       outcome_valid     <= s2_offer;
+      park_event        <= park_now && !flushing;
       drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
-      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing;
+      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing
+                           && !parked_skip;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
       s3_take           <= event_seen ? 2'd0 : take;
@@ -1444,6 +1488,8 @@ module grant_pipe
     s3_llid   <= s2_llid;
     s3_level  <= event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
+    s3_exponent <= s2_exponent;
+    s3_mantissa <= s2_mantissa;
     s3_bucket_above <= event_seen ? bucket_above[0] : bucket_above[granted];
     s3_stamp  <= (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
     s3_parity <= base_parity;
@@ -1541,9 +1587,9 @@ module grant_pipe
   end
 
   assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected
-                             || ecc_bucket.corrected;
+                             || ecc_bucket.corrected || ecc_calendar.corrected;
   assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable
-                             || ecc_bucket.uncorrectable;
+                             || ecc_bucket.uncorrectable || link_lost;
 
   // S3: write back
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;
@@ -1704,6 +1750,28 @@ module grant_pipe
     read_limit = bucket_limit < deficit_limit ? bucket_limit : deficit_limit;
   end
 
+  // S3: parked LLIDs to the calendar
+  calendar u_calendar (
+    .clk             (clk),
+    .rst             (rst),
+    .clear           (flushing),
+    .tick            (rt_pos[POS_W-1 -: TICK_W]),
+    .insert_valid    (park_event),
+    .insert_llid     (s3_llid),
+    .insert_level    (s3_level),
+    .insert_stamp    (s3_stamp),
+    .insert_mantissa (s3_mantissa),
+    .insert_exponent (s3_exponent),
+    .drain_start     (profile_rate_wr || profile_burst_wr || index_landed),
+    .release_valid   (release_valid),
+    .release_llid    (release_llid),
+    .release_taken   (release_taken),
+    .count           (calendar_count),
+    .draining        (calendar_draining),
+    .ecc_link        (ecc_calendar),
+    .link_lost       (link_lost)
+  );
+
   // S3: read credit for the chase
   chase #(
     .CONTEXTS       (CONTEXTS)
@@ -1815,6 +1883,8 @@ module grant_pipe
 
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!(parked_skip && (grant_0 || grant_1 || park_now)))
+        else $error("grant_pipe: parked llid %0d granted or parked again", s2_llid);
       assert (!(grant_0 && grant_1) || second_valid)
         else $error("grant_pipe: both channels granted one descriptor of llid %0d", s2_llid);
       assert (!(s2_valid && !s2_scan && is_join && !event_seen && base.active))

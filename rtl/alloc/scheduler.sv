@@ -11,6 +11,9 @@ module scheduler
 
   input  logic                join_valid,
   input  ring_entry_t         join_entry,
+  input  logic                release_valid,
+  input  logic [LLID_W-1:0]   release_llid,
+  output logic                release_taken,
 
   output logic                offer_valid,
   output ring_entry_t         offer,
@@ -33,6 +36,7 @@ module scheduler
   input  logic [PROFILE_W-1:0] index_wr_data,
   output logic                index_error,
   output logic [LLID_W-1:0]   index_error_llid,
+  output logic                index_landed,
 
   output logic [LLID_W:0]     ring_count
 );
@@ -57,6 +61,7 @@ module scheduler
   logic          queue_push_first;
   ring_entry_t   queue_first;
   logic          queue_push_second;
+  ring_entry_t   queue_second;
   logic          queue_room;
   logic          queue_pop;
   logic          queue_head_valid;
@@ -70,7 +75,7 @@ module scheduler
     .push_first     (queue_push_first),
     .first_entry    (queue_first),
     .push_second    (queue_push_second),
-    .second_entry   (join_entry),
+    .second_entry   (queue_second),
     .room_for_first (queue_room),
     .pop            (queue_pop),
     .head_valid     (queue_head_valid),
@@ -98,7 +103,7 @@ module scheduler
 
     rotate_out = resolving && outcome == OUT_SPENT && resolved_last
                  && queue_count != '0 && queue_room;
-    remove     = resolving && (outcome == OUT_DRAINED || rotate_out);
+    remove     = resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED || rotate_out);
 
     queue_push_first = rotate_out;
     queue_first           = slot[resolved_slot];
@@ -135,6 +140,16 @@ module scheduler
           placed             = 1'b1;
         end
       end
+    end
+
+    // A release takes the second place at the tail when no join needs it
+    release_taken = release_valid && !queue_push_second;
+    queue_second  = join_entry;
+    if (release_taken) begin
+      queue_push_second      = 1'b1;
+      queue_second           = '0;
+      queue_second.llid      = release_llid;
+      queue_second.join_kind = JOIN_RELEASE;
     end
   end
 
@@ -322,10 +337,7 @@ module scheduler
 
   // Merge the field into the word read
   weight_word_t word_merged;
-  // The kind of the landing write is probed by the testbench only
-  /* verilator lint_off UNUSEDSIGNAL */
   merge_e       landing_kind;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // A repair leaves a word whose index passes its check again, because a
   // host write landed after the offer's read
@@ -368,6 +380,8 @@ module scheduler
     landing_kind <= merge_kind;
     word_landing <= word_merged;
   end
+
+  assign index_landed = landing_en && landing_kind == MERGE_INDEX;
 
   // Read for the next pass, and forward a write landing in that cycle
   // A cycle without an offer reads the word of the pipeline's no-grant pass.
@@ -419,7 +433,14 @@ module scheduler
     if (rst || flushing) begin
       for (int i = 0; i < NUM_LLID; i++) on_ring[i] <= 1'b0;
     end else begin
-      if (resolving && outcome == OUT_DRAINED) on_ring[slot[resolved_slot].llid] <= 1'b0;
+      if (resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED))
+        on_ring[slot[resolved_slot].llid] <= 1'b0;
+      if (release_taken) begin
+        assert (!on_ring[release_llid] || (resolving && outcome == OUT_PARKED
+                                           && slot[resolved_slot].llid == release_llid))
+          else $error("scheduler: llid %0d released while on the ring", release_llid);
+        on_ring[release_llid] <= 1'b1;
+      end
       if (join_valid) begin
         assert (!on_ring[join_entry.llid] || (resolving && outcome == OUT_DRAINED
                                               && slot[resolved_slot].llid == join_entry.llid))

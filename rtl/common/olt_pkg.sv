@@ -121,7 +121,8 @@ package olt_pkg;
   typedef enum logic [1:0] {
     JOIN_NONE   = 2'd0,
     JOIN_FIRST  = 2'd1,
-    JOIN_REJOIN = 2'd2
+    JOIN_REJOIN = 2'd2,
+    JOIN_RELEASE = 2'd3
   } join_kind_e;
 
   typedef struct packed {
@@ -131,11 +132,12 @@ package olt_pkg;
     logic [NODE_W-1:0] node;
   } ring_entry_t;
 
-  typedef enum logic [1:0] {
-    OUT_NONE    = 2'd0,
-    OUT_STAY    = 2'd1,
-    OUT_SPENT   = 2'd2,
-    OUT_DRAINED = 2'd3
+  typedef enum logic [2:0] {
+    OUT_NONE    = 3'd0,
+    OUT_STAY    = 3'd1,
+    OUT_SPENT   = 3'd2,
+    OUT_DRAINED = 3'd3,
+    OUT_PARKED  = 3'd4
   } outcome_e;
 
   // Grant stream to the packers, one per channel

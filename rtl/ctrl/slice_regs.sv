@@ -46,6 +46,10 @@ module slice_regs
   input  logic                 index_error,
   input  logic [LLID_W-1:0]    index_error_llid,
   input  logic                 late_restamp,
+  input  logic                 park_event,
+  input  logic                 release_event,
+  input  logic [LLID_W:0]      calendar_count,
+  input  logic                 calendar_draining,
 
   // Statistics read port
   output logic                 stat_rd_req,
@@ -109,6 +113,8 @@ module slice_regs
   localparam logic [9:0] REG_PROFILE_RECIP     = 10'h01b;
   localparam logic [9:0] REG_LLID_SELECT       = 10'h01c;
   localparam logic [9:0] REG_LLID_PROFILE      = 10'h01d;
+  localparam logic [9:0] REG_PARKS             = 10'h020;
+  localparam logic [9:0] REG_RELEASES          = 10'h021;
   localparam logic [9:0] REG_LATE_RESTAMPS     = 10'h022;
   localparam logic [9:0] REG_INDEX_ERRORS      = 10'h023;
   localparam logic [9:0] REG_SHAPE_STATUS      = 10'h024;
@@ -316,15 +322,22 @@ module slice_regs
     end
   end
 
-  // Failed index checks and late restamps, stopping at 65535
+  // Failed index checks and late restamps, stopping at 65535, and parks and
+  // releases, wrapping
   logic [15:0] index_error_count;
   logic [15:0] late_restamp_count;
+  logic [31:0] park_count;
+  logic [31:0] release_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       index_error_count  <= '0;
       late_restamp_count <= '0;
+      park_count         <= '0;
+      release_count      <= '0;
     end else begin
+      park_count    <= park_count + 32'(park_event);
+      release_count <= release_count + 32'(release_event);
       if (index_error && index_error_count != '1) index_error_count <= index_error_count + 1'b1;
       if (late_restamp && late_restamp_count != '1) late_restamp_count <= late_restamp_count + 1'b1;
     end
@@ -512,9 +525,12 @@ module slice_regs
       REG_PROFILE_BURST:     read_value = {16'd0, view.burst};
       REG_PROFILE_RECIP:     read_value = {11'd0, view.exponent, 4'd0, view.mantissa};
       REG_LLID_SELECT:       read_value = {22'd0, llid_select};
+      REG_PARKS:             read_value = park_count;
+      REG_RELEASES:          read_value = release_count;
       REG_LATE_RESTAMPS:     read_value = {16'd0, late_restamp_count};
       REG_INDEX_ERRORS:      read_value = {16'd0, index_error_count};
-      REG_SHAPE_STATUS:      read_value = {14'd0, divide_busy, 17'd0};
+      REG_SHAPE_STATUS:      read_value = {14'd0, divide_busy, calendar_draining, 5'd0,
+                                           calendar_count};
       default:               read_value = '0;
     endcase
   end

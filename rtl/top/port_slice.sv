@@ -109,6 +109,13 @@ module port_slice
   logic              index_error;
   logic [LLID_W-1:0] index_error_llid;
   logic              late_restamp;
+  logic              index_landed;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              park_event;
+  logic [LLID_W:0]   calendar_count;
+  logic              calendar_draining;
   logic              stat_rd_req;
   logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
@@ -157,6 +164,10 @@ module port_slice
     .index_error      (index_error),
     .index_error_llid (index_error_llid),
     .late_restamp     (late_restamp),
+    .park_event       (park_event),
+    .release_event    (release_taken),
+    .calendar_count   (calendar_count),
+    .calendar_draining (calendar_draining),
     .stat_rd_req     (stat_rd_req),
     .stat_rd_counter (stat_rd_counter),
     .stat_rd_llid    (stat_rd_llid),
@@ -399,6 +410,9 @@ module port_slice
     .hold           (scrub_sched_hold || view_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
+    .release_valid  (release_valid),
+    .release_llid   (release_llid),
+    .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
     .outcome_valid  (outcome_valid),
@@ -417,6 +431,7 @@ module port_slice
     .index_wr_data  (index_wr_data),
     .index_error    (index_error),
     .index_error_llid (index_error_llid),
+    .index_landed   (index_landed),
     .ring_count     (ring_count)
   );
 
@@ -517,13 +532,18 @@ module port_slice
     .ecc_dequeue      (ecc_reports[ECC_DEQUEUE]),
     .ecc_shadow       (ecc_reports[ECC_SHADOW]),
     .ecc_bucket       (ecc_reports[ECC_BUCKET]),
+    .ecc_calendar     (ecc_reports[ECC_CALENDAR]),
     .late_restamp     (late_restamp),
+    .index_landed     (index_landed),
+    .release_valid    (release_valid),
+    .release_llid     (release_llid),
+    .release_taken    (release_taken),
+    .park_event       (park_event),
+    .calendar_count   (calendar_count),
+    .calendar_draining (calendar_draining),
     .ecc_corrected    (grant_corrected),
     .ecc_uncorrectable (grant_uncorrectable)
   );
-
-  // The calendar link table is not built yet
-  assign ecc_reports[ECC_CALENDAR] = '0;
 
   // ECC events of the store and tables
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;

@@ -15,6 +15,7 @@ sources=(
   rtl/alloc/grant_channel.sv
   rtl/alloc/grant_fresh.sv
   rtl/alloc/profile_table.sv
+  rtl/alloc/calendar.sv
   rtl/alloc/grant_pipe.sv
   rtl/alloc/scheduler_queue.sv
   rtl/alloc/scheduler.sv
@@ -75,9 +76,10 @@ run_scenario backlog64 PASS
 run_scenario weight PASS
 run_scenario handoff PASS
 run_scenario shape PASS
+run_scenario shape-alone PASS +llids=1
 
-# A bound that leaves out half the burst must catch the first burst
-run_scenario shape-tight FAIL +burst_checked=300
+# A bound that leaves out half the burst and the frame must catch the first burst
+run_scenario shape-tight FAIL +burst_checked=300 +frame_checked=0
 
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL

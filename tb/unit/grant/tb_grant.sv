@@ -63,6 +63,13 @@ module tb_grant;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              index_landed;
+  logic              park_event;
+  logic              profile_rate_wr = 1'b0;
+  profile_t          profile_wr_data = '0;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -129,10 +136,10 @@ module tb_grant;
     .weight            (weight),
     .pass_profile      (pass_profile),
     .rec_stall         (rec_stall),
-    .profile_rate_wr   (1'b0),
+    .profile_rate_wr   (profile_rate_wr),
     .profile_burst_wr  (1'b0),
-    .profile_wr_index  ('0),
-    .profile_wr_data   ('0),
+    .profile_wr_index  (PROFILE_W'(1)),
+    .profile_wr_data   (profile_wr_data),
     .view_req          (1'b0),
     .view_index        ('0),
     .view_taken        (),
@@ -155,7 +162,15 @@ module tb_grant;
     .ecc_dequeue       (),
     .ecc_shadow        (),
     .ecc_bucket        (),
+    .ecc_calendar      (),
     .late_restamp      (),
+    .index_landed      (index_landed),
+    .release_valid     (release_valid),
+    .release_llid      (release_llid),
+    .release_taken     (release_taken),
+    .park_event        (park_event),
+    .calendar_count    (),
+    .calendar_draining (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );
@@ -167,6 +182,9 @@ module tb_grant;
     .hold           (1'b0),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
+    .release_valid  (release_valid),
+    .release_llid   (release_llid),
+    .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
     .outcome_valid  (outcome_valid),
@@ -185,6 +203,7 @@ module tb_grant;
     .index_wr_data  (index_wr_data),
     .index_error    (index_error),
     .index_error_llid (index_error_llid),
+    .index_landed   (index_landed),
     .ring_count     (ring_count)
   );
 
@@ -1218,6 +1237,7 @@ module tb_grant;
       "shape": begin
         active_llids  = 8;
         run_cycles    = 60000;
+        void'($value$plusargs("llids=%d", active_llids));
       end
       "weight": begin
         active_llids  = 3;
@@ -1256,6 +1276,7 @@ module tb_grant;
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
     void'($value$plusargs("burst_checked=%d", shape_burst_checked));
+    void'($value$plusargs("frame_checked=%d", shape_frame_checked));
   endtask
 
   // Set the weights while reset is held
@@ -1291,6 +1312,7 @@ module tb_grant;
   int     shape_start = -1;
   int     shape_worst [SHAPED];
   int     shape_burst_checked = SHAPE_BURST;
+  int     shape_frame_checked = SHAPE_FRAME;
 
   task automatic write_profiles();
     for (int l = 0; l < SHAPED; l++) begin
@@ -1310,8 +1332,49 @@ module tb_grant;
   endtask
 
   // Check every grant of a shaped LLID against its rate and burst
+  int shape_parks = 0;
+  int shape_releases = 0;
+
+  // Rewrite profile 1 with its own rate mid-run, which must release every
+  // LLID parked at that moment within 2,600 cycles
+  bit shape_waiting [SHAPED];
+  bit shape_owed [SHAPED];
+  int shape_drain_at = -1;
+  int shape_drain_late = 0;
+  int shape_drain_owed = 0;
+
   task automatic check_shape();
     if (scenario != "shape") return;
+    if (park_event) begin
+      shape_parks++;
+      shape_waiting[int'(u_grant.s3_llid)] = 1'b1;
+    end
+    if (release_taken) begin
+      shape_releases++;
+      shape_waiting[int'(release_llid)] = 1'b0;
+      shape_owed[int'(release_llid)] = 1'b0;
+    end
+    profile_rate_wr <= 1'b0;
+    if (period == 30000) begin
+      profile_wr_data <= '{rate: u_grant.u_profiles.rate_part[1][37:17],
+                           exponent: u_grant.u_profiles.rate_part[1][16:12],
+                           mantissa: u_grant.u_profiles.rate_part[1][11:0],
+                           burst: u_grant.u_profiles.burst_part[1]};
+      profile_rate_wr <= 1'b1;
+      shape_drain_at  = period + 1;
+      for (int l = 0; l < SHAPED; l++) begin
+        shape_owed[l] = shape_waiting[l];
+        shape_drain_owed += int'(shape_waiting[l]);
+      end
+    end
+    if (shape_drain_at >= 0 && period == shape_drain_at + 2600) begin
+      for (int l = 0; l < SHAPED; l++) begin
+        if (shape_owed[l]) begin
+          shape_drain_late++;
+          fail($sformatf("llid %0d parked at the profile write not released within 2,600 cycles", l));
+        end
+      end
+    end
     if (shape_start < 0) shape_start = int'(rt_pos);
     for (int c = 0; c < 2; c++) begin
       if (grant[c].valid && int'(grant[c].llid) < SHAPED) begin
@@ -1322,7 +1385,7 @@ module tb_grant;
         shape_granted[l] += longint'(grant[c].quanta);
         if (period >= 20000 && period < run_cycles) shape_window[l] += longint'(grant[c].quanta);
         allowed = shape_rate[l] * real'(int'(rt_pos) - shape_start + 128) + real'(shape_burst_checked)
-                  + real'(SHAPE_FRAME);
+                  + real'(shape_frame_checked);
         if (real'(shape_granted[l]) > allowed)
           fail($sformatf("llid %0d granted %0d quanta, more than its bound of %0.1f", l,
                          shape_granted[l], allowed));
@@ -1431,7 +1494,11 @@ module tb_grant;
         if (traces_done != 2 || parks == 0) passed = 1'b0;
       end
       "shape": begin
-        for (int l = 0; l < SHAPED; l++) begin
+        $display("shape: %0d parks, %0d releases, %0d of %0d parked llids late after the profile write",
+                 shape_parks, shape_releases, shape_drain_late, shape_drain_owed);
+        if (shape_drain_owed == 0) passed = 1'b0;
+        if (shape_parks == 0 || shape_releases != shape_parks) passed = 1'b0;
+        for (int l = 0; l < SHAPED && l < active_llids; l++) begin
           real rate;
           rate = real'(shape_window[l]) / (5.2083 * real'(run_cycles - 20000));
           $display("shape: llid %0d at %0.3f of %0.3f quanta per quantum, closest %0d quanta under the bound",

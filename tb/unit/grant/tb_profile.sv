@@ -41,6 +41,7 @@ module tb_profile;
     .view_taken (view_taken), .view (view),
     .index_wr_en (), .index_wr_llid (), .index_wr_data (),
     .index_error (1'b0), .index_error_llid ('0), .late_restamp (1'b0),
+    .park_event (1'b0), .release_event (1'b0), .calendar_count ('0), .calendar_draining (1'b0),
     .stat_rd_req (), .stat_rd_counter (), .stat_rd_llid (), .stat_rd_ack (1'b0),
     .stat_rd_data ('0),
     .rx_locked (1'b1), .side_alive (1'b1), .flushing (1'b0), .free_count ('0),

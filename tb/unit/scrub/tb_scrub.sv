@@ -99,13 +99,16 @@ module tb_scrub;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              index_landed;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
   ecc_report_t       ecc_reports [ECC_TABLES];
 
-  assign ecc_reports[ECC_CALENDAR] = '0;
 
   logic [LLID_W-1:0] scrub_llid;
   logic              scrub_deq_req;
@@ -192,13 +195,15 @@ module tb_scrub;
   scheduler u_scheduler (
     .clk (clk), .rst (rst), .flushing (flushing), .hold (scrub_sched_hold),
     .join_valid (join_valid), .join_entry (join_entry),
+    .release_valid (release_valid), .release_llid (release_llid),
+    .release_taken (release_taken),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .weight (weight), .pass_profile (pass_profile),
     .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
     .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
-    .index_error (), .index_error_llid (),
+    .index_error (), .index_error_llid (), .index_landed (index_landed),
     .ring_count (ring_count)
   );
 
@@ -224,7 +229,10 @@ module tb_scrub;
     .scrub_req (scrub_deq_req), .scrub_force (scrub_deq_force), .scrub_llid (scrub_llid),
     .scrub_take (scrub_deq_take),
     .ecc_dequeue (ecc_reports[ECC_DEQUEUE]), .ecc_shadow (ecc_reports[ECC_SHADOW]),
-    .ecc_bucket (ecc_reports[ECC_BUCKET]), .late_restamp (),
+    .ecc_bucket (ecc_reports[ECC_BUCKET]), .ecc_calendar (ecc_reports[ECC_CALENDAR]),
+    .late_restamp (), .index_landed (index_landed), .release_valid (release_valid),
+    .release_llid (release_llid), .release_taken (release_taken), .park_event (),
+    .calendar_count (), .calendar_draining (),
     .ecc_corrected (), .ecc_uncorrectable ()
   );
 
@@ -315,6 +323,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   return 128'(u_enqueue.u_table.u_main.memory[address]);
       ECC_ENQ_COPY:   return 128'(u_enqueue.u_table.u_copy.memory[address]);
       ECC_SHADOW:     return 128'(u_grant.u_shadow_table.memory[address]);
+      ECC_BUCKET:     return 128'(u_grant.u_bucket_table.memory[address]);
       default:        return 128'(u_grant.u_dequeue_table.memory[address]);
     endcase
   endfunction
@@ -326,6 +335,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   return u_enqueue.u_table.u_main.backdoor_width();
       ECC_ENQ_COPY:   return u_enqueue.u_table.u_copy.backdoor_width();
       ECC_SHADOW:     return u_grant.u_shadow_table.backdoor_width();
+      ECC_BUCKET:     return u_grant.u_bucket_table.backdoor_width();
       default:        return u_grant.u_dequeue_table.backdoor_width();
     endcase
   endfunction
@@ -337,6 +347,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   u_enqueue.u_table.u_main.backdoor_flip(LLID_W'(address), 5'(bit_index));
       ECC_ENQ_COPY:   u_enqueue.u_table.u_copy.backdoor_flip(LLID_W'(address), 5'(bit_index));
       ECC_SHADOW:     u_grant.u_shadow_table.backdoor_flip(LLID_W'(address), 5'(bit_index));
+      ECC_BUCKET:     u_grant.u_bucket_table.backdoor_flip(LLID_W'(address), 6'(bit_index));
       default:        u_grant.u_dequeue_table.backdoor_flip(LLID_W'(address), 7'(bit_index));
     endcase
   endtask
@@ -452,13 +463,17 @@ module tb_scrub;
     settle_llids(600, 12);
     generate_traffic = 1'b1;
     run_cycles(2000);
-    for (int t = 0; t < ECC_TABLES; t++) begin
+    // The calendar's link words are not scrubbed yet
+    for (int t = 0; t < ECC_CALENDAR; t++) begin
       for (int k = 0; k < 3; k++) begin
-        if (t <= ECC_STORE_LINK) plant(t, 3000 + 16 * t + k, 1);
-        else                     plant(t, 600 + 3 * (t - ECC_ENQ_MAIN) + k, 1);
+        // Bucket words are planted in LLIDs that were written, because an
+        // unwritten one reads as full and is only overwritten
+        if (t <= ECC_STORE_LINK)  plant(t, 3000 + 16 * t + k, 1);
+        else if (t == ECC_BUCKET) plant(t, 603 + k, 1);
+        else                      plant(t, 600 + 3 * (t - ECC_ENQ_MAIN) + k, 1);
       end
     end
-    $display("scrub: planted %0d single errors in six tables", plant_table.size());
+    $display("scrub: planted %0d single errors in seven tables", plant_table.size());
     scrub_enable = scrub_on;
     wait_passes(1, 4096 * (interval + 40) * 2);
     $display("scrub: highest node handed out %0d", int'(u_store.u_free_list.init_next));
