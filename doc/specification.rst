@@ -1386,10 +1386,10 @@ more than 1,024 LLIDs behind.
 
 Released LLIDs go to the ring tail, a third source beside rotations and JOIN
 or REJOIN. The tail takes up to two entries a cycle, in the order rotation,
-then JOIN or REJOIN, then release. A release enters in the tail's second
-place, which a JOIN or REJOIN bound for the queue takes first, so a release
-waits for the next cycle and holds the walk whenever a JOIN or REJOIN enters
-the queue. An LLID released at once by its insertion
+then JOIN or REJOIN, then release. A JOIN or REJOIN that meets a release
+and no rotation takes the first place, so the release can follow it. A
+release that finds both places taken waits for the next cycle and holds the
+walk. An LLID released at once by its insertion
 goes ahead of the walk's next release. JOIN and REJOIN come at most once per
 descriptor, 42.86 M/s of the 75 M cycles/s, so releases get at least three
 cycles in seven.
@@ -1428,6 +1428,20 @@ cycles, as the scrub's offer does after 16. When both are forced in one cycle
 the scrub goes first and the restamp takes the next cycle, so each restamp is
 made within 5 cycles of its turn and the sweep keeps its period. The sweep does
 not run while the slice flushes, because the flush clears every bucket.
+
+The RTL takes a restamp offer only in a cycle without an offer and without a
+merge request, and never forces one. With a restamp forced after 4 cycles,
+the grant unit's run with 64 backlogged LLIDs fell from 46.7 M/s to 30.2 M/s,
+and to 23.7 M/s with restamps ahead of merge slots, because the merge slots
+of the chase contexts went short. A sweep that falls behind is counted in
+LATE_RESTAMPS.
+
+A cycle without an offer goes to the first of these that wants it: the scrub
+offer, the restamp offer, the read-back and the merge slot. The scrub offer
+waits one cycle behind a merge request unless it is forced, and the restamp
+offer and the read-back wait behind a merge request, the read-back until it
+is forced. A forced pass holds the scheduler in the cycle its pass is chosen,
+one cycle before its S0.
 
 A refill that is not trusted keeps its stamp, but the next restamp comes one
 period later. The longest time between trusted refills of one LLID is therefore

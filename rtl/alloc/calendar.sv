@@ -240,28 +240,38 @@ module calendar
   logic walk_taken;
 
   assign fifo_release  = fifo_ready && (fifo_now[fifo_read[FIFO_W-1:0]] || draining);
-  assign walk_release  = engine == ENGINE_WALK && walk_have && !link_uncorrectable;
+  // The release does not wait for the link's syndrome. An uncorrectable word
+  // flushes the slice two cycles later, which empties the ring again.
+  assign walk_release  = engine == ENGINE_WALK && walk_have;
   assign release_valid = fifo_release || walk_release;
   assign release_llid  = fifo_release ? fifo_llid[fifo_read[FIFO_W-1:0]] : walk_llid;
   assign walk_taken    = walk_release && !fifo_release && release_taken;
 
   // Insert at a slot head, unless a take holds the heads this cycle
+  logic              lost_write;
+  logic [LLID_W-1:0] lost_llid;
   logic              insert_now;
   logic [SLOT_W-1:0] insert_slot;
 
   assign insert_slot = fifo_slot[fifo_read[FIFO_W-1:0]];
-  assign insert_now  = fifo_ready && !fifo_release && !take_now
-                       && !(engine == ENGINE_WALK && walk_have && link_uncorrectable);
+  assign insert_now  = fifo_ready && !fifo_release && !take_now && !lost_write;
   assign fifo_pop    = insert_now || (fifo_release && release_taken);
 
-  // Write a link word at an insertion, or a zero word over a lost one
-  link_t link_new;
+  // Write a link word at an insertion, or a zero word over a lost one in the
+  // cycle after it was read
+  link_t             link_new;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) lost_write <= 1'b0;
+    else              lost_write <= engine == ENGINE_WALK && walk_have && link_uncorrectable;
+    lost_llid <= walk_llid;
+  end
 
   always_comb begin
     link_new.valid = slot_valid[insert_slot];
     link_new.next  = slot_head[insert_slot];
-    link_wr_en     = insert_now || (walk_have && engine == ENGINE_WALK && link_uncorrectable);
-    link_wr_addr   = insert_now ? fifo_llid[fifo_read[FIFO_W-1:0]] : walk_llid;
+    link_wr_en     = insert_now || lost_write;
+    link_wr_addr   = insert_now ? fifo_llid[fifo_read[FIFO_W-1:0]] : lost_llid;
   end
 
   secded_enc #(.DATA_W(LINK_W)) u_link_code (
@@ -274,8 +284,8 @@ module calendar
   // needed correction
   always_comb begin
     link_rd_addr = walk_llid;
-    if (take_now)                           link_rd_addr = slot_head[take_slot];
-    else if (walk_taken && !link_corrected) link_rd_addr = link_raw.next;
+    if (take_now)        link_rd_addr = slot_head[take_slot];
+    else if (walk_taken) link_rd_addr = link_raw.next;
   end
 
   // Go on taking slots after a walk while a drain or a tick owes them

@@ -48,6 +48,8 @@ module grant_pipe
 
   input  logic [WEIGHT_W-1:0] weight,
   input  logic [PROFILE_W-1:0] pass_profile,
+  input  logic [PROFILE_W-1:0] pass_index,
+  input  logic                pass_index_bad,
   input  logic                rec_stall,
 
   input  logic                profile_rate_wr,
@@ -58,7 +60,18 @@ module grant_pipe
   input  logic [PROFILE_W-1:0] view_index,
   output logic                view_taken,
   output profile_t            view,
-  output logic                view_hold,
+  output logic                pipe_hold,
+
+  input  logic                readback_start,
+  input  logic [LLID_W-1:0]   readback_llid,
+  output logic                readback_done,
+  output logic [LLID_W-1:0]   readback_done_llid,
+  output logic [PROFILE_W-1:0] readback_index,
+  output logic                readback_index_bad,
+  output logic [28:0]         readback_level,
+  output logic [9:0]          readback_stamp,
+  output logic                readback_parked,
+  output logic                readback_full,
 
   output grant_t              grant [2],
   output fill_t               fill [2],
@@ -279,6 +292,7 @@ module grant_pipe
   logic [LLID_W-1:0] read_llid;
 
   // P: choose the next pass
+  logic              view_hold;
   // A scrub no-grant offer takes a cycle without an offer after one without a
   // merge request, or a forced one, which the scheduler has left empty. The
   // choice is made one cycle before S0, so the pass reads its weight and
@@ -297,28 +311,97 @@ module grant_pipe
     else     merge_asked <= merge_valid;
   end
 
+  // P: restamp sweep
+  // Every 8 cycles the next LLID in address order is due for a no-grant pass
+  // that refills its bucket. It takes only a cycle without an offer or a
+  // merge request, and never holds the scheduler, because forced restamps
+  // starve the merge slots of many backlogged LLIDs. A sweep that falls
+  // behind shows in LATE_RESTAMPS.
+  logic              restamp_req;
+  logic              restamp_first;
+  logic              p_restamp;
+  logic              s0_restamp_chosen;
+  logic              s0_restamp;
+  logic [2:0]        restamp_timer;
+  logic [LLID_W-1:0] restamp_llid;
+
+  assign restamp_first = restamp_req && !merge_valid;
+
+  // P: host read-back, a no-grant pass that takes a free cycle, or holds the
+  // scheduler after waiting 16 cycles
+  logic              readback_pending;
+  logic [LLID_W-1:0] readback_held;
+  logic [4:0]        readback_wait;
+  logic              readback_hold;
+  logic              readback_first;
+  logic              p_readback;
+  logic              s0_readback_chosen;
+
+  assign readback_hold  = readback_pending && readback_wait[4];
+  assign readback_first = readback_pending && (readback_hold || !merge_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_pending <= 1'b0;
+      readback_wait    <= '0;
+    end else if (readback_start) begin
+      readback_pending <= 1'b1;
+      readback_wait    <= '0;
+    end else if (p_readback) begin
+      readback_pending <= 1'b0;
+    end else if (readback_pending && !readback_wait[4]) begin
+      readback_wait <= readback_wait + 1'b1;
+    end
+    if (readback_start) readback_held <= readback_llid;
+  end
+
+  assign pipe_hold = view_hold || readback_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      restamp_timer <= '0;
+      restamp_req   <= 1'b0;
+    end else begin
+      restamp_timer <= restamp_timer + 1'b1;
+      if (p_restamp)                  restamp_req <= restamp_timer == 3'd7;
+      else if (restamp_timer == 3'd7) restamp_req <= 1'b1;
+    end
+    if (rst) restamp_llid <= '0;
+    else if (p_restamp) restamp_llid <= restamp_llid + 1'b1;
+  end
+
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
   assign p_scrub     = state == RUN && !offer_next && !view_hold && scrub_first;
-  assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first;
+  assign p_restamp   = state == RUN && !offer_next && !view_hold && !scrub_first && restamp_first;
+  assign p_readback  = state == RUN && !offer_next && !view_hold && !scrub_first && !restamp_first
+                       && readback_first;
+  assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first
+                       && !restamp_first && !readback_first;
   assign scrub_take  = p_scrub;
-  assign pass_llid   = scrub_first ? scrub_llid : merge_llid;
+  assign pass_llid   = scrub_first ? scrub_llid : restamp_first ? restamp_llid
+                       : readback_first ? readback_held : merge_llid;
   assign p_llid      = offer_next ? offer_next_llid : pass_llid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s0_scrub_chosen <= 1'b0;
-      s0_merge_chosen <= 1'b0;
+      s0_scrub_chosen    <= 1'b0;
+      s0_merge_chosen    <= 1'b0;
+      s0_restamp_chosen  <= 1'b0;
+      s0_readback_chosen <= 1'b0;
     end else begin
-      s0_scrub_chosen <= p_scrub;
-      s0_merge_chosen <= p_merge;
+      s0_scrub_chosen    <= p_scrub;
+      s0_merge_chosen    <= p_merge;
+      s0_restamp_chosen  <= p_restamp || p_readback;
+      s0_readback_chosen <= p_readback;
     end
     s0_side_llid <= pass_llid;
   end
 
-  assign s0_take   = state == RUN && offer_valid;
-  assign s0_scan   = state == SCAN;
-  assign s0_scrub  = state == RUN && s0_scrub_chosen;
-  assign s0_merge  = state == RUN && s0_merge_chosen;
+  assign s0_take    = state == RUN && offer_valid;
+  assign s0_scan    = state == SCAN;
+  assign s0_scrub   = state == RUN && s0_scrub_chosen;
+  assign s0_merge   = state == RUN && s0_merge_chosen;
+  assign s0_restamp = state == RUN && s0_restamp_chosen;
   assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : s0_side_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
@@ -367,7 +450,7 @@ module grant_pipe
   profile_t             profile_rd;
   logic [4:0]           view_wait;
 
-  assign s0_pass       = s0_take || s0_merge || s0_scrub;
+  assign s0_pass       = s0_take || s0_merge || s0_scrub || s0_restamp;
   assign profile_index = s0_pass ? pass_profile : view_index;
 
   profile_table u_profiles (
@@ -448,6 +531,28 @@ module grant_pipe
     s1_bucket_code <= bucket_rd;
   end
 
+  // S1 and S2: what a read-back reports
+  logic                 s1_readback;
+  logic [PROFILE_W-1:0] s1_index;
+  logic                 s1_index_bad;
+  logic                 s2_readback;
+  logic [PROFILE_W-1:0] s2_index;
+  logic                 s2_index_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_readback <= 1'b0;
+      s2_readback <= 1'b0;
+    end else begin
+      s1_readback <= state == RUN && s0_readback_chosen;
+      s2_readback <= s1_readback;
+    end
+    s1_index     <= pass_index;
+    s1_index_bad <= pass_index_bad;
+    s2_index     <= s1_index;
+    s2_index_bad <= s1_index_bad;
+  end
+
   // S0: look up which entries were written since the last clear
   // The answers come a cycle after the read address, in S1.
   logic s1_entry_fresh;
@@ -480,6 +585,7 @@ module grant_pipe
   logic              s1_scan;
   logic              s1_merge;
   logic              s1_scrub;
+  logic              s1_restamp;
   logic [LLID_W-1:0] s1_llid;
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
@@ -487,15 +593,17 @@ module grant_pipe
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
-      s1_scan  <= 1'b0;
-      s1_merge <= 1'b0;
-      s1_scrub <= 1'b0;
+      s1_valid   <= 1'b0;
+      s1_scan    <= 1'b0;
+      s1_merge   <= 1'b0;
+      s1_scrub   <= 1'b0;
+      s1_restamp <= 1'b0;
     end else begin
-      s1_valid <= s0_take || s0_scan || s0_merge || s0_scrub;
-      s1_scan  <= s0_scan;
-      s1_merge <= s0_merge || s0_scrub;
-      s1_scrub <= s0_scrub;
+      s1_valid   <= s0_take || s0_scan || s0_merge || s0_scrub || s0_restamp;
+      s1_scan    <= s0_scan;
+      s1_merge   <= s0_merge || s0_scrub || s0_restamp;
+      s1_scrub   <= s0_scrub;
+      s1_restamp <= s0_restamp;
     end
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
@@ -508,6 +616,7 @@ module grant_pipe
   logic               s2_scan;
   logic               s2_merge;
   logic               s2_scrub;
+  logic               s2_restamp;
   logic               s2_offer;
   logic [LLID_W-1:0]  s2_llid;
   logic               s3_valid;
@@ -652,10 +761,13 @@ module grant_pipe
 
   // S1: refill product
   // R is split at bit 10, so each product fits one MULT18X18D.
-  logic [PRODUCT_W-1:0] s1_product;
+  logic [RATE_W-10+DELTA_W-1:0] product_high;
+  logic [10+DELTA_W-1:0]        product_low;
+  logic [PRODUCT_W-1:0]         s1_product;
 
-  assign s1_product = (PRODUCT_W'(s1_rate[RATE_W-1:10] * s1_delta) << 10)
-                      + PRODUCT_W'(s1_rate[9:0] * s1_delta);
+  assign product_high = s1_rate[RATE_W-1:10] * s1_delta;
+  assign product_low  = s1_rate[9:0] * s1_delta;
+  assign s1_product   = (PRODUCT_W'(product_high) << 10) + PRODUCT_W'(product_low);
 
   // S1: correct the bucket word and forward the write-backs it missed
   // The bucket is read a cycle ahead of the dequeue entry, so it misses one
@@ -749,12 +861,14 @@ module grant_pipe
       s2_scan  <= 1'b0;
       s2_merge <= 1'b0;
       s2_scrub <= 1'b0;
+      s2_restamp <= 1'b0;
       s2_offer <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_scan  <= s1_scan;
       s2_merge <= s1_merge;
       s2_scrub <= s1_scrub;
+      s2_restamp <= s1_restamp;
       s2_offer <= s1_valid && !s1_scan && !s1_merge;
     end
     s2_joined        <= joining;
@@ -795,38 +909,88 @@ module grant_pipe
     else     s2_look_ahead <= s1_ahead;
   end
 
+  // Sums of three or four words through one row of full adders and one
+  // carry chain
+  typedef logic [SUM_W-1:0] sum_t;
+
+  function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Reduce three words, the carry word's free low bit taking a carry in
+  function automatic sum_t sum3(input sum_t a, input sum_t b, input sum_t c,
+                                input logic carry_in);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in};
+    return (a ^ b ^ c) + carry;
+  endfunction
+
+  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
+                                input logic carry_in_first, input logic carry_in_second);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
+    return sum3(a ^ b ^ c, carry, d, carry_in_second);
+  endfunction
+
+  // S1: add the refill to the level when it can be trusted
+  // A forwarded bucket whose stamp moved since the raw read, a bucket word
+  // with a non-zero syndrome, an unwritten bucket and an offer that finds the
+  // LLID parked take no refill. The pass just ahead is handled in S2.
+  logic               s1_full;
+  logic               s1_trusted;
+  logic [LEVEL_W-1:0] s1_level;
+  sum_t               s1_total;
+
+  always_comb begin
+    s1_full    = !s1_entry_fresh && !s1_bucket_forwarded;
+    s1_trusted = s1_shaped && !s1_full
+                 && !(!s1_bucket_forwarded && (bucket_corrected || bucket_uncorrectable))
+                 && !(s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw)
+                 && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
+                      && s1_kind != JOIN_RELEASE);
+    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
+                         : {s1_bucket.level_high, s1_entry.level_low};
+    s1_total   = sum3(SUM_W'($signed(s1_level)),
+                      s1_trusted ? SUM_W'(product_high) << 10 : '0,
+                      s1_trusted ? SUM_W'(product_low) : '0, 1'b0);
+  end
+
   // S2 registers of the bucket
   logic [PRODUCT_W-1:0] s2_product;
   logic [LEVEL_W-1:0]   s2_level;
   logic [STAMP_W-1:0]   s2_stamp;
-  logic [STAMP_W-1:0]   s2_stamp_raw;
   logic [STAMP_W-1:0]   s2_stamp_now;
   logic [BURST_W-1:0]   s2_burst;
   logic [EXPONENT_W-1:0] s2_exponent;
   logic [MANTISSA_W-1:0] s2_mantissa;
   logic                 s2_shaped;
-  logic                 s2_bucket_moved;
   logic                 s2_bucket_full;
   logic                 s2_bucket_fix;
   logic                 s2_bucket_lost;
   logic                 s2_late;
+  logic                 s2_trusted;
+  sum_t                 s2_total;
+  logic                 s2_ahead_stamp_same;
   logic                 link_lost;
+  logic [STAMP_W-1:0]   stamp_written;
 
   always_ff @(posedge clk) begin
     logic full;
 
-    full = !s1_entry_fresh && !s1_bucket_forwarded;
+    full = s1_full;
     s2_product      <= s1_product;
-    s2_level        <= full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
-                            : {s1_bucket.level_high, s1_entry.level_low};
+    s2_level        <= s1_level;
+    s2_trusted      <= s1_trusted;
+    s2_total        <= s1_total;
+    s2_ahead_stamp_same <= stamp_written == s1_stamp_raw;
     s2_stamp        <= s1_bucket.stamp;
-    s2_stamp_raw    <= s1_stamp_raw;
     s2_stamp_now    <= s1_stamp_now;
     s2_burst        <= s1_burst;
     s2_exponent     <= s1_exponent;
     s2_mantissa     <= s1_mantissa;
     s2_shaped       <= s1_shaped;
-    s2_bucket_moved <= s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw;
     s2_bucket_full  <= full;
     s2_bucket_fix   <= !full && !s1_bucket_forwarded && bucket_corrected;
     s2_bucket_lost  <= !full && !s1_bucket_forwarded && bucket_uncorrectable;
@@ -965,29 +1129,6 @@ module grant_pipe
   // both T - q and B - q are. Each sum of three or four words goes through
   // one row of full adders and one carry chain. A refill that cannot be
   // trusted adds nothing and keeps the stamp.
-  typedef logic [SUM_W-1:0] sum_t;
-
-  function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  // Reduce three words, the carry word's free low bit taking a carry in
-  function automatic sum_t sum3(input sum_t a, input sum_t b, input sum_t c,
-                                input logic carry_in);
-    sum_t carry;
-
-    carry = {majority(a, b, c)[SUM_W-2:0], carry_in};
-    return (a ^ b ^ c) + carry;
-  endfunction
-
-  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
-                                input logic carry_in_first, input logic carry_in_second);
-    sum_t carry;
-
-    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
-    return sum3(a ^ b ^ c, carry, d, carry_in_second);
-  endfunction
-
   logic                 refill_trusted;
   logic [LEVEL_W-1:0]   level;
   logic [STAMP_W-1:0]   stamp_kept;
@@ -999,31 +1140,45 @@ module grant_pipe
   logic [LEVEL_W-1:0]   level_next [3];
 
   always_comb begin
-    sum_t wide_level;
-    sum_t wide_refill;
+    logic trusted_ahead;
+    sum_t ahead_level;
+    sum_t ahead_refill;
     sum_t not_head;
     sum_t not_second;
     sum_t not_burst;
+    sum_t after_own [3];
+    sum_t after_ahead [3];
+    sum_t over_own;
+    sum_t over_ahead;
 
+    // The pass just ahead refilled only if its stamp is the one read here
+    trusted_ahead  = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
+                     && !parked_skip && s2_ahead_stamp_same;
+    refill_trusted = s2_ahead ? trusted_ahead : s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
     stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
-    refill_trusted = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
-                     && !parked_skip
-                     && (s2_ahead ? s3_bucket.stamp == s2_stamp_raw : !s2_bucket_moved);
 
-    wide_level  = SUM_W'($signed(level));
-    wide_refill = refill_trusted ? SUM_W'(s2_product) : '0;
-    not_head    = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
-    not_second  = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
-    not_burst   = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
+    ahead_level  = SUM_W'($signed(s3_level));
+    ahead_refill = trusted_ahead ? SUM_W'(s2_product) : '0;
+    not_head     = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
+    not_second   = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
+    not_burst    = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
 
     // The stored level is one unit low, so each sum is the level after the
-    // grants and its sign tells whether the level is above zero
-    level_after[0] = wide_level + wide_refill;
-    level_after[1] = sum3(wide_level, wide_refill, not_head, 1'b1);
-    level_after[2] = sum4(wide_level, wide_refill, not_head, not_second, 1'b1, 1'b1);
-    over_burst     = sum3(wide_level, wide_refill, not_burst, 1'b1);
-    capped         = !over_burst[SUM_W-1];
+    // grants and its sign tells whether the level is above zero. The sums of
+    // the pass's own bucket start from its total formed in S1, and those of
+    // the pass ahead from S3, so neither waits for the other.
+    after_own[0]   = s2_total;
+    after_own[1]   = sum3(s2_total, not_head, '0, 1'b1);
+    after_own[2]   = sum4(s2_total, not_head, not_second, '0, 1'b1, 1'b1);
+    over_own       = sum3(s2_total, not_burst, '0, 1'b1);
+    after_ahead[0] = ahead_level + ahead_refill;
+    after_ahead[1] = sum3(ahead_level, ahead_refill, not_head, 1'b1);
+    after_ahead[2] = sum4(ahead_level, ahead_refill, not_head, not_second, 1'b1, 1'b1);
+    over_ahead     = sum3(ahead_level, ahead_refill, not_burst, 1'b1);
+    for (int k = 0; k < 3; k++) level_after[k] = s2_ahead ? after_ahead[k] : after_own[k];
+    over_burst = s2_ahead ? over_ahead : over_own;
+    capped     = !over_burst[SUM_W-1];
 
     // Burst less the quanta, less one
     burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
@@ -1041,6 +1196,9 @@ module grant_pipe
       else
         level_next[k] = level_after[k][LEVEL_W-1:0];
     end
+
+    // Stamp written back, compared in S1 by the pass behind
+    stamp_written = (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
   end
 
 `ifndef SYNTHESIS
@@ -1335,7 +1493,8 @@ module grant_pipe
   // Leave the ECC event out of the merge, since an event writes its own entry.
   // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take               = s2_valid && !s2_scan && !s2_scrub && active && !parked_skip;
+    may_take               = s2_valid && !s2_scan && !s2_scrub && !s2_restamp && active
+                             && !parked_skip;
     cache_start            = '0;
     cache_start.next_valid = !is_join && base.next_valid;
     cache_start.chain_node = is_join ? s2_join_node : base.chain_node;
@@ -1491,7 +1650,7 @@ module grant_pipe
     s3_exponent <= s2_exponent;
     s3_mantissa <= s2_mantissa;
     s3_bucket_above <= event_seen ? bucket_above[0] : bucket_above[granted];
-    s3_stamp  <= (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
+    s3_stamp  <= stamp_written;
     s3_parity <= base_parity;
     if (s2_scan) begin
       s3_stored   <= '0;
@@ -1546,6 +1705,19 @@ module grant_pipe
       fill[c].start  <= position[c];
     end
     horizon <= horizon_now;
+  end
+
+  // S3: read-back result
+  always_ff @(posedge clk) begin
+    if (rst) readback_done <= 1'b0;
+    else     readback_done <= s2_valid && s2_readback;
+    readback_done_llid <= s2_llid;
+    readback_index     <= s2_index;
+    readback_index_bad <= s2_index_bad;
+    readback_level     <= level_next[0];
+    readback_stamp     <= stamp_written;
+    readback_parked    <= base.parked;
+    readback_full      <= s2_bucket_full;
   end
 
   // S3: put in the cached nodes for the grant count

@@ -28,6 +28,8 @@ module scheduler
 
   output logic [WEIGHT_W-1:0] weight,
   output logic [PROFILE_W-1:0] pass_profile,
+  output logic [PROFILE_W-1:0] pass_index,
+  output logic                pass_index_bad,
   input  logic                weight_wr_en,
   input  logic [LLID_W-1:0]   weight_wr_llid,
   input  logic [WEIGHT_W-1:0] weight_wr_data,
@@ -89,6 +91,7 @@ module scheduler
   logic              resolved_last;
   logic              remove;
   logic              rotate_out;
+  ring_entry_t       rotate_entry;
 
   always_comb begin
     resolving     = flight_made[DELAY-1] && flight_live[DELAY-1] && outcome_valid;
@@ -105,9 +108,8 @@ module scheduler
                  && queue_count != '0 && queue_room;
     remove     = resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED || rotate_out);
 
-    queue_push_first = rotate_out;
-    queue_first           = slot[resolved_slot];
-    queue_first.join_kind = JOIN_NONE;
+    rotate_entry           = slot[resolved_slot];
+    rotate_entry.join_kind = JOIN_NONE;
   end
 
   // Refill slots and take joins
@@ -142,10 +144,18 @@ module scheduler
       end
     end
 
-    // A release takes the second place at the tail when no join needs it
-    release_taken = release_valid && !queue_push_second;
-    queue_second  = join_entry;
+    // Order the tail as rotation, join, release, two places a cycle. A join
+    // moves to the first place when no rotation takes it, so that a release
+    // can follow it.
+    queue_push_first = rotate_out;
+    queue_first      = rotate_entry;
+    queue_second     = join_entry;
+    release_taken    = release_valid && (!queue_push_second || (!rotate_out && queue_room));
     if (release_taken) begin
+      if (queue_push_second) begin
+        queue_push_first = 1'b1;
+        queue_first      = join_entry;
+      end
       queue_push_second      = 1'b1;
       queue_second           = '0;
       queue_second.llid      = release_llid;
@@ -410,7 +420,9 @@ module scheduler
   logic index_good;
 
   assign index_good   = {word.parity_odd, word.parity_even} == index_parity(word.index);
-  assign pass_profile = index_good ? word.index : '0;
+  assign pass_profile   = index_good ? word.index : '0;
+  assign pass_index     = word.index;
+  assign pass_index_bad = !index_good;
 
   always_ff @(posedge clk) begin
     if (rst) begin

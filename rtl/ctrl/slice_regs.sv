@@ -51,6 +51,18 @@ module slice_regs
   input  logic [LLID_W:0]      calendar_count,
   input  logic                 calendar_draining,
 
+  // LLID read-back
+  output logic                 readback_start,
+  output logic [LLID_W-1:0]    readback_llid,
+  input  logic                 readback_done,
+  input  logic [LLID_W-1:0]    readback_done_llid,
+  input  logic [PROFILE_W-1:0] readback_index,
+  input  logic                 readback_index_bad,
+  input  logic [28:0]          readback_level,
+  input  logic [9:0]           readback_stamp,
+  input  logic                 readback_parked,
+  input  logic                 readback_full,
+
   // Statistics read port
   output logic                 stat_rd_req,
   output logic [3:0]           stat_rd_counter,
@@ -113,6 +125,8 @@ module slice_regs
   localparam logic [9:0] REG_PROFILE_RECIP     = 10'h01b;
   localparam logic [9:0] REG_LLID_SELECT       = 10'h01c;
   localparam logic [9:0] REG_LLID_PROFILE      = 10'h01d;
+  localparam logic [9:0] REG_LLID_BUCKET       = 10'h01e;
+  localparam logic [9:0] REG_LLID_STATE        = 10'h01f;
   localparam logic [9:0] REG_PARKS             = 10'h020;
   localparam logic [9:0] REG_RELEASES          = 10'h021;
   localparam logic [9:0] REG_LATE_RESTAMPS     = 10'h022;
@@ -304,7 +318,35 @@ module slice_regs
   end
 
   // Profile index writes and the LLID selection
+  // A new selection starts a read-back, and only the result for the LLID
+  // selected last reaches the registers.
   logic [LLID_W-1:0] llid_select;
+  logic              readback_busy;
+  logic [8:0]        readback_profile;
+  logic [31:0]       readback_bucket;
+  logic [17:0]       readback_state;
+
+  assign readback_llid = llid_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_start   <= 1'b0;
+      readback_busy    <= 1'b0;
+      readback_profile <= '0;
+      readback_bucket  <= '0;
+      readback_state   <= '0;
+    end else begin
+      readback_start <= write && reg_index == REG_LLID_SELECT;
+      if (write && reg_index == REG_LLID_SELECT) begin
+        readback_busy <= 1'b1;
+      end else if (readback_busy && readback_done && readback_done_llid == llid_select) begin
+        readback_busy    <= 1'b0;
+        readback_profile <= {readback_index_bad, 2'd0, readback_index};
+        readback_bucket  <= 32'($signed(readback_level)) + 32'd1;
+        readback_state   <= {readback_full, readback_parked, 6'd0, readback_stamp};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -524,7 +566,10 @@ module slice_regs
       REG_PROFILE_RATE:      read_value = {11'd0, view.rate};
       REG_PROFILE_BURST:     read_value = {16'd0, view.burst};
       REG_PROFILE_RECIP:     read_value = {11'd0, view.exponent, 4'd0, view.mantissa};
-      REG_LLID_SELECT:       read_value = {22'd0, llid_select};
+      REG_LLID_SELECT:       read_value = {readback_busy, 21'd0, llid_select};
+      REG_LLID_PROFILE:      read_value = {23'd0, readback_profile};
+      REG_LLID_BUCKET:       read_value = readback_bucket;
+      REG_LLID_STATE:        read_value = {14'd0, readback_state};
       REG_PARKS:             read_value = park_count;
       REG_RELEASES:          read_value = release_count;
       REG_LATE_RESTAMPS:     read_value = {16'd0, late_restamp_count};

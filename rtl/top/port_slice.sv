@@ -102,7 +102,19 @@ module port_slice
   logic [PROFILE_W-1:0] view_index;
   logic              view_taken;
   profile_t          view;
-  logic              view_hold;
+  logic              pipe_hold;
+  logic              readback_start;
+  logic [LLID_W-1:0] readback_llid;
+  logic              readback_done;
+  logic [LLID_W-1:0] readback_done_llid;
+  logic [PROFILE_W-1:0] readback_index;
+  logic              readback_index_bad;
+  logic [28:0]       readback_level;
+  logic [9:0]        readback_stamp;
+  logic              readback_parked;
+  logic              readback_full;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
   logic              index_wr_en;
   logic [LLID_W-1:0] index_wr_llid;
   logic [PROFILE_W-1:0] index_wr_data;
@@ -168,6 +180,16 @@ module port_slice
     .release_event    (release_taken),
     .calendar_count   (calendar_count),
     .calendar_draining (calendar_draining),
+    .readback_start   (readback_start),
+    .readback_llid    (readback_llid),
+    .readback_done    (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index   (readback_index),
+    .readback_index_bad (readback_index_bad),
+    .readback_level   (readback_level),
+    .readback_stamp   (readback_stamp),
+    .readback_parked  (readback_parked),
+    .readback_full    (readback_full),
     .stat_rd_req     (stat_rd_req),
     .stat_rd_counter (stat_rd_counter),
     .stat_rd_llid    (stat_rd_llid),
@@ -407,7 +429,7 @@ module port_slice
     .clk            (alloc_clk),
     .rst            (alloc_rst),
     .flushing       (flushing),
-    .hold           (scrub_sched_hold || view_hold),
+    .hold           (scrub_sched_hold || pipe_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .release_valid  (release_valid),
@@ -426,6 +448,8 @@ module port_slice
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
     .pass_profile   (pass_profile),
+    .pass_index     (pass_index),
+    .pass_index_bad (pass_index_bad),
     .index_wr_en    (index_wr_en),
     .index_wr_llid  (index_wr_llid),
     .index_wr_data  (index_wr_data),
@@ -514,7 +538,19 @@ module port_slice
     .view_index       (view_index),
     .view_taken       (view_taken),
     .view             (view),
-    .view_hold        (view_hold),
+    .pipe_hold        (pipe_hold),
+    .readback_start   (readback_start),
+    .readback_llid    (readback_llid),
+    .readback_done    (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index   (readback_index),
+    .readback_index_bad (readback_index_bad),
+    .readback_level   (readback_level),
+    .readback_stamp   (readback_stamp),
+    .readback_parked  (readback_parked),
+    .readback_full    (readback_full),
+    .pass_index       (pass_index),
+    .pass_index_bad   (pass_index_bad),
     .grant            (grant),
     .fill             (fill),
     .horizon          (horizon),

@@ -68,6 +68,16 @@ module tb_grant;
   logic              release_taken;
   logic              index_landed;
   logic              park_event;
+  logic              pipe_hold;
+  logic              readback_start = 1'b0;
+  logic [LLID_W-1:0] readback_llid = '0;
+  logic              readback_done;
+  logic [LLID_W-1:0] readback_done_llid;
+  logic [PROFILE_W-1:0] readback_index;
+  logic [28:0]       readback_level;
+  logic              readback_full;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
   logic              profile_rate_wr = 1'b0;
   profile_t          profile_wr_data = '0;
   grant_t            grant [2];
@@ -144,7 +154,19 @@ module tb_grant;
     .view_index        ('0),
     .view_taken        (),
     .view              (),
-    .view_hold         (),
+    .pipe_hold         (pipe_hold),
+    .readback_start    (readback_start),
+    .readback_llid     (readback_llid),
+    .readback_done     (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index    (readback_index),
+    .readback_index_bad (),
+    .readback_level    (readback_level),
+    .readback_stamp    (),
+    .readback_parked   (),
+    .readback_full     (readback_full),
+    .pass_index        (pass_index),
+    .pass_index_bad    (pass_index_bad),
     .grant             (grant),
     .fill              (fill),
     .horizon           (horizon),
@@ -179,7 +201,7 @@ module tb_grant;
     .clk            (clk),
     .rst            (rst),
     .flushing       (flushing),
-    .hold           (1'b0),
+    .hold           (pipe_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
     .release_valid  (release_valid),
@@ -195,6 +217,8 @@ module tb_grant;
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
     .pass_profile   (pass_profile),
+    .pass_index     (pass_index),
+    .pass_index_bad (pass_index_bad),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
@@ -1342,6 +1366,8 @@ module tb_grant;
   int shape_drain_at = -1;
   int shape_drain_late = 0;
   int shape_drain_owed = 0;
+  int readback_asked = -1;
+  int readback_seen = 0;
 
   task automatic check_shape();
     if (scenario != "shape") return;
@@ -1353,6 +1379,33 @@ module tb_grant;
       shape_releases++;
       shape_waiting[int'(release_llid)] = 1'b0;
       shape_owed[int'(release_llid)] = 1'b0;
+    end
+    // Read back an unused LLID and a shaped one now and then
+    readback_start <= 1'b0;
+    if (period % 5000 == 2500 && period < run_cycles) begin
+      readback_start <= 1'b1;
+      readback_llid  <= period % 10000 == 2500 ? 10'd900 : 10'((period / 10000) % SHAPED);
+      readback_asked = period;
+    end
+    if (readback_done && readback_asked >= 0) begin
+      longint level;
+      int     llid;
+
+      llid  = int'(readback_done_llid);
+      level = longint'($signed(readback_level)) + 1;
+      readback_seen++;
+      if (period - readback_asked > 40)
+        fail($sformatf("read-back of llid %0d took %0d cycles", llid, period - readback_asked));
+      // The restamp sweep reaches LLID 900 after 7,200 cycles and writes it
+      if (llid == 900 && (readback_full != (period < 7200) || readback_index != '0
+                          || level != longint'(1) << 27))
+        fail($sformatf("read-back of unused llid 900 gave level %0d, full %0d", level, readback_full));
+      if (llid < SHAPED && (readback_index != PROFILE_W'(llid + 1) || readback_full
+                            || level > longint'(SHAPE_BURST) << 12
+                            || level < -(longint'(SHAPE_FRAME) << 12)))
+        fail($sformatf("read-back of llid %0d gave profile %0d and level %0d", llid,
+                       readback_index, level));
+      readback_asked = -1;
     end
     profile_rate_wr <= 1'b0;
     if (period == 30000) begin
@@ -1496,7 +1549,8 @@ module tb_grant;
       "shape": begin
         $display("shape: %0d parks, %0d releases, %0d of %0d parked llids late after the profile write",
                  shape_parks, shape_releases, shape_drain_late, shape_drain_owed);
-        if (shape_drain_owed == 0) passed = 1'b0;
+        $display("shape: %0d read-backs answered", readback_seen);
+        if (shape_drain_owed == 0 || readback_seen < 10) passed = 1'b0;
         if (shape_parks == 0 || shape_releases != shape_parks) passed = 1'b0;
         for (int l = 0; l < SHAPED && l < active_llids; l++) begin
           real rate;

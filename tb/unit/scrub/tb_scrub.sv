@@ -103,6 +103,9 @@ module tb_scrub;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
   logic              index_landed;
+  logic              pipe_hold;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
   fill_t             fill [2];
@@ -193,14 +196,15 @@ module tb_scrub;
   );
 
   scheduler u_scheduler (
-    .clk (clk), .rst (rst), .flushing (flushing), .hold (scrub_sched_hold),
+    .clk (clk), .rst (rst), .flushing (flushing), .hold (scrub_sched_hold || pipe_hold),
     .join_valid (join_valid), .join_entry (join_entry),
     .release_valid (release_valid), .release_llid (release_llid),
     .release_taken (release_taken),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
-    .weight (weight), .pass_profile (pass_profile),
+    .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
+    .pass_index_bad (pass_index_bad),
     .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
     .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
     .index_error (), .index_error_llid (), .index_landed (index_landed),
@@ -222,7 +226,10 @@ module tb_scrub;
     .weight (weight), .pass_profile (pass_profile), .rec_stall (1'b0),
     .profile_rate_wr (1'b0), .profile_burst_wr (1'b0), .profile_wr_index ('0),
     .profile_wr_data ('0), .view_req (1'b0), .view_index ('0), .view_taken (), .view (),
-    .view_hold (),
+    .pipe_hold (pipe_hold), .readback_start (1'b0), .readback_llid ('0),
+    .readback_done (), .readback_done_llid (), .readback_index (), .readback_index_bad (),
+    .readback_level (), .readback_stamp (), .readback_parked (), .readback_full (),
+    .pass_index (pass_index), .pass_index_bad (pass_index_bad),
     .grant (grant), .fill (fill), .horizon (horizon),
     .stat_grant_valid (), .stat_grant_llid (), .stat_grant_n (),
     .stat_drop_valid (), .stat_drop_llid (), .stat_drop_n (),
@@ -480,7 +487,11 @@ module tb_scrub;
     for (int i = 0; i < plant_table.size(); i++) begin
       string name;
       name = word_name(plant_table[i], plant_address[i]);
-      if (!scrub_corrected.exists(name)) fail($sformatf("word %s never corrected by the scrub", name));
+      // The restamp sweep passes every LLID as well, so it can correct the
+      // grant side's words before the scrub gets there
+      if (!scrub_corrected.exists(name)
+          && !(plant_table[i] >= ECC_SHADOW && read_corrected.exists(name)))
+        fail($sformatf("word %s never corrected by the scrub", name));
       if (!word_clean(plant_table[i], plant_address[i]))
         fail($sformatf("word %s still holds its error", name));
     end
