@@ -1538,8 +1538,10 @@ module grant_pipe
   // reports nothing.
   outcome_e outcome_next;
 
+  // A plain offer parks only after a grant, and a JOIN, REJOIN or RELEASE
+  // offer also without one
   assign park_now = s2_offer && active && !parked_skip && !event_seen && !drained
-                    && !bucket_above[granted];
+                    && !bucket_above[granted] && (granted != '0 || s2_joined);
 
   always_comb begin
     if (event_seen)
@@ -2057,6 +2059,8 @@ module grant_pipe
     if (!rst) begin
       assert (!(parked_skip && (grant_0 || grant_1 || park_now)))
         else $error("grant_pipe: parked llid %0d granted or parked again", s2_llid);
+      assert (!(s2_valid && s2_offer && (is_join || is_rejoin) && base.parked && !event_seen))
+        else $error("grant_pipe: join or rejoin of parked llid %0d", s2_llid);
       assert (!(grant_0 && grant_1) || second_valid)
         else $error("grant_pipe: both channels granted one descriptor of llid %0d", s2_llid);
       assert (!(s2_valid && !s2_scan && is_join && !event_seen && base.active))
