@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke fourstate rates release release-plan
+.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates release release-plan unit-budget
 
 ci:
 	flow/ci.sh
@@ -49,6 +49,9 @@ coverage:
 netlist-smoke: synth
 	tb/netlist/smoke.sh
 
+netlist-runs: synth
+	TB_JOBS=$${TB_JOBS:-$(JOBS)} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-$(JOBS)} tb/netlist/runs.py
+
 fourstate: synth
 	tb/netlist/fourstate.sh
 
@@ -57,6 +60,9 @@ rates:
 
 ooc:
 	flow/ooc/run_all.sh
+
+unit-budget:
+	flow/unit_budget.sh $(or $(COMMIT),HEAD) build/unit_budget
 
 release:
 	JOBS=$(JOBS) flow/release.sh $(RELEASE_FLAGS)
