@@ -934,10 +934,11 @@ module grant_pipe
     return sum3(a ^ b ^ c, carry, d, carry_in_second);
   endfunction
 
-  // S1: add the refill to the level when it can be trusted
+  // S1: add the refill to the level, and find whether it can be trusted
   // A forwarded bucket whose stamp moved since the raw read, a bucket word
   // with a non-zero syndrome, an unwritten bucket and an offer that finds the
-  // LLID parked take no refill. The pass just ahead is handled in S2.
+  // LLID parked take no refill. S2 picks the sum or the level alone, and
+  // handles the pass just ahead itself.
   logic               s1_full;
   logic               s1_trusted;
   logic [LEVEL_W-1:0] s1_level;
@@ -952,9 +953,8 @@ module grant_pipe
                       && s1_kind != JOIN_RELEASE);
     s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
                          : {s1_bucket.level_high, s1_entry.level_low};
-    s1_total   = sum3(SUM_W'($signed(s1_level)),
-                      s1_trusted ? SUM_W'(product_high) << 10 : '0,
-                      s1_trusted ? SUM_W'(product_low) : '0, 1'b0);
+    s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
+                      SUM_W'(product_low), 1'b0);
   end
 
   // S2 registers of the bucket
@@ -1141,6 +1141,7 @@ module grant_pipe
 
   always_comb begin
     logic trusted_ahead;
+    sum_t own_total;
     sum_t ahead_level;
     sum_t ahead_refill;
     sum_t not_head;
@@ -1168,10 +1169,11 @@ module grant_pipe
     // grants and its sign tells whether the level is above zero. The sums of
     // the pass's own bucket start from its total formed in S1, and those of
     // the pass ahead from S3, so neither waits for the other.
-    after_own[0]   = s2_total;
-    after_own[1]   = sum3(s2_total, not_head, '0, 1'b1);
-    after_own[2]   = sum4(s2_total, not_head, not_second, '0, 1'b1, 1'b1);
-    over_own       = sum3(s2_total, not_burst, '0, 1'b1);
+    own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
+    after_own[0]   = own_total;
+    after_own[1]   = sum3(own_total, not_head, '0, 1'b1);
+    after_own[2]   = sum4(own_total, not_head, not_second, '0, 1'b1, 1'b1);
+    over_own       = sum3(own_total, not_burst, '0, 1'b1);
     after_ahead[0] = ahead_level + ahead_refill;
     after_ahead[1] = sum3(ahead_level, ahead_refill, not_head, 1'b1);
     after_ahead[2] = sum4(ahead_level, ahead_refill, not_head, not_second, 1'b1, 1'b1);
