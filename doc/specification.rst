@@ -1207,6 +1207,10 @@ An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
 
+S1 also adds *p* to the level it has forwarded, so S2 adds only the quanta
+to the sum, and S2 takes the level alone when the refill is not trusted. For
+the pass just ahead, S2 adds *p* to the level from S3 itself.
+
 Both words hold the level less one unit (2^-12 quanta). One sum then gives
 the level after the grants, and its sign tells whether that level is above
 zero, so S2 needs no separate compare. LLID_BUCKET adds the unit back.
