@@ -258,6 +258,9 @@ module scheduler
   // profile 0 with a good check at power-on. Port A is read for the next
   // offer, one cycle before S0. Port B reads, merges and writes back the host
   // writes and the index repair, which land two cycles after they start.
+  // A read that meets a write on the other port is forwarded, so the RAM's
+  // own collision behaviour does not matter and must not cost a second block
+  (* no_rw_check *)
   weight_word_t weight_table [NUM_LLID];
   weight_word_t      word_read;
   weight_word_t      word_landing;
