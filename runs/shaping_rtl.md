@@ -99,6 +99,7 @@ heads and insertion queue in distributed RAM, and the 64-profile table.
 | grant unit suite, `tb/unit/grant/run.sh` | bfd4fd5 | 20 passed, 0 failed |
 | scrub unit suite, `tb/unit/scrub/run.sh` | bfd4fd5 | 18 passed, 0 failed |
 | top-level CI set, `tb/top/run.sh` | 75f3741 | 22 passed, 0 failed, no known miss |
+| top-level CI set and nine shaping scenarios of the shaping testbench | bfd4fd5 | CI set 22 passed; shape_mix, shape_slow, shape_idle passed; shape_alone, shape_fast, shape_parked, shape_ecc, shape_flush, collide_shape failed |
 
 The grant unit's shape scenario holds four shaped LLIDs at 0.030, 0.070, 0.150
 and 0.300 quanta per real-time quantum over 40,000 cycles, with every grant at
@@ -113,3 +114,19 @@ summary line as 0dd198f in twenty of its scenarios. collide01 and collide23
 differ because their weight writes now land two cycles after they reach the
 scheduler and are read one cycle before S0, and both pass with 100 weight
 collisions on every port.
+
+The shaping scenarios were run with the top-level testbench files of the
+verification branch on the RTL of bfd4fd5, which grants as ebde1f8 does.
+Their failures, none of them investigated yet:
+
+| Scenario | First failure |
+|---|---|
+| shape_alone | ports 2 and 3 granted 1.0131 and 1.0153 of the rate over 150 us, 1 % allowed |
+| shape_fast | ports 1 and 2 granted 1.0214 and 1.0146 of the rate over 150 us |
+| shape_parked | port 2: 32 LLIDs listed in the calendar and 58 parks, while 990 were sent more than their burst, and the port's grants stalled |
+| shape_ecc | port 2: no flush notice after one uncorrectable word |
+| shape_flush | port 3: LLIDs 200, 203 and 205 not read as full after a stopped clock; the restamp sweep has rewritten their buckets by then |
+| collide_shape | port 1: LLID 401 still listed in the calendar on a quiet port, and PARKS and RELEASES 5,210 against 5,216 seen by the probes |
+
+The top-level build has no `--assert`, so the RTL's own assertions ran only in
+the unit testbenches.
