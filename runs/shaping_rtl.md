@@ -115,8 +115,8 @@ differ because their weight writes now land two cycles after they reach the
 scheduler and are read one cycle before S0, and both pass with 100 weight
 collisions on every port.
 
-The shaping scenarios were run with the top-level testbench files of the
-verification branch on the RTL of bfd4fd5, which grants as ebde1f8 does.
+The shaping scenarios were run with the top-level testbench that carries
+them, not merged yet, on the RTL of bfd4fd5, which grants as ebde1f8 does.
 Their failures, none of them investigated yet:
 
 | Scenario | First failure |
