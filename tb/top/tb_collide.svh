@@ -124,13 +124,7 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
         raise_cycle = longint'(1) << 62;
         flush_starts[p]++;
       end
-      if (dut.g_port[p].u_slice.flushing && !flush_seen) begin
-        raise_cycle = cycle;
-
-        // A flush with the link still locked keeps every descriptor sent from now on
-        if (dut.g_port[p].u_slice.rx_locked && dut.g_port[p].u_slice.side_alive)
-          ref_resume_point(p, longint'($realtime));
-      end
+      if (dut.g_port[p].u_slice.flushing && !flush_seen) raise_cycle = cycle;
       flush_seen = dut.g_port[p].u_slice.flushing;
 
       // Mark a scrub no-grant offer at its S0
@@ -386,8 +380,7 @@ task automatic scenario_collide_scrub();
   report_bins(4'b1111, 6'b10_0111);
 endtask
 
-// Lose the link again while the descriptor FIFO still holds the arrivals of
-// the last flush, which are dropped in merged runs
+// Lose the link again soon after each flush notice, at full load
 task automatic scenario_relapse();
   longint flushes_then;
   for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 16 * p, 8, 64, 128);

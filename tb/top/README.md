@@ -42,6 +42,9 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | collide_scrub | as collide01 on all ports, every scrub step aimed at the port's LLID | clean, enqueue and scrub bins reached |
 | weight_max | as collide01 on all ports with the weight at 1,023 | clean |
 | relapse | 40 M/s over 8 LLIDs per port, port 0 losing lock three times, each 1 us after the last flush notice | clean, other ports undisturbed |
+| relapse_worst | as relapse, port 0 losing lock to an 8-block burst, which relocks at once, and again 0 to 500 ns after that flush notice, six rounds (24 rounds to 2.3 us with `--long`) | clean, every notice resolved to the descriptor its FIFO entry came from, other ports undisturbed |
+| long_resets | 40 M/s over 8 LLIDs per port, the left transmit reset and then the allocator reset each held for 100 us | clean, the first block after each reset a flush notice on every affected port |
+| long_resets_1ms | as long_resets with 1 ms resets, run by `make notices` and not in the CI set | as long_resets |
 | pool_full | 40 M/s over 8 LLIDs per port and one LLID on port 0, port 0 disabled for 130 us and then enabled | clean, drop notices while the pool is full, other ports undisturbed |
 | ecc | 40 M/s of 64 to 128 bytes over 32 LLIDs per port, single-bit errors planted in every table of every port, then one double-bit error per table | see *Planted memory errors* |
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
@@ -51,7 +54,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
 | stats | ports 0 and 2 held with WINDOW at 0 while 4,500 descriptors arrive over 8 LLIDs, ports 1 and 3 at 30 M/s on one LLID each | FREE_COUNT and QUEUED_TOTAL equal the model with 1,500 held and with the pool full, exactly 404 drops, 26 racing counter reads per hot LLID inside their bounds, ports 1 and 3 undisturbed |
-| clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50 and 200 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush |
+| clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50, 200, 5, 20 and 2 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle. After the last stops one record each on ports 0 and 2 is held in the record FIFO until it can reach the MAC no earlier than the worst record wait allows | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush, both time bases within one rx_clk cycle (two forwarded-clock cycles) of their offset to the MAC clock before the first stop after every restart, and each held record still at least the MAC's 390 quanta ahead of its start |
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
@@ -60,10 +63,13 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | Check | Made by |
 |---|---|
 | every descriptor leaves once, in order within its LLID, or is dropped by a notice | reference model |
+| every notice resolves, among the last 511 descriptors sent and the next one, to the descriptor of the FIFO entry it came from (the bench mirrors the descriptor FIFO's writes and reads), and the oldest is reported in descriptors | reference model, `u_desc_fifo` of every slice |
 | a damaged or zero-length descriptor is never delivered and is covered by a notice | reference model |
 | record length equals the quanta of its frames | reference model |
 | per channel, no overlap, and any gap ends on a codeword payload boundary | reference model |
 | a record arrives before its start is committed and starts within the window | reference model |
+| after every restart in clockstop, each side's time base is within two forwarded-clock cycles of its offset to the MAC clock before the first stop | `rx_clk` rises and `restore` of each `chan_time` against the MAC's edge count |
+| a record held to the worst record wait after the last clock stops still meets the MAC's lead | forced record FIFO read of ports 0 and 2, reference model |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
 | queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event or a node taken at enqueue | `dbg_queued_total`, `alloc_take` |
 | every flush ends with free 4,096, queued 0 and no descriptor counted | `flushing`, `dbg_free_count`, `dbg_queued_total` |
@@ -110,9 +116,9 @@ The offset is the cycle of the offer's read minus the cycle of the shadow write.
 
 Every outcome is checked twice. The reference model checks the records, and the bench checks each grant on the cycle it is made against its own queue of the LLID's frames, channel 0 first, so a swap of the two frames of a dual grant fails at once because they differ by one quantum. The bench also checks that an offer reading the weight table in the cycle of a weight write carries the new weight into S2.
 
-The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse covers the other case, a loss while the FIFO still holds several hundred descriptors.
+The flush scenarios stop sending from each bad burst to the next flush notice, so that the descriptor FIFO is empty at the next loss. relapse and relapse_worst cover the other case, a loss soon after a flush at full load.
 
-A netlist run (define `TB_NETLIST`) leaves out the scenarios listed in `tb/netlist/exceptions.tsv`, each with its reason.
+A netlist run (define `TB_NETLIST`) leaves out the scenarios listed in `tb/netlist/exceptions.tsv`, each with its reason, and there the notices are resolved without the FIFO mirror.
 
 ## Planted memory errors
 
