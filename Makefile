@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke fourstate rates release release-plan
+.PHONY: hold-demo coverage netlist-smoke fourstate rates shaping-rates release release-plan
 
 ci:
 	flow/ci.sh
@@ -54,6 +54,9 @@ fourstate: synth
 
 rates:
 	flow/rates.sh
+
+shaping-rates:
+	flow/shaping_rates.sh
 
 ooc:
 	flow/ooc/run_all.sh

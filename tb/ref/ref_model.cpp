@@ -822,11 +822,12 @@ bool ShapeCheck::level_range(int llid_number, int64_t rt, int64_t &low,
     return true;
   }
 
-  // Full once the rate has covered the burst, two frames and two sweeps
+  // Full once the rate has covered the burst, two frames and the longest
+  // time between trusted refills, 667 ticks
   constexpr int64_t kTwoFrames = 2 * 512;
-  constexpr int64_t kTwoSweeps = 2 * 667 * shape::kTickQuanta;
+  constexpr int64_t kRefillGap = 667 * shape::kTickQuanta;
   int64_t idle = llid.last_grant_rt < 0 ? rt : rt - llid.last_grant_rt;
-  int64_t needed = ((int64_t(profile.burst) + kTwoFrames) << 19) + profile.rate * kTwoSweeps;
+  int64_t needed = ((int64_t(profile.burst) + kTwoFrames) << 19) + profile.rate * kRefillGap;
   high = int64_t(profile.burst) << shape::kFractionBits;
   low = profile.rate * idle >= needed ? high : -(kTwoFrames << shape::kFractionBits);
   return true;

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/../.."
 
 ci_set=(smoke stalls errors resets drift collide01 collide23 collide_flush01 collide_flush23
         collide_scrub weight_max relapse pool_full ecc rate16 rate1000 backlog1 drain fill25
-        idle stats clockstop)
+        idle stats clockstop shape_mix shape_parked shape_alone shape_slow shape_fast shape_ecc
+        collide_shape shape_idle shape_flush)
 long=0
 scenarios=()
 for arg in "$@"; do
@@ -38,10 +39,12 @@ for file in "${dut_files[@]}"; do
     exit 1
   fi
 done
-# Compile the scrub checks only where the design has a scrub
+# Compile the scrub checks only where the design has a scrub, and the
+# shaping probes only where it has a calendar
 defines=()
 for file in "${dut_files[@]}"; do
   [ "$(basename "$file")" = scrub.sv ] && defines+=(+define+OLT_SCRUB)
+  [[ "$(basename "$file")" == calendar*.sv ]] && defines+=(+define+OLT_SHAPING)
 done
 tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_rx.sv
           tb/top/qspi_host.sv tb/top/tb_top.sv)
