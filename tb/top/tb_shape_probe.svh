@@ -39,10 +39,10 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
   longint cycle = 0;
   int     parked_count = 0;
 
-  function automatic void ring_miss(input string text);
+  task automatic ring_miss(input string text);
     probe_ring_misses[p]++;
     if (probe_ring_misses[p] <= 5) fail($sformatf("port %0d: %s", p, text));
-  endfunction
+  endtask
 
   function automatic void forget();
     for (int l = 0; l < 1024; l++) begin
