@@ -66,6 +66,21 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
         probe_releases[p] = 0;
       end
     end else begin
+      // Take the outcomes first, since an LLID may leave and join in one cycle
+      if (`SHAPE_PARKED_OUTCOME(p)) begin
+        llid = int'(`SHAPE_SLICE(p).outcome_llid);
+        probe_parks[p]++;
+        if (parked[llid]) ring_miss($sformatf("llid %0d parked twice", llid));
+        parked[llid] = 1'b1;
+        parked_at[llid] = cycle;
+        parked_count++;
+        on_ring[llid] = 1'b0;
+      end
+      if (`SHAPE_SLICE(p).outcome_valid && `SHAPE_SLICE(p).outcome == olt_pkg::OUT_DRAINED) begin
+        llid = int'(`SHAPE_SLICE(p).outcome_llid);
+        on_ring[llid] = 1'b0;
+      end
+
       // Check the ring's sources
       if (`SHAPE_SLICE(p).join_valid) begin
         llid = int'(`SHAPE_SLICE(p).join_entry.llid);
@@ -85,20 +100,6 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
         on_ring[llid] = 1'b1;
       end
 
-      // Check the outcomes that take an LLID off the ring
-      if (`SHAPE_PARKED_OUTCOME(p)) begin
-        llid = int'(`SHAPE_SLICE(p).outcome_llid);
-        probe_parks[p]++;
-        if (parked[llid]) ring_miss($sformatf("llid %0d parked twice", llid));
-        parked[llid] = 1'b1;
-        parked_at[llid] = cycle;
-        parked_count++;
-        on_ring[llid] = 1'b0;
-      end
-      if (`SHAPE_SLICE(p).outcome_valid && `SHAPE_SLICE(p).outcome == olt_pkg::OUT_DRAINED) begin
-        llid = int'(`SHAPE_SLICE(p).outcome_llid);
-        on_ring[llid] = 1'b0;
-      end
       if (parked_count > probe_parked_max[p]) probe_parked_max[p] = parked_count;
 
       // No chase context may hold a parked LLID past its merge slot
