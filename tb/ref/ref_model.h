@@ -286,7 +286,7 @@ class ShapeCheck {
   int64_t grants() const { return grants_; }
 
   // Real-time quanta after a host write within which it has surely landed
-  static constexpr int64_t kSettleQuanta = 4096;
+  static constexpr int64_t kSettleQuanta = 2048;
 
  private:
   struct Llid {

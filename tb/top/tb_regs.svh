@@ -194,9 +194,10 @@ task automatic check_llid_shape(input int port, input int llid);
   where = $sformatf("port %0d llid %0d", port, llid);
   read_back(port, llid, result);
   ref_shape_level_range(port, llid, shape_rt[port], low, high);
-  if (result.index != ref_shape_index_of(port, llid) || result.failed)
-    fail($sformatf("%s: LLID_PROFILE reads index %0d%s, the model has %0d", where, result.index,
-                   result.failed ? " with a failed check" : "", ref_shape_index_of(port, llid)));
+  if (result.index != ref_shape_index_of(port, llid))
+    fail($sformatf("%s: LLID_PROFILE reads index %0d, the model has %0d", where, result.index,
+                   ref_shape_index_of(port, llid)));
+  if (result.failed) fail($sformatf("%s: LLID_PROFILE shows a failed index check", where));
   if (result.level < low || result.level > high)
     fail($sformatf("%s: LLID_BUCKET reads %0d, the model allows %0d to %0d", where,
                    result.level, low, high));

@@ -52,6 +52,12 @@ for (genvar p = 0; p < 4; p++) begin : g_shape
   end
 end
 
+// Wait until the model's looser setting after the last write has ended, so
+// that the first frames are checked against the new profile alone
+task automatic settle_shaping();
+  #8us;
+endtask
+
 // Rate of a profile in M quanta/s, and its R for a rate in Gb/s
 function automatic real profile_quanta_per_us(input int rate);
   return real'(rate) / 524288.0 * RT_PER_US;
@@ -145,6 +151,7 @@ task automatic park_llids(input int port, input int profile, input int first, in
   shape_counters_t counters;
   set_profile(port, profile, 1, 256);
   for (int l = first; l < first + count; l++) set_llid_profile(port, l, profile);
+  settle_shaping();
   for (int l = first; l < first + count; l++) send_frames(port, l, frames, length);
   wait (directed[port].size() == 0);
   #20us;
@@ -184,6 +191,7 @@ task automatic scenario_shape_mix();
   set_profile(0, 2, rate, 1024);
   for (int l = 0; l < 1000; l++) set_llid_profile(0, l, 1 + l % 2);
   $display("[%t] port 0: 1000 llids shaped to R %0d", $realtime, rate);
+  settle_shaping();
 
   for (int p = 1; p < 4; p++) set_traffic(p, 40.0, 0, 1000, 64, 64);
   traffic[0].rate_mps = 40.0;
@@ -232,8 +240,9 @@ task automatic scenario_shape_alone();
   for (int p = 0; p < 4; p++) begin
     set_profile(p, 3, rate, 512);
     set_llid_profile(p, 40 + p, 3);
-    set_traffic(p, 10.0, 40 + p, 1, 64, 64);
   end
+  settle_shaping();
+  for (int p = 0; p < 4; p++) set_traffic(p, 10.0, 40 + p, 1, 64, 64);
   run_for(20.0, "shape_alone");
   fork
     measure_shaped(0, 40, rate, long_run ? 2000.0 : 150.0, 0.01, "shape_alone");
@@ -261,6 +270,7 @@ task automatic scenario_shape_slow();
   set_profile(0, 2, 4000, 256);
   set_llid_profile(0, 10, 1);
   set_llid_profile(0, 11, 2);
+  settle_shaping();
 
   // At R = 1 two frames of 193 quanta pass the burst and the third parks
   send_frames(0, 10, 3, 1518);
@@ -301,6 +311,7 @@ task automatic scenario_shape_fast();
   set_profile(1, 1, RATE_MAX / 2, 2048);
   set_profile(2, 1, RATE_MAX / 4, 1024);
   for (int p = 0; p < 3; p++) set_llid_profile(p, 60 + p, 1);
+  settle_shaping();
   set_traffic(0, 40.0, 60, 1, 64, 64);
   set_traffic(1, 2.2, 61, 1, 1500, 1500);
   set_traffic(2, 20.0, 62, 1, 64, 64);
@@ -332,9 +343,10 @@ task automatic scenario_shape_ecc();
   for (int p = 0; p < 4; p++) begin
     set_profile(p, 1, rate, 512);
     for (int l = 0; l < 32; l++) set_llid_profile(p, 32 * p + l, 1);
-    set_traffic(p, 40.0, 32 * p, 32, 64, 128);
     planted_index[p] = 0;
   end
+  settle_shaping();
+  for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 32 * p, 32, 64, 128);
   run_for(20.0, "shape_ecc");
 
   // Single-bit errors in random LLIDs' bucket and link words
@@ -398,6 +410,7 @@ task automatic scenario_collide_shape();
     set_profile(p, 2, rate / 2, 1024);
     set_llid_profile(p, 400 + p, 1);
   end
+  settle_shaping();
   start_collide_traffic(4'b0011, 400, 1022, 136, 144, 16);
   run_for(10.0, "collide_shape");
 
@@ -436,6 +449,7 @@ task automatic scenario_shape_idle();
     set_profile(p, 1, rate_for_gbps(1.0), 4096);
     for (int l = 0; l < 16; l++) set_llid_profile(p, 64 * p + l, 1);
   end
+  settle_shaping();
   for (int k = 0; k < (long_run ? 500 : 40); k++) begin
     for (int p = 0; p < 4; p++) begin
       frame.llid = 64 * p + int'($urandom_range(15));
