@@ -243,7 +243,9 @@ task automatic scenario_shape_alone();
   end
   settle_shaping();
   for (int p = 0; p < 4; p++) set_traffic(p, 10.0, 40 + p, 1, 64, 64);
-  run_for(20.0, "shape_alone");
+
+  // Use up the burst first: 512 quanta at the 12 M quanta/s sent above the rate
+  run_for(100.0, "shape_alone");
   fork
     measure_shaped(0, 40, rate, long_run ? 2000.0 : 150.0, 0.01, "shape_alone");
     measure_shaped(1, 41, rate, long_run ? 2000.0 : 150.0, 0.01, "shape_alone");
@@ -316,7 +318,10 @@ task automatic scenario_shape_fast();
   set_traffic(1, 2.2, 61, 1, 1500, 1500);
   set_traffic(2, 20.0, 62, 1, 64, 64);
   set_traffic(3, 40.0, 63, 1, 64, 64);
-  run_for(20.0, "shape_fast");
+
+  // Use up the bursts first: 2,048 quanta at the 27 M quanta/s sent above
+  // 25 Gb/s take 75 us
+  run_for(120.0, "shape_fast");
 
   // D / (N x q) is under 1 % for the windows below
   fork

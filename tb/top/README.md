@@ -178,9 +178,9 @@ Every grant of every scenario is checked against the reference model's bucket of
 |---|---|---|
 | shape_mix | 1,000 LLIDs of port 0 at a thousandth of the port each, sent bursts of eight 64-byte frames at random that average 56 % of that, 40 M/s, the other ports unshaped over 1,000 LLIDs | 40 M/s on every port with no drop, every grant within its bucket |
 | shape_parked | four LLIDs at R = 1 parked with 18 frames each beside one unshaped LLID at 40 M/s on ports 0 and 1, 990 LLIDs parked with two frames each beside ten unshaped LLIDs at 40 M/s on port 2, then the profile made unshaped | 40 M/s with no drop, every parked LLID granted within 2,600 cycles of the profile write, no chase context holding a parked LLID past 16 cycles |
-| shape_alone | one LLID a port at 6.25 Gb/s and burst 512, alone on its ring, sent 10 M/s of 64-byte frames | granted quanta within 1 % of its rate over 150 us, every ring and calendar event clean |
+| shape_alone | one LLID a port at 6.25 Gb/s and burst 512, alone on its ring, sent 10 M/s of 64-byte frames | after 100 us that use up the burst, granted quanta within 1 % of its rate over 150 us, every ring and calendar event clean |
 | shape_slow | port 0, an LLID at R = 1 and burst 256 sent three 1,518-byte frames, and an LLID at R = 4,000 idle for 600 us | exactly two frames granted at R = 1 and the LLID parked, the idle LLID's bucket full and its next frame granted within 1 us |
-| shape_fast | 50 Gb/s at 40 M/s of 64-byte frames, 25 Gb/s at 2.2 M/s of 1,500-byte frames, 12.5 Gb/s at 20 M/s of 64-byte frames, one unshaped port | 25 and 12.5 Gb/s within 1 % over 150 us, no drop at 40 M/s |
+| shape_fast | 50 Gb/s at 40 M/s of 64-byte frames, 25 Gb/s at 2.2 M/s of 1,500-byte frames, 12.5 Gb/s at 20 M/s of 64-byte frames, one unshaped port | after 120 us that use up the bursts, 25 and 12.5 Gb/s within 1 % over 150 us, no drop at 40 M/s |
 | shape_ecc | 32 LLIDs a port at 1.2 Gb/s, 40 M/s, 40 single-bit errors in bucket words and 40 in link words a port, one upset index a port, then a double-bit bucket word on port 0 and link word on port 2 | every grant within its bucket, INDEX_ERRORS 1 a port, exactly one flush notice on ports 0 and 2 and none on ports 1 and 3 |
 | collide_shape | as collide01 on ports 0 and 1 with the LLID shaped to 30 Gb/s, its weight rewritten every round and its index or a profile's rate every eighth round | enqueue and weight bins at 100, at least 100 parks and releases a port |
 | shape_idle | as idle, on 16 LLIDs a port shaped to 1 Gb/s with a burst of 4,096 | every latency under 1 us |
