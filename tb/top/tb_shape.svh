@@ -386,10 +386,16 @@ task automatic scenario_shape_ecc();
   for (int p = 0; p < 4; p++) flushes_before[p] = rx_count[p].flushes;
   for (int p = 0; p < 4; p++) set_traffic(p, 10.0, 32 * p, 32, 64, 128);
   run_for(5.0, "shape_ecc");
+  // A link word is read only by the walk and the scrub, so park two LLIDs of
+  // port 2 and drain the calendar with a profile write to walk them
+  park_llids(2, 2, 900, 2, 4, 1518);
   plant_shape_error(0, 0, 3, 4);
   plant_shape_error(0, 0, 3, 9);
-  plant_shape_error(2, 1, 70, 2);
-  plant_shape_error(2, 1, 70, 7);
+  plant_shape_error(2, 1, 900, 2);
+  plant_shape_error(2, 1, 901, 2);
+  plant_shape_error(2, 1, 900, 7);
+  plant_shape_error(2, 1, 901, 7);
+  set_profile(2, 2, 1, 256);
   run_for(60.0, "shape_ecc");
   for (int p = 0; p < 4; p++) begin
     if ((p == 0 || p == 2) && rx_count[p].flushes != flushes_before[p] + 1)
@@ -409,14 +415,18 @@ task automatic scenario_collide_shape();
   int rate;
   int llids [$];
   target = tuning("collide_target", BIN_TARGET);
-  rate = rate_for_gbps(30.0);
+
+  // Send 717 M quanta/s against 703 and 615 M quanta/s, so that the LLID
+  // parks often and its queue grows slowly enough not to fill the pool
+  rate = rate_for_gbps(45.0);
   for (int p = 0; p < 2; p++) begin
     set_profile(p, 1, rate, 2048);
-    set_profile(p, 2, rate / 2, 1024);
+    set_profile(p, 2, rate * 7 / 8, 1024);
     set_llid_profile(p, 400 + p, 1);
   end
   settle_shaping();
   start_collide_traffic(4'b0011, 400, 1022, 136, 144, 16);
+  for (int p = 0; p < 2; p++) traffic[p].rate_mps = 35.0;
   run_for(10.0, "collide_shape");
 
   // Rewrite the weight every round, and every eighth round move the LLID to
@@ -429,12 +439,15 @@ task automatic scenario_collide_shape();
       more = 1'b1;
       set_weight(p, 400 + p, int'($urandom_range(1022, 1)));
       if (round % 16 == 7) set_llid_profile(p, 400 + p, 1 + (round / 16) % 2);
-      if (round % 16 == 15) set_profile(p, 1 + (round / 16) % 2, rate / (1 + int'($urandom_range(3))), 2048);
+      if (round % 16 == 15)
+        set_profile(p, 1 + (round / 16) % 2, rate * int'($urandom_range(8, 6)) / 8, 2048);
     end
     if (!more) break;
     if (round % 100 == 99) progress("collide_shape");
   end
 
+  // Drain unshaped, then read the LLID back at profile 0
+  for (int p = 0; p < 2; p++) set_llid_profile(p, 400 + p, 0);
   drain(300.0);
   report_bins(4'b0011, 6'b00_1111);
   for (int p = 0; p < 2; p++) begin
@@ -514,10 +527,11 @@ task automatic scenario_shape_flush();
   park_llids(1, 1, 200, 6, 4, 1518);
   for (int p = 0; p < 4; p++) ref_counters_reset(p, 1, longint'($realtime));
   time_check = 1'b0;
-  expect_notice_first(4'b1111, "the allocator reset with llids parked");
   hold_reset("alloc", 1'b1);
   #500ns;
+  domain_edge("alloc");
   hold_reset("alloc", 1'b0);
+  expect_notice_first(4'b1111, "the allocator reset with llids parked");
   for (int p = 0; p < 4; p++) ref_rebase(p);
   quick_offset(0);
   quick_offset(1);

@@ -181,8 +181,8 @@ Every grant of every scenario is checked against the reference model's bucket of
 | shape_alone | one LLID a port at 6.25 Gb/s and burst 512, alone on its ring, sent 10 M/s of 64-byte frames | after 100 us that use up the burst, granted quanta within 1 % of its rate over 150 us, every ring and calendar event clean |
 | shape_slow | port 0, an LLID at R = 1 and burst 256 sent three 1,518-byte frames, and an LLID at R = 4,000 idle for 600 us | exactly two frames granted at R = 1 and the LLID parked, the idle LLID's bucket full and its next frame granted within 1 us |
 | shape_fast | 50 Gb/s at 40 M/s of 64-byte frames, 25 Gb/s at 2.2 M/s of 1,500-byte frames, 12.5 Gb/s at 20 M/s of 64-byte frames, one unshaped port | after 120 us that use up the bursts, 25 and 12.5 Gb/s within 1 % over 150 us, no drop at 40 M/s |
-| shape_ecc | 32 LLIDs a port at 1.2 Gb/s, 40 M/s, 40 single-bit errors in bucket words and 40 in link words a port, one upset index a port, then a double-bit bucket word on port 0 and link word on port 2 | every grant within its bucket, INDEX_ERRORS 1 a port, exactly one flush notice on ports 0 and 2 and none on ports 1 and 3 |
-| collide_shape | as collide01 on ports 0 and 1 with the LLID shaped to 30 Gb/s, its weight rewritten every round and its index or a profile's rate every eighth round | enqueue and weight bins at 100, at least 100 parks and releases a port |
+| shape_ecc | 32 LLIDs a port at 1.2 Gb/s, 40 M/s, 40 single-bit errors in bucket words and 40 in link words a port, one upset index a port, then a double-bit bucket word on port 0, and double-bit link words of two LLIDs parked on port 2 that a profile write makes the walk read | every grant within its bucket, INDEX_ERRORS 1 a port, exactly one flush notice on ports 0 and 2 and none on ports 1 and 3 |
+| collide_shape | as collide01 on ports 0 and 1 at 35 M/s with the LLID shaped to 45 Gb/s, its weight rewritten every round and its index or a profile's rate (six to eight eighths of 45 Gb/s) every eighth round, made unshaped before the drain | enqueue and weight bins at 100, at least 100 parks and releases a port |
 | shape_idle | as idle, on 16 LLIDs a port shaped to 1 Gb/s with a burst of 4,096 | every latency under 1 us |
 | shape_flush | six LLIDs a port parked at R = 1, then a loss of lock on port 0, a 50 us stop of the right-side clock and an allocator reset | after each, the calendar empty, the parked LLIDs not parked and read as full, counted drops, and the profiles and indexes kept through the reset |
 
