@@ -20,7 +20,7 @@ No grant broke the bound. At 25 Gb/s a window of 100 frames of 190 quanta misses
 
 ## Release 1.0 RTL
 
-The testbench was built from f5e5ca6 in 1,869 s on a loaded machine. The shaping commits after it change only the probes, which this RTL does not compile, and the wait after profile writes. All 22 scenarios of release 1.0 passed with the shaping check active on every grant, so the model changes nothing for LLIDs at profile 0.
+The testbench was built from f5e5ca6 in 1,869 s on a loaded machine. The shaping commits after it change only the probes, which this RTL does not compile, and the wait after profile writes. Because `tb/top/run.sh` rebuilds first, the binary was run directly, one or two scenarios at a time. All 22 scenarios of release 1.0 passed with the shaping check active on every grant (smoke 29 s, ecc 355 s, collide_flush23 213 s the longest), so the model changes nothing for LLIDs at profile 0.
 
 | Scenario | Result | Model errors | Bench errors | Why it fails here |
 |---|---|---:|---:|---|
@@ -56,4 +56,6 @@ The RTL differs from the *Register map* in one place. LLID_SELECT reads only the
 
 Three results are open against the RTL. LATE_RESTAMPS counted 30, 4 and 71 elapsed times taken as 768 ticks, which the *Specification* (Restamp sweep) rules out while the sweep runs. On port 2 of shape_parked only 32 of the 990 LLIDs sent past their burst were on the calendar's lists, the rest stayed on the ring, and the ten unshaped LLIDs were held to 6.79 M/s, which is the case of review row U2. In collide_shape PARKS fell 8 short of the parked outcomes that the probes saw on port 1.
 
-Four failures were the testbench's. shape_alone and shape_fast began measuring 20 us after the traffic started, while up to 2,048 quanta of burst were still in the bucket, so they read 0.6 to 2.1 % above the rate, and they now wait 100 and 120 us. shape_ecc planted its double-bit link word in an LLID that was not parked, which only the scrub would read within 60 us, and it now plants in two parked LLIDs and drains the calendar with a profile write. shape_flush armed its flush-notice watch before the allocator reset, so a record already on its way was taken as the first block, and it now arms it at the release as the resets scenario does. collide_shape sent 820 M quanta/s against a 30 Gb/s profile, which filled the pool, and its last profile left the drain too slow for 300 us. It now sends 35 M/s against 45 Gb/s and drains at profile 0. These changes (fb1b6f6, 89ddc31) were not run on the shaping RTL within this work.
+Four failures were the testbench's. shape_alone and shape_fast began measuring 20 us after the traffic started, while up to 2,048 quanta of burst were still in the bucket, so they read 0.6 to 2.1 % above the rate, and they now wait 100 and 120 us. shape_ecc planted its double-bit link word in an LLID that was not parked, which only the scrub would read within 60 us, and it now plants in two parked LLIDs and drains the calendar with a profile write. shape_flush armed its flush-notice watch before holding the allocator reset, unlike the resets scenario, so a record sent before the reset could be taken as the first block. It now arms it at the release, and whether the RTL sends the notice first with LLIDs parked is still to be seen. collide_shape sent 820 M quanta/s against a 30 Gb/s profile, which filled the pool, and its last profile left the drain too slow for 300 us. It now sends 35 M/s against 45 Gb/s and drains at profile 0. These changes (fb1b6f6, 89ddc31) were not run on the shaping RTL within this work.
+
+The model takes the stamp of a bucket not written since a flush as the tick of the pass that reads it. The *Specification* (Bucket) says only that such a bucket reads as full and takes no refill, and a stale stamp kept through that pass would credit up to 767 ticks that were never waited at the next pass.
