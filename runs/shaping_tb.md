@@ -38,7 +38,7 @@ shape_slow showed that the model's looser setting after an index write (4,096 re
 
 ## Shaping RTL at 73c3ef3
 
-A scratch merge of this branch at 4e1514e with the shaping RTL at 73c3ef3 was built in 2,107 s with the probes compiled (`OLT_SHAPING`, from `rtl/alloc/calendar.sv`), and smoke and the nine shaping scenarios were run (`tb/top/run.sh smoke shape_slow shape_idle shape_alone shape_fast shape_mix shape_parked shape_ecc collide_shape shape_flush`). smoke passed. No grant of any scenario broke the bound, no event found an LLID already on the ring or in the calendar, and no chase context held a parked LLID. The profile registers read back as the model formed them, reciprocals included, and INDEX_ERRORS counted the one planted index of each port.
+A scratch merge of this branch at dfc2e42 with the shaping RTL at 73c3ef3 was built in 2,107 s with the probes compiled (`OLT_SHAPING`, from `rtl/alloc/calendar.sv`), and smoke and the nine shaping scenarios were run (`tb/top/run.sh smoke shape_slow shape_idle shape_alone shape_fast shape_mix shape_parked shape_ecc collide_shape shape_flush`). smoke passed. No grant of any scenario broke the bound, no event found an LLID already on the ring or in the calendar, and no chase context held a parked LLID. The profile registers read back as the model formed them, reciprocals included, and INDEX_ERRORS counted the one planted index of each port.
 
 | Scenario | Grants checked | Parks | Model errors | Bench errors | What failed |
 |---|---:|---:|---:|---:|---|
