@@ -59,3 +59,7 @@ Three results are open against the RTL. LATE_RESTAMPS counted 30, 4 and 71 elaps
 Four failures were the testbench's. shape_alone and shape_fast began measuring 20 us after the traffic started, while up to 2,048 quanta of burst were still in the bucket, so they read 0.6 to 2.1 % above the rate, and they now wait 100 and 120 us. shape_ecc planted its double-bit link word in an LLID that was not parked, which only the scrub would read within 60 us, and it now plants in two parked LLIDs and drains the calendar with a profile write. shape_flush armed its flush-notice watch before holding the allocator reset, unlike the resets scenario, so a record sent before the reset could be taken as the first block. It now arms it at the release, and whether the RTL sends the notice first with LLIDs parked is still to be seen. collide_shape sent 820 M quanta/s against a 30 Gb/s profile, which filled the pool, and its last profile left the drain too slow for 300 us. It now sends 35 M/s against 45 Gb/s and drains at profile 0. These changes (fb1b6f6, 89ddc31) were not run on the shaping RTL within this work.
 
 The model takes the stamp of a bucket not written since a flush as the tick of the pass that reads it. The *Specification* (Bucket) says only that such a bucket reads as full and takes no refill, and a stale stamp kept through that pass would credit up to 767 ticks that were never waited at the next pass.
+
+## Second run on the shaping RTL
+
+The same scratch merge with the fixes above (7ea2d1c with 73c3ef3) was built again and shape_alone, shape_fast, shape_ecc, collide_shape, shape_flush and shape_slow were run. No grant broke the bound and no ring or calendar event was out of place. shape_alone granted 0.999 of its rate on all four ports, and shape_fast 1.002 at 25 Gb/s and 1.000 at 12.5 Gb/s, all within 1 %. collide_shape reached the weight bin on both ports with 573 and 673 parks and releases, 4,516 drops and no model error, and PARKS matched the probes. shape_flush now sees the flush notice first after the allocator reset. Apart from the read-back, which is not built, the only failure was in shape_ecc, where chase context 0 of port 2 held LLID 900 for at least 19 cycles after it parked, past the 16-cycle allowance for its merge slot. Whether that is a context kept through the wait or a slow merge slot was not looked into.
