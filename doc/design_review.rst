@@ -305,6 +305,44 @@ Changes found by implementation
        MAC model compares every notice with the FIFO entry it came from;
        enqueue unit tests ``flush``, ``flush_level``, ``stale_resync``,
        ``tx_flush`` and ``reset``.
+   * - P6
+     - Each return of a stopped forwarded clock put the time base 72
+       forwarded-clock cycles (93.75 quanta) behind the MAC, because the
+       receive restart stops the edge clock for 240 ns while the MAC's clock
+       runs. The loss added up, so after a second stop a record that waited
+       the worst case missed the MAC's lead (52 and 65 quanta late in the
+       worked case).
+     - high
+     - The time base adds back the cycles that each restart hides, 72, or 71
+       when ``rx_clk`` stopped high, and counts half ``rx_clk`` cycles, so it
+       stays within one ``rx_clk`` cycle of its offset to the MAC after any
+       number of stops (*Specification*, Channel time and positions).
+     - Top-level scenario ``clockstop`` (six stops of each side, the error
+       counted after every restart, a record held to the worst wait);
+       time base unit test ``chan_time_events``.
+   * - P7
+     - The receive aligner decided each slip from the raw block headers
+       through eleven LUT levels, and ``rx_clk_r`` met 150 MHz by 0.04 ns on
+       one release seed and missed it on two seeds of an earlier commit.
+     - medium
+     - The header-uniform compare and the hunt's quiet state are formed a
+       cycle early and registered, so the slip decision starts from flags.
+       Lock behaviour is unchanged cycle for cycle.
+     - Link unit suite (681 case logs equal to the release RTL);
+       ``runs/rx_align.md`` (out of context at 200 MHz, four seeds);
+       ``runs/pnr_defects.md``.
+   * - P8
+     - The release routes met ``alloc_clk`` by 0.04 ns on seed 1 and missed
+       it by 0.18 ns on seed 2, on the quanta correction after the
+       descriptor RAM into a chase entry and on the free list's pointer
+       into the store's port B address.
+     - medium
+     - The chase registers the returned quanta raw and corrects them as the
+       descriptor lands, and the free list forms its port B address and
+       claim a cycle ahead (*Specification*, Chase and Descriptor store and
+       free list).
+     - Grant, enqueue and scrub unit suites; ``runs/pnr_store_margin.md``
+       and ``runs/pnr_defects.md`` (four seeds met).
 
 Protocol models
 ---------------
