@@ -305,6 +305,8 @@ module tb_enq;
   bit        killed_model;
   bit        poisoned;
   int        ecc_flag_cycle;
+  int        broken_read_node;
+  int        broken_read_due;
 
   // Number after the last entry used, and the entries written before the last loss
   int        last_next;
@@ -462,6 +464,23 @@ module tb_enq;
     link_fall_now   = 1'b1;
   endfunction
 
+  // Tell whether a word is written at the coming edge
+  // A bit flipped in such a word is lost to the write, so the word is left
+  // alone. Otherwise a clean word counts as broken, and the bench waits for a
+  // flush that never comes.
+  function automatic bit desc_landing(int node);
+    return u_store.u_desc.wr_en && int'(u_store.u_desc.wr_addr) == node;
+  endfunction
+
+  function automatic bit link_landing(int node);
+    return (u_store.link_a_en && int'(u_store.link_a_addr) == node)
+           || (u_store.push_b_en && int'(u_store.port_b_addr) == node);
+  endfunction
+
+  function automatic bit table_landing(int llid);
+    return u_enq.u_table.write_c && int'(u_enq.u_table.write_c_llid) == llid;
+  endfunction
+
   // Inject one single-bit error into a queued store word or a table word
   task automatic inject_error();
     int llid;
@@ -471,28 +490,28 @@ module tb_enq;
     if (accepted[llid].size() != 0) node = accepted[llid][$urandom_range(accepted[llid].size() - 1)].node;
     case ($urandom_range(3))
       0: begin
-        if (node >= 0 && held[node] && !desc_flipped[node]) begin
+        if (node >= 0 && held[node] && !desc_flipped[node] && !desc_landing(node)) begin
           flip_desc(node, $urandom_range($bits(u_store.u_desc.memory[0]) - 1));
           desc_flipped[node] = 1'b1;
           injected++;
         end
       end
       1: begin
-        if (node >= 0 && link_written[node] && !link_flipped[node]) begin
+        if (node >= 0 && link_written[node] && !link_flipped[node] && !link_landing(node)) begin
           flip_link(node, $urandom_range(17));
           link_flipped[node] = 1'b1;
           injected++;
         end
       end
       2: begin
-        if (!main_flipped[llid]) begin
+        if (!main_flipped[llid] && !table_landing(llid)) begin
           u_enq.u_table.u_main.memory[llid][$urandom_range(31)] ^= 1'b1;
           main_flipped[llid] = 1'b1;
           injected++;
         end
       end
       default: begin
-        if (!copy_flipped[llid]) begin
+        if (!copy_flipped[llid] && !table_landing(llid)) begin
           u_enq.u_table.u_copy.memory[llid][$urandom_range(31)] ^= 1'b1;
           copy_flipped[llid] = 1'b1;
           injected++;
@@ -515,25 +534,27 @@ module tb_enq;
     second = (first + 1 + $urandom_range(16)) % 18;
     case ($urandom_range(3))
       0: begin
-        if (!held[node] || desc_flipped[node] || desc_broken[node]) return;
+        if (!held[node] || desc_flipped[node] || desc_broken[node] || desc_landing(node)) return;
         flip_desc(node, first);
         flip_desc(node, second);
         desc_broken[node] = 1'b1;
       end
       1: begin
-        if (!link_written[node] || link_flipped[node] || link_broken[node]) return;
+        if (!link_written[node] || link_flipped[node] || link_broken[node] || link_landing(node)) begin
+          return;
+        end
         flip_link(node, first);
         flip_link(node, second);
         link_broken[node] = 1'b1;
       end
       2: begin
-        if (main_flipped[llid]) return;
+        if (main_flipped[llid] || table_landing(llid)) return;
         u_enq.u_table.u_main.memory[llid][first] ^= 1'b1;
         u_enq.u_table.u_main.memory[llid][second] ^= 1'b1;
         main_flipped[llid] = 1'b1;
       end
       default: begin
-        if (copy_flipped[llid]) return;
+        if (copy_flipped[llid] || table_landing(llid)) return;
         u_enq.u_table.u_copy.memory[llid][first] ^= 1'b1;
         u_enq.u_table.u_copy.memory[llid][second] ^= 1'b1;
         copy_flipped[llid] = 1'b1;
@@ -784,6 +805,14 @@ module tb_enq;
       fail("uncorrectable error reported");
     end
 
+    // Require a report within two cycles of a broken word's return
+    if (table_uncorrectable || store_uncorrectable || rst || flushing) broken_read_due = -1;
+    if (broken_read_due >= 0 && cycle > broken_read_due) begin
+      fail($sformatf("read of broken node %0d returned without an uncorrectable report",
+                     broken_read_node));
+      broken_read_due = -1;
+    end
+
     // Stop every write at once on an uncorrectable word, and flush next
     if (ecc_flag_cycle == cycle - 1 && !rst && !flushing) fail("no flush after an uncorrectable word");
     if ((table_uncorrectable || store_uncorrectable) && !rst) begin
@@ -878,6 +907,10 @@ module tb_enq;
       reading[llid] = 1'b0;
       if (rd_ret_node != NODE_W'(done.node)) fail("read returned the wrong node");
       if (desc_broken[done.node] || (done.trusted && link_broken[done.node])) begin
+        if (!poisoned) begin
+          broken_read_node = done.node;
+          broken_read_due  = cycle + 2;
+        end
         poisoned = 1'b1;
       end else if (rd_desc !== stored_desc[done.node]) begin
         fail($sformatf("node %0d read %h, written %h", done.node, rd_desc,
@@ -1404,6 +1437,7 @@ module tb_enq;
     power_on_tx     = 1'b0;
     poisoned        = 1'b0;
     ecc_flag_cycle  = -10;
+    broken_read_due = -1;
     no_ecc_flush    = $test$plusargs("no_ecc_flush");
     last_known      = 1'b0;
     last_next       = 0;
