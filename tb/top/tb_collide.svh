@@ -225,13 +225,6 @@ localparam logic [11:0] SLICE_SCRUB_CORRECTED = 12'h054;
 localparam logic [11:0] SLICE_SCRUB_PASSES   = 12'h05C;
 
 
-// Take an integer tuning value from the command line
-function automatic int tuning(input string name, input int fallback);
-  int value;
-  if ($value$plusargs({name, "=%d"}, value)) return value;
-  return fallback;
-endfunction
-
 bit bus_busy = 1'b0;
 
 // Write a register from one of several processes that share the bus

@@ -411,7 +411,6 @@ task automatic scenario_resets();
   drain(200.0);
 endtask
 
-`ifndef TB_NETLIST
 // Lose port 0's lock with the shortest burst that loses it, so that the link
 // relocks at once and the entries behind its resync entry wait out most of
 // the scan. Lose it again as soon as the flush notice arrives, a little later
@@ -446,6 +445,7 @@ task automatic scenario_relapse_worst();
   check_undisturbed(4'b0001, "by the losses of port 0");
 endtask
 
+`ifndef TB_NETLIST
 // Hold one reset for a given time at 40 M/s, then require a flush notice as
 // the first block of every port that could lose records
 task automatic hold_long_reset(input string domain, input real hold_us);
@@ -505,8 +505,8 @@ task automatic run_scenario();
     "errors":   scenario_errors();
     "resets":   scenario_resets();
     "drift":    scenario_drift();
-`ifndef TB_NETLIST
     "relapse_worst": scenario_relapse_worst();
+`ifndef TB_NETLIST
     "long_resets": scenario_long_resets(100.0);
     "long_resets_1ms": scenario_long_resets(1000.0);
     "collide01": scenario_collide(4'b0011, "collide01");

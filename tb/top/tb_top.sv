@@ -87,6 +87,13 @@ module tb_top;
     if (notes.size() < 8) notes.push_back(text);
   endtask
 
+  // Take an integer tuning value from the command line
+  function automatic int tuning(input string name, input int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) return value;
+    return fallback;
+  endfunction
+
   `include "tb_regs.svh"
   `include "tb_stats.svh"
 

@@ -142,3 +142,32 @@ relapse and pool_full reach no signal inside the slices themselves. They could r
 The judge was seen to fail on altered copies of this run's summary and logs: with drift's summary line removed (`drift FAILED, no summary line`), with two model errors in idle (`idle FAIL: model errors 2, bench errors 0`), with a stats error that its pattern does not allow (`stats FAIL: model errors 0, bench errors outside its exception 1`), with stats passing (`stats FAIL: passed, so take it off tb/netlist/exceptions.tsv`), with no summary at all, and with an exception for a scenario that the CI set does not have.
 
 The four-state run was not repeated.
+
+## Every CI scenario on the main branch's RTL
+
+`make netlist-runs JOBS=4` was run on 2986772 with the tree of this record, whose RTL is that of da2376e: the release 1.0 RTL with the receive aligner, notice, time base and store-side fixes. Synthesis gave 57,967 LUT4, 30,339 flip-flops, 196 DP16KD and 4 MULT18X18D, and the netlist bench was built in 412 s.
+
+The first run failed on `relapse_worst`, which the CI set had gained with the notice fix: the netlist bench left the scenario out, because its tuning values were read by a function of the collide bench, so it reported `unknown scenario relapse_worst` and sent nothing. The scenario reaches no signal inside the slices, so the function moved to the top of the bench and the scenario now runs on the netlist as well. `long_resets` stays out, as `resets` does, because it holds its resets through the top-level reset nets.
+
+| Scenario | Netlist result | Sent | Delivered | Dropped | Max latency | Min margin | Relock | Wall |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| smoke | pass | 396 | 396 | 0 | 2,386 ns | 965 | | 68 s |
+| stalls | pass | 7,148 | 7,148 | 0 | 2,396 ns | 952 | | 128 s |
+| errors | pass | 6,660 | 6,282 | 378 | 396 ns | 950 | 13.69 us | 90 s |
+| drift | pass | 19,198 | 19,198 | 0 | 2,383 ns | 951 | | 152 s |
+| relapse_worst | pass | 35,376 | 28,670 | 6,706 | 3,788 ns | 909 | | 84 s |
+| rate16 | pass | 30,512 | 30,512 | 0 | 2,383 ns | 946 | | 138 s |
+| rate1000 | pass | 28,798 | 28,798 | 0 | 2,366 ns | 950 | | 128 s |
+| backlog1 | pass | 25,596 | 25,596 | 0 | 2,493 ns | 947 | | 36 s |
+| drain | pass | 32,050 | 32,050 | 0 | 120,640 ns | 925 | | 128 s |
+| fill25 | pass | 15,996 | 15,996 | 0 | 2,389 ns | 944 | | 128 s |
+| idle | pass | 160 | 160 | 0 | 400 ns | 951 | | 132 s |
+| clockstop | pass | 24,330 | 23,508 | 822 | 2,085 ns | 950 | 13.83 us | 153 s |
+| stats | expected failure, 106 bench errors, 0 model errors | 26,486 | 25,678 | 808 | 299,671 ns | 951 | | 88 s |
+
+```
+netlist-runs: 13 of 24 CI scenarios on the netlist, 11 left out: resets, long_resets, collide01, collide23, collide_flush01, collide_flush23, collide_scrub, weight_max, relapse, pool_full, ecc
+netlist-runs: 12 passed, 0 failed, 11 left out, table in build/netlist/runs.md
+```
+
+The summary lines were compared with those of the RTL runs in the clean-clone CI of 2986772, field by field. Eleven scenarios give the same figures. The dual-grant counts read 0 on the netlist, because their probes do not survive synthesis. clockstop on the netlist ends after the sixth stop of each side, because the records held to the worst wait, which set its RTL margin of 498 quanta, are held through the record FIFO's read enable inside the slices and are left out of a netlist run. The stats errors are the same 106 as on the release RTL. The four-state run was not repeated.
