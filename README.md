@@ -17,7 +17,7 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its twenty-two CI scenarios,
+model's own tests, runs the top-level testbench on its twenty-four CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
@@ -28,13 +28,16 @@ updated.
 |---|---|
 | `make pnr SEED=n` | full-size place and route on one seed, with the crossing check and a placement picture, in `build/pnr/seedn/` |
 | `make pnr-seeds` | the committed seed and three others |
-| `make model` | the two Murphi protocol models (Debian package `rumur`) |
+| `make model` | the Murphi protocol models of the hand-off and the grant pipeline, and the grant pipeline with the shaping's parked outcome (Debian package `rumur`) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock |
 | `tb/top/run.sh --long <scenario>` | full-length top-level runs |
 | `make rates` | full-length runs of the four 40 M/s scenarios with a per-port rate check (`runs/rates.md`) |
 | `make coverage` | the CI scenarios with Verilator line coverage, table in `runs/coverage.md` |
 | `make netlist-smoke` | the smoke scenario on the synthesized netlist (`runs/netlist.md`) |
+| `make netlist-runs` | every CI scenario that the netlist can check, on the synthesized netlist, with the exceptions of `tb/netlist/exceptions.tsv` (`runs/netlist.md`) |
 | `make fourstate` | the netlist in Icarus from power-on, every control output known after reset |
+| `make notices` | the full-length notice scenarios `relapse_worst` (24 rounds) and `long_resets_1ms` (`runs/notices.md`) |
+| `make unit-budget COMMIT=c` | LUT4, flip-flop, EBR and multiplier counts of the allocator and scheduler of each slice at commit c (`runs/baseline_1_0.md`) |
 | `make hold-demo` | shows that nextpnr reports a hold violation, which `make pnr` needs before it trusts a silent log (`runs/hold.md`) |
 | `make release JOBS=15` | every result from a clean checkout: lint, unit suites, the top-level CI set, synthesis, four seeds, the bitstream of seed 1, coverage, the netlist smoke test, the four-state run, full-length rates and the hold demonstration, with a summary in `build/release/summary.md` (`make release-plan` lists the stages; `RELEASE_FLAGS=--keep-going` runs past a failed stage) |
 
@@ -60,25 +63,36 @@ cache folder.
 
 ## Status
 
-Release 1.0 is commit affe207. Every figure below comes from `make release
-JOBS=15` run on a clean clone of that commit (`runs/release.md`), unless the row
-names another run. Commits after affe207 change only documents, run records,
-the coverage reasons and the planted-fault driver's time limit. The clean-clone
-CI run of 430805f passed, and the commits after it change only run records and
-this file (`runs/release.md`).
+Release 1.0 is commit affe207, and its figures come from `make release
+JOBS=15` run on a clean clone of that commit (`runs/release.md`). The main
+branch has since fixed five defects that release 1.0 lists: the time base after
+a forwarded-clock stop, notices after a quick second loss or a long reset, the
+receive aligner's margin, the untested DELAYG refusals and the store side of the
+grant loop. The top-level testbench has lost its branches for a build without
+the scrub, so a missing scrub source fails the build. Its RTL is that of da2376e, which was placed and routed on four
+seeds (`runs/pnr_defects.md`), and the clean-clone CI run of 4626c3b passed
+all seven stages in 582 s. Rows that name no other run give release 1.0 figures, and a row
+marked *main* gives the figure of the run it names on the main branch's RTL.
 Out-of-context figures come from `runs/ooc.md`.
+
+The field upgrade, per-LLID peak-rate shaping in the grant loop, is specified
+(*Specification*, Peak-rate shaping; *Interface*; *Register map*), modelled
+(`make model`, grant_park) and reviewed (*Design review*, U1 to U5), and the
+allocator and scheduler baseline that its budget is judged against is recorded
+(`runs/baseline_1_0.md`). Its RTL is not on the main branch, and release 1.1
+is not built (Known issues).
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| All four ports pass descriptors end to end through the real top level against the serial reference model | release tb stage: 22 passed, 0 failed, no known miss |
+| All four ports pass descriptors end to end through the real top level against the serial reference model | release tb stage: 22 passed, 0 failed, no known miss; *main*: clean-clone CI of 4626c3b, 24 passed, 0 failed, no known miss |
 | 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | scenarios rate16, rate1000, backlog1, drain (32,050 sent, 0 dropped); grant unit suites backlog1 48.1 M/s, backlog16 53.3 M/s, backlog64 48.3 M/s |
 | Idle latency under 1 us | scenario idle: worst 400 ns |
-| Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.7 us, drops reported by notices, port 1 untouched |
+| Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.7 us, drops reported by notices, port 1 untouched; *main*: relock 13.69 us, 378 drops, because a flush now also drops the descriptors that arrive during its scan (`runs/notices.md`) |
 | Lock on idle-only traffic at every lane skew below one UI | link unit suite: 14 bit phases with 16 lane skews in idle, full and mixed traffic (672 cases, each with a loss and relock), worst 250 blocks on idle traffic against the 500-block limit; `idle_alias` for every idle block (`runs/idle_lock.md`) |
-| A side's forwarded clock stopped for 1, 50 and 200 us: both ports flush with counted drops and relock with no host action, the other side undisturbed | scenario clockstop: flush notice 13.8 us after the restart for a 1 us stop and 4.3 to 4.5 us for 50 and 200 us stops, FREE_COUNT 4,096 and QUEUED_TOTAL 0 after every flush, smallest commit margin 673 quanta |
-| Records lost to a transmit or allocator reset are announced before the next record | scenario resets: the first block after the tx_l, tx_r and alloc resets is a flush notice on every affected port, and the model, which forgives no lost record, is clean |
+| A side's forwarded clock stopped for 1 to 200 us any number of times: both ports flush with counted drops and relock with no host action, the other side undisturbed, and the time base back within one `rx_clk` cycle of the MAC after every restart | *main*: scenario clockstop, six stops of each side (1, 50, 200, 5, 20 and 2 us), time base error 0 forwarded-clock cycles after every restart against a bound of 2, a record held to the worst wait after the last stop 498 and 500 quanta ahead of its start against the MAC's lead of 390 (release 1.0 lost 72 cycles a stop, 428 after six); pack unit test `chan_time_events`, eight restarts within 0 to 1 quanta (`runs/timebase.md`, design review row P6) |
+| Records lost to a transmit or allocator reset are announced before the next record | scenario resets: the first block after the tx_l, tx_r and alloc resets is a flush notice on every affected port, and the model, which forgives no lost record, is clean; *main*: scenario long_resets holds a 100 us transmit and allocator reset at 40 M/s and `make notices` 1 ms resets, every notice resolved to its own descriptor, the oldest 12 descriptors back (release 1.0: 922 and 884 descriptors, ambiguous) (`runs/notices.md`) |
 | ECC scrub of every SECDED word of every slice, 6.99 ms a pass at the reset interval, corrected words rewritten only through each table's own writer | scrub unit suite 18 passed; scenario ecc: 96 single-bit errors planted at 40 M/s in all six tables of every port, including words of an LLID offered or granted in that cycle and store nodes written or linked in that cycle, each corrected by its reader or the scrub and logged with table and address, ECC_CORRECTED equal to the events, no descriptor lost, repeated or reordered |
 | An uncorrectable word flushes only its own slice and blocks no LLID | scenario ecc: one double-bit error in each of the six tables, each followed by one flush notice of its own slice, `alarm_ecc` and ALARM_STATUS bit 4, no drop or flush on the other ports, and the LLID of a lost dequeue entry granted again after the flush; lost store words in free nodes poisoned by the scrub with the alarm clear afterwards |
 | Per-LLID counters (enqueued, granted, quanta granted, drops by cause) agree with the model, and a read during traffic returns a count its rule allows | every scenario: counters of every touched LLID (a sample of 16 a port in the large ones) read over QSPI at the end, none outside the model's range; scenario stats: every racing read between the counts at its request and answer |
@@ -88,42 +102,45 @@ Out-of-context figures come from `runs/ooc.md`.
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 673 quanta (clockstop) |
-| A second loss of lock with hundreds of FIFO entries waiting keeps every record within its commit lead | scenario relapse: 10 merged drop notices instead of 520, smallest margin 851 quanta; enqueue unit test `stale_resync` skips 12 resync entries written before the last loss and fails on a planted rule that takes them (`runs/relapse.md`, design review row P4) |
+| Every drop and flush notice resolves to exactly one descriptor, at any spacing of losses | *main*: scenario relapse_worst loses port 0's lock again 0 to 500 ns after each flush notice (24 rounds up to 2.3 us in `make notices`), no drop notice and the oldest flush notice 12 descriptors (254 ns) back; on release 1.0 it failed with 27 ambiguous notices up to 578 descriptors old; scenario relapse, no drop notice, smallest margin 940 quanta (`runs/notices.md`, design review row P5) |
 | Receive lanes sampled with the device's fixed delay for a centred clock | DELAYG in ECLK_CENTERED mode ahead of each of the 16 IDDRX2F, packed by nextpnr as 11 taps (`doc/interface.rst`, Descriptor links) |
-| The grant unit with its chase reaches 100 MHz out of context | 106.42, 106.52 and 103.72 MHz on seeds 1 to 3 of bc40855, 6,100 LUT4 (`runs/ooc.md`, The grant loop at 100 MHz) |
+| The receive aligner keeps a third of its clock out of context | *main*: `link_rx` at 220.46, 220.99 and 232.23 MHz against 200 MHz on three seeds, the hunt deciding from registered flags; `rx_clk_l` 166.61 to 183.65 MHz and `rx_clk_r` 188.82 to 196.12 MHz against 150 on four seeds of da2376e (`runs/rx_align.md`, `runs/pnr_defects.md`, design review row P7) |
+| The DELAYG model refuses every setting but the one the design uses | *main*: `tb/unit/top/delayg_tb.sv` shows the model stopping on a numeric `DEL_VALUE` and on another mode, and passing the design's setting (top unit suite, 159 passed) |
+| The grant unit with its chase reaches 100 MHz out of context | 106.42, 106.52 and 103.72 MHz on seeds 1 to 3 of bc40855, 6,100 LUT4 (`runs/ooc.md`, The grant loop at 100 MHz); *main*: 105.71 MHz on 0e95003 and the store alone 103.38 MHz on 09e9e1b, with the quanta corrected as they land in the chase and the free list's port B address formed a cycle ahead (`runs/ooc.md`, The store side of the grant loop) |
 | Every model counterexample replayed against the RTL, and a scrub rewrite of each table raced against its own writer | replay unit suite: 85 passed, 0 failed (7 traces in 19 runs, 50 scrub races, 9 planted faults, 7 trace format checks) |
-| Protocol models of the hand-off and the grant pipeline | `make model`: both pass (`runs/model.md`) |
-| Every clock met on the full device, hold too, on the committed seed and at least one other | release pnr-seeds stage: seeds 1, 3 and 4 meet every clock (alloc_clk 75.23, 78.76 and 76.29 MHz of 75), seed 2 misses alloc_clk by 0.18 ns; the worst path of each slice on every seed is in `runs/pnr_release.md`, and ecppack packs seed 1 |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of the release: 24 crossings, 0 failures (`runs/pnr_release.md`) |
-| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of the release report none (`runs/pnr_release.md`, `runs/hold.md`) |
+| Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome | `make model`: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 890,910 with 27 covers, each within its 300 s limit, and 11 planted model faults caught (`runs/model.md`) |
+| Every clock met on the full device, hold too, on the committed seed and at least one other | release pnr-seeds stage: seeds 1, 3 and 4 meet every clock (alloc_clk 75.23, 78.76 and 76.29 MHz of 75), seed 2 misses alloc_clk by 0.18 ns; the worst path of each slice on every seed is in `runs/pnr_release.md`, and ecppack packs seed 1; *main*: all four seeds of da2376e meet every clock, `alloc_clk` 82.38, 77.78, 80.68 and 82.96 MHz, the worst path of seed 2 in the time base's `advance` sum with 0.48 ns left (`runs/pnr_defects.md`) |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of the release: 24 crossings, 0 failures (`runs/pnr_release.md`); *main*: 26 crossings on four seeds of da2376e, 0 failures, the time base's two new crossings at most 1.578 ns against 13.333 ns (`runs/pnr_defects.md`) |
+| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of the release report none (`runs/pnr_release.md`, `runs/hold.md`); *main*: none on four seeds of da2376e (`runs/pnr_defects.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`) |
-| Planted faults caught | clean-clone CI of 430805f: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks |
+| CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`); *main*: clean-clone CI of 4626c3b passed all seven stages in 582 s |
+| Planted faults caught | clean-clone CI of 430805f: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks; *main*: clean-clone CI of 4626c3b, 11 active rows caught, 0 missed |
 | 40 M/s per port in full-length runs | release rates stage: rate16, rate1000 and backlog1 deliver 40.00 M/s on every port, drain 40.37 to 40.38 M/s (`runs/rates.md`) |
 | Testbench covers 90 % of the RTL lines | `make coverage` on a clean clone of 62062ed (RTL of the release): 96.5 % of 2,854 lines over the 22 CI scenarios, a reason for each of the 41 missed blocks (`runs/coverage.md`). The release run's own coverage stage reached the same figure but failed on four missed blocks that had no reason yet (`runs/release.md`) |
-| Smoke test passes on the synthesized netlist | release netlist-smoke stage: 396 of 396 delivered against the model; ten more scenarios on the netlist of 6bf5cb8 (`runs/netlist.md`) |
+| Smoke test passes on the synthesized netlist | release netlist-smoke stage: 396 of 396 delivered against the model; ten more scenarios on the netlist of 6bf5cb8 (`runs/netlist.md`); *main*: `make netlist-runs` on 2986772, 13 of the 24 CI scenarios on the netlist, 12 pass with the RTL's figures and stats fails only as its exception allows (`runs/netlist.md`) |
 | No unknown control output after reset in Icarus | release fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples (`runs/netlist.md`) |
+| The allocator and scheduler of release 1.0 counted for the field upgrade's budget | `make unit-budget COMMIT=affe207`: 8,904 to 8,933 LUT4, 3,729 flip-flops, 15 EBR and 1 MULT18X18D a slice, from a hierarchical synthesis (`runs/baseline_1_0.md`) |
 
 ## Known issues
 
 | Issue | Reason or state |
 |---|---|
-| `alloc_clk` misses on one of four seeds, with thin margins | On the release, seeds 1, 3 and 4 meet 75 MHz (75.23, 78.76, 76.29) and seed 2 reaches 74.03 MHz, 0.18 ns short on the quanta returned from the descriptor RAM to the chase of port 0. The committed seed keeps 0.04 ns on the store's port B address of port 2 (`runs/pnr_release.md`). Taking the raw link and quanta into the chase and correcting them a cycle later is the next step and is not built. |
-| `rx_clk_r` margin depends on placement | The receive aligner's hunt logic is eleven LUT levels from the block headers to the slip and settle registers. It met 150 MHz on all four release seeds, by 0.04 ns on seed 4, and missed on two seeds of 9008897 (128.24 and 149.50 MHz) with the same logic (`runs/pnr_release.md`). |
-| Out-of-context targets a third above the clock are not met | The grant unit with its chase reaches 106.42, 106.52 and 103.72 MHz of 100 on seeds 1 to 3 of bc40855, but one slice reaches 80.12 MHz and the store 89.60 MHz (`runs/ooc.md`). The slice is limited by the store's quanta correction after the descriptor RAM into a chase return entry (12.48 ns), and on other builds by the record FIFO's partner-reset request through enqueue into the free list. The store is limited by the free list. Taking the raw link and quanta into the chase and correcting them a cycle later is not built. |
+| `alloc_clk` margin on the release routes | Release 1.0 meets 75 MHz on seeds 1, 3 and 4 (75.23, 78.76, 76.29) and seed 2 reaches 74.03 MHz, 0.18 ns short on the quanta returned from the descriptor RAM to the chase of port 0 (`runs/pnr_release.md`). The main branch's RTL meets all four seeds (`runs/pnr_defects.md`), but no release has been built from it. |
+| Out-of-context targets a third above the clock are not met by the slice | The grant unit with its chase reaches 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (75 of 157,819 grants moved, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | A lost store word found by a chase read is reported again by the scrub | The read flushes the slice at once, and the word stays in the RAM until the scrub poisons it, which raises `alarm_ecc` once more without a flush (*Specification*, Uncorrectable words). |
-| Drop notices after a quick second loss can pass the 11.9 us resolution window | Entries written behind the resync entry of a flush wait until that flush ends, so a loss soon after can drop them with notices older than 512 block times, which the MAC may resolve against a later descriptor of the same number (*Specification*, Drop and flush notices). The oldest drop notice in `relapse` is 7.8 us, and 8.8 us over six more seeds and delays. No scenario forces the worst case. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run leaves them out. The stats scenario fails on the netlist only in its 52 racing reads, which need probes that synthesis removes. The resets scenario cannot force resets inside the netlist. The four-state run covers reset with idle links only. On the release netlist only smoke was run; the ten other scenarios ran on the netlist of 6bf5cb8 (`runs/netlist.md`). |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios reach into the slices, so a netlist run leaves them out. The stats scenario fails on the netlist only in its 52 racing reads, which need probes that synthesis removes. The resets scenario cannot force resets inside the netlist. The four-state run covers reset with idle links only. The long_resets scenario holds its resets the same way, so it is left out too, and clockstop skips its held records. On the release netlist only smoke was run; the main branch's netlist ran 13 scenarios (`runs/netlist.md`). |
 | Full-length runs of most scenarios not made | Only the four 40 M/s scenarios were run at full length, on the release commit (`runs/rates.md`). |
 | Interface budgets rest on assumed figures | Receive keeps 0.263 ns a side and transmit 0.223 ns a side, QSPI 7.0 ns of setup to the device and 2.0 ns to the host (`doc/interface.rst`, Electrical and timing budgets). The MAC, board and host figures are assumed, the device's centred receive window is published for 800 Mb/s and assumed at 600 Mb/s, the transmit edge clock's skew between the clock bank and the lane bank (0.100 ns) has neither a published nor a tool figure, and the `ref_clk` jitter limit is not entered. The receive sampling point is not measured. |
-| The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0". It stops on other settings, which was seen by hand in Icarus and Verilator, but no unit test checks its refusals. Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
+| The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| A flush notice after a long transmit reset can be ambiguous | The notice names a descriptor that waited out the reset, so at full load it resolves by the 512-sequence rule only for resets shorter than about 11 us. The same holds for the loss entry after a long allocator reset. |
-| Real time lost while a forwarded clock is stopped is not recovered | The time base comes back about 93 quanta behind after every stop, whether it lasted 1, 50 or 200 us, and the loss adds up: after three stops of each side in clockstop it is 279 quanta behind. Each stop takes 93 quanta from the 137 quanta by which the commit lead exceeds the worst record wait plus the MAC's lead (1,024 - 497 - 390), so after a second stop a record that waits the worst case would miss the MAC's lead. The testbench, at 10 M/s, still sees 673 quanta. |
 | Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 74,400 LUT-equivalents (89.0 %) against 49,000 on the release routes. The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
+| A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
+| The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
+| A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The top-level CI set passes at 40 M/s, but the full-length rate runs (`make rates`) were not repeated on the main branch. |
+| Field upgrade not built | The shaping RTL, with the profile table, bucket, parking, three-level calendar, restamp sweep and read-back, was merged at ef3b4c2 with its testbench at d7fe6bb and taken out again at aa4b815 and 3144a43, because the replay unit suite then failed 30 of 85 runs. On its own line of work it measured 11,287 to 11,316 LUT4 a slice for the allocator and scheduler against a limit of 9,794 to 9,826 (a tenth above the baseline), 208 of 208 DP16KD and 16 MULT18X18D, and the grant unit with shaping reached 85.88 MHz of 100 out of context. Its calendar does not yet scrub its link words, it releases an LLID whose link word was uncorrectable, and its restamp sweep is never forced, against the specification. Of the shaping scenarios, shape_parked stalled a port at 6.77 M/s and collide_shape did not reach its dual-grant counts. Release 1.1 is not built. |
