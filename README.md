@@ -115,7 +115,7 @@ is not built (Known issues).
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`); *main*: clean-clone CI of 4626c3b passed all seven stages in 582 s |
 | Planted faults caught | clean-clone CI of 430805f: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks; *main*: clean-clone CI of 4626c3b, 11 active rows caught, 0 missed |
-| 40 M/s per port in full-length runs | release rates stage: rate16, rate1000 and backlog1 deliver 40.00 M/s on every port, drain 40.37 to 40.38 M/s (`runs/rates.md`) |
+| 40 M/s per port in full-length runs | release rates stage: rate16, rate1000 and backlog1 deliver 40.00 M/s on every port, drain 40.37 to 40.38 M/s (`runs/rates.md`); *main*: `make rates` on 4626c3b, rate16, rate1000 and backlog1 40.00 M/s on every port, drain 40.36 M/s |
 | Testbench covers 90 % of the RTL lines | `make coverage` on a clean clone of 62062ed (RTL of the release): 96.5 % of 2,854 lines over the 22 CI scenarios, a reason for each of the 41 missed blocks (`runs/coverage.md`). The release run's own coverage stage reached the same figure but failed on four missed blocks that had no reason yet (`runs/release.md`) |
 | Smoke test passes on the synthesized netlist | release netlist-smoke stage: 396 of 396 delivered against the model; ten more scenarios on the netlist of 6bf5cb8 (`runs/netlist.md`); *main*: `make netlist-runs` on 2986772, 13 of the 24 CI scenarios on the netlist, 12 pass with the RTL's figures and stats fails only as its exception allows (`runs/netlist.md`) |
 | No unknown control output after reset in Icarus | release fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples (`runs/netlist.md`) |
@@ -142,5 +142,5 @@ is not built (Known issues).
 | Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 74,400 LUT-equivalents (89.0 %) against 49,000 on the release routes. The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
-| A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The top-level CI set passes at 40 M/s, but the full-length rate runs (`make rates`) were not repeated on the main branch. |
+| A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
 | Field upgrade not built | The shaping RTL, with the profile table, bucket, parking, three-level calendar, restamp sweep and read-back, was merged at ef3b4c2 with its testbench at d7fe6bb and taken out again at aa4b815 and 3144a43, because the replay unit suite then failed 30 of 85 runs. On its own line of work it measured 11,287 to 11,316 LUT4 a slice for the allocator and scheduler against a limit of 9,794 to 9,826 (a tenth above the baseline), 208 of 208 DP16KD and 16 MULT18X18D, and the grant unit with shaping reached 85.88 MHz of 100 out of context. Its calendar does not yet scrub its link words, it releases an LLID whose link word was uncorrectable, and its restamp sweep is never forced, against the specification. Of the shaping scenarios, shape_parked stalled a port at 6.77 M/s and collide_shape did not reach its dual-grant counts. Release 1.1 is not built. |

@@ -41,3 +41,20 @@ This failure also showed once more that the rate check works. It was first seen 
 ## Not covered
 
 The other scenarios of the CI set were not run at full length, since none of them loads a port at 40 M/s. Only seed 1 of the traffic generators was used.
+
+## Main branch with the release 1.0 defects fixed
+
+`make rates` was run on 4626c3b, whose RTL is that of da2376e (the receive aligner, notice, time base and store-side fixes), on a machine shared with other builds. The testbench was built in 414 s. Every port of every scenario delivers its offered rate, as on the release.
+
+| Scenario | Simulated | Sent | Delivered | Dropped | Max latency | Dual grants with enqueue (ports 0 to 3) | Wall | Result |
+|---|---:|---:|---:|---:|---:|---|---:|---|
+| rate16 | 3,324 us | 326,512 | 326,512 | 0 | 2,379 ns | 0 | 58 s | pass, 40.00 M/s a port |
+| rate1000 | 10,717 us | 324,796 | 324,796 | 0 | 2,387 ns | 0 | 186 s | pass, 40.00 M/s a port |
+| backlog1 | 2,244 us | 321,598 | 321,598 | 0 | 2,480 ns | 141, 141, 161, 161 | 40 s | pass, 40.00 M/s a port |
+| drain | 2,763 us | 160,264 | 160,264 | 0 | 637,814 ns | 911, 911, 960, 960 | 48 s | pass, 40.36 M/s a port |
+
+```
+rates: commit 4626c3b, 16 port rates, 0 failure(s), table in build/rates/rates.md
+```
+
+The grant unit grants a single backlogged LLID 41.62 M/s since the store-side change (48.1 M/s before), and at the top level backlog1 still carries 40.00 M/s on every port. Its latency rose by 44 ns and drain's by 15 us, because a returned descriptor is taken a cycle later.
