@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 JOBS  ?= 4
 
 .PHONY: ci lint unit tb synth pack pnr pnr-seeds bitstream model ooc clean
-.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates notices release release-plan unit-budget
+.PHONY: hold-demo coverage netlist-smoke netlist-runs fourstate rates notices shaping-rates release release-plan unit-budget
 
 ci:
 	flow/ci.sh
@@ -60,6 +60,9 @@ rates:
 
 notices:
 	TB_BUILD=build/notices tb/top/run.sh --long relapse_worst long_resets_1ms
+
+shaping-rates:
+	flow/shaping_rates.sh
 
 ooc:
 	flow/ooc/run_all.sh

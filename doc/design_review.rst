@@ -417,8 +417,10 @@ Field upgrade
 The peak-rate shaping of the field upgrade was reviewed in the same way, by a
 reviewer who had no part in it and worked from the requirements, the release
 1.0 specification and the shaping plan. The five faults below were accepted
-and the plan was changed, and none eased a requirement. The tests in the last
-column are planned and do not exist yet.
+and the plan was changed, and none eased a requirement. The top-level
+scenarios and the reference model's unit tests in the last column exist. They
+fail until the shaping logic is built, and the synthesis figures and the
+grant-pipeline model are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +444,9 @@ column are planned and do not exist yet.
        (*Specification*, Peak-rate shaping).
      - Planned: synthesis of the upgraded image with the EBR count and the
        per-slice list; the baseline comparison of the allocator and
-       scheduler; top-level scenarios ``shape_slow`` and ``shape_fast``
-       (accuracy at the slowest and fastest rates).
+       scheduler. Top-level scenarios ``shape_slow`` and ``shape_fast``
+       (accuracy at the slowest and fastest rates), and the reference
+       model's serial rate runs (``make shaping-rates``).
    * - U2
      - An LLID that parks with a positive deficit keeps up to two descriptors
        in a chase context for its whole wait (440 us at 6.4 Mb/s). Four such
@@ -453,10 +456,10 @@ column are planned and do not exist yet.
        takes the lower limit: 2 when the bucket is not above zero after the
        offer, 3 when it is above zero and 4 when it is above the cached
        head's quanta.
-     - Planned: top-level scenario ``shape_parked`` (four slow shaped LLIDs
-       parked beside a backlogged unshaped LLID, 40 M/s on the port, and 990
-       shaped-out LLIDs beside ten backlogged ones), with an assertion that
-       no context holds a parked LLID.
+     - Top-level scenario ``shape_parked`` (four slow shaped LLIDs parked
+       beside a backlogged unshaped LLID, 40 M/s on the port, and 990
+       shaped-out LLIDs beside ten backlogged ones), with a check on every
+       cycle that no chase context holds a parked LLID.
    * - U3
      - An LLID alone on the ring is offered every cycle. The offers in flight
        behind the one that parks it each report parked, so it is placed in
@@ -466,9 +469,11 @@ column are planned and do not exist yet.
      - A parked bit in the dequeue word, forwarded like the active bit. An
        offer that finds it set grants nothing and reports no outcome, and
        the offer of the release's ring entry clears it.
-     - Planned: the grant-pipeline model with the parked outcome; top-level
+     - Planned: the grant-pipeline model with the parked outcome. Top-level
        scenario ``shape_alone`` (one shaped LLID alone on the ring parking
-       and released, with the ring's at-most-once check and its rate).
+       and released, with the at-most-once check of the ring and calendar on
+       every cycle and its rate), and the reference model's parked-outcome
+       tests.
    * - U4
      - The 24-bit real-time position wraps every 42.95 ms, so an LLID at
        64 kb/s parked for about 287 ms is credited 29 quanta instead of 287
@@ -481,11 +486,14 @@ column are planned and do not exist yet.
        three levels and parks again after an early release. The accuracy is
        stated as a bound in quanta and as 1 % over 100 frames where that
        bound is below one frame.
-     - Planned: top-level scenario ``shape_slow`` (the slowest rate with
-       full-size frames over several wraps of real time, and an LLID idle
-       for longer than the stamp's range finding a full bucket);
-       ``shape_fast``; ``shape_mix`` (1,000 shaped LLIDs at 40 M/s, every
-       grant checked against the model's bucket).
+     - Top-level scenario ``shape_slow`` (the slowest rate parking after
+       its burst, and an LLID idle for longer than the stamp's range finding
+       a full bucket); ``shape_fast``; ``shape_mix`` (1,000 shaped LLIDs at
+       40 M/s, every grant checked against the model's bucket);
+       ``shape_idle`` (idle latency with a full bucket); ``shape_flush``
+       (link loss, stopped clock and allocator reset with LLIDs parked). The
+       slowest rate over several wraps is run on the reference model
+       (``make shaping-rates``), because one frame at 47.7 kb/s takes 258 ms.
    * - U5
      - The refill product is formed from raw words, so a correctable error in
        the stamp refills a bucket to its burst (355 quanta over the bound in
@@ -498,9 +506,9 @@ column are planned and do not exist yet.
        its stamp. A profile or index write is never forwarded into a pass
        that has read its weight word, and it drains the calendar, so every
        parked LLID is back on the ring within 2,600 cycles.
-     - Planned: top-level scenario ``shape_ecc`` (single-bit errors planted
-       in bucket and link words at 40 M/s with the bound checked at every
-       grant, and double errors that flush their slice once);
+     - Top-level scenario ``shape_ecc`` (single-bit errors planted in
+       bucket and link words at 40 M/s with the bound checked at every
+       grant, upset indexes, and double errors that flush their slice once);
        ``collide_shape`` (profile, index and weight writes meeting offers,
        parked LLIDs and drains, releases meeting rotations and JOINs at the
        ring tail, with the outcomes that *Interface* gives).

@@ -126,4 +126,72 @@ void ref_llid_range(int port, int llid, int counter, long long *low,
   *high = to;
 }
 
+void ref_shape_profile(int port, int profile, int rate, int burst,
+                       long long rt_quanta) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_shape_profile"))
+    model->shape_profile(profile, rate, burst, rt_quanta);
+}
+
+void ref_shape_index(int port, int llid, int profile, long long rt_quanta) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_shape_index"))
+    model->shape_index(llid, profile, rt_quanta);
+}
+
+void ref_shape_grant(int port, int channel, int llid, int quanta,
+                     long long rt_quanta) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_shape_grant"))
+    model->shape_grant(channel, llid, quanta, rt_quanta);
+}
+
+void ref_shape_flush(int port, long long rt_quanta) {
+  if (ref::PortModel *model = port_or_complain(port, "ref_shape_flush"))
+    model->shape_flush(rt_quanta);
+}
+
+int ref_shape_rate(int port, int profile) {
+  ref::PortModel *model = port_or_complain(port, "ref_shape_rate");
+  if (model == nullptr || profile < 0 || profile >= ref::shape::kProfiles) return -1;
+  const ref::shape::Profile &entry = model->shape().profile_of(profile);
+  return entry.shaped ? static_cast<int>(entry.rate) : 0;
+}
+
+int ref_shape_burst(int port, int profile) {
+  ref::PortModel *model = port_or_complain(port, "ref_shape_burst");
+  if (model == nullptr || profile < 0 || profile >= ref::shape::kProfiles) return -1;
+  const ref::shape::Profile &entry = model->shape().profile_of(profile);
+  return entry.shaped ? entry.burst : 0;
+}
+
+int ref_shape_recip(int port, int profile) {
+  ref::PortModel *model = port_or_complain(port, "ref_shape_recip");
+  if (model == nullptr || profile < 0 || profile >= ref::shape::kProfiles) return -1;
+  const ref::shape::Profile &entry = model->shape().profile_of(profile);
+  return entry.shaped ? (entry.exponent << 16) | entry.mantissa : 0;
+}
+
+int ref_shape_index_of(int port, int llid) {
+  ref::PortModel *model = port_or_complain(port, "ref_shape_index_of");
+  if (model == nullptr || llid < 0 || llid >= ref::shape::kLlids) return -1;
+  return model->shape().index_of(llid);
+}
+
+void ref_shape_level_range(int port, int llid, long long rt_quanta,
+                           long long *low, long long *high) {
+  int64_t from = 0;
+  int64_t to = -1;
+  ref::PortModel *model = port_or_complain(port, "ref_shape_level_range");
+  if (model != nullptr && !model->shape().level_range(llid, rt_quanta, from, to)) {
+    bad_calls++;
+    std::printf("REF ERROR ref_shape_level_range called for llid %d\n", llid);
+    std::fflush(stdout);
+  }
+  *low = from;
+  *high = to;
+}
+
+long long ref_shape_grants(int port) {
+  ref::PortModel *model = port_or_complain(port, "ref_shape_grants");
+  return model == nullptr ? -1 : model->shape().grants();
+}
+
 }  // extern "C"

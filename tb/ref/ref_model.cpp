@@ -559,6 +559,348 @@ void Model::set_quiet(bool quiet) {
   for (PortModel &port : ports_) port.set_quiet(quiet);
 }
 
+
+// Peak-rate shaping
+
+namespace shape {
+
+bool rate_valid(int64_t rate) { return rate >= 1 && rate <= kRateMax; }
+bool burst_valid(int burst) { return burst >= 1 && burst <= kBurstMax; }
+
+void reciprocal(int64_t rate, int &exponent, int &mantissa) {
+  exponent = 0;
+  while ((int64_t(1) << exponent) <= rate) exponent++;
+  int64_t numerator = int64_t(1) << (exponent + 10);
+  mantissa = static_cast<int>((numerator + rate - 1) / rate);
+}
+
+Profile make_profile(int64_t rate, int burst) {
+  Profile profile;
+  profile.rate = rate;
+  profile.burst = burst;
+  profile.shaped = true;
+  reciprocal(rate, profile.exponent, profile.mantissa);
+  return profile;
+}
+
+uint32_t weight_word(int weight, int index) {
+  int clamped = std::min(std::max(weight, 1), 1023);
+  uint32_t bits = static_cast<uint32_t>(index & 63);
+  uint32_t even = ((bits >> 0) ^ (bits >> 2) ^ (bits >> 4)) & 1;
+  uint32_t odd = ((bits >> 1) ^ (bits >> 3) ^ (bits >> 5)) & 1;
+  return static_cast<uint32_t>(clamped ^ 2) | (bits << 10) | (even << 16) | (odd << 17);
+}
+
+bool index_good(uint32_t word) {
+  uint32_t bits = (word >> 10) & 63;
+  uint32_t even = ((bits >> 0) ^ (bits >> 2) ^ (bits >> 4) ^ (word >> 16)) & 1;
+  uint32_t odd = ((bits >> 1) ^ (bits >> 3) ^ (bits >> 5) ^ (word >> 17)) & 1;
+  return even == 0 && odd == 0;
+}
+
+int word_index(uint32_t word) { return static_cast<int>((word >> 10) & 63); }
+int word_weight(uint32_t word) { return static_cast<int>((word & 1023) ^ 2); }
+
+Refill refill(const Bucket &bucket, int64_t tick, const Profile &profile,
+              bool trusted) {
+  Refill result;
+  int64_t cap = int64_t(profile.burst) << kFractionBits;
+
+  // An unshaped pass writes a full bucket stamped now
+  if (!profile.shaped) {
+    result.level = int64_t(kUnshapedQuanta) << kFractionBits;
+    result.stamp = static_cast<int>(tick & (kStampTicks - 1));
+    return result;
+  }
+
+  // An unwritten bucket reads as full and takes no refill. Its stamp must
+  // be taken as now, because a stale one would credit time never waited.
+  if (!bucket.written) {
+    result.level = cap;
+    result.stamp = static_cast<int>(tick & (kStampTicks - 1));
+    return result;
+  }
+
+  result.level = bucket.level;
+  result.stamp = bucket.stamp;
+  if (!trusted) return result;
+
+  // Clamp the elapsed ticks, then add the exact product
+  result.delta = static_cast<int>((tick - bucket.stamp) & (kStampTicks - 1));
+  if (result.delta >= kDeltaClamp) {
+    result.delta = kDeltaClamp;
+    result.late = true;
+  }
+  result.product = profile.rate * result.delta;
+  result.level = std::min(cap, bucket.level + result.product);
+  result.stamp = static_cast<int>(tick & (kStampTicks - 1));
+  return result;
+}
+
+Flags conformance(int64_t total, const Profile &profile, int head_quanta,
+                  int second_quanta) {
+  Flags flags;
+  if (!profile.shaped) {
+    flags.above = flags.above_head = flags.above_both = true;
+    return flags;
+  }
+  int64_t cap = int64_t(profile.burst) << kFractionBits;
+  int64_t head = int64_t(head_quanta) << kFractionBits;
+  int64_t both = head + (int64_t(second_quanta) << kFractionBits);
+  flags.above = total > 0;
+  flags.above_head = total - head > 0 && cap - head > 0;
+  flags.above_both = total - both > 0 && cap - both > 0;
+  return flags;
+}
+
+int64_t written_level(int64_t total, const Profile &profile, int quanta) {
+  if (!profile.shaped) return int64_t(kUnshapedQuanta) << kFractionBits;
+  int64_t cap = int64_t(profile.burst) << kFractionBits;
+  int64_t taken = int64_t(quanta) << kFractionBits;
+  return total > cap ? cap - taken : total - taken;
+}
+
+int64_t due_ticks(int64_t level, const Profile &profile) {
+  // Shortfall in 2^-6 quanta, rounded up past the level
+  int64_t shortfall = (-level >> 6) + 1;
+  int64_t scaled = shortfall * profile.mantissa;
+  int shift = profile.exponent + 4;
+  return (scaled + (int64_t(1) << shift) - 1) >> shift;
+}
+
+Slot place(int64_t due, int64_t now) {
+  Slot slot;
+  if (due - now <= 0) {
+    slot.release = now;
+    return slot;
+  }
+
+  // Level 0 releases at the slot's second tick, the others at its first
+  if ((due | 1) - now < 128) {
+    slot.level = 0;
+    slot.index = static_cast<int>((due >> 1) & 63);
+    slot.release = due | 1;
+    return slot;
+  }
+  int64_t first = due & ~int64_t(127);
+  if (first - now < 8192) {
+    slot.level = 1;
+    slot.index = static_cast<int>((due >> 7) & 63);
+    slot.release = first;
+    return slot;
+  }
+  first = due & ~int64_t(8191);
+  if (first - now < 131072) {
+    slot.level = 2;
+    slot.index = static_cast<int>((due >> 13) & 15);
+    slot.release = first;
+    return slot;
+  }
+
+  // Beyond the span, wait in the level 2 slot 15 ahead
+  slot.level = 2;
+  slot.index = static_cast<int>(((now >> 13) + 15) & 15);
+  slot.release = ((now >> 13) + 15) << 13;
+  return slot;
+}
+
+Pass offer(LlidState &state, const Profile &profile, int64_t tick,
+           bool trusted, bool fresh, const bool open[2], int weight_quanta) {
+  Pass pass;
+
+  // An offer in flight behind a park does nothing
+  if (state.parked && !fresh) return pass;
+  if (fresh) {
+    state.parked = false;
+    state.deficit = weight_quanta;
+  }
+
+  pass.refill = refill(state.bucket, tick, profile, trusted);
+  int64_t total = pass.refill.level;
+  int head = state.queue.size() > 0 ? state.queue[0] : 0;
+  int second = state.queue.size() > 1 ? state.queue[1] : 0;
+  Flags flags = conformance(total, profile, head, second);
+
+  // Channel 0 takes the head, channel 1 the next frame on channel 0's result
+  int taken = 0;
+  int64_t deficit = state.deficit;
+  if (open[0] && head > 0 && deficit > 0 && flags.above) {
+    pass.quanta[0] = head;
+    deficit -= head;
+    taken += head;
+    pass.grants++;
+  }
+  bool channel1_bucket = pass.grants == 1 ? flags.above_head : flags.above;
+  int next = pass.grants == 1 ? second : head;
+  if (open[1] && next > 0 && deficit > 0 && channel1_bucket) {
+    pass.quanta[1] = next;
+    deficit -= next;
+    taken += next;
+    pass.grants++;
+  }
+  for (int i = 0; i < pass.grants; i++) state.queue.pop_front();
+  state.deficit = deficit;
+
+  state.bucket.level = written_level(total, profile, taken);
+  state.bucket.stamp = pass.refill.stamp;
+  state.bucket.written = true;
+
+  // A shaped LLID left without credit and with frames parks
+  if (state.queue.empty()) {
+    pass.outcome = Outcome::Drained;
+    state.active = false;
+  } else if (profile.shaped && state.bucket.level <= 0) {
+    pass.outcome = Outcome::Parked;
+    state.parked = true;
+    int64_t stamp_tick = tick - ((tick - state.bucket.stamp) & (kStampTicks - 1));
+    pass.due = stamp_tick + due_ticks(state.bucket.level, profile);
+    pass.slot = place(pass.due, tick);
+  } else if (state.deficit <= 0) {
+    pass.outcome = Outcome::Spent;
+    state.deficit += weight_quanta;
+  } else {
+    pass.outcome = Outcome::Stay;
+  }
+  return pass;
+}
+
+}  // namespace shape
+
+ShapeCheck::ShapeCheck() : llids_(shape::kLlids) {
+  for (int number = 1; number < shape::kProfiles; number++) {
+    profiles_[number] = shape::make_profile(shape::kRateMax, shape::kBurstMax);
+  }
+  for (int number = 0; number < shape::kProfiles; number++) {
+    previous_[number] = profiles_[number];
+    profile_settle_[number] = -1;
+  }
+}
+
+void ShapeCheck::profile(int number, int64_t rate, int burst, int64_t rt) {
+  if (number <= 0 || number >= shape::kProfiles) return;
+  if (!shape::rate_valid(rate) || !shape::burst_valid(burst)) return;
+
+  // Bring every LLID of the profile up to now under the old setting
+  for (Llid &llid : llids_) {
+    if (llid.index == number) advance(llid, rt);
+  }
+  if (rt >= profile_settle_[number]) previous_[number] = profiles_[number];
+  previous_[number].rate = std::max(previous_[number].rate, profiles_[number].rate);
+  previous_[number].burst = std::max(previous_[number].burst, profiles_[number].burst);
+  profiles_[number] = shape::make_profile(rate, burst);
+  profile_settle_[number] = rt + kSettleQuanta;
+}
+
+void ShapeCheck::index(int llid_number, int number, int64_t rt) {
+  if (llid_number < 0 || llid_number >= shape::kLlids) return;
+  Llid &llid = llids_[llid_number];
+  advance(llid, rt);
+  Setting old = setting(llid, rt);
+  llid.loose_rate = old.shaped ? old.rate : -1;
+  llid.loose_cap = old.cap;
+  llid.index = number & (shape::kProfiles - 1);
+  llid.settle_until = rt + kSettleQuanta;
+}
+
+void ShapeCheck::flush(int64_t rt) {
+  for (Llid &llid : llids_) {
+    llid.last_rt = rt;
+    llid.full = true;
+  }
+}
+
+ShapeCheck::Setting ShapeCheck::setting(const Llid &llid, int64_t rt) const {
+  const shape::Profile &now = profiles_[llid.index];
+  Setting result{now.rate, (int64_t(now.burst) << 19) + now.rate * 128, now.shaped};
+
+  // Take the looser setting while a change may not have landed
+  if (rt < profile_settle_[llid.index]) {
+    const shape::Profile &old = previous_[llid.index];
+    result.shaped = result.shaped && old.shaped;
+    result.rate = std::max(result.rate, old.rate);
+    result.cap = std::max(result.cap, (int64_t(old.burst) << 19) + old.rate * 128);
+  }
+  if (rt < llid.settle_until) {
+    result.shaped = result.shaped && llid.loose_rate >= 0;
+    result.rate = std::max(result.rate, llid.loose_rate);
+    result.cap = std::max(result.cap, llid.loose_cap);
+  }
+  return result;
+}
+
+void ShapeCheck::advance(Llid &llid, int64_t rt) {
+  int64_t boundary = std::max(llid.settle_until, profile_settle_[llid.index]);
+  if (llid.last_rt < boundary && boundary < rt) advance(llid, boundary);
+  Setting now = setting(llid, llid.last_rt);
+  int64_t elapsed = std::max<int64_t>(rt - llid.last_rt, 0);
+  llid.last_rt = std::max(llid.last_rt, rt);
+
+  // An unshaped LLID, and one whose bucket was reset, is full
+  if (!now.shaped) {
+    llid.full = true;
+    return;
+  }
+  if (llid.full) {
+    llid.level = now.cap;
+    llid.full = false;
+  }
+  llid.level = std::min(now.cap, llid.level + now.rate * elapsed);
+}
+
+int64_t ShapeCheck::grant(int llid_number, int quanta, int64_t rt) {
+  if (llid_number < 0 || llid_number >= shape::kLlids) return 0;
+  Llid &llid = llids_[llid_number];
+  grants_++;
+  advance(llid, rt);
+  llid.last_grant_rt = rt;
+  if (llid.full) return 0;
+  int64_t before = llid.level;
+  llid.level -= int64_t(quanta) << 19;
+  if (before > 0) return 0;
+  return (-before >> 19) + 1;
+}
+
+bool ShapeCheck::level_range(int llid_number, int64_t rt, int64_t &low,
+                             int64_t &high) const {
+  if (llid_number < 0 || llid_number >= shape::kLlids) return false;
+  const Llid &llid = llids_[llid_number];
+  const shape::Profile &profile = profiles_[llid.index];
+  if (!profile.shaped) {
+    low = high = int64_t(shape::kUnshapedQuanta) << shape::kFractionBits;
+    return true;
+  }
+
+  // Full once the rate has covered the burst, two frames and the longest
+  // time between trusted refills, 667 ticks
+  constexpr int64_t kTwoFrames = 2 * 512;
+  constexpr int64_t kRefillGap = 667 * shape::kTickQuanta;
+  int64_t idle = llid.last_grant_rt < 0 ? rt : rt - llid.last_grant_rt;
+  int64_t needed = ((int64_t(profile.burst) + kTwoFrames) << 19) + profile.rate * kRefillGap;
+  high = int64_t(profile.burst) << shape::kFractionBits;
+  low = profile.rate * idle >= needed ? high : -(kTwoFrames << shape::kFractionBits);
+  return true;
+}
+
+void PortModel::shape_profile(int number, int64_t rate, int burst, int64_t rt) {
+  shape_.profile(number, rate, burst, rt);
+}
+
+void PortModel::shape_index(int llid, int number, int64_t rt) {
+  shape_.index(llid, number, rt);
+}
+
+void PortModel::shape_grant(int channel, int llid, int quanta, int64_t rt) {
+  int64_t over = shape_.grant(llid, quanta, rt);
+  if (over == 0) return;
+  const shape::Profile &profile = shape_.profile_of(shape_.index_of(llid));
+  violation(stats_[kLastRecordPs],
+            "channel " + std::to_string(channel) + " granted " + std::to_string(quanta) +
+                " quanta of llid " + std::to_string(llid) + " at real time " +
+                std::to_string(rt) + " with its bucket " + std::to_string(over) +
+                " quanta below zero (rate " + std::to_string(profile.rate) + ", burst " +
+                std::to_string(profile.burst) + ")");
+}
+
 Model &model() {
   static Model instance;
   return instance;

@@ -53,6 +53,25 @@ int ref_llid_sent(int port, int llid);
 // one LLID once every descriptor has left or been dropped
 void ref_llid_range(int port, int llid, int counter, long long *low,
                     long long *high);
+
+// Peak-rate shaping. Real time is the slice's own position in quanta, carried
+// past its 24-bit wrap by the caller.
+void ref_shape_profile(int port, int profile, int rate, int burst,
+                       long long rt_quanta);
+void ref_shape_index(int port, int llid, int profile, long long rt_quanta);
+void ref_shape_grant(int port, int channel, int llid, int quanta,
+                     long long rt_quanta);
+// Every bucket is full after a flush, an allocator reset or a stopped clock
+void ref_shape_flush(int port, long long rt_quanta);
+// Profile fields as the slice must hold them, the reciprocal as PROFILE_RECIP
+int ref_shape_rate(int port, int profile);
+int ref_shape_burst(int port, int profile);
+int ref_shape_recip(int port, int profile);
+int ref_shape_index_of(int port, int llid);
+// Range of LLID_BUCKET, in 2^-12 quanta, for a read-back at this time
+void ref_shape_level_range(int port, int llid, long long rt_quanta,
+                           long long *low, long long *high);
+long long ref_shape_grants(int port);
 }
 
 namespace ref {
@@ -160,6 +179,155 @@ struct FifoEntry {
   int64_t next_index = -1;
 };
 
+// Peak-rate shaping arithmetic, bit for bit as the specification gives it.
+// Levels are in 2^-12 quanta, ticks are 128 real-time quanta.
+namespace shape {
+
+constexpr int kProfiles = 64;
+constexpr int kLlids = 1024;
+constexpr int64_t kRateMax = int64_t(1) << 20;
+constexpr int kBurstMax = 32768;
+constexpr int kFractionBits = 12;
+constexpr int kTickQuanta = 128;
+constexpr int kStampTicks = 1024;
+constexpr int kDeltaClamp = 768;
+constexpr int kUnshapedQuanta = 32768;
+constexpr int64_t kLevelMin = -(int64_t(1) << 28);
+constexpr int64_t kLevelMax = (int64_t(1) << 28) - 1;
+
+struct Profile {
+  int64_t rate = kRateMax;
+  int burst = kBurstMax;
+  int exponent = 21;
+  int mantissa = 2048;
+  bool shaped = false;
+};
+
+// Bit length of the rate and the mantissa ceil(2^(L+10) / R)
+void reciprocal(int64_t rate, int &exponent, int &mantissa);
+Profile make_profile(int64_t rate, int burst);
+bool rate_valid(int64_t rate);
+bool burst_valid(int burst);
+
+// Weight word: 9:0 weight XOR 2, 15:10 index, 17:16 interleaved parity
+uint32_t weight_word(int weight, int index);
+bool index_good(uint32_t word);
+int word_index(uint32_t word);
+int word_weight(uint32_t word);
+
+struct Bucket {
+  int64_t level = int64_t(kBurstMax) << kFractionBits;
+  int stamp = 0;
+  bool written = false;
+};
+
+struct Refill {
+  int64_t level = 0;
+  int stamp = 0;
+  int delta = 0;
+  int64_t product = 0;
+  bool late = false;
+};
+
+// Lazy refill at the tick of the pass's S0
+Refill refill(const Bucket &bucket, int64_t tick, const Profile &profile,
+              bool trusted);
+
+struct Flags {
+  bool above = false;
+  bool above_head = false;
+  bool above_both = false;
+};
+
+Flags conformance(int64_t total, const Profile &profile, int head_quanta,
+                  int second_quanta);
+int64_t written_level(int64_t total, const Profile &profile, int quanta);
+
+// Ticks from the stamp until a parked bucket is above zero again
+int64_t due_ticks(int64_t level, const Profile &profile);
+
+// Calendar slot of a due tick: level -1 releases at once
+struct Slot {
+  int level = -1;
+  int index = 0;
+  int64_t release = 0;
+};
+Slot place(int64_t due, int64_t now);
+
+enum class Outcome : uint8_t { None, Stay, Spent, Drained, Parked };
+
+// One LLID as the grant pipeline keeps it, for the serial pass below
+struct LlidState {
+  Bucket bucket;
+  bool active = false;
+  bool parked = false;
+  int64_t deficit = 0;
+  std::deque<int> queue;
+};
+
+struct Pass {
+  int grants = 0;
+  int quanta[2] = {0, 0};
+  Outcome outcome = Outcome::None;
+  Refill refill;
+  int64_t due = 0;
+  Slot slot;
+};
+
+// An offer of one LLID at a tick. A fresh offer is a JOIN or a release,
+// which starts the deficit at the weight and clears the parked bit.
+Pass offer(LlidState &state, const Profile &profile, int64_t tick,
+           bool trusted, bool fresh, const bool open[2], int weight_quanta);
+
+}  // namespace shape
+
+// Conformance of every grant against the bound r x (interval + 128) + B +
+// one frame. Each LLID keeps a bucket of B plus one tick of credit, filled
+// continuously in 2^-19 quanta, and a grant needs it above zero. A profile or
+// index change takes the looser of the two settings until the change has
+// surely landed.
+class ShapeCheck {
+ public:
+  ShapeCheck();
+  void profile(int number, int64_t rate, int burst, int64_t rt);
+  void index(int llid, int number, int64_t rt);
+  void flush(int64_t rt);
+  // Returns the overdraft in quanta, or zero when the grant conforms
+  int64_t grant(int llid, int quanta, int64_t rt);
+  const shape::Profile &profile_of(int number) const { return profiles_[number]; }
+  int index_of(int llid) const { return llids_[llid].index; }
+  bool level_range(int llid, int64_t rt, int64_t &low, int64_t &high) const;
+  int64_t grants() const { return grants_; }
+
+  // Real-time quanta after a host write within which it has surely landed
+  static constexpr int64_t kSettleQuanta = 2048;
+
+ private:
+  struct Llid {
+    int index = 0;
+    int64_t level = 0;
+    int64_t last_rt = 0;
+    int64_t last_grant_rt = -1;
+    int64_t settle_until = -1;
+    int64_t loose_rate = 0;
+    int64_t loose_cap = 0;
+    bool full = true;
+  };
+  struct Setting {
+    int64_t rate;
+    int64_t cap;
+    bool shaped;
+  };
+  Setting setting(const Llid &llid, int64_t rt) const;
+  void advance(Llid &llid, int64_t rt);
+
+  shape::Profile profiles_[shape::kProfiles];
+  int64_t profile_settle_[shape::kProfiles];
+  shape::Profile previous_[shape::kProfiles];
+  std::vector<Llid> llids_;
+  int64_t grants_ = 0;
+};
+
 class PortModel {
  public:
   PortModel(int port, const Config &config)
@@ -187,6 +355,11 @@ class PortModel {
   bool llid_range(int llid, int counter, int64_t &low, int64_t &high) const;
   int violations() const { return violations_; }
   int pending() const { return outstanding_; }
+  void shape_profile(int number, int64_t rate, int burst, int64_t rt);
+  void shape_index(int llid, int number, int64_t rt);
+  void shape_grant(int channel, int llid, int quanta, int64_t rt);
+  void shape_flush(int64_t rt) { shape_.flush(rt); }
+  const ShapeCheck &shape() const { return shape_; }
   const std::vector<std::string> &messages() const { return messages_; }
   void set_quiet(bool quiet) { quiet_ = quiet; }
   void set_tolerance(int quanta) { config_.tolerance = quanta; }
@@ -230,6 +403,8 @@ class PortModel {
 
   bool counters_frozen_ = false;
   std::vector<LlidTally> tallies_;
+
+  ShapeCheck shape_;
 
   int violations_ = 0;
   std::vector<std::string> messages_;

@@ -47,6 +47,21 @@ package tb_pkg;
   import "DPI-C" function int ref_llid_sent(input int port, input int llid);
   import "DPI-C" function void ref_llid_range(input int port, input int llid, input int counter,
                                               output longint low, output longint high);
+  import "DPI-C" function void ref_shape_profile(input int port, input int profile, input int rate,
+                                                 input int burst, input longint rt_quanta);
+  import "DPI-C" function void ref_shape_index(input int port, input int llid, input int profile,
+                                               input longint rt_quanta);
+  import "DPI-C" function void ref_shape_grant(input int port, input int channel, input int llid,
+                                               input int quanta, input longint rt_quanta);
+  import "DPI-C" function void ref_shape_flush(input int port, input longint rt_quanta);
+  import "DPI-C" function int ref_shape_rate(input int port, input int profile);
+  import "DPI-C" function int ref_shape_burst(input int port, input int profile);
+  import "DPI-C" function int ref_shape_recip(input int port, input int profile);
+  import "DPI-C" function int ref_shape_index_of(input int port, input int llid);
+  import "DPI-C" function void ref_shape_level_range(input int port, input int llid,
+                                                     input longint rt_quanta, output longint low,
+                                                     output longint high);
+  import "DPI-C" function longint ref_shape_grants(input int port);
 
   // Statistic selectors of ref_stat
   localparam int STAT_SENT          = 0;

@@ -527,6 +527,14 @@ task automatic run_scenario();
     "idle":     scenario_idle();
     "stats":    scenario_stats();
     "clockstop": scenario_clockstop();
+`ifndef TB_NETLIST
+    default: begin
+      bit found;
+      run_shape_scenario(found);
+      if (!found) fail($sformatf("unknown scenario %s", scenario));
+    end
+`else
     default:    fail($sformatf("unknown scenario %s", scenario));
+`endif
   endcase
 endtask

@@ -323,8 +323,12 @@ module tb_top;
   `include "tb_collide.svh"
   `include "tb_ecc.svh"
 `endif
+  `include "tb_shape_probe.svh"
   `include "tb_scenarios.svh"
   `include "tb_clockstop.svh"
+`ifndef TB_NETLIST
+  `include "tb_shape.svh"
+`endif
 
   // Report
 
@@ -415,7 +419,8 @@ module tb_top;
   initial begin
     real limit_us;
     limit_us = $test$plusargs("long") ? 20000.0 : 3000.0;
-    if ($test$plusargs("scenario=collide_flush") || $test$plusargs("scenario=ecc"))
+    if ($test$plusargs("scenario=collide_flush") || $test$plusargs("scenario=ecc")
+        || $test$plusargs("scenario=shape_") || $test$plusargs("scenario=collide_shape"))
       limit_us = 3.0 * limit_us;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1.0e6);

@@ -176,3 +176,25 @@ Each check added with the statistics, pool and clockstop work was run once again
 | word clean at the end | the design before the scrub sequencer | `store link word at 756 (queued deep) still holds its error` |
 | flush after an uncorrectable word | the design before an uncorrectable word flushed the slice | `no flush notice within 40 us of an uncorrectable dequeue word` |
 | model resume point | a local flush notice resolved without the resume point | the model reports a violation (unit test `bad: local flush without a resume point`) |
+
+## Peak-rate shaping
+
+Every grant of every scenario is checked against the reference model's bucket of its LLID. The bench carries each slice's `rt_pos` past its wrap and passes each grant of `grant[0]` and then `grant[1]` to the model with that real time. The model keeps a bucket of *B* plus one tick of credit per shaped LLID, filled continuously at the profile's rate, and a grant fails when it finds that bucket at zero or below, which is the bound of the *Specification* (Peak-rate shaping, Bounds) of `r x (interval + 128) + B + one frame`. The bench tells the model of every profile and index write as the host write ends. Until 4,096 real-time quanta later the model takes the looser of the old and new settings, because a write lands up to 16 cycles after it reaches the slice and an LLID moved from profile 0 keeps its level of 32,768 quanta until its first trusted refill. A flush, an allocator reset or a stopped clock fills every bucket of the slice. LLIDs at profile 0 are never limited, so the scenarios of release 1.0 see no difference.
+
+| Scenario | Traffic | Passes when |
+|---|---|---|
+| shape_mix | 1,000 LLIDs of port 0 at a thousandth of the port each, sent bursts of eight 64-byte frames at random that average 56 % of that, 40 M/s, the other ports unshaped over 1,000 LLIDs | 40 M/s on every port with no drop, every grant within its bucket |
+| shape_parked | four LLIDs at R = 1 parked with 18 frames each beside one unshaped LLID at 40 M/s on ports 0 and 1, 990 LLIDs parked with two frames each beside ten unshaped LLIDs at 40 M/s on port 2, then the profile made unshaped | 40 M/s with no drop, every parked LLID granted within 2,600 cycles of the profile write, no chase context holding a parked LLID past 16 cycles |
+| shape_alone | one LLID a port at 6.25 Gb/s and burst 512, alone on its ring, sent 10 M/s of 64-byte frames | after 100 us that use up the burst, granted quanta within 1 % of its rate over 150 us, every ring and calendar event clean |
+| shape_slow | port 0, an LLID at R = 1 and burst 256 sent three 1,518-byte frames, and an LLID at R = 4,000 idle for 600 us | exactly two frames granted at R = 1 and the LLID parked, the idle LLID's bucket full and its next frame granted within 1 us |
+| shape_fast | 50 Gb/s at 40 M/s of 64-byte frames, 25 Gb/s at 2.2 M/s of 1,500-byte frames, 12.5 Gb/s at 20 M/s of 64-byte frames, one unshaped port | after 120 us that use up the bursts, 25 and 12.5 Gb/s within 1 % over 150 us, no drop at 40 M/s |
+| shape_ecc | 32 LLIDs a port at 1.2 Gb/s, 40 M/s, 40 single-bit errors in bucket words and 40 in link words a port, one upset index a port, then a double-bit bucket word on port 0, and double-bit link words of two LLIDs parked on port 2 that a profile write makes the walk read | every grant within its bucket, INDEX_ERRORS 1 a port, exactly one flush notice on ports 0 and 2 and none on ports 1 and 3 |
+| collide_shape | as collide01 on ports 0 and 1 at 35 M/s with the LLID shaped to 45 Gb/s, its weight rewritten every round and its index or a profile's rate (six to eight eighths of 45 Gb/s) every eighth round, made unshaped before the drain | enqueue and weight bins at 100, at least 100 parks and releases a port |
+| shape_idle | as idle, on 16 LLIDs a port shaped to 1 Gb/s with a burst of 4,096 | every latency under 1 us |
+| shape_flush | six LLIDs a port parked at R = 1, then a loss of lock on port 0, a 50 us stop of the right-side clock and an allocator reset | after each, the calendar empty, the parked LLIDs not parked and read as full, counted drops, and the profiles and indexes kept through the reset |
+
+At the end of every shaping scenario the bench reads, on each port it shaped, the rate, burst and reciprocal of every profile in use, a read-back of a sample of the shaped LLIDs, and the counters from PARKS to SHAPE_STATUS. The profile registers must equal the model, the index must be the model's with no failed check, the level must lie in the model's range (exactly the burst once the rate has covered the burst, two frames and the longest gap between trusted refills), and no LLID may still be parked. RELEASES may not pass PARKS, LATE_RESTAMPS must be 0, INDEX_ERRORS must equal the planted count, and SHAPE_STATUS must be 0.
+
+The probes in `tb_shape_probe.svh` follow every JOIN, REJOIN, release, PARKED and DRAINED event of each slice and fail any that finds its LLID already on the ring or in the calendar. They also check the chase contexts for parked LLIDs on every cycle, and they plant the bucket, link and index errors of shape_ecc. A netlist run (define `TB_NETLIST`) leaves them out, and every name they take from the shaping logic is defined once at the top of the file. Without them shape_ecc fails at once, and PARKS and RELEASES are compared only with each other.
+
+The slowest rate over many frames is out of reach here, because one frame of 1,518 bytes at 47.7 kb/s takes 258 ms. `make shaping-rates` runs the reference model's serial rate runs (an LLID alone on its ring, served by the specification's passes, restamp sweep and calendar, with real time driven by allocator cycles) and then shape_slow, shape_fast, shape_alone and shape_mix at full length, and fails unless every scenario passes.
