@@ -1176,6 +1176,18 @@ At power-on every entry from 1 to 63 holds *R* = 1,048,576, *B* = 32,768,
 *L* = 21 and *m* = 2,048, which shapes nothing. The table is kept through an
 allocator reset, as the weights are.
 
+The divider starts from the top bit of *R*, 2^(L-1), as its first partial
+remainder and takes 12 quotient bits, so it needs no normalizing shift. A rate
+or burst write that reaches the slice while the divider is busy replaces the
+write under way. The host's spacing of writes never lets this happen.
+
+The table has one read port. PROFILE_RATE, PROFILE_BURST and PROFILE_RECIP
+read a copy of the selected entry, which the slice refreshes after a write of
+PROFILE_SELECT and after every table write. The refresh takes the read port in
+a cycle whose S0 carries no pass that reads a profile. After waiting 16 cycles
+it holds the scheduler for one cycle, as the scrub does, so the copy is
+current within 18 cycles, well before the next host command.
+
 Profile index
 ~~~~~~~~~~~~~
 
@@ -1206,6 +1218,12 @@ The weight table's second port serves host writes and the index repair. A write
 of WEIGHT_DATA or LLID_PROFILE reads the word, replaces its own field and
 writes the word back two cycles later, so neither field disturbs the other. A
 write in the cycle that an offer reads the word is forwarded to that offer.
+The port reads or writes once a cycle, so a host write that reaches it in the
+cycle a repair lands waits one cycle and lands three cycles after it arrived.
+A repair is a read-modify-write of its own and starts only when no host write
+is reading or merging in that cycle. It changes the word only if the index it
+reads still fails its check, so a host write that lands between the offer's
+read and the repair's read is kept.
 
 An offer whose index fails its check is served as unshaped, takes no refill and
 writes its bucket back as full. The scheduler then writes the word back with
@@ -1301,6 +1319,25 @@ An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
 
+S1 also adds *p* to the level it has forwarded, so S2 adds only the quanta
+to the sum, and S2 takes the level alone when the refill is not trusted. For
+the pass just ahead, S2 adds *p* to the level from S3 itself.
+
+Both words hold the level less one unit (2^-12 quanta). One sum then gives
+the level after the grants, and its sign tells whether that level is above
+zero, so S2 needs no separate compare. LLID_BUCKET adds the unit back.
+
+The bucket word is read one cycle before the dequeue entry, so it misses one
+write-back more than the entry does. S1 forwards the write-backs of the
+three passes ahead of the one in S2 from S3, S4 and S5, and S2 takes the
+pass just ahead from S3, as for the entry. A correctable bucket word is
+corrected in S1 and used, but its refill is not trusted. An uncorrectable
+bucket word blocks the grants of that pass and flushes the slice.
+
+A pass whose index fails its check is served as unshaped. Only an offer
+counts the failure and starts the repair, because a no-grant pass of the
+same LLID is followed by its next offer, which finds the error again.
+
 A bucket word not written since the last allocator reset or flush reads as a
 full bucket and takes no refill. The dequeue table's record of written entries
 covers it, because every pass through S3 writes both words. A pass of an
@@ -1356,7 +1393,7 @@ nodes of the hand-off.
 The parked bit is forwarded like the active bit. An offer already in flight
 that finds it set (an LLID alone on the ring is offered every cycle) grants
 nothing, starts no chase, reports no outcome and writes its entry and bucket
-back unchanged. Merge slots, scrub and restamp offers and read-backs pass a
+back unchanged. It takes no refill and keeps the stamp. Merge slots, scrub and restamp offers and read-backs pass a
 parked LLID as usual.
 
 The calendar releases an LLID by putting it at the ring tail as a ring entry of
@@ -1452,6 +1489,13 @@ the LLID's link word (the old head and its valid bit) and then makes the LLID
 the head, at most one insertion a cycle. The link word is written only by the
 calendar.
 
+The due tick is formed in four registered steps after S3: the shortfall, which
+is the complement of the stored level (one unit low) shifted down by 6 bits
+plus one, then its product with *m*, then *k* with its rounding, then the
+distance and the slot. Insertions then wait in a queue of 16, and an insertion
+waits a cycle when the release engine takes a slot in that cycle, so the slot
+heads see one change a cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 16 62
@@ -1464,7 +1508,9 @@ calendar.
      - data bit 10 valid, bits 9:0 next LLID, SECDED (5 bits) in bits 15:11,
        bits 17:16 written as zero. One table of 1,024 x 18 (1 EBR).
 
-The release engine takes level 0's slot at every odd tick, level 1's at every
+The engine takes one slot a cycle and reads the link word of its head in the
+same cycle, so a drain spends one cycle on each empty slot and one on each
+list before its walk. The release engine takes level 0's slot at every odd tick, level 1's at every
 tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
 zero. Taking a slot clears its valid bit, and the engine walks the taken lists
 in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
@@ -1476,8 +1522,10 @@ more than 1,024 LLIDs behind.
 
 Released LLIDs go to the ring tail, a third source beside rotations and JOIN
 or REJOIN. The tail takes up to two entries a cycle, in the order rotation,
-then JOIN or REJOIN, then release. A release that finds both taken waits for
-the next cycle and holds the walk. An LLID released at once by its insertion
+then JOIN or REJOIN, then release. A JOIN or REJOIN that meets a release
+and no rotation takes the first place, so the release can follow it. A
+release that finds both places taken waits for the next cycle and holds the
+walk. An LLID released at once by its insertion
 goes ahead of the walk's next release. JOIN and REJOIN come at most once per
 descriptor, 42.86 M/s of the 75 M cycles/s, so releases get at least three
 cycles in seven.
@@ -1517,6 +1565,20 @@ the scrub goes first and the restamp takes the next cycle, so each restamp is
 made within 5 cycles of its turn and the sweep keeps its period. The sweep does
 not run while the slice flushes, because the flush clears every bucket.
 
+The RTL takes a restamp offer only in a cycle without an offer and without a
+merge request, and never forces one. With a restamp forced after 4 cycles,
+the grant unit's run with 64 backlogged LLIDs fell from 46.7 M/s to 30.2 M/s,
+and to 23.7 M/s with restamps ahead of merge slots, because the merge slots
+of the chase contexts went short. A sweep that falls behind is counted in
+LATE_RESTAMPS.
+
+A cycle without an offer goes to the first of these that wants it: the scrub
+offer, the restamp offer, the read-back and the merge slot. The scrub offer
+waits one cycle behind a merge request unless it is forced, and the restamp
+offer and the read-back wait behind a merge request, the read-back until it
+is forced. A forced pass holds the scheduler in the cycle its pass is chosen,
+one cycle before its S0.
+
 A refill that is not trusted keeps its stamp, but the next restamp comes one
 period later. The longest time between trusted refills of one LLID is therefore
 two periods and two waits, 16,394 cycles (218.6 us, 667 ticks). A delta is
@@ -1537,7 +1599,9 @@ no insertion has written that LLID's link since the scrub read it.
 An uncorrectable bucket word flushes the slice, as an uncorrectable dequeue
 entry does. An uncorrectable link word, found by the walk or the scrub, is
 written by the calendar as a zero word and flushes the slice, so it is reported
-once. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
+once. The walk does not release the LLID whose word was lost, and the flush
+clears its parked bit. A correctable link word found by the walk releases its
+LLID and is read again at the corrected address in the next cycle. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
 logs them as tables 6 and 7 (*Register map*, Error log and alarms).
 
 A flush for any cause, and so an allocator reset and a stopped forwarded

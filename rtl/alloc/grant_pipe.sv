@@ -13,6 +13,9 @@ module grant_pipe
   input  logic                flushing,
   output logic                grant_scan_done,
 
+  input  logic                offer_next,
+  input  logic [LLID_W-1:0]   offer_next_llid,
+  output logic [LLID_W-1:0]   pass_llid,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   output logic                outcome_valid,
@@ -45,7 +48,31 @@ module grant_pipe
   output logic [1:0]          deq_count,
 
   input  logic [WEIGHT_W-1:0] weight,
+  input  logic [PROFILE_W-1:0] pass_profile,
+  input  logic [PROFILE_W-1:0] pass_index,
+  input  logic                pass_index_bad,
   input  logic                rec_stall,
+
+  input  logic                profile_rate_wr,
+  input  logic                profile_burst_wr,
+  input  logic [PROFILE_W-1:0] profile_wr_index,
+  input  profile_t            profile_wr_data,
+  input  logic                view_req,
+  input  logic [PROFILE_W-1:0] view_index,
+  output logic                view_taken,
+  output profile_t            view,
+  output logic                pipe_hold,
+
+  input  logic                readback_start,
+  input  logic [LLID_W-1:0]   readback_llid,
+  output logic                readback_done,
+  output logic [LLID_W-1:0]   readback_done_llid,
+  output logic [PROFILE_W-1:0] readback_index,
+  output logic                readback_index_bad,
+  output logic [28:0]         readback_level,
+  output logic [9:0]          readback_stamp,
+  output logic                readback_parked,
+  output logic                readback_full,
 
   output grant_t              grant [2],
   output fill_t               fill [2],
@@ -66,9 +93,41 @@ module grant_pipe
 
   output ecc_report_t         ecc_dequeue,
   output ecc_report_t         ecc_shadow,
+  output ecc_report_t         ecc_bucket,
+  output ecc_report_t         ecc_calendar,
+  output logic                late_restamp,
+
+  input  logic                index_landed,
+  output logic                release_valid,
+  output logic [LLID_W-1:0]   release_llid,
+  input  logic                release_taken,
+  output logic                park_event,
+  output logic [LLID_W:0]     calendar_count,
+  output logic                calendar_draining,
   output logic                ecc_corrected,
   output logic                ecc_uncorrectable
 );
+
+  // Bucket sizes
+  // The level is kept one unit (2^-12 quanta) low, so that a single sum gives
+  // both the level after the grants and whether it is still above zero.
+  localparam int LEVEL_W      = 29;
+  localparam int LEVEL_LOW_W  = 10;
+  localparam int LEVEL_HIGH_W = LEVEL_W - LEVEL_LOW_W;
+  localparam int STAMP_W      = 10;
+  localparam int DELTA_W      = 10;
+  localparam int PRODUCT_W    = 30;
+  localparam int FRACTION_W   = 12;
+  localparam int SUM_W        = 32;
+  localparam logic [LEVEL_W-1:0] LEVEL_UNSHAPED = LEVEL_W'((32768 << FRACTION_W) - 1);
+
+  typedef struct packed {
+    logic [STAMP_W-1:0]      stamp;
+    logic [LEVEL_HIGH_W-1:0] level_high;
+  } bucket_t;
+
+  localparam int BUCKET_W = $bits(bucket_t);
+  localparam int BUCKET_P = secded_parity(BUCKET_W);
 
   // Dequeue table entry
   // With next_valid clear, chain_node is the holder, the last node obtained,
@@ -76,6 +135,7 @@ module grant_pipe
   // node or, with the cache empty, a parked node already granted.
   typedef struct packed {
     logic                 active;
+    logic                 parked;
     logic                 head_valid;
     logic [QNT_W-1:0]     head_quanta;
     logic [NODE_W-1:0]    head_node;
@@ -86,6 +146,7 @@ module grant_pipe
     logic [NODE_W-1:0]    chain_node;
     logic [CNT_W-1:0]     deq_cnt;
     logic [DEFICIT_W-1:0] deficit;
+    logic [LEVEL_LOW_W-1:0] level_low;
   } entry_t;
 
   typedef struct packed {
@@ -231,25 +292,118 @@ module grant_pipe
   logic [LLID_W-1:0] side_llid;
   logic [LLID_W-1:0] read_llid;
 
+  // P: choose the next pass
+  logic              view_hold;
   // A scrub no-grant offer takes a cycle without an offer after one without a
   // merge request, or a forced one, which the scheduler has left empty. The
-  // choice comes from registers to keep it off the read address, and a merge
-  // slot asked for in that cycle waits a cycle.
-  logic merge_asked;
+  // choice is made one cycle before S0, so the pass reads its weight and
+  // bucket words in time for the refill, and a merge slot asked for in that
+  // cycle waits a cycle.
+  logic              merge_asked;
+  logic              p_scrub;
+  logic              p_merge;
+  logic [LLID_W-1:0] p_llid;
+  logic              s0_scrub_chosen;
+  logic              s0_merge_chosen;
+  logic [LLID_W-1:0] s0_side_llid;
 
   always_ff @(posedge clk) begin
     if (rst) merge_asked <= 1'b0;
     else     merge_asked <= merge_valid;
   end
 
-  assign scrub_first = scrub_req && (scrub_force || !merge_asked);
-  assign s0_scrub    = state == RUN && !offer_valid && scrub_first;
-  assign scrub_take  = s0_scrub;
+  // P: restamp sweep
+  // Every 8 cycles the next LLID in address order is due for a no-grant pass
+  // that refills its bucket. It takes only a cycle without an offer or a
+  // merge request, and never holds the scheduler, because forced restamps
+  // starve the merge slots of many backlogged LLIDs. A sweep that falls
+  // behind shows in LATE_RESTAMPS.
+  logic              restamp_req;
+  logic              restamp_first;
+  logic              p_restamp;
+  logic              s0_restamp_chosen;
+  logic              s0_restamp;
+  logic [2:0]        restamp_timer;
+  logic [LLID_W-1:0] restamp_llid;
 
-  assign s0_take   = state == RUN && offer_valid;
-  assign s0_scan   = state == SCAN;
-  assign s0_merge  = state == RUN && !offer_valid && merge_valid && !scrub_first;
-  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : scrub_first ? scrub_llid : merge_llid;
+  assign restamp_first = restamp_req && !merge_valid;
+
+  // P: host read-back, a no-grant pass that takes a free cycle, or holds the
+  // scheduler after waiting 16 cycles
+  logic              readback_pending;
+  logic [LLID_W-1:0] readback_held;
+  logic [4:0]        readback_wait;
+  logic              readback_hold;
+  logic              readback_first;
+  logic              p_readback;
+  logic              s0_readback_chosen;
+
+  assign readback_hold  = readback_pending && readback_wait[4];
+  assign readback_first = readback_pending && (readback_hold || !merge_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_pending <= 1'b0;
+      readback_wait    <= '0;
+    end else if (readback_start) begin
+      readback_pending <= 1'b1;
+      readback_wait    <= '0;
+    end else if (p_readback) begin
+      readback_pending <= 1'b0;
+    end else if (readback_pending && !readback_wait[4]) begin
+      readback_wait <= readback_wait + 1'b1;
+    end
+    if (readback_start) readback_held <= readback_llid;
+  end
+
+  assign pipe_hold = view_hold || readback_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      restamp_timer <= '0;
+      restamp_req   <= 1'b0;
+    end else begin
+      restamp_timer <= restamp_timer + 1'b1;
+      if (p_restamp)                  restamp_req <= restamp_timer == 3'd7;
+      else if (restamp_timer == 3'd7) restamp_req <= 1'b1;
+    end
+    if (rst) restamp_llid <= '0;
+    else if (p_restamp) restamp_llid <= restamp_llid + 1'b1;
+  end
+
+  assign scrub_first = scrub_req && (scrub_force || !merge_asked);
+  assign p_scrub     = state == RUN && !offer_next && !view_hold && scrub_first;
+  assign p_restamp   = state == RUN && !offer_next && !view_hold && !scrub_first && restamp_first;
+  assign p_readback  = state == RUN && !offer_next && !view_hold && !scrub_first && !restamp_first
+                       && readback_first;
+  assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first
+                       && !restamp_first && !readback_first;
+  assign scrub_take  = p_scrub;
+  assign pass_llid   = scrub_first ? scrub_llid : restamp_first ? restamp_llid
+                       : readback_first ? readback_held : merge_llid;
+  assign p_llid      = offer_next ? offer_next_llid : pass_llid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_scrub_chosen    <= 1'b0;
+      s0_merge_chosen    <= 1'b0;
+      s0_restamp_chosen  <= 1'b0;
+      s0_readback_chosen <= 1'b0;
+    end else begin
+      s0_scrub_chosen    <= p_scrub;
+      s0_merge_chosen    <= p_merge;
+      s0_restamp_chosen  <= p_restamp || p_readback;
+      s0_readback_chosen <= p_readback;
+    end
+    s0_side_llid <= pass_llid;
+  end
+
+  assign s0_take    = state == RUN && offer_valid;
+  assign s0_scan    = state == SCAN;
+  assign s0_scrub   = state == RUN && s0_scrub_chosen;
+  assign s0_merge   = state == RUN && s0_merge_chosen;
+  assign s0_restamp = state == RUN && s0_restamp_chosen;
+  assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : s0_side_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
 
   logic [ENTRY_P+ENTRY_W-1:0]   entry_rd;
@@ -289,6 +443,117 @@ module grant_pipe
     .rd_data (shadow_rd)
   );
 
+  // S0: profile of the pass
+  // The host view of a profile takes the read port in a cycle without a
+  // pass, and asks the scheduler for one after waiting 16 cycles.
+  logic                 s0_pass;
+  logic [PROFILE_W-1:0] profile_index;
+  profile_t             profile_rd;
+  logic [4:0]           view_wait;
+
+  assign s0_pass       = s0_take || s0_merge || s0_scrub || s0_restamp;
+  assign profile_index = s0_pass ? pass_profile : view_index;
+
+  profile_table u_profiles (
+    .clk         (clk),
+    .rate_wr_en  (profile_rate_wr),
+    .burst_wr_en (profile_burst_wr),
+    .wr_index    (profile_wr_index),
+    .wr_data     (profile_wr_data),
+    .rd_index    (profile_index),
+    .rd_data     (profile_rd)
+  );
+
+  assign view_hold = view_req && view_wait[4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_taken <= 1'b0;
+      view_wait  <= '0;
+      view       <= '0;
+    end else begin
+      view_taken <= view_req && !s0_pass;
+      if (!view_req || !s0_pass) view_wait <= '0;
+      else if (!view_wait[4])    view_wait <= view_wait + 1'b1;
+      if (view_req && !s0_pass) view <= profile_rd;
+    end
+  end
+
+  // P: bucket table, read one cycle ahead of the dequeue table
+  logic [BUCKET_P+BUCKET_W-1:0] bucket_rd;
+  logic                         bucket_wr_en;
+  logic [LLID_W-1:0]            bucket_wr_addr;
+  logic [BUCKET_P+BUCKET_W-1:0] bucket_wr_data;
+
+  sdp_ram #(
+    .WIDTH (BUCKET_P + BUCKET_W),
+    .DEPTH (NUM_LLID)
+  ) u_bucket_table (
+    .clk     (clk),
+    .wr_en   (bucket_wr_en),
+    .wr_addr (bucket_wr_addr),
+    .wr_data (bucket_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (p_llid),
+    .rd_data (bucket_rd)
+  );
+
+  // S0: elapsed ticks from the raw stamp
+  // A tick is 128 real-time quanta, and the elapsed time saturates at 768
+  // ticks, which only a late restamp sweep reaches.
+  logic [STAMP_W-1:0] stamp_now;
+  logic [DELTA_W-1:0] delta_raw;
+  logic               delta_late;
+
+  assign stamp_now  = rt_pos[7 +: STAMP_W];
+  assign delta_raw  = stamp_now - bucket_rd[BUCKET_W-1 -: STAMP_W];
+  assign delta_late = delta_raw[DELTA_W-1:DELTA_W-2] == 2'b11;
+
+  // S1 registers of the refill, R and delta in the multipliers' input registers
+  logic [RATE_W-1:0]            s1_rate;
+  logic [DELTA_W-1:0]           s1_delta;
+  logic [BURST_W-1:0]           s1_burst;
+  logic [EXPONENT_W-1:0]        s1_exponent;
+  logic [MANTISSA_W-1:0]        s1_mantissa;
+  logic                         s1_shaped;
+  logic                         s1_late;
+  logic [STAMP_W-1:0]           s1_stamp_now;
+  logic [BUCKET_P+BUCKET_W-1:0] s1_bucket_code;
+
+  always_ff @(posedge clk) begin
+    s1_rate        <= profile_rd.rate;
+    s1_delta       <= delta_late ? DELTA_W'(768) : delta_raw;
+    s1_burst       <= profile_rd.burst;
+    s1_exponent    <= profile_rd.exponent;
+    s1_mantissa    <= profile_rd.mantissa;
+    s1_shaped      <= pass_profile != '0;
+    s1_late        <= delta_late;
+    s1_stamp_now   <= stamp_now;
+    s1_bucket_code <= bucket_rd;
+  end
+
+  // S1 and S2: what a read-back reports
+  logic                 s1_readback;
+  logic [PROFILE_W-1:0] s1_index;
+  logic                 s1_index_bad;
+  logic                 s2_readback;
+  logic [PROFILE_W-1:0] s2_index;
+  logic                 s2_index_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_readback <= 1'b0;
+      s2_readback <= 1'b0;
+    end else begin
+      s1_readback <= state == RUN && s0_readback_chosen;
+      s2_readback <= s1_readback;
+    end
+    s1_index     <= pass_index;
+    s1_index_bad <= pass_index_bad;
+    s2_index     <= s1_index;
+    s2_index_bad <= s1_index_bad;
+  end
+
   // S0: look up which entries were written since the last clear
   // The answers come a cycle after the read address, in S1.
   logic s1_entry_fresh;
@@ -321,6 +586,7 @@ module grant_pipe
   logic              s1_scan;
   logic              s1_merge;
   logic              s1_scrub;
+  logic              s1_restamp;
   logic [LLID_W-1:0] s1_llid;
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
@@ -328,15 +594,17 @@ module grant_pipe
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
-      s1_scan  <= 1'b0;
-      s1_merge <= 1'b0;
-      s1_scrub <= 1'b0;
+      s1_valid   <= 1'b0;
+      s1_scan    <= 1'b0;
+      s1_merge   <= 1'b0;
+      s1_scrub   <= 1'b0;
+      s1_restamp <= 1'b0;
     end else begin
-      s1_valid <= s0_take || s0_scan || s0_merge || s0_scrub;
-      s1_scan  <= s0_scan;
-      s1_merge <= s0_merge || s0_scrub;
-      s1_scrub <= s0_scrub;
+      s1_valid   <= s0_take || s0_scan || s0_merge || s0_scrub || s0_restamp;
+      s1_scan    <= s0_scan;
+      s1_merge   <= s0_merge || s0_scrub || s0_restamp;
+      s1_scrub   <= s0_scrub;
+      s1_restamp <= s0_restamp;
     end
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
@@ -349,6 +617,7 @@ module grant_pipe
   logic               s2_scan;
   logic               s2_merge;
   logic               s2_scrub;
+  logic               s2_restamp;
   logic               s2_offer;
   logic [LLID_W-1:0]  s2_llid;
   logic               s3_valid;
@@ -364,6 +633,17 @@ module grant_pipe
   logic [ENTRY_P-1:0] s4_parity;
   logic               s4_bad;
   logic               s4_positive;
+  logic [LEVEL_W-1:0] s3_level;
+  logic [STAMP_W-1:0] s3_stamp;
+  logic               s3_shaped;
+  logic [EXPONENT_W-1:0] s3_exponent;
+  logic [MANTISSA_W-1:0] s3_mantissa;
+  logic               s3_bucket_above;
+  bucket_t            s3_bucket;
+  bucket_t            s4_bucket;
+  logic               s5_valid;
+  logic [LLID_W-1:0]  s5_llid;
+  bucket_t            s5_bucket;
 
   // S1: check the raw words
   // Only the recomputed check bits are compared
@@ -480,6 +760,51 @@ module grant_pipe
     s1_ahead = s1_valid && s2_valid && !s2_scan && s1_llid == s2_llid;
   end
 
+  // S1: refill product
+  // R is split at bit 10, so each product fits one MULT18X18D.
+  logic [RATE_W-10+DELTA_W-1:0] product_high;
+  logic [10+DELTA_W-1:0]        product_low;
+  logic [PRODUCT_W-1:0]         s1_product;
+
+  assign product_high = s1_rate[RATE_W-1:10] * s1_delta;
+  assign product_low  = s1_rate[9:0] * s1_delta;
+  assign s1_product   = (PRODUCT_W'(product_high) << 10) + PRODUCT_W'(product_low);
+
+  // S1: correct the bucket word and forward the write-backs it missed
+  // The bucket is read a cycle ahead of the dequeue entry, so it misses one
+  // write-back more, which S5 keeps. An entry not written since the last
+  // clear has a full bucket.
+  bucket_t            bucket_fixed;
+  logic               bucket_corrected;
+  logic               bucket_uncorrectable;
+  bucket_t            s1_bucket;
+  logic               s1_bucket_forwarded;
+  logic [STAMP_W-1:0] s1_stamp_raw;
+
+  secded_dec #(.DATA_W(BUCKET_W)) u_bucket_check (
+    .code          (s1_bucket_code),
+    .data          (bucket_fixed),
+    .corrected     (bucket_corrected),
+    .uncorrectable (bucket_uncorrectable)
+  );
+
+  assign s1_stamp_raw = s1_bucket_code[BUCKET_W-1 -: STAMP_W];
+
+  always_comb begin
+    logic hit3;
+    logic hit4;
+    logic hit5;
+
+    hit3 = entry_wr_en && s3_llid == s1_llid;
+    hit4 = s4_valid && s4_llid == s1_llid;
+    hit5 = s5_valid && s5_llid == s1_llid;
+    if (hit3)      s1_bucket = s3_bucket;
+    else if (hit4) s1_bucket = s4_bucket;
+    else if (hit5) s1_bucket = s5_bucket;
+    else           s1_bucket = bucket_fixed;
+    s1_bucket_forwarded = hit3 || hit4 || hit5;
+  end
+
   // S1: scale the weight to quanta
   // A weight counts 32 quanta and is clamped to 1..1023, so the signed deficit
   // cannot wrap and even the smallest weight costs at most one visit per 32
@@ -537,12 +862,14 @@ module grant_pipe
       s2_scan  <= 1'b0;
       s2_merge <= 1'b0;
       s2_scrub <= 1'b0;
+      s2_restamp <= 1'b0;
       s2_offer <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_scan  <= s1_scan;
       s2_merge <= s1_merge;
       s2_scrub <= s1_scrub;
+      s2_restamp <= s1_restamp;
       s2_offer <= s1_valid && !s1_scan && !s1_merge;
     end
     s2_joined        <= joining;
@@ -569,7 +896,9 @@ module grant_pipe
     s2_shadow_check    <= s1_shadow_check;
     s2_shadow_parity_error <= s1_shadow_parity_error;
     s2_positive      <= joining || s1_positive;
-    s2_covers        <= s1_covers;
+    // A released LLID starts its deficit at the weight with its cache kept
+    s2_covers        <= s1_kind == JOIN_RELEASE ? covers(weight_clamped, s1_entry.head_quanta)
+                                                : s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
   end
 
@@ -579,6 +908,94 @@ module grant_pipe
   always_ff @(posedge clk) begin
     if (rst) s2_look_ahead <= 1'b0;
     else     s2_look_ahead <= s1_ahead;
+  end
+
+  // Sums of three or four words through one row of full adders and one
+  // carry chain
+  typedef logic [SUM_W-1:0] sum_t;
+
+  function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Reduce three words, the carry word's free low bit taking a carry in
+  function automatic sum_t sum3(input sum_t a, input sum_t b, input sum_t c,
+                                input logic carry_in);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in};
+    return (a ^ b ^ c) + carry;
+  endfunction
+
+  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
+                                input logic carry_in_first, input logic carry_in_second);
+    sum_t carry;
+
+    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
+    return sum3(a ^ b ^ c, carry, d, carry_in_second);
+  endfunction
+
+  // S1: add the refill to the level, and find whether it can be trusted
+  // A forwarded bucket whose stamp moved since the raw read, a bucket word
+  // with a non-zero syndrome, an unwritten bucket and an offer that finds the
+  // LLID parked take no refill. S2 picks the sum or the level alone, and
+  // handles the pass just ahead itself.
+  logic               s1_full;
+  logic               s1_trusted;
+  logic [LEVEL_W-1:0] s1_level;
+  sum_t               s1_total;
+
+  always_comb begin
+    s1_full    = !s1_entry_fresh && !s1_bucket_forwarded;
+    s1_trusted = s1_shaped && !s1_full
+                 && !(!s1_bucket_forwarded && (bucket_corrected || bucket_uncorrectable))
+                 && !(s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw)
+                 && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
+                      && s1_kind != JOIN_RELEASE);
+    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
+                         : {s1_bucket.level_high, s1_entry.level_low};
+    s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
+                      SUM_W'(product_low), 1'b0);
+  end
+
+  // S2 registers of the bucket
+  logic [PRODUCT_W-1:0] s2_product;
+  logic [LEVEL_W-1:0]   s2_level;
+  logic [STAMP_W-1:0]   s2_stamp;
+  logic [STAMP_W-1:0]   s2_stamp_now;
+  logic [BURST_W-1:0]   s2_burst;
+  logic [EXPONENT_W-1:0] s2_exponent;
+  logic [MANTISSA_W-1:0] s2_mantissa;
+  logic                 s2_shaped;
+  logic                 s2_bucket_full;
+  logic                 s2_bucket_fix;
+  logic                 s2_bucket_lost;
+  logic                 s2_late;
+  logic                 s2_trusted;
+  sum_t                 s2_total;
+  logic                 s2_ahead_stamp_same;
+  logic                 link_lost;
+  logic [STAMP_W-1:0]   stamp_written;
+
+  always_ff @(posedge clk) begin
+    logic full;
+
+    full = s1_full;
+    s2_product      <= s1_product;
+    s2_level        <= s1_level;
+    s2_trusted      <= s1_trusted;
+    s2_total        <= s1_total;
+    s2_ahead_stamp_same <= stamp_written == s1_stamp_raw;
+    s2_stamp        <= s1_bucket.stamp;
+    s2_stamp_now    <= s1_stamp_now;
+    s2_burst        <= s1_burst;
+    s2_exponent     <= s1_exponent;
+    s2_mantissa     <= s1_mantissa;
+    s2_shaped       <= s1_shaped;
+    s2_bucket_full  <= full;
+    s2_bucket_fix   <= !full && !s1_bucket_forwarded && bucket_corrected;
+    s2_bucket_lost  <= !full && !s1_bucket_forwarded && bucket_uncorrectable;
+    s2_late         <= s1_late;
   end
 
   // S2: test the syndromes
@@ -594,7 +1011,7 @@ module grant_pipe
   assign base        = s2_ahead ? s3_entry : s2_entry;
   assign base_bad    = s2_ahead ? s3_bad : s2_bad;
   assign base_parity = s2_ahead ? s3_parity : s2_parity;
-  assign event_seen  = base_bad || s2_shadow_bad || flushing;
+  assign event_seen  = base_bad || s2_shadow_bad || flushing || s2_bucket_lost;
 
   // S2: correct, off the loop
   // The syndromes and overall parities are formed from the raw words in S1,
@@ -646,6 +1063,7 @@ module grant_pipe
   logic ahead_queued_1;
   logic ahead_queued_2;
   logic join_covers;
+  logic release_covers;
 
   always_comb begin
     logic [CNT_W-1:0] raw_queued;
@@ -658,6 +1076,7 @@ module grant_pipe
     raw_queued_2   = raw_queued == CNT_W'(2);
     ahead_covers   = s3_covers;
     join_covers    = covers(s2_weight, s2_join_quanta);
+    release_covers = covers(s2_weight, s3_entry.head_quanta);
     ahead_queued_0 = ahead_queued == CNT_W'(0);
     ahead_queued_1 = ahead_queued == CNT_W'(1);
     ahead_queued_2 = ahead_queued == CNT_W'(2);
@@ -666,6 +1085,9 @@ module grant_pipe
   // S2: apply the join
   logic                 is_join;
   logic                 is_rejoin;
+  logic                 is_release;
+  logic                 parked_skip;
+  logic                 park_now;
   logic                 active;
   logic                 head_valid;
   logic [QNT_W-1:0]     head_quanta;
@@ -683,7 +1105,9 @@ module grant_pipe
   always_comb begin
     is_join          = s2_kind == JOIN_FIRST;
     is_rejoin        = s2_kind == JOIN_REJOIN;
+    is_release       = s2_kind == JOIN_RELEASE;
     active           = s2_joined || base.active;
+    parked_skip      = s2_offer && base.parked && !is_release;
     head_valid       = s2_cache_ahead ? s3_entry.head_valid : s2_head_valid;
     head_quanta      = s2_cache_ahead ? s3_entry.head_quanta : s2_head_quanta;
     head_node        = s2_cache_ahead ? s3_entry.head_node : s2_head_node;
@@ -692,11 +1116,120 @@ module grant_pipe
     second_node      = s2_cache_ahead ? s3_entry.second_node : s2_entry.second_node;
     deficit          = s2_deficit_ahead ? s3_entry.deficit : s2_deficit;
     deficit_positive = s2_deficit_ahead ? s3_positive : s2_positive;
-    deficit_covers   = is_join ? join_covers : (s2_deficit_ahead ? ahead_covers : s2_covers);
+    deficit_covers   = is_join ? join_covers
+                       : is_release && s2_cache_ahead ? release_covers
+                       : s2_deficit_ahead ? ahead_covers : s2_covers;
     queued_0         = s2_ahead ? ahead_queued_0 : raw_queued_0;
     queued_1         = s2_ahead ? ahead_queued_1 : raw_queued_1;
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
   end
+
+  // S2: bucket flags beside the deficit flags
+  // With T the level plus the refill and q the quanta taken, the bucket
+  // after the grants is min(B, T) - q, and it is above zero exactly when
+  // both T - q and B - q are. Each sum of three or four words goes through
+  // one row of full adders and one carry chain. A refill that cannot be
+  // trusted adds nothing and keeps the stamp.
+  logic                 refill_trusted;
+  logic [LEVEL_W-1:0]   level;
+  logic [STAMP_W-1:0]   stamp_kept;
+  sum_t                 level_after [3];
+  sum_t                 over_burst;
+  logic [BURST_W+1:0]   burst_after [3];
+  logic                 capped;
+  logic                 bucket_above [3];
+  logic [LEVEL_W-1:0]   level_next [3];
+
+  always_comb begin
+    logic trusted_ahead;
+    sum_t own_total;
+    sum_t ahead_level;
+    sum_t ahead_refill;
+    sum_t not_head;
+    sum_t not_second;
+    sum_t not_burst;
+    sum_t after_own [3];
+    sum_t after_ahead [3];
+    sum_t over_own;
+    sum_t over_ahead;
+
+    // The pass just ahead refilled only if its stamp is the one read here
+    trusted_ahead  = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
+                     && !parked_skip && s2_ahead_stamp_same;
+    refill_trusted = s2_ahead ? trusted_ahead : s2_trusted;
+    level          = s2_ahead ? s3_level : s2_level;
+    stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
+
+    ahead_level  = SUM_W'($signed(s3_level));
+    ahead_refill = trusted_ahead ? SUM_W'(s2_product) : '0;
+    not_head     = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
+    not_second   = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
+    not_burst    = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
+
+    // The stored level is one unit low, so each sum is the level after the
+    // grants and its sign tells whether the level is above zero. The sums of
+    // the pass's own bucket start from its total formed in S1, and those of
+    // the pass ahead from S3, so neither waits for the other.
+    own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
+    after_own[0]   = own_total;
+    after_own[1]   = sum3(own_total, not_head, '0, 1'b1);
+    after_own[2]   = sum4(own_total, not_head, not_second, '0, 1'b1, 1'b1);
+    over_own       = sum3(own_total, not_burst, '0, 1'b1);
+    after_ahead[0] = ahead_level + ahead_refill;
+    after_ahead[1] = sum3(ahead_level, ahead_refill, not_head, 1'b1);
+    after_ahead[2] = sum4(ahead_level, ahead_refill, not_head, not_second, 1'b1, 1'b1);
+    over_ahead     = sum3(ahead_level, ahead_refill, not_burst, 1'b1);
+    for (int k = 0; k < 3; k++) level_after[k] = s2_ahead ? after_ahead[k] : after_own[k];
+    over_burst = s2_ahead ? over_ahead : over_own;
+    capped     = !over_burst[SUM_W-1];
+
+    // Burst less the quanta, less one
+    burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
+    burst_after[1] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta);
+    burst_after[2] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta)
+                     + ~(BURST_W + 2)'(second_quanta) + 1'b1;
+
+    for (int k = 0; k < 3; k++) begin
+      bucket_above[k] = !s2_shaped
+                        || (!level_after[k][SUM_W-1] && !burst_after[k][BURST_W+1]);
+      if (!s2_shaped)
+        level_next[k] = LEVEL_UNSHAPED;
+      else if (capped)
+        level_next[k] = {(LEVEL_W - FRACTION_W)'(burst_after[k]), {FRACTION_W{1'b1}}};
+      else
+        level_next[k] = level_after[k][LEVEL_W-1:0];
+    end
+
+    // Stamp written back, compared in S1 by the pass behind
+    stamp_written = (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
+  end
+
+`ifndef SYNTHESIS
+  // Check the bucket sums against integer arithmetic, and that no level
+  // written exceeds the burst
+  always_ff @(posedge clk) begin
+    if (!rst && s2_valid && !s2_scan && s2_shaped) begin
+      longint total;
+      longint head;
+      longint second;
+      longint burst;
+
+      total  = longint'($signed(level)) + 1 + (refill_trusted ? longint'(s2_product) : 0);
+      head   = longint'(head_quanta) << FRACTION_W;
+      second = longint'(second_quanta) << FRACTION_W;
+      burst  = longint'(s2_burst) << FRACTION_W;
+      assert (bucket_above[0] == (total > 0)
+              && bucket_above[1] == (total - head > 0 && burst - head > 0)
+              && bucket_above[2] == (total - head - second > 0 && burst - head - second > 0))
+        else $error("grant_pipe: bucket flags of llid %0d wrong", s2_llid);
+      assert (longint'($signed(level_next[0])) + 1 == (total > burst ? burst : total)
+              && longint'($signed(level_next[1])) + 1 == (total > burst ? burst : total) - head
+              && longint'($signed(level_next[2])) + 1
+                 == (total > burst ? burst : total) - head - second)
+        else $error("grant_pipe: bucket levels of llid %0d wrong", s2_llid);
+    end
+  end
+`endif
 
   // S2: channel decisions
   // The decisions ignore an ECC event, whose syndrome test settles last. The
@@ -713,10 +1246,11 @@ module grant_pipe
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_offer && enabled && active;
-    grant_0  = eligible && open[0] && head_valid && deficit_positive;
+    eligible = s2_offer && enabled && active && !parked_skip;
+    grant_0  = eligible && open[0] && head_valid && deficit_positive && bucket_above[0];
     grant_1  = eligible && open[1]
-               && (grant_0 ? second_valid && deficit_covers : head_valid && deficit_positive);
+               && (grant_0 ? second_valid && deficit_covers && bucket_above[1]
+                           : head_valid && deficit_positive && bucket_above[0]);
     quanta_1 = grant_0 ? second_quanta : head_quanta;
     granted  = 2'(grant_0) + 2'(grant_1);
   end
@@ -847,7 +1381,7 @@ module grant_pipe
       end
     endcase
 
-    drained = active && !s2_merge
+    drained = active && !s2_merge && !parked_skip
               && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
                   || (granted == 2'd2 && queued_2));
   end
@@ -962,7 +1496,8 @@ module grant_pipe
   // Leave the ECC event out of the merge, since an event writes its own entry.
   // Only the count reported to the chase waits for the late syndrome test.
   always_comb begin
-    may_take               = s2_valid && !s2_scan && !s2_scrub && active;
+    may_take               = s2_valid && !s2_scan && !s2_scrub && !s2_restamp && active
+                             && !parked_skip;
     cache_start            = '0;
     cache_start.next_valid = !is_join && base.next_valid;
     cache_start.chain_node = is_join ? s2_join_node : base.chain_node;
@@ -974,7 +1509,7 @@ module grant_pipe
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
   logic renew;
 
-  assign renew = active && !after_positive;
+  assign renew = active && !after_positive && !parked_skip;
 
   always_comb begin
     cache_t chosen;
@@ -983,6 +1518,7 @@ module grant_pipe
     take   = chosen.take;
 
     entry_next.active        = active && !drained;
+    entry_next.parked        = park_now || (base.parked && !(s2_offer && is_release));
     entry_next.head_valid    = chosen.head.valid;
     entry_next.head_quanta   = chosen.head.quanta;
     entry_next.head_node     = '0;
@@ -994,21 +1530,31 @@ module grant_pipe
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
+    entry_next.level_low     = level_next[granted][LEVEL_LOW_W-1:0];
   end
 
   // S2: outcome
   // Keep an LLID with nothing cached at the head while a read context can
   // serve it. Sent to the back, it would hold its context for a whole turn of
-  // the ring and starve the LLIDs behind it.
+  // the ring and starve the LLIDs behind it. A shaped LLID whose bucket is not
+  // above zero after the offer parks, and an offer that finds it parked
+  // reports nothing.
   outcome_e outcome_next;
+
+  // A plain offer parks only after a grant, and a JOIN, REJOIN or RELEASE
+  // offer also without one
+  assign park_now = s2_offer && active && !parked_skip && !event_seen && !drained
+                    && !bucket_above[granted] && (granted != '0 || s2_joined);
 
   always_comb begin
     if (event_seen)
       outcome_next = (entry_lost || shadow_lost) ? OUT_SPENT : (active ? OUT_STAY : OUT_NONE);
-    else if (!active)
+    else if (!active || parked_skip)
       outcome_next = OUT_NONE;
     else if (drained)
       outcome_next = OUT_DRAINED;
+    else if (park_now)
+      outcome_next = OUT_PARKED;
     else if (!after_positive || (!entry_next.head_valid && !look_held && !context_free))
       outcome_next = OUT_SPENT;
     else
@@ -1029,11 +1575,13 @@ module grant_pipe
       event_entry.next_valid   = 1'b0;
       event_entry.chain_node   = s2_join_node;
       event_entry.deficit      = s2_weight;
-    end else if (is_rejoin) begin
+    end else if (is_rejoin || is_release) begin
       event_entry.active  = 1'b1;
+      event_entry.parked  = 1'b0;
       event_entry.deficit = s2_weight;
     end
     if (entry_lost) event_entry = base;
+    event_entry.level_low = level_next[0][LEVEL_LOW_W-1:0];
   end
 
   // S2: scan counts, subtracted in S3
@@ -1070,6 +1618,7 @@ module grant_pipe
       s3_valid          <= 1'b0;
       s3_scan           <= 1'b0;
       outcome_valid     <= 1'b0;
+      park_event        <= 1'b0;
       drain_valid       <= 1'b0;
       stat_grant_valid  <= 1'b0;
       s3_scan_keep      <= 1'b0;
@@ -1085,10 +1634,12 @@ module grant_pipe
       s3_valid          <= s2_valid;
       s3_scan           <= s2_scan;
       outcome_valid     <= s2_offer;
+      park_event        <= park_now && !flushing;
       drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
-      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing;
+      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing
+                           && !parked_skip;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
       s3_take           <= event_seen ? 2'd0 : take;
@@ -1099,6 +1650,12 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
+    s3_level  <= event_seen ? level_next[0] : level_next[granted];
+    s3_shaped <= s2_shaped;
+    s3_exponent <= s2_exponent;
+    s3_mantissa <= s2_mantissa;
+    s3_bucket_above <= event_seen ? bucket_above[0] : bucket_above[granted];
+    s3_stamp  <= stamp_written;
     s3_parity <= base_parity;
     if (s2_scan) begin
       s3_stored   <= '0;
@@ -1155,6 +1712,19 @@ module grant_pipe
     horizon <= horizon_now;
   end
 
+  // S3: read-back result
+  always_ff @(posedge clk) begin
+    if (rst) readback_done <= 1'b0;
+    else     readback_done <= s2_valid && s2_readback;
+    readback_done_llid <= s2_llid;
+    readback_index     <= s2_index;
+    readback_index_bad <= s2_index_bad;
+    readback_level     <= level_next[0];
+    readback_stamp     <= stamp_written;
+    readback_parked    <= base.parked;
+    readback_full      <= s2_bucket_full;
+  end
+
   // S3: put in the cached nodes for the grant count
   // The nodes are chosen here rather than in S2, so the late grant count
   // selects fewer bits in the execute stage.
@@ -1173,7 +1743,13 @@ module grant_pipe
       ecc_dequeue.uncorrectable <= 1'b0;
       ecc_shadow.corrected      <= 1'b0;
       ecc_shadow.uncorrectable  <= 1'b0;
+      ecc_bucket.corrected      <= 1'b0;
+      ecc_bucket.uncorrectable  <= 1'b0;
+      late_restamp              <= 1'b0;
     end else begin
+      late_restamp              <= s2_valid && !s2_scan && refill_trusted && s2_late;
+      ecc_bucket.corrected      <= s2_valid && !s2_scan && s2_bucket_fix;
+      ecc_bucket.uncorrectable  <= s2_valid && !s2_scan && s2_bucket_lost;
       ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
       ecc_dequeue.uncorrectable <= s2_valid && entry_lost;
       ecc_shadow.corrected      <= s2_valid && s2_shadow_bad && shadow_fix_seen;
@@ -1181,12 +1757,16 @@ module grant_pipe
     end
     ecc_dequeue.scrub   <= s2_scrub;
     ecc_dequeue.address <= NODE_W'(s2_llid);
+    ecc_bucket.scrub    <= s2_scrub;
+    ecc_bucket.address  <= NODE_W'(s2_llid);
     ecc_shadow.scrub    <= s2_scrub;
     ecc_shadow.address  <= NODE_W'(s2_llid);
   end
 
-  assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected;
-  assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable;
+  assign ecc_corrected     = ecc_dequeue.corrected || ecc_shadow.corrected
+                             || ecc_bucket.corrected || ecc_calendar.corrected;
+  assign ecc_uncorrectable = ecc_dequeue.uncorrectable || ecc_shadow.uncorrectable
+                             || ecc_bucket.uncorrectable || link_lost;
 
   // S3: write back
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;
@@ -1199,6 +1779,17 @@ module grant_pipe
   assign entry_wr_en   = s3_valid && !s3_scan;
   assign entry_wr_addr = s3_llid;
   assign entry_wr_data = s3_bad ? {s3_parity, s3_entry} : entry_code;
+
+  // S3: bucket write-back, with every entry write
+  assign s3_bucket = '{stamp: s3_stamp, level_high: s3_level[LEVEL_W-1:LEVEL_LOW_W]};
+
+  secded_enc #(.DATA_W(BUCKET_W)) u_bucket_code (
+    .data (s3_bucket),
+    .code (bucket_wr_data)
+  );
+
+  assign bucket_wr_en   = entry_wr_en;
+  assign bucket_wr_addr = s3_llid;
 
   // S3: shadow port
   // Enqueue owns the port. A corrected word goes back only when enqueue has
@@ -1233,16 +1824,25 @@ module grant_pipe
     stat_drop_n    <= s3_scan_enq - s3_scan_deq;
   end
 
-  // S4: last write-back, for the next read
+  // S4 and S5: last write-backs, for the next reads
+  // The bucket, read a cycle early, also needs the one before.
   always_ff @(posedge clk) begin
-    if (rst) s4_valid <= 1'b0;
-    else     s4_valid <= entry_wr_en;
+    if (rst) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s4_valid <= entry_wr_en;
+      s5_valid <= s4_valid;
+    end
     s4_llid     <= s3_llid;
     s4_entry    <= s3_entry;
     s4_parity   <= s3_parity;
     s4_bad      <= s3_bad;
     s4_positive <= s3_positive;
     s4_covers   <= s3_covers;
+    s4_bucket   <= s3_bucket;
+    s5_llid     <= s4_llid;
+    s5_bucket   <= s4_bucket;
   end
 
   // S3: return the granted nodes
@@ -1293,19 +1893,61 @@ module grant_pipe
   // Hold no more than the two cache entries plus the grants still due before
   // the deficit is spent, so that one merge slot empties the context of an LLID
   // that has left the offer slots. An LLID offered again in the next cycle is
-  // alone on the ring and never leaves.
+  // alone on the ring and never leaves. A shaped LLID is limited by its
+  // bucket in the same way, and the lower limit applies.
+  logic [2:0] deficit_limit;
+  logic [2:0] bucket_limit;
   logic [2:0] read_limit;
 
   always_comb begin
+    logic [LEVEL_W-FRACTION_W-1:0] whole;
+
     if (s2_ahead && !s2_merge)
-      read_limit = 3'd4;
+      deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
-      read_limit = 3'd2;
+      deficit_limit = 3'd2;
     else if (s3_entry.head_valid && covers(s3_entry.deficit, s3_entry.head_quanta))
-      read_limit = 3'd4;
+      deficit_limit = 3'd4;
     else
-      read_limit = 3'd3;
+      deficit_limit = 3'd3;
+
+    // The stored level is one unit low, so it covers the head when its whole
+    // quanta reach the head's
+    whole = s3_level[LEVEL_W-1:FRACTION_W];
+    if (!s3_shaped)
+      bucket_limit = 3'd4;
+    else if (!s3_bucket_above)
+      bucket_limit = 3'd2;
+    else if (s3_entry.head_valid && !whole[LEVEL_W-FRACTION_W-1]
+             && whole >= (LEVEL_W - FRACTION_W)'(s3_entry.head_quanta))
+      bucket_limit = 3'd4;
+    else
+      bucket_limit = 3'd3;
+
+    read_limit = bucket_limit < deficit_limit ? bucket_limit : deficit_limit;
   end
+
+  // S3: parked LLIDs to the calendar
+  calendar u_calendar (
+    .clk             (clk),
+    .rst             (rst),
+    .clear           (flushing),
+    .tick            (rt_pos[POS_W-1 -: TICK_W]),
+    .insert_valid    (park_event),
+    .insert_llid     (s3_llid),
+    .insert_level    (s3_level),
+    .insert_stamp    (s3_stamp),
+    .insert_mantissa (s3_mantissa),
+    .insert_exponent (s3_exponent),
+    .drain_start     (profile_rate_wr || profile_burst_wr || index_landed),
+    .release_valid   (release_valid),
+    .release_llid    (release_llid),
+    .release_taken   (release_taken),
+    .count           (calendar_count),
+    .draining        (calendar_draining),
+    .ecc_link        (ecc_calendar),
+    .link_lost       (link_lost)
+  );
 
   // S3: read credit for the chase
   chase #(
@@ -1336,7 +1978,7 @@ module grant_pipe
     .take_context   (s3_take_context),
     .merge_valid    (merge_valid),
     .merge_llid     (merge_llid),
-    .merge_taken    (s0_merge),
+    .merge_taken    (p_merge),
     .rd_req         (rd_req),
     .rd_follow      (rd_follow),
     .rd_node        (rd_node),
@@ -1419,6 +2061,10 @@ module grant_pipe
 
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!(parked_skip && (grant_0 || grant_1 || park_now)))
+        else $error("grant_pipe: parked llid %0d granted or parked again", s2_llid);
+      assert (!(s2_valid && s2_offer && (is_join || is_rejoin) && base.parked && !event_seen))
+        else $error("grant_pipe: join or rejoin of parked llid %0d", s2_llid);
       assert (!(grant_0 && grant_1) || second_valid)
         else $error("grant_pipe: both channels granted one descriptor of llid %0d", s2_llid);
       assert (!(s2_valid && !s2_scan && is_join && !event_seen && base.active))

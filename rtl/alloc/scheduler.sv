@@ -11,6 +11,9 @@ module scheduler
 
   input  logic                join_valid,
   input  ring_entry_t         join_entry,
+  input  logic                release_valid,
+  input  logic [LLID_W-1:0]   release_llid,
+  output logic                release_taken,
 
   output logic                offer_valid,
   output ring_entry_t         offer,
@@ -19,10 +22,23 @@ module scheduler
   input  logic [LLID_W-1:0]   outcome_llid,
   input  outcome_e            outcome,
 
+  output logic                offer_next,
+  output logic [LLID_W-1:0]   offer_next_llid,
+  input  logic [LLID_W-1:0]   pass_llid,
+
   output logic [WEIGHT_W-1:0] weight,
+  output logic [PROFILE_W-1:0] pass_profile,
+  output logic [PROFILE_W-1:0] pass_index,
+  output logic                pass_index_bad,
   input  logic                weight_wr_en,
   input  logic [LLID_W-1:0]   weight_wr_llid,
   input  logic [WEIGHT_W-1:0] weight_wr_data,
+  input  logic                index_wr_en,
+  input  logic [LLID_W-1:0]   index_wr_llid,
+  input  logic [PROFILE_W-1:0] index_wr_data,
+  output logic                index_error,
+  output logic [LLID_W-1:0]   index_error_llid,
+  output logic                index_landed,
 
   output logic [LLID_W:0]     ring_count
 );
@@ -47,6 +63,7 @@ module scheduler
   logic          queue_push_first;
   ring_entry_t   queue_first;
   logic          queue_push_second;
+  ring_entry_t   queue_second;
   logic          queue_room;
   logic          queue_pop;
   logic          queue_head_valid;
@@ -60,7 +77,7 @@ module scheduler
     .push_first     (queue_push_first),
     .first_entry    (queue_first),
     .push_second    (queue_push_second),
-    .second_entry   (join_entry),
+    .second_entry   (queue_second),
     .room_for_first (queue_room),
     .pop            (queue_pop),
     .head_valid     (queue_head_valid),
@@ -74,6 +91,7 @@ module scheduler
   logic              resolved_last;
   logic              remove;
   logic              rotate_out;
+  ring_entry_t       rotate_entry;
 
   always_comb begin
     resolving     = flight_made[DELAY-1] && flight_live[DELAY-1] && outcome_valid;
@@ -88,11 +106,10 @@ module scheduler
 
     rotate_out = resolving && outcome == OUT_SPENT && resolved_last
                  && queue_count != '0 && queue_room;
-    remove     = resolving && (outcome == OUT_DRAINED || rotate_out);
+    remove     = resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED || rotate_out);
 
-    queue_push_first = rotate_out;
-    queue_first           = slot[resolved_slot];
-    queue_first.join_kind = JOIN_NONE;
+    rotate_entry           = slot[resolved_slot];
+    rotate_entry.join_kind = JOIN_NONE;
   end
 
   // Refill slots and take joins
@@ -125,6 +142,24 @@ module scheduler
           placed             = 1'b1;
         end
       end
+    end
+
+    // Order the tail as rotation, join, release, two places a cycle. A join
+    // moves to the first place when no rotation takes it, so that a release
+    // can follow it.
+    queue_push_first = rotate_out;
+    queue_first      = rotate_entry;
+    queue_second     = join_entry;
+    release_taken    = release_valid && (!queue_push_second || (!rotate_out && queue_room));
+    if (release_taken) begin
+      if (queue_push_second) begin
+        queue_push_first = 1'b1;
+        queue_first      = join_entry;
+      end
+      queue_push_second      = 1'b1;
+      queue_second           = '0;
+      queue_second.llid      = release_llid;
+      queue_second.join_kind = JOIN_RELEASE;
     end
   end
 
@@ -219,28 +254,191 @@ module scheduler
   end
 
   // Weight table
-  // Weights are stored XOR 64, so the zeroed block RAM reads 64 at power-on.
-  logic [WEIGHT_W-1:0] weight_table [NUM_LLID];
-  logic [WEIGHT_W-1:0] weight_stored;
-  logic                weight_hit;
-  logic [WEIGHT_W-1:0] weight_written;
+  // Weights are stored XOR 2, so the zeroed block RAM reads weight 2 and
+  // profile 0 with a good check at power-on. Port A is read for the next
+  // offer, one cycle before S0. Port B reads, merges and writes back the host
+  // writes and the index repair, which land two cycles after they start.
+  // A read that meets a write on the other port is forwarded, so the RAM's
+  // own collision behaviour does not matter and must not cost a second block
+  (* no_rw_check *)
+  weight_word_t weight_table [NUM_LLID];
+  weight_word_t      word_read;
+  weight_word_t      word_landing;
+  logic              landing_en;
+  logic [LLID_W-1:0] landing_llid;
 
   initial begin
     for (int i = 0; i < NUM_LLID; i++) weight_table[i] = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (weight_wr_en) weight_table[weight_wr_llid] <= weight_wr_data ^ WEIGHT_RESET;
-    weight_stored <= weight_table[offer.llid];
+  // Start a host write, or a repair when the port is idle
+  // Port B either reads or writes in a cycle, so a host write that meets a
+  // landing repair waits one cycle in the pending register.
+  typedef enum logic [1:0] {
+    MERGE_WEIGHT,
+    MERGE_INDEX,
+    MERGE_REPAIR
+  } merge_e;
+
+  logic                      host_en;
+  logic [LLID_W-1:0]         host_llid;
+  merge_e                    host_merge;
+  logic [WEIGHT_VALUE_W-1:0] host_weight;
+  logic                      pending_en;
+  logic [LLID_W-1:0]         pending_llid;
+  merge_e                    pending_merge;
+  logic [WEIGHT_VALUE_W-1:0] pending_weight;
+  logic [PROFILE_W-1:0]      pending_index;
+
+  logic                      port_read;
+  logic [LLID_W-1:0]         port_llid;
+  merge_e                    port_merge;
+  logic [WEIGHT_VALUE_W-1:0] port_weight;
+  logic [PROFILE_W-1:0]      port_index;
+  weight_word_t              port_word;
+  logic                      merge_en;
+  logic [LLID_W-1:0]         merge_llid;
+  merge_e                    merge_kind;
+  logic [WEIGHT_VALUE_W-1:0] merge_weight;
+  logic [PROFILE_W-1:0]      merge_index;
+  logic                      repair_en;
+  logic [LLID_W-1:0]         repair_llid;
+
+  // Clamp a host weight to 1..1023
+  always_comb begin
+    host_en     = weight_wr_en || index_wr_en;
+    host_llid   = weight_wr_en ? weight_wr_llid : index_wr_llid;
+    host_merge  = weight_wr_en ? MERGE_WEIGHT : MERGE_INDEX;
+    if (weight_wr_data == '0)           host_weight = WEIGHT_VALUE_W'(1);
+    else if (weight_wr_data > 16'd1023) host_weight = WEIGHT_VALUE_W'(1023);
+    else                                host_weight = weight_wr_data[WEIGHT_VALUE_W-1:0];
   end
 
-  // Forward a write to the read of the same LLID in its cycle
-  always_ff @(posedge clk) begin
-    weight_hit     <= weight_wr_en && weight_wr_llid == offer.llid;
-    weight_written <= weight_wr_data;
+  always_comb begin
+    port_read   = !landing_en && (host_en || pending_en
+                                  || (repair_en && !merge_en));
+    port_llid   = repair_llid;
+    port_merge  = MERGE_REPAIR;
+    port_weight = host_weight;
+    port_index  = index_wr_data;
+    if (pending_en) begin
+      port_llid   = pending_llid;
+      port_merge  = pending_merge;
+      port_weight = pending_weight;
+      port_index  = pending_index;
+    end else if (host_en) begin
+      port_llid  = host_llid;
+      port_merge = host_merge;
+    end
   end
 
-  assign weight = weight_hit ? weight_written : weight_stored ^ WEIGHT_RESET;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_en <= 1'b0;
+    end else if (landing_en && host_en) begin
+      pending_en <= 1'b1;
+    end else if (!landing_en) begin
+      pending_en <= 1'b0;
+    end
+    if (!pending_en) begin
+      pending_llid   <= host_llid;
+      pending_merge  <= host_merge;
+      pending_weight <= host_weight;
+      pending_index  <= index_wr_data;
+    end
+  end
+
+  // Merge the field into the word read
+  weight_word_t word_merged;
+  merge_e       landing_kind;
+
+  // A repair leaves a word whose index passes its check again, because a
+  // host write landed after the offer's read
+  always_comb begin
+    word_merged = port_word;
+    case (merge_kind)
+      MERGE_WEIGHT: word_merged.weight = merge_weight ^ WEIGHT_VALUE_W'(WEIGHT_RESET);
+      MERGE_INDEX:  word_merged.index  = merge_index;
+      default: begin
+        if ({port_word.parity_odd, port_word.parity_even} != index_parity(port_word.index))
+          word_merged.index = '0;
+      end
+    endcase
+    {word_merged.parity_odd, word_merged.parity_even} = index_parity(word_merged.index);
+  end
+
+  // Port B, one access a cycle
+  logic [LLID_W-1:0] port_address;
+
+  assign port_address = landing_en ? landing_llid : port_llid;
+
+  always_ff @(posedge clk) begin
+    if (landing_en)     weight_table[port_address] <= word_landing;
+    else if (port_read) port_word <= weight_table[port_address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_en   <= 1'b0;
+      landing_en <= 1'b0;
+    end else begin
+      merge_en   <= port_read;
+      landing_en <= merge_en;
+    end
+    merge_llid   <= port_llid;
+    merge_kind   <= port_merge;
+    merge_weight <= port_weight;
+    merge_index  <= port_index;
+    landing_llid <= merge_llid;
+    landing_kind <= merge_kind;
+    word_landing <= word_merged;
+  end
+
+  assign index_landed = landing_en && landing_kind == MERGE_INDEX;
+
+  // Read for the next pass, and forward a write landing in that cycle
+  // A cycle without an offer reads the word of the pipeline's no-grant pass.
+  logic [LLID_W-1:0] next_llid;
+  logic [LLID_W-1:0] read_llid;
+  logic              word_hit;
+  weight_word_t      word_written;
+  weight_word_t      word;
+
+  assign next_llid       = slot_next[offer_pick].llid;
+  assign offer_next      = offer_take;
+  assign offer_next_llid = next_llid;
+  assign read_llid       = offer_take ? next_llid : pass_llid;
+
+  always_ff @(posedge clk) begin
+    word_read    <= weight_table[read_llid];
+    word_hit     <= landing_en && landing_llid == read_llid;
+    word_written <= word_landing;
+  end
+
+  assign word = word_hit ? word_written : word_read;
+
+  // Check the index at S0
+  // A failed index serves the offer unshaped and is repaired to profile 0
+  // in the next cycle, unless a host write holds the port.
+  logic index_good;
+
+  assign index_good   = {word.parity_odd, word.parity_even} == index_parity(word.index);
+  assign pass_profile   = index_good ? word.index : '0;
+  assign pass_index     = word.index;
+  assign pass_index_bad = !index_good;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      repair_en   <= 1'b0;
+      index_error <= 1'b0;
+    end else begin
+      repair_en   <= offer_valid && !index_good;
+      index_error <= offer_valid && !index_good;
+    end
+    repair_llid      <= offer.llid;
+    index_error_llid <= offer.llid;
+    weight           <= WEIGHT_W'(word.weight ^ WEIGHT_VALUE_W'(WEIGHT_RESET));
+  end
 
 `ifndef SYNTHESIS
   // Check the ring
@@ -250,7 +448,14 @@ module scheduler
     if (rst || flushing) begin
       for (int i = 0; i < NUM_LLID; i++) on_ring[i] <= 1'b0;
     end else begin
-      if (resolving && outcome == OUT_DRAINED) on_ring[slot[resolved_slot].llid] <= 1'b0;
+      if (resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED))
+        on_ring[slot[resolved_slot].llid] <= 1'b0;
+      if (release_taken) begin
+        assert (!on_ring[release_llid] || (resolving && outcome == OUT_PARKED
+                                           && slot[resolved_slot].llid == release_llid))
+          else $error("scheduler: llid %0d released while on the ring", release_llid);
+        on_ring[release_llid] <= 1'b1;
+      end
       if (join_valid) begin
         assert (!on_ring[join_entry.llid] || (resolving && outcome == OUT_DRAINED
                                               && slot[resolved_slot].llid == join_entry.llid))

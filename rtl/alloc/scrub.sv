@@ -45,7 +45,7 @@ module scrub
   logic [15:0]       timer;
   logic              in_step;
   logic              last_node;
-  logic [1:0]        deq_settle;
+  logic [2:0]        deq_settle;
   logic              step_busy;
   logic              step_start;
   logic              step_done;
@@ -174,38 +174,34 @@ module scrub
   assign enq_hold = enq_req && enq_wait == WAIT_W'(ENQ_WAIT);
 
   // Dequeue and shadow read through a no-grant offer
-  // After the wait the scheduler is held for one cycle, and the forced offer,
-  // a register for the grant pipeline's read address, takes the empty cycle
-  // that follows. It can still miss it during a flush scan, and the wait then
-  // starts again.
+  // After the wait the scheduler is held for one cycle, and the forced offer
+  // is chosen in that same cycle, one cycle before its S0. It can still miss
+  // it during a flush scan, and the wait then starts again.
   logic [WAIT_W-1:0] deq_wait;
   logic [TRY_W-1:0]  tries;
   logic              retry;
 
   // Read a shadow word again when its write-back may have lost the port to enqueue
-  assign retry = deq_settle == 2'd1 && ecc_shadow.corrected && ecc_shadow.scrub
+  assign retry = deq_settle == 3'd1 && ecc_shadow.corrected && ecc_shadow.scrub
                  && tries != TRY_W'(RETRIES);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       deq_req    <= 1'b0;
-      deq_force  <= 1'b0;
       deq_wait   <= '0;
       deq_settle <= '0;
       tries      <= '0;
     end else if (step_start) begin
       deq_req    <= next_phase_is_llid;
-      deq_force  <= 1'b0;
       deq_wait   <= '0;
       deq_settle <= '0;
       tries      <= '0;
     end else begin
-      deq_force <= sched_hold && !deq_take;
-      if (deq_settle != '0) deq_settle <= deq_settle - 2'd1;
+      if (deq_settle != '0) deq_settle <= deq_settle - 3'd1;
       if (deq_req) begin
         if (deq_take) begin
           deq_req    <= 1'b0;
-          deq_settle <= 2'd3;
+          deq_settle <= 3'd4;
         end
         deq_wait <= deq_wait == WAIT_W'(OFFER_WAIT + 1) ? '0 : deq_wait + 1'b1;
       end
@@ -218,5 +214,6 @@ module scrub
   end
 
   assign sched_hold = deq_req && deq_wait == WAIT_W'(OFFER_WAIT);
+  assign deq_force  = sched_hold;
 
 endmodule

@@ -121,7 +121,8 @@ package olt_pkg;
   typedef enum logic [1:0] {
     JOIN_NONE   = 2'd0,
     JOIN_FIRST  = 2'd1,
-    JOIN_REJOIN = 2'd2
+    JOIN_REJOIN = 2'd2,
+    JOIN_RELEASE = 2'd3
   } join_kind_e;
 
   typedef struct packed {
@@ -131,11 +132,12 @@ package olt_pkg;
     logic [NODE_W-1:0] node;
   } ring_entry_t;
 
-  typedef enum logic [1:0] {
-    OUT_NONE    = 2'd0,
-    OUT_STAY    = 2'd1,
-    OUT_SPENT   = 2'd2,
-    OUT_DRAINED = 2'd3
+  typedef enum logic [2:0] {
+    OUT_NONE    = 3'd0,
+    OUT_STAY    = 3'd1,
+    OUT_SPENT   = 3'd2,
+    OUT_DRAINED = 3'd3,
+    OUT_PARKED  = 3'd4
   } outcome_e;
 
   // Grant stream to the packers, one per channel
@@ -159,10 +161,12 @@ package olt_pkg;
     ECC_ENQ_MAIN   = 3'd2,
     ECC_ENQ_COPY   = 3'd3,
     ECC_SHADOW     = 3'd4,
-    ECC_DEQUEUE    = 3'd5
+    ECC_DEQUEUE    = 3'd5,
+    ECC_BUCKET     = 3'd6,
+    ECC_CALENDAR   = 3'd7
   } ecc_table_e;
 
-  localparam int ECC_TABLES = 6;
+  localparam int ECC_TABLES = 8;
 
   typedef struct packed {
     logic              corrected;
@@ -190,6 +194,44 @@ package olt_pkg;
     24'd1024, // window
     1'b1      // enable
   };
+
+  // Peak-rate profiles
+  localparam int PROFILE_W    = 6;
+  localparam int NUM_PROFILES = 1 << PROFILE_W;
+  localparam int RATE_W       = 21;
+  localparam int BURST_W      = 16;
+  localparam int EXPONENT_W   = 5;
+  localparam int MANTISSA_W   = 12;
+  localparam int TICK_W       = 17;
+
+  typedef struct packed {
+    logic [RATE_W-1:0]     rate;
+    logic [EXPONENT_W-1:0] exponent;
+    logic [MANTISSA_W-1:0] mantissa;
+    logic [BURST_W-1:0]    burst;
+  } profile_t;
+
+  // Every profile but 0 shapes nothing after power-on
+  localparam profile_t PROFILE_RESET = '{
+    rate:     21'd1048576,
+    exponent: 5'd21,
+    mantissa: 12'd2048,
+    burst:    16'd32768
+  };
+
+  // Weight table word: weight XOR 2, profile index, two interleaved parity bits
+  localparam int WEIGHT_VALUE_W = 10;
+
+  typedef struct packed {
+    logic                      parity_odd;
+    logic                      parity_even;
+    logic [PROFILE_W-1:0]      index;
+    logic [WEIGHT_VALUE_W-1:0] weight;
+  } weight_word_t;
+
+  function automatic logic [1:0] index_parity(input logic [PROFILE_W-1:0] index);
+    return {index[1] ^ index[3] ^ index[5], index[0] ^ index[2] ^ index[4]};
+  endfunction
 
   localparam int RT_STEP_W = 18;
   localparam logic [RT_STEP_W-1:0] RT_STEP_RESET = 18'd170667;

@@ -29,6 +29,40 @@ module slice_regs
   output logic [LLID_W-1:0]    weight_wr_llid,
   output logic [WEIGHT_W-1:0]  weight_wr_data,
 
+  // Profile table writes and the host view of one profile
+  output logic                 profile_rate_wr,
+  output logic                 profile_burst_wr,
+  output logic [PROFILE_W-1:0] profile_wr_index,
+  output profile_t             profile_wr_data,
+  output logic                 view_req,
+  output logic [PROFILE_W-1:0] view_index,
+  input  logic                 view_taken,
+  input  profile_t             view,
+
+  // Profile index writes and failed index checks
+  output logic                 index_wr_en,
+  output logic [LLID_W-1:0]    index_wr_llid,
+  output logic [PROFILE_W-1:0] index_wr_data,
+  input  logic                 index_error,
+  input  logic [LLID_W-1:0]    index_error_llid,
+  input  logic                 late_restamp,
+  input  logic                 park_event,
+  input  logic                 release_event,
+  input  logic [LLID_W:0]      calendar_count,
+  input  logic                 calendar_draining,
+
+  // LLID read-back
+  output logic                 readback_start,
+  output logic [LLID_W-1:0]    readback_llid,
+  input  logic                 readback_done,
+  input  logic [LLID_W-1:0]    readback_done_llid,
+  input  logic [PROFILE_W-1:0] readback_index,
+  input  logic                 readback_index_bad,
+  input  logic [28:0]          readback_level,
+  input  logic [9:0]           readback_stamp,
+  input  logic                 readback_parked,
+  input  logic                 readback_full,
+
   // Statistics read port
   output logic                 stat_rd_req,
   output logic [3:0]           stat_rd_counter,
@@ -85,6 +119,19 @@ module slice_regs
   localparam logic [9:0] REG_SCRUB_CORRECTED   = 10'h015;
   localparam logic [9:0] REG_SCRUB_UNCORRECTABLE = 10'h016;
   localparam logic [9:0] REG_SCRUB_PASSES      = 10'h017;
+  localparam logic [9:0] REG_PROFILE_SELECT    = 10'h018;
+  localparam logic [9:0] REG_PROFILE_RATE      = 10'h019;
+  localparam logic [9:0] REG_PROFILE_BURST     = 10'h01a;
+  localparam logic [9:0] REG_PROFILE_RECIP     = 10'h01b;
+  localparam logic [9:0] REG_LLID_SELECT       = 10'h01c;
+  localparam logic [9:0] REG_LLID_PROFILE      = 10'h01d;
+  localparam logic [9:0] REG_LLID_BUCKET       = 10'h01e;
+  localparam logic [9:0] REG_LLID_STATE        = 10'h01f;
+  localparam logic [9:0] REG_PARKS             = 10'h020;
+  localparam logic [9:0] REG_RELEASES          = 10'h021;
+  localparam logic [9:0] REG_LATE_RESTAMPS     = 10'h022;
+  localparam logic [9:0] REG_INDEX_ERRORS      = 10'h023;
+  localparam logic [9:0] REG_SHAPE_STATUS      = 10'h024;
 
   localparam logic [15:0] SCRUB_INTERVAL_RESET = 16'd128;
 
@@ -159,6 +206,182 @@ module slice_regs
       weight_wr_en <= write && reg_index == REG_WEIGHT_DATA;
       if (write && reg_index == REG_WEIGHT_LLID) weight_wr_llid <= slice_wdata[LLID_W-1:0];
       if (write && reg_index == REG_WEIGHT_DATA) weight_wr_data <= slice_wdata[WEIGHT_W-1:0];
+    end
+  end
+
+  // Profile writes
+  // A legal rate or burst goes through the reciprocal divider and lands in the
+  // table 16 cycles after its write, together with the reciprocal.
+  localparam int DIVIDE_CYCLES = 16;
+  localparam int REMAINDER_W   = RATE_W + 1;
+
+  logic [PROFILE_W-1:0]   profile_select;
+  logic [31:0]            wdata_rate;
+  logic [31:0]            wdata_burst;
+  logic                   rate_legal;
+  logic                   burst_legal;
+  logic                   divide_busy;
+  logic                   divide_rate;
+  logic [4:0]             divide_count;
+  logic [REMAINDER_W-1:0] remainder;
+  logic [MANTISSA_W-1:0]  quotient;
+
+  assign wdata_rate  = slice_wdata;
+  assign wdata_burst = slice_wdata;
+  assign rate_legal  = profile_select != '0 && wdata_rate != '0 && wdata_rate <= 32'd1048576;
+  assign burst_legal = profile_select != '0 && wdata_burst != '0 && wdata_burst <= 32'd32768;
+
+  // Find the top bit of the rate, which is the first partial remainder
+  logic [RATE_W-1:0]     rate_top;
+  logic [EXPONENT_W-1:0] rate_length;
+
+  always_comb begin
+    rate_top    = '0;
+    rate_length = '0;
+    for (int i = 0; i < RATE_W; i++) begin
+      if (profile_wr_data.rate[i]) begin
+        rate_top    = RATE_W'(1) << i;
+        rate_length = EXPONENT_W'(i + 1);
+      end
+    end
+  end
+
+  // Divide 2^(L+10) by the rate, one quotient bit a cycle, and round up
+  logic [REMAINDER_W-1:0] remainder_less;
+
+  assign remainder_less = remainder - REMAINDER_W'(profile_wr_data.rate);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_busy      <= 1'b0;
+      divide_rate      <= 1'b0;
+      divide_count     <= '0;
+      profile_select   <= '0;
+      profile_rate_wr  <= 1'b0;
+      profile_burst_wr <= 1'b0;
+    end else begin
+      profile_rate_wr  <= 1'b0;
+      profile_burst_wr <= 1'b0;
+      if (write && reg_index == REG_PROFILE_SELECT) profile_select <= slice_wdata[PROFILE_W-1:0];
+
+      if (divide_busy) begin
+        divide_count <= divide_count + 1'b1;
+        if (divide_count == 5'd1) begin
+          remainder                <= REMAINDER_W'(rate_top);
+          profile_wr_data.exponent <= rate_length;
+        end else if (divide_count >= 5'd2 && divide_count <= 5'd13) begin
+          quotient <= {quotient[MANTISSA_W-2:0], !remainder_less[REMAINDER_W-1]};
+          if (!remainder_less[REMAINDER_W-1])
+            remainder <= divide_count == 5'd13 ? remainder_less : {remainder_less[REMAINDER_W-2:0], 1'b0};
+          else if (divide_count != 5'd13)
+            remainder <= {remainder[REMAINDER_W-2:0], 1'b0};
+        end else if (divide_count == 5'(DIVIDE_CYCLES - 2)) begin
+          profile_wr_data.mantissa <= quotient + MANTISSA_W'(remainder != '0);
+          divide_busy      <= 1'b0;
+          profile_rate_wr  <= divide_rate;
+          profile_burst_wr <= !divide_rate;
+        end
+      end
+
+      // Start a write, replacing one under way
+      if (write && ((reg_index == REG_PROFILE_RATE && rate_legal)
+                    || (reg_index == REG_PROFILE_BURST && burst_legal))) begin
+        divide_busy      <= 1'b1;
+        divide_rate      <= reg_index == REG_PROFILE_RATE;
+        divide_count     <= '0;
+        profile_wr_index <= profile_select;
+        if (reg_index == REG_PROFILE_RATE) profile_wr_data.rate  <= wdata_rate[RATE_W-1:0];
+        else                               profile_wr_data.burst <= wdata_burst[BURST_W-1:0];
+      end
+    end
+  end
+
+  // Keep the view of the selected profile current
+  // A view read in the cycle of a new selection or a table write, or the
+  // cycle before, is asked for again.
+  logic view_moved;
+  logic view_moved_before;
+
+  assign view_moved = (write && reg_index == REG_PROFILE_SELECT) || profile_rate_wr
+                      || profile_burst_wr;
+  assign view_index = profile_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_req          <= 1'b0;
+      view_moved_before <= 1'b0;
+    end else begin
+      view_moved_before <= view_moved;
+      if (view_moved || view_moved_before) view_req <= 1'b1;
+      else if (view_taken)                 view_req <= 1'b0;
+    end
+  end
+
+  // Profile index writes and the LLID selection
+  // A new selection starts a read-back, and only the result for the LLID
+  // selected last reaches the registers.
+  logic [LLID_W-1:0] llid_select;
+  logic              readback_busy;
+  logic [8:0]        readback_profile;
+  logic [31:0]       readback_bucket;
+  logic [17:0]       readback_state;
+
+  assign readback_llid = llid_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_start   <= 1'b0;
+      readback_busy    <= 1'b0;
+      readback_profile <= '0;
+      readback_bucket  <= '0;
+      readback_state   <= '0;
+    end else begin
+      readback_start <= write && reg_index == REG_LLID_SELECT;
+      if (write && reg_index == REG_LLID_SELECT) begin
+        readback_busy <= 1'b1;
+      end else if (readback_busy && readback_done && readback_done_llid == llid_select) begin
+        readback_busy    <= 1'b0;
+        readback_profile <= {readback_index_bad, 2'd0, readback_index};
+        readback_bucket  <= 32'($signed(readback_level)) + 32'd1;
+        readback_state   <= {readback_full, readback_parked, 6'd0, readback_stamp};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llid_select   <= '0;
+      index_wr_en   <= 1'b0;
+      index_wr_llid <= '0;
+      index_wr_data <= '0;
+    end else begin
+      if (write && reg_index == REG_LLID_SELECT) llid_select <= slice_wdata[LLID_W-1:0];
+      index_wr_en <= write && reg_index == REG_LLID_PROFILE;
+      if (write && reg_index == REG_LLID_PROFILE) begin
+        index_wr_llid <= llid_select;
+        index_wr_data <= slice_wdata[PROFILE_W-1:0];
+      end
+    end
+  end
+
+  // Failed index checks and late restamps, stopping at 65535, and parks and
+  // releases, wrapping
+  logic [15:0] index_error_count;
+  logic [15:0] late_restamp_count;
+  logic [31:0] park_count;
+  logic [31:0] release_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_error_count  <= '0;
+      late_restamp_count <= '0;
+      park_count         <= '0;
+      release_count      <= '0;
+    end else begin
+      park_count    <= park_count + 32'(park_event);
+      release_count <= release_count + 32'(release_event);
+      if (index_error && index_error_count != '1) index_error_count <= index_error_count + 1'b1;
+      if (late_restamp && late_restamp_count != '1) late_restamp_count <= late_restamp_count + 1'b1;
     end
   end
 
@@ -273,10 +496,10 @@ module slice_regs
   logic [15:0] ecc_uncorrectable_count;
   logic [15:0] scrub_corrected_count;
   logic [15:0] scrub_uncorrectable_count;
-  logic [2:0]  corrected_now;
-  logic [2:0]  uncorrectable_now;
-  logic [2:0]  scrub_corrected_now;
-  logic [2:0]  scrub_uncorrectable_now;
+  logic [3:0]  corrected_now;
+  logic [3:0]  uncorrectable_now;
+  logic [3:0]  scrub_corrected_now;
+  logic [3:0]  scrub_uncorrectable_now;
 
   always_comb begin
     corrected_now           = '0;
@@ -284,15 +507,15 @@ module slice_regs
     scrub_corrected_now     = '0;
     scrub_uncorrectable_now = '0;
     for (int t = 0; t < ECC_TABLES; t++) begin
-      corrected_now           = corrected_now + 3'(report_corrected[t]);
-      uncorrectable_now       = uncorrectable_now + 3'(report_uncorrectable[t]);
-      scrub_corrected_now     = scrub_corrected_now + 3'(report_corrected[t] && report_scrub[t]);
+      corrected_now           = corrected_now + 4'(report_corrected[t]);
+      uncorrectable_now       = uncorrectable_now + 4'(report_uncorrectable[t]);
+      scrub_corrected_now     = scrub_corrected_now + 4'(report_corrected[t] && report_scrub[t]);
       scrub_uncorrectable_now = scrub_uncorrectable_now
-                                + 3'(report_uncorrectable[t] && report_scrub[t]);
+                                + 4'(report_uncorrectable[t] && report_scrub[t]);
     end
   end
 
-  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [2:0] more);
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [3:0] more);
     logic [16:0] sum;
     sum = 17'(count) + 17'(more);
     return sum[16] ? 16'hffff : sum[15:0];
@@ -339,6 +562,20 @@ module slice_regs
       REG_SCRUB_CORRECTED:   read_value = {16'd0, scrub_corrected_count};
       REG_SCRUB_UNCORRECTABLE: read_value = {16'd0, scrub_uncorrectable_count};
       REG_SCRUB_PASSES:      read_value = scrub_passes;
+      REG_PROFILE_SELECT:    read_value = {26'd0, profile_select};
+      REG_PROFILE_RATE:      read_value = {11'd0, view.rate};
+      REG_PROFILE_BURST:     read_value = {16'd0, view.burst};
+      REG_PROFILE_RECIP:     read_value = {11'd0, view.exponent, 4'd0, view.mantissa};
+      REG_LLID_SELECT:       read_value = {readback_busy, 21'd0, llid_select};
+      REG_LLID_PROFILE:      read_value = {23'd0, readback_profile};
+      REG_LLID_BUCKET:       read_value = readback_bucket;
+      REG_LLID_STATE:        read_value = {14'd0, readback_state};
+      REG_PARKS:             read_value = park_count;
+      REG_RELEASES:          read_value = release_count;
+      REG_LATE_RESTAMPS:     read_value = {16'd0, late_restamp_count};
+      REG_INDEX_ERRORS:      read_value = {16'd0, index_error_count};
+      REG_SHAPE_STATUS:      read_value = {14'd0, divide_busy, calendar_draining, 5'd0,
+                                           calendar_count};
       default:               read_value = '0;
     endcase
   end
@@ -377,6 +614,11 @@ module slice_regs
         ecc_push   = 1'b1;
         ecc_chosen = {1'b0, report_scrub[t], 3'(t), report_address[t]};
       end
+    end
+    // Log a failed profile index as table 7 with address bit 10 set
+    if (index_error) begin
+      ecc_push   = 1'b1;
+      ecc_chosen = {1'b1, 1'b0, 3'd7, NODE_W'({1'b1, index_error_llid})};
     end
     for (int t = ECC_TABLES - 1; t >= 0; t--) begin
       if (report_uncorrectable[t]) begin

@@ -94,6 +94,40 @@ module port_slice
   logic              weight_wr_en;
   logic [LLID_W-1:0] weight_wr_llid;
   logic [WEIGHT_W-1:0] weight_wr_data;
+  logic              profile_rate_wr;
+  logic              profile_burst_wr;
+  logic [PROFILE_W-1:0] profile_wr_index;
+  profile_t          profile_wr_data;
+  logic              view_req;
+  logic [PROFILE_W-1:0] view_index;
+  logic              view_taken;
+  profile_t          view;
+  logic              pipe_hold;
+  logic              readback_start;
+  logic [LLID_W-1:0] readback_llid;
+  logic              readback_done;
+  logic [LLID_W-1:0] readback_done_llid;
+  logic [PROFILE_W-1:0] readback_index;
+  logic              readback_index_bad;
+  logic [28:0]       readback_level;
+  logic [9:0]        readback_stamp;
+  logic              readback_parked;
+  logic              readback_full;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
+  logic              index_wr_en;
+  logic [LLID_W-1:0] index_wr_llid;
+  logic [PROFILE_W-1:0] index_wr_data;
+  logic              index_error;
+  logic [LLID_W-1:0] index_error_llid;
+  logic              late_restamp;
+  logic              index_landed;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              park_event;
+  logic [LLID_W:0]   calendar_count;
+  logic              calendar_draining;
   logic              stat_rd_req;
   logic [3:0]        stat_rd_counter;
   logic [LLID_W-1:0] stat_rd_llid;
@@ -128,6 +162,34 @@ module port_slice
     .weight_wr_en    (weight_wr_en),
     .weight_wr_llid  (weight_wr_llid),
     .weight_wr_data  (weight_wr_data),
+    .profile_rate_wr  (profile_rate_wr),
+    .profile_burst_wr (profile_burst_wr),
+    .profile_wr_index (profile_wr_index),
+    .profile_wr_data  (profile_wr_data),
+    .view_req         (view_req),
+    .view_index       (view_index),
+    .view_taken       (view_taken),
+    .view             (view),
+    .index_wr_en      (index_wr_en),
+    .index_wr_llid    (index_wr_llid),
+    .index_wr_data    (index_wr_data),
+    .index_error      (index_error),
+    .index_error_llid (index_error_llid),
+    .late_restamp     (late_restamp),
+    .park_event       (park_event),
+    .release_event    (release_taken),
+    .calendar_count   (calendar_count),
+    .calendar_draining (calendar_draining),
+    .readback_start   (readback_start),
+    .readback_llid    (readback_llid),
+    .readback_done    (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index   (readback_index),
+    .readback_index_bad (readback_index_bad),
+    .readback_level   (readback_level),
+    .readback_stamp   (readback_stamp),
+    .readback_parked  (readback_parked),
+    .readback_full    (readback_full),
     .stat_rd_req     (stat_rd_req),
     .stat_rd_counter (stat_rd_counter),
     .stat_rd_llid    (stat_rd_llid),
@@ -357,6 +419,10 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LLID_W:0]   ring_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -365,9 +431,12 @@ module port_slice
     .clk            (alloc_clk),
     .rst            (alloc_rst),
     .flushing       (flushing),
-    .hold           (scrub_sched_hold),
+    .hold           (scrub_sched_hold || pipe_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
+    .release_valid  (release_valid),
+    .release_llid   (release_llid),
+    .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
     .outcome_valid  (outcome_valid),
@@ -377,6 +446,18 @@ module port_slice
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
+    .offer_next     (offer_next),
+    .offer_next_llid (offer_next_llid),
+    .pass_llid      (pass_llid),
+    .pass_profile   (pass_profile),
+    .pass_index     (pass_index),
+    .pass_index_bad (pass_index_bad),
+    .index_wr_en    (index_wr_en),
+    .index_wr_llid  (index_wr_llid),
+    .index_wr_data  (index_wr_data),
+    .index_error    (index_error),
+    .index_error_llid (index_error_llid),
+    .index_landed   (index_landed),
     .ring_count     (ring_count)
   );
 
@@ -419,6 +500,9 @@ module port_slice
     .side_alive       (grant_enable),
     .flushing         (grant_flushing),
     .grant_scan_done  (grant_scan_done),
+    .offer_next       (offer_next),
+    .offer_next_llid  (offer_next_llid),
+    .pass_llid        (pass_llid),
     .offer_valid      (offer_valid),
     .offer            (offer),
     .outcome_valid    (outcome_valid),
@@ -447,7 +531,29 @@ module port_slice
     .unpark_en        (unpark_en),
     .deq_count        (deq_count),
     .weight           (weight),
+    .pass_profile     (pass_profile),
     .rec_stall        (rec_stall),
+    .profile_rate_wr  (profile_rate_wr),
+    .profile_burst_wr (profile_burst_wr),
+    .profile_wr_index (profile_wr_index),
+    .profile_wr_data  (profile_wr_data),
+    .view_req         (view_req),
+    .view_index       (view_index),
+    .view_taken       (view_taken),
+    .view             (view),
+    .pipe_hold        (pipe_hold),
+    .readback_start   (readback_start),
+    .readback_llid    (readback_llid),
+    .readback_done    (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index   (readback_index),
+    .readback_index_bad (readback_index_bad),
+    .readback_level   (readback_level),
+    .readback_stamp   (readback_stamp),
+    .readback_parked  (readback_parked),
+    .readback_full    (readback_full),
+    .pass_index       (pass_index),
+    .pass_index_bad   (pass_index_bad),
     .grant            (grant),
     .fill             (fill),
     .horizon          (horizon),
@@ -464,6 +570,16 @@ module port_slice
     .scrub_take       (scrub_deq_take),
     .ecc_dequeue      (ecc_reports[ECC_DEQUEUE]),
     .ecc_shadow       (ecc_reports[ECC_SHADOW]),
+    .ecc_bucket       (ecc_reports[ECC_BUCKET]),
+    .ecc_calendar     (ecc_reports[ECC_CALENDAR]),
+    .late_restamp     (late_restamp),
+    .index_landed     (index_landed),
+    .release_valid    (release_valid),
+    .release_llid     (release_llid),
+    .release_taken    (release_taken),
+    .park_event       (park_event),
+    .calendar_count   (calendar_count),
+    .calendar_draining (calendar_draining),
     .ecc_corrected    (grant_corrected),
     .ecc_uncorrectable (grant_uncorrectable)
   );

@@ -5,7 +5,8 @@
 // it, so +1 finds the arrival in the RAM, 0 takes it from the write of the
 // read cycle and -1 from the write of the cycle after. A flush counts from
 // the cycle enqueue sees the lock fall to the cycle it raises flushing, and
-// a weight write in the cycle the offer reads the weight table.
+// a weight write lands in the cycle the offer reads the weight table, one
+// cycle before S0.
 localparam int BIN_ENQ_AFTER  = 0;
 localparam int BIN_ENQ_SAME   = 1;
 localparam int BIN_ENQ_BEFORE = 2;
@@ -115,8 +116,8 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
       shadow_llid[now] = int'(dut.g_port[p].u_slice.shadow_wr_llid);
       offer_en[now] = dut.g_port[p].u_slice.u_grant.s0_take;
       offer_llid[now] = int'(dut.g_port[p].u_slice.offer.llid);
-      weight_en[now] = dut.g_port[p].u_slice.weight_wr_en;
-      weight_llid[now] = int'(dut.g_port[p].u_slice.weight_wr_llid);
+      weight_en[now] = dut.g_port[p].u_slice.u_scheduler.landing_en;
+      weight_llid[now] = int'(dut.g_port[p].u_slice.u_scheduler.landing_llid);
       scrub_en[now] = 1'b0;
       if (dut.g_port[p].u_slice.u_enqueue.link_fall) begin
         flush_cycle = cycle;
@@ -132,11 +133,13 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
         scrub_llid[slot(cycle - 2)] = int'(dut.g_port[p].u_slice.u_grant.s2_llid);
       end
 
-      // Expect a weight written in the read cycle of an offer to reach S2
-      weight_due[now] = offer_en[now] && weight_en[now] && weight_llid[now] == offer_llid[now];
-      weight_expected[now] = weight_in_quanta(int'(dut.g_port[p].u_slice.weight_wr_data));
-      read = slot(cycle - 2);
-      if (cycle > 2 && weight_due[read]) begin
+      // Expect a weight landing in the read cycle of an offer to reach S2
+      weight_due[now] = dut.g_port[p].u_slice.u_scheduler.offer_take && weight_en[now]
+                        && weight_llid[now] == int'(dut.g_port[p].u_slice.u_scheduler.next_llid);
+      weight_expected[now] = weight_in_quanta(int'(dut.g_port[p].u_slice.u_scheduler.word_landing.weight
+                                                   ^ 10'd2));
+      read = slot(cycle - 3);
+      if (cycle > 3 && weight_due[read]) begin
         weight_checks[p]++;
         if (int'(dut.g_port[p].u_slice.u_grant.s2_weight) != weight_expected[read]) begin
           weight_misses[p]++;
@@ -169,7 +172,7 @@ for (genvar p = 0; p < 4; p++) begin : g_collide
           collide_bins[p][BIN_ENQ_SAME]++;
         if (shadow_en[slot(cycle - 4)] && shadow_llid[slot(cycle - 4)] == llid)
           collide_bins[p][BIN_ENQ_BEFORE]++;
-        if (weight_en[read] && weight_llid[read] == llid)
+        if (weight_en[slot(cycle - 4)] && weight_llid[slot(cycle - 4)] == llid)
           collide_bins[p][BIN_WEIGHT]++;
         if (flush_cycle >= cycle - 16 && raise_cycle >= cycle - 3)
           collide_bins[p][BIN_FLUSH]++;

@@ -15,6 +15,8 @@ sources=(
   rtl/alloc/chase.sv
   rtl/alloc/grant_channel.sv
   rtl/alloc/grant_fresh.sv
+  rtl/alloc/profile_table.sv
+  rtl/alloc/calendar.sv
   rtl/alloc/grant_pipe.sv
   rtl/alloc/scheduler_queue.sv
   rtl/alloc/scheduler.sv
@@ -49,7 +51,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|parking|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|parking|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -74,6 +76,11 @@ run_scenario backlog16 PASS
 run_scenario backlog64 PASS
 run_scenario weight PASS
 run_scenario handoff PASS
+run_scenario shape PASS
+run_scenario shape-alone PASS +llids=1
+
+# A bound that leaves out half the burst and the frame must catch the first burst
+run_scenario shape-tight FAIL +burst_checked=300 +frame_checked=0
 
 # A corrupted store read must be caught by the serial reference
 run_scenario checker-corrupt FAIL
@@ -92,16 +99,17 @@ store_sources=(
   tb/unit/grant/tb_follow.sv
 )
 
-run_follow() {
-  local name=$1 expect=$2
-  shift 2
+# Run one small testbench and expect its verdict
+run_bench() {
+  local name=$1 expect=$2 binary=$3 word=$4
+  shift 4
   local log="$out/$name.log"
   echo "grant: running $name"
-  timeout 600 "$out/follow/tb_follow" +seed="$seed" "$@" > "$log" 2>&1
+  timeout 600 "$binary" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|follow|%Error)" "$log" | head -12 | sed 's/^/  /'
+  grep -E "^(ERROR|PASS|FAIL|$word|%Error)" "$log" | head -12 | sed 's/^/  /'
   local verdict=FAIL
-  if [ "$status" -eq 0 ] && grep -q "^PASS follow$" "$log"; then verdict=PASS; fi
+  if [ "$status" -eq 0 ] && grep -q "^PASS $word$" "$log"; then verdict=PASS; fi
   if [ "$verdict" = "$expect" ]; then
     echo "grant: $name ok"
     passed=$((passed + 1))
@@ -111,16 +119,37 @@ run_follow() {
   fi
 }
 
-echo "grant: building the store follow testbench"
-if verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
-     -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_follow \
-     -Mdir "$out/follow" -o tb_follow -j "${TB_JOBS:-2}" "${store_sources[@]}" > "$out/follow_build.log" 2>&1; then
-  run_follow follow PASS
-  run_follow follow-double FAIL +double
-else
-  tail -20 "$out/follow_build.log"
-  echo "grant: follow build FAILED"
+# Build one small testbench from the sources given
+build_bench() {
+  local top=$1
+  shift
+  echo "grant: building $top"
+  verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module "$top" \
+    -Mdir "$out/$top" -o "$top" -j "${TB_JOBS:-2}" "$@" > "$out/${top}_build.log" 2>&1 && return 0
+  tail -20 "$out/${top}_build.log"
+  echo "grant: $top build FAILED"
   failed=$((failed + 2))
+  return 1
+}
+
+if build_bench tb_follow "${store_sources[@]}"; then
+  run_bench follow PASS "$out/tb_follow/tb_follow" follow
+  run_bench follow-double FAIL "$out/tb_follow/tb_follow" follow +double
+fi
+
+# Divider, profile table and register view, and one corrupted reference
+profile_sources=(
+  rtl/common/olt_pkg.sv
+  rtl/common/sync_bit.sv
+  rtl/ctrl/slice_regs.sv
+  rtl/alloc/profile_table.sv
+  tb/unit/grant/tb_profile.sv
+)
+
+if build_bench tb_profile "${profile_sources[@]}"; then
+  run_bench profile PASS "$out/tb_profile/tb_profile" profile
+  run_bench profile-corrupt FAIL "$out/tb_profile/tb_profile" profile +corrupt
 fi
 
 echo "$passed passed, $failed failed"

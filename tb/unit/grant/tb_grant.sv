@@ -60,6 +60,27 @@ module tb_grant;
   logic              unpark_en;
   logic [1:0]        deq_count;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              index_landed;
+  logic              park_event;
+  logic              pipe_hold;
+  logic              readback_start = 1'b0;
+  logic [LLID_W-1:0] readback_llid = '0;
+  logic              readback_done;
+  logic [LLID_W-1:0] readback_done_llid;
+  logic [PROFILE_W-1:0] readback_index;
+  logic [28:0]       readback_level;
+  logic              readback_full;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
+  logic              profile_rate_wr = 1'b0;
+  profile_t          profile_wr_data = '0;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -77,6 +98,11 @@ module tb_grant;
   logic              weight_wr_en = 1'b0;
   logic [LLID_W-1:0] weight_wr_llid = '0;
   logic [WEIGHT_W-1:0] weight_wr_data = '0;
+  logic              index_wr_en = 1'b0;
+  logic [LLID_W-1:0] index_wr_llid = '0;
+  logic [PROFILE_W-1:0] index_wr_data = '0;
+  logic              index_error;
+  logic [LLID_W-1:0] index_error_llid;
   logic [LLID_W:0]   ring_count;
 
   assign rd_gnt = rd_req && rd_allow;
@@ -95,6 +121,9 @@ module tb_grant;
     .side_alive        (side_alive),
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
+    .offer_next        (offer_next),
+    .offer_next_llid   (offer_next_llid),
+    .pass_llid         (pass_llid),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .outcome_valid     (outcome_valid),
@@ -123,7 +152,29 @@ module tb_grant;
     .unpark_en         (unpark_en),
     .deq_count         (deq_count),
     .weight            (weight),
+    .pass_profile      (pass_profile),
     .rec_stall         (rec_stall),
+    .profile_rate_wr   (profile_rate_wr),
+    .profile_burst_wr  (1'b0),
+    .profile_wr_index  (PROFILE_W'(1)),
+    .profile_wr_data   (profile_wr_data),
+    .view_req          (1'b0),
+    .view_index        ('0),
+    .view_taken        (),
+    .view              (),
+    .pipe_hold         (pipe_hold),
+    .readback_start    (readback_start),
+    .readback_llid     (readback_llid),
+    .readback_done     (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index    (readback_index),
+    .readback_index_bad (),
+    .readback_level    (readback_level),
+    .readback_stamp    (),
+    .readback_parked   (),
+    .readback_full     (readback_full),
+    .pass_index        (pass_index),
+    .pass_index_bad    (pass_index_bad),
     .grant             (grant),
     .fill              (fill),
     .horizon           (horizon),
@@ -140,6 +191,16 @@ module tb_grant;
     .scrub_take        (),
     .ecc_dequeue       (),
     .ecc_shadow        (),
+    .ecc_bucket        (),
+    .ecc_calendar      (),
+    .late_restamp      (),
+    .index_landed      (index_landed),
+    .release_valid     (release_valid),
+    .release_llid      (release_llid),
+    .release_taken     (release_taken),
+    .park_event        (park_event),
+    .calendar_count    (),
+    .calendar_draining (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );
@@ -148,18 +209,33 @@ module tb_grant;
     .clk            (clk),
     .rst            (rst),
     .flushing       (flushing),
-    .hold           (1'b0),
+    .hold           (pipe_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
+    .release_valid  (release_valid),
+    .release_llid   (release_llid),
+    .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .weight         (weight),
+    .offer_next     (offer_next),
+    .offer_next_llid (offer_next_llid),
+    .pass_llid      (pass_llid),
+    .pass_profile   (pass_profile),
+    .pass_index     (pass_index),
+    .pass_index_bad (pass_index_bad),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
+    .index_wr_en    (index_wr_en),
+    .index_wr_llid  (index_wr_llid),
+    .index_wr_data  (index_wr_data),
+    .index_error    (index_error),
+    .index_error_llid (index_error_llid),
+    .index_landed   (index_landed),
     .ring_count     (ring_count)
   );
 
@@ -670,6 +746,15 @@ module tb_grant;
       "handoff": begin
         replay_step();
       end
+      "shape": begin
+        // Keep every LLID backlogged with 256-byte frames
+        for (int l = 0; l < active_llids; l++) begin
+          int waiting;
+          waiting = expected[l].size();
+          foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+          if (waiting < 4 && $urandom_range(3) == 0) arrivals.push_back('{llid: l, length: 256});
+        end
+      end
       "fill": begin
         if ($urandom_range(399) == 0) begin
           arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
@@ -800,12 +885,60 @@ module tb_grant;
   endfunction
 
   // Write weights during traffic and check what each offer reads
-  // A write in the cycle of an offer of the same LLID must reach that offer.
+  // A write landing in the cycle an offer reads its word, one cycle before
+  // S0, must reach that offer. Writes land two cycles after they start.
   logic [WEIGHT_W-1:0] weight_model [NUM_LLID];
   logic                weight_due = 1'b0;
   logic [WEIGHT_W-1:0] weight_expected = '0;
+  logic [WEIGHT_W-1:0] weight_read = '0;
   int                  weight_hits = 0;
   int                  weight_checks = 0;
+  int                  weight_gap = 0;
+
+  // Profile indexes, their upsets and the repairs, in the same scenario
+  weight_word_t index_model [NUM_LLID];
+  weight_word_t index_read = '0;
+  weight_word_t index_offer = '0;
+  logic         index_due = 1'b0;
+  int           index_upsets = 0;
+  int           index_errors_seen = 0;
+  int           index_errors_expected = 0;
+  int           index_repairs = 0;
+
+  typedef struct {
+    bit                        index_write;
+    logic [LLID_W-1:0]         llid;
+    logic [PROFILE_W-1:0]      index;
+    logic [WEIGHT_VALUE_W-1:0] weight;
+  } host_op_t;
+
+  host_op_t     host_ops [$];
+  weight_word_t port_reads [$];
+
+  function automatic logic word_good(input weight_word_t word);
+    return {word.parity_odd, word.parity_even} == index_parity(word.index);
+  endfunction
+
+  task automatic check_index();
+    logic [PROFILE_W-1:0] expected_profile;
+
+    // Check the error report of the offer at S1
+    if (index_due != index_error || (index_error && index_error_llid != offer_prev_llid))
+      fail($sformatf("index error %0d for llid %0d, expected %0d", index_error,
+                     index_error_llid, index_due));
+    if (index_error) index_errors_seen++;
+
+    // Check the profile of the offer at S0, read a cycle earlier
+    index_offer = index_read;
+    index_due   = offer_valid && !word_good(index_offer);
+    if (index_due) index_errors_expected++;
+    expected_profile = word_good(index_offer) ? index_offer.index : '0;
+    if (offer_valid && pass_profile != expected_profile)
+      fail($sformatf("offer of llid %0d read profile %0d, expected %0d", offer.llid,
+                     pass_profile, expected_profile));
+  endtask
+
+  logic [LLID_W-1:0] offer_prev_llid = '0;
 
   task automatic check_weight();
     if (weight_due) begin
@@ -813,19 +946,90 @@ module tb_grant;
       if (weight != weight_expected)
         fail($sformatf("offer read weight %0d, expected %0d", weight, weight_expected));
     end
-    weight_due = offer_valid;
-    if (weight_wr_en && weight_wr_llid == offer.llid) begin
-      weight_expected = weight_wr_data;
-      if (offer_valid) weight_hits++;
-    end else begin
-      weight_expected = weight_model[offer.llid];
-    end
-    if (weight_wr_en) weight_model[weight_wr_llid] = weight_wr_data;
+    check_index();
+    offer_prev_llid = offer.llid;
+    weight_due      = offer_valid;
+    weight_expected = weight_read;
+    if (u_scheduler.landing_en) begin
+      int           llid;
+      weight_word_t word;
 
-    if (scenario == "weight" && period < run_cycles && $urandom_range(3) == 0) begin
+      // Apply the write in the order issued, or the repair, to the word as
+      // the port read it
+      llid = int'(u_scheduler.landing_llid);
+      word = port_reads.size() != 0 ? port_reads.pop_front() : index_model[llid];
+      if (int'(u_scheduler.landing_kind) == 2) begin
+        if (!word_good(word)) begin
+          word.index = '0;
+          index_repairs++;
+        end
+      end else if (host_ops.size() == 0 || host_ops[0].llid != llid) begin
+        fail($sformatf("weight table write of llid %0d not issued", llid));
+      end else begin
+        if (host_ops[0].index_write) word.index = host_ops[0].index;
+        else                         word.weight = host_ops[0].weight ^ 10'(WEIGHT_RESET);
+        void'(host_ops.pop_front());
+      end
+      {word.parity_odd, word.parity_even} = index_parity(word.index);
+      if (u_scheduler.word_landing != word)
+        fail($sformatf("weight word of llid %0d written as %h, expected %h", llid,
+                       u_scheduler.word_landing, word));
+      index_model[llid]  = word;
+      weight_model[llid] = WEIGHT_W'(word.weight ^ 10'(WEIGHT_RESET));
+      if (u_scheduler.offer_take && u_scheduler.landing_llid == u_scheduler.next_llid)
+        weight_hits++;
+    end
+    weight_read = weight_model[u_scheduler.read_llid];
+    index_read  = index_model[u_scheduler.read_llid];
+    if (u_scheduler.port_read) port_reads.push_back(index_model[u_scheduler.port_llid]);
+
+    // Upset one index or check bit now and then, away from the port
+    if (scenario == "weight" && period < run_cycles && $urandom_range(49) == 0
+        && !u_scheduler.port_read && !u_scheduler.merge_en && !u_scheduler.landing_en
+        && !u_scheduler.pending_en && !u_scheduler.repair_en && !weight_wr_en && !index_wr_en) begin
+      int llid;
+      int position;
+
+      llid     = $urandom_range(active_llids - 1);
+      position = 10 + $urandom_range(7);
+      u_scheduler.weight_table[llid][position] ^= 1'b1;
+      index_model[llid][position] ^= 1'b1;
+      index_upsets++;
+    end
+
+    // Write an index now and then
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !weight_wr_en
+        && $urandom_range(29) == 0) begin
+      host_op_t op;
+
+      weight_gap = 0;
+      op = '{index_write: 1'b1, llid: 10'($urandom_range(active_llids - 1)),
+             index: 6'($urandom_range(63)), weight: '0};
+      host_ops.push_back(op);
+      index_wr_en   <= 1'b1;
+      index_wr_llid <= op.llid;
+      index_wr_data <= op.index;
+    end else begin
+      index_wr_en <= 1'b0;
+    end
+
+    // Start a write at most every other cycle
+    weight_gap++;
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !index_wr_en
+        && $urandom_range(1) == 0) begin
+      host_op_t op;
+      int       value;
+
+      weight_gap = 0;
+      value = $urandom_range(9) == 0 ? $urandom_range(2000) : 1 + $urandom_range(600);
+      op = '{index_write: 1'b0, index: '0,
+             llid: $urandom_range(1) == 0 ? u_scheduler.next_llid
+                                          : 10'($urandom_range(active_llids - 1)),
+             weight: value == 0 ? 10'd1 : value > 1023 ? 10'd1023 : 10'(value)};
+      host_ops.push_back(op);
       weight_wr_en   <= 1'b1;
-      weight_wr_llid <= $urandom_range(1) == 0 ? offer.llid : 10'($urandom_range(active_llids - 1));
-      weight_wr_data <= $urandom_range(9) == 0 ? 16'($urandom_range(2000)) : 16'(1 + $urandom_range(600));
+      weight_wr_llid <= op.llid;
+      weight_wr_data <= 16'(value);
     end else begin
       weight_wr_en <= 1'b0;
     end
@@ -944,6 +1148,7 @@ module tb_grant;
       shadow_wr_en <= 1'b0;
       rd_valid     <= 1'b0;
       weight_due   = 1'b0;
+      index_due    = 1'b0;
       if (reset_hold > 0) begin
         reset_hold--;
         if (reset_hold == 0) begin
@@ -959,6 +1164,7 @@ module tb_grant;
       end
     end else if (started) begin
       check_outputs();
+      check_shape();
       serve_store();
       run_flush();
       make_traffic();
@@ -1060,6 +1266,11 @@ module tb_grant;
       "fill": begin
         run_cycles    = 60000;
       end
+      "shape": begin
+        active_llids  = 8;
+        run_cycles    = 60000;
+        void'($value$plusargs("llids=%d", active_llids));
+      end
       "weight": begin
         active_llids  = 3;
         run_cycles    = 20000;
@@ -1096,26 +1307,153 @@ module tb_grant;
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
+    void'($value$plusargs("burst_checked=%d", shape_burst_checked));
+    void'($value$plusargs("frame_checked=%d", shape_frame_checked));
   endtask
 
-  // Write the weights while reset is held
+  // Set the weights while reset is held
   task automatic write_weights();
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
       case (scenario)
-        "rate16", "rate1000": value = 1;
+        "rate16", "rate1000", "shape": value = 1;
         "backlog16", "backlog64": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
-      @(posedge clk);
-      weight_wr_en    <= 1'b1;
-      weight_wr_llid  <= 10'(l);
-      weight_wr_data  <= 16'(value);
+      u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
+      if (scenario == "shape" && l < SHAPED) begin
+        u_scheduler.weight_table[l].index = PROFILE_W'(l + 1);
+        {u_scheduler.weight_table[l].parity_odd, u_scheduler.weight_table[l].parity_even} =
+          index_parity(PROFILE_W'(l + 1));
+      end
       weight_model[l] = 16'(value);
+      index_model[l]  = u_scheduler.weight_table[l];
     end
+    if (scenario == "shape") write_profiles();
     @(posedge clk);
-    weight_wr_en <= 1'b0;
+  endtask
+
+  // Shape the first LLIDs, each with a profile of its own
+  localparam int SHAPED = 4;
+  localparam int SHAPE_BURST = 600;
+  localparam int SHAPE_FRAME = 1023;
+  const real shape_rate [SHAPED] = '{0.03, 0.07, 0.15, 0.3};
+  longint shape_granted [SHAPED];
+  longint shape_window [SHAPED];
+  int     shape_start = -1;
+  int     shape_worst [SHAPED];
+  int     shape_burst_checked = SHAPE_BURST;
+  int     shape_frame_checked = SHAPE_FRAME;
+
+  task automatic write_profiles();
+    for (int l = 0; l < SHAPED; l++) begin
+      longint rate;
+      int     length;
+      longint mantissa;
+
+      rate   = longint'(shape_rate[l] * real'(1 << 19));
+      length = $clog2(rate + 1);
+      mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
+      u_grant.u_profiles.rate_part[l + 1]  = {21'(rate), 5'(length), 12'(mantissa)};
+      u_grant.u_profiles.burst_part[l + 1] = 16'(SHAPE_BURST);
+      shape_granted[l] = 0;
+      shape_window[l]  = 0;
+      shape_worst[l]   = -1000000;
+    end
+  endtask
+
+  // Check every grant of a shaped LLID against its rate and burst
+  int shape_parks = 0;
+  int shape_releases = 0;
+
+  // Rewrite profile 1 with its own rate mid-run, which must release every
+  // LLID parked at that moment within 2,600 cycles
+  bit shape_waiting [SHAPED];
+  bit shape_owed [SHAPED];
+  int shape_drain_at = -1;
+  int shape_drain_late = 0;
+  int shape_drain_owed = 0;
+  int readback_asked = -1;
+  int readback_seen = 0;
+
+  task automatic check_shape();
+    if (scenario != "shape") return;
+    if (park_event) begin
+      shape_parks++;
+      shape_waiting[int'(u_grant.s3_llid)] = 1'b1;
+    end
+    if (release_taken) begin
+      shape_releases++;
+      shape_waiting[int'(release_llid)] = 1'b0;
+      shape_owed[int'(release_llid)] = 1'b0;
+    end
+    // Read back an unused LLID and a shaped one now and then
+    readback_start <= 1'b0;
+    if (period % 5000 == 2500 && period < run_cycles) begin
+      readback_start <= 1'b1;
+      readback_llid  <= period % 10000 == 2500 ? 10'd900 : 10'((period / 10000) % SHAPED);
+      readback_asked = period;
+    end
+    if (readback_done && readback_asked >= 0) begin
+      longint level;
+      int     llid;
+
+      llid  = int'(readback_done_llid);
+      level = longint'($signed(readback_level)) + 1;
+      readback_seen++;
+      if (period - readback_asked > 40)
+        fail($sformatf("read-back of llid %0d took %0d cycles", llid, period - readback_asked));
+      // The restamp sweep reaches LLID 900 after 7,200 cycles and writes it
+      if (llid == 900 && (readback_full != (period < 7200) || readback_index != '0
+                          || level != longint'(1) << 27))
+        fail($sformatf("read-back of unused llid 900 gave level %0d, full %0d", level, readback_full));
+      if (llid < SHAPED && (readback_index != PROFILE_W'(llid + 1) || readback_full
+                            || level > longint'(SHAPE_BURST) << 12
+                            || level < -(longint'(SHAPE_FRAME) << 12)))
+        fail($sformatf("read-back of llid %0d gave profile %0d and level %0d", llid,
+                       readback_index, level));
+      readback_asked = -1;
+    end
+    profile_rate_wr <= 1'b0;
+    if (period == 30000) begin
+      profile_wr_data <= '{rate: u_grant.u_profiles.rate_part[1][37:17],
+                           exponent: u_grant.u_profiles.rate_part[1][16:12],
+                           mantissa: u_grant.u_profiles.rate_part[1][11:0],
+                           burst: u_grant.u_profiles.burst_part[1]};
+      profile_rate_wr <= 1'b1;
+      shape_drain_at  = period + 1;
+      for (int l = 0; l < SHAPED; l++) begin
+        shape_owed[l] = shape_waiting[l];
+        shape_drain_owed += int'(shape_waiting[l]);
+      end
+    end
+    if (shape_drain_at >= 0 && period == shape_drain_at + 2600) begin
+      for (int l = 0; l < SHAPED; l++) begin
+        if (shape_owed[l]) begin
+          shape_drain_late++;
+          fail($sformatf("llid %0d parked at the profile write not released within 2,600 cycles", l));
+        end
+      end
+    end
+    if (shape_start < 0) shape_start = int'(rt_pos);
+    for (int c = 0; c < 2; c++) begin
+      if (grant[c].valid && int'(grant[c].llid) < SHAPED) begin
+        int  l;
+        real allowed;
+
+        l = int'(grant[c].llid);
+        shape_granted[l] += longint'(grant[c].quanta);
+        if (period >= 20000 && period < run_cycles) shape_window[l] += longint'(grant[c].quanta);
+        allowed = shape_rate[l] * real'(int'(rt_pos) - shape_start + 128) + real'(shape_burst_checked)
+                  + real'(shape_frame_checked);
+        if (real'(shape_granted[l]) > allowed)
+          fail($sformatf("llid %0d granted %0d quanta, more than its bound of %0.1f", l,
+                         shape_granted[l], allowed));
+        if (int'(real'(shape_granted[l]) - allowed) > shape_worst[l])
+          shape_worst[l] = int'(real'(shape_granted[l]) - allowed);
+      end
+    end
   endtask
 
   // Main sequence
@@ -1209,10 +1547,26 @@ module tb_grant;
       "weight": begin
         $display("weight: %0d offers checked, %0d met a write of their llid in the read cycle",
                  weight_checks, weight_hits);
-        if (weight_hits < 100) passed = 1'b0;
+        $display("weight: %0d index upsets, %0d failed index checks of %0d expected, %0d repairs",
+                 index_upsets, index_errors_seen, index_errors_expected, index_repairs);
+        if (weight_hits < 100 || index_errors_seen < 50 || index_repairs == 0) passed = 1'b0;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
+      "shape": begin
+        $display("shape: %0d parks, %0d releases, %0d of %0d parked llids late after the profile write",
+                 shape_parks, shape_releases, shape_drain_late, shape_drain_owed);
+        $display("shape: %0d read-backs answered", readback_seen);
+        if (shape_drain_owed == 0 || readback_seen < 10) passed = 1'b0;
+        if (shape_parks == 0 || shape_releases != shape_parks) passed = 1'b0;
+        for (int l = 0; l < SHAPED && l < active_llids; l++) begin
+          real rate;
+          rate = real'(shape_window[l]) / (5.2083 * real'(run_cycles - 20000));
+          $display("shape: llid %0d at %0.3f of %0.3f quanta per quantum, closest %0d quanta under the bound",
+                   l, rate, shape_rate[l], -shape_worst[l]);
+          if (rate < 0.97 * shape_rate[l] || rate > 1.01 * shape_rate[l]) passed = 1'b0;
+        end
       end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);

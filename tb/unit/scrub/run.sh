@@ -12,7 +12,7 @@ common=(rtl/common/olt_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv
 store=(rtl/alloc/free_list.sv rtl/alloc/desc_store_fix.sv rtl/alloc/desc_store.sv)
 slice=(rtl/alloc/enqueue_recip.sv rtl/alloc/enqueue_table.sv rtl/alloc/enqueue.sv
        rtl/alloc/chase.sv rtl/alloc/grant_channel.sv rtl/alloc/grant_fresh.sv
-       rtl/alloc/grant_pipe.sv rtl/alloc/scheduler_queue.sv rtl/alloc/scheduler.sv
+       rtl/alloc/profile_table.sv rtl/alloc/calendar.sv rtl/alloc/grant_pipe.sv rtl/alloc/scheduler_queue.sv rtl/alloc/scheduler.sv
        rtl/alloc/scrub.sv)
 
 for file in "${common[@]}" "${store[@]}" "${slice[@]}"; do

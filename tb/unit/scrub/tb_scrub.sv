@@ -96,11 +96,23 @@ module tb_scrub;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              index_landed;
+  logic              pipe_hold;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
   ecc_report_t       ecc_reports [ECC_TABLES];
+
 
   logic [LLID_W-1:0] scrub_llid;
   logic              scrub_deq_req;
@@ -186,17 +198,25 @@ module tb_scrub;
   );
 
   scheduler u_scheduler (
-    .clk (clk), .rst (rst), .flushing (flushing), .hold (scrub_sched_hold),
+    .clk (clk), .rst (rst), .flushing (flushing), .hold (scrub_sched_hold || pipe_hold),
     .join_valid (join_valid), .join_entry (join_entry),
+    .release_valid (release_valid), .release_llid (release_llid),
+    .release_taken (release_taken),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
-    .weight (weight), .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
+    .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
+    .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
+    .pass_index_bad (pass_index_bad),
+    .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
+    .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
+    .index_error (), .index_error_llid (), .index_landed (index_landed),
     .ring_count (ring_count)
   );
 
   grant_pipe u_grant (
     .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
+    .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .offer_valid (offer_valid), .offer (offer),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
@@ -206,13 +226,23 @@ module tb_scrub;
     .rd_valid (rd_valid), .rd_ret_node (rd_ret_node), .rd_desc (rd_desc),
     .rd_quanta_code (rd_quanta_code), .rd_link (rd_link),
     .free_en (chase_free_en), .free_node (chase_free_node),
-    .weight (weight), .rec_stall (1'b0),
+    .weight (weight), .pass_profile (pass_profile), .rec_stall (1'b0),
+    .profile_rate_wr (1'b0), .profile_burst_wr (1'b0), .profile_wr_index ('0),
+    .profile_wr_data ('0), .view_req (1'b0), .view_index ('0), .view_taken (), .view (),
+    .pipe_hold (pipe_hold), .readback_start (1'b0), .readback_llid ('0),
+    .readback_done (), .readback_done_llid (), .readback_index (), .readback_index_bad (),
+    .readback_level (), .readback_stamp (), .readback_parked (), .readback_full (),
+    .pass_index (pass_index), .pass_index_bad (pass_index_bad),
     .grant (grant), .fill (fill), .horizon (horizon),
     .stat_grant_valid (), .stat_grant_llid (), .stat_grant_n (),
     .stat_drop_valid (), .stat_drop_llid (), .stat_drop_n (),
     .scrub_req (scrub_deq_req), .scrub_force (scrub_deq_force), .scrub_llid (scrub_llid),
     .scrub_take (scrub_deq_take),
     .ecc_dequeue (ecc_reports[ECC_DEQUEUE]), .ecc_shadow (ecc_reports[ECC_SHADOW]),
+    .ecc_bucket (ecc_reports[ECC_BUCKET]), .ecc_calendar (ecc_reports[ECC_CALENDAR]),
+    .late_restamp (), .index_landed (index_landed), .release_valid (release_valid),
+    .release_llid (release_llid), .release_taken (release_taken), .park_event (),
+    .calendar_count (), .calendar_draining (),
     .ecc_corrected (), .ecc_uncorrectable ()
   );
 
@@ -303,6 +333,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   return 128'(u_enqueue.u_table.u_main.memory[address]);
       ECC_ENQ_COPY:   return 128'(u_enqueue.u_table.u_copy.memory[address]);
       ECC_SHADOW:     return 128'(u_grant.u_shadow_table.memory[address]);
+      ECC_BUCKET:     return 128'(u_grant.u_bucket_table.memory[address]);
       default:        return 128'(u_grant.u_dequeue_table.memory[address]);
     endcase
   endfunction
@@ -314,6 +345,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   return u_enqueue.u_table.u_main.backdoor_width();
       ECC_ENQ_COPY:   return u_enqueue.u_table.u_copy.backdoor_width();
       ECC_SHADOW:     return u_grant.u_shadow_table.backdoor_width();
+      ECC_BUCKET:     return u_grant.u_bucket_table.backdoor_width();
       default:        return u_grant.u_dequeue_table.backdoor_width();
     endcase
   endfunction
@@ -325,6 +357,7 @@ module tb_scrub;
       ECC_ENQ_MAIN:   u_enqueue.u_table.u_main.backdoor_flip(LLID_W'(address), 5'(bit_index));
       ECC_ENQ_COPY:   u_enqueue.u_table.u_copy.backdoor_flip(LLID_W'(address), 5'(bit_index));
       ECC_SHADOW:     u_grant.u_shadow_table.backdoor_flip(LLID_W'(address), 5'(bit_index));
+      ECC_BUCKET:     u_grant.u_bucket_table.backdoor_flip(LLID_W'(address), 6'(bit_index));
       default:        u_grant.u_dequeue_table.backdoor_flip(LLID_W'(address), 7'(bit_index));
     endcase
   endtask
@@ -440,20 +473,28 @@ module tb_scrub;
     settle_llids(600, 12);
     generate_traffic = 1'b1;
     run_cycles(2000);
-    for (int t = 0; t < ECC_TABLES; t++) begin
+    // The calendar's link words are not scrubbed yet
+    for (int t = 0; t < ECC_CALENDAR; t++) begin
       for (int k = 0; k < 3; k++) begin
-        if (t <= ECC_STORE_LINK) plant(t, 3000 + 16 * t + k, 1);
-        else                     plant(t, 600 + 3 * (t - ECC_ENQ_MAIN) + k, 1);
+        // Bucket words are planted in LLIDs that were written, because an
+        // unwritten one reads as full and is only overwritten
+        if (t <= ECC_STORE_LINK)  plant(t, 3000 + 16 * t + k, 1);
+        else if (t == ECC_BUCKET) plant(t, 603 + k, 1);
+        else                      plant(t, 600 + 3 * (t - ECC_ENQ_MAIN) + k, 1);
       end
     end
-    $display("scrub: planted %0d single errors in six tables", plant_table.size());
+    $display("scrub: planted %0d single errors in seven tables", plant_table.size());
     scrub_enable = scrub_on;
     wait_passes(1, 4096 * (interval + 40) * 2);
     $display("scrub: highest node handed out %0d", int'(u_store.u_free_list.init_next));
     for (int i = 0; i < plant_table.size(); i++) begin
       string name;
       name = word_name(plant_table[i], plant_address[i]);
-      if (!scrub_corrected.exists(name)) fail($sformatf("word %s never corrected by the scrub", name));
+      // The restamp sweep passes every LLID as well, so it can correct the
+      // grant side's words before the scrub gets there
+      if (!scrub_corrected.exists(name)
+          && !(plant_table[i] >= ECC_SHADOW && read_corrected.exists(name)))
+        fail($sformatf("word %s never corrected by the scrub", name));
       if (!word_clean(plant_table[i], plant_address[i]))
         fail($sformatf("word %s still holds its error", name));
     end
