@@ -212,11 +212,13 @@ package olt_pkg;
   } profile_t;
 
   // Every profile but 0 shapes nothing after power-on
-  localparam profile_t PROFILE_RESET = '{
-    rate:     21'd1048576,
-    exponent: 5'd21,
-    mantissa: 12'd2048,
-    burst:    16'd32768
+  // The value is given in field order, because Icarus rejects a named
+  // pattern for a package parameter.
+  localparam profile_t PROFILE_RESET = {
+    21'd1048576, // rate
+    5'd21,       // exponent
+    12'd2048,    // mantissa
+    16'd32768    // burst
   };
 
   // Weight table word: weight XOR 2, profile index, two interleaved parity bits
