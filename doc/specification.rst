@@ -1610,6 +1610,10 @@ one cycle, a drain or insertion in progress is dropped, and the parked bits go
 with the dequeue table's clear. Every bucket reads as full after the flush.
 While a side's clock is stopped its real time stops, so no bucket refills, and
 the flush that the stopped clock causes leaves every bucket full when it ends.
+A full bucket holds its burst, whether or not it has been written. The restamp
+sweep resumes when the flush ends and writes an idle bucket back at its burst, so
+the unwritten flag of LLID_STATE stays set only until the sweep reaches the
+LLID, at most 8,192 cycles after the flush.
 
 Bounds
 ~~~~~~

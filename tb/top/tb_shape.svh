@@ -4,6 +4,7 @@ localparam int    RATE_MAX        = 1048576;
 localparam int    BURST_MAX       = 32768;
 localparam real   RT_PER_US       = 1000.0 / 2.56;
 localparam int    REFILL_CYCLES   = 2600;
+localparam int    PARK_BURST      = 256;
 localparam string SHAPE_LABEL     = "shape";
 
 longint shape_quanta [4][1024];
@@ -149,7 +150,7 @@ endtask
 task automatic park_llids(input int port, input int profile, input int first, input int count,
                           input int frames, input int length);
   shape_counters_t counters;
-  set_profile(port, profile, 1, 256);
+  set_profile(port, profile, 1, PARK_BURST);
   for (int l = first; l < first + count; l++) set_llid_profile(port, l, profile);
   settle_shaping();
   for (int l = first; l < first + count; l++) send_frames(port, l, frames, length);
@@ -488,17 +489,23 @@ task automatic scenario_shape_idle();
 endtask
 
 // Check that a port's calendar is empty and its LLIDs full after a flush
+// The restamp sweep writes every bucket back within 109.2 us of the flush's
+// end, as full, so a bucket reads as full either unwritten or at its burst.
 task automatic check_flushed(input int port, input int llids [$], input string why);
   shape_counters_t counters;
   readback_t       result;
+  bit              full;
   read_shape_counters(port, counters);
   if (counters.listed != 0 || counters.drain)
     fail($sformatf("port %0d: %0d llids still listed after %s", port, counters.listed, why));
   foreach (llids[i]) begin
     read_back(port, llids[i], result);
-    if (result.parked || !result.unwritten)
+    full = result.unwritten || result.level == longint'(PARK_BURST) << 12;
+    $display("[%t] port %0d llid %0d after %s: level %0d, unwritten %0d, parked %0d", $realtime,
+             port, llids[i], why, result.level, result.unwritten, result.parked);
+    if (result.parked || !full)
       fail($sformatf("port %0d llid %0d: parked %0d, read as full %0d after %s", port, llids[i],
-                     result.parked, result.unwritten, why));
+                     result.parked, full, why));
   end
 endtask
 

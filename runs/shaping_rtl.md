@@ -130,3 +130,49 @@ Their failures, none of them investigated yet:
 
 The top-level build has no `--assert`, so the RTL's own assertions ran only in
 the unit testbenches.
+
+## Failures of the shaping scenarios on d7fe6bb
+
+The scenarios were built with `--assert` at `-O0`, which takes under three
+minutes instead of over 30 at `-O2` on the loaded machine:
+
+```
+TB_BUILD=build/tb_assert TB_VFLAGS="--assert -CFLAGS -O0" \
+  tb/top/run.sh shape_parked collide_shape shape_ecc shape_alone
+TB_BUILD=build/tb_fix TB_VFLAGS="-CFLAGS -O0" tb/top/run.sh shape_flush
+```
+
+| Scenario | Result | First failure |
+|---|---|---|
+| shape_alone | pass | 1.000 of the rate on every port, 529 parks |
+| shape_ecc | pass | one flush notice each on ports 0 and 2 |
+| shape_parked | fail | port 2: 29 LLIDs listed and 30 parks of 990, then 6.77 M/s of 40 and 4,450 drops |
+| collide_shape | fail | ran past the 900 s wall-clock limit at `-O0` |
+| shape_flush | fail | side 0 and side 1 time base 462 forwarded-clock cycles off after the 50 us stop |
+
+shape_alone and shape_ecc fail no more since the testbench waits out the
+burst and parks the LLIDs it plants link words in, so they leave the known
+misses. No RTL assertion fired in shape_parked, so its lost parks are not an
+overflow of the calendar's insertion queue or a double insertion. The cause
+was not found.
+
+### Buckets read as full after a flush
+
+shape_flush required LLID_STATE bit 17 (bucket not written since the flush)
+on every parked LLID after the stopped clock. The restamp sweep resumes when
+the flush ends and writes every bucket back, so by the time the bench reads
+LLIDs 200 to 205 the bit is clear on ports 2 and 3, while the level reads the
+full burst (1,048,576, that is 256 quanta). The *Specification* (Errors and
+flushes) asks only that every bucket read as full, so the test was wrong. The
+check now takes a full bucket as unwritten or at its burst, and the
+specification says that the unwritten flag lasts only until the sweep reaches
+the LLID.
+
+```
+port 2 llid 200 after a stopped clock: level 1048576, unwritten 0, parked 0
+port 1 llid 205 after an allocator reset: level 1048576, unwritten 0, parked 0
+```
+
+With this change every read-back check of shape_flush passes. It still fails
+on the time base check after the clock stop, which is not part of the shaping
+logic, and it stays in the known misses.
