@@ -1314,14 +1314,30 @@ invented. The refill is trusted unless one of these holds:
   with the same stamp had no refill in between, so its product holds.
 * The bucket word has a non-zero syndrome, because the raw stamp may be wrong.
 * The index failed its check.
+* The pass is right behind another pass of the same LLID, one cycle ahead.
 
 An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
 
-S1 also adds *p* to the level it has forwarded, so S2 adds only the quanta
-to the sum, and S2 takes the level alone when the refill is not trusted. For
-the pass just ahead, S2 adds *p* to the level from S3 itself.
+S1 also adds *p* to the level it has forwarded, and S2 takes that sum or the
+level alone. A pass right behind another of the same LLID takes its level from
+S3 as written by the pass ahead and adds no refill, so the flags that decide
+its grants compare registers only (`Conformance`_).
+
+When the pass ahead refilled, the refill left out is at most one tick of
+rate. In every case the pass keeps the stamp of the pass ahead, which carries
+the credit to a later pass. An LLID
+alone on the ring is offered every cycle and then refills only at the offer
+that puts it on the ring (JOIN, REJOIN or RELEASE). While it stays on the ring
+its level only falls, so it parks once the burst is spent, and the calendar
+counts the kept credit from the old stamp. An LLID released with that credit
+is due already and leaves the calendar at once. The cost is therefore one
+park and release on the way, and credit is lost only if the LLID stays on the
+ring without a refill for 768 ticks, which LATE_RESTAMPS counts. At the
+port's 2 quanta a real-time quantum a burst of 32,768 quanta is spent in 128
+ticks, so only a port that grants nothing for that long, while one LLID is
+alone on its ring, can reach the clamp.
 
 Both words hold the level less one unit (2^-12 quanta). One sum then gives
 the level after the grants, and its sign tells whether that level is above
@@ -1350,8 +1366,15 @@ Conformance
 With *T* = level + *p* and the quanta *q* of the descriptors taken, the
 bucket after an offer is ``min(B, T) - q``. Because
 ``min(B, T) - q > 0`` holds exactly when both ``T - q > 0`` and ``B - q > 0``
-hold, the cap adds no serial step. S2 forms three flags from sums of three or
-four words through one row of full adders and one carry chain.
+hold, the cap adds no serial step. The flags below take the level of the
+pass's own bucket formed in S1 (with or without *p*) or the level from S3 for
+the pass right behind another of the same LLID. Because the stored level is
+one unit low, *T* - *q* > 0 holds exactly when the whole quanta of the stored
+*T* reach *q*, a 10-bit compare. *above* is the sign of a level register
+and *above after head* such a compare on registers, taken for every level
+and head source ahead of the forwarding mux. *above after both* and the
+levels written back are sums of three or four words through one row of full
+adders and one carry chain.
 
 .. list-table::
    :header-rows: 1
@@ -1581,10 +1604,11 @@ one cycle before its S0.
 
 A refill that is not trusted keeps its stamp, but the next restamp comes one
 period later. The longest time between trusted refills of one LLID is therefore
-two periods and two waits, 16,394 cycles (218.6 us, 667 ticks). A delta is
-taken as 768 from 768 ticks (251.7 us), below the stamp's 1,024, so a delta
-that reaches the clamp means the sweep was late, and it is counted in
-LATE_RESTAMPS.
+two periods and two waits, 16,394 cycles (218.6 us, 667 ticks), except for an
+LLID alone on the ring, whose passes right behind its own take no refill
+(`Bucket`_). A delta is taken as 768 from 768 ticks (251.7 us), below the
+stamp's 1,024, so a delta that reaches the clamp means the sweep was late,
+and it is counted in LATE_RESTAMPS.
 
 Errors and flushes
 ~~~~~~~~~~~~~~~~~~

@@ -973,7 +973,6 @@ module grant_pipe
   logic                 s2_late;
   logic                 s2_trusted;
   sum_t                 s2_total;
-  logic                 s2_ahead_stamp_same;
   logic                 link_lost;
   logic [STAMP_W-1:0]   stamp_written;
 
@@ -985,7 +984,6 @@ module grant_pipe
     s2_level        <= s1_level;
     s2_trusted      <= s1_trusted;
     s2_total        <= s1_total;
-    s2_ahead_stamp_same <= stamp_written == s1_stamp_raw;
     s2_stamp        <= s1_bucket.stamp;
     s2_stamp_now    <= s1_stamp_now;
     s2_burst        <= s1_burst;
@@ -1127,12 +1125,19 @@ module grant_pipe
   // S2: bucket flags beside the deficit flags
   // With T the level plus the refill and q the quanta taken, the bucket
   // after the grants is min(B, T) - q, and it is above zero exactly when
-  // both T - q and B - q are. Each sum of three or four words goes through
-  // one row of full adders and one carry chain. A refill that cannot be
-  // trusted adds nothing and keeps the stamp.
+  // both T - q and B - q are. A refill that cannot be trusted adds nothing
+  // and keeps the stamp.
+  //
+  // The flags that decide the grants are compares on registers. The pass
+  // just ahead takes no refill, so its level in S3 is the whole of T, and the
+  // stored level is one unit low, so T - q > 0 holds when the whole quanta of
+  // the level reach q. The sums only give the levels written back.
   logic                 refill_trusted;
   logic [LEVEL_W-1:0]   level;
   logic [STAMP_W-1:0]   stamp_kept;
+  logic                 own_reaches;
+  logic                 ahead_reaches;
+  logic                 burst_reaches;
   sum_t                 level_after [3];
   sum_t                 over_burst;
   logic [BURST_W+1:0]   burst_after [3];
@@ -1140,11 +1145,39 @@ module grant_pipe
   logic                 bucket_above [3];
   logic [LEVEL_W-1:0]   level_next [3];
 
+  function automatic logic reaches(input sum_t total, input logic [QNT_W-1:0] quanta);
+    logic [SUM_W-FRACTION_W-1:0] whole;
+    logic [QNT_W:0]              borrow;
+
+    whole  = total[SUM_W-1:FRACTION_W];
+    borrow = {1'b0, whole[QNT_W-1:0]} - {1'b0, quanta};
+    return !whole[SUM_W-FRACTION_W-1] && (whole[SUM_W-FRACTION_W-2:QNT_W] != '0 || !borrow[QNT_W]);
+  endfunction
+
+  // Compare each source ahead of the mux
   always_comb begin
-    logic trusted_ahead;
+    logic own_total_reaches;
+    logic own_level_reaches;
+    logic ahead_cached_reaches;
+    logic ahead_joined_reaches;
+    logic burst_cached;
+    logic burst_joined;
+
+    own_total_reaches    = reaches(s2_total, s2_head_quanta);
+    own_level_reaches    = reaches(SUM_W'($signed(s2_level)), s2_head_quanta);
+    ahead_cached_reaches = reaches(SUM_W'($signed(s3_level)), s3_entry.head_quanta);
+    ahead_joined_reaches = reaches(SUM_W'($signed(s3_level)), s2_head_quanta);
+    burst_cached         = s2_burst > BURST_W'(s3_entry.head_quanta);
+    burst_joined         = s2_burst > BURST_W'(s2_head_quanta);
+
+    own_reaches   = s2_trusted ? own_total_reaches : own_level_reaches;
+    ahead_reaches = s2_cache_ahead ? ahead_cached_reaches : ahead_joined_reaches;
+    burst_reaches = s2_cache_ahead ? burst_cached : burst_joined;
+  end
+
+  always_comb begin
     sum_t own_total;
     sum_t ahead_level;
-    sum_t ahead_refill;
     sum_t not_head;
     sum_t not_second;
     sum_t not_burst;
@@ -1153,32 +1186,27 @@ module grant_pipe
     sum_t over_own;
     sum_t over_ahead;
 
-    // The pass just ahead refilled only if its stamp is the one read here
-    trusted_ahead  = s2_shaped && !s2_bucket_full && !s2_bucket_fix && !s2_bucket_lost
-                     && !parked_skip && s2_ahead_stamp_same;
-    refill_trusted = s2_ahead ? trusted_ahead : s2_trusted;
+    refill_trusted = !s2_ahead && s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
     stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
 
-    ahead_level  = SUM_W'($signed(s3_level));
-    ahead_refill = trusted_ahead ? SUM_W'(s2_product) : '0;
-    not_head     = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
-    not_second   = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
-    not_burst    = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
+    ahead_level = SUM_W'($signed(s3_level));
+    not_head    = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
+    not_second  = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
+    not_burst   = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
 
+    // Level after the grants
     // The stored level is one unit low, so each sum is the level after the
-    // grants and its sign tells whether the level is above zero. The sums of
-    // the pass's own bucket start from its total formed in S1, and those of
-    // the pass ahead from S3, so neither waits for the other.
+    // grants and its sign tells whether the level is above zero.
     own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
     after_own[0]   = own_total;
     after_own[1]   = sum3(own_total, not_head, '0, 1'b1);
     after_own[2]   = sum4(own_total, not_head, not_second, '0, 1'b1, 1'b1);
     over_own       = sum3(own_total, not_burst, '0, 1'b1);
-    after_ahead[0] = ahead_level + ahead_refill;
-    after_ahead[1] = sum3(ahead_level, ahead_refill, not_head, 1'b1);
-    after_ahead[2] = sum4(ahead_level, ahead_refill, not_head, not_second, 1'b1, 1'b1);
-    over_ahead     = sum3(ahead_level, ahead_refill, not_burst, 1'b1);
+    after_ahead[0] = ahead_level;
+    after_ahead[1] = sum3(ahead_level, not_head, '0, 1'b1);
+    after_ahead[2] = sum4(ahead_level, not_head, not_second, '0, 1'b1, 1'b1);
+    over_ahead     = sum3(ahead_level, not_burst, '0, 1'b1);
     for (int k = 0; k < 3; k++) level_after[k] = s2_ahead ? after_ahead[k] : after_own[k];
     over_burst = s2_ahead ? over_ahead : over_own;
     capped     = !over_burst[SUM_W-1];
@@ -1189,9 +1217,13 @@ module grant_pipe
     burst_after[2] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta)
                      + ~(BURST_W + 2)'(second_quanta) + 1'b1;
 
+    // Flags
+    bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
+    bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
+    bucket_above[2] = !s2_shaped
+                      || (!level_after[2][SUM_W-1] && !burst_after[2][BURST_W+1]);
+
     for (int k = 0; k < 3; k++) begin
-      bucket_above[k] = !s2_shaped
-                        || (!level_after[k][SUM_W-1] && !burst_after[k][BURST_W+1]);
       if (!s2_shaped)
         level_next[k] = LEVEL_UNSHAPED;
       else if (capped)
