@@ -63,7 +63,85 @@ The deficit avoids the same chain by testing `covers` in S1 and on the
 registers ahead of the mux. The bucket flags could do the same: a level at or
 above the head's quanta is a compare of its whole quanta with the 10-bit
 quanta, a short chain, and the pass just ahead could take no refill, which
-leaves only registers in front of the compare. That was not built.
+leaves only registers in front of the compare. That was built afterwards
+(below).
+
+## The grant loop with shaping
+
+Three runs on the same command and seed, starting from the merged shaping
+RTL (d7fe6bb), show how far the grant loop came back:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | MHz |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| d7fe6bb merged shaping RTL | 8,350 | 793 | 180 | 3,029 | 11 | 3 | 73.08 |
+| 4ea9b8a bucket flags on registers | 8,317 | 779 | 180 | 2,998 | 11 | 3 | 82.19 |
+| 0645d56 release deficit test ahead of the mux | 8,292 | 793 | 180 | 2,998 | 11 | 3 | 85.88 |
+
+On d7fe6bb the worst path was still the bucket in S2. The trust flag of the
+pass just ahead, with its stamp compare and the no-grant conditions, gated
+the refill into the row of full adders, and the sign of the 32-bit sum went
+through the flags and the grant count into the level written back
+(13.68 ns):
+
+```
+clk-to-q   0.40   0.40 s2_bucket_full_TRELLIS_FF_Q
+logic      0.18   1.87 s2_ahead_stamp_same_LUT4_B
+logic      0.29   6.12 end of the 32-bit bucket sum
+logic      0.18   9.47 granted_LUT4_Z_1
+setup      0.00  13.68 s3_level_TRELLIS_FF_Q_25
+```
+
+At 4ea9b8a a pass right behind another of the same LLID takes no refill. Its
+level is then the register `s3_level` as a whole, and the flags that decide
+the grants are taken from registers only. *above* is the sign of `s3_level`,
+`s2_total` or `s2_level`, and *above after head* compares the whole quanta
+of that level with the head's 10-bit quanta (the register `s2_head_quanta` or
+the cached head in `s3_entry`), with one compare for every level and head
+source, picked by `s2_ahead`, `s2_cache_ahead` and `s2_trusted`. The burst
+test `B > q` is taken for both head sources the same way. The sums now give
+only *above after both* and the levels written back, and the stamp compare
+of the pass ahead is gone. The specification's Peak-rate shaping section
+states the cost: the refill left out is kept in the stamp, and an LLID alone
+on the ring refills only at the offer that puts it there. The grant unit
+suite and the bucket assertions in S2, which check every flag and level
+against integer arithmetic, pass unchanged, with the four shaped LLIDs at
+0.030, 0.070, 0.150 and 0.300 of their rates and at least 993 quanta under
+the bound.
+
+The worst path then left the grant pipeline for the calendar's walk, from
+the link RAM through the link decoder, the walk's uncorrectable and
+corrected branches and `link_lost` into `walk_llid` (12.17 ns on seed 1,
+12.56 ns on seed 2 at 79.63 MHz and 11.74 ns on seed 3 at 85.16 MHz). The
+calendar is left as it is here. To find the next path inside the grant
+pipeline, a copy whose link decoder outputs were registered, which breaks
+the walk and was not committed, was routed on the same seed. It reached
+85.76 MHz, and its worst path was the deficit test of a RELEASE offer,
+formed behind the S1 entry mux, so the fresh bit of the entry ran through
+that mux into the compare (11.66 ns):
+
+```
+clk-to-q   0.40   0.40 s1_llid_TRELLIS_FF_Q_4
+logic      0.18   4.30 u_entry_fresh.group_seen_LUT4_B_Z_LUT4_D
+logic      0.18   9.21 s1_entry_LUT4_Z_76
+logic      0.29  10.83 release compare, 10-bit carry chain
+setup      0.00  11.66 s2_covers_TRELLIS_FF_Q
+```
+
+At 0645d56 the release test is taken on the raw entry, S3 and S4 ahead of
+the mux, as the plain deficit test already was. With the real calendar the
+run reaches 85.88 MHz, and its worst path is another walk of the calendar,
+from the insertion FIFO's read pointer through the slot heads and the link
+encoder into the link RAM's write data (11.64 ns). The copy with the
+registered link decoder reaches 94.64 MHz, and its worst path is the merge
+in S2 that release 1.0 already had, from `s2_look_ahead` through the chase
+lookup and the cache refill into `s3_stored` (10.57 ns, ten LUTs). No bucket
+path is among the worst any more. The grant unit suite, the scrub suite and
+the grant figures are the same at both commits.
+
+The grant unit therefore does not meet 100 MHz yet. What is left is the
+calendar's link walk and insertion, which must lose a LUT level or two each
+before the release 1.0 merge path in S2 decides again, and that path missed
+100 MHz by 0.20 ns on one seed of three already at 643e7da.
 
 ## Synthesis of the whole design
 
@@ -84,13 +162,56 @@ read that meets a write on the other port is forwarded. Each slice now holds 3
 more blocks (bucket table 2, calendar links 1) and 3 more multipliers
 (refill 2, calendar 1).
 
-The LUT4 growth of about 2,970 a slice is far above the tenth of the allocator
-and scheduler (893 of the 8,933 LUT4 a slice in the release 1.0 baseline).
-`flow/unit_budget.sh`, which splits the figure by unit, was not run on the
-shaping RTL. Within the grant unit the largest additions are the bucket sums
-of S2 in two copies (the pass's own bucket and the pass just ahead), the
-calendar's due-tick pipeline with its variable shift, the calendar's slot
-heads and insertion queue in distributed RAM, and the 64-profile table.
+The LUT4 growth of about 2,970 a slice in the flat netlist is far above the
+tenth allowed for the allocator and scheduler (893 of the 8,933 LUT4 a slice
+in the release 1.0 baseline).
+
+## Allocator and scheduler budget
+
+The budget was measured as the release 1.0 baseline was, on the RTL of
+0645d56:
+
+```
+flow/unit_budget.sh 0645d56 build/unit_budget_0645d56
+```
+
+The two syntheses ran side by side, and the hierarchical one took 514 s.
+The flat netlist has 69,409 LUT4, 35,267 flip-flops, 208 DP16KD and 16
+MULT18X18D.
+
+| Slice | Release 1.0 LUT4 | Limit | 0645d56 LUT4 | Growth |
+|---|---:|---:|---:|---:|
+| 0 | 8,933 | 9,826 | 11,316 | 2,383 (26.7 %) |
+| 1 | 8,922 | 9,814 | 11,310 | 2,388 (26.8 %) |
+| 2 | 8,922 | 9,814 | 11,310 | 2,388 (26.8 %) |
+| 3 | 8,904 | 9,794 | 11,287 | 2,383 (26.8 %) |
+
+Every slice is about 1,490 LUT4 over its limit, so the shaping RTL does not
+fit the upgrade's budget. Slice 0 by part, with the grant pipeline split by
+the modules of the hierarchical report (local cells of each instance):
+
+| Part | Release 1.0 LUT4 | 0645d56 LUT4 | Growth |
+|---|---:|---:|---:|
+| grant pipeline's own logic: refill, bucket sums and flags, parking, restamp sweep, read-back and their stage registers | 1,991 | 2,824 | 833 |
+| calendar with its link check and code | | 1,273 | 1,273 |
+| profile table | | 170 | 170 |
+| bucket word check and code | | 118 | 118 |
+| dequeue word check and code, the wider entry | 210 | 220 | 10 |
+| rest of the grant pipeline (channels, fresh maps, shadow check and code) | 1,034 | 1,034 | 0 |
+| chase | 3,074 | 2,976 | -98 |
+| enqueue logic and table | 1,704 | 1,645 | -59 |
+| scheduler and weight table (index check and repair) | 447 | 583 | 136 |
+| ring | 473 | 473 | 0 |
+| allocator and scheduler | 8,933 | 11,316 | 2,383 |
+
+The calendar takes more than half of the growth, and the grant pipeline's
+own logic a third. The bucket sums are part of that third and show in its
+carry cells, 199 CCU2C before and 398 now. The profile divider and the
+profile, index and read-back registers sit in the slice's register block,
+which is outside the two units and grew from 820 to 1,344 LUT4 (524).
+The grant unit out of context (8,292 LUT4 with its chase) is smaller than
+the same logic here, because ABC maps each module of the hierarchical run
+alone.
 
 ## Tests
 
@@ -100,6 +221,21 @@ heads and insertion queue in distributed RAM, and the 64-profile table.
 | scrub unit suite, `tb/unit/scrub/run.sh` | bfd4fd5 | 18 passed, 0 failed |
 | top-level CI set, `tb/top/run.sh` | 75f3741 | 22 passed, 0 failed, no known miss |
 | top-level CI set and nine shaping scenarios of the shaping testbench | bfd4fd5 | CI set 22 passed; shape_mix, shape_slow, shape_idle passed; shape_alone, shape_fast, shape_parked, shape_ecc, shape_flush, collide_shape failed |
+
+| grant unit suite | 4ea9b8a, 0645d56 | 20 passed, 0 failed, the same figures at both |
+| scrub unit suite | 4ea9b8a, 0645d56 | 18 passed, 0 failed |
+| grant unit suite with `reaches` changed to need more than the head's quanta | 4ea9b8a, altered copy | shape fails on the S2 assertion "bucket flags of llid 1 wrong", handoff fails too |
+| top-level CI set and nine shaping scenarios, `tb/top/run.sh` | RTL of 4ea9b8a | CI set 24 passed; shape_mix, shape_alone, shape_fast, shape_slow, shape_ecc, shape_idle passed while listed as known misses; shape_parked, shape_flush, collide_shape failed |
+
+The top-level build was made from the RTL of 4ea9b8a. 0645d56 only moves the
+release deficit test ahead of the mux and gives the same grant unit figures,
+but it was not run at top level. The first failures on 4ea9b8a were:
+
+| Scenario | First failure |
+|---|---|
+| shape_parked | port 2: 29 LLIDs listed in the calendar, 990 sent more than their burst, 6.77 M/s delivered of 40.00 |
+| shape_flush | side 0 time base 462 forwarded-clock cycles off after a 50 us stop of side 1, bound 2 |
+| collide_shape | ports 0 and 1: 41 and 38 dual grants in the weight bin, 100 needed |
 
 The grant unit's shape scenario holds four shaped LLIDs at 0.030, 0.070, 0.150
 and 0.300 quanta per real-time quantum over 40,000 cycles, with every grant at
