@@ -242,15 +242,20 @@ task automatic hold_worst_record(input int port);
 endtask
 `endif
 
+// Take each side's time base offset before the first stop
+task automatic take_time_base();
+  for (int side = 0; side < 2; side++) begin
+    fine_offset(side, restart_base[side]);
+    edge_base[side] = edge_error[side];
+  end
+endtask
+
 task automatic scenario_clockstop();
   real stops [6];
   stops = '{1.0, 50.0, 200.0, 5.0, 20.0, 2.0};
   for (int p = 0; p < 4; p++) set_traffic(p, 10.0, 8 * p, 8, 64, 512);
   run_for(5.0, "clockstop");
-  for (int side = 0; side < 2; side++) begin
-    fine_offset(side, restart_base[side]);
-    edge_base[side] = edge_error[side];
-  end
+  take_time_base();
   foreach (stops[i]) begin
     stop_side_clock(0, stops[i]);
     stop_side_clock(1, stops[i]);

@@ -516,6 +516,8 @@ task automatic scenario_shape_flush();
   for (int p = 0; p < 4; p++) set_traffic(p, 10.0, 100, 8, 64, 256);
   for (int p = 0; p < 4; p++) park_llids(p, 1, 200, 6, 4, 1518);
   llids = '{200, 203, 205};
+  run_for(5.0, "shape_flush");
+  take_time_base();
 
   // Loss of lock on port 0
   flushes_before = rx_count[0].flushes;
