@@ -1595,6 +1595,22 @@ and to 23.7 M/s with restamps ahead of merge slots, because the merge slots
 of the chase contexts went short. A sweep that falls behind is counted in
 LATE_RESTAMPS.
 
+Forcing only a late sweep does not remove the cost. Under a backlog that
+leaves no S0 cycle free, every restamp is forced in the end, so the sweep
+takes one S0 cycle in every period however the forcing is timed. Two periods
+and their waits must stay inside the 768-tick clamp (18,872 cycles), so the
+period can be at most 9 cycles, and a backlog loses at least a ninth of its
+offers. The grant unit's single backlogged LLID carries 41.61 M/s without
+forced restamps, 4 % above the 40 M/s that the port needs. With restamps
+forced once 64 are owed, it carried 37.36 M/s and its backlog grew, the run
+with 64 backlogged LLIDs fell from 52.30 M/s to 40.48 M/s, and a backlog held
+at 40 M/s arriving emptied the store pool. A period of 16 cycles costs half
+as much, but an LLID whose restamp is not trusted then waits two sweeps
+(32,768 cycles, 1,333 ticks), past the clamp. The sweep therefore needs a
+restamp that takes no S0 cycle, and none is built yet. Under the grant unit's
+64-LLID backlog the unforced sweep leaves an LLID up to 17,088 cycles (695
+ticks) without a restamp, against 8,720 cycles for a sweep and its waits.
+
 A cycle without an offer goes to the first of these that wants it: the scrub
 offer, the restamp offer, the read-back and the merge slot. The scrub offer
 waits one cycle behind a merge request unless it is forced, and the restamp

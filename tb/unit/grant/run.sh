@@ -51,7 +51,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|parking|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -74,6 +74,10 @@ run_scenario ecc PASS
 run_scenario reset PASS
 run_scenario backlog16 PASS
 run_scenario backlog64 PASS
+
+# Known miss: the restamp sweep is never forced, so under this backlog it
+# falls behind its 8,720-cycle bound (longest gap 17,088 cycles at seed 1)
+run_scenario sweep FAIL
 run_scenario weight PASS
 run_scenario handoff PASS
 run_scenario shape PASS

@@ -722,7 +722,7 @@ module tb_grant;
           source_owed--;
         end
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         // Fill every LLID behind a record stall, then offer exactly 40 M/s
         if (period < fill_end) begin
           if (filled < fill_target) begin
@@ -1137,6 +1137,31 @@ module tb_grant;
 
   // Reset in mid-traffic
   int reset_at = -1;
+
+  // Check restamp gaps
+  // A gap may exceed one sweep of 8,192 cycles by 528 cycles of waits, which
+  // keeps two sweeps and their waits inside the 768-tick clamp.
+  int restamp_bound = 8720;
+  int restamp_last[NUM_LLID];
+  int restamp_gap_most = 0;
+  int restamp_passes = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "sweep") begin
+      if (u_grant.s0_restamp && !u_grant.s0_readback_chosen) begin
+        int llid;
+        llid = int'(u_grant.s0_side_llid);
+        if (period - restamp_last[llid] > restamp_gap_most)
+          restamp_gap_most = period - restamp_last[llid];
+        if (period - restamp_last[llid] > restamp_bound)
+          fail($sformatf("llid %0d restamped %0d cycles after its last, bound %0d", llid,
+                         period - restamp_last[llid], restamp_bound));
+        restamp_last[llid] = period;
+        restamp_passes++;
+      end
+    end
+  end
+
   int reset_hold = 0;
   int reset_join_period = -1;
   bit started = 1'b0;
@@ -1249,7 +1274,7 @@ module tb_grant;
         measure_end   = 23000;
         run_cycles    = 34000;
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         active_llids  = scenario == "backlog16" ? 16 : 64;
         fill_target   = 3008;
         fill_end      = 4500;
@@ -1309,6 +1334,7 @@ module tb_grant;
     void'($value$plusargs("redo=%d", redo_percent));
     void'($value$plusargs("burst_checked=%d", shape_burst_checked));
     void'($value$plusargs("frame_checked=%d", shape_frame_checked));
+    void'($value$plusargs("restamp_bound=%d", restamp_bound));
   endtask
 
   // Set the weights while reset is held
@@ -1317,7 +1343,7 @@ module tb_grant;
       int value;
       case (scenario)
         "rate16", "rate1000", "shape": value = 1;
-        "backlog16", "backlog64": value = int'(WEIGHT_RESET);
+        "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
@@ -1506,6 +1532,15 @@ module tb_grant;
                      free_list.size(), parked_count, NUM_NODES));
     if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
 
+    if (scenario == "sweep") begin
+      for (int l = 0; l < NUM_LLID; l++)
+        if (period - restamp_last[l] > restamp_bound)
+          fail($sformatf("llid %0d not restamped for %0d cycles at the end", l,
+                         period - restamp_last[l]));
+      $display("sweep: %0d restamps, longest gap %0d cycles of %0d", restamp_passes,
+               restamp_gap_most, restamp_bound);
+    end
+
     passed = errors == 0;
     case (scenario)
       "backlog1", "checker": begin
@@ -1530,7 +1565,7 @@ module tb_grant;
                  scenario, source_waits, source_lag);
         if (rate < 39.9 || source_lag > 4) passed = 1'b0;
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         real rate;
         rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
         $display("%s: %0.2f M/s granted with %0d llids backlogged and 40 M/s arriving, backlog kept: %0d",

@@ -312,3 +312,44 @@ port 1 llid 205 after an allocator reset: level 1048576, unwritten 0, parked 0
 With this change every read-back check of shape_flush passes. It still fails
 on the time base check after the clock stop, which is not part of the shaping
 logic, and it stays in the known misses.
+
+## Forcing a late restamp sweep
+
+The restamp sweep takes only a free S0 cycle, so a backlog can hold it back.
+A new grant unit case, sweep, holds the backlog64 traffic and checks the gap
+between two restamp passes of every LLID against 8,720 cycles (one sweep of
+8,192 cycles and 528 cycles of waits, so two of them stay inside the 768-tick
+clamp). On 1c6dc94 it fails from period 8,734 on, and its longest gap is
+17,088 cycles (695 ticks):
+
+```
+ERROR period 8734: llid 857 restamped 8734 cycles after its last, bound 8720
+sweep: 3305 restamps, longest gap 17088 cycles of 8720
+FAIL sweep
+```
+
+The case stays in the suite as a known miss, expected to fail, until the
+sweep keeps its bound.
+
+A sweep that counts the restamps it owes and holds the scheduler once 64 are
+owed was tried on a copy of 1c6dc94. It keeps the bound (longest gap 8,698
+cycles), but under a backlog with no free S0 cycle it forces one restamp
+every 8 cycles, as a sweep forced at its turn does. Seed 1,
+`tb/unit/grant/run.sh`:
+
+| Case | 1c6dc94 | forced once 64 are owed |
+|---|---:|---:|
+| backlog1 | 41.61 M/s, pass | 37.36 M/s, backlog 598 to 1,240, fail |
+| backlog16 | 50.66 M/s, pass | 48.36 M/s, pass |
+| backlog64 | 52.30 M/s, pass | 40.48 M/s, fail |
+| sweep | longest gap 17,088 cycles, fail | longest gap 8,698 cycles, store pool empty from period 26,838, fail |
+
+The change was not kept. The *Specification* (Restamp sweep) derives why no
+period fits: two periods and their waits must stay inside 18,872 cycles, so
+the period is at most 9 cycles, and a single backlogged LLID has only 4 % of
+margin over 40 M/s. A restamp that takes no S0 cycle, written through the
+bucket port in a cycle without a write-back, is what is left to try.
+
+The grant pipeline's size (833 LUT4 a slice over release 1.0) and its S2
+merge path out of context were not worked on, and their figures are the ones
+above.
