@@ -312,3 +312,67 @@ port 1 llid 205 after an allocator reset: level 1048576, unwritten 0, parked 0
 With this change every read-back check of shape_flush passes. It still fails
 on the time base check after the clock stop, which is not part of the shaping
 logic, and it stays in the known misses.
+
+## Where the calendar's LUT4 go
+
+The calendar was synthesized alone on the RTL of 1c6dc94, with the same
+options as the budget synthesis:
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --top calendar rtl/common/olt_pkg.sv \
+  rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv; \
+  synth_ecp5 -nowidelut -top calendar; stat"
+```
+
+It maps to 1,246 LUT4, 99 CCU2C, 60 TRELLIS_DPR16X4, 403 flip-flops, one
+DP16KD and one MULT18X18D. The budget synthesis of 0645d56 gave 1,273 LUT4
+for the same module inside the slice. To find the cost of each structure,
+copies of the file with one structure removed or fixed were synthesized the
+same way. None of them works as a calendar, and none was committed.
+
+| Copy of calendar.sv | LUT4 | CCU2C | DPR16X4 | FF | Cost of the structure (LUT4) |
+|---|---:|---:|---:|---:|---:|
+| as committed | 1,246 | 99 | 60 | 403 | |
+| slot valid bits read as set, the 144 flip-flops gone | 626 | 101 | 60 | 259 | 620 |
+| stage D places every LLID in level 0 | 1,021 | 72 | 45 | 401 | 225 |
+| stage C shifts by a fixed 4 bits | 1,075 | 99 | 60 | 393 | 171 |
+| take reads the slot heads at the insertion's address | 1,166 | 99 | 33 | 403 | 80 |
+| link decoder left out | 1,225 | 99 | 60 | 400 | 21 |
+
+The 144 valid flip-flops cost half of the calendar. Each needs its own set and
+clear decode of the insertion and take slots, and both slot addresses read
+them through a 144-to-1 multiplexer. The distance and slot choice of stage D
+come next. Its 27-bit signed distance and the two 17-bit release differences
+are each compared with a constant, and the level 2 head bank that it feeds
+is counted in the same row. The variable shift of stage C and its rounding
+mask take 171 LUT4, and the second read port of the slot heads 80 LUT4 and
+27 DPR16X4. The remaining 129 LUT4 are stages A and B, the insertion queue,
+the release engine and the count. The link code costs little.
+
+The calendar is therefore not cut yet, and it is still about 850 LUT4 above
+the 400 at which it would leave the rest of the growth room. The cuts these
+figures point to are, in order of size:
+
+- Keep each slot's valid bit in the distributed RAM beside its head, and
+  clear the 144 words in order, one a cycle, at the start of a flush, with
+  insertions and the engine held until the sweep ends. The grant side's
+  flush scan alone takes 1,032 cycles, so the sweep ends inside the flush,
+  which still has to be checked for an allocator reset.
+- Store each slot head as its encoded link word (16 bits), so an insertion
+  writes the word read from the slot straight into the link RAM without an
+  encoder on the path.
+- Read the slot heads on one port at an address registered a cycle earlier,
+  shared by the take, the insertion and the sweep, which also removes the
+  two chained DPR reads of the insertion path.
+- Form `k` as `((S x m - 1) >> (L + 4)) + 1`, with the +1 folded into stage
+  D's tick difference, so the rounding mask goes. Because `L` is 1 to 21, the
+  shift needs only 18 bits of result and a flag for a wait beyond the span.
+- Compare stage D's distance with its constants on the high bits only, and
+  test level 1 on the 10-bit difference of tick bits 16:7.
+
+None of these was built. The link scrub and the walk that holds back the
+release of a lost word are not built either, and neither is the timing work
+on the walk and insertion paths. Because the release must wait for the
+syndrome, the walk needs a registered syndrome stage and a small release
+buffer between the walk and the ring tail, so that the decoder stays off the
+path from the scheduler's `release_taken` back to the link RAM's address.
