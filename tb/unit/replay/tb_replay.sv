@@ -125,7 +125,6 @@ module tb_replay;
   int        scrub_node_held   = -1;
   bit        scrub_write_held  = 1'b0;
   int        scrub_offer_llid  = -1;
-  bit        scrub_offer_hold  = 1'b0;
   int        scrub_offer_sent  = -1;
   logic [NODE_W-1:0] scrub_node_applied;
   logic [LLID_W-1:0] scrub_llid_applied;
@@ -854,14 +853,12 @@ module tb_replay;
   bit race_enq_scrub = 1'b0;
   bit applied_node_read;
   bit applied_write_held;
-  bit applied_sched_hold;
   bit applied_scrub_offer;
 
   task automatic steer_scrub();
     applied_node_hold   = scrub_node_held != -1;
     applied_node_read   = scrub_node_target != -1;
     applied_write_held  = scrub_write_held;
-    applied_sched_hold  = scrub_offer_hold;
     applied_scrub_offer = scrub_offer_llid != -1;
     if (applied_node_hold) scrub_node_applied = NODE_W'(scrub_node_held);
     if (applied_scrub_offer) begin
@@ -894,15 +891,17 @@ module tb_replay;
     else                    release dut.u_store.store_quiet;
     if (plant == "scrub_armed" && applied_node_hold) force dut.u_store.armed = 1'b1;
     else                                              release dut.u_store.armed;
-    if (applied_sched_hold) force dut.scrub_sched_hold = 1'b1;
-    else                    force dut.scrub_sched_hold = 1'b0;
+    // Hold the scheduler in the cycle of the scrub offer itself, because the
+    // pass that takes S0 is chosen in stage P, where the scheduler's offer is
     if (applied_scrub_offer) begin
-      force dut.scrub_llid      = scrub_llid_applied;
-      force dut.scrub_deq_req   = 1'b1;
-      force dut.scrub_deq_force = 1'b1;
+      force dut.scrub_llid       = scrub_llid_applied;
+      force dut.scrub_deq_req    = 1'b1;
+      force dut.scrub_deq_force  = 1'b1;
+      force dut.scrub_sched_hold = 1'b1;
     end else begin
-      force dut.scrub_deq_req   = 1'b0;
-      force dut.scrub_deq_force = 1'b0;
+      force dut.scrub_deq_req    = 1'b0;
+      force dut.scrub_deq_force  = 1'b0;
+      force dut.scrub_sched_hold = 1'b0;
     end
   endtask
 
@@ -916,7 +915,7 @@ module tb_replay;
     end
     if (dut.u_store.desc_write_back || dut.u_store.link_write_back) scrub_written_back = 1'b1;
     if (scrub_offer_sent != -1) begin
-      if (!dut.u_grant.s1_scrub || int'(dut.u_grant.s1_llid) != scrub_offer_sent)
+      if (!dut.u_grant.s0_scrub || int'(dut.u_grant.side_llid) != scrub_offer_sent)
         fail(CHECK_REPLAY, $sformatf("scrub offer of llid %0d found S0 taken", scrub_offer_sent));
       else
         scrub_offers++;
@@ -1036,27 +1035,26 @@ module tb_replay;
     for (int step = 0; step < last; step++) begin
       int line;
       int control;
-      int held;
+      int chosen;
 
-      // Arrivals of this line, controls and scrub offers of the line that
-      // lines up with this cycle's S0 and S2, and the scheduler hold a cycle
-      // ahead of a scrub offer
+      // Arrivals of this line, controls of the line that lines up with this
+      // cycle's S0 and S2, and the scrub offer of the next line, since it is
+      // chosen in P to take S0 a cycle later
       line    = -1;
       control = -1;
-      held    = -1;
+      chosen  = -1;
       for (int index = 0, seen = 0; index < commands.size(); index++) begin
         if (commands[index].kind != "cycle") continue;
         if (seen == step) line = index;
         if (seen == step - delay) control = index;
-        if (seen == step - delay + 1) held = index;
+        if (seen == step - delay + 1) chosen = index;
         seen++;
       end
       if (line != -1 && commands[line].value[0] != -1)
         feed.push_back(descriptor(commands[line].value[0]));
       scrub_offer_llid = -1;
-      if (control != -1 && commands[control].value[1] != -1)
-        scrub_offer(commands[control].value[1]);
-      scrub_offer_hold = held != -1 && commands[held].value[1] != -1;
+      if (chosen != -1 && commands[chosen].value[1] != -1)
+        scrub_offer(commands[chosen].value[1]);
       if (control != -1) begin
         open_allow[0] = commands[control].value[2] != 0;
         open_allow[1] = commands[control].value[3] != 0;
@@ -1069,7 +1067,6 @@ module tb_replay;
       next_cycle();
     end
     scrub_offer_llid = -1;
-    scrub_offer_hold = 1'b0;
   endtask
 
 
@@ -1168,7 +1165,6 @@ module tb_replay;
     feed_at  = scrub_at + offset;
     for (int step = 0; step < 40; step++) begin
       scrub_offer_llid = -1;
-      scrub_offer_hold = 1'b0;
       race_enq_scrub   = 1'b0;
       if (step == feed_at && kind != "dequeue") feed.push_back(descriptor(llid));
       if (step == scrub_at) begin
@@ -1178,10 +1174,12 @@ module tb_replay;
             scrub_node_held   = node;
           end
           "enqueue": race_enq_scrub = 1'b1;
-          default:   scrub_offer_llid = llid;
+          default: ;
         endcase
       end
-      if (step == scrub_at - 1 && (kind == "dequeue" || kind == "shadow")) scrub_offer_hold = 1'b1;
+
+      // Choose the scrub offer in P, so that its S0 read stays at scrub_at
+      if (step == scrub_at - 1 && (kind == "dequeue" || kind == "shadow")) scrub_offer_llid = llid;
       open_allow[0] = kind == "dequeue" && step >= feed_at && step < feed_at + 2;
       next_cycle();
       race_watch(kind, llid, node);
