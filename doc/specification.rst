@@ -1607,7 +1607,8 @@ with 64 backlogged LLIDs fell from 52.30 M/s to 40.48 M/s, and a backlog held
 at 40 M/s arriving emptied the store pool. A period of 16 cycles costs half
 as much, but an LLID whose restamp is not trusted then waits two sweeps
 (32,768 cycles, 1,333 ticks), past the clamp. The sweep therefore needs a
-restamp that takes no S0 cycle, and none is built yet. Under the grant unit's
+restamp that takes no S0 cycle (`Restamp outside the pass`_), which the RTL
+does not have yet. Under the grant unit's
 64-LLID backlog the unforced sweep leaves an LLID up to 17,088 cycles (695
 ticks) without a restamp, against 8,720 cycles for a sweep and its waits.
 
@@ -1625,6 +1626,118 @@ LLID alone on the ring, whose passes right behind its own take no refill
 (`Bucket`_). A delta is taken as 768 from 768 ticks (251.7 us), below the
 stamp's 1,024, so a delta that reaches the clamp means the sweep was late,
 and it is counted in LATE_RESTAMPS.
+
+Restamp outside the pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep can refill an idle bucket without a pass of its own. It reads the
+bucket word and the LLID's profile index on ports that a pass holds but does
+not need, refills the word in its own registers and writes it back in a cycle
+whose S3 leaves the bucket table's write port unused. A pass of the same LLID
+in flight always wins over the sweep.
+
+A restamp needs these resources. None of them is an S0 cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Resource
+     - Cycle
+     - Taken when
+   * - bucket table read port
+     - P
+     - the cycle is lent (see below)
+   * - weight table second port
+     - P
+     - no host write or index repair holds it. Host writes are at least 42
+       cycles apart and hold the port for two or three cycles, and a host
+       write that meets the sweep goes first.
+   * - profile rate and burst
+     - S0
+     - always, from a second read port of the rate and burst fields, a copy of
+       64 x 37 bits in distributed RAM (40 TRELLIS_DPR16X4) written with the
+       table
+   * - multiplier
+     - two cycles after S0
+     - always, in one MULT18X18D of its own, *R*\ [20:10] and *R*\ [9:0]
+       in turn
+   * - bucket table write port
+     - S3
+     - the write port is lent, at most 8 cycles after the read
+
+A P cycle lends the bucket table's read port, and the S3 cycle three cycles
+later lends the write port, in these cases:
+
+* The cycle carries no pass.
+* The cycle carries a merge slot. A merge slot grants nothing, so it takes no
+  refill and neither reads nor writes the bucket word. It writes the level's
+  low bits in the dequeue entry back as it found them, and the forwarding of
+  bucket words skips it.
+* The cycle carries a pass right behind another pass of the same LLID. That
+  pass takes its level and stamp from S3 already (`Bucket`_), so its raw
+  bucket read is unused and its syndrome is ignored. Its burst is taken from
+  the pass ahead as well. For the write port, the pass ahead does not write
+  the bucket word, because the pass behind it rewrites the word in the next
+  cycle and every read in between forwards it from S4.
+
+Scrub offers and read-backs still read and write the bucket word, and they
+lend nothing.
+
+The sweep's turn comes every 8 cycles, and it visits the LLIDs in address
+order, so the sweep period is 8,192 cycles (109.2 us, 333.3 ticks) as before.
+The scheduler offers in at most three cycles of any four unless one LLID is
+alone on the ring, and then every pass but the first is right behind its own.
+Under a full backlog at least two cycles of every eight therefore lend both
+ports, and a scrub offer or read-back takes at most one of them. Each turn
+finds a lent cycle within its 8 cycles, a lent write cycle follows within 8
+more, and the next turn's read waits for that write. The sweep never falls
+more than one turn behind, and it takes nothing from the offers or the merge
+slots.
+
+The sweep writes a word back only if its delta is at least 384 ticks. A delta
+of 384 ticks or more means that no pass has refilled the LLID for that long.
+It then refills as a pass does, from the corrected word, and sets the stamp to
+the tick of its read. The level's low 10 bits stay in the dequeue entry, whose
+ports the sweep does not use. The sweep therefore adds *p* rounded down to a
+multiple of 2^10 units, and it writes the level's high bits as those of
+``B x 2^12 - 1`` when the sum reaches the burst. Credit is never invented, and
+less than a quarter quantum is lost at each write. A bucket at its burst only
+has its stamp moved. An uncorrectable word is not written, and the next pass
+or the scrub reports it. A parked LLID is refilled in the same way, and its
+due tick stays as the calendar formed it. If the rounding leaves its release
+offer short of the level it needs, the offer parks it again (`Calendar`_).
+
+For an LLID that no pass visits, the sweep reads the word every 8,192 cycles
+give or take 16, so delta rises by at most 334 ticks from one visit to the
+next. The first visit at or past 384 ticks therefore comes before 718 ticks,
+and a pass of that LLID never finds a delta of 768 ticks (18,874 cycles), with
+a margin of 50 ticks (1,229 cycles). A refill is written at most every second
+visit. The credit lost at a write is less than 2^10 units of a refill of at
+least 384 x *R* units, so it is below 0.3 % of the rate for *R* of 1,024
+(48.8 Mb/s) or more.
+
+The rounding does not work for *R* of 1 and 2 (47.7 and 95.4 kb/s). Their
+refill over 384 ticks is below 2^10 units, so a write would move the stamp and
+add nothing, and a word left unwritten reaches the clamp. These two rates are
+an open point of this design, because a bucket word with the level's low bits
+needs a third EBR a slice and the device has none left.
+
+The sweep must never undo a pass. It compares its LLID with the LLIDs of P,
+S0, S1, S2 and S3 in every cycle from its read to its write. If a pass of that
+LLID other than a merge slot is found in any of them, it drops the write,
+because that pass refills the LLID and stamps it itself. A host index write
+that lands in that window does not stop the write, so the credit up to the
+read is taken at the old profile, as a pass that read its weight word before
+the write would take it.
+
+A delta of 768 ticks or more is still counted in LATE_RESTAMPS. The restamp
+offers, their choice in P and their forced slots are then removed, so cycles
+without an offer go to the scrub offer, the read-back and the merge slot
+alone. With the second profile port, the SECDED check and code of the bucket
+word, the 19-bit sum and clamp and the five LLID compares, the sweep is
+estimated at about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, which has not
+been measured.
 
 Errors and flushes
 ~~~~~~~~~~~~~~~~~~
