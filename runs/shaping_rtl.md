@@ -353,3 +353,50 @@ bucket port in a cycle without a write-back, is what is left to try.
 The grant pipeline's size (833 LUT4 a slice over release 1.0) and its S2
 merge path out of context were not worked on, and their figures are the ones
 above.
+
+## A restamp sweep outside the pass
+
+The sweep needs a restamp that takes no S0 cycle. The *Specification*
+(Restamp outside the pass) now describes one, and the RTL is not built yet.
+The grant pipeline on 8822a75 is unchanged, so the grant unit case sweep stays
+a known miss with its longest gap of 17,088 cycles.
+
+The sweep borrows the bucket table's ports from passes that hold them without
+using them. Cycles without a pass lend them, as before. Merge slots lend them
+once they take no refill, because they grant nothing. A pass right behind its
+own LLID already takes its level and stamp from S3, so its raw read and the
+write of the pass ahead of it are not needed. Under a backlog of two or more
+LLIDs the scheduler offers in at most three cycles of four, and a single
+backlogged LLID is offered every cycle, always right behind itself. Either way
+at least two cycles in eight lend both ports, so the sweep keeps its period of
+8,192 cycles without forcing a cycle from the offers or the merge slots.
+
+The index comes from the weight table's second port, and the rate and burst
+from a second read port of the profile table. The sweep writes only buckets
+whose delta has reached 384 ticks. Because the level's low 10 bits stay in the
+dequeue entry, it adds the refill rounded down to a quarter quantum.
+
+| Figure | Forced restamp offers | Restamp outside the pass |
+|---|---:|---:|
+| S0 cycles taken from a full backlog | one in 8 | none |
+| sweep period | 8,192 cycles | 8,192 cycles |
+| latest visit without a pass | 8,698 cycles measured | 718 ticks, 17,645 cycles derived |
+| clamp | 768 ticks, 18,874 cycles | 768 ticks, 18,874 cycles |
+| credit lost per write | none | under a quarter quantum |
+
+The figures on the right are derived, not measured. Three points are open:
+
+- Rates of *R* 1 and 2 (47.7 and 95.4 kb/s) refill less than a quarter quantum
+  in 384 ticks, so the rounded refill is zero. Such an LLID reaches the clamp
+  when no pass visits it. A whole level in the bucket word would need a third
+  EBR a slice, and the device's 208 EBR are all used.
+- Merge slots no longer refill, and a pass right behind its own LLID takes its
+  burst from the pass ahead. Both change the grant pipeline's forwarding and
+  need the grant unit suite and the shaping scenarios run again.
+- The size estimate of about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice has not
+  been synthesized, and the allocator and scheduler are already about 1,490
+  LUT4 a slice over the budget.
+
+The *Specification* (Restamp sweep) gives the clamp as 18,872 cycles, while
+768 ticks of 24.576 cycles are 18,874 cycles. The difference changes no
+conclusion and was left as it is.
