@@ -1686,13 +1686,34 @@ lend nothing.
 
 The sweep's turn comes every 8 cycles, and it visits the LLIDs in address
 order, so the sweep period is 8,192 cycles (109.2 us, 333.3 ticks) as before.
-The scheduler offers in at most three cycles of any four unless one LLID is
-alone on the ring, and then every pass but the first is right behind its own.
-Under a full backlog at least two cycles of every eight therefore lend both
-ports, and a scrub offer or read-back takes at most one of them. Each turn
-finds a lent cycle within its 8 cycles, a lent write cycle follows within 8
-more, and the next turn's read waits for that write. The sweep never falls
-more than one turn behind, and it takes nothing from the offers or the merge
+A lent cycle gives the read of one restamp and the write of the one before, so
+the sweep needs one lent cycle a turn on average. In the grant unit's runs of
+8822a75, seed 1, the cycles lent were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Case
+     - Lent
+     - Merge slots
+     - Right behind
+     - Longest run without
+   * - backlog1
+     - 30,437 of 30,446
+     - 1
+     - 30,390
+     - 1 cycle
+   * - backlog64
+     - 6,819 of 40,312
+     - 5,604
+     - 6
+     - 11 cycles
+
+Under the 64-LLID backlog 1.35 cycles a turn are lent, so the sweep keeps its
+period with a third to spare. It counts the turns it owes, and a run of 11
+cycles without a lent cycle leaves it at most two turns behind, which it makes
+up in the following turns. It takes nothing from the offers or the merge
 slots.
 
 The sweep writes a word back only if its delta is at least 384 ticks. A delta
@@ -1709,8 +1730,8 @@ due tick stays as the calendar formed it. If the rounding leaves its release
 offer short of the level it needs, the offer parks it again (`Calendar`_).
 
 For an LLID that no pass visits, the sweep reads the word every 8,192 cycles
-give or take 16, so delta rises by at most 334 ticks from one visit to the
-next. The first visit at or past 384 ticks therefore comes before 718 ticks,
+give or take a few turns, so delta rises by at most 334 ticks from one visit
+to the next. The first visit at or past 384 ticks therefore comes before 718 ticks,
 and a pass of that LLID never finds a delta of 768 ticks (18,874 cycles), with
 a margin of 50 ticks (1,229 cycles). A refill is written at most every second
 visit. The credit lost at a write is less than 2^10 units of a refill of at

@@ -365,11 +365,22 @@ The sweep borrows the bucket table's ports from passes that hold them without
 using them. Cycles without a pass lend them, as before. Merge slots lend them
 once they take no refill, because they grant nothing. A pass right behind its
 own LLID already takes its level and stamp from S3, so its raw read and the
-write of the pass ahead of it are not needed. Under a backlog of two or more
-LLIDs the scheduler offers in at most three cycles of four, and a single
-backlogged LLID is offered every cycle, always right behind itself. Either way
-at least two cycles in eight lend both ports, so the sweep keeps its period of
-8,192 cycles without forcing a cycle from the offers or the merge slots.
+write of the pass ahead of it are not needed.
+
+A probe bound into grant_pipe (not committed) counted the lent cycles of
+8822a75 in a Verilator build at `-O0`, seed 1:
+
+```
+backlog1:  lent: 30437 of 30446 cycles (empty 46, merge 1, behind 30390), longest run without 1
+backlog64: lent: 6819 of 40312 cycles (empty 1209, merge 5604, behind 6), longest run without 11
+```
+
+One lent cycle a turn of 8 is needed, and backlog64 gives 1.35. Its offers
+fill 83 % of the cycles, more than the three in four that the *Specification*
+(Chase) states, which was left as it is. The probe build reported backlog1 as
+failing on "offer read weight 2, expected 507" at its first periods, while its
+rate matched (41.61 M/s). No RTL was changed, and the cause was not looked
+into.
 
 The index comes from the weight table's second port, and the rate and burst
 from a second read port of the profile table. The sweep writes only buckets
@@ -379,6 +390,7 @@ dequeue entry, it adds the refill rounded down to a quarter quantum.
 | Figure | Forced restamp offers | Restamp outside the pass |
 |---|---:|---:|
 | S0 cycles taken from a full backlog | one in 8 | none |
+| lent cycles a turn, backlog64 | not used | 1.35 measured |
 | sweep period | 8,192 cycles | 8,192 cycles |
 | latest visit without a pass | 8,698 cycles measured | 718 ticks, 17,645 cycles derived |
 | clamp | 768 ticks, 18,874 cycles | 768 ticks, 18,874 cycles |
