@@ -1193,10 +1193,7 @@ module grant_pipe
     sum_t not_head;
     sum_t not_second;
     sum_t not_burst;
-    sum_t after_own [3];
-    sum_t after_ahead [3];
-    sum_t over_own;
-    sum_t over_ahead;
+    sum_t source;
 
     refill_trusted = !s2_ahead && s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
@@ -1210,18 +1207,15 @@ module grant_pipe
     // Level after the grants
     // The stored level is one unit low, so each sum is the level after the
     // grants and its sign tells whether the level is above zero.
+    // Pick the level ahead of the sums, so that one set of adders serves
+    // the pass and the pass just ahead
     own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
-    after_own[0]   = own_total;
-    after_own[1]   = sum3(own_total, not_head, '0, 1'b1);
-    after_own[2]   = sum4(own_total, not_head, not_second, '0, 1'b1, 1'b1);
-    over_own       = sum3(own_total, not_burst, '0, 1'b1);
-    after_ahead[0] = ahead_level;
-    after_ahead[1] = sum3(ahead_level, not_head, '0, 1'b1);
-    after_ahead[2] = sum4(ahead_level, not_head, not_second, '0, 1'b1, 1'b1);
-    over_ahead     = sum3(ahead_level, not_burst, '0, 1'b1);
-    for (int k = 0; k < 3; k++) level_after[k] = s2_ahead ? after_ahead[k] : after_own[k];
-    over_burst = s2_ahead ? over_ahead : over_own;
-    capped     = !over_burst[SUM_W-1];
+    source         = s2_ahead ? ahead_level : own_total;
+    level_after[0] = source;
+    level_after[1] = sum3(source, not_head, '0, 1'b1);
+    level_after[2] = sum4(source, not_head, not_second, '0, 1'b1, 1'b1);
+    over_burst     = sum3(source, not_burst, '0, 1'b1);
+    capped         = !over_burst[SUM_W-1];
 
     // Burst less the quanta, less one
     burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;

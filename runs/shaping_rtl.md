@@ -353,3 +353,37 @@ bucket port in a cycle without a write-back, is what is left to try.
 The grant pipeline's size (833 LUT4 a slice over release 1.0) and its S2
 merge path out of context were not worked on, and their figures are the ones
 above.
+
+## Size of the grant pipeline's bucket logic
+
+The grant pipeline was synthesized with its submodules, read with
+`read_slang --keep-hierarchy` and mapped with `synth_ecp5 -nowidelut -noflatten`
+(top `grant_pipe`, `rtl/common` and `rtl/alloc` sources), on the release 1.0
+grant pipeline of da2376e, on 8822a75 and after the cut below. The cells
+local to the `grant_pipe` module hold the refill, the bucket sums and flags,
+parking, the restamp sweep, the read-back and their stage registers:
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | whole unit LUT4 | CCU2C |
+|---|---:|---:|---:|---:|---:|
+| da2376e release 1.0 | 1,982 | 199 | 1,148 | 6,217 | 531 |
+| 8822a75 shaping | 2,799 | 398 | 1,696 | 8,600 | 832 |
+| shared level sums | 2,656 | 361 | 1,696 | 8,484 | 795 |
+
+On 8822a75 the other shaping modules take 170 LUT4 and 56 DPR16X4 (profile
+table), 83 LUT4 and 3 CCU2C (bucket word check), 35 LUT4 (bucket word code)
+and 1,242 LUT4 with 99 CCU2C (calendar).
+
+S2 formed the levels after zero, one and two grants and the compare with the
+burst twice, once on the pass's own total and once on the level of the pass
+just ahead, and picked one set afterwards. The level is now picked ahead of
+the sums, so one set of adders serves both. The result is the same word, so
+the specification is unchanged. The cut saves 143 LUT4 and 37 CCU2C. The
+grant unit suite passes 21 of 21 (sweep failing as its known miss, longest
+gap 17,088 cycles) and the scrub suite 18 of 18, with the same figures as
+before.
+
+The grant unit was not timed out of context after this cut, so the effect
+of the mux ahead of the carry chains on the 85.88 MHz is not known. The
+other cuts (sums narrowed to the level's range, the read-back sharing the
+pass's datapath, the stage registers, the profile table's read port) were
+not tried.
