@@ -155,8 +155,15 @@ task automatic park_llids(input int port, input int profile, input int first, in
   settle_shaping();
   for (int l = first; l < first + count; l++) send_frames(port, l, frames, length);
   wait (directed[port].size() == 0);
-  #20us;
-  read_shape_counters(port, counters);
+
+  // Wait for the last park. With the minimum weight of 64 quanta a visit, an
+  // LLID needs two visits for each of the frames that spend its burst, and a
+  // turn of 990 LLIDs takes 13.2 us, so 300 us covers every park.
+  for (int waited = 0; waited <= 300; waited += 10) begin
+    #10us;
+    read_shape_counters(port, counters);
+    if (counters.listed == count) break;
+  end
   $display("[%t] port %0d: %0d llids listed in the calendar, %0d parks", $realtime, port,
            counters.listed, counters.parks);
   if (counters.listed != count)
@@ -177,9 +184,11 @@ task automatic unpark_profile(input int port, input int profile, input int first
   from_ps = longint'($realtime);
 
   // The drain puts every LLID back on the ring within 2,600 cycles, and the
-  // last waits for an offer every 1.33 cycles of those ahead of it
+  // last waits for an offer every 1.33 cycles of those ahead of it. At the
+  // minimum weight of 64 quanta a visit, a frame of up to 1,518 bytes needs
+  // three visits before its grant, so allow three turns of the ring.
   expect_granted(port, llids, frames_then, from_ps,
-                 (real'(REFILL_CYCLES) + 1.33 * real'(count)) / 75.0 + 2.0, "the profile write");
+                 (real'(REFILL_CYCLES) + 3.0 * 1.33 * real'(count)) / 75.0 + 2.0, "the profile write");
 endtask
 
 // 1,000 LLIDs of port 0 shaped to a thousandth of the port each and sent

@@ -63,3 +63,18 @@ The model takes the stamp of a bucket not written since a flush as the tick of t
 ## Second run on the shaping RTL
 
 The same scratch merge with the fixes above (7ea2d1c with 73c3ef3) was built again and shape_alone, shape_fast, shape_ecc, collide_shape, shape_flush and shape_slow were run. No grant broke the bound and no ring or calendar event was out of place. shape_alone granted 0.999 of its rate on all four ports, and shape_fast 1.002 at 25 Gb/s and 1.000 at 12.5 Gb/s, all within 1 %. collide_shape reached the weight bin on both ports with 573 and 673 parks and releases, 4,516 drops and no model error, and PARKS matched the probes. shape_flush now sees the flush notice first after the allocator reset. Apart from the read-back, which is not built, the only failure was in shape_ecc, where chase context 0 of port 2 held LLID 900 for at least 19 cycles after it parked, past the 16-cycle allowance for its merge slot. Whether that is a context kept through the wait or a slow merge slot was not looked into.
+
+## shape_parked and shape_flush on the merged shaping work
+
+Both were built with `TB_VFLAGS="--assert -CFLAGS -O0"` on the shaping RTL of 8822a75 with the testbench changes below, seed 1.
+
+shape_flush compared each side's time base with a base of zero, because it never took the offset that clockstop takes before its first stop, so it read the start offset of 462 forwarded-clock cycles on both sides as an error. It now takes the offset first (`take_time_base`) and passes: 20,858 sent, 477 dropped, relock 13.69 us, no model or bench error.
+
+shape_parked checked the calendar 20 us after its last frame was sent. At the minimum weight a frame of 1,000 bytes needs two visits, and a turn of 990 LLIDs takes 13.2 us, so only 29 of the 990 LLIDs had spent their burst and parked by then. The other 961 stayed on the ring, held the ten unshaped LLIDs to 6.77 M/s and filled the pool. The scenario now polls the calendar for up to 300 us, and all 990 park (992 parks). Port 2 then carries 40.00 M/s with 1,006 descriptors waiting and no drop, and ports 0, 1 and 3 carry 40.02, 40.02 and 40.00 M/s.
+
+```
+[1846696.4 ns] port 2: 990 llids listed in the calendar, 992 parks
+[2006696.4 ns] port 2 rate: offered 39.99 M/s, delivered 40.00 M/s, waiting 1006
+```
+
+It still fails after the profile write that makes the 990 LLIDs unshaped: not every parked LLID is granted within the allowance. The allowance took one offer for each LLID ahead, while a frame of up to 1,518 bytes needs three visits at the minimum weight, so it now allows three turns, and the scenario still fails at 89.3 us. The cause was not found. `tb/top/known_misses.tsv` lists shape_parked and collide_shape with their causes and takes shape_flush off. shape_mix, shape_slow, shape_fast and shape_idle passed on the RTL of 4ea9b8a and stay listed, because they were not run after the later RTL changes, and the whole CI set was not run on this line.
