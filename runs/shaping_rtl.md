@@ -1,0 +1,511 @@
+# Peak-rate shaping RTL
+
+The shaping RTL was built on top of the settled specification (0dd198f) in
+five steps: the profile table and the checked profile index (75f3741), the
+bucket with its refill, flags and write-back (7b26018), parking and the
+calendar (73c3ef3), the restamp sweep and the read-back (b277904), and a
+shorter S1 sum (bfd4fd5). Each was timed out of context with the grant unit
+and its chase, seed 1, against 100 MHz on `alloc_clk`:
+
+```
+flow/ooc/run_ooc.sh grant_pipe clk 100 rtl/common/secded_enc.sv rtl/common/secded_dec.sv \
+  rtl/common/sdp_ram.sv rtl/common/tdp_ram.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
+  rtl/common/async_fifo.sv rtl/alloc/*.sv
+```
+
+## Out-of-context timing
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | MHz |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| bc40855 (release 1.0 record) | 6,100 | | | 2,056 | 8 | | 106.42 |
+| 7b26018 bucket | 6,888 | 616 | 120 | 2,467 | 10 | 2 | 72.75 |
+| 73c3ef3 parking and calendar | 8,127 | 721 | 180 | 2,885 | 11 | 3 | 68.48 |
+| b277904 restamp and read-back | 8,460 | 794 | 180 | 2,969 | 11 | 3 | 67.30 |
+| bfd4fd5 sum formed in S1 | 8,430 | 794 | 180 | 2,998 | 11 | 3 | 73.53 |
+
+None of them meets 100 MHz, and none meets the 75 MHz of the full device
+either, so the shaping RTL does not close the grant loop yet.
+
+The bucket's first cut put the refill's trust test in front of its carry
+chain in S2. The pass just ahead of an LLID offered every cycle compared its
+written stamp with the stamp read from the RAM, and only then could the
+product enter the sums that decide the grants (13.75 ns):
+
+```
+clk-to-q   0.40   0.40 s3_stamp_TRELLIS_FF_Q.Q
+logic      0.18   3.46 s2_bucket_fix_LUT4_C_Z_LUT4_Z.F
+logic      0.29   6.38 end of the 32-bit bucket sum
+setup      0.00  13.75 s3_stored_TRELLIS_FF_Q_60.DI
+```
+
+At 73c3ef3 the calendar's walk was the worst path. The link word's
+uncorrectable flag chose the zero word written back in the same cycle, from
+the block RAM's output through the decoder into the RAM's data input
+(14.60 ns). The write now waits a cycle. At b277904 the sum of level and
+refill had moved to S1, but the trust flag gated the products in front of it,
+after the forwarding compares of S1 (14.86 ns, from `s3_scan` through
+`entry_wr_en` and `s1_trusted` into `s2_total`). S1 now forms the sum
+unconditionally and S2 picks the sum or the level.
+
+At bfd4fd5 the worst path is the one the bucket adds to the execute stage:
+the cached head's quanta, taken from S3 when the pass ahead changed the cache,
+go through the bucket sum's row of full adders and its 32-bit carry chain into
+the flags, the grant count and the entry written back (13.60 ns):
+
+```
+clk-to-q   0.40   0.40 s3_stored_TRELLIS_FF_Q_3.Q
+logic             ...  head_quanta_LUT4_Z_4, then 32 CCU2C of the bucket sum
+logic             ...  granted_LUT4_Z_1, entry_next_LUT4_Z_10
+setup      0.00  13.60 s3_stored_TRELLIS_FF_Q_42.DI
+```
+
+The deficit avoids the same chain by testing `covers` in S1 and on the
+registers ahead of the mux. The bucket flags could do the same: a level at or
+above the head's quanta is a compare of its whole quanta with the 10-bit
+quanta, a short chain, and the pass just ahead could take no refill, which
+leaves only registers in front of the compare. That was built afterwards
+(below).
+
+## The grant loop with shaping
+
+Three runs on the same command and seed, starting from the merged shaping
+RTL (d7fe6bb), show how far the grant loop came back:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | MHz |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| d7fe6bb merged shaping RTL | 8,350 | 793 | 180 | 3,029 | 11 | 3 | 73.08 |
+| 4ea9b8a bucket flags on registers | 8,317 | 779 | 180 | 2,998 | 11 | 3 | 82.19 |
+| 0645d56 release deficit test ahead of the mux | 8,292 | 793 | 180 | 2,998 | 11 | 3 | 85.88 |
+
+On d7fe6bb the worst path was still the bucket in S2. The trust flag of the
+pass just ahead, with its stamp compare and the no-grant conditions, gated
+the refill into the row of full adders, and the sign of the 32-bit sum went
+through the flags and the grant count into the level written back
+(13.68 ns):
+
+```
+clk-to-q   0.40   0.40 s2_bucket_full_TRELLIS_FF_Q
+logic      0.18   1.87 s2_ahead_stamp_same_LUT4_B
+logic      0.29   6.12 end of the 32-bit bucket sum
+logic      0.18   9.47 granted_LUT4_Z_1
+setup      0.00  13.68 s3_level_TRELLIS_FF_Q_25
+```
+
+At 4ea9b8a a pass right behind another of the same LLID takes no refill. Its
+level is then the register `s3_level` as a whole, and the flags that decide
+the grants are taken from registers only. *above* is the sign of `s3_level`,
+`s2_total` or `s2_level`, and *above after head* compares the whole quanta
+of that level with the head's 10-bit quanta (the register `s2_head_quanta` or
+the cached head in `s3_entry`), with one compare for every level and head
+source, picked by `s2_ahead`, `s2_cache_ahead` and `s2_trusted`. The burst
+test `B > q` is taken for both head sources the same way. The sums now give
+only *above after both* and the levels written back, and the stamp compare
+of the pass ahead is gone. The specification's Peak-rate shaping section
+states the cost: the refill left out is kept in the stamp, and an LLID alone
+on the ring refills only at the offer that puts it there. The grant unit
+suite and the bucket assertions in S2, which check every flag and level
+against integer arithmetic, pass unchanged, with the four shaped LLIDs at
+0.030, 0.070, 0.150 and 0.300 of their rates and at least 993 quanta under
+the bound.
+
+The worst path then left the grant pipeline for the calendar's walk, from
+the link RAM through the link decoder, the walk's uncorrectable and
+corrected branches and `link_lost` into `walk_llid` (12.17 ns on seed 1,
+12.56 ns on seed 2 at 79.63 MHz and 11.74 ns on seed 3 at 85.16 MHz). The
+calendar is left as it is here. To find the next path inside the grant
+pipeline, a copy whose link decoder outputs were registered, which breaks
+the walk and was not committed, was routed on the same seed. It reached
+85.76 MHz, and its worst path was the deficit test of a RELEASE offer,
+formed behind the S1 entry mux, so the fresh bit of the entry ran through
+that mux into the compare (11.66 ns):
+
+```
+clk-to-q   0.40   0.40 s1_llid_TRELLIS_FF_Q_4
+logic      0.18   4.30 u_entry_fresh.group_seen_LUT4_B_Z_LUT4_D
+logic      0.18   9.21 s1_entry_LUT4_Z_76
+logic      0.29  10.83 release compare, 10-bit carry chain
+setup      0.00  11.66 s2_covers_TRELLIS_FF_Q
+```
+
+At 0645d56 the release test is taken on the raw entry, S3 and S4 ahead of
+the mux, as the plain deficit test already was. With the real calendar the
+run reaches 85.88 MHz, and its worst path is another walk of the calendar,
+from the insertion FIFO's read pointer through the slot heads and the link
+encoder into the link RAM's write data (11.64 ns). The copy with the
+registered link decoder reaches 94.64 MHz, and its worst path is the merge
+in S2 that release 1.0 already had, from `s2_look_ahead` through the chase
+lookup and the cache refill into `s3_stored` (10.57 ns, ten LUTs). No bucket
+path is among the worst any more. The grant unit suite, the scrub suite and
+the grant figures are the same at both commits.
+
+The grant unit therefore does not meet 100 MHz yet. What is left is the
+calendar's link walk and insertion, which must lose a LUT level or two each
+before the release 1.0 merge path in S2 decides again, and that path missed
+100 MHz by 0.20 ns on one seed of three already at 643e7da.
+
+## Synthesis of the whole design
+
+`flow/synth.sh olt_top` on the RTL of the last commit:
+
+| Cell | Release 1.0 (affe207) | Shaping | Limit |
+|---|---:|---:|---:|
+| LUT4 | 58,176 | 70,059 | |
+| CCU2C | 4,590 | 6,165 | |
+| TRELLIS_FF | 30,157 | 35,217 | |
+| DP16KD | 196 | 208 | 208 |
+| MULT18X18D | 4 | 16 | 156 |
+
+The first synthesis gave 212 DP16KD: the weight table, with a read port for
+the pass and a read-modify-write port for the host and the repair, took two
+blocks a slice. It takes one since the table carries `no_rw_check`, because a
+read that meets a write on the other port is forwarded. Each slice now holds 3
+more blocks (bucket table 2, calendar links 1) and 3 more multipliers
+(refill 2, calendar 1).
+
+The LUT4 growth of about 2,970 a slice in the flat netlist is far above the
+tenth allowed for the allocator and scheduler (893 of the 8,933 LUT4 a slice
+in the release 1.0 baseline).
+
+## Allocator and scheduler budget
+
+The budget was measured as the release 1.0 baseline was, on the RTL of
+0645d56:
+
+```
+flow/unit_budget.sh 0645d56 build/unit_budget_0645d56
+```
+
+The two syntheses ran side by side, and the hierarchical one took 514 s.
+The flat netlist has 69,409 LUT4, 35,267 flip-flops, 208 DP16KD and 16
+MULT18X18D.
+
+| Slice | Release 1.0 LUT4 | Limit | 0645d56 LUT4 | Growth |
+|---|---:|---:|---:|---:|
+| 0 | 8,933 | 9,826 | 11,316 | 2,383 (26.7 %) |
+| 1 | 8,922 | 9,814 | 11,310 | 2,388 (26.8 %) |
+| 2 | 8,922 | 9,814 | 11,310 | 2,388 (26.8 %) |
+| 3 | 8,904 | 9,794 | 11,287 | 2,383 (26.8 %) |
+
+Every slice is about 1,490 LUT4 over its limit, so the shaping RTL does not
+fit the upgrade's budget. Slice 0 by part, with the grant pipeline split by
+the modules of the hierarchical report (local cells of each instance):
+
+| Part | Release 1.0 LUT4 | 0645d56 LUT4 | Growth |
+|---|---:|---:|---:|
+| grant pipeline's own logic: refill, bucket sums and flags, parking, restamp sweep, read-back and their stage registers | 1,991 | 2,824 | 833 |
+| calendar with its link check and code | | 1,273 | 1,273 |
+| profile table | | 170 | 170 |
+| bucket word check and code | | 118 | 118 |
+| dequeue word check and code, the wider entry | 210 | 220 | 10 |
+| rest of the grant pipeline (channels, fresh maps, shadow check and code) | 1,034 | 1,034 | 0 |
+| chase | 3,074 | 2,976 | -98 |
+| enqueue logic and table | 1,704 | 1,645 | -59 |
+| scheduler and weight table (index check and repair) | 447 | 583 | 136 |
+| ring | 473 | 473 | 0 |
+| allocator and scheduler | 8,933 | 11,316 | 2,383 |
+
+The calendar takes more than half of the growth, and the grant pipeline's
+own logic a third. The bucket sums are part of that third and show in its
+carry cells, 199 CCU2C before and 398 now. The profile divider and the
+profile, index and read-back registers sit in the slice's register block,
+which is outside the two units and grew from 820 to 1,344 LUT4 (524).
+The grant unit out of context (8,292 LUT4 with its chase) is smaller than
+the same logic here, because ABC maps each module of the hierarchical run
+alone.
+
+## Tests
+
+| Suite | RTL | Result |
+|---|---|---|
+| grant unit suite, `tb/unit/grant/run.sh` | bfd4fd5 | 20 passed, 0 failed |
+| scrub unit suite, `tb/unit/scrub/run.sh` | bfd4fd5 | 18 passed, 0 failed |
+| top-level CI set, `tb/top/run.sh` | 75f3741 | 22 passed, 0 failed, no known miss |
+| top-level CI set and nine shaping scenarios of the shaping testbench | bfd4fd5 | CI set 22 passed; shape_mix, shape_slow, shape_idle passed; shape_alone, shape_fast, shape_parked, shape_ecc, shape_flush, collide_shape failed |
+
+| grant unit suite | 4ea9b8a, 0645d56 | 20 passed, 0 failed, the same figures at both |
+| scrub unit suite | 4ea9b8a, 0645d56 | 18 passed, 0 failed |
+| grant unit suite with `reaches` changed to need more than the head's quanta | 4ea9b8a, altered copy | shape fails on the S2 assertion "bucket flags of llid 1 wrong", handoff fails too |
+| top-level CI set and nine shaping scenarios, `tb/top/run.sh` | RTL of 4ea9b8a | CI set 24 passed; shape_mix, shape_alone, shape_fast, shape_slow, shape_ecc, shape_idle passed while listed as known misses; shape_parked, shape_flush, collide_shape failed |
+
+The top-level build was made from the RTL of 4ea9b8a. 0645d56 only moves the
+release deficit test ahead of the mux and gives the same grant unit figures,
+but it was not run at top level. The first failures on 4ea9b8a were:
+
+| Scenario | First failure |
+|---|---|
+| shape_parked | port 2: 29 LLIDs listed in the calendar, 990 sent more than their burst, 6.77 M/s delivered of 40.00 |
+| shape_flush | side 0 time base 462 forwarded-clock cycles off after a 50 us stop of side 1, bound 2 |
+| collide_shape | ports 0 and 1: 41 and 38 dual grants in the weight bin, 100 needed |
+
+The grant unit's shape scenario holds four shaped LLIDs at 0.030, 0.070, 0.150
+and 0.300 quanta per real-time quantum over 40,000 cycles, with every grant at
+least 993 quanta under `r x (interval + 128) + B + one frame`. The LLIDs park
+and return 2,847 times, a profile write releases the 4 LLIDs parked at that
+moment within 2,600 cycles, and 12 read-backs answer within 40 cycles. The
+`shape-tight` run, whose bound leaves out half the burst and the frame, fails
+as it must (the first burst is 264 to 329 quanta over it).
+
+With every LLID at profile 0 the top-level CI set at 75f3741 gives the same
+summary line as 0dd198f in twenty of its scenarios. collide01 and collide23
+differ because their weight writes now land two cycles after they reach the
+scheduler and are read one cycle before S0, and both pass with 100 weight
+collisions on every port.
+
+The shaping scenarios were run with the top-level testbench that carries
+them, not merged yet, on the RTL of bfd4fd5, which grants as ebde1f8 does.
+Their failures, none of them investigated yet:
+
+| Scenario | First failure |
+|---|---|
+| shape_alone | ports 2 and 3 granted 1.0131 and 1.0153 of the rate over 150 us, 1 % allowed |
+| shape_fast | ports 1 and 2 granted 1.0214 and 1.0146 of the rate over 150 us |
+| shape_parked | port 2: 32 LLIDs listed in the calendar and 58 parks, while 990 were sent more than their burst, and the port's grants stalled |
+| shape_ecc | port 2: no flush notice after one uncorrectable word |
+| shape_flush | port 3: LLIDs 200, 203 and 205 not read as full after a stopped clock; the restamp sweep has rewritten their buckets by then |
+| collide_shape | port 1: LLID 401 still listed in the calendar on a quiet port, and PARKS and RELEASES 5,210 against 5,216 seen by the probes |
+
+The top-level build has no `--assert`, so the RTL's own assertions ran only in
+the unit testbenches.
+
+## Failures of the shaping scenarios on d7fe6bb
+
+The scenarios were built with `--assert` at `-O0`, which takes under three
+minutes instead of over 30 at `-O2` on the loaded machine:
+
+```
+TB_BUILD=build/tb_assert TB_VFLAGS="--assert -CFLAGS -O0" \
+  tb/top/run.sh shape_parked collide_shape shape_ecc shape_alone
+TB_BUILD=build/tb_fix TB_VFLAGS="-CFLAGS -O0" tb/top/run.sh shape_flush
+```
+
+| Scenario | Result | First failure |
+|---|---|---|
+| shape_alone | pass | 1.000 of the rate on every port, 529 parks |
+| shape_ecc | pass | one flush notice each on ports 0 and 2 |
+| shape_parked | fail | port 2: 29 LLIDs listed and 30 parks of 990, then 6.77 M/s of 40 and 4,450 drops |
+| collide_shape | fail | ran past the 900 s wall-clock limit at `-O0` |
+| shape_flush | fail | side 0 and side 1 time base 462 forwarded-clock cycles off after the 50 us stop |
+
+shape_alone and shape_ecc fail no more since the testbench waits out the
+burst and parks the LLIDs it plants link words in, so they leave the known
+misses. No RTL assertion fired in shape_parked, so its lost parks are not an
+overflow of the calendar's insertion queue or a double insertion. The cause
+was not found.
+
+### Buckets read as full after a flush
+
+shape_flush required LLID_STATE bit 17 (bucket not written since the flush)
+on every parked LLID after the stopped clock. The restamp sweep resumes when
+the flush ends and writes every bucket back, so by the time the bench reads
+LLIDs 200 to 205 the bit is clear on ports 2 and 3, while the level reads the
+full burst (1,048,576, that is 256 quanta). The *Specification* (Errors and
+flushes) asks only that every bucket read as full, so the test was wrong. The
+check now takes a full bucket as unwritten or at its burst, and the
+specification says that the unwritten flag lasts only until the sweep reaches
+the LLID.
+
+```
+port 2 llid 200 after a stopped clock: level 1048576, unwritten 0, parked 0
+port 1 llid 205 after an allocator reset: level 1048576, unwritten 0, parked 0
+```
+
+With this change every read-back check of shape_flush passes. It still fails
+on the time base check after the clock stop, which is not part of the shaping
+logic, and it stays in the known misses.
+
+## Forcing a late restamp sweep
+
+The restamp sweep takes only a free S0 cycle, so a backlog can hold it back.
+A new grant unit case, sweep, holds the backlog64 traffic and checks the gap
+between two restamp passes of every LLID against 8,720 cycles (one sweep of
+8,192 cycles and 528 cycles of waits, so two of them stay inside the 768-tick
+clamp). On 1c6dc94 it fails from period 8,734 on, and its longest gap is
+17,088 cycles (695 ticks):
+
+```
+ERROR period 8734: llid 857 restamped 8734 cycles after its last, bound 8720
+sweep: 3305 restamps, longest gap 17088 cycles of 8720
+FAIL sweep
+```
+
+The case stays in the suite as a known miss, expected to fail, until the
+sweep keeps its bound.
+
+A sweep that counts the restamps it owes and holds the scheduler once 64 are
+owed was tried on a copy of 1c6dc94. It keeps the bound (longest gap 8,698
+cycles), but under a backlog with no free S0 cycle it forces one restamp
+every 8 cycles, as a sweep forced at its turn does. Seed 1,
+`tb/unit/grant/run.sh`:
+
+| Case | 1c6dc94 | forced once 64 are owed |
+|---|---:|---:|
+| backlog1 | 41.61 M/s, pass | 37.36 M/s, backlog 598 to 1,240, fail |
+| backlog16 | 50.66 M/s, pass | 48.36 M/s, pass |
+| backlog64 | 52.30 M/s, pass | 40.48 M/s, fail |
+| sweep | longest gap 17,088 cycles, fail | longest gap 8,698 cycles, store pool empty from period 26,838, fail |
+
+The change was not kept. The *Specification* (Restamp sweep) derives why no
+period fits: two periods and their waits must stay inside 18,872 cycles, so
+the period is at most 9 cycles, and a single backlogged LLID has only 4 % of
+margin over 40 M/s. A restamp that takes no S0 cycle, written through the
+bucket port in a cycle without a write-back, is what is left to try.
+
+The grant pipeline's size (833 LUT4 a slice over release 1.0) and its S2
+merge path out of context were not worked on, and their figures are the ones
+above.
+## Where the calendar's LUT4 go
+
+The calendar was synthesized alone on the RTL of 1c6dc94, with the same
+options as the budget synthesis:
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --top calendar rtl/common/olt_pkg.sv \
+  rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv; \
+  synth_ecp5 -nowidelut -top calendar; stat"
+```
+
+It maps to 1,246 LUT4, 99 CCU2C, 60 TRELLIS_DPR16X4, 403 flip-flops, one
+DP16KD and one MULT18X18D. The budget synthesis of 0645d56 gave 1,273 LUT4
+for the same module inside the slice. To find the cost of each structure,
+copies of the file with one structure removed or fixed were synthesized the
+same way. None of them works as a calendar, and none was committed.
+
+| Copy of calendar.sv | LUT4 | CCU2C | DPR16X4 | FF | Cost of the structure (LUT4) |
+|---|---:|---:|---:|---:|---:|
+| as committed | 1,246 | 99 | 60 | 403 | |
+| slot valid bits read as set, the 144 flip-flops gone | 626 | 101 | 60 | 259 | 620 |
+| stage D places every LLID in level 0 | 1,021 | 72 | 45 | 401 | 225 |
+| stage C shifts by a fixed 4 bits | 1,075 | 99 | 60 | 393 | 171 |
+| take reads the slot heads at the insertion's address | 1,166 | 99 | 33 | 403 | 80 |
+| link decoder left out | 1,225 | 99 | 60 | 400 | 21 |
+
+The 144 valid flip-flops cost half of the calendar. Each needs its own set and
+clear decode of the insertion and take slots, and both slot addresses read
+them through a 144-to-1 multiplexer. The distance and slot choice of stage D
+come next. Its 27-bit signed distance and the two 17-bit release differences
+are each compared with a constant, and the level 2 head bank that it feeds
+is counted in the same row. The variable shift of stage C and its rounding
+mask take 171 LUT4, and the second read port of the slot heads 80 LUT4 and
+27 DPR16X4. The remaining 129 LUT4 are stages A and B, the insertion queue,
+the release engine and the count. The link code costs little.
+
+The calendar is therefore not cut yet, and it is still about 850 LUT4 above
+the 400 at which it would leave the rest of the growth room. The cuts these
+figures point to are, in order of size:
+
+- Keep each slot's valid bit in the distributed RAM beside its head, and
+  clear the 144 words in order, one a cycle, at the start of a flush, with
+  insertions and the engine held until the sweep ends. The grant side's
+  flush scan alone takes 1,032 cycles, so the sweep ends inside the flush,
+  which still has to be checked for an allocator reset.
+- Store each slot head as its encoded link word (16 bits), so an insertion
+  writes the word read from the slot straight into the link RAM without an
+  encoder on the path.
+- Read the slot heads on one port at an address registered a cycle earlier,
+  shared by the take, the insertion and the sweep, which also removes the
+  two chained DPR reads of the insertion path.
+- Form `k` as `((S x m - 1) >> (L + 4)) + 1`, with the +1 folded into stage
+  D's tick difference, so the rounding mask goes. Because `L` is 1 to 21, the
+  shift needs only 18 bits of result and a flag for a wait beyond the span.
+- Compare stage D's distance with its constants on the high bits only, and
+  test level 1 on the 10-bit difference of tick bits 16:7.
+
+None of these was built. The link scrub and the walk that holds back the
+release of a lost word are not built either, and neither is the timing work
+on the walk and insertion paths. Because the release must wait for the
+syndrome, the walk needs a registered syndrome stage and a small release
+buffer between the walk and the ring tail, so that the decoder stays off the
+path from the scheduler's `release_taken` back to the link RAM's address.
+
+## A restamp sweep outside the pass
+
+The sweep needs a restamp that takes no S0 cycle. The *Specification*
+(Restamp outside the pass) now describes one, and the RTL is not built yet.
+The grant pipeline on 8822a75 is unchanged, so the grant unit case sweep stays
+a known miss with its longest gap of 17,088 cycles.
+
+The sweep borrows the bucket table's ports from passes that hold them without
+using them. Cycles without a pass lend them, as before. Merge slots lend them
+once they take no refill, because they grant nothing. A pass right behind its
+own LLID already takes its level and stamp from S3, so its raw read and the
+write of the pass ahead of it are not needed.
+
+A probe bound into grant_pipe (not committed) counted the lent cycles of
+8822a75 in a Verilator build at `-O0`, seed 1:
+
+```
+backlog1:  lent: 30437 of 30446 cycles (empty 46, merge 1, behind 30390), longest run without 1
+backlog64: lent: 6819 of 40312 cycles (empty 1209, merge 5604, behind 6), longest run without 11
+```
+
+One lent cycle a turn of 8 is needed, and backlog64 gives 1.35. Its offers
+fill 83 % of the cycles, more than the three in four that the *Specification*
+(Chase) states, which was left as it is. The probe build reported backlog1 as
+failing on "offer read weight 2, expected 507" at its first periods, while its
+rate matched (41.61 M/s). No RTL was changed, and the cause was not looked
+into.
+
+The index comes from the weight table's second port, and the rate and burst
+from a second read port of the profile table. The sweep writes only buckets
+whose delta has reached 384 ticks. Because the level's low 10 bits stay in the
+dequeue entry, it adds the refill rounded down to a quarter quantum.
+
+| Figure | Forced restamp offers | Restamp outside the pass |
+|---|---:|---:|
+| S0 cycles taken from a full backlog | one in 8 | none |
+| lent cycles a turn, backlog64 | not used | 1.35 measured |
+| sweep period | 8,192 cycles | 8,192 cycles |
+| latest visit without a pass | 8,698 cycles measured | 718 ticks, 17,645 cycles derived |
+| clamp | 768 ticks, 18,874 cycles | 768 ticks, 18,874 cycles |
+| credit lost per write | none | under a quarter quantum |
+
+The figures on the right are derived, not measured. Three points are open:
+
+- Rates of *R* 1 and 2 (47.7 and 95.4 kb/s) refill less than a quarter quantum
+  in 384 ticks, so the rounded refill is zero. Such an LLID reaches the clamp
+  when no pass visits it. A whole level in the bucket word would need a third
+  EBR a slice, and the device's 208 EBR are all used.
+- Merge slots no longer refill, and a pass right behind its own LLID takes its
+  burst from the pass ahead. Both change the grant pipeline's forwarding and
+  need the grant unit suite and the shaping scenarios run again.
+- The size estimate of about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice has not
+  been synthesized, and the allocator and scheduler are already about 1,490
+  LUT4 a slice over the budget.
+
+The *Specification* (Restamp sweep) gives the clamp as 18,872 cycles, while
+768 ticks of 24.576 cycles are 18,874 cycles. The difference changes no
+conclusion and was left as it is.
+
+## Size of the grant pipeline's bucket logic
+
+The grant pipeline was synthesized with its submodules, read with
+`read_slang --keep-hierarchy` and mapped with `synth_ecp5 -nowidelut -noflatten`
+(top `grant_pipe`, `rtl/common` and `rtl/alloc` sources), on the release 1.0
+grant pipeline of da2376e, on 8822a75 and after the cut below. The cells
+local to the `grant_pipe` module hold the refill, the bucket sums and flags,
+parking, the restamp sweep, the read-back and their stage registers:
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | whole unit LUT4 | CCU2C |
+|---|---:|---:|---:|---:|---:|
+| da2376e release 1.0 | 1,982 | 199 | 1,148 | 6,217 | 531 |
+| 8822a75 shaping | 2,799 | 398 | 1,696 | 8,600 | 832 |
+| shared level sums | 2,656 | 361 | 1,696 | 8,484 | 795 |
+
+On 8822a75 the other shaping modules take 170 LUT4 and 56 DPR16X4 (profile
+table), 83 LUT4 and 3 CCU2C (bucket word check), 35 LUT4 (bucket word code)
+and 1,242 LUT4 with 99 CCU2C (calendar).
+
+S2 formed the levels after zero, one and two grants and the compare with the
+burst twice, once on the pass's own total and once on the level of the pass
+just ahead, and picked one set afterwards. The level is now picked ahead of
+the sums, so one set of adders serves both. The result is the same word, so
+the specification is unchanged. The cut saves 143 LUT4 and 37 CCU2C. The
+grant unit suite passes 21 of 21 (sweep failing as its known miss, longest
+gap 17,088 cycles) and the scrub suite 18 of 18, with the same figures as
+before.
+
+The grant unit was not timed out of context after this cut, so the effect
+of the mux ahead of the carry chains on the 85.88 MHz is not known. The
+other cuts (sums narrowed to the level's range, the read-back sharing the
+pass's datapath, the stage registers, the profile table's read port) were
+not tried.

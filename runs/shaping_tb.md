@@ -1,0 +1,80 @@
+# Shaping testbench first runs
+
+The reference model took the peak-rate shaping of the *Specification* (Peak-rate shaping) and the top-level testbench took nine shaping scenarios. Every grant of every scenario is checked against the model's bucket of its LLID, which holds *B* plus one tick of credit and fills continuously at the profile's rate, so a grant fails exactly where the bound `r x (interval + 128) + B + one frame` would be broken. The scenarios were run on the RTL of release 1.0, which has no shaping, and on a scratch merge of this branch with the shaping RTL as it stood at 73c3ef3.
+
+## Reference model
+
+`tb/ref/run.sh` on 9bd2f00: 118 unit tests passed, and each of the eight planted errors in a copy of `ref_model.cpp` (bucket cap, reciprocal rounding, shortfall rounding, burst flag, stamp clamp, parked offer, level 0 release tick, the bound's tick of credit) made its named test fail.
+
+The serial rate runs serve one backlogged LLID alone on its ring with the specification's passes, the restamp sweep every 8,192 cycles and the calendar, with real time driven by allocator cycles. `test_ref --rates` (the first step of `make shaping-rates`) gave:
+
+| Rate R | Frame | Frames | Window | Worst window | Mean of r | Parks | Late restamps |
+|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1 (47.7 kb/s), burst 256 | 193 quanta | 120, about 31 s | 100 frames | below 0.0001 % | 1.00000 | 1,010 | 0 |
+| 20,972 (1 Gb/s), burst 4,096 | 190 quanta | 20,000 | 100 frames | 0.032 % | 1.00000 | 19,980 | 0 |
+| 524,288 (25 Gb/s), burst 32,768 | 190 quanta | 200,000 | 250 frames | 0.298 % | 1.00000 | 148,192 | 0 |
+| 524,288, burst 32,768 | 190 quanta | 200,000 | 100 frames | 1.006 % | 1.00000 | 148,192 | 0 |
+| 1,048,576 (50 Gb/s), burst 32,768 | 190 quanta | 200,000 | 100 frames | 0.668 % | 1.00000 | 0 | 0 |
+
+No grant broke the bound. At 25 Gb/s a window of 100 frames of 190 quanta misses 1 % by 0.006 %, inside the specification's own bound `D / (N x q)` of 2.2 % (D is 420 quanta at r = 1), because frames of 190 quanta are shorter than the 448 quanta a frame that the 1 % claim needs. Windows of 250 frames meet 1 %. At 50 Gb/s the channels, not the bucket, limit the LLID. With the sweep left out, the LLID at R = 1 is granted twice in 64 s, because every level 2 release lands a multiple of 1,024 ticks after the last refill and adds nothing, which is the failure of review row U4.
+
+## Release 1.0 RTL
+
+The testbench was built from f5e5ca6 in 1,869 s on a loaded machine. The shaping commits after it change only the probes, which this RTL does not compile, and the wait after profile writes. Because `tb/top/run.sh` rebuilds first, the binary was run directly, one or two scenarios at a time. All 22 scenarios of release 1.0 passed with the shaping check active on every grant (smoke 29 s, ecc 355 s, collide_flush23 213 s the longest), so the model changes nothing for LLIDs at profile 0.
+
+| Scenario | Result | Model errors | Bench errors | Why it fails here |
+|---|---|---:|---:|---|
+| shape_mix | known miss | 12 | 29 | LLIDs 732 and 860 granted 38 quanta past their bucket, no profile registers |
+| shape_parked | known miss | 99 | 58 | nothing parks, 4,510 drops once the 990 LLIDs filled the pool |
+| shape_alone | known miss | 4,841 | 24 | 10 M/s granted against a 6.25 Gb/s profile |
+| shape_slow | known miss | 0 | 13 | three frames granted at R = 1 inside the model's settle time, no read-back |
+| shape_fast | known miss | 2,499 | 17 | 20 M/s granted against a 12.5 Gb/s profile |
+| shape_ecc | known miss | 0 | 409 | no bucket, link or index word to plant into |
+| collide_shape | known miss | 104,304 | 10 | 820 M quanta/s granted against a 30 Gb/s profile |
+| shape_idle | known miss | 0 | 43 | profile registers read 0 |
+| shape_flush | known miss | 60 | 87 | nothing parks or reads back |
+
+shape_slow showed that the model's looser setting after an index write (4,096 real-time quanta then) covered the first frames. The scenarios now wait 8 us after their profile and index writes, and the settle time is 2,048 quanta.
+
+## Shaping RTL at 73c3ef3
+
+A scratch merge of this branch at dfc2e42 with the shaping RTL at 73c3ef3 was built in 2,107 s with the probes compiled (`OLT_SHAPING`, from `rtl/alloc/calendar.sv`), and smoke and the nine shaping scenarios were run (`tb/top/run.sh smoke shape_slow shape_idle shape_alone shape_fast shape_mix shape_parked shape_ecc collide_shape shape_flush`). smoke passed. No grant of any scenario broke the bound, no event found an LLID already on the ring or in the calendar, and no chase context held a parked LLID. The profile registers read back as the model formed them, reciprocals included, and INDEX_ERRORS counted the one planted index of each port.
+
+| Scenario | Grants checked | Parks | Model errors | Bench errors | What failed |
+|---|---:|---:|---:|---:|---|
+| shape_mix | 7,208 on port 0 | 15 | 0 | 13 | LATE_RESTAMPS 30 on port 0, read-back |
+| shape_parked | 6,479, 6,479, 5,914 | 34, 33, 164 | 0 | 32 | port 2: 32 of 990 LLIDs listed, 6.79 M/s delivered of 40, 4,437 drops; LATE_RESTAMPS 4 and 71; read-back |
+| shape_alone | 1,699 to 1,796 a port | 230 to 246 | 0 | 24 | 1.006 to 1.015 of the rate, read-back |
+| shape_slow | 7 | 36 | 0 | 13 | read-back only; two frames of three granted at R = 1 |
+| shape_fast | 373 to 6,799 | 0, 157, 268 | 0 | 17 | 1.021 and 1.015 of the rate, read-back |
+| shape_ecc | 3,350 to 8,497 | 0 | 0 | 33 | no flush from the double-bit link word, read-back |
+| collide_shape | 57,021 and 51,098 | 4,830 and 5,328 | 0 | 5 | PARKS 5,328 where the probes saw 5,336 on port 1, 199,266 drops, 211 queued at the end of the drain |
+| shape_idle | 40 a port | 0 | 0 | 16 | read-back only; worst latency 403 ns |
+| shape_flush | 4,890 to 5,550 | 117 to 118 | 0 | 26 | read-back, a record first after the allocator reset |
+
+The RTL differs from the *Register map* in one place. LLID_SELECT reads only the selection, and LLID_PROFILE, LLID_BUCKET and LLID_STATE read 0, because no read-back is built. Every read-back check therefore failed.
+
+Three results are open against the RTL. LATE_RESTAMPS counted 30, 4 and 71 elapsed times taken as 768 ticks, which the *Specification* (Restamp sweep) rules out while the sweep runs. On port 2 of shape_parked only 32 of the 990 LLIDs sent past their burst were on the calendar's lists, the rest stayed on the ring, and the ten unshaped LLIDs were held to 6.79 M/s, which is the case of review row U2. In collide_shape PARKS fell 8 short of the parked outcomes that the probes saw on port 1.
+
+Four failures were the testbench's. shape_alone and shape_fast began measuring 20 us after the traffic started, while up to 2,048 quanta of burst were still in the bucket, so they read 0.6 to 2.1 % above the rate, and they now wait 100 and 120 us. shape_ecc planted its double-bit link word in an LLID that was not parked, which only the scrub would read within 60 us, and it now plants in two parked LLIDs and drains the calendar with a profile write. shape_flush armed its flush-notice watch before holding the allocator reset, unlike the resets scenario, so a record sent before the reset could be taken as the first block. It now arms it at the release, and whether the RTL sends the notice first with LLIDs parked is still to be seen. collide_shape sent 820 M quanta/s against a 30 Gb/s profile, which filled the pool, and its last profile left the drain too slow for 300 us. It now sends 35 M/s against 45 Gb/s and drains at profile 0. These changes (fb1b6f6, 89ddc31) were not run on the shaping RTL within this work.
+
+The model takes the stamp of a bucket not written since a flush as the tick of the pass that reads it. The *Specification* (Bucket) says only that such a bucket reads as full and takes no refill, and a stale stamp kept through that pass would credit up to 767 ticks that were never waited at the next pass.
+
+## Second run on the shaping RTL
+
+The same scratch merge with the fixes above (7ea2d1c with 73c3ef3) was built again and shape_alone, shape_fast, shape_ecc, collide_shape, shape_flush and shape_slow were run. No grant broke the bound and no ring or calendar event was out of place. shape_alone granted 0.999 of its rate on all four ports, and shape_fast 1.002 at 25 Gb/s and 1.000 at 12.5 Gb/s, all within 1 %. collide_shape reached the weight bin on both ports with 573 and 673 parks and releases, 4,516 drops and no model error, and PARKS matched the probes. shape_flush now sees the flush notice first after the allocator reset. Apart from the read-back, which is not built, the only failure was in shape_ecc, where chase context 0 of port 2 held LLID 900 for at least 19 cycles after it parked, past the 16-cycle allowance for its merge slot. Whether that is a context kept through the wait or a slow merge slot was not looked into.
+
+## shape_parked and shape_flush on the merged shaping work
+
+Both were built with `TB_VFLAGS="--assert -CFLAGS -O0"` on the shaping RTL of 8822a75 with the testbench changes below, seed 1.
+
+shape_flush compared each side's time base with a base of zero, because it never took the offset that clockstop takes before its first stop, so it read the start offset of 462 forwarded-clock cycles on both sides as an error. It now takes the offset first (`take_time_base`) and passes: 20,858 sent, 477 dropped, relock 13.69 us, no model or bench error.
+
+shape_parked checked the calendar 20 us after its last frame was sent. At the minimum weight a frame of 1,000 bytes needs two visits, and a turn of 990 LLIDs takes 13.2 us, so only 29 of the 990 LLIDs had spent their burst and parked by then. The other 961 stayed on the ring, held the ten unshaped LLIDs to 6.77 M/s and filled the pool. The scenario now polls the calendar for up to 300 us, and all 990 park (992 parks). Port 2 then carries 40.00 M/s with 1,006 descriptors waiting and no drop, and ports 0, 1 and 3 carry 40.02, 40.02 and 40.00 M/s.
+
+```
+[1846696.4 ns] port 2: 990 llids listed in the calendar, 992 parks
+[2006696.4 ns] port 2 rate: offered 39.99 M/s, delivered 40.00 M/s, waiting 1006
+```
+
+It still fails after the profile write that makes the 990 LLIDs unshaped: not every parked LLID is granted within the allowance. The allowance took one offer for each LLID ahead, while a frame of up to 1,518 bytes needs three visits at the minimum weight, so it now allows three turns, and the scenario still fails at 89.3 us. The cause was not found. `tb/top/known_misses.tsv` lists shape_parked and collide_shape with their causes and takes shape_flush off. shape_mix, shape_slow, shape_fast and shape_idle passed on the RTL of 4ea9b8a and stay listed, because they were not run after the later RTL changes, and the whole CI set was not run on this line.
