@@ -70,8 +70,8 @@ a forwarded-clock stop, notices after a quick second loss or a long reset, the
 receive aligner's margin, the untested DELAYG refusals and the store side of the
 grant loop. The top-level testbench has lost its branches for a build without
 the scrub, so a missing scrub source fails the build. Its RTL is that of da2376e, which was placed and routed on four
-seeds (`runs/pnr_defects.md`), and the clean-clone CI run of 4626c3b passed
-all seven stages in 582 s. Rows that name no other run give release 1.0 figures, and a row
+seeds (`runs/pnr_defects.md`), and the clean-clone CI runs of 4626c3b and db3a81d passed
+all seven stages in 582 and 586 s. Rows that name no other run give release 1.0 figures, and a row
 marked *main* gives the figure of the run it names on the main branch's RTL.
 Out-of-context figures come from `runs/ooc.md`.
 
