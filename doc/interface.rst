@@ -787,8 +787,14 @@ scrub read is taken.
      - fixed
      - *Restamp sweep*, *Slots*
    * - Scrub rewrite of a calendar link and an insertion of that LLID
-     - The insertion's link stands and the rewrite is dropped. The word is
-       read again at the next pass.
+     - The insertion's link stands and the rewrite is dropped, also when the
+       insertion is written in the cycle of the scrub's read. The word is read
+       again at the next pass.
+     - fixed
+     - *Errors and flushes*
+   * - Scrub read of a calendar link and the release engine's walk
+     - The walk reads first. A scrub read that has waited 16 cycles holds the
+       walk for one cycle.
      - fixed
      - *Errors and flushes*
    * - An index that fails its check and a host write to that LLID's weight
@@ -800,8 +806,9 @@ scrub read is taken.
      - *Profile index*
    * - A flush, an allocator reset or a stopped forwarded clock with LLIDs
        parked
-     - The calendar empties in one cycle and releases nobody, a drain or
-       insertion in progress is dropped, every parked bit clears and every
+     - The calendar releases nobody and its slots are cleared within the
+       first 144 cycles of the flush, a drain or insertion in progress is
+       dropped, every parked bit clears and every
        bucket reads as full afterwards. The parked LLIDs' queued descriptors
        are counted and announced as for any other LLID.
      - fixed

@@ -1455,17 +1455,19 @@ Calendar
 A parked LLID's bucket is above zero again after *k* ticks from its stamp,
 where
 
-``S = floor(-level / 2^6) + 1`` and ``k = ceil(S x m / 2^(L+4))``.
+``S = floor(-level / 2^6) + 1`` and ``k = floor(S x m / 2^(L+4)) + 1``.
 
 *S* is the shortfall in units of 2^-6 quanta, rounded up, and *k* never comes
-before the tick at which the credit ``R x k x 2^-12`` quanta covers it. The
+before the tick at which the credit ``R x k x 2^-12`` quanta covers it. Like
+a ceiling, the floor plus one is at most one tick above the exact quotient,
+and it needs no rounding adder. The
 calendar multiplies and never divides, in one MULT18X18D (*S* of 15 bits by
 *m* of 12 bits) over the cycles after S3, outside the grant loop. The LLID is
 due at tick *D* = stamp + *k*, and its distance is *d* = *D* - now in ticks.
 
-The calendar is a wheel of three levels. The slot heads sit in distributed
-RAM with a valid bit each in a flip-flop, and each slot's list is threaded
-through the LLIDs' calendar links.
+The calendar is a wheel of three levels. The slot heads and their valid bits
+sit in distributed RAM, and each slot's list is threaded through the LLIDs'
+calendar links.
 
 .. list-table::
    :header-rows: 1
@@ -1496,9 +1498,11 @@ through the LLIDs' calendar links.
      - tick bits 16:13
      - at the slot's first tick
 
-An LLID with *d* <= 0 is released at once. Otherwise it goes into the finest
-level whose slot holding *D* is less than one turn ahead and has not been
-released in this turn. An LLID due beyond level 2's span waits in the level 2
+The distance is taken from the release engine's own tick, which follows
+real time and falls behind it only while the engine walks. An LLID with
+*d* <= 0 is released at once. Otherwise it goes into the finest level whose
+slot holding *D* is less than one turn ahead and has not been released in
+this turn. An LLID due beyond level 2's span waits in the level 2
 slot 15 ahead of now. Levels 1 and 2 release early, so the first offer after
 such a release usually finds the bucket still not above zero, parks the LLID
 again and places it in a finer level. Level 0 releases at the due tick or one
@@ -1514,10 +1518,15 @@ calendar.
 
 The due tick is formed in four registered steps after S3: the shortfall, which
 is the complement of the stored level (one unit low) shifted down by 6 bits
-plus one, then its product with *m*, then *k* with its rounding, then the
-distance and the slot. Insertions then wait in a queue of 16, and an insertion
-waits a cycle when the release engine takes a slot in that cycle, so the slot
-heads see one change a cycle.
+plus one, then its product with *m*, then *k* - 1 with the stamp extended to a
+full tick, then *D*. A wait of 2^17 - 4,096 ticks or more is marked as beyond
+the span. Insertions then wait in a queue of 16. The oldest is held in
+registers and placed against the engine's tick in the cycle before its slot
+is written, while the engine takes a slot only after its tick has reached the
+slot's release, so no insertion lands in a slot that has already been taken.
+The slot heads have one address for reading and writing, and they see one
+change a cycle: an insertion, a take, or the clear after a flush. An insertion
+waits while the engine takes slots.
 
 .. list-table::
    :header-rows: 1
@@ -1532,13 +1541,17 @@ heads see one change a cycle.
        bits 17:16 written as zero. One table of 1,024 x 18 (1 EBR).
 
 The engine takes one slot a cycle and reads the link word of its head in the
-same cycle, so a drain spends one cycle on each empty slot and one on each
-list before its walk. The release engine takes level 0's slot at every odd tick, level 1's at every
+next, so a drain spends one cycle on each empty slot and one on each list
+before its walk. The release engine takes level 0's slot at every odd tick, level 1's at every
 tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
 zero. Taking a slot clears its valid bit, and the engine walks the taken lists
 in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
 as the next read address, and checks the syndrome in parallel. On a non-zero
 syndrome it drops that read and reads the corrected address in the next cycle.
+A walked LLID is released only after its own link word has been checked. It
+then waits in a release queue of four in front of the ring tail, and the walk
+reads ahead only while the queue has room for two more, so the link decoder
+is not on the path from the ring tail back to the read address.
 The engine never skips a slot. If it falls behind real time it walks the slots
 it owes in order, and because no more than 1,024 LLIDs are parked, it is never
 more than 1,024 LLIDs behind.
@@ -1780,8 +1793,10 @@ logs them as tables 6 and 7 (*Register map*, Error log and alarms).
 
 A flush for any cause, and so an allocator reset and a stopped forwarded
 clock, empties the calendar with the ring. The slot valid bits are cleared in
-one cycle, a drain or insertion in progress is dropped, and the parked bits go
-with the dequeue table's clear. Every bucket reads as full after the flush.
+order, one slot a cycle, in the first 144 cycles of the flush or after an
+allocator reset, a drain or insertion in progress is dropped, and the parked
+bits go with the dequeue table's clear. Insertions that arrive while the clear
+runs wait in the queue. Every bucket reads as full after the flush.
 While a side's clock is stopped its real time stops, so no bucket refills, and
 the flush that the stopped clock causes leaves every bucket full when it ends.
 A full bucket holds its burst, whether or not it has been written. The restamp
@@ -1843,8 +1858,8 @@ next to the dequeue table.
        cells and separately in LUT sites with carry and distributed RAM
        cells, measured as the run record *Allocator and scheduler baseline
        of release 1.0* describes
-     - profile table 64 x 54 bits and slot heads 144 x 10 bits in
-       distributed RAM (56 and 27 TRELLIS_DPR16X4), the index check, the
+     - profile table 64 x 54 bits and slot heads with their valid bits
+       144 x 11 bits in distributed RAM (56 and 27 TRELLIS_DPR16X4), the index check, the
        refill and flag arithmetic, the forwarding of the bucket, the
        calendar, the divider, the registers and counters
 

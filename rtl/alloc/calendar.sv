@@ -23,6 +23,11 @@ module calendar
   output logic [LLID_W-1:0]     release_llid,
   input  logic                  release_taken,
 
+  input  logic                  scrub_req,
+  input  logic                  scrub_force,
+  input  logic [LLID_W-1:0]     scrub_llid,
+  output logic                  scrub_take,
+
   output logic [LLID_W:0]       count,
   output logic                  draining,
   output ecc_report_t           ecc_link,
@@ -33,11 +38,11 @@ module calendar
   localparam int SLOT_W    = 8;
   localparam int SHORT_W   = 17;
   localparam int PRODUCT_W = SHORT_W + MANTISSA_W;
-  localparam int DUE_W     = 26;
+  localparam int SHIFTED_W = PRODUCT_W - 4;
   localparam int LINK_W    = LLID_W + 1;
   localparam int LINK_P    = secded_parity(LINK_W);
   localparam int FIFO_W    = 4;
-  localparam int SPAN      = 1 << TICK_W;
+  localparam int HELD      = 4;
 
   typedef struct packed {
     logic              valid;
@@ -67,7 +72,7 @@ module calendar
   // B: shortfall times the reciprocal, in one multiplier
   logic                  b_valid;
   logic [LLID_W-1:0]     b_llid;
-  logic [PRODUCT_W-1:0]  b_product;
+  logic [SHIFTED_W-1:0]  b_product;
   logic [EXPONENT_W-1:0] b_exponent;
   logic [9:0]            b_stamp;
 
@@ -75,68 +80,50 @@ module calendar
     if (rst || clear) b_valid <= 1'b0;
     else              b_valid <= a_valid;
     b_llid     <= a_llid;
-    b_product  <= PRODUCT_W'(a_short) * PRODUCT_W'(a_mantissa);
+    b_product  <= SHIFTED_W'((PRODUCT_W'(a_short) * PRODUCT_W'(a_mantissa)) >> 4);
     b_exponent <= a_exponent;
     b_stamp    <= a_stamp;
   end
 
-  // C: ticks to wait, k = ceil(product / 2^(L+4))
+  // C: whole ticks of the product, and the stamp as a full tick
+  // k = floor(product / 2^(L+4)) + 1, and c_wait holds k - 1. A wait of
+  // 2^17 - 4,096 ticks or more is beyond the span.
   logic              c_valid;
   logic [LLID_W-1:0] c_llid;
-  logic [DUE_W-1:0]  c_ticks;
-  logic [9:0]        c_stamp;
+  logic [TICK_W-1:0] c_wait;
+  logic              c_far;
+  logic [TICK_W-1:0] c_stamp;
 
   always_ff @(posedge clk) begin
-    logic [PRODUCT_W:0] rounded;
-    int                 shift;
+    logic [SHIFTED_W-1:0] shifted;
 
-    shift   = int'(b_exponent) + 4;
-    rounded = (PRODUCT_W + 1)'(b_product) + (((PRODUCT_W + 1)'(1) << shift) - 1'b1);
+    shifted = b_product >> b_exponent;
     if (rst || clear) c_valid <= 1'b0;
     else              c_valid <= b_valid;
     c_llid  <= b_llid;
-    c_ticks <= DUE_W'(rounded >> shift);
-    c_stamp <= b_stamp;
+    c_wait  <= shifted[TICK_W-1:0];
+    c_far   <= shifted[SHIFTED_W-1:TICK_W] != '0 || shifted[TICK_W-1 -: 5] == 5'h1f;
+    c_stamp <= {tick[TICK_W-1:10] - 7'(b_stamp > tick[9:0]), b_stamp};
   end
 
-  // D: distance from now, and the slot that holds the due tick
-  // Level 0 holds 64 slots of 2 ticks, level 1 64 slots of 128 ticks and
-  // level 2 16 slots of 8,192 ticks. Levels 1 and 2 release at the slot's
-  // first tick, so early, and level 0 at its second. An LLID due beyond the
-  // span waits in the level 2 slot 15 ahead.
+  // D: due tick
   logic              d_valid;
   logic [LLID_W-1:0] d_llid;
-  logic              d_now;
-  logic [SLOT_W-1:0] d_slot;
+  logic [TICK_W-1:0] d_due;
+  logic              d_far;
 
   always_ff @(posedge clk) begin
-    logic signed [DUE_W:0] distance;
-    logic [TICK_W-1:0]     due;
-    logic [TICK_W-1:0]     level0_release;
-    logic [TICK_W-1:0]     level1_release;
-
-    distance = $signed({1'b0, c_ticks}) - $signed((DUE_W + 1)'(10'(tick[9:0] - c_stamp)));
-    due            = tick + TICK_W'(distance);
-    level0_release = due | TICK_W'(1);
-    level1_release = {due[TICK_W-1:7], 7'd0};
     if (rst || clear) d_valid <= 1'b0;
     else              d_valid <= c_valid;
     d_llid <= c_llid;
-    d_now  <= distance <= 0;
-    if (distance >= (DUE_W + 1)'(SPAN - 8192))
-      d_slot <= SLOT_W'(128) + SLOT_W'(4'(tick[TICK_W-1:13] + 4'd15));
-    else if (level0_release - tick <= TICK_W'(127))
-      d_slot <= SLOT_W'(due[6:1]);
-    else if (level1_release - tick < TICK_W'(8192))
-      d_slot <= SLOT_W'(64) + SLOT_W'(due[12:7]);
-    else
-      d_slot <= SLOT_W'(128) + SLOT_W'(due[16:13]);
+    d_due  <= c_stamp + c_wait + 1'b1;
+    d_far  <= c_far;
   end
 
   // Queue the insertions in front of the slot heads
   logic [LLID_W-1:0] fifo_llid [1 << FIFO_W];
-  logic              fifo_now  [1 << FIFO_W];
-  logic [SLOT_W-1:0] fifo_slot [1 << FIFO_W];
+  logic [TICK_W-1:0] fifo_due  [1 << FIFO_W];
+  logic              fifo_far  [1 << FIFO_W];
   logic [FIFO_W:0]   fifo_write;
   logic [FIFO_W:0]   fifo_read;
   logic              fifo_ready;
@@ -149,20 +136,101 @@ module calendar
       fifo_write <= '0;
       fifo_read  <= '0;
     end else begin
-      if (d_valid) fifo_write <= fifo_write + 1'b1;
-      if (fifo_pop) fifo_read <= fifo_read + 1'b1;
+      if (d_valid)  fifo_write <= fifo_write + 1'b1;
+      if (fifo_pop) fifo_read  <= fifo_read + 1'b1;
     end
     if (d_valid) begin
       fifo_llid[fifo_write[FIFO_W-1:0]] <= d_llid;
-      fifo_now[fifo_write[FIFO_W-1:0]]  <= d_now;
-      fifo_slot[fifo_write[FIFO_W-1:0]] <= d_slot;
+      fifo_due[fifo_write[FIFO_W-1:0]]  <= d_due;
+      fifo_far[fifo_write[FIFO_W-1:0]]  <= d_far;
     end
   end
 
-  // Slot heads and links
-  logic [LLID_W-1:0] slot_head [SLOTS];
-  logic [SLOTS-1:0]  slot_valid;
+  // Hold the oldest insertion in registers
+  logic              ins_valid;
+  logic [LLID_W-1:0] ins_llid;
+  logic [TICK_W-1:0] ins_due;
+  logic              ins_far;
+  logic              ins_done;
 
+  assign fifo_pop = fifo_ready && (!ins_valid || ins_done);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)  ins_valid <= 1'b0;
+    else if (fifo_pop) ins_valid <= 1'b1;
+    else if (ins_done) ins_valid <= 1'b0;
+    if (fifo_pop) begin
+      ins_llid <= fifo_llid[fifo_read[FIFO_W-1:0]];
+      ins_due  <= fifo_due[fifo_read[FIFO_W-1:0]];
+      ins_far  <= fifo_far[fifo_read[FIFO_W-1:0]];
+    end
+  end
+
+  // Place the held insertion against the engine's tick
+  // The engine takes a slot only after its tick has reached the slot's
+  // release, and an insertion placed in this cycle is written in the next,
+  // so no insertion lands in a slot already taken. Level 0 holds 64 slots
+  // of 2 ticks, level 1 64 slots of 128 ticks and level 2 16 slots of 8,192
+  // ticks. Levels 1 and 2 release at the slot's first tick, so early, and
+  // level 0 at its second.
+  logic [TICK_W-1:0] engine_tick;
+  logic              place_now;
+  logic [SLOT_W-1:0] place_slot;
+
+  always_comb begin
+    logic [TICK_W-1:0] distance;
+    logic [9:0]        blocks;
+    logic              behind;
+
+    distance = ins_due - engine_tick;
+    blocks   = ins_due[TICK_W-1:7] - engine_tick[TICK_W-1:7];
+    behind   = distance[TICK_W-1 -: 6] == 6'h3f;
+    place_now = !ins_far && (behind || distance == '0);
+    if (ins_far || (!behind && distance[TICK_W-1 -: 4] == 4'hf))
+      place_slot = SLOT_W'(128) + SLOT_W'(4'(engine_tick[TICK_W-1:13] + 4'd15));
+    else if (distance[TICK_W-1:7] == '0 && !(distance[6:0] == 7'h7f && !ins_due[0]))
+      place_slot = SLOT_W'(ins_due[6:1]);
+    else if (blocks < 10'd64 || (blocks == 10'd64 && engine_tick[6:0] != '0))
+      place_slot = SLOT_W'(64) + SLOT_W'(ins_due[12:7]);
+    else
+      place_slot = SLOT_W'(128) + SLOT_W'(ins_due[16:13]);
+  end
+
+  // Slot heads with their valid bits, in distributed RAM
+  // One address serves the read and the write, so a slot sees one change a
+  // cycle: an insertion, a take, or the ordered clear after a reset or flush.
+  (* ram_style = "distributed" *)
+  link_t             slot_word [SLOTS];
+  link_t             slot_read;
+  logic [SLOT_W-1:0] op_slot;
+  logic              op_take;
+  logic              op_insert;
+  logic [LLID_W-1:0] op_llid;
+  logic              wipe;
+  logic [SLOT_W-1:0] wipe_slot;
+  logic              clear_q;
+
+  assign slot_read = slot_word[op_slot];
+
+  always_ff @(posedge clk) begin
+    if (wipe)           slot_word[wipe_slot] <= '0;
+    else if (op_take)   slot_word[op_slot]   <= '0;
+    else if (op_insert) slot_word[op_slot]   <= '{valid: 1'b1, next: op_llid};
+  end
+
+  // Clear the slots in order after a reset or at the start of a flush
+  always_ff @(posedge clk) begin
+    clear_q <= clear;
+    if (rst || (clear && !clear_q)) begin
+      wipe      <= 1'b1;
+      wipe_slot <= '0;
+    end else if (wipe) begin
+      wipe_slot <= wipe_slot + 1'b1;
+      if (wipe_slot == SLOT_W'(SLOTS - 1)) wipe <= 1'b0;
+    end
+  end
+
+  // Link table
   logic                     link_wr_en;
   logic [LLID_W-1:0]        link_wr_addr;
   logic [LINK_P+LINK_W-1:0] link_wr_data;
@@ -182,48 +250,10 @@ module calendar
     .rd_data (link_rd_code)
   );
 
-  // Release engine state
-  // Each tick owes its due slots, at most three, and the engine takes them in
-  // order. A drain takes every slot instead.
-  typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_TAKE,
-    ENGINE_WALK
-  } engine_e;
-
-  engine_e           engine;
-  logic [TICK_W-1:0] engine_tick;
-  logic [2:0]        owed;
-  logic [SLOT_W-1:0] drain_slot;
-  logic              drain_again;
-  logic [SLOT_W-1:0] take_slot;
-  logic              take_now;
-  logic              walk_have;
-  logic [LLID_W-1:0] walk_llid;
-
-  // Pick the next slot owed
-  always_comb begin
-    take_now  = 1'b0;
-    take_slot = drain_slot;
-    if (draining) begin
-      take_now = engine == ENGINE_TAKE;
-    end else if (owed[0]) begin
-      take_now  = engine == ENGINE_TAKE;
-      take_slot = SLOT_W'(engine_tick[6:1]);
-    end else if (owed[1]) begin
-      take_now  = engine == ENGINE_TAKE;
-      take_slot = SLOT_W'(64) + SLOT_W'(engine_tick[12:7]);
-    end else if (owed[2]) begin
-      take_now  = engine == ENGINE_TAKE;
-      take_slot = SLOT_W'(128) + SLOT_W'(engine_tick[16:13]);
-    end
-  end
-
-  // Decode the link word being walked
   link_t link_fixed;
+  link_t link_raw;
   logic  link_corrected;
   logic  link_uncorrectable;
-  link_t link_raw;
 
   secded_dec #(.DATA_W(LINK_W)) u_link_check (
     .code          (link_rd_code),
@@ -234,83 +264,147 @@ module calendar
 
   assign link_raw = link_t'(link_rd_code[LINK_W-1:0]);
 
-  // Releases, an insertion due now ahead of the walk
-  logic fifo_release;
-  logic walk_release;
-  logic walk_taken;
+  // Release engine
+  // Each tick owes its due slots, at most three, and the engine takes them in
+  // order. A drain takes every slot instead.
+  logic [2:0]        owed;
+  logic [SLOT_W-1:0] drain_slot;
+  logic              drain_again;
+  logic              walking;
+  logic              walk_wait;
+  logic [LLID_W-1:0] walk_llid;
+  logic              read_walk;
+  logic [LLID_W-1:0] read_llid;
+  logic              read_scrub;
+  logic              take_want;
+  logic [SLOT_W-1:0] take_slot;
+  logic              walk_start;
 
-  assign fifo_release  = fifo_ready && (fifo_now[fifo_read[FIFO_W-1:0]] || draining);
-  // The release does not wait for the link's syndrome. An uncorrectable word
-  // flushes the slice two cycles later, which empties the ring again.
-  assign walk_release  = engine == ENGINE_WALK && walk_have;
-  assign release_valid = fifo_release || walk_release;
-  assign release_llid  = fifo_release ? fifo_llid[fifo_read[FIFO_W-1:0]] : walk_llid;
-  assign walk_taken    = walk_release && !fifo_release && release_taken;
+  assign walk_start = op_take && slot_read.valid;
+  assign take_want  = !wipe && (draining || owed != '0) && !walking && !walk_start;
 
-  // Insert at a slot head, unless a take holds the heads this cycle
-  logic              lost_write;
-  logic [LLID_W-1:0] lost_llid;
-  logic              insert_now;
-  logic [SLOT_W-1:0] insert_slot;
+  always_comb begin
+    take_slot = drain_slot;
+    if (draining)     take_slot = drain_slot;
+    else if (owed[0]) take_slot = SLOT_W'(engine_tick[6:1]);
+    else if (owed[1]) take_slot = SLOT_W'(64) + SLOT_W'(engine_tick[12:7]);
+    else              take_slot = SLOT_W'(128) + SLOT_W'(engine_tick[16:13]);
+  end
 
-  assign insert_slot = fifo_slot[fifo_read[FIFO_W-1:0]];
-  assign insert_now  = fifo_ready && !fifo_release && !take_now && !lost_write;
-  assign fifo_pop    = insert_now || (fifo_release && release_taken);
+  // Released LLIDs wait in a short queue in front of the ring tail
+  // A walked LLID joins it only once its own link word has been checked, so
+  // the link decoder stays off the path from the ring tail back to the read
+  // address. An LLID released at once waits in a register of its own and
+  // goes ahead of the queue.
+  logic [LLID_W-1:0]     held_llid [HELD];
+  logic [$clog2(HELD):0] held_count;
+  logic                  held_push;
+  logic                  held_pop;
+  logic                  room;
+  logic                  now_valid;
+  logic [LLID_W-1:0]     now_llid;
+  logic                  now_load;
 
-  // Write a link word at an insertion, or a zero word over a lost one in the
-  // cycle after it was read
-  link_t             link_new;
+  assign room          = held_count <= ($clog2(HELD) + 1)'(HELD - 2) && !scrub_force;
+  assign release_valid = now_valid || held_count != '0;
+  assign release_llid  = now_valid ? now_llid : held_llid[0];
+  assign held_pop      = release_taken && !now_valid && held_count != '0;
+  assign held_push     = read_walk && !link_uncorrectable;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) lost_write <= 1'b0;
-    else              lost_write <= engine == ENGINE_WALK && walk_have && link_uncorrectable;
-    lost_llid <= walk_llid;
+    if (rst || clear) held_count <= '0;
+    else held_count <= held_count + ($clog2(HELD) + 1)'(held_push) - ($clog2(HELD) + 1)'(held_pop);
+    if (held_pop)
+      for (int i = 0; i < HELD - 1; i++) held_llid[i] <= held_llid[i + 1];
+    if (held_push) held_llid[$clog2(HELD)'(held_count - ($clog2(HELD) + 1)'(held_pop))] <= read_llid;
   end
 
-  always_comb begin
-    link_new.valid = slot_valid[insert_slot];
-    link_new.next  = slot_head[insert_slot];
-    link_wr_en     = insert_now || lost_write;
-    link_wr_addr   = insert_now ? fifo_llid[fifo_read[FIFO_W-1:0]] : lost_llid;
-  end
+  // Choose the slot operation of the next cycle
+  // An insertion due already, or met by a drain, is released at once.
+  assign now_load = ins_valid && !wipe && (place_now || draining) && (!now_valid || release_taken);
+  assign ins_done = now_load || (ins_valid && !wipe && !take_want && !place_now && !draining);
 
-  secded_enc #(.DATA_W(LINK_W)) u_link_code (
-    .data (insert_now ? link_new : link_t'('0)),
-    .code (link_wr_data)
-  );
-
-  // Read the head's link as its slot is taken, send the raw next LLID back
-  // as the read address, and redo the read a cycle later when the word
-  // needed correction
-  always_comb begin
-    link_rd_addr = walk_llid;
-    if (take_now)        link_rd_addr = slot_head[take_slot];
-    else if (walk_taken) link_rd_addr = link_raw.next;
-  end
-
-  // Go on taking slots after a walk while a drain or a tick owes them
-  engine_e walk_next;
-
-  assign walk_next = (draining || owed != '0) ? ENGINE_TAKE : ENGINE_IDLE;
-
-  // Run the engine
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      engine      <= ENGINE_IDLE;
+      op_take   <= 1'b0;
+      op_insert <= 1'b0;
+      now_valid <= 1'b0;
+    end else begin
+      op_take   <= take_want;
+      op_insert <= ins_done && !now_load;
+      if (now_load)           now_valid <= 1'b1;
+      else if (release_taken) now_valid <= 1'b0;
+    end
+    op_slot <= take_want ? take_slot : place_slot;
+    op_llid <= ins_llid;
+    if (now_load) now_llid <= ins_llid;
+  end
+
+  // Read the link table for the walk, or for the scrub in a cycle it leaves
+  // free. A forced scrub read holds the walk for one cycle. The walk sends
+  // the raw next LLID back as the read address and drops that read when the
+  // word turns out to need correction.
+  logic walk_issue;
+  logic walk_follow;
+  logic walk_drop;
+
+  assign walk_follow = read_walk && link_raw.valid;
+  assign walk_drop   = read_walk && (link_uncorrectable || link_corrected);
+  assign walk_issue  = room && (walk_start || walk_follow || walk_wait);
+  assign scrub_take  = scrub_req && !wipe && (scrub_force || !walk_issue);
+
+  always_comb begin
+    link_rd_addr = scrub_llid;
+    if (walk_start)       link_rd_addr = slot_read.next;
+    else if (walk_follow) link_rd_addr = link_raw.next;
+    else if (walk_wait)   link_rd_addr = walk_llid;
+  end
+
+  // Walk the taken lists, one LLID a cycle
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      walking   <= 1'b0;
+      walk_wait <= 1'b0;
+      read_walk <= 1'b0;
+    end else begin
+      read_walk <= walk_issue && !walk_drop;
+      if (walk_start) walking <= 1'b1;
+      if (walk_issue) walk_wait <= 1'b0;
+
+      if (walk_start && !room) begin
+        walk_wait <= 1'b1;
+        walk_llid <= slot_read.next;
+      end else if (read_walk) begin
+        if (link_uncorrectable) begin
+          walking <= 1'b0;
+        end else if (link_corrected) begin
+          // Read again at the corrected address
+          if (link_fixed.valid) begin
+            walk_wait <= 1'b1;
+            walk_llid <= link_fixed.next;
+          end else begin
+            walking <= 1'b0;
+          end
+        end else if (!link_raw.valid) begin
+          walking <= 1'b0;
+        end else if (!room) begin
+          walk_wait <= 1'b1;
+          walk_llid <= link_raw.next;
+        end
+      end
+    end
+    if (walk_issue || scrub_take) read_llid <= link_rd_addr;
+  end
+
+  // Advance the engine's tick and start or extend drains
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       engine_tick <= tick;
       owed        <= '0;
       draining    <= 1'b0;
       drain_again <= 1'b0;
       drain_slot  <= '0;
-      walk_have   <= 1'b0;
-      slot_valid  <= '0;
     end else begin
-      if (insert_now) begin
-        slot_head[insert_slot]  <= fifo_llid[fifo_read[FIFO_W-1:0]];
-        slot_valid[insert_slot] <= 1'b1;
-      end
-
-      // Start or extend a drain
       if (drain_start) begin
         if (draining) drain_again <= 1'b1;
         else begin
@@ -319,107 +413,112 @@ module calendar
         end
       end
 
-      case (engine)
-        ENGINE_IDLE: begin
-          if (draining) begin
-            engine <= ENGINE_TAKE;
-          end else if (owed != '0) begin
-            engine <= ENGINE_TAKE;
-          end else if (engine_tick != tick) begin
-            engine_tick <= engine_tick + 1'b1;
-            owed <= {engine_tick[12:0] == 13'h1fff, engine_tick[6:0] == 7'h7f,
-                     !engine_tick[0]};
+      if (take_want) begin
+        if (draining) begin
+          drain_slot <= drain_slot + 1'b1;
+          if (drain_slot == SLOT_W'(SLOTS - 1)) begin
+            drain_slot  <= '0;
+            drain_again <= 1'b0;
+            if (!drain_again && !drain_start) draining <= 1'b0;
           end
-        end
+        end else if (owed[0]) owed[0] <= 1'b0;
+        else if (owed[1])     owed[1] <= 1'b0;
+        else                  owed[2] <= 1'b0;
+      end else if (!wipe && !draining && owed == '0 && !walking && !op_take
+                   && engine_tick != tick) begin
+        engine_tick <= engine_tick + 1'b1;
+        owed <= {engine_tick[12:0] == 13'h1fff, engine_tick[6:0] == 7'h7f, !engine_tick[0]};
+      end
+    end
+  end
 
-        // Take one slot a cycle, and walk its list when it holds one
-        ENGINE_TAKE: begin
-          if (slot_valid[take_slot]) begin
-            slot_valid[take_slot] <= 1'b0;
-            walk_llid <= slot_head[take_slot];
-            walk_have <= 1'b1;
-            engine    <= ENGINE_WALK;
-          end
-          if (draining) begin
-            drain_slot <= drain_slot + 1'b1;
-            if (drain_slot == SLOT_W'(SLOTS - 1)) begin
-              drain_slot  <= '0;
-              drain_again <= 1'b0;
-              if (!drain_again && !drain_start) begin
-                draining <= 1'b0;
-                if (!slot_valid[take_slot]) engine <= ENGINE_IDLE;
-              end
-            end
-          end else begin
-            if (owed[0])      owed[0] <= 1'b0;
-            else if (owed[1]) owed[1] <= 1'b0;
-            else              owed[2] <= 1'b0;
-            if (!slot_valid[take_slot] && (owed & (owed - 1'b1)) == '0) engine <= ENGINE_IDLE;
-          end
-        end
+  // Write a link word at an insertion, or else a zero word over a lost one,
+  // or else a word the scrub found correctable, unless an insertion has
+  // rewritten that link since the scrub read it
+  logic              lost_pending;
+  logic [LLID_W-1:0] lost_llid;
+  logic              lost_found;
+  logic              fix_pending;
+  logic [LLID_W-1:0] fix_llid;
+  link_t             fix_word;
+  logic              fix_found;
+  logic              read_hit;
+  link_t             link_new;
 
-        ENGINE_WALK: begin
-          walk_have <= 1'b1;
-          if (walk_have && link_uncorrectable) begin
-            engine <= walk_next;
-          end else if (walk_have && link_corrected) begin
-            // Release this one, then read the corrected address
-            if (walk_taken) begin
-              if (link_fixed.valid) begin
-                walk_llid <= link_fixed.next;
-                walk_have <= 1'b0;
-              end else begin
-                engine <= walk_next;
-              end
-            end
-          end else if (walk_taken) begin
-            if (link_raw.valid) walk_llid <= link_raw.next;
-            else                engine    <= walk_next;
-          end
-        end
+  assign lost_found = (read_walk || read_scrub) && link_uncorrectable;
+  assign fix_found  = read_scrub && link_corrected && !read_hit
+                      && !(op_insert && op_llid == read_llid);
 
-        default: engine <= ENGINE_IDLE;
-      endcase
+  always_comb begin
+    link_wr_en   = op_insert || lost_pending || fix_pending;
+    link_wr_addr = op_insert ? op_llid : lost_pending ? lost_llid : fix_llid;
+    link_new     = op_insert ? slot_read : lost_pending ? link_t'('0) : fix_word;
+  end
+
+  secded_enc #(.DATA_W(LINK_W)) u_link_code (
+    .data (link_new),
+    .code (link_wr_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_pending <= 1'b0;
+      fix_pending  <= 1'b0;
+      read_scrub   <= 1'b0;
+      read_hit     <= 1'b0;
+    end else begin
+      read_scrub <= scrub_take;
+      read_hit   <= scrub_take && op_insert && op_llid == scrub_llid;
+      if (lost_found)      lost_pending <= 1'b1;
+      else if (!op_insert) lost_pending <= 1'b0;
+      if (fix_found) fix_pending <= 1'b1;
+      else if (op_insert ? op_llid == fix_llid : !lost_pending) fix_pending <= 1'b0;
+    end
+    if (lost_found && !(lost_pending && op_insert)) lost_llid <= read_llid;
+    if (fix_found) begin
+      fix_llid <= read_llid;
+      fix_word <= link_fixed;
     end
   end
 
   // Count the LLIDs on the lists
   always_ff @(posedge clk) begin
     if (rst || clear) count <= '0;
-    else count <= count + (LLID_W + 1)'(insert_now) - (LLID_W + 1)'(walk_taken);
+    else count <= count + (LLID_W + 1)'(op_insert) - (LLID_W + 1)'(held_push);
   end
 
-  // Report link words found wrong by the walk
+  // Report link words found wrong by the walk or the scrub
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_link.corrected     <= 1'b0;
       ecc_link.uncorrectable <= 1'b0;
     end else begin
-      ecc_link.corrected     <= engine == ENGINE_WALK && walk_have && link_corrected && walk_taken;
-      ecc_link.uncorrectable <= engine == ENGINE_WALK && walk_have && link_uncorrectable;
+      ecc_link.corrected     <= (read_walk || read_scrub) && link_corrected;
+      ecc_link.uncorrectable <= (read_walk || read_scrub) && link_uncorrectable;
     end
-    ecc_link.scrub   <= 1'b0;
-    ecc_link.address <= NODE_W'(walk_llid);
+    ecc_link.scrub   <= read_scrub;
+    ecc_link.address <= NODE_W'(read_llid);
   end
 
   assign link_lost = ecc_link.uncorrectable;
 
 `ifndef SYNTHESIS
-  // Check that no LLID is on the lists twice and that the queue never overflows
+  // Check that no LLID is on the lists twice and that no queue overflows
   logic listed [NUM_LLID];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       for (int i = 0; i < NUM_LLID; i++) listed[i] <= 1'b0;
     end else begin
-      if (walk_taken) listed[walk_llid] <= 1'b0;
-      if (insert_now) begin
-        assert (!listed[fifo_llid[fifo_read[FIFO_W-1:0]]])
-          else $error("calendar: llid %0d inserted twice", fifo_llid[fifo_read[FIFO_W-1:0]]);
-        listed[fifo_llid[fifo_read[FIFO_W-1:0]]] <= 1'b1;
+      if (held_push) listed[read_llid] <= 1'b0;
+      if (op_insert) begin
+        assert (!listed[op_llid]) else $error("calendar: llid %0d inserted twice", op_llid);
+        listed[op_llid] <= 1'b1;
       end
       assert (!(d_valid && fifo_write - fifo_read == (FIFO_W + 1)'(1 << FIFO_W)))
         else $error("calendar: insertion queue overflow");
+      assert (!(held_push && held_count == ($clog2(HELD) + 1)'(HELD) && !held_pop))
+        else $error("calendar: release queue overflow");
     end
   end
 `endif

@@ -5,6 +5,7 @@ module scrub
   parameter int OFFER_WAIT = 16,
   parameter int ENQ_WAIT   = 64,
   parameter int NODE_WAIT  = 32,
+  parameter int LINK_WAIT  = 16,
   parameter int RETRIES    = 2
 ) (
   input  logic              clk,
@@ -21,6 +22,10 @@ module scrub
   /* verilator lint_off UNUSEDSIGNAL */
   input  ecc_report_t       ecc_shadow,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic              link_req,
+  output logic              link_force,
+  input  logic              link_take,
 
   output logic              enq_req,
   output logic              enq_hold,
@@ -50,7 +55,7 @@ module scrub
   logic              step_start;
   logic              step_done;
 
-  assign step_busy  = node_req || node_busy || deq_req || deq_settle != '0 || enq_req;
+  assign step_busy  = node_req || node_busy || deq_req || deq_settle != '0 || enq_req || link_req;
   assign step_start = enable && !in_step && timer == '0;
   assign step_done  = in_step && !step_busy;
 
@@ -172,6 +177,24 @@ module scrub
   end
 
   assign enq_hold = enq_req && enq_wait == WAIT_W'(ENQ_WAIT);
+
+  // Calendar link read, in a cycle the release engine leaves free
+  logic [WAIT_W-1:0] link_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_req  <= 1'b0;
+      link_wait <= '0;
+    end else if (step_start) begin
+      link_req  <= next_phase_is_llid;
+      link_wait <= '0;
+    end else if (link_req) begin
+      if (link_take) link_req <= 1'b0;
+      if (link_wait != WAIT_W'(LINK_WAIT)) link_wait <= link_wait + 1'b1;
+    end
+  end
+
+  assign link_force = link_req && link_wait == WAIT_W'(LINK_WAIT);
 
   // Dequeue and shadow read through a no-grant offer
   // After the wait the scheduler is held for one cycle, and the forced offer

@@ -236,10 +236,13 @@ module slice_regs
   logic [EXPONENT_W-1:0] rate_length;
 
   always_comb begin
+    logic [RATE_W-1:0] rate;
+
+    rate        = profile_wr_data.rate;
     rate_top    = '0;
     rate_length = '0;
     for (int i = 0; i < RATE_W; i++) begin
-      if (profile_wr_data.rate[i]) begin
+      if (rate[i]) begin
         rate_top    = RATE_W'(1) << i;
         rate_length = EXPONENT_W'(i + 1);
       end

@@ -364,11 +364,14 @@ task automatic scenario_shape_ecc();
   for (int p = 0; p < 4; p++) set_traffic(p, 40.0, 32 * p, 32, 64, 128);
   run_for(20.0, "shape_ecc");
 
-  // Single-bit errors in random LLIDs' bucket and link words
+  // Single-bit errors in random LLIDs' bucket words, and in the link words of
+  // all 32 LLIDs in turn. A bucket word is rewritten at every offer, but a
+  // link word only when its LLID parks or the scrub reaches it, so no link
+  // word takes a second upset here.
   for (int round = 0; round < (long_run ? 400 : 40); round++) begin
     for (int p = 0; p < 4; p++) begin
       plant_shape_error(p, 0, 32 * p + int'($urandom_range(31)), int'($urandom_range(35)));
-      plant_shape_error(p, 1, 32 * p + int'($urandom_range(31)), int'($urandom_range(17)));
+      if (round < 32) plant_shape_error(p, 1, 32 * p + (round * 7) % 32, int'($urandom_range(17)));
     end
     #1us;
   end

@@ -116,6 +116,9 @@ module tb_scrub;
 
   logic [LLID_W-1:0] scrub_llid;
   logic              scrub_deq_req;
+  logic              scrub_link_req;
+  logic              scrub_link_force;
+  logic              scrub_link_take;
   logic              scrub_deq_force;
   logic              scrub_sched_hold;
   logic              scrub_deq_take;
@@ -141,6 +144,9 @@ module tb_scrub;
     .sched_hold (scrub_sched_hold),
     .deq_take   (scrub_deq_take),
     .ecc_shadow (ecc_reports[ECC_SHADOW]),
+    .link_req   (scrub_link_req),
+    .link_force (scrub_link_force),
+    .link_take  (scrub_link_take),
     .enq_req    (scrub_enq_req),
     .enq_hold   (scrub_enq_hold),
     .enq_take   (scrub_enq_take),
@@ -238,6 +244,8 @@ module tb_scrub;
     .stat_drop_valid (), .stat_drop_llid (), .stat_drop_n (),
     .scrub_req (scrub_deq_req), .scrub_force (scrub_deq_force), .scrub_llid (scrub_llid),
     .scrub_take (scrub_deq_take),
+    .link_scrub_req (scrub_link_req), .link_scrub_force (scrub_link_force),
+    .link_scrub_take (scrub_link_take),
     .ecc_dequeue (ecc_reports[ECC_DEQUEUE]), .ecc_shadow (ecc_reports[ECC_SHADOW]),
     .ecc_bucket (ecc_reports[ECC_BUCKET]), .ecc_calendar (ecc_reports[ECC_CALENDAR]),
     .late_restamp (), .index_landed (index_landed), .release_valid (release_valid),
