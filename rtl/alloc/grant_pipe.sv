@@ -922,9 +922,12 @@ module grant_pipe
     else     s2_look_ahead <= s1_ahead;
   end
 
-  // Sums of three or four words through one row of full adders and one
-  // carry chain
+  // Sums of three words through one row of full adders and one carry chain
   typedef logic [SUM_W-1:0] sum_t;
+
+  localparam int WHOLE_W = SUM_W - FRACTION_W;
+
+  typedef logic [WHOLE_W-1:0] whole_t;
 
   function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
     return (a & b) | (a & c) | (b & c);
@@ -937,14 +940,6 @@ module grant_pipe
 
     carry = {majority(a, b, c)[SUM_W-2:0], carry_in};
     return (a ^ b ^ c) + carry;
-  endfunction
-
-  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
-                                input logic carry_in_first, input logic carry_in_second);
-    sum_t carry;
-
-    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
-    return sum3(a ^ b ^ c, carry, d, carry_in_second);
   endfunction
 
   // S1: add the refill to the level, and find whether it can be trusted
@@ -1150,8 +1145,8 @@ module grant_pipe
   logic                 own_reaches;
   logic                 ahead_reaches;
   logic                 burst_reaches;
-  sum_t                 level_after [3];
-  sum_t                 over_burst;
+  whole_t               whole_after [3];
+  whole_t               over_burst;
   logic [BURST_W+1:0]   burst_after [3];
   logic                 capped;
   logic                 bucket_above [3];
@@ -1188,34 +1183,37 @@ module grant_pipe
   end
 
   always_comb begin
-    sum_t own_total;
-    sum_t ahead_level;
-    sum_t not_head;
-    sum_t not_second;
-    sum_t not_burst;
-    sum_t source;
+    sum_t   own_total;
+    sum_t   source;
+    whole_t whole;
+    whole_t head;
+    whole_t second;
+    whole_t carry;
 
     refill_trusted = !s2_ahead && s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
     stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
 
-    ahead_level = SUM_W'($signed(s3_level));
-    not_head    = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
-    not_second  = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
-    not_burst   = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
-
-    // Level after the grants
-    // The stored level is one unit low, so each sum is the level after the
-    // grants and its sign tells whether the level is above zero.
     // Pick the level ahead of the sums, so that one set of adders serves
     // the pass and the pass just ahead
-    own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
-    source         = s2_ahead ? ahead_level : own_total;
-    level_after[0] = source;
-    level_after[1] = sum3(source, not_head, '0, 1'b1);
-    level_after[2] = sum4(source, not_head, not_second, '0, 1'b1, 1'b1);
-    over_burst     = sum3(source, not_burst, '0, 1'b1);
-    capped         = !over_burst[SUM_W-1];
+    own_total = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
+    source    = s2_ahead ? SUM_W'($signed(s3_level)) : own_total;
+
+    // Subtract whole quanta only
+    // The quanta taken have no fraction, so the fraction of the level passes
+    // through unchanged, and the stored level being one unit low makes each
+    // sign tell whether the level after the grants is above zero.
+    whole          = source[SUM_W-1:FRACTION_W];
+    head           = whole_t'(head_quanta);
+    second         = whole_t'(second_quanta);
+    carry          = {(whole[WHOLE_W-2:0] & ~head[WHOLE_W-2:0])
+                      | (whole[WHOLE_W-2:0] & ~second[WHOLE_W-2:0])
+                      | (~head[WHOLE_W-2:0] & ~second[WHOLE_W-2:0]), 1'b1};
+    whole_after[0] = whole;
+    whole_after[1] = whole - head;
+    whole_after[2] = (whole ^ ~head ^ ~second) + carry + 1'b1;
+    over_burst     = whole - whole_t'(s2_burst);
+    capped         = !over_burst[WHOLE_W-1];
 
     // Burst less the quanta, less one
     burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
@@ -1227,7 +1225,7 @@ module grant_pipe
     bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
     bucket_above[2] = !s2_shaped
-                      || (!level_after[2][SUM_W-1] && !burst_after[2][BURST_W+1]);
+                      || (!whole_after[2][WHOLE_W-1] && !burst_after[2][BURST_W+1]);
 
     for (int k = 0; k < 3; k++) begin
       if (!s2_shaped)
@@ -1235,7 +1233,7 @@ module grant_pipe
       else if (capped)
         level_next[k] = {(LEVEL_W - FRACTION_W)'(burst_after[k]), {FRACTION_W{1'b1}}};
       else
-        level_next[k] = level_after[k][LEVEL_W-1:0];
+        level_next[k] = {(LEVEL_W - FRACTION_W)'(whole_after[k]), source[FRACTION_W-1:0]};
     end
 
     // Stamp written back, compared in S1 by the pass behind
