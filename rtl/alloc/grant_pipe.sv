@@ -926,8 +926,10 @@ module grant_pipe
   typedef logic [SUM_W-1:0] sum_t;
 
   localparam int WHOLE_W = SUM_W - FRACTION_W;
+  localparam int LEAST_W = LEVEL_W - FRACTION_W + 1;
 
   typedef logic [WHOLE_W-1:0] whole_t;
+  typedef logic [LEAST_W-1:0] least_t;
 
   function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
     return (a & b) | (a & c) | (b & c);
@@ -949,6 +951,7 @@ module grant_pipe
   // handles the pass just ahead itself.
   logic               s1_full;
   logic               s1_trusted;
+  logic [BURST_W-1:0] s1_burst_less;
   logic [LEVEL_W-1:0] s1_level;
   sum_t               s1_total;
 
@@ -959,7 +962,8 @@ module grant_pipe
                  && !(s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw)
                  && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
                       && s1_kind != JOIN_RELEASE);
-    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
+    s1_burst_less = s1_burst - 1'b1;
+    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst_less), {FRACTION_W{1'b1}}}
                          : {s1_bucket.level_high, s1_entry.level_low};
     s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
@@ -970,7 +974,7 @@ module grant_pipe
   logic [LEVEL_W-1:0]   s2_level;
   logic [STAMP_W-1:0]   s2_stamp;
   logic [STAMP_W-1:0]   s2_stamp_now;
-  logic [BURST_W-1:0]   s2_burst;
+  logic [BURST_W-1:0]   s2_burst_less;
   logic [EXPONENT_W-1:0] s2_exponent;
   logic [MANTISSA_W-1:0] s2_mantissa;
   logic                 s2_shaped;
@@ -993,7 +997,7 @@ module grant_pipe
     s2_total        <= s1_total;
     s2_stamp        <= s1_bucket.stamp;
     s2_stamp_now    <= s1_stamp_now;
-    s2_burst        <= s1_burst;
+    s2_burst_less   <= s1_burst_less;
     s2_exponent     <= s1_exponent;
     s2_mantissa     <= s1_mantissa;
     s2_shaped       <= s1_shaped;
@@ -1145,9 +1149,8 @@ module grant_pipe
   logic                 own_reaches;
   logic                 ahead_reaches;
   logic                 burst_reaches;
-  whole_t               whole_after [3];
-  whole_t               over_burst;
-  logic [BURST_W+1:0]   burst_after [3];
+  logic                 ahead_cached_reaches;
+  least_t               least_after [3];
   logic                 capped;
   logic                 bucket_above [3];
   logic [LEVEL_W-1:0]   level_next [3];
@@ -1165,7 +1168,6 @@ module grant_pipe
   always_comb begin
     logic own_total_reaches;
     logic own_level_reaches;
-    logic ahead_cached_reaches;
     logic ahead_joined_reaches;
     logic burst_cached;
     logic burst_joined;
@@ -1174,8 +1176,8 @@ module grant_pipe
     own_level_reaches    = reaches(SUM_W'($signed(s2_level)), s2_head_quanta);
     ahead_cached_reaches = reaches(SUM_W'($signed(s3_level)), s3_entry.head_quanta);
     ahead_joined_reaches = reaches(SUM_W'($signed(s3_level)), s2_head_quanta);
-    burst_cached         = s2_burst > BURST_W'(s3_entry.head_quanta);
-    burst_joined         = s2_burst > BURST_W'(s2_head_quanta);
+    burst_cached         = s2_burst_less >= BURST_W'(s3_entry.head_quanta);
+    burst_joined         = s2_burst_less >= BURST_W'(s2_head_quanta);
 
     own_reaches   = s2_trusted ? own_total_reaches : own_level_reaches;
     ahead_reaches = s2_cache_ahead ? ahead_cached_reaches : ahead_joined_reaches;
@@ -1183,12 +1185,15 @@ module grant_pipe
   end
 
   always_comb begin
-    sum_t   own_total;
-    sum_t   source;
-    whole_t whole;
-    whole_t head;
-    whole_t second;
-    whole_t carry;
+    sum_t               own_total;
+    sum_t               source;
+    whole_t             whole;
+    whole_t             over_burst;
+    least_t             least;
+    least_t             head;
+    least_t             second;
+    least_t             carry;
+    logic [FRACTION_W-1:0] fraction;
 
     refill_trusted = !s2_ahead && s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
@@ -1199,41 +1204,34 @@ module grant_pipe
     own_total = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
     source    = s2_ahead ? SUM_W'($signed(s3_level)) : own_total;
 
-    // Subtract whole quanta only
-    // The quanta taken have no fraction, so the fraction of the level passes
-    // through unchanged, and the stored level being one unit low makes each
-    // sign tell whether the level after the grants is above zero.
-    whole          = source[SUM_W-1:FRACTION_W];
-    head           = whole_t'(head_quanta);
-    second         = whole_t'(second_quanta);
-    carry          = {(whole[WHOLE_W-2:0] & ~head[WHOLE_W-2:0])
-                      | (whole[WHOLE_W-2:0] & ~second[WHOLE_W-2:0])
-                      | (~head[WHOLE_W-2:0] & ~second[WHOLE_W-2:0]), 1'b1};
-    whole_after[0] = whole;
-    whole_after[1] = whole - head;
-    whole_after[2] = (whole ^ ~head ^ ~second) + carry + 1'b1;
-    over_burst     = whole - whole_t'(s2_burst);
-    capped         = !over_burst[WHOLE_W-1];
+    // Cap the level at the burst
+    // min(B, T) - q is taken as one sum after the cap. The sums subtract whole
+    // quanta only, so the fraction passes through, and because the stored
+    // level is one unit low each sign tells whether the bucket stays above zero.
+    whole      = source[SUM_W-1:FRACTION_W];
+    over_burst = whole + ~WHOLE_W'(s2_burst_less);
+    capped     = !over_burst[WHOLE_W-1];
+    least      = capped ? LEAST_W'(s2_burst_less) : whole[LEAST_W-1:0];
+    fraction   = capped ? '1 : source[FRACTION_W-1:0];
 
-    // Burst less the quanta, less one
-    burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
-    burst_after[1] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta);
-    burst_after[2] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta)
-                     + ~(BURST_W + 2)'(second_quanta) + 1'b1;
+    // Subtract the quanta of one and of both grants
+    head           = LEAST_W'(head_quanta);
+    second         = LEAST_W'(second_quanta);
+    carry          = {(least[LEAST_W-2:0] & ~head[LEAST_W-2:0])
+                      | (least[LEAST_W-2:0] & ~second[LEAST_W-2:0])
+                      | (~head[LEAST_W-2:0] & ~second[LEAST_W-2:0]), 1'b1};
+    least_after[0] = least;
+    least_after[1] = least - head;
+    least_after[2] = (least ^ ~head ^ ~second) + carry + 1'b1;
 
     // Flags
     bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
-    bucket_above[2] = !s2_shaped
-                      || (!whole_after[2][WHOLE_W-1] && !burst_after[2][BURST_W+1]);
+    bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
 
     for (int k = 0; k < 3; k++) begin
-      if (!s2_shaped)
-        level_next[k] = LEVEL_UNSHAPED;
-      else if (capped)
-        level_next[k] = {(LEVEL_W - FRACTION_W)'(burst_after[k]), {FRACTION_W{1'b1}}};
-      else
-        level_next[k] = {(LEVEL_W - FRACTION_W)'(whole_after[k]), source[FRACTION_W-1:0]};
+      level_next[k] = s2_shaped ? {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction}
+                                : LEVEL_UNSHAPED;
     end
 
     // Stamp written back, compared in S1 by the pass behind
@@ -1253,7 +1251,7 @@ module grant_pipe
       total  = longint'($signed(level)) + 1 + (refill_trusted ? longint'(s2_product) : 0);
       head   = longint'(head_quanta) << FRACTION_W;
       second = longint'(second_quanta) << FRACTION_W;
-      burst  = longint'(s2_burst) << FRACTION_W;
+      burst  = (longint'(s2_burst_less) + 1) << FRACTION_W;
       assert (bucket_above[0] == (total > 0)
               && bucket_above[1] == (total - head > 0 && burst - head > 0)
               && bucket_above[2] == (total - head - second > 0 && burst - head - second > 0))
@@ -1936,8 +1934,6 @@ module grant_pipe
   logic [2:0] read_limit;
 
   always_comb begin
-    logic [LEVEL_W-FRACTION_W-1:0] whole;
-
     if (s2_ahead && !s2_merge)
       deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
@@ -1947,15 +1943,12 @@ module grant_pipe
     else
       deficit_limit = 3'd3;
 
-    // The stored level is one unit low, so it covers the head when its whole
-    // quanta reach the head's
-    whole = s3_level[LEVEL_W-1:FRACTION_W];
+    // Share the compare that S2 takes for the pass right behind
     if (!s3_shaped)
       bucket_limit = 3'd4;
     else if (!s3_bucket_above)
       bucket_limit = 3'd2;
-    else if (s3_entry.head_valid && !whole[LEVEL_W-FRACTION_W-1]
-             && whole >= (LEVEL_W - FRACTION_W)'(s3_entry.head_quanta))
+    else if (s3_entry.head_valid && ahead_cached_reaches)
       bucket_limit = 3'd4;
     else
       bucket_limit = 3'd3;
