@@ -1229,10 +1229,7 @@ module grant_pipe
     bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
     bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
 
-    for (int k = 0; k < 3; k++) begin
-      level_next[k] = s2_shaped ? {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction}
-                                : LEVEL_UNSHAPED;
-    end
+    for (int k = 0; k < 3; k++) level_next[k] = {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction};
 
     // Stamp written back, compared in S1 by the pass behind
     stamp_written = (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
@@ -1564,7 +1561,8 @@ module grant_pipe
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
-    entry_next.level_low     = level_next[granted][LEVEL_LOW_W-1:0];
+    // S3 puts in the level's low bits
+    entry_next.level_low     = base.level_low;
   end
 
   // S2: outcome
@@ -1615,7 +1613,6 @@ module grant_pipe
       event_entry.deficit = s2_weight;
     end
     if (entry_lost) event_entry = base;
-    event_entry.level_low = level_next[0][LEVEL_LOW_W-1:0];
   end
 
   // S2: scan counts, subtracted in S3
@@ -1684,7 +1681,7 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
-    s3_level  <= event_seen ? level_next[0] : level_next[granted];
+    s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
     s3_mantissa <= s2_mantissa;
@@ -1747,23 +1744,26 @@ module grant_pipe
   end
 
   // S3: read-back result
+  // A read-back grants nothing, so the bucket it reports is the one S3 writes.
   always_ff @(posedge clk) begin
     if (rst) readback_done <= 1'b0;
     else     readback_done <= s2_valid && s2_readback;
-    readback_done_llid <= s2_llid;
     readback_index     <= s2_index;
     readback_index_bad <= s2_index_bad;
-    readback_level     <= level_next[0];
-    readback_stamp     <= stamp_written;
     readback_parked    <= base.parked;
     readback_full      <= s2_bucket_full;
   end
 
-  // S3: put in the cached nodes for the grant count
+  assign readback_done_llid = s3_llid;
+  assign readback_level     = s3_level;
+  assign readback_stamp     = s3_stamp;
+
+  // S3: put in the cached nodes for the grant count and the level's low bits
   // The nodes are chosen here rather than in S2, so the late grant count
   // selects fewer bits in the execute stage.
   always_comb begin
     s3_entry = s3_stored;
+    s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
     if (!s3_nodes_keep) begin
       s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
       s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
