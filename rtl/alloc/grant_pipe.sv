@@ -1150,6 +1150,7 @@ module grant_pipe
   logic                 ahead_reaches;
   logic                 burst_reaches;
   logic                 ahead_cached_reaches;
+  logic [QNT_W:0]       pair_quanta;
   least_t               least_after [3];
   logic                 capped;
   logic                 bucket_above [3];
@@ -1184,15 +1185,14 @@ module grant_pipe
     burst_reaches = s2_cache_ahead ? burst_cached : burst_joined;
   end
 
+  assign pair_quanta = (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta);
+
   always_comb begin
     sum_t               own_total;
     sum_t               source;
     whole_t             whole;
     whole_t             over_burst;
     least_t             least;
-    least_t             head;
-    least_t             second;
-    least_t             carry;
     logic [FRACTION_W-1:0] fraction;
 
     refill_trusted = !s2_ahead && s2_trusted;
@@ -1215,14 +1215,10 @@ module grant_pipe
     fraction   = capped ? '1 : source[FRACTION_W-1:0];
 
     // Subtract the quanta of one and of both grants
-    head           = LEAST_W'(head_quanta);
-    second         = LEAST_W'(second_quanta);
-    carry          = {(least[LEAST_W-2:0] & ~head[LEAST_W-2:0])
-                      | (least[LEAST_W-2:0] & ~second[LEAST_W-2:0])
-                      | (~head[LEAST_W-2:0] & ~second[LEAST_W-2:0]), 1'b1};
+    // The pair is summed beside the cap, so both sums are single carry chains.
     least_after[0] = least;
-    least_after[1] = least - head;
-    least_after[2] = (least ^ ~head ^ ~second) + carry + 1'b1;
+    least_after[1] = least - LEAST_W'(head_quanta);
+    least_after[2] = least - LEAST_W'(pair_quanta);
 
     // Flags
     bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
@@ -1708,8 +1704,7 @@ module grant_pipe
     drain_cnt       <= entry_next.deq_cnt;
     stat_grant_llid <= s2_llid;
     stat_grant_n    <= granted;
-    stat_grant_quanta <= granted[1] ? (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta)
-                                    : (QNT_W + 1)'(granted[0] ? head_quanta : '0);
+    stat_grant_quanta <= granted[1] ? pair_quanta : (QNT_W + 1)'(granted[0] ? head_quanta : '0);
     s3_scan_enq     <= scan_enq_cnt;
     s3_scan_deq     <= scan_deq_cnt;
     s3_enq_cnt      <= s2_shadow.enq_cnt;
