@@ -1366,15 +1366,17 @@ Conformance
 With *T* = level + *p* and the quanta *q* of the descriptors taken, the
 bucket after an offer is ``min(B, T) - q``. Because
 ``min(B, T) - q > 0`` holds exactly when both ``T - q > 0`` and ``B - q > 0``
-hold, the cap adds no serial step. The flags below take the level of the
-pass's own bucket formed in S1 (with or without *p*) or the level from S3 for
-the pass right behind another of the same LLID. Because the stored level is
+hold, the cap adds no serial step to the flags that decide the grants. The
+flags below take the level of the pass's own bucket formed in S1 (with or
+without *p*) or the level from S3 for the pass right behind another of the
+same LLID. Because the stored level is
 one unit low, *T* - *q* > 0 holds exactly when the whole quanta of the stored
 *T* reach *q*, a 10-bit compare. *above* is the sign of a level register
 and *above after head* such a compare on registers, taken for every level
 and head source ahead of the forwarding mux. *above after both* and the
-levels written back are sums of three or four words through one row of full
-adders and one carry chain.
+levels written back are taken after the cap, as the whole quanta of
+``min(B, T)`` less those of the head or of both descriptors, one carry chain
+each, with the fraction of ``min(B, T)`` passed through.
 
 .. list-table::
    :header-rows: 1
