@@ -544,7 +544,8 @@ quanta from the capped level, because `min(B, T) - q` needs one sum and its
 sign also gives *above after both*. The three burst sums go, and the burst
 less one, which S1 already forms for an unwritten bucket, is carried to S2
 in place of the burst. This puts the burst compare and the subtraction in
-series, which the timing run below covers. The read limit in S3 now takes the
+series, which the timing run below covers, and the *Specification*
+(Conformance) now says so. The read limit in S3 now takes the
 compare of the level with the cached head that S2 already forms for the pass
 right behind. On its own that cut gave 13 LUT4 more and 7 CCU2C fewer, which is
 within the spread. The S2 block taken out into a module of its own (not
