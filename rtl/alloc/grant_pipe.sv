@@ -925,9 +925,14 @@ module grant_pipe
     else     s2_look_ahead <= s1_ahead;
   end
 
-  // Sums of three or four words through one row of full adders and one
-  // carry chain
+  // Sums of three words through one row of full adders and one carry chain
   typedef logic [SUM_W-1:0] sum_t;
+
+  localparam int WHOLE_W = SUM_W - FRACTION_W;
+  localparam int LEAST_W = LEVEL_W - FRACTION_W + 1;
+
+  typedef logic [WHOLE_W-1:0] whole_t;
+  typedef logic [LEAST_W-1:0] least_t;
 
   function automatic sum_t majority(input sum_t a, input sum_t b, input sum_t c);
     return (a & b) | (a & c) | (b & c);
@@ -942,14 +947,6 @@ module grant_pipe
     return (a ^ b ^ c) + carry;
   endfunction
 
-  function automatic sum_t sum4(input sum_t a, input sum_t b, input sum_t c, input sum_t d,
-                                input logic carry_in_first, input logic carry_in_second);
-    sum_t carry;
-
-    carry = {majority(a, b, c)[SUM_W-2:0], carry_in_first};
-    return sum3(a ^ b ^ c, carry, d, carry_in_second);
-  endfunction
-
   // S1: add the refill to the level, and find whether it can be trusted
   // A forwarded bucket whose stamp moved since the raw read, a bucket word
   // with a non-zero syndrome, an unwritten bucket and an offer that finds the
@@ -957,6 +954,7 @@ module grant_pipe
   // handles the pass just ahead itself.
   logic               s1_full;
   logic               s1_trusted;
+  logic [BURST_W-1:0] s1_burst_less;
   logic [LEVEL_W-1:0] s1_level;
   sum_t               s1_total;
 
@@ -967,7 +965,8 @@ module grant_pipe
                  && !(s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw)
                  && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
                       && s1_kind != JOIN_RELEASE);
-    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst) - 1'b1, {FRACTION_W{1'b1}}}
+    s1_burst_less = s1_burst - 1'b1;
+    s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst_less), {FRACTION_W{1'b1}}}
                          : {s1_bucket.level_high, s1_entry.level_low};
     s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
@@ -978,7 +977,7 @@ module grant_pipe
   logic [LEVEL_W-1:0]   s2_level;
   logic [STAMP_W-1:0]   s2_stamp;
   logic [STAMP_W-1:0]   s2_stamp_now;
-  logic [BURST_W-1:0]   s2_burst;
+  logic [BURST_W-1:0]   s2_burst_less;
   logic [EXPONENT_W-1:0] s2_exponent;
   logic [MANTISSA_W-1:0] s2_mantissa;
   logic                 s2_shaped;
@@ -1001,7 +1000,7 @@ module grant_pipe
     s2_total        <= s1_total;
     s2_stamp        <= s1_bucket.stamp;
     s2_stamp_now    <= s1_stamp_now;
-    s2_burst        <= s1_burst;
+    s2_burst_less   <= s1_burst_less;
     s2_exponent     <= s1_exponent;
     s2_mantissa     <= s1_mantissa;
     s2_shaped       <= s1_shaped;
@@ -1153,9 +1152,9 @@ module grant_pipe
   logic                 own_reaches;
   logic                 ahead_reaches;
   logic                 burst_reaches;
-  sum_t                 level_after [3];
-  sum_t                 over_burst;
-  logic [BURST_W+1:0]   burst_after [3];
+  logic                 ahead_cached_reaches;
+  logic [QNT_W:0]       pair_quanta;
+  least_t               least_after [3];
   logic                 capped;
   logic                 bucket_above [3];
   logic [LEVEL_W-1:0]   level_next [3];
@@ -1173,7 +1172,6 @@ module grant_pipe
   always_comb begin
     logic own_total_reaches;
     logic own_level_reaches;
-    logic ahead_cached_reaches;
     logic ahead_joined_reaches;
     logic burst_cached;
     logic burst_joined;
@@ -1182,64 +1180,55 @@ module grant_pipe
     own_level_reaches    = reaches(SUM_W'($signed(s2_level)), s2_head_quanta);
     ahead_cached_reaches = reaches(SUM_W'($signed(s3_level)), s3_entry.head_quanta);
     ahead_joined_reaches = reaches(SUM_W'($signed(s3_level)), s2_head_quanta);
-    burst_cached         = s2_burst > BURST_W'(s3_entry.head_quanta);
-    burst_joined         = s2_burst > BURST_W'(s2_head_quanta);
+    burst_cached         = s2_burst_less >= BURST_W'(s3_entry.head_quanta);
+    burst_joined         = s2_burst_less >= BURST_W'(s2_head_quanta);
 
     own_reaches   = s2_trusted ? own_total_reaches : own_level_reaches;
     ahead_reaches = s2_cache_ahead ? ahead_cached_reaches : ahead_joined_reaches;
     burst_reaches = s2_cache_ahead ? burst_cached : burst_joined;
   end
 
+  assign pair_quanta = (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta);
+
   always_comb begin
-    sum_t own_total;
-    sum_t ahead_level;
-    sum_t not_head;
-    sum_t not_second;
-    sum_t not_burst;
-    sum_t source;
+    sum_t               own_total;
+    sum_t               source;
+    whole_t             whole;
+    whole_t             over_burst;
+    least_t             least;
+    logic [FRACTION_W-1:0] fraction;
 
     refill_trusted = !s2_ahead && s2_trusted;
     level          = s2_ahead ? s3_level : s2_level;
     stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
 
-    ahead_level = SUM_W'($signed(s3_level));
-    not_head    = ~SUM_W'({head_quanta, {FRACTION_W{1'b0}}});
-    not_second  = ~SUM_W'({second_quanta, {FRACTION_W{1'b0}}});
-    not_burst   = ~SUM_W'({s2_burst, {FRACTION_W{1'b0}}});
-
-    // Level after the grants
-    // The stored level is one unit low, so each sum is the level after the
-    // grants and its sign tells whether the level is above zero.
     // Pick the level ahead of the sums, so that one set of adders serves
     // the pass and the pass just ahead
-    own_total      = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
-    source         = s2_ahead ? ahead_level : own_total;
-    level_after[0] = source;
-    level_after[1] = sum3(source, not_head, '0, 1'b1);
-    level_after[2] = sum4(source, not_head, not_second, '0, 1'b1, 1'b1);
-    over_burst     = sum3(source, not_burst, '0, 1'b1);
-    capped         = !over_burst[SUM_W-1];
+    own_total = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
+    source    = s2_ahead ? SUM_W'($signed(s3_level)) : own_total;
 
-    // Burst less the quanta, less one
-    burst_after[0] = (BURST_W + 2)'(s2_burst) - 1'b1;
-    burst_after[1] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta);
-    burst_after[2] = (BURST_W + 2)'(s2_burst) + ~(BURST_W + 2)'(head_quanta)
-                     + ~(BURST_W + 2)'(second_quanta) + 1'b1;
+    // Cap the level at the burst
+    // min(B, T) - q is taken as one sum after the cap. The sums subtract whole
+    // quanta only, so the fraction passes through, and because the stored
+    // level is one unit low each sign tells whether the bucket stays above zero.
+    whole      = source[SUM_W-1:FRACTION_W];
+    over_burst = whole + ~WHOLE_W'(s2_burst_less);
+    capped     = !over_burst[WHOLE_W-1];
+    least      = capped ? LEAST_W'(s2_burst_less) : whole[LEAST_W-1:0];
+    fraction   = capped ? '1 : source[FRACTION_W-1:0];
+
+    // Subtract the quanta of one and of both grants
+    // The pair is summed beside the cap, so both sums are single carry chains.
+    least_after[0] = least;
+    least_after[1] = least - LEAST_W'(head_quanta);
+    least_after[2] = least - LEAST_W'(pair_quanta);
 
     // Flags
     bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
-    bucket_above[2] = !s2_shaped
-                      || (!level_after[2][SUM_W-1] && !burst_after[2][BURST_W+1]);
+    bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
 
-    for (int k = 0; k < 3; k++) begin
-      if (!s2_shaped)
-        level_next[k] = LEVEL_UNSHAPED;
-      else if (capped)
-        level_next[k] = {(LEVEL_W - FRACTION_W)'(burst_after[k]), {FRACTION_W{1'b1}}};
-      else
-        level_next[k] = level_after[k][LEVEL_W-1:0];
-    end
+    for (int k = 0; k < 3; k++) level_next[k] = {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction};
 
     // Stamp written back, compared in S1 by the pass behind
     stamp_written = (refill_trusted || !s2_shaped || s2_bucket_full) ? s2_stamp_now : stamp_kept;
@@ -1258,7 +1247,7 @@ module grant_pipe
       total  = longint'($signed(level)) + 1 + (refill_trusted ? longint'(s2_product) : 0);
       head   = longint'(head_quanta) << FRACTION_W;
       second = longint'(second_quanta) << FRACTION_W;
-      burst  = longint'(s2_burst) << FRACTION_W;
+      burst  = (longint'(s2_burst_less) + 1) << FRACTION_W;
       assert (bucket_above[0] == (total > 0)
               && bucket_above[1] == (total - head > 0 && burst - head > 0)
               && bucket_above[2] == (total - head - second > 0 && burst - head - second > 0))
@@ -1571,7 +1560,8 @@ module grant_pipe
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
-    entry_next.level_low     = level_next[granted][LEVEL_LOW_W-1:0];
+    // S3 puts in the level's low bits
+    entry_next.level_low     = base.level_low;
   end
 
   // S2: outcome
@@ -1622,7 +1612,6 @@ module grant_pipe
       event_entry.deficit = s2_weight;
     end
     if (entry_lost) event_entry = base;
-    event_entry.level_low = level_next[0][LEVEL_LOW_W-1:0];
   end
 
   // S2: scan counts, subtracted in S3
@@ -1691,7 +1680,7 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
-    s3_level  <= event_seen ? level_next[0] : level_next[granted];
+    s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
     s3_mantissa <= s2_mantissa;
@@ -1718,8 +1707,7 @@ module grant_pipe
     drain_cnt       <= entry_next.deq_cnt;
     stat_grant_llid <= s2_llid;
     stat_grant_n    <= granted;
-    stat_grant_quanta <= granted[1] ? (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta)
-                                    : (QNT_W + 1)'(granted[0] ? head_quanta : '0);
+    stat_grant_quanta <= granted[1] ? pair_quanta : (QNT_W + 1)'(granted[0] ? head_quanta : '0);
     s3_scan_enq     <= scan_enq_cnt;
     s3_scan_deq     <= scan_deq_cnt;
     s3_enq_cnt      <= s2_shadow.enq_cnt;
@@ -1754,23 +1742,26 @@ module grant_pipe
   end
 
   // S3: read-back result
+  // A read-back grants nothing, so the bucket it reports is the one S3 writes.
   always_ff @(posedge clk) begin
     if (rst) readback_done <= 1'b0;
     else     readback_done <= s2_valid && s2_readback;
-    readback_done_llid <= s2_llid;
     readback_index     <= s2_index;
     readback_index_bad <= s2_index_bad;
-    readback_level     <= level_next[0];
-    readback_stamp     <= stamp_written;
     readback_parked    <= base.parked;
     readback_full      <= s2_bucket_full;
   end
 
-  // S3: put in the cached nodes for the grant count
+  assign readback_done_llid = s3_llid;
+  assign readback_level     = s3_level;
+  assign readback_stamp     = s3_stamp;
+
+  // S3: put in the cached nodes for the grant count and the level's low bits
   // The nodes are chosen here rather than in S2, so the late grant count
   // selects fewer bits in the execute stage.
   always_comb begin
     s3_entry = s3_stored;
+    s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
     if (!s3_nodes_keep) begin
       s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
       s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
@@ -1941,8 +1932,6 @@ module grant_pipe
   logic [2:0] read_limit;
 
   always_comb begin
-    logic [LEVEL_W-FRACTION_W-1:0] whole;
-
     if (s2_ahead && !s2_merge)
       deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
@@ -1952,15 +1941,12 @@ module grant_pipe
     else
       deficit_limit = 3'd3;
 
-    // The stored level is one unit low, so it covers the head when its whole
-    // quanta reach the head's
-    whole = s3_level[LEVEL_W-1:FRACTION_W];
+    // Share the compare that S2 takes for the pass right behind
     if (!s3_shaped)
       bucket_limit = 3'd4;
     else if (!s3_bucket_above)
       bucket_limit = 3'd2;
-    else if (s3_entry.head_valid && !whole[LEVEL_W-FRACTION_W-1]
-             && whole >= (LEVEL_W - FRACTION_W)'(s3_entry.head_quanta))
+    else if (s3_entry.head_valid && ahead_cached_reaches)
       bucket_limit = 3'd4;
     else
       bucket_limit = 3'd3;
