@@ -171,24 +171,48 @@ task automatic park_llids(input int port, input int profile, input int first, in
                    port, counters.listed, count));
 endtask
 
-// Make a profile unshaped again and expect its parked LLIDs on the ring in time
-task automatic unpark_profile(input int port, input int profile, input int first, input int count);
+// Make a profile unshaped again and expect its parked LLIDs back on the ring
+// and granted in time
+task automatic unpark_profile(input int port, input int profile, input int first, input int count,
+                              input int length);
   int     llids [$];
   longint frames_then [$];
   longint from_ps;
+  real    frame_us;
+  longint waited;
+  longint worst = 0;
+  int     late = 0;
   for (int l = first; l < first + count; l++) begin
     llids.push_back(l);
     frames_then.push_back(shape_frames[port][l]);
   end
+  probe_landed_at[port] = -1;
   set_profile(port, profile, RATE_MAX, BURST_MAX);
   from_ps = longint'($realtime);
 
-  // The drain puts every LLID back on the ring within 2,600 cycles, and the
-  // last waits for an offer every 1.33 cycles of those ahead of it. At the
-  // minimum weight of 64 quanta a visit, a frame of up to 1,518 bytes needs
-  // three visits before its grant, so allow three turns of the ring.
+  // The drain puts every LLID back on the ring within 2,600 cycles, and its
+  // release offer grants once the channels have room, because the deficit
+  // starts at the weight. The last LLID therefore waits one offer for each
+  // LLID ahead of it, and the port's 2 quanta a real-time quantum for one
+  // frame of each.
+  frame_us = real'((length + FRAME_OVERHEAD + QUANTUM_BYTES - 1) / QUANTUM_BYTES)
+             / (2.0 * RT_PER_US);
   expect_granted(port, llids, frames_then, from_ps,
-                 (real'(REFILL_CYCLES) + 3.0 * 1.33 * real'(count)) / 75.0 + 2.0, "the profile write");
+                 real'(REFILL_CYCLES) / 75.0 + real'(count) * (1.33 / 75.0 + frame_us) + 2.0,
+                 "the profile write");
+
+  // Check the drain bound itself from the first of the two writes to land
+  if (!probes_built) return;
+  foreach (llids[i]) begin
+    waited = probe_released_at[port][llids[i]] - probe_landed_at[port];
+    if (probe_landed_at[port] < 0 || waited < 0 || waited > REFILL_CYCLES) late++;
+    else if (waited > worst) worst = waited;
+  end
+  $display("[%t] port %0d: %0d of %0d parked llids back on the ring within %0d cycles of the write, the last after %0d",
+           $realtime, port, count - late, count, REFILL_CYCLES, worst);
+  if (late != 0)
+    fail($sformatf("port %0d: %0d parked llids not back on the ring within %0d cycles of the profile write",
+                   port, late, REFILL_CYCLES));
 endtask
 
 // 1,000 LLIDs of port 0 shaped to a thousandth of the port each and sent
@@ -231,9 +255,9 @@ task automatic scenario_shape_parked();
 
   // Release every parked LLID by making its profile unshaped
   stop_traffic();
-  unpark_profile(0, 1, 500, 4);
-  unpark_profile(1, 1, 500, 4);
-  unpark_profile(2, 1, 0, 990);
+  unpark_profile(0, 1, 500, 4, 1518);
+  unpark_profile(1, 1, 500, 4, 1518);
+  unpark_profile(2, 1, 0, 990, 1000);
   drain(400.0);
   for (int p = 0; p < 3; p++) begin
     spread(p == 2 ? 0 : 500, p == 2 ? 990 : 4, 8, llids);
@@ -566,7 +590,7 @@ task automatic scenario_shape_flush();
   // Park the LLIDs again after the flushes, then make them unshaped
   run_for(20.0, "shape_flush");
   for (int p = 0; p < 4; p++) park_llids(p, 1, 200, 6, 4, 1518);
-  for (int p = 0; p < 4; p++) unpark_profile(p, 1, 200, 6);
+  for (int p = 0; p < 4; p++) unpark_profile(p, 1, 200, 6, 1518);
   drain(200.0);
   for (int p = 0; p < 4; p++) check_shape_end(p, llids, 0);
 endtask

@@ -8,6 +8,7 @@
 `define SHAPE_PARKED_OUTCOME(p)  (`SHAPE_SLICE(p).outcome_valid && `SHAPE_SLICE(p).outcome == olt_pkg::OUT_PARKED)
 `define SHAPE_RELEASE_VALID(p)   (`SHAPE_SLICE(p).release_valid && `SHAPE_SLICE(p).release_taken)
 `define SHAPE_RELEASE_LLID(p)    `SHAPE_SLICE(p).release_llid
+`define SHAPE_WRITE_LANDED(p)    (`SHAPE_SLICE(p).profile_rate_wr || `SHAPE_SLICE(p).profile_burst_wr || `SHAPE_SLICE(p).index_landed)
 `define SHAPE_BUCKET_TABLE(p)    `SHAPE_SLICE(p).u_grant.u_bucket_table
 `define SHAPE_LINK_TABLE(p)      `SHAPE_SLICE(p).u_grant.u_calendar.u_links
 `define SHAPE_WEIGHT_TABLE(p)    `SHAPE_SLICE(p).u_scheduler.weight_table
@@ -24,6 +25,9 @@ longint probe_releases [4];
 longint probe_ring_misses [4];
 longint probe_context_misses [4];
 longint probe_parked_max [4];
+longint probe_cycle [4];
+longint probe_landed_at [4];
+longint probe_released_at [4][1024];
 bit     probes_built = 1'b0;
 
 `ifndef TB_NETLIST
@@ -57,6 +61,7 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
   always @(posedge `SHAPE_SLICE(p).alloc_clk) begin
     int llid;
     cycle++;
+    probe_cycle[p] = cycle;
     if (`SHAPE_SLICE(p).alloc_rst || `SHAPE_SLICE(p).pool_reset) begin
       forget();
 
@@ -81,6 +86,9 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
         on_ring[llid] = 1'b0;
       end
 
+      // Time the first profile or index write since the mark was cleared
+      if (`SHAPE_WRITE_LANDED(p) && probe_landed_at[p] < 0) probe_landed_at[p] = cycle;
+
       // Check the ring's sources
       if (`SHAPE_SLICE(p).join_valid) begin
         llid = int'(`SHAPE_SLICE(p).join_entry.llid);
@@ -92,6 +100,7 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
       if (`SHAPE_RELEASE_VALID(p)) begin
         llid = int'(`SHAPE_RELEASE_LLID(p));
         probe_releases[p]++;
+        probe_released_at[p][llid] = cycle;
         if (!parked[llid] || on_ring[llid])
           ring_miss($sformatf("release of llid %0d, which is %s", llid,
                               on_ring[llid] ? "on the ring" : "not parked"));
