@@ -1159,6 +1159,8 @@ module grant_pipe
   logic                 bucket_above [3];
   logic [LEVEL_W-1:0]   level_next [3];
 
+  // Only the whole quanta of the level take part
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic reaches(input sum_t total, input logic [QNT_W-1:0] quanta);
     logic [SUM_W-FRACTION_W-1:0] whole;
     logic [QNT_W:0]              borrow;
@@ -1167,6 +1169,7 @@ module grant_pipe
     borrow = {1'b0, whole[QNT_W-1:0]} - {1'b0, quanta};
     return !whole[SUM_W-FRACTION_W-1] && (whole[SUM_W-FRACTION_W-2:QNT_W] != '0 || !borrow[QNT_W]);
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Compare each source ahead of the mux
   always_comb begin
