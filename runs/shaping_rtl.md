@@ -613,3 +613,80 @@ and not kept:
 - Choosing the level or the sum in S1 removes one compare and the S2 level
   register, but puts a multiplexer after the S1 carry chain for about the same
   LUT4.
+
+## The calendar rebuilt
+
+The calendar was rebuilt on the cuts listed under *Where the calendar's LUT4
+go* (3e54fd4). Synthesized alone with the same command as there:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|
+| 1c6dc94 | 1,246 | 99 | 60 | 403 | 1 | 1 |
+| 3e54fd4 | 667 | 70 | 36 | 416 | 1 | 1 |
+
+- The slot heads and their valid bits share one distributed RAM of 144 x 11
+  bits with a single address, registered a cycle ahead, for the insertion, the
+  take and the clear. The 144 valid flip-flops, their decoders and the second
+  read port are gone. A flush or a reset clears the slots in order, one a
+  cycle, and insertions wait in the queue meanwhile.
+- Without `ram_style = "distributed"` yosys merged the registered address into
+  the read port and mapped the slots to a DP16KD, which the device does not
+  have to spare.
+- k is the floor of the product plus one, so stage C shifts and needs no
+  rounding adder. Stage D adds the stamp, extended to a full tick in stage C,
+  and k.
+- The oldest insertion is held in registers and placed against the engine's
+  own tick in the cycle before its slot is written. The engine takes a slot
+  only after its tick has reached the slot's release. Before, the slot was
+  chosen against real time several cycles ahead of the write, so an insertion
+  due in the next tick could land in a level 0 slot that the engine had just
+  taken and wait a whole turn of 128 ticks.
+- A walked LLID goes to a release queue of four only after its own link word
+  has been checked, so an LLID whose word is lost is not released.
+- The scrub reads every link word, in a cycle the walk leaves free or by force
+  after 16 cycles. A correctable word is written back unless an insertion has
+  rewritten it since the read, and an uncorrectable one is written as a zero
+  word and flushes the slice.
+
+The first top-level build of the new calendar failed shape_parked with 27
+LLIDs listed and 7,230 parks: an LLID due beyond the span carries no valid due
+tick, and its placement still tested that tick for a release at once, so it
+came back at once and parked again. The release at once now excludes it.
+shape_ecc failed too. It planted 40 single-bit errors among the 32 link words
+of a port, so some word took two, and the scrub, which now reads every link
+word, found it uncorrectable and flushed the slice. The scenario now upsets
+each link word once.
+
+| Run, seed 1 | Result |
+|---|---|
+| `tb/unit/grant/run.sh` on 3e54fd4 | 21 passed, sweep failing as its known miss (longest gap 17,088 cycles); the shape case's four LLIDs at 0.030, 0.070, 0.150 and 0.300 of their rates, 995 to 1,092 quanta under the bound, 3,007 parks |
+| `tb/unit/scrub/run.sh` | 18 passed |
+| `tb/unit/replay/run.sh` | 85 passed |
+| top level at `-O0` with `--assert`: shape_alone, shape_fast, shape_slow, shape_idle, shape_mix, shape_flush, shape_ecc | passed |
+| shape_parked, same build | 990 LLIDs listed and 992 parks; missed the old release allowance of 89.3 us, which the testbench no longer uses (run record *Shaping testbench first runs*, shape_parked after the profile write) |
+
+The grant and scrub suites ran before the release at once was restricted to
+LLIDs inside the span, and the top-level scenarios after it.
+
+### Budget and fit
+
+`flow/unit_budget.sh 3e54fd4`, before the bucket logic cuts above were merged:
+
+| Slice 0 | 0645d56 | 3e54fd4 | Release 1.0 | Limit |
+|---|---:|---:|---:|---:|
+| allocator and scheduler, LUT4 | 11,316 | 10,531 | 8,933 | 9,826 |
+| growth | 26.7 % | 17.9 % | | 10 % |
+| grant pipeline with calendar, profile table and bucket code, LUT4 | | 4,867 | | |
+
+The whole design maps to 66,594 LUT4, 6,015 CCU2C, 1,137 DPR16X4 and 35,351
+flip-flops in the flat synthesis. `make synth pnr SEED=1` on 270715b packs
+87,776 TRELLIS_COMB of 83,640 (104.9 %), against 74,667 (89.3 %) for release
+1.0 on da2376e, and the static placer stops:
+
+```
+Info:         TRELLIS_COMB:   87776/  83640   104%
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The shaping line therefore still does not fit the device. Release 1.0 leaves
+8,973 TRELLIS_COMB free, and shaping takes about 13,100.
