@@ -417,10 +417,13 @@ Field upgrade
 The peak-rate shaping of the field upgrade was reviewed in the same way, by a
 reviewer who had no part in it and worked from the requirements, the release
 1.0 specification and the shaping plan. The five faults below were accepted
-and the plan was changed, and none eased a requirement. The top-level
-scenarios and the reference model's unit tests in the last column exist. They
-fail until the shaping logic is built, and the synthesis figures and the
-grant-pipeline model are still planned.
+and the plan was changed, and none eased a requirement. The grant-pipeline
+model's shaped run (grant_park) and the top-level scenarios in the last column
+exist and run on the shaping RTL. Every shaping scenario except
+``collide_shape`` passes there (run record *Peak-rate shaping RTL*, The
+calendar rebuilt). The shaping RTL exceeds the allocator and scheduler budget
+and does not place on the device yet, so the synthesis figures of U1 are
+recorded but not met.
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +445,9 @@ grant-pipeline model are still planned.
        bits of the dequeue word, and the calendar link a word of 18 bits
        (1 EBR), each with its own SECDED code and writer, 208 of 208
        (*Specification*, Peak-rate shaping).
-     - Planned: synthesis of the upgraded image with the EBR count and the
-       per-slice list; the baseline comparison of the allocator and
-       scheduler. Top-level scenarios ``shape_slow`` and ``shape_fast``
+     - ``flow/unit_budget.sh``: 208 of 208 DP16KD, 3 a slice for shaping;
+       the allocator and scheduler 17.9 % over release 1.0 against the
+       tenth allowed (run record *Peak-rate shaping RTL*). Top-level scenarios ``shape_slow`` and ``shape_fast``
        (accuracy at the slowest and fastest rates), and the reference
        model's serial rate runs (``make shaping-rates``).
    * - U2
@@ -469,7 +472,8 @@ grant-pipeline model are still planned.
      - A parked bit in the dequeue word, forwarded like the active bit. An
        offer that finds it set grants nothing and reports no outcome, and
        the offer of the release's ring entry clears it.
-     - Planned: the grant-pipeline model with the parked outcome. Top-level
+     - Grant-pipeline model, shaped run grant_park (run record *Model
+       checks of the hand-off and the grant pipeline*). Top-level
        scenario ``shape_alone`` (one shaped LLID alone on the ring parking
        and released, with the at-most-once check of the ring and calendar on
        every cycle and its rate), and the reference model's parked-outcome

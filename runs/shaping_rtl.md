@@ -690,3 +690,23 @@ ERROR: Unable to find legal placement for all cells, design is probably at utili
 
 The shaping line therefore still does not fit the device. Release 1.0 leaves
 8,973 TRELLIS_COMB free, and shaping takes about 13,100.
+
+### Grant unit out of context with the rebuilt calendar
+
+The grant unit with its chase was timed on d8d41be with the command at the top
+of this record, seed 1, against 100 MHz. It reaches 86.57 MHz. The calendar is
+no longer on the worst path, which runs from the stored entry through the
+compare of the level ahead with the head's quanta, the merge and park
+decisions of S2, into `s3_stored` (11.55 ns):
+
+```
+logic      0.33   3.27 s3_bucket_above_..._CCU2C_S0$CCU2_COMB0.F
+logic      0.18   4.97 s2_positive_LUT4_B_Z_LUT4_Z_B_LUT4_A_Z_LUT4_Z_1.F
+logic      0.18   8.63 s2_merge_LUT4_C_Z_LUT4_Z.F
+logic      0.18  10.69 park_now_LUT4_Z.F
+setup      0.00  11.55 s3_stored_TRELLIS_FF_Q_26.DI
+```
+
+The park decision sits behind the bucket flags and the merge in S2. Taking it
+from the flags of S2 alone, ahead of the merge, is the next step and is not
+built.
