@@ -123,3 +123,27 @@ The four scenarios that had not been run since 4ea9b8a were run on 5d74452 with 
 | shape_idle | PASS, worst latency 400 ns | 1,502.8 us | 483 s |
 
 The whole CI set, other seeds and netlist runs were not run. shape_mix and shape_parked take 700 to 970 s at -O0 with assertions, close to the 900 s default limit of `tb/top/run.sh`.
+
+## Where each shaping requirement is tested
+
+The clean-clone CI run of d8d41be on the shaping line passed all seven stages
+in 1,062 s: unit suites 10 of 10, the top-level CI set 32 passed with
+collide_shape as its only known miss, synthesis and pack, and 11 planted faults
+caught. The top-level testbench was built with its scenario code at `-O0` and
+`-O1` and the design at `-O2` in 172 s. Before, one coroutine of 176,709 lines
+that Verilator makes from the inlined scenarios took g++ 2,714 s at `-O2`, and
+the CI run of 5d74452 ran 3,035 s with its planted-fault baselines timed out.
+
+| Requirement | Test | Result on d8d41be |
+|---|---|---|
+| Every release 1.0 scenario with every LLID on profile 0 | the 24 scenarios of the release 1.0 CI set | passed |
+| No grant above `r x (interval + 128) + B + one frame` | the reference model's bucket check on every grant of every scenario; grant unit case `shape` and its failing twin `shape-tight` | no miss; `shape-tight` fails as it must |
+| 1,000 shaped LLIDs at 40 M/s with no drop | shape_mix (short length in CI) | passed, 28,805 of 28,805 delivered |
+| 990 parked and 10 unshaped LLIDs at 40 M/s; four slow parked LLIDs beside one backlogged unshaped LLID, no parked LLID in a chase context | shape_parked with the chase-context probe on every cycle | passed |
+| One shaped LLID alone parks with offers in flight; at most once on the ring or in the calendar | shape_alone with the ring and calendar probe on every cycle; the calendar's own double-insertion assertion | passed |
+| A long-idle LLID finds a full bucket; slowest and fastest rates within 1 % over 100 frames | shape_slow, shape_fast; `make shaping-rates` for the full-length runs | CI scenarios passed; full-length runs not made on this line |
+| Single-bit errors in bucket and link words at 40 M/s; double errors flush one slice; writes meeting offers and parked LLIDs | shape_ecc; collide_shape | shape_ecc passed; collide_shape is a known miss |
+| At least 100 forced dual grants of one shaped LLID with each third update | collide_shape | known miss, 29 and 32 dual grants in the weight bin |
+| Idle latency under 1 us with a full bucket; link loss, allocator reset and stopped clock with LLIDs parked | shape_idle, shape_flush | passed, worst idle latency 400 ns |
+| Planted faults in the shaping and calendar logic | none yet | not met |
+| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | expected failure, longest gap 17,088 cycles of 8,720 |
