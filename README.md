@@ -143,4 +143,4 @@ is not built (Known issues).
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
-| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history at c34eb36 without changing the tree, so the main branch's RTL stays that of da2376e. They were merged once at ef3b4c2 and d7fe6bb and taken out again at aa4b815 and 3144a43. On that line the replay unit suite passes 85 of 85 again (the bench now chooses its scrub offers in stage P), and the grant unit suite 21 of 21 with its `sweep` case as an expected failure. It is not ready for a release for these reasons (`runs/shaping_rtl.md`, `runs/shaping_tb.md`, `runs/collide_shape.md`): the allocator and scheduler measured 11,287 to 11,316 LUT4 a slice against a limit of 9,794 to 9,826, and the whole design about 70,000 LUT4, which with its carry and RAM cells does not fit the device; the calendar alone maps to 1,246 LUT4, 620 of them for its 144 slot valid flip-flops, and one cut of the grant pipeline's adders saved 143; the grant unit with shaping reached 85.88 MHz of 100 out of context, limited by the calendar's walk and insertion; the calendar does not scrub its link words and releases an LLID whose link word was uncorrectable, against the specification; the restamp sweep is never forced, so under a 64-LLID backlog an LLID waits up to 17,088 cycles between restamps against 8,720, and three ways of forcing it into S0 cost the single backlogged LLID up to 4 M/s of its 41.6 (a sweep on bucket ports lent outside the pass is derived in the specification's draft on that line, not built, and still leaves the two slowest rates at the clamp); collide_shape reaches 41 and 38 of its 100 dual grants in the weight bin, because the shaped LLID's queue empties at its offered load, and runs past CI's time at -O0; shape_parked now parks its 990 LLIDs and carries 40 M/s on every port, but after the profile write not every parked LLID is granted within 89.3 us, cause not found. Release 1.1 is not built. |
+| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history at c34eb36 and again at the merge of 21d0712 without changing the tree, so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of d8d41be passed all seven stages in 1,062 s, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested). The calendar was rebuilt (3e54fd4): slot valid bits in distributed RAM with an ordered clear, one slot address, placement against the engine's own tick (which also closes a race that could hold an LLID a whole turn of 128 ticks), releases only after the link word's check, and the scrub of every link word; alone it maps to 667 LUT4 instead of 1,246. The grant pipeline's bucket logic lost 144 LUT4 and 39 CCU2C with unchanged grants (63b210a). It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic); placed on the device at seed 1 (270715b) the design needs 87,776 TRELLIS_COMB of 83,640 (104.9 %, release 1.0 89.3 %) and nextpnr finds no legal placement; the grant unit with shaping reaches 86.57 MHz of 100 out of context on d8d41be, limited by the park decision behind the bucket flags and merge in S2; the restamp sweep is never forced, so under a 64-LLID backlog an LLID waits up to 17,088 cycles between restamps against 8,720 (grant unit case `sweep`, an expected failure), and the sweep on bucket ports lent outside the pass is derived but not built; no planted fault sits in the shaping logic yet; the full-length shaping rate runs were not made on this line. Release 1.1 is not built. |

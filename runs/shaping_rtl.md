@@ -509,3 +509,204 @@ of the mux ahead of the carry chains on the 85.88 MHz is not known. The
 other cuts (sums narrowed to the level's range, the read-back sharing the
 pass's datapath, the stage registers, the profile table's read port) were
 not tried.
+
+## Cutting the grant pipeline's bucket logic
+
+Four cuts were made to the bucket datapath of S2 and S3, each exact, so every
+flag and level is the same word as before. They were measured as in the
+section above, from the top of the worktree:
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --keep-hierarchy --top grant_pipe \
+  rtl/common/olt_pkg.sv rtl/common/async_fifo.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv \
+  rtl/common/secded_dec.sv rtl/common/secded_enc.sv rtl/common/sync_bit.sv rtl/common/tdp_ram.sv \
+  rtl/alloc/*.sv; synth_ecp5 -nowidelut -noflatten -top grant_pipe; stat"
+```
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | whole unit LUT4 | CCU2C |
+|---|---:|---:|---:|---:|---:|
+| 5d74452 start | 2,656 | 361 | 1,696 | 8,484 | 795 |
+| 82a7160 whole quanta only | 2,541 | 335 | 1,696 | 8,356 | 769 |
+| 20f6f02 cap before the quanta | 2,546 | 321 | 1,696 | 8,351 | 755 |
+| 76496eb level set at S3 | 2,524 | 321 | 1,657 | 8,333 | 755 |
+| 63b210a pair of quanta | 2,512 | 322 | 1,657 | 8,309 | 756 |
+
+The profile table (170 LUT4, 56 DPR16X4), the bucket word check (83 LUT4) and
+code (35 LUT4) and the calendar are the same at every commit. The chase, whose
+RTL did not change, maps to between 2,940 and 2,971 LUT4 in these runs, so a
+difference of about 30 LUT4 between two rows is within the spread of ABC.
+
+The first cut takes the S2 sums on the whole quanta only. The quanta taken
+have no fraction, so the 12 fraction bits of the level pass straight through,
+and sums with a zero word become plain subtractions instead of a row of full
+adders. The second cut caps the level at the burst first and subtracts the
+quanta from the capped level, because `min(B, T) - q` needs one sum and its
+sign also gives *above after both*. The three burst sums go, and the burst
+less one, which S1 already forms for an unwritten bucket, is carried to S2
+in place of the burst. This puts the burst compare and the subtraction in
+series, which the timing run below covers, and the *Specification*
+(Conformance) now says so. The read limit in S3 now takes the
+compare of the level with the cached head that S2 already forms for the pass
+right behind. On its own that cut gave 13 LUT4 more and 7 CCU2C fewer, which is
+within the spread. The S2 block taken out into a module of its own (not
+committed) maps to 355 LUT4 and 114 CCU2C as it was at the start, 238 and 96
+after the first cut and 197 and 68 after the second.
+
+The third cut writes the unshaped level as the reset value of the S3 level
+register and takes the level's low 10 bits of the written entry and the
+read-back level, stamp and LLID from the S3 bucket registers. A read-back
+grants nothing, so S3 holds the bucket it reports. The last cut subtracts
+the pair of quanta that the grant statistics already sum.
+
+The levels after the grants are 18 bits wide. The burst can be 32,768 quanta
+(*Register map*, PROFILE_BURST), so a level needs 17 integer bits and a sign,
+and the level as stored was not narrowed. The bucket assertions in S2 compare
+every flag and level with 64-bit integer arithmetic, so a sum that wrapped would
+fail them.
+
+### Tests
+
+Each commit ran `tb/unit/grant/run.sh` and `tb/unit/scrub/run.sh` at seed 1.
+Both suites print the same lines as on 5d74452, and every scenario log is the
+same apart from the Verilator lines of wall-clock and CPU time.
+
+| Suite | 5d74452 to 63b210a |
+|---|---|
+| grant unit suite | 21 passed, 0 failed, sweep failing as its known miss with its longest gap of 17,088 cycles |
+| scrub unit suite | 18 passed, 0 failed |
+
+The top-level CI set and the shaping scenarios were not run.
+
+### Out-of-context timing
+
+The grant unit with its chase was timed on 63b210a with the command at the
+top of this record, seed 1, against 100 MHz. It maps to 7,929 LUT4, 709 CCU2C,
+180 DPR16X4, 2,959 flip-flops and 11 DP16KD, and reaches 87.31 MHz. The worst
+path is the calendar's link walk, from the link RAM through `walk_have` and
+`drain_again` into `engine` (11.45 ns), so no bucket path of the grant
+pipeline is the worst:
+
+```
+clk-to-q   4.26   4.26 u_calendar.u_links.memory.0.0.DOB2
+logic      0.18   7.84 u_calendar.walk_have_LUT4_C_1.F
+logic      0.18  10.37 u_calendar.drain_again_LUT4_C_Z_LUT4_Z.F
+setup      0.00  11.45 u_calendar.engine_TRELLIS_FF_Q.DI
+```
+
+The starting point was not timed, so this run gives no figure for the grant
+pipeline's own paths before and after the cuts.
+
+### What is left
+
+The cuts take 144 LUT4 and 39 CCU2C from the cells local to `grant_pipe` and
+175 LUT4 and 39 CCU2C from the whole unit, well short of the 400 LUT4 aimed at.
+Most of the growth that remains is the bucket datapath itself, about 300 LUT4
+by a copy of 76496eb whose S2 flags and levels were tied to constants. These were tried
+and not kept:
+
+- Storing the profile table's rate, mantissa and burst without the top bits
+  that their ranges fix fits the table into 13 columns instead of 14. It saves
+  4 DPR16X4 and no LUT4, and the grant and profile testbenches write the table
+  by its stored layout.
+- Keeping the S1 sum in 29 bits and a flag for a sum past any burst gave 4
+  LUT4 fewer in the S2 extract.
+- Choosing the level or the sum in S1 removes one compare and the S2 level
+  register, but puts a multiplexer after the S1 carry chain for about the same
+  LUT4.
+
+## The calendar rebuilt
+
+The calendar was rebuilt on the cuts listed under *Where the calendar's LUT4
+go* (3e54fd4). Synthesized alone with the same command as there:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|
+| 1c6dc94 | 1,246 | 99 | 60 | 403 | 1 | 1 |
+| 3e54fd4 | 667 | 70 | 36 | 416 | 1 | 1 |
+
+- The slot heads and their valid bits share one distributed RAM of 144 x 11
+  bits with a single address, registered a cycle ahead, for the insertion, the
+  take and the clear. The 144 valid flip-flops, their decoders and the second
+  read port are gone. A flush or a reset clears the slots in order, one a
+  cycle, and insertions wait in the queue meanwhile.
+- Without `ram_style = "distributed"` yosys merged the registered address into
+  the read port and mapped the slots to a DP16KD, which the device does not
+  have to spare.
+- k is the floor of the product plus one, so stage C shifts and needs no
+  rounding adder. Stage D adds the stamp, extended to a full tick in stage C,
+  and k.
+- The oldest insertion is held in registers and placed against the engine's
+  own tick in the cycle before its slot is written. The engine takes a slot
+  only after its tick has reached the slot's release. Before, the slot was
+  chosen against real time several cycles ahead of the write, so an insertion
+  due in the next tick could land in a level 0 slot that the engine had just
+  taken and wait a whole turn of 128 ticks.
+- A walked LLID goes to a release queue of four only after its own link word
+  has been checked, so an LLID whose word is lost is not released.
+- The scrub reads every link word, in a cycle the walk leaves free or by force
+  after 16 cycles. A correctable word is written back unless an insertion has
+  rewritten it since the read, and an uncorrectable one is written as a zero
+  word and flushes the slice.
+
+The first top-level build of the new calendar failed shape_parked with 27
+LLIDs listed and 7,230 parks: an LLID due beyond the span carries no valid due
+tick, and its placement still tested that tick for a release at once, so it
+came back at once and parked again. The release at once now excludes it.
+shape_ecc failed too. It planted 40 single-bit errors among the 32 link words
+of a port, so some word took two, and the scrub, which now reads every link
+word, found it uncorrectable and flushed the slice. The scenario now upsets
+each link word once.
+
+| Run, seed 1 | Result |
+|---|---|
+| `tb/unit/grant/run.sh` on 3e54fd4 | 21 passed, sweep failing as its known miss (longest gap 17,088 cycles); the shape case's four LLIDs at 0.030, 0.070, 0.150 and 0.300 of their rates, 995 to 1,092 quanta under the bound, 3,007 parks |
+| `tb/unit/scrub/run.sh` | 18 passed |
+| `tb/unit/replay/run.sh` | 85 passed |
+| top level at `-O0` with `--assert`: shape_alone, shape_fast, shape_slow, shape_idle, shape_mix, shape_flush, shape_ecc | passed |
+| shape_parked, same build | 990 LLIDs listed and 992 parks; missed the old release allowance of 89.3 us, which the testbench no longer uses (run record *Shaping testbench first runs*, shape_parked after the profile write) |
+
+The grant and scrub suites ran before the release at once was restricted to
+LLIDs inside the span, and the top-level scenarios after it.
+
+### Budget and fit
+
+`flow/unit_budget.sh 3e54fd4`, before the bucket logic cuts above were merged:
+
+| Slice 0 | 0645d56 | 3e54fd4 | Release 1.0 | Limit |
+|---|---:|---:|---:|---:|
+| allocator and scheduler, LUT4 | 11,316 | 10,531 | 8,933 | 9,826 |
+| growth | 26.7 % | 17.9 % | | 10 % |
+| grant pipeline with calendar, profile table and bucket code, LUT4 | | 4,867 | | |
+
+The whole design maps to 66,594 LUT4, 6,015 CCU2C, 1,137 DPR16X4 and 35,351
+flip-flops in the flat synthesis. `make synth pnr SEED=1` on 270715b packs
+87,776 TRELLIS_COMB of 83,640 (104.9 %), against 74,667 (89.3 %) for release
+1.0 on da2376e, and the static placer stops:
+
+```
+Info:         TRELLIS_COMB:   87776/  83640   104%
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The shaping line therefore still does not fit the device. Release 1.0 leaves
+8,973 TRELLIS_COMB free, and shaping takes about 13,100.
+
+### Grant unit out of context with the rebuilt calendar
+
+The grant unit with its chase was timed on d8d41be with the command at the top
+of this record, seed 1, against 100 MHz. It reaches 86.57 MHz. The calendar is
+no longer on the worst path, which runs from the stored entry through the
+compare of the level ahead with the head's quanta, the merge and park
+decisions of S2, into `s3_stored` (11.55 ns):
+
+```
+logic      0.33   3.27 s3_bucket_above_..._CCU2C_S0$CCU2_COMB0.F
+logic      0.18   4.97 s2_positive_LUT4_B_Z_LUT4_Z_B_LUT4_A_Z_LUT4_Z_1.F
+logic      0.18   8.63 s2_merge_LUT4_C_Z_LUT4_Z.F
+logic      0.18  10.69 park_now_LUT4_Z.F
+setup      0.00  11.55 s3_stored_TRELLIS_FF_Q_26.DI
+```
+
+The park decision sits behind the bucket flags and the merge in S2. Taking it
+from the flags of S2 alone, ahead of the merge, is the next step and is not
+built.

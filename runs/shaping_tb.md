@@ -78,3 +78,72 @@ shape_parked checked the calendar 20 us after its last frame was sent. At the mi
 ```
 
 It still fails after the profile write that makes the 990 LLIDs unshaped: not every parked LLID is granted within the allowance. The allowance took one offer for each LLID ahead, while a frame of up to 1,518 bytes needs three visits at the minimum weight, so it now allows three turns, and the scenario still fails at 89.3 us. The cause was not found. `tb/top/known_misses.tsv` lists shape_parked and collide_shape with their causes and takes shape_flush off. shape_mix, shape_slow, shape_fast and shape_idle passed on the RTL of 4ea9b8a and stay listed, because they were not run after the later RTL changes, and the whole CI set was not run on this line.
+
+## shape_parked after the profile write
+
+The release of the 990 parked LLIDs of port 2 was never late. The testbench's allowance was. It counted three ring turns for each LLID and no time on the channels, but the channels cannot carry the frames in that time. A frame of 1,000 bytes is ceil((1,000 + 20) / 8) = 128 quanta, and the two channels carry 2 quanta a real-time quantum, 781.25 quanta/us. The 990 waiting frames (126,720 quanta) therefore need 162.2 us of channel time, against an allowance of (2,600 + 3 x 1.33 x 990) / 75 + 2 = 89.3 us. The three visits a frame were wrong as well. A release offer starts the deficit at the weight, so it grants the cached head as soon as a channel has room.
+
+Temporary probes on port 2 (not committed) were added to a build of 5d74452 and followed the drain, the ring, every offer and its outcome, and the grants. The cycles count from a mark set just before the profile writes.
+
+```
+c118   profile rate write lands, drain starts with 990 listed and the ring empty
+c1253  last of the 990 LLIDs released (1,135 cycles after the write)
+c1398  drain ends, calendar empty, 884 LLIDs on the ring
+c2000  ring 835 | offers 375, idle 125, grants 42 | STAY 333 | quanta 5,376 | no grant with both channels closed 333, with one open 0
+c3000  ring 754 | offers 375, idle 125, grants 40 | STAY 335 | quanta 5,120 | no grant with both channels closed 335, with one open 0
+parks with the head cached 992 of 992, release offers with the head cached 992 of 992
+```
+
+Every LLID kept its head cached through its wait, and every offer that had a cached head and a positive deficit but granted nothing found both channels closed. The port granted 5,120 quanta every 500 cycles (768 quanta/us, 98 % of the channels), one frame of 128 quanta every 12.5 cycles, so first grants came at a steady 80 LLIDs every 1,000 cycles. 452 LLIDs had no grant 6,700 cycles (89.3 us) after the mark. The calendar (`rtl/alloc/calendar.sv`) and the grant pipeline meet the *Specification* (Profile and index writes), and no RTL was changed.
+
+`unpark_profile` in `tb/top/tb_shape.svh` now checks the specification's bound directly. The shaping probes time the first profile or index write to land and each release, and every parked LLID must be back on the ring within 2,600 cycles of that write. A netlist run has no probes and skips this check. The grant check allows the drain bound, one offer of 1.33 cycles and one frame of channel time for each LLID, 2,600 / 75 + 990 x (1.33 / 75 + 128 / 781.25) + 2 = 216.4 us on port 2, and 37.7 us for four frames of 1,518 bytes (193 quanta) on ports 0 and 1. Each LLID takes one frame a visit at the reset weight of 64 quanta, so one frame of each LLID ahead is the most that the channels carry before the last LLID's first grant.
+
+Note that the *Interface* (Requests that meet, a profile or index write and a parked LLID) says that an LLID made unshaped is granted at its release offer. That holds only when a channel has room. On port 2 most release offers found both channels closed and the LLID was granted at a later offer of the same visit.
+
+| Check on port 2 of shape_parked | 5d74452 | 56078fe |
+|---|---|---|
+| Last parked LLID back on the ring | 1,135 cycles after the write (probe), not checked | 1,135 cycles, bound 2,600 |
+| Every parked LLID granted | no, 452 without a grant at 89.3 us | yes, after 161.40 us, allowance 216.4 us |
+| Result | FAIL, bench errors 1 (known miss) | PASS, model and bench errors 0 |
+
+```
+[2177456.4 ns] port 2: every parked llid granted 161.40 us after the profile write
+[2177456.4 ns] port 2: 990 of 990 parked llids back on the ring within 2600 cycles of the write, the last after 1135
+```
+
+Ports 0 and 1 released their four LLIDs after 149 cycles, and shape_flush, which calls the same task, passed with 151 cycles on every port. Both scenarios were run on the tree of 56078fe with `TB_BUILD=build/tb TB_VFLAGS="--assert -CFLAGS -O0" TB_JOBS=2 TB_BUILD_JOBS=3 TB_TIMEOUT=2400 tb/top/run.sh shape_parked shape_flush` (795 s and 443 s).
+
+The four scenarios that had not been run since 4ea9b8a were run on 5d74452 with `TB_BUILD=build/tb TB_VFLAGS="--assert -CFLAGS -O0" TB_JOBS=4 TB_BUILD_JOBS=4 tb/top/run.sh shape_parked shape_mix shape_slow shape_fast shape_idle`. shape_mix and shape_parked reached the 900 s limit of `tb/top/run.sh` in that run on a loaded machine. shape_mix was run again alone from the same binary (`build/tb/obj/tb_top +scenario=shape_mix +seed=1`) and passed. All four left the known misses.
+
+| Scenario | Result on 5d74452 | Simulated | Wall |
+|---|---|---:|---:|
+| shape_mix | PASS, 0 model and 0 bench errors | 2,805.8 us | 711 s alone, time-out at 900 s with four running |
+| shape_slow | PASS | 874.5 us | 377 s |
+| shape_fast | PASS | 596.5 us | 278 s |
+| shape_idle | PASS, worst latency 400 ns | 1,502.8 us | 483 s |
+
+The whole CI set, other seeds and netlist runs were not run. shape_mix and shape_parked take 700 to 970 s at -O0 with assertions, close to the 900 s default limit of `tb/top/run.sh`.
+
+## Where each shaping requirement is tested
+
+The clean-clone CI run of d8d41be on the shaping line passed all seven stages
+in 1,062 s: unit suites 10 of 10, the top-level CI set 32 passed with
+collide_shape as its only known miss, synthesis and pack, and 11 planted faults
+caught. The top-level testbench was built with its scenario code at `-O0` and
+`-O1` and the design at `-O2` in 172 s. Before, one coroutine of 176,709 lines
+that Verilator makes from the inlined scenarios took g++ 2,714 s at `-O2`, and
+the CI run of 5d74452 ran 3,035 s with its planted-fault baselines timed out.
+
+| Requirement | Test | Result on d8d41be |
+|---|---|---|
+| Every release 1.0 scenario with every LLID on profile 0 | the 24 scenarios of the release 1.0 CI set | passed |
+| No grant above `r x (interval + 128) + B + one frame` | the reference model's bucket check on every grant of every scenario; grant unit case `shape` and its failing twin `shape-tight` | no miss; `shape-tight` fails as it must |
+| 1,000 shaped LLIDs at 40 M/s with no drop | shape_mix (short length in CI) | passed, 28,805 of 28,805 delivered |
+| 990 parked and 10 unshaped LLIDs at 40 M/s; four slow parked LLIDs beside one backlogged unshaped LLID, no parked LLID in a chase context | shape_parked with the chase-context probe on every cycle | passed |
+| One shaped LLID alone parks with offers in flight; at most once on the ring or in the calendar | shape_alone with the ring and calendar probe on every cycle; the calendar's own double-insertion assertion | passed |
+| A long-idle LLID finds a full bucket; slowest and fastest rates within 1 % over 100 frames | shape_slow, shape_fast; `make shaping-rates` for the full-length runs | CI scenarios passed; full-length runs not made on this line |
+| Single-bit errors in bucket and link words at 40 M/s; double errors flush one slice; writes meeting offers and parked LLIDs | shape_ecc; collide_shape | shape_ecc passed; collide_shape is a known miss |
+| At least 100 forced dual grants of one shaped LLID with each third update | collide_shape | known miss, 29 and 32 dual grants in the weight bin |
+| Idle latency under 1 us with a full bucket; link loss, allocator reset and stopped clock with LLIDs parked | shape_idle, shape_flush | passed, worst idle latency 400 ns |
+| Planted faults in the shaping and calendar logic | none yet | not met |
+| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | expected failure, longest gap 17,088 cycles of 8,720 |
