@@ -1577,8 +1577,13 @@ module grant_pipe
 
   // A plain offer parks only after a grant, and a JOIN, REJOIN or RELEASE
   // offer also without one
-  assign park_now = s2_offer && active && !parked_skip && !event_seen && !drained
-                    && !bucket_above[granted] && (granted != '0 || s2_joined);
+  // Form the park for each grant count ahead of the channels' decision
+  logic park_by [3];
+
+  assign park_by[0] = !bucket_above[0] && !queued_0 && s2_joined;
+  assign park_by[1] = !bucket_above[1] && !queued_1;
+  assign park_by[2] = !bucket_above[2] && !queued_2;
+  assign park_now   = s2_offer && active && !parked_skip && !event_seen && park_by[granted];
 
   always_comb begin
     if (event_seen)
