@@ -80,6 +80,10 @@ module llid_stats_counter
   end
 
   // Counter RAM, cleared at configuration like the EBR it maps to
+  // Collisions are left unchecked, because a read that meets a write of its
+  // own word takes the written count from the forwarding registers and never
+  // uses the RAM word. Checking them would add a bypass a word wide.
+  (* no_rw_check *)
   word_t memory [WORDS];
   word_t ram_word;
   logic              wr_en;
