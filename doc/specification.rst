@@ -1058,9 +1058,10 @@ Per-LLID statistics
 -------------------
 
 Each slice counts, for every LLID, the descriptors it enqueued, the frames and
-quanta it granted and the descriptors it dropped, by cause. Each count is a
-32-bit word with a 4-bit epoch, kept in one of six arrays, and each array adds
-at most one event a cycle in a read-modify-write pipeline.
+quanta it granted and the descriptors it dropped, by cause. Each count is 32
+bits wide and is kept in one of five arrays. Every word of an array carries a
+4-bit epoch, and each array adds at most one event a cycle in a
+read-modify-write pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -1074,14 +1075,11 @@ at most one event a cycle in a read-modify-write pipeline.
      - a descriptor written to the store
      - 1
      - 1,024 words, 2 EBR
-   * - Frames granted
+   * - Granted, frames and quanta in one word
      - a grant of the LLID on one or both channels
-     - 1 or 2
-     - 1,024 words, 2 EBR
-   * - Quanta granted
-     - the same grant
-     - the head's quanta, plus the second descriptor's on a double grant
-     - 1,024 words, 2 EBR
+     - 1 or 2 frames, and the head's quanta plus the second descriptor's on
+       a double grant
+     - 1,024 words of two counts, 4 EBR
    * - Refusals
      - enqueue refuses a descriptor of length 0, or one with no free node
      - 1, in the word of its cause and LLID
@@ -2157,7 +2155,7 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 6, scheduler 3, statistics 14 (six arrays), descriptor
+       table 6, scheduler 3, statistics 14 (five arrays), descriptor
        FIFO 1, record FIFO 2, bucket table 2, calendar link table 1: 52, so
        208 of 208 for the device
    * - MULT18X18D

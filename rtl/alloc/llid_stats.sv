@@ -33,35 +33,36 @@ module llid_stats
   localparam logic [3:0] COUNT_FIFO_FLUSH  = 4'd6;
   localparam logic [3:0] COUNT_SCAN_FLUSH  = 4'd7;
 
-  // Arrays: enqueued, granted frames, granted quanta, enqueue refusals, FIFO
-  // flush drops and scan drops. Enqueue refuses for one cause at most a
+  // Arrays: enqueued, granted frames and quanta, enqueue refusals, FIFO flush
+  // drops and scan drops. A grant changes its frame and quanta counts
+  // together, so they share one word. Enqueue refuses for one cause at most a
   // cycle, so its two causes share one array addressed by cause and LLID.
   // Enqueue and the scan can drop for different LLIDs in one cycle, which one
   // read-modify-write port pair cannot serve, so a flush count is the sum of
   // two arrays.
-  localparam int ARRAYS = 6;
+  localparam int ARRAYS = 5;
   localparam int ADDR_W = LLID_W + 1;
+  localparam int COUNTS = 2;
 
   localparam int ARRAY_ENQUEUED = 0;
   localparam int ARRAY_GRANTED  = 1;
-  localparam int ARRAY_QUANTA   = 2;
-  localparam int ARRAY_REFUSED  = 3;
-  localparam int ARRAY_FIFO     = 4;
-  localparam int ARRAY_SCAN     = 5;
+  localparam int ARRAY_REFUSED  = 2;
+  localparam int ARRAY_FIFO     = 3;
+  localparam int ARRAY_SCAN     = 4;
 
-  logic              event_valid [ARRAYS];
-  logic [ADDR_W-1:0] event_address [ARRAYS];
-  logic [CNT_W-1:0]  event_amount [ARRAYS];
+  logic                         event_valid [ARRAYS];
+  logic [ADDR_W-1:0]            event_address [ARRAYS];
+  logic [COUNTS-1:0][CNT_W-1:0] event_amount [ARRAYS];
 
   always_comb begin
-    event_valid   = '{enq_valid, grant_valid, grant_valid,
+    event_valid   = '{enq_valid, grant_valid,
                       drop_a_valid && drop_a_cause != DROP_FLUSH,
                       drop_a_valid && drop_a_cause == DROP_FLUSH, drop_b_valid};
-    event_address = '{ADDR_W'(enq_llid), ADDR_W'(grant_llid), ADDR_W'(grant_llid),
+    event_address = '{ADDR_W'(enq_llid), ADDR_W'(grant_llid),
                       {drop_a_cause == DROP_ZERO, drop_a_llid}, ADDR_W'(drop_a_llid),
                       ADDR_W'(drop_b_llid)};
-    event_amount  = '{CNT_W'(1), CNT_W'(grant_n), CNT_W'(grant_quanta), CNT_W'(1), CNT_W'(1),
-                      drop_b_n};
+    event_amount  = '{{CNT_W'(0), CNT_W'(1)}, {CNT_W'(grant_quanta), CNT_W'(grant_n)},
+                      {CNT_W'(0), CNT_W'(1)}, {CNT_W'(0), CNT_W'(1)}, {CNT_W'(0), drop_b_n}};
   end
 
   // Host read
@@ -92,8 +93,8 @@ module llid_stats
     pending_zero = 1'b0;
     case (pending_counter)
       COUNT_ENQUEUED:   needed[ARRAY_ENQUEUED] = 1'b1;
-      COUNT_GRANTED:    needed[ARRAY_GRANTED]  = 1'b1;
-      COUNT_QUANTA:     needed[ARRAY_QUANTA]   = 1'b1;
+      COUNT_GRANTED,
+      COUNT_QUANTA:     needed[ARRAY_GRANTED]  = 1'b1;
       COUNT_POOL_FULL:  needed[ARRAY_REFUSED]  = 1'b1;
       COUNT_FIFO_FLUSH: needed[ARRAY_FIFO]     = 1'b1;
       COUNT_SCAN_FLUSH: needed[ARRAY_SCAN]     = 1'b1;
@@ -128,29 +129,34 @@ module llid_stats
   end
 
   // Counter arrays
-  logic [STAT_W-1:0] value [ARRAYS];
-  logic [ARRAYS-1:0] done;
+  logic [COUNTS-1:0][STAT_W-1:0] value [ARRAYS];
+  logic [ARRAYS-1:0]             done;
 
   for (genvar a = 0; a < ARRAYS; a++) begin : g_array
     localparam int WORDS = a == ARRAY_REFUSED ? 2 * NUM_LLID : NUM_LLID;
     localparam int WIDTH = a == ARRAY_REFUSED ? ADDR_W : LLID_W;
+    localparam int USED  = a == ARRAY_GRANTED ? COUNTS : 1;
 
     logic [WIDTH-1:0] read_address;
 
     assign read_address = WIDTH'({pending_zero, pending_llid});
 
-    llid_stats_counter #(.WORDS(WORDS), .ADDR_W(WIDTH)) u_counter (
+    llid_stats_counter #(.WORDS(WORDS), .ADDR_W(WIDTH), .COUNTS(USED)) u_counter (
       .clk          (clk),
       .rst          (rst),
       .event_valid  (event_valid[a]),
       .event_llid   (event_address[a][WIDTH-1:0]),
-      .event_amount (event_amount[a]),
+      .event_amount (event_amount[a][USED-1:0]),
       .read_valid   (launch && needed[a]),
       .read_llid    (read_address),
       .read_ready   (ready[a]),
       .read_done    (done[a]),
-      .read_value   (value[a])
+      .read_value   (value[a][USED-1:0])
     );
+
+    if (USED < COUNTS) begin : g_unused
+      assign value[a][COUNTS-1:USED] = '0;
+    end
   end
 
   // Return the count
@@ -162,14 +168,14 @@ module llid_stats
       rd_ack <= launched[READ_LATENCY-1];
       if (launched[READ_LATENCY-1]) begin
         case (launched_counter[READ_LATENCY-1])
-          COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED];
-          COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED];
-          COUNT_QUANTA:      rd_data <= value[ARRAY_QUANTA];
+          COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED][0];
+          COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED][0];
+          COUNT_QUANTA:      rd_data <= value[ARRAY_GRANTED][1];
           COUNT_POOL_FULL,
-          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_REFUSED];
-          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO];
-          COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN];
-          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO] + value[ARRAY_SCAN];
+          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_REFUSED][0];
+          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO][0];
+          COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN][0];
+          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO][0] + value[ARRAY_SCAN][0];
           default:           rd_data <= '0;
         endcase
       end

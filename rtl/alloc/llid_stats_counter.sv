@@ -3,18 +3,19 @@ module llid_stats_counter
   import olt_pkg::*;
 #(
   parameter int WORDS  = NUM_LLID,
-  parameter int ADDR_W = $clog2(WORDS)
+  parameter int ADDR_W = $clog2(WORDS),
+  parameter int COUNTS = 1
 ) (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              event_valid,
-  input  logic [ADDR_W-1:0] event_llid,
-  input  logic [CNT_W-1:0]  event_amount,
-  input  logic              read_valid,
-  input  logic [ADDR_W-1:0] read_llid,
-  output logic              read_ready,
-  output logic              read_done,
-  output logic [STAT_W-1:0] read_value
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          event_valid,
+  input  logic [ADDR_W-1:0]             event_llid,
+  input  logic [COUNTS-1:0][CNT_W-1:0]  event_amount,
+  input  logic                          read_valid,
+  input  logic [ADDR_W-1:0]             read_llid,
+  output logic                          read_ready,
+  output logic                          read_done,
+  output logic [COUNTS-1:0][STAT_W-1:0] read_value
 );
 
   // Each word carries the epoch it was last written in. Reset starts a new
@@ -24,15 +25,16 @@ module llid_stats_counter
   // again, which would take sixteen resets in a row each cutting it short.
   localparam int EPOCH_W = 4;
 
+  // Counts that always change together share a word, its epoch and its pipeline
   typedef struct packed {
-    logic [EPOCH_W-1:0] epoch;
-    logic [STAT_W-1:0]  count;
+    logic [EPOCH_W-1:0]            epoch;
+    logic [COUNTS-1:0][STAT_W-1:0] count;
   } word_t;
 
   // Skid register for an event displaced by a host read
-  logic              skid_valid;
-  logic [ADDR_W-1:0] skid_llid;
-  logic [CNT_W-1:0]  skid_amount;
+  logic                         skid_valid;
+  logic [ADDR_W-1:0]            skid_llid;
+  logic [COUNTS-1:0][CNT_W-1:0] skid_amount;
 
   assign read_ready = !skid_valid;
 
@@ -55,11 +57,11 @@ module llid_stats_counter
   assign sweep_busy = sweep_llid < (ADDR_W + 1)'(WORDS);
 
   // Pick this cycle's operation: read, displaced event, new event, sweep
-  logic              op_valid;
-  logic              op_writes;
-  logic [ADDR_W-1:0] op_llid;
-  logic [CNT_W-1:0]  op_amount;
-  logic              op_sweep;
+  logic                         op_valid;
+  logic                         op_writes;
+  logic [ADDR_W-1:0]            op_llid;
+  logic [COUNTS-1:0][CNT_W-1:0] op_amount;
+  logic                         op_sweep;
 
   always_comb begin
     op_sweep  = !read_valid && !skid_valid && !event_valid && sweep_busy;
@@ -104,11 +106,11 @@ module llid_stats_counter
   end
 
   // Middle stage: compare the epoch while the RAM output settles
-  logic              mid_valid;
-  logic              mid_writes;
-  logic              mid_first;
-  logic [ADDR_W-1:0] mid_llid;
-  logic [CNT_W-1:0]  mid_amount;
+  logic                         mid_valid;
+  logic                         mid_writes;
+  logic                         mid_first;
+  logic [ADDR_W-1:0]            mid_llid;
+  logic [COUNTS-1:0][CNT_W-1:0] mid_amount;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,17 +138,17 @@ module llid_stats_counter
   end
 
   // Late stage registers, which after reset hold a write of zero to word 0
-  logic              late_valid;
-  logic              late_writes;
-  logic [ADDR_W-1:0] late_llid;
-  logic [CNT_W-1:0]  late_amount;
-  logic              late_newer;
-  logic [STAT_W-1:0] late_count;
+  logic                          late_valid;
+  logic                          late_writes;
+  logic [ADDR_W-1:0]             late_llid;
+  logic [COUNTS-1:0][CNT_W-1:0]  late_amount;
+  logic                          late_newer;
+  logic [COUNTS-1:0][STAT_W-1:0] late_count;
 
   // Last word written, for reads that raced it
-  logic              written_valid;
-  logic [ADDR_W-1:0] written_llid;
-  logic [STAT_W-1:0] written_count;
+  logic                          written_valid;
+  logic [ADDR_W-1:0]             written_llid;
+  logic [COUNTS-1:0][STAT_W-1:0] written_count;
 
   // Pick the base count a cycle early: the word written last cycle if the RAM
   // read raced it, else the RAM word if it is of this epoch, else zero. The
@@ -172,12 +174,12 @@ module llid_stats_counter
   end
 
   // Add and write back
-  logic [STAT_W-1:0] base;
-  logic [STAT_W-1:0] sum;
+  logic [COUNTS-1:0][STAT_W-1:0] base;
+  logic [COUNTS-1:0][STAT_W-1:0] sum;
 
   always_comb begin
     base    = late_newer ? written_count : late_count;
-    sum     = base + STAT_W'(late_amount);
+    for (int c = 0; c < COUNTS; c++) sum[c] = base[c] + STAT_W'(late_amount[c]);
     wr_en   = late_valid && late_writes && !rst;
     wr_llid = late_llid;
     wr_word = '{epoch: mid_first ? first_epoch : epoch, count: sum};
