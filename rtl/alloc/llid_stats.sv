@@ -85,30 +85,38 @@ module llid_stats
   logic [READ_LATENCY-1:0] launched;
   logic [3:0]              launched_counter [READ_LATENCY];
 
-  // Pick the arrays a selection needs, and the cause of a refusal
-  logic pending_zero;
+  // Name the counts that a selection adds up
+  typedef logic [ARRAYS-1:0][COUNTS-1:0] counts_t;
 
-  always_comb begin
-    needed       = '0;
-    pending_zero = 1'b0;
-    case (pending_counter)
-      COUNT_ENQUEUED:   needed[ARRAY_ENQUEUED] = 1'b1;
-      COUNT_GRANTED,
-      COUNT_QUANTA:     needed[ARRAY_GRANTED]  = 1'b1;
-      COUNT_POOL_FULL:  needed[ARRAY_REFUSED]  = 1'b1;
-      COUNT_FIFO_FLUSH: needed[ARRAY_FIFO]     = 1'b1;
-      COUNT_SCAN_FLUSH: needed[ARRAY_SCAN]     = 1'b1;
-      COUNT_ZERO_LENGTH: begin
-        needed[ARRAY_REFUSED] = 1'b1;
-        pending_zero          = 1'b1;
-      end
+  function automatic counts_t counts_of(input logic [3:0] counter);
+    counts_t counts;
+    counts = '0;
+    case (counter)
+      COUNT_ENQUEUED:    counts[ARRAY_ENQUEUED][0] = 1'b1;
+      COUNT_GRANTED:     counts[ARRAY_GRANTED][0]  = 1'b1;
+      COUNT_QUANTA:      counts[ARRAY_GRANTED][1]  = 1'b1;
+      COUNT_POOL_FULL,
+      COUNT_ZERO_LENGTH: counts[ARRAY_REFUSED][0]  = 1'b1;
+      COUNT_FIFO_FLUSH:  counts[ARRAY_FIFO][0]     = 1'b1;
+      COUNT_SCAN_FLUSH:  counts[ARRAY_SCAN][0]     = 1'b1;
       COUNT_FLUSHED: begin
-        needed[ARRAY_FIFO] = 1'b1;
-        needed[ARRAY_SCAN] = 1'b1;
+        counts[ARRAY_FIFO][0] = 1'b1;
+        counts[ARRAY_SCAN][0] = 1'b1;
       end
       default: ;
     endcase
-    launch = pending && (needed & ~ready) == '0;
+    return counts;
+  endfunction
+
+  // Pick the arrays a selection needs, and the cause of a refusal
+  counts_t pending_counts;
+  logic    pending_zero;
+
+  always_comb begin
+    pending_counts = counts_of(pending_counter);
+    for (int a = 0; a < ARRAYS; a++) needed[a] = |pending_counts[a];
+    pending_zero = pending_counter == COUNT_ZERO_LENGTH;
+    launch       = pending && (needed & ~ready) == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -128,9 +136,12 @@ module llid_stats
     for (int i = 1; i < READ_LATENCY; i++) launched_counter[i] <= launched_counter[i-1];
   end
 
-  // Counter arrays
+  // Counter arrays, each returning its counts in the cycle before the result
   logic [COUNTS-1:0][STAT_W-1:0] value [ARRAYS];
   logic [ARRAYS-1:0]             done;
+  counts_t                       returned;
+
+  assign returned = counts_of(launched_counter[READ_LATENCY-2]);
 
   for (genvar a = 0; a < ARRAYS; a++) begin : g_array
     localparam int WORDS = a == ARRAY_REFUSED ? 2 * NUM_LLID : NUM_LLID;
@@ -150,6 +161,7 @@ module llid_stats
       .read_valid   (launch && needed[a]),
       .read_llid    (read_address),
       .read_ready   (ready[a]),
+      .read_counts  (returned[a][USED-1:0]),
       .read_done    (done[a]),
       .read_value   (value[a][USED-1:0])
     );
@@ -160,25 +172,24 @@ module llid_stats
   end
 
   // Return the count
+  // Every count not selected is zero, so the others are ORed together and
+  // the scan drops added, which also forms the sum of the two flush arrays.
+  logic [STAT_W-1:0] others;
+
+  always_comb begin
+    others = '0;
+    for (int a = 0; a < ARRAYS; a++)
+      for (int c = 0; c < COUNTS; c++)
+        if (a != ARRAY_SCAN) others |= value[a][c];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_ack  <= 1'b0;
       rd_data <= '0;
     end else begin
       rd_ack <= launched[READ_LATENCY-1];
-      if (launched[READ_LATENCY-1]) begin
-        case (launched_counter[READ_LATENCY-1])
-          COUNT_ENQUEUED:    rd_data <= value[ARRAY_ENQUEUED][0];
-          COUNT_GRANTED:     rd_data <= value[ARRAY_GRANTED][0];
-          COUNT_QUANTA:      rd_data <= value[ARRAY_GRANTED][1];
-          COUNT_POOL_FULL,
-          COUNT_ZERO_LENGTH: rd_data <= value[ARRAY_REFUSED][0];
-          COUNT_FIFO_FLUSH:  rd_data <= value[ARRAY_FIFO][0];
-          COUNT_SCAN_FLUSH:  rd_data <= value[ARRAY_SCAN][0];
-          COUNT_FLUSHED:     rd_data <= value[ARRAY_FIFO][0] + value[ARRAY_SCAN][0];
-          default:           rd_data <= '0;
-        endcase
-      end
+      if (launched[READ_LATENCY-1]) rd_data <= others + value[ARRAY_SCAN][0];
     end
   end
 

@@ -14,6 +14,7 @@ module llid_stats_counter
   input  logic                          read_valid,
   input  logic [ADDR_W-1:0]             read_llid,
   output logic                          read_ready,
+  input  logic [COUNTS-1:0]             read_counts,
   output logic                          read_done,
   output logic [COUNTS-1:0][STAT_W-1:0] read_value
 );
@@ -195,7 +196,16 @@ module llid_stats_counter
     end
     written_llid  <= wr_llid;
     written_count <= sum;
-    read_value    <= base;
+  end
+
+  // Return a count for one cycle and zero otherwise
+  // The zero comes from the flip-flops' reset, so the slice can OR the
+  // arrays' results together instead of selecting one.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTS; c++) begin
+      if (late_valid && !late_writes && read_counts[c]) read_value[c] <= base[c];
+      else                                              read_value[c] <= '0;
+    end
   end
 
 `ifndef SYNTHESIS
