@@ -136,7 +136,7 @@ module llid_stats
     for (int i = 1; i < READ_LATENCY; i++) launched_counter[i] <= launched_counter[i-1];
   end
 
-  // Counter arrays, each returning its counts in the cycle before the result
+  // Counter arrays, each told a cycle ahead which of its counts to return
   logic [COUNTS-1:0][STAT_W-1:0] value [ARRAYS];
   logic [ARRAYS-1:0]             done;
   counts_t                       returned;
