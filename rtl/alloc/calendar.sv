@@ -297,7 +297,7 @@ module calendar
   // address. An LLID released at once waits in a register of its own and
   // goes ahead of the queue.
   logic [LLID_W-1:0]     held_llid [HELD];
-  logic [$clog2(HELD):0] held_count;
+  logic [HELD-1:0]       held_valid;
   logic                  held_push;
   logic                  held_pop;
   logic                  room;
@@ -305,18 +305,26 @@ module calendar
   logic [LLID_W-1:0]     now_llid;
   logic                  now_load;
 
-  assign room          = held_count <= ($clog2(HELD) + 1)'(HELD - 2) && !scrub_force;
-  assign release_valid = now_valid || held_count != '0;
+  assign room          = !held_valid[HELD-2] && !scrub_force;
+  assign release_valid = now_valid || held_valid[0];
   assign release_llid  = now_valid ? now_llid : held_llid[0];
-  assign held_pop      = release_taken && !now_valid && held_count != '0;
+  assign held_pop      = release_taken && !now_valid && held_valid[0];
   assign held_push     = read_walk && !link_uncorrectable;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) held_count <= '0;
-    else held_count <= held_count + ($clog2(HELD) + 1)'(held_push) - ($clog2(HELD) + 1)'(held_pop);
-    if (held_pop)
-      for (int i = 0; i < HELD - 1; i++) held_llid[i] <= held_llid[i + 1];
-    if (held_push) held_llid[$clog2(HELD)'(held_count - ($clog2(HELD) + 1)'(held_pop))] <= read_llid;
+    logic [HELD-1:0] kept;
+
+    // Keep the occupancy as a run of ones from entry 0, so the syndrome's
+    // push needs no carry chain
+    kept = held_pop ? held_valid >> 1 : held_valid;
+    if (rst || clear) held_valid <= '0;
+    else              held_valid <= held_push ? {kept[HELD-2:0], 1'b1} : kept;
+    for (int i = 0; i < HELD; i++) begin
+      if (held_push && !kept[i] && (i == 0 || kept[i == 0 ? 0 : i - 1]))
+        held_llid[i] <= read_llid;
+      else if (held_pop && i < HELD - 1)
+        held_llid[i] <= held_llid[i == HELD - 1 ? i : i + 1];
+    end
   end
 
   // Choose the slot operation of the next cycle
@@ -481,10 +489,13 @@ module calendar
     end
   end
 
-  // Count the LLIDs on the lists
+  // Count the LLIDs on the lists, a walked one a cycle after its check
+  logic counted_push;
+
   always_ff @(posedge clk) begin
+    counted_push <= held_push && !(rst || clear);
     if (rst || clear) count <= '0;
-    else count <= count + (LLID_W + 1)'(op_insert) - (LLID_W + 1)'(held_push);
+    else count <= count + (LLID_W + 1)'(op_insert) - (LLID_W + 1)'(counted_push);
   end
 
   // Report link words found wrong by the walk or the scrub
@@ -517,7 +528,7 @@ module calendar
       end
       assert (!(d_valid && fifo_write - fifo_read == (FIFO_W + 1)'(1 << FIFO_W)))
         else $error("calendar: insertion queue overflow");
-      assert (!(held_push && held_count == ($clog2(HELD) + 1)'(HELD) && !held_pop))
+      assert (!(held_push && held_valid[HELD-1] && !held_pop))
         else $error("calendar: release queue overflow");
     end
   end
