@@ -600,49 +600,58 @@ module slice_regs
     logic [NODE_W-1:0] address;
   } ecc_detail_t;
 
-  ecc_detail_t ecc_queue [ECC_QUEUE_DEPTH];
-  logic [2:0]  ecc_level;
-  logic        ecc_push;
-  logic        ecc_pop;
-  ecc_detail_t ecc_chosen;
-  ecc_detail_t ecc_head;
+  ecc_detail_t           ecc_ring [ECC_QUEUE_DEPTH];
+  logic [1:0]            ecc_first;
+  logic [2:0]            ecc_level;
+  logic                  ecc_push;
+  logic                  ecc_pop;
+  ecc_detail_t           ecc_chosen;
+  ecc_detail_t           ecc_head;
+  logic                  any_uncorrectable;
+  logic [ECC_TABLES-1:0] ecc_flags;
+  logic [ECC_TABLES-1:0] ecc_lowest;
 
-  assign ecc_head = ecc_queue[0];
+  assign ecc_head = ecc_ring[ecc_first];
+
+  // Pick the lowest table among the uncorrectable words, or else among the
+  // corrected ones
+  assign any_uncorrectable = report_uncorrectable != '0;
+  assign ecc_flags         = any_uncorrectable ? report_uncorrectable : report_corrected;
 
   always_comb begin
-    ecc_push   = 1'b0;
-    ecc_chosen = '0;
-    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
-      if (report_corrected[t]) begin
-        ecc_push   = 1'b1;
-        ecc_chosen = {1'b0, report_scrub[t], 3'(t), report_address[t]};
-      end
-    end
-    // Log a failed profile index as table 7 with address bit 10 set
-    if (index_error) begin
-      ecc_push   = 1'b1;
-      ecc_chosen = {1'b1, 1'b0, 3'd7, NODE_W'({1'b1, index_error_llid})};
-    end
-    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
-      if (report_uncorrectable[t]) begin
-        ecc_push   = 1'b1;
-        ecc_chosen = {1'b1, report_scrub[t], 3'(t), report_address[t]};
-      end
-    end
+    ecc_lowest = '0;
+    for (int t = ECC_TABLES - 1; t >= 0; t--) if (ecc_flags[t]) ecc_lowest = ECC_TABLES'(1) << t;
   end
 
+  always_comb begin
+    ecc_push   = ecc_flags != '0 || index_error;
+    ecc_chosen = '0;
+
+    // Select the address by the one-hot table
+    for (int t = 0; t < ECC_TABLES; t++) begin
+      ecc_chosen.table_id |= ecc_lowest[t] ? 3'(t) : 3'd0;
+      ecc_chosen.address  |= ecc_lowest[t] ? report_address[t] : '0;
+      ecc_chosen.scrub    |= ecc_lowest[t] && report_scrub[t];
+    end
+    ecc_chosen.uncorrectable = any_uncorrectable;
+
+    // Log a failed profile index as table 7 with address bit 10 set
+    if (index_error && !any_uncorrectable)
+      ecc_chosen = {1'b1, 1'b0, 3'd7, NODE_W'({1'b1, index_error_llid})};
+  end
+
+  // Keep the queue as a ring, so that a pop moves only the first pointer
   always_ff @(posedge clk) begin
     logic [2:0] kept;
 
     if (rst) begin
+      ecc_first <= '0;
       ecc_level <= '0;
     end else begin
       kept = ecc_level - 3'(ecc_pop);
-      if (ecc_pop) begin
-        for (int i = 0; i < ECC_QUEUE_DEPTH - 1; i++) ecc_queue[i] <= ecc_queue[i + 1];
-      end
+      if (ecc_pop) ecc_first <= ecc_first + 2'd1;
       if (ecc_push && kept != 3'(ECC_QUEUE_DEPTH)) begin
-        ecc_queue[kept[1:0]] <= ecc_chosen;
+        ecc_ring[ecc_first + ecc_level[1:0]] <= ecc_chosen;
         ecc_level <= kept + 3'd1;
       end else begin
         ecc_level <= kept;
