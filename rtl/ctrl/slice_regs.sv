@@ -237,16 +237,14 @@ module slice_regs
 
   always_comb begin
     logic [RATE_W-1:0] rate;
+    logic [RATE_W-1:0] rate_smear;
 
-    rate        = profile_wr_data.rate;
-    rate_top    = '0;
+    rate       = profile_wr_data.rate;
+    rate_smear = rate;
+    for (int i = 1; i < RATE_W; i *= 2) rate_smear |= rate_smear >> i;
+    rate_top    = rate_smear & ~(rate_smear >> 1);
     rate_length = '0;
-    for (int i = 0; i < RATE_W; i++) begin
-      if (rate[i]) begin
-        rate_top    = RATE_W'(1) << i;
-        rate_length = EXPONENT_W'(i + 1);
-      end
-    end
+    for (int i = 0; i < RATE_W; i++) rate_length |= rate_top[i] ? EXPONENT_W'(i + 1) : '0;
   end
 
   // Divide 2^(L+10) by the rate, one quotient bit a cycle, and round up
@@ -273,11 +271,11 @@ module slice_regs
           remainder                <= REMAINDER_W'(rate_top);
           profile_wr_data.exponent <= rate_length;
         end else if (divide_count >= 5'd2 && divide_count <= 5'd13) begin
-          quotient <= {quotient[MANTISSA_W-2:0], !remainder_less[REMAINDER_W-1]};
-          if (!remainder_less[REMAINDER_W-1])
-            remainder <= divide_count == 5'd13 ? remainder_less : {remainder_less[REMAINDER_W-2:0], 1'b0};
-          else if (divide_count != 5'd13)
-            remainder <= {remainder[REMAINDER_W-2:0], 1'b0};
+          // Shift after the last step as well, because only the remainder's
+          // zero test follows and it stays below twice the rate
+          quotient  <= {quotient[MANTISSA_W-2:0], !remainder_less[REMAINDER_W-1]};
+          remainder <= remainder_less[REMAINDER_W-1] ? {remainder[REMAINDER_W-2:0], 1'b0}
+                                                      : {remainder_less[REMAINDER_W-2:0], 1'b0};
         end else if (divide_count == 5'(DIVIDE_CYCLES - 2)) begin
           profile_wr_data.mantissa <= quotient + MANTISSA_W'(remainder != '0);
           divide_busy      <= 1'b0;
