@@ -171,8 +171,12 @@ module slice_regs
 
   assign wdata_quantum = slice_wdata[6:0];
   assign wdata_payload = slice_wdata[9:0];
-  assign quantum_legal = slice_wdata[31:7] == '0 && wdata_quantum >= 7'd8 && wdata_quantum <= 7'd64;
-  assign payload_legal = slice_wdata[31:10] == '0 && wdata_payload >= 10'd128;
+
+  // Test the ranges bit by bit, because synthesis puts a carry chain under
+  // every constant compare
+  assign quantum_legal = slice_wdata[31:7] == '0
+                         && (wdata_quantum[6] ? wdata_quantum[5:0] == '0 : wdata_quantum[5:3] != '0);
+  assign payload_legal = slice_wdata[31:10] == '0 && wdata_payload[9:7] != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,8 +232,10 @@ module slice_regs
 
   assign wdata_rate  = slice_wdata;
   assign wdata_burst = slice_wdata;
-  assign rate_legal  = profile_select != '0 && wdata_rate != '0 && wdata_rate <= 32'd1048576;
-  assign burst_legal = profile_select != '0 && wdata_burst != '0 && wdata_burst <= 32'd32768;
+  assign rate_legal  = profile_select != '0 && wdata_rate[31:21] == '0
+                       && (wdata_rate[20] ? wdata_rate[19:0] == '0 : wdata_rate[19:0] != '0);
+  assign burst_legal = profile_select != '0 && wdata_burst[31:16] == '0
+                       && (wdata_burst[15] ? wdata_burst[14:0] == '0 : wdata_burst[14:0] != '0);
 
   // Find the top bit of the rate, which is the first partial remainder
   logic [RATE_W-1:0]     rate_top;
