@@ -1,14 +1,15 @@
 # Room outside the allocator
 
-The shaping image of 270715b does not fit the LFE5U-85F, and the shaping
-logic is not the only place to look for room. This record collects cuts in
+The shaping image of 270715b needs more LUT4 sites than the LFE5U-85F has,
+and the shaping logic is not the only place to look for room. This record collects cuts in
 units outside the allocator and scheduler that leave every register, counter
 width, field and port behaviour as before.
 
 ## Slice register block
 
-Each slice's register block grew from about 820 LUT4 in release 1.0 to
-1,312 alone, and it exists four times. Its read multiplexer was found to take
+Each slice's register block grew from 831 LUT4 and 36 CCU2C in release 1.0
+(da2376e) to 1,312 LUT4 and 135 CCU2C at 270715b, both synthesized alone with
+the command below, and it exists four times. Its read multiplexer was found to take
 about 480 LUT4 of that, for some 550 register bits that can be read, and the
 ECC event queue with its table choice about 340. The multiplexer is close to
 one LUT4 per readable bit and was kept. Three cuts were made instead.
