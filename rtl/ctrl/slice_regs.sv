@@ -171,8 +171,12 @@ module slice_regs
 
   assign wdata_quantum = slice_wdata[6:0];
   assign wdata_payload = slice_wdata[9:0];
-  assign quantum_legal = slice_wdata[31:7] == '0 && wdata_quantum >= 7'd8 && wdata_quantum <= 7'd64;
-  assign payload_legal = slice_wdata[31:10] == '0 && wdata_payload >= 10'd128;
+
+  // Test the ranges bit by bit, because synthesis puts a carry chain under
+  // every constant compare
+  assign quantum_legal = slice_wdata[31:7] == '0
+                         && (wdata_quantum[6] ? wdata_quantum[5:0] == '0 : wdata_quantum[5:3] != '0);
+  assign payload_legal = slice_wdata[31:10] == '0 && wdata_payload[9:7] != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,8 +232,10 @@ module slice_regs
 
   assign wdata_rate  = slice_wdata;
   assign wdata_burst = slice_wdata;
-  assign rate_legal  = profile_select != '0 && wdata_rate != '0 && wdata_rate <= 32'd1048576;
-  assign burst_legal = profile_select != '0 && wdata_burst != '0 && wdata_burst <= 32'd32768;
+  assign rate_legal  = profile_select != '0 && wdata_rate[31:21] == '0
+                       && (wdata_rate[20] ? wdata_rate[19:0] == '0 : wdata_rate[19:0] != '0);
+  assign burst_legal = profile_select != '0 && wdata_burst[31:16] == '0
+                       && (wdata_burst[15] ? wdata_burst[14:0] == '0 : wdata_burst[14:0] != '0);
 
   // Find the top bit of the rate, which is the first partial remainder
   logic [RATE_W-1:0]     rate_top;
@@ -237,16 +243,14 @@ module slice_regs
 
   always_comb begin
     logic [RATE_W-1:0] rate;
+    logic [RATE_W-1:0] rate_smear;
 
-    rate        = profile_wr_data.rate;
-    rate_top    = '0;
+    rate       = profile_wr_data.rate;
+    rate_smear = rate;
+    for (int i = 1; i < RATE_W; i *= 2) rate_smear |= rate_smear >> i;
+    rate_top    = rate_smear & ~(rate_smear >> 1);
     rate_length = '0;
-    for (int i = 0; i < RATE_W; i++) begin
-      if (rate[i]) begin
-        rate_top    = RATE_W'(1) << i;
-        rate_length = EXPONENT_W'(i + 1);
-      end
-    end
+    for (int i = 0; i < RATE_W; i++) rate_length |= rate_top[i] ? EXPONENT_W'(i + 1) : '0;
   end
 
   // Divide 2^(L+10) by the rate, one quotient bit a cycle, and round up
@@ -273,11 +277,11 @@ module slice_regs
           remainder                <= REMAINDER_W'(rate_top);
           profile_wr_data.exponent <= rate_length;
         end else if (divide_count >= 5'd2 && divide_count <= 5'd13) begin
-          quotient <= {quotient[MANTISSA_W-2:0], !remainder_less[REMAINDER_W-1]};
-          if (!remainder_less[REMAINDER_W-1])
-            remainder <= divide_count == 5'd13 ? remainder_less : {remainder_less[REMAINDER_W-2:0], 1'b0};
-          else if (divide_count != 5'd13)
-            remainder <= {remainder[REMAINDER_W-2:0], 1'b0};
+          // Shift after the last step as well, because only the remainder's
+          // zero test follows and it stays below twice the rate
+          quotient  <= {quotient[MANTISSA_W-2:0], !remainder_less[REMAINDER_W-1]};
+          remainder <= remainder_less[REMAINDER_W-1] ? {remainder[REMAINDER_W-2:0], 1'b0}
+                                                      : {remainder_less[REMAINDER_W-2:0], 1'b0};
         end else if (divide_count == 5'(DIVIDE_CYCLES - 2)) begin
           profile_wr_data.mantissa <= quotient + MANTISSA_W'(remainder != '0);
           divide_busy      <= 1'b0;
@@ -600,49 +604,58 @@ module slice_regs
     logic [NODE_W-1:0] address;
   } ecc_detail_t;
 
-  ecc_detail_t ecc_queue [ECC_QUEUE_DEPTH];
-  logic [2:0]  ecc_level;
-  logic        ecc_push;
-  logic        ecc_pop;
-  ecc_detail_t ecc_chosen;
-  ecc_detail_t ecc_head;
+  ecc_detail_t           ecc_ring [ECC_QUEUE_DEPTH];
+  logic [1:0]            ecc_first;
+  logic [2:0]            ecc_level;
+  logic                  ecc_push;
+  logic                  ecc_pop;
+  ecc_detail_t           ecc_chosen;
+  ecc_detail_t           ecc_head;
+  logic                  any_uncorrectable;
+  logic [ECC_TABLES-1:0] ecc_flags;
+  logic [ECC_TABLES-1:0] ecc_lowest;
 
-  assign ecc_head = ecc_queue[0];
+  assign ecc_head = ecc_ring[ecc_first];
+
+  // Pick the lowest table among the uncorrectable words, or else among the
+  // corrected ones
+  assign any_uncorrectable = report_uncorrectable != '0;
+  assign ecc_flags         = any_uncorrectable ? report_uncorrectable : report_corrected;
 
   always_comb begin
-    ecc_push   = 1'b0;
-    ecc_chosen = '0;
-    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
-      if (report_corrected[t]) begin
-        ecc_push   = 1'b1;
-        ecc_chosen = {1'b0, report_scrub[t], 3'(t), report_address[t]};
-      end
-    end
-    // Log a failed profile index as table 7 with address bit 10 set
-    if (index_error) begin
-      ecc_push   = 1'b1;
-      ecc_chosen = {1'b1, 1'b0, 3'd7, NODE_W'({1'b1, index_error_llid})};
-    end
-    for (int t = ECC_TABLES - 1; t >= 0; t--) begin
-      if (report_uncorrectable[t]) begin
-        ecc_push   = 1'b1;
-        ecc_chosen = {1'b1, report_scrub[t], 3'(t), report_address[t]};
-      end
-    end
+    ecc_lowest = '0;
+    for (int t = ECC_TABLES - 1; t >= 0; t--) if (ecc_flags[t]) ecc_lowest = ECC_TABLES'(1) << t;
   end
 
+  always_comb begin
+    ecc_push   = ecc_flags != '0 || index_error;
+    ecc_chosen = '0;
+
+    // Select the address by the one-hot table
+    for (int t = 0; t < ECC_TABLES; t++) begin
+      ecc_chosen.table_id |= ecc_lowest[t] ? 3'(t) : 3'd0;
+      ecc_chosen.address  |= ecc_lowest[t] ? report_address[t] : '0;
+      ecc_chosen.scrub    |= ecc_lowest[t] && report_scrub[t];
+    end
+    ecc_chosen.uncorrectable = any_uncorrectable;
+
+    // Log a failed profile index as table 7 with address bit 10 set
+    if (index_error && !any_uncorrectable)
+      ecc_chosen = {1'b1, 1'b0, 3'd7, NODE_W'({1'b1, index_error_llid})};
+  end
+
+  // Keep the queue as a ring, so that a pop moves only the first pointer
   always_ff @(posedge clk) begin
     logic [2:0] kept;
 
     if (rst) begin
+      ecc_first <= '0;
       ecc_level <= '0;
     end else begin
       kept = ecc_level - 3'(ecc_pop);
-      if (ecc_pop) begin
-        for (int i = 0; i < ECC_QUEUE_DEPTH - 1; i++) ecc_queue[i] <= ecc_queue[i + 1];
-      end
+      if (ecc_pop) ecc_first <= ecc_first + 2'd1;
       if (ecc_push && kept != 3'(ECC_QUEUE_DEPTH)) begin
-        ecc_queue[kept[1:0]] <= ecc_chosen;
+        ecc_ring[ecc_first + ecc_level[1:0]] <= ecc_chosen;
         ecc_level <= kept + 3'd1;
       end else begin
         ecc_level <= kept;
