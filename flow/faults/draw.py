@@ -31,6 +31,8 @@ SUITES = [
     ("rtl/alloc/grant*.sv", "grant"),
     ("rtl/alloc/scheduler*.sv", "grant"),
     ("rtl/alloc/chase*.sv", "grant"),
+    ("rtl/alloc/calendar*.sv", "grant"),
+    ("rtl/alloc/profile_table*.sv", "grant"),
     ("rtl/alloc/packer*.sv", "pack"),
     ("rtl/alloc/record_merge*.sv", "pack"),
     ("rtl/alloc/chan_time*.sv", "pack"),
@@ -39,6 +41,7 @@ SUITES = [
     ("rtl/top/*.sv", "top"),
 ]
 CONSTRAINT_CHECK = "python3 flow/check_constraints.py"
+PACKAGE = "rtl/common/olt_pkg.sv"
 
 DECLARATION = re.compile(
     r"^(module|endmodule|input|output|inout|logic|wire|reg|bit|byte|int|integer|longint|shortint|"
@@ -108,23 +111,36 @@ def main():
     parser.add_argument("--top", metavar="COMMAND",
                         help="draw only from RTL files that no unit suite covers, checked by this "
                              "top-level testbench command")
+    parser.add_argument("--files", metavar="GLOBS",
+                        help="comma-separated globs of the files to draw from")
+    parser.add_argument("--lines-matching", metavar="REGEX",
+                        help="draw only lines whose text contains a match of this regular expression")
+    parser.add_argument("--check", metavar="COMMAND",
+                        help="judge the drawn rows by this command instead of their unit suite, "
+                             "which allows any RTL file but the package")
     args = parser.parse_args()
 
     rows = table.read_rows(args.table)
     taken = {(row["file"], row["line"]) for row in rows}
     files = table.source_files()
     units = set(args.units.split(",")) if args.units else None
+    globs = args.files.split(",") if args.files else None
+    matching = re.compile(args.lines_matching) if args.lines_matching else None
 
     # Collect the candidate lines
     candidates = []
     for path in files:
         kind = None
-        if args.top:
-            if path.startswith("rtl/") and path.endswith(".sv") and suite_of(path) is None \
-                    and path != "rtl/common/olt_pkg.sv":
+        if globs and not any(fnmatch.fnmatch(path, pattern) for pattern in globs):
+            continue
+        rtl = path.startswith("rtl/") and path.endswith(".sv") and path != PACKAGE
+        if args.check:
+            if rtl:
+                kind, check = "rtl", args.check
+        elif args.top:
+            if rtl and suite_of(path) is None:
                 kind, check = "rtl", args.top
-                lines, eligible = rtl_lines((ROOT / path).read_text())
-        elif path.startswith("rtl/") and path.endswith(".sv") and args.kind != "constraint":
+        elif rtl and args.kind != "constraint":
             unit = suite_of(path)
             suite = f"tb/unit/{unit}/run.sh"
             if unit is None or not (ROOT / suite).is_file() or (units and unit not in units):
@@ -133,17 +149,17 @@ def main():
                 print(f"draw: {path} skipped, {suite} does not name it")
                 continue
             kind, check = "rtl", suite
-            lines, eligible = rtl_lines((ROOT / path).read_text())
         elif path == "flow/olt_top.lpf" or re.fullmatch(r"flow/[^/]+\.sh", path):
             kind, check = "constraint", CONSTRAINT_CHECK
-            lines, eligible = constraint_lines((ROOT / path).read_text())
         if kind is None or (args.kind and kind != args.kind):
             continue
+        source = (ROOT / path).read_text()
+        lines, eligible = rtl_lines(source) if kind == "rtl" else constraint_lines(source)
         seen = {}
         for index in eligible:
             text = lines[index].strip()
             seen[text] = seen.get(text, 0) + 1
-            if (path, text) in taken:
+            if (path, text) in taken or (matching and not matching.search(text)):
                 continue
             if any(operator.mutations(text, lines) for operator in operators.for_file(path)):
                 key = hashlib.sha256(f"{args.seed}\0{path}\0{text}\0{seen[text]}".encode()).hexdigest()
@@ -189,6 +205,10 @@ def main():
 
         before, after = table.context(lines, index)
         note = f"drawn with seed {args.seed}"
+        if globs:
+            note += f" from {args.files}"
+        if matching:
+            note += f", lines matching '{args.lines_matching}'"
         if path.endswith(".sh"):
             note += ", flow setting read by the flow rules of flow/check_constraints.py"
         row = {"id": f"F{next_number:03d}", "status": "active", "file": path, "line": original,
