@@ -63,3 +63,24 @@ The runs shared a machine with a load average of 20 to 50 on 15 cores. To keep t
 | F018 | 332 s | 34 s | 123 s | 207 s | 539 s |
 
 Every check ends well inside the 1,500 s that the planted-fault stage allows for one check. shape_parked, at 184 to 260 s here, is the closest scenario to the 300 s that CI gives each scenario of a fault check (`TB_TIMEOUT=300`). If it runs past that on a loaded CI machine, the unmutated shaping check times out and F016 and F018 are reported as not judged.
+
+## Whole stage
+
+You can run the whole planted-fault stage on four cores with `TB_TIMEOUT=300 TB_BUILD_JOBS=2 TB_JOBS=2 python3 flow/faults/run.py --jobs 2 --timeout 1500`, which keeps the CI scenario limit. It was run on abf9ae9. It ran 16 active rows and 10 unmutated checks in 2,582 s and exited with status 1. The log ended with these lines:
+
+```
+faults: F014 MISSED, its check passed with the fault planted
+faults: F017 MISSED, its check passed with the fault planted
+faults: 14 caught, 2 missed
+```
+
+Every older row was still caught. shape_parked took 213 s in the unmutated check and 175 s and 160 s with F016 and F018, under the 300 s limit. The longest check was the unmutated shaping check at 557 s.
+
+CI runs six checks at a time. The stage was not run that way here. Instead, the measured time of each check was replayed in the driver's order on six workers. The same replay on two workers gives 2,569 s against the 2,582 s measured.
+
+| Rows | Checks run | Work | Replayed on 6 workers |
+|---|---:|---:|---:|
+| F001 to F013 | 20 | 3,380 s | 798 s |
+| F001 to F018 | 26 | 5,025 s | 1,038 s |
+
+By this estimate the new rows add about 240 s, and the stage stays inside the twenty minutes that CI aims at, with every check far inside its 1,500 s. CI builds with five jobs beside its other stages, so the replay is an estimate and not a CI figure.
