@@ -143,4 +143,4 @@ is not built (Known issues).
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
-| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history at c34eb36 and again at the merge of 21d0712 without changing the tree, so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of d8d41be passed all seven stages in 1,062 s, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested). The calendar was rebuilt (3e54fd4): slot valid bits in distributed RAM with an ordered clear, one slot address, placement against the engine's own tick (which also closes a race that could hold an LLID a whole turn of 128 ticks), releases only after the link word's check, and the scrub of every link word; alone it maps to 667 LUT4 instead of 1,246. The grant pipeline's bucket logic lost 144 LUT4 and 39 CCU2C with unchanged grants (63b210a). It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic); placed on the device at seed 1 (270715b) the design needs 87,776 TRELLIS_COMB of 83,640 (104.9 %, release 1.0 89.3 %) and nextpnr finds no legal placement; the grant unit with shaping reaches 86.57 MHz of 100 out of context on d8d41be, limited by the park decision behind the bucket flags and merge in S2; the restamp sweep is never forced, so under a 64-LLID backlog an LLID waits up to 17,088 cycles between restamps against 8,720 (grant unit case `sweep`, an expected failure), and the sweep on bucket ports lent outside the pass is derived but not built; no planted fault sits in the shaping logic yet; the full-length shaping rate runs were not made on this line. Release 1.1 is not built. |
+| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history at c34eb36, 21d0712 and 1e7fdd3 without changing the tree, so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of f971247 passed all seven stages in 1,072 s, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested). The calendar was rebuilt (3e54fd4): slot valid bits in distributed RAM with an ordered clear, one slot address, placement against the engine's own tick (which also closes a race that could hold an LLID a whole turn of 128 ticks), releases only after the link word's check, and the scrub of every link word; alone it maps to 667 LUT4 instead of 1,246. The grant pipeline's bucket logic lost 144 LUT4 and 39 CCU2C with unchanged grants (63b210a), and outside the allocator the statistics lost 1,820 LUT4 and the register blocks 638 with every count and read unchanged (`runs/fit_room.md`). It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic); the design packs 85,381 TRELLIS_COMB of 83,640 on f971247 (102.1 %, release 1.0 89.3 %), so it does not place; the grant unit with shaping reaches 81.95 to 86.72 MHz of 100 out of context, limited by the link word's syndrome after the link RAM's 4.26 ns output in the calendar's walk; the restamp sweep is never forced, so under a 64-LLID backlog an LLID waits up to 17,088 cycles between restamps against 8,720 (grant unit case `sweep`, an expected failure), and the sweep on bucket ports lent outside the pass is derived but not built; of the five planted faults drawn in the shaping logic (F014 to F018, `runs/faults_shaping.md`) the grant unit suite misses F014 (calendar link corrections not counted) and F017 (an ECC event on a release offer leaves its LLID parked outside the calendar), so the shaping line's planted-fault stage fails from fa2663b on; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |

@@ -710,3 +710,47 @@ setup      0.00  11.55 s3_stored_TRELLIS_FF_Q_26.DI
 The park decision sits behind the bucket flags and the merge in S2. Taking it
 from the flags of S2 alone, ahead of the merge, is the next step and is not
 built.
+
+### Two steps on the grant unit's timing
+
+Two changes were timed with the same command on seed 1, each with the grant
+unit suite printing the same lines as on d8d41be:
+
+| RTL | Change | MHz | Worst path |
+|---|---|---:|---|
+| d8d41be | | 86.57 | level compare, merge and park decision in S2 into `s3_stored` (11.55 ns) |
+| ebc8068 | park decision formed for each grant count and picked by the count | 86.72 | calendar walk: link RAM, link decoder, `lost_found`, release queue count (11.53 ns) |
+| 093c614 | release queue occupancy as a run of ones, list count a cycle later | 81.95 | calendar walk: link RAM, link decoder, `lost_found` into `walking` (12.20 ns) |
+
+The park decision left the worst path, and the calendar's walk came back. The
+link RAM's output arrives 4.26 ns after the clock, because its read has no
+output register, and the syndrome then takes three or four LUT levels before
+any decision on the word. Taking the release queue's count off the syndrome
+did not help: the next path is the same syndrome into the walk's state, and
+the figure moved by less than the spread between seeds. The step left is to
+check the link word a cycle after it arrives, from a register, while the raw
+next LLID still goes straight back to the read address, and to drop the reads
+issued behind a word that turns out to need correction. It is not built.
+
+### Synthesis settings
+
+The flow's `synth_ecp5 -nowidelut` was compared with two other settings on the
+RTL of 21d0712 (flat design, same sources):
+
+| Setting | LUT4 | CCU2C | PFUMX | L6MUX21 |
+|---|---:|---:|---:|---:|
+| `-nowidelut` (flow) | 65,946 | 5,875 | | |
+| `-nowidelut -abc9` | 65,946 | 5,875 | | |
+| without `-nowidelut` | 67,378 | 5,843 | 9,552 | 587 |
+
+This yosys already maps with abc9, and wide LUTs add LUT4 cells. Neither
+setting gives room.
+
+### Placement after the cuts outside the allocator
+
+With the statistics and register block cuts of the run record *Room outside
+the allocator* merged (f971247), `make synth pnr SEED=1` maps the flat design
+to 63,485 LUT4, 5,854 CCU2C and 1,157 DPR16X4, and packs 85,381 TRELLIS_COMB
+of 83,640 (102.1 %, against 87,776 on 270715b). The run was stopped after
+packing, since the placer needs the design to fit. About 1,750 more sites are
+needed to fit at all, and release 1.0's 89 % would need about 11,000.
