@@ -45,18 +45,43 @@ tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_r
 echo "tb: building with ${#dut_files[@]} design files into $out/obj"
 start=$SECONDS
 read -r -a extra_flags <<< "${TB_VFLAGS:-}"
-if ! verilator --binary --timing -j "${TB_BUILD_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
-      --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
-      -CFLAGS "-std=c++17 -O2" -O3 --x-assign fast --x-initial fast \
-      --Mdir "$out/obj" -o tb_top \
-      "${extra_flags[@]}" "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
-      > "$out/build.log" 2>&1; then
+build_jobs=${TB_BUILD_JOBS:-$(nproc)}
+build_failed() {
   tail -40 "$out/build.log"
   echo "tb: build failed, see $out/build.log"
   for scenario in "${scenarios[@]}"; do echo "$scenario FAIL build failed" >> "$out/summary.txt"; done
   echo "0 passed, ${#scenarios[@]} failed"
   exit 1
+}
+verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ps/1fs --top-module tb_top -Irtl/common -Itb/top -Isim/ecp5 \
+  -CFLAGS "-std=c++17" -O3 --x-assign fast --x-initial fast \
+  --Mdir "$out/obj" -o tb_top \
+  "${extra_flags[@]}" "${dut_files[@]}" "${tb_files[@]}" tb/ref/ref_model.cpp tb/ref/ref_dpi.cpp \
+  > "$out/build.log" 2>&1 || build_failed
+
+# Compile the testbench module at -O1, its largest file at -O0, and the design
+# at -O2. Verilator inlines every task into one coroutine of several megabytes,
+# which g++ takes most of an hour to optimize. These files include the PCH's
+# header as text, and the PCH is made again at -O2 for the design, since g++
+# refuses a PCH made at another optimization level.
+mapfile -t bench_objects < <(cd "$out/obj" && find . -maxdepth 1 -name 'Vtb_top_tb_top__*.cpp' \
+                               ! -name '*Slow*' -printf '%f\n' | sed 's/\.cpp$/.o/')
+mapfile -t large_objects < <(cd "$out/obj" && find . -maxdepth 1 -name 'Vtb_top_tb_top__*.cpp' \
+                               ! -name '*Slow*' -size +4M -printf '%f\n' | sed 's/\.cpp$/.o/')
+keep=()
+for object in "${bench_objects[@]}"; do keep+=(-o "$object"); done
+text_header="VK_PCH_I_FAST=-include Vtb_top__pch.h"
+if [ ${#large_objects[@]} -ne 0 ]; then
+  echo "tb: ${large_objects[*]} at -O0, ${#bench_objects[@]} testbench files in all"
+  make -C "$out/obj" -f Vtb_top.mk -j "$build_jobs" OPT_FAST=-O0 "$text_header" "${large_objects[@]}" \
+    >> "$out/build.log" 2>&1 || build_failed
 fi
+make -C "$out/obj" -f Vtb_top.mk -j "$build_jobs" OPT_FAST=-O1 "$text_header" \
+  "${bench_objects[@]}" >> "$out/build.log" 2>&1 || build_failed
+rm -f "$out/obj/Vtb_top__pch.h.fast.gch"
+make -C "$out/obj" -f Vtb_top.mk -j "$build_jobs" OPT_FAST=-O2 "${keep[@]}" tb_top \
+  >> "$out/build.log" 2>&1 || build_failed
 echo "tb: built in $((SECONDS - start)) s ($(grep -c '%Warning' "$out/build.log") warnings in $out/build.log)"
 
 # Run the scenarios in parallel, reporting progress
