@@ -70,7 +70,11 @@ a forwarded-clock stop, notices after a quick second loss or a long reset, the
 receive aligner's margin, the untested DELAYG refusals and the store side of the
 grant loop. The top-level testbench has lost its branches for a build without
 the scrub, so a missing scrub source fails the build. Its RTL is that of da2376e, which was placed and routed on four
-seeds (`runs/pnr_defects.md`), and the clean-clone CI runs of 4626c3b and db3a81d passed
+seeds (`runs/pnr_defects.md`). Since 1e85c8f the flow maps carry chains with
+a constant carry-in itself and leaves unused carry pins open, so that nextpnr
+adds no feed cells, and the same RTL packs 72,717 TRELLIS_COMB (86.9 %)
+instead of 74,667 and meets every clock on four seeds (`runs/carry_chains.md`).
+The the clean-clone CI runs of 4626c3b and db3a81d passed
 all seven stages in 582 and 586 s, and that of 1bdc4c5 in 840 s. Rows that name no other run give release 1.0 figures, and a row
 marked *main* gives the figure of the run it names on the main branch's RTL.
 Out-of-context figures come from `runs/ooc.md`.
@@ -109,9 +113,9 @@ is not built (Known issues).
 | The grant unit with its chase reaches 100 MHz out of context | 106.42, 106.52 and 103.72 MHz on seeds 1 to 3 of bc40855, 6,100 LUT4 (`runs/ooc.md`, The grant loop at 100 MHz); *main*: 105.71 MHz on 0e95003 and the store alone 103.38 MHz on 09e9e1b, with the quanta corrected as they land in the chase and the free list's port B address formed a cycle ahead (`runs/ooc.md`, The store side of the grant loop) |
 | Every model counterexample replayed against the RTL, and a scrub rewrite of each table raced against its own writer | replay unit suite: 85 passed, 0 failed (7 traces in 19 runs, 50 scrub races, 9 planted faults, 7 trace format checks) |
 | Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome | `make model`: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 890,910 with 27 covers, each within its 300 s limit, and 11 planted model faults caught (`runs/model.md`) |
-| Every clock met on the full device, hold too, on the committed seed and at least one other | release pnr-seeds stage: seeds 1, 3 and 4 meet every clock (alloc_clk 75.23, 78.76 and 76.29 MHz of 75), seed 2 misses alloc_clk by 0.18 ns; the worst path of each slice on every seed is in `runs/pnr_release.md`, and ecppack packs seed 1; *main*: all four seeds of da2376e meet every clock, `alloc_clk` 82.38, 77.78, 80.68 and 82.96 MHz, the worst path of seed 2 in the time base's `advance` sum with 0.48 ns left (`runs/pnr_defects.md`) |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of the release: 24 crossings, 0 failures (`runs/pnr_release.md`); *main*: 26 crossings on four seeds of da2376e, 0 failures, the time base's two new crossings at most 1.578 ns against 13.333 ns (`runs/pnr_defects.md`) |
-| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of the release report none (`runs/pnr_release.md`, `runs/hold.md`); *main*: none on four seeds of da2376e (`runs/pnr_defects.md`) |
+| Every clock met on the full device, hold too, on the committed seed and at least one other | release pnr-seeds stage: seeds 1, 3 and 4 meet every clock (alloc_clk 75.23, 78.76 and 76.29 MHz of 75), seed 2 misses alloc_clk by 0.18 ns; the worst path of each slice on every seed is in `runs/pnr_release.md`, and ecppack packs seed 1; *main*: all four seeds of da2376e meet every clock, `alloc_clk` 82.38, 77.78, 80.68 and 82.96 MHz, the worst path of seed 2 in the time base's `advance` sum with 0.48 ns left (`runs/pnr_defects.md`); with the carry map of 1e85c8f all four seeds meet every clock, `alloc_clk` 78.66, 78.46, 80.65 and 80.66 MHz, the worst path of each slice in `runs/carry_chains.md` |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of the release: 24 crossings, 0 failures (`runs/pnr_release.md`); *main*: 26 crossings on four seeds of da2376e, 0 failures, the time base's two new crossings at most 1.578 ns against 13.333 ns (`runs/pnr_defects.md`); 26 crossings and 2,181 arcs on four seeds of 1e85c8f, 0 failures (`runs/carry_chains.md`) |
+| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of the release report none (`runs/pnr_release.md`, `runs/hold.md`); *main*: none on four seeds of da2376e (`runs/pnr_defects.md`) or of 1e85c8f (`runs/carry_chains.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`); *main*: clean-clone CI of 4626c3b passed all seven stages in 582 s, and of 1bdc4c5 in 840 s, synthesis its longest stage at 836 s |
 | Planted faults caught | clean-clone CI of 430805f: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks; *main*: clean-clone CI of 4626c3b, 11 active rows caught, 0 missed |
@@ -139,8 +143,8 @@ is not built (Known issues).
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 74,400 LUT-equivalents (89.0 %) against 49,000 on the release routes. The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
+| Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 74,400 LUT-equivalents (89.0 %) against 49,000 on the release routes, 72,717 TRELLIS_COMB (86.9 %) on the main branch with the project's carry map (`runs/carry_chains.md`). The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
-| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history at c34eb36, 21d0712 and 1e7fdd3 without changing the tree, so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of f971247 passed all seven stages in 1,072 s, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested). The calendar was rebuilt (3e54fd4): slot valid bits in distributed RAM with an ordered clear, one slot address, placement against the engine's own tick (which also closes a race that could hold an LLID a whole turn of 128 ticks), releases only after the link word's check, and the scrub of every link word; alone it maps to 667 LUT4 instead of 1,246. The grant pipeline's bucket logic lost 144 LUT4 and 39 CCU2C with unchanged grants (63b210a), and outside the allocator the statistics lost 1,820 LUT4 and the register blocks 638 with every count and read unchanged (`runs/fit_room.md`). It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic); the design packs 85,381 TRELLIS_COMB of 83,640 on f971247 (102.1 %, release 1.0 89.3 %), so it does not place; the grant unit with shaping reaches 81.95 to 86.72 MHz of 100 out of context, limited by the link word's syndrome after the link RAM's 4.26 ns output in the calendar's walk; the restamp sweep is never forced, so under a 64-LLID backlog an LLID waits up to 17,088 cycles between restamps against 8,720 (grant unit case `sweep`, an expected failure), and the sweep on bucket ports lent outside the pass is derived but not built; of the five planted faults drawn in the shaping logic (F014 to F018, `runs/faults_shaping.md`) the grant unit suite misses F014 (calendar link corrections not counted) and F017 (an ECC event on a release offer leaves its LLID parked outside the calendar), so the shaping line's planted-fault stage fails from fa2663b on; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |
+| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history without changing the tree (c34eb36, 21d0712, 1e7fdd3 and later), so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of e533d68 passed all seven stages in 1,330 s on a shared machine, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested), and with every planted fault caught, F014 and F017 since the grant unit testbench checks calendar link errors and ECC events on REJOIN and RELEASE offers (`runs/faults_shaping.md`). The calendar now checks each link word a cycle after it arrives (cc4a943), and the restamp sweep borrows idle merge slots (8d9d46a), so the grant unit case `sweep` passes with a longest gap of 8,200 cycles of 8,720. It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic), and the sweep has since added about 120 to 240 LUT4 a slice; with the carry map the design packs 82,601 TRELLIS_COMB (98.8 %) and routes on seed 1 of fd0a113, but `alloc_clk` reaches 66.84 MHz of 75, with routing three quarters of the worst path (First placement and routing), and seeds 2 to 4 were not run; the grant unit reaches 88.20 to 91.13 MHz of 100 out of context on cc4a943, limited by the S2 grant decision; a single backlogged LLID alone on its ring still stops the restamp sweep, because the scheduler's weight read takes the profile read that the sweep needs; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |
