@@ -75,7 +75,7 @@ a constant carry-in itself and leaves unused carry pins open, so that nextpnr
 adds no feed cells, and the same RTL packs 72,717 TRELLIS_COMB (86.9 %)
 instead of 74,667 and meets every clock on four seeds (`runs/carry_chains.md`).
 The the clean-clone CI runs of 4626c3b and db3a81d passed
-all seven stages in 582 and 586 s, and that of 1bdc4c5 in 840 s. Rows that name no other run give release 1.0 figures, and a row
+all seven stages in 582 and 586 s, that of 1bdc4c5 in 840 s, and that of 51b9eb0, with the carry map, in 957 s. Rows that name no other run give release 1.0 figures, and a row
 marked *main* gives the figure of the run it names on the main branch's RTL.
 Out-of-context figures come from `runs/ooc.md`.
 
@@ -117,7 +117,7 @@ is not built (Known issues).
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of the release: 24 crossings, 0 failures (`runs/pnr_release.md`); *main*: 26 crossings on four seeds of da2376e, 0 failures, the time base's two new crossings at most 1.578 ns against 13.333 ns (`runs/pnr_defects.md`); 26 crossings and 2,181 arcs on four seeds of 1e85c8f, 0 failures (`runs/carry_chains.md`) |
 | No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of the release report none (`runs/pnr_release.md`, `runs/hold.md`); *main*: none on four seeds of da2376e (`runs/pnr_defects.md`) or of 1e85c8f (`runs/carry_chains.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`); *main*: clean-clone CI of 4626c3b passed all seven stages in 582 s, and of 1bdc4c5 in 840 s, synthesis its longest stage at 836 s |
+| CI within twenty minutes | clean-clone CI of 430805f passed all seven stages in 921 s, with the planted faults beside the other stages and a coverage run on the same machine (`runs/release.md`); *main*: clean-clone CI of 4626c3b passed all seven stages in 582 s, of 1bdc4c5 in 840 s, synthesis its longest stage at 836 s, and of 51b9eb0 in 957 s, synthesis 951 s, on a machine that place-and-route runs shared |
 | Planted faults caught | clean-clone CI of 430805f: 11 active rows caught, 0 missed (`flow/faults/faults.tsv`); F008 and F010 shown equivalent and replaced by F012 and F013; F011 and F013 sit in top-level RTL that only the top-level testbench checks; *main*: clean-clone CI of 4626c3b, 11 active rows caught, 0 missed |
 | 40 M/s per port in full-length runs | release rates stage: rate16, rate1000 and backlog1 deliver 40.00 M/s on every port, drain 40.37 to 40.38 M/s (`runs/rates.md`); *main*: `make rates` on 4626c3b, rate16, rate1000 and backlog1 40.00 M/s on every port, drain 40.36 M/s |
 | Testbench covers 90 % of the RTL lines | `make coverage` on a clean clone of 62062ed (RTL of the release): 96.5 % of 2,854 lines over the 22 CI scenarios, a reason for each of the 41 missed blocks (`runs/coverage.md`). The release run's own coverage stage reached the same figure but failed on four missed blocks that had no reason yet (`runs/release.md`) |

@@ -47,7 +47,13 @@ flow: 4 passed, 0 failed
 The netlist smoke test and the four-state run simulate `build/synth/olt_top.v`,
 which yosys writes before the trim, with yosys's own CCU2C model. The trim
 changes no function in that model, since an open CIN is never read and an
-open COUT drives nothing. It was not checked on a device, because no board is
+open COUT drives nothing. `make netlist-smoke` on the netlist of 85f83eb (the
+RTL of da2376e with the project's carry map) passed with the same figures as
+the RTL run of the CI set (the netlist build took 2,980 s on a loaded machine):
+
+```
+smoke PASS sim 720.7 us, sent 396, delivered 396, dropped 0, max latency 2386 ns, min margin 965 quanta, ... model errors 0, bench errors 0, wall 104 s
+``` It was not checked on a device, because no board is
 used.
 
 ## Figures
