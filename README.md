@@ -147,4 +147,4 @@ is not built (Known issues).
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
-| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history without changing the tree (c34eb36, 21d0712, 1e7fdd3 and later), so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of e533d68 passed all seven stages in 1,330 s on a shared machine, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested), and with every planted fault caught, F014 and F017 since the grant unit testbench checks calendar link errors and ECC events on REJOIN and RELEASE offers (`runs/faults_shaping.md`). The calendar now checks each link word a cycle after it arrives (cc4a943), and the restamp sweep borrows idle merge slots (8d9d46a), so the grant unit case `sweep` passes with a longest gap of 8,200 cycles of 8,720. It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic), and the sweep has since added about 120 to 240 LUT4 a slice; with the carry map the design packs 82,601 TRELLIS_COMB (98.8 %) and routes on seed 1 of fd0a113, but `alloc_clk` reaches 66.84 MHz of 75, with routing three quarters of the worst path (First placement and routing), and seeds 2 to 4 were not run; the grant unit reaches 88.20 to 91.13 MHz of 100 out of context on cc4a943, limited by the S2 grant decision; a single backlogged LLID alone on its ring still stops the restamp sweep, because the scheduler's weight read takes the profile read that the sweep needs; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |
+| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history without changing the tree (c34eb36, 21d0712, 1e7fdd3 and later), so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of e533d68 passed all seven stages in 1,330 s on a shared machine, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested), and with every planted fault caught, F014 and F017 since the grant unit testbench checks calendar link errors and ECC events on REJOIN and RELEASE offers (`runs/faults_shaping.md`). The calendar now checks each link word a cycle after it arrives (cc4a943), and the restamp sweep borrows idle merge slots (8d9d46a), so the grant unit case `sweep` passes with a longest gap of 8,200 cycles of 8,720. It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic), and the sweep has since added about 120 to 240 LUT4 a slice; with the carry map the design packs 82,601 TRELLIS_COMB (98.8 %) and routes on seed 1 of fd0a113, but `alloc_clk` reaches 66.84 MHz of 75, with routing three quarters of the worst path (First placement and routing), and the integrated line (5bb5851, with the sweep) packs 83,532 (99.9 %) and routes on all four seeds with no hold violation and every crossing bounded, but `alloc_clk` reaches 67.33 to 68.50 MHz and seed 2 also misses `rx_clk_l` and `tx_clk_l` (Four seeds of the integrated shaping line); the grant unit reaches 88.04, 95.86 and 92.61 MHz of 100 out of context on seeds 1 to 3 of 8a19137 after the S2 grant decision was moved onto registers (The grant decision of S2 at 100 MHz), and that change is not yet placed on the full device or run through CI; collide_shape's bins for a park, a release and a profile write are not in the CI set (`runs/collide_shape.md`); a single backlogged LLID alone on its ring still stops the restamp sweep, because the scheduler's weight read takes the profile read that the sweep needs; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |

@@ -754,3 +754,388 @@ to 63,485 LUT4, 5,854 CCU2C and 1,157 DPR16X4, and packs 85,381 TRELLIS_COMB
 of 83,640 (102.1 %, against 87,776 on 270715b). The run was stopped after
 packing, since the placer needs the design to fit. About 1,750 more sites are
 needed to fit at all, and release 1.0's 89 % would need about 11,000.
+
+### The link check a cycle after the read
+
+On 093c614 the grant unit's worst path ran from the link RAM, whose read has
+no output register and arrives 4.26 ns after the clock, through the link
+decoder's syndrome into the walk's state. The calendar now registers the link
+word and checks it in the next cycle. The raw next LLID still goes straight
+back to the read address, so the walk keeps one LLID a cycle, and the RAM's
+output drives only that address, the wait register and the check register.
+
+- When the check finds a word correctable or uncorrectable, the two reads
+  issued behind it are dropped. The walk then reads the corrected next LLID,
+  or ends on an uncorrectable word, which is zeroed and flushes the slice as
+  before. A walked LLID is released after its check, one cycle later than
+  before, and the link ECC report and its flush come one cycle later too.
+- The release queue stays at four entries, and the walk reads only while it
+  holds at most one LLID, since three words can now be in flight.
+- The walk ends on the check of its last word. To keep a list at its LLIDs
+  plus two cycles, the engine takes the next slot while a walk runs and holds
+  its head until the walk ends. The drain bound was derived again in the
+  specification (2,535 cycles, inside the interface's 2,600).
+- The scrub's write-back also skips a word whose LLID an insertion wrote in
+  the cycle between the read and the check.
+
+The grant unit was timed with the command at the top of this record on
+cc4a943, seeds 1 to 3 side by side, and on 1e7fdd3 (the RTL of 093c614) for
+seeds 2 and 3. The row of 093c614 is the one under *Two steps on the grant
+unit's timing*. The calendar has left the worst path on every seed, and the
+worst path is now the grant decision of S2 (the level
+compare, the merge, `granted` and channel 1's grant) into `s3_stored` or
+`outcome`. Seed 1:
+
+```
+clk-to-q   0.40   0.40 s2_head_quanta_TRELLIS_FF_Q_3.Q
+logic      0.18   4.49 s2_covers_LUT4_B_Z_LUT4_D_Z_LUT4_Z.F
+logic      0.18   6.00 granted_LUT4_Z_D_LUT4_Z.F
+logic      0.18   8.41 u_channel_1.grant_LUT4_Z.F
+logic      0.18  10.37 s2_forwarded_bad_LUT4_C_..._LUT4_Z.F
+setup      0.00  10.97 s3_stored_TRELLIS_FF_Q_59.DI
+```
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 093c614 | 1 | 81.95 | link RAM, link decoder, `lost_found` into `walking` (12.20 ns) |
+| 1e7fdd3 | 2 | 81.31 | `s3_stored`, bucket flags, `enabled`, `granted`, chase `seen` into `s3_stored` (12.30 ns) |
+| 1e7fdd3 | 3 | 82.75 | link RAM, link decoder, `lost_found`, `walking` into `walk_llid` (12.08 ns) |
+| cc4a943 | 1 | 91.13 | `s2_head_quanta`, merge, `granted`, channel 1 grant, `s2_forwarded_bad` into `s3_stored` (10.97 ns) |
+| cc4a943 | 2 | 90.61 | `s3_stored`, merge, `granted`, merge into `outcome` (11.04 ns) |
+| cc4a943 | 3 | 88.20 | `s3_stored`, merge, `granted`, channel 1 grant, `s2_forwarded_bad` into `s3_stored` (11.34 ns) |
+
+The calendar alone, timed with the same script on seed 1
+(`flow/ooc/run_ooc.sh calendar clk 100 rtl/common/secded_enc.sv
+rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv`), went
+from 86.81 MHz on 1e7fdd3, whose RTL matches 093c614 (link RAM, decoder and
+release queue into `walk_llid`, 11.52 ns), to 121.68 MHz. Its worst path is
+now the slot heads' read into the link encoder and the RAM's write data
+(8.22 ns).
+
+Synthesized alone with the command under *Where the calendar's LUT4 go*:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---:|---:|---:|---:|
+| 1e7fdd3 | 682 | 70 | 36 | 418 |
+| cc4a943 | 721 | 70 | 36 | 458 |
+
+The check register, the held head and the hit compare for the scrub cost 39
+LUT4 and 40 flip-flops. The grant unit's synthesis in the timing run grows
+from 7,444 to 7,505 LUT4 and from 2,974 to 3,014 flip-flops.
+
+| Run on cc4a943 | Result |
+|---|---|
+| `TB_JOBS=4 tb/unit/grant/run.sh` | 21 passed, sweep, shape-tight and checker-corrupt failing as expected, as on 1e7fdd3 |
+| `tb/unit/scrub/run.sh` | 18 passed, output unchanged |
+| `tb/unit/replay/run.sh` | 85 passed |
+| `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4 tb/top/run.sh shape_parked shape_alone shape_ecc` | 3 passed, the last of port 2's 990 parked LLIDs back on the ring 1,139 cycles after the profile write |
+
+The grant suite prints the same lines as on 1e7fdd3 except in shape,
+shape-alone and shape-tight, whose releases now land one or two cycles
+later. In shape the parks fall from 3,007 to 2,911, the rates stay at 0.030,
+0.070, 0.150 and 0.300, and the closest approach to the bound moves from 995
+to 1,092 quanta under it to 995 to 1,098 (993 to 994 in shape-alone). The
+store traffic of that run shifts with the offers (2,088 reads retried of
+21,002, against 2,066 of 20,951). shape-tight still fails as planted.
+
+The planted faults F014 and F018 follow their rewritten lines (match 0.92).
+`TB_JOBS=3 TB_BUILD_JOBS=4 python3 flow/faults/run.py --ids F016,F018 --jobs 1`
+on the same RTL catches both, after a baseline of the three shaping scenarios
+that passes. F014 was not run, and the rest of the planted-fault stage was not
+run either.
+
+The grant suite had no link word errors when this was run, so the dropped
+reads were covered only by shape_ecc at the top level. Its calendar scenario
+(b1738b1, with the report latency of 09bae9b) now plants them too. The timing of the whole slice and the
+placement of the whole design were not run.
+
+## The restamp sweep on lent merge slots
+
+The sweep took only cycles without an offer or a merge request, and a turn
+that found none was lost, so the grant unit case sweep (64 LLIDs backlogged,
+40 M/s arriving) left an LLID up to 17,088 cycles without a visit. The
+separate sweep datapath of the earlier design was estimated at about 250 LUT4
+a slice, so it was not built. The sweep now counts the turns it owes, up to
+15, and once two are owed a merge slot lends it the bucket path: the bucket
+read and the weight read in P, the profile read, the multipliers, the check,
+sum and cap, and the bucket write in S3 (09d131a for the *Specification*,
+Restamp sweep and Restamp on a lent slot, and bc727db for the RTL). The
+merge keeps its own dequeue entry and leaves its LLID's bucket alone. The
+sweep adds the refill rounded down to a quarter quantum and writes only a
+clean word whose delta has reached 384 ticks. It drops the write when a pass
+of that LLID writes the word between its read and its write, which four
+compares find in S1. Bucket forwarding skips lent slots in S3 and S4, and a
+pass right behind a lent slot of its own LLID keeps its own bucket and
+compares it with the head that the slot wrote.
+
+A pass whose bucket read lands in the cycle of a sweep write to that LLID
+takes the sweep's word from S5 (87f7678), because a read and a write of one
+address on the RAM's two ports are not relied on. S5 then carries the LLID
+whose bucket was written, so one compare serves both kinds of write
+(8d9d46a).
+
+The case sweep now passes. It also reads every bucket word each 16 cycles
+from period 20,000 and fails a stamp 768 ticks old (8f6ae29). A copy of the
+RTL whose lent slots never write fails that check at 780 to 792 ticks. Seed
+1, `TB_JOBS=4 tb/unit/grant/run.sh` prints the same lines on 8f6ae29, 87f7678
+and 8d9d46a:
+
+```
+sweep: 5038 restamps, longest gap 8200 cycles of 8720
+sweep: 1412 on lent merge slots, 320 bucket words written by them
+sweep: oldest stored stamp 667 ticks of 768
+21 passed, 0 failed
+```
+
+The other cases print the same rates as on 1e7fdd3. In shape the parks went
+from 3,007 to 2,995 and the closest approach to the bound moved by up to 2
+quanta, and in ecc the channel alternations went from 4,229 to 4,235.
+`tb/unit/scrub/run.sh` passed 18 of 18 on each of the three commits. So did
+the four top-level shaping scenarios, built with `TB_BUILD=build/tb TB_JOBS=3
+TB_BUILD_JOBS=4 tb/top/run.sh shape_slow shape_idle shape_mix shape_parked`,
+and every port reported LATE_RESTAMPS 0. On 8d9d46a:
+
+```
+[2307776.4 ns] port 2 shaping: PARKS 992, RELEASES 992, LATE_RESTAMPS 0, INDEX_ERRORS 0, listed 0, grants checked 10359
+4 passed, 0 failed, 0 known misses
+```
+
+The grant unit was synthesized with the command under *Cutting the grant
+pipeline's bucket logic*, and flat with the synthesis step of
+`flow/ooc/run_ooc.sh`:
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | whole unit LUT4 | CCU2C | flat LUT4 | flat CCU2C |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 1e7fdd3 | 2,492 | 322 | 1,657 | 7,684 | 727 | 7,444 | 680 |
+| bc727db | 2,637 | 328 | 1,731 | 7,835 | 733 | 7,599 | 692 |
+| 87f7678 | 2,693 | 328 | 1,753 | 7,876 | 733 | 7,679 | 686 |
+| 8d9d46a | 2,651 | 328 | 1,741 | 7,802 | 733 | 7,686 | 686 |
+
+The sweep adds between 118 and 242 LUT4 a slice by these runs, well over the
+60 aimed at, and no DPR16X4 or MULT18X18D. The spread between two ABC runs of
+one design is about 30 LUT4. Copies of bc727db with one part removed (not
+committed) put about 46 LUT4 in the muxes that keep the merge's LLID and its
+level's low bits apart from the sweep's, and 6 CCU2C in the compare behind a
+lent slot. Taking that compare from the capped level instead saves 19 LUT4
+and 6 CCU2C, but puts two carry chains ahead of channel 1's decision, so it
+was not kept and not timed.
+
+`OOC_SEED=1 flow/ooc/run_ooc.sh grant_pipe clk 100 ...` (the command at the top
+of this record) reaches 85.95 MHz on 8f6ae29, 88.47 MHz on 87f7678 and
+84.90 MHz on 8d9d46a. In all three the worst path is the calendar's walk,
+not the sweep. On 8d9d46a:
+
+```
+clk-to-q  4.26  4.26 Source u_calendar.u_links.memory.0.0.DOB8
+logic     0.18  8.72 Source u_calendar.lost_found_LUT4_Z_D_LUT4_Z.F
+setup     0.00 11.78 Source u_calendar.walk_llid_TRELLIS_FF_Q_8.CE
+```
+
+By `flow/ooc/lut_depth.py` on the flat netlists of 1e7fdd3 and 8d9d46a, the
+LUT levels into `s3_stored` (11) and `s3_level` (10) are unchanged, the
+channels went from 9 to 8 and `s0_side_llid` from 4 to 6, and the sweep's
+write flag takes 8.
+
+What is left:
+
+- An LLID alone on the ring and backlogged still starves the sweep. A copy of
+  the case's check run on backlog1 of bc727db counted 21 visits in 30,442
+  cycles (not committed), while backlog16 and shape kept their longest gaps at
+  8,202 and 8,203 cycles. The passes right behind their own leave the bucket
+  read unused, but the scheduler's weight read serves the offer, so the sweep
+  has no profile index in those cycles. Only a change in the scheduler can
+  lend them.
+- A lent write drops up to a quarter quantum, which is 1 % of the rate below
+  *R* of 267 (12.7 Mb/s) for an LLID that no pass refills for 384 ticks.
+  *R* of 1 and 2 gain nothing from a lent write.
+- The *Interface* table of requests that meet has no row for a lent restamp
+  and a pass of one LLID, whose outcome the *Specification* (Restamp on a lent
+  slot) states. The grant-pipeline model has no restamp sweep, and no model
+  run, other seed, other top-level scenario or `flow/unit_budget.sh` was run.
+
+## First placement and routing of the shaping design
+
+With the carry-chain map and trim of *Room outside the allocator* (Carry
+chains), the netlist of fd0a113 packs 82,601 TRELLIS_COMB of 83,640 (98.8 %)
+and nextpnr places and routes it. `flow/pnr.sh 1` (the steps of `make pnr
+SEED=1`) took 1,063 s to place and about 2,900 s to route on a machine that
+other runs shared. Every clock but `alloc_clk` is met, hold too, and every
+crossing is bounded:
+
+| Clock | Target MHz | Achieved MHz |
+|---|---:|---:|
+| `alloc_clk` | 75.00 | 66.84 (missed) |
+| `ctrl_clk` | 50.00 | 142.67 |
+| `qspi_sck` | 25.00 | 160.51 |
+| `rx_clk_l`, `rx_clk_r` | 150.01 | 190.88, 195.92 |
+| `tx_clk_l`, `tx_clk_r` | 150.01 | 156.49, 188.01 |
+
+```
+alloc_clk path           ns     MHz slack ns  endpoint
+g_port[0]             14.87   67.24    -1.54  g_port[0].u_slice.u_grant.u_chase.merge_llid_TRELLIS_FF_Q.DI
+g_port[1]             14.96   66.84    -1.63  g_port[1].u_slice.u_grant.u_chase.merge_llid_TRELLIS_FF_Q_2.DI
+g_port[2]             14.62   68.40    -1.29  g_port[2].u_slice.u_grant.s3_stored_TRELLIS_FF_Q_10.DI
+g_port[3]             14.24   70.20    -0.91  g_port[3].u_slice.u_store.u_free_list.starving_fetch_TRELLIS_FF_Q.DI
+hold: 0 violation(s) after routing
+cdc: 2973 arcs, 26 crossings, 0 failure(s)
+```
+
+The worst path runs from the scheduler's queue count through the merge pick
+of port 1's chase, 17 LUT levels with 3.06 ns of logic and 11.51 ns of
+routing. Routing takes over three quarters of the path, against about half on
+the release routes, because almost every logic site is used and nets detour
+around full tiles. The grant unit alone reached 88 to 91 MHz on cc4a943, so
+the slice loses about a quarter of its speed on the full device, where
+release 1.0 lost a fifth. Closing `alloc_clk` therefore needs both a faster
+grant unit and more free sites. The placement is
+`runs/pnr_fd0a113_seed1_placement.png`. Seeds 2 to 4 were not run.
+
+## The grant decision of S2 at 100 MHz
+
+The grant unit was timed on bf9a760, the merge of the restamp sweep, with the
+command at the top of this record and `OOC_SEED` set to 1, 2 and 3. Each seed
+ran in its own copy of the tree on its own core. It reaches 87.33, 93.85 and
+89.09 MHz. On seeds 2 and 3 the worst path is the S2 grant decision, and it now
+starts at the bucket compare of a pass right behind a lent slot of its own
+LLID. That compare took the head through the forwarding mux and the level
+through the trust mux, so its carry chain waited for both. The lent-slot
+select, the grant count and the dequeue count followed it into `s3_stored`
+(seed 3):
+
+```
+clk-to-q   0.40   0.40 s3_stored_TRELLIS_FF_Q_84.Q
+logic      0.18   1.90 head_quanta_LUT4_Z_8.F
+logic      0.33   4.13 end of the compare's carry chain
+logic      0.18   5.26 s2_lent_ahead_LUT4_B_Z_LUT4_D.F
+logic      0.18   7.48 granted_LUT4_Z.F
+setup      0.00  11.22 s3_stored_TRELLIS_FF_Q_65.DI (deq_cnt)
+```
+
+On seed 1 the worst path is the write-back's code. The node pick of S3 goes
+through the entry encoder, whose overall parity is taken over the Hamming bits
+after they are formed, into the dequeue RAM's top data bit (11.45 ns, ten LUT
+levels).
+
+Three changes were timed the same way. Each keeps every grant, park, outcome
+and write-back, in the same cycle, and only moves where a value is selected.
+
+| RTL | Change | Seed 1 | Seed 2 | Seed 3 | Worst path of the slowest seed |
+|---|---|---:|---:|---:|---|
+| bf9a760 | | 87.33 | 93.85 | 89.09 | S3 node pick and entry code into the dequeue RAM (11.45 ns) |
+| 1344c33 | S1 registers the trusted sum or the level, and S2 compares it with both heads | 87.91 | 91.29 | 93.72 | chase lookup, grant count and `outcome_next` into `outcome` (11.37 ns) |
+| e721a74 | outcome formed for each grant count, chain position picked in S3 | 87.54 | 91.42 | 92.83 | S1 fresh check, level sum and the trust select into `s2_own` (11.42 ns) |
+| 8a19137 | trust select back in S2, sum and level each compared with both heads | 88.04 | 95.86 | 92.61 | S1 forwarding compares, fresh check and level sum into `s2_total` (11.36 ns) |
+
+With the trust select in S1 (1344c33), every bucket compare of S2 starts at a
+register, and the three chains of the pass's own level became two. The grant
+count then reached `outcome` through the chase lookup's `look_held` and
+`context_free` terms on seed 1, and on seed 2 the lookup reached the chain
+position of `s3_stored` through the merge, the count and the event mux
+(10.95 ns).
+
+e721a74 forms the outcome for each grant count and picks it by the count, as
+the park decision already was, and picks `chain_node` and `next_valid` in S3
+from a register for each count, as the cached nodes already were. Both paths
+left the worst ones. The S1 select, however, sits after the 32-bit level sum,
+which already ended near 10.4 ns, and it became the worst path on seeds 1 and
+3.
+
+8a19137 returns the select to S2. S2 compares the sum and the level each with
+the head of S2 and the head written by S3, four chains on registers, and picks
+by the trust flag and the lent-slot flag, which are registers too. The S2 grant
+decision is off the worst path on every seed:
+
+```
+clk-to-q   0.40   0.40 s1_llid_TRELLIS_FF_Q_9.Q
+logic      0.18   5.09 s5_valid_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+logic      0.18   7.12 s1_full_LUT4_Z.F
+logic      0.18   9.05 s1_total_CCU2C_S1_14_B1_LUT4_Z.F
+setup      0.00  11.36 s2_total_TRELLIS_FF_Q_31.DI
+```
+
+The same S1 path is the worst on seed 2 (10.43 ns), and on seed 3 it is the
+write-back code of bf9a760's seed 1 (10.80 ns).
+
+### Area
+
+From the synthesis step of the same runs (the whole grant unit, flat), and
+the packed logic cells from nextpnr on seed 1:
+
+| RTL | LUT4 | CCU2C | FF | TRELLIS_COMB |
+|---|---:|---:|---:|---:|
+| bf9a760 | 7,737 | 707 | 3,108 | 10,103 |
+| 1344c33 | 7,632 | 701 | 3,079 | 9,986 |
+| e721a74 | 7,679 | 701 | 3,118 | 10,033 |
+| 8a19137 | 7,687 | 713 | 3,147 | 10,065 |
+
+The kept result (8a19137) uses 50 fewer LUT4, 6 more CCU2C and 38 fewer logic
+cells than bf9a760. The 39 flip-flops added hold the chain position and its
+valid bit for each grant count. DP16KD (11), DPR16X4 (156) and MULT18X18D (3)
+did not change.
+
+### Tests
+
+Run on 8a19137:
+
+| Run | Result |
+|---|---|
+| `TB_JOBS=4 tb/unit/grant/run.sh` | 23 passed, 0 failed, every printed line as on bf9a760 |
+| `tb/unit/scrub/run.sh` | 18 passed, output as on bf9a760 |
+| `tb/unit/replay/run.sh` | 85 passed, output as on bf9a760 |
+| `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4 tb/top/run.sh shape_alone shape_mix shape_ecc collide01` | 4 passed, 0 failed, 0 known misses, each summary line as on bf9a760 but for wall time |
+
+The grant suite on 1344c33 and e721a74 also printed the same lines as on
+bf9a760. The suite's sweep case still reports 5,038 restamps and a longest gap
+of 8,200 cycles, and shape reports 2,954 parks and as many releases.
+
+### What is left
+
+100 MHz is not met. The best figure is 88.04 MHz on seed 1 of 8a19137, and
+the three changes above were the attempts on this path. The next paths are
+outside the S2 decision:
+
+- S1 forwards the bucket and the entry's low level bits through the LLID
+  compares and the fresh check, and only then starts the 32-bit level sum
+  (11.36 ns). Taking the level's source as a registered select, or forming
+  the sum for the raw and the forwarded level, would shorten it.
+- The write-back code puts the entry's overall parity after its Hamming bits.
+  Forming that parity directly from the data bits whose codeword position has
+  an even number of ones would put it beside the Hamming bits. The encoder is
+  shared by every SECDED word of the design, so it was not changed here.
+- The merge of a chase return into the head quanta of `s3_stored` stays near
+  11 ns (10.94 ns on seed 2 of e721a74).
+
+The timing of the whole slice, the placement of the whole design, the
+planted-fault stage, the models and `flow/unit_budget.sh` were not run.
+
+## Four seeds of the integrated shaping line
+
+`make pnr-seeds` on 5bb5851 (the carry map, the link check a cycle after the
+read, the restamp sweep on lent merge slots and the grant unit checks of
+F014 and F017, before the S2 changes above) packs 83,532 TRELLIS_COMB of
+83,640 (99.9 %), 931 more than fd0a113, most of them the sweep. All four
+seeds still place and route, with no hold violation and every crossing
+bounded (26 crossings, 2,973 arcs), but none meets `alloc_clk`:
+
+| Seed | `alloc_clk` MHz | Slowest slice | Other misses |
+|---:|---:|---|---|
+| 1 | 67.76 | port 0, chase merge pick into `merge_llid` (14.76 ns) | |
+| 2 | 67.33 | port 2, chase merge pick into `merge_llid` (14.85 ns) | `rx_clk_l` 146.93, `tx_clk_l` 136.26 MHz of 150 |
+| 3 | 68.17 | port 2, free list `starving_fetch` (14.67 ns) | |
+| 4 | 68.50 | port 2, chase merge pick into `merge_llid` (14.60 ns) | |
+
+On every seed the worst `alloc_clk` path has 15 or 16 LUT levels with 2.7 to
+2.9 ns of logic and 11.3 to 11.8 ns of routing. Seed 2 also misses the left
+side's link clocks on a transmit reset fanning out across the slice
+(`tx_rst` into the record FIFO's pop, 3.20 ns of routing in its first step)
+and in the receive aligner, which has not happened below 90 % on the main
+branch. The design is therefore limited by the routing of a full device, and
+`alloc_clk` cannot close without several thousand free sites. The placement
+of seed 1 is `runs/pnr_5bb5851_seed1_placement.png`.
+
+An overall parity taken straight from the data bits in `secded_enc`
+(18222ae, proved equal by SAT at 8 to 54 data bits) was timed with the same
+command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
+LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
+`s2_total`, unchanged in kind, so the encoder was not limiting and the change
+was reverted.

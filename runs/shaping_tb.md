@@ -145,11 +145,20 @@ the CI run of 5d74452 ran 3,035 s with its planted-fault baselines timed out.
 | Single-bit errors in bucket and link words at 40 M/s; double errors flush one slice; writes meeting offers and parked LLIDs | shape_ecc; collide_shape | shape_ecc passed; collide_shape is a known miss |
 | At least 100 forced dual grants of one shaped LLID with each third update | collide_shape | known miss, 29 and 32 dual grants in the weight bin |
 | Idle latency under 1 us with a full bucket; link loss, allocator reset and stopped clock with LLIDs parked | shape_idle, shape_flush | passed, worst idle latency 400 ns |
-| Planted faults in the shaping and calendar logic | rows F014 to F018 (run record *Planted faults in the shaping logic*), F016 and F018 judged by the top-level shaping scenarios, the rest by the grant unit suite | F015, F016 and F018 caught, F018 by the top level only; F014 and F017 missed, so the planted-fault stage fails from fa2663b on |
-| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | expected failure, longest gap 17,088 cycles of 8,720 |
+| Planted faults in the shaping and calendar logic | rows F014 to F018 (run record *Planted faults in the shaping logic*), F016 and F018 judged by the top-level shaping scenarios, the rest by the grant unit suite | F015, F016 and F018 caught, F018 by the top level only; F014 and F017 missed from fa2663b until b1738b1, whose `calendar` and `events` grant unit scenarios catch them |
+| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | passes since the sweep borrows idle merge slots (8d9d46a), longest gap 8,200 cycles of 8,720 and oldest stored stamp 667 ticks of 768; it was an expected failure at 17,088 cycles before. A single backlogged LLID alone on its ring still stops the sweep (21 visits in 30,442 cycles in a copy of `backlog1` with the check, not committed) |
 
 The clean-clone CI run of f971247, which adds the statistics and register
 block cuts, the park decision per grant count and the release queue as a run
 of ones, passed all seven stages in 1,072 s with the same scenario results
 (collide_shape 29 and 32 dual grants). It ran before the rows F014 to F018
 were merged.
+
+The clean-clone CI run of e533d68, which adds the carry-chain map, the link
+check a cycle after the read, the restamp sweep on lent merge slots and the
+grant unit scenarios `calendar` and `events`, passed all seven stages in
+1,330 s on a machine that two place-and-route runs and other builds shared:
+unit suites 11 of 11 (the new flow suite 4 of 4, the grant suite 23 of 23),
+the top-level CI set 32 passed with collide_shape as its only known miss
+(bench errors 2, the weight-bin dual grants), synthesis and pack, and every
+planted fault caught (16 active rows of F001 to F018).
