@@ -8,11 +8,16 @@ mkdir -p "$out"
 mapfile -t files < <(flow/rtl_files.sh)
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
-# Read, elaborate and map
+# Read, elaborate and map, with the project's carry chains for constant carry-ins
 yosys -q -l "$out/yosys.log" -p "
   read_slang -D SYNTHESIS --top $top $cells ${files[*]}
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  synth_ecp5 -nowidelut -top $top -run :map_gates
+  techmap -map flow/ecp5_alu.v t:\$alu
+  synth_ecp5 -nowidelut -top $top -run map_gates: -json $out/$top.json
   tee -o $out/utilization.txt stat
   write_verilog -noattr $out/$top.v
 "
+
+# Leave unused carry pins open so that nextpnr adds no feed cells
+python3 flow/carry_trim.py "$out/$top.json" "$top"
 grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|IDDRX2F|ODDRX2F|CCU2C" "$out/utilization.txt" | head -20

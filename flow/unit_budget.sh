@@ -22,8 +22,10 @@ mapfile -t files < <(cd "$src" && flow/rtl_files.sh)
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # Take the synth_ecp5 options of the commit's own flow
-mapfile -t options < <(sed -n 's/^ *synth_ecp5 \(.*\)-top .*/\1/p' "$src/flow/synth.sh")
-[ ${#options[@]} -eq 1 ] || { echo "unit-budget: FAIL, no single synth_ecp5 line in flow/synth.sh"; exit 1; }
+# The instances are mapped with the stock carry chains, as the release 1.0
+# baseline was, also where the flow maps its own.
+mapfile -t options < <(sed -n 's/^ *synth_ecp5 \(.*\)-top .*/\1/p' "$src/flow/synth.sh" | sort -u)
+[ ${#options[@]} -eq 1 ] || { echo "unit-budget: FAIL, no single set of synth_ecp5 options in flow/synth.sh"; exit 1; }
 echo "unit-budget: synth_ecp5 options: ${options[0]}"
 
 # Synthesize the flat design for scale, exactly as the flow does

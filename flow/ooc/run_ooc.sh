@@ -27,9 +27,12 @@ mkdir -p "$out"
 echo "run_ooc: synthesizing $top"
 yosys -q -l "$out/yosys.log" -p "
   read_slang -D SYNTHESIS --top $top rtl/common/olt_pkg.sv $*
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  synth_ecp5 -nowidelut -top $top -run :map_gates
+  techmap -map flow/ecp5_alu.v t:\$alu
+  synth_ecp5 -nowidelut -top $top -run map_gates: -json $out/$top.json
   tee -q -o $out/utilization.txt stat
 " > /dev/null
+python3 flow/carry_trim.py "$out/$top.json" "$top"
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21)$' "$out/utilization.txt" | sed 's/^/  /'
 
 # Constrain the clock before packing
