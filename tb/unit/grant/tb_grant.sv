@@ -104,6 +104,12 @@ module tb_grant;
   logic              index_error;
   logic [LLID_W-1:0] index_error_llid;
   logic [LLID_W:0]   ring_count;
+  logic              link_scrub_req = 1'b0;
+  logic              link_scrub_force = 1'b0;
+  logic [LLID_W-1:0] link_scrub_llid = '0;
+  logic              link_scrub_take;
+  ecc_report_t       ecc_calendar;
+  logic [LLID_W:0]   calendar_count;
 
   assign rd_gnt = rd_req && rd_allow;
 
@@ -187,22 +193,22 @@ module tb_grant;
     .stat_drop_n       (stat_drop_n),
     .scrub_req         (1'b0),
     .scrub_force       (1'b0),
-    .scrub_llid        ('0),
+    .scrub_llid        (link_scrub_llid),
     .scrub_take        (),
-    .link_scrub_req   (1'b0),
-    .link_scrub_force (1'b0),
-    .link_scrub_take  (),
+    .link_scrub_req   (link_scrub_req),
+    .link_scrub_force (link_scrub_force),
+    .link_scrub_take  (link_scrub_take),
     .ecc_dequeue       (),
     .ecc_shadow        (),
     .ecc_bucket        (),
-    .ecc_calendar      (),
+    .ecc_calendar      (ecc_calendar),
     .late_restamp      (),
     .index_landed      (index_landed),
     .release_valid     (release_valid),
     .release_llid      (release_llid),
     .release_taken     (release_taken),
     .park_event        (park_event),
-    .calendar_count    (),
+    .calendar_count    (calendar_count),
     .calendar_draining (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
@@ -749,14 +755,8 @@ module tb_grant;
       "handoff": begin
         replay_step();
       end
-      "shape": begin
-        // Keep every LLID backlogged with 256-byte frames
-        for (int l = 0; l < active_llids; l++) begin
-          int waiting;
-          waiting = expected[l].size();
-          foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
-          if (waiting < 4 && $urandom_range(3) == 0) arrivals.push_back('{llid: l, length: 256});
-        end
+      "shape", "calendar": begin
+        keep_backlogged(active_llids);
       end
       "fill": begin
         if ($urandom_range(399) == 0) begin
@@ -767,6 +767,16 @@ module tb_grant;
         offer_load(0, active_llids, 1518);
       end
     endcase
+  endtask
+
+  // Keep the first LLIDs backlogged with 256-byte frames
+  task automatic keep_backlogged(input int llids);
+    for (int l = 0; l < llids; l++) begin
+      int waiting;
+      waiting = expected[l].size();
+      foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+      if (waiting < 4 && $urandom_range(3) == 0) arrivals.push_back('{llid: l, length: 256});
+    end
   endtask
 
   // Offer random frames at a fraction of the two channels' rate
@@ -1049,6 +1059,7 @@ module tb_grant;
         if (rd_req) fail("store read during the flush");
         if (free_en[0] || free_en[1]) fail("node freed during the flush");
         if (drain_valid) fail("drain during the flush");
+        if (release_valid) fail($sformatf("llid %0d released during the flush", release_llid));
       end
       if (grant_scan_done) begin
         for (int l = 0; l < NUM_LLID; l++) begin
@@ -1057,6 +1068,9 @@ module tb_grant;
                            expected[l].size()));
           dropped[l] = 0;
         end
+        if (calendar_count != '0)
+          fail($sformatf("%0d llids left in the calendar after the flush", calendar_count));
+        end_link_flush();
         $display("flush %0d: scan done after %0d cycles", flushes, period - flush_started);
         reset_models();
         flushing <= 1'b0;
@@ -1193,6 +1207,7 @@ module tb_grant;
     end else if (started) begin
       check_outputs();
       check_shape();
+      if (scenario == "calendar") check_links();
       serve_store();
       run_flush();
       make_traffic();
@@ -1299,6 +1314,10 @@ module tb_grant;
         run_cycles    = 60000;
         void'($value$plusargs("llids=%d", active_llids));
       end
+      "calendar": begin
+        active_llids  = 16;
+        run_cycles    = 60000;
+      end
       "weight": begin
         active_llids  = 3;
         run_cycles    = 20000;
@@ -1345,29 +1364,42 @@ module tb_grant;
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
       case (scenario)
-        "rate16", "rate1000", "shape": value = 1;
+        "rate16", "rate1000", "shape", "calendar": value = 1;
         "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
       u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
-      if (scenario == "shape" && l < SHAPED) begin
-        u_scheduler.weight_table[l].index = PROFILE_W'(l + 1);
+      if (profile_of(l) != 0) begin
+        u_scheduler.weight_table[l].index = PROFILE_W'(profile_of(l));
         {u_scheduler.weight_table[l].parity_odd, u_scheduler.weight_table[l].parity_even} =
-          index_parity(PROFILE_W'(l + 1));
+          index_parity(PROFILE_W'(profile_of(l)));
       end
       weight_model[l] = 16'(value);
       index_model[l]  = u_scheduler.weight_table[l];
     end
-    if (scenario == "shape") write_profiles();
+    if (profile_of(0) != 0) write_profiles();
     @(posedge clk);
   endtask
 
   // Shape the first LLIDs, each with a profile of its own
+  // The calendar scenario puts every LLID on one slow profile with a small
+  // burst, so that most of them wait on the calendar's lists at any time.
   localparam int SHAPED = 4;
   localparam int SHAPE_BURST = 600;
   localparam int SHAPE_FRAME = 1023;
+  localparam int SLOW_PROFILE = 5;
+  localparam real SLOW_RATE = 0.005;
+  localparam int SLOW_BURST = 64;
   const real shape_rate [SHAPED] = '{0.03, 0.07, 0.15, 0.3};
+
+  function automatic int profile_of(input int llid);
+    case (scenario)
+      "shape":    return llid < SHAPED ? llid + 1 : 0;
+      "calendar": return llid < active_llids ? SLOW_PROFILE : 0;
+      default:           return 0;
+    endcase
+  endfunction
   longint shape_granted [SHAPED];
   longint shape_window [SHAPED];
   int     shape_start = -1;
@@ -1375,21 +1407,26 @@ module tb_grant;
   int     shape_burst_checked = SHAPE_BURST;
   int     shape_frame_checked = SHAPE_FRAME;
 
+  task automatic write_profile(input int index, input real peak, input int burst);
+    longint rate;
+    int     length;
+    longint mantissa;
+
+    rate   = longint'(peak * real'(1 << 19));
+    length = $clog2(rate + 1);
+    mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
+    u_grant.u_profiles.rate_part[index]  = {21'(rate), 5'(length), 12'(mantissa)};
+    u_grant.u_profiles.burst_part[index] = 16'(burst);
+  endtask
+
   task automatic write_profiles();
     for (int l = 0; l < SHAPED; l++) begin
-      longint rate;
-      int     length;
-      longint mantissa;
-
-      rate   = longint'(shape_rate[l] * real'(1 << 19));
-      length = $clog2(rate + 1);
-      mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
-      u_grant.u_profiles.rate_part[l + 1]  = {21'(rate), 5'(length), 12'(mantissa)};
-      u_grant.u_profiles.burst_part[l + 1] = 16'(SHAPE_BURST);
+      write_profile(l + 1, shape_rate[l], SHAPE_BURST);
       shape_granted[l] = 0;
       shape_window[l]  = 0;
       shape_worst[l]   = -1000000;
     end
+    write_profile(SLOW_PROFILE, SLOW_RATE, SLOW_BURST);
   endtask
 
   // Check every grant of a shaped LLID against its rate and burst
@@ -1485,6 +1522,179 @@ module tb_grant;
     end
   endtask
 
+  // Put errors into calendar links
+  // A link word is read only by the walk and the scrub, so errors go into
+  // the words of LLIDs waiting on the calendar's lists, in a cycle without a
+  // walk. Each must be reported exactly once, by the read that finds it.
+  int link_fault [NUM_LLID];
+  int link_scrubbed [int];
+  bit link_scrub_done = 1'b0;
+  int link_scrub_wait = 0;
+  int link_next_plant = 1000;
+  int link_singles = 0;
+  int link_walk_fixes = 0;
+  int link_scrub_fixes = 0;
+  int link_clean_reads = 0;
+  int link_losses = 0;
+  int link_lost_llid = -1;
+  int link_lost_period = -1;
+  int link_recheck = -1;
+
+  function automatic bit link_quiet();
+    return !u_grant.u_calendar.walking && !u_grant.u_calendar.op_take
+           && !u_grant.u_calendar.wipe && !link_scrub_req;
+  endfunction
+
+  function automatic int listed_llid();
+    int first;
+    first = $urandom_range(active_llids - 1);
+    for (int i = 0; i < active_llids; i++) begin
+      int llid;
+      llid = (first + i) % active_llids;
+      if (u_grant.u_calendar.listed[llid] && link_fault[llid] == 0) return llid;
+    end
+    return -1;
+  endfunction
+
+  task automatic flip_link(input int llid, input int count);
+    int width;
+    int first;
+    width = u_grant.u_calendar.u_links.backdoor_width();
+    first = $urandom_range(width - 1);
+    u_grant.u_calendar.u_links.backdoor_flip(10'(llid), first);
+    if (count == 2) begin
+      int second;
+      second = (first + 1 + $urandom_range(width - 2)) % width;
+      u_grant.u_calendar.u_links.backdoor_flip(10'(llid), second);
+    end
+    link_fault[llid] = count;
+  endtask
+
+  task automatic ask_link_scrub(input int llid);
+    link_scrub_req   = 1'b1;
+    link_scrub_force = 1'b0;
+    link_scrub_llid  = 10'(llid);
+    link_scrub_wait  = 0;
+  endtask
+
+  function automatic bit links_clean();
+    for (int l = 0; l < active_llids; l++) if (link_fault[l] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    // Hold a scrub read until taken, and force it after 16 cycles as the scrub does
+    if (link_scrub_done) begin
+      link_scrub_req   = 1'b0;
+      link_scrub_force = 1'b0;
+      link_scrub_done  = 1'b0;
+    end else if (link_scrub_req) begin
+      link_scrub_wait++;
+      if (link_scrub_wait >= 16) link_scrub_force = 1'b1;
+    end
+
+    if (!rst && started && scenario == "calendar" && !flushing && period < run_cycles) begin
+      int llid;
+
+      // Read a lost word again once the flush is over
+      if (link_recheck >= 0 && link_quiet()) begin
+        ask_link_scrub(link_recheck);
+        link_recheck = -1;
+      end
+
+      // Single errors for the walk, then for the scrub, then some clean scrub reads
+      if (period >= link_next_plant && period < 40000 && link_quiet()) begin
+        llid = listed_llid();
+        if (llid >= 0) begin
+          link_next_plant = period + (period < 24000 ? 150 : 400);
+          if (period < 24000 || $urandom_range(2) != 0) begin
+            flip_link(llid, 1);
+            link_singles++;
+          end
+          if (period >= 24000) ask_link_scrub(llid);
+        end
+      end
+
+      // Double errors once every single one is reported, the first for the
+      // walk and the second for the scrub
+      if (link_losses < 2 && link_lost_llid < 0 && period >= 42000 + 8000 * link_losses
+          && links_clean() && link_quiet()) begin
+        llid = listed_llid();
+        if (llid >= 0) begin
+          flip_link(llid, 2);
+          if (link_losses == 1) ask_link_scrub(llid);
+          $display("calendar: double error in the link word of llid %0d at period %0d", llid,
+                   period);
+        end
+      end
+    end
+  end
+
+  // Check every link report against the errors put in
+  task automatic check_links();
+    int  llid;
+    bit  by_scrub;
+
+    if (link_scrub_take) begin
+      link_scrub_done = 1'b1;
+      link_scrubbed[period] = int'(link_scrub_llid);
+    end
+    // Match a report to the scrub read two cycles before it
+    by_scrub = 1'b0;
+    if (link_scrubbed.exists(period - 2)) begin
+      llid     = link_scrubbed[period - 2];
+      by_scrub = ecc_calendar.address == NODE_W'(llid);
+      if (!ecc_calendar.corrected && !ecc_calendar.uncorrectable && link_fault[llid] == 0)
+        link_clean_reads++;
+      link_scrubbed.delete(period - 2);
+    end
+
+    if (link_lost_llid >= 0 && period == link_lost_period + 4
+        && u_grant.u_calendar.u_links.memory[link_lost_llid] != '0)
+      fail($sformatf("lost link word of llid %0d not rewritten as zero", link_lost_llid));
+    if (release_taken && int'(release_llid) == link_lost_llid)
+      fail($sformatf("llid %0d released after its link word was lost", link_lost_llid));
+
+    if (ecc_calendar.corrected || ecc_calendar.uncorrectable) begin
+      llid = int'(ecc_calendar.address);
+      if (ecc_calendar.corrected && ecc_calendar.uncorrectable)
+        fail($sformatf("link word of llid %0d reported corrected and uncorrectable", llid));
+      if (ecc_calendar.scrub != by_scrub)
+        fail($sformatf("link report of llid %0d has scrub flag %0d, expected %0d", llid,
+                       ecc_calendar.scrub, by_scrub));
+      if ((ecc_calendar.corrected && !ecc_corrected)
+          || (ecc_calendar.uncorrectable && !ecc_uncorrectable))
+        fail($sformatf("link report of llid %0d missing from the slice's ECC outputs", llid));
+      if (link_fault[llid] != (ecc_calendar.corrected ? 1 : 2)) begin
+        fail($sformatf("link word of llid %0d reported %s with %0d bits flipped", llid,
+                       ecc_calendar.corrected ? "corrected" : "uncorrectable", link_fault[llid]));
+      end else if (ecc_calendar.corrected) begin
+        if (by_scrub) link_scrub_fixes++;
+        else          link_walk_fixes++;
+      end else begin
+        // Flush as the slice does
+        link_losses++;
+        link_lost_llid   = llid;
+        link_lost_period = period;
+        flush_at.push_back(period + 1);
+        $display("calendar: lost link word of llid %0d reported at period %0d, scrub %0d", llid,
+                 period, by_scrub);
+      end
+      link_fault[llid] = 0;
+    end
+
+    // The walk releases an LLID only after its own word is checked
+    if (release_taken && link_fault[release_llid] != 0)
+      fail($sformatf("llid %0d released with its link error unreported", release_llid));
+  endtask
+
+  // Forget the errors that the flush took with the lists
+  task automatic end_link_flush();
+    if (link_lost_llid >= 0) link_recheck = link_lost_llid;
+    link_lost_llid = -1;
+    for (int l = 0; l < NUM_LLID; l++) link_fault[l] = 0;
+  endtask
+
   // Main sequence
   initial begin
     int queued;
@@ -1534,6 +1744,10 @@ module tb_grant;
       fail($sformatf("%0d nodes free and %0d parked at the end, expected %0d free",
                      free_list.size(), parked_count, NUM_NODES));
     if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
+    for (int l = 0; l < NUM_LLID; l++) begin
+      if (link_fault[l] != 0)
+        fail($sformatf("error in the link word of llid %0d never reported", l));
+    end
 
     if (scenario == "sweep") begin
       for (int l = 0; l < NUM_LLID; l++)
@@ -1605,6 +1819,13 @@ module tb_grant;
                    l, rate, shape_rate[l], -shape_worst[l]);
           if (rate < 0.97 * shape_rate[l] || rate > 1.01 * shape_rate[l]) passed = 1'b0;
         end
+      end
+      "calendar": begin
+        $display("calendar: %0d single errors, %0d corrected by the walk and %0d by the scrub, %0d clean scrub reads",
+                 link_singles, link_walk_fixes, link_scrub_fixes, link_clean_reads);
+        $display("calendar: %0d lost words, %0d flushes", link_losses, flushes);
+        if (link_walk_fixes < 50 || link_scrub_fixes < 10 || link_clean_reads < 5
+            || link_losses != 2 || flushes != 2) passed = 1'b0;
       end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);
