@@ -51,7 +51,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -83,6 +83,7 @@ run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1
 run_scenario calendar PASS
+run_scenario events PASS
 
 # A bound that leaves out half the burst and the frame must catch the first burst
 run_scenario shape-tight FAIL +burst_checked=300 +frame_checked=0

@@ -758,6 +758,13 @@ module tb_grant;
       "shape", "calendar": begin
         keep_backlogged(active_llids);
       end
+      "events": begin
+        // Send the unshaped LLIDs single frames, so that their drains can race
+        keep_backlogged(SHAPED);
+        if ($urandom_range(39) == 0)
+          arrivals.push_back('{llid: SHAPED + $urandom_range(active_llids - SHAPED - 1),
+                               length: 64 + $urandom_range(236)});
+      end
       "fill": begin
         if ($urandom_range(399) == 0) begin
           arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
@@ -1208,6 +1215,8 @@ module tb_grant;
       check_outputs();
       check_shape();
       if (scenario == "calendar") check_links();
+      if (scenario == "events") check_events();
+      if (scenario == "calendar" || scenario == "events") check_service();
       serve_store();
       run_flush();
       make_traffic();
@@ -1318,6 +1327,11 @@ module tb_grant;
         active_llids  = 16;
         run_cycles    = 60000;
       end
+      "events": begin
+        active_llids  = 12;
+        run_cycles    = 60000;
+        race_percent  = 60;
+      end
       "weight": begin
         active_llids  = 3;
         run_cycles    = 20000;
@@ -1364,7 +1378,7 @@ module tb_grant;
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
       case (scenario)
-        "rate16", "rate1000", "shape", "calendar": value = 1;
+        "rate16", "rate1000", "shape", "calendar", "events": value = 1;
         "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
@@ -1395,8 +1409,8 @@ module tb_grant;
 
   function automatic int profile_of(input int llid);
     case (scenario)
-      "shape":    return llid < SHAPED ? llid + 1 : 0;
-      "calendar": return llid < active_llids ? SLOW_PROFILE : 0;
+      "shape", "events": return llid < SHAPED ? llid + 1 : 0;
+      "calendar":        return llid < active_llids ? SLOW_PROFILE : 0;
       default:           return 0;
     endcase
   endfunction
@@ -1518,6 +1532,76 @@ module tb_grant;
                          shape_granted[l], allowed));
         if (int'(real'(shape_granted[l]) - allowed) > shape_worst[l])
           shape_worst[l] = int'(real'(shape_granted[l]) - allowed);
+      end
+    end
+  endtask
+
+  // Follow every LLID through parking
+  // An LLID is parked from its PARKED outcome until the calendar releases it,
+  // and released until the offer of its RELEASE entry resolves. Its stored
+  // parked bit may be set only in those two states, and while it is parked
+  // every write must keep the bit. A flush clears both with the tables.
+  typedef enum {AWAY_NONE, AWAY_PARKED, AWAY_RELEASED} away_e;
+
+  away_e park_state [NUM_LLID];
+  bit    stored_parked [NUM_LLID];
+  int    service_since [NUM_LLID];
+
+  always @(posedge clk) begin
+    if (rst || u_grant.tables_clear) begin
+      for (int l = 0; l < NUM_LLID; l++) begin
+        park_state[l]    = AWAY_NONE;
+        stored_parked[l] = 1'b0;
+      end
+    end else if (started && !flushing) begin
+      int llid;
+
+      // Take the outcome before the release, since both can name one LLID
+      if (outcome_valid && outcome != OUT_NONE) begin
+        llid = int'(outcome_llid);
+        if (outcome == OUT_PARKED) begin
+          if (park_state[llid] == AWAY_PARKED) fail($sformatf("llid %0d parked twice", llid));
+          park_state[llid] = AWAY_PARKED;
+        end else if (park_state[llid] == AWAY_PARKED) begin
+          fail($sformatf("parked llid %0d offered with outcome %s", llid, outcome.name()));
+        end else begin
+          park_state[llid] = AWAY_NONE;
+        end
+      end
+
+      if (release_taken) begin
+        llid = int'(release_llid);
+        if (park_state[llid] != AWAY_PARKED)
+          fail($sformatf("llid %0d released while %s", llid, park_state[llid].name()));
+        park_state[llid] = AWAY_RELEASED;
+      end
+
+      // Check the parked bit of every entry written, except a lost word's
+      if (u_grant.entry_wr_en && !u_grant.s3_bad) begin
+        llid = int'(u_grant.entry_wr_addr);
+        stored_parked[llid] = u_grant.s3_entry.parked;
+        if (stored_parked[llid] && park_state[llid] == AWAY_NONE)
+          fail($sformatf("llid %0d written parked outside the calendar", llid));
+        if (!stored_parked[llid] && park_state[llid] == AWAY_PARKED)
+          fail($sformatf("llid %0d written unparked while in the calendar", llid));
+      end
+    end
+  end
+
+  // Check that a backlogged LLID off the calendar is granted again
+  localparam int SERVICE_BOUND = 3000;
+
+  task automatic check_service();
+    for (int l = 0; l < active_llids; l++) begin
+      bit granted_now;
+      granted_now = (grant[0].valid && int'(grant[0].llid) == l)
+                    || (grant[1].valid && int'(grant[1].llid) == l);
+      if (granted_now || flushing || expected[l].size() == 0 || park_state[l] == AWAY_PARKED) begin
+        service_since[l] = period;
+      end else if (period - service_since[l] > SERVICE_BOUND) begin
+        fail($sformatf("llid %0d has %0d descriptors and no grant for %0d cycles off the calendar",
+                       l, expected[l].size(), period - service_since[l]));
+        service_since[l] = period;
       end
     end
   endtask
@@ -1695,6 +1779,42 @@ module tb_grant;
     for (int l = 0; l < NUM_LLID; l++) link_fault[l] = 0;
   endtask
 
+  // Bring ECC events onto REJOIN and RELEASE offers
+  // A dequeue or shadow word flipped as its LLID returns to the ring is read
+  // first by that LLID's offer, which must write the parked bit clear. One
+  // flush is started with a RELEASE offer in S1, so that it meets the offer
+  // in S2.
+  int event_plants = 0;
+  int event_met [2][2];
+  int event_flush_met = 0;
+  bit event_flushed = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst && started && scenario == "events" && !flushing && period < run_cycles) begin
+      if (join_valid && join_entry.join_kind == JOIN_REJOIN) begin
+        upset(int'(join_entry.llid), event_plants % 2 == 1);
+        event_plants++;
+      end
+      if (release_valid && release_taken) begin
+        upset(int'(release_llid), event_plants % 2 == 1);
+        event_plants++;
+      end
+    end
+  end
+
+  task automatic check_events();
+    if (u_grant.s2_offer && (u_grant.is_rejoin || u_grant.is_release)) begin
+      if (u_grant.s2_bad && !u_grant.s2_ahead) event_met[u_grant.is_release][0]++;
+      if (u_grant.s2_shadow_bad) event_met[u_grant.is_release][1]++;
+      if (flushing && u_grant.is_release) event_flush_met++;
+    end
+    if (period >= 30000 && !event_flushed && !flushing && u_grant.s1_valid && !u_grant.s1_scan
+        && !u_grant.s1_merge && u_grant.s1_kind == JOIN_RELEASE) begin
+      flush_at.push_back(period);
+      event_flushed = 1'b1;
+    end
+  endtask
+
   // Main sequence
   initial begin
     int queued;
@@ -1745,6 +1865,9 @@ module tb_grant;
                      free_list.size(), parked_count, NUM_NODES));
     if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
     for (int l = 0; l < NUM_LLID; l++) begin
+      if (park_state[l] != AWAY_NONE || stored_parked[l])
+        fail($sformatf("llid %0d %s at the end, parked bit %0d", l, park_state[l].name(),
+                       stored_parked[l]));
       if (link_fault[l] != 0)
         fail($sformatf("error in the link word of llid %0d never reported", l));
     end
@@ -1826,6 +1949,13 @@ module tb_grant;
         $display("calendar: %0d lost words, %0d flushes", link_losses, flushes);
         if (link_walk_fixes < 50 || link_scrub_fixes < 10 || link_clean_reads < 5
             || link_losses != 2 || flushes != 2) passed = 1'b0;
+      end
+      "events": begin
+        $display("events: %0d words flipped, REJOIN offers met %0d dequeue and %0d shadow errors, RELEASE offers %0d and %0d",
+                 event_plants, event_met[0][0], event_met[0][1], event_met[1][0], event_met[1][1]);
+        $display("events: %0d RELEASE offers met the flush, %0d flushes", event_flush_met, flushes);
+        if (event_met[0][0] < 10 || event_met[0][1] < 10 || event_met[1][0] < 10
+            || event_met[1][1] < 10 || event_flush_met == 0 || flushes != 1) passed = 1'b0;
       end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);
