@@ -84,3 +84,40 @@ CI runs six checks at a time. The stage was not run that way here. Instead, the 
 | F001 to F018 | 26 | 5,025 s | 1,038 s |
 
 By this estimate the new rows add about 240 s, and the stage stays inside the twenty minutes that CI aims at, with every check far inside its 1,500 s. CI builds with five jobs beside its other stages, so the replay is an estimate and not a CI figure.
+
+## Grant unit checks for F014 and F017
+
+F014 and F017 are no longer missed. Two scenarios and one invariant were added to the grant unit testbench (25775a7 and b1738b1), and the RTL and the fault table are unchanged.
+
+The `calendar` scenario puts 16 LLIDs on one slow profile (0.005 quanta per real-time quantum, burst 64 quanta), so most of them wait on the calendar's lists. Single-bit errors go into the link words of listed LLIDs in cycles without a walk, first for the walk and then for the scrub, which the testbench drives through the link scrub port. Every error must give exactly one corrected report with the LLID as its address and the right scrub flag, raise `ecc_corrected` in the same cycle, and come before the LLID is released. Then one double-bit error is found by the walk and one by the scrub. Each must give one uncorrectable report, a zero link word four cycles later, no release of its LLID and a flush. After the flush the testbench reads the lost word again and expects no report.
+
+The `events` scenario keeps four shaped LLIDs backlogged and sends eight unshaped LLIDs single frames whose drains race an arrival, so enqueue sends REJOIN. At every REJOIN the testbench sends and every release the scheduler takes, it flips one bit of that LLID's dequeue or shadow word, so the returning offer is the first pass to read it. One flush is started with a RELEASE offer in S1, so that it meets the offer in S2. The scenario fails unless each of the four pairings (REJOIN or RELEASE, dequeue or shadow word) is met at least ten times and the flush meets a RELEASE offer. A backlogged LLID that is not parked must be granted within 3,000 cycles.
+
+Every scenario now follows each LLID through parking. An LLID is parked from its PARKED outcome until its release is taken, and released until its RELEASE offer resolves. A second park, a release of an LLID that is not parked, and any dequeue entry written with the parked bit set for an LLID in neither state fail the run. Every flush also checks that nothing is released while it runs and that the calendar is empty when the scan ends.
+
+### Results
+
+You can repeat the runs with `TB_TIMEOUT=900 TB_BUILD_JOBS=4 python3 flow/faults/run.py --ids F014,F017 --jobs 2 --timeout 2400` and `python3 flow/faults/run.py --ids F015`. Both were run on b1738b1. The driver found each line where the table puts it, F014 now at `calendar.sv:507` and F017 at `grant_pipe.sv:1619`, and the unmutated grant suite passed as the baseline of both runs (74 s and 85 s).
+
+| Row | Result | Failing scenario | First error | Check time |
+|---|---|---|---|---:|
+| F014 | caught (22 passed, 1 failed) | calendar | `ERROR period 1603: llid 14 released with its link error unreported` | 72 s |
+| F017 | caught (22 passed, 1 failed) | events | `ERROR period 19: llid 5 written parked outside the calendar` | 68 s |
+| F015 | caught (22 passed, 1 failed) | shape | `ERROR period 2699: read-back of llid 900 took 199 cycles` | 86 s |
+
+With F017 the first REJOIN of LLID 5 met its flipped dequeue word in S2 at period 18, and the entry was written parked in the next cycle. With F014 the walk corrects every planted word and releases the LLID, but no report comes.
+
+The calendar scenario was also run once with F018 planted by hand in a copy of the tree, outside the driver, and failed. Without the uncorrectable report no flush starts, and the LLIDs behind the lost word are still busy at the end. F018 stays judged by the top level.
+
+### Suite time
+
+| Commit | Command | Result | Wall time |
+|---|---|---|---:|
+| 1e7fdd3 | `TB_JOBS=4 tb/unit/grant/run.sh` | 21 passed, 0 failed | 54.5 s |
+| b1738b1 | `TB_JOBS=4 tb/unit/grant/run.sh` | 23 passed, 0 failed | 54.2 s |
+
+The new scenarios simulate in 2.1 s and 1.5 s, so the build still sets the suite's time. Both runs had a load average of about 5 on 15 cores. The two new scenarios also passed at seeds 2 to 8 (`+seed=<n>`).
+
+### Not run
+
+The whole planted-fault stage was not run again, and neither were the top-level shaping scenarios. `sweep` remains the suite's expected failure.
