@@ -43,9 +43,9 @@ TB ERROR at 601586.7 ns: port 2: 0 flush notices after one uncorrectable word
 
 The grant unit suite was also run once on the mutated tree of each top-level row (`TB_JOBS=2 tb/unit/grant/run.sh` in `build/faults/<row>/src`). With F016 it failed `shape` (20 passed, 1 failed, 90 s), so F016 is not a fault that only the top level sees. With F018 it passed (21 passed, 0 failed, 93 s), because the unit testbench plants no error in the calendar's link table. Only shape_ecc catches F018.
 
-## Known misses
+## Misses on the first run
 
-F014 and F017 change behaviour, so both stay active, and the planted-fault stage of CI fails on them until a check catches them.
+F014 and F017 change behaviour, so both stayed active, and the planted-fault stage of CI failed on them until the grant unit testbench gained the checks of *Grant unit checks for F014 and F017* below.
 
 With F014 the slice's corrected ECC count misses every link word that the calendar walk or the scrub corrects. The word is still corrected and rewritten. The grant unit testbench leaves `ecc_calendar` open and plants no link error, so it cannot see the fault. shape_ecc plants link errors at the top level, but it was not run with F014.
 
