@@ -250,19 +250,29 @@ module calendar
     .rd_data (link_rd_code)
   );
 
-  link_t link_fixed;
-  link_t link_raw;
-  logic  link_corrected;
-  logic  link_uncorrectable;
+  // Check each link word a cycle after it arrives
+  // The RAM's output has no register, so it only steers the walk's next read
+  // and the decoder starts from a register of its own.
+  logic [LINK_P+LINK_W-1:0] check_code;
+  logic [LLID_W-1:0]        check_llid;
+  logic                     check_walk;
+  logic                     check_scrub;
+  logic                     check_hit;
+  link_t                    link_fixed;
+  link_t                    link_raw;
+  logic                     link_corrected;
+  logic                     link_uncorrectable;
+  logic                     walk_bad;
 
   secded_dec #(.DATA_W(LINK_W)) u_link_check (
-    .code          (link_rd_code),
+    .code          (check_code),
     .data          (link_fixed),
     .corrected     (link_corrected),
     .uncorrectable (link_uncorrectable)
   );
 
   assign link_raw = link_t'(link_rd_code[LINK_W-1:0]);
+  assign walk_bad = check_walk && (link_corrected || link_uncorrectable);
 
   // Release engine
   // Each tick owes its due slots, at most three, and the engine takes them in
@@ -278,10 +288,25 @@ module calendar
   logic              read_scrub;
   logic              take_want;
   logic [SLOT_W-1:0] take_slot;
+  logic              taken_list;
+  logic              next_valid;
+  logic [LLID_W-1:0] next_head;
   logic              walk_start;
+  logic [LLID_W-1:0] start_llid;
 
-  assign walk_start = op_take && slot_read.valid;
-  assign take_want  = !wipe && (draining || owed != '0) && !walking && !walk_start;
+  // Take the next slot while a walk runs, and keep its head until the walk
+  // ends, so the check at the end of each list costs no cycle
+  assign taken_list = op_take && slot_read.valid;
+  assign walk_start = !walking && (taken_list || next_valid);
+  assign start_llid = next_valid ? next_head : slot_read.next;
+  assign take_want  = !wipe && (draining || owed != '0) && !next_valid && !taken_list;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)    next_valid <= 1'b0;
+    else if (walk_start) next_valid <= 1'b0;
+    else if (taken_list) next_valid <= 1'b1;
+    if (taken_list) next_head <= slot_read.next;
+  end
 
   always_comb begin
     take_slot = drain_slot;
@@ -292,10 +317,10 @@ module calendar
   end
 
   // Released LLIDs wait in a short queue in front of the ring tail
-  // A walked LLID joins it only once its own link word has been checked, so
-  // the link decoder stays off the path from the ring tail back to the read
-  // address. An LLID released at once waits in a register of its own and
-  // goes ahead of the queue.
+  // A walked LLID joins it once its own link word has been checked, and the
+  // walk reads ahead only while the queue has room for the three words in
+  // flight. An LLID released at once waits in a register of its own and goes
+  // ahead of the queue.
   logic [LLID_W-1:0]     held_llid [HELD];
   logic [HELD-1:0]       held_valid;
   logic                  held_push;
@@ -305,11 +330,11 @@ module calendar
   logic [LLID_W-1:0]     now_llid;
   logic                  now_load;
 
-  assign room          = !held_valid[HELD-2] && !scrub_force;
+  assign room          = !held_valid[HELD-3] && !scrub_force;
   assign release_valid = now_valid || held_valid[0];
   assign release_llid  = now_valid ? now_llid : held_llid[0];
   assign held_pop      = release_taken && !now_valid && held_valid[0];
-  assign held_push     = read_walk && !link_uncorrectable;
+  assign held_push     = check_walk && !link_uncorrectable;
 
   always_ff @(posedge clk) begin
     logic [HELD-1:0] kept;
@@ -321,7 +346,7 @@ module calendar
     else              held_valid <= held_push ? {kept[HELD-2:0], 1'b1} : kept;
     for (int i = 0; i < HELD; i++) begin
       if (held_push && !kept[i] && (i == 0 || kept[i == 0 ? 0 : i - 1]))
-        held_llid[i] <= read_llid;
+        held_llid[i] <= check_llid;
       else if (held_pop && i < HELD - 1)
         held_llid[i] <= held_llid[i == HELD - 1 ? i : i + 1];
     end
@@ -349,21 +374,17 @@ module calendar
   end
 
   // Read the link table for the walk, or for the scrub in a cycle it leaves
-  // free. A forced scrub read holds the walk for one cycle. The walk sends
-  // the raw next LLID back as the read address and drops that read when the
-  // word turns out to need correction.
+  // free. A forced scrub read holds the walk for one cycle.
   logic walk_issue;
   logic walk_follow;
-  logic walk_drop;
 
   assign walk_follow = read_walk && link_raw.valid;
-  assign walk_drop   = read_walk && (link_uncorrectable || link_corrected);
   assign walk_issue  = room && (walk_start || walk_follow || walk_wait);
   assign scrub_take  = scrub_req && !wipe && (scrub_force || !walk_issue);
 
   always_comb begin
     link_rd_addr = scrub_llid;
-    if (walk_start)       link_rd_addr = slot_read.next;
+    if (walk_start)       link_rd_addr = start_llid;
     else if (walk_follow) link_rd_addr = link_raw.next;
     else if (walk_wait)   link_rd_addr = walk_llid;
   end
@@ -375,29 +396,27 @@ module calendar
       walk_wait <= 1'b0;
       read_walk <= 1'b0;
     end else begin
-      read_walk <= walk_issue && !walk_drop;
+      read_walk <= walk_issue && !walk_bad;
       if (walk_start) walking <= 1'b1;
       if (walk_issue) walk_wait <= 1'b0;
 
       if (walk_start && !room) begin
         walk_wait <= 1'b1;
-        walk_llid <= slot_read.next;
-      end else if (read_walk) begin
-        if (link_uncorrectable) begin
-          walking <= 1'b0;
+        walk_llid <= start_llid;
+      end else if (walk_follow && !room) begin
+        walk_wait <= 1'b1;
+        walk_llid <= link_raw.next;
+      end
+
+      // End the walk on its checked word, or read again at the corrected
+      // address. The two reads issued behind a wrong word are dropped.
+      if (check_walk) begin
+        if (link_uncorrectable || !link_fixed.valid) begin
+          walking   <= 1'b0;
+          walk_wait <= 1'b0;
         end else if (link_corrected) begin
-          // Read again at the corrected address
-          if (link_fixed.valid) begin
-            walk_wait <= 1'b1;
-            walk_llid <= link_fixed.next;
-          end else begin
-            walking <= 1'b0;
-          end
-        end else if (!link_raw.valid) begin
-          walking <= 1'b0;
-        end else if (!room) begin
           walk_wait <= 1'b1;
-          walk_llid <= link_raw.next;
+          walk_llid <= link_fixed.next;
         end
       end
     end
@@ -432,8 +451,8 @@ module calendar
         end else if (owed[0]) owed[0] <= 1'b0;
         else if (owed[1])     owed[1] <= 1'b0;
         else                  owed[2] <= 1'b0;
-      end else if (!wipe && !draining && owed == '0 && !walking && !op_take
-                   && engine_tick != tick) begin
+      end else if (!wipe && !draining && owed == '0 && !walking && !next_valid
+                   && !op_take && engine_tick != tick) begin
         engine_tick <= engine_tick + 1'b1;
         owed <= {engine_tick[12:0] == 13'h1fff, engine_tick[6:0] == 7'h7f, !engine_tick[0]};
       end
@@ -453,9 +472,9 @@ module calendar
   logic              read_hit;
   link_t             link_new;
 
-  assign lost_found = (read_walk || read_scrub) && link_uncorrectable;
-  assign fix_found  = read_scrub && link_corrected && !read_hit
-                      && !(op_insert && op_llid == read_llid);
+  assign lost_found = (check_walk || check_scrub) && link_uncorrectable;
+  assign fix_found  = check_scrub && link_corrected && !check_hit
+                      && !(op_insert && op_llid == check_llid);
 
   always_comb begin
     link_wr_en   = op_insert || lost_pending || fix_pending;
@@ -482,11 +501,22 @@ module calendar
       if (fix_found) fix_pending <= 1'b1;
       else if (op_insert ? op_llid == fix_llid : !lost_pending) fix_pending <= 1'b0;
     end
-    if (lost_found && !(lost_pending && op_insert)) lost_llid <= read_llid;
+    if (lost_found && !(lost_pending && op_insert)) lost_llid <= check_llid;
     if (fix_found) begin
-      fix_llid <= read_llid;
+      fix_llid <= check_llid;
       fix_word <= link_fixed;
     end
+  end
+
+  // Hold the word read for its check
+  always_ff @(posedge clk) begin
+    if (rst || clear) check_walk <= 1'b0;
+    else              check_walk <= read_walk && !walk_bad;
+    if (rst) check_scrub <= 1'b0;
+    else     check_scrub <= read_scrub;
+    check_code <= link_rd_code;
+    check_llid <= read_llid;
+    check_hit  <= read_hit || (op_insert && op_llid == read_llid);
   end
 
   // Count the LLIDs on the lists, a walked one a cycle after its check
@@ -504,11 +534,11 @@ module calendar
       ecc_link.corrected     <= 1'b0;
       ecc_link.uncorrectable <= 1'b0;
     end else begin
-      ecc_link.corrected     <= (read_walk || read_scrub) && link_corrected;
-      ecc_link.uncorrectable <= (read_walk || read_scrub) && link_uncorrectable;
+      ecc_link.corrected     <= (check_walk || check_scrub) && link_corrected;
+      ecc_link.uncorrectable <= (check_walk || check_scrub) && link_uncorrectable;
     end
-    ecc_link.scrub   <= read_scrub;
-    ecc_link.address <= NODE_W'(read_llid);
+    ecc_link.scrub   <= check_scrub;
+    ecc_link.address <= NODE_W'(check_llid);
   end
 
   assign link_lost = ecc_link.uncorrectable;
@@ -521,7 +551,7 @@ module calendar
     if (rst || clear) begin
       for (int i = 0; i < NUM_LLID; i++) listed[i] <= 1'b0;
     end else begin
-      if (held_push) listed[read_llid] <= 1'b0;
+      if (held_push) listed[check_llid] <= 1'b0;
       if (op_insert) begin
         assert (!listed[op_llid]) else $error("calendar: llid %0d inserted twice", op_llid);
         listed[op_llid] <= 1'b1;
