@@ -1540,18 +1540,27 @@ waits while the engine takes slots.
      - data bit 10 valid, bits 9:0 next LLID, SECDED (5 bits) in bits 15:11,
        bits 17:16 written as zero. One table of 1,024 x 18 (1 EBR).
 
-The engine takes one slot a cycle and reads the link word of its head in the
-next, so a drain spends one cycle on each empty slot and one on each list
-before its walk. The release engine takes level 0's slot at every odd tick, level 1's at every
+The release engine takes level 0's slot at every odd tick, level 1's at every
 tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
 zero. Taking a slot clears its valid bit, and the engine walks the taken lists
-in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
-as the next read address, and checks the syndrome in parallel. On a non-zero
-syndrome it drops that read and reads the corrected address in the next cycle.
-A walked LLID is released only after its own link word has been checked. It
-then waits in a release queue of four in front of the ring tail, and the walk
-reads ahead only while the queue has room for two more, so the link decoder
-is not on the path from the ring tail back to the read address.
+in order, one LLID a cycle. It reads a link word and sends the raw next LLID
+straight back as the next read address. The word is registered and its
+syndrome is checked in the following cycle, because the link RAM's output
+arrives late in the cycle (4.26 ns) and leaves no time for the decoder.
+When the check finds the word correctable or uncorrectable, the two reads
+issued behind it are dropped. A correctable word's corrected next LLID is read
+in the cycle after the check, and an uncorrectable word ends the walk.
+
+A walked LLID is released only after its own link word has been checked, two
+cycles after its read is issued. It then waits in a release queue of four in
+front of the ring tail, and the walk reads ahead only while the queue holds
+at most one LLID, so the three words in flight always find room.
+
+The engine takes one slot a cycle and may take the next slot while a walk
+runs. It holds that slot's head until the walk has checked its last word and
+then reads it. An empty slot therefore costs one cycle, which a running walk
+hides, and a list of *n* LLIDs costs *n* + 2 cycles: its *n* reads, the last
+word's read latency and its check.
 The engine never skips a slot. If it falls behind real time it walks the slots
 it owes in order, and because no more than 1,024 LLIDs are parked, it is never
 more than 1,024 LLIDs behind.
@@ -1578,9 +1587,12 @@ parks again if it must, with a new due tick. A write during a drain extends it
 to one more pass over all 144 slots.
 
 A drain takes the 144 slots and at most 1,024 LLIDs. Releases get at least
-three cycles in seven at the ring tail, so every LLID that was parked when the
-write landed is back on the ring within 144 + 1,024 x 7 / 3 = 2,534 cycles,
-which the interface rounds to 2,600 cycles (34.7 us). A write of PROFILE_RATE
+three cycles in seven at the ring tail, so a list of *n* LLIDs takes the larger
+of *n* + 2 and 7 *n* / 3 cycles, which is at most 1 + 7 *n* / 3 for every *n*
+of one or more. Each slot then counts one cycle, and the first take one more
+because no walk hides it. Every LLID that was parked when the write landed is
+therefore back on the ring within 145 + 1,024 x 7 / 3 = 2,535 cycles, which the
+interface rounds to 2,600 cycles (34.7 us). A write of PROFILE_RATE
 or PROFILE_BURST lands 16 cycles after it reaches the slice, and a write of
 LLID_PROFILE two cycles after.
 
@@ -1788,7 +1800,7 @@ entry does. An uncorrectable link word, found by the walk or the scrub, is
 written by the calendar as a zero word and flushes the slice, so it is reported
 once. The walk does not release the LLID whose word was lost, and the flush
 clears its parked bit. A correctable link word found by the walk releases its
-LLID and is read again at the corrected address in the next cycle. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
+LLID, and the walk reads the corrected next LLID in the cycle after the check. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
 logs them as tables 6 and 7 (*Register map*, Error log and alarms).
 
 A flush for any cause, and so an allocator reset and a stopped forwarded
@@ -1816,7 +1828,7 @@ begin just before a boundary.
 A backlogged LLID whose bucket limits it is granted frames from one decision to
 the next that differ from ``r`` times the time between the decisions by less
 than ``D = r x (3 x 128 + W) + 0.3`` quanta. *W* is the time from a release
-to its offer in real-time quanta, about 36 for the walk, the ring tail and the
+to its offer in real-time quanta, about 41 for the walk, the ring tail and the
 pipeline and 7 more for every LLID ahead of it on the ring (an offer every
 1.33 cycles). The three ticks are the credit's tick, the tick in which the
 bucket rises above zero and the lateness of level 0, and the 0.3 quanta is the
