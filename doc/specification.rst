@@ -1551,10 +1551,11 @@ When the check finds the word correctable or uncorrectable, the two reads
 issued behind it are dropped. A correctable word's corrected next LLID is read
 in the cycle after the check, and an uncorrectable word ends the walk.
 
-A walked LLID is released only after its own link word has been checked, two
-cycles after its read is issued. It then waits in a release queue of four in
-front of the ring tail, and the walk reads ahead only while the queue holds
-at most one LLID, so the three words in flight always find room.
+A walked LLID is released only after its own link word has been checked, so
+it joins the release queue at the end of the cycle after its word arrives.
+It then waits in that queue of four in front of the ring tail, and the walk
+reads ahead only while the queue holds at most one LLID, so the three words
+in flight always find room.
 
 The engine takes one slot a cycle and may take the next slot while a walk
 runs. It holds that slot's head until the walk has checked its last word and

@@ -754,3 +754,89 @@ to 63,485 LUT4, 5,854 CCU2C and 1,157 DPR16X4, and packs 85,381 TRELLIS_COMB
 of 83,640 (102.1 %, against 87,776 on 270715b). The run was stopped after
 packing, since the placer needs the design to fit. About 1,750 more sites are
 needed to fit at all, and release 1.0's 89 % would need about 11,000.
+
+### The link check a cycle after the read
+
+On 093c614 the grant unit's worst path ran from the link RAM, whose read has
+no output register and arrives 4.26 ns after the clock, through the link
+decoder's syndrome into the walk's state. The calendar now registers the link
+word and checks it in the next cycle. The raw next LLID still goes straight
+back to the read address, so the walk keeps one LLID a cycle, and the RAM's
+output drives only that address, the wait register and the check register.
+
+- When the check finds a word correctable or uncorrectable, the two reads
+  issued behind it are dropped. The walk then reads the corrected next LLID,
+  or ends on an uncorrectable word, which is zeroed and flushes the slice as
+  before. A walked LLID is released after its check, one cycle later than
+  before, and the link ECC report and its flush come one cycle later too.
+- The release queue stays at four entries, and the walk reads only while it
+  holds at most one LLID, since three words can now be in flight.
+- The walk ends on the check of its last word. To keep a list at its LLIDs
+  plus two cycles, the engine takes the next slot while a walk runs and holds
+  its head until the walk ends. The drain bound was derived again in the
+  specification (2,535 cycles, inside the interface's 2,600).
+- The scrub's write-back also skips a word whose LLID an insertion wrote in
+  the cycle between the read and the check.
+
+The grant unit was timed with the command at the top of this record on
+cc4a943, seeds 1 to 3 side by side, and on 1e7fdd3 (the RTL of 093c614) for
+seeds 2 and 3. The calendar has left the worst path on
+every seed, and the worst path is now the grant decision of S2 (the level
+compare, the merge, `granted` and channel 1's grant) into `s3_stored` or
+`outcome`. Seed 1:
+
+```
+clk-to-q   0.40   0.40 s2_head_quanta_TRELLIS_FF_Q_3.Q
+logic      0.18   4.49 s2_covers_LUT4_B_Z_LUT4_D_Z_LUT4_Z.F
+logic      0.18   6.00 granted_LUT4_Z_D_LUT4_Z.F
+logic      0.18   8.41 u_channel_1.grant_LUT4_Z.F
+logic      0.18  10.37 s2_forwarded_bad_LUT4_C_..._LUT4_Z.F
+setup      0.00  10.97 s3_stored_TRELLIS_FF_Q_59.DI
+```
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 093c614 | 1 | 81.95 | link RAM, link decoder, `lost_found` into `walking` (12.20 ns) |
+| 1e7fdd3 | 2 | 81.31 | `s3_stored`, bucket flags, `enabled`, `granted`, chase `seen` into `s3_stored` (12.30 ns) |
+| 1e7fdd3 | 3 | 82.75 | link RAM, link decoder, `lost_found`, `walking` into `walk_llid` (12.08 ns) |
+| cc4a943 | 1 | 91.13 | `s2_head_quanta`, merge, `granted`, channel 1 grant, `s2_forwarded_bad` into `s3_stored` (10.97 ns) |
+| cc4a943 | 2 | 90.61 | `s3_stored`, merge, `granted`, merge into `outcome` (11.04 ns) |
+| cc4a943 | 3 | 88.20 | `s3_stored`, merge, `granted`, channel 1 grant, `s2_forwarded_bad` into `s3_stored` (11.34 ns) |
+
+The calendar alone, timed with the same script on seed 1
+(`flow/ooc/run_ooc.sh calendar clk 100 rtl/common/secded_enc.sv
+rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv`), went
+from 86.81 MHz on 1e7fdd3, whose RTL matches 093c614 (link RAM, decoder and
+release queue into `walk_llid`, 11.52 ns), to 121.68 MHz. Its worst path is
+now the slot heads' read into the link encoder and the RAM's write data
+(8.22 ns).
+
+Synthesized alone with the command under *Where the calendar's LUT4 go*:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---:|---:|---:|---:|
+| 1e7fdd3 | 682 | 70 | 36 | 418 |
+| cc4a943 | 721 | 70 | 36 | 458 |
+
+The check register, the held head and the hit compare for the scrub cost 39
+LUT4 and 40 flip-flops. The grant unit's synthesis in the timing run grows
+from 7,444 to 7,505 LUT4 and from 2,974 to 3,014 flip-flops.
+
+| Run on cc4a943 | Result |
+|---|---|
+| `TB_JOBS=4 tb/unit/grant/run.sh` | 21 passed, as on 1e7fdd3 |
+| `tb/unit/scrub/run.sh` | 18 passed, output unchanged |
+| `tb/unit/replay/run.sh` | 85 passed |
+| `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4 tb/top/run.sh shape_parked shape_alone shape_ecc` | 3 passed, the last of port 2's 990 parked LLIDs back on the ring 1,139 cycles after the profile write |
+
+The grant suite prints the same lines as on 1e7fdd3 except in shape,
+shape-alone and shape-tight, whose releases now land one or two cycles
+later. In shape the parks fall from 3,007 to 2,911, the rates stay at 0.030,
+0.070, 0.150 and 0.300, and the closest approach to the bound moves from 993
+to 1,092 quanta under it to 994 to 1,098. The store traffic of that run
+shifts with the offers (2,088 reads retried of 21,002, against 2,066 of
+20,951). shape-tight still fails as planted.
+
+The grant suite has no link word errors, so the dropped reads are covered
+only by shape_ecc at the top level. The timing of the whole slice and the
+placement of the whole design were not run.
