@@ -780,8 +780,9 @@ output drives only that address, the wait register and the check register.
 
 The grant unit was timed with the command at the top of this record on
 cc4a943, seeds 1 to 3 side by side, and on 1e7fdd3 (the RTL of 093c614) for
-seeds 2 and 3. The calendar has left the worst path on
-every seed, and the worst path is now the grant decision of S2 (the level
+seeds 2 and 3. The row of 093c614 is the one under *Two steps on the grant
+unit's timing*. The calendar has left the worst path on every seed, and the
+worst path is now the grant decision of S2 (the level
 compare, the merge, `granted` and channel 1's grant) into `s3_stored` or
 `outcome`. Seed 1:
 
@@ -824,7 +825,7 @@ from 7,444 to 7,505 LUT4 and from 2,974 to 3,014 flip-flops.
 
 | Run on cc4a943 | Result |
 |---|---|
-| `TB_JOBS=4 tb/unit/grant/run.sh` | 21 passed, as on 1e7fdd3 |
+| `TB_JOBS=4 tb/unit/grant/run.sh` | 21 passed, sweep, shape-tight and checker-corrupt failing as expected, as on 1e7fdd3 |
 | `tb/unit/scrub/run.sh` | 18 passed, output unchanged |
 | `tb/unit/replay/run.sh` | 85 passed |
 | `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4 tb/top/run.sh shape_parked shape_alone shape_ecc` | 3 passed, the last of port 2's 990 parked LLIDs back on the ring 1,139 cycles after the profile write |
@@ -832,10 +833,16 @@ from 7,444 to 7,505 LUT4 and from 2,974 to 3,014 flip-flops.
 The grant suite prints the same lines as on 1e7fdd3 except in shape,
 shape-alone and shape-tight, whose releases now land one or two cycles
 later. In shape the parks fall from 3,007 to 2,911, the rates stay at 0.030,
-0.070, 0.150 and 0.300, and the closest approach to the bound moves from 993
-to 1,092 quanta under it to 994 to 1,098. The store traffic of that run
-shifts with the offers (2,088 reads retried of 21,002, against 2,066 of
-20,951). shape-tight still fails as planted.
+0.070, 0.150 and 0.300, and the closest approach to the bound moves from 995
+to 1,092 quanta under it to 995 to 1,098 (993 to 994 in shape-alone). The
+store traffic of that run shifts with the offers (2,088 reads retried of
+21,002, against 2,066 of 20,951). shape-tight still fails as planted.
+
+The planted faults F014 and F018 follow their rewritten lines (match 0.92).
+`TB_JOBS=3 TB_BUILD_JOBS=4 python3 flow/faults/run.py --ids F016,F018 --jobs 1`
+on the same RTL catches both, after a baseline of the three shaping scenarios
+that passes. F014 was not run, and the rest of the planted-fault stage was not
+run either.
 
 The grant suite has no link word errors, so the dropped reads are covered
 only by shape_ecc at the top level. The timing of the whole slice and the
