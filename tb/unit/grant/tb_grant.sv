@@ -1723,14 +1723,14 @@ module tb_grant;
       link_scrub_done = 1'b1;
       link_scrubbed[period] = int'(link_scrub_llid);
     end
-    // Match a report to the scrub read two cycles before it
+    // Match a report to the scrub read three cycles before it
     by_scrub = 1'b0;
-    if (link_scrubbed.exists(period - 2)) begin
-      llid     = link_scrubbed[period - 2];
+    if (link_scrubbed.exists(period - 3)) begin
+      llid     = link_scrubbed[period - 3];
       by_scrub = ecc_calendar.address == NODE_W'(llid);
       if (!ecc_calendar.corrected && !ecc_calendar.uncorrectable && link_fault[llid] == 0)
         link_clean_reads++;
-      link_scrubbed.delete(period - 2);
+      link_scrubbed.delete(period - 3);
     end
 
     if (link_lost_llid >= 0 && period == link_lost_period + 4
