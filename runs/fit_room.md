@@ -279,3 +279,51 @@ Place and route of the whole design, the netlist smoke test and the four-state
 run were not run on these commits. The unit testbench exercises only the
 selections 0 to 7, so a read of selections 8 to 15 returning 0 rests on the
 code, where no array is then read and every result register is zero.
+
+## Carry chains
+
+nextpnr-ecp5 places each carry chain as a run of CCU2C and adds a CCU2C of
+its own at either end where a pin has a net: a feed-in when the first CIN is
+connected, a constant included, and a feed-out when the last COUT has a net,
+even one that nothing reads. Synthesis ties the carry-in of every sum to its
+constant and leaves a fresh net on every unused carry-out, so nearly every
+chain cost four TRELLIS_COMB sites more than its CCU2C. The flat netlist of
+1e7fdd3 has 806 chains, 777 with a constant carry-in and 752 with an unread
+carry-out, and packing turned its 82,278 LUT4 sites into 85,504 TRELLIS_COMB.
+
+Two flow steps remove most of these cells without changing a function:
+
+- `flow/ecp5_alu.v` maps every sum wider than four bits whose carry-in is a
+  constant. The LUT4 of its first half is zero, so that half's carry-out is
+  its LUT2 generate term and its CIN is never used. With a constant BI, which
+  is every sum and compare here except a switched add and subtract, the first
+  half generates bit 0's carry from A0 and B0 and a LUT forms bit 0's sum.
+  Otherwise it generates the carry-in and every bit moves up one half. A
+  spare last half passes the top carry out on its sum.
+- `flow/carry_trim.py` leaves open each COUT that nothing reads and each CIN
+  that the first half cannot pass on, after synthesis and before nextpnr.
+
+`tb/unit/flow/run.sh` proves the map equal to yosys's generic gates with a
+SAT miter on 70 sums and compares of 5 to 13 bits (63 of them on CCU2C
+chains), shows the proof failing on a map with a wrong bit-0 carry, and packs
+a small design to show that the trim leaves no feed cells and keeps every
+carry-in that a first half reads.
+
+`make synth pack` (or the same steps in a scratch copy for the rows not
+taken), shaping RTL of 1e7fdd3:
+
+| Netlist | LUT4 | CCU2C | TRELLIS_COMB |
+|---|---:|---:|---:|
+| stock carry map | 63,666 | 5,835 | 85,504 (102.2 %) |
+| unread carry-outs left open | 63,666 | 5,835 | 84,000 (100.4 %) |
+| project carry map and both trims (fd0a113) | 63,563 | 5,947 | 82,601 (98.8 %) |
+| the same, sums up to 6 bits in LUTs | 64,271 | 5,592 | 82,583 |
+| the same, sums up to 8 bits in LUTs | 64,454 | 5,424 | 82,430 |
+
+Sums of up to 6 or 8 bits in LUTs gain 18 and 171 sites more, which is not
+worth the longer paths, so they were not taken. `synth_ecp5 -dff` stopped
+with an internal assertion in `abc9_ops` and gave no figure.
+
+`flow/unit_budget.sh` keeps mapping the instances with the stock carry
+chains, as the release 1.0 baseline was, so the budget compares like with
+like. Its flat synthesis uses the flow's own steps.
