@@ -1271,7 +1271,9 @@ never rounds. A delta of 768 or more is taken as 768 and counted in
 LATE_RESTAMPS. A refill sets the stamp to the tick of its S0.
 
 Every pass through S0 refills, whether it is an offer, a merge slot, a scrub or
-restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). Each
+restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). A
+merge slot lent to the sweep refills the sweep's LLID instead of its own
+(`Restamp on a lent slot`_). Each
 pass reads the weight word and the bucket word one cycle before S0, in the
 cycle in which the scheduler or the pipeline chooses it, so that the product is
 in a register when S2 starts. The pipeline therefore chooses a merge slot, a
@@ -1589,41 +1591,46 @@ Restamp sweep
 
 A stamp of 10 bits spans 1,024 ticks (335.5 us), and an LLID that no pass
 visits for longer would be credited the wrong time. A restamp sweep therefore
-passes every LLID, whether or not the scrub is enabled. Every 8 cycles it makes
-a restamp offer of the next LLID in address order, a no-grant pass like the
-scrub's, which refills the bucket, grants nothing, merges nothing, starts no
-chase, reports no outcome and writes both words back. The sweep visits every
-LLID every 8,192 cycles (109.2 us, 333 ticks).
+visits every LLID in address order, whether or not the scrub is enabled. A
+turn falls due every 8 cycles, so the sweep period is 8,192 cycles (109.2 us,
+333.3 ticks). The sweep counts the turns it owes, up to 15, and takes each
+turn in one of two ways:
 
-A restamp offer takes an S0 cycle without an offer, or by force after waiting 4
-cycles, as the scrub's offer does after 16. When both are forced in one cycle
-the scrub goes first and the restamp takes the next cycle, so each restamp is
-made within 5 cycles of its turn and the sweep keeps its period. The sweep does
-not run while the slice flushes, because the flush clears every bucket.
+* A cycle without an offer and without a merge request carries a restamp
+  offer of the next LLID, a no-grant pass like the scrub's, which refills the
+  bucket, grants nothing, merges nothing, starts no chase, reports no outcome
+  and writes both words back.
+* A merge slot taken while two turns or more are owed lends its bucket path to
+  the next LLID (`Restamp on a lent slot`_).
 
-The RTL takes a restamp offer only in a cycle without an offer and without a
-merge request, and never forces one. With a restamp forced after 4 cycles,
+The sweep never holds the scheduler, and it does not run while the slice
+flushes, because the flush clears every bucket.
+
+While the count stays below 15, a turn is taken less than 15 turns (120
+cycles) after it falls due, because every turn still owed at that time would
+add to the count. Two visits of one LLID are 1,024 turns apart, so they are
+less than 8,312 cycles (338.2 ticks) apart. The grant unit's case ``sweep``
+checks every gap against 8,720 cycles under a 64-LLID backlog, where free
+cycles alone leave an LLID up to 17,088 cycles without a visit.
+
+Forced restamps were rejected. With a restamp offer forced after 4 cycles,
 the grant unit's run with 64 backlogged LLIDs fell from 46.7 M/s to 30.2 M/s,
-and to 23.7 M/s with restamps ahead of merge slots, because the merge slots
-of the chase contexts went short. A sweep that falls behind is counted in
-LATE_RESTAMPS.
+and to 23.7 M/s with restamps ahead of merge slots, because the merge slots of
+the chase contexts went short. Under a backlog that leaves no S0 cycle free,
+every restamp is forced in the end, so the sweep takes one S0 cycle in every
+period however the forcing is timed. A single backlogged LLID carries only
+41.61 M/s, 4 % above the 40 M/s that the port needs, and it fell to 37.36 M/s
+with restamps forced once 64 were owed.
 
-Forcing only a late sweep does not remove the cost. Under a backlog that
-leaves no S0 cycle free, every restamp is forced in the end, so the sweep
-takes one S0 cycle in every period however the forcing is timed. Two periods
-and their waits must stay inside the 768-tick clamp (18,872 cycles), so the
-period can be at most 9 cycles, and a backlog loses at least a ninth of its
-offers. The grant unit's single backlogged LLID carries 41.61 M/s without
-forced restamps, 4 % above the 40 M/s that the port needs. With restamps
-forced once 64 are owed, it carried 37.36 M/s and its backlog grew, the run
-with 64 backlogged LLIDs fell from 52.30 M/s to 40.48 M/s, and a backlog held
-at 40 M/s arriving emptied the store pool. A period of 16 cycles costs half
-as much, but an LLID whose restamp is not trusted then waits two sweeps
-(32,768 cycles, 1,333 ticks), past the clamp. The sweep therefore needs a
-restamp that takes no S0 cycle (`Restamp outside the pass`_), which the RTL
-does not have yet. Under the grant unit's
-64-LLID backlog the unforced sweep leaves an LLID up to 17,088 cycles (695
-ticks) without a restamp, against 8,720 cycles for a sweep and its waits.
+The count reaches 15 only where, over 120 cycles or more, fewer than one cycle
+in 8 is free of offers, scrub offers and read-backs. An LLID alone on the ring and backlogged
+is offered in every cycle and asks for no merge slots, so there the sweep
+stops (21 visits in the grant unit's backlog1 run of 30,446 cycles), and
+LATE_RESTAMPS counts the refills that reach the clamp. The passes right behind
+their own LLID leave their bucket reads unused, but the weight table's port
+for passes reads the offered LLID, so the sweep cannot get its LLID's profile
+index in those cycles. Lending them needs the weight table's second port,
+which the scheduler does not give the pipeline.
 
 A cycle without an offer goes to the first of these that wants it: the scrub
 offer, the restamp offer, the read-back and the merge slot. The scrub offer
@@ -1632,146 +1639,98 @@ offer and the read-back wait behind a merge request, the read-back until it
 is forced. A forced pass holds the scheduler in the cycle its pass is chosen,
 one cycle before its S0.
 
-A refill that is not trusted keeps its stamp, but the next restamp comes one
-period later. The longest time between trusted refills of one LLID is therefore
-two periods and two waits, 16,394 cycles (218.6 us, 667 ticks), except for an
+A refill that is not trusted keeps its stamp. A restamp offer that meets one
+is followed by the next visit less than 338.2 ticks later, so a restamp offer
+leaves at most two gaps between trusted refills, 676.4 ticks, except for an
 LLID alone on the ring, whose passes right behind its own take no refill
-(`Bucket`_). A delta is taken as 768 from 768 ticks (251.7 us), below the
-stamp's 1,024, so a delta that reaches the clamp means the sweep was late,
-and it is counted in LATE_RESTAMPS.
+(`Bucket`_). A delta is taken as 768 from 768 ticks (251.7 us, 18,874
+cycles), below the stamp's 1,024, so a delta that reaches the clamp means the
+sweep was late, and it is counted in LATE_RESTAMPS.
 
-Restamp outside the pass
-~~~~~~~~~~~~~~~~~~~~~~~~
+Restamp on a lent slot
+~~~~~~~~~~~~~~~~~~~~~~
 
-The sweep can refill an idle bucket without a pass of its own. It reads the
-bucket word and the LLID's profile index on ports that a pass holds but does
-not need, refills the word in its own registers and writes it back in a cycle
-whose S3 leaves the bucket table's write port unused. A pass of the same LLID
-in flight always wins over the sweep.
-
-A restamp needs these resources. None of them is an S0 cycle.
+A merge slot grants nothing, so it needs neither its LLID's bucket word nor
+the refill datapath. A lent merge slot gives them to the sweep's LLID.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 30 14 56
 
    * - Resource
      - Cycle
-     - Taken when
+     - Use
    * - bucket table read port
      - P
-     - the cycle is lent (see below)
-   * - weight table second port
+     - reads the sweep LLID's word
+   * - weight table, port for passes
      - P
-     - no host write or index repair holds it. Host writes are at least 42
-       cycles apart and hold the port for two or three cycles, and a host
-       write that meets the sweep goes first.
-   * - profile rate and burst
+     - the pipeline names the sweep's LLID as its no-grant pass, so the
+       scheduler reads that LLID's profile index
+   * - profile table read port
      - S0
-     - always, from a second read port of the rate and burst fields, a copy of
-       64 x 37 bits in distributed RAM (40 TRELLIS_DPR16X4) written with the
-       table
-   * - multiplier
-     - two cycles after S0
-     - always, in one MULT18X18D of its own, *R*\ [20:10] and *R*\ [9:0]
-       in turn
+     - rate and burst of that profile
+   * - multipliers, bucket word check, sum and cap
+     - S1, S2
+     - the refill, as for a pass
    * - bucket table write port
      - S3
-     - the write port is lent, at most 8 cycles after the read
+     - writes the sweep's word
 
-A P cycle lends the bucket table's read port, and the S3 cycle three cycles
-later lends the write port, in these cases:
+The merge itself uses only its dequeue entry and shadow word. It takes no
+refill, writes no bucket word of its own LLID and writes the level's low bits
+in its entry back as it found them. The forwarding of bucket words therefore
+skips a lent slot. A pass right behind a lent slot of its own LLID takes its
+level from its own read and its cached head from the slot, and its flag
+*above after head* is the one bucket compare taken after the head's mux.
 
-* The cycle carries no pass.
-* The cycle carries a merge slot. A merge slot grants nothing, so it takes no
-  refill and neither reads nor writes the bucket word. It writes the level's
-  low bits in the dequeue entry back as it found them, and the forwarding of
-  bucket words skips it.
-* The cycle carries a pass right behind another pass of the same LLID. That
-  pass takes its level and stamp from S3 already (`Bucket`_), so its raw
-  bucket read is unused and its syndrome is ignored. Its burst is taken from
-  the pass ahead as well. For the write port, the pass ahead does not write
-  the bucket word, because the pass behind it rewrites the word in the next
-  cycle and every read in between forwards it from S4.
+The level's low 10 bits stay in the LLID's dequeue entry, which the sweep does
+not read. The sweep adds *p* to the stored high bits with the low bits taken
+as zero, so it adds *p* rounded down to a multiple of 2^10 units, and a sum
+that reaches the burst is written as the high bits of ``B x 2^12 - 1``.
+Credit is never invented, and less than a quarter quantum is lost at each
+write. A bucket at its burst only has its stamp moved, and an unshaped LLID is
+written at 32,768 quanta with the stamp of now, as a pass writes it. A parked
+LLID is refilled in the same way, and its due tick stays as the calendar
+formed it. If the rounding leaves its release offer short of the level it
+needs, the offer parks it again (`Calendar`_).
 
-Scrub offers and read-backs still read and write the bucket word, and they
-lend nothing.
+The sweep writes the word only when all of these hold:
 
-The sweep's turn comes every 8 cycles, and it visits the LLIDs in address
-order, so the sweep period is 8,192 cycles (109.2 us, 333.3 ticks) as before.
-A lent cycle gives the read of one restamp and the write of the one before, so
-the sweep needs one lent cycle a turn on average. In the grant unit's runs of
-8822a75, seed 1, the cycles lent were these.
+* Delta at its read is at least 384 ticks, so no pass has refilled the LLID
+  for that long.
+* The word's syndrome is zero. A word with an error is left to the next pass
+  or the scrub, which report it.
+* No pass writes that LLID's bucket word between the sweep's read and its
+  write. Such a pass sat in S0 to S3 when the slot was in P, and it is found
+  by comparing the sweep's LLID with those of S2 to S5 when the slot is in S1.
+  That pass refilled the LLID itself, and the sweep's word would undo its
+  grants.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+A pass of the LLID that reads the word before the sweep's write lands refills
+from the older word, and its own write, at least one cycle later, replaces the
+sweep's. A host index write that lands between the read and the write does
+not stop the write, so the credit up to the read is taken at the old profile,
+as a pass that read its weight word before the write would take it. The
+dequeue entry is not written, so the unwritten flag of an LLID visited only on
+lent slots stays set until a restamp offer or a pass reaches it.
 
-   * - Case
-     - Lent
-     - Merge slots
-     - Right behind
-     - Longest run without
-   * - backlog1
-     - 30,437 of 30,446
-     - 1
-     - 30,390
-     - 1 cycle
-   * - backlog64
-     - 6,819 of 40,312
-     - 5,604
-     - 6
-     - 11 cycles
+For an LLID that no pass visits, the visits are less than 338.2 ticks apart,
+so the first visit at or past 384 ticks comes before 722.2 ticks, and a pass
+never finds a delta of 768 ticks, with a margin of 45.8 ticks (1,125 cycles).
+A refill is written at most every second visit. A write that is dropped
+because a pass met it leaves the LLID to that pass's stamp. Only if that pass
+kept an old stamp (`Bucket`_) can the next visit find the clamp.
 
-Under the 64-LLID backlog 1.35 cycles a turn are lent, so the sweep keeps its
-period with a third to spare. It counts the turns it owes, and a run of 11
-cycles without a lent cycle leaves it at most two turns behind, which it makes
-up in the following turns. It takes nothing from the offers or the merge
-slots.
-
-The sweep writes a word back only if its delta is at least 384 ticks. A delta
-of 384 ticks or more means that no pass has refilled the LLID for that long.
-It then refills as a pass does, from the corrected word, and sets the stamp to
-the tick of its read. The level's low 10 bits stay in the dequeue entry, whose
-ports the sweep does not use. The sweep therefore adds *p* rounded down to a
-multiple of 2^10 units, and it writes the level's high bits as those of
-``B x 2^12 - 1`` when the sum reaches the burst. Credit is never invented, and
-less than a quarter quantum is lost at each write. A bucket at its burst only
-has its stamp moved. An uncorrectable word is not written, and the next pass
-or the scrub reports it. A parked LLID is refilled in the same way, and its
-due tick stays as the calendar formed it. If the rounding leaves its release
-offer short of the level it needs, the offer parks it again (`Calendar`_).
-
-For an LLID that no pass visits, the sweep reads the word every 8,192 cycles
-give or take a few turns, so delta rises by at most 334 ticks from one visit
-to the next. The first visit at or past 384 ticks therefore comes before 718 ticks,
-and a pass of that LLID never finds a delta of 768 ticks (18,874 cycles), with
-a margin of 50 ticks (1,229 cycles). A refill is written at most every second
-visit. The credit lost at a write is less than 2^10 units of a refill of at
-least 384 x *R* units, so it is below 0.3 % of the rate for *R* of 1,024
-(48.8 Mb/s) or more.
-
-The rounding does not work for *R* of 1 and 2 (47.7 and 95.4 kb/s). Their
-refill over 384 ticks is below 2^10 units, so a write would move the stamp and
-add nothing, and a word left unwritten reaches the clamp. These two rates are
-an open point of this design, because a bucket word with the level's low bits
-needs a third EBR a slice and the device has none left.
-
-The sweep must never undo a pass. It compares its LLID with the LLIDs of P,
-S0, S1, S2 and S3 in every cycle from its read to its write. If a pass of that
-LLID other than a merge slot is found in any of them, it drops the write,
-because that pass refills the LLID and stamps it itself. A host index write
-that lands in that window does not stop the write, so the credit up to the
-read is taken at the old profile, as a pass that read its weight word before
-the write would take it.
-
-A delta of 768 ticks or more is still counted in LATE_RESTAMPS. The restamp
-offers, their choice in P and their forced slots are then removed, so cycles
-without an offer go to the scrub offer, the read-back and the merge slot
-alone. With the second profile port, the SECDED check and code of the bucket
-word, the 19-bit sum and clamp and the five LLID compares, the sweep is
-estimated at about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, which has not
-been measured.
+The credit lost at a write is less than 2^10 units of a refill of at least
+384 x *R* units, so it is below 2.7 / *R* of the rate, 1 % from *R* of 267
+(12.7 Mb/s) up. A slower LLID that waits in the calendar while the sweep
+runs on lent slots falls further short of its rate, and *R* of 1 and 2 (47.7
+and 95.4 kb/s) refill less than 2^10 units in 384 ticks, so a write moves the
+stamp and adds nothing. A bucket word with the level's low bits would need a
+third EBR a slice, and the device has none left, so these rates remain an
+open point of this design. Restamp offers refill exactly, and only lent slots
+round.
 
 Errors and flushes
 ~~~~~~~~~~~~~~~~~~
@@ -1800,9 +1759,11 @@ runs wait in the queue. Every bucket reads as full after the flush.
 While a side's clock is stopped its real time stops, so no bucket refills, and
 the flush that the stopped clock causes leaves every bucket full when it ends.
 A full bucket holds its burst, whether or not it has been written. The restamp
-sweep resumes when the flush ends and writes an idle bucket back at its burst, so
-the unwritten flag of LLID_STATE stays set only until the sweep reaches the
-LLID, at most 8,192 cycles after the flush.
+sweep resumes when the flush ends, and a restamp offer writes an idle bucket
+back at its burst, so the unwritten flag of LLID_STATE stays set until a
+restamp offer or a pass reaches the LLID. That is within 8,312 cycles of the
+flush on a slice with free cycles, while a visit on a lent slot leaves the
+flag set.
 
 Bounds
 ~~~~~~
@@ -2010,9 +1971,9 @@ cycles, and every LLID got the same grants in the same order (scrub unit test
 ``same``). Enqueue and the scheduler are never delayed outside a forced slot,
 and a merge slot at most by one cycle.
 
-The restamp sweep's offers take S0 cycles by the same rule, with a wait of 4
-cycles before a forced slot, and the scrub's offer goes first when both are
-forced in one cycle (`Restamp sweep`_). A host read-back of an LLID's bucket
+The restamp sweep takes only S0 cycles without an offer or a merge request, and
+merge slots that it borrows, and is never forced (`Restamp sweep`_). A host
+read-back of an LLID's bucket
 takes its S0 cycle by the scrub's rule.
 
 Write-back rules
@@ -2162,12 +2123,12 @@ Sizes and margins
      - one a slice for the quanta at enqueue, two for the refill and one for
        the calendar: 16 of 156
    * - Offer cycles with shaping
-     - restamp offers 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
-       offer (at least 18.75 M/s), forced only beside an LLID alone on the
-       ring, where they take one offer in eight
+     - restamp visits 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
+       offer (at least 18.75 M/s) and from lent merge slots, never forced, so
+       an LLID alone on the ring and backlogged leaves the sweep none
    * - Stamp range
      - 1,024 ticks x 128 quanta x 2.56 ns = 335.5 us, against at most
-       218.6 us between trusted refills and the 251.7 us clamp
+       221.6 us between trusted refills and the 251.7 us clamp
    * - Calendar
      - 64 + 64 + 16 = 144 slots spanning 42.9 ms. The longest wait, a
        shortfall of 288 quanta at *R* = 1, is 288 x 2^19 / 128 =
