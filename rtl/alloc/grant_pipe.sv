@@ -316,20 +316,27 @@ module grant_pipe
   end
 
   // P: restamp sweep
-  // Every 8 cycles the next LLID in address order is due for a no-grant pass
-  // that refills its bucket. It takes only a cycle without an offer or a
-  // merge request, and never holds the scheduler, because forced restamps
-  // starve the merge slots of many backlogged LLIDs. A sweep that falls
-  // behind shows in LATE_RESTAMPS.
+  // Every 8 cycles the next LLID in address order falls due. A cycle without
+  // an offer or a merge request carries a restamp offer, a no-grant pass. Once
+  // two turns are owed, a merge slot also lends its bucket path to the sweep,
+  // which refills the LLID's bucket word alone. The sweep never holds the
+  // scheduler, because forced restamps starve the merge slots of many
+  // backlogged LLIDs.
   logic              restamp_req;
+  logic              restamp_behind;
   logic              restamp_first;
+  logic              restamp_lent;
   logic              p_restamp;
+  logic              p_lend;
   logic              s0_restamp_chosen;
   logic              s0_restamp;
   logic [2:0]        restamp_timer;
+  logic [3:0]        restamp_owed;
   logic [LLID_W-1:0] restamp_llid;
 
-  assign restamp_first = restamp_req && !merge_valid;
+  assign restamp_req    = restamp_owed != '0;
+  assign restamp_behind = restamp_owed[3:1] != '0;
+  assign restamp_first  = restamp_req && !merge_valid;
 
   // P: host read-back, a no-grant pass that takes a free cycle, or holds the
   // scheduler after waiting 16 cycles
@@ -361,17 +368,23 @@ module grant_pipe
 
   assign pipe_hold = view_hold || readback_hold;
 
+  // Count the turns owed, up to 15
   always_ff @(posedge clk) begin
+    logic due;
+    logic taken;
+
+    due   = restamp_timer == 3'd7 && restamp_owed != 4'd15;
+    taken = p_restamp || p_lend;
     if (rst || flushing) begin
       restamp_timer <= '0;
-      restamp_req   <= 1'b0;
+      restamp_owed  <= '0;
     end else begin
       restamp_timer <= restamp_timer + 1'b1;
-      if (p_restamp)                  restamp_req <= restamp_timer == 3'd7;
-      else if (restamp_timer == 3'd7) restamp_req <= 1'b1;
+      if (due && !taken)      restamp_owed <= restamp_owed + 1'b1;
+      else if (!due && taken) restamp_owed <= restamp_owed - 1'b1;
     end
     if (rst) restamp_llid <= '0;
-    else if (p_restamp) restamp_llid <= restamp_llid + 1'b1;
+    else if (taken) restamp_llid <= restamp_llid + 1'b1;
   end
 
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
@@ -381,10 +394,14 @@ module grant_pipe
                        && readback_first;
   assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first
                        && !restamp_first && !readback_first;
+  assign p_lend      = p_merge && restamp_behind;
   assign scrub_take  = p_scrub;
-  assign pass_llid   = scrub_first ? scrub_llid : restamp_first ? restamp_llid
-                       : readback_first ? readback_held : merge_llid;
-  assign p_llid      = offer_next ? offer_next_llid : pass_llid;
+
+  // Read the weight and bucket words of the sweep's LLID on a lent merge slot
+  assign restamp_lent = restamp_behind && merge_valid && !readback_first;
+  assign pass_llid    = scrub_first ? scrub_llid : (restamp_first || restamp_lent) ? restamp_llid
+                        : readback_first ? readback_held : merge_llid;
+  assign p_llid       = offer_next ? offer_next_llid : pass_llid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -398,7 +415,28 @@ module grant_pipe
       s0_restamp_chosen  <= p_restamp || p_readback;
       s0_readback_chosen <= p_readback;
     end
-    s0_side_llid <= pass_llid;
+    s0_side_llid <= p_lend ? merge_llid : pass_llid;
+  end
+
+  // S0 to S3: carry the sweep's LLID on a lent bucket path
+  logic              s0_lent;
+  logic [LLID_W-1:0] s0_lent_llid;
+  logic              s1_lent;
+  logic [LLID_W-1:0] s1_lent_llid;
+  logic              s1_lent_due;
+  logic              s2_lent;
+  logic              s2_lent_write;
+  logic [LLID_W-1:0] s2_lent_llid;
+  logic              s3_lent;
+  logic              s3_lent_write;
+  logic [LLID_W-1:0] s3_lent_llid;
+  logic              s4_lent;
+  logic              s5_lent;
+
+  always_ff @(posedge clk) begin
+    if (rst) s0_lent <= 1'b0;
+    else     s0_lent <= p_lend;
+    s0_lent_llid <= restamp_llid;
   end
 
   assign s0_take    = state == RUN && offer_valid;
@@ -522,6 +560,13 @@ module grant_pipe
   logic                         s1_late;
   logic [STAMP_W-1:0]           s1_stamp_now;
   logic [BUCKET_P+BUCKET_W-1:0] s1_bucket_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) s1_lent <= 1'b0;
+    else     s1_lent <= s0_lent && state == RUN;
+    s1_lent_due  <= delta_raw[9] || (delta_raw[8] && delta_raw[7]);
+    s1_lent_llid <= s0_lent_llid;
+  end
 
   always_ff @(posedge clk) begin
     s1_rate        <= profile_rd.rate;
@@ -801,14 +846,16 @@ module grant_pipe
 
   assign s1_stamp_raw = s1_bucket_code[BUCKET_W-1 -: STAMP_W];
 
+  // Skip the lent slots, whose bucket registers hold the sweep's word. The
+  // sweep itself takes the word as read.
   always_comb begin
     logic hit3;
     logic hit4;
     logic hit5;
 
-    hit3 = entry_wr_en && s3_llid == s1_llid;
-    hit4 = s4_valid && s4_llid == s1_llid;
-    hit5 = s5_valid && s5_llid == s1_llid;
+    hit3 = !s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid;
+    hit4 = !s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid;
+    hit5 = !s1_lent && s5_valid && !s5_lent && s5_llid == s1_llid;
     if (hit3)      s1_bucket = s3_bucket;
     else if (hit4) s1_bucket = s4_bucket;
     else if (hit5) s1_bucket = s5_bucket;
@@ -959,7 +1006,7 @@ module grant_pipe
   sum_t               s1_total;
 
   always_comb begin
-    s1_full    = !s1_entry_fresh && !s1_bucket_forwarded;
+    s1_full    = !s1_entry_fresh && !s1_bucket_forwarded && !s1_lent;
     s1_trusted = s1_shaped && !s1_full
                  && !(!s1_bucket_forwarded && (bucket_corrected || bucket_uncorrectable))
                  && !(s1_bucket_forwarded && s1_bucket.stamp != s1_stamp_raw)
@@ -967,9 +1014,37 @@ module grant_pipe
                       && s1_kind != JOIN_RELEASE);
     s1_burst_less = s1_burst - 1'b1;
     s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst_less), {FRACTION_W{1'b1}}}
-                         : {s1_bucket.level_high, s1_entry.level_low};
+                         : {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
     s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
+  end
+
+  // S1: drop the sweep's write if a pass writes that bucket between the
+  // sweep's read and its write, because the word would undo the pass. Passes
+  // that read it later refill from the older word and write after the sweep.
+  logic lent_clash;
+  logic s2_bucket_ahead;
+  logic s2_lent_ahead;
+
+  assign lent_clash = (s2_valid && !s2_scan && !s2_lent && s2_llid == s1_lent_llid)
+                      || (entry_wr_en && !s3_lent && s3_llid == s1_lent_llid)
+                      || (s4_valid && !s4_lent && s4_llid == s1_lent_llid)
+                      || (s5_valid && !s5_lent && s5_llid == s1_lent_llid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_lent         <= 1'b0;
+      s2_lent_write   <= 1'b0;
+      s2_bucket_ahead <= 1'b0;
+      s2_lent_ahead   <= 1'b0;
+    end else begin
+      s2_lent         <= s1_lent;
+      s2_lent_write   <= s1_lent && s1_lent_due && !lent_clash && !bucket_corrected
+                         && !bucket_uncorrectable;
+      s2_bucket_ahead <= s1_ahead && !s1_lent && !s2_lent;
+      s2_lent_ahead   <= s1_ahead && (s1_lent || s2_lent);
+    end
+    s2_lent_llid <= s1_lent_llid;
   end
 
   // S2 registers of the bucket
@@ -1005,8 +1080,8 @@ module grant_pipe
     s2_mantissa     <= s1_mantissa;
     s2_shaped       <= s1_shaped;
     s2_bucket_full  <= full;
-    s2_bucket_fix   <= !full && !s1_bucket_forwarded && bucket_corrected;
-    s2_bucket_lost  <= !full && !s1_bucket_forwarded && bucket_uncorrectable;
+    s2_bucket_fix   <= !full && !s1_bucket_forwarded && !s1_lent && bucket_corrected;
+    s2_bucket_lost  <= !full && !s1_bucket_forwarded && !s1_lent && bucket_uncorrectable;
     s2_late         <= s1_late;
   end
 
@@ -1172,9 +1247,12 @@ module grant_pipe
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Compare each source ahead of the mux
+  // A pass right behind a lent slot of its LLID keeps its own level but takes
+  // the head as the slot wrote it, so its compare waits for the head's mux.
   always_comb begin
     logic own_total_reaches;
     logic own_level_reaches;
+    logic own_lent_reaches;
     logic ahead_joined_reaches;
     logic burst_cached;
     logic burst_joined;
@@ -1186,7 +1264,10 @@ module grant_pipe
     burst_cached         = s2_burst_less >= BURST_W'(s3_entry.head_quanta);
     burst_joined         = s2_burst_less >= BURST_W'(s2_head_quanta);
 
-    own_reaches   = s2_trusted ? own_total_reaches : own_level_reaches;
+    own_lent_reaches     = reaches(s2_trusted ? s2_total : SUM_W'($signed(s2_level)), head_quanta);
+
+    own_reaches   = s2_lent_ahead ? own_lent_reaches
+                    : s2_trusted ? own_total_reaches : own_level_reaches;
     ahead_reaches = s2_cache_ahead ? ahead_cached_reaches : ahead_joined_reaches;
     burst_reaches = s2_cache_ahead ? burst_cached : burst_joined;
   end
@@ -1201,14 +1282,14 @@ module grant_pipe
     least_t             least;
     logic [FRACTION_W-1:0] fraction;
 
-    refill_trusted = !s2_ahead && s2_trusted;
-    level          = s2_ahead ? s3_level : s2_level;
-    stamp_kept     = s2_ahead ? s3_bucket.stamp : s2_stamp;
+    refill_trusted = !s2_bucket_ahead && s2_trusted;
+    level          = s2_bucket_ahead ? s3_level : s2_level;
+    stamp_kept     = s2_bucket_ahead ? s3_bucket.stamp : s2_stamp;
 
     // Pick the level ahead of the sums, so that one set of adders serves
     // the pass and the pass just ahead
     own_total = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
-    source    = s2_ahead ? SUM_W'($signed(s3_level)) : own_total;
+    source    = s2_bucket_ahead ? SUM_W'($signed(s3_level)) : own_total;
 
     // Cap the level at the burst
     // min(B, T) - q is taken as one sum after the cap. The sums subtract whole
@@ -1227,8 +1308,9 @@ module grant_pipe
     least_after[2] = least - LEAST_W'(pair_quanta);
 
     // Flags
-    bucket_above[0] = !s2_shaped || (s2_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
-    bucket_above[1] = !s2_shaped || ((s2_ahead ? ahead_reaches : own_reaches) && burst_reaches);
+    bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
+    bucket_above[1] = !s2_shaped || ((s2_bucket_ahead ? ahead_reaches : own_reaches)
+                                     && burst_reaches);
     bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
 
     for (int k = 0; k < 3; k++) level_next[k] = {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction};
@@ -1749,6 +1831,22 @@ module grant_pipe
     horizon <= horizon_now;
   end
 
+  // S3 to S5: carry the lent slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_lent       <= 1'b0;
+      s3_lent_write <= 1'b0;
+      s4_lent       <= 1'b0;
+      s5_lent       <= 1'b0;
+    end else begin
+      s3_lent       <= s2_lent;
+      s3_lent_write <= s2_lent_write;
+      s4_lent       <= s3_lent;
+      s5_lent       <= s4_lent;
+    end
+    s3_lent_llid <= s2_lent_llid;
+  end
+
   // S3: read-back result
   // A read-back grants nothing, so the bucket it reports is the one S3 writes.
   always_ff @(posedge clk) begin
@@ -1769,7 +1867,7 @@ module grant_pipe
   // selects fewer bits in the execute stage.
   always_comb begin
     s3_entry = s3_stored;
-    s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
+    if (!s3_lent) s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
     if (!s3_nodes_keep) begin
       s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
       s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
@@ -1787,7 +1885,8 @@ module grant_pipe
       ecc_bucket.uncorrectable  <= 1'b0;
       late_restamp              <= 1'b0;
     end else begin
-      late_restamp              <= s2_valid && !s2_scan && refill_trusted && s2_late;
+      late_restamp              <= s2_valid && !s2_scan && refill_trusted && s2_late
+                                   && (!s2_lent || s2_lent_write);
       ecc_bucket.corrected      <= s2_valid && !s2_scan && s2_bucket_fix;
       ecc_bucket.uncorrectable  <= s2_valid && !s2_scan && s2_bucket_lost;
       ecc_dequeue.corrected     <= s2_valid && !s2_ahead && s2_bad && entry_fix_seen;
@@ -1820,7 +1919,8 @@ module grant_pipe
   assign entry_wr_addr = s3_llid;
   assign entry_wr_data = s3_bad ? {s3_parity, s3_entry} : entry_code;
 
-  // S3: bucket write-back, with every entry write
+  // S3: bucket write-back, with every entry write but a lent slot's, which
+  // carries the sweep's word instead
   assign s3_bucket = '{stamp: s3_stamp, level_high: s3_level[LEVEL_W-1:LEVEL_LOW_W]};
 
   secded_enc #(.DATA_W(BUCKET_W)) u_bucket_code (
@@ -1828,8 +1928,8 @@ module grant_pipe
     .code (bucket_wr_data)
   );
 
-  assign bucket_wr_en   = entry_wr_en;
-  assign bucket_wr_addr = s3_llid;
+  assign bucket_wr_en   = s3_lent ? s3_lent_write : entry_wr_en;
+  assign bucket_wr_addr = s3_lent ? s3_lent_llid : s3_llid;
 
   // S3: shadow port
   // Enqueue owns the port. A corrected word goes back only when enqueue has

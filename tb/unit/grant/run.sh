@@ -74,10 +74,7 @@ run_scenario ecc PASS
 run_scenario reset PASS
 run_scenario backlog16 PASS
 run_scenario backlog64 PASS
-
-# Known miss: the restamp sweep is never forced, so under this backlog it
-# falls behind its 8,720-cycle bound (longest gap 17,088 cycles at seed 1)
-run_scenario sweep FAIL
+run_scenario sweep PASS
 run_scenario weight PASS
 run_scenario handoff PASS
 run_scenario shape PASS

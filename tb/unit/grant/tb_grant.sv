@@ -1148,12 +1148,17 @@ module tb_grant;
   int restamp_last[NUM_LLID];
   int restamp_gap_most = 0;
   int restamp_passes = 0;
+  int restamp_lent = 0;
+  int restamp_lent_writes = 0;
 
+  // Count the restamp offers and the visits on lent merge slots
   always @(posedge clk) begin
     if (!rst && started && scenario == "sweep") begin
-      if (u_grant.s0_restamp && !u_grant.s0_readback_chosen) begin
+      if (u_grant.s3_lent_write) restamp_lent_writes++;
+      if ((u_grant.s0_restamp && !u_grant.s0_readback_chosen) || u_grant.s0_lent) begin
         int llid;
-        llid = int'(u_grant.s0_side_llid);
+        llid = u_grant.s0_lent ? int'(u_grant.s0_lent_llid) : int'(u_grant.s0_side_llid);
+        if (u_grant.s0_lent) restamp_lent++;
         if (period - restamp_last[llid] > restamp_gap_most)
           restamp_gap_most = period - restamp_last[llid];
         if (period - restamp_last[llid] > restamp_bound)
@@ -1542,6 +1547,8 @@ module tb_grant;
                          period - restamp_last[l]));
       $display("sweep: %0d restamps, longest gap %0d cycles of %0d", restamp_passes,
                restamp_gap_most, restamp_bound);
+      $display("sweep: %0d on lent merge slots, %0d bucket words written by them", restamp_lent,
+               restamp_lent_writes);
     end
 
     passed = errors == 0;
