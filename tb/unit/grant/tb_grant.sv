@@ -1170,6 +1170,22 @@ module tb_grant;
     end
   end
 
+  // Check that no stored stamp ages to the 768-tick clamp
+  // Every bucket word is written within two sweeps, so the check starts at
+  // period 20,000.
+  int stamp_age_most = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "sweep" && period >= 20000 && period % 16 == 0) begin
+      for (int l = 0; l < NUM_LLID; l++) begin
+        int age;
+        age = int'(10'(u_grant.stamp_now - u_grant.u_bucket_table.memory[l][28:19]));
+        if (age > stamp_age_most) stamp_age_most = age;
+        if (age >= 768) fail($sformatf("llid %0d holds a stamp %0d ticks old", l, age));
+      end
+    end
+  end
+
   int reset_hold = 0;
   int reset_join_period = -1;
   bit started = 1'b0;
@@ -1549,6 +1565,7 @@ module tb_grant;
                restamp_gap_most, restamp_bound);
       $display("sweep: %0d on lent merge slots, %0d bucket words written by them", restamp_lent,
                restamp_lent_writes);
+      $display("sweep: oldest stored stamp %0d ticks of 768", stamp_age_most);
     end
 
     passed = errors == 0;
