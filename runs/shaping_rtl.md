@@ -754,3 +754,93 @@ to 63,485 LUT4, 5,854 CCU2C and 1,157 DPR16X4, and packs 85,381 TRELLIS_COMB
 of 83,640 (102.1 %, against 87,776 on 270715b). The run was stopped after
 packing, since the placer needs the design to fit. About 1,750 more sites are
 needed to fit at all, and release 1.0's 89 % would need about 11,000.
+
+## The restamp sweep on lent merge slots
+
+The sweep took only cycles without an offer or a merge request, and a turn
+that found none was lost, so the grant unit case sweep (64 LLIDs backlogged,
+40 M/s arriving) left an LLID up to 17,088 cycles without a visit. The
+separate sweep datapath of the earlier design was estimated at about 250 LUT4
+a slice, so it was not built. The sweep now counts the turns it owes, up to
+15, and once two are owed a merge slot lends it the bucket path: the bucket
+read and the weight read in P, the profile read, the multipliers, the check,
+sum and cap, and the bucket write in S3 (09d131a for the *Specification*,
+Restamp sweep and Restamp on a lent slot, and bc727db for the RTL). The
+merge keeps its own dequeue entry and leaves its LLID's bucket alone. The
+sweep adds the refill rounded down to a quarter quantum and writes only a
+clean word whose delta has reached 384 ticks. It drops the write when a pass
+of that LLID writes the word between its read and its write, which four
+compares find in S1. Bucket forwarding skips lent slots, and a pass right
+behind a lent slot of its own LLID keeps its own bucket and compares it with
+the head that the slot wrote.
+
+The case sweep now passes, and it also reads every bucket word each 16 cycles
+from period 20,000 and fails a stamp 768 ticks old (8f6ae29). A copy of the
+RTL whose lent slots never write fails that check at 780 to 792 ticks. Seed 1,
+`TB_JOBS=4 tb/unit/grant/run.sh` on 8f6ae29:
+
+```
+sweep: 5038 restamps, longest gap 8200 cycles of 8720
+sweep: 1412 on lent merge slots, 320 bucket words written by them
+sweep: oldest stored stamp 667 ticks of 768
+21 passed, 0 failed
+```
+
+The other cases print the same rates as on 1e7fdd3. In shape the parks went
+from 3,007 to 2,995 and the closest approach to the bound moved by up to 2
+quanta, and in ecc the channel alternations went from 4,229 to 4,235. `tb/unit/scrub/run.sh` passed 18 of 18. The four top-level shaping
+scenarios passed, built with `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4
+tb/top/run.sh shape_slow shape_idle shape_mix shape_parked` on 8f6ae29, and
+every port reported LATE_RESTAMPS 0:
+
+```
+[2307776.4 ns] port 2 shaping: PARKS 992, RELEASES 992, LATE_RESTAMPS 0, INDEX_ERRORS 0, listed 0, grants checked 10359
+4 passed, 0 failed, 0 known misses
+```
+
+The grant unit was synthesized with the command under *Cutting the grant
+pipeline's bucket logic*, and flat with the synthesis step of
+`flow/ooc/run_ooc.sh`:
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | whole unit LUT4 | CCU2C | flat LUT4 | flat CCU2C |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 1e7fdd3 | 2,492 | 322 | 1,657 | 7,684 | 727 | 7,444 | 680 |
+| bc727db | 2,637 | 328 | 1,731 | 7,835 | 733 | 7,599 | 692 |
+
+The sweep adds about 150 LUT4 a slice, well over the 60 aimed at, and no
+DPR16X4 or MULT18X18D. Copies with one part removed (not committed, within
+the spread of about 30 LUT4 of ABC) put about 46 LUT4 in the muxes that keep
+the merge's LLID and its level's low bits apart from the sweep's, and 6 CCU2C
+in the compare behind a lent slot. Taking that compare from the capped level
+instead saves 19 LUT4 and 6 CCU2C, but puts two carry chains ahead of channel
+1's decision, so it was not kept and not timed.
+
+`OOC_SEED=1 flow/ooc/run_ooc.sh grant_pipe clk 100 ...` (the command at the top
+of this record) on 8f6ae29 reaches 85.95 MHz. The worst path is the calendar's
+walk, not the sweep:
+
+```
+clk-to-q  4.26  4.26 Source u_calendar.u_links.memory.0.0.DOB9
+logic     0.18  8.87 Source u_calendar.lost_found_LUT4_Z_D_LUT4_Z.F
+setup     0.00 11.64 Source u_calendar.walk_llid_TRELLIS_FF_Q_8.CE
+```
+
+By `flow/ooc/lut_depth.py` on the two flat netlists, the LUT levels into
+`s3_stored` (11) and `s3_level` (10) are unchanged, the channels went from 9
+to 8, `s0_side_llid` from 4 to 6, and the sweep's write flag takes 7.
+
+What is left:
+
+- An LLID alone on the ring and backlogged still starves the sweep. A copy of
+  the case's check run on backlog1 counted 21 visits in 30,442 cycles (not
+  committed), while backlog16 and shape kept their longest gaps at 8,202 and
+  8,203 cycles. Its passes right behind their own leave the bucket read unused,
+  but the scheduler's weight read serves the offer, so the sweep has no
+  profile index in those cycles. Only a change in the scheduler can lend them.
+- A lent write drops up to a quarter quantum, which is 1 % of the rate below
+  *R* of 267 (12.7 Mb/s) for an LLID that no pass refills for 384 ticks.
+  *R* of 1 and 2 gain nothing from a lent write.
+- The four compares of S1 assume that no pass writes the bucket word later
+  than S3, which the grant-pipeline model does not cover. No model run, no
+  other seed, no other top-level scenario and no `flow/unit_budget.sh` were
+  run.
