@@ -431,7 +431,11 @@ module grant_pipe
   logic              s3_lent_write;
   logic [LLID_W-1:0] s3_lent_llid;
   logic              s4_lent;
+  logic              s4_lent_write;
+  logic [LLID_W-1:0] s4_lent_llid;
   logic              s5_lent;
+  logic              s5_lent_write;
+  logic [LLID_W-1:0] s5_lent_llid;
 
   always_ff @(posedge clk) begin
     if (rst) s0_lent <= 1'b0;
@@ -846,7 +850,9 @@ module grant_pipe
 
   assign s1_stamp_raw = s1_bucket_code[BUCKET_W-1 -: STAMP_W];
 
-  // Skip the lent slots, whose bucket registers hold the sweep's word. The
+  // Skip the lent slots, whose bucket registers hold the sweep's word, but
+  // forward a sweep write made in the cycle of this read, because a read that
+  // meets a write of its address on the other port is not relied on. The
   // sweep itself takes the word as read.
   always_comb begin
     logic hit3;
@@ -855,7 +861,8 @@ module grant_pipe
 
     hit3 = !s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid;
     hit4 = !s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid;
-    hit5 = !s1_lent && s5_valid && !s5_lent && s5_llid == s1_llid;
+    hit5 = !s1_lent && ((s5_valid && !s5_lent && s5_llid == s1_llid)
+                        || (s5_lent_write && s5_lent_llid == s1_llid));
     if (hit3)      s1_bucket = s3_bucket;
     else if (hit4) s1_bucket = s4_bucket;
     else if (hit5) s1_bucket = s5_bucket;
@@ -1837,14 +1844,20 @@ module grant_pipe
       s3_lent       <= 1'b0;
       s3_lent_write <= 1'b0;
       s4_lent       <= 1'b0;
+      s4_lent_write <= 1'b0;
       s5_lent       <= 1'b0;
+      s5_lent_write <= 1'b0;
     end else begin
       s3_lent       <= s2_lent;
       s3_lent_write <= s2_lent_write;
       s4_lent       <= s3_lent;
+      s4_lent_write <= s3_lent_write;
       s5_lent       <= s4_lent;
+      s5_lent_write <= s4_lent_write;
     end
     s3_lent_llid <= s2_lent_llid;
+    s4_lent_llid <= s3_lent_llid;
+    s5_lent_llid <= s4_lent_llid;
   end
 
   // S3: read-back result
