@@ -433,9 +433,6 @@ module grant_pipe
   logic              s4_lent;
   logic              s4_lent_write;
   logic [LLID_W-1:0] s4_lent_llid;
-  logic              s5_lent;
-  logic              s5_lent_write;
-  logic [LLID_W-1:0] s5_lent_llid;
 
   always_ff @(posedge clk) begin
     if (rst) s0_lent <= 1'b0;
@@ -850,10 +847,11 @@ module grant_pipe
 
   assign s1_stamp_raw = s1_bucket_code[BUCKET_W-1 -: STAMP_W];
 
-  // Skip the lent slots, whose bucket registers hold the sweep's word, but
-  // forward a sweep write made in the cycle of this read, because a read that
-  // meets a write of its address on the other port is not relied on. The
-  // sweep itself takes the word as read.
+  // Skip the lent slots in S3 and S4, whose bucket registers hold the sweep's
+  // word. S5 carries the LLID whose bucket was written, so a sweep write made
+  // in the cycle of this read is forwarded, because a read that meets a write
+  // of its address on the other port is not relied on. The sweep itself takes
+  // the word as read.
   always_comb begin
     logic hit3;
     logic hit4;
@@ -861,8 +859,7 @@ module grant_pipe
 
     hit3 = !s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid;
     hit4 = !s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid;
-    hit5 = !s1_lent && ((s5_valid && !s5_lent && s5_llid == s1_llid)
-                        || (s5_lent_write && s5_lent_llid == s1_llid));
+    hit5 = !s1_lent && s5_valid && s5_llid == s1_llid;
     if (hit3)      s1_bucket = s3_bucket;
     else if (hit4) s1_bucket = s4_bucket;
     else if (hit5) s1_bucket = s5_bucket;
@@ -1036,7 +1033,7 @@ module grant_pipe
   assign lent_clash = (s2_valid && !s2_scan && !s2_lent && s2_llid == s1_lent_llid)
                       || (entry_wr_en && !s3_lent && s3_llid == s1_lent_llid)
                       || (s4_valid && !s4_lent && s4_llid == s1_lent_llid)
-                      || (s5_valid && !s5_lent && s5_llid == s1_lent_llid);
+                      || (s5_valid && s5_llid == s1_lent_llid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1838,26 +1835,21 @@ module grant_pipe
     horizon <= horizon_now;
   end
 
-  // S3 to S5: carry the lent slots
+  // S3 and S4: carry the lent slots
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_lent       <= 1'b0;
       s3_lent_write <= 1'b0;
       s4_lent       <= 1'b0;
       s4_lent_write <= 1'b0;
-      s5_lent       <= 1'b0;
-      s5_lent_write <= 1'b0;
     end else begin
       s3_lent       <= s2_lent;
       s3_lent_write <= s2_lent_write;
       s4_lent       <= s3_lent;
       s4_lent_write <= s3_lent_write;
-      s5_lent       <= s4_lent;
-      s5_lent_write <= s4_lent_write;
     end
     s3_lent_llid <= s2_lent_llid;
     s4_lent_llid <= s3_lent_llid;
-    s5_lent_llid <= s4_lent_llid;
   end
 
   // S3: read-back result
@@ -1978,14 +1970,15 @@ module grant_pipe
   end
 
   // S4 and S5: last write-backs, for the next reads
-  // The bucket, read a cycle early, also needs the one before.
+  // The bucket, read a cycle early, also needs the one before, which S5 keeps
+  // with the LLID it was written for, the sweep's on a lent slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
     end else begin
       s4_valid <= entry_wr_en;
-      s5_valid <= s4_valid;
+      s5_valid <= s4_lent ? s4_lent_write : s4_valid;
     end
     s4_llid     <= s3_llid;
     s4_entry    <= s3_entry;
@@ -1994,7 +1987,7 @@ module grant_pipe
     s4_positive <= s3_positive;
     s4_covers   <= s3_covers;
     s4_bucket   <= s3_bucket;
-    s5_llid     <= s4_llid;
+    s5_llid     <= s4_lent ? s4_lent_llid : s4_llid;
     s5_bucket   <= s4_bucket;
   end
 
