@@ -770,14 +770,21 @@ merge keeps its own dequeue entry and leaves its LLID's bucket alone. The
 sweep adds the refill rounded down to a quarter quantum and writes only a
 clean word whose delta has reached 384 ticks. It drops the write when a pass
 of that LLID writes the word between its read and its write, which four
-compares find in S1. Bucket forwarding skips lent slots, and a pass right
-behind a lent slot of its own LLID keeps its own bucket and compares it with
-the head that the slot wrote.
+compares find in S1. Bucket forwarding skips lent slots in S3 and S4, and a
+pass right behind a lent slot of its own LLID keeps its own bucket and
+compares it with the head that the slot wrote.
 
-The case sweep now passes, and it also reads every bucket word each 16 cycles
+A pass whose bucket read lands in the cycle of a sweep write to that LLID
+takes the sweep's word from S5 (87f7678), because a read and a write of one
+address on the RAM's two ports are not relied on. S5 then carries the LLID
+whose bucket was written, so one compare serves both kinds of write
+(8d9d46a).
+
+The case sweep now passes. It also reads every bucket word each 16 cycles
 from period 20,000 and fails a stamp 768 ticks old (8f6ae29). A copy of the
-RTL whose lent slots never write fails that check at 780 to 792 ticks. Seed 1,
-`TB_JOBS=4 tb/unit/grant/run.sh` on 8f6ae29:
+RTL whose lent slots never write fails that check at 780 to 792 ticks. Seed
+1, `TB_JOBS=4 tb/unit/grant/run.sh` prints the same lines on 8f6ae29, 87f7678
+and 8d9d46a:
 
 ```
 sweep: 5038 restamps, longest gap 8200 cycles of 8720
@@ -788,10 +795,11 @@ sweep: oldest stored stamp 667 ticks of 768
 
 The other cases print the same rates as on 1e7fdd3. In shape the parks went
 from 3,007 to 2,995 and the closest approach to the bound moved by up to 2
-quanta, and in ecc the channel alternations went from 4,229 to 4,235. `tb/unit/scrub/run.sh` passed 18 of 18. The four top-level shaping
-scenarios passed, built with `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4
-tb/top/run.sh shape_slow shape_idle shape_mix shape_parked` on 8f6ae29, and
-every port reported LATE_RESTAMPS 0:
+quanta, and in ecc the channel alternations went from 4,229 to 4,235.
+`tb/unit/scrub/run.sh` passed 18 of 18 on each of the three commits. So did
+the four top-level shaping scenarios, built with `TB_BUILD=build/tb TB_JOBS=3
+TB_BUILD_JOBS=4 tb/top/run.sh shape_slow shape_idle shape_mix shape_parked`,
+and every port reported LATE_RESTAMPS 0. On 8d9d46a:
 
 ```
 [2307776.4 ns] port 2 shaping: PARKS 992, RELEASES 992, LATE_RESTAMPS 0, INDEX_ERRORS 0, listed 0, grants checked 10359
@@ -806,41 +814,47 @@ pipeline's bucket logic*, and flat with the synthesis step of
 |---|---:|---:|---:|---:|---:|---:|---:|
 | 1e7fdd3 | 2,492 | 322 | 1,657 | 7,684 | 727 | 7,444 | 680 |
 | bc727db | 2,637 | 328 | 1,731 | 7,835 | 733 | 7,599 | 692 |
+| 87f7678 | 2,693 | 328 | 1,753 | 7,876 | 733 | 7,679 | 686 |
+| 8d9d46a | 2,651 | 328 | 1,741 | 7,802 | 733 | 7,686 | 686 |
 
-The sweep adds about 150 LUT4 a slice, well over the 60 aimed at, and no
-DPR16X4 or MULT18X18D. Copies with one part removed (not committed, within
-the spread of about 30 LUT4 of ABC) put about 46 LUT4 in the muxes that keep
-the merge's LLID and its level's low bits apart from the sweep's, and 6 CCU2C
-in the compare behind a lent slot. Taking that compare from the capped level
-instead saves 19 LUT4 and 6 CCU2C, but puts two carry chains ahead of channel
-1's decision, so it was not kept and not timed.
+The sweep adds between 118 and 242 LUT4 a slice by these runs, well over the
+60 aimed at, and no DPR16X4 or MULT18X18D. The spread between two ABC runs of
+one design is about 30 LUT4. Copies of bc727db with one part removed (not
+committed) put about 46 LUT4 in the muxes that keep the merge's LLID and its
+level's low bits apart from the sweep's, and 6 CCU2C in the compare behind a
+lent slot. Taking that compare from the capped level instead saves 19 LUT4
+and 6 CCU2C, but puts two carry chains ahead of channel 1's decision, so it
+was not kept and not timed.
 
 `OOC_SEED=1 flow/ooc/run_ooc.sh grant_pipe clk 100 ...` (the command at the top
-of this record) on 8f6ae29 reaches 85.95 MHz. The worst path is the calendar's
-walk, not the sweep:
+of this record) reaches 85.95 MHz on 8f6ae29, 88.47 MHz on 87f7678 and
+84.90 MHz on 8d9d46a. In all three the worst path is the calendar's walk,
+not the sweep. On 8d9d46a:
 
 ```
-clk-to-q  4.26  4.26 Source u_calendar.u_links.memory.0.0.DOB9
-logic     0.18  8.87 Source u_calendar.lost_found_LUT4_Z_D_LUT4_Z.F
-setup     0.00 11.64 Source u_calendar.walk_llid_TRELLIS_FF_Q_8.CE
+clk-to-q  4.26  4.26 Source u_calendar.u_links.memory.0.0.DOB8
+logic     0.18  8.72 Source u_calendar.lost_found_LUT4_Z_D_LUT4_Z.F
+setup     0.00 11.78 Source u_calendar.walk_llid_TRELLIS_FF_Q_8.CE
 ```
 
-By `flow/ooc/lut_depth.py` on the two flat netlists, the LUT levels into
-`s3_stored` (11) and `s3_level` (10) are unchanged, the channels went from 9
-to 8, `s0_side_llid` from 4 to 6, and the sweep's write flag takes 7.
+By `flow/ooc/lut_depth.py` on the flat netlists of 1e7fdd3 and 8d9d46a, the
+LUT levels into `s3_stored` (11) and `s3_level` (10) are unchanged, the
+channels went from 9 to 8 and `s0_side_llid` from 4 to 6, and the sweep's
+write flag takes 8.
 
 What is left:
 
 - An LLID alone on the ring and backlogged still starves the sweep. A copy of
-  the case's check run on backlog1 counted 21 visits in 30,442 cycles (not
-  committed), while backlog16 and shape kept their longest gaps at 8,202 and
-  8,203 cycles. Its passes right behind their own leave the bucket read unused,
-  but the scheduler's weight read serves the offer, so the sweep has no
-  profile index in those cycles. Only a change in the scheduler can lend them.
+  the case's check run on backlog1 of bc727db counted 21 visits in 30,442
+  cycles (not committed), while backlog16 and shape kept their longest gaps at
+  8,202 and 8,203 cycles. The passes right behind their own leave the bucket
+  read unused, but the scheduler's weight read serves the offer, so the sweep
+  has no profile index in those cycles. Only a change in the scheduler can
+  lend them.
 - A lent write drops up to a quarter quantum, which is 1 % of the rate below
   *R* of 267 (12.7 Mb/s) for an LLID that no pass refills for 384 ticks.
   *R* of 1 and 2 gain nothing from a lent write.
-- The four compares of S1 assume that no pass writes the bucket word later
-  than S3, which the grant-pipeline model does not cover. No model run, no
-  other seed, no other top-level scenario and no `flow/unit_budget.sh` were
-  run.
+- The *Interface* table of requests that meet has no row for a lent restamp
+  and a pass of one LLID, whose outcome the *Specification* (Restamp on a lent
+  slot) states. The grant-pipeline model has no restamp sweep, and no model
+  run, other seed, other top-level scenario or `flow/unit_budget.sh` was run.
