@@ -1680,7 +1680,10 @@ the refill datapath. A lent merge slot gives them to the sweep's LLID.
 The merge itself uses only its dequeue entry and shadow word. It takes no
 refill, writes no bucket word of its own LLID and writes the level's low bits
 in its entry back as it found them. The forwarding of bucket words therefore
-skips a lent slot. A pass right behind a lent slot of its own LLID takes its
+skips a lent slot in S3 and S4. S5 keeps the LLID whose word was written, so a
+pass whose read lands in the cycle of the sweep's write takes the sweep's word,
+because a read and a write of one address on the RAM's two ports are not
+relied on. A pass right behind a lent slot of its own LLID takes its
 level from its own read and its cached head from the slot, and its flag
 *above after head* is the one bucket compare taken after the head's mux.
 
@@ -1707,9 +1710,10 @@ The sweep writes the word only when all of these hold:
   That pass refilled the LLID itself, and the sweep's word would undo its
   grants.
 
-A pass of the LLID that reads the word before the sweep's write lands refills
-from the older word, and its own write, at least one cycle later, replaces the
-sweep's. A host index write that lands between the read and the write does
+A pass of the LLID that reads the word in an earlier cycle refills from the
+older word, and its own write, at least one cycle later, replaces the sweep's.
+A pass that reads it in the cycle of the write takes the forwarded word as
+from any write-back (`Bucket`_). A host index write that lands between the read and the write does
 not stop the write, so the credit up to the read is taken at the old profile,
 as a pass that read its weight word before the write would take it. The
 dequeue entry is not written, so the unwritten flag of an LLID visited only on
