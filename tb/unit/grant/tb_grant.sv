@@ -1169,12 +1169,17 @@ module tb_grant;
   int restamp_last[NUM_LLID];
   int restamp_gap_most = 0;
   int restamp_passes = 0;
+  int restamp_lent = 0;
+  int restamp_lent_writes = 0;
 
+  // Count the restamp offers and the visits on lent merge slots
   always @(posedge clk) begin
     if (!rst && started && scenario == "sweep") begin
-      if (u_grant.s0_restamp && !u_grant.s0_readback_chosen) begin
+      if (u_grant.s3_lent_write) restamp_lent_writes++;
+      if ((u_grant.s0_restamp && !u_grant.s0_readback_chosen) || u_grant.s0_lent) begin
         int llid;
-        llid = int'(u_grant.s0_side_llid);
+        llid = u_grant.s0_lent ? int'(u_grant.s0_lent_llid) : int'(u_grant.s0_side_llid);
+        if (u_grant.s0_lent) restamp_lent++;
         if (period - restamp_last[llid] > restamp_gap_most)
           restamp_gap_most = period - restamp_last[llid];
         if (period - restamp_last[llid] > restamp_bound)
@@ -1182,6 +1187,22 @@ module tb_grant;
                          period - restamp_last[llid], restamp_bound));
         restamp_last[llid] = period;
         restamp_passes++;
+      end
+    end
+  end
+
+  // Check that no stored stamp ages to the 768-tick clamp
+  // Every bucket word is written within two sweeps, so the check starts at
+  // period 20,000.
+  int stamp_age_most = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "sweep" && period >= 20000 && period % 16 == 0) begin
+      for (int l = 0; l < NUM_LLID; l++) begin
+        int age;
+        age = int'(10'(u_grant.stamp_now - u_grant.u_bucket_table.memory[l][28:19]));
+        if (age > stamp_age_most) stamp_age_most = age;
+        if (age >= 768) fail($sformatf("llid %0d holds a stamp %0d ticks old", l, age));
       end
     end
   end
@@ -1879,6 +1900,9 @@ module tb_grant;
                          period - restamp_last[l]));
       $display("sweep: %0d restamps, longest gap %0d cycles of %0d", restamp_passes,
                restamp_gap_most, restamp_bound);
+      $display("sweep: %0d on lent merge slots, %0d bucket words written by them", restamp_lent,
+               restamp_lent_writes);
+      $display("sweep: oldest stored stamp %0d ticks of 768", stamp_age_most);
     end
 
     passed = errors == 0;
