@@ -146,7 +146,7 @@ the CI run of 5d74452 ran 3,035 s with its planted-fault baselines timed out.
 | At least 100 forced dual grants of one shaped LLID with each third update | collide_shape | known miss, 29 and 32 dual grants in the weight bin |
 | Idle latency under 1 us with a full bucket; link loss, allocator reset and stopped clock with LLIDs parked | shape_idle, shape_flush | passed, worst idle latency 400 ns |
 | Planted faults in the shaping and calendar logic | rows F014 to F018 (run record *Planted faults in the shaping logic*), F016 and F018 judged by the top-level shaping scenarios, the rest by the grant unit suite | F015, F016 and F018 caught, F018 by the top level only; F014 and F017 missed from fa2663b until b1738b1, whose `calendar` and `events` grant unit scenarios catch them |
-| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | expected failure, longest gap 17,088 cycles of 8,720 |
+| Restamp gap within the clamp under a 64-LLID backlog | grant unit case `sweep` | passes since the sweep borrows idle merge slots (8d9d46a), longest gap 8,200 cycles of 8,720 and oldest stored stamp 667 ticks of 768; it was an expected failure at 17,088 cycles before. A single backlogged LLID alone on its ring still stops the sweep (21 visits in 30,442 cycles in a copy of `backlog1` with the check, not committed) |
 
 The clean-clone CI run of f971247, which adds the statistics and register
 block cuts, the park decision per grant count and the release queue as a run
