@@ -22,7 +22,7 @@ tb:
 	tb/top/run.sh
 
 synth:
-	flow/run_stage.py --name synth --inputs $$(flow/rtl_files.sh) flow/synth.sh \
+	flow/run_stage.py --name synth --inputs $$(flow/rtl_files.sh) flow/synth.sh flow/ecp5_alu.v flow/carry_trim.py \
 	  --outputs build/synth/$(TOP).json build/synth/$(TOP).v -- flow/synth.sh $(TOP) build/synth
 
 pack: synth
