@@ -952,3 +952,40 @@ What is left:
   and a pass of one LLID, whose outcome the *Specification* (Restamp on a lent
   slot) states. The grant-pipeline model has no restamp sweep, and no model
   run, other seed, other top-level scenario or `flow/unit_budget.sh` was run.
+
+## First placement and routing of the shaping design
+
+With the carry-chain map and trim of *Room outside the allocator* (Carry
+chains), the netlist of fd0a113 packs 82,601 TRELLIS_COMB of 83,640 (98.8 %)
+and nextpnr places and routes it. `flow/pnr.sh 1` (the steps of `make pnr
+SEED=1`) took 1,063 s to place and about 2,900 s to route on a machine that
+other runs shared. Every clock but `alloc_clk` is met, hold too, and every
+crossing is bounded:
+
+| Clock | Target MHz | Achieved MHz |
+|---|---:|---:|
+| `alloc_clk` | 75.00 | 66.84 (missed) |
+| `ctrl_clk` | 50.00 | 142.67 |
+| `qspi_sck` | 25.00 | 160.51 |
+| `rx_clk_l`, `rx_clk_r` | 150.01 | 190.88, 195.92 |
+| `tx_clk_l`, `tx_clk_r` | 150.01 | 156.49, 188.01 |
+
+```
+alloc_clk path           ns     MHz slack ns  endpoint
+g_port[0]             14.87   67.24    -1.54  g_port[0].u_slice.u_grant.u_chase.merge_llid_TRELLIS_FF_Q.DI
+g_port[1]             14.96   66.84    -1.63  g_port[1].u_slice.u_grant.u_chase.merge_llid_TRELLIS_FF_Q_2.DI
+g_port[2]             14.62   68.40    -1.29  g_port[2].u_slice.u_grant.s3_stored_TRELLIS_FF_Q_10.DI
+g_port[3]             14.24   70.20    -0.91  g_port[3].u_slice.u_store.u_free_list.starving_fetch_TRELLIS_FF_Q.DI
+hold: 0 violation(s) after routing
+cdc: 2973 arcs, 26 crossings, 0 failure(s)
+```
+
+The worst path runs from the scheduler's queue count through the merge pick
+of port 1's chase, 17 LUT levels with 3.06 ns of logic and 11.51 ns of
+routing. Routing takes over three quarters of the path, against about half on
+the release routes, because almost every logic site is used and nets detour
+around full tiles. The grant unit alone reached 88 to 91 MHz on cc4a943, so
+the slice loses about a quarter of its speed on the full device, where
+release 1.0 lost a fifth. Closing `alloc_clk` therefore needs both a faster
+grant unit and more free sites. The placement is
+`runs/pnr_fd0a113_seed1_placement.png`. Seeds 2 to 4 were not run.
