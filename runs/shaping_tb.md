@@ -153,3 +153,12 @@ block cuts, the park decision per grant count and the release queue as a run
 of ones, passed all seven stages in 1,072 s with the same scenario results
 (collide_shape 29 and 32 dual grants). It ran before the rows F014 to F018
 were merged.
+
+The clean-clone CI run of e533d68, which adds the carry-chain map, the link
+check a cycle after the read, the restamp sweep on lent merge slots and the
+grant unit scenarios `calendar` and `events`, passed all seven stages in
+1,330 s on a machine that two place-and-route runs and other builds shared:
+unit suites 11 of 11 (the new flow suite 4 of 4, the grant suite 23 of 23),
+the top-level CI set 32 passed with collide_shape as its only known miss
+(bench errors 2, the weight-bin dual grants), synthesis and pack, and every
+planted fault caught, F001 to F018.
