@@ -161,4 +161,4 @@ grant unit scenarios `calendar` and `events`, passed all seven stages in
 unit suites 11 of 11 (the new flow suite 4 of 4, the grant suite 23 of 23),
 the top-level CI set 32 passed with collide_shape as its only known miss
 (bench errors 2, the weight-bin dual grants), synthesis and pack, and every
-planted fault caught, F001 to F018.
+planted fault caught (16 active rows of F001 to F018).
