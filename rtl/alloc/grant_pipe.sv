@@ -1446,6 +1446,8 @@ module grant_pipe
   wide_t                pair_renewed;
   logic [DEFICIT_W-1:0] deficit_after;
   logic [DEFICIT_W-1:0] deficit_renewed;
+  logic                 positive_by [3];
+  logic                 queued_by [3];
   logic                 after_positive;
   logic                 renewed_positive;
   logic                 drained;
@@ -1475,30 +1477,29 @@ module grant_pipe
     head_renewed = add3(wide_deficit, wide_weight, ~wide_head, 1'b0);
     pair_renewed = add4(wide_deficit, wide_weight, ~wide_head, ~wide_second, 1'b1);
 
+    positive_by = '{deficit_positive, deficit_covers, !pair_left[WIDE_W-1]};
+    queued_by   = '{queued_0, queued_1, queued_2};
+    after_positive = positive_by[granted];
+
     case (granted)
       2'd0: begin
         deficit_after    = deficit;
         deficit_renewed  = topped;
-        after_positive   = deficit_positive;
         renewed_positive = positive(topped);
       end
       2'd1: begin
         deficit_after    = less_head;
         deficit_renewed  = topped_less_head;
-        after_positive   = deficit_covers;
         renewed_positive = !head_renewed[WIDE_W-1];
       end
       default: begin
         deficit_after    = less_pair;
         deficit_renewed  = topped_less_pair;
-        after_positive   = !pair_left[WIDE_W-1];
         renewed_positive = !pair_renewed[WIDE_W-1];
       end
     endcase
 
-    drained = active && !s2_merge && !parked_skip
-              && ((granted == 2'd0 && queued_0) || (granted == 2'd1 && queued_1)
-                  || (granted == 2'd2 && queued_2));
+    drained = active && !s2_merge && !parked_skip && queued_by[granted];
   end
 
 `ifndef SYNTHESIS
@@ -1626,8 +1627,11 @@ module grant_pipe
 
   assign renew = active && !after_positive && !parked_skip;
 
+  // The chain position is taken in S3
   always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
     cache_t chosen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     chosen = cache_after[granted];
     take   = chosen.take;
@@ -1640,8 +1644,8 @@ module grant_pipe
     entry_next.second_valid  = chosen.second.valid;
     entry_next.second_quanta = chosen.second.quanta;
     entry_next.second_node   = '0;
-    entry_next.next_valid    = chosen.next_valid;
-    entry_next.chain_node    = chosen.chain_node;
+    entry_next.next_valid    = 1'b0;
+    entry_next.chain_node    = '0;
     entry_next.deq_cnt       = granted == 2'd0 ? base.deq_cnt
                                : granted == 2'd1 ? deq_plus_one : deq_plus_two;
     entry_next.deficit       = renew ? deficit_renewed : deficit_after;
@@ -1667,19 +1671,27 @@ module grant_pipe
   assign park_by[2] = !bucket_above[2] && !queued_2;
   assign park_now   = s2_offer && active && !parked_skip && !event_seen && park_by[granted];
 
+  // Form the outcome for each grant count too, so that the count is the last select
+  outcome_e outcome_by [3];
+
   always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (!s2_merge && queued_by[k])
+        outcome_by[k] = OUT_DRAINED;
+      else if (s2_offer && park_by[k])
+        outcome_by[k] = OUT_PARKED;
+      else if (!positive_by[k] || (!cache_after[k].head.valid && !look_held && !context_free))
+        outcome_by[k] = OUT_SPENT;
+      else
+        outcome_by[k] = OUT_STAY;
+    end
+
     if (event_seen)
       outcome_next = (entry_lost || shadow_lost) ? OUT_SPENT : (active ? OUT_STAY : OUT_NONE);
     else if (!active || parked_skip)
       outcome_next = OUT_NONE;
-    else if (drained)
-      outcome_next = OUT_DRAINED;
-    else if (park_now)
-      outcome_next = OUT_PARKED;
-    else if (!after_positive || (!entry_next.head_valid && !look_held && !context_free))
-      outcome_next = OUT_SPENT;
     else
-      outcome_next = OUT_STAY;
+      outcome_next = outcome_by[granted];
   end
 
   // S2: entry written on an ECC event
@@ -1726,6 +1738,8 @@ module grant_pipe
   logic              s3_nodes_keep;
   logic [1:0]        s3_nodes_pick;
   logic [NODE_W-1:0] s3_nodes_after [3][2];
+  logic              s3_next_after [3];
+  logic [NODE_W-1:0] s3_chain_after [3];
   logic              s3_holder_mode;
   logic [NODE_W-1:0] s3_holder;
   logic              s3_head_cached;
@@ -1809,6 +1823,8 @@ module grant_pipe
     for (int g = 0; g < 3; g++) begin
       s3_nodes_after[g][0] <= cache_after[g].head.node;
       s3_nodes_after[g][1] <= cache_after[g].second.node;
+      s3_next_after[g]     <= cache_after[g].next_valid;
+      s3_chain_after[g]    <= cache_after[g].chain_node;
     end
 
     s3_holder_mode   <= !cache_start.next_valid;
@@ -1863,15 +1879,18 @@ module grant_pipe
   assign readback_level     = s3_level;
   assign readback_stamp     = s3_stamp;
 
-  // S3: put in the cached nodes for the grant count and the level's low bits
-  // The nodes are chosen here rather than in S2, so the late grant count
-  // selects fewer bits in the execute stage.
+  // S3: put in the nodes and chain position for the grant count and the level's low bits
+  // These are chosen here rather than in S2, so the late grant count selects
+  // fewer bits in the execute stage and the chase lookup's chain position
+  // ends at a register.
   always_comb begin
     s3_entry = s3_stored;
     if (!s3_lent) s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
     if (!s3_nodes_keep) begin
       s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
       s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
+      s3_entry.next_valid  = s3_next_after[s3_nodes_pick];
+      s3_entry.chain_node  = s3_chain_after[s3_nodes_pick];
     end
   end
 
