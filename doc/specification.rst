@@ -1320,8 +1320,8 @@ An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
 
-S1 also adds *p* to the level it has forwarded and registers that sum, or the
-level alone when the refill is not trusted. A pass right behind another of the same LLID takes its level from
+S1 also adds *p* to the level it has forwarded, and S2 takes that sum or the
+level alone. A pass right behind another of the same LLID takes its level from
 S3 as written by the pass ahead and adds no refill, so the flags that decide
 its grants compare registers only (`Conformance`_).
 

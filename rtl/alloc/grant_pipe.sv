@@ -1001,14 +1001,13 @@ module grant_pipe
   // S1: add the refill to the level, and find whether it can be trusted
   // A forwarded bucket whose stamp moved since the raw read, a bucket word
   // with a non-zero syndrome, an unwritten bucket and an offer that finds the
-  // LLID parked take no refill. The sum or the level alone goes to S2, which
+  // LLID parked take no refill. S2 picks the sum or the level alone, and
   // handles the pass just ahead itself.
   logic               s1_full;
   logic               s1_trusted;
   logic [BURST_W-1:0] s1_burst_less;
   logic [LEVEL_W-1:0] s1_level;
   sum_t               s1_total;
-  sum_t               s1_own;
 
   always_comb begin
     s1_full    = !s1_entry_fresh && !s1_bucket_forwarded && !s1_lent;
@@ -1022,7 +1021,6 @@ module grant_pipe
                          : {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
     s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
-    s1_own     = s1_trusted ? s1_total : SUM_W'($signed(s1_level));
   end
 
   // S1: drop the sweep's write if a pass writes that bucket between the
@@ -1067,7 +1065,7 @@ module grant_pipe
   logic                 s2_bucket_lost;
   logic                 s2_late;
   logic                 s2_trusted;
-  sum_t                 s2_own;
+  sum_t                 s2_total;
   logic                 link_lost;
   logic [STAMP_W-1:0]   stamp_written;
 
@@ -1078,7 +1076,7 @@ module grant_pipe
     s2_product      <= s1_product;
     s2_level        <= s1_level;
     s2_trusted      <= s1_trusted;
-    s2_own          <= s1_own;
+    s2_total        <= s1_total;
     s2_stamp        <= s1_bucket.stamp;
     s2_stamp_now    <= s1_stamp_now;
     s2_burst_less   <= s1_burst_less;
@@ -1256,14 +1254,22 @@ module grant_pipe
   // A pass right behind a lent slot of its LLID keeps its own level but takes
   // the head as the slot wrote it.
   always_comb begin
+    logic total_joined_reaches;
+    logic level_joined_reaches;
+    logic total_cached_reaches;
+    logic level_cached_reaches;
     logic own_joined_reaches;
     logic own_cached_reaches;
     logic ahead_joined_reaches;
     logic burst_cached;
     logic burst_joined;
 
-    own_joined_reaches   = reaches(s2_own, s2_head_quanta);
-    own_cached_reaches   = reaches(s2_own, s3_entry.head_quanta);
+    total_joined_reaches = reaches(s2_total, s2_head_quanta);
+    level_joined_reaches = reaches(SUM_W'($signed(s2_level)), s2_head_quanta);
+    total_cached_reaches = reaches(s2_total, s3_entry.head_quanta);
+    level_cached_reaches = reaches(SUM_W'($signed(s2_level)), s3_entry.head_quanta);
+    own_joined_reaches   = s2_trusted ? total_joined_reaches : level_joined_reaches;
+    own_cached_reaches   = s2_trusted ? total_cached_reaches : level_cached_reaches;
     ahead_cached_reaches = reaches(SUM_W'($signed(s3_level)), s3_entry.head_quanta);
     ahead_joined_reaches = reaches(SUM_W'($signed(s3_level)), s2_head_quanta);
     burst_cached         = s2_burst_less >= BURST_W'(s3_entry.head_quanta);
@@ -1277,6 +1283,7 @@ module grant_pipe
   assign pair_quanta = (QNT_W + 1)'(head_quanta) + (QNT_W + 1)'(second_quanta);
 
   always_comb begin
+    sum_t               own_total;
     sum_t               source;
     whole_t             whole;
     whole_t             over_burst;
@@ -1289,7 +1296,8 @@ module grant_pipe
 
     // Pick the level ahead of the sums, so that one set of adders serves
     // the pass and the pass just ahead
-    source = s2_bucket_ahead ? SUM_W'($signed(s3_level)) : s2_own;
+    own_total = s2_trusted ? s2_total : SUM_W'($signed(s2_level));
+    source    = s2_bucket_ahead ? SUM_W'($signed(s3_level)) : own_total;
 
     // Cap the level at the burst
     // min(B, T) - q is taken as one sum after the cap. The sums subtract whole
@@ -1308,7 +1316,7 @@ module grant_pipe
     least_after[2] = least - LEAST_W'(pair_quanta);
 
     // Flags
-    bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !s2_own[SUM_W-1]);
+    bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_bucket_ahead ? ahead_reaches : own_reaches)
                                      && burst_reaches);
     bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
