@@ -952,3 +952,121 @@ What is left:
   and a pass of one LLID, whose outcome the *Specification* (Restamp on a lent
   slot) states. The grant-pipeline model has no restamp sweep, and no model
   run, other seed, other top-level scenario or `flow/unit_budget.sh` was run.
+
+## The grant decision of S2 at 100 MHz
+
+The grant unit was timed on bf9a760, the merge of the restamp sweep, with the
+command at the top of this record and `OOC_SEED` set to 1, 2 and 3. Each seed
+ran in its own copy of the tree on its own core. It reaches 87.33, 93.85 and
+89.09 MHz. On seeds 2 and 3 the worst path is the S2 grant decision, and it now
+starts at the bucket compare of a pass right behind a lent slot of its own
+LLID. That compare took the head through the forwarding mux and the level
+through the trust mux, so its carry chain waited for both. The lent-slot
+select, the grant count and the dequeue count followed it into `s3_stored`
+(seed 3):
+
+```
+clk-to-q   0.40   0.40 s3_stored_TRELLIS_FF_Q_84.Q
+logic      0.18   1.90 head_quanta_LUT4_Z_8.F
+logic      0.33   4.13 end of the compare's carry chain
+logic      0.18   5.26 s2_lent_ahead_LUT4_B_Z_LUT4_D.F
+logic      0.18   7.48 granted_LUT4_Z.F
+setup      0.00  11.22 s3_stored_TRELLIS_FF_Q_65.DI (deq_cnt)
+```
+
+On seed 1 the worst path is the write-back's code. The node pick of S3 goes
+through the entry encoder, whose overall parity is taken over the Hamming bits
+after they are formed, into the dequeue RAM's top data bit (11.45 ns, ten LUT
+levels).
+
+Three changes were timed the same way. Each keeps every grant, park, outcome
+and write-back, in the same cycle, and only moves where a value is selected.
+
+| RTL | Change | Seed 1 | Seed 2 | Seed 3 | Worst path of the slowest seed |
+|---|---|---:|---:|---:|---|
+| bf9a760 | | 87.33 | 93.85 | 89.09 | S3 node pick and entry code into the dequeue RAM (11.45 ns) |
+| 1344c33 | S1 registers the trusted sum or the level, and S2 compares it with both heads | 87.91 | 91.29 | 93.72 | chase lookup, grant count and `outcome_next` into `outcome` (11.37 ns) |
+| e721a74 | outcome formed for each grant count, chain position picked in S3 | 87.54 | 91.42 | 92.83 | S1 fresh check, level sum and the trust select into `s2_own` (11.42 ns) |
+| 8a19137 | trust select back in S2, sum and level each compared with both heads | 88.04 | 95.86 | 92.61 | S1 forwarding compares, fresh check and level sum into `s2_total` (11.36 ns) |
+
+With the trust select in S1 (1344c33), every bucket compare of S2 starts at a
+register, and the three chains of the pass's own level became two. The grant
+count then reached `outcome` through the chase lookup's `look_held` and
+`context_free` terms on seed 1, and on seed 2 the lookup reached the chain
+position of `s3_stored` through the merge, the count and the event mux
+(10.95 ns).
+
+e721a74 forms the outcome for each grant count and picks it by the count, as
+the park decision already was, and picks `chain_node` and `next_valid` in S3
+from a register for each count, as the cached nodes already were. Both paths
+left the worst ones. The S1 select, however, sits after the 32-bit level sum,
+which already ended near 10.4 ns, and it became the worst path on seeds 1 and
+3.
+
+8a19137 returns the select to S2. S2 compares the sum and the level each with
+the head of S2 and the head written by S3, four chains on registers, and picks
+by the trust flag and the lent-slot flag, which are registers too. The S2 grant
+decision is off the worst path on every seed:
+
+```
+clk-to-q   0.40   0.40 s1_llid_TRELLIS_FF_Q_9.Q
+logic      0.18   5.09 s5_valid_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+logic      0.18   7.12 s1_full_LUT4_Z.F
+logic      0.18   9.05 s1_total_CCU2C_S1_14_B1_LUT4_Z.F
+setup      0.00  11.36 s2_total_TRELLIS_FF_Q_31.DI
+```
+
+The same S1 path is the worst on seed 2 (10.43 ns), and on seed 3 it is the
+write-back code of bf9a760's seed 1 (10.80 ns).
+
+### Area
+
+From the synthesis step of the same runs (the whole grant unit, flat), and
+the packed logic cells from nextpnr on seed 1:
+
+| RTL | LUT4 | CCU2C | FF | TRELLIS_COMB |
+|---|---:|---:|---:|---:|
+| bf9a760 | 7,737 | 707 | 3,108 | 10,103 |
+| 1344c33 | 7,632 | 701 | 3,079 | 9,986 |
+| e721a74 | 7,679 | 701 | 3,118 | 10,033 |
+| 8a19137 | 7,687 | 713 | 3,147 | 10,065 |
+
+The kept result (8a19137) uses 50 fewer LUT4, 6 more CCU2C and 38 fewer logic
+cells than bf9a760. The 39 flip-flops added hold the chain position and its
+valid bit for each grant count. DP16KD (11), DPR16X4 (156) and MULT18X18D (3)
+did not change.
+
+### Tests
+
+Run on 8a19137:
+
+| Run | Result |
+|---|---|
+| `TB_JOBS=4 tb/unit/grant/run.sh` | 23 passed, 0 failed, every printed line as on bf9a760 |
+| `tb/unit/scrub/run.sh` | 18 passed, output as on bf9a760 |
+| `tb/unit/replay/run.sh` | 85 passed, output as on bf9a760 |
+| `TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=4 tb/top/run.sh shape_alone shape_mix shape_ecc collide01` | 4 passed, 0 failed, 0 known misses, each summary line as on bf9a760 but for wall time |
+
+The grant suite on 1344c33 and e721a74 also printed the same lines as on
+bf9a760. The suite's sweep case still reports 5,038 restamps and a longest gap
+of 8,200 cycles, and shape reports 2,954 parks and as many releases.
+
+### What is left
+
+100 MHz is not met. The best figure is 88.04 MHz on seed 1 of 8a19137, and
+the three changes above were the attempts on this path. The next paths are
+outside the S2 decision:
+
+- S1 forwards the bucket and the entry's low level bits through the LLID
+  compares and the fresh check, and only then starts the 32-bit level sum
+  (11.36 ns). Taking the level's source as a registered select, or forming
+  the sum for the raw and the forwarded level, would shorten it.
+- The write-back code puts the entry's overall parity after its Hamming bits.
+  Forming that parity directly from the data bits whose codeword position has
+  an even number of ones would put it beside the Hamming bits. The encoder is
+  shared by every SECDED word of the design, so it was not changed here.
+- The merge of a chase return into the head quanta of `s3_stored` stays near
+  11 ns (10.94 ns on seed 2 of e721a74).
+
+The timing of the whole slice, the placement of the whole design, the
+planted-fault stage, the models and `flow/unit_budget.sh` were not run.
