@@ -21,6 +21,19 @@ module secded_enc #(
     end
   endfunction
 
+  // Select the data bits that the overall parity sees once the checks are
+  // folded in, which are those whose position has an even number of ones
+  function automatic logic [DATA_W-1:0] folded();
+    int position;
+    folded = '0;
+    position = 2;
+    for (int j = 0; j < DATA_W; j++) begin
+      position++;
+      while ((position & (position - 1)) == 0) position++;
+      folded[j] = $countones(position) % 2 == 0;
+    end
+  endfunction
+
   logic [HAMMING_W-1:0] hamming;
 
   // Compute the Hamming checks
@@ -29,7 +42,8 @@ module secded_enc #(
       hamming[i] = ^(data & coverage(i));
   end
 
-  // Append overall parity
-  assign code = {^{hamming, data}, hamming, data};
+  // Append overall parity straight from the data
+  // Taken through the checks, it would add their XOR depth to its own.
+  assign code = {^(data & folded()), hamming, data};
 
 endmodule
