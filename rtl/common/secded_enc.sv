@@ -24,14 +24,8 @@ module secded_enc #(
   // Select the data bits that the overall parity sees once the checks are
   // folded in, which are those whose position has an even number of ones
   function automatic logic [DATA_W-1:0] folded();
-    int position;
-    folded = '0;
-    position = 2;
-    for (int j = 0; j < DATA_W; j++) begin
-      position++;
-      while ((position & (position - 1)) == 0) position++;
-      folded[j] = $countones(position) % 2 == 0;
-    end
+    for (int j = 0; j < DATA_W; j++)
+      folded[j] = $countones(olt_pkg::secded_position(j)) % 2 == 0;
   endfunction
 
   logic [HAMMING_W-1:0] hamming;
