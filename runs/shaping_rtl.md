@@ -1107,3 +1107,28 @@ outside the S2 decision:
 
 The timing of the whole slice, the placement of the whole design, the
 planted-fault stage, the models and `flow/unit_budget.sh` were not run.
+
+## Four seeds of the integrated shaping line
+
+`make pnr-seeds` on 5bb5851 (the carry map, the link check a cycle after the
+read, the restamp sweep on lent merge slots and the grant unit checks of
+F014 and F017, before the S2 changes above) packs 83,532 TRELLIS_COMB of
+83,640 (99.9 %), 931 more than fd0a113, most of them the sweep. All four
+seeds still place and route, with no hold violation and every crossing
+bounded (26 crossings, 2,973 arcs), but none meets `alloc_clk`:
+
+| Seed | `alloc_clk` MHz | Slowest slice | Other misses |
+|---:|---:|---|---|
+| 1 | 67.76 | port 0, chase merge pick into `merge_llid` (14.76 ns) | |
+| 2 | 67.33 | port 2, chase merge pick into `merge_llid` (14.85 ns) | `rx_clk_l` 146.93, `tx_clk_l` 136.26 MHz of 150 |
+| 3 | 68.17 | port 2, free list `starving_fetch` (14.67 ns) | |
+| 4 | 68.50 | port 2, chase merge pick into `merge_llid` (14.60 ns) | |
+
+On every seed the worst `alloc_clk` path has 15 or 16 LUT levels with 2.7 to
+2.9 ns of logic and 11.3 to 11.8 ns of routing. Seed 2 also misses the left
+side's link clocks on a transmit reset fanning out across the slice
+(`tx_rst` into the record FIFO's pop, 3.20 ns of routing in its first step)
+and in the receive aligner, which has not happened below 90 % on the main
+branch. The design is therefore limited by the routing of a full device, and
+`alloc_clk` cannot close without several thousand free sites. The placement
+of seed 1 is `runs/pnr_5bb5851_seed1_placement.png`.
