@@ -1132,3 +1132,10 @@ and in the receive aligner, which has not happened below 90 % on the main
 branch. The design is therefore limited by the routing of a full device, and
 `alloc_clk` cannot close without several thousand free sites. The placement
 of seed 1 is `runs/pnr_5bb5851_seed1_placement.png`.
+
+An overall parity taken straight from the data bits in `secded_enc`
+(18222ae, proved equal by SAT at 8 to 54 data bits) was timed with the same
+command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
+LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
+`s2_total`, unchanged in kind, so the encoder was not limiting and the change
+was reverted.
