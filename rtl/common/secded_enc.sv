@@ -21,13 +21,6 @@ module secded_enc #(
     end
   endfunction
 
-  // Select the data bits that the overall parity sees once the checks are
-  // folded in, which are those whose position has an even number of ones
-  function automatic logic [DATA_W-1:0] folded();
-    for (int j = 0; j < DATA_W; j++)
-      folded[j] = $countones(olt_pkg::secded_position(j)) % 2 == 0;
-  endfunction
-
   logic [HAMMING_W-1:0] hamming;
 
   // Compute the Hamming checks
@@ -36,8 +29,7 @@ module secded_enc #(
       hamming[i] = ^(data & coverage(i));
   end
 
-  // Append overall parity straight from the data
-  // Taken through the checks, it would add their XOR depth to its own.
-  assign code = {^(data & folded()), hamming, data};
+  // Append overall parity
+  assign code = {^{hamming, data}, hamming, data};
 
 endmodule
