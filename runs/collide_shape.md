@@ -20,3 +20,19 @@ Traffic at 40 M/s stalled one microsecond in four (615 M quanta/s on average), p
 ## Open
 
 collide_shape still fails its weight bin and still runs past the CI time. The bins for a park, a release and a profile write in flight, and the flush and scrub bins with a shaped LLID, are not built. The next step is the window of 16 with bursts at 40 M/s and a stall pattern tied to the park and release times, measured with the same trace.
+
+## Bins for a park, a release and a profile write
+
+A rewrite of the scenario was tried on the shaping line after 1e7fdd3 and not
+kept. It shaped the LLID to 50 Gb/s, rewrote its weight and profile rate
+every round, and in a second part cut the rate until the LLID parked and
+wrote it back to release it, with new bins for a park, a release offer and a
+profile write meeting a dual grant. On ports 0 and 1 the park bin reached
+267 and 141 and the release bin 151 and 114, but the weight bin fell to 12
+and 12 (from 26 and 39, with about 1,150 instead of 2,030 weight writes to
+stay under 400 s) and the profile bin reached 41 and 48. It also no longer
+moved the LLID between two profiles. A trace showed the two channels opening
+two cycles apart for a shaped LLID alone on its ring, with the second
+descriptor seldom cached, so a weight write met a dual grant only about once
+in 130 writes. The cause of the spacing was not found. It needs a look at the
+chase's read limit for shaped LLIDs in S3 of the grant pipeline.
