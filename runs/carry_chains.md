@@ -53,7 +53,10 @@ the RTL run of the CI set (the netlist build took 2,980 s on a loaded machine):
 
 ```
 smoke PASS sim 720.7 us, sent 396, delivered 396, dropped 0, max latency 2386 ns, min margin 965 quanta, ... model errors 0, bench errors 0, wall 104 s
-``` It was not checked on a device, because no board is
+```
+
+`make fourstate` on the same netlist passed in 356 s of simulation
+(`FOURSTATE PASS no unknown control output after reset`). It was not checked on a device, because no board is
 used.
 
 ## Figures
