@@ -786,6 +786,14 @@ scrub read is taken.
        what they would without it.
      - fixed
      - *Restamp sweep*, *Slots*
+   * - Restamp on a lent merge slot and a pass of the same LLID
+     - A pass that sits in S0 to S3 while the slot reads drops the sweep's
+       write, because that pass refills the LLID itself. A pass that read the
+       word earlier refills from the older word, and its later write replaces
+       the sweep's. A pass whose read lands in the cycle of the sweep's write
+       takes the sweep's word as forwarded.
+     - fixed
+     - *Restamp on a lent slot*
    * - Scrub rewrite of a calendar link and an insertion of that LLID
      - The insertion's link stands and the rewrite is dropped, also when the
        insertion is written in the cycle of the scrub's read. The word is read
