@@ -162,3 +162,9 @@ unit suites 11 of 11 (the new flow suite 4 of 4, the grant suite 23 of 23),
 the top-level CI set 32 passed with collide_shape as its only known miss
 (bench errors 2, the weight-bin dual grants), synthesis and pack, and every
 planted fault caught (16 active rows of F001 to F018).
+
+The clean-clone CI run of 3d77ce7, which adds the S2 grant decision formed
+from registers, passed all seven stages in 1,201 s while a four-seed
+place-and-route run shared the machine: unit suites 11 of 11 (grant 23 of 23,
+replay 85 of 85), the top-level CI set 32 passed with collide_shape as its
+only known miss, synthesis and pack, and 16 of 16 planted faults caught.
