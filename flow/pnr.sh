@@ -13,6 +13,9 @@ export HOLD_DEMO_OUT="$out/hold_demo"
 flow/hold_demo/run.sh > "$out/hold_demo.txt" 2>&1 || status=1
 tail -4 "$out/hold_demo.txt"
 
+# Remove the outputs of an earlier run so that no report outlives a failed one
+rm -f "$out"/{report.json,olt_top.config,gearing.json,placement.json,placement.png,crossings.json,summary.txt,cdc.txt}
+
 start=$(date +%s)
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 export OLT_PNR_OUT="$out"
