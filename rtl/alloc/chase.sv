@@ -54,21 +54,17 @@ module chase
 );
 
   localparam int DEPTH        = 4;
+  localparam int POSITION_W   = $clog2(DEPTH);
   localparam int MERGE_STAGES = 3;
 
-  typedef logic [CONTEXT_W-1:0] index_t;
-
-  typedef struct packed {
-    logic [QNT_W-1:0]  quanta;
-    logic [NODE_W-1:0] node;
-    logic              trusted;
-  } returned_t;
+  typedef logic [CONTEXT_W-1:0]  index_t;
+  typedef logic [POSITION_W-1:0] position_t;
 
   // Context state
   logic              bound          [CONTEXTS];
   logic [LLID_W-1:0] owner          [CONTEXTS];
   logic [2:0]        count          [CONTEXTS];
-  returned_t         entry          [CONTEXTS*DEPTH];
+  position_t         head           [CONTEXTS];
   logic [2:0]        credit         [CONTEXTS];
   logic              tail_bound     [CONTEXTS];
   logic              reading        [CONTEXTS];
@@ -180,11 +176,22 @@ module chase
     end
   end
 
+  // Move each head past what is taken
+  position_t head_next [CONTEXTS];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      head_next[k] = head[k] + (take_context == index_t'(k) ? position_t'(take) : '0);
+      if (rst || clear) head_next[k] = '0;
+    end
+  end
+
   // Look up the execute stage's LLID a cycle early
   // A context bound in between has nothing returned yet, and one taken over
   // in between has nothing to merge, so the early answer is safe.
   logic       look_hit;
   index_t     look_index;
+  position_t  look_head;
   logic [1:0] taken_ahead;
 
   always_ff @(posedge clk) begin
@@ -201,6 +208,7 @@ module chase
     end
     look_hit   <= hit;
     look_index <= index;
+    look_head  <= head_next[index];
   end
 
   // Mark the entries that have a successor in their context
@@ -212,6 +220,16 @@ module chase
     end
   end
 
+  // Keep the returned entries in distributed RAM
+  // Each context owns a ring of DEPTH entries from its head, so a take moves
+  // only the head and a landed descriptor is written once, at head plus
+  // count. Entries at or past the count are stale, so the look outputs are
+  // defined only below look_count.
+  logic [QNT_W:0]                  entry_quanta [CONTEXTS*DEPTH];
+  logic [NODE_W-1:0]               entry_node   [CONTEXTS*DEPTH];
+  logic [CONTEXT_W+POSITION_W-1:0] look_at      [3];
+  logic [NODE_W-1:0]               seen_node    [3];
+
   // Look past what the write-back stage takes a cycle late
   always_comb begin
     taken_ahead  = look_ahead ? take : 2'd0;
@@ -220,23 +238,22 @@ module chase
     context_free = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) if (!busy[k]) context_free = 1'b1;
     look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
-    for (int j = 0; j < 2; j++) begin
-      returned_t         seen;
-      logic [NODE_W-1:0] next_node;
-      int                at;
+    for (int j = 0; j < 3; j++) begin
+      position_t at;
 
-      at              = int'(look_index) * DEPTH + j + int'(taken_ahead);
-      seen            = entry[at];
-      next_node       = entry[j + int'(taken_ahead) + 1 < DEPTH ? at + 1 : at].node;
-      look_quanta[j]  = seen.quanta;
-      look_node[j]    = seen.node;
-      look_trusted[j] = seen.trusted;
+      at           = look_head + position_t'(j) + position_t'(taken_ahead);
+      look_at[j]   = {look_index, at};
+      seen_node[j] = entry_node[look_at[j]];
+    end
+    for (int j = 0; j < 2; j++) begin
+      {look_quanta[j], look_trusted[j]} = entry_quanta[look_at[j]];
+      look_node[j]                      = seen_node[j];
 
       // Take a trusted link from the node read after it, from the landing
       // node, or from the next address while that read is still out. The
       // entries keep no link, so the returned link drives only the address
       // registers.
-      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? next_node
+      look_link[j] = followed[look_index][j + int'(taken_ahead)] ? seen_node[j+1]
                      : landing[look_index] ? arrival_node : addr[look_index];
     end
   end
@@ -511,42 +528,37 @@ module chase
   end
 
   // Consume and append landed descriptors
-  logic [2:0]                kept [CONTEXTS];
-  logic [CONTEXTS*DEPTH-1:0] append;
-  returned_t                 entry_other [CONTEXTS*DEPTH];
+  // At most one descriptor lands a cycle, because one read is in flight.
+  logic [2:0]                      kept [CONTEXTS];
+  logic                            append;
+  logic [CONTEXT_W+POSITION_W-1:0] append_at;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      logic taken;
+      kept[k] = count[k] - (take_context == index_t'(k) ? 3'(take) : 3'd0);
+    end
 
-      taken   = take_context == index_t'(k) && take != '0;
-      kept[k] = count[k] - (taken ? 3'(take) : 3'd0);
-      for (int j = 0; j < DEPTH; j++) begin
-        int source;
-
-        source                 = j + (taken ? int'(take) : 0);
-        entry_other[k*DEPTH+j] = entry[k*DEPTH + j];
-        if (!rst && !clear && source < DEPTH) entry_other[k*DEPTH+j] = entry[k*DEPTH + source];
-        append[k*DEPTH+j] = !rst && !clear && landing[k] && 3'(j) == kept[k];
+    append    = 1'b0;
+    append_at = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (landing[k]) begin
+        append    = !rst && !clear;
+        append_at = {index_t'(k), head[k] + position_t'(count[k])};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < CONTEXTS; k++) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        returned_t arrival;
-
-        arrival.quanta  = arrival_quanta;
-        arrival.node    = arrival_node;
-        arrival.trusted = arrival_trusted;
-        entry[k*DEPTH + j] <= append[k*DEPTH+j] ? arrival : entry_other[k*DEPTH+j];
-      end
+    if (append) begin
+      entry_quanta[append_at] <= {arrival_quanta, arrival_trusted};
+      entry_node[append_at]   <= arrival_node;
     end
   end
 
   // Update the contexts
   always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) head[k] <= head_next[k];
+
     if (rst || clear) begin
       for (int k = 0; k < CONTEXTS; k++) begin
         bound[k]          <= 1'b0;
@@ -661,7 +673,7 @@ module chase
 
       landed = entry_landed[k];
       if (take_context == index_t'(k) && take != '0) landed = landed >> take;
-      for (int j = 0; j < DEPTH; j++) if (append[k*DEPTH+j]) landed[j] = 1'b1;
+      for (int j = 0; j < DEPTH; j++) if (append && landing[k] && kept[k] == 3'(j)) landed[j] = 1'b1;
       entry_landed[k] <= (rst || clear || allocated[k]) ? '0 : landed;
     end
   end
