@@ -1139,3 +1139,167 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## The chase's return entries as rings in distributed RAM
+
+The chase held its sixteen return entries (four contexts of four, each with
+10 bits of quanta, a 12-bit node and the trusted flag) in flip-flops and
+shifted a context's entries down on every take. Synthesized alone on the RTL
+of 3d77ce7, with copies that remove or fix one structure as in *Where the
+calendar's LUT4 go*:
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --top chase rtl/common/olt_pkg.sv \
+  rtl/alloc/desc_store_fix.sv rtl/alloc/chase.sv; synth_ecp5 -nowidelut -top chase; stat"
+```
+
+| Copy of chase.sv at 3d77ce7 | LUT4 | CCU2C | FF | Cost of the structure (LUT4) |
+|---|---:|---:|---:|---:|
+| as committed | 2,968 | 12 | 647 | |
+| entries not shifted on a take | 1,655 | 12 | 647 | 1,313 |
+| look outputs read from fixed entries of context 0 | 2,138 | 12 | 647 | 830 |
+| lookup without the offset of the take in flight (`taken_ahead` zero) | 2,392 | 12 | 647 | 576 |
+| `look_link` always from the next entry | 2,891 | 12 | 647 | 77 |
+| `merge_llid` always from context 0 | 2,959 | 12 | 647 | 9 |
+| `rd_node` always from context 0 | 2,995 | 12 | 647 | -27 |
+
+The shift takes 1,313 LUT4, because each of the 368 entry bits picks one of
+up to four neighbours by the take, the taken context and the append. The
+lookup's 16-to-1 reads of the two heads and the next node take 830, most of it
+for the offset of the take in flight. The merge request and the read
+arbitration cost almost nothing.
+
+In f8a72b6 each context keeps its entries as a ring. A take moves a two-bit
+head, and a landed descriptor is written once, at head plus count, which is
+the same slot whatever is taken in that cycle. At most one descriptor lands a
+cycle, because one read is in flight, so the entries fit distributed RAM with
+a single write port. The quanta and trusted flag sit in one RAM of 16 x 11
+bits, read at the two head positions, and the node in one of 16 x 12 bits,
+read at those and at the position after them for `look_link`. yosys gives
+each read a copy, 15 DPR16X4 in all. The head of the looked-up context is
+registered with `look_index` from its next value, so each read address is
+a register plus the take in flight.
+
+| chase.sv | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---:|---:|---:|---:|---:|
+| 3d77ce7 | 2,968 | 12 | 0 | 647 | 2,992 |
+| ring in flip-flops (`ram_style = "logic"`), not kept | 1,531 | 12 | 0 | 655 | 1,555 |
+| f8a72b6, ring in distributed RAM | 868 | 12 | 15 | 289 | 982 |
+
+The chase is 2,010 sites smaller a slice, about 8,000 on the device.
+
+### Port behaviour
+
+Every port keeps its cycle behaviour, except that a look output at or past
+`look_count` (quanta, node, trusted flag and link of a head that is not
+offered) now carries another stale value. The grant pipeline takes at most
+`look_count` descriptors in its refill, and a cache slot it leaves untaken is
+written with its valid bit clear, so no such value reaches a grant.
+
+The module of 3d77ce7, renamed, and the new one were built side by side in a
+scratch Verilator 5.046 bench with `--assert`, outside the repository, and
+driven with the same random stimulus from reset: six LLIDs over the four
+contexts, store port B granting at random and returning one cycle after the
+grant, or two with the port held, the returned node following `rd_follow`,
+takes of up to two of what the lookup offered a cycle earlier, the look ahead
+whenever S2 and S3 hold one LLID, merge slots taken at random, and credit
+requests with limits 2 to 4 and 0 to 2 cached. Resets come about every
+20,000 cycles and clears of up to 30 cycles about every 5,000. Every output
+was compared every cycle, and the four look outputs of head j only while j
+is below `look_count`.
+
+| Seed | Cycles | Mismatching cycles | Head compares | Landings | Merges | Resets | Clears |
+|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1 | 3,000,000 | 0 | 2,347,737 | 1,044,897 | 492,059 | 142 | 616 |
+| 2 | 3,000,000 | 0 | 2,352,128 | 1,045,038 | 492,957 | 133 | 539 |
+| 3 | 3,000,000 | 0 | 2,351,042 | 1,046,365 | 492,623 | 139 | 600 |
+| 4 | 3,000,000 | 0 | 2,353,342 | 1,047,670 | 495,071 | 173 | 634 |
+| 5 | 3,000,000 | 0 | 2,364,224 | 1,052,057 | 498,130 | 135 | 619 |
+
+Two planted errors in the new module were caught in 100,000 cycles: the look
+head taken from the current head instead of its next value (2,238 mismatching
+cycles), and the append placed at head plus the count left after the take
+(2,529). The bench's model of the queued count is rough, so the chase's check
+that an LLID holds no more than it has queued fires 321 to 367 times a seed,
+the same number of times in both copies. No other check fired.
+
+### Timing
+
+The grant unit was timed with the command at the top of this record, each
+seed in its own copy of the tree:
+
+| RTL | Seed | LUT4 | DPR16X4 | FF | TRELLIS_COMB | MHz | Worst path |
+|---|---:|---:|---:|---:|---:|---:|---|
+| 3d77ce7 | 1 | 7,687 | 156 | 3,147 | 10,065 | 88.04 | `s1_llid` through the S1 forwarding into `s2_total` (11.36 ns) |
+| 3d77ce7 | 2 | | | | | 95.86 | the same into `s2_total` (10.43 ns) |
+| 3d77ce7 | 3 | | | | | 92.61 | `s3_nodes_pick` through the entry code into the dequeue table's data (10.80 ns) |
+| f8a72b6 | 1 | 5,574 | 171 | 2,789 | 8,042 | 88.51 | `s2_head_quanta` through the bucket chain and the grant into `s3_stored` (11.30 ns) |
+| f8a72b6 | 2 | | | | | 95.56 | `s3_level` through the bucket chain into `s3_stored` (10.47 ns) |
+| f8a72b6 | 3 | | | | | 90.19 | `s2_total` through the bucket chain and `entry_next` into `s3_stored` (11.09 ns) |
+
+The slowest seed is 0.47 MHz faster, and seeds 2 and 3 are 0.30 and 2.42 MHz
+slower. None of the six worst paths passes through the chase, so the change
+in seeds 2 and 3 is placement in the S2 logic rather than a chase path. Seeds 1
+and 2 of f8a72b6, and the wrapper runs below, were made from a tree whose
+chase.sv differed from f8a72b6 only in the order of one declaration block and
+a comment. Its grant unit netlist is the same as that of f8a72b6 apart from
+the source line attributes.
+
+Out of context nextpnr does not time the chase's ports, so the chase's own
+worst path was taken from a scratch wrapper that registers every port (not
+committed), with the same script and top `chase_ring`:
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 3d77ce7 | 1 | 134.70 | `count[3]` through the merge eligibility and pick into `merge_llid` (7.42 ns, 8 LUT levels) |
+| 3d77ce7 | 2 | 131.87 | `credit[0]`, the same into `merge_llid` (7.58 ns, 8 levels) |
+| f8a72b6 | 1 | 128.30 | `count[2]`, the same into `merge_llid` (7.79 ns, 9 levels) |
+| f8a72b6 | 2 | 135.56 | `count[2]`, the same into `merge_llid` (7.38 ns, 9 levels) |
+
+The merge pick stays the chase's worst path. Its logic did not change, and
+ABC maps it one level deeper in f8a72b6.
+
+A copy that formed the merge pick and its LLID for both answers of
+`merge_taken`, with the late answer choosing at the flops, cost 31 LUT4 and
+was not kept. ABC still put `merge_taken` in front of the pick (wrapper
+114.64 and 129.72 MHz on seeds 1 and 2), and the grant unit reached 100.85 and
+91.84 MHz on the same seeds, which shows no gain beyond the spread between
+seeds.
+
+### Budget
+
+`flow/unit_budget.sh f8a72b6 build/unit_budget_f8a72b6` (hierarchical run
+537 s, flat 691 s), against the figures of 3d77ce7 from the same script,
+which were not run again here:
+
+| Slice 0 | 3d77ce7 | f8a72b6 | Release 1.0 | Limit |
+|---|---:|---:|---:|---:|
+| chase, LUT4 / CCU2C / DPR16X4 / FF | 2,929 / 12 / 0 / 648 | 878 / 12 / 15 / 290 | | |
+| chase, sites | 2,953 | 992 | | |
+| allocator and scheduler, LUT4 | 10,639 | 8,560 | 8,933 | 9,826 |
+
+Slices 1 to 3 give 8,553, 8,553 and 8,498 LUT4. The allocator and scheduler
+are now 373 LUT4 below their release 1.0 figure in slice 0, inside the
+upgrade's budget. The flat synthesis maps the whole design to 56,308 LUT4,
+5,992 CCU2C, 1,217 DPR16X4 and 33,071 flip-flops, with 208 DP16KD as before.
+
+### Tests
+
+| Run on f8a72b6 | Result |
+|---|---|
+| `tb/unit/grant/run.sh` | 23 passed, 0 failed |
+| `tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| `tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=2 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (collide_shape, weight bin at 26 and 39 dual grants of 100) |
+| `bash flow/lint.sh` | clean |
+
+The top-level set of 3d77ce7 was built from its own tree and run for smoke,
+collide01, backlog1, shape_mix and drain. Their logs are the same line for
+line as those of f8a72b6, apart from the simulator's run time lines, so the
+stale look values do not show at the pins in those scenarios. The grant
+suite ran with `TB_JOBS=1`, the replay suite on one core, and the top-level
+build with two jobs, to stay within the cores this run had.
+
+No row of `flow/faults/faults.tsv` anchors on chase.sv, so no planted fault
+was run. The placement of the whole design, the slice out of context, the
+four-state netlist run and collide_shape on 3d77ce7 were not run.
