@@ -296,9 +296,12 @@ From 8 nodes on, the buffer spills on port B in every cycle and on port A
 whenever enqueue does not write a link there, and a cycle in which enqueue
 writes a link also takes a node, so at least two nodes leave every cycle. A
 simulation assertion checks the buffer for overflow in every cycle. Port B
-spills the oldest entry, and port A the next one when both spill. The free list
-forms its port B address and its claim on the port a cycle ahead, so the port B
-address is chosen from registers and the chase's request alone.
+spills the oldest entry, and port A the next one when both spill. The buffer
+sits in four banks of distributed RAM, picked by the low two bits of the entry.
+The frees of one cycle land on consecutive entries, so each bank takes at most
+one of them, and the four oldest entries are read one from each bank. The free
+list forms its port B address and its claim on the port a cycle ahead, so the
+port B address is chosen from registers and the chase's request alone.
 
 The free count that the host reads is the free list plus the parked nodes
 (see `Hand-off between enqueue and the grant side`_). A parked node is never

@@ -50,10 +50,18 @@ module free_list
   assign clear = rst || pool_reset;
 
   // Recycle buffer state
-  logic [NODE_W-1:0] recycle [RECYCLE_DEPTH];
+  localparam int BANKS  = 4;
+  localparam int WORDS  = RECYCLE_DEPTH / BANKS;
+  localparam int WORD_W = PTR_W - 2;
+
+  logic [NODE_W-1:0] top_read    [BANKS];
+  logic [NODE_W-1:0] window_read [BANKS];
+  logic [PTR_W-1:0]  top;
   logic [PTR_W-1:0]  oldest;
   logic [PTR_W-1:0]  newest;
   logic [PTR_W:0]    level;
+
+  assign top = newest - PTR_W'(1);
 
   // Threaded list state, with length flags kept ready for the allocation path
   logic [NODE_W-1:0] head         [LISTS];
@@ -99,7 +107,7 @@ module free_list
   assign take        = alloc_take && alloc_valid;
 
   always_comb begin
-    if (from_recycle)      alloc_node = recycle[newest - PTR_W'(1)];
+    if (from_recycle)      alloc_node = top_read[top[1:0]];
     else if (from_list[0]) alloc_node = head[0];
     else if (from_list[1]) alloc_node = head[1];
     else                   alloc_node = init_next[NODE_W-1:0];
@@ -173,27 +181,14 @@ module free_list
   assign push_b_node = spill_first;
   assign push_b_next = head[target_b];
 
-  // Update the recycle buffer. Both placements of the frees are decoded from
-  // registers, so the late allocation only picks one of them.
-  logic             recycle_pop;
-  logic [1:0]       push_count;
-  logic [PTR_W:0]   level_kept;
-  logic [PTR_W-1:0] base_stay;
-  logic [PTR_W-1:0] base_pop;
-  logic [PTR_W-1:0] next_stay;
-  logic [PTR_W-1:0] next_pop;
-  logic [PTR_W-1:0] last_stay;
-  logic [PTR_W-1:0] last_pop;
+  // Update the recycle pointers
+  logic           recycle_pop;
+  logic [1:0]     push_count;
+  logic [PTR_W:0] level_kept;
 
   assign recycle_pop = take && from_recycle;
   assign push_count  = 2'(free_a_en) + 2'(free_b_en) + 2'(free_c_en);
   assign level_kept  = level - (PTR_W + 1)'(spill_count) + (PTR_W + 1)'(push_count);
-  assign base_stay   = newest;
-  assign base_pop    = newest - PTR_W'(1);
-  assign next_stay   = base_stay + PTR_W'(free_a_en);
-  assign next_pop    = base_pop + PTR_W'(free_a_en);
-  assign last_stay   = next_stay + PTR_W'(free_b_en);
-  assign last_pop    = next_pop + PTR_W'(free_b_en);
 
   // Form both pointer outcomes ahead of the late allocation, and keep them as
   // nets of their own so that synthesis cannot share one adder behind the pop
@@ -201,8 +196,8 @@ module free_list
   (* keep *) logic [PTR_W-1:0] newest_pop;
   (* keep *) logic [PTR_W:0]   level_pop;
 
-  assign newest_stay = base_stay + PTR_W'(push_count);
-  assign newest_pop  = base_pop + PTR_W'(push_count);
+  assign newest_stay = newest + PTR_W'(push_count);
+  assign newest_pop  = top + PTR_W'(push_count);
   assign level_pop   = level_kept - (PTR_W + 1)'(1);
 
   logic [PTR_W-1:0] oldest_next;
@@ -226,33 +221,53 @@ module free_list
     end
   end
 
-  for (genvar k = 0; k < RECYCLE_DEPTH; k++) begin : g_recycle
-    logic a_stay;
-    logic b_stay;
-    logic c_stay;
-    logic a_pop;
-    logic b_pop;
-    logic c_pop;
+  // Keep the recycle buffer in four banks of distributed RAM by the low
+  // pointer bits. The three frees of a cycle land on consecutive entries, so
+  // every bank takes at most one of them through its single write port.
+  if (RECYCLE_DEPTH < 2 * BANKS || RECYCLE_DEPTH != 1 << PTR_W) begin : g_depth_check
+    $error("free_list: the banked recycle buffer needs a power-of-two RECYCLE_DEPTH of 8 or more");
+  end
 
-    assign a_stay = free_a_en && base_stay == PTR_W'(k);
-    assign b_stay = free_b_en && next_stay == PTR_W'(k);
-    assign c_stay = free_c_en && last_stay == PTR_W'(k);
-    assign a_pop  = free_a_en && base_pop == PTR_W'(k);
-    assign b_pop  = free_b_en && next_pop == PTR_W'(k);
-    assign c_pop  = free_c_en && last_pop == PTR_W'(k);
+  logic [1:0] base_bank;
 
-    // Pick the node for each placement first, so the late pop only selects
-    logic [NODE_W-1:0] stay_node;
-    logic [NODE_W-1:0] pop_node;
+  assign base_bank = newest[1:0] - 2'(recycle_pop);
 
-    assign stay_node = a_stay ? free_a_node : b_stay ? free_b_node : free_c_node;
-    assign pop_node  = a_pop ? free_a_node : b_pop ? free_b_node : free_c_node;
+  for (genvar j = 0; j < BANKS; j++) begin : g_bank
+    logic [1:0]        above_newest;
+    logic [1:0]        above_oldest;
+    logic [1:0]        offset;
+    logic [WORD_W-1:0] write_word;
+    logic [WORD_W-1:0] window_word;
+    logic              take_a;
+    logic              take_b;
+    logic              take_c;
+    logic              write_en;
+
+    // Address this bank's entry among the four from the newest and the oldest
+    // Only a pop writes the entry below the newest, so the write address is
+    // the same with and without the pop and comes from registers.
+    assign above_newest = 2'(j) - newest[1:0];
+    assign above_oldest = 2'(j) - oldest[1:0];
+    assign write_word   = above_newest == 2'd3 ? top[PTR_W-1:2]
+                                               : WORD_W'((newest + PTR_W'(above_newest)) >> 2);
+    assign window_word  = WORD_W'((oldest + PTR_W'(above_oldest)) >> 2);
+
+    // Pick the free that lands in this bank
+    assign offset   = 2'(j) - base_bank;
+    assign take_a   = free_a_en && offset == 2'd0;
+    assign take_b   = free_b_en && offset == 2'(free_a_en);
+    assign take_c   = free_c_en && offset == 2'(free_a_en) + 2'(free_b_en);
+    assign write_en = take_a || take_b || take_c;
+
+    (* ram_style = "distributed" *)
+    logic [NODE_W-1:0] word [WORDS];
 
     always_ff @(posedge clk) begin
-      if (recycle_pop ? (a_pop || b_pop || c_pop) : (a_stay || b_stay || c_stay)) begin
-        recycle[k] <= recycle_pop ? pop_node : stay_node;
-      end
+      if (write_en) word[write_word] <= take_a ? free_a_node : take_b ? free_b_node : free_c_node;
     end
+
+    assign top_read[j]    = word[top[PTR_W-1:2]];
+    assign window_read[j] = word[window_word];
   end
 
   // Update each list
@@ -405,9 +420,10 @@ module free_list
       force_spill    <= force_next;
       starving_fetch <= starving_next && fetch_need_next != '0;
     end
-    spill_first  <= recycle[oldest_next];
-    spill_second <= recycle[oldest_next + PTR_W'(1)];
-    fetch_target <= fetch_need_next == '0 ? recycle[oldest_next] : head_next[fetch_list_next];
+    spill_first  <= window_read[oldest_next[1:0]];
+    spill_second <= window_read[oldest_next[1:0] + 2'd1];
+    fetch_target <= fetch_need_next == '0 ? window_read[oldest_next[1:0]]
+                                          : head_next[fetch_list_next];
   end
 
   // Let a forced spill override the fetch from registers, so that the level
@@ -421,7 +437,12 @@ module free_list
 `ifndef SYNTHESIS
   // Check the recycle buffer bound, the length flags and the port B choices
   // formed a cycle ahead
-  logic [LISTS-1:0] fetch_need_now;
+  logic [LISTS-1:0]  fetch_need_now;
+  logic [NODE_W-1:0] recycle [RECYCLE_DEPTH];
+
+  for (genvar k = 0; k < RECYCLE_DEPTH; k++) begin : g_recycle_view
+    assign recycle[k] = g_bank[k % BANKS].word[k / BANKS];
+  end
 
   for (genvar i = 0; i < LISTS; i++) begin : g_fetch_check
     assign fetch_need_now[i] = nonempty[i] && !single[i] && !second_known[i]
