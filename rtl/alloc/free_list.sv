@@ -321,8 +321,10 @@ module free_list
         second_known[i] <= second_known_next[i];
         nonempty[i]     <= nonempty_next[i];
         single[i]       <= single_next[i];
-        if (push_here)      length[i] <= length[i] + 1'b1;
-        else if (pop_here)  length[i] <= length[i] - 1'b1;
+        // Step the length through one adder
+        if (push_here || pop_here) begin
+          length[i] <= length[i] + (push_here ? (NODE_W + 1)'(1) : '1);
+        end
       end
       if (push_here)      second[i] <= head[i];
       else if (fetch_hit) second[i] <= fetch_link;
