@@ -327,3 +327,173 @@ with an internal assertion in `abc9_ops` and gave no figure.
 `flow/unit_budget.sh` keeps mapping the instances with the stock carry
 chains, as the release 1.0 baseline was, so the budget compares like with
 like. Its flat synthesis uses the flow's own steps.
+
+## Free list
+
+The free list sits in the store of each of the four slices. Synthesized alone
+with the command below, it maps to 1,630 LUT4, 88 CCU2C and 368 flip-flops at
+3d77ce7, about 1,806 sites a slice. Copies of its file with one structure
+removed or fixed show where the LUT4 go. None of the copies works as a free
+list, and none was committed.
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --top free_list rtl/common/olt_pkg.sv \
+  rtl/alloc/free_list.sv; synth_ecp5 -nowidelut -top free_list; stat"
+```
+
+| Copy of free_list.sv at 3d77ce7 | LUT4 | CCU2C | FF | Cost of the structure (LUT4) |
+|---|---:|---:|---:|---:|
+| as committed | 1,630 | 88 | 368 | |
+| recycle entries written with zero, so the 16 x 12 flip-flops and their reads go | 385 | 88 | 148 | 1,245 |
+| a pop places the frees as a cycle without one | 1,385 | 88 | 368 | 245 |
+| allocation read left out | 1,431 | 88 | 368 | 199 |
+| free count left out | 1,596 | 81 | 368 | 34 |
+| shorter-list compare fixed | 1,604 | 82 | 367 | 26 |
+
+Three quarters of the free list was the recycle buffer. Each of its 192
+flip-flops had a three-way free pick for both placements of the frees and a
+pop select in front of it, and three 16-to-1 multiplexers read it.
+
+### Recycle buffer in distributed RAM
+
+The buffer now sits in four banks of TRELLIS_DPR16X4, picked by the low two
+bits of the entry (d6cbe21). The three frees of a cycle land on consecutive
+entries, so each bank takes at most one of them through its single write
+port. The entry a bank writes is the same with and without the pop, because
+only a pop writes the entry below the newest, so the write address comes from
+registers and the late pop reaches only the write enables and the free pick.
+The allocation reads the newest entry from one copy of the banks. The other
+copy reads the four oldest entries, one from each bank, at an address formed
+from `oldest`, and the late spill count only picks among them for
+`spill_first`, `spill_second` and `fetch_target`. Both copies take 12
+DPR16X4. The banks hold the same node at the same entry as the flip-flops did,
+stale entries included, so every output is unchanged in every cycle.
+
+Each list length then stepped through one adder for plus and minus one
+instead of an incrementer and a decrementer behind a select (53a3c0e). The
+widths and the push-before-pop order are kept.
+
+| Free list alone | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---:|---:|---:|---:|---:|
+| 3d77ce7 | 1,630 | 88 | 0 | 368 | 1,806 |
+| d6cbe21 recycle buffer in four banks | 688 | 88 | 24 | 176 | 1,008 |
+| 53a3c0e one adder for each length | 652 | 81 | 24 | 176 | 958 |
+
+Sites are LUT4 + 2 x CCU2C + 6 x DPR16X4. The cut is 848 sites a slice, 3,392
+for the device. The store is not part of the allocator or the
+scheduler, so this room does not change their growth figure.
+
+### Store out of context
+
+`flow/ooc/run_ooc.sh` for the store, at 100 MHz on seeds 1 and 2, each seed in
+its own copy of the tree:
+
+```
+OOC_SEED=1 flow/ooc/run_ooc.sh desc_store clk 100 rtl/common/secded_enc.sv \
+  rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/common/tdp_ram.sv \
+  rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/alloc/*.sv
+```
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | Sites | Seed 1 MHz | Seed 2 MHz |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 3d77ce7 | 2,404 | 97 | 0 | 591 | 2,598 | 102.68 | 104.59 |
+| d6cbe21 | 1,503 | 104 | 24 | 399 | 1,855 | 107.07 | 106.36 |
+| 53a3c0e | 1,460 | 83 | 24 | 399 | 1,770 | 112.83 | 106.12 |
+
+The recycle read is on none of the worst paths. Before and after, the worst
+path of seed 1 runs from the free list's `level` through the port A spill
+choice and the link encoder into the link column's port A data, and on seed 2
+of 3d77ce7 and d6cbe21 it runs from the link column's port B output through
+the link correction into `rd_valid`. At 53a3c0e seed 2 ends in the port A
+data as well:
+
+```
+3d77ce7 seed 1   clk-to-q 0.40  u_free_list.level_TRELLIS_FF_Q_1.Q
+                 setup    9.74  g_link[4].u_link.memory.0.0.DIA1   (2.37 ns logic, 7.36 ns routing)
+3d77ce7 seed 2   clk-to-q 4.26  g_link[0].u_link.memory.0.0.DOB2
+                 setup    9.56  rd_valid_TRELLIS_FF_Q.DI           (5.34 ns logic, 4.22 ns routing)
+53a3c0e seed 1   clk-to-q 0.40  u_free_list.level_TRELLIS_FF_Q_4.Q
+                 setup    8.86  g_link[4].u_link.memory.0.0.DIA1   (2.19 ns logic, 6.67 ns routing)
+53a3c0e seed 2   clk-to-q 0.40  u_free_list.level_TRELLIS_FF_Q_2.Q
+                 setup    9.42  g_link[4].u_link.memory.0.0.DIA1   (2.19 ns logic, 7.23 ns routing)
+```
+
+The port B address still comes from registers and the chase's request only,
+as *Store-side margin of the grant loop* requires.
+
+### Whole design
+
+Each commit was synthesized and packed in a scratch copy made with `git
+archive`, with the flow's own steps:
+
+```
+flow/synth.sh olt_top build/synth
+flow/pack.sh
+```
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB of 83,640 |
+|---|---:|---:|---:|---:|---:|
+| 3d77ce7 | 64,674 | 5,977 | 1,157 | 34,503 | 83,772 (100.2 %) |
+| 53a3c0e | 60,928 | 5,935 | 1,253 | 33,735 | 80,518 (96.3 %) |
+
+The device gains 3,254 TRELLIS_COMB, close to the 3,392 that the four free
+lists alone predict. Note that the pack of 3d77ce7 asks for 132 TRELLIS_COMB
+more than the device has.
+
+### Equivalence
+
+The free list of 3d77ce7, renamed, and the new one were built side by side in
+a scratch Verilator bench with assertions on, outside the repository. A C++
+driver gave both the same random legal stimulus from reset: frees of up to
+three distinct nodes in use a cycle (at most two from level 12 on), link
+writes only in cycles that take a node, port B holds, chase requests, and
+the link that the store would return for each fetch two cycles after it.
+Traffic phases of 200 to 40,200 cycles filled the queues, drained them into
+the lists and popped the lists again. Resets of 1 to 3 cycles and flushes of
+1 to 2 cycles came at random cycles. All 14 outputs of both modules were
+compared in every cycle, and the bench also checked that the free count
+plus the nodes in use is 4,096 and that no node is handed out twice.
+
+| Seed | Cycles | Allocations (recycle, lists, counter) | Spills | Clear cycles | Mismatches |
+|---:|---:|---|---:|---:|---:|
+| 1 | 4,000,000 | 1,731,516, 85,116, 405,538 | 182,314 | 410 | 0 |
+| 2 | 4,000,000 | 1,705,420, 87,454, 404,204 | 179,062 | 400 | 0 |
+| 3 | 4,000,000 | 1,710,155, 91,572, 421,924 | 172,800 | 480 | 0 |
+| 4 | 4,000,000 | 1,610,595, 75,792, 343,306 | 182,662 | 408 | 0 |
+| 5 | 4,000,000 | 1,603,632, 79,473, 403,495 | 176,343 | 441 | 0 |
+
+Both commits gave these figures, and no assertion of either module fired. A
+copy with the second free placed one bank above the base, whatever the first
+free did, gave 378,475 mismatches in 1,000,000 cycles of seed 1, so the bench
+sees a wrong placement.
+
+### Tests
+
+Run on 53a3c0e, each unit suite also on 3d77ce7 in a scratch copy to compare
+its output:
+
+| Run | Result |
+|---|---|
+| `bash flow/lint.sh` | clean |
+| `TB_JOBS=1 tb/unit/enq/run.sh` (with `tb_store`) | 15 passed, 0 failed, output as on 3d77ce7 |
+| `TB_JOBS=1 tb/unit/grant/run.sh` | 23 passed, 0 failed, output as on 3d77ce7 |
+| `tb/unit/scrub/run.sh` | 18 passed, 0 failed, output as on 3d77ce7 |
+| `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed, output as on 3d77ce7 |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss |
+
+The known miss is collide_shape, listed in `tb/top/known_misses.tsv`. It
+reached 26 and 39 of the 100 dual grants of the weight bin on ports 0 and 1,
+with no model error. The same scenario on 3d77ce7
+(`TB_JOBS=1 TB_BUILD_JOBS=2 tb/top/run.sh collide_shape`) gave the same
+summary line but for wall time. The other scenarios were not run on 3d77ce7. The four unit suites were also run on d6cbe21, or on its
+first form without the depth check, with the same output. The top-level set
+was not run there. The pack suite does not build the store, and no row of the
+planted-fault table anchors on `free_list.sv` or `desc_store.sv`, so neither
+was run.
+
+### Not run
+
+The whole device was packed but not placed and routed, so the effect on
+`alloc_clk` is not measured. The grant unit out of context, the whole slice out of context,
+`flow/unit_budget.sh`, the Murphi models, coverage and the netlist runs were
+not run. The store's port list and `desc_store.sv` did not change.
