@@ -67,20 +67,31 @@ module grant_channel
   // Advance the positions
   // Each sum is formed for every step the channel can take and picked once
   // the grant is known, which keeps the adders out of the decision path.
+  // The step reaches only the low bits, and the carry picked with the sum
+  // chooses between the high bits and their one shared increment.
+  localparam int HIGH_W = POS_W - QNT_W;
+
   function automatic logic [POS_W-1:0] advance(input logic [POS_W-1:0] base,
                                               input logic             granted,
                                               input logic             second,
                                               input logic [QNT_W-1:0] head_step,
                                               input logic [QNT_W-1:0] second_step,
                                               input logic [QNT_W-1:0] other_step);
-    logic [POS_W-1:0] with_head;
-    logic [POS_W-1:0] with_second;
-    logic [POS_W-1:0] with_other;
-    with_head   = base + POS_W'(head_step);
-    with_second = base + POS_W'(second_step);
-    with_other  = base + POS_W'(other_step);
-    if (!granted) return with_other;
-    return second ? with_second : with_head;
+    logic [QNT_W:0]    with_head;
+    logic [QNT_W:0]    with_second;
+    logic [QNT_W:0]    with_other;
+    logic [QNT_W:0]    low;
+    logic [HIGH_W-1:0] high;
+    logic [HIGH_W-1:0] high_carried;
+    with_head    = {1'b0, base[QNT_W-1:0]} + {1'b0, head_step};
+    with_second  = {1'b0, base[QNT_W-1:0]} + {1'b0, second_step};
+    with_other   = {1'b0, base[QNT_W-1:0]} + {1'b0, other_step};
+    high         = base[POS_W-1:QNT_W];
+    high_carried = high + 1'b1;
+    if (!granted)    low = with_other;
+    else if (second) low = with_second;
+    else             low = with_head;
+    return {low[QNT_W] ? high_carried : high, low[QNT_W-1:0]};
   endfunction
 
   always_ff @(posedge clk) begin
