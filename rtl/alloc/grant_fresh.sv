@@ -11,23 +11,33 @@ module grant_fresh
   output logic              fresh
 );
 
-  localparam int GROUP_W = LLID_W / 2;
+  // One LUT RAM row per group, so that a read needs no row multiplexer
+  localparam int GROUP_W = 4;
   localparam int GROUPS  = 1 << GROUP_W;
+  localparam int BIT_W   = LLID_W - GROUP_W;
+  localparam int WORD_W  = 1 << BIT_W;
 
   // Clear every entry at once by dropping the group bits. The first write to a
   // group after that rewrites its whole word, so old bits never come back.
   logic [GROUPS-1:0] group_valid;
-  logic [GROUPS-1:0] word_at_set  [GROUPS];
-  logic [GROUPS-1:0] word_at_read [GROUPS];
+  logic [WORD_W-1:0] word_at_set  [GROUPS];
+  logic [WORD_W-1:0] word_at_read [GROUPS];
 
   logic [GROUP_W-1:0] set_group;
+  logic [BIT_W-1:0]   set_bit;
   logic [GROUP_W-1:0] read_group;
-  logic [GROUPS-1:0]  merged;
+  logic [WORD_W-1:0]  kept;
+  logic [WORD_W-1:0]  merged;
 
-  assign set_group  = set_llid[LLID_W-1:GROUP_W];
-  assign read_group = read_llid[LLID_W-1:GROUP_W];
-  assign merged     = (group_valid[set_group] ? word_at_set[set_group] : '0)
-                      | (GROUPS'(1) << set_llid[GROUP_W-1:0]);
+  assign set_group  = set_llid[LLID_W-1:BIT_W];
+  assign set_bit    = set_llid[BIT_W-1:0];
+  assign read_group = read_llid[LLID_W-1:BIT_W];
+  assign kept       = group_valid[set_group] ? word_at_set[set_group] : '0;
+
+  // Merge the new bit
+  always_comb begin
+    for (int i = 0; i < WORD_W; i++) merged[i] = kept[i] || set_bit == BIT_W'(i);
+  end
 
   // Keep two copies, one read at each address
   always_ff @(posedge clk) begin
@@ -45,14 +55,14 @@ module grant_fresh
   // Register the group's word and pick the bit in the next cycle, so that the
   // read address, the LUT RAM and the bit select do not share one cycle.
   // The answer is the one the map gave in the cycle of the read.
-  logic [GROUPS-1:0]  word_seen;
-  logic               group_seen;
-  logic [GROUP_W-1:0] bit_seen;
+  logic [WORD_W-1:0] word_seen;
+  logic              group_seen;
+  logic [BIT_W-1:0]  bit_seen;
 
   always_ff @(posedge clk) begin
     word_seen  <= word_at_read[read_group];
     group_seen <= group_valid[read_group];
-    bit_seen   <= read_llid[GROUP_W-1:0];
+    bit_seen   <= read_llid[BIT_W-1:0];
   end
 
   assign fresh = group_seen && word_seen[bit_seen];
