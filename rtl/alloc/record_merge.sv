@@ -41,7 +41,7 @@ module record_merge
   // Inputs in record order
   logic      in_valid [INPUTS];
   envelope_t in_env [INPUTS];
-  logic [PTR_W-1:0] in_slot [INPUTS];
+  logic [1:0]       in_bank [INPUTS];
   logic [2:0]       in_count;
 
   logic [PTR_W-1:0] wr_ptr;
@@ -93,27 +93,34 @@ module record_merge
     // Number the valid inputs from the write pointer
     in_count = '0;
     for (int k = 0; k < INPUTS; k++) begin
-      in_slot[k] = wr_ptr + PTR_W'(in_count);
+      in_bank[k] = wr_ptr[1:0] + in_count[1:0];
       if (in_valid[k]) in_count = in_count + 1'b1;
     end
   end
 
   // Queue banks
+  // The records of a cycle take consecutive slots from the write pointer, so
+  // a bank's row follows from the pointer alone, one row on where the slots
+  // wrap past the last bank.
   logic      bank_we [BANKS];
   logic [$clog2(ROWS)-1:0] bank_row [BANKS];
   envelope_t bank_data [BANKS];
   envelope_t bank_head [BANKS];
+  logic [$clog2(ROWS)-1:0] row_now;
+  logic [$clog2(ROWS)-1:0] row_after;
+
+  assign row_now   = wr_ptr[PTR_W-1:2];
+  assign row_after = row_now + 1'b1;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_we[b]   = 1'b0;
-      bank_row[b]  = '0;
+      bank_row[b]  = 2'(b) >= wr_ptr[1:0] ? row_now : row_after;
       bank_data[b] = '0;
       for (int k = 0; k < INPUTS; k++) begin
-        if (in_valid[k] && in_slot[k][1:0] == 2'(b)) begin
+        if (in_valid[k] && in_bank[k] == 2'(b)) begin
           bank_we[b]   = 1'b1;
-          bank_row[b]  = in_slot[k][PTR_W-1:2];
-          bank_data[b] = in_env[k];
+          bank_data[b] = bank_data[b] | in_env[k];
         end
       end
     end
@@ -175,7 +182,12 @@ module record_merge
   end
 
   // Take drop notices while discarding too, and drop them, so that enqueue's
-  // notice slot keeps moving
+  // notice slot keeps moving. The two slots are flip-flops, which take fewer
+  // logic sites than a LUT RAM for 20 bits.
+  logic notice_free;
+
+  assign notice_free = notice_first ^ notice_count[0];
+
   always_ff @(posedge clk) begin
     if (rst || discard) begin
       notice_count <= '0;
@@ -184,8 +196,23 @@ module record_merge
       notice_count <= notice_count + 2'(notice_push) - 2'(notice_pop);
       if (notice_pop) notice_first <= !notice_first;
     end
-    if (notice_push) notice_slot[notice_first ^ notice_count[0]] <= notice;
+    if (notice_push && !notice_free) notice_slot[0] <= notice;
+    if (notice_push && notice_free)  notice_slot[1] <= notice;
   end
+
+  // Compare with a constant level bit by bit, because synthesis puts a carry
+  // chain under every constant compare
+  function automatic logic at_least(input logic [10:0] value, input logic [10:0] level);
+    logic above;
+    logic equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 10; i >= 0; i--) begin
+      above = above || (equal && value[i] && !level[i]);
+      equal = equal && value[i] == level[i];
+    end
+    return above || equal;
+  endfunction
 
   // Advance the queue pointers
   logic [PTR_W:0] count_next;
@@ -213,7 +240,8 @@ module record_merge
       wr_ptr      <= wr_ptr + PTR_W'(in_count);
       rd_ptr      <= rd_ptr + PTR_W'(rec_wr_en && send_record);
       queue_count <= count_next;
-      rec_stall   <= occupancy >= 11'(STALL_LEVEL) || count_next >= (PTR_W + 1)'(QUEUE_STALL);
+      rec_stall   <= at_least(occupancy, 11'(STALL_LEVEL))
+                     || at_least(11'(count_next), 11'(QUEUE_STALL));
     end
   end
 
