@@ -17,10 +17,11 @@ module grant_channel
   output logic [QNT_W-1:0] fill_quanta
 );
 
-  // Keep the open test as two running differences, ahead (position less the
-  // horizon) and beyond (position less horizon and window), so that the loop
-  // holds no subtractor for it. Both move with the position and with the
-  // horizon's step, which is known a cycle early.
+  // Sum the steps of the horizon and of the window's far end, and take the
+  // open test from the position's differences to both. The steps are known a
+  // cycle early, so both sums are ready at the start of the cycle.
+  logic [POS_W-1:0] horizon;
+  logic [POS_W-1:0] far;
   logic [POS_W-1:0] ahead;
   logic [POS_W-1:0] beyond;
 
@@ -38,15 +39,15 @@ module grant_channel
   logic             skip;
   logic [QNT_W-1:0] grant_quanta;
   logic [QNT_W-1:0] idle_step;
-  logic [POS_W-1:0] ahead_moved;
-  logic [POS_W-1:0] beyond_moved;
 
-  assign open = !ahead[POS_W-1] && beyond[POS_W-1];
+  assign ahead  = position - horizon;
+  assign beyond = position - far;
+  assign open   = !ahead[POS_W-1] && beyond[POS_W-1];
 
   // Decide fill and skip
   // The distance lags a grant by one cycle, so neither is taken right after one.
   always_comb begin
-    at_or_behind = ahead[POS_W-1] || ahead == '0;
+    at_or_behind = ahead[POS_W-1] || position == horizon;
     fill_ready   = !granted_last && at_or_behind && !boundary;
     skip         = !granted_last && ahead[POS_W-1] && boundary;
     fill_valid   = fill_ready && !grant;
@@ -61,8 +62,6 @@ module grant_channel
   end
 
   assign grant_quanta = take_second ? second_quanta : head_quanta;
-  assign ahead_moved  = ahead - horizon_step;
-  assign beyond_moved = beyond - far_step;
 
   // Advance the positions
   // Each sum is formed for every step the channel can take and picked once
@@ -97,13 +96,12 @@ module grant_channel
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
-      ahead    <= '0;
-      beyond   <= '0;
+      horizon  <= '0;
+      far      <= '0;
     end else begin
       position <= advance(position, grant, take_second, head_quanta, second_quanta, idle_step);
-      ahead    <= advance(ahead_moved, grant, take_second, head_quanta, second_quanta, idle_step);
-      beyond   <= advance(beyond_moved, grant, take_second, head_quanta, second_quanta,
-                          idle_step);
+      horizon  <= horizon + horizon_step;
+      far      <= far + far_step;
     end
   end
 
