@@ -1139,3 +1139,174 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## Logic sites in the grant channels, fresh maps and record merge
+
+A slice holds two grant channels, two fresh maps and one record merge, 2,996
+logic sites at 3d77ce7 when each module is synthesized alone (LUT4 + 2 x CCU2C
++ 6 x DPR16X4). Each of the three modules was rebuilt inside its own ports,
+with every output the same in every cycle, and together they now take 2,359
+sites a slice, 637 fewer.
+
+### Grant channel
+
+Synthesis put eleven 24-bit sums into each channel, 132 of its 160 CCU2C. Each
+of the three running values (the position, ahead and beyond) was formed for all
+three steps the channel can take, and ahead and beyond each subtracted their
+horizon step first. Two changes removed most of them.
+
+b155154 adds each step into the low 10 bits only. The three sums of a value
+then share one increment of its 14 high bits, and the carry picked with the
+sum chooses between the high bits and their increment.
+
+fa571ce sums the horizon steps and the far-end steps into two registers, and
+takes ahead and beyond as the position's differences to them. The two running
+differences and their six candidate sums are gone. Ahead and beyond keep their
+values, because the running differences started at zero with the position and
+moved by its step less the horizon's or the far end's step. Note that this puts two 24-bit
+subtractions from registers in front of the open test and the fill and skip
+decision, which the running differences had kept out. The channel placed
+alone reaches 131.16 MHz against 125.27 MHz at 3d77ce7 (seed 1,
+`flow/ooc/run_ooc.sh grant_channel clk 100 rtl/alloc/grant_channel.sv`), and
+no worst path of the grant unit passes through a channel on any of four seeds
+(see below).
+
+The grant channel's planted fault (F009) anchors on the distance update, which
+did not change.
+
+### Fresh maps
+
+Each map keeps 1,024 valid bits in two LUT RAM copies. Its 32 groups of 32
+bits filled each TRELLIS_DPR16X4 to 32 rows, so every read passed through a row
+multiplexer. 908ef8f uses 16 groups of 64 bits, one LUT RAM row per group, with
+the same 32 DPR16X4. The group flag select became 16 to 1, and the merge of the
+new bit is decoded per word bit. Group widths of 5 and 6 bits give 238 and 333
+LUT4, against 214 for 4 bits before the merge was rewritten.
+
+### Record merge
+
+9c3a5bd makes three small cuts. A bank's write row follows from the write
+pointer alone, because the records of one cycle take consecutive slots, so the
+row no longer passes through the bank write select. The two notice slots are
+held in flip-flops instead of five DPR16X4. The stall levels are compared bit
+by bit, as the register block's ranges are. The four-bank write select of the
+queue (about 300 LUT4) and its read select stay, since a queue that takes three
+records a cycle needs both.
+
+### Area
+
+Each module alone, with its slice parameters, before and after:
+
+```
+yosys -p "read_slang -D SYNTHESIS --top MODULE rtl/common/olt_pkg.sv rtl/alloc/MODULE.sv; \
+  synth_ecp5 -nowidelut -top MODULE; stat"
+```
+
+| Module | Commit | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| `grant_channel` | 3d77ce7 | 247 | 160 | 0 | 113 | 567 |
+| `grant_channel` | b155154 | 196 | 127 | 0 | 113 | 450 |
+| `grant_channel` | fa571ce | 121 | 101 | 0 | 113 | 323 |
+| `grant_fresh` | 3d77ce7 | 238 | 0 | 32 | 70 | 430 |
+| `grant_fresh` | 908ef8f | 184 | 0 | 32 | 87 | 376 |
+| `record_merge` | 3d77ce7 | 682 | 25 | 45 | 28 | 1,002 |
+| `record_merge` | 9c3a5bd | 693 | 14 | 40 | 68 | 961 |
+
+A slice gains 2 x 244 + 2 x 54 + 41 = 637 sites. The record merge's LUT4 moved
+by 11, which is inside ABC's noise, and its gain is the five DPR16X4 and 11
+CCU2C. The flat grant unit of the out-of-context runs went from 7,687 LUT4 and
+713 CCU2C to 7,392 LUT4 and 626 CCU2C.
+
+### Equivalence
+
+Each module was checked against its 3d77ce7 source, taken with `git show`
+and renamed, in a Verilator 5.046 bench outside the repository. Both copies
+take the same random stimulus from reset, and every output of both is compared
+in every cycle. Each bench ran four seeds of 3,000,000 cycles with 0
+mismatches. Each also caught a planted change of the new source within 200,000
+cycles: a high increment of 2 (the channel's own grant-while-closed assertion
+stopped the bench), a clear that left the group flags set, and the write row of
+the write pointer's own bank taken one row on.
+
+| Module | Commit | Stimulus | Cycles | Mismatches |
+|---|---|---|---:|---:|
+| `grant_channel` | b155154 | horizon from a real-time count with random lead and window, rare jumps over the whole 24-bit range, grants only while open of up to three payloads, either step, payload 1 to 341 | 12,000,000 | 0 |
+| `grant_channel` | fa571ce | the same | 12,000,000 | 0 |
+| `grant_fresh` | 908ef8f | sets and reads over the whole map or a narrow range, reads at the set address, clears and resets at random | 12,000,000 | 0 |
+| `record_merge` | 9c3a5bd | up to three closes a cycle, stopped a fixed 1 to 7 cycles after a stall, a record FIFO drained at random rates, held notices of every kind, flushes, transmit resets, pool resets and resets at random | 12,000,000 | 0 |
+
+Over the channel's runs 2.8 M cycles were open, 487,000 grants and 29,800 fills
+were taken, and 603 resets were applied. The merge's runs put 4.45 M records
+into the queue and 3.58 M blocks into the record FIFO, with 2,393 flushes and
+592 transmit resets.
+
+### Out-of-context timing
+
+The grant unit was timed with the command at the top of this record, each seed
+in its own copy of the tree, two at a time:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| 3d77ce7 | 88.04 | 95.86 | 92.61 | 92.92 |
+| 908ef8f (channel low-bit sums, fresh maps) | 78.59 | 81.71 | | |
+| b155154 channel with 3d77ce7 fresh maps | 91.80 | 92.41 | | |
+| 3d77ce7 channel with 908ef8f fresh maps | 89.43 | 87.43 | | |
+| fa571ce | 90.39 | 93.34 | 91.78 | 93.07 |
+
+The figures move by more than 10 MHz between netlists whose worst paths lie
+elsewhere, and the two changes that were each faster on seed 1 were slower
+together. At fa571ce the slowest seed is faster than at 3d77ce7, seeds 2 and 3
+are 2.52 and 0.83 MHz slower, and seed 4 is 0.15 MHz faster. At 3d77ce7 the
+worst paths of seeds 1, 2 and 4 ran through the entry fresh map's output or
+channel 1's grant. At fa571ce none does:
+
+| Seed | Worst path at fa571ce | ns |
+|---:|---|---:|
+| 1 | `s3_take` and `s3_unpark` into the chase's entry | 11.06 |
+| 2 | S1 forwarding, `s1_full` and the level sum into `s2_total` | 10.71 |
+| 3 | `s3_stored` through `s2_lent_ahead` and the grant count back into `s3_stored` | 10.90 |
+| 4 | S1 forwarding, `s1_full` and the level sum into `s2_total` | 10.74 |
+
+The fresh map placed alone reaches 208.86 MHz against 175.13 MHz (seed 1). The
+record merge, timed as `flow/ooc/run_all.sh` does (`run_ooc.sh record_merge clk
+100` with the common and allocator sources), reaches 147.65
+and 141.10 MHz on seeds 1 and 2 at 9c3a5bd, against 132.43 and 130.53 MHz.
+
+### Budget
+
+`flow/unit_budget.sh fa571ce build/unit_budget_new` maps every instance on its
+own as at 3d77ce7. In slice 0 each channel takes 121 LUT4 and 101 CCU2C, each
+fresh map 186 LUT4 and 32 DPR16X4, and the merge 691 LUT4, 14 CCU2C and 40
+DPR16X4, 2,361 sites against 3,000. The allocator and scheduler of slice 0
+come to 10,283 LUT4, against 10,639 at 3d77ce7 and the limit of 9,826, so the
+budget is still missed by 457 LUT4. The 3d77ce7 figures are those of the same
+command on 3d77ce7, which was not repeated here. The flow's flat synthesis of
+the whole design in the same run gives 63,714 LUT4, 5,584 CCU2C and 1,137
+DPR16X4.
+
+### Tests
+
+| Run | Commit | Result |
+|---|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | fa571ce | 23 passed, 0 failed, all 287 lines as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/scrub/run.sh` | fa571ce | 18 passed, 0 failed, every line as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/replay/run.sh` | fa571ce | 85 passed, 0 failed, every line as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/pack/run.sh` | fa571ce | 28 passed, 0 failed, every line as on 3d77ce7 but for wall time |
+| `python3 flow/faults/run.py --ids F009 --jobs 2` | fa571ce | F009 caught |
+| `bash flow/lint.sh` | fa571ce | clean |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | fa571ce | 32 passed, 0 failed, 1 known miss (collide_shape, bench errors 2 and model errors 0, as listed) |
+
+The 3d77ce7 runs used for the comparisons were made in a copy of that commit
+with the same commands. Every run was held to three cores with `taskset`,
+because the replay suite builds with four jobs of its own.
+
+### Not run
+
+The whole design was not placed and routed, so the TRELLIS_COMB count of the
+device and the full-chip `alloc_clk` after these cuts are not known. The
+netlist smoke test, the four-state run and the planted-fault stage beyond F009
+were not run. The equivalence benches are random simulation only, and no SAT
+proof was attempted, because the old and new channels and maps hold their
+state in different encodings. The channel bench drives `take_second` at random
+rather than tied to 0 as for channel 0, and its payloads go below the
+register's legal range, so it covers more than the slice uses.
