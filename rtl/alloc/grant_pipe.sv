@@ -1745,9 +1745,10 @@ module grant_pipe
   entry_t            s3_stored;
   logic              s3_nodes_keep;
   logic [1:0]        s3_nodes_pick;
-  logic [NODE_W-1:0] s3_nodes_after [3][2];
+  logic [NODE_W-1:0] s3_look_node [2];
+  logic [NODE_W-1:0] s3_look_chain [2];
+  logic [1:0]        s3_take_after [3];
   logic              s3_next_after [3];
-  logic [NODE_W-1:0] s3_chain_after [3];
   logic              s3_holder_mode;
   logic [NODE_W-1:0] s3_holder;
   logic              s3_head_cached;
@@ -1828,11 +1829,13 @@ module grant_pipe
 
     s3_nodes_keep    <= s2_scan || event_seen;
     s3_nodes_pick    <= granted;
+    for (int j = 0; j < 2; j++) begin
+      s3_look_node[j]  <= look_node[j];
+      s3_look_chain[j] <= look_chain[j];
+    end
     for (int g = 0; g < 3; g++) begin
-      s3_nodes_after[g][0] <= cache_after[g].head.node;
-      s3_nodes_after[g][1] <= cache_after[g].second.node;
-      s3_next_after[g]     <= cache_after[g].next_valid;
-      s3_chain_after[g]    <= cache_after[g].chain_node;
+      s3_take_after[g] <= cache_after[g].take;
+      s3_next_after[g] <= cache_after[g].next_valid;
     end
 
     s3_holder_mode   <= !cache_start.next_valid;
@@ -1890,15 +1893,33 @@ module grant_pipe
   // S3: put in the nodes and chain position for the grant count and the level's low bits
   // These are chosen here rather than in S2, so the late grant count selects
   // fewer bits in the execute stage and the chase lookup's chain position
-  // ends at a register.
+  // ends at a register. Each node is taken from the cached nodes, the
+  // returned ones and the holder as S2 left them, which the count and the
+  // cache flags pick.
   always_comb begin
+    logic [1:0] taken;
+
+    taken    = s3_take_after[s3_nodes_pick];
     s3_entry = s3_stored;
     if (!s3_lent) s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
     if (!s3_nodes_keep) begin
-      s3_entry.head_node   = s3_nodes_after[s3_nodes_pick][0];
-      s3_entry.second_node = s3_nodes_after[s3_nodes_pick][1];
-      s3_entry.next_valid  = s3_next_after[s3_nodes_pick];
-      s3_entry.chain_node  = s3_chain_after[s3_nodes_pick];
+      case (s3_nodes_pick)
+        2'd0: begin
+          s3_entry.head_node   = s3_head_cached ? s3_head_node : s3_look_node[0];
+          s3_entry.second_node = s3_second_cached ? s3_second_node
+                                 : s3_head_cached ? s3_look_node[0] : s3_look_node[1];
+        end
+        2'd1: begin
+          s3_entry.head_node   = s3_second_cached ? s3_second_node : s3_look_node[0];
+          s3_entry.second_node = s3_second_cached ? s3_look_node[0] : s3_look_node[1];
+        end
+        default: begin
+          s3_entry.head_node   = s3_look_node[0];
+          s3_entry.second_node = s3_look_node[1];
+        end
+      endcase
+      s3_entry.next_valid = s3_next_after[s3_nodes_pick];
+      s3_entry.chain_node = taken == 2'd0 ? s3_holder : s3_look_chain[taken == 2'd2];
     end
   end
 
