@@ -1957,7 +1957,10 @@ module grant_pipe
                              || ecc_bucket.uncorrectable || link_lost;
 
   // S3: write back
+  // Only the check bits are taken, the data bits being the entry itself
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   secded_enc #(.DATA_W(ENTRY_W)) u_entry_code (
     .data (s3_entry),
@@ -1966,7 +1969,7 @@ module grant_pipe
 
   assign entry_wr_en   = s3_valid && !s3_scan;
   assign entry_wr_addr = s3_llid;
-  assign entry_wr_data = s3_bad ? {s3_parity, s3_entry} : entry_code;
+  assign entry_wr_data = {s3_bad ? s3_parity : entry_code[ENTRY_P+ENTRY_W-1:ENTRY_W], s3_entry};
 
   // S3: bucket write-back, with every entry write but a lent slot's, which
   // carries the sweep's word instead
