@@ -721,7 +721,6 @@ module grant_pipe
   logic               s1_forwarded_bad;
   logic               s1_positive;
   logic               s1_covers;
-  logic               s1_release_covers;
   shadow_t            s1_shadow;
   logic [SHADOW_P-2:0] s1_shadow_syndrome;
   logic               s1_shadow_check;
@@ -739,9 +738,6 @@ module grant_pipe
   (* keep *) logic   raw_covers;
   (* keep *) logic   s3_covers;
   logic              s4_covers;
-  (* keep *) logic   raw_release_covers;
-  (* keep *) logic   s3_release_covers;
-  (* keep *) logic   s4_release_covers;
 
   // Fold the overall parity of the dequeue word in four kept parts, so that
   // the tree after the RAM stays three levels deep and is finished in S2
@@ -773,25 +769,21 @@ module grant_pipe
       s1_parity   = s3_parity;
       s1_positive = s3_positive;
       s1_covers   = s3_covers;
-      s1_release_covers = s3_release_covers;
     end else if (hit4) begin
       s1_entry    = s4_entry;
       s1_parity   = s4_parity;
       s1_positive = s4_positive;
       s1_covers   = s4_covers;
-      s1_release_covers = s4_release_covers;
     end else if (s1_entry_fresh) begin
       s1_entry    = raw;
       s1_parity   = entry_rd[ENTRY_P+ENTRY_W-1:ENTRY_W];
       s1_positive = positive(raw.deficit);
       s1_covers   = raw_covers;
-      s1_release_covers = raw_release_covers;
     end else begin
       s1_entry    = '0;
       s1_parity   = '0;
       s1_positive = 1'b0;
       s1_covers   = 1'b0;
-      s1_release_covers = 1'b1;
     end
 
     // Form the Hamming syndrome, tested in S2
@@ -879,12 +871,6 @@ module grant_pipe
     else                          weight_clamped = DEFICIT_W'({weight[9:0], 5'd0});
   end
 
-  // Deficit tests of a release, on each source ahead of the mux
-  // A released LLID starts its deficit at the weight with its cache kept.
-  assign raw_release_covers = covers(weight_clamped, raw.head_quanta);
-  assign s3_release_covers  = covers(weight_clamped, s3_entry.head_quanta);
-  assign s4_release_covers  = covers(weight_clamped, s4_entry.head_quanta);
-
   // S2 registers
   join_kind_e          s2_kind;
   logic [QNT_W-1:0]    s2_join_quanta;
@@ -964,7 +950,7 @@ module grant_pipe
     s2_shadow_check    <= s1_shadow_check;
     s2_shadow_parity_error <= s1_shadow_parity_error;
     s2_positive      <= joining || s1_positive;
-    s2_covers        <= s1_kind == JOIN_RELEASE ? s1_release_covers : s1_covers;
+    s2_covers        <= s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
   end
 
@@ -1153,7 +1139,7 @@ module grant_pipe
   logic ahead_queued_0;
   logic ahead_queued_1;
   logic ahead_queued_2;
-  logic join_covers;
+  logic start_covers;
   logic release_covers;
 
   always_comb begin
@@ -1166,7 +1152,8 @@ module grant_pipe
     raw_queued_1   = raw_queued == CNT_W'(1);
     raw_queued_2   = raw_queued == CNT_W'(2);
     ahead_covers   = s3_covers;
-    join_covers    = covers(s2_weight, s2_join_quanta);
+    // A JOIN or RELEASE starts its deficit at the weight
+    start_covers   = covers(s2_weight, s2_head_quanta);
     release_covers = covers(s2_weight, s3_entry.head_quanta);
     ahead_queued_0 = ahead_queued == CNT_W'(0);
     ahead_queued_1 = ahead_queued == CNT_W'(1);
@@ -1207,8 +1194,7 @@ module grant_pipe
     second_node      = s2_cache_ahead ? s3_entry.second_node : s2_entry.second_node;
     deficit          = s2_deficit_ahead ? s3_entry.deficit : s2_deficit;
     deficit_positive = s2_deficit_ahead ? s3_positive : s2_positive;
-    deficit_covers   = is_join ? join_covers
-                       : is_release && s2_cache_ahead ? release_covers
+    deficit_covers   = is_join || is_release ? (s2_cache_ahead ? release_covers : start_covers)
                        : s2_deficit_ahead ? ahead_covers : s2_covers;
     queued_0         = s2_ahead ? ahead_queued_0 : raw_queued_0;
     queued_1         = s2_ahead ? ahead_queued_1 : raw_queued_1;
