@@ -1139,3 +1139,164 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## Cutting the grant pipeline's own logic
+
+Three exact cuts were made to the cells local to `grant_pipe` on top of
+3d77ce7. Each keeps the module's ports, its table writes and every grant,
+level, flag and stamp cycle for cycle.
+
+- 221d5bf: S2 registered a head node, a second node and a chain position for
+  each of the three grant counts (108 flip-flops, most of them behind a mux). S3 now
+  registers the two nodes returned by the chase lookup and their chain
+  positions, with the merge count of each grant count, and picks the nodes
+  from them, the cached nodes and the holder that S3 already keeps.
+- c623278: the dequeue write data chose between the encoder's code word and
+  the kept check bits with the entry, although the data bits of the code word
+  are the entry itself. Only the check bits are chosen now. A flat synthesis
+  already removed that mux, so this cut counts in the hierarchical figures
+  only.
+- 4931a93: a RELEASE took its deficit test against the weight on each of the
+  three S1 sources of the head, and a JOIN had a test of its own. Both start
+  their deficit at the weight, so one test on the S2 head register, which
+  already has the join applied, serves both, beside the test on the head that
+  S3 writes.
+
+### Area
+
+The cells local to `grant_pipe` were counted with the command under *Cutting
+the grant pipeline's bucket logic* (submodules mapped with it), and by the
+same synthesis with every submodule kept as a black box, which takes 16 s a
+commit. The whole unit was also synthesized flat by the synthesis step
+of `flow/ooc/run_ooc.sh`, and nextpnr packed it on seed 1. Sites are LUT4 plus
+two per CCU2C.
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | sites |
+|---|---:|---:|---:|---:|
+| 3d77ce7, record command | 2,698 | 334 | 1,780 | 3,366 |
+| 4931a93, record command | 2,518 | 325 | 1,726 | 3,168 |
+| 3d77ce7, submodules as black boxes | 2,691 | 334 | 1,780 | 3,359 |
+| 221d5bf | 2,614 | 334 | 1,726 | 3,282 |
+| c623278 | 2,521 | 334 | 1,726 | 3,189 |
+| 4931a93 | 2,499 | 325 | 1,726 | 3,149 |
+
+| RTL | flat LUT4 | CCU2C | FF | TRELLIS_COMB packed |
+|---|---:|---:|---:|---:|
+| 3d77ce7 | 7,687 | 713 | 3,147 | 10,065 |
+| 4931a93 | 7,637 | 704 | 3,093 | 9,997 |
+
+The cuts take 198 sites a slice from the grant pipeline's own cells by the
+record command (180 LUT4, 9 CCU2C, 54 flip-flops), well short of the 500
+aimed at. In the flat unit they take 68 logic cells, because the mux of
+c623278 was never built there. DP16KD (11), DPR16X4 (156) and MULT18X18D (3)
+did not change. `flow/unit_budget.sh` was not run.
+
+### Equivalence
+
+The cuts were checked against 3d77ce7 in a copy of the tree outside the
+repository. There `grant_pipe` holds the 3d77ce7 module, renamed, beside its
+own logic, feeds it the same inputs and compares, at every falling clock edge,
+all 52 outputs and the write enable, address and data of the dequeue, bucket
+and shadow tables. The testbenches of that copy apply every backdoor upset
+and profile write to both modules. The grant, scrub and replay unit suites
+were run in it:
+
+| Run in the copy | Scenarios | Cycles compared | Mismatches |
+|---|---:|---:|---:|
+| grant unit suite, seed 1 (19 scenarios of `tb_grant`) | 19 | 876,822 | 0 |
+| grant unit suite, seed 2 | 19 | 876,762 | 0 |
+| grant unit suite, seed 3 | 19 | 876,853 | 0 |
+| scrub unit suite, seed 1 (the 8 scenarios of `tb_scrub`) | 8 | 3,385,785 | 0 |
+| replay unit suite (76 runs of `tb_replay`) | 76 | 27,895 | 0 |
+
+Each run starts from reset and takes the resets, flushes, clears, upsets and
+stalls of its scenario. All 23 grant scenarios, 18 scrub scenarios and 85
+replay checks kept their verdicts. The replay check whose planted fault forces
+the S2 forwarding flag of the checked module only (`plant=bypass`) reports
+mismatches, as it must, and is left out of the table. The grant scenarios of
+`tb_follow` and `tb_profile` and the scrub scenarios of `tb_scrub_store` do not
+contain the grant pipeline.
+
+### Out-of-context timing
+
+The grant unit was timed with the command at the top of this record on
+3d77ce7 and on 4931a93, seeds 1 to 4, each seed in its own copy of the tree.
+Seed 3 of 3d77ce7 was not run again, and its figure is the one of 8a19137,
+whose grant unit RTL is the same, under *The grant decision of S2 at 100 MHz*.
+
+| Seed | 3d77ce7 MHz | worst path | 4931a93 MHz | worst path |
+|---:|---:|---|---:|---|
+| 1 | 88.04 | S1 forwarding and level sum into `s2_total` (11.36 ns) | 92.20 | S2 decision into the stored `parked` bit (10.85 ns) |
+| 2 | 95.86 | S1 forwarding and level sum into `s2_total` (10.43 ns) | 89.76 | S2 lent-slot compare, decision and count into the stored `deq_cnt` (11.14 ns) |
+| 3 | 92.61 | | 96.73 | S2 decision into the stored `parked` bit (10.34 ns) |
+| 4 | 92.92 | S3 head into `s3_bucket_above` (10.76 ns) | 93.32 | S3 level, S2 decision into the stored `parked` bit (10.72 ns) |
+
+4931a93 is faster on seeds 1, 3 and 4 and slower on seed 2, and its mean
+over the four seeds is 93.0 MHz against 92.4 MHz. The S1 path into
+`s2_total` no longer limits any seed. Seed 2 of 4931a93:
+
+```
+clk-to-q  0.40  0.40 Source s2_head_quanta_TRELLIS_FF_Q_8.Q
+logic     0.33  2.82 Source s2_lent_ahead_LUT4_C_Z_CCU2C_S0$CCU2_COMB0.F
+logic     0.18  6.33 Source outcome_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z.F
+logic     0.18 10.46 Source entry_next_LUT4_Z_12.F
+setup     0.00 11.14 Source s3_stored_TRELLIS_FF_Q_59.DI
+2.70 ns logic, 8.44 ns routing
+```
+
+### Tried and not kept
+
+Two more exact cuts saved area but were slower than 4931a93 on every seed
+they were timed on, so they were not committed. Each was timed together with
+the three kept cuts:
+
+| Cut | grant_pipe sites, black boxes | packed TRELLIS_COMB with the kept cuts | MHz with the kept cuts |
+|---|---:|---:|---|
+| sign of a renewed deficit from its value (a zero test after the count's pick) instead of two more sums | 103 fewer than 3d77ce7 | 9,862 | 82.56, 87.22, 83.91 (seeds 1 to 3) |
+| dequeue syndrome decoded in two parts, the event entry taking the flips on the forwarded entry | 108 fewer than 4931a93 | 9,883 | 86.44, 84.04, 89.29, 87.57 (seeds 1 to 4) |
+
+The first puts the zero test of the renewed deficit after the grant count,
+two LUT levels behind the stored deficit, and its worst paths were the S1 fresh
+check into `s2_trusted` (12.11 ns) and the S3 head through the deficit test
+into the stored deficit (11.47 ns). The worst path of the second on every
+seed was the S1 forwarding into `s2_total` (up to 11.90 ns), which it does not
+touch. `flow/ooc/lut_depth.py` counts 11 LUT levels into `s3_stored` in the
+flat netlists of 3d77ce7, 4931a93 and both of these, so the cause of the
+second loss was not found.
+
+### What is left
+
+The grant pipeline's own cells still need about 300 sites more to reach the
+cut of 500. Copies of 4931a93 with one part removed (black-box synthesis, not
+committed) show where the larger parts are:
+
+| Part removed from 4931a93 | sites saved |
+|---|---:|
+| the dequeue entry correction and the event entry's mux after it | 249 |
+| the lent-slot path of the restamp sweep | 161 |
+| the compares behind *above after head* (six level compares, two burst compares) | 147 |
+| the written level taken as the S2 level, without its pick by the grant count | 104 |
+
+The compares and the level pick sit on the S2 decision, which now limits
+every seed, and the two cuts under *Tried and not kept* show that a saving
+off the loop can still cost the unit several MHz. A further cut therefore
+needs the unit timed on several seeds, as above.
+
+### Tests
+
+Run on 4931a93:
+
+| Run | Result |
+|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | 23 passed, 0 failed, sweep 5,038 restamps and a longest gap of 8,200 cycles, shape 2,954 parks and as many releases, as on 8a19137 |
+| `TB_JOBS=1 tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (collide_shape, its listed known miss) |
+| `python3 flow/faults/run.py --ids F004,F015,F017 --jobs 2` | 3 caught, 0 missed, F015 and F017 on their own lines, F004 on its closest rewrite (match 0.58), the `room` line of the cache refill, which the cuts did not change |
+| `bash flow/lint.sh` | clean |
+
+The six shaping scenarios (shape_alone, shape_fast, shape_slow, shape_idle,
+shape_mix and shape_parked) passed within the CI set and were not run again
+on their own. The intermediate commits 221d5bf and c623278 were synthesized
+but not tested on their own. `flow/unit_budget.sh`, the placement of the whole
+design and the models were not run.
