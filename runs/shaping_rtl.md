@@ -1292,11 +1292,10 @@ Run on 4931a93:
 | `TB_JOBS=1 tb/unit/scrub/run.sh` | 18 passed, 0 failed |
 | `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed |
 | `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (collide_shape, its listed known miss) |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh shape_alone shape_fast shape_slow shape_idle shape_mix shape_parked` | 6 passed, 0 failed, 0 known misses, each summary line as in the CI set run but for wall time |
 | `python3 flow/faults/run.py --ids F004,F015,F017 --jobs 2` | 3 caught, 0 missed, F015 and F017 on their own lines, F004 on its closest rewrite (match 0.58), the `room` line of the cache refill, which the cuts did not change |
 | `bash flow/lint.sh` | clean |
 
-The six shaping scenarios (shape_alone, shape_fast, shape_slow, shape_idle,
-shape_mix and shape_parked) passed within the CI set and were not run again
-on their own. The intermediate commits 221d5bf and c623278 were synthesized
-but not tested on their own. `flow/unit_budget.sh`, the placement of the whole
+The intermediate commits 221d5bf and c623278 were synthesized but not
+tested on their own. `flow/unit_budget.sh`, the placement of the whole
 design and the models were not run.
