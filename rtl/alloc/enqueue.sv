@@ -494,7 +494,15 @@ module enqueue
   assign free_node = drain_c_tail;
 
   // Queue joins and rejoins for the scheduler
-  ring_entry_t           join_fifo [JOIN_DEPTH];
+  // The queue is split into an even and an odd bank of LUT RAM, so that a
+  // join and a rejoin of one cycle, which take consecutive places, each find
+  // a write port of their own. A rejoin stores no quanta or node, and the read
+  // forces them to zero for every entry that is not a first join.
+  localparam int BANK_DEPTH = JOIN_DEPTH / 2;
+  localparam int BANK_W     = JOIN_PTR_W - 1;
+
+  ring_entry_t           join_even [BANK_DEPTH];
+  ring_entry_t           join_odd  [BANK_DEPTH];
   logic [JOIN_PTR_W-1:0] join_rd;
   logic [JOIN_PTR_W-1:0] join_wr;
   logic                  push_join;
@@ -504,7 +512,6 @@ module enqueue
   assign push_join   = write_c && !c_busy;
   assign push_rejoin = refuse_c && !kill;
   assign join_valid  = join_level != '0 && !flushing;
-  assign join_entry  = join_fifo[join_rd];
   assign pop_join    = join_valid;
 
   always_ff @(posedge clk) begin
@@ -520,13 +527,45 @@ module enqueue
     end
   end
 
+  // Place each push in its bank
+  logic [JOIN_PTR_W-1:0] rejoin_place;
+  ring_entry_t           first_entry;
+  ring_entry_t           rejoin_entry;
+  logic                  even_en;
+  logic                  odd_en;
+  logic [BANK_W-1:0]     even_addr;
+  logic [BANK_W-1:0]     odd_addr;
+  ring_entry_t           even_data;
+  ring_entry_t           odd_data;
+
+  always_comb begin
+    rejoin_place = join_wr + JOIN_PTR_W'(push_join);
+    first_entry  = {c_llid, JOIN_FIRST, c_quanta, c_node};
+    rejoin_entry = {drain_c_llid, JOIN_REJOIN, c_quanta, c_node};
+
+    even_en   = (push_join && !join_wr[0]) || (push_rejoin && !rejoin_place[0]);
+    odd_en    = (push_join && join_wr[0]) || (push_rejoin && rejoin_place[0]);
+    even_addr = push_join && !join_wr[0] ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
+    odd_addr  = push_join && join_wr[0] ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
+    even_data = push_join && !join_wr[0] ? first_entry : rejoin_entry;
+    odd_data  = push_join && join_wr[0] ? first_entry : rejoin_entry;
+  end
+
   always_ff @(posedge clk) begin
-    if (push_join) begin
-      join_fifo[join_wr] <= {c_llid, JOIN_FIRST, c_quanta, c_node};
-    end
-    if (push_rejoin) begin
-      join_fifo[join_wr + JOIN_PTR_W'(push_join)] <= {drain_c_llid, JOIN_REJOIN, QNT_W'(0),
-                                                      NODE_W'(0)};
+    if (even_en) join_even[even_addr] <= even_data;
+    if (odd_en)  join_odd[odd_addr]   <= odd_data;
+  end
+
+  // Read the oldest entry
+  ring_entry_t join_stored;
+
+  always_comb begin
+    join_stored = join_rd[0] ? join_odd[join_rd[JOIN_PTR_W-1:1]]
+                             : join_even[join_rd[JOIN_PTR_W-1:1]];
+    join_entry  = join_stored;
+    if (join_stored.join_kind != JOIN_FIRST) begin
+      join_entry.quanta = '0;
+      join_entry.node   = '0;
     end
   end
 
