@@ -153,6 +153,7 @@ module enqueue_table
   logic [CODE_W-1:0] drain_x_code;
   logic              drain_x_valid;
   logic              drain_x_toggle;
+  logic [3:0]        drain_x_toggles;
   logic              scrub_x;
 
   // Read the valid words and toggles in stage B
@@ -189,6 +190,7 @@ module enqueue_table
     drain_x_code      <= drain_code;
     drain_x_valid     <= drain_b_word[drain_b_llid[SLOT_W-1:0]];
     drain_x_toggle    <= drain_b_toggles[drain_b_llid[TOGGLE_BIT_W-1:0]];
+    drain_x_toggles   <= drain_b_toggles;
   end
 
   // Compare with the writes each read missed a cycle early, so stage X only selects
@@ -364,7 +366,13 @@ module enqueue_table
   end
 
   // Commit an accepted drain
-  logic [3:0] toggle_word;
+  // The toggle word comes from the drain's own read in stage B, with the
+  // two writes made since then merged in, so the RAM needs no third read port.
+  logic [3:0]                   toggle_word;
+  logic [3:0]                   toggle_base;
+  logic                         last_en;
+  logic [LLID_W-1:TOGGLE_BIT_W] last_addr;
+  logic [3:0]                   last_word;
 
   always_ff @(posedge clk) begin
     if (rst || clear) toggle_write <= 1'b0;
@@ -372,10 +380,16 @@ module enqueue_table
     toggle_write_llid  <= drain_x_llid;
     toggle_write_value <= drain_entry.join_toggle;
     toggle_older_value <= toggle_write_value;
+    toggle_base        <= last_en && last_addr == drain_x_llid[LLID_W-1:TOGGLE_BIT_W]
+                          ? last_word : drain_x_toggles;
+    last_en            <= toggle_write;
+    last_addr          <= toggle_write_llid[LLID_W-1:TOGGLE_BIT_W];
+    last_word          <= toggle_word;
   end
 
   always_comb begin
-    toggle_word = drain_toggle[toggle_write_llid[LLID_W-1:TOGGLE_BIT_W]];
+    toggle_word = last_en && last_addr == toggle_write_llid[LLID_W-1:TOGGLE_BIT_W]
+                  ? last_word : toggle_base;
     toggle_word[toggle_write_llid[TOGGLE_BIT_W-1:0]] = toggle_write_value;
   end
 
