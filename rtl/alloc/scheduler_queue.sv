@@ -21,9 +21,13 @@ module scheduler_queue
 
   // Stage pushes in registers so that a rotation and a join can both enter in
   // one cycle. A rotation waits in its slot while the stage could not also
-  // take a join.
+  // take a join. The stage is a circle of four registers with a head and a
+  // tail, so that no entry moves once written.
   ring_entry_t       stage [STAGE_DEPTH];
   logic [2:0]        stage_count;
+  logic [1:0]        stage_head;
+  logic [1:0]        stage_tail;
+  ring_entry_t       stage_out;
   logic [ADDR_W-1:0] write_ptr;
   logic [ADDR_W-1:0] read_ptr;
   logic [LLID_W:0]   stored;
@@ -47,6 +51,7 @@ module scheduler_queue
     room_for_first = stage_left + 3'd1 < 3'(STAGE_DEPTH);
   end
 
+  assign stage_out  = stage[stage_head];
   assign head_valid = front_count != '0;
   assign head       = front[0];
 
@@ -67,28 +72,33 @@ module scheduler_queue
     .clk     (clk),
     .wr_en   (move && !move_direct),
     .wr_addr (write_ptr),
-    .wr_data (stage[0]),
+    .wr_data (stage_out),
     .rd_en   (issue_read),
     .rd_addr (read_ptr),
     .rd_data (ram_out)
   );
 
   // Advance the staging registers
+  logic       first_in;
+  logic [1:0] second_place;
+
+  assign first_in     = push_first && room_for_first;
+  assign second_place = stage_tail + 2'(first_in);
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stage_count <= '0;
+      stage_head  <= '0;
+      stage_tail  <= '0;
     end else begin
-      stage_count <= stage_left + 3'(push_first && room_for_first) + 3'(push_second);
+      stage_count <= stage_left + 3'(first_in) + 3'(push_second);
+      stage_head  <= stage_head + 2'(move);
+      stage_tail  <= second_place + 2'(push_second);
     end
 
     for (int i = 0; i < STAGE_DEPTH; i++) begin
-      if (move && i + 1 < STAGE_DEPTH) stage[i] <= stage[i + 1];
-    end
-    if (push_first && room_for_first) begin
-      stage[2'(stage_left)] <= first_entry;
-      if (push_second) stage[2'(stage_left + 3'd1)] <= second_entry;
-    end else if (push_second) begin
-      stage[2'(stage_left)] <= second_entry;
+      if (first_in && stage_tail == 2'(i))            stage[i] <= first_entry;
+      else if (push_second && second_place == 2'(i)) stage[i] <= second_entry;
     end
   end
 
@@ -108,25 +118,45 @@ module scheduler_queue
   end
 
   // Keep two entries ready at the front
-  ring_entry_t front_next [2];
+  // Only the source of each register is chosen here, so that each data bit
+  // needs a single multiplexer behind the flip-flop's enable.
+  typedef enum logic [1:0] {
+    FROM_OWN,
+    FROM_SECOND,
+    FROM_RAM,
+    FROM_STAGE
+  } source_e;
+
+  source_e source [2];
 
   always_comb begin
     logic [1:0] fill;
 
-    front_next[0] = (pop && head_valid) ? front[1] : front[0];
-    front_next[1] = front[1];
-    fill          = front_count - 2'(pop && head_valid);
+    source[0] = (pop && head_valid) ? FROM_SECOND : FROM_OWN;
+    source[1] = FROM_OWN;
+    fill      = front_count - 2'(pop && head_valid);
     if (reading) begin
-      front_next[fill[0]] = ram_out;
+      source[fill[0]] = FROM_RAM;
       fill = fill + 1'b1;
     end
-    if (move_direct) front_next[fill[0]] = stage[0];
+    if (move_direct) source[fill[0]] = FROM_STAGE;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) front_count <= '0;
     else              front_count <= front_left + 2'(move_direct);
-    front <= front_next;
+
+    unique case (source[0])
+      FROM_SECOND: front[0] <= front[1];
+      FROM_RAM:    front[0] <= ram_out;
+      FROM_STAGE:  front[0] <= stage_out;
+      default:     ;
+    endcase
+    unique case (source[1])
+      FROM_RAM:   front[1] <= ram_out;
+      FROM_STAGE: front[1] <= stage_out;
+      default:    ;
+    endcase
   end
 
 `ifndef SYNTHESIS
