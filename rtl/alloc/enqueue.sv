@@ -494,15 +494,27 @@ module enqueue
   assign free_node = drain_c_tail;
 
   // Queue joins and rejoins for the scheduler
-  // The queue is split into an even and an odd bank of LUT RAM, so that a
-  // join and a rejoin of one cycle, which take consecutive places, each find
-  // a write port of their own. A rejoin stores no quanta or node, and the read
-  // forces them to zero for every entry that is not a first join.
+  // The LLID and kind of each entry sit in an even and an odd bank of LUT
+  // RAM, so that a join and a rejoin of one cycle, which take consecutive
+  // places, each find a write port of their own. Only a first join carries
+  // quanta and a node, at most one a cycle, so those share one RAM, and the
+  // read forces them to zero for every other entry.
   localparam int BANK_DEPTH = JOIN_DEPTH / 2;
   localparam int BANK_W     = JOIN_PTR_W - 1;
 
-  ring_entry_t           join_even [BANK_DEPTH];
-  ring_entry_t           join_odd  [BANK_DEPTH];
+  typedef struct packed {
+    logic [LLID_W-1:0] llid;
+    join_kind_e        join_kind;
+  } join_head_t;
+
+  typedef struct packed {
+    logic [QNT_W-1:0]  quanta;
+    logic [NODE_W-1:0] node;
+  } join_load_t;
+
+  join_head_t            join_even [BANK_DEPTH];
+  join_head_t            join_odd  [BANK_DEPTH];
+  join_load_t            join_load [JOIN_DEPTH];
   logic [JOIN_PTR_W-1:0] join_rd;
   logic [JOIN_PTR_W-1:0] join_wr;
   logic                  push_join;
@@ -529,41 +541,36 @@ module enqueue
 
   // Place each push in its bank
   logic [JOIN_PTR_W-1:0] rejoin_place;
-  ring_entry_t           first_entry;
-  ring_entry_t           rejoin_entry;
+  logic                  even_first;
+  logic                  odd_first;
   logic                  even_en;
   logic                  odd_en;
   logic [BANK_W-1:0]     even_addr;
   logic [BANK_W-1:0]     odd_addr;
-  ring_entry_t           even_data;
-  ring_entry_t           odd_data;
 
   always_comb begin
     rejoin_place = join_wr + JOIN_PTR_W'(push_join);
-    first_entry  = {c_llid, JOIN_FIRST, c_quanta, c_node};
-    rejoin_entry = {drain_c_llid, JOIN_REJOIN, c_quanta, c_node};
-
-    even_en   = (push_join && !join_wr[0]) || (push_rejoin && !rejoin_place[0]);
-    odd_en    = (push_join && join_wr[0]) || (push_rejoin && rejoin_place[0]);
-    even_addr = push_join && !join_wr[0] ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
-    odd_addr  = push_join && join_wr[0] ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
-    even_data = push_join && !join_wr[0] ? first_entry : rejoin_entry;
-    odd_data  = push_join && join_wr[0] ? first_entry : rejoin_entry;
+    even_first   = push_join && !join_wr[0];
+    odd_first    = push_join && join_wr[0];
+    even_en      = even_first || (push_rejoin && !rejoin_place[0]);
+    odd_en       = odd_first || (push_rejoin && rejoin_place[0]);
+    even_addr    = even_first ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
+    odd_addr     = odd_first ? join_wr[JOIN_PTR_W-1:1] : rejoin_place[JOIN_PTR_W-1:1];
   end
 
   always_ff @(posedge clk) begin
-    if (even_en) join_even[even_addr] <= even_data;
-    if (odd_en)  join_odd[odd_addr]   <= odd_data;
+    if (even_en) join_even[even_addr] <= even_first ? {c_llid, JOIN_FIRST} : {drain_c_llid, JOIN_REJOIN};
+    if (odd_en)  join_odd[odd_addr]   <= odd_first ? {c_llid, JOIN_FIRST} : {drain_c_llid, JOIN_REJOIN};
+    if (push_join) join_load[join_wr] <= {c_quanta, c_node};
   end
 
   // Read the oldest entry
-  ring_entry_t join_stored;
+  join_head_t join_head;
 
   always_comb begin
-    join_stored = join_rd[0] ? join_odd[join_rd[JOIN_PTR_W-1:1]]
-                             : join_even[join_rd[JOIN_PTR_W-1:1]];
-    join_entry  = join_stored;
-    if (join_stored.join_kind != JOIN_FIRST) begin
+    join_head  = join_rd[0] ? join_odd[join_rd[JOIN_PTR_W-1:1]] : join_even[join_rd[JOIN_PTR_W-1:1]];
+    join_entry = {join_head, join_load[join_rd]};
+    if (join_head.join_kind != JOIN_FIRST) begin
       join_entry.quanta = '0;
       join_entry.node   = '0;
     end
