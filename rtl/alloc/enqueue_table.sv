@@ -311,10 +311,25 @@ module enqueue_table
   logic               drain_drained;
   logic               drain_busy;
   logic               drain_match;
+  // Its count is compared per source below
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t             drain_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign drain_valid   = drain_x_valid || drain_hits.c;
   assign drain_entry   = newest(drain_hits.c, drain_hits.w, drain_hits.v, drain_raw, drain_valid);
+
+  // Compare the count of every source with the drain's before choosing, to
+  // keep the forwarding choice off the path into drain_accept
+  logic count_match;
+
+  always_comb begin
+    if (drain_hits.c)      count_match = write_c_entry.enq_cnt == drain_x_cnt;
+    else if (drain_hits.w) count_match = write_w_entry.enq_cnt == drain_x_cnt;
+    else if (drain_hits.v) count_match = write_v_entry.enq_cnt == drain_x_cnt;
+    else if (drain_valid)  count_match = drain_raw.enq_cnt == drain_x_cnt;
+    else                   count_match = drain_x_cnt == '0;
+  end
 
   always_comb begin
     if (drain_hits.toggle && toggle_write) drain_drained = toggle_write_value;
@@ -324,7 +339,7 @@ module enqueue_table
 
   assign drain_busy    = drain_same ? arrival_busy
                                     : drain_valid && drain_entry.join_toggle != drain_drained;
-  assign drain_match   = !drain_same && drain_entry.enq_cnt == drain_x_cnt;
+  assign drain_match   = !drain_same && count_match;
   assign drain_accept  = drain_x && drain_busy && drain_match;
   assign drain_refuse  = drain_x && drain_busy && !drain_match;
   assign drain_tail    = drain_entry.tail;
