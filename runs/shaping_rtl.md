@@ -1139,3 +1139,159 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## Enqueue and scheduler cuts
+
+Three structures in the enqueue unit and the scheduler's ring queue were
+rebuilt and one enqueue table path was shortened, with the ports of every
+module unchanged and cycle-exact. The structures were found by synthesizing
+a copy of the module with one structure fixed or removed:
+
+| Copy | LUT4 | DPR16X4 | Cost of the structure |
+|---|---:|---:|---:|
+| enqueue of 3d77ce7, join queue read from one place | 1,356 of 1,655 (whole unit) | 80 | about 300 LUT4 |
+| enqueue table of 3d77ce7, toggle word written without its read | 817 of 886 | 64 of 80 | 69 LUT4 and 16 DPR16X4 |
+| enqueue table of 3d77ce7, drain read of the valid words removed | 785 of 886 | 64 of 80 | 101 LUT4 and 16 DPR16X4 |
+| enqueue table of cb59c0a, every forwarding hit removed | 625 of 853 | 64 | 228 LUT4 |
+| scheduler queue of 3d77ce7, staged entries never shifted | 258 of 474 | 0 | 216 LUT4 |
+| scheduler queue of 3d77ce7, front registers loaded without a choice | 298 of 474 | 0 | 176 LUT4 |
+
+The enqueue table's 80 DPR16X4 hold two things. The valid words (32 groups
+of 32 bits, cleared a group at a time) take 32, with one read port for
+arrivals and one for drains. The drain toggles (256 words of 4 bits) take
+48, because arrivals, drains and the toggle write each read them. Every
+read port of a 1,024-bit table costs 16 DPR16X4 and a 64:1 multiplexer,
+so only the third toggle port could go without changing what the table
+holds.
+
+### Changes
+
+- The join queue of enqueue (8 entries of 34 bits in flip-flops with an 8:1
+  read) is held in LUT RAM. A join and a rejoin of one cycle take
+  consecutive places, so the LLID and kind sit in an even and an odd bank
+  with one write port each. Only a first join carries quanta and a node, at
+  most one a cycle, so those share one RAM, and the read forces them to zero
+  for every other entry.
+- The enqueue table's toggle write takes its word from the drain's own read
+  in stage B and merges the two toggle writes made since, so the toggle RAM
+  loses its third read port.
+- The drain's count match compares the count of every forwarding source with
+  the drain's before choosing, which takes the forwarding choice off the
+  path into `drain_accept`.
+- The scheduler queue's four staging places form a circle with a head and a
+  tail in an even and an odd bank of LUT RAM, so an entry is written once
+  instead of shifting each cycle. Its two front registers choose their source
+  on control signals alone and load through the flip-flop enable.
+
+### Area
+
+Local cells of each instance in one slice, from
+
+```
+read_slang --keep-hierarchy -D SYNTHESIS --top enqueue <yosys cells_bb.v> rtl/common/olt_pkg.sv rtl/common/*.sv rtl/alloc/*.sv
+synth_ecp5 -nowidelut -noflatten -top enqueue
+stat
+```
+
+and the same with `--top scheduler`, on 3d77ce7 and d08c00a. Sites are LUT4
+plus twice CCU2C plus six times DPR16X4.
+
+| Instance | 3d77ce7 LUT4 / CCU2C / DPR16X4 / FF | d08c00a LUT4 / CCU2C / DPR16X4 / FF | Sites before | Sites after |
+|---|---|---|---:|---:|
+| enqueue_table | 886 / 7 / 80 / 390 | 856 / 7 / 64 / 411 | 1,380 | 1,254 |
+| enqueue (own logic) | 577 / 31 / 0 / 648 | 328 / 31 / 12 / 376 | 639 | 462 |
+| scheduler (own logic) | 582 / 6 / 0 / 279 | 582 / 6 / 0 / 279 | 594 | 594 |
+| scheduler_queue | 474 / 22 / 0 / 252 | 268 / 22 / 18 / 120 | 518 | 420 |
+| Total | | | 3,131 | 2,730 |
+
+The four modules give back 401 sites a slice, which is the 400 aimed at
+but within ABC's spread of it. The flat out-of-context syntheses below agree:
+the enqueue unit goes from 1,679 LUT4 and 80 DPR16X4 to 1,403 and 76 (300
+sites), and the scheduler from 1,022 LUT4 to 820 and 18 DPR16X4 (94 sites).
+`flow/unit_budget.sh` was not run on d08c00a.
+
+### Equivalence
+
+Each module of 3d77ce7 was built under a new name beside the new one in a
+Verilator bench outside the repository. Both were driven with the same
+random stimulus from reset, with resets, pool resets, flushes, link losses
+and transmit resets at random cycles, and every output was compared every
+cycle. The benches run without assertions, so drains that name an idle LLID
+and joins of an LLID already on the ring are included.
+
+| Bench | Stimulus | Seeds | Cycles each | Mismatches |
+|---|---|---:|---:|---:|
+| enqueue with its table | descriptors, losses and resyncs on a few LLIDs that share valid groups and toggle words, drains with matching and stale counts, scrub reads, the same stored bits flipped in both designs | 1 to 4 | 3,000,000 | 0 |
+| scheduler with its queue | joins, rejoins and releases with the ring from empty to 900 LLIDs, each offer's outcome three cycles later, holds, host weight and index writes | 1 to 4 | 3,000,000 | 0 |
+
+The enqueue bench gave about 570,000 joins, 270,000 rejoins, 410,000
+accepted drains, 390 pool resets and 880 corrected words per run. Each bench
+was first shown to fail on a planted change (an odd bank write dropped,
+either toggle forwarding step removed, a wrong front source, a staging write
+lost), each within 300,000 cycles. The figures are for the RTL of d08c00a.
+
+### Out-of-context timing
+
+`OOC_SEED=<seed> flow/ooc/run_ooc.sh enqueue clk 100 <common sources> rtl/alloc/*.sv`,
+and the same for `scheduler`, which runs/ooc.md does not list and which was
+timed because the ring queue sits in it:
+
+| Unit | RTL | Seed | MHz | Worst path |
+|---|---|---:|---:|---|
+| enqueue | 3d77ce7 | 1 | 124.12 | `arrival_x_code` through the decoder and count increment into `write_c_entry`, 8.06 ns |
+| enqueue | 3d77ce7 | 2 | 118.50 | the same, 8.44 ns |
+| enqueue | cb59c0a | 1 | 127.39 | the same, 7.85 ns |
+| enqueue | cb59c0a | 2 | 122.19 | the same, 8.18 ns |
+| enqueue | bd6dd4d | 1 | 119.65 | `drain_x_code` through the decoder, forwarding and count compare into `accept_c`, 8.36 ns |
+| enqueue | bd6dd4d | 2 | 116.28 | the same, 8.61 ns |
+| enqueue | d08c00a | 1 | 117.86 | `arrival_b_llid` through the valid word read and selects into `arrival_x_valid`, 8.48 ns |
+| enqueue | d08c00a | 2 | 124.01 | `arrival_x_code` through the decoder and count increment into `write_c_entry`, 8.06 ns |
+| scheduler | 3d77ce7 | 1 | 93.64 | `flight_slot` through the offer choice into the weight table's address, 10.68 ns |
+| scheduler | 3d77ce7 | 2 | 89.94 | `offer_slot` through the offer choice into `word_hit`, 11.11 ns |
+| scheduler | 258430f | 1 | 94.27 | the queue's `count` through the offer choice into `word_hit`, 10.60 ns |
+| scheduler | 258430f | 2 | 90.71 | the same, 11.02 ns |
+
+Routing is two thirds to three quarters of every enqueue path, and the two
+seeds of one netlist differ by up to 6 MHz. The enqueue unit averages 121.3
+MHz on 3d77ce7 and 120.9 MHz on d08c00a. Its seed 1 is lower and its seed 2
+higher, and no path through the rebuilt join queue or toggle write is among
+the worst. The enqueue runs of d08c00a were made before a lint comment was
+added to it, with the same logic. The whole slice was not timed out of
+context.
+
+### Tried and not kept
+
+A single fill entry in the scheduler, with each slot and the offer choosing
+between their own entry and it, took the scheduler's own logic from 582 to
+512 LUT4, but the scheduler reached only 87.36 and 87.74 MHz on seeds 1 and
+2, on a longer path from the fill choice into `word_hit`. Keeping the old
+choice for the read address gave 91.30 MHz on seed 1 for a gain of only 21
+LUT4, and comparing the landing LLID with every source of the read address
+cost 71 LUT4 more. None was kept. Taking an invalid table entry's code as
+zero through the flip-flop reset, instead of zeroing the decoded entry,
+saved 5 LUT4 and was not kept either. The drain read of the valid words
+(197 sites) could go only if a drain never named an idle LLID, which the
+table asserts, and even then `free_node` would differ in cycles without
+`free_en`, so it stays.
+
+### Tests
+
+Run on d08c00a:
+
+| Check | Command | Result |
+|---|---|---|
+| enqueue unit suite | `TB_JOBS=1 tb/unit/enq/run.sh` | 15 passed, 0 failed |
+| grant unit suite | `TB_JOBS=1 tb/unit/grant/run.sh` | 23 passed, 0 failed |
+| replay unit suite | `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| scrub unit suite | `TB_JOBS=2 tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| top-level CI set | `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (`collide_shape`) |
+| planted fault | `python3 flow/faults/run.py --ids F003 --jobs 1` | F003 caught |
+| lint | `bash flow/lint.sh` | clean |
+
+The enqueue, grant and replay suites ran one job at a time, to stay within
+three cores beside the top-level run. `collide_shape` fails as
+tb/top/known_misses.tsv lists it (sent 427,815, delivered 360,516, bench
+errors 2), and the top-level set gave the same result and figures on
+3f6fd20. Not run: the pack unit suite, which uses none of these modules,
+the whole slice out of context, `flow/unit_budget.sh` and a full-device
+place and route.
