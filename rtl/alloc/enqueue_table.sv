@@ -153,6 +153,7 @@ module enqueue_table
   logic [CODE_W-1:0] drain_x_code;
   logic              drain_x_valid;
   logic              drain_x_toggle;
+  logic [3:0]        drain_x_toggles;
   logic              scrub_x;
 
   // Read the valid words and toggles in stage B
@@ -189,6 +190,7 @@ module enqueue_table
     drain_x_code      <= drain_code;
     drain_x_valid     <= drain_b_word[drain_b_llid[SLOT_W-1:0]];
     drain_x_toggle    <= drain_b_toggles[drain_b_llid[TOGGLE_BIT_W-1:0]];
+    drain_x_toggles   <= drain_b_toggles;
   end
 
   // Compare with the writes each read missed a cycle early, so stage X only selects
@@ -309,10 +311,25 @@ module enqueue_table
   logic               drain_drained;
   logic               drain_busy;
   logic               drain_match;
+  // Its count is compared per source below
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t             drain_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign drain_valid   = drain_x_valid || drain_hits.c;
   assign drain_entry   = newest(drain_hits.c, drain_hits.w, drain_hits.v, drain_raw, drain_valid);
+
+  // Compare the count of every source with the drain's before choosing, to
+  // keep the forwarding choice off the path into drain_accept
+  logic count_match;
+
+  always_comb begin
+    if (drain_hits.c)      count_match = write_c_entry.enq_cnt == drain_x_cnt;
+    else if (drain_hits.w) count_match = write_w_entry.enq_cnt == drain_x_cnt;
+    else if (drain_hits.v) count_match = write_v_entry.enq_cnt == drain_x_cnt;
+    else if (drain_valid)  count_match = drain_raw.enq_cnt == drain_x_cnt;
+    else                   count_match = drain_x_cnt == '0;
+  end
 
   always_comb begin
     if (drain_hits.toggle && toggle_write) drain_drained = toggle_write_value;
@@ -322,7 +339,7 @@ module enqueue_table
 
   assign drain_busy    = drain_same ? arrival_busy
                                     : drain_valid && drain_entry.join_toggle != drain_drained;
-  assign drain_match   = !drain_same && drain_entry.enq_cnt == drain_x_cnt;
+  assign drain_match   = !drain_same && count_match;
   assign drain_accept  = drain_x && drain_busy && drain_match;
   assign drain_refuse  = drain_x && drain_busy && !drain_match;
   assign drain_tail    = drain_entry.tail;
@@ -364,7 +381,13 @@ module enqueue_table
   end
 
   // Commit an accepted drain
-  logic [3:0] toggle_word;
+  // The toggle word comes from the drain's own read in stage B, with the
+  // two writes made since then merged in, so the RAM needs no third read port.
+  logic [3:0]                   toggle_word;
+  logic [3:0]                   toggle_base;
+  logic                         last_en;
+  logic [LLID_W-1:TOGGLE_BIT_W] last_addr;
+  logic [3:0]                   last_word;
 
   always_ff @(posedge clk) begin
     if (rst || clear) toggle_write <= 1'b0;
@@ -372,10 +395,16 @@ module enqueue_table
     toggle_write_llid  <= drain_x_llid;
     toggle_write_value <= drain_entry.join_toggle;
     toggle_older_value <= toggle_write_value;
+    toggle_base        <= last_en && last_addr == drain_x_llid[LLID_W-1:TOGGLE_BIT_W]
+                          ? last_word : drain_x_toggles;
+    last_en            <= toggle_write;
+    last_addr          <= toggle_write_llid[LLID_W-1:TOGGLE_BIT_W];
+    last_word          <= toggle_word;
   end
 
   always_comb begin
-    toggle_word = drain_toggle[toggle_write_llid[LLID_W-1:TOGGLE_BIT_W]];
+    toggle_word = last_en && last_addr == toggle_write_llid[LLID_W-1:TOGGLE_BIT_W]
+                  ? last_word : toggle_base;
     toggle_word[toggle_write_llid[TOGGLE_BIT_W-1:0]] = toggle_write_value;
   end
 
