@@ -94,15 +94,32 @@ module calendar
   logic              c_far;
   logic [TICK_W-1:0] c_stamp;
 
-  always_ff @(posedge clk) begin
-    logic [SHIFTED_W-1:0] shifted;
+  // Shift only the bits that reach the wait
+  // A shaped profile has L from 1 to 21, so bits 4 and 3 of L are never both
+  // set and a product bit above the wait is possible only for L up to 7.
+  logic [TICK_W+6:0]    coarse;
+  logic [TICK_W+2:0]    by_four;
+  logic [TICK_W:0]      by_two;
+  logic [TICK_W-1:0]    shifted;
+  logic                 above;
 
-    shifted = b_product >> b_exponent;
+  always_comb begin
+    coarse  = (TICK_W + 7)'(b_exponent[4] ? b_product >> 16
+                             : b_exponent[3] ? b_product >> 8 : b_product);
+    by_four = b_exponent[2] ? coarse[TICK_W+6:4] : coarse[TICK_W+2:0];
+    by_two  = b_exponent[1] ? by_four[TICK_W+2:2] : by_four[TICK_W:0];
+    shifted = b_exponent[0] ? by_two[TICK_W:1] : by_two[TICK_W-1:0];
+    above   = 1'b0;
+    for (int j = TICK_W + 1; j < SHIFTED_W; j++)
+      if (b_exponent[4:3] == '0 && b_exponent[2:0] <= 3'(j - TICK_W)) above |= b_product[j];
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || clear) c_valid <= 1'b0;
     else              c_valid <= b_valid;
     c_llid  <= b_llid;
-    c_wait  <= shifted[TICK_W-1:0];
-    c_far   <= shifted[SHIFTED_W-1:TICK_W] != '0 || shifted[TICK_W-1 -: 5] == 5'h1f;
+    c_wait  <= shifted;
+    c_far   <= above || shifted[TICK_W-1 -: 5] == 5'h1f;
     c_stamp <= {tick[TICK_W-1:10] - 7'(b_stamp > tick[9:0]), b_stamp};
   end
 
@@ -121,9 +138,14 @@ module calendar
   end
 
   // Queue the insertions in front of the slot heads
-  logic [LLID_W-1:0] fifo_llid [1 << FIFO_W];
-  logic [TICK_W-1:0] fifo_due  [1 << FIFO_W];
-  logic              fifo_far  [1 << FIFO_W];
+  typedef struct packed {
+    logic [LLID_W-1:0] llid;
+    logic [TICK_W-1:0] due;
+    logic              beyond;
+  } queued_t;
+
+  queued_t           fifo_word [1 << FIFO_W];
+  queued_t           fifo_head;
   logic [FIFO_W:0]   fifo_write;
   logic [FIFO_W:0]   fifo_read;
   logic              fifo_ready;
@@ -139,12 +161,10 @@ module calendar
       if (d_valid)  fifo_write <= fifo_write + 1'b1;
       if (fifo_pop) fifo_read  <= fifo_read + 1'b1;
     end
-    if (d_valid) begin
-      fifo_llid[fifo_write[FIFO_W-1:0]] <= d_llid;
-      fifo_due[fifo_write[FIFO_W-1:0]]  <= d_due;
-      fifo_far[fifo_write[FIFO_W-1:0]]  <= d_far;
-    end
+    if (d_valid) fifo_word[fifo_write[FIFO_W-1:0]] <= '{llid: d_llid, due: d_due, beyond: d_far};
   end
+
+  assign fifo_head = fifo_word[fifo_read[FIFO_W-1:0]];
 
   // Hold the oldest insertion in registers
   logic              ins_valid;
@@ -160,9 +180,9 @@ module calendar
     else if (fifo_pop) ins_valid <= 1'b1;
     else if (ins_done) ins_valid <= 1'b0;
     if (fifo_pop) begin
-      ins_llid <= fifo_llid[fifo_read[FIFO_W-1:0]];
-      ins_due  <= fifo_due[fifo_read[FIFO_W-1:0]];
-      ins_far  <= fifo_far[fifo_read[FIFO_W-1:0]];
+      ins_llid <= fifo_head.llid;
+      ins_due  <= fifo_head.due;
+      ins_far  <= fifo_head.beyond;
     end
   end
 
@@ -177,18 +197,30 @@ module calendar
   logic              place_now;
   logic [SLOT_W-1:0] place_slot;
 
+  // Test the distance on its block difference and the borrow of its low
+  // 7 bits, which is cheaper than subtracting all 17 bits
   always_comb begin
-    logic [TICK_W-1:0] distance;
-    logic [9:0]        blocks;
-    logic              behind;
+    logic [7:0] low;
+    logic [9:0] blocks;
+    logic       borrow;
+    logic       blocks_none;
+    logic       behind;
+    logic       late;
+    logic       near;
 
-    distance = ins_due - engine_tick;
-    blocks   = ins_due[TICK_W-1:7] - engine_tick[TICK_W-1:7];
-    behind   = distance[TICK_W-1 -: 6] == 6'h3f;
-    place_now = !ins_far && (behind || distance == '0);
-    if (ins_far || (!behind && distance[TICK_W-1 -: 4] == 4'hf))
+    low         = {1'b0, ins_due[6:0]} - {1'b0, engine_tick[6:0]};
+    blocks      = ins_due[TICK_W-1:7] - engine_tick[TICK_W-1:7];
+    borrow      = low[7];
+    blocks_none = blocks == '0;
+    behind      = borrow ? (blocks[9:4] == 6'h3f && blocks[3:0] != '0) || blocks_none
+                         : blocks[9:4] == 6'h3f;
+    late        = borrow ? (blocks[9:6] == 4'hf && blocks[5:0] != '0) || blocks_none
+                         : blocks[9:6] == 4'hf;
+    near        = borrow ? blocks == 10'd1 : blocks_none;
+    place_now = !ins_far && (behind || (near && !borrow && low[6:0] == '0));
+    if (ins_far || (!behind && late))
       place_slot = SLOT_W'(128) + SLOT_W'(4'(engine_tick[TICK_W-1:13] + 4'd15));
-    else if (distance[TICK_W-1:7] == '0 && !(distance[6:0] == 7'h7f && !ins_due[0]))
+    else if (near && !(low[6:0] == 7'h7f && !ins_due[0]))
       place_slot = SLOT_W'(ins_due[6:1]);
     else if (blocks < 10'd64 || (blocks == 10'd64 && engine_tick[6:0] != '0))
       place_slot = SLOT_W'(64) + SLOT_W'(ins_due[12:7]);
@@ -207,28 +239,17 @@ module calendar
   logic              op_insert;
   logic [LLID_W-1:0] op_llid;
   logic              wipe;
-  logic [SLOT_W-1:0] wipe_slot;
+  logic [SLOT_W-1:0] sweep_slot;
   logic              clear_q;
 
   assign slot_read = slot_word[op_slot];
 
   always_ff @(posedge clk) begin
-    if (wipe)           slot_word[wipe_slot] <= '0;
+    if (wipe)           slot_word[sweep_slot] <= '0;
     else if (op_take)   slot_word[op_slot]   <= '0;
     else if (op_insert) slot_word[op_slot]   <= '{valid: 1'b1, next: op_llid};
   end
 
-  // Clear the slots in order after a reset or at the start of a flush
-  always_ff @(posedge clk) begin
-    clear_q <= clear;
-    if (rst || (clear && !clear_q)) begin
-      wipe      <= 1'b1;
-      wipe_slot <= '0;
-    end else if (wipe) begin
-      wipe_slot <= wipe_slot + 1'b1;
-      if (wipe_slot == SLOT_W'(SLOTS - 1)) wipe <= 1'b0;
-    end
-  end
 
   // Link table
   logic                     link_wr_en;
@@ -278,7 +299,6 @@ module calendar
   // Each tick owes its due slots, at most three, and the engine takes them in
   // order. A drain takes every slot instead.
   logic [2:0]        owed;
-  logic [SLOT_W-1:0] drain_slot;
   logic              drain_again;
   logic              walking;
   logic              walk_wait;
@@ -309,8 +329,8 @@ module calendar
   end
 
   always_comb begin
-    take_slot = drain_slot;
-    if (draining)     take_slot = drain_slot;
+    take_slot = sweep_slot;
+    if (draining)     take_slot = sweep_slot;
     else if (owed[0]) take_slot = SLOT_W'(engine_tick[6:1]);
     else if (owed[1]) take_slot = SLOT_W'(64) + SLOT_W'(engine_tick[12:7]);
     else              take_slot = SLOT_W'(128) + SLOT_W'(engine_tick[16:13]);
@@ -320,8 +340,11 @@ module calendar
   // A walked LLID joins it once its own link word has been checked, and the
   // walk reads ahead only while the queue has room for the three words in
   // flight. An LLID released at once waits in a register of its own and goes
-  // ahead of the queue.
+  // ahead of the queue. The entries sit in a ring of four, so a push or a pop
+  // moves no LLID.
   logic [LLID_W-1:0]     held_llid [HELD];
+  logic [1:0]            held_first;
+  logic [1:0]            held_next;
   logic [HELD-1:0]       held_valid;
   logic                  held_push;
   logic                  held_pop;
@@ -332,7 +355,7 @@ module calendar
 
   assign room          = !held_valid[HELD-3] && !scrub_force;
   assign release_valid = now_valid || held_valid[0];
-  assign release_llid  = now_valid ? now_llid : held_llid[0];
+  assign release_llid  = now_valid ? now_llid : held_llid[held_first];
   assign held_pop      = release_taken && !now_valid && held_valid[0];
   assign held_push     = check_walk && !link_uncorrectable;
 
@@ -342,14 +365,16 @@ module calendar
     // Keep the occupancy as a run of ones from entry 0, so the syndrome's
     // push needs no carry chain
     kept = held_pop ? held_valid >> 1 : held_valid;
-    if (rst || clear) held_valid <= '0;
-    else              held_valid <= held_push ? {kept[HELD-2:0], 1'b1} : kept;
-    for (int i = 0; i < HELD; i++) begin
-      if (held_push && !kept[i] && (i == 0 || kept[i == 0 ? 0 : i - 1]))
-        held_llid[i] <= check_llid;
-      else if (held_pop && i < HELD - 1)
-        held_llid[i] <= held_llid[i == HELD - 1 ? i : i + 1];
+    if (rst || clear) begin
+      held_valid <= '0;
+      held_first <= '0;
+      held_next  <= '0;
+    end else begin
+      held_valid <= held_push ? {kept[HELD-2:0], 1'b1} : kept;
+      if (held_pop)  held_first <= held_first + 1'b1;
+      if (held_push) held_next  <= held_next + 1'b1;
     end
+    if (held_push) held_llid[held_next] <= check_llid;
   end
 
   // Choose the slot operation of the next cycle
@@ -423,6 +448,28 @@ module calendar
     if (walk_issue || scrub_take) read_llid <= link_rd_addr;
   end
 
+  // Step one slot counter for the clear and for drains
+  // The clear after a reset or at the start of a flush takes every slot in
+  // order, and no drain takes a slot until it ends, so both share the count.
+  // The count is back at zero whenever neither runs, which is where a drain
+  // starts.
+  logic sweep_last;
+
+  assign sweep_last = sweep_slot == SLOT_W'(SLOTS - 1);
+
+  always_ff @(posedge clk) begin
+    clear_q <= clear;
+    if (rst || (clear && !clear_q)) begin
+      wipe       <= 1'b1;
+      sweep_slot <= '0;
+    end else if (wipe) begin
+      sweep_slot <= sweep_last ? '0 : sweep_slot + 1'b1;
+      if (sweep_last) wipe <= 1'b0;
+    end else if (take_want && draining) begin
+      sweep_slot <= sweep_last ? '0 : sweep_slot + 1'b1;
+    end
+  end
+
   // Advance the engine's tick and start or extend drains
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -430,21 +477,15 @@ module calendar
       owed        <= '0;
       draining    <= 1'b0;
       drain_again <= 1'b0;
-      drain_slot  <= '0;
     end else begin
       if (drain_start) begin
         if (draining) drain_again <= 1'b1;
-        else begin
-          draining   <= 1'b1;
-          drain_slot <= '0;
-        end
+        else          draining    <= 1'b1;
       end
 
       if (take_want) begin
         if (draining) begin
-          drain_slot <= drain_slot + 1'b1;
-          if (drain_slot == SLOT_W'(SLOTS - 1)) begin
-            drain_slot  <= '0;
+          if (sweep_last) begin
             drain_again <= 1'b0;
             if (!drain_again && !drain_start) draining <= 1'b0;
           end
@@ -525,7 +566,7 @@ module calendar
   always_ff @(posedge clk) begin
     counted_push <= held_push && !(rst || clear);
     if (rst || clear) count <= '0;
-    else count <= count + (LLID_W + 1)'(op_insert) - (LLID_W + 1)'(counted_push);
+    else count <= count + {{LLID_W{counted_push && !op_insert}}, op_insert ^ counted_push};
   end
 
   // Report link words found wrong by the walk or the scrub
