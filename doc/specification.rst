@@ -1179,6 +1179,12 @@ remainder and takes 12 quotient bits, so it needs no normalizing shift. A rate
 or burst write that reaches the slice while the divider is busy replaces the
 write under way. The host's spacing of writes never lets this happen.
 
+The table stores the rate and the mantissa without their top bits and
+restores them on the read. Only legal values are written, so the rate's top
+bit is set exactly when *L* is 21, and the mantissa's top bit exactly when *m*
+is 2,048, the one legal mantissa with bit 10 clear. Entry 0 holds *L* = 0 and
+reads as zero. A rate write therefore stores 36 bits and a burst write 16.
+
 The table has one read port. PROFILE_RATE, PROFILE_BURST and PROFILE_RECIP
 read a copy of the selected entry, which the slice refreshes after a write of
 PROFILE_SELECT and after every table write. The refresh takes the read port in
@@ -1836,8 +1842,8 @@ next to the dequeue table.
        cells and separately in LUT sites with carry and distributed RAM
        cells, measured as the run record *Allocator and scheduler baseline
        of release 1.0* describes
-     - profile table 64 x 54 bits and slot heads with their valid bits
-       144 x 11 bits in distributed RAM (56 and 27 TRELLIS_DPR16X4), the index check, the
+     - profile table 64 x 52 bits and slot heads with their valid bits
+       144 x 11 bits in distributed RAM (52 and 27 TRELLIS_DPR16X4), the index check, the
        refill and flag arithmetic, the forwarding of the bucket, the
        calendar, the divider, the registers and counters
 

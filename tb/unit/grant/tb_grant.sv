@@ -1450,8 +1450,8 @@ module tb_grant;
     rate   = longint'(peak * real'(1 << 19));
     length = $clog2(rate + 1);
     mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
-    u_grant.u_profiles.rate_part[index]  = {21'(rate), 5'(length), 12'(mantissa)};
-    u_grant.u_profiles.burst_part[index] = 16'(burst);
+    u_grant.u_profiles.backdoor_write(PROFILE_W'(index), '{rate: 21'(rate), exponent: 5'(length),
+                                                          mantissa: 12'(mantissa), burst: 16'(burst)});
   endtask
 
   task automatic write_profiles();
@@ -1518,10 +1518,7 @@ module tb_grant;
     end
     profile_rate_wr <= 1'b0;
     if (period == 30000) begin
-      profile_wr_data <= '{rate: u_grant.u_profiles.rate_part[1][37:17],
-                           exponent: u_grant.u_profiles.rate_part[1][16:12],
-                           mantissa: u_grant.u_profiles.rate_part[1][11:0],
-                           burst: u_grant.u_profiles.burst_part[1]};
+      profile_wr_data <= u_grant.u_profiles.backdoor_read(PROFILE_W'(1));
       profile_rate_wr <= 1'b1;
       shape_drain_at  = period + 1;
       for (int l = 0; l < SHAPED; l++) begin

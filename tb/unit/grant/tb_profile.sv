@@ -148,9 +148,7 @@ module tb_profile;
         model[profile].burst = 16'(value);
       end
     end
-    entry = u_table.rate_part[profile] == '0 && profile == 0 ? '0
-            : '{rate: u_table.rate_part[profile][37:17], exponent: u_table.rate_part[profile][16:12],
-                mantissa: u_table.rate_part[profile][11:0], burst: u_table.burst_part[profile]};
+    entry = u_table.backdoor_read(PROFILE_W'(profile));
     if (entry != model[profile])
       fail($sformatf("profile %0d holds rate %0d L %0d m %0d burst %0d, expected %0d %0d %0d %0d",
                      profile, entry.rate, entry.exponent, entry.mantissa, entry.burst,
