@@ -1139,3 +1139,163 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## Cutting the calendar and the profile table
+
+The calendar and the profile table were cut without changing their ports or
+their cycle behaviour (c1ccc9b, 8ed0cf5). The calendar changes are these:
+
+- Stage C shifts the product only as far as the 17 bits of the wait, by 16
+  or 8, then 4, 2 and 1. A shaped profile has *L* from 1 to 21, so bits 4 and
+  3 of *L* are never both set, and a product bit above the wait can only
+  remain for *L* up to 7. That test is formed from the product bits directly.
+- The placement tests the distance on the 10-bit block difference and the
+  borrow of an 8-bit difference of the low tick bits, instead of a full
+  17-bit subtraction beside the block difference.
+- The insertion queue keeps its LLID, due tick and beyond-span flag in one
+  memory of 28 bits, seven DPR16X4 instead of nine.
+- The release queue keeps its four entries in a ring with two pointers, so a
+  push or a pop moves no entry. Its occupancy is still a run of ones. Yosys
+  maps the ring to three DPR16X4.
+- The ordered clear after a reset or flush and the drains share one slot
+  counter. No drain takes a slot until the clear ends, and the counter is
+  back at zero whenever neither runs.
+- The list count steps up, down or not at all with one adder.
+
+The profile table stores the rate and the mantissa without their top bits.
+Only legal values are written, so the rate's top bit is set exactly when *L*
+is 21 and the mantissa's exactly when it is 2,048, the one legal mantissa
+with bit 10 clear. The rate part drops from 38 to 36 bits, nine columns of
+DPR16X4 instead of ten. The grant and profile testbenches now reach the table
+through `backdoor_write` and `backdoor_read`, which use its own layout.
+
+### Area
+
+Each module synthesized alone with the command under *Where the calendar's
+LUT4 go* (sites counted as LUT4 + 2 x CCU2C + 6 x DPR16X4):
+
+| Module | RTL | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| calendar | 3d77ce7 | 721 | 70 | 36 | 458 | 1,077 |
+| calendar | 8ed0cf5 | 648 | 61 | 37 | 416 | 992 |
+| profile table | 3d77ce7 | 170 | 0 | 56 | 0 | 506 |
+| profile table | 8ed0cf5 | 168 | 0 | 52 | 0 | 480 |
+
+Local cells of slice 0 in the budget synthesis (`flow/unit_budget.sh 3d77ce7
+DIR` and `flow/unit_budget.sh 8ed0cf5 DIR`):
+
+| Instance, slice 0 | RTL | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| calendar | 3d77ce7 | 650 | 70 | 36 | 458 | 1,006 |
+| calendar | 8ed0cf5 | 577 | 61 | 37 | 416 | 921 |
+| profile table | 3d77ce7 | 170 | 0 | 56 | 0 | 506 |
+| profile table | 8ed0cf5 | 168 | 0 | 52 | 0 | 480 |
+| allocator and scheduler | 3d77ce7 | 10,639 | | | | |
+| allocator and scheduler | 8ed0cf5 | 10,540 | | | | |
+
+The two modules give back 111 sites a slice, 444 on the device, against the
+350 a slice that was aimed for. The flow's flat synthesis of the whole design
+goes from 64,674 LUT4, 5,977 CCU2C and 1,157 DPR16X4 to 64,523, 5,950 and
+1,145, which is 277 sites. The allocator and scheduler stay 714 LUT4
+above their limit of 9,826. The rest of the two modules is mostly memory and
+its read multiplexers, which these cuts cannot reach (the LUT4 figures are
+estimates from copies with one structure removed):
+
+- the profile table's 52 DPR16X4 (312 sites) and the 4-to-1 bank multiplexer
+  of its 52 bits (about 156 LUT4),
+- the calendar's 27 DPR16X4 of slot heads (162 sites) and their 9-to-1
+  multiplexer of 11 bits (about 90 LUT4),
+- the seven DPR16X4 of the insertion queue, the link code (46 LUT4 in its
+  own modules) and the wait shift (about 78 LUT4).
+
+Two further cuts were built on copies of the same RTL and not kept. A stage A that scales the mantissa
+by 2^(-L mod 7) in a second MULT18X18D, so that stage C shifts by 7, 14 or 21
+only, saved 18 LUT4 alone, because the decode of *L* mod 7 costs 27 LUT4.
+A profile table that forms *L* from the rate's bit length instead of storing
+it drops to 48 DPR16X4 but maps to 190 LUT4 (478 sites), with the encoder on
+the table's read path.
+
+### Equivalence
+
+The old modules (renamed, from `git show 3d77ce7:FILE`) and the new ones were
+built side by side in a Verilator bench outside the repository, driven from
+reset by the same random legal stimulus, and every output was compared every
+cycle (for the calendar `release_llid` only while `release_valid` is set).
+The calendar bench drives resets and flushes at random cycles, real time at
+changing rates, parks of LLIDs not yet listed with *L* from 1 to 21, the
+matching mantissa and shortfalls aimed at the wait boundaries (0, 128,
+8,192, 122,880, 126,976 and 131,072 ticks), random stamps, drains, releases
+taken at changing rates, link scrub requests forced after 16 cycles, and
+single and double upsets in both link tables at once, with a flush after each
+lost word. The profile bench drives legal rate and burst writes to entries 1
+to 63 and a random read index every cycle.
+
+| Bench | Seeds | Cycles each | Result |
+|---|---|---:|---|
+| calendar | 1 to 5 | 5,000,000 | no mismatch, 0.84 to 0.96 M parks, 59 to 82 lost words, 169 to 201 corrected words a seed |
+| profile table | 1 to 3 | 2,000,000 | no mismatch |
+
+The calendar bench was checked on ten planted changes in copies of the new
+module: a wrong constant in the beyond-span test and in the level 0 test, a
+shifted product bit and a wrong bound in the test for product bits above the
+wait, the borrow ignored in the level 0 and the behind tests, the ring
+written at the wrong entry, a wrong count step and a clear that ends one slot
+early. Nine were reported, after 147 to 817,136 cycles. The tenth, the late
+test with the borrow ignored, is equivalent. It differs only at a block
+difference of exactly 960 with a borrow, where both branches pick level 2
+slot `engine_tick[16:13] + 15`. In the profile bench a decode of the rate's top
+bit from bits 4 and 2 of *L* alone mismatched in 9,210 of 200,000 cycles.
+
+### Timing
+
+The grant unit with the command at the top of this record, seeds 1 and 2
+side by side:
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 3d77ce7 | 1 | 88.04 | `s1_llid`, `s3_lent`, S5 forwarding, `s1_full`, `s1_level` into `s2_total` (11.36 ns) |
+| 3d77ce7 | 2 | 95.86 | `s1_llid`, S5 forwarding, `s1_full`, `s1_level` into `s2_total` (10.43 ns) |
+| 8ed0cf5 | 1 | 93.13 | chase `credit_llid`, `s4_valid`, `s4_covers`, `s1_entry` into `s2_total` (10.74 ns) |
+| 8ed0cf5 | 2 | 94.64 | `s1_llid`, `group_seen`, `s1_full`, `s1_level` into `s2_total` (10.57 ns) |
+
+The calendar is on neither worst path. Its own worst path, timed alone with
+`flow/ooc/run_ooc.sh calendar clk 100 rtl/common/secded_enc.sv
+rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv` on seed
+1, is still the walk's raw next LLID from the link RAM back to its read
+address:
+
+```
+clk-to-q   4.26   4.26 u_links.memory.0.0.DOB7
+logic      0.18   6.09 link_rd_addr_LUT4_Z_2_B_LUT4_Z.F
+logic      0.18   6.58 link_rd_addr_LUT4_Z_2.F
+setup      0.17   8.32 u_links.memory.0.0.ADB11
+```
+
+| RTL | MHz | Worst path |
+|---|---:|---|
+| 3d77ce7 | 114.56 | link RAM, `read_walk`, `link_rd_addr` into the link RAM address (8.73 ns) |
+| 8ed0cf5 | 120.21 | link RAM, `link_rd_addr` into the link RAM address (8.32 ns) |
+
+The grant unit's synthesis in the timing run goes from 7,687 to 7,630 LUT4,
+713 to 704 CCU2C and 156 to 153 DPR16X4.
+
+### Tests
+
+| Run on 8ed0cf5 | Result |
+|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | 23 passed, the three planted scenarios failing as expected. Every scenario log is the same as on 3d77ce7 except for the bench's line numbers and the run times. |
+| `TB_JOBS=2 tb/unit/scrub/run.sh` | 18 passed |
+| `TB_JOBS=2 tb/unit/replay/run.sh` | 85 passed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh`, the CI set with all eight shaping scenarios | 32 passed, collide_shape failing as its known miss (26 and 39 of the 100 dual grants of the weight bin) |
+| `bash flow/lint.sh` | clean |
+| `TB_JOBS=1 python3 flow/faults/run.py --ids F014 --jobs 1` | F014 caught by the grant suite |
+| `TB_JOBS=1 TB_BUILD_JOBS=1 python3 flow/faults/run.py --ids F016,F018 --jobs 1 --timeout 2400` | F016 and F018 caught, after a baseline of the three scenarios that passes. F018 fails shape_ecc. |
+
+The rows F014, F016 and F018 anchor on lines that these cuts did not change,
+so the table was not edited. No row anchors on the profile table.
+
+The shaping scenarios were run once, inside the CI set, and not again on
+their own. The grant unit was timed on seeds 1 and 2 only, and the placement
+of the whole design was not run, so the gain on the device is not measured.
+The collide_shape figures of 3d77ce7 were not taken, so its 26 and 39 dual
+grants are compared only with the known-miss entry of d8d41be.
