@@ -9,7 +9,7 @@ usage() {
   echo "JOBS=n sets the cores to use (default 4); from 12 on, independent stages run side by side"
 }
 
-order=(lint unit tb synth pnr-seeds bitstream coverage netlist-runs fourstate rates hold-demo)
+order=(lint unit tb synth pnr-seeds bitstream coverage netlist-runs fourstate rates shaping-rates ooc-grant hold-demo)
 dry_run=0
 keep_going=0
 from=""
@@ -64,12 +64,14 @@ coverage|TB_JOBS=$coverage_jobs TB_BUILD_JOBS=$coverage_jobs make -s coverage|ru
 netlist-runs|TB_JOBS=$netlist_jobs TB_BUILD_JOBS=$netlist_jobs make -s netlist-runs|build/netlist/runs.md
 fourstate|make -s fourstate|build/fourstate/run.log
 rates|TB_JOBS=$rates_jobs TB_BUILD_JOBS=$rates_jobs make -s rates|build/rates/rates.md
+shaping-rates|TB_JOBS=$rates_jobs TB_BUILD_JOBS=$rates_jobs SHAPING_OUT=build/shaping_rates make -s shaping-rates|build/shaping_rates/summary.txt
+ooc-grant|flow/ooc/run_ooc.sh grant_pipe clk 100 rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/common/tdp_ram.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/alloc/*.sv|build/ooc/grant_pipe/fmax.txt
 hold-demo|make -s hold-demo|build/hold_demo/result.txt
 EOF
 
 # Stages that run together when the cores allow; bitstream follows pnr-seeds
 if [ $side_by_side -eq 1 ]; then
-  groups=("lint" "unit tb synth" "pnr-seeds+bitstream coverage netlist-runs fourstate rates hold-demo")
+  groups=("lint" "unit tb synth" "pnr-seeds+bitstream coverage netlist-runs fourstate rates shaping-rates ooc-grant hold-demo")
 else
   groups=("${order[@]}")
 fi

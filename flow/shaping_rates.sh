@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 for tool in g++ verilator git; do
   command -v "$tool" > /dev/null || { echo "shaping-rates: FAIL, $tool not found"; exit 1; }
 done
-read -r -a scenarios <<< "${*:-shape_slow shape_fast shape_alone shape_mix}"
+read -r -a scenarios <<< "${*:-shape_slow shape_fast shape_alone shape_mix shape_parked}"
 out=${SHAPING_OUT:-build/shaping_rates}
 commit=$(git rev-parse --short HEAD)
 [ -z "$(git status --porcelain -- rtl tb)" ] || commit="$commit with local changes"

@@ -197,4 +197,4 @@ At the end of every shaping scenario the bench reads, on each port it shaped, th
 
 The probes in `tb_shape_probe.svh` follow every JOIN, REJOIN, release, PARKED and DRAINED event of each slice and fail any that finds its LLID already on the ring or in the calendar. They also check the chase contexts for parked LLIDs on every cycle, and they plant the bucket, link and index errors of shape_ecc. A netlist run (define `TB_NETLIST`) leaves them out, and every name they take from the shaping logic is defined once at the top of the file. Without them shape_ecc fails at once, and PARKS and RELEASES are compared only with each other.
 
-The slowest rate over many frames is out of reach here, because one frame of 1,518 bytes at 47.7 kb/s takes 258 ms. `make shaping-rates` runs the reference model's serial rate runs (an LLID alone on its ring, served by the specification's passes, restamp sweep and calendar, with real time driven by allocator cycles) and then shape_slow, shape_fast, shape_alone and shape_mix at full length, and fails unless every scenario passes.
+The slowest rate over many frames is out of reach here, because one frame of 1,518 bytes at 47.7 kb/s takes 258 ms. `make shaping-rates` runs the reference model's serial rate runs (an LLID alone on its ring, served by the specification's passes, restamp sweep and calendar, with real time driven by allocator cycles) and then shape_slow, shape_fast, shape_alone, shape_mix and shape_parked at full length, and fails unless every scenario passes.
