@@ -69,7 +69,7 @@ if ! command -v verilator > /dev/null; then
   echo "replay: $passed passed, $((failed + 1)) failed"
   exit 1
 fi
-if ! timeout 900 verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
+if ! timeout 1800 verilator --binary --timing --assert -O2 --timescale 1ns/1ps \
      -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-module tb_replay \
      -Mdir "$out/obj" -o tb_replay -j 4 --output-split 20000 "${sources[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
