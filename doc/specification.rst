@@ -591,7 +591,8 @@ of the two limits applies. An unshaped LLID has no bucket limit.
      - 2
    * - above zero
      - 3
-   * - above the quanta of its cached head, taken as for the deficit
+   * - above the quanta of its cached head, taken as for the deficit, or
+       with nothing cached above the 1,023 quanta of the largest frame
      - 4
 
 A parked LLID therefore keeps only what fits in its cache, and its context is

@@ -2078,12 +2078,13 @@ module grant_pipe
     else
       deficit_limit = 3'd3;
 
-    // Share the compare that S2 takes for the pass right behind
+    // Share the compare that S2 takes for the pass right behind. With nothing
+    // cached, a level above the largest frame covers whichever head comes next.
     if (!s3_shaped)
       bucket_limit = 3'd4;
     else if (!s3_bucket_above)
       bucket_limit = 3'd2;
-    else if (s3_entry.head_valid && ahead_cached_reaches)
+    else if (s3_entry.head_valid ? ahead_cached_reaches : reaches(SUM_W'($signed(s3_level)), '1))
       bucket_limit = 3'd4;
     else
       bucket_limit = 3'd3;

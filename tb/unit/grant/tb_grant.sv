@@ -13,6 +13,7 @@ module tb_grant;
   int    stall_percent = 0;
   int    corrupt_read  = 0;
   int    redo_percent  = 0;
+  bit    backlog_peak  = 1'b0;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -1309,6 +1310,7 @@ module tb_grant;
         measure_start = 2000;
         measure_end   = 12000;
         run_cycles    = 30000;
+        backlog_peak  = $test$plusargs("peak");
       end
       "rate16": begin
         active_llids  = 16;
@@ -1414,6 +1416,7 @@ module tb_grant;
       index_model[l]  = u_scheduler.weight_table[l];
     end
     if (profile_of(0) != 0) write_profiles();
+    if (backlog_peak) write_profile(1, 2.0, PEAK_BURST);
     @(posedge clk);
   endtask
 
@@ -1426,12 +1429,14 @@ module tb_grant;
   localparam int SLOW_PROFILE = 5;
   localparam real SLOW_RATE = 0.005;
   localparam int SLOW_BURST = 64;
+  localparam int PEAK_BURST = 32768;
   const real shape_rate [SHAPED] = '{0.03, 0.07, 0.15, 0.3};
 
   function automatic int profile_of(input int llid);
     case (scenario)
       "shape", "events": return llid < SHAPED ? llid + 1 : 0;
       "calendar":        return llid < active_llids ? SLOW_PROFILE : 0;
+      "backlog1":        return backlog_peak && llid == 5 ? 1 : 0;
       default:           return 0;
     endcase
   endfunction
