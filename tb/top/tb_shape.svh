@@ -286,7 +286,10 @@ task automatic scenario_shape_alone();
     measure_shaped(2, 42, rate, long_run ? 2000.0 : 150.0, 0.01, "shape_alone");
     measure_shaped(3, 43, rate, long_run ? 2000.0 : 150.0, 0.01, "shape_alone");
   join
-  drain(200.0);
+
+  // The queue grows by 1.1 M/s above the rate and drains at 8.9 M/s, so the
+  // 2,350 frames left by a full-length run take about 265 us
+  drain(long_run ? 400.0 : 200.0);
   for (int p = 0; p < 4; p++) begin
     llids = '{40 + p};
     check_shape_end(p, llids, 0);
