@@ -543,7 +543,11 @@ The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
 the engine asks for a merge slot, and the pipeline injects it in the next cycle
 that carries no offer. The scheduler offers in at most three cycles of four, so
-such cycles are frequent under load. A merge slot is a no-grant offer of the
+such cycles are frequent under load. An LLID alone on the ring is offered in
+every cycle, though, so a merge request that has waited four cycles holds the
+scheduler, and it holds it in every later cycle until no merge is requested.
+Without the hold, a parked LLID's context would wait for as long as another
+LLID stays alone and backlogged. A merge slot is a no-grant offer of the
 LLID. It moves the returned descriptors into the dequeue table's cache and
 frees the context, but it grants nothing, reports no outcome to the scheduler,
 leaves the deficit unchanged and starts no chase. It takes the same forwarding

@@ -366,7 +366,21 @@ module grant_pipe
     if (readback_start) readback_held <= readback_llid;
   end
 
-  assign pipe_hold = view_hold || readback_hold;
+  // P: hold the scheduler for merge requests that have waited 4 cycles, until
+  // none is left. An LLID alone on the ring is offered in every cycle and
+  // would otherwise keep a parked LLID's context from its merge slot for as
+  // long as it stays backlogged.
+  logic [2:0] merge_wait;
+  logic       merge_hold;
+
+  assign merge_hold = merge_valid && merge_wait[2];
+
+  always_ff @(posedge clk) begin
+    if (rst || !merge_valid) merge_wait <= '0;
+    else if (!merge_wait[2]) merge_wait <= merge_wait + 1'b1;
+  end
+
+  assign pipe_hold = view_hold || readback_hold || merge_hold;
 
   // Count the turns owed, up to 15
   always_ff @(posedge clk) begin

@@ -66,6 +66,7 @@ run_scenario() {
 
 run_scenario backlog1 PASS
 run_scenario backlog1-peak PASS +peak
+run_scenario backlog1-parkers PASS +parkers
 run_scenario rate16 PASS
 run_scenario rate1000 PASS
 run_scenario collide PASS

@@ -14,6 +14,7 @@ module tb_grant;
   int    corrupt_read  = 0;
   int    redo_percent  = 0;
   bit    backlog_peak  = 1'b0;
+  bit    backlog_parkers = 1'b0;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -691,6 +692,11 @@ module tb_grant;
     if (!source_on) return;
     case (scenario)
       "backlog1", "checker": begin
+        // Send four slow LLIDs four frames each now and then, two more than
+        // their burst, so that they park while LLID 5 is alone on the ring
+        if (backlog_parkers && period % 4000 == 1000 && period < measure_end)
+          for (int l = 1; l <= 4; l++) repeat (4) arrivals.push_back('{llid: l, length: 256});
+
         // Keep the LLID backlogged, then offer exactly 40 M/s
         if (period < measure_end) begin
           if (expected[5].size() + arrivals.size() < 600) arrivals.push_back('{llid: 5, length: 64});
@@ -1311,6 +1317,7 @@ module tb_grant;
         measure_end   = 12000;
         run_cycles    = 30000;
         backlog_peak  = $test$plusargs("peak");
+        backlog_parkers = $test$plusargs("parkers");
       end
       "rate16": begin
         active_llids  = 16;
@@ -1417,6 +1424,7 @@ module tb_grant;
     end
     if (profile_of(0) != 0) write_profiles();
     if (backlog_peak) write_profile(1, 2.0, PEAK_BURST);
+    if (backlog_parkers) write_profile(SLOW_PROFILE, SLOW_RATE, SLOW_BURST);
     @(posedge clk);
   endtask
 
@@ -1436,7 +1444,8 @@ module tb_grant;
     case (scenario)
       "shape", "events": return llid < SHAPED ? llid + 1 : 0;
       "calendar":        return llid < active_llids ? SLOW_PROFILE : 0;
-      "backlog1":        return backlog_peak && llid == 5 ? 1 : 0;
+      "backlog1":        return backlog_peak && llid == 5 ? 1
+                                : backlog_parkers && llid >= 1 && llid <= 4 ? SLOW_PROFILE : 0;
       default:           return 0;
     endcase
   endfunction
@@ -1610,6 +1619,36 @@ module tb_grant;
           fail($sformatf("llid %0d written parked outside the calendar", llid));
         if (!stored_parked[llid] && park_state[llid] == AWAY_PARKED)
           fail($sformatf("llid %0d written unparked while in the calendar", llid));
+      end
+    end
+  end
+
+  // Check that no chase context holds a parked LLID past its merge slot
+  // Only the parkers case fails on a miss. Elsewhere the park's own reads
+  // meet store refusals and other merges, so the longest hold is reported.
+  localparam int CONTEXT_GRACE = 16;
+
+  int parked_at [NUM_LLID];
+  int parks_seen = 0;
+  int context_misses = 0;
+  int context_longest = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && outcome_valid && outcome == OUT_PARKED) begin
+      parked_at[int'(outcome_llid)] = period;
+      parks_seen++;
+    end
+    if (!rst && started && !flushing) begin
+      for (int k = 0; k < 4; k++) begin
+        int llid;
+        llid = int'(u_grant.u_chase.owner[k]);
+        if (u_grant.u_chase.busy[k] && park_state[llid] == AWAY_PARKED) begin
+          if (period - parked_at[llid] > context_longest) context_longest = period - parked_at[llid];
+          if (period - parked_at[llid] > CONTEXT_GRACE) context_misses++;
+          if (period - parked_at[llid] > CONTEXT_GRACE && backlog_parkers && context_misses <= 5)
+            fail($sformatf("chase context %0d holds llid %0d, parked %0d cycles ago", k, llid,
+                           period - parked_at[llid]));
+        end
       end
     end
   end
@@ -2010,6 +2049,8 @@ module tb_grant;
              follows, redos);
     $display("parking: %0d nodes parked, %0d released by the grant side, at most %0d parked at once",
              parks, unparks, parked_most);
+    $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d cycles past %0d",
+             parks_seen, context_longest, context_misses, CONTEXT_GRACE);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);
