@@ -462,7 +462,9 @@ recorded but not met.
      - Top-level scenario ``shape_parked`` (four slow shaped LLIDs parked
        beside a backlogged unshaped LLID, 40 M/s on the port, and 990
        shaped-out LLIDs beside ten backlogged ones), with a check on every
-       cycle that no chase context holds a parked LLID.
+       cycle that no chase context holds a parked LLID. Grant unit case
+       ``backlog1-parkers`` (four slow LLIDs parking while one LLID is alone
+       on the ring and backlogged).
    * - U3
      - An LLID alone on the ring is offered every cycle. The offers in flight
        behind the one that parks it each report parked, so it is placed in

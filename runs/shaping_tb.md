@@ -168,3 +168,61 @@ from registers, passed all seven stages in 1,201 s while a four-seed
 place-and-route run shared the machine: unit suites 11 of 11 (grant 23 of 23,
 replay 85 of 85), the top-level CI set 32 passed with collide_shape as its
 only known miss, synthesis and pack, and 16 of 16 planted faults caught.
+
+## Full-length shaping runs
+
+`make shaping-rates` on 8859f69 (`TB_JOBS=2 TB_BUILD_JOBS=2`) passed the reference model's rate runs and shape_slow, and failed shape_fast, shape_alone and shape_mix, whose CI lengths pass. The three failures had three causes, and each fix is a commit of its own.
+
+### End checks of shape_alone made before its drain ended
+
+The lone LLID of each port is sent 10 M/s of 64-byte frames (11 quanta) against its 6.25 Gb/s profile, which grants 97.7 M quanta/s or 8.9 M frames/s, so its queue grows by 1.1 M/s. After the 2,100 us of traffic of a full-length run about 2,350 frames wait, which take about 265 us to drain, and the scenario waited 200 us. The drain gave up with 499 frames still waiting on each port, and the end checks ran while the LLID still parked and released. PARKS and RELEASES were read 1.2 us apart and moved in between (port 0 read 5,220 and 5,223, and the probes later counted 5,234 and 5,233), and the read-back caught the LLID parked. The RTL was right, and the testbench waited too little for its own full-length queue.
+
+bcbe0a0 lets the drain take up to 400 us at full length. It ended at 2,398.2 us, 266 us after the window, and PARKS, RELEASES and the probes agree on every port (5,324, 5,324, 5,322 and 5,322).
+
+### Three reads ahead for a shaped LLID with nothing cached in shape_fast
+
+Port 0's LLID, shaped to the port's 50 Gb/s with a burst of 32,768, was granted about 37.4 M/s of the 40 M/s sent, so its queue grew by 2.6 a microsecond until the pool filled near 1,650 us. The *Specification* (Chase) limits a shaped LLID's reads to the lower of its deficit's and its bucket's limits. An LLID alone on the ring gets 4 from its deficit, but the bucket gave 4 only when a head was still cached after the offer. A backlogged LLID granted two frames a cycle often has nothing cached, and in the grant unit's backlog1 with its LLID shaped this way 16,934 of 32,953 requests got 3. With three descriptors ahead one LLID is granted about 3/7 of a descriptor a cycle rather than 4/7.
+
+95f0ca0 changes the S3 condition for a bucket limit of 4 in `grant_pipe.sv` from `s3_entry.head_valid && ahead_cached_reaches` to `s3_entry.head_valid ? ahead_cached_reaches : reaches(SUM_W'($signed(s3_level)), '1)`. With nothing cached, a level above 1,023 quanta (the largest frame) therefore also gives 4. A head granted from such a level leaves the bucket above zero, so the LLID is still granted twice before it can park, which is what the limit of 4 rests on. The Chase table states the new row.
+
+### Merge slots of shape_mix kept waiting by an LLID alone on the ring
+
+A trace of port 0 at the first miss shows LLID 732 parked with one descriptor queued and none cached, and its parking offer asked the chase for that descriptor, as the limit of 2 allows. The read returned and the merge request followed four cycles later, but LLID 785 was alone on the ring at the time and was offered in each of the next eight cycles, so the merge slot came only when 785 drained, 19 cycles after the park. A merge slot takes only a cycle without an offer (*Specification*, Chase), and an LLID alone on the ring is offered in every cycle (*Specification*, Scheduler), so nothing bounded the wait. With four slow LLIDs parking beside one backlogged LLID, the case of review row U2, the contexts stay with parked LLIDs for as long as that LLID stays backlogged.
+
+242b314 adds a 3-bit `merge_wait` in the P stage of `grant_pipe.sv`, counting cycles while `merge_valid` is set and cleared when it is not. `merge_hold = merge_valid && merge_wait[2]` is ORed into `pipe_hold`, which stops the scheduler's offer in that cycle, so `p_merge` takes it, and the hold lasts until no merge is requested. The new grant unit case `backlog1-parkers` sends four LLIDs at 0.005 quanta a real-time quantum and a burst of 64 quanta four 256-byte frames every 4,000 cycles beside the backlogged LLID 5, and fails when a context holds a parked LLID more than 16 cycles after its park.
+
+shape_mix at full length still fails. Its probe finds a parked LLID in a context 17 or 18 cycles after the park in 10 cycles of the run (161 before), at LLIDs 48, 456 and 14, without an LLID alone on the ring. There the parking offer's own two reads meet port B turns and other merges first. The *Specification* gives no bound for this wait, and the 16 cycles are the testbench's own figure, so neither was changed. A parking offer that starts no chase would remove these reads, at the cost of a later first grant after the release, and it was not tried. The same check runs in every grant unit case but fails only in `backlog1-parkers`, and on 242b314 it reports holds of up to 18, 23 and 19 cycles in shape, calendar and events, where the store also refuses reads at random.
+
+### Figures
+
+| Run | 8859f69 | 242b314 |
+|---|---|---|
+| shape_alone, full length | FAIL, 12 bench errors | PASS |
+| shape_fast, full length | FAIL, port 0 dropped 1,386 | PASS, port 0 no drop |
+| shape_mix, full length | FAIL, 161 context cycles past 16 | FAIL, 10 context cycles past 16 |
+| shape_slow, full length | PASS | PASS |
+| grant unit backlog1-peak (one LLID at 50 Gb/s) | 36.44 M/s, FAIL | 41.30 M/s |
+| grant unit backlog1-parkers | 9,927 context cycles past 16, FAIL | none, longest 16 |
+| grant unit backlog1 (unshaped) | 41.61 M/s | 41.61 M/s |
+
+The grant unit figures before the fixes are from the new cases run on the RTL of 8859f69 and bcbe0a0. `TB_JOBS=3 TB_BUILD_JOBS=2 make shaping-rates` on 242b314 (build/shaping_rates) printed:
+
+```
+  R 1, 193-quanta frames: 121 grants, 1010 parks, 1009 releases, 0 late restamps, worst window 0.0000 %, mean rate 1.00000 of r, 0 quanta over the bound
+  R 1048576, 190-quanta frames: 200001 grants, 0 parks, 0 releases, 0 late restamps, worst window 0.6676 %, mean rate 1.00000 of r, 0 quanta over the bound
+  R 524288, 190-quanta frames, 250-frame windows: 200001 grants, 148192 parks, 148192 releases, 0 late restamps, worst window 0.2977 %, mean rate 1.00000 of r, 0 quanta over the bound
+  R 524288, 190-quanta frames, 100-frame windows: 200001 grants, 148192 parks, 148192 releases, 0 late restamps, worst window 1.0056 %, mean rate 1.00000 of r, 0 quanta over the bound
+  R 20972 (1 Gb/s), 190-quanta frames: 20001 grants, 19980 parks, 19979 releases, 0 late restamps, worst window 0.0320 %, mean rate 1.00000 of r, 0 quanta over the bound
+122 passed, 0 failed
+[2132180.0 ns] port 0 llid 40 granted 195338 quanta over 2000.0 us at R 131072, 1.000 of its rate
+[2148980.0 ns] port 1 llid 61 granted 781090 quanta over 2000.0 us at R 524288, 1.000 of its rate
+[2148980.0 ns] port 2 llid 62 granted 390610 quanta over 2000.0 us at R 262144, 1.000 of its rate
+[3333220.0 ns] port 0 rate: offered 40.00 M/s, delivered 39.97 M/s, waiting 88
+[3333220.0 ns] port 1 rate: offered 40.00 M/s, delivered 40.00 M/s, waiting 16
+```
+
+Ports 1 to 3 of shape_alone read the same 195,338 quanta as port 0, and ports 2 and 3 of shape_mix the same as port 1. Port 2 of shape_fast dropped 581 descriptors, because it is sent 20 M/s against a 12.5 Gb/s profile, and the scenario checks drops on ports 0 and 3 only.
+
+The grant unit suite (`tb/unit/grant/run.sh`) on 242b314 passed 25 of 25. The top-level CI set (`TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=2 tb/top/run.sh`, two jobs because shape_mix still ran beside it) on 242b314 passed 32 scenarios, and collide_shape passed while it was listed as a known miss, with 100 and 101 dual grants in the weight bin of ports 0 and 1 against 29 and 32 before, which the script counts as a failure. The same scenario reaches 26 and 39 on 8859f69 and 100 and 100 on bcbe0a0, so the chase limit of 95f0ca0 is what keeps the shaped LLID's queue from emptying, and collide_shape is taken off the list of known misses.
+
+Not run: synthesis, place and route and the netlist runs of the new hold. The hold adds a 3-bit counter and one OR term to the scheduler's hold input, and its timing was not measured.
