@@ -21,11 +21,9 @@ module scheduler_queue
 
   // Stage pushes in registers so that a rotation and a join can both enter in
   // one cycle. A rotation waits in its slot while the stage could not also
-  // take a join. The stage is a circle of four places with a head and a
-  // tail, held in an even and an odd bank of LUT RAM, because the two pushes
-  // of a cycle take consecutive places.
-  ring_entry_t       stage_even [STAGE_DEPTH/2];
-  ring_entry_t       stage_odd  [STAGE_DEPTH/2];
+  // take a join. The stage is a circle of four registers with a head and a
+  // tail, so that no entry moves once written.
+  ring_entry_t       stage [STAGE_DEPTH];
   logic [2:0]        stage_count;
   logic [1:0]        stage_head;
   logic [1:0]        stage_tail;
@@ -53,7 +51,7 @@ module scheduler_queue
     room_for_first = stage_left + 3'd1 < 3'(STAGE_DEPTH);
   end
 
-  assign stage_out  = stage_head[0] ? stage_odd[stage_head[1]] : stage_even[stage_head[1]];
+  assign stage_out  = stage[stage_head];
   assign head_valid = front_count != '0;
   assign head       = front[0];
 
@@ -98,17 +96,10 @@ module scheduler_queue
       stage_tail  <= second_place + 2'(push_second);
     end
 
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_in && !stage_tail[0])
-      stage_even[stage_tail[1]] <= first_entry;
-    else if (push_second && !second_place[0])
-      stage_even[second_place[1]] <= second_entry;
-    if (first_in && stage_tail[0])
-      stage_odd[stage_tail[1]] <= first_entry;
-    else if (push_second && second_place[0])
-      stage_odd[second_place[1]] <= second_entry;
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      if (first_in && stage_tail == 2'(i))            stage[i] <= first_entry;
+      else if (push_second && second_place == 2'(i)) stage[i] <= second_entry;
+    end
   end
 
   // Move entries through the block RAM
