@@ -507,8 +507,13 @@ module grant_pipe
   profile_t             profile_rd;
   logic [4:0]           view_wait;
 
-  assign s0_pass       = s0_take || s0_merge || s0_scrub || s0_restamp;
-  assign profile_index = s0_pass ? pass_profile : view_index;
+  // Read the raw index and zero a failed one's profile at S1, as profile 0
+  // reads. This keeps the index check off the table's read address.
+  logic s0_index_zeroed;
+
+  assign s0_pass         = s0_take || s0_merge || s0_scrub || s0_restamp;
+  assign profile_index   = s0_pass ? pass_index : view_index;
+  assign s0_index_zeroed = s0_pass && pass_index_bad;
 
   profile_table u_profiles (
     .clk         (clk),
@@ -584,11 +589,11 @@ module grant_pipe
   end
 
   always_ff @(posedge clk) begin
-    s1_rate        <= profile_rd.rate;
+    s1_rate        <= s0_index_zeroed ? '0 : profile_rd.rate;
     s1_delta       <= delta_late ? DELTA_W'(768) : delta_raw;
-    s1_burst       <= profile_rd.burst;
-    s1_exponent    <= profile_rd.exponent;
-    s1_mantissa    <= profile_rd.mantissa;
+    s1_burst       <= s0_index_zeroed ? '0 : profile_rd.burst;
+    s1_exponent    <= s0_index_zeroed ? '0 : profile_rd.exponent;
+    s1_mantissa    <= s0_index_zeroed ? '0 : profile_rd.mantissa;
     s1_shaped      <= pass_profile != '0;
     s1_late        <= delta_late;
     s1_stamp_now   <= stamp_now;
