@@ -1950,3 +1950,72 @@ their own. The grant unit was timed on seeds 1 and 2 only, and the placement
 of the whole design was not run, so the gain on the device is not measured.
 The collide_shape figures of 3d77ce7 were not taken, so its 26 and 39 dual
 grants are compared only with the known-miss entry of d8d41be.
+
+## The area cuts together on the full device
+
+At 3d77ce7 the design packed 83,772 TRELLIS_COMB of 83,640, and the static
+placer stopped on all four seeds ("Unable to find legal placement for all
+cells"). The cuts of the six sections above were merged at a86d36a. Each keeps
+its module's ports and cycles, shown side by side against the 3d77ce7 module,
+so the merged line carries no behaviour of its own. `flow/synth.sh` and
+`make pnr-seeds SEEDS="1 2 3 4"` give:
+
+| | 3d77ce7 | a86d36a |
+|---|---:|---:|
+| LUT4 | 64,674 | 48,798 |
+| CCU2C | 5,977 | 5,477 |
+| TRELLIS_DPR16X4 | 1,157 | 1,337 |
+| TRELLIS_COMB packed | 83,772 (100.2 %) | 67,960 (81.3 %) |
+
+The chase gives most of it (about 2,000 sites a slice), then the free list
+(848), the grant channels, fresh maps and record merge (637), the enqueue unit
+and scheduler (401), the grant pipeline (198) and the calendar and profile
+table (111).
+
+`flow/unit_budget.sh a86d36a` puts the allocator and scheduler of slice 0 at
+7,411 LUT4, 684 CCU2C and 262 TRELLIS_DPR16X4, against 8,933 LUT4, 622 CCU2C
+and 144 DPR16X4 in release 1.0 (*Allocator and scheduler baseline of release
+1.0*). Counted in sites (LUT4, twice the CCU2C and six times the DPR16X4) that
+is 10,351 against 11,041. Part of the LUT4 moved into distributed RAM, so the
+sites are the fairer figure, and both are under the limit of a tenth.
+
+The four seeds route with no hold violation and 26 crossings bounded, but
+`alloc_clk` did not improve:
+
+| Seed | `alloc_clk` MHz | Worst path |
+|---:|---:|---|
+| 1 | 67.54 | |
+| 2 | 68.05 | scheduler ring count, grant outcome, scheduler slot, merge ask, offer, P merge, chase merge pick, into `merge_llid` (14.69 ns, 18 LUT levels, routing 11.24 ns) |
+| 3 | 60.59 | S2 lent compare, deficit cover, grants and join into `outcome` (16.50 ns, 18 LUT levels) |
+| 4 | 65.54 | free list `starving_fetch` (15.26 ns) |
+
+The out-of-context grant unit reaches 88 to 97 MHz with the same RTL, and its
+S2 paths map to about ten LUT levels there. Without a delay target, ABC maps
+the whole design at its least delay and then recovers area on every path up
+to that delay. The flat design's deepest path sets it at 8,107 ps in ABC's
+model against 4,509 ps for the grant unit alone, so the allocator's loops were
+mapped up to 18 levels deep. Mapping against a target changes this
+(`abc9 -W 300 -D 4600` in place of the `abc9 -W 300` of `synth_ecp5`'s
+map_luts step; ABC reaches 5,999 ps):
+
+| a86d36a, seeds 1 and 2 | LUT4 | TRELLIS_COMB | `alloc_clk` MHz |
+|---|---:|---:|---|
+| no target (flow) | 48,798 | 67,960 | 67.54, 68.05 |
+| `-D 4600` | 49,670 | 68,764 | 70.06, 71.32 |
+
+With the target, the worst path of every slice on both seeds is the profile
+read. The weight table's block RAM output (4.26 ns, no output register) goes
+through the index check of four LUT levels into the profile table's read
+address, then the table's distributed RAM and its bank multiplexer into
+`s1_mantissa` or `s1_rate` (14.27 ns on seed 1). The check was on the address
+only to read profile 0 for a failed index. Profile 0 is never written and
+reads as zero, so the table now reads the raw index and S1 zeroes the profile
+of a failed one, which gives the same registers.
+
+The wider targets of the same idea gave almost nothing on the shaping RTL of
+3d77ce7 (`-D 10000`: 64,435 LUT4, `-D 13000`: 64,249, against 64,674), so
+area comes from the RTL and not from the mapping.
+
+The scheduler ring's staging circle had moved into distributed RAM (258430f),
+and its write data made paths of 14.1 to 14.4 ns on seed 2. It is back in
+flip-flops for about 100 sites a slice.
