@@ -296,9 +296,12 @@ From 8 nodes on, the buffer spills on port B in every cycle and on port A
 whenever enqueue does not write a link there, and a cycle in which enqueue
 writes a link also takes a node, so at least two nodes leave every cycle. A
 simulation assertion checks the buffer for overflow in every cycle. Port B
-spills the oldest entry, and port A the next one when both spill. The free list
-forms its port B address and its claim on the port a cycle ahead, so the port B
-address is chosen from registers and the chase's request alone.
+spills the oldest entry, and port A the next one when both spill. The buffer
+sits in four banks of distributed RAM, picked by the low two bits of the entry.
+The frees of one cycle land on consecutive entries, so each bank takes at most
+one of them, and the four oldest entries are read one from each bank. The free
+list forms its port B address and its claim on the port a cycle ahead, so the
+port B address is chosen from registers and the chase's request alone.
 
 The free count that the host reads is the free list plus the parked nodes
 (see `Hand-off between enqueue and the grant side`_). A parked node is never
@@ -543,7 +546,11 @@ The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
 the engine asks for a merge slot, and the pipeline injects it in the next cycle
 that carries no offer. The scheduler offers in at most three cycles of four, so
-such cycles are frequent under load. A merge slot is a no-grant offer of the
+such cycles are frequent under load. An LLID alone on the ring is offered in
+every cycle, though, so a merge request that has waited four cycles holds the
+scheduler, and it holds it in every later cycle until no merge is requested.
+Without the hold, a parked LLID's context would wait for as long as another
+LLID stays alone and backlogged. A merge slot is a no-grant offer of the
 LLID. It moves the returned descriptors into the dequeue table's cache and
 frees the context, but it grants nothing, reports no outcome to the scheduler,
 leaves the deficit unchanged and starts no chase. It takes the same forwarding
@@ -591,7 +598,8 @@ of the two limits applies. An unshaped LLID has no bucket limit.
      - 2
    * - above zero
      - 3
-   * - above the quanta of its cached head, taken as for the deficit
+   * - above the quanta of its cached head, taken as for the deficit, or
+       with nothing cached above the 1,023 quanta of the largest frame
      - 4
 
 A parked LLID therefore keeps only what fits in its cache, and its context is
@@ -1058,9 +1066,10 @@ Per-LLID statistics
 -------------------
 
 Each slice counts, for every LLID, the descriptors it enqueued, the frames and
-quanta it granted and the descriptors it dropped, by cause. Each count is a
-32-bit word with a 4-bit epoch, kept in one of six arrays, and each array adds
-at most one event a cycle in a read-modify-write pipeline.
+quanta it granted and the descriptors it dropped, by cause. Each count is 32
+bits wide and is kept in one of five arrays. Every word of an array carries a
+4-bit epoch, and each array adds at most one event a cycle in a
+read-modify-write pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -1074,14 +1083,11 @@ at most one event a cycle in a read-modify-write pipeline.
      - a descriptor written to the store
      - 1
      - 1,024 words, 2 EBR
-   * - Frames granted
+   * - Granted, frames and quanta in one word
      - a grant of the LLID on one or both channels
-     - 1 or 2
-     - 1,024 words, 2 EBR
-   * - Quanta granted
-     - the same grant
-     - the head's quanta, plus the second descriptor's on a double grant
-     - 1,024 words, 2 EBR
+     - 1 or 2 frames, and the head's quanta plus the second descriptor's on
+       a double grant
+     - 1,024 words of two counts, 4 EBR
    * - Refusals
      - enqueue refuses a descriptor of length 0, or one with no free node
      - 1, in the word of its cause and LLID
@@ -1176,6 +1182,24 @@ At power-on every entry from 1 to 63 holds *R* = 1,048,576, *B* = 32,768,
 *L* = 21 and *m* = 2,048, which shapes nothing. The table is kept through an
 allocator reset, as the weights are.
 
+The divider starts from the top bit of *R*, 2^(L-1), as its first partial
+remainder and takes 12 quotient bits, so it needs no normalizing shift. A rate
+or burst write that reaches the slice while the divider is busy replaces the
+write under way. The host's spacing of writes never lets this happen.
+
+The table stores the rate and the mantissa without their top bits and
+restores them on the read. Only legal values are written, so the rate's top
+bit is set exactly when *L* is 21, and the mantissa's top bit exactly when *m*
+is 2,048, the one legal mantissa with bit 10 clear. Entry 0 holds *L* = 0 and
+reads as zero. A rate write therefore stores 36 bits and a burst write 16.
+
+The table has one read port. PROFILE_RATE, PROFILE_BURST and PROFILE_RECIP
+read a copy of the selected entry, which the slice refreshes after a write of
+PROFILE_SELECT and after every table write. The refresh takes the read port in
+a cycle whose S0 carries no pass that reads a profile. After waiting 16 cycles
+it holds the scheduler for one cycle, as the scrub does, so the copy is
+current within 18 cycles, well before the next host command.
+
 Profile index
 ~~~~~~~~~~~~~
 
@@ -1206,6 +1230,12 @@ The weight table's second port serves host writes and the index repair. A write
 of WEIGHT_DATA or LLID_PROFILE reads the word, replaces its own field and
 writes the word back two cycles later, so neither field disturbs the other. A
 write in the cycle that an offer reads the word is forwarded to that offer.
+The port reads or writes once a cycle, so a host write that reaches it in the
+cycle a repair lands waits one cycle and lands three cycles after it arrived.
+A repair is a read-modify-write of its own and starts only when no host write
+is reading or merging in that cycle. It changes the word only if the index it
+reads still fails its check, so a host write that lands between the offer's
+read and the repair's read is kept.
 
 An offer whose index fails its check is served as unshaped, takes no refill and
 writes its bucket back as full. The scheduler then writes the word back with
@@ -1255,7 +1285,9 @@ never rounds. A delta of 768 or more is taken as 768 and counted in
 LATE_RESTAMPS. A refill sets the stamp to the tick of its S0.
 
 Every pass through S0 refills, whether it is an offer, a merge slot, a scrub or
-restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). Each
+restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). A
+merge slot lent to the sweep refills the sweep's LLID instead of its own
+(`Restamp on a lent slot`_). Each
 pass reads the weight word and the bucket word one cycle before S0, in the
 cycle in which the scheduler or the pipeline chooses it, so that the product is
 in a register when S2 starts. The pipeline therefore chooses a merge slot, a
@@ -1296,10 +1328,45 @@ invented. The refill is trusted unless one of these holds:
   with the same stamp had no refill in between, so its product holds.
 * The bucket word has a non-zero syndrome, because the raw stamp may be wrong.
 * The index failed its check.
+* The pass is right behind another pass of the same LLID, one cycle ahead.
 
 An index or profile write is never forwarded into a pass that has already read
 its weight word, so a pass takes its product, burst and reciprocal from one
 profile, and a profile change cannot reach a product formed for another.
+
+S1 also adds *p* to the level it has forwarded, and S2 takes that sum or the
+level alone. A pass right behind another of the same LLID takes its level from
+S3 as written by the pass ahead and adds no refill, so the flags that decide
+its grants compare registers only (`Conformance`_).
+
+When the pass ahead refilled, the refill left out is at most one tick of
+rate. In every case the pass keeps the stamp of the pass ahead, which carries
+the credit to a later pass. An LLID
+alone on the ring is offered every cycle and then refills only at the offer
+that puts it on the ring (JOIN, REJOIN or RELEASE). While it stays on the ring
+its level only falls, so it parks once the burst is spent, and the calendar
+counts the kept credit from the old stamp. An LLID released with that credit
+is due already and leaves the calendar at once. The cost is therefore one
+park and release on the way, and credit is lost only if the LLID stays on the
+ring without a refill for 768 ticks, which LATE_RESTAMPS counts. At the
+port's 2 quanta a real-time quantum a burst of 32,768 quanta is spent in 128
+ticks, so only a port that grants nothing for that long, while one LLID is
+alone on its ring, can reach the clamp.
+
+Both words hold the level less one unit (2^-12 quanta). One sum then gives
+the level after the grants, and its sign tells whether that level is above
+zero, so S2 needs no separate compare. LLID_BUCKET adds the unit back.
+
+The bucket word is read one cycle before the dequeue entry, so it misses one
+write-back more than the entry does. S1 forwards the write-backs of the
+three passes ahead of the one in S2 from S3, S4 and S5, and S2 takes the
+pass just ahead from S3, as for the entry. A correctable bucket word is
+corrected in S1 and used, but its refill is not trusted. An uncorrectable
+bucket word blocks the grants of that pass and flushes the slice.
+
+A pass whose index fails its check is served as unshaped. Only an offer
+counts the failure and starts the repair, because a no-grant pass of the
+same LLID is followed by its next offer, which finds the error again.
 
 A bucket word not written since the last allocator reset or flush reads as a
 full bucket and takes no refill. The dequeue table's record of written entries
@@ -1313,8 +1380,17 @@ Conformance
 With *T* = level + *p* and the quanta *q* of the descriptors taken, the
 bucket after an offer is ``min(B, T) - q``. Because
 ``min(B, T) - q > 0`` holds exactly when both ``T - q > 0`` and ``B - q > 0``
-hold, the cap adds no serial step. S2 forms three flags from sums of three or
-four words through one row of full adders and one carry chain.
+hold, the cap adds no serial step to the flags that decide the grants. The
+flags below take the level of the pass's own bucket formed in S1 (with or
+without *p*) or the level from S3 for the pass right behind another of the
+same LLID. Because the stored level is
+one unit low, *T* - *q* > 0 holds exactly when the whole quanta of the stored
+*T* reach *q*, a 10-bit compare. *above* is the sign of a level register
+and *above after head* such a compare on registers, taken for every level
+and head source ahead of the forwarding mux. *above after both* and the
+levels written back are taken after the cap, as the whole quanta of
+``min(B, T)`` less those of the head or of both descriptors, one carry chain
+each, with the fraction of ``min(B, T)`` passed through.
 
 .. list-table::
    :header-rows: 1
@@ -1356,7 +1432,7 @@ nodes of the hand-off.
 The parked bit is forwarded like the active bit. An offer already in flight
 that finds it set (an LLID alone on the ring is offered every cycle) grants
 nothing, starts no chase, reports no outcome and writes its entry and bucket
-back unchanged. Merge slots, scrub and restamp offers and read-backs pass a
+back unchanged. It takes no refill and keeps the stamp. Merge slots, scrub and restamp offers and read-backs pass a
 parked LLID as usual.
 
 The calendar releases an LLID by putting it at the ring tail as a ring entry of
@@ -1395,17 +1471,19 @@ Calendar
 A parked LLID's bucket is above zero again after *k* ticks from its stamp,
 where
 
-``S = floor(-level / 2^6) + 1`` and ``k = ceil(S x m / 2^(L+4))``.
+``S = floor(-level / 2^6) + 1`` and ``k = floor(S x m / 2^(L+4)) + 1``.
 
 *S* is the shortfall in units of 2^-6 quanta, rounded up, and *k* never comes
-before the tick at which the credit ``R x k x 2^-12`` quanta covers it. The
+before the tick at which the credit ``R x k x 2^-12`` quanta covers it. Like
+a ceiling, the floor plus one is at most one tick above the exact quotient,
+and it needs no rounding adder. The
 calendar multiplies and never divides, in one MULT18X18D (*S* of 15 bits by
 *m* of 12 bits) over the cycles after S3, outside the grant loop. The LLID is
 due at tick *D* = stamp + *k*, and its distance is *d* = *D* - now in ticks.
 
-The calendar is a wheel of three levels. The slot heads sit in distributed
-RAM with a valid bit each in a flip-flop, and each slot's list is threaded
-through the LLIDs' calendar links.
+The calendar is a wheel of three levels. The slot heads and their valid bits
+sit in distributed RAM, and each slot's list is threaded through the LLIDs'
+calendar links.
 
 .. list-table::
    :header-rows: 1
@@ -1436,9 +1514,11 @@ through the LLIDs' calendar links.
      - tick bits 16:13
      - at the slot's first tick
 
-An LLID with *d* <= 0 is released at once. Otherwise it goes into the finest
-level whose slot holding *D* is less than one turn ahead and has not been
-released in this turn. An LLID due beyond level 2's span waits in the level 2
+The distance is taken from the release engine's own tick, which follows
+real time and falls behind it only while the engine walks. An LLID with
+*d* <= 0 is released at once. Otherwise it goes into the finest level whose
+slot holding *D* is less than one turn ahead and has not been released in
+this turn. An LLID due beyond level 2's span waits in the level 2
 slot 15 ahead of now. Levels 1 and 2 release early, so the first offer after
 such a release usually finds the bucket still not above zero, parks the LLID
 again and places it in a finer level. Level 0 releases at the due tick or one
@@ -1451,6 +1531,18 @@ Insertion pushes the LLID at the head of its slot's list. The calendar writes
 the LLID's link word (the old head and its valid bit) and then makes the LLID
 the head, at most one insertion a cycle. The link word is written only by the
 calendar.
+
+The due tick is formed in four registered steps after S3: the shortfall, which
+is the complement of the stored level (one unit low) shifted down by 6 bits
+plus one, then its product with *m*, then *k* - 1 with the stamp extended to a
+full tick, then *D*. A wait of 2^17 - 4,096 ticks or more is marked as beyond
+the span. Insertions then wait in a queue of 16. The oldest is held in
+registers and placed against the engine's tick in the cycle before its slot
+is written, while the engine takes a slot only after its tick has reached the
+slot's release, so no insertion lands in a slot that has already been taken.
+The slot heads have one address for reading and writing, and they see one
+change a cycle: an insertion, a take, or the clear after a flush. An insertion
+waits while the engine takes slots.
 
 .. list-table::
    :header-rows: 1
@@ -1467,17 +1559,35 @@ calendar.
 The release engine takes level 0's slot at every odd tick, level 1's at every
 tick whose bits 6:0 are zero and level 2's at every tick whose bits 12:0 are
 zero. Taking a slot clears its valid bit, and the engine walks the taken lists
-in order, one LLID a cycle. It reads a link word, sends the raw next LLID back
-as the next read address, and checks the syndrome in parallel. On a non-zero
-syndrome it drops that read and reads the corrected address in the next cycle.
+in order, one LLID a cycle. It reads a link word and sends the raw next LLID
+straight back as the next read address. The word is registered and its
+syndrome is checked in the following cycle, because the link RAM's output
+arrives late in the cycle (4.26 ns) and leaves no time for the decoder.
+When the check finds the word correctable or uncorrectable, the two reads
+issued behind it are dropped. A correctable word's corrected next LLID is read
+in the cycle after the check, and an uncorrectable word ends the walk.
+
+A walked LLID is released only after its own link word has been checked, so
+it joins the release queue at the end of the cycle after its word arrives.
+It then waits in that queue of four in front of the ring tail, and the walk
+reads ahead only while the queue holds at most one LLID, so the three words
+in flight always find room.
+
+The engine takes one slot a cycle and may take the next slot while a walk
+runs. It holds that slot's head until the walk has checked its last word and
+then reads it. An empty slot therefore costs one cycle, which a running walk
+hides, and a list of *n* LLIDs costs *n* + 2 cycles: its *n* reads, the last
+word's read latency and its check.
 The engine never skips a slot. If it falls behind real time it walks the slots
 it owes in order, and because no more than 1,024 LLIDs are parked, it is never
 more than 1,024 LLIDs behind.
 
 Released LLIDs go to the ring tail, a third source beside rotations and JOIN
 or REJOIN. The tail takes up to two entries a cycle, in the order rotation,
-then JOIN or REJOIN, then release. A release that finds both taken waits for
-the next cycle and holds the walk. An LLID released at once by its insertion
+then JOIN or REJOIN, then release. A JOIN or REJOIN that meets a release
+and no rotation takes the first place, so the release can follow it. A
+release that finds both places taken waits for the next cycle and holds the
+walk. An LLID released at once by its insertion
 goes ahead of the walk's next release. JOIN and REJOIN come at most once per
 descriptor, 42.86 M/s of the 75 M cycles/s, so releases get at least three
 cycles in seven.
@@ -1494,9 +1604,12 @@ parks again if it must, with a new due tick. A write during a drain extends it
 to one more pass over all 144 slots.
 
 A drain takes the 144 slots and at most 1,024 LLIDs. Releases get at least
-three cycles in seven at the ring tail, so every LLID that was parked when the
-write landed is back on the ring within 144 + 1,024 x 7 / 3 = 2,534 cycles,
-which the interface rounds to 2,600 cycles (34.7 us). A write of PROFILE_RATE
+three cycles in seven at the ring tail, so a list of *n* LLIDs takes the larger
+of *n* + 2 and 7 *n* / 3 cycles, which is at most 1 + 7 *n* / 3 for every *n*
+of one or more. Each slot then counts one cycle, and the first take one more
+because no walk hides it. Every LLID that was parked when the write landed is
+therefore back on the ring within 145 + 1,024 x 7 / 3 = 2,535 cycles, which the
+interface rounds to 2,600 cycles (34.7 us). A write of PROFILE_RATE
 or PROFILE_BURST lands 16 cycles after it reaches the slice, and a write of
 LLID_PROFILE two cycles after.
 
@@ -1505,24 +1618,150 @@ Restamp sweep
 
 A stamp of 10 bits spans 1,024 ticks (335.5 us), and an LLID that no pass
 visits for longer would be credited the wrong time. A restamp sweep therefore
-passes every LLID, whether or not the scrub is enabled. Every 8 cycles it makes
-a restamp offer of the next LLID in address order, a no-grant pass like the
-scrub's, which refills the bucket, grants nothing, merges nothing, starts no
-chase, reports no outcome and writes both words back. The sweep visits every
-LLID every 8,192 cycles (109.2 us, 333 ticks).
+visits every LLID in address order, whether or not the scrub is enabled. A
+turn falls due every 8 cycles, so the sweep period is 8,192 cycles (109.2 us,
+333.3 ticks). The sweep counts the turns it owes, up to 15, and takes each
+turn in one of two ways:
 
-A restamp offer takes an S0 cycle without an offer, or by force after waiting 4
-cycles, as the scrub's offer does after 16. When both are forced in one cycle
-the scrub goes first and the restamp takes the next cycle, so each restamp is
-made within 5 cycles of its turn and the sweep keeps its period. The sweep does
-not run while the slice flushes, because the flush clears every bucket.
+* A cycle without an offer and without a merge request carries a restamp
+  offer of the next LLID, a no-grant pass like the scrub's, which refills the
+  bucket, grants nothing, merges nothing, starts no chase, reports no outcome
+  and writes both words back.
+* A merge slot taken while two turns or more are owed lends its bucket path to
+  the next LLID (`Restamp on a lent slot`_).
 
-A refill that is not trusted keeps its stamp, but the next restamp comes one
-period later. The longest time between trusted refills of one LLID is therefore
-two periods and two waits, 16,394 cycles (218.6 us, 667 ticks). A delta is
-taken as 768 from 768 ticks (251.7 us), below the stamp's 1,024, so a delta
-that reaches the clamp means the sweep was late, and it is counted in
-LATE_RESTAMPS.
+The sweep never holds the scheduler, and it does not run while the slice
+flushes, because the flush clears every bucket.
+
+While the count stays below 15, a turn is taken less than 15 turns (120
+cycles) after it falls due, because every turn still owed at that time would
+add to the count. Two visits of one LLID are 1,024 turns apart, so they are
+less than 8,312 cycles (338.2 ticks) apart. The grant unit's case ``sweep``
+checks every gap against 8,720 cycles under a 64-LLID backlog, where free
+cycles alone leave an LLID up to 17,088 cycles without a visit.
+
+Forced restamps were rejected. With a restamp offer forced after 4 cycles,
+the grant unit's run with 64 backlogged LLIDs fell from 46.7 M/s to 30.2 M/s,
+and to 23.7 M/s with restamps ahead of merge slots, because the merge slots of
+the chase contexts went short. Under a backlog that leaves no S0 cycle free,
+every restamp is forced in the end, so the sweep takes one S0 cycle in every
+period however the forcing is timed. A single backlogged LLID carries only
+41.61 M/s, 4 % above the 40 M/s that the port needs, and it fell to 37.36 M/s
+with restamps forced once 64 were owed.
+
+The count reaches 15 only where, over 120 cycles or more, fewer than one cycle
+in 8 is free of offers, scrub offers and read-backs. An LLID alone on the ring and backlogged
+is offered in every cycle and asks for no merge slots, so there the sweep
+stops (21 visits in the grant unit's backlog1 run of 30,446 cycles), and
+LATE_RESTAMPS counts the refills that reach the clamp. The passes right behind
+their own LLID leave their bucket reads unused, but the weight table's port
+for passes reads the offered LLID, so the sweep cannot get its LLID's profile
+index in those cycles. Lending them needs the weight table's second port,
+which the scheduler does not give the pipeline.
+
+A cycle without an offer goes to the first of these that wants it: the scrub
+offer, the restamp offer, the read-back and the merge slot. The scrub offer
+waits one cycle behind a merge request unless it is forced, and the restamp
+offer and the read-back wait behind a merge request, the read-back until it
+is forced. A forced pass holds the scheduler in the cycle its pass is chosen,
+one cycle before its S0.
+
+A refill that is not trusted keeps its stamp. A restamp offer that meets one
+is followed by the next visit less than 338.2 ticks later, so a restamp offer
+leaves at most two gaps between trusted refills, 676.4 ticks, except for an
+LLID alone on the ring, whose passes right behind its own take no refill
+(`Bucket`_). A delta is taken as 768 from 768 ticks (251.7 us, 18,874
+cycles), below the stamp's 1,024, so a delta that reaches the clamp means the
+sweep was late, and it is counted in LATE_RESTAMPS.
+
+Restamp on a lent slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+A merge slot grants nothing, so it needs neither its LLID's bucket word nor
+the refill datapath. A lent merge slot gives them to the sweep's LLID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Resource
+     - Cycle
+     - Use
+   * - bucket table read port
+     - P
+     - reads the sweep LLID's word
+   * - weight table, port for passes
+     - P
+     - the pipeline names the sweep's LLID as its no-grant pass, so the
+       scheduler reads that LLID's profile index
+   * - profile table read port
+     - S0
+     - rate and burst of that profile
+   * - multipliers, bucket word check, sum and cap
+     - S1, S2
+     - the refill, as for a pass
+   * - bucket table write port
+     - S3
+     - writes the sweep's word
+
+The merge itself uses only its dequeue entry and shadow word. It takes no
+refill, writes no bucket word of its own LLID and writes the level's low bits
+in its entry back as it found them. The forwarding of bucket words therefore
+skips a lent slot in S3 and S4. S5 keeps the LLID whose word was written, so a
+pass whose read lands in the cycle of the sweep's write takes the sweep's word,
+because a read and a write of one address on the RAM's two ports are not
+relied on. A pass right behind a lent slot of its own LLID takes its
+level from its own read and its cached head from the slot, and its flag
+*above after head* is the one bucket compare taken after the head's mux.
+
+The level's low 10 bits stay in the LLID's dequeue entry, which the sweep does
+not read. The sweep adds *p* to the stored high bits with the low bits taken
+as zero, so it adds *p* rounded down to a multiple of 2^10 units, and a sum
+that reaches the burst is written as the high bits of ``B x 2^12 - 1``.
+Credit is never invented, and less than a quarter quantum is lost at each
+write. A bucket at its burst only has its stamp moved, and an unshaped LLID is
+written at 32,768 quanta with the stamp of now, as a pass writes it. A parked
+LLID is refilled in the same way, and its due tick stays as the calendar
+formed it. If the rounding leaves its release offer short of the level it
+needs, the offer parks it again (`Calendar`_).
+
+The sweep writes the word only when all of these hold:
+
+* Delta at its read is at least 384 ticks, so no pass has refilled the LLID
+  for that long.
+* The word's syndrome is zero. A word with an error is left to the next pass
+  or the scrub, which report it.
+* No pass writes that LLID's bucket word between the sweep's read and its
+  write. Such a pass sat in S0 to S3 when the slot was in P, and it is found
+  by comparing the sweep's LLID with those of S2 to S5 when the slot is in S1.
+  That pass refilled the LLID itself, and the sweep's word would undo its
+  grants.
+
+A pass of the LLID that reads the word in an earlier cycle refills from the
+older word, and its own write, at least one cycle later, replaces the sweep's.
+A pass that reads it in the cycle of the write takes the forwarded word as
+from any write-back (`Bucket`_). A host index write that lands between the read and the write does
+not stop the write, so the credit up to the read is taken at the old profile,
+as a pass that read its weight word before the write would take it. The
+dequeue entry is not written, so the unwritten flag of an LLID visited only on
+lent slots stays set until a restamp offer or a pass reaches it.
+
+For an LLID that no pass visits, the visits are less than 338.2 ticks apart,
+so the first visit at or past 384 ticks comes before 722.2 ticks, and a pass
+never finds a delta of 768 ticks, with a margin of 45.8 ticks (1,125 cycles).
+A refill is written at most every second visit. A write that is dropped
+because a pass met it leaves the LLID to that pass's stamp. Only if that pass
+kept an old stamp (`Bucket`_) can the next visit find the clamp.
+
+The credit lost at a write is less than 2^10 units of a refill of at least
+384 x *R* units, so it is below 2.7 / *R* of the rate, 1 % from *R* of 267
+(12.7 Mb/s) up. A slower LLID that waits in the calendar while the sweep
+runs on lent slots falls further short of its rate, and *R* of 1 and 2 (47.7
+and 95.4 kb/s) refill less than 2^10 units in 384 ticks, so a write moves the
+stamp and adds nothing. A bucket word with the level's low bits would need a
+third EBR a slice, and the device has none left, so these rates remain an
+open point of this design. Restamp offers refill exactly, and only lent slots
+round.
 
 Errors and flushes
 ~~~~~~~~~~~~~~~~~~
@@ -1537,15 +1776,25 @@ no insertion has written that LLID's link since the scrub read it.
 An uncorrectable bucket word flushes the slice, as an uncorrectable dequeue
 entry does. An uncorrectable link word, found by the walk or the scrub, is
 written by the calendar as a zero word and flushes the slice, so it is reported
-once. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
+once. The walk does not release the LLID whose word was lost, and the flush
+clears its parked bit. A correctable link word found by the walk releases its
+LLID, and the walk reads the corrected next LLID in the cycle after the check. The slice counts both kinds in ECC_CORRECTED and ECC_UNCORRECTABLE and
 logs them as tables 6 and 7 (*Register map*, Error log and alarms).
 
 A flush for any cause, and so an allocator reset and a stopped forwarded
 clock, empties the calendar with the ring. The slot valid bits are cleared in
-one cycle, a drain or insertion in progress is dropped, and the parked bits go
-with the dequeue table's clear. Every bucket reads as full after the flush.
+order, one slot a cycle, in the first 144 cycles of the flush or after an
+allocator reset, a drain or insertion in progress is dropped, and the parked
+bits go with the dequeue table's clear. Insertions that arrive while the clear
+runs wait in the queue. Every bucket reads as full after the flush.
 While a side's clock is stopped its real time stops, so no bucket refills, and
 the flush that the stopped clock causes leaves every bucket full when it ends.
+A full bucket holds its burst, whether or not it has been written. The restamp
+sweep resumes when the flush ends, and a restamp offer writes an idle bucket
+back at its burst, so the unwritten flag of LLID_STATE stays set until a
+restamp offer or a pass reaches the LLID. That is within 8,312 cycles of the
+flush on a slice with free cycles, while a visit on a lent slot leaves the
+flag set.
 
 Bounds
 ~~~~~~
@@ -1559,7 +1808,7 @@ begin just before a boundary.
 A backlogged LLID whose bucket limits it is granted frames from one decision to
 the next that differ from ``r`` times the time between the decisions by less
 than ``D = r x (3 x 128 + W) + 0.3`` quanta. *W* is the time from a release
-to its offer in real-time quanta, about 36 for the walk, the ring tail and the
+to its offer in real-time quanta, about 41 for the walk, the ring tail and the
 pipeline and 7 more for every LLID ahead of it on the ring (an offer every
 1.33 cycles). The three ticks are the credit's tick, the tick in which the
 bucket rises above zero and the lateness of level 0, and the 0.3 quanta is the
@@ -1601,8 +1850,8 @@ next to the dequeue table.
        cells and separately in LUT sites with carry and distributed RAM
        cells, measured as the run record *Allocator and scheduler baseline
        of release 1.0* describes
-     - profile table 64 x 54 bits and slot heads 144 x 10 bits in
-       distributed RAM (56 and 27 TRELLIS_DPR16X4), the index check, the
+     - profile table 64 x 52 bits and slot heads with their valid bits
+       144 x 11 bits in distributed RAM (52 and 27 TRELLIS_DPR16X4), the index check, the
        refill and flag arithmetic, the forwarding of the bucket, the
        calendar, the divider, the registers and counters
 
@@ -1753,9 +2002,9 @@ cycles, and every LLID got the same grants in the same order (scrub unit test
 ``same``). Enqueue and the scheduler are never delayed outside a forced slot,
 and a merge slot at most by one cycle.
 
-The restamp sweep's offers take S0 cycles by the same rule, with a wait of 4
-cycles before a forced slot, and the scrub's offer goes first when both are
-forced in one cycle (`Restamp sweep`_). A host read-back of an LLID's bucket
+The restamp sweep takes only S0 cycles without an offer or a merge request, and
+merge slots that it borrows, and is never forced (`Restamp sweep`_). A host
+read-back of an LLID's bucket
 takes its S0 cycle by the scrub's rule.
 
 Write-back rules
@@ -1898,19 +2147,19 @@ Sizes and margins
      - 256 x 40, stall at 48 with the merge queue (record wait under 1.26 us)
    * - EBR per slice
      - store 17, enqueue table 4 (two copies), shadow table 2, dequeue
-       table 6, scheduler 3, statistics 14 (six arrays), descriptor
+       table 6, scheduler 3, statistics 14 (five arrays), descriptor
        FIFO 1, record FIFO 2, bucket table 2, calendar link table 1: 52, so
        208 of 208 for the device
    * - MULT18X18D
      - one a slice for the quanta at enqueue, two for the refill and one for
        the calendar: 16 of 156
    * - Offer cycles with shaping
-     - restamp offers 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
-       offer (at least 18.75 M/s), forced only beside an LLID alone on the
-       ring, where they take one offer in eight
+     - restamp visits 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
+       offer (at least 18.75 M/s) and from lent merge slots, never forced, so
+       an LLID alone on the ring and backlogged leaves the sweep none
    * - Stamp range
      - 1,024 ticks x 128 quanta x 2.56 ns = 335.5 us, against at most
-       218.6 us between trusted refills and the 251.7 us clamp
+       221.6 us between trusted refills and the 251.7 us clamp
    * - Calendar
      - 64 + 64 + 16 = 144 slots spanning 42.9 ms. The longest wait, a
        shortfall of 288 quanta at *R* = 1, is 288 x 2^19 / 128 =

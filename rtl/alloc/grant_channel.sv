@@ -17,10 +17,11 @@ module grant_channel
   output logic [QNT_W-1:0] fill_quanta
 );
 
-  // Keep the open test as two running differences, ahead (position less the
-  // horizon) and beyond (position less horizon and window), so that the loop
-  // holds no subtractor for it. Both move with the position and with the
-  // horizon's step, which is known a cycle early.
+  // Sum the steps of the horizon and of the window's far end, and take the
+  // open test from the position's differences to both. The steps are known a
+  // cycle early, so both sums are ready at the start of the cycle.
+  logic [POS_W-1:0] horizon;
+  logic [POS_W-1:0] far;
   logic [POS_W-1:0] ahead;
   logic [POS_W-1:0] beyond;
 
@@ -38,15 +39,15 @@ module grant_channel
   logic             skip;
   logic [QNT_W-1:0] grant_quanta;
   logic [QNT_W-1:0] idle_step;
-  logic [POS_W-1:0] ahead_moved;
-  logic [POS_W-1:0] beyond_moved;
 
-  assign open = !ahead[POS_W-1] && beyond[POS_W-1];
+  assign ahead  = position - horizon;
+  assign beyond = position - far;
+  assign open   = !ahead[POS_W-1] && beyond[POS_W-1];
 
   // Decide fill and skip
   // The distance lags a grant by one cycle, so neither is taken right after one.
   always_comb begin
-    at_or_behind = ahead[POS_W-1] || ahead == '0;
+    at_or_behind = ahead[POS_W-1] || position == horizon;
     fill_ready   = !granted_last && at_or_behind && !boundary;
     skip         = !granted_last && ahead[POS_W-1] && boundary;
     fill_valid   = fill_ready && !grant;
@@ -61,38 +62,46 @@ module grant_channel
   end
 
   assign grant_quanta = take_second ? second_quanta : head_quanta;
-  assign ahead_moved  = ahead - horizon_step;
-  assign beyond_moved = beyond - far_step;
 
   // Advance the positions
   // Each sum is formed for every step the channel can take and picked once
   // the grant is known, which keeps the adders out of the decision path.
+  // The step reaches only the low bits, and the carry picked with the sum
+  // chooses between the high bits and their one shared increment.
+  localparam int HIGH_W = POS_W - QNT_W;
+
   function automatic logic [POS_W-1:0] advance(input logic [POS_W-1:0] base,
                                               input logic             granted,
                                               input logic             second,
                                               input logic [QNT_W-1:0] head_step,
                                               input logic [QNT_W-1:0] second_step,
                                               input logic [QNT_W-1:0] other_step);
-    logic [POS_W-1:0] with_head;
-    logic [POS_W-1:0] with_second;
-    logic [POS_W-1:0] with_other;
-    with_head   = base + POS_W'(head_step);
-    with_second = base + POS_W'(second_step);
-    with_other  = base + POS_W'(other_step);
-    if (!granted) return with_other;
-    return second ? with_second : with_head;
+    logic [QNT_W:0]    with_head;
+    logic [QNT_W:0]    with_second;
+    logic [QNT_W:0]    with_other;
+    logic [QNT_W:0]    low;
+    logic [HIGH_W-1:0] high;
+    logic [HIGH_W-1:0] high_carried;
+    with_head    = {1'b0, base[QNT_W-1:0]} + {1'b0, head_step};
+    with_second  = {1'b0, base[QNT_W-1:0]} + {1'b0, second_step};
+    with_other   = {1'b0, base[QNT_W-1:0]} + {1'b0, other_step};
+    high         = base[POS_W-1:QNT_W];
+    high_carried = high + 1'b1;
+    if (!granted)    low = with_other;
+    else if (second) low = with_second;
+    else             low = with_head;
+    return {low[QNT_W] ? high_carried : high, low[QNT_W-1:0]};
   endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
-      ahead    <= '0;
-      beyond   <= '0;
+      horizon  <= '0;
+      far      <= '0;
     end else begin
       position <= advance(position, grant, take_second, head_quanta, second_quanta, idle_step);
-      ahead    <= advance(ahead_moved, grant, take_second, head_quanta, second_quanta, idle_step);
-      beyond   <= advance(beyond_moved, grant, take_second, head_quanta, second_quanta,
-                          idle_step);
+      horizon  <= horizon + horizon_step;
+      far      <= far + far_step;
     end
   end
 

@@ -87,13 +87,6 @@ module tb_top;
     if (notes.size() < 8) notes.push_back(text);
   endtask
 
-  // Take an integer tuning value from the command line
-  function automatic int tuning(input string name, input int fallback);
-    int value;
-    if ($value$plusargs({name, "=%d"}, value)) return value;
-    return fallback;
-  endfunction
-
   `include "tb_regs.svh"
   `include "tb_stats.svh"
 
@@ -330,8 +323,12 @@ module tb_top;
   `include "tb_collide.svh"
   `include "tb_ecc.svh"
 `endif
+  `include "tb_shape_probe.svh"
   `include "tb_scenarios.svh"
   `include "tb_clockstop.svh"
+`ifndef TB_NETLIST
+  `include "tb_shape.svh"
+`endif
 
   // Report
 
@@ -422,7 +419,8 @@ module tb_top;
   initial begin
     real limit_us;
     limit_us = $test$plusargs("long") ? 20000.0 : 3000.0;
-    if ($test$plusargs("scenario=collide_flush") || $test$plusargs("scenario=ecc"))
+    if ($test$plusargs("scenario=collide_flush") || $test$plusargs("scenario=ecc")
+        || $test$plusargs("scenario=shape_") || $test$plusargs("scenario=collide_shape"))
       limit_us = 3.0 * limit_us;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1.0e6);

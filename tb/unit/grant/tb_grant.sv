@@ -13,6 +13,8 @@ module tb_grant;
   int    stall_percent = 0;
   int    corrupt_read  = 0;
   int    redo_percent  = 0;
+  bit    backlog_peak  = 1'b0;
+  bit    backlog_parkers = 1'b0;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -60,6 +62,27 @@ module tb_grant;
   logic              unpark_en;
   logic [1:0]        deq_count;
   logic [WEIGHT_W-1:0] weight;
+  logic [PROFILE_W-1:0] pass_profile;
+  logic              offer_next;
+  logic [LLID_W-1:0] offer_next_llid;
+  logic [LLID_W-1:0] pass_llid;
+  logic              release_valid;
+  logic [LLID_W-1:0] release_llid;
+  logic              release_taken;
+  logic              index_landed;
+  logic              park_event;
+  logic              pipe_hold;
+  logic              readback_start = 1'b0;
+  logic [LLID_W-1:0] readback_llid = '0;
+  logic              readback_done;
+  logic [LLID_W-1:0] readback_done_llid;
+  logic [PROFILE_W-1:0] readback_index;
+  logic [28:0]       readback_level;
+  logic              readback_full;
+  logic [PROFILE_W-1:0] pass_index;
+  logic              pass_index_bad;
+  logic              profile_rate_wr = 1'b0;
+  profile_t          profile_wr_data = '0;
   grant_t            grant [2];
   fill_t             fill [2];
   logic [POS_W-1:0]  horizon;
@@ -77,7 +100,18 @@ module tb_grant;
   logic              weight_wr_en = 1'b0;
   logic [LLID_W-1:0] weight_wr_llid = '0;
   logic [WEIGHT_W-1:0] weight_wr_data = '0;
+  logic              index_wr_en = 1'b0;
+  logic [LLID_W-1:0] index_wr_llid = '0;
+  logic [PROFILE_W-1:0] index_wr_data = '0;
+  logic              index_error;
+  logic [LLID_W-1:0] index_error_llid;
   logic [LLID_W:0]   ring_count;
+  logic              link_scrub_req = 1'b0;
+  logic              link_scrub_force = 1'b0;
+  logic [LLID_W-1:0] link_scrub_llid = '0;
+  logic              link_scrub_take;
+  ecc_report_t       ecc_calendar;
+  logic [LLID_W:0]   calendar_count;
 
   assign rd_gnt = rd_req && rd_allow;
 
@@ -95,6 +129,9 @@ module tb_grant;
     .side_alive        (side_alive),
     .flushing          (flushing),
     .grant_scan_done   (grant_scan_done),
+    .offer_next        (offer_next),
+    .offer_next_llid   (offer_next_llid),
+    .pass_llid         (pass_llid),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .outcome_valid     (outcome_valid),
@@ -123,7 +160,29 @@ module tb_grant;
     .unpark_en         (unpark_en),
     .deq_count         (deq_count),
     .weight            (weight),
+    .pass_profile      (pass_profile),
     .rec_stall         (rec_stall),
+    .profile_rate_wr   (profile_rate_wr),
+    .profile_burst_wr  (1'b0),
+    .profile_wr_index  (PROFILE_W'(1)),
+    .profile_wr_data   (profile_wr_data),
+    .view_req          (1'b0),
+    .view_index        ('0),
+    .view_taken        (),
+    .view              (),
+    .pipe_hold         (pipe_hold),
+    .readback_start    (readback_start),
+    .readback_llid     (readback_llid),
+    .readback_done     (readback_done),
+    .readback_done_llid (readback_done_llid),
+    .readback_index    (readback_index),
+    .readback_index_bad (),
+    .readback_level    (readback_level),
+    .readback_stamp    (),
+    .readback_parked   (),
+    .readback_full     (readback_full),
+    .pass_index        (pass_index),
+    .pass_index_bad    (pass_index_bad),
     .grant             (grant),
     .fill              (fill),
     .horizon           (horizon),
@@ -136,10 +195,23 @@ module tb_grant;
     .stat_drop_n       (stat_drop_n),
     .scrub_req         (1'b0),
     .scrub_force       (1'b0),
-    .scrub_llid        ('0),
+    .scrub_llid        (link_scrub_llid),
     .scrub_take        (),
+    .link_scrub_req   (link_scrub_req),
+    .link_scrub_force (link_scrub_force),
+    .link_scrub_take  (link_scrub_take),
     .ecc_dequeue       (),
     .ecc_shadow        (),
+    .ecc_bucket        (),
+    .ecc_calendar      (ecc_calendar),
+    .late_restamp      (),
+    .index_landed      (index_landed),
+    .release_valid     (release_valid),
+    .release_llid      (release_llid),
+    .release_taken     (release_taken),
+    .park_event        (park_event),
+    .calendar_count    (calendar_count),
+    .calendar_draining (),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );
@@ -148,18 +220,33 @@ module tb_grant;
     .clk            (clk),
     .rst            (rst),
     .flushing       (flushing),
-    .hold           (1'b0),
+    .hold           (pipe_hold),
     .join_valid     (join_valid),
     .join_entry     (join_entry),
+    .release_valid  (release_valid),
+    .release_llid   (release_llid),
+    .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .weight         (weight),
+    .offer_next     (offer_next),
+    .offer_next_llid (offer_next_llid),
+    .pass_llid      (pass_llid),
+    .pass_profile   (pass_profile),
+    .pass_index     (pass_index),
+    .pass_index_bad (pass_index_bad),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
     .weight_wr_data (weight_wr_data),
+    .index_wr_en    (index_wr_en),
+    .index_wr_llid  (index_wr_llid),
+    .index_wr_data  (index_wr_data),
+    .index_error    (index_error),
+    .index_error_llid (index_error_llid),
+    .index_landed   (index_landed),
     .ring_count     (ring_count)
   );
 
@@ -605,6 +692,11 @@ module tb_grant;
     if (!source_on) return;
     case (scenario)
       "backlog1", "checker": begin
+        // Send four slow LLIDs four frames each now and then, two more than
+        // their burst, so that they park while LLID 5 is alone on the ring
+        if (backlog_parkers && period % 4000 == 1000 && period < measure_end)
+          for (int l = 1; l <= 4; l++) repeat (4) arrivals.push_back('{llid: l, length: 256});
+
         // Keep the LLID backlogged, then offer exactly 40 M/s
         if (period < measure_end) begin
           if (expected[5].size() + arrivals.size() < 600) arrivals.push_back('{llid: 5, length: 64});
@@ -646,7 +738,7 @@ module tb_grant;
           source_owed--;
         end
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         // Fill every LLID behind a record stall, then offer exactly 40 M/s
         if (period < fill_end) begin
           if (filled < fill_target) begin
@@ -670,6 +762,16 @@ module tb_grant;
       "handoff": begin
         replay_step();
       end
+      "shape", "calendar": begin
+        keep_backlogged(active_llids);
+      end
+      "events": begin
+        // Send the unshaped LLIDs single frames, so that their drains can race
+        keep_backlogged(SHAPED);
+        if ($urandom_range(39) == 0)
+          arrivals.push_back('{llid: SHAPED + $urandom_range(active_llids - SHAPED - 1),
+                               length: 64 + $urandom_range(236)});
+      end
       "fill": begin
         if ($urandom_range(399) == 0) begin
           arrivals.push_back('{llid: $urandom_range(1023), length: 64 + $urandom_range(1400)});
@@ -679,6 +781,16 @@ module tb_grant;
         offer_load(0, active_llids, 1518);
       end
     endcase
+  endtask
+
+  // Keep the first LLIDs backlogged with 256-byte frames
+  task automatic keep_backlogged(input int llids);
+    for (int l = 0; l < llids; l++) begin
+      int waiting;
+      waiting = expected[l].size();
+      foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+      if (waiting < 4 && $urandom_range(3) == 0) arrivals.push_back('{llid: l, length: 256});
+    end
   endtask
 
   // Offer random frames at a fraction of the two channels' rate
@@ -800,12 +912,60 @@ module tb_grant;
   endfunction
 
   // Write weights during traffic and check what each offer reads
-  // A write in the cycle of an offer of the same LLID must reach that offer.
+  // A write landing in the cycle an offer reads its word, one cycle before
+  // S0, must reach that offer. Writes land two cycles after they start.
   logic [WEIGHT_W-1:0] weight_model [NUM_LLID];
   logic                weight_due = 1'b0;
   logic [WEIGHT_W-1:0] weight_expected = '0;
+  logic [WEIGHT_W-1:0] weight_read = '0;
   int                  weight_hits = 0;
   int                  weight_checks = 0;
+  int                  weight_gap = 0;
+
+  // Profile indexes, their upsets and the repairs, in the same scenario
+  weight_word_t index_model [NUM_LLID];
+  weight_word_t index_read = '0;
+  weight_word_t index_offer = '0;
+  logic         index_due = 1'b0;
+  int           index_upsets = 0;
+  int           index_errors_seen = 0;
+  int           index_errors_expected = 0;
+  int           index_repairs = 0;
+
+  typedef struct {
+    bit                        index_write;
+    logic [LLID_W-1:0]         llid;
+    logic [PROFILE_W-1:0]      index;
+    logic [WEIGHT_VALUE_W-1:0] weight;
+  } host_op_t;
+
+  host_op_t     host_ops [$];
+  weight_word_t port_reads [$];
+
+  function automatic logic word_good(input weight_word_t word);
+    return {word.parity_odd, word.parity_even} == index_parity(word.index);
+  endfunction
+
+  task automatic check_index();
+    logic [PROFILE_W-1:0] expected_profile;
+
+    // Check the error report of the offer at S1
+    if (index_due != index_error || (index_error && index_error_llid != offer_prev_llid))
+      fail($sformatf("index error %0d for llid %0d, expected %0d", index_error,
+                     index_error_llid, index_due));
+    if (index_error) index_errors_seen++;
+
+    // Check the profile of the offer at S0, read a cycle earlier
+    index_offer = index_read;
+    index_due   = offer_valid && !word_good(index_offer);
+    if (index_due) index_errors_expected++;
+    expected_profile = word_good(index_offer) ? index_offer.index : '0;
+    if (offer_valid && pass_profile != expected_profile)
+      fail($sformatf("offer of llid %0d read profile %0d, expected %0d", offer.llid,
+                     pass_profile, expected_profile));
+  endtask
+
+  logic [LLID_W-1:0] offer_prev_llid = '0;
 
   task automatic check_weight();
     if (weight_due) begin
@@ -813,19 +973,90 @@ module tb_grant;
       if (weight != weight_expected)
         fail($sformatf("offer read weight %0d, expected %0d", weight, weight_expected));
     end
-    weight_due = offer_valid;
-    if (weight_wr_en && weight_wr_llid == offer.llid) begin
-      weight_expected = weight_wr_data;
-      if (offer_valid) weight_hits++;
-    end else begin
-      weight_expected = weight_model[offer.llid];
-    end
-    if (weight_wr_en) weight_model[weight_wr_llid] = weight_wr_data;
+    check_index();
+    offer_prev_llid = offer.llid;
+    weight_due      = offer_valid;
+    weight_expected = weight_read;
+    if (u_scheduler.landing_en) begin
+      int           llid;
+      weight_word_t word;
 
-    if (scenario == "weight" && period < run_cycles && $urandom_range(3) == 0) begin
+      // Apply the write in the order issued, or the repair, to the word as
+      // the port read it
+      llid = int'(u_scheduler.landing_llid);
+      word = port_reads.size() != 0 ? port_reads.pop_front() : index_model[llid];
+      if (int'(u_scheduler.landing_kind) == 2) begin
+        if (!word_good(word)) begin
+          word.index = '0;
+          index_repairs++;
+        end
+      end else if (host_ops.size() == 0 || host_ops[0].llid != llid) begin
+        fail($sformatf("weight table write of llid %0d not issued", llid));
+      end else begin
+        if (host_ops[0].index_write) word.index = host_ops[0].index;
+        else                         word.weight = host_ops[0].weight ^ 10'(WEIGHT_RESET);
+        void'(host_ops.pop_front());
+      end
+      {word.parity_odd, word.parity_even} = index_parity(word.index);
+      if (u_scheduler.word_landing != word)
+        fail($sformatf("weight word of llid %0d written as %h, expected %h", llid,
+                       u_scheduler.word_landing, word));
+      index_model[llid]  = word;
+      weight_model[llid] = WEIGHT_W'(word.weight ^ 10'(WEIGHT_RESET));
+      if (u_scheduler.offer_take && u_scheduler.landing_llid == u_scheduler.next_llid)
+        weight_hits++;
+    end
+    weight_read = weight_model[u_scheduler.read_llid];
+    index_read  = index_model[u_scheduler.read_llid];
+    if (u_scheduler.port_read) port_reads.push_back(index_model[u_scheduler.port_llid]);
+
+    // Upset one index or check bit now and then, away from the port
+    if (scenario == "weight" && period < run_cycles && $urandom_range(49) == 0
+        && !u_scheduler.port_read && !u_scheduler.merge_en && !u_scheduler.landing_en
+        && !u_scheduler.pending_en && !u_scheduler.repair_en && !weight_wr_en && !index_wr_en) begin
+      int llid;
+      int position;
+
+      llid     = $urandom_range(active_llids - 1);
+      position = 10 + $urandom_range(7);
+      u_scheduler.weight_table[llid][position] ^= 1'b1;
+      index_model[llid][position] ^= 1'b1;
+      index_upsets++;
+    end
+
+    // Write an index now and then
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !weight_wr_en
+        && $urandom_range(29) == 0) begin
+      host_op_t op;
+
+      weight_gap = 0;
+      op = '{index_write: 1'b1, llid: 10'($urandom_range(active_llids - 1)),
+             index: 6'($urandom_range(63)), weight: '0};
+      host_ops.push_back(op);
+      index_wr_en   <= 1'b1;
+      index_wr_llid <= op.llid;
+      index_wr_data <= op.index;
+    end else begin
+      index_wr_en <= 1'b0;
+    end
+
+    // Start a write at most every other cycle
+    weight_gap++;
+    if (scenario == "weight" && period < run_cycles && weight_gap >= 2 && !index_wr_en
+        && $urandom_range(1) == 0) begin
+      host_op_t op;
+      int       value;
+
+      weight_gap = 0;
+      value = $urandom_range(9) == 0 ? $urandom_range(2000) : 1 + $urandom_range(600);
+      op = '{index_write: 1'b0, index: '0,
+             llid: $urandom_range(1) == 0 ? u_scheduler.next_llid
+                                          : 10'($urandom_range(active_llids - 1)),
+             weight: value == 0 ? 10'd1 : value > 1023 ? 10'd1023 : 10'(value)};
+      host_ops.push_back(op);
       weight_wr_en   <= 1'b1;
-      weight_wr_llid <= $urandom_range(1) == 0 ? offer.llid : 10'($urandom_range(active_llids - 1));
-      weight_wr_data <= $urandom_range(9) == 0 ? 16'($urandom_range(2000)) : 16'(1 + $urandom_range(600));
+      weight_wr_llid <= op.llid;
+      weight_wr_data <= 16'(value);
     end else begin
       weight_wr_en <= 1'b0;
     end
@@ -842,6 +1073,7 @@ module tb_grant;
         if (rd_req) fail("store read during the flush");
         if (free_en[0] || free_en[1]) fail("node freed during the flush");
         if (drain_valid) fail("drain during the flush");
+        if (release_valid) fail($sformatf("llid %0d released during the flush", release_llid));
       end
       if (grant_scan_done) begin
         for (int l = 0; l < NUM_LLID; l++) begin
@@ -850,6 +1082,9 @@ module tb_grant;
                            expected[l].size()));
           dropped[l] = 0;
         end
+        if (calendar_count != '0)
+          fail($sformatf("%0d llids left in the calendar after the flush", calendar_count));
+        end_link_flush();
         $display("flush %0d: scan done after %0d cycles", flushes, period - flush_started);
         reset_models();
         flushing <= 1'b0;
@@ -933,6 +1168,52 @@ module tb_grant;
 
   // Reset in mid-traffic
   int reset_at = -1;
+
+  // Check restamp gaps
+  // A gap may exceed one sweep of 8,192 cycles by 528 cycles of waits, which
+  // keeps two sweeps and their waits inside the 768-tick clamp.
+  int restamp_bound = 8720;
+  int restamp_last[NUM_LLID];
+  int restamp_gap_most = 0;
+  int restamp_passes = 0;
+  int restamp_lent = 0;
+  int restamp_lent_writes = 0;
+
+  // Count the restamp offers and the visits on lent merge slots
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "sweep") begin
+      if (u_grant.s3_lent_write) restamp_lent_writes++;
+      if ((u_grant.s0_restamp && !u_grant.s0_readback_chosen) || u_grant.s0_lent) begin
+        int llid;
+        llid = u_grant.s0_lent ? int'(u_grant.s0_lent_llid) : int'(u_grant.s0_side_llid);
+        if (u_grant.s0_lent) restamp_lent++;
+        if (period - restamp_last[llid] > restamp_gap_most)
+          restamp_gap_most = period - restamp_last[llid];
+        if (period - restamp_last[llid] > restamp_bound)
+          fail($sformatf("llid %0d restamped %0d cycles after its last, bound %0d", llid,
+                         period - restamp_last[llid], restamp_bound));
+        restamp_last[llid] = period;
+        restamp_passes++;
+      end
+    end
+  end
+
+  // Check that no stored stamp ages to the 768-tick clamp
+  // Every bucket word is written within two sweeps, so the check starts at
+  // period 20,000.
+  int stamp_age_most = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "sweep" && period >= 20000 && period % 16 == 0) begin
+      for (int l = 0; l < NUM_LLID; l++) begin
+        int age;
+        age = int'(10'(u_grant.stamp_now - u_grant.u_bucket_table.memory[l][28:19]));
+        if (age > stamp_age_most) stamp_age_most = age;
+        if (age >= 768) fail($sformatf("llid %0d holds a stamp %0d ticks old", l, age));
+      end
+    end
+  end
+
   int reset_hold = 0;
   int reset_join_period = -1;
   bit started = 1'b0;
@@ -944,6 +1225,7 @@ module tb_grant;
       shadow_wr_en <= 1'b0;
       rd_valid     <= 1'b0;
       weight_due   = 1'b0;
+      index_due    = 1'b0;
       if (reset_hold > 0) begin
         reset_hold--;
         if (reset_hold == 0) begin
@@ -959,6 +1241,10 @@ module tb_grant;
       end
     end else if (started) begin
       check_outputs();
+      check_shape();
+      if (scenario == "calendar") check_links();
+      if (scenario == "events") check_events();
+      if (scenario == "calendar" || scenario == "events") check_service();
       serve_store();
       run_flush();
       make_traffic();
@@ -1030,6 +1316,8 @@ module tb_grant;
         measure_start = 2000;
         measure_end   = 12000;
         run_cycles    = 30000;
+        backlog_peak  = $test$plusargs("peak");
+        backlog_parkers = $test$plusargs("parkers");
       end
       "rate16": begin
         active_llids  = 16;
@@ -1043,7 +1331,7 @@ module tb_grant;
         measure_end   = 23000;
         run_cycles    = 34000;
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         active_llids  = scenario == "backlog16" ? 16 : 64;
         fill_target   = 3008;
         fill_end      = 4500;
@@ -1059,6 +1347,20 @@ module tb_grant;
       end
       "fill": begin
         run_cycles    = 60000;
+      end
+      "shape": begin
+        active_llids  = 8;
+        run_cycles    = 60000;
+        void'($value$plusargs("llids=%d", active_llids));
+      end
+      "calendar": begin
+        active_llids  = 16;
+        run_cycles    = 60000;
+      end
+      "events": begin
+        active_llids  = 12;
+        run_cycles    = 60000;
+        race_percent  = 60;
       end
       "weight": begin
         active_llids  = 3;
@@ -1096,26 +1398,483 @@ module tb_grant;
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
+    void'($value$plusargs("burst_checked=%d", shape_burst_checked));
+    void'($value$plusargs("frame_checked=%d", shape_frame_checked));
+    void'($value$plusargs("restamp_bound=%d", restamp_bound));
   endtask
 
-  // Write the weights while reset is held
+  // Set the weights while reset is held
   task automatic write_weights();
     for (int l = 0; l < NUM_LLID; l++) begin
       int value;
       case (scenario)
-        "rate16", "rate1000": value = 1;
-        "backlog16", "backlog64": value = int'(WEIGHT_RESET);
+        "rate16", "rate1000", "shape", "calendar", "events": value = 1;
+        "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         default:              value = 64 + $urandom_range(600);
       endcase
-      @(posedge clk);
-      weight_wr_en    <= 1'b1;
-      weight_wr_llid  <= 10'(l);
-      weight_wr_data  <= 16'(value);
+      u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
+      if (profile_of(l) != 0) begin
+        u_scheduler.weight_table[l].index = PROFILE_W'(profile_of(l));
+        {u_scheduler.weight_table[l].parity_odd, u_scheduler.weight_table[l].parity_even} =
+          index_parity(PROFILE_W'(profile_of(l)));
+      end
       weight_model[l] = 16'(value);
+      index_model[l]  = u_scheduler.weight_table[l];
     end
+    if (profile_of(0) != 0) write_profiles();
+    if (backlog_peak) write_profile(1, 2.0, PEAK_BURST);
+    if (backlog_parkers) write_profile(SLOW_PROFILE, SLOW_RATE, SLOW_BURST);
     @(posedge clk);
-    weight_wr_en <= 1'b0;
+  endtask
+
+  // Shape the first LLIDs, each with a profile of its own
+  // The calendar scenario puts every LLID on one slow profile with a small
+  // burst, so that most of them wait on the calendar's lists at any time.
+  localparam int SHAPED = 4;
+  localparam int SHAPE_BURST = 600;
+  localparam int SHAPE_FRAME = 1023;
+  localparam int SLOW_PROFILE = 5;
+  localparam real SLOW_RATE = 0.005;
+  localparam int SLOW_BURST = 64;
+  localparam int PEAK_BURST = 32768;
+  const real shape_rate [SHAPED] = '{0.03, 0.07, 0.15, 0.3};
+
+  function automatic int profile_of(input int llid);
+    case (scenario)
+      "shape", "events": return llid < SHAPED ? llid + 1 : 0;
+      "calendar":        return llid < active_llids ? SLOW_PROFILE : 0;
+      "backlog1":        return backlog_peak && llid == 5 ? 1
+                                : backlog_parkers && llid >= 1 && llid <= 4 ? SLOW_PROFILE : 0;
+      default:           return 0;
+    endcase
+  endfunction
+  longint shape_granted [SHAPED];
+  longint shape_window [SHAPED];
+  int     shape_start = -1;
+  int     shape_worst [SHAPED];
+  int     shape_burst_checked = SHAPE_BURST;
+  int     shape_frame_checked = SHAPE_FRAME;
+
+  task automatic write_profile(input int index, input real peak, input int burst);
+    longint rate;
+    int     length;
+    longint mantissa;
+
+    rate   = longint'(peak * real'(1 << 19));
+    length = $clog2(rate + 1);
+    mantissa = ((longint'(1) << (length + 10)) + rate - 1) / rate;
+    u_grant.u_profiles.backdoor_write(PROFILE_W'(index), '{rate: 21'(rate), exponent: 5'(length),
+                                                          mantissa: 12'(mantissa), burst: 16'(burst)});
+  endtask
+
+  task automatic write_profiles();
+    for (int l = 0; l < SHAPED; l++) begin
+      write_profile(l + 1, shape_rate[l], SHAPE_BURST);
+      shape_granted[l] = 0;
+      shape_window[l]  = 0;
+      shape_worst[l]   = -1000000;
+    end
+    write_profile(SLOW_PROFILE, SLOW_RATE, SLOW_BURST);
+  endtask
+
+  // Check every grant of a shaped LLID against its rate and burst
+  int shape_parks = 0;
+  int shape_releases = 0;
+
+  // Rewrite profile 1 with its own rate mid-run, which must release every
+  // LLID parked at that moment within 2,600 cycles
+  bit shape_waiting [SHAPED];
+  bit shape_owed [SHAPED];
+  int shape_drain_at = -1;
+  int shape_drain_late = 0;
+  int shape_drain_owed = 0;
+  int readback_asked = -1;
+  int readback_seen = 0;
+
+  task automatic check_shape();
+    if (scenario != "shape") return;
+    if (park_event) begin
+      shape_parks++;
+      shape_waiting[int'(u_grant.s3_llid)] = 1'b1;
+    end
+    if (release_taken) begin
+      shape_releases++;
+      shape_waiting[int'(release_llid)] = 1'b0;
+      shape_owed[int'(release_llid)] = 1'b0;
+    end
+    // Read back an unused LLID and a shaped one now and then
+    readback_start <= 1'b0;
+    if (period % 5000 == 2500 && period < run_cycles) begin
+      readback_start <= 1'b1;
+      readback_llid  <= period % 10000 == 2500 ? 10'd900 : 10'((period / 10000) % SHAPED);
+      readback_asked = period;
+    end
+    if (readback_done && readback_asked >= 0) begin
+      longint level;
+      int     llid;
+
+      llid  = int'(readback_done_llid);
+      level = longint'($signed(readback_level)) + 1;
+      readback_seen++;
+      if (period - readback_asked > 40)
+        fail($sformatf("read-back of llid %0d took %0d cycles", llid, period - readback_asked));
+      // The restamp sweep reaches LLID 900 after 7,200 cycles and writes it
+      if (llid == 900 && (readback_full != (period < 7200) || readback_index != '0
+                          || level != longint'(1) << 27))
+        fail($sformatf("read-back of unused llid 900 gave level %0d, full %0d", level, readback_full));
+      if (llid < SHAPED && (readback_index != PROFILE_W'(llid + 1) || readback_full
+                            || level > longint'(SHAPE_BURST) << 12
+                            || level < -(longint'(SHAPE_FRAME) << 12)))
+        fail($sformatf("read-back of llid %0d gave profile %0d and level %0d", llid,
+                       readback_index, level));
+      readback_asked = -1;
+    end
+    profile_rate_wr <= 1'b0;
+    if (period == 30000) begin
+      profile_wr_data <= u_grant.u_profiles.backdoor_read(PROFILE_W'(1));
+      profile_rate_wr <= 1'b1;
+      shape_drain_at  = period + 1;
+      for (int l = 0; l < SHAPED; l++) begin
+        shape_owed[l] = shape_waiting[l];
+        shape_drain_owed += int'(shape_waiting[l]);
+      end
+    end
+    if (shape_drain_at >= 0 && period == shape_drain_at + 2600) begin
+      for (int l = 0; l < SHAPED; l++) begin
+        if (shape_owed[l]) begin
+          shape_drain_late++;
+          fail($sformatf("llid %0d parked at the profile write not released within 2,600 cycles", l));
+        end
+      end
+    end
+    if (shape_start < 0) shape_start = int'(rt_pos);
+    for (int c = 0; c < 2; c++) begin
+      if (grant[c].valid && int'(grant[c].llid) < SHAPED) begin
+        int  l;
+        real allowed;
+
+        l = int'(grant[c].llid);
+        shape_granted[l] += longint'(grant[c].quanta);
+        if (period >= 20000 && period < run_cycles) shape_window[l] += longint'(grant[c].quanta);
+        allowed = shape_rate[l] * real'(int'(rt_pos) - shape_start + 128) + real'(shape_burst_checked)
+                  + real'(shape_frame_checked);
+        if (real'(shape_granted[l]) > allowed)
+          fail($sformatf("llid %0d granted %0d quanta, more than its bound of %0.1f", l,
+                         shape_granted[l], allowed));
+        if (int'(real'(shape_granted[l]) - allowed) > shape_worst[l])
+          shape_worst[l] = int'(real'(shape_granted[l]) - allowed);
+      end
+    end
+  endtask
+
+  // Follow every LLID through parking
+  // An LLID is parked from its PARKED outcome until the calendar releases it,
+  // and released until the offer of its RELEASE entry resolves. Its stored
+  // parked bit may be set only in those two states, and while it is parked
+  // every write must keep the bit. A flush clears both with the tables.
+  typedef enum {AWAY_NONE, AWAY_PARKED, AWAY_RELEASED} away_e;
+
+  away_e park_state [NUM_LLID];
+  bit    stored_parked [NUM_LLID];
+  int    service_since [NUM_LLID];
+
+  always @(posedge clk) begin
+    if (rst || u_grant.tables_clear) begin
+      for (int l = 0; l < NUM_LLID; l++) begin
+        park_state[l]    = AWAY_NONE;
+        stored_parked[l] = 1'b0;
+      end
+    end else if (started && !flushing) begin
+      int llid;
+
+      // Take the outcome before the release, since both can name one LLID
+      if (outcome_valid && outcome != OUT_NONE) begin
+        llid = int'(outcome_llid);
+        if (outcome == OUT_PARKED) begin
+          if (park_state[llid] == AWAY_PARKED) fail($sformatf("llid %0d parked twice", llid));
+          park_state[llid] = AWAY_PARKED;
+        end else if (park_state[llid] == AWAY_PARKED) begin
+          fail($sformatf("parked llid %0d offered with outcome %s", llid, outcome.name()));
+        end else begin
+          park_state[llid] = AWAY_NONE;
+        end
+      end
+
+      if (release_taken) begin
+        llid = int'(release_llid);
+        if (park_state[llid] != AWAY_PARKED)
+          fail($sformatf("llid %0d released while %s", llid, park_state[llid].name()));
+        park_state[llid] = AWAY_RELEASED;
+      end
+
+      // Check the parked bit of every entry written, except a lost word's
+      if (u_grant.entry_wr_en && !u_grant.s3_bad) begin
+        llid = int'(u_grant.entry_wr_addr);
+        stored_parked[llid] = u_grant.s3_entry.parked;
+        if (stored_parked[llid] && park_state[llid] == AWAY_NONE)
+          fail($sformatf("llid %0d written parked outside the calendar", llid));
+        if (!stored_parked[llid] && park_state[llid] == AWAY_PARKED)
+          fail($sformatf("llid %0d written unparked while in the calendar", llid));
+      end
+    end
+  end
+
+  // Check that no chase context holds a parked LLID past its merge slot
+  // Only the parkers case fails on a miss. Elsewhere the park's own reads
+  // meet store refusals and other merges, so the longest hold is reported.
+  localparam int CONTEXT_GRACE = 16;
+
+  int parked_at [NUM_LLID];
+  int parks_seen = 0;
+  int context_misses = 0;
+  int context_longest = 0;
+
+  always @(posedge clk) begin
+    if (!rst && started && outcome_valid && outcome == OUT_PARKED) begin
+      parked_at[int'(outcome_llid)] = period;
+      parks_seen++;
+    end
+    if (!rst && started && !flushing) begin
+      for (int k = 0; k < 4; k++) begin
+        int llid;
+        llid = int'(u_grant.u_chase.owner[k]);
+        if (u_grant.u_chase.busy[k] && park_state[llid] == AWAY_PARKED) begin
+          if (period - parked_at[llid] > context_longest) context_longest = period - parked_at[llid];
+          if (period - parked_at[llid] > CONTEXT_GRACE) context_misses++;
+          if (period - parked_at[llid] > CONTEXT_GRACE && backlog_parkers && context_misses <= 5)
+            fail($sformatf("chase context %0d holds llid %0d, parked %0d cycles ago", k, llid,
+                           period - parked_at[llid]));
+        end
+      end
+    end
+  end
+
+  // Check that a backlogged LLID off the calendar is granted again
+  localparam int SERVICE_BOUND = 3000;
+
+  task automatic check_service();
+    for (int l = 0; l < active_llids; l++) begin
+      bit granted_now;
+      granted_now = (grant[0].valid && int'(grant[0].llid) == l)
+                    || (grant[1].valid && int'(grant[1].llid) == l);
+      if (granted_now || flushing || expected[l].size() == 0 || park_state[l] == AWAY_PARKED) begin
+        service_since[l] = period;
+      end else if (period - service_since[l] > SERVICE_BOUND) begin
+        fail($sformatf("llid %0d has %0d descriptors and no grant for %0d cycles off the calendar",
+                       l, expected[l].size(), period - service_since[l]));
+        service_since[l] = period;
+      end
+    end
+  endtask
+
+  // Put errors into calendar links
+  // A link word is read only by the walk and the scrub, so errors go into
+  // the words of LLIDs waiting on the calendar's lists, in a cycle without a
+  // walk. Each must be reported exactly once, by the read that finds it.
+  int link_fault [NUM_LLID];
+  int link_scrubbed [int];
+  bit link_scrub_done = 1'b0;
+  int link_scrub_wait = 0;
+  int link_next_plant = 1000;
+  int link_singles = 0;
+  int link_walk_fixes = 0;
+  int link_scrub_fixes = 0;
+  int link_clean_reads = 0;
+  int link_losses = 0;
+  int link_lost_llid = -1;
+  int link_lost_period = -1;
+  int link_recheck = -1;
+
+  function automatic bit link_quiet();
+    return !u_grant.u_calendar.walking && !u_grant.u_calendar.op_take
+           && !u_grant.u_calendar.wipe && !link_scrub_req;
+  endfunction
+
+  function automatic int listed_llid();
+    int first;
+    first = $urandom_range(active_llids - 1);
+    for (int i = 0; i < active_llids; i++) begin
+      int llid;
+      llid = (first + i) % active_llids;
+      if (u_grant.u_calendar.listed[llid] && link_fault[llid] == 0) return llid;
+    end
+    return -1;
+  endfunction
+
+  task automatic flip_link(input int llid, input int count);
+    int width;
+    int first;
+    width = u_grant.u_calendar.u_links.backdoor_width();
+    first = $urandom_range(width - 1);
+    u_grant.u_calendar.u_links.backdoor_flip(10'(llid), first);
+    if (count == 2) begin
+      int second;
+      second = (first + 1 + $urandom_range(width - 2)) % width;
+      u_grant.u_calendar.u_links.backdoor_flip(10'(llid), second);
+    end
+    link_fault[llid] = count;
+  endtask
+
+  task automatic ask_link_scrub(input int llid);
+    link_scrub_req   = 1'b1;
+    link_scrub_force = 1'b0;
+    link_scrub_llid  = 10'(llid);
+    link_scrub_wait  = 0;
+  endtask
+
+  function automatic bit links_clean();
+    for (int l = 0; l < active_llids; l++) if (link_fault[l] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    // Hold a scrub read until taken, and force it after 16 cycles as the scrub does
+    if (link_scrub_done) begin
+      link_scrub_req   = 1'b0;
+      link_scrub_force = 1'b0;
+      link_scrub_done  = 1'b0;
+    end else if (link_scrub_req) begin
+      link_scrub_wait++;
+      if (link_scrub_wait >= 16) link_scrub_force = 1'b1;
+    end
+
+    if (!rst && started && scenario == "calendar" && !flushing && period < run_cycles) begin
+      int llid;
+
+      // Read a lost word again once the flush is over
+      if (link_recheck >= 0 && link_quiet()) begin
+        ask_link_scrub(link_recheck);
+        link_recheck = -1;
+      end
+
+      // Single errors for the walk, then for the scrub, then some clean scrub reads
+      if (period >= link_next_plant && period < 40000 && link_quiet()) begin
+        llid = listed_llid();
+        if (llid >= 0) begin
+          link_next_plant = period + (period < 24000 ? 150 : 400);
+          if (period < 24000 || $urandom_range(2) != 0) begin
+            flip_link(llid, 1);
+            link_singles++;
+          end
+          if (period >= 24000) ask_link_scrub(llid);
+        end
+      end
+
+      // Double errors once every single one is reported, the first for the
+      // walk and the second for the scrub
+      if (link_losses < 2 && link_lost_llid < 0 && period >= 42000 + 8000 * link_losses
+          && links_clean() && link_quiet()) begin
+        llid = listed_llid();
+        if (llid >= 0) begin
+          flip_link(llid, 2);
+          if (link_losses == 1) ask_link_scrub(llid);
+          $display("calendar: double error in the link word of llid %0d at period %0d", llid,
+                   period);
+        end
+      end
+    end
+  end
+
+  // Check every link report against the errors put in
+  task automatic check_links();
+    int  llid;
+    bit  by_scrub;
+
+    if (link_scrub_take) begin
+      link_scrub_done = 1'b1;
+      link_scrubbed[period] = int'(link_scrub_llid);
+    end
+    // Match a report to the scrub read three cycles before it
+    by_scrub = 1'b0;
+    if (link_scrubbed.exists(period - 3)) begin
+      llid     = link_scrubbed[period - 3];
+      by_scrub = ecc_calendar.address == NODE_W'(llid);
+      if (!ecc_calendar.corrected && !ecc_calendar.uncorrectable && link_fault[llid] == 0)
+        link_clean_reads++;
+      link_scrubbed.delete(period - 3);
+    end
+
+    if (link_lost_llid >= 0 && period == link_lost_period + 4
+        && u_grant.u_calendar.u_links.memory[link_lost_llid] != '0)
+      fail($sformatf("lost link word of llid %0d not rewritten as zero", link_lost_llid));
+    if (release_taken && int'(release_llid) == link_lost_llid)
+      fail($sformatf("llid %0d released after its link word was lost", link_lost_llid));
+
+    if (ecc_calendar.corrected || ecc_calendar.uncorrectable) begin
+      llid = int'(ecc_calendar.address);
+      if (ecc_calendar.corrected && ecc_calendar.uncorrectable)
+        fail($sformatf("link word of llid %0d reported corrected and uncorrectable", llid));
+      if (ecc_calendar.scrub != by_scrub)
+        fail($sformatf("link report of llid %0d has scrub flag %0d, expected %0d", llid,
+                       ecc_calendar.scrub, by_scrub));
+      if ((ecc_calendar.corrected && !ecc_corrected)
+          || (ecc_calendar.uncorrectable && !ecc_uncorrectable))
+        fail($sformatf("link report of llid %0d missing from the slice's ECC outputs", llid));
+      if (link_fault[llid] != (ecc_calendar.corrected ? 1 : 2)) begin
+        fail($sformatf("link word of llid %0d reported %s with %0d bits flipped", llid,
+                       ecc_calendar.corrected ? "corrected" : "uncorrectable", link_fault[llid]));
+      end else if (ecc_calendar.corrected) begin
+        if (by_scrub) link_scrub_fixes++;
+        else          link_walk_fixes++;
+      end else begin
+        // Flush as the slice does
+        link_losses++;
+        link_lost_llid   = llid;
+        link_lost_period = period;
+        flush_at.push_back(period + 1);
+        $display("calendar: lost link word of llid %0d reported at period %0d, scrub %0d", llid,
+                 period, by_scrub);
+      end
+      link_fault[llid] = 0;
+    end
+
+    // The walk releases an LLID only after its own word is checked
+    if (release_taken && link_fault[release_llid] != 0)
+      fail($sformatf("llid %0d released with its link error unreported", release_llid));
+  endtask
+
+  // Forget the errors that the flush took with the lists
+  task automatic end_link_flush();
+    if (link_lost_llid >= 0) link_recheck = link_lost_llid;
+    link_lost_llid = -1;
+    for (int l = 0; l < NUM_LLID; l++) link_fault[l] = 0;
+  endtask
+
+  // Bring ECC events onto REJOIN and RELEASE offers
+  // A dequeue or shadow word flipped as its LLID returns to the ring is read
+  // first by that LLID's offer, which must write the parked bit clear. One
+  // flush is started with a RELEASE offer in S1, so that it meets the offer
+  // in S2.
+  int event_plants = 0;
+  int event_met [2][2];
+  int event_flush_met = 0;
+  bit event_flushed = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst && started && scenario == "events" && !flushing && period < run_cycles) begin
+      if (join_valid && join_entry.join_kind == JOIN_REJOIN) begin
+        upset(int'(join_entry.llid), event_plants % 2 == 1);
+        event_plants++;
+      end
+      if (release_valid && release_taken) begin
+        upset(int'(release_llid), event_plants % 2 == 1);
+        event_plants++;
+      end
+    end
+  end
+
+  task automatic check_events();
+    if (u_grant.s2_offer && (u_grant.is_rejoin || u_grant.is_release)) begin
+      if (u_grant.s2_bad && !u_grant.s2_ahead) event_met[u_grant.is_release][0]++;
+      if (u_grant.s2_shadow_bad) event_met[u_grant.is_release][1]++;
+      if (flushing && u_grant.is_release) event_flush_met++;
+    end
+    if (period >= 30000 && !event_flushed && !flushing && u_grant.s1_valid && !u_grant.s1_scan
+        && !u_grant.s1_merge && u_grant.s1_kind == JOIN_RELEASE) begin
+      flush_at.push_back(period);
+      event_flushed = 1'b1;
+    end
   endtask
 
   // Main sequence
@@ -1167,6 +1926,25 @@ module tb_grant;
       fail($sformatf("%0d nodes free and %0d parked at the end, expected %0d free",
                      free_list.size(), parked_count, NUM_NODES));
     if (ring_count != '0) fail($sformatf("%0d llids left on the ring", ring_count));
+    for (int l = 0; l < NUM_LLID; l++) begin
+      if (park_state[l] != AWAY_NONE || stored_parked[l])
+        fail($sformatf("llid %0d %s at the end, parked bit %0d", l, park_state[l].name(),
+                       stored_parked[l]));
+      if (link_fault[l] != 0)
+        fail($sformatf("error in the link word of llid %0d never reported", l));
+    end
+
+    if (scenario == "sweep") begin
+      for (int l = 0; l < NUM_LLID; l++)
+        if (period - restamp_last[l] > restamp_bound)
+          fail($sformatf("llid %0d not restamped for %0d cycles at the end", l,
+                         period - restamp_last[l]));
+      $display("sweep: %0d restamps, longest gap %0d cycles of %0d", restamp_passes,
+               restamp_gap_most, restamp_bound);
+      $display("sweep: %0d on lent merge slots, %0d bucket words written by them", restamp_lent,
+               restamp_lent_writes);
+      $display("sweep: oldest stored stamp %0d ticks of 768", stamp_age_most);
+    end
 
     passed = errors == 0;
     case (scenario)
@@ -1192,7 +1970,7 @@ module tb_grant;
                  scenario, source_waits, source_lag);
         if (rate < 39.9 || source_lag > 4) passed = 1'b0;
       end
-      "backlog16", "backlog64": begin
+      "backlog16", "backlog64", "sweep": begin
         real rate;
         rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
         $display("%s: %0.2f M/s granted with %0d llids backlogged and 40 M/s arriving, backlog kept: %0d",
@@ -1209,10 +1987,40 @@ module tb_grant;
       "weight": begin
         $display("weight: %0d offers checked, %0d met a write of their llid in the read cycle",
                  weight_checks, weight_hits);
-        if (weight_hits < 100) passed = 1'b0;
+        $display("weight: %0d index upsets, %0d failed index checks of %0d expected, %0d repairs",
+                 index_upsets, index_errors_seen, index_errors_expected, index_repairs);
+        if (weight_hits < 100 || index_errors_seen < 50 || index_repairs == 0) passed = 1'b0;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
+      "shape": begin
+        $display("shape: %0d parks, %0d releases, %0d of %0d parked llids late after the profile write",
+                 shape_parks, shape_releases, shape_drain_late, shape_drain_owed);
+        $display("shape: %0d read-backs answered", readback_seen);
+        if (shape_drain_owed == 0 || readback_seen < 10) passed = 1'b0;
+        if (shape_parks == 0 || shape_releases != shape_parks) passed = 1'b0;
+        for (int l = 0; l < SHAPED && l < active_llids; l++) begin
+          real rate;
+          rate = real'(shape_window[l]) / (5.2083 * real'(run_cycles - 20000));
+          $display("shape: llid %0d at %0.3f of %0.3f quanta per quantum, closest %0d quanta under the bound",
+                   l, rate, shape_rate[l], -shape_worst[l]);
+          if (rate < 0.97 * shape_rate[l] || rate > 1.01 * shape_rate[l]) passed = 1'b0;
+        end
+      end
+      "calendar": begin
+        $display("calendar: %0d single errors, %0d corrected by the walk and %0d by the scrub, %0d clean scrub reads",
+                 link_singles, link_walk_fixes, link_scrub_fixes, link_clean_reads);
+        $display("calendar: %0d lost words, %0d flushes", link_losses, flushes);
+        if (link_walk_fixes < 50 || link_scrub_fixes < 10 || link_clean_reads < 5
+            || link_losses != 2 || flushes != 2) passed = 1'b0;
+      end
+      "events": begin
+        $display("events: %0d words flipped, REJOIN offers met %0d dequeue and %0d shadow errors, RELEASE offers %0d and %0d",
+                 event_plants, event_met[0][0], event_met[0][1], event_met[1][0], event_met[1][1]);
+        $display("events: %0d RELEASE offers met the flush, %0d flushes", event_flush_met, flushes);
+        if (event_met[0][0] < 10 || event_met[0][1] < 10 || event_met[1][0] < 10
+            || event_met[1][1] < 10 || event_flush_met == 0 || flushes != 1) passed = 1'b0;
       end
       "fill": begin
         $display("fill: worst latency %0d cycles", latency_max);
@@ -1238,6 +2046,8 @@ module tb_grant;
              follows, redos);
     $display("parking: %0d nodes parked, %0d released by the grant side, at most %0d parked at once",
              parks, unparks, parked_most);
+    $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d cycles past %0d",
+             parks_seen, context_longest, context_misses, CONTEXT_GRACE);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);

@@ -39,7 +39,7 @@ updated.
 | `make notices` | the full-length notice scenarios `relapse_worst` (24 rounds) and `long_resets_1ms` (`runs/notices.md`) |
 | `make unit-budget COMMIT=c` | LUT4, flip-flop, EBR and multiplier counts of the allocator and scheduler of each slice at commit c (`runs/baseline_1_0.md`) |
 | `make hold-demo` | shows that nextpnr reports a hold violation, which `make pnr` needs before it trusts a silent log (`runs/hold.md`) |
-| `make release JOBS=15` | every result from a clean checkout: lint, unit suites, the top-level CI set, synthesis, four seeds, the bitstream of seed 1, coverage, the netlist smoke test, the four-state run, full-length rates and the hold demonstration, with a summary in `build/release/summary.md` (`make release-plan` lists the stages; `RELEASE_FLAGS=--keep-going` runs past a failed stage) |
+| `make release JOBS=15` | every result from a clean checkout: lint, unit suites, the top-level CI set, synthesis, four seeds, the bitstream of seed 1, coverage, the netlist smoke test, the four-state run, full-length rates, the full-length shaping runs (`make shaping-rates`), the grant unit out of context at 100 MHz and the hold demonstration, with a summary in `build/release/summary.md` (`make release-plan` lists the stages; `RELEASE_FLAGS=--keep-going` runs past a failed stage) |
 
 The committed seed is 1. `build/` is scratch space and may be a link to a
 cache folder.
@@ -69,22 +69,21 @@ branch has since fixed five defects that release 1.0 lists: the time base after
 a forwarded-clock stop, notices after a quick second loss or a long reset, the
 receive aligner's margin, the untested DELAYG refusals and the store side of the
 grant loop. The top-level testbench has lost its branches for a build without
-the scrub, so a missing scrub source fails the build. Its RTL is that of da2376e, which was placed and routed on four
+the scrub, so a missing scrub source fails the build. Its RTL was that of da2376e until the field upgrade joined it, which was placed and routed on four
 seeds (`runs/pnr_defects.md`). Since 1e85c8f the flow maps carry chains with
 a constant carry-in itself and leaves unused carry pins open, so that nextpnr
 adds no feed cells, and the same RTL packs 72,717 TRELLIS_COMB (86.9 %)
 instead of 74,667 and meets every clock on four seeds (`runs/carry_chains.md`).
 The the clean-clone CI runs of 4626c3b and db3a81d passed
 all seven stages in 582 and 586 s, that of 1bdc4c5 in 840 s, and that of 51b9eb0, with the carry map, in 957 s. Rows that name no other run give release 1.0 figures, and a row
-marked *main* gives the figure of the run it names on the main branch's RTL.
+marked *main* gives the figure of the run it names on the RTL of da2376e.
 Out-of-context figures come from `runs/ooc.md`.
 
-The field upgrade, per-LLID peak-rate shaping in the grant loop, is specified
-(*Specification*, Peak-rate shaping; *Interface*; *Register map*), modelled
-(`make model`, grant_park) and reviewed (*Design review*, U1 to U5), and the
-allocator and scheduler baseline that its budget is judged against is recorded
-(`runs/baseline_1_0.md`). Its RTL is not on the main branch, and release 1.1
-is not built (Known issues).
+The main branch now carries the field upgrade, per-LLID peak-rate shaping in
+the grant loop (*Specification*, Peak-rate shaping; *Interface*; *Register
+map*; *Design review*, U1 to U5), at 40f7570. Rows that name 40f7570 give its
+figures; the rows above it still describe release 1.0. Release 1.1 is not
+built (Known issues).
 
 ### Met
 
@@ -124,6 +123,9 @@ is not built (Known issues).
 | Smoke test passes on the synthesized netlist | release netlist-smoke stage: 396 of 396 delivered against the model; ten more scenarios on the netlist of 6bf5cb8 (`runs/netlist.md`); *main*: `make netlist-runs` on 2986772, 13 of the 24 CI scenarios on the netlist, 12 pass with the RTL's figures and stats fails only as its exception allows (`runs/netlist.md`) |
 | No unknown control output after reset in Icarus | release fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples (`runs/netlist.md`) |
 | The allocator and scheduler of release 1.0 counted for the field upgrade's budget | `make unit-budget COMMIT=affe207`: 8,904 to 8,933 LUT4, 3,729 flip-flops, 15 EBR and 1 MULT18X18D a slice, from a hierarchical synthesis (`runs/baseline_1_0.md`) |
+| Shaping design placed and routed at 75 MHz (40f7570) | `make pnr-seeds SEEDS="1 2 3 4"`: 69,478 TRELLIS_COMB (83 %), `alloc_clk` 76.06, 75.19, 75.71 and 75.47 MHz, every other clock met, no hold violation, 26 crossings bounded on every seed (`runs/shaping_rtl.md`, Four seeds with the delay target and the profile read) |
+| Allocator and scheduler within a tenth of release 1.0 (a86d36a, same RTL in these units as 40f7570 but the scheduler ring) | `flow/unit_budget.sh a86d36a`: slice 0 at 7,411 LUT4, 684 CCU2C and 262 TRELLIS_DPR16X4 against 8,933, 622 and 144 (limit 9,826 LUT4); 10,351 sites against 11,041 counting CCU2C twice and DPR16X4 six times; 208 of 208 EBR, 16 MULT18X18D (`runs/shaping_rtl.md`, The area cuts together on the full device) |
+| CI on the shaping RTL (40f7570) | clean-clone CI passed all seven stages in 1,400 s: unit suites 11 of 11, top-level CI set 33 passed with no known miss, 16 of 16 planted faults caught |
 
 ## Known issues
 
@@ -143,8 +145,8 @@ is not built (Known issues).
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| Resources above the estimates, little room for the field upgrade | 196 EBR against 146 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5) and 74,400 LUT-equivalents (89.0 %) against 49,000 on the release routes, 72,717 TRELLIS_COMB (86.9 %) on the main branch with the project's carry map (`runs/carry_chains.md`). The estimates are not targets, but the field upgrade's 3 EBR per slice would take the last 12 blocks (208 of 208) and its tenth more allocator and scheduler logic has little room. |
+| Resources above the estimates | 196 EBR against 146 on release 1.0 (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5), and 208 of 208 with the field upgrade's 3 per slice. Release 1.0 used 74,400 LUT-equivalents (89.0 %) against 49,000. The shaping design packs 69,478 TRELLIS_COMB (83 %) at 40f7570, after the chase, free list, grant channels, fresh maps, record merge, enqueue unit, calendar and profile table were rebuilt with their ports and cycles unchanged (`runs/shaping_rtl.md`). The estimates are not targets. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
-| Field upgrade not built | The shaping RTL (profile table, bucket, parking, three-level calendar, restamp sweep and read-back) and its testbench are kept on a line of work that joins the history without changing the tree (c34eb36, 21d0712, 1e7fdd3 and later), so the main branch's RTL stays that of da2376e. On that line the clean-clone CI run of e533d68 passed all seven stages in 1,330 s on a shared machine, with every shaping scenario passing but collide_shape, a known miss at 29 and 32 of its 100 weight-bin dual grants because the shaped LLID's queue empties at its offered load (`runs/shaping_tb.md`, Where each shaping requirement is tested), and with every planted fault caught, F014 and F017 since the grant unit testbench checks calendar link errors and ECC events on REJOIN and RELEASE offers (`runs/faults_shaping.md`). The calendar now checks each link word a cycle after it arrives (cc4a943), and the restamp sweep borrows idle merge slots (8d9d46a), so the grant unit case `sweep` passes with a longest gap of 8,200 cycles of 8,720. It is not ready for a release for these reasons (`runs/shaping_rtl.md`): the allocator and scheduler measured 10,531 LUT4 in slice 0 on 3e54fd4, 17.9 % above release 1.0 against the tenth allowed (limit 9,826), after three cuts (the shared level adders, the calendar, the bucket logic), and the sweep has since added about 120 to 240 LUT4 a slice; with the carry map the design packs 82,601 TRELLIS_COMB (98.8 %) and routes on seed 1 of fd0a113, but `alloc_clk` reaches 66.84 MHz of 75, with routing three quarters of the worst path (First placement and routing), and the integrated line (5bb5851, with the sweep) packs 83,532 (99.9 %) and routes on all four seeds with no hold violation and every crossing bounded, but `alloc_clk` reaches 67.33 to 68.50 MHz and seed 2 also misses `rx_clk_l` and `tx_clk_l` (Four seeds of the integrated shaping line); the grant unit reaches 88.04, 95.86 and 92.61 MHz of 100 out of context on seeds 1 to 3 of 8a19137 after the S2 grant decision was moved onto registers (The grant decision of S2 at 100 MHz), and that change is not yet placed on the full device or run through CI; collide_shape's bins for a park, a release and a profile write are not in the CI set (`runs/collide_shape.md`); a single backlogged LLID alone on its ring still stops the restamp sweep, because the scheduler's weight read takes the profile read that the sweep needs; the full-length shaping rate runs were not made on that line. Release 1.1 is not built. |
+| Field upgrade open points | Release 1.1 is not built. The grant unit reaches 88 to 97 MHz of its 100 MHz out-of-context target on four seeds after several steps (`runs/shaping_rtl.md`). The full-length `make shaping-rates` on 8859f69 failed shape_fast, shape_alone and shape_mix; the chase read limit and the drain time were fixed (`runs/shaping_tb.md`), and the parked LLID that held a chase context 17 to 18 cycles in shape_mix is fixed on the shaping line at 499f7c7 (a parking offer starts no chase read), which is not on main: it passed clean-clone CI in 1,176 s, but its seed 1 misses `tx_clk_l` at 147.43 MHz of 150 while seed 2 meets every clock, and its seeds 3 and 4 were not finished. Full-length shape_parked fails with late restamps, because a single backlogged LLID alone on its ring stops the restamp sweep, which needs the scheduler's weight read. The grant-pipeline model does not carry the new parking rule. |

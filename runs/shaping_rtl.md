@@ -1139,3 +1139,911 @@ command on seed 1: 86.59 MHz and 7,723 LUT4, against 88.04 MHz and 7,687
 LUT4 without it on 8a19137. The worst path went from the S1 forwarding to
 `s2_total`, unchanged in kind, so the encoder was not limiting and the change
 was reverted.
+
+## The chase's return entries as rings in distributed RAM
+
+The chase held its sixteen return entries (four contexts of four, each with
+10 bits of quanta, a 12-bit node and the trusted flag) in flip-flops and
+shifted a context's entries down on every take. Synthesized alone on the RTL
+of 3d77ce7, with copies that remove or fix one structure as in *Where the
+calendar's LUT4 go*:
+
+```
+TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS --top chase rtl/common/olt_pkg.sv \
+  rtl/alloc/desc_store_fix.sv rtl/alloc/chase.sv; synth_ecp5 -nowidelut -top chase; stat"
+```
+
+| Copy of chase.sv at 3d77ce7 | LUT4 | CCU2C | FF | Cost of the structure (LUT4) |
+|---|---:|---:|---:|---:|
+| as committed | 2,968 | 12 | 647 | |
+| entries not shifted on a take | 1,655 | 12 | 647 | 1,313 |
+| look outputs read from fixed entries of context 0 | 2,138 | 12 | 647 | 830 |
+| lookup without the offset of the take in flight (`taken_ahead` zero) | 2,392 | 12 | 647 | 576 |
+| `look_link` always from the next entry | 2,891 | 12 | 647 | 77 |
+| `merge_llid` always from context 0 | 2,959 | 12 | 647 | 9 |
+| `rd_node` always from context 0 | 2,995 | 12 | 647 | -27 |
+
+The shift takes 1,313 LUT4, because each of the 368 entry bits picks one of
+up to four neighbours by the take, the taken context and the append. The
+lookup's 16-to-1 reads of the two heads and the next node take 830, most of it
+for the offset of the take in flight. The merge request and the read
+arbitration cost almost nothing.
+
+In f8a72b6 each context keeps its entries as a ring. A take moves a two-bit
+head, and a landed descriptor is written once, at head plus count, which is
+the same slot whatever is taken in that cycle. At most one descriptor lands a
+cycle, because one read is in flight, so the entries fit distributed RAM with
+a single write port. The quanta and trusted flag sit in one RAM of 16 x 11
+bits, read at the two head positions, and the node in one of 16 x 12 bits,
+read at those and at the position after them for `look_link`. yosys gives
+each read a copy, 15 DPR16X4 in all. The head of the looked-up context is
+registered with `look_index` from its next value, so each read address is
+a register plus the take in flight.
+
+| chase.sv | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---:|---:|---:|---:|---:|
+| 3d77ce7 | 2,968 | 12 | 0 | 647 | 2,992 |
+| ring in flip-flops (`ram_style = "logic"`), not kept | 1,531 | 12 | 0 | 655 | 1,555 |
+| f8a72b6, ring in distributed RAM | 868 | 12 | 15 | 289 | 982 |
+
+The chase is 2,010 sites smaller a slice, about 8,000 on the device.
+
+### Port behaviour
+
+Every port keeps its cycle behaviour, except that a look output at or past
+`look_count` (quanta, node, trusted flag and link of a head that is not
+offered) now carries another stale value. The grant pipeline takes at most
+`look_count` descriptors in its refill, and a cache slot it leaves untaken is
+written with its valid bit clear, so no such value reaches a grant.
+
+The module of 3d77ce7, renamed, and the new one were built side by side in a
+scratch Verilator 5.046 bench with `--assert`, outside the repository, and
+driven with the same random stimulus from reset: six LLIDs over the four
+contexts, store port B granting at random and returning one cycle after the
+grant, or two with the port held, the returned node following `rd_follow`,
+takes of up to two of what the lookup offered a cycle earlier, the look ahead
+whenever S2 and S3 hold one LLID, merge slots taken at random, and credit
+requests with limits 2 to 4 and 0 to 2 cached. Resets come about every
+20,000 cycles and clears of up to 30 cycles about every 5,000. Every output
+was compared every cycle, and the four look outputs of head j only while j
+is below `look_count`.
+
+| Seed | Cycles | Mismatching cycles | Head compares | Landings | Merges | Resets | Clears |
+|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1 | 3,000,000 | 0 | 2,347,737 | 1,044,897 | 492,059 | 142 | 616 |
+| 2 | 3,000,000 | 0 | 2,352,128 | 1,045,038 | 492,957 | 133 | 539 |
+| 3 | 3,000,000 | 0 | 2,351,042 | 1,046,365 | 492,623 | 139 | 600 |
+| 4 | 3,000,000 | 0 | 2,353,342 | 1,047,670 | 495,071 | 173 | 634 |
+| 5 | 3,000,000 | 0 | 2,364,224 | 1,052,057 | 498,130 | 135 | 619 |
+
+Two planted errors in the new module were caught in 100,000 cycles: the look
+head taken from the current head instead of its next value (2,238 mismatching
+cycles), and the append placed at head plus the count left after the take
+(2,529). The bench's model of the queued count is rough, so the chase's check
+that an LLID holds no more than it has queued fires 321 to 367 times a seed,
+the same number of times in both copies. No other check fired.
+
+### Timing
+
+The grant unit was timed with the command at the top of this record, each
+seed in its own copy of the tree:
+
+| RTL | Seed | LUT4 | DPR16X4 | FF | TRELLIS_COMB | MHz | Worst path |
+|---|---:|---:|---:|---:|---:|---:|---|
+| 3d77ce7 | 1 | 7,687 | 156 | 3,147 | 10,065 | 88.04 | `s1_llid` through the S1 forwarding into `s2_total` (11.36 ns) |
+| 3d77ce7 | 2 | | | | | 95.86 | the same into `s2_total` (10.43 ns) |
+| 3d77ce7 | 3 | | | | | 92.61 | `s3_nodes_pick` through the entry code into the dequeue table's data (10.80 ns) |
+| f8a72b6 | 1 | 5,574 | 171 | 2,789 | 8,042 | 88.51 | `s2_head_quanta` through the bucket chain and the grant into `s3_stored` (11.30 ns) |
+| f8a72b6 | 2 | | | | | 95.56 | `s3_level` through the bucket chain into `s3_stored` (10.47 ns) |
+| f8a72b6 | 3 | | | | | 90.19 | `s2_total` through the bucket chain and `entry_next` into `s3_stored` (11.09 ns) |
+
+The slowest seed is 0.47 MHz faster, and seeds 2 and 3 are 0.30 and 2.42 MHz
+slower. None of the six worst paths passes through the chase, so the change
+in seeds 2 and 3 is placement in the S2 logic rather than a chase path. Seeds 1
+and 2 of f8a72b6, and the wrapper runs below, were made from a tree whose
+chase.sv differed from f8a72b6 only in the order of one declaration block and
+a comment. Its grant unit netlist is the same as that of f8a72b6 apart from
+the source line attributes.
+
+Out of context nextpnr does not time the chase's ports, so the chase's own
+worst path was taken from a scratch wrapper that registers every port (not
+committed), with the same script and top `chase_ring`:
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 3d77ce7 | 1 | 134.70 | `count[3]` through the merge eligibility and pick into `merge_llid` (7.42 ns, 8 LUT levels) |
+| 3d77ce7 | 2 | 131.87 | `credit[0]`, the same into `merge_llid` (7.58 ns, 8 levels) |
+| f8a72b6 | 1 | 128.30 | `count[2]`, the same into `merge_llid` (7.79 ns, 9 levels) |
+| f8a72b6 | 2 | 135.56 | `count[2]`, the same into `merge_llid` (7.38 ns, 9 levels) |
+
+The merge pick stays the chase's worst path. Its logic did not change, and
+ABC maps it one level deeper in f8a72b6.
+
+A copy that formed the merge pick and its LLID for both answers of
+`merge_taken`, with the late answer choosing at the flops, cost 31 LUT4 and
+was not kept. ABC still put `merge_taken` in front of the pick (wrapper
+114.64 and 129.72 MHz on seeds 1 and 2), and the grant unit reached 100.85 and
+91.84 MHz on the same seeds, which shows no gain beyond the spread between
+seeds.
+
+### Budget
+
+`flow/unit_budget.sh f8a72b6 build/unit_budget_f8a72b6` (hierarchical run
+537 s, flat 691 s), against the figures of 3d77ce7 from the same script,
+which were not run again here:
+
+| Slice 0 | 3d77ce7 | f8a72b6 | Release 1.0 | Limit |
+|---|---:|---:|---:|---:|
+| chase, LUT4 / CCU2C / DPR16X4 / FF | 2,929 / 12 / 0 / 648 | 878 / 12 / 15 / 290 | | |
+| chase, sites | 2,953 | 992 | | |
+| allocator and scheduler, LUT4 | 10,639 | 8,560 | 8,933 | 9,826 |
+
+Slices 1 to 3 give 8,553, 8,553 and 8,498 LUT4. The allocator and scheduler
+are now 373 LUT4 below their release 1.0 figure in slice 0, inside the
+upgrade's budget. The flat synthesis maps the whole design to 56,308 LUT4,
+5,992 CCU2C, 1,217 DPR16X4 and 33,071 flip-flops, with 208 DP16KD as before.
+
+### Tests
+
+| Run on f8a72b6 | Result |
+|---|---|
+| `tb/unit/grant/run.sh` | 23 passed, 0 failed |
+| `tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| `tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=2 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (collide_shape, weight bin at 26 and 39 dual grants of 100) |
+| `bash flow/lint.sh` | clean |
+
+The top-level set of 3d77ce7 was built from its own tree and run for smoke,
+collide01, backlog1, shape_mix and drain. Their logs are the same line for
+line as those of f8a72b6, apart from the simulator's run time lines, so the
+stale look values do not show at the pins in those scenarios. The grant
+suite ran with `TB_JOBS=1`, the replay suite on one core, and the top-level
+build with two jobs, to stay within the cores this run had.
+
+No row of `flow/faults/faults.tsv` anchors on chase.sv, so no planted fault
+was run. The placement of the whole design, the slice out of context, the
+four-state netlist run and collide_shape on 3d77ce7 were not run.
+
+## Logic sites in the grant channels, fresh maps and record merge
+
+A slice holds two grant channels, two fresh maps and one record merge, 2,996
+logic sites at 3d77ce7 when each module is synthesized alone (LUT4 + 2 x CCU2C
++ 6 x DPR16X4). Each of the three modules was rebuilt inside its own ports,
+with every output the same in every cycle, and together they now take 2,359
+sites a slice, 637 fewer.
+
+### Grant channel
+
+Synthesis put eleven 24-bit sums into each channel, 132 of its 160 CCU2C. Each
+of the three running values (the position, ahead and beyond) was formed for all
+three steps the channel can take, and ahead and beyond each subtracted their
+horizon step first. Two changes removed most of them.
+
+b155154 adds each step into the low 10 bits only. The three sums of a value
+then share one increment of its 14 high bits, and the carry picked with the
+sum chooses between the high bits and their increment.
+
+fa571ce sums the horizon steps and the far-end steps into two registers, and
+takes ahead and beyond as the position's differences to them. The two running
+differences and their six candidate sums are gone. Ahead and beyond keep their
+values, because the running differences started at zero with the position and
+moved by its step less the horizon's or the far end's step. Note that this puts two 24-bit
+subtractions from registers in front of the open test and the fill and skip
+decision, which the running differences had kept out. The channel placed
+alone reaches 131.16 MHz against 125.27 MHz at 3d77ce7 (seed 1,
+`flow/ooc/run_ooc.sh grant_channel clk 100 rtl/alloc/grant_channel.sv`), and
+no worst path of the grant unit passes through a channel on any of four seeds
+(see below).
+
+The grant channel's planted fault (F009) anchors on the distance update, which
+did not change.
+
+### Fresh maps
+
+Each map keeps 1,024 valid bits in two LUT RAM copies. Its 32 groups of 32
+bits filled each TRELLIS_DPR16X4 to 32 rows, so every read passed through a row
+multiplexer. 908ef8f uses 16 groups of 64 bits, one LUT RAM row per group, with
+the same 32 DPR16X4. The group flag select became 16 to 1, and the merge of the
+new bit is decoded per word bit. Group widths of 5 and 6 bits give 238 and 333
+LUT4, against 214 for 4 bits before the merge was rewritten.
+
+### Record merge
+
+9c3a5bd makes three small cuts. A bank's write row follows from the write
+pointer alone, because the records of one cycle take consecutive slots, so the
+row no longer passes through the bank write select. The two notice slots are
+held in flip-flops instead of five DPR16X4. The stall levels are compared bit
+by bit, as the register block's ranges are. The four-bank write select of the
+queue (about 300 LUT4) and its read select stay, since a queue that takes three
+records a cycle needs both.
+
+### Area
+
+Each module alone, with its slice parameters, before and after:
+
+```
+yosys -p "read_slang -D SYNTHESIS --top MODULE rtl/common/olt_pkg.sv rtl/alloc/MODULE.sv; \
+  synth_ecp5 -nowidelut -top MODULE; stat"
+```
+
+| Module | Commit | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| `grant_channel` | 3d77ce7 | 247 | 160 | 0 | 113 | 567 |
+| `grant_channel` | b155154 | 196 | 127 | 0 | 113 | 450 |
+| `grant_channel` | fa571ce | 121 | 101 | 0 | 113 | 323 |
+| `grant_fresh` | 3d77ce7 | 238 | 0 | 32 | 70 | 430 |
+| `grant_fresh` | 908ef8f | 184 | 0 | 32 | 87 | 376 |
+| `record_merge` | 3d77ce7 | 682 | 25 | 45 | 28 | 1,002 |
+| `record_merge` | 9c3a5bd | 693 | 14 | 40 | 68 | 961 |
+
+A slice gains 2 x 244 + 2 x 54 + 41 = 637 sites. The record merge's LUT4 moved
+by 11, which is inside ABC's noise, and its gain is the five DPR16X4 and 11
+CCU2C. The flat grant unit of the out-of-context runs went from 7,687 LUT4 and
+713 CCU2C to 7,392 LUT4 and 626 CCU2C.
+
+### Equivalence
+
+Each module was checked against its 3d77ce7 source, taken with `git show`
+and renamed, in a Verilator 5.046 bench outside the repository. Both copies
+take the same random stimulus from reset, and every output of both is compared
+in every cycle. Each bench ran four seeds of 3,000,000 cycles with 0
+mismatches. Each also caught a planted change of the new source within 200,000
+cycles: a high increment of 2 (the channel's own grant-while-closed assertion
+stopped the bench), a clear that left the group flags set, and the write row of
+the write pointer's own bank taken one row on.
+
+| Module | Commit | Stimulus | Cycles | Mismatches |
+|---|---|---|---:|---:|
+| `grant_channel` | b155154 | horizon from a real-time count with random lead and window, rare jumps over the whole 24-bit range, grants only while open of up to three payloads, either step, payload 1 to 341 | 12,000,000 | 0 |
+| `grant_channel` | fa571ce | the same | 12,000,000 | 0 |
+| `grant_fresh` | 908ef8f | sets and reads over the whole map or a narrow range, reads at the set address, clears and resets at random | 12,000,000 | 0 |
+| `record_merge` | 9c3a5bd | up to three closes a cycle, stopped a fixed 1 to 7 cycles after a stall, a record FIFO drained at random rates, held notices of every kind, flushes, transmit resets, pool resets and resets at random | 12,000,000 | 0 |
+
+Over the channel's runs 2.8 M cycles were open, 487,000 grants and 29,800 fills
+were taken, and 603 resets were applied. The merge's runs put 4.45 M records
+into the queue and 3.58 M blocks into the record FIFO, with 2,393 flushes and
+592 transmit resets.
+
+### Out-of-context timing
+
+The grant unit was timed with the command at the top of this record, each seed
+in its own copy of the tree, two at a time:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| 3d77ce7 | 88.04 | 95.86 | 92.61 | 92.92 |
+| 908ef8f (channel low-bit sums, fresh maps) | 78.59 | 81.71 | | |
+| b155154 channel with 3d77ce7 fresh maps | 91.80 | 92.41 | | |
+| 3d77ce7 channel with 908ef8f fresh maps | 89.43 | 87.43 | | |
+| fa571ce | 90.39 | 93.34 | 91.78 | 93.07 |
+
+The figures move by more than 10 MHz between netlists whose worst paths lie
+elsewhere, and the two changes that were each faster on seed 1 were slower
+together. At fa571ce the slowest seed is faster than at 3d77ce7, seeds 2 and 3
+are 2.52 and 0.83 MHz slower, and seed 4 is 0.15 MHz faster. At 3d77ce7 the
+worst paths of seeds 1, 2 and 4 ran through the entry fresh map's output or
+channel 1's grant. At fa571ce none does:
+
+| Seed | Worst path at fa571ce | ns |
+|---:|---|---:|
+| 1 | `s3_take` and `s3_unpark` into the chase's entry | 11.06 |
+| 2 | S1 forwarding, `s1_full` and the level sum into `s2_total` | 10.71 |
+| 3 | `s3_stored` through `s2_lent_ahead` and the grant count back into `s3_stored` | 10.90 |
+| 4 | S1 forwarding, `s1_full` and the level sum into `s2_total` | 10.74 |
+
+The fresh map placed alone reaches 208.86 MHz against 175.13 MHz (seed 1). The
+record merge, timed as `flow/ooc/run_all.sh` does (`run_ooc.sh record_merge clk
+100` with the common and allocator sources), reaches 147.65
+and 141.10 MHz on seeds 1 and 2 at 9c3a5bd, against 132.43 and 130.53 MHz.
+
+### Budget
+
+`flow/unit_budget.sh fa571ce build/unit_budget_new` maps every instance on its
+own as at 3d77ce7. In slice 0 each channel takes 121 LUT4 and 101 CCU2C, each
+fresh map 186 LUT4 and 32 DPR16X4, and the merge 691 LUT4, 14 CCU2C and 40
+DPR16X4, 2,361 sites against 3,000. The allocator and scheduler of slice 0
+come to 10,283 LUT4, against 10,639 at 3d77ce7 and the limit of 9,826, so the
+budget is still missed by 457 LUT4. The 3d77ce7 figures are those of the same
+command on 3d77ce7, which was not repeated here. The flow's flat synthesis of
+the whole design in the same run gives 63,714 LUT4, 5,584 CCU2C and 1,137
+DPR16X4.
+
+### Tests
+
+| Run | Commit | Result |
+|---|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | fa571ce | 23 passed, 0 failed, all 287 lines as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/scrub/run.sh` | fa571ce | 18 passed, 0 failed, every line as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/replay/run.sh` | fa571ce | 85 passed, 0 failed, every line as on 3d77ce7 |
+| `TB_JOBS=2 tb/unit/pack/run.sh` | fa571ce | 28 passed, 0 failed, every line as on 3d77ce7 but for wall time |
+| `python3 flow/faults/run.py --ids F009 --jobs 2` | fa571ce | F009 caught |
+| `bash flow/lint.sh` | fa571ce | clean |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | fa571ce | 32 passed, 0 failed, 1 known miss (collide_shape, bench errors 2 and model errors 0, as listed) |
+
+The 3d77ce7 runs used for the comparisons were made in a copy of that commit
+with the same commands. Every run was held to three cores with `taskset`,
+because the replay suite builds with four jobs of its own.
+
+### Not run
+
+The whole design was not placed and routed, so the TRELLIS_COMB count of the
+device and the full-chip `alloc_clk` after these cuts are not known. The
+netlist smoke test, the four-state run and the planted-fault stage beyond F009
+were not run. The equivalence benches are random simulation only, and no SAT
+proof was attempted, because the old and new channels and maps hold their
+state in different encodings. The channel bench drives `take_second` at random
+rather than tied to 0 as for channel 0, and its payloads go below the
+register's legal range, so it covers more than the slice uses.
+
+## Cutting the grant pipeline's own logic
+
+Three exact cuts were made to the cells local to `grant_pipe` on top of
+3d77ce7. Each keeps the module's ports, its table writes and every grant,
+level, flag and stamp cycle for cycle.
+
+- 221d5bf: S2 registered a head node, a second node and a chain position for
+  each of the three grant counts (108 flip-flops, most of them behind a mux). S3 now
+  registers the two nodes returned by the chase lookup and their chain
+  positions, with the merge count of each grant count, and picks the nodes
+  from them, the cached nodes and the holder that S3 already keeps.
+- c623278: the dequeue write data chose between the encoder's code word and
+  the kept check bits with the entry, although the data bits of the code word
+  are the entry itself. Only the check bits are chosen now. A flat synthesis
+  already removed that mux, so this cut counts in the hierarchical figures
+  only.
+- 4931a93: a RELEASE took its deficit test against the weight on each of the
+  three S1 sources of the head, and a JOIN had a test of its own. Both start
+  their deficit at the weight, so one test on the S2 head register, which
+  already has the join applied, serves both, beside the test on the head that
+  S3 writes.
+
+### Area
+
+The cells local to `grant_pipe` were counted with the command under *Cutting
+the grant pipeline's bucket logic* (submodules mapped with it), and by the
+same synthesis with every submodule kept as a black box, which takes 16 s a
+commit. The whole unit was also synthesized flat by the synthesis step
+of `flow/ooc/run_ooc.sh`, and nextpnr packed it on seed 1. Sites are LUT4 plus
+two per CCU2C.
+
+| RTL | grant_pipe LUT4 | CCU2C | FF | sites |
+|---|---:|---:|---:|---:|
+| 3d77ce7, record command | 2,698 | 334 | 1,780 | 3,366 |
+| 4931a93, record command | 2,518 | 325 | 1,726 | 3,168 |
+| 3d77ce7, submodules as black boxes | 2,691 | 334 | 1,780 | 3,359 |
+| 221d5bf | 2,614 | 334 | 1,726 | 3,282 |
+| c623278 | 2,521 | 334 | 1,726 | 3,189 |
+| 4931a93 | 2,499 | 325 | 1,726 | 3,149 |
+
+| RTL | flat LUT4 | CCU2C | FF | TRELLIS_COMB packed |
+|---|---:|---:|---:|---:|
+| 3d77ce7 | 7,687 | 713 | 3,147 | 10,065 |
+| 4931a93 | 7,637 | 704 | 3,093 | 9,997 |
+
+The cuts take 198 sites a slice from the grant pipeline's own cells by the
+record command (180 LUT4, 9 CCU2C, 54 flip-flops), well short of the 500
+aimed at. In the flat unit they take 68 logic cells, because the mux of
+c623278 was never built there. DP16KD (11), DPR16X4 (156) and MULT18X18D (3)
+did not change. `flow/unit_budget.sh` was not run.
+
+### Equivalence
+
+The cuts were checked against 3d77ce7 in a copy of the tree outside the
+repository. There `grant_pipe` holds the 3d77ce7 module, renamed, beside its
+own logic, feeds it the same inputs and compares, at every falling clock edge,
+all 52 outputs and the write enable, address and data of the dequeue, bucket
+and shadow tables. The testbenches of that copy apply every backdoor upset
+and profile write to both modules. The grant, scrub and replay unit suites
+were run in it:
+
+| Run in the copy | Scenarios | Cycles compared | Mismatches |
+|---|---:|---:|---:|
+| grant unit suite, seed 1 (19 scenarios of `tb_grant`) | 19 | 876,822 | 0 |
+| grant unit suite, seed 2 | 19 | 876,762 | 0 |
+| grant unit suite, seed 3 | 19 | 876,853 | 0 |
+| scrub unit suite, seed 1 (the 8 scenarios of `tb_scrub`) | 8 | 3,385,785 | 0 |
+| replay unit suite (76 runs of `tb_replay`) | 76 | 27,895 | 0 |
+
+Each run starts from reset and takes the resets, flushes, clears, upsets and
+stalls of its scenario. All 23 grant scenarios, 18 scrub scenarios and 85
+replay checks kept their verdicts. The replay check whose planted fault forces
+the S2 forwarding flag of the checked module only (`plant=bypass`) reports
+mismatches, as it must, and is left out of the table. The grant scenarios of
+`tb_follow` and `tb_profile` and the scrub scenarios of `tb_scrub_store` do not
+contain the grant pipeline.
+
+### Out-of-context timing
+
+The grant unit was timed with the command at the top of this record on
+3d77ce7 and on 4931a93, seeds 1 to 4, each seed in its own copy of the tree.
+Seed 3 of 3d77ce7 was not run again, and its figure is the one of 8a19137,
+whose grant unit RTL is the same, under *The grant decision of S2 at 100 MHz*.
+
+| Seed | 3d77ce7 MHz | worst path | 4931a93 MHz | worst path |
+|---:|---:|---|---:|---|
+| 1 | 88.04 | S1 forwarding and level sum into `s2_total` (11.36 ns) | 92.20 | S2 decision into the stored `parked` bit (10.85 ns) |
+| 2 | 95.86 | S1 forwarding and level sum into `s2_total` (10.43 ns) | 89.76 | S2 lent-slot compare, decision and count into the stored `deq_cnt` (11.14 ns) |
+| 3 | 92.61 | | 96.73 | S2 decision into the stored `parked` bit (10.34 ns) |
+| 4 | 92.92 | S3 head into `s3_bucket_above` (10.76 ns) | 93.32 | S3 level, S2 decision into the stored `parked` bit (10.72 ns) |
+
+4931a93 is faster on seeds 1, 3 and 4 and slower on seed 2, and its mean
+over the four seeds is 93.0 MHz against 92.4 MHz. The S1 path into
+`s2_total` no longer limits any seed. Seed 2 of 4931a93:
+
+```
+clk-to-q  0.40  0.40 Source s2_head_quanta_TRELLIS_FF_Q_8.Q
+logic     0.33  2.82 Source s2_lent_ahead_LUT4_C_Z_CCU2C_S0$CCU2_COMB0.F
+logic     0.18  6.33 Source outcome_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z.F
+logic     0.18 10.46 Source entry_next_LUT4_Z_12.F
+setup     0.00 11.14 Source s3_stored_TRELLIS_FF_Q_59.DI
+2.70 ns logic, 8.44 ns routing
+```
+
+### Tried and not kept
+
+Two more exact cuts saved area but were slower than 4931a93 on every seed
+they were timed on, so they were not committed. Each was timed together with
+the three kept cuts:
+
+| Cut | grant_pipe sites, black boxes | packed TRELLIS_COMB with the kept cuts | MHz with the kept cuts |
+|---|---:|---:|---|
+| sign of a renewed deficit from its value (a zero test after the count's pick) instead of two more sums | 103 fewer than 3d77ce7 | 9,862 | 82.56, 87.22, 83.91 (seeds 1 to 3) |
+| dequeue syndrome decoded in two parts, the event entry taking the flips on the forwarded entry | 108 fewer than 4931a93 | 9,883 | 86.44, 84.04, 89.29, 87.57 (seeds 1 to 4) |
+
+The first puts the zero test of the renewed deficit after the grant count,
+two LUT levels behind the stored deficit, and its worst paths were the S1 fresh
+check into `s2_trusted` (12.11 ns) and the S3 head through the deficit test
+into the stored deficit (11.47 ns). The worst path of the second on every
+seed was the S1 forwarding into `s2_total` (up to 11.90 ns), which it does not
+touch. `flow/ooc/lut_depth.py` counts 11 LUT levels into `s3_stored` in the
+flat netlists of 3d77ce7, 4931a93 and both of these, so the cause of the
+second loss was not found.
+
+### What is left
+
+The grant pipeline's own cells still need about 300 sites more to reach the
+cut of 500. Copies of 4931a93 with one part removed (black-box synthesis, not
+committed) show where the larger parts are:
+
+| Part removed from 4931a93 | sites saved |
+|---|---:|
+| the dequeue entry correction and the event entry's mux after it | 249 |
+| the lent-slot path of the restamp sweep | 161 |
+| the compares behind *above after head* (six level compares, two burst compares) | 147 |
+| the written level taken as the S2 level, without its pick by the grant count | 104 |
+
+The compares and the level pick sit on the S2 decision, which now limits
+every seed, and the two cuts under *Tried and not kept* show that a saving
+off the loop can still cost the unit several MHz. A further cut therefore
+needs the unit timed on several seeds, as above.
+
+### Tests
+
+Run on 4931a93:
+
+| Run | Result |
+|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | 23 passed, 0 failed, sweep 5,038 restamps and a longest gap of 8,200 cycles, shape 2,954 parks and as many releases, as on 8a19137 |
+| `TB_JOBS=1 tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (collide_shape, its listed known miss) |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh shape_alone shape_fast shape_slow shape_idle shape_mix shape_parked` | 6 passed, 0 failed, 0 known misses, each summary line as in the CI set run but for wall time |
+| `python3 flow/faults/run.py --ids F004,F015,F017 --jobs 2` | 3 caught, 0 missed, F015 and F017 on their own lines, F004 on its closest rewrite (match 0.58), the `room` line of the cache refill, which the cuts did not change |
+| `bash flow/lint.sh` | clean |
+
+The intermediate commits 221d5bf and c623278 were synthesized but not
+tested on their own. `flow/unit_budget.sh`, the placement of the whole
+design and the models were not run.
+
+## Enqueue and scheduler cuts
+
+Three structures in the enqueue unit and the scheduler's ring queue were
+rebuilt and one enqueue table path was shortened, with the ports of every
+module unchanged and cycle-exact. The structures were found by synthesizing
+a copy of the module with one structure fixed or removed:
+
+| Copy | LUT4 | DPR16X4 | Cost of the structure |
+|---|---:|---:|---:|
+| enqueue of 3d77ce7, join queue read from one place | 1,356 of 1,655 (whole unit) | 80 | about 300 LUT4 |
+| enqueue table of 3d77ce7, toggle word written without its read | 817 of 886 | 64 of 80 | 69 LUT4 and 16 DPR16X4 |
+| enqueue table of 3d77ce7, drain read of the valid words removed | 785 of 886 | 64 of 80 | 101 LUT4 and 16 DPR16X4 |
+| enqueue table of cb59c0a, every forwarding hit removed | 625 of 853 | 64 | 228 LUT4 |
+| scheduler queue of 3d77ce7, staged entries never shifted | 258 of 474 | 0 | 216 LUT4 |
+| scheduler queue of 3d77ce7, front registers loaded without a choice | 298 of 474 | 0 | 176 LUT4 |
+
+The enqueue table's 80 DPR16X4 hold two things. The valid words (32 groups
+of 32 bits, cleared a group at a time) take 32, with one read port for
+arrivals and one for drains. The drain toggles (256 words of 4 bits) take
+48, because arrivals, drains and the toggle write each read them. Every
+read port of a 1,024-bit table costs 16 DPR16X4 and a 64:1 multiplexer,
+so only the third toggle port could go without changing what the table
+holds.
+
+### Changes
+
+- The join queue of enqueue (8 entries of 34 bits in flip-flops with an 8:1
+  read) is held in LUT RAM. A join and a rejoin of one cycle take
+  consecutive places, so the LLID and kind sit in an even and an odd bank
+  with one write port each. Only a first join carries quanta and a node, at
+  most one a cycle, so those share one RAM, and the read forces them to zero
+  for every other entry.
+- The enqueue table's toggle write takes its word from the drain's own read
+  in stage B and merges the two toggle writes made since, so the toggle RAM
+  loses its third read port.
+- The drain's count match compares the count of every forwarding source with
+  the drain's before choosing, which takes the forwarding choice off the
+  path into `drain_accept`.
+- The scheduler queue's four staging places form a circle with a head and a
+  tail in an even and an odd bank of LUT RAM, so an entry is written once
+  instead of shifting each cycle. Its two front registers choose their source
+  on control signals alone and load through the flip-flop enable.
+
+### Area
+
+Local cells of each instance in one slice, from
+
+```
+read_slang --keep-hierarchy -D SYNTHESIS --top enqueue <yosys cells_bb.v> rtl/common/olt_pkg.sv rtl/common/*.sv rtl/alloc/*.sv
+synth_ecp5 -nowidelut -noflatten -top enqueue
+stat
+```
+
+and the same with `--top scheduler`, on 3d77ce7 and d08c00a. Sites are LUT4
+plus twice CCU2C plus six times DPR16X4.
+
+| Instance | 3d77ce7 LUT4 / CCU2C / DPR16X4 / FF | d08c00a LUT4 / CCU2C / DPR16X4 / FF | Sites before | Sites after |
+|---|---|---|---:|---:|
+| enqueue_table | 886 / 7 / 80 / 390 | 856 / 7 / 64 / 411 | 1,380 | 1,254 |
+| enqueue (own logic) | 577 / 31 / 0 / 648 | 328 / 31 / 12 / 376 | 639 | 462 |
+| scheduler (own logic) | 582 / 6 / 0 / 279 | 582 / 6 / 0 / 279 | 594 | 594 |
+| scheduler_queue | 474 / 22 / 0 / 252 | 268 / 22 / 18 / 120 | 518 | 420 |
+| Total | | | 3,131 | 2,730 |
+
+The four modules give back 401 sites a slice, which is the 400 aimed at
+but within ABC's spread of it. The flat out-of-context syntheses below agree:
+the enqueue unit goes from 1,679 LUT4 and 80 DPR16X4 to 1,403 and 76 (300
+sites), and the scheduler from 1,022 LUT4 to 820 and 18 DPR16X4 (94 sites).
+`flow/unit_budget.sh` was not run on d08c00a.
+
+### Equivalence
+
+Each module of 3d77ce7 was built under a new name beside the new one in a
+Verilator bench outside the repository. Both were driven with the same
+random stimulus from reset, with resets, pool resets, flushes, link losses
+and transmit resets at random cycles, and every output was compared every
+cycle. The benches run without assertions, so drains that name an idle LLID
+and joins of an LLID already on the ring are included.
+
+| Bench | Stimulus | Seeds | Cycles each | Mismatches |
+|---|---|---:|---:|---:|
+| enqueue with its table | descriptors, losses and resyncs on a few LLIDs that share valid groups and toggle words, drains with matching and stale counts, scrub reads, the same stored bits flipped in both designs | 1 to 4 | 3,000,000 | 0 |
+| scheduler with its queue | joins, rejoins and releases with the ring from empty to 900 LLIDs, each offer's outcome three cycles later, holds, host weight and index writes | 1 to 4 | 3,000,000 | 0 |
+
+The enqueue bench gave about 570,000 joins, 270,000 rejoins, 410,000
+accepted drains, 390 pool resets and 880 corrected words per run. Each bench
+was first shown to fail on a planted change (an odd bank write dropped,
+either toggle forwarding step removed, a wrong front source, a staging write
+lost), each within 300,000 cycles. The figures are for the RTL of d08c00a.
+
+### Out-of-context timing
+
+`OOC_SEED=<seed> flow/ooc/run_ooc.sh enqueue clk 100 <common sources> rtl/alloc/*.sv`,
+and the same for `scheduler`, which runs/ooc.md does not list and which was
+timed because the ring queue sits in it:
+
+| Unit | RTL | Seed | MHz | Worst path |
+|---|---|---:|---:|---|
+| enqueue | 3d77ce7 | 1 | 124.12 | `arrival_x_code` through the decoder and count increment into `write_c_entry`, 8.06 ns |
+| enqueue | 3d77ce7 | 2 | 118.50 | the same, 8.44 ns |
+| enqueue | cb59c0a | 1 | 127.39 | the same, 7.85 ns |
+| enqueue | cb59c0a | 2 | 122.19 | the same, 8.18 ns |
+| enqueue | bd6dd4d | 1 | 119.65 | `drain_x_code` through the decoder, forwarding and count compare into `accept_c`, 8.36 ns |
+| enqueue | bd6dd4d | 2 | 116.28 | the same, 8.61 ns |
+| enqueue | d08c00a | 1 | 117.86 | `arrival_b_llid` through the valid word read and selects into `arrival_x_valid`, 8.48 ns |
+| enqueue | d08c00a | 2 | 124.01 | `arrival_x_code` through the decoder and count increment into `write_c_entry`, 8.06 ns |
+| scheduler | 3d77ce7 | 1 | 93.64 | `flight_slot` through the offer choice into the weight table's address, 10.68 ns |
+| scheduler | 3d77ce7 | 2 | 89.94 | `offer_slot` through the offer choice into `word_hit`, 11.11 ns |
+| scheduler | 258430f | 1 | 94.27 | the queue's `count` through the offer choice into `word_hit`, 10.60 ns |
+| scheduler | 258430f | 2 | 90.71 | the same, 11.02 ns |
+
+Routing is two thirds to three quarters of every enqueue path, and the two
+seeds of one netlist differ by up to 6 MHz. The enqueue unit averages 121.3
+MHz on 3d77ce7 and 120.9 MHz on d08c00a. Its seed 1 is lower and its seed 2
+higher, and no path through the rebuilt join queue or toggle write is among
+the worst. The enqueue runs of d08c00a were made before a lint comment was
+added to it, with the same logic. The whole slice was not timed out of
+context.
+
+### Tried and not kept
+
+A single fill entry in the scheduler, with each slot and the offer choosing
+between their own entry and it, took the scheduler's own logic from 582 to
+512 LUT4, but the scheduler reached only 87.36 and 87.74 MHz on seeds 1 and
+2, on a longer path from the fill choice into `word_hit`. Keeping the old
+choice for the read address gave 91.30 MHz on seed 1 for a gain of only 21
+LUT4, and comparing the landing LLID with every source of the read address
+cost 71 LUT4 more. None was kept. Taking an invalid table entry's code as
+zero through the flip-flop reset, instead of zeroing the decoded entry,
+saved 5 LUT4 and was not kept either. The drain read of the valid words
+(197 sites) could go only if a drain never named an idle LLID, which the
+table asserts, and even then `free_node` would differ in cycles without
+`free_en`, so it stays.
+
+### Tests
+
+Run on d08c00a:
+
+| Check | Command | Result |
+|---|---|---|
+| enqueue unit suite | `TB_JOBS=1 tb/unit/enq/run.sh` | 15 passed, 0 failed |
+| grant unit suite | `TB_JOBS=1 tb/unit/grant/run.sh` | 23 passed, 0 failed |
+| replay unit suite | `TB_JOBS=1 tb/unit/replay/run.sh` | 85 passed, 0 failed |
+| scrub unit suite | `TB_JOBS=2 tb/unit/scrub/run.sh` | 18 passed, 0 failed |
+| top-level CI set | `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh` | 32 passed, 0 failed, 1 known miss (`collide_shape`) |
+| planted fault | `python3 flow/faults/run.py --ids F003 --jobs 1` | F003 caught |
+| lint | `bash flow/lint.sh` | clean |
+
+The enqueue, grant and replay suites ran one job at a time, to stay within
+three cores beside the top-level run. `collide_shape` fails as
+tb/top/known_misses.tsv lists it (sent 427,815, delivered 360,516, bench
+errors 2), and the top-level set gave the same result and figures on
+3f6fd20. Not run: the pack unit suite, which uses none of these modules,
+the whole slice out of context, `flow/unit_budget.sh` and a full-device
+place and route.
+
+## Cutting the calendar and the profile table
+
+The calendar and the profile table were cut without changing their ports or
+their cycle behaviour (c1ccc9b, 8ed0cf5). The calendar changes are these:
+
+- Stage C shifts the product only as far as the 17 bits of the wait, by 16
+  or 8, then 4, 2 and 1. A shaped profile has *L* from 1 to 21, so bits 4 and
+  3 of *L* are never both set, and a product bit above the wait can only
+  remain for *L* up to 7. That test is formed from the product bits directly.
+- The placement tests the distance on the 10-bit block difference and the
+  borrow of an 8-bit difference of the low tick bits, instead of a full
+  17-bit subtraction beside the block difference.
+- The insertion queue keeps its LLID, due tick and beyond-span flag in one
+  memory of 28 bits, seven DPR16X4 instead of nine.
+- The release queue keeps its four entries in a ring with two pointers, so a
+  push or a pop moves no entry. Its occupancy is still a run of ones. Yosys
+  maps the ring to three DPR16X4.
+- The ordered clear after a reset or flush and the drains share one slot
+  counter. No drain takes a slot until the clear ends, and the counter is
+  back at zero whenever neither runs.
+- The list count steps up, down or not at all with one adder.
+
+The profile table stores the rate and the mantissa without their top bits.
+Only legal values are written, so the rate's top bit is set exactly when *L*
+is 21 and the mantissa's exactly when it is 2,048, the one legal mantissa
+with bit 10 clear. The rate part drops from 38 to 36 bits, nine columns of
+DPR16X4 instead of ten. The grant and profile testbenches now reach the table
+through `backdoor_write` and `backdoor_read`, which use its own layout.
+
+### Area
+
+Each module synthesized alone with the command under *Where the calendar's
+LUT4 go* (sites counted as LUT4 + 2 x CCU2C + 6 x DPR16X4):
+
+| Module | RTL | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| calendar | 3d77ce7 | 721 | 70 | 36 | 458 | 1,077 |
+| calendar | 8ed0cf5 | 648 | 61 | 37 | 416 | 992 |
+| profile table | 3d77ce7 | 170 | 0 | 56 | 0 | 506 |
+| profile table | 8ed0cf5 | 168 | 0 | 52 | 0 | 480 |
+
+Local cells of slice 0 in the budget synthesis (`flow/unit_budget.sh 3d77ce7
+DIR` and `flow/unit_budget.sh 8ed0cf5 DIR`):
+
+| Instance, slice 0 | RTL | LUT4 | CCU2C | DPR16X4 | FF | Sites |
+|---|---|---:|---:|---:|---:|---:|
+| calendar | 3d77ce7 | 650 | 70 | 36 | 458 | 1,006 |
+| calendar | 8ed0cf5 | 577 | 61 | 37 | 416 | 921 |
+| profile table | 3d77ce7 | 170 | 0 | 56 | 0 | 506 |
+| profile table | 8ed0cf5 | 168 | 0 | 52 | 0 | 480 |
+| allocator and scheduler | 3d77ce7 | 10,639 | | | | |
+| allocator and scheduler | 8ed0cf5 | 10,540 | | | | |
+
+The two modules give back 111 sites a slice, 444 on the device, against the
+350 a slice that was aimed for. The flow's flat synthesis of the whole design
+goes from 64,674 LUT4, 5,977 CCU2C and 1,157 DPR16X4 to 64,523, 5,950 and
+1,145, which is 277 sites. The allocator and scheduler stay 714 LUT4
+above their limit of 9,826. The rest of the two modules is mostly memory and
+its read multiplexers, which these cuts cannot reach (the LUT4 figures are
+estimates from copies with one structure removed):
+
+- the profile table's 52 DPR16X4 (312 sites) and the 4-to-1 bank multiplexer
+  of its 52 bits (about 156 LUT4),
+- the calendar's 27 DPR16X4 of slot heads (162 sites) and their 9-to-1
+  multiplexer of 11 bits (about 90 LUT4),
+- the seven DPR16X4 of the insertion queue, the link code (46 LUT4 in its
+  own modules) and the wait shift (about 78 LUT4).
+
+Two further cuts were built on copies of the same RTL and not kept. A stage A that scales the mantissa
+by 2^(-L mod 7) in a second MULT18X18D, so that stage C shifts by 7, 14 or 21
+only, saved 18 LUT4 alone, because the decode of *L* mod 7 costs 27 LUT4.
+A profile table that forms *L* from the rate's bit length instead of storing
+it drops to 48 DPR16X4 but maps to 190 LUT4 (478 sites), with the encoder on
+the table's read path.
+
+### Equivalence
+
+The old modules (renamed, from `git show 3d77ce7:FILE`) and the new ones were
+built side by side in a Verilator bench outside the repository, driven from
+reset by the same random legal stimulus, and every output was compared every
+cycle (for the calendar `release_llid` only while `release_valid` is set).
+The calendar bench drives resets and flushes at random cycles, real time at
+changing rates, parks of LLIDs not yet listed with *L* from 1 to 21, the
+matching mantissa and shortfalls aimed at the wait boundaries (0, 128,
+8,192, 122,880, 126,976 and 131,072 ticks), random stamps, drains, releases
+taken at changing rates, link scrub requests forced after 16 cycles, and
+single and double upsets in both link tables at once, with a flush after each
+lost word. The profile bench drives legal rate and burst writes to entries 1
+to 63 and a random read index every cycle.
+
+| Bench | Seeds | Cycles each | Result |
+|---|---|---:|---|
+| calendar | 1 to 5 | 5,000,000 | no mismatch, 0.84 to 0.96 M parks, 59 to 82 lost words, 169 to 201 corrected words a seed |
+| profile table | 1 to 3 | 2,000,000 | no mismatch |
+
+The calendar bench was checked on ten planted changes in copies of the new
+module: a wrong constant in the beyond-span test and in the level 0 test, a
+shifted product bit and a wrong bound in the test for product bits above the
+wait, the borrow ignored in the level 0 and the behind tests, the ring
+written at the wrong entry, a wrong count step and a clear that ends one slot
+early. Nine were reported, after 147 to 817,136 cycles. The tenth, the late
+test with the borrow ignored, is equivalent. It differs only at a block
+difference of exactly 960 with a borrow, where both branches pick level 2
+slot `engine_tick[16:13] + 15`. In the profile bench a decode of the rate's top
+bit from bits 4 and 2 of *L* alone mismatched in 9,210 of 200,000 cycles.
+
+### Timing
+
+The grant unit with the command at the top of this record, seeds 1 and 2
+side by side:
+
+| RTL | Seed | MHz | Worst path |
+|---|---:|---:|---|
+| 3d77ce7 | 1 | 88.04 | `s1_llid`, `s3_lent`, S5 forwarding, `s1_full`, `s1_level` into `s2_total` (11.36 ns) |
+| 3d77ce7 | 2 | 95.86 | `s1_llid`, S5 forwarding, `s1_full`, `s1_level` into `s2_total` (10.43 ns) |
+| 8ed0cf5 | 1 | 93.13 | chase `credit_llid`, `s4_valid`, `s4_covers`, `s1_entry` into `s2_total` (10.74 ns) |
+| 8ed0cf5 | 2 | 94.64 | `s1_llid`, `group_seen`, `s1_full`, `s1_level` into `s2_total` (10.57 ns) |
+
+The calendar is on neither worst path. Its own worst path, timed alone with
+`flow/ooc/run_ooc.sh calendar clk 100 rtl/common/secded_enc.sv
+rtl/common/secded_dec.sv rtl/common/sdp_ram.sv rtl/alloc/calendar.sv` on seed
+1, is still the walk's raw next LLID from the link RAM back to its read
+address:
+
+```
+clk-to-q   4.26   4.26 u_links.memory.0.0.DOB7
+logic      0.18   6.09 link_rd_addr_LUT4_Z_2_B_LUT4_Z.F
+logic      0.18   6.58 link_rd_addr_LUT4_Z_2.F
+setup      0.17   8.32 u_links.memory.0.0.ADB11
+```
+
+| RTL | MHz | Worst path |
+|---|---:|---|
+| 3d77ce7 | 114.56 | link RAM, `read_walk`, `link_rd_addr` into the link RAM address (8.73 ns) |
+| 8ed0cf5 | 120.21 | link RAM, `link_rd_addr` into the link RAM address (8.32 ns) |
+
+The grant unit's synthesis in the timing run goes from 7,687 to 7,630 LUT4,
+713 to 704 CCU2C and 156 to 153 DPR16X4.
+
+### Tests
+
+| Run on 8ed0cf5 | Result |
+|---|---|
+| `TB_JOBS=2 tb/unit/grant/run.sh` | 23 passed, the three planted scenarios failing as expected. Every scenario log is the same as on 3d77ce7 except for the bench's line numbers and the run times. |
+| `TB_JOBS=2 tb/unit/scrub/run.sh` | 18 passed |
+| `TB_JOBS=2 tb/unit/replay/run.sh` | 85 passed |
+| `TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=3 tb/top/run.sh`, the CI set with all eight shaping scenarios | 32 passed, collide_shape failing as its known miss (26 and 39 of the 100 dual grants of the weight bin) |
+| `bash flow/lint.sh` | clean |
+| `TB_JOBS=1 python3 flow/faults/run.py --ids F014 --jobs 1` | F014 caught by the grant suite |
+| `TB_JOBS=1 TB_BUILD_JOBS=1 python3 flow/faults/run.py --ids F016,F018 --jobs 1 --timeout 2400` | F016 and F018 caught, after a baseline of the three scenarios that passes. F018 fails shape_ecc. |
+
+The rows F014, F016 and F018 anchor on lines that these cuts did not change,
+so the table was not edited. No row anchors on the profile table.
+
+The shaping scenarios were run once, inside the CI set, and not again on
+their own. The grant unit was timed on seeds 1 and 2 only, and the placement
+of the whole design was not run, so the gain on the device is not measured.
+The collide_shape figures of 3d77ce7 were not taken, so its 26 and 39 dual
+grants are compared only with the known-miss entry of d8d41be.
+
+## The area cuts together on the full device
+
+At 3d77ce7 the design packed 83,772 TRELLIS_COMB of 83,640, and the static
+placer stopped on all four seeds ("Unable to find legal placement for all
+cells"). The cuts of the six sections above were merged at a86d36a. Each keeps
+its module's ports and cycles, shown side by side against the 3d77ce7 module,
+so the merged line carries no behaviour of its own. `flow/synth.sh` and
+`make pnr-seeds SEEDS="1 2 3 4"` give:
+
+| | 3d77ce7 | a86d36a |
+|---|---:|---:|
+| LUT4 | 64,674 | 48,798 |
+| CCU2C | 5,977 | 5,477 |
+| TRELLIS_DPR16X4 | 1,157 | 1,337 |
+| TRELLIS_COMB packed | 83,772 (100.2 %) | 67,960 (81.3 %) |
+
+The chase gives most of it (about 2,000 sites a slice), then the free list
+(848), the grant channels, fresh maps and record merge (637), the enqueue unit
+and scheduler (401), the grant pipeline (198) and the calendar and profile
+table (111).
+
+`flow/unit_budget.sh a86d36a` puts the allocator and scheduler of slice 0 at
+7,411 LUT4, 684 CCU2C and 262 TRELLIS_DPR16X4, against 8,933 LUT4, 622 CCU2C
+and 144 DPR16X4 in release 1.0 (*Allocator and scheduler baseline of release
+1.0*). Counted in sites (LUT4, twice the CCU2C and six times the DPR16X4) that
+is 10,351 against 11,041. Part of the LUT4 moved into distributed RAM, so the
+sites are the fairer figure, and both are under the limit of a tenth.
+
+The four seeds route with no hold violation and 26 crossings bounded, but
+`alloc_clk` did not improve:
+
+| Seed | `alloc_clk` MHz | Worst path |
+|---:|---:|---|
+| 1 | 67.54 | |
+| 2 | 68.05 | scheduler ring count, grant outcome, scheduler slot, merge ask, offer, P merge, chase merge pick, into `merge_llid` (14.69 ns, 18 LUT levels, routing 11.24 ns) |
+| 3 | 60.59 | S2 lent compare, deficit cover, grants and join into `outcome` (16.50 ns, 18 LUT levels) |
+| 4 | 65.54 | free list `starving_fetch` (15.26 ns) |
+
+The out-of-context grant unit reaches 88 to 97 MHz with the same RTL, and its
+S2 paths map to about ten LUT levels there. Without a delay target, ABC maps
+the whole design at its least delay and then recovers area on every path up
+to that delay. The flat design's deepest path sets it at 8,107 ps in ABC's
+model against 4,509 ps for the grant unit alone, so the allocator's loops were
+mapped up to 18 levels deep. Mapping against a target changes this
+(`abc9 -W 300 -D 4600` in place of the `abc9 -W 300` of `synth_ecp5`'s
+map_luts step; ABC reaches 5,999 ps):
+
+| a86d36a, seeds 1 and 2 | LUT4 | TRELLIS_COMB | `alloc_clk` MHz |
+|---|---:|---:|---|
+| no target (flow) | 48,798 | 67,960 | 67.54, 68.05 |
+| `-D 4600` | 49,670 | 68,764 | 70.06, 71.32 |
+
+With the target, the worst path of every slice on both seeds is the profile
+read. The weight table's block RAM output (4.26 ns, no output register) goes
+through the index check of four LUT levels into the profile table's read
+address, then the table's distributed RAM and its bank multiplexer into
+`s1_mantissa` or `s1_rate` (14.27 ns on seed 1). The check was on the address
+only to read profile 0 for a failed index. Profile 0 is never written and
+reads as zero, so the table now reads the raw index and S1 zeroes the profile
+of a failed one, which gives the same registers.
+
+The wider targets of the same idea gave almost nothing on the shaping RTL of
+3d77ce7 (`-D 10000`: 64,435 LUT4, `-D 13000`: 64,249, against 64,674), so
+area comes from the RTL and not from the mapping.
+
+The scheduler ring's staging circle had moved into distributed RAM (258430f),
+and its write data made paths of 14.1 to 14.4 ns on seed 2. It is back in
+flip-flops for about 100 sites a slice.
+
+## Four seeds with the delay target and the profile read
+
+`make pnr-seeds SEEDS="1 2 3 4"` on 40f7570, which adds the profile read at
+the raw index, the LUT mapping against 4,600 ps and the scheduler's staging
+registers back in flip-flops to a86d36a, packs 69,478 TRELLIS_COMB (83 %).
+Every seed meets every clock, with no hold violation and 26 crossings
+bounded:
+
+| Seed | `alloc_clk` MHz | Worst slice path |
+|---:|---:|---|
+| 1 | 76.06 | free list recycle bank write data, port 0 (13.15 ns) |
+| 2 | 75.19 | S1 shadow word into S2, port 3 |
+| 3 | 75.71 | chase `merge_llid`, port 2 (13.21 ns) |
+| 4 | 75.47 | shadow table write data, port 1 (13.25 ns) |
+
+The deepest LUT path of the flat netlist fell from 17 levels to 12. The
+clean-clone CI run of 40f7570 passed all seven stages in 1,400 s: unit suites
+11 of 11 (grant 25 of 25), the top-level CI set 33 passed with no known miss
+(collide_shape passes since the chase read limit was fixed), and 16 of 16
+planted faults caught.
+
+On the shaping line, 499f7c7 adds the rule that a parking offer starts no
+chase read, which lets the full-length shape_mix pass. Its clean-clone CI run
+passed all seven stages in 1,176 s. Placed on four seeds, seed 1 reaches
+`alloc_clk` 76.30 MHz but misses `tx_clk_l` at 147.43 MHz of 150, and seed 2
+meets every clock at 77.27 MHz. Seeds 3 and 4 had not finished when this
+record was written.
