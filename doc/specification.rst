@@ -594,7 +594,9 @@ of the two limits applies. An unshaped LLID has no bucket limit.
 
    * - Bucket of a shaped LLID at write-back
      - Descriptors held at most
-   * - not above zero, so the LLID parks
+   * - not above zero, and the offer parks the LLID
+     - no new read
+   * - not above zero, and the LLID stays on the ring
      - 2
    * - above zero
      - 3
@@ -602,10 +604,52 @@ of the two limits applies. An unshaped LLID has no bucket limit.
        with nothing cached above the 1,023 quanta of the largest frame
      - 4
 
-A parked LLID therefore keeps only what fits in its cache, and its context is
-empty after one merge slot, as for a spent LLID. An LLID whose bucket is above
-zero grants at least once more before it can park, and at least twice when the
-bucket covers its head.
+An LLID whose bucket is above zero grants at least once more before it can
+park, and at least twice when the bucket covers its head. When it parks, what
+the earlier offers asked for therefore fits in its cache, and the offer that
+parks it starts no read of its own. Its context then empties after one merge
+slot, as for a spent LLID.
+
+The context of a parked LLID must be free 18 cycles after the park, plus the
+cycles lost to other work. Cycle 0 is the park's write-back, in which the PARKED
+outcome goes to the scheduler. The last request for the LLID came from an
+earlier offer, at cycle -1 at the latest (an LLID alone on the ring). At most
+two of its descriptors are outside the cache, so at most three reads are left:
+a link-only read of the holder and two descriptor reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycle at the latest
+   * - Last request sized, context allocated or extended
+     - 0
+   * - Link read and two descriptor reads, one a cycle along the chain
+     - 1 to 3
+   * - Last read returns
+     - 4
+   * - Last descriptor lands
+     - 5
+   * - Context asks for a merge slot
+     - 6
+   * - Merge request registered
+     - 7
+   * - Scheduler held, after four cycles of waiting
+     - 11
+   * - Merge slot injected, after the other three contexts take theirs
+     - 14
+   * - Merge slot in S3, descriptors taken
+     - 18
+   * - Context free
+     - 19
+
+A cycle is lost, and every later step moves by one, when the context has a
+read due and port B serves another context or the free list, when port B
+holds a read for a second cycle, or when the scheduler is held for merges and
+the free cycle goes to a scrub, a host read-back or a view hold. A parking
+offer that started reads would move the allocation to cycle 1 and the bound to
+19 cycles, and those reads would wait behind the other contexts as well.
 
 Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and
@@ -1441,9 +1485,14 @@ entry clears the parked bit, starts the deficit at the weight as a JOIN does
 and then grants as any offer. It can park the LLID again. Each parked LLID has
 exactly one release, so the LLID is on the ring at most once.
 
-The chase limits its reads by the bucket as well as by the deficit and takes
-the lower limit (`Chase`_). A parked LLID's bucket is not above zero, so its
-limit is 2 and it holds no chase context through its wait.
+The offer that parks an LLID starts no chase read, and the offers in flight
+behind it start none either. The limits of the earlier offers (`Chase`_) leave
+no more outside the cache than one merge slot takes, so the LLID holds no chase
+context through its wait, and its context is free within the bound that
+`Chase`_ derives. A parked LLID whose cache was left empty is granted later
+after its release. Its RELEASE offer finds nothing to grant, asks the chase for
+reads and reports STAY, or SPENT when every context is busy, and the LLID is
+granted at its next offer.
 
 The grant-pipeline model's shaped run (*Model checks of the hand-off and the
 grant pipeline*, grant_park) settles these rules, and the RTL must keep them:

@@ -2143,13 +2143,15 @@ module grant_pipe
   );
 
   // S3: read credit for the chase
+  // The offer that parks an LLID asks for no reads. Reads it started would
+  // wait behind the other contexts and keep the parked LLID's context.
   chase #(
     .CONTEXTS       (CONTEXTS)
   ) u_chase (
     .clk            (clk),
     .rst            (rst),
     .clear          (flushing || state != RUN),
-    .req_valid      (s3_chase),
+    .req_valid      (s3_chase && !park_event),
     .req_llid       (s3_llid),
     .req_queued     (s3_enq_cnt - s3_entry.deq_cnt),
     .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
