@@ -12,13 +12,14 @@
 `define SHAPE_BUCKET_TABLE(p)    `SHAPE_SLICE(p).u_grant.u_bucket_table
 `define SHAPE_LINK_TABLE(p)      `SHAPE_SLICE(p).u_grant.u_calendar.u_links
 `define SHAPE_WEIGHT_TABLE(p)    `SHAPE_SLICE(p).u_scheduler.weight_table
+`define SHAPE_GRANT(p)           `SHAPE_SLICE(p).u_grant
 `define SHAPE_CHASE(p)           `SHAPE_SLICE(p).u_grant.u_chase
 `endif
 
 localparam int CHASE_CONTEXTS   = 4;
-// A parked LLID's context empties after one merge slot, which the chase asks
-// for within a few cycles of the park
-localparam int CONTEXT_GRACE    = 16;
+// A parked LLID's context must be free 18 cycles after the park, plus one
+// cycle for each cycle that its reads or its held merge slot lose to other work
+localparam int CONTEXT_BOUND    = 18;
 
 longint probe_parks [4];
 longint probe_releases [4];
@@ -40,6 +41,7 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
   bit     on_ring [1024];
   bit     parked [1024];
   longint parked_at [1024];
+  longint context_lost [1024];
   longint cycle = 0;
   int     parked_count = 0;
 
@@ -57,6 +59,20 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
   endfunction
 
   initial forget();
+
+  // Find whether a context lost this cycle to port B or to the merge slot
+  function automatic bit context_lost_now(input int k);
+    bit reads_due;
+    bit read_lost;
+    bit merge_lost;
+
+    reads_due  = `SHAPE_CHASE(p).credit[k] != '0 || `SHAPE_CHASE(p).link_only_next[k];
+    read_lost  = (reads_due && !`SHAPE_CHASE(p).issued[k])
+                 || (`SHAPE_CHASE(p).reading[k] && !`SHAPE_CHASE(p).rd_valid);
+    merge_lost = !reads_due && !`SHAPE_CHASE(p).reading[k] && !`SHAPE_CHASE(p).landing[k]
+                 && `SHAPE_GRANT(p).merge_hold && !`SHAPE_GRANT(p).p_merge;
+    return read_lost || merge_lost;
+  endfunction
 
   always @(posedge `SHAPE_SLICE(p).alloc_clk) begin
     int llid;
@@ -78,6 +94,7 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
         if (parked[llid]) ring_miss($sformatf("llid %0d parked twice", llid));
         parked[llid] = 1'b1;
         parked_at[llid] = cycle;
+        context_lost[llid] = 0;
         parked_count++;
         on_ring[llid] = 1'b0;
       end
@@ -111,14 +128,17 @@ for (genvar p = 0; p < 4; p++) begin : g_shape_probe
 
       if (parked_count > probe_parked_max[p]) probe_parked_max[p] = parked_count;
 
-      // No chase context may hold a parked LLID past its merge slot
+      // No chase context may hold a parked LLID past its bound
       for (int k = 0; k < CHASE_CONTEXTS; k++) begin
         llid = int'(`SHAPE_CHASE(p).owner[k]);
-        if (`SHAPE_CHASE(p).busy[k] && parked[llid] && cycle - parked_at[llid] > CONTEXT_GRACE) begin
-          probe_context_misses[p]++;
-          if (probe_context_misses[p] <= 5)
-            fail($sformatf("port %0d: chase context %0d holds llid %0d, parked %0d cycles ago",
-                           p, k, llid, cycle - parked_at[llid]));
+        if (`SHAPE_CHASE(p).busy[k] && parked[llid] && cycle > parked_at[llid]) begin
+          if (context_lost_now(k)) context_lost[llid]++;
+          if (cycle - parked_at[llid] > CONTEXT_BOUND + context_lost[llid]) begin
+            probe_context_misses[p]++;
+            if (probe_context_misses[p] <= 5)
+              fail($sformatf("port %0d: chase context %0d holds llid %0d, parked %0d cycles ago with %0d lost",
+                             p, k, llid, cycle - parked_at[llid], context_lost[llid]));
+          end
         end
       end
     end

@@ -1620,31 +1620,55 @@ module tb_grant;
     end
   end
 
-  // Check that no chase context holds a parked LLID past its merge slot
-  // Only the parkers case fails on a miss. Elsewhere the park's own reads
-  // meet store refusals and other merges, so the longest hold is reported.
-  localparam int CONTEXT_GRACE = 16;
+  // Check that no chase context holds a parked LLID past its bound
+  // The context must be free 18 cycles after the park, plus one cycle for
+  // each cycle that its reads or its held merge slot lose to other work.
+  localparam int CONTEXT_BOUND = 18;
 
   int parked_at [NUM_LLID];
+  int context_lost [NUM_LLID];
   int parks_seen = 0;
   int context_misses = 0;
   int context_longest = 0;
+  int context_net_longest = 0;
+
+  // Find whether a context lost this cycle to port B or to the merge slot
+  function automatic bit context_lost_now(input int k);
+    bit reads_due;
+    bit read_lost;
+    bit merge_lost;
+
+    reads_due  = u_grant.u_chase.credit[k] != '0 || u_grant.u_chase.link_only_next[k];
+    read_lost  = (reads_due && !u_grant.u_chase.issued[k])
+                 || (u_grant.u_chase.reading[k] && !u_grant.u_chase.rd_valid);
+    merge_lost = !reads_due && !u_grant.u_chase.reading[k] && !u_grant.u_chase.landing[k]
+                 && u_grant.merge_hold && !u_grant.p_merge;
+    return read_lost || merge_lost;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst && started && outcome_valid && outcome == OUT_PARKED) begin
       parked_at[int'(outcome_llid)] = period;
+      context_lost[int'(outcome_llid)] = 0;
       parks_seen++;
     end
     if (!rst && started && !flushing) begin
       for (int k = 0; k < 4; k++) begin
         int llid;
+        int held;
         llid = int'(u_grant.u_chase.owner[k]);
-        if (u_grant.u_chase.busy[k] && park_state[llid] == AWAY_PARKED) begin
-          if (period - parked_at[llid] > context_longest) context_longest = period - parked_at[llid];
-          if (period - parked_at[llid] > CONTEXT_GRACE) context_misses++;
-          if (period - parked_at[llid] > CONTEXT_GRACE && backlog_parkers && context_misses <= 5)
-            fail($sformatf("chase context %0d holds llid %0d, parked %0d cycles ago", k, llid,
-                           period - parked_at[llid]));
+        held = period - parked_at[llid];
+        if (u_grant.u_chase.busy[k] && park_state[llid] == AWAY_PARKED && held > 0) begin
+          if (context_lost_now(k)) context_lost[llid]++;
+          if (held > context_longest) context_longest = held;
+          if (held - context_lost[llid] > context_net_longest)
+            context_net_longest = held - context_lost[llid];
+          if (held > CONTEXT_BOUND + context_lost[llid]) begin
+            context_misses++;
+            if (context_misses <= 5)
+              fail($sformatf("chase context %0d holds llid %0d, parked %0d cycles ago with %0d lost",
+                             k, llid, held, context_lost[llid]));
+          end
         end
       end
     end
@@ -2046,8 +2070,8 @@ module tb_grant;
              follows, redos);
     $display("parking: %0d nodes parked, %0d released by the grant side, at most %0d parked at once",
              parks, unparks, parked_most);
-    $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d cycles past %0d",
-             parks_seen, context_longest, context_misses, CONTEXT_GRACE);
+    $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d without the lost ones, %0d cycles past %0d and the lost",
+             parks_seen, context_longest, context_net_longest, context_misses, CONTEXT_BOUND);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);
