@@ -610,8 +610,8 @@ the earlier offers asked for therefore fits in its cache, and the offer that
 parks it starts no read of its own. Its context then empties after one merge
 slot, as for a spent LLID.
 
-The context of a parked LLID must be free 18 cycles after the park, plus the
-cycles lost to other work. Cycle 0 is the park's write-back, in which the PARKED
+The context of a parked LLID is held for at most 18 cycles after the park,
+plus the cycles lost to other work. Cycle 0 is the park's write-back, in which the PARKED
 outcome goes to the scheduler. The last request for the LLID came from an
 earlier offer, at cycle -1 at the latest (an LLID alone on the ring). At most
 two of its descriptors are outside the cache, so at most three reads are left:

@@ -226,3 +226,50 @@ Ports 1 to 3 of shape_alone read the same 195,338 quanta as port 0, and ports 2 
 The grant unit suite (`tb/unit/grant/run.sh`) on 242b314 passed 25 of 25. The top-level CI set (`TB_BUILD=build/tb TB_JOBS=2 TB_BUILD_JOBS=2 tb/top/run.sh`, two jobs because shape_mix still ran beside it) on 242b314 passed 32 scenarios, and collide_shape passed while it was listed as a known miss, with 100 and 101 dual grants in the weight bin of ports 0 and 1 against 29 and 32 before, which the script counts as a failure. The same scenario reaches 26 and 39 on 8859f69 and 100 and 100 on bcbe0a0, so the chase limit of 95f0ca0 is what keeps the shaped LLID's queue from emptying, and collide_shape is taken off the list of known misses.
 
 Not run: synthesis, place and route and the netlist runs of the new hold. The hold adds a 3-bit counter and one OR term to the scheduler's hold input, and its timing was not measured.
+
+## No chase read from a parking offer
+
+On 242b314 the offer that parked a shaped LLID still asked the chase for up to two descriptors, the limit of 2 for a bucket not above zero. Those reads were sized after the park, waited for port B behind the chains of the other contexts, and then needed a merge slot of their own, so shape_mix at full length held LLIDs 48, 456 and 14 in a context for 17 and 18 cycles after their parks. The 16 cycles that the testbench allowed were its own figure, and the *Specification* gave no bound.
+
+846ee21 gates the chase request of S3 with the park, `.req_valid (s3_chase && !park_event)` in `grant_pipe.sv`, so the parking offer starts no read, as the offers in flight behind it already did. What the context still holds was asked for by earlier offers, whose limits leave at most two descriptors outside the cache. The *Specification* (Chase) now derives the bound from the last request at cycle -1: three reads on cycles 1 to 3, the landing on cycle 5, the merge request on cycle 7, the scheduler held from cycle 11, the merge slot after the other three contexts on cycle 14, and the take in S3 on cycle 18. Every cycle that the context's reads lose to port B or its held merge slot loses to a scrub, read-back or view hold adds one. A parking offer that reads gives 19 cycles with nothing lost. The cost is that a parked LLID whose cache was left empty grants nothing at its RELEASE offer and is granted at its next one.
+
+082cf09 makes both probes check that bound. Each keeps a count of lost cycles per parked LLID from the chase's `credit`, `link_only_next`, `issued`, `reading`, `landing` and `rd_valid` and the pipeline's `merge_hold` and `p_merge`, and reports a miss when a context is still busy more than 18 cycles plus that count after the park. Because lost cycles are now counted, every grant unit case fails on a miss, not only `backlog1-parkers`. With this check, the grant unit suite on the RTL of d729bdf (built from an export of that commit with the testbench of 082cf09) passed 24 of 25, and `events` failed with
+
+```
+  ERROR period 32402: chase context 3 holds llid 3, parked 19 cycles ago with 0 lost
+  parking: 3786 parks, a parked llid in a chase context for at most 19 cycles, 19 without the lost ones, 1 cycles past 18 and the lost
+```
+
+`events` is therefore the short case that fails on the old rule and passes on the new one, and no new case was added. `backlog1-parkers` passes on both, with a longest hold of 16 cycles before and 11 after.
+
+| Grant unit case, seed 1 | Longest hold, d729bdf | Less lost cycles, d729bdf | Longest hold, 846ee21 | Less lost cycles, 846ee21 |
+|---|---|---|---|---|
+| backlog1-parkers | 16 | 16 | 11 | 10 |
+| shape | 18 | 17 | 15 | 13 |
+| shape-alone | 13 | 11 | 11 | 10 |
+| calendar | 23 | 16 | 11 | 11 |
+| events | 19, FAIL | 19 | 14 | 13 |
+| backlog1-peak | 6 | 6 | 6 | 6 |
+
+The grant unit suite (`tb/unit/grant/run.sh`) passed 25 of 25 on 082cf09. On 846ee21, seeds 2 to 6 of `events` held a parked LLID at most 14 to 16 cycles, and 18 to 21 on d729bdf, none past the bound.
+
+The grant unit out of context at 100 MHz on seed 1 (`OOC_SEED=1 flow/ooc/run_ooc.sh grant_pipe clk 100 ...` with the file list of the release run) reached 88.75 MHz on d729bdf, on the path from `s1_llid` to `s2_total`, and 95.31 MHz with the gate of 846ee21 (before its comment was added), on the path from `s3_nodes_pick` to the dequeue table's write data. The gate sits behind flops ahead of the chase's request sizing, so the difference is placement. The unit grew from 5,162 to 5,172 LUT4 and from 613 to 614 CCU2C, with 2,728 flip-flops on both.
+
+The grant-pipeline model still plans a burst with a limit of 2 in its parking branch. A copy without that burst, whose cover became an LLID that parks with its chase under way, ran as grant_park with one thread (`MODEL_THREADS=1 MODEL_TIME_LIMIT=1200 model/run.sh grant_park`) and was stopped at 1,200 s after 1,350,000 states with 98,653 still queued and no error reported, against 890,910 states in all for the committed model. It was not committed, and the model check of the new rule is still open.
+
+The top-level CI set (`TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=3 tb/top/run.sh`) on 082cf09 passed 33 of 33 with no known misses, and shape_parked reported no context miss on any port. The planted faults F004, F015 and F017 (`python3 flow/faults/run.py --ids F004,F015,F017 --jobs 1`) were all caught, by `backlog1-parkers`, `shape` and `events`, on lines that the change left in place.
+
+`TB_JOBS=3 TB_BUILD_JOBS=3 make shaping-rates` on 082cf09 passed the reference model's rate runs (122 passed) and shape_slow, shape_fast, shape_alone and shape_mix at full length, and failed shape_parked.
+
+| Full-length run | 242b314 | 082cf09 |
+|---|---|---|
+| shape_mix | FAIL, 10 context cycles past 16 | PASS, 324,796 of 324,796 delivered, no context miss, 753 s |
+| shape_alone | PASS | PASS, 83,998 delivered |
+| shape_fast | PASS | PASS, port 0 no drop |
+| shape_slow | PASS | PASS |
+| shape_parked | not run | FAIL, 2 bench errors, no context miss |
+
+shape_parked fails on ports 0 and 1 with `TB ERROR at 4068756.4 ns: port 0: LATE_RESTAMPS 4, the sweep was late` and the same on port 1, where one backlogged LLID is alone on the ring beside four slow parked LLIDs. The same scenario at full length on the RTL and testbench of d729bdf (`tb/top/run.sh --long shape_parked` from an export of that commit) fails in the same way with the same figures, so the failure comes before this change. It is the lone backlogged LLID that stops the restamp sweep, as found with `sweep` above, and it is left open.
+
+Not run on 082cf09: the replay unit suite, synthesis of the whole design, place and route and the netlist runs. The scrub unit suite passed 18 of 18, and the grant unit suite passed 25 of 25.
+
