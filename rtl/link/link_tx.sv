@@ -29,7 +29,9 @@ module link_tx
   // Three cycles per block
   // The read request is a flop set for the first cycle of every block, and
   // the FIFO ignores it while empty. This keeps the request off the LUTs in
-  // front of the record FIFO's RAM.
+  // front of the record FIFO's RAM. The reset is left off the request
+  // because the FIFO's own reset already holds it empty and its pointer
+  // clear, and the shared reset net spans both slices of a side.
   logic [1:0] phase;
   logic       take_slot;
 
@@ -39,19 +41,30 @@ module link_tx
     take_slot <= tx_rst || phase == 2'd2;
   end
 
+  assign fifo_rd_en = take_slot;
+
+  // Register the FIFO head every cycle
+  // The block RAM's output has no register of its own, so this flop takes
+  // the long clock-to-output alone and the route to the CRC trees starts
+  // from fabric. It holds the head taken at the end of a block's first cycle
+  // through the second.
+  record_t head;
+
+  always_ff @(posedge tx_clk) begin
+    head <= fifo_rd_data;
+  end
+
   // Take the next record at the start of each block
   record_t staged;
   logic    staged_valid;
 
-  assign fifo_rd_en = take_slot && !tx_rst;
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst)         staged_valid <= 1'b0;
+    else if (take_slot) staged_valid <= !fifo_rd_empty;
+  end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
-      staged_valid <= 1'b0;
-    end else if (take_slot) begin
-      staged_valid <= !fifo_rd_empty;
-      staged       <= fifo_rd_data;
-    end
+    if (phase == 2'd1) staged <= head;
   end
 
   // Compute the CRC-8 as fixed XOR trees
@@ -61,7 +74,7 @@ module link_tx
     localparam logic [39:0] MASK = crc_mask(3'(j));
 
     always_ff @(posedge tx_clk) begin
-      if (phase == 2'd1) crc[j] <= ^(staged & MASK);
+      if (phase == 2'd1) crc[j] <= ^(head & MASK);
     end
   end
 
