@@ -11,7 +11,10 @@ const
   -- The shaped run sets SHAPING to 1 and SCRUB to 0
   SCRUB: 1;
   SHAPING: 0;
-  PARK_LIMIT: 2;
+  -- A parked llid holds at most what the RTL's dequeue entry caches, and its
+  -- last read lands this many cycles after the park, lost cycles excepted
+  PARK_HOLD: 2;
+  PARK_RETURN: 4;
 
 type
   node_t: scalarset(NODES);
@@ -143,6 +146,10 @@ var
   -- eligibility calendar, as the set of parked llids
   calendar: array [llid_t] of boolean;
 
+  -- cycles from the park on while a parked llid has reads out, less the
+  -- cycles that its reads lost
+  park_age: array [llid_t] of 0..PARK_RETURN;
+
   -- grants seen by the packers
   granted: array [llid_t] of seq_t;
 
@@ -196,25 +203,35 @@ begin
   return LLIDS;
 end;
 
-function chase_busy(l: llid_t): boolean;
+function burst_due(l: llid_t): boolean;
 begin
   for i: 0..LLIDS-1 do
     if i < bursts_n then
       if bursts[i].llid = l then return true; end;
     end;
   end;
+  return false;
+end;
+
+function reads_out(l: llid_t): boolean;
+begin
   if pipe1_valid then
     if pipe1.llid = l then return true; end;
   end;
   if pipe2_valid then
     if pipe2.llid = l then return true; end;
   end;
+  return burst_due(l);
+end;
+
+function chase_busy(l: llid_t): boolean;
+begin
   for i: 0..RETURNS-1 do
     if i < returns_n then
       if returns[i].llid = l then return true; end;
     end;
   end;
-  return false;
+  return reads_out(l);
 end;
 
 -- Count the descriptors of an llid that are cached or on their way
@@ -290,6 +307,14 @@ function s2_may_park(open0: boolean; open1: boolean): boolean;
 begin
   if SHAPING = 0 | !s2_grants() then return false; end;
   return open0 | open1 | s2.kind != OFFER_PLAIN;
+end;
+
+-- Release only an llid whose reads have landed. A release in the RTL waits
+-- for the due tick, so its offer meets reads still out only after they lost
+-- cycles, and releasing earlier tripled the shaped run.
+function releasable(l: llid_t): boolean;
+begin
+  return calendar[l] & !reads_out(l);
 end;
 
 -- Enqueue takes no descriptor in a cycle that brings it a drain
@@ -579,6 +604,7 @@ begin
   undefine pipe2;
   undefine returns;
   returns_n := 0;
+  undefine park_age;
 end;
 
 procedure clear_scheduler();
@@ -600,7 +626,7 @@ begin
 end;
 
 procedure cover_shaping(found_parked, parked_behind, parked_alone, parked_again, joined_parked,
-                        parked_chase, released_granted, release_join, release_rejoin,
+                        released_granted, release_join, release_rejoin,
                         release_spent, release_drained: boolean);
 begin
   cover "offer in flight finds the llid parked" found_parked;
@@ -608,12 +634,18 @@ begin
   cover "llid alone on the ring parks" parked_alone;
   cover "released llid parks again" parked_again;
   cover "joining llid parks without a grant" joined_parked;
-  cover "parking llid starts a chase" parked_chase;
   cover "released llid granted" released_granted;
   cover "release meets a join at the ring tail" release_join;
   cover "release meets a rejoin at the ring tail" release_rejoin;
   cover "release meets a spent outcome" release_spent;
   cover "release meets a drained outcome" release_drained;
+end;
+
+procedure cover_parked_reads(reading, waits, bound: boolean);
+begin
+  cover "llid parks with its reads still out" reading;
+  cover "parked llid's read waits" waits;
+  cover "parked llid's reads run to the bound" bound;
 end;
 
 startstate
@@ -622,7 +654,8 @@ begin
     cover_scrub(true);
   end;
   if SHAPING = 0 then
-    cover_shaping(true, true, true, true, true, true, true, true, true, true, true);
+    cover_shaping(true, true, true, true, true, true, true, true, true, true);
+    cover_parked_reads(true, true, true);
   end;
   clear_tables();
   clear_chase();
@@ -642,7 +675,7 @@ end;
 ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_b: boolean; spent: boolean;
         bucket: bucket_t; pick: pick_t do
   rule "cycle"
-    (pick = 0 | calendar[pick - 1]) & (bucket = 0 | (!spent & s2_may_park(open0, open1)))
+    (pick = 0 | releasable(pick - 1)) & (bucket = 0 | (!spent & s2_may_park(open0, open1)))
     & (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | (SCRUB = 1 & !quiet)) & (port_b | bursts_n > 0)
     & ((!open0 & !open1 & !spent) | s2_grants()) & (!spent | open0 | open1)
     & (!flushing | (arrive = LLIDS & scrub = LLIDS & pick = 0 & !open0 & !open1
@@ -674,9 +707,11 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     found: boolean;
     conform: boolean;
     release: choice_t;
+    waits: array [llid_t] of boolean;
     -- cover flags
     found_parked, parked_behind, parked_alone: boolean;
-    parked_again, joined_parked, parked_chase, released_granted: boolean;
+    parked_again, joined_parked, released_granted: boolean;
+    parked_reading, parked_read_waits, parked_read_bound: boolean;
   begin
     conform := bucket = 0;
     release := (pick = 0) ? LLIDS : pick - 1;
@@ -685,8 +720,10 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     parked_alone := false;
     parked_again := false;
     joined_parked := false;
-    parked_chase := false;
     released_granted := false;
+    parked_reading := false;
+    parked_read_waits := false;
+    parked_read_bound := false;
     s3_next_valid := false;
     undefine s3_next;
     s0_valid := false;
@@ -709,6 +746,14 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       if busy[arrive] then
         link_target_valid := true;
         link_target := tail[arrive];
+      end;
+    end;
+
+    -- Note the llids whose reads lose this cycle
+    for k: llid_t do
+      waits[k] := burst_due(k);
+      if waits[k] then
+        waits[k] := !(port_b & return_room() & bursts[0].llid = k);
       end;
     end;
 
@@ -816,15 +861,13 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
           s3_next.outcome := DRAINED;
           s3_next.cnt := entry.deq_cnt;
         elsif !conform & (grant0 | grant1 | s2.kind != OFFER_PLAIN) then
-          -- Park, and chase only what the cache holds
+          -- Park without a chase request. Reads that earlier offers started go on.
           parked_behind := s1_valid & s1.llid = l & s1.kind = OFFER_PLAIN;
           parked_alone := ring_n = 1;
           parked_again := s2.kind = OFFER_RELEASE;
           joined_parked := s2.kind = OFFER_JOIN & !grant0 & !grant1;
           entry.parked := true;
           s3_next.outcome := PARK;
-          plan_burst(l, new_read_valid & new_read.llid = l, PARK_LIMIT, entry, new_burst, new_burst_valid);
-          parked_chase := new_burst_valid;
         else
           released_granted := s2.kind = OFFER_RELEASE & (grant0 | grant1);
           if spent & (grant0 | grant1) then
@@ -968,7 +1011,7 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     -- Cover the shaped outcome
     if SHAPING = 1 then
       cover_shaping(found_parked, parked_behind, parked_alone, parked_again, joined_parked,
-                    parked_chase, released_granted,
+                    released_granted,
                     release != LLIDS & join_valid & join.kind = OFFER_JOIN,
                     release != LLIDS & join_valid & join.kind = OFFER_REJOIN,
                     release != LLIDS & s3_valid & s3.outcome = SPENT,
@@ -1007,8 +1050,34 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     pipe1 := new_read;
 
     if new_burst_valid then
+      if table[new_burst.llid].parked then
+        error "parked llid starts a chase read";
+      end;
       bursts[bursts_n] := new_burst;
       bursts_n := bursts_n + 1;
+    end;
+
+    -- Age the reads of parked llids
+    for k: llid_t do
+      if !table[k].parked | !reads_out(k) then
+        undefine park_age[k];
+      else
+        if isundefined(park_age[k]) then
+          park_age[k] := 0;
+          parked_reading := true;
+        end;
+        if waits[k] then
+          parked_read_waits := true;
+        elsif park_age[k] = PARK_RETURN then
+          error "parked llid reads past its bound";
+        else
+          park_age[k] := park_age[k] + 1;
+          parked_read_bound := park_age[k] = PARK_RETURN;
+        end;
+      end;
+    end;
+    if SHAPING = 1 then
+      cover_parked_reads(parked_reading, parked_read_waits, parked_read_bound);
     end;
 
     for k: llid_t do
@@ -1118,5 +1187,5 @@ invariant "parked llid is in the calendar or on its way back"
 
 invariant "parked llid holds no chase context"
   forall l: llid_t do
-    table[l].parked -> descriptors_held(l) <= PARK_LIMIT
+    table[l].parked -> descriptors_held(l) <= PARK_HOLD
   end;
