@@ -36,18 +36,21 @@ derive_park() {
   local source=$root/model/grant_pipe.m
   local target=$out/grant_park.m
   local edits=(SHAPING:1 SCRUB:0)
-  local script=() name value
-  local stall='cover "chase read waits for return buffer space"'
+  local script=() name value cover
 
   # Take 3 nodes for the liveness proof, which does not end within 30 min at 4.
-  # The return buffer stall needs 4 nodes, so its cover goes too.
+  # The return buffer stall needs 4 nodes, and so does a burst that ends short
+  # of the tail now that a parking offer starts none, so both covers go too.
   if [ $liveness -eq 1 ]; then
     edits+=(NODES:3)
-    if [ "$(grep -c "^ *$stall" "$source")" -ne 1 ]; then
-      echo "model: grant_park: return buffer cover not found once in $source"
-      return 1
-    fi
-    script+=(-e "/^ *$stall/d")
+    for cover in 'cover "chase read waits for return buffer space"' \
+                 'cover "burst starts at the known next node"'; do
+      if [ "$(grep -c "^ *$cover" "$source")" -ne 1 ]; then
+        echo "model: grant_park: $cover not found once in $source"
+        return 1
+      fi
+      script+=(-e "/^ *$cover/d")
+    done
   fi
 
   for edit in "${edits[@]}"; do
