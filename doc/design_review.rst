@@ -474,8 +474,9 @@ recorded but not met.
      - A parked bit in the dequeue word, forwarded like the active bit. An
        offer that finds it set grants nothing and reports no outcome, and
        the offer of the release's ring entry clears it.
-     - Grant-pipeline model, shaped run grant_park (run record *Model
-       checks of the hand-off and the grant pipeline*). Top-level
+     - Grant-pipeline model, shaped run grant_park, with the RTL's rule
+       that a parking offer starts no chase read (run record *Model checks
+       of the hand-off and the grant pipeline*, Parked outcome). Top-level
        scenario ``shape_alone`` (one shaped LLID alone on the ring parking
        and released, with the at-most-once check of the ring and calendar on
        every cycle and its rate), and the reference model's parked-outcome

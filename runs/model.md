@@ -2,7 +2,7 @@
 
 Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. The same file, with its constant `SHAPING` set, also models the parked outcome of the field upgrade's per-LLID shaping. That run is called grant_park and is described in its own section below. All run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
 
-You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. For grant_park it takes 3 nodes and drops the cover of the return buffer stall, which needs 4. At 4 nodes the run explored its 890,910 states and then proved 901 of 445,451 liveness constraints in 80 s, a pace that would take hours. You can name single model files as arguments, and `grant_park` for the shaped run, which the script writes to `build/model/grant_park.m` from `model/grant_pipe.m` by setting `SHAPING` to 1 and `SCRUB` to 0. The script fails if either constant is missing. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default), and `MODEL_THREADS` sets the verifier's thread count (all of the machine's threads by default).
+You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. For grant_park it takes 3 nodes and drops two covers that need 4, the return buffer stall and a burst that starts at the known next node. At 4 nodes the run of d5941ce explored its 890,910 states and then proved 901 of 445,451 liveness constraints in 80 s, a pace that would take hours. You can name single model files as arguments, and `grant_park` for the shaped run, which the script writes to `build/model/grant_park.m` from `model/grant_pipe.m` by setting `SHAPING` to 1 and `SCRUB` to 0. The script fails if either constant is missing. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default), and `MODEL_THREADS` sets the verifier's thread count (all of the machine's threads by default).
 
 ## Models
 
@@ -10,7 +10,7 @@ You run them with `make model`, which calls `model/run.sh`. The script first che
 |---|---|---|
 | handoff | Enqueue table, shadow writes, in-order JOIN/REJOIN channel (enqueue to scheduler) and DRAIN channel (grant to enqueue), dequeue table with cache and return buffer, chase reads with trusted and untrusted links, frees by both sides, link-loss flush and pool reset, scrub read and write-back of one store word | 2 LLIDs, 5 nodes, queues of 0 to 4, look-ahead 3, 4 and 2 channel slots |
 | grant_pipe | Scheduler ring with the three-entry offer rule, S0 to S3 with outcomes three cycles after the offer, both channel decisions, dequeue and shadow tables, chase engine reading one node a cycle along the links, read pipeline, return buffer, enqueue arrivals and drains, scrub no-grant offers | 2 LLIDs, 4 nodes, queues of 0 to 4, look-ahead 3, 3 return entries |
-| grant_park | grant_pipe without the scrub offers, with the parked bit, the parked outcome, a calendar of parked LLIDs, releases at the ring tail and a flush with LLIDs parked | as grant_pipe, with a chase limit of 2 for a parking offer |
+| grant_park | grant_pipe without the scrub offers, with the parked bit, the parked outcome, a calendar of parked LLIDs, releases at the ring tail and a flush with LLIDs parked | as grant_pipe, with no chase read from a parking offer and releases only after a parked LLID's reads have landed |
 
 The models check these properties:
 
@@ -77,7 +77,24 @@ The shaped inputs cost the unshaped run about a fifth more processor time for th
 | f28cbc9, before the shaped outcome | 7 min 48 s | 8eda391, 9 min 17 s |
 | f28cbc9, before the shaped outcome | 7 min 55 s | d7c9c15, 9 min 14 s |
 
-Two threads were not tried. At a fifth more than the 304 s recorded below, grant_pipe would miss the limit there by more than before.
+The parking rule of 7ad51fd changed only grant_park (section Size and time below). `MODEL_THREADS=4 make model` on that commit and `MODEL_THREADS=4 model/run.sh --liveness grant_park` on df1f7f2, which only drops a second cover from the 3-node run, gave these figures at a load of 9 to 12. grant_pipe keeps exactly its states and rules fired. Both pipeline runs now list 30 covers, and grant_park has 29 real ones.
+
+| Run | States | Rules fired | Time on 4 threads | Result |
+|---|---|---|---|---|
+| handoff | 3,177,794 | 20,843,108 | 103 s | no error, 14 covers hit |
+| grant_pipe | 1,168,954 | 16,066,914 | 150 s | no error, 14 covers hit |
+| grant_park | 998,044 | 11,446,409 | 178 s | no error, 29 covers hit |
+| grant_park with `--liveness`, 3 nodes | 52,544 | 467,108 | 41 s | no error, 28 covers listed |
+
+```
+model: traces pass
+model: handoff: pass, 3177794 states in 103 s
+model: grant_pipe: pass, 1168954 states in 150 s
+model: grant_park: pass, 998044 states in 178 s
+model: 4 passed, 0 failed
+```
+
+The limit of 300 s applies to each model's check. The whole `make model` took 7 min 49 s of wall time, 431 s of it in the three checks and the rest in rumur and cc, so it is not within five minutes as a whole on 4 threads. Nor was it at d7c9c15, whose three checks took 393 s. The default thread count of `model/run.sh` (all 15 of the machine's threads) was not run. Two threads were not tried. At a fifth more than the 304 s recorded below, grant_pipe would miss the limit there by more than before.
 
 ## What the models leave out
 
@@ -111,10 +128,12 @@ The run adds these properties to those of grant_pipe:
 | Ring and calendar | An LLID is on the ring at most once, in the calendar at most once, and never in both. A parked outcome for an LLID already in the calendar, and a release of an LLID on the ring, are errors. |
 | No grant while parked | A grant of an LLID whose parked bit S2 sees set is an error. |
 | Parked bit | A parked LLID is in the calendar, or its parked outcome is in S3, or its release entry is on the ring or in S1 or S2. An LLID in the calendar is active, parked and has queued descriptors. An idle LLID is never parked. |
-| No chase context | A parked LLID has at most 2 descriptors cached, read or in the return buffer, which is what the dequeue entry's cache holds |
+| No chase context | No chase read starts for an LLID whose parked bit is set, from the offer that parks it or from the offers in flight behind it. Reads that earlier offers started go on, and the last of them lands in the return buffer by the fourth cycle after the parking offer's S2 cycle, plus the cycles in which its reads wait for port B, for return buffer space or behind the other LLID's burst. A parked LLID has at most 2 descriptors cached, read or in the return buffer, which is what the dequeue entry's cache holds. |
 | Progress | A busy LLID is on the ring, in the calendar or draining. Once traffic stops, every parked LLID is released and granted and the pool empties without a deadlock. |
 
-The look-ahead of the model is 3 (`HOLD` and `CHASE_LIMIT`), where the RTL has 4. The limit of 3 for a bucket above zero is therefore the model's own limit and never stops a read, and the limit of 4 for a bucket above the head's quanta cannot be expressed. Only the limit of 2 of a parking offer (`PARK_LIMIT`) is below the look-ahead, and that is the one the model checks. Decision 17 gives the argument for the limit of 4. A parked LLID's returned descriptors stay in the model's return buffer until its release offer merges them, because the model has no merge slots. In the RTL a merge slot moves them into the cache, which has room for them because of the limit of 2.
+The look-ahead of the model is 3 (`HOLD` and `CHASE_LIMIT`), where the RTL has 4. The limit of 3 for a bucket above zero is therefore the model's own limit and never stops a read, and the limit of 4 for a bucket above the head's quanta cannot be expressed. Decision 17 gives the argument for the limit of 4. A parked LLID's returned descriptors stay in the model's return buffer until its release offer merges them, because the model has no merge slots. In the RTL a merge slot moves them into the cache, which has room for them because a parked LLID holds at most 2 (`PARK_HOLD`).
+
+The bound of 4 cycles (`PARK_RETURN`) is the read part of the context bound in the specification (section Chase), counted in the model's own cycles. The model takes a chase request in the offer's S2 cycle and allocates no context, so the last request, from the offer in the cycle before the park, reads in the park's cycle and the two after it. That is one cycle earlier than the RTL's cycles 1 to 3. A read lands two cycles after it is made, as in the RTL, so the last read lands at cycle 4 where the RTL's lands at 5. The count behind the check (`park_age`) starts in the park's cycle and skips each cycle in which the parked LLID has a read due that waits for port B, for return buffer space or behind the other LLID's burst. Note that the testbench excuses every cycle in which a due read is not issued, while the model does not excuse a cycle in which the chase could have read for the LLID and did not.
 
 ### Size and time
 
@@ -130,9 +149,23 @@ The steps were runs of working versions of the model, generated with `rumur --th
 | Chase stopped, scan at once, flush only with a park or release on its way | 1,805,436 | 280 s |
 | Ring, calendar and chase emptied at the flush | 890,910 | 164 s |
 
+When the parking offer stopped starting chase reads (7ad51fd), the run grew from 890,910 to 2,786,410 states. The old parking offer filled the cache before the wait, while a parked LLID now waits with 0, 1 or 2 descriptors cached and its reads partly landed, and the release engine could release it while its reads were still out. The count behind the bound of 4 cycles is state of its own and accounts for about three fifths of the growth, because without it the run had 1,741,104 states. The count was kept, because it is the check of the new rule.
+
+The release was bounded instead. The release engine now releases a parked LLID only once its reads have landed (`releasable` in the model). In the RTL a release follows the due tick, which is formed in four registered steps after S3 (specification, section Calendar), and the release offer passes S0 and S1 before it reaches S2. The reads of a park that loses no cycle land by cycle 5 (section Chase), so only a release offer that meets reads delayed by lost cycles is left out.
+
+| Step | States | Time |
+|---|---|---|
+| Parking offer without a chase read, with the bound | 2,786,410 | 506 s on 4 threads |
+| The same without the count behind the bound | 1,741,104 | 647 s on 2 threads |
+| Release only after the reads have landed | 998,044 | 334 s on 2 threads, 178 s on 4 |
+
+The first row was `MODEL_THREADS=4 MODEL_TIME_LIMIT=1500 model/run.sh grant_park` on the working version before the release was bounded, and the second and third were copies of the derived `build/model/grant_park.m`, generated with `rumur --threads 2` and run side by side. The 178 s is the `make model` run of 7ad51fd above. The machine's load was between 9 and 19 during these runs.
+
 ### What the shaped run leaves out
 
 The shaped run has no scrub no-grant offers, so a scrub or restamp offer of a parked LLID is not checked. The grant_pipe run keeps them. It has no bucket arithmetic, profiles, restamp sweep or calendar slots, and no profile change, which the plan lets release an LLID at once (the model's release of a parked LLID with its bucket still spent stands for that case). It keeps everything else that the grant pipeline model leaves out, merge slots and the limit of 4 among them.
+
+A release offer that finds a parked LLID's reads still out, because they lost cycles to port B, to the return buffer or to the other LLID's burst, is not checked, because the release engine waits for the reads to land. Of the context bound of 18 cycles in the specification, the model checks only the reads and their landing. The merge request, the scheduler hold and the merge slot that free the context in the RTL are absent, so cycles 6 to 19 of that bound are left to the grant unit testbench.
 
 ### Planted faults
 
@@ -153,7 +186,17 @@ Each new check was seen to fail on a fault planted in a copy of `build/model/gra
 | The flush leaves the calendar as it is | `idle llid is not parked` |
 | The calendar takes a parked outcome during the flush | `idle llid is not parked` |
 
-Each failed within 2 s and 3 k states at commit eb452b0, and the liveness fault after 138 s. `model/run.sh` also stops with a message, before any verifier is built, when `SHAPING` or `SCRUB` is missing from `model/grant_pipe.m` or, for `--liveness`, the return buffer cover is. The shaped run found no counterexample on the rules of decisions 13 to 18, so it adds no trace to `tests/cases`. The first fault is the case that the design review found before the parked bit was added (*Design review of the architecture plan*, Field upgrade review, U3), and the model reports it in six cycles. Descriptors arrive for one LLID, its JOIN offer parks it, and the offer behind it, made because the LLID was alone on the ring, reports parked a second time.
+Each failed within 2 s and 3 k states at commit eb452b0, and the liveness fault after 138 s. The parking rule of 7ad51fd was checked the same way, on copies of its `build/model/grant_park.m` in `build/faults`, each built with `rumur --threads 4` and `cc -O2 -mcx16`:
+
+| Planted fault | Reported | States |
+|---|---|---|
+| The parking offer chases up to 2 descriptors, the rule before 7ad51fd | `parked llid starts a chase read` | 35 |
+| The same, with that check taken out | `parked llid reads past its bound` | 3,775 |
+| The parking offer chases up to 3 descriptors, with that check taken out | `parked llid holds no chase context` | 67 |
+| An offer in flight that finds the parked bit starts a chase read | `parked llid starts a chase read` | 89 |
+| The chase engine holds a parked LLID's read while its read pipeline is busy | `parked llid reads past its bound` | 6,104 |
+
+Each failed within 1 s. The second row shows that the old rule breaks the bound by itself, which matches the specification, where a parking offer that started reads would move the bound to 19 cycles. `model/run.sh --liveness` on df1f7f2 stopped with `cover "burst starts at the known next node" not found once` when that cover was deleted from a copy of `model/grant_pipe.m`. `model/run.sh` also stops with a message, before any verifier is built, when `SHAPING` or `SCRUB` is missing from `model/grant_pipe.m` or, for `--liveness`, either cover that the 3-node run drops is. The shaped run found no counterexample on the rules of decisions 13 to 18, so it adds no trace to `tests/cases`. The first fault is the case that the design review found before the parked bit was added (*Design review of the architecture plan*, Field upgrade review, U3), and the model reports it in six cycles. Descriptors arrive for one LLID, its JOIN offer parks it, and the offer behind it, made because the LLID was alone on the ring, reports parked a second time.
 
 ## Counterexamples
 
@@ -218,7 +261,7 @@ The shaped run adds these rules for the parked outcome of per-LLID shaping.
 14. **Parked bit.** The parking write-back sets the parked bit and leaves the active bit set. A plain offer that finds the bit set, as forwarded into S2, grants nothing, merges no returns, starts no chase, writes nothing back and reports no outcome, like the drained re-offer of decision 12. A JOIN or REJOIN offer that finds the bit set is an error, because the bit is clear on every idle LLID.
 15. **Parked outcome at the scheduler.** The scheduler takes the LLID off the ring when its parked outcome arrives, as for drained, without waiting for offers of it still in flight, because those report nothing. The calendar takes the LLID in the same cycle, so a parked LLID is on the ring or in the calendar, never in both and never in neither.
 16. **Release.** A release puts a release entry at the ring tail, behind a rotation and a JOIN or REJOIN of the same cycle. The offer of that entry clears the parked bit in S2 before the channels decide, and then acts as a plain offer, so it can grant and can park the LLID again. A release may wait any number of cycles for room at the tail.
-17. **Chase limit of a parking offer.** The chase request of a parking offer is limited to 2 descriptors, counting the cache, the reads in flight and the returned ones, which is what the dequeue entry's cache holds. A burst that an earlier offer started is not cancelled. It cannot take a parked LLID above 2, because that offer's limit was 3 and a plain offer parks only after a grant. A JOIN or REJOIN offer finds no burst, and a release offer finds at most the 2 of the earlier park. With the RTL's limit of 4 for a bucket above the head's quanta, a park needs grants on both channels, which leaves 2 as well. A merge slot must move a parked LLID's returned descriptors into its cache although its parked bit is set.
+17. **No chase read from a parking offer.** The offer that parks its LLID starts no chase read, and neither do the offers in flight behind it. A burst that an earlier offer started is not cancelled, and its reads land in the return buffer. It cannot take a parked LLID above 2 descriptors, counting the cache, the reads in flight and the returned ones, which is what the dequeue entry's cache holds, because that offer's limit was 3 and a plain offer parks only after a grant. It has at most a link read and two descriptor reads left, so its last read lands by the fourth cycle after the park, plus the cycles that its reads wait. A JOIN or REJOIN offer finds no burst, and a release offer finds at most the 2 of the earlier park. With the RTL's limit of 4 for a bucket above the head's quanta, a park needs grants on both channels, which leaves 2 as well. A merge slot must move a parked LLID's returned descriptors into its cache although its parked bit is set.
 18. **Flush with LLIDs parked.** A flush empties the ring, the calendar and the chase when it starts. Until the scan ends, the scheduler and the calendar take no outcome, the chase takes no request and the release engine releases nothing. The scan clears every parked bit with the dequeue table, and it must not clear an LLID's entry before the write-back of the last offer in flight, three cycles after the offers stop.
 
 ## Replay against the RTL
@@ -269,4 +312,4 @@ With parked nodes the pipeline frees a granted node one cycle after its dequeue-
 
 ## Not checked
 
-The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe and grant_park) were not checked. The shaped run has no scrub offers, no merge slots, no chase limit of 4 and no third LLID, so a rotation behind a release and a scrub or restamp offer of a parked LLID are not checked. The replay steers only what a trace names, so a trace replays one path of the RTL, and the control delays of a pipeline trace are a sweep rather than an exact match with the model's cycles. The `spent` flag of a pipeline trace is not steered, because the RTL's deficit decides the rotation.
+The liveness property runs only with `--liveness`. Sizes above two LLIDs, five nodes (handoff) and four nodes (grant_pipe and grant_park) were not checked. The shaped run has no scrub offers, no merge slots, no chase limit of 4 and no third LLID, so a rotation behind a release and a scrub or restamp offer of a parked LLID are not checked. Since 7ad51fd it also has no release that meets a parked LLID's reads still out, and it checks only the read part of the specification's context bound of 18 cycles. On 7ad51fd and df1f7f2 the planted faults of eb452b0 and the 4-node liveness run were not run again, and `make model` was run on 4 threads only, not on the script's default of all 15. The replay steers only what a trace names, so a trace replays one path of the RTL, and the control delays of a pipeline trace are a sweep rather than an exact match with the model's cycles. The `spent` flag of a pipeline trace is not steered, because the RTL's deficit decides the rotation.
