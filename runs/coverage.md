@@ -2,31 +2,33 @@
 
 This file is written by `flow/coverage_table.py` (run by `make coverage`) and should not be edited by hand. The reasons for missed blocks are kept in `flow/coverage_reasons.tsv`.
 
-The top-level testbench was built with Verilator line coverage on commit 62062ed and run on 22 scenarios of the CI set on 2026-12-22. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
+The top-level testbench was built with Verilator line coverage on commit e055ce6 and run on 33 scenarios of the CI set on 2026-12-23. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
 
-Total: 2754 of 2854 lines, 96.5 % (met).
+Total: 3576 of 3684 lines, 97.1 % (met).
 
 | File | Lines | Covered | Percent |
 |---|---:|---:|---:|
 | `rtl/common/olt_pkg.sv` | 0 | 0 | no line points |
-| `rtl/alloc/chan_time.sv` | 52 | 52 | 100.0 |
-| `rtl/alloc/chase.sv` | 275 | 275 | 100.0 |
-| `rtl/alloc/desc_store.sv` | 125 | 116 | 92.8 |
+| `rtl/alloc/calendar.sv` | 227 | 222 | 97.8 |
+| `rtl/alloc/chan_time.sv` | 78 | 78 | 100.0 |
+| `rtl/alloc/chase.sv` | 293 | 293 | 100.0 |
+| `rtl/alloc/desc_store.sv` | 121 | 112 | 92.6 |
 | `rtl/alloc/desc_store_fix.sv` | 5 | 0 | 0.0 |
-| `rtl/alloc/enqueue.sv` | 231 | 227 | 98.3 |
+| `rtl/alloc/enqueue.sv` | 213 | 210 | 98.6 |
 | `rtl/alloc/enqueue_recip.sv` | 20 | 12 | 60.0 |
-| `rtl/alloc/enqueue_table.sv` | 123 | 123 | 100.0 |
-| `rtl/alloc/free_list.sv` | 80 | 78 | 97.5 |
-| `rtl/alloc/grant_channel.sv` | 66 | 64 | 97.0 |
-| `rtl/alloc/grant_fresh.sv` | 11 | 11 | 100.0 |
-| `rtl/alloc/grant_pipe.sv` | 532 | 530 | 99.6 |
-| `rtl/alloc/llid_stats.sv` | 61 | 59 | 96.7 |
-| `rtl/alloc/llid_stats_counter.sv` | 78 | 78 | 100.0 |
+| `rtl/alloc/enqueue_table.sv` | 136 | 136 | 100.0 |
+| `rtl/alloc/free_list.sv` | 121 | 121 | 100.0 |
+| `rtl/alloc/grant_channel.sv` | 72 | 72 | 100.0 |
+| `rtl/alloc/grant_fresh.sv` | 14 | 14 | 100.0 |
+| `rtl/alloc/grant_pipe.sv` | 815 | 814 | 99.9 |
+| `rtl/alloc/llid_stats.sv` | 59 | 58 | 98.3 |
+| `rtl/alloc/llid_stats_counter.sv` | 81 | 81 | 100.0 |
 | `rtl/alloc/packer.sv` | 48 | 48 | 100.0 |
-| `rtl/alloc/record_merge.sv` | 82 | 82 | 100.0 |
-| `rtl/alloc/scheduler.sv` | 104 | 104 | 100.0 |
-| `rtl/alloc/scheduler_queue.sv` | 51 | 51 | 100.0 |
-| `rtl/alloc/scrub.sv` | 94 | 88 | 93.6 |
+| `rtl/alloc/profile_table.sv` | 20 | 15 | 75.0 |
+| `rtl/alloc/record_merge.sv` | 92 | 92 | 100.0 |
+| `rtl/alloc/scheduler.sv` | 187 | 180 | 96.3 |
+| `rtl/alloc/scheduler_queue.sv` | 59 | 59 | 100.0 |
+| `rtl/alloc/scrub.sv` | 101 | 95 | 94.1 |
 | `rtl/common/async_fifo.sv` | 90 | 90 | 100.0 |
 | `rtl/common/reset_sync.sv` | 3 | 3 | 100.0 |
 | `rtl/common/sdp_ram.sv` | 8 | 8 | 100.0 |
@@ -37,16 +39,16 @@ Total: 2754 of 2854 lines, 96.5 % (met).
 | `rtl/ctrl/ctrl_block.sv` | 140 | 123 | 87.9 |
 | `rtl/ctrl/error_log.sv` | 16 | 15 | 93.8 |
 | `rtl/ctrl/qspi_target.sv` | 59 | 53 | 89.8 |
-| `rtl/ctrl/slice_regs.sv` | 185 | 168 | 90.8 |
-| `rtl/link/link_rx.sv` | 164 | 157 | 95.7 |
-| `rtl/link/link_tx.sv` | 25 | 20 | 80.0 |
+| `rtl/ctrl/slice_regs.sv` | 292 | 275 | 94.2 |
+| `rtl/link/link_rx.sv` | 162 | 157 | 96.9 |
+| `rtl/link/link_tx.sv` | 26 | 21 | 80.8 |
 | `rtl/top/clock_restart.sv` | 42 | 39 | 92.9 |
 | `rtl/top/clock_tree.sv` | 0 | 0 | no line points |
 | `rtl/top/link_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_top.sv` | 1 | 1 | 100.0 |
 | `rtl/top/port_slice.sv` | 45 | 45 | 100.0 |
-| total | 2854 | 2754 | 96.5 |
+| total | 3684 | 3576 | 97.1 |
 
 These sources hold only continuous assignments, instances, types and constant functions, where Verilator places no line points: `rtl/common/olt_pkg.sv`, `rtl/top/clock_tree.sv`, `rtl/top/link_io.sv`, `rtl/top/olt_io.sv`.
 
@@ -54,22 +56,22 @@ These sources hold only continuous assignments, instances, types and constant fu
 
 | File | Lines | First line | Reason |
 |---|---|---|---|
-| `rtl/alloc/desc_store.sv` | 273 to 279 | `function automatic void clear_links();` | Simulation-only clearing of the link column, called by the enqueue unit suite's four-state testbench. |
-| `rtl/alloc/desc_store.sv` | 515 to 516 | `desc_pending <= 1'b0;` | A store write-back given up after waiting 64 cycles for its column's port A. In every scenario port A frees well within the wait. |
+| `rtl/alloc/calendar.sv` | 428 to 430 | `if (walk_start && !room) begin` | A release walk that starts while the held queue toward the ring tail lacks room for three words, or while a scrub read is forced. No top-level scenario releases enough LLIDs at once to fill the queue, and no other test reaches the line. |
+| `rtl/alloc/calendar.sv` | 443 to 444 | `walk_wait <= 1'b1;` | A release walk that reads a link word with a single-bit error and reads again at the corrected address. shape_ecc plants errors in link words, but in the release run none was first read by a walk. No other test reaches the line. |
+| `rtl/alloc/desc_store.sv` | 274 to 280 | `function automatic void clear_links();` | Simulation-only clearing of the link column, called by the enqueue unit suite's four-state testbench. |
+| `rtl/alloc/desc_store.sv` | 509 to 510 | `desc_pending <= 1'b0;` | A store write-back given up after waiting 64 cycles for its column's port A. In every scenario port A frees well within the wait. |
 | `rtl/alloc/desc_store_fix.sv` | 15 to 19 | `function automatic logic [DATA_W-1:0] coverage(input int ...` | Constant function, evaluated during elaboration to build the correction masks. |
-| `rtl/alloc/enqueue.sv` | 282 | `consume = 1'b1;` | A loss entry with a count of zero, which receive never writes (it writes a loss entry only for a nonzero count), and a resync entry written before the last loss of lock. The enqueue unit test stale_resync drops such entries; no top-level scenario loses lock again before the first loss's resync entry is read. |
-| `rtl/alloc/enqueue.sv` | 291 | `consume = 1'b1;` | A loss entry with a count of zero, which receive never writes (it writes a loss entry only for a nonzero count), and a resync entry written before the last loss of lock. The enqueue unit test stale_resync drops such entries; no top-level scenario loses lock again before the first loss's resync entry is read. |
-| `rtl/alloc/enqueue.sv` | 297 | `default: consume = 1'b1;` | Unreachable. Receive never writes the fourth code of the two-bit entry kind. |
-| `rtl/alloc/enqueue.sv` | 663 | `default: mode <= MODE_RUN;` | Unreachable default of the enqueue mode. |
+| `rtl/alloc/enqueue.sv` | 268 | `default: consume = 1'b1;` | Unreachable. Receive never writes the fourth code of the two-bit entry kind. |
+| `rtl/alloc/enqueue.sv` | 326 | `stale_left <= stale_kept - 10'd1;` | A head entry taken while entries written before a loss of lock are still counted. No CI scenario took one in the release run, and why the losses of the errors, relapse and clockstop scenarios do not reach it was not traced. No other test reaches the line. |
+| `rtl/alloc/enqueue.sv` | 664 | `default: mode <= MODE_RUN;` | Unreachable default of the enqueue mode. |
 | `rtl/alloc/enqueue_recip.sv` | 51 to 58 | `end else begin` | Division steps after QUANTUM_BYTES changes. Every scenario keeps the reset value. |
-| `rtl/alloc/free_list.sv` | 143 to 144 | `end else if (starving && fetch_need != '0) begin` | An allocation that finds the recycle buffer empty and neither list's second node known while the pool still holds nodes. No top-level scenario takes nodes from the lists that fast. The store test of the enqueue unit suite counts such cycles while free nodes exist. |
-| `rtl/alloc/grant_channel.sv` | 126 to 127 | `distance_next = QNT_W'(left_2);` | Needs a remainder more than one codeword payload (228 quanta) below zero, and the longest frame is 190 quanta. |
-| `rtl/alloc/grant_pipe.sv` | 207 | `default: state <= RUN;` | Unreachable default of the scan state. |
-| `rtl/alloc/grant_pipe.sv` | 489 | `if (weight == '0)             weight_clamped = DEFICIT_W'...` | A weight of zero, which no scenario writes. |
-| `rtl/alloc/llid_stats.sv` | 108 | `default: ;` | A statistics read of counter numbers 8 to 15, which are not defined and read as zero. No scenario selects them. |
-| `rtl/alloc/llid_stats.sv` | 173 | `default:           rd_data <= '0;` | A statistics read of counter numbers 8 to 15, which are not defined and read as zero. No scenario selects them. |
-| `rtl/alloc/scrub.sv` | 77 to 79 | `function automatic void backdoor_aim_node(input logic [NO...` | Simulation-only aiming of the store walk, called by the scrub unit suite. The top-level testbench aims only the LLID walk. |
-| `rtl/alloc/scrub.sv` | 213 to 215 | `deq_req  <= 1'b1;` | A repeated scrub offer after its own read corrected the shadow word. The ecc scenario plants shadow errors only in LLIDs with traffic, so a grant offer corrects each before the scrub comes by. |
+| `rtl/alloc/grant_pipe.sv` | 272 | `default: state <= RUN;` | Unreachable default of the scan state. |
+| `rtl/alloc/llid_stats.sv` | 106 | `default: ;` | A statistics read of counter numbers 8 to 15, which are not defined and read as zero. No scenario selects them. |
+| `rtl/alloc/profile_table.sv` | 67 to 73 | `function automatic void backdoor_write(input logic [PROFI...` | Simulation-only write of a whole profile, called by the grant unit suite, not by the top-level testbench. |
+| `rtl/alloc/scheduler.sv` | 324 to 328 | `if (pending_en) begin` | A host weight or index write held for one cycle because a landing took the weight table's port in its cycle. The CI scenarios' host writes did not meet a landing in the release run, and no other test reaches the line. |
+| `rtl/alloc/scheduler.sv` | 338 to 339 | `end else if (landing_en && host_en) begin` | The same collision of a host write with a landing, which sets the held write; not reached for the reason above. |
+| `rtl/alloc/scrub.sv` | 82 to 84 | `function automatic void backdoor_aim_node(input logic [NO...` | Simulation-only aiming of the store walk, called by the scrub unit suite. The top-level testbench aims only the LLID walk. |
+| `rtl/alloc/scrub.sv` | 232 to 234 | `deq_req  <= 1'b1;` | A repeated scrub offer after its own read corrected the shadow word. The ecc scenario plants shadow errors only in LLIDs with traffic, so a grant offer corrects each before the scrub comes by. |
 | `rtl/common/tdp_ram.sv` | 42 to 48 | `function automatic void backdoor_flip(input logic [$clog2...` | Simulation-only error injection. The link column, the only user of this RAM, takes its planted errors through flip_link_bit of the descriptor store, which writes the memory directly. |
 | `rtl/ctrl/ctrl_block.sv` | 164 to 165 | `REG_ALARM_MASK:    global_rdata = {27'd0, alarm_mask};` | Reads of ALARM_MASK and TIME, which no scenario makes. |
 | `rtl/ctrl/ctrl_block.sv` | 220 to 221 | `resp_error <= 1'b1;` | Error answers to a command taken during a control reset, to an unmapped address or to a slice that times out. No scenario makes such an access. |
@@ -82,16 +84,15 @@ These sources hold only continuous assignments, instances, types and constant fu
 | `rtl/ctrl/qspi_target.sv` | 121 to 122 | `out_shift <= {status_byte, 32'd0};` | The status opcode, which the testbench host never sends. |
 | `rtl/ctrl/qspi_target.sv` | 159 to 160 | `end else begin` | A command completing while the previous one is still in flight. The testbench host waits for each answer. |
 | `rtl/ctrl/qspi_target.sv` | 167 to 168 | `busy_drop  <= 1'b0;` | The status opcode, which the testbench host never sends. |
-| `rtl/ctrl/slice_regs.sv` | 139 to 142 | `REG_QUANTUM_BYTES:  if (quantum_legal) cfg.quantum_bytes ...` | Writes of QUANTUM_BYTES, FRAME_OVERHEAD, PAYLOAD_QUANTA and COMMIT_LEAD. Every scenario runs on the reset values, which are the values of the MAC interface specification. |
-| `rtl/ctrl/slice_regs.sv` | 145 | `REG_SCRUB_CONTROL:  scrub_enable       <= slice_wdata[0];` | A write of SCRUB_CONTROL. No scenario turns the scrub off. |
-| `rtl/ctrl/slice_regs.sv` | 193 | `stat_again <= 1'b1;` | A STAT_SELECT write while the previous statistics read is still outstanding. A QSPI write takes several hundred nanoseconds, and a statistics read normally ends within a few allocator cycles, so no scenario's host overtakes it. |
-| `rtl/ctrl/slice_regs.sv` | 202 to 203 | `stat_rd_req <= 1'b1;` | The repeated read after a STAT_SELECT write that overtook an outstanding read, for the reason given for stat_again. |
-| `rtl/ctrl/slice_regs.sv` | 322 to 325 | `REG_QUANTUM_BYTES:     read_value = {25'd0, cfg.quantum_b...` | Reads of QUANTUM_BYTES, FRAME_OVERHEAD, PAYLOAD_QUANTA and COMMIT_LEAD, which no scenario makes. |
-| `rtl/ctrl/slice_regs.sv` | 334 | `REG_ECC_UNCORRECTABLE: read_value = {16'd0, ecc_uncorrect...` | A read of ECC_UNCORRECTABLE, which no scenario makes. The ecc scenario judges uncorrectable words by their flush notices and ALARM_STATUS. |
-| `rtl/ctrl/slice_regs.sv` | 337 | `REG_SCRUB_CONTROL:     read_value = {31'd0, scrub_enable};` | A read of SCRUB_CONTROL, which no scenario makes. |
-| `rtl/ctrl/slice_regs.sv` | 339 to 340 | `REG_SCRUB_CORRECTED:   read_value = {16'd0, scrub_correct...` | Reads of SCRUB_CORRECTED and SCRUB_UNCORRECTABLE, which no scenario makes. |
-| `rtl/ctrl/slice_regs.sv` | 476 | `default: event_state <= EVENT_IDLE;` | Unreachable default of the event state. |
-| `rtl/link/link_rx.sv` | 131 to 135 | `function automatic logic [39:0] crc_mask(input logic [3:0...` | Constant function, evaluated during elaboration to build the CRC masks. |
-| `rtl/link/link_rx.sv` | 279 to 280 | `if (check_bad) begin` | A CRC failure within the confirmation blocks right after alignment, which no scenario produces. |
+| `rtl/ctrl/slice_regs.sv` | 190 to 193 | `REG_QUANTUM_BYTES:  if (quantum_legal) cfg.quantum_bytes ...` | Writes of QUANTUM_BYTES, FRAME_OVERHEAD, PAYLOAD_QUANTA and COMMIT_LEAD. Every scenario runs on the reset values, which are the values of the MAC interface specification. |
+| `rtl/ctrl/slice_regs.sv` | 196 | `REG_SCRUB_CONTROL:  scrub_enable       <= slice_wdata[0];` | A write of SCRUB_CONTROL. No scenario turns the scrub off. |
+| `rtl/ctrl/slice_regs.sv` | 423 | `stat_again <= 1'b1;` | A STAT_SELECT write while the previous statistics read is still outstanding. A QSPI write takes several hundred nanoseconds, and a statistics read normally ends within a few allocator cycles, so no scenario's host overtakes it. |
+| `rtl/ctrl/slice_regs.sv` | 432 to 433 | `stat_rd_req <= 1'b1;` | The repeated read after a STAT_SELECT write that overtook an outstanding read, for the reason given for stat_again. |
+| `rtl/ctrl/slice_regs.sv` | 552 to 555 | `REG_QUANTUM_BYTES:     read_value = {25'd0, cfg.quantum_b...` | Reads of QUANTUM_BYTES, FRAME_OVERHEAD, PAYLOAD_QUANTA and COMMIT_LEAD, which no scenario makes. |
+| `rtl/ctrl/slice_regs.sv` | 564 | `REG_ECC_UNCORRECTABLE: read_value = {16'd0, ecc_uncorrect...` | A read of ECC_UNCORRECTABLE, which no scenario makes. The ecc scenario judges uncorrectable words by their flush notices and ALARM_STATUS. |
+| `rtl/ctrl/slice_regs.sv` | 567 | `REG_SCRUB_CONTROL:     read_value = {31'd0, scrub_enable};` | A read of SCRUB_CONTROL, which no scenario makes. |
+| `rtl/ctrl/slice_regs.sv` | 569 to 570 | `REG_SCRUB_CORRECTED:   read_value = {16'd0, scrub_correct...` | Reads of SCRUB_CORRECTED and SCRUB_UNCORRECTABLE, which no scenario makes. |
+| `rtl/ctrl/slice_regs.sv` | 734 | `default: event_state <= EVENT_IDLE;` | Unreachable default of the event state. |
+| `rtl/link/link_rx.sv` | 138 to 142 | `function automatic logic [39:0] crc_mask(input logic [3:0...` | Constant function, evaluated during elaboration to build the CRC masks. |
 | `rtl/link/link_tx.sv` | 19 to 23 | `function automatic logic [39:0] crc_mask(input logic [2:0...` | Constant function, evaluated during elaboration to build the CRC masks. |
-| `rtl/top/clock_restart.sv` | 91 to 93 | `step       <= STEP_STOP;` | A clock that drops out again during its own restart sequence, which no scenario makes. |
+| `rtl/top/clock_restart.sv` | 94 to 96 | `step       <= STEP_STOP;` | A clock that drops out again during its own restart sequence, which no scenario makes. |
