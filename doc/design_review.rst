@@ -419,11 +419,12 @@ reviewer who had no part in it and worked from the requirements, the release
 1.0 specification and the shaping plan. The five faults below were accepted
 and the plan was changed, and none eased a requirement. The grant-pipeline
 model's shaped run (grant_park) and the top-level scenarios in the last column
-exist and run on the shaping RTL. Every shaping scenario except
-``collide_shape`` passes there (run record *Peak-rate shaping RTL*, The
-calendar rebuilt). The shaping RTL exceeds the allocator and scheduler budget
-and does not place on the device yet, so the synthesis figures of U1 are
-recorded but not met.
+exist and run on the shaping RTL. Every shaping scenario passes in the
+top-level CI set of release 1.1, and of the five run at full length every one but
+``shape_parked``, which carries 40 M/s but counts late restamps beside a
+backlogged LLID alone on its ring (run record *Release 1.1 runs*). The
+allocator and scheduler of release 1.1 take fewer LUT4 than those of release
+1.0, and the design places on the device at 82.6 %.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +447,9 @@ recorded but not met.
        (1 EBR), each with its own SECDED code and writer, 208 of 208
        (*Specification*, Peak-rate shaping).
      - ``flow/unit_budget.sh``: 208 of 208 DP16KD, 3 a slice for shaping;
-       the allocator and scheduler 17.9 % over release 1.0 against the
-       tenth allowed (run record *Peak-rate shaping RTL*). Top-level scenarios ``shape_slow`` and ``shape_fast``
+       the allocator and scheduler of release 1.1 at 7,566 LUT4 against
+       8,933, with flip-flops 13.1 % and carry cells 10.9 % over release 1.0
+       (run record *Release 1.1 runs*). Top-level scenarios ``shape_slow`` and ``shape_fast``
        (accuracy at the slowest and fastest rates), and the reference
        model's serial rate runs (``make shaping-rates``).
    * - U2
@@ -501,6 +503,9 @@ recorded but not met.
        (link loss, stopped clock and allocator reset with LLIDs parked). The
        slowest rate over several wraps is run on the reference model
        (``make shaping-rates``), because one frame at 47.7 kb/s takes 258 ms.
+       The sweep stops beside a backlogged LLID alone on its ring, which
+       ``shape_parked`` at full length counts as late restamps (run record
+       *Release 1.1 runs*).
    * - U5
      - The refill product is formed from raw words, so a correctable error in
        the stamp refills a bucket to its burst (355 quanta over the bound in

@@ -2047,3 +2047,133 @@ passed all seven stages in 1,176 s. Placed on four seeds, seed 1 reaches
 `alloc_clk` 76.30 MHz but misses `tx_clk_l` at 147.43 MHz of 150, and seed 2
 meets every clock at 77.27 MHz. Seeds 3 and 4 had not finished when this
 record was written.
+
+## Visit marks for the restamp sweep
+
+The commits of this section are on the branch `restamp` and were not merged.
+Release 1.1 keeps the sweep of 7f29c05, and the last paragraph gives the
+reason.
+
+On 7f29c05 the full-length shape_parked failed on ports 0 and 1 with
+`LATE_RESTAMPS 4, the sweep was late`. One unshaped LLID alone on the ring and
+backlogged is offered in every cycle, so the sweep got no S0 cycle and no merge
+slot, and the four slow LLIDs parked beside it reached the 768-tick clamp.
+Forcing a restamp for every LLID costs one cycle in 8, which the lone LLID's
+4 % of margin over 40 M/s cannot pay.
+
+Only a shaped LLID below its burst can be credited wrongly by an old stamp.
+e0fe497 (*Specification*, Restamp sweep) gives each LLID a visit mark, and
+e867313 builds it. Each write-back sets the mark when it leaves a shaped bucket
+below its burst and clears it otherwise, a lent slot leaves it set, and the
+flush scan and an allocator reset clear the whole map with the written-entry
+maps. The map is a third instance of `grant_fresh`, which now writes a value
+instead of always setting. The sweep passes over a clear mark without a cycle
+and holds the scheduler for a set mark once 8 turns are owed. A pass that finds
+its bucket at its burst takes the stamp of now even when its refill is not
+trusted, so a bucket whose mark was clear never carries a stale stamp below its
+burst. LATE_RESTAMPS now counts a clamped refill only when it leaves a shaped
+bucket below its burst, because an idle full bucket now keeps any stamp.
+
+### Grant unit
+
+The new case backlog1-sweep keeps LLID 5 backlogged alone for 50,000 cycles,
+parks LLIDs 1 to 4 for about 33,000 cycles at 0.001 quanta a quantum and leaves
+LLIDs 100 to 163 idle below their burst. The case sweep now leaves LLIDs 64 to
+1,023 below their burst after its rate window. Both check the gap between
+sweep visits and the stored stamp of every LLID whose bucket word is below its
+burst, and fail on any clamped refill below the burst. The 7f29c05 RTL built
+with the e867313 testbench fails backlog1-sweep and passes sweep:
+
+```
+ERROR period 9792: llid 1 not restamped for 8783 cycles
+sweep: 70 restamps, longest gap 6 cycles of 8720, at most 68 llids below their burst
+sweep: oldest stored stamp 1023 ticks of 768
+FAIL backlog1
+```
+
+Seed 1, `TB_JOBS=4 tb/unit/grant/run.sh`, 25 of 25 passed on 7f29c05 and 26
+of 26 on e867313:
+
+| Case | 7f29c05 | e867313 |
+|---|---|---|
+| backlog1 | 41.61 M/s, backlog 599 to 220 | 41.61 M/s, backlog 599 to 220 |
+| backlog1-parkers | 41.43 M/s | 41.41 M/s |
+| backlog64 | 52.34 M/s, below 256 at period 25,180 | the same |
+| sweep, old case | 5,037 restamps, longest gap 8,203 cycles, stamp 668 ticks | not kept |
+| sweep, 960 LLIDs below their burst | 7f29c05 RTL: 5,039 restamps, gap 8,203 cycles, stamp 707 ticks | 3,054 restamps, gap 8,203 cycles, stamp 707 ticks, 52.34 M/s |
+| backlog1-sweep, 68 below their burst | 7f29c05 RTL: FAIL, stamp 1,023 ticks | 483 restamps, gap 8,247 cycles, stamp 667 ticks, 41.37 M/s |
+
+shape-alone failed at first, because LLIDs 1 to 3 never send and the sweep no
+longer writes them, so their read-back reported them unwritten. The check now
+expects an idle LLID to read full, and unwritten until its first read-back.
+The shape case prints the same parks and bounds as before, and ecc corrected
+193 words against 195.
+
+Each forced turn costs the lone LLID one offer. The same binary with
+`+scenario=backlog1 +sweep +idle=N +seed=1` gives the table in the
+*Specification* (Restamp sweep): 41.58 M/s with 4 set marks, 40.64 M/s with
+260, and with 324 the queue grows at 40 M/s offered although 40.42 M/s was
+granted while backlogged. With 924 the lone LLID carries 38.28 M/s. A port
+with one LLID backlogged alone and more than about 260 LLIDs below their burst
+therefore misses 40 M/s, where 7f29c05 met the rate and credited those LLIDs
+wrongly instead. This is listed as a known issue.
+
+`tb/unit/scrub/run.sh` passed 18 of 18 on both commits, with 72 of 157,819
+grants moved in `same` on both. `tb/unit/replay/run.sh` passed 85 of 85 on
+e867313 and was not run on 7f29c05.
+
+### Top level
+
+`TB_BUILD=build/tb TB_JOBS=3 TB_BUILD_JOBS=3 tb/top/run.sh` on e867313 passed
+33 of 33 with no known misses in 1,329 s, the build included. Every port of
+shape_parked reported LATE_RESTAMPS 0.
+
+shape_parked at full length was run from that build as
+`build/tb/obj/tb_top +scenario=shape_parked +seed=1 +long`, which is what
+`tb/top/run.sh --long shape_parked` runs, without its rebuild and its 900 s
+limit. It passed in 444 s:
+
+```
+[4068756.4 ns] port 0 shaping: PARKS 4, RELEASES 4, LATE_RESTAMPS 0, INDEX_ERRORS 0, listed 0, grants checked 80481
+[4101956.4 ns] port 1 shaping: PARKS 4, RELEASES 4, LATE_RESTAMPS 0, INDEX_ERRORS 0, listed 0, grants checked 80481
+SUMMARY shape_parked PASS sim 8731.6 us, sent 325718, delivered 325718, dropped 0, ... model errors 0
+```
+
+### Size and timing
+
+`OOC_SEED=1 flow/ooc/run_ooc.sh grant_pipe clk 100 ...` with the file list at
+the top of this record, flat synthesis and seed 1:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Sites | MHz |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 7f29c05 | 5,163 | 614 | 168 | 2,728 | 11 | 7,399 | 90.60 |
+| e867313 | 5,398 | 613 | 200 | 2,815 | 11 | 7,824 | 87.80 |
+
+Sites are LUT4 + 2 x CCU2C + 6 x DPR16X4. The marks cost 235 LUT4, 32
+DPR16X4 and 87 flip-flops a slice, 425 sites, or about 1,700 on the device.
+`grant_fresh` alone maps to 244 LUT4, 32 DPR16X4 and 87 flip-flops, so the map
+is almost the whole cost, and the sweep's own logic is small. A map of 64 words
+of 16 bits without the one-cycle clear maps to 147 LUT4 and 32 DPR16X4 in
+isolation (not built). Its stale marks after a flush would cost visits only,
+but the map would need an initial value for the four-state run. The worst
+path of both runs ends at `s2_total` through the bucket forwarding of S1
+(11.04 and 11.39 ns), and no mark or sweep signal is on it.
+
+### Not run
+
+Full-device synthesis and place and route, other seeds, the netlist runs, the
+planted faults, `make shaping-rates`, the grant-pipeline model and
+`flow/unit_budget.sh` were not run. A write that raises a profile's burst can
+now credit up to 768 ticks at the new rate to an LLID whose mark was clear,
+against 722.2 ticks before, and no test raises the burst of a full idle LLID.
+
+### Not merged
+
+The marks trade one miss for another. The release RTL meets 40 M/s with a
+lone backlogged LLID and under-credits parked slow LLIDs beside it, and the
+marks credit them correctly but cost the lone LLID its rate once more than
+about 260 LLIDs are below their burst. They also add about 1,700 sites to a
+device at 82.6 % whose `alloc_clk` margin on seed 1 is 0.03 ns. The sweep
+was left as it is for release 1.1, and the late restamps stand in the known
+issues.
+
