@@ -388,35 +388,43 @@ module chase
   // Offer a merge slot for a context whose reads have all returned
   // The request is registered, so it can be a cycle stale. A stale merge finds
   // nothing to take, or takes what the LLID would have taken at its next offer.
+  // The next pick is formed both for a slot taken and for one left, and
+  // merge_taken only chooses between them at the registers, because it comes
+  // from the scheduler's offer through the pass choice late in the cycle.
   logic              merge_flight_valid [MERGE_STAGES];
   index_t            merge_flight       [MERGE_STAGES];
   index_t            merge_index;
-  logic              merge_found;
-  index_t            merge_pick;
+  logic              merge_found        [2];
+  index_t            merge_pick         [2];
+  logic              merge_taken_now;
 
   always_comb begin
-    logic eligible [CONTEXTS];
+    logic eligible [2][CONTEXTS];
 
     for (int k = 0; k < CONTEXTS; k++) begin
-      eligible[k] = bound[k] && count[k] != '0 && credit[k] == '0 && !reading[k]
-                    && !landing[k] && !link_only_next[k] && !merge_tried[k]
-                    && !(merge_valid && merge_taken && merge_index == index_t'(k));
+      eligible[0][k] = bound[k] && count[k] != '0 && credit[k] == '0 && !reading[k]
+                       && !landing[k] && !link_only_next[k] && !merge_tried[k];
       for (int s = 0; s < MERGE_STAGES; s++) begin
-        if (merge_flight_valid[s] && merge_flight[s] == index_t'(k)) eligible[k] = 1'b0;
+        if (merge_flight_valid[s] && merge_flight[s] == index_t'(k)) eligible[0][k] = 1'b0;
       end
+      eligible[1][k] = eligible[0][k] && !(merge_valid && merge_index == index_t'(k));
     end
 
-    merge_found = 1'b0;
-    merge_pick  = '0;
-    for (int step = CONTEXTS - 1; step >= 0; step--) begin
-      index_t k;
-      k = merge_turn + index_t'(step);
-      if (eligible[k]) begin
-        merge_found = 1'b1;
-        merge_pick  = k;
+    for (int t = 0; t < 2; t++) begin
+      merge_found[t] = 1'b0;
+      merge_pick[t]  = '0;
+      for (int step = CONTEXTS - 1; step >= 0; step--) begin
+        index_t k;
+        k = merge_turn + index_t'(step);
+        if (eligible[t][k]) begin
+          merge_found[t] = 1'b1;
+          merge_pick[t]  = k;
+        end
       end
     end
   end
+
+  assign merge_taken_now = merge_valid && merge_taken;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -424,13 +432,13 @@ module chase
       merge_turn  <= '0;
       for (int s = 0; s < MERGE_STAGES; s++) merge_flight_valid[s] <= 1'b0;
     end else begin
-      merge_valid <= merge_found;
-      if (merge_found) merge_turn <= merge_pick + 1'b1;
-      merge_flight_valid[0] <= merge_valid && merge_taken;
+      merge_valid <= merge_found[merge_taken_now];
+      if (merge_found[merge_taken_now]) merge_turn <= merge_pick[merge_taken_now] + 1'b1;
+      merge_flight_valid[0] <= merge_taken_now;
       for (int s = 1; s < MERGE_STAGES; s++) merge_flight_valid[s] <= merge_flight_valid[s-1];
     end
-    merge_index     <= merge_pick;
-    merge_llid      <= owner[merge_pick];
+    merge_index     <= merge_pick[merge_taken_now];
+    merge_llid      <= merge_taken_now ? owner[merge_pick[1]] : owner[merge_pick[0]];
     merge_flight[0] <= merge_index;
     for (int s = 1; s < MERGE_STAGES; s++) merge_flight[s] <= merge_flight[s-1];
   end
