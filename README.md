@@ -115,7 +115,7 @@ seven stages in 956 s.
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4: 26 crossings, 2,973 arcs, 0 failures |
 | No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 report none (`runs/hold.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| Testbench covers 90 % of the RTL lines | coverage stage: 3,576 of 3,684 lines (97.1 %) over the 33 CI scenarios; the stage failed on six missed blocks without a written reason, which were added after the run (`runs/coverage.md`, `runs/release_1_1.md`) |
+| Testbench covers 90 % of the RTL lines | coverage stage: 3,576 of 3,684 lines (97.1 %) over the 33 CI scenarios; the stage failed on six missed blocks without a written reason, which were added after the run (`runs/release_1_1.md`); `make coverage` on a clean clone of 9ce0bbf passed, 3,578 of 3,686 lines (97.1 %), every one of its 40 missed blocks with a reason (`runs/coverage.md`) |
 | No unknown control output after reset in Icarus | fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples |
 | Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage: smoke (396 of 396 delivered) and ten more CI scenarios pass on the netlist with the RTL's counts, and stats fails only as its exception allows; the stage failed on relapse_worst, which the netlist bench does not build and which had no exception yet (`runs/release_1_1.md`, `runs/netlist.md`) |
 | Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues) |
@@ -139,7 +139,7 @@ seven stages in 956 s.
 | Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
 | Rate error of 1.0056 % over 100 frames at 25 Gb/s | With 190-quanta frames at R 524,288 the reference model's worst 100-frame window is 1.0056 % off the rate, and 0.2977 % over 250 frames. The *Specification* bounds the error by `D / (N x q)`, 2.2 % here, and claims 1 % only for frames of 448 quanta or more. The slowest and fastest rates meet 1 %. |
 | Flip-flops and carry cells of the allocator and scheduler grow by more than a tenth | Against release 1.0, the largest slice's allocator and scheduler hold 4,217 flip-flops instead of 3,729 (+13.1 %) and 690 CCU2C instead of 622 (+10.9 %), and 244 TRELLIS_DPR16X4 instead of 144, while LUT4 fell from 8,933 to 7,566 and sites from 11,041 to 10,410. Most of the flip-flops are the grant pipeline's shaping stage registers (1,514 to 2,545 a slice) (`runs/release_1_1.md`). |
-| The release 1.1 coverage stage failed on its reasons rule | It reached 97.1 % of 3,684 lines but found six missed blocks without a written reason. The reasons were added after the run and the table rebuilt from its data, which passed; the stage was not rerun (`runs/release_1_1.md`). |
+| The release 1.1 coverage stage failed on its reasons rule | It reached 97.1 % of 3,684 lines but found six missed blocks without a written reason. The reasons were added after the run, and `make coverage` passed on a clean clone of 9ce0bbf, which has the release RTL but the merge pick (`runs/coverage.md`). The release's own stage was not rerun. |
 | The shaped model run assumes a release waits for the parked LLID's reads | The grant_park run releases a parked LLID only after its chase reads have landed, which keeps it inside its 300 s limit, and it checks only the read part of the context bound, not the merge request and merge slot that follow. The RTL's shortest time from a park to its release was not checked against this (`runs/model.md`). |
 | Out-of-context targets a third above the clock are not met by the slice | Before the field upgrade, the grant unit with its chase reached 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. The slice was not timed out of context on release 1.1. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |

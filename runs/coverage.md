@@ -2,16 +2,16 @@
 
 This file is written by `flow/coverage_table.py` (run by `make coverage`) and should not be edited by hand. The reasons for missed blocks are kept in `flow/coverage_reasons.tsv`.
 
-The top-level testbench was built with Verilator line coverage on commit e055ce6 and run on 33 scenarios of the CI set on 2026-12-23. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
+The top-level testbench was built with Verilator line coverage on commit 9ce0bbf and run on 33 scenarios of the CI set on 2026-12-23. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
 
-Total: 3576 of 3684 lines, 97.1 % (met).
+Total: 3578 of 3686 lines, 97.1 % (met).
 
 | File | Lines | Covered | Percent |
 |---|---:|---:|---:|
 | `rtl/common/olt_pkg.sv` | 0 | 0 | no line points |
 | `rtl/alloc/calendar.sv` | 227 | 222 | 97.8 |
 | `rtl/alloc/chan_time.sv` | 78 | 78 | 100.0 |
-| `rtl/alloc/chase.sv` | 293 | 293 | 100.0 |
+| `rtl/alloc/chase.sv` | 295 | 295 | 100.0 |
 | `rtl/alloc/desc_store.sv` | 121 | 112 | 92.6 |
 | `rtl/alloc/desc_store_fix.sv` | 5 | 0 | 0.0 |
 | `rtl/alloc/enqueue.sv` | 213 | 210 | 98.6 |
@@ -48,7 +48,7 @@ Total: 3576 of 3684 lines, 97.1 % (met).
 | `rtl/top/olt_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_top.sv` | 1 | 1 | 100.0 |
 | `rtl/top/port_slice.sv` | 45 | 45 | 100.0 |
-| total | 3684 | 3576 | 97.1 |
+| total | 3686 | 3578 | 97.1 |
 
 These sources hold only continuous assignments, instances, types and constant functions, where Verilator places no line points: `rtl/common/olt_pkg.sv`, `rtl/top/clock_tree.sv`, `rtl/top/link_io.sv`, `rtl/top/olt_io.sv`.
 

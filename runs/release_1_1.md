@@ -28,7 +28,10 @@ coverage stage failed on its own rule that every missed block has a written
 reason, as it did for release 1.0. The reasons for the six blocks were added
 to `flow/coverage_reasons.tsv` after the run, and the table in `coverage.md`
 was rebuilt from the run's merged data with `flow/coverage_table.py`, which
-then passed (3,576 of 3,684 lines). The coverage stage was not rerun.
+then passed (3,576 of 3,684 lines). The release's coverage stage was not
+rerun, but `make coverage` on a clean clone of 9ce0bbf (the release RTL with
+the merge pick below) passed with 3,578 of 3,686 lines (97.1 %) and a reason
+for each of its 40 missed blocks, and `coverage.md` is that run's table.
 
 The netlist-runs stage failed because relapse_worst, which joined the CI set
 with the notice fixes, is left out of the netlist bench by its build guard but
