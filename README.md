@@ -117,7 +117,7 @@ seven stages in 956 s.
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Testbench covers 90 % of the RTL lines | coverage stage: 3,576 of 3,684 lines (97.1 %) over the 33 CI scenarios; the stage failed on six missed blocks without a written reason, which were added after the run (`runs/release_1_1.md`); `make coverage` on a clean clone of 9ce0bbf passed, 3,578 of 3,686 lines (97.1 %), every one of its 40 missed blocks with a reason (`runs/coverage.md`) |
 | No unknown control output after reset in Icarus | fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples |
-| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage: smoke (396 of 396 delivered) and ten more CI scenarios pass on the netlist with the RTL's counts, and stats fails only as its exception allows; the stage failed on relapse_worst, which the netlist bench does not build and which had no exception yet (`runs/release_1_1.md`, `runs/netlist.md`) |
+| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage: smoke (396 of 396 delivered) and ten more CI scenarios pass on the netlist with the RTL's counts, and stats fails only as its exception allows; the stage failed on relapse_worst, which the netlist bench does not build and which had no exception yet (`runs/release_1_1.md`); `make netlist-runs` on a clean clone of 9ce0bbf passed, 11 scenarios passing, stats failing as allowed and 21 left out |
 | Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues) |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
@@ -148,7 +148,7 @@ seven stages in 956 s.
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On release 1.1 the shortest transfer has 0.13 ns of route beyond the skew, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out (`runs/release_1_1.md`). |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out, and `make netlist-runs` passed on a clean clone of 9ce0bbf (`runs/release_1_1.md`). |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
 | Interface budgets rest on assumed figures | Receive keeps 0.263 ns a side and transmit 0.223 ns a side, QSPI 7.0 ns of setup to the device and 2.0 ns to the host (`doc/interface.rst`, Electrical and timing budgets). The MAC, board and host figures are assumed, the device's centred receive window is published for 800 Mb/s and assumed at 600 Mb/s, the transmit edge clock's skew between the clock bank and the lane bank (0.100 ns) has neither a published nor a tool figure, and the `ref_clk` jitter limit is not entered. The receive sampling point is not measured. |
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |

@@ -42,7 +42,9 @@ out. The scenarios that pass on the netlist of e055ce6 are smoke, stalls,
 errors, drift, rate16, rate1000, backlog1, drain, fill25, idle and clockstop,
 each with the RTL's sent and delivered counts, and stats fails only in the 106
 racing reads its exception allows. relapse_worst was not tried on the
-netlist.
+netlist. `make synth` and `make netlist-runs TB_JOBS=3 TB_BUILD_JOBS=3` on a
+clean clone of 9ce0bbf (the release RTL with the merge pick below) then
+passed with the same 11 scenarios, stats failing as allowed and 21 left out.
 
 ## Pins, clocks and floorplan
 
