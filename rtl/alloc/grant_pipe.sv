@@ -181,8 +181,9 @@ module grant_pipe
 
   // Horizon a cycle ahead
   // Carry the horizon one cycle ahead of its use, because the channels move
-  // their running differences by its step.
-  logic [POS_W-1:0] lead_and_window;
+  // their running differences by its step. Form both ends from the same
+  // register values, so that a COMMIT_LEAD or WINDOW write reaches them in
+  // the same cycle.
   logic [POS_W-1:0] horizon_in;
   logic [POS_W-1:0] far_in;
   logic [POS_W-1:0] horizon_next;
@@ -193,7 +194,6 @@ module grant_pipe
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lead_and_window <= '0;
       horizon_in      <= '0;
       far_in          <= '0;
       horizon_next    <= '0;
@@ -202,9 +202,8 @@ module grant_pipe
       horizon_step    <= '0;
       far_step        <= '0;
     end else begin
-      lead_and_window <= cfg.commit_lead + cfg.window;
       horizon_in      <= rt_pos + cfg.commit_lead;
-      far_in          <= rt_pos + lead_and_window;
+      far_in          <= rt_pos + cfg.commit_lead + cfg.window;
       horizon_next    <= horizon_in;
       far_next        <= far_in;
       horizon_now     <= horizon_next;
@@ -2252,11 +2251,11 @@ module grant_pipe
   end
 
   // Check the grant rules
-  logic [POS_W-1:0] window_used [5];
+  logic [POS_W-1:0] window_used [4];
 
   always_ff @(posedge clk) begin
     window_used[0] <= cfg.window;
-    for (int d = 1; d < 5; d++) window_used[d] <= window_used[d-1];
+    for (int d = 1; d < 4; d++) window_used[d] <= window_used[d-1];
   end
 
   always_ff @(posedge clk) begin
@@ -2281,7 +2280,7 @@ module grant_pipe
       for (int c = 0; c < 2; c++) begin
         assert (!grant[c].valid
                 || ($signed(grant[c].start - horizon) >= 0
-                    && $signed(grant[c].start - horizon) < $signed(window_used[4])))
+                    && $signed(grant[c].start - horizon) < $signed(window_used[3])))
           else $error("grant_pipe: channel %0d granted at %0d outside the window of %0d",
                       c, grant[c].start, horizon);
       end

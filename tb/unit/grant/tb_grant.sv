@@ -292,7 +292,7 @@ module tb_grant;
   int          last_chan [NUM_LLID];
   int unsigned chan_pos  [2];
   int          chan_rem  [2];
-  int          window_history [5];
+  int          window_history [4];
   int          shadow_history [int];
 
   // Counters
@@ -402,7 +402,7 @@ module tb_grant;
         llid = int'(grant[c].llid);
         check_position(c, grant[c].start, 1'b0);
         lead = signed24(grant[c].start - horizon);
-        if (lead < 0 || lead >= window_history[4])
+        if (lead < 0 || lead >= window_history[3])
           fail($sformatf("channel %0d granted %0d quanta ahead of the horizon", c, lead));
         if (expected[llid].size() == 0) begin
           fail($sformatf("channel %0d granted llid %0d with nothing queued", c, llid));
@@ -1301,7 +1301,7 @@ module tb_grant;
     end
 
     // Track the channel window the pipeline used
-    for (int d = 4; d > 0; d--) window_history[d] <= window_history[d-1];
+    for (int d = 3; d > 0; d--) window_history[d] <= window_history[d-1];
     window_history[0] <= int'(cfg.window);
 
     rt_acc <= rt_acc + 40'(2 * int'(RT_STEP_RESET));
@@ -1916,7 +1916,7 @@ module tb_grant;
       enqueued[l] = 0;
       dropped[l]  = 0;
     end
-    for (int i = 0; i < 5; i++) window_history[i] = int'(cfg.window);
+    for (int i = 0; i < 4; i++) window_history[i] = int'(cfg.window);
     if (scenario == "checker") corrupt_read = corrupt_read == 0 ? 700 : corrupt_read;
     $display("scenario %s: seed %0d, %0d cycles, store denies %0d%%", scenario, seed,
              run_cycles, deny_percent);
