@@ -3,7 +3,10 @@ module link_tx
   import olt_pkg::*;
 (
   input  logic       tx_clk,
+  // tx_rst is released on the clock, so the lane register may also take it asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic       tx_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  record_t    fifo_rd_data,
   input  logic       fifo_rd_empty,
   output logic       fifo_rd_en,
@@ -87,10 +90,17 @@ module link_tx
   end
 
   // Send four bits a lane each cycle, most significant first in D0
-  always_ff @(posedge tx_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int i = 0; i < 4; i++)
-        lane_bits[l][i] <= !tx_rst && block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
+  // Clear the lanes as the reset asserts. The edge clock stops soon after,
+  // and lanes cleared only on a clock edge would keep the next bits of a
+  // cut block for the output registers' first edge after the restart.
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      for (int l = 0; l < LANES; l++) lane_bits[l] <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < 4; i++)
+          lane_bits[l][i] <= block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
+      end
     end
   end
 
