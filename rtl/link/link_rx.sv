@@ -3,7 +3,10 @@ module link_rx
   import olt_pkg::*;
 (
   input  logic        rx_clk,
+  // rx_rst is released on the clock, so the lock output may also take it asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rx_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [3:0]  lane_bits [4],
   output rx_entry_t   fifo_wr_data,
   output logic        fifo_wr_en,
@@ -412,7 +415,13 @@ module link_rx
     if (resync_pending)        fifo_wr_data <= {RXE_RESYNC, 2'b00, 23'd0, resync_seq};
     else if (loss_count != '0) fifo_wr_data <= {RXE_LOSS, 2'b00, 14'd0, loss_first, loss_count[SEQ_W-1:0]};
     else                       fifo_wr_data <= {RXE_DESC, 2'b00, desc_held};
-    locked <= !rx_rst && state == LOCKED;
+  end
+
+  // Drop the lock as the reset asserts, since the reset of a stopped
+  // forwarded clock sees no edge
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) locked <= 1'b0;
+    else        locked <= state == LOCKED;
   end
 
 endmodule
