@@ -159,7 +159,10 @@ and released on the domain's clock. Lock also passes through a two-stage
 synchronizer in ``alloc_clk`` and ``ctrl_clk``, so reset stays asserted for the
 first edges of those clocks after lock. This way a reset synchronizer whose
 input was low from time zero, and so saw no falling edge in simulation, still
-enters reset.
+enters reset. The design relies on the state that the bitstream sets at
+configuration: every flip-flop at its reset value (0 where it has none), every
+RAM word at zero (a good word in every SECDED table, and weight 2 with profile
+0 in the weight table), and the profile table at the values of *Profiles*.
 
 .. list-table::
    :header-rows: 1

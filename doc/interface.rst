@@ -281,7 +281,11 @@ clock returns and the side restarts, the device's time keeps the offset to
 your count of forwarded-clock cycles that it had before the stop, within one
 ``rx_clk`` cycle (2.6 quanta), however many stops there have been. You
 therefore need not realign your channel time after a clock stop, and the
-records after it meet your commit lead as before.
+records after it meet your commit lead as before. A board reset or an
+allocator reset is different. The device's time starts again from zero when
+the allocator reset ends, an instant your MAC cannot see, and no register or
+block carries the device's time, so the design gives your MAC no way to learn
+the new offset or to place the starts of the records that follow.
 
 If your MAC ASIC sends the clock edge aligned with the data instead, this
 budget does not apply. The delay mode must then change to ``"ECLK_ALIGNED"``

@@ -101,7 +101,8 @@ captured.
 A command is sent on only when the one before it has been answered. A write to
 a slice is answered up to 367 ns after its last rising edge (see below), and a
 read checks this on its fourth rising edge. Start a read that follows a slice
-write at least 250 ns after the write's last rising edge, or poll Read status
+write at least 230 ns after the write's last falling edge (250 ns after its
+last rising edge at 25 MHz), or poll Read status
 until READY is set. Otherwise the read is dropped, BUSY_DROP is set and the
 reply shows READY clear. A write may start at once after a write or after a
 read that returned READY, because it is checked on its twelfth rising edge.
@@ -252,7 +253,9 @@ offset below in bits 11:0, so WINDOW of port 2 is at 0x3018. A write takes effec
 on one ``alloc_clk`` edge, which is also true during traffic, and all fields of
 one register change together. Two registers written one after the other change
 on two different edges, so set related values (for example QUANTUM_BYTES and
-PAYLOAD_QUANTA) while the port is idle or disabled.
+PAYLOAD_QUANTA) while the port is idle or disabled. Write bits above a
+register's width are ignored, but the range checks of QUANTUM_BYTES,
+PAYLOAD_QUANTA, PROFILE_RATE and PROFILE_BURST test the whole 32-bit value.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +316,7 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RW
      - 170667
      - 18
-     - Quanta per forwarded-clock cycle, times 65536. The registers of ports 0
+     - Quanta per forwarded-clock cycle, times 131,072. The registers of ports 0
        and 2 set the time base of their side.
    * - 0x020
      - WEIGHT_LLID
@@ -504,7 +507,8 @@ PAYLOAD_QUANTA) while the port is idle or disabled.
      - RO
      - 0
      - 32
-     - LLIDs the calendar put back on the ring, wrapping.
+     - LLIDs the calendar put back on the ring, wrapping. Every release
+       counts, so an LLID released again during a drain counts each time.
    * - 0x088
      - LATE_RESTAMPS
      - RO
@@ -558,7 +562,8 @@ and 7, read at one instant.
      - Descriptors refused at enqueue because the store had no free node
    * - 4
      - Zero length
-     - Descriptors refused at enqueue because their length was 0
+     - Descriptors refused at enqueue because their length was 0, also when
+       the pool is full
    * - 5
      - Flushed
      - Descriptors dropped by a flush, the sum of selections 6 and 7

@@ -240,7 +240,7 @@ the result is exact while ``m * d < 2^19``. The register ranges give
    * - ``rt_step``
      - 170,667
      - +-100 ppm of reset
-     - quanta per forwarded-clock cycle, times 65,536
+     - quanta per forwarded-clock cycle, times 131,072
 
 The reset values fit 8-byte quanta at 25 Gb/s (2.56 ns a quantum) and a 14,592-bit
 LDPC payload (228 quanta). The values in service are those of the MAC interface
@@ -819,6 +819,9 @@ Each port's record link has four lanes at 600 Mb/s driven by ODDRX2F, with one
 forwarded clock pair per side, sent as the bit pattern 1, 0, 1, 0 through an
 ODDRX2F and therefore edge-aligned with the data. A block is 48 bits, 12 on each
 lane, most significant bit first. Lane *l* carries block bits 12l+11 to 12l.
+The MAC finds the block boundaries as link receive does, on consecutive blocks
+with a valid header and CRC-8, and no bit rotation of the idle block is itself
+a valid block.
 
 .. list-table::
    :header-rows: 1
@@ -1133,7 +1136,8 @@ read-modify-write pipeline.
        a double grant
      - 1,024 words of two counts, 4 EBR
    * - Refusals
-     - enqueue refuses a descriptor of length 0, or one with no free node
+     - enqueue refuses a descriptor with no free node, or one of length 0,
+       also when the pool is full
      - 1, in the word of its cause and LLID
      - 2,048 words, 4 EBR
    * - FIFO flush drops
