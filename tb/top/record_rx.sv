@@ -45,6 +45,8 @@ module record_rx #(
                  int'(block[20:12]), int'(block[11:8]), t_ps);
       rx_count[PORT].records++;
       rx_count[PORT].last_record_ps = t_ps;
+      record_quanta[PORT][block[45:36]] += longint'(block[20:12]);
+      record_frames[PORT][block[45:36]] += longint'(block[11:8]);
     end else if (block[45:44] == 2'b00) begin
       if (block[43:8] != '0) begin
         rx_count[PORT].format_errors++;

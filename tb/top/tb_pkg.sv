@@ -181,6 +181,8 @@ package tb_pkg;
   rx_count_t   rx_count [4];
   bit          expect_link_errors [4];
   side_clock_t side_clock [2];
+  longint      record_quanta [4][1024];
+  longint      record_frames [4][1024];
   longint      side_edges [2];
   longint      rt_offset [2];
   int          seed = 1;

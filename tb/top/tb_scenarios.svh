@@ -518,7 +518,9 @@ task automatic run_scenario();
     "relapse":  scenario_relapse();
     "pool_full": scenario_pool_full();
     "ecc":      scenario_ecc();
+    "node_rate": scenario_node_rate();
 `endif
+    "weights":  scenario_weights();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();

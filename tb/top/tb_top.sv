@@ -322,7 +322,9 @@ module tb_top;
 `ifndef TB_NETLIST
   `include "tb_collide.svh"
   `include "tb_ecc.svh"
+  `include "tb_nodes.svh"
 `endif
+  `include "tb_weights.svh"
   `include "tb_shape_probe.svh"
   `include "tb_scenarios.svh"
   `include "tb_clockstop.svh"

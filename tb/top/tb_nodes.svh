@@ -1,0 +1,144 @@
+// Node supply from the free lists
+
+// Entries the descriptor FIFO may hold while enqueue keeps up. Enqueue waits
+// a cycle or two for a node, and at most 0.57 entries arrive a cycle, so a
+// wait adds one or two entries and the level crossing lags by two or three.
+// The longest wait the specification lists, about 20 cycles after a
+// QUANTUM_BYTES write, would add 12. None is written here.
+localparam int NODE_FIFO_BOUND = 16;
+localparam int NODE_PORT = 0;
+localparam int NOTICE_AGE_BOUND = 64;
+
+bit     node_watch = 1'b0;
+int     node_fifo_most = 0;
+real    node_fifo_most_us = 0.0;
+longint node_fifo_full = 0;
+
+`ifndef TB_NETLIST
+always @(posedge dut.g_port[NODE_PORT].u_slice.alloc_clk) begin
+  if (node_watch && int'(dut.g_port[NODE_PORT].u_slice.desc_rd_level) > node_fifo_most) begin
+    node_fifo_most = int'(dut.g_port[NODE_PORT].u_slice.desc_rd_level);
+    node_fifo_most_us = $realtime / 1.0e6;
+  end
+end
+
+always @(posedge dut.g_port[NODE_PORT].u_slice.rx_clk) begin
+  if (node_watch && dut.g_port[NODE_PORT].u_slice.rx_wr_full
+      && dut.g_port[NODE_PORT].u_slice.dbg_free_count != 0)
+    node_fifo_full++;
+end
+`endif
+
+task automatic set_port_enable(input int port, input bit enable);
+  reg_write(slice_target(port), SLICE_PORT_ENABLE, 32'(enable));
+endtask
+
+// Let a port grant until every descriptor sent to it has left
+task automatic release_port(input int port, input real timeout_us);
+  real waited = 0.0;
+  traffic[port].enable = 1'b0;
+  set_port_enable(port, 1'b1);
+  while (ref_pending(port) > 0 && waited < timeout_us) begin
+    #1us;
+    waited += 1.0;
+  end
+  if (ref_pending(port) > 0)
+    fail($sformatf("port %0d: %0d descriptors still waiting %0.0f us after the release", port,
+                   ref_pending(port), timeout_us));
+  #2us;
+  progress("node_rate");
+endtask
+
+// Hold the grants and offer descriptors at a rate, so every node comes from
+// the free lists, and compare QUEUED_TOTAL with the arrivals
+task automatic offer_held(input int port, input real rate, input real hold_us);
+  logic [31:0] queued_first;
+  logic [31:0] queued_last;
+  longint      sent_first;
+  longint      sent_last;
+  real         first_us;
+  real         last_us;
+  real         queued_rate;
+  real         sent_rate;
+
+  set_port_enable(port, 1'b0);
+  node_fifo_most = 0;
+  node_fifo_full = 0;
+  node_watch = 1'b1;
+  set_traffic(port, rate, 64 * port, 8, 1, 60);
+  #4us;
+
+  read_counter(port, SLICE_QUEUED, queued_first);
+  sent_first = ref_stat(port, STAT_SENT);
+  first_us = $realtime / 1.0e6;
+  run_for(hold_us, "node_rate");
+  read_counter(port, SLICE_QUEUED, queued_last);
+  sent_last = ref_stat(port, STAT_SENT);
+  last_us = $realtime / 1.0e6;
+  node_watch = 1'b0;
+  traffic[port].enable = 1'b0;
+
+  queued_rate = real'(queued_last - queued_first) / (last_us - first_us);
+  sent_rate = real'(sent_last - sent_first) / (last_us - first_us);
+  $display("[%t] port %0d held at %0.2f M/s: QUEUED_TOTAL %0d to %0d over %0.1f us, %0.2f M/s against %0.2f M/s sent, FIFO at most %0d entries (at %0.1f us), %0d full cycles",
+           $realtime, port, rate, queued_first, queued_last, last_us - first_us, queued_rate,
+           sent_rate, node_fifo_most, node_fifo_most_us, node_fifo_full);
+  if (queued_rate < 0.98 * sent_rate)
+    fail($sformatf("port %0d: QUEUED_TOTAL grows at %0.2f M/s against %0.2f M/s sent, with nodes from the free lists",
+                   port, queued_rate, sent_rate));
+  if (node_fifo_most > NODE_FIFO_BOUND)
+    fail($sformatf("port %0d: descriptor FIFO held %0d entries at %0.1f us with nodes from the free lists, limit %0d",
+                   port, node_fifo_most, node_fifo_most_us, NODE_FIFO_BOUND));
+  if (ref_stat(port, STAT_DROPPED) != 0)
+    fail($sformatf("port %0d: %0d descriptors dropped before the pool was full", port,
+                   ref_stat(port, STAT_DROPPED)));
+endtask
+
+task automatic scenario_node_rate();
+  int  port;
+  real waited;
+  port = NODE_PORT;
+
+  // Pass every node once through the free lists
+  set_port_enable(port, 1'b0);
+  set_traffic(port, 43.0, 64 * port, 8, 1, 60);
+  traffic[port].limit = 4000;
+  while (ref_stat(port, STAT_SENT) < 4000) #1us;
+  #2us;
+  $display("[%t] port %0d: 4,000 descriptors queued with the grants held, FREE_COUNT %0d",
+           $realtime, port, dut.g_port[NODE_PORT].u_slice.dbg_free_count);
+  release_port(port, 300.0);
+
+  // Back to back, then at 40 M/s
+  offer_held(port, 43.0, 36.0);
+  release_port(port, 300.0);
+  offer_held(port, 40.0, 36.0);
+  release_port(port, 300.0);
+
+  // Fill the pool at 40 M/s and look at the age of the pool-full notices
+  set_port_enable(port, 1'b0);
+  node_fifo_full = 0;
+  node_watch = 1'b1;
+  set_traffic(port, 40.0, 64 * port, 8, 1, 60);
+  waited = 0.0;
+  while (dut.g_port[NODE_PORT].u_slice.dbg_free_count != 0 && waited < 150.0) begin
+    #100ns;
+    waited += 0.1;
+  end
+  $display("[%t] port %0d: pool full after %0.1f us at 40 M/s, %0d drops so far", $realtime, port,
+           waited, ref_stat(port, STAT_DROPPED));
+  run_for(10.0, "node_rate");
+  node_watch = 1'b0;
+  release_port(port, 300.0);
+  $display("[%t] port %0d: oldest notice %0d descriptors, %0d drop notices, %0d FIFO-full cycles before the pool was full",
+           $realtime, port, ref_stat(port, STAT_NOTICE_SENDS), ref_stat(port, STAT_DROP_NOTICES),
+           node_fifo_full);
+  if (ref_stat(port, STAT_NOTICE_SENDS) > NOTICE_AGE_BOUND)
+    fail($sformatf("port %0d: a pool-full notice reached the MAC %0d descriptors after its own, limit %0d",
+                   port, ref_stat(port, STAT_NOTICE_SENDS), NOTICE_AGE_BOUND));
+  if (node_fifo_full != 0)
+    fail($sformatf("port %0d: descriptor FIFO full in %0d rx_clk cycles before the pool was full",
+                   port, node_fifo_full));
+  drain(200.0);
+  check_undisturbed(4'b0001, "by the held port");
+endtask
