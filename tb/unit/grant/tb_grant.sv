@@ -397,12 +397,15 @@ module tb_grant;
       if (grant[c].valid) begin
         int llid;
         int lead;
+        int window_most;
         frame_t frame;
 
         llid = int'(grant[c].llid);
         check_position(c, grant[c].start, 1'b0);
         lead = signed24(grant[c].start - horizon);
-        if (lead < 0 || lead >= window_history[4])
+        window_most = 0;
+        foreach (window_history[d]) if (window_history[d] > window_most) window_most = window_history[d];
+        if (lead < 0 || lead >= window_most)
           fail($sformatf("channel %0d granted %0d quanta ahead of the horizon", c, lead));
         if (expected[llid].size() == 0) begin
           fail($sformatf("channel %0d granted llid %0d with nothing queued", c, llid));
@@ -762,7 +765,7 @@ module tb_grant;
       "handoff": begin
         replay_step();
       end
-      "shape", "calendar": begin
+      "shape", "calendar", "lead": begin
         keep_backlogged(active_llids);
       end
       "events": begin
@@ -1241,6 +1244,7 @@ module tb_grant;
       end
     end else if (started) begin
       check_outputs();
+      if (scenario == "lead") check_lead();
       check_shape();
       if (scenario == "calendar") check_links();
       if (scenario == "events") check_events();
@@ -1309,6 +1313,97 @@ module tb_grant;
     period <= period + 1;
   end
 
+  // COMMIT_LEAD and WINDOW written during traffic
+  typedef struct {
+    int period;
+    int lead;
+    int window;
+  } lead_write_t;
+
+  localparam int LEAD_SETTLE = 3;
+  localparam int LEAD_DELAYS = 16;
+
+  lead_write_t      lead_writes [$];
+  int               lead_writes_planned = 0;
+  int               lead_writes_done = 0;
+  int               lead_written_at = -1000;
+  int               lead_checked = 0;
+  int               lead_delay = -1;
+  int               lead_misses [LEAD_DELAYS];
+  logic [POS_W-1:0] rt_seen [LEAD_DELAYS];
+
+  // Lead 2,004 to 1,454 at a window of 3,998, lead 2,048 to 896 at a window of
+  // 1,024, then the window alone between 4,096 and 256, each at a new phase
+  task automatic plan_lead_writes();
+    lead_writes.push_back('{period: 0, lead: 2004, window: 3998});
+    for (int i = 0; i < 36; i++) begin
+      lead_write_t write;
+      write.period = 4000 + 1600 * i + (i * 3) % 7;
+      if (i < 12) begin
+        write.lead = i % 2 == 0 ? 1454 : 2004;
+        write.window = 3998;
+      end else if (i < 24) begin
+        write.lead = i % 2 == 0 ? 2048 : 896;
+        write.window = 1024;
+      end else begin
+        write.lead = 1024;
+        write.window = i % 2 == 0 ? 4096 : 256;
+      end
+      lead_writes.push_back(write);
+    end
+    lead_writes_planned = lead_writes.size() - 1;
+  endtask
+
+  // Find the delay at which the horizon follows real time before the first
+  // write, then require from the third cycle after each write that the
+  // horizon carries the new lead and that no channel grants at or beyond the
+  // new horizon plus the new window
+  task automatic check_lead();
+    int          since;
+    int          distance;
+    int unsigned expected;
+
+    for (int d = LEAD_DELAYS - 1; d > 0; d--) rt_seen[d] = rt_seen[d-1];
+    rt_seen[0] = rt_pos;
+
+    if (lead_writes_done == 0 && period >= 1000) begin
+      for (int d = 0; d < LEAD_DELAYS; d++)
+        if (horizon != POS_W'(rt_seen[d] + cfg.commit_lead)) lead_misses[d]++;
+      if (lead_delay < 0 && period == lead_writes[0].period - 1) begin
+        for (int d = LEAD_DELAYS - 1; d >= 0; d--) if (lead_misses[d] == 0) lead_delay = d;
+        if (lead_delay < 0) fail("horizon follows real time at no fixed delay");
+      end
+    end
+
+    // The cycle in which the new values first stand in cfg is cycle 0, and a
+    // grant seen now was decided in the cycle before
+    since = period - lead_written_at - 1;
+    if (lead_delay >= 0 && since >= LEAD_SETTLE) begin
+      expected = rt_seen[lead_delay] + cfg.commit_lead;
+      if (since <= LEAD_SETTLE + 5 && horizon != POS_W'(expected))
+        fail($sformatf("horizon %0d in cycle %0d after a write of lead %0d, expected %0d",
+                       horizon, since, cfg.commit_lead, POS_W'(expected)));
+      for (int c = 0; c < 2; c++) begin
+        if (!grant[c].valid) continue;
+        distance = signed24(grant[c].start - expected);
+        if (since <= LEAD_SETTLE + 5) lead_checked++;
+        if (distance < 0 || distance >= int'(cfg.window))
+          fail($sformatf("channel %0d granted at %0d in cycle %0d after a write, %0d quanta past the horizon %0d of lead %0d, window %0d",
+                         c, grant[c].start, since, distance, POS_W'(expected), cfg.commit_lead,
+                         cfg.window));
+      end
+    end
+
+    // Write the next values, seen by the pipeline from the next edge
+    if (lead_writes.size() > 0 && period == lead_writes[0].period) begin
+      cfg.commit_lead <= 24'(lead_writes[0].lead);
+      cfg.window      <= 24'(lead_writes[0].window);
+      lead_written_at = period + 1;
+      lead_writes_done++;
+      void'(lead_writes.pop_front());
+    end
+  endtask
+
   // Scenario setup
   task automatic setup();
     case (scenario)
@@ -1365,6 +1460,14 @@ module tb_grant;
       "weight": begin
         active_llids  = 3;
         run_cycles    = 20000;
+      end
+      "lead": begin
+        active_llids  = 16;
+        plan_lead_writes();
+        run_cycles    = lead_writes[$].period + 2000;
+        cfg.commit_lead = 24'(lead_writes[0].lead);
+        cfg.window      = 24'(lead_writes[0].window);
+        void'(lead_writes.pop_front());
       end
       "handoff": begin
         lifo       = 1'b1;
@@ -2058,6 +2161,12 @@ module tb_grant;
       end
       "reset": begin
         if (reset_join_period < 0) passed = 1'b0;
+      end
+      "lead": begin
+        $display("lead: %0d writes, %0d grants checked in cycles 3 to 8 after a write, horizon %0d cycles behind real time",
+                 lead_writes_done, lead_checked, lead_delay);
+        if (lead_writes_done != lead_writes_planned || lead_checked < 36 || lead_delay < 0)
+          passed = 1'b0;
       end
       default: ;
     endcase
