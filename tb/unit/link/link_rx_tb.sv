@@ -9,6 +9,7 @@ module link_rx_tb;
   localparam int  BLOCK_BITS     = 14;
 
   int          offset   = 0;
+  int          stop_level = 0;
   int          apart    = 0;
   int          traffic  = 0;
   int          events   = 60;
@@ -24,7 +25,11 @@ module link_rx_tb;
     .rx_clk, .rx_rst, .lane_bits, .fifo_wr_data, .fifo_wr_en, .fifo_wr_full,
     .locked, .crc_errors, .lock_losses);
 
-  always #(PERIOD_PS / 2) rx_clk = !rx_clk;
+  // Clock, which can be held at either level
+  bit clock_held = 1'b0;
+  bit held_level = 1'b0;
+
+  always #(PERIOD_PS / 2) if (!clock_held || rx_clk != held_level) rx_clk = !rx_clk;
 
   // Transmitter state
   bit          lane_queue [4][$];
@@ -216,6 +221,7 @@ module link_rx_tb;
 
   initial begin
     string traffic_name;
+    string level;
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("apart=%d", apart));
     void'($value$plusargs("traffic=%d", traffic));
@@ -237,6 +243,28 @@ module link_rx_tb;
     repeat (10) @(posedge rx_clk);
     rx_rst <= 1'b0;
     wait_lock("initial lock", 1'b1);
+
+    // Stop the clock and assert the reset with no edge to follow, as a
+    // stopped forwarded clock does, and require the lock to fall at once
+    if ($value$plusargs("stop=%d", stop_level)) begin
+      wait_blocks(20);
+      held_level = stop_level != 0;
+      level = held_level ? "high" : "low";
+      clock_held = 1'b1;
+      #(2 * PERIOD_PS);
+      rx_rst = 1'b1;
+      #(20 * PERIOD_PS);
+      if (locked)
+        fail($sformatf("locked still high with rx_rst asserted and rx_clk stopped %s", level));
+      else
+        $display("  locked fell with rx_clk stopped %s", level);
+      clock_held = 1'b0;
+      repeat (4) @(posedge rx_clk);
+      rx_rst <= 1'b0;
+      crc_expected = 0;
+      losses_expected = 0;
+      wait_lock("relock after a stopped clock", 1'b1);
+    end
 
     // Inject errors, gaps, stalls and resets while locked, starting with a loss of lock
     for (int e = 0; e < events && errors == 0; e++) begin

@@ -102,6 +102,16 @@ for traffic in 0 1 2; do
   done
 done
 
+# Receive reset asserted while rx_clk is stopped at either level
+echo "link_rx, reset with the clock stopped"
+for level in 0 1; do
+  label="rx_stopped_clock_$level"
+  run_case "$label" +traffic=0 +offset=5 +events=4 +stop=$level +seed=$((level + 7))
+  status=$?
+  grep -E 'locked' "$out/$label.log" | head -3 | sed 's/^/  /'
+  record $status "$label"
+done
+
 # Transmit framing, CRC, rate and idle fill
 echo "link_tx"
 for seed in 1 2 3; do
