@@ -25,10 +25,10 @@ module mac_clock #(
     side_edges[SIDE] = 0;
     next_ps = 1000.0;
     forever begin
-      // Stop only with the clock low, after a whole pulse. Pulling it low at
+      // Stop only at the chosen level, after a whole pulse. Pulling it low at
       // once would leave a pulse of no width that this model counts and the
       // device cannot see.
-      if (side_clock[SIDE].stopped && !fclk) begin
+      if (side_clock[SIDE].stopped && fclk == side_clock[SIDE].stop_high) begin
         wait (!side_clock[SIDE].stopped);
         next_ps = $realtime;
       end

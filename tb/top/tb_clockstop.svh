@@ -268,3 +268,62 @@ task automatic scenario_clockstop();
 `endif
   drain(200.0);
 endtask
+
+// LINK_STATUS of each port of a side while that side's forwarded clock stays
+// stopped: neither locked nor alive, and flushing
+localparam logic [31:0] STATUS_RUNNING    = 32'h3;
+localparam logic [31:0] STATUS_STOPPED    = 32'h4;
+
+task automatic check_stopped_status(input int side, input bit high);
+  int     stopped [2];
+  int     running [2];
+  longint flushes_before [2];
+  longint resumed_ps;
+  string  level;
+
+  stopped = '{2 * side, 2 * side + 1};
+  running = '{2 - 2 * side, 3 - 2 * side};
+  level = high ? "high" : "low";
+  for (int k = 0; k < 2; k++) flushes_before[k] = rx_count[stopped[k]].flushes;
+
+  $display("[%t] stopping the side %0d clock %s", $realtime, side, level);
+  time_check = 1'b0;
+  side_clock[side].stop_high = high;
+  side_clock[side].stopped = 1'b1;
+  #20us;
+  for (int k = 0; k < 2; k++) begin
+    if (!alarm_link_down[stopped[k]])
+      fail($sformatf("port %0d: alarm_link_down low 20 us into a stop %s", stopped[k], level));
+    reg_expect(slice_target(stopped[k]), SLICE_LINK_STATUS, STATUS_STOPPED,
+               $sformatf("port %0d LINK_STATUS 20 us into a clock stop %s", stopped[k], level));
+    reg_expect(slice_target(running[k]), SLICE_LINK_STATUS, STATUS_RUNNING,
+               $sformatf("port %0d LINK_STATUS while the other side is stopped %s", running[k],
+                         level));
+  end
+
+  // Restart and relock before the next stop
+  side_clock[side].stopped = 1'b0;
+  resumed_ps = longint'($realtime);
+  $display("[%t] side %0d clock resumed", $realtime, side);
+  fork
+    time_relock(stopped[0], flushes_before[0], resumed_ps, $sformatf("a stop %s", level));
+    time_relock(stopped[1], flushes_before[1], resumed_ps, $sformatf("a stop %s", level));
+  join
+  #2us;
+  for (int k = 0; k < 2; k++)
+    reg_expect(slice_target(stopped[k]), SLICE_LINK_STATUS, STATUS_RUNNING,
+               $sformatf("port %0d LINK_STATUS after the relock", stopped[k]));
+  calibrate_time(1'b0);
+  time_check = 1'b1;
+endtask
+
+task automatic scenario_link_status_stop();
+  for (int p = 0; p < 4; p++) set_traffic(p, 5.0, 8 * p, 8, 64, 512);
+  run_for(5.0, "link_status_stop");
+  check_stopped_status(1, 1'b0);
+  run_for(5.0, "link_status_stop");
+  check_stopped_status(1, 1'b1);
+  run_for(5.0, "link_status_stop");
+  drain(200.0);
+  check_undisturbed(4'b1100, "on the left side");
+endtask

@@ -22,7 +22,6 @@ localparam logic [11:0] GLOBAL_ALARM_STATUS  = 12'h008;
 localparam logic [11:0] GLOBAL_ERRLOG_STATUS = 12'h014;
 localparam logic [11:0] GLOBAL_ERRLOG_HEAD   = 12'h018;
 localparam logic [11:0] GLOBAL_ERRLOG_POP    = 12'h020;
-localparam logic [11:0] SLICE_LINK_STATUS    = 12'h030;
 localparam logic [11:0] SLICE_ECC_CORRECTED  = 12'h03C;
 localparam logic [11:0] SLICE_ECC_UNCORRECTABLE = 12'h040;
 

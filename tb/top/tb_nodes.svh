@@ -52,6 +52,7 @@ endtask
 // Hold the grants and offer descriptors at a rate, so every node comes from
 // the free lists, and compare QUEUED_TOTAL with the arrivals
 task automatic offer_held(input int port, input real rate, input real hold_us);
+  logic [31:0] free_first;
   logic [31:0] queued_first;
   logic [31:0] queued_last;
   longint      sent_first;
@@ -68,6 +69,7 @@ task automatic offer_held(input int port, input real rate, input real hold_us);
   set_traffic(port, rate, 64 * port, 8, 1, 60);
   #4us;
 
+  read_counter(port, SLICE_FREE_COUNT, free_first);
   read_counter(port, SLICE_QUEUED, queued_first);
   sent_first = ref_stat(port, STAT_SENT);
   first_us = $realtime / 1.0e6;
@@ -80,8 +82,8 @@ task automatic offer_held(input int port, input real rate, input real hold_us);
 
   queued_rate = real'(queued_last - queued_first) / (last_us - first_us);
   sent_rate = real'(sent_last - sent_first) / (last_us - first_us);
-  $display("[%t] port %0d held at %0.2f M/s: QUEUED_TOTAL %0d to %0d over %0.1f us, %0.2f M/s against %0.2f M/s sent, FIFO at most %0d entries (at %0.1f us), %0d full cycles",
-           $realtime, port, rate, queued_first, queued_last, last_us - first_us, queued_rate,
+  $display("[%t] port %0d held at %0.2f M/s with FREE_COUNT %0d: QUEUED_TOTAL %0d to %0d over %0.1f us, %0.2f M/s against %0.2f M/s sent, FIFO at most %0d entries (at %0.1f us), %0d full cycles",
+           $realtime, port, rate, free_first, queued_first, queued_last, last_us - first_us, queued_rate,
            sent_rate, node_fifo_most, node_fifo_most_us, node_fifo_full);
   if (queued_rate < 0.98 * sent_rate)
     fail($sformatf("port %0d: QUEUED_TOTAL grows at %0.2f M/s against %0.2f M/s sent, with nodes from the free lists",
@@ -99,11 +101,16 @@ task automatic scenario_node_rate();
   real waited;
   port = NODE_PORT;
 
+  // Take fresh nodes from the initialization counter first, where the bounds
+  // must hold as well
+  offer_held(port, 43.0, 36.0);
+  release_port(port, 300.0);
+
   // Pass every node once through the free lists
   set_port_enable(port, 1'b0);
   set_traffic(port, 43.0, 64 * port, 8, 1, 60);
   traffic[port].limit = 4000;
-  while (ref_stat(port, STAT_SENT) < 4000) #1us;
+  while (traffic[port].limit != 0) #1us;
   #2us;
   $display("[%t] port %0d: 4,000 descriptors queued with the grants held, FREE_COUNT %0d",
            $realtime, port, dut.g_port[NODE_PORT].u_slice.dbg_free_count);

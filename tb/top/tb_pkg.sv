@@ -172,6 +172,7 @@ package tb_pkg;
     real    drift_ppm;
     real    drift_period_ps;
     bit     stopped;
+    bit     stop_high;
   } side_clock_t;
 
   // Shared between the bench and the MAC models

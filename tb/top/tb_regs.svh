@@ -8,6 +8,7 @@ localparam logic [11:0] SLICE_WINDOW      = 12'h018;
 localparam logic [11:0] SLICE_RT_STEP     = 12'h01C;
 localparam logic [11:0] SLICE_WEIGHT_LLID = 12'h020;
 localparam logic [11:0] SLICE_WEIGHT_DATA = 12'h024;
+localparam logic [11:0] SLICE_LINK_STATUS = 12'h030;
 localparam logic [11:0] SLICE_CRC_ERRORS  = 12'h034;
 localparam logic [11:0] SLICE_LOCK_LOSSES = 12'h038;
 localparam logic [11:0] SLICE_FREE_COUNT  = 12'h044;

@@ -529,6 +529,7 @@ task automatic run_scenario();
     "idle":     scenario_idle();
     "stats":    scenario_stats();
     "clockstop": scenario_clockstop();
+    "link_status_stop": scenario_link_status_stop();
 `ifndef TB_NETLIST
     default: begin
       bit found;

@@ -403,6 +403,7 @@ module tb_top;
       side_clock[side].drift_ppm = 0.0;
       side_clock[side].drift_period_ps = 400.0e6;
       side_clock[side].stopped = 1'b0;
+      side_clock[side].stop_high = 1'b0;
     end
     ref_init(4, PAYLOAD_QUANTA, QUANTUM_BYTES, FRAME_OVERHEAD, WINDOW_QUANTA, COMMIT_LEAD);
     ref_set_tolerance(16);
