@@ -412,6 +412,63 @@ task automatic scenario_resets();
 endtask
 
 `ifndef TB_NETLIST
+// Pulse the board reset in mid-traffic with every clock running. A board
+// reset restarts every domain and the time base, so the bench treats it as
+// an allocator reset and a loss of lock on every port at once.
+task automatic pulse_board_reset(input real low_ns, input real phase_ns);
+  longint released_ps;
+  string  why;
+
+  why = $sformatf("a %0.0f ns board reset", low_ns);
+  time_check = 1'b0;
+  for (int p = 0; p < 4; p++) begin
+    ref_counters_reset(p, 1, longint'($realtime));
+    expect_link_errors[p] = 1'b1;
+  end
+
+  // Place the fall at a chosen point of a record block
+  @(posedge dut.tx_clk_l);
+  #(phase_ns * 1.0e3);
+  $display("[%t] board reset low for %0.0f ns, %0.2f ns after a tx_clk_l edge", $realtime, low_ns,
+           phase_ns);
+  rst_n = 1'b0;
+  #(low_ns * 1.0e3);
+  rst_n = 1'b1;
+  released_ps = longint'($realtime);
+  expect_notice_first(4'b1111, why);
+  for (int p = 0; p < 4; p++) ref_rebase(p);
+
+  // Take the restarted time base as soon as the allocators run
+  wait (dut.alloc_rst === 1'b0);
+  repeat (4) @(posedge dut.alloc_clk);
+  quick_offset(0);
+  quick_offset(1);
+  wait_links(200.0, $sformatf("after %s", why));
+  wait_record_links(20.0);
+  #2us;
+  wait (notice_watchers == 0);
+  for (int p = 0; p < 4; p++) begin
+    expect_link_errors[p] = 1'b0;
+    ref_counters_reset(p, 0, longint'($realtime));
+  end
+  calibrate_time(1'b1);
+  time_check = 1'b1;
+  $display("[%t] recovered %0.2f us after %s", $realtime,
+           real'(longint'($realtime) - released_ps) / 1.0e6, why);
+endtask
+
+task automatic scenario_board_reset();
+  real lengths [8];
+  lengths = '{1637.0, 30.0, 250.0, 2000.0, 700.0, 90.0, 1200.0, 400.0};
+  for (int p = 0; p < 4; p++) set_traffic(p, 0.9 * 42.857, 16 * p, 3, 1, 60);
+  run_for(5.0, "board_reset");
+  for (int round = 0; round < 16; round++) begin
+    pulse_board_reset(lengths[round % 8], 0.83 * real'(round % 8) + 0.41 * real'(round / 8));
+    run_for(5.0, "board_reset");
+  end
+  drain(200.0);
+endtask
+
 // Lose port 0's lock with the shortest burst that loses it, so that the link
 // relocks at once and the entries behind its resync entry wait out most of
 // the scan. Lose it again as soon as the flush notice arrives, a little later
@@ -506,6 +563,7 @@ task automatic run_scenario();
     "resets":   scenario_resets();
     "drift":    scenario_drift();
 `ifndef TB_NETLIST
+    "board_reset": scenario_board_reset();
     "relapse_worst": scenario_relapse_worst();
     "long_resets": scenario_long_resets(100.0);
     "long_resets_1ms": scenario_long_resets(1000.0);

@@ -17,7 +17,7 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its thirty-six CI scenarios,
+model's own tests, runs the top-level testbench on its thirty-seven CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a

@@ -56,6 +56,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | stats | ports 0 and 2 held with WINDOW at 0 while 4,500 descriptors arrive over 8 LLIDs, ports 1 and 3 at 30 M/s on one LLID each | FREE_COUNT and QUEUED_TOTAL equal the model with 1,500 held and with the pool full, exactly 404 drops, 26 racing counter reads per hot LLID inside their bounds, ports 1 and 3 undisturbed |
 | weights | LLIDs at weights 1:8 on port 0, 1:2:4:8 on port 1, 10:40 on port 2 and 40:10 on port 3, each sent 25 frames of 1,400 to 1,500 bytes back to back and then 4.4 M/s of them | every LLID stays backlogged, and each LLID's share of the quanta in its records over 70 us, after 20 us, is within 0.03 of its weight's share |
 | node_rate | port 0 held by PORT_ENABLE while 4,000 descriptors of 1 to 60 bytes queue and then released, so that every node passes through the free lists, then held at 42.86 M/s and at 40 M/s for 37 us each, then at 40 M/s until the pool is full | QUEUED_TOTAL grows at 98 % of the arrivals, the descriptor FIFO holds at most 16 entries and is never full before the pool is, no drop before the pool is full, the oldest notice at most 64 descriptors |
+| board_reset | 0.9 of the block rate on every port, frames of 1 to 60 bytes over three LLIDs, `rst_n` held low 16 times for 30 ns to 2 us (1,637 ns among them) with every clock running, its fall at 16 points of a tx_clk_l cycle | after each reset every record link carries only idle blocks until the flush notice, a block cut by the reset failing its CRC, model clean |
 | link_status_stop | 5 M/s, the right forwarded clock stopped low and then high, each time for 20 us | LINK_STATUS reads 0x4 on ports 2 and 3 and 0x3 on ports 0 and 1 20 us into each stop, both right ports relock with a flush notice, the left side undisturbed |
 | clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50, 200, 5, 20 and 2 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle. After the last stops one record each on ports 0 and 2 is held in the record FIFO until it can reach the MAC no earlier than the worst record wait allows | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush, both time bases within one rx_clk cycle (two forwarded-clock cycles) of their offset to the MAC clock before the first stop after every restart, and each held record still at least the MAC's 390 quanta ahead of its start |
 
@@ -79,7 +80,7 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 | FREE_COUNT and QUEUED_TOTAL equal 4,096 less the model's waiting descriptors and that number, at every hold and after each flush of clockstop | registers, reference model |
 | every per-LLID counter read at the end lies in the model's range | STAT_SELECT, STAT_VALUE, reference model |
 | a counter read during traffic returns a count between those at its request and its answer, and never goes back | STAT_SELECT, STAT_VALUE, statistics unit ports |
-| after a transmit or allocator reset, the first block other than idle on each affected record link is a flush notice | record receiver |
+| after a transmit, allocator or board reset, the first block other than idle on each affected record link is a flush notice | record receiver |
 | each backlogged LLID's share of the quanta in its records is its weight's share | record receiver, WEIGHT_LLID, WEIGHT_DATA |
 | while nodes come from the free lists, the descriptor FIFO holds a few entries and QUEUED_TOTAL keeps up with the arrivals | `desc_rd_level`, `rx_wr_full`, QUEUED_TOTAL |
 | LINK_STATUS of a side whose forwarded clock is stopped reads neither locked nor alive | LINK_STATUS |
