@@ -445,6 +445,38 @@ module tb_store;
     end
   endtask
 
+  localparam real FILL_RATE_FLOOR = 0.6;
+
+  // Take every node, so that the initialization counter is spent, give them
+  // all back, and time a second fill, which the free lists alone serve. They
+  // must hand out more than the 0.57 nodes a cycle that 42.86 M descriptors/s
+  // take at 75 MHz.
+  task automatic fill_from_lists();
+    int  fill_cycles;
+    int  fill_nodes;
+    real fill_rate;
+
+    alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
+    while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
+    alloc_pct = 0; read_pct = 100; free_a_pct = 100;
+    for (int guard = 0; guard < 40000 && held_count > 0; guard++) run_cycles(1, 1'b0, 1'b0);
+    run_cycles(20, 1'b0, 1'b0);
+    if (held_count > 0) fail($sformatf("%0d nodes still held after the release", held_count));
+
+    alloc_pct = 100; read_pct = 0; free_a_pct = 0;
+    fill_cycles = cycle;
+    fill_nodes = allocations;
+    while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
+    fill_cycles = cycle - fill_cycles;
+    fill_nodes = allocations - fill_nodes;
+    fill_rate = real'(fill_nodes) / real'(fill_cycles);
+    $display("store: %0d nodes from the free lists in %0d cycles, %0.3f a cycle", fill_nodes,
+             fill_cycles, fill_rate);
+    if (fill_rate < FILL_RATE_FLOOR)
+      fail($sformatf("free lists gave %0.3f nodes a cycle to a take in every cycle, need %0.2f",
+                     fill_rate, FILL_RATE_FLOOR));
+  endtask
+
   initial begin
     errors = 0;
     cycle  = 0;
@@ -483,6 +515,8 @@ module tb_store;
       alloc_pct = 100; read_pct = 100; free_a_pct = 5; link_busy_pct = 0;
       run_cycles(6000, 1'b0, round > 0);
     end
+
+    fill_from_lists();
 
     // Try an allocation on an empty pool
     alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
