@@ -172,6 +172,7 @@ package tb_pkg;
     real    drift_ppm;
     real    drift_period_ps;
     bit     stopped;
+    bit     stop_high;
   } side_clock_t;
 
   // Shared between the bench and the MAC models
@@ -181,6 +182,8 @@ package tb_pkg;
   rx_count_t   rx_count [4];
   bit          expect_link_errors [4];
   side_clock_t side_clock [2];
+  longint      record_quanta [4][1024];
+  longint      record_frames [4][1024];
   longint      side_edges [2];
   longint      rt_offset [2];
   int          seed = 1;

@@ -322,7 +322,9 @@ module tb_top;
 `ifndef TB_NETLIST
   `include "tb_collide.svh"
   `include "tb_ecc.svh"
+  `include "tb_nodes.svh"
 `endif
+  `include "tb_weights.svh"
   `include "tb_shape_probe.svh"
   `include "tb_scenarios.svh"
   `include "tb_clockstop.svh"
@@ -401,6 +403,7 @@ module tb_top;
       side_clock[side].drift_ppm = 0.0;
       side_clock[side].drift_period_ps = 400.0e6;
       side_clock[side].stopped = 1'b0;
+      side_clock[side].stop_high = 1'b0;
     end
     ref_init(4, PAYLOAD_QUANTA, QUANTUM_BYTES, FRAME_OVERHEAD, WINDOW_QUANTA, COMMIT_LEAD);
     ref_set_tolerance(16);
