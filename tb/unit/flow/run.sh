@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flow checks: the carry-chain map and the carry trim
+# Flow checks: the carry-chain map, the carry trim and the crossing table
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/unit_flow
@@ -131,6 +131,16 @@ if [ "$kept" = 0 ]; then
 else
   failed=$((failed + 1))
   echo "flow: trim-keep FAIL, $kept carry-ins read by their first half were disconnected"
+fi
+
+# Run the crossing check on crafted routes
+python3 tb/unit/flow/cdc_cases.py "$out/crossings" 2>&1 | tee "$out/crossings.txt"
+status=${PIPESTATUS[0]}
+passed=$((passed + $(grep -c "^crossings: .* PASS," "$out/crossings.txt")))
+failed=$((failed + $(grep -c "^crossings: .* FAIL," "$out/crossings.txt")))
+if [ "$status" -ne 0 ] && ! grep -q "^crossings: .* FAIL," "$out/crossings.txt"; then
+  failed=$((failed + 1))
+  echo "flow: crossings FAIL, the cases stopped with exit $status"
 fi
 
 echo "flow: $passed passed, $failed failed"
