@@ -383,6 +383,12 @@ routed delay exceeds the row's bound, fails the check. The rows are these.
      - toggle, level
      - 20.000 ns
      - acknowledge, error events, link down
+   * - ``alloc_reset_state``
+     - ``alloc_clk``
+     - ``ctrl_clk``
+     - level
+     - 20.000 ns
+     - allocator reset into ``u_sync_alloc_rst``
    * - ``slice_answer_data``
      - ``alloc_clk``
      - ``ctrl_clk``
@@ -428,9 +434,40 @@ routed delay exceeds the row's bound, fails the check. The rows are these.
 
 A Gray bound is the skew of the bus against the shorter of its two periods. A
 level or reset bound is the worst path against one destination period. Held
-data must be stable for two destination cycles before its request is seen. The
-allocator reset reaches ``ctrl_clk`` through ``u_sync_alloc_rst`` in the
-control block, and the check counts it with ``slice_answer_data``.
+data must be stable for two destination cycles before its request is seen.
+
+Each held row matches only the registers that take its held words, and the
+reset row only the link reset synchronizers, so an arc from the other clock
+into any other register fails as unlisted, even when its delay is short. The
+rows give the flop names after synthesis, which can differ from the RTL. If
+synthesis renames one of these flops, the check fails and you must rename the
+row. The flow unit suite runs the check on one routed arc of each row and on
+arcs that skip every synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Row
+     - Target registers
+   * - ``scrub_settings``
+     - ``scrub_enable``, ``scrub_interval`` in ``slice_regs``
+   * - ``slice_held_data``
+     - ``cfg``, ``rt_step``, ``slice_rdata`` and the weight, profile, divider,
+       view, read-back, index and statistics registers in ``slice_regs``, and
+       bit 6 of ``cfg.quantum_bytes``, which synthesis names
+       ``u_enqueue.quantum``
+   * - ``slice_answer_data``
+     - ``resp_rdata``, ``event_detail``, ``event_pending``, ``ecc_latched`` in
+       ``ctrl_block``
+   * - ``qspi_held_command``
+     - ``access_write``, ``access_addr``, ``access_wdata`` in ``ctrl_block``
+   * - ``qspi_answer_data``
+     - ``out_shift`` in ``qspi_target``, most of whose bits synthesis names
+       after the ``resp_error``, ``done_tgl`` or ``sync_resp_ack`` logic
+   * - ``link_reset_assert``
+     - the stages of ``u_rx_rst`` and ``u_tx_rst``, whose last stage synthesis
+       names after the slice's ``rx_rst`` or ``tx_rst``
 
 The scrub has no crossing of its own. It runs on ``alloc_clk`` in each slice,
 its settings are slice registers reached through ``slice_request`` and
