@@ -188,7 +188,11 @@ RAM word at zero (a good word in every SECDED table, and weight 2 with profile
    * - ``tx_rst`` of a side
      - ``rst_n`` low, the side's PLL unlocked, or its sequence not finished
      - ``g_side[s].u_tx_rst`` on ``tx_clk``
-     -
+     - the lanes finish the block in progress, then send zeros
+   * - ``tx_lost`` of a side
+     - the side's PLL unlocked
+     - ``g_side[s].u_tx_lost`` on ``tx_clk``
+     - clears the transmit lanes at once
    * - ``rx_rst`` of a side
      - ``rst_n`` low, or the side's forwarded clock not seen, or its sequence
        not finished
@@ -226,7 +230,11 @@ Restart sequence
 the steps below after its reset ends and again whenever its clock comes back:
 ``side_alive`` for a receive clock, the PLL lock for a transmit clock, both
 synchronized into ``ctrl_clk``. When the clock goes away, the link reset is
-asserted at once and nothing else happens until it returns. A loss of block lock
+asserted at once and nothing else happens until it returns. A receive
+sequencer's own reset stops its edge clock and resets the divider at once. A
+transmit sequencer's reset leaves its edge clock running, so that the lanes
+finish the block in progress, and the Stop step follows one cycle after the
+reset ends. A loss of block lock
 on one port never starts a sequence, because the sequencer has no input from
 the ports.
 

@@ -1047,11 +1047,12 @@ until the packers have closed, three cycles into the flush, and it drops the
 notices it holds or receives in that time. Enqueue drops the notice in its own
 slot when the reset starts, because the flush notice that follows the reset
 covers it. The flush notice is therefore the first block other than an idle
-block that the MAC receives after the reset, ahead of every later record. The
-lanes clear as the reset asserts, so a block cut short by the reset reaches
-the MAC completed with zeros. Its CRC-8 then fails, except for about one cut
-block in 256 (one in 128 when two bits a lane are missing), whose zeros happen
-to complete a good check. A slice that has queued
+block that the MAC receives after the reset, ahead of every later record. A
+block that the reset meets is finished, and a board reset keeps the transmit
+edge clock running for it, so the MAC gets no cut block. Only when the side's
+PLL loses lock do the lanes clear at once. A block cut that way reaches the
+MAC completed with zeros, and its CRC-8 fails except for about one cut block
+in 256 (one in 128 when two bits a lane are missing). A slice that has queued
 nothing since its last pool reset or allocator reset, as at power-on, has no
 record to lose and does not flush. It drops the entries that arrive during the
 reset and sends a flush notice after it, as `Drop and flush notices`_

@@ -3,10 +3,8 @@ module link_tx
   import olt_pkg::*;
 (
   input  logic       tx_clk,
-  // tx_rst is released on the clock, so the lane register may also take it asynchronously
-  /* verilator lint_off SYNCASYNCNET */
   input  logic       tx_rst,
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic       tx_lost,
   input  record_t    fifo_rd_data,
   input  logic       fifo_rd_empty,
   output logic       fifo_rd_en,
@@ -35,12 +33,24 @@ module link_tx
   // front of the record FIFO's RAM. The reset is left off the request
   // because the FIFO's own reset already holds it empty and its pointer
   // clear, and the shared reset net spans both slices of a side.
+  // A reset that meets a block lets it finish, so that the MAC never gets a
+  // cut block, which could pass its CRC-8 by chance. A board reset keeps the
+  // edge clock running for this. Losing the PLL can stop the clock at any
+  // point, so that clears the lanes at once instead, and they keep no part of
+  // a block for the restart.
   logic [1:0] phase;
   logic       take_slot;
+  logic       idle_reset;
+
+  assign idle_reset = tx_rst && phase == 2'd0;
+
+  always_ff @(posedge tx_clk or posedge tx_lost) begin
+    if (tx_lost)                          phase <= 2'd0;
+    else if (idle_reset || phase == 2'd2) phase <= 2'd0;
+    else                                  phase <= phase + 2'd1;
+  end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst || phase == 2'd2) phase <= 2'd0;
-    else                         phase <= phase + 2'd1;
     take_slot <= tx_rst || phase == 2'd2;
   end
 
@@ -85,21 +95,18 @@ module link_tx
   logic [47:0] block;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst)              block <= IDLE_BLOCK;
-    else if (phase == 2'd2)  block <= staged_valid ? {staged, crc} : IDLE_BLOCK;
+    if (idle_reset)         block <= IDLE_BLOCK;
+    else if (phase == 2'd2) block <= (staged_valid && !tx_rst) ? {staged, crc} : IDLE_BLOCK;
   end
 
   // Send four bits a lane each cycle, most significant first in D0
-  // Clear the lanes as the reset asserts. The edge clock stops soon after,
-  // and lanes cleared only on a clock edge would keep the next bits of a
-  // cut block for the output registers' first edge after the restart.
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge tx_lost) begin
+    if (tx_lost) begin
       for (int l = 0; l < LANES; l++) lane_bits[l] <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         for (int i = 0; i < 4; i++)
-          lane_bits[l][i] <= block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
+          lane_bits[l][i] <= !idle_reset && block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
       end
     end
   end

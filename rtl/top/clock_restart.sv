@@ -1,6 +1,7 @@
 // Edge clock restart sequencer
 module clock_restart #(
-  parameter int STEP_CYCLES = 4
+  parameter int STEP_CYCLES   = 4,
+  parameter bit STOP_IN_RESET = 1'b1
 ) (
   input  logic clk,
   input  logic rst,
@@ -11,6 +12,7 @@ module clock_restart #(
 );
 
   typedef enum logic [2:0] {
+    STEP_HOLD,
     STEP_STOP,
     STEP_RESET,
     STEP_RELEASE,
@@ -45,20 +47,24 @@ module clock_restart #(
   // reads the divider level inside the stop step and restores the 72
   // forwarded-clock cycles of the stop, so STEP_CYCLES changes only with
   // chan_time. Reset acts at once, because ctrl_clk comes from the PLL whose
-  // loss of lock asserts it.
+  // loss of lock asserts it. Without STOP_IN_RESET the edge clock runs on
+  // through the reset, and the sequence starts with a stop when it ends.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      step       <= STEP_RESET;
+      step       <= STOP_IN_RESET ? STEP_RESET : STEP_HOLD;
       wait_count <= '0;
-      eclk_stop  <= 1'b1;
-      div_rst    <= 1'b1;
+      eclk_stop  <= STOP_IN_RESET;
+      div_rst    <= STOP_IN_RESET;
       run        <= 1'b0;
       ok_before  <= 1'b0;
       ok_dropped <= 1'b0;
     end else begin
       ok_before <= ok_now;
 
-      if (step == STEP_RUN) begin
+      if (step == STEP_HOLD) begin
+        step      <= STEP_STOP;
+        eclk_stop <= 1'b1;
+      end else if (step == STEP_RUN) begin
         wait_count <= '0;
         ok_dropped <= 1'b0;
 

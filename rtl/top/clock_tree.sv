@@ -20,6 +20,7 @@ module clock_tree (
   output logic rx_rst [2],
   output logic rx_time_rst [2],
   output logic tx_rst [2],
+  output logic tx_lost [2],
 
   output logic rx_stop [2],
   output logic rx_div_rst [2],
@@ -183,7 +184,9 @@ module clock_tree (
       .run       (rx_run[side])
     );
 
-    clock_restart u_tx_restart (
+    // Keep the transmit edge clock through a reset, so that the lanes finish
+    // the block in progress instead of stopping in it
+    clock_restart #(.STOP_IN_RESET(1'b0)) u_tx_restart (
       .clk       (ctrl_clk),
       .rst       (restart_rst),
       .clock_ok  (tx_clock_ok[side]),
@@ -202,6 +205,13 @@ module clock_tree (
       .clk    (tx_clk[side]),
       .arst_n (rst_n & tx_clock_ok[side] & tx_run[side]),
       .rst    (tx_rst[side])
+    );
+
+    // Clear the transmit lanes at once when the side's PLL loses lock
+    reset_sync u_tx_lost (
+      .clk    (tx_clk[side]),
+      .arst_n (tx_clock_ok[side]),
+      .rst    (tx_lost[side])
     );
 
     // Keep the time base out of the link reset, because side_alive comes

@@ -34,6 +34,7 @@ module olt_io
   output logic                 qspi_rst,
   output logic                 rx_rst [2],
   output logic                 tx_rst [2],
+  output logic                 tx_lost [2],
 
   // Lane words per port
   output logic [3:0]           rx_word [NUM_PORTS][4],
@@ -76,6 +77,7 @@ module olt_io
     .rx_rst      (rx_rst),
     .rx_time_rst (rx_time_rst),
     .tx_rst      (tx_rst),
+    .tx_lost     (tx_lost),
     .rx_stop     (rx_stop),
     .rx_div_rst  (rx_div_rst),
     .tx_stop     (tx_stop),

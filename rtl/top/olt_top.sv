@@ -47,6 +47,7 @@ module olt_top
   logic                 qspi_rst;
   logic                 rx_rst [2];
   logic                 tx_rst [2];
+  logic                 tx_lost [2];
   logic [3:0]           rx_word [NUM_PORTS][4];
   logic [3:0]           tx_word [NUM_PORTS][4];
   logic [RT_STEP_W-1:0] rt_step_side [2];
@@ -82,6 +83,7 @@ module olt_top
     .qspi_rst   (qspi_rst),
     .rx_rst     (rx_rst),
     .tx_rst     (tx_rst),
+    .tx_lost    (tx_lost),
     .rx_word    (rx_word),
     .tx_word    (tx_word),
     .rt_step    (rt_step_side),
@@ -135,6 +137,7 @@ module olt_top
       .rx_rst        (rx_rst[p / 2]),
       .tx_clk        (tx_clk_side[p / 2]),
       .tx_rst        (tx_rst[p / 2]),
+      .tx_lost       (tx_lost[p / 2]),
       .rx_lane_bits  (rx_lane_bits),
       .tx_lane_bits  (tx_lane_bits),
       .rt_pos        (rt_pos[p / 2]),

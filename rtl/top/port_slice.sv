@@ -10,6 +10,7 @@ module port_slice
   input  logic        rx_rst,
   input  logic        tx_clk,
   input  logic        tx_rst,
+  input  logic        tx_lost,
   input  logic [3:0]  rx_lane_bits [4],
   output logic [3:0]  tx_lane_bits [4],
   input  logic [POS_W-1:0] rt_pos,
@@ -691,6 +692,7 @@ module port_slice
   link_tx u_link_tx (
     .tx_clk        (tx_clk),
     .tx_rst        (tx_rst),
+    .tx_lost       (tx_lost),
     .fifo_rd_data  (rec_rd_data),
     .fifo_rd_empty (rec_rd_empty),
     .fifo_rd_en    (rec_rd_en),

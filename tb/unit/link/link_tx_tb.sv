@@ -8,12 +8,12 @@ module link_tx_tb;
   int          cycles = 60000;
   int unsigned seed   = 1;
 
-  logic       tx_clk = 1'b0, tx_rst = 1'b1;
+  logic       tx_clk = 1'b0, tx_rst = 1'b1, tx_lost = 1'b0;
   record_t    fifo_rd_data;
   logic       fifo_rd_empty, fifo_rd_en;
   logic [3:0] lane_bits [4];
 
-  link_tx dut (.tx_clk, .tx_rst, .fifo_rd_data, .fifo_rd_empty, .fifo_rd_en, .lane_bits);
+  link_tx dut (.tx_clk, .tx_rst, .tx_lost, .fifo_rd_data, .fifo_rd_empty, .fifo_rd_en, .lane_bits);
 
   always #(PERIOD_PS / 2) tx_clk = !tx_clk;
 
@@ -81,8 +81,9 @@ module link_tx_tb;
           lane_word[p][l] = {lane_word[p][l][10:0], lane_bits[l][i]};
 
     // Keep the framing found after the first reset, counted from each reset
+    // that finds no block in progress, since a block in progress finishes
     // Skip the block that straddles the end of a reset, which carries its zeros
-    cycle_in_block = tx_rst ? 0 : (cycle_in_block + 1) % 3;
+    cycle_in_block = (tx_rst && cycle_in_block == 0) ? 0 : (cycle_in_block + 1) % 3;
     if (tx_rst) after_reset = framing >= 0;
     else begin
       for (int p = 0; p < 3; p++) begin

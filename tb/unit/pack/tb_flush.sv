@@ -101,6 +101,7 @@ module tb_flush;
   link_tx u_tx (
     .tx_clk        (tx_clk),
     .tx_rst        (tx_rst),
+    .tx_lost       (1'b0),
     .fifo_rd_data  (rec_rd_data),
     .fifo_rd_empty (rec_rd_empty),
     .fifo_rd_en    (rec_rd_en),

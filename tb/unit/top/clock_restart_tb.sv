@@ -34,6 +34,34 @@ module clock_restart_tb;
     .run       (run)
   );
 
+  // A transmit sequencer, which keeps its edge clock through a reset
+  logic keep_stop;
+  logic keep_div_rst;
+  logic keep_run;
+
+  clock_restart #(.STOP_IN_RESET(1'b0)) u_keep (
+    .clk       (clk),
+    .rst       (rst),
+    .clock_ok  (clock_ok),
+    .eclk_stop (keep_stop),
+    .div_rst   (keep_div_rst),
+    .run       (keep_run)
+  );
+
+  // Count its divider resets made with the edge clock stopped, and any made without
+  integer keep_resets_stopped = 0;
+  integer keep_resets_running = 0;
+  logic   keep_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    #1;
+    if (keep_div_rst && !keep_reset_seen) begin
+      if (keep_stop) keep_resets_stopped = keep_resets_stopped + 1;
+      else           keep_resets_running = keep_resets_running + 1;
+    end
+    keep_reset_seen = keep_div_rst;
+  end
+
   // Cycle count and the cycle of each output edge
   integer cycle = 0;
   integer stop_rise = -1;
@@ -88,6 +116,7 @@ module clock_restart_tb;
         rst = 1'b1;
         #0.5;
         check(eclk_stop && div_rst && !run, "reset holds the edge clock stopped and the divider in reset", cycle);
+        check(!keep_stop && !keep_div_rst && !keep_run, "a transmit sequencer in reset keeps its edge clock running", cycle);
         #95;
         rst = 1'b0;
         repeat (30) @(posedge clk);
@@ -108,6 +137,8 @@ module clock_restart_tb;
               stop_fall - reset_fall);
         check(run_rise > stop_fall, "run rises after the edge clock restarts", run_rise - stop_fall);
         check(longest_stop <= 16, "edge clock stopped for at most 16 cycles, under 42 ctrl_clk cycles", longest_stop);
+        check(keep_run && !keep_stop && keep_resets_running == 0 && keep_resets_stopped > 0,
+              "the transmit sequencer stops its clock for the divider reset and runs", keep_resets_stopped);
 
         // Clock goes away and comes back
         $display("clock_restart: clock lost and regained");
@@ -148,12 +179,18 @@ module clock_restart_tb;
         rst = 1'b1;
         #1;
         check(eclk_stop && div_rst && !run, "reset acts at once", cycle);
+        check(!keep_stop && !keep_div_rst && !keep_run, "a transmit sequencer's reset drops run and keeps the clock",
+              cycle);
         #40;
+        check(!keep_stop && !keep_div_rst, "the transmit edge clock runs through the reset", cycle);
+        keep_resets_stopped = 0;
         rst = 1'b0;
         clear_marks();
         sequences = 0;
         repeat (40) @(posedge clk);
         #2;
+        check(keep_run && keep_resets_stopped == 1 && keep_resets_running == 0,
+              "the transmit sequencer runs one stopped sequence after its reset", keep_resets_stopped);
         check(run && run_rise > stop_fall && stop_fall > reset_fall, "the sequence runs again after a reset", run_rise);
         check(sequences == 0, "a clock present through the reset gets one sequence, not two", sequences);
       end

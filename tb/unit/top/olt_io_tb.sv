@@ -71,6 +71,7 @@ module olt_io_tb;
   logic                 qspi_rst;
   logic                 rx_rst [2];
   logic                 tx_rst [2];
+  logic                 tx_lost [2];
   logic [3:0]           rx_word [NUM_PORTS][4];
 
   // Each side drives its own elements of these from its own clock
@@ -111,6 +112,7 @@ module olt_io_tb;
     .qspi_rst   (qspi_rst),
     .rx_rst     (rx_rst),
     .tx_rst     (tx_rst),
+    .tx_lost    (tx_lost),
     .rx_word    (rx_word),
     .tx_word    (tx_word),
     .rt_step    (rt_step),
