@@ -450,13 +450,13 @@ Walk-through for short queues:
 Scheduler
 ---------
 
-Active LLIDs sit on a ring of up to 1,024 entries of 34 bits in two EBR, and
+Active LLIDs sit on a ring of up to 1,024 entries of 35 bits in two EBR, and
 their weights in a third EBR, whose words also hold each LLID's profile index
 (`Peak-rate shaping`_). A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
-spent, leaves when it drains or parks, and joins the tail again when the
-calendar releases it, so it is on the ring at most once.
+spent or it waits for the next round, leaves when it drains or parks, and joins
+the tail again when the calendar releases it, so it is on the ring at most once.
 
 The weight table is read in the cycle in which the offer is chosen, one cycle
 before S0. A weight write to the offered LLID in that same cycle is forwarded
@@ -472,14 +472,26 @@ when it drains find it inactive and report no outcome. Those in flight when it
 parks find its parked bit set and report no outcome either.
 
 The deficit starts at the weight on a join, is reduced by the quanta of each
-frame granted, and gains the weight again on rotation. A grant needs a deficit
-above zero, and the deficit may go negative by the last frame's quanta, so a
-visit always grants at least one frame when a channel is open. A backlogged
-LLID needs one visit for every weight's worth of quanta it is granted. With
+frame granted, and gains the weight again once it is spent. A grant needs a
+deficit above zero, and the deficit may go negative by the last frame's
+quanta, so a visit of the current round that finds the deficit above zero
+grants at least one frame when a channel is open. A backlogged LLID needs one
+visit for every weight's worth of quanta it is granted. With
 every LLID at the minimum weight of 32 quanta, the two channels together carry
 at most 50 Gb/s / 64 bits = 781 M quanta/s of 8 bytes, which needs at most
 24.4 M visits/s, below the 56 M offers/s that the scheduler makes, so the
 weight never limits the port's rate.
+
+The deficits follow rounds, so that backlogged LLIDs share the channels by
+their weights. An LLID grants only in the current round. The weight it gains
+when its deficit is spent belongs to the next round, where the LLID waits,
+granting nothing and rotating to the tail, until no LLID on the ring is left
+in the current round. Without rounds, an LLID spent in one offer slot would
+gain its weight again while the LLIDs in the other slots still hold theirs. A
+JOIN, REJOIN or RELEASE offer takes the current round unless an LLID already
+waits for the next one. Each ring entry carries the parity of its round, and
+the grant pipeline counts the LLIDs of both rounds in S2 and forwards an
+LLID's round to the offers in flight behind it.
 
 Grant pipeline
 --------------
@@ -514,8 +526,9 @@ The pipeline takes one LLID a cycle from the scheduler.
        grants and fills go to the packers, and DRAIN goes to enqueue. The
        granted nodes are freed or parked in the next cycle.
 
-Channel 0 grants the head if it is valid, the deficit is above zero, the
-bucket is above zero and channel 0 is open. Channel 1 grants the next
+Channel 0 grants the head if the LLID is in the current round, the head is
+valid, the deficit is above zero, the bucket is above zero and channel 0 is
+open. Channel 1 grants the next
 descriptor after channel 0's result (the second if channel 0 granted, otherwise
 the head) if its remaining deficit and bucket are above zero and channel 1 is
 open. When both channels take one LLID in one cycle the result is therefore
@@ -1491,8 +1504,8 @@ no more outside the cache than one merge slot takes, so the LLID holds no chase
 context through its wait, and its context is free within the bound that
 `Chase`_ derives. A parked LLID whose cache was left empty is granted later
 after its release. Its RELEASE offer finds nothing to grant, asks the chase for
-reads and reports STAY, or SPENT when every context is busy, and the LLID is
-granted at its next offer.
+reads and reports STAY, or SPENT when every context is busy and no LLID waits
+for the next round, and the LLID is granted at its next offer.
 
 The grant-pipeline model's shaped run (*Model checks of the hand-off and the
 grant pipeline*, grant_park) settles these rules, and the RTL must keep them:

@@ -18,9 +18,11 @@ module grant_pipe
   output logic [LLID_W-1:0]   pass_llid,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
+  input  logic                offer_round,
   output logic                outcome_valid,
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
+  output logic                outcome_round,
 
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
@@ -659,6 +661,7 @@ module grant_pipe
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
   logic [NODE_W-1:0] s1_node;
+  logic              s1_round_offer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -676,6 +679,7 @@ module grant_pipe
     end
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
+    s1_round_offer  <= offer_round;
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -712,6 +716,10 @@ module grant_pipe
   logic               s5_valid;
   logic [LLID_W-1:0]  s5_llid;
   bucket_t            s5_bucket;
+  logic               s3_round_known;
+  logic               s3_round;
+  logic               s4_round_known;
+  logic               s4_round;
 
   // S1: check the raw words
   // Only the recomputed check bits are compared
@@ -745,6 +753,8 @@ module grant_pipe
   logic               s1_shadow_check;
   logic               s1_shadow_parity_error;
   logic               s1_ahead;
+  logic               s1_round_known;
+  logic               s1_round;
 
   logic              shadow_prev_en;
   logic [LLID_W-1:0] shadow_prev_addr;
@@ -813,6 +823,10 @@ module grant_pipe
                        ^ entry_rd[ENTRY_P+ENTRY_W-2:ENTRY_W];
     s1_check         = !hit3 && !hit4 && s1_entry_fresh;
     s1_forwarded_bad = hit3 ? s3_bad : hit4 && s4_bad;
+
+    // Take the round from the offers ahead, which the scheduler has not yet seen
+    s1_round_known = hit3 ? s3_round_known : hit4 && s4_round_known;
+    s1_round       = hit3 ? s3_round : s4_round;
 
     live = shadow_port_en && shadow_port_addr == s1_llid;
     prev = shadow_prev_en && shadow_prev_addr == s1_llid;
@@ -912,6 +926,8 @@ module grant_pipe
   logic [DEFICIT_W-1:0] s2_weight;
   logic                s2_positive;
   logic                s2_covers;
+  logic                s2_round_known;
+  logic                s2_round;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -971,6 +987,8 @@ module grant_pipe
     s2_positive      <= joining || s1_positive;
     s2_covers        <= s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
+    s2_round_known   <= s1_round_known || (s1_valid && !s1_scan && !s1_merge);
+    s2_round         <= s1_round_known ? s1_round : s1_round_offer;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1220,6 +1238,32 @@ module grant_pipe
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
   end
 
+  // S2: round of the offer
+  // The deficits follow rounds of the ring. An LLID may grant only in the
+  // current round, and once its deficit is spent it gains its weight for the
+  // next round and waits there until no LLID is left in the current one.
+  // Without this an LLID spent in one offer slot would gain its weight again
+  // while the LLIDs in the other slots still hold theirs. A joining LLID takes
+  // the current round unless some LLID already waits for the next. Every
+  // choice is made on registers, ahead of the channels.
+  logic            round;
+  logic [LLID_W:0] current_count;
+  logic [LLID_W:0] next_count;
+  logic            none_waiting;
+  logic            round_in;
+  logic            current;
+
+  always_comb begin
+    none_waiting = next_count == '0;
+    if (s2_joined)
+      round_in = none_waiting ? round : !round;
+    else if (s2_ahead && s3_round_known)
+      round_in = s3_round;
+    else
+      round_in = s2_round;
+    current = round_in == round;
+  end
+
   // S2: bucket flags beside the deficit flags
   // With T the level plus the refill and q the quanta taken, the bucket
   // after the grants is min(B, T) - q, and it is above zero exactly when
@@ -1374,7 +1418,7 @@ module grant_pipe
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_offer && enabled && active && !parked_skip;
+    eligible = s2_offer && enabled && active && !parked_skip && current;
     grant_0  = eligible && open[0] && head_valid && deficit_positive && bucket_above[0];
     grant_1  = eligible && open[1]
                && (grant_0 ? second_valid && deficit_covers && bucket_above[1]
@@ -1638,7 +1682,7 @@ module grant_pipe
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
   logic renew;
 
-  assign renew = active && !after_positive && !parked_skip;
+  assign renew = active && !after_positive && !parked_skip && current;
 
   // The chain position is taken in S3
   always_comb begin
@@ -1667,11 +1711,15 @@ module grant_pipe
   end
 
   // S2: outcome
-  // Keep an LLID with nothing cached at the head while a read context can
-  // serve it. Sent to the back, it would hold its context for a whole turn of
-  // the ring and starve the LLIDs behind it. A shaped LLID whose bucket is not
-  // above zero after the offer parks, and an offer that finds it parked
-  // reports nothing.
+  // An LLID that waits for the next round goes to the back, so that the
+  // LLIDs of the current round behind it reach the offer slots. Keep an LLID
+  // with nothing cached at the head while a read context can serve it. Sent
+  // to the back, it would hold its context for a whole turn of the ring and
+  // starve the LLIDs behind it. Once an LLID waits for the next round, an
+  // LLID of the current round stays even without a context, because at the
+  // back it would hold up the round behind the waiting ones. A shaped LLID
+  // whose bucket is not above zero after the offer parks, and an offer that
+  // finds it parked reports nothing.
   outcome_e outcome_next;
 
   // A plain offer parks only after a grant, and a JOIN, REJOIN or RELEASE
@@ -1693,7 +1741,8 @@ module grant_pipe
         outcome_by[k] = OUT_DRAINED;
       else if (s2_offer && park_by[k])
         outcome_by[k] = OUT_PARKED;
-      else if (!positive_by[k] || (!cache_after[k].head.valid && !look_held && !context_free))
+      else if (!current || !positive_by[k]
+               || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free))
         outcome_by[k] = OUT_SPENT;
       else
         outcome_by[k] = OUT_STAY;
@@ -1706,6 +1755,86 @@ module grant_pipe
     else
       outcome_next = outcome_by[granted];
   end
+
+  // S2: rounds after the offer
+  // Count the LLIDs of the current and next rounds from the offers that
+  // join, leave and spend, each count formed for every grant count so that
+  // the count is the last select. The round advances when its count reaches
+  // zero. An ECC event changes no round, and a flush empties both.
+  logic            counted;
+  logic            entering;
+  logic [LLID_W:0] current_base;
+  logic [LLID_W:0] current_less;
+  logic [LLID_W:0] next_base;
+  logic            base_empty;
+  logic            base_single;
+  logic            renew_by [3];
+  logic            current_out_by [3];
+  logic            next_in_by [3];
+  logic            next_out_by [3];
+  logic            current_empty_by [3];
+  logic [LLID_W:0] next_after_by [3];
+  logic            round_after;
+
+  always_comb begin
+    counted      = s2_offer && active && !parked_skip;
+    entering     = s2_offer && s2_joined;
+    current_base = current_count + (LLID_W + 1)'(entering && none_waiting);
+    current_less = current_base - 1'b1;
+    next_base    = next_count + (LLID_W + 1)'(entering && !none_waiting);
+    base_empty   = current_base == '0;
+    base_single  = current_base == (LLID_W + 1)'(1);
+
+    for (int k = 0; k < 3; k++) begin
+      logic leaving;
+
+      leaving             = queued_by[k] || park_by[k];
+      renew_by[k]         = counted && current && !positive_by[k];
+      current_out_by[k]   = counted && current && (leaving || !positive_by[k]);
+      next_in_by[k]       = renew_by[k] && !leaving;
+      next_out_by[k]      = counted && !current && leaving;
+      current_empty_by[k] = current_out_by[k] ? base_single : base_empty;
+      if (next_in_by[k])       next_after_by[k] = next_base + 1'b1;
+      else if (next_out_by[k]) next_after_by[k] = next_base - 1'b1;
+      else                     next_after_by[k] = next_base;
+    end
+
+    round_after = event_seen ? round_in : round_in ^ renew_by[granted];
+  end
+
+  always_ff @(posedge clk) begin
+    logic            current_empty;
+    logic [LLID_W:0] current_after;
+    logic [LLID_W:0] next_after;
+
+    current_empty = event_seen ? base_empty : current_empty_by[granted];
+    current_after = !event_seen && current_out_by[granted] ? current_less : current_base;
+    next_after    = event_seen ? next_base : next_after_by[granted];
+    if (rst || flushing) begin
+      round         <= 1'b0;
+      current_count <= '0;
+      next_count    <= '0;
+    end else if (current_empty) begin
+      round         <= !round;
+      current_count <= next_after;
+      next_count    <= '0;
+    end else begin
+      current_count <= current_after;
+      next_count    <= next_after;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check that no round count goes below zero
+  always_ff @(posedge clk) begin
+    if (!rst && !flushing && !event_seen) begin
+      assert (!(current_out_by[granted] && base_empty))
+        else $error("grant_pipe: llid %0d leaves an empty current round", s2_llid);
+      assert (!(next_out_by[granted] && next_base == '0))
+        else $error("grant_pipe: llid %0d leaves an empty next round", s2_llid);
+    end
+  end
+`endif
 
   // S2: entry written on an ECC event
   entry_t event_entry;
@@ -1765,6 +1894,7 @@ module grant_pipe
     if (rst) begin
       s3_valid          <= 1'b0;
       s3_scan           <= 1'b0;
+      s3_round_known    <= 1'b0;
       outcome_valid     <= 1'b0;
       park_event        <= 1'b0;
       drain_valid       <= 1'b0;
@@ -1781,6 +1911,7 @@ module grant_pipe
     end else begin
       s3_valid          <= s2_valid;
       s3_scan           <= s2_scan;
+      s3_round_known    <= s2_valid && !s2_scan && (s2_round_known || (s2_ahead && s3_round_known));
       outcome_valid     <= s2_offer;
       park_event        <= park_now && !flushing;
       drain_valid       <= s2_offer && !event_seen && drained;
@@ -1821,6 +1952,8 @@ module grant_pipe
 
     outcome_llid    <= s2_llid;
     outcome         <= outcome_next;
+    outcome_round   <= round_after;
+    s3_round        <= round_after;
     drain_llid      <= s2_llid;
     drain_cnt       <= entry_next.deq_cnt;
     stat_grant_llid <= s2_llid;
@@ -2034,6 +2167,8 @@ module grant_pipe
     end
     s4_llid     <= s3_llid;
     s4_entry    <= s3_entry;
+    s4_round_known <= s3_round_known;
+    s4_round    <= s3_round;
     s4_parity   <= s3_parity;
     s4_bad      <= s3_bad;
     s4_positive <= s3_positive;

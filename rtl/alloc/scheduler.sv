@@ -17,10 +17,12 @@ module scheduler
 
   output logic                offer_valid,
   output ring_entry_t         offer,
+  output logic                offer_round,
 
   input  logic                outcome_valid,
   input  logic [LLID_W-1:0]   outcome_llid,
   input  outcome_e            outcome,
+  input  logic                outcome_round,
 
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
@@ -49,6 +51,7 @@ module scheduler
   // Offer slots at the head of the ring
   logic              slot_valid [SLOTS];
   ring_entry_t       slot       [SLOTS];
+  logic              slot_round [SLOTS];
   logic [SLOT_W-1:0] rotate;
 
   // Offers in flight, oldest last
@@ -61,13 +64,13 @@ module scheduler
 
   // Ring queue
   logic          queue_push_first;
-  ring_entry_t   queue_first;
+  ring_place_t   queue_first;
   logic          queue_push_second;
-  ring_entry_t   queue_second;
+  ring_place_t   queue_second;
   logic          queue_room;
   logic          queue_pop;
   logic          queue_head_valid;
-  ring_entry_t   queue_head;
+  ring_place_t   queue_head;
   logic [LLID_W:0] queue_count;
 
   scheduler_queue u_queue (
@@ -113,8 +116,10 @@ module scheduler
   end
 
   // Refill slots and take joins
+  // A join takes its round at its first offer, so its queued round is unused.
   logic        slot_valid_next [SLOTS];
   ring_entry_t slot_next       [SLOTS];
+  logic        slot_round_next [SLOTS];
 
   always_comb begin
     logic placed;
@@ -122,6 +127,9 @@ module scheduler
     for (int i = 0; i < SLOTS; i++) begin
       slot_valid_next[i] = slot_valid[i] && !(remove && resolved_slot == SLOT_W'(i));
       slot_next[i]       = slot[i];
+      slot_round_next[i] = slot_round[i];
+      if (resolving && (outcome == OUT_STAY || outcome == OUT_SPENT) && resolved_slot == SLOT_W'(i))
+        slot_round_next[i] = outcome_round;
     end
 
     // Fill one empty slot from the queue, or straight from a join when the queue is empty
@@ -132,7 +140,8 @@ module scheduler
       if (!slot_valid_next[i] && !placed) begin
         if (queue_head_valid) begin
           slot_valid_next[i] = 1'b1;
-          slot_next[i]       = queue_head;
+          slot_next[i]       = queue_head.entry;
+          slot_round_next[i] = queue_head.round;
           queue_pop          = 1'b1;
           placed             = 1'b1;
         end else if (join_valid && queue_count == '0) begin
@@ -148,18 +157,18 @@ module scheduler
     // moves to the first place when no rotation takes it, so that a release
     // can follow it.
     queue_push_first = rotate_out;
-    queue_first      = rotate_entry;
-    queue_second     = join_entry;
+    queue_first      = '{round: outcome_round, entry: rotate_entry};
+    queue_second     = '{round: 1'b0, entry: join_entry};
     release_taken    = release_valid && (!queue_push_second || (!rotate_out && queue_room));
     if (release_taken) begin
       if (queue_push_second) begin
         queue_push_first = 1'b1;
-        queue_first      = join_entry;
+        queue_first      = '{round: 1'b0, entry: join_entry};
       end
-      queue_push_second      = 1'b1;
-      queue_second           = '0;
-      queue_second.llid      = release_llid;
-      queue_second.join_kind = JOIN_RELEASE;
+      queue_push_second            = 1'b1;
+      queue_second                 = '0;
+      queue_second.entry.llid      = release_llid;
+      queue_second.entry.join_kind = JOIN_RELEASE;
     end
   end
 
@@ -231,12 +240,16 @@ module scheduler
       if (offer_take) rotate <= offer_pick == SLOT_W'(SLOTS - 1) ? '0 : offer_pick + 1'b1;
     end
 
-    for (int i = 0; i < SLOTS; i++) slot[i] <= slot_next[i];
+    for (int i = 0; i < SLOTS; i++) begin
+      slot[i]       <= slot_next[i];
+      slot_round[i] <= slot_round_next[i];
+    end
     if (offer_take) slot[offer_pick].join_kind <= JOIN_NONE;
 
     flight_slot[0] <= offer_slot;
     for (int d = 1; d < DELAY; d++) flight_slot[d] <= flight_slot[d-1];
-    offer      <= slot_next[offer_pick];
+    offer       <= slot_next[offer_pick];
+    offer_round <= slot_round_next[offer_pick];
     offer_slot <= offer_pick;
   end
 

@@ -6,13 +6,13 @@ module scheduler_queue
   input  logic          rst,
   input  logic          clear,
   input  logic          push_first,
-  input  ring_entry_t   first_entry,
+  input  ring_place_t   first_entry,
   input  logic          push_second,
-  input  ring_entry_t   second_entry,
+  input  ring_place_t   second_entry,
   output logic          room_for_first,
   input  logic          pop,
   output logic          head_valid,
-  output ring_entry_t   head,
+  output ring_place_t   head,
   output logic [LLID_W:0] count
 );
 
@@ -23,19 +23,19 @@ module scheduler_queue
   // one cycle. A rotation waits in its slot while the stage could not also
   // take a join. The stage is a circle of four registers with a head and a
   // tail, so that no entry moves once written.
-  ring_entry_t       stage [STAGE_DEPTH];
+  ring_place_t       stage [STAGE_DEPTH];
   logic [2:0]        stage_count;
   logic [1:0]        stage_head;
   logic [1:0]        stage_tail;
-  ring_entry_t       stage_out;
+  ring_place_t       stage_out;
   logic [ADDR_W-1:0] write_ptr;
   logic [ADDR_W-1:0] read_ptr;
   logic [LLID_W:0]   stored;
   logic              reading;
-  ring_entry_t       front [2];
+  ring_place_t       front [2];
   logic [1:0]        front_count;
 
-  ring_entry_t       ram_out;
+  ring_place_t       ram_out;
   logic              move;
   logic              move_direct;
   logic              issue_read;
@@ -66,7 +66,7 @@ module scheduler_queue
   end
 
   sdp_ram #(
-    .WIDTH ($bits(ring_entry_t)),
+    .WIDTH ($bits(ring_place_t)),
     .DEPTH (NUM_LLID)
   ) u_ring (
     .clk     (clk),

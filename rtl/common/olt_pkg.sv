@@ -132,6 +132,12 @@ package olt_pkg;
     logic [NODE_W-1:0] node;
   } ring_entry_t;
 
+  // Ring entry with the parity of the round that its deficit belongs to
+  typedef struct packed {
+    logic        round;
+    ring_entry_t entry;
+  } ring_place_t;
+
   typedef enum logic [2:0] {
     OUT_NONE    = 3'd0,
     OUT_STAY    = 3'd1,

@@ -421,9 +421,11 @@ module port_slice
   // Scheduler
   logic              offer_valid;
   ring_entry_t       offer;
+  logic              offer_round;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
+  logic              outcome_round;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
@@ -445,9 +447,11 @@ module port_slice
     .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
+    .offer_round    (offer_round),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
+    .outcome_round  (outcome_round),
     .weight         (weight),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
@@ -511,9 +515,11 @@ module port_slice
     .pass_llid        (pass_llid),
     .offer_valid      (offer_valid),
     .offer            (offer),
+    .offer_round      (offer_round),
     .outcome_valid    (outcome_valid),
     .outcome_llid     (outcome_llid),
     .outcome          (outcome),
+    .outcome_round    (outcome_round),
     .shadow_wr_en     (shadow_wr_en),
     .shadow_wr_llid   (shadow_wr_llid),
     .shadow_wr_cnt    (shadow_wr_cnt),

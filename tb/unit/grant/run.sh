@@ -78,6 +78,9 @@ run_scenario backlog16 PASS
 run_scenario backlog64 PASS
 run_scenario sweep PASS
 run_scenario weight PASS
+run_scenario shares-18 PASS +set=0
+run_scenario shares-1248 PASS +set=1
+run_scenario shares-1040 PASS +set=2
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1

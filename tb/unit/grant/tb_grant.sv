@@ -35,6 +35,8 @@ module tb_grant;
   logic              grant_scan_done;
   logic              offer_valid;
   ring_entry_t       offer;
+  logic              offer_round;
+  logic              outcome_round;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -134,9 +136,11 @@ module tb_grant;
     .pass_llid         (pass_llid),
     .offer_valid       (offer_valid),
     .offer             (offer),
+    .offer_round       (offer_round),
     .outcome_valid     (outcome_valid),
     .outcome_llid      (outcome_llid),
     .outcome           (outcome),
+    .outcome_round     (outcome_round),
     .shadow_wr_en      (shadow_wr_en),
     .shadow_wr_llid    (shadow_wr_llid),
     .shadow_wr_cnt     (shadow_wr_cnt),
@@ -228,9 +232,11 @@ module tb_grant;
     .release_taken  (release_taken),
     .offer_valid    (offer_valid),
     .offer          (offer),
+    .offer_round    (offer_round),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
+    .outcome_round  (outcome_round),
     .weight         (weight),
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
@@ -672,6 +678,12 @@ module tb_grant;
   int measure_end = 0;
   int measure_grants = 0;
   bit measure_backlog = 1'b1;
+
+  // Weight sets of the shares scenario
+  const int share_weights [3][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}};
+  const int share_llids [3] = '{2, 4, 2};
+  int     share_set = 0;
+  longint share_quanta [NUM_LLID];
   int steady_start = 0;
   int capacity_grants = 0;
   int steady_end = 0;
@@ -758,6 +770,15 @@ module tb_grant;
       end
       "weight": begin
         offer_load(0, active_llids, 600);
+      end
+      "shares": begin
+        // Keep every LLID backlogged with long frames
+        for (int l = 0; l < active_llids; l++) begin
+          int waiting;
+          waiting = expected[l].size();
+          foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+          if (waiting < 24) arrivals.push_back('{llid: l, length: 1400 + $urandom_range(100)});
+        end
       end
       "handoff": begin
         replay_step();
@@ -1262,6 +1283,12 @@ module tb_grant;
 
       if (period >= measure_start && period < measure_end) begin
         measure_grants += int'(grant[0].valid) + int'(grant[1].valid);
+        for (int c = 0; c < 2; c++)
+          if (grant[c].valid) share_quanta[grant[c].llid] += longint'(grant[c].quanta);
+        if (scenario == "shares") begin
+          for (int l = 0; l < active_llids; l++)
+            if (expected[l].size() == 0) measure_backlog = 1'b0;
+        end
         if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
         if (fill_end > 0) begin
           for (int l = 0; l < active_llids; l++)
@@ -1366,6 +1393,13 @@ module tb_grant;
         active_llids  = 3;
         run_cycles    = 20000;
       end
+      "shares": begin
+        void'($value$plusargs("set=%d", share_set));
+        active_llids  = share_llids[share_set];
+        measure_start = 1500;
+        measure_end   = 6750;
+        run_cycles    = 7000;
+      end
       "handoff": begin
         lifo       = 1'b1;
         run_cycles = 10000;
@@ -1411,6 +1445,7 @@ module tb_grant;
         "rate16", "rate1000", "shape", "calendar", "events": value = 1;
         "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
+        "shares":             value = l < active_llids ? share_weights[share_set][l] : 2;
         default:              value = 64 + $urandom_range(600);
       endcase
       u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
@@ -2017,6 +2052,28 @@ module tb_grant;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
+      "shares": begin
+        longint total;
+        int     weights;
+        total   = 0;
+        weights = 0;
+        for (int l = 0; l < active_llids; l++) begin
+          total   += share_quanta[l];
+          weights += share_weights[share_set][l];
+        end
+        for (int l = 0; l < active_llids; l++) begin
+          real share;
+          real due;
+          share = real'(share_quanta[l]) / real'(total);
+          due   = real'(share_weights[share_set][l]) / real'(weights);
+          $display("shares: llid %0d weight %0d granted %0d quanta, share %0.3f of %0.3f", l,
+                   share_weights[share_set][l], share_quanta[l], share, due);
+          if (share < due - 0.03 || share > due + 0.03) passed = 1'b0;
+        end
+        $display("shares: %0d quanta granted over %0d cycles, backlog kept: %0d", total,
+                 measure_end - measure_start, measure_backlog);
+        if (!measure_backlog) passed = 1'b0;
       end
       "shape": begin
         $display("shape: %0d parks, %0d releases, %0d of %0d parked llids late after the profile write",
