@@ -1244,24 +1244,82 @@ module grant_pipe
   // next round and waits there until no LLID is left in the current one.
   // Without this an LLID spent in one offer slot would gain its weight again
   // while the LLIDs in the other slots still hold theirs. A joining LLID takes
-  // the current round unless some LLID already waits for the next. Every
-  // choice is made on registers, ahead of the channels.
+  // the current round unless some LLID already waits for the next.
+  //
+  // S3 counts the LLIDs of both rounds from the changes that S2 registered,
+  // and S2 takes the round and the waiting flag with the pass just ahead
+  // applied. Each is a few gates on registers, ahead of the channels.
   logic            round;
   logic [LLID_W:0] current_count;
   logic [LLID_W:0] next_count;
+  logic            current_zero;
+  logic            current_one;
+  logic            next_zero;
+  logic            next_one;
+  logic            s3_enter_current;
+  logic            s3_enter_next;
+  logic            s3_current_out;
+  logic            s3_next_in;
+  logic            s3_next_out;
+  logic            advance;
+  logic            next_left_zero;
   logic            none_waiting;
+  logic            round_now;
   logic            round_in;
   logic            current;
 
   always_comb begin
-    none_waiting = next_count == '0;
+    logic up;
+
+    // The current round empties when the LLIDs joining it equal those leaving
+    advance = (current_zero && s3_enter_current == s3_current_out)
+              || (current_one && !s3_enter_current && s3_current_out);
+
+    // At most one LLID a cycle enters the next round, by a join or a renewal
+    up             = s3_enter_next || s3_next_in;
+    next_left_zero = (next_zero && up == s3_next_out) || (next_one && !up && s3_next_out);
+    none_waiting   = advance || next_left_zero;
+    round_now      = round ^ advance;
+
     if (s2_joined)
-      round_in = none_waiting ? round : !round;
+      round_in = none_waiting ? round_now : !round_now;
     else if (s2_ahead && s3_round_known)
       round_in = s3_round;
     else
       round_in = s2_round;
-    current = round_in == round;
+    current = round_in == round_now;
+  end
+
+  // S3: update the counts, and when the current round empties, start the next
+  always_ff @(posedge clk) begin
+    logic [LLID_W:0] current_after;
+    logic [LLID_W:0] next_after;
+
+    next_after    = next_count + (LLID_W + 1)'(s3_enter_next) + (LLID_W + 1)'(s3_next_in)
+                    - (LLID_W + 1)'(s3_next_out);
+    current_after = current_count + (LLID_W + 1)'(s3_enter_current)
+                    - (LLID_W + 1)'(s3_current_out);
+    if (advance) begin
+      current_after = next_after;
+      next_after    = '0;
+    end
+    if (rst || flushing) begin
+      round         <= 1'b0;
+      current_count <= '0;
+      next_count    <= '0;
+      current_zero  <= 1'b1;
+      current_one   <= 1'b0;
+      next_zero     <= 1'b1;
+      next_one      <= 1'b0;
+    end else begin
+      round         <= round_now;
+      current_count <= current_after;
+      next_count    <= next_after;
+      current_zero  <= current_after == '0;
+      current_one   <= current_after == (LLID_W + 1)'(1);
+      next_zero     <= next_after == '0;
+      next_one      <= next_after == (LLID_W + 1)'(1);
+    end
   end
 
   // S2: bucket flags beside the deficit flags
@@ -1411,7 +1469,7 @@ module grant_pipe
   wire  [1:0][POS_W-1:0] position;
   wire  [1:0]            fill_now;
   wire  [1:0][QNT_W-1:0] fill_size;
-  logic             eligible;
+  (* keep *) logic  eligible;
   logic             grant_0;
   logic             grant_1;
   logic [QNT_W-1:0] quanta_1;
@@ -1679,10 +1737,13 @@ module grant_pipe
     cache_after[2] = refill('0, '0, may_take, cache_start);
   end
 
-  // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
-  logic renew;
+  // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was.
+  // The terms known early are kept apart from the late deficit sign.
+  (* keep *) logic renew_allowed;
+  logic            renew;
 
-  assign renew = active && !after_positive && !parked_skip && current;
+  assign renew_allowed = active && !parked_skip && current;
+  assign renew         = renew_allowed && !after_positive;
 
   // The chain position is taken in S3
   always_comb begin
@@ -1756,82 +1817,60 @@ module grant_pipe
       outcome_next = outcome_by[granted];
   end
 
-  // S2: rounds after the offer
-  // Count the LLIDs of the current and next rounds from the offers that
-  // join, leave and spend, each count formed for every grant count so that
-  // the count is the last select. The round advances when its count reaches
-  // zero. An ECC event changes no round, and a flush empties both.
-  logic            counted;
-  logic            entering;
-  logic [LLID_W:0] current_base;
-  logic [LLID_W:0] current_less;
-  logic [LLID_W:0] next_base;
-  logic            base_empty;
-  logic            base_single;
-  logic            renew_by [3];
-  logic            current_out_by [3];
-  logic            next_in_by [3];
-  logic            next_out_by [3];
-  logic            current_empty_by [3];
-  logic [LLID_W:0] next_after_by [3];
-  logic            round_after;
+  // S2: changes of the rounds, registered for S3
+  // Each is formed for every grant count, so that the count is the last
+  // select. An ECC event changes no round, but a join still enters one.
+  logic entering;
+  logic counted;
+  logic renew_by [3];
+  logic current_out_by [3];
+  logic next_in_by [3];
+  logic next_out_by [3];
+  logic round_after;
 
   always_comb begin
-    counted      = s2_offer && active && !parked_skip;
-    entering     = s2_offer && s2_joined;
-    current_base = current_count + (LLID_W + 1)'(entering && none_waiting);
-    current_less = current_base - 1'b1;
-    next_base    = next_count + (LLID_W + 1)'(entering && !none_waiting);
-    base_empty   = current_base == '0;
-    base_single  = current_base == (LLID_W + 1)'(1);
-
+    entering = s2_offer && s2_joined;
+    counted  = s2_offer && active && !parked_skip;
     for (int k = 0; k < 3; k++) begin
       logic leaving;
 
-      leaving             = queued_by[k] || park_by[k];
-      renew_by[k]         = counted && current && !positive_by[k];
-      current_out_by[k]   = counted && current && (leaving || !positive_by[k]);
-      next_in_by[k]       = renew_by[k] && !leaving;
-      next_out_by[k]      = counted && !current && leaving;
-      current_empty_by[k] = current_out_by[k] ? base_single : base_empty;
-      if (next_in_by[k])       next_after_by[k] = next_base + 1'b1;
-      else if (next_out_by[k]) next_after_by[k] = next_base - 1'b1;
-      else                     next_after_by[k] = next_base;
+      leaving           = queued_by[k] || park_by[k];
+      renew_by[k]       = counted && current && !positive_by[k];
+      current_out_by[k] = counted && current && (leaving || !positive_by[k]);
+      next_in_by[k]     = renew_by[k] && !leaving;
+      next_out_by[k]    = counted && !current && leaving;
     end
-
     round_after = event_seen ? round_in : round_in ^ renew_by[granted];
   end
 
   always_ff @(posedge clk) begin
-    logic            current_empty;
-    logic [LLID_W:0] current_after;
-    logic [LLID_W:0] next_after;
-
-    current_empty = event_seen ? base_empty : current_empty_by[granted];
-    current_after = !event_seen && current_out_by[granted] ? current_less : current_base;
-    next_after    = event_seen ? next_base : next_after_by[granted];
     if (rst || flushing) begin
-      round         <= 1'b0;
-      current_count <= '0;
-      next_count    <= '0;
-    end else if (current_empty) begin
-      round         <= !round;
-      current_count <= next_after;
-      next_count    <= '0;
+      s3_enter_current <= 1'b0;
+      s3_enter_next    <= 1'b0;
+      s3_current_out   <= 1'b0;
+      s3_next_in       <= 1'b0;
+      s3_next_out      <= 1'b0;
     end else begin
-      current_count <= current_after;
-      next_count    <= next_after;
+      s3_enter_current <= entering && none_waiting;
+      s3_enter_next    <= entering && !none_waiting;
+      s3_current_out   <= !event_seen && current_out_by[granted];
+      s3_next_in       <= !event_seen && next_in_by[granted];
+      s3_next_out      <= !event_seen && next_out_by[granted];
     end
   end
 
 `ifndef SYNTHESIS
-  // Check that no round count goes below zero
+  // Check the count flags, and that no count goes below zero
   always_ff @(posedge clk) begin
-    if (!rst && !flushing && !event_seen) begin
-      assert (!(current_out_by[granted] && base_empty))
-        else $error("grant_pipe: llid %0d leaves an empty current round", s2_llid);
-      assert (!(next_out_by[granted] && next_base == '0))
-        else $error("grant_pipe: llid %0d leaves an empty next round", s2_llid);
+    if (!rst) begin
+      assert (current_zero == (current_count == '0) && next_zero == (next_count == '0)
+              && current_one == (current_count == (LLID_W + 1)'(1))
+              && next_one == (next_count == (LLID_W + 1)'(1)))
+        else $error("grant_pipe: round count flags out of step");
+      assert (!(current_zero && s3_current_out && !s3_enter_current))
+        else $error("grant_pipe: an llid leaves an empty current round");
+      assert (!(next_zero && s3_next_out && !s3_enter_next))
+        else $error("grant_pipe: an llid leaves an empty next round");
     end
   end
 `endif
