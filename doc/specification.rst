@@ -490,8 +490,8 @@ in the current round. Without rounds, an LLID spent in one offer slot would
 gain its weight again while the LLIDs in the other slots still hold theirs. A
 JOIN, REJOIN or RELEASE offer takes the current round unless an LLID already
 waits for the next one. Each ring entry carries the parity of its round, and
-the grant pipeline counts the LLIDs of both rounds in S2 and forwards an
-LLID's round to the offers in flight behind it.
+the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
+round to the offers in flight behind it.
 
 Grant pipeline
 --------------

@@ -1252,9 +1252,9 @@ module grant_pipe
   logic            round;
   logic [LLID_W:0] current_count;
   logic [LLID_W:0] next_count;
-  logic            current_zero;
+  logic            current_any;
   logic            current_one;
-  logic            next_zero;
+  logic            next_any;
   logic            next_one;
   logic            s3_enter_current;
   logic            s3_enter_next;
@@ -1272,12 +1272,12 @@ module grant_pipe
     logic up;
 
     // The current round empties when the LLIDs joining it equal those leaving
-    advance = (current_zero && s3_enter_current == s3_current_out)
+    advance = (!current_any && s3_enter_current == s3_current_out)
               || (current_one && !s3_enter_current && s3_current_out);
 
     // At most one LLID a cycle enters the next round, by a join or a renewal
     up             = s3_enter_next || s3_next_in;
-    next_left_zero = (next_zero && up == s3_next_out) || (next_one && !up && s3_next_out);
+    next_left_zero = (!next_any && up == s3_next_out) || (next_one && !up && s3_next_out);
     none_waiting   = advance || next_left_zero;
     round_now      = round ^ advance;
 
@@ -1307,17 +1307,17 @@ module grant_pipe
       round         <= 1'b0;
       current_count <= '0;
       next_count    <= '0;
-      current_zero  <= 1'b1;
+      current_any   <= 1'b0;
       current_one   <= 1'b0;
-      next_zero     <= 1'b1;
+      next_any      <= 1'b0;
       next_one      <= 1'b0;
     end else begin
       round         <= round_now;
       current_count <= current_after;
       next_count    <= next_after;
-      current_zero  <= current_after == '0;
+      current_any   <= current_after != '0;
       current_one   <= current_after == (LLID_W + 1)'(1);
-      next_zero     <= next_after == '0;
+      next_any      <= next_after != '0;
       next_one      <= next_after == (LLID_W + 1)'(1);
     end
   end
@@ -1863,13 +1863,13 @@ module grant_pipe
   // Check the count flags, and that no count goes below zero
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (current_zero == (current_count == '0) && next_zero == (next_count == '0)
+      assert (current_any == (current_count != '0) && next_any == (next_count != '0)
               && current_one == (current_count == (LLID_W + 1)'(1))
               && next_one == (next_count == (LLID_W + 1)'(1)))
         else $error("grant_pipe: round count flags out of step");
-      assert (!(current_zero && s3_current_out && !s3_enter_current))
+      assert (!(!current_any && s3_current_out && !s3_enter_current))
         else $error("grant_pipe: an llid leaves an empty current round");
-      assert (!(next_zero && s3_next_out && !s3_enter_next))
+      assert (!(!next_any && s3_next_out && !s3_enter_next))
         else $error("grant_pipe: an llid leaves an empty next round");
     end
   end
