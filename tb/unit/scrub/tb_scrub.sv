@@ -95,6 +95,8 @@ module tb_scrub;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
+  logic              offer_round;
+  logic              outcome_round;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
@@ -208,8 +210,9 @@ module tb_scrub;
     .join_valid (join_valid), .join_entry (join_entry),
     .release_valid (release_valid), .release_llid (release_llid),
     .release_taken (release_taken),
-    .offer_valid (offer_valid), .offer (offer),
+    .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
+    .outcome_round (outcome_round),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
     .pass_index_bad (pass_index_bad),
@@ -223,8 +226,9 @@ module tb_scrub;
     .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
-    .offer_valid (offer_valid), .offer (offer),
+    .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
+    .outcome_round (outcome_round),
     .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),
