@@ -677,7 +677,7 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
   rule "cycle"
     (pick = 0 | releasable(pick - 1)) & (bucket = 0 | (!spent & s2_may_park(open0, open1)))
     & (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | (SCRUB = 1 & !quiet)) & (port_b | bursts_n > 0)
-    & ((!open0 & !open1 & !spent) | s2_grants()) & (!spent | open0 | open1)
+    & ((!open0 & !open1 & !spent) | s2_grants())
     & (!flushing | (arrive = LLIDS & scrub = LLIDS & pick = 0 & !open0 & !open1
                     & (s1_valid | s2_valid | s3_valid)))
   ==>
@@ -870,7 +870,10 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
           s3_next.outcome := PARK;
         else
           released_granted := s2.kind = OFFER_RELEASE & (grant0 | grant1);
-          if spent & (grant0 | grant1) then
+          -- An offer that waits for the next round, or finds its deficit
+          -- already spent, rotates without a grant
+          cover "spent without a grant" spent & !grant0 & !grant1;
+          if spent then
             s3_next.outcome := SPENT;
           else
             s3_next.outcome := STAY;
