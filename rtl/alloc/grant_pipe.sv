@@ -18,9 +18,11 @@ module grant_pipe
   output logic [LLID_W-1:0]   pass_llid,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
+  input  logic                offer_round,
   output logic                outcome_valid,
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
+  output logic                outcome_round,
 
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
@@ -658,6 +660,7 @@ module grant_pipe
   join_kind_e        s1_kind;
   logic [QNT_W-1:0]  s1_quanta;
   logic [NODE_W-1:0] s1_node;
+  logic              s1_round_offer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -675,6 +678,7 @@ module grant_pipe
     end
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
+    s1_round_offer  <= offer_round;
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -711,6 +715,10 @@ module grant_pipe
   logic               s5_valid;
   logic [LLID_W-1:0]  s5_llid;
   bucket_t            s5_bucket;
+  logic               s3_round_known;
+  logic               s3_round;
+  logic               s4_round_known;
+  logic               s4_round;
 
   // S1: check the raw words
   // Only the recomputed check bits are compared
@@ -744,6 +752,8 @@ module grant_pipe
   logic               s1_shadow_check;
   logic               s1_shadow_parity_error;
   logic               s1_ahead;
+  logic               s1_round_known;
+  logic               s1_round;
 
   logic              shadow_prev_en;
   logic [LLID_W-1:0] shadow_prev_addr;
@@ -812,6 +822,10 @@ module grant_pipe
                        ^ entry_rd[ENTRY_P+ENTRY_W-2:ENTRY_W];
     s1_check         = !hit3 && !hit4 && s1_entry_fresh;
     s1_forwarded_bad = hit3 ? s3_bad : hit4 && s4_bad;
+
+    // Take the round from the offers ahead, which the scheduler has not yet seen
+    s1_round_known = hit3 ? s3_round_known : hit4 && s4_round_known;
+    s1_round       = hit3 ? s3_round : s4_round;
 
     live = shadow_port_en && shadow_port_addr == s1_llid;
     prev = shadow_prev_en && shadow_prev_addr == s1_llid;
@@ -911,6 +925,8 @@ module grant_pipe
   logic [DEFICIT_W-1:0] s2_weight;
   logic                s2_positive;
   logic                s2_covers;
+  logic                s2_round_known;
+  logic                s2_round;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -970,6 +986,8 @@ module grant_pipe
     s2_positive      <= joining || s1_positive;
     s2_covers        <= s1_covers;
     s2_weight        <= s1_merge ? '0 : weight_clamped;
+    s2_round_known   <= s1_round_known || (s1_valid && !s1_scan && !s1_merge);
+    s2_round         <= s1_round_known ? s1_round : s1_round_offer;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1219,6 +1237,90 @@ module grant_pipe
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
   end
 
+  // S2: round of the offer
+  // The deficits follow rounds of the ring. An LLID may grant only in the
+  // current round, and once its deficit is spent it gains its weight for the
+  // next round and waits there until no LLID is left in the current one.
+  // Without this an LLID spent in one offer slot would gain its weight again
+  // while the LLIDs in the other slots still hold theirs. A joining LLID takes
+  // the current round unless some LLID already waits for the next.
+  //
+  // S3 counts the LLIDs of both rounds from the changes that S2 registered,
+  // and S2 takes the round and the waiting flag with the pass just ahead
+  // applied. Each is a few gates on registers, ahead of the channels.
+  logic            round;
+  logic [LLID_W:0] current_count;
+  logic [LLID_W:0] next_count;
+  logic            current_any;
+  logic            current_one;
+  logic            next_any;
+  logic            next_one;
+  logic            s3_enter_current;
+  logic            s3_enter_next;
+  logic            s3_current_out;
+  logic            s3_next_in;
+  logic            s3_next_out;
+  logic            advance;
+  logic            next_left_zero;
+  logic            none_waiting;
+  logic            round_now;
+  logic            round_in;
+  logic            current;
+
+  always_comb begin
+    logic up;
+
+    // The current round empties when the LLIDs joining it equal those leaving
+    advance = (!current_any && s3_enter_current == s3_current_out)
+              || (current_one && !s3_enter_current && s3_current_out);
+
+    // At most one LLID a cycle enters the next round, by a join or a renewal
+    up             = s3_enter_next || s3_next_in;
+    next_left_zero = (!next_any && up == s3_next_out) || (next_one && !up && s3_next_out);
+    none_waiting   = advance || next_left_zero;
+    round_now      = round ^ advance;
+
+    if (s2_joined)
+      round_in = none_waiting ? round_now : !round_now;
+    else if (s2_ahead && s3_round_known)
+      round_in = s3_round;
+    else
+      round_in = s2_round;
+    current = round_in == round_now;
+  end
+
+  // S3: update the counts, and when the current round empties, start the next
+  always_ff @(posedge clk) begin
+    logic [LLID_W:0] current_after;
+    logic [LLID_W:0] next_after;
+
+    next_after    = next_count + (LLID_W + 1)'(s3_enter_next) + (LLID_W + 1)'(s3_next_in)
+                    - (LLID_W + 1)'(s3_next_out);
+    current_after = current_count + (LLID_W + 1)'(s3_enter_current)
+                    - (LLID_W + 1)'(s3_current_out);
+    if (advance) begin
+      current_after = next_after;
+      next_after    = '0;
+    end
+    if (rst || flushing) begin
+      round         <= 1'b0;
+      current_count <= '0;
+      next_count    <= '0;
+      current_any   <= 1'b0;
+      current_one   <= 1'b0;
+      next_any      <= 1'b0;
+      next_one      <= 1'b0;
+    end else begin
+      round         <= round_now;
+      current_count <= current_after;
+      next_count    <= next_after;
+      current_any   <= current_after != '0;
+      current_one   <= current_after == (LLID_W + 1)'(1);
+      next_any      <= next_after != '0;
+      next_one      <= next_after == (LLID_W + 1)'(1);
+    end
+  end
+
   // S2: bucket flags beside the deficit flags
   // With T the level plus the refill and q the quanta taken, the bucket
   // after the grants is min(B, T) - q, and it is above zero exactly when
@@ -1366,14 +1468,14 @@ module grant_pipe
   wire  [1:0][POS_W-1:0] position;
   wire  [1:0]            fill_now;
   wire  [1:0][QNT_W-1:0] fill_size;
-  logic             eligible;
+  (* keep *) logic  eligible;
   logic             grant_0;
   logic             grant_1;
   logic [QNT_W-1:0] quanta_1;
   logic [1:0]       granted;
 
   always_comb begin
-    eligible = s2_offer && enabled && active && !parked_skip;
+    eligible = s2_offer && enabled && active && !parked_skip && current;
     grant_0  = eligible && open[0] && head_valid && deficit_positive && bucket_above[0];
     grant_1  = eligible && open[1]
                && (grant_0 ? second_valid && deficit_covers && bucket_above[1]
@@ -1634,10 +1736,13 @@ module grant_pipe
     cache_after[2] = refill('0, '0, may_take, cache_start);
   end
 
-  // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was
-  logic renew;
+  // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was.
+  // The terms known early are kept apart from the late deficit sign.
+  (* keep *) logic renew_allowed;
+  logic            renew;
 
-  assign renew = active && !after_positive && !parked_skip;
+  assign renew_allowed = active && !parked_skip && current;
+  assign renew         = renew_allowed && !after_positive;
 
   // The chain position is taken in S3
   always_comb begin
@@ -1666,11 +1771,15 @@ module grant_pipe
   end
 
   // S2: outcome
-  // Keep an LLID with nothing cached at the head while a read context can
-  // serve it. Sent to the back, it would hold its context for a whole turn of
-  // the ring and starve the LLIDs behind it. A shaped LLID whose bucket is not
-  // above zero after the offer parks, and an offer that finds it parked
-  // reports nothing.
+  // An LLID that waits for the next round goes to the back, so that the
+  // LLIDs of the current round behind it reach the offer slots. Keep an LLID
+  // with nothing cached at the head while a read context can serve it. Sent
+  // to the back, it would hold its context for a whole turn of the ring and
+  // starve the LLIDs behind it. Once an LLID waits for the next round, an
+  // LLID of the current round stays even without a context, because at the
+  // back it would hold up the round behind the waiting ones. A shaped LLID
+  // whose bucket is not above zero after the offer parks, and an offer that
+  // finds it parked reports nothing.
   outcome_e outcome_next;
 
   // A plain offer parks only after a grant, and a JOIN, REJOIN or RELEASE
@@ -1692,7 +1801,8 @@ module grant_pipe
         outcome_by[k] = OUT_DRAINED;
       else if (s2_offer && park_by[k])
         outcome_by[k] = OUT_PARKED;
-      else if (!positive_by[k] || (!cache_after[k].head.valid && !look_held && !context_free))
+      else if (!current || !positive_by[k]
+               || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free))
         outcome_by[k] = OUT_SPENT;
       else
         outcome_by[k] = OUT_STAY;
@@ -1705,6 +1815,64 @@ module grant_pipe
     else
       outcome_next = outcome_by[granted];
   end
+
+  // S2: changes of the rounds, registered for S3
+  // Each is formed for every grant count, so that the count is the last
+  // select. An ECC event changes no round, but a join still enters one.
+  logic entering;
+  logic counted;
+  logic renew_by [3];
+  logic current_out_by [3];
+  logic next_in_by [3];
+  logic next_out_by [3];
+  logic round_after;
+
+  always_comb begin
+    entering = s2_offer && s2_joined;
+    counted  = s2_offer && active && !parked_skip;
+    for (int k = 0; k < 3; k++) begin
+      logic leaving;
+
+      leaving           = queued_by[k] || park_by[k];
+      renew_by[k]       = counted && current && !positive_by[k];
+      current_out_by[k] = counted && current && (leaving || !positive_by[k]);
+      next_in_by[k]     = renew_by[k] && !leaving;
+      next_out_by[k]    = counted && !current && leaving;
+    end
+    round_after = event_seen ? round_in : round_in ^ renew_by[granted];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      s3_enter_current <= 1'b0;
+      s3_enter_next    <= 1'b0;
+      s3_current_out   <= 1'b0;
+      s3_next_in       <= 1'b0;
+      s3_next_out      <= 1'b0;
+    end else begin
+      s3_enter_current <= entering && none_waiting;
+      s3_enter_next    <= entering && !none_waiting;
+      s3_current_out   <= !event_seen && current_out_by[granted];
+      s3_next_in       <= !event_seen && next_in_by[granted];
+      s3_next_out      <= !event_seen && next_out_by[granted];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the count flags, and that no count goes below zero
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (current_any == (current_count != '0) && next_any == (next_count != '0)
+              && current_one == (current_count == (LLID_W + 1)'(1))
+              && next_one == (next_count == (LLID_W + 1)'(1)))
+        else $error("grant_pipe: round count flags out of step");
+      assert (!(!current_any && s3_current_out && !s3_enter_current))
+        else $error("grant_pipe: an llid leaves an empty current round");
+      assert (!(!next_any && s3_next_out && !s3_enter_next))
+        else $error("grant_pipe: an llid leaves an empty next round");
+    end
+  end
+`endif
 
   // S2: entry written on an ECC event
   entry_t event_entry;
@@ -1764,6 +1932,7 @@ module grant_pipe
     if (rst) begin
       s3_valid          <= 1'b0;
       s3_scan           <= 1'b0;
+      s3_round_known    <= 1'b0;
       outcome_valid     <= 1'b0;
       park_event        <= 1'b0;
       drain_valid       <= 1'b0;
@@ -1780,6 +1949,7 @@ module grant_pipe
     end else begin
       s3_valid          <= s2_valid;
       s3_scan           <= s2_scan;
+      s3_round_known    <= s2_valid && !s2_scan && (s2_round_known || (s2_ahead && s3_round_known));
       outcome_valid     <= s2_offer;
       park_event        <= park_now && !flushing;
       drain_valid       <= s2_offer && !event_seen && drained;
@@ -1820,6 +1990,8 @@ module grant_pipe
 
     outcome_llid    <= s2_llid;
     outcome         <= outcome_next;
+    outcome_round   <= round_after;
+    s3_round        <= round_after;
     drain_llid      <= s2_llid;
     drain_cnt       <= entry_next.deq_cnt;
     stat_grant_llid <= s2_llid;
@@ -2033,6 +2205,8 @@ module grant_pipe
     end
     s4_llid     <= s3_llid;
     s4_entry    <= s3_entry;
+    s4_round_known <= s3_round_known;
+    s4_round    <= s3_round;
     s4_parity   <= s3_parity;
     s4_bad      <= s3_bad;
     s4_positive <= s3_positive;
