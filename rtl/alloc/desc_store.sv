@@ -65,9 +65,15 @@ module desc_store
   logic [NODE_W-1:0] push_b_node;
   logic [NODE_W-1:0] push_b_next;
   logic              fetch_en;
+  logic              fetch_check;
   logic [NODE_W-1:0] fetched_link;
   logic              free_claim;
   logic [NODE_W-1:0] free_port_node;
+
+  // Link column read and its grade, which the free list follows ahead
+  logic [LINK_CODE_W-1:0] link_code;
+  logic                   link_corrected;
+  logic                   link_uncorrectable;
 
   assign link_a_busy = st_wr_link_en;
 
@@ -109,6 +115,9 @@ module desc_store
     .push_b_node  (push_b_node),
     .push_b_next  (push_b_next),
     .fetch_en     (fetch_en),
+    .fetch_check  (fetch_check),
+    .fetch_raw    (link_code[NODE_W-1:0]),
+    .fetch_error  (link_corrected || link_uncorrectable),
     .fetch_link   (fetched_link),
     .free_count   (free_count)
   );
@@ -174,7 +183,6 @@ module desc_store
   // nothing else between the RAM output and its address. The free list's
   // address and claim come from its registers, so only the chase's request
   // and node are formed in this cycle.
-  logic [LINK_CODE_W-1:0] link_code;
   logic [NODE_W-1:0]      link_fixed;
   logic [NODE_W-1:0]      redo_addr;
   logic [NODE_W-1:0]      read_target;
@@ -319,7 +327,7 @@ module desc_store
       link_write_en <= 1'b0;
     end else begin
       rd_valid      <= (rd_gnt && !(follow_sel && link_differs)) || redo;
-      fetch_return  <= fetch_en && !pool_reset;
+      fetch_return  <= fetch_check && !pool_reset;
       link_write_en <= st_wr_link_en && !st_wr_cancel;
     end
     rd_ret_node     <= read_target;
@@ -393,8 +401,6 @@ module desc_store
   logic [NODE_W-1:0] link_data;
   logic              desc_corrected;
   logic              desc_uncorrectable;
-  logic              link_corrected;
-  logic              link_uncorrectable;
 
   secded_dec #(.DATA_W(DESC_W)) u_desc_dec (
     .code          (desc_code_q),

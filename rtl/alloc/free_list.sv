@@ -37,6 +37,9 @@ module free_list
   output logic [NODE_W-1:0] push_b_next,
 
   output logic              fetch_en,
+  output logic              fetch_check,
+  input  logic [NODE_W-1:0] fetch_raw,
+  input  logic              fetch_error,
   input  logic [NODE_W-1:0] fetch_link,
 
   output logic [NODE_W:0]   free_count
@@ -64,13 +67,38 @@ module free_list
   assign top = newest - PTR_W'(1);
 
   // Threaded list state, with length flags kept ready for the allocation path
+  // The first AHEAD nodes of each list are held in registers, ahead[i][0]
+  // being the head, and known counts how many of them are held.
+  localparam int AHEAD = 3;
+
+  logic [NODE_W-1:0] ahead        [LISTS][AHEAD];
+  logic [1:0]        known        [LISTS];
   logic [NODE_W-1:0] head         [LISTS];
-  logic [NODE_W-1:0] second       [LISTS];
+  logic [NODE_W-1:0] deepest      [LISTS];
   logic [NODE_W:0]   length       [LISTS];
-  logic [LISTS-1:0]  second_known;
   logic [LISTS-1:0]  nonempty;
   logic [LISTS-1:0]  single;
   logic              recycle_any;
+
+  // Tell whether a list holds nodes beyond its deepest held one, and beyond
+  // the next, from tables of the known count and the two low length bits
+  // instead of length compares, which would take carry chains
+  localparam logic [15:0] BEYOND_ONE = 16'h08CE;
+  localparam logic [15:0] BEYOND_TWO = 16'h008C;
+
+  logic [LISTS-1:0] beyond_one;
+  logic [LISTS-1:0] beyond_two;
+
+  for (genvar i = 0; i < LISTS; i++) begin : g_held
+    logic long_list;
+
+    assign head[i]       = ahead[i][0];
+    assign deepest[i]    = known[i] == 2'd3 ? ahead[i][2]
+                         : known[i] == 2'd2 ? ahead[i][1] : ahead[i][0];
+    assign long_list     = length[i][NODE_W:2] != '0;
+    assign beyond_one[i] = long_list || BEYOND_ONE[{known[i], length[i][1:0]}];
+    assign beyond_two[i] = long_list || BEYOND_TWO[{known[i], length[i][1:0]}];
+  end
 
   // Initialization counter
   logic [NODE_W:0]   init_next;
@@ -79,6 +107,9 @@ module free_list
   assign init_done = init_next[NODE_W];
 
   // Fetch in flight, first while the RAM reads, then while its word is corrected
+  // A fetch that follows the raw link of the fetch before it issues in the
+  // cycle in which that link is corrected.
+  logic              fetch_spec;
   logic              fetch_pending;
   logic              fetch_pending_list;
   logic [NODE_W-1:0] fetch_pending_node;
@@ -94,7 +125,7 @@ module free_list
   logic             take;
 
   for (genvar i = 0; i < LISTS; i++) begin : g_pop_ready
-    assign pop_ready[i] = nonempty[i] && (single[i] || second_known[i]);
+    assign pop_ready[i] = nonempty[i] && (single[i] || known[i] >= 2'd2);
   end
 
   assign from_recycle = recycle_any;
@@ -117,6 +148,7 @@ module free_list
   // Their addresses are formed a cycle ahead, so that the store's port B
   // address sees registers and the chase's request only.
   logic [LISTS-1:0]  fetch_need;
+  logic              fetch_list;
   logic              force_spill;
   logic              starving_fetch;
   logic [NODE_W-1:0] spill_first;
@@ -124,12 +156,10 @@ module free_list
   logic [NODE_W-1:0] fetch_target;
 
   // Share port B between spills, fetches and chase reads
-  logic fetch_list;
   logic want_spill;
   logic spill_on_a;
   logic spill_on_b;
 
-  assign fetch_list = !fetch_need[0];
   assign want_spill = level >= (PTR_W + 1)'(SPILL_LEVEL);
 
   // A full recycle buffer takes port B from the chase, because grant frees
@@ -156,9 +186,9 @@ module free_list
     end
   end
 
-  logic [NODE_W-1:0] fetch_node;
-
-  assign fetch_node   = head[fetch_list];
+  // Drop a fetch that followed a raw link with a nonzero syndrome, unread
+  // and ungraded, because it may have read any node
+  assign fetch_check  = fetch_en && !(fetch_spec && fetch_error);
   assign port_b_claim = force_spill || starving_fetch;
 
   // Spill the oldest entry on port B and the next one on port A when both
@@ -271,8 +301,11 @@ module free_list
   end
 
   // Update each list
-  logic [NODE_W-1:0] head_next         [LISTS];
-  logic [LISTS-1:0]  second_known_next;
+  // A push puts its node ahead of the held ones and the deepest may fall out.
+  // A pop moves the held nodes up one. A landed link is held behind the
+  // deepest node when it is that node's link and there is room.
+  logic [NODE_W-1:0] ahead_next    [LISTS][AHEAD];
+  logic [1:0]        known_next    [LISTS];
   logic [LISTS-1:0]  nonempty_next;
   logic [LISTS-1:0]  single_next;
 
@@ -286,49 +319,64 @@ module free_list
     assign push_here = (spill_on_a && target_a == i) || (spill_on_b && target_b == i);
     assign push_node = (spill_on_a && target_a == i) ? push_a_node : push_b_node;
     assign pop_here  = take && from_list[i];
-    assign fetch_hit = fetch_landed && fetch_landed_list == i
-                       && fetch_landed_node == head[i] && !second_known[i];
+    assign fetch_hit = fetch_landed && fetch_landed_list == i && known[i] != 2'd0
+                       && known[i] != 2'(AHEAD) && beyond_one[i]
+                       && fetch_landed_node == deepest[i];
     assign two_left  = length[i] == 2;
 
     always_comb begin
-      head_next[i]         = head[i];
-      second_known_next[i] = second_known[i];
-      nonempty_next[i]     = nonempty[i];
-      single_next[i]       = single[i];
+      for (int slot = 0; slot < AHEAD; slot++) ahead_next[i][slot] = ahead[i][slot];
+      known_next[i]    = known[i];
+      nonempty_next[i] = nonempty[i];
+      single_next[i]   = single[i];
       if (push_here) begin
-        head_next[i]         = push_node;
-        second_known_next[i] = 1'b1;
-        nonempty_next[i]     = 1'b1;
-        single_next[i]       = !nonempty[i];
+        ahead_next[i][0] = push_node;
+        for (int slot = 1; slot < AHEAD; slot++) ahead_next[i][slot] = ahead[i][slot - 1];
+        known_next[i]    = !nonempty[i] ? 2'd1 : known[i] == 2'(AHEAD) ? known[i] : known[i] + 2'd1;
+        nonempty_next[i] = 1'b1;
+        single_next[i]   = !nonempty[i];
       end else if (pop_here) begin
-        head_next[i]         = second[i];
-        second_known_next[i] = 1'b0;
-        nonempty_next[i]     = !single[i];
-        single_next[i]       = two_left;
+        // Land a link in a pop cycle only behind two held nodes, because a
+        // pop needs two unless it takes the last node
+        for (int slot = 0; slot < AHEAD - 1; slot++) ahead_next[i][slot] = ahead[i][slot + 1];
+        if (fetch_hit) ahead_next[i][1] = fetch_link;
+        known_next[i]    = fetch_hit ? 2'd2 : known[i] - 2'd1;
+        nonempty_next[i] = !single[i];
+        single_next[i]   = two_left;
       end else if (fetch_hit) begin
-        second_known_next[i] = 1'b1;
+        for (int slot = 1; slot < AHEAD; slot++) begin
+          if (2'(slot) == known[i]) ahead_next[i][slot] = fetch_link;
+        end
+        known_next[i] = known[i] + 2'd1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (clear) begin
-        length[i]       <= '0;
-        nonempty[i]     <= 1'b0;
-        single[i]       <= 1'b0;
-        second_known[i] <= 1'b0;
+        length[i]   <= '0;
+        nonempty[i] <= 1'b0;
+        single[i]   <= 1'b0;
+        known[i]    <= '0;
       end else begin
-        head[i]         <= head_next[i];
-        second_known[i] <= second_known_next[i];
-        nonempty[i]     <= nonempty_next[i];
-        single[i]       <= single_next[i];
+        nonempty[i] <= nonempty_next[i];
+        single[i]   <= single_next[i];
+        known[i]    <= known_next[i];
         // Step the length through one adder
         if (push_here || pop_here) begin
           length[i] <= length[i] + (push_here ? (NODE_W + 1)'(1) : '1);
         end
       end
-      if (push_here)      second[i] <= head[i];
-      else if (fetch_hit) second[i] <= fetch_link;
+      for (int slot = 0; slot < AHEAD; slot++) ahead[i][slot] <= ahead_next[i][slot];
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!clear) begin
+        assert (!(pop_here && fetch_hit) || known[i] == 2'd2)
+          else $error("free_list: list %0d lands a link in a pop with %0d nodes held", i, known[i]);
+      end
+    end
+`endif
   end
 
   // Compare the list lengths for the next cycle's spills
@@ -348,12 +396,12 @@ module free_list
       fetch_landed  <= 1'b0;
       init_next     <= '0;
     end else begin
-      fetch_pending <= fetch_en;
+      fetch_pending <= fetch_check;
       fetch_landed  <= fetch_pending;
       init_next     <= init_next_next;
     end
     fetch_pending_list <= fetch_list;
-    fetch_pending_node <= fetch_node;
+    fetch_pending_node <= fetch_target;
     fetch_landed_list  <= fetch_pending_list;
     fetch_landed_node  <= fetch_pending_node;
   end
@@ -395,37 +443,56 @@ module free_list
     end
   end
 
+  // Choose the next fetch of each list from registers
+  // A list follows the raw link of its fetch in the RAM straight away, so
+  // each list walks one node every two cycles and the two lists together one
+  // a cycle. Otherwise a list reads the link of its deepest held node once
+  // nothing is in flight for it. Either needs a node beyond the deepest held
+  // one. The follow counts on a pop before its word lands, and a landed link
+  // with no room is dropped.
+  logic [LISTS-1:0] follow_next;
+  logic [LISTS-1:0] plain_next;
   logic [LISTS-1:0] fetch_need_next;
   logic [LISTS-1:0] pop_ready_next;
   logic             starving_next;
   logic             fetch_list_next;
+  logic             in_flight [LISTS];
 
   always_comb begin
     for (int i = 0; i < LISTS; i++) begin
-      fetch_need_next[i] = nonempty_next[i] && !single_next[i] && !second_known_next[i]
-                           && !(fetch_en && fetch_list == 1'(i))
-                           && !(fetch_pending && fetch_pending_list == 1'(i));
-      pop_ready_next[i]  = nonempty_next[i] && (single_next[i] || second_known_next[i]);
+      in_flight[i]       = (fetch_en && fetch_list == 1'(i))
+                           || (fetch_pending && fetch_pending_list == 1'(i))
+                           || (fetch_landed && fetch_landed_list == 1'(i));
+      follow_next[i]     = fetch_pending && fetch_pending_list == 1'(i)
+                           && known[i] != 2'(AHEAD) && beyond_two[i];
+      plain_next[i]      = known[i] != 2'd0 && known[i] != 2'(AHEAD) && beyond_one[i]
+                           && !in_flight[i];
+      fetch_need_next[i] = follow_next[i] || plain_next[i];
+      pop_ready_next[i]  = nonempty_next[i] && (single_next[i] || known_next[i] >= 2'd2);
     end
     starving_next   = !filled_next && pop_ready_next == '0 && init_next_next[NODE_W]
                       && nonempty_next != '0;
-    fetch_list_next = !fetch_need_next[0];
+    fetch_list_next = follow_next != '0 ? fetch_pending_list : !plain_next[0];
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       fetch_need     <= '0;
+      fetch_spec     <= 1'b0;
       force_spill    <= 1'b0;
       starving_fetch <= 1'b0;
     end else begin
       fetch_need     <= fetch_need_next;
+      fetch_spec     <= follow_next != '0;
       force_spill    <= force_next;
       starving_fetch <= starving_next && fetch_need_next != '0;
     end
+    fetch_list   <= fetch_list_next;
     spill_first  <= window_read[oldest_next[1:0]];
     spill_second <= window_read[oldest_next[1:0] + 2'd1];
-    fetch_target <= fetch_need_next == '0 ? window_read[oldest_next[1:0]]
-                                          : head_next[fetch_list_next];
+    if (follow_next != '0)      fetch_target <= fetch_raw;
+    else if (plain_next != '0)  fetch_target <= deepest[fetch_list_next];
+    else                        fetch_target <= window_read[oldest_next[1:0]];
   end
 
   // Let a forced spill override the fetch from registers, so that the level
@@ -437,19 +504,12 @@ module free_list
                       + ((NODE_W + 1)'(NUM_NODES) - init_next);
 
 `ifndef SYNTHESIS
-  // Check the recycle buffer bound, the length flags and the port B choices
+  // Check the recycle buffer bound, the held nodes and the port B choices
   // formed a cycle ahead
-  logic [LISTS-1:0]  fetch_need_now;
   logic [NODE_W-1:0] recycle [RECYCLE_DEPTH];
 
   for (genvar k = 0; k < RECYCLE_DEPTH; k++) begin : g_recycle_view
     assign recycle[k] = g_bank[k % BANKS].word[k / BANKS];
-  end
-
-  for (genvar i = 0; i < LISTS; i++) begin : g_fetch_check
-    assign fetch_need_now[i] = nonempty[i] && !single[i] && !second_known[i]
-                               && !(fetch_pending && fetch_pending_list == i)
-                               && !(fetch_landed && fetch_landed_list == i);
   end
 
   always_ff @(posedge clk) begin
@@ -457,22 +517,30 @@ module free_list
       assert (force_next == (level_next >= (PTR_W + 1)'(FORCE_LEVEL))
               && filled_next == (level_next != '0))
         else $error("free_list: level marks of the next cycle out of step at level %0d", level);
-      assert (fetch_need == fetch_need_now && force_spill == (level >= (PTR_W + 1)'(FORCE_LEVEL))
-              && starving_fetch == (!alloc_valid && !pool_empty && fetch_need_now != '0))
+      assert (force_spill == (level >= (PTR_W + 1)'(FORCE_LEVEL))
+              && starving_fetch == (!alloc_valid && !pool_empty && fetch_need != '0))
         else $error("free_list: registered port B flags out of step");
       assert (!push_b_en || push_b_node == recycle[oldest])
         else $error("free_list: port B spills node %0d, oldest is %0d", push_b_node, recycle[oldest]);
       assert (!push_a_en || push_a_node == recycle[oldest + PTR_W'(spill_on_b)])
         else $error("free_list: port A spills node %0d out of order", push_a_node);
-      assert (!(push_b_en || fetch_en) || port_b_node == (push_b_en ? push_b_node : fetch_node))
-        else $error("free_list: port B address %0d formed ahead is stale", port_b_node);
+      assert (!push_b_en || port_b_node == push_b_node)
+        else $error("free_list: port B spill address %0d formed ahead is stale", port_b_node);
+      assert (!fetch_en || fetch_spec || port_b_node == deepest[fetch_list])
+        else $error("free_list: port B fetch address %0d is not the deepest held node of list %0d",
+                    port_b_node, fetch_list);
+      assert (!fetch_check || !fetch_spec
+              || (fetch_landed && fetch_landed_list == fetch_list && port_b_node == fetch_link))
+        else $error("free_list: followed raw link %0d differs from the corrected link %0d",
+                    port_b_node, fetch_link);
       assert (32'(level) + 32'(push_count) <= 32'(RECYCLE_DEPTH) + 32'(recycle_pop)
                                               + 32'(spill_count))
         else $error("free_list: recycle buffer overflow at level %0d", level);
       assert (recycle_any == (level != '0))
         else $error("free_list: recycle flag out of step");
       for (int i = 0; i < LISTS; i++) begin
-        assert (nonempty[i] == (length[i] != '0) && single[i] == (length[i] == 1))
+        assert (nonempty[i] == (length[i] != '0) && single[i] == (length[i] == 1)
+                && (known[i] != '0) == nonempty[i] && (NODE_W + 1)'(known[i]) <= length[i])
           else $error("free_list: length flags of list %0d out of step", i);
       end
     end

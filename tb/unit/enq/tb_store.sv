@@ -110,6 +110,12 @@ module tb_store;
   int fetches;
   int forced;
   int empty_drops;
+  bit measure_lists;
+  int list_cycles;
+  int list_nodes;
+  int follows_dropped;
+  int list_wait;
+  int list_wait_longest;
 
   function automatic void fail(string text);
     errors++;
@@ -368,10 +374,20 @@ module tb_store;
       starve_run = 0;
     end
 
+    // Measure the node rate of the lists alone, with port B left to them
+    if (measure_lists && !u_store.u_free_list.recycle_any && u_store.u_free_list.init_done
+        && held_count < NUM_NODES) begin
+      list_cycles++;
+      if (alloc_take && alloc_valid) list_nodes++;
+      list_wait = alloc_valid ? 0 : list_wait + 1;
+      if (list_wait > list_wait_longest) list_wait_longest = list_wait;
+    end
+
     // Port B use
     if (u_store.push_a_en) spills_a++;
     if (u_store.push_b_en) spills_b++;
     if (u_store.fetch_en) fetches++;
+    if (u_store.fetch_en && !u_store.fetch_check) follows_dropped++;
     if (u_store.u_free_list.force_spill) forced++;
     if (u_store.push_a_en) link_flipped[u_store.push_a_node] = 1'b0;
     if (u_store.push_a_en) link_written[u_store.push_a_node] = 1'b1;
@@ -484,6 +500,18 @@ module tb_store;
       run_cycles(6000, 1'b0, round > 0);
     end
 
+    // Return every node through the lists, then take them all back
+    $display("store: fill the pool, then release every node into the lists");
+    alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
+    while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
+    alloc_pct = 0; read_pct = 100; free_a_pct = 100; link_busy_pct = 0;
+    run_cycles(12000, 1'b0, 1'b0);
+    $display("store: take every node from the lists (%0d held)", held_count);
+    alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
+    measure_lists = 1'b1;
+    while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b1);
+    measure_lists = 1'b0;
+
     // Try an allocation on an empty pool
     alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
     while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
@@ -508,10 +536,16 @@ module tb_store;
              injected, corrected_seen, starve_cycles, starve_longest);
     $display("store: %0d links followed straight to a read, %0d re-read after correction",
              follows, redos);
+    $display("store: %0d nodes from the lists in %0d cycles, %0.3f a cycle, longest wait %0d",
+             list_nodes, list_cycles, real'(list_nodes) / real'(list_cycles), list_wait_longest);
+    $display("store: %0d fetches after a corrected link dropped", follows_dropped);
     if (spills_b == 0 || fetches == 0 || forced == 0) fail("port B sharing was not exercised");
     if (follows == 0 || redos == 0) fail("followed links were not exercised");
     if (injected == 0 || corrected_seen == 0) fail("no error was corrected");
+    if (follows_dropped == 0) fail("no fetch after a corrected link was dropped");
     if (starve_longest > 4) fail("allocation starved for more than four cycles");
+    if (list_cycles < 1000) fail("the lists alone were not measured");
+    else if (list_nodes < list_cycles * 9 / 10) fail("the lists give less than 0.9 nodes a cycle");
     if (errors == 0) $display("PASS tb_store");
     else             $display("FAIL tb_store with %0d errors", errors);
     $finish;
