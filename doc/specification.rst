@@ -303,6 +303,17 @@ one of them, and the four oldest entries are read one from each bank. The free
 list forms its port B address and its claim on the port a cycle ahead, so the
 port B address is chosen from registers and the chase's request alone.
 
+Each free list holds its first three nodes in registers and reads the link of
+the deepest one on port B whenever it has room, without waiting for a pop. The
+raw link of that read becomes the list's next read address in the following
+cycle, so one list gives a node every two cycles and the two lists together one
+a cycle while port B is free. The followed read is checked when its word has
+been corrected. After a nonzero syndrome it is dropped ungraded and the
+corrected link is read instead. A link that lands on a list whose registers are
+full is dropped too. An allocation takes the longer list when both have a node
+ready, so that both stay long enough to be walked together. Held nodes are still
+on their lists, so they count as free and a flush returns them with the pool.
+
 The free count that the host reads is the free list plus the parked nodes
 (see `Hand-off between enqueue and the grant side`_). A parked node is never
 handed out.
@@ -314,14 +325,15 @@ A descriptor costs three store accesses: its node write, the link write into the
 old tail, and the read when the grant side fetches it. Port A belongs to enqueue
 and port B to the grant side's reads and the free list. With arrivals at *A* and
 fetches at *G*, each descriptor column carries *A* + *G* and the link column
-carries *A* + *G* + \|*A* - *G*\|, because the free list threads or pops one node
-for every node that the recycle buffer cannot pass straight from a free to an
-allocation. At the steady 40 M/s each column carries 80 M of its 150 M
-accesses/s, and with *G* up to 75 M/s no column passes 150 M/s. Enqueue has
-first claim on port A. A fetch that finds port B taken by free-list maintenance
-is retried the next cycle. The scrub adds one port B read every 128 cycles
-(0.59 M/s) and writes a corrected word back on port A only in a cycle that no
-other store write uses (see *Scrub*).
+carries *A* + *G* + \|*A* - *G*\|, because the free list threads or pops one
+node for every node that the recycle buffer cannot pass straight from a free to
+an allocation. The reads that a list drops add at most one each time it stops
+walking and one for each corrected link. At the steady 40 M/s each column
+carries 80 M of its 150 M accesses/s, and with *G* up to 75 M/s no column passes
+150 M/s. Enqueue has first claim on port A. A fetch that finds port B taken by
+free-list maintenance is retried the next cycle. The scrub adds one port B read
+every 128 cycles (0.59 M/s) and writes a corrected word back on port A only in a
+cycle that no other store write uses (see *Scrub*).
 
 LLID tables
 -----------

@@ -128,9 +128,14 @@ module free_list
     assign pop_ready[i] = nonempty[i] && (single[i] || known[i] >= 2'd2);
   end
 
+  // Take from the longer list when both are ready, so that both stay long
+  // enough to be walked together. One list alone gives a node every other
+  // cycle.
+  logic shorter_list;
+
   assign from_recycle = recycle_any;
-  assign from_list[0] = !from_recycle && pop_ready[0];
-  assign from_list[1] = !from_recycle && !pop_ready[0] && pop_ready[1];
+  assign from_list[0] = !from_recycle && pop_ready[0] && (shorter_list || !pop_ready[1]);
+  assign from_list[1] = !from_recycle && pop_ready[1] && (!shorter_list || !pop_ready[0]);
   assign from_init    = !from_recycle && pop_ready == '0 && !init_done;
 
   assign alloc_valid = from_recycle || pop_ready != '0 || !init_done;
@@ -195,7 +200,6 @@ module free_list
   // ports write. The shorter list is compared a cycle late, which only
   // balances the lists and keeps the length compare off the link column's
   // write data.
-  logic       shorter_list;
   logic       target_a;
   logic       target_b;
   logic [1:0] spill_count;

@@ -4,6 +4,9 @@ module tb_store;
 
   localparam int CHAINS = 8;
 
+  // Arrivals a cycle, in percent, at 42.86 M/s and 75 MHz
+  localparam int ARRIVAL_PCT = 57;
+
   logic clk = 1'b0;
 
   always #5 clk = !clk;
@@ -111,11 +114,15 @@ module tb_store;
   int forced;
   int empty_drops;
   bit measure_lists;
+  bit count_arrivals;
   int list_cycles;
   int list_nodes;
   int follows_dropped;
   int list_wait;
   int list_wait_longest;
+  int arrivals_waiting;
+  int arrivals_most;
+  int list_arrivals;
 
   function automatic void fail(string text);
     errors++;
@@ -306,10 +313,11 @@ module tb_store;
       end
     end
 
-    // Take a node
+    // Take a node, for every arrival waiting when arrivals are counted
     if (alloc_valid && $urandom_range(99) < alloc_pct) begin
       alloc_take = 1'b1;
     end
+    if (count_arrivals) alloc_take = alloc_valid && arrivals_waiting != 0;
 
     // Follow a link that returns this cycle straight to the next read
     if (rd_valid && read_flight.size() != 0 && read_flight[0].trusted
@@ -454,7 +462,13 @@ module tb_store;
     repeat (count) begin
       @(negedge clk);
       cycle++;
+      if (count_arrivals && $urandom_range(99) < ARRIVAL_PCT) begin
+        arrivals_waiting++;
+        list_arrivals++;
+      end
+      if (arrivals_waiting > arrivals_most) arrivals_most = arrivals_waiting;
       drive_inputs(allow_pool_reset);
+      if (count_arrivals && alloc_take) arrivals_waiting--;
       #1;
       observe();
       if (inject && $urandom_range(63) == 0) inject_error();
@@ -512,6 +526,18 @@ module tb_store;
     while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b1);
     measure_lists = 1'b0;
 
+    // Take them again for random arrivals at 0.57 a cycle, as back-to-back
+    // descriptors arrive, and count the arrivals left waiting. Both lists
+    // must stay long enough to be walked together.
+    $display("store: release every node again, then take them for arrivals at 0.57 a cycle");
+    alloc_pct = 0; read_pct = 100; free_a_pct = 100; link_busy_pct = 0;
+    run_cycles(12000, 1'b0, 1'b0);
+    read_pct = 0; free_a_pct = 0;
+    count_arrivals = 1'b1;
+    while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
+    count_arrivals = 1'b0;
+    arrivals_waiting = 0;
+
     // Try an allocation on an empty pool
     alloc_pct = 100; read_pct = 0; free_a_pct = 0; link_busy_pct = 0;
     while (held_count < NUM_NODES) run_cycles(1, 1'b0, 1'b0);
@@ -539,6 +565,8 @@ module tb_store;
     $display("store: %0d nodes from the lists in %0d cycles, %0.3f a cycle, longest wait %0d",
              list_nodes, list_cycles, real'(list_nodes) / real'(list_cycles), list_wait_longest);
     $display("store: %0d fetches after a corrected link dropped", follows_dropped);
+    $display("store: %0d arrivals at 0.57 a cycle, at most %0d waiting for a node",
+             list_arrivals, arrivals_most);
     if (spills_b == 0 || fetches == 0 || forced == 0) fail("port B sharing was not exercised");
     if (follows == 0 || redos == 0) fail("followed links were not exercised");
     if (injected == 0 || corrected_seen == 0) fail("no error was corrected");
@@ -546,6 +574,8 @@ module tb_store;
     if (starve_longest > 4) fail("allocation starved for more than four cycles");
     if (list_cycles < 1000) fail("the lists alone were not measured");
     else if (list_nodes < list_cycles * 9 / 10) fail("the lists give less than 0.9 nodes a cycle");
+    if (list_arrivals < 1000 || arrivals_most > 4)
+      fail("more than four arrivals waited for a node at 0.57 a cycle");
     if (errors == 0) $display("PASS tb_store");
     else             $display("FAIL tb_store with %0d errors", errors);
     $finish;
