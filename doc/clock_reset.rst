@@ -192,7 +192,7 @@ RAM word at zero (a good word in every SECDED table, and weight 2 with profile
    * - ``tx_lost`` of a side
      - the side's PLL unlocked
      - ``g_side[s].u_tx_lost`` on ``tx_clk``
-     - clears the transmit lanes at once
+     - holds the lanes' ODDRX2F in reset and clears the lane registers
    * - ``rx_rst`` of a side
      - ``rst_n`` low, or the side's forwarded clock not seen, or its sequence
        not finished

@@ -36,18 +36,18 @@ module link_tx
   // A reset that meets a block lets it finish, so that the MAC never gets a
   // cut block, which could pass its CRC-8 by chance. A board reset keeps the
   // edge clock running for this. Losing the PLL can stop the clock at any
-  // point, so that clears the lanes at once instead, and they keep no part of
-  // a block for the restart.
+  // point, so tx_lost clears the lanes on the first edges after the restart
+  // instead, while it holds the gearing in reset. The clear is synchronous
+  // because an asynchronous one on these flops stalls the router.
   logic [1:0] phase;
   logic       take_slot;
   logic       idle_reset;
 
   assign idle_reset = tx_rst && phase == 2'd0;
 
-  always_ff @(posedge tx_clk or posedge tx_lost) begin
-    if (tx_lost)                          phase <= 2'd0;
-    else if (idle_reset || phase == 2'd2) phase <= 2'd0;
-    else                                  phase <= phase + 2'd1;
+  always_ff @(posedge tx_clk) begin
+    if (tx_lost || idle_reset || phase == 2'd2) phase <= 2'd0;
+    else                                        phase <= phase + 2'd1;
   end
 
   always_ff @(posedge tx_clk) begin
@@ -100,14 +100,11 @@ module link_tx
   end
 
   // Send four bits a lane each cycle, most significant first in D0
-  always_ff @(posedge tx_clk or posedge tx_lost) begin
-    if (tx_lost) begin
-      for (int l = 0; l < LANES; l++) lane_bits[l] <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int i = 0; i < 4; i++)
-          lane_bits[l][i] <= !idle_reset && block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
-      end
+  always_ff @(posedge tx_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 4; i++)
+        lane_bits[l][i] <= !tx_lost && !idle_reset
+                           && block[WORD_W * l + WORD_W - 1 - 4 * int'(phase) - i];
     end
   end
 

@@ -13,6 +13,7 @@ module link_io (
   input  logic       tx_pll_clk,
   input  logic       tx_stop,
   input  logic       tx_div_rst,
+  input  logic       tx_lost,
   input  logic [3:0] tx_word [8],
   output logic       tx_eclk,
   output logic       tx_clk,
@@ -75,11 +76,17 @@ module link_io (
   );
 
   // Serialize each lane, D0 first
+  // Hold the lanes' gearing in reset while the PLL is lost, so that the
+  // first edges after a restart, which clear the lane registers, send nothing
+  logic tx_gear_rst;
+
+  assign tx_gear_rst = tx_div_rst || tx_lost;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_tx_lane
     ODDRX2F u_oddr (
       .SCLK (tx_clk),
       .ECLK (tx_eclk),
-      .RST  (tx_div_rst),
+      .RST  (tx_gear_rst),
       .D3   (tx_word[lane][3]),
       .D2   (tx_word[lane][2]),
       .D1   (tx_word[lane][1]),
