@@ -63,6 +63,20 @@ cache folder.
 
 ## Status
 
+The main branch mends six defects found after release 1.1, each with a
+testbench case that fails on 4bfdc0c and passes now (`runs/defects_1_1.md`):
+backlogged LLIDs now share the channels by their weights, a board reset no
+longer lets a record granted before it reach the MAC, the free lists give a
+node every cycle, COMMIT_LEAD and WINDOW writes reach both ends of a channel's
+window in the same cycle, LINK_STATUS drops the lock while a forwarded clock
+is stopped, and the crossing table's held rows name their registers. Lint,
+the 11 unit suites and the top-level CI set of 37 scenarios pass on it, in
+the clean-clone CI of b877928 (all seven stages in 783 s). The
+release sign-off (four seeds, crossing check, netlist runs, four-state run,
+coverage, full-length rates) has not been repeated on this RTL, so the
+release figures below are those of release 1.1 and the known issues say what
+is open.
+
 Release 1.1 is commit e055ce6. It carries the field upgrade, per-LLID
 peak-rate shaping in the grant loop (*Specification*, Peak-rate shaping;
 *Interface*; *Register map*; *Design review*, U1 to U5), and the fixes of the
@@ -110,7 +124,7 @@ seven stages in 956 s.
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 498 quanta (clockstop, a record held to the worst wait after the last stop) |
 | Every model counterexample replayed against the RTL | replay unit suite: 85 passed |
-| Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`) |
+| Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`); with the weighted rounds (3892f23, 4 threads) grant_pipe 1,541,906 states in 159 s and grant_park 1,219,760 in 186 s, handoff unchanged |
 | Every clock met on the full device, hold too, on the committed seed and at least one other | pnr-seeds stage: seeds 1 and 3 meet every clock (`alloc_clk` 75.18 and 75.39 MHz of 75); seeds 2 and 4 miss `alloc_clk` (71.17, 72.89) and seed 2 `rx_clk_l` (138.12 of 150); the worst path of each slice on every seed is in `runs/release_1_1.md`, and ecppack packs seed 1 |
 | Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4: 26 crossings, 2,973 arcs, 0 failures |
 | No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 report none (`runs/hold.md`) |
@@ -126,6 +140,8 @@ seven stages in 956 s.
 | Slowest and fastest rates within 1 %, and a full bucket after an idle longer than the stamp's range | reference model serial rate runs in the shaping-rates stage, 122 passed: the slowest rate (R 1, 47.7 kb/s) over 120 full-size frames with a worst window of 0.0000 %, the fastest (R 1,048,576) over 200,000 frames with 0.6676 % over 100 frames, and 0 quanta over the bound; shape_slow and shape_fast at full length |
 | Single-bit errors in bucket and calendar words at 40 M/s, double-bit errors flush only their slice, profile and index writes meeting offers and parked LLIDs | scenarios shape_ecc and collide_shape, each outcome as *Interface* states |
 | Link loss, allocator reset and a stopped clock with LLIDs parked | scenario shape_flush: calendar empty, parked bits clear, counted drops |
+| Backlogged LLIDs share the granted quanta by their weights | top-level `weights`: weights 1:8, 1:2:4:8, 10:40 and 40:10 within 0.004 of their shares over 70 us; grant unit `shares-18`, `shares-1248`, `shares-1040` (`runs/defects_1_1.md`) |
+| Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
 | CI within twenty minutes | clean-clone CI of f5a7747 passed all seven stages in 956 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 33 passed with no known miss, synthesis 949 s and the planted faults 895 s, side by side |
 | Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of f5a7747: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
@@ -133,6 +149,15 @@ seven stages in 956 s.
 
 | Issue | Reason or state |
 |---|---|
+| The release sign-off is not repeated on the mended RTL | The mends change the grant pipeline, the scheduler, the free lists and the transmit reset, and the four seeds, crossing check, netlist runs, four-state run, coverage and full-length rates were not rerun on them. Seed 1 of the weighted-share change alone meets `alloc_clk` at 75.71 MHz, and the free-list change alone reached 71.06 and 72.27 MHz on seeds 1 and 2 (`runs/defects_1_1.md`). |
+| A corrupted ring entry can stall a port | The scheduler ring has no check bits. The weighted rounds count the LLIDs of each round, so an upset in an entry's round bit or LLID can leave a count that never reaches zero, and the port grants nothing until its next flush. Before the rounds such an upset lost only that LLID. |
+| Short stalls at the end of a weighted round | The last LLID of a round is offered about every fourth cycle, and an LLID that joins while others wait for the next round waits up to one round for its first grant. The grant unit still grants 49.70 M/s to 16 backlogged LLIDs and 51.66 M/s to 64. |
+| The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |
+| A PLL that loses lock can cut a record block | The lanes' gearing is then held in reset, and the cut block reaches the MAC completed with zeros, whose CRC-8 still passes for about one cut block in 256. No scenario unlocks a PLL, so this path is checked only by its connections. |
+| The weighted rounds and the free-list look-ahead have had no design review | Both change how the scheduler and the store work, and *Design review* has no rows for them yet. |
+| A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
+| The scrub can put a zeroed link on a free list | The scrub rewrites an uncorrectable link word of a free node as zeros without a flush, and a list that reaches that node would follow link 0 to a node that may be in use. Not changed. |
+| Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
 | `alloc_clk` margin on the release 1.1 routes | Seeds 1 and 3 meet 75 MHz with 0.03 and 0.07 ns left, and seeds 2 and 4 miss by 0.72 and 0.39 ns, each time on port 3's path from the scheduler ring's count through the offer decision and the grant pipeline's pass choice into the chase's merge pick and `merge_llid`. Seed 4 also misses in enqueue's `stale_left` count after a link loss (0.05 ns) and in the store's write enable (0.22 ns). After the release, 46ca0e7 takes the merge pick off that path, and seeds 1 to 3 of the main branch meet every clock while seed 4 misses at 71.66 MHz on enqueue's `stale_left` count (13.95 ns) (`runs/release_1_1.md`, After the release). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
 | The grant unit with shaping misses 100 MHz out of context | The release's ooc-grant stage reaches 90.60 MHz on seed 1 (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137, after which the worst path is S1's bucket forwarding and fresh check ahead of the 32-bit level sum into `s2_total` (11.36 ns) (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
@@ -145,7 +170,7 @@ seven stages in 956 s.
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | A lost store word found by a chase read is reported again by the scrub | The read flushes the slice at once, and the word stays in the RAM until the scrub poisons it, which raises `alarm_ecc` once more without a flush (*Specification*, Uncorrectable words). |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
-| The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
+| The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On release 1.1 the shortest transfer has 0.13 ns of route beyond the skew, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
 | Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out, and `make netlist-runs` passed on a clean clone of 9ce0bbf (`runs/release_1_1.md`). |
