@@ -149,6 +149,7 @@ seven stages in 956 s.
 
 | Issue | Reason or state |
 |---|---|
+| The mended RTL does not route | On four seeds of b877928 nextpnr's router stalls: after about 1,900 s seeds 1 and 4 stand at 261,145 and 274,334 overused wires, 100 to 140 s a thousand iterations, where 4bfdc0c routes in about 900 s. An asynchronous lane clear on `tx_lost` stalled it first; the RTL without `tx_lost` in `link_tx` routed, and the synchronous clear with the gearing reset that replaced it stalls again. The cause is not found (`runs/defects_1_1.md`). |
 | The release sign-off is not repeated on the mended RTL | The mends change the grant pipeline, the scheduler, the free lists and the transmit reset, and the four seeds, crossing check, netlist runs, four-state run, coverage and full-length rates were not rerun on them. Seed 1 of the weighted-share change alone meets `alloc_clk` at 75.71 MHz, and the free-list change alone reached 71.06 and 72.27 MHz on seeds 1 and 2 (`runs/defects_1_1.md`). |
 | A corrupted ring entry can stall a port | The scheduler ring has no check bits. The weighted rounds count the LLIDs of each round, so an upset in an entry's round bit or LLID can leave a count that never reaches zero, and the port grants nothing until its next flush. Before the rounds such an upset lost only that LLID. |
 | Short stalls at the end of a weighted round | The last LLID of a round is offered about every fourth cycle, and an LLID that joins while others wait for the next round waits up to one round for its first grant. The grant unit still grants 49.70 M/s to 16 backlogged LLIDs and 51.66 M/s to 64. |

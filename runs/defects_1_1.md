@@ -58,8 +58,14 @@ phase on the first edges after the restart. The first version cleared those
 flops asynchronously. nextpnr's router then stalled on all four seeds (seed 1
 at 280,000 overused wires after 105,000 iterations and 3,200 s, 30 to 80 s a
 thousand iterations, where 4bfdc0c routes in about 900 s). The same RTL
-without that clear routed normally, so the clear was made synchronous. The
-PLL-loss path is checked only by its reset and gearing connections, since no
+without `tx_lost` in `link_tx` routed normally, so the clear was made
+synchronous and the gearing reset was added. Four seeds of b877928, which
+carries that and every other mend, stalled again: after about 1,900 s of
+routing seeds 1 and 4 stood at 261,145 and 274,334 overused wires and took
+100 to 140 s a thousand iterations, and seeds 2 and 3 at 108,275 and 140,837.
+The cause is not found. The gearing reset's OR gate in front of every lane
+ODDRX2F and the synchronous `tx_lost` term are the changes against the RTL
+that routed. The PLL-loss path is checked only by its reset and gearing connections, since no
 scenario unlocks a PLL.
 
 ## Free lists
