@@ -15,6 +15,7 @@ module clock_tree (
   output logic pll_lock,
 
   output logic alloc_rst,
+  output logic [3:0] alloc_rst_slice,
   output logic ctrl_rst,
   output logic qspi_rst,
   output logic rx_rst [2],
@@ -146,11 +147,38 @@ module clock_tree (
     .q   (ctrl_locked)
   );
 
-  reset_sync u_alloc_rst (
+  logic alloc_arst_n;
+  logic alloc_rst_early;
+
+  assign alloc_arst_n = rst_n & lock_left & alloc_locked;
+
+  reset_sync #(.STAGES(2)) u_alloc_rst (
     .clk    (alloc_clk),
-    .arst_n (rst_n & lock_left & alloc_locked),
-    .rst    (alloc_rst)
+    .arst_n (alloc_arst_n),
+    .rst    (alloc_rst_early)
   );
+
+  // Copy the last stage for each slice and for the rest, because one flop
+  // driving the allocator's 6,900 resets across the device congests the
+  // router. The keep on each copy's own block stops synthesis from merging
+  // the copies.
+  (* keep *)
+  always_ff @(posedge alloc_clk or negedge alloc_arst_n) begin
+    if (!alloc_arst_n) alloc_rst <= 1'b1;
+    else               alloc_rst <= alloc_rst_early;
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_slice_rst
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge alloc_clk or negedge alloc_arst_n) begin
+      if (!alloc_arst_n) copy <= 1'b1;
+      else               copy <= alloc_rst_early;
+    end
+
+    assign alloc_rst_slice[port] = copy;
+  end
 
   reset_sync u_ctrl_rst (
     .clk    (ctrl_clk),

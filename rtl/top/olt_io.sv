@@ -30,6 +30,7 @@ module olt_io
 
   // Resets, per side 0 left and 1 right
   output logic                 alloc_rst,
+  output logic [NUM_PORTS-1:0] alloc_rst_slice,
   output logic                 ctrl_rst,
   output logic                 qspi_rst,
   output logic                 rx_rst [2],
@@ -72,6 +73,7 @@ module olt_io
     .tx_pll_r    (tx_pll_r),
     .pll_lock    (pll_lock),
     .alloc_rst   (alloc_rst),
+    .alloc_rst_slice (alloc_rst_slice),
     .ctrl_rst    (ctrl_rst),
     .qspi_rst    (qspi_rst),
     .rx_rst      (rx_rst),

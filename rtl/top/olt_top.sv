@@ -43,6 +43,7 @@ module olt_top
   // Clocks, resets, gearing and time base
   logic                 pll_lock;
   logic                 alloc_rst;
+  logic [3:0]           alloc_rst_slice;
   logic                 ctrl_rst;
   logic                 qspi_rst;
   logic                 rx_rst [2];
@@ -79,6 +80,7 @@ module olt_top
     .tx_clk_r   (tx_clk_r),
     .pll_lock   (pll_lock),
     .alloc_rst  (alloc_rst),
+    .alloc_rst_slice (alloc_rst_slice),
     .ctrl_rst   (ctrl_rst),
     .qspi_rst   (qspi_rst),
     .rx_rst     (rx_rst),
@@ -132,7 +134,7 @@ module olt_top
 
     port_slice #(.PORT(p)) u_slice (
       .alloc_clk     (alloc_clk),
-      .alloc_rst     (alloc_rst),
+      .alloc_rst     (alloc_rst_slice[p]),
       .rx_clk        (rx_clk_side[p / 2]),
       .rx_rst        (rx_rst[p / 2]),
       .tx_clk        (tx_clk_side[p / 2]),

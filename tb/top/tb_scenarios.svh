@@ -255,7 +255,13 @@ task automatic hold_reset(input string domain, input bit hold);
     "rx_r":  if (hold) force dut.rx_rst[1] = 1'b1; else release dut.rx_rst[1];
     "tx_l":  if (hold) force dut.tx_rst[0] = 1'b1; else release dut.tx_rst[0];
     "tx_r":  if (hold) force dut.tx_rst[1] = 1'b1; else release dut.tx_rst[1];
-    "alloc": if (hold) force dut.alloc_rst = 1'b1; else release dut.alloc_rst;
+    "alloc": if (hold) begin
+               force dut.alloc_rst = 1'b1;
+               force dut.alloc_rst_slice = 4'hf;
+             end else begin
+               release dut.alloc_rst;
+               release dut.alloc_rst_slice;
+             end
     "ctrl":  if (hold) force dut.ctrl_rst = 1'b1; else release dut.ctrl_rst;
     "qspi":  if (hold) force dut.qspi_rst = 1'b1; else release dut.qspi_rst;
     default: fail($sformatf("no reset for domain %s", domain));

@@ -67,6 +67,7 @@ module olt_io_tb;
   logic                 tx_clk [2];
   logic                 pll_lock;
   logic                 alloc_rst;
+  logic [3:0]           alloc_rst_slice;
   logic                 ctrl_rst;
   logic                 qspi_rst;
   logic                 rx_rst [2];
@@ -108,6 +109,7 @@ module olt_io_tb;
     .tx_clk_r   (tx_clk[1]),
     .pll_lock   (pll_lock),
     .alloc_rst  (alloc_rst),
+    .alloc_rst_slice (alloc_rst_slice),
     .ctrl_rst   (ctrl_rst),
     .qspi_rst   (qspi_rst),
     .rx_rst     (rx_rst),
@@ -315,6 +317,11 @@ module olt_io_tb;
   logic ctrl_reset_seen  = 1'b0;
 
   always @(posedge alloc_clk) if (alloc_rst === 1'b1) alloc_reset_seen = 1'b1;
+
+  // Count edges on which a slice's copy of the allocator reset differs
+  int alloc_copy_mismatch = 0;
+
+  always @(posedge alloc_clk) #0.1 if (alloc_rst_slice !== {4{alloc_rst}}) alloc_copy_mismatch++;
   always @(posedge ctrl_clk) if (ctrl_rst === 1'b1) ctrl_reset_seen = 1'b1;
   always @(posedge pll_lock) if (lock_time < 0.0) lock_time = $realtime;
   always @(negedge alloc_rst) if (alloc_out_time < 0.0) alloc_out_time = $realtime;
@@ -430,6 +437,8 @@ module olt_io_tb;
         $display("olt_io: left receive after the restart");
         capture(1'b1, 1'b0);
         check_receive(0, "left receive words are the lane streams again");
+        check(alloc_copy_mismatch == 0, "every slice copy of the allocator reset follows it",
+              alloc_copy_mismatch);
       end
       begin
         #200000;
