@@ -8,3 +8,4 @@ lint_off -rule VARHIDDEN -file "*/grant_channel.sv"
 // Domain resets are asserted asynchronously into synchronizers and used
 // synchronously by the logic they release
 lint_off -rule SYNCASYNCNET -file "*/reset_sync.sv"
+lint_off -rule SYNCASYNCNET -file "*/clock_tree.sv" -match "*g_slice_rst*"
