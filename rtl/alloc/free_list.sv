@@ -220,7 +220,7 @@ module free_list
   logic [1:0]     push_count;
   logic [PTR_W:0] level_kept;
 
-  assign recycle_pop = take && from_recycle;
+  assign recycle_pop = alloc_take && from_recycle;
   assign push_count  = 2'(free_a_en) + 2'(free_b_en) + 2'(free_c_en);
   assign level_kept  = level - (PTR_W + 1)'(spill_count) + (PTR_W + 1)'(push_count);
 
@@ -262,20 +262,13 @@ module free_list
     $error("free_list: the banked recycle buffer needs a power-of-two RECYCLE_DEPTH of 8 or more");
   end
 
-  logic [1:0] base_bank;
-
-  assign base_bank = newest[1:0] - 2'(recycle_pop);
-
   for (genvar j = 0; j < BANKS; j++) begin : g_bank
     logic [1:0]        above_newest;
     logic [1:0]        above_oldest;
-    logic [1:0]        offset;
     logic [WORD_W-1:0] write_word;
     logic [WORD_W-1:0] window_word;
-    logic              take_a;
-    logic              take_b;
-    logic              take_c;
     logic              write_en;
+    logic [NODE_W-1:0] write_node;
 
     // Address this bank's entry among the four from the newest and the oldest
     // Only a pop writes the entry below the newest, so the write address is
@@ -286,18 +279,42 @@ module free_list
                                                : WORD_W'((newest + PTR_W'(above_newest)) >> 2);
     assign window_word  = WORD_W'((oldest + PTR_W'(above_oldest)) >> 2);
 
-    // Pick the free that lands in this bank
-    assign offset   = 2'(j) - base_bank;
-    assign take_a   = free_a_en && offset == 2'd0;
-    assign take_b   = free_b_en && offset == 2'(free_a_en);
-    assign take_c   = free_c_en && offset == 2'(free_a_en) + 2'(free_b_en);
-    assign write_en = take_a || take_b || take_c;
+    // Pick the free that lands in this bank both with and without a pop,
+    // and choose by the pop last, because the allocation decides it late.
+    // The keep stops the mapping from moving the pop back into the picks.
+    (* keep *) logic              stay_en;
+    (* keep *) logic              pop_en;
+    (* keep *) logic [NODE_W-1:0] stay_node;
+    (* keep *) logic [NODE_W-1:0] pop_node;
+
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      logic [1:0] offset;
+      logic       take_a;
+      logic       take_b;
+      logic       take_c;
+
+      assign offset = 2'(j) - newest[1:0] + 2'(outcome);
+      assign take_a = free_a_en && offset == 2'd0;
+      assign take_b = free_b_en && offset == 2'(free_a_en);
+      assign take_c = free_c_en && offset == 2'(free_a_en) + 2'(free_b_en);
+
+      if (outcome == 0) begin : g_stay
+        assign stay_en   = take_a || take_b || take_c;
+        assign stay_node = take_a ? free_a_node : take_b ? free_b_node : free_c_node;
+      end else begin : g_pop
+        assign pop_en   = take_a || take_b || take_c;
+        assign pop_node = take_a ? free_a_node : take_b ? free_b_node : free_c_node;
+      end
+    end
+
+    assign write_en   = recycle_pop ? pop_en : stay_en;
+    assign write_node = recycle_pop ? pop_node : stay_node;
 
     (* ram_style = "distributed" *)
     logic [NODE_W-1:0] word [WORDS];
 
     always_ff @(posedge clk) begin
-      if (write_en) word[write_word] <= take_a ? free_a_node : take_b ? free_b_node : free_c_node;
+      if (write_en) word[write_word] <= write_node;
     end
 
     assign top_read[j]    = word[top[PTR_W-1:2]];

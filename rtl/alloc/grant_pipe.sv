@@ -403,13 +403,29 @@ module grant_pipe
   end
 
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
-  assign p_scrub     = state == RUN && !offer_next && !view_hold && scrub_first;
-  assign p_restamp   = state == RUN && !offer_next && !view_hold && !scrub_first && restamp_first;
-  assign p_readback  = state == RUN && !offer_next && !view_hold && !scrub_first && !restamp_first
-                       && readback_first;
-  assign p_merge     = state == RUN && !offer_next && !view_hold && merge_valid && !scrub_first
-                       && !restamp_first && !readback_first;
-  assign p_lend      = p_merge && restamp_behind;
+
+  // Choose each pass as if the scheduler left the cycle empty, and gate the
+  // choices with offer_next last. The scheduler forms offer_next late, and
+  // the keep stops the mapping from moving it back into the choices.
+  (* keep *) logic scrub_ready;
+  (* keep *) logic restamp_ready;
+  (* keep *) logic readback_ready;
+  (* keep *) logic merge_ready;
+  (* keep *) logic lend_ready;
+
+  assign scrub_ready    = state == RUN && !view_hold && scrub_first;
+  assign restamp_ready  = state == RUN && !view_hold && !scrub_first && restamp_first;
+  assign readback_ready = state == RUN && !view_hold && !scrub_first && !restamp_first
+                          && readback_first;
+  assign merge_ready    = state == RUN && !view_hold && merge_valid && !scrub_first
+                          && !restamp_first && !readback_first;
+  assign lend_ready     = merge_ready && restamp_behind;
+
+  assign p_scrub     = !offer_next && scrub_ready;
+  assign p_restamp   = !offer_next && restamp_ready;
+  assign p_readback  = !offer_next && readback_ready;
+  assign p_merge     = !offer_next && merge_ready;
+  assign p_lend      = !offer_next && lend_ready;
   assign scrub_take  = p_scrub;
 
   // Read the weight and bucket words of the sweep's LLID on a lent merge slot
