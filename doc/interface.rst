@@ -848,9 +848,9 @@ Register write during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Descriptors already queued keep the quanta they were given at enqueue. A write
-of FRAME_OVERHEAD applies to descriptors accepted from the next cycle. A write
-of QUANTUM_BYTES holds new descriptors in the descriptor FIFO for about 20
-``alloc_clk`` cycles while the reciprocal is recomputed. Each descriptor is
+of FRAME_OVERHEAD applies to descriptors accepted from the second cycle after
+it. A write of QUANTUM_BYTES holds new descriptors in the descriptor FIFO for
+about 20 ``alloc_clk`` cycles while the reciprocal is recomputed. Each descriptor is
 therefore converted with one consistent pair of quantum and overhead. The FIFO
 absorbs the pause.
 

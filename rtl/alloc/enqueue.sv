@@ -98,7 +98,13 @@ module enqueue
   logic link_up_q;
   logic link_fall;
 
-  assign link_up   = rx_locked && side_alive;
+  // Register the link state once more, so that the allocation decision
+  // starts from flip-flops in the slice instead of the side's time base
+  always_ff @(posedge clk) begin
+    if (rst) link_up <= 1'b0;
+    else     link_up <= rx_locked && side_alive;
+  end
+
   assign link_fall = link_up_q && !link_up;
 
   // Stop at once on an uncorrectable word
@@ -117,13 +123,16 @@ module enqueue
   // stage B, as every arrival in flight is.
   assign halt = link_fall || ecc_flush_q || tx_reset;
 
-  // Clamp the quantum to its register range
+  // Clamp the quantum to its register range, and take it with the overhead
+  // a cycle after a write, so that the clamp stays off the allocation path
   logic [6:0] quantum;
+  logic [7:0] overhead;
 
-  always_comb begin
-    if (cfg.quantum_bytes < 7'd8)       quantum = 7'd8;
-    else if (cfg.quantum_bytes > 7'd64) quantum = 7'd64;
-    else                                quantum = cfg.quantum_bytes;
+  always_ff @(posedge clk) begin
+    if (cfg.quantum_bytes < 7'd8)       quantum <= 7'd8;
+    else if (cfg.quantum_bytes > 7'd64) quantum <= 7'd64;
+    else                                quantum <= cfg.quantum_bytes;
+    overhead <= cfg.frame_overhead;
   end
 
   // Reciprocal of the quantum
@@ -355,7 +364,7 @@ module enqueue
     b_length <= head_desc.length;
     b_flags  <= head_desc.flags;
     b_seq    <= head_desc.seq;
-    b_sum    <= SUM_W'(head_desc.length) + SUM_W'(cfg.frame_overhead) + SUM_W'(quantum)
+    b_sum    <= SUM_W'(head_desc.length) + SUM_W'(overhead) + SUM_W'(quantum)
                 - SUM_W'(1);
     b_node   <= alloc_node;
   end
