@@ -175,7 +175,9 @@ RAM word at zero (a good word in every SECDED table, and weight 2 with profile
    * - ``alloc_rst``
      - ``rst_n`` low, upper-left PLL unlocked
      - ``u_alloc_rst`` on ``alloc_clk``, after ``u_alloc_locked``
-     - all four slices with their scrub, and the slice registers
+     - all four slices with their scrub, and the slice registers. The last
+       stage is copied once per slice and once for the time base and the
+       control block, and every copy leaves reset on the same edge.
    * - ``ctrl_rst``
      - ``rst_n`` low, upper-left PLL unlocked
      - ``u_ctrl_rst`` on ``ctrl_clk``, after ``u_ctrl_locked``

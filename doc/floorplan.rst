@@ -64,6 +64,14 @@ MULT18X18D) is constrained to region ``port<p>``. Cells that are already fixed
      - 39 to 95
      - 31 in each of rows 46, 70 and 82
 
+The two blocks of each slice's record FIFO are held tighter, in region
+``record<p>``: the slice's rows, but only columns 0 to 21 for ports 0 and 1
+and 105 to 126 for ports 2 and 3, beside the transmit pins. The FIFO's read
+port runs on ``tx_clk`` at 150 MHz and feeds the lane register in ``link_tx``
+directly, and after the block's 4.1 ns clock-to-out the route has about
+2.5 ns. Those columns hold 16 blocks in the upper slices' rows and 24 in the
+lower ones.
+
 Each EBR row holds 52 blocks, 208 in all. A slice uses 49 (*Envelope allocation
 FPGA specification*, Sizes and margins), so the two upper slices need 98 of the
 104 blocks in rows 22 and 46, and the lower slices 98 of the 104 in rows 70 and
