@@ -32,6 +32,7 @@ for arc in arcs:
     arc.setdefault("path_ns", arc["route_ns"] + 0.4)
     arc.setdefault("through_logic", False)
     arc["target"] = f"{arc['to']}.{arc.get('to_port', '')}"
+    arc["target_source"] = f"{arc.get('to_src', '')}.{arc.get('to_port', '')}"
 
 # Tell synchronizer flops from flops that yosys named after a nearby net
 def plain_flop(cell):
@@ -46,7 +47,7 @@ for arc in arcs:
         if row["kind"] in ("gray", "level") and not plain_flop(arc["to"]):
             continue
         if (row["source"].search(arc["from_clock"]) and row["target"].search(arc["to_clock"])
-                and row["cell"].search(arc["target"])):
+                and (row["cell"].search(arc["target"]) or row["cell"].search(arc["target_source"]))):
             groups[row["name"]].append(arc)
             break
     else:

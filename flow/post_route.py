@@ -71,6 +71,14 @@ def arrivals(net, depth=0):
     memo[key] = result
     return result
 
+# Name the RTL line that made a cell, because synthesis may name a flop after
+# a nearby net
+def rtl_source(cell):
+    for entry in cell.attrs:
+        if entry.first == "src":
+            return str(entry.second).split("|")[0]
+    return ""
+
 # Record every path between flops or RAM ports of different clocks
 arcs = []
 for name, net in ctx.nets:
@@ -85,7 +93,8 @@ for name, net in ctx.nets:
             if source_clock == target_clock:
                 continue
             arcs.append({"net": name, "from": net.driver.cell.name, "to": user.cell.name,
-                         "to_port": user.port, "from_clock": source_clock,
+                         "to_port": user.port, "to_src": rtl_source(user.cell),
+                         "from_clock": source_clock,
                          "to_clock": target_clock, "route_ns": round(delay, 3),
                          "path_ns": round(time + delay, 3), "through_logic": through_logic})
 

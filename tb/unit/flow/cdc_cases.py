@@ -24,13 +24,16 @@ cases = defaultdict(list)
 for line in ARCS.read_text().splitlines():
     if line.startswith("#") or not line.strip():
         continue
-    case, source, source_clock, target, target_clock, route_ns, path_ns, logic = line.split("\t")
+    fields = line.split("\t")
+    case, source, source_clock, target, target_clock, route_ns, path_ns, logic = fields[:8]
     cell, port = target.rsplit(".", 1)
     cases[case].append({"net": source, "from": source, "to": cell, "to_port": port,
+                        "to_src": fields[8] if len(fields) > 8 else "",
                         "from_clock": clock_net(source_clock), "to_clock": clock_net(target_clock),
                         "route_ns": float(route_ns), "path_ns": float(path_ns),
                         "through_logic": logic == "yes"})
 legal = cases.pop("legal")
+renamed = cases.pop("legal renamed")
 
 passed = 0
 failed = 0
@@ -56,6 +59,12 @@ def report(name, ok, detail):
 # Pass the legal set alone
 status, lines, summary = run_check("legal", legal)
 report("legal set", status == 0 and summary == f"cdc: {len(legal)} arcs, {len(legal)} crossings, 0 failure(s)",
+       f"exit {status}, {summary}")
+
+# Take a renamed flop by the RTL line that made it
+status, lines, summary = run_check("legal renamed", legal + renamed)
+report("renamed answer flop matched by its RTL line",
+       status == 0 and summary == f"cdc: {len(legal) + len(renamed)} arcs, {len(legal)} crossings, 0 failure(s)",
        f"exit {status}, {summary}")
 
 # Refuse each illegal arc as unlisted
