@@ -686,6 +686,13 @@ module tb_grant;
   const int share_weights [3][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}};
   const int share_llids [3] = '{2, 4, 2};
   int     share_set = 0;
+  int pair_weight [2] = '{1023, 1};
+  int pair_grants [2] = '{0, 0};
+  int pair_llids = 2;
+  int pair_offers = 0;
+  int     flip_period = -1;
+  int     flip_llid = -1;
+  int     window_grants [8] = '{default: 0};
   longint share_quanta [NUM_LLID];
   int steady_start = 0;
   int capacity_grants = 0;
@@ -773,6 +780,20 @@ module tb_grant;
       end
       "weight": begin
         offer_load(0, active_llids, 600);
+      end
+      "pair": begin
+        // Keep LLIDs 5 and 6 backlogged with short frames
+        if (period < measure_end) begin
+          for (int l = 5; l < 5 + pair_llids; l++) begin
+            int waiting;
+            waiting = expected[l].size();
+            foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
+            if (waiting < 600 / pair_llids) arrivals.push_back('{llid: l, length: 64});
+          end
+        end
+      end
+      "ringflip": begin
+        keep_backlogged(active_llids);
       end
       "shares": begin
         // Keep every LLID backlogged with long frames
@@ -1148,6 +1169,28 @@ module tb_grant;
     flip(llid, in_shadow, (first + 1 + $urandom_range(width - 2)) % width);
   endtask
 
+  // Count grants per window of 5,000 cycles
+  always @(posedge clk) begin
+    if (!rst && started && scenario == "ringflip" && period < run_cycles)
+      window_grants[period / 5000] += int'(grant[0].valid) + int'(grant[1].valid);
+  end
+
+  // Flip the round bit of the oldest ring entry held in the queue's block RAM
+  always @(negedge clk) begin
+    if (!rst && started && scenario == "ringflip" && flip_period < 0 && period >= 20000
+        && u_scheduler.u_queue.stored >= 2 && !u_scheduler.u_queue.issue_read) begin
+      ring_place_t word;
+      word = ring_place_t'(u_scheduler.u_queue.u_ring.memory[u_scheduler.u_queue.read_ptr]);
+      flip_llid   = int'(word.entry.llid);
+      flip_period = period;
+      u_scheduler.u_queue.u_ring.backdoor_flip(u_scheduler.u_queue.read_ptr,
+                                               6'($bits(ring_place_t) - 1));
+      $display("ringflip: round bit of llid %0d flipped in the ring RAM at period %0d, entry round %0d, pipeline round %0d, current count %0d, next count %0d",
+               flip_llid, period, word.round, u_grant.round, u_grant.current_count,
+               u_grant.next_count);
+    end
+  end
+
   // Upset only words rewritten since their last upset, as a scrub would keep them
   bit entry_upset  [NUM_LLID];
   bit shadow_upset [NUM_LLID];
@@ -1294,6 +1337,14 @@ module tb_grant;
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
         if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
+        if (scenario == "pair") begin
+          for (int c = 0; c < 2; c++)
+            if (grant[c].valid && grant[c].llid >= 5 && grant[c].llid < 5 + pair_llids)
+              pair_grants[grant[c].llid == 5 ? 0 : 1]++;
+          if (offer_valid && offer.llid == 5) pair_offers++;
+          for (int l = 5; l < 5 + pair_llids; l++)
+            if (expected[l].size() == 0) measure_backlog = 1'b0;
+        end
         if (fill_end > 0) begin
           for (int l = 0; l < active_llids; l++)
             if (expected[l].size() == 0) measure_backlog = 1'b0;
@@ -1496,6 +1547,18 @@ module tb_grant;
         cfg.window      = 24'(lead_writes[0].window);
         void'(lead_writes.pop_front());
       end
+      "pair": begin
+        void'($value$plusargs("heavy=%d", pair_weight[0]));
+        void'($value$plusargs("light=%d", pair_weight[1]));
+        void'($value$plusargs("llids=%d", pair_llids));
+        measure_start = 3000;
+        measure_end   = 13000;
+        run_cycles    = 13000;
+      end
+      "ringflip": begin
+        active_llids  = 16;
+        run_cycles    = 40000;
+      end
       "shares": begin
         void'($value$plusargs("set=%d", share_set));
         active_llids  = share_llids[share_set];
@@ -1549,6 +1612,8 @@ module tb_grant;
         "backlog16", "backlog64", "sweep": value = int'(WEIGHT_RESET);
         "collide":            value = 50 + $urandom_range(350);
         "shares":             value = l < active_llids ? share_weights[share_set][l] : 2;
+        "pair":               value = l == 5 ? pair_weight[0] : l > 5 && l < 5 + pair_llids ? pair_weight[1] : 2;
+        "ringflip":           value = 2;
         default:              value = 64 + $urandom_range(600);
       endcase
       u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
@@ -2155,6 +2220,23 @@ module tb_grant;
       end
       "handoff": begin
         if (traces_done != 2 || parks == 0) passed = 1'b0;
+      end
+      "pair": begin
+        real rate;
+        rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
+        $display("pair: %0d llids, weight %0d for llid 5 and %0d for the others, %0d and %0d grants, %0.2f M/s granted while all backlogged, backlog kept: %0d",
+                 pair_llids, pair_weight[0], pair_weight[1], pair_grants[0], pair_grants[1], rate,
+                 measure_backlog);
+        $display("pair: llid 5 offered in %0d of %0d cycles", pair_offers, measure_end - measure_start);
+        if (rate < 40.0 || !measure_backlog) passed = 1'b0;
+      end
+      "ringflip": begin
+        for (int w = 0; w < run_cycles / 5000; w++)
+          $display("ringflip: periods %0d to %0d, %0d grants", w * 5000, w * 5000 + 4999,
+                   window_grants[w]);
+        $display("ringflip: round %0d, current count %0d, next count %0d, ring %0d llids at the end",
+                 u_grant.round, u_grant.current_count, u_grant.next_count, ring_count);
+        if (flip_period < 0) passed = 1'b0;
       end
       "shares": begin
         longint total;
