@@ -478,10 +478,11 @@ reaches the next offer.
 The outcome of an offer (stay, spent, drained, parked) reaches the scheduler
 three cycles after the offer. The scheduler therefore offers the first three
 ring entries in turn and never offers an LLID again before its outcome is back,
-except an LLID alone on the ring, which is offered every cycle and relies on
-the pipeline's forwarding. Re-offers of such an LLID that are already in flight
-when it drains find it inactive and report no outcome. Those in flight when it
-parks find its parked bit set and report no outcome either.
+except an LLID alone on the ring or the last LLID of the current round (see
+below), which is offered every cycle and relies on the pipeline's forwarding.
+Re-offers of such an LLID that are already in flight when it drains find it
+inactive and report no outcome. Those in flight when it parks find its parked
+bit set and report no outcome either.
 
 The deficit starts at the weight on a join, is reduced by the quanta of each
 frame granted, and gains the weight again once it is spent. A grant needs a
@@ -491,8 +492,7 @@ grants at least one frame when a channel is open. A backlogged LLID needs one
 visit for every weight's worth of quanta it is granted. With
 every LLID at the minimum weight of 32 quanta, the two channels together carry
 at most 50 Gb/s / 64 bits = 781 M quanta/s of 8 bytes, which needs at most
-24.4 M visits/s, below the 56 M offers/s that the scheduler makes, so the
-weight never limits the port's rate.
+24.4 M visits/s, below the 56 M offers/s that the scheduler makes.
 
 The deficits follow rounds, so that backlogged LLIDs share the channels by
 their weights. An LLID grants only in the current round. The weight it gains
@@ -504,6 +504,23 @@ JOIN, REJOIN or RELEASE offer takes the current round unless an LLID already
 waits for the next one. Each ring entry carries the parity of its round, and
 the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
 round to the offers in flight behind it.
+
+An offer to an LLID that waits for the next round grants nothing. Spent LLIDs
+rotate behind those not yet visited in the round, so the offer slots hold a
+waiting LLID only once two or fewer LLIDs are left in the current round. While
+two are left, each is still offered once every four cycles, as on a ring of
+two LLIDs. When one is left, the scheduler offers only that LLID, in every
+cycle, as it does an LLID alone on the ring, and the port grants at the rate
+of a single backlogged LLID (`Chase`_). It does so while the grant pipeline
+counts one LLID in the current round, a slot holds an LLID of that round, and
+no slot holds a JOIN, REJOIN or RELEASE, whose round is not yet known. The
+pipeline's round and count reach the scheduler from registers, and the
+scheduler registers its decision, so the decision starts a cycle late. The
+advance that ends the round stops it at once, so that the LLIDs of the new
+round are not kept waiting. A re-offer made on a stale decision may find the
+LLID waiting and then grants nothing. The spend of the last LLID starts the
+next round, in which it is current again, so it keeps its slot instead of
+rotating.
 
 Grant pipeline
 --------------
@@ -571,10 +588,10 @@ The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
 the engine asks for a merge slot, and the pipeline injects it in the next cycle
 that carries no offer. The scheduler offers in at most three cycles of four, so
-such cycles are frequent under load. An LLID alone on the ring is offered in
-every cycle, though, so a merge request that has waited four cycles holds the
-scheduler, and it holds it in every later cycle until no merge is requested.
-Without the hold, a parked LLID's context would wait for as long as another
+such cycles are frequent under load. An LLID alone on the ring or last in
+its round is offered in every cycle, though, so a merge request that has
+waited four cycles holds the scheduler, and it holds it in every later cycle
+until no merge is requested. Without the hold, a parked LLID's context would wait for as long as another
 LLID stays alone and backlogged. A merge slot is a no-grant offer of the
 LLID. It moves the returned descriptors into the dequeue table's cache and
 frees the context, but it grants nothing, reports no outcome to the scheduler,
@@ -595,11 +612,16 @@ flight, to what the LLID will surely take.
 
    * - LLID at write-back
      - Descriptors held at most
-   * - offered again in the next cycle, so alone on the ring
+   * - offered again in the next cycle, because it is alone on the ring
+     - 4
+   * - offered again in the next cycle as the last LLID of the current round,
+       with an LLID waiting for the next round, a weight of 32 or more, and
+       the round counts unchanged by this offer
      - 4
    * - spent and rotating to the tail
      - 2
-   * - deficit above the quanta of its cached head
+   * - deficit above the quanta of its cached head, or with nothing cached
+       above the 1,023 quanta of the largest frame
      - 4
    * - any other
      - 3
@@ -609,6 +631,15 @@ one merge slot. An LLID whose deficit is positive grants at least once more
 before it leaves, and at least twice when the deficit covers its head, so once
 it is spent, everything it holds fits in its cache. A limit only stops new
 reads and never cancels one already granted.
+
+The last LLID of the current round also grants at least once more, and its
+spend then starts the next round. A weight of 32 counts 1,024 quanta, more
+than the last frame can take the deficit below zero, so the LLID is current
+there with a deficit above zero, keeps its slot and grants again before it can
+leave. A join enters the current round only once no LLID waits, so the LLID
+can be left waiting instead only if every waiting LLID drains or parks in the
+few cycles before its spend. Its context then keeps at most one descriptor
+until its next offer.
 
 A shaped LLID is limited by its bucket after the offer as well, and the lower
 of the two limits applies. An unshaped LLID has no bucket limit.
@@ -1428,7 +1459,9 @@ park and release on the way, and credit is lost only if the LLID stays on the
 ring without a refill for 768 ticks, which LATE_RESTAMPS counts. At the
 port's 2 quanta a real-time quantum a burst of 32,768 quanta is spent in 128
 ticks, so only a port that grants nothing for that long, while one LLID is
-alone on its ring, can reach the clamp.
+alone on its ring, can reach the clamp. The last LLID of a round is offered
+every cycle only until it spends its deficit of at most 32,736 quanta
+(`Scheduler`_), so the same bound holds for it.
 
 Both words hold the level less one unit (2^-12 quanta). One sum then gives
 the level after the grants, and its sign tells whether that level is above
@@ -1732,9 +1765,9 @@ period however the forcing is timed. A single backlogged LLID carries only
 with restamps forced once 64 were owed.
 
 The count reaches 15 only where, over 120 cycles or more, fewer than one cycle
-in 8 is free of offers, scrub offers and read-backs. An LLID alone on the ring and backlogged
-is offered in every cycle and asks for no merge slots, so there the sweep
-stops (21 visits in the grant unit's backlog1 run of 30,446 cycles), and
+in 8 is free of offers, scrub offers and read-backs. An LLID alone on the ring and backlogged,
+or the last LLID of a round until it spends, is offered in every cycle and asks
+for no merge slots, so there the sweep stops (21 visits in the grant unit's backlog1 run of 30,446 cycles), and
 LATE_RESTAMPS counts the refills that reach the clamp. The passes right behind
 their own LLID leave their bucket reads unused, but the weight table's port
 for passes reads the offered LLID, so the sweep cannot get its LLID's profile
@@ -2072,16 +2105,20 @@ the slice's critical path.
        waits one cycle
 
 A forced slot is needed only where traffic leaves no free slot for that long,
-for example one LLID alone on the ring, which is offered every cycle. It then
+for example one LLID alone on the ring or last in its round, which is offered
+every cycle. It then
 costs at most one offer cycle in 512, one port B cycle in 128 and up to four
 enqueue cycles in 512, and a backlogged LLID alone on the ring keeps its rate
 within 1 % (scrub unit test ``alone``). Port B at its busiest, while a backlog
 drains at the chase's full rate, is still free often enough (scrub unit test
 ``busy``). A chase read that meets a scrub read is delayed by one cycle, and the
 read-ahead of the chase absorbs most of these. With 64 LLIDs sending 22.5 M/s and
-the scrub at its reset interval, 75 of 157,819 grants moved, the latest by 5
+the scrub at its reset interval, 637 of 157,819 grants moved, the latest by 8
 cycles, and every LLID got the same grants in the same order (scrub unit test
-``same``). Enqueue and the scheduler are never delayed outside a forced slot,
+``same``). Most moved grants follow the last LLID of a round, whose offers in
+every cycle leave the chase no slack, so that a delayed read or a forced slot
+delays its grants directly. The test allows 1 grant in 200 to move, by up to
+16 cycles. Enqueue and the scheduler are never delayed outside a forced slot,
 and a merge slot at most by one cycle.
 
 The restamp sweep takes only S0 cycles without an offer or a merge request, and
@@ -2237,8 +2274,9 @@ Sizes and margins
        the calendar: 16 of 156
    * - Offer cycles with shaping
      - restamp visits 75 MHz / 8 = 9.4 M/s, taken from the cycles without an
-       offer (at least 18.75 M/s) and from lent merge slots, never forced, so
-       an LLID alone on the ring and backlogged leaves the sweep none
+       offer (at least 18.75 M/s unless one LLID is offered in every cycle)
+       and from lent merge slots, never forced, so an LLID alone on the ring
+       and backlogged leaves the sweep none
    * - Stamp range
      - 1,024 ticks x 128 quanta x 2.56 ns = 335.5 us, against at most
        221.6 us between trusted refills and the 251.7 us clamp

@@ -8,9 +8,11 @@ const
   HOLD: 3;
   CHASE_LIMIT: 3;
   RETURNS: 3;
-  -- The shaped run sets SHAPING to 1 and SCRUB to 0
+  -- The shaped run sets SHAPING to 1 and SCRUB to 0, and the run of the
+  -- last llid of a round sets LAST to 1 and SCRUB to 0
   SCRUB: 1;
   SHAPING: 0;
+  LAST: 0;
   -- A parked llid holds at most what the RTL's dequeue entry caches, and its
   -- last read lands this many cycles after the park, lost cycles excepted
   PARK_HOLD: 2;
@@ -28,6 +30,10 @@ type
   -- releases, plus one (0 for none)
   bucket_t: 0..SHAPING;
   pick_t: 0..SHAPING * LLIDS;
+
+  -- Offer of the last llid of the current round in every cycle (1), a single
+  -- value unless LAST is set
+  again_t: 0..LAST;
 
   node_state_t: enum {FREE, QUEUED, PARKED};
 
@@ -256,6 +262,18 @@ begin
     end;
   end;
   return c;
+end;
+
+-- Find the llid of the latest offer in flight, LLIDS for none
+function last_offer(): choice_t;
+begin
+  if s1_valid then
+    if s1.kind != OFFER_SCRUB then return s1.llid; end;
+  end;
+  if s2_valid then
+    if s2.kind != OFFER_SCRUB then return s2.llid; end;
+  end;
+  return LLIDS;
 end;
 
 -- Find a release still on its way to the first offer after it
@@ -617,8 +635,9 @@ begin
   end;
 end;
 
--- Covers of the scrub and of the shaped outcome. A run that leaves either
--- out hits its covers once at reset rather than trivially in every cycle.
+-- Covers of the scrub, the shaped outcome and the last llid of a round. A run
+-- that leaves one out hits its covers once at reset rather than trivially in
+-- every cycle.
 
 procedure cover_scrub(active: boolean);
 begin
@@ -641,6 +660,11 @@ begin
   cover "release meets a drained outcome" release_drained;
 end;
 
+procedure cover_last(again_beside: boolean);
+begin
+  cover "last llid of the round offered every cycle beside another" again_beside;
+end;
+
 procedure cover_parked_reads(reading, waits, bound: boolean);
 begin
   cover "llid parks with its reads still out" reading;
@@ -652,6 +676,9 @@ startstate
 begin
   if SCRUB = 0 then
     cover_scrub(true);
+  end;
+  if LAST = 0 then
+    cover_last(true);
   end;
   if SHAPING = 0 then
     cover_shaping(true, true, true, true, true, true, true, true, true, true);
@@ -673,9 +700,10 @@ end;
 -- One alloc_clk cycle
 
 ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_b: boolean; spent: boolean;
-        bucket: bucket_t; pick: pick_t do
+        again: again_t; bucket: bucket_t; pick: pick_t do
   rule "cycle"
     (pick = 0 | releasable(pick - 1)) & (bucket = 0 | (!spent & s2_may_park(open0, open1)))
+    & (again = 0 | (scrub = LLIDS & ring_n = 2 & last_offer() != LLIDS))
     & (arrive = LLIDS | can_arrive(arrive)) & (scrub = LLIDS | (SCRUB = 1 & !quiet)) & (port_b | bursts_n > 0)
     & ((!open0 & !open1 & !spent) | s2_grants())
     & (!flushing | (arrive = LLIDS & scrub = LLIDS & pick = 0 & !open0 & !open1
@@ -971,6 +999,18 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
       s0_valid := true;
       i := 0;
     else
+      -- The last llid of the current round is offered in every cycle. The
+      -- rounds are not modelled, so the choice again stands for that llid
+      -- and offers the llid of the latest offer in flight once more.
+      if again = 1 then
+        i := ring_index(last_offer());
+        if i < ring_n then
+          if ring[i].kind = OFFER_PLAIN then
+            s0_valid := true;
+            turn := (i + 1) % 3;
+          end;
+        end;
+      end;
       for k: 0..2 do
         if !s0_valid then
           i := (turn + k) % 3;
@@ -987,6 +1027,9 @@ ruleset arrive: choice_t; scrub: choice_t; open0: boolean; open1: boolean; port_
     if s0_valid & scrub = LLIDS then
       cover "llid alone on the ring offered every cycle"
         s1_valid & s2_valid & s1.llid = ring[i].llid & s2.llid = ring[i].llid;
+      if LAST = 1 then
+        cover_last(ring_n = 2 & s1_valid & s2_valid & s1.llid = ring[i].llid & s2.llid = ring[i].llid);
+      end;
       if s3_valid then
         cover "llid offered in the cycle its outcome returns"
           s3.llid = ring[i].llid & s3.outcome != NO_OUTCOME & ring_n = 2;

@@ -26,7 +26,7 @@ for arg in "$@"; do
   esac
 done
 if [ ${#models[@]} -eq 0 ]; then
-  models=("$root/model/handoff.m" "$root/model/grant_pipe.m" grant_park)
+  models=("$root/model/handoff.m" "$root/model/grant_pipe.m" grant_park grant_last)
 fi
 mkdir -p "$out"
 
@@ -65,6 +65,26 @@ derive_park() {
   sed "${script[@]}" "$source" > "$target"
 }
 
+# Derive the run of the last LLID of a round from grant_pipe.m
+# Its offers in every cycle beside another LLID pass the time limit together
+# with the scrub offers, so this run leaves those out.
+derive_last() {
+  local source=$root/model/grant_pipe.m
+  local target=$out/grant_last.m
+  local script=() edit name value
+
+  for edit in LAST:1 SCRUB:0; do
+    name=${edit%%:*}
+    value=${edit#*:}
+    if [ "$(grep -c "^  $name: [0-9]*;" "$source")" -ne 1 ]; then
+      echo "model: grant_last: constant $name not found once in $source"
+      return 1
+    fi
+    script+=(-e "s/^  $name: [0-9]*;/  $name: $value;/")
+  done
+  sed "${script[@]}" "$source" > "$target"
+}
+
 passed=0
 failed=0
 
@@ -93,6 +113,12 @@ for model in "${models[@]}"; do
       continue
     fi
     model=$out/grant_park.m
+  elif [ "$model" = grant_last ]; then
+    if ! derive_last; then
+      failed=$((failed + 1))
+      continue
+    fi
+    model=$out/grant_last.m
   fi
   name=$(basename "$model" .m)
   if [ ! -f "$model" ]; then

@@ -19,10 +19,14 @@ module grant_pipe
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   input  logic                offer_round,
+  input  logic                offer_alone,
   output logic                outcome_valid,
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
   output logic                outcome_round,
+  output logic                current_round,
+  output logic                current_single,
+  output logic                round_advance,
 
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
@@ -661,6 +665,7 @@ module grant_pipe
   logic [QNT_W-1:0]  s1_quanta;
   logic [NODE_W-1:0] s1_node;
   logic              s1_round_offer;
+  logic              s1_alone;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -679,6 +684,7 @@ module grant_pipe
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
     s1_round_offer  <= offer_round;
+    s1_alone        <= offer_alone;
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -717,6 +723,7 @@ module grant_pipe
   bucket_t            s5_bucket;
   logic               s3_round_known;
   logic               s3_round;
+  logic               s3_weight_covers;
   logic               s4_round_known;
   logic               s4_round;
 
@@ -927,6 +934,7 @@ module grant_pipe
   logic                s2_covers;
   logic                s2_round_known;
   logic                s2_round;
+  logic                s2_alone;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -988,6 +996,7 @@ module grant_pipe
     s2_weight        <= s1_merge ? '0 : weight_clamped;
     s2_round_known   <= s1_round_known || (s1_valid && !s1_scan && !s1_merge);
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
+    s2_alone         <= s1_alone;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1288,6 +1297,12 @@ module grant_pipe
       round_in = s2_round;
     current = round_in == round_now;
   end
+
+  // Tell the scheduler which round is current, whether one LLID is left in
+  // it, and whether it ends in this cycle
+  assign current_round  = round;
+  assign current_single = current_one;
+  assign round_advance  = advance;
 
   // S3: update the counts, and when the current round empties, start the next
   always_ff @(posedge clk) begin
@@ -1967,6 +1982,7 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
+    s3_weight_covers <= covers(s2_weight, '1);
     s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
@@ -2263,19 +2279,30 @@ module grant_pipe
   // S3: limit the reads to what the LLID surely takes
   // Hold no more than the two cache entries plus the grants still due before
   // the deficit is spent, so that one merge slot empties the context of an LLID
-  // that has left the offer slots. An LLID offered again in the next cycle is
-  // alone on the ring and never leaves. A shaped LLID is limited by its
-  // bucket in the same way, and the lower limit applies.
+  // that has left the offer slots. An LLID offered again in the next cycle
+  // because it is alone on the ring never leaves. One offered again as the
+  // last LLID of the current round, while another waits, grants before it
+  // spends, and its spend starts the next round. A weight above the largest
+  // frame leaves its deficit above zero there, and it keeps its slot, so it
+  // grants again before it can leave. The pass must leave the counts as they
+  // were, so that the counts read here include it. With nothing cached, a
+  // deficit above the largest frame covers whichever head comes next. A
+  // shaped LLID is limited by its bucket in the same way, and the lower limit
+  // applies.
+  logic       last_in_round;
   logic [2:0] deficit_limit;
   logic [2:0] bucket_limit;
   logic [2:0] read_limit;
 
+  assign last_in_round = current_one && next_any && s3_round == round && !s3_current_out
+                         && !s3_enter_current && s3_weight_covers;
+
   always_comb begin
-    if (s2_ahead && !s2_merge)
+    if (s2_ahead && !s2_merge && (s2_alone || last_in_round))
       deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
       deficit_limit = 3'd2;
-    else if (s3_entry.head_valid && covers(s3_entry.deficit, s3_entry.head_quanta))
+    else if (s3_entry.head_valid ? s3_covers : covers(s3_entry.deficit, '1))
       deficit_limit = 3'd4;
     else
       deficit_limit = 3'd3;

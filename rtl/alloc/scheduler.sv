@@ -18,6 +18,10 @@ module scheduler
   output logic                offer_valid,
   output ring_entry_t         offer,
   output logic                offer_round,
+  output logic                offer_alone,
+  input  logic                current_round,
+  input  logic                current_single,
+  input  logic                round_advance,
 
   input  logic                outcome_valid,
   input  logic [LLID_W-1:0]   outcome_llid,
@@ -89,12 +93,21 @@ module scheduler
   );
 
   // Resolve the outcome of the oldest offer
+  // The last LLID of the current round keeps its slot when it spends,
+  // because its spend starts the next round, in which it is current again.
+  // Its flag is registered for the offer resolved in the next cycle, to keep
+  // it off the outcome's path.
+  logic              ends_round;
   logic              resolving;
   logic [SLOT_W-1:0] resolved_slot;
   logic              resolved_last;
   logic              remove;
   logic              rotate_out;
   ring_entry_t       rotate_entry;
+
+  always_ff @(posedge clk) begin
+    ends_round <= current_single && slot_round[flight_slot[DELAY-2]] == current_round;
+  end
 
   always_comb begin
     resolving     = flight_made[DELAY-1] && flight_live[DELAY-1] && outcome_valid;
@@ -107,7 +120,7 @@ module scheduler
         resolved_last = 1'b0;
     end
 
-    rotate_out = resolving && outcome == OUT_SPENT && resolved_last
+    rotate_out = resolving && outcome == OUT_SPENT && resolved_last && !ends_round
                  && queue_count != '0 && queue_room;
     remove     = resolving && (outcome == OUT_DRAINED || outcome == OUT_PARKED || rotate_out);
 
@@ -172,19 +185,50 @@ module scheduler
     end
   end
 
+  // Find the last LLID of the current round
+  // A slot holds it when the pipeline counts one LLID in the current round
+  // and the slot's round is that round. A join, rejoin or release in any slot
+  // has no round yet and may join the current one, so it clears the flags.
+  // The flags are registered and one cycle old, except that an advance
+  // clears them at once. A stale flag costs at most a wasted re-offer, which
+  // the pipeline's forwarding handles.
+  logic solo [SLOTS];
+  logic solo_any;
+
+  always_ff @(posedge clk) begin
+    logic keep;
+    logic last;
+    logic any;
+
+    keep = !rst && !flushing && current_single && !round_advance;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_valid[i] && slot[i].join_kind != JOIN_NONE) keep = 1'b0;
+    end
+    any = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      last    = keep && slot_valid[i] && slot_round[i] == current_round;
+      solo[i] <= last;
+      any     = any || last;
+    end
+    solo_any <= any;
+  end
+
   // Choose the next offer
   // Take the flight record and the ring count as they stood at the start of
   // the cycle, to keep the outcome out of this path. A refilled slot may then
   // wait a cycle, and a stale count allows one extra re-offer, which the
-  // pipeline's forwarding handles.
+  // pipeline's forwarding handles. While the last LLID of the current round
+  // sits in a slot, only it is offered, in every cycle as if alone on the
+  // ring, because the other slots hold LLIDs that wait for the next round.
   logic              live_next [DELAY];
   logic              offer_live_next;
   logic              offer_take;
   logic [SLOT_W-1:0] offer_pick;
+  logic              alone;
 
   always_comb begin
-    logic            alone;
     logic            in_flight [SLOTS];
+    logic            eligible [SLOTS];
     logic [SLOT_W:0] index;
 
     offer_live_next = offer_valid && offer_live && !(remove && offer_slot == resolved_slot);
@@ -198,6 +242,7 @@ module scheduler
       for (int d = 0; d < DELAY - 1; d++) begin
         if (flight_made[d] && flight_live[d] && flight_slot[d] == SLOT_W'(i)) in_flight[i] = 1'b1;
       end
+      eligible[i] = solo_any ? solo[i] : alone || !in_flight[i];
     end
 
     offer_take = 1'b0;
@@ -205,7 +250,7 @@ module scheduler
     for (int step = SLOTS - 1; step >= 0; step--) begin
       index = (SLOT_W + 1)'(rotate) + (SLOT_W + 1)'(step);
       if (index >= (SLOT_W + 1)'(SLOTS)) index = index - (SLOT_W + 1)'(SLOTS);
-      if (slot_valid_next[index[SLOT_W-1:0]] && (alone || !in_flight[index[SLOT_W-1:0]])) begin
+      if (slot_valid_next[index[SLOT_W-1:0]] && eligible[index[SLOT_W-1:0]]) begin
         offer_take = 1'b1;
         offer_pick = index[SLOT_W-1:0];
       end
@@ -250,6 +295,7 @@ module scheduler
     for (int d = 1; d < DELAY; d++) flight_slot[d] <= flight_slot[d-1];
     offer       <= slot_next[offer_pick];
     offer_round <= slot_round_next[offer_pick];
+    offer_alone <= alone;
     offer_slot <= offer_pick;
   end
 

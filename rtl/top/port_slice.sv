@@ -423,6 +423,10 @@ module port_slice
   logic              offer_valid;
   ring_entry_t       offer;
   logic              offer_round;
+  logic              offer_alone;
+  logic              current_round;
+  logic              current_single;
+  logic              round_advance;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -449,6 +453,10 @@ module port_slice
     .offer_valid    (offer_valid),
     .offer          (offer),
     .offer_round    (offer_round),
+    .offer_alone    (offer_alone),
+    .current_round  (current_round),
+    .current_single (current_single),
+    .round_advance  (round_advance),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
@@ -517,10 +525,14 @@ module port_slice
     .offer_valid      (offer_valid),
     .offer            (offer),
     .offer_round      (offer_round),
+    .offer_alone      (offer_alone),
     .outcome_valid    (outcome_valid),
     .outcome_llid     (outcome_llid),
     .outcome          (outcome),
     .outcome_round    (outcome_round),
+    .current_round    (current_round),
+    .current_single   (current_single),
+    .round_advance    (round_advance),
     .shadow_wr_en     (shadow_wr_en),
     .shadow_wr_llid   (shadow_wr_llid),
     .shadow_wr_cnt    (shadow_wr_cnt),

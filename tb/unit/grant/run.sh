@@ -51,7 +51,7 @@ run_scenario() {
   echo "grant: running $name"
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -87,6 +87,14 @@ run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1
 run_scenario calendar PASS
 run_scenario events PASS
+
+# Keep 64-byte frames backlogged under unequal weights, at 40 M/s or more
+run_scenario pair-16-1023-1 PASS +llids=16 +heavy=1023 +light=1
+run_scenario pair-16-16-2 PASS +llids=16 +heavy=16 +light=2
+run_scenario pair-8-8-1 PASS +llids=8 +heavy=8 +light=1
+run_scenario pair-4-64-2 PASS +llids=4 +heavy=64 +light=2
+run_scenario pair-16-2-2 PASS +llids=16 +heavy=2 +light=2
+run_scenario pair-2-1023-1 PASS +llids=2 +heavy=1023 +light=1
 
 # A bound that leaves out half the burst and the frame must catch the first burst
 run_scenario shape-tight FAIL +burst_checked=300 +frame_checked=0

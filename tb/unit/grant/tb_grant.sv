@@ -36,6 +36,10 @@ module tb_grant;
   logic              offer_valid;
   ring_entry_t       offer;
   logic              offer_round;
+  logic              offer_alone;
+  logic              current_round;
+  logic              current_single;
+  logic              round_advance;
   logic              outcome_round;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
@@ -137,10 +141,14 @@ module tb_grant;
     .offer_valid       (offer_valid),
     .offer             (offer),
     .offer_round       (offer_round),
+    .offer_alone       (offer_alone),
     .outcome_valid     (outcome_valid),
     .outcome_llid      (outcome_llid),
     .outcome           (outcome),
     .outcome_round     (outcome_round),
+    .current_round     (current_round),
+    .current_single    (current_single),
+    .round_advance     (round_advance),
     .shadow_wr_en      (shadow_wr_en),
     .shadow_wr_llid    (shadow_wr_llid),
     .shadow_wr_cnt     (shadow_wr_cnt),
@@ -233,6 +241,10 @@ module tb_grant;
     .offer_valid    (offer_valid),
     .offer          (offer),
     .offer_round    (offer_round),
+    .offer_alone    (offer_alone),
+    .current_round  (current_round),
+    .current_single (current_single),
+    .round_advance  (round_advance),
     .outcome_valid  (outcome_valid),
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),

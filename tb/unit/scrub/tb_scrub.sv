@@ -96,6 +96,10 @@ module tb_scrub;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic              offer_round;
+  logic              offer_alone;
+  logic              current_round;
+  logic              current_single;
+  logic              round_advance;
   logic              outcome_round;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
@@ -211,6 +215,8 @@ module tb_scrub;
     .release_valid (release_valid), .release_llid (release_llid),
     .release_taken (release_taken),
     .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
+    .offer_alone (offer_alone), .current_round (current_round),
+    .current_single (current_single), .round_advance (round_advance),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
@@ -227,8 +233,10 @@ module tb_scrub;
     .flushing (flushing), .grant_scan_done (grant_scan_done),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
+    .offer_alone (offer_alone),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
-    .outcome_round (outcome_round),
+    .outcome_round (outcome_round), .current_round (current_round),
+    .current_single (current_single), .round_advance (round_advance),
     .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),

@@ -1,8 +1,8 @@
 # Model checks of the hand-off and the grant pipeline
 
-Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. The same file, with its constant `SHAPING` set, also models the parked outcome of the field upgrade's per-LLID shaping. That run is called grant_park and is described in its own section below. All run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
+Two Murphi models check the protocol between enqueue and the grant pipeline before its RTL is written. `model/handoff.m` is a message model. Every protocol step is atomic, and a message that its receiver does not expect is an error. `model/grant_pipe.m` models the grant pipeline cycle by cycle, with the dequeue table, shadow table, scheduler ring, chase engine and return buffer. The same file, with its constant `SHAPING` set, also models the parked outcome of the field upgrade's per-LLID shaping. That run is called grant_park and is described in its own section below. With its constant `LAST` set, it models the scheduler's offers of the last LLID of the current round in every cycle, in the run grant_last. All run under Rumur v2025.02.02 and are compiled with `cc -O2 -mcx16` (Debian gcc 12.4).
 
-You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. For grant_park it takes 3 nodes and drops two covers that need 4, the return buffer stall and a burst that starts at the known next node. At 4 nodes the run of d5941ce explored its 890,910 states and then proved 901 of 445,451 liveness constraints in 80 s, a pace that would take hours. You can name single model files as arguments, and `grant_park` for the shaped run, which the script writes to `build/model/grant_park.m` from `model/grant_pipe.m` by setting `SHAPING` to 1 and `SCRUB` to 0. The script fails if either constant is missing. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default), and `MODEL_THREADS` sets the verifier's thread count (all of the machine's threads by default).
+You run them with `make model`, which calls `model/run.sh`. The script first checks every trace in `tests/cases/model_*.txt` against the line format given in the README of `tests/cases`, with the same reader that the RTL replay uses (`tb/unit/replay/trace.py`). It then generates and compiles each verifier and fails if rumur or cc is missing, if a verifier reports an error, a deadlock or a cover that was never hit, or if a model runs past 300 s. `model/run.sh --liveness` adds the property that every queue drains once traffic stops. That run takes about four minutes a model, so it is kept out of `make model`. For grant_park it takes 3 nodes and drops two covers that need 4, the return buffer stall and a burst that starts at the known next node. At 4 nodes the run of d5941ce explored its 890,910 states and then proved 901 of 445,451 liveness constraints in 80 s, a pace that would take hours. You can name single model files as arguments, and `grant_park` for the shaped run, which the script writes to `build/model/grant_park.m` from `model/grant_pipe.m` by setting `SHAPING` to 1 and `SCRUB` to 0, and `grant_last`, which it writes by setting `LAST` to 1 and `SCRUB` to 0. The script fails if a constant is missing. `MODEL_TIME_LIMIT` and `MODEL_BUILD` override the time limit and the output folder (`build/model` by default), and `MODEL_THREADS` sets the verifier's thread count (all of the machine's threads by default).
 
 ## Models
 
@@ -11,6 +11,7 @@ You run them with `make model`, which calls `model/run.sh`. The script first che
 | handoff | Enqueue table, shadow writes, in-order JOIN/REJOIN channel (enqueue to scheduler) and DRAIN channel (grant to enqueue), dequeue table with cache and return buffer, chase reads with trusted and untrusted links, frees by both sides, link-loss flush and pool reset, scrub read and write-back of one store word | 2 LLIDs, 5 nodes, queues of 0 to 4, look-ahead 3, 4 and 2 channel slots |
 | grant_pipe | Scheduler ring with the three-entry offer rule, S0 to S3 with outcomes three cycles after the offer, both channel decisions, dequeue and shadow tables, chase engine reading one node a cycle along the links, read pipeline, return buffer, enqueue arrivals and drains, scrub no-grant offers | 2 LLIDs, 4 nodes, queues of 0 to 4, look-ahead 3, 3 return entries |
 | grant_park | grant_pipe without the scrub offers, with the parked bit, the parked outcome, a calendar of parked LLIDs, releases at the ring tail and a flush with LLIDs parked | as grant_pipe, with no chase read from a parking offer and releases only after a parked LLID's reads have landed |
+| grant_last | grant_pipe without the scrub offers, where the scheduler may also offer the LLID of the latest offer in flight again while the other LLID is on the ring | as grant_pipe |
 
 The models check these properties:
 
@@ -95,6 +96,32 @@ model: 4 passed, 0 failed
 ```
 
 The limit of 300 s applies to each model's check. The whole `make model` took 7 min 49 s of wall time, 431 s of it in the three checks and the rest in rumur and cc, so it is not within five minutes as a whole on 4 threads. Nor was it at d7c9c15, whose three checks took 393 s. The default thread count of `model/run.sh` (all 15 of the machine's threads) was not run. Two threads were not tried. At a fifth more than the 304 s recorded below, grant_pipe would miss the limit there by more than before.
+
+## Last LLID of a round
+
+The scheduler offers the last LLID of the current round in every cycle, as it offers an LLID alone on the ring (*Specification*, Scheduler). Before, an LLID with a second one on the ring was never offered while an offer of it was in flight. The model has no rounds, so a choice `again` in every cycle stands for that LLID. With two LLIDs on the ring and an offer other than a scrub offer in S1 or S2, it offers the LLID of the latest such offer once more, whether or not that offer is still in flight, provided its ring entry is a plain one. Otherwise the three-entry rule chooses as before.
+
+With the choice in every run, the runs were too large. On 4 threads, at a load of 7 to 10 on the machine's 15 cores, grant_pipe with it passed 1.63 M states at 249 s and was stopped by the limit of 300 s, against 1,541,906 states in 125 s without it. grant_park with it had passed 0.82 M states at 182 s, against 1,219,760 states in 160 s without it, when it was stopped by hand. The choice is therefore a constant `LAST` of its own, whose range holds one value when it is 0, so grant_pipe and grant_park keep their states and rule instances. The run grant_last sets it and leaves out the scrub offers. `MODEL_THREADS=4 model/run.sh grant_last` reported:
+
+```
+model: traces pass
+model: grant_last: cover "last llid of the round offered every cycle beside another" hit 1506528 times
+model: grant_last: pass, 303498 states in 49 s
+model: 2 passed, 0 failed
+```
+
+`MODEL_THREADS=4 model/run.sh`, which `make model` calls, then took 8 min of wall time and reported these lines. grant_pipe and grant_park kept exactly their states.
+
+```
+model: traces pass
+model: handoff: pass, 3177794 states in 92 s
+model: grant_pipe: pass, 1541906 states in 144 s
+model: grant_park: pass, 1219760 states in 170 s
+model: grant_last: pass, 303498 states in 44 s
+model: 5 passed, 0 failed
+```
+
+grant_last has no scrub offers and no shaped outcome, so a scrub offer or a park among these offers is checked only for an LLID alone on the ring. It does not model the rule that the last LLID keeps its slot when its spend starts the next round, which changes only the order of the ring, and like the other runs it has one chase limit of 3.
 
 ## What the models leave out
 
