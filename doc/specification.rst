@@ -522,6 +522,21 @@ LLID waiting and then grants nothing. The spend of the last LLID starts the
 next round, in which it is current again, so it keeps its slot instead of
 rotating.
 
+The ring carries no check bits, so an upset round bit, in the ring or in a
+slot, can leave the counts at odds with the entries, and the current round
+would then never empty. An LLID enters and leaves the counts through its own
+bit, though, so the sum of the two counts stays right. Once a whole turn of
+the ring and the three offers in flight have passed without an offer of the
+current round, that round is empty whatever its count says. The grant pipeline
+then clears the current round's count flags, the next cycle advances as
+usual, and the new current round takes every LLID counted in either round.
+The upset LLID moves one round early or late. With all LLIDs waiting, each
+offer rotates its LLID and its slot is refilled and offered again within five
+cycles, so the three slots make three offers in five cycles. A stuck round
+therefore ends (ring count + 3) x 5 / 3 cycles after its last offer, plus two
+cycles for the restart, and the first grant follows three cycles later, 37
+cycles with 16 LLIDs (grant unit case ``ringflip``).
+
 Grant pipeline
 --------------
 
@@ -2034,10 +2049,12 @@ within 109.2 us without the scrub. The scheduler ring and the rest of the
 weight table, the statistics counters and the descriptor and record FIFOs carry
 no code, so the scrub has nothing to check in them. The requirements give
 SECDED to the descriptor store only, and the LLID tables have it because they
-hold the store's links and counts. A ring entry is rewritten at every rotation
-and a FIFO entry lives for microseconds, so an upset there is not kept for
-long. An upset weight or counter changes a share or a count that you read, not
-the descriptors.
+hold the store's links and counts. A FIFO entry lives for microseconds, so an
+upset there is not kept for long. A ring entry is rewritten at every rotation,
+and an upset of its round bit moves that LLID one round early or late, because
+the rounds restart within a turn of the ring once no offer finds the current
+round (`Scheduler`_). An upset weight or counter changes a share or a count
+that you read, not the descriptors.
 
 Scrub period
 ~~~~~~~~~~~~

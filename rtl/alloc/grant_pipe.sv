@@ -27,6 +27,7 @@ module grant_pipe
   output logic                current_round,
   output logic                current_single,
   output logic                round_advance,
+  input  logic [LLID_W:0]     ring_count,
 
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
@@ -1269,6 +1270,8 @@ module grant_pipe
   logic            s3_current_out;
   logic            s3_next_in;
   logic            s3_next_out;
+  logic            s3_offer_current;
+  logic            s3_offer_waiting;
   logic            advance;
   logic            next_left_zero;
   logic            none_waiting;
@@ -1304,6 +1307,27 @@ module grant_pipe
   assign current_single = current_one;
   assign round_advance  = advance;
 
+  // S3: restart the rounds after an upset round bit
+  // The ring carries no check bits, so an upset round bit can leave a count
+  // that no ring entry matches, and the current round then never empties.
+  // Once a whole turn of the ring and the offers in flight have passed
+  // without an offer of the current round, that round is empty whatever its
+  // count says. Clear its count flags, so that the next cycle advances
+  // through the usual path, which keeps the restart off the S2 decisions. A
+  // flipped bit moves its LLID one round at most, and the sum of the counts
+  // is kept, because every LLID enters and leaves through its own bit.
+  logic [LLID_W+1:0] waiting_offers;
+  logic              rounds_stuck;
+
+  assign rounds_stuck = !advance && waiting_offers >= (LLID_W + 2)'(ring_count) + (LLID_W + 2)'(3);
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing || advance || rounds_stuck || s3_offer_current)
+      waiting_offers <= '0;
+    else if (s3_offer_waiting && waiting_offers != '1)
+      waiting_offers <= waiting_offers + 1'b1;
+  end
+
   // S3: update the counts, and when the current round empties, start the next
   always_ff @(posedge clk) begin
     logic [LLID_W:0] current_after;
@@ -1313,8 +1337,10 @@ module grant_pipe
                     - (LLID_W + 1)'(s3_next_out);
     current_after = current_count + (LLID_W + 1)'(s3_enter_current)
                     - (LLID_W + 1)'(s3_current_out);
+    // Start the next round with every LLID counted in either round. The
+    // current round holds none at an advance unless the rounds were stuck.
     if (advance) begin
-      current_after = next_after;
+      current_after = current_after + next_after;
       next_after    = '0;
     end
     if (rst || flushing) begin
@@ -1329,8 +1355,8 @@ module grant_pipe
       round         <= round_now;
       current_count <= current_after;
       next_count    <= next_after;
-      current_any   <= current_after != '0;
-      current_one   <= current_after == (LLID_W + 1)'(1);
+      current_any   <= current_after != '0 && !rounds_stuck;
+      current_one   <= current_after == (LLID_W + 1)'(1) && !rounds_stuck;
       next_any      <= next_after != '0;
       next_one      <= next_after == (LLID_W + 1)'(1);
     end
@@ -1864,24 +1890,33 @@ module grant_pipe
       s3_current_out   <= 1'b0;
       s3_next_in       <= 1'b0;
       s3_next_out      <= 1'b0;
+      s3_offer_current <= 1'b0;
+      s3_offer_waiting <= 1'b0;
     end else begin
       s3_enter_current <= entering && none_waiting;
       s3_enter_next    <= entering && !none_waiting;
       s3_current_out   <= !event_seen && current_out_by[granted];
       s3_next_in       <= !event_seen && next_in_by[granted];
       s3_next_out      <= !event_seen && next_out_by[granted];
+      s3_offer_current <= counted && current;
+      s3_offer_waiting <= counted && !current;
     end
   end
 
 `ifndef SYNTHESIS
   // Check the count flags, and that no count goes below zero
+  // A restart clears the current flags for a cycle on purpose.
+  logic restarting;
+
+  always_ff @(posedge clk) restarting <= !rst && !flushing && rounds_stuck;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (current_any == (current_count != '0) && next_any == (next_count != '0)
+      assert (restarting || (current_any == (current_count != '0) && next_any == (next_count != '0)
               && current_one == (current_count == (LLID_W + 1)'(1))
-              && next_one == (next_count == (LLID_W + 1)'(1)))
+              && next_one == (next_count == (LLID_W + 1)'(1))))
         else $error("grant_pipe: round count flags out of step");
-      assert (!(!current_any && s3_current_out && !s3_enter_current))
+      assert (restarting || !(!current_any && s3_current_out && !s3_enter_current))
         else $error("grant_pipe: an llid leaves an empty current round");
       assert (!(!next_any && s3_next_out && !s3_enter_next))
         else $error("grant_pipe: an llid leaves an empty next round");

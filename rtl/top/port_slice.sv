@@ -436,9 +436,7 @@ module port_slice
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [LLID_W:0]   ring_count;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   scheduler u_scheduler (
     .clk            (alloc_clk),
@@ -533,6 +531,7 @@ module port_slice
     .current_round    (current_round),
     .current_single   (current_single),
     .round_advance    (round_advance),
+    .ring_count       (ring_count),
     .shadow_wr_en     (shadow_wr_en),
     .shadow_wr_llid   (shadow_wr_llid),
     .shadow_wr_cnt    (shadow_wr_cnt),

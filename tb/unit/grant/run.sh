@@ -49,9 +49,13 @@ run_scenario() {
   shift 2
   local log="$out/$name.log"
   echo "grant: running $name"
-  timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" +seed="$seed" "$@" > "$log" 2>&1
+  local seed_arg=+seed="$seed"
+  for arg in "$@"; do
+    case $arg in +seed=*) seed_arg=$arg ;; esac
+  done
+  timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" "$seed_arg" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|ringflip|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -95,6 +99,11 @@ run_scenario pair-8-8-1 PASS +llids=8 +heavy=8 +light=1
 run_scenario pair-4-64-2 PASS +llids=4 +heavy=64 +light=2
 run_scenario pair-16-2-2 PASS +llids=16 +heavy=2 +light=2
 run_scenario pair-2-1023-1 PASS +llids=2 +heavy=1023 +light=1
+
+# Flip the round bit of a ring entry, and the port must grant again within a turn
+run_scenario ringflip-1 PASS +seed=1
+run_scenario ringflip-2 PASS +seed=2
+run_scenario ringflip-3 PASS +seed=3
 
 # A bound that leaves out half the burst and the frame must catch the first burst
 run_scenario shape-tight FAIL +burst_checked=300 +frame_checked=0

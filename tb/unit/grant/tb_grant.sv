@@ -149,6 +149,7 @@ module tb_grant;
     .current_round     (current_round),
     .current_single    (current_single),
     .round_advance     (round_advance),
+    .ring_count        (ring_count),
     .shadow_wr_en      (shadow_wr_en),
     .shadow_wr_llid    (shadow_wr_llid),
     .shadow_wr_cnt     (shadow_wr_cnt),
@@ -705,6 +706,9 @@ module tb_grant;
   int     flip_period = -1;
   int     flip_llid = -1;
   int     window_grants [8] = '{default: 0};
+  int     quiet_run = 0;
+  int     quiet_before = 0;
+  int     quiet_after = 0;
   longint share_quanta [NUM_LLID];
   int steady_start = 0;
   int capacity_grants = 0;
@@ -1181,10 +1185,16 @@ module tb_grant;
     flip(llid, in_shadow, (first + 1 + $urandom_range(width - 2)) % width);
   endtask
 
-  // Count grants per window of 5,000 cycles
+  // Count grants per window of 5,000 cycles, and the longest runs without a
+  // grant before and after the flip
   always @(posedge clk) begin
-    if (!rst && started && scenario == "ringflip" && period < run_cycles)
+    if (!rst && started && scenario == "ringflip" && period < run_cycles) begin
       window_grants[period / 5000] += int'(grant[0].valid) + int'(grant[1].valid);
+      if (grant[0].valid || grant[1].valid) quiet_run = 0;
+      else quiet_run++;
+      if (period >= 5000 && flip_period < 0 && quiet_run > quiet_before) quiet_before = quiet_run;
+      if (flip_period >= 0 && quiet_run > quiet_after) quiet_after = quiet_run;
+    end
   end
 
   // Flip the round bit of the oldest ring entry held in the queue's block RAM
@@ -2248,7 +2258,14 @@ module tb_grant;
                    window_grants[w]);
         $display("ringflip: round %0d, current count %0d, next count %0d, ring %0d llids at the end",
                  u_grant.round, u_grant.current_count, u_grant.next_count, ring_count);
-        if (flip_period < 0) passed = 1'b0;
+        // A stuck round ends after a turn of the ring and the three offers in
+        // flight, 19 offers with 16 LLIDs, all spent. Each slot's offer resolves
+        // three cycles later and its refill is offered within two more, so the
+        // slots make three offers in five cycles, 32 cycles for the turn. The
+        // restart takes two cycles and the first grant three more.
+        $display("ringflip: longest run without a grant %0d cycles before the flip, %0d after it, bound %0d",
+                 quiet_before, quiet_after, (5 * (active_llids + 3) + 2) / 3 + 5);
+        if (flip_period < 0 || quiet_after > (5 * (active_llids + 3) + 2) / 3 + 5) passed = 1'b0;
       end
       "shares": begin
         longint total;

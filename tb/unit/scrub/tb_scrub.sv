@@ -237,6 +237,7 @@ module tb_scrub;
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round), .current_round (current_round),
     .current_single (current_single), .round_advance (round_advance),
+    .ring_count (ring_count),
     .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),
