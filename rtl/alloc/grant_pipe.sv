@@ -19,10 +19,15 @@ module grant_pipe
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   input  logic                offer_round,
+  input  logic                offer_alone,
   output logic                outcome_valid,
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
   output logic                outcome_round,
+  output logic                current_round,
+  output logic                current_single,
+  output logic                round_advance,
+  input  logic [LLID_W:0]     ring_count,
 
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
@@ -677,6 +682,7 @@ module grant_pipe
   logic [QNT_W-1:0]  s1_quanta;
   logic [NODE_W-1:0] s1_node;
   logic              s1_round_offer;
+  logic              s1_alone;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -695,6 +701,7 @@ module grant_pipe
     s1_llid         <= read_llid;
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
     s1_round_offer  <= offer_round;
+    s1_alone        <= offer_alone;
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -733,6 +740,7 @@ module grant_pipe
   bucket_t            s5_bucket;
   logic               s3_round_known;
   logic               s3_round;
+  logic               s3_weight_covers;
   logic               s4_round_known;
   logic               s4_round;
 
@@ -943,6 +951,7 @@ module grant_pipe
   logic                s2_covers;
   logic                s2_round_known;
   logic                s2_round;
+  logic                s2_alone;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -1004,6 +1013,7 @@ module grant_pipe
     s2_weight        <= s1_merge ? '0 : weight_clamped;
     s2_round_known   <= s1_round_known || (s1_valid && !s1_scan && !s1_merge);
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
+    s2_alone         <= s1_alone;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1276,6 +1286,8 @@ module grant_pipe
   logic            s3_current_out;
   logic            s3_next_in;
   logic            s3_next_out;
+  logic            s3_offer_current;
+  logic            s3_offer_waiting;
   logic            advance;
   logic            next_left_zero;
   logic            none_waiting;
@@ -1305,6 +1317,33 @@ module grant_pipe
     current = round_in == round_now;
   end
 
+  // Tell the scheduler which round is current, whether one LLID is left in
+  // it, and whether it ends in this cycle
+  assign current_round  = round;
+  assign current_single = current_one;
+  assign round_advance  = advance;
+
+  // S3: restart the rounds after an upset round bit
+  // The ring carries no check bits, so an upset round bit can leave a count
+  // that no ring entry matches, and the current round then never empties.
+  // Once a whole turn of the ring and the offers in flight have passed
+  // without an offer of the current round, that round is empty whatever its
+  // count says. Clear its count flags, so that the next cycle advances
+  // through the usual path, which keeps the restart off the S2 decisions. A
+  // flipped bit moves its LLID one round at most, and the sum of the counts
+  // is kept, because every LLID enters and leaves through its own bit.
+  logic [LLID_W+1:0] waiting_offers;
+  logic              rounds_stuck;
+
+  assign rounds_stuck = !advance && waiting_offers >= (LLID_W + 2)'(ring_count) + (LLID_W + 2)'(3);
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing || advance || rounds_stuck || s3_offer_current)
+      waiting_offers <= '0;
+    else if (s3_offer_waiting && waiting_offers != '1)
+      waiting_offers <= waiting_offers + 1'b1;
+  end
+
   // S3: update the counts, and when the current round empties, start the next
   always_ff @(posedge clk) begin
     logic [LLID_W:0] current_after;
@@ -1314,8 +1353,10 @@ module grant_pipe
                     - (LLID_W + 1)'(s3_next_out);
     current_after = current_count + (LLID_W + 1)'(s3_enter_current)
                     - (LLID_W + 1)'(s3_current_out);
+    // Start the next round with every LLID counted in either round. The
+    // current round holds none at an advance unless the rounds were stuck.
     if (advance) begin
-      current_after = next_after;
+      current_after = current_after + next_after;
       next_after    = '0;
     end
     if (rst || flushing) begin
@@ -1330,8 +1371,8 @@ module grant_pipe
       round         <= round_now;
       current_count <= current_after;
       next_count    <= next_after;
-      current_any   <= current_after != '0;
-      current_one   <= current_after == (LLID_W + 1)'(1);
+      current_any   <= current_after != '0 && !rounds_stuck;
+      current_one   <= current_after == (LLID_W + 1)'(1) && !rounds_stuck;
       next_any      <= next_after != '0;
       next_one      <= next_after == (LLID_W + 1)'(1);
     end
@@ -1865,24 +1906,33 @@ module grant_pipe
       s3_current_out   <= 1'b0;
       s3_next_in       <= 1'b0;
       s3_next_out      <= 1'b0;
+      s3_offer_current <= 1'b0;
+      s3_offer_waiting <= 1'b0;
     end else begin
       s3_enter_current <= entering && none_waiting;
       s3_enter_next    <= entering && !none_waiting;
       s3_current_out   <= !event_seen && current_out_by[granted];
       s3_next_in       <= !event_seen && next_in_by[granted];
       s3_next_out      <= !event_seen && next_out_by[granted];
+      s3_offer_current <= counted && current;
+      s3_offer_waiting <= counted && !current;
     end
   end
 
 `ifndef SYNTHESIS
   // Check the count flags, and that no count goes below zero
+  // A restart clears the current flags for a cycle on purpose.
+  logic restarting;
+
+  always_ff @(posedge clk) restarting <= !rst && !flushing && rounds_stuck;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (current_any == (current_count != '0) && next_any == (next_count != '0)
+      assert (restarting || (current_any == (current_count != '0) && next_any == (next_count != '0)
               && current_one == (current_count == (LLID_W + 1)'(1))
-              && next_one == (next_count == (LLID_W + 1)'(1)))
+              && next_one == (next_count == (LLID_W + 1)'(1))))
         else $error("grant_pipe: round count flags out of step");
-      assert (!(!current_any && s3_current_out && !s3_enter_current))
+      assert (restarting || !(!current_any && s3_current_out && !s3_enter_current))
         else $error("grant_pipe: an llid leaves an empty current round");
       assert (!(!next_any && s3_next_out && !s3_enter_next))
         else $error("grant_pipe: an llid leaves an empty next round");
@@ -1983,6 +2033,7 @@ module grant_pipe
     end
 
     s3_llid   <= s2_llid;
+    s3_weight_covers <= covers(s2_weight, '1);
     s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
@@ -2279,19 +2330,30 @@ module grant_pipe
   // S3: limit the reads to what the LLID surely takes
   // Hold no more than the two cache entries plus the grants still due before
   // the deficit is spent, so that one merge slot empties the context of an LLID
-  // that has left the offer slots. An LLID offered again in the next cycle is
-  // alone on the ring and never leaves. A shaped LLID is limited by its
-  // bucket in the same way, and the lower limit applies.
+  // that has left the offer slots. An LLID offered again in the next cycle
+  // because it is alone on the ring never leaves. One offered again as the
+  // last LLID of the current round, while another waits, grants before it
+  // spends, and its spend starts the next round. A weight above the largest
+  // frame leaves its deficit above zero there, and it keeps its slot, so it
+  // grants again before it can leave. The pass must leave the counts as they
+  // were, so that the counts read here include it. With nothing cached, a
+  // deficit above the largest frame covers whichever head comes next. A
+  // shaped LLID is limited by its bucket in the same way, and the lower limit
+  // applies.
+  logic       last_in_round;
   logic [2:0] deficit_limit;
   logic [2:0] bucket_limit;
   logic [2:0] read_limit;
 
+  assign last_in_round = current_one && next_any && s3_round == round && !s3_current_out
+                         && !s3_enter_current && s3_weight_covers;
+
   always_comb begin
-    if (s2_ahead && !s2_merge)
+    if (s2_ahead && !s2_merge && (s2_alone || last_in_round))
       deficit_limit = 3'd4;
     else if (outcome == OUT_SPENT)
       deficit_limit = 3'd2;
-    else if (s3_entry.head_valid && covers(s3_entry.deficit, s3_entry.head_quanta))
+    else if (s3_entry.head_valid ? s3_covers : covers(s3_entry.deficit, '1))
       deficit_limit = 3'd4;
     else
       deficit_limit = 3'd3;
