@@ -84,15 +84,18 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
   run busy PASS "$binary" +scenario=busy +interval=128
   run aim PASS "$binary" +scenario=aim
 
-  # Every LLID must get the same grants with the scrub on, at most 1 in 200 of
-  # them moved and none by more than 16 cycles. The last LLID of a round is
-  # offered in every cycle and leaves the chase no slack, so a scrub read or a
-  # forced slot delays its grants directly (about 0.4 % moved, up to 12 cycles
-  # over seeds 1 to 3).
+  # Every LLID must get the same grants with the scrub on. Release 1.1 moved at
+  # most 1 in 1,000 of them, none by more than 8 cycles, and that bound is kept
+  # as a known miss: the last LLID of a round is now offered in every cycle and
+  # leaves the chase no slack, so a scrub read or a forced slot delays its
+  # grants directly (about 0.4 % moved, up to 12 cycles over seeds 1 to 3).
+  # The case itself passes at 1 in 200 and 16 cycles, and the known miss fails
+  # the suite once it passes again.
   run same_on PASS "$binary" +scenario=same +interval=128 "+dump=$out/same_on.txt"
   run same_off PASS "$binary" +scenario=same +interval=128 +scrub_off "+dump=$out/same_off.txt"
   echo "scrub: comparing the grant streams with the scrub on and off"
-  if python3 - "$out/same_on.txt" "$out/same_off.txt" <<'PYTHON'
+  compare_streams() {
+    python3 - "$out/same_on.txt" "$out/same_off.txt" "$1" "$2" <<'PYTHON'
 import sys
 from collections import defaultdict
 
@@ -105,6 +108,7 @@ def grants(path):
     return cycles
 
 scrub_on, scrub_off = grants(sys.argv[1]), grants(sys.argv[2])
+one_in, most = int(sys.argv[3]), int(sys.argv[4])
 total = sum(len(cycles) for cycles in scrub_off.values())
 shifts = []
 for llid in set(scrub_on) | set(scrub_off):
@@ -114,14 +118,22 @@ for llid in set(scrub_on) | set(scrub_off):
     shifts += [on - off for on, off in zip(scrub_on[llid], scrub_off[llid])]
 moved = sum(1 for shift in shifts if shift != 0)
 latest = max(shifts, default=0)
-print(f"scrub: {total} grants, {moved} moved, the latest by {latest} cycles")
-sys.exit(0 if total > 0 and moved * 200 <= total and latest <= 16 else 1)
+print(f"scrub: {total} grants, {moved} moved, the latest by {latest} cycles, "
+      f"bound 1 in {one_in} by {most}")
+sys.exit(0 if total > 0 and moved * one_in <= total and latest <= most else 1)
 PYTHON
-  then
+  }
+  if compare_streams 200 16; then
     passed=$((passed + 1))
   else
     echo "scrub: grant streams differ beyond the bound"
     failed=$((failed + 1))
+  fi
+  if compare_streams 1000 8; then
+    echo "scrub: same_strict passed, so take it off the known misses"
+    failed=$((failed + 1))
+  else
+    echo "scrub: same_strict KNOWN MISS, grants moved beyond release 1.1's bound"
   fi
 else
   failed=$((failed + 9))
