@@ -524,3 +524,81 @@ allocator and scheduler of release 1.1 take fewer LUT4 than those of release
        ``collide_shape`` (profile, index and weight writes meeting offers,
        parked LLIDs and drains, releases meeting rotations and JOINs at the
        ring tail, with the outcomes that *Interface* gives).
+
+Weighted rounds and free-list look-ahead
+----------------------------------------
+
+The mends of the release 1.1 defects changed the architecture in two places:
+the scheduler's deficits follow rounds of the ring, so that backlogged LLIDs
+share the channels by weight, and each free list holds its first three nodes
+and follows its links ahead of the pops. A reviewer who had no part in either
+change worked cases through *Specification* (Scheduler, Grant pipeline,
+Descriptor store and free list, Scrub) and the RTL, and showed four faults in
+simulation. D1 and D2 came from the rounds and are fixed. D3 and D4 predate
+both changes and stand in the README's known issues. Among the cases that
+showed no fault were round forwarding to the offers in flight, a round
+count reaching zero with offers in flight, JOIN, REJOIN and RELEASE meeting
+a drain or a park, flushes and resets mid-round, weight writes mid-round,
+and, for the free lists, pops against fetches in flight, landed links
+against pushes, syndromes on followed links and pool resets mid-walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The ring entries carry no check bits. One upset of an entry's round
+       bit made the round counts disagree with the entries for good, the
+       current round never emptied, and the port granted nothing until its
+       next flush (16 backlogged LLIDs, no grant in the 50,000 cycles after
+       the upset).
+     - high
+     - An offer that finds its LLID waiting for the next round is counted,
+       and any offer of the current round clears the count. A whole turn of
+       the ring plus the offers in flight without a current-round offer
+       restarts the rounds, which puts every counted LLID into the new
+       current round, so an upset LLID moves one round early or late.
+     - Grant unit cases ``ringflip`` on seeds 1 to 3 (both directions of the
+       flip), each passing only if a grant follows the upset within 37
+       cycles (27 to 30 seen).
+   * - D2
+     - With unequal weights, once the lighter LLIDs had spent, the heavy LLID
+       was the only one left in the current round, and the offer slots beside
+       it held LLIDs waiting for the next round, whose offers grant nothing.
+       The heavy LLID was offered once every four cycles, at most 37.5 M
+       frames/s, and 16 LLIDs at weights 1,023 and 1 with 64-byte frames got
+       24.94 M/s.
+     - high
+     - While the pipeline counts one LLID in the current round and no slot
+       holds a JOIN, REJOIN or RELEASE, the scheduler offers that LLID in
+       every cycle, as it offers an LLID alone on the ring, with the decision
+       registered a cycle ahead. Its spend starts the next round, so it keeps
+       its slot.
+     - Grant unit cases ``pair`` at 16 LLIDs 1,023/1, 16/2 and 2/2, 8 LLIDs
+       8/1, 4 LLIDs 64/2 and 2 LLIDs 1,023/1, each passing only at 40 M/s
+       granted (41.56 to 51.92 seen). Grant pipeline model run grant_last.
+   * - D3
+     - The scrub writes an uncorrectable link word back as zeros, a valid
+       word for node 0. On a node of a threaded free list the list then
+       follows that link and hands out node 0 while it is queued.
+     - high, after a double-bit upset
+     - None yet. The write-back should give a word with a detectable double
+       error, so that the next reader flushes the slice.
+     - ``tb/unit/enq/tb_poison.sv`` shows the fault. It is not in the enqueue
+       suite.
+   * - D4
+     - Two backlogged LLIDs at the reset weight of 2 with 64-byte frames get
+       36.65 M/s granted, against 38.95 M/s before the rounds, because a
+       spent LLID is held to its two cached descriptors even when it keeps
+       its slot.
+     - high by the rate rule
+     - Partly. The D2 fix brings it to 37.76 M/s (39.52 without store
+       denials). Letting the chase read ahead of a spent LLID that does not
+       rotate was not built.
+     - Grant unit case ``pair`` with 2 LLIDs at weight 2, run by hand and
+       not in the suite.
