@@ -81,6 +81,26 @@ for test in traffic many_llids pool_full flush flush_level stale_resync reset ec
 done
 run_negative ecc_flush_withheld "$out/tb_enq/tb_enq" +test=ecc_flush +no_ecc_flush
 
+# Known miss: the scrub writes an uncorrectable link back as a valid link to
+# node 0, and a free list that reaches that node hands out node 0 while it is
+# queued. The suite fails once this passes.
+# shellcheck disable=SC2086
+if build tb_poison tb_poison $common $store tb/unit/enq/tb_poison.sv; then
+  echo "enq: running poison (known miss)"
+  timeout 600 "$out/tb_poison/tb_poison" > "$out/poison.log" 2>&1
+  if grep -q '^PASS poison' "$out/poison.log"; then
+    echo "enq: poison passed, so take it off the known misses"
+    failed=$((failed + 1))
+  elif grep -q '^ERROR poison: node 0 handed out' "$out/poison.log"; then
+    echo "enq: poison KNOWN MISS, $(grep -m1 '^ERROR poison' "$out/poison.log")"
+  else
+    echo "enq: poison FAILED without showing the known fault, log in $out/poison.log"
+    failed=$((failed + 1))
+  fi
+else
+  failed=$((failed + 1))
+fi
+
 # Plant a rule that lets a RESYNC entry written before the last loss end the
 # flush, and require stale_resync to catch it
 planted="$out/enqueue_stale.sv"

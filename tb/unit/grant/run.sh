@@ -99,6 +99,9 @@ run_scenario pair-8-8-1 PASS +llids=8 +heavy=8 +light=1
 run_scenario pair-4-64-2 PASS +llids=4 +heavy=64 +light=2
 run_scenario pair-16-2-2 PASS +llids=16 +heavy=2 +light=2
 run_scenario pair-2-1023-1 PASS +llids=2 +heavy=1023 +light=1
+# Known miss: two LLIDs at the reset weight stay below 40 M/s, because a spent
+# LLID that keeps its slot is held to its two cached descriptors
+run_scenario pair-2-2-2 FAIL +llids=2 +heavy=2 +light=2
 
 # Flip the round bit of a ring entry, and the port must grant again within a turn
 run_scenario ringflip-1 PASS +seed=1
