@@ -555,8 +555,8 @@ against pushes, syndromes on followed links and pool resets mid-walk.
      - The ring entries carry no check bits. One upset of an entry's round
        bit made the round counts disagree with the entries for good, the
        current round never emptied, and the port granted nothing until its
-       next flush (16 backlogged LLIDs, no grant in the 50,000 cycles after
-       the upset).
+       next flush (16 backlogged LLIDs, no grant from a few thousand cycles
+       after the upset to the end of the run).
      - high
      - An offer that finds its LLID waiting for the next round is counted,
        and any offer of the current round clears the count. A whole turn of

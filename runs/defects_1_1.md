@@ -54,19 +54,11 @@ reset and start the sequence with a stop one cycle after it ends, and
 board reset cuts no block. A per-side synchronizer `tx_lost` covers a PLL
 that loses lock, the one case in which the clock can stop inside a block: it
 holds the lanes' ODDRX2F in reset and clears the lane register and block
-phase on the first edges after the restart. The first version cleared those
-flops asynchronously. nextpnr's router then stalled on all four seeds (seed 1
-at 280,000 overused wires after 105,000 iterations and 3,200 s, 30 to 80 s a
-thousand iterations, where 4bfdc0c routes in about 900 s). The same RTL
-without `tx_lost` in `link_tx` routed normally, so the clear was made
-synchronous and the gearing reset was added. Four seeds of b877928, which
-carries that and every other mend, stalled again: after about 1,900 s of
-routing seeds 1 and 4 stood at 261,145 and 274,334 overused wires and took
-100 to 140 s a thousand iterations, and seeds 2 and 3 at 108,275 and 140,837.
-The cause is not found. The gearing reset's OR gate in front of every lane
-ODDRX2F and the synchronous `tx_lost` term are the changes against the RTL
-that routed. The PLL-loss path is checked only by its reset and gearing connections, since no
-scenario unlocks a PLL.
+phase on the first edges after the restart. Clearing those flops
+asynchronously was tried first, and nextpnr's router stalled on it, as it then
+did on the synchronous clear too (see The router stall below, which found
+that neither was the cause). The PLL-loss path is checked only by its reset
+and gearing connections, since no scenario unlocks a PLL.
 
 ## Free lists
 
@@ -99,6 +91,85 @@ the routed 4bfdc0c seed 1 the old and new tables both match 2,973 arcs in 26
 crossings with 0 failures, with no arc moved to another row. The planted-fault
 table takes no fault of this kind, because a skipped synchronizer shows only
 in a routed crossing file and the table runs the simulation.
+
+## The router stall
+
+With the mends merged, nextpnr's default router (router1) stalled on every
+seed: on f60ebec seed 1 still had 261,012 of 307,274 arcs to route after
+84,000 iterations and 500 s, and later took 30 to 100 s a thousand
+iterations. Neither transmit change was the cause. With the lane gearing
+reset back on `tx_div_rst` alone, or with `tx_lost` taken out of `link_tx`,
+seeds 1 and 2 stalled in the same way (304,000 and 262,000 arcs left after
+28,000 and 84,000 iterations, and 286,000 and 262,000). router2 routed
+f60ebec in 194 to 251 s, but `alloc_clk` fell to 54.54 to 64.35 MHz on
+seeds 1 to 3, and to 68.51 MHz with `--tmg-ripup`, and the link clocks
+missed too, so the flow keeps router1.
+
+router2's congestion map of seed 1 put the allocator reset first in its
+first iteration (971, against 282 for the next net), and its worst
+`alloc_clk` path began with 6.92 ns of routing on it. That net ran from one
+flip-flop to 6,913 loads over the whole device (6,496 flip-flop LSR pins and
+407 LUT inputs). The synchronizer's last stage is now copied once per slice
+and once for the time base and the control block, each with its own keep,
+and every copy leaves reset on the same edge (`olt_io_tb` checks them on
+every edge). On 0dcd470 all four seeds routed, in 1,154 to 1,319 s for
+placement and routing together, with 85,000 iterations in the first 65 s of
+seed 1.
+
+## Timing after the mends
+
+| Commit | Change | `alloc_clk` MHz, seeds 1 to 4 | Other misses |
+|---|---|---|---|
+| 0dcd470 | reset copies | 72.30, 71.09, 69.70, 70.29 | |
+| 73a76fa | recycle-bank picks for both pop outcomes; pass choices formed without `offer_next` | 77.76, 68.78, 74.80, 72.60 | seed 1 `tx_clk_l` 129.70 |
+| de26cfe | enqueue's link state and quantum registered; record FIFO blocks beside the transmit pins | met, met, met, 73.96 | crossing check on every seed |
+
+On 0dcd470 two paths set `alloc_clk`. The allocation decision (9.4 to
+9.8 ns in) moved the recycle buffer's base bank, and four LUT levels of picks
+followed it into the banks' write data (13.83 and 14.23 ns on seeds 1 and
+4). The scheduler's `offer_next` (7.3 ns in) entered the pass choices four
+levels before `p_lend` and the restamp count (14.07 and 14.35 ns on seeds 2
+and 3). On 73a76fa the misses ran through the allocation decision itself,
+which waited on the side's time base (`side_alive`, 2.7 ns of routing into
+the slice) or on the clamp of `cfg.quantum_bytes` and the reciprocal's
+equality check, and seed 1 put one block of port 0's record FIFO 65 columns
+from the lane register it feeds (4.10 ns clock-to-out and 3.61 ns of route
+at 150 MHz). On de26cfe the crossing check failed on every seed on a bit of
+the QSPI answer register that synthesis had named after `write_done` logic.
+The check now also reads the RTL line of each target flop from its `src`
+attribute, and the row names that line. With it, all four seeds of de26cfe
+report 2,973 arcs in 26 crossings and 0 failures.
+
+## Review of the rounds and the look-ahead
+
+A review of the weighted rounds and the free-list look-ahead showed four
+faults in simulation (*Design review*, D1 to D4). D1, a ring entry's round
+bit upset, stopped the port for good, and D2, unequal weights with short
+frames, held a port at 24.94 M/s. Both are fixed: the rounds restart after a
+turn of the ring without a current-round offer (`ringflip` seeds 1 to 3: the
+first grant 27 to 30 cycles after the upset, where the port had granted
+nothing for the rest of the run), and
+the last LLID of a round is offered in every cycle.
+
+| `pair`, 64-byte frames | Before | After |
+|---|---|---|
+| 16 LLIDs, weights 1,023 / 1 | 24.94 M/s | 41.87 M/s |
+| 16 LLIDs, 16 / 2 | 38.30 | 51.92 |
+| 8 LLIDs, 8 / 1 | 30.46 | 44.33 |
+| 4 LLIDs, 64 / 2 | 26.58 | 42.72 |
+| 16 LLIDs, 2 / 2 | 49.82 | 50.30 |
+| 2 LLIDs, 1,023 / 1 | 25.58 | 41.56 |
+| 2 LLIDs, 2 / 2 (known miss) | 36.65 | 37.76 |
+
+The last LLID's offers in every cycle leave the chase no slack, so the scrub
+now moves more grants: the scrub unit case `same` moved 637 of 157,819
+grants, the latest by 8 cycles (36 by 5 before). The case passes at 1 in 200
+by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in the suite
+as the known miss `same_strict`. D3 (the scrub's zero write-back of a free
+node's link) and D4 (two LLIDs at weight 2) run as known misses in the
+enqueue and grant suites. The grant pipeline model takes the new offer rule
+in a run of its own, grant_last (303,498 states in 44 s on four threads),
+and handoff, grant_pipe and grant_park pass as before (`model.md`).
 
 ## Not run
 
