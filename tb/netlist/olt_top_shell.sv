@@ -63,6 +63,10 @@ module olt_top (
   assign slice_rst[1]    = u_gates.\g_port[1].u_slice.alloc_rst ;
   assign slice_rst[2]    = u_gates.\g_port[2].u_slice.alloc_rst ;
   assign slice_rst[3]    = u_gates.\g_port[3].u_slice.alloc_rst ;
+
+  // Copies of the allocator reset by their RTL name, for the resets task
+  wire [3:0]  alloc_rst_slice;
+  assign alloc_rst_slice = {slice_rst[3], slice_rst[2], slice_rst[1], slice_rst[0]};
   assign slice_rt_pos[0] = u_gates.\g_port[0].u_slice.rt_pos ;
   assign slice_rt_pos[1] = u_gates.\g_port[1].u_slice.rt_pos ;
   assign slice_rt_pos[2] = u_gates.\g_port[2].u_slice.rt_pos ;
