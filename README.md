@@ -69,41 +69,30 @@ backlogged LLIDs now share the channels by their weights, a board reset no
 longer lets a record granted before it reach the MAC, the free lists give a
 node every cycle, COMMIT_LEAD and WINDOW writes reach both ends of a channel's
 window in the same cycle, LINK_STATUS drops the lock while a forwarded clock
-is stopped, and the crossing table's held rows name their registers. Lint,
-the 11 unit suites and the top-level CI set of 37 scenarios pass on it, in
-the clean-clone CI of b877928 (all seven stages in 783 s). The
-release sign-off (four seeds, crossing check, netlist runs, four-state run,
-coverage, full-length rates) has not been repeated on this RTL, so the
-release figures below are those of release 1.1 and the known issues say what
-is open.
+is stopped, and the crossing table's held rows name their registers. A review
+of the weighted rounds and the free-list look-ahead then showed four faults
+(*Design review*, D1 to D4). A flipped round bit no longer stops a port, and
+unequal weights no longer hold a port below 40 M/s; the other two predate the
+mends and run as known misses. The mended RTL routes again since the
+allocator reset is copied per slice (`runs/defects_1_1.md`, The router stall).
 
-Release 1.1 is commit e055ce6. It carries the field upgrade, per-LLID
-peak-rate shaping in the grant loop (*Specification*, Peak-rate shaping;
-*Interface*; *Register map*; *Design review*, U1 to U5), and the fixes of the
-defects that release 1.0 listed: the time base after a forwarded-clock stop,
-notices after a quick second loss or a long reset, the receive aligner's
-margin, the untested DELAYG refusals and the store side of the grant loop. Its
-figures come from `make release JOBS=15 RELEASE_FLAGS=--keep-going` run on a
-clean clone of e055ce6 (`runs/release_1_1.md`), and a row that names no other
-run gives that run's figure. Release 1.0 is commit affe207 (`runs/release.md`).
-Rows that name an earlier commit or record give the figures of that run.
-Pins, clocks, PLL settings and floorplan are those of release 1.0.
-
-The main branch has since added the coverage reasons and the netlist
-exception that two release stages lacked, and one timing change: the chase
-forms its next merge pick for both outcomes of `merge_taken`, which took the
-worst `alloc_clk` path of release 1.1 off every seed. On four seeds of 46ca0e7
-seeds 1 to 3 meet every clock (`alloc_clk` 77.11, 77.98 and 75.08 MHz) and
-seed 4 misses at 71.66 (`runs/release_1_1.md`, After the release).
-The clean-clone CI run of f5a7747, which carries that change, passed all
-seven stages in 956 s.
+The release sign-off ran on a clean clone of d1a2173 (`make release JOBS=15
+RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of the mended
+RTL). Seeds 3 and 4 meet every clock, but the committed seed 1 misses
+`alloc_clk` at 73.21 MHz, so the release rule for timing is not met, and the
+known issues give the other failed stages. A row below that names d1a2173 gives
+that run's figure, and a row that names another commit or record gives the
+figures of that run. Release 1.1 is commit e055ce6 (`runs/release_1_1.md`) and
+release 1.0 is commit affe207 (`runs/release.md`). Pins, clocks and PLL
+settings are those of release 1.0, and the floorplan adds regions that keep
+each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage: 33 passed, 0 failed, no known miss, every LLID of the release 1.0 scenarios on profile 0 with the shaping check active on every grant |
-| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.36 M/s (`runs/release_1_1.md`) |
+| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage of d1a2173: 37 passed, 0 failed, no known miss, the shaping check active on every grant |
+| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage of d1a2173 at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.36 M/s |
 | Idle latency under 1 us | scenarios idle and shape_idle (an LLID with a full bucket): worst 400 ns |
 | Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.69 us, drops reported by notices, port 1 untouched; a flush also drops the descriptors that arrive during its scan (`runs/notices.md`) |
 | Lock on idle-only traffic at every lane skew below one UI | link unit suite, 61 passed: 14 bit phases with 16 lane skews in idle, full and mixed traffic, worst 250 blocks on idle traffic against the 500-block limit; `idle_alias` for every idle block (`runs/idle_lock.md`) |
@@ -124,55 +113,58 @@ seven stages in 956 s.
 | Each clock domain reset alone in mid-traffic, with an access in the first cycle after it | scenario resets (seven domains) and the unit suites |
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 498 quanta (clockstop, a record held to the worst wait after the last stop) |
 | Every model counterexample replayed against the RTL | replay unit suite: 85 passed |
-| Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`); with the weighted rounds (3892f23, 4 threads) grant_pipe 1,541,906 states in 159 s and grant_park 1,219,760 in 186 s, handoff unchanged |
-| Every clock met on the full device, hold too, on the committed seed and at least one other | pnr-seeds stage: seeds 1 and 3 meet every clock (`alloc_clk` 75.18 and 75.39 MHz of 75); seeds 2 and 4 miss `alloc_clk` (71.17, 72.89) and seed 2 `rx_clk_l` (138.12 of 150); the worst path of each slice on every seed is in `runs/release_1_1.md`, and ecppack packs seed 1 |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4: 26 crossings, 2,973 arcs, 0 failures |
-| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 report none (`runs/hold.md`) |
+| Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`); with the weighted rounds (3892f23, 4 threads) grant_pipe 1,541,906 states in 159 s and grant_park 1,219,760 in 186 s, handoff unchanged; with the last LLID of a round offered in every cycle, the run grant_last 303,498 states in 44 s (`runs/model.md`) |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of d1a2173: 26 crossings, 2,973 arcs, 0 failures; a row may name the RTL line of its target flops, which holds when synthesis renames them |
+| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of d1a2173 report none (`runs/hold.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| Testbench covers 90 % of the RTL lines | coverage stage: 3,576 of 3,684 lines (97.1 %) over the 33 CI scenarios; the stage failed on six missed blocks without a written reason, which were added after the run (`runs/release_1_1.md`); `make coverage` on a clean clone of 9ce0bbf passed, 3,578 of 3,686 lines (97.1 %), every one of its 40 missed blocks with a reason (`runs/coverage.md`) |
-| No unknown control output after reset in Icarus | fourstate stage: 28 control outputs over 40 us of the netlist, 0 unknown samples |
+| Testbench covers 90 % of the RTL lines | coverage stage of d1a2173: 3,722 of 3,835 lines (97.1 %) over the 37 CI scenarios; the stage failed on one missed block without a reason, whose reason was moved to the block's new first line after the run, and the table rebuilt from the run's data passed (`runs/coverage.md`) |
+| No unknown control output after reset in Icarus | fourstate stage of d1a2173: 0 unknown samples over 40 us of the netlist |
 | Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage: smoke (396 of 396 delivered) and ten more CI scenarios pass on the netlist with the RTL's counts, and stats fails only as its exception allows; the stage failed on relapse_worst, which the netlist bench does not build and which had no exception yet (`runs/release_1_1.md`); `make netlist-runs` on a clean clone of 9ce0bbf passed, 11 scenarios passing, stats failing as allowed and 21 left out |
 | Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues) |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
-| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
-| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length, 83,998 of 83,998 delivered, with the check every cycle |
+| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage of d1a2173, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
+| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length (d1a2173), 83,998 of 83,998 delivered, with the check every cycle |
 | Slowest and fastest rates within 1 %, and a full bucket after an idle longer than the stamp's range | reference model serial rate runs in the shaping-rates stage, 122 passed: the slowest rate (R 1, 47.7 kb/s) over 120 full-size frames with a worst window of 0.0000 %, the fastest (R 1,048,576) over 200,000 frames with 0.6676 % over 100 frames, and 0 quanta over the bound; shape_slow and shape_fast at full length |
 | Single-bit errors in bucket and calendar words at 40 M/s, double-bit errors flush only their slice, profile and index writes meeting offers and parked LLIDs | scenarios shape_ecc and collide_shape, each outcome as *Interface* states |
 | Link loss, allocator reset and a stopped clock with LLIDs parked | scenario shape_flush: calendar empty, parked bits clear, counted drops |
 | Backlogged LLIDs share the granted quanta by their weights | top-level `weights`: weights 1:8, 1:2:4:8, 10:40 and 40:10 within 0.004 of their shares over 70 us; grant unit `shares-18`, `shares-1248`, `shares-1040` (`runs/defects_1_1.md`) |
+| Backlogged LLIDs with unequal weights keep 40 M/s with 64-byte frames | grant unit `pair` at 16 LLIDs 1,023/1, 16/2 and 2/2, 8 LLIDs 8/1, 4 LLIDs 64/2 and 2 LLIDs 1,023/1: 41.56 to 51.92 M/s granted (`runs/defects_1_1.md`) |
+| A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
-| CI within twenty minutes | clean-clone CI of f5a7747 passed all seven stages in 956 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 33 passed with no known miss, synthesis 949 s and the planted faults 895 s, side by side |
-| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of f5a7747: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone CI of fd28a83 passed all seven stages in 843 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 37 passed with no known miss, synthesis 838 s and the planted faults 712 s, side by side |
+| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of fd28a83: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
 ## Known issues
 
 | Issue | Reason or state |
 |---|---|
-| The mended RTL does not route | On four seeds of b877928 nextpnr's router stalls: after about 1,900 s seeds 1 and 4 stand at 261,145 and 274,334 overused wires, 100 to 140 s a thousand iterations, where 4bfdc0c routes in about 900 s. An asynchronous lane clear on `tx_lost` stalled it first; the RTL without `tx_lost` in `link_tx` routed, and the synchronous clear with the gearing reset that replaced it stalls again. The cause is not found (`runs/defects_1_1.md`). |
-| The release sign-off is not repeated on the mended RTL | The mends change the grant pipeline, the scheduler, the free lists and the transmit reset, and the four seeds, crossing check, netlist runs, four-state run, coverage and full-length rates were not rerun on them. Seed 1 of the weighted-share change alone meets `alloc_clk` at 75.71 MHz, and the free-list change alone reached 71.06 and 72.27 MHz on seeds 1 and 2 (`runs/defects_1_1.md`). |
-| A corrupted ring entry can stall a port | The scheduler ring has no check bits. The weighted rounds count the LLIDs of each round, so an upset in an entry's round bit or LLID can leave a count that never reaches zero, and the port grants nothing until its next flush. Before the rounds such an upset lost only that LLID. |
-| Short stalls at the end of a weighted round | The last LLID of a round is offered about every fourth cycle, and an LLID that joins while others wait for the next round waits up to one round for its first grant. The grant unit still grants 49.70 M/s to 16 backlogged LLIDs and 51.66 M/s to 64. |
+| The committed seed misses `alloc_clk` | On d1a2173 seeds 3 and 4 meet every clock (`alloc_clk` 75.57 and 76.65 MHz), and seeds 1 and 2 miss at 73.21 and 73.71 MHz, on the S1 and S2 shadow forwarding after a chain from the grant pipeline's `link_lost` flag through the slice's `ecc_uncorrectable`, enqueue's store write and the shadow table's port address, with routes of 1.6 to 2.0 ns (13.66 and 13.57 ns). Three steps taken after the mends raised the seeds meeting `alloc_clk` from none of four to two (the reset copies, the late allocation and `offer_next` at the last gate, and enqueue's registered link state and quantum; `runs/defects_1_1.md`, Timing after the mends). The release rule asks for the committed seed. |
+| Stages of the d1a2173 sign-off that failed | netlist-runs did not build (the shell lacked the reset copies, added in 7046eea), ooc-grant, shaping-rates and coverage (below), and pnr-seeds (above). The release's own coverage and netlist-runs stages were not rerun (`runs/defects_1_1.md`). |
+| A corrupted ring entry changes one LLID's round | The scheduler ring has no check bits. An upset round bit makes the round counts disagree with the entries until a whole turn of the ring passes without a current-round offer, when the rounds restart and the LLID is served a round early or late (`ringflip`, 27 to 30 cycles without a grant). An upset LLID field loses that LLID until its next JOIN, as before the rounds. |
+| An LLID that joins while others wait for the next round waits for that round | A JOIN, REJOIN or RELEASE takes the next round when an LLID already waits for it, so its first grant can wait up to one round. If every waiting LLID drains or parks in the few cycles before the last LLID of the round spends, a JOIN can take the current round and leave that LLID waiting, holding one descriptor in its chase context until its next offer. |
 | The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |
 | A PLL that loses lock can cut a record block | The lanes' gearing is then held in reset, and the cut block reaches the MAC completed with zeros, whose CRC-8 still passes for about one cut block in 256. No scenario unlocks a PLL, so this path is checked only by its connections. |
-| The weighted rounds and the free-list look-ahead have had no design review | Both change how the scheduler and the store work, and *Design review* has no rows for them yet. |
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
-| The scrub can put a zeroed link on a free list | The scrub rewrites an uncorrectable link word of a free node as zeros without a flush, and a list that reaches that node would follow link 0 to a node that may be in use. Not changed. |
+| Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
+| The scrub can put a zeroed link on a free list | The scrub rewrites an uncorrectable link word of a free node as zeros, a valid link to node 0, without a flush, and a list that reaches that node hands out node 0 while it is queued (*Design review*, D3). `tb_poison` shows it and runs in the enqueue suite as a known miss. Not changed. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| `alloc_clk` margin on the release 1.1 routes | Seeds 1 and 3 meet 75 MHz with 0.03 and 0.07 ns left, and seeds 2 and 4 miss by 0.72 and 0.39 ns, each time on port 3's path from the scheduler ring's count through the offer decision and the grant pipeline's pass choice into the chase's merge pick and `merge_llid`. Seed 4 also misses in enqueue's `stale_left` count after a link loss (0.05 ns) and in the store's write enable (0.22 ns). After the release, 46ca0e7 takes the merge pick off that path, and seeds 1 to 3 of the main branch meet every clock while seed 4 misses at 71.66 MHz on enqueue's `stale_left` count (13.95 ns) (`runs/release_1_1.md`, After the release). |
+| Two backlogged LLIDs at the reset weight stay below 40 M/s | With 64-byte frames two LLIDs at weight 2 are granted 37.76 M/s (38.95 before the rounds), because a spent LLID that keeps its slot is held to its two cached descriptors (*Design review*, D4). The grant unit case `pair-2-2-2` runs as a known miss. |
+| The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
+| `alloc_clk` margin | Seeds 3 and 4 of d1a2173 meet `alloc_clk` with 0.10 and 0.29 ns left. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
-| The grant unit with shaping misses 100 MHz out of context | The release's ooc-grant stage reaches 90.60 MHz on seed 1 (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137, after which the worst path is S1's bucket forwarding and fresh check ahead of the 32-bit level sum into `s2_total` (11.36 ns) (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
-| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
+| The grant unit with shaping misses 100 MHz out of context | The ooc-grant stage of d1a2173 reaches 94.48 MHz on seed 1, and release 1.1's reached 90.60 MHz (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137, after which the worst path is S1's bucket forwarding and fresh check ahead of the 32-bit level sum into `s2_total` (11.36 ns) (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
+| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1, on release 1.1 and on d1a2173): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
 | Rate error of 1.0056 % over 100 frames at 25 Gb/s | With 190-quanta frames at R 524,288 the reference model's worst 100-frame window is 1.0056 % off the rate, and 0.2977 % over 250 frames. The *Specification* bounds the error by `D / (N x q)`, 2.2 % here, and claims 1 % only for frames of 448 quanta or more. The slowest and fastest rates meet 1 %. |
 | Flip-flops and carry cells of the allocator and scheduler grow by more than a tenth | Against release 1.0, the largest slice's allocator and scheduler hold 4,217 flip-flops instead of 3,729 (+13.1 %) and 690 CCU2C instead of 622 (+10.9 %), and 244 TRELLIS_DPR16X4 instead of 144, while LUT4 fell from 8,933 to 7,566 and sites from 11,041 to 10,410. Most of the flip-flops are the grant pipeline's shaping stage registers (1,514 to 2,545 a slice) (`runs/release_1_1.md`). |
-| The release 1.1 coverage stage failed on its reasons rule | It reached 97.1 % of 3,684 lines but found six missed blocks without a written reason. The reasons were added after the run, and `make coverage` passed on a clean clone of 9ce0bbf, which has the release RTL but the merge pick (`runs/coverage.md`). The release's own stage was not rerun. |
+| The coverage stages of release 1.1 and of d1a2173 failed on their reasons rule | Release 1.1 found six missed blocks without a written reason, and d1a2173 one, the reciprocal's division, whose missed block now starts a line earlier. The reasons were added after each run, and the tables rebuilt from the runs' data passed; neither stage was rerun (`runs/coverage.md`). |
 | The shaped model run assumes a release waits for the parked LLID's reads | The grant_park run releases a parked LLID only after its chase reads have landed, which keeps it inside its 300 s limit, and it checks only the read part of the context bound, not the merge request and merge slot that follow. The RTL's shortest time from a park to its release was not checked against this (`runs/model.md`). |
 | Out-of-context targets a third above the clock are not met by the slice | Before the field upgrade, the grant unit with its chase reached 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. The slice was not timed out of context on release 1.1. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | A lost store word found by a chase read is reported again by the scrub | The read flushes the slice at once, and the word stays in the RAM until the scrub poisons it, which raises `alarm_ecc` once more without a flush (*Specification*, Uncorrectable words). |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
-| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On release 1.1 the shortest transfer has 0.13 ns of route beyond the skew, on seed 1. |
+| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On d1a2173 the shortest transfer has 0.36 ns of route beyond the skew, on seed 2, and on release 1.1 it had 0.13 ns, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
 | Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out, and `make netlist-runs` passed on a clean clone of 9ce0bbf (`runs/release_1_1.md`). |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
@@ -180,7 +172,7 @@ seven stages in 956 s.
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| Resources above the estimates | Release 1.1 packs 69,089 TRELLIS_COMB (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
+| Resources above the estimates | d1a2173 packs 70,307 TRELLIS_COMB (84.1 %) and release 1.1 packed 69,089 (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |

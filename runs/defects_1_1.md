@@ -171,9 +171,47 @@ enqueue and grant suites. The grant pipeline model takes the new offer rule
 in a run of its own, grant_last (303,498 states in 44 s on four threads),
 and handoff, grant_pipe and grant_park pass as before (`model.md`).
 
-## Not run
+## Sign-off of the mended RTL
 
-The top-level CI set (37 scenarios), the 11 unit suites and lint pass on the
-merged RTL. The full sign-off of a release was not repeated on it: four
-seeds, crossing check, netlist runs, four-state run, coverage and full-length
-rates. Full-device timing of the merged RTL is in the README.
+`make release JOBS=15 RELEASE_FLAGS=--keep-going` was run on a clean clone of
+d1a2173 with an empty build folder and an empty HOME. Its RTL is that of
+fd28a83, whose clean-clone CI passed all seven stages in 843 s (37 scenarios,
+11 unit suites, 16 planted faults caught).
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 14 | |
+| unit | pass | 216 | 11 suites, with the known misses `same_strict`, `pair-2-2-2` and `poison` printed |
+| tb | pass | 424 | 37 passed, 0 failed, no known miss |
+| synth | pass | 460 | 51,369 LUT4, 5,570 CCU2C, 31,771 flip-flops, 208 DP16KD, 16 MULT18X18D |
+| hold-demo | pass | 2 | |
+| netlist-runs | fail | 24 | the netlist bench did not build: the reset task forces `alloc_rst_slice`, which the netlist shell did not name |
+| ooc-grant | fail | 125 | the grant unit reaches 94.48 MHz of 100 on seed 1 |
+| rates | pass | 548 | rate16, rate1000, backlog1 40.00 to 40.01 M/s on every port, drain 40.36 |
+| shaping-rates | fail | 681 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1, as on release 1.1; the other four pass |
+| coverage | fail | 1,068 | 97.1 % of 3,835 lines, one missed block (the reciprocal's division, now missed from its start) without a reason |
+| fourstate | pass | 1,251 | no unknown control output after reset |
+| pnr-seeds | fail | 1,398 | seeds 3 and 4 meet every clock, seeds 1 and 2 miss `alloc_clk` |
+| bitstream | pass | 3 | seed 1 packs |
+
+| Seed | `alloc_clk` MHz | Worst slice path | Link clocks MHz | Crossings | Hold |
+|---|---|---|---|---|---|
+| 1 | 73.21 | port 2, `s2_shadow` (13.66 ns) | 172.80 to 193.01 | 2,973 arcs, 26 crossings, 0 failures | 0 |
+| 2 | 73.71 | port 3, `s2_shadow` (13.57 ns) | 182.38 to 190.33 | same | 0 |
+| 3 | 75.57 | port 3, `s2_shadow` (13.23 ns) | 170.36 to 188.43 | same | 0 |
+| 4 | 76.65 | port 0, shadow table write data (13.05 ns) | 172.35 to 190.91 | same | 0 |
+
+The placement uses 70,307 TRELLIS_COMB (84.1 %). The worst path of seed 1
+starts at the grant pipeline's `link_lost` flag, runs through the slice's
+`ecc_uncorrectable`, enqueue's store write and the shadow table's port
+address, and ends in the S1 and S2 shadow forwarding, over routes of 1.6 to
+2.0 ns between columns 79 and 117. The placement picture of seed 1 is
+`pnr_d1a2173_seed1_placement.png`.
+
+After the run the netlist shell gained the slice reset copies and the
+coverage reason was moved to the block's first line (7046eea). The coverage
+table in `coverage.md` was rebuilt from the run's merged data with
+`flow/coverage_table.py`, which passed: 3,722 of 3,835 lines, 40 missed
+blocks, each with a reason. The release's own coverage and netlist-runs
+stages were not rerun.
+
