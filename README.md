@@ -22,7 +22,9 @@ synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
 known miss instead of failing CI, while its passing fails CI until the list is
-updated.
+updated. Three unit cases run in the same way (`same_strict` in the scrub suite,
+`pair-2-2-2` in the grant suite and `poison` in the enqueue suite), each a
+fault listed in the known issues.
 
 | Target | What it does |
 |---|---|
