@@ -121,7 +121,7 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Testbench covers 90 % of the RTL lines | coverage stage of d1a2173: 3,722 of 3,835 lines (97.1 %) over the 37 CI scenarios; the stage failed on one missed block without a reason, whose reason was moved to the block's new first line after the run, and the table rebuilt from the run's data passed (`runs/coverage.md`) |
 | No unknown control output after reset in Icarus | fourstate stage of d1a2173: 0 unknown samples over 40 us of the netlist |
-| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage: smoke (396 of 396 delivered) and ten more CI scenarios pass on the netlist with the RTL's counts, and stats fails only as its exception allows; the stage failed on relapse_worst, which the netlist bench does not build and which had no exception yet (`runs/release_1_1.md`); `make netlist-runs` on a clean clone of 9ce0bbf passed, 11 scenarios passing, stats failing as allowed and 21 left out |
+| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | `make synth netlist-runs TB_JOBS=6` on a clean clone of 7046eea (the RTL of d1a2173 with the netlist shell naming the reset copies): smoke (396 of 396 delivered), stalls, errors, drift, rate16, rate1000, backlog1, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 25 are left out; the netlist-runs stage of d1a2173 did not build (`runs/defects_1_1.md`) |
 | Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues) |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
@@ -142,7 +142,7 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | Issue | Reason or state |
 |---|---|
 | The committed seed misses `alloc_clk` | On d1a2173 seeds 3 and 4 meet every clock (`alloc_clk` 75.57 and 76.65 MHz), and seeds 1 and 2 miss at 73.21 and 73.71 MHz, on the S1 and S2 shadow forwarding after a chain from the grant pipeline's `link_lost` flag through the slice's `ecc_uncorrectable`, enqueue's store write and the shadow table's port address, with routes of 1.6 to 2.0 ns (13.66 and 13.57 ns). Three steps taken after the mends raised the seeds meeting `alloc_clk` from none of four to two (the reset copies, the late allocation and `offer_next` at the last gate, and enqueue's registered link state and quantum; `runs/defects_1_1.md`, Timing after the mends). The release rule asks for the committed seed. |
-| Stages of the d1a2173 sign-off that failed | netlist-runs did not build (the shell lacked the reset copies, added in 7046eea), ooc-grant, shaping-rates and coverage (below), and pnr-seeds (above). The release's own coverage and netlist-runs stages were not rerun (`runs/defects_1_1.md`). |
+| Stages of the d1a2173 sign-off that failed | netlist-runs did not build (the shell lacked the reset copies, added in 7046eea, whose clean-clone netlist run then passed), ooc-grant, shaping-rates and coverage (below), and pnr-seeds (above). The release's own coverage and netlist-runs stages were not rerun (`runs/defects_1_1.md`). |
 | A corrupted ring entry changes one LLID's round | The scheduler ring has no check bits. An upset round bit makes the round counts disagree with the entries until a whole turn of the ring passes without a current-round offer, when the rounds restart and the LLID is served a round early or late (`ringflip`, 27 to 30 cycles without a grant). An upset LLID field loses that LLID until its next JOIN, as before the rounds. |
 | An LLID that joins while others wait for the next round waits for that round | A JOIN, REJOIN or RELEASE takes the next round when an LLID already waits for it, so its first grant can wait up to one round. If every waiting LLID drains or parks in the few cycles before the last LLID of the round spends, a JOIN can take the current round and leave that LLID waiting, holding one descriptor in its chase context until its next offer. |
 | The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |

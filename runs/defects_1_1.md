@@ -215,3 +215,10 @@ table in `coverage.md` was rebuilt from the run's merged data with
 blocks, each with a reason. The release's own coverage and netlist-runs
 stages were not rerun.
 
+`make synth netlist-runs TB_JOBS=6 TB_BUILD_JOBS=12` on a clean clone of
+7046eea, whose RTL is that of d1a2173, then passed: smoke (396 of 396
+delivered), stalls, errors, drift, rate16, rate1000, backlog1, drain, fill25,
+idle and clockstop pass on the netlist with the RTL's counts, stats fails only
+in the 106 racing reads its exception allows, and 25 scenarios are left out,
+among them the new weights, node_rate, board_reset and link_status_stop,
+which reach into the slices or were not tried on the netlist.
