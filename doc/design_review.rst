@@ -589,8 +589,8 @@ against pushes, syndromes on followed links and pool resets mid-walk.
      - high, after a double-bit upset
      - None yet. The write-back should give a word with a detectable double
        error, so that the next reader flushes the slice.
-     - ``tb/unit/enq/tb_poison.sv`` shows the fault. It is not in the enqueue
-       suite.
+     - ``tb/unit/enq/tb_poison.sv`` shows the fault, and the enqueue suite
+       runs it as a known miss.
    * - D4
      - Two backlogged LLIDs at the reset weight of 2 with 64-byte frames get
        36.65 M/s granted, against 38.95 M/s before the rounds, because a
@@ -600,5 +600,4 @@ against pushes, syndromes on followed links and pool resets mid-walk.
      - Partly. The D2 fix brings it to 37.76 M/s (39.52 without store
        denials). Letting the chase read ahead of a spent LLID that does not
        rotate was not built.
-     - Grant unit case ``pair`` with 2 LLIDs at weight 2, run by hand and
-       not in the suite.
+     - Grant unit case ``pair-2-2-2``, run as a known miss.
