@@ -84,7 +84,8 @@ RTL). Seeds 3 and 4 meet every clock, but the committed seed 1 misses
 `alloc_clk` at 73.21 MHz, so the release rule for timing is not met, and the
 known issues give the other failed stages. A row below that names d1a2173 gives
 that run's figure, and a row that names another commit or record gives the
-figures of that run. Release 1.1 is commit e055ce6 (`runs/release_1_1.md`) and
+figures of that run. A row that names no run gives release 1.1's figure, and
+its scenarios passed again in the tb stage of d1a2173. Release 1.1 is commit e055ce6 (`runs/release_1_1.md`) and
 release 1.0 is commit affe207 (`runs/release.md`). Pins, clocks and PLL
 settings are those of release 1.0, and the floorplan adds regions that keep
 each record FIFO's block RAM beside its transmit pins (*Floorplan*).
