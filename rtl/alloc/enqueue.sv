@@ -35,6 +35,7 @@ module enqueue
   output logic              free_en,
   output logic [NODE_W-1:0] free_node,
 
+  output logic              shadow_wr_claim,
   output logic              shadow_wr_en,
   output logic [LLID_W-1:0] shadow_wr_llid,
   output logic [CNT_W-1:0]  shadow_wr_cnt,
@@ -150,21 +151,38 @@ module enqueue
   // Hold up to two FIFO entries. The FIFO read data comes straight from its
   // RAM and its next read address depends on fifo_rd, so fifo_rd is taken
   // from registers only and the decisions below work on a registered head.
-  rx_entry_t held [2];
+  // The entries stay in their slots and a pointer picks the head, so that
+  // taking the head moves a pointer instead of the held words. Each slot
+  // also keeps whether its length or loss count is zero.
+  rx_entry_t  held [2];
+  logic       held_zero_length [2];
+  logic       held_zero_loss [2];
   logic [1:0] held_count;
+  logic       held_wr;
+  logic       held_rd;
   logic       head_take;
+  /* verilator lint_off UNUSEDSIGNAL */
+  desc_t      fifo_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign fifo_rd = !rst && !fifo_empty && held_count != 2'd2;
+  assign fifo_rd   = !rst && !fifo_empty && held_count != 2'd2;
+  assign fifo_desc = desc_t'(fifo_data.data);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_count <= '0;
+      held_wr    <= 1'b0;
+      held_rd    <= 1'b0;
     end else begin
       held_count <= held_count + 2'(fifo_rd) - 2'(head_take);
+      if (fifo_rd)   held_wr <= !held_wr;
+      if (head_take) held_rd <= !held_rd;
     end
-    if (head_take) held[0] <= (held_count == 2'd2) ? held[1] : fifo_data;
-    else if (fifo_rd && held_count == 2'd0) held[0] <= fifo_data;
-    if (fifo_rd && (held_count - 2'(head_take)) == 2'd1) held[1] <= fifo_data;
+    if (fifo_rd) begin
+      held[held_wr]             <= fifo_data;
+      held_zero_length[held_wr] <= fifo_desc.length == '0;
+      held_zero_loss[held_wr]   <= fifo_data.data[SEQ_W-1:0] == '0;
+    end
   end
 
   // Classify the head, whose spare bits are always zero
@@ -176,12 +194,16 @@ module enqueue
   logic [SEQ_W-1:0] head_seq;
   logic [SEQ_W-1:0] loss_first;
   logic [SEQ_W-1:0] loss_count;
+  logic             head_zero_length;
+  logic             head_zero_loss;
 
-  assign head       = held[0];
-  assign head_desc  = desc_t'(head.data);
-  assign head_valid = held_count != 2'd0;
-  assign loss_first = head.data[2*SEQ_W-1:SEQ_W];
-  assign loss_count = head.data[SEQ_W-1:0];
+  assign head             = held[held_rd];
+  assign head_zero_length = held_zero_length[held_rd];
+  assign head_zero_loss   = held_zero_loss[held_rd];
+  assign head_desc        = desc_t'(head.data);
+  assign head_valid       = held_count != 2'd0;
+  assign loss_first       = head.data[2*SEQ_W-1:SEQ_W];
+  assign loss_count       = head.data[SEQ_W-1:0];
   assign head_seq   = head.kind == RXE_LOSS ? loss_first : head.data[SEQ_W-1:0];
 
   // Keep the number that follows the last entry used
@@ -252,7 +274,7 @@ module enqueue
     reset_note  = 1'b0;
     reset_seq   = head_valid ? head_seq : next_seq;
     accept      = !rst && head_valid && !halt && mode == MODE_RUN && head.kind == RXE_DESC
-                  && head_desc.length != '0 && alloc_valid && accept_ready;
+                  && !head_zero_length && alloc_valid && accept_ready;
 
     if (!rst && !halt && mode == MODE_RUN) begin
       // Announce a flush or reset with the first descriptor kept, before it
@@ -266,12 +288,12 @@ module enqueue
       if (head_valid && (!reset_notice_pending || reset_note)) begin
         unique case (head.kind)
           RXE_DESC: begin
-            if (head_desc.length == '0 || (!alloc_valid && pool_empty)) begin
+            if (head_zero_length || (!alloc_valid && pool_empty)) begin
               drop_note = notice_free && !reset_note;
             end
           end
           RXE_LOSS: begin
-            if (loss_count == '0) consume = 1'b1;
+            if (head_zero_loss) consume = 1'b1;
             else                  loss_note = notice_free && !reset_note;
           end
           default: consume = 1'b1;
@@ -343,7 +365,7 @@ module enqueue
     if (rst) stat_drop_valid <= 1'b0;
     else     stat_drop_valid <= drop_desc;
     stat_drop_llid <= head_desc.llid;
-    if (head_desc.length == '0) stat_drop_cause <= DROP_ZERO;
+    if (head_zero_length) stat_drop_cause <= DROP_ZERO;
     else if (quiet)             stat_drop_cause <= DROP_FLUSH;
     else                        stat_drop_cause <= DROP_POOL;
   end
@@ -491,10 +513,11 @@ module enqueue
   assign st_wr_link_addr = c_tail;
   assign st_wr_link_next = c_node;
 
-  assign shadow_wr_en   = write_c;
-  assign shadow_wr_llid = c_llid;
-  assign shadow_wr_cnt  = c_cnt;
-  assign shadow_wr_tail = c_node;
+  assign shadow_wr_claim = arrival_c;
+  assign shadow_wr_en    = write_c;
+  assign shadow_wr_llid  = c_llid;
+  assign shadow_wr_cnt   = c_cnt;
+  assign shadow_wr_tail  = c_node;
 
   assign stat_enq_valid = write_c;
   assign stat_enq_llid  = c_llid;

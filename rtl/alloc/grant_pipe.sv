@@ -29,6 +29,7 @@ module grant_pipe
   output logic                round_advance,
   input  logic [LLID_W:0]     ring_count,
 
+  input  logic                shadow_wr_claim,
   input  logic                shadow_wr_en,
   input  logic [LLID_W-1:0]   shadow_wr_llid,
   input  logic [CNT_W-1:0]    shadow_wr_cnt,
@@ -491,6 +492,7 @@ module grant_pipe
   logic [LLID_W-1:0]            entry_wr_addr;
   logic [ENTRY_P+ENTRY_W-1:0]   entry_wr_data;
   logic                         shadow_port_en;
+  logic                         shadow_port_write;
   logic [LLID_W-1:0]            shadow_port_addr;
   shadow_t                      shadow_port_data;
   logic [SHADOW_P+SHADOW_W-1:0] shadow_port_code;
@@ -513,7 +515,7 @@ module grant_pipe
     .DEPTH (NUM_LLID)
   ) u_shadow_table (
     .clk     (clk),
-    .wr_en   (shadow_port_en),
+    .wr_en   (shadow_port_write),
     .wr_addr (shadow_port_addr),
     .wr_data (shadow_port_code),
     .rd_en   (1'b1),
@@ -665,7 +667,7 @@ module grant_pipe
     .clk       (clk),
     .rst       (rst),
     .clear     (tables_clear),
-    .set_en    (shadow_port_en),
+    .set_en    (shadow_port_write),
     .set_llid  (shadow_port_addr),
     .read_llid (read_llid),
     .fresh     (s1_shadow_fresh)
@@ -2229,11 +2231,18 @@ module grant_pipe
   // S3: shadow port
   // Enqueue owns the port. A corrected word goes back only when enqueue has
   // not written that LLID since the read.
+  // Enqueue claims the port from its stage register and cancels the write
+  // apart, so that its uncorrectable report reaches only the write enables.
+  // A cancelled write is still forwarded to S1 and S2. That happens only in
+  // the cycle that enqueue takes an uncorrectable report, while granting has
+  // stopped, and the flush drains the pipeline before its scan reads the
+  // tables.
   always_comb begin
-    shadow_port_en   = shadow_wr_en || s3_shadow_fix;
-    shadow_port_addr = shadow_wr_en ? shadow_wr_llid : s3_llid;
-    shadow_port_data = s3_shadow_fixed;
-    if (shadow_wr_en) begin
+    shadow_port_en    = shadow_wr_claim || s3_shadow_fix;
+    shadow_port_write = shadow_wr_claim ? shadow_wr_en : s3_shadow_fix;
+    shadow_port_addr  = shadow_wr_claim ? shadow_wr_llid : s3_llid;
+    shadow_port_data  = s3_shadow_fixed;
+    if (shadow_wr_claim) begin
       shadow_port_data.enq_cnt = shadow_wr_cnt;
       shadow_port_data.tail    = shadow_wr_tail;
     end

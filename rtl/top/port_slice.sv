@@ -270,6 +270,7 @@ module port_slice
   logic              pool_empty;
   logic              enq_free_en;
   logic [NODE_W-1:0] enq_free_node;
+  logic              shadow_wr_claim;
   logic              shadow_wr_en;
   logic [LLID_W-1:0] shadow_wr_llid;
   logic [CNT_W-1:0]  shadow_wr_cnt;
@@ -295,6 +296,14 @@ module port_slice
   logic              tx_reset_seen;
   logic              pool_fresh;
 
+  // Take the store's and the grant pipeline's uncorrectable reports into
+  // enqueue a cycle late, which keeps their OR off the store and shadow
+  // writes. Enqueue's own report still stops the arrival whose table word
+  // failed in the report's cycle, and the grant pipeline stops in that cycle
+  // as before.
+  logic enq_flush;
+  logic other_uncorrectable;
+
   // Register the record FIFO's partner reset in each slice. Its settle flop
   // is alike in every slice, so synthesis shares it, and unregistered it would
   // cross the device into each slice's enqueue. The keep holds one flop per
@@ -316,7 +325,7 @@ module port_slice
     .rx_locked       (rx_locked),
     .side_alive      (side_alive),
     .tx_reset        (tx_reset_seen),
-    .ecc_flush       (ecc_uncorrectable),
+    .ecc_flush       (enq_flush),
     .st_wr_node_en   (st_wr_node_en),
     .st_wr_node      (st_wr_node),
     .st_wr_desc      (st_wr_desc),
@@ -330,6 +339,7 @@ module port_slice
     .pool_empty      (pool_empty),
     .free_en         (enq_free_en),
     .free_node       (enq_free_node),
+    .shadow_wr_claim (shadow_wr_claim),
     .shadow_wr_en    (shadow_wr_en),
     .shadow_wr_llid  (shadow_wr_llid),
     .shadow_wr_cnt   (shadow_wr_cnt),
@@ -485,11 +495,11 @@ module port_slice
 
   assign grant_enable = side_alive && cfg.enable;
 
-  // Stop granting in the cycle an uncorrectable word is reported, one cycle
-  // before enqueue raises flushing. A descriptor read from the store is
-  // graded two cycles after it returns, and its first grant can leave the
-  // execute stage in that same cycle.
-  assign grant_flushing = flushing || ecc_uncorrectable;
+  // Stop granting in the cycle an uncorrectable word is reported, and in
+  // every cycle until enqueue raises flushing. A descriptor read from the
+  // store is graded two cycles after it returns, and its first grant can
+  // leave the execute stage in that same cycle.
+  assign grant_flushing = flushing || ecc_uncorrectable || other_uncorrectable;
 
   grant_t            grant [2];
   fill_t             fill [2];
@@ -532,6 +542,7 @@ module port_slice
     .current_single   (current_single),
     .round_advance    (round_advance),
     .ring_count       (ring_count),
+    .shadow_wr_claim  (shadow_wr_claim),
     .shadow_wr_en     (shadow_wr_en),
     .shadow_wr_llid   (shadow_wr_llid),
     .shadow_wr_cnt    (shadow_wr_cnt),
@@ -614,6 +625,14 @@ module port_slice
   // ECC events of the store and tables
   assign ecc_corrected     = store_corrected || grant_corrected || enq_corrected;
   assign ecc_uncorrectable = store_uncorrectable || grant_uncorrectable || enq_uncorrectable;
+
+  // Flush enqueue on its own report at once and on the others a cycle late
+  always_ff @(posedge alloc_clk) begin
+    if (alloc_rst) other_uncorrectable <= 1'b0;
+    else           other_uncorrectable <= store_uncorrectable || grant_uncorrectable;
+  end
+
+  assign enq_flush = enq_uncorrectable || other_uncorrectable;
 
 `ifndef SYNTHESIS
   // Check that no grant is decided once a flush or an uncorrectable word is seen

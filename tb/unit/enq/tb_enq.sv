@@ -37,6 +37,7 @@ module tb_enq;
   logic [NODE_W-1:0] free_node;
   logic              chase_free_en;
   logic [NODE_W-1:0] chase_free_node;
+  logic              shadow_wr_claim;
   logic              shadow_wr_en;
   logic [LLID_W-1:0] shadow_wr_llid;
   logic [CNT_W-1:0]  shadow_wr_cnt;
@@ -97,6 +98,7 @@ module tb_enq;
     .pool_empty        (pool_empty),
     .free_en           (free_en),
     .free_node         (free_node),
+    .shadow_wr_claim   (shadow_wr_claim),
     .shadow_wr_en      (shadow_wr_en),
     .shadow_wr_llid    (shadow_wr_llid),
     .shadow_wr_cnt     (shadow_wr_cnt),
@@ -1129,6 +1131,10 @@ module tb_enq;
     if (u_enq.u_table.write_c) begin
       main_flipped[u_enq.u_table.write_c_llid] = 1'b0;
       copy_flipped[u_enq.u_table.write_c_llid] = 1'b0;
+    end
+
+    if (shadow_wr_claim != st_wr_node_en || (shadow_wr_en && !shadow_wr_claim)) begin
+      fail("shadow claim out of step with the store claim");
     end
 
     if (shadow_wr_en) begin

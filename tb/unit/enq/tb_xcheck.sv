@@ -28,6 +28,7 @@ module tb_xcheck;
   logic              pool_empty;
   logic              free_en;
   logic [NODE_W-1:0] free_node;
+  logic              shadow_wr_claim;
   logic              shadow_wr_en;
   logic [LLID_W-1:0] shadow_wr_llid;
   logic [CNT_W-1:0]  shadow_wr_cnt;
@@ -69,7 +70,8 @@ module tb_xcheck;
     .st_wr_cancel    (st_wr_cancel),
     .alloc_valid (alloc_valid), .alloc_node (alloc_node), .alloc_take (alloc_take),
     .pool_empty (pool_empty), .free_en (free_en), .free_node (free_node),
-    .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
+    .shadow_wr_claim (shadow_wr_claim), .shadow_wr_en (shadow_wr_en),
+    .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .join_valid (join_valid), .join_entry (join_entry),
     .drain_valid (1'b0), .drain_llid ('0), .drain_cnt ('0),
@@ -115,7 +117,7 @@ module tb_xcheck;
     controls = {fifo_rd, alloc_take, alloc_valid, pool_empty, st_wr_node_en, st_wr_link_en,
                 free_en, shadow_wr_en, join_valid, notice_valid, stat_enq_valid, stat_drop_valid,
                 flushing, pool_reset, table_corrected, table_uncorrectable, rd_gnt, rd_valid,
-                store_corrected, store_uncorrectable, pool_fresh, 11'd0};
+                store_corrected, store_uncorrectable, pool_fresh, shadow_wr_claim, 10'd0};
     if ($isunknown(controls) || $isunknown(free_count)) begin
       errors++;
       if (errors < 10) $display("ERROR cycle %0d: unknown control output %b", cycle, controls);

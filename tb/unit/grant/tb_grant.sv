@@ -150,6 +150,7 @@ module tb_grant;
     .current_single    (current_single),
     .round_advance     (round_advance),
     .ring_count        (ring_count),
+    .shadow_wr_claim   (shadow_wr_en),
     .shadow_wr_en      (shadow_wr_en),
     .shadow_wr_llid    (shadow_wr_llid),
     .shadow_wr_cnt     (shadow_wr_cnt),
