@@ -870,11 +870,12 @@ Flush and arriving descriptors
 
 A flush starts in the cycle enqueue sees its cause: the lock falling (or the
 side dying), the record FIFO's write side seeing its partner in reset, or an
-uncorrectable word. The FIFO entry at the head in that cycle is not queued.
-After a link loss or a transmit reset, descriptors already accepted into the
-enqueue pipeline are written to the store first, and the scan counts them as
-drops. After an uncorrectable word they are dropped without a count, and the
-flush notice covers them. While the flush runs, no grants are made, open
+uncorrectable word, which enqueue sees one cycle after its report unless the
+word is in the enqueue table. The FIFO entry at the head in that cycle is not
+queued. After a link loss or a transmit reset, descriptors already accepted
+into the enqueue pipeline are written to the store first, and the scan counts
+them as drops. After an uncorrectable word they are dropped without a count,
+and the flush notice covers them. While the flush runs, no grants are made, open
 envelopes are closed, and a DRAIN that reaches enqueue is ignored because the
 pool reset frees its tail. The closed envelopes' records are sent, except after
 a transmit reset, which discards them.
@@ -951,8 +952,8 @@ scrub's finding flushes the slice too, except in the store, where the scrub
 poisons the node instead (a zero descriptor word, which a stored descriptor
 never holds) and a later chase read of the poisoned node flushes the slice, as
 the specification describes under *Uncorrectable words*. The slice decides no grant from the cycle the word is
-reported, and the arrivals still in the enqueue pipeline are dropped without a
-count. The flush then runs as for a link loss, and the flush notice names the
+reported, and the arrivals still in the enqueue pipeline when enqueue sees it
+are dropped without a count. The flush then runs as for a link loss, and the flush notice names the
 first descriptor kept afterwards. The other three slices are not disturbed.
 
 No LLID stays blocked. The flush scan counts the queued descriptors of every

@@ -1094,23 +1094,28 @@ SECDED tables returns an uncorrectable word. Every cause runs the same steps.
      - discarded
    * - Uncorrectable word
      - ``ecc_uncorrectable`` of the slice
-     - in the cycle it is reported
+     - in the cycle it is reported for an enqueue-table word, one cycle later
+       for any other
      - dropped until the end of the flush
      - sent
 
 An uncorrectable word can come from any reader of the store, the enqueue table
 copies, the shadow table or the dequeue table, and from the scrub. The grant
-pipeline decides no grant from the cycle the word is reported, one cycle before
-flushing is raised, because a descriptor read from the store is graded two
-cycles after it returns and its first grant could be decided in that cycle.
+pipeline decides no grant from the cycle the word is reported until flushing
+is raised, because a descriptor read from the store is graded two cycles after
+it returns and its first grant could be decided in that cycle.
 Enqueue drops the arrivals still in its own pipeline instead of writing them,
 because their enqueue-table word may be the one that failed and a wrong tail
-would link them into another queue. Enqueue stops taking FIFO entries one cycle
-after the report, so an entry taken in the report's cycle is dropped in the
-same way. These arrivals are counted neither as enqueued nor as dropped, and
-the flush notice covers them. The scan counts no
-drops for an LLID whose dequeue-table or shadow word is uncorrectable, because
-its counts are lost.
+would link them into another queue. It takes an enqueue-table report in the
+cycle it is made, so the arrival whose word failed is never written. Reports
+of the store and the grant pipeline reach enqueue through a register, to keep
+their OR off the store and shadow write enables, so an arrival written in the
+cycle of such a report is queued and the scan counts it as a drop. Enqueue
+stops taking FIFO entries one cycle after it takes the report, so an entry
+taken in that cycle is dropped in the same way. The dropped arrivals are
+counted neither as enqueued nor as dropped, and the flush notice covers them.
+The scan counts no drops for an LLID whose dequeue-table or shadow word is
+uncorrectable, because its counts are lost.
 
 A transmit reset loses the records in the record FIFO. The record merge
 discards every record that is queued or closes from the start of the reset
