@@ -222,3 +222,43 @@ idle and clockstop pass on the netlist with the RTL's counts, stats fails only
 in the 106 racing reads its exception allows, and 25 scenarios are left out,
 among them the new weights, node_rate, board_reset and link_status_stop,
 which reach into the slices or were not tried on the netlist.
+
+## The uncorrectable OR and the enqueue head
+
+On d1a2173 the committed seed missed `alloc_clk` on two paths. The slice's
+`ecc_uncorrectable` is the OR of eight report flops spread over the store,
+the enqueue tables and the grant pipeline, and it killed enqueue's stage C
+write. The kill then chose the shadow port's address, whose compare with the
+S1 LLID forwards a write to S1 and S2, so one report flop at the far side of
+the slice set the shadow forwarding (13.66 ns on seed 1, 13.57 ns on seed 2,
+where it starts at the enqueue table's own report). Enqueue's head decision
+fanned out to the enable of every bit of the two held FIFO entries, which
+shifted on each take (13.52 ns on seed 1).
+
+Three changes in 80374fe:
+
+- Enqueue claims the shadow port from `arrival_c` and cancels the write
+  apart (`shadow_wr_claim` and `shadow_wr_en`), as it already did for the
+  store's port A, so the kill reaches only the write enables. A cancelled
+  write is forwarded to S1 in the cycle enqueue takes the report, while the
+  grant pipeline has stopped.
+- The store's and the grant pipeline's reports reach enqueue through one
+  register. Enqueue's own report still kills in its cycle, because the
+  arrival whose table word failed is then in stage C. The grant pipeline's
+  stop also covers the registered report, so no grant is decided before
+  flushing rises.
+- The two held entries stay in their slots and a pointer picks the head. Each
+  slot keeps whether its length and its loss count are zero, computed as the
+  entry is written.
+
+| Commit | `alloc_clk` MHz, seeds 1 to 4 | Worst slice path of the committed seed |
+|---|---|---|
+| d1a2173 (release run) | 73.21, 73.71, 75.57, 76.65 | `s2_shadow` through the uncorrectable OR (13.66 ns) |
+| 80374fe | 79.82, 77.30, 77.17, 75.08 | free list `force_spill` (12.53 ns) |
+
+Every clock is met on all four seeds of 80374fe, with no hold violation and
+2,973 arcs in 26 crossings without a failure. The slowest is seed 4 at
+75.08 MHz, on port 2's bucket table read address. Synthesis gives 51,056
+LUT4 and 31,531 flip-flops (51,369 and 31,771 on d1a2173), and the placement
+70,206 TRELLIS_COMB (83.9 %). The enqueue and grant unit suites and the
+top-level CI set (37 passed) pass on it.
