@@ -197,6 +197,40 @@ task automatic scenario_backlog1();
   drain(200.0);
 endtask
 
+// Growth of the waiting descriptors a port may show over a rate window while
+// it keeps up: 16 in the descriptor FIFO, one open envelope of up to 15
+// frames on each channel, two cached and four chased descriptors for each of
+// two LLIDs, and two grants in each of the four pipeline stages
+localparam int PAIR_GROWTH_BOUND = 16 + 2 * 15 + 2 * (2 + 4) + 4 * 2;
+
+// Two LLIDs at their reset weight, picked at random for each frame, at 40 M/s
+// with every register at its reset value
+task automatic scenario_rate2(input int size_min, input int size_max, input string label);
+  int  waiting_before [4];
+  int  growth;
+  real window_us;
+
+  for (int p = 0; p < 4; p++) begin
+    set_traffic(p, 40.0, 500 + 2 * p, 2, size_min, size_max);
+    traffic[p].llid_random = 1'b1;
+  end
+  run_for(20.0, label);
+
+  // Measure with the full-rate bounds and watch the waiting count
+  for (int p = 0; p < 4; p++) waiting_before[p] = ref_pending(p);
+  window_us = long_run ? 2000.0 : 120.0;
+  measure_rates(0.0, window_us, label);
+  for (int p = 0; p < 4; p++) begin
+    growth = ref_pending(p) - waiting_before[p];
+    $display("[%t] port %0d waiting %0d at the start of the window and %0d at its end",
+             $realtime, p, waiting_before[p], ref_pending(p));
+    if (growth > PAIR_GROWTH_BOUND)
+      fail($sformatf("port %0d: waiting descriptors grew by %0d over %0.0f us, limit %0d", p,
+                     growth, window_us, PAIR_GROWTH_BOUND));
+  end
+  drain(200.0);
+endtask
+
 task automatic scenario_drain();
   frame_t frame;
   longint peak [4];
@@ -588,6 +622,8 @@ task automatic run_scenario();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();
+    "rate2":    scenario_rate2(40, 100, "rate2");
+    "rate2_64": scenario_rate2(64, 64, "rate2_64");
     "drain":    scenario_drain();
     "fill25":   scenario_fill25();
     "idle":     scenario_idle();
