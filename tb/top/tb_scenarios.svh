@@ -200,8 +200,9 @@ endtask
 // Growth of the waiting descriptors a port may show over a rate window while
 // it keeps up: 16 in the descriptor FIFO, one open envelope of up to 15
 // frames on each channel, two cached and four chased descriptors for each of
-// two LLIDs, and two grants in each of the four pipeline stages
-localparam int PAIR_GROWTH_BOUND = 16 + 2 * 15 + 2 * (2 + 4) + 4 * 2;
+// two LLIDs, two grants in each of the four pipeline stages, and one visit of
+// each LLID at the reset weight (64 quanta, eight frames of 40 bytes)
+localparam int PAIR_GROWTH_BOUND = 16 + 2 * 15 + 2 * (2 + 4) + 4 * 2 + 2 * 8;
 
 // Two LLIDs at their reset weight, picked at random for each frame, at 40 M/s
 // with every register at its reset value

@@ -50,7 +50,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
 | backlog1 | 40 M/s of 64-byte frames on one LLID | as rate16 |
-| rate2 | 40 M/s of 40- to 100-byte frames over two LLIDs, each frame's LLID picked at random, with every register at its reset value | delivered at least 98% of offered over 120 us after 20 us, no drop, and at most 66 more descriptors waiting at the end of that window than at its start |
+| rate2 | 40 M/s of 40- to 100-byte frames over two LLIDs, each frame's LLID picked at random, with every register at its reset value | delivered at least 98% of offered over 120 us after 20 us, no drop, and at most 82 more descriptors waiting at the end of that window than at its start |
 | rate2_64 | as rate2 with 64-byte frames | as rate2 |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
@@ -64,7 +64,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
-In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 66 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, and two grants in each of the four grant pipeline stages. A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, with 90.
+In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, by 8 descriptors. The visit term grows with the weight, so the bound holds only at the reset weight.
 
 ## Checks
 
