@@ -618,6 +618,7 @@ task automatic run_scenario();
     "pool_full": scenario_pool_full();
     "ecc":      scenario_ecc();
     "node_rate": scenario_node_rate();
+    "scrub_link": scenario_scrub_link();
 `endif
     "weights":  scenario_weights();
     "rate16":   scenario_rate(16, "rate16");

@@ -58,6 +58,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | stats | ports 0 and 2 held with WINDOW at 0 while 4,500 descriptors arrive over 8 LLIDs, ports 1 and 3 at 30 M/s on one LLID each | FREE_COUNT and QUEUED_TOTAL equal the model with 1,500 held and with the pool full, exactly 404 drops, 26 racing counter reads per hot LLID inside their bounds, ports 1 and 3 undisturbed |
 | weights | LLIDs at weights 1:8 on port 0, 1:2:4:8 on port 1, 10:40 on port 2 and 40:10 on port 3, each sent 25 frames of 1,400 to 1,500 bytes back to back and then 4.4 M/s of them | every LLID stays backlogged, and each LLID's share of the quanta in its records over 70 us, after 20 us, is within 0.03 of its weight's share |
 | node_rate | port 0 held by PORT_ENABLE while 4,000 descriptors of 1 to 60 bytes queue and then released, so that every node passes through the free lists, then held at 42.86 M/s and at 40 M/s for 37 us each, then at 40 M/s until the pool is full | QUEUED_TOTAL grows at 98 % of the arrivals, the descriptor FIFO holds at most 16 entries and is never full before the pool is, no drop before the pool is full, the oldest notice at most 64 descriptors |
+| scrub_link | port 0 held by PORT_ENABLE while 4,000 descriptors of 1 to 60 bytes queue and then released, so that every node passes through the free lists, then a double-bit upset in the link word of the node 32 deep on the free list that does not hold node 0, SCRUB_INTERVAL at 1 until the scrub reports that word, and port 0 held again at 40 M/s until the pool is full | no node handed out while the bench counts it queued, model clean, free plus queued 4,096 on every cycle |
 | board_reset | 0.9 of the block rate on every port, frames of 1 to 60 bytes over three LLIDs, `rst_n` held low 16 times for 30 ns to 2 us (1,637 ns among them) with every clock running, its fall at 16 points of a tx_clk_l cycle | after each reset every record link carries only idle blocks until the flush notice, a block cut by the reset failing its CRC, model clean |
 | link_status_stop | 5 M/s, the right forwarded clock stopped low and then high, each time for 20 us | LINK_STATUS reads 0x4 on ports 2 and 3 and 0x3 on ports 0 and 1 20 us into each stop, both right ports relock with a flush notice, the left side undisturbed |
 | clockstop | 10 M/s, each side's forwarded clock stopped for 1, 50, 200, 5, 20 and 2 us in turn, 3 us after its ports' WINDOW was set to 0 to build queues, and restarted with its MAC idle. After the last stops one record each on ports 0 and 2 is held in the record FIFO until it can reach the MAC no earlier than the worst record wait allows | both ports of the side flush with counted drops and a flush notice within 50 us of the restart, FREE_COUNT and QUEUED_TOTAL back to 4,096 and 0, the other side without a drop or flush, both time bases within one rx_clk cycle (two forwarded-clock cycles) of their offset to the MAC clock before the first stop after every restart, and each held record still at least the MAC's 390 quanta ahead of its start |
@@ -65,6 +66,8 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
 In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, by 8 descriptors. The visit term grows with the weight, so the bound holds only at the reset weight.
+
+scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit so that the store's own assertion does not end the run before its summary. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
 ## Checks
 
@@ -78,6 +81,7 @@ In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends i
 | a record arrives before its start is committed and starts within the window | reference model |
 | after every restart in clockstop, each side's time base is within two forwarded-clock cycles of its offset to the MAC clock before the first stop | `rx_clk` rises and `restore` of each `chan_time` against the MAC's edge count |
 | a record held to the worst record wait after the last clock stops still meets the MAC's lead | forced record FIFO read of ports 0 and 2, reference model |
+| no node of port 0 is handed out again between its hand-out and its free, in scrub_link | `alloc_take`, `alloc_node` and the free ports of the store |
 | free plus queued equals 4,096 on every allocator cycle | `dbg_free_count`, `dbg_queued_total` |
 | queued equals the descriptors queued (arrivals less grants less scan drops, counted at the statistics unit's inputs) after 8 allocator cycles without such an event or a node taken at enqueue | `dbg_queued_total`, `alloc_take` |
 | every flush ends with free 4,096, queued 0 and no descriptor counted | `flushing`, `dbg_free_count`, `dbg_queued_total` |
