@@ -180,6 +180,19 @@ always @(posedge dut.g_port[NODE_PORT].u_slice.alloc_clk) begin
   end
 end
 
+// Raise the simulator's error limit just before a queued node is taken. The
+// store's own assertion would otherwise stop the run at that edge, before the
+// summary, and the raise waits until then so that no other assertion is masked.
+always @(negedge dut.g_port[NODE_PORT].u_slice.alloc_clk) begin
+  if (node_track && dut.g_port[NODE_PORT].u_slice.u_store.alloc_take
+      && dut.g_port[NODE_PORT].u_slice.u_store.alloc_valid
+      && node_busy[dut.g_port[NODE_PORT].u_slice.u_store.alloc_node]) begin
+`ifdef VERILATOR
+    $c("Verilated::threadContextp()->errorLimit(1000);");
+`endif
+  end
+end
+
 // Read the node that a stored link word names
 function automatic int stored_link(input int node);
   logic [19:0] word;
@@ -257,12 +270,6 @@ task automatic scenario_scrub_link();
   for (int k = 0; k < UPSET_DEPTH; k++) victim = stored_link(victim);
   $display("[%t] port %0d: node 0 is %0d deep on list %0d, node %0d is %0d deep on list %0d",
            $realtime, port, depth, 1 - list, victim, UPSET_DEPTH, list);
-
-  // Raise the simulator's error limit, because the store's own assertion
-  // stops the run at the first node handed out twice, before the summary
-`ifdef VERILATOR
-  $c("Verilated::threadContextp()->errorLimit(1000);");
-`endif
 
   // Upset two bits of its link word
   ecc_alarm_expected = 1'b1;

@@ -67,7 +67,7 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 
 In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, by 8 descriptors. The visit term grows with the weight, so the bound holds only at the reset weight.
 
-scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit so that the store's own assertion does not end the run before its summary. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
+scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit in the cycle before that reuse, so that the store's own assertion does not end the run before its summary while every earlier assertion still stops it. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
 ## Checks
 
