@@ -1111,9 +1111,10 @@ cycle it is made, so the arrival whose word failed is never written. Reports
 of the store and the grant pipeline reach enqueue through a register, to keep
 their OR off the store and shadow write enables, so an arrival written in the
 cycle of such a report is queued and the scan counts it as a drop. Enqueue
-stops taking FIFO entries one cycle after it takes the report, so an entry
-taken in that cycle is dropped in the same way. The dropped arrivals are
-counted neither as enqueued nor as dropped, and the flush notice covers them.
+takes no FIFO entry from the cycle it takes the report, so a free list that
+reported a lost link has handed out no node behind it. The dropped arrivals
+are counted neither as enqueued nor as dropped, and the flush notice covers
+them.
 The scan counts no drops for an LLID whose dequeue-table or shadow word is
 uncorrectable, because its counts are lost.
 

@@ -119,10 +119,10 @@ module enqueue
 
   assign kill = ecc_flush || killed;
 
-  // Stop taking arrivals a cycle after the report, which keeps the report off
-  // the allocation path. An arrival taken in the report's cycle is killed in
-  // stage B, as every arrival in flight is.
-  assign halt = link_fall || ecc_flush_q || tx_reset;
+  // Stop taking arrivals in the cycle of the report. The slice registers the
+  // store's report, so a free list that fetched a lost link has handed out
+  // nothing past it when enqueue stops.
+  assign halt = link_fall || ecc_flush || ecc_flush_q || tx_reset;
 
   // Clamp the quantum to its register range, and take it with the overhead
   // a cycle after a write, so that the clamp stays off the allocation path
