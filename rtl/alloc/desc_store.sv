@@ -127,6 +127,7 @@ module desc_store
   logic                   link_write_back;
   node_t                  scrub_desc_fixed;
   logic [NODE_W-1:0]      scrub_link_fixed;
+  logic                   link_poison;
   logic                   desc_a_en;
   logic [NODE_W-1:0]      desc_a_addr;
   node_t                  desc_a_data;
@@ -236,15 +237,33 @@ module desc_store
   // between the RAM and the chase's next address.
   localparam int LINK_SLICES = (LINK_CODE_W + 3) / 4;
   localparam int LINK_WIDE_W = 4 * LINK_SLICES;
+  localparam int MARK_W      = LINK_WIDE_W - LINK_CODE_W;
+
+  // Poison word of a lost link, in the code bits the zero link with its
+  // overall parity and first Hamming check inverted, which every reader finds
+  // uncorrectable, and in the spare bits a mark. It lies four bits from every
+  // good word with clear spare bits, so a single upset still leaves it
+  // recognised.
+  localparam logic [LINK_CODE_W-1:0] POISON_CODE = LINK_CODE_W'(1) << (LINK_CODE_W - 1)
+                                                   | LINK_CODE_W'(1) << NODE_W;
+  localparam logic [LINK_WIDE_W-1:0] POISON_WORD = {{MARK_W{1'b1}}, POISON_CODE};
+
+  if (MARK_W != 2) begin : g_mark_check
+    $error("desc_store: the link poison needs exactly two spare bits in the link column");
+  end
 
   logic [LINK_WIDE_W-1:0] link_a_wide;
   logic [LINK_WIDE_W-1:0] link_b_wide;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [LINK_WIDE_W-1:0] link_read_wide;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign link_a_wide = LINK_WIDE_W'(link_a_code);
-  assign link_b_wide = LINK_WIDE_W'(link_b_code);
+  // Poison a lost link by turning the zero word into the poison word. Only
+  // four bits of the write data see the flag, because the zero link encodes
+  // to all zeros.
+  logic link_a_poison;
+
+  assign link_a_poison = link_poison && !st_wr_link_en && !push_a_en;
+  assign link_a_wide   = LINK_WIDE_W'(link_a_code) ^ (link_a_poison ? POISON_WORD : '0);
+  assign link_b_wide   = LINK_WIDE_W'(link_b_code);
 
   for (genvar slice = 0; slice < LINK_SLICES; slice++) begin : g_link
     /* verilator lint_off PINCONNECTEMPTY */
@@ -361,10 +380,12 @@ module desc_store
   logic [DESC_CODE_W-1:0] desc_code_q;
   logic [QUANTA_P-1:0]    quanta_parity_q;
   logic [LINK_CODE_W-1:0] link_code_q;
+  logic [MARK_W-1:0]      link_mark_q;
   logic [NODE_W-1:0]      read_addr_q;
   logic [NODE_W-1:0]      graded_addr;
   logic                   desc_check_q;
   logic                   link_check_q;
+  logic                   fetch_check_q;
   logic                   scrub_taken_q;
   logic                   scrub_read_q;
   logic                   scrub_check_q;
@@ -374,12 +395,14 @@ module desc_store
     if (rst) begin
       desc_check_q  <= 1'b0;
       link_check_q  <= 1'b0;
+      fetch_check_q <= 1'b0;
       scrub_taken_q <= 1'b0;
       scrub_read_q  <= 1'b0;
       scrub_check_q <= 1'b0;
     end else begin
       desc_check_q  <= rd_valid;
-      link_check_q  <= fetch_return || (rd_valid && !link_clash);
+      link_check_q  <= rd_valid && !link_clash;
+      fetch_check_q <= fetch_return;
       scrub_taken_q <= scrub_take;
       scrub_read_q  <= scrub_take && !node_written;
       scrub_check_q <= scrub_read_q;
@@ -387,6 +410,7 @@ module desc_store
     desc_code_q     <= desc_read_code;
     quanta_parity_q <= desc_read_word[DESC_WORD_W-1:DESC_CODE_W];
     link_code_q     <= link_code;
+    link_mark_q     <= link_read_wide[LINK_WIDE_W-1:LINK_CODE_W];
     read_addr_q     <= port_b_addr;
     graded_addr     <= read_addr_q;
   end
@@ -437,6 +461,27 @@ module desc_store
   assign desc_fixable = !desc_uncorrectable
                         && (desc_corrected || quanta_recode[QNT_W +: QUANTA_P] != quanta_parity_q);
 
+  // Sort a link word by its code and its spare bits. A word within one bit
+  // of the poison is poisoned, a good link with one spare bit set is fixable,
+  // and anything else that is not clean is lost, so that every double upset
+  // is reported and none reads as a good link or as the poison.
+  logic link_clean;
+  logic link_marked;
+  logic link_poisoned;
+  logic link_spare;
+  logic link_fixable;
+  logic link_lost;
+  logic link_exact;
+
+  assign link_clean    = !link_corrected && !link_uncorrectable;
+  assign link_marked   = link_mark_q != '0;
+  assign link_poisoned = link_marked && !link_clean
+                         && (link_mark_q == '1 || link_code_q == POISON_CODE);
+  assign link_spare    = link_marked && link_mark_q != '1 && link_clean;
+  assign link_fixable  = !link_marked && link_corrected || link_spare;
+  assign link_lost     = !link_poisoned && !link_spare && (link_marked || link_uncorrectable);
+  assign link_exact    = {link_mark_q, link_code_q} == POISON_WORD;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_desc.corrected     <= 1'b0;
@@ -447,8 +492,10 @@ module desc_store
       ecc_desc.corrected     <= (desc_check_q || scrub_check_q) && desc_fixable;
       ecc_desc.uncorrectable <= (desc_check_q || scrub_check_q) && desc_uncorrectable
                                 || desc_check_q && desc_poisoned;
-      ecc_link.corrected     <= (link_check_q || scrub_check_q) && link_corrected;
-      ecc_link.uncorrectable <= (link_check_q || scrub_check_q) && link_uncorrectable;
+      ecc_link.corrected     <= (link_check_q || fetch_check_q) && !link_marked && link_corrected
+                                || scrub_check_q && link_fixable;
+      ecc_link.uncorrectable <= (link_check_q || scrub_check_q) && link_lost
+                                || fetch_check_q && (link_lost || link_poisoned);
     end
     ecc_desc.scrub   <= scrub_check_q;
     ecc_desc.address <= graded_addr;
@@ -457,7 +504,10 @@ module desc_store
   end
 
   // Flush only for a word that a reader uses. The scrub poisons a lost word
-  // instead, and a chase read of a poisoned node flushes the slice then.
+  // instead. A chase read of a poisoned node flushes on its zero descriptor,
+  // and a free list that reaches a poisoned link flushes on the link. The
+  // chase ignores a poisoned link, which it meets only at a tail that was
+  // allocated after the poison and whose link it never uses.
   assign ecc_corrected     = ecc_desc.corrected || ecc_link.corrected;
   assign ecc_uncorrectable = !ecc_desc.scrub && (ecc_desc.uncorrectable || ecc_link.uncorrectable);
 
@@ -496,6 +546,7 @@ module desc_store
       armed          <= 1'b0;
       desc_pending   <= 1'b0;
       link_pending   <= 1'b0;
+      link_poison    <= 1'b0;
       write_back_age <= '0;
     end else begin
       if (scrub_take) armed <= !node_written;
@@ -504,8 +555,9 @@ module desc_store
       // Hold a correctable word until its column's port A is free, and give
       // it up after a long wait, leaving the word to the next pass
       if (scrub_check_q) begin
-        desc_pending   <= desc_fixable || desc_uncorrectable || link_uncorrectable;
-        link_pending   <= link_corrected || link_uncorrectable;
+        desc_pending   <= desc_fixable || desc_uncorrectable || link_lost;
+        link_pending   <= link_fixable || link_lost || link_poisoned && !link_exact;
+        link_poison    <= link_lost || link_poisoned;
         write_back_age <= '0;
       end else begin
         if (desc_write_back || !armed) desc_pending <= 1'b0;
@@ -517,10 +569,13 @@ module desc_store
         end
       end
     end
-    // Poison a lost word with zeros, a valid codeword of length zero
+    // Poison a lost descriptor with zeros, a valid codeword of length zero,
+    // and a lost link with the poison word. Rewrite a poison that took an
+    // upset, without a report, and leave the descriptor of a node poisoned
+    // before, because it may have been allocated and written since.
     if (scrub_check_q) begin
-      scrub_desc_fixed <= desc_uncorrectable || link_uncorrectable ? '0 : desc_data;
-      scrub_link_fixed <= link_uncorrectable ? '0 : link_data;
+      scrub_desc_fixed <= desc_uncorrectable || link_lost ? '0 : desc_data;
+      scrub_link_fixed <= link_lost || link_poisoned ? '0 : link_data;
     end
   end
 

@@ -38,7 +38,7 @@ run() {
   shift
   echo "enq: running $name"
   timeout 600 "$@" 2>&1 | tee "$out/$name.log" \
-    | grep --line-buffered -E '^(enq|store|recip|xcheck):|^ERROR|^PASS|^FAIL|%Error'
+    | grep --line-buffered -E '^(enq|store|recip|xcheck|poison):|^ERROR|^PASS|^FAIL|%Error'
   local status=${PIPESTATUS[0]}
   if [ "$status" -eq 0 ] && grep -q '^PASS' "$out/$name.log" \
       && ! grep -q -E '^ERROR|^FAIL|%Error' "$out/$name.log"; then
@@ -81,24 +81,27 @@ for test in traffic many_llids pool_full flush flush_level stale_resync reset ec
 done
 run_negative ecc_flush_withheld "$out/tb_enq/tb_enq" +test=ecc_flush +no_ecc_flush
 
-# Known miss: the scrub writes an uncorrectable link back as a valid link to
-# node 0, and a free list that reaches that node hands out node 0 while it is
-# queued. The suite fails once this passes.
 # shellcheck disable=SC2086
-if build tb_poison tb_poison $common $store tb/unit/enq/tb_poison.sv; then
-  echo "enq: running poison (known miss)"
-  timeout 600 "$out/tb_poison/tb_poison" > "$out/poison.log" 2>&1
-  if grep -q '^PASS poison' "$out/poison.log"; then
-    echo "enq: poison passed, so take it off the known misses"
-    failed=$((failed + 1))
-  elif grep -q '^ERROR poison: node 0 handed out' "$out/poison.log"; then
-    echo "enq: poison KNOWN MISS, $(grep -m1 '^ERROR poison' "$out/poison.log")"
+build tb_poison tb_poison $common $store tb/unit/enq/tb_poison.sv
+run poison "$out/tb_poison/tb_poison"
+
+# Plant a scrub that writes a lost link back as the valid zero link, and
+# require poison to catch it. The assertions run on, so the test prints its
+# verdict.
+planted="$out/desc_store_zero.sv"
+sed 's/assign link_a_poison = link_poison \&\& /assign link_a_poison = 1'"'"'b0 \&\& /' \
+  rtl/alloc/desc_store.sv > "$planted"
+if cmp -s "$planted" rtl/alloc/desc_store.sv; then
+  echo "enq: the link poison was not found in desc_store.sv, so it cannot be planted"
+  failed=$((failed + 1))
+else
+  # shellcheck disable=SC2086
+  if build tb_poison_zero tb_poison $common rtl/alloc/free_list.sv rtl/alloc/desc_store_fix.sv \
+      "$planted" tb/unit/enq/tb_poison.sv; then
+    run_negative poison_zero_planted "$out/tb_poison_zero/tb_poison" +verilator+error+limit+1000
   else
-    echo "enq: poison FAILED without showing the known fault, log in $out/poison.log"
     failed=$((failed + 1))
   fi
-else
-  failed=$((failed + 1))
 fi
 
 # Plant a rule that lets a RESYNC entry written before the last loss end the

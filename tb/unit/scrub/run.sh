@@ -63,7 +63,7 @@ run() {
 # Store read, watch and write-back
 if build tb_scrub_store "${common[@]}" "${store[@]}" tb/unit/scrub/tb_scrub_store.sv; then
   binary="$out/tb_scrub_store/tb_scrub_store"
-  for test in single double watch_desc_write watch_link_write watch_free watch_push \
+  for test in single double poison watch_desc_write watch_link_write watch_free watch_push \
               watch_alloc port_b; do
     run "store_$test" PASS "$binary" "+test=$test"
   done

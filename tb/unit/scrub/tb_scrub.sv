@@ -525,9 +525,12 @@ module tb_scrub;
     drain();
   endtask
 
-  // Double errors are reported, store words poisoned and table words left unchanged
+  // Double errors are reported, store words poisoned and table words left
+  // unchanged. Two whole passes follow the plants, so a poisoned word is
+  // read again and must not be reported again.
   task automatic scenario_double();
     logic [127:0] saved_words [$];
+    logic [127:0] poison;
 
     settle_llids(600, 8);
     plant(ECC_STORE_DESC, 3100, 2);
@@ -537,13 +540,14 @@ module tb_scrub;
     for (int i = 0; i < plant_table.size(); i++)
       saved_words.push_back(stored_word(plant_table[i], plant_address[i]));
     scrub_enable = 1'b1;
-    wait_passes(1, 4096 * (interval + 40) * 2);
+    wait_passes(2, 4096 * (interval + 40) * 3);
     for (int i = 0; i < plant_table.size(); i++) begin
       string name;
       name = word_name(plant_table[i], plant_address[i]);
+      poison = plant_table[i] == ECC_STORE_LINK ? 128'hE1000 : '0;
       if (!uncorrectable.exists(name)) fail($sformatf("word %s not reported uncorrectable", name));
       if (plant_table[i] == ECC_STORE_DESC || plant_table[i] == ECC_STORE_LINK) begin
-        if (stored_word(plant_table[i], plant_address[i]) != '0)
+        if (stored_word(plant_table[i], plant_address[i]) != poison)
           fail($sformatf("store word %s was not poisoned", name));
         else if (uncorrectable[name] != 1)
           fail($sformatf("poisoned store word %s reported %0d times", name, uncorrectable[name]));

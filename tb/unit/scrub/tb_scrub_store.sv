@@ -7,6 +7,10 @@ module tb_scrub_store;
   localparam int DESC_WORD_W = 54;
   localparam int LINK_WORD_W = 20;
 
+  // Lost link as the scrub writes it, the zero link with its overall parity
+  // and first Hamming check inverted and both spare bits set
+  localparam logic [LINK_WORD_W-1:0] POISON = 20'hE1000;
+
   logic clk = 1'b0;
   logic rst = 1'b1;
 
@@ -206,7 +210,8 @@ module tb_scrub_store;
     if (link_word(node) != link_before) fail("link word not written back");
   endtask
 
-  // A double error is reported and the node poisoned with zero words
+  // A double error is reported and the node poisoned, the descriptor with
+  // zeros and the link with the poison word
   task automatic test_double();
     int node;
     logic [DESC_WORD_W-1:0] desc_flipped;
@@ -228,8 +233,56 @@ module tb_scrub_store;
     if (desc_uncorrectable_seen != 1 || link_uncorrectable_seen != 1)
       fail("double errors not reported as uncorrectable");
     if (desc_writes != 1 || link_writes != 1) fail("the lost words were not both poisoned");
-    if (desc_word(node) != '0 || link_word(node) != '0)
-      fail("a lost word does not hold the zero poison word");
+    if (desc_word(node) != '0 || link_word(node) != POISON)
+      fail($sformatf("lost words hold %014h and %05h, not the poison", desc_word(node),
+                     link_word(node)));
+  endtask
+
+  // A poisoned link is not reported or written again, a poison with one
+  // upset is rewritten without a report, and a good link with one spare bit
+  // set is corrected
+  task automatic test_poison();
+    int node;
+    logic [LINK_WORD_W-1:0] link_before;
+
+    prepare(node);
+    u_store.flip_link_bit(NODE_W'(node), 2);
+    u_store.flip_link_bit(NODE_W'(node), 14);
+    scrub_read(node);
+    wait_idle();
+    if (link_uncorrectable_seen != 1 || link_word(node) != POISON)
+      fail("the lost link was not reported once and poisoned");
+
+    link_writes = 0;
+    desc_writes = 0;
+    scrub_read(node);
+    wait_idle();
+    $display("store: node %0d poisoned and scrubbed again: %0d reports, %0d write-backs", node,
+             link_uncorrectable_seen, link_writes + desc_writes);
+    if (link_uncorrectable_seen != 1 || link_writes + desc_writes != 0)
+      fail("the poison was reported or written again");
+
+    for (int bit_index = 0; bit_index < LINK_WORD_W; bit_index++) begin
+      u_store.flip_link_bit(NODE_W'(node), bit_index);
+      link_writes = 0;
+      scrub_read(node);
+      wait_idle();
+      if (link_uncorrectable_seen != 1 || link_corrected_seen != 0 || link_writes != 1
+          || link_word(node) != POISON)
+        fail($sformatf("the poison with bit %0d flipped was not rewritten quietly", bit_index));
+    end
+    $display("store: node %0d poison rewritten after each of %0d single upsets", node,
+             LINK_WORD_W);
+
+    prepare(node);
+    link_before = link_word(node);
+    u_store.flip_link_bit(NODE_W'(node), 18);
+    scrub_read(node);
+    wait_idle();
+    $display("store: node %0d spare bit 18: %0d corrected, word %0s", node, link_corrected_seen,
+             link_word(node) == link_before ? "restored" : "still wrong");
+    if (link_corrected_seen != 1 || link_word(node) != link_before)
+      fail("a good link with a spare bit set was not corrected");
   endtask
 
   // Keep port A of both columns busy with writes to another node, so a
@@ -399,6 +452,7 @@ module tb_scrub_store;
     case (test_name)
       "single":                 test_single();
       "double":                 test_double();
+      "poison":                 test_poison();
       "watch_desc_write":       test_watch("desc_write", 1'b0);
       "watch_link_write":       test_watch("link_write", 1'b0);
       "watch_free":             test_watch("free", 1'b0);
