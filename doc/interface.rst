@@ -674,6 +674,12 @@ scrub read is taken.
        and the scrub's poisoning then reports it once more without a flush.
      - fixed
      - *Uncorrectable words*
+   * - Scrub poisons the link of a node on a free list, and the list reaches it
+     - The list's fetch of the poisoned link reports it as uncorrectable and
+       flushes the slice. No node held by the list is handed out after the
+       report's cycle, so no queued node is handed out.
+     - fixed
+     - *Uncorrectable words*
    * - Enqueue-table scrub and an arrival or DRAIN of the same LLID
      - The scrub takes no cycle with an arrival or DRAIN. An arrival within
        three cycles before it is forwarded into it, and the copies are then
@@ -949,8 +955,9 @@ and link columns, both enqueue table copies, the shadow table and the dequeue
 table) flushes that slice at once when the reader that uses it finds it. The
 scrub's finding flushes the slice too, except in the store, where the scrub
 poisons the node instead (a zero descriptor word, which a stored descriptor
-never holds) and a later chase read of the poisoned node flushes the slice, as
-the specification describes under *Uncorrectable words*. The slice decides no grant from the cycle the word is
+never holds, and a marked link word that no reader takes for a good link). A
+later chase read of the poisoned node, or a free list that reaches its link,
+flushes the slice, as the specification describes under *Uncorrectable words*. The slice decides no grant from the cycle the word is
 reported, and the arrivals still in the enqueue pipeline are dropped without a
 count. The flush then runs as for a link loss, and the flush notice names the
 first descriptor kept afterwards. The other three slices are not disturbed.

@@ -271,7 +271,8 @@ list at one node a cycle.
        and a second, short code over the quanta alone (5 bits)
    * - link
      - 18
-     - next node (12 bits), SECDED (6 bits)
+     - next node (12 bits), SECDED (6 bits), and in the blocks' two spare bits
+       the mark of a poisoned link (see `Uncorrectable words`_)
 
 The SECDED codes are Hamming codes over the data with an overall parity bit.
 Both are corrected on every read, and an uncorrectable word is reported. The
@@ -2189,16 +2190,62 @@ table's write-back keeps its raw bits, and the report raises the slice's
 
 A store node is handled differently, because the scrub cannot tell a free node
 from a queued one, and a flush leaves stale words in the free nodes. When the
-scrub finds either word of a node uncorrectable, it poisons the node: the
+scrub finds either word of a node uncorrectable, it poisons the node. The
 write-back, under the same watch as a correction, writes a descriptor word of
 all zeros (a valid codeword with length zero) and, if the link word was the bad
-one, a link word of all zeros. The scrub's report is counted and logged but
-does not flush the slice. A stored descriptor never has length zero, so a chase
-read of a poisoned node is reported as uncorrectable and flushes the slice
-then, while a poisoned free node is simply written again when it is next
-allocated. A word lost in a node that a chase read found first flushes the
-slice at once and stays in the RAM until the scrub poisons it, which reports it
-once more without a flush.
+one, the link poison. The scrub's report is counted and logged but does not
+flush the slice.
+
+The link poison is the zero link with its overall parity bit and its first
+Hamming check bit inverted, so that its code is uncorrectable, and with both
+spare bits of the link column set. As the column's 20 bits it reads 0xE1000.
+Every other write of a link clears the spare bits. The poison differs from
+every good link word in at least four bits, so it is still recognised after a
+single upset, and a word with two upsets is never taken for a good link or for
+the poison. Each reader of the link column treats a word as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Link word
+     - Chase read
+     - Free-list fetch
+     - Scrub read
+   * - good, or one bit from good, spare bits clear
+     - used, corrected
+     - used, corrected
+     - rewritten if corrected, reported as corrected
+   * - good, one spare bit set
+     - used
+     - used
+     - rewritten with clear spare bits, reported as corrected
+   * - poison, or one bit from it
+     - not reported
+     - reported as uncorrectable
+     - not reported, rewritten unless exact
+   * - any other word (lost)
+     - reported as uncorrectable
+     - reported as uncorrectable
+     - reported as uncorrectable, node poisoned
+
+A stored descriptor never has length zero, so a chase read of a node poisoned
+while it was queued is reported as uncorrectable and flushes the slice. A free
+list that reaches a node poisoned while it was on the list fetches the poison,
+and the report flushes the slice, because the rest of that list is lost. The
+fetched link lands on the list a cycle before the report and can reach its
+head no earlier than a cycle after it, and enqueue takes no node after the
+report's cycle, so no queued node is handed out. The chase ignores the poison because it meets a poisoned link only
+at a tail allocated after the poison, whose link it never uses.
+
+A poisoned node that no list reaches, in the recycle buffer or above the
+initialization counter after a flush, is allocated as usual. Its descriptor is
+written at the allocation, and its link when a successor is linked to it or
+when it is spilled onto a free list. A later scrub pass does not report a
+poisoned link again and leaves the node's descriptor alone, because an
+allocation may have written it since. A word lost in a node that a chase read
+or a free-list fetch found first flushes the slice at once and stays in the RAM
+until the scrub poisons it, which reports it once more without a flush.
 
 Reports
 ~~~~~~~
