@@ -155,7 +155,9 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
     if (table_index == TABLE_DESC)
       return code_clean(word, data_width(49))
              && code_clean(128'({word[53:49], word[9:0]}), olt_pkg::QNT_W);
-    if (table_index == TABLE_LINK) return code_clean(word, olt_pkg::NODE_W);
+    // A lost store link holds the scrub's poison, which is no codeword
+    if (table_index == TABLE_LINK)
+      return word[19:18] == 2'b00 && code_clean(word, olt_pkg::NODE_W) || word == 128'hE1000;
     return code_clean(word, data_width(width(table_index)));
   endfunction
 
@@ -630,7 +632,8 @@ task automatic scenario_ecc();
   end
 
   // Let the scrub poison the lost store words that no read met, which reports
-  // each once more, then expect every planted word to hold a codeword
+  // each once more, then expect every planted word to hold a codeword or the
+  // link poison
   scrub_two_passes();
   for (int i = 0; i < plants.size(); i++) begin
     if (plants[i].bits == 2 && !plant_clean(plants[i].port, plants[i].table_index, plants[i].address))
