@@ -2196,9 +2196,10 @@ all zeros (a valid codeword with length zero) and, if the link word was the bad
 one, the link poison. The scrub's report is counted and logged but does not
 flush the slice.
 
-The link poison is the zero link with its overall parity bit and its first
-Hamming check bit inverted, so that its code is uncorrectable, and with both
-spare bits of the link column set. As the column's 20 bits it reads 0xE1000.
+The link poison is the zero link with its two highest Hamming check bits
+inverted, so that its code is uncorrectable, and with both spare bits of the
+link column set. As the column's 20 bits it reads 0xD8000. Its syndrome names
+no bit, so a reader that corrects it anyway gets the zero link.
 Every other write of a link clears the spare bits. The poison differs from
 every good link word in at least four bits, so it is still recognised after a
 single upset, and a word with two upsets is never taken for a good link or for

@@ -239,13 +239,14 @@ module desc_store
   localparam int LINK_WIDE_W = 4 * LINK_SLICES;
   localparam int MARK_W      = LINK_WIDE_W - LINK_CODE_W;
 
-  // Poison word of a lost link, in the code bits the zero link with its
-  // overall parity and first Hamming check inverted, which every reader finds
-  // uncorrectable, and in the spare bits a mark. It lies four bits from every
-  // good word with clear spare bits, so a single upset still leaves it
-  // recognised.
-  localparam logic [LINK_CODE_W-1:0] POISON_CODE = LINK_CODE_W'(1) << (LINK_CODE_W - 1)
-                                                   | LINK_CODE_W'(1) << NODE_W;
+  // Poison word of a lost link, in the code bits the zero link with its two
+  // highest Hamming checks inverted, which every reader finds uncorrectable,
+  // and in the spare bits a mark. It lies four bits from every good word with
+  // clear spare bits, so a single upset still leaves it recognised. The two
+  // checks keep the overall parity, the deepest bit of the write data, clear
+  // of the poison, and their syndrome names no bit, so a correction of the
+  // word still gives the zero link.
+  localparam logic [LINK_CODE_W-1:0] POISON_CODE = LINK_CODE_W'(3) << (LINK_CODE_W - 3);
   localparam logic [LINK_WIDE_W-1:0] POISON_WORD = {{MARK_W{1'b1}}, POISON_CODE};
 
   if (MARK_W != 2) begin : g_mark_check

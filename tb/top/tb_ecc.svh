@@ -157,7 +157,7 @@ for (genvar p = 0; p < 4; p++) begin : g_ecc
              && code_clean(128'({word[53:49], word[9:0]}), olt_pkg::QNT_W);
     // A lost store link holds the scrub's poison, which is no codeword
     if (table_index == TABLE_LINK)
-      return word[19:18] == 2'b00 && code_clean(word, olt_pkg::NODE_W) || word == 128'hE1000;
+      return word[19:18] == 2'b00 && code_clean(word, olt_pkg::NODE_W) || word == 128'hD8000;
     return code_clean(word, data_width(width(table_index)));
   endfunction
 

@@ -544,7 +544,7 @@ module tb_scrub;
     for (int i = 0; i < plant_table.size(); i++) begin
       string name;
       name = word_name(plant_table[i], plant_address[i]);
-      poison = plant_table[i] == ECC_STORE_LINK ? 128'hE1000 : '0;
+      poison = plant_table[i] == ECC_STORE_LINK ? 128'hD8000 : '0;
       if (!uncorrectable.exists(name)) fail($sformatf("word %s not reported uncorrectable", name));
       if (plant_table[i] == ECC_STORE_DESC || plant_table[i] == ECC_STORE_LINK) begin
         if (stored_word(plant_table[i], plant_address[i]) != poison)

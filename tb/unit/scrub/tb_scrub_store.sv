@@ -7,9 +7,9 @@ module tb_scrub_store;
   localparam int DESC_WORD_W = 54;
   localparam int LINK_WORD_W = 20;
 
-  // Lost link as the scrub writes it, the zero link with its overall parity
-  // and first Hamming check inverted and both spare bits set
-  localparam logic [LINK_WORD_W-1:0] POISON = 20'hE1000;
+  // Lost link as the scrub writes it, the zero link with its two highest
+  // Hamming checks inverted and both spare bits set
+  localparam logic [LINK_WORD_W-1:0] POISON = 20'hD8000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
