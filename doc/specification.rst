@@ -2242,8 +2242,9 @@ list that reaches a node poisoned while it was on the list fetches the poison,
 and the report flushes the slice, because the rest of that list is lost. The
 fetched link lands on the list a cycle before the report and can reach its
 head no earlier than a cycle after it, and enqueue takes no node after the
-report's cycle, so no queued node is handed out. The chase ignores the poison because it meets a poisoned link only
-at a tail allocated after the poison, whose link it never uses.
+report's cycle, so no queued node is handed out. The chase ignores the poison
+because it meets a poisoned link only at a tail allocated after the poison,
+whose link it never uses.
 
 A poisoned node that no list reaches, in the recycle buffer or above the
 initialization counter after a flush, is allocated as usual. Its descriptor is
