@@ -62,6 +62,7 @@ module tb_scrub;
   logic              pool_empty;
   logic              enq_free_en;
   logic [NODE_W-1:0] enq_free_node;
+  logic              shadow_wr_claim;
   logic              shadow_wr_en;
   logic [LLID_W-1:0] shadow_wr_llid;
   logic [CNT_W-1:0]  shadow_wr_cnt;
@@ -174,7 +175,8 @@ module tb_scrub;
     .st_wr_cancel    (st_wr_cancel),
     .alloc_valid (alloc_valid), .alloc_node (alloc_node), .alloc_take (alloc_take),
     .pool_empty (pool_empty), .free_en (enq_free_en), .free_node (enq_free_node),
-    .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
+    .shadow_wr_claim (shadow_wr_claim), .shadow_wr_en (shadow_wr_en),
+    .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .join_valid (join_valid), .join_entry (join_entry),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),
@@ -238,7 +240,8 @@ module tb_scrub;
     .outcome_round (outcome_round), .current_round (current_round),
     .current_single (current_single), .round_advance (round_advance),
     .ring_count (ring_count),
-    .shadow_wr_en (shadow_wr_en), .shadow_wr_llid (shadow_wr_llid),
+    .shadow_wr_claim (shadow_wr_claim), .shadow_wr_en (shadow_wr_en),
+    .shadow_wr_llid (shadow_wr_llid),
     .shadow_wr_cnt (shadow_wr_cnt), .shadow_wr_tail (shadow_wr_tail),
     .drain_valid (drain_valid), .drain_llid (drain_llid), .drain_cnt (drain_cnt),
     .rd_req (rd_req), .rd_follow (rd_follow), .rd_node (rd_node), .rd_gnt (rd_gnt),
