@@ -29,6 +29,7 @@ module chase
   output logic                 look_trusted [2],
   output logic [CONTEXT_W-1:0] look_context,
   output logic                 look_held,
+  output logic [2:0]           look_load,
   output logic                 context_free,
   input  logic [1:0]           take,
   input  logic [CONTEXT_W-1:0] take_context,
@@ -334,6 +335,9 @@ module chase
   // Keep each context's load, its returned descriptors plus its reads still
   // due, as a register of its own, so the credit need not add it up
   logic [2:0] load [CONTEXTS];
+
+  // Report the looked-up context's load past what the pass ahead takes
+  assign look_load = (look_hit && bound[look_index]) ? load[look_index] - 3'(taken_ahead) : '0;
 
   // Size the read credit
   // Each context's grant and target flags are found in parallel and picked

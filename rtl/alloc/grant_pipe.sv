@@ -131,6 +131,9 @@ module grant_pipe
   localparam int SUM_W        = 32;
   localparam logic [LEVEL_W-1:0] LEVEL_UNSHAPED = LEVEL_W'((32768 << FRACTION_W) - 1);
 
+  // Offer slots at the head of the scheduler's ring
+  localparam int OFFER_SLOTS = 3;
+
   typedef struct packed {
     logic [STAMP_W-1:0]      stamp;
     logic [LEVEL_HIGH_W-1:0] level_high;
@@ -683,6 +686,7 @@ module grant_pipe
   logic [NODE_W-1:0] s1_node;
   logic              s1_round_offer;
   logic              s1_alone;
+  logic              s1_few;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -702,6 +706,7 @@ module grant_pipe
     s1_kind         <= (s0_scan || !offer_valid) ? JOIN_NONE : offer.join_kind;
     s1_round_offer  <= offer_round;
     s1_alone        <= offer_alone;
+    s1_few          <= ring_count <= (LLID_W + 1)'(OFFER_SLOTS);
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -716,6 +721,7 @@ module grant_pipe
   logic [LLID_W-1:0]  s2_llid;
   logic               s3_valid;
   logic               s3_scan;
+  logic               s3_chase;
   logic [LLID_W-1:0]  s3_llid;
   entry_t             s3_entry;
   logic [ENTRY_P-1:0] s3_parity;
@@ -741,6 +747,8 @@ module grant_pipe
   logic               s3_round_known;
   logic               s3_round;
   logic               s3_weight_covers;
+  logic               s3_few;
+  logic               s3_spent;
   logic               s4_round_known;
   logic               s4_round;
 
@@ -952,6 +960,8 @@ module grant_pipe
   logic                s2_round_known;
   logic                s2_round;
   logic                s2_alone;
+  logic                s2_few;
+  logic                s2_chased_two;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -1014,6 +1024,8 @@ module grant_pipe
     s2_round_known   <= s1_round_known || (s1_valid && !s1_scan && !s1_merge);
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
     s2_alone         <= s1_alone;
+    s2_few           <= s1_few;
+    s2_chased_two    <= s1_valid && s3_chase && s3_llid == s1_llid;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1712,6 +1724,7 @@ module grant_pipe
   logic                 look_trusted [2];
   logic [CONTEXT_W-1:0] look_context;
   logic                 look_held;
+  logic [2:0]           look_load;
   logic                 context_free;
   logic [1:0]           take;
   entry_t               entry_next;
@@ -1849,17 +1862,36 @@ module grant_pipe
   assign park_by[2] = !bucket_above[2] && !queued_2;
   assign park_now   = s2_offer && active && !parked_skip && !event_seen && park_by[granted];
 
+  // Keep a spent LLID in its slot while it holds more than its cache
+  // A spent offer on a ring no longer than the offer slots reports STAY, since
+  // its LLID has read ahead and nobody waits behind it. An LLID may still hold
+  // four descriptors when more LLIDs join, and its spent offers then report
+  // STAY until its grants bring it down to its cache, so that it never leaves
+  // a context behind for a whole turn of the ring. The context's load lags
+  // the requests of the two passes ahead, so an offer right behind a request
+  // for its LLID also reports STAY and leaves the count to its next offer.
+  logic [2:0] held;
+  logic       held_over_by [3];
+
+  always_comb begin
+    held = 3'(head_valid) + 3'(second_valid) + look_load;
+    for (int k = 0; k < 3; k++)
+      held_over_by[k] = held > 3'(2 + k) || s2_ahead || s2_chased_two;
+  end
+
   // Form the outcome for each grant count too, so that the count is the last select
   outcome_e outcome_by [3];
+  logic     spent_by [3];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
+      spent_by[k] = !current || !positive_by[k]
+                    || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free);
       if (!s2_merge && queued_by[k])
         outcome_by[k] = OUT_DRAINED;
       else if (s2_offer && park_by[k])
         outcome_by[k] = OUT_PARKED;
-      else if (!current || !positive_by[k]
-               || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free))
+      else if (spent_by[k] && !s2_few && !held_over_by[k])
         outcome_by[k] = OUT_SPENT;
       else
         outcome_by[k] = OUT_STAY;
@@ -1970,7 +2002,6 @@ module grant_pipe
   assign scan_deq_cnt = s2_bad ? entry_fixed.deq_cnt : s2_entry.deq_cnt;
 
   // S3 registers
-  logic              s3_chase;
   logic [CNT_W-1:0]  s3_enq_cnt;
   logic [NODE_W-1:0] s3_tail;
   logic              s3_shadow_fix;
@@ -2034,6 +2065,8 @@ module grant_pipe
 
     s3_llid   <= s2_llid;
     s3_weight_covers <= covers(s2_weight, '1);
+    s3_few    <= s2_few;
+    s3_spent  <= spent_by[granted];
     s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
@@ -2328,18 +2361,19 @@ module grant_pipe
   end
 
   // S3: limit the reads to what the LLID surely takes
-  // Hold no more than the two cache entries plus the grants still due before
-  // the deficit is spent, so that one merge slot empties the context of an LLID
-  // that has left the offer slots. An LLID offered again in the next cycle
-  // because it is alone on the ring never leaves. One offered again as the
-  // last LLID of the current round, while another waits, grants before it
-  // spends, and its spend starts the next round. A weight above the largest
-  // frame leaves its deficit above zero there, and it keeps its slot, so it
-  // grants again before it can leave. The pass must leave the counts as they
-  // were, so that the counts read here include it. With nothing cached, a
-  // deficit above the largest frame covers whichever head comes next. A
-  // shaped LLID is limited by its bucket in the same way, and the lower limit
-  // applies.
+  // An LLID that leaves the offer slots must hold no more than its two cache
+  // entries, so that one merge slot empties its context. On a ring no longer
+  // than the offer slots nobody rotates, so every LLID reads four ahead. On a
+  // longer ring an LLID holds the cache plus the grants still due before it
+  // can leave: none once spent, one while its deficit is above zero, and two
+  // while the deficit covers the cached head, or the largest frame with
+  // nothing cached. An LLID alone on the ring never leaves. One offered again
+  // as the last LLID of the current round, while another waits, spends into
+  // the next round and keeps its slot, and a weight above the largest frame
+  // leaves its deficit above zero there, so it grants again before it can
+  // leave. The pass must leave the counts as they were, so that the counts
+  // read here include it. A shaped LLID is limited by its bucket in the same
+  // way, and the lower limit applies.
   logic       last_in_round;
   logic [2:0] deficit_limit;
   logic [2:0] bucket_limit;
@@ -2349,9 +2383,9 @@ module grant_pipe
                          && !s3_enter_current && s3_weight_covers;
 
   always_comb begin
-    if (s2_ahead && !s2_merge && (s2_alone || last_in_round))
+    if (s3_few || (s2_ahead && !s2_merge && (s2_alone || last_in_round)))
       deficit_limit = 3'd4;
-    else if (outcome == OUT_SPENT)
+    else if (outcome == OUT_SPENT || s3_spent)
       deficit_limit = 3'd2;
     else if (s3_entry.head_valid ? s3_covers : covers(s3_entry.deficit, '1))
       deficit_limit = 3'd4;
@@ -2424,6 +2458,7 @@ module grant_pipe
     .look_trusted   (look_trusted),
     .look_context   (look_context),
     .look_held      (look_held),
+    .look_load      (look_load),
     .context_free   (context_free),
     .take           (s3_take),
     .take_context   (s3_take_context),

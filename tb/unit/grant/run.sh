@@ -55,7 +55,7 @@ run_scenario() {
   done
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" "$seed_arg" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|ringflip|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|rotation|ringflip|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -99,9 +99,21 @@ run_scenario pair-8-8-1 PASS +llids=8 +heavy=8 +light=1
 run_scenario pair-4-64-2 PASS +llids=4 +heavy=64 +light=2
 run_scenario pair-16-2-2 PASS +llids=16 +heavy=2 +light=2
 run_scenario pair-2-1023-1 PASS +llids=2 +heavy=1023 +light=1
-# Known miss: two LLIDs at the reset weight stay below 40 M/s, because a spent
-# LLID that keeps its slot is held to its two cached descriptors
-run_scenario pair-2-2-2 FAIL +llids=2 +heavy=2 +light=2
+run_scenario pair-2-2-2 PASS +llids=2 +heavy=2 +light=2
+run_scenario pair-2-1-1 PASS +llids=2 +heavy=1 +light=1
+run_scenario pair-2-4-4 PASS +llids=2 +heavy=4 +light=4
+run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
+
+# Grow the ring past the offer slots while two LLIDs hold four descriptors,
+# and none of them may rotate out holding more than its cache
+run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
+run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
+
+# Known miss: at the minimum weight, four to twelve backlogged LLIDs of 64-byte
+# frames stay below 40 M/s, because each visit's third frame is read only
+# after its first offer and arrives two offers later
+run_scenario pair-4-1-1 FAIL +llids=4 +heavy=1 +light=1
+run_scenario pair-8-1-1 FAIL +llids=8 +heavy=1 +light=1
 
 # Flip the round bit of a ring entry, and the port must grant again within a turn
 run_scenario ringflip-1 PASS +seed=1

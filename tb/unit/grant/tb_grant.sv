@@ -703,6 +703,7 @@ module tb_grant;
   int pair_grants [2] = '{0, 0};
   int pair_llids = 2;
   int pair_offers = 0;
+  int pair_joiners = 0;
   int     flip_period = -1;
   int     flip_llid = -1;
   int     window_grants [8] = '{default: 0};
@@ -805,6 +806,13 @@ module tb_grant;
             waiting = expected[l].size();
             foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
             if (waiting < 600 / pair_llids) arrivals.push_back('{llid: l, length: 64});
+          end
+
+          // Send two short-lived LLIDs at once, so that the ring outgrows the offer slots
+          if (pair_joiners > 0 && period % 48 == 0) begin
+            int first;
+            first = 40 + 2 * ((period / 48) % pair_joiners);
+            for (int l = first; l < first + 2; l++) repeat (2) arrivals.push_back('{llid: l, length: 64});
           end
         end
       end
@@ -1573,6 +1581,7 @@ module tb_grant;
         void'($value$plusargs("heavy=%d", pair_weight[0]));
         void'($value$plusargs("light=%d", pair_weight[1]));
         void'($value$plusargs("llids=%d", pair_llids));
+        void'($value$plusargs("joiners=%d", pair_joiners));
         measure_start = 3000;
         measure_end   = 13000;
         run_cycles    = 13000;
@@ -1841,6 +1850,51 @@ module tb_grant;
           fail($sformatf("llid %0d written parked outside the calendar", llid));
         if (!stored_parked[llid] && park_state[llid] == AWAY_PARKED)
           fail($sformatf("llid %0d written unparked while in the calendar", llid));
+      end
+    end
+  end
+
+  // Check that an LLID leaves the offer slots holding no more than its cache
+  // Its context grows to the credit registered last cycle, then loses what
+  // this pass takes into the cache, and this pass's request sizes it again.
+  int rotations = 0;
+  int rotations_over = 0;
+  int rotation_most = 0;
+
+  initial if ($test$plusargs("unkept")) force u_grant.held = '0;
+
+  always @(posedge clk) begin
+    if (!rst && started && !flushing && u_scheduler.rotate_out) begin
+      int llid;
+      int cached;
+      int ahead;
+      int taken;
+
+      llid   = int'(u_scheduler.rotate_entry.llid);
+      cached = int'(u_grant.s3_entry.head_valid) + int'(u_grant.s3_entry.second_valid);
+      ahead  = 0;
+      taken  = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (u_grant.u_chase.bound[k] && int'(u_grant.u_chase.owner[k]) == llid) begin
+          ahead = int'(u_grant.u_chase.load[k]);
+          if (int'(u_grant.u_chase.take_context) == k) taken = int'(u_grant.u_chase.take);
+        end
+      end
+      if (u_grant.u_chase.credit_valid && int'(u_grant.u_chase.credit_llid) == llid
+          && int'(u_grant.u_chase.credit_room) > ahead)
+        ahead = int'(u_grant.u_chase.credit_room);
+      ahead -= taken;
+      if (u_grant.u_chase.req_valid && int'(u_grant.u_chase.req_llid) == llid
+          && int'(u_grant.u_chase.request_room) > ahead)
+        ahead = int'(u_grant.u_chase.request_room);
+
+      rotations++;
+      if (cached + ahead > rotation_most) rotation_most = cached + ahead;
+      if (cached + ahead > 2) begin
+        rotations_over++;
+        if (rotations_over <= 5)
+          fail($sformatf("llid %0d rotates out holding %0d descriptors, %0d cached", llid,
+                         cached + ahead, cached));
       end
     end
   end
@@ -2349,6 +2403,8 @@ module tb_grant;
              parks, unparks, parked_most);
     $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d without the lost ones, %0d cycles past %0d and the lost",
              parks_seen, context_longest, context_net_longest, context_misses, CONTEXT_BOUND);
+    $display("rotation: %0d llids rotated out of the offer slots, at most %0d descriptors held, %0d above the cache",
+             rotations, rotation_most, rotations_over);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
              grants_total, fills_total, corrected_total, uncorrectable_total, errors);
     $display("%s %s", passed ? "PASS" : "FAIL", scenario);
