@@ -749,6 +749,7 @@ module grant_pipe
   logic               s3_weight_covers;
   logic               s3_few;
   logic               s3_spent;
+  logic               s3_far;
   logic               s4_round_known;
   logic               s4_round;
 
@@ -1025,7 +1026,7 @@ module grant_pipe
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
     s2_alone         <= s1_alone;
     s2_few           <= s1_few;
-    s2_chased_two    <= s1_valid && s3_chase && s3_llid == s1_llid;
+    s2_chased_two    <= s1_valid && s3_chase && s3_far && s3_llid == s1_llid;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1868,15 +1869,19 @@ module grant_pipe
   // four descriptors when more LLIDs join, and its spent offers then report
   // STAY until its grants bring it down to its cache, so that it never leaves
   // a context behind for a whole turn of the ring. The context's load lags
-  // the requests of the two passes ahead, so an offer right behind a request
-  // for its LLID also reports STAY and leaves the count to its next offer.
+  // the requests of the two passes ahead, so an offer right behind one of its
+  // LLID that may read past the cache also reports STAY and leaves the count
+  // to its next offer. Only a spent pass with a weight below the largest
+  // frame, away from a short ring, is known to stop at the cache.
   logic [2:0] held;
   logic       held_over_by [3];
+
+  assign s3_far = s3_few || !s3_spent || s3_weight_covers;
 
   always_comb begin
     held = 3'(head_valid) + 3'(second_valid) + look_load;
     for (int k = 0; k < 3; k++)
-      held_over_by[k] = held > 3'(2 + k) || s2_ahead || s2_chased_two;
+      held_over_by[k] = held > 3'(2 + k) || (s2_ahead && s3_far) || s2_chased_two;
   end
 
   // Form the outcome for each grant count too, so that the count is the last select
