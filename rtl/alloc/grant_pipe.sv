@@ -962,7 +962,8 @@ module grant_pipe
   logic                s2_round;
   logic                s2_alone;
   logic                s2_few;
-  logic                s2_chased_two;
+  logic                s2_chased_few;
+  logic                s2_chased_far;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -1026,7 +1027,8 @@ module grant_pipe
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
     s2_alone         <= s1_alone;
     s2_few           <= s1_few;
-    s2_chased_two    <= s1_valid && s3_chase && s3_far && s3_llid == s1_llid;
+    s2_chased_few    <= s1_valid && s3_chase && s3_few && s3_llid == s1_llid;
+    s2_chased_far    <= s1_valid && s3_chase && s3_far && s3_llid == s1_llid;
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1868,11 +1870,15 @@ module grant_pipe
   // its LLID has read ahead and nobody waits behind it. An LLID may still hold
   // four descriptors when more LLIDs join, and its spent offers then report
   // STAY until its grants bring it down to its cache, so that it never leaves
-  // a context behind for a whole turn of the ring. The context's load lags
-  // the requests of the two passes ahead, so an offer right behind one of its
-  // LLID that may read past the cache also reports STAY and leaves the count
-  // to its next offer. Only a spent pass with a weight below the largest
-  // frame, away from a short ring, is known to stop at the cache.
+  // a context behind for a whole turn of the ring.
+  //
+  // The context's load lags the requests of the two passes ahead, so an offer
+  // right behind one of its LLID leaves the count to its next offer when that
+  // pass may have read past the cache. A pass on a short ring may always have.
+  // A pass elsewhere read past the cache only for grants that its deficit
+  // still owed, so a spent offer behind it that granted has taken them, and
+  // only a stale re-offer that grants nothing must stay. Only a spent pass
+  // with a weight below the largest frame is known to stop at the cache.
   logic [2:0] held;
   logic       held_over_by [3];
 
@@ -1881,7 +1887,8 @@ module grant_pipe
   always_comb begin
     held = 3'(head_valid) + 3'(second_valid) + look_load;
     for (int k = 0; k < 3; k++)
-      held_over_by[k] = held > 3'(2 + k) || (s2_ahead && s3_far) || s2_chased_two;
+      held_over_by[k] = held > 3'(2 + k) || (s2_ahead && s3_few) || s2_chased_few
+                        || (k == 0 && ((s2_ahead && s3_far) || s2_chased_far));
   end
 
   // Form the outcome for each grant count too, so that the count is the last select
