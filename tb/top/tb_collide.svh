@@ -373,6 +373,12 @@ task automatic scenario_collide_scrub();
     bit more = 1'b0;
     for (int p = 0; p < 4; p++) if (collide_bins[p][BIN_SCRUB] < target) more = 1'b1;
     if (!more) break;
+
+    // Realign the channels of a port short of its bin every 50 us, because an
+    // LLID whose reads run ahead grants each channel as it opens, and channels
+    // that drift apart then rarely grant in one cycle
+    if (step % 5 == 4)
+      for (int p = 0; p < 4; p++) if (collide_bins[p][BIN_SCRUB] < target) align_channels(p);
     run_for(10.0, "collide_scrub");
   end
   for (int p = 0; p < 4; p++) scrub_aim[p] = -1;

@@ -197,6 +197,16 @@ task automatic scenario_backlog1();
   drain(200.0);
 endtask
 
+task automatic scenario_pair();
+  // Send two LLIDs at the reset weight, 40 to 100 bytes on ports 0 and 1 and 64 bytes on 2 and 3
+  for (int p = 0; p < 4; p++) begin
+    set_traffic(p, 40.0, 400 + 2 * p, 2, p < 2 ? 40 : 64, p < 2 ? 100 : 64);
+    traffic[p].llid_random = 1'b1;
+  end
+  measure_rates(10.0, long_run ? 2000.0 : 150.0, "pair");
+  drain(200.0);
+endtask
+
 task automatic scenario_drain();
   frame_t frame;
   longint peak [4];
@@ -588,6 +598,7 @@ task automatic run_scenario();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();
+    "pair":     scenario_pair();
     "drain":    scenario_drain();
     "fill25":   scenario_fill25();
     "idle":     scenario_idle();

@@ -50,6 +50,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | rate16 | 40 M/s of 64-byte frames over 16 LLIDs at weight 1 | delivered at least 98% of offered over 150 us, no drop |
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
 | backlog1 | 40 M/s of 64-byte frames on one LLID | as rate16 |
+| pair | 40 M/s over two LLIDs at the reset weight, each descriptor's LLID drawn at random, 40 to 100 bytes on ports 0 and 1 and 64 bytes on ports 2 and 3 | as rate16 |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
