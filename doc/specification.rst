@@ -467,8 +467,9 @@ their weights in a third EBR, whose words also hold each LLID's profile index
 (`Peak-rate shaping`_). A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
 tail when enqueue sends JOIN or REJOIN, rotates to the tail when its deficit is
-spent or it waits for the next round, leaves when it drains or parks, and joins
-the tail again when the calendar releases it, so it is on the ring at most once.
+spent or it waits for the next round (unless it keeps its slot, `Chase`_),
+leaves when it drains or parks, and joins the tail again when the calendar
+releases it, so it is on the ring at most once.
 
 The weight table is read in the cycle in which the offer is chosen, one cycle
 before S0. A weight write to the offered LLID in that same cycle is forwarded
@@ -494,6 +495,23 @@ every LLID at the minimum weight of 32 quanta, the two channels together carry
 at most 50 Gb/s / 64 bits = 781 M quanta/s of 8 bytes, which needs at most
 24.4 M visits/s, below the 56 M offers/s that the scheduler makes.
 
+A visit takes more than one offer, though. Each slot is offered once every
+four cycles, and a visit's first offer takes the two descriptors that the
+LLID cached while it waited. Their replacements are read after that offer and
+arrive about seven cycles later, so one or two offers of a visit grant
+nothing. At the reset weight of 64 quanta a visit holds six 64-byte frames
+(11 quanta each) in four or five offers, and 40 M/s needs at most
+40 / 6 x 5 = 33.3 M of the 56 M offers/s. On a ring no longer than the three
+offer slots no LLID rotates, so each reads four descriptors ahead and no offer
+waits for the chase (`Chase`_). With every backlogged LLID at a weight of 2
+or more, and at any weights on a ring of one to three LLIDs, the weight
+therefore never limits the port's rate. At the minimum weight of 32 quanta it
+does. A visit then holds three 64-byte frames in four offers, so 40 M/s needs
+53.3 M offers/s, and the offers to LLIDs that wait for the next round take
+the rest. Four to sixteen backlogged LLIDs of 64-byte frames at weight 1 get
+34 to 39.5 M/s (grant unit cases ``pair-4-1-1`` and ``pair-8-1-1``, run as
+known misses).
+
 The deficits follow rounds, so that backlogged LLIDs share the channels by
 their weights. An LLID grants only in the current round. The weight it gains
 when its deficit is spent belongs to the next round, where the LLID waits,
@@ -507,7 +525,8 @@ round to the offers in flight behind it.
 
 An offer to an LLID that waits for the next round grants nothing. Spent LLIDs
 rotate behind those not yet visited in the round, so the offer slots hold a
-waiting LLID only once two or fewer LLIDs are left in the current round. While
+waiting LLID only once two or fewer LLIDs are left in the current round, or
+while a spent LLID keeps its slot (`Chase`_). While
 two are left, each is still offered once every four cycles, as on a ring of
 two LLIDs. When one is left, the scheduler offers only that LLID, in every
 cycle, as it does an LLID alone on the ring, and the port grants at the rate
@@ -627,6 +646,9 @@ flight, to what the LLID will surely take.
 
    * - LLID at write-back
      - Descriptors held at most
+   * - on a ring of at most three LLIDs, the number of offer slots, when it
+       was offered
+     - 4
    * - offered again in the next cycle, because it is alone on the ring
      - 4
    * - offered again in the next cycle as the last LLID of the current round,
@@ -646,6 +668,37 @@ one merge slot. An LLID whose deficit is positive grants at least once more
 before it leaves, and at least twice when the deficit covers its head, so once
 it is spent, everything it holds fits in its cache. A limit only stops new
 reads and never cancels one already granted.
+
+A ring of at most three LLIDs fits in the offer slots, so none of them
+rotates, and each reads four ahead whatever its deficit. Held to their cache
+when spent, two LLIDs at the reset weight would get only 37.8 M/s of 64-byte
+frames. The ring count is taken as the offer enters S1, and a spent offer on
+such a ring reports STAY, because the scheduler would rotate its LLID if
+another LLID joined in the meantime. A spent offer also reports STAY, and its
+LLID keeps its slot, in two more cases:
+
+* The LLID holds more than its cache after the offer, counting the context's
+  load. This covers an LLID that read ahead on a short ring when the ring
+  then grew.
+* One of the two passes just ahead was of the same LLID and asked for reads
+  that the context's load does not show yet, and they may reach past the
+  cache. A pass on a short ring may always have reached past it. A pass on a
+  longer ring reached past it only for grants that its deficit still owed
+  (a spent pass with a weight below the largest frame stops at the cache),
+  so a spent offer behind it that granted has taken them, and only one that
+  granted nothing stays. The LLID's next offer, at least four cycles later,
+  counts the reads.
+
+Such an LLID waits in its slot, offered without a grant, until its round
+comes, and then grants what it holds. An LLID reads beyond its cache while
+spent only on a ring that fits in the slots. From then on the queue takes
+only joins, whose round is fixed at their first offer, and rotated LLIDs of
+the next round, so every LLID counted in the current round is in a slot and
+the round still ends. The second case keeps the last LLID of a round, whose
+re-offers run back to back, and covers a re-offer made on a stale decision
+that finds the LLID waiting. Should the slots ever hold only waiting LLIDs
+while an LLID of the current round is queued, the restart of the rounds
+after a whole turn without a current offer (`Scheduler`_) ends that round.
 
 The last LLID of the current round also grants at least once more, and its
 spend then starts the next round. A weight of 32 counts 1,024 quanta, more

@@ -109,7 +109,7 @@ run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
 run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
 run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
 
-# Known miss: at the minimum weight, four to twelve backlogged LLIDs of 64-byte
+# Known miss: at the minimum weight, four to sixteen backlogged LLIDs of 64-byte
 # frames stay below 40 M/s, because each visit's third frame is read only
 # after its first offer and arrives two offers later
 run_scenario pair-4-1-1 FAIL +llids=4 +heavy=1 +light=1

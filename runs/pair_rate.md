@@ -1,0 +1,77 @@
+# Two LLIDs at the reset weight
+
+With two backlogged LLIDs at the reset weight of 2, a port granted 37.76 M/s of 64-byte frames in the grant unit and 37.4 to 37.9 M/s at the top level, so the queues grew without bound at 40 M/s. The cause is the read limit of a spent LLID (*Design review*, D4). A spent offer was held to its two cached descriptors, so that one merge slot empties the chase context of an LLID that rotates out of the offer slots. On a ring of two LLIDs nobody rotates, though, and each new round found both LLIDs with two descriptors and their next reads seven cycles away.
+
+## Fix
+
+A ring of at most three LLIDs fits in the three offer slots. Its LLIDs now read four descriptors ahead whatever their deficit, and their spent offers report STAY, because the ring count is taken as the offer enters S1 and an LLID that joins in between would otherwise let the scheduler rotate a spent LLID. Two more cases keep a spent LLID in its slot on a longer ring. The first is an LLID that still holds more than its cache, counted from the chase context's load, which the chase now reports to S2. The first covers an LLID that read ahead on a short ring when the ring then grew. The second is a spent offer right behind a pass of the same LLID whose reads the load does not show yet: any such offer behind a pass on a short ring, and one that granted nothing behind a pass elsewhere, such as a stale re-offer of the last LLID of a round. The S3 read limit only gains two registers, the short-ring flag and the spent flag from S2, and the keep conditions are formed in S2 beside the outcome.
+
+The grant unit bench now checks every rotation out of the offer slots. It adds up the LLID's cache, its context's load, the credit registered in the last cycle and the request of the rotating pass, and fails if they exceed two. On the RTL before the fix the check finds one such rotation of 20,104 in the shape case, a stale re-offer that held three descriptors.
+
+## Grant unit
+
+Seed 1, `tb/unit/grant/run.sh`, before at d141357 and after at dcf670a. The rates are granted descriptors over 10,000 cycles with every measured LLID backlogged.
+
+| Case | LLIDs and weights | Before, M/s | After, M/s |
+|---|---|---|---|
+| pair-2-2-2 | 2 at 2 | 37.76 | 48.26 |
+| pair-2-1-1 | 2 at 1 | 28.62 | 46.92 |
+| pair-2-4-4 | 2 at 4 | 42.34 | 48.93 |
+| pair-3-2-2 | 3 at 2 | 47.86 | 62.60 |
+| pair-2-1023-1 | 2 at 1,023 and 1 | 41.56 | 41.59 |
+| pair-4-64-2 | 4 at 64 and 2 | 42.72 | 42.72 |
+| pair-16-2-2 | 16 at 2 | 50.30 | 50.30 |
+| pair-4-1-1 | 4 at 1 | 35.80 | 35.59 |
+| pair-8-1-1 | 8 at 1 | 36.67 | 36.74 |
+| backlog1 | 1 | 41.61 | 41.61 |
+| backlog16, backlog64 | 16 and 64 | 50.73, 52.14 | 50.73, 52.14 |
+| rate16, rate1000 | 16 and 1,000, 40 M/s offered | 40.00, 40.00 | 40.00, 40.00 |
+
+The shares cases move by at most 0.001 of a share (weights 1 and 8 get 0.110 and 0.890 of 0.111 and 0.889), ringflip restarts within 27 to 28 cycles of its bound of 37, and the collide case makes 1,453 dual grants of one LLID against 1,495. The scrub suite's `same` comparison moves 637 of 157,819 grants by at most 8 cycles before and after, so its strict bound stays a known miss for the same reason as before.
+
+The new case pair-joiners sends two short-lived LLIDs every 48 cycles beside two backlogged LLIDs at weight 2, so the ring grows past the offer slots while both hold four descriptors. It passes with 379 rotations, none above the cache. pair-joiners-unkept forces the held count to zero, and the check then fails it with 214 of 717 rotations above the cache.
+
+## Minimum weight
+
+At weight 1 a visit holds three 64-byte frames in about four offers, and four to 16 backlogged LLIDs stay below 40 M/s before and after the fix (6, 12 and 24 LLIDs get 37.13, 39.07 and 40.11 M/s after it).
+
+| LLIDs at weight 1 | 4 | 5 | 8 | 16 | 32 | 64 |
+|---|---|---|---|---|---|---|
+| Before, M/s | 35.80 | 34.30 | 36.67 | 39.51 | 40.42 | 41.39 |
+| After, M/s | 35.59 | 34.41 | 36.74 | 39.51 | 40.42 | 41.39 |
+
+pair-4-1-1 and pair-8-1-1 run as known misses. The version of 68c9af5, which kept every spent offer behind a pass of the same LLID, cost 0.3 to 0.5 M/s here on seeds 1 to 3 (39.10 and 39.87 M/s with 16 and 32 LLIDs on seed 1), and dcf670a keeps only an offer that granted nothing.
+
+## Top level
+
+The new scenario pair sends 40 M/s over two LLIDs at the reset weight, each descriptor's LLID drawn at random, 40 to 100 bytes on ports 0 and 1 and 64 bytes on ports 2 and 3.
+
+| Port | Before, delivered M/s | Waiting | After, delivered M/s | Waiting |
+|---|---|---|---|---|
+| 0 | 37.83 | 379 | 39.84 | 48 |
+| 1 | 37.87 | 367 | 40.01 | 27 |
+| 2 | 37.49 | 433 | 39.87 | 69 |
+| 3 | 37.42 | 424 | 39.83 | 56 |
+
+Each port offered 39.99 M/s over 150 us. The before run takes the RTL of d141357 through `TB_DUT_FILES`.
+
+collide_scrub first failed on the fix, because port 2 reached only 91 of its 100 dual grants with a scrub in flight in 40 steps (333 dual grants in all, against 467 before). An LLID whose reads run ahead grants each channel as it opens, so channels that have drifted apart rarely grant in one cycle. The scenario now realigns the channels of a port short of its bin every 50 us, as collide01 does, and passes with 1,116 dual grants on port 2. The CI set then passes 38 of 38 scenarios at dcf670a.
+
+## Out of context
+
+`flow/ooc/run_ooc.sh grant_pipe clk 100` with the common files and `rtl/alloc/*.sv`:
+
+| Seed | Before | After |
+|---|---|---|
+| 1 | 94.48 | 95.28 |
+| 2 | 95.59 | 96.22 |
+
+Before, the worst path on seed 1 ran from the S3 node pick into the dequeue table's write data (10.58 ns). After, it runs from the shadow count through the drained and keep terms into the outcome register (10.49 ns), which gained one LUT level. Counted with `flow/ooc/lut_depth.py` in the synthesized netlists, the chase credit registers behind the read limit stay at 10 levels, the outcome register goes from 10 to 11, and the deepest path in the unit stays at 11. The unit has 5,334 LUT4 and 2,766 flops against 5,339 and 2,760.
+
+## Models
+
+The Murphi models were not changed. They fix the look-ahead at three for every outcome and hold two LLIDs, a ring that fits in the slots, so they neither carry the deficit limits nor let a ring grow past the slots, and they already let a spent LLID read ahead. The keep rule is therefore checked only by the grant unit bench. `model/run.sh` passes them at their recorded sizes, though only with the threads shown, because the machine was loaded: handoff with 3,177,794 states in 297 s on one thread, grant_pipe with 1,541,906 in 187 s and grant_park with 1,219,760 in 216 s on four, and grant_last with 303,498 in 115 s on two. On two threads grant_pipe and grant_park first ran past the limit of 300 s.
+
+## Not run
+
+Full-device place and route (`make pnr-seeds`), the full-length rate runs and the top-level runs on other seeds were not run. The out-of-context figures cover two seeds only.
