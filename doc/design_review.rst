@@ -534,8 +534,9 @@ share the channels by weight, and each free list holds its first three nodes
 and follows its links ahead of the pops. A reviewer who had no part in either
 change worked cases through *Specification* (Scheduler, Grant pipeline,
 Descriptor store and free list, Scrub) and the RTL, and showed four faults in
-simulation. D1 and D2 came from the rounds and are fixed. D3 and D4 predate
-both changes and stand in the README's known issues. Among the cases that
+simulation. D1 and D2 came from the rounds, and D3 and D4 predate both
+changes. All four are fixed, D4 except at the minimum weight, which stands in
+the README's known issues. Among the cases that
 showed no fault were round forwarding to the offers in flight, a round
 count reaching zero with offers in flight, JOIN, REJOIN and RELEASE meeting
 a drain or a park, flushes and resets mid-round, weight writes mid-round,
@@ -587,17 +588,39 @@ against pushes, syndromes on followed links and pool resets mid-walk.
        word for node 0. On a node of a threaded free list the list then
        follows that link and hands out node 0 while it is queued.
      - high, after a double-bit upset
-     - None yet. The write-back should give a word with a detectable double
-       error, so that the next reader flushes the slice.
-     - ``tb/unit/enq/tb_poison.sv`` shows the fault, and the enqueue suite
-       runs it as a known miss.
+     - The scrub writes a lost link as the link poison, the zero link with its
+       two highest Hamming check bits inverted and both spare bits of the
+       link column set. It is uncorrectable, still recognized after one more
+       upset, and never taken for a good link. A free-list fetch that meets
+       it reports an uncorrectable word, which flushes the slice before the
+       link can reach the list's head, and enqueue takes no node from the
+       cycle it sees the report. The chase ignores the poison, which it meets
+       only at a tail allocated after the poison, and a later scrub pass does
+       not report it again.
+     - Enqueue unit case ``poison``: the flush is asked for the poisoned node,
+       no held node is handed out and free plus held is 4,096 in every cycle,
+       with a second pass, a reused tail and one more upset; it must catch a
+       planted zero-link write-back. Scrub unit cases ``store_double``,
+       ``store_poison`` and ``double``. Top-level scenario ``scrub_link``,
+       which fails on the zero link (node 0 handed out while queued).
    * - D4
      - Two backlogged LLIDs at the reset weight of 2 with 64-byte frames get
        36.65 M/s granted, against 38.95 M/s before the rounds, because a
        spent LLID is held to its two cached descriptors even when it keeps
        its slot.
      - high by the rate rule
-     - Partly. The D2 fix brings it to 37.76 M/s (39.52 without store
-       denials). Letting the chase read ahead of a spent LLID that does not
-       rotate was not built.
-     - Grant unit case ``pair-2-2-2``, run as a known miss.
+     - A ring of at most three LLIDs fits in the offer slots, so none of them
+       rotates. Each reads four descriptors ahead whatever its deficit, and
+       its spent offers report STAY. On a longer ring a spent LLID keeps its
+       slot while it holds more than its cache, counted from the chase
+       context's load, and when its offer granted nothing right behind a pass
+       of the same LLID whose reads the load does not show yet. Four to 16
+       backlogged LLIDs at weight 1 still get 34.4 to 39.5 M/s of 64-byte
+       frames, as before the fix.
+     - Grant unit cases ``pair-2-2-2``, ``pair-2-1-1``, ``pair-2-4-4`` and
+       ``pair-3-2-2``, each passing only at 40 M/s granted (46.92 to 62.60
+       seen), and ``pair-joiners`` with the check that no LLID rotates out
+       holding more than its cache, which ``pair-joiners-unkept`` must fail.
+       Top-level scenarios ``rate2`` and ``rate2_64`` (40 M/s and a level
+       queue), which fail before the fix. ``pair-4-1-1`` and ``pair-8-1-1``
+       run as known misses.

@@ -53,7 +53,7 @@ The new scenario pair sends 40 M/s over two LLIDs at the reset weight, each desc
 | 2 | 37.49 | 433 | 39.87 | 69 |
 | 3 | 37.42 | 424 | 39.83 | 56 |
 
-Each port offered 39.99 M/s over 150 us. The before run takes the RTL of d141357 through `TB_DUT_FILES`.
+Each port offered 39.99 M/s over 150 us. The before run takes the RTL of d141357 through `TB_DUT_FILES`. The scenario ran on the fix's own branch only. At the merge into main (f3fdc2c) it was left out, because the scenarios rate2 and rate2_64, written from the specification apart from the fix, send the same traffic and also bound the growth of the waiting descriptors.
 
 collide_scrub first failed on the fix, because port 2 reached only 91 of its 100 dual grants with a scrub in flight in 40 steps (333 dual grants in all, against 467 before). An LLID whose reads run ahead grants each channel as it opens, so channels that have drifted apart rarely grant in one cycle. The scenario now realigns the channels of a port short of its bin every 50 us, as collide01 does, and passes with 1,116 dual grants on port 2. The CI set then passes 38 of 38 scenarios at dcf670a.
 
