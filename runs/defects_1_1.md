@@ -262,3 +262,42 @@ Every clock is met on all four seeds of 80374fe, with no hold violation and
 LUT4 and 31,531 flip-flops (51,369 and 31,771 on d1a2173), and the placement
 70,206 TRELLIS_COMB (83.9 %). The enqueue and grant unit suites and the
 top-level CI set (37 passed) pass on it.
+
+## The link poison
+
+The scrub wrote an uncorrectable store link back as zeros, a valid link to
+node 0, without a flush (*Design review*, D3). Once traffic has recycled
+nodes, the free lists run through the links of free nodes, so a list that
+reached the poisoned node followed the zero link and handed out node 0 while
+it was queued.
+
+The write-back now gives the link poison: the zero link with its two highest
+Hamming check bits inverted, and both spare bits of the link column set
+(0xD8000 as the column's 20 bits). The code is uncorrectable, one more upset
+still leaves it recognizable, and no two upsets turn a good link into it or
+it into a good link. A free-list fetch that meets it reports an uncorrectable
+word. The slice registers the store's report, and enqueue takes no node from
+the cycle it sees the report, while the fetched link reaches the list's head
+a cycle after the report at the earliest. The chase ignores the poison,
+because it meets one only at a tail allocated after the poison, and a later
+scrub pass does not report it again. The first version put the poison flag on
+the deepest write-data bit, which ended the critical path of the store out of
+context, and the flag now touches four bits of port A's write data.
+
+| Case | Before the fix (d141357) | After |
+|---|---|---|
+| enqueue unit `poison` | FAIL, 44 errors: node 0 handed out while held 40 times, no flush asked after 200 takes | PASS: flush asked for the poisoned node after 25 takes, 2 scrub reports, no held node handed out |
+| enqueue unit `poison` on a planted zero-link write-back | | caught |
+| top-level `scrub_link` (seed 1) | FAIL: the scrub reported node 3971, the list then handed out nodes 0, 9 and 1 while queued, 2.1 us into the held traffic | PASS on f6a60ee: 9,120 sent, 8,096 delivered, 1,024 counted drops, one flush, 0 reuses, model errors 0 |
+| store out of context, seeds 1 and 2 | 107.90, 105.26 MHz | 106.72, 104.56 MHz |
+
+The top-level scenario holds port 0 while 4,000 descriptors queue so that
+every node passes through the free lists, flips two bits of the link word of
+the node 32 deep on the list that does not hold node 0, sets SCRUB_INTERVAL
+to 1 until the scrub reports that word, and holds the port again at 40 M/s
+until the pool is full, checking every node from hand-out to free.
+
+The calendar's scrub also writes a lost link back as a valid zero word. It
+was left as it is, because the same report always flushes the slice and
+clears the calendar, and every insertion writes a link before it is
+followed.
