@@ -17,14 +17,14 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its thirty-seven CI scenarios,
+model's own tests, runs the top-level testbench on its forty CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
 known miss instead of failing CI, while its passing fails CI until the list is
-updated. Three unit cases run in the same way (`same_strict` in the scrub suite,
-`pair-2-2-2` in the grant suite and `poison` in the enqueue suite), each a
-fault listed in the known issues.
+updated. Three unit cases run in the same way (`same_strict` in the scrub
+suite, `pair-4-1-1` and `pair-8-1-1` in the grant suite), each a fault listed
+in the known issues.
 
 | Target | What it does |
 |---|---|
@@ -150,9 +150,8 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | A PLL that loses lock can cut a record block | The lanes' gearing is then held in reset, and the cut block reaches the MAC completed with zeros, whose CRC-8 still passes for about one cut block in 256. No scenario unlocks a PLL, so this path is checked only by its connections. |
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
 | Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
-| The scrub can put a zeroed link on a free list | The scrub rewrites an uncorrectable link word of a free node as zeros, a valid link to node 0, without a flush, and a list that reaches that node hands out node 0 while it is queued (*Design review*, D3). `tb_poison` shows it and runs in the enqueue suite as a known miss. Not changed. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| Two backlogged LLIDs at the reset weight stay below 40 M/s | With 64-byte frames two LLIDs at weight 2 are granted 37.76 M/s (38.95 before the rounds), because a spent LLID that keeps its slot is held to its two cached descriptors (*Design review*, D4). The grant unit case `pair-2-2-2` runs as a known miss. |
+| Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
 | `alloc_clk` margin | Seeds 3 and 4 of d1a2173 meet `alloc_clk` with 0.10 and 0.29 ns left. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
@@ -162,9 +161,14 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | Flip-flops and carry cells of the allocator and scheduler grow by more than a tenth | Against release 1.0, the largest slice's allocator and scheduler hold 4,217 flip-flops instead of 3,729 (+13.1 %) and 690 CCU2C instead of 622 (+10.9 %), and 244 TRELLIS_DPR16X4 instead of 144, while LUT4 fell from 8,933 to 7,566 and sites from 11,041 to 10,410. Most of the flip-flops are the grant pipeline's shaping stage registers (1,514 to 2,545 a slice) (`runs/release_1_1.md`). |
 | The coverage stages of release 1.1 and of d1a2173 failed on their reasons rule | Release 1.1 found six missed blocks without a written reason, and d1a2173 one, the reciprocal's division, whose missed block now starts a line earlier. The reasons were added after each run, and the tables rebuilt from the runs' data passed; neither stage was rerun (`runs/coverage.md`). |
 | The shaped model run assumes a release waits for the parked LLID's reads | The grant_park run releases a parked LLID only after its chase reads have landed, which keeps it inside its 300 s limit, and it checks only the read part of the context bound, not the merge request and merge slot that follow. The RTL's shortest time from a park to its release was not checked against this (`runs/model.md`). |
-| Out-of-context targets a third above the clock are not met by the slice | Before the field upgrade, the grant unit with its chase reached 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. The slice was not timed out of context on release 1.1. |
+| Out-of-context targets a third above the clock are not met by the slice | Before the field upgrade, the grant unit with its chase reached 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. The slice was not timed out of context on release 1.1, nor after the shadow claim of 80374fe took the ECC report off the fresh map's address. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | A lost store word found by a chase read is reported again by the scrub | The read flushes the slice at once, and the word stays in the RAM until the scrub poisons it, which raises `alarm_ecc` once more without a flush (*Specification*, Uncorrectable words). |
+| Limits of the link poison | A good store link with both spare bits upset is reported as uncorrectable by the chase or a free list and flushes the slice, and the poison with one spare bit upset does the same when the chase reads it at a reused tail. A spare bit upset on a good word is found and cleared only by the scrub. A queued tail whose unused link is lost still has its descriptor zeroed by the scrub, which cannot tell a tail from other nodes. The calendar's scrub still writes a lost link back as a valid zero word, which is never walked because the same report flushes the slice and clears the calendar (*Specification*, Uncorrectable words). |
+| The kept slot of a spent LLID is checked by the grant bench only | The Murphi models fix the look-ahead at three and hold two LLIDs, so they carry neither the read limits nor a ring that grows past the offer slots. The grant unit bench checks that no LLID rotates out of the slots holding more than its cache, and `pair-joiners-unkept` shows the check failing. For a stale re-offer the only backstop is the round restart. The outcome register of the grant unit gained a LUT level and is its worst path out of context on seed 1 of the fix (10.49 ns, `runs/pair_rate.md`). |
+| collide_scrub realigns its channels | LLIDs that read ahead grant each channel as it opens, so two channels that have drifted apart rarely grant one LLID in one cycle. The scenario now realigns the channels of a port short of its bin every 50 us, as collide01 does, to reach its 100 dual grants with a scrub in flight (1,116 on port 2, `runs/pair_rate.md`). |
+| Bounds of the new scenarios | rate2 and rate2_64 allow the waiting descriptors to grow by 82 over their window, a sum of buffer depths that was raised from 66 once, after a run at weight 32 showed the term for one visit of each LLID missing, and the bound holds only at the reset weight. scrub_link needs node 0 on a free list to place its upset, and fails as unplaceable otherwise. It raises Verilator's error limit in the cycle before a reuse, so that a fault reaches its summary. |
+| Missing ports in the unit benches are warnings | The unit benches build with `-Wno-fatal`, so a port added to a unit and not connected in a bench only warns. The scrub bench ran the grant pipeline without the new shadow claim until its cases failed and the port was connected. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On d1a2173 the shortest transfer has 0.36 ns of route beyond the skew, on seed 2, and on release 1.1 it had 0.13 ns, on seed 1. |

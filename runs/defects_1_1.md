@@ -301,3 +301,39 @@ The calendar's scrub also writes a lost link back as a valid zero word. It
 was left as it is, because the same report always flushes the slice and
 clears the calendar, and every insertion writes a link before it is
 followed.
+
+## Release run of f3fdc2c
+
+`make release JOBS=12 RELEASE_FLAGS=--keep-going` ran on a clean clone of
+f3fdc2c (the shadow claim, the link poison and the fix of D4) with an empty
+build folder and an empty HOME, in 4,333 s.
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 21 | |
+| unit | pass | 339 | 11 suites; known misses `same_strict`, `pair-4-1-1` and `pair-8-1-1` |
+| synth | pass | 580 | 51,261 LUT4, 5,555 CCU2C, 31,571 flip-flops, 208 DP16KD, 16 MULT18X18D |
+| tb | pass | 638 | 40 passed, 0 failed, no known miss |
+| hold-demo | pass | 2 | |
+| ooc-grant | fail | 130 | 94.49 MHz of 100 on seed 1 |
+| rates | pass | 788 | rate16, rate1000, backlog1 40.00 to 40.01 M/s on every port, drain 40.36 to 40.37 |
+| shaping-rates | fail | 1,009 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1; the other four pass |
+| coverage | pass | 1,511 | 3,752 of 3,865 lines, 97.1 % |
+| fourstate | pass | 1,635 | no unknown control output after reset |
+| pnr-seeds | fail | 2,277 | seeds 2 to 4 meet every clock, seed 1 misses `alloc_clk` |
+| bitstream | pass | 3 | seed 1 packs |
+| netlist-runs | pass | 3,663 | 14 scenarios, rate2 and rate2_64 among them, with stats failing only in its allowed racing reads; 26 left out |
+
+| Seed | `alloc_clk` MHz | Worst slice path | Hold | Crossings |
+|---|---|---|---|---|
+| 1 | 73.87 | port 2, profile read into `s1_mantissa` (13.54 ns) | 0 | 2,973 arcs, 26 crossings, 0 failures |
+| 2 | 75.92 | port 0, dequeue table write data (13.17 ns) | 0 | same |
+| 3 | 76.26 | port 0, dequeue table write data (13.11 ns) | 0 | same |
+| 4 | 75.22 | port 2, the scheduler's forwarding hit (13.30 ns) | 0 | same |
+
+On seed 1 the weight table's block RAM output (4.26 ns clock to output) went
+through the scheduler's forwarding select, 2.41 ns of route into the grant
+pipeline, its select between the pass and the host view, and the profile
+table's LUT RAM into `s1_mantissa`. On seed 4 the forwarding hit compared
+the landing LLID with an address chosen by the offer pick. rx_clk_r of seed 3
+reached 150.53 MHz.
