@@ -58,6 +58,9 @@ module grant_pipe
   input  logic [WEIGHT_W-1:0] weight,
   input  logic [PROFILE_W-1:0] pass_profile,
   input  logic [PROFILE_W-1:0] pass_index,
+  input  logic [PROFILE_W-1:0] pass_index_read,
+  input  logic [PROFILE_W-1:0] pass_index_written,
+  input  logic                pass_index_forward,
   input  logic                pass_index_bad,
   input  logic                rec_stall,
 
@@ -538,8 +541,16 @@ module grant_pipe
   // reads. This keeps the index check off the table's read address.
   logic s0_index_zeroed;
 
-  assign s0_pass         = s0_take || s0_merge || s0_scrub || s0_restamp;
-  assign profile_index   = s0_pass ? pass_index : view_index;
+  // Select the index from registers, so that the weight table's output
+  // reaches the profile table's read address through one LUT. The keeps
+  // stop synthesis from sharing the scheduler's forwarding select instead.
+  (* keep *) logic                 profile_from_ram;
+  (* keep *) logic [PROFILE_W-1:0] profile_other;
+
+  assign s0_pass          = s0_take || s0_merge || s0_scrub || s0_restamp;
+  assign profile_from_ram = s0_pass && !pass_index_forward;
+  assign profile_other    = s0_pass ? pass_index_written : view_index;
+  assign profile_index    = profile_from_ram ? pass_index_read : profile_other;
   assign s0_index_zeroed = s0_pass && pass_index_bad;
 
   profile_table u_profiles (

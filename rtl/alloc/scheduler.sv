@@ -35,6 +35,9 @@ module scheduler
   output logic [WEIGHT_W-1:0] weight,
   output logic [PROFILE_W-1:0] pass_profile,
   output logic [PROFILE_W-1:0] pass_index,
+  output logic [PROFILE_W-1:0] pass_index_read,
+  output logic [PROFILE_W-1:0] pass_index_written,
+  output logic                pass_index_forward,
   output logic                pass_index_bad,
   input  logic                weight_wr_en,
   input  logic [LLID_W-1:0]   weight_wr_llid,
@@ -468,9 +471,17 @@ module scheduler
   assign offer_next_llid = next_llid;
   assign read_llid       = offer_take ? next_llid : pass_llid;
 
+  // Compare the landing write with both addresses, so that the offer pick
+  // is the last select of the hit
+  logic hit_next;
+  logic hit_pass;
+
+  assign hit_next = landing_en && landing_llid == next_llid;
+  assign hit_pass = landing_en && landing_llid == pass_llid;
+
   always_ff @(posedge clk) begin
     word_read    <= weight_table[read_llid];
-    word_hit     <= landing_en && landing_llid == read_llid;
+    word_hit     <= offer_take ? hit_next : hit_pass;
     word_written <= word_landing;
   end
 
@@ -484,6 +495,12 @@ module scheduler
   assign index_good   = {word.parity_odd, word.parity_even} == index_parity(word.index);
   assign pass_profile   = index_good ? word.index : '0;
   assign pass_index     = word.index;
+
+  // Give the parts of the index apart too, so that the profile read can take
+  // the RAM's output through a single select
+  assign pass_index_read    = word_read.index;
+  assign pass_index_written = word_written.index;
+  assign pass_index_forward = word_hit;
   assign pass_index_bad = !index_good;
 
   always_ff @(posedge clk) begin

@@ -115,6 +115,9 @@ module port_slice
   logic              readback_parked;
   logic              readback_full;
   logic [PROFILE_W-1:0] pass_index;
+  logic [PROFILE_W-1:0] pass_index_read;
+  logic [PROFILE_W-1:0] pass_index_written;
+  logic              pass_index_forward;
   logic              pass_index_bad;
   logic              index_wr_en;
   logic [LLID_W-1:0] index_wr_llid;
@@ -478,6 +481,9 @@ module port_slice
     .pass_llid      (pass_llid),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
+    .pass_index_read (pass_index_read),
+    .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward),
     .pass_index_bad (pass_index_bad),
     .index_wr_en    (index_wr_en),
     .index_wr_llid  (index_wr_llid),
@@ -588,6 +594,9 @@ module port_slice
     .readback_parked  (readback_parked),
     .readback_full    (readback_full),
     .pass_index       (pass_index),
+    .pass_index_read  (pass_index_read),
+    .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward),
     .pass_index_bad   (pass_index_bad),
     .grant            (grant),
     .fill             (fill),

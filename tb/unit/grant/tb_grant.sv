@@ -86,6 +86,9 @@ module tb_grant;
   logic [28:0]       readback_level;
   logic              readback_full;
   logic [PROFILE_W-1:0] pass_index;
+  logic [PROFILE_W-1:0] pass_index_read;
+  logic [PROFILE_W-1:0] pass_index_written;
+  logic              pass_index_forward;
   logic              pass_index_bad;
   logic              profile_rate_wr = 1'b0;
   profile_t          profile_wr_data = '0;
@@ -196,6 +199,9 @@ module tb_grant;
     .readback_parked   (),
     .readback_full     (readback_full),
     .pass_index        (pass_index),
+    .pass_index_read   (pass_index_read),
+    .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward),
     .pass_index_bad    (pass_index_bad),
     .grant             (grant),
     .fill              (fill),
@@ -257,6 +263,9 @@ module tb_grant;
     .pass_llid      (pass_llid),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
+    .pass_index_read (pass_index_read),
+    .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward),
     .pass_index_bad (pass_index_bad),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),

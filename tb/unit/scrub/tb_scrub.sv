@@ -113,6 +113,9 @@ module tb_scrub;
   logic              index_landed;
   logic              pipe_hold;
   logic [PROFILE_W-1:0] pass_index;
+  logic [PROFILE_W-1:0] pass_index_read;
+  logic [PROFILE_W-1:0] pass_index_written;
+  logic              pass_index_forward;
   logic              pass_index_bad;
   logic [LLID_W:0]   ring_count;
   grant_t            grant [2];
@@ -223,6 +226,8 @@ module tb_scrub;
     .outcome_round (outcome_round),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
+    .pass_index_read (pass_index_read), .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward),
     .pass_index_bad (pass_index_bad),
     .weight_wr_en (1'b0), .weight_wr_llid ('0), .weight_wr_data ('0),
     .index_wr_en (1'b0), .index_wr_llid ('0), .index_wr_data ('0),
@@ -254,7 +259,9 @@ module tb_scrub;
     .pipe_hold (pipe_hold), .readback_start (1'b0), .readback_llid ('0),
     .readback_done (), .readback_done_llid (), .readback_index (), .readback_index_bad (),
     .readback_level (), .readback_stamp (), .readback_parked (), .readback_full (),
-    .pass_index (pass_index), .pass_index_bad (pass_index_bad),
+    .pass_index (pass_index),
+    .pass_index_read (pass_index_read), .pass_index_written (pass_index_written),
+    .pass_index_forward (pass_index_forward), .pass_index_bad (pass_index_bad),
     .grant (grant), .fill (fill), .horizon (horizon),
     .stat_grant_valid (), .stat_grant_llid (), .stat_grant_n (),
     .stat_drop_valid (), .stat_drop_llid (), .stat_drop_n (),
