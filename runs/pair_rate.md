@@ -75,3 +75,42 @@ The Murphi models were not changed. They fix the look-ahead at three for every o
 ## Not run
 
 Full-device place and route (`make pnr-seeds`), the full-length rate runs and the top-level runs on other seeds were not run. The out-of-context figures cover two seeds only.
+
+## Minimum weight: reads ahead before a visit
+
+A second attempt at the minimum weight sits on the branch `w1` at ac21ad9 and
+is not merged. In S2 the channels decide on the dequeue entry alone and the
+returned descriptors enter the cache after the grants, so a read started at a
+visit's first offer lands about seven cycles later, is taken in at the third
+offer and granted at the fourth. A visit of three frames at weight 1 thus ran
+as grant two, empty, take, grant one. On pair-4-1-1 at f3fdc2c only 3,208 of
+7,792 offers in the window granted, 3,626 found an empty cache and 955 went to
+LLIDs waiting for the next round.
+
+The branch keeps a waiting LLID other than a join in its slot with a positive
+deficit so that it reads ahead for its next visit, adds a fetch pass that
+starts a chase for the head of the ring queue or the entry behind it, and caps
+the contexts held for reads ahead at three. It also closes two gaps of the
+keep rule that backlog16 showed, among them an S1 lookup that missed a
+context allocated by the pass three ahead, which predates the branch.
+
+| Case (grant unit, seed 1) | f3fdc2c, M/s | ac21ad9, M/s |
+|---|---|---|
+| pair-4-1-1 | 35.59 | 42.31 |
+| 5 at weight 1 | 34.41 | 40.68 |
+| 6 at weight 1 | 37.13 | 40.29 |
+| pair-8-1-1 | 36.74 | 41.55 |
+| 12 at weight 1 | 39.07 | 41.84 |
+| 16 at weight 1 | 39.51 | 41.87 |
+| backlog16 | 50.73 | 52.66 |
+
+The grant unit (47 cases), the scrub suite, the top-level CI set (40
+scenarios) and the unit suites pass on the branch. It was not merged because
+the grant unit out of context fell from 95.28 and 96.22 MHz to 92.33 and
+92.16 MHz on seeds 1 and 2 (5,478 LUT4 against 5,334), on routes of 7.5 to
+8.2 ns of about 10.8 ns, and the full device was not placed with it, while
+the release needs `alloc_clk` on the committed seed. The branch also narrows
+the store's simulation check of reads of free nodes, because a read ahead can
+reach a lost link whose redo reads a node outside the queue before the flush,
+and the deadlock argument behind its context cap has no directed test. The
+Murphi models were not run on it.
