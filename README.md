@@ -73,35 +73,39 @@ node every cycle, COMMIT_LEAD and WINDOW writes reach both ends of a channel's
 window in the same cycle, LINK_STATUS drops the lock while a forwarded clock
 is stopped, and the crossing table's held rows name their registers. A review
 of the weighted rounds and the free-list look-ahead then showed four faults
-(*Design review*, D1 to D4). A flipped round bit no longer stops a port, and
-unequal weights no longer hold a port below 40 M/s; the other two predate the
-mends and run as known misses. The mended RTL routes again since the
-allocator reset is copied per slice (`runs/defects_1_1.md`, The router stall).
+(*Design review*, D1 to D4), which are fixed. A flipped round bit no longer
+stops a port, unequal weights and two LLIDs at the reset weight no longer hold
+a port below 40 M/s, and a lost store link is written back as a poison that
+flushes the slice when a free list reaches it, instead of a link to node 0.
+Four to 16 backlogged LLIDs at weight 1 still stay below 40 M/s (Known
+issues). The store's and the grant pipeline's uncorrectable reports now reach
+enqueue through a register, and enqueue's head is picked by a pointer, which
+took the slice's ECC report off the write paths (`runs/defects_1_1.md`, The
+uncorrectable OR and the enqueue head).
 
-The release sign-off ran on a clean clone of d1a2173 (`make release JOBS=15
-RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of the mended
-RTL). Seeds 3 and 4 meet every clock, but the committed seed 1 misses
-`alloc_clk` at 73.21 MHz, so the release rule for timing is not met, and the
-known issues give the other failed stages. A row below that names d1a2173 gives
-that run's figure, and a row that names another commit or record gives the
-figures of that run. A row that names no run gives release 1.1's figure, and
-its scenarios passed again in the tb stage of d1a2173. Release 1.1 is commit e055ce6 (`runs/release_1_1.md`) and
-release 1.0 is commit affe207 (`runs/release.md`). Pins, clocks and PLL
-settings are those of release 1.0, and the floorplan adds regions that keep
-each record FIFO's block RAM beside its transmit pins (*Floorplan*).
+The release sign-off ran on a clean clone of 07eabff (`make release JOBS=12
+RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of 07eabff).
+RELEASE_RESULT A row below that names 07eabff gives that run's figure, and a
+row that names another commit or record gives the figures of that run. A row
+that names no run gives release 1.1's figure, and its scenarios passed again
+in the tb stage of 07eabff. Release 1.1 is commit e055ce6
+(`runs/release_1_1.md`) and release 1.0 is commit affe207 (`runs/release.md`).
+Pins, clocks and PLL settings are those of release 1.0, and the floorplan adds
+regions that keep each record FIFO's block RAM beside its transmit pins
+(*Floorplan*).
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage of d1a2173: 37 passed, 0 failed, no known miss, the shaping check active on every grant |
-| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage of d1a2173 at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.36 M/s |
+| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage of 07eabff: 40 passed, 0 failed, no known miss, the shaping check active on every grant |
+| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage of 07eabff at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.36 to 40.37 M/s |
 | Idle latency under 1 us | scenarios idle and shape_idle (an LLID with a full bucket): worst 400 ns |
 | Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.69 us, drops reported by notices, port 1 untouched; a flush also drops the descriptors that arrive during its scan (`runs/notices.md`) |
 | Lock on idle-only traffic at every lane skew below one UI | link unit suite, 61 passed: 14 bit phases with 16 lane skews in idle, full and mixed traffic, worst 250 blocks on idle traffic against the 500-block limit; `idle_alias` for every idle block (`runs/idle_lock.md`) |
 | A side's forwarded clock stopped for 1 to 200 us any number of times: both ports flush with counted drops and relock with no host action, the other side undisturbed, and the time base back within one `rx_clk` cycle of the MAC after every restart | scenario clockstop, six stops of each side, time base error 0 forwarded-clock cycles after every restart against a bound of 2 (`runs/timebase.md`, design review row P6) |
 | Records lost to a transmit or allocator reset are announced before the next record | scenarios resets and long_resets; `make notices` (1 ms resets) on the defect fixes, every notice resolved to its own descriptor (`runs/notices.md`) |
-| ECC scrub of every SECDED word of every slice, corrected words rewritten only through each table's own writer | scrub unit suite 18 passed; scenario ecc: single-bit errors planted at 40 M/s in every table of every port, each corrected and logged, no descriptor lost, repeated or reordered |
+| ECC scrub of every SECDED word of every slice, corrected words rewritten only through each table's own writer | scrub unit suite 19 passed; scenario ecc: single-bit errors planted at 40 M/s in every table of every port, each corrected and logged, no descriptor lost, repeated or reordered |
 | An uncorrectable word flushes only its own slice and blocks no LLID | scenarios ecc and shape_ecc: each double-bit error followed by one flush notice of its own slice, no drop or flush on the other ports |
 | Per-LLID counters agree with the model, and a read during traffic returns a count its rule allows | every scenario reads the counters of its LLIDs at the end; scenario stats checks every racing read |
 | Free count plus the queued descriptors equal 4,096 every cycle | descriptor assertion and node ownership check in `port_slice` in every scenario, shape_flush included with LLIDs parked |
@@ -117,22 +121,24 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 498 quanta (clockstop, a record held to the worst wait after the last stop) |
 | Every model counterexample replayed against the RTL | replay unit suite: 85 passed |
 | Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`); with the weighted rounds (3892f23, 4 threads) grant_pipe 1,541,906 states in 159 s and grant_park 1,219,760 in 186 s, handoff unchanged; with the last LLID of a round offered in every cycle, the run grant_last 303,498 states in 44 s (`runs/model.md`) |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of d1a2173: 26 crossings, 2,973 arcs, 0 failures; a row may name the RTL line of its target flops, which holds when synthesis renames them |
-| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of d1a2173 report none (`runs/hold.md`) |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of 07eabff: 26 crossings, 2,973 arcs, 0 failures; a row may name the RTL line of its target flops, which holds when synthesis renames them |
+| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of 07eabff report none (`runs/hold.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| Testbench covers 90 % of the RTL lines | coverage stage of d1a2173: 3,722 of 3,835 lines (97.1 %) over the 37 CI scenarios; the stage failed on one missed block without a reason, whose reason was moved to the block's new first line after the run, and the table rebuilt from the run's data passed (`runs/coverage.md`) |
-| No unknown control output after reset in Icarus | fourstate stage of d1a2173: 0 unknown samples over 40 us of the netlist |
+| Testbench covers 90 % of the RTL lines | coverage stage of 07eabff: 3,753 of 3,866 lines (97.1 %) over the 40 CI scenarios, every missed block with a reason (`runs/coverage.md`) |
+| No unknown control output after reset in Icarus | fourstate stage of 07eabff: 0 unknown samples over 40 us of the netlist |
 | Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | `make synth netlist-runs TB_JOBS=6` on a clean clone of 7046eea (the RTL of d1a2173 with the netlist shell naming the reset copies): smoke (396 of 396 delivered), stalls, errors, drift, rate16, rate1000, backlog1, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 25 are left out; the netlist-runs stage of d1a2173 did not build (`runs/defects_1_1.md`) |
-| Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues) |
+| Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues); not rerun on 07eabff |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
-| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage of d1a2173, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
-| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length (d1a2173), 83,998 of 83,998 delivered, with the check every cycle |
+| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage of 07eabff, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
+| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length (07eabff), 83,998 of 83,998 delivered, with the check every cycle |
 | Slowest and fastest rates within 1 %, and a full bucket after an idle longer than the stamp's range | reference model serial rate runs in the shaping-rates stage, 122 passed: the slowest rate (R 1, 47.7 kb/s) over 120 full-size frames with a worst window of 0.0000 %, the fastest (R 1,048,576) over 200,000 frames with 0.6676 % over 100 frames, and 0 quanta over the bound; shape_slow and shape_fast at full length |
 | Single-bit errors in bucket and calendar words at 40 M/s, double-bit errors flush only their slice, profile and index writes meeting offers and parked LLIDs | scenarios shape_ecc and collide_shape, each outcome as *Interface* states |
 | Link loss, allocator reset and a stopped clock with LLIDs parked | scenario shape_flush: calendar empty, parked bits clear, counted drops |
 | Backlogged LLIDs share the granted quanta by their weights | top-level `weights`: weights 1:8, 1:2:4:8, 10:40 and 40:10 within 0.004 of their shares over 70 us; grant unit `shares-18`, `shares-1248`, `shares-1040` (`runs/defects_1_1.md`) |
 | Backlogged LLIDs with unequal weights keep 40 M/s with 64-byte frames | grant unit `pair` at 16 LLIDs 1,023/1, 16/2 and 2/2, 8 LLIDs 8/1, 4 LLIDs 64/2 and 2 LLIDs 1,023/1: 41.56 to 51.92 M/s granted (`runs/defects_1_1.md`) |
+| Two backlogged LLIDs at the reset weight keep 40 M/s with a level queue | top-level `rate2` (40 to 100 bytes) and `rate2_64` (64 bytes) in the tb stage of 07eabff: 39.77 to 40.20 M/s delivered against 40.01 offered over 120 us, the waiting descriptors growing by at most 29 against a bound of 82; on d141357 they delivered 37.49 to 39.26 M/s with growth of 90 to 302. Grant unit `pair-2-2-2`, `pair-2-1-1`, `pair-2-4-4` and `pair-3-2-2` at 46.92 to 62.60 M/s (*Design review*, D4; `runs/pair_rate.md`) |
+| A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 07eabff: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
 | CI within twenty minutes | clean-clone CI of fd28a83 passed all seven stages in 843 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 37 passed with no known miss, synthesis 838 s and the planted faults 712 s, side by side |
@@ -142,8 +148,8 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 
 | Issue | Reason or state |
 |---|---|
-| The committed seed misses `alloc_clk` | On d1a2173 seeds 3 and 4 meet every clock (`alloc_clk` 75.57 and 76.65 MHz), and seeds 1 and 2 miss at 73.21 and 73.71 MHz, on the S1 and S2 shadow forwarding after a chain from the grant pipeline's `link_lost` flag through the slice's `ecc_uncorrectable`, enqueue's store write and the shadow table's port address, with routes of 1.6 to 2.0 ns (13.66 and 13.57 ns). Three steps taken after the mends raised the seeds meeting `alloc_clk` from none of four to two (the reset copies, the late allocation and `offer_next` at the last gate, and enqueue's registered link state and quantum; `runs/defects_1_1.md`, Timing after the mends). The release rule asks for the committed seed. |
-| Stages of the d1a2173 sign-off that failed | netlist-runs did not build (the shell lacked the reset copies, added in 7046eea, whose clean-clone netlist run then passed), ooc-grant, shaping-rates and coverage (below), and pnr-seeds (above). The release's own coverage and netlist-runs stages were not rerun (`runs/defects_1_1.md`). |
+| Seed 4 misses `alloc_clk` | On 07eabff the committed seed 1 and seeds 2 and 3 meet every clock (`alloc_clk` 79.80, 76.08 and 76.74 MHz), which the release rule asks for, and seed 4 misses at 70.97 MHz on port 2's `restamp_owed` enable (14.09 ns): the scheduler's queue count, the grant pipeline's outcome, the scheduler's next slot and `offer_next`, then the pass choices and the restamp count, with routes of 2.38 and 2.23 ns between the scheduler and the grant pipeline. Three steps raised the seeds meeting `alloc_clk`: the reset copies and the pass choices, the uncorrectable OR and the enqueue head (80374fe, four of four seeds), and the profile read address (69ca9cd, after the fix of D4 had left seed 1 at 73.87 MHz) (`runs/defects_1_1.md`). |
+| Stages of the 07eabff sign-off that failed | ooc-grant (below) and shaping-rates on LATE_RESTAMPS (below), both targets that release 1.1 already missed. Every other stage passed (`runs/defects_1_1.md`, Sign-off of 07eabff). |
 | A corrupted ring entry changes one LLID's round | The scheduler ring has no check bits. An upset round bit makes the round counts disagree with the entries until a whole turn of the ring passes without a current-round offer, when the rounds restart and the LLID is served a round early or late (`ringflip`, 27 to 30 cycles without a grant). An upset LLID field loses that LLID until its next JOIN, as before the rounds. |
 | An LLID that joins while others wait for the next round waits for that round | A JOIN, REJOIN or RELEASE takes the next round when an LLID already waits for it, so its first grant can wait up to one round. If every waiting LLID drains or parks in the few cycles before the last LLID of the round spends, a JOIN can take the current round and leave that LLID waiting, holding one descriptor in its chase context until its next offer. |
 | The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |
@@ -151,15 +157,14 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
 | Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
+| Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Reads ahead before a visit, on the branch `w1` at ac21ad9 and not merged, give 40.29 to 42.31 M/s there and pass the unit suites and the CI set, but cost the grant unit 3 to 4 MHz out of context and were not placed on the full device before the release (`runs/pair_rate.md`). Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
-| `alloc_clk` margin | Seeds 3 and 4 of d1a2173 meet `alloc_clk` with 0.10 and 0.29 ns left. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
+| `alloc_clk` margin | On 07eabff seeds 2 and 3 meet `alloc_clk` with 0.19 and 0.30 ns left and seed 1 with 0.80 ns. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
-| The grant unit with shaping misses 100 MHz out of context | The ooc-grant stage of d1a2173 reaches 94.48 MHz on seed 1, and release 1.1's reached 90.60 MHz (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137, after which the worst path is S1's bucket forwarding and fresh check ahead of the 32-bit level sum into `s2_total` (11.36 ns) (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
-| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1, on release 1.1 and on d1a2173): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
+| The grant unit with shaping misses 100 MHz out of context | The ooc-grant stage of 07eabff reaches 89.69 MHz on seed 1, on S1's bucket forwarding into the `s1_total` carry chain with 7.9 ns of its 11.15 ns in routes. On f3fdc2c, without the profile-read change, the same stage reached 94.49 MHz, and release 1.1's reached 90.60 MHz (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137 (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
+| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1, on release 1.1 and on 07eabff): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
 | Rate error of 1.0056 % over 100 frames at 25 Gb/s | With 190-quanta frames at R 524,288 the reference model's worst 100-frame window is 1.0056 % off the rate, and 0.2977 % over 250 frames. The *Specification* bounds the error by `D / (N x q)`, 2.2 % here, and claims 1 % only for frames of 448 quanta or more. The slowest and fastest rates meet 1 %. |
 | Flip-flops and carry cells of the allocator and scheduler grow by more than a tenth | Against release 1.0, the largest slice's allocator and scheduler hold 4,217 flip-flops instead of 3,729 (+13.1 %) and 690 CCU2C instead of 622 (+10.9 %), and 244 TRELLIS_DPR16X4 instead of 144, while LUT4 fell from 8,933 to 7,566 and sites from 11,041 to 10,410. Most of the flip-flops are the grant pipeline's shaping stage registers (1,514 to 2,545 a slice) (`runs/release_1_1.md`). |
-| The coverage stages of release 1.1 and of d1a2173 failed on their reasons rule | Release 1.1 found six missed blocks without a written reason, and d1a2173 one, the reciprocal's division, whose missed block now starts a line earlier. The reasons were added after each run, and the tables rebuilt from the runs' data passed; neither stage was rerun (`runs/coverage.md`). |
 | The shaped model run assumes a release waits for the parked LLID's reads | The grant_park run releases a parked LLID only after its chase reads have landed, which keeps it inside its 300 s limit, and it checks only the read part of the context bound, not the merge request and merge slot that follow. The RTL's shortest time from a park to its release was not checked against this (`runs/model.md`). |
 | Out-of-context targets a third above the clock are not met by the slice | Before the field upgrade, the grant unit with its chase reached 105.71 MHz and the store 103.38 MHz, but one slice reaches 85.76 MHz of 100 at best, after three steps on the store side (`runs/ooc.md`, Attempts). At 0e95003 it is limited by the free list's register stage into `port_b_node` (11.66 ns), which 2136462 removed. After that the worst slice path lies outside the store and the chase, from an ECC report through enqueue's kill into the shadow fresh map (12.34 ns) or in a packer's carry chains (12.28 ns), logic these steps did not change. The slice was not timed out of context on release 1.1, nor after the shadow claim of 80374fe took the ECC report off the fresh map's address. |
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
@@ -171,7 +176,7 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | Missing ports in the unit benches are warnings | The unit benches build with `-Wno-fatal`, so a port added to a unit and not connected in a bench only warns. The scrub bench ran the grant pipeline without the new shadow claim until its cases failed and the port was connected. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
-| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On d1a2173 the shortest transfer has 0.36 ns of route beyond the skew, on seed 2, and on release 1.1 it had 0.13 ns, on seed 1. |
+| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On 07eabff the shortest transfer has 0.36 ns of route beyond the skew, on seed 4, and on release 1.1 it had 0.13 ns, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
 | Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out, and `make netlist-runs` passed on a clean clone of 9ce0bbf (`runs/release_1_1.md`). |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
@@ -179,7 +184,7 @@ each record FIFO's block RAM beside its transmit pins (*Floorplan*).
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| Resources above the estimates | d1a2173 packs 70,307 TRELLIS_COMB (84.1 %) and release 1.1 packed 69,089 (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
+| Resources above the estimates | 07eabff packs 70,657 TRELLIS_COMB (84.5 %) and release 1.1 packed 69,089 (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |

@@ -2,25 +2,25 @@
 
 This file is written by `flow/coverage_table.py` (run by `make coverage`) and should not be edited by hand. The reasons for missed blocks are kept in `flow/coverage_reasons.tsv`.
 
-The top-level testbench was built with Verilator line coverage on commit d1a2173 and run on 37 scenarios of the CI set on 2026-12-24. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
+The top-level testbench was built with Verilator line coverage on commit 07eabff and run on 40 scenarios of the CI set on 2026-12-25. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
 
-Total: 3722 of 3835 lines, 97.1 % (met).
+Total: 3753 of 3866 lines, 97.1 % (met).
 
 | File | Lines | Covered | Percent |
 |---|---:|---:|---:|
 | `rtl/common/olt_pkg.sv` | 0 | 0 | no line points |
 | `rtl/alloc/calendar.sv` | 227 | 222 | 97.8 |
 | `rtl/alloc/chan_time.sv` | 78 | 78 | 100.0 |
-| `rtl/alloc/chase.sv` | 295 | 295 | 100.0 |
-| `rtl/alloc/desc_store.sv` | 121 | 112 | 92.6 |
+| `rtl/alloc/chase.sv` | 296 | 296 | 100.0 |
+| `rtl/alloc/desc_store.sv` | 128 | 119 | 93.0 |
 | `rtl/alloc/desc_store_fix.sv` | 5 | 0 | 0.0 |
-| `rtl/alloc/enqueue.sv` | 217 | 214 | 98.6 |
+| `rtl/alloc/enqueue.sv` | 222 | 219 | 98.6 |
 | `rtl/alloc/enqueue_recip.sv` | 20 | 7 | 35.0 |
 | `rtl/alloc/enqueue_table.sv` | 136 | 136 | 100.0 |
 | `rtl/alloc/free_list.sv` | 141 | 141 | 100.0 |
 | `rtl/alloc/grant_channel.sv` | 72 | 72 | 100.0 |
 | `rtl/alloc/grant_fresh.sv` | 14 | 14 | 100.0 |
-| `rtl/alloc/grant_pipe.sv` | 903 | 902 | 99.9 |
+| `rtl/alloc/grant_pipe.sv` | 918 | 917 | 99.9 |
 | `rtl/alloc/llid_stats.sv` | 59 | 58 | 98.3 |
 | `rtl/alloc/llid_stats_counter.sv` | 81 | 81 | 100.0 |
 | `rtl/alloc/packer.sv` | 48 | 48 | 100.0 |
@@ -47,8 +47,8 @@ Total: 3722 of 3835 lines, 97.1 % (met).
 | `rtl/top/link_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_top.sv` | 1 | 1 | 100.0 |
-| `rtl/top/port_slice.sv` | 45 | 45 | 100.0 |
-| total | 3835 | 3722 | 97.1 |
+| `rtl/top/port_slice.sv` | 48 | 48 | 100.0 |
+| total | 3866 | 3753 | 97.1 |
 
 These sources hold only continuous assignments, instances, types and constant functions, where Verilator places no line points: `rtl/common/olt_pkg.sv`, `rtl/top/link_io.sv`, `rtl/top/olt_io.sv`.
 
@@ -58,18 +58,18 @@ These sources hold only continuous assignments, instances, types and constant fu
 |---|---|---|---|
 | `rtl/alloc/calendar.sv` | 428 to 430 | `if (walk_start && !room) begin` | A release walk that starts while the held queue toward the ring tail lacks room for three words, or while a scrub read is forced. No top-level scenario releases enough LLIDs at once to fill the queue, and no other test reaches the line. |
 | `rtl/alloc/calendar.sv` | 443 to 444 | `walk_wait <= 1'b1;` | A release walk that reads a link word with a single-bit error and reads again at the corrected address. shape_ecc plants errors in link words, but in the release run none was first read by a walk. No other test reaches the line. |
-| `rtl/alloc/desc_store.sv` | 282 to 288 | `function automatic void clear_links();` | Simulation-only clearing of the link column, called by the enqueue unit suite's four-state testbench. |
-| `rtl/alloc/desc_store.sv` | 515 to 516 | `desc_pending <= 1'b0;` | A store write-back given up after waiting 64 cycles for its column's port A. In every scenario port A frees well within the wait. |
+| `rtl/alloc/desc_store.sv` | 302 to 308 | `function automatic void clear_links();` | Simulation-only clearing of the link column, called by the enqueue unit suite's four-state testbench. |
+| `rtl/alloc/desc_store.sv` | 568 to 569 | `desc_pending <= 1'b0;` | A store write-back given up after waiting 64 cycles for its column's port A. In every scenario port A frees well within the wait. |
 | `rtl/alloc/desc_store_fix.sv` | 15 to 19 | `function automatic logic [DATA_W-1:0] coverage(input int ...` | Constant function, evaluated during elaboration to build the correction masks. |
-| `rtl/alloc/enqueue.sv` | 277 | `default: consume = 1'b1;` | Unreachable. Receive never writes the fourth code of the two-bit entry kind. |
-| `rtl/alloc/enqueue.sv` | 335 | `stale_left <= stale_kept - 10'd1;` | A head entry taken while entries written before a loss of lock are still counted. No CI scenario took one in the release run, and why the losses of the errors, relapse and clockstop scenarios do not reach it was not traced. No other test reaches the line. |
-| `rtl/alloc/enqueue.sv` | 673 | `default: mode <= MODE_RUN;` | Unreachable default of the enqueue mode. |
+| `rtl/alloc/enqueue.sv` | 299 | `default: consume = 1'b1;` | Unreachable. Receive never writes the fourth code of the two-bit entry kind. |
+| `rtl/alloc/enqueue.sv` | 357 | `stale_left <= stale_kept - 10'd1;` | A head entry taken while entries written before a loss of lock are still counted. No CI scenario took one in the release run, and why the losses of the errors, relapse and clockstop scenarios do not reach it was not traced. No other test reaches the line. |
+| `rtl/alloc/enqueue.sv` | 696 | `default: mode <= MODE_RUN;` | Unreachable default of the enqueue mode. |
 | `rtl/alloc/enqueue_recip.sv` | 45 to 58 | `busy      <= 1'b1;` | The start and the steps of a division after QUANTUM_BYTES changes. Every scenario keeps the reset value. |
-| `rtl/alloc/grant_pipe.sv` | 278 | `default: state <= RUN;` | Unreachable default of the scan state. |
+| `rtl/alloc/grant_pipe.sv` | 285 | `default: state <= RUN;` | Unreachable default of the scan state. |
 | `rtl/alloc/llid_stats.sv` | 106 | `default: ;` | A statistics read of counter numbers 8 to 15, which are not defined and read as zero. No scenario selects them. |
 | `rtl/alloc/profile_table.sv` | 67 to 73 | `function automatic void backdoor_write(input logic [PROFI...` | Simulation-only write of a whole profile, called by the grant unit suite, not by the top-level testbench. |
-| `rtl/alloc/scheduler.sv` | 383 to 387 | `if (pending_en) begin` | A host weight or index write held for one cycle because a landing took the weight table's port in its cycle. The CI scenarios' host writes did not meet a landing in the release run, and no other test reaches the line. |
-| `rtl/alloc/scheduler.sv` | 397 to 398 | `end else if (landing_en && host_en) begin` | The same collision of a host write with a landing, which sets the held write; not reached for the reason above. |
+| `rtl/alloc/scheduler.sv` | 386 to 390 | `if (pending_en) begin` | A host weight or index write held for one cycle because a landing took the weight table's port in its cycle. The CI scenarios' host writes did not meet a landing in the release run, and no other test reaches the line. |
+| `rtl/alloc/scheduler.sv` | 400 to 401 | `end else if (landing_en && host_en) begin` | The same collision of a host write with a landing, which sets the held write; not reached for the reason above. |
 | `rtl/alloc/scrub.sv` | 82 to 84 | `function automatic void backdoor_aim_node(input logic [NO...` | Simulation-only aiming of the store walk, called by the scrub unit suite. The top-level testbench aims only the LLID walk. |
 | `rtl/alloc/scrub.sv` | 232 to 234 | `deq_req  <= 1'b1;` | A repeated scrub offer after its own read corrected the shadow word. The ecc scenario plants shadow errors only in LLIDs with traffic, so a grant offer corrects each before the scrub comes by. |
 | `rtl/common/tdp_ram.sv` | 42 to 48 | `function automatic void backdoor_flip(input logic [$clog2...` | Simulation-only error injection. The link column, the only user of this RAM, takes its planted errors through flip_link_bit of the descriptor store, which writes the memory directly. |
