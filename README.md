@@ -85,7 +85,9 @@ uncorrectable OR and the enqueue head).
 
 The release sign-off ran on a clean clone of 07eabff (`make release JOBS=12
 RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of 07eabff).
-RELEASE_RESULT A row below that names 07eabff gives that run's figure, and a
+The committed seed 1 and seeds 2 and 3 meet every clock, seed 4 misses
+`alloc_clk`, and every stage passed but ooc-grant and shaping-rates, whose
+targets release 1.1 already listed as missed. A row below that names 07eabff gives that run's figure, and a
 row that names another commit or record gives the figures of that run. A row
 that names no run gives release 1.1's figure, and its scenarios passed again
 in the tb stage of 07eabff. Release 1.1 is commit e055ce6
@@ -126,7 +128,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
 | Testbench covers 90 % of the RTL lines | coverage stage of 07eabff: 3,753 of 3,866 lines (97.1 %) over the 40 CI scenarios, every missed block with a reason (`runs/coverage.md`) |
 | No unknown control output after reset in Icarus | fourstate stage of 07eabff: 0 unknown samples over 40 us of the netlist |
-| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | `make synth netlist-runs TB_JOBS=6` on a clean clone of 7046eea (the RTL of d1a2173 with the netlist shell naming the reset copies): smoke (396 of 396 delivered), stalls, errors, drift, rate16, rate1000, backlog1, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 25 are left out; the netlist-runs stage of d1a2173 did not build (`runs/defects_1_1.md`) |
+| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage of 07eabff: smoke, stalls, errors, drift, rate16, rate1000, backlog1, rate2, rate2_64, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 26 are left out (`runs/defects_1_1.md`) |
 | Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues); not rerun on 07eabff |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
@@ -141,8 +143,8 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 07eabff: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
-| CI within twenty minutes | clean-clone CI of fd28a83 passed all seven stages in 843 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 37 passed with no known miss, synthesis 838 s and the planted faults 712 s, side by side |
-| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of fd28a83: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone CI of 945e503 (the RTL of 07eabff) passed all seven stages in 746 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 40 passed with no known miss, synthesis and the planted faults side by side |
+| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of 945e503: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
 ## Known issues
 
@@ -178,7 +180,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On 07eabff the shortest transfer has 0.36 ns of route beyond the skew, on seed 4, and on release 1.1 it had 0.13 ns, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. The four-state run covers reset with idle links only. The release 1.1 netlist-runs stage failed because relapse_worst had no exception; with the row added, its logs judge as 11 passed and 21 left out, and `make netlist-runs` passed on a clean clone of 9ce0bbf (`runs/release_1_1.md`). |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. scrub_link walks the free lists and follows the store inside the slice, and weights, node_rate, board_reset and link_status_stop reach into the slices or were not tried on the netlist, so the netlist-runs stage of 07eabff ran 14 scenarios and left out 26. The four-state run covers reset with idle links only. |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
 | Interface budgets rest on assumed figures | Receive keeps 0.263 ns a side and transmit 0.223 ns a side, QSPI 7.0 ns of setup to the device and 2.0 ns to the host (`doc/interface.rst`, Electrical and timing budgets). The MAC, board and host figures are assumed, the device's centred receive window is published for 800 Mb/s and assumed at 600 Mb/s, the transmit edge clock's skew between the clock bank and the lane bank (0.100 ns) has neither a published nor a tool figure, and the `ref_clk` jitter limit is not entered. The receive sampling point is not measured. |
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |

@@ -337,3 +337,55 @@ pipeline, its select between the pass and the host view, and the profile
 table's LUT RAM into `s1_mantissa`. On seed 4 the forwarding hit compared
 the landing LLID with an address chosen by the offer pick. rx_clk_r of seed 3
 reached 150.53 MHz.
+
+## Profile read address
+
+Seed 1 of f3fdc2c missed on the profile read. 69ca9cd has the scheduler give
+the index read from the weight table, the landing index and the forwarding
+hit apart, and the grant pipeline selects the table's read address with the
+other choices formed from registers and held apart by keeps, so the block
+RAM's output meets one select. The scheduler's forwarding hit compares the
+landing LLID with both possible read addresses and takes the offer pick last.
+The grant and scrub suites and the CI set (40 passed) pass on it.
+
+## Sign-off of 07eabff
+
+`make release JOBS=12 RELEASE_FLAGS=--keep-going` ran on a clean clone of
+07eabff (f3fdc2c with the profile read address) with an empty build folder
+and an empty HOME.
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 19 | |
+| unit | pass | 301 | 11 suites; known misses `same_strict`, `pair-4-1-1` and `pair-8-1-1` |
+| synth | pass | 457 | 51,475 LUT4, 5,583 CCU2C, 31,571 flip-flops, 208 DP16KD, 16 MULT18X18D |
+| tb | pass | 472 | 40 passed, 0 failed, no known miss |
+| hold-demo | pass | 2 | |
+| ooc-grant | fail | 93 | 89.69 MHz of 100 on seed 1, on S1's bucket forwarding into `s1_total` |
+| rates | pass | 489 | rate16, rate1000, backlog1 40.00 to 40.01 M/s on every port, drain 40.36 to 40.37 |
+| shaping-rates | fail | 593 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1; shape_mix 39.97 to 40.00 M/s, the other three pass |
+| coverage | pass | 999 | 3,753 of 3,866 lines, 97.1 %, every missed block with a reason |
+| fourstate | pass | 1,252 | 0 unknown samples over 40 us |
+| pnr-seeds | pass | 1,512 | seeds 1 to 3 meet every clock, seed 4 misses `alloc_clk` |
+| bitstream | pass | 2 | seed 1 packs |
+| netlist-runs | pass | 2,952 | 14 scenarios, rate2 and rate2_64 among them, pass with the RTL's counts, stats failing only in its 106 allowed racing reads; 26 left out |
+
+| Seed | `alloc_clk` MHz | Worst slice path | Link clocks MHz | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 79.80 | outside the slices, channel time advance (12.53 ns); port 1 `force_spill` (12.51 ns) | 157.63 to 189.43 | 0 | 2,973 arcs, 26 crossings, 0 failures |
+| 2 | 76.08 | port 3, the scheduler's forwarding hit (13.14 ns) | 175.22 to 192.38 | 0 | same |
+| 3 | 76.74 | ports 0 and 2, bucket table address and merge pick (13.03 ns) | 185.63 to 195.81 | 0 | same |
+| 4 | 70.97 | port 2, `restamp_owed` enable (14.09 ns) | 174.06 to 193.84 | 0 | same |
+
+A trial of the same RTL on the branch gave the same four results before the
+release. Seed 4's path runs from the scheduler's queue count through the
+grant pipeline's outcome, the scheduler's next slot and `offer_next`, and back
+into the grant pipeline's pass choices and the restamp count, with routes of
+2.38 and 2.23 ns between the two units. The placement uses 70,657
+TRELLIS_COMB (84.5 %), and its picture for seed 1 is
+`pnr_07eabff_seed1_placement.png`.
+
+The release took 3,447 s. A clean-clone CI of 945e503, whose RTL is that of
+07eabff, then passed all seven stages in 746 s (`bash .ci/run`, empty HOME):
+unit suites 11 of 11, the top-level CI set 40 passed with no known miss, and
+16 of 16 planted faults caught.
