@@ -482,7 +482,13 @@ three cycles after the offer. The scheduler therefore offers the first three
 ring entries in turn and never offers an LLID again before its outcome is back,
 except an LLID alone on the ring or the last LLID of the current round (see
 below), which is offered every cycle and relies on the pipeline's forwarding.
-Re-offers of such an LLID that are already in flight when it drains find it
+A ring of two or three LLIDs fits in the slots, and its slots are also offered
+again while their offers are in flight, in every cycle that no no-grant pass
+(restamp, scrub, read-back or profile view) waits for. Without these
+re-offers a ring of two gets offers in only two cycles of four, which holds
+its one backlogged LLID below the rate that it reaches alone. The scheduler
+takes the ring count and the pass requests from registers, a cycle late.
+Re-offers of an LLID that are already in flight when it drains find it
 inactive and report no outcome. Those in flight when it parks find its parked
 bit set and report no outcome either.
 
@@ -523,6 +529,18 @@ JOIN, REJOIN or RELEASE offer takes the current round unless an LLID already
 waits for the next one. Each ring entry carries the parity of its round, and
 the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
 round to the offers in flight behind it.
+
+On a ring of one to three LLIDs, an offer of the current round that finds
+nothing cached, a deficit above zero and no more than four descriptors
+queued, while another LLID waits for the next round, ends the visit. The
+LLID enters the next round with its deficit set to the weight, as after a
+join. Its descriptors are already being read, so it has nothing to grant
+before they arrive, and kept in the round it would hold the waiting LLIDs
+back until its own arrivals had spent its deficit. Beside a backlogged LLID
+at the same weight it would take as many grants as that LLID, so a backlog
+beside a lightly loaded LLID would never fall. A backlogged LLID holds more
+than the four descriptors it reads ahead, so its visits are not shortened
+and the weights still set the shares of backlogged LLIDs.
 
 An offer to an LLID that waits for the next round grants nothing. Spent LLIDs
 rotate behind those not yet visited in the round, so the offer slots hold a

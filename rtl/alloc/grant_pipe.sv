@@ -16,6 +16,7 @@ module grant_pipe
   input  logic                offer_next,
   input  logic [LLID_W-1:0]   offer_next_llid,
   output logic [LLID_W-1:0]   pass_llid,
+  output logic                side_wanted,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   input  logic                offer_round,
@@ -394,6 +395,9 @@ module grant_pipe
   end
 
   assign pipe_hold = view_hold || readback_hold || merge_hold;
+
+  // Tell the scheduler that a no-grant pass waits for a cycle without an offer
+  assign side_wanted = restamp_req || scrub_req || readback_pending || view_req;
 
   // Count the turns owed, up to 15
   always_ff @(posedge clk) begin
@@ -1225,10 +1229,12 @@ module grant_pipe
   logic raw_queued_0;
   logic raw_queued_1;
   logic raw_queued_2;
+  logic raw_read_ahead;
   logic ahead_covers;
   logic ahead_queued_0;
   logic ahead_queued_1;
   logic ahead_queued_2;
+  logic ahead_read_ahead;
   logic start_covers;
   logic release_covers;
 
@@ -1241,6 +1247,7 @@ module grant_pipe
     raw_queued_0   = raw_queued == CNT_W'(0);
     raw_queued_1   = raw_queued == CNT_W'(1);
     raw_queued_2   = raw_queued == CNT_W'(2);
+    raw_read_ahead = raw_queued <= CNT_W'(4);
     ahead_covers   = s3_covers;
     // A JOIN or RELEASE starts its deficit at the weight
     start_covers   = covers(s2_weight, s2_head_quanta);
@@ -1248,6 +1255,7 @@ module grant_pipe
     ahead_queued_0 = ahead_queued == CNT_W'(0);
     ahead_queued_1 = ahead_queued == CNT_W'(1);
     ahead_queued_2 = ahead_queued == CNT_W'(2);
+    ahead_read_ahead = ahead_queued <= CNT_W'(4);
   end
 
   // S2: apply the join
@@ -1269,6 +1277,7 @@ module grant_pipe
   logic                 queued_0;
   logic                 queued_1;
   logic                 queued_2;
+  logic                 queued_read;
 
   always_comb begin
     is_join          = s2_kind == JOIN_FIRST;
@@ -1289,6 +1298,7 @@ module grant_pipe
     queued_0         = s2_ahead ? ahead_queued_0 : raw_queued_0;
     queued_1         = s2_ahead ? ahead_queued_1 : raw_queued_1;
     queued_2         = s2_ahead ? ahead_queued_2 : raw_queued_2;
+    queued_read      = s2_ahead ? ahead_read_ahead : raw_read_ahead;
   end
 
   // S2: round of the offer
@@ -1637,6 +1647,17 @@ module grant_pipe
     return add3(reduced[2*WIDE_W-1:WIDE_W], reduced[WIDE_W-1:0], d, carry_in);
   endfunction
 
+  // End the visit of an LLID on a short ring that has nothing cached and no
+  // more queued than it reads ahead, while another LLID waits for the next
+  // round. It enters the next round at its weight. Kept in the round, it
+  // would hold the waiting LLIDs back until its own arrivals had spent its
+  // deficit.
+  (* keep *) logic renew_allowed;
+  logic            visit_over;
+
+  assign visit_over = s2_offer && s2_few && renew_allowed && !none_waiting && !head_valid
+                      && deficit_positive && queued_read;
+
   logic [DEFICIT_W-1:0] less_pair;
   logic [DEFICIT_W-1:0] topped_less_head;
   logic [DEFICIT_W-1:0] topped_less_pair;
@@ -1676,15 +1697,15 @@ module grant_pipe
     head_renewed = add3(wide_deficit, wide_weight, ~wide_head, 1'b0);
     pair_renewed = add4(wide_deficit, wide_weight, ~wide_head, ~wide_second, 1'b1);
 
-    positive_by = '{deficit_positive, deficit_covers, !pair_left[WIDE_W-1]};
+    positive_by = '{deficit_positive && !visit_over, deficit_covers, !pair_left[WIDE_W-1]};
     queued_by   = '{queued_0, queued_1, queued_2};
     after_positive = positive_by[granted];
 
     case (granted)
       2'd0: begin
         deficit_after    = deficit;
-        deficit_renewed  = topped;
-        renewed_positive = positive(topped);
+        deficit_renewed  = visit_over ? s2_weight : topped;
+        renewed_positive = visit_over || positive(topped);
       end
       2'd1: begin
         deficit_after    = less_head;
@@ -1824,7 +1845,6 @@ module grant_pipe
 
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was.
   // The terms known early are kept apart from the late deficit sign.
-  (* keep *) logic renew_allowed;
   logic            renew;
 
   assign renew_allowed = active && !parked_skip && current;

@@ -31,6 +31,7 @@ module scheduler
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
   input  logic [LLID_W-1:0]   pass_llid,
+  input  logic                side_wanted,
 
   output logic [WEIGHT_W-1:0] weight,
   output logic [PROFILE_W-1:0] pass_profile,
@@ -216,6 +217,17 @@ module scheduler
     solo_any <= any;
   end
 
+  // Offer a slot again while its offer is in flight when the ring fits in the
+  // slots and no no-grant pass waits. Otherwise a ring of two LLIDs gets an
+  // offer in only two cycles of four, and its backlogged LLID stays below the
+  // rate that it reaches alone.
+  logic spare;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) spare <= 1'b0;
+    else                 spare <= ring_count <= (LLID_W + 1)'(SLOTS) && !side_wanted;
+  end
+
   // Choose the next offer
   // Take the flight record and the ring count as they stood at the start of
   // the cycle, to keep the outcome out of this path. A refilled slot may then
@@ -245,7 +257,7 @@ module scheduler
       for (int d = 0; d < DELAY - 1; d++) begin
         if (flight_made[d] && flight_live[d] && flight_slot[d] == SLOT_W'(i)) in_flight[i] = 1'b1;
       end
-      eligible[i] = solo_any ? solo[i] : alone || !in_flight[i];
+      eligible[i] = solo_any ? solo[i] : alone || spare || !in_flight[i];
     end
 
     offer_take = 1'b0;

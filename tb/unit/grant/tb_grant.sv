@@ -72,6 +72,7 @@ module tb_grant;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              side_wanted;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -141,6 +142,7 @@ module tb_grant;
     .offer_next        (offer_next),
     .offer_next_llid   (offer_next_llid),
     .pass_llid         (pass_llid),
+    .side_wanted       (side_wanted),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .offer_round       (offer_round),
@@ -261,6 +263,7 @@ module tb_grant;
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
+    .side_wanted    (side_wanted),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),
