@@ -16,7 +16,7 @@ module grant_pipe
   input  logic                offer_next,
   input  logic [LLID_W-1:0]   offer_next_llid,
   output logic [LLID_W-1:0]   pass_llid,
-  output logic                side_wanted,
+  output logic                reoffer_wanted,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   input  logic                offer_round,
@@ -395,9 +395,6 @@ module grant_pipe
   end
 
   assign pipe_hold = view_hold || readback_hold || merge_hold;
-
-  // Tell the scheduler that a no-grant pass waits for a cycle without an offer
-  assign side_wanted = restamp_req || scrub_req || readback_pending || view_req;
 
   // Count the turns owed, up to 15
   always_ff @(posedge clk) begin
@@ -1360,6 +1357,22 @@ module grant_pipe
   assign current_round  = round;
   assign current_single = current_one;
   assign round_advance  = advance;
+
+  // S3: ask for re-offers on a short ring
+  // Only while an offer lately found more queued than an LLID reads ahead,
+  // and no no-grant pass waits for a cycle without an offer. Lightly loaded
+  // LLIDs gain nothing from them, and their grants would move with every
+  // cycle that the scrub takes.
+  logic [2:0] backlog_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing)                         backlog_seen <= '0;
+    else if (s2_offer && active && !queued_read) backlog_seen <= 3'd7;
+    else if (backlog_seen != '0)                 backlog_seen <= backlog_seen - 1'b1;
+  end
+
+  assign reoffer_wanted = backlog_seen != '0 && !restamp_req && !scrub_req && !readback_pending
+                          && !view_req;
 
   // S3: restart the rounds after an upset round bit
   // The ring carries no check bits, so an upset round bit can leave a count

@@ -31,7 +31,7 @@ module scheduler
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
   input  logic [LLID_W-1:0]   pass_llid,
-  input  logic                side_wanted,
+  input  logic                reoffer_wanted,
 
   output logic [WEIGHT_W-1:0] weight,
   output logic [PROFILE_W-1:0] pass_profile,
@@ -218,14 +218,14 @@ module scheduler
   end
 
   // Offer a slot again while its offer is in flight when the ring fits in the
-  // slots and no no-grant pass waits. Otherwise a ring of two LLIDs gets an
-  // offer in only two cycles of four, and its backlogged LLID stays below the
-  // rate that it reaches alone.
+  // slots and the grant pipeline asks for it. Otherwise a ring of two LLIDs
+  // gets an offer in only two cycles of four, and its backlogged LLID stays
+  // below the rate that it reaches alone.
   logic spare;
 
   always_ff @(posedge clk) begin
     if (rst || flushing) spare <= 1'b0;
-    else                 spare <= ring_count <= (LLID_W + 1)'(SLOTS) && !side_wanted;
+    else                 spare <= ring_count <= (LLID_W + 1)'(SLOTS) && reoffer_wanted;
   end
 
   // Choose the next offer

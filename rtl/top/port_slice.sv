@@ -449,7 +449,7 @@ module port_slice
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
-  logic              side_wanted;
+  logic              reoffer_wanted;
   logic [LLID_W:0]   ring_count;
 
   scheduler u_scheduler (
@@ -480,7 +480,7 @@ module port_slice
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
-    .side_wanted    (side_wanted),
+    .reoffer_wanted (reoffer_wanted),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),
@@ -538,7 +538,7 @@ module port_slice
     .offer_next       (offer_next),
     .offer_next_llid  (offer_next_llid),
     .pass_llid        (pass_llid),
-    .side_wanted      (side_wanted),
+    .reoffer_wanted   (reoffer_wanted),
     .offer_valid      (offer_valid),
     .offer            (offer),
     .offer_round      (offer_round),

@@ -72,7 +72,7 @@ module tb_grant;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
-  logic              side_wanted;
+  logic              reoffer_wanted;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -142,7 +142,7 @@ module tb_grant;
     .offer_next        (offer_next),
     .offer_next_llid   (offer_next_llid),
     .pass_llid         (pass_llid),
-    .side_wanted       (side_wanted),
+    .reoffer_wanted    (reoffer_wanted),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .offer_round       (offer_round),
@@ -263,7 +263,7 @@ module tb_grant;
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
-    .side_wanted    (side_wanted),
+    .reoffer_wanted (reoffer_wanted),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),

@@ -107,7 +107,7 @@ module tb_scrub;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
-  logic              side_wanted;
+  logic              reoffer_wanted;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -226,7 +226,7 @@ module tb_scrub;
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
-    .side_wanted (side_wanted),
+    .reoffer_wanted (reoffer_wanted),
     .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
     .pass_index_read (pass_index_read), .pass_index_written (pass_index_written),
     .pass_index_forward (pass_index_forward),
@@ -241,7 +241,7 @@ module tb_scrub;
     .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
-    .side_wanted (side_wanted),
+    .reoffer_wanted (reoffer_wanted),
     .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
     .offer_alone (offer_alone),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
