@@ -55,7 +55,7 @@ run_scenario() {
   done
   timeout 900 "$out/obj/tb_grant" +scenario="${name%%-*}" "$seed_arg" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|rotation|ringflip|%Error|\[)" "$log" \
+  grep -E "^(ERROR|PASS|FAIL|collisions|totals|backlog|rate|fill|flush|reset|weight|handoff|shape|sweep|parking|calendar|events|lead|pair|catchup|walk|rotation|ringflip|%Error|\[)" "$log" \
     | head -30 | sed 's/^/  /'
   local verdict=FAIL
   if [ "$status" -eq 0 ] && grep -q "^PASS ${name%%-*}$" "$log"; then verdict=PASS; fi
@@ -114,6 +114,37 @@ run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unk
 # after its first offer and arrives two offers later
 run_scenario pair-4-1-1 FAIL +llids=4 +heavy=1 +light=1
 run_scenario pair-8-1-1 FAIL +llids=8 +heavy=1 +light=1
+
+# Sixteen backlogged LLIDs at the minimum weight with frames of 40 to 100 bytes
+run_scenario pair-16-1-1-mixed PASS +llids=16 +heavy=1 +light=1 +size_min=40 +size_max=100
+
+# Work off 1,500 descriptors of one LLID at the reset weight while 40 M/s
+# arrive over it and a second LLID. The backlog must fall by the margin of a
+# single backlogged LLID over 6,000 cycles.
+# Known miss: with 64-byte arrivals the port grants 40.8 M/s and the backlog
+# falls by 63, against 41.6 M/s for the same LLID alone
+run_scenario catchup-64 FAIL +size=64
+run_scenario catchup-80 PASS +size=80
+
+# Send 40 M/s at random over a few LLIDs for 300,000 cycles (4 ms), and the
+# waiting descriptors must stay within what the port's buffers hold
+run_scenario walk-1 PASS +llids=1 +size_min=40 +size_max=100
+run_scenario walk-4 PASS +llids=4 +size_min=40 +size_max=100
+
+# Known miss: two or three LLIDs at the reset weight let the waiting
+# descriptors wander to several hundred, as catchup-64 falls short
+run_scenario walk-2 FAIL +llids=2 +size_min=40 +size_max=100
+run_scenario walk-2-64 FAIL +llids=2 +size_min=64 +size_max=64
+run_scenario walk-3 FAIL +llids=3 +size_min=40 +size_max=100
+
+# Known miss: sixteen LLIDs at the minimum weight hold over 200 waiting
+# descriptors, the same shortfall as pair-4-1-1
+run_scenario walk-16-1 FAIL +llids=16 +weight=1 +size_min=40 +size_max=100
+
+# Known miss: sixteen LLIDs at the reset weight keep their level, but a few
+# spent LLIDs rotate out of the offer slots holding three descriptors with
+# none cached, above the spent limit of two
+run_scenario walk-16-2 FAIL +llids=16 +size_min=40 +size_max=100
 
 # Flip the round bit of a ring entry, and the port must grant again within a turn
 run_scenario ringflip-1 PASS +seed=1

@@ -714,6 +714,32 @@ module tb_grant;
   int pair_llids = 2;
   int pair_offers = 0;
   int pair_joiners = 0;
+  int pair_size_min = 64;
+  int pair_size_max = 64;
+
+  // One LLID's backlog worked off beside random arrivals, and a long random walk
+  localparam int CATCHUP_BACKLOG = 1500;
+  localparam int CATCHUP_HOLD = 2000;
+  localparam int CATCHUP_SETTLE = 375;
+  localparam int CATCHUP_WINDOW = 6000;
+
+  // Surplus over 40 M/s that a single backlogged LLID gets from the chase:
+  // (0.55 - 40 / 75) x 6,000 cycles = 100 descriptors
+  localparam int CATCHUP_FALL_MIN = 100;
+
+  localparam int WALK_WARMUP = 1500;
+
+  int catchup_filled = 0;
+  int catchup_first = -1;
+  int catchup_last = -1;
+  int catchup_least = -1;
+  int catchup_arrived = 0;
+  int walk_llids = 2;
+  int walk_weight = int'(WEIGHT_RESET);
+  int walk_waiting_max = 0;
+  int walk_most = 0;
+  int walk_most_period = 0;
+  int walk_over = 0;
   int     flip_period = -1;
   int     flip_llid = -1;
   int     window_grants [8] = '{default: 0};
@@ -730,6 +756,27 @@ module tb_grant;
   int backlog_start = 0;
   int backlog_end = 0;
   int backlog_cleared = -1;
+
+  // Draw a frame length only for a range, so that fixed sizes keep the seed's sequence
+  function automatic int frame_length();
+    if (pair_size_min == pair_size_max) return pair_size_min;
+    return $urandom_range(pair_size_max, pair_size_min);
+  endfunction
+
+  // Most descriptors the LLIDs may hold while the port keeps up: 16 waiting
+  // for enqueue (the descriptor FIFO's bound at the top level), two cached for
+  // each LLID, the 16 entries of the four chase contexts, two grants in each
+  // of the four pipeline stages, and one visit of each LLID (its weight's 32
+  // quanta a step in frames of the shortest size). Two LLIDs at weight 2 with
+  // frames of 40 bytes may hold 16 + 4 + 8 + 8 + 16 = 52.
+  function automatic int walk_bound();
+    int shortest;
+    int visit;
+    shortest = quanta_of(pair_size_min);
+    visit = (32 * walk_weight + shortest - 1) / shortest;
+    return 16 + 2 * walk_llids + (4 * walk_llids < 16 ? 4 * walk_llids : 16) + 4 * 2
+           + visit * walk_llids;
+  endfunction
 
   function automatic bit queued_or_waiting(input int llid);
     if (expected[llid].size() != 0) return 1'b1;
@@ -815,7 +862,8 @@ module tb_grant;
             int waiting;
             waiting = expected[l].size();
             foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
-            if (waiting < 600 / pair_llids) arrivals.push_back('{llid: l, length: 64});
+            if (waiting < 600 / pair_llids)
+              arrivals.push_back('{llid: l, length: frame_length()});
           end
 
           // Send two short-lived LLIDs at once, so that the ring outgrows the offer slots
@@ -823,6 +871,35 @@ module tb_grant;
             int first;
             first = 40 + 2 * ((period / 48) % pair_joiners);
             for (int l = first; l < first + 2; l++) repeat (2) arrivals.push_back('{llid: l, length: 64});
+          end
+        end
+      end
+      "catchup": begin
+        // Queue the backlog of LLID 5 behind a record stall, then offer
+        // exactly 40 M/s over LLIDs 5 and 6
+        if (period < CATCHUP_HOLD) begin
+          if (catchup_filled < CATCHUP_BACKLOG) begin
+            arrivals.push_back('{llid: 5, length: 64});
+            catchup_filled++;
+          end
+        end else if (period < measure_end) begin
+          rate_credit += 8;
+          if (rate_credit >= 15) begin
+            rate_credit -= 15;
+            arrivals.push_back('{llid: 5 + $urandom_range(1),
+                                 length: frame_length()});
+            if (period >= measure_start) catchup_arrived++;
+          end
+        end
+      end
+      "walk": begin
+        // Offer exactly 40 M/s with each frame's LLID drawn at random
+        if (period < run_cycles) begin
+          rate_credit += 8;
+          if (rate_credit >= 15) begin
+            rate_credit -= 15;
+            arrivals.push_back('{llid: 5 + $urandom_range(walk_llids - 1),
+                                 length: frame_length()});
           end
         end
       end
@@ -1390,6 +1467,30 @@ module tb_grant;
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
       end
+      if (scenario == "catchup") begin
+        int waiting;
+        waiting = expected[5].size();
+        foreach (arrivals[i]) if (arrivals[i].llid == 5) waiting++;
+        if (period < CATCHUP_HOLD) rec_stall <= 1'b1;
+        else if (period == CATCHUP_HOLD) rec_stall <= 1'b0;
+        if (period == measure_start) catchup_first = waiting;
+        if (period == measure_end) catchup_last = waiting;
+        if (period >= measure_start && period < measure_end
+            && (catchup_least < 0 || waiting < catchup_least)) catchup_least = waiting;
+      end
+      if (scenario == "walk" && period >= WALK_WARMUP && period < run_cycles) begin
+        int waiting;
+        waiting = arrivals.size();
+        for (int l = 5; l < 5 + walk_llids; l++) waiting += expected[l].size();
+        if (waiting > walk_most) begin
+          walk_most = waiting;
+          walk_most_period = period;
+        end
+        if (waiting > walk_waiting_max) walk_over++;
+        if (period % 75000 == 0)
+          $display("walk: %0d descriptors waiting at period %0d, at most %0d so far", waiting,
+                   period, walk_most);
+      end
       if (fill_end > 0 && (period == measure_start || period == measure_end)) begin
         int queued;
         queued = 0;
@@ -1592,9 +1693,26 @@ module tb_grant;
         void'($value$plusargs("light=%d", pair_weight[1]));
         void'($value$plusargs("llids=%d", pair_llids));
         void'($value$plusargs("joiners=%d", pair_joiners));
+        void'($value$plusargs("size_min=%d", pair_size_min));
+        void'($value$plusargs("size_max=%d", pair_size_max));
         measure_start = 3000;
         measure_end   = 13000;
         run_cycles    = 13000;
+      end
+      "catchup": begin
+        void'($value$plusargs("size=%d", pair_size_min));
+        pair_size_max = pair_size_min;
+        measure_start = CATCHUP_HOLD + CATCHUP_SETTLE;
+        measure_end   = measure_start + CATCHUP_WINDOW;
+        run_cycles    = measure_end;
+      end
+      "walk": begin
+        void'($value$plusargs("llids=%d", walk_llids));
+        void'($value$plusargs("weight=%d", walk_weight));
+        void'($value$plusargs("size_min=%d", pair_size_min));
+        void'($value$plusargs("size_max=%d", pair_size_max));
+        walk_waiting_max = walk_bound();
+        run_cycles    = 300000;
       end
       "ringflip": begin
         active_llids  = 16;
@@ -1654,7 +1772,8 @@ module tb_grant;
         "collide":            value = 50 + $urandom_range(350);
         "shares":             value = l < active_llids ? share_weights[share_set][l] : 2;
         "pair":               value = l == 5 ? pair_weight[0] : l > 5 && l < 5 + pair_llids ? pair_weight[1] : 2;
-        "ringflip":           value = 2;
+        "ringflip", "catchup": value = int'(WEIGHT_RESET);
+        "walk":               value = l >= 5 && l < 5 + walk_llids ? walk_weight : 2;
         default:              value = 64 + $urandom_range(600);
       endcase
       u_scheduler.weight_table[l] = '{weight: 10'(value) ^ 10'(WEIGHT_RESET), default: '0};
@@ -2315,6 +2434,23 @@ module tb_grant;
                  measure_backlog);
         $display("pair: llid 5 offered in %0d of %0d cycles", pair_offers, measure_end - measure_start);
         if (rate < 40.0 || !measure_backlog) passed = 1'b0;
+      end
+      "catchup": begin
+        real rate;
+        rate = 75.0 * real'(measure_grants) / real'(measure_end - measure_start);
+        $display("catchup: %0d-byte arrivals, %0.2f M/s granted and %0.2f M/s arrived over %0d cycles",
+                 pair_size_min, rate, 75.0 * real'(catchup_arrived) / real'(CATCHUP_WINDOW),
+                 CATCHUP_WINDOW);
+        $display("catchup: llid 5 waiting %0d at the start of the window and %0d at its end, least %0d, fall %0d of at least %0d",
+                 catchup_first, catchup_last, catchup_least, catchup_first - catchup_last,
+                 CATCHUP_FALL_MIN);
+        if (catchup_least <= 0 || catchup_first - catchup_last < CATCHUP_FALL_MIN) passed = 1'b0;
+      end
+      "walk": begin
+        $display("walk: %0d llids at weight %0d, %0d to %0d bytes, at most %0d descriptors waiting (period %0d) of %0d allowed, %0d cycles over",
+                 walk_llids, walk_weight, pair_size_min, pair_size_max, walk_most, walk_most_period,
+                 walk_waiting_max, walk_over);
+        if (walk_most > walk_waiting_max) passed = 1'b0;
       end
       "ringflip": begin
         for (int w = 0; w < run_cycles / 5000; w++)
