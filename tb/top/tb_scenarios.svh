@@ -619,6 +619,11 @@ task automatic run_scenario();
     "ecc":      scenario_ecc();
     "node_rate": scenario_node_rate();
     "scrub_link": scenario_scrub_link();
+    "backlog2_64": scenario_backlog_pair(64, "backlog2_64");
+    "backlog2_80": scenario_backlog_pair(80, "backlog2_80");
+    "weight1_4": scenario_weight1(4, 64, 64, 120.0, "weight1_4");
+    "weight1_8": scenario_weight1(8, 64, 64, 120.0, "weight1_8");
+    "weight1_16": scenario_weight1(16, 40, 100, 120.0, "weight1_16");
 `endif
     "weights":  scenario_weights();
     "rate16":   scenario_rate(16, "rate16");

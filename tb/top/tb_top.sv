@@ -323,6 +323,7 @@ module tb_top;
   `include "tb_collide.svh"
   `include "tb_ecc.svh"
   `include "tb_nodes.svh"
+  `include "tb_backlog.svh"
 `endif
   `include "tb_weights.svh"
   `include "tb_shape_probe.svh"
