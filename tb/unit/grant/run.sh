@@ -121,21 +121,16 @@ run_scenario pair-16-1-1-mixed PASS +llids=16 +heavy=1 +light=1 +size_min=40 +si
 # Work off 1,500 descriptors of one LLID at the reset weight while 40 M/s
 # arrive over it and a second LLID. The backlog must fall by the margin of a
 # single backlogged LLID over 6,000 cycles.
-# Known miss: with 64-byte arrivals the port grants 40.8 M/s and the backlog
-# falls by 63, against 41.6 M/s for the same LLID alone
-run_scenario catchup-64 FAIL +size=64
+run_scenario catchup-64 PASS +size=64
 run_scenario catchup-80 PASS +size=80
 
 # Send 40 M/s at random over a few LLIDs for 300,000 cycles (4 ms), and the
 # waiting descriptors must stay within what the port's buffers hold
 run_scenario walk-1 PASS +llids=1 +size_min=40 +size_max=100
 run_scenario walk-4 PASS +llids=4 +size_min=40 +size_max=100
-
-# Known miss: two or three LLIDs at the reset weight let the waiting
-# descriptors wander to several hundred, as catchup-64 falls short
-run_scenario walk-2 FAIL +llids=2 +size_min=40 +size_max=100
-run_scenario walk-2-64 FAIL +llids=2 +size_min=64 +size_max=64
-run_scenario walk-3 FAIL +llids=3 +size_min=40 +size_max=100
+run_scenario walk-2 PASS +llids=2 +size_min=40 +size_max=100
+run_scenario walk-2-64 PASS +llids=2 +size_min=64 +size_max=64
+run_scenario walk-3 PASS +llids=3 +size_min=40 +size_max=100
 
 # Known miss: sixteen LLIDs at the minimum weight hold over 200 waiting
 # descriptors, the same shortfall as pair-4-1-1

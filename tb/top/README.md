@@ -69,9 +69,9 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
-In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, by 8 descriptors. The visit term grows with the weight, so the bound holds only at the reset weight.
+In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. The visit term grows with the weight, so the bound holds only at the reset weight.
 
-In backlog2_64 and backlog2_80 the bench counts each LLID's arrivals and grants at the statistics unit's inputs. A single backlogged LLID is granted about 0.55 descriptors a cycle against the 0.53 a cycle that 40 M/s needs (*Specification*, Chase), so over the 6,000 allocator cycles of the window the first LLID's backlog must fall by 100. The second LLID's share of the arrivals is random, and the few descriptors it holds at either end of the window count against that fall. With seed 1 the current design's backlog falls by -9 to 42 with 64-byte frames, at 39.89 to 40.52 M/s granted, so backlog2_64 runs as a known miss. With 80-byte frames it falls by 199 to 264, and backlog2_80 passes.
+In backlog2_64 and backlog2_80 the bench counts each LLID's arrivals and grants at the statistics unit's inputs. A single backlogged LLID is granted about 0.55 descriptors a cycle against the 0.53 a cycle that 40 M/s needs (*Specification*, Chase), so over the 6,000 allocator cycles of the window the first LLID's backlog must fall by 100. The second LLID's share of the arrivals is random, and the few descriptors it holds at either end of the window count against that fall.
 
 The bounds of the weight1 scenarios take the terms of rate2 for each LLID, with a visit of 32 quanta (three frames of 64 bytes or four of 40 bytes), and count the 16 entries of the four chase contexts once. weight1_4 and weight1_8 deliver 35.80 to 37.21 M/s with growth of 335 to 504 and run as known misses. weight1_16 passes, at 39.44 to 39.91 M/s delivered and growth of 11 to 68 over 120 us. Over a 1 ms window (`+window_us=1000`) it delivers 39.96 to 39.98 M/s and holds 139 to 163 waiting descriptors, so its queue is level but deep. The grant unit case `walk-16-1` bounds that level.
 
