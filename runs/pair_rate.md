@@ -114,3 +114,58 @@ the store's simulation check of reads of free nodes, because a read ahead can
 reach a lost link whose redo reads a node outside the queue before the flush,
 and the deadlock argument behind its context cap has no directed test. The
 Murphi models were not run on it.
+
+# A backlog beside a lightly loaded LLID
+
+One LLID with a backlog of about 1,500 64-byte descriptors, beside 40 M/s
+drawn at random between it and a second LLID at the reset weight, was granted
+only as much as arrived for it, so its backlog did not fall. Two causes held
+it there, and each alone leaves the shortfall in place.
+
+The first is the rounds. The lightly loaded LLID holds a few descriptors
+that are being read, so it stays in the current round with its deficit above
+zero and nothing cached, and the backlogged LLID, spent, waits for the next
+round until the other's own arrivals have spent its deficit. Both LLIDs
+therefore got the same grants (1,647 and 1,643 in the grant unit window). An
+offer on a ring of one to three LLIDs that finds nothing cached, a deficit
+above zero and at most the four descriptors that the LLID reads ahead, while
+another LLID waits for the next round, now ends the visit: the LLID enters
+the next round at its weight. A backlogged LLID holds more than four, so the
+shares of backlogged LLIDs do not move (pair-2-1023-1 keeps its 5,538 to 6
+split).
+
+The second is the offer rate. Each slot is offered once in four cycles, so a
+ring of two made offers in only two cycles of four, and the backlogged LLID
+found its cache empty on about a third of its offers. A ring of two or three
+LLIDs fits in the slots, and the scheduler now also offers a slot again while
+its offer is in flight, as it does an LLID alone on the ring. The grant
+pipeline asks for these re-offers for seven cycles after an offer found more
+queued than an LLID reads ahead, and never while a restamp, scrub, read-back
+or profile view waits for a cycle without an offer. A first version that
+re-offered in every free cycle moved 1,901 of 157,819 grants by up to 16
+cycles in the scrub suite's `same` comparison, above its bound of 1 in 200,
+because every cycle that the scrub took then moved the grants of lightly
+loaded LLIDs. With the backlog condition the comparison is back at 637 moved
+by at most 8 cycles.
+
+The cases were written from the specification apart from the fix and fail on
+526ae78. The grant unit figures are seed 1, the top-level figures seed 1 on
+all four ports.
+
+| Case | Bound | 526ae78 | After |
+|---|---|---|---|
+| catchup-64, fall of the backlog over 6,000 cycles | at least 100 | 63 at 40.80 M/s | 286 at 43.52 M/s |
+| catchup-80 | at least 100 | 261 | 388 at 44.89 M/s |
+| walk-2, most waiting over 300,000 cycles | 52 | 336 | 27 |
+| walk-2-64 | 48 | 778 | 27 |
+| walk-3 | 66 | 156 | 25 |
+| backlog2_64, fall over 80 us | at least 100 | -9 to 42, 39.89 to 40.52 M/s | 302 to 323, 43.77 to 44.05 M/s |
+| backlog2_80 | at least 100 | 199 to 264 | 384 to 443, 44.86 to 45.51 M/s |
+| pair-2-2-2 | 40 M/s | 48.26 | 52.84 |
+| pair-2-1-1 | 40 M/s | 46.92 | 50.34 |
+| pair-3-2-2 | 40 M/s | 62.60 | 63.20 |
+
+Rings of four or more LLIDs are not touched by either change: pair-4-1-1,
+pair-8-1-1, backlog16, backlog64 and the other pair cases give the same
+grants as before, and rate16, rate1000, shares and ringflip stay within a few
+hundredths of a M/s or a cycle.
