@@ -698,7 +698,9 @@ LLID keeps its slot, in two more cases:
 
 * The LLID holds more than its cache after the offer, counting the context's
   load. This covers an LLID that read ahead on a short ring when the ring
-  then grew.
+  then grew. The context is looked up a cycle before the offer's S2, and a
+  credit that allocates a context in that same cycle is counted with it, so
+  the reads of a pass three offers ahead are not missed.
 * One of the two passes just ahead was of the same LLID and asked for reads
   that the context's load does not show yet, and they may reach past the
   cache. A pass on a short ring may always have reached past it. A pass on a

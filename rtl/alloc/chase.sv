@@ -187,6 +187,11 @@ module chase
     end
   end
 
+  // A context that the registered credit allocates in the cycle of the early
+  // lookup is missed by it, so that credit is looked up beside it
+  logic       look_fresh;
+  logic [2:0] look_fresh_room;
+
   // Look up the execute stage's LLID a cycle early
   // A context bound in between has nothing returned yet, and one taken over
   // in between has nothing to merge, so the early answer is safe.
@@ -235,7 +240,7 @@ module chase
   always_comb begin
     taken_ahead  = look_ahead ? take : 2'd0;
     look_context = look_index;
-    look_held    = look_hit && busy[look_index];
+    look_held    = (look_hit && busy[look_index]) || look_fresh;
     context_free = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) if (!busy[k]) context_free = 1'b1;
     look_count = (look_hit && bound[look_index]) ? count[look_index] - 3'(taken_ahead) : '0;
@@ -336,8 +341,15 @@ module chase
   // due, as a register of its own, so the credit need not add it up
   logic [2:0] load [CONTEXTS];
 
+  always_ff @(posedge clk) begin
+    if (rst || clear) look_fresh <= 1'b0;
+    else              look_fresh <= credit_valid && credit_llid == look_llid;
+    look_fresh_room <= credit_room;
+  end
+
   // Report the looked-up context's load past what the pass ahead takes
-  assign look_load = (look_hit && bound[look_index]) ? load[look_index] - 3'(taken_ahead) : '0;
+  assign look_load = (look_hit && bound[look_index]) ? load[look_index] - 3'(taken_ahead)
+                     : look_fresh ? look_fresh_room : '0;
 
   // Size the read credit
   // Each context's grant and target flags are found in parallel and picked

@@ -136,10 +136,7 @@ run_scenario walk-3 PASS +llids=3 +size_min=40 +size_max=100
 # descriptors, the same shortfall as pair-4-1-1
 run_scenario walk-16-1 FAIL +llids=16 +weight=1 +size_min=40 +size_max=100
 
-# Known miss: sixteen LLIDs at the reset weight keep their level, but a few
-# spent LLIDs rotate out of the offer slots holding three descriptors with
-# none cached, above the spent limit of two
-run_scenario walk-16-2 FAIL +llids=16 +size_min=40 +size_max=100
+run_scenario walk-16-2 PASS +llids=16 +size_min=40 +size_max=100
 
 # Flip the round bit of a ring entry, and the port must grant again within a turn
 run_scenario ringflip-1 PASS +seed=1
