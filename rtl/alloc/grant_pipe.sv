@@ -766,6 +766,56 @@ module grant_pipe
   logic               s4_round_known;
   logic               s4_round;
 
+  // S0: match the read with the write-backs it will miss
+  // The matches are registered, so that the forwarding muxes ahead of the S1
+  // refill sum are driven from flops instead of from compares on s1_llid.
+  logic s1_entry_hit3;
+  logic s1_entry_hit4;
+  logic s1_bucket_hit3;
+  logic s1_bucket_hit4;
+  logic s1_bucket_hit5;
+
+  always_ff @(posedge clk) begin
+    logic lent;
+    logic match3;
+    logic match4;
+    logic match5;
+
+    lent   = s0_lent && state == RUN;
+    match3 = s2_valid && !s2_scan && s2_llid == read_llid;
+    match4 = entry_wr_en && s3_llid == read_llid;
+    match5 = s4_lent ? s4_lent_write && s4_lent_llid == read_llid
+                     : s4_valid && s4_llid == read_llid;
+    if (rst) begin
+      s1_entry_hit3  <= 1'b0;
+      s1_entry_hit4  <= 1'b0;
+      s1_bucket_hit3 <= 1'b0;
+      s1_bucket_hit4 <= 1'b0;
+      s1_bucket_hit5 <= 1'b0;
+    end else begin
+      s1_entry_hit3  <= match3;
+      s1_entry_hit4  <= match4;
+      s1_bucket_hit3 <= !lent && !s2_lent && match3;
+      s1_bucket_hit4 <= !lent && !s3_lent && match4;
+      s1_bucket_hit5 <= !lent && match5;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered matches against the compares they replace
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (s1_entry_hit3 == (entry_wr_en && s3_llid == s1_llid)
+              && s1_entry_hit4 == (s4_valid && s4_llid == s1_llid))
+        else $error("grant_pipe: entry forwarding match of llid %0d wrong", s1_llid);
+      assert (s1_bucket_hit3 == (!s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid)
+              && s1_bucket_hit4 == (!s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid)
+              && s1_bucket_hit5 == (!s1_lent && s5_valid && s5_llid == s1_llid))
+        else $error("grant_pipe: bucket forwarding match of llid %0d wrong", s1_llid);
+    end
+  end
+`endif
+
   // S1: check the raw words
   // Only the recomputed check bits are compared
   /* verilator lint_off UNUSEDSIGNAL */
@@ -836,8 +886,8 @@ module grant_pipe
     logic live;
     logic prev;
 
-    hit3 = entry_wr_en && s3_llid == s1_llid;
-    hit4 = s4_valid && s4_llid == s1_llid;
+    hit3 = s1_entry_hit3;
+    hit4 = s1_entry_hit4;
     if (hit3) begin
       s1_entry    = s3_entry;
       s1_parity   = s3_parity;
@@ -923,18 +973,11 @@ module grant_pipe
   // of its address on the other port is not relied on. The sweep itself takes
   // the word as read.
   always_comb begin
-    logic hit3;
-    logic hit4;
-    logic hit5;
-
-    hit3 = !s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid;
-    hit4 = !s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid;
-    hit5 = !s1_lent && s5_valid && s5_llid == s1_llid;
-    if (hit3)      s1_bucket = s3_bucket;
-    else if (hit4) s1_bucket = s4_bucket;
-    else if (hit5) s1_bucket = s5_bucket;
-    else           s1_bucket = bucket_fixed;
-    s1_bucket_forwarded = hit3 || hit4 || hit5;
+    if (s1_bucket_hit3)      s1_bucket = s3_bucket;
+    else if (s1_bucket_hit4) s1_bucket = s4_bucket;
+    else if (s1_bucket_hit5) s1_bucket = s5_bucket;
+    else                     s1_bucket = bucket_fixed;
+    s1_bucket_forwarded = s1_bucket_hit3 || s1_bucket_hit4 || s1_bucket_hit5;
   end
 
   // S1: scale the weight to quanta
@@ -1480,6 +1523,8 @@ module grant_pipe
     whole_t             over_burst;
     least_t             least;
     logic [FRACTION_W-1:0] fraction;
+    whole_t             whole_after_pair;
+    least_t             burst_after_pair;
 
     refill_trusted = !s2_bucket_ahead && s2_trusted;
     level          = s2_bucket_ahead ? s3_level : s2_level;
@@ -1506,11 +1551,16 @@ module grant_pipe
     least_after[1] = least - LEAST_W'(head_quanta);
     least_after[2] = least - LEAST_W'(pair_quanta);
 
+    // Test both grants on the level and on the burst apart, so that the
+    // flag does not wait for the cap
+    whole_after_pair = whole - WHOLE_W'(pair_quanta);
+    burst_after_pair = LEAST_W'(s2_burst_less) - LEAST_W'(pair_quanta);
+
     // Flags
     bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_bucket_ahead ? ahead_reaches : own_reaches)
                                      && burst_reaches);
-    bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
+    bucket_above[2] = !s2_shaped || (!whole_after_pair[WHOLE_W-1] && !burst_after_pair[LEAST_W-1]);
 
     for (int k = 0; k < 3; k++) level_next[k] = {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction};
 
