@@ -244,6 +244,7 @@ module grant_pipe
   } state_e;
 
   state_e            state;
+  logic              running;
   logic [SCAN_W-1:0] scan_addr;
   logic [2:0]        state_count;
   logic              tables_clear;
@@ -251,6 +252,7 @@ module grant_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= RUN;
+      running     <= 1'b1;
       scan_addr   <= '0;
       state_count <= '0;
     end else begin
@@ -258,6 +260,7 @@ module grant_pipe
         RUN: begin
           if (flushing) begin
             state       <= DRAIN_PIPE;
+            running     <= 1'b0;
             state_count <= '0;
           end
         end
@@ -277,12 +280,21 @@ module grant_pipe
         end
         SCAN_TAIL: begin
           state_count <= state_count + 1'b1;
-          if (state_count == 3'd3) state <= flushing ? SCAN_DONE : RUN;
+          if (state_count == 3'd3) begin
+            state   <= flushing ? SCAN_DONE : RUN;
+            running <= !flushing;
+          end
         end
         SCAN_DONE: begin
-          if (!flushing) state <= RUN;
+          if (!flushing) begin
+            state   <= RUN;
+            running <= 1'b1;
+          end
         end
-        default: state <= RUN;
+        default: begin
+          state   <= RUN;
+          running <= 1'b1;
+        end
       endcase
     end
   end
@@ -342,6 +354,7 @@ module grant_pipe
   logic              p_restamp;
   logic              p_lend;
   logic              s0_restamp_chosen;
+  logic              s0_side_chosen;
   logic              s0_restamp;
   logic [2:0]        restamp_timer;
   logic [3:0]        restamp_owed;
@@ -452,11 +465,13 @@ module grant_pipe
       s0_merge_chosen    <= 1'b0;
       s0_restamp_chosen  <= 1'b0;
       s0_readback_chosen <= 1'b0;
+      s0_side_chosen     <= 1'b0;
     end else begin
       s0_scrub_chosen    <= p_scrub;
       s0_merge_chosen    <= p_merge;
       s0_restamp_chosen  <= p_restamp || p_readback;
       s0_readback_chosen <= p_readback;
+      s0_side_chosen     <= p_scrub || p_merge || p_restamp || p_readback;
     end
     s0_side_llid <= p_lend ? merge_llid : pass_llid;
   end
@@ -547,7 +562,9 @@ module grant_pipe
   (* keep *) logic                 profile_from_ram;
   (* keep *) logic [PROFILE_W-1:0] profile_other;
 
-  assign s0_pass          = s0_take || s0_merge || s0_scrub || s0_restamp;
+  // Form the pass flag from a copy of the run state and one flag for every
+  // pass but an offer, so that it takes one LUT ahead of the read address
+  assign s0_pass          = running && (offer_valid || s0_side_chosen);
   assign profile_from_ram = s0_pass && !pass_index_forward;
   assign profile_other    = s0_pass ? pass_index_written : view_index;
   assign profile_index    = profile_from_ram ? pass_index_read : profile_other;
@@ -802,9 +819,12 @@ module grant_pipe
   end
 
 `ifndef SYNTHESIS
-  // Check the registered matches against the compares they replace
+  // Check the registered matches and pass flag against the terms they replace
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (running == (state == RUN)
+              && s0_pass == (s0_take || s0_merge || s0_scrub || s0_restamp))
+        else $error("grant_pipe: pass flag wrong");
       assert (s1_entry_hit3 == (entry_wr_en && s3_llid == s1_llid)
               && s1_entry_hit4 == (s4_valid && s4_llid == s1_llid))
         else $error("grant_pipe: entry forwarding match of llid %0d wrong", s1_llid);
@@ -1126,8 +1146,12 @@ module grant_pipe
   logic               s1_trusted;
   logic [BURST_W-1:0] s1_burst_less;
   logic [LEVEL_W-1:0] s1_level;
+  logic [LEVEL_W-1:0] s1_level_stored;
   sum_t               s1_total;
 
+  // The sum is taken on the stored level even for a full bucket, because S2
+  // uses it only with a trusted refill, which a full bucket never has. This
+  // keeps the entry map's late answer out of the carry chain.
   always_comb begin
     s1_full    = !s1_entry_fresh && !s1_bucket_forwarded && !s1_lent;
     s1_trusted = s1_shaped && !s1_full
@@ -1136,9 +1160,10 @@ module grant_pipe
                  && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
                       && s1_kind != JOIN_RELEASE);
     s1_burst_less = s1_burst - 1'b1;
+    s1_level_stored = {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
     s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst_less), {FRACTION_W{1'b1}}}
-                         : {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
-    s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
+                         : s1_level_stored;
+    s1_total   = sum3(SUM_W'($signed(s1_level_stored)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
   end
 
