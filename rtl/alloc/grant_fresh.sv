@@ -52,19 +52,25 @@ module grant_fresh
     else if (set_en)   group_valid[set_group] <= 1'b1;
   end
 
-  // Register the group's word and pick the bit in the next cycle, so that the
-  // read address, the LUT RAM and the bit select do not share one cycle.
-  // The answer is the one the map gave in the cycle of the read.
-  logic [WORD_W-1:0] word_seen;
-  logic              group_seen;
-  logic [BIT_W-1:0]  bit_seen;
+  // Pick a quarter of the group's word in the cycle of the read, and the bit
+  // in the next. The whole select after the register made the answer too late
+  // for the refill sum, and a quarter keeps the read cycle short. The answer
+  // is the one the map gave in the cycle of the read.
+  localparam int QUARTER_W = WORD_W / 4;
+
+  logic [WORD_W-1:0]    word_read;
+  logic [QUARTER_W-1:0] quarter_seen;
+  logic                 group_seen;
+  logic [BIT_W-3:0]     bit_seen;
+
+  assign word_read = word_at_read[read_group];
 
   always_ff @(posedge clk) begin
-    word_seen  <= word_at_read[read_group];
-    group_seen <= group_valid[read_group];
-    bit_seen   <= read_llid[BIT_W-1:0];
+    quarter_seen <= word_read[read_llid[BIT_W-1:BIT_W-2]*QUARTER_W +: QUARTER_W];
+    group_seen   <= group_valid[read_group];
+    bit_seen     <= read_llid[BIT_W-3:0];
   end
 
-  assign fresh = group_seen && word_seen[bit_seen];
+  assign fresh = group_seen && quarter_seen[bit_seen];
 
 endmodule

@@ -1548,7 +1548,9 @@ module grant_pipe
     whole_t             over_burst;
     least_t             least;
     logic [FRACTION_W-1:0] fraction;
+    least_t             whole_after_head;
     whole_t             whole_after_pair;
+    least_t             burst_after_head;
     least_t             burst_after_pair;
 
     refill_trusted = !s2_bucket_ahead && s2_trusted;
@@ -1571,15 +1573,16 @@ module grant_pipe
     fraction   = capped ? '1 : source[FRACTION_W-1:0];
 
     // Subtract the quanta of one and of both grants
-    // The pair is summed beside the cap, so both sums are single carry chains.
-    least_after[0] = least;
-    least_after[1] = least - LEAST_W'(head_quanta);
-    least_after[2] = least - LEAST_W'(pair_quanta);
-
-    // Test both grants on the level and on the burst apart, so that the
-    // flag does not wait for the cap
+    // The pair is summed beside the cap, and each grant is taken from the
+    // level and from the burst beside the cap too, which then picks one of
+    // the two. No carry chain waits for another.
+    whole_after_head = whole[LEAST_W-1:0] - LEAST_W'(head_quanta);
     whole_after_pair = whole - WHOLE_W'(pair_quanta);
+    burst_after_head = LEAST_W'(s2_burst_less) - LEAST_W'(head_quanta);
     burst_after_pair = LEAST_W'(s2_burst_less) - LEAST_W'(pair_quanta);
+    least_after[0] = least;
+    least_after[1] = capped ? burst_after_head : whole_after_head;
+    least_after[2] = capped ? burst_after_pair : whole_after_pair[LEAST_W-1:0];
 
     // Flags
     bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
