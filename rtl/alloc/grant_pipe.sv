@@ -245,6 +245,7 @@ module grant_pipe
   } state_e;
 
   state_e            state;
+  logic              running;
   logic [SCAN_W-1:0] scan_addr;
   logic [2:0]        state_count;
   logic              tables_clear;
@@ -252,6 +253,7 @@ module grant_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= RUN;
+      running     <= 1'b1;
       scan_addr   <= '0;
       state_count <= '0;
     end else begin
@@ -259,6 +261,7 @@ module grant_pipe
         RUN: begin
           if (flushing) begin
             state       <= DRAIN_PIPE;
+            running     <= 1'b0;
             state_count <= '0;
           end
         end
@@ -278,12 +281,21 @@ module grant_pipe
         end
         SCAN_TAIL: begin
           state_count <= state_count + 1'b1;
-          if (state_count == 3'd3) state <= flushing ? SCAN_DONE : RUN;
+          if (state_count == 3'd3) begin
+            state   <= flushing ? SCAN_DONE : RUN;
+            running <= !flushing;
+          end
         end
         SCAN_DONE: begin
-          if (!flushing) state <= RUN;
+          if (!flushing) begin
+            state   <= RUN;
+            running <= 1'b1;
+          end
         end
-        default: state <= RUN;
+        default: begin
+          state   <= RUN;
+          running <= 1'b1;
+        end
       endcase
     end
   end
@@ -343,6 +355,7 @@ module grant_pipe
   logic              p_restamp;
   logic              p_lend;
   logic              s0_restamp_chosen;
+  logic              s0_side_chosen;
   logic              s0_restamp;
   logic [2:0]        restamp_timer;
   logic [3:0]        restamp_owed;
@@ -453,11 +466,13 @@ module grant_pipe
       s0_merge_chosen    <= 1'b0;
       s0_restamp_chosen  <= 1'b0;
       s0_readback_chosen <= 1'b0;
+      s0_side_chosen     <= 1'b0;
     end else begin
       s0_scrub_chosen    <= p_scrub;
       s0_merge_chosen    <= p_merge;
       s0_restamp_chosen  <= p_restamp || p_readback;
       s0_readback_chosen <= p_readback;
+      s0_side_chosen     <= p_scrub || p_merge || p_restamp || p_readback;
     end
     s0_side_llid <= p_lend ? merge_llid : pass_llid;
   end
@@ -548,7 +563,9 @@ module grant_pipe
   (* keep *) logic                 profile_from_ram;
   (* keep *) logic [PROFILE_W-1:0] profile_other;
 
-  assign s0_pass          = s0_take || s0_merge || s0_scrub || s0_restamp;
+  // Form the pass flag from a copy of the run state and one flag for every
+  // pass but an offer, so that it takes one LUT ahead of the read address
+  assign s0_pass          = running && (offer_valid || s0_side_chosen);
   assign profile_from_ram = s0_pass && !pass_index_forward;
   assign profile_other    = s0_pass ? pass_index_written : view_index;
   assign profile_index    = profile_from_ram ? pass_index_read : profile_other;
@@ -767,6 +784,59 @@ module grant_pipe
   logic               s4_round_known;
   logic               s4_round;
 
+  // S0: match the read with the write-backs it will miss
+  // The matches are registered, so that the forwarding muxes ahead of the S1
+  // refill sum are driven from flops instead of from compares on s1_llid.
+  logic s1_entry_hit3;
+  logic s1_entry_hit4;
+  logic s1_bucket_hit3;
+  logic s1_bucket_hit4;
+  logic s1_bucket_hit5;
+
+  always_ff @(posedge clk) begin
+    logic lent;
+    logic match3;
+    logic match4;
+    logic match5;
+
+    lent   = s0_lent && state == RUN;
+    match3 = s2_valid && !s2_scan && s2_llid == read_llid;
+    match4 = entry_wr_en && s3_llid == read_llid;
+    match5 = s4_lent ? s4_lent_write && s4_lent_llid == read_llid
+                     : s4_valid && s4_llid == read_llid;
+    if (rst) begin
+      s1_entry_hit3  <= 1'b0;
+      s1_entry_hit4  <= 1'b0;
+      s1_bucket_hit3 <= 1'b0;
+      s1_bucket_hit4 <= 1'b0;
+      s1_bucket_hit5 <= 1'b0;
+    end else begin
+      s1_entry_hit3  <= match3;
+      s1_entry_hit4  <= match4;
+      s1_bucket_hit3 <= !lent && !s2_lent && match3;
+      s1_bucket_hit4 <= !lent && !s3_lent && match4;
+      s1_bucket_hit5 <= !lent && match5;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered matches and pass flag against the terms they replace
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (running == (state == RUN)
+              && s0_pass == (s0_take || s0_merge || s0_scrub || s0_restamp))
+        else $error("grant_pipe: pass flag wrong");
+      assert (s1_entry_hit3 == (entry_wr_en && s3_llid == s1_llid)
+              && s1_entry_hit4 == (s4_valid && s4_llid == s1_llid))
+        else $error("grant_pipe: entry forwarding match of llid %0d wrong", s1_llid);
+      assert (s1_bucket_hit3 == (!s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid)
+              && s1_bucket_hit4 == (!s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid)
+              && s1_bucket_hit5 == (!s1_lent && s5_valid && s5_llid == s1_llid))
+        else $error("grant_pipe: bucket forwarding match of llid %0d wrong", s1_llid);
+    end
+  end
+`endif
+
   // S1: check the raw words
   // Only the recomputed check bits are compared
   /* verilator lint_off UNUSEDSIGNAL */
@@ -837,8 +907,8 @@ module grant_pipe
     logic live;
     logic prev;
 
-    hit3 = entry_wr_en && s3_llid == s1_llid;
-    hit4 = s4_valid && s4_llid == s1_llid;
+    hit3 = s1_entry_hit3;
+    hit4 = s1_entry_hit4;
     if (hit3) begin
       s1_entry    = s3_entry;
       s1_parity   = s3_parity;
@@ -924,18 +994,11 @@ module grant_pipe
   // of its address on the other port is not relied on. The sweep itself takes
   // the word as read.
   always_comb begin
-    logic hit3;
-    logic hit4;
-    logic hit5;
-
-    hit3 = !s1_lent && entry_wr_en && !s3_lent && s3_llid == s1_llid;
-    hit4 = !s1_lent && s4_valid && !s4_lent && s4_llid == s1_llid;
-    hit5 = !s1_lent && s5_valid && s5_llid == s1_llid;
-    if (hit3)      s1_bucket = s3_bucket;
-    else if (hit4) s1_bucket = s4_bucket;
-    else if (hit5) s1_bucket = s5_bucket;
-    else           s1_bucket = bucket_fixed;
-    s1_bucket_forwarded = hit3 || hit4 || hit5;
+    if (s1_bucket_hit3)      s1_bucket = s3_bucket;
+    else if (s1_bucket_hit4) s1_bucket = s4_bucket;
+    else if (s1_bucket_hit5) s1_bucket = s5_bucket;
+    else                     s1_bucket = bucket_fixed;
+    s1_bucket_forwarded = s1_bucket_hit3 || s1_bucket_hit4 || s1_bucket_hit5;
   end
 
   // S1: scale the weight to quanta
@@ -1084,8 +1147,12 @@ module grant_pipe
   logic               s1_trusted;
   logic [BURST_W-1:0] s1_burst_less;
   logic [LEVEL_W-1:0] s1_level;
+  logic [LEVEL_W-1:0] s1_level_stored;
   sum_t               s1_total;
 
+  // The sum is taken on the stored level even for a full bucket, because S2
+  // uses it only with a trusted refill, which a full bucket never has. This
+  // keeps the entry map's late answer out of the carry chain.
   always_comb begin
     s1_full    = !s1_entry_fresh && !s1_bucket_forwarded && !s1_lent;
     s1_trusted = s1_shaped && !s1_full
@@ -1094,9 +1161,10 @@ module grant_pipe
                  && !(s1_valid && !s1_scan && !s1_merge && s1_entry.parked
                       && s1_kind != JOIN_RELEASE);
     s1_burst_less = s1_burst - 1'b1;
+    s1_level_stored = {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
     s1_level   = s1_full ? {(LEVEL_W - FRACTION_W)'(s1_burst_less), {FRACTION_W{1'b1}}}
-                         : {s1_bucket.level_high, s1_lent ? '0 : s1_entry.level_low};
-    s1_total   = sum3(SUM_W'($signed(s1_level)), SUM_W'(product_high) << 10,
+                         : s1_level_stored;
+    s1_total   = sum3(SUM_W'($signed(s1_level_stored)), SUM_W'(product_high) << 10,
                       SUM_W'(product_low), 1'b0);
   end
 
@@ -1503,6 +1571,10 @@ module grant_pipe
     whole_t             over_burst;
     least_t             least;
     logic [FRACTION_W-1:0] fraction;
+    least_t             whole_after_head;
+    whole_t             whole_after_pair;
+    least_t             burst_after_head;
+    least_t             burst_after_pair;
 
     refill_trusted = !s2_bucket_ahead && s2_trusted;
     level          = s2_bucket_ahead ? s3_level : s2_level;
@@ -1524,16 +1596,22 @@ module grant_pipe
     fraction   = capped ? '1 : source[FRACTION_W-1:0];
 
     // Subtract the quanta of one and of both grants
-    // The pair is summed beside the cap, so both sums are single carry chains.
+    // The pair is summed beside the cap, and each grant is taken from the
+    // level and from the burst beside the cap too, which then picks one of
+    // the two. No carry chain waits for another.
+    whole_after_head = whole[LEAST_W-1:0] - LEAST_W'(head_quanta);
+    whole_after_pair = whole - WHOLE_W'(pair_quanta);
+    burst_after_head = LEAST_W'(s2_burst_less) - LEAST_W'(head_quanta);
+    burst_after_pair = LEAST_W'(s2_burst_less) - LEAST_W'(pair_quanta);
     least_after[0] = least;
-    least_after[1] = least - LEAST_W'(head_quanta);
-    least_after[2] = least - LEAST_W'(pair_quanta);
+    least_after[1] = capped ? burst_after_head : whole_after_head;
+    least_after[2] = capped ? burst_after_pair : whole_after_pair[LEAST_W-1:0];
 
     // Flags
     bucket_above[0] = !s2_shaped || (s2_bucket_ahead ? !s3_level[LEVEL_W-1] : !own_total[SUM_W-1]);
     bucket_above[1] = !s2_shaped || ((s2_bucket_ahead ? ahead_reaches : own_reaches)
                                      && burst_reaches);
-    bucket_above[2] = !s2_shaped || !least_after[2][LEAST_W-1];
+    bucket_above[2] = !s2_shaped || (!whole_after_pair[WHOLE_W-1] && !burst_after_pair[LEAST_W-1]);
 
     for (int k = 0; k < 3; k++) level_next[k] = {(LEVEL_W - FRACTION_W)'(least_after[k]), fraction};
 
