@@ -74,3 +74,18 @@ The first left the path at 10 LUT levels and added 141 LUT4. The second took the
 ## Not checked
 
 Only seeds 1 and 2 were run, and seed 2 misses 100 MHz. The full design was not placed and routed (`make pnr-seeds`), so whether `alloc_clk` keeps its margin at 75 MHz in the slices is not known. The other unit suites, the top-level testbench, the planted faults and the netlist and four-state runs were not made. The three planted faults in `grant_pipe.sv` sit on lines that these steps did not touch. The paths over 10 ns were ranked from the routed net delays with fixed cell delays, which come within about 0.3 ns of nextpnr's own figures, so only nextpnr's worst path of each run is quoted above as a timing figure.
+
+## After the rate mends
+
+The three steps above were merged with the mends for a backlog beside a
+lightly loaded LLID and for the chase lookup (`runs/pair_rate.md`), which add
+an end of the visit to the S2 round logic, the re-offer request and a term of
+the lookup. The same stage on the merged tree, ad04e0e:
+
+| Seed | MHz | Worst path |
+|---|---|---|
+| 1 | 97.02 | `s3_stored` through the queued count and the round change into `s3_next_in`, 10.31 ns, 7.10 ns of it in routes |
+| 2 | 95.72 | the calendar's `op_slot` into `ins_far`, 10.45 ns, 8.07 ns in routes |
+
+Seed 1 stays above the 94.48 MHz that was listed before the mends, and both
+seeds miss the 100 MHz target.

@@ -169,3 +169,24 @@ Rings of four or more LLIDs are not touched by either change: pair-4-1-1,
 pair-8-1-1, backlog16, backlog64 and the other pair cases give the same
 grants as before, and rate16, rate1000, shares and ringflip stay within a few
 hundredths of a M/s or a cycle.
+
+## A context allocated in the lookup cycle
+
+The case walk-16-2, written beside the two above, sends 40 M/s at random over
+16 LLIDs at the reset weight for 300,000 cycles. Its level held, but on
+526ae78 five of 30,437 rotations left the offer slots holding three
+descriptors with none cached. In each, an offer granted one descriptor and
+asked for three reads, and the LLID's next offer, three cycles later, found no
+context and none free and reported SPENT. The grant pipeline looks the
+context up a cycle before S2, and the credit of the pass three offers ahead
+allocated the context only at the end of that same cycle, so the lookup
+missed it. The chase now registers that credit beside the lookup and reports
+its room as the context's load and the context as held, and the offer keeps
+its slot. walk-16-2 then has no rotation above the cache in 30,418, 30,561 and
+30,455 on seeds 1 to 3, and every other grant case gives the same grants.
+
+An attempt to take the end of an empty visit from the chase context's tail
+flag instead of the queued count (branch `tail`, not merged) shortened the
+path into the round registers, but ended more visits on rings that shrink to
+three LLIDs and raised walk-4 from 73 to 83 waiting against its bound of 80 on
+seed 1 (66 to 72 against 64 to 68 on seeds 2 to 4).
