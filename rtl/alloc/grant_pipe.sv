@@ -245,7 +245,7 @@ module grant_pipe
   } state_e;
 
   state_e            state;
-  logic              running;
+  logic              stopped;
   logic [SCAN_W-1:0] scan_addr;
   logic [2:0]        state_count;
   logic              tables_clear;
@@ -253,7 +253,7 @@ module grant_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= RUN;
-      running     <= 1'b1;
+      stopped     <= 1'b0;
       scan_addr   <= '0;
       state_count <= '0;
     end else begin
@@ -261,7 +261,7 @@ module grant_pipe
         RUN: begin
           if (flushing) begin
             state       <= DRAIN_PIPE;
-            running     <= 1'b0;
+            stopped     <= 1'b1;
             state_count <= '0;
           end
         end
@@ -283,18 +283,18 @@ module grant_pipe
           state_count <= state_count + 1'b1;
           if (state_count == 3'd3) begin
             state   <= flushing ? SCAN_DONE : RUN;
-            running <= !flushing;
+            stopped <= flushing;
           end
         end
         SCAN_DONE: begin
           if (!flushing) begin
             state   <= RUN;
-            running <= 1'b1;
+            stopped <= 1'b0;
           end
         end
         default: begin
           state   <= RUN;
-          running <= 1'b1;
+          stopped <= 1'b0;
         end
       endcase
     end
@@ -565,7 +565,7 @@ module grant_pipe
 
   // Form the pass flag from a copy of the run state and one flag for every
   // pass but an offer, so that it takes one LUT ahead of the read address
-  assign s0_pass          = running && (offer_valid || s0_side_chosen);
+  assign s0_pass          = !stopped && (offer_valid || s0_side_chosen);
   assign profile_from_ram = s0_pass && !pass_index_forward;
   assign profile_other    = s0_pass ? pass_index_written : view_index;
   assign profile_index    = profile_from_ram ? pass_index_read : profile_other;
@@ -823,7 +823,7 @@ module grant_pipe
   // Check the registered matches and pass flag against the terms they replace
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (running == (state == RUN)
+      assert (stopped == (state != RUN)
               && s0_pass == (s0_take || s0_merge || s0_scrub || s0_restamp))
         else $error("grant_pipe: pass flag wrong");
       assert (s1_entry_hit3 == (entry_wr_en && s3_llid == s1_llid)
