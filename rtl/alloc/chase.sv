@@ -15,6 +15,8 @@ module chase
   input  logic [CNT_W-1:0]     req_queued,
   input  logic [1:0]           req_cached,
   input  logic [2:0]           req_limit,
+  input  logic                 req_ahead,
+  output logic                 ahead_full,
   input  logic                 req_next_valid,
   input  logic [NODE_W-1:0]    req_chain,
   input  logic [NODE_W-1:0]    req_tail,
@@ -75,6 +77,7 @@ module chase
   logic [NODE_W-1:0] addr           [CONTEXTS];
   logic              link_only_next [CONTEXTS];
   logic              merge_tried    [CONTEXTS];
+  logic              ahead          [CONTEXTS];
   index_t            read_turn;
   index_t            merge_turn;
 
@@ -271,6 +274,7 @@ module chase
   logic              credit_next_valid;
   logic [NODE_W-1:0] credit_chain;
   logic [NODE_W-1:0] credit_tail;
+  logic              credit_ahead;
   logic              credit_seen;
   index_t            credit_seen_index;
   logic              credit_repeat;
@@ -330,6 +334,7 @@ module chase
     credit_next_valid   <= req_next_valid;
     credit_chain        <= req_chain;
     credit_tail         <= req_tail;
+    credit_ahead        <= req_ahead;
   end
 
   // Keep each context's load, its returned descriptors plus its reads still
@@ -351,6 +356,20 @@ module chase
   logic       extended   [CONTEXTS];
   logic       allocated  [CONTEXTS];
   logic       allocate;
+
+  // Count the contexts held for reads ahead of a visit
+  // An LLID that reads ahead waits outside the current round or outside the
+  // offer slots, so it cannot free its context by itself. The write-back
+  // stage refuses a request to read ahead once three are held, counting the
+  // credit registered in this cycle, so one context is left for the LLIDs
+  // that grant.
+  always_comb begin
+    logic [2:0] held_ahead;
+
+    held_ahead = 3'(credit_valid && credit_ahead);
+    for (int k = 0; k < CONTEXTS; k++) held_ahead = held_ahead + 3'(ahead[k] && busy[k]);
+    ahead_full = held_ahead >= 3'd3;
+  end
 
   always_comb begin
     logic earlier_busy;
@@ -582,6 +601,7 @@ module chase
         addr_valid[k]     <= 1'b0;
         link_only_next[k] <= 1'b0;
         merge_tried[k]    <= 1'b0;
+        ahead[k]          <= 1'b0;
       end
       read_turn      <= '0;
       allocated_last <= 1'b0;
@@ -614,6 +634,7 @@ module chase
           merge_tried[k] <= 1'b0;
 
         // Grant or extend credit
+        if (allocated[k] || extended[k]) ahead[k] <= credit_ahead;
         if (allocated[k]) begin
           bound[k]      <= 1'b1;
           owner[k]      <= credit_llid;

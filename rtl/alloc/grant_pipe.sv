@@ -16,6 +16,10 @@ module grant_pipe
   input  logic                offer_next,
   input  logic [LLID_W-1:0]   offer_next_llid,
   output logic [LLID_W-1:0]   pass_llid,
+  input  logic                fetch_valid [2],
+  input  logic [LLID_W-1:0]   fetch_llid [2],
+  output logic                fetch_taken [2],
+  input  logic                queue_current,
   input  logic                offer_valid,
   input  ring_entry_t         offer,
   input  logic                offer_round,
@@ -24,6 +28,7 @@ module grant_pipe
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
   output logic                outcome_round,
+  output logic                outcome_minimum_weight,
   output logic                current_round,
   output logic                current_single,
   output logic                round_advance,
@@ -293,14 +298,15 @@ module grant_pipe
 
   // S0: offer and table reads
   // A cycle without an offer carries a merge slot when the chase asks for
-  // one. It grants nothing and reports no outcome, so the scheduler never
-  // sees it.
+  // one, or a fetch pass. Neither grants or reports an outcome, so the
+  // scheduler never sees them.
   localparam int CONTEXTS  = 4;
   localparam int CONTEXT_W = $clog2(CONTEXTS);
 
   logic              s0_take;
   logic              s0_scan;
   logic              s0_merge;
+  logic              s0_fetch;
   logic              s0_scrub;
   logic              scrub_first;
   logic              merge_valid;
@@ -318,9 +324,11 @@ module grant_pipe
   logic              merge_asked;
   logic              p_scrub;
   logic              p_merge;
+  logic              p_fetch;
   logic [LLID_W-1:0] p_llid;
   logic              s0_scrub_chosen;
   logic              s0_merge_chosen;
+  logic              s0_fetch_chosen;
   logic [LLID_W-1:0] s0_side_llid;
 
   always_ff @(posedge clk) begin
@@ -416,6 +424,20 @@ module grant_pipe
 
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
 
+  // P: fetch pass
+  // A fetch pass is a merge slot for a queued LLID of the minimum weight that
+  // also starts its chase, so that the third frame of its next visit is
+  // cached by the visit's first offer. It takes a free cycle ahead of a merge
+  // request until that request holds the scheduler. Take the entry behind
+  // the queue head first, as it has longer to go before its first offer.
+  logic              fetch_first;
+  logic [LLID_W-1:0] fetch_pick;
+
+  assign fetch_first    = (fetch_valid[0] || fetch_valid[1]) && !merge_hold;
+  assign fetch_pick     = fetch_valid[1] ? fetch_llid[1] : fetch_llid[0];
+  assign fetch_taken[0] = p_fetch && !fetch_valid[1];
+  assign fetch_taken[1] = p_fetch && fetch_valid[1];
+
   // Choose each pass as if the scheduler left the cycle empty, and gate the
   // choices with offer_next last. The scheduler forms offer_next late, and
   // the keep stops the mapping from moving it back into the choices.
@@ -424,37 +446,43 @@ module grant_pipe
   (* keep *) logic readback_ready;
   (* keep *) logic merge_ready;
   (* keep *) logic lend_ready;
+  (* keep *) logic fetch_ready;
 
   assign scrub_ready    = state == RUN && !view_hold && scrub_first;
   assign restamp_ready  = state == RUN && !view_hold && !scrub_first && restamp_first;
   assign readback_ready = state == RUN && !view_hold && !scrub_first && !restamp_first
                           && readback_first;
   assign merge_ready    = state == RUN && !view_hold && merge_valid && !scrub_first
-                          && !restamp_first && !readback_first;
+                          && !restamp_first && !readback_first && !fetch_first;
   assign lend_ready     = merge_ready && restamp_behind;
+  assign fetch_ready    = state == RUN && !view_hold && fetch_first && !scrub_first
+                          && !restamp_first && !readback_first;
 
   assign p_scrub     = !offer_next && scrub_ready;
   assign p_restamp   = !offer_next && restamp_ready;
   assign p_readback  = !offer_next && readback_ready;
   assign p_merge     = !offer_next && merge_ready;
   assign p_lend      = !offer_next && lend_ready;
+  assign p_fetch     = !offer_next && fetch_ready;
   assign scrub_take  = p_scrub;
 
   // Read the weight and bucket words of the sweep's LLID on a lent merge slot
-  assign restamp_lent = restamp_behind && merge_valid && !readback_first;
+  assign restamp_lent = restamp_behind && merge_valid && !readback_first && !fetch_first;
   assign pass_llid    = scrub_first ? scrub_llid : (restamp_first || restamp_lent) ? restamp_llid
-                        : readback_first ? readback_held : merge_llid;
+                        : readback_first ? readback_held : fetch_first ? fetch_pick : merge_llid;
   assign p_llid       = offer_next ? offer_next_llid : pass_llid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_scrub_chosen    <= 1'b0;
       s0_merge_chosen    <= 1'b0;
+      s0_fetch_chosen    <= 1'b0;
       s0_restamp_chosen  <= 1'b0;
       s0_readback_chosen <= 1'b0;
     end else begin
       s0_scrub_chosen    <= p_scrub;
       s0_merge_chosen    <= p_merge;
+      s0_fetch_chosen    <= p_fetch;
       s0_restamp_chosen  <= p_restamp || p_readback;
       s0_readback_chosen <= p_readback;
     end
@@ -487,6 +515,7 @@ module grant_pipe
   assign s0_scan    = state == SCAN;
   assign s0_scrub   = state == RUN && s0_scrub_chosen;
   assign s0_merge   = state == RUN && s0_merge_chosen;
+  assign s0_fetch   = state == RUN && s0_fetch_chosen;
   assign s0_restamp = state == RUN && s0_restamp_chosen;
   assign side_llid = s0_scan ? scan_addr[LLID_W-1:0] : s0_side_llid;
   assign read_llid = (s0_scan || !offer_valid) ? side_llid : offer.llid;
@@ -547,7 +576,7 @@ module grant_pipe
   (* keep *) logic                 profile_from_ram;
   (* keep *) logic [PROFILE_W-1:0] profile_other;
 
-  assign s0_pass          = s0_take || s0_merge || s0_scrub || s0_restamp;
+  assign s0_pass          = s0_take || s0_merge || s0_fetch || s0_scrub || s0_restamp;
   assign profile_from_ram = s0_pass && !pass_index_forward;
   assign profile_other    = s0_pass ? pass_index_written : view_index;
   assign profile_index    = profile_from_ram ? pass_index_read : profile_other;
@@ -691,6 +720,7 @@ module grant_pipe
   logic              s1_valid;
   logic              s1_scan;
   logic              s1_merge;
+  logic              s1_fetch;
   logic              s1_scrub;
   logic              s1_restamp;
   logic [LLID_W-1:0] s1_llid;
@@ -706,12 +736,14 @@ module grant_pipe
       s1_valid   <= 1'b0;
       s1_scan    <= 1'b0;
       s1_merge   <= 1'b0;
+      s1_fetch   <= 1'b0;
       s1_scrub   <= 1'b0;
       s1_restamp <= 1'b0;
     end else begin
-      s1_valid   <= s0_take || s0_scan || s0_merge || s0_scrub || s0_restamp;
+      s1_valid   <= s0_take || s0_scan || s0_merge || s0_fetch || s0_scrub || s0_restamp;
       s1_scan    <= s0_scan;
-      s1_merge   <= s0_merge || s0_scrub || s0_restamp;
+      s1_merge   <= s0_merge || s0_fetch || s0_scrub || s0_restamp;
+      s1_fetch   <= s0_fetch;
       s1_scrub   <= s0_scrub;
       s1_restamp <= s0_restamp;
     end
@@ -728,6 +760,7 @@ module grant_pipe
   logic               s2_valid;
   logic               s2_scan;
   logic               s2_merge;
+  logic               s2_fetch;
   logic               s2_scrub;
   logic               s2_restamp;
   logic               s2_offer;
@@ -741,6 +774,9 @@ module grant_pipe
   logic               s3_bad;
   logic               s3_positive;
   logic               s4_valid;
+  logic               s4_chase;
+  logic               s4_wide;
+  logic               s4_far;
   logic [LLID_W-1:0]  s4_llid;
   entry_t             s4_entry;
   logic [ENTRY_P-1:0] s4_parity;
@@ -761,8 +797,10 @@ module grant_pipe
   logic               s3_round;
   logic               s3_weight_covers;
   logic               s3_few;
+  logic               s3_wide;
   logic               s3_spent;
   logic               s3_far;
+  logic               s3_ahead;
   logic               s4_round_known;
   logic               s4_round;
 
@@ -830,6 +868,8 @@ module grant_pipe
   assign raw_covers = covers(raw.deficit, raw.head_quanta);
   assign s3_covers  = covers(s3_entry.deficit, s3_entry.head_quanta);
 
+  logic s1_third_ahead;
+
   always_comb begin
     logic hit3;
     logic hit4;
@@ -838,6 +878,7 @@ module grant_pipe
 
     hit3 = entry_wr_en && s3_llid == s1_llid;
     hit4 = s4_valid && s4_llid == s1_llid;
+    s1_third_ahead = hit4;
     if (hit3) begin
       s1_entry    = s3_entry;
       s1_parity   = s3_parity;
@@ -977,6 +1018,7 @@ module grant_pipe
   logic                s2_few;
   logic                s2_chased_few;
   logic                s2_chased_far;
+  logic                s2_wait_read;
 
   // Fields with the join already applied, and where each comes from
   logic                 s2_joined;
@@ -999,6 +1041,7 @@ module grant_pipe
       s2_valid <= 1'b0;
       s2_scan  <= 1'b0;
       s2_merge <= 1'b0;
+      s2_fetch <= 1'b0;
       s2_scrub <= 1'b0;
       s2_restamp <= 1'b0;
       s2_offer <= 1'b0;
@@ -1006,6 +1049,7 @@ module grant_pipe
       s2_valid <= s1_valid;
       s2_scan  <= s1_scan;
       s2_merge <= s1_merge;
+      s2_fetch <= s1_fetch;
       s2_scrub <= s1_scrub;
       s2_restamp <= s1_restamp;
       s2_offer <= s1_valid && !s1_scan && !s1_merge;
@@ -1040,8 +1084,11 @@ module grant_pipe
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
     s2_alone         <= s1_alone;
     s2_few           <= s1_few;
-    s2_chased_few    <= s1_valid && s3_chase && s3_few && s3_llid == s1_llid;
-    s2_chased_far    <= s1_valid && s3_chase && s3_far && s3_llid == s1_llid;
+    s2_wait_read     <= !joining && weight_clamped == DEFICIT_W'(32) && !queue_current;
+    s2_chased_few    <= s1_valid && ((s3_chase && s3_wide && s3_llid == s1_llid)
+                                     || (s4_chase && s4_wide && s1_third_ahead));
+    s2_chased_far    <= s1_valid && ((s3_chase && s3_far && s3_llid == s1_llid)
+                                     || (s4_chase && s4_far && s1_third_ahead));
   end
 
   // S2: copy the forwarding flag for the chase lookup
@@ -1858,7 +1905,9 @@ module grant_pipe
 
   // S2: outcome
   // An LLID that waits for the next round goes to the back, so that the
-  // LLIDs of the current round behind it reach the offer slots. Keep an LLID
+  // LLIDs of the current round behind it reach the offer slots. One of the
+  // minimum weight stays while the queue head is not of the current round,
+  // because every LLID of that round then sits in a slot. Keep an LLID
   // with nothing cached at the head while a read context can serve it. Sent
   // to the back, it would hold its context for a whole turn of the ring and
   // starve the LLIDs behind it. Once an LLID waits for the next round, an
@@ -1885,13 +1934,14 @@ module grant_pipe
   // STAY until its grants bring it down to its cache, so that it never leaves
   // a context behind for a whole turn of the ring.
   //
-  // The context's load lags the requests of the two passes ahead, so an offer
-  // right behind one of its LLID leaves the count to its next offer when that
-  // pass may have read past the cache. A pass on a short ring may always have.
-  // A pass elsewhere read past the cache only for grants that its deficit
-  // still owed, so a spent offer behind it that granted has taken them, and
-  // only a stale re-offer that grants nothing must stay. Only a spent pass
-  // with a weight below the largest frame is known to stop at the cache.
+  // The context's load lags the requests of the three passes ahead, so an
+  // offer right behind one of its LLID leaves the count to its next offer when
+  // that pass may have read past the cache. A pass on a short ring or a fetch
+  // pass may always have. A pass elsewhere read past the cache only for
+  // grants that its deficit still owed, so a spent offer behind it that
+  // granted has taken them, and only a stale re-offer that grants nothing
+  // must stay. Only a spent pass with a weight below the largest frame is
+  // known to stop at the cache.
   logic [2:0] held;
   logic       held_over_by [3];
 
@@ -1900,17 +1950,24 @@ module grant_pipe
   always_comb begin
     held = 3'(head_valid) + 3'(second_valid) + look_load;
     for (int k = 0; k < 3; k++)
-      held_over_by[k] = held > 3'(2 + k) || (s2_ahead && s3_few) || s2_chased_few
+      held_over_by[k] = held > 3'(2 + k) || (s2_ahead && s3_wide) || s2_chased_few
                         || (k == 0 && ((s2_ahead && s3_far) || s2_chased_far));
   end
 
   // Form the outcome for each grant count too, so that the count is the last select
-  outcome_e outcome_by [3];
-  logic     spent_by [3];
+  // Keep the waiting terms as nets of their own, because synthesis otherwise
+  // merges them into the round logic and deepens the round registers.
+  outcome_e        outcome_by [3];
+  logic            spent_by [3];
+  (* keep *) logic waiting_spent;
+  (* keep *) logic waiting_read;
+
+  assign waiting_spent = !current && !s2_wait_read;
+  assign waiting_read  = !current && s2_wait_read;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      spent_by[k] = !current || !positive_by[k]
+      spent_by[k] = (k == 0 ? waiting_spent : !current) || !positive_by[k]
                     || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free);
       if (!s2_merge && queued_by[k])
         outcome_by[k] = OUT_DRAINED;
@@ -2077,8 +2134,8 @@ module grant_pipe
       drain_valid       <= s2_offer && !event_seen && drained;
       stat_grant_valid  <= granted != '0 && !event_seen;
       s3_scan_keep      <= s2_valid && s2_scan && !entry_lost && !shadow_lost;
-      s3_chase          <= s2_offer && !event_seen && entry_next.active && !flushing
-                           && !parked_skip;
+      s3_chase          <= (s2_offer || s2_fetch) && !event_seen && entry_next.active
+                           && !flushing && !parked_skip;
       s3_shadow_fix     <= s2_valid && !s2_scan && s2_shadow_bad && !shadow_fix_fail
                            && !(shadow_port_en && shadow_port_addr == s2_llid);
       s3_take           <= event_seen ? 2'd0 : take;
@@ -2091,7 +2148,9 @@ module grant_pipe
     s3_llid   <= s2_llid;
     s3_weight_covers <= covers(s2_weight, '1);
     s3_few    <= s2_few;
+    s3_wide   <= s2_few || s2_fetch;
     s3_spent  <= spent_by[granted];
+    s3_ahead  <= s2_fetch || (s2_offer && waiting_read);
     s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
@@ -2116,6 +2175,7 @@ module grant_pipe
     outcome_llid    <= s2_llid;
     outcome         <= outcome_next;
     outcome_round   <= round_after;
+    outcome_minimum_weight <= s2_weight < DEFICIT_W'(64);
     s3_round        <= round_after;
     drain_llid      <= s2_llid;
     drain_cnt       <= entry_next.deq_cnt;
@@ -2336,6 +2396,9 @@ module grant_pipe
       s5_valid <= s4_lent ? s4_lent_write : s4_valid;
     end
     s4_llid     <= s3_llid;
+    s4_chase    <= s3_chase && !park_event;
+    s4_wide     <= s3_wide;
+    s4_far      <= s3_far;
     s4_entry    <= s3_entry;
     s4_round_known <= s3_round_known;
     s4_round    <= s3_round;
@@ -2399,14 +2462,18 @@ module grant_pipe
   // longer ring an LLID holds the cache plus the grants still due before it
   // can leave: none once spent, one while its deficit is above zero, and two
   // while the deficit covers the cached head, or the largest frame with
-  // nothing cached. An LLID alone on the ring never leaves. One offered again
-  // as the last LLID of the current round, while another waits, spends into
-  // the next round and keeps its slot, and a weight above the largest frame
-  // leaves its deficit above zero there, so it grants again before it can
-  // leave. The pass must leave the counts as they were, so that the counts
-  // read here include it. A shaped LLID is limited by its bucket in the same
-  // way, and the lower limit applies.
+  // nothing cached. A waiting LLID that keeps its slot and a fetch pass are
+  // sized by the deficit in the same way, since the next visit grants it,
+  // and either is refused once three contexts read ahead. An LLID alone on
+  // the ring never leaves. One offered again as the last LLID of the current
+  // round, while another waits, spends into the next round and keeps its
+  // slot, and a weight above the largest frame leaves its deficit above zero
+  // there, so it grants again before it can leave. The pass must leave the
+  // counts as they were, so that the counts read here include it. A shaped
+  // LLID is limited by its bucket in the same way, and the lower limit
+  // applies.
   logic       last_in_round;
+  logic       ahead_full;
   logic [2:0] deficit_limit;
   logic [2:0] bucket_limit;
   logic [2:0] read_limit;
@@ -2473,11 +2540,13 @@ module grant_pipe
     .clk            (clk),
     .rst            (rst),
     .clear          (flushing || state != RUN),
-    .req_valid      (s3_chase && !park_event),
+    .req_valid      (s3_chase && !park_event && !(s3_ahead && ahead_full)),
     .req_llid       (s3_llid),
     .req_queued     (s3_enq_cnt - s3_entry.deq_cnt),
     .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
     .req_limit      (read_limit),
+    .req_ahead      (s3_ahead),
+    .ahead_full     (ahead_full),
     .req_next_valid (s3_entry.next_valid),
     .req_chain      (s3_entry.chain_node),
     .req_tail       (s3_tail),
@@ -2585,6 +2654,8 @@ module grant_pipe
         else $error("grant_pipe: join or rejoin of parked llid %0d", s2_llid);
       assert (!(grant_0 && grant_1) || second_valid)
         else $error("grant_pipe: both channels granted one descriptor of llid %0d", s2_llid);
+      assert (!(s2_valid && s2_fetch && base.parked && !event_seen))
+        else $error("grant_pipe: fetch pass found llid %0d parked", s2_llid);
       assert (!(s2_valid && !s2_scan && is_join && !event_seen && base.active))
         else $error("grant_pipe: join of llid %0d already active", s2_llid);
       assert (!(s2_valid && !s2_scan && is_rejoin && !event_seen && base.head_valid))

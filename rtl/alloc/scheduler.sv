@@ -27,10 +27,15 @@ module scheduler
   input  logic [LLID_W-1:0]   outcome_llid,
   input  outcome_e            outcome,
   input  logic                outcome_round,
+  input  logic                outcome_minimum_weight,
 
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
   input  logic [LLID_W-1:0]   pass_llid,
+  output logic                fetch_valid [2],
+  output logic [LLID_W-1:0]   fetch_llid [2],
+  input  logic                fetch_taken [2],
+  output logic                queue_current,
 
   output logic [WEIGHT_W-1:0] weight,
   output logic [PROFILE_W-1:0] pass_profile,
@@ -78,6 +83,9 @@ module scheduler
   logic          queue_pop;
   logic          queue_head_valid;
   ring_place_t   queue_head;
+  logic          queue_behind_valid;
+  ring_place_t   queue_behind;
+  logic          queue_fetched [2];
   logic [LLID_W:0] queue_count;
 
   scheduler_queue u_queue (
@@ -92,6 +100,10 @@ module scheduler
     .pop            (queue_pop),
     .head_valid     (queue_head_valid),
     .head           (queue_head),
+    .second_valid   (queue_behind_valid),
+    .second         (queue_behind),
+    .mark           (fetch_taken),
+    .marked         (queue_fetched),
     .count          (queue_count)
   );
 
@@ -173,13 +185,14 @@ module scheduler
     // moves to the first place when no rotation takes it, so that a release
     // can follow it.
     queue_push_first = rotate_out;
-    queue_first      = '{round: outcome_round, entry: rotate_entry};
-    queue_second     = '{round: 1'b0, entry: join_entry};
+    queue_first      = '{round: outcome_round, minimum_weight: outcome_minimum_weight,
+                         entry: rotate_entry};
+    queue_second     = '{round: 1'b0, minimum_weight: 1'b0, entry: join_entry};
     release_taken    = release_valid && (!queue_push_second || (!rotate_out && queue_room));
     if (release_taken) begin
       if (queue_push_second) begin
         queue_push_first = 1'b1;
-        queue_first      = '{round: 1'b0, entry: join_entry};
+        queue_first      = '{round: 1'b0, minimum_weight: 1'b0, entry: join_entry};
       end
       queue_push_second            = 1'b1;
       queue_second                 = '0;
@@ -314,6 +327,20 @@ module scheduler
     if (rst || flushing) ring_count <= '0;
     else                 ring_count <= occupied + queue_count;
   end
+
+  // Name the queued LLIDs of the current round that a fetch pass may take
+  // Both come from the queue's front registers, so an LLID named here is not
+  // yet in a slot and no offer of it is in flight. Each is fetched once, and
+  // only at the minimum weight, whose visits are too short for the chase to
+  // catch up.
+  assign queue_current  = queue_head_valid && queue_head.entry.join_kind == JOIN_NONE
+                          && queue_head.round == current_round;
+  assign fetch_valid[0] = queue_current && queue_head.minimum_weight && !queue_fetched[0];
+  assign fetch_valid[1] = queue_behind_valid && queue_behind.entry.join_kind == JOIN_NONE
+                          && queue_behind.round == current_round && queue_behind.minimum_weight
+                          && !queue_fetched[1];
+  assign fetch_llid[0]  = queue_head.entry.llid;
+  assign fetch_llid[1]  = queue_behind.entry.llid;
 
   // Weight table
   // Weights are stored XOR 2, so the zeroed block RAM reads weight 2 and

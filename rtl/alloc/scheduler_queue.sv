@@ -13,6 +13,10 @@ module scheduler_queue
   input  logic          pop,
   output logic          head_valid,
   output ring_place_t   head,
+  output logic          second_valid,
+  output ring_place_t   second,
+  input  logic          mark [2],
+  output logic          marked [2],
   output logic [LLID_W:0] count
 );
 
@@ -33,6 +37,7 @@ module scheduler_queue
   logic [LLID_W:0]   stored;
   logic              reading;
   ring_place_t       front [2];
+  logic              front_mark [2];
   logic [1:0]        front_count;
 
   ring_place_t       ram_out;
@@ -54,6 +59,8 @@ module scheduler_queue
   assign stage_out  = stage[stage_head];
   assign head_valid = front_count != '0;
   assign head       = front[0];
+  assign second_valid = front_count == 2'd2;
+  assign second       = front[1];
 
   // Count the whole queue
   always_ff @(posedge clk) begin
@@ -158,6 +165,20 @@ module scheduler_queue
       default:    ;
     endcase
   end
+
+  // Carry a mark with each front entry, cleared when a new entry arrives
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      front_mark[0] <= 1'b0;
+      front_mark[1] <= 1'b0;
+    end else begin
+      front_mark[0] <= source[0] == FROM_SECOND ? front_mark[1] || mark[1]
+                       : source[0] == FROM_OWN && (front_mark[0] || mark[0]);
+      front_mark[1] <= source[1] == FROM_OWN && (front_mark[1] || mark[1]);
+    end
+  end
+
+  assign marked = front_mark;
 
 `ifndef SYNTHESIS
   // Check the queue limits

@@ -132,9 +132,11 @@ package olt_pkg;
     logic [NODE_W-1:0] node;
   } ring_entry_t;
 
-  // Ring entry with the parity of the round that its deficit belongs to
+  // Ring entry with the parity of the round that its deficit belongs to, and
+  // whether the LLID had the minimum weight when it last rotated
   typedef struct packed {
     logic        round;
+    logic        minimum_weight;
     ring_entry_t entry;
   } ring_place_t;
 

@@ -444,11 +444,16 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic              outcome_round;
+  logic              outcome_minimum_weight;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              fetch_valid [2];
+  logic [LLID_W-1:0] fetch_llid [2];
+  logic              fetch_taken [2];
+  logic              queue_current;
   logic [LLID_W:0]   ring_count;
 
   scheduler u_scheduler (
@@ -472,6 +477,7 @@ module port_slice
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .outcome_round  (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .weight         (weight),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
@@ -479,6 +485,10 @@ module port_slice
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
+    .fetch_valid    (fetch_valid),
+    .fetch_llid     (fetch_llid),
+    .fetch_taken    (fetch_taken),
+    .queue_current  (queue_current),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),
@@ -536,6 +546,10 @@ module port_slice
     .offer_next       (offer_next),
     .offer_next_llid  (offer_next_llid),
     .pass_llid        (pass_llid),
+    .fetch_valid      (fetch_valid),
+    .fetch_llid       (fetch_llid),
+    .fetch_taken      (fetch_taken),
+    .queue_current    (queue_current),
     .offer_valid      (offer_valid),
     .offer            (offer),
     .offer_round      (offer_round),
@@ -544,6 +558,7 @@ module port_slice
     .outcome_llid     (outcome_llid),
     .outcome          (outcome),
     .outcome_round    (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .current_round    (current_round),
     .current_single   (current_single),
     .round_advance    (round_advance),

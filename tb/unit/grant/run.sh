@@ -109,11 +109,10 @@ run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
 run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
 run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
 
-# Known miss: at the minimum weight, four to sixteen backlogged LLIDs of 64-byte
-# frames stay below 40 M/s, because each visit's third frame is read only
-# after its first offer and arrives two offers later
-run_scenario pair-4-1-1 FAIL +llids=4 +heavy=1 +light=1
-run_scenario pair-8-1-1 FAIL +llids=8 +heavy=1 +light=1
+# Keep four to sixteen LLIDs of 64-byte frames backlogged at the minimum weight
+for llids in 4 5 6 8 12 16; do
+  run_scenario "pair-$llids-1-1" PASS +llids="$llids" +heavy=1 +light=1
+done
 
 # Flip the round bit of a ring entry, and the port must grant again within a turn
 run_scenario ringflip-1 PASS +seed=1

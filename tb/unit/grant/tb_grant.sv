@@ -41,6 +41,7 @@ module tb_grant;
   logic              current_single;
   logic              round_advance;
   logic              outcome_round;
+  logic              outcome_minimum_weight;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -72,6 +73,10 @@ module tb_grant;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              fetch_valid [2];
+  logic [LLID_W-1:0] fetch_llid [2];
+  logic              fetch_taken [2];
+  logic              queue_current;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -141,6 +146,10 @@ module tb_grant;
     .offer_next        (offer_next),
     .offer_next_llid   (offer_next_llid),
     .pass_llid         (pass_llid),
+    .fetch_valid       (fetch_valid),
+    .fetch_llid        (fetch_llid),
+    .fetch_taken       (fetch_taken),
+    .queue_current     (queue_current),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .offer_round       (offer_round),
@@ -149,6 +158,7 @@ module tb_grant;
     .outcome_llid      (outcome_llid),
     .outcome           (outcome),
     .outcome_round     (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .current_round     (current_round),
     .current_single    (current_single),
     .round_advance     (round_advance),
@@ -257,10 +267,15 @@ module tb_grant;
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .outcome_round  (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .weight         (weight),
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
+    .fetch_valid    (fetch_valid),
+    .fetch_llid     (fetch_llid),
+    .fetch_taken    (fetch_taken),
+    .queue_current  (queue_current),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),

@@ -102,11 +102,16 @@ module tb_scrub;
   logic              current_single;
   logic              round_advance;
   logic              outcome_round;
+  logic              outcome_minimum_weight;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
+  logic              fetch_valid [2];
+  logic [LLID_W-1:0] fetch_llid [2];
+  logic              fetch_taken [2];
+  logic              queue_current;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -224,7 +229,9 @@ module tb_scrub;
     .current_single (current_single), .round_advance (round_advance),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
+    .fetch_valid (fetch_valid), .fetch_llid (fetch_llid), .fetch_taken (fetch_taken), .queue_current (queue_current),
     .weight (weight), .pass_profile (pass_profile), .pass_index (pass_index),
     .pass_index_read (pass_index_read), .pass_index_written (pass_index_written),
     .pass_index_forward (pass_index_forward),
@@ -239,10 +246,12 @@ module tb_scrub;
     .clk (clk), .rst (rst), .cfg (cfg), .rt_pos (rt_pos), .side_alive (grant_alive),
     .flushing (flushing), .grant_scan_done (grant_scan_done),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
+    .fetch_valid (fetch_valid), .fetch_llid (fetch_llid), .fetch_taken (fetch_taken), .queue_current (queue_current),
     .offer_valid (offer_valid), .offer (offer), .offer_round (offer_round),
     .offer_alone (offer_alone),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
-    .outcome_round (outcome_round), .current_round (current_round),
+    .outcome_round (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight), .current_round (current_round),
     .current_single (current_single), .round_advance (round_advance),
     .ring_count (ring_count),
     .shadow_wr_claim (shadow_wr_claim), .shadow_wr_en (shadow_wr_en),
