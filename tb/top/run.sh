@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 ci_set=(smoke stalls errors resets long_resets drift collide01 collide23 collide_flush01 collide_flush23
-        collide_scrub weight_max relapse relapse_worst pool_full ecc rate16 rate1000 backlog1 rate2 rate2_64 drain fill25
+        collide_scrub weight_max relapse relapse_worst pool_full ecc rate16 rate1000 backlog1 rate2 rate2_64
+        rate4_min rate8_min rate16_min drain fill25
         idle stats clockstop shape_mix shape_parked shape_alone shape_slow shape_fast shape_ecc
         collide_shape shape_idle shape_flush weights node_rate scrub_link
         board_reset link_status_stop)

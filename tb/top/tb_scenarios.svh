@@ -199,20 +199,28 @@ endtask
 
 // Growth of the waiting descriptors a port may show over a rate window while
 // it keeps up: 16 in the descriptor FIFO, one open envelope of up to 15
-// frames on each channel, two cached and four chased descriptors for each of
-// two LLIDs, two grants in each of the four pipeline stages, and one visit of
-// each LLID at the reset weight (64 quanta, eight frames of 40 bytes)
-localparam int PAIR_GROWTH_BOUND = 16 + 2 * 15 + 2 * (2 + 4) + 4 * 2 + 2 * 8;
+// frames on each channel, two cached descriptors for each LLID and four
+// chased for each while the four chase contexts last, two grants in each of
+// the four pipeline stages, and one visit of each LLID
+function automatic int growth_bound(input int llids, input int visit);
+  return 16 + 2 * 15 + 2 * llids + 4 * (llids < 4 ? llids : 4) + 4 * 2 + llids * visit;
+endfunction
 
-// Two LLIDs at their reset weight, picked at random for each frame, at 40 M/s
-// with every register at its reset value
-task automatic scenario_rate2(input int size_min, input int size_max, input string label);
+// LLIDs picked at random for each frame at 40 M/s, at the weight given or at
+// the reset weight for 0. A visit holds at most visit frames of the smallest
+// size.
+task automatic scenario_rate_random(input int llids, input int weight, input int visit,
+                                    input int size_min, input int size_max, input string label);
   int  waiting_before [4];
   int  growth;
+  int  bound;
   real window_us;
 
+  bound = growth_bound(llids, visit);
   for (int p = 0; p < 4; p++) begin
-    set_traffic(p, 40.0, 500 + 2 * p, 2, size_min, size_max);
+    if (weight != 0)
+      for (int l = 0; l < llids; l++) set_weight(p, 500 + llids * p + l, weight);
+    set_traffic(p, 40.0, 500 + llids * p, llids, size_min, size_max);
     traffic[p].llid_random = 1'b1;
   end
   run_for(20.0, label);
@@ -225,9 +233,9 @@ task automatic scenario_rate2(input int size_min, input int size_max, input stri
     growth = ref_pending(p) - waiting_before[p];
     $display("[%t] port %0d waiting %0d at the start of the window and %0d at its end",
              $realtime, p, waiting_before[p], ref_pending(p));
-    if (growth > PAIR_GROWTH_BOUND)
+    if (growth > bound)
       fail($sformatf("port %0d: waiting descriptors grew by %0d over %0.0f us, limit %0d", p,
-                     growth, window_us, PAIR_GROWTH_BOUND));
+                     growth, window_us, bound));
   end
   drain(200.0);
 endtask
@@ -624,8 +632,11 @@ task automatic run_scenario();
     "rate16":   scenario_rate(16, "rate16");
     "rate1000": scenario_rate(1000, "rate1000");
     "backlog1": scenario_backlog1();
-    "rate2":    scenario_rate2(40, 100, "rate2");
-    "rate2_64": scenario_rate2(64, 64, "rate2_64");
+    "rate2":    scenario_rate_random(2, 0, 8, 40, 100, "rate2");
+    "rate2_64": scenario_rate_random(2, 0, 6, 64, 64, "rate2_64");
+    "rate4_min": scenario_rate_random(4, MIN_WEIGHT, 3, 64, 64, "rate4_min");
+    "rate8_min": scenario_rate_random(8, MIN_WEIGHT, 3, 64, 64, "rate8_min");
+    "rate16_min": scenario_rate_random(16, MIN_WEIGHT, 4, 40, 100, "rate16_min");
     "drain":    scenario_drain();
     "fill25":   scenario_fill25();
     "idle":     scenario_idle();

@@ -51,7 +51,9 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | rate1000 | 40 M/s of 64-byte frames over 1,000 LLIDs | as rate16 |
 | backlog1 | 40 M/s of 64-byte frames on one LLID | as rate16 |
 | rate2 | 40 M/s of 40- to 100-byte frames over two LLIDs, each frame's LLID picked at random, with every register at its reset value | delivered at least 98% of offered over 120 us after 20 us, no drop, and at most 82 more descriptors waiting at the end of that window than at its start |
-| rate2_64 | as rate2 with 64-byte frames | as rate2 |
+| rate2_64 | as rate2 with 64-byte frames | as rate2, at most 78 more waiting |
+| rate4_min, rate8_min | as rate2_64 over 4 and 8 LLIDs at weight 1 | as rate2, at most 90 and 110 more waiting |
+| rate16_min | as rate2 over 16 LLIDs at weight 1 | as rate2, at most 166 more waiting |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
@@ -65,7 +67,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 
 The weights of rate1000 stay at their reset value, because an LLID that sends one descriptor every 25 us drains on each visit and never spends its deficit.
 
-In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. With seed 1 the current design delivers 37.49 to 39.26 M/s, and the waiting count grows by 90 to 302 over the window, so both scenarios run as known misses. Port 0 of rate2_64 passes the rate bound at 39.26 M/s and fails only the waiting bound, by 8 descriptors. The visit term grows with the weight, so the bound holds only at the reset weight.
+In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The rate_min scenarios set every LLID to weight 1, where a visit holds three 64-byte frames and depends on the reads ahead of the visit. The bound on the waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached descriptors for each LLID and four chased for each while the four chase contexts last, two grants in each of the four grant pipeline stages, and one visit of each LLID (eight frames of 40 bytes or six of 64 bytes at weight 2, four of 40 bytes or three of 64 bytes at weight 1). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so for up to eight LLIDs the waiting count is the tighter of the two checks.
 
 scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit in the cycle before that reuse, so that the store's own assertion does not end the run before its summary while every earlier assertion still stops it. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
