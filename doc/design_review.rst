@@ -535,8 +535,9 @@ and follows its links ahead of the pops. A reviewer who had no part in either
 change worked cases through *Specification* (Scheduler, Grant pipeline,
 Descriptor store and free list, Scrub) and the RTL, and showed four faults in
 simulation. D1 and D2 came from the rounds, and D3 and D4 predate both
-changes. All four are fixed, D4 except at the minimum weight, which stands in
-the README's known issues. Among the cases that
+changes. All four are fixed. D4 at the minimum weight was fixed later by
+reads ahead of a visit (*Specification*, Chase), and no reviewer has yet
+worked cases through that change. Among the cases that
 showed no fault were round forwarding to the offers in flight, a round
 count reaching zero with offers in flight, JOIN, REJOIN and RELEASE meeting
 a drain or a park, flushes and resets mid-round, weight writes mid-round,
@@ -622,5 +623,6 @@ against pushes, syndromes on followed links and pool resets mid-walk.
        seen), and ``pair-joiners`` with the check that no LLID rotates out
        holding more than its cache, which ``pair-joiners-unkept`` must fail.
        Top-level scenarios ``rate2`` and ``rate2_64`` (40 M/s and a level
-       queue), which fail before the fix. ``pair-4-1-1`` and ``pair-8-1-1``
-       run as known misses.
+       queue), which fail before the fix. At the minimum weight, grant unit
+       cases ``pair-4-1-1`` to ``pair-16-1-1`` (4 to 16 LLIDs), each passing
+       only at 40 M/s granted (40.97 to 43.19 seen after the reads ahead).

@@ -475,8 +475,10 @@ scrub read is taken.
      - fixed
      - *Channel time and positions*
    * - Offers of one LLID in consecutive cycles, or an offer and a merge slot
-     - Each offer sees the write-backs of the offers and merge slots ahead of
-       it. The grants equal those of the same offers taken one at a time.
+       or fetch pass
+     - Each offer sees the write-backs of the offers, merge slots and fetch
+       passes ahead of it. The grants equal those of the same offers taken one
+       at a time.
      - fixed
      - *Scheduler*, *Chase*
    * - A weight write and an offer of that LLID

@@ -463,7 +463,7 @@ Walk-through for short queues:
 Scheduler
 ---------
 
-Active LLIDs sit on a ring of up to 1,024 entries of 35 bits in two EBR, and
+Active LLIDs sit on a ring of up to 1,024 entries of 36 bits in two EBR, and
 their weights in a third EBR, whose words also hold each LLID's profile index
 (`Peak-rate shaping`_). A weight counts 32 quanta, from 1 to 1,023, and is
 2 (64 quanta) after reset. An LLID joins at the
@@ -506,12 +506,20 @@ nothing. At the reset weight of 64 quanta a visit holds six 64-byte frames
 offer slots no LLID rotates, so each reads four descriptors ahead and no offer
 waits for the chase (`Chase`_). With every backlogged LLID at a weight of 2
 or more, and at any weights on a ring of one to three LLIDs, the weight
-therefore never limits the port's rate. At the minimum weight of 32 quanta it
-does. A visit then holds three 64-byte frames in four offers, so 40 M/s needs
-53.3 M offers/s, and the offers to LLIDs that wait for the next round take
-the rest. Four to sixteen backlogged LLIDs of 64-byte frames at weight 1 get
-34 to 39.5 M/s (grant unit cases ``pair-4-1-1`` and ``pair-8-1-1``, run as
-known misses).
+therefore never limits the port's rate.
+
+At the minimum weight of 32 quanta a visit holds three 64-byte frames. If
+the third were read only after the visit's first offer, the visit would take
+four offers, and 40 M/s would need 53.3 M offers/s, more than the offers to
+LLIDs that wait for the next round leave. An LLID of the minimum weight
+therefore reads its third descriptor ahead of its visit, while it waits in a
+slot for the next round or while it is near the front of the ring queue
+(`Chase`_). Its first offer then grants the two cached descriptors and takes
+the ones read ahead, and its second grants the third, so 40 M/s needs
+26.7 M offers/s. A read ahead that lands too late costs the visit one or
+two offers. Four to sixteen backlogged LLIDs of 64-byte frames at weight 1
+are granted more than 40 M/s (grant unit cases ``pair-4-1-1`` to
+``pair-16-1-1``).
 
 The deficits follow rounds, so that backlogged LLIDs share the channels by
 their weights. An LLID grants only in the current round. The weight it gains
@@ -622,7 +630,7 @@ once.
 The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
 the engine asks for a merge slot, and the pipeline injects it in the next cycle
-that carries no offer. The scheduler offers in at most three cycles of four, so
+that carries no offer or fetch pass (below). The scheduler offers in at most three cycles of four, so
 such cycles are frequent under load. An LLID alone on the ring or last in
 its round is offered in every cycle, though, so a merge request that has
 waited four cycles holds the scheduler, and it holds it in every later cycle
@@ -681,18 +689,21 @@ LLID keeps its slot, in two more cases:
 * The LLID holds more than its cache after the offer, counting the context's
   load. This covers an LLID that read ahead on a short ring when the ring
   then grew.
-* One of the two passes just ahead was of the same LLID and asked for reads
-  that the context's load does not show yet, and they may reach past the
-  cache. A pass on a short ring may always have reached past it. A pass on a
-  longer ring reached past it only for grants that its deficit still owed
-  (a spent pass with a weight below the largest frame stops at the cache),
-  so a spent offer behind it that granted has taken them, and only one that
-  granted nothing stays. The LLID's next offer, at least four cycles later,
-  counts the reads.
+* One of the three passes just ahead was of the same LLID and asked for
+  reads that the context's load does not show yet, and they may reach past
+  the cache. A pass on a short ring or a fetch pass may always have reached
+  past it. A pass on a longer ring reached past it only for grants that its
+  deficit still owed (a spent pass with a weight below the largest frame
+  stops at the cache), so a spent offer behind it that granted has taken
+  them, and only one that granted nothing stays. The load shows the request
+  of the fourth pass ahead, so the LLID's next offer, at least four cycles
+  later, counts the reads.
 
 Such an LLID waits in its slot, offered without a grant, until its round
 comes, and then grants what it holds. An LLID reads beyond its cache while
-spent only on a ring that fits in the slots. From then on the queue takes
+spent only on a ring that fits in the slots, or right behind a fetch pass
+when a closed channel leaves the reads it started untaken. From then on the
+queue takes
 only joins, whose round is fixed at their first offer, and rotated LLIDs of
 the next round, so every LLID counted in the current round is in a slot and
 the round still ends. The second case keeps the last LLID of a round, whose
@@ -709,6 +720,36 @@ leave. A join enters the current round only once no LLID waits, so the LLID
 can be left waiting instead only if every waiting LLID drains or parks in the
 few cycles before its spend. Its context then keeps at most one descriptor
 until its next offer.
+
+At the minimum weight, a visit's first offer must find the visit's third
+descriptor already returned (`Scheduler`_), so an LLID of weight 1 reads
+ahead in two places.
+
+* A waiting LLID of weight 1 other than a join keeps its slot while the head
+  of the ring queue is not an LLID of the current round. Every LLID of the
+  current round then sits in a slot, so the kept LLID holds up nobody. Its
+  offers report STAY and read by its deficit as in the table above, so it
+  holds up to four descriptors when its round comes. While an LLID of the
+  current round is at the queue head, a waiting LLID rotates as before, so
+  that LLID reaches a slot.
+* A fetch pass takes a cycle without an offer that no scrub, restamp or
+  read-back takes, ahead of a merge request that has waited fewer than four
+  cycles. It names the entry behind the queue head, or else the head, if
+  that entry is a rotation (not a JOIN, REJOIN or RELEASE) of the current
+  round whose LLID had weight 1 at the offer that rotated it. Each ring
+  entry carries that bit beside its round, and each front entry of the
+  queue is fetched once. The pass is a merge slot that also starts a chase
+  sized by the deficit, as for an offer of an LLID that stays. A queued LLID
+  of the current round stays in that round until its next offer and is not
+  parked, so the reads are taken after at most two pops of the queue, never
+  a whole turn of the ring.
+
+Requests that read ahead in these two ways never hold more than three of the
+four contexts. The write-back stage drops such a request once three busy
+contexts were last sized by one, counting the credit registered in that
+cycle. An LLID that reads ahead cannot free its context before its visit, and
+four such contexts would leave the LLIDs that grant with none, so the round
+would not end.
 
 A shaped LLID is limited by its bucket after the offer as well, and the lower
 of the two limits applies. An unshaped LLID has no bucket limit.
@@ -1474,7 +1515,7 @@ merge slot lent to the sweep refills the sweep's LLID instead of its own
 pass reads the weight word and the bucket word one cycle before S0, in the
 cycle in which the scheduler or the pipeline chooses it, so that the product is
 in a register when S2 starts. The pipeline therefore chooses a merge slot, a
-scrub or restamp offer and a read-back in P, from the scheduler's choice of
+fetch pass, a scrub or restamp offer and a read-back in P, from the scheduler's choice of
 whether the next cycle carries an offer.
 
 .. list-table::
@@ -1850,7 +1891,10 @@ index in those cycles. Lending them needs the weight table's second port,
 which the scheduler does not give the pipeline.
 
 A cycle without an offer goes to the first of these that wants it: the scrub
-offer, the restamp offer, the read-back and the merge slot. The scrub offer
+offer, the restamp offer, the read-back, the fetch pass and the merge slot. A
+fetch pass goes ahead of a merge request only until the request holds the
+scheduler, so it delays a merge slot, and a restamp that would borrow it, by
+four cycles at most. The scrub offer
 waits one cycle behind a merge request unless it is forced, and the restamp
 offer and the read-back wait behind a merge request, the read-back until it
 is forced. A forced pass holds the scheduler in the cycle its pass is chosen,

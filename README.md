@@ -17,14 +17,13 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its forty CI scenarios,
+model's own tests, runs the top-level testbench on its forty-three CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
 known miss instead of failing CI, while its passing fails CI until the list is
-updated. Three unit cases run in the same way (`same_strict` in the scrub
-suite, `pair-4-1-1` and `pair-8-1-1` in the grant suite), each a fault listed
-in the known issues.
+updated. One unit case runs in the same way (`same_strict` in the scrub
+suite), a fault listed in the known issues.
 
 | Target | What it does |
 |---|---|
@@ -77,8 +76,10 @@ of the weighted rounds and the free-list look-ahead then showed four faults
 stops a port, unequal weights and two LLIDs at the reset weight no longer hold
 a port below 40 M/s, and a lost store link is written back as a poison that
 flushes the slice when a free list reaches it, instead of a link to node 0.
-Four to 16 backlogged LLIDs at weight 1 still stay below 40 M/s (Known
-issues). The store's and the grant pipeline's uncorrectable reports now reach
+Four to 16 backlogged LLIDs at weight 1 now carry 40 M/s, because an LLID of
+the minimum weight reads its next visit's descriptors ahead of the visit
+(`runs/pair_rate.md`, Minimum weight: reads ahead in the grant unit). The
+full device has not been placed with that change yet (Known issues). The store's and the grant pipeline's uncorrectable reports now reach
 enqueue through a register, and enqueue's head is picked by a pointer, which
 took the slice's ECC report off the write paths (`runs/defects_1_1.md`, The
 uncorrectable OR and the enqueue head).
@@ -159,7 +160,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
 | Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Reads ahead before a visit, on the branch `w1` at ac21ad9 and not merged, give 40.29 to 42.31 M/s there and pass the unit suites and the CI set, but cost the grant unit 3 to 4 MHz out of context and were not placed on the full device before the release (`runs/pair_rate.md`). Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
+| The reads ahead at the minimum weight are not placed on the full device | The grant unit reaches 96.97 and 92.68 MHz out of context on seeds 1 and 2 against 89.69 and 90.99 before, with 5,403 LUT4 against 5,365, but `make pnr-seeds`, the full-length rate runs and the Murphi models were not run on it, and no reviewer has worked cases through it (*Design review*, D4). Its deadlock argument, that reads ahead hold at most three of the four chase contexts, has no directed test (`runs/pair_rate.md`, Minimum weight: reads ahead in the grant unit). |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
 | `alloc_clk` margin | On 07eabff seeds 2 and 3 meet `alloc_clk` with 0.19 and 0.30 ns left and seed 1 with 0.80 ns. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |

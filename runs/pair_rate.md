@@ -114,3 +114,126 @@ the store's simulation check of reads of free nodes, because a read ahead can
 reach a lost link whose redo reads a node outside the queue before the flush,
 and the deadlock argument behind its context cap has no directed test. The
 Murphi models were not run on it.
+
+## Minimum weight: reads ahead in the grant unit
+
+At weight 1 a visit holds three 64-byte frames, and the third was read only
+after the visit's first offer. The read lands about seven cycles later, S2
+takes returned descriptors only after the channels have decided, so the
+visit ran as grant two, empty, take, grant one. A visit therefore took four
+offers, and with the offers to LLIDs waiting for the next round the port
+could not reach 40 M/s.
+
+The fix reads the third descriptor before the visit in two ways, both only
+for LLIDs of the minimum weight. A waiting LLID that is not a join keeps its
+slot and reads by its deficit while the queue head is not an LLID of the
+current round. A fetch pass, a merge slot that also starts a chase, takes a
+free cycle for the entry behind the queue head, or else the head, when that
+entry is a rotation of the current round whose LLID had weight 1. The ring
+entry carries that bit (36 bits, still two EBR), and the queue marks each
+front entry it has fetched. Requests that read ahead are refused once three
+of the four chase contexts hold reads ahead. The keep rule now also sees a
+context allocated by the pass three ahead, whose request the S1 lookup
+misses, and treats a fetch pass just ahead like a pass on a short ring. No
+new term enters the channels' decision in S2.
+
+Three faults came up on the way. A fetch that took a cycle while a restamp
+was owed behind a merge request ran on the sweep's LLID, because the pass
+LLID still followed the lent merge slot. backlog16 and shape each rotated an
+LLID out holding three descriptors, first through the missed lookup, then
+behind a fetch pass whose offer granted once and was sent to the back for
+want of a free context. Keeping such an LLID left it waiting in a slot while
+LLIDs of the current round were queued, and the waiting keep then held it
+there, so ringflip ran 37 cycles without a grant before its flip. The
+waiting keep now stops while a current LLID heads the queue. With the fetch
+for every weight, backlog64 fell from 52.14 to 51.31 M/s and pair-16-16-2
+from 51.92 to 50.08 M/s, because fetch passes delayed merge slots (950
+scheduler holds against 287, 568 refused requests against 50). Limiting
+both ways to weight 1 restored them exactly. A fetch below the merge slots
+instead left 5 and 8 LLIDs at 38.77 and 39.37 M/s.
+
+### Grant unit
+
+`tb/unit/grant/run.sh` on seed 1, before at 526ae78 and after at 3b9fbcb,
+50 of 50 cases passing after.
+
+| Case | Before, M/s | After, M/s |
+|---|---|---|
+| pair-4-1-1 | 35.59 | 43.19 |
+| pair-5-1-1 (new) | 34.41 | 40.97 |
+| pair-6-1-1 (new) | 37.13 | 40.97 |
+| pair-8-1-1 | 36.74 | 41.74 |
+| pair-12-1-1 (new) | 39.07 | 42.22 |
+| pair-16-1-1 (new) | 39.51 | 42.02 |
+| pair-8-8-1 | 44.33 | 45.52 |
+| pair-16-1023-1 | 41.87 | 41.86 |
+
+Every other pair, backlog and rate line is unchanged to the last digit,
+and so are the shares, collide, ringflip and shape figures. pair-16-1023-1
+loses one grant of 5,582, the heavy LLID 9 and the fifteen light ones 8
+more. On seeds 2 and 3 it gives 41.80 and 41.64 M/s against 41.62 and
+41.64 before. At weight 1 seeds 2 and 3 give 40.76 to 42.92 M/s for 4 to 16
+LLIDs against 34.25 to 39.51 before, and 3, 24, 32 and 64 LLIDs give 60.39,
+41.88, 42.92 and 42.69 M/s against 60.39, 40.11, 40.42 and 41.39. No LLID
+rotates out holding more than its cache in any case, and pair-joiners-unkept
+still fails the check.
+
+### Top level
+
+The new scenarios rate4_min and rate8_min send 40 M/s of 64-byte frames
+over 4 and 8 LLIDs at weight 1, and rate16_min 40- to 100-byte frames over 16,
+each frame's LLID drawn at random. They share rate2's task, whose growth
+bound is now derived from the LLID count and the frames of one visit (82 for
+rate2, 78 for rate2_64, whose 64-byte visit holds six frames, and 90, 110 and
+166 for the new three). Before, the old RTL was run through `TB_DUT_FILES`.
+
+| Scenario | Before, delivered M/s | Growth | After, delivered M/s | Growth |
+|---|---|---|---|---|
+| rate4_min | 35.80 to 36.09 | 470 to 504 | 39.96 to 40.18 | -22 to 6 |
+| rate8_min | 36.80 to 37.21 | 335 to 383 | 39.84 to 40.18 | -23 to 19 |
+| rate16_min | 39.44 to 39.91 | 11 to 68 | 39.38 to 39.73 | 33 to 76 |
+
+rate4_min and rate8_min fail before and pass after. rate16_min passes both
+over the CI window.
+At full length (`--long rate16_min`, a 2,000 us window) it delivers 39.95 to
+40.00 M/s with growth of 0 to 101 after, against 39.97 to 39.99 M/s and 18
+to 51 before, so 16 LLIDs of mixed sizes were already close to the limit and
+stay there. The CI set, 40 scenarios before these three were added, passes
+40 of 40 at 3b9fbcb, and the unit suites pass 11 of 11 (grant 50, scrub 19
+with `same` moving 637 of 157,819 grants by at most 8 cycles, as before).
+
+### Out of context
+
+`flow/ooc/run_ooc.sh grant_pipe clk 100` with the files of the release's
+ooc-grant stage.
+
+| Seed | 526ae78, MHz | 3b9fbcb, MHz |
+|---|---|---|
+| 1 | 89.69 | 96.97 |
+| 2 | 90.99 | 92.68 |
+
+The unit has 5,403 LUT4 and 2,781 flops against 5,365 and 2,766. Before,
+the worst path on both seeds ran from `s1_llid` through the S1 bucket
+forwarding into the refill sum (11.15 ns on seed 1). After, seed 1's runs
+from the S3 node pick into the dequeue table's write data (10.31 ns) and seed
+2's from the S2 entry through the queued count, the grant count and the keep
+terms into the outcome register (10.79 ns). Counted with
+`flow/ooc/lut_depth.py`, the outcome register stays at 11 levels and the
+chase credit at 10, and no register is deeper than 11. A first version
+reached 88.89 and 89.61 MHz, with the credit at 12 levels (the context cap
+sat in the allocation), `s3_positive` at 12 and `s3_round` at 10 (synthesis
+folded the new uses of `current` into the round logic). The cap now refuses
+the request in S3 from registers, and the waiting terms are kept nets, which
+leaves `s3_round` one level deeper than before (10 against 9). The same RTL
+one edit earlier, before a signal rename, gave 89.31 and 94.89 MHz, so the
+spread between placements of one design is several MHz.
+
+### Not checked
+
+Full-device place and route (`make pnr-seeds`), the full-length rate runs,
+the netlist runs of the new scenarios and the Murphi models were not run on
+this change. The models fix the look-ahead at three and carry neither the
+read limits nor the fetch pass. The argument that reads ahead never take the
+last chase context rests on the cap and on the order of the ring queue, and
+no directed test fills three contexts with reads ahead while a current LLID
+waits for the fourth.
