@@ -629,20 +629,21 @@ once.
 
 The execute stage takes an LLID's returned descriptors at that LLID's next
 offer, or earlier in a merge slot. When every read of a context has returned,
-the engine asks for a merge slot, and the pipeline injects it in the next cycle
-that carries no offer or fetch pass (below). The scheduler offers in at most three cycles of four, so
-such cycles are frequent under load. An LLID alone on the ring or last in
-its round is offered in every cycle, though, so a merge request that has
-waited four cycles holds the scheduler, and it holds it in every later cycle
-until no merge is requested. Without the hold, a parked LLID's context would wait for as long as another
-LLID stays alone and backlogged. A merge slot is a no-grant offer of the
-LLID. It moves the returned descriptors into the dequeue table's cache and
-frees the context, but it grants nothing, reports no outcome to the scheduler,
-leaves the deficit unchanged and starts no chase. It takes the same forwarding
-paths as an offer, so it can follow or precede an offer of the same LLID in any
-cycle. A merge slot that finds nothing to take, because the cache is full or an
-offer took the descriptors first, is harmless, and the engine asks again for
-that context only after another read has returned into it.
+the engine asks for a merge slot, and the pipeline injects it in the next
+cycle that carries no offer or fetch pass (below). The scheduler offers in at
+most three cycles of four, so such cycles are frequent under load. An LLID
+alone on the ring or last in its round is offered in every cycle, though, so a
+merge request that has waited four cycles holds the scheduler, and it holds it
+in every later cycle until no merge is requested. Without the hold, a parked
+LLID's context would wait for as long as another LLID stays alone and
+backlogged. A merge slot is a no-grant offer of the LLID. It moves the
+returned descriptors into the dequeue table's cache and frees the context, but
+it grants nothing, reports no outcome to the scheduler, leaves the deficit
+unchanged and starts no chase. It takes the same forwarding paths as an offer,
+so it can follow or precede an offer of the same LLID in any cycle. A merge
+slot that finds nothing to take, because the cache is full or an offer took
+the descriptors first, is harmless, and the engine asks again for that context
+only after another read has returned into it.
 
 A context must not keep descriptors for an LLID that has left the offer slots,
 because the LLID will not be offered again for a whole turn of the ring. Each
@@ -701,16 +702,15 @@ LLID keeps its slot, in two more cases:
 
 Such an LLID waits in its slot, offered without a grant, until its round
 comes, and then grants what it holds. An LLID reads beyond its cache while
-spent only on a ring that fits in the slots, or right behind a fetch pass
-when a closed channel leaves the reads it started untaken. From then on the
-queue takes
-only joins, whose round is fixed at their first offer, and rotated LLIDs of
-the next round, so every LLID counted in the current round is in a slot and
+spent only on a ring that fits in the slots, or right behind a fetch pass when
+a closed channel leaves the reads it started untaken. From then on the queue
+takes only joins, whose round is fixed at their first offer, and rotated LLIDs
+of the next round, so every LLID counted in the current round is in a slot and
 the round still ends. The second case keeps the last LLID of a round, whose
 re-offers run back to back, and covers a re-offer made on a stale decision
 that finds the LLID waiting. Should the slots ever hold only waiting LLIDs
-while an LLID of the current round is queued, the restart of the rounds
-after a whole turn without a current offer (`Scheduler`_) ends that round.
+while an LLID of the current round is queued, the restart of the rounds after
+a whole turn without a current offer (`Scheduler`_) ends that round.
 
 The last LLID of the current round also grants at least once more, and its
 spend then starts the next round. A weight of 32 counts 1,024 quanta, more
@@ -1508,15 +1508,16 @@ modulo 1,024. Because one tick is 2^7 quanta of real time and *r* is
 never rounds. A delta of 768 or more is taken as 768 and counted in
 LATE_RESTAMPS. A refill sets the stamp to the tick of its S0.
 
-Every pass through S0 refills, whether it is an offer, a merge slot, a scrub or
-restamp offer, or a read-back (see `Restamp sweep`_ and *Register map*). A
+Every pass through S0 refills, whether it is an offer, a merge slot, a fetch
+pass, a scrub or restamp offer, or a read-back (see `Restamp sweep`_ and
+*Register map*). A
 merge slot lent to the sweep refills the sweep's LLID instead of its own
-(`Restamp on a lent slot`_). Each
-pass reads the weight word and the bucket word one cycle before S0, in the
-cycle in which the scheduler or the pipeline chooses it, so that the product is
-in a register when S2 starts. The pipeline therefore chooses a merge slot, a
-fetch pass, a scrub or restamp offer and a read-back in P, from the scheduler's choice of
-whether the next cycle carries an offer.
+(`Restamp on a lent slot`_). Each pass reads the weight word and the bucket
+word one cycle before S0, in the cycle in which the scheduler or the pipeline
+chooses it, so that the product is in a register when S2 starts. The pipeline
+therefore chooses a merge slot, a fetch pass, a scrub or restamp offer and a
+read-back in P, from the scheduler's choice of whether the next cycle carries
+an offer.
 
 .. list-table::
    :header-rows: 1
