@@ -198,8 +198,8 @@ over the CI window.
 At full length (`--long rate16_min`, a 2,000 us window) it delivers 39.95 to
 40.00 M/s with growth of 0 to 101 after, against 39.97 to 39.99 M/s and 18
 to 51 before, so 16 LLIDs of mixed sizes were already close to the limit and
-stay there. The CI set, 40 scenarios before these three were added, passes
-40 of 40 at 3b9fbcb, and the unit suites pass 11 of 11 (grant 50, scrub 19
+stay there. The CI set passes 40 of 40 at 3b9fbcb and, with the three new
+scenarios, 43 of 43 at 3ee27bf, and the unit suites pass 11 of 11 (grant 50, scrub 19
 with `same` moving 637 of 157,819 grants by at most 8 cycles, as before).
 
 ### Out of context
