@@ -73,7 +73,7 @@ In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends i
 
 In backlog2_64 and backlog2_80 the bench counts each LLID's arrivals and grants at the statistics unit's inputs. A single backlogged LLID is granted about 0.55 descriptors a cycle against the 0.53 a cycle that 40 M/s needs (*Specification*, Chase), so over the 6,000 allocator cycles of the window the first LLID's backlog must fall by 100. The second LLID's share of the arrivals is random, and the few descriptors it holds at either end of the window count against that fall.
 
-The bounds of the weight1 scenarios take the terms of rate2 for each LLID, with a visit of 32 quanta (three frames of 64 bytes or four of 40 bytes), and count the 16 entries of the four chase contexts once. weight1_4 and weight1_8 deliver 35.80 to 37.21 M/s with growth of 335 to 504 and run as known misses. weight1_16 passes, at 39.44 to 39.91 M/s delivered and growth of 11 to 68 over 120 us. Over a 1 ms window (`+window_us=1000`) it delivers 39.96 to 39.98 M/s and holds 139 to 163 waiting descriptors, so its queue is level but deep. The grant unit case `walk-16-1` bounds that level.
+The bounds of the weight1 scenarios take the terms of rate2 for each LLID, with a visit of 32 quanta (three frames of 64 bytes or four of 40 bytes), and count the 16 entries of the four chase contexts once. The growth check sees a shortfall only above about 1.4 M/s over 120 us, so the grant unit case `walk-16-1` bounds the level that 16 LLIDs at weight 1 hold.
 
 scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit in the cycle before that reuse, so that the store's own assertion does not end the run before its summary while every earlier assertion still stops it. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
