@@ -86,6 +86,14 @@ run_scenario lead PASS
 run_scenario shares-18 PASS +set=0
 run_scenario shares-1248 PASS +set=1
 run_scenario shares-1040 PASS +set=2
+
+# Hold LLID 0 to four waiting 64-byte frames, so that it never empties, and
+# it must keep what it is granted alone when a backlogged LLID of lower weight
+# joins it. On a ring of four it does. Known miss on a ring of two: an offer
+# that finds its cache empty ends its visit and sends it to the next round,
+# so it gets 0.89 of its rate alone while the weight-1 LLID gets 0.59 of the port.
+run_scenario shares-window4 PASS +set=3 +llids=4 +w0=8 +w1=8 +w2=8 +w3=8 +size_min=64 +size_max=64 +window=4
+run_scenario shares-window2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=4
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1

@@ -724,9 +724,20 @@ module tb_grant;
   bit measure_backlog = 1'b1;
 
   // Weight sets of the shares scenario
-  const int share_weights [3][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}};
-  const int share_llids [3] = '{2, 4, 2};
-  int     share_set = 0;
+  int share_weights [4][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}, '{1, 1, 0, 0}};
+  int share_llids [4] = '{2, 4, 2, 2};
+  int share_set = 0;
+  int share_size_min = 1400;
+  int share_size_max = 1500;
+  int share_window = 0;
+  longint share_alone = 0;
+
+  // With LLID 0 held to a few waiting descriptors, it first runs alone and
+  // the others start only after its first window
+  localparam int SHARE_ALONE_START = 1500;
+  localparam int SHARE_ALONE_END = 6750;
+  localparam int SHARE_CROWD_START = 8500;
+
   int pair_weight [2] = '{1023, 1};
   int pair_grants [2] = '{0, 0};
   int pair_llids = 2;
@@ -925,12 +936,14 @@ module tb_grant;
         keep_backlogged(active_llids);
       end
       "shares": begin
-        // Keep every LLID backlogged with long frames
+        // Keep every LLID backlogged, with long frames unless told otherwise
         for (int l = 0; l < active_llids; l++) begin
           int waiting;
+          if (l > 0 && share_window > 0 && period < SHARE_ALONE_END) continue;
           waiting = expected[l].size();
           foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
-          if (waiting < 24) arrivals.push_back('{llid: l, length: 1400 + $urandom_range(100)});
+          if (waiting < (l == 0 && share_window > 0 ? share_window : 24))
+            arrivals.push_back('{llid: l, length: share_size_min + $urandom_range(share_size_max - share_size_min)});
         end
       end
       "handoff": begin
@@ -1468,7 +1481,7 @@ module tb_grant;
         for (int c = 0; c < 2; c++)
           if (grant[c].valid) share_quanta[grant[c].llid] += longint'(grant[c].quanta);
         if (scenario == "shares") begin
-          for (int l = 0; l < active_llids; l++)
+          for (int l = (share_window > 0 ? 1 : 0); l < active_llids; l++)
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
         if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
@@ -1485,6 +1498,13 @@ module tb_grant;
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
       end
+      if (scenario == "shares" && share_window > 0 && period >= SHARE_ALONE_START
+          && period < SHARE_ALONE_END) begin
+        for (int c = 0; c < 2; c++)
+          if (grant[c].valid && grant[c].llid == 0) share_alone += longint'(grant[c].quanta);
+      end
+      if (scenario == "shares" && share_window > 0 && period >= measure_start
+          && period < measure_end && expected[0].size() == 0) measure_backlog = 1'b0;
       if (scenario == "catchup") begin
         int waiting;
         waiting = expected[5].size();
@@ -1738,10 +1758,25 @@ module tb_grant;
       end
       "shares": begin
         void'($value$plusargs("set=%d", share_set));
+        void'($value$plusargs("size_min=%d", share_size_min));
+        void'($value$plusargs("size_max=%d", share_size_max));
+        void'($value$plusargs("window=%d", share_window));
+        if (share_set == 3) begin
+          void'($value$plusargs("llids=%d", share_llids[3]));
+          void'($value$plusargs("w0=%d", share_weights[3][0]));
+          void'($value$plusargs("w1=%d", share_weights[3][1]));
+          void'($value$plusargs("w2=%d", share_weights[3][2]));
+          void'($value$plusargs("w3=%d", share_weights[3][3]));
+        end
         active_llids  = share_llids[share_set];
-        measure_start = 1500;
-        measure_end   = 6750;
+        measure_start = SHARE_ALONE_START;
+        measure_end   = SHARE_ALONE_END;
         run_cycles    = 7000;
+        if (share_window > 0) begin
+          measure_start = SHARE_CROWD_START;
+          measure_end   = SHARE_CROWD_START + SHARE_ALONE_END - SHARE_ALONE_START;
+          run_cycles    = measure_end + 250;
+        end
       end
       "handoff": begin
         lifo       = 1'b1;
@@ -1772,6 +1807,8 @@ module tb_grant;
       end
     endcase
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("ring=%d", active_llids));
+    void'($value$plusargs("load=%d", load_percent));
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
@@ -2501,7 +2538,18 @@ module tb_grant;
           due   = real'(share_weights[share_set][l]) / real'(weights);
           $display("shares: llid %0d weight %0d granted %0d quanta, share %0.3f of %0.3f", l,
                    share_weights[share_set][l], share_quanta[l], share, due);
-          if (share < due - 0.03 || share > due + 0.03) passed = 1'b0;
+          if (share_window == 0 && (share < due - 0.03 || share > due + 0.03)) passed = 1'b0;
+        end
+
+        // An LLID that never empties must keep what it gets alone, up to its share
+        if (share_window > 0) begin
+          real owed;
+          owed = real'(share_weights[share_set][0]) / real'(weights) * real'(total);
+          if (real'(share_alone) < owed) owed = real'(share_alone);
+          $display("shares: llid 0 at most %0d waiting, %0d quanta alone and %0d beside the others, %0.3f of the %0.0f owed",
+                   share_window, share_alone, share_quanta[0],
+                   real'(share_quanta[0]) / owed, owed);
+          if (real'(share_quanta[0]) < 0.97 * owed) passed = 1'b0;
         end
         $display("shares: %0d quanta granted over %0d cycles, backlog kept: %0d", total,
                  measure_end - measure_start, measure_backlog);
