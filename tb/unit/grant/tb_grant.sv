@@ -1323,6 +1323,23 @@ module tb_grant;
     end
   end
 
+  // Count restarts of the rounds, and fail one where no round bit was flipped
+  // The restart is the backstop for an upset ring entry. Without one, every
+  // LLID of the current round must reach a slot and end the round itself.
+  int restarts = 0;
+  bit rounds_checked = 1'b0;
+
+  initial rounds_checked = $test$plusargs("rounds_checked");
+
+  always @(posedge clk) begin
+    if (!rst && started && !flushing && u_grant.rounds_stuck) begin
+      restarts++;
+      if (rounds_checked && scenario != "ringflip")
+        fail($sformatf("rounds restarted at period %0d with round %0d, current count %0d, next count %0d and no upset",
+                       period, u_grant.round, u_grant.current_count, u_grant.next_count));
+    end
+  end
+
   // Flip the round bit of the oldest ring entry held in the queue's block RAM
   always @(negedge clk) begin
     if (!rst && started && scenario == "ringflip" && flip_period < 0 && period >= 20000
@@ -2615,6 +2632,7 @@ module tb_grant;
              parks, unparks, parked_most);
     $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d without the lost ones, %0d cycles past %0d and the lost",
              parks_seen, context_longest, context_net_longest, context_misses, CONTEXT_BOUND);
+    $display("rounds: %0d restarts", restarts);
     $display("rotation: %0d llids rotated out of the offer slots, at most %0d descriptors held, %0d above the cache",
              rotations, rotation_most, rotations_over);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
