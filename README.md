@@ -162,7 +162,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
 | Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Reads ahead before a visit, on the branch `w1` at ac21ad9 and not merged, give 40.29 to 42.31 M/s there and pass the unit suites and the CI set, but cost the grant unit 3 to 4 MHz out of context and were not placed on the full device before the release (`runs/pair_rate.md`). Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
 | An LLID that never empties loses rate beside a backlogged one on a short ring | On a ring of one to three LLIDs, an offer that finds nothing cached, a deficit above zero and at most four queued ends the visit while another LLID waits for the next round. An LLID whose source keeps it at four or fewer waiting descriptors never empties, yet such offers keep sending it to the next round. With 64-byte frames and four waiting, an LLID of weight 1,023 beside a backlogged LLID of weight 1 is granted 0.888 of the quanta it gets alone, and the weight-1 LLID takes 0.590 of the port's quanta. At weights 8 and 1 with two waiting it gets 0.769. On 526ae78, before the visit end, it got 1.009 and 1.000. The grant unit case `shares-window2` runs as a known miss, and `shares-window4` shows the same LLID keeping its share on a ring of four (*Specification*, Scheduler). |
-| Waiting LLIDs of weight 1 can hold the current round out of the slots | A waiting LLID of weight 1 keeps its slot while the head of the ring queue is not an LLID of the current round. A JOIN, REJOIN or RELEASE at the head has no round yet, so the kept LLIDs also hold back the LLIDs of the current round queued behind it. The slots then make only waiting offers, and the round ends only when the restart meant for an upset round bit fires, ring count plus three offers later. With 32 backlogged LLIDs at weight 1 beside joiners the port grants nothing for 72 cycles before each of 4 restarts and 38.52 M/s in all, and the CI case `shape` restarts twice without an upset. On 526ae78 neither restarts. The grant unit cases `pair-joiners-32-1-1` and `shape-rounds` fail on `+rounds_checked`, which makes a restart without an upset an error (*Specification*, Chase). |
+| Waiting LLIDs of weight 1 can hold the current round out of the slots | A waiting LLID of weight 1 keeps its slot while the head of the ring queue is not an LLID of the current round. A JOIN, REJOIN or RELEASE at the head has no round yet, so the kept LLIDs also hold back the LLIDs of the current round queued behind it. The slots then make only waiting offers, and the round ends only when the restart meant for an upset round bit fires, ring count plus three offers later. With 32 backlogged LLIDs at weight 1 beside joiners the port grants nothing for 72 cycles before each of 4 restarts and 38.52 M/s in all, and the CI case `shape` restarts twice without an upset. With 150 LLIDs at weight 1 beside joiners (seed 2) the rounds restart 31 times, the port goes up to 210 cycles without a grant and grants 20.99 M/s against 36.93 M/s on 526ae78. On 526ae78 neither restarts. The grant unit cases `pair-joiners-32-1-1` and `shape-rounds` fail on `+rounds_checked`, which makes a restart without an upset an error (*Specification*, Chase). |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
 | `alloc_clk` margin | On 07eabff seeds 2 and 3 meet `alloc_clk` with 0.19 and 0.30 ns left and seed 1 with 0.80 ns. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
