@@ -86,6 +86,14 @@ run_scenario lead PASS
 run_scenario shares-18 PASS +set=0
 run_scenario shares-1248 PASS +set=1
 run_scenario shares-1040 PASS +set=2
+
+# Hold LLID 0 to four waiting 64-byte frames, so that it never empties, and
+# it must keep what it is granted alone when a backlogged LLID of lower weight
+# joins it. On a ring of four it does. Known miss on a ring of two: an offer
+# that finds its cache empty ends its visit and sends it to the next round,
+# so it gets 0.89 of its rate alone while the weight-1 LLID gets 0.59 of the port.
+run_scenario shares-window4 PASS +set=3 +llids=4 +w0=8 +w1=8 +w2=8 +w3=8 +size_min=64 +size_max=64 +window=4
+run_scenario shares-window2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=4
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1
@@ -108,6 +116,15 @@ run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
 # and none of them may rotate out holding more than its cache
 run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
 run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
+
+# Restart the rounds only after an upset. Known misses: LLIDs of the minimum
+# weight that wait for the next round keep their slots while a JOIN or a
+# RELEASE heads the ring queue, an LLID of the current round waits behind it,
+# and the rounds restart as after an upset. With 32 LLIDs the port grants
+# nothing for 72 cycles before the restart.
+run_scenario pair-joiners-rounds PASS +llids=2 +heavy=2 +light=2 +joiners=8 +rounds_checked
+run_scenario pair-joiners-32-1-1 FAIL +llids=32 +heavy=1 +light=1 +joiners=8 +seed=2 +rounds_checked
+run_scenario shape-rounds FAIL +rounds_checked
 
 # Keep four to sixteen LLIDs of 64-byte frames backlogged at the minimum weight
 for llids in 4 5 6 8 12 16; do
