@@ -340,14 +340,21 @@ module scheduler
     else                 ring_count <= occupied + queue_count;
   end
 
+  // Tell the pipeline whether the queue head may be of the current round
+  // A JOIN, REJOIN or RELEASE has no round yet, and an LLID of the current
+  // round can sit behind it. Behind a rotation of the next round none can,
+  // because an LLID of the current round rotates only while none waits.
+  assign queue_current  = queue_head_valid && (queue_head.entry.join_kind != JOIN_NONE
+                                               || queue_head.round == current_round);
+
   // Name the queued LLIDs of the current round that a fetch pass may take
   // Both come from the queue's front registers, so an LLID named here is not
   // yet in a slot and no offer of it is in flight. Each is fetched once, and
   // only at the minimum weight, whose visits are too short for the chase to
   // catch up.
-  assign queue_current  = queue_head_valid && queue_head.entry.join_kind == JOIN_NONE
-                          && queue_head.round == current_round;
-  assign fetch_valid[0] = queue_current && queue_head.minimum_weight && !queue_fetched[0];
+  assign fetch_valid[0] = queue_head_valid && queue_head.entry.join_kind == JOIN_NONE
+                          && queue_head.round == current_round && queue_head.minimum_weight
+                          && !queue_fetched[0];
   assign fetch_valid[1] = queue_behind_valid && queue_behind.entry.join_kind == JOIN_NONE
                           && queue_behind.round == current_round && queue_behind.minimum_weight
                           && !queue_fetched[1];

@@ -117,14 +117,11 @@ run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
 run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
 run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
 
-# Restart the rounds only after an upset. Known misses: LLIDs of the minimum
-# weight that wait for the next round keep their slots while a JOIN or a
-# RELEASE heads the ring queue, an LLID of the current round waits behind it,
-# and the rounds restart as after an upset. With 32 LLIDs the port grants
-# nothing for 72 cycles before the restart.
+# Restart the rounds only after an upset, with JOINs and RELEASEs heading the
+# ring queue while LLIDs of the minimum weight wait for the next round
 run_scenario pair-joiners-rounds PASS +llids=2 +heavy=2 +light=2 +joiners=8 +rounds_checked
-run_scenario pair-joiners-32-1-1 FAIL +llids=32 +heavy=1 +light=1 +joiners=8 +seed=2 +rounds_checked
-run_scenario shape-rounds FAIL +rounds_checked
+run_scenario pair-joiners-32-1-1 PASS +llids=32 +heavy=1 +light=1 +joiners=8 +seed=2 +rounds_checked
+run_scenario shape-rounds PASS +rounds_checked
 
 # Keep four to sixteen LLIDs of 64-byte frames backlogged at the minimum weight
 for llids in 4 5 6 8 12 16; do
