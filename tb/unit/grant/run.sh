@@ -86,6 +86,14 @@ run_scenario lead PASS
 run_scenario shares-18 PASS +set=0
 run_scenario shares-1248 PASS +set=1
 run_scenario shares-1040 PASS +set=2
+
+# Hold LLID 0 to four waiting 64-byte frames, so that it never empties, and
+# it must keep what it is granted alone when a backlogged LLID of lower weight
+# joins it. On a ring of four it does. Known miss on a ring of two: an offer
+# that finds its cache empty ends its visit and sends it to the next round,
+# so it gets 0.89 of its rate alone while the weight-1 LLID gets 0.59 of the port.
+run_scenario shares-window4 PASS +set=3 +llids=4 +w0=8 +w1=8 +w2=8 +w3=8 +size_min=64 +size_max=64 +window=4
+run_scenario shares-window2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=4
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1
@@ -109,11 +117,16 @@ run_scenario pair-3-2-2 PASS +llids=3 +heavy=2 +light=2
 run_scenario pair-joiners PASS +llids=2 +heavy=2 +light=2 +joiners=8
 run_scenario pair-joiners-unkept FAIL +llids=2 +heavy=2 +light=2 +joiners=8 +unkept
 
-# Known miss: at the minimum weight, four to sixteen backlogged LLIDs of 64-byte
-# frames stay below 40 M/s, because each visit's third frame is read only
-# after its first offer and arrives two offers later
-run_scenario pair-4-1-1 FAIL +llids=4 +heavy=1 +light=1
-run_scenario pair-8-1-1 FAIL +llids=8 +heavy=1 +light=1
+# Restart the rounds only after an upset, with JOINs and RELEASEs heading the
+# ring queue while LLIDs of the minimum weight wait for the next round
+run_scenario pair-joiners-rounds PASS +llids=2 +heavy=2 +light=2 +joiners=8 +rounds_checked
+run_scenario pair-joiners-32-1-1 PASS +llids=32 +heavy=1 +light=1 +joiners=8 +seed=2 +rounds_checked
+run_scenario shape-rounds PASS +rounds_checked
+
+# Keep four to sixteen LLIDs of 64-byte frames backlogged at the minimum weight
+for llids in 4 5 6 8 12 16; do
+  run_scenario "pair-$llids-1-1" PASS +llids="$llids" +heavy=1 +light=1
+done
 
 # Sixteen backlogged LLIDs at the minimum weight with frames of 40 to 100 bytes
 run_scenario pair-16-1-1-mixed PASS +llids=16 +heavy=1 +light=1 +size_min=40 +size_max=100

@@ -41,6 +41,7 @@ module tb_grant;
   logic              current_single;
   logic              round_advance;
   logic              outcome_round;
+  logic              outcome_minimum_weight;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -73,6 +74,10 @@ module tb_grant;
   logic [LLID_W-1:0] offer_next_llid;
   logic [LLID_W-1:0] pass_llid;
   logic              reoffer_wanted;
+  logic              fetch_valid [2];
+  logic [LLID_W-1:0] fetch_llid [2];
+  logic              fetch_taken [2];
+  logic              queue_current;
   logic              release_valid;
   logic [LLID_W-1:0] release_llid;
   logic              release_taken;
@@ -143,6 +148,10 @@ module tb_grant;
     .offer_next_llid   (offer_next_llid),
     .pass_llid         (pass_llid),
     .reoffer_wanted    (reoffer_wanted),
+    .fetch_valid       (fetch_valid),
+    .fetch_llid        (fetch_llid),
+    .fetch_taken       (fetch_taken),
+    .queue_current     (queue_current),
     .offer_valid       (offer_valid),
     .offer             (offer),
     .offer_round       (offer_round),
@@ -151,6 +160,7 @@ module tb_grant;
     .outcome_llid      (outcome_llid),
     .outcome           (outcome),
     .outcome_round     (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .current_round     (current_round),
     .current_single    (current_single),
     .round_advance     (round_advance),
@@ -259,11 +269,16 @@ module tb_grant;
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .outcome_round  (outcome_round),
+    .outcome_minimum_weight (outcome_minimum_weight),
     .weight         (weight),
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
     .pass_llid      (pass_llid),
     .reoffer_wanted (reoffer_wanted),
+    .fetch_valid    (fetch_valid),
+    .fetch_llid     (fetch_llid),
+    .fetch_taken    (fetch_taken),
+    .queue_current  (queue_current),
     .pass_profile   (pass_profile),
     .pass_index     (pass_index),
     .pass_index_read (pass_index_read),
@@ -709,9 +724,20 @@ module tb_grant;
   bit measure_backlog = 1'b1;
 
   // Weight sets of the shares scenario
-  const int share_weights [3][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}};
-  const int share_llids [3] = '{2, 4, 2};
-  int     share_set = 0;
+  int share_weights [4][4] = '{'{1, 8, 0, 0}, '{1, 2, 4, 8}, '{10, 40, 0, 0}, '{1, 1, 0, 0}};
+  int share_llids [4] = '{2, 4, 2, 2};
+  int share_set = 0;
+  int share_size_min = 1400;
+  int share_size_max = 1500;
+  int share_window = 0;
+  longint share_alone = 0;
+
+  // With LLID 0 held to a few waiting descriptors, it first runs alone and
+  // the others start only after its first window
+  localparam int SHARE_ALONE_START = 1500;
+  localparam int SHARE_ALONE_END = 6750;
+  localparam int SHARE_CROWD_START = 8500;
+
   int pair_weight [2] = '{1023, 1};
   int pair_grants [2] = '{0, 0};
   int pair_llids = 2;
@@ -910,12 +936,14 @@ module tb_grant;
         keep_backlogged(active_llids);
       end
       "shares": begin
-        // Keep every LLID backlogged with long frames
+        // Keep every LLID backlogged, with long frames unless told otherwise
         for (int l = 0; l < active_llids; l++) begin
           int waiting;
+          if (l > 0 && share_window > 0 && period < SHARE_ALONE_END) continue;
           waiting = expected[l].size();
           foreach (arrivals[i]) if (arrivals[i].llid == l) waiting++;
-          if (waiting < 24) arrivals.push_back('{llid: l, length: 1400 + $urandom_range(100)});
+          if (waiting < (l == 0 && share_window > 0 ? share_window : 24))
+            arrivals.push_back('{llid: l, length: share_size_min + $urandom_range(share_size_max - share_size_min)});
         end
       end
       "handoff": begin
@@ -1295,6 +1323,23 @@ module tb_grant;
     end
   end
 
+  // Count restarts of the rounds, and fail one where no round bit was flipped
+  // The restart is the backstop for an upset ring entry. Without one, every
+  // LLID of the current round must reach a slot and end the round itself.
+  int restarts = 0;
+  bit rounds_checked = 1'b0;
+
+  initial rounds_checked = $test$plusargs("rounds_checked");
+
+  always @(posedge clk) begin
+    if (!rst && started && !flushing && u_grant.rounds_stuck) begin
+      restarts++;
+      if (rounds_checked && scenario != "ringflip")
+        fail($sformatf("rounds restarted at period %0d with round %0d, current count %0d, next count %0d and no upset",
+                       period, u_grant.round, u_grant.current_count, u_grant.next_count));
+    end
+  end
+
   // Flip the round bit of the oldest ring entry held in the queue's block RAM
   always @(negedge clk) begin
     if (!rst && started && scenario == "ringflip" && flip_period < 0 && period >= 20000
@@ -1453,7 +1498,7 @@ module tb_grant;
         for (int c = 0; c < 2; c++)
           if (grant[c].valid) share_quanta[grant[c].llid] += longint'(grant[c].quanta);
         if (scenario == "shares") begin
-          for (int l = 0; l < active_llids; l++)
+          for (int l = (share_window > 0 ? 1 : 0); l < active_llids; l++)
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
         if (scenario == "backlog1" && expected[5].size() == 0) measure_backlog = 1'b0;
@@ -1470,6 +1515,13 @@ module tb_grant;
             if (expected[l].size() == 0) measure_backlog = 1'b0;
         end
       end
+      if (scenario == "shares" && share_window > 0 && period >= SHARE_ALONE_START
+          && period < SHARE_ALONE_END) begin
+        for (int c = 0; c < 2; c++)
+          if (grant[c].valid && grant[c].llid == 0) share_alone += longint'(grant[c].quanta);
+      end
+      if (scenario == "shares" && share_window > 0 && period >= measure_start
+          && period < measure_end && expected[0].size() == 0) measure_backlog = 1'b0;
       if (scenario == "catchup") begin
         int waiting;
         waiting = expected[5].size();
@@ -1723,10 +1775,25 @@ module tb_grant;
       end
       "shares": begin
         void'($value$plusargs("set=%d", share_set));
+        void'($value$plusargs("size_min=%d", share_size_min));
+        void'($value$plusargs("size_max=%d", share_size_max));
+        void'($value$plusargs("window=%d", share_window));
+        if (share_set == 3) begin
+          void'($value$plusargs("llids=%d", share_llids[3]));
+          void'($value$plusargs("w0=%d", share_weights[3][0]));
+          void'($value$plusargs("w1=%d", share_weights[3][1]));
+          void'($value$plusargs("w2=%d", share_weights[3][2]));
+          void'($value$plusargs("w3=%d", share_weights[3][3]));
+        end
         active_llids  = share_llids[share_set];
-        measure_start = 1500;
-        measure_end   = 6750;
+        measure_start = SHARE_ALONE_START;
+        measure_end   = SHARE_ALONE_END;
         run_cycles    = 7000;
+        if (share_window > 0) begin
+          measure_start = SHARE_CROWD_START;
+          measure_end   = SHARE_CROWD_START + SHARE_ALONE_END - SHARE_ALONE_START;
+          run_cycles    = measure_end + 250;
+        end
       end
       "handoff": begin
         lifo       = 1'b1;
@@ -1757,6 +1824,8 @@ module tb_grant;
       end
     endcase
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("ring=%d", active_llids));
+    void'($value$plusargs("load=%d", load_percent));
     void'($value$plusargs("deny=%d", deny_percent));
     void'($value$plusargs("corrupt=%d", corrupt_read));
     void'($value$plusargs("redo=%d", redo_percent));
@@ -2486,7 +2555,18 @@ module tb_grant;
           due   = real'(share_weights[share_set][l]) / real'(weights);
           $display("shares: llid %0d weight %0d granted %0d quanta, share %0.3f of %0.3f", l,
                    share_weights[share_set][l], share_quanta[l], share, due);
-          if (share < due - 0.03 || share > due + 0.03) passed = 1'b0;
+          if (share_window == 0 && (share < due - 0.03 || share > due + 0.03)) passed = 1'b0;
+        end
+
+        // An LLID that never empties must keep what it gets alone, up to its share
+        if (share_window > 0) begin
+          real owed;
+          owed = real'(share_weights[share_set][0]) / real'(weights) * real'(total);
+          if (real'(share_alone) < owed) owed = real'(share_alone);
+          $display("shares: llid 0 at most %0d waiting, %0d quanta alone and %0d beside the others, %0.3f of the %0.0f owed",
+                   share_window, share_alone, share_quanta[0],
+                   real'(share_quanta[0]) / owed, owed);
+          if (real'(share_quanta[0]) < 0.97 * owed) passed = 1'b0;
         end
         $display("shares: %0d quanta granted over %0d cycles, backlog kept: %0d", total,
                  measure_end - measure_start, measure_backlog);
@@ -2552,6 +2632,7 @@ module tb_grant;
              parks, unparks, parked_most);
     $display("parking: %0d parks, a parked llid in a chase context for at most %0d cycles, %0d without the lost ones, %0d cycles past %0d and the lost",
              parks_seen, context_longest, context_net_longest, context_misses, CONTEXT_BOUND);
+    $display("rounds: %0d restarts", restarts);
     $display("rotation: %0d llids rotated out of the offer slots, at most %0d descriptors held, %0d above the cache",
              rotations, rotation_most, rotations_over);
     $display("totals: %0d grants, %0d fills, %0d ecc corrected, %0d uncorrectable, %0d errors",
