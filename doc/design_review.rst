@@ -536,8 +536,7 @@ change worked cases through *Specification* (Scheduler, Grant pipeline,
 Descriptor store and free list, Scrub) and the RTL, and showed four faults in
 simulation. D1 and D2 came from the rounds, and D3 and D4 predate both
 changes. All four are fixed. D4 at the minimum weight was fixed later by
-reads ahead of a visit (*Specification*, Chase), and no reviewer has yet
-worked cases through that change. Among the cases that
+reads ahead of a visit, which the next review covers. Among the cases that
 showed no fault were round forwarding to the offers in flight, a round
 count reaching zero with offers in flight, JOIN, REJOIN and RELEASE meeting
 a drain or a park, flushes and resets mid-round, weight writes mid-round,
@@ -615,9 +614,10 @@ against pushes, syndromes on followed links and pool resets mid-walk.
        its spent offers report STAY. On a longer ring a spent LLID keeps its
        slot while it holds more than its cache, counted from the chase
        context's load, and when its offer granted nothing right behind a pass
-       of the same LLID whose reads the load does not show yet. Four to 16
-       backlogged LLIDs at weight 1 still get 34.4 to 39.5 M/s of 64-byte
-       frames, as before the fix.
+       of the same LLID whose reads the load does not show yet. At weight 1
+       an LLID reads its next visit's third descriptor ahead, while it waits
+       in a slot or near the front of the ring queue (*Specification*,
+       Chase).
      - Grant unit cases ``pair-2-2-2``, ``pair-2-1-1``, ``pair-2-4-4`` and
        ``pair-3-2-2``, each passing only at 40 M/s granted (46.92 to 62.60
        seen), and ``pair-joiners`` with the check that no LLID rotates out
@@ -626,3 +626,56 @@ against pushes, syndromes on followed links and pool resets mid-walk.
        queue), which fail before the fix. At the minimum weight, grant unit
        cases ``pair-4-1-1`` to ``pair-16-1-1`` (4 to 16 LLIDs), each passing
        only at 40 M/s granted (40.97 to 43.19 seen after the reads ahead).
+
+Short rings and the minimum weight
+----------------------------------
+
+Three later changes touched the scheduler and the grant pipeline again. On a
+ring of one to three LLIDs the scheduler re-offers slots whose offers are in
+flight, and an offer that finds nothing cached and at most four descriptors
+queued ends its visit while another LLID waits for the next round. At weight 1
+an LLID reads ahead of its visit, by keeping its slot while it waits and by a
+fetch pass for the front of the ring queue. The chase lookup counts a credit
+that allocates a context in the lookup cycle. A reviewer who had no part in
+these changes worked cases through *Specification* (Scheduler, Chase) and the
+RTL in the grant unit bench, and showed two faults. Among the cases that
+showed no fault were shares of deeply backlogged LLIDs with short frames and
+unequal weights, rings growing from three to four LLIDs with re-offers in
+flight, flushes, resets and ECC events on rings of one to four, the restamp
+sweep on rings of two to four, and chase contexts under long channel stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - LLID 0 at weight 1,023 is held at four waiting 64-byte frames, so it
+       never empties, and a backlogged LLID at weight 1 joins it on a ring of
+       two. LLID 0 gets 0.888 of what it got alone, and the weight-1 LLID
+       0.590 of the port (0.855 at weights 8 and 8, 0.727 with three LLIDs at
+       weight 8). The visit end takes the LLID for lightly loaded whenever its
+       cache is empty.
+     - medium
+     - None. The visit end is what lets a backlog beside a lightly loaded
+       LLID fall, and a queue of four or fewer looks the same in both cases.
+       The shares hold for LLIDs that hold more than four, and the limit is
+       stated in *Specification*, Scheduler.
+     - Grant unit case ``shares-window2``, a listed miss, and
+       ``shares-window4`` (a ring of four, which passes).
+   * - S2
+     - A waiting LLID of weight 1 kept its slot whenever the queue head was
+       not a rotation of the current round. With a RELEASE at the head and an
+       LLID of the current round behind it, three kept slots held that LLID
+       out until the rounds restarted as after an upset: four restarts and 72
+       cycles without a grant with 32 LLIDs at weight 1 and joiners
+       (38.52 M/s), and two restarts in the CI case ``shape``.
+     - high by the rate rule
+     - A JOIN, REJOIN or RELEASE at the head also ends the keep, since its
+       round is not yet known.
+     - Grant unit cases ``pair-joiners-32-1-1`` and ``shape-rounds``, which
+       fail on any restart without an upset (40.60 M/s, no restart).

@@ -483,11 +483,14 @@ ring entries in turn and never offers an LLID again before its outcome is back,
 except an LLID alone on the ring or the last LLID of the current round (see
 below), which is offered every cycle and relies on the pipeline's forwarding.
 A ring of two or three LLIDs fits in the slots, and its slots are also offered
-again while their offers are in flight, in every cycle that no no-grant pass
-(restamp, scrub, read-back or profile view) waits for. Without these
-re-offers a ring of two gets offers in only two cycles of four, which holds
-its one backlogged LLID below the rate that it reaches alone. The scheduler
-takes the ring count and the pass requests from registers, a cycle late.
+again while their offers are in flight. The grant pipeline asks for these
+re-offers for seven cycles after an offer found more than four descriptors
+queued, and never while a no-grant pass (restamp, scrub, read-back or profile
+view) waits for a cycle without an offer. Without them a ring of two gets
+offers in only two cycles of four, which holds its one backlogged LLID below
+the rate that it reaches alone. Lightly loaded LLIDs gain nothing from them,
+and their grants would move with every cycle that the scrub takes. The
+scheduler takes the ring count and the request from registers, a cycle late.
 Re-offers of an LLID that are already in flight when it drains find it
 inactive and report no outcome. Those in flight when it parks find its parked
 bit set and report no outcome either.
@@ -546,9 +549,13 @@ join. Its descriptors are already being read, so it has nothing to grant
 before they arrive, and kept in the round it would hold the waiting LLIDs
 back until its own arrivals had spent its deficit. Beside a backlogged LLID
 at the same weight it would take as many grants as that LLID, so a backlog
-beside a lightly loaded LLID would never fall. A backlogged LLID holds more
-than the four descriptors it reads ahead, so its visits are not shortened
-and the weights still set the shares of backlogged LLIDs.
+beside a lightly loaded LLID would never fall. An LLID that holds more than
+the four descriptors it reads ahead never has its visit shortened, so the
+weights set the shares of such LLIDs. An LLID whose queue stays at four or
+fewer, though, is sent to the next round whenever its reads lag, and the
+LLIDs waiting there take their visits in between, so beside a backlogged LLID
+it gets less than its weight gives (grant unit case ``shares-window2``: 0.89
+of its rate alone at weights of 1,023 and 1).
 
 An offer to an LLID that waits for the next round grants nothing. Spent LLIDs
 rotate behind those not yet visited in the round, so the offer slots hold a
@@ -744,13 +751,18 @@ At the minimum weight, a visit's first offer must find the visit's third
 descriptor already returned (`Scheduler`_), so an LLID of weight 1 reads
 ahead in two places.
 
-* A waiting LLID of weight 1 other than a join keeps its slot while the head
-  of the ring queue is not an LLID of the current round. Every LLID of the
-  current round then sits in a slot, so the kept LLID holds up nobody. Its
-  offers report STAY and read by its deficit as in the table above, so it
-  holds up to four descriptors when its round comes. While an LLID of the
-  current round is at the queue head, a waiting LLID rotates as before, so
-  that LLID reaches a slot.
+* A waiting LLID of weight 1 other than a join keeps its slot while the ring
+  queue is empty or its head is a rotation of the next round. An LLID of the
+  current round rotates only while none waits, so none sits behind such a
+  head, every LLID of the current round is in a slot, and the kept LLID holds
+  up nobody. Its offers report STAY and read by its deficit as in the table
+  above, so it holds up to four descriptors when its round comes. While an
+  LLID of the current round or a JOIN, REJOIN or RELEASE, whose round is not
+  yet known, is at the queue head, a waiting LLID rotates as before, so that
+  the queue moves. Kept behind a JOIN, the slots would hold out an LLID of
+  the current round queued behind it until the rounds restarted as after an
+  upset (grant unit cases ``pair-joiners-32-1-1`` and ``shape-rounds``, which
+  fail on any restart without an upset).
 * A fetch pass takes a cycle without an offer that no scrub, restamp or
   read-back takes, ahead of a merge request that has waited fewer than four
   cycles. It names the entry behind the queue head, or else the head, if

@@ -313,3 +313,57 @@ read limits nor the fetch pass. The argument that reads ahead never take the
 last chase context rests on the cap and on the order of the ring queue, and
 no directed test fills three contexts with reads ahead while a current LLID
 waits for the fourth.
+
+### At the merge
+
+The branch was merged after the short-ring mends and the chase lookup. Its
+own keep term for a pass three ahead was left out, because the chase lookup
+counts the same credit, and so were the scenarios rate4_min, rate8_min and
+rate16_min and the rework of rate2's bound: weight1_4, weight1_8 and
+weight1_16, written from the specification apart from the fix, send the same
+traffic. On the merged tree (fbcd5d5, seed 1) weight1_4 delivers 39.92 to
+40.05 M/s with the waiting descriptors moving by -5 to +11 (limit 90),
+weight1_8 39.58 to 39.96 M/s with +5 to +51 (limit 110), and weight1_16 39.60
+to 40.12 M/s with about 140 waiting on every port. The grant unit gives 41.11
+to 43.05 M/s to 4 to 16 LLIDs at weight 1 and 41.37 M/s to 16 with 40- to
+100-byte frames, but `walk-16-1`, which bounds the level that 16 LLIDs at
+weight 1 hold over 300,000 cycles at 136, sees 298 and stays a listed miss
+(259 before the merge, 239 on 526ae78). Out of context the merged tree gives
+97.55 MHz on seed 1 and 94.36 MHz on seed 2.
+
+## Review of the short-ring and minimum-weight changes
+
+A reviewer with no part in the changes worked cases through them in the
+grant unit bench and showed two faults (*Design review*, S1 and S2).
+
+The first is the price of the visit end. An LLID held at four waiting
+64-byte frames never empties, but its queue looks like that of a lightly
+loaded LLID, so each time its reads lag it is sent to the next round and a
+waiting LLID takes a visit. At weights of 1,023 and 1 it gets 0.888 of what it
+gets alone, and the weight-1 LLID 0.590 of the port (`shares-window2`). With
+the visit end forced off the ratio is 1.007, and with the re-offers forced off
+instead it stays 0.885. No queue depth tells the two LLIDs apart, so the
+case stays a listed miss and the specification states the limit.
+
+The second came from the weight-1 keep. A waiting LLID kept its slot
+whenever the queue head was not a rotation of the current round, but a JOIN
+or RELEASE at the head has no round yet, and an LLID of the current round can
+sit behind it. Three kept slots then held that LLID out until the rounds
+restarted as after an upset. The bench's new `+rounds_checked` fails any
+restart without an upset.
+
+| Case | 526ae78 | Before the mend | After |
+|---|---|---|---|
+| pair-joiners-32-1-1 (32 LLIDs at weight 1, joiners, seed 2) | 40.02 M/s, 0 restarts | 38.52 M/s, 4 restarts, 72 cycles without a grant | 40.60 M/s, 0 restarts |
+| shape with `+rounds_checked` | 0 restarts | 2 restarts | 0 restarts |
+
+The keep now also ends while a JOIN, REJOIN or RELEASE heads the queue. An
+LLID of the current round rotates only while none waits, so none can sit
+behind a head that is a rotation of the next round. The grant suite then
+passes 65 of 65 with `shares-window2` as its listed miss.
+
+The reviewer also saw four backlogged LLIDs at weight 1 beside joiners get
+39.60 to 39.91 M/s on seeds 1 to 4 (36.42 on 526ae78), a case not in the
+suite, and once, with a diagnostic copy of the bench that stalls the channels
+for long spells, a calendar link word reported corrected with no bit flipped,
+which was not followed up.
