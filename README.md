@@ -17,14 +17,14 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its forty CI scenarios,
+model's own tests, runs the top-level testbench on its 45 CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
 known miss instead of failing CI, while its passing fails CI until the list is
 updated. Three unit cases run in the same way (`same_strict` in the scrub
-suite, `pair-4-1-1` and `pair-8-1-1` in the grant suite), each a fault listed
-in the known issues.
+suite, `shares-window2` and `walk-16-1` in the grant suite), each a fault
+listed in the known issues.
 
 | Target | What it does |
 |---|---|
@@ -77,21 +77,32 @@ of the weighted rounds and the free-list look-ahead then showed four faults
 stops a port, unequal weights and two LLIDs at the reset weight no longer hold
 a port below 40 M/s, and a lost store link is written back as a poison that
 flushes the slice when a free list reaches it, instead of a link to node 0.
-Four to 16 backlogged LLIDs at weight 1 still stay below 40 M/s (Known
-issues). The store's and the grant pipeline's uncorrectable reports now reach
-enqueue through a register, and enqueue's head is picked by a pointer, which
-took the slice's ECC report off the write paths (`runs/defects_1_1.md`, The
-uncorrectable OR and the enqueue head).
 
-The release sign-off ran on a clean clone of 07eabff (`make release JOBS=12
-RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of 07eabff).
-The committed seed 1 and seeds 2 and 3 meet every clock, seed 4 misses
-`alloc_clk`, and every stage passed but ooc-grant and shaping-rates, whose
-targets release 1.1 already listed as missed. A row below that names 07eabff gives that run's figure, and a
-row that names another commit or record gives the figures of that run. A row
-that names no run gives release 1.1's figure, and its scenarios passed again
-in the tb stage of 07eabff. Release 1.1 is commit e055ce6
-(`runs/release_1_1.md`) and release 1.0 is commit affe207 (`runs/release.md`).
+Three more rate defects are mended, each with cases written from the
+specification apart from the fix (`runs/pair_rate.md`). A backlog beside a
+lightly loaded LLID is now worked off: a ring of two or three LLIDs re-offers
+its slots while a backlog is seen, and an offer that finds nothing cached and
+at most four queued ends its visit while another LLID waits. LLIDs at the
+minimum weight read their next visit's third descriptor ahead, so 4 to 16 of
+them carry 40 M/s. The chase lookup counts a context allocated in its own
+cycle, so a spent LLID no longer leaves the offer slots holding three
+descriptors. A review of these changes showed two faults (*Design review*,
+S1 and S2). S2, waiting LLIDs holding the current round behind a JOIN, is
+fixed, and S1, an LLID held at four or fewer waiting getting less than its
+weighted share, is a known issue. The grant unit is back above its earlier
+out-of-context figure (`runs/ooc_grant.md`).
+
+The release sign-off ran on a clean clone of 7368572 (`make release JOBS=12
+RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of 7368572), and
+its coverage stage again on a clean clone of 9117f0a, which changes only a
+coverage reason and the documents. All four seeds meet every clock, and every
+stage passed but ooc-grant (97.55 MHz of 100) and shaping-rates
+(LATE_RESTAMPS), whose targets release 1.1 already listed as missed. A row
+below that names 7368572 gives that run's figure, and a row that names
+another commit or record gives the figures of that run. A row that names no
+run gives release 1.1's figure, and its scenarios passed again in the tb
+stage of 7368572. Release 1.1 is commit e055ce6 (`runs/release_1_1.md`) and
+release 1.0 is commit affe207 (`runs/release.md`).
 Pins, clocks and PLL settings are those of release 1.0, and the floorplan adds
 regions that keep each record FIFO's block RAM beside its transmit pins
 (*Floorplan*).
@@ -100,8 +111,8 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 
 | Item | Evidence |
 |---|---|
-| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage of 07eabff: 40 passed, 0 failed, no known miss, the shaping check active on every grant |
-| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage of 07eabff at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.36 to 40.37 M/s |
+| All four ports pass descriptors end to end through the real top level against the serial reference model | tb stage of 7368572: 45 passed, 0 failed, no known miss, the shaping check active on every grant |
+| 40 M/s per port with 16 and with 1,000 active LLIDs at minimum weight, one backlogged LLID, backlog drain without loss | rates stage of 7368572 at full length: rate16, rate1000 and backlog1 deliver 40.00 to 40.01 M/s on every port, drain 40.35 to 40.37 M/s |
 | Idle latency under 1 us | scenarios idle and shape_idle (an LLID with a full bucket): worst 400 ns |
 | Link loss: queued descriptors returned as counted drops, relock under 50 us with no host action, other ports undisturbed | scenario errors: relock 13.69 us, drops reported by notices, port 1 untouched; a flush also drops the descriptors that arrive during its scan (`runs/notices.md`) |
 | Lock on idle-only traffic at every lane skew below one UI | link unit suite, 61 passed: 14 bit phases with 16 lane skews in idle, full and mixed traffic, worst 250 blocks on idle traffic against the 500-block limit; `idle_alias` for every idle block (`runs/idle_lock.md`) |
@@ -123,24 +134,27 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | Every record reaches the MAC at least its 1 us commit lead before its start | reference model check in every scenario, smallest margin 498 quanta (clockstop, a record held to the worst wait after the last stop) |
 | Every model counterexample replayed against the RTL | replay unit suite: 85 passed |
 | Protocol models of the hand-off, the grant pipeline and the shaping's parked outcome with the parking rule of the RTL | `make model` on the tree of e055ce6 with 4 threads: handoff 3,177,794 states, grant_pipe 1,168,954, grant_park 998,044, each within its 300 s limit (178 s for grant_park), and five new planted model faults caught (`runs/model.md`); with the weighted rounds (3892f23, 4 threads) grant_pipe 1,541,906 states in 159 s and grant_park 1,219,760 in 186 s, handoff unchanged; with the last LLID of a round offered in every cycle, the run grant_last 303,498 states in 44 s (`runs/model.md`) |
-| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of 07eabff: 26 crossings, 2,973 arcs, 0 failures; a row may name the RTL line of its target flops, which holds when synthesis renames them |
-| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of 07eabff report none (`runs/hold.md`) |
+| Every routed clock crossing listed, synchronized and bounded | `flow/cdc_check.py` on seeds 1 to 4 of 7368572: 26 crossings, 2,973 arcs, 0 failures; a row may name the RTL line of its target flops, which holds when synthesis renames them |
+| No hold violation on the full device, with the check shown to work | `make hold-demo` makes nextpnr report a violation; seeds 1 to 4 of 7368572 report none (`runs/hold.md`) |
 | Both PLLs reach their side's edge clocks, forwarded clocks reach theirs, every pin with its I/O standard | `flow/pins/check_clocks.py`, `flow/check_constraints.py`, `doc/pin_plan.rst` |
-| Testbench covers 90 % of the RTL lines | coverage stage of 07eabff: 3,753 of 3,866 lines (97.1 %) over the 40 CI scenarios, every missed block with a reason (`runs/coverage.md`) |
-| No unknown control output after reset in Icarus | fourstate stage of 07eabff: 0 unknown samples over 40 us of the netlist |
-| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage of 07eabff: smoke, stalls, errors, drift, rate16, rate1000, backlog1, rate2, rate2_64, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 26 are left out (`runs/defects_1_1.md`) |
-| Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues); not rerun on 07eabff |
+| Testbench covers 90 % of the RTL lines | coverage stage on a clean clone of 9117f0a (the RTL of 7368572): 3,831 of 3,946 lines (97.1 %) over the 45 CI scenarios, every missed block with a reason (`runs/coverage.md`) |
+| No unknown control output after reset in Icarus | fourstate stage of 7368572: 0 unknown samples over 40 us of the netlist |
+| Smoke test and the CI scenarios that the netlist can check pass on the synthesized netlist | netlist-runs stage of 7368572: smoke, stalls, errors, drift, rate16, rate1000, backlog1, rate2, rate2_64, drain, fill25, idle and clockstop pass with the RTL's counts, stats fails only in the 106 racing reads its exception allows, and 31 are left out (`runs/defects_1_1.md`) |
+| Allocator and scheduler LUT4 within a tenth of release 1.0 | `flow/unit_budget.sh 7f29c05` (the RTL of e055ce6): 7,566 LUT4 in the largest slice against 8,933 (limit 9,826), 10,410 sites against 11,041 counting CCU2C twice and TRELLIS_DPR16X4 six times (`runs/release_1_1.md`, `runs/baseline_1_0.md`); flip-flops and carry cells grow by more than a tenth (Known issues); not rerun on 7368572 |
 | Shaping state in spare block RAM | 208 of 208 DP16KD, 3 more a slice than release 1.0 (bucket words and calendar links), and 16 MULT18X18D |
 | Every grant within its bucket's bound | the model's bucket checks every grant of every scenario: never more than the rate times the interval plus the burst plus one frame |
-| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage of 07eabff, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
-| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length (07eabff), 83,998 of 83,998 delivered, with the check every cycle |
+| 1,000 shaped LLIDs a port at 40 M/s without a drop | shaping-rates stage of 7368572, shape_mix at full length: 324,796 of 324,796 delivered, 39.97 to 40.00 M/s on every port |
+| One shaped LLID alone on the ring parks and returns, on the ring or in the calendar at most once | shape_alone at full length (7368572), 83,998 of 83,998 delivered, with the check every cycle |
 | Slowest and fastest rates within 1 %, and a full bucket after an idle longer than the stamp's range | reference model serial rate runs in the shaping-rates stage, 122 passed: the slowest rate (R 1, 47.7 kb/s) over 120 full-size frames with a worst window of 0.0000 %, the fastest (R 1,048,576) over 200,000 frames with 0.6676 % over 100 frames, and 0 quanta over the bound; shape_slow and shape_fast at full length |
 | Single-bit errors in bucket and calendar words at 40 M/s, double-bit errors flush only their slice, profile and index writes meeting offers and parked LLIDs | scenarios shape_ecc and collide_shape, each outcome as *Interface* states |
 | Link loss, allocator reset and a stopped clock with LLIDs parked | scenario shape_flush: calendar empty, parked bits clear, counted drops |
 | Backlogged LLIDs share the granted quanta by their weights | top-level `weights`: weights 1:8, 1:2:4:8, 10:40 and 40:10 within 0.004 of their shares over 70 us; grant unit `shares-18`, `shares-1248`, `shares-1040` (`runs/defects_1_1.md`) |
-| Backlogged LLIDs with unequal weights keep 40 M/s with 64-byte frames | grant unit `pair` at 16 LLIDs 1,023/1, 16/2 and 2/2, 8 LLIDs 8/1, 4 LLIDs 64/2 and 2 LLIDs 1,023/1: 41.56 to 51.92 M/s granted (`runs/defects_1_1.md`) |
-| Two backlogged LLIDs at the reset weight keep 40 M/s with a level queue | top-level `rate2` (40 to 100 bytes) and `rate2_64` (64 bytes) in the tb stage of 07eabff: 39.77 to 40.20 M/s delivered against 40.01 offered over 120 us, the waiting descriptors growing by at most 29 against a bound of 82; on d141357 they delivered 37.49 to 39.26 M/s with growth of 90 to 302. Grant unit `pair-2-2-2`, `pair-2-1-1`, `pair-2-4-4` and `pair-3-2-2` at 46.92 to 62.60 M/s (*Design review*, D4; `runs/pair_rate.md`) |
-| A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 07eabff: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
+| Backlogged LLIDs with unequal weights keep 40 M/s with 64-byte frames | grant unit `pair` at 16 LLIDs 1,023/1, 16/2 and 2/2, 8 LLIDs 8/1, 4 LLIDs 64/2 and 2 LLIDs 1,023/1 in the unit stage of 7368572: 41.58 to 51.92 M/s granted (`runs/defects_1_1.md`) |
+| Two backlogged LLIDs at the reset weight keep 40 M/s with a level queue | top-level `rate2` (40 to 100 bytes) and `rate2_64` (64 bytes) in the tb stage of 7368572: 39.98 to 40.02 M/s delivered against 40.01 offered over 120 us, the waiting descriptors growing by at most 4 against a bound of 82; on d141357 they delivered 37.49 to 39.26 M/s with growth of 90 to 302. Grant unit `pair-2-2-2`, `pair-2-1-1`, `pair-2-4-4` and `pair-3-2-2` at 50.34 to 63.20 M/s (*Design review*, D4; `runs/pair_rate.md`) |
+| A backlog beside a lightly loaded LLID falls at 40 M/s | top-level `backlog2_64` and `backlog2_80` in the tb stage of 7368572: 1,500 descriptors of one LLID queued while the port is disabled, then 40 M/s drawn at random between it and a second LLID; 43.77 to 45.51 M/s granted and the backlog falls by 302 to 443 over 80 us against at least 100 (on 526ae78, -9 to 42 at 39.89 to 40.52 M/s with 64 bytes). Grant unit `catchup-64` and `catchup-80` fall by 286 and 388, and `walk-2`, `walk-2-64` and `walk-3` hold at most 25 to 27 waiting over 300,000 cycles against bounds of 48 to 66 (336, 778 and 156 on 526ae78) (`runs/pair_rate.md`) |
+| Backlogged LLIDs at the minimum weight carry 40 M/s | grant unit `pair-4-1-1` to `pair-16-1-1` and `pair-16-1-1-mixed` in the unit stage of 7368572: 41.11 to 43.05 M/s granted (34.41 to 39.51 on 526ae78); top-level `weight1_4`, `weight1_8` and `weight1_16` in the tb stage: 39.44 to 40.17 M/s delivered, the waiting descriptors moving by -21 to +67 against bounds of 90, 110 and 166 (35.80 to 37.21 M/s and growth of 335 to 504 with 4 and 8 LLIDs on 526ae78) (`runs/pair_rate.md`) |
+| No LLID leaves the offer slots holding more than its cache, and the rounds restart only after an upset | the grant unit bench checks every rotation of every case; `walk-16-2` has none of 30,418 rotations above the cache (five of 30,437 on 526ae78), and `pair-joiners-32-1-1` and `shape-rounds` fail on any restart without an upset (*Design review*, S2) |
+| A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 7368572: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
 | CI within twenty minutes | clean-clone CI of 945e503 (the RTL of 07eabff) passed all seven stages in 746 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 40 passed with no known miss, synthesis and the planted faults side by side |
@@ -150,8 +164,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 
 | Issue | Reason or state |
 |---|---|
-| Seed 4 misses `alloc_clk` | On 07eabff the committed seed 1 and seeds 2 and 3 meet every clock (`alloc_clk` 79.80, 76.08 and 76.74 MHz), which the release rule asks for, and seed 4 misses at 70.97 MHz on port 2's `restamp_owed` enable (14.09 ns): the scheduler's queue count, the grant pipeline's outcome, the scheduler's next slot and `offer_next`, then the pass choices and the restamp count, with routes of 2.38 and 2.23 ns between the scheduler and the grant pipeline. Three steps raised the seeds meeting `alloc_clk`: the reset copies and the pass choices, the uncorrectable OR and the enqueue head (80374fe, four of four seeds), and the profile read address (69ca9cd, after the fix of D4 had left seed 1 at 73.87 MHz) (`runs/defects_1_1.md`). |
-| Stages of the 07eabff sign-off that failed | ooc-grant (below) and shaping-rates on LATE_RESTAMPS (below), both targets that release 1.1 already missed. Every other stage passed (`runs/defects_1_1.md`, Sign-off of 07eabff). |
+| Stages of the 7368572 sign-off that failed | ooc-grant (below) and shaping-rates on LATE_RESTAMPS (below), both targets that release 1.1 already missed. The coverage stage failed on a reason whose line the RTL had changed, and passed on a clean clone of 9117f0a with that reason updated. Every other stage passed (`runs/defects_1_1.md`, Sign-off of 7368572). |
 | A corrupted ring entry changes one LLID's round | The scheduler ring has no check bits. An upset round bit makes the round counts disagree with the entries until a whole turn of the ring passes without a current-round offer, when the rounds restart and the LLID is served a round early or late (`ringflip`, 27 to 30 cycles without a grant). An upset LLID field loses that LLID until its next JOIN, as before the rounds. |
 | An LLID that joins while others wait for the next round waits for that round | A JOIN, REJOIN or RELEASE takes the next round when an LLID already waits for it, so its first grant can wait up to one round. If every waiting LLID drains or parks in the few cycles before the last LLID of the round spends, a JOIN can take the current round and leave that LLID waiting, holding one descriptor in its chase context until its next offer. |
 | The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |
@@ -159,12 +172,14 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
 | Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| Four to 16 backlogged LLIDs at weight 1 stay below 40 M/s | With 64-byte frames the grant unit gives 35.59 M/s to 4 LLIDs at weight 1, 34.41 to 5, 36.74 to 8, 39.07 to 12 and 39.51 to 16, as before the fix of D4 (24 and more reach 40.11 to 41.39). At weight 1 a visit holds three frames, and the third is read only after the visit's first offer, because an LLID outside the offer slots holds at most its two cached descriptors, so a visit takes about four offers and the offers to LLIDs waiting for the next round take the rest (`runs/pair_rate.md`, *Specification*, Scheduler). The grant unit cases `pair-4-1-1` and `pair-8-1-1` run as known misses. Reads ahead before a visit, on the branch `w1` at ac21ad9 and not merged, give 40.29 to 42.31 M/s there and pass the unit suites and the CI set, but cost the grant unit 3 to 4 MHz out of context and were not placed on the full device before the release (`runs/pair_rate.md`). Two LLIDs at any weight, three at weight 2, and any number at weight 2 or more carry 40 M/s. |
+| An LLID held at four or fewer waiting gets less than its weighted share on a short ring | On a ring of one to three LLIDs an offer that finds nothing cached and at most four queued ends the visit while another LLID waits, which is what lets a backlog beside a lightly loaded LLID fall. An LLID whose own arrivals keep it at four or fewer waiting looks the same, and beside a backlogged LLID it got 0.888 of its rate alone at weights of 1,023 and 1, while the weight-1 LLID took 0.590 of the port (0.855 at weights 8 and 8). The grant unit case `shares-window2` runs as a known miss (*Design review*, S1; *Specification*, Scheduler). LLIDs that hold more than four share by their weights. |
+| Sixteen LLIDs at the minimum weight hold a standing queue | With 40 M/s of 40- to 100-byte frames drawn at random over 16 LLIDs at weight 1, the port keeps 40 M/s and its queue level, but the grant unit case `walk-16-1` sees up to 293 descriptors waiting over 300,000 cycles against its bound of 136 (239 on 526ae78), and the top-level `weight1_16` holds about 120 to 160 on every port. The case runs as a known miss. Four weight-1 LLIDs beside short-lived joiners got 39.60 to 39.91 M/s on seeds 1 to 4 in a review run that is not in the suite (`runs/pair_rate.md`). |
+| Reads ahead at the minimum weight rest on an argument | Requests that read ahead hold at most three of the four chase contexts, and a queued LLID of the current round is fetched at most two pops before its slot, so a context read ahead is taken before a whole turn of the ring. No directed test fills three contexts with reads ahead while an LLID of the current round needs the fourth. When a channel is closed right after a fetch, a spent LLID can keep its slot holding more than its cache, and if all three slots end up so, only the round restart frees them. A fetch pass can delay a merge slot, and a restamp borrowing it, by up to four cycles. |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
-| `alloc_clk` margin | On 07eabff seeds 2 and 3 meet `alloc_clk` with 0.19 and 0.30 ns left and seed 1 with 0.80 ns. On release 1.1 seeds 1 and 3 met with 0.03 and 0.07 ns and seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
+| `alloc_clk` margin | On 7368572 the committed seed 1 meets `alloc_clk` with 0.20 ns left (76.13 MHz, on port 2's bucket-table read address), and seeds 2 to 4 with 0.81 to 1.12 ns (77.89 to 79.82 MHz). On 07eabff seed 4 missed at 70.97 MHz on a loop through the restamp count, and on release 1.1 seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
-| The grant unit with shaping misses 100 MHz out of context | The ooc-grant stage of 07eabff reaches 89.69 MHz on seed 1, on S1's bucket forwarding into the `s1_total` carry chain with 7.9 ns of its 11.15 ns in routes. On f3fdc2c, without the profile-read change, the same stage reached 94.49 MHz, and release 1.1's reached 90.60 MHz (89.60 and 89.88 on seeds 2 and 3 of the same RTL). Three changes to the S2 grant decision gave at best 95.86 MHz, on seed 2 of 8a19137 (`runs/shaping_rtl.md`, The grant decision of S2 at 100 MHz). Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
-| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1, on release 1.1 and on 07eabff): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
+| The grant unit with shaping misses 100 MHz out of context | The ooc-grant stage of 7368572 reaches 97.55 MHz on seed 1, above the 94.48 MHz listed before and the 89.69 MHz of 07eabff (`runs/ooc_grant.md`). Registered forwarding matches, a pass flag from a copy of the run state, the S1 sum on the stored level and a split entry map took seed 1 to 104.17 MHz on their own, and with the rate mends merged the unit reached 97.02 to 97.55 MHz on seed 1 and 94.36 to 95.72 MHz on seed 2, its worst paths in the S3 write data, the round change and the calendar. Release 1.0's grant unit met it (106.42 MHz on bc40855, `runs/ooc.md`). |
+| Late restamps beside a backlogged LLID alone on its ring | Full-length shape_parked carries 40 M/s on every port but fails its check of LATE_RESTAMPS (4 on ports 0 and 1, on release 1.1, on 07eabff and on 7368572): the lone LLID is offered in every cycle, the restamp sweep finds no free S0 cycle, and the four parked slow LLIDs are released with a refill clamped at 768 ticks, which under-credits them (*Specification*, Restamp sweep). Three attempts: restamp offers forced once 64 are owed kept the sweep's bound but cut the lone LLID from 41.61 to 37.36 M/s (`runs/shaping_rtl.md`, Forcing a late restamp sweep); a restamp outside the pass needs a second port of the weight and profile tables and about 250 LUT4 and 40 TRELLIS_DPR16X4 a slice, and was not built (same record); a visit mark per LLID, on the branch `restamp` at e867313 and not merged, passes shape_parked at full length with LATE_RESTAMPS 0, but a lone backlogged LLID then carries less than 40 M/s once more than about 260 shaped LLIDs sit below their burst (38.28 M/s with 924), and the grant unit grows by 235 LUT4 and 32 TRELLIS_DPR16X4 a slice to 87.80 MHz out of context on seed 1. |
 | Rate error of 1.0056 % over 100 frames at 25 Gb/s | With 190-quanta frames at R 524,288 the reference model's worst 100-frame window is 1.0056 % off the rate, and 0.2977 % over 250 frames. The *Specification* bounds the error by `D / (N x q)`, 2.2 % here, and claims 1 % only for frames of 448 quanta or more. The slowest and fastest rates meet 1 %. |
 | Flip-flops and carry cells of the allocator and scheduler grow by more than a tenth | Against release 1.0, the largest slice's allocator and scheduler hold 4,217 flip-flops instead of 3,729 (+13.1 %) and 690 CCU2C instead of 622 (+10.9 %), and 244 TRELLIS_DPR16X4 instead of 144, while LUT4 fell from 8,933 to 7,566 and sites from 11,041 to 10,410. Most of the flip-flops are the grant pipeline's shaping stage registers (1,514 to 2,545 a slice) (`runs/release_1_1.md`). |
 | The shaped model run assumes a release waits for the parked LLID's reads | The grant_park run releases a parked LLID only after its chase reads have landed, which keeps it inside its 300 s limit, and it checks only the read part of the context bound, not the merge request and merge slot that follow. The RTL's shortest time from a park to its release was not checked against this (`runs/model.md`). |
@@ -172,21 +187,21 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | ECC scrub can delay traffic by a cycle | A store read takes port B after an idle cycle, chosen from registers to keep the port B address path short, so a chase read arriving in that cycle waits one cycle (72 of 157,819 grants moved on the RTL of release 1.1, against 75 in an earlier run, none by more than 5 cycles, scrub unit test `same`). After waiting for a free slot (16 cycles for an offer, 64 for an enqueue read, 32 for a store read) a slot is forced, which delays one offer, one chase read or up to four enqueue cycles. A backlogged LLID alone on the ring keeps 99.6 % of its rate (scrub unit test `alone`). A store write-back that finds no quiet cycle for 64 cycles is dropped and left to the next pass. |
 | A lost store word found by a chase read is reported again by the scrub | The read flushes the slice at once, and the word stays in the RAM until the scrub poisons it, which raises `alarm_ecc` once more without a flush (*Specification*, Uncorrectable words). |
 | Limits of the link poison | A good store link with both spare bits upset is reported as uncorrectable by the chase or a free list and flushes the slice, and the poison with one spare bit upset does the same when the chase reads it at a reused tail. A spare bit upset on a good word is found and cleared only by the scrub. A queued tail whose unused link is lost still has its descriptor zeroed by the scrub, which cannot tell a tail from other nodes. The calendar's scrub still writes a lost link back as a valid zero word, which is never walked because the same report flushes the slice and clears the calendar (*Specification*, Uncorrectable words). |
-| The kept slot of a spent LLID is checked by the grant bench only | The Murphi models fix the look-ahead at three and hold two LLIDs, so they carry neither the read limits nor a ring that grows past the offer slots. The grant unit bench checks that no LLID rotates out of the slots holding more than its cache, and `pair-joiners-unkept` shows the check failing. For a stale re-offer the only backstop is the round restart. The outcome register of the grant unit gained a LUT level and is its worst path out of context on seed 1 of the fix (10.49 ns, `runs/pair_rate.md`). |
+| The kept slot, the re-offers, the visit end and the reads ahead are checked by the grant bench only | The Murphi models fix the look-ahead at three and hold two LLIDs, so they carry neither the read limits, nor a ring that grows past the offer slots, nor the short-ring re-offers, the visit end, the fetch pass or the waiting keep, and they were not run on these changes. The grant unit bench checks that no LLID rotates out of the slots holding more than its cache (`pair-joiners-unkept` shows the check failing) and, in its `-rounds` cases, that the rounds restart only after an upset. For a stale re-offer the only backstop is the round restart. |
 | collide_scrub realigns its channels | LLIDs that read ahead grant each channel as it opens, so two channels that have drifted apart rarely grant one LLID in one cycle. The scenario now realigns the channels of a port short of its bin every 50 us, as collide01 does, to reach its 100 dual grants with a scrub in flight (1,116 on port 2, `runs/pair_rate.md`). |
 | Bounds of the new scenarios | rate2 and rate2_64 allow the waiting descriptors to grow by 82 over their window, a sum of buffer depths that was raised from 66 once, after a run at weight 32 showed the term for one visit of each LLID missing, and the bound holds only at the reset weight. scrub_link needs node 0 on a free list to place its upset, and fails as unplaceable otherwise. It raises Verilator's error limit in the cycle before a reuse, so that a fault reaches its summary. |
 | Missing ports in the unit benches are warnings | The unit benches build with `-Wno-fatal`, so a port added to a unit and not connected in a bench only warns. The scrub bench ran the grant pipeline without the new shadow claim until its cases failed and the port was connected. |
 | ECC events of one slice in one cycle give one log entry | The slice counters count every word. The slice queues four ECC events for the log. |
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
-| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On 07eabff the shortest transfer has 0.36 ns of route beyond the skew, on seed 4, and on release 1.1 it had 0.13 ns, on seed 1. |
+| Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On 7368572 the shortest transfer has 0.36 ns of route beyond the skew, on seeds 3 and 4, and on release 1.1 it had 0.13 ns, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. scrub_link walks the free lists and follows the store inside the slice, and weights, node_rate, board_reset and link_status_stop reach into the slices or were not tried on the netlist, so the netlist-runs stage of 07eabff ran 14 scenarios and left out 26. The four-state run covers reset with idle links only. |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. scrub_link walks the free lists and follows the store inside the slice, and weights, node_rate, board_reset and link_status_stop reach into the slices or were not tried on the netlist. backlog2_64 and backlog2_80 count grants at the statistics unit's inputs, and the three weight1 scenarios were not tried on the netlist. The netlist-runs stage of 7368572 therefore ran 14 scenarios and left out 31. The four-state run covers reset with idle links only. |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
 | Interface budgets rest on assumed figures | Receive keeps 0.263 ns a side and transmit 0.223 ns a side, QSPI 7.0 ns of setup to the device and 2.0 ns to the host (`doc/interface.rst`, Electrical and timing budgets). The MAC, board and host figures are assumed, the device's centred receive window is published for 800 Mb/s and assumed at 600 Mb/s, the transmit edge clock's skew between the clock bank and the lane bank (0.100 ns) has neither a published nor a tool figure, and the `ref_clk` jitter limit is not entered. The receive sampling point is not measured. |
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |
 | collide01 and collide23 are not rate scenarios | They offer 820 M quanta/s against the 781 M quanta/s that two channels grant, to force dual grants, and deliver about 37.5 M/s a port by design. They stay in the CI set for their collision checks, and `make rates` runs the four scenarios that offer 40 M/s within the channels' capacity (`runs/rates.md`). |
 | DRAIN messages are ignored during a flush | The model (decision 3) keeps taking them. The outcome is the same because the pool reset frees every node. |
-| Resources above the estimates | 07eabff packs 70,657 TRELLIS_COMB (84.5 %) and release 1.1 packed 69,089 (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
+| Resources above the estimates | 7368572 packs 71,336 TRELLIS_COMB (85.3 %) and release 1.1 packed 69,089 (82.6 %) against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |

@@ -389,3 +389,47 @@ The release took 3,447 s. A clean-clone CI of 945e503, whose RTL is that of
 07eabff, then passed all seven stages in 746 s (`bash .ci/run`, empty HOME):
 unit suites 11 of 11, the top-level CI set 40 passed with no known miss, and
 16 of 16 planted faults caught.
+
+## Sign-off of 7368572
+
+`make release JOBS=12 RELEASE_FLAGS=--keep-going` ran on a clean clone of
+7368572 (the short-ring mends, the chase lookup, the grant unit's timing
+steps, the reads ahead at the minimum weight and the mend of review row S2)
+with an empty build folder and an empty HOME, in 3,232 s.
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 13 | |
+| unit | pass | 250 | 11 suites, grant 65 of 65; known misses `same_strict`, `shares-window2` and `walk-16-1` |
+| synth | pass | 425 | 51,994 LUT4, 5,669 CCU2C, 31,327 flip-flops, 208 DP16KD |
+| tb | pass | 430 | 45 passed, 0 failed, no known miss |
+| hold-demo | pass | 2 | |
+| ooc-grant | fail | 85 | 97.55 MHz of 100 on seed 1 |
+| rates | pass | 488 | rate16, rate1000, backlog1 40.00 to 40.01 M/s on every port, drain 40.35 to 40.37 |
+| shaping-rates | fail | 621 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1; shape_mix 39.97 to 40.00 M/s, the other three pass |
+| coverage | fail | 1,159 | 3,831 of 3,946 lines, 97.1 %, but one missed block without a reason |
+| fourstate | pass | 1,330 | 0 unknown samples over 40 us |
+| pnr-seeds | pass | 1,662 | all four seeds meet every clock |
+| bitstream | pass | 2 | seed 1 packs |
+| netlist-runs | pass | 2,785 | 13 scenarios pass with the RTL's counts, stats fails only in its 106 allowed racing reads; 31 left out |
+
+The coverage stage failed because the scan state's unreachable default,
+which now also clears the flag that copies the run state, begins with
+`default: begin`, and its reason still named the old first line. 9117f0a
+updates the reason and changes nothing else but documents, and the stage
+alone (`RELEASE_FLAGS="--only coverage"`) then passed on a clean clone of
+9117f0a in 1,006 s with 0 missed blocks without a reason.
+
+| Seed | `alloc_clk` MHz | Worst slice path | Link clocks MHz | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 76.13 | port 2, bucket table read address (13.14 ns) | 189.39 to 193.76 | 0 | 2,973 arcs, 26 crossings, 0 failures |
+| 2 | 79.82 | ports 0 and 2, dequeue table write data and weight table address (12.53 ns) | 170.33 to 186.12 | 0 | same |
+| 3 | 79.23 | ports 0 and 2, the same (12.62 ns) | 172.21 to 189.93 | 0 | same |
+| 4 | 77.89 | port 0, the free list's `force_spill` (12.84 ns) | 180.02 to 191.17 | 0 | same |
+
+The loop into `restamp_owed` that held seed 4 of 07eabff at 70.97 MHz does
+not lead on any seed. A trial place and route of fbcd5d5 (the tree before
+the mend of S2) had given seed 1 79.07 MHz. The placement uses 71,336
+TRELLIS_COMB (85.3 %), and its picture for seed 1 is
+`pnr_7368572_seed1_placement.png`. The shortest gearing transfer has 0.36 ns
+of route beyond the clock skew, on seeds 3 and 4.
