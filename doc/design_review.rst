@@ -625,7 +625,7 @@ against pushes, syndromes on followed links and pool resets mid-walk.
        Top-level scenarios ``rate2`` and ``rate2_64`` (40 M/s and a level
        queue), which fail before the fix. At the minimum weight, grant unit
        cases ``pair-4-1-1`` to ``pair-16-1-1`` (4 to 16 LLIDs), each passing
-       only at 40 M/s granted (40.97 to 43.19 seen after the reads ahead).
+       only at 40 M/s granted (41.11 to 43.05 on 7368572).
 
 Short rings and the minimum weight
 ----------------------------------
