@@ -95,9 +95,10 @@ out-of-context figure (`runs/ooc_grant.md`).
 The release sign-off ran on a clean clone of 7368572 (`make release JOBS=12
 RELEASE_FLAGS=--keep-going`, `runs/defects_1_1.md`, Sign-off of 7368572), and
 its coverage stage again on a clean clone of 9117f0a, which changes only a
-coverage reason and the documents. All four seeds meet every clock, and every
+coverage reason and the documents. All four seeds meet every clock. Every
 stage passed but ooc-grant (97.55 MHz of 100) and shaping-rates
-(LATE_RESTAMPS), whose targets release 1.1 already listed as missed. A row
+(LATE_RESTAMPS), whose targets release 1.1 already listed as missed, and
+coverage, which failed on 7368572 on that reason and passed on 9117f0a. A row
 below that names 7368572 gives that run's figure, and a row that names
 another commit or record gives the figures of that run. A row that names no
 run gives release 1.1's figure, and its scenarios passed again in the tb
