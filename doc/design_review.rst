@@ -679,3 +679,95 @@ sweep on rings of two to four, and chase contexts under long channel stalls.
        round is not yet known.
      - Grant unit cases ``pair-joiners-32-1-1`` and ``shape-rounds``, which
        fail on any restart without an upset (40.60 M/s, no restart).
+
+Reads ahead at weight 2, the hold on short rings and the kept spend
+-------------------------------------------------------------------
+
+Four further changes touched the grant pipeline. The reads ahead of a visit
+cover weights 1 and 2. An unshaped LLID on a ring of one or two fills its
+context past a full cache. The visit end acts with up to 16 queued. A spending
+offer of weight 1 or 2 can keep its slot and start its next visit's reads. A
+reviewer who had no part in them worked cases through *Specification*
+(Scheduler, Chase) and the RTL in the grant unit bench, built the tree of
+d7edc0b with the same bench to compare, and built copies that each undid one
+change. The review was of a first form of the changes, which held six on rings
+of up to three, ended visits with up to 16 queued on rings of up to three, and
+kept every spend of weight 1 or 2. The chase context depth, load and parked
+context bounds, the deficit checks and the shares of backlogged LLIDs on rings
+of four to sixteen stayed clean over about 3,000 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Rounds that end only through the restart meant for upsets: 2 to 7
+       restarts in 13,000 cycles with joiners on rings of two and three at
+       weights 1 and 2 with 64- and 120-byte frames, and 3 in ``shape`` on
+       seed 5. A spend that ended its round kept its slot with reads ahead,
+       and an LLID that read six on a ring of three kept more than its cache
+       when a join took the ring past the slots. Both then held slots as
+       waiting LLIDs while an LLID of the new current round was queued.
+     - high
+     - The kept spend leaves out the last LLID of its round and shaped LLIDs,
+       and needs a renewed deficit above zero. The hold past four applies on
+       rings of one or two only, and only with more than six queued.
+     - Grant unit cases ``pair-joiners-2-1-1``, ``pair-joiners-3-1-1-120``,
+       ``pair-joiners-3-2-1-120``, ``shape-rounds-5`` and
+       ``pair-4-1-1-joiners-rounds``, which fail on any restart without an
+       upset. A sweep of the final form over rings of two to four with
+       joiners, weights 1 and 2, frames of 64 and 120 bytes and seeds 1 to 8
+       still restarts in 8 of 144 runs, all with 120-byte frames (none on
+       d7edc0b), a known issue.
+   * - T2
+     - A pass right behind a kept spend of the same LLID granted, spent and
+       rotated out holding three descriptors, because the held check took a
+       pass elsewhere to read only for grants that its deficit still owed
+       (300-byte frames at weight 2 with joiners, seed 8).
+     - high
+     - A kept spend counts as a pass that may have read past the cache, as a
+       pass on a short ring or a fetch pass does.
+     - The grant unit bench's check of every rotation. The case itself stays
+       out of the suite, because 300-byte frames miss its 40 M/s check on
+       both trees.
+   * - T3
+     - LLID 0 held to 8 waiting at weight 1,023 on a ring of three beside two
+       LLIDs at weight 1 got 0.730 of its rate alone, and held to 20 at
+       weight 4 got 0.958. Alone and held to 8 it got 25,410 quanta instead
+       of 31,999, because reads of six reached the tail and waited for the
+       holder's link.
+     - medium
+     - The visit end acts with up to 16 queued on a ring of two only, and up
+       to 4 on a ring of three. The hold past four needs more than six
+       queued. LLID 0 then gets 1.000 and 0.998, and 34,111 quanta alone.
+     - Grant unit cases ``shares-window8-3`` and ``shares-window20-3``.
+   * - T4
+     - On a ring of two the limit remains. LLID 0 held to 8 waiting at weight
+       1,023 beside a backlogged LLID at weight 1 gets 0.714 of its rate
+       alone (0.894 held to 4, row S1).
+     - medium
+     - None. On a ring of two the visit end up to 16 queued is what works
+       off a backlog beside an LLID at weight 1,023 that takes half the
+       arrivals, and no queue length tells the two apart.
+     - Grant unit case ``shares-window8-2``, a listed miss.
+   * - T5
+     - At weight 1 with 100-byte frames and joiners, 6 and 8 LLIDs get
+       39.12 and 38.80 M/s averaged over 32 seeds, against 39.85 and 39.75
+       on d7edc0b. The *Specification* sets no rate for this mix.
+     - medium
+     - None. Undoing the kept spend or the reads ahead at weight 2 each
+       recovers part of it.
+     - Listed in the known issues, with no case.
+   * - T6
+     - Figures and sentences of the *Specification* that the first form
+       left wrong: the weight-2 range, the kept spend missing from the cases
+       that read past the cache, and the minimum weight and four queued in
+       the README and row S1.
+     - low
+     - Corrected with the final form.
+     - None.

@@ -509,26 +509,33 @@ A visit takes more than one offer, though. Each slot is offered once every
 four cycles, and a visit's first offer takes the two descriptors that the
 LLID cached while it waited. Their replacements are read after that offer and
 arrive about seven cycles later, so one or two offers of a visit grant
-nothing. At the reset weight of 64 quanta a visit holds six 64-byte frames
-(11 quanta each) in four or five offers, and 40 M/s needs at most
-40 / 6 x 5 = 33.3 M of the 56 M offers/s. On a ring no longer than the three
-offer slots no LLID rotates, so each reads four descriptors ahead and no offer
-waits for the chase (`Chase`_). With every backlogged LLID at a weight of 2
-or more, and at any weights on a ring of one to three LLIDs, the weight
+nothing. A visit of six frames, such as six 64-byte frames (11 quanta
+each) at the reset weight of 64 quanta, takes four or five offers, and
+40 M/s needs at most 40 / 6 x 5 = 33.3 M of the 56 M offers/s. The channels
+carry 40 M/s only of frames of at most 19 quanta (781 / 40 = 19.5), and
+because the last frame may take the deficit below zero, a weight of 3
+(96 quanta) holds at least six such frames. On a ring no longer than the
+three offer slots no LLID rotates, so each reads ahead past its cache and no
+offer waits for the chase (`Chase`_). With every backlogged LLID at a weight
+of 3 or more, and at any weights on a ring of one to three LLIDs, the weight
 therefore never limits the port's rate.
 
-At the minimum weight of 32 quanta a visit holds three 64-byte frames. If
+At weights of 1 and 2 a visit holds fewer frames: three of 64 bytes at
+weight 1, and four of 110 to 130 bytes (17 to 19 quanta) at weight 2. If
 the third were read only after the visit's first offer, the visit would take
-four offers, and 40 M/s would need 53.3 M offers/s, more than the offers to
-LLIDs that wait for the next round leave. An LLID of the minimum weight
-therefore reads its third descriptor ahead of its visit, while it waits in a
-slot for the next round or while it is near the front of the ring queue
-(`Chase`_). Its first offer then grants the two cached descriptors and takes
-the ones read ahead, and its second grants the third, so 40 M/s needs
-26.7 M offers/s. A read ahead that lands too late costs the visit one or
-two offers. Four to sixteen backlogged LLIDs of 64-byte frames at weight 1
-are granted more than 40 M/s (grant unit cases ``pair-4-1-1`` to
-``pair-16-1-1``).
+four offers, and 40 M/s would need 53.3 M offers/s with three frames a visit
+and 40 M with four, more than the offers to LLIDs that wait for the next
+round leave. An LLID of weight 1 or 2 therefore reads its third descriptor
+ahead of its visit, while it waits in a slot for the next round or while it
+is near the front of the ring queue (`Chase`_). Its first offer then grants
+the two cached descriptors and takes the ones read ahead, and its second
+grants the third and fourth, so 40 M/s needs 26.7 M offers/s with three
+frames a visit and 20 M with four. A read ahead that lands too late costs
+the visit one or two offers. Four to sixteen backlogged LLIDs of 64-byte
+frames at weight 1 are granted more than 40 M/s (grant unit cases
+``pair-4-1-1`` to ``pair-16-1-1``), and four or five backlogged LLIDs of 110-
+and 120-byte frames at weight 2 are granted 43.4 to 46.0 M/s
+(``pair-4-2-2-110``, ``pair-4-2-2-120`` and ``pair-5-2-2-120``).
 
 The deficits follow rounds, so that backlogged LLIDs share the channels by
 their weights. An LLID grants only in the current round. The weight it gains
@@ -542,20 +549,26 @@ the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
 round to the offers in flight behind it.
 
 On a ring of one to three LLIDs, an offer of the current round that finds
-nothing cached, a deficit above zero and no more than four descriptors
-queued, while another LLID waits for the next round, ends the visit. The
+nothing cached and a deficit above zero, while another LLID waits for the
+next round, ends the visit if no more than 16 descriptors are queued on a
+ring of two, or no more than four on a ring of three. The
 LLID enters the next round with its deficit set to the weight, as after a
-join. Its descriptors are already being read, so it has nothing to grant
-before they arrive, and kept in the round it would hold the waiting LLIDs
-back until its own arrivals had spent its deficit. Beside a backlogged LLID
-at the same weight it would take as many grants as that LLID, so a backlog
-beside a lightly loaded LLID would never fall. An LLID that holds more than
-the four descriptors it reads ahead never has its visit shortened, so the
-weights set the shares of such LLIDs. An LLID whose queue stays at four or
-fewer, though, is sent to the next round whenever its reads lag, and the
-LLIDs waiting there take their visits in between, so beside a backlogged LLID
-it gets less than its weight gives (grant unit case ``shares-window2``: 0.89
-of its rate alone at weights of 1,023 and 1).
+join. Its reads go on while the waiting LLIDs take their visits, so its next
+visit finds them cached. Kept in the round, it would grant nothing until
+they arrive and hold the waiting LLIDs back meanwhile, or until its own
+arrivals had spent its deficit. Beside a backlogged LLID the port would then
+grant at the rate of the lightly loaded LLID's reads for much of the time,
+and the backlog would fall more slowly than beside no LLID at all, or not
+at all (grant unit cases ``catchup-64-share20``, ``catchup-64-share20-w1``
+and ``catchup-64-1023-1``). An LLID with a longer queue never has its visit
+shortened, so the weights set the shares of backlogged LLIDs. An LLID whose
+queue stays within the limit, though, is sent to the next round whenever its
+reads lag, and the LLIDs waiting there take their visits in between, so
+beside a backlogged LLID it gets less than its weight gives (grant unit cases
+``shares-window2`` and ``shares-window8-2``: 0.89 and 0.71 of its rate alone
+held to 4 and to 8 waiting on a ring of two, at weights of 1,023 and 1). The
+limit is four on a ring of three, so that an LLID held to 8 waiting there
+keeps its share (``shares-window8-3``).
 
 An offer to an LLID that waits for the next round grants nothing. Spent LLIDs
 rotate behind those not yet visited in the round, so the offer slots hold a
@@ -681,15 +694,18 @@ flight, to what the LLID will surely take.
 
    * - LLID at write-back
      - Descriptors held at most
+   * - on a ring of one or two LLIDs when it was offered, unshaped, with more
+       than six queued
+     - 4 plus its cached descriptors
    * - on a ring of at most three LLIDs, the number of offer slots, when it
        was offered
      - 4
    * - offered again in the next cycle, because it is alone on the ring
-     - 4
+     - 4, or as the first row
    * - offered again in the next cycle as the last LLID of the current round,
        with an LLID waiting for the next round, a weight of 32 or more, and
        the round counts unchanged by this offer
-     - 4
+     - 4, or as the first row
    * - spent and rotating to the tail
      - 2
    * - deficit above the quanta of its cached head, or with nothing cached
@@ -707,8 +723,18 @@ reads and never cancels one already granted.
 A ring of at most three LLIDs fits in the offer slots, so none of them
 rotates, and each reads four ahead whatever its deficit. Held to their cache
 when spent, two LLIDs at the reset weight would get only 37.8 M/s of 64-byte
-frames. The ring count is taken as the offer enters S1, and a spent offer on
-such a ring reports STAY, because the scheduler would rotate its LLID if
+frames. On a ring of one or two, and for an LLID offered again because it is
+alone or last in its round, an unshaped LLID with more than six queued fills
+its context's four entries past its cache, so that it can be granted at
+about the rate it reaches alone while another LLID shares the offers. The
+limit counts the cache as it stands at the write-back, so the context never
+holds more than its four entries, and with more than six queued the reads
+never reach the tail, where each later descriptor would wait for the
+holder's link. A ring of three is left at four, because one join takes it
+past the slots, and an LLID of weight 1 that held six would then wait in its
+slot with more than its cache while an LLID of the current round is queued.
+The ring count is taken as the offer enters S1, and a spent offer on a ring
+of at most three reports STAY, because the scheduler would rotate its LLID if
 another LLID joined in the meantime. A spent offer also reports STAY, and its
 LLID keeps its slot, in two more cases:
 
@@ -719,8 +745,8 @@ LLID keeps its slot, in two more cases:
   the reads of a pass three offers ahead are not missed.
 * One of the two passes just ahead was of the same LLID and asked for reads
   that the context's load does not show yet, and they may reach past the
-  cache. A pass on a short ring or a fetch pass may always have reached past
-  it. A pass on a longer ring reached past it only for grants that its
+  cache. A pass on a short ring, a fetch pass or a kept spend (below) may
+  always have reached past it. A pass on a longer ring reached past it only for grants that its
   deficit still owed (a spent pass with a weight below the largest frame
   stops at the cache), so a spent offer behind it that granted has taken
   them, and only one that granted nothing stays. The LLID's next offer, at
@@ -728,8 +754,9 @@ LLID keeps its slot, in two more cases:
 
 Such an LLID waits in its slot, offered without a grant, until its round
 comes, and then grants what it holds. An LLID reads beyond its cache while
-spent only on a ring that fits in the slots, or right behind a fetch pass when
-a closed channel leaves the reads it started untaken. From then on the queue
+spent only on a ring that fits in the slots, after a kept spend, or right
+behind a fetch pass when a closed channel leaves the reads it started
+untaken. From then on the queue
 takes only joins, whose round is fixed at their first offer, and rotated LLIDs
 of the next round, so every LLID counted in the current round is in a slot and
 the round still ends. The second case keeps the last LLID of a round, whose
@@ -747,12 +774,12 @@ can be left waiting instead only if every waiting LLID drains or parks in the
 few cycles before its spend. Its context then keeps at most one descriptor
 until its next offer.
 
-At the minimum weight, a visit's first offer must find the visit's third
-descriptor already returned (`Scheduler`_), so an LLID of weight 1 reads
-ahead in two places.
+At weights of 1 and 2, a visit's first offer must find the visit's third
+descriptor already returned (`Scheduler`_), so an LLID of weight 1 or 2
+reads ahead in three places.
 
-* A waiting LLID of weight 1 other than a join keeps its slot while the ring
-  queue is empty or its head is a rotation of the next round. An LLID of the
+* A waiting LLID of weight 1 or 2 other than a join keeps its slot while the
+  ring queue is empty or its head is a rotation of the next round. An LLID of the
   current round rotates only while none waits, so none sits behind such a
   head, every LLID of the current round is in a slot, and the kept LLID holds
   up nobody. Its offers report STAY and read by its deficit as in the table
@@ -763,11 +790,23 @@ ahead in two places.
   the current round queued behind it until the rounds restarted as after an
   upset (grant unit cases ``pair-joiners-32-1-1`` and ``shape-rounds``, which
   fail on any restart without an upset).
+* An offer of an unshaped LLID of weight 1 or 2 that spends the deficit
+  keeps its slot on the same condition when the renewed deficit is above
+  zero and the LLID is not the last of its round, and reports STAY. Its
+  reads for the next visit start at that offer, sized by the renewed
+  deficit, instead of at its next offer. Each exception would leave the
+  reads keeping the LLID in its slot while an LLID of the current round is
+  queued. With the renewed deficit still not above zero, which a frame longer
+  than the weight leaves, the next visit may grant nothing, and a bucket may
+  stop a shaped LLID's. The last LLID's spend ends the round, which makes
+  every queued LLID current at once. Such an offer rotates its LLID as
+  before. A pass right behind a kept spend counts it as having read past the
+  cache, as for a pass on a short ring or a fetch pass.
 * A fetch pass takes a cycle without an offer that no scrub, restamp or
   read-back takes, ahead of a merge request that has waited fewer than four
   cycles. It names the entry behind the queue head, or else the head, if
   that entry is a rotation (not a JOIN, REJOIN or RELEASE) of the current
-  round whose LLID had weight 1 at the offer that rotated it. Each ring
+  round whose LLID had weight 1 or 2 at the offer that rotated it. Each ring
   entry carries that bit beside its round, and each front entry of the
   queue is fetched once. The pass is a merge slot that also starts a chase
   sized by the deficit, as for an offer of an LLID that stays. A queued LLID
@@ -775,7 +814,7 @@ ahead in two places.
   parked, so the reads are taken after at most two pops of the queue, never
   a whole turn of the ring.
 
-Requests that read ahead in these two ways never hold more than three of the
+Requests that read ahead in these three ways never hold more than three of the
 four contexts. The write-back stage drops such a request once three busy
 contexts were last sized by one, counting the credit registered in that
 cycle. An LLID that reads ahead cannot free its context before its visit, and
@@ -850,10 +889,12 @@ offer that started reads would move the allocation to cycle 1 and the bound to
 
 Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and
-the chase refills it at one descriptor a cycle. It holds at most four
+the chase refills it at one descriptor a cycle. It holds at most six
 descriptors, and about seven cycles pass from a grant until the descriptor read
-in its place can be taken, so the LLID is granted about 0.55 descriptors a
-cycle, above the 0.53 a cycle that 40 M/s needs at 75 MHz. With many
+in its place can be taken, so the LLID is granted about 0.64 descriptors a
+cycle (grant unit case ``backlog1``: 48.2 M/s), above the 0.53 a cycle that
+40 M/s needs at 75 MHz.
+With many
 backlogged LLIDs, the contexts turn over every few cycles, so each LLID
 entering the offer slots finds its cache filled.
 

@@ -15,6 +15,7 @@ module chase
   input  logic [CNT_W-1:0]     req_queued,
   input  logic [1:0]           req_cached,
   input  logic [2:0]           req_limit,
+  input  logic                 req_past_cache,
   input  logic                 req_ahead,
   output logic                 ahead_full,
   input  logic                 req_next_valid,
@@ -305,8 +306,12 @@ module chase
   // Size the request against the cached descriptors alone
   // With q queued, a limit l and c cached, the room is min(q, l) - c, and a
   // read reaches the tail exactly when q <= l. The room is found for every
-  // limit and picked by the late limit. The context's own load is taken off in
-  // the next cycle, so that cycle only compares and subtracts 3 bits.
+  // limit and picked by the late limit, or by the cache count for a request
+  // that fills the context past the cache (l = c + 4). Such a request uses
+  // that limit only with more than six queued, so its reads never reach the
+  // tail, where every later descriptor would wait for the holder's link. The
+  // context's own load is taken off in the next cycle, so that cycle only
+  // compares and subtracts 3 bits.
   logic       request_few;
   logic [2:0] request_small;
   logic [2:0] request_room;
@@ -315,15 +320,19 @@ module chase
     logic       few_at   [8];
     logic [2:0] small_at [8];
     logic [2:0] room_at  [8];
+    logic [2:0] past;
+    logic       use_past;
 
     for (int l = 0; l < 8; l++) begin
       few_at[l]   = req_queued <= CNT_W'(l);
       small_at[l] = few_at[l] ? req_queued[2:0] : 3'(l);
       room_at[l]  = small_at[l] > 3'(req_cached) ? small_at[l] - 3'(req_cached) : 3'd0;
     end
-    request_few   = few_at[req_limit];
-    request_small = small_at[req_limit];
-    request_room  = room_at[req_limit];
+    past     = 3'd4 + 3'(req_cached);
+    use_past = req_past_cache && !few_at[6];
+    request_few   = use_past ? few_at[past] : few_at[req_limit];
+    request_small = use_past ? small_at[past] : small_at[req_limit];
+    request_room  = use_past ? room_at[past] : room_at[req_limit];
   end
 
   always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module grant_pipe
   output logic [LLID_W-1:0]   outcome_llid,
   output outcome_e            outcome,
   output logic                outcome_round,
-  output logic                outcome_minimum_weight,
+  output logic                outcome_short_visit,
   output logic                current_round,
   output logic                current_single,
   output logic                round_advance,
@@ -439,7 +439,7 @@ module grant_pipe
   assign scrub_first = scrub_req && (scrub_force || !merge_asked);
 
   // P: fetch pass
-  // A fetch pass is a merge slot for a queued LLID of the minimum weight that
+  // A fetch pass is a merge slot for a queued LLID of weight 1 or 2 that
   // also starts its chase, so that the third frame of its next visit is
   // cached by the visit's first offer. It takes a free cycle ahead of a merge
   // request until that request holds the scheduler. Take the entry behind
@@ -748,6 +748,7 @@ module grant_pipe
   logic              s1_round_offer;
   logic              s1_alone;
   logic              s1_few;
+  logic              s1_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -770,6 +771,7 @@ module grant_pipe
     s1_round_offer  <= offer_round;
     s1_alone        <= offer_alone;
     s1_few          <= ring_count <= (LLID_W + 1)'(OFFER_SLOTS);
+    s1_pair         <= ring_count <= (LLID_W + 1)'(2);
     s1_quanta       <= offer.quanta;
     s1_node         <= offer.node;
   end
@@ -812,6 +814,7 @@ module grant_pipe
   logic               s3_round;
   logic               s3_weight_covers;
   logic               s3_few;
+  logic               s3_pair;
   logic               s3_wide;
   logic               s3_spent;
   logic               s3_far;
@@ -1074,6 +1077,7 @@ module grant_pipe
   logic                s2_round;
   logic                s2_alone;
   logic                s2_few;
+  logic                s2_pair;
   logic                s2_chased_few;
   logic                s2_chased_far;
   logic                s2_wait_read;
@@ -1142,7 +1146,8 @@ module grant_pipe
     s2_round         <= s1_round_known ? s1_round : s1_round_offer;
     s2_alone         <= s1_alone;
     s2_few           <= s1_few;
-    s2_wait_read     <= !joining && weight_clamped == DEFICIT_W'(32) && !queue_current;
+    s2_pair          <= s1_pair;
+    s2_wait_read     <= !joining && weight_clamped <= DEFICIT_W'(64) && !queue_current;
     s2_chased_few    <= s1_valid && s3_chase && s3_wide && s3_llid == s1_llid;
     s2_chased_far    <= s1_valid && s3_chase && s3_far && s3_llid == s1_llid;
   end
@@ -1339,6 +1344,8 @@ module grant_pipe
   logic ahead_queued_1;
   logic ahead_queued_2;
   logic ahead_read_ahead;
+  logic raw_queued_short;
+  logic ahead_queued_short;
   logic start_covers;
   logic release_covers;
 
@@ -1352,6 +1359,7 @@ module grant_pipe
     raw_queued_1   = raw_queued == CNT_W'(1);
     raw_queued_2   = raw_queued == CNT_W'(2);
     raw_read_ahead = raw_queued <= CNT_W'(4);
+    raw_queued_short = raw_queued <= CNT_W'(16);
     ahead_covers   = s3_covers;
     // A JOIN or RELEASE starts its deficit at the weight
     start_covers   = covers(s2_weight, s2_head_quanta);
@@ -1360,6 +1368,7 @@ module grant_pipe
     ahead_queued_1 = ahead_queued == CNT_W'(1);
     ahead_queued_2 = ahead_queued == CNT_W'(2);
     ahead_read_ahead = ahead_queued <= CNT_W'(4);
+    ahead_queued_short = ahead_queued <= CNT_W'(16);
   end
 
   // S2: apply the join
@@ -1777,16 +1786,19 @@ module grant_pipe
     return add3(reduced[2*WIDE_W-1:WIDE_W], reduced[WIDE_W-1:0], d, carry_in);
   endfunction
 
-  // End the visit of an LLID on a short ring that has nothing cached and no
-  // more queued than it reads ahead, while another LLID waits for the next
-  // round. It enters the next round at its weight. Kept in the round, it
-  // would hold the waiting LLIDs back until its own arrivals had spent its
-  // deficit.
+  // End the visit of an LLID on a short ring that has nothing cached, while
+  // another LLID waits for the next round, with at most 16 queued on a ring
+  // of two and at most 4 on a ring of three. It enters the next round at its
+  // weight, and its reads go on while the waiting LLIDs take their visits.
+  // Kept in the round, it would hold them back while its reads lag, or until
+  // its own arrivals had spent its deficit. A longer backlog keeps the visit,
+  // so the weights set the shares.
   (* keep *) logic renew_allowed;
   logic            visit_over;
 
   assign visit_over = s2_offer && s2_few && renew_allowed && !none_waiting && !head_valid
-                      && deficit_positive && queued_read;
+                      && deficit_positive && (s2_ahead ? (s2_pair ? ahead_queued_short : ahead_read_ahead)
+                                                       : (s2_pair ? raw_queued_short : raw_read_ahead));
 
   logic [DEFICIT_W-1:0] less_pair;
   logic [DEFICIT_W-1:0] topped_less_head;
@@ -2008,9 +2020,15 @@ module grant_pipe
 
   // S2: outcome
   // An LLID that waits for the next round goes to the back, so that the
-  // LLIDs of the current round behind it reach the offer slots. One of the
-  // minimum weight stays while the queue head is not of the current round,
-  // because every LLID of that round then sits in a slot. Keep an LLID
+  // LLIDs of the current round behind it reach the offer slots. One of
+  // weight 1 or 2 stays while the queue head is not of the current round,
+  // because every LLID of that round then sits in a slot, and so does an
+  // unshaped one that spends in this offer when its renewed deficit is above
+  // zero and it is not the last of its round. Its reads for the next visit
+  // then start at once. With the deficit still not above zero its next visit
+  // might grant nothing, a bucket might stop it, and the last LLID's spend
+  // makes the queued LLIDs current at once, and in each case the reads would
+  // hold it in the slot while another LLID must get in. Keep an LLID
   // with nothing cached at the head while a read context can serve it. Sent
   // to the back, it would hold its context for a whole turn of the ring and
   // starve the LLIDs behind it. Once an LLID waits for the next round, an
@@ -2033,17 +2051,17 @@ module grant_pipe
   // Keep a spent LLID in its slot while it holds more than its cache
   // A spent offer on a ring no longer than the offer slots reports STAY, since
   // its LLID has read ahead and nobody waits behind it. An LLID may still hold
-  // four descriptors when more LLIDs join, and its spent offers then report
+  // six descriptors when more LLIDs join, and its spent offers then report
   // STAY until its grants bring it down to its cache, so that it never leaves
   // a context behind for a whole turn of the ring.
   //
   // The context's load lags the requests of the two passes ahead, so an
   // offer right behind one of its LLID leaves the count to its next offer when
-  // that pass may have read past the cache. A pass on a short ring or a fetch
-  // pass may always have. A pass elsewhere read past the cache only for
-  // grants that its deficit still owed, so a spent offer behind it that
-  // granted has taken them, and only a stale re-offer that grants nothing
-  // must stay. Only a spent pass with a weight below the largest frame is
+  // that pass may have read past the cache. A pass on a short ring, a fetch
+  // pass or a kept spend may always have. A pass elsewhere read past the
+  // cache only for grants that its deficit still owed, so a spent offer
+  // behind it that granted has taken them, and only a stale re-offer that
+  // grants nothing must stay. Only a spent pass with a weight below the largest frame is
   // known to stop at the cache.
   logic [2:0] held;
   logic       held_over_by [3];
@@ -2062,6 +2080,7 @@ module grant_pipe
   // merges them into the round logic and deepens the round registers.
   outcome_e        outcome_by [3];
   logic            spent_by [3];
+  logic            kept_by [3];
   (* keep *) logic waiting_spent;
   (* keep *) logic waiting_read;
 
@@ -2070,7 +2089,9 @@ module grant_pipe
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      spent_by[k] = (k == 0 ? waiting_spent : !current) || !positive_by[k]
+      kept_by[k]  = k != 0 && s2_wait_read && !s2_shaped && !current_one && !positive_by[k]
+                    && !(k == 1 ? head_renewed[WIDE_W-1] : pair_renewed[WIDE_W-1]);
+      spent_by[k] = (k == 0 ? waiting_spent : !current) || (!positive_by[k] && !kept_by[k])
                     || (none_waiting && !cache_after[k].head.valid && !look_held && !context_free);
       if (!s2_merge && queued_by[k])
         outcome_by[k] = OUT_DRAINED;
@@ -2251,9 +2272,10 @@ module grant_pipe
     s3_llid   <= s2_llid;
     s3_weight_covers <= covers(s2_weight, '1);
     s3_few    <= s2_few;
-    s3_wide   <= s2_few || s2_fetch;
+    s3_pair   <= s2_pair;
+    s3_wide   <= s2_few || s2_fetch || kept_by[granted];
     s3_spent  <= spent_by[granted];
-    s3_ahead  <= s2_fetch || (s2_offer && waiting_read);
+    s3_ahead  <= s2_fetch || (s2_offer && (waiting_read || kept_by[granted]));
     s3_level  <= !s2_shaped ? LEVEL_UNSHAPED : event_seen ? level_next[0] : level_next[granted];
     s3_shaped <= s2_shaped;
     s3_exponent <= s2_exponent;
@@ -2278,7 +2300,7 @@ module grant_pipe
     outcome_llid    <= s2_llid;
     outcome         <= outcome_next;
     outcome_round   <= round_after;
-    outcome_minimum_weight <= s2_weight < DEFICIT_W'(64);
+    outcome_short_visit <= s2_weight <= DEFICIT_W'(64);
     s3_round        <= round_after;
     drain_llid      <= s2_llid;
     drain_cnt       <= entry_next.deq_cnt;
@@ -2360,31 +2382,51 @@ module grant_pipe
   // ends at a register. Each node is taken from the cached nodes, the
   // returned ones and the holder as S2 left them, which the count and the
   // cache flags pick.
-  always_comb begin
-    logic [1:0] taken;
+  entry_t s3_base;
+  entry_t s3_fields [4];
+  logic   s3_fields_keep;
 
-    taken    = s3_take_after[s3_nodes_pick];
-    s3_entry = s3_stored;
-    if (!s3_lent) s3_entry.level_low = s3_level[LEVEL_LOW_W-1:0];
-    if (!s3_nodes_keep) begin
-      case (s3_nodes_pick)
-        2'd0: begin
-          s3_entry.head_node   = s3_head_cached ? s3_head_node : s3_look_node[0];
-          s3_entry.second_node = s3_second_cached ? s3_second_node
-                                 : s3_head_cached ? s3_look_node[0] : s3_look_node[1];
+  always_comb begin
+    // Form the node fields alone for each grant count, and as stored
+    for (int g = 0; g < 3; g++) begin
+      logic [1:0] taken;
+
+      taken        = s3_take_after[g];
+      s3_fields[g] = '0;
+      case (g)
+        0: begin
+          s3_fields[g].head_node   = s3_head_cached ? s3_head_node : s3_look_node[0];
+          s3_fields[g].second_node = s3_second_cached ? s3_second_node
+                                     : s3_head_cached ? s3_look_node[0] : s3_look_node[1];
         end
-        2'd1: begin
-          s3_entry.head_node   = s3_second_cached ? s3_second_node : s3_look_node[0];
-          s3_entry.second_node = s3_second_cached ? s3_look_node[0] : s3_look_node[1];
+        1: begin
+          s3_fields[g].head_node   = s3_second_cached ? s3_second_node : s3_look_node[0];
+          s3_fields[g].second_node = s3_second_cached ? s3_look_node[0] : s3_look_node[1];
         end
         default: begin
-          s3_entry.head_node   = s3_look_node[0];
-          s3_entry.second_node = s3_look_node[1];
+          s3_fields[g].head_node   = s3_look_node[0];
+          s3_fields[g].second_node = s3_look_node[1];
         end
       endcase
-      s3_entry.next_valid = s3_next_after[s3_nodes_pick];
-      s3_entry.chain_node = taken == 2'd0 ? s3_holder : s3_look_chain[taken == 2'd2];
+      s3_fields[g].next_valid = s3_next_after[g];
+      s3_fields[g].chain_node = taken == 2'd0 ? s3_holder : s3_look_chain[taken == 2'd2];
     end
+    s3_fields[3]             = '0;
+    s3_fields[3].head_node   = s3_stored.head_node;
+    s3_fields[3].second_node = s3_stored.second_node;
+    s3_fields[3].next_valid  = s3_stored.next_valid;
+    s3_fields[3].chain_node  = s3_stored.chain_node;
+
+    // Clear the node fields of the rest
+    s3_base = s3_stored;
+    if (!s3_lent) s3_base.level_low = s3_level[LEVEL_LOW_W-1:0];
+    s3_base.head_node   = '0;
+    s3_base.second_node = '0;
+    s3_base.next_valid  = 1'b0;
+    s3_base.chain_node  = '0;
+
+    s3_fields_keep = s3_nodes_keep;
+    s3_entry       = s3_base | s3_fields[s3_fields_keep ? 2'd3 : s3_nodes_pick];
   end
 
   // S3: ECC reports with the LLID and the scrub flag
@@ -2422,6 +2464,30 @@ module grant_pipe
 
   // S3: write back
   // Only the check bits are taken, the data bits being the entry itself
+
+  // The code is linear, so the check bits of the entry are those of the rest
+  // XOR those of the node fields. Each count's share is encoded apart and
+  // the count picks it last, which keeps the late count off the XOR trees.
+  logic [ENTRY_P+ENTRY_W-1:0] base_code;
+  logic [ENTRY_P+ENTRY_W-1:0] fields_code [4];
+  logic [ENTRY_P-1:0]         entry_check;
+
+  secded_enc #(.DATA_W(ENTRY_W)) u_base_code (
+    .data (s3_base),
+    .code (base_code)
+  );
+
+  for (genvar g = 0; g < 4; g++) begin : g_fields_code
+    secded_enc #(.DATA_W(ENTRY_W)) u_fields_code (
+      .data (s3_fields[g]),
+      .code (fields_code[g])
+    );
+  end
+
+  assign entry_check = base_code[ENTRY_P+ENTRY_W-1:ENTRY_W]
+                       ^ fields_code[s3_fields_keep ? 2'd3 : s3_nodes_pick][ENTRY_P+ENTRY_W-1:ENTRY_W];
+
+`ifndef SYNTHESIS
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_P+ENTRY_W-1:0] entry_code;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -2431,9 +2497,17 @@ module grant_pipe
     .code (entry_code)
   );
 
+  // Check the split code against the whole entry's in every cycle
+  always_ff @(posedge clk) begin
+    if (!rst && s3_valid)
+      assert (entry_check == entry_code[ENTRY_P+ENTRY_W-1:ENTRY_W])
+        else $error("grant_pipe: write-back check bits differ from the entry's code");
+  end
+`endif
+
   assign entry_wr_en   = s3_valid && !s3_scan;
   assign entry_wr_addr = s3_llid;
-  assign entry_wr_data = {s3_bad ? s3_parity : entry_code[ENTRY_P+ENTRY_W-1:ENTRY_W], s3_entry};
+  assign entry_wr_data = {s3_bad ? s3_parity : entry_check, s3_entry};
 
   // S3: bucket write-back, with every entry write but a lent slot's, which
   // carries the sweep's word instead
@@ -2558,7 +2632,8 @@ module grant_pipe
   // S3: limit the reads to what the LLID surely takes
   // An LLID that leaves the offer slots must hold no more than its two cache
   // entries, so that one merge slot empties its context. On a ring no longer
-  // than the offer slots nobody rotates, so every LLID reads four ahead. On a
+  // than the offer slots nobody rotates, so every LLID fills its context's
+  // four entries past a full cache. On a
   // longer ring an LLID holds the cache plus the grants still due before it
   // can leave: none once spent, one while its deficit is above zero, and two
   // while the deficit covers the cached head, or the largest frame with
@@ -2577,6 +2652,7 @@ module grant_pipe
   logic [2:0] deficit_limit;
   logic [2:0] bucket_limit;
   logic [2:0] read_limit;
+  logic       read_past_cache;
 
   assign last_in_round = current_one && next_any && s3_round == round && !s3_current_out
                          && !s3_enter_current && s3_weight_covers;
@@ -2604,6 +2680,14 @@ module grant_pipe
 
     read_limit = bucket_limit < deficit_limit ? bucket_limit : deficit_limit;
   end
+
+  // Let an unshaped LLID on a ring of one or two, or offered again as the
+  // last of its round, fill its context past a full cache. A ring of three
+  // can outgrow the slots with one join, and an LLID of weight 1 holding six
+  // would then wait in its slot with more than its cache while an LLID of the
+  // current round is queued. The chase picks that limit from the cache
+  // flags, so the late limit above stays at three bits of four values.
+  assign read_past_cache = !s3_shaped && (s3_pair || (s2_ahead && !s2_merge && (s2_alone || last_in_round)));
 
   // S3: parked LLIDs to the calendar
   calendar u_calendar (
@@ -2645,6 +2729,7 @@ module grant_pipe
     .req_queued     (s3_enq_cnt - s3_entry.deq_cnt),
     .req_cached     (2'(s3_entry.head_valid) + 2'(s3_entry.second_valid)),
     .req_limit      (read_limit),
+    .req_past_cache (read_past_cache),
     .req_ahead      (s3_ahead),
     .ahead_full     (ahead_full),
     .req_next_valid (s3_entry.next_valid),

@@ -27,7 +27,7 @@ module scheduler
   input  logic [LLID_W-1:0]   outcome_llid,
   input  outcome_e            outcome,
   input  logic                outcome_round,
-  input  logic                outcome_minimum_weight,
+  input  logic                outcome_short_visit,
 
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
@@ -186,14 +186,14 @@ module scheduler
     // moves to the first place when no rotation takes it, so that a release
     // can follow it.
     queue_push_first = rotate_out;
-    queue_first      = '{round: outcome_round, minimum_weight: outcome_minimum_weight,
+    queue_first      = '{round: outcome_round, short_visit: outcome_short_visit,
                          entry: rotate_entry};
-    queue_second     = '{round: 1'b0, minimum_weight: 1'b0, entry: join_entry};
+    queue_second     = '{round: 1'b0, short_visit: 1'b0, entry: join_entry};
     release_taken    = release_valid && (!queue_push_second || (!rotate_out && queue_room));
     if (release_taken) begin
       if (queue_push_second) begin
         queue_push_first = 1'b1;
-        queue_first      = '{round: 1'b0, minimum_weight: 1'b0, entry: join_entry};
+        queue_first      = '{round: 1'b0, short_visit: 1'b0, entry: join_entry};
       end
       queue_push_second            = 1'b1;
       queue_second                 = '0;
@@ -350,13 +350,13 @@ module scheduler
   // Name the queued LLIDs of the current round that a fetch pass may take
   // Both come from the queue's front registers, so an LLID named here is not
   // yet in a slot and no offer of it is in flight. Each is fetched once, and
-  // only at the minimum weight, whose visits are too short for the chase to
-  // catch up.
+  // only at a weight of 2 or less, whose visits are too short for the chase
+  // to catch up.
   assign fetch_valid[0] = queue_head_valid && queue_head.entry.join_kind == JOIN_NONE
-                          && queue_head.round == current_round && queue_head.minimum_weight
+                          && queue_head.round == current_round && queue_head.short_visit
                           && !queue_fetched[0];
   assign fetch_valid[1] = queue_behind_valid && queue_behind.entry.join_kind == JOIN_NONE
-                          && queue_behind.round == current_round && queue_behind.minimum_weight
+                          && queue_behind.round == current_round && queue_behind.short_visit
                           && !queue_fetched[1];
   assign fetch_llid[0]  = queue_head.entry.llid;
   assign fetch_llid[1]  = queue_behind.entry.llid;

@@ -133,10 +133,10 @@ package olt_pkg;
   } ring_entry_t;
 
   // Ring entry with the parity of the round that its deficit belongs to, and
-  // whether the LLID had the minimum weight when it last rotated
+  // whether the LLID had a weight of 2 or less when it last rotated
   typedef struct packed {
     logic        round;
-    logic        minimum_weight;
+    logic        short_visit;
     ring_entry_t entry;
   } ring_place_t;
 

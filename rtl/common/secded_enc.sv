@@ -29,7 +29,18 @@ module secded_enc #(
       hamming[i] = ^(data & coverage(i));
   end
 
+  // Select the data bits that the overall parity covers an odd number of
+  // times, once directly and once in each Hamming check over it
+  function automatic logic [DATA_W-1:0] overall_coverage();
+    logic [DATA_W-1:0] odd;
+    odd = '1;
+    for (int i = 0; i < HAMMING_W; i++) odd = odd ^ coverage(i);
+    return odd;
+  endfunction
+
   // Append overall parity
-  assign code = {^{hamming, data}, hamming, data};
+  // It is formed from the data alone, so that its tree does not wait for the
+  // Hamming checks.
+  assign code = {^(data & overall_coverage()), hamming, data};
 
 endmodule

@@ -444,7 +444,7 @@ module port_slice
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
   logic              outcome_round;
-  logic              outcome_minimum_weight;
+  logic              outcome_short_visit;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
@@ -478,7 +478,7 @@ module port_slice
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .outcome_round  (outcome_round),
-    .outcome_minimum_weight (outcome_minimum_weight),
+    .outcome_short_visit (outcome_short_visit),
     .weight         (weight),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
@@ -561,7 +561,7 @@ module port_slice
     .outcome_llid     (outcome_llid),
     .outcome          (outcome),
     .outcome_round    (outcome_round),
-    .outcome_minimum_weight (outcome_minimum_weight),
+    .outcome_short_visit (outcome_short_visit),
     .current_round    (current_round),
     .current_single   (current_single),
     .round_advance    (round_advance),

@@ -15,6 +15,8 @@ module desc_tx #(
   int          seq = 0;
   int          llid_next = 0;
   int          pattern_step = 0;
+  int          run_step = 0;
+  int          joiner_turn = 0;
   int          spacing_left = 0;
   int          slip_left = 0;
   real         credit = 0.0;
@@ -59,13 +61,34 @@ module desc_tx #(
 
   function automatic frame_t next_frame();
     frame_t frame;
-    if (traffic[PORT].llid_random) begin
+
+    // Open each run with the short-lived pair of its turn
+    if (traffic[PORT].joiner_pairs > 0 && run_step < JOINER_LEAD) begin
+      frame.llid = traffic[PORT].joiner_base + 2 * joiner_turn + run_step % 2;
+    end else if (traffic[PORT].first_share > 0.0) begin
+      // Give the first LLID its share and spread the rest evenly
+      if (draw(0, 999_999) < int'(traffic[PORT].first_share * 1.0e6))
+        frame.llid = traffic[PORT].llid_base;
+      else if (traffic[PORT].llid_count > 2)
+        frame.llid = traffic[PORT].llid_base + 1 + draw(0, traffic[PORT].llid_count - 2);
+      else
+        frame.llid = traffic[PORT].llid_base + 1;
+    end else if (traffic[PORT].llid_random) begin
       frame.llid = traffic[PORT].llid_base + draw(0, traffic[PORT].llid_count - 1);
     end else begin
       frame.llid = traffic[PORT].llid_base + llid_next;
       llid_next = (llid_next + 1) % traffic[PORT].llid_count;
     end
     frame.length = draw(traffic[PORT].size_min, traffic[PORT].size_max);
+
+    // Step through the run and hand the lead to the next pair after it
+    if (traffic[PORT].joiner_pairs > 0) begin
+      run_step++;
+      if (run_step == JOINER_RUN) begin
+        run_step = 0;
+        joiner_turn = (joiner_turn + 1) % traffic[PORT].joiner_pairs;
+      end
+    end
 
     // Alternate the two sizes as min, max, max, min
     if (traffic[PORT].size_pattern) begin

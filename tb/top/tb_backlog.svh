@@ -104,13 +104,13 @@ endtask
 // keeps up, as for rate2: 16 in the descriptor FIFO, an open envelope of up to
 // 15 frames on each channel, two cached descriptors for each LLID, the 16
 // entries of the four chase contexts, two grants in each of the four pipeline
-// stages, and one visit of each LLID at weight 1 (32 quanta in frames of the
-// shortest size, three of 64 bytes or four of 40 bytes)
-function automatic int weight1_growth_bound(input int llids, input int size_min);
+// stages, and one visit of each LLID (its weight's quanta in frames of the
+// shortest size, three of 64 bytes or four of 40 bytes at weight 1)
+function automatic int growth_bound(input int llids, input int size_min, input int visit_quanta);
   int shortest;
   int visit;
   shortest = (size_min + FRAME_OVERHEAD + QUANTUM_BYTES - 1) / QUANTUM_BYTES;
-  visit = (32 + shortest - 1) / shortest;
+  visit = (visit_quanta + shortest - 1) / shortest;
   return 16 + 2 * 15 + 2 * llids + (4 * llids < 16 ? 4 * llids : 16) + 4 * 2 + visit * llids;
 endfunction
 
@@ -130,7 +130,7 @@ task automatic scenario_weight1(input int llids, input int size_min, input int s
 
   // Measure with the full-rate bounds and watch the waiting count
   window_us = real'(tuning("window_us", int'(window_us)));
-  bound = weight1_growth_bound(llids, size_min);
+  bound = growth_bound(llids, size_min, 32 * MIN_WEIGHT);
   for (int p = 0; p < 4; p++) waiting_before[p] = ref_pending(p);
   measure_rates(0.0, long_run ? 10.0 * window_us : window_us, label);
   for (int p = 0; p < 4; p++) begin
@@ -140,6 +140,188 @@ task automatic scenario_weight1(input int llids, input int size_min, input int s
     if (growth > bound)
       fail($sformatf("port %0d: waiting descriptors grew by %0d over the window, limit %0d", p,
                      growth, bound));
+  end
+  drain(300.0);
+endtask
+
+// LLIDs of the arrival mixes below, the short-lived ones from index 4
+function automatic int mix_llid(input int port, input int index);
+  return 620 + 32 * port + index;
+endfunction
+
+// Descriptors queued over a run of a port's mix LLIDs
+function automatic longint mix_queued(input int port, input int first, input int count);
+  longint sum = 0;
+  for (int i = first; i < first + count; i++) sum += llid_queued(port, mix_llid(port, i));
+  return sum;
+endfunction
+
+function automatic longint mix_least(input int port, input int first, input int count);
+  longint least;
+  least = llid_queued(port, mix_llid(port, first));
+  for (int i = first + 1; i < first + count; i++)
+    if (llid_queued(port, mix_llid(port, i)) < least) least = llid_queued(port, mix_llid(port, i));
+  return least;
+endfunction
+
+// Keep the least queued of any backlogged LLID on every allocator cycle
+bit     mix_watch [4];
+int     mix_first;
+int     mix_count;
+longint mix_least_seen [4];
+
+for (genvar p = 0; p < 4; p++) begin : g_mix_watch
+  always @(posedge dut.g_port[p].u_slice.alloc_clk)
+    if (mix_watch[p] && mix_least(p, mix_first, mix_count) < mix_least_seen[p])
+      mix_least_seen[p] = mix_least(p, mix_first, mix_count);
+end
+
+// Queue 1,500 descriptors over the backlogged LLIDs in turn with every port
+// held, then enable each port into 40 M/s of its arrival mix and watch the
+// backlog over the window from 5 us after the enable
+task automatic run_backlog_mix(input int first, input int count, input int llids, input int size,
+                               input real first_share, input int joiner_pairs,
+                               input bit need_surplus, input string label);
+  frame_t frame;
+
+  mix_first = first;
+  mix_count = count;
+  for (int p = 0; p < 4; p++) set_port_enable(p, 1'b0);
+  for (int p = 0; p < 4; p++) begin
+    frame.length = size;
+    for (int k = 0; k < 1500; k++) begin
+      frame.llid = mix_llid(p, first + k % count);
+      directed[p].push_back(frame);
+    end
+  end
+  while (directed[0].size() + directed[1].size() + directed[2].size() + directed[3].size() != 0)
+    #1us;
+  #2us;
+  for (int p = 0; p < 4; p++)
+    $display("[%t] port %0d: llids %0d to %0d hold %0d queued descriptors with the port disabled",
+             $realtime, p, mix_llid(p, first), mix_llid(p, first + count - 1),
+             mix_queued(p, first, count));
+
+  for (int p = 0; p < 4; p++) begin
+    set_port_enable(p, 1'b1);
+    set_traffic(p, 40.0, mix_llid(p, 0), llids, size, size);
+    traffic[p].llid_random = 1'b1;
+    traffic[p].first_share = first_share;
+    traffic[p].joiner_base = mix_llid(p, 4);
+    traffic[p].joiner_pairs = joiner_pairs;
+    backlog_watchers++;
+    fork
+      automatic int port = p;
+      begin
+        longint granted_first;
+        longint sent_first;
+        longint backlog_first;
+        longint backlog_last;
+        real    granted_rate;
+        real    sent_rate;
+
+        #5us;
+        granted_first = port_granted[port];
+        sent_first = ref_stat(port, STAT_SENT);
+        backlog_first = mix_queued(port, first, count);
+        mix_least_seen[port] = mix_least(port, first, count);
+        mix_watch[port] = 1'b1;
+        #(BACKLOG_WINDOW_US * 1.0e6);
+        mix_watch[port] = 1'b0;
+
+        granted_rate = real'(port_granted[port] - granted_first) / BACKLOG_WINDOW_US;
+        sent_rate = real'(ref_stat(port, STAT_SENT) - sent_first) / BACKLOG_WINDOW_US;
+        backlog_last = mix_queued(port, first, count);
+        $display("[%t] port %0d over %0.0f us: sent %0.2f M/s, granted %0.2f M/s, llids %0d to %0d queued %0d to %0d (fall %0d), least of one llid %0d",
+                 $realtime, port, BACKLOG_WINDOW_US, sent_rate, granted_rate,
+                 mix_llid(port, first), mix_llid(port, first + count - 1), backlog_first,
+                 backlog_last, backlog_first - backlog_last, mix_least_seen[port]);
+        if (sent_rate < 0.98 * 40.0)
+          fail($sformatf("port %0d: sent only %0.2f M/s of 40", port, sent_rate));
+        if (need_surplus && granted_rate <= 40.0)
+          fail($sformatf("port %0d: granted %0.2f M/s, not above 40", port, granted_rate));
+        if (mix_least_seen[port] == 0)
+          fail($sformatf("port %0d: a backlogged llid ran dry inside the window", port));
+        if (backlog_first - backlog_last < BACKLOG_FALL_MIN)
+          fail($sformatf("port %0d: backlog fell by %0d over %0.0f us, at least %0d needed", port,
+                         backlog_first - backlog_last, BACKLOG_WINDOW_US, BACKLOG_FALL_MIN));
+        if (ref_stat(port, STAT_DROPPED) != 0)
+          fail($sformatf("port %0d: %0d drops while working off a backlog", port,
+                         ref_stat(port, STAT_DROPPED)));
+        backlog_watchers--;
+      end
+    join_none
+  end
+  wait (backlog_watchers == 0);
+  progress(label);
+  drain(300.0);
+  check_undisturbed(4'b0000, "while working off a backlog");
+endtask
+
+// A backlog of LLID b beside a lightly loaded LLID a, which gets the given
+// share of the arrivals
+task automatic scenario_backlog_share(input int light_weight, input int heavy_weight,
+                                     input real light_share, input string label);
+  for (int p = 0; p < 4; p++) begin
+    if (light_weight != RESET_WEIGHT) set_weight(p, mix_llid(p, 0), light_weight);
+    if (heavy_weight != RESET_WEIGHT) set_weight(p, mix_llid(p, 1), heavy_weight);
+  end
+  run_backlog_mix(1, 1, 2, 64, light_share, 0, 1'b0, label);
+endtask
+
+// Backlogs of several LLIDs at the reset weight, each arrival's LLID at random
+task automatic scenario_backlog_many(input int llids, input int size, input string label);
+  run_backlog_mix(0, llids, llids, size, 0.0, 0, 1'b1, label);
+endtask
+
+// Backlogs of four LLIDs at weight 1 while short-lived LLIDs join and leave
+task automatic scenario_joiners_backlog(input string label);
+  for (int p = 0; p < 4; p++)
+    for (int i = 0; i < 4; i++) set_weight(p, mix_llid(p, i), MIN_WEIGHT);
+  run_backlog_mix(0, 4, 4, 64, 0.0, 8, 1'b1, label);
+endtask
+
+// Growth bound of the joiner mix: the weight-1 terms of four LLIDs, and for
+// each short-lived LLID the two descriptors of its turn, which cover its
+// cache and its visit
+function automatic int joiner_growth_bound(input int llids, input int size_min, input int pairs);
+  return growth_bound(llids, size_min, 32 * MIN_WEIGHT) + 2 * 2 * pairs;
+endfunction
+
+// Arrivals alone at 40 M/s over random LLIDs, optionally at weight 1 beside
+// short-lived pairs, with the rate and the waiting count taken over a long window
+task automatic scenario_level(input int llids, input int size_min, input int size_max,
+                              input int joiner_pairs, input string label);
+  int  waiting_before [4];
+  int  growth;
+  int  bound;
+  real window_us;
+
+  for (int p = 0; p < 4; p++) begin
+    if (joiner_pairs > 0)
+      for (int i = 0; i < llids; i++) set_weight(p, mix_llid(p, i), MIN_WEIGHT);
+  end
+  for (int p = 0; p < 4; p++) begin
+    set_traffic(p, 40.0, mix_llid(p, 0), llids, size_min, size_max);
+    traffic[p].llid_random = 1'b1;
+    traffic[p].joiner_base = mix_llid(p, 4);
+    traffic[p].joiner_pairs = joiner_pairs;
+  end
+  run_for(200.0, label);
+
+  // Measure over the window and watch the waiting count
+  bound = joiner_pairs > 0 ? joiner_growth_bound(llids, size_min, joiner_pairs)
+                           : growth_bound(llids, size_min, 32 * RESET_WEIGHT);
+  window_us = long_run ? 8000.0 : 800.0;
+  for (int p = 0; p < 4; p++) waiting_before[p] = ref_pending(p);
+  measure_rates(0.0, window_us, label);
+  for (int p = 0; p < 4; p++) begin
+    growth = ref_pending(p) - waiting_before[p];
+    $display("[%t] port %0d waiting %0d at the start of the window and %0d at its end, limit of growth %0d",
+             $realtime, p, waiting_before[p], ref_pending(p), bound);
+    if (growth > bound)
+      fail($sformatf("port %0d: waiting descriptors grew by %0d over %0.0f us, limit %0d", p,
+                     growth, window_us, bound));
   end
   drain(300.0);
 endtask

@@ -17,6 +17,10 @@ package tb_pkg;
   localparam int MAC_LEAD       = 390;
   localparam int POOL_NODES     = 4096;
 
+  // Joiner pattern: each run of 26 frames opens with four for one short-lived pair
+  localparam int JOINER_RUN     = 26;
+  localparam int JOINER_LEAD    = 4;
+
   // Reference model
   import "DPI-C" function void ref_init(input int ports, input int payload_quanta,
                                         input int quantum_bytes, input int frame_overhead,
@@ -126,6 +130,9 @@ package tb_pkg;
     int     llid_base;
     int     llid_count;
     bit     llid_random;
+    real    first_share;
+    int     joiner_base;
+    int     joiner_pairs;
     int     size_min;
     int     size_max;
     bit     size_pattern;
@@ -201,6 +208,9 @@ package tb_pkg;
     profile.llid_base = 0;
     profile.llid_count = 1;
     profile.llid_random = 1'b0;
+    profile.first_share = 0.0;
+    profile.joiner_base = 0;
+    profile.joiner_pairs = 0;
     profile.size_min = 64;
     profile.size_max = 64;
     profile.size_pattern = 1'b0;

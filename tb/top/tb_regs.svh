@@ -15,6 +15,7 @@ localparam logic [11:0] SLICE_FREE_COUNT  = 12'h044;
 localparam logic [11:0] SLICE_QUEUED      = 12'h048;
 localparam logic [31:0] DESIGN_ID         = 32'h4f4c_5401;
 localparam int          MIN_WEIGHT        = 1;
+localparam int          RESET_WEIGHT      = 2;
 
 function automatic int slice_target(input int port);
   return 1 + port;

@@ -624,6 +624,15 @@ task automatic run_scenario();
     "weight1_4": scenario_weight1(4, 64, 64, 120.0, "weight1_4");
     "weight1_8": scenario_weight1(8, 64, 64, 120.0, "weight1_8");
     "weight1_16": scenario_weight1(16, 40, 100, 120.0, "weight1_16");
+    "backlog_share": scenario_backlog_share(RESET_WEIGHT, RESET_WEIGHT, 0.2, "backlog_share");
+    "backlog_share_w1": scenario_backlog_share(RESET_WEIGHT, MIN_WEIGHT, 0.2, "backlog_share_w1");
+    "backlog_share_1023_1": scenario_backlog_share(1023, MIN_WEIGHT, 0.5, "backlog_share_1023_1");
+    "backlog4_120": scenario_backlog_many(4, 120, "backlog4_120");
+    "backlog5_120": scenario_backlog_many(5, 120, "backlog5_120");
+    "backlog4_110": scenario_backlog_many(4, 110, "backlog4_110");
+    "level4_110_130": scenario_level(4, 110, 130, 0, "level4_110_130");
+    "joiners_w1_backlog": scenario_joiners_backlog("joiners_w1_backlog");
+    "joiners_w1_level": scenario_level(4, 64, 64, 8, "joiners_w1_level");
 `endif
     "weights":  scenario_weights();
     "rate16":   scenario_rate(16, "rate16");

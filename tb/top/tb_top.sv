@@ -224,6 +224,8 @@ module tb_top;
     traffic[port].llid_count = llid_count;
     traffic[port].size_min = size_min;
     traffic[port].size_max = size_max;
+    traffic[port].first_share = 0.0;
+    traffic[port].joiner_pairs = 0;
     traffic[port].limit = -1;
     traffic[port].enable = 1'b1;
   endtask

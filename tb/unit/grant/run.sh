@@ -94,6 +94,16 @@ run_scenario shares-1040 PASS +set=2
 # so it gets 0.89 of its rate alone while the weight-1 LLID gets 0.59 of the port.
 run_scenario shares-window4 PASS +set=3 +llids=4 +w0=8 +w1=8 +w2=8 +w3=8 +size_min=64 +size_max=64 +window=4
 run_scenario shares-window2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=4
+
+# LLID 0 held to 8 or 20 waiting on a ring of three, beside two LLIDs at
+# weight 1, keeps the share of its weight
+run_scenario shares-window8-3 PASS +set=3 +llids=3 +w0=1023 +w1=1 +w2=1 +size_min=64 +size_max=64 +window=8
+run_scenario shares-window20-3 PASS +set=3 +llids=3 +w0=4 +w1=1 +w2=1 +size_min=64 +size_max=64 +window=20
+
+# Known miss: held to 8 waiting on a ring of two beside an LLID at weight 1,
+# LLID 0 gets 0.714 of its rate alone, because on a ring of two the visit end
+# acts up to 16 queued (the limit that shares-window2 shows at 4)
+run_scenario shares-window8-2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=8
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1
@@ -136,6 +146,37 @@ run_scenario pair-16-1-1-mixed PASS +llids=16 +heavy=1 +light=1 +size_min=40 +si
 # single backlogged LLID over 6,000 cycles.
 run_scenario catchup-64 PASS +size=64
 run_scenario catchup-80 PASS +size=80
+
+# The same with the second LLID drawn for one arrival in five, at the reset
+# weight and with the backlogged LLID at weight 1
+run_scenario catchup-64-share20 PASS +size=64 +share=20
+run_scenario catchup-64-share20-w1 PASS +size=64 +share=20 +backlogged_weight=1
+
+# The backlogged LLID at weight 1 beside one at 1,023 that takes half the
+# arrivals
+run_scenario catchup-64-1023-1 PASS +size=64 +backlogged_weight=1 +light_weight=1023
+
+# Four or five LLIDs at the reset weight with frames of 110 and 120 bytes,
+# whose visits hold four frames, read the third ahead as at weight 1
+run_scenario pair-4-2-2-120 PASS +llids=4 +heavy=2 +light=2 +size_min=120 +size_max=120
+run_scenario pair-5-2-2-120 PASS +llids=5 +heavy=2 +light=2 +size_min=120 +size_max=120
+run_scenario pair-4-2-2-110 PASS +llids=4 +heavy=2 +light=2 +size_min=110 +size_max=110
+
+# Four LLIDs at weight 1 beside short-lived LLIDs that join and drain every
+# 48 cycles
+run_scenario pair-4-1-1-joiners PASS +llids=4 +heavy=1 +light=1 +joiners=8
+
+# The same with the rounds checked, so that the kept spend at weight 1 must
+# leave every round to end by itself
+run_scenario pair-4-1-1-joiners-rounds PASS +llids=4 +heavy=1 +light=1 +joiners=8 +rounds_checked
+
+# Rings of two and three outgrown by joiners at weights 1 and 2 with 64- and
+# 120-byte frames, and shape-rounds on another seed: the rounds must end
+# without the restart meant for upsets
+run_scenario pair-joiners-2-1-1 PASS +llids=2 +heavy=1 +light=1 +joiners=8 +seed=7 +rounds_checked
+run_scenario pair-joiners-3-1-1-120 PASS +llids=3 +heavy=1 +light=1 +joiners=8 +size_min=120 +size_max=120 +seed=8 +rounds_checked
+run_scenario pair-joiners-3-2-1-120 PASS +llids=3 +heavy=2 +light=1 +joiners=8 +size_min=120 +size_max=120 +seed=7 +rounds_checked
+run_scenario shape-rounds-5 PASS +rounds_checked +seed=5
 
 # Send 40 M/s at random over a few LLIDs for 300,000 cycles (4 ms), and the
 # waiting descriptors must stay within what the port's buffers hold

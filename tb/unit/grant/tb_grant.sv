@@ -41,7 +41,7 @@ module tb_grant;
   logic              current_single;
   logic              round_advance;
   logic              outcome_round;
-  logic              outcome_minimum_weight;
+  logic              outcome_short_visit;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -160,7 +160,7 @@ module tb_grant;
     .outcome_llid      (outcome_llid),
     .outcome           (outcome),
     .outcome_round     (outcome_round),
-    .outcome_minimum_weight (outcome_minimum_weight),
+    .outcome_short_visit (outcome_short_visit),
     .current_round     (current_round),
     .current_single    (current_single),
     .round_advance     (round_advance),
@@ -269,7 +269,7 @@ module tb_grant;
     .outcome_llid   (outcome_llid),
     .outcome        (outcome),
     .outcome_round  (outcome_round),
-    .outcome_minimum_weight (outcome_minimum_weight),
+    .outcome_short_visit (outcome_short_visit),
     .weight         (weight),
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
@@ -763,6 +763,8 @@ module tb_grant;
   int catchup_last = -1;
   int catchup_least = -1;
   int catchup_arrived = 0;
+  int catchup_share = 50;
+  int catchup_weight [2] = '{int'(WEIGHT_RESET), int'(WEIGHT_RESET)};
   int walk_llids = 2;
   int walk_weight = int'(WEIGHT_RESET);
   int walk_waiting_max = 0;
@@ -915,8 +917,11 @@ module tb_grant;
           rate_credit += 8;
           if (rate_credit >= 15) begin
             rate_credit -= 15;
-            arrivals.push_back('{llid: 5 + $urandom_range(1),
-                                 length: frame_length()});
+            if (catchup_share == 50)
+              arrivals.push_back('{llid: 5 + $urandom_range(1), length: frame_length()});
+            else
+              arrivals.push_back('{llid: $urandom_range(99) < catchup_share ? 6 : 5,
+                                   length: frame_length()});
             if (period >= measure_start) catchup_arrived++;
           end
         end
@@ -1733,7 +1738,7 @@ module tb_grant;
       end
       "weight": begin
         active_llids  = 3;
-        run_cycles    = 20000;
+        run_cycles    = 30000;
       end
       "lead": begin
         active_llids  = 16;
@@ -1756,6 +1761,9 @@ module tb_grant;
       end
       "catchup": begin
         void'($value$plusargs("size=%d", pair_size_min));
+        void'($value$plusargs("share=%d", catchup_share));
+        void'($value$plusargs("backlogged_weight=%d", catchup_weight[0]));
+        void'($value$plusargs("light_weight=%d", catchup_weight[1]));
         pair_size_max = pair_size_min;
         measure_start = CATCHUP_HOLD + CATCHUP_SETTLE;
         measure_end   = measure_start + CATCHUP_WINDOW;
@@ -1844,7 +1852,9 @@ module tb_grant;
         "collide":            value = 50 + $urandom_range(350);
         "shares":             value = l < active_llids ? share_weights[share_set][l] : 2;
         "pair":               value = l == 5 ? pair_weight[0] : l > 5 && l < 5 + pair_llids ? pair_weight[1] : 2;
-        "ringflip", "catchup": value = int'(WEIGHT_RESET);
+        "ringflip":           value = int'(WEIGHT_RESET);
+        "catchup":            value = l == 5 ? catchup_weight[0] : l == 6 ? catchup_weight[1]
+                                      : int'(WEIGHT_RESET);
         "walk":               value = l >= 5 && l < 5 + walk_llids ? walk_weight : 2;
         default:              value = 64 + $urandom_range(600);
       endcase

@@ -56,6 +56,15 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | backlog2_80 | as backlog2_64 with 80-byte frames after the enable | as backlog2_64 |
 | weight1_4, weight1_8 | 40 M/s of 64-byte frames over 4 (8) LLIDs at weight 1, each frame's LLID picked at random | delivered at least 98% of offered over 120 us after 20 us, no drop, and at most 90 (110) more descriptors waiting at the end of that window than at its start |
 | weight1_16 | as weight1_4 over 16 LLIDs with 40- to 100-byte frames | as weight1_4, at most 166 more waiting |
+| backlog_share | every port held while 1,500 frames of 64 bytes for LLID b queue, then enabled with 40 M/s of 64-byte frames, each for LLID a with probability 1/5 and for b otherwise, every weight at reset | b's queued descriptors fall by at least 100 over 80 us from 5 us after the enable, b never runs dry, at least 98 % of 40 M/s sent, no drop |
+| backlog_share_w1 | as backlog_share with b at weight 1 | as backlog_share |
+| backlog_share_1023_1 | as backlog_share with a at weight 1,023 and b at weight 1, each frame for a or b with probability 1/2 | as backlog_share |
+| backlog4_120 | every port held while 1,500 frames of 120 bytes for four LLIDs in turn queue, then enabled with 40 M/s of 120-byte frames over the four, each frame's LLID at random, every weight at reset | more than 40 M/s granted and the four LLIDs' queued descriptors fall by at least 100 over 80 us from 5 us after the enable, none runs dry, no drop |
+| backlog5_120 | as backlog4_120 over five LLIDs | as backlog4_120 |
+| backlog4_110 | as backlog4_120 with 110-byte frames | as backlog4_120 |
+| level4_110_130 | 40 M/s of 110- to 130-byte frames over four LLIDs at the reset weight, each frame's LLID and length at random | delivered at least 98 % of offered over 800 us after 200 us, no drop, and at most 94 more descriptors waiting at the end of that window than at its start |
+| joiners_w1_backlog | as backlog4_120 with 64-byte frames and the four LLIDs at weight 1, and the first four frames of every run of 26 sent two each to one of eight pairs of short-lived LLIDs at the reset weight, alternating, the pairs in turn | as backlog4_120 |
+| joiners_w1_level | the arrivals of joiners_w1_backlog without the backlog | as level4_110_130, at most 122 more waiting |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
@@ -71,9 +80,13 @@ The weights of rate1000 stay at their reset value, because an LLID that sends on
 
 In rate2 and rate2_64 the two LLIDs keep the reset weight of 2, so each spends its deficit after a few frames and the last LLID of a round keeps its slot. The bound of 82 waiting descriptors is what a port that keeps up can hold beyond its level at another time: 16 entries in the descriptor FIFO (the node_rate bound), one open envelope of up to 15 frames on each channel, two cached and four chased descriptors for each LLID, two grants in each of the four grant pipeline stages, and one visit of each LLID (64 quanta, at most eight frames of 40 bytes). A port that delivers 98% of 40 M/s falls behind by 96 descriptors over the 120 us window, so the waiting count is the tighter of the two checks. The visit term grows with the weight, so the bound holds only at the reset weight.
 
-In backlog2_64 and backlog2_80 the bench counts each LLID's arrivals and grants at the statistics unit's inputs. A single backlogged LLID is granted about 0.55 descriptors a cycle against the 0.53 a cycle that 40 M/s needs (*Specification*, Chase), so over the 6,000 allocator cycles of the window the first LLID's backlog must fall by 100. The second LLID's share of the arrivals is random, and the few descriptors it holds at either end of the window count against that fall.
+In backlog2_64 and backlog2_80 the bench counts each LLID's arrivals and grants at the statistics unit's inputs. A single backlogged LLID is granted well above the 0.53 descriptors a cycle that 40 M/s needs (*Specification*, Chase), and the scenarios ask for a fall of the first LLID's backlog of at least 100 over the 6,000 allocator cycles of the window, about 0.017 descriptors a cycle above 40 M/s. The second LLID's share of the arrivals is random, and the few descriptors it holds at either end of the window count against that fall.
 
 The bounds of the weight1 scenarios take the terms of rate2 for each LLID, with a visit of 32 quanta (three frames of 64 bytes or four of 40 bytes), and count the 16 entries of the four chase contexts once. The growth check sees a shortfall only above about 1.4 M/s over 120 us, so the grant unit case `walk-16-1` bounds the level that 16 LLIDs at weight 1 hold.
+
+The backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count the backlog as backlog2_64 does, and the same fall of 100 over the window applies to the sum over the backlogged LLIDs. The bench looks at each backlogged LLID on every allocator cycle of the window and fails if one has nothing queued. In the joiner traffic a run of 26 frames lasts 650 ns, so each pair's turn comes every 5.2 us, and its two LLIDs drain and leave the ring in between and join again at their next turn.
+
+The bounds of level4_110_130 and joiners_w1_level take the same terms. At the reset weight a visit of 64 quanta holds at most four frames of 110 bytes (17 quanta each), so four LLIDs give 16 + 30 + 8 + 16 + 8 + 4 x 4 = 94. In joiners_w1_level the four LLIDs at weight 1 give the 90 of weight1_4, and each of the 16 short-lived LLIDs adds at most the two descriptors of its turn, which cover its cache and its visit, so the bound is 90 + 32 = 122. Over the 800 us window a port that delivers 98 % of 40 M/s falls behind by 640 descriptors, so the waiting count is again the tighter check.
 
 scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit in the cycle before that reuse, so that the store's own assertion does not end the run before its summary while every earlier assertion still stops it. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
@@ -199,6 +212,13 @@ Each check added with the statistics, pool and clockstop work was run once again
 | word clean at the end | the design before the scrub sequencer | `store link word at 756 (queued deep) still holds its error` |
 | flush after an uncorrectable word | the design before an uncorrectable word flushed the slice | `no flush notice within 40 us of an uncorrectable dequeue word` |
 | model resume point | a local flush notice resolved without the resume point | the model reports a violation (unit test `bad: local flush without a resume point`) |
+
+The rate, fall and growth checks of the backlog mixes and the level scenarios fail on the current design, which is why they are known misses. Their other checks were run once on a copy of the bench in the build folder:
+
+| Check | Bad input | Result |
+|---|---|---|
+| no backlogged LLID runs dry, and at least 98 % of 40 M/s sent | backlog_share queuing 300 descriptors and then sending 5 M/s | `a backlogged llid ran dry inside the window` and `sent only 5.01 M/s of 40` on every port |
+| no drop while working off a backlog | backlog4_120 queuing 4,200 descriptors, more than the pool holds | `291 drops while working off a backlog` on port 0, 268 to 321 on the others |
 
 ## Peak-rate shaping
 
