@@ -2468,8 +2468,10 @@ module grant_pipe
   // The code is linear, so the check bits of the entry are those of the rest
   // XOR those of the node fields. Each count's share is encoded apart and
   // the count picks it last, which keeps the late count off the XOR trees.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_P+ENTRY_W-1:0] base_code;
   logic [ENTRY_P+ENTRY_W-1:0] fields_code [4];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRY_P-1:0]         entry_check;
 
   secded_enc #(.DATA_W(ENTRY_W)) u_base_code (
