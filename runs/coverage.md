@@ -2,16 +2,16 @@
 
 This file is written by `flow/coverage_table.py` (run by `make coverage`) and should not be edited by hand. The reasons for missed blocks are kept in `flow/coverage_reasons.tsv`.
 
-The top-level testbench was built with Verilator line coverage on commit 9117f0a and run on 45 scenarios of the CI set on 2026-12-25. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
+The top-level testbench was built with Verilator line coverage on commit 5d0933c and run on 54 scenarios of the CI set on 2026-12-26. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
 
-Total: 3831 of 3946 lines, 97.1 % (met).
+Total: 3861 of 3976 lines, 97.1 % (met).
 
 | File | Lines | Covered | Percent |
 |---|---:|---:|---:|
 | `rtl/common/olt_pkg.sv` | 0 | 0 | no line points |
 | `rtl/alloc/calendar.sv` | 227 | 222 | 97.8 |
 | `rtl/alloc/chan_time.sv` | 78 | 78 | 100.0 |
-| `rtl/alloc/chase.sv` | 309 | 309 | 100.0 |
+| `rtl/alloc/chase.sv` | 313 | 313 | 100.0 |
 | `rtl/alloc/desc_store.sv` | 128 | 119 | 93.0 |
 | `rtl/alloc/desc_store_fix.sv` | 5 | 0 | 0.0 |
 | `rtl/alloc/enqueue.sv` | 222 | 219 | 98.6 |
@@ -20,7 +20,7 @@ Total: 3831 of 3946 lines, 97.1 % (met).
 | `rtl/alloc/free_list.sv` | 141 | 141 | 100.0 |
 | `rtl/alloc/grant_channel.sv` | 72 | 72 | 100.0 |
 | `rtl/alloc/grant_fresh.sv` | 14 | 14 | 100.0 |
-| `rtl/alloc/grant_pipe.sv` | 973 | 970 | 99.7 |
+| `rtl/alloc/grant_pipe.sv` | 994 | 991 | 99.7 |
 | `rtl/alloc/llid_stats.sv` | 59 | 58 | 98.3 |
 | `rtl/alloc/llid_stats_counter.sv` | 81 | 81 | 100.0 |
 | `rtl/alloc/packer.sv` | 48 | 48 | 100.0 |
@@ -33,7 +33,7 @@ Total: 3831 of 3946 lines, 97.1 % (met).
 | `rtl/common/reset_sync.sv` | 3 | 3 | 100.0 |
 | `rtl/common/sdp_ram.sv` | 8 | 8 | 100.0 |
 | `rtl/common/secded_dec.sv` | 12 | 12 | 100.0 |
-| `rtl/common/secded_enc.sv` | 11 | 11 | 100.0 |
+| `rtl/common/secded_enc.sv` | 16 | 16 | 100.0 |
 | `rtl/common/sync_bit.sv` | 3 | 3 | 100.0 |
 | `rtl/common/tdp_ram.sv` | 12 | 8 | 66.7 |
 | `rtl/ctrl/ctrl_block.sv` | 140 | 123 | 87.9 |
@@ -48,7 +48,7 @@ Total: 3831 of 3946 lines, 97.1 % (met).
 | `rtl/top/olt_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_top.sv` | 1 | 1 | 100.0 |
 | `rtl/top/port_slice.sv` | 48 | 48 | 100.0 |
-| total | 3946 | 3831 | 97.1 |
+| total | 3976 | 3861 | 97.1 |
 
 These sources hold only continuous assignments, instances, types and constant functions, where Verilator places no line points: `rtl/common/olt_pkg.sv`, `rtl/top/link_io.sv`, `rtl/top/olt_io.sv`.
 

@@ -433,3 +433,43 @@ the mend of S2) had given seed 1 79.07 MHz. The placement uses 71,336
 TRELLIS_COMB (85.3 %), and its picture for seed 1 is
 `pnr_7368572_seed1_placement.png`. The shortest gearing transfer has 0.36 ns
 of route beyond the clock skew, on seeds 3 and 4.
+
+## Sign-off of 5d0933c
+
+`make release JOBS=12 RELEASE_FLAGS=--keep-going` ran on a clean clone of
+5d0933c (reads ahead at weights 1 and 2, the hold past four on rings of one
+or two, the visit end up to 16 queued on a ring of two, the kept spend, the
+split write-back code and the SECDED overall parity from the data,
+`runs/pair_rate.md`) with an empty build folder, in 3,019 s. A first start on
+836650e stopped at lint, on the unused data bits of the split codes, and
+5d0933c adds only the lint waiver.
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 13 | |
+| unit | pass | 412 | 11 suites, grant 80 of 80; known misses `same_strict`, `shares-window2`, `shares-window8-2` and `walk-16-1` |
+| synth | pass | 350 | 52,965 LUT4, 5,706 CCU2C, 31,339 flip-flops, 208 DP16KD |
+| tb | pass | 788 | 53 passed, 0 failed, `joiners_w1_backlog` as its known miss |
+| hold-demo | pass | 1 | |
+| ooc-grant | pass | 74 | 103.53 MHz of 100 on seed 1 |
+| rates | pass | 488 | rate16, rate1000, backlog1 40.00 M/s on every port, drain 40.37 |
+| shaping-rates | fail | 623 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1; shape_mix 39.97 to 40.00 M/s, the other three pass |
+| coverage | pass | 1,172 | 3,861 of 3,976 lines, 97.1 % |
+| fourstate | pass | 1,028 | 0 unknown samples over 40 us |
+| pnr-seeds | pass | 1,541 | all four seeds meet every clock |
+| bitstream | pass | 2 | seed 1 packs |
+| netlist-runs | pass | 2,208 | 13 scenarios pass with the RTL's counts, stats fails only in its 106 allowed racing reads; 40 left out |
+
+| Seed | `alloc_clk` MHz | Worst slice path | Link clocks MHz | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 79.10 | port 1, the free list's `starving_fetch` (12.64 ns) | 171.91 to 187.90 | 0 | 2,973 arcs, 26 crossings, 0 failures |
+| 2 | 80.22 | port 0, S3 entry (12.47 ns) | 183.12 to 194.89 | 0 | same |
+| 3 | 75.11 | port 0, S3 entry (13.31 ns) | 177.49 to 189.61 | 0 | same |
+| 4 | 76.71 | outside the slices, a channel time base (13.04 ns) | 181.72 to 193.12 | 0 | same |
+
+Seed 3 meets `alloc_clk` with 0.02 ns left. The placement uses 72,377
+TRELLIS_COMB (86.5 %), and its picture for seed 1 is
+`pnr_5d0933c_seed1_placement.png`. The shortest gearing transfer has 0.13 ns
+of route beyond the clock skew, on seed 3. The clean-clone CI of 5d0933c
+passed all seven stages in 955 s beside this run, with 16 of 16 planted
+faults caught.

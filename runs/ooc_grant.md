@@ -89,3 +89,39 @@ the lookup. The same stage on the merged tree, ad04e0e:
 
 Seed 1 stays above the 94.48 MHz that was listed before the mends, and both
 seeds miss the 100 MHz target.
+
+## Reads ahead at weight 2, the hold on short rings and the kept spend
+
+The rate mends of `runs/pair_rate.md` (Backlogs beside other traffic) add
+terms to S2's outcome and S3's read limit. The first form of them dropped the
+unit to 91.04 MHz on seed 1, 91.02 on seed 2 and 96.45 on seed 3, against
+97.55, 94.36 and 94.10 on d7edc0b. The worst paths moved between three
+families from seed to seed: the S3 write data into the dequeue table's
+overall check bit, the S1 sum behind the entry map, and S2's grant into the
+round counts. Two steps took the write data path apart, and each keeps the
+written word bit for bit.
+
+- The check bits of the written entry are the code of the entry with its node
+  fields cleared, XOR the code of the node fields alone. The fields are formed
+  for each grant count and for a kept entry, each is encoded, and the grant
+  count picks the share last. An assertion compares the result with the whole
+  entry's code in every simulated cycle, and a planted pick that ignores a kept
+  entry fires it in the grant unit's `ecc` and `flush` cases.
+- The SECDED overall parity is formed from the data bits that it covers an
+  odd number of times, instead of from the Hamming bits and the data. A check
+  of 20,000 random 97-bit words found no difference, and 10,051 with a planted
+  wrong mask. The common unit suite's encoder and decoder cases pass.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| d7edc0b | 97.55 (release) | 94.36 | 94.10 |
+| first form | 91.04 | 91.02 | 96.45 |
+| final limits, write data split | 96.77 | 91.17 | 98.06 |
+| RTL of 836650e, overall parity from the data | 103.53 | 94.09 | 87.63 |
+
+On 836650e's RTL seed 2 is limited by S2's grant into the cache take, 10.63
+ns with 8.05 ns in routes, and seed 3 by the S1 sum behind the entry map,
+10.05 ns past its 1.83 ns first route from `s1_llid`. The spread between seeds
+is as wide as any step above, so only seed 1, the stage's seed, is claimed.
+With `--placer static`, which the full flow uses, seed 1 gives 97.69 MHz on
+d7edc0b and 98.06 MHz with the write data split.

@@ -367,3 +367,105 @@ The reviewer also saw four backlogged LLIDs at weight 1 beside joiners get
 suite, and once, with a diagnostic copy of the bench that stalls the channels
 for long spells, a calendar link word reported corrected with no bit flipped,
 which was not followed up.
+
+# Backlogs beside other traffic, weight 2 and joiners
+
+Three mixes still held a port below 40 M/s on d7edc0b, each shown by a
+top-level case written from the specification by someone other than the
+author of the fix. Four or five backlogged LLIDs of 110- to 130-byte frames at
+the reset weight got 37.45 to 39.15 M/s. A backlog beside a lightly loaded
+LLID on a ring of two grew unless the two shared the arrivals half and half.
+Four LLIDs at weight 1 beside short-lived LLIDs got 39.52 to 40.08 M/s.
+
+## Causes and fixes
+
+At the reset weight of 64 quanta a visit holds four frames of 17 to 19
+quanta. Its third frame was read only after its first offer, so a visit
+took about four offers, as at weight 1 before the reads ahead. The wait-read
+keep and the fetch pass now cover weights 1 and 2. A weight of 3 holds at
+least six frames of any length that the channels carry at 40 M/s, and six
+frames in four or five offers need only 33 M of the 56 M offers/s.
+
+Beside a lightly loaded LLID a backlogged one was offered about every other
+cycle, and with four descriptors held and seven cycles from a grant to its
+replacement it was granted about 0.41 descriptors a cycle. On a ring of one
+or two an unshaped LLID with more than six queued now fills its context's four
+entries past a full cache. The chase picks that limit from the cache flags,
+so the late read limit keeps its four values. A single backlogged LLID goes
+from 41.61 to 48.17 M/s (`backlog1`). With half the arrivals for an LLID at
+weight 1,023 beside one at weight 1, the heavy LLID's visits also had to end
+whenever its reads lagged, so the visit end on a ring of two now acts with up
+to 16 queued.
+
+Beside joiners the weight-1 LLIDs lost their reads ahead, because a spending
+offer rotated its LLID and the fetch pass did not always reach it before its
+next visit. A spending offer of weight 1 or 2 now keeps its slot when the
+queue holds no LLID of the current round and its renewed deficit is above
+zero, and its next visit's reads start at once.
+
+## Review
+
+A first form of these changes held six on rings of up to three, ended visits
+with up to 16 queued on rings of up to three and kept every spend of weight 1
+or 2. A reviewer with no part in them showed rounds that ended only through
+the upset restart, a pass behind a kept spend rotating out with three
+descriptors, and lost shares on a ring of three (*Design review*, T1 to T6).
+A per-cycle trace showed two causes of the restarts. A kept spend that had
+non-positive renewed deficit, or a shaped one, or the last of its round, held
+reads that its next visit could not take. An LLID that read six on a ring of
+three held more than its cache when a join took the ring past the slots. The
+final form keeps the spend only for an unshaped LLID, not the last of its
+round, with a renewed deficit above zero, counts a kept spend as a pass that
+may have read past the cache, holds six only on rings of one or two with more
+than six queued, and ends visits beyond four queued only on a ring of two.
+
+## Grant unit
+
+Seed 1 unless given, d7edc0b against the RTL of 836650e, the bench of
+836650e on both.
+
+| Case | d7edc0b | 836650e |
+|---|---|---|
+| catchup-64-share20, seeds 1 and 2 | 39.52 and 39.23 M/s, fall -35 and -61 | 46.15 and 45.94 M/s, fall 491 and 474 |
+| catchup-64-share20-w1, seeds 1 and 2 | 37.71 and 37.42 M/s, fall -185 and -207 | 43.71 and 43.75 M/s, fall 296 and 299 |
+| catchup-64-1023-1, seeds 1 and 2 | 35.45 and 35.24 M/s, fall -361 and -381 | 42.90 and 42.17 M/s, fall 230 and 174 |
+| pair-4-2-2-120 | 37.72 M/s | 43.40 M/s |
+| pair-5-2-2-120 | 38.43 M/s | 43.40 M/s |
+| pair-4-2-2-110 | 38.95 M/s | 45.97 M/s |
+| pair-4-1-1-joiners, rounds checked | 40.00 M/s, 0 restarts | 40.53 M/s, 0 restarts |
+| backlog1 | 41.61 M/s | 48.17 M/s |
+| shares-window2 (ring of two, held to 4) | 0.888 | 0.894 |
+| shares-window8-2 (ring of two, held to 8) | 1.002 | 0.714, a listed miss |
+| shares-window8-3 (ring of three, held to 8) | 1.000 | 1.000 |
+
+The grant suite passes 80 of 80 on the RTL of 836650e, with `shares-window2`,
+`shares-window8-2` and `walk-16-1` as its listed misses, and `make unit`
+passes 11 of 11 suites.
+
+A sweep over rings of two to four with joiners, weights 1 and 2, frames of 64
+and 120 bytes and seeds 1 to 8, with the rounds checked, restarts in 8 of 144
+runs, all with 120-byte frames (0 of 144 on d7edc0b). A limit of the hold by
+the number of head-sized frames that the weight covers cut the sweep to 5 of
+144 but dropped catchup-64-1023-1 on seed 2 to a fall of 74, so it was left
+out. On that variant, taking the reads ahead at weight 2 out again stopped
+the restarts of all five runs, and taking the kept spend out stopped three. At weight 1 with 100-byte frames and joiners, 6 and 8 LLIDs get
+38.70 to 39.58 M/s on seeds 1, 2, 3 and 15, against 39.36 to 40.39 on
+d7edc0b.
+
+## Timing
+
+Out of context the grant unit fell to 91.04 MHz on seed 1 with the first
+form, and the split of the dequeue table's write-back code by grant count and
+the SECDED overall parity formed from the data alone brought it to 103.53 MHz
+(`runs/ooc_grant.md`). The full design with the first form missed `alloc_clk`
+on all four seeds at 71.01 to 74.06 MHz, and with the final limits but the
+old overall parity on seeds 1 and 4 (72.85 and 74.35 MHz). Port 3's worst
+path ran each time from its slice reset copy, placed 50 columns away, through
+enqueue's accept into the free list. On the RTL of 836650e all four seeds
+meet it (79.10, 80.22, 75.11 and 76.71 MHz in a run before the sign-off).
+
+## Not checked
+
+The Murphi models carry none of these changes. No directed test fills three
+contexts with reads ahead at weight 2, and a ring of three with a lightly
+loaded LLID beside a backlogged one was not run.
