@@ -161,8 +161,8 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 5d0933c: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
-| CI within twenty minutes | clean-clone CI of 5d0933c passed all seven stages in 955 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 53 passed with `joiners_w1_backlog` as its known miss, synthesis and the planted faults side by side |
-| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of 5d0933c: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone CI of fd43d89 (the RTL of 5d0933c) passed all seven stages in 590 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 53 passed with `joiners_w1_backlog` as its known miss, synthesis and the planted faults side by side; on 5d0933c, beside a release run, in 955 s |
+| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of fd43d89: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
 ## Known issues
 
