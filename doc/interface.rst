@@ -487,6 +487,14 @@ scrub read is taken.
        weight takes effect at the LLID's next join, rejoin or renewal.
      - fixed
      - *Scheduler*
+   * - A rotation, a join and a release at the ring tail in one cycle
+     - The tail takes two of them a cycle, in that order. A rotation that
+       finds no room stays in its offer slot and is offered again, and a
+       release that finds no room waits in the calendar. No LLID leaves the
+       ring or appears on it twice, so every descriptor is still granted once
+       and in order within its LLID.
+     - fixed
+     - *Scheduler*
    * - An enqueue and a grant on one LLID
      - The grant side counts the arrival at this offer or at the next one, as
        given below. Either way the descriptor is granted once and in order.

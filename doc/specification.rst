@@ -472,6 +472,18 @@ spent or it waits for the next round (unless it keeps its slot, `Chase`_),
 leaves when it drains or parks, and joins the tail again when the calendar
 releases it, so it is on the ring at most once.
 
+The tail takes up to two entries a cycle, in the order rotation, join,
+release. They enter a stage of four registers, which passes one entry a cycle
+on to the ring's block RAM, or straight to the front of the queue when the
+RAM holds nothing and the front has a free place. A join is always taken. A
+rotation is taken only when the stage has room for it and one more entry
+after that cycle's move, and otherwise the LLID stays in its offer slot, in
+its new round, and is offered again. A release that meets a join goes
+behind it only in a cycle without a rotation in which the stage has that
+room, and otherwise waits in the calendar. A burst of joins at line rate
+while backlogged LLIDs rotate fills the stage (top-level scenario
+``join_bursts``).
+
 The weight table is read in the cycle in which the offer is chosen, one cycle
 before S0. A weight write to the offered LLID in that same cycle is forwarded
 to the offer, so the offer uses the new weight, and a write in any later cycle

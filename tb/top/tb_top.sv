@@ -326,6 +326,7 @@ module tb_top;
   `include "tb_ecc.svh"
   `include "tb_nodes.svh"
   `include "tb_backlog.svh"
+  `include "tb_ring.svh"
 `endif
   `include "tb_weights.svh"
   `include "tb_shape_probe.svh"

@@ -65,6 +65,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | level4_110_130 | 40 M/s of 110- to 130-byte frames over four LLIDs at the reset weight, each frame's LLID and length at random | delivered at least 98 % of offered over 800 us after 200 us, no drop, and at most 94 more descriptors waiting at the end of that window than at its start |
 | joiners_w1_backlog | as backlog4_120 with 64-byte frames and the four LLIDs at weight 1, and the first four frames of every run of 26 sent two each to one of eight pairs of short-lived LLIDs at the reset weight, alternating, the pairs in turn | as backlog4_120 |
 | joiners_w1_level | the arrivals of joiners_w1_backlog without the backlog | as level4_110_130, at most 122 more waiting |
+| join_bursts | 12 frames of 1,500 bytes for each of 32 LLIDs per port at line rate, then 20 bursts 4 us apart of 96 single 64-byte frames at line rate, each to the next of 800 other LLIDs, every weight at reset | model clean, no drop, and on every port at least 10 cycles in which two entries want the last place of the ring tail's stage |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
 | idle | single descriptors of random LLID and size, 4 us apart on each port | every latency under 1 us |
@@ -87,6 +88,20 @@ The bounds of the weight1 scenarios take the terms of rate2 for each LLID, with 
 The backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count the backlog as backlog2_64 does, and the same fall of 100 over the window applies to the sum over the backlogged LLIDs. The bench looks at each backlogged LLID on every allocator cycle of the window and fails if one has nothing queued. In the joiner traffic a run of 26 frames lasts 650 ns, so each pair's turn comes every 5.2 us, and its two LLIDs drain and leave the ring in between and join again at their next turn.
 
 The bounds of level4_110_130 and joiners_w1_level take the same terms. At the reset weight a visit of 64 quanta holds at most four frames of 110 bytes (17 quanta each), so four LLIDs give 16 + 30 + 8 + 16 + 8 + 4 x 4 = 94. In joiners_w1_level the four LLIDs at weight 1 give the 90 of weight1_4, and each of the 16 short-lived LLIDs adds at most the two descriptors of its turn, which cover its cache and its visit, so the bound is 90 + 32 = 122. Over the 800 us window a port that delivers 98 % of 40 M/s falls behind by 640 descriptors, so the waiting count is again the tighter check.
+
+join_bursts fills the ring tail (*Specification*, Scheduler). At the reset
+weight of 64 quanta a 1,500-byte frame of 190 quanta takes three visits, so
+the 32 backlogged LLIDs rotate at the offers that spend their deficit or find
+them waiting for the next round, while each burst joins up to 96 LLIDs at
+0.57 a cycle. The stage in front of the ring's block RAM passes on one entry
+a cycle, so it fills, and the bench counts the cycles in which two of a ready
+rotation, a join and a release want its last place. A tail that took both
+would overwrite a queued entry, so that one LLID left the ring with
+descriptors queued and another was offered twice. The queue's assertion stops
+the run at the first such cycle, and with assertions off the reference model
+reports the descriptors that never leave and records for LLIDs with nothing
+waiting (`runs/ring_tail.md`). None of these LLIDs is shaped, so no release
+meets a full tail here.
 
 scrub_link shows whether an uncorrectable link word on a free list can put a queued node back into use. Zeros written back would be a valid link to node 0, so the upset goes on the list that does not hold node 0, and node 0 would then be handed out once through the upset node and again from its own place. The scenario stops at the first node handed out twice, because the lists hand out queued nodes from then on, and it raises the simulator's error limit in the cycle before that reuse, so that the store's own assertion does not end the run before its summary while every earlier assertion still stops it. On the current design the scrub writes the word back as a link to node 0, and nodes 0, 9 and 1 are handed out again within 2.1 us of held traffic (`port 0: node 0 handed out while it is queued`), so it runs as a known miss.
 
@@ -118,6 +133,7 @@ scrub_link shows whether an uncorrectable link word on a free list can put a que
 | an offer that reads the weight table in the cycle of a weight write uses the new weight | `s2_weight` of the grant pipeline |
 | bins of dual grants by the third update in flight, at least 100 on each port | see *Forced collisions* |
 | no bad record block while none is expected, and no ECC alarm | record receiver, `alarm_ecc` |
+| two entries want the last place of the ring tail's stage in at least 10 cycles on each port, in join_bursts | `stage_left` of each scheduler's queue, the outcome being resolved, the join and release requests |
 
 Latency runs from the last bit of a descriptor block to the last bit of its record at the pins.
 
