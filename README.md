@@ -17,7 +17,7 @@ bash .ci/run        # installs packages, then runs: make ci
 
 `make ci` (`flow/ci.sh`) lints the RTL with Verilator and slang, checks the pin
 constraints and flow settings, runs every unit testbench and the reference
-model's own tests, runs the top-level testbench on its 54 CI scenarios,
+model's own tests, runs the top-level testbench on its 55 CI scenarios,
 synthesizes the whole design, packs it for the device, and plants the faults
 drawn in `flow/faults/faults.tsv`, each of which must be caught. A scenario
 listed in `tb/top/known_misses.tsv` still runs, and its failure is printed as a
@@ -127,6 +127,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | Free count plus the queued descriptors equal 4,096 every cycle | descriptor assertion and node ownership check in `port_slice` in every scenario, shape_flush included with LLIDs parked |
 | Both channels forced onto one LLID with each kind of third update in flight, at least 100 of each on every port | scenarios collide01, collide23, collide_flush01, collide_flush23, collide_scrub and, for shaped LLIDs with parks, releases and profile writes, collide_shape (21,294 and 20,757 dual grants on ports 0 and 1); every outcome channel 0 first |
 | A weight write meeting an offer of its LLID has a defined outcome | the weight table forwards the write (grant unit `weight`, 969 collisions; collide01 and collide23 check every offer that reads a weight in its write cycle) |
+| A rotation, a join or a release that meets a full ring tail waits, and no LLID is lost from the ring or offered twice | scenario join_bursts in the clean-clone CI of e2454bb: 52 to 54 cycles a port in which two entries want the last place of the tail's stage, model clean, 9,216 of 9,216 delivered. The tail's room test made one place too generous is stopped by the queue's assertion at 24.6 us, and with assertions off it leaves 7,108 of 9,216 descriptors undelivered and records for LLIDs with nothing waiting (`runs/ring_tail.md`) |
 | Forwarded clocks at plus and minus 100 ppm | scenario drift (time base within 1 quantum); time base unit test over 10 ms |
 | Every drop and flush notice resolves to exactly one descriptor, at any spacing of losses | scenario relapse_worst loses port 0's lock again 0 to 500 ns after each flush notice (24 rounds up to 2.3 us in `make notices`), no drop notice and the oldest flush notice 12 descriptors (254 ns) back; on release 1.0 it failed with 27 ambiguous notices up to 578 descriptors old; scenario relapse, no drop notice, smallest margin 940 quanta (`runs/notices.md`, design review row P5) |
 | Receive lanes sampled with the device's fixed delay for a centred clock | DELAYG in ECLK_CENTERED mode ahead of each of the 16 IDDRX2F, packed by nextpnr as 11 taps (`doc/interface.rst`, Descriptor links) |
@@ -161,14 +162,15 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 5d0933c: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
-| CI within twenty minutes | clean-clone CI of fd43d89 (the RTL of 5d0933c) passed all seven stages in 590 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 53 passed with `joiners_w1_backlog` as its known miss, synthesis and the planted faults side by side; on 5d0933c, beside a release run, in 955 s |
-| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of fd43d89: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone CI of e2454bb (the RTL of 5d0933c) passed all seven stages in 803 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11, the top-level CI set 54 passed with `joiners_w1_backlog` as its known miss (799 s, join_bursts among them), synthesis and the planted faults side by side; fd43d89, before join_bursts, in 590 s |
+| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CI of e2454bb: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
 ## Known issues
 
 | Issue | Reason or state |
 |---|---|
 | Stages of the 5d0933c sign-off that failed | shaping-rates on LATE_RESTAMPS (below), a target that release 1.1 already missed. Every other stage passed (`runs/defects_1_1.md`, Sign-off of 5d0933c). |
+| No scenario brings a release to a full ring tail | join_bursts fills the tail's stage with rotations and joins only, since none of its LLIDs is shaped, and no other CI scenario filled the stage in a probe run on 97f520b. The rule that holds a release back there is therefore not exercised (`runs/ring_tail.md`). |
 | A corrupted ring entry changes one LLID's round | The scheduler ring has no check bits. An upset round bit makes the round counts disagree with the entries until a whole turn of the ring passes without a current-round offer, when the rounds restart and the LLID is served a round early or late (`ringflip`, 27 to 30 cycles without a grant). An upset LLID field loses that LLID until its next JOIN, as before the rounds. |
 | An LLID that joins while others wait for the next round waits for that round | A JOIN, REJOIN or RELEASE takes the next round when an LLID already waits for it, so its first grant can wait up to one round. If every waiting LLID drains or parks in the few cycles before the last LLID of the round spends, a JOIN can take the current round and leave that LLID waiting, holding one descriptor in its chase context until its next offer. |
 | The MAC cannot learn the channel-time offset after a reset | After a board reset or an allocator reset the time base starts again from zero at an instant the MAC cannot see, and no register or block carries it (*Interface*, Descriptor links). |
@@ -202,7 +204,7 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | The grant-pipeline model has no merge slots or read limits | On two threads the model already needs 304 s of its 300 s limit, so neither was added. With the weighted rounds, grant_pipe and grant_park pass only on four threads. The model run record says what the model does not check, and the replay of its traces against the RTL runs merge slots under its checks. |
 | Hold of the gearing transfers bounded by routed delay only | nextpnr has no timing arcs on the IOLOGIC cells. The summary checks that each SCLK is divided from the gearing cell's own ECLK and that each fabric transfer has more routed delay than clock skew, but the IOLOGIC setup and hold times are not modelled (`runs/hold.md`). On 5d0933c the shortest transfer has 0.13 ns of route beyond the skew, on seed 3, on 7368572 it had 0.36 ns, and on release 1.1 it had 0.13 ns, on seed 1. |
 | nextpnr 0.11.1 mirrors the delay between related clocks | `make hold-demo` shows a false hold violation on a late launch clock and none on a late capture clock. The design has no related clocks, and the timing summary fails a route that has any. |
-| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. scrub_link walks the free lists and follows the store inside the slice, and weights, node_rate, board_reset and link_status_stop reach into the slices or were not tried on the netlist. The backlog2, backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count grants at the statistics unit's inputs, and the three weight1 scenarios, level4_110_130 and joiners_w1_level were not tried on the netlist. The netlist-runs stage of 5d0933c therefore ran 14 scenarios and left out 40. The four-state run covers reset with idle links only. |
+| Netlist runs leave out some checks | The free-plus-queued and dual-grant probes do not survive synthesis, and the collide, relapse, pool_full and ecc scenarios and the nine shaping scenarios reach into the slices, so a netlist run leaves them out. The resets and long_resets scenarios cannot force resets inside the netlist, relapse_worst is not built on the netlist bench and was not tried there, and stats fails on the netlist only in its racing reads, which need probes that synthesis removes. clockstop skips its held records on the netlist. scrub_link walks the free lists and follows the store inside the slice, and weights, node_rate, board_reset and link_status_stop reach into the slices or were not tried on the netlist. The backlog2, backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count grants at the statistics unit's inputs, and the three weight1 scenarios, level4_110_130 and joiners_w1_level were not tried on the netlist. The netlist-runs stage of 5d0933c therefore ran 14 scenarios and left out 40. join_bursts, added later, is left out too, because it counts the meetings at the ring tail inside the slices. The four-state run covers reset with idle links only. |
 | Full-length runs of most scenarios not made | The release ran the four 40 M/s scenarios (`make rates`) and the five shaping scenarios (`make shaping-rates`) at full length; the other scenarios ran at CI length only. |
 | Interface budgets rest on assumed figures | Receive keeps 0.263 ns a side and transmit 0.223 ns a side, QSPI 7.0 ns of setup to the device and 2.0 ns to the host (`doc/interface.rst`, Electrical and timing budgets). The MAC, board and host figures are assumed, the device's centred receive window is published for 800 Mb/s and assumed at 600 Mb/s, the transmit edge clock's skew between the clock bank and the lane bank (0.100 ns) has neither a published nor a tool figure, and the `ref_clk` jitter limit is not entered. The receive sampling point is not measured. |
 | The DELAYG model is a pass-through | `sim/ecp5/DELAYG.v` has no delay, like the clock models, and accepts only ECLK_CENTERED with `DEL_VALUE` "DELAY0" (its refusals are tested in the top unit suite). Synthesis writes a numeric default `DEL_VALUE` of 0 that nextpnr would pack as 0 taps, which is why the RTL gives the string form. |

@@ -13,7 +13,7 @@ tb/top/run.sh --long rate1000    # full-length run for a release
 tb/top/run.sh --list             # print the CI set
 ```
 
-The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, and joiners_w1_level at 2.3 ms and about 75 s. The CI set of 54 scenarios took 588 s in the clean-clone CI of fd43d89 on 15 cores, beside the other CI stages. The simulated-time limit of collide_flush and ecc is three times the default.
+The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, and joiners_w1_level at 2.3 ms and about 75 s. The CI set of 55 scenarios took 799 s in the clean-clone CI of e2454bb on 15 cores, beside the other CI stages, and join_bursts about 56 s of it. The simulated-time limit of collide_flush and ecc is three times the default.
 
 | Variable | Default | Use |
 |---|---|---|
