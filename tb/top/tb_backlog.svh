@@ -144,10 +144,20 @@ task automatic scenario_weight1(input int llids, input int size_min, input int s
   drain(300.0);
 endtask
 
-// LLIDs of the arrival mixes below, the short-lived ones from index 4
+// LLIDs of the arrival mixes below, the short-lived ones right after the
+// others
+localparam int MIX_LLIDS = 32;
+
 function automatic int mix_llid(input int port, input int index);
-  return 620 + 32 * port + index;
+  return 620 + MIX_LLIDS * port + index;
 endfunction
+
+// Fail a mix whose short-lived pairs would reach the next port's LLIDs
+task automatic check_mix_range(input int llids, input int joiner_pairs);
+  if (llids + 2 * joiner_pairs > MIX_LLIDS)
+    fail($sformatf("%0d llids and %0d short-lived pairs need more than the %0d llids of a port's mix",
+                   llids, joiner_pairs, MIX_LLIDS));
+endtask
 
 // Descriptors queued over a run of a port's mix LLIDs
 function automatic longint mix_queued(input int port, input int first, input int count);
@@ -186,6 +196,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
 
   mix_first = first;
   mix_count = count;
+  check_mix_range(llids, joiner_pairs);
   for (int p = 0; p < 4; p++) set_port_enable(p, 1'b0);
   for (int p = 0; p < 4; p++) begin
     frame.length = size;
@@ -207,7 +218,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
     set_traffic(p, 40.0, mix_llid(p, 0), llids, size, size);
     traffic[p].llid_random = 1'b1;
     traffic[p].first_share = first_share;
-    traffic[p].joiner_base = mix_llid(p, 4);
+    traffic[p].joiner_base = mix_llid(p, llids);
     traffic[p].joiner_pairs = joiner_pairs;
     backlog_watchers++;
     fork
@@ -274,14 +285,14 @@ task automatic scenario_backlog_many(input int llids, input int size, input stri
   run_backlog_mix(0, llids, llids, size, 0.0, 0, 1'b1, label);
 endtask
 
-// Backlogs of four LLIDs at weight 1 while short-lived LLIDs join and leave
-task automatic scenario_joiners_backlog(input string label);
+// Backlogs of LLIDs at weight 1 while short-lived LLIDs join and leave
+task automatic scenario_joiners_backlog(input int llids, input int size, input string label);
   for (int p = 0; p < 4; p++)
-    for (int i = 0; i < 4; i++) set_weight(p, mix_llid(p, i), MIN_WEIGHT);
-  run_backlog_mix(0, 4, 4, 64, 0.0, 8, 1'b1, label);
+    for (int i = 0; i < llids; i++) set_weight(p, mix_llid(p, i), MIN_WEIGHT);
+  run_backlog_mix(0, llids, llids, size, 0.0, 8, 1'b1, label);
 endtask
 
-// Growth bound of the joiner mix: the weight-1 terms of four LLIDs, and for
+// Growth bound of the joiner mix: the weight-1 terms of its LLIDs, and for
 // each short-lived LLID the two descriptors of its turn, which cover its
 // cache and its visit
 function automatic int joiner_growth_bound(input int llids, input int size_min, input int pairs);
@@ -297,6 +308,7 @@ task automatic scenario_level(input int llids, input int size_min, input int siz
   int  bound;
   real window_us;
 
+  check_mix_range(llids, joiner_pairs);
   for (int p = 0; p < 4; p++) begin
     if (joiner_pairs > 0)
       for (int i = 0; i < llids; i++) set_weight(p, mix_llid(p, i), MIN_WEIGHT);
@@ -304,7 +316,7 @@ task automatic scenario_level(input int llids, input int size_min, input int siz
   for (int p = 0; p < 4; p++) begin
     set_traffic(p, 40.0, mix_llid(p, 0), llids, size_min, size_max);
     traffic[p].llid_random = 1'b1;
-    traffic[p].joiner_base = mix_llid(p, 4);
+    traffic[p].joiner_base = mix_llid(p, llids);
     traffic[p].joiner_pairs = joiner_pairs;
   end
   run_for(200.0, label);

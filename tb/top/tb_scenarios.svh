@@ -631,7 +631,7 @@ task automatic run_scenario();
     "backlog5_120": scenario_backlog_many(5, 120, "backlog5_120");
     "backlog4_110": scenario_backlog_many(4, 110, "backlog4_110");
     "level4_110_130": scenario_level(4, 110, 130, 0, "level4_110_130");
-    "joiners_w1_backlog": scenario_joiners_backlog("joiners_w1_backlog");
+    "joiners_w1_backlog": scenario_joiners_backlog(4, 64, "joiners_w1_backlog");
     "joiners_w1_level": scenario_level(4, 64, 64, 8, "joiners_w1_level");
     "join_bursts": scenario_join_bursts();
 `endif
