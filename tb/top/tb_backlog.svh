@@ -174,17 +174,59 @@ function automatic longint mix_least(input int port, input int first, input int 
   return least;
 endfunction
 
-// Keep the least queued of any backlogged LLID on every allocator cycle
+// Keep the least queued of any backlogged LLID and the most queued of each
+// lightly loaded one on every allocator cycle
 bit     mix_watch [4];
 int     mix_first;
 int     mix_count;
+int     mix_llids;
 longint mix_least_seen [4];
+longint mix_most_seen [4][MIX_LLIDS];
+
+function automatic bit mix_light(input int index);
+  return index < mix_first || index >= mix_first + mix_count;
+endfunction
 
 for (genvar p = 0; p < 4; p++) begin : g_mix_watch
-  always @(posedge dut.g_port[p].u_slice.alloc_clk)
+  always @(posedge dut.g_port[p].u_slice.alloc_clk) begin
     if (mix_watch[p] && mix_least(p, mix_first, mix_count) < mix_least_seen[p])
       mix_least_seen[p] = mix_least(p, mix_first, mix_count);
+    if (mix_watch[p])
+      for (int i = 0; i < mix_llids; i++)
+        if (mix_light(i) && llid_queued(p, mix_llid(p, i)) > mix_most_seen[p][i])
+          mix_most_seen[p][i] = llid_queued(p, mix_llid(p, i));
+  end
 end
+
+// Print the most queued of each lightly loaded LLID of a port's mix
+task automatic report_light(input int port);
+  string line;
+  string separator;
+  line = "";
+  separator = "";
+  for (int i = 0; i < mix_llids; i++)
+    if (mix_light(i)) begin
+      line = {line, separator, $sformatf("llid %0d at most %0d", mix_llid(port, i),
+                                         mix_most_seen[port][i])};
+      separator = ", ";
+    end
+  if (line != "")
+    $display("[%t] port %0d lightly loaded llids queued over the window: %s", $realtime, port,
+             line);
+endtask
+
+// Report progress until the backlog windows close
+task automatic report_windows(input string label);
+  fork
+    begin
+      automatic string text = label;
+      while (backlog_watchers != 0) begin
+        #10us;
+        if (backlog_watchers != 0) progress(text);
+      end
+    end
+  join_none
+endtask
 
 // Queue 1,500 descriptors over the backlogged LLIDs in turn with every port
 // held, then enable each port into 40 M/s of its arrival mix and watch the
@@ -196,6 +238,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
 
   mix_first = first;
   mix_count = count;
+  mix_llids = llids;
   check_mix_range(llids, joiner_pairs);
   for (int p = 0; p < 4; p++) set_port_enable(p, 1'b0);
   for (int p = 0; p < 4; p++) begin
@@ -236,6 +279,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
         sent_first = ref_stat(port, STAT_SENT);
         backlog_first = mix_queued(port, first, count);
         mix_least_seen[port] = mix_least(port, first, count);
+        for (int i = 0; i < llids; i++) mix_most_seen[port][i] = llid_queued(port, mix_llid(port, i));
         mix_watch[port] = 1'b1;
         #(BACKLOG_WINDOW_US * 1.0e6);
         mix_watch[port] = 1'b0;
@@ -247,6 +291,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
                  $realtime, port, BACKLOG_WINDOW_US, sent_rate, granted_rate,
                  mix_llid(port, first), mix_llid(port, first + count - 1), backlog_first,
                  backlog_last, backlog_first - backlog_last, mix_least_seen[port]);
+        report_light(port);
         if (sent_rate < 0.98 * 40.0)
           fail($sformatf("port %0d: sent only %0.2f M/s of 40", port, sent_rate));
         if (need_surplus && granted_rate <= 40.0)
@@ -263,6 +308,7 @@ task automatic run_backlog_mix(input int first, input int count, input int llids
       end
     join_none
   end
+  report_windows(label);
   wait (backlog_watchers == 0);
   progress(label);
   drain(300.0);
