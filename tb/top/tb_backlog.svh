@@ -331,6 +331,18 @@ task automatic scenario_backlog_many(input int llids, input int size, input stri
   run_backlog_mix(0, llids, llids, size, 0.0, 0, 1'b1, label);
 endtask
 
+// A backlog of LLID b at weight 1 beside two lightly loaded LLIDs at weight
+// 1,023, on a ring of three. b takes half of the arrivals and the others a
+// quarter each.
+task automatic scenario_backlog_three(input string label);
+  for (int p = 0; p < 4; p++) begin
+    set_weight(p, mix_llid(p, 0), MIN_WEIGHT);
+    set_weight(p, mix_llid(p, 1), 1023);
+    set_weight(p, mix_llid(p, 2), 1023);
+  end
+  run_backlog_mix(0, 1, 3, 64, 0.5, 0, 1'b0, label);
+endtask
+
 // Backlogs of LLIDs at weight 1 while short-lived LLIDs join and leave
 task automatic scenario_joiners_backlog(input int llids, input int size, input string label);
   for (int p = 0; p < 4; p++)

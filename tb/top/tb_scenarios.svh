@@ -633,6 +633,7 @@ task automatic run_scenario();
     "level4_110_130": scenario_level(4, 110, 130, 0, "level4_110_130");
     "joiners_w1_backlog": scenario_joiners_backlog(4, 64, "joiners_w1_backlog");
     "joiners_w1_level": scenario_level(4, 64, 64, 8, "joiners_w1_level");
+    "backlog3_1023_1": scenario_backlog_three("backlog3_1023_1");
     "join_bursts": scenario_join_bursts();
 `endif
     "weights":  scenario_weights();
