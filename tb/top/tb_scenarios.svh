@@ -634,6 +634,11 @@ task automatic run_scenario();
     "joiners_w1_backlog": scenario_joiners_backlog(4, 64, "joiners_w1_backlog");
     "joiners_w1_level": scenario_level(4, 64, 64, 8, "joiners_w1_level");
     "backlog3_1023_1": scenario_backlog_three("backlog3_1023_1");
+    "joiners_w1_100_6_level": scenario_level(6, 100, 100, 8, "joiners_w1_100_6_level");
+    "joiners_w1_100_8_level": scenario_level(8, 100, 100, 8, "joiners_w1_100_8_level");
+    "joiners_w1_100_6_backlog": scenario_joiners_backlog(6, 100, "joiners_w1_100_6_backlog");
+    "joiners_w1_100_8_backlog": scenario_joiners_backlog(8, 100, "joiners_w1_100_8_backlog");
+    "joiners_w1_64_8_backlog": scenario_joiners_backlog(8, 64, "joiners_w1_64_8_backlog");
     "join_bursts": scenario_join_bursts();
 `endif
     "weights":  scenario_weights();
