@@ -11,7 +11,7 @@ ci_set=(smoke stalls errors resets long_resets drift collide01 collide23 collide
         backlog_share backlog_share_w1 backlog_share_1023_1 backlog4_120 backlog5_120 backlog4_110
         level4_110_130 joiners_w1_backlog joiners_w1_level join_bursts backlog3_1023_1
         joiners_w1_100_6_level joiners_w1_100_8_level joiners_w1_100_6_backlog
-        joiners_w1_100_8_backlog joiners_w1_64_8_backlog)
+        joiners_w1_100_8_backlog joiners_w1_64_8_backlog standing16_w1)
 long=0
 scenarios=()
 for arg in "$@"; do

@@ -144,6 +144,61 @@ task automatic scenario_weight1(input int llids, input int size_min, input int s
   drain(300.0);
 endtask
 
+// Most waiting that this traffic held before the reads ahead at weight 2 and the kept spend
+localparam int STANDING_PEAK_MAX = 265;
+
+// Keep the most waiting descriptors of each port on every allocator cycle
+bit standing_watch [4];
+int standing_peak [4];
+
+for (genvar p = 0; p < 4; p++) begin : g_standing_watch
+  always @(posedge dut.g_port[p].u_slice.alloc_clk)
+    if (standing_watch[p] && ref_pending(p) > standing_peak[p]) standing_peak[p] = ref_pending(p);
+end
+
+// Random traffic over LLIDs at weight 1 at 40 M/s, with the rate, the growth
+// and the most waiting descriptors taken over a long window
+task automatic scenario_standing(input int llids, input int size_min, input int size_max,
+                                 input string label);
+  int  waiting_before [4];
+  int  growth;
+  int  bound;
+  real window_us;
+
+  for (int p = 0; p < 4; p++) begin
+    for (int l = 0; l < llids; l++) set_weight(p, 700 + 20 * p + l, MIN_WEIGHT);
+    set_traffic(p, 40.0, 700 + 20 * p, llids, size_min, size_max);
+    traffic[p].llid_random = 1'b1;
+  end
+  run_for(200.0, label);
+
+  // Measure and watch the most waiting on every cycle
+  bound = growth_bound(llids, size_min, 32 * MIN_WEIGHT);
+  window_us = long_run ? 8000.0 : 800.0;
+  for (int p = 0; p < 4; p++) begin
+    waiting_before[p] = ref_pending(p);
+    standing_peak[p] = ref_pending(p);
+    standing_watch[p] = 1'b1;
+  end
+  measure_rates(0.0, window_us, label);
+
+  // Check the growth and the most waiting
+  for (int p = 0; p < 4; p++) begin
+    standing_watch[p] = 1'b0;
+    growth = ref_pending(p) - waiting_before[p];
+    $display("[%t] port %0d waiting %0d at the start of the window, %0d at its end and at most %0d, limits %0d of growth and %0d at most",
+             $realtime, p, waiting_before[p], ref_pending(p), standing_peak[p], bound,
+             STANDING_PEAK_MAX);
+    if (growth > bound)
+      fail($sformatf("port %0d: waiting descriptors grew by %0d over %0.0f us, limit %0d", p,
+                     growth, window_us, bound));
+    if (standing_peak[p] > STANDING_PEAK_MAX)
+      fail($sformatf("port %0d: %0d descriptors waiting at most over %0.0f us, limit %0d", p,
+                     standing_peak[p], window_us, STANDING_PEAK_MAX));
+  end
+  drain(300.0);
+endtask
+
 // LLIDs of the arrival mixes below, the short-lived ones right after the
 // others
 localparam int MIX_LLIDS = 32;

@@ -639,6 +639,7 @@ task automatic run_scenario();
     "joiners_w1_100_6_backlog": scenario_joiners_backlog(6, 100, "joiners_w1_100_6_backlog");
     "joiners_w1_100_8_backlog": scenario_joiners_backlog(8, 100, "joiners_w1_100_8_backlog");
     "joiners_w1_64_8_backlog": scenario_joiners_backlog(8, 64, "joiners_w1_64_8_backlog");
+    "standing16_w1": scenario_standing(16, 40, 100, "standing16_w1");
     "join_bursts": scenario_join_bursts();
 `endif
     "weights":  scenario_weights();

@@ -71,6 +71,7 @@ Every scenario ends by stopping traffic and waiting until each descriptor has le
 | joiners_w1_100_6_backlog | as joiners_w1_backlog with 100-byte frames and six LLIDs at weight 1 | as backlog4_120 |
 | joiners_w1_100_8_backlog | as joiners_w1_100_6_backlog over eight LLIDs | as backlog4_120 |
 | joiners_w1_64_8_backlog | as joiners_w1_backlog over eight LLIDs | as backlog4_120 |
+| standing16_w1 | the traffic of weight1_16 | delivered at least 98 % of offered over 800 us after 200 us, no drop, at most 166 more waiting at the end of that window than at its start, and never more than 265 waiting in it |
 | join_bursts | 12 frames of 1,500 bytes for each of 32 LLIDs per port at line rate, then 20 bursts 4 us apart of 96 single 64-byte frames at line rate, each to the next of 800 other LLIDs, every weight at reset | model clean, no drop, and on every port at least 10 cycles in which two entries want the last place of the ring tail's stage |
 | drain | 200 frames of 1,500 bytes at line rate, then 64-byte frames at 40 M/s | no drop, model clean, backlog peak logged |
 | fill25 | 25 M/s of 190-byte frames over 64 LLIDs | as rate16 |
@@ -96,6 +97,8 @@ The backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count the
 The bounds of level4_110_130 and joiners_w1_level take the same terms. At the reset weight a visit of 64 quanta holds at most four frames of 110 bytes (17 quanta each), so four LLIDs give 16 + 30 + 8 + 16 + 8 + 4 x 4 = 94. In joiners_w1_level the four LLIDs at weight 1 give the 90 of weight1_4, and each of the 16 short-lived LLIDs adds at most the two descriptors of its turn, which cover its cache and its visit, so the bound is 90 + 32 = 122. Over the 800 us window a port that delivers 98 % of 40 M/s falls behind by 640 descriptors, so the waiting count is again the tighter check.
 
 In every joiner mix the short-lived pairs take the 16 LLIDs right after the LLIDs at weight 1, within the 32 that each port's mixes use. A 100-byte frame takes 15 quanta, so a visit at weight 1 holds three frames, and six LLIDs at weight 1 give a bound of 100 + 32 = 132, eight give 110 + 32 = 142. backlog3_1023_1 also reports the most that a1 and a2 each held queued over the window, which it does not check.
+
+standing16_w1 follows the waiting count on every allocator cycle of its 800 us window. Its limit of 265 is the standing queue that this traffic held before the reads ahead at weight 2 and the kept spend, the most over six draws, so a port that holds more has let the queue stand higher than the design once did. The growth check of weight1_16 cannot see this, because the queue stands at its level at both ends of the window.
 
 join_bursts fills the ring tail (*Specification*, Scheduler). At the reset
 weight of 64 quanta a 1,500-byte frame of 190 quanta takes three visits, so
