@@ -96,7 +96,7 @@ The backlog_share, backlog4, backlog5 and joiners_w1_backlog scenarios count the
 
 The bounds of level4_110_130 and joiners_w1_level take the same terms. At the reset weight a visit of 64 quanta holds at most four frames of 110 bytes (17 quanta each), so four LLIDs give 16 + 30 + 8 + 16 + 8 + 4 x 4 = 94. In joiners_w1_level the four LLIDs at weight 1 give the 90 of weight1_4, and each of the 16 short-lived LLIDs adds at most the two descriptors of its turn, which cover its cache and its visit, so the bound is 90 + 32 = 122. Over the 800 us window a port that delivers 98 % of 40 M/s falls behind by 640 descriptors, so the waiting count is again the tighter check.
 
-In every joiner mix the short-lived pairs take the 16 LLIDs right after the LLIDs at weight 1, within the 32 that each port's mixes use. A 100-byte frame takes 15 quanta, so a visit at weight 1 holds three frames, and six LLIDs at weight 1 give a bound of 100 + 32 = 132, eight give 110 + 32 = 142. backlog3_1023_1 also reports the most that a1 and a2 each held queued over the window, which it does not check.
+In every joiner mix the short-lived pairs take the 16 LLIDs right after the LLIDs at weight 1, within the 32 that each port's mixes use. A 100-byte frame takes 15 quanta, so a visit at weight 1 holds three frames, and six LLIDs at weight 1 give a bound of 100 + 32 = 132, eight give 110 + 32 = 142. In the joiner backlogs every other arrival goes to a backlogged LLID and none of them runs dry, so the seed only changes which queue an arrival joins, and seeds 1 to 3 give the same granted rate and fall. backlog3_1023_1 also reports the most that a1 and a2 each held queued over the window, which it does not check.
 
 standing16_w1 follows the waiting count on every allocator cycle of its 800 us window. Its limit of 265 is the standing queue that this traffic held before the reads ahead at weight 2 and the kept spend, the most over six draws, so a port that holds more has let the queue stand higher than the design once did. The growth check of weight1_16 cannot see this, because the queue stands at its level at both ends of the window.
 
