@@ -178,12 +178,12 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A stale coverage reason | The `free_list` row of `flow/coverage_reasons.tsv` matches no line of the file, before and after the free-list change. |
 | Crossing rows name flops as synthesis names them | The held and reset rows of `flow/crossings.tsv` match their target registers by the names that synthesis gives the flops, and some flops carry a nearby net's name. A renamed flop shows as an unlisted crossing, which fails the check, as on de26cfe. The QSPI answer row also names the RTL line of its register, which holds when the flop is renamed; the other rows do not yet. |
 | Free-list reads yield to the chase | The lists read port B only when the chase does not, so one node a cycle holds only while port B is free, which was not measured at the top level with grants running. While the lists read every cycle, the scrub's store reads take their forced slot every 32 cycles. |
-| An LLID with a short queue gets less than its weighted share on a ring of two | On a ring of one to three LLIDs an offer that finds nothing cached ends the visit while another LLID waits, with up to 16 queued on a ring of two and up to 4 on a ring of three, which is what lets a backlog beside a lightly loaded LLID fall. An LLID whose own arrivals keep its queue that short looks the same, and beside a backlogged LLID at weight 1 it gets 0.894 of its rate alone at weight 1,023 held to 4 waiting (`shares-window2`) and 0.714 held to 8 on a ring of two (`shares-window8-2`), which was 1.002 on d7edc0b. Both run as known misses (*Design review*, S1 and T4; *Specification*, Scheduler). Held to 8 on a ring of three the share holds (`shares-window8-3`), and LLIDs with longer queues share by their weights. |
-| Sixteen LLIDs at the minimum weight hold a standing queue | With 40 M/s of 40- to 100-byte frames drawn at random over 16 LLIDs at weight 1, the port keeps 40 M/s and its queue level, but the grant unit case `walk-16-1` sees up to 442 descriptors waiting over 300,000 cycles against its bound of 136 in the unit stage of 5d0933c (293 on 7368572, 239 on 526ae78). The case runs as a known miss, and the top-level `weight1_16` stays within its bound of 166. |
+| An LLID with a short queue gets less than its weighted share on a ring of two | On a ring of one to three LLIDs an offer that finds nothing cached ends the visit while another LLID waits, with up to 16 queued on a ring of two and up to 4 on a ring of three, which is what lets a backlog beside a lightly loaded LLID fall. An LLID whose own arrivals keep its queue that short looks the same, and beside a backlogged LLID at weight 1 it gets 0.894 of its rate alone at weight 1,023 held to 4 waiting (`shares-window2`) and 0.714 held to 8 on a ring of two (`shares-window8-2`), which was 1.002 on d7edc0b. Both run as known misses (*Design review*, S1 and T4; *Specification*, Scheduler). Held to 8 on a ring of three the share holds (`shares-window8-3`), and LLIDs with longer queues share by their weights. On a ring of three, a backlog at weight 1 beside two LLIDs at weight 1,023 that take a quarter of the arrivals each grows instead of falling, and the two hold at most 7 to 10 queued (`backlog3_1023_1`, 37.71 to 38.31 M/s granted and growth of 134 to 181 over 80 us on seeds 1 to 3, a known miss). |
+| Sixteen LLIDs at the minimum weight hold a standing queue | With 40 M/s of 40- to 100-byte frames drawn at random over 16 LLIDs at weight 1, the port keeps 40 M/s and its queue level, but the grant unit case `walk-16-1` sees up to 442 descriptors waiting over 300,000 cycles against its bound of 136 in the unit stage of 5d0933c (293 on 7368572, 239 on 526ae78). The case runs as a known miss, and the top-level `weight1_16` stays within its bound of 166. The top-level `standing16_w1` follows the waiting count on every cycle of an 800 us window and sees at most 202 to 346 on seeds 1 to 3, against the 265 that this traffic held before the reads ahead at weight 2 and the kept spend, so it runs as a known miss. |
 | Reads ahead at weights 1 and 2 rest on an argument | Requests that read ahead hold at most three of the four chase contexts, a queued LLID of the current round is fetched at most two pops before its slot, and a spend keeps its slot with reads ahead only while no LLID of the current round is queued, so a context read ahead is taken before a whole turn of the ring. No directed test fills three contexts with reads ahead while an LLID of the current round needs the fourth, nor fetches at weight 2. When a channel is closed right after a fetch, a spent LLID can keep its slot holding more than its cache, and if all three slots end up so, only the round restart frees them. A fetch pass can delay a merge slot, and a restamp borrowing it, by up to four cycles. |
-| Four LLIDs at weight 1 beside short-lived LLIDs work off a backlog slowly | `joiners_w1_backlog` in the tb stage of 5d0933c grants 40.21 to 40.65 M/s and the backlog falls by 18 to 52 over 80 us, more than 40 M/s and falling, but short of the fall of 100 that the scenario asks, so it runs as a known miss (39.52 to 40.08 M/s and -37 to +6 on d7edc0b). `joiners_w1_level` stays within its bound (growth of 45 to 88 against 122 over 800 us) while delivering 39.89 to 39.94 M/s. Each short-lived LLID takes about three offers for its two frames, one of them its JOIN's offer into the next round (`runs/pair_rate.md`). |
+| Four LLIDs at weight 1 beside short-lived LLIDs work off a backlog slowly | `joiners_w1_backlog` in the tb stage of 5d0933c grants 40.21 to 40.65 M/s and the backlog falls by 18 to 52 over 80 us, more than 40 M/s and falling, but short of the fall of 100 that the scenario asks, so it runs as a known miss (39.52 to 40.08 M/s and -37 to +6 on d7edc0b). `joiners_w1_level` stays within its bound (growth of 45 to 88 against 122 over 800 us) while delivering 39.89 to 39.94 M/s. Each short-lived LLID takes about three offers for its two frames, one of them its JOIN's offer into the next round (`runs/pair_rate.md`). With eight such LLIDs (`joiners_w1_64_8_backlog`) the port grants 39.95 to 41.00 M/s and the backlog moves from a growth of 4 to a fall of 81, also a known miss. |
 | Rounds restart beside joiners with 120-byte frames | A grant unit sweep over rings of two to four with joiners, weights 1 and 2, frames of 64 and 120 bytes and seeds 1 to 8 restarts the rounds without an upset in 8 of 144 runs on the RTL of 5d0933c, all with 120-byte frames, against none on d7edc0b. Taking the reads ahead at weight 2 out again stopped the restarts in a variant. Each restart costs about (ring count + 3) x 5 / 3 cycles and moves an LLID one round (*Design review*, T1). |
-| Weight 1 with 100-byte frames beside joiners | Six and eight LLIDs at weight 1 with 100-byte frames beside short-lived LLIDs get 38.70 to 39.58 M/s in the grant unit on seeds 1, 2, 3 and 15, against 39.36 to 40.39 on d7edc0b. No target names this mix (*Design review*, T5). |
+| Weight 1 with 100-byte frames beside joiners | Six and eight LLIDs at weight 1 with 100-byte frames beside short-lived LLIDs get 38.70 to 39.58 M/s in the grant unit on seeds 1, 2, 3 and 15, against 39.36 to 40.39 on d7edc0b. No target names this mix (*Design review*, T5). At the top level six and eight such LLIDs deliver 39.12 to 39.77 M/s while the waiting count grows by 187 to 704 over 800 us, against bounds of 132 and 142 (`joiners_w1_100_6_level`, `joiners_w1_100_8_level`), and with a backlog they are granted 38.84 to 40.05 M/s while the backlog moves from a growth of 94 to a fall of 5 (`joiners_w1_100_6_backlog`, `joiners_w1_100_8_backlog`), on seeds 1 to 3. All four run as known misses. |
 | The scrub moves more grants | With the last LLID of a round offered in every cycle the chase has no slack, and the scrub unit case `same` moves 637 of 157,819 grants, the latest by 8 cycles, against 36 by 5 before. The case passes at 1 in 200 by 16 cycles, and release 1.1's bound of 1 in 1,000 by 8 stays in as the known miss `same_strict`. |
 | `alloc_clk` margin | On 5d0933c the committed seed 1 meets `alloc_clk` with 0.69 ns left (79.10 MHz), seeds 2 and 4 with 0.87 and 0.30 ns (80.22 and 76.71 MHz), and seed 3 with 0.02 ns (75.11 MHz, port 0's S3 entry). With the old SECDED overall parity, seeds 1 and 4 missed at 72.85 and 74.35 MHz, port 3 on a path from its slice reset copy, placed 50 columns from the enqueue logic it feeds (`runs/pair_rate.md`). On release 1.1 seeds 2 and 4 missed by 0.72 and 0.39 ns (`runs/release_1_1.md`). |
 | `rx_clk_l` on seed 2 of release 1.1 | The descriptor FIFO converts the read pointer it receives from gray code in a chain of five LUTs, because ABC maps every path against the one delay target that suits `alloc_clk`. Seed 2 placed the chain in two columns 10 apart and reached 138.12 MHz of 150. The other seeds reach 178.76 to 187.37 MHz. Not changed. |
