@@ -560,9 +560,10 @@ waits for the next one. Each ring entry carries the parity of its round, and
 the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
 round to the offers in flight behind it.
 
-On a ring of one to three LLIDs, an offer of the current round that finds
-nothing cached and a deficit above zero, while another LLID waits for the
-next round, ends the visit if no more than 16 descriptors are queued on a
+On a ring of one to three LLIDs, an offer of the current round with a
+deficit above zero that leaves nothing cached, either because it grants the
+last cached descriptor or because it finds none, ends the visit while another
+LLID waits for the next round, if no more than 16 descriptors are queued on a
 ring of two, or no more than four on a ring of three. The
 LLID enters the next round with its deficit set to the weight, as after a
 join. Its reads go on while the waiting LLIDs take their visits, so its next
@@ -571,8 +572,12 @@ they arrive and hold the waiting LLIDs back meanwhile, or until its own
 arrivals had spent its deficit. Beside a backlogged LLID the port would then
 grant at the rate of the lightly loaded LLID's reads for much of the time,
 and the backlog would fall more slowly than beside no LLID at all, or not
-at all (grant unit cases ``catchup-64-share20``, ``catchup-64-share20-w1``
-and ``catchup-64-1023-1``). An LLID with a longer queue never has its visit
+at all (grant unit cases ``catchup-64-share20``, ``catchup-64-share20-w1``,
+``catchup-64-1023-1`` and, with two lightly loaded LLIDs on a ring of three,
+``catchup-64-1023-1-3``). Ending the visit only at an offer that finds nothing
+cached cost each visit an offer that granted nothing, and on a ring of three,
+where two such visits must end before the backlogged LLID's next one, the
+backlog then grew at 40 M/s. An LLID with a longer queue never has its visit
 shortened, so the weights set the shares of backlogged LLIDs. An LLID whose
 queue stays within the limit, though, is sent to the next round whenever its
 reads lag, and the LLIDs waiting there take their visits in between, so
@@ -591,7 +596,12 @@ two LLIDs. When one is left, the scheduler offers only that LLID, in every
 cycle, as it does an LLID alone on the ring, and the port grants at the rate
 of a single backlogged LLID (`Chase`_). It does so while the grant pipeline
 counts one LLID in the current round, a slot holds an LLID of that round, and
-no slot holds a JOIN, REJOIN or RELEASE, whose round is not yet known. The
+no slot holds a JOIN, REJOIN or RELEASE, whose round is not yet known. On a
+ring that fits in the slots it also needs the last offer of that slot to have
+found more than four descriptors queued. A lightly loaded last LLID ends its
+visit as soon as its cache is empty, and the offers that the scheduler had
+already chosen for it in the three cycles before would grant nothing while
+the waiting LLIDs hold descriptors. The
 pipeline's round and count reach the scheduler from registers, and the
 scheduler registers its decision, so the decision starts a cycle late. The
 advance that ends the round stops it at once, so that the LLIDs of the new
@@ -663,9 +673,9 @@ Chase
 Descriptors beyond the two cached ones are fetched by the chase engine. A
 request names the LLID, the first node (the known next node, or the link of the
 last node, or the shadow table's tail when exactly one descriptor is uncached)
-and up to four nodes. The engine has four read contexts. Each serves one LLID at
+and up to four nodes. The engine has five read contexts. Each serves one LLID at
 a time and holds up to four returned descriptors, so the return buffer has
-sixteen entries. The engine reads one node a cycle on port B, corrects its link
+twenty entries. The engine reads one node a cycle on port B, corrects its link
 and uses it as the next read address in the following cycle. A context whose
 read has just returned keeps the port for its next read, and the other contexts
 take turns.
@@ -827,11 +837,17 @@ reads ahead in three places.
   a whole turn of the ring.
 
 Requests that read ahead in these three ways never hold more than three of the
-four contexts. The write-back stage drops such a request once three busy
+five contexts. The write-back stage drops such a request once three busy
 contexts were last sized by one, counting the credit registered in that
 cycle. An LLID that reads ahead cannot free its context before its visit, and
-four such contexts would leave the LLIDs that grant with none, so the round
-would not end.
+contexts held that way would otherwise leave the LLIDs that grant with none,
+so the round would not end. Two contexts are therefore always left to the
+LLIDs of the current round, the short-lived LLIDs that join and leave, and the
+refills of spent LLIDs. With four contexts and three held ahead, those
+requests met a busy engine so often that LLIDs at weight 1 reached their
+visits with nothing cached, and six or eight LLIDs at weight 1 with 100-byte
+frames beside short-lived LLIDs were granted about 39 M/s (grant unit cases
+``pair-6-1-1-joiners-100`` and ``pair-8-1-1-joiners-100``).
 
 A shaped LLID is limited by its bucket after the offer as well, and the lower
 of the two limits applies. An unshaped LLID has no bucket limit.
@@ -858,7 +874,7 @@ the earlier offers asked for therefore fits in its cache, and the offer that
 parks it starts no read of its own. Its context then empties after one merge
 slot, as for a spent LLID.
 
-The context of a parked LLID is held for at most 18 cycles after the park,
+The context of a parked LLID is held for at most 19 cycles after the park,
 plus the cycles lost to other work. Cycle 0 is the park's write-back, in which the PARKED
 outcome goes to the scheduler. The last request for the LLID came from an
 earlier offer, at cycle -1 at the latest (an LLID alone on the ring). At most
@@ -885,19 +901,19 @@ a link-only read of the holder and two descriptor reads.
      - 7
    * - Scheduler held, after four cycles of waiting
      - 11
-   * - Merge slot injected, after the other three contexts take theirs
-     - 14
+   * - Merge slot injected, after the other four contexts take theirs
+     - 15
    * - Merge slot in S3, descriptors taken
-     - 18
-   * - Context free
      - 19
+   * - Context free
+     - 20
 
 A cycle is lost, and every later step moves by one, when the context has a
 read due and port B serves another context or the free list, when port B
 holds a read for a second cycle, or when the scheduler is held for merges and
 the free cycle goes to a scrub, a host read-back or a view hold. A parking
 offer that started reads would move the allocation to cycle 1 and the bound to
-19 cycles, and those reads would wait behind the other contexts as well.
+20 cycles, and those reads would wait behind the other contexts as well.
 
 Because the reads run ahead of the grants, a single backlogged LLID is granted on
 consecutive cycles at up to two frames a cycle until the buffer runs dry, and

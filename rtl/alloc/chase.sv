@@ -64,6 +64,18 @@ module chase
   typedef logic [CONTEXT_W-1:0]  index_t;
   typedef logic [POSITION_W-1:0] position_t;
 
+  // Step around the contexts, whose count need not be a power of two
+  function automatic index_t after(input index_t origin, input int step);
+    int sum;
+    sum = int'(origin) + step;
+    return index_t'(sum >= CONTEXTS ? sum - CONTEXTS : sum);
+  endfunction
+
+  function automatic index_t distance(input index_t origin, input index_t target);
+    return index_t'(target >= origin ? int'(target) - int'(origin)
+                                     : int'(target) + CONTEXTS - int'(origin));
+  endfunction
+
   // Context state
   logic              bound          [CONTEXTS];
   logic [LLID_W-1:0] owner          [CONTEXTS];
@@ -151,7 +163,7 @@ module chase
     start_index = '0;
     for (int step = CONTEXTS - 1; step >= 0; step--) begin
       index_t k;
-      k = read_turn + index_t'(step);
+      k = after(read_turn, step);
       if (ready[k]) begin
         start       = 1'b1;
         start_index = k;
@@ -171,7 +183,7 @@ module chase
     for (int k = 0; k < CONTEXTS; k++) begin
       start_hot[k] = ready[k];
       for (int m = 0; m < CONTEXTS; m++) begin
-        if (ready[m] && index_t'(m) - read_turn < index_t'(k) - read_turn) start_hot[k] = 1'b0;
+        if (ready[m] && distance(read_turn, index_t'(m)) < distance(read_turn, index_t'(k))) start_hot[k] = 1'b0;
       end
     end
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -459,7 +471,7 @@ module chase
       merge_pick[t]  = '0;
       for (int step = CONTEXTS - 1; step >= 0; step--) begin
         index_t k;
-        k = merge_turn + index_t'(step);
+        k = after(merge_turn, step);
         if (eligible[t][k]) begin
           merge_found[t] = 1'b1;
           merge_pick[t]  = k;
@@ -477,7 +489,7 @@ module chase
       for (int s = 0; s < MERGE_STAGES; s++) merge_flight_valid[s] <= 1'b0;
     end else begin
       merge_valid <= merge_found[merge_taken_now];
-      if (merge_found[merge_taken_now]) merge_turn <= merge_pick[merge_taken_now] + 1'b1;
+      if (merge_found[merge_taken_now]) merge_turn <= after(merge_pick[merge_taken_now], 1);
       merge_flight_valid[0] <= merge_taken_now;
       for (int s = 1; s < MERGE_STAGES; s++) merge_flight_valid[s] <= merge_flight_valid[s-1];
     end
@@ -628,7 +640,7 @@ module chase
       allocated_last <= 1'b0;
     end else begin
       allocated_last <= allocate;
-      if (rd_gnt && start && !chain) read_turn <= start_index + 1'b1;
+      if (rd_gnt && start && !chain) read_turn <= after(start_index, 1);
 
       for (int k = 0; k < CONTEXTS; k++) begin
         logic       taken;

@@ -30,6 +30,7 @@ module grant_pipe
   output outcome_e            outcome,
   output logic                outcome_round,
   output logic                outcome_short_visit,
+  output logic                outcome_backlog,
   output logic                current_round,
   output logic                current_single,
   output logic                round_advance,
@@ -313,7 +314,7 @@ module grant_pipe
   // A cycle without an offer carries a merge slot when the chase asks for
   // one, or a fetch pass. Neither grants or reports an outcome, so the
   // scheduler never sees them.
-  localparam int CONTEXTS  = 4;
+  localparam int CONTEXTS  = 5;
   localparam int CONTEXT_W = $clog2(CONTEXTS);
 
   logic              s0_take;
@@ -1786,19 +1787,23 @@ module grant_pipe
     return add3(reduced[2*WIDE_W-1:WIDE_W], reduced[WIDE_W-1:0], d, carry_in);
   endfunction
 
-  // End the visit of an LLID on a short ring that has nothing cached, while
+  // End the visit of an LLID on a short ring once it has nothing cached, while
   // another LLID waits for the next round, with at most 16 queued on a ring
-  // of two and at most 4 on a ring of three. It enters the next round at its
-  // weight, and its reads go on while the waiting LLIDs take their visits.
-  // Kept in the round, it would hold them back while its reads lag, or until
-  // its own arrivals had spent its deficit. A longer backlog keeps the visit,
-  // so the weights set the shares.
+  // of two and at most 4 on a ring of three. The visit ends at the offer that
+  // grants its last cached descriptor, or at one that finds none. It enters
+  // the next round at its weight, and its reads go on while the waiting LLIDs
+  // take their visits. Kept in the round, it would hold them back while its
+  // reads lag, or until its own arrivals had spent its deficit. A longer
+  // backlog keeps the visit, so the weights set the shares.
   (* keep *) logic renew_allowed;
+  logic            visit_short;
   logic            visit_over;
+  logic            visit_emptied [3];
 
-  assign visit_over = s2_offer && s2_few && renew_allowed && !none_waiting && !head_valid
-                      && deficit_positive && (s2_ahead ? (s2_pair ? ahead_queued_short : ahead_read_ahead)
-                                                       : (s2_pair ? raw_queued_short : raw_read_ahead));
+  assign visit_short = s2_offer && s2_few && renew_allowed && !none_waiting && deficit_positive
+                       && (s2_ahead ? (s2_pair ? ahead_queued_short : ahead_read_ahead)
+                                    : (s2_pair ? raw_queued_short : raw_read_ahead));
+  assign visit_over  = visit_short && !head_valid;
 
   logic [DEFICIT_W-1:0] less_pair;
   logic [DEFICIT_W-1:0] topped_less_head;
@@ -1839,7 +1844,8 @@ module grant_pipe
     head_renewed = add3(wide_deficit, wide_weight, ~wide_head, 1'b0);
     pair_renewed = add4(wide_deficit, wide_weight, ~wide_head, ~wide_second, 1'b1);
 
-    positive_by = '{deficit_positive && !visit_over, deficit_covers, !pair_left[WIDE_W-1]};
+    positive_by = '{deficit_positive && !visit_over, deficit_covers && !visit_emptied[1],
+                   !pair_left[WIDE_W-1] && !visit_emptied[2]};
     queued_by   = '{queued_0, queued_1, queued_2};
     after_positive = positive_by[granted];
 
@@ -1851,13 +1857,13 @@ module grant_pipe
       end
       2'd1: begin
         deficit_after    = less_head;
-        deficit_renewed  = topped_less_head;
-        renewed_positive = !head_renewed[WIDE_W-1];
+        deficit_renewed  = visit_emptied[1] ? s2_weight : topped_less_head;
+        renewed_positive = visit_emptied[1] || !head_renewed[WIDE_W-1];
       end
       default: begin
         deficit_after    = less_pair;
-        deficit_renewed  = topped_less_pair;
-        renewed_positive = !pair_renewed[WIDE_W-1];
+        deficit_renewed  = visit_emptied[2] ? s2_weight : topped_less_pair;
+        renewed_positive = visit_emptied[2] || !pair_renewed[WIDE_W-1];
       end
     endcase
 
@@ -1983,6 +1989,12 @@ module grant_pipe
     cache_after[0] = refill(head_slot, second_slot, may_take, cache_start);
     cache_after[1] = refill(second_slot, '0, may_take, cache_start);
     cache_after[2] = refill('0, '0, may_take, cache_start);
+  end
+
+  // S2: find the visit ended by each grant count
+  always_comb begin
+    visit_emptied[0] = visit_over;
+    for (int k = 1; k < 3; k++) visit_emptied[k] = visit_short && !cache_after[k].head.valid;
   end
 
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was.
@@ -2301,6 +2313,7 @@ module grant_pipe
     outcome         <= outcome_next;
     outcome_round   <= round_after;
     outcome_short_visit <= s2_weight <= DEFICIT_W'(64);
+    outcome_backlog <= !queued_read;
     s3_round        <= round_after;
     drain_llid      <= s2_llid;
     drain_cnt       <= entry_next.deq_cnt;

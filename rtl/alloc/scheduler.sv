@@ -28,6 +28,7 @@ module scheduler
   input  outcome_e            outcome,
   input  logic                outcome_round,
   input  logic                outcome_short_visit,
+  input  logic                outcome_backlog,
 
   output logic                offer_next,
   output logic [LLID_W-1:0]   offer_next_llid,
@@ -202,15 +203,33 @@ module scheduler
     end
   end
 
+  // Mark the slots whose last offer found more queued than a read ahead
+  logic slot_backlog [SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst || flushing || !slot_valid[i])
+        slot_backlog[i] <= 1'b1;
+      else if (resolving && resolved_slot == SLOT_W'(i))
+        slot_backlog[i] <= outcome_backlog;
+    end
+  end
+
   // Find the last LLID of the current round
   // A slot holds it when the pipeline counts one LLID in the current round
   // and the slot's round is that round. A join, rejoin or release in any slot
   // has no round yet and may join the current one, so it clears the flags.
   // The flags are registered and one cycle old, except that an advance
   // clears them at once. A stale flag costs at most a wasted re-offer, which
-  // the pipeline's forwarding handles.
+  // the pipeline's forwarding handles. On a ring that fits in the slots only
+  // an LLID whose last offer found a backlog is offered alone. A lightly
+  // loaded one ends its visit once its cache is empty, and the offers already
+  // chosen for it in the three cycles before would be lost to the others.
   logic solo [SLOTS];
   logic solo_any;
+  logic short_ring;
+
+  assign short_ring = ring_count <= (LLID_W + 1)'(SLOTS);
 
   always_ff @(posedge clk) begin
     logic keep;
@@ -223,7 +242,8 @@ module scheduler
     end
     any = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      last    = keep && slot_valid[i] && slot_round[i] == current_round;
+      last    = keep && slot_valid[i] && slot_round[i] == current_round
+                && (slot_backlog[i] || !short_ring);
       solo[i] <= last;
       any     = any || last;
     end

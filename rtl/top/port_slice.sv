@@ -445,6 +445,7 @@ module port_slice
   outcome_e          outcome;
   logic              outcome_round;
   logic              outcome_short_visit;
+  logic              outcome_backlog;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
@@ -479,6 +480,7 @@ module port_slice
     .outcome        (outcome),
     .outcome_round  (outcome_round),
     .outcome_short_visit (outcome_short_visit),
+    .outcome_backlog (outcome_backlog),
     .weight         (weight),
     .weight_wr_en   (weight_wr_en),
     .weight_wr_llid (weight_wr_llid),
@@ -562,6 +564,7 @@ module port_slice
     .outcome          (outcome),
     .outcome_round    (outcome_round),
     .outcome_short_visit (outcome_short_visit),
+    .outcome_backlog (outcome_backlog),
     .current_round    (current_round),
     .current_single   (current_single),
     .round_advance    (round_advance),

@@ -49,6 +49,10 @@ tb_files=(tb/top/tb_pkg.sv tb/top/mac_clock.sv tb/top/desc_tx.sv tb/top/record_r
           tb/top/qspi_host.sv tb/top/tb_top.sv)
 
 echo "tb: building with ${#dut_files[@]} design files into $out/obj"
+
+# Start from an empty object folder, since the compile below picks the
+# generated files by name and would take stale ones from an earlier build
+rm -rf "$out/obj"
 start=$SECONDS
 read -r -a extra_flags <<< "${TB_VFLAGS:-}"
 build_jobs=${TB_BUILD_JOBS:-$(nproc)}

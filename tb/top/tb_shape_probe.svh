@@ -16,10 +16,10 @@
 `define SHAPE_CHASE(p)           `SHAPE_SLICE(p).u_grant.u_chase
 `endif
 
-localparam int CHASE_CONTEXTS   = 4;
-// A parked LLID's context must be free 18 cycles after the park, plus one
+localparam int CHASE_CONTEXTS   = 5;
+// A parked LLID's context must be free 19 cycles after the park, plus one
 // cycle for each cycle that its reads or its held merge slot lose to other work
-localparam int CONTEXT_BOUND    = 18;
+localparam int CONTEXT_BOUND    = 19;
 
 longint probe_parks [4];
 longint probe_releases [4];

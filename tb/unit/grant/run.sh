@@ -156,6 +156,10 @@ run_scenario catchup-64-share20-w1 PASS +size=64 +share=20 +backlogged_weight=1
 # arrivals
 run_scenario catchup-64-1023-1 PASS +size=64 +backlogged_weight=1 +light_weight=1023
 
+# The same with two lightly loaded LLIDs at 1,023 sharing that half, a ring of
+# three
+run_scenario catchup-64-1023-1-3 PASS +size=64 +backlogged_weight=1 +light_weight=1023 +lights=2
+
 # Four or five LLIDs at the reset weight with frames of 110 and 120 bytes,
 # whose visits hold four frames, read the third ahead as at weight 1
 run_scenario pair-4-2-2-120 PASS +llids=4 +heavy=2 +light=2 +size_min=120 +size_max=120
@@ -169,6 +173,11 @@ run_scenario pair-4-1-1-joiners PASS +llids=4 +heavy=1 +light=1 +joiners=8
 # The same with the rounds checked, so that the kept spend at weight 1 must
 # leave every round to end by itself
 run_scenario pair-4-1-1-joiners-rounds PASS +llids=4 +heavy=1 +light=1 +joiners=8 +rounds_checked
+
+# Six and eight LLIDs at weight 1 with 100-byte frames beside short-lived
+# LLIDs, whose visits hold three frames each
+run_scenario pair-6-1-1-joiners-100 PASS +llids=6 +heavy=1 +light=1 +joiners=8 +size_min=100 +size_max=100
+run_scenario pair-8-1-1-joiners-100 PASS +llids=8 +heavy=1 +light=1 +joiners=8 +size_min=100 +size_max=100
 
 # Rings of two and three outgrown by joiners at weights 1 and 2 with 64- and
 # 120-byte frames, and shape-rounds on another seed: the rounds must end
@@ -186,8 +195,8 @@ run_scenario walk-2 PASS +llids=2 +size_min=40 +size_max=100
 run_scenario walk-2-64 PASS +llids=2 +size_min=64 +size_max=64
 run_scenario walk-3 PASS +llids=3 +size_min=40 +size_max=100
 
-# Known miss: sixteen LLIDs at the minimum weight hold over 200 waiting
-# descriptors, the same shortfall as pair-4-1-1
+# Known miss: sixteen LLIDs at the minimum weight hold more waiting
+# descriptors than the bound
 run_scenario walk-16-1 FAIL +llids=16 +weight=1 +size_min=40 +size_max=100
 
 run_scenario walk-16-2 PASS +llids=16 +size_min=40 +size_max=100

@@ -42,6 +42,7 @@ module tb_grant;
   logic              round_advance;
   logic              outcome_round;
   logic              outcome_short_visit;
+  logic              outcome_backlog;
   logic              outcome_valid;
   logic [LLID_W-1:0] outcome_llid;
   outcome_e          outcome;
@@ -161,6 +162,7 @@ module tb_grant;
     .outcome           (outcome),
     .outcome_round     (outcome_round),
     .outcome_short_visit (outcome_short_visit),
+    .outcome_backlog (outcome_backlog),
     .current_round     (current_round),
     .current_single    (current_single),
     .round_advance     (round_advance),
@@ -270,6 +272,7 @@ module tb_grant;
     .outcome        (outcome),
     .outcome_round  (outcome_round),
     .outcome_short_visit (outcome_short_visit),
+    .outcome_backlog (outcome_backlog),
     .weight         (weight),
     .offer_next     (offer_next),
     .offer_next_llid (offer_next_llid),
@@ -765,6 +768,7 @@ module tb_grant;
   int catchup_arrived = 0;
   int catchup_share = 50;
   int catchup_weight [2] = '{int'(WEIGHT_RESET), int'(WEIGHT_RESET)};
+  int catchup_lights = 1;
   int walk_llids = 2;
   int walk_weight = int'(WEIGHT_RESET);
   int walk_waiting_max = 0;
@@ -917,7 +921,10 @@ module tb_grant;
           rate_credit += 8;
           if (rate_credit >= 15) begin
             rate_credit -= 15;
-            if (catchup_share == 50)
+            if (catchup_share == 50 && catchup_lights > 1)
+              arrivals.push_back('{llid: $urandom_range(1) == 0 ? 5 : 6 + $urandom_range(catchup_lights - 1),
+                                   length: frame_length()});
+            else if (catchup_share == 50)
               arrivals.push_back('{llid: 5 + $urandom_range(1), length: frame_length()});
             else
               arrivals.push_back('{llid: $urandom_range(99) < catchup_share ? 6 : 5,
@@ -1764,6 +1771,7 @@ module tb_grant;
         void'($value$plusargs("share=%d", catchup_share));
         void'($value$plusargs("backlogged_weight=%d", catchup_weight[0]));
         void'($value$plusargs("light_weight=%d", catchup_weight[1]));
+        void'($value$plusargs("lights=%d", catchup_lights));
         pair_size_max = pair_size_min;
         measure_start = CATCHUP_HOLD + CATCHUP_SETTLE;
         measure_end   = measure_start + CATCHUP_WINDOW;
@@ -1853,7 +1861,7 @@ module tb_grant;
         "shares":             value = l < active_llids ? share_weights[share_set][l] : 2;
         "pair":               value = l == 5 ? pair_weight[0] : l > 5 && l < 5 + pair_llids ? pair_weight[1] : 2;
         "ringflip":           value = int'(WEIGHT_RESET);
-        "catchup":            value = l == 5 ? catchup_weight[0] : l == 6 ? catchup_weight[1]
+        "catchup":            value = l == 5 ? catchup_weight[0] : l > 5 && l < 6 + catchup_lights ? catchup_weight[1]
                                       : int'(WEIGHT_RESET);
         "walk":               value = l >= 5 && l < 5 + walk_llids ? walk_weight : 2;
         default:              value = 64 + $urandom_range(600);
@@ -2085,7 +2093,7 @@ module tb_grant;
       cached = int'(u_grant.s3_entry.head_valid) + int'(u_grant.s3_entry.second_valid);
       ahead  = 0;
       taken  = 0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < u_grant.CONTEXTS; k++) begin
         if (u_grant.u_chase.bound[k] && int'(u_grant.u_chase.owner[k]) == llid) begin
           ahead = int'(u_grant.u_chase.load[k]);
           if (int'(u_grant.u_chase.take_context) == k) taken = int'(u_grant.u_chase.take);
@@ -2111,9 +2119,9 @@ module tb_grant;
   end
 
   // Check that no chase context holds a parked LLID past its bound
-  // The context must be free 18 cycles after the park, plus one cycle for
+  // The context must be free 19 cycles after the park, plus one cycle for
   // each cycle that its reads or its held merge slot lose to other work.
-  localparam int CONTEXT_BOUND = 18;
+  localparam int CONTEXT_BOUND = 19;
 
   int parked_at [NUM_LLID];
   int context_lost [NUM_LLID];
@@ -2143,7 +2151,7 @@ module tb_grant;
       parks_seen++;
     end
     if (!rst && started && !flushing) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < u_grant.CONTEXTS; k++) begin
         int llid;
         int held;
         llid = int'(u_grant.u_chase.owner[k]);

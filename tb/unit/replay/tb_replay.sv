@@ -303,7 +303,7 @@ module tb_replay;
     if (!rst) begin
       int total;
       total = 0;
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < dut.u_grant.CONTEXTS; slot++) begin
         int used;
         used  = int'(dut.u_grant.u_chase.count[slot]) + int'(dut.u_grant.u_chase.pending[slot]);
         total += int'(dut.u_grant.u_chase.count[slot]);
@@ -1008,7 +1008,7 @@ module tb_replay;
                 && dut.u_enqueue.join_level == '0 && !dut.flushing;
       for (int llid = 0; llid < NUM_LLID; llid++) drained &= queue[llid].size() == 0;
       for (int node = 0; node < NUM_NODES; node++) drained &= node_state[node] == NODE_FREE;
-      for (int slot = 0; slot < 4; slot++) drained &= !dut.u_grant.u_chase.busy[slot];
+      for (int slot = 0; slot < dut.u_grant.CONTEXTS; slot++) drained &= !dut.u_grant.u_chase.busy[slot];
     end
     compares[CHECK_DRAIN]++;
     if (!drained) begin

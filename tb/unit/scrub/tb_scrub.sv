@@ -103,6 +103,7 @@ module tb_scrub;
   logic              round_advance;
   logic              outcome_round;
   logic              outcome_short_visit;
+  logic              outcome_backlog;
   logic [WEIGHT_W-1:0] weight;
   logic [PROFILE_W-1:0] pass_profile;
   logic              offer_next;
@@ -231,6 +232,7 @@ module tb_scrub;
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round),
     .outcome_short_visit (outcome_short_visit),
+    .outcome_backlog (outcome_backlog),
     .offer_next (offer_next), .offer_next_llid (offer_next_llid), .pass_llid (pass_llid),
     .reoffer_wanted (reoffer_wanted),
     .fetch_valid (fetch_valid), .fetch_llid (fetch_llid), .fetch_taken (fetch_taken), .queue_current (queue_current),
@@ -254,7 +256,8 @@ module tb_scrub;
     .offer_alone (offer_alone),
     .outcome_valid (outcome_valid), .outcome_llid (outcome_llid), .outcome (outcome),
     .outcome_round (outcome_round),
-    .outcome_short_visit (outcome_short_visit), .current_round (current_round),
+    .outcome_short_visit (outcome_short_visit), .outcome_backlog (outcome_backlog),
+    .current_round (current_round),
     .current_single (current_single), .round_advance (round_advance),
     .ring_count (ring_count),
     .shadow_wr_claim (shadow_wr_claim), .shadow_wr_en (shadow_wr_en),
