@@ -771,3 +771,89 @@ of four to sixteen stayed clean over about 3,000 runs.
      - low
      - Corrected with the final form.
      - None.
+
+Five chase contexts and the short-ring visit end
+------------------------------------------------
+
+Three changes touched the grant pipeline, the scheduler and the chase engine.
+The chase has five contexts, of which reads ahead hold at most three. On a
+ring of one to three LLIDs a visit also ends at the offer that grants the last
+cached descriptor. On such a ring the last LLID of a round is offered alone
+only when its slot's last offer found a backlog. A reviewer who had no part
+in them worked cases through *Specification* (Scheduler, Chase) and the RTL in
+the grant unit bench, built the tree before the changes with the same bench to
+compare, and built copies that each undid one change. The review was of a
+first form in which the visit ended at a grant with up to 16 queued on a ring
+of two. The modulo steps of the read and merge turns, the 20 return entries,
+the cap of three contexts read ahead, the parked-context bound of 19 cycles
+and the rotations held to the cache stayed clean over about 900 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An LLID held to a few waiting beside backlogged LLIDs gets less of its
+       rate alone: 0.871 held to 4 and 0.649 held to 8 on a ring of two
+       (0.894 and 0.714 before), and 0.741 held to 4 on a ring of three
+       beside two LLIDs at weight 1 (0.818 before). The visit end at a grant
+       and the lone-offer condition both cost part of it.
+     - medium
+     - The visit end at a grant acts only with up to four queued, which
+       brings the ring of two held to 8 back to 0.703. The rest is the cost
+       of working off a backlog beside lightly loaded LLIDs, as in rows S1
+       and T4, and is listed.
+     - Grant unit cases ``shares-window2``, ``shares-window8-2`` and
+       ``shares-window4-3``, listed misses.
+   * - R2
+     - A JOIN that entered a slot had its kind cleared at its first offer,
+       three cycles before its round was known, and the slot's placeholder
+       round matched the current one. The scheduler then offered the JOIN
+       alone as the last LLID of a round it did not belong to, for five
+       cycles, and the rounds restarted without an upset (three LLIDs at
+       weight 1, joiners, 120-byte frames, seed 7). The same occurs on the
+       tree before the changes.
+     - high
+     - A slot that took a JOIN, REJOIN or RELEASE holds the lone offers off
+       until the outcome of its first offer is back.
+     - Grant unit cases ``pair-joiners-3-1-1-120`` and ``shape-rounds`` over
+       seeds 13 to 62: restarts in 4 and 0 of 50 (8 and 6 of 50 before the
+       fix). The sweep of row T1 restarts in 2 of 144 runs, a known issue.
+   * - R3
+     - The grant unit out of context reaches 93.14 MHz on seed 1, the
+       stage's seed, against 103.53 before, on a path from the enqueue count
+       through the queue-length compare and the emptied cache into the
+       dequeue entry's write-back. Seeds 2 and 3 give 95.79 and 96.74 MHz,
+       against 94.09 and 87.63.
+     - medium
+     - None that helped. Two attempts to take the visit end off that path
+       moved the worst path elsewhere. Listed in the known issues.
+     - The ooc-grant stage of the release.
+   * - R4
+     - On a ring of two a last LLID with 5 to 16 queued is still offered
+       alone, although its visit ends once its cache is empty. Up to 379
+       offers of 6,000 cycles then grant nothing (``catchup-64-1023-1``).
+     - low
+     - None. A limit of 16 in the slot flag would raise the backlog's fall
+       but lower the share of an LLID held to 8.
+     - ``catchup-64-1023-1`` keeps its fall of 100.
+   * - R5
+     - A slot refilled by a new LLID kept the flag of its last occupant, or
+       the flag's reset value, for the lone-offer condition.
+     - low
+     - The flag is cleared when a slot is filled, with the fix of row R2.
+     - As row R2.
+   * - R6
+     - A single-bit calendar link upset is reported twice when the scrub's
+       fix write and a walk read of the same word meet in one cycle, so
+       ECC_CORRECTED counts it twice (grant unit case ``calendar``, seed 18,
+       5 of 56 seeds). The calendar is unchanged, and the changes' timing
+       shows the race.
+     - low
+     - None in this change. Listed in the known issues.
+     - Not covered.

@@ -561,10 +561,10 @@ the grant pipeline counts the LLIDs of both rounds and forwards an LLID's
 round to the offers in flight behind it.
 
 On a ring of one to three LLIDs, an offer of the current round with a
-deficit above zero that leaves nothing cached, either because it grants the
-last cached descriptor or because it finds none, ends the visit while another
+deficit above zero that finds nothing cached ends the visit while another
 LLID waits for the next round, if no more than 16 descriptors are queued on a
-ring of two, or no more than four on a ring of three. The
+ring of two, or no more than four on a ring of three. So does an offer that
+grants the last cached descriptor while no more than four are queued. The
 LLID enters the next round with its deficit set to the weight, as after a
 join. Its reads go on while the waiting LLIDs take their visits, so its next
 visit finds them cached. Kept in the round, it would grant nothing until
@@ -596,9 +596,10 @@ two LLIDs. When one is left, the scheduler offers only that LLID, in every
 cycle, as it does an LLID alone on the ring, and the port grants at the rate
 of a single backlogged LLID (`Chase`_). It does so while the grant pipeline
 counts one LLID in the current round, a slot holds an LLID of that round, and
-no slot holds a JOIN, REJOIN or RELEASE, whose round is not yet known. On a
-ring that fits in the slots it also needs the last offer of that slot to have
-found more than four descriptors queued. A lightly loaded last LLID ends its
+no slot holds a JOIN, REJOIN or RELEASE, whose round is not yet known until
+the outcome of its first offer is back. On a ring that fits in the slots it
+also needs the last offer of that slot to have found more than four
+descriptors queued. A lightly loaded last LLID ends its
 visit as soon as its cache is empty, and the offers that the scheduler had
 already chosen for it in the three cycles before would grant nothing while
 the waiting LLIDs hold descriptors. The

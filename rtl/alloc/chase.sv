@@ -394,7 +394,7 @@ module chase
   // An LLID that reads ahead waits outside the current round or outside the
   // offer slots, so it cannot free its context by itself. The write-back
   // stage refuses a request to read ahead once three are held, counting the
-  // credit registered in this cycle, so one context is left for the LLIDs
+  // credit registered in this cycle, so two contexts are left for the LLIDs
   // that grant.
   always_comb begin
     logic [2:0] held_ahead;

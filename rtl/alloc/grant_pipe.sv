@@ -1789,8 +1789,9 @@ module grant_pipe
 
   // End the visit of an LLID on a short ring once it has nothing cached, while
   // another LLID waits for the next round, with at most 16 queued on a ring
-  // of two and at most 4 on a ring of three. The visit ends at the offer that
-  // grants its last cached descriptor, or at one that finds none. It enters
+  // of two and at most 4 on a ring of three. The visit ends at an offer that
+  // finds nothing cached, or at the one that grants the last cached
+  // descriptor while at most four are queued. It enters
   // the next round at its weight, and its reads go on while the waiting LLIDs
   // take their visits. Kept in the round, it would hold them back while its
   // reads lag, or until its own arrivals had spent its deficit. A longer
@@ -1992,9 +1993,13 @@ module grant_pipe
   end
 
   // S2: find the visit ended by each grant count
+  // An offer that grants the last cached descriptor ends the visit only with
+  // at most four queued, as on a ring of three. On a ring of two an LLID held
+  // to 8 waiting would otherwise lose a tenth of its share beside a backlog.
   always_comb begin
     visit_emptied[0] = visit_over;
-    for (int k = 1; k < 3; k++) visit_emptied[k] = visit_short && !cache_after[k].head.valid;
+    for (int k = 1; k < 3; k++)
+      visit_emptied[k] = visit_short && queued_read && !cache_after[k].head.valid;
   end
 
   // A merge slot carries a weight of zero, so a renewal leaves its deficit as it was.

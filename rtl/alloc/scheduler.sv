@@ -150,11 +150,13 @@ module scheduler
   logic        slot_valid_next [SLOTS];
   ring_entry_t slot_next       [SLOTS];
   logic        slot_round_next [SLOTS];
+  logic        slot_filled     [SLOTS];
 
   always_comb begin
     logic placed;
 
     for (int i = 0; i < SLOTS; i++) begin
+      slot_filled[i]     = 1'b0;
       slot_valid_next[i] = slot_valid[i] && !(remove && resolved_slot == SLOT_W'(i));
       slot_next[i]       = slot[i];
       slot_round_next[i] = slot_round[i];
@@ -172,11 +174,13 @@ module scheduler
           slot_valid_next[i] = 1'b1;
           slot_next[i]       = queue_head.entry;
           slot_round_next[i] = queue_head.round;
+          slot_filled[i]     = 1'b1;
           queue_pop          = 1'b1;
           placed             = 1'b1;
         end else if (join_valid && queue_count == '0) begin
           slot_valid_next[i] = 1'b1;
           slot_next[i]       = join_entry;
+          slot_filled[i]     = 1'b1;
           queue_push_second  = 1'b0;
           placed             = 1'b1;
         end
@@ -203,15 +207,25 @@ module scheduler
     end
   end
 
-  // Mark the slots whose last offer found more queued than a read ahead
+  // Mark the slots whose last offer found more queued than a read ahead, and
+  // the slots that took a JOIN, REJOIN or RELEASE whose first outcome is not
+  // yet back. Such an offer clears its kind, but its round is known only when
+  // its outcome returns.
   logic slot_backlog [SLOTS];
+  logic slot_unknown [SLOTS];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (rst || flushing || !slot_valid[i])
-        slot_backlog[i] <= 1'b1;
-      else if (resolving && resolved_slot == SLOT_W'(i))
+      if (rst || flushing) begin
+        slot_backlog[i] <= 1'b0;
+        slot_unknown[i] <= 1'b0;
+      end else if (slot_filled[i]) begin
+        slot_backlog[i] <= 1'b0;
+        slot_unknown[i] <= slot_next[i].join_kind != JOIN_NONE;
+      end else if (resolving && resolved_slot == SLOT_W'(i)) begin
         slot_backlog[i] <= outcome_backlog;
+        slot_unknown[i] <= 1'b0;
+      end
     end
   end
 
@@ -238,7 +252,7 @@ module scheduler
 
     keep = !rst && !flushing && current_single && !round_advance;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_valid[i] && slot[i].join_kind != JOIN_NONE) keep = 1'b0;
+      if (slot_valid[i] && (slot[i].join_kind != JOIN_NONE || slot_unknown[i])) keep = 1'b0;
     end
     any = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin

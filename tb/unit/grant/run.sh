@@ -90,8 +90,8 @@ run_scenario shares-1040 PASS +set=2
 # Hold LLID 0 to four waiting 64-byte frames, so that it never empties, and
 # it must keep what it is granted alone when a backlogged LLID of lower weight
 # joins it. On a ring of four it does. Known miss on a ring of two: an offer
-# that finds its cache empty ends its visit and sends it to the next round,
-# so it gets 0.89 of its rate alone while the weight-1 LLID gets 0.59 of the port.
+# that leaves its cache empty ends its visit and sends it to the next round,
+# so it gets less than its rate alone.
 run_scenario shares-window4 PASS +set=3 +llids=4 +w0=8 +w1=8 +w2=8 +w3=8 +size_min=64 +size_max=64 +window=4
 run_scenario shares-window2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=4
 
@@ -101,9 +101,13 @@ run_scenario shares-window8-3 PASS +set=3 +llids=3 +w0=1023 +w1=1 +w2=1 +size_mi
 run_scenario shares-window20-3 PASS +set=3 +llids=3 +w0=4 +w1=1 +w2=1 +size_min=64 +size_max=64 +window=20
 
 # Known miss: held to 8 waiting on a ring of two beside an LLID at weight 1,
-# LLID 0 gets 0.714 of its rate alone, because on a ring of two the visit end
+# LLID 0 gets less than its rate alone, because on a ring of two the visit end
 # acts up to 16 queued (the limit that shares-window2 shows at 4)
 run_scenario shares-window8-2 FAIL +set=3 +llids=2 +w0=1023 +w1=1 +size_min=64 +size_max=64 +window=8
+
+# Known miss: held to 4 waiting on a ring of three beside two LLIDs at
+# weight 1, LLID 0 is sent to the next round whenever its cache runs empty
+run_scenario shares-window4-3 FAIL +set=3 +llids=3 +w0=1023 +w1=1 +w2=1 +size_min=64 +size_max=64 +window=4
 run_scenario handoff PASS
 run_scenario shape PASS
 run_scenario shape-alone PASS +llids=1

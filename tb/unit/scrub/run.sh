@@ -84,13 +84,8 @@ if build tb_scrub "${common[@]}" "${store[@]}" "${slice[@]}" tb/unit/scrub/tb_sc
   run busy PASS "$binary" +scenario=busy +interval=128
   run aim PASS "$binary" +scenario=aim
 
-  # Every LLID must get the same grants with the scrub on. Release 1.1 moved at
-  # most 1 in 1,000 of them, none by more than 8 cycles, and that bound is kept
-  # as a known miss: the last LLID of a round is now offered in every cycle and
-  # leaves the chase no slack, so a scrub read or a forced slot delays its
-  # grants directly (about 0.4 % moved, up to 12 cycles over seeds 1 to 3).
-  # The case itself passes at 1 in 200 and 16 cycles, and the known miss fails
-  # the suite once it passes again.
+  # Every LLID must get the same grants with the scrub on, with at most 1 in
+  # 1,000 of them moved and none by more than 8 cycles, as on release 1.1
   run same_on PASS "$binary" +scenario=same +interval=128 "+dump=$out/same_on.txt"
   run same_off PASS "$binary" +scenario=same +interval=128 +scrub_off "+dump=$out/same_off.txt"
   echo "scrub: comparing the grant streams with the scrub on and off"
@@ -123,17 +118,11 @@ print(f"scrub: {total} grants, {moved} moved, the latest by {latest} cycles, "
 sys.exit(0 if total > 0 and moved * one_in <= total and latest <= most else 1)
 PYTHON
   }
-  if compare_streams 200 16; then
+  if compare_streams 1000 8; then
     passed=$((passed + 1))
   else
     echo "scrub: grant streams differ beyond the bound"
     failed=$((failed + 1))
-  fi
-  if compare_streams 1000 8; then
-    echo "scrub: same_strict passed, so take it off the known misses"
-    failed=$((failed + 1))
-  else
-    echo "scrub: same_strict KNOWN MISS, grants moved beyond release 1.1's bound"
   fi
 else
   failed=$((failed + 9))

@@ -1,0 +1,132 @@
+# Five chase contexts and the short-ring visit end
+
+Three rate defects of the RTL of 5d0933c came from two causes. On a ring of
+three LLIDs, two lightly loaded LLIDs held a backlogged LLID below 40 M/s,
+because a visit of a lightly loaded LLID ended only at an offer that found
+nothing cached, one offer after its last grant. At weight 1 the chase engine
+ran out of contexts. Reads ahead may hold three of its four contexts, so the
+LLIDs of the current round, the short-lived LLIDs and the refills of spent
+LLIDs shared one, and LLIDs at weight 1 reached their visits with nothing
+cached. This cost six and eight LLIDs of 100-byte frames beside short-lived
+LLIDs their 40 M/s, left four to eight backlogged LLIDs of 64-byte frames
+beside them barely above it, and raised the standing queue of sixteen LLIDs at
+weight 1.
+
+The same traffic is now a set of top-level scenarios, each of which failed on
+the RTL of 5d0933c on seeds 1 to 3 (*Specification*, Scheduler and Chase;
+`tb/top/README.md`). The mend:
+
+- The chase engine has five contexts, stepped modulo five, and reads ahead
+  still hold at most three, so two are left to the LLIDs that grant.
+- On a ring of one to three LLIDs a visit with at most four queued ends at the
+  offer that grants its last cached descriptor, while another LLID waits.
+- On such a ring the last LLID of a round is offered alone only when its
+  slot's last offer found more than four queued. A lightly loaded last LLID
+  ends its visit at once, and the three offers already chosen for it were
+  lost.
+- A slot that took a JOIN, REJOIN or RELEASE holds the lone offers off until
+  the outcome of its first offer is back, when its round is known. The RTL
+  had cleared the join's kind at the first offer, three cycles earlier, and a
+  JOIN then took the lone offers of a round it did not belong to. This was
+  found by the design review below and cut the round restarts without an
+  upset.
+
+## Top-level figures
+
+`tb/top/run.sh` on the committed tree for seed 1 and the built bench with
+`+seed=2` and `+seed=3`. Before is the RTL of 5d0933c with the same bench.
+Each cell gives the four ports.
+
+| Scenario | Check | Before, seeds 1 to 3 | After, seed 1 | After, seeds 2 and 3 |
+|---|---|---|---|---|
+| backlog3_1023_1 | granted M/s, fall of b's backlog over 80 us, at least 100 | 37.71 to 38.31, growth of 134 to 181 | 41.89 to 42.58, falls of 149 to 205 | 41.89 to 42.91, falls of 149 to 229 |
+| joiners_w1_backlog | above 40 M/s, fall at least 100 | 40.21 to 40.65, falls of 18 to 52 | 41.26 to 41.56, falls of 101 to 126 | the same on every seed |
+| joiners_w1_64_8_backlog | as above | 39.95 to 41.00, -4 to 81 | 42.20 to 42.52, falls of 176 to 203 | the same |
+| joiners_w1_100_6_backlog | as above | 39.24 to 40.05, -61 to 5 | 43.73 to 44.51, falls of 298 to 362 | the same |
+| joiners_w1_100_8_backlog | as above | 38.84 to 39.95, growth of 4 to 94 | 43.02 to 43.88, falls of 244 to 314 | the same |
+| joiners_w1_100_6_level | growth over 800 us at most 132 | 187 to 704, 39.12 to 39.77 M/s delivered | -32 to +5, 39.99 to 40.04 M/s | -11 to +3 |
+| joiners_w1_100_8_level | growth at most 142 | 214 to 669, 39.16 to 39.73 M/s | -25 to -2, 40.00 to 40.03 M/s | -16 to +12 |
+| standing16_w1 | at most 265 waiting over 800 us | 202 to 346 | 116 to 138 | 110 to 157 |
+| joiners_w1_level | growth at most 122 | passed | -53 to +31 | +1 to +49 |
+| weight1_16 | growth at most 166 | passed | -2 to +15 | -23 to +25 |
+
+The joiner backlogs give the same figures on every seed, because each arrival
+other than a joiner's goes to a backlogged LLID that never runs dry, so the
+seed only picks the queue. joiners_w1_backlog passes with the least margin, a
+fall of 101 on port 0.
+
+## Grant unit figures
+
+`tb/unit/grant/run.sh`, seed 1 unless noted.
+
+| Case | 5d0933c | Now |
+|---|---|---|
+| catchup-64-1023-1-3 (new, ring of three) | 37.49 M/s, growth of 208 | 41.89 M/s, fall of 149 |
+| catchup-64-1023-1 | 42.90 M/s, fall of 230 | 47.51 M/s, fall of 602 |
+| pair-6-1-1-joiners-100 (new) | 39.26 M/s | 43.74 M/s |
+| pair-8-1-1-joiners-100 (new) | 39.09 M/s | 42.87 M/s |
+| pair-4-1-1-joiners | 40.53 M/s | 41.78 M/s |
+| pair-16-1-1-mixed | 41.51 M/s | 43.43 M/s |
+| walk-16-1, bound 136 | 442 waiting | 137 waiting |
+| shares-window2, ring of two held to 4 | 0.894 | 0.871 |
+| shares-window8-2, ring of two held to 8 | 0.714 | 0.703 |
+| shares-window4-3 (new known miss), ring of three held to 4 | 0.818 | 0.741 |
+| shares-window8-3, ring of three held to 8 | 0.998 | 0.998 |
+
+A sweep over rings of two to four with joiners, weights of 1 and 2, frames of
+64 and 120 bytes and seeds 1 to 8, with the rounds checked, restarts the
+rounds in 2 of 144 runs (8 of 144 on 5d0933c), both on a ring of three at
+weight 1 with 120-byte frames, seeds 3 and 7. The scrub unit case `same` moves
+36 of 157,819 grants by at most 5 cycles with the scrub on (33 on seeds 2 and
+3), so release 1.1's bound of 1 in 1,000 by 8 cycles holds again and is the
+case's bound once more. The lone offers of the last LLID had left the chase no
+slack.
+
+## What was tried
+
+| Variant | Result |
+|---|---|
+| The visit-end limit of a ring of two (16) on a ring of three | catchup-64-1023-1-3 at 38.31 to 39.00 M/s, shares-window8-3 fell from 0.998 to 0.582 |
+| Reads past the cache, as on a ring of two, on a ring of three | 43.85 to 45.08 M/s, but pair-joiners-3-1-1-120 and pair-joiners-3-2-1-120 restarted the rounds |
+| Re-offers on a short ring only to a slot with a backlog | 39.98 to 40.71 M/s |
+| The visit end at an emptied cache without another LLID waiting | 40.85 to 41.50 M/s |
+| At most two contexts read ahead, four contexts | walk-16-1 at 219, joiners_w1_level failed |
+| Eight contexts | all top-level cases but joiners_w1_backlog passed, the grant unit grew by 970 LUT4 and reached 77.31 to 87.14 MHz out of context |
+| The visit end at a grant with up to 16 queued on a ring of two | shares-window8-2 at 0.649 |
+
+The lone-offer restriction on every ring cut pair-16-1-1-mixed on seed 1 and
+weight1_16, whose last LLIDs are lightly loaded but whose lone offers carry
+the port, so it applies only to a ring that fits in the slots.
+
+## Design review
+
+An independent review of the change worked cases through the grant unit
+bench (*Design review*, R1 to R6). It found the JOIN whose round was not yet
+known taking the lone offers (now fixed), the share losses above (listed),
+the out-of-context timing below, the lone offers of a ring of two at 5 to 16
+queued and the reset value of the new slot flag (both weaknesses, the second
+fixed with the JOIN), and a calendar link upset reported twice when the scrub's
+write and a walk read of the same word meet (calendar case, seed 18, older
+than the change and listed).
+
+## Timing
+
+Out of context at 100 MHz, `flow/ooc/run_ooc.sh grant_pipe`:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 5d0933c | 103.53 | 94.09 | 87.63 |
+| five contexts and the visit end | 93.14 | 95.79 | 96.74 |
+| the renewed deficit chosen by the queue test alone | 91.59 | 87.67 | |
+| the visit end on the raw queue count alone | 90.86 | | |
+
+Seeds 4 and 5 of 5d0933c give 95.79 and 94.22 MHz. Seed 1's worst path now
+runs from the enqueue count through the queue-length compare and the emptied
+cache into the dequeue entry's write-back (10.74 ns, 3.27 ns of logic). The two
+attempts to shorten it moved the worst path elsewhere without a gain. The
+grant unit grows from 5,762 to 6,070 LUT4 and from 168 to 183 TRELLIS_DPR16X4.
+
+## Not checked
+
+The Murphi models were not updated or run. The netlist runs of the new
+scenarios were not tried, since they count grants inside the slices.
