@@ -33,27 +33,28 @@ the RTL of 5d0933c on seeds 1 to 3 (*Specification*, Scheduler and Chase;
 
 ## Top-level figures
 
-`tb/top/run.sh` on the committed tree for seed 1 and the built bench with
-`+seed=2` and `+seed=3`. Before is the RTL of 5d0933c with the same bench.
-Each cell gives the four ports.
+The tb stage of the sign-off of 0e11816 for seed 1, and the same bench with
+`+seed=2` and `+seed=3`. Before is the RTL of 5d0933c with the same bench, on
+seeds 1 to 3. Each cell gives the four ports. The other joiner backlogs ran
+on seeds 2 and 3 on ef9f10e only, where they gave their seed 1 figures.
 
 | Scenario | Check | Before, seeds 1 to 3 | After, seed 1 | After, seeds 2 and 3 |
 |---|---|---|---|---|
-| backlog3_1023_1 | granted M/s, fall of b's backlog over 80 us, at least 100 | 37.71 to 38.31, growth of 134 to 181 | 41.89 to 42.58, falls of 149 to 205 | 41.89 to 42.91, falls of 149 to 229 |
-| joiners_w1_backlog | above 40 M/s, fall at least 100 | 40.21 to 40.65, falls of 18 to 52 | 41.26 to 41.56, falls of 101 to 126 | the same on every seed |
-| joiners_w1_64_8_backlog | as above | 39.95 to 41.00, -4 to 81 | 42.20 to 42.52, falls of 176 to 203 | the same |
-| joiners_w1_100_6_backlog | as above | 39.24 to 40.05, -61 to 5 | 43.73 to 44.51, falls of 298 to 362 | the same |
-| joiners_w1_100_8_backlog | as above | 38.84 to 39.95, growth of 4 to 94 | 43.02 to 43.88, falls of 244 to 314 | the same |
-| joiners_w1_100_6_level | growth over 800 us at most 132 | 187 to 704, 39.12 to 39.77 M/s delivered | -32 to +5, 39.99 to 40.04 M/s | -11 to +3 |
-| joiners_w1_100_8_level | growth at most 142 | 214 to 669, 39.16 to 39.73 M/s | -25 to -2, 40.00 to 40.03 M/s | -16 to +12 |
-| standing16_w1 | at most 265 waiting over 800 us | 202 to 346 | 116 to 138 | 110 to 157 |
-| joiners_w1_level | growth at most 122 | passed | -53 to +31 | +1 to +49 |
-| weight1_16 | growth at most 166 | passed | -2 to +15 | -23 to +25 |
+| backlog3_1023_1 | granted M/s, fall of b's backlog over 80 us, at least 100 | 37.71 to 38.31, growth of 134 to 181 | 42.06 to 42.88, falls of 166 to 231 | 41.98 to 42.75, falls of 154 to 216 |
+| joiners_w1_backlog | above 40 M/s, fall at least 100 | 40.21 to 40.65, falls of 18 to 52 | 41.54 to 41.95, falls of 123 to 156 | the same on every seed |
+| joiners_w1_64_8_backlog | as above | 39.95 to 41.00, -4 to 81 | 41.88 to 42.49, falls of 152 to 198 | not run |
+| joiners_w1_100_6_backlog | as above | 39.24 to 40.05, -61 to 5 | 44.52 to 45.16, falls of 363 to 414 | not run |
+| joiners_w1_100_8_backlog | as above | 38.84 to 39.95, growth of 4 to 94 | 42.75 to 44.44, falls of 220 to 356 | not run |
+| joiners_w1_100_6_level | growth over 800 us at most 132 | 187 to 704, 39.12 to 39.77 M/s delivered | -1 to +22, 39.97 to 40.00 M/s | -13 to +12, 39.98 to 40.02 M/s |
+| joiners_w1_100_8_level | growth at most 142 | 214 to 669, 39.16 to 39.73 M/s | -6 to +11, 39.98 to 40.01 M/s | -24 to +26, 39.97 to 40.03 M/s |
+| standing16_w1 | at most 265 waiting over 800 us | 202 to 346 | 117 to 135 | 117 to 147 |
+| joiners_w1_level | growth at most 122 | passed | -49 to +10 | not run |
+| weight1_16 | growth at most 166 | passed | -10 to +14 | not run |
 
 The joiner backlogs give the same figures on every seed, because each arrival
 other than a joiner's goes to a backlogged LLID that never runs dry, so the
 seed only picks the queue. joiners_w1_backlog passes with the least margin, a
-fall of 101 on port 0.
+fall of 123 on port 0 (101 on ef9f10e, before the fixes of the review).
 
 ## Grant unit figures
 
@@ -125,6 +126,64 @@ runs from the enqueue count through the queue-length compare and the emptied
 cache into the dequeue entry's write-back (10.74 ns, 3.27 ns of logic). The two
 attempts to shorten it moved the worst path elsewhere without a gain. The
 grant unit grows from 5,762 to 6,070 LUT4 and from 168 to 183 TRELLIS_DPR16X4.
+
+## Sign-off of 0e11816
+
+`make release JOBS=12 RELEASE_FLAGS=--keep-going` ran on a clean clone of
+0e11816 with an empty build folder, in 3,478 s. Its pnr-seeds stage was
+stopped by mistake, by a command meant for another run, before its seeds
+finished, so pnr-seeds and bitstream then ran in a second clean clone of the
+same commit (`RELEASE_FLAGS="--keep-going --only pnr-seeds,bitstream"`), which
+passed both in 2,416 s.
+
+| Stage | Result | Seconds | Record |
+|---|---|---:|---|
+| lint | pass | 17 | |
+| unit | pass | 269 | 11 suites, grant 84 of 84; known misses `shares-window2`, `shares-window8-2`, `shares-window4-3` and `walk-16-1` |
+| synth | pass | 422 | 55,000 LUT4, 5,710 CCU2C, 31,583 flip-flops, 208 DP16KD, 1,361 TRELLIS_DPR16X4 |
+| tb | pass | 691 | 62 passed, 0 failed, no known miss |
+| hold-demo | pass | 1 | |
+| ooc-grant | fail | 112 | 88.28 MHz of 100 on seed 1 |
+| rates | pass | 697 | rate16, rate1000, backlog1 40.00 M/s on every port, drain 40.37 |
+| shaping-rates | fail | 841 | shape_parked: LATE_RESTAMPS 4 on ports 0 and 1; shape_mix 39.97 to 40.00 M/s, the other three pass |
+| coverage | pass | 1,747 | 3,889 of 4,004 lines, 97.1 % |
+| fourstate | pass | 1,371 | 0 unknown samples over 40 us |
+| netlist-runs | pass | 2,762 | 13 scenarios pass with the RTL's counts, stats fails only in its 106 allowed racing reads; 48 left out |
+| pnr-seeds, second clone | pass | 2,413 | seeds 1 and 4 meet every clock, seeds 2 and 3 miss `alloc_clk` |
+| bitstream, second clone | pass | 2 | seed 1 packs |
+
+| Seed | `alloc_clk` MHz | Worst slice path | Link clocks MHz | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 77.42 | port 3, S0 side LLID (12.92 ns) | 173.76 to 187.65 | 0 | 2,973 arcs, 26 crossings, 0 failures |
+| 2 | 72.57, missed | port 3, the free list's `force_spill` (13.78 ns) | 180.80 to 189.43 | 0 | same |
+| 3 | 73.79, missed | port 3, the free list's `force_spill` (13.55 ns) | 177.40 to 188.57 | 0 | same |
+| 4 | 76.30 | port 0, a store link address (13.11 ns) | 168.80 to 189.36 | 0 | same |
+
+```
+g_port[3]             12.92   77.42     0.42  g_port[3].u_slice.u_grant.s0_side_llid_TRELLIS_FF_Q_9.DI
+g_port[3]             13.78   72.57    -0.45  g_port[3].u_slice.u_store.u_free_list.force_spill_TRELLIS_FF_Q.DI
+```
+
+The placement uses 74,780 TRELLIS_COMB (89.4 %, 72,377 on 5d0933c), and its
+picture for seed 1 is `pnr_0e11816_seed1_placement.png`. The shortest gearing
+transfer has 0.13 ns of route beyond the clock skew, on seeds 3 and 4. A
+place and route of ef9f10e, before the fixes of the review, met `alloc_clk`
+on seeds 2 and 3 (75.57 and 76.78 MHz) and missed it on seed 4 (74.35 MHz),
+and its seed 1 was stopped before it finished.
+
+## Allocator and scheduler budget
+
+`flow/unit_budget.sh 0e11816`, the largest slice against release 1.0
+(`baseline_1_0.md`). Sites count LUT4, CCU2C twice and TRELLIS_DPR16X4 six
+times.
+
+| Allocator plus scheduler, largest slice | Release 1.0 | 0e11816 | Limit |
+|---|---:|---:|---:|
+| LUT4 | 8,933 | 8,901 | 9,826 |
+| CCU2C | 622 | 748 | |
+| TRELLIS_DPR16X4 | 144 | 268 | |
+| sites | 11,041 | 12,005 | 12,145 |
+| flip-flops | 3,729 | 4,225 | |
 
 ## Not checked
 

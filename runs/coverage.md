@@ -2,16 +2,16 @@
 
 This file is written by `flow/coverage_table.py` (run by `make coverage`) and should not be edited by hand. The reasons for missed blocks are kept in `flow/coverage_reasons.tsv`.
 
-The top-level testbench was built with Verilator line coverage on commit 5d0933c and run on 54 scenarios of the CI set on 2026-12-26. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
+The top-level testbench was built with Verilator line coverage on commit 0e11816 and run on 62 scenarios of the CI set on 2026-12-26. A line counts once it holds a coverage point that was reached. The target is 90 % of the lines of `rtl/`, and the check fails below it or when a missed block has no recorded reason. Branch and toggle coverage are not measured, the full-length runs are not included, and the simulation models in `sim/ecp5` are not counted.
 
-Total: 3861 of 3976 lines, 97.1 % (met).
+Total: 3889 of 4004 lines, 97.1 % (met).
 
 | File | Lines | Covered | Percent |
 |---|---:|---:|---:|
 | `rtl/common/olt_pkg.sv` | 0 | 0 | no line points |
 | `rtl/alloc/calendar.sv` | 227 | 222 | 97.8 |
 | `rtl/alloc/chan_time.sv` | 78 | 78 | 100.0 |
-| `rtl/alloc/chase.sv` | 313 | 313 | 100.0 |
+| `rtl/alloc/chase.sv` | 320 | 320 | 100.0 |
 | `rtl/alloc/desc_store.sv` | 128 | 119 | 93.0 |
 | `rtl/alloc/desc_store_fix.sv` | 5 | 0 | 0.0 |
 | `rtl/alloc/enqueue.sv` | 222 | 219 | 98.6 |
@@ -20,13 +20,13 @@ Total: 3861 of 3976 lines, 97.1 % (met).
 | `rtl/alloc/free_list.sv` | 141 | 141 | 100.0 |
 | `rtl/alloc/grant_channel.sv` | 72 | 72 | 100.0 |
 | `rtl/alloc/grant_fresh.sv` | 14 | 14 | 100.0 |
-| `rtl/alloc/grant_pipe.sv` | 994 | 991 | 99.7 |
+| `rtl/alloc/grant_pipe.sv` | 1000 | 997 | 99.7 |
 | `rtl/alloc/llid_stats.sv` | 59 | 58 | 98.3 |
 | `rtl/alloc/llid_stats_counter.sv` | 81 | 81 | 100.0 |
 | `rtl/alloc/packer.sv` | 48 | 48 | 100.0 |
 | `rtl/alloc/profile_table.sv` | 20 | 15 | 75.0 |
 | `rtl/alloc/record_merge.sv` | 92 | 92 | 100.0 |
-| `rtl/alloc/scheduler.sv` | 215 | 208 | 96.7 |
+| `rtl/alloc/scheduler.sv` | 230 | 223 | 97.0 |
 | `rtl/alloc/scheduler_queue.sv` | 67 | 67 | 100.0 |
 | `rtl/alloc/scrub.sv` | 101 | 95 | 94.1 |
 | `rtl/common/async_fifo.sv` | 90 | 90 | 100.0 |
@@ -48,7 +48,7 @@ Total: 3861 of 3976 lines, 97.1 % (met).
 | `rtl/top/olt_io.sv` | 0 | 0 | no line points |
 | `rtl/top/olt_top.sv` | 1 | 1 | 100.0 |
 | `rtl/top/port_slice.sv` | 48 | 48 | 100.0 |
-| total | 3976 | 3861 | 97.1 |
+| total | 4004 | 3889 | 97.1 |
 
 These sources hold only continuous assignments, instances, types and constant functions, where Verilator places no line points: `rtl/common/olt_pkg.sv`, `rtl/top/link_io.sv`, `rtl/top/olt_io.sv`.
 
@@ -65,11 +65,11 @@ These sources hold only continuous assignments, instances, types and constant fu
 | `rtl/alloc/enqueue.sv` | 357 | `stale_left <= stale_kept - 10'd1;` | A head entry taken while entries written before a loss of lock are still counted. No CI scenario took one in the release run, and why the losses of the errors, relapse and clockstop scenarios do not reach it was not traced. No other test reaches the line. |
 | `rtl/alloc/enqueue.sv` | 696 | `default: mode <= MODE_RUN;` | Unreachable default of the enqueue mode. |
 | `rtl/alloc/enqueue_recip.sv` | 45 to 58 | `busy      <= 1'b1;` | The start and the steps of a division after QUANTUM_BYTES changes. Every scenario keeps the reset value. |
-| `rtl/alloc/grant_pipe.sv` | 300 to 302 | `default: begin` | Unreachable default of the scan state. |
+| `rtl/alloc/grant_pipe.sv` | 301 to 303 | `default: begin` | Unreachable default of the scan state. |
 | `rtl/alloc/llid_stats.sv` | 106 | `default: ;` | A statistics read of counter numbers 8 to 15, which are not defined and read as zero. No scenario selects them. |
 | `rtl/alloc/profile_table.sv` | 67 to 73 | `function automatic void backdoor_write(input logic [PROFI...` | Simulation-only write of a whole profile, called by the grant unit suite, not by the top-level testbench. |
-| `rtl/alloc/scheduler.sv` | 432 to 436 | `if (pending_en) begin` | A host weight or index write held for one cycle because a landing took the weight table's port in its cycle. The CI scenarios' host writes did not meet a landing in the release run, and no other test reaches the line. |
-| `rtl/alloc/scheduler.sv` | 446 to 447 | `end else if (landing_en && host_en) begin` | The same collision of a host write with a landing, which sets the held write; not reached for the reason above. |
+| `rtl/alloc/scheduler.sv` | 466 to 470 | `if (pending_en) begin` | A host weight or index write held for one cycle because a landing took the weight table's port in its cycle. The CI scenarios' host writes did not meet a landing in the release run, and no other test reaches the line. |
+| `rtl/alloc/scheduler.sv` | 480 to 481 | `end else if (landing_en && host_en) begin` | The same collision of a host write with a landing, which sets the held write; not reached for the reason above. |
 | `rtl/alloc/scrub.sv` | 82 to 84 | `function automatic void backdoor_aim_node(input logic [NO...` | Simulation-only aiming of the store walk, called by the scrub unit suite. The top-level testbench aims only the LLID walk. |
 | `rtl/alloc/scrub.sv` | 232 to 234 | `deq_req  <= 1'b1;` | A repeated scrub offer after its own read corrected the shadow word. The ecc scenario plants shadow errors only in LLIDs with traffic, so a grant offer corrects each before the scrub comes by. |
 | `rtl/common/tdp_ram.sv` | 42 to 48 | `function automatic void backdoor_flip(input logic [$clog2...` | Simulation-only error injection. The link column, the only user of this RAM, takes its planted errors through flip_link_bit of the descriptor store, which writes the memory directly. |

@@ -13,7 +13,7 @@ tb/top/run.sh --long rate1000    # full-length run for a release
 tb/top/run.sh --list             # print the CI set
 ```
 
-The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, and joiners_w1_level at 2.3 ms and about 75 s. The CI set of 55 scenarios took 799 s in the clean-clone CI of e2454bb on 15 cores, beside the other CI stages, and join_bursts about 56 s of it. The simulated-time limit of collide_flush and ecc is three times the default.
+The script builds once into `build/tb/obj`, runs the scenarios in parallel, prints progress every 30 s, and ends with `N passed, N failed`. Each scenario writes its log to `build/tb/logs/<scenario>.log` and one line to `build/tb/summary.txt`. A scenario that crashes, prints no summary or runs past its time limit fails. The limits are 900 s of wall-clock time and 3,000 us of simulated time (20,000 us with `--long`), of which the counter reads at the end take up to 1.4 ms. The longest scenarios are collide_flush01 and collide_flush23, about 3.2 ms of simulated time and 120 to 145 s each, then ecc at 3.8 ms and 100 s, and joiners_w1_level at 2.3 ms and about 75 s. The CI set of 62 scenarios took 1,069 s in the clean-clone CI of 0e11816 on 15 cores, beside the other CI stages and a unit-budget synthesis, and the seven rate scenarios added with it take 25 to 140 s each. The simulated-time limit of collide_flush and ecc is three times the default.
 
 | Variable | Default | Use |
 |---|---|---|
@@ -240,7 +240,7 @@ Each check added with the statistics, pool and clockstop work was run once again
 | flush after an uncorrectable word | the design before an uncorrectable word flushed the slice | `no flush notice within 40 us of an uncorrectable dequeue word` |
 | model resume point | a local flush notice resolved without the resume point | the model reports a violation (unit test `bad: local flush without a resume point`) |
 
-The rate, fall and growth checks of the backlog mixes and the level scenarios fail on the current design, which is why they are known misses. Their other checks were run once on a copy of the bench in the build folder:
+The rate, fall and growth checks of the backlog mixes and the level scenarios were seen to fail on earlier designs, each on the traffic it was written for (`runs/pair_rate.md`, `runs/chase_contexts.md`). Their other checks were run once on a copy of the bench in the build folder:
 
 | Check | Bad input | Result |
 |---|---|---|
