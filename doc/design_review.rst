@@ -760,9 +760,10 @@ of four to sixteen stayed clean over about 3,000 runs.
        39.12 and 38.80 M/s averaged over 32 seeds, against 39.85 and 39.75
        on d7edc0b. The *Specification* sets no rate for this mix.
      - medium
-     - None. Undoing the kept spend or the reads ahead at weight 2 each
-       recovers part of it.
-     - Listed in the known issues, with no case.
+     - None at the time. Undoing the kept spend or the reads ahead at weight 2
+       each recovered part of it. The fifth chase context (below) mends it.
+     - Grant unit cases ``pair-6-1-1-joiners-100`` and
+       ``pair-8-1-1-joiners-100``, and the top-level joiner scenarios.
    * - T6
      - Figures and sentences of the *Specification* that the first form
        left wrong: the weight-2 range, the kept spend missing from the cases

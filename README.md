@@ -91,9 +91,9 @@ the offer that spends their deficit, and by a fetch pass for the front of the
 ring queue, so short visits no longer hold a port below 40 M/s. The chase
 lookup counts a context allocated in its own cycle. Two reviews of these
 changes showed faults (*Design review*, S1, S2 and T1 to T6). The shares that
-an LLID with a short queue loses on a ring of two (S1, T4) and a rate loss
-with 100-byte frames at weight 1 beside joiners (T5) are known issues, and the
-others are fixed. The write-back code of the dequeue table is split by grant
+an LLID with a short queue loses on a ring of two (S1, T4) are a known issue.
+The rate loss with 100-byte frames at weight 1 beside joiners (T5) is mended by
+the five chase contexts below, and the others are fixed. The write-back code of the dequeue table is split by grant
 count (`runs/ooc_grant.md`).
 
 The chase engine has five contexts, of which reads ahead hold at most three,
