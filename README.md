@@ -97,7 +97,7 @@ the five chase contexts below, and the others are fixed. The write-back code of 
 count (`runs/ooc_grant.md`).
 
 The chase engine has five contexts, of which reads ahead hold at most three,
-so the LLIDs that grant always find one. On a ring of one to three LLIDs a
+so two are always left to the LLIDs that grant. On a ring of one to three LLIDs a
 visit with at most four queued ends at the offer that grants its last cached
 descriptor, and the last LLID of a round is offered alone only when it has a
 backlog. A slot that took a JOIN, REJOIN or RELEASE holds those lone offers off

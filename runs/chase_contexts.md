@@ -117,15 +117,18 @@ Out of context at 100 MHz, `flow/ooc/run_ooc.sh grant_pipe`:
 | RTL | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
 | 5d0933c | 103.53 | 94.09 | 87.63 |
-| five contexts and the visit end | 93.14 | 95.79 | 96.74 |
-| the renewed deficit chosen by the queue test alone | 91.59 | 87.67 | |
-| the visit end on the raw queue count alone | 90.86 | | |
+| ef9f10e, five contexts and the visit end | 93.14 | 95.79 | 96.74 |
+| ef9f10e with the renewed deficit chosen by the queue test alone | 91.59 | 87.67 | |
+| ef9f10e with the visit end on the raw queue count alone | 90.86 | | |
+| 0e11816, the ooc-grant stage of the sign-off | 88.28 | | |
 
-Seeds 4 and 5 of 5d0933c give 95.79 and 94.22 MHz. Seed 1's worst path now
-runs from the enqueue count through the queue-length compare and the emptied
+Seeds 4 and 5 of 5d0933c give 95.79 and 94.22 MHz. On ef9f10e seed 1's worst
+path runs from the enqueue count through the queue-length compare and the emptied
 cache into the dequeue entry's write-back (10.74 ns, 3.27 ns of logic). The two
-attempts to shorten it moved the worst path elsewhere without a gain. The
-grant unit grows from 5,762 to 6,070 LUT4 and from 168 to 183 TRELLIS_DPR16X4.
+attempts to shorten it moved the worst path elsewhere without a gain. On
+0e11816 the worst path runs from the dequeue entry's write-back through the
+round logic and the cache take back into the write-back (11.33 ns, 3.19 ns of
+logic and 8.14 ns of routing). The grant unit grows from 5,762 to 6,070 LUT4 and from 168 to 183 TRELLIS_DPR16X4.
 
 ## Sign-off of 0e11816
 
