@@ -780,10 +780,10 @@ Three changes touched the grant pipeline, the scheduler and the chase engine.
 The chase has five contexts, of which reads ahead hold at most three. On a
 ring of one to three LLIDs a visit also ends at the offer that grants the last
 cached descriptor. On such a ring the last LLID of a round is offered alone
-only when its slot's last offer found a backlog. A reviewer who had no part
-in them worked cases through *Specification* (Scheduler, Chase) and the RTL in
-the grant unit bench, built the tree before the changes with the same bench to
-compare, and built copies that each undid one change. The review was of a
+only when its slot's last offer found a backlog. The review, with no part in
+the changes, worked cases through *Specification* (Scheduler, Chase) and the
+RTL in the grant unit bench, built the tree before the changes with the same
+bench to compare, and built copies that each undid one change. The review was of a
 first form in which the visit ended at a grant with up to 16 queued on a ring
 of two. The modulo steps of the read and merge turns, the 20 return entries,
 the cap of three contexts read ahead, the parked-context bound of 19 cycles
