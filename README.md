@@ -179,7 +179,8 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | A lost store link never hands out a queued node | top-level `scrub_link` in the tb stage of 0e11816: two bits of a free node's link flipped 32 deep on a threaded free list, the scrub's poison flushes the slice when the list reaches it, 0 reuses and the model clean; on d141357 the list handed out node 0 while queued. Enqueue unit `poison`, which also catches a planted zero-link write-back (*Design review*, D3; `runs/defects_1_1.md`, The link poison) |
 | A flipped round bit in a ring entry does not stop the port | grant unit `ringflip` on seeds 1 to 3: the first grant 27 to 30 cycles after the upset, against a bound of 37 (*Design review*, D1) |
 | Enqueue takes a node in every cycle with every node recycled | top-level `node_rate`: 42.85 M/s queued against 42.85 sent, at most 1 FIFO entry, oldest pool-full notice 12 descriptors; store unit bench 1.000 nodes a cycle (`runs/defects_1_1.md`) |
-| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CIs of 0e11816 and e2ab781: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
+| CI within twenty minutes | clean-clone CI of 1adbdaf passed all seven stages in 875 s (`bash .ci/run`, empty HOME): lint, constraints, unit suites 11 of 11 (418 s), the top-level CI set 62 passed with no known miss (865 s), synthesis (802 s) and the planted faults (873 s) side by side. Two earlier runs of the same RTL took 1,155 s (0e11816, beside a unit-budget synthesis) and 1,244 s (e2ab781), and e2454bb, with 55 scenarios, 803 s |
+| Planted faults caught, including faults in the shaping and calendar logic | clean-clone CIs of 0e11816, e2ab781 and 1adbdaf: 16 active rows caught, 0 missed; F016 and F018 sit in the calendar and only the top-level testbench checks them (`flow/faults/faults.tsv`) |
 
 ## Known issues
 
@@ -226,7 +227,6 @@ regions that keep each record FIFO's block RAM beside its transmit pins
 | Resources above the estimates | 0e11816 packs 74,780 TRELLIS_COMB (89.4 %), 5d0933c packed 72,377 (86.5 %) and release 1.1 69,089 (82.6 %), against the 49,000 LUTs of the estimate, with 208 of 208 EBR (statistics 14 per slice, dequeue table 6 with the cached nodes, record FIFO 2, enqueue tables 4, link column 5, shaping 3) against the plan's estimate of about 146. The fifth chase context and the visit end add 308 LUT4 and 15 TRELLIS_DPR16X4 to the grant unit. Release 1.0 used 74,400 LUT-equivalents (89.0 %) and 196 EBR. The estimates are not targets. |
 | A flush drops the descriptors that arrive during its scan | So that every notice resolves to one descriptor, enqueue drops every FIFO entry it reads during a flush without a drop notice, and the flush notice names the number that follows. A loss of lock therefore costs more descriptors than on release 1.0 (`errors` drops 378 instead of 220, port 0 of `relapse` 1,674 instead of 1,378; `runs/notices.md`). |
 | The time base restore assumes whole restart stops | Each restart restores 72 forwarded-clock cycles, or 71 when `rx_clk` stopped high. A forwarded clock that stops or returns with a runt pulse can move the time base by one forwarded-clock cycle, which the specification allows. STOP edges within 24 ps of a clock edge and a clock that stops inside the 240 ns of a restart are not exercised (`runs/timebase.md`). |
-| CI at about twenty minutes | The clean-clone CI (`bash .ci/run`, empty HOME) of 0e11816 passed all seven stages in 1,155 s, with a unit-budget synthesis running beside it, and that of e2ab781, whose changes since are documents only, in 1,244 s, a little over the twenty minutes aimed at (803 s on e2454bb with 55 scenarios). The stages run side by side: lint, constraints, unit suites 11 of 11 (484 s), the top-level CI set 62 passed with no known miss (1,075 s), synthesis (986 s) and the planted faults (1,241 s), which rerun the grant suite for four faults. |
 | A calendar link upset can be counted twice | When the scrub's fix write of a calendar link word and a walk read of the same word meet in one cycle, the walk reads the old word and reports the same single-bit upset again, so ECC_CORRECTED counts it twice. The grant unit case `calendar` showed it on 5 of 56 seeds on ef9f10e and none on 0904ad0, with the calendar unchanged, so the race is older and the timing of the five contexts shows it (*Design review*, R6). The suite's seed passes. Not changed. |
 | A lightly loaded last LLID on a ring of two is offered alone | The lone offers on a short ring need the slot's last offer to have found more than four queued, while a ring of two ends a visit with up to 16 queued. A last LLID with 5 to 16 queued is therefore offered alone although its visit ends once its cache is empty, and up to 379 offers of 6,000 cycles granted nothing in `catchup-64-1023-1` on ef9f10e, whose backlog still falls by 602 on 0e11816. A limit of 16 there would lower the share of an LLID held to 8 (*Design review*, R4). |
 | A single backlogged LLID has less grant margin | Because a returned descriptor is taken a cycle later, the grant unit test grants one backlogged LLID 41.62 M/s (48.1 on release 1.0), 16 LLIDs 51.77 M/s and 64 LLIDs 43.91 M/s (`runs/pnr_store_margin.md`). The full-length rate runs still deliver 40.00 M/s on every port (`make rates` on 4626c3b, `runs/rates.md`), with the backlog1 latency 44 ns longer. |
